@@ -1,0 +1,115 @@
+Register Map
+------------
+
+Registers are 32 bits wide at word-aligned byte addresses. They are reached
+over the bridge with the register command of the Bridge section. Bits not
+listed read as zero and ignore writes. Configuration registers keep their
+values through a reset of any single domain and return to their defaults only
+at power-up or after a loss of PLL A lock. A read of an address not listed
+returns status 1 and data zero, and a write to it changes nothing.
+
+Control and Configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The following registers control the switch.
+
+=======  ==============  ====  ==========  ===================================
+Address  Name            Mode  Default     Contents
+=======  ==============  ====  ==========  ===================================
+0x0000   ID              RO    0x41545731  ASCII "ATW1"
+0x0004   VERSION         RO    0x00010000  Major 15:8 of the upper half,
+                                           minor in the lower half
+0x0008   SWITCH_ID       RW    0x0001      [15:0] switch identifier
+0x000C   CONTROL         WO    0           Write 1 to a bit to reset one
+                                           domain for 64 core cycles:
+                                           [0] core_clk, [1] pkt_clk,
+                                           [2] tx_clk, [3] bridge_clk
+0x0010   HOP_LIMIT       RW    8           [3:0] hop limit written into new
+                                           shim headers
+0x0014   SINK_MASK       RW    0x00        [7:0] ports that strip the stack
+0x0018   MAX_FRAME       RW    1654        [11:0] maximum frame length
+                                           inside the telemetry domain
+0x001C   PORT_ENABLE     RW    0xFF        [7:0] a cleared bit holds the
+                                           port's rx_clk domain in reset
+0x0020   DEFAULT_CLASS   RW    0x0000      [2p+1:2p] class of untagged
+                                           frames received on port p
+0x0024   LEARN_ENABLE    RW    1           [0] source address learning
+0x0028   FDB_AGE         RW    286102      [19:0] aging time in units of
+                                           65,536 pkt_clk cycles (300 s).
+                                           Zero disables aging
+0x002C   DRR_QUANTUM0    RW    1536        [11:0] class 0 quantum in bytes
+0x0030   DRR_QUANTUM1    RW    1536        [11:0] class 1 quantum in bytes
+0x0034   DRR_QUANTUM2    RW    1536        [11:0] class 2 quantum in bytes
+0x0038   RESERVE_CELLS   RW    24          [10:0] cells reserved per egress
+                                           port
+0x003C   ALPHA_SHIFT     RW    1           [2:0] a port may hold up to
+                                           free cells >> ALPHA_SHIFT beyond
+                                           its reserve
+0x0044   STATUS          RO    -           [0] PLL A locked, [1] PLL B
+                                           locked, [2] tod_aligned,
+                                           [15:8] RX clock present per port
+0x0050   TOD_LO          RO    -           Time of day [31:0]. A read
+                                           latches TOD_HI
+0x0054   TOD_HI          RO    -           Time of day [63:32], as latched
+0x0058   PPS_NEXT_LO     RW    0           [31:0] of the time of day loaded
+                                           at the next PPS edge
+0x005C   PPS_NEXT_HI     RW    0           [63:32] of the same value. It
+                                           advances by 10^9 at every PPS edge
+0x0060   CYCLE           RO    -           cycle_count
+0x0064   FREE_CELLS      RO    1536        Free buffer cells
+0x0070   MDIO_CMD        RW    0           [31] start, reads 1 while busy,
+                                           [30] bus (0 left, 1 right),
+                                           [29:28] op (01 write, 10 read),
+                                           [25:21] PHY, [20:16] register,
+                                           [15:0] write data
+0x0074   MDIO_DATA       RO    0           [15:0] last read data
+0x0078   PHY_RESET       RW    0xFF        [7:0] drives phy_reset_n low
+                                           where a bit is set
+=======  ==============  ====  ==========  ===================================
+
+Counters
+~~~~~~~~
+
+Every counter is 32 bits and wraps. A write of any value clears a counter.
+When a write and an increment of the same counter fall in the same cycle,
+the counter becomes 1, so no event is lost. Global counters are listed first.
+
+=======  ==============  ====================================================
+Address  Name            Counts
+=======  ==============  ====================================================
+0x0100   FDB_LEARN       New addresses learned
+0x0104   FDB_MOVE        Learned addresses that moved to another port
+0x0108   FDB_MISS        Destination lookups that missed (floods)
+0x010C   FDB_FULL        Learns refused because the set was full
+0x0110   FDB_AGED        Entries removed by aging
+0x0114   ING_NOCELL      Frames dropped for lack of a free cell
+0x0118   ING_NOTREADY    Frames dropped while pkt_clk was in reset
+0x011C   BAD_SHIM        Frames with a shim that was not understood
+=======  ==============  ====================================================
+
+Each port p has a block at 0x1000 + 0x100 x p.
+
+======  ==============  ====================================================
+Offset  Name            Counts
+======  ==============  ====================================================
+0x00    RX_FRAMES       Good frames committed to the RX FIFO
+0x04    RX_BYTES        Bytes of those frames, FCS included
+0x08    RX_FCS_ERR      Frames with a bad FCS
+0x0C    RX_RUNT         Frames under 64 bytes
+0x10    RX_OVERSIZE     Frames over 2,048 bytes
+0x14    RX_TRUNCATED    Frames cut by a loss of RXC or a port reset
+0x18    RX_OVERFLOW     Frames dropped because the RX FIFO was full
+0x1C    TX_FRAMES       Frames sent
+0x20    TX_BYTES        Bytes sent, FCS included
+0x24    TX_CUT          Frames cut by a tx_clk reset
+0x28    REC_PUSHED      Records pushed
+0x2C    STACK_STRIPPED  Stacks removed at a sink port
+0x30    SKIP_LIMIT      Records skipped at the hop limit
+0x34    SKIP_SIZE       Records skipped for MAX_FRAME
+0x38    PARITY_ERR      Frames sent with a buffer parity error
+0x3C    CONG_DROP0      Class 0 copies refused at admission
+0x40    CONG_DROP1      Class 1 copies refused at admission
+0x44    CONG_DROP2      Class 2 copies refused at admission
+0x48    CONG_DROP3      Class 3 copies refused at admission
+0x4C    QUEUE_CELLS     Cells queued for the port now (gauge, read only)
+======  ==============  ====================================================

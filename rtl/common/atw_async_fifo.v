@@ -1,0 +1,136 @@
+// =============================================================================
+//  atw_async_fifo.v   Dual-clock FIFO with Gray pointers and joint flush
+// =============================================================================
+// A reset of either side empties the FIFO. Both pointer sets are cleared
+// asynchronously by the same assertion, so no pointer is ever seen to jump by
+// more than one code. Each side releases in its own clock. The write side
+// accepts nothing until the read side has also left reset. Reads show ahead.
+module atw_async_fifo #(
+    parameter WIDTH = 32,
+    parameter ABITS = 4
+) (
+    input  wire             wr_clk,
+    input  wire             wr_rst,
+    input  wire             wr_en,
+    input  wire [WIDTH-1:0] wr_data,
+    output wire             wr_ready,
+    output wire [ABITS:0]   wr_used,
+
+    input  wire             rd_clk,
+    input  wire             rd_rst,
+    input  wire             rd_en,
+    output wire [WIDTH-1:0] rd_data,
+    output wire             rd_valid
+);
+
+    localparam DEPTH = 1 << ABITS;
+
+    // ---------------------------------------------------------------------
+    //  Joint reset
+    // ---------------------------------------------------------------------
+    wire fifo_rst = wr_rst | rd_rst;
+    wire w_rst;
+    /* verilator lint_off SYNCASYNCNET */
+    wire r_rst;
+    /* verilator lint_on SYNCASYNCNET */
+    wire r_rst_in_w;
+
+    atw_reset_sync u_wrst (.clk(wr_clk), .rst_in(fifo_rst), .rst_out(w_rst));
+    atw_reset_sync u_rrst (.clk(rd_clk), .rst_in(fifo_rst), .rst_out(r_rst));
+
+    /* verilator lint_off SYNCASYNCNET */
+    atw_sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) u_rrst_w (
+        .clk(wr_clk), .rst(fifo_rst), .d(r_rst), .q(r_rst_in_w)
+    );
+    /* verilator lint_on SYNCASYNCNET */
+
+    // ---------------------------------------------------------------------
+    //  Storage
+    // ---------------------------------------------------------------------
+    reg [WIDTH-1:0] mem [0:DEPTH-1];
+    reg [WIDTH-1:0] rd_q;
+
+    reg  [ABITS:0] wr_bin;
+    reg  [ABITS:0] wr_gray;
+    reg  [ABITS:0] rd_bin;
+    reg  [ABITS:0] rd_gray_r;
+
+    // ---------------------------------------------------------------------
+    //  Write side
+    // ---------------------------------------------------------------------
+    wire [ABITS:0] rd_gray_w;
+    wire [ABITS:0] rd_bin_w;
+
+    atw_sync_bits #(.WIDTH(ABITS+1)) u_rptr (
+        .clk(wr_clk), .rst(w_rst), .d(rd_gray_r), .q(rd_gray_w)
+    );
+
+    genvar i;
+    generate
+        for (i = 0; i <= ABITS; i = i + 1) begin : g_rbin
+            assign rd_bin_w[i] = ^rd_gray_w[ABITS:i];
+        end
+    endgenerate
+
+    wire [ABITS:0] used_w = wr_bin - rd_bin_w;
+    wire full = used_w[ABITS];
+
+    assign wr_ready = !full && !w_rst && !r_rst_in_w;
+    assign wr_used  = used_w;
+
+    wire push = wr_en && wr_ready;
+    wire [ABITS:0] wr_bin_next = wr_bin + 1'b1;
+
+    always @(posedge wr_clk)
+        if (push)
+            mem[wr_bin[ABITS-1:0]] <= wr_data;
+
+    always @(posedge wr_clk or posedge w_rst) begin
+        if (w_rst) begin
+            wr_bin  <= {(ABITS+1){1'b0}};
+            wr_gray <= {(ABITS+1){1'b0}};
+        end else if (push) begin
+            wr_bin  <= wr_bin_next;
+            wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
+        end
+    end
+
+    // ---------------------------------------------------------------------
+    //  Read side
+    // ---------------------------------------------------------------------
+    wire [ABITS:0] wr_gray_r;
+    reg            out_valid;
+
+    atw_sync_bits #(.WIDTH(ABITS+1)) u_wptr (
+        .clk(rd_clk), .rst(r_rst), .d(wr_gray), .q(wr_gray_r)
+    );
+
+    wire empty = (rd_gray_r == wr_gray_r);
+    wire fetch = !empty && (!out_valid || rd_en);
+    wire [ABITS:0] rd_bin_next = rd_bin + 1'b1;
+
+    always @(posedge rd_clk)
+        if (fetch)
+            rd_q <= mem[rd_bin[ABITS-1:0]];
+
+    always @(posedge rd_clk or posedge r_rst) begin
+        if (r_rst) begin
+            rd_bin    <= {(ABITS+1){1'b0}};
+            rd_gray_r <= {(ABITS+1){1'b0}};
+            out_valid <= 1'b0;
+        end else begin
+            if (fetch) begin
+                rd_bin    <= rd_bin_next;
+                rd_gray_r <= rd_bin_next ^ (rd_bin_next >> 1);
+            end
+            if (fetch)
+                out_valid <= 1'b1;
+            else if (rd_en)
+                out_valid <= 1'b0;
+        end
+    end
+
+    assign rd_data  = rd_q;
+    assign rd_valid = out_valid;
+
+endmodule

@@ -1,0 +1,44 @@
+// =============================================================================
+//  atw_ram_sdp.v   Simple dual-port RAM, one write and one read port
+// =============================================================================
+// Read data is registered once (one cycle latency). With OUTREG set a second
+// register is added, which maps to the EBR output register.
+module atw_ram_sdp #(
+    parameter WIDTH  = 36,
+    parameter DEPTH  = 512,
+    parameter ABITS  = 9,
+    parameter OUTREG = 0
+) (
+    input  wire             wr_clk,
+    input  wire             wr_en,
+    input  wire [ABITS-1:0] wr_addr,
+    input  wire [WIDTH-1:0] wr_data,
+    input  wire             rd_clk,
+    input  wire             rd_en,
+    input  wire [ABITS-1:0] rd_addr,
+    output wire [WIDTH-1:0] rd_data
+);
+
+    reg [WIDTH-1:0] mem [0:DEPTH-1];
+    reg [WIDTH-1:0] rd_q;
+
+    always @(posedge wr_clk)
+        if (wr_en)
+            mem[wr_addr] <= wr_data;
+
+    always @(posedge rd_clk)
+        if (rd_en)
+            rd_q <= mem[rd_addr];
+
+    generate
+        if (OUTREG) begin : g_outreg
+            reg [WIDTH-1:0] rd_q2;
+            always @(posedge rd_clk)
+                rd_q2 <= rd_q;
+            assign rd_data = rd_q2;
+        end else begin : g_direct
+            assign rd_data = rd_q;
+        end
+    endgenerate
+
+endmodule

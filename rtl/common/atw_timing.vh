@@ -1,0 +1,13 @@
+// =============================================================================
+//  atw_timing.vh   Fixed pin-to-stamp offsets for hop latency
+// =============================================================================
+`ifndef ATW_TIMING_VH
+`define ATW_TIMING_VH
+
+// RX pins to ing_stamp, mean, ns
+`define ATW_RX_STAMP_NS 0
+
+// egress stamp to TX pins, ns
+`define ATW_TX_STAMP_NS 0
+
+`endif

@@ -130,3 +130,34 @@ one bit per port where the event belongs to a port. The names follow the
 counters of the register map (for example ev_rx_fcs_err[7:0] increments
 RX_FCS_ERR of each port). Byte counters are fed from the ingress bus and from
 the rewrite unit's output length.
+
+Resets
+~~~~~~
+
+Each domain has two resets, both asserted asynchronously and released in the
+domain's own clock by atw_reset_sync. A unit takes them as inputs named after
+the domain.
+
+===============  ===========  ================================================
+Signal           Domain       Asserted by
+===============  ===========  ================================================
+por_<domain>     that domain  Power-up and loss of PLL A lock only. It clears
+                              state that must survive a reset of the domain
+                              alone, such as event toggles and frame indexes
+rst_<domain>     that domain  por_<domain>, the domain's CONTROL bit, and for
+                              bridge_clk a loss of PLL B lock
+===============  ===========  ================================================
+
+The domains are core, pkt, tx and bridge. Each RX port makes its own rx reset
+from por_core, its PORT_ENABLE bit and its clock-loss monitor.
+
+Configuration
+~~~~~~~~~~~~~
+
+The register file drives configuration as core_clk signals named cfg_ and the
+register's name in lower case (cfg_hop_limit, cfg_sink_mask, cfg_max_frame,
+cfg_switch_id, cfg_port_enable, cfg_default_class, cfg_learn_enable,
+cfg_fdb_age, cfg_drr_quantum0 to 2, cfg_reserve_cells, cfg_alpha_shift). A
+unit in another domain passes them through atw_sync_bits. They are
+quasi-static and are changed by the host only while the affected traffic is
+idle. ERR_INJECT arrives as the one-cycle pulse cfg_parity_inject.

@@ -57,6 +57,9 @@ Address  Name            Mode  Default     Contents
                                            advances by 10^9 at every PPS edge
 0x0060   CYCLE           RO    -           cycle_count
 0x0064   FREE_CELLS      RO    1536        Free buffer cells
+0x0068   ERR_INJECT      WO    0           [0] invert the parity bit of byte
+                                           0 of the next word written to
+                                           the shared buffer
 0x0070   MDIO_CMD        RW    0           [31] start, reads 1 while busy,
                                            [30] bus (0 left, 1 right),
                                            [29:28] op (01 write, 10 read),

@@ -43,6 +43,8 @@ lk_dest          8      Egress ports, ingress port already removed. Zero
 lk_class         2      Class, PCP[2:1] of a tagged frame, else DEFAULT_CLASS
                         of the ingress port
 lk_flood         1      The destination missed and the frame is flooded
+lk_notready      1      The pkt_clk domain was in reset and the frame was not
+                        looked up. lk_dest is zero
 ===============  =====  =====================================================
 
 Egress Interface

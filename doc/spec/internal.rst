@@ -81,7 +81,8 @@ Register Bus
 
 The bridge's register master drives one access at a time into the register
 file. The file answers every request with exactly one acknowledge, at least
-one cycle and at most 16 cycles later.
+one cycle and at most 200 cycles later (counter accesses wait for the
+statistics sweep).
 
 ===============  =====  =====================================================
 Signal           Width  Meaning

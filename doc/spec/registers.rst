@@ -47,6 +47,8 @@ Address  Name            Mode  Default     Contents
                                            its reserve
 0x0044   STATUS          RO    -           [0] PLL A locked, [1] PLL B
                                            locked, [2] tod_aligned,
+                                           [3] a statistics accumulator
+                                           overflowed (never expected),
                                            [15:8] RX clock present per port
 0x0050   TOD_LO          RO    -           Time of day [31:0]. A read
                                            latches TOD_HI
@@ -73,9 +75,12 @@ Address  Name            Mode  Default     Contents
 Counters
 ~~~~~~~~
 
-Every counter is 32 bits and wraps. A write of any value clears a counter.
-When a write and an increment of the same counter fall in the same cycle,
-the counter becomes 1, so no event is lost. Global counters are listed first.
+Every counter is 32 bits and wraps. Counters are held in one EBR and updated
+by a sweep that visits each counter once every 168 core cycles, so a counter
+read returns the count as of its last visit, at most 1.7 us old. A counter
+access completes when the sweep reaches it, within 172 core cycles. A write of
+any value clears a counter at that visit, and the events of the visit's cycle
+and later are counted, so no event is lost. Global counters are listed first.
 
 =======  ==============  ====================================================
 Address  Name            Counts

@@ -1,0 +1,16 @@
+# =============================================================================
+#  synth.tcl   Whole-design synthesis for the LFE5U-85F
+# =============================================================================
+yosys -import
+
+set build [lindex $argv 0]
+set handle [open rtl/files.f]
+set files [regexp -all -inline {\S+} [read $handle]]
+close $handle
+
+read_verilog -DSYNTHESIS -I rtl/common {*}$files
+hierarchy -check -top atwater_top
+
+synth_ecp5 -top atwater_top -nowidelut -json $build/atwater.json
+
+tee -o $build/utilization.txt stat

@@ -1,0 +1,348 @@
+// =============================================================================
+//  atw_regs.v   Register file, control and statistics map
+// =============================================================================
+module atw_regs (
+    input  wire         core_clk,
+    input  wire         por_core,
+
+    // register bus
+    input  wire         reg_req,
+    input  wire         reg_write,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [15:0]  reg_addr,
+    input  wire [31:0]  reg_wdata,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output reg          reg_ack,
+    output reg  [31:0]  reg_rdata,
+    output reg  [3:0]   reg_status,
+
+    // configuration
+    output reg  [15:0]  cfg_switch_id,
+    output reg  [3:0]   cfg_hop_limit,
+    output reg  [7:0]   cfg_sink_mask,
+    output reg  [11:0]  cfg_max_frame,
+    output reg  [7:0]   cfg_port_enable,
+    output reg  [15:0]  cfg_default_class,
+    output reg          cfg_learn_enable,
+    output reg  [19:0]  cfg_fdb_age,
+    output reg  [11:0]  cfg_drr_quantum0,
+    output reg  [11:0]  cfg_drr_quantum1,
+    output reg  [11:0]  cfg_drr_quantum2,
+    output reg  [10:0]  cfg_reserve_cells,
+    output reg  [2:0]   cfg_alpha_shift,
+    output reg          cfg_parity_inject,
+    output reg  [7:0]   cfg_phy_reset,
+
+    // domain resets
+    output reg          ctl_reset_core,
+    output reg          ctl_reset_pkt,
+    output reg          ctl_reset_tx,
+    output reg          ctl_reset_bridge,
+
+    // time
+    input  wire [31:0]  cycle_count,
+    input  wire [63:0]  tod_ns,
+    input  wire         tod_aligned,
+    input  wire [63:0]  pps_next,
+    output reg          pps_next_wr_lo,
+    output reg          pps_next_wr_hi,
+
+    // status
+    input  wire         pll_a_locked,
+    input  wire         pll_b_locked,
+    input  wire [7:0]   rx_clk_present,
+    input  wire [10:0]  free_cells,
+    input  wire [87:0]  queue_cells,
+
+    // MDIO engine
+    output reg          mdio_start,
+    output reg          mdio_bus,
+    output reg  [1:0]   mdio_op,
+    output reg  [4:0]   mdio_phy,
+    output reg  [4:0]   mdio_reg,
+    output reg  [15:0]  mdio_wdata,
+    input  wire         mdio_busy,
+    input  wire [15:0]  mdio_rdata,
+
+    // statistics events
+    input  wire         ev_fdb_learn,
+    input  wire         ev_fdb_move,
+    input  wire         ev_fdb_miss,
+    input  wire         ev_fdb_full,
+    input  wire         ev_fdb_aged,
+    input  wire         ev_ing_nocell,
+    input  wire         ev_ing_notready,
+    input  wire         ev_bad_shim,
+    input  wire         ing_valid,
+    input  wire         ing_sop,
+    input  wire [2:0]   ing_port,
+    input  wire [11:0]  ing_len,
+    input  wire [7:0]   ev_rx_good,
+    input  wire [7:0]   ev_rx_fcs_err,
+    input  wire [7:0]   ev_rx_runt,
+    input  wire [7:0]   ev_rx_oversize,
+    input  wire [7:0]   ev_rx_truncated,
+    input  wire [7:0]   ev_rx_overflow,
+    input  wire [7:0]   ev_tx_frame,
+    input  wire [95:0]  ev_tx_len,
+    input  wire [7:0]   ev_tx_cut,
+    input  wire [7:0]   ev_rec_pushed,
+    input  wire [7:0]   ev_stack_stripped,
+    input  wire [7:0]   ev_skip_limit,
+    input  wire [7:0]   ev_skip_size,
+    input  wire [7:0]   ev_parity_err,
+    input  wire [31:0]  ev_cong_drop
+);
+
+    // ---------------------------------------------------------------------
+    //  Counter layout
+    // ---------------------------------------------------------------------
+    // Global counters take indexes 0 to 7. Port p counter j (offset 4j in
+    // its block) takes index 8 + 20p + j. Offset 0x4C is the queue gauge.
+    localparam COUNTERS = 168;
+
+    reg [COUNTERS-1:0]    event_pulse;
+    reg [COUNTERS*12-1:0] event_amount;
+
+    integer p;
+    always @(*) begin
+        event_pulse  = {COUNTERS{1'b0}};
+        event_amount = {(COUNTERS*12){1'b0}};
+        event_pulse[0] = ev_fdb_learn;
+        event_pulse[1] = ev_fdb_move;
+        event_pulse[2] = ev_fdb_miss;
+        event_pulse[3] = ev_fdb_full;
+        event_pulse[4] = ev_fdb_aged;
+        event_pulse[5] = ev_ing_nocell;
+        event_pulse[6] = ev_ing_notready;
+        event_pulse[7] = ev_bad_shim;
+        for (p = 0; p < 8; p = p + 1) begin
+            event_pulse[8 + 20*p + 0]  = ev_rx_good[p];
+            event_pulse[8 + 20*p + 1]  = ing_valid && ing_sop && (ing_port == p[2:0]);
+            event_amount[(8 + 20*p + 1)*12 +: 12] = ing_len + 12'd4;
+            event_pulse[8 + 20*p + 2]  = ev_rx_fcs_err[p];
+            event_pulse[8 + 20*p + 3]  = ev_rx_runt[p];
+            event_pulse[8 + 20*p + 4]  = ev_rx_oversize[p];
+            event_pulse[8 + 20*p + 5]  = ev_rx_truncated[p];
+            event_pulse[8 + 20*p + 6]  = ev_rx_overflow[p];
+            event_pulse[8 + 20*p + 7]  = ev_tx_frame[p];
+            event_pulse[8 + 20*p + 8]  = ev_tx_frame[p];
+            event_amount[(8 + 20*p + 8)*12 +: 12] = ev_tx_len[p*12 +: 12];
+            event_pulse[8 + 20*p + 9]  = ev_tx_cut[p];
+            event_pulse[8 + 20*p + 10] = ev_rec_pushed[p];
+            event_pulse[8 + 20*p + 11] = ev_stack_stripped[p];
+            event_pulse[8 + 20*p + 12] = ev_skip_limit[p];
+            event_pulse[8 + 20*p + 13] = ev_skip_size[p];
+            event_pulse[8 + 20*p + 14] = ev_parity_err[p];
+            event_pulse[8 + 20*p + 15] = ev_cong_drop[4*p + 0];
+            event_pulse[8 + 20*p + 16] = ev_cong_drop[4*p + 1];
+            event_pulse[8 + 20*p + 17] = ev_cong_drop[4*p + 2];
+            event_pulse[8 + 20*p + 18] = ev_cong_drop[4*p + 3];
+        end
+    end
+
+    reg         stats_req;
+    reg         stats_write;
+    reg  [7:0]  stats_index;
+    wire        stats_ack;
+    wire [31:0] stats_rdata;
+    wire        stats_overflow;
+
+    atw_stats #(
+        .COUNT (COUNTERS),
+        .IBITS (8),
+        .WIDE  (wide_mask_const(0))
+    ) u_stats (
+        .clk          (core_clk),
+        .por          (por_core),
+        .event_pulse  (event_pulse),
+        .event_amount (event_amount),
+        .acc_req      (stats_req),
+        .acc_write    (stats_write),
+        .acc_index    (stats_index),
+        .acc_ack      (stats_ack),
+        .acc_rdata    (stats_rdata),
+        .pending_overflow (stats_overflow)
+    );
+
+    function [COUNTERS-1:0] wide_mask_const;
+        input integer unused;
+        integer k;
+        begin
+            wide_mask_const = {COUNTERS{1'b0}};
+            for (k = 0; k < 8; k = k + 1) begin
+                wide_mask_const[8 + 20*k + 1] = 1'b1;
+                wide_mask_const[8 + 20*k + 8] = 1'b1;
+            end
+        end
+    endfunction
+
+    // ---------------------------------------------------------------------
+    //  Address decode
+    // ---------------------------------------------------------------------
+    wire [15:0] addr = {reg_addr[15:2], 2'b00};
+
+    wire        in_global  = (addr[15:5] == 11'h008);
+    wire        in_port    = (addr[15:11] == 5'b00010) && (addr[7:0] <= 8'h48);
+    wire        is_gauge   = (addr[15:11] == 5'b00010) && (addr[7:0] == 8'h4C);
+    wire [2:0]  port_sel   = addr[10:8];
+    wire [7:0]  port_index = 8'd8 + {port_sel, 4'b0000} + {2'b00, port_sel, 2'b00} + {3'b000, addr[6:2]};
+    wire [7:0]  global_index = {5'd0, addr[4:2]};
+
+    reg [31:0] tod_hi_latch;
+
+    // ---------------------------------------------------------------------
+    //  Register access
+    // ---------------------------------------------------------------------
+    reg        waiting;
+    reg [31:0] read_value;
+    reg        read_hit;
+
+    always @(*) begin
+        read_hit   = 1'b1;
+        read_value = 32'd0;
+        case (addr)
+            16'h0000: read_value = 32'h4154_5731;
+            16'h0004: read_value = 32'h0001_0000;
+            16'h0008: read_value = {16'd0, cfg_switch_id};
+            16'h000C: read_value = 32'd0;
+            16'h0010: read_value = {28'd0, cfg_hop_limit};
+            16'h0014: read_value = {24'd0, cfg_sink_mask};
+            16'h0018: read_value = {20'd0, cfg_max_frame};
+            16'h001C: read_value = {24'd0, cfg_port_enable};
+            16'h0020: read_value = {16'd0, cfg_default_class};
+            16'h0024: read_value = {31'd0, cfg_learn_enable};
+            16'h0028: read_value = {12'd0, cfg_fdb_age};
+            16'h002C: read_value = {20'd0, cfg_drr_quantum0};
+            16'h0030: read_value = {20'd0, cfg_drr_quantum1};
+            16'h0034: read_value = {20'd0, cfg_drr_quantum2};
+            16'h0038: read_value = {21'd0, cfg_reserve_cells};
+            16'h003C: read_value = {29'd0, cfg_alpha_shift};
+            16'h0044: read_value = {16'd0, rx_clk_present, 4'd0, stats_overflow, tod_aligned, pll_b_locked, pll_a_locked};
+            16'h0050: read_value = tod_ns[31:0];
+            16'h0054: read_value = tod_hi_latch;
+            16'h0058: read_value = pps_next[31:0];
+            16'h005C: read_value = pps_next[63:32];
+            16'h0060: read_value = cycle_count;
+            16'h0064: read_value = {21'd0, free_cells};
+            16'h0068: read_value = 32'd0;
+            16'h0070: read_value = {mdio_busy, mdio_bus, mdio_op, 2'b00, mdio_phy, mdio_reg, mdio_wdata};
+            16'h0074: read_value = {16'd0, mdio_rdata};
+            16'h0078: read_value = {24'd0, cfg_phy_reset};
+            default: begin
+                read_hit = is_gauge;
+                read_value = is_gauge ? {21'd0, queue_cells[port_sel*11 +: 11]} : 32'd0;
+            end
+        endcase
+    end
+
+    always @(posedge core_clk or posedge por_core) begin
+        if (por_core) begin
+            cfg_switch_id     <= 16'h0001;
+            cfg_hop_limit     <= 4'd8;
+            cfg_sink_mask     <= 8'h00;
+            cfg_max_frame     <= 12'd1654;
+            cfg_port_enable   <= 8'hFF;
+            cfg_default_class <= 16'h0000;
+            cfg_learn_enable  <= 1'b1;
+            cfg_fdb_age       <= 20'd286102;
+            cfg_drr_quantum0  <= 12'd1536;
+            cfg_drr_quantum1  <= 12'd1536;
+            cfg_drr_quantum2  <= 12'd1536;
+            cfg_reserve_cells <= 11'd24;
+            cfg_alpha_shift   <= 3'd1;
+            cfg_parity_inject <= 1'b0;
+            cfg_phy_reset     <= 8'hFF;
+            ctl_reset_core    <= 1'b0;
+            ctl_reset_pkt     <= 1'b0;
+            ctl_reset_tx      <= 1'b0;
+            ctl_reset_bridge  <= 1'b0;
+            pps_next_wr_lo    <= 1'b0;
+            pps_next_wr_hi    <= 1'b0;
+            mdio_start        <= 1'b0;
+            mdio_bus          <= 1'b0;
+            mdio_op           <= 2'b00;
+            mdio_phy          <= 5'd0;
+            mdio_reg          <= 5'd0;
+            mdio_wdata        <= 16'd0;
+            tod_hi_latch      <= 32'd0;
+            stats_req         <= 1'b0;
+            stats_write       <= 1'b0;
+            stats_index       <= 8'd0;
+            waiting           <= 1'b0;
+            reg_ack           <= 1'b0;
+            reg_rdata         <= 32'd0;
+            reg_status        <= 4'd0;
+        end else begin
+            reg_ack           <= 1'b0;
+            stats_req         <= 1'b0;
+            cfg_parity_inject <= 1'b0;
+            ctl_reset_core    <= 1'b0;
+            ctl_reset_pkt     <= 1'b0;
+            ctl_reset_tx      <= 1'b0;
+            ctl_reset_bridge  <= 1'b0;
+            pps_next_wr_lo    <= 1'b0;
+            pps_next_wr_hi    <= 1'b0;
+            mdio_start        <= 1'b0;
+
+            if (waiting) begin
+                if (stats_ack) begin
+                    waiting    <= 1'b0;
+                    reg_ack    <= 1'b1;
+                    reg_rdata  <= stats_write ? 32'd0 : stats_rdata;
+                    reg_status <= 4'd0;
+                end
+            end else if (reg_req && (in_global || in_port)) begin
+                waiting     <= 1'b1;
+                stats_req   <= 1'b1;
+                stats_write <= reg_write;
+                stats_index <= in_global ? global_index : port_index;
+            end else if (reg_req) begin
+                reg_ack    <= 1'b1;
+                reg_rdata  <= (reg_write || !read_hit) ? 32'd0 : read_value;
+                reg_status <= read_hit ? 4'd0 : 4'd1;
+
+                if (!reg_write && addr == 16'h0050)
+                    tod_hi_latch <= tod_ns[63:32];
+
+                if (reg_write) begin
+                    case (addr)
+                        16'h0008: cfg_switch_id     <= reg_wdata[15:0];
+                        16'h000C: begin
+                            ctl_reset_core   <= reg_wdata[0];
+                            ctl_reset_pkt    <= reg_wdata[1];
+                            ctl_reset_tx     <= reg_wdata[2];
+                            ctl_reset_bridge <= reg_wdata[3];
+                        end
+                        16'h0010: cfg_hop_limit     <= reg_wdata[3:0];
+                        16'h0014: cfg_sink_mask     <= reg_wdata[7:0];
+                        16'h0018: cfg_max_frame     <= reg_wdata[11:0];
+                        16'h001C: cfg_port_enable   <= reg_wdata[7:0];
+                        16'h0020: cfg_default_class <= reg_wdata[15:0];
+                        16'h0024: cfg_learn_enable  <= reg_wdata[0];
+                        16'h0028: cfg_fdb_age       <= reg_wdata[19:0];
+                        16'h002C: cfg_drr_quantum0  <= reg_wdata[11:0];
+                        16'h0030: cfg_drr_quantum1  <= reg_wdata[11:0];
+                        16'h0034: cfg_drr_quantum2  <= reg_wdata[11:0];
+                        16'h0038: cfg_reserve_cells <= reg_wdata[10:0];
+                        16'h003C: cfg_alpha_shift   <= reg_wdata[2:0];
+                        16'h0058: pps_next_wr_lo    <= 1'b1;
+                        16'h005C: pps_next_wr_hi    <= 1'b1;
+                        16'h0068: cfg_parity_inject <= reg_wdata[0];
+                        16'h0070: if (!mdio_busy) begin
+                            mdio_start <= reg_wdata[31];
+                            mdio_bus   <= reg_wdata[30];
+                            mdio_op    <= reg_wdata[29:28];
+                            mdio_phy   <= reg_wdata[25:21];
+                            mdio_reg   <= reg_wdata[20:16];
+                            mdio_wdata <= reg_wdata[15:0];
+                        end
+                        16'h0078: cfg_phy_reset     <= reg_wdata[7:0];
+                        default: ;
+                    endcase
+                end
+            end
+        end
+    end
+
+endmodule

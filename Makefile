@@ -12,7 +12,7 @@ LPF      := constr/atwater.lpf
 STAGE    := $(PYTHON) scripts/run_stage.py
 DEVICE   := --85k --package CABGA381 --speed 8
 
-.PHONY: all ci lint unit model-test sim synth pack pincheck mutate \
+.PHONY: all ci lint unit model-test flow-test sim synth pack pincheck mutate \
         model model-stats pnr bitstream release clean
 
 all: ci
@@ -20,7 +20,7 @@ all: ci
 # -----------------------------------------------------------------------------
 #  Continuous integration set
 # -----------------------------------------------------------------------------
-ci: lint pincheck model-test unit sim synth pack mutate
+ci: lint pincheck model-test flow-test unit sim synth pack mutate
 
 lint:
 	verilator --lint-only -Wall -Irtl/common --top-module atwater_top \
@@ -32,6 +32,9 @@ pincheck:
 
 model-test:
 	$(PYTHON) -m pytest -q model/tests
+
+flow-test:
+	$(PYTHON) -m pytest -q tests/flow
 
 unit:
 	$(MAKE) -C tests/unit all

@@ -1,0 +1,69 @@
+#!/usr/bin/env python3
+# =============================================================================
+#  pnr_seeds.py   Place and route the device on several seeds
+# =============================================================================
+"""Runs nextpnr-ecp5 once per seed, side by side (nextpnr uses one core), and
+checks each routed log with scripts/check_timing.py. The first seed is the
+committed one. Timing is met when the committed seed and at least one other
+seed meet every clock with no hold violation."""
+import argparse
+import os
+import subprocess
+import sys
+
+DEVICE = ["--85k", "--package", "CABGA381", "--speed", "8"]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--json", required=True)
+    parser.add_argument("--lpf", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--seeds", nargs="+", type=int, required=True)
+    parser.add_argument("--placer", default="static")
+    args = parser.parse_args()
+
+    jobs = {}
+    for seed in args.seeds:
+        folder = os.path.join(args.out, f"seed{seed}")
+        os.makedirs(folder, exist_ok=True)
+        command = ["nextpnr-ecp5", *DEVICE,
+                   "--json", args.json, "--lpf", args.lpf,
+                   "--placer", args.placer, "--seed", str(seed),
+                   "--textcfg", os.path.join(folder, "atwater.config"),
+                   "--report", os.path.join(folder, "report.json"),
+                   "--placed-svg", os.path.join(folder, "placement.svg"),
+                   "--log", os.path.join(folder, "nextpnr.log")]
+        with open(os.path.join(folder, "command.txt"), "w") as handle:
+            handle.write(" ".join(command) + "\n")
+        jobs[seed] = subprocess.Popen(command, stdout=subprocess.DEVNULL,
+                                      stderr=open(os.path.join(folder, "stderr.txt"), "w"))
+
+    results = {}
+    for seed, job in jobs.items():
+        code = job.wait()
+        log = os.path.join(args.out, f"seed{seed}", "nextpnr.log")
+        check = subprocess.run([sys.executable, "scripts/check_timing.py", log],
+                               capture_output=True, text=True)
+        results[seed] = (code, check.returncode, check.stdout)
+
+    lines = []
+    for seed in args.seeds:
+        code, timing, text = results[seed]
+        lines.append(f"=== seed {seed}: nextpnr exit {code}, timing {'met' if timing == 0 else 'NOT met'}")
+        lines.append(text.rstrip())
+    committed = args.seeds[0]
+    others = [seed for seed in args.seeds[1:] if results[seed][1] == 0]
+    met = results[committed][1] == 0 and bool(others)
+    lines.append(f"committed seed {committed}: {'met' if results[committed][1] == 0 else 'NOT met'}; "
+                 f"other seeds met: {others or 'none'}")
+    lines.append("release timing: " + ("met" if met else "NOT met"))
+    summary = "\n".join(lines) + "\n"
+    with open(os.path.join(args.out, "summary.txt"), "w") as handle:
+        handle.write(summary)
+    print(summary, end="")
+    return 0 if met else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,61 @@
+#!/usr/bin/env python3
+# =============================================================================
+#  check_timing.py   Read a nextpnr log for Fmax and hold results
+# =============================================================================
+"""Usage: check_timing.py NEXTPNR_LOG [--expect-clocks N]
+
+Takes the last 'Max frequency' line of every clock, which nextpnr prints after
+routing, and every hold/min-time violation line. Prints one row per clock and
+exits non-zero when a clock fails, a hold violation is listed, no clock is
+found, or the log does not show that routing finished."""
+import re
+import sys
+
+FMAX = re.compile(r"Max frequency for clock '([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
+HOLD = re.compile(r"Hold/min time violation")
+
+
+def parse(text):
+    clocks = {}
+    for match in FMAX.finditer(text):
+        clocks[match.group(1)] = (float(match.group(2)), match.group(3), float(match.group(4)))
+    holds = len(HOLD.findall(text))
+    routed = ("Routing complete" in text) or ("Router2 time" in text) or ("Finished routing" in text)
+    return clocks, holds, routed
+
+
+def main(argv):
+    if not argv:
+        sys.exit(__doc__)
+    path = argv[0]
+    expect = None
+    if "--expect-clocks" in argv:
+        expect = int(argv[argv.index("--expect-clocks") + 1])
+    with open(path, errors="replace") as handle:
+        text = handle.read()
+    clocks, holds, routed = parse(text)
+    problems = []
+    if not routed:
+        problems.append("routing did not finish")
+    if not clocks:
+        problems.append("no clock frequency lines")
+    if expect is not None and len(clocks) != expect:
+        problems.append(f"{len(clocks)} clocks timed, {expect} expected")
+    print(f"{'clock':40s} {'Fmax MHz':>9s} {'target':>8s} {'slack ns':>9s} result")
+    for name in sorted(clocks):
+        achieved, result, target = clocks[name]
+        slack = 1000.0 / target - 1000.0 / achieved
+        print(f"{name:40s} {achieved:9.2f} {target:8.2f} {slack:9.3f} {result}")
+        if result != "PASS":
+            problems.append(f"clock {name} fails")
+    print(f"hold/min-time violations listed: {holds}")
+    if holds:
+        problems.append(f"{holds} hold violations")
+    for problem in problems:
+        print(f"timing: {problem}")
+    print("timing: " + ("met" if not problems else "NOT met"))
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))

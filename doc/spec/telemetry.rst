@@ -1,0 +1,383 @@
+Flow Telemetry
+--------------
+
+Every egress copy produces a digest event. The event carries hashes of the
+copy's flow key and path, and its total latency, from core_clk to the digest
+unit in pkt_clk. The digest unit looks the {flow hash, egress port} key up in
+a 16K-entry flow table that holds the digest of the last report issued for
+that key. A miss or a different digest is a change. A change is reported
+unless its {flow hash, egress port, digest} key is found in either bank of a
+two-bank Bloom filter, and every reported key is inserted into the active
+bank. The verdict returns to core_clk, where the report staged by the rewrite
+unit is released or discarded. Sampled copies also produce a postcard, which
+needs no verdict. Digest reports and postcards enter the 32 KB ordered buffer,
+are numbered at admission and leave through the bridge.
+
+All hashes are the design CRC of the Forwarding Hash section of the formats
+specification, written CRC(bytes) below. Bit ranges such as H[10:0] refer to
+its 32-bit result. Multi-byte values enter the CRC big-endian.
+
+1 Flow Key
+~~~~~~~~~~
+
+The parser builds the 40-byte flow key, its key type (0 layer 2, 1 IPv4,
+2 IPv6), the flow hash, the path hash and the latency sum of the arriving
+stack for every frame, as defined in the lookup specification, section 3.
+The digest unit and the reports use them unchanged. A frame with a bad shim
+has the layer 2 key with EtherType 0x88B5, path hash 0xFFFFFFFF and latency
+sum zero, so its path is the local hop alone.
+
+2 Digest Event
+~~~~~~~~~~~~~~
+
+The rewrite unit builds the local hop record for every copy, whether the
+record is pushed, skipped at the limit or for size, or the stack is stripped.
+The event carries the fields below across to pkt_clk. Switch ID is taken from
+cfg_switch_id in pkt_clk.
+
+==============  =====  ======================================================
+Field           Width  Contents
+==============  =====  ======================================================
+flow_hash       32     pr_flow_hash of the frame
+port            3      Egress port
+in_port         3      Ingress port
+path_crc        32     pr_path_hash of the frame
+latency         32     Total latency in ns
+tag             8      Index of the staged report in core_clk
+==============  =====  ======================================================
+
+The total latency is pr_latency_sum plus the local hop latency, modulo 2^32.
+The local path element is the three bytes {SWITCH_ID, in_port, port}, laid
+out as bytes 0 to 2 of the local record.
+
+When the event queue to pkt_clk is full, when no staging slot is free, or
+while pkt_clk is in reset, the event is dropped and counted in DIGEST_DROP.
+Egress never waits for the digest unit. A lost event does no lasting harm,
+because the next packet of the flow raises the same change again.
+
+3 Latency Quantization and Digest
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Latency is quantized into 64 bins of four per octave. For a latency L in ns:
+
+* Q(L) = 0 when L < 1,024.
+* Otherwise, with e the index of the most significant set bit of L and m the
+  two bits below it (L[e-1:e-2]), Q(L) = min(63, 1 + 4 (e - 10) + m).
+
+The lower edge of bin b >= 1 is (4 + (b - 1) mod 4) x 2^(8 + (b - 1) div 4)
+ns. A few edges are given in the table below for checking.
+
+=====  ===========  =====  ============
+Bin    Edge, ns     Bin    Edge, ns
+=====  ===========  =====  ============
+1      1,024        20     28,672
+2      1,280        21     32,768
+5      2,048        40     917,504
+9      4,096        63     50,331,648
+=====  ===========  =====  ============
+
+The digest for bin b is
+
+   D(b) = CRC({path_crc, local element, b})[15:0]
+
+over 4 + 3 + 1 = 8 bytes, with b in one byte.
+
+Hysteresis is applied against the stored digest, not a stored bin. With
+d = L >> 4, the band of L is the pair of bins Q(L - d) and
+Q(min(2^32 - 1, L + d)). An entry whose stored digest equals D of either bin
+of the band is unchanged. A change always stores and reports D(Q(L)). The band
+spans at most two bins, because a bin in the octave of e is 2^(e-2) wide while
+d < 2^(e-3). A latency that wanders by up to a sixteenth of its value around
+a bin edge therefore never toggles the digest, and one that moves by more than
+that is reported.
+
+4 Flow Table
+~~~~~~~~~~~~
+
+The flow table is two tables of 2,048 sets of four ways. Each way is a
+2,048 x 36 RAM of four EBR, so the table takes 32 EBR. The 36 bits per entry
+are 32 x 18,432 bits shared by 16,384 entries, and they are laid out as
+follows.
+
+=======  =====  ==============================================================
+Bits     Name   Contents
+=======  =====  ==============================================================
+35:34    age    0 free, 3 when written or hit, less one at every sweep
+33:16    tag    Key bits not implied by the set index
+15:0     dig    D of the last report issued for the key
+=======  =====  ==============================================================
+
+The candidate sets and tags come from H = CRC({flow_hash, 5'b0, port}) over
+five bytes, as in the table below.
+
+=======  =============  ===================================================
+Table    Set index      Tag
+=======  =============  ===================================================
+0        H[10:0]        H[28:11]
+1        H[21:11]       {H[31:22], H[7:0]}
+=======  =============  ===================================================
+
+An event reads set H[10:0] of table 0 and set H[21:11] of table 1. A way hits
+when its age is not zero and its tag equals the tag of its table. Keys are
+only placed after a miss in both sets, so at most one way hits.
+
+A new entry is placed only when a report is issued for a miss. It goes to the
+candidate set with fewer used ways (table 0 on a tie), in its lowest-numbered
+free way. When both sets are full, the entry replaces the first way of age 1,
+searching table 0 before table 1 and lower ways first, and FLOW_EVICT counts.
+When no candidate has age 1, no entry is placed, the report carries the
+no-entry flag and FLOW_NOROOM counts.
+
+The sweep runs once every FLOW_SWEEP pkt_clk cycles. It visits sets 0 to 2,047
+of both tables, decrements every non-zero age and counts the entries that
+reach zero in FLOW_AGED. A flow is thus freed after between two and three
+sweep periods without a packet, and a flow that sends at least one packet in
+every sweep period never falls below age 2, so it is never replaced.
+
+5 Bloom Filter
+~~~~~~~~~~~~~~
+
+The filter has two banks of eight partitions. Each partition is a 16 Kbit
+1,024 x 16 RAM, so the banks take 16 EBR. The Bloom key is the seven bytes
+{flow_hash, 5'b0, port, dig}, and its indices are derived from
+C = CRC(Bloom key) by double hashing:
+
+   g(i) = (C[13:0] + i x C[31:18]) mod 16,384, for partition i = 0 to 7
+
+Bit g(i) of partition i is word g(i)[13:4], bit g(i)[3:0]. A key is present
+in a bank when all eight of its bits are set there, and it is present in the
+filter when it is present in either bank. An insert sets the eight bits in
+the active bank and increments the active bank's insert count.
+
+The banks rotate when the active bank's insert count reaches 8,192 or when
+BLOOM_INTERVAL pkt_clk cycles have passed since the last rotation, whichever
+comes first. At a rotation the older bank becomes active, its count returns to
+zero and it is cleared. The interval timer restarts at every rotation. A
+rotation caused by an insert takes effect before the next event is tested.
+
+Clearing a bank writes zero to its 1,024 words in 1,024 cycles. During the
+clear, a word at or above the clear address reads as zero for both test and
+insert, so the result equals an instant clear.
+
+The count limit keeps every bank at or below the load of 8,192 keys at which
+one bank's false-positive rate is (1 - e^-0.5)^8 = 5.8 x 10^-4, whatever the
+change rate. Testing both banks at most doubles that.
+
+6 Verdict
+~~~~~~~~~
+
+The digest unit must give the same result as processing the events one at a
+time in their order of arrival. An event for a set or a Bloom word written by
+the event before it must see that write, so the pipeline forwards writes to
+its read stage. Each event is processed as follows.
+
+#. Compute H, both candidate sets and tags, and look the key up.
+#. On a hit, set the entry's age to 3. If the stored digest equals D of
+   either bin of the band, the event is unchanged and the verdict discards the
+   report. The digest is not written.
+#. Otherwise the event is a change with the new digest D(Q(L)). Test the
+   Bloom key of the new digest. If it is present, the change is suppressed,
+   the report is discarded, REPORT_SUPPRESSED counts, and neither the entry's
+   digest nor the filter is written. On a miss no entry is placed.
+#. If it is absent, the report is issued and REPORT_DIGEST counts. On a hit
+   the new digest is written to the entry. On a miss an entry is placed as in
+   section 4. The key is then inserted into the active bank, which may rotate
+   the banks.
+
+The verdict returned to core_clk holds the tag, release or discard, Q(L) and
+the report flags of section 7.
+
+7 Reports
+~~~~~~~~~
+
+A report is one to four blocks of 32 bytes and is padded with zeros to a
+whole block. The bridge specification, section 7, fixes words 0 and 1: the
+marker 0xA5, the type and flags bytes, the length in words and the sequence
+number. Byte 4k + j of the layout below is bits (31 - 8j):(24 - 8j) of word
+k. The fields are listed below.
+
+======  =====  ==============================================================
+Byte    Bits   Field
+======  =====  ==============================================================
+0       7:0    Marker, 0xA5
+1       7:0    Type, 1 digest report, 2 postcard
+2       7:0    Flags. Bit 0 restart, set on the first report admitted after
+               a core_clk reset. Other bits are zero
+3       7:0    Length in words, 8, 16, 24 or 32
+4..7    31:0   Sequence number
+8       7:0    Key type, 0 to 2
+9       7:4    Number of records in the arriving stack, 0 to 15
+9       3:0    Digest report flags. Bit 0 new key (no entry hit), bit 1 no
+               entry placed, bit 2 bad shim. Zero in a postcard
+10      7:0    Q(L) of the digest report, zero in a postcard
+11      7:0    Zero
+======  =====  ==============================================================
+
+Both report types continue with the local hop record at bytes 12 to 27,
+exactly as it is pushed or would have been pushed, and the flow key from byte
+28. The key takes its first 16 bytes, or all 40 for IPv6. A postcard ends
+there. A digest report then carries one 4-byte element per arriving record,
+newest first, each holding the record's bytes 0 to 2 and a zero byte.
+
+The longest digest report has an IPv6 key and 15 arriving records, because a
+hop count above the hop limit makes the shim bad and the hop limit field is 4
+bits wide. Its length is derived in the table below.
+
+=================================  =======
+Part                               Bytes
+=================================  =======
+Words 0 to 2                       12
+Local hop record                   16
+IPv6 key, padded                   40
+15 path elements                   60
+Total                              128
+=================================  =======
+
+An eight-record path therefore needs 100 bytes and still takes four blocks.
+An IPv4 or layer 2 postcard is 44 bytes in two blocks, and an IPv6 postcard is
+68 bytes in three.
+
+A report is admitted to the ordered buffer only if all of its blocks fit.
+Its sequence number is the next value of a 32-bit counter, assigned at
+admission whether the report is admitted or dropped, so a dropped report
+leaves a gap in the numbering and counts in REPORT_DROP. The counter and the
+restart flag are set to zero and to one by a core_clk reset. Within one egress
+port, reports keep the order of the copies that caused them. Between ports,
+and between a postcard and the digest report of the same copy, the order is
+free and the sequence number records the order of admission.
+
+The ordered buffer holds 32,768 bytes in 16 EBR. Its size is derived from
+the host stall in the bridge specification, section 9.
+
+8 Postcard Sampler
+~~~~~~~~~~~~~~~~~~
+
+Each egress port has a counter of the copies that it sends, including those
+whose stack is stripped or whose record is skipped. A copy is sampled when
+the counter is zero, and the counter then advances modulo POSTCARD_PERIOD.
+The first copy after a core_clk reset is therefore sampled, then every
+POSTCARD_PERIOD-th copy. A period of zero disables postcards. Copies refused
+at admission never reach the rewrite unit and are not counted. Every sampled
+copy produces a postcard, which counts in REPORT_POSTCARD.
+
+9 Registers and Counters
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The telemetry units add the registers below to the register map. They follow
+its conventions and are quasi-static.
+
+=======  ================  ====  ==========  ================================
+Address  Name              Mode  Default     Contents
+=======  ================  ====  ==========  ================================
+0x0080   BLOOM_INTERVAL    RW    0x04000000  [31:0] pkt_clk cycles per Bloom
+                                             interval (1.07 s). Zero stops
+                                             the timer
+0x0084   FLOW_SWEEP        RW    0x04000000  [31:0] pkt_clk cycles between
+                                             flow table sweeps. Zero stops
+                                             aging
+0x0088   POSTCARD_PERIOD   RW    1024        [15:0] copies per postcard on
+                                             each port. Zero disables
+=======  ================  ====  ==========  ================================
+
+The counters below are global and behave like those of the register map.
+
+=======  =================  =================================================
+Address  Name               Counts
+=======  =================  =================================================
+0x0120   DIGEST_EVENTS      Events processed by the digest unit
+0x0124   DIGEST_DROP        Events lost before the digest unit
+0x0128   REPORT_DIGEST      Digest reports issued
+0x012C   REPORT_SUPPRESSED  Changes suppressed by the Bloom filter
+0x0130   REPORT_POSTCARD    Postcards built
+0x0134   REPORT_DROP        Reports refused at the ordered buffer
+0x0138   FLOW_NEW           Entries placed
+0x013C   FLOW_EVICT         Entries placed over an idle entry
+0x0140   FLOW_NOROOM        Reported misses that got no entry
+0x0144   FLOW_AGED          Entries freed by the sweep
+0x0148   BLOOM_ROTATE       Bank rotations, for either cause
+=======  =================  =================================================
+
+10 Design Decisions
+~~~~~~~~~~~~~~~~~~~
+
+The choices below are part of this specification, each with its reason.
+Each one is checked by a model unit test.
+
+**Suppressed changes are retried.** The entry holds the digest of the last
+report issued, and a suppressed change leaves it unwritten. Consider a flow
+reported on path A, then on path B, that returns to A within the interval.
+Its A key is still in a bank, so the change is suppressed. Had the entry been
+written with A, the flow would stay on A unreported for good, and the host
+would believe it was on B. With the entry left at B, every later packet on A
+raises the change again, costs a Bloom test but no insert, and is reported
+once A has left both banks, at most two intervals later. A false suppression
+is also retried in the same way and cannot last past two rotations. The same
+rule forbids placing an entry on a suppressed miss.
+
+**Entries age and only idle entries are replaced.** Without aging, the table
+fills with dead flows and every new flow loses its entry. The two-bit age
+frees an idle flow after two to three sweep periods. When both candidate sets
+are full, only an entry that has had no packet for a whole sweep period
+(age 1) can be replaced, so a live flow never loses its entry to a
+burst of short flows. The new flow is reported in every case, with the
+no-entry flag when it got no way. The cost of a replacement falls on the
+evicted flow: if it returns it misses, is suppressed while its key is in a
+bank, and is then reported again with an unchanged digest.
+
+**Every digest report carries the local record.** The hop latency and queue
+depth of this switch then reach the host for every reported flow, not only
+for sampled copies. The longest report is 128 bytes, as derived in section 7.
+
+**Hysteresis compares digests.** Storing the last bin would take six of the
+36 bits per entry. Testing the stored digest against the digests of both bins
+of the band gives the same hysteresis with one more 8-byte CRC per event, and
+leaves 18 bits for the tag. An unrelated key then matches a given way with
+probability 2^-18, so a key without an entry is taken for another with
+probability at most 8 x 2^-18 = 3.1 x 10^-5. A change of path or bin goes
+unseen when its digest collides, with probability 2^-16.
+
+**Bloom indices use double hashing.** Eight CRCs of the key with eight
+different prefix bytes would not be independent. The CRC is affine over
+GF(2), so prefixed CRCs of one key differ only by a constant, and every
+partition would test the same bit position shifted by that constant. The
+integer sum in g(i) breaks that link. Keys that share C[31:18] and C[13:0]
+collide in every partition, which happens with probability 2^-28.
+
+**The key includes the egress port.** Flooded copies of one flow then have
+entries and Bloom keys of their own, so their different paths do not thrash
+one entry, and the convergence of a flooded flow to one port is a change on
+that port.
+
+11 Model and Measured Figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bit-exact model of this specification is the atwmodel package under
+model/. Its measurement run is ``PYTHONPATH=model python3 -m atwmodel.stats``,
+and the run record in runs/model-stats.rst gives the figures and how they
+were taken. The run's targets are listed below.
+
+===============================================  ==========  ==============
+Figure                                           Target      Measured
+===============================================  ==========  ==============
+False suppression, 8K active keys, worst case    < 1 %       0.128 %
+Residency of 8,192 random keys                   >= 99 %     100 %
+===============================================  ==========  ==============
+
+The worst case is the rate with both banks one insert short of rotation.
+The residency target is set by this specification, since the requirements
+give none.
+
+12 Limits
+~~~~~~~~~
+
+The following behaviours depend on timing and cannot be predicted by the
+model from the frames alone. A testbench check must allow for them.
+
+* The point in the event stream at which a timer rotation or a sweep takes
+  effect. The sweep visits sets in order while events continue, so an entry
+  of age 1 may be freed just before or just after an event for it.
+* Admission drops at the ordered buffer, and the order of reports between
+  ports.
+* Events lost to DIGEST_DROP.
+* The timing fields of the local record and the latency bin that follows
+  from them.

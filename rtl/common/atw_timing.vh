@@ -5,9 +5,9 @@
 `define ATW_TIMING_VH
 
 // RX pins to ing_stamp, mean, ns
-`define ATW_RX_STAMP_NS 0
+`define ATW_RX_STAMP_NS 49
 
 // egress stamp to TX pins, ns
-`define ATW_TX_STAMP_NS 0
+`define ATW_TX_STAMP_NS 581
 
 `endif

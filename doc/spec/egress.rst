@@ -1,0 +1,447 @@
+Egress Path
+-----------
+
+1 Design
+~~~~~~~~
+
+Each of the eight egress ports has a rewrite unit in core_clk, a TX FIFO of
+one EBR that crosses from core_clk to tx_clk, a TX MAC in tx_clk that sends
+one byte per cycle, and six ODDRX1F cells that drive the RGMII pins. The
+top module is ``atw_egress_path`` and one port is ``atw_egress_port``
+(rewrite, FIFO and MAC), which is the unit timed out of context.
+
+The TX MAC decides when the next frame starts. It announces the start with a
+grant, a fixed lead of LEAD = 64 tx_clk cycles (512 ns) before the first
+preamble byte. The rewrite unit takes the egress stamp in the core cycle in
+which the grant arrives, asks the buffer unit for a frame with eg_req and
+answers the grant through the TX FIFO, either with a frame or with a marker
+that no frame is queued. Every grant gets exactly one answer. The egress
+stamp is therefore a fixed offset from the TX pins, and when a frame is on
+the wire the next grant is timed from its length, so that back-to-back
+frames keep the minimum gap of 12 byte times.
+
+2 Ports
+~~~~~~~
+
+The ports of ``atw_egress_path`` are listed below. Port p of every
+flattened bus uses the slice of index p, port 0 lowest, and
+rgmii_txd[4p+3:4p] belongs to port p. The egress interface follows the
+Internal Interfaces section.
+
+=================  =====  ========  ===========================================
+Signal             Width  Clock     Use
+=================  =====  ========  ===========================================
+core_clk           1      .         Core clock, 100 MHz
+por_core           1      core_clk  Power-up reset of the core domain
+rst_core           1      core_clk  Reset of the core domain
+tx_clk             1      .         Transmit clock, 125 MHz
+por_tx             1      tx_clk    Power-up reset of the tx domain
+rst_tx             1      tx_clk    Reset of the tx domain
+eg_req             8      core_clk  Egress interface
+eg_desc_valid      8      core_clk  Egress interface
+eg_none            8      core_clk  Egress interface
+eg_len             96     core_clk  Egress interface, 12 bits per port
+eg_class           16     core_clk  Egress interface, 2 bits per port
+eg_in_port         24     core_clk  Egress interface, 3 bits per port
+eg_stamp           256    core_clk  Egress interface, 32 bits per port
+eg_qdepth          128    core_clk  Egress interface, 16 bits per port
+eg_valid           8      core_clk  Egress interface
+eg_ready           8      core_clk  Egress interface
+eg_sop             8      core_clk  Egress interface, not used
+eg_eop             8      core_clk  Egress interface
+eg_mod             32     core_clk  Egress interface, not used
+eg_data            1024   core_clk  Egress interface, 128 bits per port
+eg_perr            8      core_clk  Egress interface
+cfg_switch_id      16     core_clk  SWITCH_ID
+cfg_hop_limit      4      core_clk  HOP_LIMIT
+cfg_sink_mask      8      core_clk  SINK_MASK
+cfg_max_frame      12     core_clk  MAX_FRAME
+cycle_count        32     core_clk  Time input
+tod_ns             64     core_clk  Time input, bits 31:0 used
+tod_aligned        1      core_clk  Time input
+rgmii_txc          8      tx_clk    Forwarded transmit clock
+rgmii_tx_ctl       8      tx_clk    TX_EN on the rising edge, TX_EN xor TX_ER
+                                    on the falling edge
+rgmii_txd          32     tx_clk    Low nibble on the rising edge
+ev_tx_frame        8      core_clk  Statistics event
+ev_tx_len          96     core_clk  Bytes of the frame, valid with ev_tx_frame
+ev_tx_cut          8      core_clk  Statistics event
+ev_rec_pushed      8      core_clk  Statistics event
+ev_stack_stripped  8      core_clk  Statistics event
+ev_skip_limit      8      core_clk  Statistics event
+ev_skip_size       8      core_clk  Statistics event
+ev_parity_err      8      core_clk  Statistics event
+=================  =====  ========  ===========================================
+
+The frame length is taken from eg_len, so eg_sop and eg_mod are not used. A
+frame is read up to the word marked eg_eop, and eg_len must agree with it.
+
+3 Start Handshake
+~~~~~~~~~~~~~~~~~
+
+3.1 Grant and answer
+^^^^^^^^^^^^^^^^^^^^
+
+The MAC issues a grant when it has no grant outstanding and either it is
+idle or its schedule for the frame on the wire has run out. The grant is a
+toggle that crosses to core_clk through ``atw_sync_pulse``. The rewrite unit
+records cycle_count, tod_ns[31:0] and tod_aligned in the cycle of the grant
+pulse, pulses eg_req in the next cycle but one and writes its answer into
+the TX FIFO. A grant that arrives while the previous frame is still being
+written is held, with its stamp, until the rewrite unit is free.
+
+The MAC starts the answered frame exactly LEAD cycles after its grant, in the
+first cycle in which the lead count is zero, provided the frame header is at
+the head of the FIFO and the previous gap has ended. A frame whose header
+arrives later is started when it arrives. This happens only at a sink port
+that strips a deep stack, which records no hop latency. A marker for no frame
+is discarded and the MAC grants again in the next cycle.
+
+When frame k starts at cycle t, with W = max(length, 60) + 4 bytes on the
+wire, the grant for frame k + 1 is issued at t + 19 + W - LEAD, so that frame
+k + 1 starts at t + 20 + W. That leaves exactly 12 idle byte times after the
+last FCS byte. The schedule is loaded in the third preamble cycle, so the
+lead must not exceed 15 + 64 = 79 cycles, or minimum frames could not be sent
+at line rate.
+
+3.2 Lead
+^^^^^^^^
+
+The lead covers the longest path from the grant to the frame header at the
+MAC's decision logic. The buffer unit's bounds are those of the Shared Buffer
+and Queue Manager section, Read Arbiter and Egress Stream, with the default
+quanta: eg_desc_valid at most 14 cycles after eg_req, the first eg_valid at
+most 13 cycles after that, and later words at most 8 cycles apart. The path
+is summed in the table below, with time 0 at the tx_clk edge that toggles
+the grant.
+
+==================================================  =======  =======
+Step                                                Time     Total
+==================================================  =======  =======
+Two-flop synchronizer to the grant pulse            20 ns    20 ns
+Pending grant register, then eg_req                 20 ns    40 ns
+Descriptor, up to 14 cycles                         140 ns   180 ns
+First word, up to 13 cycles                         130 ns   310 ns
+Second word of a tagged frame, up to 8 cycles       80 ns    390 ns
+Parse, check, decide, header register, FIFO write   60 ns    450 ns
+Gray pointer synchronizer, EBR read, head register  32 ns    482 ns
+==================================================  =======  =======
+
+The header is at the MAC within 482 ns, 61 cycles, so LEAD is set to 64
+cycles (512 ns). The first data word is written one core cycle after the
+header and is needed only after the 8 preamble bytes. A quantum below the
+longest frame lengthens the buffer's descriptor bound, and the lead must then
+be raised. LEAD must stay at or below 79 cycles.
+
+When the grant arrives before the previous frame has been read, eg_req waits
+for its last word, because the buffer answers only then. At line rate with
+every bound at its worst, the last word of a 64-byte frame is taken at most
+148 ns after that frame starts on the wire (68 ns for a tagged frame). The
+rewrite unit needs 70 ns to finish that word and raise eg_req, and the next
+header is ready 362 ns after eg_req (442 ns tagged), so at 580 ns in both
+cases, against the next start at 672 ns (832 ns at a transit port).
+
+3.3 Egress timestamp
+^^^^^^^^^^^^^^^^^^^^
+
+ATW_TX_STAMP_NS is the mean time from the start of the egress stamp cycle to
+the first byte after SFD on the TX pins. It is derived below.
+
+===============================================================  ==========
+Item                                                             Time
+===============================================================  ==========
+Grant toggle to the start of the stamp cycle, 10 to 20 ns        -15 ns
+Grant toggle to the MAC decision cycle, LEAD cycles              512 ns
+Decision cycle, 8 preamble and SFD bytes, ODDRX1F register       80 ns
+ODDRX1F clock to pad (assumed)                                   4 ns
+ATW_TX_STAMP_NS                                                  581 ns
+===============================================================  ==========
+
+The stamp cycle varies by one core cycle with the phase of the two clocks, so
+a single frame is within 5 ns of the mean. The testbench measures a mean of
+576.7 to 577.3 ns from the stamp cycle to the ODDRX1F output, with every
+frame within 5.1 ns of it. Its ODDRX1F model drives D0 for the half cycle
+after the capturing edge. The real cell latency and the pad delay are
+assumed figures until they are read from a routed design.
+
+3.4 Idle latency
+^^^^^^^^^^^^^^^^
+
+An idle port is granted again after each answer of no frame. The grants
+follow 11 core cycles plus the buffer's answer time apart (20 ns to the
+grant pulse, 20 ns to eg_req, the answer, 20 ns to write the marker, 32 ns
+through the FIFO and a cycle in the MAC), which the testbench confirms for
+answer times of 1 to 14 cycles. A 64-byte frame that becomes ready just
+after such an answer waits up to one period for the next request and then
+leaves its first byte after SFD at the pins 561 ns after eg_req. The
+latencies below follow, with the rest of the switch taken as 962 ns (512 ns
+of reception, 100 ns of RX FIFO and ingress bus, 350 ns of lookup).
+
+==================================  ==============  ============
+Answer of no frame                  Egress share    Whole switch
+==================================  ==============  ============
+Within 4 cycles                     711 ns          1,673 ns
+Within 14 cycles, the buffer bound  811 ns          1,773 ns
+==================================  ==============  ============
+
+Both are within the 2 us limit, but the egress share is about twice the
+350 ns of the original budget. The fixed lead accounts for most of it.
+
+4 Rewrite
+~~~~~~~~~
+
+4.1 Push and strip
+^^^^^^^^^^^^^^^^^^
+
+The shim position O is 16 when bytes 12 and 13 are 0x8100 and 12 otherwise.
+A frame has a shim when bytes O and O + 1 are 0x88B5. A shim is good when its
+version is 1, its hop count does not exceed its hop limit and the stack with
+the original EtherType ends inside the frame (O + 6 + 16 x hop count at most
+eg_len). A shim that is not good is a bad shim. The action at a port is
+chosen as follows, with length meaning eg_len plus 4.
+
+=========  ===================================  ===========================  ===================
+Port       Frame                                Action                       Event
+=========  ===================================  ===========================  ===================
+Transit    No shim, HOP_LIMIT not 0, length     Insert header and record at  ev_rec_pushed
+           + 20 within MAX_FRAME                O (20 bytes)
+Transit    No shim, length + 20 over MAX_FRAME  Unchanged                    ev_skip_size
+Transit    No shim, HOP_LIMIT 0                 Unchanged                    none
+Transit    Good shim, hop count below its       Hop count + 1, record at     ev_rec_pushed
+           limit, length + 16 within MAX_FRAME  O + 4 (16 bytes)
+Transit    Good shim, hop count at its limit    Flags bit 0 set              ev_skip_limit
+Transit    Good shim below its limit, length    Flags bit 1 set              ev_skip_size
+           + 16 over MAX_FRAME
+Sink       Good shim                            Header and records removed   ev_stack_stripped
+Any        Bad shim                             Unchanged                    none
+Sink       No shim                              Unchanged                    none
+=========  ===================================  ===========================  ===================
+
+A frame without a shim that is too long for a new header has nowhere to carry
+a flag, so it is only counted. At the hop limit the limit flag is set even if
+the size would also be exceeded. The MAC pads a frame shorter than 60 bytes
+with zeros before the FCS. The egress path raises no event for a bad shim, so
+BAD_SHIM must be counted by the unit that parses the ingress frame.
+
+4.2 Hop record
+^^^^^^^^^^^^^^
+
+The record fields are computed in the three cycles after the descriptor.
+The egress port number is the port's own index. Flag bit 0 is tod_aligned
+sampled with the egress stamp. Flag bit 1 reflects eg_perr on the words
+taken before the record is written, which are the first one to three words.
+A parity error found later is marked by the inverted FCS only.
+
+===================  ========================================================
+Field                Value
+===================  ========================================================
+Hop latency          10 x (egress stamp - eg_stamp) + ATW_RX_STAMP_NS +
+                     ATW_TX_STAMP_NS, modulo 2^32
+Ingress timestamp    tod_ns[31:0] of the stamp cycle + ATW_TX_STAMP_NS -
+                     hop latency, modulo 2^32
+Queue depth          eg_qdepth
+===================  ========================================================
+
+4.3 Byte shifter
+^^^^^^^^^^^^^^^^
+
+The plan places a pipelined 16-byte funnel shifter here. It is replaced by a
+4-byte sequencer, because the TX FIFO is one EBR whose write port is 36 bits
+wide, so at most 4 bytes per core cycle can be written whatever is in front
+of it, and because every splice offset and length (12, 16 or 20 bytes, and
+4 + 16 x hop count) is a multiple of 4. Every output word of 4 bytes is taken
+from one of three sources: the first input word, a generated header or record
+word, or a 4-byte lane of the current input word. The rate is 400 MB/s per
+port, twice the 200 MB/s that the read arbiter guarantees and more than three
+times the line rate, so no requirement is eased. The sequence for a frame is
+the header word for the FIFO, the O/4 words before the shim, the generated
+words, a skip of the replaced or removed input words, and the rest of the
+frame. A stripped stack is skipped before the FIFO header is written, so the
+MAC never waits on the records in mid-frame.
+
+The flow key and path capture for the digest events is not built. It belongs
+on the input word queue, where every input word passes once, and on the
+registered parse results, which already hold the shim position and hop count.
+
+4.4 TX FIFO words
+^^^^^^^^^^^^^^^^^
+
+Each FIFO entry is 36 bits. The formats are listed below.
+
+=========  ======  ===========================================================
+Entry      Bits    Contents
+=========  ======  ===========================================================
+Frame      35:32   1000
+           11:0    Frame length without FCS and padding
+No frame   35:32   1100
+Data       35:33   000
+           32      A parity error was seen in this frame so far
+           31:0    Frame bytes, first byte in bits 7:0
+=========  ======  ===========================================================
+
+5 TX MAC
+~~~~~~~~
+
+The MAC sends 7 bytes of 0x55, the SFD 0xD5, the frame, zero padding to 60
+bytes and the FCS, followed by at least 12 idle byte times. A data entry
+with bit 32 set makes the MAC send the complement of the correct FCS, so the
+receiver discards the frame, and ev_parity_err is pulsed when the last data
+entry of that frame is written. If the FIFO runs empty in mid-frame the MAC
+sends one cycle with TX_EN and TX_ER and drops the rest of the frame. This
+happens only after a core_clk reset has flushed the FIFO.
+
+The MAC decides only on a registered copy of the FIFO output, with a second
+register as a spare entry, because the EBR clock-to-output takes most of the
+tx_clk period.
+
+6 Rates
+~~~~~~~
+
+A sink port sends 64-byte frames back to back at 84 byte times each, which
+is 1.488 Mpps. A transit port that pushes a new header sends 104 byte times
+for the same frame, so it carries at most 1.20 Mpps of minimum frames, and the
+excess is congestion at the buffer.
+
+The MAC never runs out of data in mid-frame. The header is written only
+after the decision, which needs the first input word (two for a tagged frame,
+and for a strip, the word after the stack). From there the rewrite unit
+writes at least 16 bytes for every input word, and the input words come at
+least every 80 ns, while the MAC takes 128 ns to send 16 bytes and starts
+64 ns after it sees the header. The generated words make a pushed frame run
+further ahead. The FIFO holds 2,048 bytes and the rewrite unit stops at 508
+entries, four short of full.
+
+7 Resets
+~~~~~~~~
+
+A reset of one domain alone has the effects below. eg_req and eg_ready are
+low while rst_core is asserted. They are also low while rst_tx is asserted,
+from the fifth core cycle on, once the reset has passed its synchronizer and
+a request already started has been issued.
+
+=========  ====================================================================
+Reset      Effect
+=========  ====================================================================
+rst_tx     The frame on the wire ends with one cycle of TX_EN and TX_ER. The
+           MAC forgets its grant, and the TX FIFO is flushed. The rewrite unit
+           ignores grants and abandons a frame in progress. When the reset
+           ends, ev_tx_cut pulses once for every frame handed to the TX FIFO
+           and not reported sent, and the rewrite unit reads the remaining
+           words of an abandoned frame from the buffer without writing them.
+           A grant in that time is answered with no frame. The MAC grants
+           again 16 cycles after release. The grant and completion toggles
+           are kept.
+rst_core   The rewrite unit is cleared and the TX FIFO is flushed. The MAC
+           ends the frame on the wire with TX_ER when the FIFO runs empty,
+           drops its outstanding grant and its head registers, and grants
+           again 16 cycles after the reset is seen to end. Events of the
+           frames lost are not counted.
+por_tx     As rst_tx, and the toggles and the reported length are cleared.
+=========  ====================================================================
+
+8 Clock Crossings
+~~~~~~~~~~~~~~~~~
+
+Every crossing of a port is listed below. Bounds on routed delay are for
+the release timing run.
+
+=====================  =========  =========  =======================  ===================================
+Signal                 From       To         Structure                Bound
+=====================  =========  =========  =======================  ===================================
+TX FIFO entries        core_clk   tx_clk     atw_async_fifo, 10-bit   Gray pointer skew below 8 ns
+                                             Gray pointers each way
+FIFO joint reset       both       both       Inside atw_async_fifo    Release in each clock
+Grant                  tx_clk     core_clk   atw_sync_pulse           Events at least 150 ns apart
+Frame sent             tx_clk     core_clk   atw_sync_pulse           Events at least 672 ns apart
+Frame length           tx_clk     core_clk   Register held 12 tx      Routed delay below 20 ns
+                                             cycles, read on the
+                                             frame sent pulse
+rst_tx level           tx_clk     core_clk   atw_sync_bits            Level
+rst_core level         core_clk   tx_clk     atw_sync_bits            Level
+rst_tx assertion       async      tx_clk     atw_sync_bits            Level
+=====================  =========  =========  =======================  ===================================
+
+9 RGMII Transmit Timing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+TX_CTL and TXD[3:0] leave ODDRX1F cells clocked by tx_clk. TXC leaves an
+ODDRX1F with D0 = 1 and D1 = 0, so it is edge-aligned with the data, and the
+PHY delays it internally. The budget at the PHY is given below, with assumed
+figures marked.
+
+==========================================================  ========
+Item                                                        Value
+==========================================================  ========
+Half period of tx_clk                                       4.0 ns
+PHY internal TX clock delay (assumed)                       2.0 ns
+Skew between TXC and data at the pins (assumed)             0.5 ns
+Board trace mismatch (assumed)                              0.1 ns
+TXC duty-cycle error (assumed)                              0.2 ns
+Setup at the PHY, 2.0 - 0.5 - 0.1 - 0.2                     1.2 ns
+Hold at the PHY, 4.0 - 2.0 - 0.5 - 0.1 - 0.2                1.2 ns
+PHY setup and hold requirement (assumed)                    1.0 ns
+Margin, setup and hold                                      0.2 ns
+==========================================================  ========
+
+10 Verification
+~~~~~~~~~~~~~~~
+
+The unit testbench drives ``atw_egress_path`` with a model of the buffer
+unit and decodes the RGMII pins of all eight ports. Its reference model,
+written from the Frame and Record Formats section, checks every frame byte,
+the FCS, the events, ev_tx_len and the time from the stamp cycle to the pins.
+The command is ``python3 tests/unit/tx/run_tests.py``. The cases are listed
+below.
+
+==========================  =================================================
+Case                        Contents
+==========================  =================================================
+Push, strip, skip, parity   Untagged and tagged frames with and without a
+                            shim at transit and sink ports, skips at the hop
+                            limit and at MAX_FRAME, bad shims, a stack longer
+                            than its frame, padding after a strip, parity
+                            errors in the first and the last word
+Line rate                   40 minimum frames per port with the buffer at
+                            its bounds (14, 13 and 8 cycles), tagged at the
+                            transit ports
+tx_clk reset                A 640 ns reset in traffic
+core_clk reset              A 640 ns reset in traffic
+==========================  =================================================
+
+Every case also checks that eg_req and eg_ready stay low in reset and that
+no control output is unknown after power-up. Not covered by the testbench: a
+HOP_LIMIT of zero, a change of configuration in traffic, metastable sampling
+on the crossings, eg_len disagreeing with eg_eop, the shared read arbiter
+(each port of the buffer model has its own delays), and the exact phase
+relation of the two PLL A clocks (tx_clk runs 250 ppm slow instead).
+
+11 Resources and Timing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+One ``atw_egress_port`` is placed and routed out of context by
+``tests/unit/tx/ooc_timing.sh``, with core_clk constrained to 133 MHz and
+tx_clk to 166 MHz, a third above their rates. The maximum frequencies found
+on four placer seeds are given below.
+
+======  ==============  ==============
+Seed    core_clk        tx_clk
+======  ==============  ==============
+1       151.4 MHz       178.2 MHz
+2       150.7 MHz       177.7 MHz
+3       156.9 MHz       171.2 MHz
+4       155.2 MHz       181.5 MHz
+======  ==============  ==============
+
+The resources after synth_ecp5 are given below. The LUT equivalent counts
+two LUTs for every CCU2C.
+
+=====================  ======  =====  ==========  =====  ===
+Unit                   LUT4    CCU2C  LUT equiv.  FF     EBR
+=====================  ======  =====  ==========  =====  ===
+atw_egress_port        1,516   161    1,838       1,153  1
+atw_egress_path        12,137  1,290  14,717      9,119  8
+=====================  ======  =====  ==========  =====  ===
+
+The path also contains 48 ODDRX1F cells. Most flip-flops are the three
+128-bit input word registers of each rewrite unit. The routed delay of the
+crossing paths was at most 1.20 ns on all four seeds.

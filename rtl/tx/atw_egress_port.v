@@ -1,0 +1,154 @@
+// =============================================================================
+//  atw_egress_port.v   One egress port, rewrite to TX MAC
+// =============================================================================
+module atw_egress_port #(
+    parameter [2:0] PORT = 3'd0,
+    parameter       LEAD = 64
+) (
+    input  wire         core_clk,
+    input  wire         por_core,
+    input  wire         rst_core,
+    input  wire         tx_clk,
+    input  wire         por_tx,
+    input  wire         rst_tx,
+
+    // egress interface
+    output wire         eg_req,
+    input  wire         eg_desc_valid,
+    input  wire         eg_none,
+    input  wire [11:0]  eg_len,
+    input  wire [1:0]   eg_class,
+    input  wire [2:0]   eg_in_port,
+    input  wire [31:0]  eg_stamp,
+    input  wire [15:0]  eg_qdepth,
+    input  wire         eg_valid,
+    output wire         eg_ready,
+    input  wire         eg_eop,
+    input  wire [127:0] eg_data,
+    input  wire         eg_perr,
+
+    // configuration and time
+    input  wire [15:0]  cfg_switch_id,
+    input  wire [3:0]   cfg_hop_limit,
+    input  wire         cfg_sink,
+    input  wire [11:0]  cfg_max_frame,
+    input  wire [31:0]  cycle_count,
+    input  wire [31:0]  tod_low,
+    input  wire         tod_aligned,
+
+    // byte stream to the DDR outputs, tx_clk
+    output wire [7:0]   txd,
+    output wire         tx_en,
+    output wire         tx_er,
+
+    // statistics
+    output reg          ev_tx_frame,
+    output reg  [11:0]  ev_tx_len,
+    output wire         ev_tx_cut,
+    output wire         ev_rec_pushed,
+    output wire         ev_stack_stripped,
+    output wire         ev_skip_limit,
+    output wire         ev_skip_size,
+    output wire         ev_parity_err
+);
+
+    // =========================================================================
+    //  Crossings
+    // =========================================================================
+    wire        tx_grant;
+    wire        tx_done;
+    wire [11:0] tx_done_len;
+    wire        core_grant;
+    wire        core_done;
+    wire        tx_held;
+    wire        core_held;
+
+    // late_start is watched by the testbench
+    wire grant_toggle;
+    wire done_toggle;
+    wire late_start;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire unused = &{1'b0, grant_toggle, done_toggle, late_start};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    atw_sync_pulse u_grant (
+        .src_clk(tx_clk), .src_rst_keep(por_tx), .src_pulse(tx_grant), .src_toggle(grant_toggle),
+        .dst_clk(core_clk), .dst_rst(rst_core), .dst_pulse(core_grant)
+    );
+
+    atw_sync_pulse u_done (
+        .src_clk(tx_clk), .src_rst_keep(por_tx), .src_pulse(tx_done), .src_toggle(done_toggle),
+        .dst_clk(core_clk), .dst_rst(rst_core), .dst_pulse(core_done)
+    );
+
+    atw_sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) u_tx_held (
+        .clk(core_clk), .rst(por_core), .d(rst_tx), .q(tx_held)
+    );
+
+    atw_sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) u_core_held (
+        .clk(tx_clk), .rst(por_tx), .d(rst_core), .q(core_held)
+    );
+
+    // done_len is held for at least twelve tx_clk cycles after done toggles
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            ev_tx_frame <= 1'b0;
+            ev_tx_len   <= 12'd0;
+        end else begin
+            ev_tx_frame <= core_done;
+            if (core_done)
+                ev_tx_len <= tx_done_len;
+        end
+    end
+
+    // =========================================================================
+    //  Rewrite
+    // =========================================================================
+    wire        fifo_write;
+    wire [35:0] fifo_wdata;
+    wire [9:0]  fifo_used;
+    wire        fifo_ready;
+
+    atw_tx_rewrite #(.PORT(PORT)) u_rewrite (
+        .core_clk(core_clk), .rst_core(rst_core),
+        .grant(core_grant), .tx_held(tx_held), .tx_done(core_done),
+        .eg_req(eg_req), .eg_desc_valid(eg_desc_valid), .eg_none(eg_none),
+        .eg_len(eg_len), .eg_class(eg_class), .eg_in_port(eg_in_port),
+        .eg_stamp(eg_stamp), .eg_qdepth(eg_qdepth),
+        .eg_valid(eg_valid), .eg_ready(eg_ready), .eg_eop(eg_eop),
+        .eg_data(eg_data), .eg_perr(eg_perr),
+        .cfg_switch_id(cfg_switch_id), .cfg_hop_limit(cfg_hop_limit),
+        .cfg_sink(cfg_sink), .cfg_max_frame(cfg_max_frame),
+        .cycle_count(cycle_count), .tod_low(tod_low), .tod_aligned(tod_aligned),
+        .fifo_write(fifo_write), .fifo_data(fifo_wdata),
+        .fifo_used(fifo_used), .fifo_ready(fifo_ready),
+        .ev_rec_pushed(ev_rec_pushed), .ev_stack_stripped(ev_stack_stripped),
+        .ev_skip_limit(ev_skip_limit), .ev_skip_size(ev_skip_size),
+        .ev_parity_err(ev_parity_err), .ev_tx_cut(ev_tx_cut)
+    );
+
+    // =========================================================================
+    //  TX FIFO, one EBR
+    // =========================================================================
+    wire [35:0] fifo_rdata;
+    wire        fifo_valid;
+    wire        fifo_pop;
+
+    atw_async_fifo #(.WIDTH(36), .ABITS(9)) u_fifo (
+        .wr_clk(core_clk), .wr_rst(rst_core), .wr_en(fifo_write), .wr_data(fifo_wdata),
+        .wr_ready(fifo_ready), .wr_used(fifo_used),
+        .rd_clk(tx_clk), .rd_rst(rst_tx), .rd_en(fifo_pop),
+        .rd_data(fifo_rdata), .rd_valid(fifo_valid)
+    );
+
+    // =========================================================================
+    //  TX MAC
+    // =========================================================================
+    atw_tx_mac #(.LEAD(LEAD)) u_mac (
+        .tx_clk(tx_clk), .por_tx(por_tx), .rst_tx(rst_tx), .core_held(core_held),
+        .fifo_data(fifo_rdata), .fifo_valid(fifo_valid), .fifo_pop(fifo_pop),
+        .grant(tx_grant), .done(tx_done), .done_len(tx_done_len), .late_start(late_start),
+        .txd(txd), .tx_en(tx_en), .tx_er(tx_er)
+    );
+
+endmodule

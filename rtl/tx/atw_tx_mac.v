@@ -1,0 +1,318 @@
+// =============================================================================
+//  atw_tx_mac.v   Transmit MAC with announced start
+// =============================================================================
+module atw_tx_mac #(
+    parameter LEAD    = 64,
+    parameter HOLDOFF = 16
+) (
+    input  wire        tx_clk,
+    input  wire        por_tx,
+    input  wire        rst_tx,
+    input  wire        core_held,
+
+    // TX FIFO read side
+    input  wire [35:0] fifo_data,
+    input  wire        fifo_valid,
+    output wire        fifo_pop,
+
+    // start handshake and completion
+    output wire        grant,
+    output reg         done,
+    output reg  [11:0] done_len,
+    output reg         late_start,
+
+    // byte stream to the DDR outputs
+    output reg  [7:0]  txd,
+    output reg         tx_en,
+    output reg         tx_er
+);
+
+    localparam [2:0] T_IDLE = 3'd0,
+                     T_PRE  = 3'd1,
+                     T_DATA = 3'd2,
+                     T_PAD  = 3'd3,
+                     T_FCS  = 3'd4,
+                     T_GAP  = 3'd5;
+
+    localparam [6:0]  LEAD_COUNT = LEAD;
+    localparam [4:0]  HOLD_COUNT = HOLDOFF;
+    localparam [11:0] SCHED_BASE = 12'd20 - LEAD;
+
+    // =========================================================================
+    //  Local reset
+    // =========================================================================
+    // rst_tx is resynchronized so that its assertion is also synchronous. The
+    // MAC can then finish a cut frame with one TX_ER cycle on the pins.
+    wire mac_rst;
+
+    atw_sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) u_rst (
+        .clk(tx_clk), .rst(por_tx), .d(rst_tx), .q(mac_rst)
+    );
+
+    // =========================================================================
+    //  CRC-32
+    // =========================================================================
+    function [31:0] crc_next(input [31:0] crc, input [7:0] data);
+        integer i;
+        reg [31:0] c;
+        begin
+            c = crc ^ {24'd0, data};
+            for (i = 0; i < 8; i = i + 1)
+                c = c[0] ? ((c >> 1) ^ 32'hEDB88320) : (c >> 1);
+            crc_next = c;
+        end
+    endfunction
+
+    // =========================================================================
+    //  State
+    // =========================================================================
+    reg [2:0]  state;
+    reg [11:0] count;
+    reg [11:0] frame_len;
+    reg [1:0]  lane;
+    reg [1:0]  fcs_index;
+    reg [31:0] crc;
+    reg        perr;
+    reg        outstanding;
+    reg        waited;
+    reg [6:0]  lead_count;
+    reg [11:0] sched_count;
+    reg [4:0]  hold_count;
+    reg        lead_zero;
+    reg        sched_zero;
+    reg        hold_zero;
+
+    // =========================================================================
+    //  FIFO head register
+    // =========================================================================
+    // The EBR read data is registered once more before any decision, because
+    // its clock-to-output alone takes most of a tx_clk period. The register is
+    // emptied with the FIFO, so an answer from before a reset is never taken
+    // for the answer to a new grant.
+    reg  [35:0] head;
+    reg         head_valid;
+    reg  [35:0] spare;
+    reg         spare_valid;
+    wire        head_take;
+
+    // a second entry lets the FIFO read depend on registers only
+    assign fifo_pop = fifo_valid && !spare_valid;
+
+    always @(posedge tx_clk or posedge por_tx) begin
+        if (por_tx) begin
+            head        <= 36'd0;
+            head_valid  <= 1'b0;
+            spare       <= 36'd0;
+            spare_valid <= 1'b0;
+        end else if (mac_rst || core_held) begin
+            head_valid  <= 1'b0;
+            spare_valid <= 1'b0;
+        end else if (head_take || !head_valid) begin
+            if (spare_valid) begin
+                head        <= spare;
+                head_valid  <= 1'b1;
+                spare_valid <= 1'b0;
+            end else begin
+                head        <= fifo_data;
+                head_valid  <= fifo_pop;
+            end
+        end else if (fifo_pop) begin
+            spare       <= fifo_data;
+            spare_valid <= 1'b1;
+        end
+    end
+
+    // =========================================================================
+    //  Answer and data decode
+    // =========================================================================
+    wire head_header = head_valid && head[35];
+    wire head_none   = head_header && head[34];
+    wire head_data   = head_valid && !head[35];
+
+    wire answer_phase = (state != T_PRE) && (state != T_DATA);
+    wire start        = answer_phase && (state == T_IDLE) && outstanding &&
+                        head_header && !head_none && lead_zero;
+    wire take_none    = answer_phase && outstanding && head_none;
+    wire take_stale   = answer_phase && head_data;
+
+    reg  [11:0] frame_last;
+    reg         last_byte;
+    wire [7:0]  data_byte = head[8*lane +: 8];
+    wire        take_byte = (state == T_DATA) && head_data;
+
+    assign head_take = start || take_none || take_stale ||
+                       (take_byte && (lane == 2'd3 || last_byte));
+
+    assign grant = !mac_rst && !core_held && hold_zero && !outstanding && sched_zero;
+
+    wire [11:0] start_len = head[11:0];
+    reg  [11:0] padded_len;
+
+    wire [31:0] fcs = perr ? crc : ~crc;
+
+    always @(posedge tx_clk or posedge por_tx) begin
+        if (por_tx) begin
+            state       <= T_IDLE;
+            count       <= 12'd0;
+            frame_len   <= 12'd0;
+            frame_last  <= 12'd0;
+            padded_len  <= 12'd0;
+            last_byte   <= 1'b0;
+            lane        <= 2'd0;
+            fcs_index   <= 2'd0;
+            crc         <= 32'hFFFFFFFF;
+            perr        <= 1'b0;
+            outstanding <= 1'b0;
+            waited      <= 1'b0;
+            lead_count  <= 7'd0;
+            sched_count <= 12'd0;
+            hold_count  <= HOLD_COUNT;
+            lead_zero   <= 1'b1;
+            sched_zero  <= 1'b1;
+            hold_zero   <= 1'b0;
+            done        <= 1'b0;
+            done_len    <= 12'd0;
+            late_start  <= 1'b0;
+            txd         <= 8'd0;
+            tx_en       <= 1'b0;
+            tx_er       <= 1'b0;
+        end else if (mac_rst) begin
+            // cut a frame on the wire with one error cycle
+            tx_en       <= (state != T_IDLE) && (state != T_GAP);
+            tx_er       <= (state != T_IDLE) && (state != T_GAP);
+            txd         <= 8'd0;
+            state       <= T_IDLE;
+            outstanding <= 1'b0;
+            waited      <= 1'b0;
+            lead_count  <= 7'd0;
+            sched_count <= 12'd0;
+            hold_count  <= HOLD_COUNT;
+            lead_zero   <= 1'b1;
+            sched_zero  <= 1'b1;
+            hold_zero   <= 1'b0;
+            done        <= 1'b0;
+            late_start  <= 1'b0;
+        end else begin
+            done       <= 1'b0;
+            late_start <= 1'b0;
+
+            // grant schedule, with registered zero flags off the grant path
+            if (!sched_zero) begin
+                sched_count <= sched_count - 12'd1;
+                sched_zero  <= (sched_count == 12'd1);
+            end
+            if (!lead_zero) begin
+                lead_count <= lead_count - 7'd1;
+                lead_zero  <= (lead_count == 7'd1);
+            end
+
+            if (core_held) begin
+                hold_count <= HOLD_COUNT;
+                hold_zero  <= 1'b0;
+            end else if (!hold_zero) begin
+                hold_count <= hold_count - 5'd1;
+                hold_zero  <= (hold_count == 5'd1);
+            end
+
+            if (grant) begin
+                outstanding <= 1'b1;
+                lead_count  <= LEAD_COUNT;
+                lead_zero   <= 1'b0;
+                waited      <= 1'b0;
+            end else if (core_held || take_none) begin
+                outstanding <= 1'b0;
+            end else if (outstanding && lead_zero && !start) begin
+                waited <= 1'b1;
+            end
+
+            // byte stream
+            case (state)
+                T_IDLE: begin
+                    tx_en <= 1'b0;
+                    tx_er <= 1'b0;
+                    txd   <= 8'd0;
+                    if (start) begin
+                        tx_en       <= 1'b1;
+                        txd         <= 8'h55;
+                        state       <= T_PRE;
+                        count       <= 12'd1;
+                        frame_len   <= start_len;
+                        frame_last  <= start_len - 12'd1;
+                        lane        <= 2'd0;
+                        crc         <= 32'hFFFFFFFF;
+                        perr        <= 1'b0;
+                        outstanding <= 1'b0;
+                        sched_count <= 12'hFFF;
+                        sched_zero  <= 1'b0;
+                        late_start  <= waited;
+                    end
+                end
+
+                T_PRE: begin
+                    // the next grant falls LEAD before this frame's gap ends
+                    if (count == 12'd1)
+                        padded_len <= (frame_len < 12'd60) ? 12'd60 : frame_len;
+                    if (count == 12'd2) begin
+                        sched_count <= SCHED_BASE + padded_len;
+                        done_len    <= padded_len + 12'd4;
+                    end
+                    txd   <= (count == 12'd7) ? 8'hD5 : 8'h55;
+                    count <= count + 12'd1;
+                    if (count == 12'd7) begin
+                        count     <= 12'd0;
+                        last_byte <= (frame_last == 12'd0);
+                        state     <= T_DATA;
+                    end
+                end
+
+                T_DATA: begin
+                    if (head_data) begin
+                        txd   <= data_byte;
+                        crc   <= crc_next(crc, data_byte);
+                        perr  <= perr | head[32];
+                        lane  <= lane + 2'd1;
+                        count     <= count + 12'd1;
+                        last_byte <= (count + 12'd1 == frame_last);
+                        if (last_byte) begin
+                            fcs_index <= 2'd0;
+                            state     <= (frame_len < 12'd60) ? T_PAD : T_FCS;
+                        end
+                    end else begin
+                        // underrun, only after a core_clk reset flushed the FIFO
+                        tx_er <= 1'b1;
+                        count <= 12'd0;
+                        state <= T_GAP;
+                    end
+                end
+
+                T_PAD: begin
+                    txd   <= 8'd0;
+                    crc   <= crc_next(crc, 8'd0);
+                    count <= count + 12'd1;
+                    if (count == 12'd59)
+                        state <= T_FCS;
+                end
+
+                T_FCS: begin
+                    txd       <= fcs[8*fcs_index +: 8];
+                    fcs_index <= fcs_index + 2'd1;
+                    if (fcs_index == 2'd3) begin
+                        done  <= 1'b1;
+                        count <= 12'd0;
+                        state <= T_GAP;
+                    end
+                end
+
+                default: begin
+                    tx_en <= 1'b0;
+                    tx_er <= 1'b0;
+                    txd   <= 8'd0;
+                    count <= count + 12'd1;
+                    if (count == 12'd11)
+                        state <= T_IDLE;
+                end
+            endcase
+        end
+    end
+
+endmodule

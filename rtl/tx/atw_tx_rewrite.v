@@ -1,0 +1,598 @@
+// =============================================================================
+//  atw_tx_rewrite.v   Egress rewrite with shim push and strip
+// =============================================================================
+`include "atw_timing.vh"
+
+module atw_tx_rewrite #(
+    parameter [2:0] PORT = 3'd0
+) (
+    input  wire         core_clk,
+    input  wire         rst_core,
+
+    // start handshake with the TX MAC
+    input  wire         grant,
+    input  wire         tx_held,
+    input  wire         tx_done,
+
+    // egress interface
+    output reg          eg_req,
+    input  wire         eg_desc_valid,
+    input  wire         eg_none,
+    input  wire [11:0]  eg_len,
+    input  wire [1:0]   eg_class,
+    input  wire [2:0]   eg_in_port,
+    input  wire [31:0]  eg_stamp,
+    input  wire [15:0]  eg_qdepth,
+    input  wire         eg_valid,
+    output wire         eg_ready,
+    input  wire         eg_eop,
+    input  wire [127:0] eg_data,
+    input  wire         eg_perr,
+
+    // configuration and time
+    input  wire [15:0]  cfg_switch_id,
+    input  wire [3:0]   cfg_hop_limit,
+    input  wire         cfg_sink,
+    input  wire [11:0]  cfg_max_frame,
+    input  wire [31:0]  cycle_count,
+    input  wire [31:0]  tod_low,
+    input  wire         tod_aligned,
+
+    // TX FIFO write side
+    output reg          fifo_write,
+    output reg  [35:0]  fifo_data,
+    input  wire [9:0]   fifo_used,
+    input  wire         fifo_ready,
+
+    // statistics
+    output reg          ev_rec_pushed,
+    output reg          ev_stack_stripped,
+    output reg          ev_skip_limit,
+    output reg          ev_skip_size,
+    output reg          ev_parity_err,
+    output reg          ev_tx_cut
+);
+
+    // =========================================================================
+    //  Constants
+    // =========================================================================
+    localparam [31:0] STAMP_SUM = `ATW_RX_STAMP_NS + `ATW_TX_STAMP_NS;
+    localparam [31:0] TX_NS     = `ATW_TX_STAMP_NS;
+    localparam [9:0]  FIFO_HIGH = 10'd508;
+
+    localparam [3:0] S_IDLE   = 4'd0,
+                     S_DESC   = 4'd1,
+                     S_FIRST  = 4'd2,
+                     S_PARSE  = 4'd3,
+                     S_CHECK  = 4'd4,
+                     S_DECIDE = 4'd5,
+                     S_STRIP  = 4'd6,
+                     S_HEAD   = 4'd7,
+                     S_PREFIX = 4'd8,
+                     S_MIDDLE = 4'd9,
+                     S_SKIP   = 4'd10,
+                     S_REST   = 4'd11,
+                     S_DRAIN  = 4'd12;
+
+    localparam [2:0] M_PASS  = 3'd0,
+                     M_NEW   = 3'd1,
+                     M_PUSH  = 3'd2,
+                     M_FLAG  = 3'd3,
+                     M_STRIP = 3'd4;
+
+    reg [3:0] state;
+
+    // =========================================================================
+    //  Grant capture
+    // =========================================================================
+    // A grant that arrives while tx_clk is in reset belongs to a MAC that has
+    // already forgotten it, so it is dropped.
+    reg        grant_pending;
+    reg [31:0] grant_stamp;
+    reg [31:0] grant_tod;
+    reg        grant_aligned;
+
+    wire take_grant;
+    wire answer_none_in_drain;
+
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            grant_pending <= 1'b0;
+            grant_stamp   <= 32'd0;
+            grant_tod     <= 32'd0;
+            grant_aligned <= 1'b0;
+        end else if (tx_held) begin
+            grant_pending <= 1'b0;
+        end else if (grant) begin
+            grant_pending <= 1'b1;
+            grant_stamp   <= cycle_count;
+            grant_tod     <= tod_low;
+            grant_aligned <= tod_aligned;
+        end else if (take_grant || answer_none_in_drain) begin
+            grant_pending <= 1'b0;
+        end
+    end
+
+    // =========================================================================
+    //  Input word queue
+    // =========================================================================
+    reg [127:0] first_word;
+    reg [127:0] queue0;
+    reg [127:0] queue1;
+    reg         queue0_valid;
+    reg         queue1_valid;
+    reg         input_done;
+    reg         perr_seen;
+
+    // nothing is taken while tx_clk is in reset, an abandoned frame is
+    // drained from the buffer after the reset ends
+    wire accepting = !input_done && !tx_held && (state >= S_FIRST) &&
+                     ((state == S_FIRST) || !(queue0_valid && queue1_valid));
+
+    assign eg_ready = accepting;
+
+    wire take_word = eg_valid && accepting;
+    wire pop_word;
+
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            first_word   <= 128'd0;
+            queue0       <= 128'd0;
+            queue1       <= 128'd0;
+            queue0_valid <= 1'b0;
+            queue1_valid <= 1'b0;
+        end else if (state == S_IDLE || state == S_DRAIN) begin
+            queue0_valid <= 1'b0;
+            queue1_valid <= 1'b0;
+        end else if (take_word && state == S_FIRST) begin
+            first_word <= eg_data;
+        end else begin
+            case ({take_word, pop_word})
+                2'b10: begin
+                    if (!queue0_valid) begin
+                        queue0       <= eg_data;
+                        queue0_valid <= 1'b1;
+                    end else begin
+                        queue1       <= eg_data;
+                        queue1_valid <= 1'b1;
+                    end
+                end
+                2'b01: begin
+                    queue0       <= queue1;
+                    queue0_valid <= queue1_valid;
+                    queue1_valid <= 1'b0;
+                end
+                2'b11: begin
+                    if (queue1_valid) begin
+                        queue0 <= queue1;
+                        queue1 <= eg_data;
+                    end else begin
+                        queue0 <= eg_data;
+                    end
+                end
+                default: ;
+            endcase
+        end
+    end
+
+    // =========================================================================
+    //  Descriptor and record fields
+    // =========================================================================
+    reg [11:0] frame_len;
+    reg [1:0]  frame_class;
+    reg [2:0]  frame_in_port;
+    reg [31:0] ingress_stamp;
+    reg [15:0] frame_qdepth;
+    reg [31:0] egress_stamp;
+    reg [31:0] egress_tod;
+    reg        egress_aligned;
+    reg [31:0] stamp_diff;
+    reg [31:0] hop_latency;
+    reg [31:0] ingress_time;
+
+    wire take_desc = (state == S_DESC) && eg_desc_valid;
+
+    // latency pipeline, three cycles after the descriptor
+    always @(posedge core_clk) begin
+        if (take_desc) begin
+            frame_len     <= eg_len;
+            frame_class   <= eg_class;
+            frame_in_port <= eg_in_port;
+            ingress_stamp <= eg_stamp;
+            frame_qdepth  <= eg_qdepth;
+        end
+        stamp_diff   <= egress_stamp - ingress_stamp;
+        hop_latency  <= (stamp_diff << 3) + (stamp_diff << 1) + STAMP_SUM;
+        ingress_time <= egress_tod + TX_NS - hop_latency;
+    end
+
+    // =========================================================================
+    //  Shim parse
+    // =========================================================================
+    function [7:0] byte_of(input [127:0] word, input integer index);
+        byte_of = word[8*index +: 8];
+    endfunction
+
+    function [31:0] dword_of(input [127:0] word, input [1:0] lane);
+        dword_of = word[32*lane +: 32];
+    endfunction
+
+    wire       vlan_tagged = (byte_of(first_word, 12) == 8'h81) &&
+                             (byte_of(first_word, 13) == 8'h00);
+    wire [7:0] type_hi     = vlan_tagged ? byte_of(queue0, 0) : byte_of(first_word, 12);
+    wire [7:0] type_lo     = vlan_tagged ? byte_of(queue0, 1) : byte_of(first_word, 13);
+    wire [7:0] shim_b2     = vlan_tagged ? byte_of(queue0, 2) : byte_of(first_word, 14);
+    wire [7:0] shim_b3     = vlan_tagged ? byte_of(queue0, 3) : byte_of(first_word, 15);
+    wire       parse_ok    = !vlan_tagged || queue0_valid;
+
+    reg        is_tagged;
+    reg        has_shim;
+    reg        shim_good;
+    reg [7:0]  shim_byte2;
+    reg [7:0]  shim_byte3;
+    reg        over_new;
+    reg        over_push;
+
+    wire [3:0] shim_flags = shim_byte2[3:0];
+    wire [3:0] shim_hops  = shim_byte3[7:4];
+    wire [3:0] shim_limit = shim_byte3[3:0];
+
+    // the stack must end, with its EtherType, inside the frame
+    wire [12:0] stack_end = (is_tagged ? 13'd22 : 13'd18) + {5'd0, shim_hops, 4'b0000};
+
+    always @(posedge core_clk) begin
+        if (state == S_PARSE) begin
+            is_tagged  <= vlan_tagged;
+            has_shim   <= (type_hi == 8'h88) && (type_lo == 8'hB5);
+            shim_byte2 <= shim_b2;
+            shim_byte3 <= shim_b3;
+        end
+        if (state == S_CHECK) begin
+            shim_good <= (shim_byte2[7:4] == 4'd1) && (shim_hops <= shim_limit) &&
+                         (stack_end <= {1'b0, frame_len});
+            over_new  <= ({1'b0, frame_len} + 13'd24) > {1'b0, cfg_max_frame};
+            over_push <= ({1'b0, frame_len} + 13'd20) > {1'b0, cfg_max_frame};
+        end
+    end
+
+    // =========================================================================
+    //  Push or strip decision
+    // =========================================================================
+    reg [2:0] mode;
+    reg       skip_limit;
+    reg       skip_size;
+    reg [5:0] skip_value;
+
+    always @(*) begin
+        mode       = M_PASS;
+        skip_limit = 1'b0;
+        skip_size  = 1'b0;
+        if (cfg_sink) begin
+            if (has_shim && shim_good)
+                mode = M_STRIP;
+        end else if (!has_shim) begin
+            if (cfg_hop_limit != 4'd0) begin
+                if (over_new)
+                    skip_size = 1'b1;
+                else
+                    mode = M_NEW;
+            end
+        end else if (shim_good) begin
+            if (shim_hops >= shim_limit) begin
+                mode       = M_FLAG;
+                skip_limit = 1'b1;
+            end else if (over_push) begin
+                mode       = M_FLAG;
+                skip_size  = 1'b1;
+            end else begin
+                mode = M_PUSH;
+            end
+        end
+
+        // input dwords dropped after the prefix
+        case (mode)
+            M_PUSH, M_FLAG: skip_value = 6'd1;
+            M_STRIP:        skip_value = {shim_hops, 2'b01};
+            default:        skip_value = 6'd0;
+        endcase
+    end
+
+    reg [2:0]  frame_mode;
+    reg [11:0] out_len;
+    reg [2:0]  prefix_last;
+    reg [9:0]  last_dword;
+    reg [2:0]  middle_last;
+    reg [31:0] header_dword;
+
+    always @(posedge core_clk) begin
+        if (state == S_DECIDE) begin
+            frame_mode  <= mode;
+            prefix_last <= is_tagged ? 3'd3 : 3'd2;
+            last_dword  <= frame_len[11:2] - (frame_len[1:0] == 2'd0);
+            middle_last <= (mode == M_FLAG) ? 3'd0 : 3'd4;
+
+            case (mode)
+                M_NEW: begin
+                    out_len      <= frame_len + 12'd20;
+                    header_dword <= {4'd1, cfg_hop_limit, 8'h10, 8'hB5, 8'h88};
+                end
+                M_PUSH: begin
+                    out_len      <= frame_len + 12'd16;
+                    header_dword <= {shim_hops + 4'd1, shim_limit, 4'd1, shim_flags, 8'hB5, 8'h88};
+                end
+                M_FLAG: begin
+                    out_len      <= frame_len;
+                    header_dword <= {shim_hops, shim_limit, 4'd1,
+                                     shim_flags | {2'b00, skip_size, skip_limit}, 8'hB5, 8'h88};
+                end
+                M_STRIP: begin
+                    out_len      <= frame_len - 12'd4 - {4'd0, shim_hops, 4'd0};
+                    header_dword <= 32'd0;
+                end
+                default: begin
+                    out_len      <= frame_len;
+                    header_dword <= 32'd0;
+                end
+            endcase
+        end
+    end
+
+    // =========================================================================
+    //  Generated dwords
+    // =========================================================================
+    function [31:0] big_endian(input [31:0] value);
+        big_endian = {value[7:0], value[15:8], value[23:16], value[31:24]};
+    endfunction
+
+    reg [2:0]  middle_index;
+    reg [31:0] middle_dword;
+
+    always @(*) begin
+        case (middle_index)
+            3'd0:    middle_dword = header_dword;
+            3'd1:    middle_dword = {frame_class, 4'd0, perr_seen, egress_aligned,
+                                     1'b0, frame_in_port, 1'b0, PORT,
+                                     cfg_switch_id[7:0], cfg_switch_id[15:8]};
+            3'd2:    middle_dword = big_endian(ingress_time);
+            3'd3:    middle_dword = big_endian(hop_latency);
+            default: middle_dword = {16'd0, frame_qdepth[7:0], frame_qdepth[15:8]};
+        endcase
+    end
+
+    // =========================================================================
+    //  Dword sequencer
+    // =========================================================================
+    reg [9:0] in_dword;
+    reg       from_first;
+    reg       at_last;
+    reg [5:0] skip_left;
+    reg       skip_more;
+    reg [2:0] prefix_index;
+    reg       fifo_room;
+
+    wire [31:0] input_dword = from_first ? dword_of(first_word, in_dword[1:0])
+                                         : dword_of(queue0, in_dword[1:0]);
+    wire        input_avail = from_first || queue0_valid;
+    wire        word_ends   = !from_first && ((in_dword[1:0] == 2'd3) || at_last);
+
+    wire skip_step = (state == S_SKIP || state == S_STRIP) && skip_more && input_avail;
+    wire rest_step = (state == S_REST) && fifo_room && input_avail;
+    wire step      = skip_step || rest_step;
+
+    assign pop_word   = step && word_ends;
+    assign take_grant = (state == S_IDLE) && grant_pending && fifo_room;
+
+    // a grant met while draining an abandoned frame is answered at once
+    assign answer_none_in_drain = (state == S_DRAIN) && !input_done && grant_pending &&
+                                  !tx_held && fifo_room;
+
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core)
+            fifo_room <= 1'b0;
+        else
+            fifo_room <= fifo_ready && (fifo_used < FIFO_HIGH);
+    end
+
+    // =========================================================================
+    //  Frame control
+    // =========================================================================
+    reg [1:0] frames_open;
+    reg [1:0] cut_count;
+    reg       tx_held_last;
+
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            state          <= S_IDLE;
+            eg_req         <= 1'b0;
+            input_done     <= 1'b1;
+            perr_seen      <= 1'b0;
+            in_dword       <= 10'd0;
+            from_first     <= 1'b0;
+            at_last        <= 1'b0;
+            skip_left      <= 6'd0;
+            skip_more      <= 1'b0;
+            prefix_index   <= 3'd0;
+            middle_index   <= 3'd0;
+            egress_stamp   <= 32'd0;
+            egress_tod     <= 32'd0;
+            egress_aligned <= 1'b0;
+            fifo_write     <= 1'b0;
+            fifo_data      <= 36'd0;
+        end else begin
+            eg_req     <= 1'b0;
+            fifo_write <= 1'b0;
+
+            // input dword position, kept as flags to keep compares off the pop path
+            if (step) begin
+                in_dword   <= in_dword + 10'd1;
+                from_first <= 1'b0;
+                at_last    <= (in_dword + 10'd1 == last_dword);
+            end
+            if (skip_step) begin
+                skip_left <= skip_left - 6'd1;
+                skip_more <= (skip_left != 6'd1);
+            end
+
+            if (take_word) begin
+                if (eg_eop)
+                    input_done <= 1'b1;
+                if (eg_perr)
+                    perr_seen <= 1'b1;
+            end
+
+            case (state)
+                S_IDLE: begin
+                    if (take_grant) begin
+                        egress_stamp   <= grant_stamp;
+                        egress_tod     <= grant_tod;
+                        egress_aligned <= grant_aligned;
+                        eg_req         <= 1'b1;
+                        state          <= S_DESC;
+                    end
+                end
+
+                S_DESC: begin
+                    if (eg_none) begin
+                        if (!tx_held) begin
+                            fifo_write <= 1'b1;
+                            fifo_data  <= {4'b1100, 32'd0};
+                        end
+                        state <= S_IDLE;
+                    end else if (eg_desc_valid) begin
+                        input_done <= 1'b0;
+                        perr_seen  <= 1'b0;
+                        state      <= tx_held ? S_DRAIN : S_FIRST;
+                    end
+                end
+
+                S_FIRST: begin
+                    if (take_word)
+                        state <= S_PARSE;
+                end
+
+                S_PARSE: begin
+                    if (parse_ok)
+                        state <= S_CHECK;
+                end
+
+                S_CHECK: state <= S_DECIDE;
+
+                S_DECIDE: begin
+                    in_dword     <= is_tagged ? 10'd4 : 10'd3;
+                    from_first   <= !is_tagged;
+                    at_last      <= 1'b0;
+                    skip_left    <= skip_value;
+                    skip_more    <= (skip_value != 6'd0);
+                    prefix_index <= 3'd0;
+                    middle_index <= 3'd0;
+                    state        <= (mode == M_STRIP) ? S_STRIP : S_HEAD;
+                end
+
+                // a stripped stack is removed before the header goes out, so
+                // the MAC never waits on the records mid-frame
+                S_STRIP: begin
+                    if (!skip_more && queue0_valid)
+                        state <= S_HEAD;
+                end
+
+                S_HEAD: begin
+                    if (fifo_room) begin
+                        fifo_write <= 1'b1;
+                        fifo_data  <= {4'b1000, 20'd0, out_len};
+                        state      <= S_PREFIX;
+                    end
+                end
+
+                S_PREFIX: begin
+                    if (fifo_room) begin
+                        fifo_write   <= 1'b1;
+                        fifo_data    <= {3'b000, perr_seen, dword_of(first_word, prefix_index[1:0])};
+                        prefix_index <= prefix_index + 3'd1;
+                        if (prefix_index == prefix_last)
+                            state <= (frame_mode == M_PASS || frame_mode == M_STRIP) ? S_SKIP : S_MIDDLE;
+                    end
+                end
+
+                S_MIDDLE: begin
+                    if (fifo_room) begin
+                        fifo_write   <= 1'b1;
+                        fifo_data    <= {3'b000, perr_seen, middle_dword};
+                        middle_index <= middle_index + 3'd1;
+                        if (middle_index == middle_last)
+                            state <= S_SKIP;
+                    end
+                end
+
+                S_SKIP: begin
+                    if (!skip_more)
+                        state <= S_REST;
+                end
+
+                S_REST: begin
+                    if (rest_step) begin
+                        fifo_write <= 1'b1;
+                        fifo_data  <= {3'b000, perr_seen, input_dword};
+                        if (at_last)
+                            state <= S_DRAIN;
+                    end
+                end
+
+                S_DRAIN: begin
+                    if (answer_none_in_drain) begin
+                        fifo_write <= 1'b1;
+                        fifo_data  <= {4'b1100, 32'd0};
+                    end
+                    if (input_done)
+                        state <= S_IDLE;
+                end
+
+                default: state <= S_IDLE;
+            endcase
+
+            // abandon the frame when tx_clk goes into reset
+            if (tx_held && state >= S_FIRST && state <= S_REST)
+                state <= S_DRAIN;
+        end
+    end
+
+    // =========================================================================
+    //  Events
+    // =========================================================================
+    // Frames handed to the TX FIFO and not yet reported sent are counted as
+    // cut once a tx_clk reset ends, so each lost frame is counted exactly once.
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            ev_rec_pushed     <= 1'b0;
+            ev_stack_stripped <= 1'b0;
+            ev_skip_limit     <= 1'b0;
+            ev_skip_size      <= 1'b0;
+            ev_parity_err     <= 1'b0;
+            ev_tx_cut         <= 1'b0;
+            frames_open       <= 2'd0;
+            cut_count         <= 2'd0;
+            tx_held_last      <= 1'b1;
+        end else begin
+            ev_rec_pushed     <= (state == S_DECIDE) && (mode == M_NEW || mode == M_PUSH);
+            ev_stack_stripped <= (state == S_DECIDE) && (mode == M_STRIP);
+            ev_skip_limit     <= (state == S_DECIDE) && skip_limit;
+            ev_skip_size      <= (state == S_DECIDE) && skip_size;
+            ev_parity_err     <= rest_step && at_last && perr_seen;
+            tx_held_last      <= tx_held;
+
+            if (tx_held_last && !tx_held) begin
+                cut_count   <= frames_open;
+                frames_open <= 2'd0;
+            end else begin
+                case ({take_desc, tx_done && frames_open != 2'd0})
+                    2'b10:   frames_open <= (frames_open == 2'd3) ? 2'd3 : frames_open + 2'd1;
+                    2'b01:   frames_open <= frames_open - 2'd1;
+                    default: ;
+                endcase
+                if (cut_count != 2'd0)
+                    cut_count <= cut_count - 2'd1;
+            end
+            ev_tx_cut <= (cut_count != 2'd0) && !(tx_held_last && !tx_held);
+        end
+    end
+
+endmodule

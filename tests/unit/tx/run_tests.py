@@ -1,0 +1,468 @@
+#!/usr/bin/env python3
+# =============================================================================
+#  run_tests.py   Egress path unit tests against a reference model
+# =============================================================================
+import os
+import random
+import re
+import subprocess
+import sys
+import zlib
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
+BUILD = os.path.join(ROOT, "build", "tx", "unit")
+
+TX_PERIOD_PS = 8002
+
+# assumed clock-to-pad delay of the ODDRX1F outputs, part of ATW_TX_STAMP_NS
+PAD_DELAY_NS = 4.0
+
+
+def timing_offsets():
+    text = open(os.path.join(ROOT, "rtl", "common", "atw_timing.vh")).read()
+    rx = int(re.search(r"`define\s+ATW_RX_STAMP_NS\s+(\d+)", text).group(1))
+    tx = int(re.search(r"`define\s+ATW_TX_STAMP_NS\s+(\d+)", text).group(1))
+    return rx, tx
+
+
+RX_NS, TX_NS = timing_offsets()
+
+# =============================================================================
+#  Reference model
+# =============================================================================
+
+
+class Config:
+    def __init__(self, sink_mask=0xF0, hop_limit=3, max_frame=1654, switch_id=0x1234,
+                 gap_min=0, gap_max=7, tx_reset_at=0, core_reset_at=0, end_cycle=20000,
+                 aligned=1, answer_delay=0, first_delay=0):
+        self.sink_mask = sink_mask
+        self.hop_limit = hop_limit
+        self.max_frame = max_frame
+        self.switch_id = switch_id
+        self.gap_min = gap_min
+        self.gap_max = gap_max
+        self.tx_reset_at = tx_reset_at
+        self.core_reset_at = core_reset_at
+        self.end_cycle = end_cycle
+        self.aligned = aligned
+        self.answer_delay = answer_delay
+        self.first_delay = first_delay
+
+
+class Frame:
+    def __init__(self, port, data, cls=0, in_port=1, stamp=0, qdepth=0, perr_word=-1, release=0):
+        self.port = port
+        self.data = bytes(data)
+        self.cls = cls
+        self.in_port = in_port
+        self.stamp = stamp
+        self.qdepth = qdepth
+        self.perr_word = perr_word
+        self.release = release
+
+
+def shim_header(version, flags, hops, limit):
+    return bytes([0x88, 0xB5, (version << 4) | flags, (hops << 4) | limit])
+
+
+def hop_record(cfg, frame, port, egress):
+    stamp, tod, aligned = egress
+    latency = (10 * (stamp - frame.stamp) + RX_NS + TX_NS) % (1 << 32)
+    ingress = (tod + TX_NS - latency) % (1 << 32)
+    perr_flag = 1 if frame.perr_word == 0 else 0
+    return (cfg.switch_id.to_bytes(2, "big")
+            + bytes([(frame.in_port << 4) | port, (frame.cls << 6) | (perr_flag << 1) | aligned])
+            + ingress.to_bytes(4, "big") + latency.to_bytes(4, "big")
+            + min(frame.qdepth, 0xFFFF).to_bytes(2, "big") + b"\x00\x00")
+
+
+def rewrite(cfg, frame, egress):
+    data = frame.data
+    port = frame.port
+    sink = (cfg.sink_mask >> port) & 1
+    offset = 16 if data[12:14] == b"\x81\x00" else 12
+    has_shim = data[offset:offset + 2] == b"\x88\xb5"
+    good = False
+    if has_shim:
+        version, flags = data[offset + 2] >> 4, data[offset + 2] & 15
+        hops, limit = data[offset + 3] >> 4, data[offset + 3] & 15
+        good = version == 1 and hops <= limit and offset + 6 + 16 * hops <= len(data)
+
+    event = None
+    out = data
+    if sink:
+        if has_shim and good:
+            out = data[:offset] + data[offset + 4 + 16 * hops:]
+            event = "stripped"
+    elif not has_shim:
+        if cfg.hop_limit != 0:
+            if len(data) + 24 > cfg.max_frame:
+                event = "size"
+            else:
+                out = (data[:offset] + shim_header(1, 0, 1, cfg.hop_limit)
+                       + hop_record(cfg, frame, port, egress) + data[offset:])
+                event = "pushed"
+    elif good:
+        if hops >= limit:
+            out = data[:offset] + shim_header(version, flags | 1, hops, limit) + data[offset + 4:]
+            event = "limit"
+        elif len(data) + 20 > cfg.max_frame:
+            out = data[:offset] + shim_header(version, flags | 2, hops, limit) + data[offset + 4:]
+            event = "size"
+        else:
+            out = (data[:offset] + shim_header(1, flags, hops + 1, limit)
+                   + hop_record(cfg, frame, port, egress) + data[offset + 4:])
+            event = "pushed"
+
+    if len(out) < 60:
+        out = out + bytes(60 - len(out))
+    fcs = zlib.crc32(out)
+    if frame.perr_word >= 0:
+        fcs ^= 0xFFFFFFFF
+    return out + fcs.to_bytes(4, "little"), event
+
+
+# =============================================================================
+#  Frame builders
+# =============================================================================
+
+
+def payload(rng, length):
+    return bytes(rng.randrange(256) for _ in range(length))
+
+
+def make_frame(rng, length, vlan=False, shim=None, records=0):
+    head = bytes([0x02, 0, 0, 0, 0, rng.randrange(256), 0x02, 0, 0, 0, 1, rng.randrange(256)])
+    if vlan:
+        head += bytes([0x81, 0x00, 0x20, 0x05])
+    if shim is not None:
+        head += shim_header(*shim)
+        head += payload(rng, 16 * records)
+    head += bytes([0x08, 0x00])
+    return head + payload(rng, max(0, length - len(head)))
+
+
+# =============================================================================
+#  Simulation
+# =============================================================================
+
+
+def compile_sim():
+    os.makedirs(BUILD, exist_ok=True)
+    binary = os.path.join(BUILD, "tb_egress.vvp")
+    sources = [os.path.join(ROOT, "rtl", "common", name) for name in
+               ("atw_sync_bits.v", "atw_sync_pulse.v", "atw_reset_sync.v", "atw_async_fifo.v")]
+    rtl_tx = os.environ.get("ATW_TX_RTL", os.path.join(ROOT, "rtl", "tx"))
+    sources += [os.path.join(rtl_tx, name) for name in
+                ("atw_tx_rewrite.v", "atw_tx_mac.v", "atw_rgmii_tx.v",
+                 "atw_egress_port.v", "atw_egress_path.v")]
+    sources += [os.path.join(HERE, name) for name in
+                ("sim_oddrx1f.v", "tb_rgmii_sink.v", "tb_egress.v")]
+    subprocess.run(["iverilog", "-g2012", "-I" + os.path.join(ROOT, "rtl", "common"),
+                    "-s", "tb_egress", "-o", binary] + sources, check=True)
+    return binary
+
+
+def run_case(binary, name, cfg, frames):
+    case_path = os.path.join(BUILD, name + ".case")
+    log_path = os.path.join(BUILD, name + ".log")
+    with open(case_path, "w") as out:
+        out.write("%d %d %d %d %d %d %d %d %d %d %d %d\n" % (
+            cfg.sink_mask, cfg.hop_limit, cfg.max_frame, cfg.switch_id, cfg.gap_min,
+            cfg.gap_max, cfg.tx_reset_at, cfg.core_reset_at, cfg.end_cycle, cfg.aligned,
+            cfg.answer_delay, cfg.first_delay))
+        out.write("%d\n" % len(frames))
+        for f in frames:
+            out.write("%d %d %d %d %d %d %d %d\n" % (
+                f.port, len(f.data), f.cls, f.in_port, f.stamp, f.qdepth, f.perr_word, f.release))
+            out.write(" ".join("%02x" % b for b in f.data) + "\n")
+    result = subprocess.run(["vvp", "-n", binary, "+CASE=" + case_path, "+LOG=" + log_path],
+                            capture_output=True, text=True)
+    if result.returncode != 0 or not os.path.exists(log_path):
+        raise RuntimeError("simulation failed: " + result.stdout[-2000:] + result.stderr[-2000:])
+    return parse_log(log_path)
+
+
+def parse_log(path):
+    log = {"R": [], "S": [], "G": [], "E": [], "L": [], "U": [], "X": [], "A": [], "END": False}
+    for line in open(path):
+        field = line.split()
+        if not field:
+            continue
+        kind = field[0]
+        if kind == "R":
+            log["R"].append({"port": int(field[1]), "time": float(field[2]), "error": int(field[3]),
+                             "bytes": bytes(int(v, 16) for v in field[5:])})
+        elif kind == "S":
+            log["S"].append((int(field[1]), int(field[2]), float(field[3])))
+        elif kind == "G":
+            log["G"].append((int(field[1]), int(field[2]), int(field[3]), int(field[4])))
+        elif kind == "E":
+            log["E"].append((field[1], int(field[2]), int(field[3])))
+        elif kind in ("L", "U"):
+            log[kind].append((int(field[1]), float(field[2])))
+        elif kind in ("X", "A"):
+            log[kind].append((field[1], int(field[2])))
+        elif kind == "END":
+            log["END"] = True
+        else:
+            raise RuntimeError("unparsed log line: " + line)
+    if not log["END"]:
+        raise RuntimeError("log has no END line")
+    return log
+
+
+# =============================================================================
+#  Checks
+# =============================================================================
+
+
+class Result:
+    def __init__(self, name):
+        self.name = name
+        self.failures = []
+        self.notes = []
+
+    def check(self, condition, message):
+        if not condition:
+            self.failures.append(message)
+
+    def report(self):
+        state = "PASS" if not self.failures else "FAIL"
+        print("%-28s %s" % (self.name, state))
+        for note in self.notes:
+            print("    " + note)
+        for failure in self.failures[:12]:
+            print("    miss: " + failure)
+        if len(self.failures) > 12:
+            print("    ... %d more" % (len(self.failures) - 12))
+        return not self.failures
+
+
+def compare_frames(result, cfg, frames, log, allow_loss=False):
+    # match frames, descriptors and received frames per port in order
+    stamp_edge = {(p, s): t for p, s, t in log["S"]}
+    expected_events = {}
+    timing = []
+    lost = {p: 0 for p in range(8)}
+    for port in range(8):
+        queue = [f for f in frames if f.port == port]
+        grants = [g for g in log["G"] if g[0] == port]
+        received = [r for r in log["R"] if r["port"] == port]
+        result.check(len(grants) <= len(queue), "port %d: %d descriptors for %d frames"
+                     % (port, len(grants), len(queue)))
+        index = 0
+        for frame_number, (frame, grant) in enumerate(zip(queue, grants)):
+            want, event = rewrite(cfg, frame, grant[1:])
+            if event:
+                expected_events[(event, port)] = expected_events.get((event, port), 0) + 1
+            if frame.perr_word >= 0:
+                expected_events[("parity", port)] = expected_events.get(("parity", port), 0) + 1
+            got = None
+            while index < len(received):
+                candidate = received[index]
+                index += 1
+                if candidate["error"] and allow_loss:
+                    continue
+                got = candidate
+                break
+            if got is None:
+                if allow_loss:
+                    lost[port] += 1
+                    continue
+                result.check(False, "port %d frame %d not received" % (port, frame_number))
+                continue
+            preamble = got["bytes"][:8]
+            body = got["bytes"][8:]
+            if body != want and allow_loss:
+                lost[port] += 1
+                index -= 1
+                continue
+            result.check(preamble == bytes([0x55] * 7 + [0xD5]),
+                         "port %d frame %d preamble %s" % (port, frame_number, preamble.hex()))
+            result.check(not got["error"], "port %d frame %d has TX_ER" % (port, frame_number))
+            if body != want:
+                first = next((i for i in range(min(len(body), len(want))) if body[i] != want[i]),
+                             min(len(body), len(want)))
+                result.check(False, "port %d frame %d differs at byte %d (got %d bytes, want %d)"
+                             % (port, frame_number, first, len(body), len(want)))
+            if event != "stripped" and (port, grant[1]) in stamp_edge:
+                timing.append((got["time"] - stamp_edge[(port, grant[1])]) / 1000.0 + PAD_DELAY_NS)
+        extra = [r for r in received[index:] if not r["error"]]
+        result.check(not extra, "port %d: %d unexpected frames" % (port, len(extra)))
+    return expected_events, timing, lost
+
+
+def check_events(result, log, expected, frames_sent, lost=None, cut_expected=True):
+    result.check(not log["A"], "assertion in the testbench: %s" % log["A"][:3])
+    seen = {}
+    for kind, port, _ in log["E"]:
+        seen[(kind, port)] = seen.get((kind, port), 0) + 1
+    for key in set(seen) | set(expected):
+        kind, port = key
+        if kind in ("frame", "cut"):
+            continue
+        result.check(seen.get(key, 0) == expected.get(key, 0), "event %s port %d: %d, want %d"
+                     % (kind, port, seen.get(key, 0), expected.get(key, 0)))
+    for port in range(8):
+        lengths = [value for kind, p, value in log["E"] if kind == "frame" and p == port]
+        good = [len(r["bytes"]) - 8 for r in log["R"] if r["port"] == port and not r["error"]]
+        result.check(lengths == good, "port %d: ev_tx_len %s, wire %s" % (port, lengths[:6], good[:6]))
+        cuts = seen.get(("cut", port), 0)
+        want = lost[port] if lost and cut_expected else 0
+        result.check(cuts == want, "port %d: ev_tx_cut %d, want %d" % (port, cuts, want))
+
+
+def check_timing(result, timing):
+    if not timing:
+        result.check(False, "no frame to time")
+        return
+    mean = sum(timing) / len(timing)
+    spread = max(abs(t - TX_NS) for t in timing)
+    result.notes.append("stamp to pins: mean %.2f ns, worst deviation %.2f ns from ATW_TX_STAMP_NS %d, %d frames"
+                        % (mean, spread, TX_NS, len(timing)))
+    result.check(abs(mean - TX_NS) <= 1.0, "mean stamp offset %.2f ns, ATW_TX_STAMP_NS %d" % (mean, TX_NS))
+    result.check(spread <= 6.0, "stamp offset deviates %.2f ns" % spread)
+
+
+# =============================================================================
+#  Cases
+# =============================================================================
+
+
+def case_rewrite(binary):
+    rng = random.Random(1)
+    cfg = Config(sink_mask=0xF0, hop_limit=3, max_frame=1654, end_cycle=20000,
+                 answer_delay=14, first_delay=13)
+    frames = []
+    shapes = [
+        dict(length=60), dict(length=200, vlan=True), dict(length=61),
+        dict(length=90, shim=(1, 0, 1, 3), records=1), dict(length=120, vlan=True, shim=(1, 0, 2, 3), records=2),
+        dict(length=100, shim=(1, 0, 3, 3), records=3), dict(length=100, vlan=True, shim=(1, 2, 3, 3), records=3),
+        dict(length=1640, shim=(1, 0, 1, 3), records=1), dict(length=1640),
+        dict(length=1630), dict(length=1634, vlan=True, shim=(1, 0, 0, 3), records=0),
+        dict(length=80, shim=(2, 0, 1, 3), records=1), dict(length=80, shim=(1, 0, 4, 3), records=4),
+        dict(length=64, shim=(1, 0, 1, 1), records=1), dict(length=77, vlan=True, shim=(1, 1, 2, 2), records=2),
+        dict(length=250, shim=(1, 0, 8, 8), records=8), dict(length=60, shim=(1, 0, 3, 7), records=1),
+    ]
+    for port in range(8):
+        for number, shape in enumerate(shapes):
+            frame = make_frame(rng, **shape)
+            perr = -1
+            if number == 2:
+                perr = 0
+            elif number == 4 and len(frame) > 64:
+                perr = (len(frame) - 1) // 16
+            frames.append(Frame(port, frame, cls=rng.randrange(4), in_port=(port + 3) % 8,
+                                stamp=rng.randrange(0, 200), qdepth=rng.choice([0, 7, 65535]),
+                                perr_word=perr, release=rng.randrange(0, 3000)))
+    frames.sort(key=lambda f: f.release)
+    log = run_case(binary, "rewrite", cfg, frames)
+    result = Result("push, strip, skip, parity")
+    expected, timing, lost = compare_frames(result, cfg, frames, log)
+    check_events(result, log, expected, frames, lost)
+    check_timing(result, timing)
+    result.check(not log["U"], "%d underruns" % len(log["U"]))
+    late = [l for l in log["L"] if not (cfg.sink_mask >> l[0]) & 1]
+    result.check(not late, "%d late starts on transit ports" % len(late))
+    return result
+
+
+def case_line_rate(binary):
+    rng = random.Random(2)
+    count = 40
+    cfg = Config(sink_mask=0xF0, hop_limit=8, gap_min=7, gap_max=7, end_cycle=count * 120 + 3000,
+                 answer_delay=14, first_delay=13)
+    frames = []
+    for port in range(8):
+        for _ in range(count):
+            frames.append(Frame(port, make_frame(rng, 60, vlan=port < 4), stamp=5, release=0))
+    log = run_case(binary, "line_rate", cfg, frames)
+    result = Result("line rate, 64-byte frames")
+    expected, timing, lost = compare_frames(result, cfg, frames, log)
+    check_events(result, log, expected, frames, lost)
+    check_timing(result, timing)
+    for port in range(8):
+        starts = [r["time"] for r in log["R"] if r["port"] == port]
+        wire = 84 if (cfg.sink_mask >> port) & 1 else 104
+        gaps = [round((b - a) / TX_PERIOD_PS, 3) for a, b in zip(starts, starts[1:])]
+        result.check(len(starts) == count, "port %d sent %d of %d" % (port, len(starts), count))
+        result.check(all(g == wire for g in gaps), "port %d frame spacing %s byte times, want %d"
+                     % (port, sorted(set(gaps))[:5], wire))
+        if port in (0, 4):
+            result.notes.append("port %d: %d frames, spacing %s byte times"
+                                % (port, len(starts), sorted(set(gaps))))
+    result.check(not log["U"], "%d underruns" % len(log["U"]))
+    result.check(not log["L"], "%d late starts" % len(log["L"]))
+    return result
+
+
+def case_tx_reset(binary):
+    rng = random.Random(3)
+    cfg = Config(sink_mask=0xF0, hop_limit=3, tx_reset_at=3000, gap_min=0, gap_max=3, end_cycle=16000)
+    frames = []
+    for port in range(8):
+        for number in range(14):
+            length = rng.choice([60, 300, 1000])
+            frames.append(Frame(port, make_frame(rng, length, shim=(1, 0, 1, 3) if number % 2 else None,
+                                                 records=1 if number % 2 else 0),
+                                stamp=rng.randrange(100), release=0))
+    log = run_case(binary, "tx_reset", cfg, frames)
+    result = Result("tx_clk reset in traffic")
+    expected, timing, lost = compare_frames(result, cfg, frames, log, allow_loss=True)
+    check_events(result, log, expected, frames, lost)
+    check_timing(result, timing)
+    cut_on_wire = sum(1 for r in log["R"] if r["error"])
+    result.notes.append("frames lost %d, cut on the wire with TX_ER %d, ev_tx_cut %d"
+                        % (sum(lost.values()), cut_on_wire,
+                           sum(1 for e in log["E"] if e[0] == "cut")))
+    result.check(cut_on_wire > 0, "no frame was cut on the wire")
+    sent = sum(1 for r in log["R"] if not r["error"])
+    result.check(sent + sum(lost.values()) == len(frames), "sent %d + lost %d != %d"
+                 % (sent, sum(lost.values()), len(frames)))
+    return result
+
+
+def case_core_reset(binary):
+    rng = random.Random(4)
+    cfg = Config(sink_mask=0x0F, hop_limit=3, core_reset_at=3000, gap_min=0, gap_max=3, end_cycle=16000)
+    frames = []
+    for port in range(8):
+        for number in range(14):
+            length = rng.choice([60, 300, 1000])
+            frames.append(Frame(port, make_frame(rng, length, vlan=number % 3 == 0,
+                                                 shim=(1, 0, 2, 3) if number % 2 else None,
+                                                 records=2 if number % 2 else 0),
+                                stamp=rng.randrange(100), release=0))
+    log = run_case(binary, "core_reset", cfg, frames)
+    result = Result("core_clk reset in traffic")
+    # events of frames lost in the reset are not counted, so only totals are compared
+    expected, timing, lost = compare_frames(result, cfg, frames, log, allow_loss=True)
+    pushed = sum(1 for e in log["E"] if e[0] in ("pushed", "stripped"))
+    result.check(pushed <= sum(expected.get((k, p), 0) for k in ("pushed", "stripped") for p in range(8)),
+                 "more rewrite events than frames")
+    result.check(not log["A"], "assertion in the testbench: %s" % log["A"][:3])
+    check_timing(result, timing)
+    cut_on_wire = sum(1 for r in log["R"] if r["error"])
+    result.notes.append("frames lost %d, cut on the wire with TX_ER %d"
+                        % (sum(lost.values()), cut_on_wire))
+    result.check(cut_on_wire > 0, "no frame was cut on the wire")
+    sent = sum(1 for r in log["R"] if not r["error"])
+    result.check(sent + sum(lost.values()) == len(frames), "sent %d + lost %d != %d"
+                 % (sent, sum(lost.values()), len(frames)))
+    return result
+
+
+def main():
+    binary = compile_sim()
+    results = [case_rewrite(binary), case_line_rate(binary), case_tx_reset(binary),
+               case_core_reset(binary)]
+    passed = [r.report() for r in results]
+    print("%d of %d cases passed" % (sum(passed), len(passed)))
+    return 0 if all(passed) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,343 @@
+// =============================================================================
+//  atw_rx_mac.v   RGMII receive MAC with FCS check
+// =============================================================================
+module atw_rx_mac (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire         rst_keep,
+    input  wire         rst_flush,
+
+    input  wire         rx_dv,
+    input  wire         rx_er,
+    input  wire [7:0]   rx_byte,
+    input  wire         rx_preamble,
+    input  wire         rx_sfd,
+
+    input  wire         write_ok,
+    input  wire [9:0]   read_gray,
+    input  wire [6:0]   consumed_gray,
+
+    output reg          ram_wr_en,
+    output reg  [8:0]   ram_wr_addr,
+    output wire [127:0] ram_wr_data,
+
+    output reg  [6:0]   commit_gray,
+    output reg  [5:0]   frame_index,
+
+    output reg          ev_sfd,
+    output reg          ev_good,
+    output reg          ev_fcs_err,
+    output reg          ev_runt,
+    output reg          ev_oversize,
+    output reg          ev_overflow,
+    output reg          ev_truncated
+);
+
+    // ---------------------------------------------------------------------
+    //  Constants
+    // ---------------------------------------------------------------------
+    localparam [1:0] S_IDLE  = 2'd0;
+    localparam [1:0] S_DATA  = 2'd1;
+    localparam [1:0] S_END   = 2'd2;
+    localparam [1:0] S_DRAIN = 2'd3;
+
+    localparam [2:0] R_GOOD     = 3'd0;
+    localparam [2:0] R_FCS      = 3'd1;
+    localparam [2:0] R_RUNT     = 3'd2;
+    localparam [2:0] R_OVERSIZE = 3'd3;
+    localparam [2:0] R_OVERFLOW = 3'd4;
+
+    localparam [31:0] CRC_RESIDUE = 32'hDEBB20E3;
+    localparam [11:0] MIN_FRAME   = 12'd64;
+    localparam [11:0] MAX_FRAME   = 12'd2048;
+    localparam [6:0]  MAX_PENDING = 7'd62;
+    localparam [3:0]  MIN_GAP     = 4'd6;
+
+    function [31:0] crc_next;
+        input [31:0] crc;
+        input [7:0]  data;
+        integer k;
+        reg [31:0] c;
+        begin
+            c = crc;
+            for (k = 0; k < 8; k = k + 1)
+                c = (c[0] ^ data[k]) ? ((c >> 1) ^ 32'hEDB88320) : (c >> 1);
+            crc_next = c;
+        end
+    endfunction
+
+    // ---------------------------------------------------------------------
+    //  Returned pointers
+    // ---------------------------------------------------------------------
+    function [9:0] gray_to_bin;
+        input [9:0] gray;
+        integer k;
+        begin
+            for (k = 0; k < 10; k = k + 1)
+                gray_to_bin[k] = ^(gray >> k);
+        end
+    endfunction
+
+    function [6:0] gray_to_bin_short;
+        input [6:0] gray;
+        integer k;
+        begin
+            for (k = 0; k < 7; k = k + 1)
+                gray_to_bin_short[k] = ^(gray >> k);
+        end
+    endfunction
+
+    reg [9:0] read_ptr;
+    reg [6:0] consumed;
+
+    always @(posedge clk) begin
+        read_ptr <= gray_to_bin(read_gray);
+        consumed <= gray_to_bin_short(consumed_gray);
+    end
+
+    // ---------------------------------------------------------------------
+    //  Frame state
+    // ---------------------------------------------------------------------
+    reg [1:0]   state;
+    reg [1:0]   end_step;
+    reg [3:0]   gap;
+    reg         preamble;
+    reg [11:0]  byte_count;
+    reg [31:0]  crc;
+    reg [31:0]  delay_line;
+    reg [2:0]   fill;
+    reg [127:0] word;
+    reg [3:0]   lane;
+    reg         accepted;
+    reg         no_room;
+    reg         oversize;
+    reg         rx_error;
+    reg [2:0]   result;
+    reg [9:0]   write_ptr;
+
+    reg [9:0]   commit_ptr;
+    reg [6:0]   commit_count;
+
+    wire [6:0] pending = commit_count - consumed;
+
+    // Room is judged from registers up to two cycles old. This only errs
+    // towards refusing, because the pointers of this side never move in the
+    // two cycles before an SFD or a word write.
+    reg pending_ok;
+    reg header_ok;
+    reg admit;
+    reg write_full;
+
+    always @(posedge clk) begin
+        pending_ok <= pending < MAX_PENDING;
+        header_ok  <= (commit_ptr - read_ptr) < 10'd512;
+        admit      <= write_ok && header_ok && pending_ok;
+        write_full <= (write_ptr - read_ptr) >= 10'd512;
+    end
+
+    wire sfd = (state == S_IDLE) && rx_sfd && preamble && (gap >= MIN_GAP);
+
+    wire abort  = (state == S_DATA || state == S_END) && accepted && !write_ok;
+    wire finish = (state == S_END) && (end_step == 2'd3) && !abort;
+    wire commit = finish && (result == R_GOOD);
+
+    wire       emit     = (state == S_DATA) && rx_dv && (fill == 3'd4);
+    wire [7:0] out_byte = delay_line[31:24];
+
+    // The RAM writes one cycle after ram_wr_en is set, from the packing
+    // register itself. The packer holds each word for that cycle, and the
+    // header is loaded into it only after the last data word has gone.
+    assign ram_wr_data = word;
+
+    // ---------------------------------------------------------------------
+    //  Receive sequence
+    // ---------------------------------------------------------------------
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            state       <= S_IDLE;
+            end_step    <= 2'd0;
+            gap         <= 4'd15;
+            preamble    <= 1'b0;
+            byte_count  <= 12'd0;
+            crc         <= 32'hFFFFFFFF;
+            delay_line  <= 32'd0;
+            fill        <= 3'd0;
+            word        <= 128'd0;
+            lane        <= 4'd0;
+            accepted    <= 1'b0;
+            no_room     <= 1'b0;
+            oversize    <= 1'b0;
+            rx_error    <= 1'b0;
+            result      <= R_GOOD;
+            write_ptr   <= 10'd0;
+            ram_wr_en   <= 1'b0;
+            ram_wr_addr <= 9'd0;
+        end else begin
+            ram_wr_en <= 1'b0;
+
+            if (state == S_DATA || state == S_END)
+                gap <= 4'd0;
+            else if (gap != 4'd15)
+                gap <= gap + 4'd1;
+
+            case (state)
+
+            // preamble and SFD
+            S_IDLE: begin
+                preamble <= rx_preamble;
+                if (sfd) begin
+                    state      <= S_DATA;
+                    byte_count <= 12'd0;
+                    crc        <= 32'hFFFFFFFF;
+                    fill       <= 3'd0;
+                    lane       <= 4'd0;
+                    accepted   <= admit;
+                    no_room    <= 1'b0;
+                    oversize   <= 1'b0;
+                    rx_error   <= 1'b0;
+                    write_ptr  <= commit_ptr + 10'd1;
+                end else if (rx_dv && !rx_preamble) begin
+                    state <= S_DRAIN;
+                end
+            end
+
+            // frame bytes
+            // An aborted frame keeps updating its bytes, which are never
+            // committed, so the byte path does not wait on the abort logic.
+            S_DATA: begin
+                if (abort) begin
+                    state <= S_DRAIN;
+                end else if (!rx_dv) begin
+                    state    <= S_END;
+                    end_step <= 2'd0;
+                end
+
+                if (rx_dv) begin
+                    crc        <= crc_next(crc, rx_byte);
+                    delay_line <= {delay_line[23:0], rx_byte};
+                    if (byte_count != 12'hFFF)
+                        byte_count <= byte_count + 12'd1;
+                    if (fill != 3'd4)
+                        fill <= fill + 3'd1;
+                    if (rx_er)
+                        rx_error <= 1'b1;
+                    if (byte_count >= MAX_FRAME)
+                        oversize <= 1'b1;
+
+                    // The last four bytes are the FCS, so a byte is packed
+                    // only once four newer ones have arrived.
+                    if (emit) begin
+                        lane <= lane + 4'd1;
+                        if (lane == 4'd0)
+                            word <= {120'd0, out_byte};
+                        else
+                            word[lane*8 +: 8] <= out_byte;
+                        if (lane == 4'd15) begin
+                            if (write_full)
+                                no_room <= 1'b1;
+                            else if (accepted && !no_room && !oversize) begin
+                                ram_wr_en   <= 1'b1;
+                                ram_wr_addr <= write_ptr[8:0];
+                                write_ptr   <= write_ptr + 10'd1;
+                            end
+                        end
+                    end
+                end
+            end
+
+            // classify, last word, header, commit
+            S_END: begin
+                end_step <= end_step + 2'd1;
+                if (abort) begin
+                    state <= S_IDLE;
+                end else begin
+                    case (end_step)
+                        2'd0: begin
+                            if (oversize)
+                                result <= R_OVERSIZE;
+                            else if (byte_count < MIN_FRAME)
+                                result <= R_RUNT;
+                            else if (crc != CRC_RESIDUE || rx_error)
+                                result <= R_FCS;
+                            else if (!accepted || no_room ||
+                                     (lane != 4'd0 && write_full))
+                                result <= R_OVERFLOW;
+                            else
+                                result <= R_GOOD;
+                        end
+                        2'd1: begin
+                            if (result == R_GOOD && lane != 4'd0) begin
+                                ram_wr_en   <= 1'b1;
+                                ram_wr_addr <= write_ptr[8:0];
+                                write_ptr   <= write_ptr + 10'd1;
+                            end
+                        end
+                        2'd2: begin
+                            if (result == R_GOOD) begin
+                                ram_wr_en   <= 1'b1;
+                                ram_wr_addr <= commit_ptr[8:0];
+                                word        <= {106'd0, frame_index, 4'd0,
+                                                byte_count - 12'd4};
+                            end
+                        end
+                        default: state <= S_IDLE;
+                    endcase
+                end
+            end
+
+            // wait for the end of a frame that is not taken
+            default: begin
+                if (!rx_dv)
+                    state <= S_IDLE;
+            end
+
+            endcase
+        end
+    end
+
+    // ---------------------------------------------------------------------
+    //  Committed pointers
+    // ---------------------------------------------------------------------
+    wire [6:0] commit_count_next = commit_count + 7'd1;
+
+    always @(posedge clk or posedge rst_flush) begin
+        if (rst_flush) begin
+            commit_ptr   <= 10'd0;
+            commit_count <= 7'd0;
+            commit_gray  <= 7'd0;
+        end else if (commit) begin
+            commit_ptr   <= write_ptr;
+            commit_count <= commit_count_next;
+            commit_gray  <= commit_count_next ^ (commit_count_next >> 1);
+        end
+    end
+
+    // ---------------------------------------------------------------------
+    //  Events and frame index
+    // ---------------------------------------------------------------------
+    // These survive a reset of the port alone, so that a clock loss cannot
+    // send the core a phantom SFD or misnumber the next frame.
+    always @(posedge clk or posedge rst_keep) begin
+        if (rst_keep) begin
+            frame_index  <= 6'd0;
+            ev_sfd       <= 1'b0;
+            ev_good      <= 1'b0;
+            ev_fcs_err   <= 1'b0;
+            ev_runt      <= 1'b0;
+            ev_oversize  <= 1'b0;
+            ev_overflow  <= 1'b0;
+            ev_truncated <= 1'b0;
+        end else begin
+            if (commit)
+                frame_index <= frame_index + 6'd1;
+            ev_sfd       <= sfd && admit;
+            ev_good      <= commit;
+            ev_fcs_err   <= finish && (result == R_FCS);
+            ev_runt      <= finish && (result == R_RUNT);
+            ev_oversize  <= finish && (result == R_OVERSIZE);
+            ev_overflow  <= finish && (result == R_OVERFLOW);
+            ev_truncated <= abort;
+        end
+    end
+
+endmodule

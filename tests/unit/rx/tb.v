@@ -1,0 +1,619 @@
+// =============================================================================
+//  tb.v   Receive path unit testbench
+// =============================================================================
+`timescale 1ns/1ps
+`include "atw_timing.vh"
+
+module tb;
+
+    // =====================================================================
+    //  Script and results
+    // =====================================================================
+    localparam K_GOOD     = 0;
+    localparam K_BAD_FCS  = 1;
+    localparam K_RX_ER    = 2;
+    localparam K_STOP_CLK = 3;
+
+    real    ppm [0:7];
+    reg     start [0:7];
+    reg     done [0:7];
+    integer script_count [0:7];
+    integer script_len  [0:4095];
+    integer script_kind [0:4095];
+    integer script_gap  [0:4095];
+    reg     script_wait_present [0:4095];
+    real    t_pin [0:4095];
+    real    t_end [0:4095];
+    reg     may_lose [0:4095];
+    real    stop_ns;
+
+    integer errors;
+    reg [255:0] test;
+
+    // =====================================================================
+    //  Clocks and DUT
+    // =====================================================================
+    reg         core_clk;
+    reg         por_core;
+    reg         rst_core;
+    reg  [7:0]  cfg_port_enable;
+    reg  [31:0] cycle_count;
+    real        cycle_time [0:65535];
+
+    wire [7:0]  rgmii_rxc;
+    wire [7:0]  rgmii_rx_ctl;
+    wire [31:0] rgmii_rxd;
+
+    wire         ing_valid;
+    wire         ing_sop;
+    wire         ing_eop;
+    wire [3:0]   ing_mod;
+    wire [127:0] ing_data;
+    wire [2:0]   ing_port;
+    wire [11:0]  ing_len;
+    wire [31:0]  ing_stamp;
+    wire [7:0]   ev_rx_good;
+    wire [7:0]   ev_rx_fcs_err;
+    wire [7:0]   ev_rx_runt;
+    wire [7:0]   ev_rx_oversize;
+    wire [7:0]   ev_rx_truncated;
+    wire [7:0]   ev_rx_overflow;
+    wire [7:0]   rx_clk_present;
+
+    initial begin
+        core_clk = 1'b0;
+        forever #5.0 core_clk = ~core_clk;
+    end
+
+    always @(posedge core_clk) begin
+        cycle_count <= cycle_count + 32'd1;
+        cycle_time[(cycle_count + 32'd1) & 32'hFFFF] <= $realtime;
+    end
+
+    atw_rx_path dut (
+        .rgmii_rxc       (rgmii_rxc),
+        .rgmii_rx_ctl    (rgmii_rx_ctl),
+        .rgmii_rxd       (rgmii_rxd),
+        .core_clk        (core_clk),
+        .por_core        (por_core),
+        .rst_core        (rst_core),
+        .cfg_port_enable (cfg_port_enable),
+        .cycle_count     (cycle_count),
+        .ing_valid       (ing_valid),
+        .ing_sop         (ing_sop),
+        .ing_eop         (ing_eop),
+        .ing_mod         (ing_mod),
+        .ing_data        (ing_data),
+        .ing_port        (ing_port),
+        .ing_len         (ing_len),
+        .ing_stamp       (ing_stamp),
+        .ev_rx_good      (ev_rx_good),
+        .ev_rx_fcs_err   (ev_rx_fcs_err),
+        .ev_rx_runt      (ev_rx_runt),
+        .ev_rx_oversize  (ev_rx_oversize),
+        .ev_rx_truncated (ev_rx_truncated),
+        .ev_rx_overflow  (ev_rx_overflow),
+        .rx_clk_present  (rx_clk_present)
+    );
+
+    genvar gp;
+    generate
+        for (gp = 0; gp < 8; gp = gp + 1) begin : g_phy
+            tb_rgmii_phy #(.PORT(gp)) u_phy (
+                .rxc    (rgmii_rxc[gp]),
+                .rx_ctl (rgmii_rx_ctl[gp]),
+                .rxd    (rgmii_rxd[4*gp +: 4])
+            );
+        end
+    endgenerate
+
+    // =====================================================================
+    //  Frame contents
+    // =====================================================================
+    function [7:0] frame_byte;
+        input integer port;
+        input integer seq;
+        input integer k;
+        begin
+            case (k)
+                0, 6:    frame_byte = 8'h02;
+                5:       frame_byte = port;
+                11:      frame_byte = 8'h10 + port;
+                12:      frame_byte = seq >> 8;
+                13:      frame_byte = seq;
+                1, 2, 3, 4, 7, 8, 9, 10: frame_byte = 8'h00;
+                default: frame_byte = (seq * 7 + k * 13 + port * 29) & 8'hFF;
+            endcase
+        end
+    endfunction
+
+    function [31:0] crc_next;
+        input [31:0] crc;
+        input [7:0]  data;
+        integer k;
+        reg [31:0] c;
+        begin
+            c = crc;
+            for (k = 0; k < 8; k = k + 1)
+                c = (c[0] ^ data[k]) ? ((c >> 1) ^ 32'hEDB88320) : (c >> 1);
+            crc_next = c;
+        end
+    endfunction
+
+    // frames whose SFD falls inside a disturbance may be lost
+    real window_start;
+    real window_end;
+
+    function lossy;
+        input integer index;
+        begin
+            lossy = may_lose[index] ||
+                    (t_pin[index] >= window_start && t_pin[index] <= window_end);
+        end
+    endfunction
+
+    function is_good;
+        input integer index;
+        begin
+            is_good = (script_kind[index] == K_GOOD) &&
+                      (script_len[index] >= 64) && (script_len[index] <= 2048);
+        end
+    endfunction
+
+    // =====================================================================
+    //  Ingress bus check
+    // =====================================================================
+    integer expect_next [0:7];
+    integer received [0:7];
+    integer word_index;
+    integer frame_port;
+    integer frame_len;
+    integer frame_seq;
+    integer k;
+    integer gap_cycles;
+    integer max_gap_waiting;
+    reg     in_frame;
+    reg [7:0] frame_data [0:4095];
+    reg [31:0] frame_stamp;
+    real    offset;
+    real    offset_min;
+    real    offset_max;
+    real    offset_sum;
+    integer offset_count;
+    reg [7:0] avail_history [0:3];
+    reg     waiting;
+
+    initial begin
+        for (k = 0; k < 8; k = k + 1) begin
+            expect_next[k] = 0;
+            received[k]    = 0;
+        end
+        in_frame        = 1'b0;
+        gap_cycles      = 0;
+        max_gap_waiting = 0;
+        waiting         = 1'b0;
+        offset_min      = 1.0e9;
+        offset_max      = -1.0e9;
+        offset_sum      = 0.0;
+        offset_count    = 0;
+    end
+
+    task check_frame;
+        integer base;
+        integer s;
+        reg [7:0] want;
+        begin
+            frame_seq = {frame_data[12], frame_data[13]};
+            base = frame_port * 512;
+            if (frame_seq >= script_count[frame_port] || frame_seq < expect_next[frame_port]) begin
+                $display("%t ERROR port %0d: unexpected frame seq %0d (next %0d)",
+                         $realtime, frame_port, frame_seq, expect_next[frame_port]);
+                errors = errors + 1;
+            end else begin
+                for (s = expect_next[frame_port]; s < frame_seq; s = s + 1)
+                    if (is_good(base + s) && !lossy(base + s)) begin
+                        $display("%t ERROR port %0d: frame %0d lost", $realtime, frame_port, s);
+                        errors = errors + 1;
+                    end
+                expect_next[frame_port] = frame_seq + 1;
+                if (!is_good(base + frame_seq)) begin
+                    $display("%t ERROR port %0d: bad frame %0d forwarded", $realtime,
+                             frame_port, frame_seq);
+                    errors = errors + 1;
+                end
+                if (frame_len != script_len[base + frame_seq] - 4) begin
+                    $display("%t ERROR port %0d frame %0d: length %0d, want %0d", $realtime,
+                             frame_port, frame_seq, frame_len, script_len[base + frame_seq] - 4);
+                    errors = errors + 1;
+                end
+                for (s = 0; s < word_index * 16; s = s + 1) begin
+                    want = (s < frame_len) ? frame_byte(frame_port, frame_seq, s) : 8'h00;
+                    if (frame_data[s] !== want) begin
+                        $display("%t ERROR port %0d frame %0d byte %0d: %h, want %h",
+                                 $realtime, frame_port, frame_seq, s, frame_data[s], want);
+                        errors = errors + 1;
+                        s = word_index * 16;
+                    end
+                end
+                offset = cycle_time[frame_stamp & 32'hFFFF] - t_pin[base + frame_seq];
+                if (offset < offset_min) offset_min = offset;
+                if (offset > offset_max) offset_max = offset;
+                offset_sum   = offset_sum + offset;
+                offset_count = offset_count + 1;
+                if (offset < `ATW_RX_STAMP_NS - 5.5 || offset > `ATW_RX_STAMP_NS + 5.5) begin
+                    $display("%t ERROR port %0d frame %0d: stamp offset %0.2f ns",
+                             $realtime, frame_port, frame_seq, offset);
+                    errors = errors + 1;
+                end
+                received[frame_port] = received[frame_port] + 1;
+            end
+        end
+    endtask
+
+    always @(negedge core_clk) begin
+        avail_history[3] <= avail_history[2];
+        avail_history[2] <= avail_history[1];
+        avail_history[1] <= avail_history[0];
+        avail_history[0] <= dut.avail;
+
+        if (por_core || rst_core) begin
+            in_frame = 1'b0;
+            waiting  = 1'b0;
+        end else if (ing_valid) begin
+            if (ing_sop) begin
+                if (in_frame) begin
+                    $display("%t ERROR sop inside a frame", $realtime);
+                    errors = errors + 1;
+                end
+                if (waiting && gap_cycles > max_gap_waiting)
+                    max_gap_waiting = gap_cycles;
+                in_frame    = 1'b1;
+                word_index  = 0;
+                frame_port  = ing_port;
+                frame_len   = ing_len;
+                frame_stamp = ing_stamp;
+            end else if (!in_frame) begin
+                $display("%t ERROR word outside a frame", $realtime);
+                errors = errors + 1;
+            end
+            if (ing_port != frame_port || ing_len != frame_len || ing_stamp != frame_stamp) begin
+                $display("%t ERROR frame fields changed inside a frame", $realtime);
+                errors = errors + 1;
+            end
+            for (k = 0; k < 16; k = k + 1)
+                frame_data[word_index * 16 + k] = ing_data[8*k +: 8];
+            word_index = word_index + 1;
+            if (ing_eop) begin
+                if (ing_mod != frame_len[3:0] || word_index != (frame_len + 15) / 16) begin
+                    $display("%t ERROR eop at word %0d, mod %0d, len %0d", $realtime,
+                             word_index, ing_mod, frame_len);
+                    errors = errors + 1;
+                end
+                check_frame;
+                in_frame   = 1'b0;
+                gap_cycles = 0;
+                // a frame was waiting when the next header could be read
+                waiting    = (avail_history[1] != 8'd0);
+            end
+        end else begin
+            if (in_frame) begin
+                $display("%t ERROR idle cycle inside a frame", $realtime);
+                errors = errors + 1;
+            end
+            gap_cycles = gap_cycles + 1;
+        end
+    end
+
+    // =====================================================================
+    //  Event counts
+    // =====================================================================
+    integer count_good [0:7];
+    integer count_fcs [0:7];
+    integer count_runt [0:7];
+    integer count_oversize [0:7];
+    integer count_truncated [0:7];
+    integer count_overflow [0:7];
+    integer e;
+
+    initial
+        for (e = 0; e < 8; e = e + 1) begin
+            count_good[e] = 0; count_fcs[e] = 0; count_runt[e] = 0;
+            count_oversize[e] = 0; count_truncated[e] = 0; count_overflow[e] = 0;
+        end
+
+    always @(posedge core_clk)
+        for (e = 0; e < 8; e = e + 1) begin
+            if (ev_rx_good[e])      count_good[e]      = count_good[e] + 1;
+            if (ev_rx_fcs_err[e])   count_fcs[e]       = count_fcs[e] + 1;
+            if (ev_rx_runt[e])      count_runt[e]      = count_runt[e] + 1;
+            if (ev_rx_oversize[e])  count_oversize[e]  = count_oversize[e] + 1;
+            if (ev_rx_truncated[e]) count_truncated[e] = count_truncated[e] + 1;
+            if (ev_rx_overflow[e])  count_overflow[e]  = count_overflow[e] + 1;
+        end
+
+    task expect_count;
+        input [8*12-1:0] name;
+        input integer port;
+        input integer got;
+        input integer want;
+        begin
+            if (got != want) begin
+                $display("ERROR port %0d: %0s events %0d, want %0d", port, name, got, want);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    // =====================================================================
+    //  Stamp writer
+    // =====================================================================
+    // A port's next SFD must never find its previous stamp still waiting.
+    integer sp;
+
+    always @(posedge core_clk)
+        for (sp = 0; sp < 8; sp = sp + 1)
+            if (dut.u_arbiter.sfd_pulse[sp] && dut.u_arbiter.stamp_pending[sp] &&
+                !(dut.u_arbiter.take && dut.u_arbiter.stamp_turn == sp)) begin
+                $display("%t ERROR stamp overrun on port %0d", $realtime, sp);
+                errors = errors + 1;
+            end
+
+    // =====================================================================
+    //  Gray crossings
+    // =====================================================================
+    generate
+        for (gp = 0; gp < 8; gp = gp + 1) begin : g_gray
+            tb_gray_check #(.WIDTH(7), .NAME("commit")) u_commit (
+                .value (dut.g_port[gp].u_port.commit_gray),
+                .reset (dut.g_port[gp].u_port.rx_flush)
+            );
+            tb_gray_check #(.WIDTH(7), .NAME("consumed")) u_consumed (
+                .value (dut.g_port[gp].u_port.consumed_gray),
+                .reset (rst_core)
+            );
+            tb_gray_check #(.WIDTH(10), .NAME("read")) u_read (
+                .value (dut.g_port[gp].u_port.read_gray),
+                .reset (rst_core)
+            );
+        end
+    endgenerate
+
+    // =====================================================================
+    //  Scripts
+    // =====================================================================
+    task fill_port;
+        input integer port;
+        input integer count;
+        input integer len;
+        integer f;
+        begin
+            script_count[port] = count;
+            for (f = 0; f < count; f = f + 1) begin
+                script_len[port * 512 + f]          = len;
+                script_kind[port * 512 + f]         = K_GOOD;
+                script_gap[port * 512 + f]          = 12;
+                script_wait_present[port * 512 + f] = 1'b0;
+            end
+        end
+    endtask
+
+    integer p;
+    integer f;
+    integer frames;
+    integer want_trunc [0:7];
+    integer want_fcs [0:7];
+    integer want_runt [0:7];
+    integer want_oversize [0:7];
+    integer want_overflow [0:7];
+    integer good_sent;
+    integer good_min [0:7];
+    real    t_timeout;
+    real    backlog_ns;
+    integer idle_cycles;
+
+    initial begin
+        errors = 0;
+        if (!$value$plusargs("test=%s", test))
+            test = "line64";
+        ppm[0] = -100.0; ppm[1] = 100.0; ppm[2] = -50.0; ppm[3] = 50.0;
+        ppm[4] = 0.0;    ppm[5] = 80.0;  ppm[6] = -80.0; ppm[7] = 30.0;
+        stop_ns = 3000.0;
+        for (p = 0; p < 8; p = p + 1) begin
+            start[p] = 1'b0;
+            done[p]  = 1'b0;
+            want_trunc[p] = 0; want_fcs[p] = 0; want_runt[p] = 0;
+            want_oversize[p] = 0; want_overflow[p] = 0;
+        end
+        for (f = 0; f < 4096; f = f + 1) begin
+            may_lose[f] = 1'b0;
+            t_pin[f]    = 0.0;
+        end
+        frames       = 100;
+        window_start = 1.0e12;
+        window_end   = -1.0;
+
+        // scripts
+        for (p = 0; p < 8; p = p + 1)
+            fill_port(p, frames, 64);
+        if (test == "line65" || test == "graybad")
+            for (p = 0; p < 8; p = p + 1)
+                fill_port(p, frames, 65);
+        if (test == "errors") begin
+            for (f = 0; f < frames; f = f + 1) begin
+                if (f % 10 == 5)
+                    script_len[2*512 + f] = 2048;
+                case (f % 6)
+                    1: begin script_kind[2*512 + f] = K_BAD_FCS; want_fcs[2] = want_fcs[2] + 1; end
+                    2: begin script_kind[2*512 + f] = K_RX_ER;   want_fcs[2] = want_fcs[2] + 1; end
+                    3: begin script_len[2*512 + f]  = 40;        want_runt[2] = want_runt[2] + 1; end
+                    4: begin script_len[2*512 + f]  = 2100;      want_oversize[2] = want_oversize[2] + 1; end
+                    default: ;
+                endcase
+            end
+            for (f = 0; f < frames; f = f + 1)
+                script_len[3*512 + f] = 64 + (f * 37) % 1455;
+        end
+        if (test == "backlog1518" || test == "corereset1518")
+            for (p = 0; p < 8; p = p + 1)
+                fill_port(p, 20, 1518);
+        backlog_ns = (test == "backlog1518") ? 80000.0 : 50000.0;
+        if (test == "clockstop") begin
+            script_kind[5*512 + 10] = K_STOP_CLK;
+            script_wait_present[5*512 + 11] = 1'b1;
+            want_trunc[5] = 1;
+        end
+
+        // power-up
+        cycle_count     = 32'd0;
+        cfg_port_enable = 8'hFF;
+        por_core        = 1'b1;
+        rst_core        = 1'b1;
+        #200;
+        @(posedge core_clk) por_core <= 1'b0;
+        repeat (4) @(posedge core_clk);
+        rst_core <= 1'b0;
+        wait (rx_clk_present == 8'hFF);
+        repeat (20) @(posedge core_clk);
+        for (p = 0; p < 8; p = p + 1)
+            start[p] = 1'b1;
+
+        // disturbances
+        if (test == "portdisable") begin
+            #20000;
+            @(posedge dut.g_port[6].u_port.u_mac.ev_sfd);
+            #200;
+            window_start = $realtime - 1000.0;
+            window_end   = 1.0e12;
+            @(posedge core_clk) cfg_port_enable[6] <= 1'b0;
+            #2000;
+            @(posedge core_clk) cfg_port_enable[6] <= 1'b1;
+            window_end = $realtime + 200.0;
+            want_trunc[6] = 1;
+        end
+        if (test == "corereset" || test == "corereset1518") begin
+            #30000;
+            // two frames back: the one cut and one committed but unread
+            window_start = $realtime - ((test == "corereset1518") ? 26000.0 : 2000.0);
+            window_end   = 1.0e12;
+            @(posedge core_clk) rst_core <= 1'b1;
+            repeat (64) @(posedge core_clk);
+            rst_core <= 1'b0;
+            window_end = $realtime + 200.0;
+        end
+        if (test == "backlog64" || test == "backlog1518") begin
+            #5000;
+            window_start = $realtime;
+            window_end   = 1.0e12;
+            force dut.avail = 8'h00;
+            #(backlog_ns);
+            release dut.avail;
+        end
+        if (test == "graybad") begin
+            #20000;
+            force dut.g_port[0].u_port.commit_gray = dut.g_port[0].u_port.commit_gray ^ 7'b0000110;
+            #100;
+            release dut.g_port[0].u_port.commit_gray;
+        end
+
+        // run out
+        t_timeout = $realtime + 1500000.0;
+        wait ((done[0] & done[1] & done[2] & done[3] & done[4] & done[5] &
+               done[6] & done[7]) || $realtime > t_timeout);
+        #2000;
+        idle_cycles = 0;
+        while (idle_cycles < 200 && $realtime < t_timeout) begin
+            @(posedge core_clk);
+            if (dut.avail == 8'd0 && !dut.u_arbiter.busy && !ing_valid)
+                idle_cycles = idle_cycles + 1;
+            else
+                idle_cycles = 0;
+        end
+
+        // results
+        for (p = 0; p < 8; p = p + 1) begin
+            good_sent = 0;
+            for (f = 0; f < script_count[p]; f = f + 1) begin
+                if (is_good(p * 512 + f))
+                    good_sent = good_sent + 1;
+                if (f >= expect_next[p] && is_good(p * 512 + f) && !lossy(p * 512 + f)) begin
+                    $display("ERROR port %0d: frame %0d never arrived", p, f);
+                    errors = errors + 1;
+                end
+            end
+            $display("port %0d: sent %0d good, received %0d, events good %0d fcs %0d runt %0d oversize %0d truncated %0d overflow %0d",
+                     p, good_sent, received[p], count_good[p], count_fcs[p], count_runt[p],
+                     count_oversize[p], count_truncated[p], count_overflow[p]);
+            if (test == "backlog64" || test == "backlog1518") begin
+                expect_count("good", p, count_good[p], received[p]);
+                expect_count("overflow", p, count_overflow[p], good_sent - received[p]);
+                if (count_overflow[p] == 0) begin
+                    $display("ERROR port %0d: the backlog never reached its limit", p);
+                    errors = errors + 1;
+                end
+            end else if (test != "corereset" && test != "corereset1518" &&
+                         test != "portdisable") begin
+                expect_count("good", p, count_good[p], good_sent);
+                expect_count("overflow", p, count_overflow[p], want_overflow[p]);
+                expect_count("truncated", p, count_truncated[p], want_trunc[p]);
+            end else begin
+                if (count_good[p] < received[p]) begin
+                    $display("ERROR port %0d: fewer good events than frames", p);
+                    errors = errors + 1;
+                end
+                if (test == "portdisable")
+                    expect_count("truncated", p, count_truncated[p], want_trunc[p]);
+                if (test == "corereset1518")
+                    expect_count("truncated", p, count_truncated[p], 1);
+            end
+            expect_count("fcs", p, count_fcs[p], want_fcs[p]);
+            expect_count("runt", p, count_runt[p], want_runt[p]);
+            expect_count("oversize", p, count_oversize[p], want_oversize[p]);
+        end
+        if (offset_count > 0)
+            $display("stamp offset over %0d frames: min %0.2f ns, mean %0.2f ns, max %0.2f ns",
+                     offset_count, offset_min, offset_sum / offset_count, offset_max);
+        $display("largest gap between frames while one waited: %0d idle cycles", max_gap_waiting);
+        if (max_gap_waiting > 1) begin
+            $display("ERROR more than one idle cycle between waiting frames");
+            errors = errors + 1;
+        end
+        if (errors == 0)
+            $display("PASS %0s", test);
+        else
+            $display("FAIL %0s with %0d errors", test, errors);
+        $finish;
+    end
+
+endmodule
+
+// =============================================================================
+//  Gray crossing checker
+// =============================================================================
+module tb_gray_check #(
+    parameter WIDTH = 7,
+    parameter NAME  = "gray"
+) (
+    input wire [WIDTH-1:0] value,
+    input wire             reset
+);
+
+    reg [WIDTH-1:0] last;
+    integer ones;
+    integer k;
+
+    initial last = {WIDTH{1'b0}};
+
+    always @(value) begin
+        ones = 0;
+        for (k = 0; k < WIDTH; k = k + 1)
+            if (value[k] !== last[k])
+                ones = ones + 1;
+        if (!reset && ones > 1) begin
+            $display("%t ERROR %0s pointer %m changed %0d bits: %b -> %b",
+                     $realtime, NAME, ones, last, value);
+            tb.errors = tb.errors + 1;
+        end
+        last = value;
+    end
+
+endmodule

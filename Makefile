@@ -23,8 +23,8 @@ all: ci
 ci: lint pincheck model-test flow-test unit sim synth pack mutate
 
 lint:
-	verilator --lint-only -Wall -Irtl/common --top-module atwater_top \
-	    tb/prims/*.v $(RTL)
+	verilator --lint-only -Wall -Irtl/common -Irtl/lookup --top-module atwater_top \
+	    lint/waivers.vlt lint/ecp5_stubs.v $(RTL)
 
 pincheck:
 	$(PYTHON) scripts/pin_check.py $(LPF)
@@ -37,7 +37,7 @@ flow-test:
 	$(PYTHON) -m pytest -q tests/flow
 
 unit:
-	$(MAKE) -C tests/unit all
+	$(MAKE) -C tests/unit -j3 --output-sync=target all
 
 sim:
 	$(PYTHON) scripts/sim/run_suite.py --suite short
@@ -78,7 +78,7 @@ model:
 	$(MAKE) -C verif/murphi all
 
 model-stats:
-	$(PYTHON) model/stats.py
+	PYTHONPATH=model $(PYTHON) -m atwmodel.stats
 
 release: lint pincheck model-test unit sim model-stats pnr bitstream
 	$(PYTHON) scripts/sim/run_suite.py --suite full-rate

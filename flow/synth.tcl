@@ -8,8 +8,7 @@ set handle [open rtl/files.f]
 set files [regexp -all -inline {\S+} [read $handle]]
 close $handle
 
-read_verilog -DSYNTHESIS -I rtl/common {*}$files
-hierarchy -check -top atwater_top
+read_verilog -DSYNTHESIS -I rtl/common -I rtl/lookup {*}$files
 
 synth_ecp5 -top atwater_top -nowidelut -json $build/atwater.json
 

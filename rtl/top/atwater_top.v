@@ -34,4 +34,448 @@ module atwater_top (
     output wire        fx3_reset_n
 );
 
+    // =========================================================================
+    //  Clocks and resets
+    // =========================================================================
+    wire tx_clk;
+    wire core_clk;
+    wire pkt_clk;
+    wire bridge_clk;
+    wire pll_a_locked;
+    wire pll_b_locked;
+
+    atw_clocks u_clocks (
+        .ref_clk_25   (ref_clk_25),
+        .fx3_pclk     (fx3_pclk),
+        .tx_clk       (tx_clk),
+        .core_clk     (core_clk),
+        .pkt_clk      (pkt_clk),
+        .bridge_clk   (bridge_clk),
+        .pll_a_locked (pll_a_locked),
+        .pll_b_locked (pll_b_locked)
+    );
+
+    wire por_core, rst_core;
+    wire por_pkt, rst_pkt;
+    wire por_tx, rst_tx;
+    wire por_bridge, rst_bridge;
+    wire ctl_reset_core, ctl_reset_pkt, ctl_reset_tx, ctl_reset_bridge;
+    wire bridge_resync;
+
+    atw_resets u_resets (
+        .tx_clk           (tx_clk),
+        .core_clk         (core_clk),
+        .pkt_clk          (pkt_clk),
+        .bridge_clk       (bridge_clk),
+        .pll_a_locked     (pll_a_locked),
+        .pll_b_locked     (pll_b_locked),
+        .ctl_reset_core   (ctl_reset_core),
+        .ctl_reset_pkt    (ctl_reset_pkt),
+        .ctl_reset_tx     (ctl_reset_tx),
+        .ctl_reset_bridge (ctl_reset_bridge),
+        .bridge_request   (bridge_resync),
+        .por_core         (por_core),
+        .rst_core         (rst_core),
+        .por_pkt          (por_pkt),
+        .rst_pkt          (rst_pkt),
+        .por_tx           (por_tx),
+        .rst_tx           (rst_tx),
+        .por_bridge       (por_bridge),
+        .rst_bridge       (rst_bridge)
+    );
+
+    // =========================================================================
+    //  Register file, time and management
+    // =========================================================================
+    wire        reg_req, reg_write, reg_ack;
+    wire [15:0] reg_addr;
+    wire [31:0] reg_wdata, reg_rdata;
+    wire [3:0]  reg_status;
+
+    wire [15:0] cfg_switch_id;
+    wire [3:0]  cfg_hop_limit;
+    wire [7:0]  cfg_sink_mask;
+    wire [11:0] cfg_max_frame;
+    wire [7:0]  cfg_port_enable;
+    wire [15:0] cfg_default_class;
+    wire        cfg_learn_enable;
+    wire [19:0] cfg_fdb_age;
+    wire [11:0] cfg_drr_quantum0, cfg_drr_quantum1, cfg_drr_quantum2;
+    wire [10:0] cfg_reserve_cells;
+    wire [2:0]  cfg_alpha_shift;
+    wire        cfg_parity_inject;
+    wire [7:0]  cfg_phy_reset;
+
+    wire [31:0] cycle_count;
+    wire [63:0] tod_ns;
+    wire        tod_aligned;
+    wire [63:0] pps_next;
+    wire        pps_next_wr_lo, pps_next_wr_hi;
+
+    wire        mdio_start, mdio_bus, mdio_busy;
+    wire [1:0]  mdio_op;
+    wire [4:0]  mdio_phy, mdio_reg;
+    wire [15:0] mdio_wdata, mdio_rdata;
+    wire [1:0]  mdio_oe;
+    wire        mdio_out;
+    wire [1:0]  mdio_in;
+
+    // ingress bus
+    wire         ing_valid, ing_sop, ing_eop;
+    wire [3:0]   ing_mod;
+    wire [127:0] ing_data;
+    wire [2:0]   ing_port;
+    wire [11:0]  ing_len;
+    wire [31:0]  ing_stamp;
+
+    // lookup result
+    wire        lk_valid, lk_flood, lk_notready;
+    wire [7:0]  lk_dest;
+    wire [1:0]  lk_class;
+
+    // egress interface
+    wire [7:0]    eg_req, eg_desc_valid, eg_none;
+    wire [95:0]   eg_len;
+    wire [15:0]   eg_class;
+    wire [23:0]   eg_in_port;
+    wire [255:0]  eg_stamp;
+    wire [127:0]  eg_qdepth;
+    wire [7:0]    eg_valid, eg_ready, eg_sop, eg_eop, eg_perr;
+    wire [31:0]   eg_mod;
+    wire [1023:0] eg_data;
+
+    // status and events
+    wire [7:0]  rx_clk_present;
+    wire [10:0] free_cells;
+    wire [87:0] queue_cells;
+    wire        ev_fdb_learn, ev_fdb_move, ev_fdb_miss, ev_fdb_full, ev_fdb_aged, ev_bad_shim;
+    wire        ev_ing_nocell, ev_ing_notready;
+    wire [31:0] ev_cong_drop;
+    wire [7:0]  ev_rx_good, ev_rx_fcs_err, ev_rx_runt, ev_rx_oversize, ev_rx_truncated, ev_rx_overflow;
+    wire [7:0]  ev_tx_frame, ev_tx_cut, ev_rec_pushed, ev_stack_stripped;
+    wire [7:0]  ev_skip_limit, ev_skip_size, ev_parity_err;
+    wire [95:0] ev_tx_len;
+
+    atw_regs u_regs (
+        .core_clk          (core_clk),
+        .por_core          (por_core),
+        .reg_req           (reg_req),
+        .reg_write         (reg_write),
+        .reg_addr          (reg_addr),
+        .reg_wdata         (reg_wdata),
+        .reg_ack           (reg_ack),
+        .reg_rdata         (reg_rdata),
+        .reg_status        (reg_status),
+        .cfg_switch_id     (cfg_switch_id),
+        .cfg_hop_limit     (cfg_hop_limit),
+        .cfg_sink_mask     (cfg_sink_mask),
+        .cfg_max_frame     (cfg_max_frame),
+        .cfg_port_enable   (cfg_port_enable),
+        .cfg_default_class (cfg_default_class),
+        .cfg_learn_enable  (cfg_learn_enable),
+        .cfg_fdb_age       (cfg_fdb_age),
+        .cfg_drr_quantum0  (cfg_drr_quantum0),
+        .cfg_drr_quantum1  (cfg_drr_quantum1),
+        .cfg_drr_quantum2  (cfg_drr_quantum2),
+        .cfg_reserve_cells (cfg_reserve_cells),
+        .cfg_alpha_shift   (cfg_alpha_shift),
+        .cfg_parity_inject (cfg_parity_inject),
+        .cfg_phy_reset     (cfg_phy_reset),
+        .ctl_reset_core    (ctl_reset_core),
+        .ctl_reset_pkt     (ctl_reset_pkt),
+        .ctl_reset_tx      (ctl_reset_tx),
+        .ctl_reset_bridge  (ctl_reset_bridge),
+        .cycle_count       (cycle_count),
+        .tod_ns            (tod_ns),
+        .tod_aligned       (tod_aligned),
+        .pps_next          (pps_next),
+        .pps_next_wr_lo    (pps_next_wr_lo),
+        .pps_next_wr_hi    (pps_next_wr_hi),
+        .pll_a_locked      (pll_a_locked),
+        .pll_b_locked      (pll_b_locked),
+        .rx_clk_present    (rx_clk_present),
+        .free_cells        (free_cells),
+        .queue_cells       (queue_cells),
+        .mdio_start        (mdio_start),
+        .mdio_bus          (mdio_bus),
+        .mdio_op           (mdio_op),
+        .mdio_phy          (mdio_phy),
+        .mdio_reg          (mdio_reg),
+        .mdio_wdata        (mdio_wdata),
+        .mdio_busy         (mdio_busy),
+        .mdio_rdata        (mdio_rdata),
+        .ev_fdb_learn      (ev_fdb_learn),
+        .ev_fdb_move       (ev_fdb_move),
+        .ev_fdb_miss       (ev_fdb_miss),
+        .ev_fdb_full       (ev_fdb_full),
+        .ev_fdb_aged       (ev_fdb_aged),
+        .ev_ing_nocell     (ev_ing_nocell),
+        .ev_ing_notready   (ev_ing_notready),
+        .ev_bad_shim       (ev_bad_shim),
+        .ing_valid         (ing_valid),
+        .ing_sop           (ing_sop),
+        .ing_port          (ing_port),
+        .ing_len           (ing_len),
+        .ev_rx_good        (ev_rx_good),
+        .ev_rx_fcs_err     (ev_rx_fcs_err),
+        .ev_rx_runt        (ev_rx_runt),
+        .ev_rx_oversize    (ev_rx_oversize),
+        .ev_rx_truncated   (ev_rx_truncated),
+        .ev_rx_overflow    (ev_rx_overflow),
+        .ev_tx_frame       (ev_tx_frame),
+        .ev_tx_len         (ev_tx_len),
+        .ev_tx_cut         (ev_tx_cut),
+        .ev_rec_pushed     (ev_rec_pushed),
+        .ev_stack_stripped (ev_stack_stripped),
+        .ev_skip_limit     (ev_skip_limit),
+        .ev_skip_size      (ev_skip_size),
+        .ev_parity_err     (ev_parity_err),
+        .ev_cong_drop      (ev_cong_drop)
+    );
+
+    atw_time u_time (
+        .core_clk       (core_clk),
+        .por_core       (por_core),
+        .rst_core       (rst_core),
+        .pps_in         (pps_in),
+        .pps_next_wr_lo (pps_next_wr_lo),
+        .pps_next_wr_hi (pps_next_wr_hi),
+        .pps_next_wdata (reg_wdata),
+        .pps_next       (pps_next),
+        .cycle_count    (cycle_count),
+        .tod_ns         (tod_ns),
+        .tod_aligned    (tod_aligned)
+    );
+
+    atw_mdio u_mdio (
+        .clk         (core_clk),
+        .rst         (por_core),
+        .start       (mdio_start),
+        .bus         (mdio_bus),
+        .op          (mdio_op),
+        .phy         (mdio_phy),
+        .reg_address (mdio_reg),
+        .wdata       (mdio_wdata),
+        .busy        (mdio_busy),
+        .rdata       (mdio_rdata),
+        .mdc         (mdc),
+        .mdio_oe     (mdio_oe),
+        .mdio_out    (mdio_out),
+        .mdio_in     (mdio_in)
+    );
+
+    genvar bus;
+    generate
+        for (bus = 0; bus < 2; bus = bus + 1) begin : g_mdio
+            BB u_pad (.I(mdio_out), .T(!mdio_oe[bus]), .O(mdio_in[bus]), .B(mdio[bus]));
+        end
+    endgenerate
+
+    assign phy_reset_n = ~cfg_phy_reset;
+
+    // =========================================================================
+    //  Frame path
+    // =========================================================================
+    atw_rx_path u_rx (
+        .rgmii_rxc       (rgmii_rxc),
+        .rgmii_rx_ctl    (rgmii_rx_ctl),
+        .rgmii_rxd       (rgmii_rxd),
+        .core_clk        (core_clk),
+        .por_core        (por_core),
+        .rst_core        (rst_core),
+        .cfg_port_enable (cfg_port_enable),
+        .cycle_count     (cycle_count),
+        .ing_valid       (ing_valid),
+        .ing_sop         (ing_sop),
+        .ing_eop         (ing_eop),
+        .ing_mod         (ing_mod),
+        .ing_data        (ing_data),
+        .ing_port        (ing_port),
+        .ing_len         (ing_len),
+        .ing_stamp       (ing_stamp),
+        .ev_rx_good      (ev_rx_good),
+        .ev_rx_fcs_err   (ev_rx_fcs_err),
+        .ev_rx_runt      (ev_rx_runt),
+        .ev_rx_oversize  (ev_rx_oversize),
+        .ev_rx_truncated (ev_rx_truncated),
+        .ev_rx_overflow  (ev_rx_overflow),
+        .rx_clk_present  (rx_clk_present)
+    );
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    atw_lookup u_lookup (
+        .core_clk          (core_clk),
+        .por_core          (por_core),
+        .rst_core          (rst_core),
+        .pkt_clk           (pkt_clk),
+        .por_pkt           (por_pkt),
+        .rst_pkt           (rst_pkt),
+        .ing_valid         (ing_valid),
+        .ing_sop           (ing_sop),
+        .ing_eop           (ing_eop),
+        .ing_mod           (ing_mod),
+        .ing_data          (ing_data),
+        .ing_port          (ing_port),
+        .ing_len           (ing_len),
+        .ing_stamp         (ing_stamp),
+        .lk_valid          (lk_valid),
+        .lk_dest           (lk_dest),
+        .lk_class          (lk_class),
+        .lk_flood          (lk_flood),
+        .lk_notready       (lk_notready),
+        .cfg_learn_enable  (cfg_learn_enable),
+        .cfg_fdb_age       (cfg_fdb_age),
+        .cfg_default_class (cfg_default_class),
+        .cfg_port_enable   (cfg_port_enable),
+        // parse results feed the flow digest unit, which is not built yet
+        .pr_valid          (),
+        .pr_port           (),
+        .pr_flow_hash      (),
+        .pr_path_hash      (),
+        .pr_latency_sum    (),
+        .pr_hop_count      (),
+        .pr_has_shim       (),
+        .pr_key_type       (),
+        .pr_flow_key       (),
+        .ev_fdb_learn      (ev_fdb_learn),
+        .ev_fdb_move       (ev_fdb_move),
+        .ev_fdb_miss       (ev_fdb_miss),
+        .ev_fdb_full       (ev_fdb_full),
+        .ev_fdb_aged       (ev_fdb_aged),
+        .ev_bad_shim       (ev_bad_shim)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    atw_buffer u_buffer (
+        .core_clk          (core_clk),
+        .por_core          (por_core),
+        .rst_core          (rst_core),
+        .pkt_clk           (pkt_clk),
+        .por_pkt           (por_pkt),
+        .rst_pkt           (rst_pkt),
+        .ing_valid         (ing_valid),
+        .ing_sop           (ing_sop),
+        .ing_eop           (ing_eop),
+        .ing_mod           (ing_mod),
+        .ing_data          (ing_data),
+        .ing_port          (ing_port),
+        .ing_len           (ing_len),
+        .ing_stamp         (ing_stamp),
+        .lk_valid          (lk_valid),
+        .lk_dest           (lk_dest),
+        .lk_class          (lk_class),
+        .lk_flood          (lk_flood),
+        .lk_notready       (lk_notready),
+        .eg_req            (eg_req),
+        .eg_desc_valid     (eg_desc_valid),
+        .eg_none           (eg_none),
+        .eg_len            (eg_len),
+        .eg_class          (eg_class),
+        .eg_in_port        (eg_in_port),
+        .eg_stamp          (eg_stamp),
+        .eg_qdepth         (eg_qdepth),
+        .eg_valid          (eg_valid),
+        .eg_ready          (eg_ready),
+        .eg_sop            (eg_sop),
+        .eg_eop            (eg_eop),
+        .eg_mod            (eg_mod),
+        .eg_data           (eg_data),
+        .eg_perr           (eg_perr),
+        .cfg_reserve_cells (cfg_reserve_cells),
+        .cfg_alpha_shift   (cfg_alpha_shift),
+        .cfg_drr_quantum0  (cfg_drr_quantum0),
+        .cfg_drr_quantum1  (cfg_drr_quantum1),
+        .cfg_drr_quantum2  (cfg_drr_quantum2),
+        .cfg_parity_inject (cfg_parity_inject),
+        .free_cells        (free_cells),
+        .queue_cells       (queue_cells),
+        .ev_ing_nocell     (ev_ing_nocell),
+        .ev_ing_notready   (ev_ing_notready),
+        .ev_cong_drop      (ev_cong_drop)
+    );
+
+    atw_egress_path u_egress (
+        .core_clk          (core_clk),
+        .por_core          (por_core),
+        .rst_core          (rst_core),
+        .tx_clk            (tx_clk),
+        .por_tx            (por_tx),
+        .rst_tx            (rst_tx),
+        .eg_req            (eg_req),
+        .eg_desc_valid     (eg_desc_valid),
+        .eg_none           (eg_none),
+        .eg_len            (eg_len),
+        .eg_class          (eg_class),
+        .eg_in_port        (eg_in_port),
+        .eg_stamp          (eg_stamp),
+        .eg_qdepth         (eg_qdepth),
+        .eg_valid          (eg_valid),
+        .eg_ready          (eg_ready),
+        .eg_sop            (eg_sop),
+        .eg_eop            (eg_eop),
+        .eg_mod            (eg_mod),
+        .eg_data           (eg_data),
+        .eg_perr           (eg_perr),
+        .cfg_switch_id     (cfg_switch_id),
+        .cfg_hop_limit     (cfg_hop_limit),
+        .cfg_sink_mask     (cfg_sink_mask),
+        .cfg_max_frame     (cfg_max_frame),
+        .cycle_count       (cycle_count),
+        .tod_ns            (tod_ns),
+        .tod_aligned       (tod_aligned),
+        .rgmii_txc         (rgmii_txc),
+        .rgmii_tx_ctl      (rgmii_tx_ctl),
+        .rgmii_txd         (rgmii_txd),
+        .ev_tx_frame       (ev_tx_frame),
+        .ev_tx_len         (ev_tx_len),
+        .ev_tx_cut         (ev_tx_cut),
+        .ev_rec_pushed     (ev_rec_pushed),
+        .ev_stack_stripped (ev_stack_stripped),
+        .ev_skip_limit     (ev_skip_limit),
+        .ev_skip_size      (ev_skip_size),
+        .ev_parity_err     (ev_parity_err)
+    );
+
+    // =========================================================================
+    //  Bridge
+    // =========================================================================
+    // The report stream has no source until the report builder and ordered
+    // buffer are built, so its input is held idle.
+    /* verilator lint_off PINCONNECTEMPTY */
+    atw_bridge_top u_bridge (
+        .fx3_dq         (fx3_dq),
+        .fx3_slcs_n     (fx3_slcs_n),
+        .fx3_slwr_n     (fx3_slwr_n),
+        .fx3_slrd_n     (fx3_slrd_n),
+        .fx3_sloe_n     (fx3_sloe_n),
+        .fx3_pktend_n   (fx3_pktend_n),
+        .fx3_a          (fx3_a),
+        .fx3_flaga      (fx3_flaga),
+        .fx3_flagb      (fx3_flagb),
+        .fx3_flagc      (fx3_flagc),
+        .fx3_reset_n    (fx3_reset_n),
+        .bridge_clk     (bridge_clk),
+        .por_bridge     (por_bridge),
+        .rst_bridge     (rst_bridge),
+        .pllb_locked    (pll_b_locked),
+        .core_clk       (core_clk),
+        .por_core       (por_core),
+        .rst_core       (rst_core),
+        .reg_req        (reg_req),
+        .reg_write      (reg_write),
+        .reg_addr       (reg_addr),
+        .reg_wdata      (reg_wdata),
+        .reg_ack        (reg_ack),
+        .reg_rdata      (reg_rdata),
+        .reg_status     (reg_status),
+        .rpt_valid      (1'b0),
+        .rpt_data       (32'd0),
+        .rpt_first      (1'b0),
+        .rpt_last       (1'b0),
+        .rpt_ready      (),
+        .export_stalled (),
+        .bridge_resync  (bridge_resync)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
 endmodule

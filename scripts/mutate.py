@@ -1,0 +1,291 @@
+#!/usr/bin/env python3
+# =============================================================================
+#  mutate.py   Planted faults: draw, list and run them
+# =============================================================================
+"""Usage:
+  mutate.py draw --files GLOB... --count N --seed S [--check CMD]
+  mutate.py list
+  mutate.py run [--only ID]
+
+Faults are kept in tests/mutations.tsv, one row each: identifier, file, the
+original line (the anchor), the operator, the check that must catch it, and
+a note. `draw` only appends rows. `run` copies the tree for every row, finds
+the anchor again (exactly, or else the most similar line of the same file, so
+that a fault follows a line that was moved or rewritten), applies the operator
+to that line, runs the row's check in the copy, and expects it to fail. A row
+whose line cannot be found or whose operator no longer applies fails the run.
+"""
+import argparse
+import difflib
+import fnmatch
+import glob
+import os
+import random
+import re
+import shutil
+import subprocess
+import sys
+import tempfile
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+TABLE = os.path.join(ROOT, "tests", "mutations.tsv")
+HEADER = "id\tfile\tanchor\toperator\tcheck\tnote"
+
+
+# -----------------------------------------------------------------------------
+#  Operators
+# -----------------------------------------------------------------------------
+def op_compare_flip(line):
+    for old, new in (("==", "!="), ("!=", "=="), (">=", "<"), ("<=", ">")):
+        index = line.find(old)
+        # skip non-blocking assignments, which also read as <=
+        while index >= 0 and old == "<=" and re.match(r"^\s*[\w\[\]:.{}, ]+\s*$", line[:index]):
+            index = line.find(old, index + 2)
+        if index >= 0:
+            return line[:index] + new + line[index + len(old):]
+    return None
+
+
+def op_swap_logic(line):
+    for old, new in (("&&", "||"), ("||", "&&")):
+        if old in line:
+            return line.replace(old, new, 1)
+    return None
+
+
+def op_negate_condition(line):
+    match = re.search(r"\b(if|while)\s*\(", line)
+    if not match:
+        return None
+    start = match.end()
+    depth = 1
+    for index in range(start, len(line)):
+        if line[index] == "(":
+            depth += 1
+        elif line[index] == ")":
+            depth -= 1
+            if depth == 0:
+                return line[:start] + "!(" + line[start:index] + ")" + line[index:]
+    return None
+
+
+def op_constant_off_by_one(line):
+    match = re.search(r"(\d+)'d(\d+)", line)
+    if match:
+        value = int(match.group(2)) + 1
+        return line[:match.start()] + f"{match.group(1)}'d{value}" + line[match.end():]
+    match = re.search(r"(?<![\w'.])(\d+)(?![\w'.])", line)
+    if match and not line.lstrip().startswith(("//", "#")):
+        return line[:match.start()] + str(int(match.group(1)) + 1) + line[match.end():]
+    return None
+
+
+def op_stuck_zero(line):
+    match = re.match(r"^(\s*[\w\[\]:.]+\s*<=\s*)([^;]+);(.*)$", line)
+    if match and match.group(2).strip() not in ("0", "1'b0"):
+        return f"{match.group(1)}1'b0;{match.group(3)}"
+    match = re.match(r"^(\s*assign\s+[\w\[\]:.]+\s*=\s*)([^;]+);(.*)$", line)
+    if match:
+        return f"{match.group(1)}1'b0;{match.group(3)}"
+    return None
+
+
+def op_iotype_swap(line):
+    if "LVCMOS25" in line:
+        return line.replace("LVCMOS25", "LVCMOS33")
+    if "LVCMOS33" in line:
+        return line.replace("LVCMOS33", "LVCMOS25")
+    return None
+
+
+def op_site_shift(line):
+    # move the pin one ball to the next column letter, which leaves its bank
+    # or its clock function in the pin plan
+    match = re.search(r'SITE\s+"([A-Z]+)(\d+)"', line)
+    if not match:
+        return None
+    return line[:match.start()] + f'SITE "{match.group(1)}{int(match.group(2)) + 1}"' + line[match.end():]
+
+
+def op_drop_line(line):
+    return ""
+
+
+OPERATORS = {
+    "compare-flip": op_compare_flip,
+    "swap-logic": op_swap_logic,
+    "negate-condition": op_negate_condition,
+    "constant-off-by-one": op_constant_off_by_one,
+    "stuck-zero": op_stuck_zero,
+    "iotype-swap": op_iotype_swap,
+    "site-shift": op_site_shift,
+    "drop-line": op_drop_line,
+}
+
+RTL_OPERATORS = ["compare-flip", "swap-logic", "negate-condition", "constant-off-by-one", "stuck-zero"]
+LPF_OPERATORS = ["iotype-swap", "site-shift", "drop-line"]
+
+
+# -----------------------------------------------------------------------------
+#  Table
+# -----------------------------------------------------------------------------
+def read_table():
+    rows = []
+    if not os.path.exists(TABLE):
+        return rows
+    with open(TABLE) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0] != HEADER:
+        sys.exit(f"mutate: {TABLE} has no header")
+    for number, text in enumerate(lines[1:], start=2):
+        if not text.strip():
+            continue
+        fields = text.split("\t")
+        if len(fields) != 6:
+            sys.exit(f"mutate: line {number} of the table has {len(fields)} fields")
+        rows.append(dict(zip(HEADER.split("\t"), fields)))
+    return rows
+
+
+def write_table(rows):
+    with open(TABLE, "w") as handle:
+        handle.write(HEADER + "\n")
+        for row in rows:
+            handle.write("\t".join(row[key] for key in HEADER.split("\t")) + "\n")
+
+
+def code_lines(path):
+    with open(os.path.join(ROOT, path)) as handle:
+        lines = handle.read().splitlines()
+    result = []
+    for index, line in enumerate(lines):
+        stripped = line.strip()
+        if not stripped or stripped.startswith(("//", "#", "/*", "*")):
+            continue
+        result.append((index, line))
+    return result
+
+
+def draw(args):
+    rows = read_table()
+    used = {(row["file"], row["anchor"]) for row in rows}
+    generator = random.Random(args.seed)
+    files = sorted({path for pattern in args.files
+                    for path in glob.glob(os.path.join(ROOT, pattern))})
+    files = [os.path.relpath(path, ROOT) for path in files]
+    if not files:
+        sys.exit("mutate: no files match")
+    next_id = 1 + max([int(row["id"][1:]) for row in rows] or [0])
+    added = 0
+    attempts = 0
+    while added < args.count and attempts < 10000:
+        attempts += 1
+        path = generator.choice(files)
+        candidates = code_lines(path)
+        if not candidates:
+            continue
+        _, line = generator.choice(candidates)
+        operators = LPF_OPERATORS if path.endswith(".lpf") else RTL_OPERATORS
+        operator = generator.choice(operators)
+        if OPERATORS[operator](line) is None or (path, line.strip()) in used:
+            continue
+        rows.append({"id": f"M{next_id:03d}", "file": path, "anchor": line.strip(),
+                     "operator": operator, "check": args.check, "note": "drawn"})
+        used.add((path, line.strip()))
+        next_id += 1
+        added += 1
+    write_table(rows)
+    print(f"mutate: {added} rows added")
+    return 0 if added == args.count else 1
+
+
+# -----------------------------------------------------------------------------
+#  Run
+# -----------------------------------------------------------------------------
+def locate(lines, anchor):
+    stripped = [line.strip() for line in lines]
+    if anchor in stripped:
+        return stripped.index(anchor), "exact"
+    best, best_ratio = None, 0.0
+    for index, text in enumerate(stripped):
+        ratio = difflib.SequenceMatcher(None, anchor, text).ratio()
+        if ratio > best_ratio:
+            best, best_ratio = index, ratio
+    if best is not None and best_ratio >= 0.75:
+        return best, f"similar ({best_ratio:.2f})"
+    return None, "not found"
+
+
+def copy_tree(target):
+    listed = subprocess.run(["git", "ls-files", "-co", "--exclude-standard"], cwd=ROOT,
+                            capture_output=True, text=True, check=True).stdout.split("\n")
+    for path in filter(None, listed):
+        if path.startswith("build/") or not os.path.isfile(os.path.join(ROOT, path)):
+            continue
+        os.makedirs(os.path.join(target, os.path.dirname(path)), exist_ok=True)
+        shutil.copy2(os.path.join(ROOT, path), os.path.join(target, path))
+    os.makedirs(os.path.join(target, "build"), exist_ok=True)
+
+
+def run(args):
+    rows = read_table()
+    if not rows:
+        print("mutate: the table is empty")
+        return 1
+    caught = 0
+    problems = 0
+    for row in rows:
+        if args.only and row["id"] != args.only:
+            continue
+        with open(os.path.join(ROOT, row["file"])) as handle:
+            lines = handle.read().split("\n")
+        index, how = locate(lines, row["anchor"])
+        if index is None:
+            print(f"mutate: {row['id']} anchor not found in {row['file']}: {row['anchor']}")
+            problems += 1
+            continue
+        mutated = OPERATORS[row["operator"]](lines[index])
+        if mutated is None:
+            print(f"mutate: {row['id']} operator {row['operator']} no longer applies to: {lines[index].strip()}")
+            problems += 1
+            continue
+        with tempfile.TemporaryDirectory(prefix="atw-mutant-") as work:
+            copy_tree(work)
+            lines[index] = mutated
+            with open(os.path.join(work, row["file"]), "w") as handle:
+                handle.write("\n".join(lines))
+            result = subprocess.run(row["check"], shell=True, cwd=work,
+                                    capture_output=True, text=True)
+        verdict = "caught" if result.returncode != 0 else "SURVIVED"
+        if result.returncode != 0:
+            caught += 1
+        else:
+            problems += 1
+        print(f"mutate: {row['id']} {row['file']}:{index + 1} {row['operator']} ({how}) -> {verdict} by `{row['check']}`")
+    print(f"mutate: {caught} caught, {problems} not caught or not applied")
+    return 1 if problems else 0
+
+
+def listing(_args):
+    for row in read_table():
+        print(f"{row['id']}  {row['file']}  {row['operator']}  {row['check']}  | {row['anchor']}")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    sub = parser.add_subparsers(dest="command", required=True)
+    draw_parser = sub.add_parser("draw")
+    draw_parser.add_argument("--files", nargs="+", required=True)
+    draw_parser.add_argument("--count", type=int, required=True)
+    draw_parser.add_argument("--seed", type=int, required=True)
+    draw_parser.add_argument("--check", required=True)
+    run_parser = sub.add_parser("run")
+    run_parser.add_argument("--only")
+    sub.add_parser("list")
+    args = parser.parse_args()
+    return {"draw": draw, "run": run, "list": listing}[args.command](args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,425 @@
+=====================
+Clock and Reset Plan
+=====================
+
+.. sectnum::
+
+Design
+------
+
+The switch has twelve clock domains. Eight receive clocks come from the PHYs.
+PLL A turns the 25 MHz board reference into the transmit, core and packet
+clocks, and PLL B turns the FX3 interface clock into the bridge clock. Every
+crossing between two domains is treated as asynchronous, including the
+crossings between the outputs of PLL A, because nextpnr reports the longest
+path between two clocks but applies no constraint to it. Each domain has its
+own reset, asserted asynchronously and released in the domain's own clock.
+
+Clock generation is in ``rtl/top/atw_clocks.v`` and reset generation in
+``rtl/top/atw_resets.v``.
+
+Clock Domains
+-------------
+
+The domains and their sources are listed below.
+
+================  =========  ===========  =====================================  ==========================================
+Clock             Frequency  Tolerance    Source                                 Users
+================  =========  ===========  =====================================  ==========================================
+rx_clk[0..7]      125 MHz    ±100 ppm     PHY RXC on a PCLKT pin                 RGMII capture, RX MAC, RX FIFO write side
+tx_clk            125 MHz    ±50 ppm      PLL A CLKOP                            TX MACs, forwarded TXC
+core_clk          100 MHz    ±50 ppm      PLL A CLKOS                            Ingress bus, parser, buffer, queues,
+                                                                                 rewrite, reports, registers, statistics,
+                                                                                 time
+pkt_clk           62.5 MHz   ±50 ppm      PLL A CLKOS2                           Forwarding table, free list and reference
+                                                                                 counts, flow table, Bloom filter
+bridge_clk        100 MHz    of the FX3   PLL B CLKOS from fx3_pclk              Bridge port
+ref_clk_25        25 MHz     ±50 ppm      Board oscillator on ULC_GPLL1T_IN      PLL A reference only
+================  =========  ===========  =====================================  ==========================================
+
+A unit whose port is on pkt_clk receives pkt_clk itself at its boundary,
+never an enable derived from core_clk. The 1 PPS input is synchronized into
+core_clk by the time unit.
+
+PLL A
+-----
+
+PLL A is the EHXPLLL at the upper left corner (EHXPLL_UL), reached by
+ref_clk_25 through the dedicated input ULC_GPLL1T_IN. Its feedback is taken
+internally from the CLKOP divider (FEEDBK_PATH INT_OP), so the VCO runs at
+f_ref / CLKI_DIV x CLKFB_DIV x CLKOP_DIV and every output is the VCO divided by
+its own divider. The settings are as follows.
+
+==============  =====  =========================================================
+Parameter       Value  Result
+==============  =====  =========================================================
+CLKI_DIV        1      PFD at 25 / 1 = 25 MHz
+CLKFB_DIV       5      VCO at 25 x 5 x 4 = 500 MHz
+CLKOP_DIV       4      tx_clk at 500 / 4 = 125 MHz
+CLKOS_DIV       5      core_clk at 500 / 5 = 100 MHz
+CLKOS2_DIV      8      pkt_clk at 500 / 8 = 62.5 MHz
+xxx_CPHASE      DIV-1  Zero static phase on every output
+==============  =====  =========================================================
+
+These values are within the ECP5 PLL limits of a 3.125 to 400 MHz PFD, a 400
+to 800 MHz VCO and output dividers of 1 to 128. The outputs are phase-related,
+but no path between them is timed and every crossing between them is
+synchronized, so no output is placed at a particular phase.
+
+PLL B
+-----
+
+PLL B is the EHXPLLL at the upper right corner (EHXPLL_UR), reached by
+fx3_pclk through URC_GPLL1T_IN. It runs the VCO at 100 x 1 x 6 = 600 MHz with
+internal feedback from CLKOP and takes bridge_clk from CLKOS, divided by 6 to
+100 MHz, with a static phase shift.
+
+==============  =================  ==============================================
+Parameter       Value              Result
+==============  =================  ==============================================
+CLKI_DIV        1                  PFD at 100 MHz
+CLKFB_DIV       1                  VCO at 100 x 1 x 6 = 600 MHz
+CLKOP_DIV       6                  100 MHz, feedback only
+CLKOS_DIV       6                  bridge_clk at 100 MHz
+CLKOS_CPHASE    5 + P / 8          Whole VCO cycles of phase (P integer divided)
+CLKOS_FPHASE    P mod 8            Eighths of a VCO cycle
+==============  =================  ==============================================
+
+P is the parameter BRIDGE_PHASE, from 0 to 47, in steps of one eighth of a
+VCO cycle (208.3 ps or 7.5 degrees). bridge_clk lags CLKOP, and so the IFCLK
+edge at the PLL input, by P x 208.3 ps. The default is 24 (5.0 ns, 180
+degrees), the value that the I/O budget of the Bridge Port chapter selects
+from the window of -3.14 to 1.46 ns for the IFCLK-to-IOLOGIC delay, with an
+assumed 4.0 ns before the shift.
+
+nextpnr connects an external CLKFB ahead of the primary clock tree, where it
+cannot cancel the tree's insertion delay (DR-10). The feedback is therefore
+internal, and the tree delay from PLL B to the
+bridge IOLOGIC stays an assumed figure in the bridge budget until it is read
+from a routed design.
+
+Global Clocks and Constraints
+-----------------------------
+
+The design uses twelve primary clock nets (eight receive clocks, tx_clk,
+core_clk, pkt_clk and bridge_clk) of the sixteen that the ECP5 distributes.
+ref_clk_25 and fx3_pclk reach their PLLs on dedicated routes and need no
+primary clock. A place and route of the pin fixture in
+``tests/unit/top/`` promotes exactly these twelve nets, as shown by these lines
+of the nextpnr log.
+
+.. code-block:: text
+
+   Info:     promoting clock net bridge_clk to global network
+   Info:     promoting clock net core_clk to global network
+   Info:     promoting clock net tx_clk to global network
+   Info:     promoting clock net pkt_clk to global network
+   Info:     promoting clock net rgmii_rxc[0]$TRELLIS_IO_IN to global network
+   ...
+   Info:     promoting clock net rgmii_rxc[7]$TRELLIS_IO_IN to global network
+   Info:                 DCCA:      12/     56    21%
+
+A pack-only run of the whole design as it stood in the working tree, before
+the telemetry and report units were built, promoted the same twelve nets
+(DCCA 12 of 56) and placed all 154 pins, 88 IOLOGIC and 43 SIOLOGIC cells
+without a warning. The count must still be confirmed from the global
+promotion log of the complete design at the release run, since a unit that
+clocks a register from a derived signal would add a net.
+
+The LPF constrains the clock inputs with FREQUENCY PORT. nextpnr derives the
+PLL output constraints from the PLL parameters, as the log shows.
+
+.. code-block:: text
+
+   Info:     Derived frequency constraint of 100.0 MHz for net bridge_clk
+   Info:     Derived frequency constraint of 125.0 MHz for net tx_clk
+   Info:     Derived frequency constraint of 100.0 MHz for net core_clk
+   Info:     Derived frequency constraint of 62.5 MHz for net pkt_clk
+
+No FREQUENCY NET is written for the PLL outputs, because nextpnr lets it
+override the derived value and only warns when the net name is not found.
+
+Clock Module
+------------
+
+``atw_clocks`` has the ports below.
+
+==============  ===  ==========================================================
+Port            Dir  Meaning
+==============  ===  ==========================================================
+ref_clk_25      in   25 MHz board reference
+fx3_pclk        in   FX3 interface clock
+tx_clk          out  125 MHz
+core_clk        out  100 MHz
+pkt_clk         out  62.5 MHz
+bridge_clk      out  100 MHz, BRIDGE_PHASE steps after fx3_pclk
+pll_a_locked    out  LOCK of PLL A, asynchronous
+pll_b_locked    out  LOCK of PLL B, asynchronous
+==============  ===  ==========================================================
+
+Resets
+------
+
+Each of the core, pkt, tx and bridge domains has two resets, as defined in the
+internal interfaces chapter of the specification. por_<domain> is asserted at
+power-up and on a loss of PLL A lock only. rst_<domain> is asserted by
+por_<domain>, by the domain's CONTROL bit and, for the bridge domain, by a
+loss of PLL B lock and by the bridge's request. Each RX port builds its own
+rx_clk reset from por_core, its PORT_ENABLE bit and its clock-loss monitor.
+
+Power-up is taken from PLL A lock. While LOCK is low, every por and rst is
+asserted asynchronously, so the resets reach their registers even when the
+PLL A clocks have stopped. When LOCK rises, a counter in core_clk waits 4,096
+cycles (40.96 us, parameter SETTLE_BITS of 12) and then releases por in every
+domain. Any drop of LOCK restarts the count, so lock chatter during
+acquisition keeps the design in reset. After configuration the wake-up loads
+the counter's hold flag as set, because it has an asynchronous set, and the
+design starts in reset even if PLL A is already locked.
+
+A CONTROL bit arrives as a one-cycle core_clk pulse (ctl_reset_core,
+ctl_reset_pkt, ctl_reset_tx or ctl_reset_bridge). It is stretched to 64 core
+cycles (640 ns) so that every domain sees at least 40 of its own cycles, and a
+second pulse restarts the stretch. The stretch counters run on por_core, so
+that the core request is not cut short by the reset it starts.
+
+rst_bridge is also held while pll_b_locked is low and while bridge_request is
+high. bridge_request is the bridge's FX3 reset sequencer output
+(bridge_resync), which covers the FX3 reset pulse and the time that PLL B lock
+takes to qualify again, so the lock chatter of a restarted IFCLK is absorbed
+there.
+
+Every reset is released through a three-stage atw_reset_sync in its own
+clock. The table below gives the release of each reset after its last source
+ends.
+
+===============  ====================================  ================================
+Reset            Sources                               Release after the last source
+===============  ====================================  ================================
+por_core         PLL A lock                            3 + 4,096 + 3 core cycles
+por_pkt          PLL A lock                            3 + 4,096 core cycles, then 3
+                                                       pkt cycles
+por_tx           PLL A lock                            3 + 4,096 core cycles, then 3 tx
+                                                       cycles
+por_bridge       PLL A lock                            3 + 4,096 core cycles, then 3
+                                                       bridge cycles
+rst_core         As por_core, ctl_reset_core           64 + 3 core cycles after the
+                                                       pulse
+rst_pkt          As por_pkt, ctl_reset_pkt             64 core cycles, then 3 pkt
+                                                       cycles
+rst_tx           As por_tx, ctl_reset_tx               64 core cycles, then 3 tx cycles
+rst_bridge       As por_bridge, ctl_reset_bridge,      64 core cycles, then 3 bridge
+                 pll_b_locked low, bridge_request      cycles, or 3 bridge cycles after
+                                                       lock or request
+===============  ====================================  ================================
+
+``atw_resets`` has the ports below. Every output is asserted asynchronously
+and released on an edge of its own clock.
+
+================  ===  ======================================================
+Port              Dir  Meaning
+================  ===  ======================================================
+pll_a_locked      in   LOCK of PLL A
+pll_b_locked      in   LOCK of PLL B
+bridge_request    in   Hold rst_bridge, from the FX3 reset sequencer
+core_clk          in   Clock of the core domain and of the stretch counters
+ctl_reset_core    in   CONTROL bit 0, one-cycle core_clk pulse
+ctl_reset_pkt     in   CONTROL bit 1, one-cycle core_clk pulse
+ctl_reset_tx      in   CONTROL bit 2, one-cycle core_clk pulse
+ctl_reset_bridge  in   CONTROL bit 3, one-cycle core_clk pulse
+pkt_clk           in   Clock of the pkt domain
+tx_clk            in   Clock of the tx domain
+bridge_clk        in   Clock of the bridge domain
+por_core          out  Power-up reset, core_clk
+rst_core          out  Domain reset, core_clk
+por_pkt           out  Power-up reset, pkt_clk
+rst_pkt           out  Domain reset, pkt_clk
+por_tx            out  Power-up reset, tx_clk
+rst_tx            out  Domain reset, tx_clk
+por_bridge        out  Power-up reset, bridge_clk
+rst_bridge        out  Domain reset, bridge_clk
+================  ===  ======================================================
+
+Reset of One Domain
+-------------------
+
+No port accepts a transfer while the logic behind it is in reset, and every
+dual-clock FIFO is flushed on both sides and accepts nothing until both sides
+have left reset. A reset of one domain alone has the effects below, collected
+from the unit chapters of the specification, which remain the reference.
+
+===========  ==============  =============================================================  ================
+Reset        Unit            Effect                                                         Chapter
+===========  ==============  =============================================================  ================
+Port hold    Receive path    The frame in progress is rolled back and counted as            Receive Path 7
+(rx_clk[i])                  RX_TRUNCATED. Committed frames are still forwarded, the
+                             frame index and event toggles are kept, and other ports are
+                             not affected. Frames that start during the hold are neither
+                             received nor counted
+rst_tx       Egress          The frame on the wire ends with TX_EN and TX_ER for one        Egress Path 7
+                             cycle, the TX FIFO is flushed and the rewrite unit drains
+                             the frame in progress from the buffer. Every frame handed
+                             over and not sent counts once in TX_CUT. Grants resume 16
+                             cycles after release, and the toggles are kept
+rst_core     Receive path    Both sides of every RX FIFO are cleared, unread frames are     Receive Path 7
+                             discarded without an event, a frame in progress counts as
+                             truncated and the ingress bus is idle
+rst_core     Lookup          Parser, pending queue and both FIFOs are emptied, the          Lookup 5
+                             pkt_clk pipeline is flushed, and frames in progress get no
+                             result
+rst_core     Buffer          Queues, frames awaiting a result and output FIFOs are          Buffer 9
+                             emptied and the free list is rebuilt. Until then frames are
+                             not stored and eg_req is answered with eg_none
+rst_core     Egress          The rewrite unit is cleared and the TX FIFO flushed. The MAC   Egress Path 7
+                             ends its frame with TX_ER and grants again 16 cycles after
+                             the reset ends
+rst_core     Telemetry       Report numbering restarts at zero, and the first report        Flow Telemetry 7
+                             admitted afterwards carries the restart flag
+rst_core     Bridge          A register access in flight is completed on the bus and        Bridge Port 11
+                             answered with status 0xD
+rst_pkt      Lookup          The forwarding table is cleared in 1,024 pkt_clk cycles        Lookup 4.5
+                             (16.4 us). Frames meanwhile get lk_notready and count as
+                             ING_NOTREADY
+rst_pkt      Buffer          The free list and reference counts are rebuilt in 1,536        Buffer 9
+                             pkt_clk cycles (24.6 us) while the core side flushes the
+                             buffer. A reader in mid-frame finishes it with eg_perr set
+rst_pkt      Telemetry       Digest events are dropped and counted in DIGEST_DROP while     Flow Telemetry 2
+                             pkt_clk is in reset
+rst_bridge   Bridge          Taken at the next report, command or response boundary. The    Bridge Port 11
+                             bus stays idle while asserted, an incomplete staged report
+                             is discarded, a command in flight gets no response, and the
+                             command and response FIFOs are flushed
+PLL A loss   All             por of every domain, as at power-up. After a PLL B unlock      Bridge Port 12
+PLL B loss                   the FX3 is reset once by the sequencer in core_clk
+===========  ==============  =============================================================  ================
+
+Clock Crossings
+---------------
+
+Every crossing uses one of four structures: a dual-clock FIFO or RAM with
+Gray pointers, a toggle synchronizer for events (atw_sync_pulse), a two-flop
+synchronizer for levels and quasi-static values (atw_sync_bits), or an
+asynchronous reset released by atw_reset_sync. The bound is the routed delay
+from the source register to the first synchronizer flop that each crossing
+must meet, or the rule that makes it safe, as its unit chapter states it.
+nextpnr applies no bound between clocks, but it prints a critical path report
+for every pair of clocks, from which the release run reads the routed delays.
+No bound has been checked on a routed design yet.
+
+The crossings listed by the unit chapters are collected below, per unit.
+
+==============================  ==============  ==============  ================================  ======================================
+Signal                          From            To              Structure                         Bound
+==============================  ==============  ==============  ================================  ======================================
+**Receive path, per port**
+RX_CTL, RXD[3:0]                PHY             rx_clk          DELAYG and IDDRX1F                I/O budget of the Receive Path
+Committed-frame count, 7 bits   rx_clk          core_clk        Gray count, two flops             One step per good frame, at least 76
+                                                                                                  rx cycles apart
+Read word pointer, 10 bits      core_clk        rx_clk          Gray pointer, two flops           One step per word read
+Frames read, 7 bits             core_clk        rx_clk          Gray count, two flops             One step per header read
+FIFO RAM data                   rx_clk          core_clk        Dual-clock EBR                    Written before the count that covers
+                                                                                                  it changes
+SFD event                       rx_clk          core_clk        Toggle                            SFDs at least 13 rx cycles apart
+Frame index, 6 bits             rx_clk          core_clk        Sampled with the SFD event        Stable for 60 rx cycles after the SFD
+Frame end events, 6 toggles     rx_clk          core_clk        Toggle                            Frame ends at least 13 rx cycles apart
+RXC divided by 4                rx_clk          core_clk        Two flops                         Presence only
+Port hold                       core_clk        rx_clk          atw_reset_sync                    Asynchronous assertion
+por_core, rst_core              core_clk        rx_clk          atw_reset_sync                    Asynchronous assertion
+rst_core to the MAC             core_clk        rx_clk          Reset synchronizer, two flops     Level
+**Lookup**
+Lookup request, 132 bits        core_clk        pkt_clk         atw_async_fifo, 16 x 132          12 ns
+Lookup result, 8 bits           pkt_clk         core_clk        atw_async_fifo, 16 x 8            7.5 ns
+cfg_fdb_age                     core_clk        pkt_clk         atw_sync_bits, quasi-static       12 ns
+Aged count, 8 bits              pkt_clk         core_clk        atw_sync_bits, Gray code          7.5 ns
+rst_core                        core_clk        pkt_clk         atw_reset_sync, pipeline flush    12 ns
+rst_pkt                         pkt_clk         core_clk        atw_reset_sync, epoch step        7.5 ns
+**Buffer**
+Allocated cells, 11 bits        pkt_clk         core_clk        atw_async_fifo, 16 entries        Gray pointers, below 7.5 ns
+Release messages, 35 bits       core_clk        pkt_clk         atw_async_fifo, 16 entries        Gray pointers, below 12 ns
+Released cell count, 12 bits    pkt_clk         core_clk        atw_sync_bits, Gray count         One step per pkt_clk cycle, below
+                                                                                                  7.5 ns
+pkt_ready                       pkt_clk         core_clk        atw_sync_bits                     Level, held for the rebuild
+rst_core                        core_clk        pkt_clk         atw_reset_sync                    Asynchronous assertion
+Link RAM, core copy             pkt_clk         core_clk        Dual-clock EBR                    Read at least one queue crossing
+                                                                                                  after it was written
+**Egress, per port**
+TX FIFO entries                 core_clk        tx_clk          atw_async_fifo, 10-bit Gray       Pointer skew below 8 ns
+                                                                pointers
+FIFO joint reset                both            both            Inside atw_async_fifo             Release in each clock
+Grant                           tx_clk          core_clk        atw_sync_pulse                    Events at least 150 ns apart
+Frame sent                      tx_clk          core_clk        atw_sync_pulse                    Events at least 672 ns apart
+Frame length                    tx_clk          core_clk        Register held 12 tx cycles, read  Routed delay below 20 ns
+                                                                on the frame sent pulse
+rst_tx level                    tx_clk          core_clk        atw_sync_bits                     Level
+rst_core level                  core_clk        tx_clk          atw_sync_bits                     Level
+rst_tx assertion                async           tx_clk          atw_sync_bits                     Level
+**Flow telemetry**
+Digest events                   core_clk        pkt_clk         Event queue                       Not yet stated by the unit
+Verdicts                        pkt_clk         core_clk        Verdict queue                     Not yet stated by the unit
+cfg_switch_id and registers     core_clk        pkt_clk         Quasi-static                      Not yet stated by the unit
+Reports, ordered buffer         core_clk        bridge_clk      Dual-clock RAM                    Not yet stated by the unit
+**Bridge**
+Command words                   bridge_clk      core_clk        atw_async_fifo, 57 bits,          7.5 ns
+                                                                4 entries
+Response words                  core_clk        bridge_clk      atw_async_fifo, 60 bits,          7.5 ns
+                                                                4 entries
+FIFO joint resets               either          both            Inside atw_async_fifo             7.5 ns
+rst_bridge request              async           bridge_clk      atw_sync_bits, two flops          7.5 ns
+bridge_resync                   core_clk        bridge_clk      atw_reset_sync, three flops       7.5 ns
+pllb_locked                     PLL B           core_clk        atw_sync_bits, qualified for      7.5 ns
+                                                                1.31 ms
+export_stalled                  bridge_clk      consumer        Level, synchronized by the        7.5 ns
+                                                                consumer
+**Clocks and resets**
+pll_a_locked                    PLL A           core_clk        atw_reset_sync                    Asynchronous assertion
+Domain resets, por and rst      core_clk        pkt, tx,        atw_reset_sync per domain         Asynchronous assertion
+                                                bridge
+pll_b_locked                    PLL B           bridge_clk      atw_reset_sync (rst_bridge)       Asynchronous assertion
+**Time, registers and MDIO**
+pps_in                          board           core_clk        atw_sync_bits                     External input
+mdio input                      PHY             core_clk        Sampled at the edge that raises   One MDC period after the PHY drives
+                                                                MDC                               it
+pll_a_locked, pll_b_locked to   PLL A, PLL B    core_clk        None, read directly into the      Synchronizer missing, open
+STATUS                                                          register read data
+==============================  ==============  ==============  ================================  ======================================
+
+The Flow Telemetry chapter describes its crossings in the text but does not
+yet list them with bounds, and the statistics, register and MDIO units have
+no chapter of their own. Those rows are taken from the text and the RTL and
+must be completed by the units.
+
+Verification
+------------
+
+``tests/unit/top/run.sh`` runs the tests below. The reset testbench and the
+clock testbench run in Icarus Verilog, the clock testbench on the PLL model in
+``tb/prims/EHXPLLL.v``.
+
+=======================  =====================================================  ======
+Step                     Contents                                               Result
+=======================  =====================================================  ======
+lint_resets              Verilator -Wall on atw_resets                          pass
+lint_clocks              Verilator -Wall on atw_clocks with the Yosys cell      pass
+                         list
+sim_resets               Power-up, each CONTROL bit alone with its duration,    38 of 38
+                         retrigger, PLL B unlock with the clock stopped,
+                         bridge request, PLL A unlock with the clocks
+                         stopped, lock chatter, por only on PLL A, every
+                         release on an edge of its own clock
+sim_clocks               Output frequencies, bridge_clk phase, PLL B unlock on  8 of 8
+                         an IFCLK stop with PLL A unaffected
+pnr_fixture              Place and route of every top-level port with both      pass
+                         PLLs, the reset unit and the RGMII and bridge I/O
+                         cells, twelve global clocks, PLL placement, no
+                         warning, bitstream packs
+pack_phase_0, _47        nextpnr pack of atw_clocks at both BRIDGE_PHASE ends   pass
+phase_out_of_range       BRIDGE_PHASE of 48 stops synthesis                     pass
+=======================  =====================================================  ======
+
+The reset testbench was seen to fail on planted faults (no PLL B term, a
+32-cycle stretch, a CONTROL bit driving two domains, stretch counters on
+rst_core). The clock testbench checks the parameters against the PLL model
+only, so the phase convention of real silicon is not covered.
+
+Out of context, ``atw_resets`` takes 53 LUT4, 22 CCU2C and 72 flip-flops and
+reaches 264.8 MHz on core_clk against the 133 MHz target (nextpnr, static
+placer, seed 1).

@@ -1,0 +1,112 @@
+=============
+Design Review
+=============
+
+.. sectnum::
+
+Findings
+--------
+
+The architecture plan was reviewed against the requirements before design
+work began, by working concrete cases through it and recomputing its budgets.
+The plan was then changed as stated in the Fix column. A second review of the
+changed plan added DR-12 to DR-17. A finding is closed when the test or run
+in the Covered by column has passed on the design. Until then it is open,
+even where its fix is already specified or shown in a model.
+
+The findings are listed below.
+
+=====  ========  ========================================  ========================================  ========================================  =====
+ID     Severity  Failing case                              Fix                                       Covered by                                State
+=====  ========  ========================================  ========================================  ========================================  =====
+DR-01  high      Two EBR give an RX FIFO 8 bytes per       Four EBR per RX FIFO, read 128 bits       Full-rate Verilator runs on all eight     open
+                 core cycle. Eight ports of 65-byte        wide, 8 KB deep (16 more EBR)             ports at 64, 65 and 1,518 bytes with
+                 frames then need 118 M cycles/s of the                                              no loss
+                 100 M available, and 1,518-byte frames
+                 need 124 %
+DR-02  high      A 64-byte commit moves a Gray pointer     Cross a count of committed frames that    Testbench assertion that every Gray       open
+                 by eight words at once, so a sample       steps by one per frame, with the frame    update changes one bit, and a
+                 taken during routing skew decodes a       length in a header word                   rolled-back frame test
+                 wrong fill and streams uncommitted
+                 words as a frame
+DR-03  medium    Resetting rx_clk[i] or tx_clk flips the   Keep event toggles and frame index        RXC stopped mid-frame and restarted,      open
+                 SFD or TX-start toggle, creating a        through a reset of one domain (por only)  and a tx_clk reset in traffic, each
+                 phantom event, and every later frame                                                followed by frames whose hop latency
+                 takes its predecessor's stamp                                                       is checked to ±10 ns
+DR-04  high      Sink ports, frames at the hop limit and   Every egress copy emits a digest event,   Sink-port and 1,518-byte flow tests       open
+                 full-size frames push no record, so       and the maximum frame size allows the     whose path change produces a report
+                 their flows are never digested            records
+DR-05  high      A postcard needs 33 bytes (IPv6: 37)      Reports of one to four 32-byte blocks,    Testbench decode of IPv4, IPv6 and        open
+                 and does not fit a 32-byte report         length in the first word, staged in       non-IP reports with an eight-hop path,
+                                                           core_clk and released by the verdict      and the 125 us stall with the longest
+                                                                                                     reports
+DR-06  medium    Seven flooded copies share one entry,     Key on flow and egress port, latency      Bit-exact model at 8K flows with floods   open
+                 so a converging flow is suppressed for    hysteresis, bank rotation at 8,192        and alternating quanta (false
+                 ever, and a latency alternating on a      inserts                                   suppression under 1 %), and a
+                 bin edge puts 16,384 keys in one bank                                               testbench flood test. The model's unit
+                 (2.5 % false suppression)                                                           tests of floods and bin edges pass
+DR-07  medium    At load 1.0 a 4-way table of 8K           16K entries in two tables with two        Model run of 8K random flows showing      open
+                 entries leaves 19.5 % of 8K flows         candidate sets (32 EBR)                   residency, and the testbench eviction
+                 without an entry, re-reporting                                                      counter
+                 unchanged paths
+DR-08  medium    A TX-start handshake at the end of a      The TX MAC announces the next start a     Eight sink ports chained port to port     open
+                 frame leaves 160 ns against 174 ns of     fixed lead ahead, from the length of      at minimum frames and line rate with
+                 latency, so 64-byte frames fall to        the frame it is sending                   no loss
+                 1.453 Mpps
+DR-09  medium    A bridge reset after word 3 of a report   Resets and flushes act only at report,    Bridge reset mid-report and               open
+                 leaves 12 bytes in the FX3 socket and     command and response boundaries, FX3      mid-command in the testbench, next
+                 shifts every later report, and a          reset after a PLL B unlock, fixed         report aligned and numbered with the
+                 half-read command can become a write to   marker at the start of each report        gap. Murphi message model passes
+                 any register
+DR-10  medium    nextpnr connects CLKFB ahead of the       PLL B with internal feedback and a        Bridge I/O budget with routed clock       open
+                 primary clock tree, so the tree delay     static phase (BRIDGE_PHASE) chosen from   delays from the release run
+                 adds in full to the IFCLK-to-register     the I/O budget, tree delay assumed
+                 path and breaks input hold                until read from a routed design
+DR-11  medium    The reference count is set to the         Count only the copies actually            Flood with one congested port, after      open
+                 number of egress ports. A flooded copy    admitted                                  which FREE_CELLS returns to 1,536 at
+                 refused at a congested port never                                                   idle
+                 releases, and 1,536 cells leak in
+                 about a millisecond
+DR-12  high      FLAGA leaves room only for the words in   Threshold of the longest report plus      Murphi pipeline and message models,       open
+                 the output pipeline. A 32-word report     the words the flag cannot yet show        with the plan's threshold kept as a
+                 started as the host stops draining        (38, 40 used), flag tested only before    failing case (pass). Case
+                 stalls mid-report, the timeout never      a report starts                           plan_threshold_hang in the testbench
+                 reaches a boundary, register traffic
+                 waits and a bridge reset never acts
+DR-13  high      A flow reported on A, then B, returns to  The table holds the digest of the last    Model unit test of the return to a        open
+                 A within the interval. The change is      report issued, and a suppressed change    suppressed path (passes), and a
+                 suppressed, the table stores A and the    leaves the entry unwritten                testbench case with the same sequence
+                 host shows B for good. A false positive
+                 on a real change does the same
+DR-14  high      Resetting the FX3 after a PLL B unlock    One timed FX3 reset pulse per unlock      Case ifclk_stop in the testbench, with    open
+                 stops IFCLK, which unlocks PLL B again,   from core_clk, PLL B lock ignored from    an FX3 model whose IFCLK stops in
+                 so the reset repeats or the FX3 never     the pulse and from power-up until it      reset, showing exactly one pulse and
+                 leaves reset                              has been stable for a set time            register access afterwards
+DR-15  high      Entries are never freed. With 1,000       Two-bit age and a background sweep,       Model unit tests of sweep and victim      open
+                 long-lived flows and 100 new short        replacement only of an idle entry when    choice and of long-lived flows among
+                 flows per second, the sets fill with      both candidate sets are full              short ones (pass), and a testbench
+                 dead flows within minutes and new flows                                             sweep test
+                 miss or evict live ones
+DR-16  high      A buffer parity error leaves the switch   Carry a parity-error flag with the data   ERR_INJECT test: the frame leaves with    open
+                 under a freshly computed, valid FCS       through the rewrite and TX FIFO. The TX   a bad FCS and PARITY_ERR counts
+                                                           MAC ends the frame with an inverted FCS
+                                                           and counts it
+DR-17  high      Queue depth reaches the host only for     Every digest report carries the local     Model unit test of the longest report     open
+                 sampled packets, because the sink strips  hop record, and the 128-byte report       (passes), and testbench decode of the
+                 the stack and a digest report carries     length is rechecked (it holds)            local record in digest reports
+                 no hop record
+=====  ========  ========================================  ========================================  ========================================  =====
+
+Evidence
+--------
+
+The model results quoted above were taken as follows. They show a fix in the
+specification or a model, and do not close a finding.
+
+====================================  ==========================  ================================
+Run                                   Findings                    Result
+====================================  ==========================  ================================
+``python3 -m pytest -q model/tests``  DR-06, DR-13, DR-15, DR-17  48 passed
+Murphi models, ``verif/murphi``       DR-09, DR-12                Passed as recorded in
+                                                                  ``runs/murphi.rst``, not rerun
+====================================  ==========================  ================================

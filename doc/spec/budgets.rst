@@ -1,0 +1,225 @@
+Budgets
+-------
+
+This chapter derives every rate and size that the units are built to. Rates
+are decimal (1 MB/s = 10^6 B/s, 1 Mpps = 10^6 frames/s) and sizes are binary
+(1 KB = 1,024 B), as in the CYUSB3014 slave-FIFO article. Frame lengths
+include the FCS, as in the Formats chapter.
+
+1 Line Rate
+~~~~~~~~~~~
+
+A frame of L bytes occupies L + 20 byte times on a gigabit line, because the
+preamble with SFD adds 8 bytes and the minimum gap 12. One byte time is 8 ns.
+A 64-byte frame therefore takes 84 byte times (672 ns), and one port carries
+at most 10^9 / (8 x 84) = 1.488 Mpps. Eight ports carry 11.9 Mpps.
+
+The loads below are per second and assume every port receiving at line rate.
+The frame length L that gives the highest load is chosen for each resource.
+
+2 Ingress Bus
+~~~~~~~~~~~~~
+
+The RX MAC removes the FCS, and the ingress arbiter reads a header word and
+then the data words of each frame, so a frame of L bytes costs
+1 + ceil((L - 4) / 16) bus cycles (Receive Path chapter, section 5). The load
+is highest for 69-byte frames, whose 65 data bytes need five words.
+
+==================  ==================  =========  ========  =====
+Frame               Frames/s, 8 ports   Cycles     Load      Use
+==================  ==================  =========  ========  =====
+64 bytes            11.90 M             5          59.5 M/s  60 %
+69 bytes            11.24 M             6          67.4 M/s  67 %
+1,518 bytes         0.650 M             96         62.4 M/s  62 %
+==================  ==================  =========  ========  =====
+
+The bus runs at core_clk, 100 M cycles/s, so the worst case uses 67 % of it.
+The plan gave 70.6 M cycles/s for 65-byte frames, because it counted the FCS
+as data.
+
+3 Shared Buffer
+~~~~~~~~~~~~~~~
+
+The store is three rows of sixteen 2,048 x 9 EBR, 48 EBR in all (Shared
+Buffer chapter, section 1). Each EBR holds one byte lane with its parity bit,
+so a row is 2,048 words of 16 bytes and the three rows hold 6,144 words, or
+96 KB. In 64-byte cells this is 1,536 cells.
+
+The write port takes one 16-byte word per core cycle. The read port does the
+same for all eight rewrite units through the read arbiter. A frame is written
+once, and each egress copy reads it once. An egress port cannot send more than
+its line rate, so the read load of the eight ports is at most the bytes of a
+full line on every port. The write load has the same bound on the ingress
+side.
+
+================================  ==============  ========  =====
+Case                              Load            Capacity  Use
+================================  ==============  ========  =====
+64-byte frames, 4 words each      47.6 M words/s  100 M     48 %
+Long frames, 8 x 125 MB/s / 16    62.5 M words/s  100 M     63 %
+================================  ==============  ========  =====
+
+The long-frame case is the worst, at 63 %. The plan quoted only the 65-byte
+case with the FCS stored (58.8 M words/s, 59 %).
+
+4 Packet-Rate Tables
+~~~~~~~~~~~~~~~~~~~~
+
+The forwarding table, the free list with its reference counts, the flow table
+and the Bloom filter run in pkt_clk at 62.5 M cycles/s. Their loads are listed
+below. A digest event comes from every egress copy, and the egress copies are
+limited to 1.488 Mpps per egress port, 11.9 M/s in all.
+
+===============================  ======================================  ===========  =====
+Resource                         Load                                    Capacity     Use
+===============================  ======================================  ===========  =====
+Forwarding table                 DA lookup and SA learn per frame,       62.5 M/s     38 %
+                                 2 x 11.9 M = 23.8 M/s
+Free list allocations            2 cells per frame at 11.9 Mpps,         31.25 M/s    76 %
+                                 23.8 M cells/s, two cycles each
+Free list releases and counts    Unicast release 11.9 M/s, or flooded    62.5 M/s     38 %
+                                 decrements of 23.8 M cycles/s
+Flow table reads                 Two candidate sets per event, one in    62.5 M/s     19 %
+                                 each table, 11.9 M/s per table          per table
+Flow table writes                At most one per event, 11.9 M/s         62.5 M/s     19 %
+Bloom filter                     One test and at most one insert per     62.5 M/s     19 %
+                                 event, 11.9 M/s each
+===============================  ======================================  ===========  =====
+
+The plan counted the two candidate-set reads on one port (23.8 M/s, 38 %).
+The Flow Telemetry chapter places the two tables in separate RAMs, each with
+its own read port, so each port carries one read per event.
+
+The free list takes two pkt_clk cycles per allocated cell on its read port,
+and releases and reference counts use its write port in parallel (Shared
+Buffer chapter, section 7). The allocation figure keeps the plan's two cells
+per frame at the 64-byte frame rate, which bounds the real worst case (69-byte
+frames, whose 65 stored bytes need two cells, at 11.24 Mpps, 22.5 M cells/s).
+The plan's single figure of 57 % assumed one cycle per cell.
+
+5 Shim Growth
+~~~~~~~~~~~~~
+
+Records are added after the buffer, so growth loads only the egress line. A
+transit port adds 16 bytes to a frame that already has a shim and 20 bytes
+(header and record) to a frame without one. The rewrite unit moves 16 bytes
+per core cycle, 1.6 GB/s, against the 125 MB/s of the line, so it never limits
+the port.
+
+A 64-byte frame without a shim leaves a transit port as 84 bytes, which is
+104 byte times on the line. A transit port can therefore send at most
+10^9 / (8 x 104) = 1.202 Mpps of such frames, against the 1.488 Mpps that one
+ingress port can deliver. The requirements count record bytes as load on the
+egress port, so this case is congestion by design: 19 % of the frames are
+refused at admission and counted per class in CONG_DROP0 to CONG_DROP3. A sink
+port removes bytes and never grows a frame.
+
+A full-size tagged frame of 1,522 bytes with eight records is
+1,522 + 4 + 8 x 16 = 1,654 bytes, the default MAX_FRAME, and stays below the
+2,048 bytes that the RX MAC accepts.
+
+6 Export and Ordered Buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bridge bus is 32 bits at 100 MHz, a peak of 400 MB/s (the article, section
+1.2). The article measures 320 MB/s sustained (section 4.2), which is 80 % of
+the peak, or 3.2 bytes per cycle (section 3.3). Export must sustain 80 % of
+the measured figure, 256 MB/s. A report is 32 to 128 bytes, so this is 2.0 to
+8.0 M reports/s. The sources can exceed that rate for a while, and the
+ordered buffer absorbs the difference up to its size, after which whole
+reports are dropped and counted.
+
+The requirements give two figures that meet here. The 32 KB ordered buffer
+must ride out a 125 us host stall at 256 MB/s. With decimal rates the stall
+fills
+
+   256 x 10^6 B/s x 125 x 10^-6 s = 32,000 B,
+
+which leaves 32,768 - 32,000 = 768 B, six of the longest (128-byte) reports,
+for the report in flight and the bridge pipeline. Read as 256 x 2^20 B/s, the
+same stall would fill 33,554 B, more than the buffer holds. The rate is the
+external figure, and the article states its rates in decimal (100 MHz x 4
+bytes = 400 MB/s), so the decimal reading is kept and the buffer stays at
+32 KB.
+
+7 Idle Latency
+~~~~~~~~~~~~~~
+
+The idle latency of a 64-byte frame is counted from the first byte after the
+SFD at the RX pins to the first byte after the SFD at the TX pins. The frame
+must be received whole before its FCS is known, so reception takes the first
+512 ns. The plan's estimate of each stage is compared below with the figure
+that the unit chapters derive.
+
+==============================================  ========  ========  ==========================
+Stage                                           Plan      Units     Source
+==============================================  ========  ========  ==========================
+Reception of 64 bytes                           512 ns    512 ns    Fixed
+RX FIFO commit, crossing and ingress bus        100 ns    100 ns    Plan, not yet derived
+Lookup, both crossings, worst with a sweep      350 ns    326 ns    Lookup 7
+Admission and enqueue                           -         20 ns     Buffer 4, two cycles
+Wait for a grant, request, buffer read,         350 ns    585 ns    Egress Path 3.4
+rewrite, TX FIFO, preamble
+Total                                           1,312 ns  1,543 ns
+==============================================  ========  ========  ==========================
+
+About 1.55 us is used of the 2 us limit, which leaves 457 ns. The egress share
+grew because an idle port waits up to 150 ns for its next grant and the grant
+leads the frame by 384 ns. These are derived figures, and the latency must be
+measured in the top-level testbench.
+
+8 Bloom Filter
+~~~~~~~~~~~~~~
+
+Each bank has eight partitions of 16,384 bits, one per index function, and
+holds at most 8,192 keys before it rotates. Each key sets one bit in each
+partition, so a partition bit is set with probability
+
+   1 - (1 - 1/16,384)^8,192 = 0.393,
+
+which is 1 - e^-0.5 to four places.
+
+A key that was never inserted passes all eight partitions with probability
+0.393^8 = 5.8 x 10^-4. Testing both banks at most doubles this to
+1.2 x 10^-3, or 0.12 %, against the required 1 %. The figure that counts is
+the one measured on the bit-exact model with the real hash functions, given in
+the Flow Telemetry chapter.
+
+9 Memory and Logic
+~~~~~~~~~~~~~~~~~~
+
+The EBR count of each unit is given below as estimated by the requirements,
+as planned, and as specified by the unit chapters where they count it. The
+ECP5 EBR is 18 Kbit (512 x 36, 1,024 x 18, 2,048 x 9 or 16K x 1).
+
+=========================================  ========  ====  =========  ============================================
+Unit                                       Estimate  Plan  Specified  Derivation
+=========================================  ========  ====  =========  ============================================
+RGMII MAC, RX FIFO, counters               16        32    33         8 KB RX FIFO of 512 x 128 bits in four EBR
+                                                                      per port (DR-01), one stamp table
+Parser, flow key, hashing                  0         0     0
+Learning and forwarding table              16        16    16         Four ways of 1,024 entries of 65 bits, each
+                                                                      way 1,024 x 72 in four EBR
+Shared buffer, queue manager, scheduler    56        56    69         48 for data with parity, 16 for the class
+                                                                      queues, 4 for two link RAMs, 1 for the
+                                                                      reference counts
+Egress rewrite                             8         8     8          One TX FIFO per port
+Digest change detector, Bloom suppression  24        48    48         Flow table 16,384 x 36 bits in 32 (DR-07),
+                                                                      Bloom 2 x 8 x 16 Kbit in 16
+Sampler, report builder, ordered buffer    16        16    16         32 KB at 32 bits per 512 x 36 EBR
+Bridge port, registers, time, statistics   8         8     8          Counters in one EBR, the rest not yet
+                                                                      counted
+Total                                      144       184   198        Of 208 (95 %)
+=========================================  ========  ====  =========  ============================================
+
+The shared buffer gives its reason for the 13 extra EBR in its own chapter.
+With 198 of 208 EBR specified and the report staging of the rewrite units and
+the bridge staging still uncounted, ten EBR remain, which leaves little room
+for the link-utilization extension or a later change.
+
+The LUT estimate is 51,900 of 83,640, or 62 %. The first release is to be
+followed by egress link utilization in each hop record and digest input, which
+grows the rewrite and digest units by under a tenth, at most
+0.1 x (14,400 + 4,000) = 1,840 LUTs, for 53,740 (64 %) in all. These are
+estimates only. Synthesized figures replace them in the run records, and a
+unit is neither padded nor cut to meet its estimate.

@@ -1,0 +1,111 @@
+// =============================================================================
+//  atw_resets.v   Per-domain power-up and domain resets
+// =============================================================================
+module atw_resets #(
+    // power-up release after 2^SETTLE_BITS core cycles of steady PLL A lock
+    parameter SETTLE_BITS = 12,
+    parameter STRETCH     = 64
+) (
+    input  wire pll_a_locked,
+    input  wire pll_b_locked,
+    input  wire bridge_request,
+
+    input  wire core_clk,
+    input  wire ctl_reset_core,
+    input  wire ctl_reset_pkt,
+    input  wire ctl_reset_tx,
+    input  wire ctl_reset_bridge,
+    output wire por_core,
+    output wire rst_core,
+
+    input  wire pkt_clk,
+    output wire por_pkt,
+    output wire rst_pkt,
+
+    input  wire tx_clk,
+    output wire por_tx,
+    output wire rst_tx,
+
+    input  wire bridge_clk,
+    output wire por_bridge,
+    output wire rst_bridge
+);
+
+    localparam                  COUNT_BITS = $clog2(STRETCH + 1);
+    localparam [COUNT_BITS-1:0] FULL_COUNT = STRETCH;
+    localparam [COUNT_BITS-1:0] ONE_COUNT  = 1;
+
+    // -------------------------------------------------------------------------
+    //  Power-up and PLL A lock
+    // -------------------------------------------------------------------------
+    // A lock loss sets por_hold asynchronously, because the PLL A clocks may
+    // already have stopped. Both registers have an asynchronous set or reset,
+    // so the configuration wake-up loads por_hold as 1 even when PLL A is
+    // locked by then.
+    wire lock_wait;
+
+    atw_reset_sync u_lock (.clk(core_clk), .rst_in(!pll_a_locked), .rst_out(lock_wait));
+
+    reg [SETTLE_BITS-1:0] settle;
+    reg                   por_hold;
+
+    always @(posedge core_clk or posedge lock_wait) begin
+        if (lock_wait) begin
+            settle   <= {SETTLE_BITS{1'b0}};
+            por_hold <= 1'b1;
+        end else begin
+            if (!(&settle))
+                settle <= settle + 1'b1;
+            por_hold <= !(&settle);
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    //  CONTROL pulse stretch
+    // -------------------------------------------------------------------------
+    // The counters run on por_core, never on rst_core, so that the core
+    // request is not cut short by the reset it starts.
+    wire [3:0] ctl_pulse = {ctl_reset_bridge, ctl_reset_tx, ctl_reset_pkt, ctl_reset_core};
+    wire [3:0] ctl_hold;
+
+    genvar d;
+    generate
+        for (d = 0; d < 4; d = d + 1) begin : g_stretch
+            reg [COUNT_BITS-1:0] remaining;
+            reg                  hold;
+
+            always @(posedge core_clk or posedge por_core) begin
+                if (por_core) begin
+                    remaining <= {COUNT_BITS{1'b0}};
+                    hold      <= 1'b0;
+                end else begin
+                    if (ctl_pulse[d])
+                        remaining <= FULL_COUNT;
+                    else if (remaining != {COUNT_BITS{1'b0}})
+                        remaining <= remaining - 1'b1;
+                    hold <= ctl_pulse[d] || (remaining > ONE_COUNT);
+                end
+            end
+
+            assign ctl_hold[d] = hold;
+        end
+    endgenerate
+
+    // -------------------------------------------------------------------------
+    //  Domain reset synchronizers
+    // -------------------------------------------------------------------------
+    wire bridge_hold = ctl_hold[3] | !pll_b_locked | bridge_request;
+
+    atw_reset_sync u_por_core   (.clk(core_clk),   .rst_in(por_hold),                  .rst_out(por_core));
+    atw_reset_sync u_rst_core   (.clk(core_clk),   .rst_in(por_hold | ctl_hold[0]),    .rst_out(rst_core));
+
+    atw_reset_sync u_por_pkt    (.clk(pkt_clk),    .rst_in(por_hold),                  .rst_out(por_pkt));
+    atw_reset_sync u_rst_pkt    (.clk(pkt_clk),    .rst_in(por_hold | ctl_hold[1]),    .rst_out(rst_pkt));
+
+    atw_reset_sync u_por_tx     (.clk(tx_clk),     .rst_in(por_hold),                  .rst_out(por_tx));
+    atw_reset_sync u_rst_tx     (.clk(tx_clk),     .rst_in(por_hold | ctl_hold[2]),    .rst_out(rst_tx));
+
+    atw_reset_sync u_por_bridge (.clk(bridge_clk), .rst_in(por_hold),                  .rst_out(por_bridge));
+    atw_reset_sync u_rst_bridge (.clk(bridge_clk), .rst_in(por_hold | bridge_hold),    .rst_out(rst_bridge));
+
+endmodule

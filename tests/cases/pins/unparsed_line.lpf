@@ -1,0 +1,5 @@
+# =============================================================================
+#  unparsed_line.lpf   Malformed LOCATE statement
+# =============================================================================
+#! expect cannot parse
+LOCATE COMP "rgmii_rxd[2]" AT "H3";

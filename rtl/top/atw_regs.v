@@ -191,6 +191,13 @@ module atw_regs (
 
     reg [31:0] tod_hi_latch;
 
+    // lock status
+    wire [1:0] pll_locked_sync;
+
+    atw_sync_bits #(.WIDTH(2)) u_lock_sync (
+        .clk(core_clk), .rst(por_core), .d({pll_b_locked, pll_a_locked}), .q(pll_locked_sync)
+    );
+
     // ---------------------------------------------------------------------
     //  Register access
     // ---------------------------------------------------------------------
@@ -218,7 +225,7 @@ module atw_regs (
             16'h0034: read_value = {20'd0, cfg_drr_quantum2};
             16'h0038: read_value = {21'd0, cfg_reserve_cells};
             16'h003C: read_value = {29'd0, cfg_alpha_shift};
-            16'h0044: read_value = {16'd0, rx_clk_present, 4'd0, stats_overflow, tod_aligned, pll_b_locked, pll_a_locked};
+            16'h0044: read_value = {16'd0, rx_clk_present, 4'd0, stats_overflow, tod_aligned, pll_locked_sync};
             16'h0050: read_value = tod_ns[31:0];
             16'h0054: read_value = tod_hi_latch;
             16'h0058: read_value = pps_next[31:0];

@@ -1,0 +1,480 @@
+Shared Buffer and Queue Manager
+-------------------------------
+
+1 Design
+~~~~~~~~
+
+The buffer unit (``atw_buffer``) stores every frame from the ingress bus once,
+in 64-byte cells of a 96 KB shared store, and hands out copies of it to the
+eight egress ports. It holds 32 class queues (eight ports by four classes), a
+scheduler per port, and a reader per port that streams the frame's words
+through one eight-way arbiter on the single read port of the store. The free
+list and the reference counts live in pkt_clk. Everything else runs in
+core_clk.
+
+The main sizes are listed below.
+
+==========================  ==========  =======================================
+Item                        Value       Derivation
+==========================  ==========  =======================================
+Cells                       1,536       96 KB / 64 bytes
+Words per cell              4           64 bytes / 16 bytes
+Store word                  144 bits    128 data bits and one even-parity bit
+                                        per byte
+Frames per class queue      128
+Frames awaiting a result    32          pending queue depth
+Prefetched cells            64          one more than a 4,032-byte frame
+Reference count             4 bits      at most eight copies
+==========================  ==========  =======================================
+
+The store is built as three rows of sixteen 2048x9 EBR. Each EBR holds one
+byte lane and its parity bit, so a row is 2,048 words and the read side needs
+only a three-way row select. The plan's arrangement of twelve rows of four
+512x36 EBR uses the same 48 EBR but needs a twelve-way select of 144 bits.
+With the same RAM model, synthesis gave 3,214 LUT4 for the twelve-row store
+and 735 for the three-row one. The word width, depth and parity are
+unchanged.
+
+2 Ports
+~~~~~~~
+
+The ingress bus, lookup result and egress interface follow
+``internal.rst``, flattened with port 0 in the lowest bits. The remaining
+ports are listed below. All are in core_clk.
+
+======================  =====  ===============================================
+Signal                  Width  Meaning
+======================  =====  ===============================================
+cfg_reserve_cells       11     Cells every egress port may always hold
+cfg_alpha_shift         3      Shared threshold shift, see section 4
+cfg_drr_quantum0..2     12     DRR quantum of classes 0 to 2, in bytes
+cfg_parity_inject       1      Pulse. Invert the parity bit of byte 0 of the
+                               next word written
+free_cells              11     Cells not held by any frame. Reads 0 while the
+                               buffer is flushed
+queue_cells             88     Cells queued for port p in bits 11p+10:11p
+ev_ing_nocell           1      Pulse. A frame was dropped without a cell
+ev_ing_notready         1      Pulse. A frame was dropped because its result
+                               had lk_notready set
+ev_cong_drop            32     Pulse in bit 4p+c. A copy for port p, class c
+                               was refused at admission
+======================  =====  ===============================================
+
+The power-up resets por_core and por_pkt are taken but not used, because no
+state of this unit has to outlive a reset of its own domain.
+
+3 Ingress and Cell Allocation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ingress bus is registered once. At the first word of a frame the writer
+computes the cells it needs, ceil(ing_len / 64) and at least one, and accepts
+the frame only if all of the following hold:
+
+* the buffer is not flushed (section 9),
+* the prefetch queue holds more cells than the frame needs,
+* the pending queue of frames awaiting a result has room.
+
+The prefetch check is made one cycle ahead, so it keeps one cell of margin
+for a pop in that cycle. A frame longer than 4,032 bytes is therefore never
+stored, which is far above the 2,048 bytes that the RX MAC passes.
+
+An accepted frame is written one word per cycle, four words per cell, taking
+cells from the head of the prefetch queue. A refused frame is not written and
+is counted on ev_ing_nocell when its lookup result arrives. Words beyond the
+cells reserved from ing_len are discarded. The stored length is the measured
+length of the frame, or ing_len when words were discarded, so that the reader
+never walks past the last cell.
+
+Parity is generated per byte on the way in (even parity, so the parity bit is
+the XOR of the byte). A cfg_parity_inject pulse inverts the parity bit of
+byte 0 in the first stored word that is on the ingress bus in the cycle of the
+pulse or later. The reader flags that word on eg_perr and passes its data
+unchanged.
+
+The cells of a frame are not linked by the writer. The free list is a linked
+list through a link RAM, and the allocator pops cells in list order, so
+consecutive cells of one frame are already linked by the free list itself.
+The prefetch queue and the allocation queue keep that order, and no cell is
+ever skipped, so the chain of every stored frame is valid as soon as it is
+written.
+
+4 Lookup Results and Admission
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every frame that ends on the ingress bus, stored or not, gets a sequence
+number and, when stored, an entry in the 32-deep pending queue. Lookup results
+are queued and matched to frames by counting. A result is processed only after
+its frame's last word has been written, so a frame is never enqueued before it
+is complete. A result whose frame has no entry, or whose entry has no cells,
+is finished in one cycle. A result for a frame with cells goes through a
+three-cycle admission pipeline (match, admit, enqueue), so admission handles
+33 M stored frames per second against at most 25 M frames of 60 bytes or
+more on the ingress bus. The
+result queue holds 64 results, which covers a burst at one result per cycle,
+because at most 32 of them can belong to frames with cells.
+
+A result is handled as listed below, in order of precedence.
+
+==============================  ==============================================
+Case                            Outcome
+==============================  ==============================================
+lk_notready set                 Frame dropped and its cells freed. Counted on
+                                ev_ing_notready
+Frame without cells             Counted on ev_ing_nocell
+lk_dest zero                    Frame dropped and its cells freed, not counted
+Otherwise                       Each copy is admitted or refused as below
+==============================  ==============================================
+
+A copy of a frame of n cells for port p and class c is admitted when both
+conditions hold:
+
+* queue_cells(p) + n <= cfg_reserve_cells + (free_cells >> cfg_alpha_shift),
+* class queue (p, c) holds fewer than 128 frames.
+
+A refused copy raises bit 4p+c of ev_cong_drop. The reference count of the
+frame is the number of copies admitted. When no copy is admitted the frame's
+cells are freed at once. A frame with one copy sends no count to pkt_clk and
+its reader frees it directly, which saves the pkt_clk work of a count for the
+common unicast case.
+
+With cfg_alpha_shift at 1 and one port congested, that port settles where
+Q = R + (1,536 - Q - H) / 2, with R the reserve and H the cells held by the
+other ports, so it holds at most (1,536 + 2R) / 3 cells (528 with the default
+reserve of 24 and an empty buffer otherwise).
+
+5 Queues and Scheduler
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each port has a 512-entry queue RAM split into four class queues of 128
+entries, plus a register holding the head entry of each class. An entry holds
+the head cell, length, ingress port, ingress stamp, cell count and copy count
+of the frame. An empty head register is refilled from the RAM in three
+cycles, one class at a time.
+
+A request on eg_req is held until it is answered. It is answered only after
+the last word of the port's previous frame has been taken on eg_valid and
+eg_ready, so a descriptor never overlaps the words of the frame before it.
+The scheduler then serves class 3 whenever it is not empty. Otherwise it runs
+deficit round robin over classes 0 to 2, one class visit per cycle, as
+follows:
+
+* an empty class has its deficit cleared and is passed over,
+* a class whose deficit covers its head frame's length is served and the
+  length is subtracted, and the pointer stays on it,
+* any other class has its quantum added and is passed over.
+
+eg_none is given when all four class queues are empty. On eg_desc_valid,
+eg_qdepth is the cell count of the class queue including the frame being
+dequeued. It cannot exceed 1,536, so it never saturates. queue_cells(p) and
+the class count drop by the frame's cells one cycle after eg_desc_valid.
+
+6 Read Arbiter and Egress Stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reader of a port issues one read request per word. The requests are
+registered, and the arbiter grants one of them per cycle, round robin starting
+after the port served last. The grant is registered too, so a port that was
+granted in either of the two previous cycles is passed over, because its
+registered request still shows the word already granted. A port is therefore
+granted at most once in three cycles (33 M words per second, far above the
+12.5 M that 200 MB/s needs). A port that keeps requesting is granted at least
+once in every eight cycles, and a new request is granted within nine.
+
+When it reads word 0 of a cell, the reader also reads the cell's link from
+the core-side copy of the link RAM, and the link returns long before word 4
+can be requested. After the grant, a read takes six cycles: address select,
+address register, EBR, EBR output register, row select, and the parity check
+with the write into the port's eight-word output FIFO, which drives
+eg_valid. A reader
+requests only while its FIFO and the words in flight leave room.
+
+A copy is released when the grant for its last word reaches the reader. The
+release then reaches pkt_clk through the release queue, long after the data
+has left the store.
+
+The latency from eg_req to eg_desc_valid and on to the first eg_valid is
+bounded as listed below. The cycle in which eg_req is high is cycle 0, and the
+previous frame of the port must have been taken.
+
+=============================================  ==============================
+Step                                           Cycles, at most
+=============================================  ==============================
+eg_req to the first scheduler visit            1
+Scheduler visits                               V = 3 ceil(Lmax / Qmin) + 1
+Head register refill after an enqueue          7
+Decision to eg_desc_valid                      2
+eg_desc_valid to the registered request        1
+Wait for the grant                             7
+Grant to the first eg_valid                    6
+=============================================  ==============================
+
+Lmax is the longest queued frame and Qmin the smallest of the three quanta.
+Class 3 needs one visit. With the register defaults (quanta of 1,536 bytes)
+and frames up to 2,044 bytes, V is 7, so eg_desc_valid follows eg_req by at
+most 17 cycles and the first eg_valid follows eg_desc_valid by at most 14. A
+quantum below the longest frame lengthens V, and the TX start lead must allow
+for it.
+
+7 Free List and Reference Counts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The free list is a singly linked list through a 1,536-entry link RAM in
+pkt_clk, with head and tail registers. The tail cell is never handed out, so
+one cell stays in the list and a release always has a cell to link from.
+
+* An allocation sends the head cell into the allocation queue and reads the
+  head's link to find the next head. It takes two pkt_clk cycles.
+* A release writes the frame's head cell into the link of the list tail and
+  makes the frame's tail the new tail. It takes one cycle whatever the frame
+  length, and uses the write port while allocations use the read port.
+* A count message writes the reference count of a frame, indexed by its head
+  cell.
+* A decrement reads the count and writes it back one lower in the next
+  cycle. At one it releases the frame instead.
+
+Every link write also goes to a second link RAM that the readers use in
+core_clk, so the two copies always hold the same links.
+
+The rate budget at 62.5 MHz is worked out below for 65-byte frames at 11.9 M
+frames per second. The plan's figure of two cells per frame is kept, although
+the 61 bytes stored without the FCS fit in one cell. Allocations and messages
+use separate RAM ports and run in parallel.
+
+=====================================  ==============  ===========  ======
+Work                                   Load            Capacity     Use
+=====================================  ==============  ===========  ======
+Allocations, 2 cycles each             23.8 M cells/s  31.25 M/s    76 %
+Unicast releases, 1 cycle each         11.9 M/s        62.5 M/s     19 %
+Decrements of shared frames, 2 cycles  11.9 M/s        31.25 M/s    38 %
+=====================================  ==============  ===========  ======
+
+The decrement row is the worst case for messages. Copies leave at most at the
+egress line rate, 8 x 1.488 M per second, even when every frame is flooded,
+and the count messages of shared frames add at most one cycle per frame.
+
+The released cell count crosses to core_clk as a 12-bit Gray counter. A
+release adds the frame's cells to a backlog and the counter then steps once
+per pkt_clk cycle, so every change is a single bit. free_cells is 1,536 less
+the cells taken by the writer plus the cells counted back, and may lag a
+release by the backlog.
+
+8 Collisions
+~~~~~~~~~~~~
+
+The outcomes below hold wherever two requests meet on one frame, cell or
+counter.
+
+=============================================  ==============================
+Case                                           Outcome
+=============================================  ==============================
+Two copies of one frame release in the same    The release messages are
+cycle                                          serialized by a fixed-priority
+                                               arbiter (admission first, then
+                                               port 0 to 7). Both decrements
+                                               are applied, one after the
+                                               other, and the second one
+                                               frees the frame
+A copy releases before the frame's count       Cannot happen. The count
+arrives                                        message leaves admission
+                                               before the copy is enqueued
+                                               and has priority over the
+                                               releases
+Allocation and release of the same cell        The allocator never hands out
+                                               the list tail, so the link it
+                                               reads is never the one a
+                                               release writes. A released
+                                               cell is allocated again only
+                                               after every cell ahead of it
+Admission while the same queue is dequeued     Admission may compare counts
+                                               that still hold the frame
+                                               being dequeued, which only
+                                               errs towards refusing. An
+                                               enqueue and a dequeue that
+                                               meet are applied in the same
+                                               cycle
+Write and read of one store word               Cannot happen, because a cell
+                                               is written only before its
+                                               frame is admitted and read only
+                                               after
+=============================================  ==============================
+
+9 Resets
+~~~~~~~~
+
+The unit takes rst_core and rst_pkt. The pkt_clk side is reset by either of
+them, through a reset synchronizer in pkt_clk, and then rebuilds the free
+list and clears every reference count in a sweep of 1,536 pkt_clk cycles
+(24.6 us). The core side is flushed while pkt_clk is not ready, which covers
+both resets. Both dual-clock queues are emptied on both sides by either
+reset.
+
+A reset of each domain alone has the effects listed below.
+
+=========  ==================================================================
+Reset      Effect
+=========  ==================================================================
+rst_core   Every core_clk register returns to its reset value. Queues,
+           frames awaiting a result and output FIFOs are emptied, and frames
+           in flight are lost. The free list is rebuilt. Until it is ready,
+           frames on the ingress bus are not stored and eg_req is answered
+           with eg_none
+rst_pkt    The free list is rebuilt. The core side sees the reset within
+           four core_clk cycles and flushes the buffer. Queues are emptied.
+           A reader in the middle of a frame delivers the words already read
+           and completes the frame with eg_perr set on every remaining word,
+           so the frame keeps its length and is flagged bad. Frames awaiting
+           a result, and frames that arrive before the rebuild ends, are
+           dropped when their result arrives
+=========  ==================================================================
+
+Frames dropped by a flush are counted on ev_ing_notready when their result
+has lk_notready set and on ev_ing_nocell otherwise. Copies removed from the
+queues by a flush are not counted, because the register map has no counter
+for them. free_cells reads 0 while the buffer is flushed and 1,536 when it is
+ready again.
+
+Frames that had cells before a flush are recognized by an epoch number kept
+in the pending queue, which changes at every flush, so their results never
+enqueue a stale cell. No cell is handed out before the rebuild has finished,
+and the core side stops issuing reads within four core_clk cycles of the
+reset, so no reader reads a cell that a reset has freed. The data store is
+not touched by the rebuild, so words read just before the flush are still
+correct.
+
+After a rst_core, the first lookup result must belong to the first frame on
+the ingress bus after the reset. The lookup unit's own crossing must drop
+results of earlier frames.
+
+10 Clock Crossings
+~~~~~~~~~~~~~~~~~~
+
+Every crossing of the unit is listed below.
+
+=====================  ========  ========  ====================  ============================
+Signal                 From      To        Structure             Bound
+=====================  ========  ========  ====================  ============================
+Allocated cells (11)   pkt_clk   core_clk  atw_async_fifo, 16    Gray pointers, one bit per
+                                           entries               step
+Release messages (35)  core_clk  pkt_clk   atw_async_fifo, 16    Gray pointers, one bit per
+                                           entries               step
+Released cell count    pkt_clk   core_clk  atw_sync_bits, 12     Gray count, one step per
+(12)                                       bits                  pkt_clk cycle
+pkt_ready              pkt_clk   core_clk  atw_sync_bits         Level, held for the 1,536
+                                                                 cycle rebuild at least
+rst_core               core_clk  pkt_clk   atw_reset_sync        Asynchronous assertion
+Link RAM, core copy    pkt_clk   core_clk  dual-clock EBR        A link is read at least one
+                       write     read                            queue crossing after it was
+                                                                 written
+=====================  ========  ========  ====================  ============================
+
+The routed delay of each crossing path must stay below one period of the
+destination clock (7.5 ns at core_clk, 12 ns at pkt_clk). The last routed run
+reports at most 0.95 ns from core_clk to pkt_clk and 2.16 ns from
+pkt_clk to core_clk.
+
+11 Resources and Timing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The EBR of the unit are counted below.
+
+=====================  =====  ================================================
+Memory                 EBR    Organization
+=====================  =====  ================================================
+Cell store             48     3 rows of 16 x 2048x9
+Class queues           16     8 ports x 512 x 69 bits, 2 EBR each
+Link RAM               4      2 copies of 2048 x 11 bits
+Reference counts       1      2048 x 4 bits
+Total                  69
+=====================  =====  ================================================
+
+The plan estimates 56. The difference is the class queues, which keep the
+whole descriptor of every copy so that a port never waits for a shared
+descriptor RAM, and the second link RAM, which gives the readers their own
+read port in core_clk.
+
+The unit is synthesized with yosys (synth_ecp5) and placed and routed out of
+context by nextpnr-ecp5 for the LFE5U-85F-8 in CABGA381, with the static
+placer, seed 1, and targets of 133 MHz on core_clk and 83 MHz on pkt_clk.
+``make -C tests/unit/buf timing`` repeats the run and fails when a target is
+missed. The results of the last run are listed below.
+
+==============================  ==========  ==================================
+Item                            Result      Target or estimate
+==============================  ==========  ==================================
+core_clk Fmax                   125.8 MHz   133 MHz
+pkt_clk Fmax                    99.8 MHz    83 MHz
+LUT4 after synthesis            9,368       5,000 (plan)
+CCU2C after synthesis           1,253
+TRELLIS_COMB after placement    15,052
+Distributed RAM (DPR16X4)       354
+Flip-flops                      7,771
+EBR                             69          56 (plan)
+==============================  ==========  ==================================
+
+core_clk misses its target by 0.4 ns, and pkt_clk meets its own. The worst
+core_clk path runs from the arbiter's registered grant through the reader
+state of a port, and 6.3 ns of its 7.9 ns are routing. Only seed 1 has been
+run, and hold was not examined. The LUT count is almost twice the estimate.
+
+Most of the logic is in the eight ports, whose queues, head registers, cell
+counters, scheduler and output FIFO are repeated for every port. A
+hierarchical synthesis of an earlier revision put about 780 LUT4 in each port
+and about 1,100 in the admission, writer, arbiter and release logic.
+
+12 Verification
+~~~~~~~~~~~~~~~
+
+The unit testbench is ``tests/unit/buf/tb_atw_buffer.sv``. ``make -C
+tests/unit/buf test`` lints the RTL and runs every test in Icarus Verilog.
+The tests are listed below.
+
+===========  =================================================================
+Test         Checks
+===========  =================================================================
+rate         6,000 frames of 60 bytes over eight ingress ports, 3,000 back to
+             back and 3,000 with one idle cycle, with eight readers. No drop,
+             every word compared, no port waits more than eight cycles for a
+             word
+flood        1,000 flooded 460-byte frames with port 7 not drained. Port 7
+             alone refuses copies and settles at its shared threshold, every
+             other copy arrives, and free_cells returns to 1,536 once port 7
+             is drained
+sched        A backlog of 10 class 3 and 300 class 0 to 2 frames on port 0
+             with quanta 256, 512 and 1,024 bytes. Class 3 leaves first and
+             the first 140 other frames split 20, 40 and 80 within two
+parity       One word with injected parity is flagged on exactly that word
+reset_core   rst_core in traffic, then again with a frame in the first cycle
+             after the release. Cells return to 1,536 and traffic resumes
+reset_pkt    The same with rst_pkt, with lookup results held back until the
+             rebuild has ended, so the pending queue fills and stale results
+             arrive after the flush
+===========  =================================================================
+
+Every test passes on the current RTL. The rate test measured at most 9
+cycles from eg_req to eg_desc_valid, 18 cycles to the first word and 8 cycles
+between the words of one port. The flood test left port 7 holding 528 cells,
+as derived in section 4, with 934 of its 1,000 copies refused. The DRR test
+served 20, 41 and 79 frames of classes 0, 1 and 2.
+
+The testbench also checks, in every test, the following properties:
+
+* the ownership of every cell, which must be allocated only when free,
+  written only after allocation, read only while held by a frame and released
+  only while held,
+* a single-bit change of the Gray count at every pkt_clk edge,
+* a grant within nine cycles of a new request, and within eight cycles of
+  the previous grant for a reader that keeps requesting,
+* the latency bounds of section 6 for ports that never hold eg_ready low,
+* no overflow of the lookup result queue and no decrement of a zero count,
+* agreement of the registered prefetch and pending levels with the queue
+  counts.
+
+``make -C tests/unit/buf planted`` copies the RTL, plants one of six faults
+in each copy (a unicast copy released as shared, a reference count one too
+high, no parity injection, a one-cycle grant mask, no flush epoch, no DRR
+deficit charge) and requires the test named for it to fail. All six are
+caught.
+
+The following are not covered by a test: a frame whose words run past its
+ing_len, the free list running down to its last cell, a reset during the
+two-cycle decrement in pkt_clk, and quanta smaller than the frames.

@@ -1,0 +1,511 @@
+// =============================================================================
+//  atw_buf_port.v   Class queues, scheduler and frame reader
+// =============================================================================
+module atw_buf_port (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire         flush,
+
+    input  wire [11:0]  quantum0,
+    input  wire [11:0]  quantum1,
+    input  wire [11:0]  quantum2,
+
+    // enqueue from admission
+    input  wire         enq,
+    input  wire [1:0]   enq_class,
+    input  wire [68:0]  enq_entry,
+    output reg  [10:0]  port_cells,
+    output wire [3:0]   class_full,
+
+    // egress descriptor
+    input  wire         eg_req,
+    output reg          eg_desc_valid,
+    output reg          eg_none,
+    output reg  [11:0]  eg_len,
+    output reg  [1:0]   eg_class,
+    output reg  [2:0]   eg_in_port,
+    output reg  [31:0]  eg_stamp,
+    output reg  [15:0]  eg_qdepth,
+
+    // egress words
+    output wire         eg_valid,
+    input  wire         eg_ready,
+    output wire         eg_sop,
+    output wire         eg_eop,
+    output wire [3:0]   eg_mod,
+    output wire [127:0] eg_data,
+    output wire         eg_perr,
+
+    // buffer read request
+    output wire         rd_req,
+    output wire [12:0]  rd_addr,
+    output wire         rd_link,
+    output wire         rd_sop,
+    output wire         rd_eop,
+    output wire [3:0]   rd_mod,
+    input  wire         rd_grant,
+
+    // buffer read return
+    input  wire         ret_valid,
+    input  wire [127:0] ret_data,
+    input  wire         ret_perr,
+    input  wire         ret_sop,
+    input  wire         ret_eop,
+    input  wire [3:0]   ret_mod,
+    input  wire         link_valid,
+    input  wire [10:0]  link_data,
+
+    // release message
+    output reg          msg_valid,
+    output reg  [30:0]  msg,
+    input  wire         msg_take
+);
+
+    localparam [1:0] OP_DEC   = 2'd1;
+    localparam [1:0] OP_FREE  = 2'd2;
+
+    localparam [2:0] S_IDLE   = 3'd0;
+    localparam [2:0] S_SCHED  = 3'd1;
+    localparam [2:0] S_DEQ    = 3'd2;
+    localparam [2:0] S_STREAM = 3'd3;
+    localparam [2:0] S_POISON = 3'd4;
+
+    integer c0, c1, c2, c3;
+
+    // The flush is registered here because it reaches every port from one
+    // synchronizer. It lasts for the whole free-list rebuild, so a cycle of
+    // delay costs nothing.
+    reg flush_r;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            flush_r <= 1'b1;
+        else
+            flush_r <= flush;
+
+    // enqueue registered at the port, for the same reason
+    reg         enq_r;
+    reg  [1:0]  enq_class_r;
+    reg  [68:0] enq_entry_r;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            enq_r       <= 1'b0;
+            enq_class_r <= 2'd0;
+            enq_entry_r <= 69'd0;
+        end else begin
+            enq_r       <= enq;
+            enq_class_r <= enq_class;
+            enq_entry_r <= enq_entry;
+        end
+
+    // ---------------------------------------------------------------------
+    //  Queue RAM, four classes of 128 entries
+    // ---------------------------------------------------------------------
+    reg  [7:0]  wr_ptr [0:3];
+    reg  [7:0]  rd_ptr [0:3];
+    reg  [7:0]  in_ram [0:3];
+    reg  [7:0]  frames [0:3];
+    reg  [3:0]  in_ram_nz;
+    reg  [3:0]  frames_nz;
+    reg  [3:0]  full;
+    reg  [7:0]  in_ram_next [0:3];
+    reg  [7:0]  frames_next [0:3];
+    reg  [68:0] cache [0:3];
+    reg  [3:0]  cache_valid;
+    reg  [10:0] class_cells [0:3];
+    reg         fill_busy;
+    reg  [1:0]  fill_class;
+
+    wire [68:0] ram_q;
+    reg         fill_start;
+    reg  [1:0]  fill_pick;
+    reg         fill_go;
+
+    // A class holds at most 128 frames, counting its head entry. The counts
+    // and their flags are registered to keep the scheduler decision short.
+    assign class_full = full;
+
+    // enqueue and head fill never meet on one entry
+    atw_buf_ram #(.WIDTH(69), .DEPTH(512), .ABITS(9)) u_queue (
+        .clk     (clk),
+        .wr_en   (enq_r),
+        .wr_addr ({enq_class_r, wr_ptr[enq_class_r][6:0]}),
+        .wr_data (enq_entry_r),
+        .rd_en   (fill_go),
+        .rd_addr ({fill_class, rd_ptr[fill_class][6:0]}),
+        .rd_data (ram_q)
+    );
+
+    // Head fill, lowest class first. The class is picked from registers and
+    // the RAM is read in the next cycle, so a fill takes three cycles.
+    always @(*) begin
+        fill_start = 1'b0;
+        fill_pick  = 2'd0;
+        for (c0 = 3; c0 >= 0; c0 = c0 - 1)
+            if (!cache_valid[c0] && in_ram_nz[c0]) begin
+                fill_start = !fill_go && !fill_busy && !flush_r;
+                fill_pick  = c0[1:0];
+            end
+    end
+
+    // ---------------------------------------------------------------------
+    //  Scheduler
+    // ---------------------------------------------------------------------
+    reg  [2:0]  state;
+    reg  [1:0]  deq_class;
+    reg         req_held;
+    reg  [1:0]  rr;
+    reg  [12:0] deficit [0:2];
+
+    wire [3:0]  nonempty = frames_nz;
+
+    wire [1:0]  rr_next    = (rr == 2'd2) ? 2'd0 : rr + 2'd1;
+
+    // every class is compared and stepped in parallel, and rr only selects
+    reg  [2:0]  fits;
+    reg  [12:0] drr_value [0:2];
+    reg  [11:0] quantum   [0:2];
+
+    always @(*) begin
+        quantum[0] = quantum0;
+        quantum[1] = quantum1;
+        quantum[2] = quantum2;
+        for (c1 = 0; c1 < 3; c1 = c1 + 1) begin
+            fits[c1]      = deficit[c1] >= {1'b0, cache[c1][22:11]};
+            drr_value[c1] = !nonempty[c1] ? 13'd0 :
+                           fits[c1] ? deficit[c1] - {1'b0, cache[c1][22:11]} :
+                                     deficit[c1] + {1'b0, quantum[c1]};
+        end
+    end
+
+    reg         serve;
+    reg  [1:0]  serve_class;
+    reg         answer_none;
+
+    always @(*) begin
+        serve       = 1'b0;
+        serve_class = rr;
+        answer_none = 1'b0;
+        if (state == S_SCHED) begin
+            if (flush_r || nonempty == 4'd0) begin
+                answer_none = 1'b1;
+            end else if (nonempty[3]) begin
+                serve       = cache_valid[3];
+                serve_class = 2'd3;
+            end else if (nonempty[rr] && cache_valid[rr] &&
+                         fits[rr]) begin
+                serve = 1'b1;
+            end
+        end
+    end
+
+    // the frame is taken in the cycle after the decision, from a registered class
+    wire [68:0] served     = cache[deq_class];
+    wire        deq        = (state == S_DEQ) && !flush_r;
+
+    wire        drr_visit = (state == S_SCHED) && !flush_r && !nonempty[3];
+    wire        drr_step  = drr_visit && (serve || !nonempty[rr] || cache_valid[rr]);
+    wire [11:0] served_len = served[22:11];
+
+    wire [6:0] enq_cells       = enq_entry_r[64:58];
+    wire [6:0] out_cells       = served[64:58];
+
+    // ---------------------------------------------------------------------
+    //  Reader state
+    // ---------------------------------------------------------------------
+    reg  [10:0] frame_head;
+    reg         frame_shared;
+    reg  [3:0]  frame_mod;
+    reg  [8:0]  words_total;
+    reg  [8:0]  word_index;
+    reg  [10:0] cur_cell;
+    reg  [10:0] next_cell;
+    reg         next_valid;
+    reg  [3:0]  inflight;
+    reg         tail_pending;
+
+    reg  [6:0]  frame_cells;
+
+    wire [3:0]  fifo_count;
+    wire        fifo_full;
+    wire        fifo_empty;
+
+    wire [1:0]  offset     = word_index[1:0];
+    wire        more_words = (word_index != words_total);
+    wire        is_last    = (word_index + 9'd1 == words_total);
+    wire        new_cell   = (offset == 2'd0) && (word_index != 9'd0);
+    wire [10:0] word_cell  = new_cell ? next_cell : cur_cell;
+    wire [4:0]  committed  = {1'b0, fifo_count} + {1'b0, inflight};
+
+    assign rd_req  = (state == S_STREAM) && more_words && !flush_r &&
+                     (committed < 5'd8) && (!new_cell || next_valid) &&
+                     !(is_last && msg_valid);
+    assign rd_addr = {word_cell, offset};
+    assign rd_link = (offset == 2'd0) && (word_index + 9'd4 < words_total);
+    assign rd_sop  = (word_index == 9'd0);
+    assign rd_eop  = is_last;
+    assign rd_mod  = frame_mod;
+
+    // The grant is registered in the arbiter, so it answers the request of
+    // two cycles earlier, which the reader still holds.
+    wire grant = rd_grant;
+    reg  [1:0] req_history;
+
+    // poisoned words replace the rest of a frame cut by a flush_r
+    wire poison_push = (state == S_POISON) && more_words && !grant &&
+                       (req_history == 2'b00) && (inflight == 4'd0) && !fifo_full;
+
+    // ---------------------------------------------------------------------
+    //  Output FIFO
+    // ---------------------------------------------------------------------
+    // A poisoned word carries whatever is on the return bus, flagged bad.
+    wire [6:0]   fifo_flags = poison_push ?
+        {1'b1, frame_mod, is_last, word_index == 9'd0} :
+        {ret_perr, ret_mod, ret_eop, ret_sop};
+    wire [134:0] fifo_in = {fifo_flags, ret_data};
+    wire [134:0] fifo_out;
+
+    atw_buf_fifo #(.WIDTH(135), .ABITS(3)) u_out (
+        .clk       (clk),
+        .rst       (rst),
+        .clear     (1'b0),
+        .push      (ret_valid || poison_push),
+        .push_data (fifo_in),
+        .pop       (eg_ready),
+        .head      (fifo_out),
+        .empty     (fifo_empty),
+        .full      (fifo_full),
+        .count     (fifo_count)
+    );
+
+    assign eg_valid = !fifo_empty;
+    assign eg_data  = fifo_out[127:0];
+    assign eg_sop   = fifo_out[128];
+    assign eg_eop   = fifo_out[129];
+    assign eg_mod   = fifo_out[133:130];
+    assign eg_perr  = fifo_out[134];
+
+    // ---------------------------------------------------------------------
+    //  Sequencing
+    // ---------------------------------------------------------------------
+    reg [10:0] enq_add  [0:3];
+    reg [10:0] deq_sub  [0:3];
+
+    // A dequeue is taken off the cell counts one cycle late, which keeps the
+    // head multiplexer out of the counter adders. Admission sees the count
+    // one cycle high, which only errs towards refusing.
+    reg        sub_valid;
+    reg [1:0]  sub_class;
+    reg [6:0]  sub_cells;
+
+    always @(*)
+        for (c2 = 0; c2 < 4; c2 = c2 + 1) begin
+            in_ram_next[c2] = in_ram[c2] + {7'd0, enq_r && enq_class_r == c2[1:0]}
+                           - {7'd0, fill_go && fill_class == c2[1:0]};
+            frames_next[c2] = frames[c2] + {7'd0, enq_r && enq_class_r == c2[1:0]}
+                           - {7'd0, deq && deq_class == c2[1:0]};
+            enq_add[c2] = (enq_r && enq_class_r == c2[1:0]) ? {4'd0, enq_cells} : 11'd0;
+            deq_sub[c2] = (sub_valid && sub_class == c2[1:0]) ? {4'd0, sub_cells} : 11'd0;
+        end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            for (c3 = 0; c3 < 4; c3 = c3 + 1) begin
+                wr_ptr[c3]      <= 8'd0;
+                rd_ptr[c3]      <= 8'd0;
+                in_ram[c3]      <= 8'd0;
+                frames[c3]      <= 8'd0;
+                cache[c3]       <= 69'd0;
+                class_cells[c3] <= 11'd0;
+            end
+            for (c3 = 0; c3 < 3; c3 = c3 + 1)
+                deficit[c3] <= 13'd0;
+            cache_valid   <= 4'd0;
+            in_ram_nz     <= 4'd0;
+            frames_nz     <= 4'd0;
+            full          <= 4'd0;
+            fill_busy     <= 1'b0;
+            fill_go       <= 1'b0;
+            fill_class    <= 2'd0;
+            port_cells    <= 11'd0;
+            state         <= S_IDLE;
+            deq_class     <= 2'd0;
+            sub_valid     <= 1'b0;
+            sub_class     <= 2'd0;
+            sub_cells     <= 7'd0;
+            req_held      <= 1'b0;
+            rr            <= 2'd0;
+            eg_desc_valid <= 1'b0;
+            eg_none       <= 1'b0;
+            eg_len        <= 12'd0;
+            eg_class      <= 2'd0;
+            eg_in_port    <= 3'd0;
+            eg_stamp      <= 32'd0;
+            eg_qdepth     <= 16'd0;
+            frame_head    <= 11'd0;
+            frame_shared  <= 1'b0;
+            frame_cells   <= 7'd0;
+            frame_mod     <= 4'd0;
+            words_total   <= 9'd0;
+            word_index    <= 9'd0;
+            cur_cell          <= 11'd0;
+            next_cell     <= 11'd0;
+            next_valid    <= 1'b0;
+            inflight      <= 4'd0;
+            tail_pending  <= 1'b0;
+            req_history   <= 2'b00;
+            msg_valid     <= 1'b0;
+            msg           <= 31'd0;
+        end else begin
+            eg_desc_valid <= 1'b0;
+            eg_none       <= 1'b0;
+
+            // queues
+            if (flush_r) begin
+                for (c3 = 0; c3 < 4; c3 = c3 + 1) begin
+                    wr_ptr[c3]      <= 8'd0;
+                    rd_ptr[c3]      <= 8'd0;
+                    in_ram[c3]      <= 8'd0;
+                    frames[c3]      <= 8'd0;
+                    class_cells[c3] <= 11'd0;
+                end
+                in_ram_nz <= 4'd0;
+                frames_nz <= 4'd0;
+                full      <= 4'd0;
+                for (c3 = 0; c3 < 3; c3 = c3 + 1)
+                    deficit[c3] <= 13'd0;
+                cache_valid <= 4'd0;
+                fill_busy   <= 1'b0;
+                fill_go     <= 1'b0;
+                port_cells  <= 11'd0;
+            end else begin
+                if (enq_r)
+                    wr_ptr[enq_class_r] <= wr_ptr[enq_class_r] + 8'd1;
+                if (fill_go)
+                    rd_ptr[fill_class] <= rd_ptr[fill_class] + 8'd1;
+                fill_go   <= fill_start;
+                fill_busy <= fill_go;
+                if (fill_start)
+                    fill_class <= fill_pick;
+                if (fill_busy) begin
+                    cache[fill_class]       <= ram_q;
+                    cache_valid[fill_class] <= 1'b1;
+                end
+                if (serve)
+                    cache_valid[serve_class] <= 1'b0;
+                for (c3 = 0; c3 < 4; c3 = c3 + 1) begin
+                    class_cells[c3] <= class_cells[c3] + enq_add[c3] - deq_sub[c3];
+                    in_ram[c3]      <= in_ram_next[c3];
+                    frames[c3]      <= frames_next[c3];
+                    in_ram_nz[c3]   <= in_ram_next[c3] != 8'd0;
+                    frames_nz[c3]   <= frames_next[c3] != 8'd0;
+                    full[c3]        <= frames_next[c3] >= 8'd128;
+                end
+                port_cells <= port_cells + (enq_r ? {4'd0, enq_cells} : 11'd0)
+                            - (sub_valid ? {4'd0, sub_cells} : 11'd0);
+            end
+
+            sub_valid <= deq;
+            sub_class <= deq_class;
+            sub_cells <= out_cells;
+
+            // requests
+            if (eg_req)
+                req_held <= 1'b1;
+
+            // deficit round robin
+            if (drr_step) begin
+                deficit[rr] <= drr_value[rr];
+                if (!serve)
+                    rr <= rr_next;
+            end
+
+            // reader
+            case (state)
+            S_IDLE:
+                if ((eg_req || req_held) && !tail_pending)
+                    state <= S_SCHED;
+
+            S_SCHED: begin
+                if (answer_none) begin
+                    eg_none  <= 1'b1;
+                    req_held <= 1'b0;
+                    state    <= S_IDLE;
+                end else if (serve) begin
+                    deq_class <= serve_class;
+                    state     <= S_DEQ;
+                end
+            end
+
+            S_DEQ: begin
+                if (flush_r) begin
+                    eg_none  <= 1'b1;
+                    req_held <= 1'b0;
+                    state    <= S_IDLE;
+                end else begin
+                    eg_desc_valid <= 1'b1;
+                    eg_len        <= served_len;
+                    eg_class      <= deq_class;
+                    eg_in_port    <= served[25:23];
+                    eg_stamp      <= served[57:26];
+                    eg_qdepth     <= {5'd0, class_cells[deq_class]};
+                    req_held      <= 1'b0;
+                    frame_head    <= served[10:0];
+                    frame_shared  <= served[68:65] != 4'd1;
+                    frame_cells   <= served[64:58];
+                    frame_mod     <= served_len[3:0];
+                    words_total   <= served_len[11:4] + {8'd0, served_len[3:0] != 4'd0};
+                    word_index    <= 9'd0;
+                    cur_cell      <= served[10:0];
+                    next_valid    <= 1'b0;
+                    state         <= S_STREAM;
+                end
+            end
+
+            default: begin
+                // a grant can still arrive in the two cycles after a flush_r
+                if (grant || poison_push) begin
+                    word_index <= word_index + 9'd1;
+                    if (new_cell) begin
+                        cur_cell   <= next_cell;
+                        next_valid <= 1'b0;
+                    end
+                    if (is_last) begin
+                        if (state == S_STREAM && !flush_r) begin
+                            msg_valid <= 1'b1;
+                            msg       <= {frame_shared ? OP_DEC : OP_FREE, frame_head,
+                                          word_cell, frame_cells};
+                        end
+                        state <= S_IDLE;
+                    end else if (flush_r) begin
+                        state <= S_POISON;
+                    end
+                end else if (flush_r || !more_words) begin
+                    state <= more_words ? S_POISON : S_IDLE;
+                end
+            end
+            endcase
+
+            if (link_valid && state == S_STREAM)
+                next_cell <= link_data;
+            if (link_valid && state == S_STREAM)
+                next_valid <= 1'b1;
+
+            inflight    <= inflight + {3'd0, grant} - {3'd0, ret_valid};
+            req_history <= {req_history[0], rd_req};
+
+            // the next descriptor waits until the last word has been taken
+            if (eg_valid && eg_ready && eg_eop)
+                tail_pending <= 1'b0;
+            if ((grant || poison_push) && is_last)
+                tail_pending <= 1'b1;
+
+            if (flush_r)
+                msg_valid <= 1'b0;
+            else if (msg_take)
+                msg_valid <= 1'b0;
+        end
+    end
+
+endmodule

@@ -1,0 +1,855 @@
+// =============================================================================
+//  atw_buffer.v   Shared buffer, queues, scheduler and read arbiter
+// =============================================================================
+module atw_buffer (
+    input  wire          core_clk,
+    input  wire          por_core,
+    input  wire          rst_core,
+    input  wire          pkt_clk,
+    input  wire          por_pkt,
+    input  wire          rst_pkt,
+
+    // ingress bus
+    input  wire          ing_valid,
+    input  wire          ing_sop,
+    input  wire          ing_eop,
+    input  wire [3:0]    ing_mod,
+    input  wire [127:0]  ing_data,
+    input  wire [2:0]    ing_port,
+    input  wire [11:0]   ing_len,
+    input  wire [31:0]   ing_stamp,
+
+    // lookup result
+    input  wire          lk_valid,
+    input  wire [7:0]    lk_dest,
+    input  wire [1:0]    lk_class,
+    input  wire          lk_flood,
+    input  wire          lk_notready,
+
+    // egress, port 0 lowest
+    input  wire [7:0]    eg_req,
+    output wire [7:0]    eg_desc_valid,
+    output wire [7:0]    eg_none,
+    output wire [95:0]   eg_len,
+    output wire [15:0]   eg_class,
+    output wire [23:0]   eg_in_port,
+    output wire [255:0]  eg_stamp,
+    output wire [127:0]  eg_qdepth,
+    output wire [7:0]    eg_valid,
+    input  wire [7:0]    eg_ready,
+    output wire [7:0]    eg_sop,
+    output wire [7:0]    eg_eop,
+    output wire [31:0]   eg_mod,
+    output wire [1023:0] eg_data,
+    output wire [7:0]    eg_perr,
+
+    // configuration
+    input  wire [10:0]   cfg_reserve_cells,
+    input  wire [2:0]    cfg_alpha_shift,
+    input  wire [11:0]   cfg_drr_quantum0,
+    input  wire [11:0]   cfg_drr_quantum1,
+    input  wire [11:0]   cfg_drr_quantum2,
+    input  wire          cfg_parity_inject,
+
+    // status and events
+    output reg  [10:0]   free_cells,
+    output wire [87:0]   queue_cells,
+    output reg           ev_ing_nocell,
+    output reg           ev_ing_notready,
+    output reg  [31:0]   ev_cong_drop
+);
+
+    localparam [1:0]  OP_SET  = 2'd0;
+    localparam [1:0]  OP_FREE = 2'd2;
+    localparam [11:0] TOTAL_CELLS = 12'd1536;
+
+    genvar p;
+    integer i0, i1, i2, i3, i4, i5, i6;
+
+    function [6:0] cells_of;
+        input [11:0] len;
+        cells_of = {1'b0, len[11:6]} + {6'd0, len[5:0] != 6'd0};
+    endfunction
+
+    // =====================================================================
+    //  pkt_clk side
+    // =====================================================================
+    wire pkt_rst;
+
+    atw_reset_sync u_pkt_rst (.clk(pkt_clk), .rst_in(rst_pkt | rst_core), .rst_out(pkt_rst));
+
+    wire        pkt_ready;
+    wire        alloc_wr_ready;
+    wire        alloc_push;
+    wire [10:0] alloc_cell;
+    wire        rel_rd_valid;
+    wire [34:0] rel_rd_data;
+    wire        rel_take;
+    wire        link_wr_en;
+    wire [10:0] link_wr_addr;
+    wire [10:0] link_wr_data;
+    wire [11:0] freed_gray;
+    wire        freelist_error;
+
+    atw_buf_freelist u_freelist (
+        .clk          (pkt_clk),
+        .rst          (pkt_rst),
+        .ready        (pkt_ready),
+        .alloc_ready  (alloc_wr_ready),
+        .alloc_push   (alloc_push),
+        .alloc_cell   (alloc_cell),
+        .msg_valid    (rel_rd_valid),
+        .msg_data     (rel_rd_data),
+        .msg_take     (rel_take),
+        .link_wr_en   (link_wr_en),
+        .link_wr_addr (link_wr_addr),
+        .link_wr_data (link_wr_data),
+        .freed_gray   (freed_gray),
+        .error        (freelist_error)
+    );
+
+    // =====================================================================
+    //  Crossings
+    // =====================================================================
+    wire        alloc_rd_valid;
+    wire [10:0] alloc_rd_cell;
+    wire        alloc_rd_en;
+    wire        rel_wr_ready;
+    wire        rel_wr_en;
+    wire [34:0] rel_wr_data;
+    wire        live;
+    wire [11:0] freed_gray_core;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    atw_async_fifo #(.WIDTH(11), .ABITS(4)) u_alloc_q (
+        .wr_clk   (pkt_clk),
+        .wr_rst   (pkt_rst),
+        .wr_en    (alloc_push),
+        .wr_data  (alloc_cell),
+        .wr_ready (alloc_wr_ready),
+        .wr_used  (),
+        .rd_clk   (core_clk),
+        .rd_rst   (rst_core),
+        .rd_en    (alloc_rd_en),
+        .rd_data  (alloc_rd_cell),
+        .rd_valid (alloc_rd_valid)
+    );
+
+    atw_async_fifo #(.WIDTH(35), .ABITS(4)) u_release_q (
+        .wr_clk   (core_clk),
+        .wr_rst   (rst_core),
+        .wr_en    (rel_wr_en),
+        .wr_data  (rel_wr_data),
+        .wr_ready (rel_wr_ready),
+        .wr_used  (),
+        .rd_clk   (pkt_clk),
+        .rd_rst   (pkt_rst),
+        .rd_en    (rel_take),
+        .rd_data  (rel_rd_data),
+        .rd_valid (rel_rd_valid)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    atw_sync_bits #(.WIDTH(1)) u_live (
+        .clk (core_clk), .rst (rst_core), .d (pkt_ready), .q (live)
+    );
+
+    atw_sync_bits #(.WIDTH(12)) u_freed (
+        .clk (core_clk), .rst (rst_core), .d (freed_gray), .q (freed_gray_core)
+    );
+
+    // =====================================================================
+    //  Flush control
+    // =====================================================================
+    // Everything that refers to a cell is dropped while live is low. The
+    // free list is not handed out again until the rebuild has finished,
+    // which takes far longer than live needs to cross, so no stale cell
+    // can be read after its reuse.
+    reg       live_q;
+    reg [1:0] epoch;
+    wire      flush = !live;
+
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            live_q <= 1'b0;
+            epoch  <= 2'd0;
+        end else begin
+            live_q <= live;
+            if (live_q && !live)
+                epoch <= epoch + 2'd1;
+        end
+    end
+
+    // =====================================================================
+    //  Prefetch queue
+    // =====================================================================
+    wire [10:0] pf_head;
+    wire        pf_empty;
+    wire        pf_full;
+    wire [6:0]  pf_count;
+    wire        pf_pop;
+    reg  [6:0]  pf_level;
+
+    assign alloc_rd_en = alloc_rd_valid && !pf_full && live;
+
+    atw_buf_fifo #(.WIDTH(11), .ABITS(6)) u_prefetch (
+        .clk       (core_clk),
+        .rst       (rst_core),
+        .clear     (flush),
+        .push      (alloc_rd_en),
+        .push_data (alloc_rd_cell),
+        .pop       (pf_pop),
+        .head      (pf_head),
+        .empty     (pf_empty),
+        .full      (pf_full),
+        .count     (pf_count)
+    );
+
+    // =====================================================================
+    //  Ingress writer
+    // =====================================================================
+    // The prefetch check is made one cycle early, so it asks for one cell
+    // more than the frame needs to cover a pop in that cycle.
+    wire [6:0]   ing_cells = (ing_len == 12'd0) ? 7'd1 : cells_of(ing_len);
+
+    reg          in_valid;
+    reg          in_sop;
+    reg          in_eop;
+    reg  [3:0]   in_mod;
+    reg  [127:0] in_data;
+    reg  [2:0]   in_port;
+    reg  [11:0]  in_len;
+    reg  [6:0]   in_cells;
+    reg          in_enough;
+    reg  [31:0]  in_stamp;
+
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            in_valid <= 1'b0;
+            in_sop   <= 1'b0;
+            in_eop   <= 1'b0;
+            in_mod   <= 4'd0;
+            in_data  <= 128'd0;
+            in_port  <= 3'd0;
+            in_len   <= 12'd0;
+            in_cells <= 7'd0;
+            in_enough <= 1'b0;
+            in_stamp <= 32'd0;
+        end else begin
+            in_valid <= ing_valid;
+            in_sop   <= ing_valid && ing_sop;
+            in_eop   <= ing_valid && ing_eop;
+            in_mod   <= ing_mod;
+            in_data  <= ing_data;
+            in_port  <= ing_port;
+            in_len   <= ing_len;
+            in_cells <= ing_cells;
+            in_enough <= pf_level > ing_cells;
+            in_stamp <= ing_stamp;
+        end
+    end
+
+    wire [88:0] pend_head;
+    wire        pend_empty;
+    wire        pend_full;
+    wire        pend_pop;
+
+    reg         frame_ok;
+    reg  [6:0]  frame_cells;
+    reg  [6:0]  cells_used;
+    reg  [8:0]  frame_words;
+    reg         frame_room;
+    reg  [10:0] frame_head;
+    reg  [10:0] frame_last;
+    reg  [9:0]  eop_count;
+    reg  [9:0]  frame_seq;
+    reg  [11:0] cells_taken;
+    reg         inject_pending;
+
+
+    wire [6:0]  len_cells   = in_cells;
+    wire        sop_accept  = live && !pend_full && in_enough;
+    wire        word_ok     = in_sop ? sop_accept : (frame_ok && live);
+    wire [7:0]  word_index  = in_sop ? 8'd0 : frame_words[7:0];
+    wire        word_room   = in_sop || frame_room;
+    wire        write_word  = in_valid && word_ok && word_room;
+    wire        cell_done   = write_word && (word_index[1:0] == 2'd3 || in_eop);
+    wire        truncated   = in_valid && word_ok && !word_room;
+    wire [6:0]  next_word_cell = frame_words[8:2] + {6'd0, frame_words[1:0] == 2'd3};
+
+    assign pf_pop = cell_done;
+
+    // store write, one register stage
+    reg          st_wr_en;
+    reg  [12:0]  st_wr_addr;
+    reg  [143:0] st_wr_data;
+
+    wire [15:0] byte_parity;
+    generate
+        for (p = 0; p < 16; p = p + 1) begin : g_wpar
+            assign byte_parity[p] = ^in_data[8*p +: 8];
+        end
+    endgenerate
+
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            st_wr_en       <= 1'b0;
+            st_wr_addr     <= 13'd0;
+            st_wr_data     <= 144'd0;
+            inject_pending <= 1'b0;
+        end else begin
+            st_wr_en   <= write_word;
+            st_wr_addr <= {pf_head, word_index[1:0]};
+            st_wr_data <= {byte_parity ^ {15'd0, inject_pending}, in_data};
+            if (write_word)
+                inject_pending <= 1'b0;
+            if (cfg_parity_inject)
+                inject_pending <= 1'b1;
+        end
+    end
+
+    // frame tracking
+    wire [11:0] mod_bytes    = (in_mod == 4'd0) ? 12'd16 : {8'd0, in_mod};
+    wire [11:0] words_bytes  = {word_index[7:0], 4'd0};
+    wire        was_truncated = truncated || (!in_sop && frame_ok && !frame_room);
+    wire [11:0] measured_len = was_truncated ? in_len : words_bytes + mod_bytes;
+    wire [6:0]  cells_final  = cells_used + {6'd0, cell_done};
+    wire [10:0] tail_cell    = cell_done ? pf_head : frame_last;
+    wire        frame_stored = (in_sop ? sop_accept : frame_ok) && live;
+
+    // entry: epoch, seq, nocell, stamp, port, len, ncells, tail, head
+    wire [88:0] pend_in = {epoch, frame_seq, !frame_stored, in_stamp, in_port,
+                           measured_len, cells_final, tail_cell,
+                           in_sop ? pf_head : frame_head};
+    wire        frame_end = in_valid && in_eop;
+    wire        pend_push = frame_end && !pend_full;
+
+    // The entry is written one cycle after the last word, and eop_count,
+    // which releases its result, follows it. pend_level counts the entry at
+    // once, so the full check never misses the one in the register. A frame
+    // end without room leaves a gap in the sequence and its result is
+    // dropped.
+    reg         pend_push_q;
+    reg         frame_end_q;
+    reg  [88:0] pend_in_q;
+    reg  [5:0]  pend_level;
+    assign      pend_full = pend_level[5];
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    atw_buf_fifo #(.WIDTH(89), .ABITS(5)) u_pending (
+        .clk       (core_clk),
+        .rst       (rst_core),
+        .clear     (1'b0),
+        .push      (pend_push_q),
+        .push_data (pend_in_q),
+        .pop       (pend_pop),
+        .head      (pend_head),
+        .empty     (pend_empty),
+        .full      (),
+        .count     ()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            frame_ok    <= 1'b0;
+            frame_cells <= 7'd0;
+            cells_used  <= 7'd0;
+            frame_words <= 9'd0;
+            frame_room  <= 1'b0;
+            frame_head  <= 11'd0;
+            frame_last  <= 11'd0;
+            eop_count   <= 10'd0;
+            frame_seq   <= 10'd0;
+            cells_taken <= 12'd0;
+            pf_level    <= 7'd0;
+            pend_push_q <= 1'b0;
+            frame_end_q <= 1'b0;
+            pend_in_q   <= 89'd0;
+            pend_level  <= 6'd0;
+        end else begin
+            pend_push_q <= pend_push;
+            frame_end_q <= frame_end;
+            pend_in_q   <= pend_in;
+            pend_level  <= pend_level + {5'd0, pend_push} - {5'd0, pend_pop};
+            if (frame_end)
+                frame_seq <= frame_seq + 10'd1;
+            if (frame_end_q)
+                eop_count <= eop_count + 10'd1;
+
+            pf_level <= flush ? 7'd0 : pf_level + {6'd0, alloc_rd_en} - {6'd0, pf_pop};
+
+            if (in_valid) begin
+                if (in_sop) begin
+                    frame_ok    <= sop_accept;
+                    frame_cells <= len_cells;
+                    frame_head  <= pf_head;
+                    frame_words <= 9'd1;
+                    frame_room  <= 1'b1;
+                    cells_used  <= {6'd0, cell_done};
+                end else begin
+                    if (!live)
+                        frame_ok <= 1'b0;
+                    if (word_room) begin
+                        frame_words <= frame_words + 9'd1;
+                        frame_room  <= next_word_cell < frame_cells;
+                    end
+                    cells_used <= cells_final;
+                end
+                if (cell_done)
+                    frame_last <= pf_head;
+            end
+            if (flush)
+                cells_taken <= 12'd0;
+            else if (cell_done)
+                cells_taken <= cells_taken + 12'd1;
+        end
+    end
+
+    // =====================================================================
+    //  Lookup results
+    // =====================================================================
+    wire [10:0] lk_head;
+    wire        lk_empty;
+    wire        lk_full;
+    wire        lk_pop;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    // Sixty-four results cover a burst at one per cycle, because only the 32
+    // frames with cells take three cycles each.
+    atw_buf_fifo #(.WIDTH(11), .ABITS(6)) u_results (
+        .clk       (core_clk),
+        .rst       (rst_core),
+        .clear     (1'b0),
+        .push      (lk_valid),
+        .push_data ({lk_notready, lk_class, lk_dest}),
+        .pop       (lk_pop),
+        .head      (lk_head),
+        .empty     (lk_empty),
+        .full      (lk_full),
+        .count     ()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // =====================================================================
+    //  Admission
+    // =====================================================================
+    reg  [9:0]  result_seq;
+    wire        port_msg_valid [0:7];
+    wire [30:0] port_msg       [0:7];
+    reg  [7:0]  port_take;
+    reg         adm_take;
+    reg         adm_busy;
+    reg         adm_msg_valid;
+    reg  [34:0] adm_msg;
+
+    wire [10:0] port_cells [0:7];
+    wire [3:0]  class_full [0:7];
+
+    wire [7:0]  r_dest     = lk_head[7:0];
+    wire [1:0]  r_class    = lk_head[9:8];
+    wire        r_notready = lk_head[10];
+
+    wire [1:0]  e_epoch  = pend_head[88:87];
+    wire [9:0]  e_seq    = pend_head[86:77];
+    wire        e_nocell = pend_head[76];
+    wire [6:0]  e_cells  = pend_head[28:22];
+
+    reg         a_valid;
+    reg  [7:0]  a_dest;
+    reg  [1:0]  a_class;
+    reg         a_notready;
+    reg         a_has_cells;
+    reg  [64:0] a_entry;
+    reg  [28:0] a_chain;
+    reg  [11:0] threshold;
+    reg  [12:0] a_limit;
+
+    wire adm_start = !lk_empty && (result_seq != eop_count) && !a_valid &&
+                     !adm_busy && !adm_msg_valid;
+    wire matched   = !pend_empty && (e_seq == result_seq);
+    wire has_cells = matched && !e_nocell && (e_epoch == epoch) && live;
+
+    assign lk_pop   = adm_start;
+    assign pend_pop = adm_start && matched;
+
+    reg  [7:0]  admit;
+    always @(*)
+        for (i0 = 0; i0 < 8; i0 = i0 + 1)
+            admit[i0] = a_dest[i0] && !class_full[i0][a_class] && !a_limit[12] &&
+                       ({1'b0, port_cells[i0]} <= a_limit[11:0]);
+
+    wire [7:0] admitted = (a_has_cells && !a_notready) ? (a_dest & admit) : 8'd0;
+
+    reg         b_valid;
+    reg  [7:0]  b_admit;
+    reg  [7:0]  b_refused;
+    reg  [1:0]  b_class;
+    reg  [64:0] b_entry;
+    reg  [28:0] b_cells;
+    reg         b_keep;
+    reg         b_free;
+
+    wire [3:0]  b_copies = {3'd0, b_admit[0]} + {3'd0, b_admit[1]} + {3'd0, b_admit[2]}
+                         + {3'd0, b_admit[3]} + {3'd0, b_admit[4]} + {3'd0, b_admit[5]}
+                         + {3'd0, b_admit[6]} + {3'd0, b_admit[7]};
+
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            result_seq      <= 10'd0;
+            adm_busy        <= 1'b0;
+            b_valid         <= 1'b0;
+            b_admit         <= 8'd0;
+            b_refused       <= 8'd0;
+            b_class         <= 2'd0;
+            b_entry         <= 65'd0;
+            a_valid         <= 1'b0;
+            a_dest          <= 8'd0;
+            a_class         <= 2'd0;
+            a_notready      <= 1'b0;
+            a_has_cells     <= 1'b0;
+            a_entry         <= 65'd0;
+            a_chain         <= 29'd0;
+            threshold       <= 12'd0;
+            a_limit         <= 13'd0;
+            b_cells         <= 29'd0;
+            b_keep          <= 1'b0;
+            b_free          <= 1'b0;
+            adm_msg_valid   <= 1'b0;
+            adm_msg         <= 35'd0;
+            ev_ing_nocell   <= 1'b0;
+            ev_ing_notready <= 1'b0;
+            ev_cong_drop    <= 32'd0;
+        end else begin
+            ev_ing_nocell   <= 1'b0;
+            ev_ing_notready <= 1'b0;
+            ev_cong_drop    <= 32'd0;
+
+            // shared threshold, one cycle behind free_cells
+            threshold <= {1'b0, cfg_reserve_cells} + {1'b0, free_cells >> cfg_alpha_shift};
+
+            // stage 1, match the result to its frame
+            // results without cells finish here, one per cycle
+            a_valid <= adm_start && has_cells;
+            if (adm_start) begin
+                result_seq  <= result_seq + 10'd1;
+                a_dest      <= r_dest;
+                a_class     <= r_class;
+                a_notready  <= r_notready;
+                a_has_cells <= has_cells;
+                a_limit     <= {1'b0, threshold} - {6'd0, e_cells};
+                a_entry     <= {e_cells, pend_head[75:29], pend_head[10:0]};
+                a_chain     <= pend_head[28:0];
+                ev_ing_notready <= r_notready;
+                ev_ing_nocell   <= !has_cells && !r_notready;
+            end
+
+            // stage 2, admit
+            adm_busy <= a_valid;
+            b_valid  <= a_valid;
+            if (a_valid) begin
+                b_class   <= a_class;
+                b_entry   <= a_entry;
+                b_cells   <= a_chain;
+                b_keep    <= admitted != 8'd0;
+                b_free    <= a_has_cells && admitted == 8'd0;
+                b_admit   <= admitted;
+                b_refused <= (a_has_cells && !a_notready) ? (a_dest & ~admit) : 8'd0;
+            end
+
+            // stage 3, enqueue and report
+            if (b_valid) begin
+                for (i1 = 0; i1 < 8; i1 = i1 + 1)
+                    ev_cong_drop[{i1[2:0], b_class}] <= b_refused[i1];
+                if (b_keep && b_copies != 4'd1) begin
+                    adm_msg_valid <= 1'b1;
+                    adm_msg       <= {OP_SET, b_cells[10:0], b_cells[21:11], b_cells[28:22], b_copies};
+                end else if (b_free) begin
+                    adm_msg_valid <= 1'b1;
+                    adm_msg       <= {OP_FREE, b_cells[10:0], b_cells[21:11], b_cells[28:22], 4'd0};
+                end
+            end
+
+            if (flush)
+                adm_msg_valid <= 1'b0;
+            else if (adm_take)
+                adm_msg_valid <= 1'b0;
+        end
+    end
+
+    // =====================================================================
+    //  Release messages
+    // =====================================================================
+    reg  [34:0] rel_pick;
+    reg         rel_any;
+
+    // one register stage in front of the release queue
+    reg         rel_valid;
+    reg  [34:0] rel_data;
+    wire        rel_load = live && (!rel_valid || rel_wr_ready);
+
+    always @(*) begin
+        adm_take  = 1'b0;
+        port_take = 8'd0;
+        rel_any   = 1'b0;
+        rel_pick  = adm_msg;
+        if (adm_msg_valid) begin
+            rel_any  = 1'b1;
+            adm_take = rel_load;
+        end else begin
+            for (i2 = 7; i2 >= 0; i2 = i2 - 1)
+                if (port_msg_valid[i2]) begin
+                    rel_any      = 1'b1;
+                    rel_pick     = {port_msg[i2], 4'd0};
+                    port_take    = 8'd0;
+                    port_take[i2] = rel_load;
+                end
+        end
+    end
+
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            rel_valid <= 1'b0;
+            rel_data  <= 35'd0;
+        end else if (flush) begin
+            rel_valid <= 1'b0;
+        end else if (rel_load) begin
+            rel_valid <= rel_any;
+            rel_data  <= rel_pick;
+        end
+    end
+
+    assign rel_wr_en   = rel_valid && live;
+    assign rel_wr_data = rel_data;
+
+    // =====================================================================
+    //  Read arbiter
+    // =====================================================================
+    wire [7:0]  rd_req;
+    wire [12:0] rd_addr [0:7];
+    wire [7:0]  rd_link;
+    wire [7:0]  rd_sop;
+    wire [7:0]  rd_eop;
+    wire [3:0]  rd_mod  [0:7];
+    reg  [2:0]  rr_last;
+    reg  [7:0]  grant;
+    reg  [2:0]  grant_port;
+    reg  [2:0]  next_port [1:8];
+
+    // Requests are registered. A port granted in either of the last two
+    // cycles is skipped, because its registered request still shows the word
+    // already granted.
+    reg  [7:0]  req_q;
+    reg  [12:0] addr_q [0:7];
+    reg  [7:0]  link_q;
+    reg  [5:0]  meta_q [0:7];
+    reg  [7:0]  grant_q1;
+    reg  [7:0]  grant_q2;
+    reg         pick_valid;
+    reg  [2:0]  pick_port;
+
+    wire [7:0]  eligible = req_q & ~grant_q1 & ~grant_q2;
+
+    always @(*)
+        for (i3 = 1; i3 <= 8; i3 = i3 + 1)
+            next_port[i3] = rr_last + i3[2:0];
+
+    // round robin, starting after the last port served
+    always @(*) begin
+        grant      = 8'd0;
+        grant_port = 3'd0;
+        for (i4 = 8; i4 >= 1; i4 = i4 - 1)
+            if (eligible[next_port[i4]])
+                grant_port = next_port[i4];
+        if (eligible != 8'd0)
+            grant[grant_port] = 1'b1;
+    end
+
+    reg         r1_valid;
+    reg  [2:0]  r1_port;
+    reg  [12:0] r1_addr;
+    reg         r1_link;
+    reg  [5:0]  r1_meta;
+    reg         r2_valid;
+    reg  [2:0]  r2_port;
+    reg         r2_link;
+    reg  [5:0]  r2_meta;
+    reg         r3_valid;
+    reg  [2:0]  r3_port;
+    reg  [5:0]  r3_meta;
+    reg         r4_valid;
+    reg  [2:0]  r4_port;
+    reg  [5:0]  r4_meta;
+
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            rr_last  <= 3'd7;
+            req_q    <= 8'd0;
+            link_q   <= 8'd0;
+            grant_q1 <= 8'd0;
+            grant_q2 <= 8'd0;
+            pick_valid <= 1'b0;
+            pick_port  <= 3'd0;
+            for (i5 = 0; i5 < 8; i5 = i5 + 1) begin
+                addr_q[i5] <= 13'd0;
+                meta_q[i5] <= 6'd0;
+            end
+            r1_valid <= 1'b0;
+            r1_port  <= 3'd0;
+            r1_addr  <= 13'd0;
+            r1_link  <= 1'b0;
+            r1_meta  <= 6'd0;
+            r2_valid <= 1'b0;
+            r2_port  <= 3'd0;
+            r2_link  <= 1'b0;
+            r2_meta  <= 6'd0;
+            r3_valid <= 1'b0;
+            r3_port  <= 3'd0;
+            r3_meta  <= 6'd0;
+            r4_valid <= 1'b0;
+            r4_port  <= 3'd0;
+            r4_meta  <= 6'd0;
+        end else begin
+            req_q  <= rd_req;
+            link_q <= rd_link;
+            for (i5 = 0; i5 < 8; i5 = i5 + 1) begin
+                addr_q[i5] <= rd_addr[i5];
+                meta_q[i5] <= {rd_mod[i5], rd_eop[i5], rd_sop[i5]};
+            end
+
+            if (eligible != 8'd0)
+                rr_last <= grant_port;
+            grant_q1   <= grant;
+            grant_q2   <= grant_q1;
+            pick_valid <= eligible != 8'd0;
+            pick_port  <= grant_port;
+
+            // the granted word is still in addr_q in the cycle after the grant
+            r1_valid <= pick_valid;
+            r1_port  <= pick_port;
+            r1_addr  <= addr_q[pick_port];
+            r1_link  <= link_q[pick_port];
+            r1_meta  <= meta_q[pick_port];
+            r2_valid <= r1_valid;
+            r2_port  <= r1_port;
+            r2_link  <= r1_valid && r1_link;
+            r2_meta  <= r1_meta;
+            r3_valid <= r2_valid;
+            r3_port  <= r2_port;
+            r3_meta  <= r2_meta;
+            r4_valid <= r3_valid;
+            r4_port  <= r3_port;
+            r4_meta  <= r3_meta;
+        end
+    end
+
+    // =====================================================================
+    //  Cell store and link copy
+    // =====================================================================
+    wire [127:0] st_rd_data;
+    wire         read_perr;
+    wire [10:0]  link_rd_data;
+
+    atw_buf_store u_store (
+        .clk     (core_clk),
+        .wr_en   (st_wr_en),
+        .wr_addr (st_wr_addr),
+        .wr_data (st_wr_data),
+        .rd_en   (r1_valid),
+        .rd_addr (r1_addr),
+        .rd_data (st_rd_data),
+        .rd_perr (read_perr)
+    );
+
+    atw_ram_sdp #(.WIDTH(11), .DEPTH(2048), .ABITS(11)) u_link_core (
+        .wr_clk  (pkt_clk),
+        .wr_en   (link_wr_en),
+        .wr_addr (link_wr_addr),
+        .wr_data (link_wr_data),
+        .rd_clk  (core_clk),
+        .rd_en   (r1_valid && r1_link),
+        .rd_addr (r1_addr[12:2]),
+        .rd_data (link_rd_data)
+    );
+
+
+    // =====================================================================
+    //  Ports
+    // =====================================================================
+    generate
+        for (p = 0; p < 8; p = p + 1) begin : g_port
+            atw_buf_port u_port (
+                .clk           (core_clk),
+                .rst           (rst_core),
+                .flush         (flush),
+                .quantum0      (cfg_drr_quantum0),
+                .quantum1      (cfg_drr_quantum1),
+                .quantum2      (cfg_drr_quantum2),
+                .enq           (b_valid && b_admit[p]),
+                .enq_class     (b_class),
+                .enq_entry     ({b_copies, b_entry}),
+                .port_cells    (port_cells[p]),
+                .class_full    (class_full[p]),
+                .eg_req        (eg_req[p]),
+                .eg_desc_valid (eg_desc_valid[p]),
+                .eg_none       (eg_none[p]),
+                .eg_len        (eg_len[12*p +: 12]),
+                .eg_class      (eg_class[2*p +: 2]),
+                .eg_in_port    (eg_in_port[3*p +: 3]),
+                .eg_stamp      (eg_stamp[32*p +: 32]),
+                .eg_qdepth     (eg_qdepth[16*p +: 16]),
+                .eg_valid      (eg_valid[p]),
+                .eg_ready      (eg_ready[p]),
+                .eg_sop        (eg_sop[p]),
+                .eg_eop        (eg_eop[p]),
+                .eg_mod        (eg_mod[4*p +: 4]),
+                .eg_data       (eg_data[128*p +: 128]),
+                .eg_perr       (eg_perr[p]),
+                .rd_req        (rd_req[p]),
+                .rd_addr       (rd_addr[p]),
+                .rd_link       (rd_link[p]),
+                .rd_sop        (rd_sop[p]),
+                .rd_eop        (rd_eop[p]),
+                .rd_mod        (rd_mod[p]),
+                .rd_grant      (grant_q1[p]),
+                .ret_valid     (r4_valid && r4_port == p),
+                .ret_data      (st_rd_data[127:0]),
+                .ret_perr      (read_perr),
+                .ret_sop       (r4_meta[0]),
+                .ret_eop       (r4_meta[1]),
+                .ret_mod       (r4_meta[5:2]),
+                .link_valid    (r2_link && r2_port == p),
+                .link_data     (link_rd_data),
+                .msg_valid     (port_msg_valid[p]),
+                .msg           (port_msg[p]),
+                .msg_take      (port_take[p])
+            );
+            assign queue_cells[11*p +: 11] = port_cells[p];
+        end
+    endgenerate
+
+    // =====================================================================
+    //  Free cell count
+    // =====================================================================
+    reg [11:0] freed_core;
+    always @(*) begin
+        freed_core[11] = freed_gray_core[11];
+        for (i6 = 10; i6 >= 0; i6 = i6 - 1)
+            freed_core[i6] = freed_core[i6+1] ^ freed_gray_core[i6];
+    end
+
+    wire [11:0] cells_held = cells_taken - freed_core;
+    wire [11:0] cells_free = TOTAL_CELLS - cells_held;
+
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core)
+            free_cells <= 11'd0;
+        else
+            free_cells <= live_q ? cells_free[10:0] : 11'd0;
+    end
+
+    // Power-up resets carry nothing here that must outlive a domain reset.
+    wire unused_ok = &{1'b0, por_core, por_pkt, lk_flood, pf_empty, pf_count, lk_full,
+                      freelist_error, cells_free[11]};
+
+endmodule

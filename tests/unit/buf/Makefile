@@ -1,0 +1,48 @@
+# =============================================================================
+#  Makefile   Unit tests, lint and timing for the shared buffer
+# =============================================================================
+ROOT   := ../../..
+BUILD  := $(ROOT)/build/buf
+COMMON := $(ROOT)/rtl/common
+RTL    := $(COMMON)/atw_ram_sdp.v $(COMMON)/atw_reset_sync.v \
+          $(COMMON)/atw_sync_bits.v $(COMMON)/atw_async_fifo.v \
+          $(wildcard $(ROOT)/rtl/buf/*.v)
+TESTS  := rate flood sched parity reset_core reset_pkt
+
+.PHONY: test lint sim timing planted clean
+
+test: lint sim
+
+lint:
+	verilator --lint-only -Wall -I$(COMMON) $(RTL) --top-module atw_buffer
+
+$(BUILD)/tb.vvp: tb_atw_buffer.sv $(RTL)
+	mkdir -p $(BUILD)
+	iverilog -g2012 -I$(COMMON) -o $@ -s tb_atw_buffer tb_atw_buffer.sv $(RTL)
+
+# every test runs even when one fails, and the target fails if any did
+sim: $(BUILD)/tb.vvp
+	@fail=0; for t in $(TESTS); do \
+	    vvp -n $(BUILD)/tb.vvp +test=$$t > $(BUILD)/sim_$$t.log 2>&1; \
+	    tail -4 $(BUILD)/sim_$$t.log; \
+	    grep -q "^PASS $$t" $(BUILD)/sim_$$t.log || fail=1; \
+	done; exit $$fail
+
+# nextpnr exits non-zero on a missed clock, so the report is printed either way
+timing:
+	mkdir -p $(BUILD)
+	rm -f $(BUILD)/report.json
+	yosys -q -l $(BUILD)/synth.log -p "read_verilog -I$(COMMON) $(RTL); \
+	    synth_ecp5 -top atw_buffer -json $(BUILD)/atw_buffer.json; \
+	    tee -o $(BUILD)/synth_stat.txt stat"
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(BUILD)/atw_buffer.json \
+	    --out-of-context --placer static --freq 133 --seed 1 --pre-pack clocks.py \
+	    --report $(BUILD)/report.json -l $(BUILD)/pnr.log; pnr=$$?; \
+	python3 timing_report.py $(BUILD)/report.json; report=$$?; \
+	test $$pnr -eq 0 -a $$report -eq 0
+
+planted:
+	python3 planted.py
+
+clean:
+	rm -rf $(BUILD)/tb.vvp $(BUILD)/sim_*.log

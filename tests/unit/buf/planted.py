@@ -1,0 +1,56 @@
+#!/usr/bin/env python3
+# =============================================================================
+#  planted.py   Planted faults that the buffer tests must catch
+# =============================================================================
+import os
+import shutil
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.normpath(os.path.join(HERE, "..", "..", ".."))
+BUILD = os.path.join(ROOT, "build", "buf", "planted")
+COMMON = os.path.join(ROOT, "rtl", "common")
+
+# file, original text, replacement, test that must fail
+FAULTS = [
+    ("atw_buf_port.v", "frame_shared ? OP_DEC : OP_FREE", "OP_DEC", "rate"),
+    ("atw_buffer.v", "b_cells[28:22], b_copies};", "b_cells[28:22], b_copies + 4'd1};", "flood"),
+    ("atw_buffer.v", "byte_parity ^ {15'd0, inject_pending}", "byte_parity", "parity"),
+    ("atw_buffer.v", "req_q & ~grant_q1 & ~grant_q2;", "req_q & ~grant_q1;", "rate"),
+    ("atw_buffer.v", "(e_epoch == epoch) && live", "live", "reset_pkt"),
+    ("atw_buf_port.v", "fits[c1] ? deficit[c1] - {1'b0, cache[c1][22:11]} :", "fits[c1] ? deficit[c1] :", "sched"),
+]
+
+
+def main():
+    survivors = 0
+    for index, (name, old, new, test) in enumerate(FAULTS):
+        work = os.path.join(BUILD, str(index))
+        shutil.rmtree(work, ignore_errors=True)
+        shutil.copytree(os.path.join(ROOT, "rtl", "buf"), work)
+        path = os.path.join(work, name)
+        with open(path) as handle:
+            text = handle.read()
+        if text.count(old) != 1:
+            print("fault %d: text not found once in %s" % (index, name))
+            survivors += 1
+            continue
+        with open(path, "w") as handle:
+            handle.write(text.replace(old, new))
+
+        sources = [os.path.join(COMMON, f) for f in
+                   ("atw_ram_sdp.v", "atw_reset_sync.v", "atw_sync_bits.v", "atw_async_fifo.v")]
+        sources += [os.path.join(work, f) for f in sorted(os.listdir(work)) if f.endswith(".v")]
+        image = os.path.join(work, "tb.vvp")
+        subprocess.run(["iverilog", "-g2012", "-I" + COMMON, "-o", image, "-s", "tb_atw_buffer",
+                        os.path.join(HERE, "tb_atw_buffer.sv")] + sources, check=True)
+        run = subprocess.run(["vvp", "-n", image, "+test=" + test],
+                             capture_output=True, text=True, timeout=1800)
+        caught = ("PASS " + test) not in run.stdout
+        print("fault %d %-16s %-10s %s" % (index, name, test, "caught" if caught else "MISSED"))
+        survivors += 0 if caught else 1
+    sys.exit(1 if survivors else 0)
+
+
+main()

@@ -1,0 +1,734 @@
+// =============================================================================
+//  tb_atw_buffer.sv   Unit testbench for the shared buffer
+// =============================================================================
+`timescale 1ns/1ps
+
+module tb_atw_buffer;
+
+    // =========================================================================
+    //  Clocks and resets
+    // =========================================================================
+    reg core_clk = 1'b0;
+    reg pkt_clk  = 1'b0;
+    always #5.0  core_clk = ~core_clk;
+    // slightly slow of 62.5 MHz so the two clocks drift
+    always #8.03 pkt_clk  = ~pkt_clk;
+
+    reg por_core = 1'b1;
+    reg rst_core = 1'b1;
+    reg por_pkt  = 1'b1;
+    reg rst_pkt  = 1'b1;
+
+    // =========================================================================
+    //  DUT
+    // =========================================================================
+    reg          ing_valid = 1'b0;
+    reg          ing_sop   = 1'b0;
+    reg          ing_eop   = 1'b0;
+    reg  [3:0]   ing_mod   = 4'd0;
+    reg  [127:0] ing_data  = 128'd0;
+    reg  [2:0]   ing_port  = 3'd0;
+    reg  [11:0]  ing_len   = 12'd0;
+    reg  [31:0]  ing_stamp = 32'd0;
+
+    reg          lk_valid    = 1'b0;
+    reg  [7:0]   lk_dest     = 8'd0;
+    reg  [1:0]   lk_class    = 2'd0;
+    reg          lk_flood    = 1'b0;
+    reg          lk_notready = 1'b0;
+
+    reg  [7:0]   eg_req   = 8'd0;
+    reg  [7:0]   eg_ready = 8'd0;
+    wire [7:0]   eg_desc_valid;
+    wire [7:0]   eg_none;
+    wire [95:0]  eg_len;
+    wire [15:0]  eg_class;
+    wire [23:0]  eg_in_port;
+    wire [255:0] eg_stamp;
+    wire [127:0] eg_qdepth;
+    wire [7:0]   eg_valid;
+    wire [7:0]   eg_sop;
+    wire [7:0]   eg_eop;
+    wire [31:0]  eg_mod;
+    wire [1023:0] eg_data;
+    wire [7:0]   eg_perr;
+
+    reg  [10:0]  cfg_reserve_cells = 11'd24;
+    reg  [2:0]   cfg_alpha_shift   = 3'd1;
+    reg  [11:0]  cfg_drr_quantum0  = 12'd1536;
+    reg  [11:0]  cfg_drr_quantum1  = 12'd1536;
+    reg  [11:0]  cfg_drr_quantum2  = 12'd1536;
+    reg          cfg_parity_inject = 1'b0;
+
+    wire [10:0]  free_cells;
+    wire [87:0]  queue_cells;
+    wire         ev_ing_nocell;
+    wire         ev_ing_notready;
+    wire [31:0]  ev_cong_drop;
+
+    atw_buffer dut (
+        .core_clk (core_clk), .por_core (por_core), .rst_core (rst_core),
+        .pkt_clk (pkt_clk), .por_pkt (por_pkt), .rst_pkt (rst_pkt),
+        .ing_valid (ing_valid), .ing_sop (ing_sop), .ing_eop (ing_eop),
+        .ing_mod (ing_mod), .ing_data (ing_data), .ing_port (ing_port),
+        .ing_len (ing_len), .ing_stamp (ing_stamp),
+        .lk_valid (lk_valid), .lk_dest (lk_dest), .lk_class (lk_class),
+        .lk_flood (lk_flood), .lk_notready (lk_notready),
+        .eg_req (eg_req), .eg_desc_valid (eg_desc_valid), .eg_none (eg_none),
+        .eg_len (eg_len), .eg_class (eg_class), .eg_in_port (eg_in_port),
+        .eg_stamp (eg_stamp), .eg_qdepth (eg_qdepth),
+        .eg_valid (eg_valid), .eg_ready (eg_ready), .eg_sop (eg_sop),
+        .eg_eop (eg_eop), .eg_mod (eg_mod), .eg_data (eg_data), .eg_perr (eg_perr),
+        .cfg_reserve_cells (cfg_reserve_cells), .cfg_alpha_shift (cfg_alpha_shift),
+        .cfg_drr_quantum0 (cfg_drr_quantum0), .cfg_drr_quantum1 (cfg_drr_quantum1),
+        .cfg_drr_quantum2 (cfg_drr_quantum2), .cfg_parity_inject (cfg_parity_inject),
+        .free_cells (free_cells), .queue_cells (queue_cells),
+        .ev_ing_nocell (ev_ing_nocell), .ev_ing_notready (ev_ing_notready),
+        .ev_cong_drop (ev_cong_drop)
+    );
+
+    // =========================================================================
+    //  Bookkeeping
+    // =========================================================================
+    localparam MAXF = 16384;
+
+    // eg_req to eg_desc_valid, and eg_desc_valid to the first eg_valid, for
+    // 2,044-byte frames and quanta of at least 1,536 bytes
+    localparam DESC_BOUND = 1 + (3 * 2 + 1) + 7 + 2;
+    localparam WORD_BOUND = 14;
+
+    integer errors = 0;
+    integer cycle  = 0;
+
+    reg [11:0] f_len   [0:MAXF-1];
+    reg [2:0]  f_port  [0:MAXF-1];
+    reg [7:0]  f_dest  [0:MAXF-1];
+    reg [1:0]  f_class [0:MAXF-1];
+    reg [31:0] f_stamp [0:MAXF-1];
+    reg        f_nr    [0:MAXF-1];
+    integer    nframes = 0;
+
+    integer cnt_nocell   = 0;
+    integer cnt_notready = 0;
+    integer cnt_cong     = 0;
+    integer cnt_cong_port [0:7];
+    integer rx_frames    [0:7];
+    integer rx_class     [0:7][0:3];
+    integer rx_bytes_cls [0:3];
+    integer rx_poisoned  = 0;
+    integer rx_perr_words = 0;
+    integer max_desc_lat = 0;
+    integer max_word_lat = 0;
+    integer max_word_gap = 0;
+    integer i, j, k;
+
+    // order log of port 0 for the scheduler test
+    integer log_class [0:4095];
+    integer log_n = 0;
+
+    task fail(input [8*96-1:0] msg);
+        begin
+            errors = errors + 1;
+            if (errors < 20)
+                $display("ERROR t=%0t cycle %0d: %0s", $time, cycle, msg);
+        end
+    endtask
+
+    always @(posedge core_clk) cycle <= cycle + 1;
+
+    function [127:0] pattern(input integer id, input integer w);
+        pattern = {4{id[15:0], w[7:0], 8'hC3}};
+    endfunction
+
+    function integer popcount8(input [7:0] v);
+        integer b;
+        begin
+            popcount8 = 0;
+            for (b = 0; b < 8; b = b + 1)
+                popcount8 = popcount8 + v[b];
+        end
+    endfunction
+
+    // =========================================================================
+    //  Ingress driver
+    // =========================================================================
+    reg stop_ingress = 1'b0;
+
+    task send_frame(input integer port, input integer len, input [7:0] dest,
+                    input integer cls, input integer gap, input integer inject_word);
+        integer id, w, words;
+        begin
+            id = nframes;
+            nframes = nframes + 1;
+            f_len[id]   = len;
+            f_port[id]  = port;
+            f_dest[id]  = dest;
+            f_class[id] = cls;
+            f_stamp[id] = $random;
+            f_nr[id]    = 1'b0;
+            words = (len + 15) / 16;
+            for (w = 0; w < words && !stop_ingress; w = w + 1) begin
+                ing_valid <= 1'b1;
+                ing_sop   <= (w == 0);
+                ing_eop   <= (w == words - 1);
+                ing_mod   <= len % 16;
+                ing_data  <= pattern(id, w);
+                ing_port  <= port;
+                ing_len   <= len;
+                ing_stamp <= f_stamp[id];
+                cfg_parity_inject <= (w == inject_word);
+                if (w == 0 && rst_pkt)
+                    f_nr[id] = 1'b1;
+                @(posedge core_clk);
+            end
+            ing_valid <= 1'b0;
+            ing_sop   <= 1'b0;
+            ing_eop   <= 1'b0;
+            cfg_parity_inject <= 1'b0;
+            if (!stop_ingress)
+                lookup_push(id);
+            for (w = 0; w < gap; w = w + 1)
+                @(posedge core_clk);
+        end
+    endtask
+
+    // =========================================================================
+    //  Lookup model, fixed latency, in frame order
+    // =========================================================================
+    integer lk_delay = 30;
+    reg     lk_hold  = 1'b0;
+    integer res_id  [0:MAXF-1];
+    integer res_due [0:MAXF-1];
+    integer res_wr = 0;
+    integer res_rd = 0;
+
+    task lookup_push(input integer id);
+        begin
+            res_id[res_wr]  = id;
+            res_due[res_wr] = cycle + lk_delay;
+            res_wr = res_wr + 1;
+        end
+    endtask
+
+    always @(posedge core_clk) begin
+        lk_valid <= 1'b0;
+        if (!rst_core && !lk_hold && res_rd < res_wr && cycle >= res_due[res_rd]) begin
+            lk_valid    <= 1'b1;
+            lk_notready <= f_nr[res_id[res_rd]] || rst_pkt;
+            lk_dest     <= (f_nr[res_id[res_rd]] || rst_pkt) ? 8'd0 : f_dest[res_id[res_rd]];
+            lk_class    <= f_class[res_id[res_rd]];
+            lk_flood    <= 1'b0;
+            res_rd = res_rd + 1;
+        end
+    end
+
+    // =========================================================================
+    //  Egress model
+    // =========================================================================
+    reg  [7:0] drain = 8'd0;
+    reg  [7:0] ready_random = 8'd0;
+    reg  [7:0] req_out = 8'd0;
+    reg  [7:0] busy = 8'd0;
+    integer cur_id   [0:7];
+    integer cur_len  [0:7];
+    integer cur_word [0:7];
+    integer req_at   [0:7];
+    integer last_word_at [0:7];
+    reg     cur_poison [0:7];
+    reg     want_first [0:7];
+    reg     req_busy   [0:7];
+    integer perr_expect_id = -1;
+    reg     allow_poison = 1'b0;
+    integer perr_expect_word = -1;
+
+    always @(posedge core_clk) begin : egress
+        integer p, id, w;
+        reg [127:0] d;
+        for (p = 0; p < 8; p = p + 1) begin
+            eg_req[p] <= 1'b0;
+            if (rst_core) begin
+                req_out[p] = 1'b0;
+                busy[p]    = 1'b0;
+            end else begin
+                // descriptor or none
+                if (eg_none[p])
+                    req_out[p] = 1'b0;
+                if (eg_desc_valid[p]) begin
+                    req_out[p] = 1'b0;
+                    if (busy[p])
+                        fail("descriptor while a frame is still arriving");
+                    busy[p]       = 1'b1;
+                    cur_len[p]    = eg_len[12*p +: 12];
+                    cur_word[p]   = 0;
+                    cur_poison[p] = 1'b0;
+                    want_first[p] = 1'b1;
+                    if (!req_busy[p] && cycle - req_at[p] > max_desc_lat)
+                        max_desc_lat = cycle - req_at[p];
+                    if (!req_busy[p] && cycle - req_at[p] > DESC_BOUND)
+                        fail("descriptor later than its bound");
+                    if (p == 0) begin
+                        log_class[log_n] = eg_class[1:0];
+                        log_n = log_n + 1;
+                    end
+                end
+
+                // words
+                if (eg_valid[p] && eg_ready[p]) begin
+                    d  = eg_data[128*p +: 128];
+                    id = d[31:16];
+                    w  = cur_word[p];
+                    if (!busy[p])
+                        fail("word without a descriptor");
+                    if (want_first[p]) begin
+                        want_first[p] = 1'b0;
+                        if (!req_busy[p] && cycle - req_at[p] > max_word_lat)
+                            max_word_lat = cycle - req_at[p];
+                        if (!req_busy[p] && !ready_random[p] &&
+                            cycle - req_at[p] > DESC_BOUND + WORD_BOUND)
+                            fail("first word later than its bound");
+                        cur_id[p] = id;
+                    end else if (cycle - last_word_at[p] > max_word_gap && eg_ready[p] && !ready_random[p])
+                        max_word_gap = cycle - last_word_at[p];
+                    last_word_at[p] = cycle;
+                    if (eg_perr[p]) begin
+                        rx_perr_words = rx_perr_words + 1;
+                        if (cur_id[p] == perr_expect_id && w == perr_expect_word)
+                            ;
+                        else if (allow_poison)
+                            cur_poison[p] = 1'b1;
+                        else
+                            fail("parity error on the wrong word");
+                    end else if (cur_poison[p]) begin
+                        fail("clean word after a poisoned one");
+                    end else begin
+                        if (d != pattern(cur_id[p], w))
+                            fail("data mismatch");
+                        if (perr_expect_id == cur_id[p] && perr_expect_word == w)
+                            fail("injected parity error not flagged");
+                    end
+                    if (eg_sop[p] != (w == 0))
+                        fail("sop wrong");
+                    if (eg_eop[p] != (w == (cur_len[p] + 15) / 16 - 1))
+                        fail("eop wrong");
+                    if (eg_eop[p] && eg_mod[4*p +: 4] != cur_len[p] % 16)
+                        fail("mod wrong");
+                    if (!cur_poison[p] && w == 0) begin
+                        if (f_len[cur_id[p]] != cur_len[p])
+                            fail("length mismatch");
+                        if (!f_dest[cur_id[p]][p])
+                            fail("copy at a port not in the destination");
+                    end
+                    cur_word[p] = w + 1;
+                    if (eg_eop[p]) begin
+                        busy[p] = 1'b0;
+                        if (cur_poison[p])
+                            rx_poisoned = rx_poisoned + 1;
+                        else begin
+                            rx_frames[p] = rx_frames[p] + 1;
+                            rx_class[p][f_class[cur_id[p]]] = rx_class[p][f_class[cur_id[p]]] + 1;
+                        end
+                    end
+                end
+
+                // next request, held while a frame is still streaming
+                if (drain[p] && !req_out[p] && !(busy[p] && cur_word[p] == 0)) begin
+                    eg_req[p]  <= 1'b1;
+                    req_out[p] = 1'b1;
+                    req_at[p]  = cycle + 1;
+                    req_busy[p] = busy[p];
+                end
+            end
+            eg_ready[p] <= ready_random[p] ? $random : 1'b1;
+        end
+    end
+
+    // =========================================================================
+    //  Events
+    // =========================================================================
+    always @(posedge core_clk) begin
+        if (ev_ing_nocell)   cnt_nocell   = cnt_nocell + 1;
+        if (ev_ing_notready) cnt_notready = cnt_notready + 1;
+        for (i = 0; i < 32; i = i + 1)
+            if (ev_cong_drop[i]) begin
+                cnt_cong = cnt_cong + 1;
+                cnt_cong_port[i/4] = cnt_cong_port[i/4] + 1;
+            end
+    end
+
+    // =========================================================================
+    //  Assertions
+    // =========================================================================
+    // Cell ownership follows every transfer. A read of a cell that is not
+    // held by a frame means a stale reference survived a flush or a release.
+    localparam C_FREE = 0, C_OUT = 1, C_HELD = 2;
+    integer     cell_state [0:2047];
+    reg  [10:0] shadow_link [0:2047];
+
+    always @(posedge pkt_clk) begin : own_pkt
+        integer c, n;
+        if (!dut.pkt_rst) begin
+            if (dut.u_freelist.rebuilding && dut.u_freelist.sweep == 11'd0)
+                for (c = 0; c < 2048; c = c + 1)
+                    cell_state[c] = C_FREE;
+            if (dut.u_freelist.alloc_push) begin
+                if (cell_state[dut.u_freelist.alloc_cell] != C_FREE)
+                    fail("allocated a cell that is not free");
+                cell_state[dut.u_freelist.alloc_cell] = C_OUT;
+            end
+            if (dut.u_freelist.splice) begin
+                c = dut.u_freelist.splice_head;
+                n = 0;
+                while (n < 80) begin
+                    if (cell_state[c] != C_HELD)
+                        fail("released a cell that is not held");
+                    cell_state[c] = C_FREE;
+                    if (c == dut.u_freelist.splice_tail)
+                        n = 100;
+                    else begin
+                        c = shadow_link[c];
+                        n = n + 1;
+                    end
+                end
+                if (n != 100)
+                    fail("release chain does not reach its tail");
+            end
+            if (dut.u_freelist.link_wr_en)
+                shadow_link[dut.u_freelist.link_wr_addr] = dut.u_freelist.link_wr_data;
+            if (dut.freelist_error)
+                fail("reference count decremented below zero");
+        end
+    end
+
+    always @(posedge core_clk) begin : own_core
+        if (!rst_core) begin
+            if (dut.st_wr_en) begin
+                if (cell_state[dut.st_wr_addr[12:2]] == C_FREE)
+                    fail("wrote a free cell");
+                cell_state[dut.st_wr_addr[12:2]] = C_HELD;
+            end
+            if (dut.r1_valid && cell_state[dut.r1_addr[12:2]] != C_HELD)
+                fail("read a cell that is not held by a frame");
+            if (lk_valid && dut.lk_full)
+                fail("lookup result queue overflow");
+            if (dut.pf_level != dut.pf_count)
+                fail("prefetch level register differs from the queue count");
+            if (dut.pend_level != dut.u_pending.count + dut.pend_push_q)
+                fail("pending level register differs from the queue count");
+        end
+    end
+
+    // freed-cell counter crosses in Gray code, one bit per update
+    reg [11:0] gray_prev = 12'd0;
+    always @(posedge pkt_clk) begin
+        if (!dut.pkt_rst && popcount8(dut.freed_gray[7:0] ^ gray_prev[7:0]) +
+            popcount8({4'd0, dut.freed_gray[11:8] ^ gray_prev[11:8]}) > 1)
+            fail("freed counter changed more than one Gray bit");
+        gray_prev <= dut.freed_gray;
+    end
+
+    // A requesting reader is granted within nine cycles, and a reader that
+    // keeps requesting is granted at least once in every eight.
+    integer wait_cycles [0:7];
+    integer since_grant [0:7];
+    reg     steady      [0:7];
+    always @(posedge core_clk) begin : fairness
+        integer p;
+        for (p = 0; p < 8; p = p + 1) begin
+            if (dut.grant_q1[p]) begin
+                if (steady[p] && since_grant[p] > 8)
+                    fail("continuous reader not granted within eight cycles");
+                since_grant[p] = 1;
+                steady[p]      = 1'b1;
+            end else begin
+                since_grant[p] = since_grant[p] + 1;
+                if (!dut.rd_req[p])
+                    steady[p] = 1'b0;
+            end
+            if (dut.rd_req[p] && !dut.grant_q1[p])
+                wait_cycles[p] = wait_cycles[p] + 1;
+            else
+                wait_cycles[p] = 0;
+            if (wait_cycles[p] > 9)
+                fail("reader waited more than nine cycles for a grant");
+        end
+    end
+
+    // =========================================================================
+    //  Helpers
+    // =========================================================================
+    task wait_cycles_n(input integer n);
+        integer c;
+        for (c = 0; c < n; c = c + 1) @(posedge core_clk);
+    endtask
+
+    task wait_live;
+        integer t;
+        begin
+            t = 0;
+            while (!dut.live && t < 20000) begin
+                @(posedge core_clk);
+                t = t + 1;
+            end
+            if (!dut.live) fail("buffer never became ready");
+            wait_cycles_n(100);
+        end
+    endtask
+
+    task wait_idle(input integer limit);
+        integer t;
+        begin
+            t = 0;
+            while ((res_rd != res_wr || busy != 8'd0 || req_out != drain ||
+                    free_cells != 11'd1536) && t < limit) begin
+                @(posedge core_clk);
+                t = t + 1;
+            end
+            wait_cycles_n(200);
+        end
+    endtask
+
+    task check_free(input integer want);
+        begin
+            if (free_cells != want) begin
+                errors = errors + 1;
+                $display("ERROR free_cells %0d, expected %0d", free_cells, want);
+            end
+        end
+    endtask
+
+    task pulse_core_reset;
+        begin
+            @(posedge core_clk);
+            stop_ingress = 1'b1;
+            rst_core <= 1'b1;
+            ing_valid <= 1'b0;
+            wait_cycles_n(64);
+            res_rd = res_wr;
+            rst_core <= 1'b0;
+            stop_ingress = 1'b0;
+        end
+    endtask
+
+    task pulse_pkt_reset;
+        integer c;
+        begin
+            @(posedge pkt_clk);
+            rst_pkt <= 1'b1;
+            for (c = 0; c < 40; c = c + 1) @(posedge pkt_clk);
+            rst_pkt <= 1'b0;
+        end
+    endtask
+
+    integer total_copies;
+    integer rx_total;
+    reg [8*16-1:0] test;
+
+    task summary;
+        begin
+            rx_total = 0;
+            for (i = 0; i < 8; i = i + 1)
+                rx_total = rx_total + rx_frames[i];
+            $display("frames %0d copies received %0d poisoned %0d nocell %0d notready %0d cong %0d free %0d",
+                     nframes, rx_total, rx_poisoned, cnt_nocell, cnt_notready, cnt_cong, free_cells);
+            $display("latency eg_req to descriptor max %0d, to first word max %0d cycles, word gap max %0d",
+                     max_desc_lat, max_word_lat, max_word_gap);
+        end
+    endtask
+
+    // =========================================================================
+    //  Tests
+    // =========================================================================
+    initial begin
+        for (i = 0; i < 8; i = i + 1) begin
+            rx_frames[i] = 0;
+            cnt_cong_port[i] = 0;
+            wait_cycles[i] = 0;
+            since_grant[i] = 0;
+            steady[i] = 1'b0;
+            req_at[i] = 0;
+            last_word_at[i] = 0;
+            for (j = 0; j < 4; j = j + 1)
+                rx_class[i][j] = 0;
+        end
+        for (i = 0; i < 2048; i = i + 1) begin
+            cell_state[i] = C_FREE;
+            shadow_link[i] = 11'd0;
+        end
+        if (!$value$plusargs("test=%s", test))
+            test = "rate";
+
+        wait_cycles_n(10);
+        por_core <= 1'b0; rst_core <= 1'b0;
+        por_pkt  <= 1'b0; rst_pkt  <= 1'b0;
+        wait_live;
+        check_free(1536);
+
+        if (test == "rate") begin
+            // minimum frames back to back, then with one idle cycle
+            drain = 8'hFF;
+            total_copies = 0;
+            for (k = 0; k < 6000; k = k + 1) begin
+                send_frame(k % 8, 60, 8'd1 << ((k % 8 + 1 + (k / 8) % 7) % 8), k % 4,
+                           k < 3000 ? 0 : 1, -1);
+                total_copies = total_copies + 1;
+            end
+            wait_idle(20000);
+            summary;
+            if (rx_total != total_copies || cnt_nocell || cnt_cong || cnt_notready)
+                fail("loss at full ingress rate");
+            if (max_word_gap > 8)
+                fail("a port waited more than eight cycles for a word");
+            check_free(1536);
+        end
+
+        else if (test == "flood") begin
+            // every frame flooded, port 7 not drained
+            drain = 8'h7F;
+            ready_random = 8'h7F;
+            total_copies = 0;
+            for (k = 0; k < 1000; k = k + 1) begin
+                send_frame(k % 7, 460, 8'hFF & ~(8'd1 << (k % 7)), 0, 200, -1);
+            end
+            wait_cycles_n(3000);
+            summary;
+            $display("port 7 holds %0d cells, free %0d, refused at port 7 %0d",
+                     queue_cells[87:77], free_cells, cnt_cong_port[7]);
+            if (cnt_cong_port[7] == 0)
+                fail("congested port refused nothing");
+            for (i = 0; i < 7; i = i + 1)
+                if (cnt_cong_port[i] != 0)
+                    fail("an uncongested port refused copies");
+            if (free_cells + queue_cells[87:77] != 1536)
+                fail("cells not accounted to the congested queue");
+            if (queue_cells[87:77] > 24 + (free_cells >> 1) + 8 ||
+                queue_cells[87:77] < 24 + (free_cells >> 1) - 16)
+                fail("congested port above its dynamic threshold");
+            for (i = 0; i < 7; i = i + 1)
+                if (rx_frames[i] != 1000 - 1000 / 7 - (i < 1000 % 7 ? 1 : 0))
+                    fail("copies missing at an uncongested port");
+            drain = 8'hFF;
+            wait_idle(40000);
+            summary;
+            if (rx_frames[7] != 1000 - cnt_cong_port[7])
+                fail("congested port lost admitted copies");
+            check_free(1536);
+        end
+
+        else if (test == "sched") begin
+            // backlog port 0 in four classes, then drain it
+            cfg_alpha_shift  = 3'd0;
+            cfg_drr_quantum0 = 12'd256;
+            cfg_drr_quantum1 = 12'd512;
+            cfg_drr_quantum2 = 12'd1024;
+            for (k = 0; k < 100; k = k + 1) begin
+                send_frame(1 + k % 7, 124, 8'h01, 0, 1, -1);
+                send_frame(1 + k % 7, 124, 8'h01, 1, 1, -1);
+                send_frame(1 + k % 7, 124, 8'h01, 2, 1, -1);
+                if (k % 10 == 0)
+                    send_frame(1 + k % 7, 124, 8'h01, 3, 1, -1);
+            end
+            wait_cycles_n(200);
+            if (cnt_cong != 0)
+                fail("backlog refused");
+            drain = 8'h01;
+            wait_idle(40000);
+            summary;
+            for (k = 0; k < 10; k = k + 1)
+                if (log_class[k] != 3)
+                    fail("class 3 not served first");
+            for (j = 0; j < 4; j = j + 1)
+                rx_bytes_cls[j] = 0;
+            for (k = 10; k < 150; k = k + 1)
+                rx_bytes_cls[log_class[k]] = rx_bytes_cls[log_class[k]] + 1;
+            $display("first 140 DRR frames by class: %0d %0d %0d (quanta 256 512 1024)",
+                     rx_bytes_cls[0], rx_bytes_cls[1], rx_bytes_cls[2]);
+            if (rx_bytes_cls[0] < 18 || rx_bytes_cls[0] > 22 ||
+                rx_bytes_cls[1] < 38 || rx_bytes_cls[1] > 42 ||
+                rx_bytes_cls[2] < 78 || rx_bytes_cls[2] > 82)
+                fail("DRR shares off by more than two frames");
+            if (rx_class[0][0] != 100 || rx_class[0][1] != 100 ||
+                rx_class[0][2] != 100 || rx_class[0][3] != 10)
+                fail("frames missing");
+            check_free(1536);
+        end
+
+        else if (test == "parity") begin
+            drain = 8'hFF;
+            for (k = 0; k < 20; k = k + 1)
+                send_frame(k % 8, 200, 8'd1 << ((k + 3) % 8), 0, 3, -1);
+            perr_expect_id   = nframes;
+            perr_expect_word = 5;
+            send_frame(2, 300, 8'h10, 1, 3, 5);
+            for (k = 0; k < 20; k = k + 1)
+                send_frame(k % 8, 200, 8'd1 << ((k + 3) % 8), 0, 3, -1);
+            wait_idle(20000);
+            summary;
+            if (rx_perr_words != 1)
+                fail("expected exactly one flagged word");
+            check_free(1536);
+        end
+
+        else if (test == "reset_core" || test == "reset_pkt") begin
+            drain = 8'hFF;
+            ready_random = 8'hF0;
+            allow_poison = 1'b1;
+            fork
+                begin
+                    for (k = 0; k < 1500; k = k + 1)
+                        send_frame(k % 8, 60 + (k * 37) % 400,
+                                   (k % 5 == 0) ? (8'hFF & ~(8'd1 << (k % 8)))
+                                                : 8'd1 << ((k + 1 + k / 8 % 7) % 8),
+                                   k % 4, 2, -1);
+                end
+                begin
+                    wait_cycles_n(3000);
+                    if (test == "reset_core")
+                        pulse_core_reset;
+                    else begin
+                        // results held across the rebuild must not enqueue
+                        // the cells their frames had before the reset
+                        lk_hold = 1'b1;
+                        pulse_pkt_reset;
+                        wait_live;
+                        lk_hold = 1'b0;
+                    end
+                end
+            join
+            wait_idle(40000);
+            summary;
+            check_free(1536);
+
+            // first cycle after the reset ends
+            if (test == "reset_core") begin
+                pulse_core_reset;
+            end else
+                pulse_pkt_reset;
+            send_frame(1, 100, 8'h08, 0, 0, -1);
+            wait_live;
+            send_frame(1, 100, 8'h08, 0, 0, -1);
+            wait_idle(40000);
+            summary;
+            if (rx_frames[3] == 0)
+                fail("no frame delivered after the reset");
+            check_free(1536);
+        end
+
+        else begin
+            fail("unknown test");
+        end
+
+        if (errors == 0)
+            $display("PASS %0s", test);
+        else
+            $display("FAIL %0s with %0d errors", test, errors);
+        $finish;
+    end
+
+    // run limit
+    initial begin
+        #20_000_000;
+        $display("FAIL %0s timed out", test);
+        $finish;
+    end
+
+endmodule

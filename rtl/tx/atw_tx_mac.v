@@ -2,7 +2,7 @@
 //  atw_tx_mac.v   Transmit MAC with announced start
 // =============================================================================
 module atw_tx_mac #(
-    parameter LEAD    = 64,
+    parameter LEAD    = 68,
     parameter HOLDOFF = 16
 ) (
     input  wire        tx_clk,

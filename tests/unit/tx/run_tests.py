@@ -335,7 +335,7 @@ def check_timing(result, timing):
 def case_rewrite(binary):
     rng = random.Random(1)
     cfg = Config(sink_mask=0xF0, hop_limit=3, max_frame=1654, end_cycle=20000,
-                 answer_delay=14, first_delay=13)
+                 answer_delay=17, first_delay=14)
     frames = []
     shapes = [
         dict(length=60), dict(length=200, vlan=True), dict(length=61),
@@ -374,7 +374,7 @@ def case_line_rate(binary):
     rng = random.Random(2)
     count = 40
     cfg = Config(sink_mask=0xF0, hop_limit=8, gap_min=7, gap_max=7, end_cycle=count * 120 + 3000,
-                 answer_delay=14, first_delay=13)
+                 answer_delay=17, first_delay=14)
     frames = []
     for port in range(8):
         for _ in range(count):

@@ -183,7 +183,7 @@ module tb_egress;
 
             case (model_state[p])
                 0: if (eg_req[p]) begin
-                    model_wait[p]  = answer_delay > 0 ? answer_delay : 1 + ($urandom % 14);
+                    model_wait[p]  = answer_delay > 0 ? answer_delay : 1 + ($urandom % 17);
                     model_state[p] = 1;
                 end
 
@@ -200,7 +200,7 @@ module tb_egress;
                             eg_stamp[32*p +: 32]    <= f_stamp[fi];
                             eg_qdepth[16*p +: 16]   <= f_qdepth[fi];
                             model_word[p]            = 0;
-                            model_wait[p]            = first_delay > 0 ? first_delay : 1 + ($urandom % 13);
+                            model_wait[p]            = first_delay > 0 ? first_delay : 1 + ($urandom % 14);
                             model_state[p]           = 2;
                         end else begin
                             eg_none[p]     <= 1'b1;

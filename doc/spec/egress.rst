@@ -158,11 +158,11 @@ ATW_TX_STAMP_NS                                                  613 ns
 ===============================================================  ==========
 
 The stamp cycle varies by one core cycle with the phase of the two clocks, so
-a single frame is within 5 ns of the mean. The testbench measures a mean of
-576.7 to 577.3 ns from the stamp cycle to the ODDRX1F output, with every
-frame within 5.1 ns of it. Its ODDRX1F model drives D0 for the half cycle
-after the capturing edge. The real cell latency and the pad delay are
-assumed figures until they are read from a routed design.
+a single frame is within 5 ns of the mean. With the lead of 68 cycles the unit
+testbench measures a mean of 612.4 to 613.4 ns from the stamp cycle to the
+pins, with every frame within 5.1 ns of it. Its ODDRX1F model drives D0 for
+the half cycle after the capturing edge. The real cell latency and the pad
+delay are assumed figures until they are read from a routed design.
 
 3.4 Idle latency
 ^^^^^^^^^^^^^^^^

@@ -80,12 +80,16 @@ def op_constant_off_by_one(line):
     return None
 
 
+def is_zero(text):
+    return re.fullmatch(r"(\d*'[bdh])?0+|\{\s*\d+\s*\{\s*1'b0\s*\}\s*\}", text.strip()) is not None
+
+
 def op_stuck_zero(line):
     match = re.match(r"^(\s*[\w\[\]:.]+\s*<=\s*)([^;]+);(.*)$", line)
-    if match and match.group(2).strip() not in ("0", "1'b0"):
+    if match and not is_zero(match.group(2)):
         return f"{match.group(1)}1'b0;{match.group(3)}"
     match = re.match(r"^(\s*assign\s+[\w\[\]:.]+\s*=\s*)([^;]+);(.*)$", line)
-    if match:
+    if match and not is_zero(match.group(2)):
         return f"{match.group(1)}1'b0;{match.group(3)}"
     return None
 
@@ -154,6 +158,12 @@ def write_table(rows):
             handle.write("\t".join(row[key] for key in HEADER.split("\t")) + "\n")
 
 
+# declarations and structure are not drawn, only statements that compute
+SKIP = re.compile(r"^(input|output|inout|wire|reg|localparam|parameter|module|endmodule|"
+                  r"end|begin|else|case|endcase|default|genvar|integer|generate|endgenerate|"
+                  r"function|endfunction)\b|^[`).]")
+
+
 def code_lines(path):
     with open(os.path.join(ROOT, path)) as handle:
         lines = handle.read().splitlines()
@@ -162,8 +172,18 @@ def code_lines(path):
         stripped = line.strip()
         if not stripped or stripped.startswith(("//", "#", "/*", "*")):
             continue
+        if path.endswith(".v") and SKIP.match(stripped):
+            continue
         result.append((index, line))
     return result
+
+
+def check_for(path, default):
+    # a design line is judged by its own unit's testbench
+    match = re.match(r"rtl/(rx|tx|buf|lookup|bridge)/", path)
+    if match and default == "unit":
+        return f"make -C tests/unit {match.group(1)}"
+    return default
 
 
 def draw(args):
@@ -190,7 +210,7 @@ def draw(args):
         if OPERATORS[operator](line) is None or (path, line.strip()) in used:
             continue
         rows.append({"id": f"M{next_id:03d}", "file": path, "anchor": line.strip(),
-                     "operator": operator, "check": args.check, "note": "drawn"})
+                     "operator": operator, "check": check_for(path, args.check), "note": "drawn"})
         used.add((path, line.strip()))
         next_id += 1
         added += 1

@@ -34,7 +34,9 @@ model-test:
 	$(PYTHON) -m pytest -q model/tests
 
 flow-test:
-	$(PYTHON) -m pytest -q tests/flow
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/flow
+	$(PYTHON) scripts/check_docs.py doc/spec.rst doc/interface.rst doc/pins.rst \
+	    doc/clocks.rst doc/design_review.rst doc/verification.rst
 
 unit:
 	$(MAKE) -C tests/unit -j3 --output-sync=target all
@@ -49,7 +51,7 @@ synth:
 	mkdir -p $(BUILD)/synth
 	$(STAGE) synth --in rtl flow/synth.tcl --tool yosys \
 	    --out $(BUILD)/synth/atwater.json -- \
-	    yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl $(BUILD)/synth
+	    env SYNTH_OUT=$(BUILD)/synth yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
 	$(PYTHON) scripts/utilization.py $(BUILD)/synth/utilization.txt
 
 pack: synth

@@ -21,6 +21,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--seeds", nargs="+", type=int, required=True)
     parser.add_argument("--placer", default="static")
+    parser.add_argument("--router", default="router2")
     args = parser.parse_args()
 
     jobs = {}
@@ -29,7 +30,7 @@ def main():
         os.makedirs(folder, exist_ok=True)
         command = ["nextpnr-ecp5", *DEVICE,
                    "--json", args.json, "--lpf", args.lpf,
-                   "--placer", args.placer, "--seed", str(seed),
+                   "--placer", args.placer, "--router", args.router, "--seed", str(seed),
                    "--textcfg", os.path.join(folder, "atwater.config"),
                    "--report", os.path.join(folder, "report.json"),
                    "--placed-svg", os.path.join(folder, "placement.svg"),

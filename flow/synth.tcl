@@ -3,7 +3,7 @@
 # =============================================================================
 yosys -import
 
-set build [lindex $argv 0]
+set build $::env(SYNTH_OUT)
 set handle [open rtl/files.f]
 set files [regexp -all -inline {\S+} [read $handle]]
 close $handle

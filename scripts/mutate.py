@@ -254,9 +254,19 @@ def run(args):
         return 1
     caught = 0
     problems = 0
-    for row in rows:
-        if args.only and row["id"] != args.only:
-            continue
+    selected = [row for row in rows if not args.only or row["id"] == args.only]
+
+    # every check must pass on the unchanged tree, or a failure proves nothing
+    for check in sorted({row["check"] for row in selected}):
+        with tempfile.TemporaryDirectory(prefix="atw-baseline-") as work:
+            copy_tree(work)
+            result = subprocess.run(check, shell=True, cwd=work, capture_output=True, text=True)
+        print(f"mutate: baseline `{check}` -> {'passes' if result.returncode == 0 else 'FAILS'}")
+        if result.returncode != 0:
+            print(result.stdout[-2000:] + result.stderr[-2000:])
+            return 1
+
+    for row in selected:
         with open(os.path.join(ROOT, row["file"])) as handle:
             lines = handle.read().split("\n")
         index, how = locate(lines, row["anchor"])

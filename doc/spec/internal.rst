@@ -157,7 +157,7 @@ from por_core, its PORT_ENABLE bit and its clock-loss monitor.
 Configuration
 ~~~~~~~~~~~~~
 
-The register file drives configuration as core_clk signals named cfg_ and the
+The register file drives configuration as core_clk signals named ``cfg_`` and the
 register's name in lower case (cfg_hop_limit, cfg_sink_mask, cfg_max_frame,
 cfg_switch_id, cfg_port_enable, cfg_default_class, cfg_learn_enable,
 cfg_fdb_age, cfg_drr_quantum0 to 2, cfg_reserve_cells, cfg_alpha_shift). A

@@ -89,7 +89,7 @@ hash of the earlier one, which then gets no parse result.
 ~~~~~~~~
 
 3.1 Header Walk
-"""""""""""""""
+^^^^^^^^^^^^^^^
 
 Offsets below count bytes from the first byte of the destination address.
 Every byte at or beyond the frame length (ing_len) reads as zero, so a short
@@ -132,7 +132,7 @@ The layer 3 header starts at L = E + 2 when the EtherType at E is 0x0800
   followed.
 
 3.2 Flow Key
-""""""""""""
+^^^^^^^^^^^^
 
 The flow key is 40 bytes. Key byte 0 is pr_flow_key[319:312] and key byte 39
 is pr_flow_key[7:0]. Every field is copied in frame byte order and unused
@@ -158,7 +158,7 @@ Key type   Key bytes    Contents
 =========  ===========  ==================================================
 
 3.3 Hashes
-""""""""""
+^^^^^^^^^^
 
 Every hash is the CRC of the Forwarding Hash section of the formats
 specification. The results are defined as follows.
@@ -180,7 +180,7 @@ DA set, SA set   CRC[9:0] over {0000b, VID, MAC}, eight bytes
 ~~~~~~~~~~~~~~~~~~
 
 4.1 Organization
-""""""""""""""""
+^^^^^^^^^^^^^^^^
 
 The table holds 4,096 entries as 1,024 sets of four ways. The set of an
 address is its CRC[9:0] (section 3.3). Each way is its own 1,024 x 65 RAM of
@@ -198,7 +198,7 @@ Bits     Field  Meaning
 =======  =====  ================================================
 
 4.2 Lookup and Learning
-"""""""""""""""""""""""
+^^^^^^^^^^^^^^^^^^^^^^^
 
 Frames are handled strictly in order. The destination lookup of a frame sees
 the table after the learns of every earlier frame and before its own. The
@@ -239,7 +239,7 @@ untagged frame from port p gets cfg_default_class[2p+1:2p], sampled when
 the request is sent. cfg_port_enable is sampled when the result is released.
 
 4.3 Pipeline and Same-Set Hazard
-""""""""""""""""""""""""""""""""
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 A request becomes two table operations, the destination read and then the
 source read, issued in consecutive pkt_clk cycles. Each operation passes
@@ -273,7 +273,7 @@ learn into one set in turn take successive free ways. A frame whose
 destination equals its own unknown source is flooded and then learned.
 
 4.4 Aging
-"""""""""
+^^^^^^^^^
 
 While cfg_fdb_age is not zero, one set is swept every cfg_fdb_age x 64
 pkt_clk cycles, in increasing set order, so that every set is visited once in
@@ -301,7 +301,7 @@ Which order applies depends on when the sweep falls due in pkt_clk, not on
 the frames. A sweep takes at most seven pkt_clk cycles from the table.
 
 4.5 Reset and Clear
-"""""""""""""""""""
+^^^^^^^^^^^^^^^^^^^
 
 After rst_pkt is released the table writes every way of every set invalid,
 one set per cycle, for 1,024 pkt_clk cycles (16.4 us at 62.5 MHz). Requests

@@ -593,6 +593,7 @@ module atw_buffer (
         port_take = 8'd0;
         rel_any   = 1'b0;
         rel_pick  = adm_msg;
+        i2        = 0;
         if (adm_msg_valid) begin
             rel_any  = 1'b1;
             adm_take = rel_load;

@@ -114,3 +114,17 @@ def test_stage_skips_on_same_content(tmp_path):
 def test_stage_missing_input_fails(tmp_path):
     result = run("run_stage.py", "stage", "--in", str(tmp_path / "none"), "--", "true", cwd=tmp_path)
     assert result.returncode != 0
+
+
+def test_docs_good(tmp_path):
+    assert run("check_docs.py", write(tmp_path, "good.rst", "Title\n=====\n\nText.\n")).returncode == 0
+
+
+def test_docs_bad_heading(tmp_path):
+    text = "Title\n=====\n\nA\n---\n\nB\n~\n\nC\n^^^^^^\n\nD\n~~~~~~\n\nE\n\"\"\"\"\"\"\n\nF\n^^^^^^\n"
+    assert run("check_docs.py", write(tmp_path, "bad.rst", text)).returncode == 1
+
+
+def test_docs_missing_include(tmp_path):
+    text = "Title\n=====\n\n.. include:: nothere.rst\n"
+    assert run("check_docs.py", write(tmp_path, "inc.rst", text)).returncode == 1

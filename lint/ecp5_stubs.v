@@ -66,3 +66,7 @@ module EHXPLLL #(
     assign REFCLK = CLKI;
     assign CLKINTFB = CLKI;
 endmodule
+
+module DCCA (input CLKI, input CE, output CLKO);
+    assign CLKO = CLKI & CE;
+endmodule

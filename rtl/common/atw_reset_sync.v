@@ -11,6 +11,9 @@ module atw_reset_sync #(
 
     (* async_reg = "true" *) reg [STAGES-1:0] chain;
 
+    // keep stops yosys merging twins in other instances, which would
+    // stretch one synchronizer's fanout across the device
+    (* keep *)
     always @(posedge clk or posedge rst_in) begin
         if (rst_in)
             chain <= {STAGES{1'b1}};

@@ -14,6 +14,9 @@ module atw_sync_bits #(
     (* async_reg = "true" *) reg [WIDTH-1:0] meta;
     (* async_reg = "true" *) reg [WIDTH-1:0] sync;
 
+    // keep stops yosys merging twins in other instances, which would
+    // stretch one synchronizer's fanout across the device
+    (* keep *)
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             meta <= RESET_VALUE;

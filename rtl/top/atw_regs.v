@@ -6,11 +6,11 @@ module atw_regs (
     input  wire         por_core,
 
     // register bus
-    input  wire         reg_req,
-    input  wire         reg_write,
+    input  wire         reg_req_in,
+    input  wire         reg_write_in,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [15:0]  reg_addr,
-    input  wire [31:0]  reg_wdata,
+    input  wire [15:0]  reg_addr_in,
+    input  wire [31:0]  reg_wdata_in,
     /* verilator lint_on UNUSEDSIGNAL */
     output reg          reg_ack,
     output reg  [31:0]  reg_rdata,
@@ -93,6 +93,32 @@ module atw_regs (
     input  wire [7:0]   ev_parity_err,
     input  wire [31:0]  ev_cong_drop
 );
+
+    // ---------------------------------------------------------------------
+    //  Input stage
+    // ---------------------------------------------------------------------
+    // The bridge's register master sits at the top edge, so the request is
+    // registered once here before it is decoded.
+    reg         reg_req;
+    reg         reg_write;
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg  [15:0] reg_addr;
+    reg  [31:0] reg_wdata;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always @(posedge core_clk or posedge por_core) begin
+        if (por_core) begin
+            reg_req   <= 1'b0;
+            reg_write <= 1'b0;
+            reg_addr  <= 16'd0;
+            reg_wdata <= 32'd0;
+        end else begin
+            reg_req   <= reg_req_in;
+            reg_write <= reg_write_in;
+            reg_addr  <= reg_addr_in;
+            reg_wdata <= reg_wdata_in;
+        end
+    end
 
     // ---------------------------------------------------------------------
     //  Counter layout

@@ -96,14 +96,32 @@ module atw_resets #(
     // -------------------------------------------------------------------------
     wire bridge_hold = ctl_hold[3] | !pll_b_locked | bridge_request;
 
-    atw_reset_sync u_por_core   (.clk(core_clk),   .rst_in(por_hold),                  .rst_out(por_core));
-    atw_reset_sync u_rst_core   (.clk(core_clk),   .rst_in(por_hold | ctl_hold[0]),    .rst_out(rst_core));
+    wire por_core_sync;
+    wire rst_core_sync;
+    wire rst_pkt_sync;
+    wire rst_tx_sync;
+
+    atw_reset_sync u_por_core   (.clk(core_clk),   .rst_in(por_hold),                  .rst_out(por_core_sync));
+    atw_reset_sync u_rst_core   (.clk(core_clk),   .rst_in(por_hold | ctl_hold[0]),    .rst_out(rst_core_sync));
 
     atw_reset_sync u_por_pkt    (.clk(pkt_clk),    .rst_in(por_hold),                  .rst_out(por_pkt));
-    atw_reset_sync u_rst_pkt    (.clk(pkt_clk),    .rst_in(por_hold | ctl_hold[1]),    .rst_out(rst_pkt));
+    atw_reset_sync u_rst_pkt    (.clk(pkt_clk),    .rst_in(por_hold | ctl_hold[1]),    .rst_out(rst_pkt_sync));
 
     atw_reset_sync u_por_tx     (.clk(tx_clk),     .rst_in(por_hold),                  .rst_out(por_tx));
-    atw_reset_sync u_rst_tx     (.clk(tx_clk),     .rst_in(por_hold | ctl_hold[2]),    .rst_out(rst_tx));
+    atw_reset_sync u_rst_tx     (.clk(tx_clk),     .rst_in(por_hold | ctl_hold[2]),    .rst_out(rst_tx_sync));
+
+    // -------------------------------------------------------------------------
+    //  Reset distribution
+    // -------------------------------------------------------------------------
+    // The four widest resets drive the spare primary clock nets through DCCA
+    // buffers, because nextpnr times every path into an LSR pin and a fabric
+    // net across the device misses a tx_clk period. nextpnr gives the global
+    // network zero delay, so its insertion delay is an assumed figure in the
+    // clock and reset plan.
+    DCCA u_por_core_net (.CLKI(por_core_sync), .CE(1'b1), .CLKO(por_core));
+    DCCA u_rst_core_net (.CLKI(rst_core_sync), .CE(1'b1), .CLKO(rst_core));
+    DCCA u_rst_pkt_net  (.CLKI(rst_pkt_sync),  .CE(1'b1), .CLKO(rst_pkt));
+    DCCA u_rst_tx_net   (.CLKI(rst_tx_sync),   .CE(1'b1), .CLKO(rst_tx));
 
     atw_reset_sync u_por_bridge (.clk(bridge_clk), .rst_in(por_hold),                  .rst_out(por_bridge));
     atw_reset_sync u_rst_bridge (.clk(bridge_clk), .rst_in(por_hold | bridge_hold),    .rst_out(rst_bridge));

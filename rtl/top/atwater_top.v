@@ -159,10 +159,10 @@ module atwater_top (
     atw_regs u_regs (
         .core_clk          (core_clk),
         .por_core          (por_core),
-        .reg_req           (reg_req),
-        .reg_write         (reg_write),
-        .reg_addr          (reg_addr),
-        .reg_wdata         (reg_wdata),
+        .reg_req_in        (reg_req),
+        .reg_write_in      (reg_write),
+        .reg_addr_in       (reg_addr),
+        .reg_wdata_in      (reg_wdata),
         .reg_ack           (reg_ack),
         .reg_rdata         (reg_rdata),
         .reg_status        (reg_status),
@@ -233,6 +233,35 @@ module atwater_top (
         .ev_cong_drop      (ev_cong_drop)
     );
 
+    // -------------------------------------------------------------------------
+    //  Configuration copies
+    // -------------------------------------------------------------------------
+    // Every unit takes its configuration from a registered copy of its own,
+    // so that no path from the register file has to cross the device in one
+    // cycle. The values are quasi-static and change only while the affected
+    // traffic is idle. keep stops the copies being merged back into one.
+    reg [39:0] cfg_egress_q;
+    reg [50:0] cfg_buffer_q;
+    reg [44:0] cfg_lookup_q;
+    reg [7:0]  cfg_rx_q;
+
+    (* keep *)
+    always @(posedge core_clk)
+        cfg_egress_q <= {cfg_switch_id, cfg_hop_limit, cfg_sink_mask, cfg_max_frame};
+
+    (* keep *)
+    always @(posedge core_clk)
+        cfg_buffer_q <= {cfg_reserve_cells, cfg_alpha_shift, cfg_drr_quantum0,
+                         cfg_drr_quantum1, cfg_drr_quantum2, cfg_parity_inject};
+
+    (* keep *)
+    always @(posedge core_clk)
+        cfg_lookup_q <= {cfg_learn_enable, cfg_fdb_age, cfg_default_class, cfg_port_enable};
+
+    (* keep *)
+    always @(posedge core_clk)
+        cfg_rx_q <= cfg_port_enable;
+
     atw_time u_time (
         .core_clk       (core_clk),
         .por_core       (por_core),
@@ -283,7 +312,7 @@ module atwater_top (
         .core_clk        (core_clk),
         .por_core        (por_core),
         .rst_core        (rst_core),
-        .cfg_port_enable (cfg_port_enable),
+        .cfg_port_enable (cfg_rx_q),
         .cycle_count     (cycle_count),
         .ing_valid       (ing_valid),
         .ing_sop         (ing_sop),
@@ -323,10 +352,10 @@ module atwater_top (
         .lk_class          (lk_class),
         .lk_flood          (lk_flood),
         .lk_notready       (lk_notready),
-        .cfg_learn_enable  (cfg_learn_enable),
-        .cfg_fdb_age       (cfg_fdb_age),
-        .cfg_default_class (cfg_default_class),
-        .cfg_port_enable   (cfg_port_enable),
+        .cfg_learn_enable  (cfg_lookup_q[44]),
+        .cfg_fdb_age       (cfg_lookup_q[43:24]),
+        .cfg_default_class (cfg_lookup_q[23:8]),
+        .cfg_port_enable   (cfg_lookup_q[7:0]),
         // parse results feed the flow digest unit, which is not built yet
         .pr_valid          (),
         .pr_port           (),
@@ -381,12 +410,12 @@ module atwater_top (
         .eg_mod            (eg_mod),
         .eg_data           (eg_data),
         .eg_perr           (eg_perr),
-        .cfg_reserve_cells (cfg_reserve_cells),
-        .cfg_alpha_shift   (cfg_alpha_shift),
-        .cfg_drr_quantum0  (cfg_drr_quantum0),
-        .cfg_drr_quantum1  (cfg_drr_quantum1),
-        .cfg_drr_quantum2  (cfg_drr_quantum2),
-        .cfg_parity_inject (cfg_parity_inject),
+        .cfg_reserve_cells (cfg_buffer_q[50:40]),
+        .cfg_alpha_shift   (cfg_buffer_q[39:37]),
+        .cfg_drr_quantum0  (cfg_buffer_q[36:25]),
+        .cfg_drr_quantum1  (cfg_buffer_q[24:13]),
+        .cfg_drr_quantum2  (cfg_buffer_q[12:1]),
+        .cfg_parity_inject (cfg_buffer_q[0]),
         .free_cells        (free_cells),
         .queue_cells       (queue_cells),
         .ev_ing_nocell     (ev_ing_nocell),
@@ -416,10 +445,10 @@ module atwater_top (
         .eg_mod            (eg_mod),
         .eg_data           (eg_data),
         .eg_perr           (eg_perr),
-        .cfg_switch_id     (cfg_switch_id),
-        .cfg_hop_limit     (cfg_hop_limit),
-        .cfg_sink_mask     (cfg_sink_mask),
-        .cfg_max_frame     (cfg_max_frame),
+        .cfg_switch_id     (cfg_egress_q[39:24]),
+        .cfg_hop_limit     (cfg_egress_q[23:20]),
+        .cfg_sink_mask     (cfg_egress_q[19:12]),
+        .cfg_max_frame     (cfg_egress_q[11:0]),
         .cycle_count       (cycle_count),
         .tod_ns            (tod_ns),
         .tod_aligned       (tod_aligned),

@@ -1,0 +1,12 @@
+// =============================================================================
+//  DCCA.v   Clock buffer with enable, simulation model
+// =============================================================================
+module DCCA (
+    input  CLKI,
+    input  CE,
+    output CLKO
+);
+
+    assign CLKO = CLKI & CE;
+
+endmodule

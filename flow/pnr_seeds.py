@@ -35,6 +35,8 @@ def main():
                    "--report", os.path.join(folder, "report.json"),
                    "--placed-svg", os.path.join(folder, "placement.svg"),
                    "--log", os.path.join(folder, "nextpnr.log")]
+        if seed == args.seeds[0]:
+            command += ["--write", os.path.join(folder, "placed.json")]
         with open(os.path.join(folder, "command.txt"), "w") as handle:
             handle.write(" ".join(command) + "\n")
         jobs[seed] = subprocess.Popen(command, stdout=subprocess.DEVNULL,
@@ -44,7 +46,8 @@ def main():
     for seed, job in jobs.items():
         code = job.wait()
         log = os.path.join(args.out, f"seed{seed}", "nextpnr.log")
-        check = subprocess.run([sys.executable, "scripts/check_timing.py", log],
+        check = subprocess.run([sys.executable, "scripts/check_timing.py", log,
+                                "--expect-clocks", "12"],
                                capture_output=True, text=True)
         results[seed] = (code, check.returncode, check.stdout)
 

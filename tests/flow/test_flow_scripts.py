@@ -128,3 +128,16 @@ def test_docs_bad_heading(tmp_path):
 def test_docs_missing_include(tmp_path):
     text = "Title\n=====\n\n.. include:: nothere.rst\n"
     assert run("check_docs.py", write(tmp_path, "inc.rst", text)).returncode == 1
+
+
+def test_timing_reads_padded_clock_names(tmp_path):
+    text = ("Info: Routing complete.\n"
+            "Info: Max frequency for clock                   '$glbnet$core_clk': 78.30 MHz (FAIL at 100.00 MHz)\n"
+            "Info: Max frequency for clock '$glbnet$rgmii_rxc[0]$TRELLIS_IO_IN': 149.39 MHz (PASS at 125.00 MHz)\n")
+    result = run("check_timing.py", write(tmp_path, "padded.log", text), "--expect-clocks", "2")
+    assert result.returncode == 1 and "core_clk fails" in result.stdout
+
+
+def test_timing_counts_clocks(tmp_path):
+    result = run("check_timing.py", write(tmp_path, "good.log", ROUTED_PASS), "--expect-clocks", "12")
+    assert result.returncode == 1 and "2 clocks timed, 12 expected" in result.stdout

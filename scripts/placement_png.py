@@ -1,0 +1,79 @@
+#!/usr/bin/env python3
+# =============================================================================
+#  placement_png.py   Draw a placed design by unit as a PNG
+# =============================================================================
+"""Usage: placement_png.py PLACED_JSON OUT_PNG
+
+Reads the JSON that nextpnr writes with --write, takes the tile of every
+placed cell from its NEXTPNR_BEL attribute and paints one dot per cell,
+coloured by the top-level unit its name begins with. Fails when no cell
+carries a placement."""
+import json
+import re
+import struct
+import sys
+import zlib
+
+SCALE = 6
+UNITS = [
+    ("u_rx.", (31, 119, 180), "receive path"),
+    ("u_lookup.", (44, 160, 44), "lookup"),
+    ("u_buffer.", (214, 39, 40), "shared buffer"),
+    ("u_egress.", (255, 127, 14), "egress path"),
+    ("u_bridge.", (148, 103, 189), "bridge"),
+    ("u_regs.", (140, 86, 75), "registers and statistics"),
+]
+OTHER = (127, 127, 127)
+BEL = re.compile(r"X(\d+)/Y(\d+)/")
+
+
+def png(width, height, pixels):
+    raw = b"".join(b"\x00" + bytes(row) for row in pixels)
+
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+    header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
+    return (b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) +
+            chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
+
+
+def main(path, out):
+    with open(path) as handle:
+        design = json.load(handle)
+    top = next(iter(design["modules"].values()))
+    placed = []
+    for name, cell in top["cells"].items():
+        match = BEL.match(cell.get("attributes", {}).get("NEXTPNR_BEL", ""))
+        if match:
+            placed.append((name, int(match.group(1)), int(match.group(2))))
+    if not placed:
+        sys.exit("placement_png: no placed cells in the JSON")
+    width = (max(x for _, x, _ in placed) + 2) * SCALE
+    height = (max(y for _, _, y in placed) + 2) * SCALE
+    pixels = [[255] * (3 * width) for _ in range(height)]
+    counts = {}
+    for name, x, y in placed:
+        colour = OTHER
+        for prefix, rgb, _ in UNITS:
+            if name.startswith(prefix):
+                colour = rgb
+                break
+        counts[colour] = counts.get(colour, 0) + 1
+        for dy in range(1, SCALE - 1):
+            row = pixels[y * SCALE + dy]
+            for dx in range(1, SCALE - 1):
+                base = 3 * (x * SCALE + dx)
+                row[base:base + 3] = colour
+    with open(out, "wb") as handle:
+        handle.write(png(width, height, pixels))
+    for prefix, rgb, label in UNITS + [("", OTHER, "other")]:
+        print(f"placement_png: {label:26s} rgb{rgb} {counts.get(rgb, 0)} cells")
+    return 0
+
+
+if __name__ == "__main__":
+    if len(sys.argv) != 3:
+        sys.exit(__doc__)
+    sys.exit(main(sys.argv[1], sys.argv[2]))

@@ -13,6 +13,7 @@ rtl/common/atw_ram_sdp.v
 rtl/common/atw_reset_sync.v
 rtl/common/atw_sync_bits.v
 rtl/common/atw_sync_pulse.v
+rtl/common/atw_skid.v
 rtl/lookup/atw_lookup.v
 rtl/lookup/atw_lookup_fdb_set.v
 rtl/lookup/atw_lookup_flow_hash.v

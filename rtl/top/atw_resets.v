@@ -22,9 +22,8 @@ module atw_resets #(
     output wire por_pkt,
     output wire rst_pkt,
 
-    input  wire tx_clk,
-    output wire por_tx,
-    output wire rst_tx,
+    output wire por_tx_request,
+    output wire rst_tx_request,
 
     input  wire bridge_clk,
     output wire por_bridge,
@@ -47,7 +46,10 @@ module atw_resets #(
     atw_reset_sync u_lock (.clk(core_clk), .rst_in(!pll_a_locked), .rst_out(lock_wait));
 
     reg [SETTLE_BITS-1:0] settle;
+    // por_hold also feeds the tx_clk request register as data
+    /* verilator lint_off SYNCASYNCNET */
     reg                   por_hold;
+    /* verilator lint_on SYNCASYNCNET */
 
     always @(posedge core_clk or posedge lock_wait) begin
         if (lock_wait) begin
@@ -99,7 +101,6 @@ module atw_resets #(
     wire por_core_sync;
     wire rst_core_sync;
     wire rst_pkt_sync;
-    wire rst_tx_sync;
 
     atw_reset_sync u_por_core   (.clk(core_clk),   .rst_in(por_hold),                  .rst_out(por_core_sync));
     atw_reset_sync u_rst_core   (.clk(core_clk),   .rst_in(por_hold | ctl_hold[0]),    .rst_out(rst_core_sync));
@@ -107,21 +108,31 @@ module atw_resets #(
     atw_reset_sync u_por_pkt    (.clk(pkt_clk),    .rst_in(por_hold),                  .rst_out(por_pkt));
     atw_reset_sync u_rst_pkt    (.clk(pkt_clk),    .rst_in(por_hold | ctl_hold[1]),    .rst_out(rst_pkt_sync));
 
-    atw_reset_sync u_por_tx     (.clk(tx_clk),     .rst_in(por_hold),                  .rst_out(por_tx));
-    atw_reset_sync u_rst_tx     (.clk(tx_clk),     .rst_in(por_hold | ctl_hold[2]),    .rst_out(rst_tx_sync));
+    // The tx_clk side spans both edges of the device, so every egress port
+    // synchronizes these core_clk requests itself.
+    reg tx_request;
+
+    always @(posedge core_clk or posedge lock_wait) begin
+        if (lock_wait)
+            tx_request <= 1'b1;
+        else
+            tx_request <= por_hold | ctl_hold[2];
+    end
+
+    assign por_tx_request = por_hold;
+    assign rst_tx_request = tx_request;
 
     // -------------------------------------------------------------------------
     //  Reset distribution
     // -------------------------------------------------------------------------
-    // The four widest resets drive the spare primary clock nets through DCCA
+    // The three widest resets drive the spare primary clock nets through DCCA
     // buffers, because nextpnr times every path into an LSR pin and a fabric
-    // net across the device misses a tx_clk period. nextpnr gives the global
+    // net across the device misses a core_clk period. nextpnr gives the global
     // network zero delay, so its insertion delay is an assumed figure in the
     // clock and reset plan.
     DCCA u_por_core_net (.CLKI(por_core_sync), .CE(1'b1), .CLKO(por_core));
     DCCA u_rst_core_net (.CLKI(rst_core_sync), .CE(1'b1), .CLKO(rst_core));
     DCCA u_rst_pkt_net  (.CLKI(rst_pkt_sync),  .CE(1'b1), .CLKO(rst_pkt));
-    DCCA u_rst_tx_net   (.CLKI(rst_tx_sync),   .CE(1'b1), .CLKO(rst_tx));
 
     atw_reset_sync u_por_bridge (.clk(bridge_clk), .rst_in(por_hold),                  .rst_out(por_bridge));
     atw_reset_sync u_rst_bridge (.clk(bridge_clk), .rst_in(por_hold | bridge_hold),    .rst_out(rst_bridge));

@@ -57,13 +57,12 @@ module atwater_top (
 
     wire por_core, rst_core;
     wire por_pkt, rst_pkt;
-    wire por_tx, rst_tx;
+    wire por_tx_request, rst_tx_request;
     wire por_bridge, rst_bridge;
     wire ctl_reset_core, ctl_reset_pkt, ctl_reset_tx, ctl_reset_bridge;
     wire bridge_resync;
 
     atw_resets u_resets (
-        .tx_clk           (tx_clk),
         .core_clk         (core_clk),
         .pkt_clk          (pkt_clk),
         .bridge_clk       (bridge_clk),
@@ -78,8 +77,8 @@ module atwater_top (
         .rst_core         (rst_core),
         .por_pkt          (por_pkt),
         .rst_pkt          (rst_pkt),
-        .por_tx           (por_tx),
-        .rst_tx           (rst_tx),
+        .por_tx_request   (por_tx_request),
+        .rst_tx_request   (rst_tx_request),
         .por_bridge       (por_bridge),
         .rst_bridge       (rst_bridge)
     );
@@ -428,8 +427,8 @@ module atwater_top (
         .por_core          (por_core),
         .rst_core          (rst_core),
         .tx_clk            (tx_clk),
-        .por_tx            (por_tx),
-        .rst_tx            (rst_tx),
+        .por_tx_request    (por_tx_request),
+        .rst_tx_request    (rst_tx_request),
         .eg_req            (eg_req),
         .eg_desc_valid     (eg_desc_valid),
         .eg_none           (eg_none),

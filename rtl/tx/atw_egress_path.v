@@ -6,8 +6,8 @@ module atw_egress_path (
     input  wire          por_core,
     input  wire          rst_core,
     input  wire          tx_clk,
-    input  wire          por_tx,
-    input  wire          rst_tx,
+    input  wire          por_tx_request,
+    input  wire          rst_tx_request,
 
     // egress interface, port 0 lowest
     output wire [7:0]    eg_req,
@@ -68,7 +68,7 @@ module atw_egress_path (
 
             atw_egress_port #(.PORT(p)) u_port (
                 .core_clk(core_clk), .por_core(por_core), .rst_core(rst_core),
-                .tx_clk(tx_clk), .por_tx(por_tx), .rst_tx(rst_tx),
+                .tx_clk(tx_clk), .por_tx_request(por_tx_request), .rst_tx_request(rst_tx_request),
                 .eg_req(eg_req[p]), .eg_desc_valid(eg_desc_valid[p]), .eg_none(eg_none[p]),
                 .eg_len(eg_len[12*p +: 12]), .eg_class(eg_class[2*p +: 2]),
                 .eg_in_port(eg_in_port[3*p +: 3]), .eg_stamp(eg_stamp[32*p +: 32]),

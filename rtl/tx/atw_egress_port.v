@@ -9,8 +9,8 @@ module atw_egress_port #(
     input  wire         por_core,
     input  wire         rst_core,
     input  wire         tx_clk,
-    input  wire         por_tx,
-    input  wire         rst_tx,
+    input  wire         por_tx_request,
+    input  wire         rst_tx_request,
 
     // egress interface
     output wire         eg_req,
@@ -53,6 +53,36 @@ module atw_egress_port #(
 );
 
     // =========================================================================
+    //  Local tx_clk resets
+    // =========================================================================
+    // Each port releases its own tx_clk resets. The requests come from
+    // core_clk registers, so only the local release paths are timed and no
+    // tx_clk reset net spans the device.
+    wire por_tx;
+    wire rst_tx;
+
+    atw_reset_sync u_por_tx (.clk(tx_clk), .rst_in(por_tx_request), .rst_out(por_tx));
+    atw_reset_sync u_rst_tx (.clk(tx_clk), .rst_in(rst_tx_request), .rst_out(rst_tx));
+
+    // =========================================================================
+    //  Input slice
+    // =========================================================================
+    // The buffer's reader sits near the store and the rewrite near its pins,
+    // so the word stream is registered both ways on entry.
+    wire         tx_held;
+    wire         word_valid;
+    wire         word_ready;
+    wire         word_eop;
+    wire [127:0] word_data;
+    wire         word_perr;
+
+    atw_skid #(.WIDTH(130)) u_slice (
+        .clk(core_clk), .rst(rst_core), .hold(tx_held),
+        .in_valid(eg_valid), .in_ready(eg_ready), .in_data({eg_eop, eg_perr, eg_data}),
+        .out_valid(word_valid), .out_ready(word_ready), .out_data({word_eop, word_perr, word_data})
+    );
+
+    // =========================================================================
     //  Crossings
     // =========================================================================
     wire        tx_grant;
@@ -60,7 +90,6 @@ module atw_egress_port #(
     wire [11:0] tx_done_len;
     wire        core_grant;
     wire        core_done;
-    wire        tx_held;
     wire        core_held;
 
     // late_start is watched by the testbench
@@ -115,8 +144,8 @@ module atw_egress_port #(
         .eg_req(eg_req), .eg_desc_valid(eg_desc_valid), .eg_none(eg_none),
         .eg_len(eg_len), .eg_class(eg_class), .eg_in_port(eg_in_port),
         .eg_stamp(eg_stamp), .eg_qdepth(eg_qdepth),
-        .eg_valid(eg_valid), .eg_ready(eg_ready), .eg_eop(eg_eop),
-        .eg_data(eg_data), .eg_perr(eg_perr),
+        .eg_valid(word_valid), .eg_ready(word_ready), .eg_eop(word_eop),
+        .eg_data(word_data), .eg_perr(word_perr),
         .cfg_switch_id(cfg_switch_id), .cfg_hop_limit(cfg_hop_limit),
         .cfg_sink(cfg_sink), .cfg_max_frame(cfg_max_frame),
         .cycle_count(cycle_count), .tod_low(tod_low), .tod_aligned(tod_aligned),

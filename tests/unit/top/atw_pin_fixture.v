@@ -37,6 +37,10 @@ module atw_pin_fixture (
     wire tx_clk, core_clk, pkt_clk, bridge_clk;
     wire pll_a_locked, pll_b_locked;
     wire por_core, rst_core, por_pkt, rst_pkt, por_tx, rst_tx, por_bridge, rst_bridge;
+    wire por_tx_request, rst_tx_request;
+
+    atw_reset_sync u_por_tx (.clk(tx_clk), .rst_in(por_tx_request), .rst_out(por_tx));
+    atw_reset_sync u_rst_tx (.clk(tx_clk), .rst_in(rst_tx_request), .rst_out(rst_tx));
 
     atw_clocks u_clocks (
         .ref_clk_25   (ref_clk_25),
@@ -65,9 +69,8 @@ module atw_pin_fixture (
         .pkt_clk          (pkt_clk),
         .por_pkt          (por_pkt),
         .rst_pkt          (rst_pkt),
-        .tx_clk           (tx_clk),
-        .por_tx           (por_tx),
-        .rst_tx           (rst_tx),
+        .por_tx_request   (por_tx_request),
+        .rst_tx_request   (rst_tx_request),
         .bridge_clk       (bridge_clk),
         .por_bridge       (por_bridge),
         .rst_bridge       (rst_bridge)

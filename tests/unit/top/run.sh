@@ -40,6 +40,7 @@ lint_clocks() {
 }
 
 step lint_resets verilator --lint-only -Wall --top-module atw_resets \
+    "$ROOT/lint/waivers.vlt" "$ROOT/lint/ecp5_stubs.v" \
     "$ROOT/rtl/top/atw_resets.v" "$ROOT/rtl/common/atw_reset_sync.v"
 step lint_clocks lint_clocks
 
@@ -50,7 +51,8 @@ sim_resets() {
     iverilog -g2012 -Wall -Wno-timescale -o "$OUT/tb_atw_resets.vvp" \
         "$ROOT/tests/unit/top/tb_atw_resets.v" \
         "$ROOT/rtl/top/atw_resets.v" \
-        "$ROOT/rtl/common/atw_reset_sync.v" || return 1
+        "$ROOT/rtl/common/atw_reset_sync.v" \
+        "$ROOT/tb/prims/DCCA.v" || return 1
     (cd "$OUT" && vvp -n tb_atw_resets.vvp) | tee "$OUT/tb_atw_resets.out"
     grep -q '^[0-9]* passed, 0 failed$' "$OUT/tb_atw_resets.out" && ! grep -q FAIL "$OUT/tb_atw_resets.out"
 }
@@ -99,7 +101,7 @@ pnr_fixture() {
     local globals
     globals=$(grep -c 'promoting clock net' "$OUT/fixture_pnr.log")
     echo "global clock nets: $globals"
-    test "$globals" -eq 12 || { echo "expected 12 global clock nets"; return 1; }
+    test "$globals" -eq 15 || { echo "expected 15 global nets, 12 clocks and 3 resets"; return 1; }
     grep -q "placed PLL 'u_clocks.u_pll_a' at bel '.*EHXPLL_UL'" "$OUT/fixture_pnr.log" || return 1
     grep -q "placed PLL 'u_clocks.u_pll_b' at bel '.*EHXPLL_UR'" "$OUT/fixture_pnr.log" || return 1
     grep -q "constrained to Bel" "$OUT/fixture_pnr.log" || return 1

@@ -38,6 +38,8 @@ module tb_atw_resets;
 
     localparam SETTLE_BITS = 4;
 
+    wire por_tx_request, rst_tx_request;
+
     atw_resets #(.SETTLE_BITS(SETTLE_BITS)) dut (
         .pll_a_locked     (pll_a_locked),
         .pll_b_locked     (pll_b_locked),
@@ -52,13 +54,16 @@ module tb_atw_resets;
         .pkt_clk          (pkt_clk),
         .por_pkt          (por_pkt),
         .rst_pkt          (rst_pkt),
-        .tx_clk           (tx_clk),
-        .por_tx           (por_tx),
-        .rst_tx           (rst_tx),
+        .por_tx_request   (por_tx_request),
+        .rst_tx_request   (rst_tx_request),
         .bridge_clk       (bridge_clk),
         .por_bridge       (por_bridge),
         .rst_bridge       (rst_bridge)
     );
+
+    // the tx_clk resets are released in each egress port, as here
+    atw_reset_sync u_por_tx (.clk(tx_clk), .rst_in(por_tx_request), .rst_out(por_tx));
+    atw_reset_sync u_rst_tx (.clk(tx_clk), .rst_in(rst_tx_request), .rst_out(rst_tx));
 
     wire [7:0] resets = {rst_bridge, por_bridge, rst_tx, por_tx, rst_pkt, por_pkt, rst_core, por_core};
 

@@ -252,7 +252,7 @@ module tb_egress;
 
     atw_egress_path dut (
         .core_clk(core_clk), .por_core(por_core), .rst_core(rst_core),
-        .tx_clk(tx_clk), .por_tx(por_tx), .rst_tx(rst_tx),
+        .tx_clk(tx_clk), .por_tx_request(por_tx), .rst_tx_request(rst_tx),
         .eg_req(eg_req), .eg_desc_valid(eg_desc_valid), .eg_none(eg_none),
         .eg_len(eg_len), .eg_class(eg_class), .eg_in_port(eg_in_port),
         .eg_stamp(eg_stamp), .eg_qdepth(eg_qdepth),

@@ -150,6 +150,15 @@ writes the header. The count is 7 bits and Gray coded. Because it steps once per
 frame and commits are at least 76 rx cycles apart, the core sees at most one
 step per update (DR-02).
 
+Bytes reach the 128-bit packing word through two register stages. The first
+holds the packed byte and its lane next to the byte logic. The second decodes
+them into one write enable per byte of the word and keeps one copy of the
+byte for each 32-bit lane, next to the word. No logic therefore sits between
+a flop and the enable of any word byte. A full data word is written two rx
+cycles after its last byte is packed. The header enters the pipeline at the
+first end step, two cycles before its write, and the last partial word has
+left it by then. The header is therefore still written on the commit edge.
+
 The read side keeps its own count of frames started and a read word pointer.
 A frame is available when the synchronized committed count differs from the
 started count. The read word pointer (10 bits) and the count of frames whose
@@ -265,6 +274,10 @@ por_core           As rst_core, and in addition every port is held, the
                    frame indexes, toggles and stamps are cleared, and the
                    clocks must be seen again before the ports start
 =================  ==============================================================
+
+Each port makes its three rx_clk resets (port hold, por_core, rst_core) in
+its own atw_reset_sync instances, so no rx_clk reset net leaves the port.
+The port hold reset drives 116 flops of the port.
 
 The write side accepts a frame only after its own reset synchronizer and two
 further flops have seen rst_core low, which is after the read side has left
@@ -410,13 +423,36 @@ The routed results are below.
 =====================  ==========  ====================
 Clock                  Target      Fmax
 =====================  ==========  ====================
-core_clk               133 MHz     149.9 MHz
-rgmii_rxc[0] to [7]    166 MHz     166.8 to 198.2 MHz
+core_clk               133 MHz     154.0 MHz
+rgmii_rxc[0] to [7]    166 MHz     189.3 to 219.4 MHz
 =====================  ==========  ====================
 
-The worst RXC is port 5 at 166.8 MHz. The largest routed delay between
-registers of different clocks was 1.98 ns, within the 8 ns bound of
+The worst RXC is port 1 at 189.3 MHz, on a path inside the MAC's frame
+control. The largest routed delay between registers of different clocks was
+2.17 ns (core_clk to the port hold synchronizer), within the 8 ns bound of
 section 8, but that figure is for this placement only.
+
+Out of context the placement is compact, so the structure of the rx_clk
+logic is also checked on the netlist, because it decides the routing load in
+the full device. ``make enables`` in the same folder reads the netlist of
+``make timing`` and fails when a clock enable of eight or more rx_clk flops
+has more than one LUT level ahead of it, or when a port's rx_clk reset
+reaches a flop of another port. A carry chain counts as one level. Its
+figures are below.
+
+==========================================================  ===============
+rx_clk figure                                               Value
+==========================================================  ===============
+Enable of each byte of the packing word                     one flop, 8
+                                                            flops
+Widest enable (crc, byte_count, fill)                       48 flops,
+                                                            1 level
+Most levels ahead of an enable of 8 or more flops           1
+Most levels ahead of any enable (2 flops)                   3
+Most levels ahead of a data input (Gray decode)             6
+Port hold reset                                             116 flops, in
+                                                            its own port
+==========================================================  ===============
 
 The resources used are listed below. The flip-flop count includes 160 capture
 flops that are in the IOLOGIC in the full design.
@@ -424,8 +460,8 @@ flops that are in the IOLOGIC in the full design.
 ====================  ========
 Resource              Used
 ====================  ========
-TRELLIS_COMB          7,345
-TRELLIS_FF            5,920
+TRELLIS_COMB          6,321
+TRELLIS_FF            6,936
 DP16KD (EBR)          33
 ====================  ========
 

@@ -105,24 +105,27 @@ module atw_rx_mac (
     reg [11:0]  byte_count;
     reg [31:0]  crc;
     reg [31:0]  delay_line;
-    reg [2:0]   fill;
-    reg [127:0] word;
+    reg [3:0]   fill;
     reg [3:0]   lane;
     reg         accepted;
     reg         no_room;
     reg         oversize;
     reg         rx_error;
+    reg         store_ok;
     reg [2:0]   result;
     reg [9:0]   write_ptr;
+    reg         advance;
 
     reg [9:0]   commit_ptr;
     reg [6:0]   commit_count;
 
-    wire [6:0] pending = commit_count - consumed;
+    wire [6:0] pending   = commit_count - consumed;
+    wire [9:0] used_room = write_ptr - read_ptr;
 
     // Room is judged from registers up to two cycles old. This only errs
     // towards refusing, because the pointers of this side never move in the
-    // two cycles before an SFD or a word write.
+    // two cycles before an SFD or a word write. The write pointer steps one
+    // cycle after its word is taken, so write_full counts that step early.
     reg pending_ok;
     reg header_ok;
     reg admit;
@@ -132,22 +135,34 @@ module atw_rx_mac (
         pending_ok <= pending < MAX_PENDING;
         header_ok  <= (commit_ptr - read_ptr) < 10'd512;
         admit      <= write_ok && header_ok && pending_ok;
-        write_full <= (write_ptr - read_ptr) >= 10'd512;
+        write_full <= used_room[9] || (advance && used_room[8:0] == 9'h1FF);
     end
 
-    wire sfd = (state == S_IDLE) && rx_sfd && preamble && (gap >= MIN_GAP);
+    wire in_idle = (state == S_IDLE);
+    wire in_data = (state == S_DATA);
+    wire in_end  = (state == S_END);
 
-    wire abort  = (state == S_DATA || state == S_END) && accepted && !write_ok;
-    wire finish = (state == S_END) && (end_step == 2'd3) && !abort;
-    wire commit = finish && (result == R_GOOD);
+    wire sfd = in_idle && rx_sfd && preamble && (gap >= MIN_GAP);
 
-    wire       emit     = (state == S_DATA) && rx_dv && (fill == 3'd4);
+    // A good frame is always accepted, so its commit needs only write_ok
+    // on top of the flag set in the header step.
+    reg commit_due;
+
+    wire abort  = (in_data || in_end) && accepted && !write_ok;
+    wire finish = in_end && (end_step == 2'd3) && !abort;
+    wire commit = commit_due && write_ok;
+
+    // The last four bytes are the FCS, so a byte is packed only once four
+    // newer ones have arrived.
+    wire       emit     = in_data && rx_dv && fill[3];
     wire [7:0] out_byte = delay_line[31:24];
 
-    // The RAM writes one cycle after ram_wr_en is set, from the packing
-    // register itself. The packer holds each word for that cycle, and the
-    // header is loaded into it only after the last data word has gone.
-    assign ram_wr_data = word;
+    // word pipeline, defined below
+    reg        write_next;
+    reg  [8:0] addr_next;
+    reg        pack_valid;
+    reg        pack_header;
+    reg        pack_write;
 
     // ---------------------------------------------------------------------
     //  Receive sequence
@@ -160,25 +175,73 @@ module atw_rx_mac (
             preamble    <= 1'b0;
             byte_count  <= 12'd0;
             crc         <= 32'hFFFFFFFF;
-            delay_line  <= 32'd0;
-            fill        <= 3'd0;
-            word        <= 128'd0;
+            fill        <= 4'd0;
             lane        <= 4'd0;
             accepted    <= 1'b0;
             no_room     <= 1'b0;
             oversize    <= 1'b0;
             rx_error    <= 1'b0;
+            store_ok    <= 1'b0;
             result      <= R_GOOD;
+            commit_due  <= 1'b0;
             write_ptr   <= 10'd0;
+            advance     <= 1'b0;
+            pack_valid  <= 1'b0;
+            pack_header <= 1'b0;
+            pack_write  <= 1'b0;
             ram_wr_en   <= 1'b0;
             ram_wr_addr <= 9'd0;
         end else begin
-            ram_wr_en <= 1'b0;
+            advance     <= 1'b0;
+            pack_valid  <= emit;
+            pack_header <= in_end && end_step == 2'd0;
+            pack_write  <= 1'b0;
+            ram_wr_en   <= write_next;
+            commit_due  <= 1'b0;
 
-            if (state == S_DATA || state == S_END)
+            if (in_end && end_step == 2'd1)
+                ram_wr_addr <= write_ptr[8:0];
+            else if (in_end && end_step == 2'd2)
+                ram_wr_addr <= commit_ptr[8:0];
+            else
+                ram_wr_addr <= addr_next;
+
+            if (in_data || in_end)
                 gap <= 4'd0;
             else if (gap != 4'd15)
                 gap <= gap + 4'd1;
+
+            // Counters restart on every idle cycle rather than at the SFD,
+            // which keeps the SFD decode out of their clock enables. Outside
+            // the frame bytes they may count on, because they are read only
+            // up to the first end step.
+            if (in_idle) begin
+                byte_count <= 12'd0;
+                crc        <= 32'hFFFFFFFF;
+                fill       <= 4'd0;
+                lane       <= 4'd0;
+                no_room    <= 1'b0;
+                oversize   <= 1'b0;
+                rx_error   <= 1'b0;
+            end else if (rx_dv) begin
+                crc        <= crc_next(crc, rx_byte);
+                byte_count <= byte_count + 12'd1;
+                fill       <= {fill[2:0], 1'b1};
+                if (rx_er)
+                    rx_error <= 1'b1;
+                if (byte_count >= MAX_FRAME) begin
+                    oversize <= 1'b1;
+                    store_ok <= 1'b0;
+                end
+                if (emit)
+                    lane <= lane + 4'd1;
+            end
+
+            // write pointer
+            if (in_idle)
+                write_ptr <= commit_ptr + 10'd1;
+            else if (advance)
+                write_ptr <= write_ptr + 10'd1;
 
             case (state)
 
@@ -186,16 +249,9 @@ module atw_rx_mac (
             S_IDLE: begin
                 preamble <= rx_preamble;
                 if (sfd) begin
-                    state      <= S_DATA;
-                    byte_count <= 12'd0;
-                    crc        <= 32'hFFFFFFFF;
-                    fill       <= 3'd0;
-                    lane       <= 4'd0;
-                    accepted   <= admit;
-                    no_room    <= 1'b0;
-                    oversize   <= 1'b0;
-                    rx_error   <= 1'b0;
-                    write_ptr  <= commit_ptr + 10'd1;
+                    state    <= S_DATA;
+                    accepted <= admit;
+                    store_ok <= admit;
                 end else if (rx_dv && !rx_preamble) begin
                     state <= S_DRAIN;
                 end
@@ -212,35 +268,13 @@ module atw_rx_mac (
                     end_step <= 2'd0;
                 end
 
-                if (rx_dv) begin
-                    crc        <= crc_next(crc, rx_byte);
-                    delay_line <= {delay_line[23:0], rx_byte};
-                    if (byte_count != 12'hFFF)
-                        byte_count <= byte_count + 12'd1;
-                    if (fill != 3'd4)
-                        fill <= fill + 3'd1;
-                    if (rx_er)
-                        rx_error <= 1'b1;
-                    if (byte_count >= MAX_FRAME)
-                        oversize <= 1'b1;
-
-                    // The last four bytes are the FCS, so a byte is packed
-                    // only once four newer ones have arrived.
-                    if (emit) begin
-                        lane <= lane + 4'd1;
-                        if (lane == 4'd0)
-                            word <= {120'd0, out_byte};
-                        else
-                            word[lane*8 +: 8] <= out_byte;
-                        if (lane == 4'd15) begin
-                            if (write_full)
-                                no_room <= 1'b1;
-                            else if (accepted && !no_room && !oversize) begin
-                                ram_wr_en   <= 1'b1;
-                                ram_wr_addr <= write_ptr[8:0];
-                                write_ptr   <= write_ptr + 10'd1;
-                            end
-                        end
+                if (emit && lane == 4'd15) begin
+                    if (write_full) begin
+                        no_room  <= 1'b1;
+                        store_ok <= 1'b0;
+                    end else if (store_ok) begin
+                        pack_write <= 1'b1;
+                        advance    <= 1'b1;
                     end
                 end
             end
@@ -267,17 +301,14 @@ module atw_rx_mac (
                         end
                         2'd1: begin
                             if (result == R_GOOD && lane != 4'd0) begin
-                                ram_wr_en   <= 1'b1;
-                                ram_wr_addr <= write_ptr[8:0];
-                                write_ptr   <= write_ptr + 10'd1;
+                                ram_wr_en <= 1'b1;
+                                advance   <= 1'b1;
                             end
                         end
                         2'd2: begin
                             if (result == R_GOOD) begin
-                                ram_wr_en   <= 1'b1;
-                                ram_wr_addr <= commit_ptr[8:0];
-                                word        <= {106'd0, frame_index, 4'd0,
-                                                byte_count - 12'd4};
+                                ram_wr_en  <= 1'b1;
+                                commit_due <= 1'b1;
                             end
                         end
                         default: state <= S_IDLE;
@@ -294,6 +325,92 @@ module atw_rx_mac (
             endcase
         end
     end
+
+    // ---------------------------------------------------------------------
+    //  Word pipeline
+    // ---------------------------------------------------------------------
+    // A packed byte reaches the word register two cycles after the byte
+    // side takes it, and a full word is written two cycles late to match.
+    // The last partial word and the header keep their original write
+    // cycles, so the commit and everything the core sees are unchanged.
+    // Every byte of the word has its own registered enable and every
+    // 32-bit lane its own copy of the byte and clear, so no LUT sits ahead
+    // of a word enable. keep stops yosys merging the copies.
+    reg [3:0]   pack_lane;
+    reg [7:0]   pack_byte;
+    reg [8:0]   pack_addr;
+    reg [17:0]  pack_info;
+    reg [17:0]  header_info;
+    reg [15:0]  byte_load;
+    reg         header_load;
+
+    always @(posedge clk) begin
+        delay_line  <= {delay_line[23:0], rx_byte};
+        pack_lane   <= lane;
+        pack_byte   <= out_byte;
+        pack_addr   <= write_ptr[8:0];
+        pack_info   <= {frame_index, byte_count - 12'd4};
+        header_info <= pack_info;
+        addr_next   <= pack_addr;
+    end
+
+    wire [15:0] lane_select = (pack_lane == 4'd0) ? 16'hFFFF
+                                                  : (16'd1 << pack_lane);
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            byte_load   <= 16'd0;
+            header_load <= 1'b0;
+            write_next  <= 1'b0;
+        end else begin
+            byte_load   <= ({16{pack_valid}} & lane_select) |
+                           {16{pack_header}};
+            header_load <= pack_header;
+            write_next  <= pack_write;
+        end
+    end
+
+    reg  [127:0] word;
+    wire [23:0]  header_word = {2'd0, header_info[17:12],
+                                4'd0, header_info[11:0]};
+
+    genvar g;
+    genvar k;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : g_lane
+            reg [7:0] lane_byte;
+            reg       lane_clear;
+
+            (* keep *)
+            always @(posedge clk) begin
+                lane_byte  <= pack_byte;
+                lane_clear <= (pack_valid && pack_lane == 4'd0) || pack_header;
+            end
+
+            for (k = 0; k < 4; k = k + 1) begin : g_byte
+                if (g == 0 && k == 0) begin : g_first
+                    always @(posedge clk)
+                        if (byte_load[0])
+                            word[7:0] <= header_load ? header_word[7:0]
+                                                     : lane_byte;
+                end else if (g == 0 && k < 3) begin : g_header
+                    always @(posedge clk)
+                        if (byte_load[k])
+                            word[8*k +: 8] <= header_load ? header_word[8*k +: 8] :
+                                              lane_clear  ? 8'd0 : lane_byte;
+                end else begin : g_data
+                    always @(posedge clk)
+                        if (byte_load[4*g+k])
+                            word[32*g+8*k +: 8] <= lane_clear ? 8'd0 : lane_byte;
+                end
+            end
+        end
+    endgenerate
+
+    // The RAM writes one cycle after ram_wr_en is set, from the packing
+    // register itself. The packer holds each word for that cycle, and the
+    // header is loaded into it only after the last data word has gone.
+    assign ram_wr_data = word;
 
     // ---------------------------------------------------------------------
     //  Committed pointers

@@ -11,7 +11,7 @@ TB     := tb.v tb_rgmii_phy.v ecp5_io_models.v
 TESTS  := line64 line65 errors clockstop portdisable corereset corereset1518 \
           backlog64 backlog1518
 
-.PHONY: all lint sim graybad timing $(TESTS)
+.PHONY: all lint sim graybad timing enables $(TESTS)
 
 all: lint sim graybad
 
@@ -55,3 +55,8 @@ timing:
 	    --out-of-context --placer static --pre-pack ooc_clocks.py --seed 1 \
 	    --report $(BUILD)/timing.json > $(BUILD)/pnr.log 2>&1
 	grep -E "Max frequency|TRELLIS_COMB|TRELLIS_FF|DP16KD" $(BUILD)/pnr.log
+
+# Run after timing. Fails when an enable of eight or more rx_clk flops has
+# more than one LUT level, or when a port's rx_clk reset reaches another port.
+enables:
+	python3 enable_depth.py $(BUILD)/rx_path_ooc.json

@@ -180,13 +180,22 @@ granted at most once in three cycles (33 M words per second, far above the
 12.5 M that 200 MB/s needs). A port that keeps requesting is granted at least
 once in every eight cycles, and a new request is granted within nine.
 
+The grant register is repeated in every reader, next to the state it enables,
+and the arbiter keeps its own copy for the mask. No grant can reach a reader
+whose request was low in both of the two previous cycles. The flagged words
+that complete a frame cut by a flush (section 9) are pushed only in that
+state, so their push does not look at the grant.
+
 When it reads word 0 of a cell, the reader also reads the cell's link from
 the core-side copy of the link RAM, and the link returns long before word 4
 can be requested. After the grant, a read takes six cycles: address select,
-address register, EBR, EBR output register, row select, and the parity check
-with the write into the port's eight-word output FIFO, which drives
-eg_valid. A reader
-requests only while its FIFO and the words in flight leave room.
+address register, EBR, EBR output register, row select, and the write into
+the port's eight-word output FIFO, which drives eg_valid. The row select
+register is built twice, one copy for ports 0 to 3 and one for ports 4 to 7,
+so that no data bit drives more than four FIFOs. Parity is checked per byte lane before
+the row select, and the sixteen lane flags are registered with the data and
+combined in the FIFO write cycle. A reader requests only while its FIFO and
+the words in flight leave room.
 
 A copy is released when the grant for its last word reaches the reader. The
 release then reaches pkt_clk through the release queue, long after the data
@@ -394,27 +403,82 @@ read port in core_clk.
 
 The unit is synthesized with yosys (synth_ecp5) and placed and routed out of
 context by nextpnr-ecp5 for the LFE5U-85F-8 in CABGA381, with the static
-placer, seed 1, and targets of 133 MHz on core_clk and 83 MHz on pkt_clk.
-``make -C tests/unit/buf timing`` repeats the run and fails when a target is
-missed. The results of the last run are listed below.
+placer and targets of 133 MHz on core_clk and 83 MHz on pkt_clk.
+``make -C tests/unit/buf timing`` runs seed 1 and fails when a target is
+missed. The other seeds were run with the same synthesis and nextpnr command
+and only ``--seed`` changed. The results of the last runs are listed below.
+
+=========  =============  =============
+Seed       core_clk Fmax  pkt_clk Fmax
+=========  =============  =============
+1          135.0 MHz      100.1 MHz
+2          118.5 MHz      106.6 MHz
+3          118.8 MHz      103.7 MHz
+4          127.5 MHz      107.6 MHz
+Target     133 MHz        83 MHz
+=========  =============  =============
+
+The resources of the same netlist are listed below, with the placement
+figures of seed 1.
 
 ==============================  ==========  ==================================
-Item                            Result      Target or estimate
+Item                            Result      Estimate
 ==============================  ==========  ==================================
-core_clk Fmax                   125.8 MHz   133 MHz
-pkt_clk Fmax                    99.8 MHz    83 MHz
-LUT4 after synthesis            9,368       5,000 (plan)
-CCU2C after synthesis           1,253
-TRELLIS_COMB after placement    15,052
+LUT4 after synthesis            8,914       5,000 (plan)
+CCU2C after synthesis           1,376
+TRELLIS_COMB after placement    14,966
 Distributed RAM (DPR16X4)       354
-Flip-flops                      7,771
+Flip-flops                      8,451
 EBR                             69          56 (plan)
 ==============================  ==========  ==================================
 
-core_clk misses its target by 0.4 ns, and pkt_clk meets its own. The worst
-core_clk path runs from the arbiter's registered grant through the reader
-state of a port, and 6.3 ns of its 7.9 ns are routing. Only seed 1 has been
-run, and hold was not examined. The LUT count is almost twice the estimate.
+core_clk meets its target on seed 1 only, so the unit does not yet close on
+a second seed. pkt_clk meets its own on every seed. Hold was not examined.
+The worst core_clk paths of seeds 2 to 4 all end in admission. On seed 2 the
+path runs from the admission limit through the comparison with the cell
+counts of the eight ports, which are placed across the die, and 6.6 ns of its
+8.4 ns are routing. On seed 3 it starts at the lookup result queue and on
+seed 4 at a port's enqueue register. The LUT count is almost twice the
+estimate.
+
+The worst path of the previous revision ran from the arbiter's registered
+grant into the reader state of a port. The changes below were made to
+shorten the routes between the shared logic and the eight ports. None of
+them adds a cycle, and the rate test still measures at most 9 cycles to
+eg_desc_valid and 18 to the first word.
+
+* Every reader registers its own copy of the grant.
+* The read return and link strobes are decoded one stage early into
+  one-hot registers.
+* The flush and enqueue registers of the ports keep a copy per port. Yosys
+  had merged the eight copies into one register with a fanout across the die.
+* The row select register of the store is built twice, and parity is checked
+  per byte lane before the select.
+* FIFO flags come from comparators, and the pops of the prefetch and pending
+  queues and the dequeue of a class only select between sums formed without
+  them.
+* The DRR step no longer waits for the deficit comparison.
+
+The core_clk Fmax of the previous and the current revision is compared below.
+
+============  ==========  ==========
+Revision      Seed 1      Seed 2
+============  ==========  ==========
+Previous      127.5 MHz   109.6 MHz
+Current       135.0 MHz   118.5 MHz
+============  ==========  ==========
+
+The previous revision was run again for this table. Its seed 1 figure
+differs from the 125.8 MHz recorded before, and its LUT4 count (9,533) from
+the 9,368 recorded then.
+
+The result moves by more than 15 MHz between seeds and between small changes
+to the RTL. Intermediate revisions that left the row select with four copies
+or one copy reached between 104.9 and 130.8 MHz. Their worst paths were spread
+over the admission stages, the writer's prefetch check, the DRR comparison
+and the EBR outputs, which leave the block 4.3 ns after the clock because the
+EBR output register is not used and the register that follows was placed up
+to 4.4 ns away.
 
 Most of the logic is in the eight ports, whose queues, head registers, cell
 counters, scheduler and output FIFO are repeated for every port. A
@@ -464,6 +528,8 @@ The testbench also checks, in every test, the following properties:
 * a single-bit change of the Gray count at every pkt_clk edge,
 * a grant within nine cycles of a new request, and within eight cycles of
   the previous grant for a reader that keeps requesting,
+* a grant register in every reader equal to the arbiter's own, and no grant
+  at a reader whose request was low in both of the two previous cycles,
 * the latency bounds of section 6 for ports that never hold eg_ready low,
 * no overflow of the lookup result queue and no decrement of a zero count,
 * agreement of the registered prefetch and pending levels with the queue

@@ -21,9 +21,11 @@ module atw_buf_fifo #(
     reg [ABITS:0]   wr_ptr;
     reg [ABITS:0]   rd_ptr;
 
+    // flags from comparators, which are shallower than the count subtractor
     assign count = wr_ptr - rd_ptr;
-    assign empty = (count == {(ABITS+1){1'b0}});
-    assign full  = count[ABITS];
+    assign empty = (wr_ptr == rd_ptr);
+    assign full  = (wr_ptr[ABITS] != rd_ptr[ABITS]) &&
+                   (wr_ptr[ABITS-1:0] == rd_ptr[ABITS-1:0]);
     assign head  = mem[rd_ptr[ABITS-1:0]];
 
     always @(posedge clk)

@@ -74,20 +74,23 @@ module atw_buf_port (
 
     // The flush is registered here because it reaches every port from one
     // synchronizer. It lasts for the whole free-list rebuild, so a cycle of
-    // delay costs nothing.
+    // delay costs nothing. The keep stops yosys from merging the eight port
+    // copies back into one register.
     reg flush_r;
 
+    (* keep *)
     always @(posedge clk or posedge rst)
         if (rst)
             flush_r <= 1'b1;
         else
             flush_r <= flush;
 
-    // enqueue registered at the port, for the same reason
+    // enqueue registered at the port, for the same reasons
     reg         enq_r;
     reg  [1:0]  enq_class_r;
     reg  [68:0] enq_entry_r;
 
+    (* keep *)
     always @(posedge clk or posedge rst)
         if (rst) begin
             enq_r       <= 1'b0;
@@ -111,6 +114,8 @@ module atw_buf_port (
     reg  [3:0]  full;
     reg  [7:0]  in_ram_next [0:3];
     reg  [7:0]  frames_next [0:3];
+    reg  [7:0]  frames_add  [0:3];
+    reg  [3:0]  frames_left;
     reg  [68:0] cache [0:3];
     reg  [3:0]  cache_valid;
     reg  [10:0] class_cells [0:3];
@@ -205,7 +210,9 @@ module atw_buf_port (
     wire        deq        = (state == S_DEQ) && !flush_r;
 
     wire        drr_visit = (state == S_SCHED) && !flush_r && !nonempty[3];
-    wire        drr_step  = drr_visit && (serve || !nonempty[rr] || cache_valid[rr]);
+    // A DRR serve implies a valid head, so the step leaves out serve and with
+    // it the deficit comparison.
+    wire        drr_step  = drr_visit && (!nonempty[rr] || cache_valid[rr]);
     wire [11:0] served_len = served[22:11];
 
     wire [6:0] enq_cells       = enq_entry_r[64:58];
@@ -247,13 +254,23 @@ module atw_buf_port (
     assign rd_eop  = is_last;
     assign rd_mod  = frame_mod;
 
-    // The grant is registered in the arbiter, so it answers the request of
-    // two cycles earlier, which the reader still holds.
-    wire grant = rd_grant;
+    // The grant is registered here rather than taken from the arbiter, which
+    // keeps its register next to the reader state it enables. It answers the
+    // request of two cycles earlier, which the reader still holds. The keep
+    // stops yosys from merging it with the arbiter's own copy.
+    reg  grant;
     reg  [1:0] req_history;
 
-    // poisoned words replace the rest of a frame cut by a flush_r
-    wire poison_push = (state == S_POISON) && more_words && !grant &&
+    (* keep *)
+    always @(posedge clk or posedge rst)
+        if (rst)
+            grant <= 1'b0;
+        else
+            grant <= rd_grant;
+
+    // Poisoned words replace the rest of a frame cut by a flush_r. No grant
+    // can arrive while req_history is clear, so the grant is left out here.
+    wire poison_push = (state == S_POISON) && more_words &&
                        (req_history == 2'b00) && (inflight == 4'd0) && !fifo_full;
 
     // ---------------------------------------------------------------------
@@ -299,12 +316,16 @@ module atw_buf_port (
     reg [1:0]  sub_class;
     reg [6:0]  sub_cells;
 
+    // The dequeue arrives late, so it only selects between a frame count and
+    // flag that are formed without it.
     always @(*)
         for (c2 = 0; c2 < 4; c2 = c2 + 1) begin
             in_ram_next[c2] = in_ram[c2] + {7'd0, enq_r && enq_class_r == c2[1:0]}
                            - {7'd0, fill_go && fill_class == c2[1:0]};
-            frames_next[c2] = frames[c2] + {7'd0, enq_r && enq_class_r == c2[1:0]}
-                           - {7'd0, deq && deq_class == c2[1:0]};
+            frames_add[c2]  = frames[c2] + {7'd0, enq_r && enq_class_r == c2[1:0]};
+            frames_next[c2] = (deq && deq_class == c2[1:0]) ? frames_add[c2] - 8'd1 : frames_add[c2];
+            frames_left[c2] = (deq && deq_class == c2[1:0]) ? frames_add[c2] != 8'd1 :
+                                                             frames_add[c2] != 8'd0;
             enq_add[c2] = (enq_r && enq_class_r == c2[1:0]) ? {4'd0, enq_cells} : 11'd0;
             deq_sub[c2] = (sub_valid && sub_class == c2[1:0]) ? {4'd0, sub_cells} : 11'd0;
         end
@@ -399,7 +420,7 @@ module atw_buf_port (
                     in_ram[c3]      <= in_ram_next[c3];
                     frames[c3]      <= frames_next[c3];
                     in_ram_nz[c3]   <= in_ram_next[c3] != 8'd0;
-                    frames_nz[c3]   <= frames_next[c3] != 8'd0;
+                    frames_nz[c3]   <= frames_left[c3];
                     full[c3]        <= frames_next[c3] >= 8'd128;
                 end
                 port_cells <= port_cells + (enq_r ? {4'd0, enq_cells} : 11'd0)

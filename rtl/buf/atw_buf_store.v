@@ -1,17 +1,19 @@
 // =============================================================================
 //  atw_buf_store.v   Shared cell store, three rows of 2048x9 EBR
 // =============================================================================
-module atw_buf_store (
-    input  wire         clk,
+module atw_buf_store #(
+    parameter COPIES = 2
+) (
+    input  wire                clk,
 
-    input  wire         wr_en,
-    input  wire [12:0]  wr_addr,
-    input  wire [143:0] wr_data,
+    input  wire                wr_en,
+    input  wire [12:0]         wr_addr,
+    input  wire [143:0]        wr_data,
 
-    input  wire         rd_en,
-    input  wire [12:0]  rd_addr,
-    output reg  [127:0] rd_data,
-    output reg          rd_perr
+    input  wire                rd_en,
+    input  wire [12:0]         rd_addr,
+    output reg  [128*COPIES-1:0] rd_data,
+    output wire [COPIES-1:0]   rd_perr
 );
 
     // Each row is sixteen 2048x9 EBR, one byte and its parity bit per EBR,
@@ -37,36 +39,50 @@ module atw_buf_store (
         end
     endgenerate
 
-    // parity is checked on every row before the select, in the same cycle
-    reg [ROWS-1:0] row_perr;
-    integer        row, lane;
+    // Parity is checked per byte lane before the select, and the sixteen
+    // lane flags are combined after it. A row spans sixteen EBR across the
+    // die, so a whole-row check in one cycle does not close.
+    reg [15:0] lane_perr [0:ROWS-1];
+    integer    row, lane;
 
     always @(*)
-        for (row = 0; row < ROWS; row = row + 1) begin
-            row_perr[row] = 1'b0;
+        for (row = 0; row < ROWS; row = row + 1)
             for (lane = 0; lane < 16; lane = lane + 1)
-                row_perr[row] = row_perr[row] |
-                    (^row_data[row][8*lane +: 8] ^ row_data[row][128 + lane]);
-        end
+                lane_perr[row][lane] = ^row_data[row][8*lane +: 8] ^ row_data[row][128 + lane];
 
     // row select follows the two read register stages
     always @(posedge clk) begin
         row_d1 <= rd_addr[12:11];
         row_d2 <= row_d1;
-        case (row_d2)
-            2'd0: begin
-                rd_data <= row_data[0][127:0];
-                rd_perr <= row_perr[0];
-            end
-            2'd1: begin
-                rd_data <= row_data[1][127:0];
-                rd_perr <= row_perr[1];
-            end
-            default: begin
-                rd_data <= row_data[2][127:0];
-                rd_perr <= row_perr[2];
-            end
-        endcase
     end
+
+    // The select register is repeated for each group of readers to shorten
+    // the routes to their output FIFOs. The keep stops yosys from merging the
+    // copies.
+    reg [16*COPIES-1:0] sel_perr;
+
+    genvar g;
+    generate
+        for (g = 0; g < COPIES; g = g + 1) begin : g_copy
+            (* keep *)
+            always @(posedge clk)
+                case (row_d2)
+                    2'd0: begin
+                        rd_data[128*g +: 128] <= row_data[0][127:0];
+                        sel_perr[16*g +: 16]  <= lane_perr[0];
+                    end
+                    2'd1: begin
+                        rd_data[128*g +: 128] <= row_data[1][127:0];
+                        sel_perr[16*g +: 16]  <= lane_perr[1];
+                    end
+                    default: begin
+                        rd_data[128*g +: 128] <= row_data[2][127:0];
+                        sel_perr[16*g +: 16]  <= lane_perr[2];
+                    end
+                endcase
+
+            assign rd_perr[g] = |sel_perr[16*g +: 16];
+        end
+    endgenerate
 
 endmodule

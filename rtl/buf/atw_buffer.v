@@ -279,6 +279,9 @@ module atw_buffer (
 
     assign pf_pop = cell_done;
 
+    wire [6:0]  pf_level_keep = pf_level + {6'd0, alloc_rd_en};
+    wire [6:0]  pf_level_pop  = pf_level + {6'd0, alloc_rd_en} - 7'd1;
+
     // store write, one register stage
     reg          st_wr_en;
     reg  [12:0]  st_wr_addr;
@@ -335,6 +338,10 @@ module atw_buffer (
     reg  [5:0]  pend_level;
     assign      pend_full = pend_level[5];
 
+    // the late pop only selects between two sums
+    wire [5:0]  pend_level_keep = pend_level + {5'd0, pend_push};
+    wire [5:0]  pend_level_pop  = pend_level + {5'd0, pend_push} - 6'd1;
+
     /* verilator lint_off PINCONNECTEMPTY */
     atw_buf_fifo #(.WIDTH(89), .ABITS(5)) u_pending (
         .clk       (core_clk),
@@ -371,13 +378,13 @@ module atw_buffer (
             pend_push_q <= pend_push;
             frame_end_q <= frame_end;
             pend_in_q   <= pend_in;
-            pend_level  <= pend_level + {5'd0, pend_push} - {5'd0, pend_pop};
+            pend_level  <= pend_pop ? pend_level_pop : pend_level_keep;
             if (frame_end)
                 frame_seq <= frame_seq + 10'd1;
             if (frame_end_q)
                 eop_count <= eop_count + 10'd1;
 
-            pf_level <= flush ? 7'd0 : pf_level + {6'd0, alloc_rd_en} - {6'd0, pf_pop};
+            pf_level <= flush ? 7'd0 : pf_pop ? pf_level_pop : pf_level_keep;
 
             if (in_valid) begin
                 if (in_sop) begin
@@ -673,13 +680,12 @@ module atw_buffer (
     reg  [5:0]  r1_meta;
     reg         r2_valid;
     reg  [2:0]  r2_port;
-    reg         r2_link;
+    reg  [7:0]  r2_hit;
     reg  [5:0]  r2_meta;
     reg         r3_valid;
     reg  [2:0]  r3_port;
     reg  [5:0]  r3_meta;
-    reg         r4_valid;
-    reg  [2:0]  r4_port;
+    reg  [7:0]  r4_hit;
     reg  [5:0]  r4_meta;
 
     always @(posedge core_clk or posedge rst_core) begin
@@ -702,13 +708,12 @@ module atw_buffer (
             r1_meta  <= 6'd0;
             r2_valid <= 1'b0;
             r2_port  <= 3'd0;
-            r2_link  <= 1'b0;
+            r2_hit   <= 8'd0;
             r2_meta  <= 6'd0;
             r3_valid <= 1'b0;
             r3_port  <= 3'd0;
             r3_meta  <= 6'd0;
-            r4_valid <= 1'b0;
-            r4_port  <= 3'd0;
+            r4_hit   <= 8'd0;
             r4_meta  <= 6'd0;
         end else begin
             req_q  <= rd_req;
@@ -733,13 +738,12 @@ module atw_buffer (
             r1_meta  <= meta_q[pick_port];
             r2_valid <= r1_valid;
             r2_port  <= r1_port;
-            r2_link  <= r1_valid && r1_link;
+            r2_hit   <= (r1_valid && r1_link) ? 8'd1 << r1_port : 8'd0;
             r2_meta  <= r1_meta;
             r3_valid <= r2_valid;
             r3_port  <= r2_port;
             r3_meta  <= r2_meta;
-            r4_valid <= r3_valid;
-            r4_port  <= r3_port;
+            r4_hit   <= r3_valid ? 8'd1 << r3_port : 8'd0;
             r4_meta  <= r3_meta;
         end
     end
@@ -747,11 +751,13 @@ module atw_buffer (
     // =====================================================================
     //  Cell store and link copy
     // =====================================================================
-    wire [127:0] st_rd_data;
-    wire         read_perr;
+    localparam READ_COPIES = 2;
+
+    wire [128*READ_COPIES-1:0] st_rd_data;
+    wire [READ_COPIES-1:0]     read_perr;
     wire [10:0]  link_rd_data;
 
-    atw_buf_store u_store (
+    atw_buf_store #(.COPIES(READ_COPIES)) u_store (
         .clk     (core_clk),
         .wr_en   (st_wr_en),
         .wr_addr (st_wr_addr),
@@ -812,14 +818,14 @@ module atw_buffer (
                 .rd_sop        (rd_sop[p]),
                 .rd_eop        (rd_eop[p]),
                 .rd_mod        (rd_mod[p]),
-                .rd_grant      (grant_q1[p]),
-                .ret_valid     (r4_valid && r4_port == p),
-                .ret_data      (st_rd_data[127:0]),
-                .ret_perr      (read_perr),
+                .rd_grant      (grant[p]),
+                .ret_valid     (r4_hit[p]),
+                .ret_data      (st_rd_data[128*(p*READ_COPIES/8) +: 128]),
+                .ret_perr      (read_perr[p*READ_COPIES/8]),
                 .ret_sop       (r4_meta[0]),
                 .ret_eop       (r4_meta[1]),
                 .ret_mod       (r4_meta[5:2]),
-                .link_valid    (r2_link && r2_port == p),
+                .link_valid    (r2_hit[p]),
                 .link_data     (link_rd_data),
                 .msg_valid     (port_msg_valid[p]),
                 .msg           (port_msg[p]),

@@ -453,6 +453,23 @@ module tb_atw_buffer;
         end
     end
 
+    // The reader's own grant register must follow the arbiter's, and no
+    // grant may reach a reader whose request history is clear, because the
+    // poisoned-word push leaves the grant out.
+    genvar gp;
+    generate
+        for (gp = 0; gp < 8; gp = gp + 1) begin : g_grant_check
+            always @(posedge core_clk)
+                if (!rst_core) begin
+                    if (dut.g_port[gp].u_port.grant !== dut.grant_q1[gp])
+                        fail("reader grant differs from the arbiter grant");
+                    if (dut.g_port[gp].u_port.grant &&
+                        dut.g_port[gp].u_port.req_history[1] !== 1'b1)
+                        fail("grant without a request two cycles earlier");
+                end
+        end
+    endgenerate
+
     // =========================================================================
     //  Helpers
     // =========================================================================

@@ -2,12 +2,16 @@
 //  atw_ram_sdp.v   Simple dual-port RAM, one write and one read port
 // =============================================================================
 // Read data is registered once (one cycle latency). With OUTREG set a second
-// register is added, which maps to the EBR output register.
+// register is added, which maps to the EBR output register. A read of the
+// address being written returns the old data. A user that never reads an
+// address in the cycle it is written sets DISJOINT, so that yosys builds no
+// bypass logic around the EBR for that case.
 module atw_ram_sdp #(
-    parameter WIDTH  = 36,
-    parameter DEPTH  = 512,
-    parameter ABITS  = 9,
-    parameter OUTREG = 0
+    parameter WIDTH    = 36,
+    parameter DEPTH    = 512,
+    parameter ABITS    = 9,
+    parameter OUTREG   = 0,
+    parameter DISJOINT = 0
 ) (
     input  wire             wr_clk,
     input  wire             wr_en,
@@ -19,16 +23,32 @@ module atw_ram_sdp #(
     output wire [WIDTH-1:0] rd_data
 );
 
-    reg [WIDTH-1:0] mem [0:DEPTH-1];
     reg [WIDTH-1:0] rd_q;
 
-    always @(posedge wr_clk)
-        if (wr_en)
-            mem[wr_addr] <= wr_data;
+    generate
+        if (DISJOINT) begin : g_disjoint
+            (* no_rw_check *)
+            reg [WIDTH-1:0] mem [0:DEPTH-1];
 
-    always @(posedge rd_clk)
-        if (rd_en)
-            rd_q <= mem[rd_addr];
+            always @(posedge wr_clk)
+                if (wr_en)
+                    mem[wr_addr] <= wr_data;
+
+            always @(posedge rd_clk)
+                if (rd_en)
+                    rd_q <= mem[rd_addr];
+        end else begin : g_checked
+            reg [WIDTH-1:0] mem [0:DEPTH-1];
+
+            always @(posedge wr_clk)
+                if (wr_en)
+                    mem[wr_addr] <= wr_data;
+
+            always @(posedge rd_clk)
+                if (rd_en)
+                    rd_q <= mem[rd_addr];
+        end
+    endgenerate
 
     generate
         if (OUTREG) begin : g_outreg

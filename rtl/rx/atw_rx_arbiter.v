@@ -82,8 +82,10 @@ module atw_rx_arbiter (
     wire [8:0]  stamp_read_addr;
     wire [31:0] stamp_read_data;
 
+    // A slot is read for its frame long before the MAC can reuse it (at most
+    // 63 stamps wait), so a read never meets a write of the same slot.
     atw_ram_sdp #(
-        .WIDTH(32), .DEPTH(512), .ABITS(9), .OUTREG(0)
+        .WIDTH(32), .DEPTH(512), .ABITS(9), .OUTREG(0), .DISJOINT(1)
     ) u_stamps (
         .wr_clk  (clk),
         .wr_en   (stamp_write),

@@ -101,30 +101,32 @@ from a routed design.
 Global Clocks and Constraints
 -----------------------------
 
-The design uses twelve primary clock nets (eight receive clocks, tx_clk,
-core_clk, pkt_clk and bridge_clk) of the sixteen that the ECP5 distributes.
-ref_clk_25 and fx3_pclk reach their PLLs on dedicated routes and need no
-primary clock. A place and route of the pin fixture in
-``tests/unit/top/`` promotes exactly these twelve nets, as shown by these lines
-of the nextpnr log.
+The design uses fifteen of the sixteen primary clock nets that the ECP5
+distributes. Twelve carry clocks (eight receive clocks, tx_clk, core_clk,
+pkt_clk and bridge_clk). ref_clk_25 and fx3_pclk reach their PLLs on dedicated
+routes and need no primary clock. The other three carry the widest resets
+(por_core, rst_core and rst_pkt), each driven through a DCCA buffer, because
+nextpnr times every path into an LSR pin and a fabric reset net across the
+device missed a tx_clk period in the first whole-device run (the
+``runs/pnr-full-1.rst`` record). A place and route of the pin fixture in
+``tests/unit/top/`` promotes exactly these fifteen nets, as shown by lines
+such as these in the nextpnr log.
 
 .. code-block:: text
 
    Info:     promoting clock net bridge_clk to global network
    Info:     promoting clock net core_clk to global network
-   Info:     promoting clock net tx_clk to global network
-   Info:     promoting clock net pkt_clk to global network
    Info:     promoting clock net rgmii_rxc[0]$TRELLIS_IO_IN to global network
    ...
-   Info:     promoting clock net rgmii_rxc[7]$TRELLIS_IO_IN to global network
-   Info:                 DCCA:      12/     56    21%
+   Info:     promoting clock net rst_core to global network
 
-A pack-only run of the whole design as it stood in the working tree, before
-the telemetry and report units were built, promoted the same twelve nets
-(DCCA 12 of 56) and placed all 154 pins, 88 IOLOGIC and 43 SIOLOGIC cells
-without a warning. The count must still be confirmed from the global
-promotion log of the complete design at the release run, since a unit that
-clocks a register from a derived signal would add a net.
+nextpnr gives a global net zero routing delay. The insertion delay of the
+global network on a reset path is therefore an assumed figure, taken as up to
+3.0 ns (assumed), and a reset release path must keep that much slack in the
+routed report. The tx_clk resets have no global net. They leave the reset
+block as core_clk requests (por_tx_request and rst_tx_request), and every
+egress port releases its own through a local atw_reset_sync, so their
+assertion is asynchronous and only the local release paths are timed.
 
 The LPF constrains the clock inputs with FREQUENCY PORT. nextpnr derives the
 PLL output constraints from the PLL parameters, as the log shows.
@@ -189,7 +191,7 @@ takes to qualify again, so the lock chatter of a restarted IFCLK is absorbed
 there.
 
 Every reset is released through a three-stage atw_reset_sync in its own
-clock. The table below gives the release of each reset after its last source
+clock, the tx_clk resets in each egress port. The table below gives the release of each reset after its last source
 ends.
 
 ===============  ====================================  ================================

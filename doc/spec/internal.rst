@@ -151,8 +151,11 @@ rst_<domain>     that domain  por_<domain>, the domain's CONTROL bit, and for
                               bridge_clk a loss of PLL B lock
 ===============  ===========  ================================================
 
-The domains are core, pkt, tx and bridge. Each RX port makes its own rx reset
-from por_core, its PORT_ENABLE bit and its clock-loss monitor.
+The domains are core, pkt, tx and bridge. The tx_clk logic sits at both edges
+of the device, so its two resets leave the reset block as core_clk requests
+(por_tx_request and rst_tx_request) and every egress port releases them
+itself. Each RX port makes its own rx reset from por_core, its PORT_ENABLE
+bit and its clock-loss monitor.
 
 Configuration
 ~~~~~~~~~~~~~

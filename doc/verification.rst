@@ -1,0 +1,483 @@
+Top-Level Verification
+======================
+
+1 Testbench
+-----------
+
+The top-level testbench ``atw_tb_top`` drives the real device top
+``atwater_top`` at its pins. Eight RGMII PHY models, an FX3 slave-FIFO model
+with a USB host behind it, a 25 MHz reference oscillator and a PPS source make
+up the board. The host configures the switch only through register commands on
+the FX3 command socket, as a real host would. The testbench checks itself.
+The models flag protocol and timing faults as they happen, and a Python
+checker compares what the PHYs received with the bit-exact reference model in
+``model/`` once the run has ended.
+
+The files are listed below.
+
+=============================  ==============================================
+File                           Contents
+=============================  ==============================================
+tb/atw_tb_top.sv               Board, host program reader, output checks
+tb/atw_tb_phy.sv               RGMII PHY model
+tb/atw_tb_fx3.sv               FX3 slave-FIFO model and USB host
+tb/atw_tb_fx3_link.sv          Board and pad delays of the bridge pins
+tb/atw_tb_gray.sv              Gray step assertion and its bindings
+tb/atw_tb_fastboot.sv          Shortened FX3 reset timers, short suite only
+tb/atw_tb_bridge.sv            Bridge port harness for tests/cases/bridge
+tb/atw_tb_selftest.sv          Checks of the models on known inputs
+tb/prims/\*.v                   ECP5 primitive models
+tb/atw_tb_dp16kd.v             DP16KD model for the netlist run
+scripts/sim/gen_cases.py       Writes tests/cases/top, full and icarus
+scripts/sim/atw_case.py        Reads a case, writes the stimulus files
+scripts/sim/atw_check.py       Compares a capture with the reference model
+scripts/sim/run_suite.py       Builds and runs the suites
+=============================  ==============================================
+
+Every simulation runs at a 1 ps resolution (``timescale 1ns/1ps``). Clock
+edges are accumulated in real arithmetic and only rounded when scheduled, so
+a 100 ppm offset is exact over any run length.
+
+2 Models
+--------
+
+2.1 ECP5 Primitives
+~~~~~~~~~~~~~~~~~~~
+
+The primitives that the RTL instantiates are modelled in ``tb/prims/`` from
+the port lists of the Yosys ECP5 blackboxes and the primitives' documented
+behaviour. The netlist run takes the cells that Yosys's own ``cells_sim.v``
+provides from that file and only the rest from ``tb/prims/``. The modelled
+behaviour is summarized below.
+
+==========  ===================================================================
+Primitive   Modelled behaviour
+==========  ===================================================================
+IDDRX1F     D sampled on both SCLK edges, both samples presented at the next
+            rising edge, the rising-edge sample on Q0
+ODDRX1F     D0 and D1 sampled at the rising edge, D0 driven for the high half
+            of the cycle and D1 for the low half
+DELAYG      DEL_VALUE taps of 25 ps (assumed) in USER_DEFINED mode, zero in
+            the preset modes because the model clock tree has no delay
+DELAYF      As DELAYG, with LOADN, MOVE and DIRECTION (low adds a tap) and
+            CFLAG at either end of the 0 to 127 range
+EHXPLLL     Output frequencies and static phases from the dividers,
+            CPHASE/FPHASE and FEEDBK_PATH, locked to the reference edges so
+            that the outputs follow its drift. LOCK rises after 64 stable
+            reference periods and falls two periods after the reference
+            stops, while the VCO runs on at its last rate. PFD, VCO and
+            feedback settings outside the ECP5 ranges are reported as errors
+BB          Tristate pad
+DCCA        Clock buffer whose enable changes only while the input is low
+==========  ===================================================================
+
+A static phase is counted in VCO cycles as (CPHASE - (DIV - 1)) + FPHASE/8,
+and the feedback output is aligned with the reference, so a phase on the
+feedback output moves every other output the opposite way.
+
+2.2 PHY
+~~~~~~~
+
+Each PHY model transmits on its own 125 MHz RXC with an offset and a
+sinusoidal drift, the two together within +-100 ppm. The PHY's internal RGMII
+delays are assumed to be 2.0 ns on both sides. Data changes at the PHY's
+internal clock edges and RXC follows 2.0 ns later, and TXD is sampled 2.0 ns
+after each TXC edge. The model holds RXC low while phy_reset_n is asserted,
+as a real PHY does, so the host must clear PHY_RESET before traffic flows.
+Between frames it sends RGMII in-band status (link up, 1000 Mb/s, full
+duplex) on RXD with RX_CTL low.
+
+Faults are injected per frame: a bad FCS, RX_ER in one byte, RXC stopped
+mid-frame for a given time, runt and oversize lengths. RXC can also be stopped
+between frames.
+
+On the transmit side the model checks the preamble (seven bytes and SFD), the
+FCS, the inter-frame gap of at least 12 byte times, 1.0 ns of setup and hold
+at its own sampling point and the TXC period during a frame. A frame held
+past 4,200 bytes is an error.
+
+Pin times are recorded as follows.
+
+=======================  =====================================================
+Event                    Time recorded
+=======================  =====================================================
+First byte after SFD,    The RXC rising edge at the FPGA pins that carries
+receive                  the byte's low nibble
+First byte after SFD,    The TXC rising edge at the ODDRX1F output that
+transmit                 carries the byte's low nibble, plus 4 ns of clock
+                         to pad (assumed, as in the egress timestamp budget)
+=======================  =====================================================
+
+2.3 FX3 and Host
+~~~~~~~~~~~~~~~~
+
+The FX3 model follows doc/spec/bridge.rst. It drives IFCLK at 100 MHz with an
+offset, stops IFCLK while fx3_reset_n is low and for a boot time of 2 us
+after it, and empties its sockets on every reset. Its outputs change at a
+random point between 1.0 ns and 3.5 ns after IFCLK, and it requires 2.0 ns
+setup and 0.5 ns hold on everything it samples, all figures of the bridge I/O
+budget (assumed).
+
+The simulated FPGA has no pad or clock-tree delay, so ``tb/atw_tb_fx3_link.sv``
+adds the budget's figures between the FX3 model and the pins. Without them the
+IOLOGIC registers of the bridge would sit half a cycle from where the budget
+puts them, and command words would be captured in the wrong cycle. The delays
+are listed below.
+
+==========================  ========  =======================================
+Path                        Delay     Made of (assumed)
+==========================  ========  =======================================
+IFCLK, FX3 to DUT pin       4.5 ns    Trace 0.5 ns, pin to IOLOGIC clock
+                                      4.0 ns
+FPGA outputs and DQ to FX3  3.6 ns    OREG clock to pad 3.1 ns, trace 0.5 ns
+FX3 outputs and DQ to FPGA  1.45 ns   Trace 0.5 ns, pad to IOLOGIC 0.95 ns
+==========================  ========  =======================================
+
+The sockets and flags are listed below.
+
+==========  =====  ==========  =============================================
+Socket      fx3_a  Depth       Flag, high when
+==========  =====  ==========  =============================================
+Report      00     32,768      FLAGA, fewer than 40 words free
+Response    01     16          FLAGB, fewer than 8 words free
+Command     10     16          FLAGC, fewer than 2 words held
+==========  =====  ==========  =============================================
+
+A transfer sampled at IFCLK edge n changes its flag pin at edge n + 3, so the
+FPGA can first see it at edge n + 4, and read data for SLRD# sampled at edge
+n is valid for capture at edge n + 3.
+While SLOE# is sampled asserted the model drives DQ, with a changing filler
+word where no read data is due, so that a capture in the wrong cycle cannot
+pass. Report words reach the host only after a 16 KB packet fills or PKTEND#
+commits it, and the host drains committed words at 4 words in every 5
+cycles (320 MB/s) unless stalled.
+
+The model reports an error for any of these: a write to a full socket, a read
+from an empty one, DQ driven by both sides, no idle IFCLK edge between the two
+sides driving, a write while SLOE# is asserted, a strobe without SLCS# or at
+address 11, an address that changes at a strobe, a setup or hold violation at
+the FX3, read data due while SLOE# is deasserted, a report without marker
+0xA5 or with a length other than 8, 16, 24 or 32 words, a sequence number
+that does not increase, and report words left uncommitted for more than
+1,040 cycles. The DQ enable of the bridge is read from the bridge's bit 0 T
+register, so that contention is seen even where both sides drive equal data.
+
+The host sends each register command as two words into the command socket and
+waits up to 100 us for the response with its tag. Commands use the layout of
+doc/spec/bridge.rst, section 6.
+
+2.4 Reference Clock and PPS
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 25 MHz reference takes an offset of up to +-50 ppm from the case. A PPS
+pulse is 1 us wide and is sent when the host program asks for it, so that a
+run of a few hundred microseconds can still align the time of day.
+
+2.5 Gray Crossings
+~~~~~~~~~~~~~~~~~~
+
+Every Gray-coded pointer or count that is sampled in another clock domain is
+checked at each change for a step of exactly one bit. Changes made while the
+owning side is in reset are flushes and are not checked. The assertion is
+bound into the modules below in the Verilator builds, so it covers every
+instance.
+
+=================  ===============  ===========  ============================
+Module             Register         Clock        Crossing
+=================  ===============  ===========  ============================
+atw_async_fifo     wr_gray          wr_clk       write pointer to read side
+atw_async_fifo     rd_gray_r        rd_clk       read pointer to write side
+atw_rx_mac         commit_gray      rx_clk       committed frames to core
+atw_rx_port        read_gray        core_clk     RX FIFO read pointer to rx
+atw_rx_port        consumed_gray    core_clk     consumed frames to rx
+atw_buf_freelist   freed_gray       pkt_clk      freed cells to core
+atw_lookup_table   aged_gray        pkt_clk      aged entries to core
+=================  ===============  ===========  ============================
+
+The self-test shows the assertion failing on two bad inputs. One is a
+hand-driven sequence with a two-bit step, the other a running atw_async_fifo
+whose write pointer is forced through a two-bit step.
+
+3 Test Cases
+------------
+
+Cases are text files written by ``scripts/sim/gen_cases.py`` into
+``tests/cases/top`` (short suite), ``tests/cases/full`` (full-rate runs) and
+``tests/cases/icarus`` (four-state and netlist runs). Each file says that it
+is generated. ``scripts/sim/atw_case.py`` turns a case into one program per
+PHY, a host program and a JSON description of every frame for the checker.
+
+One directive is given per line, and ``#`` starts a comment. Times are in
+microseconds and count from the moment the host has configured the switch
+(the ``go`` point), except where a line gives nanoseconds.
+
+=========================================  =================================
+Directive                                  Meaning
+=========================================  =================================
+case NAME, timeout US, end                 Name, simulated time limit, end
+option full_timers, option wall_s S        Build with the full FX3 reset
+                                           timers, wall-clock limit
+option max_pin_latency_ns N                Limit on pin-to-pin latency
+option min_aggregate_mpps R                Lower limit on the aggregate
+                                           egress rate
+ref ppm X, fx3 ppm X                       Reference and IFCLK offsets
+fx3 threshold|depth|latency N              FX3 socket settings
+phy P ppm X [drift A PERIOD_US]            RXC offset and drift
+phy P ignore_reset                         PHY ignores phy_reset_n
+phy P release                              Wait for the port's rx_clk
+                                           reset to be released
+phy P set N, phy P wait N                  Events between programs
+boot                                       Wait for the bridge, read ID and
+                                           VERSION, clear PHY_RESET
+go                                         Start of traffic after the
+                                           configuration, implied after boot
+reg write NAME|ADDR DATA [status S|any]    Register write, any for a write
+                                           whose response a reset may
+                                           abandon
+reg read NAME|ADDR [expect D [mask M]]     Register read and check
+reg read NAME|ADDR status S                Read expecting a status
+reg poll NAME|ADDR DATA MASK TIMEOUT_US    Read until the value matches
+frame P [at US] [gap NS] len N ...         One frame, see below
+burst P count N len N|A..B ...             Frames back to back
+rxc stop P at US for US                    RXC stopped between frames
+wait US, wait idle US, at US               Host waits
+event set N, event wait N                  Host events
+pps, stall US, ifclk stop CYCLES           Board events
+xcheck                                     From now on every top output
+                                           must be 0 or 1
+counter NAME ...                           Counters read at the end,
+                                           NAME[*] for all ports
+allow congestion P ..., allow drop P ...   Missing copies allowed at P
+allow cut                                  Frames ended with TX_ER or a bad
+                                           FCS are cut frames, not errors
+expect counter NAME V [MAX]                Counter value or range
+expect counter NAME dropped                Counter at least the frames
+                                           marked counted that were lost,
+                                           at most all frames that lost
+                                           every copy
+check latency|order|stamps on|off          Checker switches
+=========================================  =================================
+
+A frame takes ``da``, ``sa`` (a MAC address, or a number that is added to
+02:00:00:00:00:00), ``vlan`` and ``pcp``, ``type``, ``shim HOPS LIMIT`` for a
+stack of records, ``raw HEX`` for a literal header, ``fault fcs``,
+``fault rxer BYTE``, ``fault stop BYTE US``, ``after N`` and ``signal N`` for
+events, ``maydrop`` for a frame sent into a reset, ``counted`` for a frame
+that may be dropped but must then be counted, and ``parity`` for the frame
+that receives an injected parity error. Bytes past the header follow
+the pattern (13 x id + 7 x index + index / 256) mod 256, which the checker
+regenerates, so a 1,518-byte frame costs one short line.
+
+4 Checker
+---------
+
+``scripts/sim/atw_check.py`` feeds every frame that started at the RX pins to
+the reference model in the order of its first byte, applying each register
+write at the time its response arrived. A frame whose RXC stopped mid-frame
+counts RX_TRUNCATED instead, and a frame with RX_ER must raise exactly one of
+the receive error counters.
+
+Each transmitted frame is matched to an expected copy at its port, the oldest
+copy of each flow first. A copy must equal the model's bytes outside the
+don't-care mask and carry a good FCS, or a bad FCS where a parity error was
+injected. Copies of one ingress port and class must leave in order. A missing
+copy is an error unless its port allows congestion, when the CONG_DROP
+counters of that port must add up to the missing copies, or the frame was
+marked ``maydrop``. Where a case allows cut frames, a frame that ends with
+TX_ER or a bad FCS is counted as cut, and TX_CUT must lie between the frames
+cut at the pins and that number plus the copies lost to the reset, because
+the register map does not say whether a frame flushed before it reached the
+pins counts.
+
+The numbers that the checker applies are these.
+
+=========================================  =================================
+Check                                      Limit
+=========================================  =================================
+Record hop latency against the pin times   +-10 ns
+Ingress timestamp against the RX pin time  20 ns spread over the run
+Counters read at the end                   Exact, as the model predicts
+Aggregate egress rate, where a case sets   min_aggregate_mpps
+it
+Pin-to-pin latency, where a case sets it   max_pin_latency_ns
+=========================================  =================================
+
+The switch counts time in cycles of its own 25 MHz oscillator, which the
+testbench runs up to 50 ppm off. The pin-to-pin time is therefore scaled by
+the oscillator's offset before it is compared with the record, because a
+frame queued for 200 us would otherwise be 10 ns off from the oscillator
+alone. An egress rate is taken over the longest run of frames at a port that
+are less than 2 us apart.
+
+The checker itself is tested by ``scripts/sim/check_selftest.py``, which builds
+a capture that a correct switch would give and then breaks it in seven ways
+(a changed byte, a missing frame, a hop latency 15 ns off, a flow out of
+order, a wrong counter, no end line, a testbench error). The short suite runs
+it first and fails unless the good capture passes and every broken one
+fails.
+
+The checker prints the latency error range, the pin-to-pin latency per egress
+length and the frame rate per port, which are the figures the run records
+quote.
+
+5 Running
+---------
+
+The suites are run as follows. Every command prints one line per case and
+ends with ``sim: N passed, M failed``, and it exits non-zero on any failure,
+crash, time-out or missing tool.
+
+=============================================  ==============================
+Command                                        Contents
+=============================================  ==============================
+python3 scripts/sim/run_suite.py               Self-test, tests/cases/top
+--suite short                                  and tests/cases/bridge in
+                                               Verilator (CI)
+python3 scripts/sim/run_suite.py               tests/cases/full in Verilator,
+--suite full-rate                              outside CI
+python3 scripts/sim/run_suite.py               Four-state run of the RTL and
+--suite icarus                                 smoke run of the synth_ecp5
+                                               netlist, in Icarus
+python3 scripts/sim/run_suite.py               Short cases with Verilator line
+--suite coverage                               coverage, RTL line percentage
+=============================================  ==============================
+
+The short suite takes 7 to 9 minutes of wall time on three cores, 5 of them
+for pll_b_unlock. The netlist run needs about 4 minutes of synthesis and 17
+minutes for Icarus to compile the netlist before it simulates.
+
+``--only REGEX`` restricts a suite to matching cases. Builds and run folders
+go to ``build/tb/``, and each run folder keeps the stimulus, ``capture.txt``,
+``sim.log`` and ``check.log``. Verilator is run with ``-j 3`` and ``-O1`` and
+never with ``-march=native``, and at most three cases run at once.
+
+The FX3 reset pulse and PLL B lock qualification last 1.31 ms each, so the
+short and full-rate builds cut both counters to 4,096 cycles with
+``tb/atw_tb_fastboot.sv``. The ``pll_b_unlock`` case runs a separate build
+with the full timers.
+
+The netlist run synthesizes the RTL with ``synth_ecp5 -nowidelut`` and the
+SYNTHESIS define, as the flow does, writes it with ``write_verilog`` and
+simulates it in Icarus with ``cells_sim.v`` read from the Yosys data
+directory in place. That file declares DP16KD only as a blackbox, so the
+script renames the DP16KD cells to ``atw_tb_dp16kd`` with ``chtype`` before
+writing the netlist. The model holds zeros at start, and the runner stops if
+the netlist gives any RAM initial contents. ``cells_sim.v`` also includes
+``cells_ff.vh`` and ``cells_io.vh`` twice, which Icarus rejects, so two empty
+files ahead on the include path stand in for them after the runner has
+checked that the netlist uses none of their cells.
+
+6 Tests
+-------
+
+The short suite holds the tests below. The state is that of the last run
+recorded in runs/sim-short.rst, where the two failures are explained. DR rows
+refer to the design review.
+
+=====================  =========================================  ===========  =====
+Test                   Checks                                     Covers       State
+=====================  =========================================  ===========  =====
+checker_selftest       Checker passes a correct capture and       Checker      pass
+                       fails seven broken ones
+selftest               PHY loopback through IDDRX1F and ODDRX1F,  DR-02,       pass
+                       PLL frequencies, phase and lock, DELAYG,   models
+                       Gray check failing on two bad inputs
+smoke                  Boot, ID, defaults, learn and unicast at   Host path    pass
+                       64, 128 and 1,518 bytes, FREE_CELLS
+registers              Defaults, read-back, unused bits,          Register     pass
+                       status 1, counter clear, STATUS            map
+learn_flood            Unknown unicast, broadcast and group       Forwarding   pass
+                       floods, learning, station move, discard
+                       on the ingress port, 24 stations
+learning_off           LEARN_ENABLE 0 keeps flooding              Forwarding   pass
+vlan                   One station in two VLANs, PCP class,       Forwarding   pass
+                       DEFAULT_CLASS
+shim                   Push at hop one and onto stacks, hop       Formats      pass
+                       limit, bad version and count, sink strip
+                       and padding, MAX_FRAME skip, HOP_LIMIT 0
+short_stalls           Short frames at line rate on four ports    Rates,       pass
+                       while the host stalls                      bridge
+rx_errors              Bad FCS, runt, oversize, 2,048 bytes,      Errors       pass
+                       RX_ER, RXC stopped mid-frame, counters
+parity                 ERR_INJECT gives a bad FCS and PARITY_ERR  Buffer       pass
+congestion             Five ports into one, floods refused only   DR-11        pass
+                       there, CONG_DROP equal to the missing
+                       copies, FREE_CELLS back to 1,536
+drift                  All ports at +-100 ppm with drift          Clocks       pass
+pps                    PPS alignment, STATUS, TOD                 Time         pass
+reset_port_enable      PORT_ENABLE cleared and set in traffic     Resets       pass
+reset_rxc_stop         RXC stopped between frames and mid-frame,  DR-03        pass
+                       frames from the rx_clk reset release on,
+                       hop latency checked
+reset_core             CONTROL core reset in traffic, access at   Resets       fail
+                       once, frames into the rebuild counted on
+                       ING_NOCELL, frames after it delivered
+reset_pkt              As reset_core for pkt_clk, ING_NOTREADY,   Resets       fail
+                       relearning
+reset_tx               CONTROL tx reset in traffic, hop latency   DR-03        pass
+                       of the frames after
+reset_bridge           CONTROL bridge reset between accesses,     DR-09        pass
+                       access at once
+pll_b_unlock           IFCLK stopped, FX3 reset sequence with     Resets       pass
+                       full timers, access after
+datapath_default       Forwarding and the hop-one push with       Forwarding   pass
+                       stacks at reset defaults, no host
+datapath_errors        Receive faults at reset defaults, frame    Errors,      pass
+                       at the rx_clk reset release                DR-03
+datapath_burst         Short frames as fast as record growth      Rates        pass
+                       allows, port pairs, no host
+bridge cases (8)       tests/cases/bridge in the bridge harness   Bridge,      pass
+                                                                  DR-09
+=====================  =========================================  ===========  =====
+
+The full-rate, coverage and Icarus runs are listed below, with their records.
+
+=====================  =========================================  ===========  =====
+Test                   Checks                                     Covers       State
+=====================  =========================================  ===========  =====
+line_rate_64, 65,      All ports at line rate in pairs, sink      DR-01        pass
+1518                   ports, zero loss, 11.9 Mpps at 64 bytes
+chain_sink_64          Each port to the next at line rate, sink   DR-08        pass
+                       ports, zero loss
+idle_latency_64        64-byte frames one at a time, pin to pin   Latency      pass
+                       under 2 us
+coverage               RTL line coverage of the short cases       Release      94.4 %
+four_state             Icarus RTL run, every top output known     Four-state   pass
+                       after reset
+netlist_smoke          Same traffic on the synth_ecp5 netlist     Netlist      open
+=====================  =========================================  ===========  =====
+
+The records are runs/sim-short.rst, runs/sim-full-rate.rst,
+runs/sim-coverage.rst and runs/sim-icarus.rst. The four-state check was shown
+firing once by running four_state with ``+xcheck_demo``, which forces X onto
+one output.
+
+7 Limits of the Testbench
+-------------------------
+
+The bridge pins carry the assumed delays of the I/O budget and the RGMII pins
+none, so the setup and hold checks at the FX3 and the PHY cover the phases
+chosen in the RTL and the budget's figures, not the routed design. The
+IDDRX1F, ODDRX1F and DELAYG models follow the primitives' documented
+behaviour, and their latencies and tap size have not been compared with the
+silicon.
+
+The FX3 model treats the report socket as one FIFO with a threshold, as
+doc/spec/bridge.rst does, while a real FX3 flag follows each DMA buffer. There
+is no MDIO PHY model, so the MDIO master is not exercised. Telemetry reports
+have no source in the RTL yet, so only their framing checks are in place. The
+PPS input is not checked against TOD_LO beyond the alignment flag, because the
+specification does not give the PPS input delay.
+
+The testbench reaches into the design by name in four places: the bridge's DQ
+enable register, the rx_clk reset of each port, the FX3 reset counter that the
+short suite moves ahead, and the Gray bindings. A renamed signal stops the
+build rather than passing silently. Runs are repeatable for one build, but a
+rebuild can order events of the same instant in different clock domains
+differently, so cycle-level details such as which frame a reset cuts can
+change between builds.
+
+In reset_port_enable the frames that follow the re-enable in the same burst
+are allowed to drop, so that test does not prove that the first frame after
+the rx_clk reset is received. reset_rxc_stop and datapath_errors do, because
+they start their frame at the release of that reset.

@@ -85,7 +85,7 @@ def is_zero(text):
 
 
 def op_stuck_zero(line):
-    match = re.match(r"^(\s*[\w\[\]:.]+\s*<=\s*)([^;]+);(.*)$", line)
+    match = re.match(r"^(\s*[\w\[\]:.*+ ]+?\s*<=\s*)([^;]+);(.*)$", line)
     if match and not is_zero(match.group(2)):
         return f"{match.group(1)}1'b0;{match.group(3)}"
     match = re.match(r"^(\s*assign\s+[\w\[\]:.]+\s*=\s*)([^;]+);(.*)$", line)

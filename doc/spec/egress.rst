@@ -154,13 +154,17 @@ Grant toggle to the start of the stamp cycle, 10 to 20 ns        -15 ns
 Grant toggle to the MAC decision cycle, LEAD cycles              544 ns
 Decision cycle, 8 preamble and SFD bytes, ODDRX1F register       80 ns
 ODDRX1F clock to pad (assumed)                                   4 ns
-ATW_TX_STAMP_NS                                                  613 ns
+Port copy of cycle_count, one core cycle late                    10 ns
+ATW_TX_STAMP_NS                                                  623 ns
 ===============================================================  ==========
 
 The stamp cycle varies by one core cycle with the phase of the two clocks, so
 a single frame is within 5 ns of the mean. With the lead of 68 cycles the unit
-testbench measures a mean of 612.4 to 613.4 ns from the stamp cycle to the
-pins, with every frame within 5.1 ns of it. Its ODDRX1F model drives D0 for
+testbench measures a mean of 623.0 to 623.3 ns from the stamp cycle to the
+pins, with every frame within 5.2 ns of it. Each port takes cycle_count,
+the time of day and its configuration from registered copies of its own, so
+its stamps name the cycle before the grant is seen and the offset includes
+that cycle. Its ODDRX1F model drives D0 for
 the half cycle after the capturing edge. The real cell latency and the pad
 delay are assumed figures until they are read from a routed design.
 

@@ -66,6 +66,30 @@ module atw_egress_path (
             wire       tx_en;
             wire       tx_er;
 
+            // Each port registers its own copy of the configuration and the
+            // time, so that no path from the register file or the time unit
+            // crosses the device in one cycle. The time copy is one cycle
+            // late, which ATW_TX_STAMP_NS includes. keep stops the eight
+            // copies being merged back into one.
+            reg [15:0] port_switch_id;
+            reg [3:0]  port_hop_limit;
+            reg        port_sink;
+            reg [11:0] port_max_frame;
+            reg [31:0] port_cycle;
+            reg [31:0] port_tod;
+            reg        port_aligned;
+
+            (* keep *)
+            always @(posedge core_clk) begin
+                port_switch_id <= cfg_switch_id;
+                port_hop_limit <= cfg_hop_limit;
+                port_sink      <= cfg_sink_mask[p];
+                port_max_frame <= cfg_max_frame;
+                port_cycle     <= cycle_count;
+                port_tod       <= tod_ns[31:0];
+                port_aligned   <= tod_aligned;
+            end
+
             atw_egress_port #(.PORT(p)) u_port (
                 .core_clk(core_clk), .por_core(por_core), .rst_core(rst_core),
                 .tx_clk(tx_clk), .por_tx_request(por_tx_request), .rst_tx_request(rst_tx_request),
@@ -75,9 +99,9 @@ module atw_egress_path (
                 .eg_qdepth(eg_qdepth[16*p +: 16]),
                 .eg_valid(eg_valid[p]), .eg_ready(eg_ready[p]), .eg_eop(eg_eop[p]),
                 .eg_data(eg_data[128*p +: 128]), .eg_perr(eg_perr[p]),
-                .cfg_switch_id(cfg_switch_id), .cfg_hop_limit(cfg_hop_limit),
-                .cfg_sink(cfg_sink_mask[p]), .cfg_max_frame(cfg_max_frame),
-                .cycle_count(cycle_count), .tod_low(tod_ns[31:0]), .tod_aligned(tod_aligned),
+                .cfg_switch_id(port_switch_id), .cfg_hop_limit(port_hop_limit),
+                .cfg_sink(port_sink), .cfg_max_frame(port_max_frame),
+                .cycle_count(port_cycle), .tod_low(port_tod), .tod_aligned(port_aligned),
                 .txd(txd), .tx_en(tx_en), .tx_er(tx_er),
                 .ev_tx_frame(ev_tx_frame[p]), .ev_tx_len(ev_tx_len[12*p +: 12]),
                 .ev_tx_cut(ev_tx_cut[p]), .ev_rec_pushed(ev_rec_pushed[p]),

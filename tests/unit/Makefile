@@ -12,7 +12,7 @@ tx:
 	cd ../.. && python3 tests/unit/tx/run_tests.py
 
 buf:
-	$(MAKE) -C buf all
+	$(MAKE) -C buf test planted
 
 lookup:
 	$(MAKE) -C lookup all

@@ -299,7 +299,10 @@ module tb_egress;
             // the stamp cycle is the one in which the grant pulse is high
             always @(posedge core_clk) begin
                 if (dut.g_port[g].u_port.core_grant && !dut.g_port[g].u_port.tx_held)
-                    $fwrite(log_fd, "S %0d %0d %0.0f\n", g, cycle_count, last_core_edge);
+                    // the port's time copy is one cycle late, so its stamp
+                    // names the cycle before the grant edge
+                    $fwrite(log_fd, "S %0d %0d %0.0f\n", g, dut.g_port[g].port_cycle,
+                            last_core_edge - 10000.0);
                 if (dut.g_port[g].u_port.u_rewrite.take_desc)
                     $fwrite(log_fd, "G %0d %0d %0d %0d\n", g,
                             dut.g_port[g].u_port.u_rewrite.egress_stamp,

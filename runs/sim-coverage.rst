@@ -1,0 +1,40 @@
+Line Coverage of the Short Suite
+================================
+
+1 Run
+-----
+
+``python3 scripts/sim/run_suite.py --suite coverage`` builds the top-level
+testbench with ``verilator --coverage-line``, runs every case of
+``tests/cases/top`` with its own coverage file, merges the files with
+``verilator_coverage --write`` and annotates the sources. The figure counts
+the RTL lines that carry a Verilator line-coverage point, which are the
+statement lines of each block, not every line of the file. It was run three
+times, the last time with the cases of run 7 of runs/sim-short.rst. In that
+run reset_core and reset_pkt failed on the RTL fault described there, and
+reset_tx failed because the PHY model treated a frame cut inside its
+preamble as a protocol error, which was then corrected in the model.
+
+2 Result
+--------
+
+The first three runs read the annotation with verilator_coverage's default
+threshold of 10 hits, so a line hit one to nine times counted as uncovered,
+and they gave 90.3 %, 90.5 % and 90.6 %. A line hit once is covered, so the
+runner now annotates with ``--annotate-min 1``. Read that way, the merged data
+of the last run gives 94.4 % (2,331 of 2,468 lines), against the 90 % release
+target. The least covered files are listed below.
+
+======================  ===========  =====================================
+File                    Covered      Main gap
+======================  ===========  =====================================
+atw_mdio.v              47.5 %       No MDIO access in any case
+atw_bridge.v            77.7 %       No report source at the top level,
+                                     so staging and export paths are idle
+atw_lookup_table.v      85.6 %       Aging sweep and full sets
+atw_regs.v              86.3 %       MDIO and DRR registers not read or
+                                     written
+======================  ===========  =====================================
+
+Every other RTL file is above 96 %. The bridge cases of tests/cases/bridge run
+in their own harness and are not part of the merged figure.

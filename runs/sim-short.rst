@@ -1,0 +1,163 @@
+Short Simulation Suite
+======================
+
+1 Runs
+------
+
+The short suite is ``python3 scripts/sim/run_suite.py --suite short``: the
+checker self-test, the model self-test, the 22 top-level cases of
+``tests/cases/top`` and the 8 bridge cases of ``tests/cases/bridge``, in
+Verilator 5.046 with three cases at a time. It was run nine times on the day
+of this record while the units were being wired into the top. The table
+shows how the count changed and what each change was.
+
+===  =======  ======  ==================================================
+Run  Passed   Failed  Change before the run
+===  =======  ======  ==================================================
+1    1        1       First run. The top would not build, because
+                      ``tb/prims`` had no BB model for the MDIO pads
+2    2        11      BB model added. Stopped after 13 cases to trace
+                      the register failures
+3    15       17      Same testbench, whole suite
+4    9        23      FX3 pin delays added, TX pad delay added as a
+                      transport delay
+5    27       5       TX pad delay moved into the PHY's pin times, FX3
+                      flag latency corrected
+6    32       0       Reset cases wait for the buffer rebuild, hop latency
+                      compared in the switch's time base, FX3 host stream
+                      resynchronized after an overflow
+7    30       2       The CONTROL and PORT_ENABLE resets moved into the
+                      traffic, frames ended with TX_ER accepted as cut
+                      frames where a reset cuts them
+8    30       2       A frame cut inside its preamble logged as a cut
+                      frame by the PHY model instead of an error
+9    30       2       DCCA model added for the reset buffers that the
+                      top gained meanwhile, run on the RTL of 12:22
+===  =======  ======  ==================================================
+
+2 Causes and Fixes
+------------------
+
+In runs 2 and 3 some register commands came back with status 0xE, and the
+response carried the command's second word where its address
+belonged. The bridge takes word 0 of a command in the fourth cycle after the
+last read strobe, which is right when bridge_clk lags IFCLK at the pins by
+about 9 ns as the I/O budget intends. The testbench had no pad or clock-tree
+delay, so bridge_clk lagged IFCLK by the bare 5.0 ns of BRIDGE_PHASE, and the
+FX3 model, which drove DQ up to 6.5 ns after IFCLK (a misreading of the
+article's figure), changed DQ on either side of that edge. The budget's
+figures now sit between the two models in ``tb/atw_tb_fx3_link.sv`` (IFCLK
+4.5 ns late at the pin, outputs 3.6 ns, inputs 1.45 ns) and the FX3 output
+delay is 1.0 to 3.5 ns. All register accesses then passed. This was a
+testbench fault, not an RTL one.
+
+The hop latency of every record was 4 to 5 ns above the pin-to-pin time,
+with excursions to +16 ns. The egress stamp offset ATW_TX_STAMP_NS includes
+4 ns of ODDRX1F clock-to-pad delay (assumed), which the simulated cell lacks.
+The first attempt delayed the TX pins by a transport delay, which failed on
+the 4 ns TXC pulses in Verilator (run 4). The PHY now adds the 4 ns to its
+transmit pin times. The remaining excursions came from frames queued for up
+to 280 us behind a congested port, where the reference oscillator, set 42.5
+ppm fast in that case, adds 12 ns by itself. The checker now scales the pin
+time by the oscillator's offset.
+
+The bridge case threshold_short expected an overflow that did not happen. The
+FX3 model changed a flag one edge earlier than bridge.rst, section 4, means
+(a transfer at edge n changes the flag pin at edge n + 3). After the fix the
+overflow came, and the host stream then lost framing for the rest of the
+case, so the model now resumes its framing checks at the next report header
+after an overflow.
+
+In run 5 reset_core and reset_pkt reported 37 and 60 frames missing and
+FREE_CELLS reading 0 twenty microseconds after the reset. The buffer
+specification states a free-list rebuild of 24.6 us during which frames are
+dropped and counted on ING_NOCELL or ING_NOTREADY. The cases now mark the
+frames sent at once as dropped-and-counted, poll FREE_CELLS until it reads
+1,536, and then send frames that must all arrive. In run 6 the rebuild took 25
+us, all 60 frames sent into it were dropped, and ING_NOCELL and ING_NOTREADY
+each read 60.
+
+Run 6 passed every case, but its reset cases were weaker than intended. The
+host waited for the switch to go idle after the learning frames, and that
+wait also covered the PHYs' traffic bursts, so every CONTROL and PORT_ENABLE
+reset came after the traffic had ended. The wait was removed, and in run 7
+the resets land in the bursts. The tx and core resets then end frames at the
+pins with TX_ER, which the cases now allow. TX_CUT of each port counted one
+frame more than the pins showed cut, which the specification leaves open
+(section 4 of doc/verification.rst). In the coverage build the tx reset cut
+a frame inside its preamble, which the PHY model reported as a protocol
+error. Such a frame is now logged as a cut frame, and in run 8 the same cut
+appeared on port 3 of the plain build as well.
+
+3 Results
+---------
+
+The hop latency error over all records of the most loaded cases of run 7 is
+listed below, in ns. Run 8 gave ranges within 0.3 ns of these.
+
+====================  =======  =====  ======  =======
+Case                  Records  Min    Mean    Max
+====================  =======  =====  ======  =======
+congestion            695      -8.0   0.0     10.0
+datapath_burst        696      -7.9   0.8     9.9
+drift                 696      -7.9   0.4     9.9
+reset_pkt             1,837    -7.9   0.8     9.9
+reset_tx              416      -8.0   0.4     9.9
+short_stalls          296      -7.2   0.8     10.0
+pll_b_unlock          1,400    -7.3   1.1     9.9
+====================  =======  =====  ======  =======
+
+The error spans 18 ns and reaches the 10 ns limit in two cases, so there is
+no margin left. The spread is the sum of the RX and TX synchronizer
+uncertainties of one core cycle each, and its centre lies about 1 ns above
+zero, so lowering ATW_RX_STAMP_NS or ATW_TX_STAMP_NS by 1 ns would leave
+about 1 ns on each side.
+
+The checker's output for the congested case reads:
+
+.. code-block:: text
+
+   PASS   congestion
+            frames sent 818, transmitted 695
+            hop latency error ns: min -8.0 mean 0.0 max 10.0 over 695 records
+            gray steps checked 602316, multi-bit 0
+
+Runs 7 and 8 took 410 s and 538 s of wall time on three cores, of which
+pll_b_unlock, with the full 1.31 ms FX3 timers, took about 5 minutes on its
+own.
+
+4 Failures
+----------
+
+Runs 7 to 9 have the same two failures, both in the RTL. After a CONTROL core
+or pkt reset in mid-traffic, a frame received during the free-list rebuild
+leaves the switch about 60 us later in place of a frame received after the
+rebuild. In reset_pkt frame 57 (a broadcast from port 0, received 213.8 us
+into the run, 22 us after the reset and before the rebuild ended) appears on
+seven ports after frames received long after it, while frame 369 (a broadcast
+from the same port, received at 274.5 us, after the rebuild) is missing on
+five ports. The record in the stray copy gives a hop latency of 10,352 ns on a
+frame that the pins show took 60,274 ns, which is the latency of a frame
+received after the rebuild, so frame 57's cells were sent under a later
+frame's descriptor. reset_core shows the same on port 1:
+
+.. code-block:: text
+
+   FAIL port 1: frame 57 sent after frame 312 of the same flow
+   FAIL port 1: frame 57 hop latency 10352 ns, pins show 60274.3 ns (60277.1 ns of the switch)
+   FAIL ingress timestamps move by 49930.3 ns against the RX pin times
+
+The buffer specification drops frames that arrive before the rebuild ends,
+so frame 57 should not have been stored at all. The cause lies in the buffer
+or lookup units and was not traced further.
+
+5 Not Checked
+-------------
+
+The MDIO master, FDB aging, the DRR quanta and class 3 priority, and every
+report path were not exercised at the top level, because no case writes
+MDIO_CMD, waits for an aging sweep, sets DRR_QUANTUM or loads several classes
+on one port, and the report source is not wired. The ingress timestamp is
+checked only for a constant offset against the RX pin times, not for its
+value after a PPS alignment. Four-state behaviour is covered only by the
+Icarus run of runs/sim-icarus.rst.

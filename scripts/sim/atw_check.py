@@ -1,0 +1,468 @@
+# =============================================================================
+#  atw_check.py   Compare a testbench capture with the reference model
+# =============================================================================
+import collections
+import json
+import os
+import sys
+
+REPO = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
+sys.path.insert(0, os.path.join(REPO, "model"))
+
+from atwmodel.crc import fcs_ok  # noqa: E402
+from atwmodel.fdb import Fdb  # noqa: E402
+from atwmodel.switch import SwitchConfig, SwitchModel  # noqa: E402
+
+LATENCY_TOLERANCE_NS = 10.0
+STAMP_SPREAD_NS = 20.0
+RX_ERROR_COUNTERS = ("RX_FCS_ERR", "RX_RUNT", "RX_OVERSIZE", "RX_TRUNCATED")
+CONFIG_REGISTERS = {
+    0x0008: ("switch_id", lambda value: value & 0xFFFF),
+    0x0010: ("hop_limit", lambda value: value & 0xF),
+    0x0014: ("sink_mask", lambda value: value & 0xFF),
+    0x0018: ("max_frame", lambda value: value & 0xFFF),
+    0x001C: ("port_enable", lambda value: value & 0xFF),
+    0x0020: ("default_class", lambda value: value & 0xFFFF),
+    0x0024: ("learn_enable", lambda value: bool(value & 1)),
+}
+
+
+class Capture:
+    def __init__(self, path):
+        self.rx_start = {}
+        self.rx_end = {}
+        self.tx = collections.defaultdict(list)
+        self.writes = []
+        self.reads = []
+        self.counters = {}
+        self.errors = []
+        self.end = None
+        self.gray = None
+        self.reports = None
+        self.unparsed = []
+        with open(path) as handle:
+            for line in handle:
+                self._line(line.split())
+
+    def _line(self, words):
+        if not words:
+            return
+        kind = words[0]
+        if kind == "RXS":
+            self.rx_start[int(words[2])] = (int(words[1]), float(words[3]))
+        elif kind == "RXE":
+            self.rx_end[int(words[2])] = (words[4], float(words[3]))
+        elif kind == "TXF":
+            port = int(words[1])
+            data = bytes.fromhex(words[8]) if len(words) > 8 else b""
+            self.tx[port].append({
+                "time": float(words[2]), "length": int(words[3]), "fcs": words[4] == "1",
+                "txer": words[5] == "1", "cut": words[6] == "1", "data": data,
+            })
+        elif kind == "REG":
+            entry = (float(words[1]), int(words[3], 16), int(words[4], 16), int(words[5], 16))
+            (self.writes if words[2] == "W" else self.reads).append(entry)
+        elif kind == "CTR":
+            self.counters[words[1]] = (int(words[2]), int(words[3], 16))
+        elif kind == "ERR":
+            self.errors.append(" ".join(words[1:]))
+        elif kind == "END":
+            self.end = (float(words[1]), int(words[2]))
+        elif kind == "GRAY":
+            self.gray = (int(words[1]), int(words[2]))
+        elif kind == "REPORTS":
+            self.reports = (int(words[1]), int(words[2]))
+        elif kind in ("PPS", "STALL", "IFSTOP", "FX3RST", "RXSTOP", "NOTE", "REP", "RSP",
+                      "OVF", "TXCE", "XVAL", "RXREL"):
+            pass
+        else:
+            self.unparsed.append(" ".join(words))
+
+
+class Checker:
+    def __init__(self, case_dir):
+        with open(os.path.join(case_dir, "case.json")) as handle:
+            self.case = json.load(handle)
+        self.capture = Capture(os.path.join(case_dir, "capture.txt"))
+        self.failures = []
+        self.notes = []
+        self.latency_errors = []
+        self.stamp_offsets = []
+        self.pin_latency = collections.defaultdict(list)
+        self.cut_frames = collections.Counter()
+
+    def fail(self, text):
+        self.failures.append(text)
+
+    # -------------------------------------------------------------------------
+    def run(self):
+        capture = self.capture
+        if capture.end is None:
+            self.fail("capture has no END line, the run did not finish")
+        for line in capture.unparsed:
+            self.fail("unparsed capture line: %s" % line[:80])
+        for error in capture.errors:
+            self.fail("testbench: %s" % error)
+
+        expected, counters = self._model()
+        matched = self._match(expected)
+        self._drops(expected, matched, counters)
+        self._counters(counters)
+        self._stamps()
+        self._rate_target()
+        return not self.failures
+
+    # -------------------------------------------------------------------------
+    def _model(self):
+        """Feed frames to the model in RX pin order, with register writes."""
+        capture = self.capture
+        frames = self.case["frames"]
+        config = SwitchConfig()
+        model = SwitchModel(config)
+        counters = collections.Counter()
+        events = []
+        for frame_id, info in frames.items():
+            frame_id = int(frame_id)
+            if frame_id not in capture.rx_start:
+                if not info["maydrop"]:
+                    self.fail("frame %d was never sent by its PHY" % frame_id)
+                continue
+            events.append((capture.rx_start[frame_id][1], 1, frame_id))
+        for time, address, data, status in capture.writes:
+            if address in CONFIG_REGISTERS and status == 0:
+                events.append((time, 0, (address, data)))
+            elif address == 0x000C and data & 0x2:
+                events.append((time, 2, None))
+        events.sort(key=lambda event: (event[0], event[1] == 1))
+
+        expected = collections.defaultdict(list)
+        for time, kind, item in events:
+            if kind == 2:
+                # a pkt_clk reset clears the forwarding table
+                model.fdb = Fdb()
+                continue
+            if kind == 0:
+                name, convert = CONFIG_REGISTERS[item[0]]
+                setattr(config, name, convert(item[1]))
+                continue
+            info = frames[str(item)]
+            port = info["port"]
+            end = capture.rx_end.get(item)
+            if end is None or end[0] == "stopped":
+                counters["RX_TRUNCATED[%d]" % port] += 1
+                continue
+            if info["fault"] == "rxer":
+                counters["RX_ERROR_ANY[%d]" % port] += 1
+                continue
+            config.parity_dont_care = info["parity"]
+            result = model.receive(port, bytes.fromhex(info["wire"]))
+            config.parity_dont_care = False
+            counters.update(result.counters)
+            for copy in result.copies:
+                expected[copy.port].append({
+                    "id": item, "copy": copy, "in_port": port, "class": result.klass,
+                    "rx_time": time, "maydrop": info["maydrop"], "parity": info["parity"],
+                    "counted": info.get("counted", False),
+                })
+        return expected, counters
+
+    # -------------------------------------------------------------------------
+    def _match(self, expected):
+        """Match each transmitted frame to an expected copy at its port."""
+        capture = self.capture
+        matched = set()
+        for port in range(8):
+            pending = list(expected[port])
+            last_in_flow = {}
+            for actual in capture.tx[port]:
+                # a frame ended with TX_ER or a bad FCS is a cut frame, which
+                # only a reset that cuts frames may leave behind
+                broken = actual["cut"] or actual["txer"] or actual["length"] != len(actual["data"])
+                if broken and self.case.get("allow_cut"):
+                    self.cut_frames[port] += 1
+                    continue
+                if broken:
+                    self.fail("port %d: frame at %.1f ns cut or truncated" % (port, actual["time"]))
+                    continue
+                # the oldest copy of each flow first, then any copy
+                heads = {}
+                for index, entry in enumerate(pending):
+                    heads.setdefault((entry["in_port"], entry["class"]), index)
+                order = sorted(heads.values())
+                found = self._find(pending, order, actual["data"])
+                if found is None:
+                    found = self._find(pending, range(len(pending)), actual["data"])
+                if found is None:
+                    closest = self._closest(pending, actual["data"])
+                    self.fail("port %d: unexpected frame at %.1f ns, %d bytes%s"
+                              % (port, actual["time"], len(actual["data"]), closest))
+                    continue
+                entry = pending.pop(found)
+                matched.add((entry["id"], port))
+                self._check_copy(port, entry, actual, last_in_flow)
+        return matched
+
+    @staticmethod
+    def _find(pending, indexes, data):
+        for index in indexes:
+            entry = pending[index]
+            if len(entry["copy"].data) != len(data):
+                continue
+            problem = entry["copy"].mismatch(data)
+            if problem == "bad FCS" and entry["parity"]:
+                problem = None
+            if problem is None:
+                return index
+        return None
+
+    def _closest(self, pending, data):
+        best = None
+        for entry in pending[:64]:
+            problem = entry["copy"].mismatch(data)
+            if best is None or (problem and not problem.startswith("length")):
+                best = (entry["id"], problem)
+                if problem and not problem.startswith("length"):
+                    break
+        if best is None:
+            return ", nothing expected"
+        return ", nearest frame %d: %s" % best
+
+    def _check_copy(self, port, entry, actual, last_in_flow):
+        copy = entry["copy"]
+        flow = (entry["in_port"], entry["class"])
+        if self.case["checks"].get("order", True):
+            previous = last_in_flow.get(flow)
+            if previous is not None and previous > entry["id"]:
+                self.fail("port %d: frame %d sent after frame %d of the same flow"
+                          % (port, entry["id"], previous))
+        last_in_flow[flow] = entry["id"]
+
+        if entry["parity"] and fcs_ok(actual["data"]):
+            self.fail("port %d: frame %d with an injected parity error left with a good FCS"
+                      % (port, entry["id"]))
+        if entry["parity"]:
+            self.notes.append("parity frame %d left port %d with a bad FCS" % (entry["id"], port))
+
+        pin_time = actual["time"] - entry["rx_time"]
+        self.pin_latency[len(actual["data"])].append(pin_time)
+        limit = self.case["options"].get("max_pin_latency_ns")
+        if limit is not None and pin_time > float(limit):
+            self.fail("port %d: frame %d took %.1f ns pin to pin, limit %s ns"
+                      % (port, entry["id"], pin_time, limit))
+        record = copy.record(actual["data"])
+        if record is None:
+            return
+
+        # The switch counts time in cycles of its own reference oscillator, so
+        # the pin interval is compared in that time base. A 50 ppm oscillator
+        # would otherwise add 10 ns to every 200 us of queueing.
+        scale = 1.0 + 1.0e-6 * self.case.get("ref_ppm", 0.0)
+        error = record.latency - pin_time * scale
+        self.latency_errors.append(error)
+        if self.case["checks"].get("latency", True) and abs(error) > LATENCY_TOLERANCE_NS:
+            self.fail("port %d: frame %d hop latency %d ns, pins show %.1f ns (%.1f ns of the switch)"
+                      % (port, entry["id"], record.latency, pin_time, pin_time * scale))
+        self.stamp_offsets.append(((record.timestamp - entry["rx_time"]) % (1 << 32), entry["id"]))
+
+    # -------------------------------------------------------------------------
+    def _drops(self, expected, matched, counters):
+        allow_congestion = set(self.case["allow_congestion"])
+        allow_drop = set(self.case["allow_drop"])
+        self.congestion = collections.Counter()
+        for port in range(8):
+            for entry in expected[port]:
+                if (entry["id"], port) in matched:
+                    continue
+                copy = entry["copy"]
+                if port in allow_congestion or port in allow_drop or entry["maydrop"]:
+                    counters["TX_FRAMES[%d]" % port] -= 1
+                    counters["TX_BYTES[%d]" % port] -= len(copy.data)
+                    for action, name in (("pushed", "REC_PUSHED"), ("stripped", "STACK_STRIPPED"),
+                                         ("skip_limit", "SKIP_LIMIT"), ("skip_size", "SKIP_SIZE")):
+                        if copy.action == action:
+                            counters["%s[%d]" % (name, port)] -= 1
+                    if port in allow_congestion and not entry["maydrop"]:
+                        counters["CONG_DROP%d[%d]" % (entry["class"], port)] += 1
+                        self.congestion[port] += 1
+                    elif entry["maydrop"] or port in allow_drop:
+                        counters["MAYDROP[%d]" % port] += 1
+                    continue
+                self.fail("port %d: frame %d missing" % (port, entry["id"]))
+        for port in range(8):
+            for entry in expected[port]:
+                if entry["parity"] and (entry["id"], port) in matched:
+                    counters["PARITY_ERR[%d]" % port] += 1
+
+        # frames that lost every copy, for the ingress drop counters
+        copies = collections.defaultdict(int)
+        arrived = collections.defaultdict(int)
+        for port in range(8):
+            for entry in expected[port]:
+                copies[entry["id"]] += 1
+                if (entry["id"], port) in matched:
+                    arrived[entry["id"]] += 1
+        self.whole_drops = sum(1 for frame_id in copies if copies[frame_id] and not arrived[frame_id])
+        counted = set(entry["id"] for port in range(8) for entry in expected[port] if entry["counted"])
+        self.counted_drops = sum(1 for frame_id in counted if not arrived[frame_id])
+
+    # -------------------------------------------------------------------------
+    def _counters(self, counters):
+        capture = self.capture
+        expect = self.case["expect_counters"]
+        pools = collections.Counter()
+        for name, value in counters.items():
+            if name.startswith("RX_ERROR_ANY["):
+                pools[int(name[13:-1])] += value
+        for name in self.case["counters"]:
+            if name not in capture.counters:
+                self.fail("counter %s was not read" % name)
+                continue
+            value, status = capture.counters[name]
+            if status != 0:
+                continue
+            if name in expect and expect[name] == "dropped":
+                # frames sent after the reset that were dropped must all be
+                # counted, and frames lost in the flush may be
+                if not self.counted_drops <= value <= self.whole_drops:
+                    self.fail("counter %s is %d, expected %d to %d dropped frames"
+                              % (name, value, self.counted_drops, self.whole_drops))
+                continue
+            if name in expect:
+                low, high = expect[name]
+                if not low <= value <= high:
+                    self.fail("counter %s is %d, expected %d to %d" % (name, value, low, high))
+                continue
+            base = name.split("[")[0]
+            port = int(name[:-1].split("[")[1]) if "[" in name else None
+            if base == "TX_CUT" and self.case.get("allow_cut"):
+                # Frames cut at the pins must be counted. Whether a frame
+                # flushed before it reached the pins counts is not specified,
+                # so each copy lost to the reset may add one.
+                low = self.cut_frames[port]
+                high = low + counters.get("MAYDROP[%d]" % port, 0)
+                if not low <= value <= high:
+                    self.fail("counter %s is %d, %d frames cut at the pins and %d other copies lost"
+                              % (name, value, low, high - low))
+                continue
+            if base in RX_ERROR_COUNTERS and port is not None and pools[port]:
+                continue
+            if base.startswith("CONG_DROP") and port in self.case["allow_congestion"]:
+                continue
+            if port is not None and counters.get("MAYDROP[%d]" % port) and base in (
+                    "TX_FRAMES", "TX_BYTES", "REC_PUSHED", "STACK_STRIPPED", "SKIP_LIMIT",
+                    "SKIP_SIZE", "RX_FRAMES", "RX_BYTES"):
+                continue
+            want = counters.get(name, 0) & 0xFFFFFFFF
+            if value != want:
+                self.fail("counter %s is %d, model expects %d" % (name, value, want))
+
+        # a frame with RX_ER counts in exactly one receive error counter
+        for port, count in pools.items():
+            names = ["%s[%d]" % (base, port) for base in RX_ERROR_COUNTERS]
+            if all(name in capture.counters for name in names):
+                total = sum(capture.counters[name][0] for name in names)
+                model_total = sum(counters.get(name, 0) for name in names)
+                if total != model_total + count:
+                    self.fail("port %d: receive error counters sum to %d, expected %d"
+                              % (port, total, model_total + count))
+
+        # congestion drops must match the counters
+        for port in self.case["allow_congestion"]:
+            names = ["CONG_DROP%d[%d]" % (klass, port) for klass in range(4)]
+            if all(name in capture.counters for name in names):
+                total = sum(capture.counters[name][0] for name in names)
+                if total != self.congestion[port]:
+                    self.fail("port %d: %d copies missing, CONG_DROP counters sum to %d"
+                              % (port, self.congestion[port], total))
+            else:
+                self.fail("port %d: congestion allowed but CONG_DROP counters not read" % port)
+
+    # -------------------------------------------------------------------------
+    def _stamps(self):
+        if not self.case["checks"].get("stamps", True) or len(self.stamp_offsets) < 2:
+            return
+        first = self.stamp_offsets[0][0]
+        spread = [((offset - first + (1 << 31)) % (1 << 32)) - (1 << 31)
+                  for offset, _ in self.stamp_offsets]
+        if max(spread) - min(spread) > STAMP_SPREAD_NS:
+            self.fail("ingress timestamps move by %.1f ns against the RX pin times"
+                      % (max(spread) - min(spread)))
+
+    # -------------------------------------------------------------------------
+    def rates(self):
+        """Egress rate per port over its longest run of frames under 2 us apart."""
+        rates = {}
+        for port in range(8):
+            times = [frame["time"] for frame in self.capture.tx[port]]
+            best = (0, 0)
+            start = 0
+            for index in range(1, len(times) + 1):
+                if index == len(times) or times[index] - times[index - 1] > 2000.0:
+                    if index - start > best[1] - best[0]:
+                        best = (start, index)
+                    start = index
+            if best[1] - best[0] > 1:
+                first, last = best[0], best[1] - 1
+                rates[port] = (len(times), last - first + 1,
+                               (last - first) / (times[last] - times[first]) * 1000.0)
+        return rates
+
+    def _rate_target(self):
+        target = self.case["options"].get("min_aggregate_mpps")
+        if target is None:
+            return
+        aggregate = sum(rate for _, _, rate in self.rates().values())
+        if aggregate < float(target):
+            self.fail("aggregate egress rate %.3f Mpps, target %s Mpps" % (aggregate, target))
+
+    # -------------------------------------------------------------------------
+    def summary(self):
+        lines = []
+        capture = self.capture
+        sent = len(capture.rx_start)
+        received = sum(len(frames) for frames in capture.tx.values())
+        lines.append("frames sent %d, transmitted %d" % (sent, received))
+        if self.cut_frames:
+            lines.append("cut frames per port %s" % dict(sorted(self.cut_frames.items())))
+        if self.latency_errors:
+            lines.append("hop latency error ns: min %.1f mean %.1f max %.1f over %d records" % (
+                min(self.latency_errors), sum(self.latency_errors) / len(self.latency_errors),
+                max(self.latency_errors), len(self.latency_errors)))
+        for length in sorted(self.pin_latency):
+            values = self.pin_latency[length]
+            lines.append("pin-to-pin ns for %d-byte egress frames: min %.1f max %.1f" % (
+                length, min(values), max(values)))
+        rates = self.rates()
+        for port, (count, run, rate) in sorted(rates.items()):
+            lines.append("port %d: %d frames, %.4f Mpps over a run of %d" % (port, count, rate, run))
+        if rates:
+            lines.append("aggregate egress rate %.3f Mpps" % sum(rate for _, _, rate in rates.values()))
+        if capture.gray:
+            lines.append("gray steps checked %d, multi-bit %d" % capture.gray)
+        if capture.reports:
+            lines.append("reports received %d, sequence gaps %d" % capture.reports)
+        lines.extend(self.notes[:10])
+        return lines
+
+
+def main():
+    if len(sys.argv) != 2:
+        sys.exit("usage: atw_check.py CASE_RUN_DIR")
+    checker = Checker(sys.argv[1])
+    try:
+        passed = checker.run()
+    except (OSError, ValueError, KeyError) as error:
+        print("CHECK FAIL checker could not run: %s" % error)
+        sys.exit(2)
+    for line in checker.summary():
+        print("  " + line)
+    for failure in checker.failures[:40]:
+        print("  FAIL " + failure)
+    if len(checker.failures) > 40:
+        print("  ... %d more" % (len(checker.failures) - 40))
+    print("CHECK %s %d failures" % ("PASS" if passed else "FAIL", len(checker.failures)))
+    sys.exit(0 if passed else 1)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,300 @@
+// =============================================================================
+//  atw_tb_selftest.sv   Checks of the testbench models on known inputs
+// =============================================================================
+`timescale 1ns/1ps
+module atw_tb_selftest;
+
+    integer errors;
+    integer log_fd;
+    integer gray_errors;
+    integer gray_checks;
+    reg [255:0] tb_events;
+    reg [7:0]   rx_release;
+    reg [8*512-1:0] work_dir;
+    reg [8*512-1:0] path;
+
+    initial begin
+        errors      = 0;
+        gray_errors = 0;
+        gray_checks = 0;
+        tb_events   = 256'd0;
+        rx_release  = 8'd0;
+        log_fd      = 0;
+        if (!$value$plusargs("case_dir=%s", work_dir))
+            work_dir = ".";
+    end
+
+    task expect_true(input condition, input [8*80-1:0] text);
+        begin
+            if (!condition) begin
+                errors = errors + 1;
+                $display("SELFTEST FAIL %0s", text);
+            end else
+                $display("SELFTEST ok   %0s", text);
+        end
+    endtask
+
+    // =========================================================================
+    //  PHY loopback through the DDR registers
+    // =========================================================================
+    wire       rxc;
+    wire       rx_ctl;
+    wire [3:0] rxd;
+    wire [3:0] rx_rise, rx_fall;
+    wire       ctl_rise, ctl_fall;
+    wire       txc;
+    wire       tx_ctl;
+    wire [3:0] txd;
+    reg        phy_reset_n;
+
+    atw_tb_phy #(.PORT(0)) u_phy (
+        .rxc(rxc), .rx_ctl(rx_ctl), .rxd(rxd),
+        .txc(txc), .tx_ctl(tx_ctl), .txd(txd), .reset_n(phy_reset_n)
+    );
+
+    genvar bit_index;
+    generate
+        for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin : g_loop
+            IDDRX1F u_in (.D(rxd[bit_index]), .SCLK(rxc), .RST(1'b0),
+                          .Q0(rx_rise[bit_index]), .Q1(rx_fall[bit_index]));
+            ODDRX1F u_out (.SCLK(rxc), .RST(1'b0), .D0(rx_rise[bit_index]),
+                           .D1(rx_fall[bit_index]), .Q(txd[bit_index]));
+        end
+    endgenerate
+
+    IDDRX1F u_ctl_in  (.D(rx_ctl), .SCLK(rxc), .RST(1'b0), .Q0(ctl_rise), .Q1(ctl_fall));
+    ODDRX1F u_ctl_out (.SCLK(rxc), .RST(1'b0), .D0(ctl_rise), .D1(ctl_fall), .Q(tx_ctl));
+    ODDRX1F u_txc     (.SCLK(rxc), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(txc));
+
+    // =========================================================================
+    //  PLL A as the top level sets it
+    // =========================================================================
+    reg  ref_clk;
+    reg  ref_running;
+    wire pll_op, pll_os, pll_os2, pll_lock;
+    real ref_next;
+
+    initial begin
+        ref_clk     = 1'b0;
+        ref_running = 1'b1;
+        ref_next    = 0.0;
+    end
+
+    always begin
+        ref_next = ref_next + 20.0 / (1.0 + 30.0e-6);
+        #(ref_next - $realtime);
+        if (ref_running)
+            ref_clk = ~ref_clk;
+    end
+
+    EHXPLLL #(
+        .FEEDBK_PATH("INT_OP"), .CLKI_DIV(1), .CLKFB_DIV(5),
+        .CLKOP_DIV(4), .CLKOP_CPHASE(3),
+        .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(5), .CLKOS_CPHASE(4),
+        .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(8), .CLKOS2_CPHASE(7)
+    ) u_pll (
+        .CLKI(ref_clk), .CLKFB(1'b0), .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0),
+        .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
+        .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+        .CLKOP(pll_op), .CLKOS(pll_os), .CLKOS2(pll_os2), .CLKOS3(), .LOCK(pll_lock),
+        .INTLOCK(), .REFCLK(), .CLKINTFB()
+    );
+
+    // PLL B with a 7.5 ns phase on CLKOS
+    reg  ifclk;
+    wire b_op, b_os, b_lock;
+    initial ifclk = 1'b0;
+    always #5.0 ifclk = ~ifclk;
+
+    EHXPLLL #(
+        .FEEDBK_PATH("INT_OP"), .CLKI_DIV(1), .CLKFB_DIV(1),
+        .CLKOP_DIV(6), .CLKOP_CPHASE(5),
+        .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(6), .CLKOS_CPHASE(9), .CLKOS_FPHASE(4)
+    ) u_pll_b (
+        .CLKI(ifclk), .CLKFB(1'b0), .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0),
+        .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
+        .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+        .CLKOP(b_op), .CLKOS(b_os), .CLKOS2(), .CLKOS3(), .LOCK(b_lock),
+        .INTLOCK(), .REFCLK(), .CLKINTFB()
+    );
+
+    real op_first, op_last, os_first, os_last, os2_first, os2_last;
+    integer op_count, os_count, os2_count;
+    real ifclk_rise, b_os_rise;
+    initial ifclk_rise = 0.0;
+
+    initial begin
+        op_count  = 0;
+        os_count  = 0;
+        os2_count = 0;
+    end
+
+    always @(posedge pll_op)  begin if (op_count == 0)  op_first  = $realtime; op_last  = $realtime; op_count  = op_count + 1;  end
+    always @(posedge pll_os)  begin if (os_count == 0)  os_first  = $realtime; os_last  = $realtime; os_count  = os_count + 1;  end
+    always @(posedge pll_os2) begin if (os2_count == 0) os2_first = $realtime; os2_last = $realtime; os2_count = os2_count + 1; end
+    always @(posedge ifclk) ifclk_rise = $realtime;
+    always @(posedge b_os)  b_os_rise  = $realtime - ifclk_rise;
+
+    // =========================================================================
+    //  DELAYG
+    // =========================================================================
+    reg  delay_in;
+    wire delay_out;
+    real delay_seen;
+    initial delay_in = 1'b0;
+
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(40)) u_delay (.A(delay_in), .Z(delay_out));
+    always @(posedge delay_out) delay_seen = $realtime;
+
+    // =========================================================================
+    //  Gray step check on a bad input, and on a real FIFO
+    // =========================================================================
+    reg       gray_clk;
+    reg       gray_rst;
+    reg [3:0] gray_value;
+
+    initial begin
+        gray_clk   = 1'b0;
+        gray_rst   = 1'b0;
+        gray_value = 4'd0;
+    end
+
+    atw_tb_gray_check #(.WIDTH(4)) u_gray (.clk(gray_clk), .rst(gray_rst), .value(gray_value));
+
+    reg        fifo_wr_clk, fifo_rd_clk, fifo_wr_en, fifo_rd_en;
+    reg [7:0]  fifo_wr_data;
+    wire [7:0] fifo_rd_data;
+    wire       fifo_wr_ready, fifo_rd_valid;
+    wire [4:0] fifo_used;
+
+    initial begin
+        fifo_wr_clk  = 1'b0;
+        fifo_rd_clk  = 1'b0;
+        fifo_wr_en   = 1'b0;
+        fifo_rd_en   = 1'b0;
+        fifo_wr_data = 8'd0;
+    end
+    always #4.0 fifo_wr_clk = ~fifo_wr_clk;
+    always #5.1 fifo_rd_clk = ~fifo_rd_clk;
+
+    atw_async_fifo #(.WIDTH(8), .ABITS(4)) u_fifo (
+        .wr_clk(fifo_wr_clk), .wr_rst(1'b0), .wr_en(fifo_wr_en), .wr_data(fifo_wr_data),
+        .wr_ready(fifo_wr_ready), .wr_used(fifo_used),
+        .rd_clk(fifo_rd_clk), .rd_rst(1'b0), .rd_en(fifo_rd_en), .rd_data(fifo_rd_data),
+        .rd_valid(fifo_rd_valid)
+    );
+
+    // =========================================================================
+    //  Sequence
+    // =========================================================================
+    integer index;
+    integer stim_fd;
+    integer base_errors;
+
+    task gray_step(input [3:0] value);
+        begin
+            gray_value = value;
+            #2 gray_clk = 1'b1;
+            #5 gray_clk = 1'b0;
+            #3;
+        end
+    endtask
+
+    initial begin
+        phy_reset_n = 1'b1;
+        $sformat(path, "%0s/selftest_capture.txt", work_dir);
+        log_fd = $fopen(path, "w");
+
+        // PHY program: good, bad FCS, long, RX_ER, then RXC stopped mid-frame
+        $sformat(path, "%0s/selftest_phy.txt", work_dir);
+        stim_fd = $fopen(path, "w");
+        $fwrite(stim_fd, "CLOCK 80.0 15.0 20000.0\n");
+        $fwrite(stim_fd, "F 1 1000.0 96.0 64 0 0 0.0 12 02 00 00 00 00 02 02 00 00 00 00 01\n");
+        $fwrite(stim_fd, "F 2 0.0 96.0 65 1 0 0.0 0\n");
+        $fwrite(stim_fd, "F 3 0.0 96.0 1518 0 0 0.0 0\n");
+        $fwrite(stim_fd, "F 4 0.0 96.0 64 2 20 0.0 0\n");
+        $fwrite(stim_fd, "F 5 0.0 200.0 100 3 30 500.0 0\n");
+        $fwrite(stim_fd, "F 6 0.0 96.0 64 0 0 0.0 0\n");
+        $fwrite(stim_fd, "END\n");
+        $fclose(stim_fd);
+        u_phy.start(path, log_fd);
+
+        // gray: good steps, then one two-bit step
+        gray_step(4'b0000);
+        gray_step(4'b0001);
+        gray_step(4'b0011);
+        gray_step(4'b0010);
+        gray_step(4'b0110);
+        expect_true(gray_errors == 0 && gray_checks == 4, "gray check passes single-bit steps");
+        gray_step(4'b0101);
+        expect_true(gray_errors == 1, "gray check flags a two-bit step");
+        gray_rst = 1'b1;
+        gray_step(4'b0000);
+        gray_rst = 1'b0;
+        gray_step(4'b0000);
+        expect_true(gray_errors == 1, "gray check ignores a flush in reset");
+        base_errors = gray_errors;
+
+        // FIFO traffic, then a forced two-bit jump of its write pointer
+        repeat (40) begin
+            @(posedge fifo_wr_clk);
+            fifo_wr_en   <= 1'b1;
+            fifo_wr_data <= fifo_wr_data + 8'd1;
+            fifo_rd_en   <= 1'b1;
+        end
+        @(posedge fifo_wr_clk);
+        fifo_wr_en <= 1'b0;
+        #200;
+`ifdef ATW_TB_GRAY_BIND
+        expect_true(gray_errors == base_errors && gray_checks > 40, "gray check on a running FIFO");
+        @(negedge fifo_wr_clk);
+        force u_fifo.wr_gray = u_fifo.wr_gray ^ 5'b00011;
+        @(negedge fifo_wr_clk);
+        @(negedge fifo_wr_clk);
+        release u_fifo.wr_gray;
+        expect_true(gray_errors > base_errors, "gray check flags a forced two-bit pointer step");
+`endif
+
+        // PLL frequencies, phase and lock
+        wait (pll_lock == 1'b1);
+        #20000;
+        expect_true((op_last - op_first) / (op_count - 1) > 7.9997 && (op_last - op_first) / (op_count - 1) < 7.9999,
+                    "PLL A CLKOP 125 MHz with the reference offset");
+        expect_true((os_last - os_first) / (os_count - 1) > 9.9996 && (os_last - os_first) / (os_count - 1) < 9.9998,
+                    "PLL A CLKOS 100 MHz");
+        expect_true((os2_last - os2_first) / (os2_count - 1) > 15.9994 && (os2_last - os2_first) / (os2_count - 1) < 15.9997,
+                    "PLL A CLKOS2 62.5 MHz");
+        @(posedge b_os);
+        #1;
+        expect_true(b_os_rise > 7.49 && b_os_rise < 7.51,
+                    "PLL B CLKOS static phase 7.5 ns");
+        ref_running = 1'b0;
+        #200;
+        expect_true(pll_lock == 1'b0, "PLL lock drops when the reference stops");
+        ref_running = 1'b1;
+        #5000;
+        expect_true(pll_lock == 1'b1, "PLL relocks when the reference returns");
+
+        // DELAYG
+        delay_in = 1'b1;
+        #5;
+        expect_true(delay_seen > 20000.0 && $realtime - delay_seen > 3.99 && $realtime - delay_seen < 4.01,
+                    "DELAYG 40 taps give 1.0 ns");
+
+        // PHY loopback results
+        wait (u_phy.stim_done);
+        #3000;
+        expect_true(u_phy.tx_frames == 6, "loopback returns six frames");
+        expect_true(u_phy.sent_frames == 6, "PHY sends six frames");
+        $fclose(log_fd);
+        $display("SELFTEST %0s errors=%0d", errors == 0 ? "PASS" : "FAIL", errors);
+        $finish;
+    end
+
+    initial begin
+        #2000000;
+        $display("SELFTEST FAIL time-out");
+        $finish;
+    end
+
+endmodule

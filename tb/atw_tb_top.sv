@@ -1,0 +1,492 @@
+// =============================================================================
+//  atw_tb_top.sv   Top-level testbench of the switch
+// =============================================================================
+`timescale 1ns/1ps
+module atw_tb_top;
+
+    // =========================================================================
+    //  Run control
+    // =========================================================================
+    reg [8*512-1:0] case_dir;
+    integer         log_fd;
+    integer         host_fd;
+    integer         errors;
+    integer         gray_errors;
+    integer         gray_checks;
+    reg [255:0]     tb_events;
+    real            timeout_ns;
+
+    initial begin
+        errors      = 0;
+        gray_errors = 0;
+        gray_checks = 0;
+        tb_events   = 256'd0;
+        if (!$value$plusargs("case_dir=%s", case_dir))
+            case_dir = ".";
+        if (!$value$plusargs("timeout_us=%f", timeout_ns))
+            timeout_ns = 5000.0;
+        timeout_ns = timeout_ns * 1000.0;
+    end
+
+    task report_error(input [8*96-1:0] text);
+        begin
+            errors = errors + 1;
+            $display("ERROR: %0.3f ns tb %0s", $realtime, text);
+            if (log_fd != 0)
+                $fwrite(log_fd, "ERR %0.3f tb %0s\n", $realtime, text);
+        end
+    endtask
+
+    // =========================================================================
+    //  Board
+    // =========================================================================
+    reg         ref_clk_25;
+    reg         pps_in;
+    wire [7:0]  rgmii_rxc;
+    wire [7:0]  rgmii_rx_ctl;
+    wire [31:0] rgmii_rxd;
+    wire [7:0]  rgmii_txc;
+    wire [7:0]  rgmii_tx_ctl;
+    wire [31:0] rgmii_txd;
+    wire [1:0]  mdc;
+    tri1 [1:0]  mdio;
+    wire [7:0]  phy_reset_n;
+    wire        fx3_pclk;
+    wire [31:0] fx3_dq;
+    wire        fx3_slcs_n;
+    wire        fx3_slwr_n;
+    wire        fx3_slrd_n;
+    wire        fx3_sloe_n;
+    wire        fx3_pktend_n;
+    wire [1:0]  fx3_a;
+    wire        fx3_flaga;
+    wire        fx3_flagb;
+    wire        fx3_flagc;
+    wire        fx3_reset_n;
+
+    atwater_top dut (
+        .ref_clk_25   (ref_clk_25),
+        .pps_in       (pps_in),
+        .rgmii_rxc    (rgmii_rxc),
+        .rgmii_rx_ctl (rgmii_rx_ctl),
+        .rgmii_rxd    (rgmii_rxd),
+        .rgmii_txc    (rgmii_txc),
+        .rgmii_tx_ctl (rgmii_tx_ctl),
+        .rgmii_txd    (rgmii_txd),
+        .mdc          (mdc),
+        .mdio         (mdio),
+        .phy_reset_n  (phy_reset_n),
+        .fx3_pclk     (fx3_pclk),
+        .fx3_dq       (fx3_dq),
+        .fx3_slcs_n   (fx3_slcs_n),
+        .fx3_slwr_n   (fx3_slwr_n),
+        .fx3_slrd_n   (fx3_slrd_n),
+        .fx3_sloe_n   (fx3_sloe_n),
+        .fx3_pktend_n (fx3_pktend_n),
+        .fx3_a        (fx3_a),
+        .fx3_flaga    (fx3_flaga),
+        .fx3_flagb    (fx3_flagb),
+        .fx3_flagc    (fx3_flagc),
+        .fx3_reset_n  (fx3_reset_n)
+    );
+
+    genvar port;
+    generate
+        for (port = 0; port < 8; port = port + 1) begin : g_phy
+            atw_tb_phy #(.PORT(port)) u_phy (
+                .rxc     (rgmii_rxc[port]),
+                .rx_ctl  (rgmii_rx_ctl[port]),
+                .rxd     (rgmii_rxd[4*port +: 4]),
+                .txc     (rgmii_txc[port]),
+                .tx_ctl  (rgmii_tx_ctl[port]),
+                .txd     (rgmii_txd[4*port +: 4]),
+                .reset_n (phy_reset_n[port])
+            );
+        end
+    endgenerate
+
+    // All 32 DQ enable registers of the bridge hold the same value, so bit 0
+    // stands for the bus. The netlist has no such name.
+`ifdef ATW_NETLIST
+    wire fpga_dq_drive = 1'bx;
+`else
+    wire fpga_dq_drive = ~dut.u_bridge.u_bridge.g_dq[0].t_q;
+`endif
+
+    wire        fx3_ifclk;
+    wire [31:0] link_dq;
+    wire        link_slcs_n, link_slwr_n, link_slrd_n, link_sloe_n, link_pktend_n;
+    wire [1:0]  link_a;
+    wire        link_flaga, link_flagb, link_flagc, link_reset_n, link_fpga_drive;
+
+    atw_tb_fx3_link u_link (
+        .fx3_ifclk      (fx3_ifclk),
+        .fx3_drive      (u_fx3.drive_enable),
+        .fx3_value      (u_fx3.drive_value),
+        .fx3_dq         (link_dq),
+        .fx3_slcs_n     (link_slcs_n),
+        .fx3_slwr_n     (link_slwr_n),
+        .fx3_slrd_n     (link_slrd_n),
+        .fx3_sloe_n     (link_sloe_n),
+        .fx3_pktend_n   (link_pktend_n),
+        .fx3_a          (link_a),
+        .fx3_flaga      (link_flaga),
+        .fx3_flagb      (link_flagb),
+        .fx3_flagc      (link_flagc),
+        .fx3_reset_n    (link_reset_n),
+        .fx3_fpga_drive (link_fpga_drive),
+        .pin_pclk       (fx3_pclk),
+        .pin_dq         (fx3_dq),
+        .pin_slcs_n     (fx3_slcs_n),
+        .pin_slwr_n     (fx3_slwr_n),
+        .pin_slrd_n     (fx3_slrd_n),
+        .pin_sloe_n     (fx3_sloe_n),
+        .pin_pktend_n   (fx3_pktend_n),
+        .pin_a          (fx3_a),
+        .pin_flaga      (fx3_flaga),
+        .pin_flagb      (fx3_flagb),
+        .pin_flagc      (fx3_flagc),
+        .pin_reset_n    (fx3_reset_n),
+        .pin_drive      (fpga_dq_drive)
+    );
+
+    atw_tb_fx3 u_fx3 (
+        .ifclk      (fx3_ifclk),
+        .dq         (link_dq),
+        .slcs_n     (link_slcs_n),
+        .slwr_n     (link_slwr_n),
+        .slrd_n     (link_slrd_n),
+        .sloe_n     (link_sloe_n),
+        .pktend_n   (link_pktend_n),
+        .a          (link_a),
+        .flaga      (link_flaga),
+        .flagb      (link_flagb),
+        .flagc      (link_flagc),
+        .reset_n    (link_reset_n),
+        .fpga_drive (link_fpga_drive)
+    );
+
+    // =========================================================================
+    //  Receive port reset release
+    // =========================================================================
+    // Toggles when the rx_clk reset of a port is released, so that a PHY can
+    // start a frame in the first cycles after the release.
+    reg [7:0] rx_release;
+    initial rx_release = 8'd0;
+
+`ifndef ATW_NETLIST
+    generate
+        for (port = 0; port < 8; port = port + 1) begin : g_release
+            always @(negedge dut.u_rx.g_port[port].u_port.rx_rst)
+                rx_release[port] = ~rx_release[port];
+        end
+    endgenerate
+`endif
+
+    // =========================================================================
+    //  Reference clock and PPS
+    // =========================================================================
+    real ref_ppm;
+    real ref_next;
+
+    initial begin
+        ref_clk_25 = 1'b0;
+        pps_in     = 1'b0;
+        ref_ppm    = 0.0;
+        ref_next   = 0.0;
+    end
+
+    always begin
+        ref_next = ref_next + 20.0 / (1.0 + 1.0e-6 * ref_ppm);
+        #(ref_next - $realtime);
+        ref_clk_25 = ~ref_clk_25;
+    end
+
+    // =========================================================================
+    //  Transmit activity
+    // =========================================================================
+    real last_tx_activity;
+
+    task update_activity;
+        begin
+            last_tx_activity = g_phy[0].u_phy.last_activity;
+            if (g_phy[1].u_phy.last_activity > last_tx_activity) last_tx_activity = g_phy[1].u_phy.last_activity;
+            if (g_phy[2].u_phy.last_activity > last_tx_activity) last_tx_activity = g_phy[2].u_phy.last_activity;
+            if (g_phy[3].u_phy.last_activity > last_tx_activity) last_tx_activity = g_phy[3].u_phy.last_activity;
+            if (g_phy[4].u_phy.last_activity > last_tx_activity) last_tx_activity = g_phy[4].u_phy.last_activity;
+            if (g_phy[5].u_phy.last_activity > last_tx_activity) last_tx_activity = g_phy[5].u_phy.last_activity;
+            if (g_phy[6].u_phy.last_activity > last_tx_activity) last_tx_activity = g_phy[6].u_phy.last_activity;
+            if (g_phy[7].u_phy.last_activity > last_tx_activity) last_tx_activity = g_phy[7].u_phy.last_activity;
+        end
+    endtask
+
+    // =========================================================================
+    //  Host program
+    // =========================================================================
+    reg [8*16-1:0] command;
+    reg [8*64-1:0] label;
+    integer        count;
+    integer        value;
+    integer        address;
+    integer        data;
+    integer        mask;
+    integer        expected_status;
+    integer        index;
+    real           real_value;
+    real           deadline;
+    real           time_base;
+    reg            xcheck_on;
+    reg            xcheck_reported;
+    reg [3:0]      status;
+    reg [31:0]     rdata;
+    reg            all_done;
+    reg [8*512-1:0] path;
+
+    task access(input write, input [15:0] addr, input [31:0] wdata, output [3:0] st, output [31:0] rd);
+        begin
+            u_fx3.host_access(write, addr, wdata, 100000.0, st, rd);
+            $fwrite(log_fd, "REG %0.3f %0s %04x %08x %0x\n", $realtime, write ? "W" : "R",
+                    addr, write ? wdata : rd, st);
+        end
+    endtask
+
+    task finish_run;
+        begin
+            for (index = 0; index < 8; index = index + 1) begin
+                case (index)
+                    0: g_phy[0].u_phy.flush;
+                    1: g_phy[1].u_phy.flush;
+                    2: g_phy[2].u_phy.flush;
+                    3: g_phy[3].u_phy.flush;
+                    4: g_phy[4].u_phy.flush;
+                    5: g_phy[5].u_phy.flush;
+                    6: g_phy[6].u_phy.flush;
+                    default: g_phy[7].u_phy.flush;
+                endcase
+            end
+            errors = errors + gray_errors + u_fx3.errors
+                   + g_phy[0].u_phy.errors + g_phy[1].u_phy.errors
+                   + g_phy[2].u_phy.errors + g_phy[3].u_phy.errors
+                   + g_phy[4].u_phy.errors + g_phy[5].u_phy.errors
+                   + g_phy[6].u_phy.errors + g_phy[7].u_phy.errors;
+            $fwrite(log_fd, "GRAY %0d %0d\n", gray_checks, gray_errors);
+            $fwrite(log_fd, "REPORTS %0d %0d\n", u_fx3.reports, u_fx3.sequence_gaps);
+            $fwrite(log_fd, "END %0.3f %0d\n", $realtime, errors);
+            $fclose(log_fd);
+            $display("TB_RESULT %0s errors=%0d time_ns=%0.1f gray_checks=%0d",
+                     errors == 0 ? "PASS" : "FAIL", errors, $realtime, gray_checks);
+            $finish;
+
+            // $finish takes effect at the end of the time step, so the
+            // calling process must not run on in zero time meanwhile.
+            forever #(1000.0);
+        end
+    endtask
+
+    initial begin
+        log_fd    = 0;
+        time_base = 0.0;
+        $sformat(path, "%0s/capture.txt", case_dir);
+        log_fd = $fopen(path, "w");
+        u_fx3.log_fd = log_fd;
+        $sformat(path, "%0s/phy0.txt", case_dir);
+        g_phy[0].u_phy.start(path, log_fd);
+        $sformat(path, "%0s/phy1.txt", case_dir);
+        g_phy[1].u_phy.start(path, log_fd);
+        $sformat(path, "%0s/phy2.txt", case_dir);
+        g_phy[2].u_phy.start(path, log_fd);
+        $sformat(path, "%0s/phy3.txt", case_dir);
+        g_phy[3].u_phy.start(path, log_fd);
+        $sformat(path, "%0s/phy4.txt", case_dir);
+        g_phy[4].u_phy.start(path, log_fd);
+        $sformat(path, "%0s/phy5.txt", case_dir);
+        g_phy[5].u_phy.start(path, log_fd);
+        $sformat(path, "%0s/phy6.txt", case_dir);
+        g_phy[6].u_phy.start(path, log_fd);
+        $sformat(path, "%0s/phy7.txt", case_dir);
+        g_phy[7].u_phy.start(path, log_fd);
+        $sformat(path, "%0s/host.txt", case_dir);
+        host_fd = $fopen(path, "r");
+        if (host_fd == 0) begin
+            report_error("cannot open host program");
+            finish_run;
+        end
+
+        forever begin
+            count = $fscanf(host_fd, "%s", command);
+            if (count != 1) begin
+                report_error("host program ends without END");
+                finish_run;
+            end
+
+            // configuration
+            if (command == "REFPPM") begin
+                count = $fscanf(host_fd, "%f", ref_ppm);
+            end else if (command == "FX3PPM") begin
+                count = $fscanf(host_fd, "%f", real_value);
+                u_fx3.ppm_offset = real_value;
+            end else if (command == "FX3") begin
+                count = $fscanf(host_fd, "%s %d", label, value);
+                if (label == "threshold")      u_fx3.report_threshold = value;
+                else if (label == "depth")     u_fx3.report_depth     = value;
+                else if (label == "latency")   u_fx3.flag_latency     = value;
+                else if (label == "drain")     u_fx3.drain_on         = value[0];
+                else if (label == "boot_ns")   u_fx3.boot_ns          = value;
+                else report_error("unknown FX3 setting");
+
+            // register access
+            end else if (command == "W" || command == "WS") begin
+                expected_status = 0;
+                if (command == "W")
+                    count = $fscanf(host_fd, "%h %h", address, data);
+                else
+                    count = $fscanf(host_fd, "%h %h %h", address, data, expected_status);
+                access(1'b1, address[15:0], data, status, rdata);
+                if (status != expected_status[3:0])
+                    report_error("register write status");
+            end else if (command == "WA") begin
+                // a write whose response a reset may abandon or answer with 0xD
+                count = $fscanf(host_fd, "%h %h", address, data);
+                u_fx3.host_access(1'b1, address[15:0], data, 20000.0, status, rdata);
+                $fwrite(log_fd, "REG %0.3f W %04x %08x %0x\n", $realtime, address[15:0], data, status);
+            end else if (command == "R" || command == "RS") begin
+                expected_status = 0;
+                if (command == "R")
+                    count = $fscanf(host_fd, "%h %h %h", address, data, mask);
+                else begin
+                    count = $fscanf(host_fd, "%h %h", address, expected_status);
+                    data = 0;
+                    mask = 0;
+                end
+                access(1'b0, address[15:0], 32'h0, status, rdata);
+                if (status != expected_status[3:0])
+                    report_error("register read status");
+                else if ((rdata & mask) != (data & mask))
+                    report_error("register read value");
+            end else if (command == "CTR") begin
+                count = $fscanf(host_fd, "%h %s", address, label);
+                access(1'b0, address[15:0], 32'h0, status, rdata);
+                $fwrite(log_fd, "CTR %0s %0d %0x\n", label, rdata, status);
+                if (status != 4'h0)
+                    report_error("counter read status");
+            end else if (command == "POLL") begin
+                count = $fscanf(host_fd, "%h %h %h %f", address, data, mask, real_value);
+                deadline = $realtime + real_value;
+                status   = 4'hF;
+                rdata    = ~data;
+                while ((status != 4'h0 || (rdata & mask) != (data & mask)) && $realtime < deadline) begin
+                    access(1'b0, address[15:0], 32'h0, status, rdata);
+                    if (status != 4'h0)
+                        #(1000.0);
+                end
+                if (status != 4'h0 || (rdata & mask) != (data & mask))
+                    report_error("register poll timed out");
+
+            // time
+            end else if (command == "WAITNS") begin
+                count = $fscanf(host_fd, "%f", real_value);
+                #(real_value);
+            end else if (command == "AT") begin
+                count = $fscanf(host_fd, "%f", real_value);
+                if (time_base + real_value > $realtime)
+                    #(time_base + real_value - $realtime);
+            end else if (command == "IDLE") begin
+                count = $fscanf(host_fd, "%f", real_value);
+                all_done = 1'b0;
+                while (!all_done) begin
+                    #(100.0);
+                    update_activity;
+                    all_done = (g_phy[0].u_phy.stim_done || g_phy[0].u_phy.waiting) &&
+                               (g_phy[1].u_phy.stim_done || g_phy[1].u_phy.waiting) &&
+                               (g_phy[2].u_phy.stim_done || g_phy[2].u_phy.waiting) &&
+                               (g_phy[3].u_phy.stim_done || g_phy[3].u_phy.waiting) &&
+                               (g_phy[4].u_phy.stim_done || g_phy[4].u_phy.waiting) &&
+                               (g_phy[5].u_phy.stim_done || g_phy[5].u_phy.waiting) &&
+                               (g_phy[6].u_phy.stim_done || g_phy[6].u_phy.waiting) &&
+                               (g_phy[7].u_phy.stim_done || g_phy[7].u_phy.waiting) &&
+                               ($realtime - last_tx_activity > real_value);
+                end
+            end else if (command == "SET") begin
+                count = $fscanf(host_fd, "%d", value);
+                tb_events[value] = 1'b1;
+                if (value == 255)
+                    time_base = $realtime;
+            end else if (command == "WAIT") begin
+                count = $fscanf(host_fd, "%d", value);
+                wait (tb_events[value] == 1'b1);
+
+            // board events
+            end else if (command == "PPS") begin
+                count = $fscanf(host_fd, "%f", real_value);
+                pps_in = 1'b1;
+                $fwrite(log_fd, "PPS %0.3f\n", $realtime);
+                #(real_value);
+                pps_in = 1'b0;
+            end else if (command == "STALL") begin
+                count = $fscanf(host_fd, "%f", real_value);
+                u_fx3.drain_on = 1'b0;
+                $fwrite(log_fd, "STALL %0.3f %0.3f\n", $realtime, real_value);
+                #(real_value);
+                u_fx3.drain_on = 1'b1;
+            end else if (command == "IFSTOP") begin
+                count = $fscanf(host_fd, "%d", value);
+                u_fx3.stop_clock(value);
+            end else if (command == "XCHECK") begin
+                xcheck_on = 1'b1;
+                $fwrite(log_fd, "NOTE %0.3f output_check_on\n", $realtime);
+            end else if (command == "NOTE") begin
+                count = $fscanf(host_fd, "%s", label);
+                $fwrite(log_fd, "NOTE %0.3f %0s\n", $realtime, label);
+            end else if (command == "END") begin
+                finish_run;
+            end else begin
+                report_error("unknown host command");
+                finish_run;
+            end
+        end
+    end
+
+    // =========================================================================
+    //  Known outputs
+    // =========================================================================
+    // Once enabled, every output of the top that is not a bidirectional data
+    // pin must be 0 or 1 at every sample.
+    initial begin
+        xcheck_on       = 1'b0;
+        xcheck_reported = 1'b0;
+    end
+
+    // +xcheck_demo drives X onto one output for 100 ns to show the check firing
+    initial
+        if ($test$plusargs("xcheck_demo")) begin
+            wait (xcheck_on);
+            #(1000.0);
+            force fx3_slwr_n = 1'bx;
+            #(100.0);
+            release fx3_slwr_n;
+        end
+
+    always #(3.7) begin
+        if (xcheck_on && !xcheck_reported &&
+            ^{rgmii_txc, rgmii_tx_ctl, rgmii_txd, mdc, phy_reset_n, fx3_slcs_n, fx3_slwr_n,
+              fx3_slrd_n, fx3_sloe_n, fx3_pktend_n, fx3_a, fx3_reset_n} === 1'bx) begin
+            report_error("unknown value on a top-level output");
+            $fwrite(log_fd, "XVAL %0.3f txc %b ctl %b txd %h mdc %b prst %b fx3 %b%b%b%b%b %b %b\n",
+                    $realtime, rgmii_txc, rgmii_tx_ctl, rgmii_txd, mdc, phy_reset_n, fx3_slcs_n,
+                    fx3_slwr_n, fx3_slrd_n, fx3_sloe_n, fx3_pktend_n, fx3_a, fx3_reset_n);
+            xcheck_reported = 1'b1;
+        end
+    end
+
+    // =========================================================================
+    //  Watchdog
+    // =========================================================================
+    initial begin
+        #(1.0);
+        #(timeout_ns);
+        report_error("time-out");
+        $display("TB_RESULT TIMEOUT");
+        finish_run;
+    end
+
+endmodule

@@ -42,7 +42,9 @@ unit:
 	$(MAKE) -C tests/unit -j3 --output-sync=target all
 
 sim:
-	$(PYTHON) scripts/sim/run_suite.py --suite short
+	mkdir -p $(BUILD)
+	$(PYTHON) scripts/sim/run_suite.py --suite short | tee $(BUILD)/sim-short.log; true
+	$(PYTHON) scripts/check_known_failures.py $(BUILD)/sim-short.log tests/known_failures.txt
 
 # -----------------------------------------------------------------------------
 #  Implementation

@@ -141,3 +141,26 @@ def test_timing_reads_padded_clock_names(tmp_path):
 def test_timing_counts_clocks(tmp_path):
     result = run("check_timing.py", write(tmp_path, "good.log", ROUTED_PASS), "--expect-clocks", "12")
     assert result.returncode == 1 and "2 clocks timed, 12 expected" in result.stdout
+
+
+SUITE = "PASS smoke\nFAIL reset_core\nPASS vlan\nsim: 2 passed, 1 failed\n"
+
+
+def test_known_failure_listed(tmp_path):
+    known = write(tmp_path, "known.txt", "reset_core\tbuffer reset recovery\n")
+    assert run("check_known_failures.py", write(tmp_path, "log", SUITE), known).returncode == 0
+
+
+def test_unknown_failure(tmp_path):
+    known = write(tmp_path, "known.txt", "")
+    assert run("check_known_failures.py", write(tmp_path, "log", SUITE), known).returncode == 1
+
+
+def test_stale_known_failure(tmp_path):
+    known = write(tmp_path, "known.txt", "reset_core\tx\nvlan\tfixed since\n")
+    assert run("check_known_failures.py", write(tmp_path, "log", SUITE), known).returncode == 1
+
+
+def test_known_failures_truncated_log(tmp_path):
+    known = write(tmp_path, "known.txt", "reset_core\tx\n")
+    assert run("check_known_failures.py", write(tmp_path, "log", "FAIL reset_core\n"), known).returncode == 1

@@ -16,20 +16,20 @@ even where its fix is already specified or shown in a model.
 
 The findings are listed below.
 
-=====  ========  ========================================  ========================================  ========================================  =====
+=====  ========  ========================================  ========================================  ========================================  ======
 ID     Severity  Failing case                              Fix                                       Covered by                                State
-=====  ========  ========================================  ========================================  ========================================  =====
-DR-01  high      Two EBR give an RX FIFO 8 bytes per       Four EBR per RX FIFO, read 128 bits       Full-rate Verilator runs on all eight     open
+=====  ========  ========================================  ========================================  ========================================  ======
+DR-01  high      Two EBR give an RX FIFO 8 bytes per       Four EBR per RX FIFO, read 128 bits       Full-rate Verilator runs on all eight     closed
                  core cycle. Eight ports of 65-byte        wide, 8 KB deep (16 more EBR)             ports at 64, 65 and 1,518 bytes with
                  frames then need 118 M cycles/s of the                                              no loss
                  100 M available, and 1,518-byte frames
                  need 124 %
-DR-02  high      A 64-byte commit moves a Gray pointer     Cross a count of committed frames that    Testbench assertion that every Gray       open
+DR-02  high      A 64-byte commit moves a Gray pointer     Cross a count of committed frames that    Testbench assertion that every Gray       closed
                  by eight words at once, so a sample       steps by one per frame, with the frame    update changes one bit, and a
                  taken during routing skew decodes a       length in a header word                   rolled-back frame test
                  wrong fill and streams uncommitted
                  words as a frame
-DR-03  medium    Resetting rx_clk[i] or tx_clk flips the   Keep event toggles and frame index        RXC stopped mid-frame and restarted,      open
+DR-03  medium    Resetting rx_clk[i] or tx_clk flips the   Keep event toggles and frame index        RXC stopped mid-frame and restarted,      closed
                  SFD or TX-start toggle, creating a        through a reset of one domain (por only)  and a tx_clk reset in traffic, each
                  phantom event, and every later frame                                                followed by frames whose hop latency
                  takes its predecessor's stamp                                                       is checked to ±10 ns
@@ -49,7 +49,7 @@ DR-07  medium    At load 1.0 a 4-way table of 8K           16K entries in two ta
                  entries leaves 19.5 % of 8K flows         candidate sets (32 EBR)                   residency, and the testbench eviction
                  without an entry, re-reporting                                                      counter
                  unchanged paths
-DR-08  medium    A TX-start handshake at the end of a      The TX MAC announces the next start a     Eight sink ports chained port to port     open
+DR-08  medium    A TX-start handshake at the end of a      The TX MAC announces the next start a     Eight sink ports chained port to port     closed
                  frame leaves 160 ns against 174 ns of     fixed lead ahead, from the length of      at minimum frames and line rate with
                  latency, so 64-byte frames fall to        the frame it is sending                   no loss
                  1.453 Mpps
@@ -62,12 +62,12 @@ DR-10  medium    nextpnr connects CLKFB ahead of the       PLL B with internal f
                  primary clock tree, so the tree delay     static phase (BRIDGE_PHASE) chosen from   delays from the release run
                  adds in full to the IFCLK-to-register     the I/O budget, tree delay assumed
                  path and breaks input hold                until read from a routed design
-DR-11  medium    The reference count is set to the         Count only the copies actually            Flood with one congested port, after      open
+DR-11  medium    The reference count is set to the         Count only the copies actually            Flood with one congested port, after      closed
                  number of egress ports. A flooded copy    admitted                                  which FREE_CELLS returns to 1,536 at
                  refused at a congested port never                                                   idle
                  releases, and 1,536 cells leak in
                  about a millisecond
-DR-12  high      FLAGA leaves room only for the words in   Threshold of the longest report plus      Murphi pipeline and message models,       open
+DR-12  high      FLAGA leaves room only for the words in   Threshold of the longest report plus      Murphi pipeline and message models,       closed
                  the output pipeline. A 32-word report     the words the flag cannot yet show        with the plan's threshold kept as a
                  started as the host stops draining        (38, 40 used), flag tested only before    failing case (pass). Case
                  stalls mid-report, the timeout never      a report starts                           plan_threshold_hang in the testbench
@@ -78,7 +78,7 @@ DR-13  high      A flow reported on A, then B, returns to  The table holds the d
                  suppressed, the table stores A and the    leaves the entry unwritten                testbench case with the same sequence
                  host shows B for good. A false positive
                  on a real change does the same
-DR-14  high      Resetting the FX3 after a PLL B unlock    One timed FX3 reset pulse per unlock      Case ifclk_stop in the testbench, with    open
+DR-14  high      Resetting the FX3 after a PLL B unlock    One timed FX3 reset pulse per unlock      Case ifclk_stop in the testbench, with    closed
                  stops IFCLK, which unlocks PLL B again,   from core_clk, PLL B lock ignored from    an FX3 model whose IFCLK stops in
                  so the reset repeats or the FX3 never     the pulse and from power-up until it      reset, showing exactly one pulse and
                  leaves reset                              has been stable for a set time            register access afterwards
@@ -87,7 +87,7 @@ DR-15  high      Entries are never freed. With 1,000       Two-bit age and a bac
                  flows per second, the sets fill with      both candidate sets are full              short ones (pass), and a testbench
                  dead flows within minutes and new flows                                             sweep test
                  miss or evict live ones
-DR-16  high      A buffer parity error leaves the switch   Carry a parity-error flag with the data   ERR_INJECT test: the frame leaves with    open
+DR-16  high      A buffer parity error leaves the switch   Carry a parity-error flag with the data   ERR_INJECT test: the frame leaves with    closed
                  under a freshly computed, valid FCS       through the rewrite and TX FIFO. The TX   a bad FCS and PARITY_ERR counts
                                                            MAC ends the frame with an inverted FCS
                                                            and counts it
@@ -95,13 +95,18 @@ DR-17  high      Queue depth reaches the host only for     Every digest report c
                  sampled packets, because the sink strips  hop record, and the 128-byte report       (passes), and testbench decode of the
                  the stack and a digest report carries     length is rechecked (it holds)            local record in digest reports
                  no hop record
-=====  ========  ========================================  ========================================  ========================================  =====
+=====  ========  ========================================  ========================================  ========================================  ======
 
 Evidence
 --------
 
-The model results quoted above were taken as follows. They show a fix in the
-specification or a model, and do not close a finding.
+The results quoted above were taken as follows. A model result shows a fix in
+the specification or a model and does not close a finding by itself. DR-09
+stays open because a bridge reset in the middle of a report cannot be tested
+until the report builder exists, and DR-04 to DR-07, DR-13, DR-15 and DR-17
+stay open because the flow digest, Bloom filter and report units are not
+built. DR-10 stays open until the bridge I/O budget is checked with routed
+clock delays.
 
 ====================================  ==========================  ================================
 Run                                   Findings                    Result
@@ -109,4 +114,11 @@ Run                                   Findings                    Result
 ``python3 -m pytest -q model/tests``  DR-06, DR-13, DR-15, DR-17  48 passed
 Murphi models, ``verif/murphi``       DR-09, DR-12                Passed as recorded in
                                                                   ``runs/murphi.rst``, not rerun
+Short top-level suite                 DR-02, DR-03, DR-09,        Cases selftest, reset_rxc_stop,
+(``runs/sim-short.rst``)              DR-11, DR-12, DR-14, DR-16  reset_tx, reset_bridge,
+                                                                  congestion, pll_b_unlock,
+                                                                  parity and the eight bridge
+                                                                  cases pass
+Full-rate runs                        DR-01, DR-08                All five pass with no loss
+(``runs/sim-full-rate.rst``)
 ====================================  ==========================  ================================

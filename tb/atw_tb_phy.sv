@@ -149,7 +149,9 @@ module atw_tb_phy #(
     // regenerates from the frame ID.
     function [7:0] pattern_byte(input integer id, input integer index);
         begin
-            pattern_byte = (id * 13 + index * 7 + (index >> 8)) & 8'hFF;
+            // the id's upper bits enter with a weight that changes along the
+            // frame, so no two frames below id 65,536 share a payload
+            pattern_byte = (id * 13 + (id >> 8) * (index | 1) + index * 7 + (index >> 8)) & 8'hFF;
         end
     endfunction
 

@@ -178,7 +178,9 @@ granted in either of the two previous cycles is passed over, because its
 registered request still shows the word already granted. A port is therefore
 granted at most once in three cycles (33 M words per second, far above the
 12.5 M that 200 MB/s needs). A port that keeps requesting is granted at least
-once in every eight cycles, and a new request is granted within nine.
+once in every ten cycles, because after its grant it is masked for two cycles
+and the round robin may then serve all seven other ports first. A new request
+is granted within nine cycles.
 
 The grant register is repeated in every reader, next to the state it enables,
 and the arbiter keeps its own copy for the mask. No grant can reach a reader
@@ -512,13 +514,28 @@ reset_core   rst_core in traffic, then again with a frame in the first cycle
 reset_pkt    The same with rst_pkt, with lookup results held back until the
              rebuild has ended, so the pending queue fills and stale results
              arrive after the flush
+rebuild      rst_core and then rst_pkt from idle, each followed by traffic
+             through the rebuild. A frame that starts before sweep cell 1,400
+             must be dropped, a frame that starts 100 cycles after the core
+             side is ready again must leave at every destination port, and
+             one near the end may go either way. Every dropped frame is
+             counted once on ev_ing_nocell or ev_ing_notready
 ===========  =================================================================
 
-Every test passes on the current RTL. The rate test measured at most 9
-cycles from eg_req to eg_desc_valid, 18 cycles to the first word and 8 cycles
-between the words of one port. The flood test left port 7 holding 528 cells,
-as derived in section 4, with 934 of its 1,000 copies refused. The DRR test
-served 20, 41 and 79 frames of classes 0, 1 and 2.
+The rebuild test first failed on the grant check. Just after the rebuild,
+one reader was granted while it was alone, six other readers then started
+together, and the round robin served those six first, so the first reader
+waited nine cycles. The eight-cycle bound then stated in section 6 was wrong,
+since with seven readers starting together the wait reaches ten cycles. The
+bound is now ten cycles, derived in section 6, and the egress start lead
+allows for it.
+
+The rate test measured at most 9 cycles from eg_req to eg_desc_valid, 18
+cycles to the first word and 8 cycles between the words of one port in that
+test. The
+flood test left port 7 holding 528 cells, as derived in section 4, with 934
+of its 1,000 copies refused. The DRR test served 20, 41 and 79 frames of
+classes 0, 1 and 2.
 
 The testbench also checks, in every test, the following properties:
 
@@ -526,20 +543,22 @@ The testbench also checks, in every test, the following properties:
   written only after allocation, read only while held by a frame and released
   only while held,
 * a single-bit change of the Gray count at every pkt_clk edge,
-* a grant within nine cycles of a new request, and within eight cycles of
+* a grant within nine cycles of a new request, and within ten cycles of
   the previous grant for a reader that keeps requesting,
 * a grant register in every reader equal to the arbiter's own, and no grant
   at a reader whose request was low in both of the two previous cycles,
 * the latency bounds of section 6 for ports that never hold eg_ready low,
+* an eg_stamp equal to the ing_stamp of the frame whose words follow,
 * no overflow of the lookup result queue and no decrement of a zero count,
 * agreement of the registered prefetch and pending levels with the queue
   counts.
 
-``make -C tests/unit/buf planted`` copies the RTL, plants one of six faults
-in each copy (a unicast copy released as shared, a reference count one too
-high, no parity injection, a one-cycle grant mask, no flush epoch, no DRR
-deficit charge) and requires the test named for it to fail. All six are
-caught.
+``make -C tests/unit/buf planted`` copies the RTL, plants one of eight
+faults in each copy (a unicast copy released as shared, a reference count
+one too high, no parity injection, a one-cycle grant mask, no flush epoch,
+no DRR deficit charge, a wrong ingress stamp, no sequence number for a frame
+that ends while the buffer is flushed) and requires the test named for it to
+fail. All eight are caught.
 
 The following are not covered by a test: a frame whose words run past its
 ing_len, the free list running down to its last cell, a reset during the

@@ -11,7 +11,7 @@ top module is ``atw_egress_path`` and one port is ``atw_egress_port``
 (rewrite, FIFO and MAC), which is the unit timed out of context.
 
 The TX MAC decides when the next frame starts. It announces the start with a
-grant, a fixed lead of LEAD = 68 tx_clk cycles (544 ns) before the first
+grant, a fixed lead of LEAD = 70 tx_clk cycles (560 ns) before the first
 preamble byte. The rewrite unit takes the egress stamp in the core cycle in
 which the grant arrives, asks the buffer unit for a frame with eg_req and
 answers the grant through the TX FIFO, either with a frame or with a marker
@@ -111,7 +111,7 @@ The lead covers the longest path from the grant to the frame header at the
 MAC's decision logic. The buffer unit's bounds are those of the Shared Buffer
 and Queue Manager section, Read Arbiter and Egress Stream, with the default
 quanta: eg_desc_valid at most 17 cycles after eg_req, the first eg_valid at
-most 14 cycles after that, and later words at most 8 cycles apart. The path
+most 14 cycles after that, and later words at most 10 cycles apart. The path
 is summed in the table below, with time 0 at the tx_clk edge that toggles
 the grant.
 
@@ -122,13 +122,14 @@ Two-flop synchronizer to the grant pulse            20 ns    20 ns
 Pending grant register, then eg_req                 20 ns    40 ns
 Descriptor, up to 17 cycles                         170 ns   210 ns
 First word, up to 14 cycles                         140 ns   350 ns
-Second word of a tagged frame, up to 8 cycles       80 ns    430 ns
-Parse, check, decide, header register, FIFO write   60 ns    490 ns
-Gray pointer synchronizer, EBR read, head register  32 ns    522 ns
+Register slice at the rewrite input                 10 ns    360 ns
+Second word of a tagged frame, up to 10 cycles      100 ns   460 ns
+Parse, check, decide, header register, FIFO write   60 ns    520 ns
+Gray pointer synchronizer, EBR read, head register  32 ns    552 ns
 ==================================================  =======  =======
 
-The header is at the MAC within 522 ns, 66 cycles, so LEAD is set to 68
-cycles (544 ns). The first data word is written one core cycle after the
+The header is at the MAC within 552 ns, 69 cycles, so LEAD is set to 70
+cycles (560 ns). The first data word is written one core cycle after the
 header and is needed only after the 8 preamble bytes. A quantum below the
 longest frame lengthens the buffer's descriptor bound, and the lead must then
 be raised. LEAD must stay at or below 79 cycles.
@@ -138,7 +139,7 @@ for its last word, because the buffer answers only then. At line rate with
 every bound at its worst, the last word of a 64-byte frame is taken at most
 148 ns after that frame starts on the wire (68 ns for a tagged frame). The
 rewrite unit needs 70 ns to finish that word and raise eg_req, and the next
-header is ready 402 ns after eg_req (482 ns tagged), so at 620 ns in both
+header is ready 432 ns after eg_req (512 ns tagged), so at 650 ns in both
 cases, against the next start at 672 ns (832 ns at a transit port).
 
 3.3 Egress timestamp
@@ -151,11 +152,11 @@ the first byte after SFD on the TX pins. It is derived below.
 Item                                                             Time
 ===============================================================  ==========
 Grant toggle to the start of the stamp cycle, 10 to 20 ns        -15 ns
-Grant toggle to the MAC decision cycle, LEAD cycles              544 ns
+Grant toggle to the MAC decision cycle, LEAD cycles              560 ns
 Decision cycle, 8 preamble and SFD bytes, ODDRX1F register       80 ns
 ODDRX1F clock to pad (assumed)                                   4 ns
 Port copy of cycle_count, one core cycle late                    10 ns
-ATW_TX_STAMP_NS                                                  623 ns
+ATW_TX_STAMP_NS                                                  639 ns
 ===============================================================  ==========
 
 The stamp cycle varies by one core cycle with the phase of the two clocks, so
@@ -177,15 +178,15 @@ grant pulse, 20 ns to eg_req, the answer, 20 ns to write the marker, 32 ns
 through the FIFO and a cycle in the MAC), which the testbench confirms for
 answer times of 1 to 17 cycles. A 64-byte frame that becomes ready just
 after such an answer waits up to one period for the next request and then
-leaves its first byte after SFD at the pins 593 ns after eg_req. The
+leaves its first byte after SFD at the pins 619 ns after eg_req. The
 latencies below follow, with the rest of the switch taken as 962 ns (512 ns
 of reception, 100 ns of RX FIFO and ingress bus, 350 ns of lookup).
 
 ==================================  ==============  ============
 Answer of no frame                  Egress share    Whole switch
 ==================================  ==============  ============
-Within 4 cycles                     743 ns          1,705 ns
-Within 17 cycles, the buffer bound  873 ns          1,835 ns
+Within 4 cycles                     769 ns          1,731 ns
+Within 17 cycles, the buffer bound  899 ns          1,861 ns
 ==================================  ==============  ============
 
 Both are within the 2 us limit, but the egress share is about twice the

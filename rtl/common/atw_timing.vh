@@ -8,6 +8,6 @@
 `define ATW_RX_STAMP_NS 49
 
 // egress stamp to TX pins, ns
-`define ATW_TX_STAMP_NS 623
+`define ATW_TX_STAMP_NS 639
 
 `endif

@@ -3,7 +3,7 @@
 // =============================================================================
 module atw_egress_port #(
     parameter [2:0] PORT = 3'd0,
-    parameter       LEAD = 68
+    parameter       LEAD = 70
 ) (
     input  wire         core_clk,
     input  wire         por_core,

@@ -2,7 +2,7 @@
 //  atw_tx_mac.v   Transmit MAC with announced start
 // =============================================================================
 module atw_tx_mac #(
-    parameter LEAD    = 68,
+    parameter LEAD    = 70,
     parameter HOLDOFF = 16
 ) (
     input  wire        tx_clk,

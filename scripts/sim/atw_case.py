@@ -81,7 +81,7 @@ def parse_mac(text):
 
 def pattern_byte(frame_id, index):
     """Payload byte past the explicit prefix, as the PHY model makes it."""
-    return (frame_id * 13 + index * 7 + (index >> 8)) & 0xFF
+    return (frame_id * 13 + (frame_id >> 8) * (index | 1) + index * 7 + (index >> 8)) & 0xFF
 
 
 # =============================================================================

@@ -417,7 +417,11 @@ def reset_domain(name, bit, seed, broadcast=False, counter=None, cut=False):
         case.add("reg poll FREE_CELLS 1536 0xffffffff 100")
         case.add("event set 2")
         if broadcast:
-            learn_all(case, 0, after=2)
+            # the flood that met the reset may still fill the class queues,
+            # so the learn frames wait until every port has drained
+            case.add("wait idle 3")
+            case.add("event set 4")
+            learn_all(case, 0, after=4)
             case.add("wait idle 3")
             case.add("event set 3")
         sync = 3 if broadcast else 2

@@ -106,6 +106,7 @@ module tb_atw_buffer;
     reg [1:0]  f_class [0:MAXF-1];
     reg [31:0] f_stamp [0:MAXF-1];
     reg        f_nr    [0:MAXF-1];
+    integer    f_copies [0:MAXF-1];
     integer    nframes = 0;
 
     integer cnt_nocell   = 0;
@@ -166,6 +167,7 @@ module tb_atw_buffer;
             f_class[id] = cls;
             f_stamp[id] = $random;
             f_nr[id]    = 1'b0;
+            f_copies[id] = 0;
             words = (len + 15) / 16;
             for (w = 0; w < words && !stop_ingress; w = w + 1) begin
                 ing_valid <= 1'b1;
@@ -232,6 +234,7 @@ module tb_atw_buffer;
     integer cur_id   [0:7];
     integer cur_len  [0:7];
     integer cur_word [0:7];
+    reg [31:0] cur_stamp [0:7];
     integer req_at   [0:7];
     integer last_word_at [0:7];
     reg     cur_poison [0:7];
@@ -259,6 +262,7 @@ module tb_atw_buffer;
                         fail("descriptor while a frame is still arriving");
                     busy[p]       = 1'b1;
                     cur_len[p]    = eg_len[12*p +: 12];
+                    cur_stamp[p]  = eg_stamp[32*p +: 32];
                     cur_word[p]   = 0;
                     cur_poison[p] = 1'b0;
                     want_first[p] = 1'b1;
@@ -317,6 +321,8 @@ module tb_atw_buffer;
                             fail("length mismatch");
                         if (!f_dest[cur_id[p]][p])
                             fail("copy at a port not in the destination");
+                        if (f_stamp[cur_id[p]] != cur_stamp[p])
+                            fail("descriptor stamp of another frame");
                     end
                     cur_word[p] = w + 1;
                     if (eg_eop[p]) begin
@@ -325,6 +331,7 @@ module tb_atw_buffer;
                             rx_poisoned = rx_poisoned + 1;
                         else begin
                             rx_frames[p] = rx_frames[p] + 1;
+                            f_copies[cur_id[p]] = f_copies[cur_id[p]] + 1;
                             rx_class[p][f_class[cur_id[p]]] = rx_class[p][f_class[cur_id[p]]] + 1;
                         end
                     end
@@ -427,7 +434,8 @@ module tb_atw_buffer;
     end
 
     // A requesting reader is granted within nine cycles, and a reader that
-    // keeps requesting is granted at least once in every eight.
+    // keeps requesting is granted at least once in every ten (two masked
+    // cycles and seven other readers).
     integer wait_cycles [0:7];
     integer since_grant [0:7];
     reg     steady      [0:7];
@@ -435,8 +443,8 @@ module tb_atw_buffer;
         integer p;
         for (p = 0; p < 8; p = p + 1) begin
             if (dut.grant_q1[p]) begin
-                if (steady[p] && since_grant[p] > 8)
-                    fail("continuous reader not granted within eight cycles");
+                if (steady[p] && since_grant[p] > 10)
+                    fail("continuous reader not granted within ten cycles");
                 since_grant[p] = 1;
                 steady[p]      = 1'b1;
             end else begin
@@ -538,7 +546,16 @@ module tb_atw_buffer;
 
     integer total_copies;
     integer rx_total;
+    integer first_drop, first_late, first_kept, live_at, sent;
+    integer drops_before, cong_before, rebuild_lost;
     reg [8*16-1:0] test;
+
+    task send_mixed(input integer n);
+        send_frame(n % 8, 60 + (n * 37) % 400,
+                   (n % 5 == 0) ? (8'hFF & ~(8'd1 << (n % 8)))
+                                : 8'd1 << ((n + 1 + n / 8 % 7) % 8),
+                   n % 4, 8, -1);
+    endtask
 
     task summary;
         begin
@@ -728,6 +745,66 @@ module tb_atw_buffer;
             if (rx_frames[3] == 0)
                 fail("no frame delivered after the reset");
             check_free(1536);
+        end
+
+        else if (test == "rebuild") begin
+            // Frames that start well inside the rebuild must be dropped and
+            // counted. Around the end of the rebuild a frame may go either
+            // way, but never with a result or descriptor of another frame.
+            drain = 8'hFF;
+            sent  = 0;
+            for (j = 0; j < 2; j = j + 1) begin
+                wait_idle(20000);
+                drops_before = cnt_nocell + cnt_notready;
+                cong_before  = cnt_cong;
+                if (j == 0)
+                    pulse_core_reset;
+                else
+                    pulse_pkt_reset;
+
+                first_drop = nframes;
+                while (dut.u_freelist.rebuilding && dut.u_freelist.sweep < 11'd1400) begin
+                    send_mixed(sent);
+                    sent = sent + 1;
+                end
+                first_late = nframes;
+                live_at = -1;
+                while (live_at < 0 || cycle < live_at + 100) begin
+                    send_mixed(sent);
+                    sent = sent + 1;
+                    if (live_at < 0 && dut.live)
+                        live_at = cycle;
+                end
+                first_kept = nframes;
+                for (k = 0; k < 100; k = k + 1) begin
+                    send_mixed(sent);
+                    sent = sent + 1;
+                end
+                wait_idle(40000);
+                summary;
+
+                rebuild_lost = 0;
+                for (k = first_drop; k < nframes; k = k + 1) begin
+                    if (k < first_late && f_copies[k] != 0)
+                        fail("frame sent into the rebuild was delivered");
+                    if (k >= first_kept && f_copies[k] != popcount8(f_dest[k]))
+                        fail("frame after the rebuild lost or duplicated");
+                    if (f_copies[k] != 0 && f_copies[k] != popcount8(f_dest[k]))
+                        fail("frame delivered to only some of its ports");
+                    if (f_copies[k] == 0)
+                        rebuild_lost = rebuild_lost + 1;
+                end
+                $display("reset %0d: %0d frames in the rebuild, %0d near its end, %0d after, %0d dropped",
+                         j, first_late - first_drop, first_kept - first_late,
+                         nframes - first_kept, rebuild_lost);
+                if (first_late - first_drop < 50)
+                    fail("too few frames sent into the rebuild");
+                if (cnt_nocell + cnt_notready - drops_before != rebuild_lost)
+                    fail("dropped frames not counted once each");
+                if (cnt_cong != cong_before)
+                    fail("congestion drop in the rebuild test");
+                check_free(1536);
+            end
         end
 
         else begin

@@ -35,7 +35,7 @@ RX_NS, TX_NS = timing_offsets()
 
 class Config:
     def __init__(self, sink_mask=0xF0, hop_limit=3, max_frame=1654, switch_id=0x1234,
-                 gap_min=0, gap_max=7, tx_reset_at=0, core_reset_at=0, end_cycle=20000,
+                 gap_min=0, gap_max=9, tx_reset_at=0, core_reset_at=0, end_cycle=20000,
                  aligned=1, answer_delay=0, first_delay=0):
         self.sink_mask = sink_mask
         self.hop_limit = hop_limit

@@ -33,6 +33,10 @@ Run  Passed   Failed  Change before the run
                       frame by the PHY model instead of an error
 9    30       2       DCCA model added for the reset buffers that the
                       top gained meanwhile, run on the RTL of 12:22
+10   32       0       Payload pattern made unique over the whole frame
+                      id, reset_pkt waits for the flood to drain before
+                      its learn frames, run on commit 3c6ad6f (TX lead
+                      70 cycles, ATW_TX_STAMP_NS 639)
 ===  =======  ======  ==================================================
 
 2 Causes and Fixes
@@ -161,3 +165,23 @@ on one port, and the report source is not wired. The ingress timestamp is
 checked only for a constant offset against the RX pin times, not for its
 value after a PPS alignment. Four-state behaviour is covered only by the
 Icarus run of runs/sim-icarus.rst.
+
+3 Last Run
+----------
+
+Run 10 passed every case, with hop latency errors from -8.0 to +10.0 ns over
+all records. The two reset failures of runs 2 to 9 were traced on the RTL
+with $display in a scratch copy: the buffer dropped the frame that met the
+rebuild and delivered the later frame under its own descriptor. The payload
+generator repeated its pattern every 256 frame ids, so a later frame of the
+same flow and length was byte-identical to the dropped one, and the checker,
+which matches the oldest copy of a flow first, credited the later frame's
+copy to the dropped frame. In reset_pkt the broadcast learn frames also met
+class queues still full from the flood, which the case did not allow. Both
+were testbench faults.
+
+.. code-block:: text
+
+   PASS   reset_core
+   PASS   reset_pkt
+   sim: 32 passed, 0 failed

@@ -2,12 +2,13 @@
 # =============================================================================
 #  placement_png.py   Draw a placed design by unit as a PNG
 # =============================================================================
-"""Usage: placement_png.py PLACED_JSON OUT_PNG
+"""Usage: placement_png.py PLACED_JSON|PLACED_SVG OUT_PNG
 
 Reads the JSON that nextpnr writes with --write, takes the tile of every
 placed cell from its NEXTPNR_BEL attribute and paints one dot per cell,
-coloured by the top-level unit its name begins with. Fails when no cell
-carries a placement."""
+coloured by the top-level unit its name begins with. Given the SVG of
+--placed-svg instead, which names no cells, it paints every placed cell in
+one colour. Fails when no cell carries a placement."""
 import json
 import re
 import struct
@@ -39,7 +40,21 @@ def png(width, height, pixels):
             chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
 
 
+def from_svg(path):
+    # nextpnr fills a placed cell's rectangle and leaves free sites empty
+    rect = re.compile(r'<rect x="([\d.]+)" y="([\d.]+)" width="[\d.]+" height="[\d.]+" stroke="#FF3030" fill="#FF8080"/>')
+    with open(path) as handle:
+        text = handle.read()
+    cells = [(float(x), float(y)) for x, y in rect.findall(text)]
+    if not cells:
+        sys.exit("placement_png: no placed cells in the SVG")
+    pitch = 50.0
+    return [("", int(x // pitch), int(y // pitch)) for x, y in cells]
+
+
 def main(path, out):
+    if path.endswith(".svg"):
+        return draw(from_svg(path), out)
     with open(path) as handle:
         design = json.load(handle)
     top = next(iter(design["modules"].values()))
@@ -50,6 +65,10 @@ def main(path, out):
             placed.append((name, int(match.group(1)), int(match.group(2))))
     if not placed:
         sys.exit("placement_png: no placed cells in the JSON")
+    return draw(placed, out)
+
+
+def draw(placed, out):
     width = (max(x for _, x, _ in placed) + 2) * SCALE
     height = (max(y for _, _, y in placed) + 2) * SCALE
     pixels = [[255] * (3 * width) for _ in range(height)]

@@ -52,18 +52,18 @@ estimates of the requirements. The EBR column is the count that the unit
 chapters specify, compared with the estimate and the plan in the Budgets
 chapter. It is higher than the estimate where a design review finding or the
 unit's own design needed more memory. The state column records how far each
-unit has been built.
+unit has been built. Every built unit also runs in the top-level testbench.
 
 =========================================  =====  ======  =====  =====  ================  ===================
 Unit                                       Count  LUTs    RAMs   EBR    RTL               State
 =========================================  =====  ======  =====  =====  ================  ===================
 RGMII MAC, RX FIFO, counters               8      16,000  16     33     rtl/rx, rtl/tx    RTL, unit testbench
-Parser, flow key, hashing                  1      3,500   0      0      rtl/lookup        In progress
-Learning and forwarding table, 4K entries  1      2,500   16     16     rtl/lookup        In progress
-Shared buffer, queue manager, scheduler    1      5,000   56     69     rtl/buf           In progress
+Parser, flow key, hashing                  1      3,500   0      0      rtl/lookup        RTL, unit testbench
+Learning and forwarding table, 4K entries  1      2,500   16     16     rtl/lookup        RTL, unit testbench
+Shared buffer, queue manager, scheduler    1      5,000   56     69     rtl/buf           RTL, unit testbench
 Egress rewrite, timestamp and depth        8      14,400  8      8      rtl/tx            RTL, unit testbench
 Digest change detector, Bloom suppression  1      4,000   24     48     none              Model only
-Sampler, report builder, ordered buffer    1      3,000   16     16     none              Not started
+Sampler, report builder, ordered buffer    1      3,000   16     16     none              Specified only
 Bridge port, registers, time, statistics   1      3,500   8      8      rtl/bridge,       RTL, unit testbench
                                                                         rtl/top
 Total                                             51,900  144    198

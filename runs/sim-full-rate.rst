@@ -68,3 +68,31 @@ offsets were kept negative so that zero loss is the expected outcome, and a
 run with ingress clocks faster than the egress clock was not made. The
 aggregate target was checked by the checker from the second run of the 64-byte
 cases on, and the first run's capture was checked again with it.
+
+4 Rerun on the Final RTL
+------------------------
+
+The five cases were run again with ``python3 scripts/sim/run_suite.py
+--suite full-rate`` on commit 3c6ad6f, with the TX start lead of 70 cycles,
+the register slice at every rewrite input and the per-port register copies.
+All five passed with no loss. The figures are given below.
+
+=================  ==================================================
+Case               Result
+=================  ==================================================
+line_rate_64       11.901 Mpps aggregate
+line_rate_65       11.763 Mpps aggregate
+line_rate_1518     passed, 0 loss
+chain_sink_64      11.901 Mpps aggregate, 1.4874 to 1.4881 Mpps per port
+idle_latency_64    1,482 to 1,602 ns pin to pin for 84-byte egress
+                   frames, hop latency error -4.0 ns on every record
+=================  ==================================================
+
+.. code-block:: text
+
+   PASS   chain_sink_64
+   PASS   idle_latency_64
+   PASS   line_rate_1518
+   PASS   line_rate_64
+   PASS   line_rate_65
+   sim: 5 passed, 0 failed

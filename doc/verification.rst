@@ -325,7 +325,9 @@ quote.
 
 The suites are run as follows. Every command prints one line per case and
 ends with ``sim: N passed, M failed``, and it exits non-zero on any failure,
-crash, time-out or missing tool.
+crash, time-out or missing tool. ``make sim`` runs the short suite and then
+holds its failures to ``tests/known_failures.txt``, which lists a failing
+case with its reason and is empty while every case passes.
 
 =============================================  ==============================
 Command                                        Contents
@@ -371,8 +373,8 @@ checked that the netlist uses none of their cells.
 -------
 
 The short suite holds the tests below. The state is that of the last run
-recorded in runs/sim-short.rst, where the two failures are explained. DR rows
-refer to the design review.
+recorded in runs/sim-short.rst (run 10), which also explains the two reset
+failures of the earlier runs. DR rows refer to the design review.
 
 =====================  =========================================  ===========  =====
 Test                   Checks                                     Covers       State
@@ -409,10 +411,10 @@ reset_port_enable      PORT_ENABLE cleared and set in traffic     Resets       p
 reset_rxc_stop         RXC stopped between frames and mid-frame,  DR-03        pass
                        frames from the rx_clk reset release on,
                        hop latency checked
-reset_core             CONTROL core reset in traffic, access at   Resets       fail
+reset_core             CONTROL core reset in traffic, access at   Resets       pass
                        once, frames into the rebuild counted on
                        ING_NOCELL, frames after it delivered
-reset_pkt              As reset_core for pkt_clk, ING_NOTREADY,   Resets       fail
+reset_pkt              As reset_core for pkt_clk, ING_NOTREADY,   Resets       pass
                        relearning
 reset_tx               CONTROL tx reset in traffic, hop latency   DR-03        pass
                        of the frames after

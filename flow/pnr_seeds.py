@@ -20,7 +20,10 @@ def main():
     parser.add_argument("--lpf", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--seeds", nargs="+", type=int, required=True)
-    parser.add_argument("--placer", default="static")
+    # the static placer packed the design too tightly to route, the
+    # analytic placer at a density of 0.7 routed every seed
+    parser.add_argument("--placer", default="heap")
+    parser.add_argument("--density", default="0.7")
     parser.add_argument("--router", default="router2")
     args = parser.parse_args()
 
@@ -31,6 +34,7 @@ def main():
         command = ["nextpnr-ecp5", *DEVICE,
                    "--json", args.json, "--lpf", args.lpf,
                    "--placer", args.placer, "--router", args.router, "--seed", str(seed),
+                   *(["--placer-heap-beta", args.density] if args.placer == "heap" else []),
                    "--textcfg", os.path.join(folder, "atwater.config"),
                    "--report", os.path.join(folder, "report.json"),
                    "--placed-svg", os.path.join(folder, "placement.svg"),

@@ -6,10 +6,8 @@ of the configuration and the time) was synthesized and placed on seeds 1 to 4
 with the static placer. Synthesis gave 40,991 LUT4 equivalents, 32,522
 flip-flops and 127 EBR. No seed finished routing. After 18 to 250 router2
 iterations the overuse still stood at 1,380 to 5,380 wires and was not
-falling, and the runs were stopped to make room for the next attempt. The
-picture ``placement-run4-seed1.png`` shows the placement of seed 1, drawn
-from nextpnr's placement SVG by ``scripts/placement_png.py``, with every
-placed cell in grey. The design spreads over the whole die.
+falling, and the runs were stopped to make room for the next attempt. The placement covered the whole
+die in a dense block.
 
 The estimates after placement are given below (Fmax in MHz).
 

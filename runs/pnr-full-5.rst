@@ -31,10 +31,10 @@ which chooses among the eight ports' release messages in one cycle (seed 1,
 9.40 ns of routing), and the write side of one port's TX FIFO (seed 2). The
 worst tx_clk paths stayed inside one TX MAC with 6.2 to 6.7 ns of routing.
 
-The placement of seed 2 is drawn by unit in ``placement.png`` with
-``scripts/placement_png.py`` (buffer red, egress orange, receive path blue,
-lookup green, registers brown, bridge purple). The egress ports sit at both
-sides next to their pins, the buffer across the top half and the receive path
-along the bottom.
+The placement was drawn by unit with ``scripts/placement_png.py`` (buffer
+red, egress orange, receive path blue, lookup green, registers brown, bridge
+purple). The egress ports sit at both sides next to their pins, the buffer
+across the top half and the receive path along the bottom. The committed
+picture shows the sixth run, which is placed the same way.
 
 Following this run the flow places with the analytic placer at density 0.7.

@@ -37,7 +37,9 @@ It runs `make` on these targets in turn and ends with a line
 
 A run of `.ci/run` in a fresh clone of commit fc84456 with an empty HOME
 passed every step (`ci: 9 passed, 0 failed`) in 48 minutes while place and
-route runs shared the machine. Full-size runs are outside CI: `make release` (full-rate simulations,
+route runs shared the machine.
+
+Full-size runs are outside CI: `make release` (full-rate simulations,
 coverage, the Icarus four-state and netlist runs, the model measurements,
 place and route on four seeds, bitstream), `make pnr`, `make model` (the
 Murphi protocol models) and `make model-stats`.
@@ -48,7 +50,7 @@ inputs changes (`scripts/run_stage.py`), never on file dates.
 ## Status
 
 Figures name the run and commit they come from. The telemetry units are not
-built yet (known issue 3), so resource figures cover the rest of the design.
+built yet (known issue 2), so resource figures cover the rest of the design.
 
 | Item | Target | Result | Run, commit |
 |---|---|---|---|
@@ -82,6 +84,7 @@ listed in any routed seed.
 | 4 | 229d6a7 | 0 of 4 | not routed | not routed | not routed | not routed | not routed |
 | 5 | 229d6a7, analytic placer | 2 of 2 | 89.0 to 93.0 | 122.6 to 123.8 | 158.5 to 169.3 | 81.9 to 83.6 | 106.1 to 107.0 |
 | 6 | 8cb10c5, analytic placer | 4 of 4 | 83.4 to 93.7 | 120.6 to 131.0 | 154.8 to 165.9 | 83.3 to 89.0 | 107.5 to 127.6 |
+
 Timing closure is open. The causes found in each run and the fixes that
 followed are in the run records, and known issue 1 gives the state.
 

@@ -37,7 +37,9 @@ It runs `make` on these targets in turn and ends with a line
 
 A run of `.ci/run` in a fresh clone of commit fc84456 with an empty HOME
 passed every step (`ci: 9 passed, 0 failed`) in 48 minutes while place and
-route runs shared the machine.
+route runs shared the machine. A fresh clone of commit a635603 passed lint,
+pincheck, model-test, flow-test and sim (`sim: 32 passed, 0 failed`); its
+unit, synth, pack and mutate steps were not rerun there.
 
 Full-size runs are outside CI: `make release` (full-rate simulations,
 coverage, the Icarus four-state and netlist runs, the model measurements,

@@ -11,7 +11,10 @@ module atw_ram_sdp #(
     parameter DEPTH    = 512,
     parameter ABITS    = 9,
     parameter OUTREG   = 0,
+    // only read by yosys, through the memory attribute
+    /* verilator lint_off UNUSEDPARAM */
     parameter DISJOINT = 0
+    /* verilator lint_on UNUSEDPARAM */
 ) (
     input  wire             wr_clk,
     input  wire             wr_en,
@@ -25,30 +28,18 @@ module atw_ram_sdp #(
 
     reg [WIDTH-1:0] rd_q;
 
-    generate
-        if (DISJOINT) begin : g_disjoint
-            (* no_rw_check *)
-            reg [WIDTH-1:0] mem [0:DEPTH-1];
+    // yosys reads the attribute's value, so no_rw_check is set only for
+    // DISJOINT users
+    (* no_rw_check = DISJOINT *)
+    reg [WIDTH-1:0] mem [0:DEPTH-1];
 
-            always @(posedge wr_clk)
-                if (wr_en)
-                    mem[wr_addr] <= wr_data;
+    always @(posedge wr_clk)
+        if (wr_en)
+            mem[wr_addr] <= wr_data;
 
-            always @(posedge rd_clk)
-                if (rd_en)
-                    rd_q <= mem[rd_addr];
-        end else begin : g_checked
-            reg [WIDTH-1:0] mem [0:DEPTH-1];
-
-            always @(posedge wr_clk)
-                if (wr_en)
-                    mem[wr_addr] <= wr_data;
-
-            always @(posedge rd_clk)
-                if (rd_en)
-                    rd_q <= mem[rd_addr];
-        end
-    endgenerate
+    always @(posedge rd_clk)
+        if (rd_en)
+            rd_q <= mem[rd_addr];
 
     generate
         if (OUTREG) begin : g_outreg

@@ -237,16 +237,12 @@ module atwater_top (
     // -------------------------------------------------------------------------
     // Every unit takes its configuration from a registered copy of its own,
     // so that no path from the register file has to cross the device in one
-    // cycle. The values are quasi-static and change only while the affected
-    // traffic is idle. keep stops the copies being merged back into one.
-    reg [39:0] cfg_egress_q;
+    // cycle. The egress path keeps a copy in each port instead. The values
+    // are quasi-static and change only while the affected traffic is idle.
+    // keep stops the copies being merged back into one.
     reg [50:0] cfg_buffer_q;
     reg [44:0] cfg_lookup_q;
     reg [7:0]  cfg_rx_q;
-
-    (* keep *)
-    always @(posedge core_clk)
-        cfg_egress_q <= {cfg_switch_id, cfg_hop_limit, cfg_sink_mask, cfg_max_frame};
 
     (* keep *)
     always @(posedge core_clk)
@@ -444,10 +440,10 @@ module atwater_top (
         .eg_mod            (eg_mod),
         .eg_data           (eg_data),
         .eg_perr           (eg_perr),
-        .cfg_switch_id     (cfg_egress_q[39:24]),
-        .cfg_hop_limit     (cfg_egress_q[23:20]),
-        .cfg_sink_mask     (cfg_egress_q[19:12]),
-        .cfg_max_frame     (cfg_egress_q[11:0]),
+        .cfg_switch_id     (cfg_switch_id),
+        .cfg_hop_limit     (cfg_hop_limit),
+        .cfg_sink_mask     (cfg_sink_mask),
+        .cfg_max_frame     (cfg_max_frame),
         .cycle_count       (cycle_count),
         .tod_ns            (tod_ns),
         .tod_aligned       (tod_aligned),

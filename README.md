@@ -53,6 +53,11 @@ inputs changes (`scripts/run_stage.py`), never on file dates.
 
 Figures name the run and commit they come from. The telemetry units are not
 built yet (known issue 2), so resource figures cover the rest of the design.
+After the last place and route (8cb10c5) the RTL changed only by a clean-up
+that merges the two copies inside atw_ram_sdp and drops a redundant top-level
+register copy of the egress configuration; lint, the rx and lookup unit
+benches and seven short-suite cases were rerun on it, the whole-device runs
+were not.
 
 | Item | Target | Result | Run, commit |
 |---|---|---|---|

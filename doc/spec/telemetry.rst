@@ -381,3 +381,191 @@ model from the frames alone. A testbench check must allow for them.
 * Events lost to DIGEST_DROP.
 * The timing fields of the local record and the latency bin that follows
   from them.
+
+13 Units and Interfaces
+~~~~~~~~~~~~~~~~~~~~~~~
+
+13.1 Units
+^^^^^^^^^^
+
+The telemetry path is built from the modules below, all in rtl/tel/.
+
+===================  ===========  =============================================
+Module               Clock        Contents
+===================  ===========  =============================================
+atw_tel_meta         core_clk     Frame metadata RAM indexed by head cell,
+                                  lookup result hold until the metadata of the
+                                  frame is written, metadata read per egress
+                                  copy
+atw_tel_capture      core_clk     One per egress port. Flow key and path
+                                  capture from the egress stream, two report
+                                  staging slots, postcard sampler, digest
+                                  event
+atw_tel_stage        core_clk     The metadata unit, eight capture units, the
+                                  event arbiter and the verdict dispatch
+atw_digest           pkt_clk      Flow table, Bloom filter, verdict pipeline,
+                                  sweep, rotation and clear
+atw_digest_top       both         atw_digest and its event and verdict FIFOs
+atw_report           both         Report builder, numbering, admission and
+                                  the 32 KB ordered buffer, read in bridge_clk
+===================  ===========  =============================================
+
+The metadata RAM holds, for every stored frame, the parse results that the
+egress side cannot recover from the frame bytes alone. It is 1,536 x 108 bits
+in 9 EBR, written when the parse result of a stored frame arrives and read
+once per egress copy.
+
+=======  =====  ===============================================================
+Bits     Width  Contents
+=======  =====  ===============================================================
+31:0     32     pr_flow_hash
+63:32    32     pr_path_hash
+95:64    32     pr_latency_sum
+97:96    2      pr_key_type
+101:98   4      pr_hop_count
+102      1      pr_has_shim
+103      1      Bad shim (ev_bad_shim with pr_valid)
+107:104  4      Zero
+=======  =====  ===============================================================
+
+The buffer processes a lookup result only after the frame's metadata has been
+written, because atw_tel_meta holds each result until the parse result of the
+same frame has arrived. A lookup result still follows its frame's parse result
+in frame order, and results and parse results are each delivered exactly once
+per frame on the ingress bus. Without this hold a frame of more than about
+six words could be dequeued before its metadata is written.
+
+A copy's metadata is read within ten cycles of its descriptor, long before the
+frame's cells can be freed and reused. The egress side needs at least four
+reader grants, at least three cycles apart, to finish a copy, and a freed cell
+then passes the free list in pkt_clk and a new frame's parse before its entry
+is written again. A testbench assertion in atw_tel_meta checks that no entry
+is written while a read of it is pending.
+
+13.2 Buffer and Egress Taps
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The buffer and the egress path drive the signals below to atw_tel_stage, in
+core_clk. Buses of the eight ports are flattened with port 0 in the lowest
+bits.
+
+================  =====  =====================================================
+Signal            Width  Meaning
+================  =====  =====================================================
+ing_head_valid    1      Buffer. One pulse per frame on the ingress bus, in
+                         frame order, between the frame's first word and the
+                         cycle after its last word
+ing_head_stored   1      Buffer. With ing_head_valid, the frame is stored
+ing_head_cell     11     Buffer. With ing_head_valid, the frame's head cell
+eg_head           88     Buffer. [11p+10:11p] head cell of the frame, valid
+                         with eg_desc_valid[p]
+tel_rec_valid     8      Egress. One pulse per descriptor taken by the port,
+                         after the descriptor and no later than the cycle
+                         after the frame's last word is taken
+tel_record        1024   Egress. [128p+127:128p] the local hop record, byte 0
+                         in bits 7:0, exactly as pushed or as it would have
+                         been pushed
+tel_cut           8      Egress. With tel_rec_valid, the frame was abandoned
+                         to a tx_clk reset before its record was built, and
+                         tel_record is not valid
+================  =====  =====================================================
+
+The capture unit of port p observes the egress interface of its port
+(eg_desc_valid, eg_len, eg_valid, eg_ready, eg_sop, eg_eop, eg_mod, eg_data)
+without driving any of it, so egress never waits for telemetry.
+
+13.3 Capture and Staging
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each capture unit has two staging slots. A copy takes a free slot at its
+descriptor. When neither slot is free, the copy has no event and no postcard,
+and DIGEST_DROP counts. A slot holds report words 3 to 31, except that
+words 0 to 2 are formed by the report builder and the verdict. The flow key
+and the arriving path elements are taken from the frame bytes as they pass on
+the egress interface, following the header walk of the lookup specification,
+section 3.1. A byte at or beyond eg_len reads as zero. The key type, hop count
+and bad-shim flag come from the metadata, and a testbench assertion checks
+that the header walk of the capture unit agrees with them.
+
+A copy's digest event is offered when its last word has passed, its metadata
+has been read and its record has arrived. A copy with tel_cut set frees its
+slot with no event and no postcard. The slot is freed when the report builder
+has taken every report of the copy, or when the verdict discards it and no
+postcard is due.
+
+13.4 Digest Event and Verdict
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+atw_digest_top takes events and returns verdicts in core_clk.
+
+================  =====  =====================================================
+Signal            Width  Meaning
+================  =====  =====================================================
+dg_ev_valid       1      An event is offered in this cycle
+dg_ev_accept      1      The event is taken. Low while the event FIFO is full
+                         or either side is in reset. An offered event that is
+                         not taken is dropped and counted in DIGEST_DROP
+dg_ev_flow_hash   32     Flow hash
+dg_ev_port        3      Egress port
+dg_ev_in_port     3      Ingress port
+dg_ev_path_crc    32     Path hash
+dg_ev_latency     32     Total latency in ns
+dg_ev_tag         8      {4'b0, port, slot}
+dg_vd_valid       1      A verdict is delivered in this cycle, never held
+dg_vd_tag         8      Tag of the event
+dg_vd_release     1      Issue the digest report
+dg_vd_bin         6      Q(L)
+dg_vd_new         1      No entry hit (report flag bit 0)
+dg_vd_noentry     1      No entry placed (report flag bit 1)
+================  =====  =====================================================
+
+Every accepted event gets exactly one verdict, in event order. The digest
+unit also drives one-cycle core_clk pulses for the counters of section 9
+that it owns (DIGEST_EVENTS, REPORT_DIGEST, REPORT_SUPPRESSED, FLOW_NEW,
+FLOW_EVICT, FLOW_NOROOM, BLOOM_ROTATE) and a count of 0 to 8 entries for
+FLOW_AGED. The pkt_clk side carries these with the verdicts through one
+FIFO, so they reach core_clk in the order they happened.
+
+13.5 Report Requests
+^^^^^^^^^^^^^^^^^^^^
+
+atw_tel_stage hands finished reports to atw_report as requests, one per
+report, in copy order within each port.
+
+================  =====  =====================================================
+Signal            Width  Meaning
+================  =====  =====================================================
+rq_valid          1      A request is offered
+rq_ready          1      The request is taken
+rq_port           3      Port of the staging slot
+rq_slot           1      Slot
+rq_type           2      1 digest report, 2 postcard
+rq_words          6      Report length in words, 8, 16, 24 or 32
+rq_word2          32     Word 2 of the report
+rd_port           3      Builder. Slot read address, port
+rd_slot           1      Builder. Slot read address, slot
+rd_word           5      Builder. Word index, 3 to 31
+rd_data           32     Stage. Word at that address, one cycle later
+rq_done           1      Builder. Pulse, the last word of the request has
+                         been read, with rq_done_port and rq_done_slot
+================  =====  =====================================================
+
+The builder serves requests in the order it takes them, so reports of one
+port are admitted in copy order. A digest report of a copy and its postcard
+may be requested in either order.
+
+13.6 Report Builder and Ordered Buffer
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The builder checks the free space of the ordered buffer for the whole report
+before it writes any word, assigns the sequence number at that point, and
+either writes every word or drops the report and counts REPORT_DROP. The
+ordered buffer is 8,192 x 36 bits in 16 EBR, one 32-bit word with its first
+and last flags per entry. Its write pointer crosses to bridge_clk only at
+report ends, so the bridge side sees whole reports only, and it feeds the
+report input port of the bridge (bridge specification, section 8).
+
+A reset of bridge_clk alone flushes the ordered buffer. The reports it held,
+and a report cut at the bridge port, are counted in REPORT_DROP, and the
+numbering continues. A reset of core_clk restarts the numbering at zero with
+the restart flag on the first report admitted.

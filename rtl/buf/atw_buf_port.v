@@ -26,6 +26,7 @@ module atw_buf_port (
     output reg  [2:0]   eg_in_port,
     output reg  [31:0]  eg_stamp,
     output reg  [15:0]  eg_qdepth,
+    output reg  [10:0]  eg_head,
 
     // egress words
     output wire         eg_valid,
@@ -364,6 +365,7 @@ module atw_buf_port (
             eg_in_port    <= 3'd0;
             eg_stamp      <= 32'd0;
             eg_qdepth     <= 16'd0;
+            eg_head       <= 11'd0;
             frame_head    <= 11'd0;
             frame_shared  <= 1'b0;
             frame_cells   <= 7'd0;
@@ -471,6 +473,7 @@ module atw_buf_port (
                     eg_in_port    <= served[25:23];
                     eg_stamp      <= served[57:26];
                     eg_qdepth     <= {5'd0, class_cells[deq_class]};
+                    eg_head       <= served[10:0];
                     req_held      <= 1'b0;
                     frame_head    <= served[10:0];
                     frame_shared  <= served[68:65] != 4'd1;

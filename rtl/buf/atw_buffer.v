@@ -43,6 +43,12 @@ module atw_buffer (
     output wire [1023:0] eg_data,
     output wire [7:0]    eg_perr,
 
+    // telemetry taps
+    output reg           ing_head_valid,
+    output reg           ing_head_stored,
+    output reg  [10:0]   ing_head_cell,
+    output wire [87:0]   eg_head,
+
     // configuration
     input  wire [10:0]   cfg_reserve_cells,
     input  wire [2:0]    cfg_alpha_shift,
@@ -410,6 +416,42 @@ module atw_buffer (
                 cells_taken <= 12'd0;
             else if (cell_done)
                 cells_taken <= cells_taken + 12'd1;
+        end
+    end
+
+    // =====================================================================
+    //  Ingress head tap
+    // =====================================================================
+    // One pulse per frame end seen by the writer, in frame order, with the
+    // frame's stored flag and head cell as the pending entry gets them. The
+    // pulse is formed from the ingress bus word that ends the frame, while
+    // the writer still holds the word before it, so that the registered
+    // output comes in the cycle after the last word on the bus. The writer's
+    // flag is predicted with live of this cycle for the cycle after; it can
+    // only differ when a flush starts in exactly that cycle, and then only
+    // towards stored. A frame of one word has its sop and eop in the same
+    // bus word, so its cells are not known yet; its pulse comes one cycle
+    // later, from the writer itself, exactly as stored.
+    wire tap_ok_next = !in_valid ? frame_ok :
+                       in_sop    ? sop_accept : (frame_ok && live);
+    wire tap_head_now = in_valid && in_sop;
+    wire tap_bus_end  = ing_valid && ing_eop && !ing_sop;
+    wire tap_one_word = in_valid && in_sop && in_eop;
+
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            ing_head_valid  <= 1'b0;
+            ing_head_stored <= 1'b0;
+            ing_head_cell   <= 11'd0;
+        end else begin
+            ing_head_valid <= tap_bus_end || tap_one_word;
+            if (tap_one_word) begin
+                ing_head_stored <= frame_stored;
+                ing_head_cell   <= pf_head;
+            end else if (tap_bus_end) begin
+                ing_head_stored <= tap_ok_next && live;
+                ing_head_cell   <= tap_head_now ? pf_head : frame_head;
+            end
         end
     end
 
@@ -812,6 +854,7 @@ module atw_buffer (
                 .eg_mod        (eg_mod[4*p +: 4]),
                 .eg_data       (eg_data[128*p +: 128]),
                 .eg_perr       (eg_perr[p]),
+                .eg_head       (eg_head[11*p +: 11]),
                 .rd_req        (rd_req[p]),
                 .rd_addr       (rd_addr[p]),
                 .rd_link       (rd_link[p]),

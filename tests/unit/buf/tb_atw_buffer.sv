@@ -52,6 +52,10 @@ module tb_atw_buffer;
     wire [31:0]  eg_mod;
     wire [1023:0] eg_data;
     wire [7:0]   eg_perr;
+    wire         ing_head_valid;
+    wire         ing_head_stored;
+    wire [10:0]  ing_head_cell;
+    wire [87:0]  eg_head;
 
     reg  [10:0]  cfg_reserve_cells = 11'd24;
     reg  [2:0]   cfg_alpha_shift   = 3'd1;
@@ -79,6 +83,8 @@ module tb_atw_buffer;
         .eg_stamp (eg_stamp), .eg_qdepth (eg_qdepth),
         .eg_valid (eg_valid), .eg_ready (eg_ready), .eg_sop (eg_sop),
         .eg_eop (eg_eop), .eg_mod (eg_mod), .eg_data (eg_data), .eg_perr (eg_perr),
+        .ing_head_valid (ing_head_valid), .ing_head_stored (ing_head_stored),
+        .ing_head_cell (ing_head_cell), .eg_head (eg_head),
         .cfg_reserve_cells (cfg_reserve_cells), .cfg_alpha_shift (cfg_alpha_shift),
         .cfg_drr_quantum0 (cfg_drr_quantum0), .cfg_drr_quantum1 (cfg_drr_quantum1),
         .cfg_drr_quantum2 (cfg_drr_quantum2), .cfg_parity_inject (cfg_parity_inject),
@@ -234,6 +240,12 @@ module tb_atw_buffer;
     integer cur_id   [0:7];
     integer cur_len  [0:7];
     integer cur_word [0:7];
+    reg [10:0] cur_head [0:7];
+    // head tap result per frame, filled by the head tap monitor
+    reg        tap_seen   [0:MAXF-1];
+    reg        tap_stored [0:MAXF-1];
+    reg [10:0] tap_cell   [0:MAXF-1];
+    integer    tap_pulses = 0, tap_stored_n = 0, tap_races = 0, tap_eg_checked = 0;
     reg [31:0] cur_stamp [0:7];
     integer req_at   [0:7];
     integer last_word_at [0:7];
@@ -263,6 +275,7 @@ module tb_atw_buffer;
                     busy[p]       = 1'b1;
                     cur_len[p]    = eg_len[12*p +: 12];
                     cur_stamp[p]  = eg_stamp[32*p +: 32];
+                    cur_head[p]   = eg_head[11*p +: 11];
                     cur_word[p]   = 0;
                     cur_poison[p] = 1'b0;
                     want_first[p] = 1'b1;
@@ -291,6 +304,14 @@ module tb_atw_buffer;
                             cycle - req_at[p] > DESC_BOUND + WORD_BOUND)
                             fail("first word later than its bound");
                         cur_id[p] = id;
+                        if (!eg_perr[p] && tap_seen[id]) begin
+                            if (!tap_stored[id])
+                                fail("copy read of a frame the head tap called refused");
+                            else if (cur_head[p] != tap_cell[id])
+                                fail("eg_head differs from the ingress head tap");
+                            else
+                                tap_eg_checked = tap_eg_checked + 1;
+                        end
                     end else if (cycle - last_word_at[p] > max_word_gap && eg_ready[p] && !ready_random[p])
                         max_word_gap = cycle - last_word_at[p];
                     last_word_at[p] = cycle;
@@ -361,6 +382,110 @@ module tb_atw_buffer;
                 cnt_cong_port[i/4] = cnt_cong_port[i/4] + 1;
             end
     end
+
+    // =========================================================================
+    //  Ingress head tap
+    // =========================================================================
+    // Every frame end on the ingress bus gives exactly one ing_head_valid, in
+    // order, in the cycle after its last bus word (a one-word frame one cycle
+    // later). Its stored flag and head cell must be those of the frame's
+    // pending entry, and the head cell that of the frame's first word. The
+    // flag may read stored for a frame that the writer refuses at its last
+    // word, and only when the flush starts in exactly that cycle.
+    localparam TAPQ = 65536;
+    integer    bus_id   [0:TAPQ-1];
+    integer    bus_end  [0:TAPQ-1];
+    reg        bus_one  [0:TAPQ-1];
+    integer    bus_wr = 0, bus_rd = 0;
+    reg        ent_stored [0:TAPQ-1];
+    reg [10:0] ent_head   [0:TAPQ-1];
+    reg        ent_race   [0:TAPQ-1];
+    integer    ent_wr = 0, ent_rd = 0;
+    reg        tp_stored  [0:TAPQ-1];
+    reg [10:0] tp_head    [0:TAPQ-1];
+    integer    tp_cycle   [0:TAPQ-1];
+    integer    tp_wr = 0, tp_rd = 0;
+    reg [10:0] first_cell;
+    reg        in_frame = 1'b0;
+
+    always @(posedge core_clk) begin : head_tap
+        integer fid;
+        if (rst_core) begin
+            // the tap and the writer are cleared together
+            bus_rd = bus_wr;
+            ent_rd = ent_wr;
+            tp_rd  = tp_wr;
+            in_frame = 1'b0;
+        end else begin
+            if (ing_valid && ing_sop)
+                in_frame = 1'b1;
+            if (ing_valid && ing_eop) begin
+                bus_id[bus_wr % TAPQ]  = in_frame ? ing_data[31:16] : -1;
+                bus_end[bus_wr % TAPQ] = cycle;
+                bus_one[bus_wr % TAPQ] = ing_sop;
+                bus_wr = bus_wr + 1;
+                in_frame = 1'b0;
+            end
+            if (dut.in_valid && dut.in_sop && dut.write_word)
+                first_cell = dut.pf_head;
+            if (dut.frame_end) begin
+                ent_stored[ent_wr % TAPQ] = !dut.pend_in[76];
+                ent_head[ent_wr % TAPQ]   = dut.pend_in[10:0];
+                ent_race[ent_wr % TAPQ]   = dut.live_q && !dut.live;
+                if (!dut.pend_in[76] && dut.pend_in[10:0] != first_cell)
+                    fail("pending head is not the frame's first cell");
+                ent_wr = ent_wr + 1;
+            end
+            if (ing_head_valid) begin
+                tp_stored[tp_wr % TAPQ] = ing_head_stored;
+                tp_head[tp_wr % TAPQ]   = ing_head_cell;
+                tp_cycle[tp_wr % TAPQ]  = cycle;
+                tp_wr = tp_wr + 1;
+                tap_pulses = tap_pulses + 1;
+                if (ing_head_stored)
+                    tap_stored_n = tap_stored_n + 1;
+            end
+            while (tp_rd < tp_wr && ent_rd < ent_wr && bus_rd < bus_wr) begin
+                if (bus_rd != tp_rd || ent_rd != tp_rd)
+                    fail("head tap, bus and pending entries out of step");
+                fid = bus_id[bus_rd % TAPQ];
+                if (tp_cycle[tp_rd % TAPQ] != bus_end[bus_rd % TAPQ] + (bus_one[bus_rd % TAPQ] ? 2 : 1))
+                    fail("head tap pulse not in the cycle after the last word");
+                if (tp_stored[tp_rd % TAPQ] != ent_stored[ent_rd % TAPQ]) begin
+                    if (tp_stored[tp_rd % TAPQ] && ent_race[ent_rd % TAPQ])
+                        tap_races = tap_races + 1;
+                    else
+                        fail("head tap stored flag differs from the pending entry");
+                end
+                if (ent_stored[ent_rd % TAPQ] && tp_head[tp_rd % TAPQ] != ent_head[ent_rd % TAPQ])
+                    fail("head tap cell differs from the pending entry");
+                if (fid >= 0) begin
+                    tap_seen[fid]   = 1'b1;
+                    tap_stored[fid] = ent_stored[ent_rd % TAPQ];
+                    tap_cell[fid]   = tp_head[tp_rd % TAPQ];
+                end
+                tp_rd  = tp_rd + 1;
+                ent_rd = ent_rd + 1;
+                bus_rd = bus_rd + 1;
+            end
+            // a frame end is answered within two cycles
+            if (bus_rd < bus_wr && cycle > bus_end[bus_rd % TAPQ] + 2)
+                fail("frame end without a head tap pulse");
+            if (tp_rd < tp_wr && bus_rd >= bus_wr)
+                fail("head tap pulse without a frame end");
+        end
+    end
+
+    task tap_summary;
+        begin
+            $display("head tap: %0d pulses, %0d stored, %0d flush-edge races, %0d eg_head checks",
+                     tap_pulses, tap_stored_n, tap_races, tap_eg_checked);
+            if (tap_pulses == 0)
+                fail("no head tap pulse");
+            if (bus_rd != bus_wr || tp_rd != tp_wr || ent_rd != ent_wr)
+                fail("head tap entries left unmatched");
+        end
+    endtask
 
     // =========================================================================
     //  Assertions
@@ -584,6 +709,8 @@ module tb_atw_buffer;
             for (j = 0; j < 4; j = j + 1)
                 rx_class[i][j] = 0;
         end
+        for (i = 0; i < MAXF; i = i + 1)
+            tap_seen[i] = 1'b0;
         for (i = 0; i < 2048; i = i + 1) begin
             cell_state[i] = C_FREE;
             shadow_link[i] = 11'd0;
@@ -811,6 +938,7 @@ module tb_atw_buffer;
             fail("unknown test");
         end
 
+        tap_summary;
         if (errors == 0)
             $display("PASS %0s", test);
         else

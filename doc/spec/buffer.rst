@@ -78,6 +78,15 @@ The prefetch check is made one cycle ahead, so it keeps one cell of margin
 for a pop in that cycle. A frame longer than 4,032 bytes is therefore never
 stored, which is far above the 2,048 bytes that the RX MAC passes.
 
+The head tap for telemetry (ing_head_valid, ing_head_stored, ing_head_cell)
+pulses once for every frame end on the ingress bus, registered, in the cycle
+after the frame's last bus word, while the writer still handles the word
+before it. The stored flag is therefore formed with the flush state of that
+cycle; if a flush begins in exactly the next cycle, the writer refuses the
+frame at its last word and the tap still reads stored. A one-word frame,
+which the RX MAC never passes, gives its pulse one cycle later from the
+writer's own decision. eg_head carries the head cell with each descriptor.
+
 An accepted frame is written one word per cycle, four words per cell, taking
 cells from the head of the prefetch queue. A refused frame is not written and
 is counted on ev_ing_nocell when its lookup result arrives. Words beyond the

@@ -233,9 +233,20 @@ BAD_SHIM must be counted by the unit that parses the ingress frame.
 
 The record fields are computed in the three cycles after the descriptor.
 The egress port number is the port's own index. Flag bit 0 is tod_aligned
-sampled with the egress stamp. Flag bit 1 reflects eg_perr on the words
-taken before the record is written, which are the first one to three words.
-A parity error found later is marked by the inverted FCS only.
+sampled with the egress stamp. The record is built once per frame, in the
+first cycle from S_PARSE to S_DECIDE that is at least four cycles after the
+descriptor, and held; the pushed dwords and tel_record (telemetry section
+13.2) are both read from it, so they cannot differ. Flag bit 1 reflects
+eg_perr on the words taken before the record is built, which always include
+the first word. A parity error found later is marked by the inverted FCS
+only.
+
+tel_rec_valid pulses in the cycle after the record is built, with tel_cut
+low. A descriptor whose frame is abandoned to a tx_clk reset before that
+gives the pulse when the rewrite enters S_DRAIN, with tel_cut high and
+tel_record not valid. One pulse therefore follows every descriptor taken
+(none for eg_none), no later than the cycle after a four-word frame's last
+word is taken at the port even when its words come one per cycle.
 
 ===================  ========================================================
 Field                Value
@@ -410,8 +421,16 @@ Line rate                   40 minimum frames per port with the buffer at
                             its bounds (14, 13 and 8 cycles), tagged at the
                             transit ports
 tx_clk reset                A 640 ns reset in traffic
+tx_clk reset before         A 640 ns reset while the ports wait 40 cycles
+records                     for their first words, so that records are cut
 core_clk reset              A 640 ns reset in traffic
 ==========================  =================================================
+
+Every case also checks one telemetry record per descriptor, in order, no
+later than the cycle after the frame's last word is taken, equal to the
+model's record for pushed, skipped, stripped and passed frames and to the
+record bytes on the wire for pushed frames, and tel_cut only in a tx_clk
+reset.
 
 Every case also checks that eg_req and eg_ready stay low in reset and that
 no control output is unknown after power-up. Not covered by the testbench: a

@@ -155,6 +155,17 @@ module atwater_top (
     wire [7:0]  ev_skip_limit, ev_skip_size, ev_parity_err;
     wire [95:0] ev_tx_len;
 
+    // telemetry taps, for the telemetry stage, which is not built yet
+    wire          ing_head_valid, ing_head_stored;
+    wire [10:0]   ing_head_cell;
+    wire [87:0]   eg_head;
+    wire [7:0]    tel_rec_valid, tel_cut;
+    wire [1023:0] tel_record;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire unused_tel = &{1'b0, ing_head_valid, ing_head_stored, ing_head_cell, eg_head,
+                        tel_rec_valid, tel_cut, tel_record};
+    /* verilator lint_on UNUSEDSIGNAL */
+
     atw_regs u_regs (
         .core_clk          (core_clk),
         .por_core          (por_core),
@@ -405,6 +416,10 @@ module atwater_top (
         .eg_mod            (eg_mod),
         .eg_data           (eg_data),
         .eg_perr           (eg_perr),
+        .ing_head_valid    (ing_head_valid),
+        .ing_head_stored   (ing_head_stored),
+        .ing_head_cell     (ing_head_cell),
+        .eg_head           (eg_head),
         .cfg_reserve_cells (cfg_buffer_q[50:40]),
         .cfg_alpha_shift   (cfg_buffer_q[39:37]),
         .cfg_drr_quantum0  (cfg_buffer_q[36:25]),
@@ -457,7 +472,10 @@ module atwater_top (
         .ev_stack_stripped (ev_stack_stripped),
         .ev_skip_limit     (ev_skip_limit),
         .ev_skip_size      (ev_skip_size),
-        .ev_parity_err     (ev_parity_err)
+        .ev_parity_err     (ev_parity_err),
+        .tel_rec_valid     (tel_rec_valid),
+        .tel_record        (tel_record),
+        .tel_cut           (tel_cut)
     );
 
     // =========================================================================

@@ -50,7 +50,12 @@ module atw_egress_path (
     output wire [7:0]    ev_stack_stripped,
     output wire [7:0]    ev_skip_limit,
     output wire [7:0]    ev_skip_size,
-    output wire [7:0]    ev_parity_err
+    output wire [7:0]    ev_parity_err,
+
+    // telemetry, port 0 lowest
+    output wire [7:0]    tel_rec_valid,
+    output wire [1023:0] tel_record,
+    output wire [7:0]    tel_cut
 );
 
     // The frame length comes from eg_len, so the word markers other than
@@ -106,7 +111,9 @@ module atw_egress_path (
                 .ev_tx_frame(ev_tx_frame[p]), .ev_tx_len(ev_tx_len[12*p +: 12]),
                 .ev_tx_cut(ev_tx_cut[p]), .ev_rec_pushed(ev_rec_pushed[p]),
                 .ev_stack_stripped(ev_stack_stripped[p]), .ev_skip_limit(ev_skip_limit[p]),
-                .ev_skip_size(ev_skip_size[p]), .ev_parity_err(ev_parity_err[p])
+                .ev_skip_size(ev_skip_size[p]), .ev_parity_err(ev_parity_err[p]),
+                .tel_rec_valid(tel_rec_valid[p]), .tel_record(tel_record[128*p +: 128]),
+                .tel_cut(tel_cut[p])
             );
 
             atw_rgmii_tx u_rgmii (

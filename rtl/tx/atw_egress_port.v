@@ -49,7 +49,12 @@ module atw_egress_port #(
     output wire         ev_stack_stripped,
     output wire         ev_skip_limit,
     output wire         ev_skip_size,
-    output wire         ev_parity_err
+    output wire         ev_parity_err,
+
+    // telemetry
+    output wire         tel_rec_valid,
+    output wire [127:0] tel_record,
+    output wire         tel_cut
 );
 
     // =========================================================================
@@ -153,7 +158,8 @@ module atw_egress_port #(
         .fifo_used(fifo_used), .fifo_ready(fifo_ready),
         .ev_rec_pushed(ev_rec_pushed), .ev_stack_stripped(ev_stack_stripped),
         .ev_skip_limit(ev_skip_limit), .ev_skip_size(ev_skip_size),
-        .ev_parity_err(ev_parity_err), .ev_tx_cut(ev_tx_cut)
+        .ev_parity_err(ev_parity_err), .ev_tx_cut(ev_tx_cut),
+        .tel_rec_valid(tel_rec_valid), .tel_record(tel_record), .tel_cut(tel_cut)
     );
 
     // =========================================================================

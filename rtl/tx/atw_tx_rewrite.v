@@ -50,7 +50,12 @@ module atw_tx_rewrite #(
     output reg          ev_skip_limit,
     output reg          ev_skip_size,
     output reg          ev_parity_err,
-    output reg          ev_tx_cut
+    output reg          ev_tx_cut,
+
+    // telemetry, one record per descriptor taken
+    output reg          tel_rec_valid,
+    output reg  [127:0] tel_record,
+    output reg          tel_cut
 );
 
     // =========================================================================
@@ -191,6 +196,7 @@ module atw_tx_rewrite #(
     reg [31:0] ingress_time;
 
     wire take_desc = (state == S_DESC) && eg_desc_valid;
+    wire start_desc = take_desc && !eg_none;
 
     // latency pipeline, three cycles after the descriptor
     always @(posedge core_clk) begin
@@ -344,18 +350,65 @@ module atw_tx_rewrite #(
         big_endian = {value[7:0], value[15:8], value[23:16], value[31:24]};
     endfunction
 
+    // The hop record is built once per frame and held in tel_record, which
+    // both the pushed dwords and the telemetry tap read, so the two cannot
+    // differ. It is built once the first word has been taken, so the parity
+    // flag covers at least that word, and not before the latency pipeline
+    // has settled, three cycles after the descriptor. That is no later than
+    // S_DECIDE, and early enough that the tap pulse comes no later than the
+    // cycle after the last word of a four-word frame is taken at the port.
+    wire [127:0] record_now = {
+        16'd0, frame_qdepth[7:0], frame_qdepth[15:8],
+        big_endian(hop_latency),
+        big_endian(ingress_time),
+        frame_class, 4'd0, perr_seen, egress_aligned, 1'b0, frame_in_port, 1'b0, PORT,
+        cfg_switch_id[7:0], cfg_switch_id[15:8]};
+
+    reg       rec_wait;
+    reg [2:0] rec_age;
+
+    // rec_age is 4 from the fourth cycle after the descriptor, when
+    // ingress_time holds this frame's value
+    wire rec_ready = rec_age[2];
+    wire rec_build = rec_wait && rec_ready && (state >= S_PARSE) && (state <= S_DECIDE);
+    wire rec_cut   = rec_wait && (state == S_DRAIN);
+
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            rec_wait      <= 1'b0;
+            rec_age       <= 3'd0;
+            tel_rec_valid <= 1'b0;
+            tel_cut       <= 1'b0;
+            tel_record    <= 128'd0;
+        end else begin
+            tel_rec_valid <= 1'b0;
+            if (start_desc) begin
+                rec_wait <= 1'b1;
+                rec_age  <= 3'd1;
+            end else begin
+                if (!rec_ready)
+                    rec_age <= rec_age + 3'd1;
+                if (rec_build || rec_cut) begin
+                    rec_wait      <= 1'b0;
+                    tel_rec_valid <= 1'b1;
+                    tel_cut       <= rec_cut;
+                end
+            end
+            if (rec_build)
+                tel_record <= record_now;
+        end
+    end
+
     reg [2:0]  middle_index;
     reg [31:0] middle_dword;
 
     always @(*) begin
         case (middle_index)
             3'd0:    middle_dword = header_dword;
-            3'd1:    middle_dword = {frame_class, 4'd0, perr_seen, egress_aligned,
-                                     1'b0, frame_in_port, 1'b0, PORT,
-                                     cfg_switch_id[7:0], cfg_switch_id[15:8]};
-            3'd2:    middle_dword = big_endian(ingress_time);
-            3'd3:    middle_dword = big_endian(hop_latency);
-            default: middle_dword = {16'd0, frame_qdepth[7:0], frame_qdepth[15:8]};
+            3'd1:    middle_dword = tel_record[31:0];
+            3'd2:    middle_dword = tel_record[63:32];
+            3'd3:    middle_dword = tel_record[95:64];
+            default: middle_dword = tel_record[127:96];
         endcase
     end
 

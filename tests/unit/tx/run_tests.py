@@ -186,7 +186,8 @@ def run_case(binary, name, cfg, frames):
 
 
 def parse_log(path):
-    log = {"R": [], "S": [], "G": [], "E": [], "L": [], "U": [], "X": [], "A": [], "END": False}
+    log = {"R": [], "S": [], "G": [], "E": [], "L": [], "U": [], "X": [], "A": [], "T": [],
+           "END": False}
     for line in open(path):
         field = line.split()
         if not field:
@@ -199,6 +200,9 @@ def parse_log(path):
             log["S"].append((int(field[1]), int(field[2]), float(field[3])))
         elif kind == "G":
             log["G"].append((int(field[1]), int(field[2]), int(field[3]), int(field[4])))
+        elif kind == "T":
+            log["T"].append((int(field[1]), int(field[2]), int(field[3]),
+                             int(field[4], 16).to_bytes(16, "little")))
         elif kind == "E":
             log["E"].append((field[1], int(field[2]), int(field[3])))
         elif kind in ("L", "U"):
@@ -224,6 +228,7 @@ class Result:
         self.name = name
         self.failures = []
         self.notes = []
+        self.wire_records = {}
 
     def check(self, condition, message):
         if not condition:
@@ -288,6 +293,9 @@ def compare_frames(result, cfg, frames, log, allow_loss=False):
                              min(len(body), len(want)))
                 result.check(False, "port %d frame %d differs at byte %d (got %d bytes, want %d)"
                              % (port, frame_number, first, len(body), len(want)))
+            if event == "pushed" and body == want:
+                offset = 16 if frame.data[12:14] == b"\x81\x00" else 12
+                result.wire_records[(port, frame_number)] = body[offset + 4:offset + 20]
             if event != "stripped" and (port, grant[1]) in stamp_edge:
                 timing.append((got["time"] - stamp_edge[(port, grant[1])]) / 1000.0 + PAD_DELAY_NS)
         extra = [r for r in received[index:] if not r["error"]]
@@ -313,6 +321,43 @@ def check_events(result, log, expected, frames_sent, lost=None, cut_expected=Tru
         cuts = seen.get(("cut", port), 0)
         want = lost[port] if lost and cut_expected else 0
         result.check(cuts == want, "port %d: ev_tx_cut %d, want %d" % (port, cuts, want))
+
+
+def check_records(result, cfg, frames, log, want_cut=False, need_cut=False):
+    # one telemetry record per descriptor, in order, equal to the record that
+    # was pushed on the wire or that the model would push; cut only to a
+    # tx_clk reset, and then lost; 2 marks a descriptor lost to a core reset
+    kinds = {}
+    for port in range(8):
+        queue = [f for f in frames if f.port == port]
+        grants = [g for g in log["G"] if g[0] == port]
+        records = [t for t in log["T"] if t[0] == port]
+        result.check(len(records) == len(grants), "port %d: %d telemetry records for %d descriptors"
+                     % (port, len(records), len(grants)))
+        for number, (frame, grant, record) in enumerate(zip(queue, grants, records)):
+            _, cut, cycle, got = record
+            if cut == 2:
+                kinds["core reset"] = kinds.get("core reset", 0) + 1
+                continue
+            if cut == 1:
+                kinds["cut"] = kinds.get("cut", 0) + 1
+                result.check(want_cut, "port %d frame %d: tel_cut without a tx_clk reset" % (port, number))
+                continue
+            _, event = rewrite(cfg, frame, grant[1:])
+            kind = event or "passed"
+            kinds[kind] = kinds.get(kind, 0) + 1
+            want = hop_record(cfg, frame, port, grant[1:])
+            result.check(got == want, "port %d frame %d (%s): tel_record %s, want %s"
+                         % (port, number, kind, got.hex(), want.hex()))
+            wire = result.wire_records.get((port, number))
+            if wire is not None:
+                kinds["pushed, wire compared"] = kinds.get("pushed, wire compared", 0) + 1
+                result.check(got == wire, "port %d frame %d: tel_record %s, pushed %s"
+                             % (port, number, got.hex(), wire.hex()))
+    result.notes.append("telemetry records: " + ", ".join("%s %d" % kv for kv in sorted(kinds.items())))
+    if need_cut:
+        result.check(kinds.get("cut", 0) > 0, "no record with tel_cut")
+    return kinds
 
 
 def check_timing(result, timing):
@@ -363,6 +408,9 @@ def case_rewrite(binary):
     result = Result("push, strip, skip, parity")
     expected, timing, lost = compare_frames(result, cfg, frames, log)
     check_events(result, log, expected, frames, lost)
+    kinds = check_records(result, cfg, frames, log)
+    for kind in ("pushed, wire compared", "limit", "size", "stripped", "passed"):
+        result.check(kinds.get(kind, 0) > 0, "no telemetry record of kind %s" % kind)
     check_timing(result, timing)
     result.check(not log["U"], "%d underruns" % len(log["U"]))
     late = [l for l in log["L"] if not (cfg.sink_mask >> l[0]) & 1]
@@ -383,6 +431,7 @@ def case_line_rate(binary):
     result = Result("line rate, 64-byte frames")
     expected, timing, lost = compare_frames(result, cfg, frames, log)
     check_events(result, log, expected, frames, lost)
+    check_records(result, cfg, frames, log)
     check_timing(result, timing)
     for port in range(8):
         starts = [r["time"] for r in log["R"] if r["port"] == port]
@@ -413,6 +462,7 @@ def case_tx_reset(binary):
     result = Result("tx_clk reset in traffic")
     expected, timing, lost = compare_frames(result, cfg, frames, log, allow_loss=True)
     check_events(result, log, expected, frames, lost)
+    check_records(result, cfg, frames, log, want_cut=True)
     check_timing(result, timing)
     cut_on_wire = sum(1 for r in log["R"] if r["error"])
     result.notes.append("frames lost %d, cut on the wire with TX_ER %d, ev_tx_cut %d"
@@ -422,6 +472,41 @@ def case_tx_reset(binary):
     sent = sum(1 for r in log["R"] if not r["error"])
     result.check(sent + sum(lost.values()) == len(frames), "sent %d + lost %d != %d"
                  % (sent, sum(lost.values()), len(frames)))
+    return result
+
+
+def case_tx_reset_early(binary):
+    # the first word comes 40 cycles after the descriptor, so the reset finds
+    # most ports holding a descriptor whose record is not built yet
+    rng = random.Random(5)
+    cfg = Config(sink_mask=0xF0, hop_limit=3, tx_reset_at=1000, gap_min=0, gap_max=3,
+                 end_cycle=16000, first_delay=40)
+    frames = []
+    for port in range(8):
+        for number in range(10):
+            length = rng.choice([60, 300])
+            frames.append(Frame(port, make_frame(rng, length, vlan=number % 3 == 0,
+                                                 shim=(1, 0, 1, 3) if number % 2 else None,
+                                                 records=1 if number % 2 else 0),
+                                stamp=rng.randrange(100), release=0))
+    log = run_case(binary, "tx_reset_early", cfg, frames)
+    result = Result("tx_clk reset before records")
+    expected, timing, lost = compare_frames(result, cfg, frames, log, allow_loss=True)
+    # a frame abandoned before S_DECIDE has no rewrite event, so each lost
+    # frame may take one expected event with it
+    seen = {}
+    for kind, port, _ in log["E"]:
+        seen[(kind, port)] = seen.get((kind, port), 0) + 1
+    for (kind, port), want in list(expected.items()):
+        missing = want - seen.get((kind, port), 0)
+        if 0 < missing <= lost[port]:
+            expected[(kind, port)] = want - missing
+    check_events(result, log, expected, frames, lost)
+    kinds = check_records(result, cfg, frames, log, want_cut=True, need_cut=True)
+    sent = sum(1 for r in log["R"] if not r["error"])
+    result.check(sent + sum(lost.values()) == len(frames), "sent %d + lost %d != %d"
+                 % (sent, sum(lost.values()), len(frames)))
+    result.check(kinds.get("cut", 0) <= sum(lost.values()), "more records cut than frames lost")
     return result
 
 
@@ -440,6 +525,7 @@ def case_core_reset(binary):
     result = Result("core_clk reset in traffic")
     # events of frames lost in the reset are not counted, so only totals are compared
     expected, timing, lost = compare_frames(result, cfg, frames, log, allow_loss=True)
+    check_records(result, cfg, frames, log)
     pushed = sum(1 for e in log["E"] if e[0] in ("pushed", "stripped"))
     result.check(pushed <= sum(expected.get((k, p), 0) for k in ("pushed", "stripped") for p in range(8)),
                  "more rewrite events than frames")
@@ -458,7 +544,7 @@ def case_core_reset(binary):
 def main():
     binary = compile_sim()
     results = [case_rewrite(binary), case_line_rate(binary), case_tx_reset(binary),
-               case_core_reset(binary)]
+               case_tx_reset_early(binary), case_core_reset(binary)]
     passed = [r.report() for r in results]
     print("%d of %d cases passed" % (sum(passed), len(passed)))
     return 0 if all(passed) else 1

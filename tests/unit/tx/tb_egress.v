@@ -249,6 +249,8 @@ module tb_egress;
     wire [7:0]  ev_tx_frame, ev_tx_cut, ev_rec_pushed, ev_stack_stripped;
     wire [7:0]  ev_skip_limit, ev_skip_size, ev_parity_err;
     wire [95:0] ev_tx_len;
+    wire [7:0]    tel_rec_valid, tel_cut;
+    wire [1023:0] tel_record;
 
     atw_egress_path dut (
         .core_clk(core_clk), .por_core(por_core), .rst_core(rst_core),
@@ -265,7 +267,8 @@ module tb_egress;
         .ev_tx_frame(ev_tx_frame), .ev_tx_len(ev_tx_len), .ev_tx_cut(ev_tx_cut),
         .ev_rec_pushed(ev_rec_pushed), .ev_stack_stripped(ev_stack_stripped),
         .ev_skip_limit(ev_skip_limit), .ev_skip_size(ev_skip_size),
-        .ev_parity_err(ev_parity_err)
+        .ev_parity_err(ev_parity_err),
+        .tel_rec_valid(tel_rec_valid), .tel_record(tel_record), .tel_cut(tel_cut)
     );
 
     // =========================================================================
@@ -308,6 +311,46 @@ module tb_egress;
                             dut.g_port[g].u_port.u_rewrite.egress_stamp,
                             dut.g_port[g].u_port.u_rewrite.egress_tod,
                             dut.g_port[g].u_port.u_rewrite.egress_aligned);
+            end
+
+            // One telemetry record per descriptor taken, after it and no
+            // later than the cycle after the frame's last word is taken at
+            // the port. A descriptor lost to a core_clk reset is logged with
+            // cut 2 so the records stay paired with the descriptors.
+            reg     tel_pending = 1'b0;
+            reg     tel_last_seen = 1'b0;
+            integer tel_last_cycle = 0;
+
+            always @(posedge core_clk) begin
+                if (rst_core) begin
+                    if (tel_pending)
+                        $fwrite(log_fd, "T %0d 2 %0d 0\n", g, cycle_count);
+                    tel_pending   = 1'b0;
+                    tel_last_seen = 1'b0;
+                end else begin
+                    if (tel_rec_valid[g]) begin
+                        if (!tel_pending)
+                            $fwrite(log_fd, "A tel_extra %0d %0d\n", cycle_count, g);
+                        $fwrite(log_fd, "T %0d %0d %0d %032x\n", g, tel_cut[g], cycle_count,
+                                tel_record[128*g +: 128]);
+                        tel_pending   = 1'b0;
+                        tel_last_seen = 1'b0;
+                    end
+                    if (tel_pending && tel_last_seen && cycle_count > tel_last_cycle + 1) begin
+                        $fwrite(log_fd, "A tel_late %0d %0d\n", cycle_count, g);
+                        tel_pending = 1'b0;
+                    end
+                    if (dut.g_port[g].u_port.u_rewrite.take_desc && !eg_none[g]) begin
+                        if (tel_pending)
+                            $fwrite(log_fd, "A tel_missing %0d %0d\n", cycle_count, g);
+                        tel_pending   = 1'b1;
+                        tel_last_seen = 1'b0;
+                    end
+                    if (tel_pending && eg_valid[g] && eg_ready[g] && eg_eop[g]) begin
+                        tel_last_seen  = 1'b1;
+                        tel_last_cycle = cycle_count;
+                    end
+                end
             end
 
             always @(posedge tx_clk) begin

@@ -79,13 +79,13 @@ by the host to the command socket, and each command gets one response on the
 response socket, in command order. The socket addresses, flags, command and
 response layouts and status codes are in the bridge chapter, sections 3 to 6.
 A register access reaches the register bus at most about 1 us after its
-command is read, and a counter access waits up to 172 core cycles more for
+command is read, and a counter access waits up to 185 core cycles more for
 the statistics sweep.
 
 The report socket carries the ordered report stream. Its framing is in the
 bridge chapter and its contents in the telemetry chapter. The report builder
-and the ordered buffer are not built in this release, so the report socket
-stays idle.
+and the ordered buffer (atw_report) are built but not yet connected in the
+device top, so the report socket stays idle in this release.
 
 Registers
 =========
@@ -131,6 +131,13 @@ PPS_NEXT write and a PPS edge             The write takes effect. The edge
 Report admission and drop                 Whole reports only. A dropped
                                           report consumes its sequence
                                           number (telemetry chapter, reports)
+Report admission and a bridge_clk reset   Every report not yet delivered to
+                                          the bridge port is flushed and
+                                          counted in REPORT_DROP, and
+                                          requests are numbered and dropped
+                                          until the buffer reopens (telemetry
+                                          chapter, report builder and
+                                          ordered buffer)
 Bloom rotation and query                  A rotation caused by an insert
                                           takes effect before the next event
                                           is tested, and a word being cleared

@@ -13,87 +13,108 @@ Control and Configuration
 
 The following registers control the switch.
 
-=======  ==============  ====  ==========  ===================================
-Address  Name            Mode  Default     Contents
-=======  ==============  ====  ==========  ===================================
-0x0000   ID              RO    0x41545731  ASCII "ATW1"
-0x0004   VERSION         RO    0x00010000  Major 15:8 of the upper half,
-                                           minor in the lower half
-0x0008   SWITCH_ID       RW    0x0001      [15:0] switch identifier
-0x000C   CONTROL         WO    0           Write 1 to a bit to reset one
-                                           domain for 64 core cycles:
-                                           [0] core_clk, [1] pkt_clk,
-                                           [2] tx_clk, [3] bridge_clk
-0x0010   HOP_LIMIT       RW    8           [3:0] hop limit written into new
-                                           shim headers
-0x0014   SINK_MASK       RW    0x00        [7:0] ports that strip the stack
-0x0018   MAX_FRAME       RW    1654        [11:0] maximum frame length
-                                           inside the telemetry domain
-0x001C   PORT_ENABLE     RW    0xFF        [7:0] a cleared bit holds the
-                                           port's rx_clk domain in reset
-0x0020   DEFAULT_CLASS   RW    0x0000      [2p+1:2p] class of untagged
-                                           frames received on port p
-0x0024   LEARN_ENABLE    RW    1           [0] source address learning
-0x0028   FDB_AGE         RW    286102      [19:0] aging time in units of
-                                           65,536 pkt_clk cycles (300 s).
-                                           Zero disables aging
-0x002C   DRR_QUANTUM0    RW    1536        [11:0] class 0 quantum in bytes
-0x0030   DRR_QUANTUM1    RW    1536        [11:0] class 1 quantum in bytes
-0x0034   DRR_QUANTUM2    RW    1536        [11:0] class 2 quantum in bytes
-0x0038   RESERVE_CELLS   RW    24          [10:0] cells reserved per egress
-                                           port
-0x003C   ALPHA_SHIFT     RW    1           [2:0] a port may hold up to
-                                           free cells >> ALPHA_SHIFT beyond
-                                           its reserve
-0x0044   STATUS          RO    -           [0] PLL A locked, [1] PLL B
-                                           locked, [2] tod_aligned,
-                                           [3] a statistics accumulator
-                                           overflowed (never expected),
-                                           [15:8] RX clock present per port
-0x0050   TOD_LO          RO    -           Time of day [31:0]. A read
-                                           latches TOD_HI
-0x0054   TOD_HI          RO    -           Time of day [63:32], as latched
-0x0058   PPS_NEXT_LO     RW    0           [31:0] of the time of day loaded
-                                           at the next PPS edge
-0x005C   PPS_NEXT_HI     RW    0           [63:32] of the same value. It
-                                           advances by 10^9 at every PPS edge
-0x0060   CYCLE           RO    -           cycle_count
-0x0064   FREE_CELLS      RO    1536        Free buffer cells
-0x0068   ERR_INJECT      WO    0           [0] invert the parity bit of byte
-                                           0 of the next word written to
-                                           the shared buffer
-0x0070   MDIO_CMD        RW    0           [31] start, reads 1 while busy,
-                                           [30] bus (0 left, 1 right),
-                                           [29:28] op (01 write, 10 read),
-                                           [25:21] PHY, [20:16] register,
-                                           [15:0] write data
-0x0074   MDIO_DATA       RO    0           [15:0] last read data
-0x0078   PHY_RESET       RW    0xFF        [7:0] drives phy_reset_n low
-                                           where a bit is set
-=======  ==============  ====  ==========  ===================================
+=======  =================  ====  ==========  ===================================
+Address  Name               Mode  Default     Contents
+=======  =================  ====  ==========  ===================================
+0x0000   ID                 RO    0x41545731  ASCII "ATW1"
+0x0004   VERSION            RO    0x00010000  Major 15:8 of the upper half,
+                                              minor in the lower half
+0x0008   SWITCH_ID          RW    0x0001      [15:0] switch identifier
+0x000C   CONTROL            WO    0           Write 1 to a bit to reset one
+                                              domain for 64 core cycles:
+                                              [0] core_clk, [1] pkt_clk,
+                                              [2] tx_clk, [3] bridge_clk
+0x0010   HOP_LIMIT          RW    8           [3:0] hop limit written into new
+                                              shim headers
+0x0014   SINK_MASK          RW    0x00        [7:0] ports that strip the stack
+0x0018   MAX_FRAME          RW    1654        [11:0] maximum frame length
+                                              inside the telemetry domain
+0x001C   PORT_ENABLE        RW    0xFF        [7:0] a cleared bit holds the
+                                              port's rx_clk domain in reset
+0x0020   DEFAULT_CLASS      RW    0x0000      [2p+1:2p] class of untagged
+                                              frames received on port p
+0x0024   LEARN_ENABLE       RW    1           [0] source address learning
+0x0028   FDB_AGE            RW    286102      [19:0] aging time in units of
+                                              65,536 pkt_clk cycles (300 s).
+                                              Zero disables aging
+0x002C   DRR_QUANTUM0       RW    1536        [11:0] class 0 quantum in bytes
+0x0030   DRR_QUANTUM1       RW    1536        [11:0] class 1 quantum in bytes
+0x0034   DRR_QUANTUM2       RW    1536        [11:0] class 2 quantum in bytes
+0x0038   RESERVE_CELLS      RW    24          [10:0] cells reserved per egress
+                                              port
+0x003C   ALPHA_SHIFT        RW    1           [2:0] a port may hold up to
+                                              free cells >> ALPHA_SHIFT beyond
+                                              its reserve
+0x0044   STATUS             RO    -           [0] PLL A locked, [1] PLL B
+                                              locked, [2] tod_aligned,
+                                              [3] a statistics accumulator
+                                              overflowed (never expected),
+                                              [15:8] RX clock present per port
+0x0050   TOD_LO             RO    -           Time of day [31:0]. A read
+                                              latches TOD_HI
+0x0054   TOD_HI             RO    -           Time of day [63:32], as latched
+0x0058   PPS_NEXT_LO        RW    0           [31:0] of the time of day loaded
+                                              at the next PPS edge
+0x005C   PPS_NEXT_HI        RW    0           [63:32] of the same value. It
+                                              advances by 10^9 at every PPS edge
+0x0060   CYCLE              RO    -           cycle_count
+0x0064   FREE_CELLS         RO    1536        Free buffer cells
+0x0068   ERR_INJECT         WO    0           [0] invert the parity bit of byte
+                                              0 of the next word written to
+                                              the shared buffer
+0x0070   MDIO_CMD           RW    0           [31] start, reads 1 while busy,
+                                              [30] bus (0 left, 1 right),
+                                              [29:28] op (01 write, 10 read),
+                                              [25:21] PHY, [20:16] register,
+                                              [15:0] write data
+0x0074   MDIO_DATA          RO    0           [15:0] last read data
+0x0078   PHY_RESET          RW    0xFF        [7:0] drives phy_reset_n low
+                                              where a bit is set
+0x0080   BLOOM_INTERVAL     RW    0x04000000  [31:0] pkt_clk cycles per Bloom
+                                              interval. Zero stops the timer
+0x0084   FLOW_SWEEP         RW    0x04000000  [31:0] pkt_clk cycles between
+                                              flow table sweeps. Zero stops
+                                              aging
+0x0088   POSTCARD_PERIOD    RW    1024        [15:0] copies per postcard on
+                                              each port. Zero disables
+=======  =================  ====  ==========  ===================================
 
 Counters
 ~~~~~~~~
 
 Every counter is 32 bits and wraps. Counters are held in one EBR and updated
-by a sweep that visits each counter once every 168 core cycles, so a counter
-read returns the count as of its last visit, at most 1.7 us old. A counter
-access completes when the sweep reaches it, within 172 core cycles. A write of
-any value clears a counter at that visit, and the events of the visit's cycle
-and later are counted, so no event is lost. Global counters are listed first.
+by a sweep that visits each of the 179 counters once every 179 core cycles, so
+a counter read returns the count as of its last visit, at most 1.8 us old. A
+counter access completes when the sweep reaches it, and reg_ack follows
+reg_req by at most 185 core cycles (the sweep period and six cycles of
+pipeline). A write of any value clears a counter at that visit, and the events
+of the visit's cycle and later are counted, so no event is lost. Global
+counters are listed first.
 
-=======  ==============  ====================================================
-Address  Name            Counts
-=======  ==============  ====================================================
-0x0100   FDB_LEARN       New addresses learned
-0x0104   FDB_MOVE        Learned addresses that moved to another port
-0x0108   FDB_MISS        Destination lookups that missed (floods)
-0x010C   FDB_FULL        Learns refused because the set was full
-0x0110   FDB_AGED        Entries removed by aging
-0x0114   ING_NOCELL      Frames dropped for lack of a free cell
-0x0118   ING_NOTREADY    Frames dropped while pkt_clk was in reset
-0x011C   BAD_SHIM        Frames with a shim that was not understood
-=======  ==============  ====================================================
+=======  =================  ====================================================
+Address  Name               Counts
+=======  =================  ====================================================
+0x0100   FDB_LEARN          New addresses learned
+0x0104   FDB_MOVE           Learned addresses that moved to another port
+0x0108   FDB_MISS           Destination lookups that missed (floods)
+0x010C   FDB_FULL           Learns refused because the set was full
+0x0110   FDB_AGED           Entries removed by aging
+0x0114   ING_NOCELL         Frames dropped for lack of a free cell
+0x0118   ING_NOTREADY       Frames dropped while pkt_clk was in reset
+0x011C   BAD_SHIM           Frames with a shim that was not understood
+0x0120   DIGEST_EVENTS      Events processed by the digest unit
+0x0124   DIGEST_DROP        Events lost before the digest unit
+0x0128   REPORT_DIGEST      Digest reports issued
+0x012C   REPORT_SUPPRESSED  Changes suppressed by the Bloom filter
+0x0130   REPORT_POSTCARD    Postcards built
+0x0134   REPORT_DROP        Reports refused at the ordered buffer or flushed
+                            from it
+0x0138   FLOW_NEW           Flow table entries placed
+0x013C   FLOW_EVICT         Entries placed over an idle entry
+0x0140   FLOW_NOROOM        Reported misses that got no entry
+0x0144   FLOW_AGED          Entries freed by the sweep
+0x0148   BLOOM_ROTATE       Bloom bank rotations, for either cause
+=======  =================  ====================================================
 
 Each port p has a block at 0x1000 + 0x100 x p.
 
@@ -120,4 +141,5 @@ Offset  Name            Counts
 0x44    CONG_DROP2      Class 2 copies refused at admission
 0x48    CONG_DROP3      Class 3 copies refused at admission
 0x4C    QUEUE_CELLS     Cells queued for the port now (gauge, read only)
+0x50    RX_ER           Frames in which RX_ER was seen
 ======  ==============  ====================================================

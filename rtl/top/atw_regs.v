@@ -32,6 +32,9 @@ module atw_regs (
     output reg  [2:0]   cfg_alpha_shift,
     output reg          cfg_parity_inject,
     output reg  [7:0]   cfg_phy_reset,
+    output reg  [31:0]  cfg_bloom_interval,
+    output reg  [31:0]  cfg_flow_sweep,
+    output reg  [15:0]  cfg_postcard_period,
 
     // domain resets
     output reg          ctl_reset_core,
@@ -91,7 +94,19 @@ module atw_regs (
     input  wire [7:0]   ev_skip_limit,
     input  wire [7:0]   ev_skip_size,
     input  wire [7:0]   ev_parity_err,
-    input  wire [31:0]  ev_cong_drop
+    input  wire [31:0]  ev_cong_drop,
+    input  wire [7:0]   ev_rx_er,
+    input  wire         ev_digest_events,
+    input  wire         ev_digest_drop,
+    input  wire         ev_report_digest,
+    input  wire         ev_report_suppressed,
+    input  wire         ev_report_postcard,
+    input  wire         ev_report_drop,
+    input  wire         ev_flow_new,
+    input  wire         ev_flow_evict,
+    input  wire         ev_flow_noroom,
+    input  wire [3:0]   ev_flow_aged,
+    input  wire         ev_bloom_rotate
 );
 
     // ---------------------------------------------------------------------
@@ -123,9 +138,11 @@ module atw_regs (
     // ---------------------------------------------------------------------
     //  Counter layout
     // ---------------------------------------------------------------------
-    // Global counters take indexes 0 to 7. Port p counter j (offset 4j in
-    // its block) takes index 8 + 20p + j. Offset 0x4C is the queue gauge.
-    localparam COUNTERS = 168;
+    // Global counters take indexes 0 to 18 (offset 4j from 0x0100). Port p
+    // counter j (offset 4j in its block) takes index 19 + 20p + j. Offset
+    // 0x4C is the queue gauge, so RX_ER at 0x50 takes its place as j = 19.
+    localparam GLOBALS  = 19;
+    localparam COUNTERS = 179;
 
     reg [COUNTERS-1:0]    event_pulse;
     reg [COUNTERS*12-1:0] event_amount;
@@ -142,28 +159,41 @@ module atw_regs (
         event_pulse[5] = ev_ing_nocell;
         event_pulse[6] = ev_ing_notready;
         event_pulse[7] = ev_bad_shim;
+        event_pulse[8]  = ev_digest_events;
+        event_pulse[9]  = ev_digest_drop;
+        event_pulse[10] = ev_report_digest;
+        event_pulse[11] = ev_report_suppressed;
+        event_pulse[12] = ev_report_postcard;
+        event_pulse[13] = ev_report_drop;
+        event_pulse[14] = ev_flow_new;
+        event_pulse[15] = ev_flow_evict;
+        event_pulse[16] = ev_flow_noroom;
+        event_pulse[17] = (ev_flow_aged != 4'd0);
+        event_amount[17*12 +: 12] = {8'd0, ev_flow_aged};
+        event_pulse[18] = ev_bloom_rotate;
         for (p = 0; p < 8; p = p + 1) begin
-            event_pulse[8 + 20*p + 0]  = ev_rx_good[p];
-            event_pulse[8 + 20*p + 1]  = ing_valid && ing_sop && (ing_port == p[2:0]);
-            event_amount[(8 + 20*p + 1)*12 +: 12] = ing_len + 12'd4;
-            event_pulse[8 + 20*p + 2]  = ev_rx_fcs_err[p];
-            event_pulse[8 + 20*p + 3]  = ev_rx_runt[p];
-            event_pulse[8 + 20*p + 4]  = ev_rx_oversize[p];
-            event_pulse[8 + 20*p + 5]  = ev_rx_truncated[p];
-            event_pulse[8 + 20*p + 6]  = ev_rx_overflow[p];
-            event_pulse[8 + 20*p + 7]  = ev_tx_frame[p];
-            event_pulse[8 + 20*p + 8]  = ev_tx_frame[p];
-            event_amount[(8 + 20*p + 8)*12 +: 12] = ev_tx_len[p*12 +: 12];
-            event_pulse[8 + 20*p + 9]  = ev_tx_cut[p];
-            event_pulse[8 + 20*p + 10] = ev_rec_pushed[p];
-            event_pulse[8 + 20*p + 11] = ev_stack_stripped[p];
-            event_pulse[8 + 20*p + 12] = ev_skip_limit[p];
-            event_pulse[8 + 20*p + 13] = ev_skip_size[p];
-            event_pulse[8 + 20*p + 14] = ev_parity_err[p];
-            event_pulse[8 + 20*p + 15] = ev_cong_drop[4*p + 0];
-            event_pulse[8 + 20*p + 16] = ev_cong_drop[4*p + 1];
-            event_pulse[8 + 20*p + 17] = ev_cong_drop[4*p + 2];
-            event_pulse[8 + 20*p + 18] = ev_cong_drop[4*p + 3];
+            event_pulse[GLOBALS + 20*p + 0]  = ev_rx_good[p];
+            event_pulse[GLOBALS + 20*p + 1]  = ing_valid && ing_sop && (ing_port == p[2:0]);
+            event_amount[(GLOBALS + 20*p + 1)*12 +: 12] = ing_len + 12'd4;
+            event_pulse[GLOBALS + 20*p + 2]  = ev_rx_fcs_err[p];
+            event_pulse[GLOBALS + 20*p + 3]  = ev_rx_runt[p];
+            event_pulse[GLOBALS + 20*p + 4]  = ev_rx_oversize[p];
+            event_pulse[GLOBALS + 20*p + 5]  = ev_rx_truncated[p];
+            event_pulse[GLOBALS + 20*p + 6]  = ev_rx_overflow[p];
+            event_pulse[GLOBALS + 20*p + 7]  = ev_tx_frame[p];
+            event_pulse[GLOBALS + 20*p + 8]  = ev_tx_frame[p];
+            event_amount[(GLOBALS + 20*p + 8)*12 +: 12] = ev_tx_len[p*12 +: 12];
+            event_pulse[GLOBALS + 20*p + 9]  = ev_tx_cut[p];
+            event_pulse[GLOBALS + 20*p + 10] = ev_rec_pushed[p];
+            event_pulse[GLOBALS + 20*p + 11] = ev_stack_stripped[p];
+            event_pulse[GLOBALS + 20*p + 12] = ev_skip_limit[p];
+            event_pulse[GLOBALS + 20*p + 13] = ev_skip_size[p];
+            event_pulse[GLOBALS + 20*p + 14] = ev_parity_err[p];
+            event_pulse[GLOBALS + 20*p + 15] = ev_cong_drop[4*p + 0];
+            event_pulse[GLOBALS + 20*p + 16] = ev_cong_drop[4*p + 1];
+            event_pulse[GLOBALS + 20*p + 17] = ev_cong_drop[4*p + 2];
+            event_pulse[GLOBALS + 20*p + 18] = ev_cong_drop[4*p + 3];
+            event_pulse[GLOBALS + 20*p + 19] = ev_rx_er[p];
         end
     end
 
@@ -177,7 +207,8 @@ module atw_regs (
     atw_stats #(
         .COUNT (COUNTERS),
         .IBITS (8),
-        .WIDE  (wide_mask_const(0))
+        .WIDE  (wide_mask_const(0)),
+        .BURST (burst_mask_const(0))
     ) u_stats (
         .clk          (core_clk),
         .por          (por_core),
@@ -196,10 +227,24 @@ module atw_regs (
         integer k;
         begin
             wide_mask_const = {COUNTERS{1'b0}};
+            wide_mask_const[17] = 1'b1;
             for (k = 0; k < 8; k = k + 1) begin
-                wide_mask_const[8 + 20*k + 1] = 1'b1;
-                wide_mask_const[8 + 20*k + 8] = 1'b1;
+                wide_mask_const[GLOBALS + 20*k + 1] = 1'b1;
+                wide_mask_const[GLOBALS + 20*k + 8] = 1'b1;
             end
+        end
+    endfunction
+
+    // The telemetry events can arrive in every cycle: the digest unit's
+    // pulses leave a FIFO in bursts, and a buffer flush is counted as a train
+    // of REPORT_DROP pulses.
+    function [COUNTERS-1:0] burst_mask_const;
+        input integer unused;
+        integer k;
+        begin
+            burst_mask_const = {COUNTERS{1'b0}};
+            for (k = 8; k < GLOBALS; k = k + 1)
+                burst_mask_const[k] = 1'b1;
         end
     endfunction
 
@@ -208,12 +253,15 @@ module atw_regs (
     // ---------------------------------------------------------------------
     wire [15:0] addr = {reg_addr[15:2], 2'b00};
 
-    wire        in_global  = (addr[15:5] == 11'h008);
-    wire        in_port    = (addr[15:11] == 5'b00010) && (addr[7:0] <= 8'h48);
-    wire        is_gauge   = (addr[15:11] == 5'b00010) && (addr[7:0] == 8'h4C);
+    wire        in_block   = (addr[15:11] == 5'b00010);
+    wire        in_global  = (addr[15:8] == 8'h01) && (addr[7:0] <= 8'h48);
+    wire        is_rx_er   = in_block && (addr[7:0] == 8'h50);
+    wire        in_port    = in_block && ((addr[7:0] <= 8'h48) || is_rx_er);
+    wire        is_gauge   = in_block && (addr[7:0] == 8'h4C);
     wire [2:0]  port_sel   = addr[10:8];
-    wire [7:0]  port_index = 8'd8 + {port_sel, 4'b0000} + {2'b00, port_sel, 2'b00} + {3'b000, addr[6:2]};
-    wire [7:0]  global_index = {5'd0, addr[4:2]};
+    wire [4:0]  port_slot  = is_rx_er ? 5'd19 : addr[6:2];
+    wire [7:0]  port_index = GLOBALS[7:0] + {port_sel, 4'b0000} + {2'b00, port_sel, 2'b00} + {3'b000, port_slot};
+    wire [7:0]  global_index = {3'd0, addr[6:2]};
 
     reg [31:0] tod_hi_latch;
 
@@ -262,6 +310,9 @@ module atw_regs (
             16'h0070: read_value = {mdio_busy, mdio_bus, mdio_op, 2'b00, mdio_phy, mdio_reg, mdio_wdata};
             16'h0074: read_value = {16'd0, mdio_rdata};
             16'h0078: read_value = {24'd0, cfg_phy_reset};
+            16'h0080: read_value = cfg_bloom_interval;
+            16'h0084: read_value = cfg_flow_sweep;
+            16'h0088: read_value = {16'd0, cfg_postcard_period};
             default: begin
                 read_hit = is_gauge;
                 read_value = is_gauge ? {21'd0, queue_cells[port_sel*11 +: 11]} : 32'd0;
@@ -286,6 +337,9 @@ module atw_regs (
             cfg_alpha_shift   <= 3'd1;
             cfg_parity_inject <= 1'b0;
             cfg_phy_reset     <= 8'hFF;
+            cfg_bloom_interval  <= 32'h0400_0000;
+            cfg_flow_sweep      <= 32'h0400_0000;
+            cfg_postcard_period <= 16'd1024;
             ctl_reset_core    <= 1'b0;
             ctl_reset_pkt     <= 1'b0;
             ctl_reset_tx      <= 1'b0;
@@ -371,6 +425,9 @@ module atw_regs (
                             mdio_wdata <= reg_wdata[15:0];
                         end
                         16'h0078: cfg_phy_reset     <= reg_wdata[7:0];
+                        16'h0080: cfg_bloom_interval  <= reg_wdata;
+                        16'h0084: cfg_flow_sweep      <= reg_wdata;
+                        16'h0088: cfg_postcard_period <= reg_wdata[15:0];
                         default: ;
                     endcase
                 end

@@ -7,10 +7,12 @@
 // access waits until the sweep reaches its counter and is served by that fold,
 // so the RAM needs only one read and one write port.
 module atw_stats #(
-    parameter COUNT = 168,
+    parameter COUNT = 179,
     parameter IBITS = 8,
     parameter NBITS = 6,
-    parameter [COUNT-1:0] WIDE = {COUNT{1'b0}}
+    parameter BBITS = 8,
+    parameter [COUNT-1:0] WIDE  = {COUNT{1'b0}},
+    parameter [COUNT-1:0] BURST = {COUNT{1'b0}}
 ) (
     input  wire                clk,
     input  wire                por,
@@ -55,16 +57,17 @@ module atw_stats #(
     // ---------------------------------------------------------------------
     //  Pending accumulators
     // ---------------------------------------------------------------------
-    // Events of one counter are at least five cycles apart, so at most 34
-    // arrive in one sweep and NBITS = 6 cannot wrap. An overflow is flagged
-    // for the testbench to assert on.
+    // Events of one counter are at least five cycles apart, so at most 36
+    // arrive in one sweep and NBITS = 6 cannot wrap. A BURST counter may take
+    // an event in every cycle, so BBITS must hold COUNT events.
+    // An overflow is flagged for the testbench to assert on.
     wire [COUNT*16-1:0] pending_flat;
     wire [COUNT-1:0]    overflow_flat;
 
     genvar g;
     generate
         for (g = 0; g < COUNT; g = g + 1) begin : g_pending
-            localparam PBITS = WIDE[g] ? 16 : NBITS;
+            localparam PBITS = WIDE[g] ? 16 : BURST[g] ? BBITS : NBITS;
 
             reg  [PBITS-1:0] pending;
             wire [PBITS-1:0] add;

@@ -104,6 +104,11 @@ module atwater_top (
     wire [2:0]  cfg_alpha_shift;
     wire        cfg_parity_inject;
     wire [7:0]  cfg_phy_reset;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [31:0] cfg_bloom_interval;
+    wire [31:0] cfg_flow_sweep;
+    wire [15:0] cfg_postcard_period;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     wire [31:0] cycle_count;
     wire [63:0] tod_ns;
@@ -240,7 +245,22 @@ module atwater_top (
         .ev_skip_limit     (ev_skip_limit),
         .ev_skip_size      (ev_skip_size),
         .ev_parity_err     (ev_parity_err),
-        .ev_cong_drop      (ev_cong_drop)
+        .ev_cong_drop      (ev_cong_drop),
+        .cfg_bloom_interval   (cfg_bloom_interval),
+        .cfg_flow_sweep       (cfg_flow_sweep),
+        .cfg_postcard_period  (cfg_postcard_period),
+        .ev_rx_er             (8'd0),
+        .ev_digest_events     (1'b0),
+        .ev_digest_drop       (1'b0),
+        .ev_report_digest     (1'b0),
+        .ev_report_suppressed (1'b0),
+        .ev_report_postcard   (1'b0),
+        .ev_report_drop       (1'b0),
+        .ev_flow_new          (1'b0),
+        .ev_flow_evict        (1'b0),
+        .ev_flow_noroom       (1'b0),
+        .ev_flow_aged         (4'd0),
+        .ev_bloom_rotate      (1'b0)
     );
 
     // -------------------------------------------------------------------------

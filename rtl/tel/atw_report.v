@@ -1,0 +1,510 @@
+// =============================================================================
+//  atw_report.v   Report builder, numbering and ordered buffer
+// =============================================================================
+module atw_report (
+    input  wire        core_clk,
+    input  wire        por_core,
+    input  wire        rst_core,
+    input  wire        bridge_clk,
+    input  wire        por_bridge,
+    input  wire        rst_bridge,
+
+    // report requests
+    input  wire        rq_valid,
+    output wire        rq_ready,
+    input  wire [2:0]  rq_port,
+    input  wire        rq_slot,
+    input  wire [1:0]  rq_type,
+    input  wire [5:0]  rq_words,
+    input  wire [31:0] rq_word2,
+
+    // staging read
+    output reg  [2:0]  rd_port,
+    output reg         rd_slot,
+    output reg  [4:0]  rd_word,
+    input  wire [31:0] rd_data,
+
+    output reg         rq_done,
+    output reg  [2:0]  rq_done_port,
+    output reg         rq_done_slot,
+
+    // report output, bridge_clk
+    output wire        rpt_valid,
+    output wire [31:0] rpt_data,
+    output wire        rpt_first,
+    output wire        rpt_last,
+    input  wire        rpt_ready,
+
+    // statistics events
+    output reg         ev_report_drop,
+    output reg         ev_report_postcard
+);
+
+    localparam [13:0] BUFFER_WORDS = 14'd8192;
+
+    // =========================================================================
+    //  Resets
+    // =========================================================================
+    // The buffer pointers of both sides are cleared together by one
+    // asynchronous assertion, as in atw_async_fifo, so a flush never shows a
+    // pointer jump across the crossing. The drop accounting survives a flush
+    // and is cleared only at power-up.
+    wire buffer_rst_core;
+    wire buffer_rst_bridge;
+    wire count_rst_core;
+    wire count_rst_bridge;
+
+    atw_reset_sync u_buffer_rst_core (
+        .clk(core_clk), .rst_in(rst_bridge | por_core), .rst_out(buffer_rst_core)
+    );
+
+    // rst_bridge already releases on a bridge_clk edge, so only por_core is
+    // synchronized here, which lets the buffer reopen sooner.
+    wire por_core_bridge;
+
+    atw_reset_sync u_por_core_bridge (
+        .clk(bridge_clk), .rst_in(por_core), .rst_out(por_core_bridge)
+    );
+
+    assign buffer_rst_bridge = rst_bridge | por_core_bridge;
+
+    // drop accounting
+    atw_reset_sync u_count_rst_core (
+        .clk(core_clk), .rst_in(por_core | por_bridge), .rst_out(count_rst_core)
+    );
+    atw_reset_sync u_count_rst_bridge (
+        .clk(bridge_clk), .rst_in(por_core | por_bridge), .rst_out(count_rst_bridge)
+    );
+
+    // =========================================================================
+    //  Ordered buffer
+    // =========================================================================
+    // Four banks of 2,048 words, each four EBR side by side, so that every
+    // bank's data is registered straight out of its EBR and the bank select
+    // comes after that register. One 8,192-word array puts a four-way mux
+    // between the EBR and its register, which missed 133 MHz on bridge_clk.
+    reg         write_en;
+    reg  [12:0] write_addr;
+    reg  [33:0] write_data;
+    reg  [13:0] read_ptr;
+    reg  [1:0]  read_bank_1;
+    reg  [1:0]  read_bank_2;
+    wire [33:0] bank_q [0:3];
+
+    genvar b;
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : g_bank
+            atw_ram_sdp #(
+                .WIDTH  (34),
+                .DEPTH  (2048),
+                .ABITS  (11),
+                .OUTREG (1)
+            ) u_bank (
+                .wr_clk  (core_clk),
+                .wr_en   (write_en && (write_addr[12:11] == b)),
+                .wr_addr (write_addr[10:0]),
+                .wr_data (write_data),
+                .rd_clk  (bridge_clk),
+                .rd_en   (1'b1),
+                .rd_addr (read_ptr[10:0]),
+                .rd_data (bank_q[b])
+            );
+        end
+    endgenerate
+
+    always @(posedge bridge_clk) begin
+        read_bank_1 <= read_ptr[12:11];
+        read_bank_2 <= read_bank_1;
+    end
+
+    wire [33:0] ram_q = bank_q[read_bank_2];
+
+    // =========================================================================
+    //  Crossings
+    // =========================================================================
+    // Committed reports go to bridge_clk as a Gray count that steps once per
+    // report end, at least eight core cycles apart. The bridge side learns
+    // each report's length from its word 0.
+    reg  [11:0] commit_gray;
+    wire [11:0] commit_gray_bridge;
+
+    atw_sync_bits #(.WIDTH(12)) u_commit_sync (
+        .clk(bridge_clk), .rst(buffer_rst_bridge), .d(commit_gray), .q(commit_gray_bridge)
+    );
+
+    reg  [13:0] read_gray;
+    wire [13:0] read_gray_core;
+
+    atw_sync_bits #(.WIDTH(14)) u_read_sync (
+        .clk(core_clk), .rst(buffer_rst_core), .d(read_gray), .q(read_gray_core)
+    );
+
+    reg  [11:0] delivered_gray;
+    wire [11:0] delivered_gray_core;
+
+    atw_sync_bits #(.WIDTH(12)) u_delivered_sync (
+        .clk(core_clk), .rst(count_rst_core), .d(delivered_gray), .q(delivered_gray_core)
+    );
+
+    // buffer reset levels seen from core_clk
+    wire flush_seen;
+    wire reader_down;
+
+    atw_sync_bits #(.WIDTH(2), .RESET_VALUE(2'b11)) u_flush_sync (
+        .clk(core_clk), .rst(count_rst_core),
+        .d({buffer_rst_bridge, buffer_rst_core}), .q({reader_down, flush_seen})
+    );
+
+    wire [13:0] read_bin_core;
+    wire [11:0] delivered_bin_core;
+
+    genvar i;
+    generate
+        for (i = 0; i < 14; i = i + 1) begin : g_read_bin
+            assign read_bin_core[i] = ^read_gray_core[13:i];
+        end
+        for (i = 0; i < 12; i = i + 1) begin : g_delivered_bin
+            assign delivered_bin_core[i] = ^delivered_gray_core[11:i];
+        end
+    endgenerate
+
+    // =========================================================================
+    //  Flush accounting, core_clk
+    // =========================================================================
+    // A flush is settled seven cycles after it is seen, when the delivered
+    // count has stopped moving and passed its synchronizer and the two
+    // registers below. Every report committed before the flush and not
+    // delivered is then owed as a drop.
+    reg         flush_prev;
+    reg  [2:0]  settle_wait;
+    reg  [11:0] committed_total;
+    reg  [11:0] flushed_total;
+    reg  [11:0] drops_owed;
+
+    reg         closed;
+    reg  [11:0] delivered_bin;
+    reg  [11:0] outstanding;
+    wire        settle = (settle_wait == 3'd1);
+
+    // builder signals used here
+    reg         write_commit;
+    wire        drop_now;
+    wire        cut_end;
+
+    wire        drain = (drops_owed != 12'd0) && !drop_now;
+
+    always @(posedge core_clk or posedge count_rst_core) begin
+        if (count_rst_core) begin
+            flush_prev      <= 1'b1;
+            closed          <= 1'b1;
+            delivered_bin   <= 12'd0;
+            outstanding     <= 12'd0;
+            settle_wait     <= 3'd0;
+            committed_total <= 12'd0;
+            flushed_total   <= 12'd0;
+            drops_owed      <= 12'd0;
+            ev_report_drop  <= 1'b0;
+        end else begin
+            flush_prev    <= flush_seen;
+            closed        <= flush_seen || reader_down || (settle_wait != 3'd0);
+            delivered_bin <= delivered_bin_core;
+            outstanding   <= committed_total - delivered_bin - flushed_total;
+
+            if (flush_seen && !flush_prev)
+                settle_wait <= 3'd7;
+            else if (settle_wait != 3'd0)
+                settle_wait <= settle_wait - 3'd1;
+
+            if (write_commit)
+                committed_total <= committed_total + 12'd1;
+
+            if (settle)
+                flushed_total <= flushed_total + outstanding;
+
+            drops_owed <= drops_owed + (settle ? outstanding : 12'd0)
+                        + {11'd0, cut_end} - {11'd0, drain};
+
+            ev_report_drop <= drop_now || (drops_owed != 12'd0);
+        end
+    end
+
+    // =========================================================================
+    //  Commit pointer, core_clk
+    // =========================================================================
+    reg  [13:0] commit_ptr;
+    reg  [11:0] commit_count;
+    reg  [5:0]  write_length;
+
+    wire [11:0] commit_count_next = commit_count + 12'd1;
+
+    always @(posedge core_clk or posedge buffer_rst_core) begin
+        if (buffer_rst_core) begin
+            commit_ptr   <= 14'd0;
+            commit_count <= 12'd0;
+            commit_gray  <= 12'd0;
+        end else if (write_commit) begin
+            commit_ptr   <= commit_ptr + {8'd0, write_length};
+            commit_count <= commit_count_next;
+            commit_gray  <= commit_count_next ^ (commit_count_next >> 1);
+        end
+    end
+
+    // =========================================================================
+    //  Builder, core_clk
+    // =========================================================================
+    reg         busy;
+    reg  [4:0]  word;
+    reg  [4:0]  last_word;
+    reg  [5:0]  length;
+    reg  [1:0]  kind;
+    reg         restart_flag;
+    reg  [31:0] number;
+    reg  [31:0] word2;
+    reg         cut;
+    reg  [12:0] write_next;
+
+    reg  [31:0] next_number;
+    reg         restart;
+    reg  [13:0] reserve_end;
+    reg  [13:0] free_words;
+    reg         cut_gap;
+
+    // at_end is set one word ahead to keep the compare off the request path
+    reg  at_end;
+    wire cut_now = cut || closed;
+
+    // A cut report is never committed, so the next request waits two cycles
+    // until the reservation has returned to the commit pointer.
+    assign rq_ready = !rst_core && !cut_gap && (!busy || (at_end && !cut_now));
+
+    wire take  = rq_valid && rq_ready;
+    wire fits  = !closed && ({8'd0, rq_words} <= free_words);
+    wire admit = take && fits;
+
+    assign drop_now = take && !fits;
+    assign cut_end  = at_end && cut_now;
+
+    // The reservation ends where the next report will start. It steps at
+    // admission and returns to the commit pointer whenever the builder is
+    // idle with no commit pending, which also undoes a cut report, a flush
+    // and rst_core. It is not reset, so that a request in the first cycle
+    // after rst_core sees the real value.
+    always @(posedge core_clk) begin
+        if (admit)
+            reserve_end <= reserve_end + {8'd0, rq_words};
+        else if (!busy && !write_commit)
+            reserve_end <= commit_ptr;
+    end
+
+    // Free space is one cycle old, which can only understate it, because an
+    // admitted report holds the builder for at least eight cycles. Adding
+    // 8,192 to a 14-bit value is an inversion of its top bit.
+    reg [13:0] read_bin;
+
+    always @(posedge core_clk) begin
+        read_bin   <= read_bin_core;
+        free_words <= (read_bin - reserve_end) ^ BUFFER_WORDS;
+    end
+
+    wire [31:0] header = {8'hA5, 6'd0, kind, 7'd0, restart_flag, 2'd0, length};
+
+    reg [31:0] word_value;
+    always @(*) begin
+        case (word)
+            5'd0:    word_value = header;
+            5'd1:    word_value = number;
+            5'd2:    word_value = word2;
+            default: word_value = rd_data;
+        endcase
+    end
+
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            busy               <= 1'b0;
+            at_end             <= 1'b0;
+            word               <= 5'd0;
+            last_word          <= 5'd0;
+            length             <= 6'd0;
+            kind               <= 2'd0;
+            restart_flag       <= 1'b0;
+            number             <= 32'd0;
+            word2              <= 32'd0;
+            cut                <= 1'b0;
+            write_next         <= 13'd0;
+            next_number        <= 32'd0;
+            restart            <= 1'b1;
+            cut_gap            <= 1'b0;
+            rd_port            <= 3'd0;
+            rd_slot            <= 1'b0;
+            rd_word            <= 5'd3;
+            rq_done            <= 1'b0;
+            rq_done_port       <= 3'd0;
+            rq_done_slot       <= 1'b0;
+            write_en           <= 1'b0;
+            write_addr         <= 13'd0;
+            write_data         <= 34'd0;
+            write_commit       <= 1'b0;
+            write_length       <= 6'd0;
+            ev_report_postcard <= 1'b0;
+        end else begin
+            rq_done            <= 1'b0;
+            at_end             <= 1'b0;
+            ev_report_postcard <= take && (rq_type == 2'd2);
+
+            cut_gap            <= cut_end;
+
+            // write stage
+            write_en          <= busy && !cut_now;
+            write_addr        <= write_next;
+            write_data        <= {word == 5'd0, at_end, word_value};
+            write_commit      <= at_end && !cut_now;
+            write_length      <= length;
+
+            if (busy) begin
+                word       <= word + 5'd1;
+                write_next <= write_next + 13'd1;
+                if (word >= 5'd2)
+                    rd_word <= rd_word + 5'd1;
+                if (cut_now)
+                    cut <= 1'b1;
+                if (word == last_word - 5'd1) begin
+                    at_end       <= 1'b1;
+                    rq_done      <= 1'b1;
+                    rq_done_port <= rd_port;
+                    rq_done_slot <= rd_slot;
+                end
+                if (at_end)
+                    busy <= 1'b0;
+            end
+
+            if (take) begin
+                next_number <= next_number + 32'd1;
+                if (fits) begin
+                    busy         <= 1'b1;
+                    word         <= 5'd0;
+                    last_word    <= rq_words[4:0] - 5'd1;
+                    length       <= rq_words;
+                    kind         <= rq_type;
+                    restart_flag <= restart;
+                    restart      <= 1'b0;
+                    number       <= next_number;
+                    word2        <= rq_word2;
+                    cut          <= 1'b0;
+                    write_next   <= reserve_end[12:0];
+                    rd_port      <= rq_port;
+                    rd_slot      <= rq_slot;
+                    rd_word      <= 5'd3;
+                end else begin
+                    rq_done      <= 1'b1;
+                    rq_done_port <= rq_port;
+                    rq_done_slot <= rq_slot;
+                end
+            end
+        end
+    end
+
+    // =========================================================================
+    //  Reader, bridge_clk
+    // =========================================================================
+    // The RAM read takes two cycles and is never stalled, so the hold FIFO
+    // reserves a place for every read in flight.
+    reg         fetch_1;
+    reg         fetch_2;
+    reg         reading;
+    reg         length_known;
+    reg  [5:0]  fetched;
+    reg  [5:0]  report_length;
+    reg  [11:0] start_count;
+    reg  [11:0] start_gray;
+
+    reg  [33:0] hold [0:3];
+    reg  [1:0]  hold_wr;
+    reg  [1:0]  hold_rd;
+    reg  [2:0]  hold_count;
+
+    wire [33:0] hold_head = hold[hold_rd];
+    wire        pop       = rpt_valid && rpt_ready;
+    wire [2:0]  hold_busy = hold_count + {2'd0, fetch_1} + {2'd0, fetch_2};
+    wire        room      = (hold_busy < 3'd4);
+    wire        report_waiting = (start_gray != commit_gray_bridge);
+
+    wire fetch = room && (reading ? (!length_known || (fetched != report_length))
+                                  : report_waiting);
+
+    wire [13:0] read_next        = read_ptr + 14'd1;
+    wire [11:0] start_count_next = start_count + 12'd1;
+
+    always @(posedge bridge_clk or posedge buffer_rst_bridge) begin
+        if (buffer_rst_bridge) begin
+            read_ptr      <= 14'd0;
+            read_gray     <= 14'd0;
+            fetch_1       <= 1'b0;
+            fetch_2       <= 1'b0;
+            reading       <= 1'b0;
+            length_known  <= 1'b0;
+            fetched       <= 6'd0;
+            report_length <= 6'd0;
+            start_count   <= 12'd0;
+            start_gray    <= 12'd0;
+            hold_wr       <= 2'd0;
+            hold_rd       <= 2'd0;
+            hold_count    <= 3'd0;
+        end else begin
+            fetch_1 <= fetch;
+            fetch_2 <= fetch_1;
+
+            if (fetch) begin
+                read_ptr  <= read_next;
+                read_gray <= read_next ^ (read_next >> 1);
+                if (!reading) begin
+                    reading      <= 1'b1;
+                    length_known <= 1'b0;
+                    fetched      <= 6'd1;
+                    start_count  <= start_count_next;
+                    start_gray   <= start_count_next ^ (start_count_next >> 1);
+                end else begin
+                    fetched <= fetched + 6'd1;
+                    if (length_known && fetched == report_length - 6'd1)
+                        reading <= 1'b0;
+                end
+            end
+
+            // word 0 gives the length, two cycles after its fetch
+            if (fetch_2 && ram_q[33]) begin
+                report_length <= ram_q[5:0];
+                length_known  <= 1'b1;
+            end
+
+            if (fetch_2)
+                hold_wr <= hold_wr + 2'd1;
+            if (pop)
+                hold_rd <= hold_rd + 2'd1;
+            hold_count <= hold_count + {2'd0, fetch_2} - {2'd0, pop};
+        end
+    end
+
+    always @(posedge bridge_clk)
+        if (fetch_2)
+            hold[hold_wr] <= ram_q;
+
+    assign rpt_valid = (hold_count != 3'd0);
+    assign rpt_data  = hold_head[31:0];
+    assign rpt_first = hold_head[33];
+    assign rpt_last  = hold_head[32];
+
+    // delivered reports, kept through a flush
+    reg [11:0] delivered_count;
+
+    wire [11:0] delivered_next = delivered_count + 12'd1;
+
+    always @(posedge bridge_clk or posedge count_rst_bridge) begin
+        if (count_rst_bridge) begin
+            delivered_count <= 12'd0;
+            delivered_gray  <= 12'd0;
+        end else if (pop && rpt_last) begin
+            delivered_count <= delivered_next;
+            delivered_gray  <= delivered_next ^ (delivered_next >> 1);
+        end
+    end
+
+endmodule

@@ -554,18 +554,357 @@ The builder serves requests in the order it takes them, so reports of one
 port are admitted in copy order. A digest report of a copy and its postcard
 may be requested in either order.
 
+rq_ready does not depend on rq_valid. It is low while rst_core is asserted,
+while an admitted report is being read, and in the last cycle of a report cut
+by a flush and the cycle after it (section 13.6). The request timing is given
+below for a report of L words, in cycles counted from the cycle t in which
+rq_valid and rq_ready are both high.
+
+===========  ========================================  ====================
+Signal       Admitted report                           Dropped report
+===========  ========================================  ====================
+rd_port,     The request's slot from t + 1 until the   Unchanged
+rd_slot      next request is taken
+rd_word      3 in cycles t + 1 to t + 3, then j in     Unchanged
+             cycle t + j for j = 4 to L - 1
+rd_data      Used in cycles t + 4 to t + L             Not used
+rq_done      Cycle t + L                               Cycle t + 1
+rq_ready     High again in cycle t + L                 High in cycle t + 1
+===========  ========================================  ====================
+
+A report of L words therefore holds the builder for exactly L cycles, and
+reports follow each other without a gap. The stage may write a slot again
+from the cycle of its rq_done. Read addresses outside the cycles above may
+be presented and their data is ignored.
+
 13.6 Report Builder and Ordered Buffer
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The builder checks the free space of the ordered buffer for the whole report
-before it writes any word, assigns the sequence number at that point, and
-either writes every word or drops the report and counts REPORT_DROP. The
-ordered buffer is 8,192 x 36 bits in 16 EBR, one 32-bit word with its first
-and last flags per entry. Its write pointer crosses to bridge_clk only at
-report ends, so the bridge side sees whole reports only, and it feeds the
-report input port of the bridge (bridge specification, section 8).
+atw_report numbers every request in the cycle it takes it and decides its
+admission at the same point. A report is admitted when its length does not
+exceed the free words of the ordered buffer, and it is then written one word
+per core cycle. Otherwise it is dropped without being read, REPORT_DROP
+counts once, and its number is used up. The builder writes at 400 MB/s,
+which is above the 256 MB/s export target. Every postcard request taken
+counts once in REPORT_POSTCARD, whether it is admitted or dropped. The
+words of a report are formed as follows.
 
-A reset of bridge_clk alone flushes the ordered buffer. The reports it held,
-and a report cut at the bridge port, are counted in REPORT_DROP, and the
-numbering continues. A reset of core_clk restarts the numbering at zero with
-the restart flag on the first report admitted.
+=============  ==============================================================
+Word           Contents
+=============  ==============================================================
+0              {0xA5, 6'b0 and rq_type, 7'b0 and the restart flag, 2'b0 and
+               rq_words}
+1              Sequence number
+2              rq_word2
+3 to L - 1     Staging slot words 3 to L - 1
+=============  ==============================================================
+
+The sequence number and the restart flag are held in core_clk. The number
+steps at every request taken, admitted or dropped. The restart flag is set
+by rst_core and cleared by the first admission after it.
+
+The ordered buffer holds 8,192 words in four banks of 2,048 x 36 bits, each
+bank four EBR, so it takes 16 EBR. Address bits 12:11 select the bank. Each
+entry holds the word, a first flag and a last flag, and two bits are unused.
+The write side in core_clk keeps a commit pointer and a reservation that ends
+where the next report will start. The read side in bridge_clk fetches from the
+RAM in two cycles into a four-word hold FIFO that drives the report input port
+of the bridge (bridge specification, section 8). rpt_first and rpt_last are
+the stored flags, and words leave back to back while rpt_ready is high.
+
+A committed report is passed to bridge_clk only as a step of a Gray-coded
+count of committed reports, taken after its last word has been written. The
+read side starts a report only when that count is ahead of the reports it has
+started, and it learns the report's length from bits 5:0 of word 0, which
+returns two cycles after its fetch, long before the last word is fetched. The
+bridge side therefore sees whole reports only.
+
+The free space is 8,192 words less the words from the read pointer, as seen in
+core_clk, to the end of the last admitted report. The value used at admission
+is one cycle old, which can only understate it, because an admitted report
+holds the builder for at least eight cycles. No word is kept in reserve, so
+all 8,192 words are usable and a report is refused only when fewer words than
+its length are free, which leaves at most 31 words unused. During a host stall
+the read pointer stands still. A stall of 125 us at 256 MB/s needs 8,000 words
+(bridge specification, section 9), which leaves 192 words, or six of the
+longest reports. The hold FIFO and the 64-word staging of the bridge port come
+on top of that.
+
+The clock crossings of the unit are listed below. Each bound is on the
+routed delay from the source register to the first synchronizer flop, which
+must stay below one period of the destination clock at its 133 MHz closure
+target.
+
+==========================  ==========  ==========  ===================  ======================
+Signal                      From        To          Structure            Bound
+==========================  ==========  ==========  ===================  ======================
+Committed reports, 12 bits  core_clk    bridge_clk  Gray count in        7.5 ns, steps at least
+                                                    atw_sync_bits        8 core cycles apart
+Read pointer, 14 bits       bridge_clk  core_clk    Gray pointer in      7.5 ns
+                                                    atw_sync_bits
+Delivered reports, 12 bits  bridge_clk  core_clk    Gray count in        7.5 ns, steps at least
+                                                    atw_sync_bits        8 bridge cycles apart
+Buffer RAM data             core_clk    bridge_clk  Dual-clock EBR       Written at the edge
+                                                                         that steps its count,
+                                                                         read two bridge edges
+                                                                         later at the earliest
+Buffer resets of both       either      core_clk    atw_sync_bits,       7.5 ns
+sides, as levels                                    2 bits
+Buffer and count resets     either      both        atw_reset_sync       Asynchronous assertion
+==========================  ==========  ==========  ===================  ======================
+
+The buffer pointers of both sides are cleared by one asynchronous
+assertion of rst_bridge or por_core, as in atw_async_fifo, so a flush never
+shows a pointer jump across the crossing. The counts used for the drop
+accounting are cleared only by por_core and por_bridge.
+
+Out of context, atw_report takes 468 LUT4, 118 CCU2C, 676 flip-flops, 9
+DPR16X4 and 16 EBR (synth_ecp5 -nowidelut). nextpnr reaches 178.6 MHz on
+core_clk and 191.9 MHz on bridge_clk with seed 1, and 176.7 and 172.7 MHz
+with seed 2, against 133 MHz on both. The crossing paths are routed at
+1.23 ns (bridge_clk to core_clk) and 1.13 ns (core_clk to bridge_clk) at
+most, and the release run must confirm the bounds in the whole design.
+
+The effect of each reset is summarized below.
+
+===========  ================================================================
+Reset        Effect
+===========  ================================================================
+rst_core     rq_ready is low while it is asserted and high again from the
+             first cycle after it. The report being written is abandoned
+             without a count, numbering restarts at zero and the restart
+             flag is set. Reports already committed stay in the buffer and
+             are delivered
+rst_bridge   Flush, numbering continues, described below
+por_core,    Both sides and the drop accounting are cleared, and the buffer
+por_bridge   is empty. rq_ready is low while rst_core is asserted. Requests
+             taken before the bridge side has left reset, and up to ten
+             core cycles after, are numbered and dropped as after a
+             rst_bridge release, and each counts in REPORT_DROP
+===========  ================================================================
+
+A reset of bridge_clk alone has the following effects.
+
+#. rpt_valid falls when rst_bridge asserts, and no word is offered while it
+   is asserted. A report counts as delivered when its last word is taken.
+#. Both buffer pointers return to zero, which empties the buffer. The
+   reports that were committed and not delivered, including a report cut at
+   the bridge port, are counted in REPORT_DROP. The count is taken about
+   ten core cycles after rst_bridge asserts, once the delivered count has
+   settled, and is then given as one REPORT_DROP pulse per core cycle. A full
+   buffer takes about 1,024 such cycles.
+#. A report being written is read to its end, and rq_done is given as
+   usual, but it is not committed. It counts in REPORT_DROP at its last word.
+#. The builder keeps taking requests. Those taken while rst_bridge is
+   asserted, and up to ten core cycles after its release, are numbered and
+   dropped. When bridge_clk is stopped, the buffer stays closed until the
+   clock runs and the release has passed.
+#. Numbering continues, and no restart flag is set.
+
+While admission is closed (a bridge_clk reset and the ten cycles after it,
+power-up until the bridge side has settled, and a flush), atw_report drives
+rpt_closed high in core_clk and no digest event is passed to the digest unit.
+An event offered then is dropped and counted in DIGEST_DROP, like an event
+refused by a full event FIFO. The flow table and the Bloom filter are
+therefore never written for a report that could not be delivered, and the
+flow's next packet raises the change again once the bridge is back. Without
+this rule a flow first seen while the FX3 restarts (about 2.6 ms after
+power-up) would get an entry and a Bloom key with its report dropped, and
+would not be reported again until it changed.
+
+REPORT_DROP has three sources that can meet in one cycle: a request dropped
+at admission, the flush count and a report cut at its last word. All three
+are added into one backlog count, which gives at most one REPORT_DROP pulse
+per core cycle, so no drop is lost when they meet.
+
+Every number given out before and during the flush is therefore either
+delivered or counted once in REPORT_DROP, so the gap in the numbering equals
+the increase of the counter.
+
+13.7 Digest Pipeline
+^^^^^^^^^^^^^^^^^^^^
+
+atw_digest takes one token per pkt_clk cycle. A token is an event from the
+event FIFO, a maintenance token or an empty slot. The hashes, bins and Bloom
+indices of an event depend on the event alone, so they are computed in five
+stages before the token reads the RAMs, and the read-modify-write loop holds
+only the lookup and the decision. The stages are listed below.
+
+======  =========  ============================================================
+Stage   Name       Work
+======  =========  ============================================================
+1       Hash       H, the key term of C, the path and hop term of the digest,
+                   L - d and L + d
+2       Bin        Q(L) and the two bins of the band
+3       Digest     D(Q(L)) and D of both band bins, C
+4, 5    Index      g(0) to g(7)
+6       Issue      Both candidate sets to the eight way RAMs, g(i)[13:4] to
+                   partition i of both banks
+7       RAM        EBR read. Sets, tags, band digests and Bloom indices
+                   compared with the four tokens ahead
+8       Compare    EBR output register. Tag and band compare per way, replay
+                   of the writes of the tokens two to four ahead
+9       Decide     Replay of the write of the token directly ahead, hit, Bloom
+                   test, placement, insert and rotation
+10      Write      RAM writes, verdict and counts into the verdict FIFO
+11, 12  History    Writes kept for the replay
+======  =========  ============================================================
+
+Each way of the flow table is four 2,048 x 9 EBR. The slice that holds the
+age also holds tag[17:11], as shown below, so an age refresh and a sweep
+write that slice alone with the tag bits they already know, and no write ever
+needs the stored digest.
+
+=======  ====================  ================================================
+Slice    Entry bits            Written by
+=======  ====================  ================================================
+3        age, tag[17:11]       Every write
+2        tag[10:2]             Placement and a reported change
+1        tag[1:0], dig[15:9]   Placement and a reported change
+0        dig[8:0]              Placement and a reported change
+=======  ====================  ================================================
+
+A token reads its sets and Bloom words in stage 6, and its writes land at the
+end of stage 10. Its RAM data therefore lacks the writes of the four tokens
+ahead of it, including the write that falls on the edge of its own read, for
+which the EBR read data is not defined. These writes are replayed, oldest
+first, in stage 8 for the tokens two to four ahead and in stage 9 for the
+token directly ahead. Only precomputed fields are compared, in stage 7, so
+the replay in stage 9 is a select per way.
+
+* A way written by a token ahead in the same set of the same table takes the
+  age that the writer wrote. A full write also supplies the tag comparison
+  (the writer's tag against this token's) and the band comparison (the
+  writer's new digest against D of this token's band bins).
+* A Bloom insert ahead in the same bank sets this token's bit of partition i
+  where g(i) is equal, and its bit is ORed into this token's word where
+  g(i)[13:4] is equal, so that the word written back keeps both bits.
+
+Every write is computed from the token's own fields and its view of the
+entry after the replay, and that view holds every write ahead of it, so no
+update is lost. The result equals processing the events one at a time. An
+event sees the table and the filter after the event directly ahead of it,
+whether that event is for the same key, another key in the same set, or a key
+that shares a Bloom word. A rotation made by a token takes effect for the
+token directly behind it.
+
+A maintenance token sweeps one set of both tables, scrubs one word of every
+partition of the active bank, or both. While either is due, a maintenance
+token takes every slot in which no event is waiting and at least every other
+slot. Events then still get 31.25 M slots/s, and 62.5 M otherwise, against
+the 11.9 M/s of the Budgets chapter, section 4. A sweep token reads set s of
+both tables and writes age - 1 into every way of non-zero age. A sweep pass
+is 2,048 tokens in set order and takes 2,048 to 4,096 cycles. A sweep that
+falls due while a pass is still being issued starts when that pass has
+issued its last set, and further expiries in that time are merged into it.
+A FLOW_SWEEP below the pass time therefore lengthens the sweep period to the
+pass time.
+
+A Bloom word is 17 bits in a 1,024 x 18 EBR: the 16 filter bits and a
+generation bit. A word reads as zero for test and insert unless its
+generation equals that of its bank. A rotation inverts the generation of the
+newly active bank, so the whole bank reads as zero from the next token on,
+which is the instant clear of section 5. The scrub then rewrites each of the
+1,024 words of that bank with the bank's generation. It keeps the bits
+inserted since the rotation, which reach it through the bypass like any
+insert, and it ensures that no word from before the rotation can match again
+after the next inversion. A clear that wrote zero at a clear address would
+erase the bits that an insert had written above that address during the
+clear, and masking by address cannot tell such a word from an old one, so
+the generation bit is used instead.
+
+The scrub must end before the bank is inverted again. A timer rotation
+therefore waits until the last scrub token has written, which is between
+1,035 and about 2,060 cycles after the previous rotation, and a
+BLOOM_INTERVAL below that is stretched to it. An insert rotation cannot come
+that early, because it needs 8,192 inserts, and a simulation assertion in
+atw_digest reports one that does. When an insert rotation and a timer
+rotation fall on one token, one rotation is made and counted. The interval
+timer and the sweep timer count from the end of the clear below.
+
+After rst_pkt is released, the unit writes age zero to every way of every
+set and a zero word of generation zero to every Bloom word, for 2,048 pkt_clk
+cycles (32.8 us at 62.5 MHz). Bank 0 is then active with no inserts counted.
+Until the clear has ended dg_ev_accept is low. Events that were in the event
+FIFO or the pipeline when rst_pkt was asserted are lost. Their tags are kept
+in core_clk, in a 32-entry queue that pairs tags with verdicts by order, and
+while the pkt_clk side is not ready, every tag still held gets a verdict with
+release, bin and flags zero. Every accepted event therefore still gets
+exactly one verdict. A lost event counts in neither DIGEST_EVENTS nor
+DIGEST_DROP.
+
+A rst_core empties both FIFOs and the tag queue. Tokens already in the
+pipeline still update the tables, but a synchronized copy of rst_core clears
+their verdicts and counter pulses, so that no verdict of an event from before
+the reset reaches core_clk. The tables are kept.
+
+dg_ev_accept does not depend on dg_ev_valid. It is low while the event FIFO
+is full, while either side is in reset, during the clear and while 31 events
+are awaiting their verdicts. The verdict FIFO has no backpressure. At most
+one entry is written per pkt_clk cycle, a verdict, an aged count or a
+rotation, and one is read in every core_clk cycle in which one is visible. An
+entry holds its slot for the write pointer register, two core_clk
+synchronizer flops, the read, and two pkt_clk flops on the way back, at most
+about 80 ns or five pkt_clk cycles, so its 16 entries never fill. A
+simulation assertion in atw_digest_top reports an entry written into a full
+FIFO.
+
+The crossings of the unit are listed below. Each bound is on the routed delay
+from the source register to the first synchronizer flop, below one period of
+the destination clock at its closure target.
+
+==========================  ========  ========  ========================  ====================
+Signal                      From      To        Structure                 Bound
+==========================  ========  ========  ========================  ====================
+Digest events, 102 bits     core_clk  pkt_clk   atw_async_fifo, 16        12 ns
+                                                entries, Gray pointers
+Verdicts and counts,        pkt_clk   core_clk  atw_async_fifo, 16        7.5 ns
+18 bits                                         entries, Gray pointers
+cfg_switch_id,              core_clk  pkt_clk   atw_sync_bits, 80 bits,   12 ns
+cfg_bloom_interval,                             quasi-static
+cfg_flow_sweep
+rst_core                    core_clk  pkt_clk   atw_reset_sync, verdict   Asynchronous
+                                                clear                     assertion
+Tables ready                pkt_clk   core_clk  atw_sync_bits, cleared    Level, low for the
+                                                by rst_core or rst_pkt    2,048-cycle clear
+FIFO joint resets           either    both      Inside atw_async_fifo     Asynchronous
+                                                                          assertion
+==========================  ========  ========  ========================  ====================
+
+atw_digest_top was synthesized alone by yosys (synth_ecp5 -nowidelut) and
+placed and routed out of context by nextpnr-ecp5 for the LFE5U-85F-8 in
+CABGA381, with the static placer, 83 MHz on pkt_clk and 133 MHz on core_clk,
+on four seeds. The results are listed below.
+
+=========  =============  =============
+Seed       pkt_clk Fmax   core_clk Fmax
+=========  =============  =============
+1          121.2 MHz      148.7 MHz
+2          113.9 MHz      149.4 MHz
+3          125.3 MHz      148.2 MHz
+4          116.0 MHz      145.9 MHz
+Target     83 MHz         133 MHz
+=========  =============  =============
+
+The crossing paths are routed at 1.17 ns at most in both directions. Hold
+was not examined. The project's own run, ``flow/ooc.py --units
+atw_digest_top``, synthesizes the unit from the whole file set and gives
+108.3 and 115.9 MHz on pkt_clk and 142.6 and 158.4 MHz on core_clk on seeds
+1 and 2. The resources of the netlist of the table above are listed below.
+
+==============================  ==========  ==============================
+Item                            Result      Estimate
+==============================  ==========  ==============================
+LUT4 after synthesis            4,782       4,000 (requirements)
+CCU2C after synthesis           329
+TRELLIS_COMB after placement    5,952
+Distributed RAM (DPR16X4)       35
+Flip-flops                      3,686
+EBR                             48          24 (requirements)
+==============================  ==========  ==============================
+
+The 48 EBR are the 32 of the flow table and the 16 of the Bloom filter that
+sections 4 and 5 require. The LUT count exceeds the estimate by a fifth. Most
+of the excess is the bypass, which compares each token with four tokens ahead
+on sets, tags, digests and 14-bit Bloom indices in eight partitions, and
+carries the Bloom words written back through three replay sources.

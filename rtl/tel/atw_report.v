@@ -35,6 +35,9 @@ module atw_report (
     output wire        rpt_last,
     input  wire        rpt_ready,
 
+    // admission closed for a bridge reset or a flush, core_clk
+    output wire        rpt_closed,
+
     // statistics events
     output reg         ev_report_drop,
     output reg         ev_report_postcard
@@ -186,6 +189,8 @@ module atw_report (
     reg  [11:0] outstanding;
     wire        settle = (settle_wait == 3'd1);
 
+    assign rpt_closed = closed;
+
     // builder signals used here
     reg         write_commit;
     wire        drop_now;
@@ -203,7 +208,6 @@ module atw_report (
             committed_total <= 12'd0;
             flushed_total   <= 12'd0;
             drops_owed      <= 12'd0;
-            ev_report_drop  <= 1'b0;
         end else begin
             flush_prev    <= flush_seen;
             closed        <= flush_seen || reader_down || (settle_wait != 3'd0);
@@ -223,9 +227,16 @@ module atw_report (
 
             drops_owed <= drops_owed + (settle ? outstanding : 12'd0)
                         + {11'd0, cut_end} - {11'd0, drain};
-
-            ev_report_drop <= drop_now || (drops_owed != 12'd0);
         end
+    end
+
+    // A request refused while the flush accounting is still held by a
+    // power-up reset must be counted too, so the drop pulse is on rst_core.
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core)
+            ev_report_drop <= 1'b0;
+        else
+            ev_report_drop <= drop_now || (drops_owed != 12'd0);
     end
 
     // =========================================================================

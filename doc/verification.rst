@@ -483,3 +483,212 @@ In reset_port_enable the frames that follow the re-enable in the same burst
 are allowed to drop, so that test does not prove that the first frame after
 the rx_clk reset is received. reset_rxc_stop and datapath_errors do, because
 they start their frame at the release of that reset.
+
+8 Telemetry Unit Testbenches
+----------------------------
+
+The flow digest (atw_digest_top), the telemetry stage (atw_tel_stage) and the
+report builder (atw_report) each have a unit testbench in ``tests/unit/tel``.
+Each testbench drives its unit at its ports in Verilator (``--binary
+--timing``) and logs every transfer it sees. A Python script writes the
+stimulus of each case from the reference model into ``build/tel/`` and then
+checks the log against the same model, so no case file is committed. The
+expected values come from the telemetry specification and the model only.
+
+The files are listed below.
+
+================================  ===========================================
+File                              Contents
+================================  ===========================================
+tests/unit/tel/tb_digest.sv       Event driver and verdict monitor
+tests/unit/tel/tb_stage.sv        Buffer, egress, digest and builder models
+tests/unit/tel/tb_report.sv       Staging slots and bridge report input port
+tests/unit/tel/digest_cases.py    Digest cases and check
+tests/unit/tel/stage_cases.py     Stage cases and check
+tests/unit/tel/report_cases.py    Report cases and check
+tests/unit/tel/telbench.py        Affine solver for CRC targets, log reader
+tests/unit/tel/run.py             Builds, runs and checks every case
+================================  ===========================================
+
+8.1 Digest
+~~~~~~~~~~
+
+core_clk runs at 100 MHz and pkt_clk at 62.5 MHz, 80 ppm slow and with its
+own phase. Each event is offered for one cycle. An event that dg_ev_accept
+refuses is dropped, as the stage would drop it, except in sequences where
+the case needs every event, which offer the event again until it is taken.
+The checker feeds the accepted events in order to the model's TelemetryUnit
+and compares every verdict. The tag, release and bin are compared on every
+verdict, and the new and no-entry flags on released ones, since they are
+report flags. The counter pulses are summed and compared at every idle point
+and at the end.
+
+Keys are built by solving the CRC of the table hash or the Bloom key for
+chosen output bits, because the CRC is affine in its input. This places keys
+in one candidate set pair, in one Bloom word, or on the same eight Bloom bits
+as another key.
+
+Where the specification leaves timing open (telemetry specification, section
+12), the model follows what the unit shows:
+
+* A rotate pulse that no insert explains is a timer rotation, applied before
+  the first event whose verdict comes more than three cycles after it. When
+  it lies within three cycles of a verdict, both orders are kept and the
+  first one that the later verdicts contradict is dropped.
+* Sweeps are applied in the model at fixed points in the stimulus. The case
+  is arranged so that no verdict depends on where a sweep falls, and the
+  steps that need an entry of a given age are timed from the cycle at which
+  the FLOW_AGED pulses of keys placed before the first sweep add up.
+* After a pkt_clk reset the model restarts empty. An event accepted before
+  the release whose verdict comes after the assertion is in flight, and only
+  its tag and order are checked, plus its contents when it is released.
+
+The cases are listed below.
+
+==========  =================================================================
+Case        Checks
+==========  =================================================================
+random      3,000 events of 300 flows and 20 flooded flows, path and latency
+            changes, gaps of 0 to 9 cycles
+hazard      Back-to-back events to one key, miss then hit on one key, ten
+            keys of one set pair, keys of one table 0 set, keys of one Bloom
+            word
+aba         Paths A, B, A with BLOOM_INTERVAL at 4,000 cycles, suppression
+            until A has left both banks
+falsepos    A changed digest whose Bloom bits are set by another key, which is
+            suppressed and retried
+hysteresis  Latencies alternating across eight bin edges, steps of more than
+            a sixteenth, both ends of the range
+sweep       FLOW_SWEEP at 16,384 cycles, live keys refreshed every quarter
+            period and never aged, dead keys freed and then suppressed, no
+            room at ages 3 and 2, eviction at age 1
+table16k    16,384 keys that fill every way, rotation at 8,192 inserts, 256
+            keys with no room, every key hit again
+pktreset    pkt_clk reset in a stream offered in every cycle, no acceptance
+            within four cycles of the assertion or during the 2,048-cycle
+            clear, one verdict per accepted event, event in the first cycle
+            that dg_ev_accept rises
+==========  =================================================================
+
+8.2 Stage
+~~~~~~~~~
+
+The testbench plays the buffer, the egress path, the digest unit and the
+report builder around atw_tel_stage. Frames are built with the model's frame
+builder, and their parse results, head cells and lookup results are given in
+frame order at the ingress times of the lookup specification, section 2, so
+that the lookup result of a long frame arrives before its parse result. A
+copy's descriptor is given only after the stage has passed its frame's
+lookup result. Its words come with random gaps and eg_ready stalls, the
+bytes beyond eg_len are random, and its record comes at a random point from
+the cycle after the descriptor to the cycle after the last word. Fields are
+random outside their valid cycles.
+
+Every accepted event gets its verdict 4 to 40 cycles later. The generator
+gives each copy a unique total latency whose bits 2:0 choose the verdict
+(release, new, no entry), so the checker knows the verdict without the
+digest. The builder takes one request at a time, reads words 3 onwards with
+rd_data one cycle after the address, and gives rq_done.
+
+The checker matches events to copies by port and latency in copy order. It
+compares every event field with the parse results and the record, and every
+request (type, length, word 2 and words 3 onwards) with the model's
+digest_report and postcard. The two reports of one copy may come in either
+order. The postcard sampler of the model counts every copy sent on the port.
+A copy without an event must have found both slots busy at its descriptor,
+where a slot counts as busy until four cycles after the rq_done of its last
+report, its discarding verdict or its cut record. DIGEST_DROP must equal the
+refused events plus the copies without a slot. The lookup results must pass
+unchanged, in order, and none before its frame's parse result.
+
+The cases are listed below.
+
+==========  =================================================================
+Case        Checks
+==========  =================================================================
+basic       POSTCARD_PERIOD 3, IPv4, IPv6 and layer 2 keys, tagged and
+            untagged, 0, 1, 8 and 15 records, bad shims, a stack cut by the
+            frame end, key fields beyond eg_len, floods to all ports, frames
+            that are not stored
+period1     Every copy sampled, one copy cut, one event refused
+period0     No postcards, 64-byte frames at line rate on every port, slots
+            run out
+burst       As period0 with copies one to three cycles apart on one port,
+            beyond what a 1 Gb/s line can take
+noslot      Verdicts and requests held while three copies pass one port
+refuse      POSTCARD_PERIOD 3, one event in eight refused at random
+longframes  Frames of up to 512 bytes, POSTCARD_PERIOD 2, lookup hold
+==========  =================================================================
+
+8.3 Report
+~~~~~~~~~~
+
+bridge_clk runs 250 ppm fast. The testbench holds the staging slots, loads a
+slot when it requests a report and fills it with a marker pattern at rq_done,
+so that a read of a free slot shows in the report. The port model takes
+words with rpt_ready high, low or random, drops rpt_ready when rst_bridge
+asserts and raises it in the first cycle after the release. Report contents
+come from the model's digest_report and postcard, with the request number in
+the timestamp field.
+
+A delivered report runs from rpt_first to rpt_last and must equal the
+model's report numbered by its order of request since the last core reset,
+with the restart flag on the first one admitted. A report left incomplete is
+allowed only where a bridge reset asserted during it. In every core reset
+epoch, the lost reports must equal the REPORT_DROP pulses, where a core reset
+may abandon one more, the report being written. REPORT_POSTCARD must equal
+the postcards taken and rq_done must follow the requests in order. With the
+bridge stalled from the start, the admitted reports must be those that a
+greedy fill of 8,192 to 8,196 words admits, the upper values allowing for
+words held outside the buffer by the read side.
+
+The cases are listed below.
+
+==========  =================================================================
+Case        Checks
+==========  =================================================================
+powerup     Twelve requests from the first cycle after the power-up reset,
+            none dropped, gap equal to REPORT_DROP
+basic       300 requests of both types with random rpt_ready, none dropped
+admission   600 requests with the bridge stalled, admission of whole reports
+            only, numbering resumed after the drops
+stall       128-byte reports at 256 MB/s with rpt_ready low for 125 us
+            (12,500 cycles, 32,000 B), none dropped
+breset      rst_bridge in the middle of a report and with a full buffer,
+            flushed reports counted, numbering continued
+corereset   Request in the first cycle after a core reset, numbering from
+            zero with the restart flag, core reset while the builder is busy
+==========  =================================================================
+
+8.4 Results
+~~~~~~~~~~~
+
+All three benches together take under one minute. The last run of ``make
+-C tests/unit/tel all`` ended with ``tel: 19 passed, 2 failed``. The two
+failures are these.
+
+* report/powerup. The first five requests, taken one to five cycles after
+  the power-up reset, were dropped although the buffer was empty, and only
+  three of them gave a REPORT_DROP pulse, so the numbering gap of five
+  exceeds the counter. The specification drops requests for ten cycles after
+  a release of rst_bridge, but says nothing of the kind for por_core and
+  por_bridge, and the gap must equal the counter in either reading.
+* stage/burst. On port 6, copy 122 (last word at cycle 2037) got neither an
+  event nor a DIGEST_DROP pulse, and copy 123, whose descriptor followed two
+  cycles later, got a releasing verdict but no report request. Both slots of
+  the port then stay busy and every later copy on it is dropped.
+
+Each bench was shown to fail once on a scratch copy whose expected values
+were broken (digest bin, stage report word 3, report sequence number).
+
+8.5 Limits
+~~~~~~~~~~
+
+The benches do not cover a core_clk reset of atw_digest_top or of
+atw_tel_stage. Apart from burst, the stage cases keep the descriptors of one
+port at least 67 cycles apart, the 64-byte frame time of a 1 Gb/s line. The
+sampler reading for a copy without a slot or a cut copy is not tested at a
+period above one, because the telemetry specification does not say whether
+such a copy advances the counter. Which copy a timer rotation or a sweep
+falls next to is taken from the unit's own pulses, so an error in that
+timing alone would not be seen.

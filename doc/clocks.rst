@@ -355,10 +355,19 @@ rst_tx level                    tx_clk          core_clk        atw_sync_bits   
 rst_core level                  core_clk        tx_clk          atw_sync_bits                     Level
 rst_tx assertion                async           tx_clk          atw_sync_bits                     Level
 **Flow telemetry**
-Digest events                   core_clk        pkt_clk         Event queue                       Not yet stated by the unit
-Verdicts                        pkt_clk         core_clk        Verdict queue                     Not yet stated by the unit
-cfg_switch_id and registers     core_clk        pkt_clk         Quasi-static                      Not yet stated by the unit
-Reports, ordered buffer         core_clk        bridge_clk      Dual-clock RAM                    Not yet stated by the unit
+Digest events, 102 bits         core_clk        pkt_clk         atw_async_fifo, 16 entries        12 ns
+Verdicts and counts, 18 bits    pkt_clk         core_clk        atw_async_fifo, 16 entries        7.5 ns
+cfg_switch_id, BLOOM_INTERVAL,  core_clk        pkt_clk         atw_sync_bits, quasi-static       12 ns
+FLOW_SWEEP
+Digest tables ready             pkt_clk         core_clk        atw_sync_bits                     Level, low for the 2,048-cycle
+                                                                                                  clear
+Committed reports, 12 bits      core_clk        bridge_clk      Gray count, atw_sync_bits         7.5 ns, steps at least 8 core
+                                                                                                  cycles apart
+Ordered buffer read pointer,    bridge_clk      core_clk        Gray pointer, atw_sync_bits       7.5 ns
+14 bits
+Delivered reports, 12 bits      bridge_clk      core_clk        Gray count, atw_sync_bits         7.5 ns
+Ordered buffer RAM data         core_clk        bridge_clk      Dual-clock EBR                    Written before its count steps
+Ordered buffer resets           either          core_clk        atw_sync_bits, 2 bits             7.5 ns
 **Bridge**
 Command words                   bridge_clk      core_clk        atw_async_fifo, 57 bits,          7.5 ns
                                                                 4 entries
@@ -384,10 +393,9 @@ pll_a_locked, pll_b_locked to   PLL A, PLL B    core_clk        None, read direc
 STATUS                                                          register read data
 ==============================  ==============  ==============  ================================  ======================================
 
-The Flow Telemetry chapter describes its crossings in the text but does not
-yet list them with bounds, and the statistics, register and MDIO units have
-no chapter of their own. Those rows are taken from the text and the RTL and
-must be completed by the units.
+The flow telemetry rows come from the telemetry chapter, sections 13.6 and
+13.7. The statistics, register and MDIO units have no chapter of their own,
+and their rows are taken from the RTL.
 
 Verification
 ------------

@@ -37,4 +37,16 @@ rtl/tx/atw_egress_port.v
 rtl/tx/atw_rgmii_tx.v
 rtl/tx/atw_tx_mac.v
 rtl/tx/atw_tx_rewrite.v
+rtl/tel/atw_tel_hash_bin.v
+rtl/tel/atw_tel_hash_bloom_bin.v
+rtl/tel/atw_tel_hash_bloom_dig.v
+rtl/tel/atw_tel_hash_bloom_key.v
+rtl/tel/atw_tel_hash_digest.v
+rtl/tel/atw_tel_hash_table.v
+rtl/tel/atw_digest.v
+rtl/tel/atw_digest_top.v
+rtl/tel/atw_tel_meta.v
+rtl/tel/atw_tel_capture.v
+rtl/tel/atw_tel_stage.v
+rtl/tel/atw_report.v
 rtl/top/atwater_top.v

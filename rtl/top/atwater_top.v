@@ -136,6 +136,21 @@ module atwater_top (
     wire        lk_valid, lk_flood, lk_notready;
     wire [7:0]  lk_dest;
     wire [1:0]  lk_class;
+    wire        lk_raw_valid, lk_raw_flood, lk_raw_notready;
+    wire [7:0]  lk_raw_dest;
+    wire [1:0]  lk_raw_class;
+
+    // parse results
+    wire        pr_valid, pr_has_shim;
+    wire [31:0] pr_flow_hash, pr_path_hash, pr_latency_sum;
+    wire [3:0]  pr_hop_count;
+    wire [1:0]  pr_key_type;
+
+    // telemetry events
+    wire        ev_digest_events, ev_digest_drop, ev_report_digest, ev_report_suppressed;
+    wire        ev_report_postcard, ev_report_drop, ev_flow_new, ev_flow_evict, ev_flow_noroom;
+    wire        ev_bloom_rotate;
+    wire [3:0]  ev_flow_aged;
 
     // egress interface
     wire [7:0]    eg_req, eg_desc_valid, eg_none;
@@ -167,8 +182,6 @@ module atwater_top (
     wire [7:0]    tel_rec_valid, tel_cut;
     wire [1023:0] tel_record;
     /* verilator lint_off UNUSEDSIGNAL */
-    wire unused_tel = &{1'b0, ing_head_valid, ing_head_stored, ing_head_cell, eg_head,
-                        tel_rec_valid, tel_cut, tel_record};
     /* verilator lint_on UNUSEDSIGNAL */
 
     atw_regs u_regs (
@@ -250,17 +263,17 @@ module atwater_top (
         .cfg_flow_sweep       (cfg_flow_sweep),
         .cfg_postcard_period  (cfg_postcard_period),
         .ev_rx_er             (8'd0),
-        .ev_digest_events     (1'b0),
-        .ev_digest_drop       (1'b0),
-        .ev_report_digest     (1'b0),
-        .ev_report_suppressed (1'b0),
-        .ev_report_postcard   (1'b0),
-        .ev_report_drop       (1'b0),
-        .ev_flow_new          (1'b0),
-        .ev_flow_evict        (1'b0),
-        .ev_flow_noroom       (1'b0),
-        .ev_flow_aged         (4'd0),
-        .ev_bloom_rotate      (1'b0)
+        .ev_digest_events     (ev_digest_events),
+        .ev_digest_drop       (ev_digest_drop),
+        .ev_report_digest     (ev_report_digest),
+        .ev_report_suppressed (ev_report_suppressed),
+        .ev_report_postcard   (ev_report_postcard),
+        .ev_report_drop       (ev_report_drop),
+        .ev_flow_new          (ev_flow_new),
+        .ev_flow_evict        (ev_flow_evict),
+        .ev_flow_noroom       (ev_flow_noroom),
+        .ev_flow_aged         (ev_flow_aged),
+        .ev_bloom_rotate      (ev_bloom_rotate)
     );
 
     // -------------------------------------------------------------------------
@@ -373,24 +386,24 @@ module atwater_top (
         .ing_port          (ing_port),
         .ing_len           (ing_len),
         .ing_stamp         (ing_stamp),
-        .lk_valid          (lk_valid),
-        .lk_dest           (lk_dest),
-        .lk_class          (lk_class),
-        .lk_flood          (lk_flood),
-        .lk_notready       (lk_notready),
+        .lk_valid          (lk_raw_valid),
+        .lk_dest           (lk_raw_dest),
+        .lk_class          (lk_raw_class),
+        .lk_flood          (lk_raw_flood),
+        .lk_notready       (lk_raw_notready),
         .cfg_learn_enable  (cfg_lookup_q[44]),
         .cfg_fdb_age       (cfg_lookup_q[43:24]),
         .cfg_default_class (cfg_lookup_q[23:8]),
         .cfg_port_enable   (cfg_lookup_q[7:0]),
-        // parse results feed the flow digest unit, which is not built yet
-        .pr_valid          (),
+        // the flow key is captured again from the egress stream
+        .pr_valid          (pr_valid),
         .pr_port           (),
-        .pr_flow_hash      (),
-        .pr_path_hash      (),
-        .pr_latency_sum    (),
-        .pr_hop_count      (),
-        .pr_has_shim       (),
-        .pr_key_type       (),
+        .pr_flow_hash      (pr_flow_hash),
+        .pr_path_hash      (pr_path_hash),
+        .pr_latency_sum    (pr_latency_sum),
+        .pr_hop_count      (pr_hop_count),
+        .pr_has_shim       (pr_has_shim),
+        .pr_key_type       (pr_key_type),
         .pr_flow_key       (),
         .ev_fdb_learn      (ev_fdb_learn),
         .ev_fdb_move       (ev_fdb_move),
@@ -499,10 +512,169 @@ module atwater_top (
     );
 
     // =========================================================================
+    //  Flow telemetry
+    // =========================================================================
+    wire        dg_ev_valid, dg_ev_accept;
+    wire [31:0] dg_ev_flow_hash, dg_ev_path_crc, dg_ev_latency;
+    wire [2:0]  dg_ev_port, dg_ev_in_port;
+    wire [7:0]  dg_ev_tag;
+    wire        dg_vd_valid, dg_vd_release, dg_vd_new, dg_vd_noentry;
+    wire [7:0]  dg_vd_tag;
+    wire [5:0]  dg_vd_bin;
+
+    wire        rq_valid, rq_ready, rq_slot, rq_done, rq_done_slot, rd_slot;
+    wire [2:0]  rq_port, rq_done_port, rd_port;
+    wire [1:0]  rq_type;
+    wire [5:0]  rq_words;
+    wire [31:0] rq_word2, rd_data;
+    wire [4:0]  rd_word;
+
+    wire        rpt_valid, rpt_first, rpt_last, rpt_ready;
+    wire [31:0] rpt_data;
+    wire        rpt_closed;
+
+    // No event reaches the digest unit while the ordered buffer is closed for
+    // a bridge reset, so no flow is entered for a report that cannot leave.
+    wire dg_ev_offer = dg_ev_valid && !rpt_closed;
+    wire dg_ev_taken = dg_ev_accept && !rpt_closed;
+
+    atw_tel_stage u_tel_stage (
+        .core_clk            (core_clk),
+        .por_core            (por_core),
+        .rst_core            (rst_core),
+        .pr_valid            (pr_valid),
+        .pr_flow_hash        (pr_flow_hash),
+        .pr_path_hash        (pr_path_hash),
+        .pr_latency_sum      (pr_latency_sum),
+        .pr_hop_count        (pr_hop_count),
+        .pr_has_shim         (pr_has_shim),
+        .pr_key_type         (pr_key_type),
+        .pr_bad_shim         (ev_bad_shim),
+        .lk_in_valid         (lk_raw_valid),
+        .lk_in_dest          (lk_raw_dest),
+        .lk_in_class         (lk_raw_class),
+        .lk_in_flood         (lk_raw_flood),
+        .lk_in_notready      (lk_raw_notready),
+        .lk_valid            (lk_valid),
+        .lk_dest             (lk_dest),
+        .lk_class            (lk_class),
+        .lk_flood            (lk_flood),
+        .lk_notready         (lk_notready),
+        .ing_head_valid      (ing_head_valid),
+        .ing_head_stored     (ing_head_stored),
+        .ing_head_cell       (ing_head_cell),
+        .eg_head             (eg_head),
+        .eg_desc_valid       (eg_desc_valid),
+        .eg_len              (eg_len),
+        .eg_valid            (eg_valid),
+        .eg_ready            (eg_ready),
+        .eg_sop              (eg_sop),
+        .eg_eop              (eg_eop),
+        .eg_mod              (eg_mod),
+        .eg_data             (eg_data),
+        .tel_rec_valid       (tel_rec_valid),
+        .tel_record          (tel_record),
+        .tel_cut             (tel_cut),
+        .cfg_postcard_period (cfg_postcard_period),
+        .dg_ev_valid         (dg_ev_valid),
+        .dg_ev_accept        (dg_ev_taken),
+        .dg_ev_flow_hash     (dg_ev_flow_hash),
+        .dg_ev_port          (dg_ev_port),
+        .dg_ev_in_port       (dg_ev_in_port),
+        .dg_ev_path_crc      (dg_ev_path_crc),
+        .dg_ev_latency       (dg_ev_latency),
+        .dg_ev_tag           (dg_ev_tag),
+        .dg_vd_valid         (dg_vd_valid),
+        .dg_vd_tag           (dg_vd_tag),
+        .dg_vd_release       (dg_vd_release),
+        .dg_vd_bin           (dg_vd_bin),
+        .dg_vd_new           (dg_vd_new),
+        .dg_vd_noentry       (dg_vd_noentry),
+        .rq_valid            (rq_valid),
+        .rq_ready            (rq_ready),
+        .rq_port             (rq_port),
+        .rq_slot             (rq_slot),
+        .rq_type             (rq_type),
+        .rq_words            (rq_words),
+        .rq_word2            (rq_word2),
+        .rd_port             (rd_port),
+        .rd_slot             (rd_slot),
+        .rd_word             (rd_word),
+        .rd_data             (rd_data),
+        .rq_done             (rq_done),
+        .rq_done_port        (rq_done_port),
+        .rq_done_slot        (rq_done_slot),
+        .ev_digest_drop      (ev_digest_drop)
+    );
+
+    atw_digest_top u_digest (
+        .core_clk             (core_clk),
+        .por_core             (por_core),
+        .rst_core             (rst_core),
+        .pkt_clk              (pkt_clk),
+        .por_pkt              (por_pkt),
+        .rst_pkt              (rst_pkt),
+        .cfg_switch_id        (cfg_switch_id),
+        .cfg_bloom_interval   (cfg_bloom_interval),
+        .cfg_flow_sweep       (cfg_flow_sweep),
+        .dg_ev_valid          (dg_ev_offer),
+        .dg_ev_accept         (dg_ev_accept),
+        .dg_ev_flow_hash      (dg_ev_flow_hash),
+        .dg_ev_port           (dg_ev_port),
+        .dg_ev_in_port        (dg_ev_in_port),
+        .dg_ev_path_crc       (dg_ev_path_crc),
+        .dg_ev_latency        (dg_ev_latency),
+        .dg_ev_tag            (dg_ev_tag),
+        .dg_vd_valid          (dg_vd_valid),
+        .dg_vd_tag            (dg_vd_tag),
+        .dg_vd_release        (dg_vd_release),
+        .dg_vd_bin            (dg_vd_bin),
+        .dg_vd_new            (dg_vd_new),
+        .dg_vd_noentry        (dg_vd_noentry),
+        .ev_digest_events     (ev_digest_events),
+        .ev_report_digest     (ev_report_digest),
+        .ev_report_suppressed (ev_report_suppressed),
+        .ev_flow_new          (ev_flow_new),
+        .ev_flow_evict        (ev_flow_evict),
+        .ev_flow_noroom       (ev_flow_noroom),
+        .ev_flow_aged         (ev_flow_aged),
+        .ev_bloom_rotate      (ev_bloom_rotate)
+    );
+
+    atw_report u_report (
+        .core_clk           (core_clk),
+        .por_core           (por_core),
+        .rst_core           (rst_core),
+        .bridge_clk         (bridge_clk),
+        .por_bridge         (por_bridge),
+        .rst_bridge         (rst_bridge),
+        .rq_valid           (rq_valid),
+        .rq_ready           (rq_ready),
+        .rq_port            (rq_port),
+        .rq_slot            (rq_slot),
+        .rq_type            (rq_type),
+        .rq_words           (rq_words),
+        .rq_word2           (rq_word2),
+        .rd_port            (rd_port),
+        .rd_slot            (rd_slot),
+        .rd_word            (rd_word),
+        .rd_data            (rd_data),
+        .rq_done            (rq_done),
+        .rq_done_port       (rq_done_port),
+        .rq_done_slot       (rq_done_slot),
+        .rpt_valid          (rpt_valid),
+        .rpt_data           (rpt_data),
+        .rpt_first          (rpt_first),
+        .rpt_last           (rpt_last),
+        .rpt_ready          (rpt_ready),
+        .rpt_closed         (rpt_closed),
+        .ev_report_drop     (ev_report_drop),
+        .ev_report_postcard (ev_report_postcard)
+    );
+
+    // =========================================================================
     //  Bridge
     // =========================================================================
-    // The report stream has no source until the report builder and ordered
-    // buffer are built, so its input is held idle.
     /* verilator lint_off PINCONNECTEMPTY */
     atw_bridge_top u_bridge (
         .fx3_dq         (fx3_dq),
@@ -530,11 +702,11 @@ module atwater_top (
         .reg_ack        (reg_ack),
         .reg_rdata      (reg_rdata),
         .reg_status     (reg_status),
-        .rpt_valid      (1'b0),
-        .rpt_data       (32'd0),
-        .rpt_first      (1'b0),
-        .rpt_last       (1'b0),
-        .rpt_ready      (),
+        .rpt_valid      (rpt_valid),
+        .rpt_data       (rpt_data),
+        .rpt_first      (rpt_first),
+        .rpt_last       (rpt_last),
+        .rpt_ready      (rpt_ready),
         .export_stalled (),
         .bridge_resync  (bridge_resync)
     );

@@ -1,0 +1,771 @@
+// =============================================================================
+//  atw_tel_capture.v   Flow key and path capture, report staging
+// =============================================================================
+module atw_tel_capture #(
+    parameter [2:0] PORT = 3'd0
+) (
+    input  wire         core_clk,
+    input  wire         rst_core,
+
+    // egress interface, observed only
+    input  wire         eg_desc_valid,
+    input  wire [11:0]  eg_len,
+    input  wire         eg_valid,
+    input  wire         eg_ready,
+    input  wire         eg_eop,
+    input  wire [127:0] eg_data,
+
+    // local hop record
+    input  wire         tel_rec_valid,
+    input  wire [127:0] tel_record,
+    input  wire         tel_cut,
+
+    input  wire [15:0]  cfg_postcard_period,
+
+    // metadata
+    output wire         md_request,
+    output wire         md_request_slot,
+    input  wire         md_valid,
+    input  wire         md_slot,
+    input  wire [7:0]   md_fields,
+
+    // digest event
+    output wire         ev_ready,
+    output wire         ev_slot,
+    output wire [31:0]  ev_hop_latency,
+    output wire [2:0]   ev_in_port,
+    input  wire         ev_take,
+    input  wire         ev_refused,
+    input  wire         ev_refused_slot,
+
+    // verdict
+    input  wire         vd_valid,
+    input  wire         vd_slot,
+    input  wire         vd_release,
+    input  wire [5:0]   vd_bin,
+    input  wire         vd_new,
+    input  wire         vd_noentry,
+
+    // report request offer
+    output wire         rq_offer,
+    output wire         rq_offer_slot,
+    output wire         rq_offer_postcard,
+    output wire [1:0]   rq_offer_key_type,
+    output wire [3:0]   rq_offer_hops,
+    output wire [2:0]   rq_offer_flags,
+    output wire [5:0]   rq_offer_bin,
+    output wire [5:0]   rq_offer_end,
+    input  wire         rq_take,
+    input  wire         rq_done,
+    input  wire         rq_done_slot,
+
+    // staging read
+    input  wire         rd_slot,
+    input  wire [4:0]   rd_word,
+    output wire [31:0]  rd_data,
+    output wire [5:0]   rd_end,
+
+    // DIGEST_DROP
+    output wire         drop_pending,
+    input  wire         drop_take
+);
+
+    // =========================================================================
+    //  Constants
+    // =========================================================================
+    localparam [1:0] KEY_L2   = 2'd0,
+                     KEY_IPV4 = 2'd1,
+                     KEY_IPV6 = 2'd2;
+
+    localparam [1:0] PH_HEAD = 2'd0,
+                     PH_PATH = 2'd1,
+                     PH_KEY  = 2'd2;
+
+    localparam [2:0] F_ALIGNED = 3'd0,
+                     F_PATH    = 3'd1,
+                     F_TYPE    = 3'd2,
+                     F_SHIFT   = 3'd3,
+                     F_PORTS   = 3'd4,
+                     F_TAIL    = 3'd5;
+
+    // =========================================================================
+    //  Slot state
+    // =========================================================================
+    reg [1:0]  busy;
+    reg [1:0]  meta;
+    reg [1:0]  last;
+    reg [1:0]  rec;
+    reg [1:0]  cut;
+    reg [1:0]  lost;
+    reg [1:0]  pdone;
+    reg [1:0]  pc_due;
+    reg [1:0]  ev_sent;
+    reg [1:0]  ev_open;
+    reg [1:0]  dg_due;
+    reg [1:0]  rq_out;
+    reg        old_slot;
+
+    reg [1:0]  slot_key_type [0:1];
+    reg [3:0]  slot_hops     [0:1];
+    reg [1:0]  slot_shim;
+    reg [1:0]  slot_bad;
+    reg [5:0]  slot_bin      [0:1];
+    reg [1:0]  slot_new;
+    reg [1:0]  slot_noentry;
+    reg [31:0] slot_hop_lat  [0:1];
+    reg [2:0]  slot_in_port  [0:1];
+    reg [11:0] slot_len      [0:1];
+    reg [4:0]  slot_base     [0:1];
+    reg [5:0]  slot_end      [0:1];
+
+    wire head  = busy[old_slot] ? old_slot : !old_slot;
+    wire young = !head;
+
+    // =========================================================================
+    //  Copy on the interface
+    // =========================================================================
+    reg iface_busy;
+    reg iface_last;
+    reg iface_rec;
+    reg iface_has_slot;
+    reg iface_slot;
+
+    wire free_any  = !busy[0] || !busy[1];
+    wire free_slot = busy[0];
+
+    wire take_word = eg_valid && eg_ready && iface_busy && !iface_last;
+    wire rec_here  = tel_rec_valid && iface_has_slot;
+    wire rec_write = rec_here && !tel_cut;
+
+    assign md_request      = eg_desc_valid && free_any;
+    assign md_request_slot = free_slot;
+
+    // =========================================================================
+    //  Postcard sampler
+    // =========================================================================
+    reg  [15:0] sample_count;
+    wire        sampled = (cfg_postcard_period != 16'd0) && (sample_count == 16'd0);
+    wire [16:0] sample_next = {1'b0, sample_count} + 17'd1;
+
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core)
+            sample_count <= 16'd0;
+        else if (tel_rec_valid && !tel_cut && (cfg_postcard_period != 16'd0))
+            sample_count <= (sample_next >= {1'b0, cfg_postcard_period}) ? 16'd0
+                                                                         : sample_next[15:0];
+    end
+
+    // =========================================================================
+    //  Word ring
+    // =========================================================================
+    // Words of the copies being captured, sixteen deep. keep is the oldest
+    // word still needed, and a word that would overwrite it is not written:
+    // its copy is lost and counted in DIGEST_DROP instead.
+    reg  [127:0] ring [0:15];
+    reg  [4:0]   wptr;
+    wire [4:0]   keep;
+
+    wire ring_full  = ((wptr - keep) == 5'd16);
+    wire want_word  = take_word && iface_has_slot && !lost[iface_slot] && !pdone[iface_slot];
+    wire write_word = want_word && !ring_full;
+    wire overflow   = want_word && ring_full;
+
+    always @(posedge core_clk)
+        if (write_word)
+            ring[wptr[3:0]] <= eg_data;
+
+    // =========================================================================
+    //  Header walk and key capture
+    // =========================================================================
+    reg        proc_busy;
+    reg        proc_slot;
+    reg [1:0]  phase;
+    reg [3:0]  step;
+    reg [3:0]  path_index;
+    reg [9:0]  q;
+    reg [6:0]  ebase;
+    reg [3:0]  ihl;
+    reg [7:0]  proto;
+    reg [15:0] prev;
+    reg [11:0] plen;
+    reg [4:0]  pbase;
+    reg [1:0]  pkey;
+    reg [3:0]  phops;
+    reg        pshim;
+
+    reg        p1_valid;
+    reg        p1_slot;
+    reg [4:0]  p1_word;
+    reg [31:0] p1_data;
+
+    wire [1:0] need = busy & ~pdone & ~cut & ~lost;
+    wire       cand_valid = need[head] || need[young];
+    wire       cand       = need[head] ? head : young;
+
+    wire [4:0] pos   = pbase + q[6:2];
+    wire [4:0] ahead = wptr - pos;
+    assign keep = proc_busy ? pos : (cand_valid ? slot_base[cand] : wptr);
+
+    wire        beyond = ({q, 2'b00} >= plen);
+    wire        avail  = beyond || ((ahead != 5'd0) && (ahead <= 5'd16));
+    wire        stall  = rec_write;
+    wire        aborted = cut[proc_slot] || lost[proc_slot];
+    wire        advance = proc_busy && !aborted && avail && !stall;
+
+    // dword q, bytes at or beyond the frame length read as zero
+    wire [127:0] ring_word = ring[pos[3:0]];
+    wire [31:0]  raw       = ring_word[32*q[1:0] +: 32];
+    wire         whole     = (q < plen[11:2]);
+    wire         partial   = (q == plen[11:2]);
+    wire [3:0]   byte_ok   = whole   ? 4'b1111 :
+                             partial ? ((4'b0001 << plen[1:0]) - 4'b0001) : 4'b0000;
+    wire [31:0]  dword     = raw & {{8{byte_ok[3]}}, {8{byte_ok[2]}},
+                                    {8{byte_ok[1]}}, {8{byte_ok[0]}}};
+
+    wire [7:0] b0 = dword[7:0];
+    wire [7:0] b1 = dword[15:8];
+    wire [7:0] b2 = dword[23:16];
+    wire [7:0] b3 = dword[31:24];
+
+    wire       tag_seen = (b0 == 8'h81) && (b1 == 8'h00);
+    wire       ports_ok = (proto == 8'd6) || (proto == 8'd17);
+    wire [4:0] key_words = (pkey == KEY_IPV6) ? 5'd10 : 5'd4;
+    wire [3:0] ihl_seen  = (b2[3:0] < 4'd5) ? 4'd5 : b2[3:0];
+
+    reg        do_write;
+    reg [4:0]  write_index;
+    reg [2:0]  format;
+    reg [9:0]  next_q;
+    reg [1:0]  next_phase;
+    reg [3:0]  next_step;
+    reg        finish;
+
+    // first key dword after the head or the path, tag included
+    wire [6:0] key_base  = ebase + {6'd0, tag_seen};
+    wire [1:0] key_first = (pkey == KEY_IPV6) ? 2'd2 : 2'd0;
+
+    always @(*) begin
+        do_write    = 1'b0;
+        write_index = 5'd0;
+        format      = F_ALIGNED;
+        next_q      = q;
+        next_phase  = phase;
+        next_step   = step + 4'd1;
+        finish      = 1'b0;
+
+        case (phase)
+            // destination and source for a layer 2 key, then the tag
+            PH_HEAD: begin
+                if (q[1:0] != 2'd3) begin
+                    do_write    = 1'b1;
+                    write_index = 5'd7 + {3'd0, q[1:0]};
+                    next_q      = q + 10'd1;
+                end else if (pshim && (phops != 4'd0)) begin
+                    next_phase = PH_PATH;
+                    next_q     = tag_seen ? 10'd5 : 10'd4;
+                end else begin
+                    next_phase = PH_KEY;
+                    next_step  = 4'd0;
+                    next_q     = {3'd0, key_base} + {8'd0, key_first};
+                end
+            end
+
+            // bytes 0 to 2 of every arriving record
+            PH_PATH: begin
+                do_write    = 1'b1;
+                write_index = 5'd7 + key_words + {1'b0, path_index};
+                format      = F_PATH;
+                if (path_index + 4'd1 == phops) begin
+                    next_phase = PH_KEY;
+                    next_step  = 4'd0;
+                    next_q     = {3'd0, ebase} + {8'd0, key_first};
+                end else begin
+                    next_q = q + 10'd4;
+                end
+            end
+
+            default: begin
+                case (pkey)
+                    KEY_IPV4: begin
+                        case (step)
+                            4'd0: next_q = {3'd0, ebase} + 10'd2;
+                            4'd1: next_q = {3'd0, ebase} + 10'd3;
+                            4'd2: next_q = {3'd0, ebase} + 10'd4;
+                            4'd3: begin
+                                do_write    = 1'b1;
+                                write_index = 5'd7;
+                                format      = F_SHIFT;
+                                next_q      = {3'd0, ebase} + 10'd5;
+                            end
+                            4'd4: begin
+                                do_write    = 1'b1;
+                                write_index = 5'd8;
+                                format      = F_SHIFT;
+                                next_q      = {3'd0, ebase} + {6'd0, ihl};
+                            end
+                            4'd5: next_q = q + 10'd1;
+                            4'd6: begin
+                                do_write    = 1'b1;
+                                write_index = 5'd9;
+                                format      = F_PORTS;
+                            end
+                            default: begin
+                                do_write    = 1'b1;
+                                write_index = 5'd10;
+                                format      = F_TAIL;
+                                finish      = 1'b1;
+                            end
+                        endcase
+                    end
+
+                    KEY_IPV6: begin
+                        if (step == 4'd0) begin
+                            next_q = q + 10'd1;
+                        end else if (step <= 4'd8) begin
+                            do_write    = 1'b1;
+                            write_index = 5'd6 + {1'b0, step};
+                            format      = F_SHIFT;
+                            next_q      = q + 10'd1;
+                        end else if (step == 4'd9) begin
+                            do_write    = 1'b1;
+                            write_index = 5'd15;
+                            format      = F_PORTS;
+                        end else begin
+                            do_write    = 1'b1;
+                            write_index = 5'd16;
+                            format      = F_TAIL;
+                            finish      = 1'b1;
+                        end
+                    end
+
+                    // EtherType at E for a layer 2 key
+                    default: begin
+                        do_write    = 1'b1;
+                        write_index = 5'd10;
+                        format      = F_TYPE;
+                        finish      = 1'b1;
+                    end
+                endcase
+            end
+        endcase
+    end
+
+    reg [31:0] write_value;
+
+    always @(*) begin
+        case (format)
+            F_PATH:  write_value = {b0, b1, b2, 8'd0};
+            F_TYPE:  write_value = {b0, b1, 16'd0};
+            F_SHIFT: write_value = {prev[7:0], prev[15:8], b0, b1};
+            F_PORTS: write_value = ports_ok ? {proto, prev[7:0], prev[15:8], b0}
+                                            : {proto, 24'd0};
+            F_TAIL:  write_value = ports_ok ? {b1, 24'd0} : 32'd0;
+            default: write_value = {b0, b1, b2, b3};
+        endcase
+    end
+
+    // key fields captured on the way
+    wire take_ihl   = (phase == PH_KEY) && (pkey == KEY_IPV4) && (step == 4'd0);
+    wire take_proto = (phase == PH_KEY) && (step == (pkey == KEY_IPV6 ? 4'd0 : 4'd1)) &&
+                      (pkey == KEY_IPV4 || pkey == KEY_IPV6);
+
+    wire       start      = !proc_busy && cand_valid && meta[cand];
+    wire [3:0] start_hops = slot_hops[cand];
+    wire       start_shim = slot_shim[cand];
+
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            proc_busy  <= 1'b0;
+            proc_slot  <= 1'b0;
+            phase      <= PH_HEAD;
+            step       <= 4'd0;
+            path_index <= 4'd0;
+            q          <= 10'd0;
+            ebase      <= 7'd0;
+            ihl        <= 4'd5;
+            proto      <= 8'd0;
+            prev       <= 16'd0;
+            plen       <= 12'd0;
+            pbase      <= 5'd0;
+            pkey       <= 2'd0;
+            phops      <= 4'd0;
+            pshim      <= 1'b0;
+        end else if (start) begin
+            proc_busy  <= 1'b1;
+            proc_slot  <= cand;
+            phase      <= PH_HEAD;
+            step       <= 4'd0;
+            path_index <= 4'd0;
+            q          <= (slot_key_type[cand] == KEY_IPV4 ||
+                           slot_key_type[cand] == KEY_IPV6) ? 10'd3 : 10'd0;
+            ebase      <= 7'd3 + (start_shim ? {1'b0, start_hops, 2'b01} : 7'd0);
+            plen       <= slot_len[cand];
+            pbase      <= slot_base[cand];
+            pkey       <= slot_key_type[cand];
+            phops      <= start_hops;
+            pshim      <= start_shim;
+        end else if (proc_busy && aborted) begin
+            proc_busy <= 1'b0;
+        end else if (advance) begin
+            q     <= next_q;
+            phase <= next_phase;
+            step  <= next_step;
+            prev  <= dword[31:16];
+            if (phase == PH_HEAD && q[1:0] == 2'd3)
+                ebase <= key_base;
+            if (phase == PH_PATH)
+                path_index <= path_index + 4'd1;
+            if (take_ihl)
+                ihl <= ihl_seen;
+            if (take_proto)
+                proto <= (pkey == KEY_IPV6) ? b0 : b3;
+            if (finish)
+                proc_busy <= 1'b0;
+        end
+    end
+
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            p1_valid <= 1'b0;
+            p1_slot  <= 1'b0;
+            p1_word  <= 5'd0;
+            p1_data  <= 32'd0;
+        end else if (!stall) begin
+            p1_valid <= advance && do_write;
+            p1_slot  <= proc_slot;
+            p1_word  <= write_index;
+            p1_data  <= write_value;
+        end
+    end
+
+    // =========================================================================
+    //  Staging RAM
+    // =========================================================================
+    // Four lanes by word[1:0], rows {slot, word[4:2]}. The record's words 3
+    // to 6 fall in four different lanes, so it is written in its own cycle
+    // while the key capture holds its write back.
+    wire [31:0] record_word [0:3];
+
+    genvar k;
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : g_record
+            assign record_word[k] = {tel_record[32*k +: 8], tel_record[32*k+8 +: 8],
+                                     tel_record[32*k+16 +: 8], tel_record[32*k+24 +: 8]};
+        end
+    endgenerate
+
+    wire [31:0] lane_data [0:3];
+
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : g_lane
+            localparam [1:0] LANE = k;
+
+            reg [31:0] lane [0:15];
+
+            wire       lane_write = rec_write || (p1_valid && (p1_word[1:0] == LANE));
+            wire [3:0] lane_row   = rec_write ? {iface_slot, (LANE == 2'd3) ? 3'd0 : 3'd1}
+                                              : {p1_slot, p1_word[4:2]};
+            wire [31:0] lane_in   = rec_write ? record_word[(k + 1) % 4] : p1_data;
+
+            always @(posedge core_clk)
+                if (lane_write)
+                    lane[lane_row] <= lane_in;
+
+            assign lane_data[k] = lane[{rd_slot, rd_word[4:2]}];
+        end
+    endgenerate
+
+    assign rd_data = lane_data[rd_word[1:0]];
+    assign rd_end  = slot_end[rd_slot];
+
+    // =========================================================================
+    //  Event and request offers
+    // =========================================================================
+    wire [1:0] ev_ok    = busy & meta & last & rec & ~cut & ~lost & ~ev_sent;
+    wire [1:0] can_req  = busy & pdone & rec & ~rq_out & ~cut & ~lost & (dg_due | pc_due) &
+                          {2{!p1_valid}};
+    wire [1:0] finished = ~busy | (rec & (cut | lost | (ev_sent & ~ev_open & ~dg_due & ~pc_due)));
+
+    assign ev_ready       = ev_ok[head] || ev_ok[young];
+    assign ev_slot        = ev_ok[head] ? head : young;
+    assign ev_hop_latency = slot_hop_lat[ev_slot];
+    assign ev_in_port     = slot_in_port[ev_slot];
+
+    wire offer_head = can_req[head];
+    assign rq_offer          = offer_head || (finished[head] && can_req[young]);
+    assign rq_offer_slot     = offer_head ? head : young;
+    assign rq_offer_postcard = !dg_due[rq_offer_slot];
+    assign rq_offer_key_type = slot_key_type[rq_offer_slot];
+    assign rq_offer_hops     = slot_hops[rq_offer_slot];
+    assign rq_offer_flags    = {slot_bad[rq_offer_slot], slot_noentry[rq_offer_slot],
+                                slot_new[rq_offer_slot]};
+    assign rq_offer_bin      = slot_bin[rq_offer_slot];
+
+    // content ends after the key, and after the path in a digest report
+    wire [5:0] offer_key_end = (rq_offer_key_type == KEY_IPV6) ? 6'd17 : 6'd11;
+    assign rq_offer_end = offer_key_end + (rq_offer_postcard ? 6'd0 : {2'd0, rq_offer_hops});
+
+    // =========================================================================
+    //  Slot control
+    // =========================================================================
+    wire [1:0] free_now;
+    assign free_now[0] = busy[0] && meta[0] && last[0] && rec[0] && !rq_out[0] &&
+                         !(proc_busy && proc_slot == 1'b0) &&
+                         !(p1_valid && p1_slot == 1'b0) &&
+                         (cut[0] || lost[0] ||
+                          (pdone[0] && ev_sent[0] && !ev_open[0] && !dg_due[0] && !pc_due[0]));
+    assign free_now[1] = busy[1] && meta[1] && last[1] && rec[1] && !rq_out[1] &&
+                         !(proc_busy && proc_slot == 1'b1) &&
+                         !(p1_valid && p1_slot == 1'b1) &&
+                         (cut[1] || lost[1] ||
+                          (pdone[1] && ev_sent[1] && !ev_open[1] && !dg_due[1] && !pc_due[1]));
+
+    wire lost_free = (free_now[0] && lost[0] && !cut[0]) || (free_now[1] && lost[1] && !cut[1]);
+    wire no_slot   = tel_rec_valid && !tel_cut && !iface_has_slot;
+
+    reg [1:0] drops;
+    assign drop_pending = (drops != 2'd0);
+
+    wire last_word = take_word && eg_eop;
+    wire alloc     = eg_desc_valid && free_any;
+
+    integer s;
+
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            busy           <= 2'b00;
+            meta           <= 2'b00;
+            last           <= 2'b00;
+            rec            <= 2'b00;
+            cut            <= 2'b00;
+            lost           <= 2'b00;
+            pdone          <= 2'b00;
+            pc_due         <= 2'b00;
+            ev_sent        <= 2'b00;
+            ev_open        <= 2'b00;
+            dg_due         <= 2'b00;
+            rq_out         <= 2'b00;
+            old_slot       <= 1'b0;
+            slot_shim      <= 2'b00;
+            slot_bad       <= 2'b00;
+            slot_new       <= 2'b00;
+            slot_noentry   <= 2'b00;
+            iface_busy     <= 1'b0;
+            iface_last     <= 1'b0;
+            iface_rec      <= 1'b0;
+            iface_has_slot <= 1'b0;
+            iface_slot     <= 1'b0;
+            wptr           <= 5'd0;
+            drops          <= 2'd0;
+            for (s = 0; s < 2; s = s + 1) begin
+                slot_key_type[s] <= 2'd0;
+                slot_hops[s]     <= 4'd0;
+                slot_bin[s]      <= 6'd0;
+                slot_hop_lat[s]  <= 32'd0;
+                slot_in_port[s]  <= 3'd0;
+                slot_len[s]      <= 12'd0;
+                slot_base[s]     <= 5'd0;
+                slot_end[s]      <= 6'd0;
+            end
+        end else begin
+            if (write_word)
+                wptr <= wptr + 5'd1;
+
+            // copy on the interface
+            if (eg_desc_valid) begin
+                iface_busy     <= 1'b1;
+                iface_last     <= 1'b0;
+                iface_rec      <= 1'b0;
+                iface_has_slot <= free_any;
+                iface_slot     <= free_slot;
+            end else begin
+                if (last_word)
+                    iface_last <= 1'b1;
+                if (tel_rec_valid)
+                    iface_rec <= 1'b1;
+                if ((tel_rec_valid || iface_rec) && (last_word || iface_last))
+                    iface_busy <= 1'b0;
+            end
+
+            // DIGEST_DROP, one per lost copy
+            if ((no_slot || lost_free) && !drop_take && drops != 2'd3)
+                drops <= drops + 2'd1;
+            else if (!(no_slot || lost_free) && drop_take)
+                drops <= drops - 2'd1;
+
+            for (s = 0; s < 2; s = s + 1) begin
+                if (free_now[s])
+                    busy[s] <= 1'b0;
+
+                if (alloc && free_slot == s[0]) begin
+                    busy[s]      <= 1'b1;
+                    meta[s]      <= 1'b0;
+                    last[s]      <= 1'b0;
+                    rec[s]       <= 1'b0;
+                    cut[s]       <= 1'b0;
+                    lost[s]      <= 1'b0;
+                    pdone[s]     <= 1'b0;
+                    pc_due[s]    <= 1'b0;
+                    ev_sent[s]   <= 1'b0;
+                    ev_open[s]   <= 1'b0;
+                    dg_due[s]    <= 1'b0;
+                    rq_out[s]    <= 1'b0;
+                    slot_len[s]  <= eg_len;
+                    slot_base[s] <= wptr;
+                    old_slot     <= busy[!free_slot] ? !free_slot : free_slot;
+                end
+
+                if (md_valid && md_slot == s[0]) begin
+                    meta[s]          <= 1'b1;
+                    slot_key_type[s] <= md_fields[1:0];
+                    slot_hops[s]     <= md_fields[5:2];
+                    slot_shim[s]     <= md_fields[6];
+                    slot_bad[s]      <= md_fields[7];
+                end
+
+                if (iface_slot == s[0] && iface_has_slot) begin
+                    if (last_word)
+                        last[s] <= 1'b1;
+                    if (overflow)
+                        lost[s] <= 1'b1;
+                    if (rec_here) begin
+                        rec[s]          <= 1'b1;
+                        cut[s]          <= tel_cut;
+                        pc_due[s]       <= !tel_cut && sampled;
+                        slot_hop_lat[s] <= {tel_record[71:64], tel_record[79:72],
+                                            tel_record[87:80], tel_record[95:88]};
+                        slot_in_port[s] <= tel_record[22:20];
+                    end
+                end
+
+                if (proc_busy && proc_slot == s[0] && (aborted || (advance && finish)))
+                    pdone[s] <= 1'b1;
+
+                if (ev_take && ev_slot == s[0]) begin
+                    ev_sent[s] <= 1'b1;
+                    ev_open[s] <= 1'b1;
+                end
+                if (ev_refused && ev_refused_slot == s[0])
+                    ev_open[s] <= 1'b0;
+
+                if (vd_valid && vd_slot == s[0] && ev_open[s]) begin
+                    ev_open[s]      <= 1'b0;
+                    dg_due[s]       <= vd_release;
+                    slot_bin[s]     <= vd_bin;
+                    slot_new[s]     <= vd_new;
+                    slot_noentry[s] <= vd_noentry;
+                end
+
+                if (rq_take && rq_offer_slot == s[0]) begin
+                    rq_out[s]   <= 1'b1;
+                    slot_end[s] <= rq_offer_end;
+                    if (rq_offer_postcard)
+                        pc_due[s] <= 1'b0;
+                    else
+                        dg_due[s] <= 1'b0;
+                end
+                if (rq_done && rq_done_slot == s[0])
+                    rq_out[s] <= 1'b0;
+            end
+        end
+    end
+
+`ifndef SYNTHESIS
+    // =========================================================================
+    //  Checks
+    // =========================================================================
+    // The header walk of the lookup specification, run on the bytes seen
+    // here, must give the key type, hop count and shim flags of the
+    // metadata. A frame with a parity error (record flag bit 1) is skipped,
+    // because a flush completes it with arbitrary data.
+    reg [7:0]  seen_bytes [0:1][0:2047];
+    reg [11:0] seen_count [0:1];
+    reg [1:0]  checked;
+    reg [1:0]  parity_bad;
+
+    function [7:0] walk;
+        input integer slot_index;
+        input [11:0]  length;
+        integer       type_offset;
+        integer       ethertype_offset;
+        integer       hop_count;
+        reg           tagged_frame;
+        reg           shim_bad;
+        reg           shim_good;
+        reg [15:0]    ethertype;
+        reg [1:0]     key_type;
+        begin
+            tagged_frame = (seen_bytes[slot_index][12] == 8'h81) &&
+                           (seen_bytes[slot_index][13] == 8'h00) && (length >= 12'd18);
+            type_offset = tagged_frame ? 16 : 12;
+            ethertype_offset = type_offset;
+            hop_count = 0;
+            shim_bad  = 1'b0;
+            shim_good = 1'b0;
+            if ({seen_bytes[slot_index][type_offset], seen_bytes[slot_index][type_offset + 1]} == 16'h88B5 &&
+                type_offset + 4 <= {20'd0, length}) begin
+                hop_count = {28'd0, seen_bytes[slot_index][type_offset + 3][7:4]};
+                if (seen_bytes[slot_index][type_offset + 2][7:4] != 4'd1 ||
+                    hop_count > {28'd0, seen_bytes[slot_index][type_offset + 3][3:0]} ||
+                    type_offset + 6 + 16 * hop_count > {20'd0, length}) begin
+                    shim_bad  = 1'b1;
+                    hop_count = 0;
+                end else begin
+                    shim_good = 1'b1;
+                    ethertype_offset = type_offset + 4 + 16 * hop_count;
+                end
+            end
+            ethertype = {seen_bytes[slot_index][ethertype_offset],
+                         seen_bytes[slot_index][ethertype_offset + 1]};
+            key_type = (ethertype == 16'h0800) ? KEY_IPV4 :
+                       (ethertype == 16'h86DD) ? KEY_IPV6 : KEY_L2;
+            walk = {shim_bad, shim_good, hop_count[3:0], key_type};
+            if (slot_index > 1)
+                walk = 8'hFF;
+        end
+    endfunction
+
+    integer j;
+
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            checked <= 2'b00;
+        end else begin
+            if (alloc) begin
+                seen_count[free_slot] <= 12'd0;
+                checked[free_slot]    <= 1'b0;
+            end
+            if (take_word && iface_has_slot) begin
+                for (j = 0; j < 16; j = j + 1)
+                    if ({20'd0, seen_count[iface_slot]} + j < 2048)
+                        seen_bytes[iface_slot][{20'd0, seen_count[iface_slot]} + j] <= eg_data[8*j +: 8];
+                seen_count[iface_slot] <= seen_count[iface_slot] + 12'd16;
+            end
+            if (rec_here)
+                parity_bad[iface_slot] <= tel_record[25];
+
+            for (s = 0; s < 2; s = s + 1)
+                if (busy[s] && meta[s] && last[s] && rec[s] && !cut[s] && !lost[s] &&
+                    !checked[s] && !parity_bad[s]) begin
+                    checked[s] <= 1'b1;
+                    if (walk(s, slot_len[s]) != {slot_bad[s], slot_shim[s], slot_hops[s],
+                                                 slot_key_type[s]})
+                        $display("ERROR atw_tel_capture %0d: header walk %h, metadata %h",
+                                 PORT, walk(s, slot_len[s]),
+                                 {slot_bad[s], slot_shim[s], slot_hops[s], slot_key_type[s]});
+                end
+
+            if (eg_desc_valid && iface_busy)
+                $display("ERROR atw_tel_capture %0d: descriptor before the last copy ended", PORT);
+            if (tel_rec_valid && (!iface_busy || iface_rec))
+                $display("ERROR atw_tel_capture %0d: record without a copy", PORT);
+            if (vd_valid && !ev_open[vd_slot])
+                $display("ERROR atw_tel_capture %0d: verdict for slot %0d without an event",
+                         PORT, vd_slot);
+            if ((no_slot || lost_free) && drops == 2'd3)
+                $display("ERROR atw_tel_capture %0d: drop count overflow", PORT);
+        end
+    end
+`endif
+
+endmodule

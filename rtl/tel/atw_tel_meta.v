@@ -1,0 +1,277 @@
+// =============================================================================
+//  atw_tel_meta.v   Frame metadata RAM and lookup result hold
+// =============================================================================
+module atw_tel_meta (
+    input  wire         core_clk,
+    input  wire         rst_core,
+
+    // parse results
+    input  wire         pr_valid,
+    input  wire [31:0]  pr_flow_hash,
+    input  wire [31:0]  pr_path_hash,
+    input  wire [31:0]  pr_latency_sum,
+    input  wire [3:0]   pr_hop_count,
+    input  wire         pr_has_shim,
+    input  wire [1:0]   pr_key_type,
+    input  wire         pr_bad_shim,
+
+    // lookup results, held until the frame's metadata is written
+    input  wire         lk_in_valid,
+    input  wire [7:0]   lk_in_dest,
+    input  wire [1:0]   lk_in_class,
+    input  wire         lk_in_flood,
+    input  wire         lk_in_notready,
+    output reg          lk_valid,
+    output reg  [7:0]   lk_dest,
+    output reg  [1:0]   lk_class,
+    output reg          lk_flood,
+    output reg          lk_notready,
+
+    // buffer taps
+    input  wire         ing_head_valid,
+    input  wire         ing_head_stored,
+    input  wire [10:0]  ing_head_cell,
+    input  wire [7:0]   eg_desc_valid,
+    input  wire [87:0]  eg_head,
+
+    // per-copy reads
+    input  wire [7:0]   md_request,
+    input  wire [7:0]   md_request_slot,
+    output reg          md_valid,
+    output reg  [2:0]   md_port,
+    output reg          md_slot,
+    output reg  [103:0] md_data
+);
+
+    // =========================================================================
+    //  Head cell queue
+    // =========================================================================
+    // A frame's head cell is known before its parse result, and up to four
+    // frames of four words can pass between the two, so sixteen places are
+    // ample.
+    reg [11:0] cell_queue [0:15];
+    reg [4:0]  cell_wr;
+    reg [4:0]  cell_rd;
+
+    wire        cell_empty = (cell_wr == cell_rd);
+    wire [11:0] cell_head  = cell_queue[cell_rd[3:0]];
+
+    always @(posedge core_clk)
+        if (ing_head_valid)
+            cell_queue[cell_wr[3:0]] <= {ing_head_stored, ing_head_cell};
+
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            cell_wr <= 5'd0;
+            cell_rd <= 5'd0;
+        end else begin
+            if (ing_head_valid)
+                cell_wr <= cell_wr + 5'd1;
+            if (pr_valid && !cell_empty)
+                cell_rd <= cell_rd + 5'd1;
+        end
+    end
+
+    // =========================================================================
+    //  Metadata write
+    // =========================================================================
+    reg         write_valid;
+    reg         write_en;
+    reg [10:0]  write_cell;
+    reg [107:0] write_data;
+
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            write_valid <= 1'b0;
+            write_en    <= 1'b0;
+        end else begin
+            write_valid <= pr_valid;
+            write_en    <= pr_valid && !cell_empty && cell_head[11];
+        end
+    end
+
+    always @(posedge core_clk) begin
+        write_cell <= cell_head[10:0];
+        write_data <= {4'd0, pr_bad_shim, pr_has_shim, pr_hop_count, pr_key_type,
+                       pr_latency_sum, pr_path_hash, pr_flow_hash};
+    end
+
+    // =========================================================================
+    //  Lookup result hold
+    // =========================================================================
+    // credit counts frames whose metadata is written and whose lookup result
+    // has not yet been passed on. The lookup unit cannot be held, so the
+    // queue must never fill: a result waits at most until the parse result
+    // of its own frame, ten cycles after that frame's last word, and every
+    // frame spans at least four words, so no more than four results wait.
+    reg [11:0] hold_queue [0:15];
+    reg [4:0]  hold_wr;
+    reg [4:0]  hold_rd;
+    reg [6:0]  credit;
+
+    wire        hold_empty = (hold_wr == hold_rd);
+    wire [11:0] hold_head  = hold_queue[hold_rd[3:0]];
+    wire        has_credit = (credit != 7'd0);
+
+    // a result that finds the queue empty and its metadata written passes
+    // straight through, so that the hold adds one cycle to an idle lookup
+    wire        pass_through = lk_in_valid && hold_empty && has_credit;
+    wire        push         = lk_in_valid && !pass_through;
+    wire        hold_release      = !hold_empty && has_credit;
+    wire        passed       = hold_release || pass_through;
+
+    always @(posedge core_clk)
+        if (push)
+            hold_queue[hold_wr[3:0]] <= {lk_in_notready, lk_in_flood, lk_in_class, lk_in_dest};
+
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            hold_wr     <= 5'd0;
+            hold_rd     <= 5'd0;
+            credit      <= 7'd0;
+            lk_valid    <= 1'b0;
+            lk_dest     <= 8'd0;
+            lk_class    <= 2'd0;
+            lk_flood    <= 1'b0;
+            lk_notready <= 1'b0;
+        end else begin
+            if (push)
+                hold_wr <= hold_wr + 5'd1;
+            if (hold_release)
+                hold_rd <= hold_rd + 5'd1;
+            credit <= credit + {6'd0, write_valid} - {6'd0, passed};
+
+            lk_valid <= passed;
+            if (hold_release)
+                {lk_notready, lk_flood, lk_class, lk_dest} <= hold_head;
+            else if (pass_through)
+                {lk_notready, lk_flood, lk_class, lk_dest} <=
+                    {lk_in_notready, lk_in_flood, lk_in_class, lk_in_dest};
+        end
+    end
+
+    // =========================================================================
+    //  Metadata RAM
+    // =========================================================================
+    // Three banks of 512 entries by cell[10:9], so that 1,536 cells take
+    // nine EBR rather than the twelve of a 2,048-entry RAM. A bank that is
+    // not read has its output register reset, which leaves an OR of the
+    // three outputs in place of a select. No entry is read in the cycle it
+    // is written (checked below), so the RAM needs no bypass.
+    wire [8:0]   read_addr;
+    wire         read_en;
+    wire [1:0]   read_bank_index;
+    wire [107:0] bank_data [0:2];
+
+    genvar b;
+    generate
+        for (b = 0; b < 3; b = b + 1) begin : g_bank
+            localparam [1:0] BANK = b;
+
+            (* no_rw_check *)
+            reg [107:0] mem [0:511];
+            reg [107:0] mem_q;
+
+            always @(posedge core_clk)
+                if (write_en && (write_cell[10:9] == BANK))
+                    mem[write_cell[8:0]] <= write_data;
+
+            always @(posedge core_clk)
+                if (!(read_en && (read_bank_index == BANK)))
+                    mem_q <= 108'd0;
+                else
+                    mem_q <= mem[read_addr];
+
+            assign bank_data[b] = mem_q;
+        end
+    endgenerate
+
+    // =========================================================================
+    //  Per-copy reads in port time slots
+    // =========================================================================
+    reg [2:0]  turn;
+    reg [7:0]  pending;
+    reg [7:0]  pending_slot;
+    reg [10:0] copy_cell [0:7];
+    reg        read_valid;
+    reg [2:0]  read_port;
+    reg        read_slot;
+
+    wire [10:0] turn_cell = copy_cell[turn];
+    assign read_en         = pending[turn];
+    assign read_addr       = turn_cell[8:0];
+    assign read_bank_index = turn_cell[10:9];
+
+    integer c;
+    integer p;
+
+    always @(posedge core_clk)
+        for (c = 0; c < 8; c = c + 1)
+            if (eg_desc_valid[c])
+                copy_cell[c] <= eg_head[11*c +: 11];
+
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            turn         <= 3'd0;
+            pending      <= 8'd0;
+            pending_slot <= 8'd0;
+            read_valid   <= 1'b0;
+            read_port    <= 3'd0;
+            read_slot    <= 1'b0;
+            md_valid     <= 1'b0;
+            md_port      <= 3'd0;
+            md_slot      <= 1'b0;
+        end else begin
+            turn <= turn + 3'd1;
+
+            for (p = 0; p < 8; p = p + 1) begin
+                if (eg_desc_valid[p] && md_request[p]) begin
+                    pending[p]      <= 1'b1;
+                    pending_slot[p] <= md_request_slot[p];
+                end else if (turn == p[2:0]) begin
+                    pending[p] <= 1'b0;
+                end
+            end
+
+            read_valid <= read_en;
+            read_port  <= turn;
+            read_slot  <= pending_slot[turn];
+
+            md_valid <= read_valid;
+            md_port  <= read_port;
+            md_slot  <= read_slot;
+        end
+    end
+
+    always @(posedge core_clk)
+        md_data <= bank_data[0][103:0] | bank_data[1][103:0] | bank_data[2][103:0];
+
+`ifndef SYNTHESIS
+    // =========================================================================
+    //  Checks
+    // =========================================================================
+    integer q;
+
+    always @(posedge core_clk or posedge rst_core) begin
+        if (!rst_core) begin
+            if (pr_valid && cell_empty)
+                $display("ERROR atw_tel_meta: parse result without a head cell");
+            if (ing_head_valid && (cell_wr[3:0] == cell_rd[3:0]) && !cell_empty)
+                $display("ERROR atw_tel_meta: head cell queue overflow");
+            if (push && (hold_wr[3:0] == hold_rd[3:0]) && !hold_empty)
+                $display("ERROR atw_tel_meta: lookup result hold overflow");
+            if (write_valid && !passed && (credit == 7'h7F))
+                $display("ERROR atw_tel_meta: credit overflow");
+            for (q = 0; q < 8; q = q + 1)
+                if (write_en && pending[q] && (copy_cell[q] == write_cell))
+                    $display("ERROR atw_tel_meta: cell %0d written while port %0d reads it",
+                             write_cell, q);
+            if (eg_desc_valid != 8'd0)
+                for (q = 0; q < 8; q = q + 1)
+                    if (eg_desc_valid[q] && md_request[q] && pending[q])
+                        $display("ERROR atw_tel_meta: port %0d read still pending", q);
+        end
+    end
+`endif
+
+endmodule

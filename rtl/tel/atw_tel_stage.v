@@ -1,0 +1,377 @@
+// =============================================================================
+//  atw_tel_stage.v   Telemetry metadata, capture and report staging
+// =============================================================================
+module atw_tel_stage (
+    input  wire          core_clk,
+    // nothing here outlives a core reset
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire          por_core,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire          rst_core,
+
+    // parse results
+    input  wire          pr_valid,
+    input  wire [31:0]   pr_flow_hash,
+    input  wire [31:0]   pr_path_hash,
+    input  wire [31:0]   pr_latency_sum,
+    input  wire [3:0]    pr_hop_count,
+    input  wire          pr_has_shim,
+    input  wire [1:0]    pr_key_type,
+    input  wire          pr_bad_shim,
+
+    // lookup results, in from the lookup unit and out to the buffer
+    input  wire          lk_in_valid,
+    input  wire [7:0]    lk_in_dest,
+    input  wire [1:0]    lk_in_class,
+    input  wire          lk_in_flood,
+    input  wire          lk_in_notready,
+    output wire          lk_valid,
+    output wire [7:0]    lk_dest,
+    output wire [1:0]    lk_class,
+    output wire          lk_flood,
+    output wire          lk_notready,
+
+    // buffer taps
+    input  wire          ing_head_valid,
+    input  wire          ing_head_stored,
+    input  wire [10:0]   ing_head_cell,
+    input  wire [87:0]   eg_head,
+
+    // egress interface, observed only
+    input  wire [7:0]    eg_desc_valid,
+    input  wire [95:0]   eg_len,
+    input  wire [7:0]    eg_valid,
+    input  wire [7:0]    eg_ready,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [7:0]    eg_sop,
+    input  wire [31:0]   eg_mod,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire [7:0]    eg_eop,
+    input  wire [1023:0] eg_data,
+
+    // egress records
+    input  wire [7:0]    tel_rec_valid,
+    input  wire [1023:0] tel_record,
+    input  wire [7:0]    tel_cut,
+
+    input  wire [15:0]   cfg_postcard_period,
+
+    // digest events
+    output reg           dg_ev_valid,
+    input  wire          dg_ev_accept,
+    output reg  [31:0]   dg_ev_flow_hash,
+    output reg  [2:0]    dg_ev_port,
+    output reg  [2:0]    dg_ev_in_port,
+    output reg  [31:0]   dg_ev_path_crc,
+    output reg  [31:0]   dg_ev_latency,
+    output reg  [7:0]    dg_ev_tag,
+
+    // verdicts
+    input  wire          dg_vd_valid,
+    input  wire [7:0]    dg_vd_tag,
+    input  wire          dg_vd_release,
+    input  wire [5:0]    dg_vd_bin,
+    input  wire          dg_vd_new,
+    input  wire          dg_vd_noentry,
+
+    // report requests
+    output reg           rq_valid,
+    input  wire          rq_ready,
+    output reg  [2:0]    rq_port,
+    output reg           rq_slot,
+    output reg  [1:0]    rq_type,
+    output reg  [5:0]    rq_words,
+    output reg  [31:0]   rq_word2,
+
+    // staging read
+    input  wire [2:0]    rd_port,
+    input  wire          rd_slot,
+    input  wire [4:0]    rd_word,
+    output reg  [31:0]   rd_data,
+
+    input  wire          rq_done,
+    input  wire [2:0]    rq_done_port,
+    input  wire          rq_done_slot,
+
+    output reg           ev_digest_drop
+);
+
+    // =========================================================================
+    //  Metadata unit
+    // =========================================================================
+    wire [7:0]   md_request;
+    wire [7:0]   md_request_slot;
+    wire         md_valid;
+    wire [2:0]   md_port;
+    wire         md_slot;
+    wire [103:0] md_data;
+
+    atw_tel_meta u_meta (
+        .core_clk        (core_clk),
+        .rst_core        (rst_core),
+        .pr_valid        (pr_valid),
+        .pr_flow_hash    (pr_flow_hash),
+        .pr_path_hash    (pr_path_hash),
+        .pr_latency_sum  (pr_latency_sum),
+        .pr_hop_count    (pr_hop_count),
+        .pr_has_shim     (pr_has_shim),
+        .pr_key_type     (pr_key_type),
+        .pr_bad_shim     (pr_bad_shim),
+        .lk_in_valid     (lk_in_valid),
+        .lk_in_dest      (lk_in_dest),
+        .lk_in_class     (lk_in_class),
+        .lk_in_flood     (lk_in_flood),
+        .lk_in_notready  (lk_in_notready),
+        .lk_valid        (lk_valid),
+        .lk_dest         (lk_dest),
+        .lk_class        (lk_class),
+        .lk_flood        (lk_flood),
+        .lk_notready     (lk_notready),
+        .ing_head_valid  (ing_head_valid),
+        .ing_head_stored (ing_head_stored),
+        .ing_head_cell   (ing_head_cell),
+        .eg_desc_valid   (eg_desc_valid),
+        .eg_head         (eg_head),
+        .md_request      (md_request),
+        .md_request_slot (md_request_slot),
+        .md_valid        (md_valid),
+        .md_port         (md_port),
+        .md_slot         (md_slot),
+        .md_data         (md_data)
+    );
+
+    // hashes and latency sum of every staged copy, by {port, slot}
+    reg  [95:0] event_meta [0:15];
+
+    always @(posedge core_clk)
+        if (md_valid)
+            event_meta[{md_port, md_slot}] <= md_data[95:0];
+
+    // =========================================================================
+    //  Dispatch registers
+    // =========================================================================
+    reg        vd_valid;
+    reg [2:0]  vd_port;
+    reg        vd_slot;
+    reg        vd_release;
+    reg [5:0]  vd_bin;
+    reg        vd_new;
+    reg        vd_noentry;
+    reg        done_valid;
+    reg [2:0]  done_port;
+    reg        done_slot;
+
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            vd_valid   <= 1'b0;
+            done_valid <= 1'b0;
+        end else begin
+            vd_valid   <= dg_vd_valid && (dg_vd_tag[7:4] == 4'd0);
+            done_valid <= rq_done;
+        end
+    end
+
+    always @(posedge core_clk) begin
+        vd_port    <= dg_vd_tag[3:1];
+        vd_slot    <= dg_vd_tag[0];
+        vd_release <= dg_vd_release;
+        vd_bin     <= dg_vd_bin;
+        vd_new     <= dg_vd_new;
+        vd_noentry <= dg_vd_noentry;
+        done_port  <= rq_done_port;
+        done_slot  <= rq_done_slot;
+    end
+
+    // =========================================================================
+    //  Capture units
+    // =========================================================================
+    reg  [2:0]  turn;
+    reg         refused;
+    reg  [2:0]  refused_port;
+    reg         refused_slot;
+    wire        rq_free = !rq_valid || rq_ready;
+
+    wire [7:0]  ev_ready;
+    wire [7:0]  ev_slot;
+    wire [31:0] ev_hop_latency [0:7];
+    wire [2:0]  ev_in_port     [0:7];
+    wire [7:0]  rq_offer;
+    wire [7:0]  rq_offer_slot;
+    wire [7:0]  rq_offer_postcard;
+    wire [1:0]  rq_offer_key_type [0:7];
+    wire [3:0]  rq_offer_hops     [0:7];
+    wire [2:0]  rq_offer_flags    [0:7];
+    wire [5:0]  rq_offer_bin      [0:7];
+    wire [5:0]  rq_offer_end      [0:7];
+    wire [31:0] port_rd_data      [0:7];
+    wire [5:0]  port_rd_end       [0:7];
+    wire [7:0]  drop_pending;
+
+    genvar p;
+    generate
+        for (p = 0; p < 8; p = p + 1) begin : g_port
+            localparam [2:0] PORT = p;
+
+            atw_tel_capture #(.PORT(PORT)) u_capture (
+                .core_clk            (core_clk),
+                .rst_core            (rst_core),
+                .eg_desc_valid       (eg_desc_valid[p]),
+                .eg_len              (eg_len[12*p +: 12]),
+                .eg_valid            (eg_valid[p]),
+                .eg_ready            (eg_ready[p]),
+                .eg_eop              (eg_eop[p]),
+                .eg_data             (eg_data[128*p +: 128]),
+                .tel_rec_valid       (tel_rec_valid[p]),
+                .tel_record          (tel_record[128*p +: 128]),
+                .tel_cut             (tel_cut[p]),
+                .cfg_postcard_period (cfg_postcard_period),
+                .md_request          (md_request[p]),
+                .md_request_slot     (md_request_slot[p]),
+                .md_valid            (md_valid && (md_port == PORT)),
+                .md_slot             (md_slot),
+                .md_fields           (md_data[103:96]),
+                .ev_ready            (ev_ready[p]),
+                .ev_slot             (ev_slot[p]),
+                .ev_hop_latency      (ev_hop_latency[p]),
+                .ev_in_port          (ev_in_port[p]),
+                .ev_take             ((turn == PORT) && ev_ready[p]),
+                .ev_refused          (refused && (refused_port == PORT)),
+                .ev_refused_slot     (refused_slot),
+                .vd_valid            (vd_valid && (vd_port == PORT)),
+                .vd_slot             (vd_slot),
+                .vd_release          (vd_release),
+                .vd_bin              (vd_bin),
+                .vd_new              (vd_new),
+                .vd_noentry          (vd_noentry),
+                .rq_offer            (rq_offer[p]),
+                .rq_offer_slot       (rq_offer_slot[p]),
+                .rq_offer_postcard   (rq_offer_postcard[p]),
+                .rq_offer_key_type   (rq_offer_key_type[p]),
+                .rq_offer_hops       (rq_offer_hops[p]),
+                .rq_offer_flags      (rq_offer_flags[p]),
+                .rq_offer_bin        (rq_offer_bin[p]),
+                .rq_offer_end        (rq_offer_end[p]),
+                .rq_take             ((turn == PORT) && rq_offer[p] && rq_free),
+                .rq_done             (done_valid && (done_port == PORT)),
+                .rq_done_slot        (done_slot),
+                .rd_slot             (rd_slot),
+                .rd_word             (rd_word),
+                .rd_data             (port_rd_data[p]),
+                .rd_end              (port_rd_end[p]),
+                .drop_pending        (drop_pending[p]),
+                .drop_take           ((turn == PORT) && drop_pending[p])
+            );
+        end
+    endgenerate
+
+    // =========================================================================
+    //  Event arbiter
+    // =========================================================================
+    // Ports take turns, one cycle each, for the event, the request and the
+    // drop count. An event is offered for exactly one cycle, and a refused
+    // event reaches its port two cycles later, long before any verdict.
+    reg        take_valid;
+    reg [2:0]  take_port;
+    reg        take_slot;
+    reg [31:0] take_hop;
+    reg [2:0]  take_in_port;
+    reg [95:0] take_meta;
+
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            turn         <= 3'd0;
+            take_valid   <= 1'b0;
+            dg_ev_valid  <= 1'b0;
+            refused      <= 1'b0;
+            refused_port <= 3'd0;
+            refused_slot <= 1'b0;
+        end else begin
+            turn         <= turn + 3'd1;
+            take_valid   <= ev_ready[turn];
+            dg_ev_valid  <= take_valid;
+            refused      <= dg_ev_valid && !dg_ev_accept;
+            refused_port <= dg_ev_port;
+            refused_slot <= dg_ev_tag[0];
+        end
+    end
+
+    always @(posedge core_clk) begin
+        take_port    <= turn;
+        take_slot    <= ev_slot[turn];
+        take_hop     <= ev_hop_latency[turn];
+        take_in_port <= ev_in_port[turn];
+        take_meta    <= event_meta[{turn, ev_slot[turn]}];
+
+        dg_ev_flow_hash <= take_meta[31:0];
+        dg_ev_path_crc  <= take_meta[63:32];
+        dg_ev_latency   <= take_meta[95:64] + take_hop;
+        dg_ev_port      <= take_port;
+        dg_ev_in_port   <= take_in_port;
+        dg_ev_tag       <= {4'd0, take_port, take_slot};
+    end
+
+    // =========================================================================
+    //  DIGEST_DROP
+    // =========================================================================
+    reg [3:0] drop_count;
+
+    wire drop_in = drop_pending[turn];
+    wire drop_out = (drop_count != 4'd0);
+
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            drop_count     <= 4'd0;
+            ev_digest_drop <= 1'b0;
+        end else begin
+            drop_count     <= drop_count + {3'd0, drop_in} + {3'd0, refused} - {3'd0, drop_out};
+            ev_digest_drop <= drop_out;
+        end
+    end
+
+    // =========================================================================
+    //  Report requests
+    // =========================================================================
+    wire        offer_slot     = rq_offer_slot[turn];
+    wire        offer_postcard = rq_offer_postcard[turn];
+    wire [5:0]  offer_end      = rq_offer_end[turn];
+    wire [5:0]  offer_words    = {offer_end[5:3] + {2'd0, offer_end[2:0] != 3'd0}, 3'd0};
+    wire [7:0]  offer_flags    = {rq_offer_hops[turn],
+                                  offer_postcard ? 4'd0 : {1'b0, rq_offer_flags[turn]}};
+    wire [7:0]  offer_bin      = offer_postcard ? 8'd0 : {2'd0, rq_offer_bin[turn]};
+
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            rq_valid <= 1'b0;
+            rq_port  <= 3'd0;
+            rq_slot  <= 1'b0;
+            rq_type  <= 2'd0;
+            rq_words <= 6'd0;
+            rq_word2 <= 32'd0;
+        end else if (rq_free) begin
+            rq_valid <= rq_offer[turn];
+            if (rq_offer[turn]) begin
+                rq_port  <= turn;
+                rq_slot  <= offer_slot;
+                rq_type  <= offer_postcard ? 2'd2 : 2'd1;
+                rq_words <= offer_words;
+                rq_word2 <= {6'd0, rq_offer_key_type[turn], offer_flags, offer_bin, 8'd0};
+            end
+        end
+    end
+
+    // =========================================================================
+    //  Staging read
+    // =========================================================================
+    wire [5:0] read_end  = port_rd_end[rd_port];
+    wire       read_kept = (rd_word >= 5'd3) && ({1'b0, rd_word} < read_end);
+
+    always @(posedge core_clk)
+        rd_data <= read_kept ? port_rd_data[rd_port] : 32'd0;
+
+`ifndef SYNTHESIS
+    always @(posedge core_clk or posedge rst_core)
+        if (!rst_core && dg_vd_valid && dg_vd_tag[7:4] != 4'd0)
+            $display("ERROR atw_tel_stage: verdict tag %h outside the staging slots", dg_vd_tag);
+`endif
+
+endmodule

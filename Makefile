@@ -5,15 +5,17 @@ SHELL  := /bin/bash
 PYTHON ?= python3
 BUILD  ?= build
 SEEDS  ?= 1 2 3 4
-SEED   ?= 1
+SEED   := $(firstword $(SEEDS))
 
 RTL      := $(shell cat rtl/files.f)
 LPF      := constr/atwater.lpf
 STAGE    := $(PYTHON) scripts/run_stage.py
 DEVICE   := --85k --package CABGA381 --speed 8
+JOBS     ?= 8
 
-.PHONY: all ci lint unit model-test flow-test sim synth pack pincheck mutate \
-        model model-stats pnr bitstream release clean
+.PHONY: all ci lint unit model-test flow-test sim sim-strict synth pack pincheck mutate \
+        netlist ooc full-rate coverage four-state model model-stats pnr bitstream \
+        release release-tree clean
 
 all: ci
 
@@ -31,30 +33,48 @@ pincheck:
 	$(PYTHON) tests/cases/pins/run_pin_cases.py
 
 model-test:
-	$(PYTHON) -m pytest -q model/tests
+	$(PYTHON) -m pytest -q -p no:cacheprovider model/tests
 
 flow-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/flow
 	$(PYTHON) scripts/check_docs.py doc/spec.rst doc/interface.rst doc/pins.rst \
 	    doc/clocks.rst doc/design_review.rst doc/verification.rst
 
+# A release rebuilds every bench, including those whose images make would
+# otherwise keep by their dates.
 unit:
-	$(MAKE) -C tests/unit -j3 --output-sync=target all
+	$(MAKE) -C tests/unit -k -j$(JOBS) --output-sync=target $(if $(RUN_STAGE_SESSION),-B) all
 
+# Failures of the short suite are held to tests/known_failures.txt, which
+# fails on a crash, a truncated log or any failure it does not list.
 sim:
 	mkdir -p $(BUILD)
-	$(PYTHON) scripts/sim/run_suite.py --suite short | tee $(BUILD)/sim-short.log; true
+	set -o pipefail; $(PYTHON) scripts/sim/run_suite.py --suite short | tee $(BUILD)/sim-short.log \
+	    || echo "sim: the suite exited with $$?, its failures are checked against the known list"
 	$(PYTHON) scripts/check_known_failures.py $(BUILD)/sim-short.log tests/known_failures.txt
+
+sim-strict:
+	$(PYTHON) scripts/sim/run_suite.py --suite short
 
 # -----------------------------------------------------------------------------
 #  Implementation
 # -----------------------------------------------------------------------------
+# The flattened run gives the netlist and the hierarchical run the counts per
+# unit. They run side by side.
 synth:
 	mkdir -p $(BUILD)/synth
+	$(STAGE) synth-units --in rtl flow/synth_units.tcl --tool yosys \
+	    --out $(BUILD)/synth/units_stat.txt $(BUILD)/synth/units_top.json -- \
+	    env SYNTH_OUT=$(BUILD)/synth yosys -q -l $(BUILD)/synth/units.log -c flow/synth_units.tcl \
+	    > $(BUILD)/synth/units.out 2>&1 & units=$$!; \
 	$(STAGE) synth --in rtl flow/synth.tcl --tool yosys \
-	    --out $(BUILD)/synth/atwater.json -- \
-	    env SYNTH_OUT=$(BUILD)/synth yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
-	$(PYTHON) scripts/utilization.py $(BUILD)/synth/utilization.txt
+	    --out $(BUILD)/synth/atwater.json $(BUILD)/synth/utilization.txt -- \
+	    env SYNTH_OUT=$(BUILD)/synth yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl; \
+	flat=$$?; wait $$units; hier=$$?; cat $(BUILD)/synth/units.out; \
+	test $$flat -eq 0 -a $$hier -eq 0
+	$(PYTHON) scripts/utilization.py $(BUILD)/synth/utilization.txt \
+	    --units $(BUILD)/synth/units_stat.txt $(BUILD)/synth/units_top.json \
+	    --report $(BUILD)/synth/report.txt
 
 pack: synth
 	mkdir -p $(BUILD)/pack
@@ -64,30 +84,80 @@ pack: synth
 	    --pack-only --log $(BUILD)/pack/pack.log
 	$(PYTHON) scripts/check_pack.py $(BUILD)/pack/pack.log
 
-pnr: synth
-	mkdir -p $(BUILD)/pnr
-	$(PYTHON) flow/pnr_seeds.py --json $(BUILD)/synth/atwater.json --lpf $(LPF) \
-	    --out $(BUILD)/pnr --seeds $(SEEDS)
-
-bitstream: pnr
-	ecppack --compress $(BUILD)/pnr/seed$(SEED)/atwater.config $(BUILD)/pnr/atwater.bit
-
 mutate:
-	$(PYTHON) scripts/mutate.py run
+	$(PYTHON) scripts/mutate.py run --jobs $(JOBS)
 
 # -----------------------------------------------------------------------------
 #  Outside CI
 # -----------------------------------------------------------------------------
+netlist: synth
+	mkdir -p $(BUILD)/flow
+	set -o pipefail; $(PYTHON) scripts/netlist_smoke.py --json $(BUILD)/synth/atwater.json \
+	    --out $(BUILD)/flow/netlist --jobs $(JOBS) | tee $(BUILD)/flow/netlist.log
+
+ooc:
+	$(PYTHON) flow/ooc.py --out $(BUILD)/flow/ooc
+
+full-rate:
+	$(PYTHON) scripts/sim/run_suite.py --suite full-rate
+
+coverage:
+	mkdir -p $(BUILD)/flow
+	set -o pipefail; $(PYTHON) scripts/sim/run_suite.py --suite coverage | tee $(BUILD)/flow/coverage.log
+	$(PYTHON) scripts/check_coverage.py $(BUILD)/flow/coverage.log 90
+
+four-state:
+	$(PYTHON) scripts/sim/run_suite.py --suite icarus --only four_state
+
 model:
 	$(MAKE) -C verif/murphi all
 
 model-stats:
 	PYTHONPATH=model $(PYTHON) -m atwmodel.stats
 
-release: lint pincheck model-test unit sim model-stats pnr bitstream
-	$(PYTHON) scripts/sim/run_suite.py --suite full-rate
-	$(PYTHON) scripts/sim/run_suite.py --suite coverage
-	$(PYTHON) scripts/sim/run_suite.py --suite icarus
+# Every seed is routed and reported. The committed seed and one other must
+# meet every clock with no hold violation.
+pnr: synth
+	mkdir -p $(BUILD)/pnr
+	$(PYTHON) flow/pnr_seeds.py --json $(BUILD)/synth/atwater.json --lpf $(LPF) \
+	    --out $(BUILD)/pnr --seeds $(SEEDS)
+
+# Packs the routed committed seed of the last `make pnr`, whose timing
+# verdict is its own.
+bitstream:
+	test -f $(BUILD)/pnr/seed$(SEED)/atwater.config || { echo "bitstream: no routed seed $(SEED), run make pnr"; exit 1; }
+	ecppack --compress $(BUILD)/pnr/seed$(SEED)/atwater.config $(BUILD)/pnr/atwater.bit
+
+# -----------------------------------------------------------------------------
+#  Release
+# -----------------------------------------------------------------------------
+# Every part runs even when one fails, and the release fails if any did. The
+# session token makes each content-stamped stage run once in the release and
+# never take a result from before it.
+RELEASE_PARTS := lint pincheck model-test flow-test unit sim-strict synth pack netlist \
+                 full-rate coverage four-state model model-stats ooc pnr bitstream
+
+release: release-tree
+	@export RUN_STAGE_SESSION=release-$$(date +%s%N); failed=(); \
+	for part in $(RELEASE_PARTS); do \
+	    echo "release: ---- $$part"; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$part; then \
+	        echo "release: $$part passed in $$(( $$(date +%s) - start )) s"; \
+	    else \
+	        failed+=($$part); echo "release: $$part FAILED in $$(( $$(date +%s) - start )) s"; \
+	    fi; \
+	done; \
+	(( $${#failed[@]} )) && echo "release: failed parts: $${failed[*]}"; \
+	echo "release: $$(( $(words $(RELEASE_PARTS)) - $${#failed[@]} )) passed, $${#failed[@]} failed"; \
+	(( $${#failed[@]} == 0 ))
+
+release-tree:
+	@changes=$$(git status --porcelain --untracked-files=all 2>&1) || { echo "release: not a git checkout"; exit 1; }; \
+	if [ -n "$$changes" ]; then \
+	    echo "release: the tree differs from its commit, and a release is built from committed files only"; \
+	    echo "$$changes" | head -20; exit 1; \
+	fi
 
 clean:
 	rm -rf $(BUILD)/*

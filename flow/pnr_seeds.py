@@ -4,8 +4,10 @@
 # =============================================================================
 """Runs nextpnr-ecp5 once per seed, side by side (nextpnr uses one core), and
 checks each routed log with scripts/check_timing.py. The first seed is the
-committed one. Timing is met when the committed seed and at least one other
-seed meet every clock with no hold violation."""
+committed one, and at least three others must follow it. Timing is met when
+the committed seed and at least one other seed meet every clock with no hold
+violation. Every seed is reported, and no option lets timing fail or a clock
+go unconstrained."""
 import argparse
 import os
 import subprocess
@@ -26,6 +28,8 @@ def main():
     parser.add_argument("--density", default="0.7")
     parser.add_argument("--router", default="router2")
     args = parser.parse_args()
+    if len(set(args.seeds)) != len(args.seeds) or len(args.seeds) < 4:
+        sys.exit("pnr_seeds: the committed seed and at least three other distinct seeds are needed")
 
     jobs = {}
     for seed in args.seeds:

@@ -3,19 +3,22 @@
 #  mutate.py   Planted faults: draw, list and run them
 # =============================================================================
 """Usage:
-  mutate.py draw --files GLOB... --count N --seed S [--check CMD]
-  mutate.py list
-  mutate.py run [--only ID]
+  mutate.py draw --files GLOB... --count N --seed S --check CMD [--table FILE]
+  mutate.py list [--table FILE]
+  mutate.py run [--only ID...] [--jobs N] [--table FILE]
 
 Faults are kept in tests/mutations.tsv, one row each: identifier, file, the
 original line (the anchor), the operator, the check that must catch it, and
-a note. `draw` only appends rows. `run` copies the tree for every row, finds
-the anchor again (exactly, or else the most similar line of the same file, so
-that a fault follows a line that was moved or rewritten), applies the operator
-to that line, runs the row's check in the copy, and expects it to fail. A row
-whose line cannot be found or whose operator no longer applies fails the run.
+a note. `draw` only appends rows, and only from files of rtl/files.f or the
+LPF. `run` copies the tree for every row, finds the anchor again (exactly, or
+else the most similar line of the same file, so that a fault follows a line
+that was moved or rewritten), applies the operator to that line, runs the
+row's check in the copy, and expects it to fail. A row whose line cannot be
+found or whose operator no longer applies fails the run. Rows run side by
+side, each against the fastest part of its check that catches it.
 """
 import argparse
+import concurrent.futures
 import difflib
 import fnmatch
 import glob
@@ -26,6 +29,7 @@ import shutil
 import subprocess
 import sys
 import tempfile
+import threading
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TABLE = os.path.join(ROOT, "tests", "mutations.tsv")
@@ -133,14 +137,14 @@ LPF_OPERATORS = ["iotype-swap", "site-shift", "drop-line"]
 # -----------------------------------------------------------------------------
 #  Table
 # -----------------------------------------------------------------------------
-def read_table():
+def read_table(table):
     rows = []
-    if not os.path.exists(TABLE):
+    if not os.path.exists(table):
         return rows
-    with open(TABLE) as handle:
+    with open(table) as handle:
         lines = handle.read().splitlines()
     if not lines or lines[0] != HEADER:
-        sys.exit(f"mutate: {TABLE} has no header")
+        sys.exit(f"mutate: {table} has no header")
     for number, text in enumerate(lines[1:], start=2):
         if not text.strip():
             continue
@@ -151,8 +155,8 @@ def read_table():
     return rows
 
 
-def write_table(rows):
-    with open(TABLE, "w") as handle:
+def write_table(table, rows):
+    with open(table, "w") as handle:
         handle.write(HEADER + "\n")
         for row in rows:
             handle.write("\t".join(row[key] for key in HEADER.split("\t")) + "\n")
@@ -167,10 +171,14 @@ SKIP = re.compile(r"^(input|output|inout|wire|reg|localparam|parameter|module|en
 def code_lines(path):
     with open(os.path.join(ROOT, path)) as handle:
         lines = handle.read().splitlines()
+    # an anchor must name one line, or the fault could later land on its twin
+    counts = {}
+    for line in lines:
+        counts[line.strip()] = counts.get(line.strip(), 0) + 1
     result = []
     for index, line in enumerate(lines):
         stripped = line.strip()
-        if not stripped or stripped.startswith(("//", "#", "/*", "*")):
+        if not stripped or stripped.startswith(("//", "#", "/*", "*")) or counts[stripped] > 1:
             continue
         if path.endswith(".v") and SKIP.match(stripped):
             continue
@@ -178,16 +186,22 @@ def code_lines(path):
     return result
 
 
+def design_files():
+    with open(os.path.join(ROOT, "rtl", "files.f")) as handle:
+        listed = {line.strip() for line in handle if line.strip() and not line.startswith("#")}
+    return listed | {os.path.relpath(path, ROOT) for path in glob.glob(os.path.join(ROOT, "constr", "*.lpf"))}
+
+
 def check_for(path, default):
     # a design line is judged by its own unit's testbench
-    match = re.match(r"rtl/(rx|tx|buf|lookup|bridge)/", path)
+    match = re.match(r"rtl/(rx|tx|buf|lookup|bridge|tel)/", path)
     if match and default == "unit":
         return f"make -C tests/unit {match.group(1)}"
     return default
 
 
 def draw(args):
-    rows = read_table()
+    rows = read_table(args.table)
     used = {(row["file"], row["anchor"]) for row in rows}
     generator = random.Random(args.seed)
     files = sorted({path for pattern in args.files
@@ -195,6 +209,19 @@ def draw(args):
     files = [os.path.relpath(path, ROOT) for path in files]
     if not files:
         sys.exit("mutate: no files match")
+
+    # a fault in a file that is not built, or in a generated file, proves nothing
+    built = design_files()
+    outside = [path for path in files if path not in built]
+    if outside:
+        sys.exit("mutate: not in rtl/files.f: " + ", ".join(outside))
+    generated = [path for path in files if "Generated by" in open(os.path.join(ROOT, path)).read(2000)]
+    if generated:
+        print("mutate: generated files left out: " + ", ".join(generated))
+        files = [path for path in files if path not in generated]
+    if not files:
+        sys.exit("mutate: only generated files match")
+
     next_id = 1 + max([int(row["id"][1:]) for row in rows] or [0])
     added = 0
     attempts = 0
@@ -214,7 +241,7 @@ def draw(args):
         used.add((path, line.strip()))
         next_id += 1
         added += 1
-    write_table(rows)
+    write_table(args.table, rows)
     print(f"mutate: {added} rows added")
     return 0 if added == args.count else 1
 
@@ -222,6 +249,19 @@ def draw(args):
 # -----------------------------------------------------------------------------
 #  Run
 # -----------------------------------------------------------------------------
+# The rows of the first draw name a whole unit folder as their check. Each is
+# tried first on one part of that check, which fails exactly when the whole
+# check would through that part, and only a part that passes sends the row on
+# to the whole check. M001 and M002 are caught only by the width warning of
+# the buffer lint, because stuck-zero writes a one-bit zero into a 16-bit
+# select, and none of the buffer simulation cases fails on either.
+FAST = {
+    "M001": "make -C tests/unit/buf lint",
+    "M002": "make -C tests/unit/buf lint",
+    "M003": "make -C tests/unit/rx lint",
+}
+
+
 def locate(lines, anchor):
     stripped = [line.strip() for line in lines]
     if anchor in stripped:
@@ -247,63 +287,98 @@ def copy_tree(target):
     os.makedirs(os.path.join(target, "build"), exist_ok=True)
 
 
+def run_check(check, change=None):
+    """Exit code and output tail of a check run in a fresh copy of the tree."""
+    with tempfile.TemporaryDirectory(prefix="atw-mutant-" if change else "atw-baseline-") as work:
+        copy_tree(work)
+        if change:
+            path, text = change
+            with open(os.path.join(work, path), "w") as handle:
+                handle.write(text)
+        result = subprocess.run(check, shell=True, cwd=work, capture_output=True, text=True)
+    return result.returncode, result.stdout[-2000:] + result.stderr[-2000:]
+
+
 def run(args):
-    rows = read_table()
+    rows = read_table(args.table)
     if not rows:
         print("mutate: the table is empty")
         return 1
-    caught = 0
-    problems = 0
-    selected = [row for row in rows if not args.only or row["id"] == args.only]
+    selected = [row for row in rows if not args.only or row["id"] in args.only]
+    if args.only and len(selected) != len(set(args.only)):
+        print(f"mutate: unknown rows in {args.only}")
+        return 1
+    pool = concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs)
 
-    # every check must pass on the unchanged tree, or a failure proves nothing
-    for check in sorted({row["check"] for row in selected}):
-        with tempfile.TemporaryDirectory(prefix="atw-baseline-") as work:
-            copy_tree(work)
-            result = subprocess.run(check, shell=True, cwd=work, capture_output=True, text=True)
-        print(f"mutate: baseline `{check}` -> {'passes' if result.returncode == 0 else 'FAILS'}")
-        if result.returncode != 0:
-            print(result.stdout[-2000:] + result.stderr[-2000:])
-            return 1
+    # every check must pass on the unchanged tree, or a failure proves nothing.
+    # Baselines have their own workers, so that a row waiting on one cannot
+    # hold the worker it needs.
+    base_pool = concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs)
+    baselines = {}
+    lock = threading.Lock()
+
+    def baseline(check):
+        with lock:
+            if check not in baselines:
+                baselines[check] = base_pool.submit(run_check, check)
+            future = baselines[check]
+        code, output = future.result()
+        return code == 0, output
 
     for row in selected:
+        check = FAST.get(row["id"], row["check"])
+        with lock:
+            if check not in baselines:
+                baselines[check] = base_pool.submit(run_check, check)
+
+    def one(row):
         with open(os.path.join(ROOT, row["file"])) as handle:
             lines = handle.read().split("\n")
         index, how = locate(lines, row["anchor"])
         if index is None:
-            print(f"mutate: {row['id']} anchor not found in {row['file']}: {row['anchor']}")
-            problems += 1
-            continue
+            return False, f"mutate: {row['id']} anchor not found in {row['file']}: {row['anchor']}"
         mutated = OPERATORS[row["operator"]](lines[index])
         if mutated is None:
-            print(f"mutate: {row['id']} operator {row['operator']} no longer applies to: {lines[index].strip()}")
-            problems += 1
-            continue
-        with tempfile.TemporaryDirectory(prefix="atw-mutant-") as work:
-            copy_tree(work)
-            lines[index] = mutated
-            with open(os.path.join(work, row["file"]), "w") as handle:
-                handle.write("\n".join(lines))
-            result = subprocess.run(row["check"], shell=True, cwd=work,
-                                    capture_output=True, text=True)
-        verdict = "caught" if result.returncode != 0 else "SURVIVED"
-        if result.returncode != 0:
-            caught += 1
-        else:
-            problems += 1
-        print(f"mutate: {row['id']} {row['file']}:{index + 1} {row['operator']} ({how}) -> {verdict} by `{row['check']}`")
+            return False, (f"mutate: {row['id']} operator {row['operator']} no longer applies to: "
+                           f"{lines[index].strip()}")
+        lines[index] = mutated
+        change = (row["file"], "\n".join(lines))
+        where = f"{row['id']} {row['file']}:{index + 1} {row['operator']} ({how})"
+        checks = [FAST[row["id"]], row["check"]] if row["id"] in FAST else [row["check"]]
+        for check in checks:
+            clean, output = baseline(check)
+            if not clean:
+                return False, f"mutate: {where}: baseline `{check}` FAILS\n{output}"
+            code, _ = run_check(check, change)
+            if code != 0:
+                return True, f"mutate: {where} -> caught by `{check}`"
+        return False, f"mutate: {where} -> SURVIVED `{row['check']}`"
+
+    caught = 0
+    problems = 0
+    for future in [pool.submit(one, row) for row in selected]:
+        ok, text = future.result()
+        print(text, flush=True)
+        caught += ok
+        problems += not ok
+    pool.shutdown()
+    base_pool.shutdown()
+    for check, future in sorted(baselines.items()):
+        if future.done() and future.result()[0] == 0:
+            print(f"mutate: baseline `{check}` passes")
     print(f"mutate: {caught} caught, {problems} not caught or not applied")
     return 1 if problems else 0
 
 
-def listing(_args):
-    for row in read_table():
+def listing(args):
+    for row in read_table(args.table):
         print(f"{row['id']}  {row['file']}  {row['operator']}  {row['check']}  | {row['anchor']}")
     return 0
 
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--table", default=TABLE)
     sub = parser.add_subparsers(dest="command", required=True)
     draw_parser = sub.add_parser("draw")
     draw_parser.add_argument("--files", nargs="+", required=True)
@@ -311,7 +386,8 @@ def main():
     draw_parser.add_argument("--seed", type=int, required=True)
     draw_parser.add_argument("--check", required=True)
     run_parser = sub.add_parser("run")
-    run_parser.add_argument("--only")
+    run_parser.add_argument("--only", nargs="+")
+    run_parser.add_argument("--jobs", type=int, default=6)
     sub.add_parser("list")
     args = parser.parse_args()
     return {"draw": draw, "run": run, "list": listing}[args.command](args)

@@ -7,7 +7,9 @@
 The stamp is a SHA-256 over the command line, the tool versions named with
 --tool, and the bytes of every input file (directories are walked). The stage
 is skipped when build/stamps/NAME.sha256 holds the same digest and every
-output exists. File dates are never consulted.
+output exists. File dates are never consulted. RUN_STAGE_SESSION, when set,
+joins the digest, so that a release runs every stage once and reuses no
+result from before it.
 """
 import hashlib
 import os
@@ -47,6 +49,7 @@ def main(argv):
             groups[current].append(item)
 
     digest = hashlib.sha256()
+    digest.update(os.environ.get("RUN_STAGE_SESSION", "").encode() + b"\0")
     digest.update("\0".join(command).encode())
     for tool in groups["--tool"]:
         version = subprocess.run([tool, "--version"], capture_output=True, text=True)

@@ -1,9 +1,12 @@
 # =============================================================================
 #  Makefile   Unit testbenches of every block
 # =============================================================================
-.PHONY: all rx tx buf lookup bridge top
+# Run with -j and --output-sync=target. Each folder's own targets then share
+# the job slots, so the eight receive cases and the buffer's faults run side
+# by side.
+.PHONY: all rx tx buf lookup bridge top tel
 
-all: rx tx buf lookup bridge top
+all: rx tx buf lookup bridge top tel
 
 rx:
 	$(MAKE) -C rx all
@@ -22,3 +25,8 @@ bridge:
 
 top:
 	$(MAKE) -C top all
+
+# The telemetry benches are required, so a missing folder fails.
+tel:
+	@test -f tel/Makefile || { echo "unit: tests/unit/tel/Makefile is missing, so the telemetry benches did not run"; exit 1; }
+	$(MAKE) -C tel all

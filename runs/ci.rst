@@ -1,0 +1,94 @@
+Continuous Integration Run Time
+===============================
+
+1 Arrangement
+-------------
+
+``.ci/run`` runs the nine CI steps in five lanes side by side, and the steps
+of one lane in turn. Each step writes its output to ``build/ci/STEP.log``, and
+the console shows one line when a step starts and one when it ends, with the
+first error lines and the last lines of the log for a step that failed. The
+run ends with a table of the steps and the line ``ci: N passed, M failed``.
+The lanes are given below.
+
+====  ===================================  ==========================================
+Lane  Steps                                Notes
+====  ===================================  ==========================================
+1     lint, pincheck, model-test,          Short steps, in turn
+      flow-test
+2     unit                                 ``make -k -j8 --output-sync=target``, so
+                                           the receive cases, the buffer simulation
+                                           and its faults run side by side
+3     sim                                  Short suite, three cases at a time
+4     synth, then pack                     Flattened and hierarchical synthesis side
+                                           by side. pack finds the synthesis stamp
+                                           and does not synthesize again, and is
+                                           failed unrun if synth failed
+5     mutate                               Every planted fault side by side, each on
+                                           the fastest part of its check
+====  ===================================  ==========================================
+
+The planted faults took most of the former 19 minutes in baseline and mutant
+runs of the whole buffer and receive bench folders. Each fault now runs first
+on one part of its check (the buffer lint, the receive lint, the pin check),
+and falls back to the whole check only when that part passes. A part that
+fails makes the whole check fail, so a catch there is a catch by the check.
+
+2 Measurement
+-------------
+
+A fresh clone of commit c5cf48a was run with ``HOME=$(mktemp -d) CI=true bash
+.ci/run``. The clone held that commit plus the uncommitted flow files that
+this arrangement needs (``Makefile``, ``.ci/run``, ``tests/unit/Makefile``,
+``flow/pnr_seeds.py``, ``flow/synth_units.tcl``, ``flow/ooc.py``,
+``flow/ooc_io.v``, the scripts ``mutate.py``, ``run_stage.py``,
+``utilization.py``, ``netlist_smoke.py`` and ``check_coverage.py``, and
+``tests/flow/test_flow_release.py``). The telemetry RTL and benches were not
+in it. Every tool was already installed, so nothing was fetched.
+
+The machine was shared with place and route runs, full-rate simulations and
+out-of-context runs of other work, at a load average of 47 to 67 on its 15
+cores for the whole run. The figures below are therefore about three to four
+times those of an idle machine. The earlier run is the one of commit fc84456
+in steps taken one after another.
+
+=====================================  ===========  ===========
+Step                                   Earlier, s   This run, s
+=====================================  ===========  ===========
+lint, pincheck, model-test, flow-test  60           154
+and pack together
+unit                                   720          1,849
+sim                                    600          2,312
+synth                                  360          1,642
+mutate                                 1,140        18
+Wall time                              2,880        2,312
+=====================================  ===========  ===========
+
+.. code-block:: text
+
+   ci: sim passed in 2312 s
+   ci: unit        FAILED
+   ci: wall time 2312 s, logs in build/ci
+   ci: failed steps: unit
+   ci: 8 passed, 1 failed
+
+The short suite gave ``sim: 32 passed, 0 failed`` and set the wall time. Its
+runner builds the selftest, top, full-timer and bridge images one after
+another (62, 218, 324 and 64 s in this run) and runs at most three cases at a
+time, so on an idle machine it stays near the 7 to 9 minutes of the suite's
+own record, which is then the length of CI.
+
+3 Failures and Gaps
+-------------------
+
+The unit step failed only because ``tests/unit/tel/Makefile`` was not in the
+clone, so the telemetry benches could not run. Every other bench passed,
+including the eight buffer faults. The planted faults were all caught
+(``mutate: 4 caught, 0 not caught or not applied``), but M001 and M002 are
+caught only by the width warning of the buffer lint, because stuck-zero
+writes a one-bit zero into the 16-bit parity select. Each of the seven buffer
+simulation cases passed with M001 in place. M002 was run against the lint
+only.
+
+CI was not timed on an idle machine, and the apt and pip installation paths
+of ``.ci/run`` were not exercised, because every tool was present.

@@ -344,6 +344,10 @@ def run(args):
         lines[index] = mutated
         change = (row["file"], "\n".join(lines))
         where = f"{row['id']} {row['file']}:{index + 1} {row['operator']} ({how})"
+
+        # a fault shown to be equivalent stays listed; it must still apply
+        if row["note"].startswith("drawn; equivalent"):
+            return None, f"mutate: {where} -> listed as equivalent: {row['note']}"
         checks = [FAST[row["id"]], row["check"]] if row["id"] in FAST else [row["check"]]
         for check in checks:
             clean, output = baseline(check)
@@ -356,9 +360,13 @@ def run(args):
 
     caught = 0
     problems = 0
+    equivalent = 0
     for future in [pool.submit(one, row) for row in selected]:
         ok, text = future.result()
         print(text, flush=True)
+        if ok is None:
+            equivalent += 1
+            continue
         caught += ok
         problems += not ok
     pool.shutdown()
@@ -366,7 +374,8 @@ def run(args):
     for check, future in sorted(baselines.items()):
         if future.done() and future.result()[0] == 0:
             print(f"mutate: baseline `{check}` passes")
-    print(f"mutate: {caught} caught, {problems} not caught or not applied")
+    print(f"mutate: {caught} caught, {problems} not caught or not applied, "
+          f"{equivalent} listed as equivalent")
     return 1 if problems else 0
 
 

@@ -385,6 +385,31 @@ def case_table16k(rng):
     return stim
 
 
+def case_noroom(rng):
+    """A full table, then misses that find no room, each sent three times
+    back to back: the second and third must find the key the first inserted,
+    through the write-to-read forwarding of every Bloom partition."""
+    stim = Stimulus("noroom")
+    solvers = [PreparedSolve(Affine(tb.table_function(port), 32), 0x1FFFFFFF, rng)
+               for port in range(8)]
+    path = random_path(rng, 2)
+    for way in range(8):
+        for set_index in range(2048):
+            port = set_index % 8
+            value = set_index | (set_index << 11) | (way << 22)
+            stim.event(solvers[port].solve(value, rng), port, 1, path, 5000)
+    stim.op(OP_IDLE)
+    for _ in range(300):
+        set_index = rng.randrange(2048)
+        port = set_index % 8
+        value = set_index | (set_index << 11) | (rng.randrange(8, 128) << 22)
+        flow = solvers[port].solve(value, rng)
+        for _ in range(3):
+            stim.event(flow, port, 1, path, 5000, gap=0)
+    stim.op(OP_IDLE)
+    return stim
+
+
 def case_pktreset(rng):
     stim = Stimulus("pktreset")
     flows = random_flows(rng, 60)
@@ -411,6 +436,7 @@ CASES = {
     "hysteresis": case_hysteresis,
     "sweep": case_sweep,
     "table16k": case_table16k,
+    "noroom": case_noroom,
     "pktreset": case_pktreset,
 }
 

@@ -435,12 +435,37 @@ in frame order, and results and parse results are each delivered exactly once
 per frame on the ingress bus. Without this hold a frame of more than about
 six words could be dequeued before its metadata is written.
 
-A copy's metadata is read within ten cycles of its descriptor, long before the
+The hold is a 16-entry queue and a count of frames whose metadata has been
+written. The metadata is written in the cycle after the parse result. A
+result that finds the queue empty and its metadata written leaves in the next
+cycle, and a result that waits leaves in the cycle after its metadata is
+written. The hold therefore adds 10 ns to an idle lookup, and the worst
+lookup total of the lookup specification, section 7, becomes 346 ns against
+the 350 ns allowed for it. The lookup unit cannot be held, so the queue must
+never fill. A result arrives at the earliest three cycles after the first
+word of its frame (a not-ready result) and leaves at the latest twelve cycles
+after the frame's last word. Every frame spans at least four words, so no
+more than four results wait at a time. The head cells wait in a second
+16-entry queue from the frame's first word to its parse result, and no more
+than four of them wait either. The count cannot exceed the 64 frames of the
+lookup unit's pending queue, and it is 7 bits wide.
+
+The RAM is three banks of 512 x 108 bits selected by cell[10:9], so it takes
+9 EBR rather than the 12 of a 2,048-entry RAM. A bank that is not read in a
+cycle has its output register reset, and the three outputs are combined by
+an OR in place of a select.
+
+A copy's metadata is read within eleven cycles of its descriptor, long before the
 frame's cells can be freed and reused. The egress side needs at least four
 reader grants, at least three cycles apart, to finish a copy, and a freed cell
 then passes the free list in pkt_clk and a new frame's parse before its entry
-is written again. A testbench assertion in atw_tel_meta checks that no entry
-is written while a read of it is pending.
+is written again. Each port picks a read in its own cycle of an eight-cycle
+rotation, and the data reaches the capture unit three cycles after the pick,
+which gives the eleven cycles. Copies that follow each other within eight
+cycles on one port can leave both of its slots waiting. The older is then
+read first and the younger one rotation later, within nineteen cycles of its
+descriptor, which is still far below the reuse time of a cell. A testbench assertion in
+atw_tel_meta checks that no entry is written while a read of it is pending.
 
 13.2 Buffer and Egress Taps
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -492,6 +517,138 @@ has been read and its record has arrived. A copy with tel_cut set frees its
 slot with no event and no postcard. The slot is freed when the report builder
 has taken every report of the copy, or when the verdict discards it and no
 postcard is due.
+
+The life of a slot is summarized below.
+
+==================================  ==========================================
+Event                               Effect on the slot
+==================================  ==========================================
+Descriptor, a slot free             Slot taken, metadata read requested
+Metadata                            Key type, hop count and shim flags kept
+Record                              Written to words 3 to 6, hop latency and
+                                    ingress port kept, postcard due when the
+                                    sampler picks the copy
+Record with tel_cut                 No event and no postcard. The slot is
+                                    freed after the last word
+Last word, metadata and record      Digest event ready
+Event refused                       No digest report
+Verdict                             Digest report due on release
+Request taken                       Report outstanding until its rq_done
+Capture done, nothing due or        Slot freed
+outstanding, event resolved
+==================================  ==========================================
+
+The older slot of a port is served first. The younger slot may request only
+when the older one has its record and can issue no further report, so that
+reports leave in copy order. Only one report of a slot is outstanding at a
+time, and the second report of a copy is requested after the rq_done of the
+first. The data read from a slot therefore belongs to its one outstanding
+report, and the stage returns zero for words 0 to 2 and for every word from
+the end of that report's content, which is word 7 + K in a postcard and word
+7 + K + N in a digest report. K is 10 key words for IPv6 and 4 otherwise, and
+N is the number of arriving records.
+
+The words of a copy are written into a ring of sixteen 128-bit words in
+distributed RAM as they are taken on the egress interface. A walker reads
+one dword per cycle from the ring, skips the dwords that hold nothing
+needed, and writes at most one report word per cycle into the staging RAM.
+It writes the destination and source to words 7 to 9 and tests bytes 12 and
+13 for the VLAN tag without the metadata. It then waits, in a cycle of its
+own that also keeps the ring read out of the loop that picks the next dword,
+for the metadata of the copy, and places every later field from its key
+type, hop count and shim flag. An IP key overwrites words 7 to 9. Once the
+metadata is known, the words of a copy beyond the last one that its key can
+reach are not written. The type field is at
+T = 12 or 16 and the EtherType at E, both multiples of 4. The IPv4 and IPv6
+fields start at 2 mod 4, so each of their report words is the upper half of
+the previous dword and the lower half of the current one. A dword at or
+beyond eg_len is available at once and reads as zero. The dwords visited are
+listed below with e = E / 4, in the order visited.
+
+==========  ==============  =================================================
+Key         Dword           Action
+==========  ==============  =================================================
+All         0, 1, 2         Destination and source to words 7 to 9
+All         3               VLAN tag test
+All         T/4 + 1 + 4i    Path element of record i to word 7 + K + i, for
+                            every arriving record
+Layer 2     e               EtherType to word 10
+IPv4        e, e+2, e+3     IHL, protocol, first half of the source
+IPv4        e+4, e+5        Source and destination to words 7 and 8
+IPv4        e+IHL           First half of the ports
+IPv4        e+IHL+1         Protocol and ports to words 9 and 10, in two
+                            cycles
+IPv6        e+2             Next header
+IPv6        e+3 to e+10     Addresses to words 7 to 14
+IPv6        e+11            Next header and ports to words 15 and 16, in two
+                            cycles
+==========  ==============  =================================================
+
+The ports are written as zero unless the protocol or next header is 6 or 17.
+The record is written in the cycle of tel_rec_valid into four lanes of the
+staging RAM at once, because words 3 to 6 fall in four different lanes, and
+the walker waits for that cycle.
+
+The walker needs four cycles for the header, one for the metadata decision,
+one per record and at most eleven for the key, and the metadata arrives at
+most four cycles after the first word. The rewrite unit takes three
+words at once and then at most one dword per cycle (egress specification,
+section 4), and the buffer grants a port at most one word in three cycles,
+so in normal operation the ring holds a few words and never fills. A word
+that would overwrite one still needed is not written, and its copy is
+dropped like a copy without a slot: it has no event and no postcard, and
+DIGEST_DROP counts once. This happens only when copies of 64 to 80 bytes
+with IP keys follow each other on one port within a few cycles and their
+words are taken at one per cycle, which is faster than the buffer and the
+rewrite unit deliver them.
+
+The eight capture units take turns, one cycle each, for the event arbiter,
+the request register and the DIGEST_DROP count. An event is offered at most
+nine cycles after it becomes ready, for exactly one cycle, with the latency
+sum of the metadata and the hop latency of the record added in the stage.
+A refused event reaches its port two cycles later, long before a verdict
+could. A request waits at most eight cycles for its port's turn once the
+request register is free. DIGEST_DROP counts a copy without a slot when its
+record arrives without tel_cut, a copy dropped by the ring when its slot is
+freed, and a refused event. The stage emits one pulse per cycle from a count
+of these.
+
+The resources of the units after synthesis with yosys (synth_ecp5) are
+listed below. The staging RAM and the word ring of a capture unit take 32
+DPR16X4 each, and its logic is about 1,090 LUT4, well above the 300 LUT4
+first estimated for it. The largest parts are the two 4:1 lane selects of
+the ring and the staging RAM, the record and key write selects of the four
+staging lanes, the dword formats, and the next-dword arithmetic.
+
+================  ======  =====  =====  ========  ===
+Unit              LUT4    CCU2C  FF     DPR16X4   EBR
+================  ======  =====  =====  ========  ===
+atw_tel_meta      427     19     490    6         9
+atw_tel_capture   1,088   96     350    64        0
+atw_tel_stage     8,097   766    3,619  542       9
+================  ======  =====  =====  ========  ===
+
+atw_tel_stage was placed and routed out of context with nextpnr-ecp5
+(--85k, CABGA381, speed 8, heap placer), with every port registered outside
+the unit as its neighbours register it, against a core_clk target of
+133 MHz. It does not meet the target on any seed, as listed below.
+
+======  ==========  ==========================================================
+Seed    core_clk    Critical path
+======  ==========  ==========================================================
+1       100.4 MHz   Slot state to the request length, through the 8:1 offer
+                    select
+2       97.7 MHz    Metadata decision of the walk to the ring read, through
+                    the next-dword arithmetic
+3       99.6 MHz    Slot state to the request length, through the 8:1 offer
+                    select
+======  ==========  ==========================================================
+
+An earlier run with the offer and walk paths shorter had the staging read
+at 94.5 MHz, from rd_word through the per-port content test to the reset of
+rd_data, with 8.6 ns of its 10.6 ns in routing between the eight capture
+units. The one-cycle read of section 13.5 leaves no room to pipeline that
+path.
 
 13.4 Digest Event and Verdict
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

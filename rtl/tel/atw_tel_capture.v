@@ -63,7 +63,7 @@ module atw_tel_capture #(
     input  wire         rd_slot,
     input  wire [4:0]   rd_word,
     output wire [31:0]  rd_data,
-    output wire [5:0]   rd_end,
+    output wire         rd_kept,
 
     // DIGEST_DROP
     output wire         drop_pending,
@@ -77,9 +77,10 @@ module atw_tel_capture #(
                      KEY_IPV4 = 2'd1,
                      KEY_IPV6 = 2'd2;
 
-    localparam [1:0] PH_HEAD = 2'd0,
-                     PH_PATH = 2'd1,
-                     PH_KEY  = 2'd2;
+    localparam [1:0] PH_HEAD  = 2'd0,
+                     PH_PATH  = 2'd1,
+                     PH_KEY   = 2'd2,
+                     PH_SPLIT = 2'd3;
 
     localparam [2:0] F_ALIGNED = 3'd0,
                      F_PATH    = 3'd1,
@@ -117,6 +118,7 @@ module atw_tel_capture #(
     reg [11:0] slot_len      [0:1];
     reg [4:0]  slot_base     [0:1];
     reg [5:0]  slot_end      [0:1];
+    reg [4:0]  slot_limit    [0:1];
 
     wire head  = busy[old_slot] ? old_slot : !old_slot;
     wire young = !head;
@@ -129,10 +131,13 @@ module atw_tel_capture #(
     reg iface_rec;
     reg iface_has_slot;
     reg iface_slot;
+    reg [5:0] iface_words;
 
     wire free_any  = !busy[0] || !busy[1];
     wire free_slot = busy[0];
 
+    // A record may come in the cycle of the next descriptor. It belongs to
+    // the copy before, whose slot the iface registers still name.
     wire take_word = eg_valid && eg_ready && iface_busy && !iface_last;
     wire rec_here  = tel_rec_valid && iface_has_slot;
     wire rec_write = rec_here && !tel_cut;
@@ -165,8 +170,18 @@ module atw_tel_capture #(
     reg  [4:0]   wptr;
     wire [4:0]   keep;
 
-    wire ring_full  = ((wptr - keep) == 5'd16);
-    wire want_word  = take_word && iface_has_slot && !lost[iface_slot] && !pdone[iface_slot];
+    // once the metadata is known, words past the last one that the key can
+    // reach are not written, so that a long frame taken at a word per cycle
+    // does not fill the ring
+    wire past_key   = meta[iface_slot] && (iface_words > {1'b0, slot_limit[iface_slot]});
+    // The full test is taken a cycle early, which costs at most one word of
+    // the ring, to keep it off the write enable of the ring. keep only moves
+    // forward, and a distance of 17 to 31 means the walk waits for a word not
+    // yet written.
+    reg  ring_full;
+    wire [4:0] ring_used = wptr - keep;
+    wire want_word  = take_word && iface_has_slot && !lost[iface_slot] && !pdone[iface_slot] &&
+                      !past_key;
     wire write_word = want_word && !ring_full;
     wire overflow   = want_word && ring_full;
 
@@ -183,6 +198,10 @@ module atw_tel_capture #(
     reg [3:0]  step;
     reg [3:0]  path_index;
     reg [9:0]  q;
+    reg [4:0]  pos;
+    reg [3:0]  byte_ok;
+    reg        beyond;
+    reg        vlan_tagged;
     reg [6:0]  ebase;
     reg [3:0]  ihl;
     reg [7:0]  proto;
@@ -191,7 +210,12 @@ module atw_tel_capture #(
     reg [4:0]  pbase;
     reg [1:0]  pkey;
     reg [3:0]  phops;
-    reg        pshim;
+
+    // A slot with nothing left to report is freed at once, and a walk still
+    // running for it stops. Its last write can still land after the slot is
+    // taken again, but only in a key or path word that the next copy's own
+    // walk rewrites before any request.
+    wire [1:0] free_now;
 
     reg        p1_valid;
     reg        p1_slot;
@@ -202,23 +226,21 @@ module atw_tel_capture #(
     wire       cand_valid = need[head] || need[young];
     wire       cand       = need[head] ? head : young;
 
-    wire [4:0] pos   = pbase + q[6:2];
+    // pos, byte_ok and beyond follow q one step ahead, so that the ring
+    // read is not part of the loop that picks the next dword
     wire [4:0] ahead = wptr - pos;
     assign keep = proc_busy ? pos : (cand_valid ? slot_base[cand] : wptr);
 
-    wire        beyond = ({q, 2'b00} >= plen);
-    wire        avail  = beyond || ((ahead != 5'd0) && (ahead <= 5'd16));
-    wire        stall  = rec_write;
-    wire        aborted = cut[proc_slot] || lost[proc_slot];
-    wire        advance = proc_busy && !aborted && avail && !stall;
+    wire        avail   = beyond || ((ahead != 5'd0) && (ahead <= 5'd16));
+    wire        stall   = rec_write;
+    wire        aborted = cut[proc_slot] || lost[proc_slot] || free_now[proc_slot];
+    wire        split_ok = meta[proc_slot];
+    wire        advance  = proc_busy && !aborted && !stall &&
+                           ((phase == PH_SPLIT) ? split_ok : avail);
 
     // dword q, bytes at or beyond the frame length read as zero
     wire [127:0] ring_word = ring[pos[3:0]];
     wire [31:0]  raw       = ring_word[32*q[1:0] +: 32];
-    wire         whole     = (q < plen[11:2]);
-    wire         partial   = (q == plen[11:2]);
-    wire [3:0]   byte_ok   = whole   ? 4'b1111 :
-                             partial ? ((4'b0001 << plen[1:0]) - 4'b0001) : 4'b0000;
     wire [31:0]  dword     = raw & {{8{byte_ok[3]}}, {8{byte_ok[2]}},
                                     {8{byte_ok[1]}}, {8{byte_ok[0]}}};
 
@@ -240,9 +262,16 @@ module atw_tel_capture #(
     reg [3:0]  next_step;
     reg        finish;
 
-    // first key dword after the head or the path, tag included
-    wire [6:0] key_base  = ebase + {6'd0, tag_seen};
     wire [1:0] key_first = (pkey == KEY_IPV6) ? 2'd2 : 2'd0;
+
+    // the destination, source and tag need no metadata, so the walk
+    // starts on them at once and reads the metadata of its slot here
+    wire [1:0] meta_key   = slot_key_type[proc_slot];
+    wire [3:0] meta_hops  = slot_hops[proc_slot];
+    wire       meta_shim  = slot_shim[proc_slot];
+    wire [6:0] meta_ebase = 7'd3 + {6'd0, vlan_tagged} +
+                            (meta_shim ? {1'b0, meta_hops, 2'b01} : 7'd0);
+    wire [1:0] meta_first = (meta_key == KEY_IPV6) ? 2'd2 : 2'd0;
 
     always @(*) begin
         do_write    = 1'b0;
@@ -254,19 +283,27 @@ module atw_tel_capture #(
         finish      = 1'b0;
 
         case (phase)
-            // destination and source for a layer 2 key, then the tag
+            // destination and source, then the tag
             PH_HEAD: begin
                 if (q[1:0] != 2'd3) begin
                     do_write    = 1'b1;
                     write_index = 5'd7 + {3'd0, q[1:0]};
                     next_q      = q + 10'd1;
-                end else if (pshim && (phops != 4'd0)) begin
+                end else begin
+                    next_phase = PH_SPLIT;
+                end
+            end
+
+            // no dword here: wait for the metadata, then act on it and on
+            // the tag test
+            PH_SPLIT: begin
+                if (meta_shim && (meta_hops != 4'd0)) begin
                     next_phase = PH_PATH;
-                    next_q     = tag_seen ? 10'd5 : 10'd4;
+                    next_q     = vlan_tagged ? 10'd5 : 10'd4;
                 end else begin
                     next_phase = PH_KEY;
                     next_step  = 4'd0;
-                    next_q     = {3'd0, key_base} + {8'd0, key_first};
+                    next_q     = {3'd0, meta_ebase} + {8'd0, meta_first};
                 end
             end
 
@@ -369,9 +406,16 @@ module atw_tel_capture #(
     wire take_proto = (phase == PH_KEY) && (step == (pkey == KEY_IPV6 ? 4'd0 : 4'd1)) &&
                       (pkey == KEY_IPV4 || pkey == KEY_IPV6);
 
-    wire       start      = !proc_busy && cand_valid && meta[cand];
-    wire [3:0] start_hops = slot_hops[cand];
-    wire       start_shim = slot_shim[cand];
+    wire        start      = !proc_busy && cand_valid;
+    wire [11:0] start_len  = slot_len[cand];
+    wire [4:0]  start_base = slot_base[cand];
+
+    // position, byte mask and end test of the dword visited next
+    wire [9:0]  load_q    = start ? 10'd0 : next_q;
+    wire [11:0] load_len  = start ? start_len : plen;
+    wire [4:0]  load_base = start ? start_base : pbase;
+    wire        load_whole   = (load_q < load_len[11:2]);
+    wire        load_partial = (load_q == load_len[11:2]);
 
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
@@ -381,6 +425,10 @@ module atw_tel_capture #(
             step       <= 4'd0;
             path_index <= 4'd0;
             q          <= 10'd0;
+            pos        <= 5'd0;
+            byte_ok    <= 4'd0;
+            beyond     <= 1'b0;
+            vlan_tagged     <= 1'b0;
             ebase      <= 7'd0;
             ihl        <= 4'd5;
             proto      <= 8'd0;
@@ -389,21 +437,19 @@ module atw_tel_capture #(
             pbase      <= 5'd0;
             pkey       <= 2'd0;
             phops      <= 4'd0;
-            pshim      <= 1'b0;
         end else if (start) begin
             proc_busy  <= 1'b1;
             proc_slot  <= cand;
             phase      <= PH_HEAD;
             step       <= 4'd0;
             path_index <= 4'd0;
-            q          <= (slot_key_type[cand] == KEY_IPV4 ||
-                           slot_key_type[cand] == KEY_IPV6) ? 10'd3 : 10'd0;
-            ebase      <= 7'd3 + (start_shim ? {1'b0, start_hops, 2'b01} : 7'd0);
-            plen       <= slot_len[cand];
-            pbase      <= slot_base[cand];
-            pkey       <= slot_key_type[cand];
-            phops      <= start_hops;
-            pshim      <= start_shim;
+            q          <= load_q;
+            plen       <= start_len;
+            pbase      <= start_base;
+            pos        <= load_base + load_q[6:2];
+            byte_ok    <= load_whole   ? 4'b1111 :
+                          load_partial ? ((4'b0001 << load_len[1:0]) - 4'b0001) : 4'b0000;
+            beyond     <= ({load_q, 2'b00} >= load_len);
         end else if (proc_busy && aborted) begin
             proc_busy <= 1'b0;
         end else if (advance) begin
@@ -412,7 +458,12 @@ module atw_tel_capture #(
             step  <= next_step;
             prev  <= dword[31:16];
             if (phase == PH_HEAD && q[1:0] == 2'd3)
-                ebase <= key_base;
+                vlan_tagged <= tag_seen;
+            if (phase == PH_SPLIT) begin
+                ebase <= meta_ebase;
+                pkey  <= meta_key;
+                phops <= meta_hops;
+            end
             if (phase == PH_PATH)
                 path_index <= path_index + 4'd1;
             if (take_ihl)
@@ -421,6 +472,10 @@ module atw_tel_capture #(
                 proto <= (pkey == KEY_IPV6) ? b0 : b3;
             if (finish)
                 proc_busy <= 1'b0;
+            pos     <= load_base + load_q[6:2];
+            byte_ok <= load_whole   ? 4'b1111 :
+                       load_partial ? ((4'b0001 << load_len[1:0]) - 4'b0001) : 4'b0000;
+            beyond  <= ({load_q, 2'b00} >= load_len);
         end
     end
 
@@ -476,7 +531,7 @@ module atw_tel_capture #(
     endgenerate
 
     assign rd_data = lane_data[rd_word[1:0]];
-    assign rd_end  = slot_end[rd_slot];
+    assign rd_kept = (rd_word >= 5'd3) && ({1'b0, rd_word} < slot_end[rd_slot]);
 
     // =========================================================================
     //  Event and request offers
@@ -508,17 +563,12 @@ module atw_tel_capture #(
     // =========================================================================
     //  Slot control
     // =========================================================================
-    wire [1:0] free_now;
     assign free_now[0] = busy[0] && meta[0] && last[0] && rec[0] && !rq_out[0] &&
-                         !(proc_busy && proc_slot == 1'b0) &&
-                         !(p1_valid && p1_slot == 1'b0) &&
                          (cut[0] || lost[0] ||
-                          (pdone[0] && ev_sent[0] && !ev_open[0] && !dg_due[0] && !pc_due[0]));
+                          (ev_sent[0] && !ev_open[0] && !dg_due[0] && !pc_due[0]));
     assign free_now[1] = busy[1] && meta[1] && last[1] && rec[1] && !rq_out[1] &&
-                         !(proc_busy && proc_slot == 1'b1) &&
-                         !(p1_valid && p1_slot == 1'b1) &&
                          (cut[1] || lost[1] ||
-                          (pdone[1] && ev_sent[1] && !ev_open[1] && !dg_due[1] && !pc_due[1]));
+                          (ev_sent[1] && !ev_open[1] && !dg_due[1] && !pc_due[1]));
 
     wire lost_free = (free_now[0] && lost[0] && !cut[0]) || (free_now[1] && lost[1] && !cut[1]);
     wire no_slot   = tel_rec_valid && !tel_cut && !iface_has_slot;
@@ -527,6 +577,14 @@ module atw_tel_capture #(
     assign drop_pending = (drops != 2'd0);
 
     wire last_word = take_word && eg_eop;
+
+    // last word the walk can visit, with the tag assumed: e is at most
+    // 4 + 1 + 4 x hops, and the key reaches e + 11 (IPv6) or e + 16 (IPv4)
+    wire [6:0] limit_base  = 7'd4 + (md_fields[6] ? {1'b0, md_fields[5:2], 2'b01} : 7'd0);
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [6:0] limit_dword = limit_base + ((md_fields[1:0] == KEY_IPV6) ? 7'd11 :
+                                           (md_fields[1:0] == KEY_IPV4) ? 7'd16 : 7'd0);
+    /* verilator lint_on UNUSEDSIGNAL */
     wire alloc     = eg_desc_valid && free_any;
 
     integer s;
@@ -555,7 +613,9 @@ module atw_tel_capture #(
             iface_rec      <= 1'b0;
             iface_has_slot <= 1'b0;
             iface_slot     <= 1'b0;
+            iface_words    <= 6'd0;
             wptr           <= 5'd0;
+            ring_full      <= 1'b0;
             drops          <= 2'd0;
             for (s = 0; s < 2; s = s + 1) begin
                 slot_key_type[s] <= 2'd0;
@@ -566,10 +626,12 @@ module atw_tel_capture #(
                 slot_len[s]      <= 12'd0;
                 slot_base[s]     <= 5'd0;
                 slot_end[s]      <= 6'd0;
+                slot_limit[s]    <= 5'd0;
             end
         end else begin
             if (write_word)
                 wptr <= wptr + 5'd1;
+            ring_full <= (ring_used == 5'd15) || (ring_used == 5'd16);
 
             // copy on the interface
             if (eg_desc_valid) begin
@@ -578,7 +640,10 @@ module atw_tel_capture #(
                 iface_rec      <= 1'b0;
                 iface_has_slot <= free_any;
                 iface_slot     <= free_slot;
+                iface_words    <= 6'd0;
             end else begin
+                if (take_word && iface_words != 6'd63)
+                    iface_words <= iface_words + 6'd1;
                 if (last_word)
                     iface_last <= 1'b1;
                 if (tel_rec_valid)
@@ -621,6 +686,7 @@ module atw_tel_capture #(
                     slot_hops[s]     <= md_fields[5:2];
                     slot_shim[s]     <= md_fields[6];
                     slot_bad[s]      <= md_fields[7];
+                    slot_limit[s]    <= limit_dword[6:2];
                 end
 
                 if (iface_slot == s[0] && iface_has_slot) begin
@@ -726,7 +792,6 @@ module atw_tel_capture #(
     endfunction
 
     integer j;
-
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
             checked <= 2'b00;
@@ -755,7 +820,7 @@ module atw_tel_capture #(
                                  {slot_bad[s], slot_shim[s], slot_hops[s], slot_key_type[s]});
                 end
 
-            if (eg_desc_valid && iface_busy)
+            if (eg_desc_valid && iface_busy && !(iface_last && tel_rec_valid && !iface_rec))
                 $display("ERROR atw_tel_capture %0d: descriptor before the last copy ended", PORT);
             if (tel_rec_valid && (!iface_busy || iface_rec))
                 $display("ERROR atw_tel_capture %0d: record without a copy", PORT);

@@ -158,9 +158,9 @@ module atw_tel_meta (
     // not read has its output register reset, which leaves an OR of the
     // three outputs in place of a select. No entry is read in the cycle it
     // is written (checked below), so the RAM needs no bypass.
-    wire [8:0]   read_addr;
-    wire         read_en;
-    wire [1:0]   read_bank_index;
+    reg  [8:0]   read_addr;
+    reg          read_en;
+    reg  [1:0]   read_bank_index;
     wire [107:0] bank_data [0:2];
 
     genvar b;
@@ -189,53 +189,73 @@ module atw_tel_meta (
     // =========================================================================
     //  Per-copy reads in port time slots
     // =========================================================================
+    // Each port reads in its own turn. A port whose copies follow each other
+    // within eight cycles can have both slots waiting, and the second read
+    // then comes one rotation later.
     reg [2:0]  turn;
-    reg [7:0]  pending;
-    reg [7:0]  pending_slot;
-    reg [10:0] copy_cell [0:7];
+    reg [15:0] pending;
+    reg [7:0]  first_slot;
+    reg [10:0] copy_cell [0:15];
     reg        read_valid;
     reg [2:0]  read_port;
     reg        read_slot;
+    reg [2:0]  select_port;
+    reg        select_slot;
 
-    wire [10:0] turn_cell = copy_cell[turn];
-    assign read_en         = pending[turn];
-    assign read_addr       = turn_cell[8:0];
-    assign read_bank_index = turn_cell[10:9];
+    // the older of two waiting copies is read first
+    wire [1:0] turn_wait = {pending[{turn, 1'b1}], pending[{turn, 1'b0}]};
+    wire       turn_slot = (turn_wait == 2'b11) ? first_slot[turn] : turn_wait[1];
+    wire [3:0] turn_copy = {turn, turn_slot};
+    wire [10:0] turn_cell = copy_cell[turn_copy];
+
+    wire        select = pending[turn_copy];
+
+    // the pick is registered ahead of the RAM, so the data reaches the
+    // capture unit three cycles after the turn
+    always @(posedge core_clk) begin
+        read_addr       <= turn_cell[8:0];
+        read_bank_index <= turn_cell[10:9];
+        select_port     <= turn;
+        select_slot     <= turn_slot;
+    end
 
     integer c;
     integer p;
 
     always @(posedge core_clk)
         for (c = 0; c < 8; c = c + 1)
-            if (eg_desc_valid[c])
-                copy_cell[c] <= eg_head[11*c +: 11];
+            if (eg_desc_valid[c] && md_request[c])
+                copy_cell[{c[2:0], md_request_slot[c]}] <= eg_head[11*c +: 11];
 
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
-            turn         <= 3'd0;
-            pending      <= 8'd0;
-            pending_slot <= 8'd0;
-            read_valid   <= 1'b0;
-            read_port    <= 3'd0;
-            read_slot    <= 1'b0;
-            md_valid     <= 1'b0;
-            md_port      <= 3'd0;
-            md_slot      <= 1'b0;
+            turn       <= 3'd0;
+            pending    <= 16'd0;
+            first_slot <= 8'd0;
+            read_en    <= 1'b0;
+            read_valid <= 1'b0;
+            read_port  <= 3'd0;
+            read_slot  <= 1'b0;
+            md_valid   <= 1'b0;
+            md_port    <= 3'd0;
+            md_slot    <= 1'b0;
         end else begin
             turn <= turn + 3'd1;
 
-            for (p = 0; p < 8; p = p + 1) begin
+            read_en <= select;
+            if (select)
+                pending[turn_copy] <= 1'b0;
+            for (p = 0; p < 8; p = p + 1)
                 if (eg_desc_valid[p] && md_request[p]) begin
-                    pending[p]      <= 1'b1;
-                    pending_slot[p] <= md_request_slot[p];
-                end else if (turn == p[2:0]) begin
-                    pending[p] <= 1'b0;
+                    pending[{p[2:0], md_request_slot[p]}] <= 1'b1;
+                    if (!pending[{p[2:0], !md_request_slot[p]}] ||
+                        (select && turn == p[2:0] && turn_slot != md_request_slot[p]))
+                        first_slot[p] <= md_request_slot[p];
                 end
-            end
 
             read_valid <= read_en;
-            read_port  <= turn;
-            read_slot  <= pending_slot[turn];
+            read_port  <= select_port;
+            read_slot  <= select_slot;
 
             md_valid <= read_valid;
             md_port  <= read_port;
@@ -262,14 +282,16 @@ module atw_tel_meta (
                 $display("ERROR atw_tel_meta: lookup result hold overflow");
             if (write_valid && !passed && (credit == 7'h7F))
                 $display("ERROR atw_tel_meta: credit overflow");
-            for (q = 0; q < 8; q = q + 1)
+            if (write_en && read_en && ({read_bank_index, read_addr} == write_cell))
+                $display("ERROR atw_tel_meta: cell %0d written in the cycle it is read", write_cell);
+            for (q = 0; q < 16; q = q + 1)
                 if (write_en && pending[q] && (copy_cell[q] == write_cell))
                     $display("ERROR atw_tel_meta: cell %0d written while port %0d reads it",
-                             write_cell, q);
-            if (eg_desc_valid != 8'd0)
-                for (q = 0; q < 8; q = q + 1)
-                    if (eg_desc_valid[q] && md_request[q] && pending[q])
-                        $display("ERROR atw_tel_meta: port %0d read still pending", q);
+                             write_cell, q / 2);
+            for (q = 0; q < 8; q = q + 1)
+                if (eg_desc_valid[q] && md_request[q] && pending[{q[2:0], md_request_slot[q]}])
+                    $display("ERROR atw_tel_meta: port %0d slot %0d read still pending",
+                             q, md_request_slot[q]);
         end
     end
 `endif

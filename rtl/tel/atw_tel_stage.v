@@ -204,7 +204,7 @@ module atw_tel_stage (
     wire [5:0]  rq_offer_bin      [0:7];
     wire [5:0]  rq_offer_end      [0:7];
     wire [31:0] port_rd_data      [0:7];
-    wire [5:0]  port_rd_end       [0:7];
+    wire [7:0]  port_rd_kept;
     wire [7:0]  drop_pending;
 
     genvar p;
@@ -257,7 +257,7 @@ module atw_tel_stage (
                 .rd_slot             (rd_slot),
                 .rd_word             (rd_word),
                 .rd_data             (port_rd_data[p]),
-                .rd_end              (port_rd_end[p]),
+                .rd_kept             (port_rd_kept[p]),
                 .drop_pending        (drop_pending[p]),
                 .drop_take           ((turn == PORT) && drop_pending[p])
             );
@@ -362,8 +362,9 @@ module atw_tel_stage (
     // =========================================================================
     //  Staging read
     // =========================================================================
-    wire [5:0] read_end  = port_rd_end[rd_port];
-    wire       read_kept = (rd_word >= 5'd3) && ({1'b0, rd_word} < read_end);
+    // words 0 to 2 and words past the content of the slot's outstanding
+    // report read as zero
+    wire read_kept = port_rd_kept[rd_port];
 
     always @(posedge core_clk)
         rd_data <= read_kept ? port_rd_data[rd_port] : 32'd0;

@@ -35,6 +35,7 @@ rtl/top/atw_time.v
 rtl/tx/atw_egress_path.v
 rtl/tx/atw_egress_port.v
 rtl/tx/atw_rgmii_tx.v
+rtl/tx/atw_tx_fifo.v
 rtl/tx/atw_tx_mac.v
 rtl/tx/atw_tx_rewrite.v
 rtl/top/atwater_top.v

@@ -629,48 +629,67 @@ module atw_buffer (
     // =====================================================================
     //  Release messages
     // =====================================================================
-    reg  [34:0] rel_pick;
-    reg         rel_any;
+    // The port to be taken next is picked a cycle ahead into a register, and
+    // a two-entry stage in front of the release queue accepts from
+    // registers only, so no message path runs from one port through the
+    // pick to another port's take in one cycle. Admission messages come
+    // first and then the lowest port. A port holds at most one message.
+    reg  [7:0]  rel_next;
+    reg         rel_main_valid;
+    reg  [34:0] rel_main;
+    reg         rel_spare_valid;
+    reg  [34:0] rel_spare;
+    reg  [7:0]  port_waiting;
+    reg  [30:0] port_pick;
+    reg  [7:0]  rel_next_d;
+    integer     i7;
 
-    // one register stage in front of the release queue
-    reg         rel_valid;
-    reg  [34:0] rel_data;
-    wire        rel_load = live && (!rel_valid || rel_wr_ready);
+    wire rel_load = live && !rel_spare_valid;
 
     always @(*) begin
-        adm_take  = 1'b0;
-        port_take = 8'd0;
-        rel_any   = 1'b0;
-        rel_pick  = adm_msg;
-        i2        = 0;
-        if (adm_msg_valid) begin
-            rel_any  = 1'b1;
-            adm_take = rel_load;
-        end else begin
-            for (i2 = 7; i2 >= 0; i2 = i2 - 1)
-                if (port_msg_valid[i2]) begin
-                    rel_any      = 1'b1;
-                    rel_pick     = {port_msg[i2], 4'd0};
-                    port_take    = 8'd0;
-                    port_take[i2] = rel_load;
-                end
+        adm_take  = adm_msg_valid && rel_load;
+        port_take = (adm_msg_valid || !rel_load) ? 8'd0 : rel_next;
+        port_pick = 31'd0;
+        for (i2 = 0; i2 < 8; i2 = i2 + 1) begin
+            port_waiting[i2] = port_msg_valid[i2] && !port_take[i2];
+            if (rel_next[i2])
+                port_pick = port_pick | port_msg[i2];
         end
+        rel_next_d = 8'd0;
+        for (i7 = 7; i7 >= 0; i7 = i7 - 1)
+            if (port_waiting[i7])
+                rel_next_d = 8'd1 << i7;
     end
+
+    wire        rel_in_valid = adm_take || (port_take != 8'd0);
+    wire [34:0] rel_in       = adm_msg_valid ? adm_msg : {port_pick, 4'd0};
 
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
-            rel_valid <= 1'b0;
-            rel_data  <= 35'd0;
+            rel_next        <= 8'd0;
+            rel_main_valid  <= 1'b0;
+            rel_main        <= 35'd0;
+            rel_spare_valid <= 1'b0;
+            rel_spare       <= 35'd0;
         end else if (flush) begin
-            rel_valid <= 1'b0;
-        end else if (rel_load) begin
-            rel_valid <= rel_any;
-            rel_data  <= rel_pick;
+            rel_next        <= 8'd0;
+            rel_main_valid  <= 1'b0;
+            rel_spare_valid <= 1'b0;
+        end else begin
+            rel_next <= rel_next_d;
+            if (!rel_main_valid || rel_wr_ready) begin
+                rel_main_valid  <= rel_spare_valid || rel_in_valid;
+                rel_main        <= rel_spare_valid ? rel_spare : rel_in;
+                rel_spare_valid <= 1'b0;
+            end else if (rel_in_valid) begin
+                rel_spare_valid <= 1'b1;
+                rel_spare       <= rel_in;
+            end
         end
     end
 
-    assign rel_wr_en   = rel_valid && live;
-    assign rel_wr_data = rel_data;
+    assign rel_wr_en   = rel_main_valid && live;
+    assign rel_wr_data = rel_main;
 
     // =====================================================================
     //  Read arbiter

@@ -140,8 +140,7 @@ module atw_egress_port #(
     // =========================================================================
     wire        fifo_write;
     wire [35:0] fifo_wdata;
-    wire [9:0]  fifo_used;
-    wire        fifo_ready;
+    wire        fifo_room;
 
     atw_tx_rewrite #(.PORT(PORT)) u_rewrite (
         .core_clk(core_clk), .rst_core(rst_core),
@@ -154,8 +153,7 @@ module atw_egress_port #(
         .cfg_switch_id(cfg_switch_id), .cfg_hop_limit(cfg_hop_limit),
         .cfg_sink(cfg_sink), .cfg_max_frame(cfg_max_frame),
         .cycle_count(cycle_count), .tod_low(tod_low), .tod_aligned(tod_aligned),
-        .fifo_write(fifo_write), .fifo_data(fifo_wdata),
-        .fifo_used(fifo_used), .fifo_ready(fifo_ready),
+        .fifo_write(fifo_write), .fifo_data(fifo_wdata), .fifo_room_in(fifo_room),
         .ev_rec_pushed(ev_rec_pushed), .ev_stack_stripped(ev_stack_stripped),
         .ev_skip_limit(ev_skip_limit), .ev_skip_size(ev_skip_size),
         .ev_parity_err(ev_parity_err), .ev_tx_cut(ev_tx_cut),
@@ -169,9 +167,9 @@ module atw_egress_port #(
     wire        fifo_valid;
     wire        fifo_pop;
 
-    atw_async_fifo #(.WIDTH(36), .ABITS(9)) u_fifo (
+    atw_tx_fifo #(.WIDTH(36), .ABITS(9), .HIGH(506)) u_fifo (
         .wr_clk(core_clk), .wr_rst(rst_core), .wr_en(fifo_write), .wr_data(fifo_wdata),
-        .wr_ready(fifo_ready), .wr_used(fifo_used),
+        .wr_room(fifo_room),
         .rd_clk(tx_clk), .rd_rst(rst_tx), .rd_en(fifo_pop),
         .rd_data(fifo_rdata), .rd_valid(fifo_valid)
     );

@@ -41,8 +41,7 @@ module atw_tx_rewrite #(
     // TX FIFO write side
     output reg          fifo_write,
     output reg  [35:0]  fifo_data,
-    input  wire [9:0]   fifo_used,
-    input  wire         fifo_ready,
+    input  wire         fifo_room_in,
 
     // statistics
     output reg          ev_rec_pushed,
@@ -63,7 +62,6 @@ module atw_tx_rewrite #(
     // =========================================================================
     localparam [31:0] STAMP_SUM = `ATW_RX_STAMP_NS + `ATW_TX_STAMP_NS;
     localparam [31:0] TX_NS     = `ATW_TX_STAMP_NS;
-    localparam [9:0]  FIFO_HIGH = 10'd508;
 
     localparam [3:0] S_IDLE   = 4'd0,
                      S_DESC   = 4'd1,
@@ -439,11 +437,14 @@ module atw_tx_rewrite #(
     assign answer_none_in_drain = (state == S_DRAIN) && !input_done && grant_pending &&
                                   !tx_held && fifo_room;
 
+    // The FIFO's room flag is formed next to the FIFO and registered again
+    // here, so the long route to the rewrite is a single net into one flop.
+    (* keep *)
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core)
             fifo_room <= 1'b0;
         else
-            fifo_room <= fifo_ready && (fifo_used < FIFO_HIGH);
+            fifo_room <= fifo_room_in;
     end
 
     // =========================================================================

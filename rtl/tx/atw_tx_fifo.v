@@ -1,0 +1,143 @@
+// =============================================================================
+//  atw_tx_fifo.v   TX FIFO with a registered room flag
+// =============================================================================
+// The synchronized read pointer is decoded into a register, the fill count
+// is registered from that and the room flag from the count, so no path from
+// the pointer synchronizer reaches the writer in one cycle. A writer that
+// registers wr_room once more can still land five writes after the count the
+// flag was formed from, so HIGH must stay at least five below the depth.
+module atw_tx_fifo #(
+    parameter WIDTH = 36,
+    parameter ABITS = 9,
+    parameter HIGH  = 506
+) (
+    input  wire             wr_clk,
+    input  wire             wr_rst,
+    input  wire             wr_en,
+    input  wire [WIDTH-1:0] wr_data,
+    output reg              wr_room,
+
+    input  wire             rd_clk,
+    input  wire             rd_rst,
+    input  wire             rd_en,
+    output wire [WIDTH-1:0] rd_data,
+    output wire             rd_valid
+);
+
+    localparam DEPTH = 1 << ABITS;
+    localparam [ABITS:0] HIGH_LEVEL = HIGH;
+
+    // ---------------------------------------------------------------------
+    //  Joint reset
+    // ---------------------------------------------------------------------
+    wire fifo_rst = wr_rst | rd_rst;
+    wire w_rst;
+    /* verilator lint_off SYNCASYNCNET */
+    wire r_rst;
+    /* verilator lint_on SYNCASYNCNET */
+    wire r_rst_in_w;
+
+    atw_reset_sync u_wrst (.clk(wr_clk), .rst_in(fifo_rst), .rst_out(w_rst));
+    atw_reset_sync u_rrst (.clk(rd_clk), .rst_in(fifo_rst), .rst_out(r_rst));
+
+    /* verilator lint_off SYNCASYNCNET */
+    atw_sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) u_rrst_w (
+        .clk(wr_clk), .rst(fifo_rst), .d(r_rst), .q(r_rst_in_w)
+    );
+    /* verilator lint_on SYNCASYNCNET */
+
+    // ---------------------------------------------------------------------
+    //  Storage
+    // ---------------------------------------------------------------------
+    reg [WIDTH-1:0] mem [0:DEPTH-1];
+    reg [WIDTH-1:0] rd_q;
+
+    reg  [ABITS:0] wr_bin;
+    reg  [ABITS:0] wr_gray;
+    reg  [ABITS:0] rd_bin;
+    reg  [ABITS:0] rd_gray_r;
+
+    // ---------------------------------------------------------------------
+    //  Write side
+    // ---------------------------------------------------------------------
+    wire [ABITS:0] rd_gray_w;
+    reg  [ABITS:0] rd_bin_w;
+    reg  [ABITS:0] wr_level;
+    integer        i;
+
+    atw_sync_bits #(.WIDTH(ABITS+1)) u_rptr (
+        .clk(wr_clk), .rst(w_rst), .d(rd_gray_r), .q(rd_gray_w)
+    );
+
+    // decoded pointer, fill count and room flag, one register each
+    always @(posedge wr_clk or posedge w_rst) begin
+        if (w_rst) begin
+            rd_bin_w <= {(ABITS+1){1'b0}};
+            wr_level <= {(ABITS+1){1'b0}};
+            wr_room  <= 1'b0;
+        end else begin
+            for (i = 0; i <= ABITS; i = i + 1)
+                rd_bin_w[i] <= ^(rd_gray_w >> i);
+            wr_level <= wr_bin - rd_bin_w;
+            wr_room  <= !r_rst_in_w && (wr_level < HIGH_LEVEL);
+        end
+    end
+
+    // The writer honours wr_room, so a write is never made into a full FIFO
+    // and the push needs no comparison of its own.
+    wire push = wr_en && !w_rst && !r_rst_in_w;
+    wire [ABITS:0] wr_bin_next = wr_bin + 1'b1;
+
+    always @(posedge wr_clk)
+        if (push)
+            mem[wr_bin[ABITS-1:0]] <= wr_data;
+
+    always @(posedge wr_clk or posedge w_rst) begin
+        if (w_rst) begin
+            wr_bin  <= {(ABITS+1){1'b0}};
+            wr_gray <= {(ABITS+1){1'b0}};
+        end else if (push) begin
+            wr_bin  <= wr_bin_next;
+            wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
+        end
+    end
+
+    // ---------------------------------------------------------------------
+    //  Read side
+    // ---------------------------------------------------------------------
+    wire [ABITS:0] wr_gray_r;
+    reg            out_valid;
+
+    atw_sync_bits #(.WIDTH(ABITS+1)) u_wptr (
+        .clk(rd_clk), .rst(r_rst), .d(wr_gray), .q(wr_gray_r)
+    );
+
+    wire empty = (rd_gray_r == wr_gray_r);
+    wire fetch = !empty && (!out_valid || rd_en);
+    wire [ABITS:0] rd_bin_next = rd_bin + 1'b1;
+
+    always @(posedge rd_clk)
+        if (fetch)
+            rd_q <= mem[rd_bin[ABITS-1:0]];
+
+    always @(posedge rd_clk or posedge r_rst) begin
+        if (r_rst) begin
+            rd_bin    <= {(ABITS+1){1'b0}};
+            rd_gray_r <= {(ABITS+1){1'b0}};
+            out_valid <= 1'b0;
+        end else begin
+            if (fetch) begin
+                rd_bin    <= rd_bin_next;
+                rd_gray_r <= rd_bin_next ^ (rd_bin_next >> 1);
+            end
+            if (fetch)
+                out_valid <= 1'b1;
+            else if (rd_en)
+                out_valid <= 1'b0;
+        end
+    end
+
+    assign rd_data  = rd_q;
+    assign rd_valid = out_valid;
+
+endmodule

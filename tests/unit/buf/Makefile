@@ -28,18 +28,23 @@ sim: $(BUILD)/tb.vvp
 	    grep -q "^PASS $$t" $(BUILD)/sim_$$t.log || fail=1; \
 	done; exit $$fail
 
-# nextpnr exits non-zero on a missed clock, so the report is printed either way
+# Every seed is placed at once. nextpnr exits non-zero on a missed clock,
+# so the reports decide: seed 1 and one other seed must meet both targets.
+SEEDS := 1 2 3 4
+
 timing:
 	mkdir -p $(BUILD)
-	rm -f $(BUILD)/report.json
+	rm -f $(BUILD)/report_*.json
 	yosys -q -l $(BUILD)/synth.log -p "read_verilog -I$(COMMON) $(RTL); \
 	    synth_ecp5 -top atw_buffer -json $(BUILD)/atw_buffer.json; \
 	    tee -o $(BUILD)/synth_stat.txt stat"
-	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(BUILD)/atw_buffer.json \
-	    --out-of-context --placer static --freq 133 --seed 1 --pre-pack clocks.py \
-	    --report $(BUILD)/report.json -l $(BUILD)/pnr.log; pnr=$$?; \
-	python3 timing_report.py $(BUILD)/report.json; report=$$?; \
-	test $$pnr -eq 0 -a $$report -eq 0
+	for seed in $(SEEDS); do \
+	    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(BUILD)/atw_buffer.json \
+	        --out-of-context --placer static --seed $$seed --pre-pack clocks.py \
+	        --report $(BUILD)/report_$$seed.json -l $(BUILD)/pnr_$$seed.log > /dev/null 2>&1 & \
+	done; wait
+	python3 timing_report.py --target core_clk=133 --target pkt_clk=83 \
+	    $(foreach seed,$(SEEDS),$(BUILD)/report_$(seed).json)
 
 planted:
 	python3 planted.py

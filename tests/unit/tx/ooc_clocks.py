@@ -1,5 +1,5 @@
 # =============================================================================
-#  ooc_clocks.py   Clock targets for the egress port timing run
+#  ooc_clocks.py   Clock targets for the egress path timing run
 # =============================================================================
 ctx.addClock("core_clk", 133)
-ctx.addClock("tx_clk", 166)
+ctx.addClock("tx_clk", 167)

@@ -166,6 +166,12 @@ module atwater_top (
                         tel_rec_valid, tel_cut, tel_record};
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // loss events that have no counter in the register file yet
+    wire [7:0]  ev_tx_lost;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire unused_loss = &{1'b0, ev_tx_lost};
+    /* verilator lint_on UNUSEDSIGNAL */
+
     atw_regs u_regs (
         .core_clk          (core_clk),
         .por_core          (por_core),
@@ -468,6 +474,7 @@ module atwater_top (
         .ev_tx_frame       (ev_tx_frame),
         .ev_tx_len         (ev_tx_len),
         .ev_tx_cut         (ev_tx_cut),
+        .ev_tx_lost        (ev_tx_lost),
         .ev_rec_pushed     (ev_rec_pushed),
         .ev_stack_stripped (ev_stack_stripped),
         .ev_skip_limit     (ev_skip_limit),

@@ -44,7 +44,8 @@ module atw_egress_port #(
     // statistics
     output reg          ev_tx_frame,
     output reg  [11:0]  ev_tx_len,
-    output wire         ev_tx_cut,
+    output reg          ev_tx_cut,
+    output reg          ev_tx_lost,
     output wire         ev_rec_pushed,
     output wire         ev_stack_stripped,
     output wire         ev_skip_limit,
@@ -91,18 +92,24 @@ module atw_egress_port #(
     //  Crossings
     // =========================================================================
     wire        tx_grant;
+    wire        tx_started;
     wire        tx_done;
+    wire        tx_cut;
     wire [11:0] tx_done_len;
     wire        core_grant;
+    wire        core_started;
     wire        core_done;
+    wire        core_cut;
     wire        core_held;
 
     // late_start is watched by the testbench
     wire grant_toggle;
+    wire started_toggle;
     wire done_toggle;
+    wire cut_toggle;
     wire late_start;
     /* verilator lint_off UNUSEDSIGNAL */
-    wire unused = &{1'b0, grant_toggle, done_toggle, late_start};
+    wire unused = &{1'b0, grant_toggle, started_toggle, done_toggle, cut_toggle, late_start};
     /* verilator lint_on UNUSEDSIGNAL */
 
     atw_sync_pulse u_grant (
@@ -110,9 +117,21 @@ module atw_egress_port #(
         .dst_clk(core_clk), .dst_rst(rst_core), .dst_pulse(core_grant)
     );
 
+    // The MAC's frame events are received through a core_clk reset, so that
+    // frames sent or cut while it lasts are still counted.
+    atw_sync_pulse u_started (
+        .src_clk(tx_clk), .src_rst_keep(por_tx), .src_pulse(tx_started), .src_toggle(started_toggle),
+        .dst_clk(core_clk), .dst_rst(por_core), .dst_pulse(core_started)
+    );
+
     atw_sync_pulse u_done (
         .src_clk(tx_clk), .src_rst_keep(por_tx), .src_pulse(tx_done), .src_toggle(done_toggle),
-        .dst_clk(core_clk), .dst_rst(rst_core), .dst_pulse(core_done)
+        .dst_clk(core_clk), .dst_rst(por_core), .dst_pulse(core_done)
+    );
+
+    atw_sync_pulse u_cut (
+        .src_clk(tx_clk), .src_rst_keep(por_tx), .src_pulse(tx_cut), .src_toggle(cut_toggle),
+        .dst_clk(core_clk), .dst_rst(por_core), .dst_pulse(core_cut)
     );
 
     atw_sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) u_tx_held (
@@ -123,15 +142,50 @@ module atw_egress_port #(
         .clk(tx_clk), .rst(por_tx), .d(rst_core), .q(core_held)
     );
 
+    // =========================================================================
+    //  Frame accounting
+    // =========================================================================
+    // Every descriptor taken ends in exactly one of ev_tx_frame (sent),
+    // ev_tx_cut (started and ended with TX_ER) and ev_tx_lost (never started).
+    // A reset of either domain flushes the frames not yet started, so they
+    // are counted once the reset has ended and every start event from before
+    // it has crossed.
+    reg [1:0] unstarted;
+    reg [1:0] lost_left;
+    reg       core_reset_last;
+    reg       tx_held_last;
+
+    wire       reset_end      = (core_reset_last && !rst_core) || (tx_held_last && !tx_held);
+    wire [1:0] unstarted_next = unstarted + {1'b0, eg_desc_valid} - {1'b0, core_started};
+
     // done_len is held for at least twelve tx_clk cycles after done toggles
-    always @(posedge core_clk or posedge rst_core) begin
-        if (rst_core) begin
-            ev_tx_frame <= 1'b0;
-            ev_tx_len   <= 12'd0;
+    always @(posedge core_clk or posedge por_core) begin
+        if (por_core) begin
+            ev_tx_frame     <= 1'b0;
+            ev_tx_len       <= 12'd0;
+            ev_tx_cut       <= 1'b0;
+            ev_tx_lost      <= 1'b0;
+            unstarted       <= 2'd0;
+            lost_left       <= 2'd0;
+            core_reset_last <= 1'b1;
+            tx_held_last    <= 1'b1;
         end else begin
-            ev_tx_frame <= core_done;
+            core_reset_last <= rst_core;
+            tx_held_last    <= tx_held;
+            ev_tx_frame     <= core_done;
+            ev_tx_cut       <= core_cut;
             if (core_done)
                 ev_tx_len <= tx_done_len;
+
+            ev_tx_lost <= lost_left != 2'd0;
+            if (reset_end) begin
+                unstarted <= 2'd0;
+                lost_left <= unstarted_next;
+            end else begin
+                unstarted <= unstarted_next;
+                if (lost_left != 2'd0)
+                    lost_left <= lost_left - 2'd1;
+            end
         end
     end
 
@@ -144,7 +198,7 @@ module atw_egress_port #(
 
     atw_tx_rewrite #(.PORT(PORT)) u_rewrite (
         .core_clk(core_clk), .rst_core(rst_core),
-        .grant(core_grant), .tx_held(tx_held), .tx_done(core_done),
+        .grant(core_grant), .tx_held(tx_held),
         .eg_req(eg_req), .eg_desc_valid(eg_desc_valid), .eg_none(eg_none),
         .eg_len(eg_len), .eg_class(eg_class), .eg_in_port(eg_in_port),
         .eg_stamp(eg_stamp), .eg_qdepth(eg_qdepth),
@@ -156,7 +210,7 @@ module atw_egress_port #(
         .fifo_write(fifo_write), .fifo_data(fifo_wdata), .fifo_room_in(fifo_room),
         .ev_rec_pushed(ev_rec_pushed), .ev_stack_stripped(ev_stack_stripped),
         .ev_skip_limit(ev_skip_limit), .ev_skip_size(ev_skip_size),
-        .ev_parity_err(ev_parity_err), .ev_tx_cut(ev_tx_cut),
+        .ev_parity_err(ev_parity_err),
         .tel_rec_valid(tel_rec_valid), .tel_record(tel_record), .tel_cut(tel_cut)
     );
 
@@ -180,7 +234,8 @@ module atw_egress_port #(
     atw_tx_mac #(.LEAD(LEAD)) u_mac (
         .tx_clk(tx_clk), .por_tx(por_tx), .rst_tx(rst_tx), .core_held(core_held),
         .fifo_data(fifo_rdata), .fifo_valid(fifo_valid), .fifo_pop(fifo_pop),
-        .grant(tx_grant), .done(tx_done), .done_len(tx_done_len), .late_start(late_start),
+        .grant(tx_grant), .started(tx_started), .done(tx_done), .cut(tx_cut),
+        .done_len(tx_done_len), .late_start(late_start),
         .txd(txd), .tx_en(tx_en), .tx_er(tx_er)
     );
 

@@ -17,7 +17,9 @@ module atw_tx_mac #(
 
     // start handshake and completion
     output wire        grant,
+    output reg         started,
     output reg         done,
+    output reg         cut,
     output reg  [11:0] done_len,
     output reg         late_start,
 
@@ -98,13 +100,24 @@ module atw_tx_mac #(
     // a second entry lets the FIFO read depend on registers only
     assign fifo_pop = fifo_valid && !spare_valid;
 
+    // The clear of the head registers is registered once more, so the reset
+    // levels reach the 72 head flops from a register next to them. The FIFO
+    // is already flushed by then and no word is popped in that cycle.
+    reg head_clear;
+
+    always @(posedge tx_clk or posedge por_tx)
+        if (por_tx)
+            head_clear <= 1'b1;
+        else
+            head_clear <= mac_rst || core_held;
+
     always @(posedge tx_clk or posedge por_tx) begin
         if (por_tx) begin
             head        <= 36'd0;
             head_valid  <= 1'b0;
             spare       <= 36'd0;
             spare_valid <= 1'b0;
-        end else if (mac_rst || core_held) begin
+        end else if (head_clear) begin
             head_valid  <= 1'b0;
             spare_valid <= 1'b0;
         end else if (head_take || !head_valid) begin
@@ -170,7 +183,9 @@ module atw_tx_mac #(
             lead_zero   <= 1'b1;
             sched_zero  <= 1'b1;
             hold_zero   <= 1'b0;
+            started     <= 1'b0;
             done        <= 1'b0;
+            cut         <= 1'b0;
             done_len    <= 12'd0;
             late_start  <= 1'b0;
             txd         <= 8'd0;
@@ -180,6 +195,8 @@ module atw_tx_mac #(
             // cut a frame on the wire with one error cycle
             tx_en       <= (state != T_IDLE) && (state != T_GAP);
             tx_er       <= (state != T_IDLE) && (state != T_GAP);
+            cut         <= (state != T_IDLE) && (state != T_GAP);
+            started     <= 1'b0;
             txd         <= 8'd0;
             state       <= T_IDLE;
             outstanding <= 1'b0;
@@ -193,7 +210,9 @@ module atw_tx_mac #(
             done        <= 1'b0;
             late_start  <= 1'b0;
         end else begin
+            started    <= 1'b0;
             done       <= 1'b0;
+            cut        <= 1'b0;
             late_start <= 1'b0;
 
             // grant schedule, with registered zero flags off the grant path
@@ -232,6 +251,7 @@ module atw_tx_mac #(
                     tx_er <= 1'b0;
                     txd   <= 8'd0;
                     if (start) begin
+                        started     <= 1'b1;
                         tx_en       <= 1'b1;
                         txd         <= 8'h55;
                         state       <= T_PRE;
@@ -280,6 +300,7 @@ module atw_tx_mac #(
                     end else begin
                         // underrun, only after a core_clk reset flushed the FIFO
                         tx_er <= 1'b1;
+                        cut   <= 1'b1;
                         count <= 12'd0;
                         state <= T_GAP;
                     end

@@ -12,7 +12,6 @@ module atw_tx_rewrite #(
     // start handshake with the TX MAC
     input  wire         grant,
     input  wire         tx_held,
-    input  wire         tx_done,
 
     // egress interface
     output reg          eg_req,
@@ -49,7 +48,6 @@ module atw_tx_rewrite #(
     output reg          ev_skip_limit,
     output reg          ev_skip_size,
     output reg          ev_parity_err,
-    output reg          ev_tx_cut,
 
     // telemetry, one record per descriptor taken
     output reg          tel_rec_valid,
@@ -137,44 +135,54 @@ module atw_tx_rewrite #(
     wire take_word = eg_valid && accepting;
     wire pop_word;
 
+    // The two queue entries are written alternately and read in the same
+    // order, so a word is written only into an empty entry and the wide
+    // registers are enabled by take_word alone, never by a pop.
+    reg          queue_write;
+    reg          queue_read;
+    reg          first_tagged;
+    reg          first_shim;
+    wire         in_first   = (state == S_FIRST);
+    wire         head_valid = queue_read ? queue1_valid : queue0_valid;
+    wire [127:0] head_word  = queue_read ? queue1 : queue0;
+    wire         queue_take = take_word && !in_first;
+
+    always @(posedge core_clk) begin
+        if (take_word && in_first) begin
+            first_word   <= eg_data;
+            first_tagged <= (eg_data[103:96] == 8'h81) && (eg_data[111:104] == 8'h00);
+            first_shim   <= (eg_data[103:96] == 8'h88) && (eg_data[111:104] == 8'hB5);
+        end
+        if (queue_take && !queue_write)
+            queue0 <= eg_data;
+        if (queue_take && queue_write)
+            queue1 <= eg_data;
+    end
+
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
-            first_word   <= 128'd0;
-            queue0       <= 128'd0;
-            queue1       <= 128'd0;
             queue0_valid <= 1'b0;
             queue1_valid <= 1'b0;
+            queue_write  <= 1'b0;
+            queue_read   <= 1'b0;
         end else if (state == S_IDLE || state == S_DRAIN) begin
             queue0_valid <= 1'b0;
             queue1_valid <= 1'b0;
-        end else if (take_word && state == S_FIRST) begin
-            first_word <= eg_data;
+            queue_write  <= 1'b0;
+            queue_read   <= 1'b0;
         end else begin
-            case ({take_word, pop_word})
-                2'b10: begin
-                    if (!queue0_valid) begin
-                        queue0       <= eg_data;
-                        queue0_valid <= 1'b1;
-                    end else begin
-                        queue1       <= eg_data;
-                        queue1_valid <= 1'b1;
-                    end
-                end
-                2'b01: begin
-                    queue0       <= queue1;
-                    queue0_valid <= queue1_valid;
-                    queue1_valid <= 1'b0;
-                end
-                2'b11: begin
-                    if (queue1_valid) begin
-                        queue0 <= queue1;
-                        queue1 <= eg_data;
-                    end else begin
-                        queue0 <= eg_data;
-                    end
-                end
-                default: ;
-            endcase
+            if (queue_take)
+                queue_write <= !queue_write;
+            if (pop_word)
+                queue_read <= !queue_read;
+            if (queue_take && !queue_write)
+                queue0_valid <= 1'b1;
+            else if (pop_word && !queue_read)
+                queue0_valid <= 1'b0;
+            if (queue_take && queue_write)
+                queue1_valid <= 1'b1;
+            else if (pop_word && queue_read)
+                queue1_valid <= 1'b0;
         end
     end
 
@@ -193,17 +201,54 @@ module atw_tx_rewrite #(
     reg [31:0] hop_latency;
     reg [31:0] ingress_time;
 
-    wire take_desc = (state == S_DESC) && eg_desc_valid;
-    wire start_desc = take_desc && !eg_none;
+    // Every answer from the buffer is registered here on arrival. The
+    // descriptor lines cross the device, and an answer to a request made
+    // ahead of time may come while the previous frame is still being written.
+    reg        answer_valid;
+    reg        answer_none;
+    reg [11:0] answer_len;
+    reg [1:0]  answer_class;
+    reg [2:0]  answer_in_port;
+    reg [31:0] answer_stamp;
+    reg [15:0] answer_qdepth;
+    reg        fifo_room;
+
+    wire answer_taken = (state == S_DESC) && answer_valid &&
+                        (!answer_none || tx_held || fifo_room);
+
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            answer_valid <= 1'b0;
+            answer_none  <= 1'b0;
+        end else if (eg_desc_valid || eg_none) begin
+            answer_valid <= 1'b1;
+            answer_none  <= eg_none;
+        end else if (answer_taken) begin
+            answer_valid <= 1'b0;
+        end
+    end
+
+    always @(posedge core_clk) begin
+        if (eg_desc_valid) begin
+            answer_len     <= eg_len;
+            answer_class   <= eg_class;
+            answer_in_port <= eg_in_port;
+            answer_stamp   <= eg_stamp;
+            answer_qdepth  <= eg_qdepth;
+        end
+    end
+
+    wire take_desc  = answer_taken && !answer_none;
+    wire start_desc = take_desc;
 
     // latency pipeline, three cycles after the descriptor
     always @(posedge core_clk) begin
         if (take_desc) begin
-            frame_len     <= eg_len;
-            frame_class   <= eg_class;
-            frame_in_port <= eg_in_port;
-            ingress_stamp <= eg_stamp;
-            frame_qdepth  <= eg_qdepth;
+            frame_len     <= answer_len;
+            frame_class   <= answer_class;
+            frame_in_port <= answer_in_port;
+            ingress_stamp <= answer_stamp;
+            frame_qdepth  <= answer_qdepth;
         end
         stamp_diff   <= egress_stamp - ingress_stamp;
         hop_latency  <= (stamp_diff << 3) + (stamp_diff << 1) + STAMP_SUM;
@@ -221,10 +266,11 @@ module atw_tx_rewrite #(
         dword_of = word[32*lane +: 32];
     endfunction
 
-    wire       vlan_tagged = (byte_of(first_word, 12) == 8'h81) &&
-                             (byte_of(first_word, 13) == 8'h00);
-    wire [7:0] type_hi     = vlan_tagged ? byte_of(queue0, 0) : byte_of(first_word, 12);
-    wire [7:0] type_lo     = vlan_tagged ? byte_of(queue0, 1) : byte_of(first_word, 13);
+    // No word has been popped before the decision, so the second word of a
+    // tagged frame is still in queue0.
+    wire       vlan_tagged = first_tagged;
+    wire       shim_seen   = vlan_tagged ? (byte_of(queue0, 0) == 8'h88) && (byte_of(queue0, 1) == 8'hB5)
+                                         : first_shim;
     wire [7:0] shim_b2     = vlan_tagged ? byte_of(queue0, 2) : byte_of(first_word, 14);
     wire [7:0] shim_b3     = vlan_tagged ? byte_of(queue0, 3) : byte_of(first_word, 15);
     wire       parse_ok    = !vlan_tagged || queue0_valid;
@@ -247,7 +293,7 @@ module atw_tx_rewrite #(
     always @(posedge core_clk) begin
         if (state == S_PARSE) begin
             is_tagged  <= vlan_tagged;
-            has_shim   <= (type_hi == 8'h88) && (type_lo == 8'hB5);
+            has_shim   <= shim_seen;
             shim_byte2 <= shim_b2;
             shim_byte3 <= shim_b3;
         end
@@ -419,19 +465,25 @@ module atw_tx_rewrite #(
     reg [5:0] skip_left;
     reg       skip_more;
     reg [2:0] prefix_index;
-    reg       fifo_room;
 
     wire [31:0] input_dword = from_first ? dword_of(first_word, in_dword[1:0])
-                                         : dword_of(queue0, in_dword[1:0]);
-    wire        input_avail = from_first || queue0_valid;
+                                         : dword_of(head_word, in_dword[1:0]);
+    wire        input_avail = from_first || head_valid;
     wire        word_ends   = !from_first && ((in_dword[1:0] == 2'd3) || at_last);
 
     wire skip_step = (state == S_SKIP || state == S_STRIP) && skip_more && input_avail;
     wire rest_step = (state == S_REST) && fifo_room && input_avail;
     wire step      = skip_step || rest_step;
 
+    // The next frame is requested as soon as every input word of this one
+    // has been taken and its record built, while its last dwords are still
+    // being written. A request always waits until its answer has been used.
+    reg  request_open;
+    wire frame_tail = input_done && !rec_wait && (state >= S_STRIP) && (state <= S_REST);
+
     assign pop_word   = step && word_ends;
-    assign take_grant = (state == S_IDLE) && grant_pending && fifo_room;
+    assign take_grant = grant_pending && fifo_room && !request_open &&
+                        ((state == S_IDLE) || frame_tail);
 
     // a grant met while draining an abandoned frame is answered at once
     assign answer_none_in_drain = (state == S_DRAIN) && !input_done && grant_pending &&
@@ -450,14 +502,11 @@ module atw_tx_rewrite #(
     // =========================================================================
     //  Frame control
     // =========================================================================
-    reg [1:0] frames_open;
-    reg [1:0] cut_count;
-    reg       tx_held_last;
-
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
             state          <= S_IDLE;
             eg_req         <= 1'b0;
+            request_open   <= 1'b0;
             input_done     <= 1'b1;
             perr_seen      <= 1'b0;
             in_dword       <= 10'd0;
@@ -487,6 +536,14 @@ module atw_tx_rewrite #(
                 skip_more <= (skip_left != 6'd1);
             end
 
+            if (take_grant) begin
+                egress_stamp   <= grant_stamp;
+                egress_tod     <= grant_tod;
+                egress_aligned <= grant_aligned;
+                eg_req         <= 1'b1;
+                request_open   <= 1'b1;
+            end
+
             if (take_word) begin
                 if (eg_eop)
                     input_done <= 1'b1;
@@ -496,26 +553,24 @@ module atw_tx_rewrite #(
 
             case (state)
                 S_IDLE: begin
-                    if (take_grant) begin
-                        egress_stamp   <= grant_stamp;
-                        egress_tod     <= grant_tod;
-                        egress_aligned <= grant_aligned;
-                        eg_req         <= 1'b1;
-                        state          <= S_DESC;
-                    end
+                    if (take_grant || request_open)
+                        state <= S_DESC;
                 end
 
                 S_DESC: begin
-                    if (eg_none) begin
-                        if (!tx_held) begin
-                            fifo_write <= 1'b1;
-                            fifo_data  <= {4'b1100, 32'd0};
+                    if (answer_taken) begin
+                        request_open <= 1'b0;
+                        if (answer_none) begin
+                            if (!tx_held) begin
+                                fifo_write <= 1'b1;
+                                fifo_data  <= {4'b1100, 32'd0};
+                            end
+                            state <= S_IDLE;
+                        end else begin
+                            input_done <= 1'b0;
+                            perr_seen  <= 1'b0;
+                            state      <= tx_held ? S_DRAIN : S_FIRST;
                         end
-                        state <= S_IDLE;
-                    end else if (eg_desc_valid) begin
-                        input_done <= 1'b0;
-                        perr_seen  <= 1'b0;
-                        state      <= tx_held ? S_DRAIN : S_FIRST;
                     end
                 end
 
@@ -545,7 +600,7 @@ module atw_tx_rewrite #(
                 // a stripped stack is removed before the header goes out, so
                 // the MAC never waits on the records mid-frame
                 S_STRIP: begin
-                    if (!skip_more && queue0_valid)
+                    if (!skip_more && head_valid)
                         state <= S_HEAD;
                 end
 
@@ -612,8 +667,6 @@ module atw_tx_rewrite #(
     // =========================================================================
     //  Events
     // =========================================================================
-    // Frames handed to the TX FIFO and not yet reported sent are counted as
-    // cut once a tx_clk reset ends, so each lost frame is counted exactly once.
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
             ev_rec_pushed     <= 1'b0;
@@ -621,31 +674,12 @@ module atw_tx_rewrite #(
             ev_skip_limit     <= 1'b0;
             ev_skip_size      <= 1'b0;
             ev_parity_err     <= 1'b0;
-            ev_tx_cut         <= 1'b0;
-            frames_open       <= 2'd0;
-            cut_count         <= 2'd0;
-            tx_held_last      <= 1'b1;
         end else begin
             ev_rec_pushed     <= (state == S_DECIDE) && (mode == M_NEW || mode == M_PUSH);
             ev_stack_stripped <= (state == S_DECIDE) && (mode == M_STRIP);
             ev_skip_limit     <= (state == S_DECIDE) && skip_limit;
             ev_skip_size      <= (state == S_DECIDE) && skip_size;
             ev_parity_err     <= rest_step && at_last && perr_seen;
-            tx_held_last      <= tx_held;
-
-            if (tx_held_last && !tx_held) begin
-                cut_count   <= frames_open;
-                frames_open <= 2'd0;
-            end else begin
-                case ({take_desc, tx_done && frames_open != 2'd0})
-                    2'b10:   frames_open <= (frames_open == 2'd3) ? 2'd3 : frames_open + 2'd1;
-                    2'b01:   frames_open <= frames_open - 2'd1;
-                    default: ;
-                endcase
-                if (cut_count != 2'd0)
-                    cut_count <= cut_count - 2'd1;
-            end
-            ev_tx_cut <= (cut_count != 2'd0) && !(tx_held_last && !tx_held);
         end
     end
 

@@ -187,7 +187,7 @@ def run_case(binary, name, cfg, frames):
 
 def parse_log(path):
     log = {"R": [], "S": [], "G": [], "E": [], "L": [], "U": [], "X": [], "A": [], "T": [],
-           "END": False}
+           "D": [], "END": False}
     for line in open(path):
         field = line.split()
         if not field:
@@ -209,6 +209,8 @@ def parse_log(path):
             log[kind].append((int(field[1]), float(field[2])))
         elif kind in ("X", "A"):
             log[kind].append((field[1], int(field[2])))
+        elif kind == "D":
+            log["D"].append((int(field[1]), int(field[2])))
         elif kind == "END":
             log["END"] = True
         else:
@@ -303,14 +305,34 @@ def compare_frames(result, cfg, frames, log, allow_loss=False):
     return expected_events, timing, lost
 
 
-def check_events(result, log, expected, frames_sent, lost=None, cut_expected=True):
+def check_accounting(result, log):
+    # every descriptor taken is sent, cut at the pins or lost, exactly once
+    seen = {}
+    for kind, port, _ in log["E"]:
+        seen[(kind, port)] = seen.get((kind, port), 0) + 1
+    totals = {"cut": 0, "lost": 0}
+    for port in range(8):
+        taken = sum(1 for p, _ in log["D"] if p == port)
+        good = sum(1 for r in log["R"] if r["port"] == port and not r["error"])
+        cut = sum(1 for r in log["R"] if r["port"] == port and r["error"])
+        cuts = seen.get(("cut", port), 0)
+        lost = seen.get(("lost", port), 0)
+        totals["cut"] += cuts
+        totals["lost"] += lost
+        result.check(cuts == cut, "port %d: ev_tx_cut %d, %d frames cut at the pins" % (port, cuts, cut))
+        result.check(taken == good + cut + lost, "port %d: %d descriptors, %d sent, %d cut, %d lost"
+                     % (port, taken, good, cut, lost))
+    return totals
+
+
+def check_events(result, log, expected, frames_sent, lost=None):
     result.check(not log["A"], "assertion in the testbench: %s" % log["A"][:3])
     seen = {}
     for kind, port, _ in log["E"]:
         seen[(kind, port)] = seen.get((kind, port), 0) + 1
     for key in set(seen) | set(expected):
         kind, port = key
-        if kind in ("frame", "cut"):
+        if kind in ("frame", "cut", "lost"):
             continue
         result.check(seen.get(key, 0) == expected.get(key, 0), "event %s port %d: %d, want %d"
                      % (kind, port, seen.get(key, 0), expected.get(key, 0)))
@@ -318,9 +340,7 @@ def check_events(result, log, expected, frames_sent, lost=None, cut_expected=Tru
         lengths = [value for kind, p, value in log["E"] if kind == "frame" and p == port]
         good = [len(r["bytes"]) - 8 for r in log["R"] if r["port"] == port and not r["error"]]
         result.check(lengths == good, "port %d: ev_tx_len %s, wire %s" % (port, lengths[:6], good[:6]))
-        cuts = seen.get(("cut", port), 0)
-        want = lost[port] if lost and cut_expected else 0
-        result.check(cuts == want, "port %d: ev_tx_cut %d, want %d" % (port, cuts, want))
+    check_accounting(result, log)
 
 
 def check_records(result, cfg, frames, log, want_cut=False, need_cut=False):
@@ -448,6 +468,39 @@ def case_line_rate(binary):
     return result
 
 
+def case_word_gaps(binary):
+    # The read arbiter can space every word of a port ten cycles apart, and
+    # the buffer model also answers at its descriptor and first-word bounds.
+    # Minimum frames back to back must still leave at line rate.
+    rng = random.Random(6)
+    count = 40
+    cfg = Config(sink_mask=0xF0, hop_limit=8, gap_min=9, gap_max=9, end_cycle=count * 140 + 3000,
+                 answer_delay=17, first_delay=14)
+    frames = []
+    for port in range(8):
+        for _ in range(count):
+            frames.append(Frame(port, make_frame(rng, 60, vlan=port < 4), stamp=5, release=0))
+    log = run_case(binary, "word_gaps", cfg, frames)
+    result = Result("ten-cycle word gaps")
+    expected, timing, lost = compare_frames(result, cfg, frames, log)
+    check_events(result, log, expected, frames, lost)
+    check_records(result, cfg, frames, log)
+    check_timing(result, timing)
+    for port in range(8):
+        starts = [r["time"] for r in log["R"] if r["port"] == port]
+        wire = 84 if (cfg.sink_mask >> port) & 1 else 104
+        gaps = [round((b - a) / TX_PERIOD_PS, 3) for a, b in zip(starts, starts[1:])]
+        result.check(len(starts) == count, "port %d sent %d of %d" % (port, len(starts), count))
+        result.check(all(g == wire for g in gaps), "port %d frame spacing %s byte times, want %d"
+                     % (port, sorted(set(gaps))[:5], wire))
+        if port in (0, 4):
+            result.notes.append("port %d: %d frames, spacing %s byte times"
+                                % (port, len(starts), sorted(set(gaps))))
+    result.check(not log["U"], "%d underruns" % len(log["U"]))
+    result.check(not log["L"], "%d late starts" % len(log["L"]))
+    return result
+
+
 def case_tx_reset(binary):
     rng = random.Random(3)
     cfg = Config(sink_mask=0xF0, hop_limit=3, tx_reset_at=3000, gap_min=0, gap_max=3, end_cycle=16000)
@@ -465,9 +518,10 @@ def case_tx_reset(binary):
     check_records(result, cfg, frames, log, want_cut=True)
     check_timing(result, timing)
     cut_on_wire = sum(1 for r in log["R"] if r["error"])
-    result.notes.append("frames lost %d, cut on the wire with TX_ER %d, ev_tx_cut %d"
+    result.notes.append("frames lost %d, cut on the wire with TX_ER %d, ev_tx_cut %d, ev_tx_lost %d"
                         % (sum(lost.values()), cut_on_wire,
-                           sum(1 for e in log["E"] if e[0] == "cut")))
+                           sum(1 for e in log["E"] if e[0] == "cut"),
+                           sum(1 for e in log["E"] if e[0] == "lost")))
     result.check(cut_on_wire > 0, "no frame was cut on the wire")
     sent = sum(1 for r in log["R"] if not r["error"])
     result.check(sent + sum(lost.values()) == len(frames), "sent %d + lost %d != %d"
@@ -532,8 +586,10 @@ def case_core_reset(binary):
     result.check(not log["A"], "assertion in the testbench: %s" % log["A"][:3])
     check_timing(result, timing)
     cut_on_wire = sum(1 for r in log["R"] if r["error"])
-    result.notes.append("frames lost %d, cut on the wire with TX_ER %d"
-                        % (sum(lost.values()), cut_on_wire))
+    totals = check_accounting(result, log)
+    result.notes.append("frames lost %d, cut on the wire with TX_ER %d, ev_tx_cut %d, ev_tx_lost %d"
+                        % (sum(lost.values()), cut_on_wire, totals["cut"], totals["lost"]))
+    result.check(totals["lost"] > 0, "no frame was lost before the pins")
     result.check(cut_on_wire > 0, "no frame was cut on the wire")
     sent = sum(1 for r in log["R"] if not r["error"])
     result.check(sent + sum(lost.values()) == len(frames), "sent %d + lost %d != %d"
@@ -543,8 +599,8 @@ def case_core_reset(binary):
 
 def main():
     binary = compile_sim()
-    results = [case_rewrite(binary), case_line_rate(binary), case_tx_reset(binary),
-               case_tx_reset_early(binary), case_core_reset(binary)]
+    results = [case_rewrite(binary), case_line_rate(binary), case_word_gaps(binary),
+               case_tx_reset(binary), case_tx_reset_early(binary), case_core_reset(binary)]
     passed = [r.report() for r in results]
     print("%d of %d cases passed" % (sum(passed), len(passed)))
     return 0 if all(passed) else 1

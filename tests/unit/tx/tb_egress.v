@@ -246,7 +246,7 @@ module tb_egress;
     wire [7:0]  rgmii_txc;
     wire [7:0]  rgmii_tx_ctl;
     wire [31:0] rgmii_txd;
-    wire [7:0]  ev_tx_frame, ev_tx_cut, ev_rec_pushed, ev_stack_stripped;
+    wire [7:0]  ev_tx_frame, ev_tx_cut, ev_tx_lost, ev_rec_pushed, ev_stack_stripped;
     wire [7:0]  ev_skip_limit, ev_skip_size, ev_parity_err;
     wire [95:0] ev_tx_len;
     wire [7:0]    tel_rec_valid, tel_cut;
@@ -264,7 +264,7 @@ module tb_egress;
         .cfg_sink_mask(sink_mask[7:0]), .cfg_max_frame(max_frame[11:0]),
         .cycle_count(cycle_count), .tod_ns(tod_ns), .tod_aligned(tod_aligned),
         .rgmii_txc(rgmii_txc), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txd(rgmii_txd),
-        .ev_tx_frame(ev_tx_frame), .ev_tx_len(ev_tx_len), .ev_tx_cut(ev_tx_cut),
+        .ev_tx_frame(ev_tx_frame), .ev_tx_len(ev_tx_len), .ev_tx_cut(ev_tx_cut), .ev_tx_lost(ev_tx_lost),
         .ev_rec_pushed(ev_rec_pushed), .ev_stack_stripped(ev_stack_stripped),
         .ev_skip_limit(ev_skip_limit), .ev_skip_size(ev_skip_size),
         .ev_parity_err(ev_parity_err),
@@ -284,6 +284,8 @@ module tb_egress;
         for (p = 0; p < 8; p = p + 1) begin
             if (ev_tx_frame[p])       $fwrite(log_fd, "E frame %0d %0d\n", p, ev_tx_len[12*p +: 12]);
             if (ev_tx_cut[p])         $fwrite(log_fd, "E cut %0d 0\n", p);
+            if (ev_tx_lost[p])        $fwrite(log_fd, "E lost %0d 0\n", p);
+            if (eg_desc_valid[p])     $fwrite(log_fd, "D %0d %0d\n", p, cycle_count);
             if (ev_rec_pushed[p])     $fwrite(log_fd, "E pushed %0d 0\n", p);
             if (ev_stack_stripped[p]) $fwrite(log_fd, "E stripped %0d 0\n", p);
             if (ev_skip_limit[p])     $fwrite(log_fd, "E limit %0d 0\n", p);
@@ -340,7 +342,7 @@ module tb_egress;
                         $fwrite(log_fd, "A tel_late %0d %0d\n", cycle_count, g);
                         tel_pending = 1'b0;
                     end
-                    if (dut.g_port[g].u_port.u_rewrite.take_desc && !eg_none[g]) begin
+                    if (dut.g_port[g].u_port.u_rewrite.take_desc) begin
                         if (tel_pending)
                             $fwrite(log_fd, "A tel_missing %0d %0d\n", cycle_count, g);
                         tel_pending   = 1'b1;
@@ -351,6 +353,12 @@ module tb_egress;
                         tel_last_cycle = cycle_count;
                     end
                 end
+            end
+
+            // the FIFO must never hold more entries than its depth
+            always @(posedge core_clk) begin
+                if (dut.g_port[g].u_port.u_fifo.wr_bin - dut.g_port[g].u_port.u_fifo.rd_bin > 10'd512)
+                    $fwrite(log_fd, "A fifo_over %0d %0d\n", cycle_count, g);
             end
 
             always @(posedge tx_clk) begin
@@ -377,7 +385,7 @@ module tb_egress;
     // no unknown control output once both domains are out of power-up reset
     always @(posedge core_clk) begin
         if (!por_core && !por_tx && cycle_count > 40 &&
-            ^{eg_req, eg_ready, rgmii_txc, rgmii_tx_ctl, ev_tx_frame, ev_tx_cut, ev_rec_pushed,
+            ^{eg_req, eg_ready, rgmii_txc, rgmii_tx_ctl, ev_tx_frame, ev_tx_cut, ev_tx_lost, ev_rec_pushed,
               ev_stack_stripped, ev_skip_limit, ev_skip_size, ev_parity_err} === 1'bx)
             $fwrite(log_fd, "A unknown %0d\n", cycle_count);
     end

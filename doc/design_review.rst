@@ -10,7 +10,8 @@ Findings
 The architecture plan was reviewed against the requirements before design
 work began, by working concrete cases through it and recomputing its budgets.
 The plan was then changed as stated in the Fix column. A second review of the
-changed plan added DR-12 to DR-17. A finding is closed when the test or run
+changed plan added DR-12 to DR-17, and a review of the telemetry units'
+interfaces (telemetry chapter, section 13) added DR-18 to DR-26. A finding is closed when the test or run
 in the Covered by column has passed on the design. Until then it is open,
 even where its fix is already specified or shown in a model.
 
@@ -95,6 +96,37 @@ DR-17  high      Queue depth reaches the host only for     Every digest report c
                  sampled packets, because the sink strips  hop record, and the 128-byte report       (passes), and testbench decode of the
                  the stack and a digest report carries     length is rechecked (it holds)            local record in digest reports
                  no hop record
+DR-18  high      A flow first seen while the FX3 restarts  No event reaches the digest unit while    Top-level case with new flows during a    open
+                 after power-up (2.6 ms) gets an entry     the ordered buffer is closed for a        bridge reset, each reported after it;
+                 and a Bloom key while its report is       bridge reason (rpt_closed), counted in    planted fault M007
+                 dropped, so it is not reported until it   DIGEST_DROP
+                 changes
+DR-19  high      An event refused by the digest FIFO gets  A refused event frees its slot and        Stage bench case refuse, digest bench     open
+                 no verdict, so its staging slot is never  counts once; every accepted event gets    case pktreset, top-level case
+                 freed, and after a pkt_clk reset both     one verdict, discard verdicts for events  tel_reset_pkt
+                 slots of every port are pinned            lost at a pkt_clk reset
+DR-20  medium    Two staging slots per port may not cover  Round trip measured and slot count        Stage bench at line-rate spacing and the  open
+                 the verdict round trip plus the report    derived in the telemetry chapter,         full-rate telemetry run with DIGEST_DROP
+                 builder's wait when a new flow floods     section 13.3                              zero
+                 seven ports at line rate
+DR-21  medium    A sampled copy without a slot loses its   The copy counts in DIGEST_DROP and the    Stage bench cases noslot and period1      open
+                 postcard with no count and no gap         sampler still advances, stated in
+                                                           section 13.3
+DR-22  medium    Clearing a Bloom bank behind a moving     A generation bit per Bloom word gives an  Digest bench cases against the model      closed
+                 address erases bits inserted above it     exact instant clear, and a background     with rotations and inserts in high words
+                 during the clear, so a suppressed key is  pass rewrites the bank
+                 reported again
+DR-23  medium    A bridge flush that clears the pointers   Pointers cleared by rst_bridge, counts    Report bench case breset                  closed
+                 but not the report counts could replay    only at power-up, flushed reports added
+                 stale reports or count drops twice        to a flushed total
+DR-24  medium    Three REPORT_DROP sources (admission,     One backlog count gives at most one       Report bench cases breset and admission   closed
+                 flush, cut report) can meet in one cycle  pulse per cycle
+                 and lose a count
+DR-25  low       A postcard copies slot words that hold    Staging reads beyond a postcard's key     Stage bench case basic against the        closed
+                 path elements into its zero padding       return zero                               model's postcards
+DR-26  low       The EBR budget counts 207 of 208 with     Slots and FIFOs in LUT RAM, crossings     Synthesis EBR count (200) and the         open
+                 the metadata RAM, and the telemetry       listed in the clock plan                  release crossing report
+                 crossings were not listed
 =====  ========  ========================================  ========================================  ========================================  ======
 
 Evidence

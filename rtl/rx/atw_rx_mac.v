@@ -23,6 +23,9 @@ module atw_rx_mac (
 
     output reg  [6:0]   commit_gray,
     output reg  [5:0]   frame_index,
+    output reg          header_write,
+    output reg  [5:0]   header_entry,
+    output reg  [17:0]  header_value,
 
     output reg          ev_sfd,
     output reg          ev_good,
@@ -416,6 +419,21 @@ module atw_rx_mac (
     //  Committed pointers
     // ---------------------------------------------------------------------
     wire [6:0] commit_count_next = commit_count + 7'd1;
+
+    // Header fields for the read side's own RAM, one cycle after the commit
+    // edge. The core reads an entry at least two core cycles after it sees
+    // the commit, so the entry is written well before.
+    always @(posedge clk or posedge rst_flush) begin
+        if (rst_flush) begin
+            header_write <= 1'b0;
+            header_entry <= 6'd0;
+            header_value <= 18'd0;
+        end else begin
+            header_write <= commit;
+            header_entry <= commit_count[5:0];
+            header_value <= header_info;
+        end
+    end
 
     always @(posedge clk or posedge rst_flush) begin
         if (rst_flush) begin

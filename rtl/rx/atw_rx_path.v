@@ -32,13 +32,16 @@ module atw_rx_path #(
     output wire [7:0]   rx_clk_present
 );
 
-    wire [7:0]    avail;
-    wire [1023:0] rd_words;
-    wire [7:0]    rd_header;
-    wire [7:0]    rd_data;
-    wire [7:0]    consumed;
-    wire [7:0]    sfd_pulse;
-    wire [47:0]   sfd_slot;
+    wire [7:0]    ready;
+    wire [63:0]   ready_words;
+    wire [7:0]    take;
+    wire [7:0]    port_valid;
+    wire [7:0]    port_sop;
+    wire [7:0]    port_eop;
+    wire [1023:0] port_data;
+    wire [23:0]   port_index;
+    wire [95:0]   port_len;
+    wire [255:0]  port_stamp;
 
     // ---------------------------------------------------------------------
     //  Ports
@@ -46,7 +49,7 @@ module atw_rx_path #(
     genvar i;
     generate
         for (i = 0; i < 8; i = i + 1) begin : g_port
-            atw_rx_port #(.DELAY_TAPS(DELAY_TAPS)) u_port (
+            atw_rx_port #(.DELAY_TAPS(DELAY_TAPS), .PORT(i[2:0])) u_port (
                 .rgmii_rxc    (rgmii_rxc[i]),
                 .rgmii_rx_ctl (rgmii_rx_ctl[i]),
                 .rgmii_rxd    (rgmii_rxd[4*i +: 4]),
@@ -54,13 +57,17 @@ module atw_rx_path #(
                 .por_core     (por_core),
                 .rst_core     (rst_core),
                 .port_enable  (cfg_port_enable[i]),
-                .rd_header    (rd_header[i]),
-                .rd_data      (rd_data[i]),
-                .consumed     (consumed[i]),
-                .avail        (avail[i]),
-                .rd_word      (rd_words[128*i +: 128]),
-                .sfd_pulse    (sfd_pulse[i]),
-                .sfd_slot     (sfd_slot[6*i +: 6]),
+                .cycle_count  (cycle_count),
+                .take         (take[i]),
+                .ready        (ready[i]),
+                .ready_words  (ready_words[8*i +: 8]),
+                .out_valid    (port_valid[i]),
+                .out_sop      (port_sop[i]),
+                .out_eop      (port_eop[i]),
+                .out_data     (port_data[128*i +: 128]),
+                .out_port     (port_index[3*i +: 3]),
+                .out_len      (port_len[12*i +: 12]),
+                .out_stamp    (port_stamp[32*i +: 32]),
                 .ev_good      (ev_rx_good[i]),
                 .ev_fcs_err   (ev_rx_fcs_err[i]),
                 .ev_runt      (ev_rx_runt[i]),
@@ -77,16 +84,17 @@ module atw_rx_path #(
     // ---------------------------------------------------------------------
     atw_rx_arbiter u_arbiter (
         .clk         (core_clk),
-        .por         (por_core),
         .rst         (rst_core),
-        .cycle_count (cycle_count),
-        .avail       (avail),
-        .rd_words    (rd_words),
-        .rd_header   (rd_header),
-        .rd_data     (rd_data),
-        .consumed    (consumed),
-        .sfd_pulse   (sfd_pulse),
-        .sfd_slot    (sfd_slot),
+        .ready       (ready),
+        .ready_words (ready_words),
+        .take        (take),
+        .port_valid  (port_valid),
+        .port_sop    (port_sop),
+        .port_eop    (port_eop),
+        .port_data   (port_data),
+        .port_index  (port_index),
+        .port_len    (port_len),
+        .port_stamp  (port_stamp),
         .ing_valid   (ing_valid),
         .ing_sop     (ing_sop),
         .ing_eop     (ing_eop),

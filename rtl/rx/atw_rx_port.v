@@ -2,7 +2,8 @@
 //  atw_rx_port.v   One receive port with its packet FIFO
 // =============================================================================
 module atw_rx_port #(
-    parameter DELAY_TAPS = 64
+    parameter       DELAY_TAPS = 64,
+    parameter [2:0] PORT       = 3'd0
 ) (
     input  wire         rgmii_rxc,
     input  wire         rgmii_rx_ctl,
@@ -12,15 +13,19 @@ module atw_rx_port #(
     input  wire         por_core,
     input  wire         rst_core,
     input  wire         port_enable,
+    input  wire [31:0]  cycle_count,
 
-    input  wire         rd_header,
-    input  wire         rd_data,
-    input  wire         consumed,
-    output reg          avail,
-    output wire [127:0] rd_word,
+    input  wire         take,
+    output reg          ready,
+    output wire [7:0]   ready_words,
 
-    output reg          sfd_pulse,
-    output reg  [5:0]   sfd_slot,
+    output reg          out_valid,
+    output reg          out_sop,
+    output reg          out_eop,
+    output reg  [127:0] out_data,
+    output reg  [2:0]   out_port,
+    output reg  [11:0]  out_len,
+    output reg  [31:0]  out_stamp,
 
     output wire         ev_good,
     output wire         ev_fcs_err,
@@ -32,6 +37,7 @@ module atw_rx_port #(
 );
 
     wire rx_clk = rgmii_rxc;
+    wire sfd_core;
 
     // =====================================================================
     //  Port hold and resets
@@ -116,6 +122,9 @@ module atw_rx_port #(
     wire [127:0] ram_wr_data;
     wire [6:0]   commit_gray;
     wire [5:0]   frame_index;
+    wire         header_write;
+    wire [5:0]   header_entry;
+    wire [17:0]  header_value;
     wire         mac_sfd;
     wire         mac_good;
     wire         mac_fcs_err;
@@ -142,6 +151,9 @@ module atw_rx_port #(
         .ram_wr_data   (ram_wr_data),
         .commit_gray   (commit_gray),
         .frame_index   (frame_index),
+        .header_write  (header_write),
+        .header_entry  (header_entry),
+        .header_value  (header_value),
         .ev_sfd        (mac_sfd),
         .ev_good       (mac_good),
         .ev_fcs_err    (mac_fcs_err),
@@ -154,7 +166,9 @@ module atw_rx_port #(
     // =====================================================================
     //  Packet FIFO storage
     // =====================================================================
-    reg [9:0] read_ptr;
+    reg          reading;
+    reg  [9:0]   ram_rd_addr;
+    wire [127:0] rd_word;
 
     atw_ram_sdp #(
         .WIDTH(128), .DEPTH(512), .ABITS(9), .OUTREG(1)
@@ -164,8 +178,8 @@ module atw_rx_port #(
         .wr_addr (ram_wr_addr),
         .wr_data (ram_wr_data),
         .rd_clk  (core_clk),
-        .rd_en   (rd_header | rd_data),
-        .rd_addr (read_ptr[8:0]),
+        .rd_en   (reading),
+        .rd_addr (ram_rd_addr[8:0]),
         .rd_data (rd_word)
     );
 
@@ -173,7 +187,6 @@ module atw_rx_port #(
     //  Pointer crossings
     // =====================================================================
     reg  [9:0] read_gray;
-    reg  [6:0] consumed_count;
     reg  [6:0] consumed_gray;
     wire [6:0] commit_gray_core;
 
@@ -190,53 +203,251 @@ module atw_rx_port #(
     );
 
     // =====================================================================
-    //  Read side
+    //  Stamps
     // =====================================================================
-    reg  [6:0] committed;
-    reg  [6:0] started;
-    reg  [6:0] commit_bin;
-    integer    b;
+    // The port keeps a registered copy of cycle_count, so the stored stamp is
+    // the count of the cycle before sfd_pulse. ATW_RX_STAMP_NS includes that
+    // cycle.
+    reg  [31:0] time_copy;
+    reg  [31:0] stamps [0:63];
+    reg         sfd_pulse;
+    reg  [5:0]  sfd_slot;
+
+    always @(posedge core_clk or posedge por_core) begin
+        if (por_core)
+            time_copy <= 32'd0;
+        else
+            time_copy <= cycle_count;
+    end
+
+    // frame_index is held from its SFD until the frame commits, at least 60
+    // rx cycles, so it is sampled directly when the SFD toggle arrives.
+    always @(posedge core_clk or posedge por_core) begin
+        if (por_core) begin
+            sfd_pulse <= 1'b0;
+            sfd_slot  <= 6'd0;
+        end else begin
+            sfd_pulse <= sfd_core;
+            if (sfd_core)
+                sfd_slot <= frame_index;
+        end
+    end
+
+    // A slot is written at least 40 core cycles before its header can be
+    // fetched, and is reused only after the fetch has read it.
+    always @(posedge core_clk)
+        if (sfd_pulse)
+            stamps[sfd_slot] <= time_copy;
+
+    // =====================================================================
+    //  Header fetch
+    // =====================================================================
+    // The MAC copies the length and frame index of every good frame into a
+    // small RAM of the port one rx cycle after the commit edge, so headers
+    // are read without a FIFO read cycle. The FIFO header word is still
+    // written, which keeps the write side and its room rules unchanged, and
+    // the read side steps over it.
+    reg  [17:0] headers [0:63];
+
+    always @(posedge rx_clk)
+        if (header_write)
+            headers[header_entry] <= header_value;
+
+    // Fetched headers wait in a queue of two entries, so the arbiter's
+    // choice needs only registered flags and word counts from the port. The
+    // take is registered again here before it fans out.
+    reg  [6:0]  committed;
+    reg  [6:0]  commit_bin;
+    reg  [6:0]  fetched;
+    reg  [9:0]  fetch_ptr;
+    reg         header_ready;
+    reg         fetch;
+    reg  [11:0] header_len;
+    reg  [5:0]  header_slot;
+    reg  [6:0]  consumed_count;
+    reg         taken;
+    integer     b;
 
     always @(*) begin
         for (b = 0; b < 7; b = b + 1)
             commit_bin[b] = ^(commit_gray_core >> b);
     end
 
-    wire [9:0] read_ptr_next      = read_ptr + 10'd1;
-    wire [6:0] consumed_count_next = consumed_count + 7'd1;
+    wire [17:0] header_next  = headers[fetched[5:0]];
+    wire [7:0]  header_words = header_len[11:4] + {7'd0, header_len[3:0] != 4'd0};
+    wire        push         = header_ready;
+    wire [6:0]  consumed_next = consumed_count + 7'd1;
+
+    reg  [1:0]  queued;
+    reg  [7:0]  entry_words [0:1];
+    reg  [11:0] entry_len   [0:1];
+    reg  [5:0]  entry_slot  [0:1];
+    reg  [9:0]  entry_addr  [0:1];
+
+    // stream of a taken frame
+    reg         first;
+    reg  [7:0]  left;
+    reg  [11:0] stream_len;
+    reg  [31:0] stream_stamp;
+    reg  [9:0]  release_ptr;
+
+    wire        room  = (queued != 2'd2) || taken;
+    wire        fetch_due = !fetch && !header_ready && room && (committed != fetched);
+    wire [1:0]  queued_next = queued + {1'b0, push} - {1'b0, taken};
+    wire        shift = taken && (queued == 2'd2 || !push);
+    wire [9:0]  release_next = release_ptr + 10'd1;
 
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
             committed      <= 7'd0;
-            started        <= 7'd0;
-            avail          <= 1'b0;
-            read_ptr       <= 10'd0;
-            read_gray      <= 10'd0;
+            fetched        <= 7'd0;
+            fetch_ptr      <= 10'd0;
+            header_ready   <= 1'b0;
+            fetch          <= 1'b0;
+            header_len     <= 12'd0;
+            header_slot    <= 6'd0;
             consumed_count <= 7'd0;
             consumed_gray  <= 7'd0;
+            queued         <= 2'd0;
+            ready          <= 1'b0;
+            entry_words[0] <= 8'd0;  entry_words[1] <= 8'd0;
+            entry_len[0]   <= 12'd0; entry_len[1]   <= 12'd0;
+            entry_slot[0]  <= 6'd0;  entry_slot[1]  <= 6'd0;
+            taken          <= 1'b0;
+            entry_addr[0]  <= 10'd0; entry_addr[1]  <= 10'd0;
+            reading        <= 1'b0;
+            first          <= 1'b0;
+            left           <= 8'd0;
+            stream_len     <= 12'd0;
+            stream_stamp   <= 32'd0;
+            ram_rd_addr    <= 10'd0;
+            release_ptr    <= 10'd0;
+            read_gray      <= 10'd0;
         end else begin
             committed <= commit_bin;
+            taken     <= take;
 
-            if (rd_header)
-                started <= started + 7'd1;
-            avail <= (committed != (rd_header ? started + 7'd1 : started));
-
-            if (rd_header || rd_data) begin
-                read_ptr  <= read_ptr_next;
-                read_gray <= read_ptr_next ^ (read_ptr_next >> 1);
+            // decide, read the header RAM, then decode
+            fetch        <= fetch_due;
+            header_ready <= fetch;
+            if (fetch) begin
+                header_len  <= header_next[11:0];
+                header_slot <= header_next[17:12];
+                fetched     <= fetched + 7'd1;
             end
 
-            if (consumed) begin
-                consumed_count <= consumed_count_next;
-                consumed_gray  <= consumed_count_next ^ (consumed_count_next >> 1);
+            if (push)
+                fetch_ptr <= fetch_ptr + 10'd1 + {2'd0, header_words};
+
+            // A frame's stamp slot is free once the take has read it.
+            if (taken) begin
+                consumed_count <= consumed_next;
+                consumed_gray  <= consumed_next ^ (consumed_next >> 1);
+            end
+
+            // queue, entry 0 offered to the arbiter
+            queued <= queued_next;
+            ready  <= queued_next != 2'd0;
+            if (shift) begin
+                entry_words[0] <= entry_words[1];
+                entry_len[0]   <= entry_len[1];
+                entry_slot[0]  <= entry_slot[1];
+                entry_addr[0]  <= entry_addr[1];
+            end
+            if (push) begin
+                if (queued == 2'd0 || (queued == 2'd1 && taken)) begin
+                    entry_words[0] <= header_words;
+                    entry_len[0]   <= header_len;
+                    entry_slot[0]  <= header_slot;
+                    entry_addr[0]  <= fetch_ptr + 10'd1;
+                end else begin
+                    entry_words[1] <= header_words;
+                    entry_len[1]   <= header_len;
+                    entry_slot[1]  <= header_slot;
+                    entry_addr[1]  <= fetch_ptr + 10'd1;
+                end
+            end
+
+            // data words of the taken frame, one read a cycle
+            first <= taken;
+            if (taken) begin
+                reading      <= 1'b1;
+                left         <= entry_words[0] - 8'd1;
+                stream_len   <= entry_len[0];
+                stream_stamp <= stamps[entry_slot[0]];
+                ram_rd_addr  <= entry_addr[0];
+            end else if (reading && left != 8'd0) begin
+                left        <= left - 8'd1;
+                ram_rd_addr <= ram_rd_addr + 10'd1;
+            end else begin
+                reading <= 1'b0;
+            end
+
+            // The header word is released in the cycle of the take and each
+            // data word as it is read, one step a cycle.
+            if (taken || reading) begin
+                release_ptr <= release_next;
+                read_gray   <= release_next ^ (release_next >> 1);
             end
         end
+    end
+
+    assign ready_words = entry_words[0];
+
+    // =====================================================================
+    //  Output words
+    // =====================================================================
+    // Every output is zero outside the port's own words, so the arbiter
+    // joins the eight ports with an OR. The wide outputs have no reset of
+    // their own. They are cleared synchronously by four registered copies of
+    // the clear, one per 32-bit lane, which rst_core holds high, so the clear
+    // drives the flip-flops' set-reset input with no gate and a small fanout.
+    reg  [1:0]  word_read;
+    (* keep *) reg [3:0] clear;
+    reg  [1:0]  word_first;
+    reg  [1:0]  word_last;
+    reg  [11:0] frame_len;
+    reg  [31:0] frame_stamp;
+    integer     lane;
+
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            word_read  <= 2'd0;
+            clear      <= 4'hF;
+            word_first <= 2'd0;
+            word_last  <= 2'd0;
+            out_valid  <= 1'b0;
+            out_sop    <= 1'b0;
+            out_eop    <= 1'b0;
+        end else begin
+            word_read  <= {word_read[0], reading};
+            clear      <= {4{!word_read[0]}};
+            word_first <= {word_first[0], first};
+            word_last  <= {word_last[0], reading && left == 8'd0};
+            out_valid  <= word_read[1];
+            out_sop    <= word_first[1];
+            out_eop    <= word_last[1];
+        end
+    end
+
+    // the next take can change stream_len before this frame's last word
+    // leaves, so the frame keeps its own copy
+    always @(posedge core_clk) begin
+        if (word_first[0]) begin
+            frame_len   <= stream_len;
+            frame_stamp <= stream_stamp;
+        end
+
+        for (lane = 0; lane < 4; lane = lane + 1)
+            out_data[32*lane +: 32] <= clear[lane] ? 32'd0 : rd_word[32*lane +: 32];
+        out_port  <= clear[0] ? 3'd0  : PORT;
+        out_len   <= clear[1] ? 12'd0 : frame_len;
+        out_stamp <= clear[2] ? 32'd0 : frame_stamp;
     end
 
     // =====================================================================
     //  Events into core_clk
     // =====================================================================
-    wire sfd_core;
     wire good_core;
     wire fcs_core;
     wire runt_core;
@@ -283,20 +494,6 @@ module atw_rx_port #(
         .src_toggle(toggle_unused[6]), .dst_clk(core_clk), .dst_rst(por_core),
         .dst_pulse(truncated_core)
     );
-
-    // SFD slot
-    // frame_index is held from its SFD until the frame commits, at least 60
-    // rx cycles, so it is sampled directly when the SFD toggle arrives.
-    always @(posedge core_clk or posedge por_core) begin
-        if (por_core) begin
-            sfd_pulse <= 1'b0;
-            sfd_slot  <= 6'd0;
-        end else begin
-            sfd_pulse <= sfd_core;
-            if (sfd_core)
-                sfd_slot <= frame_index;
-        end
-    end
 
     // =====================================================================
     //  Frames cut by a port hold

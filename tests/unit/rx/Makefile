@@ -9,7 +9,7 @@ RTL    := $(COMMON)/atw_ram_sdp.v $(COMMON)/atw_reset_sync.v \
           $(wildcard $(ROOT)/rtl/rx/*.v)
 TB     := tb.v tb_rgmii_phy.v ecp5_io_models.v
 TESTS  := line64 line65 errors clockstop portdisable corereset corereset1518 \
-          backlog64 backlog1518
+          backlog64 backlog1518 backlogone
 
 .PHONY: all lint sim graybad timing enables $(TESTS)
 
@@ -43,20 +43,13 @@ graybad: $(BUILD)/tb.vvp
 # ---------------------------------------------------------------------------
 #  Out-of-context timing
 # ---------------------------------------------------------------------------
-# nextpnr places IDDRX1F and DELAYG only next to a top-level pin, so the
-# timing copy of atw_rx_rgmii uses the behavioural models instead. The I/O
-# path itself is covered by the budget in the specification.
+# Four seeds side by side, in the placer's own layout and with the FIFO RAMs
+# and capture flops held at the device edges as in the full device.
 timing:
-	mkdir -p $(BUILD)
-	sed -e 's/\bIDDRX1F\b/ooc_IDDRX1F/; s/\bDELAYG\b/ooc_DELAYG/' ecp5_io_models.v > $(BUILD)/ooc_models.v
-	sed -e 's/\bIDDRX1F\b/ooc_IDDRX1F/; s/\bDELAYG\b/ooc_DELAYG/' $(ROOT)/rtl/rx/atw_rx_rgmii.v > $(BUILD)/ooc_rgmii.v
-	yosys -q -l $(BUILD)/synth_ooc.log -p "read_verilog $(BUILD)/ooc_models.v $(BUILD)/ooc_rgmii.v $(filter-out %atw_rx_rgmii.v,$(RTL)); synth_ecp5 -top atw_rx_path -json $(BUILD)/rx_path_ooc.json; stat"
-	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(BUILD)/rx_path_ooc.json \
-	    --out-of-context --placer static --pre-pack ooc_clocks.py --seed 1 \
-	    --report $(BUILD)/timing.json > $(BUILD)/pnr.log 2>&1
-	grep -E "Max frequency|TRELLIS_COMB|TRELLIS_FF|DP16KD" $(BUILD)/pnr.log
+	sh ooc_timing.sh $(BUILD)/ooc compact 1 2 3 4
+	sh ooc_timing.sh $(BUILD)/ooc-edges edges 1 2 3 4
 
 # Run after timing. Fails when an enable of eight or more rx_clk flops has
 # more than one LUT level, or when a port's rx_clk reset reaches another port.
 enables:
-	python3 enable_depth.py $(BUILD)/rx_path_ooc.json
+	python3 enable_depth.py $(BUILD)/ooc/rx_path_ooc.json

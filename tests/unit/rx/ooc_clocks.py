@@ -3,4 +3,4 @@
 # =============================================================================
 ctx.addClock("core_clk", 133)
 for port in range(8):
-    ctx.addClock("rgmii_rxc[%d]" % port, 166)
+    ctx.addClock("rgmii_rxc[%d]" % port, 167)

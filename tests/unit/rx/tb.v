@@ -180,8 +180,14 @@ module tb;
     real    offset_max;
     real    offset_sum;
     integer offset_count;
-    reg [7:0] avail_history [0:3];
+    reg [6:0] committed_history [0:127];
+    reg [6:0] taken_history [0:127];
+    reg [6:0] taken [0:7];
+    reg [55:0] committed_now;
+    integer   h;
     reg     waiting;
+    reg     blocked;
+    reg     gap_blocked;
 
     initial begin
         for (k = 0; k < 8; k = k + 1) begin
@@ -192,6 +198,8 @@ module tb;
         gap_cycles      = 0;
         max_gap_waiting = 0;
         waiting         = 1'b0;
+        blocked         = 1'b0;
+        gap_blocked     = 1'b0;
         offset_min      = 1.0e9;
         offset_max      = -1.0e9;
         offset_sum      = 0.0;
@@ -251,10 +259,15 @@ module tb;
     endtask
 
     always @(negedge core_clk) begin
-        avail_history[3] <= avail_history[2];
-        avail_history[2] <= avail_history[1];
-        avail_history[1] <= avail_history[0];
-        avail_history[0] <= dut.avail;
+        for (h = 15; h > 0; h = h - 1)
+            for (k = 0; k < 8; k = k + 1) begin
+                committed_history[16*k + h] = committed_history[16*k + h - 1];
+                taken_history[16*k + h]     = taken_history[16*k + h - 1];
+            end
+        for (k = 0; k < 8; k = k + 1) begin
+            committed_history[16*k] = committed_now[7*k +: 7];
+            taken_history[16*k]     = taken[k];
+        end
 
         if (por_core || rst_core) begin
             in_frame = 1'b0;
@@ -265,7 +278,7 @@ module tb;
                     $display("%t ERROR sop inside a frame", $realtime);
                     errors = errors + 1;
                 end
-                if (waiting && gap_cycles > max_gap_waiting)
+                if (waiting && !gap_blocked && gap_cycles > max_gap_waiting)
                     max_gap_waiting = gap_cycles;
                 in_frame    = 1'b1;
                 word_index  = 0;
@@ -292,8 +305,14 @@ module tb;
                 check_frame;
                 in_frame   = 1'b0;
                 gap_cycles = 0;
-                // a frame was waiting when the next header could be read
-                waiting    = (avail_history[1] != 8'd0);
+                gap_blocked = blocked;
+                // A frame was waiting if the core had seen its commit ten
+                // cycles before this word and the arbiter had not taken it
+                // by five cycles before, when it became free.
+                waiting = 1'b0;
+                for (k = 0; k < 8; k = k + 1)
+                    if (committed_history[16*k + 10] != taken_history[16*k + 5])
+                        waiting = 1'b1;
             end
         end else begin
             if (in_frame) begin
@@ -301,6 +320,8 @@ module tb;
                 errors = errors + 1;
             end
             gap_cycles = gap_cycles + 1;
+            if (blocked)
+                gap_blocked = 1'b1;
         end
     end
 
@@ -345,18 +366,27 @@ module tb;
     endtask
 
     // =====================================================================
-    //  Stamp writer
+    //  Header queue
     // =====================================================================
-    // A port's next SFD must never find its previous stamp still waiting.
-    integer sp;
+    // The arbiter must never take a port whose queue is empty.
+    generate
+        for (gp = 0; gp < 8; gp = gp + 1) begin : g_queue
+            always @(*)
+                committed_now[7*gp +: 7] = dut.g_port[gp].u_port.committed;
 
-    always @(posedge core_clk)
-        for (sp = 0; sp < 8; sp = sp + 1)
-            if (dut.u_arbiter.sfd_pulse[sp] && dut.u_arbiter.stamp_pending[sp] &&
-                !(dut.u_arbiter.take && dut.u_arbiter.stamp_turn == sp)) begin
-                $display("%t ERROR stamp overrun on port %0d", $realtime, sp);
-                errors = errors + 1;
-            end
+            always @(posedge core_clk or posedge rst_core)
+                if (rst_core)
+                    taken[gp] <= 7'd0;
+                else if (dut.take[gp])
+                    taken[gp] <= taken[gp] + 7'd1;
+
+            always @(posedge core_clk)
+                if (dut.take[gp] && dut.g_port[gp].u_port.queued == 2'd0) begin
+                    $display("%t ERROR port %0d taken with no header queued", $realtime, gp);
+                    errors = errors + 1;
+                end
+        end
+    endgenerate
 
     // =====================================================================
     //  Gray crossings
@@ -457,6 +487,12 @@ module tb;
             for (p = 0; p < 8; p = p + 1)
                 fill_port(p, 20, 1518);
         backlog_ns = (test == "backlog1518") ? 80000.0 : 50000.0;
+        // one port alone, so the arbiter takes it back to back
+        if (test == "backlogone") begin
+            for (p = 1; p < 8; p = p + 1)
+                script_count[p] = 0;
+            backlog_ns = 30000.0;
+        end
         if (test == "clockstop") begin
             script_kind[5*512 + 10] = K_STOP_CLK;
             script_wait_present[5*512 + 11] = 1'b1;
@@ -500,13 +536,17 @@ module tb;
             rst_core <= 1'b0;
             window_end = $realtime + 200.0;
         end
-        if (test == "backlog64" || test == "backlog1518") begin
+        if (test == "backlog64" || test == "backlog1518" || test == "backlogone") begin
             #5000;
             window_start = $realtime;
             window_end   = 1.0e12;
-            force dut.avail = 8'h00;
+            @(posedge core_clk);
+            blocked = 1'b1;
+            force dut.ready = 8'h00;
             #(backlog_ns);
-            release dut.avail;
+            @(posedge core_clk);
+            release dut.ready;
+            blocked = 1'b0;
         end
         if (test == "graybad") begin
             #20000;
@@ -523,7 +563,7 @@ module tb;
         idle_cycles = 0;
         while (idle_cycles < 200 && $realtime < t_timeout) begin
             @(posedge core_clk);
-            if (dut.avail == 8'd0 && !dut.u_arbiter.busy && !ing_valid)
+            if (dut.ready == 8'd0 && !dut.u_arbiter.busy && !ing_valid)
                 idle_cycles = idle_cycles + 1;
             else
                 idle_cycles = 0;
@@ -543,7 +583,10 @@ module tb;
             $display("port %0d: sent %0d good, received %0d, events good %0d fcs %0d runt %0d oversize %0d truncated %0d overflow %0d",
                      p, good_sent, received[p], count_good[p], count_fcs[p], count_runt[p],
                      count_oversize[p], count_truncated[p], count_overflow[p]);
-            if (test == "backlog64" || test == "backlog1518") begin
+            if (test == "backlogone" && p == 0) begin
+                expect_count("good", p, count_good[p], received[p]);
+                expect_count("overflow", p, count_overflow[p], good_sent - received[p]);
+            end else if (test == "backlog64" || test == "backlog1518") begin
                 expect_count("good", p, count_good[p], received[p]);
                 expect_count("overflow", p, count_overflow[p], good_sent - received[p]);
                 if (count_overflow[p] == 0) begin

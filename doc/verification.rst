@@ -23,6 +23,7 @@ tb/atw_tb_phy.sv               RGMII PHY model
 tb/atw_tb_fx3.sv               FX3 slave-FIFO model and USB host
 tb/atw_tb_fx3_link.sv          Board and pad delays of the bridge pins
 tb/atw_tb_gray.sv              Gray step assertion and its bindings
+tb/atw_tb_reset_check.sv       FIFO transfer in reset assertion, binding
 tb/atw_tb_fastboot.sv          Shortened FX3 reset timers, short suite only
 tb/atw_tb_bridge.sv            Bridge port harness for tests/cases/bridge
 tb/atw_tb_selftest.sv          Checks of the models on known inputs
@@ -31,6 +32,8 @@ tb/atw_tb_dp16kd.v             DP16KD model for the netlist run
 scripts/sim/gen_cases.py       Writes tests/cases/top, full and icarus
 scripts/sim/atw_case.py        Reads a case, writes the stimulus files
 scripts/sim/atw_check.py       Compares a capture with the reference model
+scripts/sim/atw_telemetry.py   Report stream checks, called by atw_check.py
+scripts/sim/check_selftest.py  The checker on made-up captures and faults
 scripts/sim/run_suite.py       Builds and runs the suites
 =============================  ==============================================
 
@@ -86,6 +89,9 @@ after each TXC edge. The model holds RXC low while phy_reset_n is asserted,
 as a real PHY does, so the host must clear PHY_RESET before traffic flows.
 Between frames it sends RGMII in-band status (link up, 1000 Mb/s, full
 duplex) on RXD with RX_CTL low.
+
+The gap before a frame is counted in byte times of the PHY's own clock, so
+a PHY at +100 ppm sends 12-byte gaps that are 95.99 ns long.
 
 Faults are injected per frame: a bad FCS, RX_ER in one byte, RXC stopped
 mid-frame for a given time, runt and oversize lengths. RXC can also be stopped
@@ -164,16 +170,41 @@ register, so that contention is seen even where both sides drive equal data.
 
 The host sends each register command as two words into the command socket and
 waits up to 100 us for the response with its tag. Commands use the layout of
-doc/spec/bridge.rst, section 6.
+doc/spec/bridge.rst, section 6. A write can also be sent without waiting for
+its response, so that the next command is already in the socket when a
+bridge reset ends.
 
-2.4 Reference Clock and PPS
+Every whole report that the host takes is written to the capture as one line
+with the time of its first word, for the report checks of section 4.1. A
+report with the restart flag starts the model's own sequence check again.
+The packet size of 4,096 words and the report socket depth can be lowered by
+a case, and FLAGA is logged at the FPGA pins, so that a case can show how
+long the port saw the socket full. ``wait idle`` also waits, while the host
+drains, until every report word written has been taken and none has arrived
+for the given time.
+
+2.4 Transfers in Reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every atw_async_fifo instance carries a bound check that fails the run when
+a write is accepted, or a read taken, while the wr_rst or rd_rst input of the
+FIFO is asserted. These are the domain resets before the FIFO's own
+synchronizers, so a transfer in the cycles that a release needs to cross is
+also an error. The top-level testbench fails a register bus request made
+while rst_core is asserted. It logs every edge of rst_core, rst_pkt,
+rst_bridge, rst_tx_request and each port's rx_clk reset, and every register
+request, and the checker gives the time from each reset release to the next
+register request. The self-test shows the FIFO check failing on a FIFO whose
+wr_ready is forced high through a reset.
+
+2.5 Reference Clock and PPS
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The 25 MHz reference takes an offset of up to +-50 ppm from the case. A PPS
 pulse is 1 us wide and is sent when the host program asks for it, so that a
 run of a few hundred microseconds can still align the time of day.
 
-2.5 Gray Crossings
+2.6 Gray Crossings
 ~~~~~~~~~~~~~~~~~~
 
 Every Gray-coded pointer or count that is sampled in another clock domain is
@@ -192,6 +223,9 @@ atw_rx_port        read_gray        core_clk     RX FIFO read pointer to rx
 atw_rx_port        consumed_gray    core_clk     consumed frames to rx
 atw_buf_freelist   freed_gray       pkt_clk      freed cells to core
 atw_lookup_table   aged_gray        pkt_clk      aged entries to core
+atw_report         commit_gray      core_clk     committed reports to bridge
+atw_report         read_gray        bridge_clk   read pointer to core
+atw_report         delivered_gray   bridge_clk   delivered reports to core
 =================  ===============  ===========  ============================
 
 The self-test shows the assertion failing on two bad inputs. One is a
@@ -256,6 +290,26 @@ expect counter NAME dropped                Counter at least the frames
                                            at most all frames that lost
                                            every copy
 check latency|order|stamps on|off          Checker switches
+telemetry full|loose                       Report checks of section 4.1
+allow telemetry trailing_drops             Reports may drop after the last
+                                           one the host receives
+drain on|off                               Host drains the report socket or
+                                           stops for good
+fx3 packet N                               FX3 packet size in words
+reg write NAME|ADDR DATA nowait            Write sent without waiting for
+                                           its response
+reg burst NAME|ADDR DATA MASK N            N reads back to back, each
+                                           correct or abandoned (0xD)
+option max_access_after_reset_ns N         Longest time from a domain reset
+                                           release to the next register
+                                           request
+option min_egress_load F                   Lower limit on the wire load of
+                                           every egress port
+option min_export_mbs R                    Lower limit on the report bytes
+                                           taken in the best 1 ms
+option min_flaga_us T                      FLAGA must stay high this long
+                                           once
+option expect_export_stalled 1             export_stalled must rise
 =========================================  =================================
 
 A frame takes ``da``, ``sa`` (a MAC address, or a number that is added to
@@ -264,7 +318,13 @@ stack of records, ``raw HEX`` for a literal header, ``fault fcs``,
 ``fault rxer BYTE``, ``fault stop BYTE US``, ``after N`` and ``signal N`` for
 events, ``maydrop`` for a frame sent into a reset, ``counted`` for a frame
 that may be dropped but must then be counted, and ``parity`` for the frame
-that receives an injected parity error. Bytes past the header follow
+that receives an injected parity error. ``l3 HEX`` gives the bytes after the
+EtherType (an IPv4 or IPv6 header), ``path N`` sets the switch IDs of the
+arriving records to 0x0A00 + 16 N + hop, and ``uplat NS`` sets the hop
+latency of each of them. A burst takes ``flows K`` to cycle through K IPv4
+flows of the port, ``pathevery V`` to move each flow to a new path once in
+every V of its frames, staggered over the flows, and ``from N`` to continue
+an earlier burst's numbering. Bytes past the header follow
 the pattern (13 x id + 7 x index + index / 256) mod 256, which the checker
 regenerates, so a 1,518-byte frame costs one short line.
 
@@ -312,13 +372,122 @@ are less than 2 us apart.
 The checker itself is tested by ``scripts/sim/check_selftest.py``, which builds
 a capture that a correct switch would give and then breaks it in seven ways
 (a changed byte, a missing frame, a hop latency 15 ns off, a flow out of
-order, a wrong counter, no end line, a testbench error). The short suite runs
-it first and fails unless the good capture passes and every broken one
-fails.
+order, a wrong counter, no end line, a testbench error). The report checks
+and the rate and reset targets add 17 broken captures and five good ones,
+listed in section 4.1. The short suite runs it first and fails unless every
+good capture passes and every broken one fails.
 
 The checker prints the latency error range, the pin-to-pin latency per egress
 length and the frame rate per port, which are the figures the run records
-quote.
+quote. Where a case sets ``min_egress_load``, the load of a port is the wire
+time of its frames (length plus 20 bytes of preamble and gap, in byte times
+of tx_clk) over the span of its longest run without 2 us of idle line.
+
+4.1 Reports
+~~~~~~~~~~~
+
+A case with a ``telemetry`` line has its report stream checked by
+``scripts/sim/atw_telemetry.py``. Every report is decoded with the model's
+parse_report and compared field by field (type, flags, length, key type, hop
+count and report flags, bin, byte 11, every field of the local record, flow
+key, path elements and padding) with the report that the model builds for the
+copy that caused it. The restart flag and the sequence number are checked by
+the numbering rules below instead.
+
+In full mode the expectation is built copy by copy. Every copy that left an
+egress port becomes a DigestEvent of the received frame and this hop's
+record, and the model's TelemetryUnit and PostcardSampler (with the
+POSTCARD_PERIOD written by the case) take the events in one order. Within a
+port that is the transmit order. Between ports it is the order of the
+transmit time plus 0.625 ns per byte, the time at which the last word of the
+copy has passed the rewrite unit, which the Limits section of the telemetry
+chapter leaves free. The local record is the one in the transmitted frame
+where a record was pushed, which the report must then carry exactly. Where
+no record was pushed (sink, skip, bad shim) the timing fields come from the
+report, whose hop latency must lie within 10 ns of the pin times and whose
+timestamp joins the timestamp spread check. A copy that produced no report
+takes its latency from the pin times, and where the bin then depends on those
+10 ns, the value that agrees with the host's stream is taken.
+
+Reports are matched to copies in order within each port and type, by ports,
+class, flow key and a timestamp within 400 ns of the one that the pushed
+records predict. A report that the model predicts and the host did not get
+counts as dropped, and the number of those, REPORT_DROP and the visible
+numbering gaps must all be equal (a case that stops the host for good allows
+drops after the last report). A report the model does not predict, or any
+field that differs, fails with the copy, its transmit time, the report's
+number and time and the expected and received values.
+
+Events lost for want of a staging slot (DIGEST_DROP) also depend on timing.
+In a case that allows them, a copy that shows neither report is taken as
+lost, while DIGEST_DROP allows, and its frame still advances the sampler, as
+it does in the RTL. Because such a copy may instead have had its reports
+built and then dropped, REPORT_DROP, REPORT_DIGEST, REPORT_POSTCARD,
+DIGEST_EVENTS and FLOW_NEW may then exceed the model's figures by at most the
+number of copies taken as lost.
+
+Timer expiries cannot be placed exactly (telemetry specification, Limits).
+FLOW_SWEEP and BLOOM_INTERVAL writes start a timer whose first expiry may
+fall anywhere in one period after the write, and each later one within one
+sweep (2,048 pkt_clk cycles) or 1 us of a period after the last. Within that
+window the expiry is applied at the first event whose verdict, as the host
+saw it, needs it, or else at the end of the window. An insert that rotates
+the banks restarts the Bloom timer. The counters read at the end are
+compared with the model's, FLOW_AGED and BLOOM_ROTATE with either value where
+an expiry may or may not have come before the read.
+
+In loose mode, used where resets make the event stream unpredictable, each
+report must match one copy that reached or may have reached its port, and
+equal the model's report for that copy with the verdict flags taken from the
+report. The counters must then cover what the host saw: REPORT_DIGEST,
+REPORT_POSTCARD and REPORT_DROP at least the digest reports, postcards and
+gaps received, FLOW_NEW at most REPORT_DIGEST, and DIGEST_EVENTS plus
+DIGEST_DROP at most the copies.
+
+In both modes the sequence numbers must rise strictly. The first report, and
+the first after every rst_core release, must carry the restart flag, no
+other report may, and the numbers before a restarted report count as a gap.
+After an FX3 reset the sequence check starts again, because that loss is not
+counted. A telemetry counter that is not read, or not answered, and a run in
+which the model predicts reports but none reaches the host, fail with the
+message that the telemetry checks could not run.
+
+In full mode the checker also gives the model's false suppression: the
+suppressed changes whose Bloom key neither live bank was given, over all
+changes. The RTL's own rate is the same when its reports and
+REPORT_SUPPRESSED agree with the model's, which the check demands, so the
+two are compared through that counter.
+
+The checker self-test builds, for its made-up capture, the reports that a
+correct switch would send, numbered at admission, and then breaks them in
+the ways listed below. Each broken capture must fail and each good one pass.
+
+=============================  ===============================================
+Capture                        Outcome
+=============================  ===============================================
+Reports as the model sends     Pass
+them
+A dropped report with its gap  Pass
+and REPORT_DROP 1
+A report's bin changed         Fail, field differs
+A record latency changed       Fail, local record differs
+Restart flag cleared on the    Fail, first report lacks the flag
+first report
+A gap without REPORT_DROP      Fail, gap and counter differ
+REPORT_DROP 1 without a gap    Fail, gap and counter differ
+A report removed               Fail, predicted report not received
+Telemetry counters status 1    Fail, checks could not run
+No reports at all              Fail, checks could not run
+REPORT_SUPPRESSED off by one   Fail, counter differs
+Loose mode, key or hop count   Fail, no copy matches or field differs
+changed
+Loose mode, REPORT_DIGEST      Fail, counter below the reports seen
+below the reports received
+export_stalled never rises,    Fail, each target missed
+egress load, export rate,
+FLAGA stretch, access after a
+reset beyond their limits
+=============================  ===============================================
 
 5 Running
 ---------
@@ -344,12 +513,20 @@ python3 scripts/sim/run_suite.py               Short cases with Verilator line
 --suite coverage                               coverage, RTL line percentage
 =============================================  ==============================
 
-The short suite takes 7 to 9 minutes of wall time on three cores, 5 of them
-for pll_b_unlock. The netlist run needs about 4 minutes of synthesis and 17
+The short suite took 6 minutes with four jobs and its builds in place,
+before the telemetry units were wired, on a machine shared at a load average
+of about 50. With the telemetry wired, a fresh build (4 minutes) and two
+full-rate runs alongside, it took 16 minutes, of which pll_b_unlock, which
+starts first and runs beside the others, took 11. The 10-minute aim was not
+shown on this shared machine, and pll_b_unlock alone sets the floor of the
+suite's wall time. The netlist run needs about 4 minutes of synthesis and 17
 minutes for Icarus to compile the netlist before it simulates.
 
-``--only REGEX`` restricts a suite to matching cases. Builds and run folders
-go to ``build/tb/``, and each run folder keeps the stimulus, ``capture.txt``,
+``--only REGEX`` restricts a suite to matching cases, ``--jobs N`` sets the
+number of cases run at once (three by default) and ``--build DIR`` moves the
+builds and run folders away from ``build/tb/``, so that two runs on one tree
+do not overwrite each other's simulator. Builds and run folders go to
+``build/tb/`` by default, and each run folder keeps the stimulus, ``capture.txt``,
 ``sim.log`` and ``check.log``. Verilator is run with ``-j 3`` and ``-O1`` and
 never with ``-march=native``, and at most three cases run at once.
 
@@ -373,14 +550,14 @@ checked that the netlist uses none of their cells.
 -------
 
 The short suite holds the tests below. The state is that of the last run
-recorded in runs/sim-short.rst (run 10), which also explains the two reset
-failures of the earlier runs. DR rows refer to the design review.
+recorded in runs/sim-short.rst (run 11, on the RTL with the telemetry units
+wired), which also gives the failures. DR rows refer to the design review.
 
 =====================  =========================================  ===========  =====
 Test                   Checks                                     Covers       State
 =====================  =========================================  ===========  =====
-checker_selftest       Checker passes a correct capture and       Checker      pass
-                       fails seven broken ones
+checker_selftest       Checker passes six correct captures and    Checker      pass
+                       fails 24 broken ones
 selftest               PHY loopback through IDDRX1F and ODDRX1F,  DR-02,       pass
                        PLL frequencies, phase and lock, DELAYG,   models
                        Gray check failing on two bad inputs
@@ -411,10 +588,10 @@ reset_port_enable      PORT_ENABLE cleared and set in traffic     Resets       p
 reset_rxc_stop         RXC stopped between frames and mid-frame,  DR-03        pass
                        frames from the rx_clk reset release on,
                        hop latency checked
-reset_core             CONTROL core reset in traffic, access at   Resets       pass
+reset_core             CONTROL core reset in traffic, access at   Resets       fail
                        once, frames into the rebuild counted on
                        ING_NOCELL, frames after it delivered
-reset_pkt              As reset_core for pkt_clk, ING_NOTREADY,   Resets       pass
+reset_pkt              As reset_core for pkt_clk, ING_NOTREADY,   Resets       fail
                        relearning
 reset_tx               CONTROL tx reset in traffic, hop latency   DR-03        pass
                        of the frames after
@@ -428,6 +605,45 @@ datapath_errors        Receive faults at reset defaults, frame    Errors,      p
                        at the rx_clk reset release                DR-03
 datapath_burst         Short frames as fast as record growth      Rates        pass
                        allows, port pairs, no host
+tel_path_return        Paths A, B, A, the return suppressed       DR-06        pass
+                       until both banks have aged out
+                       (BLOOM_INTERVAL 1,250), a real change
+                       made a false
+                       positive by a key with the same C[31:18]
+                       and C[13:0], retried and reported
+tel_sweep              FLOW_SWEEP 8,000, live flows keep their    Telemetry    pass
+                       entries, dead flows freed (FLOW_AGED) and
+                       reported as new on a new path
+tel_flood_edge         Flooded flow with a key per port, then     DR-06        pass
+                       one port, total latency alternating
+                       across the 65,536 ns bin edge without a
+                       report, then beyond the band
+tel_eviction           Ten keys of one set pair, the ninth with   DR-07        pass
+                       no room (FLOW_NOROOM, no-entry flag), the
+                       tenth placed over an idle way after about
+                       two sweep periods (FLOW_SWEEP 16,000),
+                       about 700 us
+tel_sink_1518          Sink strip, and 1,518-byte frames with     DR-04        pass
+                       and without a record, each reported on a
+                       path change
+tel_formats            IPv4, IPv6 and layer 2 keys behind eight   DR-05        pass
+                       records, 15 records at limit 15 (128-byte
+                       report), 15 at limit 8 (bad shim), TCP
+                       and a protocol without ports, postcards
+tel_local_record       Local record of digest reports and         Telemetry    pass
+                       postcards against the pushed record, a
+                       sink copy's record against the pins,
+                       tod_aligned after PPS, parity flag
+tel_bridge_reset       Two bridge resets in report traffic with   DR-09        pass
+                       commands queued across them, reports
+                       aligned, flushed ones counted as gaps
+tel_export_timeout     Host stops for good, export_stalled        Bridge       pass
+                       rises, registers answered, REPORT_DROP
+tel_reset_tx, bridge,  Each domain reset alone in report          Resets       pass
+rx                     traffic, reads back to back across the
+                       release, first access within 400 ns,
+                       reports checked loosely
+tel_reset_core, pkt    The same for core_clk and pkt_clk          Resets       fail
 bridge cases (8)       tests/cases/bridge in the bridge harness   Bridge,      pass
                                                                   DR-09
 =====================  =========================================  ===========  =====
@@ -443,6 +659,24 @@ chain_sink_64          Each port to the next at line rate, sink   DR-08        p
                        ports, zero loss
 idle_latency_64        64-byte frames one at a time, pin to pin   Latency      pass
                        under 2 us
+transit_rate_64,       Transit ports, ingress gap widened by the  Rates        pass
+shim, 1518             record bytes, every egress port at line
+                       rate with its records, zero loss
+transit_congested_64   Transit ports at full ingress rate,        Rates        pass
+                       egress at line rate, loss only as
+                       CONG_DROP equal to the missing copies
+rx_plus_100ppm_64,     Every RXC at +100 or -100 ppm against the  Clocks       pass
+rx_minus_100ppm_64     reference, sink ports at line rate for
+                       4.4 ms, zero loss
+tel_rate_8k            8,192 flows at line rate, postcards on     Telemetry    fail
+                       every third copy and path changes, 301
+                       MB/s offered, no loss, DIGEST_DROP zero,
+                       256 MB/s over 1 ms, false suppression
+tel_rate_stall_125     257 MB/s offered, 134 us host stall (125   Telemetry    fail
+                       us of FLAGA after the 4 KB socket fills),
+                       REPORT_DROP zero
+tel_rate_stall_200     The same with a 209 us stall, drops        Telemetry    fail
+                       counted as a gap, numbering resumed
 coverage               RTL line coverage of the short cases       Release      94.4 %
 four_state             Icarus RTL run, every top output known     Four-state   pass
                        after reset
@@ -452,7 +686,11 @@ netlist_smoke          Same traffic on the synth_ecp5 netlist     Netlist      o
 The records are runs/sim-short.rst, runs/sim-full-rate.rst,
 runs/sim-coverage.rst and runs/sim-icarus.rst. The four-state check was shown
 firing once by running four_state with ``+xcheck_demo``, which forces X onto
-one output.
+one output. The telemetry full-rate cases fail on DIGEST_DROP, which the
+requirement holds at zero. The full-rate failures are kept in the run record
+and this table, because ``tests/known_failures.txt`` holds the short suite
+alone. The four-state run passed again on the RTL with the telemetry units
+wired, with this testbench.
 
 7 Limits of the Testbench
 -------------------------
@@ -466,8 +704,22 @@ silicon.
 
 The FX3 model treats the report socket as one FIFO with a threshold, as
 doc/spec/bridge.rst does, while a real FX3 flag follows each DMA buffer. There
-is no MDIO PHY model, so the MDIO master is not exercised. Telemetry reports
-have no source in the RTL yet, so only their framing checks are in place. The
+is no MDIO PHY model, so the MDIO master is not exercised.
+
+The order of events
+between ports is an estimate from the transmit times, so two events of
+different ports that meet on one Bloom bit or candidate set within about a
+frame time may be taken in the other order than the RTL took them. The reset
+cases take a register access to a release by reading back to back (one read
+about every 300 ns), so the access meets the release within one host round
+trip rather than in its first cycle. A command queued while rst_core or
+rst_bridge is held does reach the register bus about 200 ns after the
+release, which is the time the FIFO needs to leave its joint reset and cross
+the pointer. tel_eviction needs the tenth key to come while an idle way has
+age 1, and the sweep phase that the RTL takes after the FLOW_SWEEP write
+decides that, so the case may end with a free way instead of an eviction on
+another build, which the checker accepts. Reports are checked in loose mode
+in the reset cases, where the verdicts are not predicted. The
 PPS input is not checked against TOD_LO beyond the alignment flag, because the
 specification does not give the PPS input delay.
 

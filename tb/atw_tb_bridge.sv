@@ -14,12 +14,14 @@ module atw_tb_bridge;
     integer         errors;
     integer         gray_errors;
     integer         gray_checks;
+    integer         reset_errors;
     reg [255:0]     tb_events;
 
     initial begin
         errors      = 0;
         gray_errors = 0;
         gray_checks = 0;
+        reset_errors = 0;
         tb_events   = 256'd0;
         if (!$value$plusargs("case=%s", case_path))
             case_path = "";
@@ -424,7 +426,7 @@ module atw_tb_bridge;
         begin
             if (expect_overflow && overflows == 0)
                 report_error("expected overflow did not happen");
-            errors = errors + u_fx3.errors + gray_errors;
+            errors = errors + u_fx3.errors + gray_errors + reset_errors;
             $fwrite(log_fd, "END %0.3f %0d\n", $realtime, errors);
             $fclose(log_fd);
             $display("TB_RESULT %0s errors=%0d reports=%0d", errors == 0 ? "PASS" : "FAIL",

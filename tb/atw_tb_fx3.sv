@@ -29,7 +29,6 @@ module atw_tb_fx3 (
     localparam real OUT_MIN    = 1.0;
     localparam real OUT_MAX    = 3.5;
     localparam      REPORT_MAX = 65536;
-    localparam      PACKET     = 4096;
 
     integer report_depth;
     integer report_threshold;
@@ -38,6 +37,7 @@ module atw_tb_fx3 (
     integer command_depth;
     integer command_threshold;
     integer flag_latency;
+    integer packet_words;
     integer pktend_limit;
     reg     drain_on;
     reg     overflow_allowed;
@@ -56,6 +56,7 @@ module atw_tb_fx3 (
         command_depth      = 16;
         command_threshold  = 2;
         flag_latency       = 3;
+        packet_words       = 4096;
         pktend_limit       = 1024 + 16;
         drain_on           = 1'b1;
         overflow_allowed   = 1'b0;
@@ -311,8 +312,15 @@ module atw_tb_fx3 (
         end
     endfunction
 
+    real       last_report_take;
+    real       report_start;
+    reg [31:0] report_buffer [0:31];
+    integer    report_index;
+    initial last_report_take = 0.0;
+
     task take_report_word(input [31:0] value);
         begin
+            last_report_take = $realtime;
             if (resync_at >= 0 && report_taken >= resync_at && report_position == 0 &&
                 !valid_header(value)) begin
                 report_words = report_words + 1;
@@ -326,12 +334,13 @@ module atw_tb_fx3 (
                         report_error("report does not start with marker 0xA5");
                     if (value[7:0] != 8 && value[7:0] != 16 && value[7:0] != 24 && value[7:0] != 32)
                         report_error("report length not 8, 16, 24 or 32 words");
-                    if (log_fd != 0)
-                        $fwrite(log_fd, "REP %0.3f %08x", $realtime, value);
+                    report_start = $realtime;
                 end else begin
-                    if (log_fd != 0)
-                        $fwrite(log_fd, " %08x", value);
                     if (report_position == 1) begin
+                        // the restart flag marks numbering that a core reset
+                        // started again from zero
+                        if (report_first[8])
+                            sequence_valid = 1'b0;
                         if (sequence_valid && value <= report_sequence)
                             report_error("report sequence number not increasing");
                         if (sequence_valid && value != report_sequence + 1)
@@ -340,11 +349,21 @@ module atw_tb_fx3 (
                         sequence_valid  = 1'b1;
                     end
                 end
+                if (report_position < 32)
+                    report_buffer[report_position] = value;
                 report_position = report_position + 1;
                 report_words    = report_words + 1;
+
+                // The whole report goes out in one line from one process,
+                // so that other capture lines cannot split it.
                 if (report_position >= report_length || report_length < 2) begin
-                    if (log_fd != 0)
+                    if (log_fd != 0) begin
+                        $fwrite(log_fd, "REP %0.3f", report_start);
+                        for (report_index = 0; report_index < report_position && report_index < 32;
+                             report_index = report_index + 1)
+                            $fwrite(log_fd, " %08x", report_buffer[report_index]);
                         $fwrite(log_fd, "\n");
+                    end
                     report_position = 0;
                     reports         = reports + 1;
                 end
@@ -428,7 +447,7 @@ module atw_tb_fx3 (
                     write_position = (write_position + 1 >= write_length || write_length < 2) ? 0 : write_position + 1;
                     report_mem[report_written % REPORT_MAX] = dq;
                     report_written = report_written + 1;
-                    if (report_written - report_committed >= PACKET)
+                    if (report_written - report_committed >= packet_words)
                         report_committed = report_written;
                 end
                 idle_cycles = 0;
@@ -589,6 +608,16 @@ module atw_tb_fx3 (
             command_mem[command_written % 64]       = word0;
             command_mem[(command_written + 1) % 64] = word1;
             command_written = command_written + 2;
+        end
+    endtask
+
+    task host_post(input write, input [15:0] address, input [31:0] wdata);
+        reg [7:0] tag;
+        begin
+            tag                = next_tag;
+            next_tag           = (next_tag == 8'd255) ? 8'd1 : next_tag + 8'd1;
+            response_seen[tag] = 1'b0;
+            host_send({4'hC, write ? 4'h2 : 4'h1, tag, address}, write ? wdata : 32'h0);
         end
     endtask
 

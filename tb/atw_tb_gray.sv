@@ -71,4 +71,10 @@ bind atw_buf_freelist atw_tb_gray_check #(.WIDTH(12)) u_gray_freed (
     .clk(clk), .rst(rst), .value(freed_gray));
 bind atw_lookup_table atw_tb_gray_check #(.WIDTH(8)) u_gray_aged (
     .clk(clk), .rst(rst), .value(aged_gray));
+bind atw_report atw_tb_gray_check #(.WIDTH(12)) u_gray_commit (
+    .clk(core_clk), .rst(buffer_rst_core), .value(commit_gray));
+bind atw_report atw_tb_gray_check #(.WIDTH(14)) u_gray_read (
+    .clk(bridge_clk), .rst(buffer_rst_bridge), .value(read_gray));
+bind atw_report atw_tb_gray_check #(.WIDTH(12)) u_gray_delivered (
+    .clk(bridge_clk), .rst(count_rst_bridge), .value(delivered_gray));
 `endif

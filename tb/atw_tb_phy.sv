@@ -299,10 +299,12 @@ module atw_tb_phy #(
                 end
                 for (index = prefix_length; index < frame_length - 4; index = index + 1)
                     frame_bytes[index] = pattern_byte(frame_id, index);
-                // a PHY never sends less than the 12-byte minimum gap
+                // A PHY never sends less than the 12-byte minimum gap. The gap
+                // counts byte times of the PHY's own clock, so a fast RXC
+                // must not get a thirteenth idle byte from rounding.
                 if (gap_ns < 96.0)
                     gap_ns = 96.0;
-                start_after = last_end + gap_ns;
+                start_after = last_end + gap_ns / (1.0 + 1.0e-6 * ppm_now(last_end)) - 0.01;
                 if (time_base + at_time > start_after)
                     start_after = time_base + at_time;
                 while ($realtime < start_after)

@@ -8,6 +8,7 @@ module atw_tb_selftest;
     integer log_fd;
     integer gray_errors;
     integer gray_checks;
+    integer reset_errors;
     reg [255:0] tb_events;
     reg [7:0]   rx_release;
     reg [8*512-1:0] work_dir;
@@ -17,6 +18,7 @@ module atw_tb_selftest;
         errors      = 0;
         gray_errors = 0;
         gray_checks = 0;
+        reset_errors = 0;
         tb_events   = 256'd0;
         rx_release  = 8'd0;
         log_fd      = 0;
@@ -161,7 +163,7 @@ module atw_tb_selftest;
 
     atw_tb_gray_check #(.WIDTH(4)) u_gray (.clk(gray_clk), .rst(gray_rst), .value(gray_value));
 
-    reg        fifo_wr_clk, fifo_rd_clk, fifo_wr_en, fifo_rd_en;
+    reg        fifo_wr_clk, fifo_rd_clk, fifo_wr_en, fifo_rd_en, fifo_rst;
     reg [7:0]  fifo_wr_data;
     wire [7:0] fifo_rd_data;
     wire       fifo_wr_ready, fifo_rd_valid;
@@ -171,6 +173,7 @@ module atw_tb_selftest;
         fifo_wr_clk  = 1'b0;
         fifo_rd_clk  = 1'b0;
         fifo_wr_en   = 1'b0;
+        fifo_rst     = 1'b0;
         fifo_rd_en   = 1'b0;
         fifo_wr_data = 8'd0;
     end
@@ -178,7 +181,7 @@ module atw_tb_selftest;
     always #5.1 fifo_rd_clk = ~fifo_rd_clk;
 
     atw_async_fifo #(.WIDTH(8), .ABITS(4)) u_fifo (
-        .wr_clk(fifo_wr_clk), .wr_rst(1'b0), .wr_en(fifo_wr_en), .wr_data(fifo_wr_data),
+        .wr_clk(fifo_wr_clk), .wr_rst(fifo_rst), .wr_en(fifo_wr_en), .wr_data(fifo_wr_data),
         .wr_ready(fifo_wr_ready), .wr_used(fifo_used),
         .rd_clk(fifo_rd_clk), .rd_rst(1'b0), .rd_en(fifo_rd_en), .rd_data(fifo_rd_data),
         .rd_valid(fifo_rd_valid)
@@ -253,6 +256,19 @@ module atw_tb_selftest;
         @(negedge fifo_wr_clk);
         release u_fifo.wr_gray;
         expect_true(gray_errors > base_errors, "gray check flags a forced two-bit pointer step");
+
+        // reset check: a write held ready through a reset must be flagged
+        expect_true(reset_errors == 0, "reset check passes a FIFO out of reset");
+        @(negedge fifo_wr_clk);
+        force u_fifo.wr_ready = 1'b1;
+        fifo_rst   = 1'b1;
+        fifo_wr_en = 1'b1;
+        @(negedge fifo_wr_clk);
+        @(negedge fifo_wr_clk);
+        fifo_wr_en = 1'b0;
+        release u_fifo.wr_ready;
+        fifo_rst = 1'b0;
+        expect_true(reset_errors > 0, "reset check flags a write accepted in reset");
 `endif
 
         // PLL frequencies, phase and lock

@@ -13,6 +13,7 @@ module atw_tb_top;
     integer         errors;
     integer         gray_errors;
     integer         gray_checks;
+    integer         reset_errors;
     reg [255:0]     tb_events;
     real            timeout_ns;
 
@@ -20,6 +21,7 @@ module atw_tb_top;
         errors      = 0;
         gray_errors = 0;
         gray_checks = 0;
+        reset_errors = 0;
         tb_events   = 256'd0;
         if (!$value$plusargs("case_dir=%s", case_dir))
             case_dir = ".";
@@ -184,6 +186,56 @@ module atw_tb_top;
 `endif
 
     // =========================================================================
+    //  Domain resets and register bus
+    // =========================================================================
+    // Reset edges and register requests go to the capture, so that the
+    // checker can measure how soon after each release an access is served.
+`ifndef ATW_NETLIST
+    task log_reset(input [8*16-1:0] name, input level);
+        if (log_fd != 0)
+            $fwrite(log_fd, "RSTX %0.3f %0s %0d\n", $realtime, name, level);
+    endtask
+
+    always @(dut.rst_core)       log_reset("core", dut.rst_core);
+    always @(dut.rst_pkt)        log_reset("pkt", dut.rst_pkt);
+    always @(dut.rst_bridge)     log_reset("bridge", dut.rst_bridge);
+    always @(dut.rst_tx_request) log_reset("tx", dut.rst_tx_request);
+
+    generate
+        for (port = 0; port < 8; port = port + 1) begin : g_rx_reset
+            always @(dut.u_rx.g_port[port].u_port.rx_rst) begin
+                case (port)
+                    0: log_reset("rx0", dut.u_rx.g_port[port].u_port.rx_rst);
+                    1: log_reset("rx1", dut.u_rx.g_port[port].u_port.rx_rst);
+                    2: log_reset("rx2", dut.u_rx.g_port[port].u_port.rx_rst);
+                    3: log_reset("rx3", dut.u_rx.g_port[port].u_port.rx_rst);
+                    4: log_reset("rx4", dut.u_rx.g_port[port].u_port.rx_rst);
+                    5: log_reset("rx5", dut.u_rx.g_port[port].u_port.rx_rst);
+                    6: log_reset("rx6", dut.u_rx.g_port[port].u_port.rx_rst);
+                    default: log_reset("rx7", dut.u_rx.g_port[port].u_port.rx_rst);
+                endcase
+            end
+        end
+    endgenerate
+
+    always @(posedge dut.core_clk)
+        if (dut.reg_req) begin
+            if (log_fd != 0)
+                $fwrite(log_fd, "REGREQ %0.3f %04x\n", $realtime, dut.reg_addr);
+            if (dut.rst_core)
+                report_error("register access accepted while core_clk is in reset");
+        end
+
+    always @(fx3_flaga)
+        if (log_fd != 0)
+            $fwrite(log_fd, "FLAGA %0.3f %0d\n", $realtime, fx3_flaga);
+
+    always @(dut.u_bridge.export_stalled)
+        if (log_fd != 0)
+            $fwrite(log_fd, "EXPST %0.3f %0d\n", $realtime, dut.u_bridge.export_stalled);
+`endif
+
+    // =========================================================================
     //  Reference clock and PPS
     // =========================================================================
     real ref_ppm;
@@ -264,7 +316,7 @@ module atw_tb_top;
                     default: g_phy[7].u_phy.flush;
                 endcase
             end
-            errors = errors + gray_errors + u_fx3.errors
+            errors = errors + gray_errors + reset_errors + u_fx3.errors
                    + g_phy[0].u_phy.errors + g_phy[1].u_phy.errors
                    + g_phy[2].u_phy.errors + g_phy[3].u_phy.errors
                    + g_phy[4].u_phy.errors + g_phy[5].u_phy.errors
@@ -332,6 +384,7 @@ module atw_tb_top;
                 else if (label == "latency")   u_fx3.flag_latency     = value;
                 else if (label == "drain")     u_fx3.drain_on         = value[0];
                 else if (label == "boot_ns")   u_fx3.boot_ns          = value;
+                else if (label == "packet")    u_fx3.packet_words     = value;
                 else report_error("unknown FX3 setting");
 
             // register access
@@ -349,6 +402,12 @@ module atw_tb_top;
                 count = $fscanf(host_fd, "%h %h", address, data);
                 u_fx3.host_access(1'b1, address[15:0], data, 20000.0, status, rdata);
                 $fwrite(log_fd, "REG %0.3f W %04x %08x %0x\n", $realtime, address[15:0], data, status);
+            end else if (command == "WN") begin
+                // a write sent without waiting for its response, so that the
+                // next command is already queued when a bridge reset ends
+                count = $fscanf(host_fd, "%h %h", address, data);
+                u_fx3.host_post(1'b1, address[15:0], data);
+                $fwrite(log_fd, "REG %0.3f W %04x %08x f\n", $realtime, address[15:0], data);
             end else if (command == "R" || command == "RS") begin
                 expected_status = 0;
                 if (command == "R")
@@ -404,7 +463,10 @@ module atw_tb_top;
                                (g_phy[5].u_phy.stim_done || g_phy[5].u_phy.waiting) &&
                                (g_phy[6].u_phy.stim_done || g_phy[6].u_phy.waiting) &&
                                (g_phy[7].u_phy.stim_done || g_phy[7].u_phy.waiting) &&
-                               ($realtime - last_tx_activity > real_value);
+                               ($realtime - last_tx_activity > real_value) &&
+                               (!u_fx3.drain_on ||
+                                (u_fx3.report_written == u_fx3.report_taken &&
+                                 $realtime - u_fx3.last_report_take > real_value));
                 end
             end else if (command == "SET") begin
                 count = $fscanf(host_fd, "%d", value);
@@ -428,6 +490,20 @@ module atw_tb_top;
                 $fwrite(log_fd, "STALL %0.3f %0.3f\n", $realtime, real_value);
                 #(real_value);
                 u_fx3.drain_on = 1'b1;
+            end else if (command == "DRAIN") begin
+                count = $fscanf(host_fd, "%d", value);
+                u_fx3.drain_on = value[0];
+                $fwrite(log_fd, "DRAIN %0.3f %0d\n", $realtime, value);
+            end else if (command == "RBURST") begin
+                // reads back to back, each either correct or abandoned (0xD)
+                count = $fscanf(host_fd, "%h %h %h %d", address, data, mask, value);
+                for (index = 0; index < value; index = index + 1) begin
+                    access(1'b0, address[15:0], 32'h0, status, rdata);
+                    if (status != 4'h0 && status != 4'hD)
+                        report_error("register read status in a burst");
+                    else if (status == 4'h0 && (rdata & mask) != (data & mask))
+                        report_error("register read value in a burst");
+                end
             end else if (command == "IFSTOP") begin
                 count = $fscanf(host_fd, "%d", value);
                 u_fx3.stop_clock(value);

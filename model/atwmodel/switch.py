@@ -15,7 +15,9 @@ Typical use::
             error = copy.mismatch(actual_bytes)
         counters.update(result.counters)      # "RX_FRAMES[3]": 1, ...
 
-``run(config, frames)`` does the same for a whole list. Each
+``run(config, frames)`` does the same for a whole list. :class:`ReportModel`
+gives the digest report and postcard that each egress copy is expected to
+cause, from the copy's local record (``EgressCopy.local_record``). Each
 :class:`EgressCopy` gives the expected bytes with FCS and a bit mask of
 positions that depend on timing: the record's ingress timestamp, hop latency,
 queue depth and the tod_aligned flag (record flags bit 0). The parity flag
@@ -54,6 +56,7 @@ from . import shim
 from .crc import fcs, fcs_ok
 from .fdb import Fdb
 from .frame import HopRecord, parse
+from .telemetry import DigestEvent, PostcardSampler, TelemetryUnit, postcard
 
 MAX_RX_FRAME = 2048
 MIN_FRAME = 64
@@ -98,6 +101,9 @@ class EgressCopy:
     fcs_masked: bool
     action: str
     record_offset: int = None
+    in_port: int = 0
+    klass: int = 0
+    switch_id: int = 0x0001
 
     def mismatch(self, actual):
         """None when ``actual`` matches, else a short description."""
@@ -118,6 +124,15 @@ class EgressCopy:
             return None
         start = self.record_offset
         return HopRecord.from_bytes(bytes(actual)[start:start + 16])
+
+    def local_record(self, actual=None, flags=0, timestamp=0, latency=0, qdepth=0):
+        """This hop's record for the digest event. Where a record was pushed
+        it is read from ``actual``, else it is built from the timing fields
+        given, which the caller takes from the report or the pin times."""
+        if actual is not None and self.record_offset is not None:
+            return self.record(actual)
+        return HopRecord(self.switch_id, self.in_port, self.port, self.klass, flags,
+                         timestamp & 0xFFFFFFFF, latency & 0xFFFFFFFF, qdepth & 0xFFFF)
 
 
 @dataclass
@@ -225,7 +240,8 @@ class SwitchModel:
         counters["TX_BYTES[%d]" % out_port] += len(data)
         return EgressCopy(port=out_port, data=data, dont_care=bytes(mask),
                           fcs_masked=masked, action=rewrite.action,
-                          record_offset=rewrite.record_offset)
+                          record_offset=rewrite.record_offset, in_port=in_port,
+                          klass=klass, switch_id=config.switch_id)
 
     def age(self):
         """One FDB aging period at once. Returns its counter increments."""
@@ -240,6 +256,46 @@ class SwitchModel:
     def reset_pkt(self):
         """A pkt_clk reset clears the forwarding table without FDB_AGED."""
         self.fdb.clear()
+
+
+# =============================================================================
+#  Reports
+# =============================================================================
+class ReportModel:
+    """Digest reports and postcards expected for egress copies, fed in the
+    order that the digest unit takes their events. Reports are unnumbered,
+    as :func:`telemetry.digest_report` and :func:`telemetry.postcard` give
+    them."""
+
+    def __init__(self, postcard_period=1024):
+        self.unit = TelemetryUnit()
+        self.sampler = PostcardSampler(postcard_period)
+        self.counters = self.unit.counters
+
+    def set_period(self, period):
+        self.sampler.period = period & 0xFFFF
+
+    def copy(self, frame, local):
+        """Reports of one copy of ``frame`` (received bytes without FCS) with
+        this hop's record ``local``. Returns (verdict, postcard or None)."""
+        sampled = self.sampler.sample(local.out_port)
+        event = DigestEvent.from_frame(frame, local, sampled)
+        verdict = self.unit.event(event)
+        card = None
+        if sampled:
+            card = postcard(event)
+            self.counters["REPORT_POSTCARD"] += 1
+        return verdict, card
+
+    def reset_core(self):
+        """A core_clk reset restarts every port's sampler."""
+        self.sampler.count = [0] * len(self.sampler.count)
+
+    def reset_pkt(self):
+        """A pkt_clk reset clears the flow table and both Bloom banks."""
+        counters = self.unit.counters
+        self.unit = TelemetryUnit()
+        self.unit.counters = counters
 
 
 def run(config, frames):

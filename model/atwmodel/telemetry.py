@@ -351,6 +351,41 @@ class TelemetryUnit:
         self.counters["REPORT_DIGEST"] += 1
         return verdict
 
+    def peek(self, event, swept=False, rotated=False):
+        """Outcome of ``event`` without changing any state, as (issued,
+        report flags). ``swept`` and ``rotated`` give the outcome as if a
+        sweep or a timer rotation had come just before the event, which a
+        checker needs where the Limits leave that order open."""
+        path = path_crc(event.upstream)
+        latency = total_latency(event.upstream, event.local)
+        new_digest = digest(path, event.local, quantize(latency))
+        slots = table_slots(event.flow_hash, event.port)
+        drop = 1 if swept else 0
+        found = None
+        for table, (set_index, tag) in enumerate(slots):
+            for entry in self.table.tables[table][set_index]:
+                if entry.age - drop > 0 and entry.tag == tag:
+                    found = entry
+        if found is not None:
+            low, high = band(latency) if self.hysteresis else (quantize(latency),) * 2
+            if found.digest in (digest(path, event.local, low), digest(path, event.local, high)):
+                return False, 0
+        indices = bloom_indices(event.flow_hash, event.port, new_digest)
+        banks = [self.bloom.active] if rotated else range(BLOOM_BANKS)
+        if any(self.bloom.bank_holds(bank, indices) for bank in banks):
+            return False, 0
+        flags = 0
+        if found is None:
+            flags |= FLAG_NEW
+            room = any(entry.age - drop <= AGE_EVICTABLE
+                       for table, (set_index, _) in enumerate(slots)
+                       for entry in self.table.tables[table][set_index])
+            if not room:
+                flags |= FLAG_NO_ENTRY
+        if event.bad_shim:
+            flags |= FLAG_BAD_SHIM
+        return True, flags
+
     def interval_end(self):
         """Bloom interval timer expiry: rotate the banks."""
         self.bloom.rotate()

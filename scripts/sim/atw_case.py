@@ -21,21 +21,29 @@ REGISTERS = {
     "TOD_LO": 0x0050, "TOD_HI": 0x0054, "PPS_NEXT_LO": 0x0058,
     "PPS_NEXT_HI": 0x005C, "CYCLE": 0x0060, "FREE_CELLS": 0x0064,
     "ERR_INJECT": 0x0068, "PHY_RESET": 0x0078, "ID": 0x0000,
-    "VERSION": 0x0004,
+    "VERSION": 0x0004, "BLOOM_INTERVAL": 0x0080, "FLOW_SWEEP": 0x0084,
+    "POSTCARD_PERIOD": 0x0088,
 }
 
 GLOBAL_COUNTERS = {
     "FDB_LEARN": 0x0100, "FDB_MOVE": 0x0104, "FDB_MISS": 0x0108,
     "FDB_FULL": 0x010C, "FDB_AGED": 0x0110, "ING_NOCELL": 0x0114,
-    "ING_NOTREADY": 0x0118, "BAD_SHIM": 0x011C,
+    "ING_NOTREADY": 0x0118, "BAD_SHIM": 0x011C, "DIGEST_EVENTS": 0x0120,
+    "DIGEST_DROP": 0x0124, "REPORT_DIGEST": 0x0128, "REPORT_SUPPRESSED": 0x012C,
+    "REPORT_POSTCARD": 0x0130, "REPORT_DROP": 0x0134, "FLOW_NEW": 0x0138,
+    "FLOW_EVICT": 0x013C, "FLOW_NOROOM": 0x0140, "FLOW_AGED": 0x0144,
+    "BLOOM_ROTATE": 0x0148,
 }
+TELEMETRY_COUNTERS = ("DIGEST_EVENTS", "DIGEST_DROP", "REPORT_DIGEST", "REPORT_SUPPRESSED",
+                      "REPORT_POSTCARD", "REPORT_DROP", "FLOW_NEW", "FLOW_EVICT",
+                      "FLOW_NOROOM", "FLOW_AGED", "BLOOM_ROTATE")
 PORT_COUNTERS = {
     "RX_FRAMES": 0x00, "RX_BYTES": 0x04, "RX_FCS_ERR": 0x08, "RX_RUNT": 0x0C,
     "RX_OVERSIZE": 0x10, "RX_TRUNCATED": 0x14, "RX_OVERFLOW": 0x18,
     "TX_FRAMES": 0x1C, "TX_BYTES": 0x20, "TX_CUT": 0x24, "REC_PUSHED": 0x28,
     "STACK_STRIPPED": 0x2C, "SKIP_LIMIT": 0x30, "SKIP_SIZE": 0x34,
     "PARITY_ERR": 0x38, "CONG_DROP0": 0x3C, "CONG_DROP1": 0x40,
-    "CONG_DROP2": 0x44, "CONG_DROP3": 0x48, "QUEUE_CELLS": 0x4C,
+    "CONG_DROP2": 0x44, "CONG_DROP3": 0x48, "QUEUE_CELLS": 0x4C, "RX_ER": 0x50,
 }
 
 FAULTS = {"none": 0, "fcs": 1, "rxer": 2, "stop": 3}
@@ -84,6 +92,12 @@ def pattern_byte(frame_id, index):
     return (frame_id * 13 + (frame_id >> 8) * (index | 1) + index * 7 + (index >> 8)) & 0xFF
 
 
+def ipv4_header(source, destination, protocol, source_port, destination_port):
+    header = bytes([0x45, 0, 0, 100, 0, 1, 0, 0, 64, protocol, 0, 0])
+    header += source.to_bytes(4, "big") + destination.to_bytes(4, "big")
+    return header + source_port.to_bytes(2, "big") + destination_port.to_bytes(2, "big")
+
+
 # =============================================================================
 #  Frames
 # =============================================================================
@@ -109,6 +123,9 @@ class Frame:
         self.counted = False
         self.after = None
         self.signal = None
+        self.l3 = b""
+        self.path = 0
+        self.upstream_ns = None
 
     def prefix(self):
         if self.raw is not None:
@@ -121,13 +138,14 @@ class Frame:
             hops, limit, flags = self.shim
             head += ShimHeader(1, flags, hops, limit).to_bytes()
             for hop in range(hops):
-                record = HopRecord(switch_id=0x0A00 + hop, in_port=(hop + 1) % 8,
-                                   out_port=(hop + 3) % 8, klass=hop % 4, flags=0,
-                                   timestamp=0x10000000 + 977 * hop,
-                                   latency=1200 + 37 * hop, qdepth=hop)
+                latency = 1200 + 37 * hop if self.upstream_ns is None else self.upstream_ns
+                record = HopRecord(switch_id=0x0A00 + 0x10 * self.path + hop,
+                                   in_port=(hop + 1) % 8, out_port=(hop + 3) % 8,
+                                   klass=hop % 4, flags=0, timestamp=0x10000000 + 977 * hop,
+                                   latency=latency, qdepth=hop)
                 head += record.to_bytes()
         head += self.ethertype.to_bytes(2, "big")
-        return head
+        return head + self.l3
 
     def body(self):
         """Frame bytes without FCS, as sent."""
@@ -162,6 +180,8 @@ class Case:
         self.allow_congestion = set()
         self.allow_drop = set()
         self.allow_cut = False
+        self.allow_telemetry = set()
+        self.telemetry = None
         self.expect_counters = {}
         self.rx_error_frames = []
         self.checks = {"latency": True, "order": True}
@@ -199,6 +219,12 @@ class Case:
             elif key == "shimflags":
                 hops, limit, _ = frame.shim
                 frame.shim = (hops, limit, parse_number(words[index + 1])); index += 2
+            elif key == "l3":
+                frame.l3 = bytes.fromhex(words[index + 1]); index += 2
+            elif key == "path":
+                frame.path = int(words[index + 1]); index += 2
+            elif key == "uplat":
+                frame.upstream_ns = int(words[index + 1]); index += 2
             elif key == "raw":
                 frame.raw = bytes.fromhex(words[index + 1]); index += 2
             elif key == "fault":
@@ -316,9 +342,30 @@ class Case:
                 lengths = (int(low), int(high))
                 rest = list(rest)
                 rest[rest.index("len") + 1] = low
+            flows, every, start = 0, 0, 0
+            for word, value in zip(rest, rest[1:]):
+                if word == "flows":
+                    flows = int(value)
+                elif word == "pathevery":
+                    every = int(value)
+                elif word == "from":
+                    start = int(value)
+            rest = [word for position, word in enumerate(rest)
+                    if word not in ("flows", "pathevery", "from")
+                    and (position == 0 or rest[position - 1] not in ("flows", "pathevery", "from"))]
             first = True
             for index in range(count):
                 frame = self._new_frame(port, rest, 0)
+                if flows:
+                    # IPv4 flows taken in turn, each moving to a new path once
+                    # in every so many visits, the flows staggered
+                    number = start + index
+                    flow = number % flows
+                    frame.ethertype = 0x0800
+                    frame.l3 = ipv4_header(0x0A000001 | (port << 16), 0x0A800001 | (port << 16),
+                                           17, 1024 + flow, 80)
+                    if every:
+                        frame.path = ((number // flows + flow % every) // every) % 200
                 if not first:
                     frame.at_us = 0.0
                     frame.after = None
@@ -354,9 +401,11 @@ class Case:
         elif key == "note":
             self.host.append("NOTE %s" % words[1])
         elif key == "allow":
-            ports = [int(word) for word in words[2:]]
+            ports = [int(word) for word in words[2:]] if words[1] in ("congestion", "drop") else []
             if words[1] == "cut":
                 self.allow_cut = True
+            elif words[1] == "telemetry":
+                self.allow_telemetry.update(words[2:])
             elif words[1] == "congestion":
                 self.allow_congestion.update(ports)
             elif words[1] == "drop":
@@ -378,6 +427,15 @@ class Case:
                 self.expect_counters[name] = (low, high)
                 if name not in self.counters:
                     self.counters.append(name)
+        elif key == "telemetry":
+            if words[1] not in ("full", "loose"):
+                raise CaseError("telemetry mode full or loose")
+            self.telemetry = words[1]
+            for name in TELEMETRY_COUNTERS:
+                if name not in self.counters:
+                    self.counters.append(name)
+        elif key == "drain":
+            self.host.append("DRAIN %d" % (1 if words[1] == "on" else 0))
         elif key == "check":
             self.checks[words[1]] = words[2] == "on"
         elif key == "end":
@@ -416,7 +474,9 @@ class Case:
         address = REGISTERS[name] if name in REGISTERS else parse_number(name)
         if op == "write":
             data = parse_number(words[2])
-            if len(words) > 3 and words[3] == "status" and words[4] == "any":
+            if len(words) > 3 and words[3] == "nowait":
+                self.host.append("WN %04x %08x" % (address, data))
+            elif len(words) > 3 and words[3] == "status" and words[4] == "any":
                 self.host.append("WA %04x %08x" % (address, data))
             elif len(words) > 3 and words[3] == "status":
                 self.host.append("WS %04x %08x %x" % (address, data, parse_number(words[4])))
@@ -440,6 +500,10 @@ class Case:
                 self.host.append("RS %04x %x" % (address, status))
             else:
                 self.host.append("R %04x %08x %08x" % (address, data, mask))
+        elif op == "burst":
+            data = parse_number(words[2])
+            mask = parse_number(words[3])
+            self.host.append("RBURST %04x %08x %08x %d" % (address, data, mask, int(words[4])))
         elif op == "poll":
             data = parse_number(words[2])
             mask = parse_number(words[3])
@@ -475,6 +539,7 @@ class Case:
             "name": self.name, "frames": frames, "counters": self.counters,
             "allow_congestion": sorted(self.allow_congestion),
             "allow_drop": sorted(self.allow_drop), "allow_cut": self.allow_cut,
+            "telemetry": self.telemetry, "allow_telemetry": sorted(self.allow_telemetry),
             "expect_counters": self.expect_counters, "checks": self.checks,
             "options": self.options, "timeout_us": self.timeout_us, "ref_ppm": self.ref_ppm,
         }

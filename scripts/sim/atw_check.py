@@ -9,12 +9,15 @@ import sys
 REPO = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 sys.path.insert(0, os.path.join(REPO, "model"))
 
+import atw_case  # noqa: E402
+import atw_telemetry  # noqa: E402
 from atwmodel.crc import fcs_ok  # noqa: E402
 from atwmodel.fdb import Fdb  # noqa: E402
+from atwmodel.frame import parse  # noqa: E402
 from atwmodel.switch import SwitchConfig, SwitchModel  # noqa: E402
 
 LATENCY_TOLERANCE_NS = 10.0
-STAMP_SPREAD_NS = 20.0
+STAMP_SPREAD_NS = 20.0  # in the switch's time base, scaled by the reference offset
 RX_ERROR_COUNTERS = ("RX_FCS_ERR", "RX_RUNT", "RX_OVERSIZE", "RX_TRUNCATED")
 CONFIG_REGISTERS = {
     0x0008: ("switch_id", lambda value: value & 0xFFFF),
@@ -39,6 +42,12 @@ class Capture:
         self.end = None
         self.gray = None
         self.reports = None
+        self.report_lines = []
+        self.fx3_resets = []
+        self.resets = []
+        self.requests = []
+        self.export_stalled = []
+        self.flaga = []
         self.unparsed = []
         with open(path) as handle:
             for line in handle:
@@ -72,7 +81,19 @@ class Capture:
             self.gray = (int(words[1]), int(words[2]))
         elif kind == "REPORTS":
             self.reports = (int(words[1]), int(words[2]))
-        elif kind in ("PPS", "STALL", "IFSTOP", "FX3RST", "RXSTOP", "NOTE", "REP", "RSP",
+        elif kind == "REP":
+            self.report_lines.append((float(words[1]), [int(word, 16) for word in words[2:]]))
+        elif kind == "FX3RST":
+            self.fx3_resets.append((float(words[1]), int(words[2])))
+        elif kind == "RSTX":
+            self.resets.append((float(words[1]), words[2], int(words[3])))
+        elif kind == "REGREQ":
+            self.requests.append((float(words[1]), int(words[2], 16)))
+        elif kind == "FLAGA":
+            self.flaga.append((float(words[1]), int(words[2])))
+        elif kind == "EXPST":
+            self.export_stalled.append((float(words[1]), int(words[2])))
+        elif kind in ("PPS", "STALL", "IFSTOP", "RXSTOP", "NOTE", "RSP", "DRAIN",
                       "OVF", "TXCE", "XVAL", "RXREL"):
             pass
         else:
@@ -90,6 +111,9 @@ class Checker:
         self.stamp_offsets = []
         self.pin_latency = collections.defaultdict(list)
         self.cut_frames = collections.Counter()
+        self.sent = collections.defaultdict(list)
+        self.lost = collections.defaultdict(list)
+        self.telemetry = None
 
     def fail(self, text):
         self.failures.append(text)
@@ -108,9 +132,17 @@ class Checker:
         matched = self._match(expected)
         self._drops(expected, matched, counters)
         self._counters(counters)
+        if self.case.get("telemetry"):
+            self.telemetry = atw_telemetry.TelemetryCheck(self)
+            self.telemetry.run()
         self._stamps()
         self._rate_target()
+        self._resets()
         return not self.failures
+
+    @staticmethod
+    def counter_addresses(names):
+        return [atw_case.counter_address(name) for name in names]
 
     # -------------------------------------------------------------------------
     def _model(self):
@@ -128,11 +160,15 @@ class Checker:
                     self.fail("frame %d was never sent by its PHY" % frame_id)
                 continue
             events.append((capture.rx_start[frame_id][1], 1, frame_id))
+        # a pkt_clk reset clears the table when rst_pkt asserts, where the
+        # capture shows it, else when the CONTROL write is answered
+        pkt_resets = [time for time, name, level in capture.resets if name == "pkt" and level == 1]
         for time, address, data, status in capture.writes:
             if address in CONFIG_REGISTERS and status == 0:
                 events.append((time, 0, (address, data)))
             elif address == 0x000C and data & 0x2:
-                events.append((time, 2, None))
+                earlier = [reset for reset in pkt_resets if reset <= time]
+                events.append((earlier[-1] if earlier else time, 2, None))
         events.sort(key=lambda event: (event[0], event[1] == 1))
 
         expected = collections.defaultdict(list)
@@ -153,16 +189,19 @@ class Checker:
                 continue
             if info["fault"] == "rxer":
                 counters["RX_ERROR_ANY[%d]" % port] += 1
+                counters["RX_ER[%d]" % port] += 1
                 continue
             config.parity_dont_care = info["parity"]
             result = model.receive(port, bytes.fromhex(info["wire"]))
             config.parity_dont_care = False
             counters.update(result.counters)
+            parsed = parse(result.frame) if result.copies else None
             for copy in result.copies:
                 expected[copy.port].append({
                     "id": item, "copy": copy, "in_port": port, "class": result.klass,
                     "rx_time": time, "maydrop": info["maydrop"], "parity": info["parity"],
-                    "counted": info.get("counted", False),
+                    "counted": info.get("counted", False), "frame": result.frame,
+                    "key_type": parsed.key_type, "key_bytes": parsed.key_bytes,
                 })
         return expected, counters
 
@@ -199,6 +238,7 @@ class Checker:
                     continue
                 entry = pending.pop(found)
                 matched.add((entry["id"], port))
+                self.sent[port].append((entry, actual))
                 self._check_copy(port, entry, actual, last_in_flow)
         return matched
 
@@ -262,7 +302,8 @@ class Checker:
         if self.case["checks"].get("latency", True) and abs(error) > LATENCY_TOLERANCE_NS:
             self.fail("port %d: frame %d hop latency %d ns, pins show %.1f ns (%.1f ns of the switch)"
                       % (port, entry["id"], record.latency, pin_time, pin_time * scale))
-        self.stamp_offsets.append(((record.timestamp - entry["rx_time"]) % (1 << 32), entry["id"]))
+        self.stamp_offsets.append(((record.timestamp - int(round(entry["rx_time"] * scale))) % (1 << 32),
+                                   entry["id"]))
 
     # -------------------------------------------------------------------------
     def _drops(self, expected, matched, counters):
@@ -275,6 +316,8 @@ class Checker:
                     continue
                 copy = entry["copy"]
                 if port in allow_congestion or port in allow_drop or entry["maydrop"]:
+                    if entry["maydrop"] or port in allow_drop:
+                        self.lost[port].append(entry)
                     counters["TX_FRAMES[%d]" % port] -= 1
                     counters["TX_BYTES[%d]" % port] -= len(copy.data)
                     for action, name in (("pushed", "REC_PUSHED"), ("stripped", "STACK_STRIPPED"),
@@ -334,6 +377,8 @@ class Checker:
                 continue
             base = name.split("[")[0]
             port = int(name[:-1].split("[")[1]) if "[" in name else None
+            if base in atw_telemetry.COUNTERS:
+                continue
             if base == "TX_CUT" and self.case.get("allow_cut"):
                 # Frames cut at the pins must be counted. Whether a frame
                 # flushed before it reached the pins counts is not specified,
@@ -371,6 +416,8 @@ class Checker:
             names = ["CONG_DROP%d[%d]" % (klass, port) for klass in range(4)]
             if all(name in capture.counters for name in names):
                 total = sum(capture.counters[name][0] for name in names)
+                self.notes.append("port %d: %d copies refused, CONG_DROP sum %d"
+                                  % (port, self.congestion[port], total))
                 if total != self.congestion[port]:
                     self.fail("port %d: %d copies missing, CONG_DROP counters sum to %d"
                               % (port, self.congestion[port], total))
@@ -387,6 +434,77 @@ class Checker:
         if max(spread) - min(spread) > STAMP_SPREAD_NS:
             self.fail("ingress timestamps move by %.1f ns against the RX pin times"
                       % (max(spread) - min(spread)))
+
+    # -------------------------------------------------------------------------
+    def _resets(self):
+        """Register access after each domain reset ends, and the export
+        timeout where a case expects it."""
+        self.access_delays = []
+        requests = [time for time, _ in self.capture.requests]
+
+        # only resets asserted after the host's first access count, the
+        # others are power-up and PHY start-up
+        booted = requests[0] if requests else float("inf")
+        asserted = {}
+        for time, name, level in self.capture.resets:
+            if level == 1:
+                asserted[name] = time
+                continue
+            if asserted.get(name, 0.0) < booted:
+                continue
+            later = [request for request in requests if request >= time]
+            if later:
+                self.access_delays.append((name, time, later[0] - time))
+        limit = self.case["options"].get("max_access_after_reset_ns")
+        if limit is not None:
+            released = self.access_delays
+            if not released:
+                self.fail("no domain reset ended with a register access after it")
+            for name, time, delay in released:
+                if delay > float(limit):
+                    self.fail("first register access %.1f ns after the %s reset ended at %.1f ns, limit %s ns"
+                              % (delay, name, time, limit))
+        longest = self.flaga_stretch()
+        limit = self.case["options"].get("min_flaga_us")
+        if limit is not None and longest < float(limit) * 1000.0:
+            self.fail("FLAGA held high for %.1f us at most, the case needs %s us" % (longest / 1000.0, limit))
+        limit = self.case["options"].get("min_export_mbs")
+        if limit is not None and self.export_rate() < float(limit):
+            self.fail("export %.1f MB/s over the best 1 ms, target %s MB/s" % (self.export_rate(), limit))
+        if self.case["options"].get("expect_export_stalled"):
+            if not any(level == 1 for _, level in self.capture.export_stalled):
+                self.fail("export_stalled never rose")
+
+    def flaga_stretch(self):
+        """Longest FLAGA high after the FX3 has booted and the host has
+        made its first access."""
+        booted = self.capture.requests[0][0] if self.capture.requests else 0.0
+        longest = 0.0
+        rose = None
+        for time, level in self.capture.flaga:
+            if time < booted:
+                continue
+            if level and rose is None:
+                rose = time
+            elif not level and rose is not None:
+                longest = max(longest, time - rose)
+                rose = None
+        return longest
+
+    def export_rate(self, window_ns=1.0e6):
+        """Report bytes the host took in the best window, in MB/s."""
+        reports = [(time, 4 * len(words)) for time, words in self.capture.report_lines]
+        best = 0
+        total = 0
+        start = 0
+        for index, (time, size) in enumerate(reports):
+            total += size
+            while reports[start][0] < time - window_ns:
+                total -= reports[start][1]
+                start += 1
+            if reports[-1][0] - reports[0][0] >= window_ns:
+                best = max(best, total)
+        return best / window_ns * 1000.0
 
     # -------------------------------------------------------------------------
     def rates(self):
@@ -407,13 +525,44 @@ class Checker:
                                (last - first) / (times[last] - times[first]) * 1000.0)
         return rates
 
+    def loads(self):
+        """Wire occupancy per port over its longest run, preamble and gap
+        included, in the tx_clk time base."""
+        byte_ns = 8.0 / (1.0 + 1.0e-6 * self.case.get("ref_ppm", 0.0))
+        loads = {}
+        for port in range(8):
+            frames = self.capture.tx[port]
+            best = (0, 0)
+            start = 0
+            for index in range(1, len(frames) + 1):
+                # a run ends where the line has been idle for 2 us
+                if index == len(frames) or frames[index]["time"] - frames[index - 1]["time"] > \
+                        (frames[index - 1]["length"] + 20) * byte_ns + 2000.0:
+                    if index - start > best[1] - best[0]:
+                        best = (start, index)
+                    start = index
+            first, last = best[0], best[1] - 1
+            if last - first < 2:
+                continue
+            busy = sum((frames[index]["length"] + 20) * byte_ns for index in range(first, last))
+            loads[port] = busy / (frames[last]["time"] - frames[first]["time"])
+        return loads
+
     def _rate_target(self):
         target = self.case["options"].get("min_aggregate_mpps")
-        if target is None:
-            return
-        aggregate = sum(rate for _, _, rate in self.rates().values())
-        if aggregate < float(target):
-            self.fail("aggregate egress rate %.3f Mpps, target %s Mpps" % (aggregate, target))
+        if target is not None:
+            aggregate = sum(rate for _, _, rate in self.rates().values())
+            if aggregate < float(target):
+                self.fail("aggregate egress rate %.3f Mpps, target %s Mpps" % (aggregate, target))
+        target = self.case["options"].get("min_egress_load")
+        if target is not None:
+            loads = self.loads()
+            for port in range(8):
+                if port not in loads:
+                    self.fail("port %d: no run of frames to measure its egress load" % port)
+                elif loads[port] < float(target):
+                    self.fail("port %d: egress load %.5f of line rate, target %s"
+                              % (port, loads[port], target))
 
     # -------------------------------------------------------------------------
     def summary(self):
@@ -428,20 +577,40 @@ class Checker:
             lines.append("hop latency error ns: min %.1f mean %.1f max %.1f over %d records" % (
                 min(self.latency_errors), sum(self.latency_errors) / len(self.latency_errors),
                 max(self.latency_errors), len(self.latency_errors)))
-        for length in sorted(self.pin_latency):
-            values = self.pin_latency[length]
-            lines.append("pin-to-pin ns for %d-byte egress frames: min %.1f max %.1f" % (
-                length, min(values), max(values)))
+        if len(self.pin_latency) > 6:
+            values = [value for group in self.pin_latency.values() for value in group]
+            lines.append("pin-to-pin ns over %d egress lengths: min %.1f max %.1f" % (
+                len(self.pin_latency), min(values), max(values)))
+        else:
+            for length in sorted(self.pin_latency):
+                values = self.pin_latency[length]
+                lines.append("pin-to-pin ns for %d-byte egress frames: min %.1f max %.1f" % (
+                    length, min(values), max(values)))
         rates = self.rates()
         for port, (count, run, rate) in sorted(rates.items()):
             lines.append("port %d: %d frames, %.4f Mpps over a run of %d" % (port, count, rate, run))
         if rates:
             lines.append("aggregate egress rate %.3f Mpps" % sum(rate for _, _, rate in rates.values()))
+        if "min_egress_load" in self.case["options"]:
+            loads = self.loads()
+            if loads:
+                lines.append("egress load of line rate: min %.5f max %.5f" % (
+                    min(loads.values()), max(loads.values())))
         if capture.gray:
             lines.append("gray steps checked %d, multi-bit %d" % capture.gray)
         if capture.reports:
             lines.append("reports received %d, sequence gaps %d" % capture.reports)
-        lines.extend(self.notes[:10])
+        for name, time, delay in getattr(self, "access_delays", [])[:12]:
+            lines.append("%s reset ended at %.1f ns, first register access %.1f ns later"
+                         % (name, time, delay))
+        if self.capture.report_lines:
+            lines.append("export over the best 1 ms %.1f MB/s, FLAGA high %.1f us at most"
+                         % (self.export_rate(), self.flaga_stretch() / 1000.0))
+        for time, level in self.capture.export_stalled[:6]:
+            lines.append("export_stalled %d at %.1f ns" % (level, time))
+        if self.telemetry is not None:
+            lines.extend(self.telemetry.figures)
+        lines.extend(self.notes[:16])
         return lines
 
 

@@ -11,8 +11,9 @@ sys.path.insert(0, os.path.dirname(__file__))
 
 import atw_case  # noqa: E402
 import atw_check  # noqa: E402
+from atwmodel import telemetry as tm  # noqa: E402
 from atwmodel.crc import fcs  # noqa: E402
-from atwmodel.switch import SwitchModel  # noqa: E402
+from atwmodel.switch import ReportModel, SwitchModel  # noqa: E402
 
 CASE = """
 case checker_selftest
@@ -23,6 +24,8 @@ frame 0 at 4 len 200 shim 2 8 da 02:00:00:00:00:02 sa 02:00:00:00:00:01
 frame 0 at 5 len 300 da 02:00:00:00:00:02 sa 02:00:00:00:00:01
 end
 """
+
+TELEMETRY_CASE = CASE.replace("end\n", "telemetry full\nend\n")
 
 
 def make_capture(case, directory):
@@ -58,6 +61,76 @@ def make_capture(case, directory):
     return lines
 
 
+def add_reports(lines):
+    """Reports that a correct switch would send for the capture's copies:
+    events in the checker's order, numbered at admission."""
+    received = {}
+    for line in lines:
+        words = line.split()
+        if words[0] == "RXS":
+            received[int(words[2])] = float(words[3])
+    model = SwitchModel()
+    copies = []
+    frames = {}
+    for line in lines:
+        words = line.split()
+        if words[0] == "TXF":
+            data = bytes.fromhex(words[8])
+            copies.append((float(words[2]) + 0.625 * len(data), int(words[1]), data))
+    reports = ReportModel()
+    sequencer = tm.Sequencer()
+    out = []
+    case = atw_case.Case(CASE_PATH)
+    for frame in case.frames:
+        result = model.receive(frame.port, frame.wire())
+        for egress in result.copies:
+            frames[egress.data[:14] + bytes([egress.port]), len(egress.data)] = (result.frame, egress)
+    for time, port, data in sorted(copies):
+        for (head, length), (frame, egress) in frames.items():
+            if head == data[:14] + bytes([port]) and length == len(data) and not egress.mismatch(data):
+                verdict, card = reports.copy(frame, egress.record(data))
+                for report in (verdict.report, card):
+                    if report is not None:
+                        numbered = sequencer.admit(report)
+                        words = [numbered[index:index + 4].hex() for index in range(0, len(numbered), 4)]
+                        out.append("REP %.3f %s" % (time + 5000.0, " ".join(words)))
+                break
+    counters = dict(reports.counters)
+    tail = ["CTR %s %d 0" % (name, counters.get(name, 0)) for name in atw_case.TELEMETRY_COUNTERS]
+    body = [line for line in lines if not line.startswith("END")]
+    return ["RSTX 50.000 core 0"] + body + out + tail + ["END 9000.000 0"]
+
+
+def edit_report(lines, which, change):
+    result = list(lines)
+    seen = 0
+    for index, line in enumerate(result):
+        if line.startswith("REP "):
+            if seen == which:
+                words = line.split()
+                data = bytearray(bytes.fromhex("".join(words[2:])))
+                change(data)
+                words = words[:2] + [data[i:i + 4].hex() for i in range(0, len(data), 4)]
+                result[index] = " ".join(words)
+                break
+            seen += 1
+    return result
+
+
+def renumber(lines, start):
+    """Shift the sequence number of every report from report ``start`` on."""
+    result = list(lines)
+    seen = 0
+    for index, line in enumerate(result):
+        if line.startswith("REP "):
+            if seen >= start:
+                words = line.split()
+                words[3] = "%08x" % (int(words[3], 16) + 1)
+                result[index] = " ".join(words)
+            seen += 1
+    return result
+
+
 def verdict(directory, lines):
     with open(os.path.join(directory, "capture.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -89,9 +162,13 @@ def late(words):
     return " ".join(words[:2] + ["%.3f" % (float(words[2]) + 15.0)] + words[3:])
 
 
+DIRECTORY = tempfile.mkdtemp(prefix="atw_check_")
+CASE_PATH = os.path.join(DIRECTORY, "case.case")
+
+
 def main():
-    directory = tempfile.mkdtemp(prefix="atw_check_")
-    path = os.path.join(directory, "case.case")
+    directory = DIRECTORY
+    path = CASE_PATH
     with open(path, "w") as handle:
         handle.write(CASE)
     case = atw_case.Case(path)
@@ -112,6 +189,94 @@ def main():
         "no END line": ([line for line in good if not line.startswith("END")], False),
         "testbench error": (good + ["ERR 10.0 phy1 made-up fault"], False),
     }
+    problems = run_faults(directory, faults)
+
+    # telemetry: the same capture with the reports a correct switch sends
+    path = os.path.join(directory, "telemetry.case")
+    with open(path, "w") as handle:
+        handle.write(TELEMETRY_CASE)
+    atw_case.Case(path).write(directory)
+    good = add_reports(good)
+    drop_counter = [line.replace("CTR REPORT_DROP 0 0", "CTR REPORT_DROP 1 0") for line in good]
+    reports = [line for line in good if line.startswith("REP")]
+
+    def bin_changed(data):
+        data[10] ^= 1
+
+    def restart_cleared(data):
+        data[2] &= 0xFE
+
+    def record_latency(data):
+        data[23] ^= 0x04
+
+    faults = {
+        "telemetry good": (good, True),
+        "report field changed": (edit_report(good, 1, bin_changed), False),
+        "local record changed": (edit_report(good, 2, record_latency), False),
+        "restart flag missing": (edit_report(good, 0, restart_cleared), False),
+        "gap not counted": (renumber(good, 2), False),
+        "counted drop, no gap": (drop_counter, False),
+        "report dropped, counted": ([line for line in drop_counter if line != reports[1]], True),
+        "report missing": ([line for line in good if line != reports[1]], False),
+        "telemetry counters absent": ([line.replace(" 0 0", " 0 1") if line.startswith("CTR REPORT")
+                                       else line for line in good], False),
+        "no reports": ([line for line in good if not line.startswith("REP")], False),
+        "suppressed count wrong": ([line.replace("CTR REPORT_SUPPRESSED 1 0", "CTR REPORT_SUPPRESSED 2 0")
+                                    for line in good], False),
+    }
+    problems += run_faults(directory, faults)
+
+    # loose mode, which matches reports to copies by content alone
+    path = os.path.join(directory, "loose.case")
+    with open(path, "w") as handle:
+        handle.write(CASE.replace("end\n", "telemetry loose\noption expect_export_stalled 1\nend\n"))
+    atw_case.Case(path).write(directory)
+    stalled = good + ["EXPST 100.000 1"]
+
+    def key_changed(data):
+        data[30] ^= 0x01
+
+    def hop_count_changed(data):
+        data[9] ^= 0x10
+
+    faults = {
+        "loose good": (stalled, True),
+        "loose key changed": (edit_report(stalled, 3, key_changed), False),
+        "loose hop count changed": (edit_report(stalled, 2, hop_count_changed), False),
+        "loose digest count low": ([line.replace("CTR REPORT_DIGEST 9 0", "CTR REPORT_DIGEST 3 0")
+                                    for line in stalled], False),
+        "export never stalled": (good, False),
+    }
+    problems += run_faults(directory, faults)
+
+    # rate and reset targets, each on a capture that misses it
+    base = [line for line in make_capture(case, directory) if not line.startswith("END")]
+    targets = {
+        "egress load target": ("option min_egress_load 0.999", base, base),
+        "export rate target": ("option min_export_mbs 256", base, base),
+        "FLAGA stall target": ("option min_flaga_us 100",
+                               base + ["FLAGA 1000.000 1", "FLAGA 200000.000 0"],
+                               base + ["FLAGA 1000.000 1", "FLAGA 50000.000 0"]),
+        "access after reset": ("option max_access_after_reset_ns 2000",
+                               base + ["REGREQ 1000.000 000c", "RSTX 2000.000 core 1",
+                                       "RSTX 3000.000 core 0", "REGREQ 3300.000 0000"],
+                               base + ["REGREQ 1000.000 000c", "RSTX 2000.000 core 1",
+                                       "RSTX 3000.000 core 0", "REGREQ 6000.000 0000"]),
+    }
+    for name, (option, passing, failing) in targets.items():
+        path = os.path.join(directory, "target.case")
+        with open(path, "w") as handle:
+            handle.write(CASE.replace("end\n", option + "\nend\n"))
+        atw_case.Case(path).write(directory)
+        faults = {name + " missed": (failing + ["END 9000.000 0"], False)}
+        if passing is not base:
+            faults[name + " met"] = (passing + ["END 9000.000 0"], True)
+        problems += run_faults(directory, faults)
+    print("CHECKER SELFTEST %s" % ("PASS" if problems == 0 else "FAIL"))
+    sys.exit(1 if problems else 0)
+
+
+def run_faults(directory, faults):
     problems = 0
     for name, (lines, expected) in faults.items():
         passed, failures = verdict(directory, lines)
@@ -120,8 +285,7 @@ def main():
         print("%-4s %-22s checker %s%s" % ("ok" if ok else "BAD", name,
                                            "passes" if passed else "fails",
                                            "" if passed else ": " + failures[0][:60]))
-    print("CHECKER SELFTEST %s" % ("PASS" if problems == 0 else "FAIL"))
-    sys.exit(1 if problems else 0)
+    return problems
 
 
 if __name__ == "__main__":

@@ -20,10 +20,12 @@ import atw_case  # noqa: E402
 
 JOBS = 3
 TB_FILES = ["tb/atw_tb_phy.sv", "tb/atw_tb_fx3.sv", "tb/atw_tb_fx3_link.sv", "tb/atw_tb_gray.sv",
-            "tb/atw_tb_top.sv"]
+            "tb/atw_tb_reset_check.sv", "tb/atw_tb_top.sv"]
 FAST_FILES = TB_FILES + ["tb/atw_tb_fastboot.sv"]
-BRIDGE_FILES = ["tb/atw_tb_fx3.sv", "tb/atw_tb_fx3_link.sv", "tb/atw_tb_gray.sv", "tb/atw_tb_bridge.sv"]
-SELFTEST_FILES = ["tb/atw_tb_phy.sv", "tb/atw_tb_gray.sv", "tb/atw_tb_selftest.sv"]
+BRIDGE_FILES = ["tb/atw_tb_fx3.sv", "tb/atw_tb_fx3_link.sv", "tb/atw_tb_gray.sv",
+                "tb/atw_tb_reset_check.sv", "tb/atw_tb_bridge.sv"]
+SELFTEST_FILES = ["tb/atw_tb_phy.sv", "tb/atw_tb_gray.sv", "tb/atw_tb_reset_check.sv",
+                  "tb/atw_tb_selftest.sv"]
 VERILATOR_FLAGS = ["--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal",
                    "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-WAITCONST",
                    "-Wno-ZERODLY", "-Wno-INITIALDLY", "-CFLAGS", "-O1"]
@@ -253,13 +255,14 @@ def suite_short(args):
         top_cases = [path for path in top_cases if re.search(args.only, path)]
     slow_cases = [path for path in top_cases if "option full_timers" in open(path).read()]
     fast_cases = [path for path in top_cases if path not in slow_cases]
+    # the slow cases start first, so that they run alongside the others
     jobs = []
-    if fast_cases:
-        simulator = [build_verilator("top", "atw_tb_top", FAST_FILES, ["ATW_TB_GRAY_BIND"])]
-        jobs += [(run_top_case, simulator, path, "short", args.wall) for path in fast_cases]
     if slow_cases:
         simulator = [build_verilator("top_full_timers", "atw_tb_top", TB_FILES, ["ATW_TB_GRAY_BIND"])]
         jobs += [(run_top_case, simulator, path, "short", args.wall) for path in slow_cases]
+    if fast_cases:
+        simulator = [build_verilator("top", "atw_tb_top", FAST_FILES, ["ATW_TB_GRAY_BIND"])]
+        jobs += [(run_top_case, simulator, path, "short", args.wall) for path in fast_cases]
     results += parallel(jobs)
 
     bridge_cases = cases("bridge")
@@ -411,11 +414,18 @@ def line_coverage(annotated):
 
 
 def main():
+    global BUILD, JOBS
     parser = argparse.ArgumentParser()
     parser.add_argument("--suite", required=True, choices=["short", "full-rate", "icarus", "coverage"])
     parser.add_argument("--only", help="regular expression on case paths")
     parser.add_argument("--wall", type=float, default=900.0, help="wall-clock limit per case, s")
+    parser.add_argument("--build", help="build and run folder, default build/tb")
+    parser.add_argument("--jobs", type=int, default=JOBS, help="cases run at once")
     args = parser.parse_args()
+
+    JOBS = args.jobs
+    if args.build:
+        BUILD = os.path.abspath(args.build)
 
     started = time.time()
     try:

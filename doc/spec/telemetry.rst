@@ -553,10 +553,13 @@ distributed RAM as they are taken on the egress interface. A walker reads
 one dword per cycle from the ring, skips the dwords that hold nothing
 needed, and writes at most one report word per cycle into the staging RAM.
 It writes the destination and source to words 7 to 9 and tests bytes 12 and
-13 for the VLAN tag without the metadata. It then waits, in a cycle of its
-own that also keeps the ring read out of the loop that picks the next dword,
-for the metadata of the copy, and places every later field from its key
-type, hop count and shim flag. An IP key overwrites words 7 to 9. Once the
+13 for the VLAN tag without the metadata. It then waits for the metadata of
+the copy in a cycle of its own, and jumps in the next cycle to the first path
+or key dword, which was computed from the key type, hop count and shim flag
+when the metadata arrived. The decision and the jump take one cycle each, so
+that neither the metadata select nor the ring read is in the loop that picks
+the next dword. Every later field is placed from the metadata. An IP key
+overwrites words 7 to 9. Once the
 metadata is known, the words of a copy beyond the last one that its key can
 reach are not written. The type field is at
 T = 12 or 16 and the EtherType at E, both multiples of 4. The IPv4 and IPv6
@@ -589,66 +592,124 @@ The record is written in the cycle of tel_rec_valid into four lanes of the
 staging RAM at once, because words 3 to 6 fall in four different lanes, and
 the walker waits for that cycle.
 
-The walker needs four cycles for the header, one for the metadata decision,
-one per record and at most eleven for the key, and the metadata arrives at
-most four cycles after the first word. The rewrite unit takes three
-words at once and then at most one dword per cycle (egress specification,
-section 4), and the buffer grants a port at most one word in three cycles,
-so in normal operation the ring holds a few words and never fills. A word
-that would overwrite one still needed is not written, and its copy is
-dropped like a copy without a slot: it has no event and no postcard, and
-DIGEST_DROP counts once. This happens only when copies of 64 to 80 bytes
-with IP keys follow each other on one port within a few cycles and their
-words are taken at one per cycle, which is faster than the buffer and the
-rewrite unit deliver them.
+The walker needs one cycle to start, four for the header, two for the
+metadata decision and the jump, one per record and at most twelve for the
+key. The metadata arrives at most 19 cycles after the descriptor (section
+13.1). The record is written in the cycle of tel_rec_valid into four lanes of
+the staging RAM at once, because words 3 to 6 fall in four different lanes,
+and the walker waits for that cycle. The ports are written as zero unless the
+protocol or next header is 6 or 17.
 
-The eight capture units take turns, one cycle each, for the event arbiter,
-the request register and the DIGEST_DROP count. An event is offered at most
-nine cycles after it becomes ready, for exactly one cycle, with the latency
-sum of the metadata and the hop latency of the record added in the stage.
-A refused event reaches its port two cycles later, long before a verdict
-could. A request waits at most eight cycles for its port's turn once the
-request register is free. DIGEST_DROP counts a copy without a slot when its
-record arrives without tel_cut, a copy dropped by the ring when its slot is
-freed, and a refused event. The stage emits one pulse per cycle from a count
-of these.
+The ring accepts a word while fewer than 15 words are held, because its full
+test is taken a cycle early. The capture keeps up with any input of at most
+one word every two cycles on a port, derived as follows.
 
-The resources of the units after synthesis with yosys (synth_ecp5) are
-listed below. The staging RAM and the word ring of a capture unit take 32
-DPR16X4 each, and its logic is about 1,090 LUT4, well above the 300 LUT4
-first estimated for it. The largest parts are the two 4:1 lane selects of
-the ring and the staging RAM, the record and key write selects of the four
-staging lanes, the dword formats, and the next-dword arithmetic.
+#. Until the jump, at most 21 cycles after the descriptor, the walk holds
+   word 0 of the copy, and at most 10 words of the copy have arrived.
+#. After the jump the records are read at one word per cycle, faster than
+   the input. The key of every type spans at most three words and is read in
+   at most twelve cycles, and words beyond it are not written.
+#. The walk of the previous copy therefore holds at most its last three words
+   when the words of the next copy arrive, so at most 13 words are held.
+
+The buffer grants a port at most one word in three cycles, and the rewrite
+unit takes three words back to back and then at most one dword per cycle
+(egress specification, section 4), so the egress interface never exceeds
+this rate. A word that would overwrite one still needed is not written, and
+its copy is dropped like a copy without a slot: it has no event and no
+postcard, and DIGEST_DROP counts once. This happens only when words are taken
+faster than one in two cycles. For example, a 288-byte layer 2 copy with 15
+records that follows a 62-byte IPv6 copy on one port, both at one word per
+cycle, needs 17 ring words. The walk starts it ten cycles after its first
+word, once the IPv6 key of the copy before has been read, and then reads one
+record word per cycle while one word arrives per cycle, so 15 words are held
+when its 16th word arrives, and the copy is dropped.
+
+The eight capture units take turns, one cycle each, for the event arbiter and
+the request register. Each unit registers its event and request offers, and
+the take of a request reaches the unit one cycle after the request register
+is loaded. The unit is taken only in its own turn, eight cycles apart, so
+neither delay can offer a report twice. An event is offered at most ten
+cycles after it becomes ready, for exactly one cycle, with the latency sum of
+the metadata and the hop latency of the record added in the stage. A refused
+event reaches its port two cycles later, long before a verdict could. A
+request waits at most nine cycles for its port's turn once the request
+register is free.
+
+DIGEST_DROP counts a copy without a slot when its record arrives without
+tel_cut, a copy dropped by the ring when its slot is freed, and a refused
+event. Each copy is counted at most once. A port can lose up to three copies
+in one cycle (one without a slot and both slots freed after a ring drop),
+and every port reports its count of the cycle to the stage. The stage adds
+the counts of all ports and the refused event into an 8-bit backlog and emits
+one pulse per cycle while the backlog is not zero, so losses on several ports
+in one cycle are all counted. At the buffer rate a port sends at most one
+copy in ten cycles, so the backlog does not grow, and a simulation assertion
+reports an overflow.
+
+A slot is held from the descriptor until it is freed. The hold of a 64-byte
+copy is summed in the table below, with R the round trip of an event
+through atw_digest_top from dg_ev_valid to dg_vd_valid and W the wait for the
+builder.
+
+=======================================================  ==========
+Step                                                     Cycles
+=======================================================  ==========
+Last word (egress specification, section 3.2)            44
+Record, the cycle after the last word                    1
+Event offered, registered offer and turn                 11
+Verdict                                                  R
+Verdict at the unit, offer registered, turn              11
+Builder wait                                             W
+Report of 16 words read, rq_done at the unit             19
+Total for a released report                              86 + R + W
+Total for a discarded report                             58 + R
+=======================================================  ==========
+
+R was measured in the digest testbench at 25 to 31 core cycles with the
+pipeline idle (``make -C tests/unit/tel digest``, random case, pkt_clk at
+62.5 MHz), 46 cycles at most in the hazard case and 73 cycles at most in the
+noroom case, whose events arrive back to back. At line rate, 64-byte copies
+on one port are 67.2 core cycles apart at 100 MHz, so two slots lose no copy
+while the hold stays at or below 134 cycles, which needs R + W of at most 48
+cycles for a released report. With the idle R of 31 cycles this leaves 17
+cycles for W. The export target of 256 MB/s is 0.64 report words per core
+cycle against the builder's one word per cycle, which bounds the mean load
+of the builder but not W for a single request. Two slots therefore do not
+ensure that a port at line rate loses no copy at the export target. A third
+slot, which needs 32 more DPR16X4 per unit for the staging RAM, or a shorter
+hold is required and is not yet built.
+
+The resources of the units after synthesis with yosys (synth_ecp5
+-nowidelut) are listed below. The staging RAM and the word ring of a capture
+unit take 32 DPR16X4 each, and its logic is about 900 LUT4, well above the
+300 LUT4 first estimated for it. The largest parts are the two 4:1 lane
+selects of the ring and the staging RAM, the record and key write selects of
+the four staging lanes, the dword formats, and the next-dword arithmetic.
 
 ================  ======  =====  =====  ========  ===
 Unit              LUT4    CCU2C  FF     DPR16X4   EBR
 ================  ======  =====  =====  ========  ===
-atw_tel_meta      427     19     490    6         9
-atw_tel_capture   1,088   96     350    64        0
-atw_tel_stage     8,097   766    3,619  542       9
+atw_tel_meta      385     19     490    6         9
+atw_tel_capture   900     69     463    64        0
+atw_tel_stage     8,106   490    4,511  544       9
 ================  ======  =====  =====  ========  ===
 
 atw_tel_stage was placed and routed out of context with nextpnr-ecp5
 (--85k, CABGA381, speed 8, heap placer), with every port registered outside
 the unit as its neighbours register it, against a core_clk target of
-133 MHz. It does not meet the target on any seed, as listed below.
+133 MHz. It does not meet the target on any seed, as listed below. The
+critical path of every seed is in the walk of one capture unit, from the
+walk state through the next-dword arithmetic to the ring read, with about
+6 ns of its 8.6 to 9.7 ns in routing.
 
-======  ==========  ==========================================================
-Seed    core_clk    Critical path
-======  ==========  ==========================================================
-1       100.4 MHz   Slot state to the request length, through the 8:1 offer
-                    select
-2       97.7 MHz    Metadata decision of the walk to the ring read, through
-                    the next-dword arithmetic
-3       99.6 MHz    Slot state to the request length, through the 8:1 offer
-                    select
-======  ==========  ==========================================================
-
-An earlier run with the offer and walk paths shorter had the staging read
-at 94.5 MHz, from rd_word through the per-port content test to the reset of
-rd_data, with 8.6 ns of its 10.6 ns in routing between the eight capture
-units. The one-cycle read of section 13.5 leaves no room to pipeline that
-path.
+======  ==========
+Seed    core_clk
+======  ==========
+1       116.7 MHz
+2       103.2 MHz
+3       107.2 MHz
+======  ==========
 
 13.4 Digest Event and Verdict
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -659,9 +720,11 @@ atw_digest_top takes events and returns verdicts in core_clk.
 Signal            Width  Meaning
 ================  =====  =====================================================
 dg_ev_valid       1      An event is offered in this cycle
-dg_ev_accept      1      The event is taken. Low while the event FIFO is full
-                         or either side is in reset. An offered event that is
-                         not taken is dropped and counted in DIGEST_DROP
+dg_ev_accept      1      The event is taken. Low while the event FIFO is full,
+                         while either side is in reset or clears its tables,
+                         and while admission at the ordered buffer is closed.
+                         An offered event that is not taken is dropped and
+                         counted in DIGEST_DROP
 dg_ev_flow_hash   32     Flow hash
 dg_ev_port        3      Egress port
 dg_ev_in_port     3      Ingress port
@@ -676,7 +739,11 @@ dg_vd_new         1      No entry hit (report flag bit 0)
 dg_vd_noentry     1      No entry placed (report flag bit 1)
 ================  =====  =====================================================
 
-Every accepted event gets exactly one verdict, in event order. The digest
+Every accepted event gets exactly one verdict, in event order, also across
+a pkt_clk reset (section 13.7). A refused event gets none. Its slot no longer
+waits for a verdict, so it is freed once its postcard, if one is due, has
+been read, and DIGEST_DROP counts it once. A verdict for a slot that is not
+waiting for one is ignored. The digest
 unit also drives one-cycle core_clk pulses for the counters of section 9
 that it owns (DIGEST_EVENTS, REPORT_DIGEST, REPORT_SUPPRESSED, FLOW_NEW,
 FLOW_EVICT, FLOW_NOROOM, BLOOM_ROTATE) and a count of 0 to 8 entries for
@@ -702,7 +769,8 @@ rq_word2          32     Word 2 of the report
 rd_port           3      Builder. Slot read address, port
 rd_slot           1      Builder. Slot read address, slot
 rd_word           5      Builder. Word index, 3 to 31
-rd_data           32     Stage. Word at that address, one cycle later
+rd_data           32     Stage. Word at that address, one cycle later, not
+                         registered in the stage
 rq_done           1      Builder. Pulse, the last word of the request has
                          been read, with rq_done_port and rq_done_slot
 ================  =====  =====================================================
@@ -733,6 +801,12 @@ A report of L words therefore holds the builder for exactly L cycles, and
 reports follow each other without a gap. The stage may write a slot again
 from the cycle of its rq_done. Read addresses outside the cycles above may
 be presented and their data is ignored.
+
+Each capture unit registers the word of its own staging RAM and holds zero
+when it is not addressed. rd_data is the OR of the eight unit registers,
+masked by a registered content test, so it leaves the stage one cycle after
+the address without a select across the units. The builder must register it
+with no more than its own word select in front.
 
 13.6 Report Builder and Ordered Buffer
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -29,11 +29,11 @@ module atw_tel_capture #(
     input  wire         md_slot,
     input  wire [7:0]   md_fields,
 
-    // digest event
-    output wire         ev_ready,
-    output wire         ev_slot,
-    output wire [31:0]  ev_hop_latency,
-    output wire [2:0]   ev_in_port,
+    // digest event, registered
+    output reg          ev_ready,
+    output reg          ev_slot,
+    output reg  [31:0]  ev_hop_latency,
+    output reg  [2:0]   ev_in_port,
     input  wire         ev_take,
     input  wire         ev_refused,
     input  wire         ev_refused_slot,
@@ -46,28 +46,27 @@ module atw_tel_capture #(
     input  wire         vd_new,
     input  wire         vd_noentry,
 
-    // report request offer
-    output wire         rq_offer,
-    output wire         rq_offer_slot,
-    output wire         rq_offer_postcard,
-    output wire [1:0]   rq_offer_key_type,
-    output wire [3:0]   rq_offer_hops,
-    output wire [2:0]   rq_offer_flags,
-    output wire [5:0]   rq_offer_bin,
-    output wire [5:0]   rq_offer_end,
+    // report request offer, registered, and the take one cycle later
+    output reg          rq_offer,
+    output reg          rq_offer_slot,
+    output reg          rq_offer_postcard,
+    output reg  [5:0]   rq_offer_words,
+    output reg  [5:0]   rq_offer_end,
+    output reg  [17:0]  rq_offer_word2,
     input  wire         rq_take,
+    input  wire         rq_take_slot,
+    input  wire         rq_take_postcard,
     input  wire         rq_done,
     input  wire         rq_done_slot,
 
-    // staging read
+    // staging read, zero unless this port is addressed
+    input  wire [2:0]   rd_port,
     input  wire         rd_slot,
     input  wire [4:0]   rd_word,
-    output wire [31:0]  rd_data,
-    output wire         rd_kept,
+    output reg  [31:0]  rd_data,
 
-    // DIGEST_DROP
-    output wire         drop_pending,
-    input  wire         drop_take
+    // DIGEST_DROP, copies lost in the cycle before
+    output reg  [1:0]   drop_count
 );
 
     // =========================================================================
@@ -77,10 +76,11 @@ module atw_tel_capture #(
                      KEY_IPV4 = 2'd1,
                      KEY_IPV6 = 2'd2;
 
-    localparam [1:0] PH_HEAD  = 2'd0,
-                     PH_PATH  = 2'd1,
-                     PH_KEY   = 2'd2,
-                     PH_SPLIT = 2'd3;
+    localparam [2:0] PH_HEAD  = 3'd0,
+                     PH_PATH  = 3'd1,
+                     PH_KEY   = 3'd2,
+                     PH_SPLIT = 3'd3,
+                     PH_JUMP  = 3'd4;
 
     localparam [2:0] F_ALIGNED = 3'd0,
                      F_PATH    = 3'd1,
@@ -115,10 +115,12 @@ module atw_tel_capture #(
     reg [1:0]  slot_noentry;
     reg [31:0] slot_hop_lat  [0:1];
     reg [2:0]  slot_in_port  [0:1];
-    reg [11:0] slot_len      [0:1];
+    reg [8:0]  slot_len      [0:1];
     reg [4:0]  slot_base     [0:1];
-    reg [5:0]  slot_end      [0:1];
     reg [4:0]  slot_limit    [0:1];
+    reg [6:0]  slot_ebase    [0:1];
+    reg [5:0]  slot_pc_end   [0:1];
+    reg [5:0]  slot_dg_end   [0:1];
 
     wire head  = busy[old_slot] ? old_slot : !old_slot;
     wire young = !head;
@@ -148,16 +150,16 @@ module atw_tel_capture #(
     // =========================================================================
     //  Postcard sampler
     // =========================================================================
-    reg  [15:0] sample_count;
-    wire        sampled = (cfg_postcard_period != 16'd0) && (sample_count == 16'd0);
-    wire [16:0] sample_next = {1'b0, sample_count} + 17'd1;
+    // Copies left before the next sample. Counting down from the period
+    // keeps a magnitude compare off the counter.
+    reg  [15:0] sample_wait;
+    wire        sampled = (cfg_postcard_period != 16'd0) && (sample_wait == 16'd0);
 
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core)
-            sample_count <= 16'd0;
+            sample_wait <= 16'd0;
         else if (tel_rec_valid && !tel_cut && (cfg_postcard_period != 16'd0))
-            sample_count <= (sample_next >= {1'b0, cfg_postcard_period}) ? 16'd0
-                                                                         : sample_next[15:0];
+            sample_wait <= sampled ? cfg_postcard_period - 16'd1 : sample_wait - 16'd1;
     end
 
     // =========================================================================
@@ -194,19 +196,21 @@ module atw_tel_capture #(
     // =========================================================================
     reg        proc_busy;
     reg        proc_slot;
-    reg [1:0]  phase;
+    reg [2:0]  phase;
     reg [3:0]  step;
     reg [3:0]  path_index;
-    reg [9:0]  q;
+    reg [6:0]  q;
     reg [4:0]  pos;
     reg [3:0]  byte_ok;
     reg        beyond;
     reg        vlan_tagged;
+    reg        path_next;
     reg [6:0]  ebase;
     reg [3:0]  ihl;
+    reg [6:0]  ports_dword;
     reg [7:0]  proto;
     reg [15:0] prev;
-    reg [11:0] plen;
+    reg [8:0]  plen;
     reg [4:0]  pbase;
     reg [1:0]  pkey;
     reg [3:0]  phops;
@@ -231,12 +235,13 @@ module atw_tel_capture #(
     wire [4:0] ahead = wptr - pos;
     assign keep = proc_busy ? pos : (cand_valid ? slot_base[cand] : wptr);
 
-    wire        avail   = beyond || ((ahead != 5'd0) && (ahead <= 5'd16));
-    wire        stall   = rec_write;
-    wire        aborted = cut[proc_slot] || lost[proc_slot] || free_now[proc_slot];
-    wire        split_ok = meta[proc_slot];
+    wire        avail    = beyond || ((ahead != 5'd0) && (ahead <= 5'd16));
+    wire        stall    = rec_write;
+    wire        aborted  = cut[proc_slot] || lost[proc_slot] || free_now[proc_slot];
+    wire        no_dword = (phase == PH_SPLIT) || (phase == PH_JUMP);
     wire        advance  = proc_busy && !aborted && !stall &&
-                           ((phase == PH_SPLIT) ? split_ok : avail);
+                           ((phase == PH_SPLIT) ? meta[proc_slot] :
+                            (phase == PH_JUMP)  ? 1'b1 : avail);
 
     // dword q, bytes at or beyond the frame length read as zero
     wire [127:0] ring_word = ring[pos[3:0]];
@@ -257,21 +262,10 @@ module atw_tel_capture #(
     reg        do_write;
     reg [4:0]  write_index;
     reg [2:0]  format;
-    reg [9:0]  next_q;
-    reg [1:0]  next_phase;
+    reg [6:0]  next_q;
+    reg [2:0]  next_phase;
     reg [3:0]  next_step;
     reg        finish;
-
-    wire [1:0] key_first = (pkey == KEY_IPV6) ? 2'd2 : 2'd0;
-
-    // the destination, source and tag need no metadata, so the walk
-    // starts on them at once and reads the metadata of its slot here
-    wire [1:0] meta_key   = slot_key_type[proc_slot];
-    wire [3:0] meta_hops  = slot_hops[proc_slot];
-    wire       meta_shim  = slot_shim[proc_slot];
-    wire [6:0] meta_ebase = 7'd3 + {6'd0, vlan_tagged} +
-                            (meta_shim ? {1'b0, meta_hops, 2'b01} : 7'd0);
-    wire [1:0] meta_first = (meta_key == KEY_IPV6) ? 2'd2 : 2'd0;
 
     always @(*) begin
         do_write    = 1'b0;
@@ -288,22 +282,25 @@ module atw_tel_capture #(
                 if (q[1:0] != 2'd3) begin
                     do_write    = 1'b1;
                     write_index = 5'd7 + {3'd0, q[1:0]};
-                    next_q      = q + 10'd1;
+                    next_q      = q + 7'd1;
                 end else begin
                     next_phase = PH_SPLIT;
                 end
             end
 
-            // no dword here: wait for the metadata, then act on it and on
-            // the tag test
-            PH_SPLIT: begin
-                if (meta_shim && (meta_hops != 4'd0)) begin
+            // wait for the metadata, which only loads ebase, pkey, phops
+            // and path_next here
+            PH_SPLIT: next_phase = PH_JUMP;
+
+            // the jump that the metadata decided, one cycle later
+            PH_JUMP: begin
+                next_step = 4'd0;
+                if (path_next) begin
                     next_phase = PH_PATH;
-                    next_q     = vlan_tagged ? 10'd5 : 10'd4;
+                    next_q     = vlan_tagged ? 7'd5 : 7'd4;
                 end else begin
                     next_phase = PH_KEY;
-                    next_step  = 4'd0;
-                    next_q     = {3'd0, meta_ebase} + {8'd0, meta_first};
+                    next_q     = ebase;
                 end
             end
 
@@ -315,32 +312,33 @@ module atw_tel_capture #(
                 if (path_index + 4'd1 == phops) begin
                     next_phase = PH_KEY;
                     next_step  = 4'd0;
-                    next_q     = {3'd0, ebase} + {8'd0, key_first};
+                    next_q     = ebase;
                 end else begin
-                    next_q = q + 10'd4;
+                    next_q = q + 7'd4;
                 end
             end
 
+            // ebase holds e, or e + 2 for IPv6
             default: begin
                 case (pkey)
                     KEY_IPV4: begin
                         case (step)
-                            4'd0: next_q = {3'd0, ebase} + 10'd2;
-                            4'd1: next_q = {3'd0, ebase} + 10'd3;
-                            4'd2: next_q = {3'd0, ebase} + 10'd4;
+                            4'd0: next_q = q + 7'd2;
+                            4'd1: next_q = q + 7'd1;
+                            4'd2: next_q = q + 7'd1;
                             4'd3: begin
                                 do_write    = 1'b1;
                                 write_index = 5'd7;
                                 format      = F_SHIFT;
-                                next_q      = {3'd0, ebase} + 10'd5;
+                                next_q      = q + 7'd1;
                             end
                             4'd4: begin
                                 do_write    = 1'b1;
                                 write_index = 5'd8;
                                 format      = F_SHIFT;
-                                next_q      = {3'd0, ebase} + {6'd0, ihl};
+                                next_q      = ports_dword;
                             end
-                            4'd5: next_q = q + 10'd1;
+                            4'd5: next_q = q + 7'd1;
                             4'd6: begin
                                 do_write    = 1'b1;
                                 write_index = 5'd9;
@@ -357,12 +355,12 @@ module atw_tel_capture #(
 
                     KEY_IPV6: begin
                         if (step == 4'd0) begin
-                            next_q = q + 10'd1;
+                            next_q = q + 7'd1;
                         end else if (step <= 4'd8) begin
                             do_write    = 1'b1;
                             write_index = 5'd6 + {1'b0, step};
                             format      = F_SHIFT;
-                            next_q      = q + 10'd1;
+                            next_q      = q + 7'd1;
                         end else if (step == 4'd9) begin
                             do_write    = 1'b1;
                             write_index = 5'd15;
@@ -407,36 +405,38 @@ module atw_tel_capture #(
                       (pkey == KEY_IPV4 || pkey == KEY_IPV6);
 
     wire        start      = !proc_busy && cand_valid;
-    wire [11:0] start_len  = slot_len[cand];
+    wire [8:0]  start_len  = slot_len[cand];
     wire [4:0]  start_base = slot_base[cand];
 
     // position, byte mask and end test of the dword visited next
-    wire [9:0]  load_q    = start ? 10'd0 : next_q;
-    wire [11:0] load_len  = start ? start_len : plen;
+    wire [6:0]  load_q    = start ? 7'd0 : next_q;
+    wire [8:0]  load_len  = start ? start_len : plen;
     wire [4:0]  load_base = start ? start_base : pbase;
-    wire        load_whole   = (load_q < load_len[11:2]);
-    wire        load_partial = (load_q == load_len[11:2]);
+    wire        load_whole   = (load_q < load_len[8:2]);
+    wire        load_partial = (load_q == load_len[8:2]);
 
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
-            proc_busy  <= 1'b0;
-            proc_slot  <= 1'b0;
-            phase      <= PH_HEAD;
-            step       <= 4'd0;
-            path_index <= 4'd0;
-            q          <= 10'd0;
-            pos        <= 5'd0;
-            byte_ok    <= 4'd0;
-            beyond     <= 1'b0;
-            vlan_tagged     <= 1'b0;
-            ebase      <= 7'd0;
-            ihl        <= 4'd5;
-            proto      <= 8'd0;
-            prev       <= 16'd0;
-            plen       <= 12'd0;
-            pbase      <= 5'd0;
-            pkey       <= 2'd0;
-            phops      <= 4'd0;
+            proc_busy   <= 1'b0;
+            proc_slot   <= 1'b0;
+            phase       <= PH_HEAD;
+            step        <= 4'd0;
+            path_index  <= 4'd0;
+            q           <= 7'd0;
+            pos         <= 5'd0;
+            byte_ok     <= 4'd0;
+            beyond      <= 1'b0;
+            vlan_tagged <= 1'b0;
+            path_next   <= 1'b0;
+            ebase       <= 7'd0;
+            ihl         <= 4'd5;
+            ports_dword <= 7'd0;
+            proto       <= 8'd0;
+            prev        <= 16'd0;
+            plen        <= 9'd0;
+            pbase       <= 5'd0;
+            pkey        <= 2'd0;
+            phops       <= 4'd0;
         end else if (start) begin
             proc_busy  <= 1'b1;
             proc_slot  <= cand;
@@ -456,18 +456,23 @@ module atw_tel_capture #(
             q     <= next_q;
             phase <= next_phase;
             step  <= next_step;
-            prev  <= dword[31:16];
+            if (!no_dword)
+                prev <= dword[31:16];
             if (phase == PH_HEAD && q[1:0] == 2'd3)
                 vlan_tagged <= tag_seen;
             if (phase == PH_SPLIT) begin
-                ebase <= meta_ebase;
-                pkey  <= meta_key;
-                phops <= meta_hops;
+                ebase     <= slot_ebase[proc_slot] + {6'd0, vlan_tagged};
+                pkey      <= slot_key_type[proc_slot];
+                phops     <= slot_hops[proc_slot];
+                path_next <= slot_shim[proc_slot] && (slot_hops[proc_slot] != 4'd0);
             end
             if (phase == PH_PATH)
                 path_index <= path_index + 4'd1;
             if (take_ihl)
                 ihl <= ihl_seen;
+
+            // e + IHL, a cycle after IHL and two before it is needed
+            ports_dword <= ebase + {3'd0, ihl};
             if (take_proto)
                 proto <= (pkey == KEY_IPV6) ? b0 : b3;
             if (finish)
@@ -530,8 +535,13 @@ module atw_tel_capture #(
         end
     endgenerate
 
-    assign rd_data = lane_data[rd_word[1:0]];
-    assign rd_kept = (rd_word >= 5'd3) && ({1'b0, rd_word} < slot_end[rd_slot]);
+    // The eight units are combined by an OR in the stage, so a unit that is
+    // not addressed holds zero.
+    always @(posedge core_clk)
+        if (rd_port != PORT)
+            rd_data <= 32'd0;
+        else
+            rd_data <= lane_data[rd_word[1:0]];
 
     // =========================================================================
     //  Event and request offers
@@ -541,24 +551,53 @@ module atw_tel_capture #(
                           {2{!p1_valid}};
     wire [1:0] finished = ~busy | (rec & (cut | lost | (ev_sent & ~ev_open & ~dg_due & ~pc_due)));
 
-    assign ev_ready       = ev_ok[head] || ev_ok[young];
-    assign ev_slot        = ev_ok[head] ? head : young;
-    assign ev_hop_latency = slot_hop_lat[ev_slot];
-    assign ev_in_port     = slot_in_port[ev_slot];
+    wire ev_now      = ev_ok[head] || ev_ok[young];
+    wire ev_now_slot = ev_ok[head] ? head : young;
 
-    wire offer_head = can_req[head];
-    assign rq_offer          = offer_head || (finished[head] && can_req[young]);
-    assign rq_offer_slot     = offer_head ? head : young;
-    assign rq_offer_postcard = !dg_due[rq_offer_slot];
-    assign rq_offer_key_type = slot_key_type[rq_offer_slot];
-    assign rq_offer_hops     = slot_hops[rq_offer_slot];
-    assign rq_offer_flags    = {slot_bad[rq_offer_slot], slot_noentry[rq_offer_slot],
-                                slot_new[rq_offer_slot]};
-    assign rq_offer_bin      = slot_bin[rq_offer_slot];
+    wire offer_head     = can_req[head];
+    wire offer_now      = offer_head || (finished[head] && can_req[young]);
+    wire offer_slot     = offer_head ? head : young;
+    wire offer_postcard = !dg_due[offer_slot];
+    wire [1:0] offer_key  = slot_key_type[offer_slot];
+    wire [3:0] offer_hops = slot_hops[offer_slot];
+    wire [5:0] offer_end  = offer_postcard ? slot_pc_end[offer_slot] : slot_dg_end[offer_slot];
 
-    // content ends after the key, and after the path in a digest report
-    wire [5:0] offer_key_end = (rq_offer_key_type == KEY_IPV6) ? 6'd17 : 6'd11;
-    assign rq_offer_end = offer_key_end + (rq_offer_postcard ? 6'd0 : {2'd0, rq_offer_hops});
+    // whole 8-word blocks up to the content end
+    wire [2:0] blocks_pc    = slot_pc_end[offer_slot][5:3] + {2'd0, slot_pc_end[offer_slot][2:0] != 3'd0};
+    wire [2:0] blocks_dg    = slot_dg_end[offer_slot][5:3] + {2'd0, slot_dg_end[offer_slot][2:0] != 3'd0};
+    wire [2:0] offer_blocks = offer_postcard ? blocks_pc : blocks_dg;
+
+    // The stage takes a port only in its own turn, eight cycles apart, so
+    // an offer one cycle old and a take one cycle late are both safe.
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            ev_ready          <= 1'b0;
+            ev_slot           <= 1'b0;
+            ev_hop_latency    <= 32'd0;
+            ev_in_port        <= 3'd0;
+            rq_offer          <= 1'b0;
+            rq_offer_slot     <= 1'b0;
+            rq_offer_postcard <= 1'b0;
+            rq_offer_words    <= 6'd0;
+            rq_offer_end      <= 6'd0;
+            rq_offer_word2    <= 18'd0;
+        end else begin
+            ev_ready          <= ev_now;
+            ev_slot           <= ev_now_slot;
+            ev_hop_latency    <= slot_hop_lat[ev_now_slot];
+            ev_in_port        <= slot_in_port[ev_now_slot];
+            rq_offer          <= offer_now;
+            rq_offer_slot     <= offer_slot;
+            rq_offer_postcard <= offer_postcard;
+            rq_offer_words    <= {offer_blocks, 3'd0};
+            rq_offer_end      <= offer_end;
+            rq_offer_word2    <= {offer_key, offer_hops,
+                                  offer_postcard ? 4'd0 : {1'b0, slot_bad[offer_slot],
+                                                           slot_noentry[offer_slot],
+                                                           slot_new[offer_slot]},
+                                  2'd0, offer_postcard ? 6'd0 : slot_bin[offer_slot]};
+        end
+    end
 
     // =========================================================================
     //  Slot control
@@ -570,11 +609,8 @@ module atw_tel_capture #(
                          (cut[1] || lost[1] ||
                           (ev_sent[1] && !ev_open[1] && !dg_due[1] && !pc_due[1]));
 
-    wire lost_free = (free_now[0] && lost[0] && !cut[0]) || (free_now[1] && lost[1] && !cut[1]);
-    wire no_slot   = tel_rec_valid && !tel_cut && !iface_has_slot;
-
-    reg [1:0] drops;
-    assign drop_pending = (drops != 2'd0);
+    wire [1:0] lost_free = free_now & lost & ~cut;
+    wire       no_slot   = tel_rec_valid && !tel_cut && !iface_has_slot;
 
     wire last_word = take_word && eg_eop;
 
@@ -585,6 +621,16 @@ module atw_tel_capture #(
     wire [6:0] limit_dword = limit_base + ((md_fields[1:0] == KEY_IPV6) ? 7'd11 :
                                            (md_fields[1:0] == KEY_IPV4) ? 7'd16 : 7'd0);
     /* verilator lint_on UNUSEDSIGNAL */
+
+    // content ends after the key, and after the path in a digest report
+    wire [5:0] key_end     = (md_fields[1:0] == KEY_IPV6) ? 6'd17 : 6'd11;
+
+    // first key dword with the tag assumed absent, e + 2 for IPv6
+    wire [6:0] key_dword   = 7'd3 + (md_fields[6] ? {1'b0, md_fields[5:2], 2'b01} : 7'd0) +
+                             ((md_fields[1:0] == KEY_IPV6) ? 7'd2 : 7'd0);
+
+    // frame lengths above 511 bytes reach beyond every dword the walk visits
+    wire [8:0] len_kept    = (eg_len[11:9] != 3'd0) ? 9'd511 : eg_len[8:0];
     wire alloc     = eg_desc_valid && free_any;
 
     integer s;
@@ -616,17 +662,19 @@ module atw_tel_capture #(
             iface_words    <= 6'd0;
             wptr           <= 5'd0;
             ring_full      <= 1'b0;
-            drops          <= 2'd0;
+            drop_count     <= 2'd0;
             for (s = 0; s < 2; s = s + 1) begin
                 slot_key_type[s] <= 2'd0;
                 slot_hops[s]     <= 4'd0;
                 slot_bin[s]      <= 6'd0;
                 slot_hop_lat[s]  <= 32'd0;
                 slot_in_port[s]  <= 3'd0;
-                slot_len[s]      <= 12'd0;
+                slot_len[s]      <= 9'd0;
                 slot_base[s]     <= 5'd0;
-                slot_end[s]      <= 6'd0;
                 slot_limit[s]    <= 5'd0;
+                slot_ebase[s]    <= 7'd0;
+                slot_pc_end[s]   <= 6'd0;
+                slot_dg_end[s]   <= 6'd0;
             end
         end else begin
             if (write_word)
@@ -653,10 +701,7 @@ module atw_tel_capture #(
             end
 
             // DIGEST_DROP, one per lost copy
-            if ((no_slot || lost_free) && !drop_take && drops != 2'd3)
-                drops <= drops + 2'd1;
-            else if (!(no_slot || lost_free) && drop_take)
-                drops <= drops - 2'd1;
+            drop_count <= {1'b0, no_slot} + {1'b0, lost_free[0]} + {1'b0, lost_free[1]};
 
             for (s = 0; s < 2; s = s + 1) begin
                 if (free_now[s])
@@ -675,7 +720,7 @@ module atw_tel_capture #(
                     ev_open[s]   <= 1'b0;
                     dg_due[s]    <= 1'b0;
                     rq_out[s]    <= 1'b0;
-                    slot_len[s]  <= eg_len;
+                    slot_len[s]  <= len_kept;
                     slot_base[s] <= wptr;
                     old_slot     <= busy[!free_slot] ? !free_slot : free_slot;
                 end
@@ -687,6 +732,9 @@ module atw_tel_capture #(
                     slot_shim[s]     <= md_fields[6];
                     slot_bad[s]      <= md_fields[7];
                     slot_limit[s]    <= limit_dword[6:2];
+                    slot_ebase[s]    <= key_dword;
+                    slot_pc_end[s]   <= key_end;
+                    slot_dg_end[s]   <= key_end + {2'd0, md_fields[5:2]};
                 end
 
                 if (iface_slot == s[0] && iface_has_slot) begin
@@ -722,10 +770,9 @@ module atw_tel_capture #(
                     slot_noentry[s] <= vd_noentry;
                 end
 
-                if (rq_take && rq_offer_slot == s[0]) begin
-                    rq_out[s]   <= 1'b1;
-                    slot_end[s] <= rq_offer_end;
-                    if (rq_offer_postcard)
+                if (rq_take && rq_take_slot == s[0]) begin
+                    rq_out[s] <= 1'b1;
+                    if (rq_take_postcard)
                         pc_due[s] <= 1'b0;
                     else
                         dg_due[s] <= 1'b0;
@@ -813,10 +860,10 @@ module atw_tel_capture #(
                 if (busy[s] && meta[s] && last[s] && rec[s] && !cut[s] && !lost[s] &&
                     !checked[s] && !parity_bad[s]) begin
                     checked[s] <= 1'b1;
-                    if (walk(s, slot_len[s]) != {slot_bad[s], slot_shim[s], slot_hops[s],
+                    if (walk(s, {3'd0, slot_len[s]}) != {slot_bad[s], slot_shim[s], slot_hops[s],
                                                  slot_key_type[s]})
                         $display("ERROR atw_tel_capture %0d: header walk %h, metadata %h",
-                                 PORT, walk(s, slot_len[s]),
+                                 PORT, walk(s, {3'd0, slot_len[s]}),
                                  {slot_bad[s], slot_shim[s], slot_hops[s], slot_key_type[s]});
                 end
 
@@ -827,8 +874,6 @@ module atw_tel_capture #(
             if (vd_valid && !ev_open[vd_slot])
                 $display("ERROR atw_tel_capture %0d: verdict for slot %0d without an event",
                          PORT, vd_slot);
-            if ((no_slot || lost_free) && drops == 2'd3)
-                $display("ERROR atw_tel_capture %0d: drop count overflow", PORT);
         end
     end
 `endif

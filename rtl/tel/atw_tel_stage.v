@@ -87,7 +87,7 @@ module atw_tel_stage (
     input  wire [2:0]    rd_port,
     input  wire          rd_slot,
     input  wire [4:0]    rd_word,
-    output reg  [31:0]   rd_data,
+    output wire [31:0]   rd_data,
 
     input  wire          rq_done,
     input  wire [2:0]    rq_done_port,
@@ -189,6 +189,9 @@ module atw_tel_stage (
     reg         refused;
     reg  [2:0]  refused_port;
     reg         refused_slot;
+    reg  [7:0]  take_request;
+    reg         take_slot_request;
+    reg         take_postcard;
     wire        rq_free = !rq_valid || rq_ready;
 
     wire [7:0]  ev_ready;
@@ -198,14 +201,11 @@ module atw_tel_stage (
     wire [7:0]  rq_offer;
     wire [7:0]  rq_offer_slot;
     wire [7:0]  rq_offer_postcard;
-    wire [1:0]  rq_offer_key_type [0:7];
-    wire [3:0]  rq_offer_hops     [0:7];
-    wire [2:0]  rq_offer_flags    [0:7];
-    wire [5:0]  rq_offer_bin      [0:7];
-    wire [5:0]  rq_offer_end      [0:7];
-    wire [31:0] port_rd_data      [0:7];
-    wire [7:0]  port_rd_kept;
-    wire [7:0]  drop_pending;
+    wire [5:0]  rq_offer_words [0:7];
+    wire [5:0]  rq_offer_end   [0:7];
+    wire [17:0] rq_offer_word2 [0:7];
+    wire [31:0] port_rd_data   [0:7];
+    wire [1:0]  port_drops     [0:7];
 
     genvar p;
     generate
@@ -246,20 +246,19 @@ module atw_tel_stage (
                 .rq_offer            (rq_offer[p]),
                 .rq_offer_slot       (rq_offer_slot[p]),
                 .rq_offer_postcard   (rq_offer_postcard[p]),
-                .rq_offer_key_type   (rq_offer_key_type[p]),
-                .rq_offer_hops       (rq_offer_hops[p]),
-                .rq_offer_flags      (rq_offer_flags[p]),
-                .rq_offer_bin        (rq_offer_bin[p]),
+                .rq_offer_words      (rq_offer_words[p]),
                 .rq_offer_end        (rq_offer_end[p]),
-                .rq_take             ((turn == PORT) && rq_offer[p] && rq_free),
+                .rq_offer_word2      (rq_offer_word2[p]),
+                .rq_take             (take_request[p]),
+                .rq_take_slot        (take_slot_request),
+                .rq_take_postcard    (take_postcard),
                 .rq_done             (done_valid && (done_port == PORT)),
                 .rq_done_slot        (done_slot),
+                .rd_port             (rd_port),
                 .rd_slot             (rd_slot),
                 .rd_word             (rd_word),
                 .rd_data             (port_rd_data[p]),
-                .rd_kept             (port_rd_kept[p]),
-                .drop_pending        (drop_pending[p]),
-                .drop_take           ((turn == PORT) && drop_pending[p])
+                .drop_count          (port_drops[p])
             );
         end
     endgenerate
@@ -267,9 +266,9 @@ module atw_tel_stage (
     // =========================================================================
     //  Event arbiter
     // =========================================================================
-    // Ports take turns, one cycle each, for the event, the request and the
-    // drop count. An event is offered for exactly one cycle, and a refused
-    // event reaches its port two cycles later, long before any verdict.
+    // Ports take turns, one cycle each, for the event and the request. An
+    // event is offered for exactly one cycle, and a refused event reaches
+    // its port two cycles later, long before any verdict.
     reg        take_valid;
     reg [2:0]  take_port;
     reg        take_slot;
@@ -313,17 +312,27 @@ module atw_tel_stage (
     // =========================================================================
     //  DIGEST_DROP
     // =========================================================================
-    reg [3:0] drop_count;
+    // Every port can lose up to three copies in one cycle and a refused event
+    // can come with them, so the losses are summed into a backlog that gives
+    // one pulse per cycle. Each copy is lost at most once, and copies arrive
+    // far below one per cycle in total, so the backlog stays small.
+    reg [4:0] drop_sum;
+    reg [7:0] drop_backlog;
 
-    wire drop_in = drop_pending[turn];
-    wire drop_out = (drop_count != 4'd0);
+    wire drop_out = (drop_backlog != 8'd0);
 
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
-            drop_count     <= 4'd0;
+            drop_sum       <= 5'd0;
+            drop_backlog   <= 8'd0;
             ev_digest_drop <= 1'b0;
         end else begin
-            drop_count     <= drop_count + {3'd0, drop_in} + {3'd0, refused} - {3'd0, drop_out};
+            drop_sum       <= {3'd0, port_drops[0]} + {3'd0, port_drops[1]} +
+                              {3'd0, port_drops[2]} + {3'd0, port_drops[3]} +
+                              {3'd0, port_drops[4]} + {3'd0, port_drops[5]} +
+                              {3'd0, port_drops[6]} + {3'd0, port_drops[7]} +
+                              {4'd0, refused};
+            drop_backlog   <= drop_backlog + {3'd0, drop_sum} - {7'd0, drop_out};
             ev_digest_drop <= drop_out;
         end
     end
@@ -331,48 +340,67 @@ module atw_tel_stage (
     // =========================================================================
     //  Report requests
     // =========================================================================
-    wire        offer_slot     = rq_offer_slot[turn];
-    wire        offer_postcard = rq_offer_postcard[turn];
-    wire [5:0]  offer_end      = rq_offer_end[turn];
-    wire [5:0]  offer_words    = {offer_end[5:3] + {2'd0, offer_end[2:0] != 3'd0}, 3'd0};
-    wire [7:0]  offer_flags    = {rq_offer_hops[turn],
-                                  offer_postcard ? 4'd0 : {1'b0, rq_offer_flags[turn]}};
-    wire [7:0]  offer_bin      = offer_postcard ? 8'd0 : {2'd0, rq_offer_bin[turn]};
+    // The take reaches the unit one cycle after the request register is
+    // loaded. The content end of the request is kept here for the read.
+    reg [5:0] content_end [0:15];
+
+    wire offer_take = rq_free && rq_offer[turn];
 
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
-            rq_valid <= 1'b0;
-            rq_port  <= 3'd0;
-            rq_slot  <= 1'b0;
-            rq_type  <= 2'd0;
-            rq_words <= 6'd0;
-            rq_word2 <= 32'd0;
-        end else if (rq_free) begin
-            rq_valid <= rq_offer[turn];
-            if (rq_offer[turn]) begin
-                rq_port  <= turn;
-                rq_slot  <= offer_slot;
-                rq_type  <= offer_postcard ? 2'd2 : 2'd1;
-                rq_words <= offer_words;
-                rq_word2 <= {6'd0, rq_offer_key_type[turn], offer_flags, offer_bin, 8'd0};
+            rq_valid          <= 1'b0;
+            rq_port           <= 3'd0;
+            rq_slot           <= 1'b0;
+            rq_type           <= 2'd0;
+            rq_words          <= 6'd0;
+            rq_word2          <= 32'd0;
+            take_request      <= 8'd0;
+            take_slot_request <= 1'b0;
+            take_postcard     <= 1'b0;
+        end else begin
+            take_request      <= offer_take ? (8'd1 << turn) : 8'd0;
+            take_slot_request <= rq_offer_slot[turn];
+            take_postcard     <= rq_offer_postcard[turn];
+            if (rq_free) begin
+                rq_valid <= rq_offer[turn];
+                if (rq_offer[turn]) begin
+                    rq_port  <= turn;
+                    rq_slot  <= rq_offer_slot[turn];
+                    rq_type  <= rq_offer_postcard[turn] ? 2'd2 : 2'd1;
+                    rq_words <= rq_offer_words[turn];
+                    rq_word2 <= {6'd0, rq_offer_word2[turn], 8'd0};
+                end
             end
         end
     end
 
+    always @(posedge core_clk)
+        if (offer_take)
+            content_end[{turn, rq_offer_slot[turn]}] <= rq_offer_end[turn];
+
     // =========================================================================
     //  Staging read
     // =========================================================================
-    // words 0 to 2 and words past the content of the slot's outstanding
-    // report read as zero
-    wire read_kept = port_rd_kept[rd_port];
+    // Each unit registers its own word and holds zero when not addressed,
+    // so the data leaves through an OR with no select. Words 0 to 2 and
+    // words past the content of the outstanding report read as zero.
+    reg read_kept;
 
     always @(posedge core_clk)
-        rd_data <= read_kept ? port_rd_data[rd_port] : 32'd0;
+        read_kept <= (rd_word >= 5'd3) && ({1'b0, rd_word} < content_end[{rd_port, rd_slot}]);
+
+    assign rd_data = {32{read_kept}} &
+                     (port_rd_data[0] | port_rd_data[1] | port_rd_data[2] | port_rd_data[3] |
+                      port_rd_data[4] | port_rd_data[5] | port_rd_data[6] | port_rd_data[7]);
 
 `ifndef SYNTHESIS
     always @(posedge core_clk or posedge rst_core)
         if (!rst_core && dg_vd_valid && dg_vd_tag[7:4] != 4'd0)
             $display("ERROR atw_tel_stage: verdict tag %h outside the staging slots", dg_vd_tag);
+
+    always @(posedge core_clk or posedge rst_core)
+        if (!rst_core && ({1'b0, drop_backlog} + {4'd0, drop_sum} > 9'd255))
+            $display("ERROR atw_tel_stage: DIGEST_DROP backlog overflow");
 `endif
 
 endmodule

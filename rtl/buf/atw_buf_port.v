@@ -3,7 +3,11 @@
 // =============================================================================
 module atw_buf_port (
     input  wire         clk,
+    input  wire         por,
+    // also sampled by the por registers that report a reset's discards
+    /* verilator lint_off SYNCASYNCNET */
     input  wire         rst,
+    /* verilator lint_on SYNCASYNCNET */
     input  wire         flush,
 
     input  wire [11:0]  quantum0,
@@ -59,7 +63,11 @@ module atw_buf_port (
     // release message
     output reg          msg_valid,
     output reg  [30:0]  msg,
-    input  wire         msg_take
+    input  wire         msg_take,
+
+    // copies discarded by a flush or a reset
+    output reg          ev_flushed,
+    output reg  [9:0]   ev_flushed_copies
 );
 
     localparam [1:0] OP_DEC   = 2'd1;
@@ -235,22 +243,33 @@ module atw_buf_port (
 
     reg  [6:0]  frame_cells;
 
+    // the count is checked against committed by the testbench only
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [3:0]  fifo_count;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire        fifo_full;
     wire        fifo_empty;
 
     wire [1:0]  offset     = word_index[1:0];
-    wire        more_words = (word_index != words_total);
-    wire        is_last    = (word_index + 9'd1 == words_total);
+    // The position flags are kept in registers, updated with word_index,
+    // so that no adder sits between the word count and a request or release.
+    reg         words_left;
+    reg         last_word;
+    reg         link_left;
+    wire        more_words = words_left;
+    wire        is_last    = last_word;
     wire        new_cell   = (offset == 2'd0) && (word_index != 9'd0);
     wire [10:0] word_cell  = new_cell ? next_cell : cur_cell;
-    wire [4:0]  committed  = {1'b0, fifo_count} + {1'b0, inflight};
+    // Words granted or poisoned and not yet taken from the output FIFO, the
+    // sum of the FIFO count and inflight, kept as its own counter so that
+    // no subtractor sits in front of the request.
+    reg  [4:0]  committed;
 
     assign rd_req  = (state == S_STREAM) && more_words && !flush_r &&
                      (committed < 5'd8) && (!new_cell || next_valid) &&
                      !(is_last && msg_valid);
     assign rd_addr = {word_cell, offset};
-    assign rd_link = (offset == 2'd0) && (word_index + 9'd4 < words_total);
+    assign rd_link = (offset == 2'd0) && link_left;
     assign rd_sop  = (word_index == 9'd0);
     assign rd_eop  = is_last;
     assign rd_mod  = frame_mod;
@@ -305,6 +324,42 @@ module atw_buf_port (
     assign eg_perr  = fifo_out[134];
 
     // ---------------------------------------------------------------------
+    //  Discarded copies
+    // ---------------------------------------------------------------------
+    // queued mirrors the sum of the four class counts. A flush reports the
+    // copies it clears, and an enqueue that it meets, in the cycle it clears
+    // them. A reset clears them asynchronously, so reset_loss holds what a
+    // reset after this edge would discard (the queues, the enqueue register
+    // and a descriptor on its way to the egress port), and it is reported in
+    // the first cycle after the reset. Only por clears these registers.
+    reg  [9:0] queued;
+    reg  [9:0] reset_loss;
+    reg        rst_last;
+
+    wire [9:0] flush_loss = queued + {9'd0, enq_r};
+
+    always @(posedge clk or posedge por) begin
+        if (por) begin
+            reset_loss        <= 10'd0;
+            rst_last          <= 1'b1;
+            ev_flushed        <= 1'b0;
+            ev_flushed_copies <= 10'd0;
+        end else begin
+            rst_last   <= rst;
+            ev_flushed <= 1'b0;
+            if (rst_last && !rst) begin
+                ev_flushed        <= reset_loss != 10'd0;
+                ev_flushed_copies <= reset_loss;
+            end else if (!rst && flush_r && flush_loss != 10'd0) begin
+                ev_flushed        <= 1'b1;
+                ev_flushed_copies <= flush_loss;
+            end
+            if (!rst)
+                reset_loss <= flush_r ? {9'd0, enq} : flush_loss + {9'd0, enq};
+        end
+    end
+
+    // ---------------------------------------------------------------------
     //  Sequencing
     // ---------------------------------------------------------------------
     reg [10:0] enq_add  [0:3];
@@ -351,6 +406,7 @@ module atw_buf_port (
             fill_go       <= 1'b0;
             fill_class    <= 2'd0;
             port_cells    <= 11'd0;
+            queued        <= 10'd0;
             state         <= S_IDLE;
             deq_class     <= 2'd0;
             sub_valid     <= 1'b0;
@@ -371,11 +427,15 @@ module atw_buf_port (
             frame_cells   <= 7'd0;
             frame_mod     <= 4'd0;
             words_total   <= 9'd0;
+            words_left    <= 1'b0;
+            last_word     <= 1'b0;
+            link_left     <= 1'b0;
             word_index    <= 9'd0;
             cur_cell          <= 11'd0;
             next_cell     <= 11'd0;
             next_valid    <= 1'b0;
             inflight      <= 4'd0;
+            committed     <= 5'd0;
             tail_pending  <= 1'b0;
             req_history   <= 2'b00;
             msg_valid     <= 1'b0;
@@ -402,6 +462,7 @@ module atw_buf_port (
                 fill_busy   <= 1'b0;
                 fill_go     <= 1'b0;
                 port_cells  <= 11'd0;
+                queued      <= 10'd0;
             end else begin
                 if (enq_r)
                     wr_ptr[enq_class_r] <= wr_ptr[enq_class_r] + 8'd1;
@@ -427,6 +488,7 @@ module atw_buf_port (
                 end
                 port_cells <= port_cells + (enq_r ? {4'd0, enq_cells} : 11'd0)
                             - (sub_valid ? {4'd0, sub_cells} : 11'd0);
+                queued     <= queued + {9'd0, enq_r} - {9'd0, deq};
             end
 
             sub_valid <= deq;
@@ -480,6 +542,9 @@ module atw_buf_port (
                     frame_cells   <= served[64:58];
                     frame_mod     <= served_len[3:0];
                     words_total   <= served_len[11:4] + {8'd0, served_len[3:0] != 4'd0};
+                    words_left    <= served_len != 12'd0;
+                    last_word     <= (served_len != 12'd0) && (served_len <= 12'd16);
+                    link_left     <= served_len > 12'd64;
                     word_index    <= 9'd0;
                     cur_cell      <= served[10:0];
                     next_valid    <= 1'b0;
@@ -491,6 +556,9 @@ module atw_buf_port (
                 // a grant can still arrive in the two cycles after a flush_r
                 if (grant || poison_push) begin
                     word_index <= word_index + 9'd1;
+                    words_left <= !last_word;
+                    last_word  <= (word_index + 9'd2 == words_total);
+                    link_left  <= (word_index + 9'd5 < words_total);
                     if (new_cell) begin
                         cur_cell   <= next_cell;
                         next_valid <= 1'b0;
@@ -517,6 +585,7 @@ module atw_buf_port (
                 next_valid <= 1'b1;
 
             inflight    <= inflight + {3'd0, grant} - {3'd0, ret_valid};
+            committed   <= committed + {4'd0, grant || poison_push} - {4'd0, eg_ready && !fifo_empty};
             req_history <= {req_history[0], rd_req};
 
             // the next descriptor waits until the last word has been taken

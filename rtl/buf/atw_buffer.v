@@ -62,7 +62,9 @@ module atw_buffer (
     output wire [87:0]   queue_cells,
     output reg           ev_ing_nocell,
     output reg           ev_ing_notready,
-    output reg  [31:0]   ev_cong_drop
+    output reg  [31:0]   ev_cong_drop,
+    output wire [7:0]    ev_queue_flush,
+    output wire [95:0]   ev_queue_flush_count
 );
 
     localparam [1:0]  OP_SET  = 2'd0;
@@ -196,7 +198,11 @@ module atw_buffer (
     wire        pf_pop;
     reg  [6:0]  pf_level;
 
-    assign alloc_rd_en = alloc_rd_valid && !pf_full && live;
+    // The prefetch queue takes a cell on a registered space flag, which
+    // keeps its comparators out of the read path of the allocation queue.
+    reg pf_space;
+
+    assign alloc_rd_en = alloc_rd_valid && pf_space && live;
 
     atw_buf_fifo #(.WIDTH(11), .ABITS(6)) u_prefetch (
         .clk       (core_clk),
@@ -376,6 +382,7 @@ module atw_buffer (
             frame_seq   <= 10'd0;
             cells_taken <= 12'd0;
             pf_level    <= 7'd0;
+            pf_space    <= 1'b1;
             pend_push_q <= 1'b0;
             frame_end_q <= 1'b0;
             pend_in_q   <= 89'd0;
@@ -391,6 +398,7 @@ module atw_buffer (
                 eop_count <= eop_count + 10'd1;
 
             pf_level <= flush ? 7'd0 : pf_pop ? pf_level_pop : pf_level_keep;
+            pf_space <= flush || pf_pop || (pf_level_keep != 7'd64);
 
             if (in_valid) begin
                 if (in_sop) begin
@@ -536,12 +544,16 @@ module atw_buffer (
     reg  [1:0]  b_class;
     reg  [64:0] b_entry;
     reg  [28:0] b_cells;
-    reg         b_keep;
-    reg         b_free;
+    reg         b_has_cells;
 
+    // the admit bits are registered straight from the comparisons, and the
+    // copy count and the keep or free choice are formed from them here
+    wire        b_keep   = b_admit != 8'd0;
+    wire        b_free   = b_has_cells && !b_keep;
     wire [3:0]  b_copies = {3'd0, b_admit[0]} + {3'd0, b_admit[1]} + {3'd0, b_admit[2]}
                          + {3'd0, b_admit[3]} + {3'd0, b_admit[4]} + {3'd0, b_admit[5]}
                          + {3'd0, b_admit[6]} + {3'd0, b_admit[7]};
+    wire        b_shared = b_copies[3:1] != 3'd0;
 
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
@@ -562,8 +574,7 @@ module atw_buffer (
             threshold       <= 12'd0;
             a_limit         <= 13'd0;
             b_cells         <= 29'd0;
-            b_keep          <= 1'b0;
-            b_free          <= 1'b0;
+            b_has_cells     <= 1'b0;
             adm_msg_valid   <= 1'b0;
             adm_msg         <= 35'd0;
             ev_ing_nocell   <= 1'b0;
@@ -579,48 +590,45 @@ module atw_buffer (
 
             // stage 1, match the result to its frame
             // results without cells finish here, one per cycle
+            // Stage registers load in every cycle and are read only under
+            // their valid, so the start decision drives no wide enable.
             a_valid <= adm_start && has_cells;
+            a_dest      <= r_dest;
+            a_class     <= r_class;
+            a_notready  <= r_notready;
+            a_has_cells <= has_cells;
+            a_limit     <= {1'b0, threshold} - {6'd0, e_cells};
+            a_entry     <= {e_cells, pend_head[75:29], pend_head[10:0]};
+            a_chain     <= pend_head[28:0];
             if (adm_start) begin
-                result_seq  <= result_seq + 10'd1;
-                a_dest      <= r_dest;
-                a_class     <= r_class;
-                a_notready  <= r_notready;
-                a_has_cells <= has_cells;
-                a_limit     <= {1'b0, threshold} - {6'd0, e_cells};
-                a_entry     <= {e_cells, pend_head[75:29], pend_head[10:0]};
-                a_chain     <= pend_head[28:0];
+                result_seq      <= result_seq + 10'd1;
                 ev_ing_notready <= r_notready;
                 ev_ing_nocell   <= !has_cells && !r_notready;
             end
 
             // stage 2, admit
-            adm_busy <= a_valid;
-            b_valid  <= a_valid;
-            if (a_valid) begin
-                b_class   <= a_class;
-                b_entry   <= a_entry;
-                b_cells   <= a_chain;
-                b_keep    <= admitted != 8'd0;
-                b_free    <= a_has_cells && admitted == 8'd0;
-                b_admit   <= admitted;
-                b_refused <= (a_has_cells && !a_notready) ? (a_dest & ~admit) : 8'd0;
-            end
+            adm_busy    <= a_valid;
+            b_valid     <= a_valid;
+            b_class     <= a_class;
+            b_entry     <= a_entry;
+            b_cells     <= a_chain;
+            b_has_cells <= a_has_cells;
+            b_admit     <= admitted;
+            b_refused   <= (a_has_cells && !a_notready) ? (a_dest & ~admit) : 8'd0;
 
-            // stage 3, enqueue and report
-            if (b_valid) begin
+            // Stage 3, enqueue and report. No frame reaches this stage while
+            // a message is waiting, so the message is loaded whenever none is.
+            if (b_valid)
                 for (i1 = 0; i1 < 8; i1 = i1 + 1)
                     ev_cong_drop[{i1[2:0], b_class}] <= b_refused[i1];
-                if (b_keep && b_copies != 4'd1) begin
-                    adm_msg_valid <= 1'b1;
-                    adm_msg       <= {OP_SET, b_cells[10:0], b_cells[21:11], b_cells[28:22], b_copies};
-                end else if (b_free) begin
-                    adm_msg_valid <= 1'b1;
-                    adm_msg       <= {OP_FREE, b_cells[10:0], b_cells[21:11], b_cells[28:22], 4'd0};
-                end
-            end
+            if (!adm_msg_valid)
+                adm_msg <= {b_shared ? OP_SET : OP_FREE, b_cells[10:0], b_cells[21:11],
+                            b_cells[28:22], b_shared ? b_copies : 4'd0};
 
             if (flush)
                 adm_msg_valid <= 1'b0;
+            else if (b_valid && (b_shared || b_free))
+                adm_msg_valid <= 1'b1;
             else if (adm_take)
                 adm_msg_valid <= 1'b0;
         end
@@ -848,6 +856,7 @@ module atw_buffer (
         for (p = 0; p < 8; p = p + 1) begin : g_port
             atw_buf_port u_port (
                 .clk           (core_clk),
+                .por           (por_core),
                 .rst           (rst_core),
                 .flush         (flush),
                 .quantum0      (cfg_drr_quantum0),
@@ -891,8 +900,11 @@ module atw_buffer (
                 .link_data     (link_rd_data),
                 .msg_valid     (port_msg_valid[p]),
                 .msg           (port_msg[p]),
-                .msg_take      (port_take[p])
+                .msg_take      (port_take[p]),
+                .ev_flushed    (ev_queue_flush[p]),
+                .ev_flushed_copies (ev_queue_flush_count[12*p +: 10])
             );
+            assign ev_queue_flush_count[12*p+10 +: 2] = 2'd0;
             assign queue_cells[11*p +: 11] = port_cells[p];
         end
     endgenerate
@@ -917,8 +929,8 @@ module atw_buffer (
             free_cells <= live_q ? cells_free[10:0] : 11'd0;
     end
 
-    // Power-up resets carry nothing here that must outlive a domain reset.
-    wire unused_ok = &{1'b0, por_core, por_pkt, lk_flood, pf_empty, pf_count, lk_full,
+    // Only the discard counts outlive a core_clk reset, and nothing in pkt_clk.
+    wire unused_ok = &{1'b0, por_pkt, lk_flood, pf_empty, pf_full, pf_count, lk_full,
                       freelist_error, cells_free[11]};
 
 endmodule

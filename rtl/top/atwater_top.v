@@ -167,9 +167,10 @@ module atwater_top (
     /* verilator lint_on UNUSEDSIGNAL */
 
     // loss events that have no counter in the register file yet
-    wire [7:0]  ev_tx_lost;
+    wire [7:0]  ev_tx_lost, ev_queue_flush;
+    wire [95:0] ev_queue_flush_count;
     /* verilator lint_off UNUSEDSIGNAL */
-    wire unused_loss = &{1'b0, ev_tx_lost};
+    wire unused_loss = &{1'b0, ev_tx_lost, ev_queue_flush, ev_queue_flush_count};
     /* verilator lint_on UNUSEDSIGNAL */
 
     atw_regs u_regs (
@@ -436,7 +437,9 @@ module atwater_top (
         .queue_cells       (queue_cells),
         .ev_ing_nocell     (ev_ing_nocell),
         .ev_ing_notready   (ev_ing_notready),
-        .ev_cong_drop      (ev_cong_drop)
+        .ev_cong_drop      (ev_cong_drop),
+        .ev_queue_flush    (ev_queue_flush),
+        .ev_queue_flush_count (ev_queue_flush_count)
     );
 
     atw_egress_path u_egress (

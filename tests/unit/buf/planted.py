@@ -15,7 +15,7 @@ COMMON = os.path.join(ROOT, "rtl", "common")
 # file, original text, replacement, test that must fail
 FAULTS = [
     ("atw_buf_port.v", "frame_shared ? OP_DEC : OP_FREE", "OP_DEC", "rate"),
-    ("atw_buffer.v", "b_cells[28:22], b_copies};", "b_cells[28:22], b_copies + 4'd1};", "flood"),
+    ("atw_buffer.v", "b_shared ? b_copies : 4'd0};", "b_shared ? b_copies + 4'd1 : 4'd0};", "flood"),
     ("atw_buffer.v", "byte_parity ^ {15'd0, inject_pending}", "byte_parity", "parity"),
     ("atw_buffer.v", "req_q & ~grant_q1 & ~grant_q2;", "req_q & ~grant_q1;", "rate"),
     ("atw_buffer.v", "(e_epoch == epoch) && live", "live", "reset_pkt"),

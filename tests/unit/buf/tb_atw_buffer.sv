@@ -69,6 +69,8 @@ module tb_atw_buffer;
     wire         ev_ing_nocell;
     wire         ev_ing_notready;
     wire [31:0]  ev_cong_drop;
+    wire [7:0]   ev_queue_flush;
+    wire [95:0]  ev_queue_flush_count;
 
     atw_buffer dut (
         .core_clk (core_clk), .por_core (por_core), .rst_core (rst_core),
@@ -90,7 +92,8 @@ module tb_atw_buffer;
         .cfg_drr_quantum2 (cfg_drr_quantum2), .cfg_parity_inject (cfg_parity_inject),
         .free_cells (free_cells), .queue_cells (queue_cells),
         .ev_ing_nocell (ev_ing_nocell), .ev_ing_notready (ev_ing_notready),
-        .ev_cong_drop (ev_cong_drop)
+        .ev_cong_drop (ev_cong_drop),
+        .ev_queue_flush (ev_queue_flush), .ev_queue_flush_count (ev_queue_flush_count)
     );
 
     // =========================================================================
@@ -599,9 +602,67 @@ module tb_atw_buffer;
                     if (dut.g_port[gp].u_port.grant &&
                         dut.g_port[gp].u_port.req_history[1] !== 1'b1)
                         fail("grant without a request two cycles earlier");
+                    if (dut.g_port[gp].u_port.committed !==
+                        {1'b0, dut.g_port[gp].u_port.fifo_count} + {1'b0, dut.g_port[gp].u_port.inflight})
+                        fail("committed count differs from the FIFO count and inflight");
                 end
         end
     endgenerate
+
+    // =========================================================================
+    //  Copy accounting
+    // =========================================================================
+    // Every copy admitted to a port's queues is either handed out with a
+    // descriptor, reported discarded by a flush or reset, or still queued.
+    integer   cnt_enq     [0:7];
+    integer   cnt_desc    [0:7];
+    integer   cnt_flushed [0:7];
+    integer   flushed_total = 0;
+    wire [9:0] queued_now [0:7];
+
+    genvar gq;
+    generate
+        for (gq = 0; gq < 8; gq = gq + 1) begin : g_queued
+            assign queued_now[gq] = {2'd0, dut.g_port[gq].u_port.frames[0]} +
+                                    {2'd0, dut.g_port[gq].u_port.frames[1]} +
+                                    {2'd0, dut.g_port[gq].u_port.frames[2]} +
+                                    {2'd0, dut.g_port[gq].u_port.frames[3]};
+        end
+    endgenerate
+
+    initial
+        for (i = 0; i < 8; i = i + 1) begin
+            cnt_enq[i]     = 0;
+            cnt_desc[i]    = 0;
+            cnt_flushed[i] = 0;
+        end
+
+    always @(posedge core_clk) begin : copy_count
+        integer p;
+        for (p = 0; p < 8; p = p + 1) begin
+            if (dut.b_valid && dut.b_admit[p])
+                cnt_enq[p] = cnt_enq[p] + 1;
+            if (eg_desc_valid[p])
+                cnt_desc[p] = cnt_desc[p] + 1;
+            if (ev_queue_flush[p]) begin
+                cnt_flushed[p] = cnt_flushed[p] + ev_queue_flush_count[12*p +: 12];
+                flushed_total  = flushed_total + ev_queue_flush_count[12*p +: 12];
+            end
+        end
+    end
+
+    task check_copies;
+        integer p;
+        begin
+            for (p = 0; p < 8; p = p + 1)
+                if (cnt_enq[p] != cnt_desc[p] + cnt_flushed[p] + queued_now[p]) begin
+                    errors = errors + 1;
+                    $display("ERROR port %0d: %0d copies admitted, %0d handed out, %0d discarded, %0d queued",
+                             p, cnt_enq[p], cnt_desc[p], cnt_flushed[p], queued_now[p]);
+                end
+            $display("copies discarded by flushes and resets %0d", flushed_total);
+        end
+    endtask
 
     // =========================================================================
     //  Helpers
@@ -858,6 +919,9 @@ module tb_atw_buffer;
             wait_idle(40000);
             summary;
             check_free(1536);
+            check_copies;
+            if (flushed_total == 0)
+                fail("the reset discarded no queued copy");
 
             // first cycle after the reset ends
             if (test == "reset_core") begin
@@ -872,6 +936,7 @@ module tb_atw_buffer;
             if (rx_frames[3] == 0)
                 fail("no frame delivered after the reset");
             check_free(1536);
+            check_copies;
         end
 
         else if (test == "rebuild") begin
@@ -931,6 +996,7 @@ module tb_atw_buffer;
                 if (cnt_cong != cong_before)
                     fail("congestion drop in the rebuild test");
                 check_free(1536);
+                check_copies;
             end
         end
 
@@ -938,6 +1004,7 @@ module tb_atw_buffer;
             fail("unknown test");
         end
 
+        check_copies;
         tap_summary;
         if (errors == 0)
             $display("PASS %0s", test);

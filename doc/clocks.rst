@@ -258,10 +258,11 @@ Port hold    Receive path    The frame in progress is rolled back and counted as
                              not affected. Frames that start during the hold are neither
                              received nor counted
 rst_tx       Egress          The frame on the wire ends with TX_EN and TX_ER for one        Egress Path 7
-                             cycle, the TX FIFO is flushed and the rewrite unit drains
-                             the frame in progress from the buffer. Every frame handed
-                             over and not sent counts once in TX_CUT. Grants resume 16
-                             cycles after release, and the toggles are kept
+                             cycle and counts in TX_CUT, the TX FIFO is flushed and the
+                             rewrite unit drains the frame in progress from the buffer.
+                             Frames taken and not started are reported lost once the
+                             reset ends. Grants resume 16 cycles after release, and the
+                             toggles are kept
 rst_core     Receive path    Both sides of every RX FIFO are cleared, unread frames are     Receive Path 7
                              discarded without an event, a frame in progress counts as
                              truncated and the ingress bus is idle
@@ -270,10 +271,12 @@ rst_core     Lookup          Parser, pending queue and both FIFOs are emptied, t
                              result
 rst_core     Buffer          Queues, frames awaiting a result and output FIFOs are          Buffer 9
                              emptied and the free list is rebuilt. Until then frames are
-                             not stored and eg_req is answered with eg_none
+                             not stored and eg_req is answered with eg_none. The copies
+                             discarded from the queues are reported after the reset
 rst_core     Egress          The rewrite unit is cleared and the TX FIFO flushed. The MAC   Egress Path 7
-                             ends its frame with TX_ER and grants again 16 cycles after
-                             the reset ends
+                             ends its frame with TX_ER, which counts in TX_CUT, and
+                             grants again 16 cycles after the reset ends. Frames taken
+                             and not started are reported lost after the reset
 rst_core     Telemetry       Report numbering restarts at zero, and the first report        Flow Telemetry 7
                              admitted afterwards carries the restart flag
 rst_core     Bridge          A register access in flight is completed on the bus and        Bridge Port 11
@@ -283,7 +286,8 @@ rst_pkt      Lookup          The forwarding table is cleared in 1,024 pkt_clk cy
                              ING_NOTREADY
 rst_pkt      Buffer          The free list and reference counts are rebuilt in 1,536        Buffer 9
                              pkt_clk cycles (24.6 us) while the core side flushes the
-                             buffer. A reader in mid-frame finishes it with eg_perr set
+                             buffer and reports the copies it discards. A reader in
+                             mid-frame finishes it with eg_perr set
 rst_pkt      Telemetry       Digest events are dropped and counted in DIGEST_DROP while     Flow Telemetry 2
                              pkt_clk is in reset
 rst_bridge   Bridge          Taken at the next report, command or response boundary. The    Bridge Port 11
@@ -344,11 +348,13 @@ rst_core                        core_clk        pkt_clk         atw_reset_sync  
 Link RAM, core copy             pkt_clk         core_clk        Dual-clock EBR                    Read at least one queue crossing
                                                                                                   after it was written
 **Egress, per port**
-TX FIFO entries                 core_clk        tx_clk          atw_async_fifo, 10-bit Gray       Pointer skew below 8 ns
+TX FIFO entries                 core_clk        tx_clk          atw_tx_fifo, 10-bit Gray          Pointer skew below 8 ns
                                                                 pointers
-FIFO joint reset                both            both            Inside atw_async_fifo             Release in each clock
+FIFO joint reset                both            both            Inside atw_tx_fifo                Release in each clock
 Grant                           tx_clk          core_clk        atw_sync_pulse                    Events at least 150 ns apart
+Frame started                   tx_clk          core_clk        atw_sync_pulse                    Events at least 672 ns apart
 Frame sent                      tx_clk          core_clk        atw_sync_pulse                    Events at least 672 ns apart
+Frame cut                       tx_clk          core_clk        atw_sync_pulse                    Events at least 672 ns apart
 Frame length                    tx_clk          core_clk        Register held 12 tx cycles, read  Routed delay below 20 ns
                                                                 on the frame sent pulse
 rst_tx level                    tx_clk          core_clk        atw_sync_bits                     Level

@@ -58,10 +58,14 @@ ev_ing_notready         1      Pulse. A frame was dropped because its result
                                had lk_notready set
 ev_cong_drop            32     Pulse in bit 4p+c. A copy for port p, class c
                                was refused at admission
+ev_queue_flush          8      Pulse in bit p. Copies queued for port p were
+                               discarded by a flush or a core_clk reset
+ev_queue_flush_count    96     Copies discarded, in bits 12p+11:12p, valid
+                               with ev_queue_flush
 ======================  =====  ===============================================
 
-The power-up resets por_core and por_pkt are taken but not used, because no
-state of this unit has to outlive a reset of its own domain.
+por_core clears only the registers that report discarded copies, which must
+outlive a core_clk reset. por_pkt is taken but not used.
 
 3 Ingress and Cell Allocation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -76,7 +80,9 @@ the frame only if all of the following hold:
 
 The prefetch check is made one cycle ahead, so it keeps one cell of margin
 for a pop in that cycle. A frame longer than 4,032 bytes is therefore never
-stored, which is far above the 2,048 bytes that the RX MAC passes.
+stored, which is far above the 2,048 bytes that the RX MAC passes. Cells move
+from the allocation queue into the prefetch queue on a registered space
+flag.
 
 The head tap for telemetry (ing_head_valid, ing_head_stored, ing_head_cell)
 pulses once for every frame end on the ingress bus, registered, in the cycle
@@ -116,10 +122,13 @@ are queued and matched to frames by counting. A result is processed only after
 its frame's last word has been written, so a frame is never enqueued before it
 is complete. A result whose frame has no entry, or whose entry has no cells,
 is finished in one cycle. A result for a frame with cells goes through a
-three-cycle admission pipeline (match, admit, enqueue), so admission handles
-33 M stored frames per second against at most 25 M frames of 60 bytes or
-more on the ingress bus. The
-result queue holds 64 results, which covers a burst at one result per cycle,
+three-cycle admission pipeline (match, admit, enqueue). The admit stage
+registers one bit per port straight from its comparison, and the copy count
+and the choice between keeping and freeing the frame are formed from those
+bits in the enqueue stage. The stage registers load in every cycle and are
+read only under their valid flags. Admission handles 33 M stored frames per
+second against at most 25 M frames of 60 bytes or more on the ingress bus.
+The result queue holds 64 results, which covers a burst at one result per cycle,
 because at most 32 of them can belong to frames with cells.
 
 A result is handled as listed below, in order of precedence.
@@ -191,6 +200,25 @@ once in every ten cycles, because after its grant it is masked for two cycles
 and the round robin may then serve all seven other ports first. A new request
 is granted within nine cycles.
 
+The ten-cycle gap follows from the logic as below, with port P granted in
+cycle t.
+
+* P is masked in cycles t + 1 and t + 2 and eligible from t + 3 while it
+  keeps requesting.
+* While P is eligible some port is granted in every cycle, and the round
+  robin starts after the last port served, so every other port is granted
+  at most once before P again.
+* P is therefore granted by t + 3 + 7 = t + 10 at the latest, and exactly
+  then when no port is granted in t + 1 and t + 2 and the seven others are
+  granted in t + 3 to t + 9 in ring order.
+
+Nothing in the arbiter stops the pattern from repeating on every word of a
+stream. It needs the seven other readers to stop requesting in the two
+cycles after each grant of P and to request again in ring order, which
+depends only on how their consumers take words. The egress path is therefore
+sized for every word of a frame 10 cycles apart (Egress Path section,
+Back-to-back frames).
+
 The grant register is repeated in every reader, next to the state it enables,
 and the arbiter keeps its own copy for the mask. No grant can reach a reader
 whose request was low in both of the two previous cycles. The flagged words
@@ -206,11 +234,19 @@ register is built twice, one copy for ports 0 to 3 and one for ports 4 to 7,
 so that no data bit drives more than four FIFOs. Parity is checked per byte lane before
 the row select, and the sixteen lane flags are registered with the data and
 combined in the FIFO write cycle. A reader requests only while its FIFO and
-the words in flight leave room.
+the words in flight leave room. The words granted and not yet taken are
+counted in a register of their own, and the flags for the last word, for
+words left and for a link to read are updated with the word index, so that
+no adder lies between the reader state and its request or release.
 
 A copy is released when the grant for its last word reaches the reader. The
 release then reaches pkt_clk through the release queue, long after the data
-has left the store.
+has left the store. The port whose message is taken next is chosen one cycle
+ahead into a one-hot register (admission messages first, then the lowest
+port), and a two-entry register stage in front of the release queue takes a
+message whenever its spare entry is free. A port holds at most one message,
+and its reader does not request its next last word while the message is
+waiting.
 
 The latency from eg_req to eg_desc_valid and on to the first eg_valid is
 bounded as listed below. The cycle in which eg_req is high is cycle 0, and the
@@ -349,9 +385,17 @@ rst_pkt    The free list is rebuilt. The core side sees the reset within
 
 Frames dropped by a flush are counted on ev_ing_notready when their result
 has lk_notready set and on ev_ing_nocell otherwise. Copies removed from the
-queues by a flush are not counted, because the register map has no counter
-for them. free_cells reads 0 while the buffer is flushed and 1,536 when it is
-ready again.
+class queues are counted per port on ev_queue_flush, with their number on
+ev_queue_flush_count. A flush reports them in the cycle in which the port
+clears its queues, together with an enqueue that meets the flush. A core_clk
+reset clears the queues asynchronously, so each port keeps, in registers
+cleared by por_core only, the number of copies that a reset after the
+current edge would discard (the queued copies, the enqueue register and a
+descriptor on eg_desc_valid that the egress port has not yet taken), and
+reports it in the first cycle after the reset. A copy being read when a
+core_clk reset comes has been handed out with its descriptor and is counted
+by the egress path. free_cells reads 0 while the buffer is flushed and 1,536
+when it is ready again.
 
 Frames that had cells before a flush are recognized by an epoch number kept
 in the pending queue, which changes at every flush, so their results never
@@ -388,9 +432,9 @@ Link RAM, core copy    pkt_clk   core_clk  dual-clock EBR        A link is read 
 =====================  ========  ========  ====================  ============================
 
 The routed delay of each crossing path must stay below one period of the
-destination clock (7.5 ns at core_clk, 12 ns at pkt_clk). The last routed run
-reports at most 0.95 ns from core_clk to pkt_clk and 2.16 ns from
-pkt_clk to core_clk.
+destination clock (7.5 ns at core_clk, 12 ns at pkt_clk). The out-of-context
+runs of section 11 report at most 1.13 ns from core_clk to pkt_clk and 1.99 ns
+from pkt_clk to core_clk.
 
 11 Resources and Timing
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -415,86 +459,56 @@ read port in core_clk.
 The unit is synthesized with yosys (synth_ecp5) and placed and routed out of
 context by nextpnr-ecp5 for the LFE5U-85F-8 in CABGA381, with the static
 placer and targets of 133 MHz on core_clk and 83 MHz on pkt_clk.
-``make -C tests/unit/buf timing`` runs seed 1 and fails when a target is
-missed. The other seeds were run with the same synthesis and nextpnr command
-and only ``--seed`` changed. The results of the last runs are listed below.
+``make -C tests/unit/buf timing`` places seeds 1 to 4 at once and fails
+unless seed 1 and one other seed meet both targets.
 
-=========  =============  =============
-Seed       core_clk Fmax  pkt_clk Fmax
-=========  =============  =============
-1          135.0 MHz      100.1 MHz
-2          118.5 MHz      106.6 MHz
-3          118.8 MHz      103.7 MHz
-4          127.5 MHz      107.6 MHz
-Target     133 MHz        83 MHz
-=========  =============  =============
+The core_clk results of the previous revision, of each step of this one and
+of the final netlist are listed below (Fmax in MHz). pkt_clk met its target
+on every seed of the first and last rows (84.3 to 108.9 MHz).
 
-The resources of the same netlist are listed below, with the placement
+=====================================  ======  ======  ======  ======
+Revision                               Seed 1  Seed 2  Seed 3  Seed 4
+=====================================  ======  ======  ======  ======
+Previous                               123.9   122.2   123.4   122.6
+Release pick, admit bits registered    128.9   105.2   128.5   126.3
+Stage registers, prefetch space flag   129.5   126.2   134.8   131.7
+Reader position flags                  131.4   134.3   134.8   120.6
+Committed word counter (final)         138.2   139.9   139.1   135.6
+Target                                 133     133     133     133
+=====================================  ======  ======  ======  ======
+
+Every seed of the final netlist meets both targets. Each step removed the
+worst paths of the row above it. Those of the previous revision ran from the
+admission limit through the eight port comparisons to the keep and free
+flags. The next ran from the lookup result queue into the stage-1 enables,
+from the prefetch queue's comparators into the allocation queue's read
+pointer, and from a reader's word index through its adders to the release
+message. The last two rows removed the word index adders and the sum of
+the output FIFO count and the words in flight from the request. The worst
+paths now have 1.7 to 2.2 ns of logic and 5.0 to 5.7 ns of routing, from an
+output FIFO pointer to the request and from a port's enqueue register into
+admission.
+
+The resources of the final netlist are listed below, with the placement
 figures of seed 1.
 
 ==============================  ==========  ==================================
 Item                            Result      Estimate
 ==============================  ==========  ==================================
-LUT4 after synthesis            8,914       5,000 (plan)
-CCU2C after synthesis           1,376
-TRELLIS_COMB after placement    14,966
+LUT4 after synthesis            9,214       5,000 (plan)
+CCU2C after synthesis           1,592
+TRELLIS_COMB after placement    15,890
 Distributed RAM (DPR16X4)       354
-Flip-flops                      8,451
+Flip-flops                      8,821
 EBR                             69          56 (plan)
 ==============================  ==========  ==================================
 
-core_clk meets its target on seed 1 only, so the unit does not yet close on
-a second seed. pkt_clk meets its own on every seed. Hold was not examined.
-The worst core_clk paths of seeds 2 to 4 all end in admission. On seed 2 the
-path runs from the admission limit through the comparison with the cell
-counts of the eight ports, which are placed across the die, and 6.6 ns of its
-8.4 ns are routing. On seed 3 it starts at the lookup result queue and on
-seed 4 at a port's enqueue register. The LUT count is almost twice the
-estimate.
-
-The worst path of the previous revision ran from the arbiter's registered
-grant into the reader state of a port. The changes below were made to
-shorten the routes between the shared logic and the eight ports. None of
-them adds a cycle, and the rate test still measures at most 9 cycles to
-eg_desc_valid and 18 to the first word.
-
-* Every reader registers its own copy of the grant.
-* The read return and link strobes are decoded one stage early into
-  one-hot registers.
-* The flush and enqueue registers of the ports keep a copy per port. Yosys
-  had merged the eight copies into one register with a fanout across the die.
-* The row select register of the store is built twice, and parity is checked
-  per byte lane before the select.
-* FIFO flags come from comparators, and the pops of the prefetch and pending
-  queues and the dequeue of a class only select between sums formed without
-  them.
-* The DRR step no longer waits for the deficit comparison.
-
-The core_clk Fmax of the previous and the current revision is compared below.
-
-============  ==========  ==========
-Revision      Seed 1      Seed 2
-============  ==========  ==========
-Previous      127.5 MHz   109.6 MHz
-Current       135.0 MHz   118.5 MHz
-============  ==========  ==========
-
-The previous revision was run again for this table. Its seed 1 figure
-differs from the 125.8 MHz recorded before, and its LUT4 count (9,533) from
-the 9,368 recorded then.
-
-The result moves by more than 15 MHz between seeds and between small changes
-to the RTL. Intermediate revisions that left the row select with four copies
-or one copy reached between 104.9 and 130.8 MHz. Their worst paths were spread
-over the admission stages, the writer's prefetch check, the DRR comparison
-and the EBR outputs, which leave the block 4.3 ns after the clock because the
-EBR output register is not used and the register that follows was placed up
-to 4.4 ns away.
-
-Most of the logic is in the eight ports, whose queues, head registers, cell
-counters, scheduler and output FIFO are repeated for every port. A
-hierarchical synthesis of an earlier revision put about 780 LUT4 in each port
-and about 1,100 in the admission, writer, arbiter and release logic.
+The previous revision had 8,966 LUT4, 1,377 CCU2C and 8,464 flip-flops. The
+routed crossing paths were at most 1.99 ns from pkt_clk to core_clk and
+1.13 ns from core_clk to pkt_clk (``scripts/check_crossings.py``). Hold was
+not examined. The result still moves by several MHz between seeds and small
+changes, because most of each path is routing between the eight ports and
+the shared logic, whose EBR spread them over the die.
 
 12 Verification
 ~~~~~~~~~~~~~~~
@@ -560,7 +574,16 @@ The testbench also checks, in every test, the following properties:
 * an eg_stamp equal to the ing_stamp of the frame whose words follow,
 * no overflow of the lookup result queue and no decrement of a zero count,
 * agreement of the registered prefetch and pending levels with the queue
-  counts.
+  counts,
+* at the end of every test, and after each reset in the reset and rebuild
+  tests, that every copy admitted to a port was handed out with a
+  descriptor, reported on ev_queue_flush or is still queued, and in the
+  reset_core and reset_pkt tests that the reset discarded at least one
+  queued copy.
+
+On the RTL before ev_queue_flush was added, reset_core and reset_pkt failed
+this check at every port (171 copies admitted and neither handed out nor
+reported). Both now report 171 discarded copies.
 
 ``make -C tests/unit/buf planted`` copies the RTL, plants one of eight
 faults in each copy (a unicast copy released as shared, a reference count

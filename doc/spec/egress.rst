@@ -5,7 +5,8 @@ Egress Path
 ~~~~~~~~
 
 Each of the eight egress ports has a rewrite unit in core_clk, a TX FIFO of
-one EBR that crosses from core_clk to tx_clk, a TX MAC in tx_clk that sends
+one EBR (``atw_tx_fifo``) that crosses from core_clk to tx_clk, a TX MAC in
+tx_clk that sends
 one byte per cycle, and six ODDRX1F cells that drive the RGMII pins. The
 top module is ``atw_egress_path`` and one port is ``atw_egress_port``
 (rewrite, FIFO and MAC), which is the unit timed out of context.
@@ -65,7 +66,10 @@ rgmii_tx_ctl       8      tx_clk    TX_EN on the rising edge, TX_EN xor TX_ER
 rgmii_txd          32     tx_clk    Low nibble on the rising edge
 ev_tx_frame        8      core_clk  Statistics event
 ev_tx_len          96     core_clk  Bytes of the frame, valid with ev_tx_frame
-ev_tx_cut          8      core_clk  Statistics event
+ev_tx_cut          8      core_clk  Statistics event, a frame cut at the pins
+ev_tx_lost         8      core_clk  Statistics event, a frame taken from the
+                                    buffer and lost to a reset before its
+                                    first byte reached the pins
 ev_rec_pushed      8      core_clk  Statistics event
 ev_stack_stripped  8      core_clk  Statistics event
 ev_skip_limit      8      core_clk  Statistics event
@@ -87,8 +91,16 @@ idle or its schedule for the frame on the wire has run out. The grant is a
 toggle that crosses to core_clk through ``atw_sync_pulse``. The rewrite unit
 records cycle_count, tod_ns[31:0] and tod_aligned in the cycle of the grant
 pulse, pulses eg_req in the next cycle but one and writes its answer into
-the TX FIFO. A grant that arrives while the previous frame is still being
-written is held, with its stamp, until the rewrite unit is free.
+the TX FIFO. Every answer from the buffer (eg_desc_valid or eg_none) is
+registered on arrival and used when the rewrite unit reaches its descriptor
+state.
+
+A grant that arrives while the previous frame is still being written is
+held, with its stamp, until every input word of that frame has been taken
+and its hop record built. eg_req is then raised at once, while the last
+dwords of the previous frame are still being written, and its answer waits
+in the register. Only one request is open at a time, and the next frame's
+words are not taken before the previous frame is complete.
 
 The MAC starts the answered frame exactly LEAD cycles after its grant, in the
 first cycle in which the lead count is zero, provided the frame header is at
@@ -134,15 +146,40 @@ header and is needed only after the 8 preamble bytes. A quantum below the
 longest frame lengthens the buffer's descriptor bound, and the lead must then
 be raised. LEAD must stay at or below 79 cycles.
 
-When the grant arrives before the previous frame has been read, eg_req waits
-for its last word, because the buffer answers only then. At line rate with
-every bound at its worst, the last word of a 64-byte frame is taken at most
-148 ns after that frame starts on the wire (68 ns for a tagged frame). The
-rewrite unit needs 70 ns to finish that word and raise eg_req, and the next
-header is ready 432 ns after eg_req (512 ns tagged), so at 650 ns in both
-cases, against the next start at 672 ns (832 ns at a transit port).
+3.3 Back-to-back frames
+^^^^^^^^^^^^^^^^^^^^^^^
 
-3.3 Egress timestamp
+When the grant arrives before the previous frame has been read, eg_req waits
+for the previous frame's last word, because the buffer answers only after it.
+Frames then follow each other in a loop of request, descriptor, words and the
+next request, and the loop must not take longer than the frame takes on the
+wire. The read arbiter can space every word of a port 10 cycles apart (Shared
+Buffer and Queue Manager section, Read Arbiter and Egress Stream). For a
+frame of n input words the loop takes at most the core cycles below.
+
+=================================================  ==========
+Step                                               Cycles
+=================================================  ==========
+eg_req to eg_desc_valid, D                         17
+eg_desc_valid to the first word                    14
+Later words, 10 cycles each                        10 (n - 1)
+Last word taken by the buffer to the next eg_req   3
+Loop                                               D + 7 + 10 n
+=================================================  ==========
+
+The three cycles after the last word are the register slice, the take into
+the input queue and the eg_req register. A minimum frame (n = 4) at a sink
+port takes 84 byte times (672 ns) on the wire, and the loop is 64 cycles
+(640 ns) with D at 17. A tagged minimum frame at a transit port also has four
+words and takes 104 byte times. D reaches 17 only when a head register is
+refilled after the request (Shared Buffer and Queue Manager section, Read
+Arbiter and Egress Stream). A port with a backlog has its head registers
+filled, so D is at most 10, and a frame of 65 bytes (n = 5, 712 ns on the
+wire) loops in 67 cycles. With D at 17 on every frame, frames of 65 to 96
+bytes can start late (74 cycles, 740 ns, at 65 bytes), which is listed as
+open in section 10.
+
+3.4 Egress timestamp
 ^^^^^^^^^^^^^^^^^^^^
 
 ATW_TX_STAMP_NS is the mean time from the start of the egress stamp cycle to
@@ -169,24 +206,24 @@ that cycle. Its ODDRX1F model drives D0 for
 the half cycle after the capturing edge. The real cell latency and the pad
 delay are assumed figures until they are read from a routed design.
 
-3.4 Idle latency
+3.5 Idle latency
 ^^^^^^^^^^^^^^^^
 
 An idle port is granted again after each answer of no frame. The grants
-follow 11 core cycles plus the buffer's answer time apart (20 ns to the
-grant pulse, 20 ns to eg_req, the answer, 20 ns to write the marker, 32 ns
-through the FIFO and a cycle in the MAC), which the testbench confirms for
-answer times of 1 to 17 cycles. A 64-byte frame that becomes ready just
-after such an answer waits up to one period for the next request and then
-leaves its first byte after SFD at the pins 619 ns after eg_req. The
-latencies below follow, with the rest of the switch taken as 962 ns (512 ns
-of reception, 100 ns of RX FIFO and ingress bus, 350 ns of lookup).
+follow 12 core cycles plus the buffer's answer time apart (20 ns to the
+grant pulse, 20 ns to eg_req, the answer, 10 ns in the answer register,
+20 ns to write the marker, 32 ns through the FIFO and a cycle in the MAC).
+A 64-byte frame that becomes ready just after such an answer waits up to
+one period for the next request and then leaves its first byte after SFD at
+the pins 619 ns after eg_req. The latencies below follow, with the rest of
+the switch taken as 962 ns (512 ns of reception, 100 ns of RX FIFO and
+ingress bus, 350 ns of lookup).
 
 ==================================  ==============  ============
 Answer of no frame                  Egress share    Whole switch
 ==================================  ==============  ============
-Within 4 cycles                     769 ns          1,731 ns
-Within 17 cycles, the buffer bound  899 ns          1,861 ns
+Within 4 cycles                     779 ns          1,741 ns
+Within 17 cycles, the buffer bound  909 ns          1,871 ns
 ==================================  ==============  ============
 
 Both are within the 2 us limit, but the egress share is about twice the
@@ -273,7 +310,9 @@ times the line rate, so no requirement is eased. The sequence for a frame is
 the header word for the FIFO, the O/4 words before the shim, the generated
 words, a skip of the replaced or removed input words, and the rest of the
 frame. A stripped stack is skipped before the FIFO header is written, so the
-MAC never waits on the records in mid-frame.
+MAC never waits on the records in mid-frame. The input queue holds two words,
+written alternately and read in the same order, so a word is only ever
+written into an empty entry.
 
 The flow key and path capture for the digest events is not built. It belongs
 on the input word queue, where every input word passes once, and on the
@@ -295,6 +334,43 @@ Data       35:33   000
            31:0    Frame bytes, first byte in bits 7:0
 =========  ======  ===========================================================
 
+4.5 Input stream width
+^^^^^^^^^^^^^^^^^^^^^^
+
+The egress stream stays 128 bits wide. A 32-bit stream, serialized in each
+buffer port, was considered to ease routing across the device. Its effect
+is estimated below for the eight ports.
+
+==============================  ================  ================
+Item                            128-bit stream    32-bit stream
+==============================  ================  ================
+Stream wires, buffer to ports   1,056             288
+Stream flip-flops in the ports  5,152             about 2,340
+Store read bandwidth            1.6 GB/s shared   1.6 GB/s shared
+Stream rate per port            533 MB/s          400 MB/s
+Worst start lead (tagged)       552 ns            552 ns
+Back-to-back loop, 64 bytes     64 cycles         67 cycles
+==============================  ================  ================
+
+The flip-flops are the register slice (2 x 130) and the input queue
+(3 x 128) of each port, against a slice of 2 x 34 and the 20 header bytes
+plus two queued dwords that a 32-bit rewrite unit must still hold. Each
+buffer port would add a 4-to-1 dword select of about 45 LUT4, and the dword
+select in the rewrite unit stays about the same size (the whole rewrite unit
+is 1,129 LUT4 and 997 flip-flops after synth_ecp5). The store word and the
+arbiter are unchanged, so the read bandwidth is too, and 400 MB/s per port
+is still above the 150 MB/s of line rate with record growth. The untagged
+decision waits 3 more cycles for bytes 12 to 15 but stays below the tagged
+lead, which needs the second word in either case.
+
+The decision rests on the back-to-back loop of section 3.3. The four dwords
+of a frame's last word arrive over four cycles instead of one, which adds 3
+cycles to every loop and leaves 2 ns of the 672 ns of a minimum frame at a
+sink port. The paths that failed in the whole-device runs are not stream
+nets, which are registered at both ends. The narrower stream is therefore
+left until the buffer can answer a request before the previous frame's last
+word has been taken, which shortens the loop by more than it adds.
+
 5 TX MAC
 ~~~~~~~~
 
@@ -308,7 +384,9 @@ happens only after a core_clk reset has flushed the FIFO.
 
 The MAC decides only on a registered copy of the FIFO output, with a second
 register as a spare entry, because the EBR clock-to-output takes most of the
-tx_clk period.
+tx_clk period. The clear of these registers on a reset of either domain is
+registered once more next to them. The FIFO is flushed by then, so no entry
+is taken in the extra cycle.
 
 6 Rates
 ~~~~~~~
@@ -324,8 +402,16 @@ and for a strip, the word after the stack). From there the rewrite unit
 writes at least 16 bytes for every input word, and the input words come at
 least every 80 ns, while the MAC takes 128 ns to send 16 bytes and starts
 64 ns after it sees the header. The generated words make a pushed frame run
-further ahead. The FIFO holds 2,048 bytes and the rewrite unit stops at 508
-entries, four short of full.
+further ahead. The FIFO holds 2,048 bytes (512 entries).
+
+The rewrite unit writes only while a room flag is set. ``atw_tx_fifo`` forms
+the flag from registers alone: the synchronized read pointer is decoded into
+a register, the fill count is registered from it and the flag from the
+count, and the rewrite unit registers the flag once more. Up to five writes
+can therefore land after the write count that the flag was formed from, the
+last of them the one that the flag allows, so with a stop level of H entries
+the FIFO holds at most H + 4. H is 506, which keeps two entries spare. The testbench asserts that the FIFO never
+holds more than 512 entries.
 
 7 Resets
 ~~~~~~~~
@@ -338,22 +424,32 @@ a request already started has been issued.
 =========  ====================================================================
 Reset      Effect
 =========  ====================================================================
-rst_tx     The frame on the wire ends with one cycle of TX_EN and TX_ER. The
-           MAC forgets its grant, and the TX FIFO is flushed. The rewrite unit
-           ignores grants and abandons a frame in progress. When the reset
-           ends, ev_tx_cut pulses once for every frame handed to the TX FIFO
-           and not reported sent, and the rewrite unit reads the remaining
-           words of an abandoned frame from the buffer without writing them.
-           A grant in that time is answered with no frame. The MAC grants
-           again 16 cycles after release. The grant and completion toggles
+rst_tx     The frame on the wire ends with one cycle of TX_EN and TX_ER and
+           ev_tx_cut pulses for it. The MAC forgets its grant, and the TX FIFO
+           is flushed. The rewrite unit ignores grants and abandons a frame
+           in progress. When the reset ends, ev_tx_lost pulses once for every
+           descriptor taken whose frame was not started, and the rewrite unit
+           reads the remaining words of an abandoned frame from the buffer
+           without writing them. A grant in that time is answered with no
+           frame. The MAC grants again 16 cycles after release. The toggles
            are kept.
 rst_core   The rewrite unit is cleared and the TX FIFO is flushed. The MAC
            ends the frame on the wire with TX_ER when the FIFO runs empty,
-           drops its outstanding grant and its head registers, and grants
-           again 16 cycles after the reset is seen to end. Events of the
-           frames lost are not counted.
+           and ev_tx_cut pulses for it. A frame already in its padding or FCS
+           is sent and counted on ev_tx_frame. The MAC drops its outstanding
+           grant and its head registers and grants again 16 cycles after the
+           reset is seen to end. When the reset ends, ev_tx_lost pulses once
+           for every descriptor taken whose frame was not started.
 por_tx     As rst_tx, and the toggles and the reported length are cleared.
 =========  ====================================================================
+
+Every descriptor taken from the buffer therefore ends in exactly one of
+ev_tx_frame, ev_tx_cut and ev_tx_lost. The counts of descriptors taken and
+frames started, the three event registers and the receiving side of the
+MAC's event toggles are cleared by por_core only, so that the events of a
+core_clk reset are still seen. A descriptor on eg_desc_valid in the cycle in
+which rst_core is asserted is not taken, and the buffer counts it as
+discarded instead.
 
 8 Clock Crossings
 ~~~~~~~~~~~~~~~~~
@@ -364,11 +460,13 @@ the release timing run.
 =====================  =========  =========  =======================  ===================================
 Signal                 From       To         Structure                Bound
 =====================  =========  =========  =======================  ===================================
-TX FIFO entries        core_clk   tx_clk     atw_async_fifo, 10-bit   Gray pointer skew below 8 ns
+TX FIFO entries        core_clk   tx_clk     atw_tx_fifo, 10-bit      Gray pointer skew below 8 ns
                                              Gray pointers each way
-FIFO joint reset       both       both       Inside atw_async_fifo    Release in each clock
+FIFO joint reset       both       both       Inside atw_tx_fifo       Release in each clock
 Grant                  tx_clk     core_clk   atw_sync_pulse           Events at least 150 ns apart
+Frame started          tx_clk     core_clk   atw_sync_pulse           Events at least 672 ns apart
 Frame sent             tx_clk     core_clk   atw_sync_pulse           Events at least 672 ns apart
+Frame cut              tx_clk     core_clk   atw_sync_pulse           Events at least 672 ns apart
 Frame length           tx_clk     core_clk   Register held 12 tx      Routed delay below 20 ns
                                              cycles, read on the
                                              frame sent pulse
@@ -420,6 +518,11 @@ Push, strip, skip, parity   Untagged and tagged frames with and without a
 Line rate                   40 minimum frames per port with the buffer at
                             its bounds (14, 13 and 8 cycles), tagged at the
                             transit ports
+Ten-cycle word gaps         As line rate, with the descriptor 17 cycles
+                            after eg_req, the first word 14 cycles after it
+                            and every later word 10 cycles apart. Frames
+                            must leave at 84 and 104 byte times with no late
+                            start
 tx_clk reset                A 640 ns reset in traffic
 tx_clk reset before         A 640 ns reset while the ports wait 40 cycles
 records                     for their first words, so that records are cut
@@ -432,8 +535,30 @@ model's record for pushed, skipped, stripped and passed frames and to the
 record bytes on the wire for pushed frames, and tel_cut only in a tx_clk
 reset.
 
+Every case also checks that every descriptor on eg_desc_valid ends in
+exactly one of a frame sent, a frame with TX_ER at the pins or an
+ev_tx_lost pulse, that ev_tx_cut equals the frames with TX_ER at the pins of
+its port, and that no TX FIFO ever holds more than 512 entries.
+
+Before the start request was moved ahead of the previous frame's last
+dwords, the ten-cycle case failed with 132 late starts at the sink ports and
+frames spaced up to 87 byte times. Before ev_tx_lost was added and the cut
+event was taken from the MAC, the tx_clk reset case failed because one port
+counted two cuts for one frame with TX_ER, and the core_clk reset case
+failed because no cut or lost frame was counted.
+
+The short top-level suite was run on this revision and passed 31 of 32
+cases. reset_pkt failed on one hop record that was 10.1 ns above the pin
+time against the 10 ns limit. Its errors spanned -8.0 to +10.0 ns, against
+-7.8 to +9.9 ns on the previous RTL, so the stamp offset is unchanged and
+the miss is the lack of margin in that limit.
+
 Every case also checks that eg_req and eg_ready stay low in reset and that
-no control output is unknown after power-up. Not covered by the testbench: a
+no control output is unknown after power-up. The case of section 3.3 that
+is still open was run by hand: 65-byte frames with every descriptor 17
+cycles after eg_req and words 10 cycles apart start late at the sink ports
+(frames spaced 89 to 94 byte times), and pass with descriptors 10 cycles
+after eg_req. Not covered by the testbench: a
 HOP_LIMIT of zero, a change of configuration in traffic, metastable sampling
 on the crossings, eg_len disagreeing with eg_eop, the shared read arbiter
 (each port of the buffer model has its own delays), and the exact phase
@@ -442,30 +567,58 @@ relation of the two PLL A clocks (tx_clk runs 250 ppm slow instead).
 11 Resources and Timing
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-One ``atw_egress_port`` is placed and routed out of context by
-``tests/unit/tx/ooc_timing.sh``, with core_clk constrained to 133 MHz and
-tx_clk to 166 MHz, a third above their rates. The maximum frequencies found
-on four placer seeds are given below.
+The whole ``atw_egress_path`` is placed and routed out of context by
+``tests/unit/tx/ooc_timing.sh`` on seeds 1 to 4, with the static placer,
+core_clk constrained to 133 MHz and tx_clk to 167 MHz, a third above their
+rates. nextpnr places an ODDRX1F only beside a pad, so the run replaces the
+48 output cells by a register stand-in (``ooc_oddrx1f.v``) that keeps both
+capture registers. The run passes when seed 1 and one other seed meet both
+targets.
 
-======  ==============  ==============
-Seed    core_clk        tx_clk
-======  ==============  ==============
-1       151.4 MHz       178.2 MHz
-2       150.7 MHz       177.7 MHz
-3       156.9 MHz       171.2 MHz
-4       155.2 MHz       181.5 MHz
-======  ==============  ==============
+The results before and after the changes of this revision are compared
+below (Fmax in MHz).
+
+======  ===============  ===============  ===============  ===============
+Seed    core_clk before  core_clk after   tx_clk before    tx_clk after
+======  ===============  ===============  ===============  ===============
+1       133.5            158.4            156.3            170.2
+2       137.3            148.9            158.6            176.1
+3       135.6            157.5            155.1            163.0
+4       121.9            156.3            164.3            170.6
+======  ===============  ===============  ===============  ===============
+
+Seeds 1, 2 and 4 meet both targets. Seed 3 misses tx_clk by 0.15 ns. The
+same RTL synthesized with its files read in another order gave 144.0 to
+154.0 MHz on core_clk and 161.1 to 172.3 MHz on tx_clk, with seed 2
+missing tx_clk, so a difference of a few MHz between runs is placement
+noise. The changes were these:
+
+* the TX FIFO room flag formed from registers only (section 6), which was
+  the worst core_clk path of seeds 1 and 2 in the sixth whole-device run,
+* the answer register and the early request (section 3.1),
+* an input queue whose wide registers are enabled by the take alone, and the
+  VLAN and shim test of the first word made when it is taken, which took
+  the parse and the queue enables off the worst core_clk paths,
+* the clear of the MAC head registers registered next to them, which took
+  the reset levels off the worst tx_clk paths.
+
+An intermediate revision without the last two changes met both clocks on
+all four seeds (core_clk 139.5 to 149.4 MHz, tx_clk 167.3 to 176.0 MHz).
+The worst tx_clk paths now stay inside one MAC, with 1.3 ns of logic and
+4.6 to 4.8 ns of routing.
 
 The resources after synth_ecp5 are given below. The LUT equivalent counts
 two LUTs for every CCU2C.
 
-=====================  ======  =====  ==========  =====  ===
-Unit                   LUT4    CCU2C  LUT equiv.  FF     EBR
-=====================  ======  =====  ==========  =====  ===
-atw_egress_port        1,516   161    1,838       1,153  1
-atw_egress_path        12,137  1,290  14,717      9,119  8
-=====================  ======  =====  ==========  =====  ===
+=====================  ======  =====  ==========  ======  ===
+Unit                   LUT4    CCU2C  LUT equiv.  FF      EBR
+=====================  ======  =====  ==========  ======  ===
+atw_tx_rewrite         1,129   99     1,327       997     0
+atw_egress_path        12,552  1,299  15,150      13,961  8
+=====================  ======  =====  ==========  ======  ===
 
-The path also contains 48 ODDRX1F cells. Most flip-flops are the three
-128-bit input word registers of each rewrite unit. The routed delay of the
-crossing paths was at most 1.20 ns on all four seeds.
+The path also contains 48 ODDRX1F cells. Against the previous revision
+(13,014 LUT4, 13,104 flip-flops) the answer registers and the FIFO level
+registers add about 860 flip-flops. The routed delay of the crossing paths
+was at most 2.35 ns on all four seeds (``scripts/check_crossings.py``). Hold
+was not examined.

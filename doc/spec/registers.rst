@@ -83,10 +83,10 @@ Counters
 ~~~~~~~~
 
 Every counter is 32 bits and wraps. Counters are held in one EBR and updated
-by a sweep that visits each of the 179 counters once every 179 core cycles, so
-a counter read returns the count as of its last visit, at most 1.8 us old. A
+by a sweep that visits each of the 188 counters once every 188 core cycles, so
+a counter read returns the count as of its last visit, at most 1.9 us old. A
 counter access completes when the sweep reaches it, and reg_ack follows
-reg_req by at most 185 core cycles (the sweep period and six cycles of
+reg_req by at most 194 core cycles (the sweep period and six cycles of
 pipeline). A write of any value clears a counter at that visit, and the events
 of the visit's cycle and later are counted, so no event is lost. Global
 counters are listed first.
@@ -114,6 +114,8 @@ Address  Name               Counts
 0x0140   FLOW_NOROOM        Reported misses that got no entry
 0x0144   FLOW_AGED          Entries freed by the sweep
 0x0148   BLOOM_ROTATE       Bloom bank rotations, for either cause
+0x014C   QUEUE_FLUSHED      Copies discarded from the class queues of any port
+                            by a buffer flush or a core_clk reset
 =======  =================  ====================================================
 
 Each port p has a block at 0x1000 + 0x100 x p.
@@ -130,7 +132,8 @@ Offset  Name            Counts
 0x18    RX_OVERFLOW     Frames dropped because the RX FIFO was full
 0x1C    TX_FRAMES       Frames sent
 0x20    TX_BYTES        Bytes sent, FCS included
-0x24    TX_CUT          Frames cut by a tx_clk reset
+0x24    TX_CUT          Frames cut at the pins (ended with TX_ER) by a reset
+                        of tx_clk or core_clk
 0x28    REC_PUSHED      Records pushed
 0x2C    STACK_STRIPPED  Stacks removed at a sink port
 0x30    SKIP_LIMIT      Records skipped at the hop limit
@@ -142,4 +145,6 @@ Offset  Name            Counts
 0x48    CONG_DROP3      Class 3 copies refused at admission
 0x4C    QUEUE_CELLS     Cells queued for the port now (gauge, read only)
 0x50    RX_ER           Frames in which RX_ER was seen
+0x54    TX_LOST         Frames taken from the buffer and lost to a reset
+                        before their first byte reached the pins
 ======  ==============  ====================================================

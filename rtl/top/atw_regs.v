@@ -96,6 +96,9 @@ module atw_regs (
     input  wire [7:0]   ev_parity_err,
     input  wire [31:0]  ev_cong_drop,
     input  wire [7:0]   ev_rx_er,
+    input  wire [7:0]   ev_tx_lost,
+    input  wire [7:0]   ev_queue_flush,
+    input  wire [95:0]  ev_queue_flush_count,
     input  wire         ev_digest_events,
     input  wire         ev_digest_drop,
     input  wire         ev_report_digest,
@@ -138,16 +141,22 @@ module atw_regs (
     // ---------------------------------------------------------------------
     //  Counter layout
     // ---------------------------------------------------------------------
-    // Global counters take indexes 0 to 18 (offset 4j from 0x0100). Port p
-    // counter j (offset 4j in its block) takes index 19 + 20p + j. Offset
-    // 0x4C is the queue gauge, so RX_ER at 0x50 takes its place as j = 19.
-    localparam GLOBALS  = 19;
-    localparam COUNTERS = 179;
+    // Global counters take indexes 0 to 19 (offset 4j from 0x0100). Port p
+    // counter j (offset 4j in its block) takes index 20 + 21p + j. Offset
+    // 0x4C is the queue gauge, so RX_ER at 0x50 takes its place as j = 19
+    // and TX_LOST at 0x54 is j = 20.
+    localparam GLOBALS  = 20;
+    localparam COUNTERS = 188;
 
     reg [COUNTERS-1:0]    event_pulse;
     reg [COUNTERS*12-1:0] event_amount;
 
     integer p;
+    integer q;
+
+    reg [7:0]  flush_pending;
+    reg [95:0] flush_copies;
+    reg [2:0]  flush_port;
     always @(*) begin
         event_pulse  = {COUNTERS{1'b0}};
         event_amount = {(COUNTERS*12){1'b0}};
@@ -172,28 +181,52 @@ module atw_regs (
         event_amount[17*12 +: 12] = {8'd0, ev_flow_aged};
         event_pulse[18] = ev_bloom_rotate;
         for (p = 0; p < 8; p = p + 1) begin
-            event_pulse[GLOBALS + 20*p + 0]  = ev_rx_good[p];
-            event_pulse[GLOBALS + 20*p + 1]  = ing_valid && ing_sop && (ing_port == p[2:0]);
-            event_amount[(GLOBALS + 20*p + 1)*12 +: 12] = ing_len + 12'd4;
-            event_pulse[GLOBALS + 20*p + 2]  = ev_rx_fcs_err[p];
-            event_pulse[GLOBALS + 20*p + 3]  = ev_rx_runt[p];
-            event_pulse[GLOBALS + 20*p + 4]  = ev_rx_oversize[p];
-            event_pulse[GLOBALS + 20*p + 5]  = ev_rx_truncated[p];
-            event_pulse[GLOBALS + 20*p + 6]  = ev_rx_overflow[p];
-            event_pulse[GLOBALS + 20*p + 7]  = ev_tx_frame[p];
-            event_pulse[GLOBALS + 20*p + 8]  = ev_tx_frame[p];
-            event_amount[(GLOBALS + 20*p + 8)*12 +: 12] = ev_tx_len[p*12 +: 12];
-            event_pulse[GLOBALS + 20*p + 9]  = ev_tx_cut[p];
-            event_pulse[GLOBALS + 20*p + 10] = ev_rec_pushed[p];
-            event_pulse[GLOBALS + 20*p + 11] = ev_stack_stripped[p];
-            event_pulse[GLOBALS + 20*p + 12] = ev_skip_limit[p];
-            event_pulse[GLOBALS + 20*p + 13] = ev_skip_size[p];
-            event_pulse[GLOBALS + 20*p + 14] = ev_parity_err[p];
-            event_pulse[GLOBALS + 20*p + 15] = ev_cong_drop[4*p + 0];
-            event_pulse[GLOBALS + 20*p + 16] = ev_cong_drop[4*p + 1];
-            event_pulse[GLOBALS + 20*p + 17] = ev_cong_drop[4*p + 2];
-            event_pulse[GLOBALS + 20*p + 18] = ev_cong_drop[4*p + 3];
-            event_pulse[GLOBALS + 20*p + 19] = ev_rx_er[p];
+            event_pulse[GLOBALS + 21*p + 0]  = ev_rx_good[p];
+            event_pulse[GLOBALS + 21*p + 1]  = ing_valid && ing_sop && (ing_port == p[2:0]);
+            event_amount[(GLOBALS + 21*p + 1)*12 +: 12] = ing_len + 12'd4;
+            event_pulse[GLOBALS + 21*p + 2]  = ev_rx_fcs_err[p];
+            event_pulse[GLOBALS + 21*p + 3]  = ev_rx_runt[p];
+            event_pulse[GLOBALS + 21*p + 4]  = ev_rx_oversize[p];
+            event_pulse[GLOBALS + 21*p + 5]  = ev_rx_truncated[p];
+            event_pulse[GLOBALS + 21*p + 6]  = ev_rx_overflow[p];
+            event_pulse[GLOBALS + 21*p + 7]  = ev_tx_frame[p];
+            event_pulse[GLOBALS + 21*p + 8]  = ev_tx_frame[p];
+            event_amount[(GLOBALS + 21*p + 8)*12 +: 12] = ev_tx_len[p*12 +: 12];
+            event_pulse[GLOBALS + 21*p + 9]  = ev_tx_cut[p];
+            event_pulse[GLOBALS + 21*p + 10] = ev_rec_pushed[p];
+            event_pulse[GLOBALS + 21*p + 11] = ev_stack_stripped[p];
+            event_pulse[GLOBALS + 21*p + 12] = ev_skip_limit[p];
+            event_pulse[GLOBALS + 21*p + 13] = ev_skip_size[p];
+            event_pulse[GLOBALS + 21*p + 14] = ev_parity_err[p];
+            event_pulse[GLOBALS + 21*p + 15] = ev_cong_drop[4*p + 0];
+            event_pulse[GLOBALS + 21*p + 16] = ev_cong_drop[4*p + 1];
+            event_pulse[GLOBALS + 21*p + 17] = ev_cong_drop[4*p + 2];
+            event_pulse[GLOBALS + 21*p + 18] = ev_cong_drop[4*p + 3];
+            event_pulse[GLOBALS + 21*p + 19] = ev_rx_er[p];
+            event_pulse[GLOBALS + 21*p + 20] = ev_tx_lost[p];
+        end
+        event_pulse[19] = flush_pending[flush_port];
+        event_amount[19*12 +: 12] = flush_copies[flush_port*12 +: 12];
+    end
+
+    // Queue flushes of all eight ports arrive in one cycle. Their copy counts
+    // are held and passed to QUEUE_FLUSHED one port per cycle, which ends
+    // long before the next flush, since a flush lasts at least 64 cycles.
+    always @(posedge core_clk or posedge por_core) begin
+        if (por_core) begin
+            flush_pending <= 8'd0;
+            flush_copies  <= 96'd0;
+            flush_port    <= 3'd0;
+        end else begin
+            flush_port <= flush_port + 3'd1;
+            for (q = 0; q < 8; q = q + 1) begin
+                if (ev_queue_flush[q]) begin
+                    flush_pending[q]         <= 1'b1;
+                    flush_copies[q*12 +: 12] <= ev_queue_flush_count[q*12 +: 12];
+                end else if (flush_port == q[2:0]) begin
+                    flush_pending[q] <= 1'b0;
+                end
+            end
         end
     end
 
@@ -228,9 +261,10 @@ module atw_regs (
         begin
             wide_mask_const = {COUNTERS{1'b0}};
             wide_mask_const[17] = 1'b1;
+            wide_mask_const[19] = 1'b1;
             for (k = 0; k < 8; k = k + 1) begin
-                wide_mask_const[GLOBALS + 20*k + 1] = 1'b1;
-                wide_mask_const[GLOBALS + 20*k + 8] = 1'b1;
+                wide_mask_const[GLOBALS + 21*k + 1] = 1'b1;
+                wide_mask_const[GLOBALS + 21*k + 8] = 1'b1;
             end
         end
     endfunction
@@ -254,13 +288,15 @@ module atw_regs (
     wire [15:0] addr = {reg_addr[15:2], 2'b00};
 
     wire        in_block   = (addr[15:11] == 5'b00010);
-    wire        in_global  = (addr[15:8] == 8'h01) && (addr[7:0] <= 8'h48);
+    wire        in_global  = (addr[15:8] == 8'h01) && (addr[7:0] <= 8'h4C);
     wire        is_rx_er   = in_block && (addr[7:0] == 8'h50);
-    wire        in_port    = in_block && ((addr[7:0] <= 8'h48) || is_rx_er);
+    wire        is_tx_lost = in_block && (addr[7:0] == 8'h54);
+    wire        in_port    = in_block && ((addr[7:0] <= 8'h48) || is_rx_er || is_tx_lost);
     wire        is_gauge   = in_block && (addr[7:0] == 8'h4C);
     wire [2:0]  port_sel   = addr[10:8];
-    wire [4:0]  port_slot  = is_rx_er ? 5'd19 : addr[6:2];
-    wire [7:0]  port_index = GLOBALS[7:0] + {port_sel, 4'b0000} + {2'b00, port_sel, 2'b00} + {3'b000, port_slot};
+    wire [4:0]  port_slot  = is_rx_er ? 5'd19 : is_tx_lost ? 5'd20 : addr[6:2];
+    wire [7:0]  port_index = GLOBALS[7:0] + {port_sel, 4'b0000} + {2'b00, port_sel, 2'b00} +
+                             {5'b00000, port_sel} + {3'b000, port_slot};
     wire [7:0]  global_index = {3'd0, addr[6:2]};
 
     reg [31:0] tod_hi_latch;

@@ -188,7 +188,6 @@ module atwater_top (
     wire [7:0]  ev_tx_lost, ev_queue_flush;
     wire [95:0] ev_queue_flush_count;
     /* verilator lint_off UNUSEDSIGNAL */
-    wire unused_loss = &{1'b0, ev_tx_lost, ev_queue_flush, ev_queue_flush_count};
     /* verilator lint_on UNUSEDSIGNAL */
 
     atw_regs u_regs (
@@ -270,6 +269,9 @@ module atwater_top (
         .cfg_flow_sweep       (cfg_flow_sweep),
         .cfg_postcard_period  (cfg_postcard_period),
         .ev_rx_er             (8'd0),
+        .ev_tx_lost           (ev_tx_lost),
+        .ev_queue_flush       (ev_queue_flush),
+        .ev_queue_flush_count (ev_queue_flush_count),
         .ev_digest_events     (ev_digest_events),
         .ev_digest_drop       (ev_digest_drop),
         .ev_report_digest     (ev_report_digest),

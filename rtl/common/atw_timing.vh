@@ -5,7 +5,7 @@
 `define ATW_TIMING_VH
 
 // RX pins to ing_stamp, mean, ns
-`define ATW_RX_STAMP_NS 39
+`define ATW_RX_STAMP_NS 31
 
 // egress stamp to TX pins, ns
 `define ATW_TX_STAMP_NS 639

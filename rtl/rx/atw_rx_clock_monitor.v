@@ -9,6 +9,7 @@ module atw_rx_clock_monitor #(
     input  wire clk,
     input  wire rst,
     input  wire divided,
+    output reg  lost,
     output reg  present
 );
 
@@ -18,11 +19,13 @@ module atw_rx_clock_monitor #(
 
     wire edge_seen = divided ^ last;
 
+    // The clock counts as lost from reset until its first edge.
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             last    <= 1'b0;
-            silent  <= 7'd0;
+            silent  <= LOSS_CYCLES;
             steady  <= 11'd0;
+            lost    <= 1'b1;
             present <= 1'b0;
         end else begin
             last <= divided;
@@ -33,6 +36,12 @@ module atw_rx_clock_monitor #(
                 silent <= silent + 7'd1;
 
             // loss after LOSS_CYCLES without an edge
+            if (edge_seen)
+                lost <= 1'b0;
+            else if (silent == LOSS_CYCLES - 1)
+                lost <= 1'b1;
+
+            // present after RESTORE_CYCLES with edges at most EDGE_GAP apart
             if (present) begin
                 if (!edge_seen && silent == LOSS_CYCLES - 1)
                     present <= 1'b0;

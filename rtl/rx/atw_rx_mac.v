@@ -14,6 +14,7 @@ module atw_rx_mac (
     input  wire         rx_sfd,
 
     input  wire         write_ok,
+    input  wire         clock_ok,
     input  wire [9:0]   read_gray,
     input  wire [6:0]   consumed_gray,
 
@@ -23,17 +24,18 @@ module atw_rx_mac (
 
     output reg  [6:0]   commit_gray,
     output reg  [5:0]   frame_index,
-    output reg          header_write,
-    output reg  [5:0]   header_entry,
-    output reg  [17:0]  header_value,
+    output wire         header_write,
+    output wire [5:0]   header_entry,
+    output wire [17:0]  header_value,
 
-    output reg          ev_sfd,
-    output reg          ev_good,
-    output reg          ev_fcs_err,
-    output reg          ev_runt,
-    output reg          ev_oversize,
-    output reg          ev_overflow,
-    output reg          ev_truncated
+    output wire         ev_sfd,
+    output wire         ev_good,
+    output wire         ev_fcs_err,
+    output wire         ev_rx_er,
+    output wire         ev_runt,
+    output wire         ev_oversize,
+    output wire         ev_overflow,
+    output wire         ev_truncated
 );
 
     // ---------------------------------------------------------------------
@@ -49,6 +51,7 @@ module atw_rx_mac (
     localparam [2:0] R_RUNT     = 3'd2;
     localparam [2:0] R_OVERSIZE = 3'd3;
     localparam [2:0] R_OVERFLOW = 3'd4;
+    localparam [2:0] R_RX_ER    = 3'd5;
 
     localparam [31:0] CRC_RESIDUE = 32'hDEBB20E3;
     localparam [11:0] MIN_FRAME   = 12'd64;
@@ -137,7 +140,7 @@ module atw_rx_mac (
     always @(posedge clk) begin
         pending_ok <= pending < MAX_PENDING;
         header_ok  <= (commit_ptr - read_ptr) < 10'd512;
-        admit      <= write_ok && header_ok && pending_ok;
+        admit      <= write_ok && clock_ok && header_ok && pending_ok;
         write_full <= used_room[9] || (advance && used_room[8:0] == 9'h1FF);
     end
 
@@ -294,7 +297,9 @@ module atw_rx_mac (
                                 result <= R_OVERSIZE;
                             else if (byte_count < MIN_FRAME)
                                 result <= R_RUNT;
-                            else if (crc != CRC_RESIDUE || rx_error)
+                            else if (rx_error)
+                                result <= R_RX_ER;
+                            else if (crc != CRC_RESIDUE)
                                 result <= R_FCS;
                             else if (!accepted || no_room ||
                                      (lane != 4'd0 && write_full))
@@ -420,20 +425,12 @@ module atw_rx_mac (
     // ---------------------------------------------------------------------
     wire [6:0] commit_count_next = commit_count + 7'd1;
 
-    // Header fields for the read side's own RAM, one cycle after the commit
-    // edge. The core reads an entry at least two core cycles after it sees
-    // the commit, so the entry is written well before.
-    always @(posedge clk or posedge rst_flush) begin
-        if (rst_flush) begin
-            header_write <= 1'b0;
-            header_entry <= 6'd0;
-            header_value <= 18'd0;
-        end else begin
-            header_write <= commit;
-            header_entry <= commit_count[5:0];
-            header_value <= header_info;
-        end
-    end
+    // The header fields go to the read side's own RAM at the commit edge
+    // itself, with the count and the good event. An RXC that stops after
+    // that edge cannot leave a committed frame without its entry.
+    assign header_write = commit;
+    assign header_entry = commit_count[5:0];
+    assign header_value = header_info;
 
     always @(posedge clk or posedge rst_flush) begin
         if (rst_flush) begin
@@ -450,29 +447,25 @@ module atw_rx_mac (
     // ---------------------------------------------------------------------
     //  Events and frame index
     // ---------------------------------------------------------------------
-    // These survive a reset of the port alone, so that a clock loss cannot
-    // send the core a phantom SFD or misnumber the next frame.
+    // Events drive the toggles directly, so a toggle flips at the same edge
+    // as the commit or the state change it reports. An RXC that stops after
+    // that edge therefore leaves no event behind to be sent again when it
+    // returns. The frame index survives a reset of the port alone, so that a
+    // clock loss cannot misnumber the next frame.
+    assign ev_sfd       = sfd && admit;
+    assign ev_good      = commit;
+    assign ev_fcs_err   = finish && (result == R_FCS);
+    assign ev_rx_er     = finish && (result == R_RX_ER);
+    assign ev_runt      = finish && (result == R_RUNT);
+    assign ev_oversize  = finish && (result == R_OVERSIZE);
+    assign ev_overflow  = finish && (result == R_OVERFLOW);
+    assign ev_truncated = abort;
+
     always @(posedge clk or posedge rst_keep) begin
-        if (rst_keep) begin
-            frame_index  <= 6'd0;
-            ev_sfd       <= 1'b0;
-            ev_good      <= 1'b0;
-            ev_fcs_err   <= 1'b0;
-            ev_runt      <= 1'b0;
-            ev_oversize  <= 1'b0;
-            ev_overflow  <= 1'b0;
-            ev_truncated <= 1'b0;
-        end else begin
-            if (commit)
-                frame_index <= frame_index + 6'd1;
-            ev_sfd       <= sfd && admit;
-            ev_good      <= commit;
-            ev_fcs_err   <= finish && (result == R_FCS);
-            ev_runt      <= finish && (result == R_RUNT);
-            ev_oversize  <= finish && (result == R_OVERSIZE);
-            ev_overflow  <= finish && (result == R_OVERFLOW);
-            ev_truncated <= abort;
-        end
+        if (rst_keep)
+            frame_index <= 6'd0;
+        else if (commit)
+            frame_index <= frame_index + 6'd1;
     end
 
 endmodule

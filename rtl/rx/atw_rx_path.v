@@ -25,6 +25,7 @@ module atw_rx_path #(
 
     output wire [7:0]   ev_rx_good,
     output wire [7:0]   ev_rx_fcs_err,
+    output wire [7:0]   ev_rx_er,
     output wire [7:0]   ev_rx_runt,
     output wire [7:0]   ev_rx_oversize,
     output wire [7:0]   ev_rx_truncated,
@@ -70,6 +71,7 @@ module atw_rx_path #(
                 .out_stamp    (port_stamp[32*i +: 32]),
                 .ev_good      (ev_rx_good[i]),
                 .ev_fcs_err   (ev_rx_fcs_err[i]),
+                .ev_rx_er     (ev_rx_er[i]),
                 .ev_runt      (ev_rx_runt[i]),
                 .ev_oversize  (ev_rx_oversize[i]),
                 .ev_overflow  (ev_rx_overflow[i]),

@@ -29,6 +29,7 @@ module atw_rx_port #(
 
     output wire         ev_good,
     output wire         ev_fcs_err,
+    output wire         ev_rx_er,
     output wire         ev_runt,
     output wire         ev_oversize,
     output wire         ev_overflow,
@@ -42,15 +43,19 @@ module atw_rx_port #(
     // =====================================================================
     //  Port hold and resets
     // =====================================================================
+    // The port is held only while its clock is lost. Until the clock has
+    // qualified as present the MAC runs but admits no frame, so frames in
+    // that window are counted.
     /* verilator lint_off SYNCASYNCNET */
     reg  hold;
     /* verilator lint_on SYNCASYNCNET */
+    wire clk_lost;
 
     always @(posedge core_clk or posedge por_core) begin
         if (por_core)
             hold <= 1'b1;
         else
-            hold <= !port_enable || !clk_present;
+            hold <= !port_enable || clk_lost;
     end
 
     wire rx_rst;
@@ -92,7 +97,13 @@ module atw_rx_port #(
 
     atw_rx_clock_monitor u_monitor (
         .clk(core_clk), .rst(por_core), .divided(divided_core),
-        .present(clk_present)
+        .lost(clk_lost), .present(clk_present)
+    );
+
+    wire clock_ok;
+
+    atw_sync_bits #(.WIDTH(1)) u_sync_present (
+        .clk(rx_clk), .rst(rx_rst), .d(clk_present), .q(clock_ok)
     );
 
     // =====================================================================
@@ -128,6 +139,7 @@ module atw_rx_port #(
     wire         mac_sfd;
     wire         mac_good;
     wire         mac_fcs_err;
+    wire         mac_rx_er;
     wire         mac_runt;
     wire         mac_oversize;
     wire         mac_overflow;
@@ -144,6 +156,7 @@ module atw_rx_port #(
         .rx_preamble   (rx_preamble),
         .rx_sfd        (rx_sfd),
         .write_ok      (write_ok),
+        .clock_ok      (clock_ok),
         .read_gray     (read_gray_rx),
         .consumed_gray (consumed_gray_rx),
         .ram_wr_en     (ram_wr_en),
@@ -157,6 +170,7 @@ module atw_rx_port #(
         .ev_sfd        (mac_sfd),
         .ev_good       (mac_good),
         .ev_fcs_err    (mac_fcs_err),
+        .ev_rx_er      (mac_rx_er),
         .ev_runt       (mac_runt),
         .ev_oversize   (mac_oversize),
         .ev_overflow   (mac_overflow),
@@ -243,8 +257,8 @@ module atw_rx_port #(
     //  Header fetch
     // =====================================================================
     // The MAC copies the length and frame index of every good frame into a
-    // small RAM of the port one rx cycle after the commit edge, so headers
-    // are read without a FIFO read cycle. The FIFO header word is still
+    // small RAM of the port at the commit edge, so headers are read without
+    // a FIFO read cycle. The FIFO header word is still
     // written, which keeps the write side and its room rules unchanged, and
     // the read side steps over it.
     reg  [17:0] headers [0:63];
@@ -450,13 +464,14 @@ module atw_rx_port #(
     // =====================================================================
     wire good_core;
     wire fcs_core;
+    wire rx_er_core;
     wire runt_core;
     wire oversize_core;
     wire overflow_core;
     wire truncated_core;
 
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [6:0] toggle_unused;
+    wire [7:0] toggle_unused;
     /* verilator lint_on UNUSEDSIGNAL */
 
     atw_sync_pulse u_ev_sfd (
@@ -473,6 +488,11 @@ module atw_rx_port #(
         .src_clk(rx_clk), .src_rst_keep(rx_keep), .src_pulse(mac_fcs_err),
         .src_toggle(toggle_unused[2]), .dst_clk(core_clk), .dst_rst(por_core),
         .dst_pulse(fcs_core)
+    );
+    atw_sync_pulse u_ev_rx_er (
+        .src_clk(rx_clk), .src_rst_keep(rx_keep), .src_pulse(mac_rx_er),
+        .src_toggle(toggle_unused[7]), .dst_clk(core_clk), .dst_rst(por_core),
+        .dst_pulse(rx_er_core)
     );
     atw_sync_pulse u_ev_runt (
         .src_clk(rx_clk), .src_rst_keep(rx_keep), .src_pulse(mac_runt),
@@ -526,8 +546,8 @@ module atw_rx_port #(
                 open <= 1'b0;
             end else if (sfd_core) begin
                 open <= 1'b1;
-            end else if (good_core | fcs_core | runt_core | oversize_core |
-                         overflow_core | truncated_core) begin
+            end else if (good_core | fcs_core | rx_er_core | runt_core |
+                         oversize_core | overflow_core | truncated_core) begin
                 open <= 1'b0;
             end
         end
@@ -535,6 +555,7 @@ module atw_rx_port #(
 
     assign ev_good      = good_core;
     assign ev_fcs_err   = fcs_core;
+    assign ev_rx_er     = rx_er_core;
     assign ev_runt      = runt_core;
     assign ev_oversize  = oversize_core;
     assign ev_overflow  = overflow_core;

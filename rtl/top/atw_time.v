@@ -2,7 +2,7 @@
 //  atw_time.v   Cycle counter and PPS-aligned time of day
 // =============================================================================
 module atw_time #(
-    parameter PPS_SYNC_NS = 30
+    parameter PPS_SYNC_NS = 25
 ) (
     input  wire        core_clk,
     input  wire        por_core,
@@ -56,8 +56,8 @@ module atw_time #(
     // ---------------------------------------------------------------------
     reg [63:0] next_value;
 
-    // The edge is seen two or three cycles after the pin, so the loaded value
-    // is advanced by the mean synchronizer delay.
+    // The edge that loads the time of day comes 20 to 30 ns after the pin,
+    // so the loaded value is advanced by the mean, 25 ns.
     always @(posedge core_clk or posedge por_core) begin
         if (por_core) begin
             next_value <= 64'd0;

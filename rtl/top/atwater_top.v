@@ -300,6 +300,7 @@ module atwater_top (
     // =========================================================================
     //  Frame path
     // =========================================================================
+    /* verilator lint_off PINCONNECTEMPTY */
     atw_rx_path u_rx (
         .rgmii_rxc       (rgmii_rxc),
         .rgmii_rx_ctl    (rgmii_rx_ctl),
@@ -319,12 +320,14 @@ module atwater_top (
         .ing_stamp       (ing_stamp),
         .ev_rx_good      (ev_rx_good),
         .ev_rx_fcs_err   (ev_rx_fcs_err),
+        .ev_rx_er        (),
         .ev_rx_runt      (ev_rx_runt),
         .ev_rx_oversize  (ev_rx_oversize),
         .ev_rx_truncated (ev_rx_truncated),
         .ev_rx_overflow  (ev_rx_overflow),
         .rx_clk_present  (rx_clk_present)
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     /* verilator lint_off PINCONNECTEMPTY */
     atw_lookup u_lookup (

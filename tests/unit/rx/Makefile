@@ -9,11 +9,11 @@ RTL    := $(COMMON)/atw_ram_sdp.v $(COMMON)/atw_reset_sync.v \
           $(wildcard $(ROOT)/rtl/rx/*.v)
 TB     := tb.v tb_rgmii_phy.v ecp5_io_models.v
 TESTS  := line64 line65 errors clockstop portdisable corereset corereset1518 \
-          backlog64 backlog1518 backlogone
+          backlog64 backlog1518 backlogone clockreturn commitstop
 
-.PHONY: all lint sim graybad timing enables $(TESTS)
+.PHONY: all lint sim graybad time timebad timing enables $(TESTS)
 
-all: lint sim graybad
+all: lint sim graybad time timebad
 
 # ---------------------------------------------------------------------------
 #  Lint
@@ -31,7 +31,7 @@ $(BUILD)/tb.vvp: $(TB) $(RTL) $(COMMON)/atw_timing.vh
 sim: $(TESTS)
 
 $(TESTS): $(BUILD)/tb.vvp
-	vvp -n $(BUILD)/tb.vvp +test=$@ | tee $(BUILD)/$@.log | grep -E "ERROR|PASS|FAIL|stamp offset|gap between|^port"
+	vvp -n $(BUILD)/tb.vvp +test=$@ | tee $(BUILD)/$@.log | grep -E "ERROR|PASS|FAIL|stamp offset|gap between|^port|after RXC"
 	grep -q "^PASS $@" $(BUILD)/$@.log
 
 # The Gray checker must catch a forced two-bit step of a commit pointer.
@@ -39,6 +39,25 @@ graybad: $(BUILD)/tb.vvp
 	vvp -n $(BUILD)/tb.vvp +test=graybad > $(BUILD)/graybad.log
 	grep -m1 "commit pointer" $(BUILD)/graybad.log
 	grep -q "^FAIL graybad" $(BUILD)/graybad.log
+
+# ---------------------------------------------------------------------------
+#  PPS input and time of day
+# ---------------------------------------------------------------------------
+TIME_RTL := $(COMMON)/atw_sync_bits.v $(ROOT)/rtl/top/atw_time.v
+
+time:
+	mkdir -p $(BUILD)
+	iverilog -g2012 -s tb_time -o $(BUILD)/tb_time.vvp tb_time.v $(TIME_RTL)
+	vvp -n $(BUILD)/tb_time.vvp | tee $(BUILD)/time.log | grep -E "ERROR|PASS|FAIL|PPS edges"
+	grep -q "^PASS time" $(BUILD)/time.log
+
+# The check must catch the time of day loaded 5 ns late.
+timebad:
+	mkdir -p $(BUILD)
+	iverilog -g2012 -Ptb_time.SYNC_NS=30 -s tb_time -o $(BUILD)/tb_timebad.vvp tb_time.v $(TIME_RTL)
+	vvp -n $(BUILD)/tb_timebad.vvp > $(BUILD)/timebad.log
+	grep -m1 "off the time since the pin" $(BUILD)/timebad.log
+	grep -q "^FAIL time" $(BUILD)/timebad.log
 
 # ---------------------------------------------------------------------------
 #  Out-of-context timing

@@ -54,6 +54,7 @@ module tb;
     wire [31:0]  ing_stamp;
     wire [7:0]   ev_rx_good;
     wire [7:0]   ev_rx_fcs_err;
+    wire [7:0]   ev_rx_er;
     wire [7:0]   ev_rx_runt;
     wire [7:0]   ev_rx_oversize;
     wire [7:0]   ev_rx_truncated;
@@ -89,6 +90,7 @@ module tb;
         .ing_stamp       (ing_stamp),
         .ev_rx_good      (ev_rx_good),
         .ev_rx_fcs_err   (ev_rx_fcs_err),
+        .ev_rx_er        (ev_rx_er),
         .ev_rx_runt      (ev_rx_runt),
         .ev_rx_oversize  (ev_rx_oversize),
         .ev_rx_truncated (ev_rx_truncated),
@@ -330,6 +332,7 @@ module tb;
     // =====================================================================
     integer count_good [0:7];
     integer count_fcs [0:7];
+    integer count_rx_er [0:7];
     integer count_runt [0:7];
     integer count_oversize [0:7];
     integer count_truncated [0:7];
@@ -338,7 +341,7 @@ module tb;
 
     initial
         for (e = 0; e < 8; e = e + 1) begin
-            count_good[e] = 0; count_fcs[e] = 0; count_runt[e] = 0;
+            count_good[e] = 0; count_fcs[e] = 0; count_rx_er[e] = 0; count_runt[e] = 0;
             count_oversize[e] = 0; count_truncated[e] = 0; count_overflow[e] = 0;
         end
 
@@ -346,6 +349,7 @@ module tb;
         for (e = 0; e < 8; e = e + 1) begin
             if (ev_rx_good[e])      count_good[e]      = count_good[e] + 1;
             if (ev_rx_fcs_err[e])   count_fcs[e]       = count_fcs[e] + 1;
+            if (ev_rx_er[e])        count_rx_er[e]     = count_rx_er[e] + 1;
             if (ev_rx_runt[e])      count_runt[e]      = count_runt[e] + 1;
             if (ev_rx_oversize[e])  count_oversize[e]  = count_oversize[e] + 1;
             if (ev_rx_truncated[e]) count_truncated[e] = count_truncated[e] + 1;
@@ -384,6 +388,49 @@ module tb;
                 if (dut.take[gp] && dut.g_port[gp].u_port.queued == 2'd0) begin
                     $display("%t ERROR port %0d taken with no header queued", $realtime, gp);
                     errors = errors + 1;
+                end
+        end
+    endgenerate
+
+    // =====================================================================
+    //  Clock return
+    // =====================================================================
+    // rx_clk_present must rise more than 10,260 ns and at most 10,280 ns
+    // after the first rising RXC edge that follows a stop.
+    real    t_back [0:7];
+    real    delay;
+    integer returns;
+
+    initial returns = 0;
+
+    generate
+        for (gp = 0; gp < 8; gp = gp + 1) begin : g_return
+            reg  stopped;
+            real t_last;
+
+            initial begin
+                stopped  = 1'b0;
+                t_last   = 0.0;
+                t_back[gp] = -1.0;
+            end
+
+            always @(posedge rgmii_rxc[gp]) begin
+                if ($realtime - t_last > 1000.0 && t_last > 0.0)
+                    t_back[gp] = $realtime;
+                t_last = $realtime;
+            end
+
+            always @(posedge rx_clk_present[gp])
+                if (t_back[gp] > 0.0) begin
+                    delay = $realtime - t_back[gp];
+                    $display("port %0d: rx_clk_present %0.1f ns after RXC returned", gp, delay);
+                    returns = returns + 1;
+                    if (delay <= 10255.0 || delay > 10285.0) begin
+                        $display("%t ERROR port %0d: rx_clk_present came %0.1f ns after RXC",
+                                 $realtime, gp, delay);
+                        errors = errors + 1;
+                    end
+                    t_back[gp] = -1.0;
                 end
         end
     endgenerate
@@ -432,6 +479,7 @@ module tb;
     integer frames;
     integer want_trunc [0:7];
     integer want_fcs [0:7];
+    integer want_rx_er [0:7];
     integer want_runt [0:7];
     integer want_oversize [0:7];
     integer want_overflow [0:7];
@@ -451,7 +499,7 @@ module tb;
         for (p = 0; p < 8; p = p + 1) begin
             start[p] = 1'b0;
             done[p]  = 1'b0;
-            want_trunc[p] = 0; want_fcs[p] = 0; want_runt[p] = 0;
+            want_trunc[p] = 0; want_fcs[p] = 0; want_rx_er[p] = 0; want_runt[p] = 0;
             want_oversize[p] = 0; want_overflow[p] = 0;
         end
         for (f = 0; f < 4096; f = f + 1) begin
@@ -474,7 +522,7 @@ module tb;
                     script_len[2*512 + f] = 2048;
                 case (f % 6)
                     1: begin script_kind[2*512 + f] = K_BAD_FCS; want_fcs[2] = want_fcs[2] + 1; end
-                    2: begin script_kind[2*512 + f] = K_RX_ER;   want_fcs[2] = want_fcs[2] + 1; end
+                    2: begin script_kind[2*512 + f] = K_RX_ER;   want_rx_er[2] = want_rx_er[2] + 1; end
                     3: begin script_len[2*512 + f]  = 40;        want_runt[2] = want_runt[2] + 1; end
                     4: begin script_len[2*512 + f]  = 2100;      want_oversize[2] = want_oversize[2] + 1; end
                     default: ;
@@ -493,6 +541,17 @@ module tb;
                 script_count[p] = 0;
             backlog_ns = 30000.0;
         end
+        // The clock of port 5 stops in frame 10 and frames follow as soon as
+        // it returns, so those inside the qualification window are refused.
+        if (test == "clockreturn") begin
+            script_kind[5*512 + 10] = K_STOP_CLK;
+            for (f = 11; f < 40; f = f + 1)
+                may_lose[5*512 + f] = 1'b1;
+            want_trunc[5] = 1;
+        end
+        // The clock of port 4 stops right after the commit edge of frame 10.
+        if (test == "commitstop")
+            script_wait_present[4*512 + 11] = 1'b1;
         if (test == "clockstop") begin
             script_kind[5*512 + 10] = K_STOP_CLK;
             script_wait_present[5*512 + 11] = 1'b1;
@@ -514,6 +573,15 @@ module tb;
             start[p] = 1'b1;
 
         // disturbances
+        if (test == "commitstop") begin
+            wait (dut.g_port[4].u_port.u_mac.frame_index == 6'd10);
+            wait (dut.g_port[4].u_port.u_mac.commit === 1'b1);
+            @(posedge rgmii_rxc[4]);
+            #1;
+            g_phy[4].u_phy.clock_run = 1'b0;
+            #(stop_ns);
+            g_phy[4].u_phy.clock_run = 1'b1;
+        end
         if (test == "portdisable") begin
             #20000;
             @(posedge dut.g_port[6].u_port.u_mac.ev_sfd);
@@ -580,9 +648,9 @@ module tb;
                     errors = errors + 1;
                 end
             end
-            $display("port %0d: sent %0d good, received %0d, events good %0d fcs %0d runt %0d oversize %0d truncated %0d overflow %0d",
-                     p, good_sent, received[p], count_good[p], count_fcs[p], count_runt[p],
-                     count_oversize[p], count_truncated[p], count_overflow[p]);
+            $display("port %0d: sent %0d good, received %0d, events good %0d fcs %0d rx_er %0d runt %0d oversize %0d truncated %0d overflow %0d",
+                     p, good_sent, received[p], count_good[p], count_fcs[p], count_rx_er[p],
+                     count_runt[p], count_oversize[p], count_truncated[p], count_overflow[p]);
             if (test == "backlogone" && p == 0) begin
                 expect_count("good", p, count_good[p], received[p]);
                 expect_count("overflow", p, count_overflow[p], good_sent - received[p]);
@@ -591,6 +659,14 @@ module tb;
                 expect_count("overflow", p, count_overflow[p], good_sent - received[p]);
                 if (count_overflow[p] == 0) begin
                     $display("ERROR port %0d: the backlog never reached its limit", p);
+                    errors = errors + 1;
+                end
+            end else if (test == "clockreturn" && p == 5) begin
+                expect_count("good", p, count_good[p], received[p]);
+                expect_count("overflow", p, count_overflow[p], good_sent - received[p]);
+                expect_count("truncated", p, count_truncated[p], want_trunc[p]);
+                if (count_overflow[p] == 0) begin
+                    $display("ERROR port %0d: no frame fell in the window after the clock returned", p);
                     errors = errors + 1;
                 end
             end else if (test != "corereset" && test != "corereset1518" &&
@@ -609,6 +685,7 @@ module tb;
                     expect_count("truncated", p, count_truncated[p], 1);
             end
             expect_count("fcs", p, count_fcs[p], want_fcs[p]);
+            expect_count("rx_er", p, count_rx_er[p], want_rx_er[p]);
             expect_count("runt", p, count_runt[p], want_runt[p]);
             expect_count("oversize", p, count_oversize[p], want_oversize[p]);
         end
@@ -618,6 +695,10 @@ module tb;
         $display("largest gap between frames while one waited: %0d idle cycles", max_gap_waiting);
         if (max_gap_waiting > 1) begin
             $display("ERROR more than one idle cycle between waiting frames");
+            errors = errors + 1;
+        end
+        if ((test == "clockstop" || test == "clockreturn" || test == "commitstop") && returns != 1) begin
+            $display("ERROR %0d clock returns measured, want 1", returns);
             errors = errors + 1;
         end
         if (errors == 0)

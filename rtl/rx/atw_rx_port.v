@@ -223,7 +223,7 @@ module atw_rx_port #(
     // the count of the cycle before sfd_pulse. ATW_RX_STAMP_NS includes that
     // cycle.
     reg  [31:0] time_copy;
-    reg  [31:0] stamps [0:63];
+    (* ram_style = "distributed" *) reg [31:0] stamps [0:63];
     reg         sfd_pulse;
     reg  [5:0]  sfd_slot;
 
@@ -261,7 +261,7 @@ module atw_rx_port #(
     // a FIFO read cycle. The FIFO header word is still
     // written, which keeps the write side and its room rules unchanged, and
     // the read side steps over it.
-    reg  [17:0] headers [0:63];
+    (* ram_style = "distributed" *) reg [17:0] headers [0:63];
 
     always @(posedge rx_clk)
         if (header_write)

@@ -185,7 +185,7 @@ module atwater_top (
     /* verilator lint_on UNUSEDSIGNAL */
 
     // loss events that have no counter in the register file yet
-    wire [7:0]  ev_tx_lost, ev_queue_flush;
+    wire [7:0]  ev_tx_lost, ev_queue_flush, ev_rx_er;
     wire [95:0] ev_queue_flush_count;
     /* verilator lint_off UNUSEDSIGNAL */
     /* verilator lint_on UNUSEDSIGNAL */
@@ -268,7 +268,7 @@ module atwater_top (
         .cfg_bloom_interval   (cfg_bloom_interval),
         .cfg_flow_sweep       (cfg_flow_sweep),
         .cfg_postcard_period  (cfg_postcard_period),
-        .ev_rx_er             (8'd0),
+        .ev_rx_er             (ev_rx_er),
         .ev_tx_lost           (ev_tx_lost),
         .ev_queue_flush       (ev_queue_flush),
         .ev_queue_flush_count (ev_queue_flush_count),
@@ -373,7 +373,7 @@ module atwater_top (
         .ing_stamp       (ing_stamp),
         .ev_rx_good      (ev_rx_good),
         .ev_rx_fcs_err   (ev_rx_fcs_err),
-        .ev_rx_er        (),
+        .ev_rx_er        (ev_rx_er),
         .ev_rx_runt      (ev_rx_runt),
         .ev_rx_oversize  (ev_rx_oversize),
         .ev_rx_truncated (ev_rx_truncated),

@@ -276,11 +276,16 @@ ordered buffer alone and does not count on the FX3.
 10 PKTEND Interval and Export Timeout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-When words have been written to the report socket since the last commit and no
-report has been started for 1,024 cycles (10.24 us), the port asserts PKTEND#
-alone for one cycle with fx3_a at 00. A report therefore waits at most about
-10.3 us in a partial FX3 buffer. A commit that finds the buffer already sent
-produces a zero-length packet, which the host ignores.
+When words have been written to the report socket since the last commit and
+1,024 cycles (10.24 us) have passed since the last of them, the port asserts
+PKTEND# alone for one cycle with fx3_a at 00. Every bridge_clk cycle after the
+end of the report counts, including the cycles spent on commands, responses
+and the rst_bridge hold, so register traffic cannot delay the commit. The
+commit itself is issued at the next boundary, after any waiting response or
+command (section 5), and a commit that falls due in the rst_bridge hold is
+issued when the hold ends. A report therefore waits at most about 10.4 us in a
+partial FX3 buffer. A commit that finds the buffer already sent produces a
+zero-length packet, which the host ignores.
 
 If FLAGA stays high for 16,384 cycles (163.84 us) while a whole report is
 staged and the port is idle, the port enters the stopped state and asserts

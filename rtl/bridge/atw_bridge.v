@@ -291,11 +291,14 @@ module atw_bridge #(
                 export_stalled <= 1'b0;
             end
 
+            // The PKTEND interval counts command, response and hold cycles
+            // too, because a host polling a register keeps the port out of
+            // ST_IDLE for about a third of the time.
+            if (dirty && idle_count != IDLE_LIMIT && state != ST_REPORT)
+                idle_count <= idle_count + 11'd1;
+
             case (state)
                 ST_IDLE: begin
-                    if (dirty && idle_count != IDLE_LIMIT)
-                        idle_count <= idle_count + 11'd1;
-
                     if (rst_request) begin
                         state <= ST_HOLD;
                     end else if (rsp_held && !flagb_q) begin

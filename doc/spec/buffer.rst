@@ -383,6 +383,12 @@ rst_pkt    The free list is rebuilt. The core side sees the reset within
            dropped when their result arrives
 =========  ==================================================================
 
+A frame completed with eg_perr after a rst_pkt leaves the TX pins with its
+full length and an inverted FCS, as a frame with a buffer parity error does.
+It ends without TX_ER, so it is counted in PARITY_ERR and not in TX_CUT. Its
+poisoned words carry whatever the read port last returned to that group of
+four readers, which is often an earlier word of the same frame.
+
 Frames dropped by a flush are counted on ev_ing_notready when their result
 has lk_notready set and on ev_ing_nocell otherwise. Copies removed from the
 class queues are counted per port on ev_queue_flush, with their number on

@@ -398,7 +398,7 @@ atw_tel_meta         core_clk     Frame metadata RAM indexed by head cell,
                                   frame is written, metadata read per egress
                                   copy
 atw_tel_capture      core_clk     One per egress port. Flow key and path
-                                  capture from the egress stream, two report
+                                  capture from the egress stream, four report
                                   staging slots, postcard sampler, digest
                                   event
 atw_tel_stage        core_clk     The metadata unit, eight capture units, the
@@ -459,13 +459,15 @@ A copy's metadata is read within eleven cycles of its descriptor, long before th
 frame's cells can be freed and reused. The egress side needs at least four
 reader grants, at least three cycles apart, to finish a copy, and a freed cell
 then passes the free list in pkt_clk and a new frame's parse before its entry
-is written again. Each port picks a read in its own cycle of an eight-cycle
-rotation, and the data reaches the capture unit three cycles after the pick,
-which gives the eleven cycles. Copies that follow each other within eight
-cycles on one port can leave both of its slots waiting. The older is then
-read first and the younger one rotation later, within nineteen cycles of its
-descriptor, which is still far below the reuse time of a cell. A testbench assertion in
-atw_tel_meta checks that no entry is written while a read of it is pending.
+is written again. Each port queues its reads in copy order, with one entry
+for each of its four staging slots, and reads the oldest in its own cycle of
+an eight-cycle rotation. The data reaches the capture unit three cycles after
+the pick, which gives the eleven cycles. Copies that follow each other within
+eight cycles on one port can leave several reads waiting, and each rotation
+then serves one more of them. With two waiting, the younger is read within
+nineteen cycles of its descriptor, which is still far below the reuse time
+of a cell. A testbench assertion in atw_tel_meta checks that no entry is
+written while a read of it is waiting.
 
 13.2 Buffer and Egress Taps
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -502,10 +504,10 @@ without driving any of it, so egress never waits for telemetry.
 13.3 Capture and Staging
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-Each capture unit has two staging slots. A copy takes a free slot at its
-descriptor. When neither slot is free, the copy has no event and no postcard,
-and DIGEST_DROP counts. A slot holds report words 3 to 31, except that
-words 0 to 2 are formed by the report builder and the verdict. The flow key
+Each capture unit has four staging slots. A copy takes the lowest-numbered
+free slot at its descriptor. When no slot is free, the copy has no event and
+no postcard, and DIGEST_DROP counts. A slot holds report words 3 to 31,
+except that words 0 to 2 are formed by the report builder and the verdict. The flow key
 and the arriving path elements are taken from the frame bytes as they pass on
 the egress interface, following the header walk of the lookup specification,
 section 3.1. A byte at or beyond eg_len reads as zero. The key type, hop count
@@ -538,11 +540,13 @@ Capture done, nothing due or        Slot freed
 outstanding, event resolved
 ==================================  ==========================================
 
-The older slot of a port is served first. The younger slot may request only
-when the older one has its record and can issue no further report, so that
-reports leave in copy order. Only one report of a slot is outstanding at a
-time, and the second report of a copy is requested after the rq_done of the
-first. The data read from a slot therefore belongs to its one outstanding
+The slots of a port are served in copy order. Each unit keeps a 4 x 4 age
+matrix in which a slot, when it is taken, marks every busy slot as older
+than itself. The walk, the event offer and the verdict always pick the
+oldest slot that qualifies. A slot may request only when every older slot
+has its record and can issue no further report, so that reports leave in
+copy order. Only one report of a slot is outstanding at a time, and the
+second report of a copy is requested after the rq_done of the first. The data read from a slot therefore belongs to its one outstanding
 report, and the stage returns zero for words 0 to 2 and for every word from
 the end of that report's content, which is word 7 + K in a postcard and word
 7 + K + N in a digest report. K is 10 key words for IPv6 and 4 otherwise, and
@@ -638,8 +642,8 @@ register is free.
 
 DIGEST_DROP counts a copy without a slot when its record arrives without
 tel_cut, a copy dropped by the ring when its slot is freed, and a refused
-event. Each copy is counted at most once. A port can lose up to three copies
-in one cycle (one without a slot and both slots freed after a ring drop),
+event. Each copy is counted at most once. A port can lose up to five copies
+in one cycle (one without a slot and four slots freed after ring drops),
 and every port reports its count of the cycle to the stage. The stage adds
 the counts of all ports and the refused event into an 8-bit backlog and emits
 one pulse per cycle while the backlog is not zero, so losses on several ports
@@ -670,35 +674,67 @@ R was measured in the digest testbench at 25 to 31 core cycles with the
 pipeline idle (``make -C tests/unit/tel digest``, random case, pkt_clk at
 62.5 MHz), 46 cycles at most in the hazard case and 73 cycles at most in the
 noroom case, whose events arrive back to back. At line rate, 64-byte copies
-on one port are 67.2 core cycles apart at 100 MHz, so two slots lose no copy
-while the hold stays at or below 134 cycles, which needs R + W of at most 48
-cycles for a released report. With the idle R of 31 cycles this leaves 17
-cycles for W. The export target of 256 MB/s is 0.64 report words per core
-cycle against the builder's one word per cycle, which bounds the mean load
-of the builder but not W for a single request. Two slots therefore do not
-ensure that a port at line rate loses no copy at the export target. A third
-slot, which needs 32 more DPR16X4 per unit for the staging RAM, or a shorter
-hold is required and is not yet built.
+on one port are 67.2 core cycles apart at 100 MHz. A copy finds no slot only
+when the copy S places before it on the same port still holds its slot, so
+with S slots no copy is lost while the hold of a released copy stays at or
+below S x 67.2 cycles. The limits that follow are given below in core
+cycles, the last column with the worst R of 73 cycles.
+
+=====  ==========  ==========  ============
+Slots  Hold limit  R + W       W at R = 73
+=====  ==========  ==========  ============
+2      134         48          None
+3      201         115         42
+4      268         182         109
+=====  ==========  ==========  ============
+
+The export target of 256 MB/s is 0.64 report words per core cycle against
+the builder's one word per cycle. This bounds the mean load of the builder
+but not W for a single request, because a request can find the reports of
+several other ports ahead of it. Three 16-word reports ahead and the turn of
+its port already take 57 cycles, more than the 42 that three slots leave.
+Four slots leave 109 cycles, which is six 16-word reports and the turn, so
+each capture unit has four. Note that W is still not bounded by design, and
+a port can lose a copy when its request waits longer than that. A copy whose
+verdict discards it and that has no postcard frees its slot after 58 + R
+cycles, which is 131 at most, so most slots at the export target are
+released well within the limit.
+
+The staging RAM of a lane is addressed by {slot, word[4:2]}, which gives
+eight rows per slot. A DPR16X4 holds 16 rows, so three slots take 24 rows in
+two DPR16X4 per four bits, exactly as four slots do, and the fourth slot
+costs no staging RAM. Three slots would fit in 48 DPR16X4 only with rows
+packed across the lanes, which the record write of words 3 to 6 into four
+lanes at once does not allow.
+
+The hop latency and ingress port of each slot are read only for the digest
+event. They are kept in a 4 x 35 bit distributed RAM written with the record
+rather than in registers, which saves about 130 LUT4 and 140 FF per unit.
 
 The resources of the units after synthesis with yosys (synth_ecp5
--nowidelut) are listed below. The staging RAM and the word ring of a capture
-unit take 32 DPR16X4 each, and its logic is about 900 LUT4, well above the
-300 LUT4 first estimated for it. The largest parts are the two 4:1 lane
-selects of the ring and the staging RAM, the record and key write selects of
-the four staging lanes, the dword formats, and the next-dword arithmetic.
+-nowidelut) are listed below. The staging RAM takes 64 DPR16X4, the word ring
+32 and the hop latency RAM 9. Four slots raise the logic of a capture unit
+from 900 to 1,182 LUT4. The growth is in the 4:1 selects of the slot fields
+for the walk, the event and the request offer, the age matrix and the slot
+control. The largest parts of the logic are still the lane selects of the
+ring and the staging RAM, the record and key write selects of the four
+staging lanes, the dword formats, and the next-dword arithmetic. The read
+queues raise atw_tel_meta from 385 to 641 LUT4 and from 490 to 757 FF, and
+atw_tel_stage grows from 8,106 to 10,668 LUT4 and from 544 to 898 DPR16X4.
 
 ================  ======  =====  =====  ========  ===
 Unit              LUT4    CCU2C  FF     DPR16X4   EBR
 ================  ======  =====  =====  ========  ===
-atw_tel_meta      385     19     490    6         9
-atw_tel_capture   900     69     463    64        0
-atw_tel_stage     8,106   490    4,511  544       9
+atw_tel_meta      641     16     757    6         9
+atw_tel_capture   1,182   73     536    105       0
+atw_tel_stage     10,668  471    5,370  898       9
 ================  ======  =====  =====  ========  ===
 
-atw_tel_stage was placed and routed out of context with nextpnr-ecp5
-(--85k, CABGA381, speed 8, heap placer), with every port registered outside
-the unit as its neighbours register it, against a core_clk target of
-133 MHz. It does not meet the target on any seed, as listed below. The
+atw_tel_stage with two slots per unit was placed and routed out of context
+with nextpnr-ecp5 (--85k, CABGA381, speed 8, heap placer), with every port
+registered outside the unit as its neighbours register it, against a
+core_clk target of 133 MHz. It does not meet the target on any seed, as
+listed below. These results have not been repeated with four slots. The
 critical path of every seed is in the walk of one capture unit, from the
 walk state through the next-dword arithmetic to the ring read, with about
 6 ns of its 8.6 to 9.7 ns in routing.
@@ -730,7 +766,7 @@ dg_ev_port        3      Egress port
 dg_ev_in_port     3      Ingress port
 dg_ev_path_crc    32     Path hash
 dg_ev_latency     32     Total latency in ns
-dg_ev_tag         8      {4'b0, port, slot}
+dg_ev_tag         8      {4'b0, port, bit 0 of the slot}
 dg_vd_valid       1      A verdict is delivered in this cycle, never held
 dg_vd_tag         8      Tag of the event
 dg_vd_release     1      Issue the digest report
@@ -742,8 +778,11 @@ dg_vd_noentry     1      No entry placed (report flag bit 1)
 Every accepted event gets exactly one verdict, in event order, also across
 a pkt_clk reset (section 13.7). A refused event gets none. Its slot no longer
 waits for a verdict, so it is freed once its postcard, if one is due, has
-been read, and DIGEST_DROP counts it once. A verdict for a slot that is not
-waiting for one is ignored. The digest
+been read, and DIGEST_DROP counts it once. The stage keeps the whole slot of
+the offered event for the refusal. A verdict goes to the oldest slot of its
+port that waits for a verdict and has bit 0 of the tag, because a port's
+events are taken oldest first and verdicts return in event order. A verdict
+for a port with no such slot is ignored. The digest
 unit also drives one-cycle core_clk pulses for the counters of section 9
 that it owns (DIGEST_EVENTS, REPORT_DIGEST, REPORT_SUPPRESSED, FLOW_NEW,
 FLOW_EVICT, FLOW_NOROOM, BLOOM_ROTATE) and a count of 0 to 8 entries for
@@ -762,12 +801,12 @@ Signal            Width  Meaning
 rq_valid          1      A request is offered
 rq_ready          1      The request is taken
 rq_port           3      Port of the staging slot
-rq_slot           1      Slot
+rq_slot           1      Bit 0 of the slot
 rq_type           2      1 digest report, 2 postcard
 rq_words          6      Report length in words, 8, 16, 24 or 32
 rq_word2          32     Word 2 of the report
 rd_port           3      Builder. Slot read address, port
-rd_slot           1      Builder. Slot read address, slot
+rd_slot           1      Builder. Slot read address, bit 0 of the slot
 rd_word           5      Builder. Word index, 3 to 31
 rd_data           32     Stage. Word at that address, one cycle later, not
                          registered in the stage
@@ -801,6 +840,11 @@ A report of L words therefore holds the builder for exactly L cycles, and
 reports follow each other without a gap. The stage may write a slot again
 from the cycle of its rq_done. Read addresses outside the cycles above may
 be presented and their data is ignored.
+
+rq_slot, rd_slot and rq_done_slot carry bit 0 of the slot. The builder holds
+one request at a time, and the rq_done of a request comes no later than the
+cycle in which the next one is taken. The stage therefore keeps bit 1 of the
+slot of the request taken last and joins it to rd_slot and rq_done_slot.
 
 Each capture unit registers the word of its own staging RAM and holds zero
 when it is not addressed. rd_data is the OR of the eight unit registers,

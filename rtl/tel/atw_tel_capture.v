@@ -24,21 +24,21 @@ module atw_tel_capture #(
 
     // metadata
     output wire         md_request,
-    output wire         md_request_slot,
+    output wire [1:0]   md_request_slot,
     input  wire         md_valid,
-    input  wire         md_slot,
+    input  wire [1:0]   md_slot,
     input  wire [7:0]   md_fields,
 
     // digest event, registered
     output reg          ev_ready,
-    output reg          ev_slot,
+    output reg  [1:0]   ev_slot,
     output reg  [31:0]  ev_hop_latency,
     output reg  [2:0]   ev_in_port,
     input  wire         ev_take,
     input  wire         ev_refused,
-    input  wire         ev_refused_slot,
+    input  wire [1:0]   ev_refused_slot,
 
-    // verdict
+    // verdict, bit 0 of the slot from the tag
     input  wire         vd_valid,
     input  wire         vd_slot,
     input  wire         vd_release,
@@ -48,25 +48,25 @@ module atw_tel_capture #(
 
     // report request offer, registered, and the take one cycle later
     output reg          rq_offer,
-    output reg          rq_offer_slot,
+    output reg  [1:0]   rq_offer_slot,
     output reg          rq_offer_postcard,
     output reg  [5:0]   rq_offer_words,
     output reg  [5:0]   rq_offer_end,
     output reg  [17:0]  rq_offer_word2,
     input  wire         rq_take,
-    input  wire         rq_take_slot,
+    input  wire [1:0]   rq_take_slot,
     input  wire         rq_take_postcard,
     input  wire         rq_done,
-    input  wire         rq_done_slot,
+    input  wire [1:0]   rq_done_slot,
 
     // staging read, zero unless this port is addressed
     input  wire [2:0]   rd_port,
-    input  wire         rd_slot,
+    input  wire [1:0]   rd_slot,
     input  wire [4:0]   rd_word,
     output reg  [31:0]  rd_data,
 
     // DIGEST_DROP, copies lost in the cycle before
-    output reg  [1:0]   drop_count
+    output reg  [2:0]   drop_count
 );
 
     // =========================================================================
@@ -92,38 +92,60 @@ module atw_tel_capture #(
     // =========================================================================
     //  Slot state
     // =========================================================================
-    reg [1:0]  busy;
-    reg [1:0]  meta;
-    reg [1:0]  last;
-    reg [1:0]  rec;
-    reg [1:0]  cut;
-    reg [1:0]  lost;
-    reg [1:0]  pdone;
-    reg [1:0]  pc_due;
-    reg [1:0]  ev_sent;
-    reg [1:0]  ev_open;
-    reg [1:0]  dg_due;
-    reg [1:0]  rq_out;
-    reg        old_slot;
+    reg [3:0]  busy;
+    reg [3:0]  meta;
+    reg [3:0]  last;
+    reg [3:0]  rec;
+    reg [3:0]  cut;
+    reg [3:0]  lost;
+    reg [3:0]  pdone;
+    reg [3:0]  pc_due;
+    reg [3:0]  ev_sent;
+    reg [3:0]  ev_open;
+    reg [3:0]  dg_due;
+    reg [3:0]  rq_out;
 
-    reg [1:0]  slot_key_type [0:1];
-    reg [3:0]  slot_hops     [0:1];
-    reg [1:0]  slot_shim;
-    reg [1:0]  slot_bad;
-    reg [5:0]  slot_bin      [0:1];
-    reg [1:0]  slot_new;
-    reg [1:0]  slot_noentry;
-    reg [31:0] slot_hop_lat  [0:1];
-    reg [2:0]  slot_in_port  [0:1];
-    reg [8:0]  slot_len      [0:1];
-    reg [4:0]  slot_base     [0:1];
-    reg [4:0]  slot_limit    [0:1];
-    reg [6:0]  slot_ebase    [0:1];
-    reg [5:0]  slot_pc_end   [0:1];
-    reg [5:0]  slot_dg_end   [0:1];
+    reg [1:0]  slot_key_type [0:3];
+    reg [3:0]  slot_hops     [0:3];
+    reg [3:0]  slot_shim;
+    reg [3:0]  slot_bad;
+    reg [5:0]  slot_bin      [0:3];
+    reg [3:0]  slot_new;
+    reg [3:0]  slot_noentry;
+    reg [8:0]  slot_len      [0:3];
+    reg [4:0]  slot_base     [0:3];
+    reg [4:0]  slot_limit    [0:3];
+    reg [6:0]  slot_ebase    [0:3];
+    reg [5:0]  slot_pc_end   [0:3];
+    reg [5:0]  slot_dg_end   [0:3];
 
-    wire head  = busy[old_slot] ? old_slot : !old_slot;
-    wire young = !head;
+    // =========================================================================
+    //  Slot age
+    // =========================================================================
+    // older[4i+j] is set when slot j was taken before slot i. A slot takes
+    // its row from busy and clears its column in every other row, so stale
+    // bits only ever name slots that are not busy.
+    reg [15:0] older;
+
+    function [3:0] oldest;
+        input [3:0]  set;
+        input [15:0] age;
+        integer      i;
+        begin
+            for (i = 0; i < 4; i = i + 1)
+                oldest[i] = set[i] && ((set & age[4*i +: 4]) == 4'd0);
+        end
+    endfunction
+
+    // slot 0 is the index when no higher bit is set
+    /* verilator lint_off UNUSEDSIGNAL */
+    function [1:0] index_of;
+        input [3:0] one_hot;
+        begin
+            index_of = {one_hot[3] | one_hot[2], one_hot[3] | one_hot[1]};
+        end
+    endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // =========================================================================
     //  Copy on the interface
@@ -132,11 +154,11 @@ module atw_tel_capture #(
     reg iface_last;
     reg iface_rec;
     reg iface_has_slot;
-    reg iface_slot;
+    reg [1:0] iface_slot;
     reg [5:0] iface_words;
 
-    wire free_any  = !busy[0] || !busy[1];
-    wire free_slot = busy[0];
+    wire       free_any  = (busy != 4'b1111);
+    wire [1:0] free_slot = !busy[0] ? 2'd0 : !busy[1] ? 2'd1 : !busy[2] ? 2'd2 : 2'd3;
 
     // A record may come in the cycle of the next descriptor. It belongs to
     // the copy before, whose slot the iface registers still name.
@@ -195,7 +217,7 @@ module atw_tel_capture #(
     //  Header walk and key capture
     // =========================================================================
     reg        proc_busy;
-    reg        proc_slot;
+    reg [1:0]  proc_slot;
     reg [2:0]  phase;
     reg [3:0]  step;
     reg [3:0]  path_index;
@@ -219,16 +241,16 @@ module atw_tel_capture #(
     // running for it stops. Its last write can still land after the slot is
     // taken again, but only in a key or path word that the next copy's own
     // walk rewrites before any request.
-    wire [1:0] free_now;
+    wire [3:0] free_now;
 
     reg        p1_valid;
-    reg        p1_slot;
+    reg [1:0]  p1_slot;
     reg [4:0]  p1_word;
     reg [31:0] p1_data;
 
-    wire [1:0] need = busy & ~pdone & ~cut & ~lost;
-    wire       cand_valid = need[head] || need[young];
-    wire       cand       = need[head] ? head : young;
+    wire [3:0] need       = busy & ~pdone & ~cut & ~lost;
+    wire       cand_valid = (need != 4'd0);
+    wire [1:0] cand       = index_of(oldest(need, older));
 
     // pos, byte_ok and beyond follow q one step ahead, so that the ring
     // read is not part of the loop that picks the next dword
@@ -418,7 +440,7 @@ module atw_tel_capture #(
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
             proc_busy   <= 1'b0;
-            proc_slot   <= 1'b0;
+            proc_slot   <= 2'd0;
             phase       <= PH_HEAD;
             step        <= 4'd0;
             path_index  <= 4'd0;
@@ -487,7 +509,7 @@ module atw_tel_capture #(
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
             p1_valid <= 1'b0;
-            p1_slot  <= 1'b0;
+            p1_slot  <= 2'd0;
             p1_word  <= 5'd0;
             p1_data  <= 32'd0;
         end else if (!stall) begin
@@ -520,10 +542,10 @@ module atw_tel_capture #(
         for (k = 0; k < 4; k = k + 1) begin : g_lane
             localparam [1:0] LANE = k;
 
-            reg [31:0] lane [0:15];
+            reg [31:0] lane [0:31];
 
             wire       lane_write = rec_write || (p1_valid && (p1_word[1:0] == LANE));
-            wire [3:0] lane_row   = rec_write ? {iface_slot, (LANE == 2'd3) ? 3'd0 : 3'd1}
+            wire [4:0] lane_row   = rec_write ? {iface_slot, (LANE == 2'd3) ? 3'd0 : 3'd1}
                                               : {p1_slot, p1_word[4:2]};
             wire [31:0] lane_in   = rec_write ? record_word[(k + 1) % 4] : p1_data;
 
@@ -546,17 +568,25 @@ module atw_tel_capture #(
     // =========================================================================
     //  Event and request offers
     // =========================================================================
-    wire [1:0] ev_ok    = busy & meta & last & rec & ~cut & ~lost & ~ev_sent;
-    wire [1:0] can_req  = busy & pdone & rec & ~rq_out & ~cut & ~lost & (dg_due | pc_due) &
-                          {2{!p1_valid}};
-    wire [1:0] finished = ~busy | (rec & (cut | lost | (ev_sent & ~ev_open & ~dg_due & ~pc_due)));
+    wire [3:0] ev_ok    = busy & meta & last & rec & ~cut & ~lost & ~ev_sent;
+    wire [3:0] can_req  = busy & pdone & rec & ~rq_out & ~cut & ~lost & (dg_due | pc_due) &
+                          {4{!p1_valid}};
+    wire [3:0] finished = ~busy | (rec & (cut | lost | (ev_sent & ~ev_open & ~dg_due & ~pc_due)));
 
-    wire ev_now      = ev_ok[head] || ev_ok[young];
-    wire ev_now_slot = ev_ok[head] ? head : young;
+    wire       ev_now      = (ev_ok != 4'd0);
+    wire [1:0] ev_now_slot = index_of(oldest(ev_ok, older));
 
-    wire offer_head     = can_req[head];
-    wire offer_now      = offer_head || (finished[head] && can_req[young]);
-    wire offer_slot     = offer_head ? head : young;
+    // A slot may request once every older slot is finished. A slot that can
+    // request is never finished, so at most one slot passes.
+    reg  [3:0] offer_open;
+    integer    o;
+
+    always @(*)
+        for (o = 0; o < 4; o = o + 1)
+            offer_open[o] = can_req[o] && ((older[4*o +: 4] & ~finished) == 4'd0);
+
+    wire       offer_now      = (offer_open != 4'd0);
+    wire [1:0] offer_slot     = index_of(offer_open);
     wire offer_postcard = !dg_due[offer_slot];
     wire [1:0] offer_key  = slot_key_type[offer_slot];
     wire [3:0] offer_hops = slot_hops[offer_slot];
@@ -567,16 +597,24 @@ module atw_tel_capture #(
     wire [2:0] blocks_dg    = slot_dg_end[offer_slot][5:3] + {2'd0, slot_dg_end[offer_slot][2:0] != 3'd0};
     wire [2:0] offer_blocks = offer_postcard ? blocks_pc : blocks_dg;
 
+    // hop latency and ingress port of the record, read only for the event
+    reg [34:0] event_hop [0:3];
+
+    always @(posedge core_clk)
+        if (rec_here)
+            event_hop[iface_slot] <= {tel_record[71:64], tel_record[79:72],
+                                      tel_record[87:80], tel_record[95:88], tel_record[22:20]};
+
     // The stage takes a port only in its own turn, eight cycles apart, so
     // an offer one cycle old and a take one cycle late are both safe.
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
             ev_ready          <= 1'b0;
-            ev_slot           <= 1'b0;
+            ev_slot           <= 2'd0;
             ev_hop_latency    <= 32'd0;
             ev_in_port        <= 3'd0;
             rq_offer          <= 1'b0;
-            rq_offer_slot     <= 1'b0;
+            rq_offer_slot     <= 2'd0;
             rq_offer_postcard <= 1'b0;
             rq_offer_words    <= 6'd0;
             rq_offer_end      <= 6'd0;
@@ -584,8 +622,8 @@ module atw_tel_capture #(
         end else begin
             ev_ready          <= ev_now;
             ev_slot           <= ev_now_slot;
-            ev_hop_latency    <= slot_hop_lat[ev_now_slot];
-            ev_in_port        <= slot_in_port[ev_now_slot];
+            ev_hop_latency    <= event_hop[ev_now_slot][34:3];
+            ev_in_port        <= event_hop[ev_now_slot][2:0];
             rq_offer          <= offer_now;
             rq_offer_slot     <= offer_slot;
             rq_offer_postcard <= offer_postcard;
@@ -602,14 +640,15 @@ module atw_tel_capture #(
     // =========================================================================
     //  Slot control
     // =========================================================================
-    assign free_now[0] = busy[0] && meta[0] && last[0] && rec[0] && !rq_out[0] &&
-                         (cut[0] || lost[0] ||
-                          (ev_sent[0] && !ev_open[0] && !dg_due[0] && !pc_due[0]));
-    assign free_now[1] = busy[1] && meta[1] && last[1] && rec[1] && !rq_out[1] &&
-                         (cut[1] || lost[1] ||
-                          (ev_sent[1] && !ev_open[1] && !dg_due[1] && !pc_due[1]));
+    assign free_now = busy & meta & last & rec & ~rq_out &
+                      (cut | lost | (ev_sent & ~ev_open & ~dg_due & ~pc_due));
 
-    wire [1:0] lost_free = free_now & lost & ~cut;
+    // verdicts of a port come in event order, and its events leave oldest
+    // first, so a verdict belongs to the oldest slot still waiting for one
+    wire [3:0] vd_match  = ev_open & (vd_slot ? 4'b1010 : 4'b0101);
+    wire [3:0] vd_target = oldest(vd_match, older);
+
+    wire [3:0] lost_free = free_now & lost & ~cut;
     wire       no_slot   = tel_rec_valid && !tel_cut && !iface_has_slot;
 
     wire last_word = take_word && eg_eop;
@@ -637,38 +676,36 @@ module atw_tel_capture #(
 
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
-            busy           <= 2'b00;
-            meta           <= 2'b00;
-            last           <= 2'b00;
-            rec            <= 2'b00;
-            cut            <= 2'b00;
-            lost           <= 2'b00;
-            pdone          <= 2'b00;
-            pc_due         <= 2'b00;
-            ev_sent        <= 2'b00;
-            ev_open        <= 2'b00;
-            dg_due         <= 2'b00;
-            rq_out         <= 2'b00;
-            old_slot       <= 1'b0;
-            slot_shim      <= 2'b00;
-            slot_bad       <= 2'b00;
-            slot_new       <= 2'b00;
-            slot_noentry   <= 2'b00;
+            busy           <= 4'd0;
+            meta           <= 4'd0;
+            last           <= 4'd0;
+            rec            <= 4'd0;
+            cut            <= 4'd0;
+            lost           <= 4'd0;
+            pdone          <= 4'd0;
+            pc_due         <= 4'd0;
+            ev_sent        <= 4'd0;
+            ev_open        <= 4'd0;
+            dg_due         <= 4'd0;
+            rq_out         <= 4'd0;
+            older          <= 16'd0;
+            slot_shim      <= 4'd0;
+            slot_bad       <= 4'd0;
+            slot_new       <= 4'd0;
+            slot_noentry   <= 4'd0;
             iface_busy     <= 1'b0;
             iface_last     <= 1'b0;
             iface_rec      <= 1'b0;
             iface_has_slot <= 1'b0;
-            iface_slot     <= 1'b0;
+            iface_slot     <= 2'd0;
             iface_words    <= 6'd0;
             wptr           <= 5'd0;
             ring_full      <= 1'b0;
-            drop_count     <= 2'd0;
-            for (s = 0; s < 2; s = s + 1) begin
+            drop_count     <= 3'd0;
+            for (s = 0; s < 4; s = s + 1) begin
                 slot_key_type[s] <= 2'd0;
                 slot_hops[s]     <= 4'd0;
                 slot_bin[s]      <= 6'd0;
-                slot_hop_lat[s]  <= 32'd0;
-                slot_in_port[s]  <= 3'd0;
                 slot_len[s]      <= 9'd0;
                 slot_base[s]     <= 5'd0;
                 slot_limit[s]    <= 5'd0;
@@ -701,13 +738,19 @@ module atw_tel_capture #(
             end
 
             // DIGEST_DROP, one per lost copy
-            drop_count <= {1'b0, no_slot} + {1'b0, lost_free[0]} + {1'b0, lost_free[1]};
+            drop_count <= {2'd0, no_slot} + {2'd0, lost_free[0]} + {2'd0, lost_free[1]} +
+                          {2'd0, lost_free[2]} + {2'd0, lost_free[3]};
 
-            for (s = 0; s < 2; s = s + 1) begin
+            for (s = 0; s < 4; s = s + 1) begin
                 if (free_now[s])
                     busy[s] <= 1'b0;
 
-                if (alloc && free_slot == s[0]) begin
+                if (alloc && free_slot == s[1:0]) begin
+                    older[4*s +: 4] <= busy;
+                    older[s]        <= 1'b0;
+                    older[4 + s]    <= 1'b0;
+                    older[8 + s]    <= 1'b0;
+                    older[12 + s]   <= 1'b0;
                     busy[s]      <= 1'b1;
                     meta[s]      <= 1'b0;
                     last[s]      <= 1'b0;
@@ -722,10 +765,9 @@ module atw_tel_capture #(
                     rq_out[s]    <= 1'b0;
                     slot_len[s]  <= len_kept;
                     slot_base[s] <= wptr;
-                    old_slot     <= busy[!free_slot] ? !free_slot : free_slot;
                 end
 
-                if (md_valid && md_slot == s[0]) begin
+                if (md_valid && md_slot == s[1:0]) begin
                     meta[s]          <= 1'b1;
                     slot_key_type[s] <= md_fields[1:0];
                     slot_hops[s]     <= md_fields[5:2];
@@ -737,7 +779,7 @@ module atw_tel_capture #(
                     slot_dg_end[s]   <= key_end + {2'd0, md_fields[5:2]};
                 end
 
-                if (iface_slot == s[0] && iface_has_slot) begin
+                if (iface_slot == s[1:0] && iface_has_slot) begin
                     if (last_word)
                         last[s] <= 1'b1;
                     if (overflow)
@@ -746,23 +788,20 @@ module atw_tel_capture #(
                         rec[s]          <= 1'b1;
                         cut[s]          <= tel_cut;
                         pc_due[s]       <= !tel_cut && sampled;
-                        slot_hop_lat[s] <= {tel_record[71:64], tel_record[79:72],
-                                            tel_record[87:80], tel_record[95:88]};
-                        slot_in_port[s] <= tel_record[22:20];
                     end
                 end
 
-                if (proc_busy && proc_slot == s[0] && (aborted || (advance && finish)))
+                if (proc_busy && proc_slot == s[1:0] && (aborted || (advance && finish)))
                     pdone[s] <= 1'b1;
 
-                if (ev_take && ev_slot == s[0]) begin
+                if (ev_take && ev_slot == s[1:0]) begin
                     ev_sent[s] <= 1'b1;
                     ev_open[s] <= 1'b1;
                 end
-                if (ev_refused && ev_refused_slot == s[0])
+                if (ev_refused && ev_refused_slot == s[1:0])
                     ev_open[s] <= 1'b0;
 
-                if (vd_valid && vd_slot == s[0] && ev_open[s]) begin
+                if (vd_valid && vd_target[s]) begin
                     ev_open[s]      <= 1'b0;
                     dg_due[s]       <= vd_release;
                     slot_bin[s]     <= vd_bin;
@@ -770,14 +809,14 @@ module atw_tel_capture #(
                     slot_noentry[s] <= vd_noentry;
                 end
 
-                if (rq_take && rq_take_slot == s[0]) begin
+                if (rq_take && rq_take_slot == s[1:0]) begin
                     rq_out[s] <= 1'b1;
                     if (rq_take_postcard)
                         pc_due[s] <= 1'b0;
                     else
                         dg_due[s] <= 1'b0;
                 end
-                if (rq_done && rq_done_slot == s[0])
+                if (rq_done && rq_done_slot == s[1:0])
                     rq_out[s] <= 1'b0;
             end
         end
@@ -791,10 +830,10 @@ module atw_tel_capture #(
     // here, must give the key type, hop count and shim flags of the
     // metadata. A frame with a parity error (record flag bit 1) is skipped,
     // because a flush completes it with arbitrary data.
-    reg [7:0]  seen_bytes [0:1][0:2047];
-    reg [11:0] seen_count [0:1];
-    reg [1:0]  checked;
-    reg [1:0]  parity_bad;
+    reg [7:0]  seen_bytes [0:3][0:2047];
+    reg [11:0] seen_count [0:3];
+    reg [3:0]  checked;
+    reg [3:0]  parity_bad;
 
     function [7:0] walk;
         input integer slot_index;
@@ -833,7 +872,7 @@ module atw_tel_capture #(
             key_type = (ethertype == 16'h0800) ? KEY_IPV4 :
                        (ethertype == 16'h86DD) ? KEY_IPV6 : KEY_L2;
             walk = {shim_bad, shim_good, hop_count[3:0], key_type};
-            if (slot_index > 1)
+            if (slot_index > 3)
                 walk = 8'hFF;
         end
     endfunction
@@ -841,7 +880,7 @@ module atw_tel_capture #(
     integer j;
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
-            checked <= 2'b00;
+            checked <= 4'd0;
         end else begin
             if (alloc) begin
                 seen_count[free_slot] <= 12'd0;
@@ -856,7 +895,7 @@ module atw_tel_capture #(
             if (rec_here)
                 parity_bad[iface_slot] <= tel_record[25];
 
-            for (s = 0; s < 2; s = s + 1)
+            for (s = 0; s < 4; s = s + 1)
                 if (busy[s] && meta[s] && last[s] && rec[s] && !cut[s] && !lost[s] &&
                     !checked[s] && !parity_bad[s]) begin
                     checked[s] <= 1'b1;
@@ -871,8 +910,8 @@ module atw_tel_capture #(
                 $display("ERROR atw_tel_capture %0d: descriptor before the last copy ended", PORT);
             if (tel_rec_valid && (!iface_busy || iface_rec))
                 $display("ERROR atw_tel_capture %0d: record without a copy", PORT);
-            if (vd_valid && !ev_open[vd_slot])
-                $display("ERROR atw_tel_capture %0d: verdict for slot %0d without an event",
+            if (vd_valid && (vd_match == 4'd0))
+                $display("ERROR atw_tel_capture %0d: verdict for slot bit %0d without an event",
                          PORT, vd_slot);
         end
     end

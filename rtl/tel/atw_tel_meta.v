@@ -36,10 +36,10 @@ module atw_tel_meta (
 
     // per-copy reads
     input  wire [7:0]   md_request,
-    input  wire [7:0]   md_request_slot,
+    input  wire [15:0]  md_request_slot,
     output reg          md_valid,
     output reg  [2:0]   md_port,
-    output reg          md_slot,
+    output reg  [1:0]   md_slot,
     output reg  [103:0] md_data
 );
 
@@ -189,34 +189,28 @@ module atw_tel_meta (
     // =========================================================================
     //  Per-copy reads in port time slots
     // =========================================================================
-    // Each port reads in its own turn. A port whose copies follow each other
-    // within eight cycles can have both slots waiting, and the second read
-    // then comes one rotation later.
+    // Each port reads in its own turn, in copy order from a queue of four
+    // {slot, cell} entries, one for each staging slot.
     reg [2:0]  turn;
-    reg [15:0] pending;
-    reg [7:0]  first_slot;
-    reg [10:0] copy_cell [0:15];
+    reg [12:0] copy_queue [0:31];
+    reg [2:0]  queue_wr [0:7];
+    reg [2:0]  queue_rd [0:7];
     reg        read_valid;
     reg [2:0]  read_port;
-    reg        read_slot;
+    reg [1:0]  read_slot;
     reg [2:0]  select_port;
-    reg        select_slot;
+    reg [1:0]  select_slot;
 
-    // the older of two waiting copies is read first
-    wire [1:0] turn_wait = {pending[{turn, 1'b1}], pending[{turn, 1'b0}]};
-    wire       turn_slot = (turn_wait == 2'b11) ? first_slot[turn] : turn_wait[1];
-    wire [3:0] turn_copy = {turn, turn_slot};
-    wire [10:0] turn_cell = copy_cell[turn_copy];
-
-    wire        select = pending[turn_copy];
+    wire [12:0] turn_copy = copy_queue[{turn, queue_rd[turn][1:0]}];
+    wire        select    = (queue_wr[turn] != queue_rd[turn]);
 
     // the pick is registered ahead of the RAM, so the data reaches the
     // capture unit three cycles after the turn
     always @(posedge core_clk) begin
-        read_addr       <= turn_cell[8:0];
-        read_bank_index <= turn_cell[10:9];
+        read_addr       <= turn_copy[8:0];
+        read_bank_index <= turn_copy[10:9];
         select_port     <= turn;
-        select_slot     <= turn_slot;
+        select_slot     <= turn_copy[12:11];
     end
 
     integer c;
@@ -225,33 +219,32 @@ module atw_tel_meta (
     always @(posedge core_clk)
         for (c = 0; c < 8; c = c + 1)
             if (eg_desc_valid[c] && md_request[c])
-                copy_cell[{c[2:0], md_request_slot[c]}] <= eg_head[11*c +: 11];
+                copy_queue[{c[2:0], queue_wr[c][1:0]}] <= {md_request_slot[2*c +: 2],
+                                                           eg_head[11*c +: 11]};
 
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
             turn       <= 3'd0;
-            pending    <= 16'd0;
-            first_slot <= 8'd0;
             read_en    <= 1'b0;
             read_valid <= 1'b0;
             read_port  <= 3'd0;
-            read_slot  <= 1'b0;
+            read_slot  <= 2'd0;
             md_valid   <= 1'b0;
             md_port    <= 3'd0;
-            md_slot    <= 1'b0;
+            md_slot    <= 2'd0;
+            for (p = 0; p < 8; p = p + 1) begin
+                queue_wr[p] <= 3'd0;
+                queue_rd[p] <= 3'd0;
+            end
         end else begin
             turn <= turn + 3'd1;
 
             read_en <= select;
             if (select)
-                pending[turn_copy] <= 1'b0;
+                queue_rd[turn] <= queue_rd[turn] + 3'd1;
             for (p = 0; p < 8; p = p + 1)
-                if (eg_desc_valid[p] && md_request[p]) begin
-                    pending[{p[2:0], md_request_slot[p]}] <= 1'b1;
-                    if (!pending[{p[2:0], !md_request_slot[p]}] ||
-                        (select && turn == p[2:0] && turn_slot != md_request_slot[p]))
-                        first_slot[p] <= md_request_slot[p];
-                end
+                if (eg_desc_valid[p] && md_request[p])
+                    queue_wr[p] <= queue_wr[p] + 3'd1;
 
             read_valid <= read_en;
             read_port  <= select_port;
@@ -271,6 +264,7 @@ module atw_tel_meta (
     //  Checks
     // =========================================================================
     integer q;
+    integer e;
 
     always @(posedge core_clk or posedge rst_core) begin
         if (!rst_core) begin
@@ -284,14 +278,15 @@ module atw_tel_meta (
                 $display("ERROR atw_tel_meta: credit overflow");
             if (write_en && read_en && ({read_bank_index, read_addr} == write_cell))
                 $display("ERROR atw_tel_meta: cell %0d written in the cycle it is read", write_cell);
-            for (q = 0; q < 16; q = q + 1)
-                if (write_en && pending[q] && (copy_cell[q] == write_cell))
-                    $display("ERROR atw_tel_meta: cell %0d written while port %0d reads it",
-                             write_cell, q / 2);
-            for (q = 0; q < 8; q = q + 1)
-                if (eg_desc_valid[q] && md_request[q] && pending[{q[2:0], md_request_slot[q]}])
-                    $display("ERROR atw_tel_meta: port %0d slot %0d read still pending",
-                             q, md_request_slot[q]);
+            for (q = 0; q < 8; q = q + 1) begin
+                for (e = 0; e < 4; e = e + 1)
+                    if (write_en && (e[2:0] < queue_wr[q] - queue_rd[q]) &&
+                        (copy_queue[{q[2:0], queue_rd[q][1:0] + e[1:0]}][10:0] == write_cell))
+                        $display("ERROR atw_tel_meta: cell %0d written while port %0d reads it",
+                                 write_cell, q);
+                if (eg_desc_valid[q] && md_request[q] && (queue_wr[q] - queue_rd[q] == 3'd4))
+                    $display("ERROR atw_tel_meta: port %0d read queue overflow", q);
+            end
         end
     end
 `endif

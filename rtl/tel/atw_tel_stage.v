@@ -100,10 +100,10 @@ module atw_tel_stage (
     //  Metadata unit
     // =========================================================================
     wire [7:0]   md_request;
-    wire [7:0]   md_request_slot;
+    wire [15:0]  md_request_slot;
     wire         md_valid;
     wire [2:0]   md_port;
-    wire         md_slot;
+    wire [1:0]   md_slot;
     wire [103:0] md_data;
 
     atw_tel_meta u_meta (
@@ -141,7 +141,7 @@ module atw_tel_stage (
     );
 
     // hashes and latency sum of every staged copy, by {port, slot}
-    reg  [95:0] event_meta [0:15];
+    reg  [95:0] event_meta [0:31];
 
     always @(posedge core_clk)
         if (md_valid)
@@ -159,7 +159,8 @@ module atw_tel_stage (
     reg        vd_noentry;
     reg        done_valid;
     reg [2:0]  done_port;
-    reg        done_slot;
+    reg [1:0]  done_slot;
+    reg        read_high;
 
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
@@ -179,7 +180,7 @@ module atw_tel_stage (
         vd_new     <= dg_vd_new;
         vd_noentry <= dg_vd_noentry;
         done_port  <= rq_done_port;
-        done_slot  <= rq_done_slot;
+        done_slot  <= {read_high, rq_done_slot};
     end
 
     // =========================================================================
@@ -188,24 +189,24 @@ module atw_tel_stage (
     reg  [2:0]  turn;
     reg         refused;
     reg  [2:0]  refused_port;
-    reg         refused_slot;
+    reg  [1:0]  refused_slot;
     reg  [7:0]  take_request;
-    reg         take_slot_request;
+    reg  [1:0]  take_slot_request;
     reg         take_postcard;
     wire        rq_free = !rq_valid || rq_ready;
 
     wire [7:0]  ev_ready;
-    wire [7:0]  ev_slot;
+    wire [15:0] ev_slot;
     wire [31:0] ev_hop_latency [0:7];
     wire [2:0]  ev_in_port     [0:7];
     wire [7:0]  rq_offer;
-    wire [7:0]  rq_offer_slot;
+    wire [15:0] rq_offer_slot;
     wire [7:0]  rq_offer_postcard;
     wire [5:0]  rq_offer_words [0:7];
     wire [5:0]  rq_offer_end   [0:7];
     wire [17:0] rq_offer_word2 [0:7];
     wire [31:0] port_rd_data   [0:7];
-    wire [1:0]  port_drops     [0:7];
+    wire [2:0]  port_drops     [0:7];
 
     genvar p;
     generate
@@ -226,12 +227,12 @@ module atw_tel_stage (
                 .tel_cut             (tel_cut[p]),
                 .cfg_postcard_period (cfg_postcard_period),
                 .md_request          (md_request[p]),
-                .md_request_slot     (md_request_slot[p]),
+                .md_request_slot     (md_request_slot[2*p +: 2]),
                 .md_valid            (md_valid && (md_port == PORT)),
                 .md_slot             (md_slot),
                 .md_fields           (md_data[103:96]),
                 .ev_ready            (ev_ready[p]),
-                .ev_slot             (ev_slot[p]),
+                .ev_slot             (ev_slot[2*p +: 2]),
                 .ev_hop_latency      (ev_hop_latency[p]),
                 .ev_in_port          (ev_in_port[p]),
                 .ev_take             ((turn == PORT) && ev_ready[p]),
@@ -244,7 +245,7 @@ module atw_tel_stage (
                 .vd_new              (vd_new),
                 .vd_noentry          (vd_noentry),
                 .rq_offer            (rq_offer[p]),
-                .rq_offer_slot       (rq_offer_slot[p]),
+                .rq_offer_slot       (rq_offer_slot[2*p +: 2]),
                 .rq_offer_postcard   (rq_offer_postcard[p]),
                 .rq_offer_words      (rq_offer_words[p]),
                 .rq_offer_end        (rq_offer_end[p]),
@@ -255,7 +256,7 @@ module atw_tel_stage (
                 .rq_done             (done_valid && (done_port == PORT)),
                 .rq_done_slot        (done_slot),
                 .rd_port             (rd_port),
-                .rd_slot             (rd_slot),
+                .rd_slot             ({read_high, rd_slot}),
                 .rd_word             (rd_word),
                 .rd_data             (port_rd_data[p]),
                 .drop_count          (port_drops[p])
@@ -271,7 +272,8 @@ module atw_tel_stage (
     // its port two cycles later, long before any verdict.
     reg        take_valid;
     reg [2:0]  take_port;
-    reg        take_slot;
+    reg [1:0]  take_slot;
+    reg [1:0]  event_slot;
     reg [31:0] take_hop;
     reg [2:0]  take_in_port;
     reg [95:0] take_meta;
@@ -283,47 +285,48 @@ module atw_tel_stage (
             dg_ev_valid  <= 1'b0;
             refused      <= 1'b0;
             refused_port <= 3'd0;
-            refused_slot <= 1'b0;
+            refused_slot <= 2'd0;
         end else begin
             turn         <= turn + 3'd1;
             take_valid   <= ev_ready[turn];
             dg_ev_valid  <= take_valid;
             refused      <= dg_ev_valid && !dg_ev_accept;
             refused_port <= dg_ev_port;
-            refused_slot <= dg_ev_tag[0];
+            refused_slot <= event_slot;
         end
     end
 
     always @(posedge core_clk) begin
         take_port    <= turn;
-        take_slot    <= ev_slot[turn];
+        take_slot    <= ev_slot[2*turn +: 2];
         take_hop     <= ev_hop_latency[turn];
         take_in_port <= ev_in_port[turn];
-        take_meta    <= event_meta[{turn, ev_slot[turn]}];
+        take_meta    <= event_meta[{turn, ev_slot[2*turn +: 2]}];
 
         dg_ev_flow_hash <= take_meta[31:0];
         dg_ev_path_crc  <= take_meta[63:32];
         dg_ev_latency   <= take_meta[95:64] + take_hop;
         dg_ev_port      <= take_port;
         dg_ev_in_port   <= take_in_port;
-        dg_ev_tag       <= {4'd0, take_port, take_slot};
+        dg_ev_tag       <= {4'd0, take_port, take_slot[0]};
+        event_slot      <= take_slot;
     end
 
     // =========================================================================
     //  DIGEST_DROP
     // =========================================================================
-    // Every port can lose up to three copies in one cycle and a refused event
+    // Every port can lose up to five copies in one cycle and a refused event
     // can come with them, so the losses are summed into a backlog that gives
     // one pulse per cycle. Each copy is lost at most once, and copies arrive
     // far below one per cycle in total, so the backlog stays small.
-    reg [4:0] drop_sum;
+    reg [5:0] drop_sum;
     reg [7:0] drop_backlog;
 
     wire drop_out = (drop_backlog != 8'd0);
 
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
-            drop_sum       <= 5'd0;
+            drop_sum       <= 6'd0;
             drop_backlog   <= 8'd0;
             ev_digest_drop <= 1'b0;
         end else begin
@@ -331,8 +334,8 @@ module atw_tel_stage (
                               {3'd0, port_drops[2]} + {3'd0, port_drops[3]} +
                               {3'd0, port_drops[4]} + {3'd0, port_drops[5]} +
                               {3'd0, port_drops[6]} + {3'd0, port_drops[7]} +
-                              {4'd0, refused};
-            drop_backlog   <= drop_backlog + {3'd0, drop_sum} - {7'd0, drop_out};
+                              {5'd0, refused};
+            drop_backlog   <= drop_backlog + {2'd0, drop_sum} - {7'd0, drop_out};
             ev_digest_drop <= drop_out;
         end
     end
@@ -342,7 +345,11 @@ module atw_tel_stage (
     // =========================================================================
     // The take reaches the unit one cycle after the request register is
     // loaded. The content end of the request is kept here for the read.
-    reg [5:0] content_end [0:15];
+    // rq_slot and rd_slot carry bit 0 of the slot. The builder holds one
+    // request at a time, so bit 1 of the request it took last is kept here
+    // and joins rd_slot and rq_done_slot.
+    reg [5:0] content_end [0:31];
+    reg       rq_slot_high;
 
     wire offer_take = rq_free && rq_offer[turn];
 
@@ -351,21 +358,25 @@ module atw_tel_stage (
             rq_valid          <= 1'b0;
             rq_port           <= 3'd0;
             rq_slot           <= 1'b0;
+            rq_slot_high      <= 1'b0;
+            read_high         <= 1'b0;
             rq_type           <= 2'd0;
             rq_words          <= 6'd0;
             rq_word2          <= 32'd0;
             take_request      <= 8'd0;
-            take_slot_request <= 1'b0;
+            take_slot_request <= 2'd0;
             take_postcard     <= 1'b0;
         end else begin
             take_request      <= offer_take ? (8'd1 << turn) : 8'd0;
-            take_slot_request <= rq_offer_slot[turn];
+            take_slot_request <= rq_offer_slot[2*turn +: 2];
+            if (rq_valid && rq_ready)
+                read_high <= rq_slot_high;
             take_postcard     <= rq_offer_postcard[turn];
             if (rq_free) begin
                 rq_valid <= rq_offer[turn];
                 if (rq_offer[turn]) begin
                     rq_port  <= turn;
-                    rq_slot  <= rq_offer_slot[turn];
+                    {rq_slot_high, rq_slot} <= rq_offer_slot[2*turn +: 2];
                     rq_type  <= rq_offer_postcard[turn] ? 2'd2 : 2'd1;
                     rq_words <= rq_offer_words[turn];
                     rq_word2 <= {6'd0, rq_offer_word2[turn], 8'd0};
@@ -376,7 +387,7 @@ module atw_tel_stage (
 
     always @(posedge core_clk)
         if (offer_take)
-            content_end[{turn, rq_offer_slot[turn]}] <= rq_offer_end[turn];
+            content_end[{turn, rq_offer_slot[2*turn +: 2]}] <= rq_offer_end[turn];
 
     // =========================================================================
     //  Staging read
@@ -387,7 +398,8 @@ module atw_tel_stage (
     reg read_kept;
 
     always @(posedge core_clk)
-        read_kept <= (rd_word >= 5'd3) && ({1'b0, rd_word} < content_end[{rd_port, rd_slot}]);
+        read_kept <= (rd_word >= 5'd3) &&
+                     ({1'b0, rd_word} < content_end[{rd_port, read_high, rd_slot}]);
 
     assign rd_data = {32{read_kept}} &
                      (port_rd_data[0] | port_rd_data[1] | port_rd_data[2] | port_rd_data[3] |
@@ -399,7 +411,7 @@ module atw_tel_stage (
             $display("ERROR atw_tel_stage: verdict tag %h outside the staging slots", dg_vd_tag);
 
     always @(posedge core_clk or posedge rst_core)
-        if (!rst_core && ({1'b0, drop_backlog} + {4'd0, drop_sum} > 9'd255))
+        if (!rst_core && ({1'b0, drop_backlog} + {3'd0, drop_sum} > 9'd255))
             $display("ERROR atw_tel_stage: DIGEST_DROP backlog overflow");
 `endif
 

@@ -111,6 +111,7 @@ class Checker:
         self.stamp_offsets = []
         self.pin_latency = collections.defaultdict(list)
         self.cut_frames = collections.Counter()
+        self.flushed_frames = collections.Counter()
         self.sent = collections.defaultdict(list)
         self.lost = collections.defaultdict(list)
         self.telemetry = None
@@ -219,6 +220,11 @@ class Checker:
                 broken = actual["cut"] or actual["txer"] or actual["length"] != len(actual["data"])
                 if broken and self.case.get("allow_cut"):
                     self.cut_frames[port] += 1
+                    continue
+                # a frame cut by a buffer flush leaves at full length with an
+                # inverted FCS and no TX_ER, and counts in PARITY_ERR, not TX_CUT
+                if not actual["fcs"] and self.case.get("allow_cut"):
+                    self.flushed_frames[port] += 1
                     continue
                 if broken:
                     self.fail("port %d: frame at %.1f ns cut or truncated" % (port, actual["time"]))
@@ -335,6 +341,7 @@ class Checker:
             for entry in expected[port]:
                 if entry["parity"] and (entry["id"], port) in matched:
                     counters["PARITY_ERR[%d]" % port] += 1
+            counters["PARITY_ERR[%d]" % port] += self.flushed_frames[port]
 
         # frames that lost every copy, for the ingress drop counters
         copies = collections.defaultdict(int)
@@ -573,6 +580,9 @@ class Checker:
         lines.append("frames sent %d, transmitted %d" % (sent, received))
         if self.cut_frames:
             lines.append("cut frames per port %s" % dict(sorted(self.cut_frames.items())))
+        if self.flushed_frames:
+            lines.append("frames cut by a buffer flush per port %s"
+                         % dict(sorted(self.flushed_frames.items())))
         if self.latency_errors:
             lines.append("hop latency error ns: min %.1f mean %.1f max %.1f over %d records" % (
                 min(self.latency_errors), sum(self.latency_errors) / len(self.latency_errors),

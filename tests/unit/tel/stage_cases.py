@@ -20,6 +20,9 @@ MAX_WORDS = 32
 HEAD_CELLS = 1536
 
 COPY_REFUSE = 0x1
+# staging slots per port, telemetry chapter section 13.3
+SLOTS = 4
+
 COPY_HOLD_START = 0x2
 COPY_HOLD_END = 0x4
 
@@ -163,6 +166,7 @@ class Case:
         self.stall = stall
         self.verdict = verdict
         self.builder_stall = builder_stall
+        self.over_rate = False
         self.frames = []
         self.copies = []
         self.serial = 0
@@ -298,6 +302,7 @@ def case_burst(rng):
     # 64-byte copies one to three cycles apart on each port, faster than a
     # 1 Gb/s line can take them
     case = Case("burst", rng, period=0, stall=50, verdict=(4, 12), builder_stall=0)
+    case.over_rate = True
     frames = [case.frame(build_frame(rng, length=64)) for _ in range(300)]
     for frame in frames:
         case.copy(frame, rng.randrange(PORTS), gap=rng.choice([1, 2, 3]))
@@ -305,14 +310,16 @@ def case_burst(rng):
 
 
 def case_noslot(rng):
-    # verdicts and requests held while three copies pass on port 3
+    # verdicts and requests held while one copy more than the slots passes
+    # on port 3
     case = Case("noslot", rng, period=1)
-    frames = [case.frame(build_frame(rng, length=64)) for _ in range(12)]
-    for number, frame in enumerate(frames[:6]):
-        case.copy(frame, 3, gap=200 if number == 0 else 4)
+    frames = [case.frame(build_frame(rng, length=64)) for _ in range(SLOTS + 10)]
+    # ten cycles apart keeps the words within the capture rate of section 13.3
+    for number, frame in enumerate(frames[:SLOTS + 4]):
+        case.copy(frame, 3, gap=200 if number == 0 else 10)
     case.copies[0].flags |= COPY_HOLD_START
-    case.copies[2].flags |= COPY_HOLD_END
-    for frame in frames[6:]:
+    case.copies[SLOTS].flags |= COPY_HOLD_END
+    for frame in frames[SLOTS + 4:]:
         case.copy(frame, rng.randrange(PORTS), gap=400)
     return case
 
@@ -574,14 +581,19 @@ def check(name, directory):
             certain = [other for other in holders
                        if freed.get(other.index) is None or freed[other.index] > start + FREE_SLACK]
             if copy.index in event_of or copy.cut:
-                misses.check(len(certain) < 2, "copy %d got a slot while copies %s held both"
+                misses.check(len(certain) < SLOTS, "copy %d got a slot while copies %s held every slot"
                              % (copy.index, [other.index for other in certain]))
                 holders.append(copy)
             else:
                 no_slot += 1
-                misses.check(len(busy) >= 2, "copy %d dropped with a slot free (holders %s)"
+                # Words at one per cycle outrun the capture's word ring, which
+                # section 13.3 of the telemetry chapter lets drop a copy (counted
+                # in DIGEST_DROP below) with a slot free. The rate a port can
+                # really deliver never does.
+                misses.check(len(busy) >= SLOTS or case.over_rate,
+                             "copy %d dropped with a slot free (holders %s)"
                              % (copy.index, [(other.index, freed.get(other.index))
-                                             for other in holders[-2:]]))
+                                             for other in holders[-SLOTS:]]))
 
     # DIGEST_DROP, refused events plus copies without a slot
     refused = sum(1 for event in events if not event["accepted"])
@@ -591,7 +603,7 @@ def check(name, directory):
     # case rules
     with_events = len(event_of)
     if name == "noslot":
-        misses.check(2 not in event_of, "copy 2 of the held port got a slot")
+        misses.check(SLOTS not in event_of, "copy %d of the held port got a slot" % SLOTS)
     if name == "period1":
         misses.check(refused >= 1, "no event refused")
         misses.check(20 not in event_of, "cut copy 20 has an event")

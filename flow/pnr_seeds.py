@@ -22,10 +22,11 @@ def main():
     parser.add_argument("--lpf", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--seeds", nargs="+", type=int, required=True)
-    # the static placer packed the design too tightly to route, the
-    # analytic placer at a density of 0.7 routed every seed
+    # The static placer packed the design too tightly to route. The analytic
+    # placer's density limit must stay above the LUT use: 0.7 routed the
+    # image at 54 %, but at 83 % it could not be met and routing diverged.
     parser.add_argument("--placer", default="heap")
-    parser.add_argument("--density", default="0.7")
+    parser.add_argument("--density", default="0.9")
     parser.add_argument("--router", default="router2")
     args = parser.parse_args()
     if len(set(args.seeds)) != len(args.seeds) or len(args.seeds) < 4:

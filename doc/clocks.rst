@@ -317,13 +317,16 @@ RX_CTL, RXD[3:0]                PHY             rx_clk          DELAYG and IDDRX
 Committed-frame count, 7 bits   rx_clk          core_clk        Gray count, two flops             One step per good frame, at least 76
                                                                                                   rx cycles apart
 Read word pointer, 10 bits      core_clk        rx_clk          Gray pointer, two flops           One step per word read
-Frames read, 7 bits             core_clk        rx_clk          Gray count, two flops             One step per header read
+Frames fetched, 7 bits          core_clk        rx_clk          Gray count, two flops             One step per fetch
 FIFO RAM data                   rx_clk          core_clk        Dual-clock EBR                    Written before the count that covers
                                                                                                   it changes
 SFD event                       rx_clk          core_clk        Toggle                            SFDs at least 13 rx cycles apart
 Frame index, 6 bits             rx_clk          core_clk        Sampled with the SFD event        Stable for 60 rx cycles after the SFD
-Frame end events, 6 toggles     rx_clk          core_clk        Toggle                            Frame ends at least 13 rx cycles apart
+Header fields, 18 bits          rx_clk          core_clk        Distributed RAM, written at the   Read at least three core cycles after
+                                                                commit edge                       the count that covers it is seen
+Frame end events, 7 toggles     rx_clk          core_clk        Toggle                            Frame ends at least 13 rx cycles apart
 RXC divided by 4                rx_clk          core_clk        Two flops                         Presence only
+Clock present                   core_clk        rx_clk          Two flops                         Level, admission only
 Port hold                       core_clk        rx_clk          atw_reset_sync                    Asynchronous assertion
 por_core, rst_core              core_clk        rx_clk          atw_reset_sync                    Asynchronous assertion
 rst_core to the MAC             core_clk        rx_clk          Reset synchronizer, two flops     Level

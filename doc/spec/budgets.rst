@@ -223,3 +223,79 @@ grows the rewrite and digest units by under a tenth, at most
 0.1 x (14,400 + 4,000) = 1,840 LUTs, for 53,740 (64 %) in all. These are
 estimates only. Synthesized figures replace them in the run records, and a
 unit is neither padded nor cut to meet its estimate.
+
+10 Timestamp Error
+~~~~~~~~~~~~~~~~~~
+
+The hop latency of a record is 10 x (E - S) + R + T, where S is ing_stamp, E
+the egress stamp, R is ATW_RX_STAMP_NS and T is ATW_TX_STAMP_NS. Let x_rx be
+the time from the RX pin instant to the start of cycle S and x_tx the time
+from the start of cycle E to the TX pin instant. The pins then show
+10 x (E - S) + x_rx + x_tx, so the error of the record is
+
+   e = (R - x_rx) + (T - x_tx).
+
+Both stamps are whole core cycles taken after an asynchronous crossing, so
+each term spreads over up to one core cycle. The terms are listed below with
+the values used in the top-level testbench and the figures that apply to the
+device.
+
+=====================================  ================================  ==========================
+Term                                   Testbench                         Device
+=====================================  ================================  ==========================
+SFD toggle sampled by core_clk         x_rx uniform over (26, 36] ns     Same
+(Receive Path, section 6)
+RXC against core_clk insertion, SFD    0                                 s = 0 to +2 ns (assumed),
+toggle clock-to-out and route                                            adds to x_rx
+Grant toggle sampled by core_clk       Five phases 2 ns apart, because   Same, shifted by r
+(Egress Path, section 3.3)             five tx_clk cycles are exactly
+                                       four core cycles. x_tx is 634,
+                                       636, 638, 640 or 642 ns
+Grant toggle clock-to-out and route    0                                 r = 0.5 to 2 ns (assumed),
+                                                                         adds to x_tx
+TX lead, preamble and ODDRX1F          Fixed in tx_clk                   Fixed, the pad delay of
+register                                                                 4 ns assumed
+=====================================  ================================  ==========================
+
+With R = 31 and T = 639 the RX term lies in [-5, +5) ns and the TX term takes
+the values +5, +3, +1, -1 and -3 ns in the testbench, so the error lies in
+[-8, +10) ns. This is the -8.0 to +10.0 ns that the top-level suite
+measured. In the device r and s move both terms down, to about [-10, +8) ns
+with the assumed figures.
+
+The spread cannot be reduced by the fixed offsets. For a pin instant that is
+uniform against core_clk every rule that maps it to a whole cycle spreads
+x_rx over a full cycle, so the RX term always spans 10 ns. The TX term spans
+8 ns in the testbench, and its position within the core cycle depends on r.
+The sum therefore spans 18 ns, which leaves at most 1 ns on each side of the
+10 ns limit, and that margin exists only when r and s are known. No offset
+is changed here. R stays the mean of the RX term and T the mean that the
+egress unit testbench measures, so the record is centred on the device once
+r and s have been read from a routed design.
+
+The margin has to come from the TX side. Because tx_clk and core_clk come
+from one VCO, the grant's position within the core cycle is set by the tx
+cycle count modulo five, and the egress path can carry that phase with the
+grant, as the receive path carries the frame index with its SFD toggle, and
+add the matching correction of 0, 2, 4, 6 or 8 ns to the hop latency. The TX
+term then reduces to the uncertainty of r, and the error to about -7 to +7
+ns. The grant toggle must then reach its first synchronizer flop away from a
+core_clk edge, or one phase would be caught a cycle early or late. The
+short top-level suite reports the error as its hop latency error line, which
+must stay within -10 and +10 ns.
+
+11 PPS Input
+~~~~~~~~~~~~
+
+The PPS edge is synchronized into core_clk by two flops. The first samples
+pps_in at the first core edge after the pin, the pulse is decoded from the
+second, and the time of day is loaded at the edge after that, 20 to 30 ns
+after the pin (two to three core cycles), uniformly spread. tod_ns names the
+time of day at the edge that starts its cycle, so the unit loads PPS_NEXT plus
+25 ns, the mean of that delay, and the loaded time is within 5 ns of the
+time since the pin. The delay from the pad to the first flop, about 1 to 3
+ns (assumed), is not timed by nextpnr and adds to the error. The unit
+testbench of the time unit sweeps the pin across the core cycle in 0.25 ns
+steps and measured -4.88 to +4.88 ns, and it fails when the load is advanced
+by 30 ns.
+

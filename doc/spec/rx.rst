@@ -10,16 +10,19 @@ own RXC, which enters on a PCLKT pin and drives a primary clock net. The RX
 MAC runs in that rx_clk at one byte per cycle. It finds the SFD, checks the
 FCS, length and RX_ER, removes the FCS and writes the frame into an 8 KB
 packet FIFO, 16 bytes per write. A good frame is committed with a header word
-that holds its length and frame index. A bad or cut frame is rolled back and
-is never seen by the core.
+that holds its length and frame index, and the same two fields are written
+into a small header RAM of the port. A bad or cut frame is rolled back and is
+never seen by the core.
 
 Only a count of committed frames crosses to core_clk, in Gray code, so the
-crossing value changes by one step per good frame. The count of frames read
+crossing value changes by one step per good frame. The count of frames taken
 and the read position cross back to give the write side its free space. The
 SFD of every frame is sent to core_clk by a toggle synchronizer and stamped
-there with cycle_count. The ingress arbiter moves whole frames from the eight
-FIFOs onto the ingress bus, round robin, and attaches to each the stamp found
-under its frame index.
+there with cycle_count into the port's own stamp table. Each port fetches the
+headers of its committed frames ahead into a queue of two entries and streams
+a taken frame itself. The ingress arbiter chooses ports round robin from
+their registered flags, and the eight ports' registered outputs, zero outside
+their own words, are joined by an OR onto the ingress bus.
 
 The path is built from the modules below.
 
@@ -27,15 +30,17 @@ The path is built from the modules below.
 Module                  Clock       Contents
 ======================  ==========  ===========================================
 atw_rx_path             both        eight ports and the arbiter
-atw_rx_port             both        resets, FIFO RAM, pointer and event
-                                    crossings, read pointers, truncation check
+atw_rx_port             both        resets, FIFO RAM, header RAM, stamp
+                                    table, header queue, frame stream,
+                                    pointer and event crossings, truncation
+                                    check
 atw_rx_rgmii            rx_clk      DELAYG and IDDRX1F per input, byte
                                     assembly
 atw_rx_mac              rx_clk      preamble, SFD, FCS, length checks, FIFO
                                     write side, frame index, event sources
 atw_rx_clock_monitor    core_clk    RX clock presence
-atw_rx_arbiter          core_clk    round-robin frame reads, ingress bus,
-                                    SFD stamp table
+atw_rx_arbiter          core_clk    round-robin choice, word count, OR of
+                                    the port outputs, ingress bus register
 ======================  ==========  ===========================================
 
 2 Ports
@@ -67,6 +72,7 @@ ing_len             12     out
 ing_stamp           32     out
 ev_rx_good          8      out   One-cycle event pulses, one bit per port
 ev_rx_fcs_err       8      out
+ev_rx_er            8      out   RX_ER counter of each port, section 3
 ev_rx_runt          8      out
 ev_rx_oversize      8      out
 ev_rx_truncated     8      out
@@ -95,17 +101,23 @@ Order  Condition                                        Ingress bus       Event
 1      Cut by a port hold or a core reset               nothing           ev_rx_truncated
 2      L > 2,048                                        nothing           ev_rx_oversize
 3      L < 64                                           nothing           ev_rx_runt
-4      FCS wrong, or RX_ER high with RX_DV in any       nothing           ev_rx_fcs_err
-       frame byte
-5      Refused at its SFD, or out of FIFO room          nothing           ev_rx_overflow
-6      None of the above                                whole frame       ev_rx_good
+4      RX_ER high with RX_DV in any frame byte          nothing           ev_rx_er
+5      FCS wrong                                        nothing           ev_rx_fcs_err
+6      Refused at its SFD, or out of FIFO room          nothing           ev_rx_overflow
+7      None of the above                                whole frame       ev_rx_good
 =====  ===============================================  ================  =====================
 
+ev_rx_er feeds the per-port counter RX_ER (offset 0x50). A frame with RX_ER
+counts there and not in RX_FCS_ERR, whatever its FCS, so every frame still
+counts in exactly one counter. A runt, an oversize or a cut frame with RX_ER
+counts as a runt, an oversize or a cut frame.
+
 A frame is refused at its SFD when the FIFO has no free word for its header,
-when 62 committed frames of the port have not yet been read, or while either
-side of the FIFO is in reset. A refused frame sends no SFD event and has no
-stamp. It runs to its end and is then counted, unless a port hold cuts it,
-in which case it produces no event.
+when 62 committed frames of the port have not yet been fetched, while either
+side of the FIFO is in reset, or while the port's RXC has returned but is not
+yet present (section 7). A refused frame sends no SFD event and has no stamp.
+It runs to its end and is then counted, unless a port hold cuts it, in which
+case it produces no event.
 
 The following byte patterns do not start a frame and produce no event: RX_DV
 high with a first byte other than 0x55, an SFD without a preamble byte before
@@ -159,24 +171,49 @@ cycles after its last byte is packed. The header enters the pipeline at the
 first end step, two cycles before its write, and the last partial word has
 left it by then. The header is therefore still written on the commit edge.
 
-The read side keeps its own count of frames started and a read word pointer.
-A frame is available when the synchronized committed count differs from the
-started count. The read word pointer (10 bits) and the count of frames whose
-header has been read (7 bits) return to rx_clk in Gray code. The first gives
-the free space, the second bounds the frames waiting for a stamp.
+The length and frame index of a good frame are also written into the port's
+header RAM (64 entries of 18 bits in distributed RAM), at the commit edge and
+under the low six bits of the committed count. The read side fetches headers
+from that RAM, so the FIFO header word is never read. It stays in the layout
+because the write side reserves it at the SFD and its room rules count it.
+
+The read side keeps a count of headers fetched, a fetch pointer to the next
+header word and a release pointer. A frame can be fetched when the
+synchronized committed count differs from the fetched count. A fetch takes
+four cycles (decision, header RAM read, stamp read, queue) and places the
+frame's word count, length, stamp and first data address in the queue. The release
+pointer steps once in the cycle of a take, for the header word, and once for
+every data word read, so it moves one step a cycle. It returns to rx_clk in
+Gray code (10 bits) and gives the free space. The count of frames fetched (7
+bits) returns the same way and bounds the frames that hold a stamp slot.
 
 5 Ingress Arbiter
 ~~~~~~~~~~~~~~~~~
 
-The arbiter serves the ports that have a frame available, round robin,
-starting after the port it served last. It reads the header word of the
-chosen frame and then its data words, one RAM read per cycle, and never
-interrupts a frame. The header read shows as exactly one idle cycle on the
-bus between two frames. The bus has no backpressure.
+Each port offers the first entry of its header queue with a registered flag
+(ready) and its word count. The arbiter registers both again, so no route
+from a port reaches its choice logic. It serves the ports that offer a frame,
+round robin, starting after the port it served last, and sends the chosen
+port a one-cycle take. The port registers the take, reads the frame's data
+words from its FIFO one per cycle and drives them, with sop, eop, its port
+number, the length and the stamp, from registers that are zero outside its
+own words. The arbiter ORs the eight ports and registers the result as the
+ingress bus. The bus has no backpressure and a frame is never interrupted.
 
-A frame of L bytes therefore costs 1 + ceil((L - 4) / 16) bus cycles. With
-all eight ports at line rate the load is highest for 69-byte frames, whose
-65 data bytes need five words. The load for some lengths is shown below.
+The arbiter stays busy for the frame's word count and chooses the next frame
+in the following cycle, so exactly one idle bus cycle separates two frames
+while frames are waiting. A port's flag is stale for three cycles after a
+take, which the arbiter never sees because every good frame keeps it busy
+for at least four. With two queue entries a port taken back to back still
+offers its next frame in time, because the fetch after a take completes
+before the take that follows. The first data word of a frame reaches the bus
+seven cycles after the choice.
+
+A frame waits from the cycle in which the core has seen its commit for ten
+cycles, which covers the fetch, the flag registers and the choice. A frame of
+L bytes costs 1 + ceil((L - 4) / 16) bus cycles. With all eight ports at line
+rate the load is highest for 69-byte frames, whose 65 data bytes need five
+words. The load for some lengths is shown below.
 
 ============  ===============  ==================  =======================
 Frame (L)     Cycles a frame   Frames a second     Load of 100 M cycles/s
@@ -191,69 +228,79 @@ Frame (L)     Cycles a frame   Frames a second     Load of 100 M cycles/s
 The plan's budget of 70.6 M cycles a second for 65-byte frames counted the
 FCS as data. Because the FCS is removed, the worst case here is 67.4 M.
 
-The first data word of a frame reaches the bus five cycles after the arbiter
-chooses the frame, and the last word of one frame is followed by the first
-word of the next after one idle cycle when the next frame was available when
-the last data word was chosen.
-
 6 Timestamps
 ~~~~~~~~~~~~
 
-ing_stamp is the cycle_count of the core cycle in which the SFD event was
-taken. The pin instant is the RXC rising edge at the pins that samples the
-low nibble of the first byte after the SFD, called t0 below. The path from
-t0 to the stamp has the following steps.
+ing_stamp is a cycle_count value that names a core cycle at a fixed mean
+offset after the pins. The pin instant is the RXC rising edge at the pins
+that samples the low nibble of the first byte after the SFD, called t0
+below. The path from t0 to the stamp has the following steps.
 
 ================================================  ============  =====================
 Step                                              Clock         Time after t0
 ================================================  ============  =====================
 IDDRX1F presents the SFD byte                     rx_clk        0 ns
-SFD byte in the MAC input register                rx_clk        8 ns
-SFD found, event register set                     rx_clk        16 ns
-Toggle flop changes                               rx_clk        24 ns
-First synchronizer flop samples (edge c1)         core_clk      24 to 34 ns
-Second flop, pulse decoded                        core_clk      c1 + 10 ns
-Pulse registered in the port                      core_clk      c1 + 20 ns
-cycle_count of the cycle starting at c1 + 20 ns   core_clk      44 to 54 ns
-is stored
+SFD byte in the capture register                  rx_clk        8 ns
+SFD found, toggle flop changes                    rx_clk        16 ns
+First synchronizer flop samples (edge c1)         core_clk      16 to 26 ns
+Second flop, pulse decoded (sfd_core)             core_clk      c1 + 10 ns
+Pulse registered, stamp written                   core_clk      c1 + 20 ns
 ================================================  ============  =====================
 
-The time from t0 to the start of the stamped cycle is therefore greater than
-44 ns and at most 54 ns, uniformly spread over one core cycle. The mean is
-49 ns, so ATW_RX_STAMP_NS is 49 and a stamp is within 5 ns of it. The figure
-assumes that the RXC insertion delay equals that of core_clk. Their
-difference is to be read from a routed design and added.
+Each port holds its own registered copy of cycle_count, so the stamp written
+in the cycle of the registered pulse is the count of the cycle that starts at
+c1 + 10 ns. The time from t0 to the start of the stamped cycle is therefore
+greater than 26 ns and at most 36 ns, uniformly spread over one core cycle.
+The mean is 31 ns, so ATW_RX_STAMP_NS is 31 and a stamp is within 5 ns of it.
+The error of this offset against the pin time is derived with the TX side in
+the Budgets chapter, section 10.
 
-Stamps are kept in one EBR of 512 words, 64 slots per port. The frame index
-counts committed frames of the port and travels with the SFD event and in
-the header. A rolled-back frame does not advance it, so the next frame takes
-the same slot and overwrites the stale stamp. Because the index is held from
-the SFD until the frame commits, at least 60 rx cycles later, the core
-samples it directly when the SFD event arrives. A stamp waits in a per-port
-register until the port's write turn, which comes every eight cycles, and is
-written in the following cycle. The wait is shorter than the 13 rx cycles
-(10 core cycles) between two SFDs of a port.
+Each port keeps its stamps in its own table of 64 slots (distributed RAM).
+The frame index counts committed frames of the port and travels with the SFD
+event and in the header. A rolled-back frame does not advance it, so the next
+frame takes the same slot and overwrites the stale stamp. Because the index
+is held from the SFD until the frame commits, at least 60 rx cycles later,
+the core samples it directly when the SFD event arrives. The stamp is written
+in the cycle of the registered SFD pulse, at least 40 core cycles before the
+frame's header can be fetched, and is copied into the queue entry by the
+fetch.
 
-A slot is in use from the SFD of its frame until its header is read. The MAC
-refuses a frame when 62 committed frames of the port are unread, so at most
-62 committed frames and the one being received hold slots, 63 of the 64.
+A slot is in use from the SFD of its frame until its header is fetched. The
+MAC refuses a frame when 62 committed frames of the port are not yet
+fetched, so at most 62 committed frames and the one being received hold
+slots, 63 of the 64.
 
 The frame index and the SFD toggle are cleared by por_core only. Neither a
 port hold nor a core reset changes them, so a reset never creates a phantom
-SFD event (DR-03).
+SFD event (DR-03). Every MAC event drives its toggle at the edge of the state
+change it reports, and the header RAM is written at the commit edge, so an
+RXC that stops after an edge leaves no event or entry to follow when it
+returns.
 
 7 Clock Loss and Resets
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 RXC divided by four is synchronized into core_clk. The monitor declares the
 clock lost when this signal has not changed for 64 core cycles, which is
-between 64 and 68 core cycles after the last RXC edge. It declares the clock
-present again after 1,024 core cycles in which no two changes were more than
-8 cycles apart. rx_clk_present shows the state. It is low after por_core until
-the clock has been seen for 1,024 cycles.
+between 64 and 68 core cycles after the last RXC edge, and clears the loss at
+the first change. It declares the clock present after 1,024 core cycles in
+which no two changes were more than 8 cycles apart. rx_clk_present shows the
+state and is read directly as STATUS bit 8 + p. It is low after por_core and
+after a loss.
+
+When RXC returns, rx_clk_present rises more than 10,260 ns and at most
+10,280 ns after its first rising edge: up to 18 ns until the divided clock
+changes at the first synchronizer flop, 20 ns through the synchronizer and
+the monitor, and 1,024 cycles of qualification. The same delay applies after
+por_core, counted from the first RXC edge after its release.
 
 A port is held in reset while its PORT_ENABLE bit is clear, while its clock is
-lost, and during por_core. The resets have the effects below.
+lost, and during por_core. The hold ends at the first change of the returning
+clock, so the MAC runs again about 80 ns after RXC returns. Until
+rx_clk_present is high the MAC refuses every frame at its SFD and counts it
+in RX_OVERFLOW, or in the counter of an earlier row of section 3. A frame
+whose SFD arrives in the first 80 ns is neither received nor counted. The
+resets have the effects below.
 
 =================  ==============================================================
 Reset              Effect
@@ -299,14 +346,17 @@ Signal                        From        To          Structure                 
 RX_CTL, RXD[3:0]              PHY         rx_clk      DELAYG and IDDRX1F               I/O budget, section 9
 Committed-frame count, 7 bit  rx_clk      core_clk    Gray count, two flops            One step per good frame, at least 76
                                                                                        rx cycles apart
-Read word pointer, 10 bit     core_clk    rx_clk      Gray pointer, two flops          One step per word read
-Frames read, 7 bit            core_clk    rx_clk      Gray count, two flops            One step per header read
+Release pointer, 10 bit       core_clk    rx_clk      Gray pointer, two flops          One step per cycle at most
+Frames fetched, 7 bit         core_clk    rx_clk      Gray count, two flops            One step per fetch
 FIFO RAM data                 rx_clk      core_clk    Dual-clock EBR                   Written by the edge that changes its
                                                                                        count, read two core cycles later
 SFD event                     rx_clk      core_clk    Toggle (atw_sync_pulse)          SFDs at least 13 rx cycles apart
 Frame index, 6 bit            rx_clk      core_clk    Sampled with the SFD event       Stable for 60 rx cycles after the SFD
-Frame end events, 6 toggles   rx_clk      core_clk    Toggle (atw_sync_pulse)          Frame ends at least 13 rx cycles apart
+Header fields, 18 bit         rx_clk      core_clk    Distributed RAM, written at      Read at least three core cycles after
+                                                      the commit edge                  the count that covers it is seen
+Frame end events, 7 toggles   rx_clk      core_clk    Toggle (atw_sync_pulse)          Frame ends at least 13 rx cycles apart
 RXC divided by 4              rx_clk      core_clk    Two flops                        Presence only
+Clock present                 core_clk    rx_clk      Two flops (atw_sync_bits)        Level, admission only
 Port hold                     core_clk    rx_clk      atw_reset_sync                   Asynchronous assertion
 por_core, rst_core            core_clk    rx_clk      atw_reset_sync                   Asynchronous assertion
 rst_core to the MAC           core_clk    rx_clk      Reset synchronizer, two flops    Level
@@ -360,13 +410,15 @@ models whose clocks run at -100 to +100 ppm, with data changing 2 ns after
 each RXC edge. Behavioural IDDRX1F and DELAYG models stand in for the device
 cells, and the DELAYG model has no delay. The checker compares every frame on
 the ingress bus byte by byte with the frame sent, checks its length, port,
-order and stamp offset, counts events, and fails when two frames are more than
-one idle cycle apart while a frame was waiting, or when an SFD finds the
-previous stamp of its port still unwritten. Every Gray crossing (committed
-count, frames read, read pointer) has a checker that fails when an update
-outside reset changes more than one bit. ``make`` in that folder runs lint,
-every test below and the Gray checker's own failure case. The results below
-are from that run.
+order and stamp offset (26 to 36 ns, section 6), counts every event, and
+fails when two frames are more than one idle cycle apart while a frame was
+waiting (section 5), when a port is taken with an empty header queue, or when
+rx_clk_present rises outside 10,260 to 10,280 ns after RXC returns. Every
+Gray crossing (committed count, frames taken, release pointer) has a checker
+that fails when an update outside reset changes more than one bit. A second
+testbench checks the PPS load of the time unit (Budgets chapter, section 11).
+``make`` in that folder runs lint, every test below and the two checkers'
+own failure cases. The results below are from that run.
 
 =============  ==============================================================  ==========
 Test           Traffic and disturbance                                         Result
@@ -378,6 +430,11 @@ errors         Port 2 mixes bad FCS, RX_ER, runts, oversize and 2,048-byte     p
                rest line rate
 clockstop      RXC of port 5 stops for 3 us 30 bytes into a frame, and the     pass
                next frame starts as soon as rx_clk_present returns
+clockreturn    As clockstop, but frames follow as soon as RXC returns. The     pass
+               15 frames of the qualification window must count as
+               RX_OVERFLOW
+commitstop     RXC of port 4 stops for 3 us right after the commit edge of a   pass
+               frame, which must count once, as good
 portdisable    PORT_ENABLE of port 6 cleared for 2 us during a frame           pass
 corereset      rst_core for 64 cycles with all ports at line rate              pass
 corereset1518  rst_core for 64 cycles during 1,518-byte frames, so every       pass
@@ -386,84 +443,112 @@ backlog64      Arbiter blocked for 50 us with 64-byte frames at line rate, so  p
                the 62-frame limit refuses frames, then drained
 backlog1518    Arbiter blocked for 80 us with 1,518-byte frames, so frames     pass
                run out of FIFO room, then drained
+backlogone     Port 0 alone, arbiter blocked for 30 us, then drained back to   pass
+               back with one idle cycle between frames
 graybad        A commit count is forced two bits away, which the checker must  fails as
                report                                                          required
+time           PPS pin swept over the core cycle, load time and value          pass
+timebad        Time of day loaded with a 30 ns advance                         fails as
+                                                                               required
 =============  ==============================================================  ==========
 
-Over the 64-byte test the stamp offset ran from 44.5 ns to 53.2 ns with a
-mean of 49.95 ns. The eight ports give eight fixed clock phases, so the
+Over the 64-byte test the stamp offset ran from 29.0 ns to 35.9 ns with a
+mean of 32.45 ns, and over the 65-byte test from 26.4 ns to 35.9 ns with a
+mean of 31.20 ns. The eight ports give eight fixed clock phases, so the
 spread is sampled, not swept.
 
 In the backlog tests every committed frame must reach the bus with its own
-stamp, and every frame that does not must be counted as ev_rx_overflow.
+stamp, and every frame that does not must be counted as ev_rx_overflow. The
+waiting check was seen to fail (five idle cycles) on a copy of the port whose
+queue held one entry and fetched only outside a stream. clockreturn failed
+on the path before the clock window was counted (no overflow event, 15
+wanted), and commitstop failed on the path before events drove their toggles
+directly (one truncated event besides the good one).
 
 The following are not covered by these tests: a core reset aligned with a
-commit, a port hold in the cycle of a commit, glitches on a stopping RXC, the
-IDDRX1F and DELAYG timing in silicon, and the routed delays of the crossings
-in the full design. If RXC stops in the single cycle between a commit and
-the flip of its good-event toggle, the frame is forwarded but is counted both
-as truncated and, once the clock returns, as good.
+commit, a port hold in the cycle of a commit, glitches on a stopping RXC, a
+frame whose SFD falls in the first 80 ns after RXC returns, the IDDRX1F and
+DELAYG timing in silicon, and the routed delays of the crossings in the full
+design.
 
 11 Implementation Results
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The path was timed out of context with ``make timing`` in
-``tests/unit/rx``. It runs yosys synth_ecp5 and then nextpnr-ecp5 for the
-LFE5U-85F, speed grade 8, CABGA381, with the static placer and seed 1. A
-pre-pack script sets 133 MHz on core_clk and 166 MHz on every RXC, and nextpnr
-reports the Fmax of each clock. Because nextpnr places IDDRX1F and DELAYG
-only at a top-level pin, the timing copy of atw_rx_rgmii uses the behavioural
-models of the testbench, so the DDR capture flops are in the fabric and the
-input path is left to section 9. Out of context nextpnr placed no DCCA, so
-the delays of the primary clock network in the full design are not
-represented.
+The path is timed out of context with ``make timing`` in ``tests/unit/rx``,
+which runs yosys synth_ecp5 and then nextpnr-ecp5 for the LFE5U-85F, speed
+grade 8, CABGA381, with router2, on seeds 1 to 4 side by side. A pre-pack
+script sets 133 MHz on core_clk and 167 MHz on every RXC. Because nextpnr
+places IDDRX1F and DELAYG only at a top-level pin, the timing copy of
+atw_rx_rgmii uses the behavioural models of the testbench, so the capture
+flops are in the fabric and the input path is left to section 9. Out of
+context nextpnr placed no DCCA, so the primary clock delays of the full
+design are not represented.
 
-The routed results are below.
+Two layouts are run. In the compact layout the static placer places the
+path freely. In the edge layout the heap placer (density 0.7, as in the full
+device) holds the FIFO RAMs and capture flops of ports 0 to 3 in the left
+columns and of ports 4 to 7 in the right columns, where their pins put them.
+The edge layout reproduces the whole-device failure of the sixth
+place-and-route record, 83 to 102 MHz on core_clk before the change. The
+results of the path before the header fetch and of the path now are below
+(Fmax in MHz, the worst RXC of the eight).
 
-=====================  ==========  ====================
-Clock                  Target      Fmax
-=====================  ==========  ====================
-core_clk               133 MHz     154.0 MHz
-rgmii_rxc[0] to [7]    166 MHz     189.3 to 219.4 MHz
-=====================  ==========  ====================
+=========  ======  =============  ============  =============  ============
+Layout     Seed    core_clk       core_clk      Worst RXC      Worst RXC
+                   before         now           before         now
+=========  ======  =============  ============  =============  ============
+Compact    1       124.3          127.4         173.7          192.8
+Compact    2       119.5          117.6         169.9          181.6
+Compact    3       106.1          143.1         175.5          174.6
+Compact    4       105.9          117.7         158.0          192.1
+Edges      1       83.2           84.6          104.3          96.7
+Edges      2       101.8          80.8          132.9          96.8
+Edges      3       86.3           79.9          138.9          93.4
+Edges      4       93.6           95.1          125.6          111.5
+=========  ======  =============  ============  =============  ============
 
-The worst RXC is port 1 at 189.3 MHz, on a path inside the MAC's frame
-control. The largest routed delay between registers of different clocks was
-2.17 ns (core_clk to the port hold synchronizer), within the 8 ns bound of
-section 8, but that figure is for this placement only.
+Every RXC now meets 167 MHz on all four compact seeds, but core_clk meets
+133 MHz only on seed 3, so the target of seed 1 and one other seed is not
+met. The arbiter's eight-way selection has gone from every critical path.
+The worst compact paths now run from the address register of a distributed
+RAM (the stamp table or the header RAM) across 4 to 6 ns of routing to its
+cells, and in one seed through the round-robin choice. The worst edge paths
+start at a FIFO EBR, whose data leave without a register (4.26 ns clock to
+output) because the second read register of atw_ram_sdp maps to a fabric
+flip-flop, and cross up to 7.6 ns to where the placer put that flip-flop. The
+next steps are registered address copies next to each distributed RAM and
+the EBR's own output register for the FIFO read data.
 
-Out of context the placement is compact, so the structure of the rx_clk
-logic is also checked on the netlist, because it decides the routing load in
-the full device. ``make enables`` in the same folder reads the netlist of
-``make timing`` and fails when a clock enable of eight or more rx_clk flops
-has more than one LUT level ahead of it, or when a port's rx_clk reset
-reaches a flop of another port. A carry chain counts as one level. Its
-figures are below.
+``make enables`` in the same folder reads the compact netlist and fails when
+a clock enable of eight or more rx_clk flops has more than one LUT level
+ahead of it, or when a port's rx_clk reset reaches a flop of another port. A
+carry chain counts as one level. Its figures are below.
 
 ==========================================================  ===============
 rx_clk figure                                               Value
 ==========================================================  ===============
-Enable of each byte of the packing word                     one flop, 8
-                                                            flops
 Widest enable (crc, byte_count, fill)                       48 flops,
                                                             1 level
 Most levels ahead of an enable of 8 or more flops           1
-Most levels ahead of any enable (2 flops)                   3
+Most levels ahead of any enable                             3
 Most levels ahead of a data input (Gray decode)             6
-Port hold reset                                             116 flops, in
+Port hold reset                                             119 flops, in
                                                             its own port
 ==========================================================  ===============
 
 The resources used are listed below. The flip-flop count includes 160 capture
 flops that are in the IOLOGIC in the full design.
 
-====================  ========
-Resource              Used
-====================  ========
-TRELLIS_COMB          6,321
-TRELLIS_FF            6,936
-DP16KD (EBR)          33
-====================  ========
+====================  ========  ========
+Resource              Before    Now
+====================  ========  ========
+TRELLIS_COMB          6,307     11,451
+TRELLIS_FF            6,861     10,659
+TRELLIS_RAMW          0         416
+DP16KD (EBR)          33        32
+====================  ========  ========
 
-Each port uses four EBR for its FIFO and the stamp table uses one. The plan
-counted four EBR a port, so the stamp table is one EBR more than the plan.
+Each port uses four EBR for its FIFO. The stamp and header tables are in
+distributed RAM, so the path uses one EBR fewer than before and the plan's
+count of four a port holds. The logic grew by 5,144 cells, mostly the
+registered port outputs, the header queues and the distributed RAM.

@@ -428,8 +428,19 @@ module atw_rx_mac (
     // The header fields go to the read side's own RAM at the commit edge
     // itself, with the count and the good event. An RXC that stops after
     // that edge cannot leave a committed frame without its entry.
+    // A copy of the low count bits of its own addresses the RAM, so the
+    // count's room checks do not share its fanout.
+    (* keep *) reg [5:0] entry_count;
+
+    always @(posedge clk or posedge rst_flush) begin
+        if (rst_flush)
+            entry_count <= 6'd0;
+        else if (commit)
+            entry_count <= entry_count + 6'd1;
+    end
+
     assign header_write = commit;
-    assign header_entry = commit_count[5:0];
+    assign header_entry = entry_count;
     assign header_value = header_info;
 
     always @(posedge clk or posedge rst_flush) begin

@@ -276,6 +276,10 @@ module atw_rx_port #(
     reg  [9:0]  fetch_ptr;
     reg         header_ready;
     reg         fetch;
+    reg         stamp_ready;
+    reg  [31:0] stamp_value;
+    reg  [7:0]  fetch_words;
+    reg  [11:0] fetch_len;
     reg  [11:0] header_len;
     reg  [5:0]  header_slot;
     reg  [6:0]  consumed_count;
@@ -289,13 +293,13 @@ module atw_rx_port #(
 
     wire [17:0] header_next  = headers[fetched[5:0]];
     wire [7:0]  header_words = header_len[11:4] + {7'd0, header_len[3:0] != 4'd0};
-    wire        push         = header_ready;
+    wire        push         = stamp_ready;
     wire [6:0]  consumed_next = consumed_count + 7'd1;
 
     reg  [1:0]  queued;
     reg  [7:0]  entry_words [0:1];
     reg  [11:0] entry_len   [0:1];
-    reg  [5:0]  entry_slot  [0:1];
+    reg  [31:0] entry_stamp [0:1];
     reg  [9:0]  entry_addr  [0:1];
 
     // stream of a taken frame
@@ -306,7 +310,8 @@ module atw_rx_port #(
     reg  [9:0]  release_ptr;
 
     wire        room  = (queued != 2'd2) || taken;
-    wire        fetch_due = !fetch && !header_ready && room && (committed != fetched);
+    wire        fetch_due = !fetch && !header_ready && !stamp_ready && room &&
+                            (committed != fetched);
     wire [1:0]  queued_next = queued + {1'b0, push} - {1'b0, taken};
     wire        shift = taken && (queued == 2'd2 || !push);
     wire [9:0]  release_next = release_ptr + 10'd1;
@@ -318,6 +323,10 @@ module atw_rx_port #(
             fetch_ptr      <= 10'd0;
             header_ready   <= 1'b0;
             fetch          <= 1'b0;
+            stamp_ready    <= 1'b0;
+            stamp_value    <= 32'd0;
+            fetch_words    <= 8'd0;
+            fetch_len      <= 12'd0;
             header_len     <= 12'd0;
             header_slot    <= 6'd0;
             consumed_count <= 7'd0;
@@ -326,7 +335,7 @@ module atw_rx_port #(
             ready          <= 1'b0;
             entry_words[0] <= 8'd0;  entry_words[1] <= 8'd0;
             entry_len[0]   <= 12'd0; entry_len[1]   <= 12'd0;
-            entry_slot[0]  <= 6'd0;  entry_slot[1]  <= 6'd0;
+            entry_stamp[0] <= 32'd0; entry_stamp[1] <= 32'd0;
             taken          <= 1'b0;
             entry_addr[0]  <= 10'd0; entry_addr[1]  <= 10'd0;
             reading        <= 1'b0;
@@ -341,20 +350,24 @@ module atw_rx_port #(
             committed <= commit_bin;
             taken     <= take;
 
-            // decide, read the header RAM, then decode
+            // decide, read the header RAM, read the stamp, then queue
             fetch        <= fetch_due;
             header_ready <= fetch;
+            stamp_ready  <= header_ready;
+            if (header_ready) begin
+                stamp_value <= stamps[header_slot];
+                fetch_words <= header_words;
+                fetch_len   <= header_len;
+            end
             if (fetch) begin
                 header_len  <= header_next[11:0];
                 header_slot <= header_next[17:12];
                 fetched     <= fetched + 7'd1;
             end
 
-            if (push)
-                fetch_ptr <= fetch_ptr + 10'd1 + {2'd0, header_words};
-
-            // A frame's stamp slot is free once the take has read it.
-            if (taken) begin
+            // A frame's stamp slot is free once its entry holds the stamp.
+            if (push) begin
+                fetch_ptr      <= fetch_ptr + 10'd1 + {2'd0, fetch_words};
                 consumed_count <= consumed_next;
                 consumed_gray  <= consumed_next ^ (consumed_next >> 1);
             end
@@ -365,19 +378,19 @@ module atw_rx_port #(
             if (shift) begin
                 entry_words[0] <= entry_words[1];
                 entry_len[0]   <= entry_len[1];
-                entry_slot[0]  <= entry_slot[1];
+                entry_stamp[0] <= entry_stamp[1];
                 entry_addr[0]  <= entry_addr[1];
             end
             if (push) begin
                 if (queued == 2'd0 || (queued == 2'd1 && taken)) begin
-                    entry_words[0] <= header_words;
-                    entry_len[0]   <= header_len;
-                    entry_slot[0]  <= header_slot;
+                    entry_words[0] <= fetch_words;
+                    entry_len[0]   <= fetch_len;
+                    entry_stamp[0] <= stamp_value;
                     entry_addr[0]  <= fetch_ptr + 10'd1;
                 end else begin
-                    entry_words[1] <= header_words;
-                    entry_len[1]   <= header_len;
-                    entry_slot[1]  <= header_slot;
+                    entry_words[1] <= fetch_words;
+                    entry_len[1]   <= fetch_len;
+                    entry_stamp[1] <= stamp_value;
                     entry_addr[1]  <= fetch_ptr + 10'd1;
                 end
             end
@@ -388,7 +401,7 @@ module atw_rx_port #(
                 reading      <= 1'b1;
                 left         <= entry_words[0] - 8'd1;
                 stream_len   <= entry_len[0];
-                stream_stamp <= stamps[entry_slot[0]];
+                stream_stamp <= entry_stamp[0];
                 ram_rd_addr  <= entry_addr[0];
             end else if (reading && left != 8'd0) begin
                 left        <= left - 8'd1;

@@ -267,6 +267,7 @@ def check(name, directory):
     bridge_resets = []
     core_resets = []
     ready_changes = []
+    closed_changes = []
     for entry in log:
         kind = entry[0]
         if kind == "ERR":
@@ -287,8 +288,35 @@ def check(name, directory):
             core_resets.append((int(entry[1]), int(entry[2])))
         elif kind == "RY":
             ready_changes.append((int(entry[1]), int(entry[3])))
+        elif kind == "X":
+            closed_changes.append((int(entry[1]), entry[2]))
         elif kind == "END":
             end = int(entry[1])
+
+    # rpt_closed is high from power-up until the bridge side has settled and
+    # through every bridge reset (section 13.6), so that the top level holds
+    # digest events back while no report can be admitted
+    def closed_at(core_cycle):
+        level = None
+        for cycle, value in closed_changes:
+            if cycle > core_cycle:
+                break
+            level = value
+        return level == "1"
+
+    misses.check(closed_changes and closed_changes[0][1] == "1",
+                 "rpt_closed not high after power-up")
+    levels = [(cycle, level) for cycle, level in bridge_resets]
+    for index, (cycle, level) in enumerate(levels):
+        if level != 1:
+            continue
+        release = next((other for other, value in levels[index + 1:] if value == 0), None)
+        if release is None:
+            continue
+        start = int(cycle / CORE_TO_BRIDGE)
+        stop = int(release / CORE_TO_BRIDGE) + 10
+        misses.check(any(closed_at(core) for core in range(start, stop + 1)),
+                     "rpt_closed stayed low through the bridge reset at bridge cycle %d" % cycle)
 
     # core reset epochs, each with its own numbering
     starts = [0] + [cycle for cycle, level in core_resets if level == 0]

@@ -48,6 +48,7 @@ module tb_report;
 
     wire        ev_report_drop;
     wire        ev_report_postcard;
+    wire        rpt_closed;
 
     atw_report dut (
         .core_clk(core_clk), .por_core(por_core), .rst_core(rst_core),
@@ -57,7 +58,7 @@ module tb_report;
         .rd_port(rd_port), .rd_slot(rd_slot), .rd_word(rd_word), .rd_data(rd_data),
         .rq_done(rq_done), .rq_done_port(rq_done_port), .rq_done_slot(rq_done_slot),
         .rpt_valid(rpt_valid), .rpt_data(rpt_data), .rpt_first(rpt_first),
-        .rpt_last(rpt_last), .rpt_ready(rpt_ready),
+        .rpt_last(rpt_last), .rpt_ready(rpt_ready), .rpt_closed(rpt_closed),
         .ev_report_drop(ev_report_drop), .ev_report_postcard(ev_report_postcard)
     );
 
@@ -135,6 +136,7 @@ module tb_report;
     end
 
     integer cycle = 0;
+    reg     closed_last = 1'bx;
     integer bridge_cycle = 0;
     always @(posedge core_clk) cycle <= cycle + 1;
     always @(posedge bridge_clk) bridge_cycle <= bridge_cycle + 1;
@@ -234,6 +236,10 @@ module tb_report;
             bridge_now_go <= 1'b0;
 
         // monitors
+        if (rpt_closed !== closed_last) begin
+            $fdisplay(log_file, "X %0d %0d", cycle, rpt_closed);
+            closed_last <= rpt_closed;
+        end
         if (ev_report_drop)
             $fdisplay(log_file, "D %0d", cycle);
         if (ev_report_postcard)

@@ -34,19 +34,19 @@ DR-03  medium    Resetting rx_clk[i] or tx_clk flips the   Keep event toggles an
                  SFD or TX-start toggle, creating a        through a reset of one domain (por only)  and a tx_clk reset in traffic, each
                  phantom event, and every later frame                                                followed by frames whose hop latency
                  takes its predecessor's stamp                                                       is checked to ±10 ns
-DR-04  high      Sink ports, frames at the hop limit and   Every egress copy emits a digest event,   Sink-port and 1,518-byte flow tests       open
+DR-04  high      Sink ports, frames at the hop limit and   Every egress copy emits a digest event,   Sink-port and 1,518-byte flow tests       closed
                  full-size frames push no record, so       and the maximum frame size allows the     whose path change produces a report
                  their flows are never digested            records
-DR-05  high      A postcard needs 33 bytes (IPv6: 37)      Reports of one to four 32-byte blocks,    Testbench decode of IPv4, IPv6 and        open
+DR-05  high      A postcard needs 33 bytes (IPv6: 37)      Reports of one to four 32-byte blocks,    Testbench decode of IPv4, IPv6 and        closed
                  and does not fit a 32-byte report         length in the first word, staged in       non-IP reports with an eight-hop path,
                                                            core_clk and released by the verdict      and the 125 us stall with the longest
                                                                                                      reports
-DR-06  medium    Seven flooded copies share one entry,     Key on flow and egress port, latency      Bit-exact model at 8K flows with floods   open
+DR-06  medium    Seven flooded copies share one entry,     Key on flow and egress port, latency      Bit-exact model at 8K flows with floods   closed
                  so a converging flow is suppressed for    hysteresis, bank rotation at 8,192        and alternating quanta (false
                  ever, and a latency alternating on a      inserts                                   suppression under 1 %), and a
                  bin edge puts 16,384 keys in one bank                                               testbench flood test. The model's unit
                  (2.5 % false suppression)                                                           tests of floods and bin edges pass
-DR-07  medium    At load 1.0 a 4-way table of 8K           16K entries in two tables with two        Model run of 8K random flows showing      open
+DR-07  medium    At load 1.0 a 4-way table of 8K           16K entries in two tables with two        Model run of 8K random flows showing      closed
                  entries leaves 19.5 % of 8K flows         candidate sets (32 EBR)                   residency, and the testbench eviction
                  without an entry, re-reporting                                                      counter
                  unchanged paths
@@ -74,7 +74,7 @@ DR-12  high      FLAGA leaves room only for the words in   Threshold of the long
                  stalls mid-report, the timeout never      a report starts                           plan_threshold_hang in the testbench
                  reaches a boundary, register traffic
                  waits and a bridge reset never acts
-DR-13  high      A flow reported on A, then B, returns to  The table holds the digest of the last    Model unit test of the return to a        open
+DR-13  high      A flow reported on A, then B, returns to  The table holds the digest of the last    Model unit test of the return to a        closed
                  A within the interval. The change is      report issued, and a suppressed change    suppressed path (passes), and a
                  suppressed, the table stores A and the    leaves the entry unwritten                testbench case with the same sequence
                  host shows B for good. A false positive
@@ -83,7 +83,7 @@ DR-14  high      Resetting the FX3 after a PLL B unlock    One timed FX3 reset p
                  stops IFCLK, which unlocks PLL B again,   from core_clk, PLL B lock ignored from    an FX3 model whose IFCLK stops in
                  so the reset repeats or the FX3 never     the pulse and from power-up until it      reset, showing exactly one pulse and
                  leaves reset                              has been stable for a set time            register access afterwards
-DR-15  high      Entries are never freed. With 1,000       Two-bit age and a background sweep,       Model unit tests of sweep and victim      open
+DR-15  high      Entries are never freed. With 1,000       Two-bit age and a background sweep,       Model unit tests of sweep and victim      closed
                  long-lived flows and 100 new short        replacement only of an idle entry when    choice and of long-lived flows among
                  flows per second, the sets fill with      both candidate sets are full              short ones (pass), and a testbench
                  dead flows within minutes and new flows                                             sweep test
@@ -92,7 +92,7 @@ DR-16  high      A buffer parity error leaves the switch   Carry a parity-error 
                  under a freshly computed, valid FCS       through the rewrite and TX FIFO. The TX   a bad FCS and PARITY_ERR counts
                                                            MAC ends the frame with an inverted FCS
                                                            and counts it
-DR-17  high      Queue depth reaches the host only for     Every digest report carries the local     Model unit test of the longest report     open
+DR-17  high      Queue depth reaches the host only for     Every digest report carries the local     Model unit test of the longest report     closed
                  sampled packets, because the sink strips  hop record, and the 128-byte report       (passes), and testbench decode of the
                  the stack and a digest report carries     length is rechecked (it holds)            local record in digest reports
                  no hop record
@@ -101,7 +101,7 @@ DR-18  high      A flow first seen while the FX3 restarts  No event reaches the 
                  and a Bloom key while its report is       bridge reason (rpt_closed), counted in    planted fault M007
                  dropped, so it is not reported until it   DIGEST_DROP
                  changes
-DR-19  high      An event refused by the digest FIFO gets  A refused event frees its slot and        Stage bench case refuse, digest bench     open
+DR-19  high      An event refused by the digest FIFO gets  A refused event frees its slot and        Stage bench case refuse, digest bench     closed
                  no verdict, so its staging slot is never  counts once; every accepted event gets    case pktreset, top-level case
                  freed, and after a pkt_clk reset both     one verdict, discard verdicts for events  tel_reset_pkt
                  slots of every port are pinned            lost at a pkt_clk reset
@@ -109,7 +109,7 @@ DR-20  medium    Two staging slots per port may not cover  Round trip measured a
                  the verdict round trip plus the report    derived in the telemetry chapter,         full-rate telemetry run with DIGEST_DROP
                  builder's wait when a new flow floods     section 13.3                              zero
                  seven ports at line rate
-DR-21  medium    A sampled copy without a slot loses its   The copy counts in DIGEST_DROP and the    Stage bench cases noslot and period1      open
+DR-21  medium    A sampled copy without a slot loses its   The copy counts in DIGEST_DROP and the    Stage bench cases noslot and period1      closed
                  postcard with no count and no gap         sampler still advances, stated in
                                                            section 13.3
 DR-22  medium    Clearing a Bloom bank behind a moving     A generation bit per Bloom word gives an  Digest bench cases against the model      closed
@@ -134,23 +134,25 @@ Evidence
 
 The results quoted above were taken as follows. A model result shows a fix in
 the specification or a model and does not close a finding by itself. DR-09
-stays open because a bridge reset in the middle of a report cannot be tested
-until the report builder exists, and DR-04 to DR-07, DR-13, DR-15 and DR-17
-stay open because the flow digest, Bloom filter and report units are not
-built. DR-10 stays open until the bridge I/O budget is checked with routed
-clock delays.
+stays open because tel_bridge_reset, the top-level case of a bridge reset in
+report traffic, fails a counter check on the last commit. DR-10 stays open
+until the bridge I/O budget is checked with routed clock delays. DR-18 is
+covered in the report unit bench (rpt_closed is high through every bridge
+reset), but no top-level case sends new flows during a bridge reset. DR-20
+waits for the full-rate telemetry runs on the last commit, and DR-26 for a
+routed crossing report.
 
 ====================================  ==========================  ================================
 Run                                   Findings                    Result
 ====================================  ==========================  ================================
-``python3 -m pytest -q model/tests``  DR-06, DR-13, DR-15, DR-17  48 passed
-Murphi models, ``verif/murphi``       DR-09, DR-12                Passed as recorded in
-                                                                  ``runs/murphi.rst``, not rerun
-Short top-level suite                 DR-02, DR-03, DR-09,        Cases selftest, reset_rxc_stop,
-(``runs/sim-short.rst``)              DR-11, DR-12, DR-14, DR-16  reset_tx, reset_bridge,
-                                                                  congestion, pll_b_unlock,
-                                                                  parity and the eight bridge
-                                                                  cases pass
-Full-rate runs                        DR-01, DR-08                All five pass with no loss
+``python3 -m pytest -q model/tests``  DR-06, DR-13, DR-15, DR-17  53 passed
+Murphi models, ``verif/murphi``       DR-09, DR-12                Both pass, rerun on e4f01b1
+Telemetry unit benches                DR-19, DR-21, DR-22,        digest, stage and report
+(``tests/unit/tel``)                  DR-23, DR-24, DR-25         cases pass
+Short top-level suite                 DR-02 to DR-07, DR-09,      33 of 37 top-level cases and the
+(``runs/sim-short.rst``)              DR-11 to DR-17, DR-19       eight bridge cases pass on
+                                                                  e4f01b1, failures listed in
+                                                                  the README
+Full-rate runs                        DR-01, DR-08, DR-20         See ``runs/sim-full-rate.rst``
 (``runs/sim-full-rate.rst``)
 ====================================  ==========================  ================================

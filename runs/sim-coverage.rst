@@ -38,3 +38,26 @@ atw_regs.v              86.3 %       MDIO and DRR registers not read or
 
 Every other RTL file is above 96 %. The bridge cases of tests/cases/bridge run
 in their own harness and are not part of the merged figure.
+
+3 Run with the Telemetry Units
+------------------------------
+
+The same command was run on commit e4f01b1, with the telemetry units wired
+in and the 36 top-level cases of that commit, three at a time. Four cases
+failed their checks in that run (datapath_errors, reset_rxc_stop, rx_errors
+and tel_bridge_reset, listed in the README's known issues), but every case ran
+to its end, so their coverage is counted. The merged data gives 96.5 % (3,917
+of 4,058 lines) against the 90 % release target.
+
+.. code-block:: text
+
+   RTL line coverage 96.5 % (3917 of 4058 lines), release target 90 %
+   atw_mdio.v                    47.5 % (19 of 40)
+   atw_regs.v                    85.5 % (195 of 228)
+   atw_lookup_table.v            85.6 % (131 of 153)
+   atw_tel_meta.v                92.5 % (98 of 106)
+   atw_digest_top.v              95.5 % (42 of 44)
+
+The telemetry files are covered from 92.5 % (atw_tel_meta.v) to 100 %
+(atw_report.v). atw_bridge.v rose from 77.7 % to 96.2 % now that reports
+reach it. The MDIO master is still not exercised by any case.

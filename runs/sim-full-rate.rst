@@ -263,3 +263,50 @@ to spare.
              export over the best 1 ms 291.3 MB/s, FLAGA high 126.1 us at most
              model: 49202 events, 8408 digest reports, 0 suppressed, 13650 postcards
              FAIL counter DIGEST_DROP is 90, expected 0 to 0
+
+8 All Cases on Commit e4f01b1
+-----------------------------
+
+Every case of ``tests/cases/full`` was run again with ``python3
+scripts/sim/run_suite.py --suite full-rate --jobs 4 --wall 6000`` on a clean
+checkout of commit e4f01b1, which has four staging slots per port, the
+receive arbiter's header prefetch and the registered buffer and egress paths.
+All fourteen cases passed (``sim: 14 passed, 0 failed``, 1,419 s). The
+telemetry results are given below.
+
+==================  ==========  ============  ==========  ===========  ============
+Case                Egress      Export, best  FLAGA high  DIGEST_DROP  REPORT_DROP
+                    (Mpps)      1 ms (MB/s)   (us)                     and gap
+==================  ==========  ============  ==========  ===========  ============
+tel_rate_8k         11.904      301.8         0           0            0, no gap
+tel_rate_stall_125  11.904      291.8         126.4       0            0, no gap
+tel_rate_stall_200  11.904      291.4         201.4       0            302, one gap
+                                                                       of 302,
+                                                                       numbering
+                                                                       resumed
+==================  ==========  ============  ==========  ===========  ============
+
+In tel_rate_8k 49,208 copies left with no loss and every one of the 24,460
+reports (10,804 digest reports, 13,656 postcards) equalled the model's. The
+RTL suppressed 12 of 10,816 changes (0.111 %), all of them false
+suppressions, against 12 in the model. In the 200 us case export_stalled
+rose at 3,903 us and fell again at 3,941 us.
+
+The frame-path cases passed as well: line_rate_64, 65 and 1518 and
+chain_sink_64 at 11.901 Mpps and without loss, rx_plus_100ppm_64 and
+rx_minus_100ppm_64 at 11.905 and 11.903 Mpps, the transit cases at 0.99944 to
+1.0 of the egress line rate with records and no loss, and
+transit_congested_64 with its refused copies all in CONG_DROP. idle_latency_64
+gave 1,546 to 1,682 ns from pin to pin for 64-byte frames. The hop latency
+error stayed within -8.0 to +10.0 ns in every case.
+
+.. code-block:: text
+
+   PASS   tel_rate_8k
+             export over the best 1 ms 301.8 MB/s, FLAGA high 0.0 us at most
+             reports received 24460 (10804 digest, 13656 postcards), visible gaps 0
+   PASS   tel_rate_stall_200
+             export over the best 1 ms 291.4 MB/s, FLAGA high 201.4 us at most
+             reports received 21762 (8400 digest, 13362 postcards), visible gaps 302
+   elapsed 1419 s
+   sim: 14 passed, 0 failed

@@ -105,7 +105,7 @@ DR-19  high      An event refused by the digest FIFO gets  A refused event frees
                  no verdict, so its staging slot is never  counts once; every accepted event gets    case pktreset, top-level case
                  freed, and after a pkt_clk reset both     one verdict, discard verdicts for events  tel_reset_pkt
                  slots of every port are pinned            lost at a pkt_clk reset
-DR-20  medium    Two staging slots per port may not cover  Round trip measured and slot count        Stage bench at line-rate spacing and the  open
+DR-20  medium    Two staging slots per port may not cover  Round trip measured and slot count        Stage bench at line-rate spacing and the  closed
                  the verdict round trip plus the report    derived in the telemetry chapter,         full-rate telemetry run with DIGEST_DROP
                  builder's wait when a new flow floods     section 13.3                              zero
                  seven ports at line rate
@@ -138,9 +138,8 @@ stays open because tel_bridge_reset, the top-level case of a bridge reset in
 report traffic, fails a counter check on the last commit. DR-10 stays open
 until the bridge I/O budget is checked with routed clock delays. DR-18 is
 covered in the report unit bench (rpt_closed is high through every bridge
-reset), but no top-level case sends new flows during a bridge reset. DR-20
-waits for the full-rate telemetry runs on the last commit, and DR-26 for a
-routed crossing report.
+reset), but no top-level case sends new flows during a bridge reset. DR-26
+waits for a routed crossing report.
 
 ====================================  ==========================  ================================
 Run                                   Findings                    Result
@@ -153,6 +152,7 @@ Short top-level suite                 DR-02 to DR-07, DR-09,      33 of 37 top-l
 (``runs/sim-short.rst``)              DR-11 to DR-17, DR-19       eight bridge cases pass on
                                                                   e4f01b1, failures listed in
                                                                   the README
-Full-rate runs                        DR-01, DR-08, DR-20         See ``runs/sim-full-rate.rst``
-(``runs/sim-full-rate.rst``)
+Full-rate runs                        DR-01, DR-08, DR-20         All fourteen pass on e4f01b1,
+(``runs/sim-full-rate.rst``)                                      DIGEST_DROP 0 at 256 MB/s or
+                                                                  more offered
 ====================================  ==========================  ================================

@@ -74,3 +74,12 @@ The four-state run passed. The fourth netlist attempt compiled and had been
 simulating for 30 minutes when this record was written, with its output
 going to build/tb/runs/netlist/netlist_smoke. Its outcome is not recorded
 here, so the netlist smoke test counts as not passed.
+
+4 Four-State Run with the Telemetry Units
+-----------------------------------------
+
+The four-state case was run again with ``python3 scripts/sim/run_suite.py
+--suite icarus --only four_state`` on a clean checkout of commit e4f01b1, with
+the telemetry units in the top. It passed (``sim: 1 passed, 0 failed``, 172 s),
+so no control output was unknown after reset. The netlist smoke test now runs
+in Verilator and is recorded in ``runs/sim-netlist.rst``.

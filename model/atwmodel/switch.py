@@ -39,7 +39,9 @@ port in brackets (``"TX_BYTES[5]"``). The choices below are made where the
 register map and formats leave room, and the RTL must make the same ones:
 
 * A received frame is classified in this order: over 2,048 bytes
-  (RX_OVERSIZE), under 64 bytes (RX_RUNT), bad FCS (RX_FCS_ERR), else good.
+  (RX_OVERSIZE), under 64 bytes (RX_RUNT), RX_ER (RX_ER), bad FCS
+  (RX_FCS_ERR), refused at its SFD (RX_OVERFLOW, see ``refuse``), else good.
+  ``receive`` does not see RX_ER, so the checker counts those frames itself.
 * FDB_MISS counts unicast destination misses only. A group destination
   floods without counting.
 * BAD_SHIM counts once per good received frame, whatever its destinations.
@@ -209,6 +211,28 @@ class SwitchModel:
             if (lookup.dest >> out_port) & 1:
                 result.copies.append(self._egress(body, parsed, port, out_port, klass, counters))
         return result
+
+    def refuse(self, port, frame, rx_er=False):
+        """A frame refused at its SFD, which never reaches the core.
+
+        The checks ahead of the refusal still count (Receive Path, section 3),
+        and a frame that passes them counts in RX_OVERFLOW.
+        """
+        frame = bytes(frame)
+        counters = Counter()
+        if not (self.config.port_enable >> port) & 1:
+            return counters
+        if len(frame) > MAX_RX_FRAME:
+            counters["RX_OVERSIZE[%d]" % port] += 1
+        elif len(frame) < MIN_FRAME:
+            counters["RX_RUNT[%d]" % port] += 1
+        elif rx_er:
+            counters["RX_ER[%d]" % port] += 1
+        elif not fcs_ok(frame):
+            counters["RX_FCS_ERR[%d]" % port] += 1
+        else:
+            counters["RX_OVERFLOW[%d]" % port] += 1
+        return counters
 
     def _egress(self, body, parsed, in_port, out_port, klass, counters):
         config = self.config

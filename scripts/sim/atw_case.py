@@ -534,6 +534,7 @@ class Case:
             frames[frame.id] = {
                 "port": frame.port, "wire": frame.wire().hex(), "fault": frame.fault,
                 "maydrop": frame.maydrop, "parity": frame.parity, "counted": frame.counted,
+                "stop_ns": frame.fault_ns,
             }
         meta = {
             "name": self.name, "frames": frames, "counters": self.counters,

@@ -18,7 +18,19 @@ from atwmodel.switch import SwitchConfig, SwitchModel  # noqa: E402
 
 LATENCY_TOLERANCE_NS = 10.0
 STAMP_SPREAD_NS = 20.0  # in the switch's time base, scaled by the reference offset
-RX_ERROR_COUNTERS = ("RX_FCS_ERR", "RX_RUNT", "RX_OVERSIZE", "RX_TRUNCATED")
+MIN_FRAME = 64
+MAX_FRAME = 2048
+
+# Clock return (Receive Path, section 7). The clock is lost 64 to 68 core
+# cycles after its last edge, the port hold ends about 80 ns after it returns,
+# and rx_clk_present rises 10,260 to 10,280 ns after its first edge. Frames
+# whose SFD falls in between are refused at the SFD.
+RXC_LOSS_NS = 680.0
+RXC_HOLD_NS = 80.0
+RXC_PRESENT_NS = 10260.0
+# The SFD is judged against rx_clk_present two rx flops later, so a frame
+# within this band of the rise may go either way.
+RXC_PRESENT_BAND_NS = (RXC_PRESENT_NS - 20.0, RXC_PRESENT_NS + 60.0)
 CONFIG_REGISTERS = {
     0x0008: ("switch_id", lambda value: value & 0xFFFF),
     0x0010: ("hop_limit", lambda value: value & 0xF),
@@ -34,6 +46,7 @@ class Capture:
     def __init__(self, path):
         self.rx_start = {}
         self.rx_end = {}
+        self.rx_stops = []
         self.tx = collections.defaultdict(list)
         self.writes = []
         self.reads = []
@@ -61,6 +74,8 @@ class Capture:
             self.rx_start[int(words[2])] = (int(words[1]), float(words[3]))
         elif kind == "RXE":
             self.rx_end[int(words[2])] = (words[4], float(words[3]))
+        elif kind == "RXSTOP":
+            self.rx_stops.append((int(words[1]), float(words[2]), float(words[3])))
         elif kind == "TXF":
             port = int(words[1])
             data = bytes.fromhex(words[8]) if len(words) > 8 else b""
@@ -93,7 +108,7 @@ class Capture:
             self.flaga.append((float(words[1]), int(words[2])))
         elif kind == "EXPST":
             self.export_stalled.append((float(words[1]), int(words[2])))
-        elif kind in ("PPS", "STALL", "IFSTOP", "RXSTOP", "NOTE", "RSP", "DRAIN",
+        elif kind in ("PPS", "STALL", "IFSTOP", "NOTE", "RSP", "DRAIN",
                       "OVF", "TXCE", "XVAL", "RXREL"):
             pass
         else:
@@ -114,6 +129,7 @@ class Checker:
         self.flushed_frames = collections.Counter()
         self.sent = collections.defaultdict(list)
         self.lost = collections.defaultdict(list)
+        self.window_frames = {}
         self.telemetry = None
 
     def fail(self, text):
@@ -171,6 +187,7 @@ class Checker:
                 earlier = [reset for reset in pkt_resets if reset <= time]
                 events.append((earlier[-1] if earlier else time, 2, None))
         events.sort(key=lambda event: (event[0], event[1] == 1))
+        returns = self._clock_returns()
 
         expected = collections.defaultdict(list)
         for time, kind, item in events:
@@ -184,18 +201,30 @@ class Checker:
                 continue
             info = frames[str(item)]
             port = info["port"]
+            wire = bytes.fromhex(info["wire"])
+            window = self._window(returns[port], time)
             end = capture.rx_end.get(item)
-            if end is None or end[0] == "stopped":
-                counters["RX_TRUNCATED[%d]" % port] += 1
+
+            # neither received nor counted: SFD during the port hold, or
+            # refused at the SFD and then cut by the hold (Receive Path, 3 and 7)
+            if window == "hold":
                 continue
-            if info["fault"] == "rxer":
-                counters["RX_ERROR_ANY[%d]" % port] += 1
-                counters["RX_ER[%d]" % port] += 1
+            if end is None or end[0] == "stopped":
+                if window != "refused":
+                    counters["RX_TRUNCATED[%d]" % port] += 1
+                continue
+
+            # RX_ER ahead of the FCS check, RX_OVERFLOW in the clock window
+            rx_er = info["fault"] == "rxer"
+            if window == "refused" or (rx_er and MIN_FRAME <= len(wire) <= MAX_FRAME):
+                counters.update(model.refuse(port, wire, rx_er))
                 continue
             config.parity_dont_care = info["parity"]
-            result = model.receive(port, bytes.fromhex(info["wire"]))
+            result = model.receive(port, wire)
             config.parity_dont_care = False
             counters.update(result.counters)
+            if window == "either" and result.copies:
+                self.window_frames[item] = (port, result.counters)
             parsed = parse(result.frame) if result.copies else None
             for copy in result.copies:
                 expected[copy.port].append({
@@ -205,6 +234,37 @@ class Checker:
                     "key_type": parsed.key_type, "key_bytes": parsed.key_bytes,
                 })
         return expected, counters
+
+    def _clock_returns(self):
+        """Times at which a lost RXC returns, per port."""
+        frames = self.case["frames"]
+        returns = collections.defaultdict(list)
+        stops = list(self.capture.rx_stops)
+        for frame_id, (kind, time) in self.capture.rx_end.items():
+            info = frames.get(str(frame_id))
+            if kind == "stopped" and info is not None:
+                stops.append((info["port"], time, info.get("stop_ns", 0.0)))
+        for port, time, length in stops:
+            if length > RXC_LOSS_NS:
+                returns[port].append(time + length)
+        for port in returns:
+            returns[port].sort()
+        return returns
+
+    @staticmethod
+    def _window(returns, time):
+        """Where a frame starting at ``time`` falls after the last RXC return."""
+        earlier = [point for point in returns if point <= time]
+        if not earlier:
+            return None
+        delay = time - earlier[-1]
+        if delay < RXC_HOLD_NS:
+            return "hold"
+        if delay < RXC_PRESENT_BAND_NS[0]:
+            return "refused"
+        if delay <= RXC_PRESENT_BAND_NS[1]:
+            return "either"
+        return None
 
     # -------------------------------------------------------------------------
     def _match(self, expected):
@@ -316,9 +376,20 @@ class Checker:
         allow_congestion = set(self.case["allow_congestion"])
         allow_drop = set(self.case["allow_drop"])
         self.congestion = collections.Counter()
+
+        # a frame at the edge of the clock window that reached no port was
+        # refused at its SFD
+        refused = set()
+        for frame_id, (in_port, increments) in self.window_frames.items():
+            if not any(entry_id == frame_id for entry_id, _ in matched):
+                refused.add(frame_id)
+                counters.subtract(increments)
+                counters["RX_OVERFLOW[%d]" % in_port] += 1
+                self.notes.append("frame %d at the end of the clock window was refused" % frame_id)
+
         for port in range(8):
             for entry in expected[port]:
-                if (entry["id"], port) in matched:
+                if (entry["id"], port) in matched or entry["id"] in refused:
                     continue
                 copy = entry["copy"]
                 if port in allow_congestion or port in allow_drop or entry["maydrop"]:
@@ -359,10 +430,6 @@ class Checker:
     def _counters(self, counters):
         capture = self.capture
         expect = self.case["expect_counters"]
-        pools = collections.Counter()
-        for name, value in counters.items():
-            if name.startswith("RX_ERROR_ANY["):
-                pools[int(name[13:-1])] += value
         for name in self.case["counters"]:
             if name not in capture.counters:
                 self.fail("counter %s was not read" % name)
@@ -396,8 +463,6 @@ class Checker:
                     self.fail("counter %s is %d, %d frames cut at the pins and %d other copies lost"
                               % (name, value, low, high - low))
                 continue
-            if base in RX_ERROR_COUNTERS and port is not None and pools[port]:
-                continue
             if base.startswith("CONG_DROP") and port in self.case["allow_congestion"]:
                 continue
             if port is not None and counters.get("MAYDROP[%d]" % port) and base in (
@@ -407,16 +472,6 @@ class Checker:
             want = counters.get(name, 0) & 0xFFFFFFFF
             if value != want:
                 self.fail("counter %s is %d, model expects %d" % (name, value, want))
-
-        # a frame with RX_ER counts in exactly one receive error counter
-        for port, count in pools.items():
-            names = ["%s[%d]" % (base, port) for base in RX_ERROR_COUNTERS]
-            if all(name in capture.counters for name in names):
-                total = sum(capture.counters[name][0] for name in names)
-                model_total = sum(counters.get(name, 0) for name in names)
-                if total != model_total + count:
-                    self.fail("port %d: receive error counters sum to %d, expected %d"
-                              % (port, total, model_total + count))
 
         # congestion drops must match the counters
         for port in self.case["allow_congestion"]:

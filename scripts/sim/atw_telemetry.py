@@ -23,6 +23,10 @@ LATENCY_TOLERANCE_NS = 10.0
 # The rewrite unit takes 16 bytes per 10 ns core cycle, and a copy's event
 # leaves when its last word has passed.
 EVENT_NS_PER_BYTE = 0.625
+# Events are refused while admission at the ordered buffer is closed, from a
+# bridge_clk reset until ten core cycles after it (section 13.6). The copy's
+# pin estimate places its event within this margin of that window.
+CLOSED_MARGIN_NS = (500.0, 1000.0)
 
 
 def report_bytes(words):
@@ -313,6 +317,7 @@ class TelemetryCheck:
                                           if name in ("core", "pkt") and level == 0))
         writes = collections.deque(sorted(capture.writes))
         lost_budget = values["DIGEST_DROP"] if "digest_drop" in self.allow else 0
+        closed = self._closed_windows()
         queues = collections.defaultdict(collections.deque)
         for report in self.reports:
             queues[(report.parsed.local.out_port, report.parsed.report_type)].append(report)
@@ -352,7 +357,8 @@ class TelemetryCheck:
 
             # An event lost for want of a staging slot gives no report and no
             # postcard, though the sampler still counts the copy.
-            if shown is None and self.lost_events < lost_budget:
+            if shown is None and self.lost_events < lost_budget and (
+                    not closed or any(start <= time <= end for start, end in closed)):
                 sampled = model.sampler.period and model.sampler.count[port] == 0
                 if sampled or model.unit.peek(event)[0]:
                     model.sampler.sample(port)
@@ -456,6 +462,20 @@ class TelemetryCheck:
                                 % (self.false_suppressed, self.changes,
                                    100.0 * self.false_suppressed / self.changes,
                                    values["REPORT_SUPPRESSED"], expected["REPORT_SUPPRESSED"]))
+
+    def _closed_windows(self):
+        """Bridge resets after power-up, widened by the event estimate."""
+        windows = []
+        start = None
+        for time, name, level in sorted(self.capture.resets):
+            if name != "bridge":
+                continue
+            if level == 1:
+                start = time
+            elif start is not None:
+                windows.append((start - CLOSED_MARGIN_NS[0], time + CLOSED_MARGIN_NS[1]))
+                start = None
+        return windows
 
     def _read_time(self):
         addresses = set(self.checker.counter_addresses(COUNTERS))

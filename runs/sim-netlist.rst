@@ -89,3 +89,21 @@ The C++ compile of the netlist dominates, at 9 minutes on a lightly loaded
 machine and 50 minutes at a load average above 47. The run on the netlist of
 commit c5cf48a was started in a fresh clone at that load, and its outcome is
 not recorded here, so the test has no result on a commit yet.
+
+Run on Commit e4f01b1
+---------------------
+
+``make netlist`` was run on a clean checkout of commit e4f01b1, the image with
+the telemetry units, on the netlist of that checkout's ``make synth``. The
+Verilator build of the netlist took 1,558 s on the shared machine and the
+smoke case then simulated 164.6 us in 57 s. It passed:
+
+.. code-block:: text
+
+   PASS   netlist_smoke
+            tb PASS, 164.6 us simulated in 57 s
+            hop latency error ns: min -2.0 mean 1.6 max 2.0 over 9 records
+            CHECK PASS 0 failures
+   netlist: 1 passed, 0 failed
+
+The smoke case sends no telemetry traffic, so no report crosses the netlist.

@@ -54,7 +54,7 @@ DR-08  medium    A TX-start handshake at the end of a      The TX MAC announces 
                  frame leaves 160 ns against 174 ns of     fixed lead ahead, from the length of      at minimum frames and line rate with
                  latency, so 64-byte frames fall to        the frame it is sending                   no loss
                  1.453 Mpps
-DR-09  medium    A bridge reset after word 3 of a report   Resets and flushes act only at report,    Bridge reset mid-report and               open
+DR-09  medium    A bridge reset after word 3 of a report   Resets and flushes act only at report,    Bridge reset mid-report and               closed
                  leaves 12 bytes in the FX3 socket and     command and response boundaries, FX3      mid-command in the testbench, next
                  shifts every later report, and a          reset after a PLL B unlock, fixed         report aligned and numbered with the
                  half-read command can become a write to   marker at the start of each report        gap. Murphi message model passes
@@ -133,9 +133,7 @@ Evidence
 --------
 
 The results quoted above were taken as follows. A model result shows a fix in
-the specification or a model and does not close a finding by itself. DR-09
-stays open because tel_bridge_reset, the top-level case of a bridge reset in
-report traffic, fails a counter check on the last commit. DR-10 stays open
+the specification or a model and does not close a finding by itself. DR-10 stays open
 until the bridge I/O budget is checked with routed clock delays. DR-18 is
 covered in the report unit bench (rpt_closed is high through every bridge
 reset), but no top-level case sends new flows during a bridge reset. DR-26
@@ -148,10 +146,8 @@ Run                                   Findings                    Result
 Murphi models, ``verif/murphi``       DR-09, DR-12                Both pass, rerun on e4f01b1
 Telemetry unit benches                DR-19, DR-21, DR-22,        digest, stage and report
 (``tests/unit/tel``)                  DR-23, DR-24, DR-25         cases pass
-Short top-level suite                 DR-02 to DR-07, DR-09,      33 of 37 top-level cases and the
-(``runs/sim-short.rst``)              DR-11 to DR-17, DR-19       eight bridge cases pass on
-                                                                  e4f01b1, failures listed in
-                                                                  the README
+Short top-level suite                 DR-02 to DR-07, DR-09,      All 46 cases pass on c47c19c
+(``runs/sim-short.rst``)              DR-11 to DR-17, DR-19       (RTL of e4f01b1)
 Full-rate runs                        DR-01, DR-08, DR-20         All fourteen pass on e4f01b1,
 (``runs/sim-full-rate.rst``)                                      DIGEST_DROP 0 at 256 MB/s or
                                                                   more offered

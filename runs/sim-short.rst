@@ -279,3 +279,42 @@ pointer crossing. Whether no FIFO transfer happens in reset is checked on
 every atw_async_fifo instance, which includes the digest event and verdict
 FIFOs, but not on the ordered buffer of atw_report, which crosses its own
 pointers, and not at the RGMII and FX3 pins.
+
+9 Runs with the Final RTL
+-------------------------
+
+The whole short suite was run with ``python3 scripts/sim/run_suite.py --suite
+short --jobs 4`` on clean checkouts, first of commit e4f01b1 and then of
+commit c47c19c, which has the same RTL and a corrected checker and model.
+
+On e4f01b1, 42 cases passed and 4 failed. reset_core, reset_pkt, tel_reset_core
+and tel_reset_pkt, which failed in run 11, passed: the bridge's PKTEND
+interval now counts every bridge_clk cycle from the last report word, and
+the checker now treats a frame cut by a buffer flush (full length, inverted
+FCS, no TX_ER) as a cut frame. The four failures were checker faults, each
+found by tracing the RTL against its chapter:
+
+* rx_errors and datapath_errors missed frames sent right after an RXC stop.
+  The receive chapter, section 7, refuses a frame whose SFD comes before the
+  clock shows present again and counts it in RX_OVERFLOW, which the RTL did.
+  The checker also still counted an RX_ER frame among the FCS errors.
+* reset_rxc_stop missed frames 39 and 41 to 56 for the same window.
+* tel_bridge_reset expected 142 suppressions against 145, because the checker
+  placed the five lost digest events on copies whose postcards were dropped
+  in the ordered buffer, while the telemetry chapter, section 13.6, drops
+  events only while the buffer is closed by a bridge reset.
+
+On c47c19c every case passed, in 624 s:
+
+.. code-block:: text
+
+   PASS   tel_bridge_reset
+   PASS   tel_reset_pkt
+   PASS   bridge/threshold_short
+   elapsed 624 s
+   sim: 46 passed, 0 failed
+
+The checker's window of a returning RXC allows a frame either way from
+10,240 to 10,320 ns after the clock returns, and a lost digest event within
+500 ns before and 1,000 ns after a bridge reset. Both margins are estimates
+from the case timing, not figures of the specification.

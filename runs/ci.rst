@@ -92,3 +92,27 @@ only.
 
 CI was not timed on an idle machine, and the apt and pip installation paths
 of ``.ci/run`` were not exercised, because every tool was present.
+
+3 Run with the Telemetry Units
+------------------------------
+
+A fresh clone of commit 6a6f314, with the telemetry units, their unit
+benches and the 46-case short suite, was run with ``HOME=$(mktemp -d)
+CI=true bash .ci/run`` while a four-seed place and route, a netlist build and
+other simulations shared the machine (load average about 22). It took 1,294
+s of wall time. Eight steps passed and sim failed:
+
+.. code-block:: text
+
+   ci: unit passed in 974 s
+   ci: sim FAILED in 1005 s
+   ci: sim | sim: 42 passed, 4 failed
+   ci: synth passed in 1268 s
+   ci: pack passed in 26 s
+   ci: mutate passed in 142 s
+   ci: 8 passed, 1 failed
+
+The four failed cases were checker faults against the receive and telemetry
+chapters, corrected in commit c47c19c, on which the whole short suite passes
+46 of 46 (``runs/sim-short.rst``, section 9). CI was not run again in full on
+that commit.

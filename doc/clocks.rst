@@ -406,6 +406,23 @@ The flow telemetry rows come from the telemetry chapter, sections 13.6 and
 13.7. The statistics, register and MDIO units have no chapter of their own,
 and their rows are taken from the RTL.
 
+Floorplan and Stream Width
+--------------------------
+
+The image is placed without a floorplan. A trial that held each pair of
+receive ports and each pair of egress ports in a region between its pins and
+the centre (``flow/floorplan.py``, ``runs/pnr-floorplan-1.rst``) lowered
+core_clk from 89.05 and 83.42 MHz to 77.62 and 70.67 MHz on the same seeds,
+because the receive arbiter's one-cycle loop then crossed the device twice.
+The arbiter's pick has since been registered, but the image now fills 94 % of
+the LUTs after packing, and a region would have to hold its ports at that
+density as well, so no second trial was made.
+
+The egress stream stays 128 bits wide. A 32-bit stream would take about 2,800
+fewer flip-flops, but it adds three cycles to the back-to-back loop of a sink
+port and leaves 2 ns of the 672 ns of a minimum frame (egress chapter,
+section 4.5), and the failing whole-device paths are not stream nets.
+
 Verification
 ------------
 

@@ -4,9 +4,11 @@ Production image of an eight-port gigabit telemetry switch in a Lattice ECP5
 LFE5U-85F, speed grade 8, CABGA381. Frames arrive over RGMII, are stored once
 in a 96 KB shared buffer with byte parity, are forwarded by a learning table
 and leave from four class queues per port. Every egress port pushes a 16-byte
-hop record onto a shim stack, or strips the stack at a sink port. The host
-reaches the register bus over a 32-bit FX3 slave-FIFO USB 3 bridge, which is
-also the path for the ordered report stream.
+hop record onto a shim stack, or strips the stack at a sink port. Every egress
+copy feeds a flow digest table with two-bank Bloom suppression, sampled
+copies produce postcards, and every report leaves numbered through a 32 KB
+ordered buffer. The host reaches the register bus and the report stream over
+a 32-bit FX3 slave-FIFO USB 3 bridge.
 
 The specification is `doc/spec.rst` (with its chapters in `doc/spec/`). The
 pin and bank plan is `doc/pins.rst`, the clock and reset plan
@@ -20,154 +22,180 @@ plan `doc/verification.rst`. Run records are in `runs/`.
 bash .ci/run
 ```
 
-It runs `make` on these targets in turn and ends with a line
-`ci: N passed, M failed`:
+It runs these `make` targets in five lanes side by side and ends with a line
+`ci: N passed, M failed` (`runs/ci.rst`):
 
 | Target | Contents |
 |---|---|
 | lint | Verilator `-Wall` on the whole top |
 | pincheck | LPF against the Trellis package database and the pin plan, and the bad-LPF cases |
 | model-test | Reference model unit tests |
-| flow-test | Flow checkers seen to fail on bad reports |
-| unit | Unit testbenches of every block |
-| sim | Short self-checking top-level testbench (Verilator) |
-| synth | Whole-design `synth_ecp5` |
-| pack | `nextpnr-ecp5 --pack-only` with the LPF |
-| mutate | Planted faults from `tests/mutations.tsv`, each must be caught |
+| flow-test | Flow checkers seen to fail on bad reports, and the document markup |
+| unit | Unit testbenches of every block, the telemetry units included |
+| sim | Short self-checking top-level testbench (Verilator), failures held to `tests/known_failures.txt` |
+| synth | Whole-design `synth_ecp5`, flat and per unit |
+| pack | `nextpnr-ecp5 --pack-only` with the LPF, on the same synthesis |
+| mutate | Planted faults from `tests/mutations.tsv`, each on the check that catches it |
 
-A run of `.ci/run` in a fresh clone of commit fc84456 with an empty HOME
-passed every step (`ci: 9 passed, 0 failed`) in 48 minutes while place and
-route runs shared the machine. A fresh clone of commit a635603 passed lint,
-pincheck, model-test, flow-test and sim (`sim: 32 passed, 0 failed`); its
-unit, synth, pack and mutate steps were not rerun there.
-
-Full-size runs are outside CI: `make release` (full-rate simulations,
-coverage, the Icarus four-state and netlist runs, the model measurements,
-place and route on four seeds, bitstream), `make pnr`, `make model` (the
-Murphi protocol models) and `make model-stats`.
-
-`build/` is a scratch folder. Stages are rerun when the content of their
-inputs changes (`scripts/run_stage.py`), never on file dates.
+Full-size runs are outside CI. `make release` runs every part from a clean
+checkout (the CI set, the netlist smoke test, the full-rate simulations,
+coverage, the four-state run, the Murphi models, the model measurements, the
+out-of-context table, place and route on four seeds and the bitstream) and
+fails if any part fails. `build/` is a scratch folder, and stages are rerun
+when the content of their inputs changes (`scripts/run_stage.py`).
 
 ## Status
 
-Figures name the run and commit they come from. The telemetry units are not
-built yet (known issue 2), so resource figures cover the rest of the design.
-After the last place and route (8cb10c5) the RTL changed only by a clean-up
-that merges the two copies inside atw_ram_sdp and drops a redundant top-level
-register copy of the egress configuration; lint, the rx and lookup unit
-benches and seven short-suite cases were rerun on it, the whole-device runs
-were not.
+Figures name the run and commit they come from. Commit e4f01b1 holds the RTL
+of the last synthesis, the last whole-device run and the last full
+simulation runs. The commits after it change the testbench checker and
+model, the telemetry unit benches, the documents and the run records, and no
+RTL.
 
 | Item | Target | Result | Run, commit |
 |---|---|---|---|
-| Whole-design synthesis and placement | fits the LFE5U-85F | 45,968 TRELLIS_COMB (54 %), 32,522 FF, 127 of 208 EBR | `runs/pnr-full-6.rst`, 8cb10c5 |
+| Every clock, hold too, committed seed and one more | met | **not met**: no seed of the telemetry image routed (known issue 1) | `runs/pnr-full-8.rst`, e4f01b1 |
+| LUT use | about 52,000 (plan) | **67,123 LUT4 equivalents after synthesis, 79,197 TRELLIS_COMB (94 %) after packing** (known issue 2) | `make synth`, e4f01b1 |
+| EBR | at most 208 | 199 | `make synth`, e4f01b1 |
 | Global nets | at most 16 | 15 (12 clocks, 3 resets) | `runs/pnr-full-6.rst`, 8cb10c5 |
-| Bitstream | packs | packs, seed 1 | `runs/pnr-full-6.rst`, 8cb10c5 |
-| Every clock, hold too, committed seed and one more | met | **not met**, see the table below | `runs/pnr-full-*.rst` |
-| Line rate, 8 ports, 64, 65 and 1,518 bytes | no loss | met, 11.901 Mpps aggregate at 64 bytes | `runs/sim-full-rate.rst` section 4, 3c6ad6f |
-| Sink ports chained at 64 bytes | no loss | met, 11.901 Mpps aggregate | `runs/sim-full-rate.rst` section 4, 3c6ad6f |
-| Idle 64-byte latency | under 2 us | met, 1,482 to 1,602 ns | `runs/sim-full-rate.rst` section 4, 3c6ad6f |
-| Hop latency against the pin-to-pin time | within 10 ns | met, -8.0 to +10.0 ns | `runs/sim-short.rst` run 10, 3c6ad6f |
-| Short top-level suite | all pass | 32 passed, 0 failed | `runs/sim-short.rst` run 10, 3c6ad6f |
-| Line coverage of the RTL | 90 % | 94.4 % | `runs/sim-coverage.rst` |
-| Four-state run (Icarus) | no unknown control output | met | `runs/sim-icarus.rst` |
-| Netlist smoke test | passes | **no result**, known issue 12 | `runs/sim-icarus.rst` |
-| Bloom false suppression at 8K flows | under 1 % | 0.13 % (bit-exact model) | `runs/model-stats.rst` |
-| Flow table residency of 8K flows | every flow placed | 100 % (model) | `runs/model-stats.rst` |
-| Protocol models (Rumur) | pass | both pass, 130,794 and 283,332 states | `runs/murphi.rst` |
+| Bitstream | packs | **not packed** for the telemetry image, which did not route; run 6's packed | `runs/pnr-full-6.rst`, 8cb10c5 |
+| Line rate, 8 ports, 64, 65 and 1,518 bytes | no loss | met, 11.901 Mpps aggregate at 64 bytes | `runs/sim-full-rate.rst` section 8, e4f01b1 |
+| Sink ports chained at 64 bytes | no loss | met | `runs/sim-full-rate.rst` section 8, e4f01b1 |
+| Transit ports at line rate with records, and at full ingress rate | no loss; only CONG_DROP, equal to the excess | met, 0.99944 to 1.0 of the egress line rate with records; at full ingress rate every refused copy is in CONG_DROP | `runs/sim-full-rate.rst` section 8, e4f01b1 |
+| RX clocks at +100 and -100 ppm | no loss | met, 11.905 and 11.903 Mpps | `runs/sim-full-rate.rst` section 8, e4f01b1 |
+| Telemetry at line rate, 8K flows, at least 256 MB/s offered | no frame loss, DIGEST_DROP 0, export at least 256 MB/s over 1 ms | met, 11.904 Mpps with no loss, DIGEST_DROP 0, 301.8 MB/s exported | `runs/sim-full-rate.rst` section 8, e4f01b1 |
+| 125 us host stall at that rate | REPORT_DROP 0 | met, FLAGA high 126.4 us, REPORT_DROP 0 | `runs/sim-full-rate.rst` section 8, e4f01b1 |
+| 200 us host stall | drops counted, gap visible, numbering resumes | met, REPORT_DROP 302 equal to one visible gap of 302, numbering resumed | `runs/sim-full-rate.rst` section 8, e4f01b1 |
+| Report stream against the bit-exact model | field by field | every received report equal to the model's | `runs/sim-short.rst` section 9, c47c19c; `runs/sim-full-rate.rst` section 8, e4f01b1 |
+| False suppression at 8K flows | under 1 % | 0.128 % in the model at the worst bank load; 0.111 % in the RTL at full rate (12 of 10,816 changes, the model's count for the same traffic) | `runs/model-stats.rst`; `runs/sim-full-rate.rst`, e4f01b1 |
+| Idle 64-byte latency | under 2 us | met, 1,546 to 1,682 ns pin to pin | `runs/sim-full-rate.rst` section 8, e4f01b1 |
+| Hop latency against the pin-to-pin time | within one core clock (10 ns) | met without margin, -8.0 to +10.0 ns (known issue 3) | `runs/sim-short.rst` section 9, c47c19c |
+| Short top-level suite | all pass | 46 passed, 0 failed | `runs/sim-short.rst` section 9, c47c19c |
+| Unit benches, telemetry included | all pass | pass, with the telemetry benches 22 of 22 | `make unit` in CI of 6a6f314 (`runs/ci.rst`) |
+| Line coverage of the RTL | 90 % | 96.5 % (3,917 of 4,058 lines) | `runs/sim-coverage.rst` section 3, e4f01b1 |
+| Four-state run (Icarus) | no unknown control output | met | `runs/sim-icarus.rst`, e4f01b1 |
+| Netlist smoke test | passes | met, smoke case passes on the synth_ecp5 netlist in Verilator | `runs/sim-netlist.rst`, e4f01b1 |
+| Protocol models (Rumur) | pass | both pass | `runs/murphi.rst`, rerun on e4f01b1 |
 | Pin and bank plan | every port on its planned pin and standard | met, 154 pins | `make pincheck` |
-| Planted faults | each caught | 4 of 4 caught (3 design, 1 LPF) | `make mutate` |
+| Planted faults | each caught | 7 of 8 caught, M006 shown equivalent and kept listed | `make mutate` in CI of 6a6f314 (`runs/ci.rst`) |
 
 The routed results of the whole device are given below (Fmax in MHz, the
-best and worst routed seed of each run). No hold or min-time violation was
-listed in any routed seed.
+best and worst routed seed of each run). Runs 1 to 6 are the image without
+telemetry. No hold or min-time violation was listed in any routed seed.
 
 | Run | Commit | Seeds routed | core_clk (100) | tx_clk (125) | worst rx_clk (125) | pkt_clk (62.5) | bridge_clk (100) |
 |---|---|---|---|---|---|---|---|
-| 1 | 157aa1c | 3 of 3 | 70.0 to 79.1 | 72.2 to 84.7 | 93.2 to 118.5 | 73.5 to 86.4 | 126.3 to 133.8 |
-| 2 | 696170f | 3 of 3 | 64.8 to 73.7 | 77.5 to 110.4 | 103.9 to 121.5 | 80.8 to 94.8 | 125.3 to 130.3 |
-| 3 | 0041e05 | 1 of 4 | 60.6 | 124.8 | 127.4 | 75.9 | 135.0 |
-| 4 | 229d6a7 | 0 of 4 | not routed | not routed | not routed | not routed | not routed |
 | 5 | 229d6a7, analytic placer | 2 of 2 | 89.0 to 93.0 | 122.6 to 123.8 | 158.5 to 169.3 | 81.9 to 83.6 | 106.1 to 107.0 |
 | 6 | 8cb10c5, analytic placer | 4 of 4 | 83.4 to 93.7 | 120.6 to 131.0 | 154.8 to 165.9 | 83.3 to 89.0 | 107.5 to 127.6 |
-
-Timing closure is open. The causes found in each run and the fixes that
-followed are in the run records, and known issue 1 gives the state.
+| 7 | 669b4ed, telemetry, density 0.7 | 0 of 4 | not routed | not routed | not routed | not routed | not routed |
+| 8 | e4f01b1, telemetry, density 0.9 | 0 of 4 | not routed, placement estimate 54.7 to 64.1 | not routed | not routed | not routed | not routed |
 
 ## Known issues
 
 Each entry gives the reason. Numbers refer to this list only.
 
-1. **Timing is not met.** core_clk fails on every routed seed (table
-   above), by 0.67 to 1.99 ns in run 6, whose best seed reaches 93.7 MHz.
-   On the committed seed 1 of run 6 every other clock meets its target,
-   tx_clk at 131.0 MHz, and tx_clk also passes on seed 2 but not on seeds 3
-   and 4. Every RX clock, pkt_clk and bridge_clk met their targets in runs 5
-   and 6. Each unit meets or nearly meets its
-   out-of-context target, a third above its clock, but in the whole device
-   single nets take 6 to 15 ns of routing. With the static placer most
-   seeds of runs 3 and 4 did not finish routing, and the analytic placer at
-   density 0.7 cleared that. Four attempts, each aimed at the paths the
-   previous run showed, removed those paths: synchronizers kept apart,
-   three resets on global nets and tx_clk resets released per port;
-   registered configuration and time copies, a register slice on every
-   egress stream and registered RX enables; no bypass logic around the RX
-   stamp table; the placer. The worst core_clk paths of run 6 are a TX FIFO's
-   fill count feeding its rewrite unit's shim decision, and the RX arbiter's
-   eight-way choice among RX FIFO outputs near their pins, each with about
-   10 ns of routing. The next steps are a registered fill count, a header
-   prefetch in each RX port, a registered release pick in the buffer, a
-   32-bit egress stream across the device and a floorplan.
-2. **Telemetry units are not built.** The flow digest table, the Bloom
-   filter, postcards and the sampler, the report builder, the ordered
-   buffer and the report stream exist only as the telemetry chapter of the
-   specification and the bit-exact model. The bridge's report socket stays
-   idle. DR-04 to DR-07, DR-13, DR-15 and DR-17 stay open for this reason,
-   and so does the later addition of egress link utilization to the hop
-   record and digest input.
-3. **EBR may not fit once telemetry is added.** The built units use 127 EBR.
-   The telemetry chapter needs 48 more for the flow table and Bloom banks and
-   16 for the ordered buffer, about 191 of 208 before report staging.
-4. **I/O timing rests on assumed figures.** The RGMII and bridge budgets use
+1. **Timing is not met.** No seed of the two whole-device runs of the
+   image with telemetry routed (runs 7 and 8), so that image has no routed
+   timing, hold or crossing figure. The best routed figures are those of
+   run 6, without telemetry: core_clk 93.7 MHz against 100, tx_clk met on two
+   seeds of four, every other clock met. Run 8's placement estimates give
+   core_clk 54.7 to 64.1 MHz. Out of context (`runs/ooc.rst`, e4f01b1, static
+   placer, seeds 1 and 2) the receive path, egress path, bridge, registers,
+   digest unit and report builder meet their targets a third above their
+   clocks; the lookup unit misses on one seed (132.8 MHz against 133), the
+   buffer reaches 120.7 and 128.6 MHz on core_clk (it meets 133 MHz on all
+   four seeds with the settings of its own chapter), and the stage unit did
+   not finish placing (103 to 117 MHz with two slots per port and the
+   analytic placer). The attempts so far, each aimed at the paths of the run
+   before: synchronizers apart, reset nets and per-port tx_clk resets (runs
+   1 and 2); registered configuration, time and stream copies (run 3); the
+   analytic placer (runs 5 and 6); port regions (`runs/pnr-floorplan-1.rst`),
+   which showed that every path from a port to the centre must be registered
+   first; then the registered receive arbiter pick with a header prefetch in
+   each port, the registered TX FIFO room flag, the registered release pick,
+   admission, prefetch and reader paths in the buffer, and the registered
+   event and request offers of the stage unit (run 8). What limits the image
+   now is its size (issue 2): at 83 % of the LUTs (run 7) and at 94 % (run 8)
+   the router diverged. The next steps are a smaller capture unit (the eight
+   take about 9,500 LUT4), the EBR output register for atw_ram_sdp's OUTREG
+   (today a fabric flip-flop after 4.26 ns of EBR clock-to-output), and a
+   registered address copy next to each new distributed RAM of the receive
+   ports.
+2. **The image is far larger than planned.** Synthesis gives 67,123 LUT4
+   equivalents (80.3 %) against the plan's 51,900, and 49,870 flip-flops.
+   The per-unit figures of `make synth` against the requirements' estimate
+   table are: receive path 9,051 (16,000 estimated), parser, flow key and
+   learning table 4,395 (6,000), shared buffer 13,314 (5,000), egress 15,049
+   (14,400), digest and Bloom 5,658 (4,000), sampler, report builder and
+   ordered buffer 14,661 (3,000), bridge, registers, time and statistics
+   6,309 (3,500). The stage unit's capture logic (about 1,180 LUT4 per port
+   with four staging slots) and the parser's hashes, which synthesis removed
+   while nothing used them, account for most of the growth over the plan.
+   The estimates are estimates, and the design was neither padded nor cut to
+   meet them.
+3. **Hop latency has no margin.** The error spans -8.0 to +10.0 ns against
+   one core clock. The budgets chapter, section 10, derives the bound: whole
+   core-cycle stamps on both sides give an RX term of 10 ns and a TX term of
+   8 ns. Carrying the grant's tx_clk phase with the grant toggle and
+   correcting the latency by 0 to 8 ns would give about +/-7 ns; it is not
+   built.
+4. **Two staging slots were not enough, four are not bounded by design.**
+   With four slots per port the three full-rate telemetry runs show
+   DIGEST_DROP 0, but the wait for the report builder has no hard bound, so
+   four slots give margin rather than a guarantee (telemetry chapter,
+   section 13.3). A sampled copy that finds no slot loses its postcard,
+   counted in DIGEST_DROP without a gap in the numbering.
+5. **I/O timing rests on assumed figures.** The RGMII and bridge budgets use
    the PHY's internal delay, the FX3 setup and hold figures and a clock-tree
    delay that are assumed and marked in the specification. nextpnr does not
    time the DDR inputs. DR-10 stays open until the routed clock delays are
    read into the bridge budget.
-5. **Clock-crossing delays are not bounded from a routed design.** The unit
-   chapters list every crossing with its bound and the out-of-context runs
-   read the delays, but no release report reads them from the whole device.
-6. **Global reset insertion delay is assumed.** nextpnr gives the DCCA
+6. **Clock-crossing delays from a routed design.** `scripts/check_crossings.py`
+   reads the worst routed path of every clock pair and checks it against the
+   bound of its destination clock. It passes on the routed log of run 6,
+   seed 1
+   (no telemetry); the image with telemetry has no routed design to read, so
+   the telemetry crossings are bounded only out of context (1.1 to 2.4 ns in
+   the unit chapters), and DR-26 stays open.
+7. **Global reset insertion delay is assumed.** nextpnr gives the DCCA
    global nets that carry por_core, rst_core and rst_pkt zero delay, so up to
    3.0 ns (assumed) must be found in the slack of those paths.
-7. **Sustained ten-cycle word gaps are not ruled out.** A buffer reader that
-   keeps requesting is granted within ten cycles, and the TX start lead
-   allows for one such gap in the header path. Back-to-back minimum frames
-   at line rate are shown with eight-cycle gaps (eight readers in steady
-   rotation). With every word of a stream ten cycles apart the egress unit
-   test shows late starts, and it is not shown whether the arbiter can
-   produce that pattern.
-8. **CI takes about 48 minutes** on a loaded machine, against an aim of
-   twenty: the unit benches took 12 minutes, the short suite 10, synthesis
-   6 and the planted faults 19.
-9. **Smaller weaknesses found in the units**, each described in its chapter:
-   an RXC stop in the single cycle between a commit and its good-frame event
-   counts the frame twice; frames in the 1,024-cycle window after an RXC
-   returns are neither received nor counted; frames lost in a core_clk reset
-   are not counted by the egress path, and copies discarded from the queues
-   by a reset are not counted by the buffer; the record's parity flag covers
-   only the first words of a frame (a later error still ends the frame with
-   an inverted FCS); the lookup request FIFO is sized for frames of at least
-   four words; TX_CUT counts one more frame per port than the pins show cut.
-10. **Gaps in the specification noted by the testbench**: no counter for
-    RX_ER frames (they count as FCS errors), the 1,024-cycle delay before an
-    RX clock shows present in STATUS, and the PPS input delay.
-11. **Hop latency has no margin**: the error spans -8.0 to +10.0 ns against
-    the 10 ns limit.
-12. **The netlist smoke test has no result.** The smoke case on the
-    synth_ecp5 netlist in Icarus needs about 4 minutes of synthesis,
-    17 minutes of compilation and an estimated 25 minutes of simulation, and
-    no run finished in this session (`runs/sim-icarus.rst`). Earlier attempts
-    stopped at elaboration (no DP16KD model, then missing parameters and the
-    DCCA cells), which the testbench now provides. It is not in CI, so it
-    counts as not passed.
+8. **Late starts remain possible for 65 to 96-byte frames.** The buffer
+   chapter, section 6, derives that a reader waits at most ten cycles per
+   grant and that nothing stops the gap repeating. The egress loop holds for
+   64-byte frames (640 ns against 672 ns), but 65 to 96-byte frames can
+   start late when every descriptor takes the full 17 cycles (74 cycles
+   against 71). The egress bench shows it by hand only; no top-level case
+   drives all eight readers at that pattern.
+9. **Counting gaps that remain.** Frames waiting for a lookup result or in
+    the admission pipeline at a core_clk reset are not counted. A frame whose
+    start arrives in the first 80 ns after an RXC returns is neither
+    received nor counted. PKTEND has the lowest priority on the bridge, so a
+    host that queues many bad commands back to back can delay a commit past
+    its interval (no test covers it).
+10. **A register access after a reset is not taken in the first cycle.** The
+    top-level reset cases issue an access in the first cycle after each
+    reset ends; it reaches the register bus 122 to 340 ns later, because the
+    command crosses the bridge FIFOs after their joint reset.
+11. **No top-level case sends new flows during a bridge reset** (DR-18). The
+    report bench checks that rpt_closed is high through every bridge reset,
+    and the top level gates the digest events with it, but the end-to-end
+    behaviour is not shown.
+12. **CI time.** A fresh clone of 6a6f314 with an empty HOME ran CI in
+    1,294 s (21.6 minutes) on a machine shared with a four-seed place and
+    route and other simulations (`runs/ci.rst`). Its sim step failed, because
+    that commit's checker still disagreed with the receive chapter on four
+    cases (fixed in c47c19c, where the suite passes 46 of 46); the other
+    eight steps passed. CI of the final commit was not run again in full.
+13. **Checker allowances rest on estimates.** The top-level checker lets a
+    frame go either way 10,240 to 10,320 ns after an RXC returns and places
+    lost digest events within 500 ns before and 1,000 ns after a bridge
+    reset; both margins come from the case timing. tel_eviction accepts
+    either outcome where the sweep phase decides. The stage bench case burst
+    feeds words faster than a port can deliver them and accepts the ring
+    drops that section 13.3 of the telemetry chapter allows.
+14. **Planted faults M001 and M002 are caught only by the buffer lint's
+    width warning**, because the stuck-zero operator writes a 1-bit zero into
+    a 16-bit field; the buffer simulation cases pass with M001 in place.
+15. **Egress link utilization** in the hop record and the digest input,
+    which the requirements ask for after the first release, is not built.

@@ -153,8 +153,7 @@ Each entry gives the reason. Numbers refer to this list only.
 6. **Clock-crossing delays from a routed design.** `scripts/check_crossings.py`
    reads the worst routed path of every clock pair and checks it against the
    bound of its destination clock. It passes on the routed log of run 6,
-   seed 1
-   (no telemetry); the image with telemetry has no routed design to read, so
+   seed 1 (no telemetry); the image with telemetry has no routed design to read, so
    the telemetry crossings are bounded only out of context (1.1 to 2.4 ns in
    the unit chapters), and DR-26 stays open.
 7. **Global reset insertion delay is assumed.** nextpnr gives the DCCA

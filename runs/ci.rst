@@ -116,3 +116,24 @@ The four failed cases were checker faults against the receive and telemetry
 chapters, corrected in commit c47c19c, on which the whole short suite passes
 46 of 46 (``runs/sim-short.rst``, section 9). CI was not run again in full on
 that commit.
+
+4 Run on Commit a9ab9ed
+-----------------------
+
+A fresh clone of commit a9ab9ed, with the corrected checker and an empty
+known-failure list, was run the same way while the eighth whole-device run
+(four nextpnr processes) and the out-of-context runs shared the machine. Every
+step passed:
+
+.. code-block:: text
+
+   ci: mutate passed in 98 s
+   ci: unit passed in 638 s
+   ci: sim passed in 689 s
+   ci: synth passed in 916 s
+   ci: pack passed in 21 s
+   ci: 9 passed, 0 failed
+   ci: wall time 937 s, logs in build/ci
+
+Synthesis set the wall time. The apt and pip install paths of ``.ci/run`` were
+not exercised, because every tool was already installed.

@@ -43,9 +43,9 @@ higher:
    Info:     iter=7 wires=1513781 overused=39290 overuse=40267 archfail=NA
    Info:     iter=9 wires=1540294 overused=43110 overuse=44287 archfail=NA
 
-When this record was written, seed 3 was at routing iteration 9 with 43,110
-overused wires, seed 2 at routing iteration 4 with 45,088, seed 1 at the end
-of its annealing refinement and seed 4 still in the analytic placer. The runs
+When this record was written, seed 3 was at routing iteration 13 with 57,980
+overused wires, seed 2 at iteration 11 with 47,933 and seed 1 at iteration 9
+with 42,006, each rising again, and seed 4 was in its annealing refinement. The runs
 were ended with the session, which stops every run.
 
 No seed routed, so no timing, hold or crossing figure of the whole device

@@ -71,13 +71,14 @@ RTL.
 | Idle 64-byte latency | under 2 us | met, 1,546 to 1,682 ns pin to pin | `runs/sim-full-rate.rst` section 8, e4f01b1 |
 | Hop latency against the pin-to-pin time | within one core clock (10 ns) | met without margin, -8.0 to +10.0 ns (known issue 3) | `runs/sim-short.rst` section 9, c47c19c |
 | Short top-level suite | all pass | 46 passed, 0 failed | `runs/sim-short.rst` section 9, c47c19c |
-| Unit benches, telemetry included | all pass | pass, with the telemetry benches 22 of 22 | `make unit` in CI of 6a6f314 (`runs/ci.rst`) |
+| Unit benches, telemetry included | all pass | pass, with the telemetry benches 22 of 22 | `make unit` in CI of a9ab9ed (`runs/ci.rst`) |
+| CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 937 s (loaded machine) | `runs/ci.rst` section 4, a9ab9ed |
 | Line coverage of the RTL | 90 % | 96.5 % (3,917 of 4,058 lines) | `runs/sim-coverage.rst` section 3, e4f01b1 |
 | Four-state run (Icarus) | no unknown control output | met | `runs/sim-icarus.rst`, e4f01b1 |
 | Netlist smoke test | passes | met, smoke case passes on the synth_ecp5 netlist in Verilator | `runs/sim-netlist.rst`, e4f01b1 |
 | Protocol models (Rumur) | pass | both pass | `runs/murphi.rst`, rerun on e4f01b1 |
 | Pin and bank plan | every port on its planned pin and standard | met, 154 pins | `make pincheck` |
-| Planted faults | each caught | 7 of 8 caught, M006 shown equivalent and kept listed | `make mutate` in CI of 6a6f314 (`runs/ci.rst`) |
+| Planted faults | each caught | 7 of 8 caught, M006 shown equivalent and kept listed | `make mutate` in CI of a9ab9ed (`runs/ci.rst`) |
 
 The routed results of the whole device are given below (Fmax in MHz, the
 best and worst routed seed of each run). Runs 1 to 6 are the image without
@@ -180,21 +181,15 @@ Each entry gives the reason. Numbers refer to this list only.
     report bench checks that rpt_closed is high through every bridge reset,
     and the top level gates the digest events with it, but the end-to-end
     behaviour is not shown.
-12. **CI time.** A fresh clone of 6a6f314 with an empty HOME ran CI in
-    1,294 s (21.6 minutes) on a machine shared with a four-seed place and
-    route and other simulations (`runs/ci.rst`). Its sim step failed, because
-    that commit's checker still disagreed with the receive chapter on four
-    cases (fixed in c47c19c, where the suite passes 46 of 46); the other
-    eight steps passed. CI of the final commit was not run again in full.
-13. **Checker allowances rest on estimates.** The top-level checker lets a
+12. **Checker allowances rest on estimates.** The top-level checker lets a
     frame go either way 10,240 to 10,320 ns after an RXC returns and places
     lost digest events within 500 ns before and 1,000 ns after a bridge
     reset; both margins come from the case timing. tel_eviction accepts
     either outcome where the sweep phase decides. The stage bench case burst
     feeds words faster than a port can deliver them and accepts the ring
     drops that section 13.3 of the telemetry chapter allows.
-14. **Planted faults M001 and M002 are caught only by the buffer lint's
+13. **Planted faults M001 and M002 are caught only by the buffer lint's
     width warning**, because the stuck-zero operator writes a 1-bit zero into
     a 16-bit field; the buffer simulation cases pass with M001 in place.
-15. **Egress link utilization** in the hop record and the digest input,
+14. **Egress link utilization** in the hop record and the digest input,
     which the requirements ask for after the first release, is not built.

@@ -438,17 +438,17 @@ def case_rewrite(binary):
     return result
 
 
-def case_line_rate(binary):
-    rng = random.Random(2)
+def back_to_back(binary, name, title, seed, gap, cycles_per_frame):
+    rng = random.Random(seed)
     count = 40
-    cfg = Config(sink_mask=0xF0, hop_limit=8, gap_min=7, gap_max=7, end_cycle=count * 120 + 3000,
-                 answer_delay=17, first_delay=14)
+    cfg = Config(sink_mask=0xF0, hop_limit=8, gap_min=gap, gap_max=gap,
+                 end_cycle=count * cycles_per_frame + 3000, answer_delay=17, first_delay=14)
     frames = []
     for port in range(8):
         for _ in range(count):
             frames.append(Frame(port, make_frame(rng, 60, vlan=port < 4), stamp=5, release=0))
-    log = run_case(binary, "line_rate", cfg, frames)
-    result = Result("line rate, 64-byte frames")
+    log = run_case(binary, name, cfg, frames)
+    result = Result(title)
     expected, timing, lost = compare_frames(result, cfg, frames, log)
     check_events(result, log, expected, frames, lost)
     check_records(result, cfg, frames, log)
@@ -466,39 +466,17 @@ def case_line_rate(binary):
     result.check(not log["U"], "%d underruns" % len(log["U"]))
     result.check(not log["L"], "%d late starts" % len(log["L"]))
     return result
+
+
+def case_line_rate(binary):
+    return back_to_back(binary, "line_rate", "line rate, 64-byte frames", 2, 7, 120)
 
 
 def case_word_gaps(binary):
     # The read arbiter can space every word of a port ten cycles apart, and
     # the buffer model also answers at its descriptor and first-word bounds.
     # Minimum frames back to back must still leave at line rate.
-    rng = random.Random(6)
-    count = 40
-    cfg = Config(sink_mask=0xF0, hop_limit=8, gap_min=9, gap_max=9, end_cycle=count * 140 + 3000,
-                 answer_delay=17, first_delay=14)
-    frames = []
-    for port in range(8):
-        for _ in range(count):
-            frames.append(Frame(port, make_frame(rng, 60, vlan=port < 4), stamp=5, release=0))
-    log = run_case(binary, "word_gaps", cfg, frames)
-    result = Result("ten-cycle word gaps")
-    expected, timing, lost = compare_frames(result, cfg, frames, log)
-    check_events(result, log, expected, frames, lost)
-    check_records(result, cfg, frames, log)
-    check_timing(result, timing)
-    for port in range(8):
-        starts = [r["time"] for r in log["R"] if r["port"] == port]
-        wire = 84 if (cfg.sink_mask >> port) & 1 else 104
-        gaps = [round((b - a) / TX_PERIOD_PS, 3) for a, b in zip(starts, starts[1:])]
-        result.check(len(starts) == count, "port %d sent %d of %d" % (port, len(starts), count))
-        result.check(all(g == wire for g in gaps), "port %d frame spacing %s byte times, want %d"
-                     % (port, sorted(set(gaps))[:5], wire))
-        if port in (0, 4):
-            result.notes.append("port %d: %d frames, spacing %s byte times"
-                                % (port, len(starts), sorted(set(gaps))))
-    result.check(not log["U"], "%d underruns" % len(log["U"]))
-    result.check(not log["L"], "%d late starts" % len(log["L"]))
-    return result
+    return back_to_back(binary, "word_gaps", "ten-cycle word gaps", 6, 9, 140)
 
 
 def case_tx_reset(binary):

@@ -214,6 +214,92 @@ module atw_tel_capture #(
             ring[wptr[3:0]] <= eg_data;
 
     // =========================================================================
+    //  Record queue
+    // =========================================================================
+    // The staging RAM has one write port, which the walker always gets
+    // first. A record enters place 3 and moves down to place 0, from which
+    // its words 3 to 6 are written in cycles that the walker leaves free. A
+    // slot is not freed while its record waits, so no more than four records
+    // ever wait and the queue cannot overflow.
+    reg  [127:0] record_place [0:3];
+    reg  [3:0]   place_valid;
+    reg  [1:0]   place_slot [0:3];
+    reg  [1:0]   record_word;
+
+    wire record_port = place_valid[0] && !p1_valid;
+    wire record_done = record_port && (record_word == 2'd3);
+
+    // place i takes the record above it when it is empty or empties now
+    wire [2:0] record_move;
+    assign record_move[0] = place_valid[1] && (!place_valid[0] || record_done);
+    assign record_move[1] = place_valid[2] && (!place_valid[1] || record_move[0]);
+    assign record_move[2] = place_valid[3] && (!place_valid[2] || record_move[1]);
+
+    always @(posedge core_clk) begin
+        if (rec_write)
+            record_place[3] <= tel_record;
+        if (record_move[2])
+            record_place[2] <= record_place[3];
+        if (record_move[1])
+            record_place[1] <= record_place[2];
+        if (record_move[0])
+            record_place[0] <= record_place[1];
+    end
+
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            place_valid   <= 4'd0;
+            place_slot[0] <= 2'd0;
+            place_slot[1] <= 2'd0;
+            place_slot[2] <= 2'd0;
+            place_slot[3] <= 2'd0;
+            record_word   <= 2'd0;
+        end else begin
+            if (rec_write) begin
+                place_valid[3] <= 1'b1;
+                place_slot[3]  <= iface_slot;
+            end else if (record_move[2]) begin
+                place_valid[3] <= 1'b0;
+            end
+
+            if (record_move[2]) begin
+                place_valid[2] <= 1'b1;
+                place_slot[2]  <= place_slot[3];
+            end else if (record_move[1]) begin
+                place_valid[2] <= 1'b0;
+            end
+
+            if (record_move[1]) begin
+                place_valid[1] <= 1'b1;
+                place_slot[1]  <= place_slot[2];
+            end else if (record_move[0]) begin
+                place_valid[1] <= 1'b0;
+            end
+
+            if (record_move[0]) begin
+                place_valid[0] <= 1'b1;
+                place_slot[0]  <= place_slot[1];
+                record_word    <= 2'd0;
+            end else if (record_port) begin
+                place_valid[0] <= !record_done;
+                record_word    <= record_word + 2'd1;
+            end
+        end
+    end
+
+    // slots whose record is not yet in the staging RAM
+    wire [3:0] record_pending = ({3'd0, place_valid[0]} << place_slot[0]) |
+                                ({3'd0, place_valid[1]} << place_slot[1]) |
+                                ({3'd0, place_valid[2]} << place_slot[2]) |
+                                ({3'd0, place_valid[3]} << place_slot[3]);
+
+    // record bytes in report order
+    wire [127:0] record_out   = record_place[0];
+    wire [31:0]  record_dword = record_out[32*record_word +: 32];
+    wire [31:0]  record_value = {record_dword[7:0], record_dword[15:8],
+                                 record_dword[23:16], record_dword[31:24]};
+
+    // =========================================================================
     //  Header walk and key capture
     // =========================================================================
     reg        proc_busy;
@@ -258,10 +344,9 @@ module atw_tel_capture #(
     assign keep = proc_busy ? pos : (cand_valid ? slot_base[cand] : wptr);
 
     wire        avail    = beyond || ((ahead != 5'd0) && (ahead <= 5'd16));
-    wire        stall    = rec_write;
     wire        aborted  = cut[proc_slot] || lost[proc_slot] || free_now[proc_slot];
     wire        no_dword = (phase == PH_SPLIT) || (phase == PH_JUMP);
-    wire        advance  = proc_busy && !aborted && !stall &&
+    wire        advance  = proc_busy && !aborted &&
                            ((phase == PH_SPLIT) ? meta[proc_slot] :
                             (phase == PH_JUMP)  ? 1'b1 : avail);
 
@@ -512,7 +597,7 @@ module atw_tel_capture #(
             p1_slot  <= 2'd0;
             p1_word  <= 5'd0;
             p1_data  <= 32'd0;
-        end else if (!stall) begin
+        end else begin
             p1_valid <= advance && do_write;
             p1_slot  <= proc_slot;
             p1_word  <= write_index;
@@ -523,54 +608,34 @@ module atw_tel_capture #(
     // =========================================================================
     //  Staging RAM
     // =========================================================================
-    // Four lanes by word[1:0], rows {slot, word[4:2]}. The record's words 3
-    // to 6 fall in four different lanes, so it is written in its own cycle
-    // while the key capture holds its write back.
-    wire [31:0] record_word [0:3];
+    // One EBR, rows {slot, word}. The builder reads it with no other select,
+    // and its output register is reset while another port is addressed, so
+    // that the stage can combine the units by an OR. No word is written while
+    // an outstanding report reads it.
+    wire       stage_write = p1_valid || record_port;
+    wire [6:0] stage_row   = p1_valid ? {p1_slot, p1_word}
+                                      : {place_slot[0], 3'd0, record_word} + 7'd3;
+    wire [31:0] stage_in   = p1_valid ? p1_data : record_value;
 
-    genvar k;
-    generate
-        for (k = 0; k < 4; k = k + 1) begin : g_record
-            assign record_word[k] = {tel_record[32*k +: 8], tel_record[32*k+8 +: 8],
-                                     tel_record[32*k+16 +: 8], tel_record[32*k+24 +: 8]};
-        end
-    endgenerate
+    (* ram_style = "block", no_rw_check *)
+    reg [31:0] staging [0:127];
 
-    wire [31:0] lane_data [0:3];
+    always @(posedge core_clk)
+        if (stage_write)
+            staging[stage_row] <= stage_in;
 
-    generate
-        for (k = 0; k < 4; k = k + 1) begin : g_lane
-            localparam [1:0] LANE = k;
-
-            reg [31:0] lane [0:31];
-
-            wire       lane_write = rec_write || (p1_valid && (p1_word[1:0] == LANE));
-            wire [4:0] lane_row   = rec_write ? {iface_slot, (LANE == 2'd3) ? 3'd0 : 3'd1}
-                                              : {p1_slot, p1_word[4:2]};
-            wire [31:0] lane_in   = rec_write ? record_word[(k + 1) % 4] : p1_data;
-
-            always @(posedge core_clk)
-                if (lane_write)
-                    lane[lane_row] <= lane_in;
-
-            assign lane_data[k] = lane[{rd_slot, rd_word[4:2]}];
-        end
-    endgenerate
-
-    // The eight units are combined by an OR in the stage, so a unit that is
-    // not addressed holds zero.
     always @(posedge core_clk)
         if (rd_port != PORT)
             rd_data <= 32'd0;
         else
-            rd_data <= lane_data[rd_word[1:0]];
+            rd_data <= staging[{rd_slot, rd_word}];
 
     // =========================================================================
     //  Event and request offers
     // =========================================================================
     wire [3:0] ev_ok    = busy & meta & last & rec & ~cut & ~lost & ~ev_sent;
     wire [3:0] can_req  = busy & pdone & rec & ~rq_out & ~cut & ~lost & (dg_due | pc_due) &
-                          {4{!p1_valid}};
+                          ~record_pending & {4{!p1_valid}};
     wire [3:0] finished = ~busy | (rec & (cut | lost | (ev_sent & ~ev_open & ~dg_due & ~pc_due)));
 
     wire       ev_now      = (ev_ok != 4'd0);
@@ -640,7 +705,7 @@ module atw_tel_capture #(
     // =========================================================================
     //  Slot control
     // =========================================================================
-    assign free_now = busy & meta & last & rec & ~rq_out &
+    assign free_now = busy & meta & last & rec & ~rq_out & ~record_pending &
                       (cut | lost | (ev_sent & ~ev_open & ~dg_due & ~pc_due));
 
     // verdicts of a port come in event order, and its events leave oldest
@@ -910,6 +975,8 @@ module atw_tel_capture #(
                 $display("ERROR atw_tel_capture %0d: descriptor before the last copy ended", PORT);
             if (tel_rec_valid && (!iface_busy || iface_rec))
                 $display("ERROR atw_tel_capture %0d: record without a copy", PORT);
+            if (rec_write && place_valid[3] && !record_move[2])
+                $display("ERROR atw_tel_capture %0d: record queue overflow", PORT);
             if (vd_valid && (vd_match == 4'd0))
                 $display("ERROR atw_tel_capture %0d: verdict for slot bit %0d without an event",
                          PORT, vd_slot);

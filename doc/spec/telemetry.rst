@@ -518,7 +518,8 @@ A copy's digest event is offered when its last word has passed, its metadata
 has been read and its record has arrived. A copy with tel_cut set frees its
 slot with no event and no postcard. The slot is freed when the report builder
 has taken every report of the copy, or when the verdict discards it and no
-postcard is due.
+postcard is due, and in either case not before its record has been written
+to the staging RAM.
 
 The life of a slot is summarized below.
 
@@ -527,7 +528,7 @@ Event                               Effect on the slot
 ==================================  ==========================================
 Descriptor, a slot free             Slot taken, metadata read requested
 Metadata                            Key type, hop count and shim flags kept
-Record                              Written to words 3 to 6, hop latency and
+Record                              Queued for words 3 to 6, hop latency and
                                     ingress port kept, postcard due when the
                                     sampler picks the copy
 Record with tel_cut                 No event and no postcard. The slot is
@@ -536,16 +537,17 @@ Last word, metadata and record      Digest event ready
 Event refused                       No digest report
 Verdict                             Digest report due on release
 Request taken                       Report outstanding until its rq_done
-Capture done, nothing due or        Slot freed
-outstanding, event resolved
+Capture done, record written,       Slot freed
+nothing due or outstanding, event
+resolved
 ==================================  ==========================================
 
 The slots of a port are served in copy order. Each unit keeps a 4 x 4 age
 matrix in which a slot, when it is taken, marks every busy slot as older
 than itself. The walk, the event offer and the verdict always pick the
-oldest slot that qualifies. A slot may request only when every older slot
-has its record and can issue no further report, so that reports leave in
-copy order. Only one report of a slot is outstanding at a time, and the
+oldest slot that qualifies. A slot may request only when its own record has
+been written to the staging RAM and every older slot has its record and can
+issue no further report, so that reports leave in copy order. Only one report of a slot is outstanding at a time, and the
 second report of a copy is requested after the rq_done of the first. The data read from a slot therefore belongs to its one outstanding
 report, and the stage returns zero for words 0 to 2 and for every word from
 the end of that report's content, which is word 7 + K in a postcard and word
@@ -592,29 +594,42 @@ IPv6        e+11            Next header and ports to words 15 and 16, in two
 ==========  ==============  =================================================
 
 The ports are written as zero unless the protocol or next header is 6 or 17.
-The record is written in the cycle of tel_rec_valid into four lanes of the
-staging RAM at once, because words 3 to 6 fall in four different lanes, and
-the walker waits for that cycle.
+
+The staging RAM has one write port, and the walker always has it first. The
+record of a copy enters a queue of four 128-bit places at tel_rec_valid and
+moves down one place in every cycle in which the place below is empty or
+empties. From the lowest place its words 3 to 6 are written, one per cycle,
+in the cycles in which the walker writes nothing. A slot is not freed while
+its record waits, and a busy slot has at most one record in the queue, so at
+most four records wait and the queue cannot overflow. While the walker
+writes nothing, the last word of a record is written in the seventh cycle
+after tel_rec_valid (three moves and four writes). The walker writes in at
+most 16 consecutive cycles (15 path elements and the EtherType of a layer 2
+key), so each word of a record waits at most 16 cycles for a free cycle. Only
+the request and the release of the slot wait for the record. The event
+needs only its arrival.
 
 The walker needs one cycle to start, four for the header, two for the
 metadata decision and the jump, one per record and at most twelve for the
-key. The metadata arrives at most 19 cycles after the descriptor (section
-13.1). The record is written in the cycle of tel_rec_valid into four lanes of
-the staging RAM at once, because words 3 to 6 fall in four different lanes,
-and the walker waits for that cycle. The ports are written as zero unless the
-protocol or next header is 6 or 17.
+key. It never waits for a record. The metadata arrives at most 19 cycles
+after the descriptor (section 13.1).
 
 The ring accepts a word while fewer than 15 words are held, because its full
 test is taken a cycle early. The capture keeps up with any input of at most
 one word every two cycles on a port, derived as follows.
 
-#. Until the jump, at most 21 cycles after the descriptor, the walk holds
-   word 0 of the copy, and at most 10 words of the copy have arrived.
+#. Until the jump, at most 19 + 2 = 21 cycles after the descriptor, the walk
+   holds word 0 of the copy, and at most 21 / 2, rounded down to 10, words of
+   the copy have arrived.
 #. After the jump the records are read at one word per cycle, faster than
    the input. The key of every type spans at most three words and is read in
    at most twelve cycles, and words beyond it are not written.
 #. The walk of the previous copy therefore holds at most its last three words
-   when the words of the next copy arrive, so at most 13 words are held.
+   when the words of the next copy arrive, so at most 3 + 10 = 13 words are
+   held, two below the 15 at which the ring refuses a word.
+
+The record writes take only cycles that the walker leaves free, so none of
+these counts depends on the records.
 
 The buffer grants a port at most one word in three cycles, and the rewrite
 unit takes three words back to back and then at most one dword per cycle
@@ -700,35 +715,51 @@ verdict discards it and that has no postcard frees its slot after 58 + R
 cycles, which is 131 at most, so most slots at the export target are
 released well within the limit.
 
-The staging RAM of a lane is addressed by {slot, word[4:2]}, which gives
-eight rows per slot. A DPR16X4 holds 16 rows, so three slots take 24 rows in
-two DPR16X4 per four bits, exactly as four slots do, and the fourth slot
-costs no staging RAM. Three slots would fit in 48 DPR16X4 only with rows
-packed across the lanes, which the record write of words 3 to 6 into four
-lanes at once does not allow.
+The staging RAM is one EBR in 512 x 36 mode, of which the rows {slot, word}
+hold the 32-bit words of the four slots. The EBR registers the read address,
+so a word leaves the unit one cycle after rd_word, as the distributed RAM and
+its output register did. The output register of the EBR is not used, because
+it would add a cycle at the builder's port. The output latch is reset in
+every cycle in which rd_port names another port, which gives the zero that
+the OR of section 13.5 needs with no logic. No word is written while an
+outstanding report reads it, because the walk and the record of a slot are
+complete before its request and the slot is taken again only after its last
+rq_done, so the EBR needs no bypass.
 
 The hop latency and ingress port of each slot are read only for the digest
 event. They are kept in a 4 x 35 bit distributed RAM written with the record
 rather than in registers, which saves about 130 LUT4 and 140 FF per unit.
 
-The resources of the units after synthesis with yosys (synth_ecp5
--nowidelut) are listed below. The staging RAM takes 64 DPR16X4, the word ring
-32 and the hop latency RAM 9. Four slots raise the logic of a capture unit
-from 900 to 1,182 LUT4. The growth is in the 4:1 selects of the slot fields
-for the walk, the event and the request offer, the age matrix and the slot
-control. The largest parts of the logic are still the lane selects of the
-ring and the staging RAM, the record and key write selects of the four
-staging lanes, the dword formats, and the next-dword arithmetic. The read
-queues raise atw_tel_meta from 385 to 641 LUT4 and from 490 to 757 FF, and
-atw_tel_stage grows from 8,106 to 10,668 LUT4 and from 544 to 898 DPR16X4.
+Several per-slot fields are derived rather than stored. The content ends
+and lengths of the two reports follow from the key type and hop count, the
+first key dword is formed at the metadata decision from the same fields,
+and the key limit of the ring is kept only for the copy on the interface.
+The sampler counts down from the period to one, which needs no subtractor.
 
-================  ======  =====  =====  ========  ===
-Unit              LUT4    CCU2C  FF     DPR16X4   EBR
-================  ======  =====  =====  ========  ===
-atw_tel_meta      641     16     757    6         9
-atw_tel_capture   1,182   73     536    105       0
-atw_tel_stage     10,668  471    5,370  898       9
-================  ======  =====  =====  ========  ===
+The resources were taken by synthesizing atw_tel_stage alone with yosys
+(read_verilog -DSYNTHESIS of atw_tel_meta, atw_tel_capture and atw_tel_stage,
+then synth_ecp5 -top atw_tel_stage -nowidelut, with -noflatten for the counts
+by unit). The figures before the EBR staging RAM are those of the same run
+on the previous design. They are listed below. The capture units differ by a
+few LUT4 with the port number, and the larger count is given.
+
+=================================  ======  =====  =====  ========  ===
+Unit                               LUT4    CCU2C  FF     DPR16X4   EBR
+=================================  ======  =====  =====  ========  ===
+atw_tel_meta                       641     16     757    6         9
+atw_tel_capture, before            1,199   73     536    105       0
+atw_tel_capture                    915     48     951    41        1
+atw_tel_stage, flattened, before   10,668  471    5,370  898       9
+atw_tel_stage, flattened           8,548   407    8,690  386       17
+=================================  ======  =====  =====  ========  ===
+
+In a capture unit the word ring takes 32 DPR16X4 and the hop latency RAM 9.
+The staging RAM moves 64 DPR16X4, which are 384 LUT sites, and its lane
+selects into one EBR, and the record queue adds 512 flip-flops and the
+select of the record word. The largest parts of the logic are now the dword
+select of the ring, the dword formats, the record word select, the 4:1
+selects of the slot fields and the next-dword arithmetic. The eight units
+add 8 EBR to the 199 of the whole image, which makes 207 of the 208.
 
 atw_tel_stage with two slots per unit was placed and routed out of context
 with nextpnr-ecp5 (--85k, CABGA381, speed 8, heap placer), with every port
@@ -846,8 +877,8 @@ one request at a time, and the rq_done of a request comes no later than the
 cycle in which the next one is taken. The stage therefore keeps bit 1 of the
 slot of the request taken last and joins it to rd_slot and rq_done_slot.
 
-Each capture unit registers the word of its own staging RAM and holds zero
-when it is not addressed. rd_data is the OR of the eight unit registers,
+Each capture unit reads the word of its own staging RAM and holds zero
+when it is not addressed. rd_data is the OR of the eight unit outputs,
 masked by a registered content test, so it leaves the stage one cycle after
 the address without a select across the units. The builder must register it
 with no more than its own word select in front.

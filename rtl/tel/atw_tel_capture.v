@@ -114,10 +114,6 @@ module atw_tel_capture #(
     reg [3:0]  slot_noentry;
     reg [8:0]  slot_len      [0:3];
     reg [4:0]  slot_base     [0:3];
-    reg [4:0]  slot_limit    [0:3];
-    reg [6:0]  slot_ebase    [0:3];
-    reg [5:0]  slot_pc_end   [0:3];
-    reg [5:0]  slot_dg_end   [0:3];
 
     // =========================================================================
     //  Slot age
@@ -155,7 +151,9 @@ module atw_tel_capture #(
     reg iface_rec;
     reg iface_has_slot;
     reg [1:0] iface_slot;
-    reg [5:0] iface_words;
+    reg [4:0] iface_words;
+    reg       iface_meta;
+    reg [4:0] iface_limit;
 
     wire       free_any  = (busy != 4'b1111);
     wire [1:0] free_slot = !busy[0] ? 2'd0 : !busy[1] ? 2'd1 : !busy[2] ? 2'd2 : 2'd3;
@@ -172,16 +170,16 @@ module atw_tel_capture #(
     // =========================================================================
     //  Postcard sampler
     // =========================================================================
-    // Copies left before the next sample. Counting down from the period
-    // keeps a magnitude compare off the counter.
-    reg  [15:0] sample_wait;
-    wire        sampled = (cfg_postcard_period != 16'd0) && (sample_wait == 16'd0);
+    // Copies left before the next sample, plus one. Counting down from the
+    // period keeps a magnitude compare and a subtractor off the counter.
+    reg  [15:0] sample_count;
+    wire        sampled = (cfg_postcard_period != 16'd0) && (sample_count == 16'd1);
 
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core)
-            sample_wait <= 16'd0;
+            sample_count <= 16'd1;
         else if (tel_rec_valid && !tel_cut && (cfg_postcard_period != 16'd0))
-            sample_wait <= sampled ? cfg_postcard_period - 16'd1 : sample_wait - 16'd1;
+            sample_count <= sampled ? cfg_postcard_period : sample_count - 16'd1;
     end
 
     // =========================================================================
@@ -197,7 +195,7 @@ module atw_tel_capture #(
     // once the metadata is known, words past the last one that the key can
     // reach are not written, so that a long frame taken at a word per cycle
     // does not fill the ring
-    wire past_key   = meta[iface_slot] && (iface_words > {1'b0, slot_limit[iface_slot]});
+    wire past_key   = iface_meta && (iface_words > iface_limit);
     // The full test is taken a cycle early, which costs at most one word of
     // the ring, to keep it off the write enable of the ring. keep only moves
     // forward, and a distance of 17 to 31 means the walk waits for a word not
@@ -370,6 +368,9 @@ module atw_tel_capture #(
     reg [4:0]  write_index;
     reg [2:0]  format;
     reg [6:0]  next_q;
+    reg        q_jump;
+    reg [6:0]  q_target;
+    reg [2:0]  q_step;
     reg [2:0]  next_phase;
     reg [3:0]  next_step;
     reg        finish;
@@ -378,7 +379,9 @@ module atw_tel_capture #(
         do_write    = 1'b0;
         write_index = 5'd0;
         format      = F_ALIGNED;
-        next_q      = q;
+        q_jump      = 1'b0;
+        q_target    = ebase;
+        q_step      = 3'd0;
         next_phase  = phase;
         next_step   = step + 4'd1;
         finish      = 1'b0;
@@ -389,7 +392,7 @@ module atw_tel_capture #(
                 if (q[1:0] != 2'd3) begin
                     do_write    = 1'b1;
                     write_index = 5'd7 + {3'd0, q[1:0]};
-                    next_q      = q + 7'd1;
+                    q_step      = 3'd1;
                 end else begin
                     next_phase = PH_SPLIT;
                 end
@@ -404,10 +407,11 @@ module atw_tel_capture #(
                 next_step = 4'd0;
                 if (path_next) begin
                     next_phase = PH_PATH;
-                    next_q     = vlan_tagged ? 7'd5 : 7'd4;
+                    q_jump     = 1'b1;
+                    q_target   = vlan_tagged ? 7'd5 : 7'd4;
                 end else begin
                     next_phase = PH_KEY;
-                    next_q     = ebase;
+                    q_jump     = 1'b1;
                 end
             end
 
@@ -419,9 +423,9 @@ module atw_tel_capture #(
                 if (path_index + 4'd1 == phops) begin
                     next_phase = PH_KEY;
                     next_step  = 4'd0;
-                    next_q     = ebase;
+                    q_jump     = 1'b1;
                 end else begin
-                    next_q = q + 7'd4;
+                    q_step = 3'd4;
                 end
             end
 
@@ -430,22 +434,23 @@ module atw_tel_capture #(
                 case (pkey)
                     KEY_IPV4: begin
                         case (step)
-                            4'd0: next_q = q + 7'd2;
-                            4'd1: next_q = q + 7'd1;
-                            4'd2: next_q = q + 7'd1;
+                            4'd0: q_step = 3'd2;
+                            4'd1: q_step = 3'd1;
+                            4'd2: q_step = 3'd1;
                             4'd3: begin
                                 do_write    = 1'b1;
                                 write_index = 5'd7;
                                 format      = F_SHIFT;
-                                next_q      = q + 7'd1;
+                                q_step      = 3'd1;
                             end
                             4'd4: begin
                                 do_write    = 1'b1;
                                 write_index = 5'd8;
                                 format      = F_SHIFT;
-                                next_q      = ports_dword;
+                                q_jump      = 1'b1;
+                                q_target    = ports_dword;
                             end
-                            4'd5: next_q = q + 7'd1;
+                            4'd5: q_step = 3'd1;
                             4'd6: begin
                                 do_write    = 1'b1;
                                 write_index = 5'd9;
@@ -462,12 +467,12 @@ module atw_tel_capture #(
 
                     KEY_IPV6: begin
                         if (step == 4'd0) begin
-                            next_q = q + 7'd1;
+                            q_step = 3'd1;
                         end else if (step <= 4'd8) begin
                             do_write    = 1'b1;
                             write_index = 5'd6 + {1'b0, step};
                             format      = F_SHIFT;
-                            next_q      = q + 7'd1;
+                            q_step      = 3'd1;
                         end else if (step == 4'd9) begin
                             do_write    = 1'b1;
                             write_index = 5'd15;
@@ -490,6 +495,9 @@ module atw_tel_capture #(
                 endcase
             end
         endcase
+
+        // one adder for every step, the jumps bypass it
+        next_q = q_jump ? q_target : q + {4'd0, q_step};
     end
 
     reg [31:0] write_value;
@@ -511,6 +519,12 @@ module atw_tel_capture #(
     wire take_proto = (phase == PH_KEY) && (step == (pkey == KEY_IPV6 ? 4'd0 : 4'd1)) &&
                       (pkey == KEY_IPV4 || pkey == KEY_IPV6);
 
+    // first key dword, e + 2 for IPv6: 3, the tag, the shim and its records
+    wire        split_shim = slot_shim[proc_slot];
+    wire [6:0]  key_base   = {1'b0, split_shim ? slot_hops[proc_slot] : 4'd0, 2'b00} +
+                             {4'd0, 3'd3 + {2'd0, split_shim} + {2'd0, vlan_tagged} +
+                                    ((slot_key_type[proc_slot] == KEY_IPV6) ? 3'd2 : 3'd0)};
+
     wire        start      = !proc_busy && cand_valid;
     wire [8:0]  start_len  = slot_len[cand];
     wire [4:0]  start_base = slot_base[cand];
@@ -521,6 +535,7 @@ module atw_tel_capture #(
     wire [4:0]  load_base = start ? start_base : pbase;
     wire        load_whole   = (load_q < load_len[8:2]);
     wire        load_partial = (load_q == load_len[8:2]);
+    wire        load_beyond  = !load_whole && !(load_partial && (load_len[1:0] != 2'd0));
 
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
@@ -556,7 +571,7 @@ module atw_tel_capture #(
             pos        <= load_base + load_q[6:2];
             byte_ok    <= load_whole   ? 4'b1111 :
                           load_partial ? ((4'b0001 << load_len[1:0]) - 4'b0001) : 4'b0000;
-            beyond     <= ({load_q, 2'b00} >= load_len);
+            beyond     <= load_beyond;
         end else if (proc_busy && aborted) begin
             proc_busy <= 1'b0;
         end else if (advance) begin
@@ -568,7 +583,7 @@ module atw_tel_capture #(
             if (phase == PH_HEAD && q[1:0] == 2'd3)
                 vlan_tagged <= tag_seen;
             if (phase == PH_SPLIT) begin
-                ebase     <= slot_ebase[proc_slot] + {6'd0, vlan_tagged};
+                ebase     <= key_base;
                 pkey      <= slot_key_type[proc_slot];
                 phops     <= slot_hops[proc_slot];
                 path_next <= slot_shim[proc_slot] && (slot_hops[proc_slot] != 4'd0);
@@ -587,7 +602,7 @@ module atw_tel_capture #(
             pos     <= load_base + load_q[6:2];
             byte_ok <= load_whole   ? 4'b1111 :
                        load_partial ? ((4'b0001 << load_len[1:0]) - 4'b0001) : 4'b0000;
-            beyond  <= ({load_q, 2'b00} >= load_len);
+            beyond  <= load_beyond;
         end
     end
 
@@ -655,11 +670,14 @@ module atw_tel_capture #(
     wire offer_postcard = !dg_due[offer_slot];
     wire [1:0] offer_key  = slot_key_type[offer_slot];
     wire [3:0] offer_hops = slot_hops[offer_slot];
-    wire [5:0] offer_end  = offer_postcard ? slot_pc_end[offer_slot] : slot_dg_end[offer_slot];
+    // content ends after the key, and after the path in a digest report
+    wire [5:0] offer_pc_end = (offer_key == KEY_IPV6) ? 6'd17 : 6'd11;
+    wire [5:0] offer_dg_end = offer_pc_end + {2'd0, offer_hops};
+    wire [5:0] offer_end    = offer_postcard ? offer_pc_end : offer_dg_end;
 
     // whole 8-word blocks up to the content end
-    wire [2:0] blocks_pc    = slot_pc_end[offer_slot][5:3] + {2'd0, slot_pc_end[offer_slot][2:0] != 3'd0};
-    wire [2:0] blocks_dg    = slot_dg_end[offer_slot][5:3] + {2'd0, slot_dg_end[offer_slot][2:0] != 3'd0};
+    wire [2:0] blocks_pc    = (offer_key == KEY_IPV6) ? 3'd3 : 3'd2;
+    wire [2:0] blocks_dg    = offer_dg_end[5:3] + {2'd0, offer_dg_end[2:0] != 3'd0};
     wire [2:0] offer_blocks = offer_postcard ? blocks_pc : blocks_dg;
 
     // hop latency and ingress port of the record, read only for the event
@@ -719,19 +737,12 @@ module atw_tel_capture #(
     wire last_word = take_word && eg_eop;
 
     // last word the walk can visit, with the tag assumed: e is at most
-    // 4 + 1 + 4 x hops, and the key reaches e + 11 (IPv6) or e + 16 (IPv4)
-    wire [6:0] limit_base  = 7'd4 + (md_fields[6] ? {1'b0, md_fields[5:2], 2'b01} : 7'd0);
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [6:0] limit_dword = limit_base + ((md_fields[1:0] == KEY_IPV6) ? 7'd11 :
-                                           (md_fields[1:0] == KEY_IPV4) ? 7'd16 : 7'd0);
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    // content ends after the key, and after the path in a digest report
-    wire [5:0] key_end     = (md_fields[1:0] == KEY_IPV6) ? 6'd17 : 6'd11;
-
-    // first key dword with the tag assumed absent, e + 2 for IPv6
-    wire [6:0] key_dword   = 7'd3 + (md_fields[6] ? {1'b0, md_fields[5:2], 2'b01} : 7'd0) +
-                             ((md_fields[1:0] == KEY_IPV6) ? 7'd2 : 7'd0);
+    // 4 + 1 + 4 x hops, and the key reaches e + 11 (IPv6) or e + 16 (IPv4).
+    // 4 x hops is whole words, so the rest is divided by four alone.
+    wire       md_shim     = md_fields[6];
+    wire [2:0] limit_key   = (md_fields[1:0] == KEY_IPV6) ? (md_shim ? 3'd4 : 3'd3) :
+                             (md_fields[1:0] == KEY_IPV4) ? 3'd5 : 3'd1;
+    wire [4:0] limit_word  = {1'b0, md_shim ? md_fields[5:2] : 4'd0} + {2'd0, limit_key};
 
     // frame lengths above 511 bytes reach beyond every dword the walk visits
     wire [8:0] len_kept    = (eg_len[11:9] != 3'd0) ? 9'd511 : eg_len[8:0];
@@ -763,7 +774,9 @@ module atw_tel_capture #(
             iface_rec      <= 1'b0;
             iface_has_slot <= 1'b0;
             iface_slot     <= 2'd0;
-            iface_words    <= 6'd0;
+            iface_words    <= 5'd0;
+            iface_meta     <= 1'b0;
+            iface_limit    <= 5'd0;
             wptr           <= 5'd0;
             ring_full      <= 1'b0;
             drop_count     <= 3'd0;
@@ -773,10 +786,6 @@ module atw_tel_capture #(
                 slot_bin[s]      <= 6'd0;
                 slot_len[s]      <= 9'd0;
                 slot_base[s]     <= 5'd0;
-                slot_limit[s]    <= 5'd0;
-                slot_ebase[s]    <= 7'd0;
-                slot_pc_end[s]   <= 6'd0;
-                slot_dg_end[s]   <= 6'd0;
             end
         end else begin
             if (write_word)
@@ -790,10 +799,15 @@ module atw_tel_capture #(
                 iface_rec      <= 1'b0;
                 iface_has_slot <= free_any;
                 iface_slot     <= free_slot;
-                iface_words    <= 6'd0;
+                iface_words    <= 5'd0;
+                iface_meta     <= 1'b0;
             end else begin
-                if (take_word && iface_words != 6'd63)
-                    iface_words <= iface_words + 6'd1;
+                if (take_word && iface_words != 5'd31)
+                    iface_words <= iface_words + 5'd1;
+                if (md_valid && md_slot == iface_slot) begin
+                    iface_meta  <= 1'b1;
+                    iface_limit <= limit_word;
+                end
                 if (last_word)
                     iface_last <= 1'b1;
                 if (tel_rec_valid)
@@ -838,10 +852,6 @@ module atw_tel_capture #(
                     slot_hops[s]     <= md_fields[5:2];
                     slot_shim[s]     <= md_fields[6];
                     slot_bad[s]      <= md_fields[7];
-                    slot_limit[s]    <= limit_dword[6:2];
-                    slot_ebase[s]    <= key_dword;
-                    slot_pc_end[s]   <= key_end;
-                    slot_dg_end[s]   <= key_end + {2'd0, md_fields[5:2]};
                 end
 
                 if (iface_slot == s[1:0] && iface_has_slot) begin

@@ -22,6 +22,7 @@ rtl/lookup/atw_lookup_path_hash.v
 rtl/lookup/atw_lookup_table.v
 rtl/rx/atw_rx_arbiter.v
 rtl/rx/atw_rx_clock_monitor.v
+rtl/rx/atw_rx_fifo_ram.v
 rtl/rx/atw_rx_mac.v
 rtl/rx/atw_rx_path.v
 rtl/rx/atw_rx_port.v

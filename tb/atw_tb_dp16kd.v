@@ -107,9 +107,21 @@ module atw_tb_dp16kd (
     wire [13:0] ad_b = {ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0};
     reg  [17:0] do_a;
     reg  [17:0] do_b;
+    reg  [17:0] out_a;
+    reg  [17:0] out_b;
 
-    assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = do_a;
-    assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = do_b;
+    // In 36-bit mode with OUTREG the read word passes one more register on
+    // CLKB, enabled by OCEB.
+    wire outreg = (DATA_WIDTH_B == 36) && (REGMODE_B == "OUTREG");
+
+    always @(posedge CLKB)
+        if (OCEB) begin
+            out_a <= do_a;
+            out_b <= do_b;
+        end
+
+    assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = outreg ? out_a : do_a;
+    assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = outreg ? out_b : do_b;
 
     // Every cell of this netlist uses chip select 0b000, which is all that
     // is modelled.
@@ -127,10 +139,13 @@ module atw_tb_dp16kd (
             bits[index] = 1'b0;
         do_a = 18'd0;
         do_b = 18'd0;
+        out_a = 18'd0;
+        out_b = 18'd0;
         if (DATA_WIDTH_A != DATA_WIDTH_B)
             $display("ERROR: %m ports of %0d and %0d bits are not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
-        if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG")
-            $display("ERROR: %m output registers are not modelled");
+        if (DATA_WIDTH_B == 36 ? (REGMODE_A != REGMODE_B)
+                               : (REGMODE_A != "NOREG" || REGMODE_B != "NOREG"))
+            $display("ERROR: %m output registers are modelled only in 36-bit mode, on both halves");
     end
 
     // Word address and the lowest address bit that carries it, by width

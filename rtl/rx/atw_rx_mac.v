@@ -23,10 +23,10 @@ module atw_rx_mac (
     output wire [127:0] ram_wr_data,
 
     output reg  [6:0]   commit_gray,
-    output reg  [5:0]   frame_index,
+    output reg  [4:0]   frame_index,
     output wire         header_write,
-    output wire [5:0]   header_entry,
-    output wire [17:0]  header_value,
+    output wire [4:0]   header_entry,
+    output wire [16:0]  header_value,
 
     output wire         ev_sfd,
     output wire         ev_good,
@@ -56,7 +56,7 @@ module atw_rx_mac (
     localparam [31:0] CRC_RESIDUE = 32'hDEBB20E3;
     localparam [11:0] MIN_FRAME   = 12'd64;
     localparam [11:0] MAX_FRAME   = 12'd2048;
-    localparam [6:0]  MAX_PENDING = 7'd62;
+    localparam [6:0]  MAX_PENDING = 7'd31;
     localparam [3:0]  MIN_GAP     = 4'd6;
 
     function [31:0] crc_next;
@@ -347,8 +347,8 @@ module atw_rx_mac (
     reg [3:0]   pack_lane;
     reg [7:0]   pack_byte;
     reg [8:0]   pack_addr;
-    reg [17:0]  pack_info;
-    reg [17:0]  header_info;
+    reg [16:0]  pack_info;
+    reg [16:0]  header_info;
     reg [15:0]  byte_load;
     reg         header_load;
 
@@ -379,7 +379,7 @@ module atw_rx_mac (
     end
 
     reg  [127:0] word;
-    wire [23:0]  header_word = {2'd0, header_info[17:12],
+    wire [23:0]  header_word = {3'd0, header_info[16:12],
                                 4'd0, header_info[11:0]};
 
     genvar g;
@@ -430,13 +430,13 @@ module atw_rx_mac (
     // that edge cannot leave a committed frame without its entry.
     // A copy of the low count bits of its own addresses the RAM, so the
     // count's room checks do not share its fanout.
-    (* keep *) reg [5:0] entry_count;
+    (* keep *) reg [4:0] entry_count;
 
     always @(posedge clk or posedge rst_flush) begin
         if (rst_flush)
-            entry_count <= 6'd0;
+            entry_count <= 5'd0;
         else if (commit)
-            entry_count <= entry_count + 6'd1;
+            entry_count <= entry_count + 5'd1;
     end
 
     assign header_write = commit;
@@ -474,9 +474,9 @@ module atw_rx_mac (
 
     always @(posedge clk or posedge rst_keep) begin
         if (rst_keep)
-            frame_index <= 6'd0;
+            frame_index <= 5'd0;
         else if (commit)
-            frame_index <= frame_index + 6'd1;
+            frame_index <= frame_index + 5'd1;
     end
 
 endmodule

@@ -132,10 +132,10 @@ module atw_rx_port #(
     wire [8:0]   ram_wr_addr;
     wire [127:0] ram_wr_data;
     wire [6:0]   commit_gray;
-    wire [5:0]   frame_index;
+    wire [4:0]   frame_index;
     wire         header_write;
-    wire [5:0]   header_entry;
-    wire [17:0]  header_value;
+    wire [4:0]   header_entry;
+    wire [16:0]  header_value;
     wire         mac_sfd;
     wire         mac_good;
     wire         mac_fcs_err;
@@ -184,15 +184,12 @@ module atw_rx_port #(
     reg  [9:0]   ram_rd_addr;
     wire [127:0] rd_word;
 
-    atw_ram_sdp #(
-        .WIDTH(128), .DEPTH(512), .ABITS(9), .OUTREG(1)
-    ) u_ram (
+    atw_rx_fifo_ram u_ram (
         .wr_clk  (rx_clk),
         .wr_en   (ram_wr_en),
         .wr_addr (ram_wr_addr),
         .wr_data (ram_wr_data),
         .rd_clk  (core_clk),
-        .rd_en   (reading),
         .rd_addr (ram_rd_addr[8:0]),
         .rd_data (rd_word)
     );
@@ -223,9 +220,9 @@ module atw_rx_port #(
     // the count of the cycle before sfd_pulse. ATW_RX_STAMP_NS includes that
     // cycle.
     reg  [31:0] time_copy;
-    (* ram_style = "distributed" *) reg [31:0] stamps [0:63];
+    (* ram_style = "distributed" *) reg [31:0] stamps [0:31];
     reg         sfd_pulse;
-    reg  [5:0]  sfd_slot;
+    reg  [4:0]  sfd_slot;
 
     always @(posedge core_clk or posedge por_core) begin
         if (por_core)
@@ -239,7 +236,7 @@ module atw_rx_port #(
     always @(posedge core_clk or posedge por_core) begin
         if (por_core) begin
             sfd_pulse <= 1'b0;
-            sfd_slot  <= 6'd0;
+            sfd_slot  <= 5'd0;
         end else begin
             sfd_pulse <= sfd_core;
             if (sfd_core)
@@ -261,7 +258,7 @@ module atw_rx_port #(
     // a FIFO read cycle. The FIFO header word is still
     // written, which keeps the write side and its room rules unchanged, and
     // the read side steps over it.
-    (* ram_style = "distributed" *) reg [17:0] headers [0:63];
+    (* ram_style = "distributed" *) reg [16:0] headers [0:31];
 
     always @(posedge rx_clk)
         if (header_write)
@@ -277,11 +274,10 @@ module atw_rx_port #(
     reg         header_ready;
     reg         fetch;
     reg         stamp_ready;
-    reg  [31:0] stamp_value;
     reg  [7:0]  fetch_words;
     reg  [11:0] fetch_len;
     reg  [11:0] header_len;
-    reg  [5:0]  header_slot;
+    reg  [4:0]  header_slot;
     reg  [6:0]  consumed_count;
     reg         taken;
     integer     b;
@@ -291,7 +287,14 @@ module atw_rx_port #(
             commit_bin[b] = ^(commit_gray_core >> b);
     end
 
-    wire [17:0] header_next  = headers[fetched[5:0]];
+    // Each table is read through its own copy of the address, which has no
+    // other load and is placed by the table's cells. keep stops yosys merging
+    // header_addr into fetched.
+    (* keep *) reg [4:0] header_addr;
+    (* keep *) reg [4:0] stamp_addr;
+
+    wire [16:0] header_next  = headers[header_addr];
+    wire [31:0] stamp_next   = stamps[stamp_addr];
     wire [7:0]  header_words = header_len[11:4] + {7'd0, header_len[3:0] != 4'd0};
     wire        push         = stamp_ready;
     wire [6:0]  consumed_next = consumed_count + 7'd1;
@@ -324,11 +327,12 @@ module atw_rx_port #(
             header_ready   <= 1'b0;
             fetch          <= 1'b0;
             stamp_ready    <= 1'b0;
-            stamp_value    <= 32'd0;
             fetch_words    <= 8'd0;
             fetch_len      <= 12'd0;
             header_len     <= 12'd0;
-            header_slot    <= 6'd0;
+            header_slot    <= 5'd0;
+            header_addr    <= 5'd0;
+            stamp_addr     <= 5'd0;
             consumed_count <= 7'd0;
             consumed_gray  <= 7'd0;
             queued         <= 2'd0;
@@ -350,18 +354,20 @@ module atw_rx_port #(
             committed <= commit_bin;
             taken     <= take;
 
-            // decide, read the header RAM, read the stamp, then queue
+            // decide, read the header RAM, load the stamp address, then read
+            // the stamp into the queue
             fetch        <= fetch_due;
             header_ready <= fetch;
             stamp_ready  <= header_ready;
             if (header_ready) begin
-                stamp_value <= stamps[header_slot];
+                stamp_addr  <= header_slot;
                 fetch_words <= header_words;
                 fetch_len   <= header_len;
             end
             if (fetch) begin
                 header_len  <= header_next[11:0];
-                header_slot <= header_next[17:12];
+                header_slot <= header_next[16:12];
+                header_addr <= header_addr + 5'd1;
                 fetched     <= fetched + 7'd1;
             end
 
@@ -385,12 +391,12 @@ module atw_rx_port #(
                 if (queued == 2'd0 || (queued == 2'd1 && taken)) begin
                     entry_words[0] <= fetch_words;
                     entry_len[0]   <= fetch_len;
-                    entry_stamp[0] <= stamp_value;
+                    entry_stamp[0] <= stamp_next;
                     entry_addr[0]  <= fetch_ptr + 10'd1;
                 end else begin
                     entry_words[1] <= fetch_words;
                     entry_len[1]   <= fetch_len;
-                    entry_stamp[1] <= stamp_value;
+                    entry_stamp[1] <= stamp_next;
                     entry_addr[1]  <= fetch_ptr + 10'd1;
                 end
             end

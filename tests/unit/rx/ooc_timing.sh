@@ -25,8 +25,9 @@ esac
 sed -e 's/\bIDDRX1F\b/ooc_IDDRX1F/; s/\bDELAYG\b/ooc_DELAYG/' "$here/ecp5_io_models.v" > "$out/ooc_models.v"
 sed -e 's/\bIDDRX1F\b/ooc_IDDRX1F/; s/\bDELAYG\b/ooc_DELAYG/' "$root/rtl/rx/atw_rx_rgmii.v" > "$out/ooc_rgmii.v"
 rtl=$(ls "$root"/rtl/rx/*.v | grep -v atw_rx_rgmii.v | tr "\n" " ")
+# SYNTHESIS selects the FIFO's DP16KD tiles, as in the device flow
 yosys -q -l "$out/synth.log" -p "
-    read_verilog -I$root/rtl/common $out/ooc_models.v $out/ooc_rgmii.v \
+    read_verilog -DSYNTHESIS -I$root/rtl/common $out/ooc_models.v $out/ooc_rgmii.v \
         $root/rtl/common/atw_ram_sdp.v $root/rtl/common/atw_reset_sync.v \
         $root/rtl/common/atw_sync_bits.v $root/rtl/common/atw_sync_pulse.v $rtl
     synth_ecp5 -top atw_rx_path -json $out/rx_path_ooc.json

@@ -373,6 +373,14 @@ module tb;
     //  Header queue
     // =====================================================================
     // The arbiter must never take a port whose queue is empty.
+    localparam PENDING_LIMIT = 31;
+
+    integer most_pending [0:7];
+
+    initial
+        for (e = 0; e < 8; e = e + 1)
+            most_pending[e] = 0;
+
     generate
         for (gp = 0; gp < 8; gp = gp + 1) begin : g_queue
             always @(*)
@@ -383,6 +391,12 @@ module tb;
                     taken[gp] <= 7'd0;
                 else if (dut.take[gp])
                     taken[gp] <= taken[gp] + 7'd1;
+
+            // committed frames not yet fetched, as the MAC sees them at an SFD
+            always @(posedge rgmii_rxc[gp])
+                if (dut.g_port[gp].u_port.u_mac.sfd &&
+                    dut.g_port[gp].u_port.u_mac.pending > most_pending[gp])
+                    most_pending[gp] = dut.g_port[gp].u_port.u_mac.pending;
 
             always @(posedge core_clk)
                 if (dut.take[gp] && dut.g_port[gp].u_port.queued == 2'd0) begin
@@ -535,6 +549,25 @@ module tb;
             for (p = 0; p < 8; p = p + 1)
                 fill_port(p, 20, 1518);
         backlog_ns = (test == "backlog1518") ? 80000.0 : 50000.0;
+        // Worst round for port 0: it is served first with a long frame, then
+        // ports 1 to 7 offer 2,048-byte frames committed at the same time and
+        // then frames sized to be ready about 200 ns before each turn, while
+        // port 0 sends 64-byte frames. No frame may be refused.
+        if (test == "burst") begin
+            fill_port(0, frames, 64);
+            script_len[0] = 2040;
+            for (p = 1; p < 8; p = p + 1) begin
+                fill_port(p, 60, 64);
+                script_len[p*512] = 2048;
+            end
+            script_len[1*512+1] = 1251; script_len[1*512+2] = 866; script_len[1*512+3] = 390; script_len[1*512+4] = 150;
+            script_len[2*512+1] = 1350; script_len[2*512+2] = 836; script_len[2*512+3] = 353; script_len[2*512+4] = 132;
+            script_len[3*512+1] = 1457; script_len[3*512+2] = 795; script_len[3*512+3] = 316; script_len[3*512+4] = 114;
+            script_len[4*512+1] = 1572; script_len[4*512+2] = 744; script_len[4*512+3] = 278; script_len[4*512+4] = 98;
+            script_len[5*512+1] = 1696; script_len[5*512+2] = 680; script_len[5*512+3] = 242; script_len[5*512+4] = 83;
+            script_len[6*512+1] = 1830; script_len[6*512+2] = 601; script_len[6*512+3] = 207; script_len[6*512+4] = 70;
+            script_len[7*512+1] = 1975; script_len[7*512+2] = 505; script_len[7*512+3] = 176; script_len[7*512+4] = 66;
+        end
         // one port alone, so the arbiter takes it back to back
         if (test == "backlogone") begin
             for (p = 1; p < 8; p = p + 1)
@@ -651,6 +684,7 @@ module tb;
             $display("port %0d: sent %0d good, received %0d, events good %0d fcs %0d rx_er %0d runt %0d oversize %0d truncated %0d overflow %0d",
                      p, good_sent, received[p], count_good[p], count_fcs[p], count_rx_er[p],
                      count_runt[p], count_oversize[p], count_truncated[p], count_overflow[p]);
+            $display("port %0d: most frames pending at an SFD %0d", p, most_pending[p]);
             if (test == "backlogone" && p == 0) begin
                 expect_count("good", p, count_good[p], received[p]);
                 expect_count("overflow", p, count_overflow[p], good_sent - received[p]);
@@ -659,6 +693,11 @@ module tb;
                 expect_count("overflow", p, count_overflow[p], good_sent - received[p]);
                 if (count_overflow[p] == 0) begin
                     $display("ERROR port %0d: the backlog never reached its limit", p);
+                    errors = errors + 1;
+                end
+                if (test == "backlog64" && most_pending[p] != PENDING_LIMIT) begin
+                    $display("ERROR port %0d: %0d frames pending at most, want the limit of %0d",
+                             p, most_pending[p], PENDING_LIMIT);
                     errors = errors + 1;
                 end
             end else if (test == "clockreturn" && p == 5) begin

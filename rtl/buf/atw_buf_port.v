@@ -114,8 +114,8 @@ module atw_buf_port (
     // ---------------------------------------------------------------------
     //  Queue RAM, four classes of 128 entries
     // ---------------------------------------------------------------------
-    reg  [7:0]  wr_ptr [0:3];
-    reg  [7:0]  rd_ptr [0:3];
+    reg  [6:0]  wr_ptr [0:3];
+    reg  [6:0]  rd_ptr [0:3];
     reg  [7:0]  in_ram [0:3];
     reg  [7:0]  frames [0:3];
     reg  [3:0]  in_ram_nz;
@@ -123,7 +123,6 @@ module atw_buf_port (
     reg  [3:0]  full;
     reg  [7:0]  in_ram_next [0:3];
     reg  [7:0]  frames_next [0:3];
-    reg  [7:0]  frames_add  [0:3];
     reg  [3:0]  frames_left;
     reg  [68:0] cache [0:3];
     reg  [3:0]  cache_valid;
@@ -144,10 +143,10 @@ module atw_buf_port (
     atw_buf_ram #(.WIDTH(69), .DEPTH(512), .ABITS(9)) u_queue (
         .clk     (clk),
         .wr_en   (enq_r),
-        .wr_addr ({enq_class_r, wr_ptr[enq_class_r][6:0]}),
+        .wr_addr ({enq_class_r, wr_ptr[enq_class_r]}),
         .wr_data (enq_entry_r),
         .rd_en   (fill_go),
-        .rd_addr ({fill_class, rd_ptr[fill_class][6:0]}),
+        .rd_addr ({fill_class, rd_ptr[fill_class]}),
         .rd_data (ram_q)
     );
 
@@ -292,6 +291,8 @@ module atw_buf_port (
     // can arrive while req_history is clear, so the grant is left out here.
     wire poison_push = (state == S_POISON) && more_words &&
                        (req_history == 2'b00) && (inflight == 4'd0) && !fifo_full;
+    wire word_in     = grant || poison_push;
+    wire word_out    = eg_ready && !fifo_empty;
 
     // ---------------------------------------------------------------------
     //  Output FIFO
@@ -362,8 +363,12 @@ module atw_buf_port (
     // ---------------------------------------------------------------------
     //  Sequencing
     // ---------------------------------------------------------------------
-    reg [10:0] enq_add  [0:3];
-    reg [10:0] deq_sub  [0:3];
+    reg [7:0]  enq_add    [0:3];
+    reg [7:0]  deq_sub    [0:3];
+    reg [7:0]  cells_step [0:3];
+    reg  [3:0] enq_hit;
+    reg  [3:0] fill_hit;
+    reg  [3:0] deq_hit;
 
     // A dequeue is taken off the cell counts one cycle late, which keeps the
     // head multiplexer out of the counter adders. Admission sees the count
@@ -372,25 +377,31 @@ module atw_buf_port (
     reg [1:0]  sub_class;
     reg [6:0]  sub_cells;
 
-    // The dequeue arrives late, so it only selects between a frame count and
-    // flag that are formed without it.
+    wire [7:0] port_step = (enq_r ? {1'b0, enq_cells} : 8'd0) - (sub_valid ? {1'b0, sub_cells} : 8'd0);
+
+    // Every count is stepped by one adder, its second operand formed as +1,
+    // -1 or a signed difference. A sum of three operands is built by yosys
+    // from full adders in LUTs, which cost about twice the carry chain.
+    // The frame flag is decoded from the registered count, not the sum.
     always @(*)
         for (c2 = 0; c2 < 4; c2 = c2 + 1) begin
-            in_ram_next[c2] = in_ram[c2] + {7'd0, enq_r && enq_class_r == c2[1:0]}
-                           - {7'd0, fill_go && fill_class == c2[1:0]};
-            frames_add[c2]  = frames[c2] + {7'd0, enq_r && enq_class_r == c2[1:0]};
-            frames_next[c2] = (deq && deq_class == c2[1:0]) ? frames_add[c2] - 8'd1 : frames_add[c2];
-            frames_left[c2] = (deq && deq_class == c2[1:0]) ? frames_add[c2] != 8'd1 :
-                                                             frames_add[c2] != 8'd0;
-            enq_add[c2] = (enq_r && enq_class_r == c2[1:0]) ? {4'd0, enq_cells} : 11'd0;
-            deq_sub[c2] = (sub_valid && sub_class == c2[1:0]) ? {4'd0, sub_cells} : 11'd0;
+            enq_hit[c2]     = enq_r && enq_class_r == c2[1:0];
+            fill_hit[c2]    = fill_go && fill_class == c2[1:0];
+            in_ram_next[c2] = in_ram[c2] + {{7{fill_hit[c2] && !enq_hit[c2]}}, enq_hit[c2] ^ fill_hit[c2]};
+            deq_hit[c2]     = deq && deq_class == c2[1:0];
+            frames_next[c2] = frames[c2] + {{7{deq_hit[c2] && !enq_hit[c2]}}, enq_hit[c2] ^ deq_hit[c2]};
+            frames_left[c2] = !((frames[c2] == 8'd0 && enq_hit[c2] == deq_hit[c2]) ||
+                                (frames[c2] == 8'd1 && deq_hit[c2] && !enq_hit[c2]));
+            enq_add[c2]    = enq_hit[c2] ? {1'b0, enq_cells} : 8'd0;
+            deq_sub[c2]    = (sub_valid && sub_class == c2[1:0]) ? {1'b0, sub_cells} : 8'd0;
+            cells_step[c2] = enq_add[c2] - deq_sub[c2];
         end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             for (c3 = 0; c3 < 4; c3 = c3 + 1) begin
-                wr_ptr[c3]      <= 8'd0;
-                rd_ptr[c3]      <= 8'd0;
+                wr_ptr[c3]      <= 7'd0;
+                rd_ptr[c3]      <= 7'd0;
                 in_ram[c3]      <= 8'd0;
                 frames[c3]      <= 8'd0;
                 cache[c3]       <= 69'd0;
@@ -447,8 +458,8 @@ module atw_buf_port (
             // queues
             if (flush_r) begin
                 for (c3 = 0; c3 < 4; c3 = c3 + 1) begin
-                    wr_ptr[c3]      <= 8'd0;
-                    rd_ptr[c3]      <= 8'd0;
+                    wr_ptr[c3]      <= 7'd0;
+                    rd_ptr[c3]      <= 7'd0;
                     in_ram[c3]      <= 8'd0;
                     frames[c3]      <= 8'd0;
                     class_cells[c3] <= 11'd0;
@@ -465,9 +476,9 @@ module atw_buf_port (
                 queued      <= 10'd0;
             end else begin
                 if (enq_r)
-                    wr_ptr[enq_class_r] <= wr_ptr[enq_class_r] + 8'd1;
+                    wr_ptr[enq_class_r] <= wr_ptr[enq_class_r] + 7'd1;
                 if (fill_go)
-                    rd_ptr[fill_class] <= rd_ptr[fill_class] + 8'd1;
+                    rd_ptr[fill_class] <= rd_ptr[fill_class] + 7'd1;
                 fill_go   <= fill_start;
                 fill_busy <= fill_go;
                 if (fill_start)
@@ -479,16 +490,15 @@ module atw_buf_port (
                 if (serve)
                     cache_valid[serve_class] <= 1'b0;
                 for (c3 = 0; c3 < 4; c3 = c3 + 1) begin
-                    class_cells[c3] <= class_cells[c3] + enq_add[c3] - deq_sub[c3];
+                    class_cells[c3] <= class_cells[c3] + {{3{cells_step[c3][7]}}, cells_step[c3]};
                     in_ram[c3]      <= in_ram_next[c3];
                     frames[c3]      <= frames_next[c3];
                     in_ram_nz[c3]   <= in_ram_next[c3] != 8'd0;
                     frames_nz[c3]   <= frames_left[c3];
                     full[c3]        <= frames_next[c3] >= 8'd128;
                 end
-                port_cells <= port_cells + (enq_r ? {4'd0, enq_cells} : 11'd0)
-                            - (sub_valid ? {4'd0, sub_cells} : 11'd0);
-                queued     <= queued + {9'd0, enq_r} - {9'd0, deq};
+                port_cells <= port_cells + {{3{port_step[7]}}, port_step};
+                queued     <= queued + {{9{deq && !enq_r}}, enq_r ^ deq};
             end
 
             sub_valid <= deq;
@@ -584,8 +594,8 @@ module atw_buf_port (
             if (link_valid && state == S_STREAM)
                 next_valid <= 1'b1;
 
-            inflight    <= inflight + {3'd0, grant} - {3'd0, ret_valid};
-            committed   <= committed + {4'd0, grant || poison_push} - {4'd0, eg_ready && !fifo_empty};
+            inflight    <= inflight + {{3{ret_valid && !grant}}, grant ^ ret_valid};
+            committed   <= committed + {{4{word_out && !word_in}}, word_in ^ word_out};
             req_history <= {req_history[0], rd_req};
 
             // the next descriptor waits until the last word has been taken

@@ -79,7 +79,7 @@ module atw_buf_port (
     localparam [2:0] S_STREAM = 3'd3;
     localparam [2:0] S_POISON = 3'd4;
 
-    integer c0, c1, c2, c3;
+    integer c0, c2, c3;
 
     // The flush is registered here because it reaches every port from one
     // synchronizer. It lasts for the whole free-list rebuild, so a cycle of
@@ -175,22 +175,22 @@ module atw_buf_port (
 
     wire [1:0]  rr_next    = (rr == 2'd2) ? 2'd0 : rr + 2'd1;
 
-    // every class is compared and stepped in parallel, and rr only selects
-    reg  [2:0]  fits;
-    reg  [12:0] drr_value [0:2];
-    reg  [11:0] quantum   [0:2];
+    // one compare and step, shared by the classes in turn
+    reg  [12:0] rr_deficit;
+    reg  [11:0] rr_len;
+    reg  [11:0] rr_quantum;
 
-    always @(*) begin
-        quantum[0] = quantum0;
-        quantum[1] = quantum1;
-        quantum[2] = quantum2;
-        for (c1 = 0; c1 < 3; c1 = c1 + 1) begin
-            fits[c1]      = deficit[c1] >= {1'b0, cache[c1][22:11]};
-            drr_value[c1] = !nonempty[c1] ? 13'd0 :
-                           fits[c1] ? deficit[c1] - {1'b0, cache[c1][22:11]} :
-                                     deficit[c1] + {1'b0, quantum[c1]};
-        end
-    end
+    always @(*)
+        case (rr)
+            2'd0:    begin rr_deficit = deficit[0]; rr_len = cache[0][22:11]; rr_quantum = quantum0; end
+            2'd1:    begin rr_deficit = deficit[1]; rr_len = cache[1][22:11]; rr_quantum = quantum1; end
+            default: begin rr_deficit = deficit[2]; rr_len = cache[2][22:11]; rr_quantum = quantum2; end
+        endcase
+
+    wire [13:0] rr_slack  = {1'b0, rr_deficit} - {2'b0, rr_len};
+    wire        rr_fits   = !rr_slack[13];
+    wire [12:0] drr_value = !nonempty[rr] ? 13'd0 :
+                            rr_fits ? rr_slack[12:0] : rr_deficit + {1'b0, rr_quantum};
 
     reg         serve;
     reg  [1:0]  serve_class;
@@ -206,8 +206,7 @@ module atw_buf_port (
             end else if (nonempty[3]) begin
                 serve       = cache_valid[3];
                 serve_class = 2'd3;
-            end else if (nonempty[rr] && cache_valid[rr] &&
-                         fits[rr]) begin
+            end else if (nonempty[rr] && cache_valid[rr] && rr_fits) begin
                 serve = 1'b1;
             end
         end
@@ -511,7 +510,7 @@ module atw_buf_port (
 
             // deficit round robin
             if (drr_step) begin
-                deficit[rr] <= drr_value[rr];
+                deficit[rr] <= drr_value;
                 if (!serve)
                     rr <= rr_next;
             end

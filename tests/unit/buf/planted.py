@@ -19,7 +19,7 @@ FAULTS = [
     ("atw_buffer.v", "byte_parity ^ {15'd0, inject_pending}", "byte_parity", "parity"),
     ("atw_buffer.v", "req_q & ~grant_q1 & ~grant_q2;", "req_q & ~grant_q1;", "rate"),
     ("atw_buffer.v", "(e_epoch == epoch) && live", "live", "reset_pkt"),
-    ("atw_buf_port.v", "fits[c1] ? deficit[c1] - {1'b0, cache[c1][22:11]} :", "fits[c1] ? deficit[c1] :", "sched"),
+    ("atw_buf_port.v", "rr_fits ? rr_slack[12:0] :", "rr_fits ? rr_deficit :", "sched"),
     ("atw_buffer.v", "in_stamp <= ing_stamp;", "in_stamp <= ing_stamp + 32'd1;", "rate"),
     ("atw_buffer.v", "frame_seq <= frame_seq + 10'd1;", "frame_seq <= frame_seq + {9'd0, live};", "reset_core"),
 ]

@@ -231,8 +231,9 @@ module atw_buf_port (
     reg  [10:0] frame_head;
     reg         frame_shared;
     reg  [3:0]  frame_mod;
-    reg  [8:0]  words_total;
-    reg  [8:0]  word_index;
+    reg  [8:0]  words_to_go;
+    reg  [1:0]  offset;
+    reg         first_word;
     reg  [10:0] cur_cell;
     reg  [10:0] next_cell;
     reg         next_valid;
@@ -248,15 +249,14 @@ module atw_buf_port (
     wire        fifo_full;
     wire        fifo_empty;
 
-    wire [1:0]  offset     = word_index[1:0];
-    // The position flags are kept in registers, updated with word_index,
+    // The position flags are kept in registers, updated with the word count,
     // so that no adder sits between the word count and a request or release.
     reg         words_left;
     reg         last_word;
     reg         link_left;
     wire        more_words = words_left;
     wire        is_last    = last_word;
-    wire        new_cell   = (offset == 2'd0) && (word_index != 9'd0);
+    wire        new_cell   = (offset == 2'd0) && !first_word;
     wire [10:0] word_cell  = new_cell ? next_cell : cur_cell;
     // Words granted or poisoned and not yet taken from the output FIFO, the
     // sum of the FIFO count and inflight, kept as its own counter so that
@@ -268,7 +268,7 @@ module atw_buf_port (
                      !(is_last && msg_valid);
     assign rd_addr = {word_cell, offset};
     assign rd_link = (offset == 2'd0) && link_left;
-    assign rd_sop  = (word_index == 9'd0);
+    assign rd_sop  = first_word;
     assign rd_eop  = is_last;
     assign rd_mod  = frame_mod;
 
@@ -298,7 +298,7 @@ module atw_buf_port (
     // ---------------------------------------------------------------------
     // A poisoned word carries whatever is on the return bus, flagged bad.
     wire [6:0]   fifo_flags = poison_push ?
-        {1'b1, frame_mod, is_last, word_index == 9'd0} :
+        {1'b1, frame_mod, is_last, first_word} :
         {ret_perr, ret_mod, ret_eop, ret_sop};
     wire [134:0] fifo_in = {fifo_flags, ret_data};
     wire [134:0] fifo_out;
@@ -436,11 +436,12 @@ module atw_buf_port (
             frame_shared  <= 1'b0;
             frame_cells   <= 7'd0;
             frame_mod     <= 4'd0;
-            words_total   <= 9'd0;
+            words_to_go   <= 9'd0;
             words_left    <= 1'b0;
             last_word     <= 1'b0;
             link_left     <= 1'b0;
-            word_index    <= 9'd0;
+            offset        <= 2'd0;
+            first_word    <= 1'b0;
             cur_cell          <= 11'd0;
             next_cell     <= 11'd0;
             next_valid    <= 1'b0;
@@ -550,11 +551,12 @@ module atw_buf_port (
                     frame_shared  <= served[68:65] != 4'd1;
                     frame_cells   <= served[64:58];
                     frame_mod     <= served_len[3:0];
-                    words_total   <= served_len[11:4] + {8'd0, served_len[3:0] != 4'd0};
+                    words_to_go   <= served_len[11:4] + {8'd0, served_len[3:0] != 4'd0};
                     words_left    <= served_len != 12'd0;
                     last_word     <= (served_len != 12'd0) && (served_len <= 12'd16);
                     link_left     <= served_len > 12'd64;
-                    word_index    <= 9'd0;
+                    offset        <= 2'd0;
+                    first_word    <= 1'b1;
                     cur_cell      <= served[10:0];
                     next_valid    <= 1'b0;
                     state         <= S_STREAM;
@@ -564,10 +566,12 @@ module atw_buf_port (
             default: begin
                 // a grant can still arrive in the two cycles after a flush_r
                 if (grant || poison_push) begin
-                    word_index <= word_index + 9'd1;
-                    words_left <= !last_word;
-                    last_word  <= (word_index + 9'd2 == words_total);
-                    link_left  <= (word_index + 9'd5 < words_total);
+                    offset      <= offset + 2'd1;
+                    first_word  <= 1'b0;
+                    words_to_go <= words_to_go - 9'd1;
+                    words_left  <= !last_word;
+                    last_word   <= (words_to_go == 9'd2);
+                    link_left   <= (words_to_go > 9'd5);
                     if (new_cell) begin
                         cur_cell   <= next_cell;
                         next_valid <= 1'b0;

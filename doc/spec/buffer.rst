@@ -164,9 +164,12 @@ reserve of 24 and an empty buffer otherwise).
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Each port has a 512-entry queue RAM split into four class queues of 128
-entries, plus a register holding the head entry of each class. An entry holds
-the head cell, length, ingress port, ingress stamp, cell count and copy count
-of the frame. An empty head register is refilled from the RAM in three
+entries, plus a head entry for each class. An entry holds the head cell,
+length, ingress port, ingress stamp and cell count of the frame, and a flag
+that is set when the frame has more than one copy. The four head entries are
+held in a distributed RAM of four words, which the dequeue reads by class,
+and the head lengths of classes 0 to 2 are also held in registers for the
+scheduler. An empty head entry is refilled from the queue RAM in three
 cycles, one class at a time.
 
 A request on eg_req is held until it is answered. It is answered only after
@@ -451,7 +454,7 @@ The EBR of the unit are counted below.
 Memory                 EBR    Organization
 =====================  =====  ================================================
 Cell store             48     3 rows of 16 x 2048x9
-Class queues           16     8 ports x 512 x 69 bits, 2 EBR each
+Class queues           16     8 ports x 512 x 66 bits, 2 EBR each
 Link RAM               4      2 copies of 2048 x 11 bits
 Reference counts       1      2048 x 4 bits
 Total                  69

@@ -17,7 +17,7 @@ module atw_buf_port (
     // enqueue from admission
     input  wire         enq,
     input  wire [1:0]   enq_class,
-    input  wire [68:0]  enq_entry,
+    input  wire [65:0]  enq_entry,
     output reg  [10:0]  port_cells,
     output wire [3:0]   class_full,
 
@@ -97,14 +97,14 @@ module atw_buf_port (
     // enqueue registered at the port, for the same reasons
     reg         enq_r;
     reg  [1:0]  enq_class_r;
-    reg  [68:0] enq_entry_r;
+    reg  [65:0] enq_entry_r;
 
     (* keep *)
     always @(posedge clk or posedge rst)
         if (rst) begin
             enq_r       <= 1'b0;
             enq_class_r <= 2'd0;
-            enq_entry_r <= 69'd0;
+            enq_entry_r <= 66'd0;
         end else begin
             enq_r       <= enq;
             enq_class_r <= enq_class;
@@ -124,13 +124,13 @@ module atw_buf_port (
     reg  [7:0]  in_ram_next [0:3];
     reg  [7:0]  frames_next [0:3];
     reg  [3:0]  frames_left;
-    reg  [68:0] cache [0:3];
+    reg  [11:0] head_len [0:2];
     reg  [3:0]  cache_valid;
     reg  [10:0] class_cells [0:3];
     reg         fill_busy;
     reg  [1:0]  fill_class;
 
-    wire [68:0] ram_q;
+    wire [65:0] ram_q;
     reg         fill_start;
     reg  [1:0]  fill_pick;
     reg         fill_go;
@@ -140,7 +140,7 @@ module atw_buf_port (
     assign class_full = full;
 
     // enqueue and head fill never meet on one entry
-    atw_buf_ram #(.WIDTH(69), .DEPTH(512), .ABITS(9)) u_queue (
+    atw_buf_ram #(.WIDTH(66), .DEPTH(512), .ABITS(9)) u_queue (
         .clk     (clk),
         .wr_en   (enq_r),
         .wr_addr ({enq_class_r, wr_ptr[enq_class_r]}),
@@ -182,9 +182,9 @@ module atw_buf_port (
 
     always @(*)
         case (rr)
-            2'd0:    begin rr_deficit = deficit[0]; rr_len = cache[0][22:11]; rr_quantum = quantum0; end
-            2'd1:    begin rr_deficit = deficit[1]; rr_len = cache[1][22:11]; rr_quantum = quantum1; end
-            default: begin rr_deficit = deficit[2]; rr_len = cache[2][22:11]; rr_quantum = quantum2; end
+            2'd0:    begin rr_deficit = deficit[0]; rr_len = head_len[0]; rr_quantum = quantum0; end
+            2'd1:    begin rr_deficit = deficit[1]; rr_len = head_len[1]; rr_quantum = quantum1; end
+            default: begin rr_deficit = deficit[2]; rr_len = head_len[2]; rr_quantum = quantum2; end
         endcase
 
     wire [13:0] rr_slack  = {1'b0, rr_deficit} - {2'b0, rr_len};
@@ -212,8 +212,17 @@ module atw_buf_port (
         end
     end
 
+    // The head entries are kept in distributed RAM, which gives the dequeue
+    // its class select for free. The lengths that the scheduler compares are
+    // also kept in registers.
+    reg  [65:0] head_ram [0:3];
+
+    always @(posedge clk)
+        if (fill_busy && !flush_r)
+            head_ram[fill_class] <= ram_q;
+
     // the frame is taken in the cycle after the decision, from a registered class
-    wire [68:0] served     = cache[deq_class];
+    wire [65:0] served     = head_ram[deq_class];
     wire        deq        = (state == S_DEQ) && !flush_r;
 
     wire        drr_visit = (state == S_SCHED) && !flush_r && !nonempty[3];
@@ -403,11 +412,12 @@ module atw_buf_port (
                 rd_ptr[c3]      <= 7'd0;
                 in_ram[c3]      <= 8'd0;
                 frames[c3]      <= 8'd0;
-                cache[c3]       <= 69'd0;
                 class_cells[c3] <= 11'd0;
             end
-            for (c3 = 0; c3 < 3; c3 = c3 + 1)
-                deficit[c3] <= 13'd0;
+            for (c3 = 0; c3 < 3; c3 = c3 + 1) begin
+                deficit[c3]  <= 13'd0;
+                head_len[c3] <= 12'd0;
+            end
             cache_valid   <= 4'd0;
             in_ram_nz     <= 4'd0;
             frames_nz     <= 4'd0;
@@ -484,7 +494,8 @@ module atw_buf_port (
                 if (fill_start)
                     fill_class <= fill_pick;
                 if (fill_busy) begin
-                    cache[fill_class]       <= ram_q;
+                    if (fill_class != 2'd3)
+                        head_len[fill_class] <= ram_q[22:11];
                     cache_valid[fill_class] <= 1'b1;
                 end
                 if (serve)
@@ -548,7 +559,7 @@ module atw_buf_port (
                     eg_head       <= served[10:0];
                     req_held      <= 1'b0;
                     frame_head    <= served[10:0];
-                    frame_shared  <= served[68:65] != 4'd1;
+                    frame_shared  <= served[65];
                     frame_cells   <= served[64:58];
                     frame_mod     <= served_len[3:0];
                     words_to_go   <= served_len[11:4] + {8'd0, served_len[3:0] != 4'd0};

@@ -864,7 +864,7 @@ module atw_buffer (
                 .quantum2      (cfg_drr_quantum2),
                 .enq           (b_valid && b_admit[p]),
                 .enq_class     (b_class),
-                .enq_entry     ({b_copies, b_entry}),
+                .enq_entry     ({b_shared, b_entry}),
                 .port_cells    (port_cells[p]),
                 .class_full    (class_full[p]),
                 .eg_req        (eg_req[p]),

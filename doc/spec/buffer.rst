@@ -232,11 +232,13 @@ When it reads word 0 of a cell, the reader also reads the cell's link from
 the core-side copy of the link RAM, and the link returns long before word 4
 can be requested. After the grant, a read takes six cycles: address select,
 address register, EBR, EBR output register, row select, and the write into
-the port's eight-word output FIFO, which drives eg_valid. The row select
-register is built twice, one copy for ports 0 to 3 and one for ports 4 to 7,
-so that no data bit drives more than four FIFOs. Parity is checked per byte lane before
-the row select, and the sixteen lane flags are registered with the data and
-combined in the FIFO write cycle. A reader requests only while its FIFO and
+the port's eight-word output FIFO, which drives eg_valid. The EBR output
+register clears the rows that were not addressed, so the row select is an
+OR of three rows. The row select register is built twice, one copy for ports
+0 to 3 and one for ports 4 to 7, so that no data bit drives more than four
+FIFOs. Parity is checked per byte lane before the row select, and the
+sixteen lane flags are registered with the data and combined in the FIFO
+write cycle. A reader requests only while its FIFO and
 the words in flight leave room. The words granted and not yet taken are
 counted in a register of their own, and the flags for the last word, for
 words left and for a link to read are updated with the word index, so that

@@ -20,24 +20,34 @@ module atw_buf_store #(
     // so the read side needs only a three-way select.
     localparam ROWS = 3;
 
-    wire [143:0] row_data [0:ROWS-1];
+    wire [143:0] row_ram  [0:ROWS-1];
+    reg  [143:0] row_data [0:ROWS-1];
     reg  [1:0]   row_d1;
-    reg  [1:0]   row_d2;
 
     genvar r;
     generate
         for (r = 0; r < ROWS; r = r + 1) begin : g_row
-            atw_buf_ram #(.WIDTH(144), .DEPTH(2048), .ABITS(11), .OUTREG(1)) u_ram (
+            atw_buf_ram #(.WIDTH(144), .DEPTH(2048), .ABITS(11)) u_ram (
                 .clk     (clk),
                 .wr_en   (wr_en && wr_addr[12:11] == r),
                 .wr_addr (wr_addr[10:0]),
                 .wr_data (wr_data),
                 .rd_en   (rd_en),
                 .rd_addr (rd_addr[10:0]),
-                .rd_data (row_data[r])
+                .rd_data (row_ram[r])
             );
         end
     endgenerate
+
+    // The second read register clears the rows that were not addressed, so
+    // the select that follows is an OR. Row 2 also answers row 3, as the
+    // multiplexer did.
+    always @(posedge clk) begin
+        row_d1      <= rd_addr[12:11];
+        row_data[0] <= (row_d1 == 2'd0) ? row_ram[0] : 144'd0;
+        row_data[1] <= (row_d1 == 2'd1) ? row_ram[1] : 144'd0;
+        row_data[2] <= row_d1[1]        ? row_ram[2] : 144'd0;
+    end
 
     // Parity is checked per byte lane before the select, and the sixteen
     // lane flags are combined after it. A row spans sixteen EBR across the
@@ -50,12 +60,6 @@ module atw_buf_store #(
             for (lane = 0; lane < 16; lane = lane + 1)
                 lane_perr[row][lane] = ^row_data[row][8*lane +: 8] ^ row_data[row][128 + lane];
 
-    // row select follows the two read register stages
-    always @(posedge clk) begin
-        row_d1 <= rd_addr[12:11];
-        row_d2 <= row_d1;
-    end
-
     // The select register is repeated for each group of readers to shorten
     // the routes to their output FIFOs. The keep stops yosys from merging the
     // copies.
@@ -65,21 +69,10 @@ module atw_buf_store #(
     generate
         for (g = 0; g < COPIES; g = g + 1) begin : g_copy
             (* keep *)
-            always @(posedge clk)
-                case (row_d2)
-                    2'd0: begin
-                        rd_data[128*g +: 128] <= row_data[0][127:0];
-                        sel_perr[16*g +: 16]  <= lane_perr[0];
-                    end
-                    2'd1: begin
-                        rd_data[128*g +: 128] <= row_data[1][127:0];
-                        sel_perr[16*g +: 16]  <= lane_perr[1];
-                    end
-                    default: begin
-                        rd_data[128*g +: 128] <= row_data[2][127:0];
-                        sel_perr[16*g +: 16]  <= lane_perr[2];
-                    end
-                endcase
+            always @(posedge clk) begin
+                rd_data[128*g +: 128] <= row_data[0][127:0] | row_data[1][127:0] | row_data[2][127:0];
+                sel_perr[16*g +: 16]  <= lane_perr[0] | lane_perr[1] | lane_perr[2];
+            end
 
             assign rd_perr[g] = |sel_perr[16*g +: 16];
         end

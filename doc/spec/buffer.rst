@@ -164,9 +164,12 @@ reserve of 24 and an empty buffer otherwise).
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Each port has a 512-entry queue RAM split into four class queues of 128
-entries, plus a register holding the head entry of each class. An entry holds
-the head cell, length, ingress port, ingress stamp, cell count and copy count
-of the frame. An empty head register is refilled from the RAM in three
+entries, plus a head entry for each class. An entry holds the head cell,
+length, ingress port, ingress stamp and cell count of the frame, and a flag
+that is set when the frame has more than one copy. The four head entries are
+held in a distributed RAM of four words, which the dequeue reads by class,
+and the head lengths of classes 0 to 2 are also held in registers for the
+scheduler. An empty head entry is refilled from the queue RAM in three
 cycles, one class at a time.
 
 A request on eg_req is held until it is answered. It is answered only after
@@ -229,11 +232,13 @@ When it reads word 0 of a cell, the reader also reads the cell's link from
 the core-side copy of the link RAM, and the link returns long before word 4
 can be requested. After the grant, a read takes six cycles: address select,
 address register, EBR, EBR output register, row select, and the write into
-the port's eight-word output FIFO, which drives eg_valid. The row select
-register is built twice, one copy for ports 0 to 3 and one for ports 4 to 7,
-so that no data bit drives more than four FIFOs. Parity is checked per byte lane before
-the row select, and the sixteen lane flags are registered with the data and
-combined in the FIFO write cycle. A reader requests only while its FIFO and
+the port's eight-word output FIFO, which drives eg_valid. The EBR output
+register clears the rows that were not addressed, so the row select is an
+OR of three rows. The row select register is built twice, one copy for ports
+0 to 3 and one for ports 4 to 7, so that no data bit drives more than four
+FIFOs. Parity is checked per byte lane before the row select, and the
+sixteen lane flags are registered with the data and combined in the FIFO
+write cycle. A reader requests only while its FIFO and
 the words in flight leave room. The words granted and not yet taken are
 counted in a register of their own, and the flags for the last word, for
 words left and for a link to read are updated with the word index, so that
@@ -451,7 +456,7 @@ The EBR of the unit are counted below.
 Memory                 EBR    Organization
 =====================  =====  ================================================
 Cell store             48     3 rows of 16 x 2048x9
-Class queues           16     8 ports x 512 x 69 bits, 2 EBR each
+Class queues           16     8 ports x 512 x 66 bits, 2 EBR each
 Link RAM               4      2 copies of 2048 x 11 bits
 Reference counts       1      2048 x 4 bits
 Total                  69

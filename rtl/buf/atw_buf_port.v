@@ -17,7 +17,7 @@ module atw_buf_port (
     // enqueue from admission
     input  wire         enq,
     input  wire [1:0]   enq_class,
-    input  wire [68:0]  enq_entry,
+    input  wire [65:0]  enq_entry,
     output reg  [10:0]  port_cells,
     output wire [3:0]   class_full,
 
@@ -79,7 +79,7 @@ module atw_buf_port (
     localparam [2:0] S_STREAM = 3'd3;
     localparam [2:0] S_POISON = 3'd4;
 
-    integer c0, c1, c2, c3;
+    integer c0, c2, c3;
 
     // The flush is registered here because it reaches every port from one
     // synchronizer. It lasts for the whole free-list rebuild, so a cycle of
@@ -97,14 +97,14 @@ module atw_buf_port (
     // enqueue registered at the port, for the same reasons
     reg         enq_r;
     reg  [1:0]  enq_class_r;
-    reg  [68:0] enq_entry_r;
+    reg  [65:0] enq_entry_r;
 
     (* keep *)
     always @(posedge clk or posedge rst)
         if (rst) begin
             enq_r       <= 1'b0;
             enq_class_r <= 2'd0;
-            enq_entry_r <= 69'd0;
+            enq_entry_r <= 66'd0;
         end else begin
             enq_r       <= enq;
             enq_class_r <= enq_class;
@@ -114,8 +114,8 @@ module atw_buf_port (
     // ---------------------------------------------------------------------
     //  Queue RAM, four classes of 128 entries
     // ---------------------------------------------------------------------
-    reg  [7:0]  wr_ptr [0:3];
-    reg  [7:0]  rd_ptr [0:3];
+    reg  [6:0]  wr_ptr [0:3];
+    reg  [6:0]  rd_ptr [0:3];
     reg  [7:0]  in_ram [0:3];
     reg  [7:0]  frames [0:3];
     reg  [3:0]  in_ram_nz;
@@ -123,15 +123,14 @@ module atw_buf_port (
     reg  [3:0]  full;
     reg  [7:0]  in_ram_next [0:3];
     reg  [7:0]  frames_next [0:3];
-    reg  [7:0]  frames_add  [0:3];
     reg  [3:0]  frames_left;
-    reg  [68:0] cache [0:3];
+    reg  [11:0] head_len [0:2];
     reg  [3:0]  cache_valid;
     reg  [10:0] class_cells [0:3];
     reg         fill_busy;
     reg  [1:0]  fill_class;
 
-    wire [68:0] ram_q;
+    wire [65:0] ram_q;
     reg         fill_start;
     reg  [1:0]  fill_pick;
     reg         fill_go;
@@ -141,13 +140,13 @@ module atw_buf_port (
     assign class_full = full;
 
     // enqueue and head fill never meet on one entry
-    atw_buf_ram #(.WIDTH(69), .DEPTH(512), .ABITS(9)) u_queue (
+    atw_buf_ram #(.WIDTH(66), .DEPTH(512), .ABITS(9)) u_queue (
         .clk     (clk),
         .wr_en   (enq_r),
-        .wr_addr ({enq_class_r, wr_ptr[enq_class_r][6:0]}),
+        .wr_addr ({enq_class_r, wr_ptr[enq_class_r]}),
         .wr_data (enq_entry_r),
         .rd_en   (fill_go),
-        .rd_addr ({fill_class, rd_ptr[fill_class][6:0]}),
+        .rd_addr ({fill_class, rd_ptr[fill_class]}),
         .rd_data (ram_q)
     );
 
@@ -176,22 +175,22 @@ module atw_buf_port (
 
     wire [1:0]  rr_next    = (rr == 2'd2) ? 2'd0 : rr + 2'd1;
 
-    // every class is compared and stepped in parallel, and rr only selects
-    reg  [2:0]  fits;
-    reg  [12:0] drr_value [0:2];
-    reg  [11:0] quantum   [0:2];
+    // one compare and step, shared by the classes in turn
+    reg  [12:0] rr_deficit;
+    reg  [11:0] rr_len;
+    reg  [11:0] rr_quantum;
 
-    always @(*) begin
-        quantum[0] = quantum0;
-        quantum[1] = quantum1;
-        quantum[2] = quantum2;
-        for (c1 = 0; c1 < 3; c1 = c1 + 1) begin
-            fits[c1]      = deficit[c1] >= {1'b0, cache[c1][22:11]};
-            drr_value[c1] = !nonempty[c1] ? 13'd0 :
-                           fits[c1] ? deficit[c1] - {1'b0, cache[c1][22:11]} :
-                                     deficit[c1] + {1'b0, quantum[c1]};
-        end
-    end
+    always @(*)
+        case (rr)
+            2'd0:    begin rr_deficit = deficit[0]; rr_len = head_len[0]; rr_quantum = quantum0; end
+            2'd1:    begin rr_deficit = deficit[1]; rr_len = head_len[1]; rr_quantum = quantum1; end
+            default: begin rr_deficit = deficit[2]; rr_len = head_len[2]; rr_quantum = quantum2; end
+        endcase
+
+    wire [13:0] rr_slack  = {1'b0, rr_deficit} - {2'b0, rr_len};
+    wire        rr_fits   = !rr_slack[13];
+    wire [12:0] drr_value = !nonempty[rr] ? 13'd0 :
+                            rr_fits ? rr_slack[12:0] : rr_deficit + {1'b0, rr_quantum};
 
     reg         serve;
     reg  [1:0]  serve_class;
@@ -207,15 +206,23 @@ module atw_buf_port (
             end else if (nonempty[3]) begin
                 serve       = cache_valid[3];
                 serve_class = 2'd3;
-            end else if (nonempty[rr] && cache_valid[rr] &&
-                         fits[rr]) begin
+            end else if (nonempty[rr] && cache_valid[rr] && rr_fits) begin
                 serve = 1'b1;
             end
         end
     end
 
+    // The head entries are kept in distributed RAM, which gives the dequeue
+    // its class select for free. The lengths that the scheduler compares are
+    // also kept in registers.
+    reg  [65:0] head_ram [0:3];
+
+    always @(posedge clk)
+        if (fill_busy && !flush_r)
+            head_ram[fill_class] <= ram_q;
+
     // the frame is taken in the cycle after the decision, from a registered class
-    wire [68:0] served     = cache[deq_class];
+    wire [65:0] served     = head_ram[deq_class];
     wire        deq        = (state == S_DEQ) && !flush_r;
 
     wire        drr_visit = (state == S_SCHED) && !flush_r && !nonempty[3];
@@ -233,8 +240,9 @@ module atw_buf_port (
     reg  [10:0] frame_head;
     reg         frame_shared;
     reg  [3:0]  frame_mod;
-    reg  [8:0]  words_total;
-    reg  [8:0]  word_index;
+    reg  [8:0]  words_to_go;
+    reg  [1:0]  offset;
+    reg         first_word;
     reg  [10:0] cur_cell;
     reg  [10:0] next_cell;
     reg         next_valid;
@@ -250,15 +258,14 @@ module atw_buf_port (
     wire        fifo_full;
     wire        fifo_empty;
 
-    wire [1:0]  offset     = word_index[1:0];
-    // The position flags are kept in registers, updated with word_index,
+    // The position flags are kept in registers, updated with the word count,
     // so that no adder sits between the word count and a request or release.
     reg         words_left;
     reg         last_word;
     reg         link_left;
     wire        more_words = words_left;
     wire        is_last    = last_word;
-    wire        new_cell   = (offset == 2'd0) && (word_index != 9'd0);
+    wire        new_cell   = (offset == 2'd0) && !first_word;
     wire [10:0] word_cell  = new_cell ? next_cell : cur_cell;
     // Words granted or poisoned and not yet taken from the output FIFO, the
     // sum of the FIFO count and inflight, kept as its own counter so that
@@ -270,7 +277,7 @@ module atw_buf_port (
                      !(is_last && msg_valid);
     assign rd_addr = {word_cell, offset};
     assign rd_link = (offset == 2'd0) && link_left;
-    assign rd_sop  = (word_index == 9'd0);
+    assign rd_sop  = first_word;
     assign rd_eop  = is_last;
     assign rd_mod  = frame_mod;
 
@@ -292,13 +299,15 @@ module atw_buf_port (
     // can arrive while req_history is clear, so the grant is left out here.
     wire poison_push = (state == S_POISON) && more_words &&
                        (req_history == 2'b00) && (inflight == 4'd0) && !fifo_full;
+    wire word_in     = grant || poison_push;
+    wire word_out    = eg_ready && !fifo_empty;
 
     // ---------------------------------------------------------------------
     //  Output FIFO
     // ---------------------------------------------------------------------
     // A poisoned word carries whatever is on the return bus, flagged bad.
     wire [6:0]   fifo_flags = poison_push ?
-        {1'b1, frame_mod, is_last, word_index == 9'd0} :
+        {1'b1, frame_mod, is_last, first_word} :
         {ret_perr, ret_mod, ret_eop, ret_sop};
     wire [134:0] fifo_in = {fifo_flags, ret_data};
     wire [134:0] fifo_out;
@@ -362,8 +371,12 @@ module atw_buf_port (
     // ---------------------------------------------------------------------
     //  Sequencing
     // ---------------------------------------------------------------------
-    reg [10:0] enq_add  [0:3];
-    reg [10:0] deq_sub  [0:3];
+    reg [7:0]  enq_add    [0:3];
+    reg [7:0]  deq_sub    [0:3];
+    reg [7:0]  cells_step [0:3];
+    reg  [3:0] enq_hit;
+    reg  [3:0] fill_hit;
+    reg  [3:0] deq_hit;
 
     // A dequeue is taken off the cell counts one cycle late, which keeps the
     // head multiplexer out of the counter adders. Admission sees the count
@@ -372,32 +385,39 @@ module atw_buf_port (
     reg [1:0]  sub_class;
     reg [6:0]  sub_cells;
 
-    // The dequeue arrives late, so it only selects between a frame count and
-    // flag that are formed without it.
+    wire [7:0] port_step = (enq_r ? {1'b0, enq_cells} : 8'd0) - (sub_valid ? {1'b0, sub_cells} : 8'd0);
+
+    // Every count is stepped by one adder, its second operand formed as +1,
+    // -1 or a signed difference. A sum of three operands is built by yosys
+    // from full adders in LUTs, which cost about twice the carry chain.
+    // The frame flag is decoded from the registered count, not the sum.
     always @(*)
         for (c2 = 0; c2 < 4; c2 = c2 + 1) begin
-            in_ram_next[c2] = in_ram[c2] + {7'd0, enq_r && enq_class_r == c2[1:0]}
-                           - {7'd0, fill_go && fill_class == c2[1:0]};
-            frames_add[c2]  = frames[c2] + {7'd0, enq_r && enq_class_r == c2[1:0]};
-            frames_next[c2] = (deq && deq_class == c2[1:0]) ? frames_add[c2] - 8'd1 : frames_add[c2];
-            frames_left[c2] = (deq && deq_class == c2[1:0]) ? frames_add[c2] != 8'd1 :
-                                                             frames_add[c2] != 8'd0;
-            enq_add[c2] = (enq_r && enq_class_r == c2[1:0]) ? {4'd0, enq_cells} : 11'd0;
-            deq_sub[c2] = (sub_valid && sub_class == c2[1:0]) ? {4'd0, sub_cells} : 11'd0;
+            enq_hit[c2]     = enq_r && enq_class_r == c2[1:0];
+            fill_hit[c2]    = fill_go && fill_class == c2[1:0];
+            in_ram_next[c2] = in_ram[c2] + {{7{fill_hit[c2] && !enq_hit[c2]}}, enq_hit[c2] ^ fill_hit[c2]};
+            deq_hit[c2]     = deq && deq_class == c2[1:0];
+            frames_next[c2] = frames[c2] + {{7{deq_hit[c2] && !enq_hit[c2]}}, enq_hit[c2] ^ deq_hit[c2]};
+            frames_left[c2] = !((frames[c2] == 8'd0 && enq_hit[c2] == deq_hit[c2]) ||
+                                (frames[c2] == 8'd1 && deq_hit[c2] && !enq_hit[c2]));
+            enq_add[c2]    = enq_hit[c2] ? {1'b0, enq_cells} : 8'd0;
+            deq_sub[c2]    = (sub_valid && sub_class == c2[1:0]) ? {1'b0, sub_cells} : 8'd0;
+            cells_step[c2] = enq_add[c2] - deq_sub[c2];
         end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             for (c3 = 0; c3 < 4; c3 = c3 + 1) begin
-                wr_ptr[c3]      <= 8'd0;
-                rd_ptr[c3]      <= 8'd0;
+                wr_ptr[c3]      <= 7'd0;
+                rd_ptr[c3]      <= 7'd0;
                 in_ram[c3]      <= 8'd0;
                 frames[c3]      <= 8'd0;
-                cache[c3]       <= 69'd0;
                 class_cells[c3] <= 11'd0;
             end
-            for (c3 = 0; c3 < 3; c3 = c3 + 1)
-                deficit[c3] <= 13'd0;
+            for (c3 = 0; c3 < 3; c3 = c3 + 1) begin
+                deficit[c3]  <= 13'd0;
+                head_len[c3] <= 12'd0;
+            end
             cache_valid   <= 4'd0;
             in_ram_nz     <= 4'd0;
             frames_nz     <= 4'd0;
@@ -426,11 +446,12 @@ module atw_buf_port (
             frame_shared  <= 1'b0;
             frame_cells   <= 7'd0;
             frame_mod     <= 4'd0;
-            words_total   <= 9'd0;
+            words_to_go   <= 9'd0;
             words_left    <= 1'b0;
             last_word     <= 1'b0;
             link_left     <= 1'b0;
-            word_index    <= 9'd0;
+            offset        <= 2'd0;
+            first_word    <= 1'b0;
             cur_cell          <= 11'd0;
             next_cell     <= 11'd0;
             next_valid    <= 1'b0;
@@ -447,8 +468,8 @@ module atw_buf_port (
             // queues
             if (flush_r) begin
                 for (c3 = 0; c3 < 4; c3 = c3 + 1) begin
-                    wr_ptr[c3]      <= 8'd0;
-                    rd_ptr[c3]      <= 8'd0;
+                    wr_ptr[c3]      <= 7'd0;
+                    rd_ptr[c3]      <= 7'd0;
                     in_ram[c3]      <= 8'd0;
                     frames[c3]      <= 8'd0;
                     class_cells[c3] <= 11'd0;
@@ -465,30 +486,30 @@ module atw_buf_port (
                 queued      <= 10'd0;
             end else begin
                 if (enq_r)
-                    wr_ptr[enq_class_r] <= wr_ptr[enq_class_r] + 8'd1;
+                    wr_ptr[enq_class_r] <= wr_ptr[enq_class_r] + 7'd1;
                 if (fill_go)
-                    rd_ptr[fill_class] <= rd_ptr[fill_class] + 8'd1;
+                    rd_ptr[fill_class] <= rd_ptr[fill_class] + 7'd1;
                 fill_go   <= fill_start;
                 fill_busy <= fill_go;
                 if (fill_start)
                     fill_class <= fill_pick;
                 if (fill_busy) begin
-                    cache[fill_class]       <= ram_q;
+                    if (fill_class != 2'd3)
+                        head_len[fill_class] <= ram_q[22:11];
                     cache_valid[fill_class] <= 1'b1;
                 end
                 if (serve)
                     cache_valid[serve_class] <= 1'b0;
                 for (c3 = 0; c3 < 4; c3 = c3 + 1) begin
-                    class_cells[c3] <= class_cells[c3] + enq_add[c3] - deq_sub[c3];
+                    class_cells[c3] <= class_cells[c3] + {{3{cells_step[c3][7]}}, cells_step[c3]};
                     in_ram[c3]      <= in_ram_next[c3];
                     frames[c3]      <= frames_next[c3];
                     in_ram_nz[c3]   <= in_ram_next[c3] != 8'd0;
                     frames_nz[c3]   <= frames_left[c3];
                     full[c3]        <= frames_next[c3] >= 8'd128;
                 end
-                port_cells <= port_cells + (enq_r ? {4'd0, enq_cells} : 11'd0)
-                            - (sub_valid ? {4'd0, sub_cells} : 11'd0);
-                queued     <= queued + {9'd0, enq_r} - {9'd0, deq};
+                port_cells <= port_cells + {{3{port_step[7]}}, port_step};
+                queued     <= queued + {{9{deq && !enq_r}}, enq_r ^ deq};
             end
 
             sub_valid <= deq;
@@ -501,7 +522,7 @@ module atw_buf_port (
 
             // deficit round robin
             if (drr_step) begin
-                deficit[rr] <= drr_value[rr];
+                deficit[rr] <= drr_value;
                 if (!serve)
                     rr <= rr_next;
             end
@@ -538,14 +559,15 @@ module atw_buf_port (
                     eg_head       <= served[10:0];
                     req_held      <= 1'b0;
                     frame_head    <= served[10:0];
-                    frame_shared  <= served[68:65] != 4'd1;
+                    frame_shared  <= served[65];
                     frame_cells   <= served[64:58];
                     frame_mod     <= served_len[3:0];
-                    words_total   <= served_len[11:4] + {8'd0, served_len[3:0] != 4'd0};
+                    words_to_go   <= served_len[11:4] + {8'd0, served_len[3:0] != 4'd0};
                     words_left    <= served_len != 12'd0;
                     last_word     <= (served_len != 12'd0) && (served_len <= 12'd16);
                     link_left     <= served_len > 12'd64;
-                    word_index    <= 9'd0;
+                    offset        <= 2'd0;
+                    first_word    <= 1'b1;
                     cur_cell      <= served[10:0];
                     next_valid    <= 1'b0;
                     state         <= S_STREAM;
@@ -555,10 +577,12 @@ module atw_buf_port (
             default: begin
                 // a grant can still arrive in the two cycles after a flush_r
                 if (grant || poison_push) begin
-                    word_index <= word_index + 9'd1;
-                    words_left <= !last_word;
-                    last_word  <= (word_index + 9'd2 == words_total);
-                    link_left  <= (word_index + 9'd5 < words_total);
+                    offset      <= offset + 2'd1;
+                    first_word  <= 1'b0;
+                    words_to_go <= words_to_go - 9'd1;
+                    words_left  <= !last_word;
+                    last_word   <= (words_to_go == 9'd2);
+                    link_left   <= (words_to_go > 9'd5);
                     if (new_cell) begin
                         cur_cell   <= next_cell;
                         next_valid <= 1'b0;
@@ -584,8 +608,8 @@ module atw_buf_port (
             if (link_valid && state == S_STREAM)
                 next_valid <= 1'b1;
 
-            inflight    <= inflight + {3'd0, grant} - {3'd0, ret_valid};
-            committed   <= committed + {4'd0, grant || poison_push} - {4'd0, eg_ready && !fifo_empty};
+            inflight    <= inflight + {{3{ret_valid && !grant}}, grant ^ ret_valid};
+            committed   <= committed + {{4{word_out && !word_in}}, word_in ^ word_out};
             req_history <= {req_history[0], rd_req};
 
             // the next descriptor waits until the last word has been taken

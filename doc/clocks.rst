@@ -64,7 +64,10 @@ xxx_CPHASE      DIV-1  Zero static phase on every output
 These values are within the ECP5 PLL limits of a 3.125 to 400 MHz PFD, a 400
 to 800 MHz VCO and output dividers of 1 to 128. The outputs are phase-related,
 but no path between them is timed and every crossing between them is
-synchronized, so no output is placed at a particular phase.
+synchronized, so no output is placed at a particular phase. The egress ports
+rely on the ratio alone. Five tx_clk cycles are exactly four core_clk cycles,
+and the grant delay of each frame is derived from it (Egress Path chapter,
+section 3.4).
 
 PLL B
 -----
@@ -355,6 +358,11 @@ TX FIFO entries                 core_clk        tx_clk          atw_tx_fifo, 10-
                                                                 pointers
 FIFO joint reset                both            both            Inside atw_tx_fifo                Release in each clock
 Grant                           tx_clk          core_clk        atw_sync_pulse                    Events at least 150 ns apart
+tx cycle count, 4 bits          tx_clk          core_clk        Gray count, two flops             Path below 2 ns (assumed), bit skew
+                                                                                                  below 8 ns
+Grant count, 3 bits             tx_clk          core_clk        Register held from one grant to   Routed delay below 20 ns
+                                                                the next, read in the grant
+                                                                pulse cycle
 Frame started                   tx_clk          core_clk        atw_sync_pulse                    Events at least 672 ns apart
 Frame sent                      tx_clk          core_clk        atw_sync_pulse                    Events at least 672 ns apart
 Frame cut                       tx_clk          core_clk        atw_sync_pulse                    Events at least 672 ns apart

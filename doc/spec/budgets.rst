@@ -227,62 +227,82 @@ unit is neither padded nor cut to meet its estimate.
 10 Timestamp Error
 ~~~~~~~~~~~~~~~~~~
 
-The hop latency of a record is 10 x (E - S) + R + T, where S is ing_stamp, E
-the egress stamp, R is ATW_RX_STAMP_NS and T is ATW_TX_STAMP_NS. Let x_rx be
-the time from the RX pin instant to the start of cycle S and x_tx the time
-from the start of cycle E to the TX pin instant. The pins then show
-10 x (E - S) + x_rx + x_tx, so the error of the record is
+The hop latency of a record is 10 x (E - S) + R + T - D, where S is
+ing_stamp, E the egress stamp, R is ATW_RX_STAMP_NS, T is ATW_TX_STAMP_NS
+and D the grant delay that the egress port measures for the frame (Egress
+Path, section 3.4). Let x_rx be the time from the RX pin instant to the start
+of cycle S and x_tx the time from the start of cycle E to the TX pin instant.
+The pins then show 10 x (E - S) + x_rx + x_tx, so the error of the record is
 
-   e = (R - x_rx) + (T - x_tx).
+   e = (R - x_rx) + (T - D - x_tx).
 
-Both stamps are whole core cycles taken after an asynchronous crossing, so
-each term spreads over up to one core cycle. The terms are listed below with
-the values used in the top-level testbench and the figures that apply to the
-device.
+The RX stamp is a whole core cycle taken after an asynchronous crossing, so
+x_rx spreads over one core cycle. For a pin instant that is uniform against
+core_clk every rule that maps it to a whole cycle does this, so the RX term
+always spans 10 ns. The TX side is different, because tx_clk and core_clk are
+divided from one 500 MHz VCO. Every tx_clk edge lies on a 2 ns grid against
+the core_clk edges, and the pattern repeats every 40 ns, which is five tx
+cycles and four core cycles. The grant therefore takes one of five phases,
+and the time from its tx_clk edge to the core edge at which its toggle is
+first sampled is known once the phase is known. The egress port finds that
+time for every grant from a tx cycle count that it samples in every core
+cycle, and D is that time plus 8 ns.
 
-=====================================  ================================  ==========================
-Term                                   Testbench                         Device
-=====================================  ================================  ==========================
-SFD toggle sampled by core_clk         x_rx uniform over (26, 36] ns     Same
+The five phases are listed below. Time 0 is a core edge at which a tx edge
+falls, and r is the delay from a tx_clk edge to the first synchronizer flop,
+below 2 ns.
+
+=====  ==========  ============  ==============  =================  ====
+Phase  Grant edge  Toggle lands  First sampled   Newest count seen  D
+                                 (core edge)     there, its age
+=====  ==========  ============  ==============  =================  ====
+0      0 ns        r             10 ns           8 ns edge, 2 ns    18
+1      8 ns        8 + r         10 ns           8 ns edge, 2 ns    10
+2      16 ns       16 + r        20 ns           16 ns edge, 4 ns   12
+3      24 ns       24 + r        30 ns           24 ns edge, 6 ns   14
+4      32 ns       32 + r        40 ns           32 ns edge, 8 ns   16
+=====  ==========  ============  ==============  =================  ====
+
+The toggles of phases 0 and 1 land within 2 ns of a core edge. D is not
+derived from where the toggle is caught but from the count sampled at the
+same edge, so either outcome gives the right record. If the phase 1 toggle
+is caught at 20 ns instead of 10 ns, E names the next cycle and the count
+sampled at 20 ns shows the 16 ns edge, 4 ns old and one cycle after the
+grant, so D is 4 + 2 x 8 = 20 ns, and 10 x E - D is unchanged. A count sample
+near an edge moves the count and its age together in the same way. The only
+figure that the correction assumes is the age of 2 ns given to the newest
+count after a double step, which holds while the count path, clock to out,
+route and setup, stays below 2 ns. With a count path of 2 to 4 ns every
+record is 2 ns high.
+
+The table below gives the terms with the values used in the top-level
+testbench and the figures that apply to the device.
+
+=====================================  ==============================  ==========================
+Term                                   Testbench                       Device
+=====================================  ==============================  ==========================
+SFD toggle sampled by core_clk         x_rx uniform over (26, 36] ns   Same
 (Receive Path, section 6)
-RXC against core_clk insertion, SFD    0                                 s = 0 to +2 ns (assumed),
-toggle clock-to-out and route                                            adds to x_rx
-Grant toggle sampled by core_clk       Five phases 2 ns apart, because   Same, shifted by r
-(Egress Path, section 3.3)             five tx_clk cycles are exactly
-                                       four core cycles. x_tx is 634,
-                                       636, 638, 640 or 642 ns
-Grant toggle clock-to-out and route    0                                 r = 0.5 to 2 ns (assumed),
-                                                                         adds to x_tx
-TX lead, preamble and ODDRX1F          Fixed in tx_clk                   Fixed, the pad delay of
-register                                                                 4 ns assumed
-=====================================  ================================  ==========================
+RXC against core_clk insertion, SFD    0                               s = 0 to +2 ns (assumed),
+toggle clock-to-out and route                                          adds to x_rx
+Grant phase (Egress Path, section      Measured as D, no residue       Same while the count path
+3.4)                                                                   is below 2 ns (assumed)
+tx_clk against core_clk insertion      0                               q = -0.5 to +0.5 ns
+                                                                       (assumed), adds to x_tx
+TX lead, preamble and ODDRX1F          Fixed in tx_clk                 Fixed, the pad delay of
+register                                                               4 ns assumed
+=====================================  ==============================  ==========================
 
-With R = 31 and T = 639 the RX term lies in [-5, +5) ns and the TX term takes
-the values +5, +3, +1, -1 and -3 ns in the testbench, so the error lies in
-[-8, +10) ns. This is the -8.0 to +10.0 ns that the top-level suite
-measured. In the device r and s move both terms down, to about [-10, +8) ns
-with the assumed figures.
-
-The spread cannot be reduced by the fixed offsets. For a pin instant that is
-uniform against core_clk every rule that maps it to a whole cycle spreads
-x_rx over a full cycle, so the RX term always spans 10 ns. The TX term spans
-8 ns in the testbench, and its position within the core cycle depends on r.
-The sum therefore spans 18 ns, which leaves at most 1 ns on each side of the
-10 ns limit, and that margin exists only when r and s are known. No offset
-is changed here. R stays the mean of the RX term and T the mean that the
-egress unit testbench measures, so the record is centred on the device once
-r and s have been read from a routed design.
-
-The margin has to come from the TX side. Because tx_clk and core_clk come
-from one VCO, the grant's position within the core cycle is set by the tx
-cycle count modulo five, and the egress path can carry that phase with the
-grant, as the receive path carries the frame index with its SFD toggle, and
-add the matching correction of 0, 2, 4, 6 or 8 ns to the hop latency. The TX
-term then reduces to the uncertainty of r, and the error to about -7 to +7
-ns. The grant toggle must then reach its first synchronizer flop away from a
-core_clk edge, or one phase would be caught a cycle early or late. The
-short top-level suite reports the error as its hop latency error line, which
-must stay within -10 and +10 ns.
+With R = 31 and T = 652 the RX term lies in [-5, +5) ns and the TX term is
+zero in the testbench, so the error lies in [-5, +5) ns, with 5 ns of margin
+on each side of the 10 ns limit. In the device s and q move the error to
+[-7.5, +5.5) ns with the assumed figures, which leaves 2.5 ns. A count path of
+2 to 4 ns would raise this to [-5.5, +7.5) ns. R stays the mean of the RX
+term, and T is the offset that the egress unit testbench measures exactly on
+locked clocks, so the record can be centred on the device once s, q and the
+pad delay have been read from a routed design. The short top-level suite
+reports the error as its hop latency error line, which must stay within -10
+and +10 ns.
 
 11 PPS Input
 ~~~~~~~~~~~~

@@ -89,8 +89,8 @@ frame is read up to the word marked eg_eop, and eg_len must agree with it.
 The MAC issues a grant when it has no grant outstanding and either it is
 idle or its schedule for the frame on the wire has run out. The grant is a
 toggle that crosses to core_clk through ``atw_sync_pulse``. The rewrite unit
-records cycle_count, tod_ns[31:0] and tod_aligned in the cycle of the grant
-pulse, pulses eg_req in the next cycle but one and writes its answer into
+records cycle_count, tod_ns[31:0], tod_aligned and the grant delay of
+section 3.4 in the cycle of the grant pulse, pulses eg_req in the next cycle but one and writes its answer into
 the TX FIFO. Every answer from the buffer (eg_desc_valid or eg_none) is
 registered on arrival and used when the rewrite unit reaches its descriptor
 state.
@@ -182,29 +182,56 @@ open in section 10.
 3.4 Egress timestamp
 ^^^^^^^^^^^^^^^^^^^^
 
-ATW_TX_STAMP_NS is the mean time from the start of the egress stamp cycle to
-the first byte after SFD on the TX pins. It is derived below.
+The egress stamp is the cycle_count of the core cycle that starts at the
+edge at which the grant toggle reaches its first synchronizer flop. Each port
+takes cycle_count from a registered copy of its own, one cycle late, so the
+value recorded in the grant pulse cycle names that cycle. The time from the
+grant edge to the start of the stamp cycle depends on the phase of tx_clk
+against core_clk, and the port measures it for every grant. The grant delay
+D is that time plus 8 ns, and the pins follow the start of the stamp cycle by
+ATW_TX_STAMP_NS - D. ATW_TX_STAMP_NS is derived below.
 
 ===============================================================  ==========
 Item                                                             Time
 ===============================================================  ==========
-Grant toggle to the start of the stamp cycle, 10 to 20 ns        -15 ns
-Grant toggle to the MAC decision cycle, LEAD cycles              560 ns
+Grant edge to the MAC decision cycle, LEAD cycles                560 ns
 Decision cycle, 8 preamble and SFD bytes, ODDRX1F register       80 ns
 ODDRX1F clock to pad (assumed)                                   4 ns
-Port copy of cycle_count, one core cycle late                    10 ns
-ATW_TX_STAMP_NS                                                  639 ns
+Offset carried in D                                              8 ns
+ATW_TX_STAMP_NS                                                  652 ns
 ===============================================================  ==========
 
-The stamp cycle varies by one core cycle with the phase of the two clocks, so
-a single frame is within 5 ns of the mean. With the lead of 68 cycles the unit
-testbench measures a mean of 623.0 to 623.3 ns from the stamp cycle to the
-pins, with every frame within 5.2 ns of it. Each port takes cycle_count,
-the time of day and its configuration from registered copies of its own, so
-its stamps name the cycle before the grant is seen and the offset includes
-that cycle. Its ODDRX1F model drives D0 for
-the half cycle after the capturing edge. The real cell latency and the pad
-delay are assumed figures until they are read from a routed design.
+The rewrite unit subtracts D from the hop latency and from the egress time of
+day. The unit testbench measures 652 ns on locked clocks, exactly for every
+frame. Its ODDRX1F model drives D0 for the half cycle after the capturing
+edge. The real cell latency and the pad delay are assumed figures until they
+are read from a routed design.
+
+D is formed from a count of tx cycles. The MAC keeps a 4-bit count that
+steps in every tx cycle and is cleared by por_tx only, with a Gray copy in a
+register of its own, and at each grant it stores the 3 low bits of the count
+of the grant cycle in grant_count, which is held until the next grant. The
+port samples the Gray copy at every core edge through two flops. Five tx
+cycles are exactly four core cycles, so the age A of the newest tx edge seen
+at a core edge follows from the step k of the sampled count,
+
+   A(next) = A + 10 - 8 k ns.
+
+After power-up the port waits three cycles, sets A to 2 ns at the first
+double step and from then on only updates it. A step that would take A
+outside 0 to 8 ns can only come from clocks that are not locked, and it
+restarts this. In the cycle of the grant pulse the sample and the age belong
+to the edge at which the toggle was first sampled, and
+
+   D = A + 8 x (count seen - grant_count + 1) ns.
+
+The added step keeps the count difference positive when the toggle is seen
+before the count of its own edge. D takes the values 10, 12, 14, 16 and 18
+ns for the five phases (Budgets, section 10), which gives 634 to 642 ns from
+the stamp cycle to the pins. A toggle or a count caught at the later of two
+edges changes the stamp cycle and D by the same amount, so the record does
+not depend on it. The age of 2 ns after a double step assumes a count path
+below 2 ns. With a longer path every record is 2 ns high.
 
 3.5 Idle latency
 ^^^^^^^^^^^^^^^^
@@ -289,9 +316,9 @@ word is taken at the port even when its words come one per cycle.
 Field                Value
 ===================  ========================================================
 Hop latency          10 x (egress stamp - eg_stamp) + ATW_RX_STAMP_NS +
-                     ATW_TX_STAMP_NS, modulo 2^32
+                     ATW_TX_STAMP_NS - D, modulo 2^32
 Ingress timestamp    tod_ns[31:0] of the stamp cycle + ATW_TX_STAMP_NS -
-                     hop latency, modulo 2^32
+                     D - hop latency, modulo 2^32
 Queue depth          eg_qdepth
 ===================  ========================================================
 
@@ -464,6 +491,12 @@ TX FIFO entries        core_clk   tx_clk     atw_tx_fifo, 10-bit      Gray point
                                              Gray pointers each way
 FIFO joint reset       both       both       Inside atw_tx_fifo       Release in each clock
 Grant                  tx_clk     core_clk   atw_sync_pulse           Events at least 150 ns apart
+tx cycle count         tx_clk     core_clk   4-bit Gray count, two    Path below 2 ns (assumed), bit
+                                             flops                    skew below 8 ns
+Grant count            tx_clk     core_clk   3-bit register held      Routed delay below 20 ns
+                                             from one grant to the
+                                             next, read in the
+                                             grant pulse cycle
 Frame started          tx_clk     core_clk   atw_sync_pulse           Events at least 672 ns apart
 Frame sent             tx_clk     core_clk   atw_sync_pulse           Events at least 672 ns apart
 Frame cut              tx_clk     core_clk   atw_sync_pulse           Events at least 672 ns apart
@@ -503,9 +536,14 @@ Margin, setup and hold                                      0.2 ns
 The unit testbench drives ``atw_egress_path`` with a model of the buffer
 unit and decodes the RGMII pins of all eight ports. Its reference model,
 written from the Frame and Record Formats section, checks every frame byte,
-the FCS, the events, ev_tx_len and the time from the stamp cycle to the pins.
-The command is ``python3 tests/unit/tx/run_tests.py``. The cases are listed
-below.
+the FCS, the events, ev_tx_len and the time from the stamp cycle to the pins
+plus D against ATW_TX_STAMP_NS. tx_clk runs 250 ppm slow in every case but
+the grant phase sweep, so that the crossings see every phase. The clocks then
+have no fixed ratio, and the port may place the tx edges up to one VCO
+period (2 ns) and the drift since its last restart early, so those cases
+allow -0.25 to +2.5 ns. The sweep runs tx_clk locked at five cycles to four
+and allows 0.01 ns. The command is ``python3 tests/unit/tx/run_tests.py``.
+The cases are listed below.
 
 ==========================  =================================================
 Case                        Contents
@@ -527,6 +565,13 @@ tx_clk reset                A 640 ns reset in traffic
 tx_clk reset before         A 640 ns reset while the ports wait 40 cycles
 records                     for their first words, so that records are cut
 core_clk reset              A 640 ns reset in traffic
+Grant phase sweep           288 frames of 60 to 129 bytes with idle gaps on
+                            locked clocks, for each tx_clk delay of 0, 0.5,
+                            1.0, 1.5 and 1.95 ns, which stands for the
+                            routed delay of the toggle and the count. The
+                            grant falls in all five phases, and the toggle
+                            of phase 1 lands up to 0.05 ns before a core
+                            edge
 ==========================  =================================================
 
 Every case also checks one telemetry record per descriptor, in order, no
@@ -539,6 +584,11 @@ Every case also checks that every descriptor on eg_desc_valid ends in
 exactly one of a frame sent, a frame with TX_ER at the pins or an
 ev_tx_lost pulse, that ev_tx_cut equals the frames with TX_ER at the pins of
 its port, and that no TX FIFO ever holds more than 512 entries.
+
+All seven cases pass. In the sweep the corrected offset equals
+ATW_TX_STAMP_NS exactly for all 1,440 frames, with D from 10 to 18 ns, while
+the uncorrected offset spans 634 to 642 ns. With D held at 14 ns the sweep
+fails with errors of -4 to +4 ns. The drifting cases measure 0.17 to 2.16 ns.
 
 Before the start request was moved ahead of the previous frame's last
 dwords, the ten-cycle case failed with 132 late starts at the sink ports and

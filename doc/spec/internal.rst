@@ -118,12 +118,14 @@ A timestamp is a cycle_count value. Each side adds a fixed pin offset, set in
 
 * ATW_RX_STAMP_NS is the mean time from the first byte after SFD on the RX
   pins to the core cycle whose cycle_count is ing_stamp.
-* ATW_TX_STAMP_NS is the time from the core cycle whose cycle_count is the
-  egress stamp to the first byte after SFD on the TX pins.
+* ATW_TX_STAMP_NS less the grant delay D of the frame is the time from the
+  core cycle whose cycle_count is the egress stamp to the first byte after
+  SFD on the TX pins. The egress port measures D for every grant.
 
 Hop latency is 10 x (egress stamp - ing_stamp) + ATW_RX_STAMP_NS +
-ATW_TX_STAMP_NS, modulo 2^32. The ingress timestamp in the record is the
-tod_ns of the egress stamp cycle, less the hop latency, plus ATW_TX_STAMP_NS.
+ATW_TX_STAMP_NS - D, modulo 2^32. The ingress timestamp in the record is the
+tod_ns of the egress stamp cycle, less the hop latency, plus ATW_TX_STAMP_NS
+and less D.
 
 Statistics Events
 ~~~~~~~~~~~~~~~~~

@@ -7,7 +7,7 @@
 // RX pins to ing_stamp, mean, ns
 `define ATW_RX_STAMP_NS 31
 
-// egress stamp to TX pins, ns
-`define ATW_TX_STAMP_NS 639
+// egress stamp cycle to TX pins before the grant delay, ns
+`define ATW_TX_STAMP_NS 652
 
 `endif

@@ -134,6 +134,68 @@ module atw_egress_port #(
         .dst_clk(core_clk), .dst_rst(por_core), .dst_pulse(core_cut)
     );
 
+    // =========================================================================
+    //  Grant phase
+    // =========================================================================
+    // The tx cycle count is sampled every core cycle. Because five tx cycles
+    // are exactly four core cycles, the age of the newest tx edge seen at a
+    // core edge follows from the count step alone (10 ns less 8 ns per
+    // step). The age is taken as 2 ns after a double step, which holds while
+    // the count path and setup stay under 2 ns, and is then only updated.
+    // The recurrence never depends on which way a sample near an edge went.
+    wire [3:0] tx_count_gray;
+    wire [2:0] tx_grant_count;
+
+    (* async_reg = "true" *) reg [3:0] count_meta;
+    (* async_reg = "true" *) reg [3:0] count_sync;
+    reg  [3:0] count_last;
+    reg  [3:0] edge_age;
+    reg        phase_valid;
+    reg  [1:0] phase_settle;
+
+    function [3:0] gray_to_binary(input [3:0] gray);
+        gray_to_binary = {gray[3], ^gray[3:2], ^gray[3:1], ^gray[3:0]};
+    endfunction
+
+    wire [3:0]       count_seen = gray_to_binary(count_sync);
+    wire [3:0]       count_step = count_seen - count_last;
+    wire signed [7:0] age_next  = $signed({4'd0, edge_age}) + 8'sd10 - $signed({1'b0, count_step, 3'b000});
+    wire             age_ok     = (age_next >= 8'sd0) && (age_next <= 8'sd8);
+
+    always @(posedge core_clk or posedge por_core) begin
+        if (por_core) begin
+            count_meta   <= 4'd0;
+            count_sync   <= 4'd0;
+            count_last   <= 4'd0;
+            edge_age     <= 4'd0;
+            phase_valid  <= 1'b0;
+            phase_settle <= 2'd0;
+        end else begin
+            count_meta <= tx_count_gray;
+            count_sync <= count_meta;
+            count_last <= count_seen;
+            if (phase_settle != 2'd3)
+                phase_settle <= phase_settle + 2'd1;
+
+            if (phase_valid && age_ok) begin
+                edge_age <= age_next[3:0];
+            end else if (phase_settle == 2'd3 && count_step == 4'd2) begin
+                edge_age    <= 4'd2;
+                phase_valid <= 1'b1;
+            end else begin
+                phase_valid <= 1'b0;
+            end
+        end
+    end
+
+    // In the cycle of the grant pulse, count_seen and age_next describe the
+    // core edge at which the toggle reached its first flop. The grant count
+    // can be one ahead of that sample, so one step is added to keep the sum
+    // positive. grant_delay is the time from the grant edge to that core
+    // edge plus 8 ns.
+    wire [2:0] grant_steps = count_seen[2:0] - tx_grant_count + 3'd1;
+    wire [5:0] grant_delay = {2'd0, age_next[3:0]} + {grant_steps, 3'b000};
+
     atw_sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) u_tx_held (
         .clk(core_clk), .rst(por_core), .d(rst_tx), .q(tx_held)
     );
@@ -198,7 +260,7 @@ module atw_egress_port #(
 
     atw_tx_rewrite #(.PORT(PORT)) u_rewrite (
         .core_clk(core_clk), .rst_core(rst_core),
-        .grant(core_grant), .tx_held(tx_held),
+        .grant(core_grant), .grant_delay(grant_delay), .tx_held(tx_held),
         .eg_req(eg_req), .eg_desc_valid(eg_desc_valid), .eg_none(eg_none),
         .eg_len(eg_len), .eg_class(eg_class), .eg_in_port(eg_in_port),
         .eg_stamp(eg_stamp), .eg_qdepth(eg_qdepth),
@@ -236,6 +298,7 @@ module atw_egress_port #(
         .fifo_data(fifo_rdata), .fifo_valid(fifo_valid), .fifo_pop(fifo_pop),
         .grant(tx_grant), .started(tx_started), .done(tx_done), .cut(tx_cut),
         .done_len(tx_done_len), .late_start(late_start),
+        .count_gray(tx_count_gray), .grant_count(tx_grant_count),
         .txd(txd), .tx_en(tx_en), .tx_er(tx_er)
     );
 

@@ -23,6 +23,10 @@ module atw_tx_mac #(
     output reg  [11:0] done_len,
     output reg         late_start,
 
+    // tx cycle count for the grant phase
+    output reg  [3:0]  count_gray,
+    output reg  [2:0]  grant_count,
+
     // byte stream to the DDR outputs
     output reg  [7:0]  txd,
     output reg         tx_en,
@@ -83,6 +87,29 @@ module atw_tx_mac #(
     reg        lead_zero;
     reg        sched_zero;
     reg        hold_zero;
+
+    // =========================================================================
+    //  Cycle count
+    // =========================================================================
+    // The count runs through rst_tx, so the core side keeps its phase. The
+    // Gray copy changes one bit per cycle and crosses as it stands.
+    // grant_count holds the count of the grant cycle until the next grant.
+    reg [3:0] count_binary;
+
+    wire [3:0] count_next = count_binary + 4'd1;
+
+    always @(posedge tx_clk or posedge por_tx) begin
+        if (por_tx) begin
+            count_binary <= 4'd0;
+            count_gray   <= 4'd0;
+            grant_count  <= 3'd0;
+        end else begin
+            count_binary <= count_next;
+            count_gray   <= count_next ^ {1'b0, count_next[3:1]};
+            if (grant)
+                grant_count <= count_next[2:0];
+        end
+    end
 
     // =========================================================================
     //  FIFO head register

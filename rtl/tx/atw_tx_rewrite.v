@@ -11,6 +11,7 @@ module atw_tx_rewrite #(
 
     // start handshake with the TX MAC
     input  wire         grant,
+    input  wire [5:0]   grant_delay,
     input  wire         tx_held,
 
     // egress interface
@@ -92,6 +93,7 @@ module atw_tx_rewrite #(
     reg [31:0] grant_stamp;
     reg [31:0] grant_tod;
     reg        grant_aligned;
+    reg [5:0]  grant_lag;
 
     wire take_grant;
     wire answer_none_in_drain;
@@ -102,6 +104,7 @@ module atw_tx_rewrite #(
             grant_stamp   <= 32'd0;
             grant_tod     <= 32'd0;
             grant_aligned <= 1'b0;
+            grant_lag     <= 6'd0;
         end else if (tx_held) begin
             grant_pending <= 1'b0;
         end else if (grant) begin
@@ -109,6 +112,7 @@ module atw_tx_rewrite #(
             grant_stamp   <= cycle_count;
             grant_tod     <= tod_low;
             grant_aligned <= tod_aligned;
+            grant_lag     <= grant_delay;
         end else if (take_grant || answer_none_in_drain) begin
             grant_pending <= 1'b0;
         end
@@ -197,6 +201,8 @@ module atw_tx_rewrite #(
     reg [31:0] egress_stamp;
     reg [31:0] egress_tod;
     reg        egress_aligned;
+    reg [31:0] egress_sum;
+    reg [31:0] egress_tx;
     reg [31:0] stamp_diff;
     reg [31:0] hop_latency;
     reg [31:0] ingress_time;
@@ -251,8 +257,8 @@ module atw_tx_rewrite #(
             frame_qdepth  <= answer_qdepth;
         end
         stamp_diff   <= egress_stamp - ingress_stamp;
-        hop_latency  <= (stamp_diff << 3) + (stamp_diff << 1) + STAMP_SUM;
-        ingress_time <= egress_tod + TX_NS - hop_latency;
+        hop_latency  <= (stamp_diff << 3) + (stamp_diff << 1) + egress_sum;
+        ingress_time <= egress_tod + egress_tx - hop_latency;
     end
 
     // =========================================================================
@@ -519,6 +525,8 @@ module atw_tx_rewrite #(
             egress_stamp   <= 32'd0;
             egress_tod     <= 32'd0;
             egress_aligned <= 1'b0;
+            egress_sum     <= STAMP_SUM;
+            egress_tx      <= TX_NS;
             fifo_write     <= 1'b0;
             fifo_data      <= 36'd0;
         end else begin
@@ -540,6 +548,8 @@ module atw_tx_rewrite #(
                 egress_stamp   <= grant_stamp;
                 egress_tod     <= grant_tod;
                 egress_aligned <= grant_aligned;
+                egress_sum     <= STAMP_SUM - {26'd0, grant_lag};
+                egress_tx      <= TX_NS - {26'd0, grant_lag};
                 eg_req         <= 1'b1;
                 request_open   <= 1'b1;
             end

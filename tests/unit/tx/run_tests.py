@@ -67,10 +67,16 @@ def shim_header(version, flags, hops, limit):
     return bytes([0x88, 0xB5, (version << 4) | flags, (hops << 4) | limit])
 
 
+def grant_delay(egress):
+    # the rewrite keeps ATW_TX_STAMP_NS less the grant delay
+    return TX_NS - egress[3]
+
+
 def hop_record(cfg, frame, port, egress):
-    stamp, tod, aligned = egress
-    latency = (10 * (stamp - frame.stamp) + RX_NS + TX_NS) % (1 << 32)
-    ingress = (tod + TX_NS - latency) % (1 << 32)
+    stamp, tod, aligned, _ = egress
+    delay = grant_delay(egress)
+    latency = (10 * (stamp - frame.stamp) + RX_NS + TX_NS - delay) % (1 << 32)
+    ingress = (tod + TX_NS - delay - latency) % (1 << 32)
     perr_flag = 1 if frame.perr_word == 0 else 0
     return (cfg.switch_id.to_bytes(2, "big")
             + bytes([(frame.in_port << 4) | port, (frame.cls << 6) | (perr_flag << 1) | aligned])
@@ -165,7 +171,7 @@ def compile_sim():
     return binary
 
 
-def run_case(binary, name, cfg, frames):
+def run_case(binary, name, cfg, frames, plusargs=()):
     case_path = os.path.join(BUILD, name + ".case")
     log_path = os.path.join(BUILD, name + ".log")
     with open(case_path, "w") as out:
@@ -178,8 +184,8 @@ def run_case(binary, name, cfg, frames):
             out.write("%d %d %d %d %d %d %d %d\n" % (
                 f.port, len(f.data), f.cls, f.in_port, f.stamp, f.qdepth, f.perr_word, f.release))
             out.write(" ".join("%02x" % b for b in f.data) + "\n")
-    result = subprocess.run(["vvp", "-n", binary, "+CASE=" + case_path, "+LOG=" + log_path],
-                            capture_output=True, text=True)
+    result = subprocess.run(["vvp", "-n", binary, "+CASE=" + case_path, "+LOG=" + log_path]
+                            + list(plusargs), capture_output=True, text=True)
     if result.returncode != 0 or not os.path.exists(log_path):
         raise RuntimeError("simulation failed: " + result.stdout[-2000:] + result.stderr[-2000:])
     return parse_log(log_path)
@@ -199,7 +205,7 @@ def parse_log(path):
         elif kind == "S":
             log["S"].append((int(field[1]), int(field[2]), float(field[3])))
         elif kind == "G":
-            log["G"].append((int(field[1]), int(field[2]), int(field[3]), int(field[4])))
+            log["G"].append((int(field[1]), int(field[2]), int(field[3]), int(field[4]), int(field[5])))
         elif kind == "T":
             log["T"].append((int(field[1]), int(field[2]), int(field[3]),
                              int(field[4], 16).to_bytes(16, "little")))
@@ -248,8 +254,9 @@ class Result:
         return not self.failures
 
 
-def compare_frames(result, cfg, frames, log, allow_loss=False):
-    # match frames, descriptors and received frames per port in order
+def compare_frames(result, cfg, frames, log, allow_loss=False, pin_shift_ps=0):
+    # match frames, descriptors and received frames per port in order; each
+    # timing entry is (stamp cycle to pins, grant delay, pin time)
     stamp_edge = {(p, s): t for p, s, t in log["S"]}
     expected_events = {}
     timing = []
@@ -299,7 +306,9 @@ def compare_frames(result, cfg, frames, log, allow_loss=False):
                 offset = 16 if frame.data[12:14] == b"\x81\x00" else 12
                 result.wire_records[(port, frame_number)] = body[offset + 4:offset + 20]
             if event != "stripped" and (port, grant[1]) in stamp_edge:
-                timing.append((got["time"] - stamp_edge[(port, grant[1])]) / 1000.0 + PAD_DELAY_NS)
+                pins = got["time"] - pin_shift_ps
+                timing.append(((pins - stamp_edge[(port, grant[1])]) / 1000.0 + PAD_DELAY_NS,
+                               grant_delay(grant[1:]), pins))
         extra = [r for r in received[index:] if not r["error"]]
         result.check(not extra, "port %d: %d unexpected frames" % (port, len(extra)))
     return expected_events, timing, lost
@@ -380,16 +389,25 @@ def check_records(result, cfg, frames, log, want_cut=False, need_cut=False):
     return kinds
 
 
-def check_timing(result, timing):
+def check_timing(result, timing, low=-0.25, high=2.5):
+    # The corrected offset, stamp cycle to pins plus the grant delay, must
+    # equal ATW_TX_STAMP_NS. With tx_clk 250 ppm slow there is no fixed
+    # phase, and the tracker, which assumes one, may place the tx edges up
+    # to one VCO period (2 ns) plus the drift since its restart too early.
+    # The offset itself is checked exactly on locked clocks.
     if not timing:
         result.check(False, "no frame to time")
-        return
-    mean = sum(timing) / len(timing)
-    spread = max(abs(t - TX_NS) for t in timing)
-    result.notes.append("stamp to pins: mean %.2f ns, worst deviation %.2f ns from ATW_TX_STAMP_NS %d, %d frames"
-                        % (mean, spread, TX_NS, len(timing)))
-    result.check(abs(mean - TX_NS) <= 1.0, "mean stamp offset %.2f ns, ATW_TX_STAMP_NS %d" % (mean, TX_NS))
-    result.check(spread <= 6.0, "stamp offset deviates %.2f ns" % spread)
+        return []
+    raw = [t for t, _, _ in timing]
+    errors = [t + delay - TX_NS for t, delay, _ in timing]
+    mean = sum(errors) / len(errors)
+    result.notes.append("stamp to pins before the correction %.2f to %.2f ns; corrected error %.3f to %.3f ns,"
+                        " mean %.3f, %d frames"
+                        % (min(raw), max(raw), min(errors), max(errors), mean, len(errors)))
+    result.check(low <= min(errors) and max(errors) <= high,
+                 "corrected stamp off the pins by %.3f to %.3f ns, allowed %.2f to %.2f"
+                 % (min(errors), max(errors), low, high))
+    return errors
 
 
 # =============================================================================
@@ -575,10 +593,54 @@ def case_core_reset(binary):
     return result
 
 
+def case_grant_phase(binary):
+    # Five tx cycles locked to four core cycles, as PLL A makes them. tx_clk
+    # is delayed by the skew, which stands for the routed delay of the grant
+    # toggle and the count, so the pins are read back by the skew. Frame
+    # lengths and idle grants move the grant over all five phases, and the
+    # skew moves the phase that lands next to a core edge across it.
+    result = Result("grant phase sweep")
+    errors = []
+    phases = {}
+    for skew_ps in (0, 500, 1000, 1500, 1950):
+        rng = random.Random(7 + skew_ps)
+        cfg = Config(sink_mask=0xF0, hop_limit=3, gap_min=0, gap_max=4, end_cycle=14000)
+        frames = []
+        for port in range(8):
+            release = 0
+            for _ in range(36):
+                release += rng.choice([0, 0, 0, 40, 90, 170])
+                frames.append(Frame(port, make_frame(rng, rng.randrange(60, 130), vlan=rng.random() < 0.3),
+                                    stamp=rng.randrange(100), release=release))
+        frames.sort(key=lambda f: f.release)
+        log = run_case(binary, "grant_phase_%d" % skew_ps, cfg, frames,
+                       ("+TX_HALF=4000", "+TX_FIRST=%d" % (5000 + skew_ps)))
+        part = Result("skew %d ps" % skew_ps)
+        expected, timing, lost = compare_frames(part, cfg, frames, log, pin_shift_ps=skew_ps)
+        check_events(part, log, expected, frames, lost)
+        check_records(part, cfg, frames, log)
+        part_errors = check_timing(part, timing, low=-0.01, high=0.01)
+        for _, delay, pins in timing:
+            phase = int(round((pins - 5000) / 8000.0)) % 5
+            phases[phase] = phases.get(phase, 0) + 1
+        errors += part_errors
+        result.notes.append("skew %4d ps: %d frames, corrected error %.3f to %.3f ns, grant delays %s"
+                            % (skew_ps, len(part_errors), min(part_errors or [0]), max(part_errors or [0]),
+                               sorted(set(delay for _, delay, _ in timing))))
+        result.failures += ["skew %d ps: %s" % (skew_ps, text) for text in part.failures]
+    result.notes.append("frames per grant phase %s" % dict(sorted(phases.items())))
+    result.check(len(phases) == 5 and min(phases.values()) >= 50, "phases not all covered: %s" % phases)
+    return result
+
+
 def main():
     binary = compile_sim()
-    results = [case_rewrite(binary), case_line_rate(binary), case_word_gaps(binary),
-               case_tx_reset(binary), case_tx_reset_early(binary), case_core_reset(binary)]
+    names = sys.argv[1:]
+    cases = [case_rewrite, case_line_rate, case_word_gaps, case_tx_reset, case_tx_reset_early,
+             case_core_reset, case_grant_phase]
+    if names:
+        cases = [case for case in cases if case.__name__[5:] in names]
+    results = [case(binary) for case in cases]
     passed = [r.report() for r in results]
     print("%d of %d cases passed" % (sum(passed), len(passed)))
     return 0 if all(passed) else 1

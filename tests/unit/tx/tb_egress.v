@@ -12,11 +12,30 @@ module tb_egress;
     // =========================================================================
     //  Clocks, resets and time
     // =========================================================================
-    // tx_clk runs 250 ppm slow against core_clk so the sync phase drifts
+    // By default tx_clk runs 250 ppm slow against core_clk so the sync phase
+    // drifts. +TX_HALF=4000 locks five tx cycles to four core cycles, and
+    // +TX_FIRST sets the time of the first tx_clk rise (core_clk rises at
+    // 5,000 ps).
     reg core_clk = 1'b0;
     reg tx_clk   = 1'b0;
     always #5000 core_clk = ~core_clk;
-    always #4001 tx_clk   = ~tx_clk;
+
+    integer tx_half  = 4001;
+    integer tx_first = 4001;
+
+    initial begin
+        if (!$value$plusargs("TX_HALF=%d", tx_half))
+            tx_half = 4001;
+        if (!$value$plusargs("TX_FIRST=%d", tx_first))
+            tx_first = 4001;
+        #(tx_first);
+        forever begin
+            tx_clk = 1'b1;
+            #(tx_half);
+            tx_clk = 1'b0;
+            #(tx_half);
+        end
+    end
 
     reg por_core = 1'b1;
     reg rst_core = 1'b1;
@@ -309,10 +328,11 @@ module tb_egress;
                     $fwrite(log_fd, "S %0d %0d %0.0f\n", g, dut.g_port[g].port_cycle,
                             last_core_edge - 10000.0);
                 if (dut.g_port[g].u_port.u_rewrite.take_desc)
-                    $fwrite(log_fd, "G %0d %0d %0d %0d\n", g,
+                    $fwrite(log_fd, "G %0d %0d %0d %0d %0d\n", g,
                             dut.g_port[g].u_port.u_rewrite.egress_stamp,
                             dut.g_port[g].u_port.u_rewrite.egress_tod,
-                            dut.g_port[g].u_port.u_rewrite.egress_aligned);
+                            dut.g_port[g].u_port.u_rewrite.egress_aligned,
+                            dut.g_port[g].u_port.u_rewrite.egress_tx);
             end
 
             // One telemetry record per descriptor taken, after it and no

@@ -218,6 +218,14 @@ module atw_tb_top;
         end
     endgenerate
 
+    // Digest events as the telemetry stage offers them, ahead of the gate
+    // that refuses them while the ordered buffer is closed. The pins place an
+    // event only to a few hundred nanoseconds, which is too coarse against a
+    // bridge reset of 64 core cycles.
+    always @(posedge dut.core_clk)
+        if (dut.dg_ev_valid && log_fd != 0)
+            $fwrite(log_fd, "DGEV %0.3f %0d %08x\n", $realtime, dut.dg_ev_port, dut.dg_ev_flow_hash);
+
     always @(posedge dut.core_clk)
         if (dut.reg_req) begin
             if (log_fd != 0)

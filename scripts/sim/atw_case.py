@@ -181,6 +181,7 @@ class Case:
         self.allow_drop = set()
         self.allow_cut = False
         self.allow_telemetry = set()
+        self.expect_telemetry = set()
         self.telemetry = None
         self.expect_counters = {}
         self.rx_error_frames = []
@@ -413,6 +414,11 @@ class Case:
             else:
                 raise CaseError("unknown allowance")
         elif key == "expect":
+            if words[1] == "telemetry":
+                if not set(words[2:]) <= {"closed"}:
+                    raise CaseError("unknown telemetry expectation")
+                self.expect_telemetry.update(words[2:])
+                return
             if words[1] != "counter":
                 raise CaseError("unknown expectation")
             if words[3] == "dropped":
@@ -541,6 +547,7 @@ class Case:
             "allow_congestion": sorted(self.allow_congestion),
             "allow_drop": sorted(self.allow_drop), "allow_cut": self.allow_cut,
             "telemetry": self.telemetry, "allow_telemetry": sorted(self.allow_telemetry),
+            "expect_telemetry": sorted(self.expect_telemetry),
             "expect_counters": self.expect_counters, "checks": self.checks,
             "options": self.options, "timeout_us": self.timeout_us, "ref_ppm": self.ref_ppm,
         }

@@ -61,6 +61,7 @@ class Capture:
         self.requests = []
         self.export_stalled = []
         self.flaga = []
+        self.digest_events = []
         self.unparsed = []
         with open(path) as handle:
             for line in handle:
@@ -108,6 +109,8 @@ class Capture:
             self.flaga.append((float(words[1]), int(words[2])))
         elif kind == "EXPST":
             self.export_stalled.append((float(words[1]), int(words[2])))
+        elif kind == "DGEV":
+            self.digest_events.append((float(words[1]), int(words[2]), int(words[3], 16)))
         elif kind in ("PPS", "STALL", "IFSTOP", "NOTE", "RSP", "DRAIN",
                       "OVF", "TXCE", "XVAL", "RXREL"):
             pass

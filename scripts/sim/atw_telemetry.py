@@ -27,6 +27,12 @@ EVENT_NS_PER_BYTE = 0.625
 # bridge_clk reset until ten core cycles after it (section 13.6). The copy's
 # pin estimate places its event within this margin of that window.
 CLOSED_MARGIN_NS = (500.0, 1000.0)
+# Where a case expects it, the events that the testbench logs at the stage are
+# placed against rpt_closed as section 13.6 gives it. It rises two core_clk
+# synchronizer stages after rst_bridge asserts and falls up to ten core cycles
+# after the release, so an event in either band may go either way.
+CLOSED_RISE_NS = 50.0
+CLOSED_FALL_NS = 110.0
 
 
 def report_bytes(words):
@@ -147,6 +153,7 @@ class TelemetryCheck:
         self.unexpected = 0
         self.inserted = [set(), set()]
         self.lost_events = 0
+        self.closed_events = 0
         self.changes = 0
         self.false_suppressed = 0
 
@@ -316,6 +323,9 @@ class TelemetryCheck:
         resets = collections.deque(sorted((time, name) for time, name, level in capture.resets
                                           if name in ("core", "pkt") and level == 0))
         writes = collections.deque(sorted(capture.writes))
+        strict = "closed" in self.case.get("expect_telemetry", [])
+        offers = self._offers() if strict else None
+        unreported = {}
         lost_budget = values["DIGEST_DROP"] if "digest_drop" in self.allow else 0
         closed = self._closed_windows()
         queues = collections.defaultdict(collections.deque)
@@ -354,6 +364,28 @@ class TelemetryCheck:
                 self.learn_offset(shown, entry)
             local, source = self.local_record(entry, actual, shown)
             event = tm.DigestEvent.from_frame(entry["frame"], local)
+            where = "port %d copy of frame %d" % (port, entry["id"])
+
+            # An event offered while the ordered buffer is closed never
+            # reaches the digest unit, so the model does not see it either,
+            # and a flow that has no entry must be reported by its next copy.
+            if strict:
+                place = self._closed_place(offers, event, port)
+                if place == "closed":
+                    self.closed_events += 1
+                    if model.unit.peek(event)[1] & tm.FLAG_NEW:
+                        unreported.setdefault((event.flow_hash, port), where)
+                    for queue, report in ((digest_queue, head), (card_queue, card_head)):
+                        if report is not None:
+                            queue.popleft()
+                            self.fail("%s: %s, but its event came while the ordered buffer was "
+                                      "closed" % (where, report.describe()))
+                    if model.sampler.sample(port):
+                        model.counters["REPORT_POSTCARD"] += 1
+                        self.missing.append("%s postcard, refused while closed" % where)
+                    continue
+                if place != "open":
+                    self.fail("%s: %s" % (where, place))
 
             # An event lost for want of a staging slot gives no report and no
             # postcard, though the sampler still counts the copy.
@@ -396,6 +428,23 @@ class TelemetryCheck:
             self._expect(verdict.report, digest_queue, head, entry, actual, "digest report",
                          verdict)
             self._expect(card, card_queue, card_head, entry, actual, "postcard", None)
+            first = unreported.pop((event.flow_hash, port), None)
+            if first is not None and (head is None or verdict.report is None):
+                self.fail("%s: no digest report for a flow whose %s came while the ordered buffer "
+                          "was closed" % (where, first))
+
+        for where in unreported.values():
+            self.fail("%s came while the ordered buffer was closed and its flow never sent again"
+                      % where)
+        if strict:
+            if offers["left"]:
+                self.fail("%d digest events logged that no copy explains" % offers["left"])
+            low, high = self.closed_events + self.lost_events, self.closed_events + lost_budget
+            if not low <= values["DIGEST_DROP"] <= high:
+                self.fail("DIGEST_DROP %d, %d copies had their events while the ordered buffer was "
+                          "closed" % (values["DIGEST_DROP"], self.closed_events))
+            self.figures.append("events while the ordered buffer was closed %d, DIGEST_DROP %d"
+                                % (self.closed_events, values["DIGEST_DROP"]))
 
         for queue in queues.values():
             for report in queue:
@@ -446,8 +495,9 @@ class TelemetryCheck:
                 low -= unseen
             if name in ("DIGEST_EVENTS", "REPORT_DIGEST", "REPORT_POSTCARD", "FLOW_NEW"):
                 high += self.lost_events
-            elif name == "DIGEST_DROP" and lost_budget:
-                low, high = self.lost_events, lost_budget
+            elif name == "DIGEST_DROP" and (lost_budget or self.closed_events):
+                low = self.lost_events + self.closed_events
+                high = max(lost_budget, low)
             if name == "REPORT_DROP":
                 continue
             if not low <= values[name] <= high:
@@ -476,6 +526,38 @@ class TelemetryCheck:
                 windows.append((start - CLOSED_MARGIN_NS[0], time + CLOSED_MARGIN_NS[1]))
                 start = None
         return windows
+
+    def _offers(self):
+        """Logged digest events by egress port and flow hash, in order, and
+        the closed windows of every bridge reset."""
+        by_key = collections.defaultdict(collections.deque)
+        for time, port, flow_hash in self.capture.digest_events:
+            by_key[(port, flow_hash)].append(time)
+        windows = []
+        start = None
+        for time, name, level in sorted(self.capture.resets):
+            if name == "bridge" and level == 1:
+                start = time
+            elif name == "bridge" and start is not None:
+                windows.append((start, time))
+                start = None
+        return {"events": by_key, "windows": windows, "left": len(self.capture.digest_events)}
+
+    @staticmethod
+    def _closed_place(offers, event, port):
+        """closed or open for the copy's logged event, else why neither."""
+        queue = offers["events"].get((port, event.flow_hash))
+        if not queue:
+            return "no digest event logged for the copy"
+        time = queue.popleft()
+        offers["left"] -= 1
+        for start, end in offers["windows"]:
+            if start + CLOSED_RISE_NS <= time <= end:
+                return "closed"
+            if start <= time <= end + CLOSED_FALL_NS:
+                return ("event at %.1f ns too near an edge of the bridge reset from %.1f to %.1f ns"
+                        % (time, start, end))
+        return "open"
 
     def _read_time(self):
         addresses = set(self.checker.counter_addresses(COUNTERS))

@@ -61,9 +61,12 @@ def make_capture(case, directory):
     return lines
 
 
-def add_reports(lines):
+def add_reports(lines, closed=None):
     """Reports that a correct switch would send for the capture's copies:
-    events in the checker's order, numbered at admission."""
+    events in the checker's order, numbered at admission. The copy sent at
+    ``closed`` (port, transmit time) has its event refused, as while the
+    ordered buffer is closed, and every copy's event is logged 200 ns before
+    it leaves."""
     received = {}
     for line in lines:
         words = line.split()
@@ -76,19 +79,32 @@ def add_reports(lines):
         words = line.split()
         if words[0] == "TXF":
             data = bytes.fromhex(words[8])
-            copies.append((float(words[2]) + 0.625 * len(data), int(words[1]), data))
+            copies.append((float(words[2]) + 0.625 * len(data), int(words[1]), data, float(words[2])))
     reports = ReportModel()
     sequencer = tm.Sequencer()
     out = []
+    events = []
+    refused = 0
     case = atw_case.Case(CASE_PATH)
     for frame in case.frames:
         result = model.receive(frame.port, frame.wire())
         for egress in result.copies:
             frames[egress.data[:14] + bytes([egress.port]), len(egress.data)] = (result.frame, egress)
-    for time, port, data in sorted(copies):
+    for time, port, data, tx_time in sorted(copies):
         for (head, length), (frame, egress) in frames.items():
             if head == data[:14] + bytes([port]) and length == len(data) and not egress.mismatch(data):
-                verdict, card = reports.copy(frame, egress.record(data))
+                local = egress.record(data)
+                flow_hash = tm.DigestEvent.from_frame(frame, local).flow_hash
+                events.append("DGEV %.3f %d %08x" % (tx_time - 200.0, port, flow_hash))
+                if (port, tx_time) == closed:
+                    # the postcard is still built, and dropped at admission
+                    if reports.sampler.sample(port):
+                        sequencer.admit(tm.postcard(tm.DigestEvent.from_frame(frame, local, True)), False)
+                        reports.counters["REPORT_POSTCARD"] += 1
+                        reports.counters["REPORT_DROP"] += 1
+                    refused += 1
+                    break
+                verdict, card = reports.copy(frame, local)
                 for report in (verdict.report, card):
                     if report is not None:
                         numbered = sequencer.admit(report)
@@ -96,8 +112,11 @@ def add_reports(lines):
                         out.append("REP %.3f %s" % (time + 5000.0, " ".join(words)))
                 break
     counters = dict(reports.counters)
+    counters["DIGEST_DROP"] = refused
     tail = ["CTR %s %d 0" % (name, counters.get(name, 0)) for name in atw_case.TELEMETRY_COUNTERS]
     body = [line for line in lines if not line.startswith("END")]
+    if closed is not None:
+        body += events
     return ["RSTX 50.000 core 0"] + body + out + tail + ["END 9000.000 0"]
 
 
@@ -223,6 +242,37 @@ def main():
         "no reports": ([line for line in good if not line.startswith("REP")], False),
         "suppressed count wrong": ([line.replace("CTR REPORT_SUPPRESSED 1 0", "CTR REPORT_SUPPRESSED 2 0")
                                     for line in good], False),
+    }
+    problems += run_faults(directory, faults)
+
+    # a new flow whose first event comes during a bridge reset
+    path = os.path.join(directory, "closed.case")
+    with open(path, "w") as handle:
+        handle.write(TELEMETRY_CASE.replace("end\n", "expect telemetry closed\nend\n"))
+    atw_case.Case(path).write(directory)
+    base = make_capture(case, directory)
+    first = [line.split() for line in base if line.startswith("TXF 1 ")][0]
+    closed_copy = (1, float(first[2]))
+    window = ["RSTX %.3f bridge 1" % (closed_copy[1] - 600.0),
+              "RSTX %.3f bridge 0" % (closed_copy[1] + 60.0)]
+    closed = add_reports(base, closed_copy)
+    closed = closed[:1] + window + closed[1:]
+
+    # the event let through: the flow is entered, its report refused and
+    # counted, and the next copy finds the entry
+    through = add_reports(base)
+    through_reports = [line for line in through if line.startswith("REP")]
+    through = [line for line in through if line != through_reports[1]]
+    through = [line.replace("CTR REPORT_DROP 0 0", "CTR REPORT_DROP 1 0") for line in through]
+    through = through[:1] + window + [line for line in closed if line.startswith("DGEV")] + through[1:]
+    edge = "DGEV %.3f 1 " % (closed_copy[1] - 200.0)
+    faults = {
+        "closed good": (closed, True),
+        "closed event let through": (through, False),
+        "closed DIGEST_DROP zero": ([line.replace("CTR DIGEST_DROP 1 0", "CTR DIGEST_DROP 0 0")
+                                     for line in closed], False),
+        "closed event at an edge": ([line.replace(edge, "DGEV %.3f 1 " % (closed_copy[1] + 100.0))
+                                     for line in closed], False),
     }
     problems += run_faults(directory, faults)
 

@@ -881,6 +881,80 @@ def tel_reset(name, bit, seed):
     case.save()
 
 
+# A bridge reset posted by the host asserts rst_bridge about 190 ns later for
+# 64 core cycles, and the ordered buffer stays closed up to ten core cycles
+# longer. Frames that end NEW_FLOW_END_US after a host event, with the reset
+# posted BRIDGE_RESET_LEAD_US after it, have their digest events 190 ns or
+# more inside that window on this RTL.
+BRIDGE_RESET_LEAD_US = 4.0
+NEW_FLOW_END_US = 3.64
+# From the end of a frame to its event takes about 2.5 ns longer per byte of
+# frame, so longer frames end earlier.
+NEW_FLOW_LEAD_US_PER_BYTE = 0.0025
+
+
+def new_flow(kind, port, number):
+    """One flow of the given kind from ``port`` to its pair port, with a key
+    that no earlier frame of the case has, and its frame length."""
+    dest = port ^ 1
+    base = "da %s sa %s" % (mac(dest), mac(port))
+    if kind == "udp":
+        header = ipv4(0x0A100000 + number, 0x0A200000 + dest, 17, 5000 + number, 7000)
+        return 64, "type 0x0800 l3 %s %s" % (header, base)
+    if kind == "tcp":
+        header = ipv4(0x0A300000 + number, 0x0A400000 + dest, 6, 6000 + number, 80)
+        return 80, "type 0x0800 l3 %s shim 1 8 uplat %d path %d %s" % (header, FAR_NS, number, base)
+    if kind == "ipv6":
+        header = ipv6(0x20010DB8 << 96 | number, 0x20010DB8 << 96 | 0x100 + dest, 17,
+                      40000 + number, 443)
+        return 112, "type 0x86dd l3 %s shim 2 8 path %d %s" % (header, number, base)
+    if kind == "layer2":
+        return 96, "shim 3 8 uplat %d path %d da %s sa %s" % (FAR_NS, number, mac(dest),
+                                                              mac(port, 0x60 + number))
+    # nine records under hop limit 8 make the shim bad, so the key is layer 2
+    return 176, "shim 9 8 da %s sa %s" % (mac(dest), mac(port, 0x80 + number))
+
+
+def tel_bridge_new_flows():
+    case = Writer("top", "tel_bridge_new_flows")
+    clocks(case, 46)
+    telemetry_boot(case, period=0)
+    learn_all(case, 10)
+    case.add("wait idle 3")
+    kinds = ("udp", "tcp", "ipv6", "layer2", "badshim")
+    for round_index in range(6):
+        flows = []
+        for index in range(3):
+            number = 3 * round_index + index
+            port = (3 * round_index + index) % 8
+            kind = kinds[number % len(kinds)]
+            length, flow = new_flow(kind, port, number)
+            end = NEW_FLOW_END_US - NEW_FLOW_LEAD_US_PER_BYTE * (length - 64)
+            flows.append((port, end, length, flow))
+        start = 10 * round_index + 1
+        case.comment("new flows on three ports, their events while the ordered buffer is closed")
+        case.add("at %d" % (60 + 40 * round_index))
+        case.add("event set %d" % start)
+        case.add("wait %.3f" % BRIDGE_RESET_LEAD_US)
+        case.add("reg write CONTROL 8 nowait")
+        for port, end, length, flow in flows:
+            case.add("frame %d after %d at %.3f len %d %s"
+                     % (port, start, end - length * BYTE_NS / 1000.0, length, flow))
+        case.add("reg read ID expect 0x41545731")
+        case.comment("the same flows after the reset, reported as new, then unchanged")
+        case.add("wait 10")
+        case.add("event set %d" % (start + 1))
+        for port, _, length, flow in flows:
+            case.add("frame %d after %d at 0.5 len %d %s" % (port, start + 1, length, flow))
+            case.add("frame %d gap 3000 len %d %s" % (port, length, flow))
+        case.add("wait idle 3")
+    case.add("expect telemetry closed")
+    case.add("expect counter DIGEST_DROP 18")
+    case.add("expect counter REPORT_DROP 0")
+    case.add("counter FDB_LEARN")
+    case.save()
+
+
 def telemetry_suite():
     tel_path_return()
     tel_sweep()
@@ -896,6 +970,7 @@ def telemetry_suite():
     tel_reset("tx", 2, 43)
     tel_reset("bridge", 3, 44)
     tel_reset("rx", 0, 45)
+    tel_bridge_new_flows()
 
 
 # =============================================================================

@@ -96,9 +96,9 @@ DR-17  high      Queue depth reaches the host only for     Every digest report c
                  sampled packets, because the sink strips  hop record, and the 128-byte report       (passes), and testbench decode of the
                  the stack and a digest report carries     length is rechecked (it holds)            local record in digest reports
                  no hop record
-DR-18  high      A flow first seen while the FX3 restarts  No event reaches the digest unit while    Top-level case with new flows during a    open
-                 after power-up (2.6 ms) gets an entry     the ordered buffer is closed for a        bridge reset, each reported after it;
-                 and a Bloom key while its report is       bridge reason (rpt_closed), counted in    planted fault M007
+DR-18  high      A flow first seen while the FX3 restarts  No event reaches the digest unit while    Top-level case tel_bridge_new_flows, 18   closed
+                 after power-up (2.6 ms) gets an entry     the ordered buffer is closed for a        new flows during bridge resets, each
+                 and a Bloom key while its report is       bridge reason (rpt_closed), counted in    reported after it. Planted fault M007
                  dropped, so it is not reported until it   DIGEST_DROP
                  changes
 DR-19  high      An event refused by the digest FIFO gets  A refused event frees its slot and        Stage bench case refuse, digest bench     closed
@@ -135,9 +135,10 @@ Evidence
 The results quoted above were taken as follows. A model result shows a fix in
 the specification or a model and does not close a finding by itself. DR-10 stays open
 until the bridge I/O budget is checked with routed clock delays. DR-18 is
-covered in the report unit bench (rpt_closed is high through every bridge
-reset), but no top-level case sends new flows during a bridge reset. DR-26
-waits for a routed crossing report.
+covered by the report unit bench, in which rpt_closed is high through every
+bridge reset, and by tel_bridge_new_flows at the top level, which fails when
+the gate is removed from the digest events. DR-26 waits for a routed
+crossing report.
 
 ====================================  ==========================  ================================
 Run                                   Findings                    Result
@@ -146,8 +147,8 @@ Run                                   Findings                    Result
 Murphi models, ``verif/murphi``       DR-09, DR-12                Both pass, rerun on e4f01b1
 Telemetry unit benches                DR-19, DR-21, DR-22,        digest, stage and report
 (``tests/unit/tel``)                  DR-23, DR-24, DR-25         cases pass
-Short top-level suite                 DR-02 to DR-07, DR-09,      All 46 cases pass on c47c19c
-(``runs/sim-short.rst``)              DR-11 to DR-17, DR-19       (RTL of e4f01b1)
+Short top-level suite                 DR-02 to DR-07, DR-09,      All 47 cases pass on 1b03797
+(``runs/sim-short.rst``)              DR-11 to DR-19              (RTL of e4f01b1)
 Full-rate runs                        DR-01, DR-08, DR-20         All fourteen pass on e4f01b1,
 (``runs/sim-full-rate.rst``)                                      DIGEST_DROP 0 at 256 MB/s or
                                                                   more offered

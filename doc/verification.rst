@@ -293,6 +293,8 @@ check latency|order|stamps on|off          Checker switches
 telemetry full|loose                       Report checks of section 4.1
 allow telemetry trailing_drops             Reports may drop after the last
                                            one the host receives
+expect telemetry closed                    Digest events during a bridge
+                                           reset refused, section 4.1
 drain on|off                               Host drains the report socket or
                                            stops for good
 fx3 packet N                               FX3 packet size in words
@@ -373,7 +375,7 @@ The checker itself is tested by ``scripts/sim/check_selftest.py``, which builds
 a capture that a correct switch would give and then breaks it in seven ways
 (a changed byte, a missing frame, a hop latency 15 ns off, a flow out of
 order, a wrong counter, no end line, a testbench error). The report checks
-and the rate and reset targets add 17 broken captures and five good ones,
+and the rate and reset targets add 20 broken captures and six good ones,
 listed in section 4.1. The short suite runs it first and fails unless every
 good capture passes and every broken one fails.
 
@@ -425,6 +427,20 @@ it does in the RTL. Because such a copy may instead have had its reports
 built and then dropped, REPORT_DROP, REPORT_DIGEST, REPORT_POSTCARD,
 DIGEST_EVENTS and FLOW_NEW may then exceed the model's figures by at most the
 number of copies taken as lost.
+
+A case with ``expect telemetry closed`` places each digest event exactly
+instead. The testbench logs every event that the telemetry stage offers, with
+its egress port and flow hash, ahead of the gate that refuses events while
+the ordered buffer is closed (telemetry specification, section 13.6). The
+checker pairs the logged events with the copies by port and flow hash, in
+order. An event from 50 ns after rst_bridge asserts until its release came
+while the buffer was closed. Its copy must give no digest report and is not
+fed to the model, and the postcard of a sampled copy counts as a dropped
+report. DIGEST_DROP must equal the number of these events, and for a flow
+that had no entry, the next copy must bring a digest report, which is then
+compared field by field like any other. An event less than 50 ns after the
+assertion or 110 ns after the release may go either way, so it fails the
+case, as does a copy without a logged event.
 
 Timer expiries cannot be placed exactly (telemetry specification, Limits).
 FLOW_SWEEP and BLOOM_INTERVAL writes start a timer whose first expiry may
@@ -483,6 +499,16 @@ Loose mode, key or hop count   Fail, no copy matches or field differs
 changed
 Loose mode, REPORT_DIGEST      Fail, counter below the reports seen
 below the reports received
+A new flow's first event in a  Pass
+bridge reset, refused and
+counted, its next copy
+reported as new
+The same event let through,    Fail, reports and counters differ
+its report dropped and
+counted
+The same, DIGEST_DROP zero     Fail, counter differs from the events
+The same event 100 ns after    Fail, event too near an edge
+the release
 export_stalled never rises,    Fail, each target missed
 egress load, export rate,
 FLAGA stretch, access after a
@@ -519,8 +545,11 @@ of about 50. With the telemetry wired, a fresh build (4 minutes) and two
 full-rate runs alongside, it took 16 minutes, of which pll_b_unlock, which
 starts first and runs beside the others, took 11. The 10-minute aim was not
 shown on this shared machine, and pll_b_unlock alone sets the floor of the
-suite's wall time. The netlist run needs about 4 minutes of synthesis and 17
-minutes for Icarus to compile the netlist before it simulates.
+suite's wall time. The 47 cases of section 10 of the Short Simulation Suite
+record took 635 s with three jobs, both builds included, and pll_b_unlock
+simulated for 325 s of that. The netlist run needs about 4 minutes of
+synthesis and 17 minutes for Icarus to compile the netlist before it
+simulates.
 
 ``--only REGEX`` restricts a suite to matching cases, ``--jobs N`` sets the
 number of cases run at once (three by default) and ``--build DIR`` moves the
@@ -549,15 +578,15 @@ checked that the netlist uses none of their cells.
 6 Tests
 -------
 
-The short suite holds the tests below. The state is that of the last run
-recorded in runs/sim-short.rst (run 11, on the RTL with the telemetry units
-wired), which also gives the failures. DR rows refer to the design review.
+The short suite holds the tests below. The state is that of the last run in
+the Short Simulation Suite record (section 10, 47 cases on commit 1b03797
+with the RTL of e4f01b1). DR rows refer to the design review.
 
 =====================  =========================================  ===========  =====
 Test                   Checks                                     Covers       State
 =====================  =========================================  ===========  =====
-checker_selftest       Checker passes six correct captures and    Checker      pass
-                       fails 24 broken ones
+checker_selftest       Checker passes seven correct captures and  Checker      pass
+                       fails 27 broken ones
 selftest               PHY loopback through IDDRX1F and ODDRX1F,  DR-02,       pass
                        PLL frequencies, phase and lock, DELAYG,   models
                        Gray check failing on two bad inputs
@@ -588,10 +617,10 @@ reset_port_enable      PORT_ENABLE cleared and set in traffic     Resets       p
 reset_rxc_stop         RXC stopped between frames and mid-frame,  DR-03        pass
                        frames from the rx_clk reset release on,
                        hop latency checked
-reset_core             CONTROL core reset in traffic, access at   Resets       fail
+reset_core             CONTROL core reset in traffic, access at   Resets       pass
                        once, frames into the rebuild counted on
                        ING_NOCELL, frames after it delivered
-reset_pkt              As reset_core for pkt_clk, ING_NOTREADY,   Resets       fail
+reset_pkt              As reset_core for pkt_clk, ING_NOTREADY,   Resets       pass
                        relearning
 reset_tx               CONTROL tx reset in traffic, hop latency   DR-03        pass
                        of the frames after
@@ -637,13 +666,17 @@ tel_local_record       Local record of digest reports and         Telemetry    p
 tel_bridge_reset       Two bridge resets in report traffic with   DR-09        pass
                        commands queued across them, reports
                        aligned, flushed ones counted as gaps
+tel_bridge_new_flows   18 new flows, three per bridge reset with  DR-18        pass
+                       their events inside the closed window, no
+                       report and DIGEST_DROP 18, then each flow
+                       reported as new by its next copy
 tel_export_timeout     Host stops for good, export_stalled        Bridge       pass
                        rises, registers answered, REPORT_DROP
 tel_reset_tx, bridge,  Each domain reset alone in report          Resets       pass
 rx                     traffic, reads back to back across the
                        release, first access within 400 ns,
                        reports checked loosely
-tel_reset_core, pkt    The same for core_clk and pkt_clk          Resets       fail
+tel_reset_core, pkt    The same for core_clk and pkt_clk          Resets       pass
 bridge cases (8)       tests/cases/bridge in the bridge harness   Bridge,      pass
                                                                   DR-09
 =====================  =========================================  ===========  =====
@@ -723,13 +756,23 @@ in the reset cases, where the verdicts are not predicted. The
 PPS input is not checked against TOD_LO beyond the alignment flag, because the
 specification does not give the PPS input delay.
 
-The testbench reaches into the design by name in four places: the bridge's DQ
+The testbench reaches into the design by name in five places: the bridge's DQ
 enable register, the rx_clk reset of each port, the FX3 reset counter that the
-short suite moves ahead, and the Gray bindings. A renamed signal stops the
-build rather than passing silently. Runs are repeatable for one build, but a
-rebuild can order events of the same instant in different clock domains
-differently, so cycle-level details such as which frame a reset cuts can
-change between builds.
+short suite moves ahead, the digest events of the telemetry stage, and the
+Gray bindings. A renamed signal stops the build rather than passing silently.
+Runs are repeatable for one build, but a rebuild can order events of the same
+instant in different clock domains differently, so cycle-level details such
+as which frame a reset cuts can change between builds.
+
+tel_bridge_new_flows times its frames from the host event that precedes each
+bridge reset, so that on the present RTL every event falls 194 ns or more
+inside the reset. The time from a frame's end to its event varies by about
+200 ns with the frame length and the ingress arbitration, and a change to the
+ingress or egress pipeline can move an event into the bands at the edges,
+where the checker fails the case instead of judging it. The event times come
+from the design itself, so the case shows that events offered while
+rst_bridge is asserted never reach the digest unit, but not the exact cycle
+at which rpt_closed rises or falls.
 
 In reset_port_enable the frames that follow the re-enable in the same burst
 are allowed to drop, so that test does not prove that the first frame after

@@ -318,3 +318,81 @@ The checker's window of a returning RXC allows a frame either way from
 10,240 to 10,320 ns after the clock returns, and a lost digest event within
 500 ns before and 1,000 ns after a bridge reset. Both margins are estimates
 from the case timing, not figures of the specification.
+
+10 New Flows During a Bridge Reset
+----------------------------------
+
+DR-18 asks that a flow first seen while the ordered buffer is closed for a
+bridge reset is not entered in the flow table, so that its next copy is
+reported. The top level gates the digest events with rpt_closed, and the
+report bench showed rpt_closed high through every bridge reset, but no
+top-level case sent new flows into a reset. The existing checker could not
+tell a correct design from one without the gate: it places events only from
+the pin times, to within 500 ns before and 1,000 ns after a reset, against a
+reset of 64 core cycles, and a copy without a report there is taken as lost
+whether or not it reached the digest unit.
+
+The testbench now logs every digest event that the telemetry stage offers,
+and a case with ``expect telemetry closed`` places each event against the
+logged bridge resets. The new case tel_bridge_new_flows sends 18 flows that
+the switch has not seen (IPv4 UDP and TCP, IPv6, layer 2 and bad-shim keys),
+three per CONTROL bridge reset, on every port in turn, and then sends each
+flow twice more. On this RTL every one of the 18 events falls 280 ns or more
+after rst_bridge asserts and 194 ns or more before its release.
+
+The case was run alone, with the gate of atwater_top removed in a scratch
+copy of the repository outside the worktree (``dg_ev_offer = dg_ev_valid``
+and ``dg_ev_taken = dg_ev_accept``), and then with the whole suite on the
+unchanged RTL. The commands were these, the scratch copy running the first
+one with its own build folder.
+
+.. code-block:: text
+
+   python3 scripts/sim/run_suite.py --suite short --only tel_bridge_new_flows --build build/tb --jobs 2
+   python3 scripts/sim/run_suite.py --suite short --build build/tb --jobs 3
+
+Without the gate the case fails with 36 failures. The first lines are these.
+
+.. code-block:: text
+
+   FAIL counter DIGEST_DROP is 0, expected 18 to 18
+   FAIL counter REPORT_DROP is 13, expected 0 to 0
+   FAIL telemetry: port 1 copy of frame 12: no digest report for a flow whose
+        port 1 copy of frame 9 came while the ordered buffer was closed
+   FAIL telemetry: DIGEST_DROP 0, 18 copies had their events while the ordered
+        buffer was closed
+   FAIL telemetry: counter DIGEST_EVENTS is 110, model expects 92
+   CHECK FAIL 36 failures
+
+Planted fault M007 (rpt_closed stuck at zero in atw_report), applied in a
+second scratch copy, fails the case in the same way, with 36 failures. On
+the unchanged RTL the case passes, and so does the whole suite on commit
+1b03797, in 635 s.
+
+.. code-block:: text
+
+   PASS   tel_bridge_new_flows
+              events while the ordered buffer was closed 18, DIGEST_DROP 18
+              model: 92 events, 74 digest reports, 0 suppressed, 0 postcards
+   elapsed 635 s
+   sim: 47 passed, 0 failed
+
+The results before and after are compared below.
+
+================================  ====================  ====================
+Figure                            c47c19c (section 9)   1b03797
+================================  ====================  ====================
+Short suite                       46 passed of 46       47 passed of 47
+Checker self-test captures        6 good, 24 broken     7 good, 27 broken
+tel_bridge_new_flows, design      no case               pass
+tel_bridge_new_flows, no gate     no case               fail, 36 failures
+tel_bridge_new_flows, M007        no case               fail, 36 failures
+================================  ====================  ====================
+
+The event times come from the design, so the case does not check the cycle
+at which rpt_closed rises or falls. An event within 50 ns after the
+assertion or 110 ns after the release fails the case as undecided, so a
+change to the ingress or egress timing can make the case fail until its
+frames are retimed. The postcard of a copy whose event is refused is
+expected to be built and dropped at admission, which the case does not
+exercise, because it runs with POSTCARD_PERIOD 0.

@@ -70,7 +70,7 @@ RTL.
 | False suppression at 8K flows | under 1 % | 0.128 % in the model at the worst bank load; 0.111 % in the RTL at full rate (12 of 10,816 changes, the model's count for the same traffic) | `runs/model-stats.rst`; `runs/sim-full-rate.rst`, e4f01b1 |
 | Idle 64-byte latency | under 2 us | met, 1,546 to 1,682 ns pin to pin | `runs/sim-full-rate.rst` section 8, e4f01b1 |
 | Hop latency against the pin-to-pin time | within one core clock (10 ns) | met without margin, -8.0 to +10.0 ns (known issue 3) | `runs/sim-short.rst` section 9, c47c19c |
-| Short top-level suite | all pass | 46 passed, 0 failed | `runs/sim-short.rst` section 9, c47c19c |
+| Short top-level suite | all pass | 47 passed, 0 failed | `runs/sim-short.rst` section 10, 1b03797 |
 | Unit benches, telemetry included | all pass | pass, with the telemetry benches 22 of 22 | `make unit` in CI of a9ab9ed (`runs/ci.rst`) |
 | CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 937 s (loaded machine) | `runs/ci.rst` section 4, a9ab9ed |
 | Line coverage of the RTL | 90 % | 96.5 % (3,917 of 4,058 lines) | `runs/sim-coverage.rst` section 3, e4f01b1 |
@@ -177,19 +177,19 @@ Each entry gives the reason. Numbers refer to this list only.
     top-level reset cases issue an access in the first cycle after each
     reset ends; it reaches the register bus 122 to 340 ns later, because the
     command crosses the bridge FIFOs after their joint reset.
-11. **No top-level case sends new flows during a bridge reset** (DR-18). The
-    report bench checks that rpt_closed is high through every bridge reset,
-    and the top level gates the digest events with it, but the end-to-end
-    behaviour is not shown.
-12. **Checker allowances rest on estimates.** The top-level checker lets a
+11. **Checker allowances rest on estimates.** The top-level checker lets a
     frame go either way 10,240 to 10,320 ns after an RXC returns and places
     lost digest events within 500 ns before and 1,000 ns after a bridge
     reset; both margins come from the case timing. tel_eviction accepts
     either outcome where the sweep phase decides. The stage bench case burst
     feeds words faster than a port can deliver them and accepts the ring
     drops that section 13.3 of the telemetry chapter allows.
-13. **Planted faults M001 and M002 are caught only by the buffer lint's
+    tel_bridge_new_flows (DR-18) places its frames so that their digest
+    events fall 194 ns or more inside each bridge reset on the present RTL,
+    and it reads the event times from the design. A pipeline change that
+    moves an event near an edge makes the case fail until it is retimed.
+12. **Planted faults M001 and M002 are caught only by the buffer lint's
     width warning**, because the stuck-zero operator writes a 1-bit zero into
     a 16-bit field; the buffer simulation cases pass with M001 in place.
-14. **Egress link utilization** in the hop record and the digest input,
+13. **Egress link utilization** in the hop record and the digest input,
     which the requirements ask for after the first release, is not built.

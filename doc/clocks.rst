@@ -325,8 +325,8 @@ Frames fetched, 7 bits          core_clk        rx_clk          Gray count, two 
 FIFO RAM data                   rx_clk          core_clk        Dual-clock EBR                    Written before the count that covers
                                                                                                   it changes
 SFD event                       rx_clk          core_clk        Toggle                            SFDs at least 13 rx cycles apart
-Frame index, 6 bits             rx_clk          core_clk        Sampled with the SFD event        Stable for 60 rx cycles after the SFD
-Header fields, 18 bits          rx_clk          core_clk        Distributed RAM, written at the   Read at least three core cycles after
+Frame index, 5 bits             rx_clk          core_clk        Sampled with the SFD event        Stable for 60 rx cycles after the SFD
+Header fields, 17 bits          rx_clk          core_clk        Distributed RAM, written at the   Read at least three core cycles after
                                                                 commit edge                       the count that covers it is seen
 Frame end events, 7 toggles     rx_clk          core_clk        Toggle                            Frame ends at least 13 rx cycles apart
 RXC divided by 4                rx_clk          core_clk        Two flops                         Presence only

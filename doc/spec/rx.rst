@@ -38,6 +38,8 @@ atw_rx_rgmii            rx_clk      DELAYG and IDDRX1F per input, byte
                                     assembly
 atw_rx_mac              rx_clk      preamble, SFD, FCS, length checks, FIFO
                                     write side, frame index, event sources
+atw_rx_fifo_ram         both        four DP16KD tiles of the FIFO with their
+                                    output registers
 atw_rx_clock_monitor    core_clk    RX clock presence
 atw_rx_arbiter          core_clk    round-robin choice, word count, OR of
                                     the port outputs, ingress bus register
@@ -113,7 +115,7 @@ counts in exactly one counter. A runt, an oversize or a cut frame with RX_ER
 counts as a runt, an oversize or a cut frame.
 
 A frame is refused at its SFD when the FIFO has no free word for its header,
-when 62 committed frames of the port have not yet been fetched, while either
+when 31 committed frames of the port have not yet been fetched, while either
 side of the FIFO is in reset, or while the port's RXC has returned but is not
 yet present (section 7). A refused frame sends no SFD event and has no stamp.
 It runs to its end and is then counted, unless a port hold cuts it, in which
@@ -136,11 +138,16 @@ which they were received.
 ~~~~~~~~~~~~~
 
 Each port has a FIFO of 512 words of 128 bits (8 KB), held in four EBR
-(DR-01). The
-write side is in rx_clk and the read side in core_clk with the EBR output
-register, so a read takes two cycles. A frame takes one header word and then
-its data words, so a 64-byte frame takes 5 words and the FIFO holds at most
-102 such frames.
+(DR-01). The write side is in rx_clk and the read side in core_clk with the
+EBR output register, so a read takes two cycles. Yosys maps no output register
+into a DP16KD, so atw_rx_fifo_ram places the four tiles itself in 512 x 36
+mode. In that mode DOA carries half of the read word under REGMODE_A, so
+REGMODE_A and REGMODE_B are both OUTREG, as nextpnr sets them for a PDPW16KD.
+CEB, OCEA and OCEB are tied high, so the tile reads in every cycle and its
+output registers do not depend on which enable gates them. Outside synthesis
+the module is a behavioural RAM with the same two registers. A frame takes one
+header word and then its data words, so a 64-byte frame takes 5 words and the
+FIFO holds at most 102 such frames.
 
 The header word is written last, into a slot reserved at the SFD, and has the
 following layout.
@@ -150,8 +157,8 @@ Bits    Field
 ======  ===================================================================
 11:0    Frame length without FCS (L - 4)
 15:12   Zero
-21:16   Frame index, the slot of the frame's stamp
-127:22  Zero
+20:16   Frame index, the slot of the frame's stamp
+127:21  Zero
 ======  ===================================================================
 
 The write pointer restarts from the committed pointer at every SFD, so a
@@ -172,20 +179,25 @@ first end step, two cycles before its write, and the last partial word has
 left it by then. The header is therefore still written on the commit edge.
 
 The length and frame index of a good frame are also written into the port's
-header RAM (64 entries of 18 bits in distributed RAM), at the commit edge and
-under the low six bits of the committed count. The read side fetches headers
+header RAM (32 entries of 17 bits in distributed RAM), at the commit edge and
+under the low five bits of the committed count. The read side fetches headers
 from that RAM, so the FIFO header word is never read. It stays in the layout
 because the write side reserves it at the SFD and its room rules count it.
 
 The read side keeps a count of headers fetched, a fetch pointer to the next
 header word and a release pointer. A frame can be fetched when the
 synchronized committed count differs from the fetched count. A fetch takes
-four cycles (decision, header RAM read, stamp read, queue) and places the
-frame's word count, length, stamp and first data address in the queue. The release
-pointer steps once in the cycle of a take, for the header word, and once for
-every data word read, so it moves one step a cycle. It returns to rx_clk in
-Gray code (10 bits) and gives the free space. The count of frames fetched (7
-bits) returns the same way and bounds the frames that hold a stamp slot.
+four cycles (decision, header RAM read, stamp address, stamp read into the
+queue) and places the frame's word count, length, stamp and first data address
+in the queue. Each of the two tables is read through its own address register,
+which has no other load, so that the placer can keep it next to the table's cells. The
+header RAM address is a copy of the low bits of the fetched count. The stamp
+address is loaded from the header in the third cycle, and the stamp goes from
+the table straight into the queue entry. The release pointer steps once in the
+cycle of a take, for the header word, and once for every data word read, so it
+moves one step a cycle. It returns to rx_clk in Gray code (10 bits) and gives
+the free space. The count of frames fetched (7 bits) returns the same way and
+bounds the frames that hold a stamp slot.
 
 5 Ingress Arbiter
 ~~~~~~~~~~~~~~~~~
@@ -228,6 +240,59 @@ Frame (L)     Cycles a frame   Frames a second     Load of 100 M cycles/s
 The plan's budget of 70.6 M cycles a second for 65-byte frames counted the
 FCS as data. Because the FCS is removed, the worst case here is 67.4 M.
 
+5.1 Frames Held by One Port
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every committed frame that a port has not fetched holds a stamp slot and a
+header RAM entry, and the MAC refuses a frame at its SFD when 31 of them are
+held (section 6). The load figures above are long-run averages. Over a short
+interval the seven other ports can keep the bus busy for longer than one port
+takes to receive many small frames, so the number a port can hold is derived
+here in core cycles of 10 ns. The derivation uses the figures below, for
+every length L from 64 to the 2,048 bytes that the MAC accepts.
+
+==========================================  ==================================
+Figure                                      Value
+==========================================  ==================================
+Bus cycles of a frame, c(L)                 1 + ceil((L - 4) / 16), at most
+                                            129
+Commit spacing at line rate, T(L)           0.8 (L + 20), 67.2 for 64 bytes
+Cost against spacing                        c(L) <= T(L) / 12.8 + 0.44
+Queue entries of a port with a backlog      2
+==========================================  ==================================
+
+A port p holds most frames when it receives 64-byte frames. Let its backlog
+start at t0, inside a busy period of the bus that started x cycles earlier
+with no frame waiting anywhere, and let p be taken for the (S + 1)th time at
+t0 + u. Round robin serves every other port at most once between two takes
+of p, so each of them has at most S + 1 frames served in that interval and
+one more in progress at t0. Those frames and the ones it had served since
+the busy period began are consecutive frames of that port, each committed at
+least T of its own length after the one before. Their work is therefore at
+most 129 + (x + u) / 12.8 + 0.44 for each frame after the first. The bus was
+busy from t0 - x to t0 and p had nothing waiting at t0, so the other ports
+did all of that work except p's own. With W the work of p before t0 (at most
+129 + x / 12.8 plus 0.44 a frame), the interval is bounded by
+
+    u <= 5 S + 7 x 129 + 7 (x + u) / 12.8 + 0.44 F - (x - W),
+
+where F is the number of frames of the other ports after their first. The
+bound is largest at S = 2 and x of about 156 cycles, which corresponds to
+p's own 2,048-byte frame in progress at t0. Then u is at most 2,218 cycles, in which
+p commits at most floor(2,218 / 67.2) + 1 = 34 frames, and 32 of them wait.
+The at most 14 cycles from a commit to the arbiter's flag add no frame to
+this count.
+Two waiting frames sit in the queue and have given up their slots, so at
+most 30 committed frames are unfetched, one below the limit. No frame is
+refused at line rate, and 32 slots cover the worst case. A table of 16 slots
+would not, because the burst pattern below leaves 27 frames of one port
+unfetched, against a limit of 15.
+
+The bound is reached only in part by real traffic. Each port's frames must
+be ready at its own turn, so after the first round the other ports can only
+send frames that shrink from round to round. The burst test of section 10
+drives such a pattern and reaches 27 unfetched frames at an SFD.
+
 6 Timestamps
 ~~~~~~~~~~~~
 
@@ -255,7 +320,7 @@ The mean is 31 ns, so ATW_RX_STAMP_NS is 31 and a stamp is within 5 ns of it.
 The error of this offset against the pin time is derived with the TX side in
 the Budgets chapter, section 10.
 
-Each port keeps its stamps in its own table of 64 slots (distributed RAM).
+Each port keeps its stamps in its own table of 32 slots (distributed RAM).
 The frame index counts committed frames of the port and travels with the SFD
 event and in the header. A rolled-back frame does not advance it, so the next
 frame takes the same slot and overwrites the stale stamp. Because the index
@@ -266,9 +331,11 @@ frame's header can be fetched, and is copied into the queue entry by the
 fetch.
 
 A slot is in use from the SFD of its frame until its header is fetched. The
-MAC refuses a frame when 62 committed frames of the port are not yet
-fetched, so at most 62 committed frames and the one being received hold
-slots, 63 of the 64.
+MAC refuses a frame when 31 committed frames of the port are not yet
+fetched, so at most 31 committed frames and the one being received hold
+slots, all 32. The header RAM holds at most 31 entries in use. Section 5.1
+shows that the limit is not reached at line rate. The crossing counts stay 7
+bits wide, although 6 would hold every count that can be outstanding.
 
 The frame index and the SFD toggle are cleared by por_core only. Neither a
 port hold nor a core reset changes them, so a reset never creates a phantom
@@ -351,8 +418,8 @@ Frames fetched, 7 bit         core_clk    rx_clk      Gray count, two flops     
 FIFO RAM data                 rx_clk      core_clk    Dual-clock EBR                   Written by the edge that changes its
                                                                                        count, read two core cycles later
 SFD event                     rx_clk      core_clk    Toggle (atw_sync_pulse)          SFDs at least 13 rx cycles apart
-Frame index, 6 bit            rx_clk      core_clk    Sampled with the SFD event       Stable for 60 rx cycles after the SFD
-Header fields, 18 bit         rx_clk      core_clk    Distributed RAM, written at      Read at least three core cycles after
+Frame index, 5 bit            rx_clk      core_clk    Sampled with the SFD event       Stable for 60 rx cycles after the SFD
+Header fields, 17 bit         rx_clk      core_clk    Distributed RAM, written at      Read at least three core cycles after
                                                       the commit edge                  the count that covers it is seen
 Frame end events, 7 toggles   rx_clk      core_clk    Toggle (atw_sync_pulse)          Frame ends at least 13 rx cycles apart
 RXC divided by 4              rx_clk      core_clk    Two flops                        Presence only
@@ -440,11 +507,16 @@ corereset      rst_core for 64 cycles with all ports at line rate              p
 corereset1518  rst_core for 64 cycles during 1,518-byte frames, so every       pass
                port has a frame cut
 backlog64      Arbiter blocked for 50 us with 64-byte frames at line rate, so  pass
-               the 62-frame limit refuses frames, then drained
+               the 31-frame limit refuses frames, then drained. Every port
+               must reach exactly 31 unfetched frames at an SFD
 backlog1518    Arbiter blocked for 80 us with 1,518-byte frames, so frames     pass
                run out of FIFO room, then drained
 backlogone     Port 0 alone, arbiter blocked for 30 us, then drained back to   pass
                back with one idle cycle between frames
+burst          Port 0 is served first with a 2,040-byte frame and then sends   pass
+               64-byte frames. Ports 1 to 7 commit 2,048-byte frames with it
+               and then frames sized to be ready at each turn (section 5.1).
+               No frame may be refused
 graybad        A commit count is forced two bits away, which the checker must  fails as
                report                                                          required
 time           PPS pin swept over the core cycle, load time and value          pass
@@ -459,6 +531,23 @@ spread is sampled, not swept.
 
 In the backlog tests every committed frame must reach the bus with its own
 stamp, and every frame that does not must be counted as ev_rx_overflow. The
+testbench also records, for every port, the most committed frames not yet
+fetched that the MAC saw at an SFD. The figures of port 0 are below, and the
+other ports of backlog64 and backlog1518 differ by at most one frame.
+
+===========  ===========  ========  ============  =========================
+Test         Frames sent  Received  RX_OVERFLOW   Most unfetched at an SFD
+===========  ===========  ========  ============  =========================
+backlog64    100          58        42            31
+backlog1518  20           18        2             3
+backlogone   100          88        12            31
+burst        100          100       0             27
+===========  ===========  ========  ============  =========================
+
+With the earlier tables of 64 entries and the limit of 62, backlog64
+received 89 frames a port and backlogone all 100. The expectations of both
+tests are written in terms of the events seen, so only the check that
+backlog64 reaches the limit names the number 31. The
 waiting check was seen to fail (five idle cycles) on a copy of the port whose
 queue held one entry and fetched only outside a stream. clockreturn failed
 on the path before the clock window was counted (no overflow event, 15
@@ -515,9 +604,31 @@ RAM (the stamp table or the header RAM) across 4 to 6 ns of routing to its
 cells, and in one seed through the round-robin choice. The worst edge paths
 start at a FIFO EBR, whose data leave without a register (4.26 ns clock to
 output) because the second read register of atw_ram_sdp maps to a fabric
-flip-flop, and cross up to 7.6 ns to where the placer put that flip-flop. The
-next steps are registered address copies next to each distributed RAM and
-the EBR's own output register for the FIFO read data.
+flip-flop, and cross up to 7.6 ns to where the placer put that flip-flop.
+
+Both tables were then cut to 32 entries and given their own address
+registers, and the FIFO read data now leave the EBR through its output
+register (sections 4 and 6). The path was run before and after this change
+with ``flow/ooc.py --units atw_rx_path --seeds 1 2``, which uses the static
+placer and the default router with the same clock targets. The figures are
+below (Fmax in MHz, the worst RXC of the eight).
+
+======  ===========  ===========  ===========  ===========
+Seed    core_clk,    core_clk,    Worst RXC,   Worst RXC,
+        64 entries   32 entries   64 entries   32 entries
+======  ===========  ===========  ===========  ===========
+1       157.9        149.2        212.4        209.6
+2       152.9        153.3        203.7        191.4
+======  ===========  ===========  ===========  ===========
+
+Every clock meets its target on both seeds in both runs. After the change
+the worst core_clk path of both seeds runs from a port's ready flag through
+the round-robin choice (6.70 ns and 6.52 ns), and no path from a table
+address or a FIFO EBR is the worst. Before it, the worst path of seed 2 ran
+from a FIFO EBR (4.10 ns clock to output) over 2.44 ns of routing to the
+fabric copy of the second read register. The fall of seed 1 on core_clk is
+on the arbiter path, which the change leaves as it was. The compact and edge
+layouts above were not run again.
 
 ``make enables`` in the same folder reads the compact netlist and fails when
 a clock enable of eight or more rx_clk flops has more than one LUT level
@@ -539,16 +650,22 @@ Port hold reset                                             119 flops, in
 The resources used are listed below. The flip-flop count includes 160 capture
 flops that are in the IOLOGIC in the full design.
 
-====================  ========  ========
-Resource              Before    Now
-====================  ========  ========
-TRELLIS_COMB          6,307     11,451
-TRELLIS_FF            6,861     10,659
-TRELLIS_RAMW          0         416
-DP16KD (EBR)          33        32
-====================  ========  ========
+====================  ============  ============  ============
+Resource              Before the    64 entries    32 entries
+                      header fetch
+====================  ============  ============  ============
+TRELLIS_COMB          6,307         11,451        9,437
+TRELLIS_FF            6,861         10,659        9,411
+TRELLIS_RAMW          0             416           208
+DP16KD (EBR)          33            32            32
+====================  ============  ============  ============
 
 Each port uses four EBR for its FIFO. The stamp and header tables are in
-distributed RAM, so the path uses one EBR fewer than before and the plan's
-count of four a port holds. The logic grew by 5,144 cells, mostly the
-registered port outputs, the header queues and the distributed RAM.
+distributed RAM, so the path uses one EBR fewer than before the header fetch
+and the plan's count of four a port holds. The logic grew by 5,144 cells
+with the header fetch, mostly the registered port outputs, the header queues
+and the distributed RAM. The 32-entry tables take 26 DPR16X4 a port (16 for
+the stamps, 10 for the headers) instead of 52. With the second FIFO read
+register inside the EBR, 1,024 fabric flip-flops are gone. The last column
+is from the flow/ooc.py run above, whose synthesis gives the same counts as
+``make timing`` for the 64-entry path.

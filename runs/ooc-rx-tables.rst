@@ -23,8 +23,8 @@ atw_ram_sdp had been a fabric flip-flop.
 2 Runs
 ------
 
-Both runs used ``python3 flow/ooc.py --units atw_rx_path --seeds 1 2``, the
-first on commit 64d8f1e and the second on the RTL of commit c014583. These
+The two runs of ``python3 flow/ooc.py --units atw_rx_path --seeds 1 2`` were
+made on commit 64d8f1e and on the RTL of commit c014583. These
 lines are from the seed 1 log of the second run:
 
 .. code-block:: text
@@ -56,12 +56,35 @@ to output, 2.44 ns of routing) to the fabric read register before the
 change. After it, the worst path of both seeds runs from a port's ready flag
 through the arbiter's round-robin choice.
 
-3 Not Checked
+The compact and edge layouts of ``tests/unit/rx/ooc_timing.sh`` were run on
+seeds 1 and 2 after the change. core_clk reached 138.2 and 135.2 MHz in the
+compact layout (127.4 and 117.6 recorded before) and 113.3 and 129.6 MHz in
+the edge layout (84.6 and 80.8 recorded before). The slowest RXC reached
+188.4 and 180.3 MHz compact and 87.0 and 92.1 MHz at the edges. The edge
+layout misses both targets on both seeds.
+
+3 Tests
+-------
+
+``make -C tests/unit/rx all`` passed lint and all 13 cases, and graybad and
+timebad failed as required. ``python3 scripts/sim/run_suite.py --suite short
+--build build/tb --jobs 3`` passed 46 of 46 cases, with three jobs instead of
+four to stay within three parallel jobs. ``python3 scripts/sim/run_suite.py
+--suite full-rate --only line_rate_64 --build build/tbfull --jobs 1 --wall
+6000`` passed (CHECK PASS, 0 failures) with 12,008 frames sent and 11.901 Mpps
+of aggregate egress. The short suite ran on commit c014583. The unit and
+full-rate runs were made just before it, when REGMODE_A was still NOREG and OCEA
+low. Those settings sit inside the synthesis branch of atw_rx_fifo_ram and do
+not reach the simulated model.
+
+4 Not Checked
 -------------
 
-The whole image was not synthesized or placed again, so its LUT figure is
-not known. The compact and edge layouts of ``make timing`` in
-``tests/unit/rx`` were not run again. nextpnr times the DOA half of a 36-bit
-tile under REGMODE_A, and the order of the two 18-bit halves of the read word
-follows the yosys DP16KD mapper, which the netlist model also follows.
-Neither has been checked on a device.
+The whole image was not synthesized or placed again, so its LUT figure is not
+known. Seeds 3 and 4 of the two layouts were not run, and the earlier figures
+of seeds 1 and 2 were taken from the receive path chapter, not run again. The
+tiles follow the yosys DP16KD mapper, which reads the low half of the 36-bit
+word from DOA, as do the netlist model and every other 36-bit EBR of the
+design. nextpnr's own lowering of a PDPW16KD puts that half on DOB instead.
+Which of the two the silicon does has not been checked on a device, and
+neither has the output register.

@@ -627,8 +627,33 @@ the round-robin choice (6.70 ns and 6.52 ns), and no path from a table
 address or a FIFO EBR is the worst. Before it, the worst path of seed 2 ran
 from a FIFO EBR (4.10 ns clock to output) over 2.44 ns of routing to the
 fabric copy of the second read register. The fall of seed 1 on core_clk is
-on the arbiter path, which the change leaves as it was. The compact and edge
-layouts above were not run again.
+on the arbiter path, which the change leaves as it was.
+
+The two layouts of ``make timing`` were then run on seeds 1 and 2 only, with
+``ooc_timing.sh`` now reading the RTL with SYNTHESIS defined, so that the
+FIFO takes its DP16KD tiles as in the device flow. Seeds 3 and 4 were not
+run. The figures are below next to the column "now" of the table above,
+which was not run again (Fmax in MHz).
+
+=========  ======  ===========  ===========  ===========  ===========
+Layout     Seed    core_clk,    core_clk,    Worst RXC,   Worst RXC,
+                   64 entries   32 entries   64 entries   32 entries
+=========  ======  ===========  ===========  ===========  ===========
+Compact    1       127.4        138.2        192.8        188.4
+Compact    2       117.6        135.2        181.6        180.3
+Edges      1       84.6         113.3        96.7         87.0
+Edges      2       80.8         129.6        96.8         92.1
+=========  ======  ===========  ===========  ===========  ===========
+
+core_clk now meets 133 MHz on both compact seeds, and every RXC meets 167
+MHz there. The edge layout still misses on both clocks. Its worst core_clk
+paths run from the queue count of a port to the stamp field of its queue
+entry (7.9 ns of routing), because the stamp now goes from the table into
+the entry and the entry follows the table, and from the FIFO read address to
+an EBR held at the edge (7.2 ns of routing). Its RXC paths stay inside the
+MAC, with up to 10.6 ns of routing, and the change does not touch them.
+``make enables`` on the compact netlist gives the same figures as in the
+table below.
 
 ``make enables`` in the same folder reads the compact netlist and fails when
 a clock enable of eight or more rx_clk flops has more than one LUT level

@@ -117,11 +117,15 @@ Each entry gives the reason. Numbers refer to this list only.
    admission, prefetch and reader paths in the buffer, and the registered
    event and request offers of the stage unit (run 8). What limits the image
    now is its size (issue 2): at 83 % of the LUTs (run 7) and at 94 % (run 8)
-   the router diverged. The next steps are a smaller capture unit (the eight
-   take about 9,500 LUT4), the EBR output register for atw_ram_sdp's OUTREG
-   (today a fabric flip-flop after 4.26 ns of EBR clock-to-output), and a
-   registered address copy next to each new distributed RAM of the receive
-   ports.
+   the router diverged. The receive ports now have 32-entry tables, each read
+   through its own address register, and their FIFO data leave the EBR
+   through its output register. Out of context this takes the receive path
+   from 11,451 to 9,437 TRELLIS_COMB and from 416 to 208 DPR16X4
+   (`runs/ooc-rx-tables.rst`), and the whole image has not been run again
+   since. The next steps are a smaller capture unit (the eight take about
+   9,500 LUT4) and the EBR output register for the other users of
+   atw_ram_sdp's OUTREG (the lookup table, report builder and digest RAMs,
+   where it is still a fabric flip-flop).
 2. **The image is far larger than planned.** Synthesis gives 67,123 LUT4
    equivalents (80.3 %) against the plan's 51,900, and 49,870 flip-flops.
    The per-unit figures of `make synth` against the requirements' estimate

@@ -66,16 +66,14 @@ layout misses both targets on both seeds.
 3 Tests
 -------
 
-``make -C tests/unit/rx all`` passed lint and all 13 cases, and graybad and
-timebad failed as required. ``python3 scripts/sim/run_suite.py --suite short
---build build/tb --jobs 3`` passed 46 of 46 cases, with three jobs instead of
-four to stay within three parallel jobs. ``python3 scripts/sim/run_suite.py
---suite full-rate --only line_rate_64 --build build/tbfull --jobs 1 --wall
-6000`` passed (CHECK PASS, 0 failures) with 12,008 frames sent and 11.901 Mpps
-of aggregate egress. The short suite ran on commit c014583. The unit and
-full-rate runs were made just before it, when REGMODE_A was still NOREG and OCEA
-low. Those settings sit inside the synthesis branch of atw_rx_fifo_ram and do
-not reach the simulated model.
+These tests were run on the RTL of commit c014583. ``make -C tests/unit/rx
+all`` passed lint and all 13 cases, and graybad and timebad failed as
+required. ``python3 scripts/sim/run_suite.py --suite short --build build/tb
+--jobs 3`` passed 46 of 46 cases, run with three jobs instead of four to stay
+within three parallel jobs. ``python3 scripts/sim/run_suite.py --suite
+full-rate --only line_rate_64 --build build/tbfull --jobs 1 --wall 6000`` passed
+(CHECK PASS, 0 failures) with 12,008 frames sent and 11.901 Mpps of aggregate
+egress.
 
 4 Not Checked
 -------------

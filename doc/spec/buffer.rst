@@ -238,11 +238,15 @@ OR of three rows. The row select register is built twice, one copy for ports
 0 to 3 and one for ports 4 to 7, so that no data bit drives more than four
 FIFOs. Parity is checked per byte lane before the row select, and the
 sixteen lane flags are registered with the data and combined in the FIFO
-write cycle. A reader requests only while its FIFO and
-the words in flight leave room. The words granted and not yet taken are
-counted in a register of their own, and the flags for the last word, for
-words left and for a link to read are updated with the word index, so that
-no adder lies between the reader state and its request or release.
+write cycle. The output FIFO stores the data, the last-word flag and the
+parity flag of each word. It never holds words of two frames, because a
+descriptor waits for the last word of the previous frame, so eg_sop and
+eg_mod are driven from registers of the reader. A reader requests only while
+its FIFO and the words in flight leave room. The words granted and not yet
+taken are counted in a register of their own, and the flags for the last
+word, for words left and for a link to read are updated with the count of
+words still to read, so that no adder lies between the reader state and its
+request or release.
 
 A copy is released when the grant for its last word reaches the reader. The
 release then reaches pkt_clk through the release queue, long after the data

@@ -45,18 +45,14 @@ module atw_buf_port (
     output wire         rd_req,
     output wire [12:0]  rd_addr,
     output wire         rd_link,
-    output wire         rd_sop,
     output wire         rd_eop,
-    output wire [3:0]   rd_mod,
     input  wire         rd_grant,
 
     // buffer read return
     input  wire         ret_valid,
     input  wire [127:0] ret_data,
     input  wire         ret_perr,
-    input  wire         ret_sop,
     input  wire         ret_eop,
-    input  wire [3:0]   ret_mod,
     input  wire         link_valid,
     input  wire [10:0]  link_data,
 
@@ -277,9 +273,7 @@ module atw_buf_port (
                      !(is_last && msg_valid);
     assign rd_addr = {word_cell, offset};
     assign rd_link = (offset == 2'd0) && link_left;
-    assign rd_sop  = first_word;
     assign rd_eop  = is_last;
-    assign rd_mod  = frame_mod;
 
     // The grant is registered here rather than taken from the arbiter, which
     // keeps its register next to the reader state it enables. It answers the
@@ -306,13 +300,11 @@ module atw_buf_port (
     //  Output FIFO
     // ---------------------------------------------------------------------
     // A poisoned word carries whatever is on the return bus, flagged bad.
-    wire [6:0]   fifo_flags = poison_push ?
-        {1'b1, frame_mod, is_last, first_word} :
-        {ret_perr, ret_mod, ret_eop, ret_sop};
-    wire [134:0] fifo_in = {fifo_flags, ret_data};
-    wire [134:0] fifo_out;
+    wire [1:0]   fifo_flags = poison_push ? {1'b1, is_last} : {ret_perr, ret_eop};
+    wire [129:0] fifo_in    = {fifo_flags, ret_data};
+    wire [129:0] fifo_out;
 
-    atw_buf_fifo #(.WIDTH(135), .ABITS(3)) u_out (
+    atw_buf_fifo #(.WIDTH(130), .ABITS(3)) u_out (
         .clk       (clk),
         .rst       (rst),
         .clear     (1'b0),
@@ -325,12 +317,23 @@ module atw_buf_port (
         .count     (fifo_count)
     );
 
+    // The FIFO only ever holds words of one frame, because the next
+    // descriptor waits for the last word to be taken. The start flag and
+    // the frame's mod are therefore kept in registers and not stored.
+    reg out_first;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            out_first <= 1'b1;
+        else if (word_out)
+            out_first <= eg_eop;
+
     assign eg_valid = !fifo_empty;
     assign eg_data  = fifo_out[127:0];
-    assign eg_sop   = fifo_out[128];
-    assign eg_eop   = fifo_out[129];
-    assign eg_mod   = fifo_out[133:130];
-    assign eg_perr  = fifo_out[134];
+    assign eg_sop   = out_first;
+    assign eg_eop   = fifo_out[128];
+    assign eg_mod   = frame_mod;
+    assign eg_perr  = fifo_out[129];
 
     // ---------------------------------------------------------------------
     //  Discarded copies

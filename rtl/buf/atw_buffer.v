@@ -705,9 +705,7 @@ module atw_buffer (
     wire [7:0]  rd_req;
     wire [12:0] rd_addr [0:7];
     wire [7:0]  rd_link;
-    wire [7:0]  rd_sop;
     wire [7:0]  rd_eop;
-    wire [3:0]  rd_mod  [0:7];
     reg  [2:0]  rr_last;
     reg  [7:0]  grant;
     reg  [2:0]  grant_port;
@@ -719,7 +717,7 @@ module atw_buffer (
     reg  [7:0]  req_q;
     reg  [12:0] addr_q [0:7];
     reg  [7:0]  link_q;
-    reg  [5:0]  meta_q [0:7];
+    reg  [7:0]  eop_q;
     reg  [7:0]  grant_q1;
     reg  [7:0]  grant_q2;
     reg         pick_valid;
@@ -746,16 +744,16 @@ module atw_buffer (
     reg  [2:0]  r1_port;
     reg  [12:0] r1_addr;
     reg         r1_link;
-    reg  [5:0]  r1_meta;
+    reg         r1_eop;
     reg         r2_valid;
     reg  [2:0]  r2_port;
     reg  [7:0]  r2_hit;
-    reg  [5:0]  r2_meta;
+    reg         r2_eop;
     reg         r3_valid;
     reg  [2:0]  r3_port;
-    reg  [5:0]  r3_meta;
+    reg         r3_eop;
     reg  [7:0]  r4_hit;
-    reg  [5:0]  r4_meta;
+    reg         r4_eop;
 
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
@@ -766,31 +764,29 @@ module atw_buffer (
             grant_q2 <= 8'd0;
             pick_valid <= 1'b0;
             pick_port  <= 3'd0;
-            for (i5 = 0; i5 < 8; i5 = i5 + 1) begin
+            eop_q    <= 8'd0;
+            for (i5 = 0; i5 < 8; i5 = i5 + 1)
                 addr_q[i5] <= 13'd0;
-                meta_q[i5] <= 6'd0;
-            end
             r1_valid <= 1'b0;
             r1_port  <= 3'd0;
             r1_addr  <= 13'd0;
             r1_link  <= 1'b0;
-            r1_meta  <= 6'd0;
+            r1_eop   <= 1'b0;
             r2_valid <= 1'b0;
             r2_port  <= 3'd0;
             r2_hit   <= 8'd0;
-            r2_meta  <= 6'd0;
+            r2_eop   <= 1'b0;
             r3_valid <= 1'b0;
             r3_port  <= 3'd0;
-            r3_meta  <= 6'd0;
+            r3_eop   <= 1'b0;
             r4_hit   <= 8'd0;
-            r4_meta  <= 6'd0;
+            r4_eop   <= 1'b0;
         end else begin
             req_q  <= rd_req;
             link_q <= rd_link;
-            for (i5 = 0; i5 < 8; i5 = i5 + 1) begin
+            eop_q  <= rd_eop;
+            for (i5 = 0; i5 < 8; i5 = i5 + 1)
                 addr_q[i5] <= rd_addr[i5];
-                meta_q[i5] <= {rd_mod[i5], rd_eop[i5], rd_sop[i5]};
-            end
 
             if (eligible != 8'd0)
                 rr_last <= grant_port;
@@ -804,16 +800,16 @@ module atw_buffer (
             r1_port  <= pick_port;
             r1_addr  <= addr_q[pick_port];
             r1_link  <= link_q[pick_port];
-            r1_meta  <= meta_q[pick_port];
+            r1_eop   <= eop_q[pick_port];
             r2_valid <= r1_valid;
             r2_port  <= r1_port;
             r2_hit   <= (r1_valid && r1_link) ? 8'd1 << r1_port : 8'd0;
-            r2_meta  <= r1_meta;
+            r2_eop   <= r1_eop;
             r3_valid <= r2_valid;
             r3_port  <= r2_port;
-            r3_meta  <= r2_meta;
+            r3_eop   <= r2_eop;
             r4_hit   <= r3_valid ? 8'd1 << r3_port : 8'd0;
-            r4_meta  <= r3_meta;
+            r4_eop   <= r3_eop;
         end
     end
 
@@ -886,16 +882,12 @@ module atw_buffer (
                 .rd_req        (rd_req[p]),
                 .rd_addr       (rd_addr[p]),
                 .rd_link       (rd_link[p]),
-                .rd_sop        (rd_sop[p]),
                 .rd_eop        (rd_eop[p]),
-                .rd_mod        (rd_mod[p]),
                 .rd_grant      (grant[p]),
                 .ret_valid     (r4_hit[p]),
                 .ret_data      (st_rd_data[128*(p*READ_COPIES/8) +: 128]),
                 .ret_perr      (read_perr[p*READ_COPIES/8]),
-                .ret_sop       (r4_meta[0]),
-                .ret_eop       (r4_meta[1]),
-                .ret_mod       (r4_meta[5:2]),
+                .ret_eop       (r4_eop),
                 .link_valid    (r2_hit[p]),
                 .link_data     (link_rd_data),
                 .msg_valid     (port_msg_valid[p]),

@@ -252,7 +252,9 @@ A copy is released when the grant for its last word reaches the reader. The
 release then reaches pkt_clk through the release queue, long after the data
 has left the store. The port whose message is taken next is chosen one cycle
 ahead into a one-hot register (admission messages first, then the lowest
-port), and a two-entry register stage in front of the release queue takes a
+port). In the same cycle its message is copied into a register that is
+cleared for every other port, so the choice of message is an OR of eight
+registers. A two-entry register stage in front of the release queue takes a
 message whenever its spare entry is free. A port holds at most one message,
 and its reader does not request its next last word while the message is
 waiting.

@@ -650,7 +650,8 @@ module atw_buffer (
     reg  [7:0]  port_waiting;
     reg  [30:0] port_pick;
     reg  [7:0]  rel_next_d;
-    integer     i7;
+    reg  [30:0] port_picked [0:7];
+    integer     i7, i8;
 
     wire rel_load = live && !rel_spare_valid;
 
@@ -660,14 +661,22 @@ module atw_buffer (
         port_pick = 31'd0;
         for (i2 = 0; i2 < 8; i2 = i2 + 1) begin
             port_waiting[i2] = port_msg_valid[i2] && !port_take[i2];
-            if (rel_next[i2])
-                port_pick = port_pick | port_msg[i2];
+            port_pick        = port_pick | port_picked[i2];
         end
         rel_next_d = 8'd0;
         for (i7 = 7; i7 >= 0; i7 = i7 - 1)
             if (port_waiting[i7])
                 rel_next_d = 8'd1 << i7;
     end
+
+    // The message of the port picked next is copied into a register that
+    // is cleared for every other port, so the pick is an OR. A waiting
+    // message does not change, so the copy equals the message in the cycle
+    // in which rel_next selects it. The copy has no reset because its
+    // clear is synchronous and rel_next_d is low throughout a reset.
+    always @(posedge core_clk)
+        for (i8 = 0; i8 < 8; i8 = i8 + 1)
+            port_picked[i8] <= (rel_next_d[i8] && !flush) ? port_msg[i8] : 31'd0;
 
     wire        rel_in_valid = adm_take || (port_take != 8'd0);
     wire [34:0] rel_in       = adm_msg_valid ? adm_msg : {port_pick, 4'd0};

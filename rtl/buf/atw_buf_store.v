@@ -52,13 +52,19 @@ module atw_buf_store #(
     // Parity is checked per byte lane before the select, and the sixteen
     // lane flags are combined after it. A row spans sixteen EBR across the
     // die, so a whole-row check in one cycle does not close.
-    reg [15:0] lane_perr [0:ROWS-1];
-    integer    row, lane;
+    function [15:0] lane_parity;
+        input [143:0] word;
+        integer lane;
+        for (lane = 0; lane < 16; lane = lane + 1)
+            lane_parity[lane] = ^word[8*lane +: 8] ^ word[128 + lane];
+    endfunction
 
-    always @(*)
-        for (row = 0; row < ROWS; row = row + 1)
-            for (lane = 0; lane < 16; lane = lane + 1)
-                lane_perr[row][lane] = ^row_data[row][8*lane +: 8] ^ row_data[row][128 + lane];
+    // the rows that were not addressed are clear and flag nothing
+    wire [15:0] lane_perr [0:ROWS-1];
+
+    assign lane_perr[0] = lane_parity(row_data[0]);
+    assign lane_perr[1] = lane_parity(row_data[1]);
+    assign lane_perr[2] = lane_parity(row_data[2]);
 
     // The select register is repeated for each group of readers to shorten
     // the routes to their output FIFOs. The keep stops yosys from merging the

@@ -250,8 +250,8 @@ module atw_buf_port (
     // the count is checked against committed by the testbench only
     /* verilator lint_off UNUSEDSIGNAL */
     wire [3:0]  fifo_count;
-    /* verilator lint_on UNUSEDSIGNAL */
     wire        fifo_full;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire        fifo_empty;
 
     // The position flags are kept in registers, updated with the word count,
@@ -291,8 +291,10 @@ module atw_buf_port (
 
     // Poisoned words replace the rest of a frame cut by a flush_r. No grant
     // can arrive while req_history is clear, so the grant is left out here.
+    // With no word in flight, committed is the FIFO count, so its compare
+    // stands for the full flag and keeps the FIFO pointers off this enable.
     wire poison_push = (state == S_POISON) && more_words &&
-                       (req_history == 2'b00) && (inflight == 4'd0) && !fifo_full;
+                       (req_history == 2'b00) && (inflight == 4'd0) && (committed < 5'd8);
     wire word_in     = grant || poison_push;
     wire word_out    = eg_ready && !fifo_empty;
 

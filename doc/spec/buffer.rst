@@ -506,8 +506,8 @@ paths now have 1.7 to 2.2 ns of logic and 5.0 to 5.7 ns of routing, from an
 output FIFO pointer to the request and from a port's enqueue register into
 admission.
 
-The resources of the final netlist are listed below, with the placement
-figures of seed 1.
+The resources of that netlist, before the area revision that follows, are
+listed below with the placement figures of seed 1.
 
 ==============================  ==========  ==================================
 Item                            Result      Estimate
@@ -526,6 +526,64 @@ routed crossing paths were at most 1.99 ns from pkt_clk to core_clk and
 not examined. The result still moves by several MHz between seeds and small
 changes, because most of each path is routing between the eight ports and
 the shared logic, whose EBR spread them over the die.
+
+A later revision cut the area of the unit without a change at its ports.
+Every register that was placed for timing is kept. The unit was
+synthesized alone with ``synth_ecp5 -nowidelut -noflatten`` before it
+(commit 64d8f1e) and after it (commit 5d60aee), with the counts per module
+listed below. A port is counted once, and its output FIFO is listed with it.
+
+========================  ==========================  ========================
+Module                    Before                      After
+========================  ==========================  ========================
+atw_buf_port, each        972 LUT4, 175 CCU2C,        666 LUT4, 140 CCU2C,
+                          34 DPR16X4, 821 FF          50 DPR16X4, 565 FF
+atw_buffer, shared logic  954 LUT4, 126 CCU2C,        820 LUT4, 126 CCU2C,
+                          1,186 FF                    1,374 FF
+Cell store with its rows  435 LUT4, 724 FF            304 LUT4, 722 FF
+Free list                 187 LUT4, 18 CCU2C, 123 FF  unchanged
+Pending queue             110 LUT4, 9 CCU2C,          unchanged
+                          46 DPR16X4, 12 FF
+Whole unit                9,632 LUT4, 1,595 CCU2C,    6,919 LUT4, 1,315 CCU2C,
+                          354 DPR16X4, 8,810 FF       482 DPR16X4, 6,948 FF
+========================  ==========================  ========================
+
+Most of the saving is in the eight ports. The 69-bit select of the four head
+registers took about 200 LUT4 per port, and the head entries are now read
+from a four-word distributed RAM. A count stepped by an increment and a
+decrement in one expression was built from full adders in LUTs and now uses
+one adder. The deficit round robin computed all three classes at once and
+now computes the class under its pointer. In the shared logic the row select
+of the store became an OR of rows that their output register clears, and the
+release pick became an OR of registers cleared for the ports not picked. The
+output FIFO drops the start flag and mod, and the head entry carries a shared
+flag in place of the copy count.
+
+The revision was placed and routed with ``python3 flow/ooc.py --units
+atw_buffer --seeds 1 2``, which maps without wide LUTs, unlike ``make -C
+tests/unit/buf timing``. The results are listed below, with Fmax in MHz.
+
+=========================  ==============  ==============
+Item                       Before          After
+=========================  ==============  ==============
+TRELLIS_COMB               16,084          13,469
+TRELLIS_RAMW               354             482
+TRELLIS_FF                 8,821           6,959
+DP16KD                     69              69
+core_clk, seed 1 and 2     120.7, 128.6    127.8, 129.1
+pkt_clk, seed 1 and 2      81.4, 101.8     91.7, 104.3
+=========================  ==============  ==============
+
+Counting two LUT sites for each TRELLIS_RAMW, the unit takes 14,433 sites
+against 16,792 before. Neither revision meets 133 MHz on core_clk in this
+flow. The revision raised core_clk by 7.1 MHz on seed 1 and by 0.5 MHz on
+seed 2, and pkt_clk now meets its target on both seeds. The worst core_clk
+path of seed 1 runs from the live synchronizer through the release take and
+the priority pick to the clear of the copied message of port 7, with 2.12 ns
+of logic and 5.71 ns of routing. That of seed 2 runs from a registered
+request through the round robin to the grant port register, with 1.84 ns of
+logic and 5.91 ns of routing. ``make -C tests/unit/buf timing`` was not run
+on this revision.
 
 12 Verification
 ~~~~~~~~~~~~~~~

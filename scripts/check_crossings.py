@@ -13,7 +13,13 @@ lookup and buffer chapters (12 ns) and one period at 125 MHz for tx_clk and
 the receive clocks (8 ns). Paths to or from '<async>' are pin paths, which the
 I/O budgets cover, and are listed but not judged. The check fails when a log
 has no cross-domain report, a report cannot be read, a clock is not known, or
-a delay exceeds its bound."""
+a delay exceeds its bound.
+
+One crossing has a tighter figure than its clock's bound. The tx cycle count
+of each egress port must reach its first core_clk flop within 2 ns, setup
+included, or every hop record is 2 ns high (Egress Path, section 3.4). The
+pair report shows it only when it is the longest tx_clk to core_clk path, so
+the figure stays assumed and is not judged here."""
 import re
 import sys
 

@@ -59,6 +59,7 @@ module atw_tx_rewrite #(
     // =========================================================================
     //  Constants
     // =========================================================================
+    // both offsets less the largest grant delay stay within 10 bits
     localparam [31:0] STAMP_SUM = `ATW_RX_STAMP_NS + `ATW_TX_STAMP_NS;
     localparam [31:0] TX_NS     = `ATW_TX_STAMP_NS;
 
@@ -199,10 +200,9 @@ module atw_tx_rewrite #(
     reg [31:0] ingress_stamp;
     reg [15:0] frame_qdepth;
     reg [31:0] egress_stamp;
-    reg [31:0] egress_tod;
+    reg [31:0] egress_pin_tod;   // time of day at the TX pins
     reg        egress_aligned;
-    reg [31:0] egress_sum;
-    reg [31:0] egress_tx;
+    reg [9:0]  egress_sum;
     reg [31:0] stamp_diff;
     reg [31:0] hop_latency;
     reg [31:0] ingress_time;
@@ -257,8 +257,8 @@ module atw_tx_rewrite #(
             frame_qdepth  <= answer_qdepth;
         end
         stamp_diff   <= egress_stamp - ingress_stamp;
-        hop_latency  <= (stamp_diff << 3) + (stamp_diff << 1) + egress_sum;
-        ingress_time <= egress_tod + egress_tx - hop_latency;
+        hop_latency  <= (stamp_diff << 3) + (stamp_diff << 1) + {22'd0, egress_sum};
+        ingress_time <= egress_pin_tod - hop_latency;
     end
 
     // =========================================================================
@@ -523,10 +523,9 @@ module atw_tx_rewrite #(
             prefix_index   <= 3'd0;
             middle_index   <= 3'd0;
             egress_stamp   <= 32'd0;
-            egress_tod     <= 32'd0;
+            egress_pin_tod <= 32'd0;
             egress_aligned <= 1'b0;
-            egress_sum     <= STAMP_SUM;
-            egress_tx      <= TX_NS;
+            egress_sum     <= STAMP_SUM[9:0];
             fifo_write     <= 1'b0;
             fifo_data      <= 36'd0;
         end else begin
@@ -546,10 +545,9 @@ module atw_tx_rewrite #(
 
             if (take_grant) begin
                 egress_stamp   <= grant_stamp;
-                egress_tod     <= grant_tod;
+                egress_pin_tod <= grant_tod + {22'd0, TX_NS[9:0] - {4'd0, grant_lag}};
                 egress_aligned <= grant_aligned;
-                egress_sum     <= STAMP_SUM - {26'd0, grant_lag};
-                egress_tx      <= TX_NS - {26'd0, grant_lag};
+                egress_sum     <= STAMP_SUM[9:0] - {4'd0, grant_lag};
                 eg_req         <= 1'b1;
                 request_open   <= 1'b1;
             end

@@ -68,15 +68,16 @@ def shim_header(version, flags, hops, limit):
 
 
 def grant_delay(egress):
-    # the rewrite keeps ATW_TX_STAMP_NS less the grant delay
-    return TX_NS - egress[3]
+    # the rewrite keeps both offsets less the grant delay
+    return RX_NS + TX_NS - egress[3]
 
 
 def hop_record(cfg, frame, port, egress):
-    stamp, tod, aligned, _ = egress
-    delay = grant_delay(egress)
-    latency = (10 * (stamp - frame.stamp) + RX_NS + TX_NS - delay) % (1 << 32)
-    ingress = (tod + TX_NS - delay - latency) % (1 << 32)
+    # egress holds the stamp, the time of day at the pins, the aligned flag
+    # and the offset sum less the grant delay
+    stamp, pin_tod, aligned, _ = egress
+    latency = (10 * (stamp - frame.stamp) + RX_NS + TX_NS - grant_delay(egress)) % (1 << 32)
+    ingress = (pin_tod - latency) % (1 << 32)
     perr_flag = 1 if frame.perr_word == 0 else 0
     return (cfg.switch_id.to_bytes(2, "big")
             + bytes([(frame.in_port << 4) | port, (frame.cls << 6) | (perr_flag << 1) | aligned])

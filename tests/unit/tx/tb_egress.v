@@ -330,9 +330,9 @@ module tb_egress;
                 if (dut.g_port[g].u_port.u_rewrite.take_desc)
                     $fwrite(log_fd, "G %0d %0d %0d %0d %0d\n", g,
                             dut.g_port[g].u_port.u_rewrite.egress_stamp,
-                            dut.g_port[g].u_port.u_rewrite.egress_tod,
+                            dut.g_port[g].u_port.u_rewrite.egress_pin_tod,
                             dut.g_port[g].u_port.u_rewrite.egress_aligned,
-                            dut.g_port[g].u_port.u_rewrite.egress_tx);
+                            dut.g_port[g].u_port.u_rewrite.egress_sum);
             end
 
             // One telemetry record per descriptor taken, after it and no

@@ -228,9 +228,9 @@ to the edge at which the toggle was first sampled, and
 The added step keeps the count difference positive when the toggle is seen
 before the count of its own edge. D takes the values 10, 12, 14, 16 and 18
 ns for the five phases (Budgets, section 10), which gives 634 to 642 ns from
-the stamp cycle to the pins. A toggle or a count caught at the later of two
-edges changes the stamp cycle and D by the same amount, so the record does
-not depend on it. The age of 2 ns after a double step assumes a count path
+the stamp cycle to the pins. A toggle caught at the later of two edges moves
+the stamp cycle and D by 10 ns together, and a count caught late moves the
+count and its age together, so the record depends on neither. The age of 2 ns after a double step assumes a count path
 below 2 ns. With a longer path every record is 2 ns high.
 
 3.5 Idle latency
@@ -569,9 +569,9 @@ Grant phase sweep           288 frames of 60 to 129 bytes with idle gaps on
                             locked clocks, for each tx_clk delay of 0, 0.5,
                             1.0, 1.5 and 1.95 ns, which stands for the
                             routed delay of the toggle and the count. The
-                            grant falls in all five phases, and the toggle
-                            of phase 1 lands up to 0.05 ns before a core
-                            edge
+                            grant falls in all five phases. The phase 0
+                            toggle lands on a core edge with no delay, and
+                            the phase 1 toggle 0.05 ns before one at 1.95 ns
 ==========================  =================================================
 
 Every case also checks one telemetry record per descriptor, in order, no
@@ -601,7 +601,9 @@ The short top-level suite was run on this revision and passed 31 of 32
 cases. reset_pkt failed on one hop record that was 10.1 ns above the pin
 time against the 10 ns limit. Its errors spanned -8.0 to +10.0 ns, against
 -7.8 to +9.9 ns on the previous RTL, so the stamp offset is unchanged and
-the miss is the lack of margin in that limit.
+the miss is the lack of margin in that limit. With the grant delay of section
+3.4 the short suite passes 46 of 46 cases, and the errors of its 13,299
+records lie within -5.0 and +5.0 ns.
 
 Every case also checks that eg_req and eg_ready stay low in reset and that
 no control output is unknown after power-up. The case of section 3.3 that
@@ -672,3 +674,25 @@ The path also contains 48 ODDRX1F cells. Against the previous revision
 registers add about 860 flip-flops. The routed delay of the crossing paths
 was at most 2.35 ns on all four seeds (``scripts/check_crossings.py``). Hold
 was not examined.
+
+With the grant delay of section 3.4, ``flow/ooc.py`` (static placer, seeds
+1 and 2) gives the figures below, against the same flow on the revision
+before it.
+
+=====================  ===============  ===============  ===============
+Figure                 Before           After            Change
+=====================  ===============  ===============  ===============
+core_clk, seeds 1, 2   140.4, 149.3     132.96, 133.00   below 133.01 MHz
+tx_clk, seeds 1, 2     169.8, 173.3     160.9, 159.6     below 167 MHz
+LUT4                   12,386           12,163           -223
+CCU2C                  1,304            1,536            +232
+Flip-flops             13,961           14,305           +344
+=====================  ===============  ===============  ===============
+
+Both clocks miss their targets. The worst paths are those of the revision
+before, from the MAC to the TX FIFO read side and from the rewrite state to
+the input slice enables, with 4.6 to 6.1 ns of routing, and no path of the
+new logic is among them. Two earlier forms of the same logic gave 129.6 to
+136.4 MHz on core_clk and 151.2 to 160.3 MHz on tx_clk. The longest tx_clk
+to core_clk path is the grant count through the delay sum into its register,
+2.29 and 2.46 ns, within its bound because the count is held.

@@ -598,10 +598,10 @@ def case_grant_phase(binary):
     # Five tx cycles locked to four core cycles, as PLL A makes them. tx_clk
     # is delayed by the skew, which stands for the routed delay of the grant
     # toggle and the count, so the pins are read back by the skew. Frame
-    # lengths and idle grants move the grant over all five phases, and the
-    # skew moves the phase that lands next to a core edge across it.
+    # lengths and idle grants move the grant over all five phases. With no
+    # skew the phase 0 toggle lands on a core edge, and at 1.95 ns the phase
+    # 1 toggle lands 0.05 ns before one.
     result = Result("grant phase sweep")
-    errors = []
     phases = {}
     for skew_ps in (0, 500, 1000, 1500, 1950):
         rng = random.Random(7 + skew_ps)
@@ -624,7 +624,6 @@ def case_grant_phase(binary):
         for _, delay, pins in timing:
             phase = int(round((pins - 5000) / 8000.0)) % 5
             phases[phase] = phases.get(phase, 0) + 1
-        errors += part_errors
         result.notes.append("skew %4d ps: %d frames, corrected error %.3f to %.3f ns, grant delays %s"
                             % (skew_ps, len(part_errors), min(part_errors or [0]), max(part_errors or [0]),
                                sorted(set(delay for _, delay, _ in timing))))

@@ -69,8 +69,8 @@ RTL.
 | Report stream against the bit-exact model | field by field | every received report equal to the model's | `runs/sim-short.rst` section 9, c47c19c; `runs/sim-full-rate.rst` section 8, e4f01b1 |
 | False suppression at 8K flows | under 1 % | 0.128 % in the model at the worst bank load; 0.111 % in the RTL at full rate (12 of 10,816 changes, the model's count for the same traffic) | `runs/model-stats.rst`; `runs/sim-full-rate.rst`, e4f01b1 |
 | Idle 64-byte latency | under 2 us | met, 1,546 to 1,682 ns pin to pin | `runs/sim-full-rate.rst` section 8, e4f01b1 |
-| Hop latency against the pin-to-pin time | within one core clock (10 ns) | met without margin, -8.0 to +10.0 ns (known issue 3) | `runs/sim-short.rst` section 9, c47c19c |
-| Short top-level suite | all pass | 46 passed, 0 failed | `runs/sim-short.rst` section 9, c47c19c |
+| Hop latency against the pin-to-pin time | within one core clock (10 ns) | met, -5.0 to +5.0 ns over 13,299 records of the short suite and over the records of transit_rate_64 and transit_congested_64 | `runs/sim-tx-phase.rst`, 761237d |
+| Short top-level suite | all pass | 46 passed, 0 failed | `runs/sim-tx-phase.rst`, 761237d |
 | Unit benches, telemetry included | all pass | pass, with the telemetry benches 22 of 22 | `make unit` in CI of a9ab9ed (`runs/ci.rst`) |
 | CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 937 s (loaded machine) | `runs/ci.rst` section 4, a9ab9ed |
 | Line coverage of the RTL | 90 % | 96.5 % (3,917 of 4,058 lines) | `runs/sim-coverage.rst` section 3, e4f01b1 |
@@ -134,12 +134,15 @@ Each entry gives the reason. Numbers refer to this list only.
    while nothing used them, account for most of the growth over the plan.
    The estimates are estimates, and the design was neither padded nor cut to
    meet them.
-3. **Hop latency has no margin.** The error spans -8.0 to +10.0 ns against
-   one core clock. The budgets chapter, section 10, derives the bound: whole
-   core-cycle stamps on both sides give an RX term of 10 ns and a TX term of
-   8 ns. Carrying the grant's tx_clk phase with the grant toggle and
-   correcting the latency by 0 to 8 ns would give about +/-7 ns; it is not
-   built.
+3. **The egress path misses its out-of-context targets.** With the grant
+   delay that corrects the hop latency (Egress Path chapter, section 3.4),
+   `flow/ooc.py` on seeds 1 and 2 gives core_clk 132.96 and 133.00 MHz and
+   tx_clk 160.9 and 159.6 MHz against 133 and 167, where the revision before
+   gave 140.4, 149.3, 169.8 and 173.3 MHz. The worst paths are the MAC to
+   TX FIFO read path and the rewrite state to the input slice enables, as
+   before, with more routing. The correction also assumes that the tx cycle
+   count reaches its first core_clk flop within 2 ns, which no routed report
+   isolates (`runs/sim-tx-phase.rst`).
 4. **Two staging slots were not enough, four are not bounded by design.**
    With four slots per port the three full-rate telemetry runs show
    DIGEST_DROP 0, but the wait for the report builder has no hard bound, so

@@ -547,9 +547,10 @@ matrix in which a slot, when it is taken, marks every busy slot as older
 than itself. The walk, the event offer and the verdict always pick the
 oldest slot that qualifies. A slot may request only when its own record has
 been written to the staging RAM and every older slot has its record and can
-issue no further report, so that reports leave in copy order. Only one report of a slot is outstanding at a time, and the
-second report of a copy is requested after the rq_done of the first. The data read from a slot therefore belongs to its one outstanding
-report, and the stage returns zero for words 0 to 2 and for every word from
+issue no further report, so that reports leave in copy order. Only one
+report of a slot is outstanding at a time, and the second report of a copy
+is requested after the rq_done of the first. The data read from a slot
+therefore belongs to its one outstanding report, and the stage returns zero for words 0 to 2 and for every word from
 the end of that report's content, which is word 7 + K in a postcard and word
 7 + K + N in a digest report. K is 10 key words for IPv6 and 4 otherwise, and
 N is the number of arriving records.
@@ -717,9 +718,9 @@ released well within the limit.
 
 The staging RAM is one EBR in 512 x 36 mode, of which the rows {slot, word}
 hold the 32-bit words of the four slots. The EBR registers the read address,
-so a word leaves the unit one cycle after rd_word, as the distributed RAM and
-its output register did. The output register of the EBR is not used, because
-it would add a cycle at the builder's port. The output latch is reset in
+so a word leaves the unit one cycle after rd_word, which is the latency of
+section 13.5. The output register of the EBR is not used, because it would
+add a cycle at the builder's port. The output latch is reset in
 every cycle in which rd_port names another port, which gives the zero that
 the OR of section 13.5 needs with no logic. No word is written while an
 outstanding report reads it, because the walk and the record of a slot are
@@ -736,30 +737,27 @@ first key dword is formed at the metadata decision from the same fields,
 and the key limit of the ring is kept only for the copy on the interface.
 The sampler counts down from the period to one, which needs no subtractor.
 
-The resources were taken by synthesizing atw_tel_stage alone with yosys
-(read_verilog -DSYNTHESIS of atw_tel_meta, atw_tel_capture and atw_tel_stage,
-then synth_ecp5 -top atw_tel_stage -nowidelut, with -noflatten for the counts
-by unit). The figures before the EBR staging RAM are those of the same run
-on the previous design. They are listed below. The capture units differ by a
-few LUT4 with the port number, and the larger count is given.
+The resources below were taken on commit f606e7f by synthesizing
+atw_tel_stage alone with yosys (read_verilog -DSYNTHESIS of atw_tel_meta,
+atw_tel_capture and atw_tel_stage, then synth_ecp5 -top atw_tel_stage
+-nowidelut, with -noflatten for the counts by unit). The capture units
+differ by a few LUT4 with the port number, and the larger count is given.
 
-=================================  ======  =====  =====  ========  ===
-Unit                               LUT4    CCU2C  FF     DPR16X4   EBR
-=================================  ======  =====  =====  ========  ===
-atw_tel_meta                       641     16     757    6         9
-atw_tel_capture, before            1,199   73     536    105       0
-atw_tel_capture                    915     48     951    41        1
-atw_tel_stage, flattened, before   10,668  471    5,370  898       9
-atw_tel_stage, flattened           8,548   407    8,690  386       17
-=================================  ======  =====  =====  ========  ===
+=========================  ======  =====  =====  ========  ===
+Unit                       LUT4    CCU2C  FF     DPR16X4   EBR
+=========================  ======  =====  =====  ========  ===
+atw_tel_meta               641     16     757    6         9
+atw_tel_capture            915     48     951    41        1
+atw_tel_stage, flattened   8,548   407    8,690  386       17
+=========================  ======  =====  =====  ========  ===
 
 In a capture unit the word ring takes 32 DPR16X4 and the hop latency RAM 9.
-The staging RAM moves 64 DPR16X4, which are 384 LUT sites, and its lane
-selects into one EBR, and the record queue adds 512 flip-flops and the
-select of the record word. The largest parts of the logic are now the dword
-select of the ring, the dword formats, the record word select, the 4:1
-selects of the slot fields and the next-dword arithmetic. The eight units
-add 8 EBR to the 199 of the whole image, which makes 207 of the 208.
+The EBR replaces 64 DPR16X4 of distributed staging RAM, which are 384 LUT
+sites, together with their lane selects, and the record queue adds 512
+flip-flops and the select of the record word. The largest parts of the logic
+are the dword select of the ring, the dword formats, the record word select,
+the 4:1 selects of the slot fields and the next-dword arithmetic. The whole
+image of the same commit packs into 207 of the 208 EBR.
 
 atw_tel_stage with two slots per unit was placed and routed out of context
 with nextpnr-ecp5 (--85k, CABGA381, speed 8, heap placer), with every port
@@ -768,7 +766,10 @@ core_clk target of 133 MHz. It does not meet the target on any seed, as
 listed below. These results have not been repeated with four slots. The
 critical path of every seed is in the walk of one capture unit, from the
 walk state through the next-dword arithmetic to the ring read, with about
-6 ns of its 8.6 to 9.7 ns in routing.
+6 ns of its 8.6 to 9.7 ns in routing. With the EBR staging RAM of commit
+f606e7f, the static placer of flow/ooc.py did not converge on seed 1 or 2.
+The overlap of the RAM cells stayed at 35.3 % from the first few hundred
+iterations, and both runs were stopped after 32 minutes.
 
 ======  ==========
 Seed    core_clk

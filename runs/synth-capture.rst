@@ -1,0 +1,104 @@
+Capture Staging RAM in EBR, Commit f606e7f
+==========================================
+
+1 Cause and Fix
+---------------
+
+At commit e4f01b1 the packed image held 79,197 TRELLIS_COMB of 83,640 and
+1,825 DPR16X4, and no seed routed. Each DPR16X4 also takes the two LUT sites
+of its RAMW slice, so about 99 % of the sites were in use. The eight capture
+units were the largest single overrun. Each held 105 DPR16X4, of which 64
+were the four-lane staging RAM, and its lane selects were among its largest
+logic.
+
+The staging RAM of each capture unit was moved into one DP16KD, read without
+the output register so that the read latency at the builder's port is
+unchanged. The record no longer stalls the walker. It waits in a queue of
+four 128-bit places and its four words are written in cycles in which the
+walker writes nothing. A slot is not freed while its record waits, which
+bounds the queue at four. The content ends, the first key dword and the ring
+key limit are now derived from the key type and hop count instead of being
+held per slot, the dword steps of the walker share one adder, and the
+postcard sampler counts down to one and needs no subtractor.
+
+2 Figures
+---------
+
+atw_tel_stage was synthesized alone with yosys 0.69 (read_verilog -DSYNTHESIS
+of atw_tel_meta, atw_tel_capture and atw_tel_stage, then synth_ecp5 -top
+atw_tel_stage -nowidelut, flattened and with -noflatten), on commit 64d8f1e
+before and on f606e7f after. The stat lines of one capture unit after the
+change are the following.
+
+.. code-block:: text
+
+          48   CCU2C
+           1   DP16KD
+         915   LUT4
+          41   TRELLIS_DPR16X4
+         951   TRELLIS_FF
+
+The counts are listed below. A LUT site figure counts a CCU2C as two sites and
+a DPR16X4 as six. The capture units differ by a few LUT4 with the port
+number, and the larger count is given.
+
+==================================  ======  =====  =====  =======  ===  =========
+Unit                                LUT4    CCU2C  FF     DPR16X4  EBR  LUT sites
+==================================  ======  =====  =====  =======  ===  =========
+atw_tel_capture, 64d8f1e            1,199   73     536    105      0    1,975
+atw_tel_capture, f606e7f            915     48     951    41       1    1,257
+atw_tel_stage flattened, 64d8f1e    10,668  471    5,370  898      9    16,998
+atw_tel_stage flattened, f606e7f    8,548   407    8,690  386      17   11,678
+==================================  ======  =====  =====  =======  ===  =========
+
+The whole image of f606e7f was synthesized with flow/synth.tcl and packed
+with ``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pack-only``, and
+scripts/check_pack.py passed on the log. The pack figures against those of
+e4f01b1, whose RTL is the same as that of 64d8f1e, are listed below.
+
+================================  ===========  ===========
+Item                              e4f01b1      f606e7f
+================================  ===========  ===========
+TRELLIS_COMB after packing        79,197       73,847
+TRELLIS_RAMW after packing        1,825        1,313
+DP16KD after packing              199          207 of 208
+Flip-flops after synthesis        49,870       52,258
+================================  ===========  ===========
+
+With the RAMW slices the site use falls from about 99 % to 91.4 % (73,847 +
+2 x 1,313 of 83,640).
+
+3 Tests
+-------
+
+``make lint`` passed. ``make -C tests/unit/tel all`` passed 22 of 22. The
+stage cases give the same counts with and without the logic cuts of f606e7f,
+and against 64d8f1e they differ only in the timing-dependent figures of two
+cases (burst, which is over rate, 37 copies without a slot against 34, and
+refuse, 31 refused events against 25). The telemetry cases of the short suite
+(``run_suite.py --suite short --only tel``) passed 16 of 16 on both commits
+of this change. tel_rate_8k of the full-rate suite passed on both, with
+DIGEST_DROP 0, REPORT_DROP 0 and 301.8 MB/s of export over the best
+millisecond. The whole short suite (``run_suite.py --suite short --jobs 4``)
+passed 46 of 46 on f606e7f.
+
+4 Not Checked
+-------------
+
+The image was not placed or routed, so routability and timing of the whole
+design are unknown. The out-of-context run of atw_tel_stage
+(``flow/ooc.py --units atw_tel_stage --seeds 1 2``, static placer) did not
+converge. The RAM overlap of both seeds stayed at 35.3 % from the first few
+hundred iterations on, as in these lines of seed 1, and both runs were
+stopped after 32 minutes.
+
+.. code-block:: text
+
+   Info: overlap: COMB=99.3%, FF=99.1%, RAM=85.3%, MUL=0.0%
+   Info: overlap: COMB=14.7%, FF=4.4%, RAM=35.3%, MUL=0.0%
+   Info: overlap: COMB=0.4%, FF=0.2%, RAM=35.3%, MUL=0.0%
+
+The record queue adds 512 flip-flops to each capture unit. The bound of the
+queue and the no-bypass rule of the EBR rest on the argument of the
+telemetry chapter, section 13.3, and on the simulation assertion of a queue
+overflow, which did not fire in any of the runs above.

@@ -114,6 +114,7 @@ module atw_tel_capture #(
     reg [3:0]  slot_noentry;
     reg [8:0]  slot_len      [0:3];
     reg [4:0]  slot_base     [0:3];
+    reg [5:0]  slot_dg_end   [0:3];
 
     // =========================================================================
     //  Slot age
@@ -223,6 +224,7 @@ module atw_tel_capture #(
     reg  [3:0]   place_valid;
     reg  [1:0]   place_slot [0:3];
     reg  [1:0]   record_word;
+    reg  [3:0]   record_pending;
 
     wire record_port = place_valid[0] && !p1_valid;
     wire record_done = record_port && (record_word == 2'd3);
@@ -252,7 +254,16 @@ module atw_tel_capture #(
             place_slot[2] <= 2'd0;
             place_slot[3] <= 2'd0;
             record_word   <= 2'd0;
+            record_pending <= 4'd0;
         end else begin
+            // slots whose record is not yet in the staging RAM, a register
+            // so that the decode of the places stays off the walk and the
+            // request offer
+            if (record_done)
+                record_pending[place_slot[0]] <= 1'b0;
+            if (rec_write)
+                record_pending[iface_slot] <= 1'b1;
+
             if (rec_write) begin
                 place_valid[3] <= 1'b1;
                 place_slot[3]  <= iface_slot;
@@ -284,12 +295,6 @@ module atw_tel_capture #(
             end
         end
     end
-
-    // slots whose record is not yet in the staging RAM
-    wire [3:0] record_pending = ({3'd0, place_valid[0]} << place_slot[0]) |
-                                ({3'd0, place_valid[1]} << place_slot[1]) |
-                                ({3'd0, place_valid[2]} << place_slot[2]) |
-                                ({3'd0, place_valid[3]} << place_slot[3]);
 
     // record bytes in report order
     wire [127:0] record_out   = record_place[0];
@@ -368,9 +373,6 @@ module atw_tel_capture #(
     reg [4:0]  write_index;
     reg [2:0]  format;
     reg [6:0]  next_q;
-    reg        q_jump;
-    reg [6:0]  q_target;
-    reg [2:0]  q_step;
     reg [2:0]  next_phase;
     reg [3:0]  next_step;
     reg        finish;
@@ -379,9 +381,7 @@ module atw_tel_capture #(
         do_write    = 1'b0;
         write_index = 5'd0;
         format      = F_ALIGNED;
-        q_jump      = 1'b0;
-        q_target    = ebase;
-        q_step      = 3'd0;
+        next_q      = q;
         next_phase  = phase;
         next_step   = step + 4'd1;
         finish      = 1'b0;
@@ -392,7 +392,7 @@ module atw_tel_capture #(
                 if (q[1:0] != 2'd3) begin
                     do_write    = 1'b1;
                     write_index = 5'd7 + {3'd0, q[1:0]};
-                    q_step      = 3'd1;
+                    next_q      = q + 7'd1;
                 end else begin
                     next_phase = PH_SPLIT;
                 end
@@ -407,11 +407,10 @@ module atw_tel_capture #(
                 next_step = 4'd0;
                 if (path_next) begin
                     next_phase = PH_PATH;
-                    q_jump     = 1'b1;
-                    q_target   = vlan_tagged ? 7'd5 : 7'd4;
+                    next_q     = vlan_tagged ? 7'd5 : 7'd4;
                 end else begin
                     next_phase = PH_KEY;
-                    q_jump     = 1'b1;
+                    next_q     = ebase;
                 end
             end
 
@@ -423,9 +422,9 @@ module atw_tel_capture #(
                 if (path_index + 4'd1 == phops) begin
                     next_phase = PH_KEY;
                     next_step  = 4'd0;
-                    q_jump     = 1'b1;
+                    next_q     = ebase;
                 end else begin
-                    q_step = 3'd4;
+                    next_q = q + 7'd4;
                 end
             end
 
@@ -434,23 +433,22 @@ module atw_tel_capture #(
                 case (pkey)
                     KEY_IPV4: begin
                         case (step)
-                            4'd0: q_step = 3'd2;
-                            4'd1: q_step = 3'd1;
-                            4'd2: q_step = 3'd1;
+                            4'd0: next_q = q + 7'd2;
+                            4'd1: next_q = q + 7'd1;
+                            4'd2: next_q = q + 7'd1;
                             4'd3: begin
                                 do_write    = 1'b1;
                                 write_index = 5'd7;
                                 format      = F_SHIFT;
-                                q_step      = 3'd1;
+                                next_q      = q + 7'd1;
                             end
                             4'd4: begin
                                 do_write    = 1'b1;
                                 write_index = 5'd8;
                                 format      = F_SHIFT;
-                                q_jump      = 1'b1;
-                                q_target    = ports_dword;
+                                next_q      = ports_dword;
                             end
-                            4'd5: q_step = 3'd1;
+                            4'd5: next_q = q + 7'd1;
                             4'd6: begin
                                 do_write    = 1'b1;
                                 write_index = 5'd9;
@@ -467,12 +465,12 @@ module atw_tel_capture #(
 
                     KEY_IPV6: begin
                         if (step == 4'd0) begin
-                            q_step = 3'd1;
+                            next_q = q + 7'd1;
                         end else if (step <= 4'd8) begin
                             do_write    = 1'b1;
                             write_index = 5'd6 + {1'b0, step};
                             format      = F_SHIFT;
-                            q_step      = 3'd1;
+                            next_q      = q + 7'd1;
                         end else if (step == 4'd9) begin
                             do_write    = 1'b1;
                             write_index = 5'd15;
@@ -495,9 +493,6 @@ module atw_tel_capture #(
                 endcase
             end
         endcase
-
-        // one adder for every step, the jumps bypass it
-        next_q = q_jump ? q_target : q + {4'd0, q_step};
     end
 
     reg [31:0] write_value;
@@ -672,7 +667,7 @@ module atw_tel_capture #(
     wire [3:0] offer_hops = slot_hops[offer_slot];
     // content ends after the key, and after the path in a digest report
     wire [5:0] offer_pc_end = (offer_key == KEY_IPV6) ? 6'd17 : 6'd11;
-    wire [5:0] offer_dg_end = offer_pc_end + {2'd0, offer_hops};
+    wire [5:0] offer_dg_end = slot_dg_end[offer_slot];
     wire [5:0] offer_end    = offer_postcard ? offer_pc_end : offer_dg_end;
 
     // whole 8-word blocks up to the content end
@@ -740,6 +735,10 @@ module atw_tel_capture #(
     // 4 + 1 + 4 x hops, and the key reaches e + 11 (IPv6) or e + 16 (IPv4).
     // 4 x hops is whole words, so the rest is divided by four alone.
     wire       md_shim     = md_fields[6];
+
+    // digest report content ends after the key and the path
+    wire [5:0] key_end     = (md_fields[1:0] == KEY_IPV6) ? 6'd17 : 6'd11;
+
     wire [2:0] limit_key   = (md_fields[1:0] == KEY_IPV6) ? (md_shim ? 3'd4 : 3'd3) :
                              (md_fields[1:0] == KEY_IPV4) ? 3'd5 : 3'd1;
     wire [4:0] limit_word  = {1'b0, md_shim ? md_fields[5:2] : 4'd0} + {2'd0, limit_key};
@@ -786,6 +785,7 @@ module atw_tel_capture #(
                 slot_bin[s]      <= 6'd0;
                 slot_len[s]      <= 9'd0;
                 slot_base[s]     <= 5'd0;
+                slot_dg_end[s]   <= 6'd0;
             end
         end else begin
             if (write_word)
@@ -848,6 +848,7 @@ module atw_tel_capture #(
 
                 if (md_valid && md_slot == s[1:0]) begin
                     meta[s]          <= 1'b1;
+                    slot_dg_end[s]   <= key_end + {2'd0, md_fields[5:2]};
                     slot_key_type[s] <= md_fields[1:0];
                     slot_hops[s]     <= md_fields[5:2];
                     slot_shim[s]     <= md_fields[6];

@@ -1,5 +1,5 @@
-Capture Staging RAM in EBR, Commit f606e7f
-==========================================
+Capture Staging RAM in EBR, Commits f606e7f and 7687471
+=======================================================
 
 1 Cause and Fix
 ---------------
@@ -16,10 +16,19 @@ the output register so that the read latency at the builder's port is
 unchanged. The record no longer stalls the walker. It waits in a queue of
 four 128-bit places and its four words are written in cycles in which the
 walker writes nothing. A slot is not freed while its record waits, which
-bounds the queue at four. The content ends, the first key dword and the ring
+bounds the queue at four. The postcard end, the first key dword and the ring
 key limit are now derived from the key type and hop count instead of being
-held per slot, the dword steps of the walker share one adder, and the
-postcard sampler counts down to one and needs no subtractor.
+held per slot, and the postcard sampler counts down to one and needs no
+subtractor.
+
+A first version (f606e7f) also derived the digest report end after the slot
+select, decoded the waiting records from the queue places, and gave the
+dword steps of the walker one shared adder. Out of context it reached only
+90.3 and 94.7 MHz on seeds 1 and 2 with the heap placer, with the critical
+path through the queue decode, the offer select and the adder. Commit 7687471
+keeps the digest report end per slot, makes the mask of waiting records a
+register and restores the separate adders of the walker. It costs 71 LUT4,
+6 CCU2C and 28 flip-flops per unit over f606e7f.
 
 2 Figures
 ---------
@@ -27,16 +36,16 @@ postcard sampler counts down to one and needs no subtractor.
 atw_tel_stage was synthesized alone with yosys 0.69 (read_verilog -DSYNTHESIS
 of atw_tel_meta, atw_tel_capture and atw_tel_stage, then synth_ecp5 -top
 atw_tel_stage -nowidelut, flattened and with -noflatten), on commit 64d8f1e
-before and on f606e7f after. The stat lines of one capture unit after the
-change are the following.
+before and on the two commits of the change. The stat lines of one capture
+unit of 7687471 are the following.
 
 .. code-block:: text
 
-          48   CCU2C
+          54   CCU2C
            1   DP16KD
-         915   LUT4
+         986   LUT4
           41   TRELLIS_DPR16X4
-         951   TRELLIS_FF
+         979   TRELLIS_FF
 
 The counts are listed below. A LUT site figure counts a CCU2C as two sites and
 a DPR16X4 as six. The capture units differ by a few LUT4 with the port
@@ -47,14 +56,17 @@ Unit                                LUT4    CCU2C  FF     DPR16X4  EBR  LUT site
 ==================================  ======  =====  =====  =======  ===  =========
 atw_tel_capture, 64d8f1e            1,199   73     536    105      0    1,975
 atw_tel_capture, f606e7f            915     48     951    41       1    1,257
+atw_tel_capture, 7687471            986     54     979    41       1    1,340
 atw_tel_stage flattened, 64d8f1e    10,668  471    5,370  898      9    16,998
 atw_tel_stage flattened, f606e7f    8,548   407    8,690  386      17   11,678
+atw_tel_stage flattened, 7687471    8,925   434    8,914  386      17   12,109
 ==================================  ======  =====  =====  =======  ===  =========
 
 The whole image of f606e7f was synthesized with flow/synth.tcl and packed
 with ``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pack-only``, and
 scripts/check_pack.py passed on the log. The pack figures against those of
-e4f01b1, whose RTL is the same as that of 64d8f1e, are listed below.
+e4f01b1, whose RTL is the same as that of 64d8f1e, are listed below. The
+whole image of 7687471 was not synthesized.
 
 ================================  ===========  ===========
 Item                              e4f01b1      f606e7f
@@ -66,29 +78,13 @@ Flip-flops after synthesis        49,870       52,258
 ================================  ===========  ===========
 
 With the RAMW slices the site use falls from about 99 % to 91.4 % (73,847 +
-2 x 1,313 of 83,640).
+2 x 1,313 of 83,640). The flattened stage-alone figures put 7687471 about
+430 LUT sites above f606e7f for the eight units.
 
-3 Tests
--------
-
-``make lint`` passed. ``make -C tests/unit/tel all`` passed 22 of 22. The
-stage cases give the same counts with and without the logic cuts of f606e7f,
-and against 64d8f1e they differ only in the timing-dependent figures of two
-cases (burst, which is over rate, 37 copies without a slot against 34, and
-refuse, 31 refused events against 25). The telemetry cases of the short suite
-(``run_suite.py --suite short --only tel``) passed 16 of 16 on both commits
-of this change. tel_rate_8k of the full-rate suite passed on both, with
-DIGEST_DROP 0, REPORT_DROP 0 and 301.8 MB/s of export over the best
-millisecond. The whole short suite (``run_suite.py --suite short --jobs 4``)
-passed 46 of 46 on f606e7f.
-
-4 Not Checked
--------------
-
-The image was not placed or routed, so routability and timing of the whole
-design are unknown. The out-of-context run of atw_tel_stage
-(``flow/ooc.py --units atw_tel_stage --seeds 1 2``, static placer) did not
-converge. The RAM overlap of both seeds stayed at 35.3 % from the first few
+atw_tel_stage was placed and routed out of context with the synthesis script
+of flow/ooc.py and ``nextpnr-ecp5 --out-of-context`` against 133 MHz on
+core_clk. The static placer that flow/ooc.py uses did not converge on
+f606e7f. The RAM overlap of both seeds stayed at 35.3 % from the first few
 hundred iterations on, as in these lines of seed 1, and both runs were
 stopped after 32 minutes.
 
@@ -98,7 +94,44 @@ stopped after 32 minutes.
    Info: overlap: COMB=14.7%, FF=4.4%, RAM=35.3%, MUL=0.0%
    Info: overlap: COMB=0.4%, FF=0.2%, RAM=35.3%, MUL=0.0%
 
-The record queue adds 512 flip-flops to each capture unit. The bound of the
-queue and the no-bypass rule of the EBR rest on the argument of the
-telemetry chapter, section 13.3, and on the simulation assertion of a queue
-overflow, which did not fire in any of the runs above.
+The heap placer finished in about six minutes a seed. Its results are listed
+below.
+
+==========  ==========  ==========
+Commit      Seed 1      Seed 2
+==========  ==========  ==========
+f606e7f     90.3 MHz    94.7 MHz
+7687471     105.5 MHz   104.1 MHz
+==========  ==========  ==========
+
+The critical path of both seeds of 7687471 runs in the walk of one capture
+unit, from the slot state to the ring read register.
+
+.. code-block:: text
+
+   Info: 2.70 ns logic, 6.78 ns routing
+   Info: 2.75 ns logic, 6.85 ns routing
+
+3 Tests
+-------
+
+``make lint`` passed. ``make -C tests/unit/tel all`` passed 22 of 22 on every
+commit of the change. The stage cases give the same counts on all of them,
+and against 64d8f1e they differ only in the timing-dependent figures of two
+cases (burst, which is over rate, 37 copies without a slot against 34, and
+refuse, 31 refused events against 25). The telemetry cases of the short suite
+(``run_suite.py --suite short --only tel``) passed 16 of 16 on 22e1d3d,
+f606e7f and 7687471. tel_rate_8k of the full-rate suite passed on all three
+with DIGEST_DROP 0, REPORT_DROP 0 and 301.8 MB/s of export over the best
+millisecond. The whole short suite (``run_suite.py --suite short --jobs 4``)
+passed 46 of 46 on f606e7f and on 7687471.
+
+4 Not Checked
+-------------
+
+The image was not placed or routed, so routability and timing of the whole
+design are unknown, and the out-of-context target of 133 MHz is not met.
+Hold was not examined. The record queue adds 512 flip-flops to each capture
+unit. The bound of the queue and the no-bypass rule of the EBR rest on the
+argument of the telemetry chapter, section 13.3, and on the simulation
+assertion of a queue overflow, which did not fire in any of the runs above.

@@ -731,13 +731,17 @@ The hop latency and ingress port of each slot are read only for the digest
 event. They are kept in a 4 x 35 bit distributed RAM written with the record
 rather than in registers, which saves about 130 LUT4 and 140 FF per unit.
 
-Several per-slot fields are derived rather than stored. The content ends
-and lengths of the two reports follow from the key type and hop count, the
-first key dword is formed at the metadata decision from the same fields,
-and the key limit of the ring is kept only for the copy on the interface.
-The sampler counts down from the period to one, which needs no subtractor.
+Several per-slot fields are derived rather than stored. The content end and
+length of a postcard follow from the key type, the first key dword is formed
+at the metadata decision from the key type, hop count and shim flag, and the
+key limit of the ring is kept only for the copy on the interface. The content
+end of a digest report is still kept per slot, so that the request offer
+needs no adder after its slot select. The mask of slots whose record waits
+is a register, which keeps the decode of the queue off the walk and the
+request offer. The sampler counts down from the period to one, which needs
+no subtractor.
 
-The resources below were taken on commit f606e7f by synthesizing
+The resources below were taken on commit 7687471 by synthesizing
 atw_tel_stage alone with yosys (read_verilog -DSYNTHESIS of atw_tel_meta,
 atw_tel_capture and atw_tel_stage, then synth_ecp5 -top atw_tel_stage
 -nowidelut, with -noflatten for the counts by unit). The capture units
@@ -747,8 +751,8 @@ differ by a few LUT4 with the port number, and the larger count is given.
 Unit                       LUT4    CCU2C  FF     DPR16X4   EBR
 =========================  ======  =====  =====  ========  ===
 atw_tel_meta               641     16     757    6         9
-atw_tel_capture            915     48     951    41        1
-atw_tel_stage, flattened   8,548   407    8,690  386       17
+atw_tel_capture            986     54     979    41        1
+atw_tel_stage, flattened   8,925   434    8,914  386       17
 =========================  ======  =====  =====  ========  ===
 
 In a capture unit the word ring takes 32 DPR16X4 and the hop latency RAM 9.
@@ -757,7 +761,8 @@ sites, together with their lane selects, and the record queue adds 512
 flip-flops and the select of the record word. The largest parts of the logic
 are the dword select of the ring, the dword formats, the record word select,
 the 4:1 selects of the slot fields and the next-dword arithmetic. The whole
-image of the same commit packs into 207 of the 208 EBR.
+image of commit f606e7f, whose capture unit differs from this one by 71 LUT4,
+6 CCU2C and 28 flip-flops, packs into 207 of the 208 EBR.
 
 atw_tel_stage with two slots per unit was placed and routed out of context
 with nextpnr-ecp5 (--85k, CABGA381, speed 8, heap placer), with every port
@@ -766,10 +771,14 @@ core_clk target of 133 MHz. It does not meet the target on any seed, as
 listed below. These results have not been repeated with four slots. The
 critical path of every seed is in the walk of one capture unit, from the
 walk state through the next-dword arithmetic to the ring read, with about
-6 ns of its 8.6 to 9.7 ns in routing. With the EBR staging RAM of commit
-f606e7f, the static placer of flow/ooc.py did not converge on seed 1 or 2.
-The overlap of the RAM cells stayed at 35.3 % from the first few hundred
-iterations, and both runs were stopped after 32 minutes.
+6 ns of its 8.6 to 9.7 ns in routing. With four slots and the EBR staging
+RAM, the static placer of flow/ooc.py did not converge on seed 1 or 2 (commit
+f606e7f). The overlap of the RAM cells stayed at 35.3 % from the first few
+hundred iterations, and both runs were stopped after 32 minutes. The same
+netlist flow placed with the heap placer on commit 7687471 reaches 105.5 MHz
+on seed 1 and 104.1 MHz on seed 2. The critical path of both is again in the
+walk of one capture unit, from the slot state to the ring read register, with
+about 6.8 ns of its 9.5 to 9.6 ns in routing. Hold was not examined.
 
 ======  ==========
 Seed    core_clk

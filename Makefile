@@ -13,7 +13,7 @@ STAGE    := $(PYTHON) scripts/run_stage.py
 DEVICE   := --85k --package CABGA381 --speed 8
 JOBS     ?= 8
 
-.PHONY: all ci lint unit model-test flow-test sim sim-strict synth pack pincheck mutate \
+.PHONY: all ci lint unit stats-equiv model-test flow-test sim sim-strict synth pack pincheck mutate \
         netlist ooc full-rate coverage four-state model model-stats pnr bitstream \
         release release-tree clean
 
@@ -44,6 +44,9 @@ flow-test:
 # otherwise keep by their dates.
 unit:
 	$(MAKE) -C tests/unit -k -j$(JOBS) --output-sync=target $(if $(RUN_STAGE_SESSION),-B) all
+
+stats-equiv:
+	$(MAKE) -C tests/formal/stats all BUILD=$(abspath $(BUILD))
 
 # Failures of the short suite are held to tests/known_failures.txt, which
 # fails on a crash, a truncated log or any failure it does not list.

@@ -70,3 +70,17 @@ endmodule
 module DCCA (input CLKI, input CE, output CLKO);
     assign CLKO = CLKI & CE;
 endmodule
+
+module CCU2C #(
+    parameter [15:0] INIT0 = 16'h0000,
+    parameter [15:0] INIT1 = 16'h0000,
+    parameter INJECT1_0 = "YES",
+    parameter INJECT1_1 = "YES"
+) (
+    input CIN, input A0, input B0, input C0, input D0, input A1, input B1, input C1, input D1,
+    output S0, output S1, output COUT
+);
+    assign S0 = 1'b0;
+    assign S1 = 1'b0;
+    assign COUT = 1'b0;
+endmodule

@@ -2,7 +2,7 @@
 //  atw_stats.v   Statistics counters in one EBR with pending accumulators
 // =============================================================================
 // Each counter has a small pending accumulator in fabric that takes its
-// events. A one-hot sweep pointer folds one accumulator per cycle into the
+// events. A rotating sweep pointer folds one accumulator per cycle into the
 // counter RAM, so every counter is visited once every COUNT cycles. A host
 // access waits until the sweep reaches its counter and is served by that fold,
 // so the RAM needs only one read and one write port.
@@ -35,17 +35,19 @@ module atw_stats #(
     // ---------------------------------------------------------------------
     //  Sweep pointer
     // ---------------------------------------------------------------------
-    reg [COUNT-1:0] ring;
+    // The pointer is held inverted, low at the swept counter, so that it can
+    // drive the synchronous resets of the snapshot registers directly.
+    reg [COUNT-1:0] idle;
     reg [IBITS-1:0] sweep_index;
     reg             clearing;
 
     always @(posedge clk or posedge por) begin
         if (por) begin
-            ring        <= {{(COUNT-1){1'b0}}, 1'b1};
+            idle        <= {{(COUNT-1){1'b1}}, 1'b0};
             sweep_index <= {IBITS{1'b0}};
             clearing    <= 1'b1;
         end else begin
-            ring <= {ring[COUNT-2:0], ring[COUNT-1]};
+            idle <= {idle[COUNT-2:0], idle[COUNT-1]};
             if (sweep_index == COUNT - 1) begin
                 sweep_index <= {IBITS{1'b0}};
                 clearing    <= 1'b0;
@@ -61,7 +63,7 @@ module atw_stats #(
     // arrive in one sweep and NBITS = 6 cannot wrap. A BURST counter may take
     // an event in every cycle, so BBITS must hold COUNT events.
     // An overflow is flagged for the testbench to assert on.
-    wire [COUNT*16-1:0] pending_flat;
+    wire [COUNT*16-1:0] snapshot_flat;
     wire [COUNT-1:0]    overflow_flat;
 
     genvar g;
@@ -69,17 +71,58 @@ module atw_stats #(
         for (g = 0; g < COUNT; g = g + 1) begin : g_pending
             localparam PBITS = WIDE[g] ? 16 : BURST[g] ? BBITS : NBITS;
 
-            reg  [PBITS-1:0] pending;
-            wire [PBITS-1:0] add;
+            localparam CELLS = (PBITS + 2) / 2;
+
+            reg  [PBITS-1:0]   pending;
+            wire [2*CELLS-1:0] hold_bit;
+            wire [2*CELLS-1:0] hold_gate;
+            wire [2*CELLS-1:0] add_bit;
+            wire [2*CELLS-1:0] add_gate;
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [CELLS:0]     chain;
+            wire [2*CELLS-1:0] sum;
+            /* verilator lint_on UNUSEDSIGNAL */
+
+            // The bits above the accumulator are zero, so the first of them
+            // passes the carry out.
+            assign hold_bit  = {{(2*CELLS-PBITS){1'b0}}, pending};
+            assign hold_gate = {{(2*CELLS-PBITS){1'b0}}, {PBITS{idle[g]}}};
 
             if (WIDE[g]) begin : g_wide
-                assign add = {4'd0, event_amount[g*12 +: 12]};
+                assign add_bit  = {{(2*CELLS-12){1'b0}}, event_amount[g*12 +: 12]};
+                assign add_gate = {{(2*CELLS-12){1'b0}}, {12{event_pulse[g]}}};
             end else begin : g_narrow
-                assign add = {{(PBITS-1){1'b0}}, 1'b1};
+                assign add_bit  = {{(2*CELLS-1){1'b0}}, 1'b1};
+                assign add_gate = {{(2*CELLS-1){1'b0}}, event_pulse[g]};
             end
 
-            wire [PBITS-1:0] base = ring[g] ? {PBITS{1'b0}} : pending;
-            wire [PBITS:0]   sum  = {1'b0, base} + (event_pulse[g] ? {1'b0, add} : {(PBITS+1){1'b0}});
+            // Each half computes (A & B) ^ (C & D), and its LUT2 part, A & B,
+            // is the generate term. The sweep clear and the event gate then
+            // sit in the adder's own LUTs instead of a mux in front of it.
+            assign chain[0] = 1'b0;
+
+            genvar k;
+            for (k = 0; k < CELLS; k = k + 1) begin : g_cell
+                CCU2C #(
+                    .INIT0     (16'h7888),
+                    .INIT1     (16'h7888),
+                    .INJECT1_0 ("NO"),
+                    .INJECT1_1 ("NO")
+                ) u_add (
+                    .CIN  (chain[k]),
+                    .A0   (hold_bit[2*k]),
+                    .B0   (hold_gate[2*k]),
+                    .C0   (add_bit[2*k]),
+                    .D0   (add_gate[2*k]),
+                    .A1   (hold_bit[2*k+1]),
+                    .B1   (hold_gate[2*k+1]),
+                    .C1   (add_bit[2*k+1]),
+                    .D1   (add_gate[2*k+1]),
+                    .S0   (sum[2*k]),
+                    .S1   (sum[2*k+1]),
+                    .COUT (chain[k+1])
+                );
+            end
 
             reg overflow;
 
@@ -93,18 +136,29 @@ module atw_stats #(
                 end
             end
 
+            // The snapshot has no reset. After a reset it can hold a stale
+            // value for one cycle, which is never seen, because the whole
+            // first sweep writes zeros and returns zeros.
+            reg [PBITS-1:0] snapshot;
+
+            always @(posedge clk)
+                if (idle[g])
+                    snapshot <= {PBITS{1'b0}};
+                else
+                    snapshot <= pending;
+
             assign overflow_flat[g] = overflow;
-            assign pending_flat[g*16 +: 16] = {{(16-PBITS){1'b0}}, pending} & {16{ring[g]}};
+            assign snapshot_flat[g*16 +: 16] = {{(16-PBITS){1'b0}}, snapshot};
         end
     endgenerate
 
-    // one-hot select of the swept accumulator
+    // only the swept counter's snapshot is nonzero
     reg [15:0] snap_next;
     integer c;
     always @(*) begin
         snap_next = 16'd0;
         for (c = 0; c < COUNT; c = c + 1)
-            snap_next = snap_next | pending_flat[c*16 +: 16];
+            snap_next = snap_next | snapshot_flat[c*16 +: 16];
     end
 
     // ---------------------------------------------------------------------
@@ -114,7 +168,6 @@ module atw_stats #(
     reg [31:0]      counter_ram [0:(1<<IBITS)-1];
     reg [31:0]      ram_read;
     reg [31:0]      ram_q;
-    reg [15:0]      snap_early;
     reg [15:0]      snap;
     reg [IBITS-1:0] read_index;
     reg             read_clear;
@@ -145,7 +198,6 @@ module atw_stats #(
 
     always @(posedge clk or posedge por) begin
         if (por) begin
-            snap_early       <= 16'd0;
             snap             <= 16'd0;
             read_index       <= {IBITS{1'b0}};
             read_clear       <= 1'b1;
@@ -161,11 +213,10 @@ module atw_stats #(
             acc_rdata        <= 32'd0;
             pending_overflow <= 1'b0;
         end else begin
-            snap_early <= snap_next;
             read_index <= sweep_index;
             read_clear <= clearing || (host_hit && host_write);
             read_host  <= host_hit;
-            snap       <= snap_early;
+            snap       <= snap_next;
             fold_valid <= 1'b1;
             fold_index <= read_index;
             fold_clear <= read_clear;

@@ -4,9 +4,9 @@
 # Run with -j and --output-sync=target. Each folder's own targets then share
 # the job slots, so the eight receive cases and the buffer's faults run side
 # by side.
-.PHONY: all rx tx buf lookup bridge top tel
+.PHONY: all rx tx buf lookup bridge top tel stats
 
-all: rx tx buf lookup bridge top tel
+all: rx tx buf lookup bridge top tel stats
 
 rx:
 	$(MAKE) -C rx all
@@ -30,3 +30,6 @@ top:
 tel:
 	@test -f tel/Makefile || { echo "unit: tests/unit/tel/Makefile is missing, so the telemetry benches did not run"; exit 1; }
 	$(MAKE) -C tel all
+
+stats:
+	$(MAKE) -C ../formal/stats all

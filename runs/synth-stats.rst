@@ -123,7 +123,9 @@ the target stopped with error 127.
 ``make lint`` passed. The short suite's register and counter cases
 (``--only 'registers|smoke|datapath_errors|rx_errors|congestion'``) passed 7
 of 7 on 4311ebb, and the same cases passed 7 of 7 before the spare halves were
-used. ``tests/flow`` passed 46 of 46.
+used. ``tests/flow`` passed 46 of 46. ``make four-state`` (Icarus, X and Z
+kept) passed 1 of 1 on 4311ebb, so the snapshot registers without reset leave
+no unknown control output after reset.
 
 6 Not Checked
 -------------
@@ -137,5 +139,8 @@ of the proof. The proof samples por at clock edges. A reset pulse that
 contains no rising edge leaves a stale snapshot, which is read only during the
 first sweep, whose folds write and return zeros. That case was not simulated.
 
-Neither the whole image, the full ``make unit`` and ``make sim`` sets, the
-netlist smoke test nor the four-state run was run with the new block.
+The whole image, the full ``make unit`` and ``make sim`` sets and the
+netlist smoke test were not run with the new block, so its share of the
+whole-image count is not measured. The miter copies the WIDE and BURST masks
+of atw_regs instead of reading them, so a change to the masks must be made in
+both files.

@@ -557,16 +557,7 @@ module atw_digest (
     reg  [WAYS*2-1:0]   h2_age, h3_age;
     reg  [WAYS*7-1:0]   h2_tag_high, h3_tag_high;
     reg                 h2_insert, h3_insert, h2_bank, h3_bank;
-    reg  [PARTS*4-1:0]  h3_bit;
-
-    wire [PARTS*4-1:0]  h1_bit = {h1_index[7*14 +: 4], h1_index[6*14 +: 4],
-                                  h1_index[5*14 +: 4], h1_index[4*14 +: 4],
-                                  h1_index[3*14 +: 4], h1_index[2*14 +: 4],
-                                  h1_index[1*14 +: 4], h1_index[0 +: 4]};
-    wire [PARTS*4-1:0]  h2_bit = {h2_index[7*14 +: 4], h2_index[6*14 +: 4],
-                                  h2_index[5*14 +: 4], h2_index[4*14 +: 4],
-                                  h2_index[3*14 +: 4], h2_index[2*14 +: 4],
-                                  h2_index[1*14 +: 4], h2_index[0 +: 4]};
+    reg  [PARTS*16-1:0] h2_word, h3_word;
 
     reg                 active;
     reg  [1:0]          generation;
@@ -653,14 +644,16 @@ module atw_digest (
         end
     end
 
-    // Bloom bits of this token in both banks, and its word in the active bank
+    // Bloom bits of this token in both banks, and its word in the active bank.
+    // The word is taken whole from the youngest insert ahead into the same
+    // word, because that write already holds every older bit of the word.
     reg [2*PARTS-1:0] c_bit;
     reg [PARTS*16-1:0] c_word;
 
-    reg [16:0]        stored;
-    reg [15:0]        masked;
-    reg [PARTS*4-1:0] source_bit;
-    reg               source_insert, source_bank;
+    reg [16:0]         stored;
+    reg [15:0]         masked;
+    reg [PARTS*16-1:0] source_word;
+    reg                source_insert, source_bank;
 
     always @* begin : fold_bloom
         integer i, t, k;
@@ -674,22 +667,29 @@ module atw_digest (
                     c_word[i*16 +: 16] = masked;
                 for (k = 3; k >= 1; k = k - 1) begin
                     case (k)
-                        1: begin source_insert = h1_insert; source_bank = h1_bank;
-                                 source_bit = h1_bit; end
-                        2: begin source_insert = h2_insert; source_bank = h2_bank;
-                                 source_bit = h2_bit; end
-                        default: begin source_insert = h3_insert; source_bank = h3_bank;
-                                 source_bit = h3_bit; end
+                        1: begin source_insert = h1_insert; source_bank = h1_bank; end
+                        2: begin source_insert = h2_insert; source_bank = h2_bank; end
+                        default: begin source_insert = h3_insert; source_bank = h3_bank; end
                     endcase
-                    if (source_insert && source_bank == t[0]) begin
-                        if (s8_ahead_bit[k*PARTS+i])
-                            c_bit[t*PARTS+i] = 1'b1;
-                        if (t[0] == active && s8_ahead_word[k*PARTS+i])
-                            c_word[i*16 + {28'd0, source_bit[i*4 +: 4]}] = 1'b1;
-                    end
+                    if (source_insert && source_bank == t[0] && s8_ahead_bit[k*PARTS+i])
+                        c_bit[t*PARTS+i] = 1'b1;
                 end
             end
         end
+
+        for (i = 0; i < PARTS; i = i + 1)
+            for (k = 3; k >= 1; k = k - 1) begin
+                case (k)
+                    1: begin source_insert = h1_insert; source_bank = h1_bank;
+                             source_word = h1_word; end
+                    2: begin source_insert = h2_insert; source_bank = h2_bank;
+                             source_word = h2_word; end
+                    default: begin source_insert = h3_insert; source_bank = h3_bank;
+                             source_word = h3_word; end
+                endcase
+                if (source_insert && source_bank == active && s8_ahead_word[k*PARTS+i])
+                    c_word[i*16 +: 16] = source_word[i*16 +: 16];
+            end
     end
 
     // =========================================================================
@@ -778,11 +778,10 @@ module atw_digest (
             for (i = 0; i < PARTS; i = i + 1)
                 d_bit[t*PARTS+i] = !fresh[t] &&
                                    (s9_bit[t*PARTS+i] || (h1_insert_bank[t] && s9_ahead_bit[i]));
-        for (i = 0; i < PARTS; i = i + 1) begin
-            d_word[i*16 +: 16] = rotated ? 16'd0 : s9_word[i*16 +: 16];
-            if (!rotated && h1_insert && s9_ahead_word[i])
-                d_word[i*16 + {28'd0, h1_bit[i*4 +: 4]}] = 1'b1;
-        end
+        for (i = 0; i < PARTS; i = i + 1)
+            d_word[i*16 +: 16] = rotated ? 16'd0 :
+                                 h1_insert && s9_ahead_word[i] ? h1_word[i*16 +: 16] :
+                                                                 s9_word[i*16 +: 16];
     end
 
     // lowest set bit, and a popcount order, in plain logic so that no carry
@@ -997,7 +996,8 @@ module atw_digest (
         h3_age        <= h2_age;
         h3_tag_high   <= h2_tag_high;
         h3_bank       <= h2_bank;
-        h3_bit        <= h2_bit;
+        h2_word       <= h1_word;
+        h3_word       <= h2_word;
 
         res_data <= {s9_event && s9_live, report && s9_live, s9_bin,
                      !hit && s9_live, no_room && s9_live, suppress && s9_live,

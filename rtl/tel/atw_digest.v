@@ -936,10 +936,11 @@ module atw_digest (
             next_valid[i] = next_age[i*2 +: 2] != 2'd0;
             next_idle[i]  = next_age[i*2 +: 2] == 2'd1;
         end
-        next_word = d_word;
-        if (s9_event)
-            for (i = 0; i < PARTS; i = i + 1)
-                next_word[i*16 + {28'd0, s9_index[i*14 +: 4]}] = 1'b1;
+        // the bit is set through a decoder, because an indexed bit write
+        // builds an adder for the bit offset
+        for (i = 0; i < PARTS; i = i + 1)
+            next_word[i*16 +: 16] = d_word[i*16 +: 16] |
+                                    ({15'd0, s9_event} << s9_index[i*14 +: 4]);
     end
 
     always @(posedge clk or posedge rst) begin

@@ -644,27 +644,19 @@ module atw_digest (
         end
     end
 
-    // Bloom bits of this token in both banks, and its word in the active bank.
-    // The word is taken whole from the youngest insert ahead into the same
-    // word, because that write already holds every older bit of the word.
+    // Bloom bits of this token in both banks
     reg [2*PARTS-1:0] c_bit;
-    reg [PARTS*16-1:0] c_word;
-
-    reg [16:0]         stored;
-    reg [15:0]         masked;
-    reg [PARTS*16-1:0] source_word;
-    reg                source_insert, source_bank;
+    reg [16:0]        stored;
+    reg [15:0]        masked;
+    reg               source_insert, source_bank;
 
     always @* begin : fold_bloom
         integer i, t, k;
-        c_word = {PARTS*16{1'b0}};
         for (t = 0; t < 2; t = t + 1) begin
             for (i = 0; i < PARTS; i = i + 1) begin
                 stored = bloom_read[(t*PARTS+i)*17 +: 17];
                 masked = stored[16] == generation[t] ? stored[15:0] : 16'd0;
                 c_bit[t*PARTS+i] = masked[s8_index[i*14 +: 4]];
-                if (t[0] == active)
-                    c_word[i*16 +: 16] = masked;
                 for (k = 3; k >= 1; k = k - 1) begin
                     case (k)
                         1: begin source_insert = h1_insert; source_bank = h1_bank; end
@@ -676,20 +668,32 @@ module atw_digest (
                 end
             end
         end
+    end
 
-        for (i = 0; i < PARTS; i = i + 1)
-            for (k = 3; k >= 1; k = k - 1) begin
-                case (k)
-                    1: begin source_insert = h1_insert; source_bank = h1_bank;
-                             source_word = h1_word; end
-                    2: begin source_insert = h2_insert; source_bank = h2_bank;
-                             source_word = h2_word; end
-                    default: begin source_insert = h3_insert; source_bank = h3_bank;
-                             source_word = h3_word; end
-                endcase
-                if (source_insert && source_bank == active && s8_ahead_word[k*PARTS+i])
-                    c_word[i*16 +: 16] = source_word[i*16 +: 16];
-            end
+    // Word of this token in the active bank. It is taken whole from the
+    // youngest insert ahead into the same word, because that write already
+    // holds every older bit. The picks are one-hot so that each bit is a
+    // plain AND-OR.
+    reg [PARTS*16-1:0] c_word;
+    reg                take1, take2, take3, keep0, keep1;
+
+    always @* begin : fold_word
+        integer i;
+        for (i = 0; i < PARTS; i = i + 1) begin
+            take1 = h1_insert && h1_bank == active && s8_ahead_word[1*PARTS+i];
+            take2 = h2_insert && h2_bank == active && s8_ahead_word[2*PARTS+i] && !take1;
+            take3 = h3_insert && h3_bank == active && s8_ahead_word[3*PARTS+i] &&
+                    !take1 && !take2;
+            keep0 = !take1 && !take2 && !take3 && !active &&
+                    bloom_read[i*17 + 16] == generation[0];
+            keep1 = !take1 && !take2 && !take3 && active &&
+                    bloom_read[(PARTS+i)*17 + 16] == generation[1];
+            c_word[i*16 +: 16] = {16{take1}} & h1_word[i*16 +: 16] |
+                                 {16{take2}} & h2_word[i*16 +: 16] |
+                                 {16{take3}} & h3_word[i*16 +: 16] |
+                                 {16{keep0}} & bloom_read[i*17 +: 16] |
+                                 {16{keep1}} & bloom_read[(PARTS+i)*17 +: 16];
+        end
     end
 
     // =========================================================================

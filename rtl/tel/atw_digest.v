@@ -214,18 +214,28 @@ module atw_digest (
         s2_lat_high    <= s1_lat_high;
     end
 
+    // Bins above 63 saturate, which is every value from 7 x 2^23 up, so the
+    // leading one is searched in bits 25 to 10 only.
     function [5:0] quantize;
         input [32:0] value;
         integer e;
-        reg [6:0] code;
+        reg [3:0] octave;
+        reg [1:0] step;
+        reg       seen;
         begin
-            code = 7'd0;
-            for (e = 10; e < 32; e = e + 1)
-                if (value[e])
-                    code = 7'd1 + 7'd4 * (e[6:0] - 7'd10) + {5'd0, value[e-1 -: 2]};
-            if (value[32] || code > 7'd63)
-                code = 7'd63;
-            quantize = code[5:0];
+            octave = 4'd0;
+            step   = 2'd0;
+            seen   = 1'b0;
+            for (e = 10; e < 26; e = e + 1)
+                if (value[e]) begin
+                    octave = e[3:0] - 4'd10;
+                    step   = value[e-1 -: 2];
+                    seen   = 1'b1;
+                end
+            if (|value[32:26] || &value[25:23])
+                quantize = 6'd63;
+            else
+                quantize = seen ? {octave, step} + 6'd1 : 6'd0;
         end
     endfunction
 

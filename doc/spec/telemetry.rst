@@ -1052,8 +1052,10 @@ the replay in stage 9 is a select per way.
   (the writer's tag against this token's) and the band comparison (the
   writer's new digest against D of this token's band bins).
 * A Bloom insert ahead in the same bank sets this token's bit of partition i
-  where g(i) is equal, and its bit is ORed into this token's word where
-  g(i)[13:4] is equal, so that the word written back keeps both bits.
+  where g(i) is equal. Where g(i)[13:4] is equal, this token's word of the
+  active bank is the word written by the youngest such insert, which already
+  holds the bits of every older write, so that the word written back keeps
+  them all.
 
 Every write is computed from the token's own fields and its view of the
 entry after the replay, and that view holds every write ahead of it, so no
@@ -1146,40 +1148,42 @@ FIFO joint resets           either    both      Inside atw_async_fifo     Asynch
                                                                           assertion
 ==========================  ========  ========  ========================  ====================
 
-atw_digest_top was synthesized alone by yosys (synth_ecp5 -nowidelut) and
-placed and routed out of context by nextpnr-ecp5 for the LFE5U-85F-8 in
-CABGA381, with the static placer, 83 MHz on pkt_clk and 133 MHz on core_clk,
-on four seeds. The results are listed below.
+atw_digest_top was synthesized alone by yosys (synth_ecp5 -nowidelut) from
+the whole file set and placed and routed out of context by nextpnr-ecp5 for
+the LFE5U-85F-8 in CABGA381, with the static placer, 83 MHz on pkt_clk and
+133 MHz on core_clk. The run is ``flow/ooc.py --units atw_digest_top`` on
+seeds 1 and 2, repeated with ``--seeds 3 4``. The results are listed below.
 
 =========  =============  =============
 Seed       pkt_clk Fmax   core_clk Fmax
 =========  =============  =============
-1          121.2 MHz      148.7 MHz
-2          113.9 MHz      149.4 MHz
-3          125.3 MHz      148.2 MHz
-4          116.0 MHz      145.9 MHz
+1          115.7 MHz      141.7 MHz
+2          119.6 MHz      139.3 MHz
+3          107.0 MHz      168.9 MHz
+4          114.2 MHz      160.6 MHz
 Target     83 MHz         133 MHz
 =========  =============  =============
 
-The crossing paths are routed at 1.17 ns at most in both directions. Hold
-was not examined. The project's own run, ``flow/ooc.py --units
-atw_digest_top``, synthesizes the unit from the whole file set and gives
-108.3 and 115.9 MHz on pkt_clk and 142.6 and 158.4 MHz on core_clk on seeds
-1 and 2. The resources of the netlist of the table above are listed below.
+The critical path of pkt_clk on seeds 1 and 2 runs from the stage 9 compare
+results (s9_ahead_set, s9_ahead_tag) to the next age of the write stage. The
+crossing paths have a delay of 1.11 ns at most in both directions on seeds 1
+and 2. Hold was not examined. The resources of the same netlist are listed
+below.
 
 ==============================  ==========  ==============================
 Item                            Result      Estimate
 ==============================  ==========  ==============================
-LUT4 after synthesis            4,782       4,000 (requirements)
-CCU2C after synthesis           329
-TRELLIS_COMB after placement    5,952
+LUT4 after synthesis            4,069       4,000 (requirements)
+CCU2C after synthesis           212
+TRELLIS_COMB after placement    4,829
 Distributed RAM (DPR16X4)       35
-Flip-flops                      3,686
+Flip-flops                      3,918
 EBR                             48          24 (requirements)
 ==============================  ==========  ==============================
 
 The 48 EBR are the 32 of the flow table and the 16 of the Bloom filter that
-sections 4 and 5 require. The LUT count exceeds the estimate by a fifth. Most
-of the excess is the bypass, which compares each token with four tokens ahead
-on sets, tags, digests and 14-bit Bloom indices in eight partitions, and
-carries the Bloom words written back through three replay sources.
+sections 4 and 5 require. The LUT count exceeds the estimate by 2 %. The
+largest parts of the logic are the bypass, which compares each token with
+four tokens ahead on sets, tags, digests and 14-bit Bloom indices in eight
+partitions, the band compares of the eight ways and the Bloom word picks of
+stages 8 and 9.

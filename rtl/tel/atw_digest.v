@@ -214,18 +214,28 @@ module atw_digest (
         s2_lat_high    <= s1_lat_high;
     end
 
+    // Bins above 63 saturate, which is every value from 7 x 2^23 up, so the
+    // leading one is searched in bits 25 to 10 only.
     function [5:0] quantize;
         input [32:0] value;
         integer e;
-        reg [6:0] code;
+        reg [3:0] octave;
+        reg [1:0] step;
+        reg       seen;
         begin
-            code = 7'd0;
-            for (e = 10; e < 32; e = e + 1)
-                if (value[e])
-                    code = 7'd1 + 7'd4 * (e[6:0] - 7'd10) + {5'd0, value[e-1 -: 2]};
-            if (value[32] || code > 7'd63)
-                code = 7'd63;
-            quantize = code[5:0];
+            octave = 4'd0;
+            step   = 2'd0;
+            seen   = 1'b0;
+            for (e = 10; e < 26; e = e + 1)
+                if (value[e]) begin
+                    octave = e[3:0] - 4'd10;
+                    step   = value[e-1 -: 2];
+                    seen   = 1'b1;
+                end
+            if (|value[32:26] || &value[25:23])
+                quantize = 6'd63;
+            else
+                quantize = seen ? {octave, step} + 6'd1 : 6'd0;
         end
     endfunction
 
@@ -557,16 +567,7 @@ module atw_digest (
     reg  [WAYS*2-1:0]   h2_age, h3_age;
     reg  [WAYS*7-1:0]   h2_tag_high, h3_tag_high;
     reg                 h2_insert, h3_insert, h2_bank, h3_bank;
-    reg  [PARTS*4-1:0]  h3_bit;
-
-    wire [PARTS*4-1:0]  h1_bit = {h1_index[7*14 +: 4], h1_index[6*14 +: 4],
-                                  h1_index[5*14 +: 4], h1_index[4*14 +: 4],
-                                  h1_index[3*14 +: 4], h1_index[2*14 +: 4],
-                                  h1_index[1*14 +: 4], h1_index[0 +: 4]};
-    wire [PARTS*4-1:0]  h2_bit = {h2_index[7*14 +: 4], h2_index[6*14 +: 4],
-                                  h2_index[5*14 +: 4], h2_index[4*14 +: 4],
-                                  h2_index[3*14 +: 4], h2_index[2*14 +: 4],
-                                  h2_index[1*14 +: 4], h2_index[0 +: 4]};
+    reg  [PARTS*16-1:0] h2_word, h3_word;
 
     reg                 active;
     reg  [1:0]          generation;
@@ -653,42 +654,55 @@ module atw_digest (
         end
     end
 
-    // Bloom bits of this token in both banks, and its word in the active bank
+    // Bloom bits of this token in both banks
     reg [2*PARTS-1:0] c_bit;
-    reg [PARTS*16-1:0] c_word;
-
     reg [16:0]        stored;
     reg [15:0]        masked;
-    reg [PARTS*4-1:0] source_bit;
     reg               source_insert, source_bank;
 
     always @* begin : fold_bloom
         integer i, t, k;
-        c_word = {PARTS*16{1'b0}};
         for (t = 0; t < 2; t = t + 1) begin
             for (i = 0; i < PARTS; i = i + 1) begin
                 stored = bloom_read[(t*PARTS+i)*17 +: 17];
                 masked = stored[16] == generation[t] ? stored[15:0] : 16'd0;
                 c_bit[t*PARTS+i] = masked[s8_index[i*14 +: 4]];
-                if (t[0] == active)
-                    c_word[i*16 +: 16] = masked;
                 for (k = 3; k >= 1; k = k - 1) begin
                     case (k)
-                        1: begin source_insert = h1_insert; source_bank = h1_bank;
-                                 source_bit = h1_bit; end
-                        2: begin source_insert = h2_insert; source_bank = h2_bank;
-                                 source_bit = h2_bit; end
-                        default: begin source_insert = h3_insert; source_bank = h3_bank;
-                                 source_bit = h3_bit; end
+                        1: begin source_insert = h1_insert; source_bank = h1_bank; end
+                        2: begin source_insert = h2_insert; source_bank = h2_bank; end
+                        default: begin source_insert = h3_insert; source_bank = h3_bank; end
                     endcase
-                    if (source_insert && source_bank == t[0]) begin
-                        if (s8_ahead_bit[k*PARTS+i])
-                            c_bit[t*PARTS+i] = 1'b1;
-                        if (t[0] == active && s8_ahead_word[k*PARTS+i])
-                            c_word[i*16 + {28'd0, source_bit[i*4 +: 4]}] = 1'b1;
-                    end
+                    if (source_insert && source_bank == t[0] && s8_ahead_bit[k*PARTS+i])
+                        c_bit[t*PARTS+i] = 1'b1;
                 end
             end
+        end
+    end
+
+    // Word of this token in the active bank. It is taken whole from the
+    // youngest insert ahead into the same word, because that write already
+    // holds every older bit. The picks are one-hot so that each bit is a
+    // plain AND-OR.
+    reg [PARTS*16-1:0] c_word;
+    reg                take1, take2, take3, keep0, keep1;
+
+    always @* begin : fold_word
+        integer i;
+        for (i = 0; i < PARTS; i = i + 1) begin
+            take1 = h1_insert && h1_bank == active && s8_ahead_word[1*PARTS+i];
+            take2 = h2_insert && h2_bank == active && s8_ahead_word[2*PARTS+i] && !take1;
+            take3 = h3_insert && h3_bank == active && s8_ahead_word[3*PARTS+i] &&
+                    !take1 && !take2;
+            keep0 = !take1 && !take2 && !take3 && !active &&
+                    bloom_read[i*17 + 16] == generation[0];
+            keep1 = !take1 && !take2 && !take3 && active &&
+                    bloom_read[(PARTS+i)*17 + 16] == generation[1];
+            c_word[i*16 +: 16] = {16{take1}} & h1_word[i*16 +: 16] |
+                                 {16{take2}} & h2_word[i*16 +: 16] |
+                                 {16{take3}} & h3_word[i*16 +: 16] |
+                                 {16{keep0}} & bloom_read[i*17 +: 16] |
+                                 {16{keep1}} & bloom_read[(PARTS+i)*17 +: 16];
         end
     end
 
@@ -778,11 +792,10 @@ module atw_digest (
             for (i = 0; i < PARTS; i = i + 1)
                 d_bit[t*PARTS+i] = !fresh[t] &&
                                    (s9_bit[t*PARTS+i] || (h1_insert_bank[t] && s9_ahead_bit[i]));
-        for (i = 0; i < PARTS; i = i + 1) begin
-            d_word[i*16 +: 16] = rotated ? 16'd0 : s9_word[i*16 +: 16];
-            if (!rotated && h1_insert && s9_ahead_word[i])
-                d_word[i*16 + {28'd0, h1_bit[i*4 +: 4]}] = 1'b1;
-        end
+        for (i = 0; i < PARTS; i = i + 1)
+            d_word[i*16 +: 16] = rotated ? 16'd0 :
+                                 h1_insert && s9_ahead_word[i] ? h1_word[i*16 +: 16] :
+                                                                 s9_word[i*16 +: 16];
     end
 
     // lowest set bit, and a popcount order, in plain logic so that no carry
@@ -937,10 +950,11 @@ module atw_digest (
             next_valid[i] = next_age[i*2 +: 2] != 2'd0;
             next_idle[i]  = next_age[i*2 +: 2] == 2'd1;
         end
-        next_word = d_word;
-        if (s9_event)
-            for (i = 0; i < PARTS; i = i + 1)
-                next_word[i*16 + {28'd0, s9_index[i*14 +: 4]}] = 1'b1;
+        // the bit is set through a decoder, because an indexed bit write
+        // builds an adder for the bit offset
+        for (i = 0; i < PARTS; i = i + 1)
+            next_word[i*16 +: 16] = d_word[i*16 +: 16] |
+                                    ({15'd0, s9_event} << s9_index[i*14 +: 4]);
     end
 
     always @(posedge clk or posedge rst) begin
@@ -997,7 +1011,8 @@ module atw_digest (
         h3_age        <= h2_age;
         h3_tag_high   <= h2_tag_high;
         h3_bank       <= h2_bank;
-        h3_bit        <= h2_bit;
+        h2_word       <= h1_word;
+        h3_word       <= h2_word;
 
         res_data <= {s9_event && s9_live, report && s9_live, s9_bin,
                      !hit && s9_live, no_room && s9_live, suppress && s9_live,

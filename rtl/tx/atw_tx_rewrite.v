@@ -288,6 +288,7 @@ module atw_tx_rewrite #(
     reg [7:0]  shim_byte3;
     reg        over_new;
     reg        over_push;
+    reg        at_limit;
 
     wire [3:0] shim_flags = shim_byte2[3:0];
     wire [3:0] shim_hops  = shim_byte3[7:4];
@@ -295,6 +296,15 @@ module atw_tx_rewrite #(
 
     // the stack must end, with its EtherType, inside the frame
     wire [12:0] stack_end = (is_tagged ? 13'd22 : 13'd18) + {5'd0, shim_hops, 4'b0000};
+
+    // one subtraction each serves both size tests and both hop count tests
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [12:0] size_room = {1'b0, cfg_max_frame} - {1'b0, frame_len};
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [4:0]  hop_room  = {1'b0, shim_limit} - {1'b0, shim_hops};
+
+    // room below 24 and below 20 bytes, decoded to keep them off the carry chains
+    wire        size_small = (size_room[11:5] == 7'd0);
 
     always @(posedge core_clk) begin
         if (state == S_PARSE) begin
@@ -304,10 +314,11 @@ module atw_tx_rewrite #(
             shim_byte3 <= shim_b3;
         end
         if (state == S_CHECK) begin
-            shim_good <= (shim_byte2[7:4] == 4'd1) && (shim_hops <= shim_limit) &&
+            shim_good <= (shim_byte2[7:4] == 4'd1) && !hop_room[4] &&
                          (stack_end <= {1'b0, frame_len});
-            over_new  <= ({1'b0, frame_len} + 13'd24) > {1'b0, cfg_max_frame};
-            over_push <= ({1'b0, frame_len} + 13'd20) > {1'b0, cfg_max_frame};
+            at_limit  <= hop_room[4] || (hop_room[3:0] == 4'd0);
+            over_new  <= size_room[12] || (size_small && !(size_room[4] && size_room[3]));
+            over_push <= size_room[12] || (size_small && !(size_room[4] && (size_room[3] || size_room[2])));
         end
     end
 
@@ -334,7 +345,7 @@ module atw_tx_rewrite #(
                     mode = M_NEW;
             end
         end else if (shim_good) begin
-            if (shim_hops >= shim_limit) begin
+            if (at_limit) begin
                 mode       = M_FLAG;
                 skip_limit = 1'b1;
             end else if (over_push) begin

@@ -370,6 +370,18 @@ module atw_tx_rewrite #(
     reg [9:0]  last_dword;
     reg [2:0]  middle_last;
     reg [31:0] header_dword;
+    reg [11:0] len_step;
+
+    // A strip removes 4 + 16 x hop count bytes. Its step is that amount
+    // negated, written out so that one adder serves every mode.
+    always @(*) begin
+        case (mode)
+            M_NEW:   len_step = 12'd20;
+            M_PUSH:  len_step = 12'd16;
+            M_STRIP: len_step = {4'hF, ~shim_hops, 4'hC};
+            default: len_step = 12'd0;
+        endcase
+    end
 
     always @(posedge core_clk) begin
         if (state == S_DECIDE) begin
@@ -377,27 +389,20 @@ module atw_tx_rewrite #(
             prefix_last <= is_tagged ? 3'd3 : 3'd2;
             last_dword  <= frame_len[11:2] - (frame_len[1:0] == 2'd0);
             middle_last <= (mode == M_FLAG) ? 3'd0 : 3'd4;
+            out_len     <= frame_len + len_step;
 
             case (mode)
                 M_NEW: begin
-                    out_len      <= frame_len + 12'd20;
                     header_dword <= {4'd1, cfg_hop_limit, 8'h10, 8'hB5, 8'h88};
                 end
                 M_PUSH: begin
-                    out_len      <= frame_len + 12'd16;
                     header_dword <= {shim_hops + 4'd1, shim_limit, 4'd1, shim_flags, 8'hB5, 8'h88};
                 end
                 M_FLAG: begin
-                    out_len      <= frame_len;
                     header_dword <= {shim_hops, shim_limit, 4'd1,
                                      shim_flags | {2'b00, skip_size, skip_limit}, 8'hB5, 8'h88};
                 end
-                M_STRIP: begin
-                    out_len      <= frame_len - 12'd4 - {4'd0, shim_hops, 4'd0};
-                    header_dword <= 32'd0;
-                end
                 default: begin
-                    out_len      <= frame_len;
                     header_dword <= 32'd0;
                 end
             endcase

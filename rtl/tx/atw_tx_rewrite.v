@@ -488,8 +488,8 @@ module atw_tx_rewrite #(
     reg       skip_more;
     reg [2:0] prefix_index;
 
-    wire [31:0] input_dword = from_first ? dword_of(first_word, in_dword[1:0])
-                                         : dword_of(head_word, in_dword[1:0]);
+    // from_first is set only for dword 3 of an untagged first word
+    wire [31:0] input_dword = from_first ? first_word[127:96] : dword_of(head_word, in_dword[1:0]);
     wire        input_avail = from_first || head_valid;
     wire        word_ends   = !from_first && ((in_dword[1:0] == 2'd3) || at_last);
 

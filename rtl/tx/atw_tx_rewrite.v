@@ -130,14 +130,19 @@ module atw_tx_rewrite #(
     reg         input_done;
     reg         perr_seen;
 
-    // nothing is taken while tx_clk is in reset, an abandoned frame is
-    // drained from the buffer after the reset ends
-    wire accepting = !input_done && !tx_held && (state >= S_FIRST) &&
-                     ((state == S_FIRST) || !(queue0_valid && queue1_valid));
+    // Nothing is taken while tx_clk is in reset, and an abandoned frame is
+    // drained from the buffer after the reset ends. Whether a word may be
+    // taken is registered from the next state, so the wide queue enables and
+    // the slice see a register and tx_held only.
+    reg  accept_first;
+    reg  accept_queue;
+
+    wire accepting = (accept_first || accept_queue) && !tx_held;
 
     assign eg_ready = accepting;
 
-    wire take_word = eg_valid && accepting;
+    wire take_word  = eg_valid && accepting;
+    wire take_first = eg_valid && accept_first && !tx_held;
     wire pop_word;
 
     // The two queue entries are written alternately and read in the same
@@ -147,13 +152,12 @@ module atw_tx_rewrite #(
     reg          queue_read;
     reg          first_tagged;
     reg          first_shim;
-    wire         in_first   = (state == S_FIRST);
     wire         head_valid = queue_read ? queue1_valid : queue0_valid;
     wire [127:0] head_word  = queue_read ? queue1 : queue0;
-    wire         queue_take = take_word && !in_first;
+    wire         queue_take = eg_valid && accept_queue && !tx_held;
 
     always @(posedge core_clk) begin
-        if (take_word && in_first) begin
+        if (take_first) begin
             first_word   <= eg_data;
             first_tagged <= (eg_data[103:96] == 8'h81) && (eg_data[111:104] == 8'h00);
             first_shim   <= (eg_data[103:96] == 8'h88) && (eg_data[111:104] == 8'hB5);
@@ -164,30 +168,46 @@ module atw_tx_rewrite #(
             queue1 <= eg_data;
     end
 
+    wire queue_clear = (state == S_IDLE) || (state == S_DRAIN);
+    reg  queue0_next;
+    reg  queue1_next;
+
+    always @(*) begin
+        queue0_next = queue0_valid;
+        queue1_next = queue1_valid;
+        if (queue_clear) begin
+            queue0_next = 1'b0;
+            queue1_next = 1'b0;
+        end else begin
+            if (queue_take && !queue_write)
+                queue0_next = 1'b1;
+            else if (pop_word && !queue_read)
+                queue0_next = 1'b0;
+            if (queue_take && queue_write)
+                queue1_next = 1'b1;
+            else if (pop_word && queue_read)
+                queue1_next = 1'b0;
+        end
+    end
+
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
             queue0_valid <= 1'b0;
             queue1_valid <= 1'b0;
             queue_write  <= 1'b0;
             queue_read   <= 1'b0;
-        end else if (state == S_IDLE || state == S_DRAIN) begin
-            queue0_valid <= 1'b0;
-            queue1_valid <= 1'b0;
-            queue_write  <= 1'b0;
-            queue_read   <= 1'b0;
         end else begin
-            if (queue_take)
-                queue_write <= !queue_write;
-            if (pop_word)
-                queue_read <= !queue_read;
-            if (queue_take && !queue_write)
-                queue0_valid <= 1'b1;
-            else if (pop_word && !queue_read)
-                queue0_valid <= 1'b0;
-            if (queue_take && queue_write)
-                queue1_valid <= 1'b1;
-            else if (pop_word && queue_read)
-                queue1_valid <= 1'b0;
+            queue0_valid <= queue0_next;
+            queue1_valid <= queue1_next;
+            if (queue_clear) begin
+                queue_write <= 1'b0;
+                queue_read  <= 1'b0;
+            end else begin
+                if (queue_take)
+                    queue_write <= !queue_write;
+                if (pop_word)
+                    queue_read <= !queue_read;
+            end
         end
     end
 
@@ -522,11 +542,63 @@ module atw_tx_rewrite #(
     end
 
     // =========================================================================
+    //  Next state
+    // =========================================================================
+    reg [3:0] state_next;
+    reg       input_done_next;
+
+    always @(*) begin
+        state_next = state;
+        case (state)
+            S_IDLE:   if (take_grant || request_open) state_next = S_DESC;
+            S_DESC:   if (answer_taken) state_next = answer_none ? S_IDLE : tx_held ? S_DRAIN : S_FIRST;
+            S_FIRST:  if (take_word) state_next = S_PARSE;
+            S_PARSE:  if (parse_ok) state_next = S_CHECK;
+            S_CHECK:  state_next = S_DECIDE;
+            S_DECIDE: state_next = (mode == M_STRIP) ? S_STRIP : S_HEAD;
+
+            // a stripped stack is removed before the header goes out, so
+            // the MAC never waits on the records mid-frame
+            S_STRIP:  if (!skip_more && head_valid) state_next = S_HEAD;
+            S_HEAD:   if (fifo_room) state_next = S_PREFIX;
+            S_PREFIX: if (fifo_room && prefix_index == prefix_last)
+                          state_next = (frame_mode == M_PASS || frame_mode == M_STRIP) ? S_SKIP : S_MIDDLE;
+            S_MIDDLE: if (fifo_room && middle_index == middle_last) state_next = S_SKIP;
+            S_SKIP:   if (!skip_more) state_next = S_REST;
+            S_REST:   if (rest_step && at_last) state_next = S_DRAIN;
+            S_DRAIN:  if (input_done) state_next = S_IDLE;
+            default:  state_next = S_IDLE;
+        endcase
+
+        // abandon the frame when tx_clk goes into reset
+        if (tx_held && state >= S_FIRST && state <= S_REST)
+            state_next = S_DRAIN;
+
+        input_done_next = input_done;
+        if (take_word && eg_eop)
+            input_done_next = 1'b1;
+        if (state == S_DESC && answer_taken && !answer_none)
+            input_done_next = 1'b0;
+    end
+
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            state        <= S_IDLE;
+            accept_first <= 1'b0;
+            accept_queue <= 1'b0;
+        end else begin
+            state        <= state_next;
+            accept_first <= !input_done_next && (state_next == S_FIRST);
+            accept_queue <= !input_done_next && (state_next > S_FIRST) &&
+                            !(queue0_next && queue1_next);
+        end
+    end
+
+    // =========================================================================
     //  Frame control
     // =========================================================================
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
-            state          <= S_IDLE;
             eg_req         <= 1'b0;
             request_open   <= 1'b0;
             input_done     <= 1'b1;
@@ -576,10 +648,7 @@ module atw_tx_rewrite #(
             end
 
             case (state)
-                S_IDLE: begin
-                    if (take_grant || request_open)
-                        state <= S_DESC;
-                end
+                S_IDLE: ;
 
                 S_DESC: begin
                     if (answer_taken) begin
@@ -589,26 +658,12 @@ module atw_tx_rewrite #(
                                 fifo_write <= 1'b1;
                                 fifo_data  <= {4'b1100, 32'd0};
                             end
-                            state <= S_IDLE;
                         end else begin
                             input_done <= 1'b0;
                             perr_seen  <= 1'b0;
-                            state      <= tx_held ? S_DRAIN : S_FIRST;
                         end
                     end
                 end
-
-                S_FIRST: begin
-                    if (take_word)
-                        state <= S_PARSE;
-                end
-
-                S_PARSE: begin
-                    if (parse_ok)
-                        state <= S_CHECK;
-                end
-
-                S_CHECK: state <= S_DECIDE;
 
                 S_DECIDE: begin
                     in_dword     <= is_tagged ? 10'd4 : 10'd3;
@@ -618,21 +673,12 @@ module atw_tx_rewrite #(
                     skip_more    <= (skip_value != 6'd0);
                     prefix_index <= 3'd0;
                     middle_index <= 3'd0;
-                    state        <= (mode == M_STRIP) ? S_STRIP : S_HEAD;
-                end
-
-                // a stripped stack is removed before the header goes out, so
-                // the MAC never waits on the records mid-frame
-                S_STRIP: begin
-                    if (!skip_more && head_valid)
-                        state <= S_HEAD;
                 end
 
                 S_HEAD: begin
                     if (fifo_room) begin
                         fifo_write <= 1'b1;
                         fifo_data  <= {4'b1000, 20'd0, out_len};
-                        state      <= S_PREFIX;
                     end
                 end
 
@@ -641,8 +687,6 @@ module atw_tx_rewrite #(
                         fifo_write   <= 1'b1;
                         fifo_data    <= {3'b000, perr_seen, dword_of(first_word, prefix_index[1:0])};
                         prefix_index <= prefix_index + 3'd1;
-                        if (prefix_index == prefix_last)
-                            state <= (frame_mode == M_PASS || frame_mode == M_STRIP) ? S_SKIP : S_MIDDLE;
                     end
                 end
 
@@ -651,22 +695,13 @@ module atw_tx_rewrite #(
                         fifo_write   <= 1'b1;
                         fifo_data    <= {3'b000, perr_seen, middle_dword};
                         middle_index <= middle_index + 3'd1;
-                        if (middle_index == middle_last)
-                            state <= S_SKIP;
                     end
-                end
-
-                S_SKIP: begin
-                    if (!skip_more)
-                        state <= S_REST;
                 end
 
                 S_REST: begin
                     if (rest_step) begin
                         fifo_write <= 1'b1;
                         fifo_data  <= {3'b000, perr_seen, input_dword};
-                        if (at_last)
-                            state <= S_DRAIN;
                     end
                 end
 
@@ -675,16 +710,10 @@ module atw_tx_rewrite #(
                         fifo_write <= 1'b1;
                         fifo_data  <= {4'b1100, 32'd0};
                     end
-                    if (input_done)
-                        state <= S_IDLE;
                 end
 
-                default: state <= S_IDLE;
+                default: ;
             endcase
-
-            // abandon the frame when tx_clk goes into reset
-            if (tx_held && state >= S_FIRST && state <= S_REST)
-                state <= S_DRAIN;
         end
     end
 

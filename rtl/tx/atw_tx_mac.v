@@ -112,24 +112,30 @@ module atw_tx_mac #(
     end
 
     // =========================================================================
-    //  FIFO head register
+    //  FIFO head registers
     // =========================================================================
     // The EBR read data is registered once more before any decision, because
-    // its clock-to-output alone takes most of a tx_clk period. The register is
-    // emptied with the FIFO, so an answer from before a reset is never taken
-    // for the answer to a new grant.
-    reg  [35:0] head;
-    reg         head_valid;
-    reg  [35:0] spare;
-    reg         spare_valid;
+    // its clock-to-output alone takes most of a tx_clk period. The two entries
+    // are written alternately and read in the same order, so their enables
+    // come from registers alone and never from a take. They are emptied with
+    // the FIFO, so an answer from before a reset is never taken for the
+    // answer to a new grant.
+    reg  [35:0] entry0;
+    reg  [35:0] entry1;
+    reg         entry0_valid;
+    reg         entry1_valid;
+    reg         write_select;
+    reg         read_select;
     wire        head_take;
 
-    // a second entry lets the FIFO read depend on registers only
-    assign fifo_pop = fifo_valid && !spare_valid;
+    wire [35:0] head       = read_select ? entry1 : entry0;
+    wire        head_valid = read_select ? entry1_valid : entry0_valid;
+
+    assign fifo_pop = fifo_valid && !(entry0_valid && entry1_valid);
 
     // The clear of the head registers is registered once more, so the reset
-    // levels reach the 72 head flops from a register next to them. The FIFO
-    // is already flushed by then and no word is popped in that cycle.
+    // levels reach them from a register next to them. The FIFO is already
+    // flushed by then and no word is popped in that cycle.
     reg head_clear;
 
     always @(posedge tx_clk or posedge por_tx)
@@ -138,27 +144,44 @@ module atw_tx_mac #(
         else
             head_clear <= mac_rst || core_held;
 
+    wire head_write = fifo_pop && !head_clear;
+
     always @(posedge tx_clk or posedge por_tx) begin
         if (por_tx) begin
-            head        <= 36'd0;
-            head_valid  <= 1'b0;
-            spare       <= 36'd0;
-            spare_valid <= 1'b0;
+            entry0 <= 36'd0;
+            entry1 <= 36'd0;
+        end else begin
+            if (head_write && !write_select)
+                entry0 <= fifo_data;
+            if (head_write && write_select)
+                entry1 <= fifo_data;
+        end
+    end
+
+    always @(posedge tx_clk or posedge por_tx) begin
+        if (por_tx) begin
+            entry0_valid <= 1'b0;
+            entry1_valid <= 1'b0;
+            write_select <= 1'b0;
+            read_select  <= 1'b0;
         end else if (head_clear) begin
-            head_valid  <= 1'b0;
-            spare_valid <= 1'b0;
-        end else if (head_take || !head_valid) begin
-            if (spare_valid) begin
-                head        <= spare;
-                head_valid  <= 1'b1;
-                spare_valid <= 1'b0;
-            end else begin
-                head        <= fifo_data;
-                head_valid  <= fifo_pop;
-            end
-        end else if (fifo_pop) begin
-            spare       <= fifo_data;
-            spare_valid <= 1'b1;
+            entry0_valid <= 1'b0;
+            entry1_valid <= 1'b0;
+            write_select <= 1'b0;
+            read_select  <= 1'b0;
+        end else begin
+            if (head_write)
+                write_select <= !write_select;
+            if (head_take)
+                read_select <= !read_select;
+            if (head_write && !write_select)
+                entry0_valid <= 1'b1;
+            else if (head_take && !read_select)
+                entry0_valid <= 1'b0;
+            if (head_write && write_select)
+                entry1_valid <= 1'b1;
+            else if (head_take && read_select)
+                entry1_valid <= 1'b0;
         end
     end
 

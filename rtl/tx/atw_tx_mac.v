@@ -198,9 +198,9 @@ module atw_tx_mac #(
     wire take_none    = answer_phase && outstanding && head_none;
     wire take_stale   = answer_phase && head_data;
 
-    reg  [11:0] frame_last;
     reg         last_byte;
     wire [7:0]  data_byte = head[8*lane +: 8];
+
     wire        take_byte = (state == T_DATA) && head_data;
 
     assign head_take = start || take_none || take_stale ||
@@ -209,6 +209,10 @@ module atw_tx_mac #(
     assign grant = !mac_rst && !core_held && hold_zero && !outstanding && sched_zero;
 
     wire [11:0] start_len = head[11:0];
+
+    // The data count starts at 1, so the last byte is the one at which the
+    // next count equals the length, and padding runs up to count 60.
+    wire        short_frame = (frame_len[11:6] == 6'd0) && (frame_len[5:2] != 4'hF);
     reg  [11:0] padded_len;
 
     wire [31:0] fcs = perr ? crc : ~crc;
@@ -218,7 +222,6 @@ module atw_tx_mac #(
             state       <= T_IDLE;
             count       <= 12'd0;
             frame_len   <= 12'd0;
-            frame_last  <= 12'd0;
             padded_len  <= 12'd0;
             last_byte   <= 1'b0;
             lane        <= 2'd0;
@@ -307,7 +310,6 @@ module atw_tx_mac #(
                         state       <= T_PRE;
                         count       <= 12'd1;
                         frame_len   <= start_len;
-                        frame_last  <= start_len - 12'd1;
                         lane        <= 2'd0;
                         crc         <= 32'hFFFFFFFF;
                         perr        <= 1'b0;
@@ -321,7 +323,7 @@ module atw_tx_mac #(
                 T_PRE: begin
                     // the next grant falls LEAD before this frame's gap ends
                     if (count == 12'd1)
-                        padded_len <= (frame_len < 12'd60) ? 12'd60 : frame_len;
+                        padded_len <= short_frame ? 12'd60 : frame_len;
                     if (count == 12'd2) begin
                         sched_count <= SCHED_BASE + padded_len;
                         done_len    <= padded_len + 12'd4;
@@ -329,8 +331,8 @@ module atw_tx_mac #(
                     txd   <= (count == 12'd7) ? 8'hD5 : 8'h55;
                     count <= count + 12'd1;
                     if (count == 12'd7) begin
-                        count     <= 12'd0;
-                        last_byte <= (frame_last == 12'd0);
+                        count     <= 12'd1;
+                        last_byte <= (frame_len == 12'd1);
                         state     <= T_DATA;
                     end
                 end
@@ -342,10 +344,10 @@ module atw_tx_mac #(
                         perr  <= perr | head[32];
                         lane  <= lane + 2'd1;
                         count     <= count + 12'd1;
-                        last_byte <= (count + 12'd1 == frame_last);
+                        last_byte <= (count + 12'd1 == frame_len);
                         if (last_byte) begin
                             fcs_index <= 2'd0;
-                            state     <= (frame_len < 12'd60) ? T_PAD : T_FCS;
+                            state     <= short_frame ? T_PAD : T_FCS;
                         end
                     end else begin
                         // underrun, only after a core_clk reset flushed the FIFO
@@ -360,7 +362,7 @@ module atw_tx_mac #(
                     txd   <= 8'd0;
                     crc   <= crc_next(crc, 8'd0);
                     count <= count + 12'd1;
-                    if (count == 12'd59)
+                    if (count == 12'd60)
                         state <= T_FCS;
                 end
 

@@ -215,7 +215,13 @@ module atw_tx_mac #(
     wire        short_frame = (frame_len[11:6] == 6'd0) && (frame_len[5:2] != 4'hF);
     reg  [11:0] padded_len;
 
-    wire [31:0] fcs = perr ? crc : ~crc;
+    // The CRC takes each frame and pad byte from txd one cycle after it is
+    // sent, so the FIFO head never feeds the CRC network directly. The first
+    // FCS byte therefore folds in the last byte as it goes out.
+    reg         crc_feed;
+    wire [31:0] crc_fed = crc_next(crc, txd);
+    wire [31:0] crc_out = (fcs_index == 2'd0) ? crc_fed : crc;
+    wire [31:0] fcs     = perr ? crc_out : ~crc_out;
 
     always @(posedge tx_clk or posedge por_tx) begin
         if (por_tx) begin
@@ -227,6 +233,7 @@ module atw_tx_mac #(
             lane        <= 2'd0;
             fcs_index   <= 2'd0;
             crc         <= 32'hFFFFFFFF;
+            crc_feed    <= 1'b0;
             perr        <= 1'b0;
             outstanding <= 1'b0;
             waited      <= 1'b0;
@@ -262,11 +269,17 @@ module atw_tx_mac #(
             hold_zero   <= 1'b0;
             done        <= 1'b0;
             late_start  <= 1'b0;
+            crc_feed    <= 1'b0;
         end else begin
             started    <= 1'b0;
             done       <= 1'b0;
             cut        <= 1'b0;
             late_start <= 1'b0;
+
+            // CRC of the byte now in txd
+            crc_feed <= ((state == T_DATA) && head_data) || (state == T_PAD);
+            if (crc_feed)
+                crc <= crc_fed;
 
             // grant schedule, with registered zero flags off the grant path
             if (!sched_zero) begin
@@ -340,7 +353,6 @@ module atw_tx_mac #(
                 T_DATA: begin
                     if (head_data) begin
                         txd   <= data_byte;
-                        crc   <= crc_next(crc, data_byte);
                         perr  <= perr | head[32];
                         lane  <= lane + 2'd1;
                         count     <= count + 12'd1;
@@ -360,7 +372,6 @@ module atw_tx_mac #(
 
                 T_PAD: begin
                     txd   <= 8'd0;
-                    crc   <= crc_next(crc, 8'd0);
                     count <= count + 12'd1;
                     if (count == 12'd60)
                         state <= T_FCS;

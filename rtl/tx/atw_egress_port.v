@@ -157,10 +157,15 @@ module atw_egress_port #(
         gray_to_binary = {gray[3], ^gray[3:2], ^gray[3:1], ^gray[3:0]};
     endfunction
 
-    wire [3:0]       count_seen = gray_to_binary(count_sync);
-    wire [3:0]       count_step = count_seen - count_last;
-    wire signed [7:0] age_next  = $signed({4'd0, edge_age}) + 8'sd10 - $signed({1'b0, count_step, 3'b000});
-    wire             age_ok     = (age_next >= 8'sd0) && (age_next <= 8'sd8);
+    // The age never leaves 0 to 8 ns, so only steps of one and two keep it
+    // there, and 8 ns per step modulo 16 depends on the low step bit alone.
+    // Both tests are decoded from the 4-bit age instead of an 8-bit sum.
+    wire [3:0] count_seen = gray_to_binary(count_sync);
+    wire [3:0] count_step = count_seen - count_last;
+    wire [3:0] age_next   = edge_age + (count_step[0] ? 4'd2 : 4'd10);
+    wire       age_low    = !edge_age[3] && !(&edge_age[2:0]);
+    wire       age_high   = edge_age[3] || (&edge_age[2:1]);
+    wire       age_ok     = ((count_step == 4'd1) && age_low) || ((count_step == 4'd2) && age_high);
 
     always @(posedge core_clk or posedge por_core) begin
         if (por_core) begin
@@ -178,7 +183,7 @@ module atw_egress_port #(
                 phase_settle <= phase_settle + 2'd1;
 
             if (phase_valid && age_ok) begin
-                edge_age <= age_next[3:0];
+                edge_age <= age_next;
             end else if (phase_settle == 2'd3 && count_step == 4'd2) begin
                 edge_age    <= 4'd2;
                 phase_valid <= 1'b1;
@@ -194,7 +199,7 @@ module atw_egress_port #(
     // positive. grant_delay is the time from the grant edge to that core
     // edge plus 8 ns.
     wire [2:0] grant_steps = count_seen[2:0] - tx_grant_count + 3'd1;
-    wire [5:0] grant_delay = {2'd0, age_next[3:0]} + {grant_steps, 3'b000};
+    wire [5:0] grant_delay = {2'd0, age_next} + {grant_steps, 3'b000};
 
     atw_sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) u_tx_held (
         .clk(core_clk), .rst(por_core), .d(rst_tx), .q(tx_held)

@@ -220,8 +220,10 @@ module atw_tx_mac #(
     // FCS byte therefore folds in the last byte as it goes out.
     reg         crc_feed;
     wire [31:0] crc_fed = crc_next(crc, txd);
-    wire [31:0] crc_out = (fcs_index == 2'd0) ? crc_fed : crc;
-    wire [31:0] fcs     = perr ? crc_out : ~crc_out;
+    // Only the low byte of the folded CRC is sent, and it has its own path to
+    // txd so that the late CRC bits pass no byte select.
+    wire [7:0]  fcs_first = crc_fed[7:0] ^ {8{!perr}};
+    wire [7:0]  fcs_later = crc[8*fcs_index +: 8] ^ {8{!perr}};
 
     always @(posedge tx_clk or posedge por_tx) begin
         if (por_tx) begin
@@ -378,7 +380,7 @@ module atw_tx_mac #(
                 end
 
                 T_FCS: begin
-                    txd       <= fcs[8*fcs_index +: 8];
+                    txd       <= (fcs_index == 2'd0) ? fcs_first : fcs_later;
                     fcs_index <= fcs_index + 2'd1;
                     if (fcs_index == 2'd3) begin
                         done  <= 1'b1;

@@ -339,7 +339,9 @@ words, a skip of the replaced or removed input words, and the rest of the
 frame. A stripped stack is skipped before the FIFO header is written, so the
 MAC never waits on the records in mid-frame. The input queue holds two words,
 written alternately and read in the same order, so a word is only ever
-written into an empty entry.
+written into an empty entry. Whether a word can be taken, into the first word
+register or into the queue, is registered from the next state, so the wide
+enables and the input slice see one register and tx_held.
 
 The flow key and path capture for the digest events is not built. It belongs
 on the input word queue, where every input word passes once, and on the
@@ -384,7 +386,7 @@ The flip-flops are the register slice (2 x 130) and the input queue
 plus two queued dwords that a 32-bit rewrite unit must still hold. Each
 buffer port would add a 4-to-1 dword select of about 45 LUT4, and the dword
 select in the rewrite unit stays about the same size (the whole rewrite unit
-is 1,129 LUT4 and 997 flip-flops after synth_ecp5). The store word and the
+is 762 LUT4 and 1,014 flip-flops after synth_ecp5). The store word and the
 arbiter are unchanged, so the read bandwidth is too, and 400 MB/s per port
 is still above the 150 MB/s of line rate with record growth. The untagged
 decision waits 3 more cycles for bytes 12 to 15 but stays below the tagged
@@ -409,11 +411,18 @@ entry of that frame is written. If the FIFO runs empty in mid-frame the MAC
 sends one cycle with TX_EN and TX_ER and drops the rest of the frame. This
 happens only after a core_clk reset has flushed the FIFO.
 
-The MAC decides only on a registered copy of the FIFO output, with a second
-register as a spare entry, because the EBR clock-to-output takes most of the
-tx_clk period. The clear of these registers on a reset of either domain is
-registered once more next to them. The FIFO is flushed by then, so no entry
-is taken in the extra cycle.
+The MAC decides only on registered copies of the FIFO output, because the
+EBR clock-to-output takes most of the tx_clk period. The copies are two head
+entries, written alternately and read in the same order, so that their
+enables depend on registers alone and not on the take, which the MAC
+decodes from its state. The clear of these entries on a reset of either
+domain is registered once more next to them. The FIFO is flushed by then,
+so no entry is taken in the extra cycle.
+
+The CRC takes each frame and pad byte from the txd register in the cycle
+after it is sent, so the head entries never feed the CRC network in the
+same cycle. The first FCS byte is formed from the CRC with the last byte
+folded in, and the other three from the CRC register.
 
 6 Rates
 ~~~~~~~
@@ -620,79 +629,75 @@ relation of the two PLL A clocks (tx_clk runs 250 ppm slow instead).
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The whole ``atw_egress_path`` is placed and routed out of context by
-``tests/unit/tx/ooc_timing.sh`` on seeds 1 to 4, with the static placer,
-core_clk constrained to 133 MHz and tx_clk to 167 MHz, a third above their
-rates. nextpnr places an ODDRX1F only beside a pad, so the run replaces the
-48 output cells by a register stand-in (``ooc_oddrx1f.v``) that keeps both
-capture registers. The run passes when seed 1 and one other seed meet both
-targets.
+``python3 flow/ooc.py --units atw_egress_path --seeds 1 2``, with the static
+placer, core_clk constrained to 133 MHz and tx_clk to 167 MHz, a third above
+their rates. nextpnr places an ODDRX1F only beside a pad, so the run replaces
+the 48 output cells by a register stand-in that keeps both capture registers.
+The unit passes when both clocks meet their targets on both seeds.
+``tests/unit/tx/ooc_timing.sh`` places the same unit on seeds 1 to 4 and was
+not run for the figures below.
 
-The results before and after the changes of this revision are compared
-below (Fmax in MHz).
+The figures of f2bacdf are compared below with those of 5b12e85, the grant
+phase correction, from the same command (Fmax in MHz).
 
-======  ===============  ===============  ===============  ===============
-Seed    core_clk before  core_clk after   tx_clk before    tx_clk after
-======  ===============  ===============  ===============  ===============
-1       133.5            158.4            156.3            170.2
-2       137.3            148.9            158.6            176.1
-3       135.6            157.5            155.1            163.0
-4       121.9            156.3            164.3            170.6
-======  ===============  ===============  ===============  ===============
+=======================  ===============  ===============
+Figure                   5b12e85          f2bacdf
+=======================  ===============  ===============
+core_clk, seeds 1, 2     132.96, 133.00   159.8, 158.5
+tx_clk, seeds 1, 2       160.9, 159.6     172.7, 172.2
+TRELLIS_COMB             16,229           14,233
+TRELLIS_FF               14,305           14,257
+LUT4 after synth_ecp5    12,163           10,951
+CCU2C after synth_ecp5   1,536            1,256
+=======================  ===============  ===============
 
-Seeds 1, 2 and 4 meet both targets. Seed 3 misses tx_clk by 0.15 ns. The
-same RTL synthesized with its files read in another order gave 144.0 to
-154.0 MHz on core_clk and 161.1 to 172.3 MHz on tx_clk, with seed 2
-missing tx_clk, so a difference of a few MHz between runs is placement
-noise. The changes were these:
+On 5b12e85 the worst core_clk paths ran from the rewrite state through
+eg_ready to the enables of the first word and the input queue, and the worst
+tx_clk paths from the MAC state through the take of the head register to the
+enables of its 72 head and spare flip-flops, with 4.6 to 5.9 ns of routing.
+Four changes removed them, each from the cause of the path that the run
+before it showed:
 
-* the TX FIFO room flag formed from registers only (section 6), which was
-  the worst core_clk path of seeds 1 and 2 in the sixth whole-device run,
-* the answer register and the early request (section 3.1),
-* an input queue whose wide registers are enabled by the take alone, and the
-  VLAN and shim test of the first word made when it is taken, which took
-  the parse and the queue enables off the worst core_clk paths,
-* the clear of the MAC head registers registered next to them, which took
-  the reset levels off the worst tx_clk paths.
+* whether a word can be taken is registered from the next state (section
+  4.3), so the wide enables see one register and tx_held,
+* the MAC head registers are two entries written alternately (section 5), so
+  their enables no longer depend on the take,
+* the CRC takes its bytes from txd one cycle late, and the first FCS byte
+  has its own path to txd (section 5), after the head select had put the
+  CRC network on the worst tx_clk path,
+* the age of the grant phase tracker (section 3.4) is kept in 4 bits and its
+  range tests are decoded from the age and the count step, after its 8-bit
+  sum and compares had become the worst core_clk path.
 
-An intermediate revision without the last two changes met both clocks on
-all four seeds (core_clk 139.5 to 149.4 MHz, tx_clk 167.3 to 176.0 MHz).
-The worst tx_clk paths now stay inside one MAC, with 1.3 ns of logic and
-4.6 to 4.8 ns of routing.
+Both clocks now meet their targets on both seeds. The worst tx_clk paths
+stay inside one MAC, with 1.65 ns of logic and 4.1 ns of routing, and the
+worst core_clk paths run from the rewrite control registers into the FIFO
+write data register, with 1.65 ns of logic and 4.6 to 4.7 ns of routing.
 
-The resources after synth_ecp5 are given below. The LUT equivalent counts
-two LUTs for every CCU2C.
+The resources after synth_ecp5 are given below, each module synthesized
+alone. The LUT equivalent counts two LUTs for every CCU2C.
 
-=====================  ======  =====  ==========  ======  ===
-Unit                   LUT4    CCU2C  LUT equiv.  FF      EBR
-=====================  ======  =====  ==========  ======  ===
-atw_tx_rewrite         1,129   99     1,327       997     0
-atw_egress_path        12,552  1,299  15,150      13,961  8
-=====================  ======  =====  ==========  ======  ===
+===============  =========  ======  =====  ==========  ======  ===
+Unit             Revision   LUT4    CCU2C  LUT equiv.  FF      EBR
+===============  =========  ======  =====  ==========  ======  ===
+atw_tx_rewrite   5b12e85    889     126    1,141       1,011   0
+atw_tx_rewrite   f2bacdf    762     108    978         1,014   0
+atw_tx_mac       5b12e85    400     41     482         229     0
+atw_tx_mac       f2bacdf    376     30     436         220     0
+atw_egress_port  5b12e85    1,520   193    1,906       1,682   1
+atw_egress_port  f2bacdf    1,373   157    1,687       1,676   1
+===============  =========  ======  =====  ==========  ======  ===
 
-The path also contains 48 ODDRX1F cells. Against the previous revision
-(13,014 LUT4, 13,104 flip-flops) the answer registers and the FIFO level
-registers add about 860 flip-flops. The routed delay of the crossing paths
-was at most 2.35 ns on all four seeds (``scripts/check_crossings.py``). Hold
-was not examined.
+The rewrite shares one subtraction between both size tests and one between
+both hop count tests, forms the output length of every mode with one adder
+and takes the first word into the rest of the frame from its dword 3 alone.
+The MAC counts data bytes from 1, so it needs no frame_last register and
+subtractor, and its data and pad bytes share one CRC network. Each change
+of this revision, for timing or for size, was compared cycle for cycle with
+the revision before it, and every output of ``atw_egress_path`` was
+identical in all eleven runs of the unit testbench. The path also contains 48 ODDRX1F cells.
 
-With the grant delay of section 3.4, ``flow/ooc.py`` (static placer, seeds
-1 and 2) gives the figures below, against the same flow on the revision
-before it.
-
-=====================  ===============  ===============  ===============
-Figure                 Before           After            Change
-=====================  ===============  ===============  ===============
-core_clk, seeds 1, 2   140.4, 149.3     132.96, 133.00   below 133.01 MHz
-tx_clk, seeds 1, 2     169.8, 173.3     160.9, 159.6     below 167 MHz
-LUT4                   12,386           12,163           -223
-CCU2C                  1,304            1,536            +232
-Flip-flops             13,961           14,305           +344
-=====================  ===============  ===============  ===============
-
-Both clocks miss their targets. The worst paths are those of the revision
-before, from the MAC to the TX FIFO read side and from the rewrite state to
-the input slice enables, with 4.6 to 6.1 ns of routing, and no path of the
-new logic is among them. Two earlier forms of the same logic gave 129.6 to
-136.4 MHz on core_clk and 151.2 to 160.3 MHz on tx_clk. The longest tx_clk
-to core_clk path is the grant count through the delay sum into its register,
-2.29 and 2.46 ns, within its bound because the count is held.
+The longest tx_clk to core_clk path of seed 1 is the rst_tx level into the
+reset of the TX FIFO pointer synchronizer (3.18 ns), and that of seed 2 the
+grant count through the delay sum into its register (2.84 ns), within its
+bound because the count is held. Hold was not examined.

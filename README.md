@@ -134,15 +134,14 @@ Each entry gives the reason. Numbers refer to this list only.
    while nothing used them, account for most of the growth over the plan.
    The estimates are estimates, and the design was neither padded nor cut to
    meet them.
-3. **The egress path misses its out-of-context targets.** With the grant
-   delay that corrects the hop latency (Egress Path chapter, section 3.4),
-   `flow/ooc.py` on seeds 1 and 2 gives core_clk 132.96 and 133.00 MHz and
-   tx_clk 160.9 and 159.6 MHz against 133 and 167, where the revision before
-   gave 140.4, 149.3, 169.8 and 173.3 MHz. The worst paths are the MAC to
-   TX FIFO read path and the rewrite state to the input slice enables, as
-   before, with more routing. The correction also assumes that the tx cycle
+3. **The grant phase correction rests on an assumed count path.** The
+   egress path meets its out-of-context targets again (`flow/ooc.py`,
+   f2bacdf, seeds 1 and 2: core_clk 159.8 and 158.5 MHz, tx_clk 172.7 and
+   172.2 MHz against 133 and 167), and its synthesis fell from 12,163 LUT4
+   and 1,536 CCU2C to 10,951 and 1,256 (Egress Path chapter, section 11). The
+   correction (section 3.4 of that chapter) still assumes that the tx cycle
    count reaches its first core_clk flop within 2 ns, which no routed report
-   isolates (`runs/sim-tx-phase.rst`).
+   isolates, and the whole image has not been placed since.
 4. **Two staging slots were not enough, four are not bounded by design.**
    With four slots per port the three full-rate telemetry runs show
    DIGEST_DROP 0, but the wait for the report builder has no hard bound, so

@@ -112,24 +112,30 @@ module atw_tx_mac #(
     end
 
     // =========================================================================
-    //  FIFO head register
+    //  FIFO head registers
     // =========================================================================
     // The EBR read data is registered once more before any decision, because
-    // its clock-to-output alone takes most of a tx_clk period. The register is
-    // emptied with the FIFO, so an answer from before a reset is never taken
-    // for the answer to a new grant.
-    reg  [35:0] head;
-    reg         head_valid;
-    reg  [35:0] spare;
-    reg         spare_valid;
+    // its clock-to-output alone takes most of a tx_clk period. The two entries
+    // are written alternately and read in the same order, so their enables
+    // come from registers alone and never from a take. They are emptied with
+    // the FIFO, so an answer from before a reset is never taken for the
+    // answer to a new grant.
+    reg  [35:0] entry0;
+    reg  [35:0] entry1;
+    reg         entry0_valid;
+    reg         entry1_valid;
+    reg         write_select;
+    reg         read_select;
     wire        head_take;
 
-    // a second entry lets the FIFO read depend on registers only
-    assign fifo_pop = fifo_valid && !spare_valid;
+    wire [35:0] head       = read_select ? entry1 : entry0;
+    wire        head_valid = read_select ? entry1_valid : entry0_valid;
+
+    assign fifo_pop = fifo_valid && !(entry0_valid && entry1_valid);
 
     // The clear of the head registers is registered once more, so the reset
-    // levels reach the 72 head flops from a register next to them. The FIFO
-    // is already flushed by then and no word is popped in that cycle.
+    // levels reach them from a register next to them. The FIFO is already
+    // flushed by then and no word is popped in that cycle.
     reg head_clear;
 
     always @(posedge tx_clk or posedge por_tx)
@@ -138,27 +144,44 @@ module atw_tx_mac #(
         else
             head_clear <= mac_rst || core_held;
 
+    wire head_write = fifo_pop && !head_clear;
+
     always @(posedge tx_clk or posedge por_tx) begin
         if (por_tx) begin
-            head        <= 36'd0;
-            head_valid  <= 1'b0;
-            spare       <= 36'd0;
-            spare_valid <= 1'b0;
+            entry0 <= 36'd0;
+            entry1 <= 36'd0;
+        end else begin
+            if (head_write && !write_select)
+                entry0 <= fifo_data;
+            if (head_write && write_select)
+                entry1 <= fifo_data;
+        end
+    end
+
+    always @(posedge tx_clk or posedge por_tx) begin
+        if (por_tx) begin
+            entry0_valid <= 1'b0;
+            entry1_valid <= 1'b0;
+            write_select <= 1'b0;
+            read_select  <= 1'b0;
         end else if (head_clear) begin
-            head_valid  <= 1'b0;
-            spare_valid <= 1'b0;
-        end else if (head_take || !head_valid) begin
-            if (spare_valid) begin
-                head        <= spare;
-                head_valid  <= 1'b1;
-                spare_valid <= 1'b0;
-            end else begin
-                head        <= fifo_data;
-                head_valid  <= fifo_pop;
-            end
-        end else if (fifo_pop) begin
-            spare       <= fifo_data;
-            spare_valid <= 1'b1;
+            entry0_valid <= 1'b0;
+            entry1_valid <= 1'b0;
+            write_select <= 1'b0;
+            read_select  <= 1'b0;
+        end else begin
+            if (head_write)
+                write_select <= !write_select;
+            if (head_take)
+                read_select <= !read_select;
+            if (head_write && !write_select)
+                entry0_valid <= 1'b1;
+            else if (head_take && !read_select)
+                entry0_valid <= 1'b0;
+            if (head_write && write_select)
+                entry1_valid <= 1'b1;
+            else if (head_take && read_select)
+                entry1_valid <= 1'b0;
         end
     end
 
@@ -175,9 +198,9 @@ module atw_tx_mac #(
     wire take_none    = answer_phase && outstanding && head_none;
     wire take_stale   = answer_phase && head_data;
 
-    reg  [11:0] frame_last;
     reg         last_byte;
     wire [7:0]  data_byte = head[8*lane +: 8];
+
     wire        take_byte = (state == T_DATA) && head_data;
 
     assign head_take = start || take_none || take_stale ||
@@ -186,21 +209,33 @@ module atw_tx_mac #(
     assign grant = !mac_rst && !core_held && hold_zero && !outstanding && sched_zero;
 
     wire [11:0] start_len = head[11:0];
+
+    // The data count starts at 1, so the last byte is the one at which the
+    // next count equals the length, and padding runs up to count 60.
+    wire        short_frame = (frame_len[11:6] == 6'd0) && (frame_len[5:2] != 4'hF);
     reg  [11:0] padded_len;
 
-    wire [31:0] fcs = perr ? crc : ~crc;
+    // The CRC takes each frame and pad byte from txd one cycle after it is
+    // sent, so the FIFO head never feeds the CRC network directly. The first
+    // FCS byte therefore folds in the last byte as it goes out.
+    reg         crc_feed;
+    wire [31:0] crc_fed = crc_next(crc, txd);
+    // Only the low byte of the folded CRC is sent, and it has its own path to
+    // txd so that the late CRC bits pass no byte select.
+    wire [7:0]  fcs_first = crc_fed[7:0] ^ {8{!perr}};
+    wire [7:0]  fcs_later = crc[8*fcs_index +: 8] ^ {8{!perr}};
 
     always @(posedge tx_clk or posedge por_tx) begin
         if (por_tx) begin
             state       <= T_IDLE;
             count       <= 12'd0;
             frame_len   <= 12'd0;
-            frame_last  <= 12'd0;
             padded_len  <= 12'd0;
             last_byte   <= 1'b0;
             lane        <= 2'd0;
             fcs_index   <= 2'd0;
             crc         <= 32'hFFFFFFFF;
+            crc_feed    <= 1'b0;
             perr        <= 1'b0;
             outstanding <= 1'b0;
             waited      <= 1'b0;
@@ -236,11 +271,17 @@ module atw_tx_mac #(
             hold_zero   <= 1'b0;
             done        <= 1'b0;
             late_start  <= 1'b0;
+            crc_feed    <= 1'b0;
         end else begin
             started    <= 1'b0;
             done       <= 1'b0;
             cut        <= 1'b0;
             late_start <= 1'b0;
+
+            // CRC of the byte now in txd
+            crc_feed <= ((state == T_DATA) && head_data) || (state == T_PAD);
+            if (crc_feed)
+                crc <= crc_fed;
 
             // grant schedule, with registered zero flags off the grant path
             if (!sched_zero) begin
@@ -284,7 +325,6 @@ module atw_tx_mac #(
                         state       <= T_PRE;
                         count       <= 12'd1;
                         frame_len   <= start_len;
-                        frame_last  <= start_len - 12'd1;
                         lane        <= 2'd0;
                         crc         <= 32'hFFFFFFFF;
                         perr        <= 1'b0;
@@ -298,7 +338,7 @@ module atw_tx_mac #(
                 T_PRE: begin
                     // the next grant falls LEAD before this frame's gap ends
                     if (count == 12'd1)
-                        padded_len <= (frame_len < 12'd60) ? 12'd60 : frame_len;
+                        padded_len <= short_frame ? 12'd60 : frame_len;
                     if (count == 12'd2) begin
                         sched_count <= SCHED_BASE + padded_len;
                         done_len    <= padded_len + 12'd4;
@@ -306,8 +346,8 @@ module atw_tx_mac #(
                     txd   <= (count == 12'd7) ? 8'hD5 : 8'h55;
                     count <= count + 12'd1;
                     if (count == 12'd7) begin
-                        count     <= 12'd0;
-                        last_byte <= (frame_last == 12'd0);
+                        count     <= 12'd1;
+                        last_byte <= (frame_len == 12'd1);
                         state     <= T_DATA;
                     end
                 end
@@ -315,14 +355,13 @@ module atw_tx_mac #(
                 T_DATA: begin
                     if (head_data) begin
                         txd   <= data_byte;
-                        crc   <= crc_next(crc, data_byte);
                         perr  <= perr | head[32];
                         lane  <= lane + 2'd1;
                         count     <= count + 12'd1;
-                        last_byte <= (count + 12'd1 == frame_last);
+                        last_byte <= (count + 12'd1 == frame_len);
                         if (last_byte) begin
                             fcs_index <= 2'd0;
-                            state     <= (frame_len < 12'd60) ? T_PAD : T_FCS;
+                            state     <= short_frame ? T_PAD : T_FCS;
                         end
                     end else begin
                         // underrun, only after a core_clk reset flushed the FIFO
@@ -335,14 +374,13 @@ module atw_tx_mac #(
 
                 T_PAD: begin
                     txd   <= 8'd0;
-                    crc   <= crc_next(crc, 8'd0);
                     count <= count + 12'd1;
-                    if (count == 12'd59)
+                    if (count == 12'd60)
                         state <= T_FCS;
                 end
 
                 T_FCS: begin
-                    txd       <= fcs[8*fcs_index +: 8];
+                    txd       <= (fcs_index == 2'd0) ? fcs_first : fcs_later;
                     fcs_index <= fcs_index + 2'd1;
                     if (fcs_index == 2'd3) begin
                         done  <= 1'b1;

@@ -130,14 +130,19 @@ module atw_tx_rewrite #(
     reg         input_done;
     reg         perr_seen;
 
-    // nothing is taken while tx_clk is in reset, an abandoned frame is
-    // drained from the buffer after the reset ends
-    wire accepting = !input_done && !tx_held && (state >= S_FIRST) &&
-                     ((state == S_FIRST) || !(queue0_valid && queue1_valid));
+    // Nothing is taken while tx_clk is in reset, and an abandoned frame is
+    // drained from the buffer after the reset ends. Whether a word may be
+    // taken is registered from the next state, so the wide queue enables and
+    // the slice see a register and tx_held only.
+    reg  accept_first;
+    reg  accept_queue;
+
+    wire accepting = (accept_first || accept_queue) && !tx_held;
 
     assign eg_ready = accepting;
 
-    wire take_word = eg_valid && accepting;
+    wire take_word  = eg_valid && accepting;
+    wire take_first = eg_valid && accept_first && !tx_held;
     wire pop_word;
 
     // The two queue entries are written alternately and read in the same
@@ -147,13 +152,12 @@ module atw_tx_rewrite #(
     reg          queue_read;
     reg          first_tagged;
     reg          first_shim;
-    wire         in_first   = (state == S_FIRST);
     wire         head_valid = queue_read ? queue1_valid : queue0_valid;
     wire [127:0] head_word  = queue_read ? queue1 : queue0;
-    wire         queue_take = take_word && !in_first;
+    wire         queue_take = eg_valid && accept_queue && !tx_held;
 
     always @(posedge core_clk) begin
-        if (take_word && in_first) begin
+        if (take_first) begin
             first_word   <= eg_data;
             first_tagged <= (eg_data[103:96] == 8'h81) && (eg_data[111:104] == 8'h00);
             first_shim   <= (eg_data[103:96] == 8'h88) && (eg_data[111:104] == 8'hB5);
@@ -164,30 +168,46 @@ module atw_tx_rewrite #(
             queue1 <= eg_data;
     end
 
+    wire queue_clear = (state == S_IDLE) || (state == S_DRAIN);
+    reg  queue0_next;
+    reg  queue1_next;
+
+    always @(*) begin
+        queue0_next = queue0_valid;
+        queue1_next = queue1_valid;
+        if (queue_clear) begin
+            queue0_next = 1'b0;
+            queue1_next = 1'b0;
+        end else begin
+            if (queue_take && !queue_write)
+                queue0_next = 1'b1;
+            else if (pop_word && !queue_read)
+                queue0_next = 1'b0;
+            if (queue_take && queue_write)
+                queue1_next = 1'b1;
+            else if (pop_word && queue_read)
+                queue1_next = 1'b0;
+        end
+    end
+
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
             queue0_valid <= 1'b0;
             queue1_valid <= 1'b0;
             queue_write  <= 1'b0;
             queue_read   <= 1'b0;
-        end else if (state == S_IDLE || state == S_DRAIN) begin
-            queue0_valid <= 1'b0;
-            queue1_valid <= 1'b0;
-            queue_write  <= 1'b0;
-            queue_read   <= 1'b0;
         end else begin
-            if (queue_take)
-                queue_write <= !queue_write;
-            if (pop_word)
-                queue_read <= !queue_read;
-            if (queue_take && !queue_write)
-                queue0_valid <= 1'b1;
-            else if (pop_word && !queue_read)
-                queue0_valid <= 1'b0;
-            if (queue_take && queue_write)
-                queue1_valid <= 1'b1;
-            else if (pop_word && queue_read)
-                queue1_valid <= 1'b0;
+            queue0_valid <= queue0_next;
+            queue1_valid <= queue1_next;
+            if (queue_clear) begin
+                queue_write <= 1'b0;
+                queue_read  <= 1'b0;
+            end else begin
+                if (queue_take)
+                    queue_write <= !queue_write;
+                if (pop_word)
+                    queue_read <= !queue_read;
+            end
         end
     end
 
@@ -288,6 +308,7 @@ module atw_tx_rewrite #(
     reg [7:0]  shim_byte3;
     reg        over_new;
     reg        over_push;
+    reg        at_limit;
 
     wire [3:0] shim_flags = shim_byte2[3:0];
     wire [3:0] shim_hops  = shim_byte3[7:4];
@@ -295,6 +316,15 @@ module atw_tx_rewrite #(
 
     // the stack must end, with its EtherType, inside the frame
     wire [12:0] stack_end = (is_tagged ? 13'd22 : 13'd18) + {5'd0, shim_hops, 4'b0000};
+
+    // one subtraction each serves both size tests and both hop count tests
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [12:0] size_room = {1'b0, cfg_max_frame} - {1'b0, frame_len};
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [4:0]  hop_room  = {1'b0, shim_limit} - {1'b0, shim_hops};
+
+    // room below 24 and below 20 bytes, decoded to keep them off the carry chains
+    wire        size_small = (size_room[11:5] == 7'd0);
 
     always @(posedge core_clk) begin
         if (state == S_PARSE) begin
@@ -304,10 +334,11 @@ module atw_tx_rewrite #(
             shim_byte3 <= shim_b3;
         end
         if (state == S_CHECK) begin
-            shim_good <= (shim_byte2[7:4] == 4'd1) && (shim_hops <= shim_limit) &&
+            shim_good <= (shim_byte2[7:4] == 4'd1) && !hop_room[4] &&
                          (stack_end <= {1'b0, frame_len});
-            over_new  <= ({1'b0, frame_len} + 13'd24) > {1'b0, cfg_max_frame};
-            over_push <= ({1'b0, frame_len} + 13'd20) > {1'b0, cfg_max_frame};
+            at_limit  <= hop_room[4] || (hop_room[3:0] == 4'd0);
+            over_new  <= size_room[12] || (size_small && !(size_room[4] && size_room[3]));
+            over_push <= size_room[12] || (size_small && !(size_room[4] && (size_room[3] || size_room[2])));
         end
     end
 
@@ -334,7 +365,7 @@ module atw_tx_rewrite #(
                     mode = M_NEW;
             end
         end else if (shim_good) begin
-            if (shim_hops >= shim_limit) begin
+            if (at_limit) begin
                 mode       = M_FLAG;
                 skip_limit = 1'b1;
             end else if (over_push) begin
@@ -359,6 +390,18 @@ module atw_tx_rewrite #(
     reg [9:0]  last_dword;
     reg [2:0]  middle_last;
     reg [31:0] header_dword;
+    reg [11:0] len_step;
+
+    // A strip removes 4 + 16 x hop count bytes. Its step is that amount
+    // negated, written out so that one adder serves every mode.
+    always @(*) begin
+        case (mode)
+            M_NEW:   len_step = 12'd20;
+            M_PUSH:  len_step = 12'd16;
+            M_STRIP: len_step = {4'hF, ~shim_hops, 4'hC};
+            default: len_step = 12'd0;
+        endcase
+    end
 
     always @(posedge core_clk) begin
         if (state == S_DECIDE) begin
@@ -366,27 +409,20 @@ module atw_tx_rewrite #(
             prefix_last <= is_tagged ? 3'd3 : 3'd2;
             last_dword  <= frame_len[11:2] - (frame_len[1:0] == 2'd0);
             middle_last <= (mode == M_FLAG) ? 3'd0 : 3'd4;
+            out_len     <= frame_len + len_step;
 
             case (mode)
                 M_NEW: begin
-                    out_len      <= frame_len + 12'd20;
                     header_dword <= {4'd1, cfg_hop_limit, 8'h10, 8'hB5, 8'h88};
                 end
                 M_PUSH: begin
-                    out_len      <= frame_len + 12'd16;
                     header_dword <= {shim_hops + 4'd1, shim_limit, 4'd1, shim_flags, 8'hB5, 8'h88};
                 end
                 M_FLAG: begin
-                    out_len      <= frame_len;
                     header_dword <= {shim_hops, shim_limit, 4'd1,
                                      shim_flags | {2'b00, skip_size, skip_limit}, 8'hB5, 8'h88};
                 end
-                M_STRIP: begin
-                    out_len      <= frame_len - 12'd4 - {4'd0, shim_hops, 4'd0};
-                    header_dword <= 32'd0;
-                end
                 default: begin
-                    out_len      <= frame_len;
                     header_dword <= 32'd0;
                 end
             endcase
@@ -472,8 +508,8 @@ module atw_tx_rewrite #(
     reg       skip_more;
     reg [2:0] prefix_index;
 
-    wire [31:0] input_dword = from_first ? dword_of(first_word, in_dword[1:0])
-                                         : dword_of(head_word, in_dword[1:0]);
+    // from_first is set only for dword 3 of an untagged first word
+    wire [31:0] input_dword = from_first ? first_word[127:96] : dword_of(head_word, in_dword[1:0]);
     wire        input_avail = from_first || head_valid;
     wire        word_ends   = !from_first && ((in_dword[1:0] == 2'd3) || at_last);
 
@@ -506,11 +542,63 @@ module atw_tx_rewrite #(
     end
 
     // =========================================================================
+    //  Next state
+    // =========================================================================
+    reg [3:0] state_next;
+    reg       input_done_next;
+
+    always @(*) begin
+        state_next = state;
+        case (state)
+            S_IDLE:   if (take_grant || request_open) state_next = S_DESC;
+            S_DESC:   if (answer_taken) state_next = answer_none ? S_IDLE : tx_held ? S_DRAIN : S_FIRST;
+            S_FIRST:  if (take_word) state_next = S_PARSE;
+            S_PARSE:  if (parse_ok) state_next = S_CHECK;
+            S_CHECK:  state_next = S_DECIDE;
+            S_DECIDE: state_next = (mode == M_STRIP) ? S_STRIP : S_HEAD;
+
+            // a stripped stack is removed before the header goes out, so
+            // the MAC never waits on the records mid-frame
+            S_STRIP:  if (!skip_more && head_valid) state_next = S_HEAD;
+            S_HEAD:   if (fifo_room) state_next = S_PREFIX;
+            S_PREFIX: if (fifo_room && prefix_index == prefix_last)
+                          state_next = (frame_mode == M_PASS || frame_mode == M_STRIP) ? S_SKIP : S_MIDDLE;
+            S_MIDDLE: if (fifo_room && middle_index == middle_last) state_next = S_SKIP;
+            S_SKIP:   if (!skip_more) state_next = S_REST;
+            S_REST:   if (rest_step && at_last) state_next = S_DRAIN;
+            S_DRAIN:  if (input_done) state_next = S_IDLE;
+            default:  state_next = S_IDLE;
+        endcase
+
+        // abandon the frame when tx_clk goes into reset
+        if (tx_held && state >= S_FIRST && state <= S_REST)
+            state_next = S_DRAIN;
+
+        input_done_next = input_done;
+        if (take_word && eg_eop)
+            input_done_next = 1'b1;
+        if (state == S_DESC && answer_taken && !answer_none)
+            input_done_next = 1'b0;
+    end
+
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            state        <= S_IDLE;
+            accept_first <= 1'b0;
+            accept_queue <= 1'b0;
+        end else begin
+            state        <= state_next;
+            accept_first <= !input_done_next && (state_next == S_FIRST);
+            accept_queue <= !input_done_next && (state_next > S_FIRST) &&
+                            !(queue0_next && queue1_next);
+        end
+    end
+
+    // =========================================================================
     //  Frame control
     // =========================================================================
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
-            state          <= S_IDLE;
             eg_req         <= 1'b0;
             request_open   <= 1'b0;
             input_done     <= 1'b1;
@@ -560,10 +648,7 @@ module atw_tx_rewrite #(
             end
 
             case (state)
-                S_IDLE: begin
-                    if (take_grant || request_open)
-                        state <= S_DESC;
-                end
+                S_IDLE: ;
 
                 S_DESC: begin
                     if (answer_taken) begin
@@ -573,26 +658,12 @@ module atw_tx_rewrite #(
                                 fifo_write <= 1'b1;
                                 fifo_data  <= {4'b1100, 32'd0};
                             end
-                            state <= S_IDLE;
                         end else begin
                             input_done <= 1'b0;
                             perr_seen  <= 1'b0;
-                            state      <= tx_held ? S_DRAIN : S_FIRST;
                         end
                     end
                 end
-
-                S_FIRST: begin
-                    if (take_word)
-                        state <= S_PARSE;
-                end
-
-                S_PARSE: begin
-                    if (parse_ok)
-                        state <= S_CHECK;
-                end
-
-                S_CHECK: state <= S_DECIDE;
 
                 S_DECIDE: begin
                     in_dword     <= is_tagged ? 10'd4 : 10'd3;
@@ -602,21 +673,12 @@ module atw_tx_rewrite #(
                     skip_more    <= (skip_value != 6'd0);
                     prefix_index <= 3'd0;
                     middle_index <= 3'd0;
-                    state        <= (mode == M_STRIP) ? S_STRIP : S_HEAD;
-                end
-
-                // a stripped stack is removed before the header goes out, so
-                // the MAC never waits on the records mid-frame
-                S_STRIP: begin
-                    if (!skip_more && head_valid)
-                        state <= S_HEAD;
                 end
 
                 S_HEAD: begin
                     if (fifo_room) begin
                         fifo_write <= 1'b1;
                         fifo_data  <= {4'b1000, 20'd0, out_len};
-                        state      <= S_PREFIX;
                     end
                 end
 
@@ -625,8 +687,6 @@ module atw_tx_rewrite #(
                         fifo_write   <= 1'b1;
                         fifo_data    <= {3'b000, perr_seen, dword_of(first_word, prefix_index[1:0])};
                         prefix_index <= prefix_index + 3'd1;
-                        if (prefix_index == prefix_last)
-                            state <= (frame_mode == M_PASS || frame_mode == M_STRIP) ? S_SKIP : S_MIDDLE;
                     end
                 end
 
@@ -635,22 +695,13 @@ module atw_tx_rewrite #(
                         fifo_write   <= 1'b1;
                         fifo_data    <= {3'b000, perr_seen, middle_dword};
                         middle_index <= middle_index + 3'd1;
-                        if (middle_index == middle_last)
-                            state <= S_SKIP;
                     end
-                end
-
-                S_SKIP: begin
-                    if (!skip_more)
-                        state <= S_REST;
                 end
 
                 S_REST: begin
                     if (rest_step) begin
                         fifo_write <= 1'b1;
                         fifo_data  <= {3'b000, perr_seen, input_dword};
-                        if (at_last)
-                            state <= S_DRAIN;
                     end
                 end
 
@@ -659,16 +710,10 @@ module atw_tx_rewrite #(
                         fifo_write <= 1'b1;
                         fifo_data  <= {4'b1100, 32'd0};
                     end
-                    if (input_done)
-                        state <= S_IDLE;
                 end
 
-                default: state <= S_IDLE;
+                default: ;
             endcase
-
-            // abandon the frame when tx_clk goes into reset
-            if (tx_held && state >= S_FIRST && state <= S_REST)
-                state <= S_DRAIN;
         end
     end
 

@@ -23,6 +23,9 @@ UNITS = [
     ("u_egress.", (255, 127, 14), "egress path"),
     ("u_bridge.", (148, 103, 189), "bridge"),
     ("u_regs.", (140, 86, 75), "registers and statistics"),
+    ("u_tel_stage.", (23, 190, 207), "capture and staging"),
+    ("u_digest.", (188, 189, 34), "digest unit"),
+    ("u_report.", (227, 119, 194), "report builder"),
 ]
 OTHER = (127, 127, 127)
 BEL = re.compile(r"X(\d+)/Y(\d+)/")

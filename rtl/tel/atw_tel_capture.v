@@ -115,6 +115,7 @@ module atw_tel_capture #(
     reg [8:0]  slot_len      [0:3];
     reg [4:0]  slot_base     [0:3];
     reg [5:0]  slot_dg_end   [0:3];
+    reg [2:0]  slot_dg_blocks[0:3];
 
     // =========================================================================
     //  Slot age
@@ -156,14 +157,23 @@ module atw_tel_capture #(
     reg       iface_meta;
     reg [4:0] iface_limit;
 
-    wire       free_any  = (busy != 4'b1111);
-    wire [1:0] free_slot = !busy[0] ? 2'd0 : !busy[1] ? 2'd1 : !busy[2] ? 2'd2 : 2'd3;
+    // The free slot is registered from the next busy mask. It also drives
+    // the metadata unit, and a select shared with that unit would be placed
+    // between the two and pull the slot state across the device.
+    reg        free_any;
+    reg [1:0]  free_slot;
+    wire [3:0] busy_next;
 
     // A record may come in the cycle of the next descriptor. It belongs to
     // the copy before, whose slot the iface registers still name.
     wire take_word = eg_valid && eg_ready && iface_busy && !iface_last;
     wire rec_here  = tel_rec_valid && iface_has_slot;
     wire rec_write = rec_here && !tel_cut;
+
+    wire alloc = eg_desc_valid && free_any;
+
+    // frame lengths above 511 bytes reach beyond every dword the walk visits
+    wire [8:0] len_kept = (eg_len[11:9] != 3'd0) ? 9'd511 : eg_len[8:0];
 
     assign md_request      = eg_desc_valid && free_any;
     assign md_request_slot = free_slot;
@@ -327,9 +337,9 @@ module atw_tel_capture #(
     reg [3:0]  phops;
 
     // A slot with nothing left to report is freed at once, and a walk still
-    // running for it stops. Its last write can still land after the slot is
-    // taken again, but only in a key or path word that the next copy's own
-    // walk rewrites before any request.
+    // running for it stops after the step of that cycle. Its last two writes
+    // can still land after the slot is taken again, but only in key or path
+    // words that the next copy's own walk rewrites before any request.
     wire [3:0] free_now;
 
     reg        p1_valid;
@@ -337,19 +347,49 @@ module atw_tel_capture #(
     reg [4:0]  p1_word;
     reg [31:0] p1_data;
 
-    wire [3:0] need       = busy & ~pdone & ~cut & ~lost;
-    wire       cand_valid = (need != 4'd0);
-    wire [1:0] cand       = index_of(oldest(need, older));
+    wire [3:0] need = busy & ~pdone & ~cut & ~lost;
+
+    // The slot of the next walk and its length and base are picked a cycle
+    // ahead, leaving out the slot being walked, so that the age select and
+    // the slot fields are off the walk start. A copy taken while no other
+    // waits goes straight in, so that an idle walker still starts in the
+    // cycle after the descriptor.
+    reg        next_valid;
+    reg [1:0]  next_slot;
+    reg [8:0]  next_len;
+    reg [4:0]  next_base;
+
+    wire [3:0] waiting      = need & ~({3'd0, proc_busy} << proc_slot);
+    wire       waiting_any  = (waiting != 4'd0);
+    wire [1:0] waiting_slot = index_of(oldest(waiting, older));
+
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            next_valid  <= 1'b0;
+            next_slot   <= 2'd0;
+            next_len    <= 9'd0;
+            next_base   <= 5'd0;
+        end else begin
+            next_valid  <= waiting_any || alloc;
+            next_slot   <= waiting_any ? waiting_slot : free_slot;
+            next_len    <= waiting_any ? slot_len[waiting_slot]  : len_kept;
+            next_base   <= waiting_any ? slot_base[waiting_slot] : wptr;
+        end
+    end
+
+    // The pick is a cycle old, so it starts only while its slot still needs
+    // a walk. A slot given up in that cycle delays the next walk by one.
+    wire start = !proc_busy && next_valid && need[next_slot];
 
     // pos, byte_ok and beyond follow q one step ahead, so that the ring
     // read is not part of the loop that picks the next dword
     wire [4:0] ahead = wptr - pos;
-    assign keep = proc_busy ? pos : (cand_valid ? slot_base[cand] : wptr);
+    assign keep = proc_busy ? pos : (next_valid ? next_base : wptr);
 
     wire        avail    = beyond || ((ahead != 5'd0) && (ahead <= 5'd16));
     wire        aborted  = cut[proc_slot] || lost[proc_slot] || free_now[proc_slot];
     wire        no_dword = (phase == PH_SPLIT) || (phase == PH_JUMP);
-    wire        advance  = proc_busy && !aborted &&
+    wire        advance  = proc_busy &&
                            ((phase == PH_SPLIT) ? meta[proc_slot] :
                             (phase == PH_JUMP)  ? 1'b1 : avail);
 
@@ -520,17 +560,10 @@ module atw_tel_capture #(
                              {4'd0, 3'd3 + {2'd0, split_shim} + {2'd0, vlan_tagged} +
                                     ((slot_key_type[proc_slot] == KEY_IPV6) ? 3'd2 : 3'd0)};
 
-    wire        start      = !proc_busy && cand_valid;
-    wire [8:0]  start_len  = slot_len[cand];
-    wire [4:0]  start_base = slot_base[cand];
-
     // position, byte mask and end test of the dword visited next
-    wire [6:0]  load_q    = start ? 7'd0 : next_q;
-    wire [8:0]  load_len  = start ? start_len : plen;
-    wire [4:0]  load_base = start ? start_base : pbase;
-    wire        load_whole   = (load_q < load_len[8:2]);
-    wire        load_partial = (load_q == load_len[8:2]);
-    wire        load_beyond  = !load_whole && !(load_partial && (load_len[1:0] != 2'd0));
+    wire        load_whole   = (next_q < plen[8:2]);
+    wire        load_partial = (next_q == plen[8:2]);
+    wire        load_beyond  = !load_whole && !(load_partial && (plen[1:0] != 2'd0));
 
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
@@ -554,50 +587,54 @@ module atw_tel_capture #(
             pbase       <= 5'd0;
             pkey        <= 2'd0;
             phops       <= 4'd0;
-        end else if (start) begin
-            proc_busy  <= 1'b1;
-            proc_slot  <= cand;
+        end else if (!proc_busy) begin
+            // loaded while idle whether or not the walk starts
+            proc_busy  <= start;
+            proc_slot  <= next_slot;
             phase      <= PH_HEAD;
             step       <= 4'd0;
             path_index <= 4'd0;
-            q          <= load_q;
-            plen       <= start_len;
-            pbase      <= start_base;
-            pos        <= load_base + load_q[6:2];
-            byte_ok    <= load_whole   ? 4'b1111 :
-                          load_partial ? ((4'b0001 << load_len[1:0]) - 4'b0001) : 4'b0000;
-            beyond     <= load_beyond;
-        end else if (proc_busy && aborted) begin
-            proc_busy <= 1'b0;
-        end else if (advance) begin
-            q     <= next_q;
-            phase <= next_phase;
-            step  <= next_step;
-            if (!no_dword)
-                prev <= dword[31:16];
-            if (phase == PH_HEAD && q[1:0] == 2'd3)
-                vlan_tagged <= tag_seen;
-            if (phase == PH_SPLIT) begin
-                ebase     <= key_base;
-                pkey      <= slot_key_type[proc_slot];
-                phops     <= slot_hops[proc_slot];
-                path_next <= slot_shim[proc_slot] && (slot_hops[proc_slot] != 4'd0);
-            end
-            if (phase == PH_PATH)
-                path_index <= path_index + 4'd1;
-            if (take_ihl)
-                ihl <= ihl_seen;
-
-            // e + IHL, a cycle after IHL and two before it is needed
-            ports_dword <= ebase + {3'd0, ihl};
-            if (take_proto)
-                proto <= (pkey == KEY_IPV6) ? b0 : b3;
-            if (finish)
+            q          <= 7'd0;
+            plen       <= next_len;
+            pbase      <= next_base;
+            pos        <= next_base;
+            byte_ok    <= (next_len[8:2] != 7'd0) ? 4'b1111 :
+                          ((4'b0001 << next_len[1:0]) - 4'b0001);
+            beyond     <= (next_len == 9'd0);
+        end else begin
+            // the step of an abort cycle still goes through, which keeps the
+            // slot state off the walk enables
+            if (aborted || (advance && finish))
                 proc_busy <= 1'b0;
-            pos     <= load_base + load_q[6:2];
-            byte_ok <= load_whole   ? 4'b1111 :
-                       load_partial ? ((4'b0001 << load_len[1:0]) - 4'b0001) : 4'b0000;
-            beyond  <= load_beyond;
+
+            if (advance) begin
+                q     <= next_q;
+                phase <= next_phase;
+                step  <= next_step;
+                if (!no_dword)
+                    prev <= dword[31:16];
+                if (phase == PH_HEAD && q[1:0] == 2'd3)
+                    vlan_tagged <= tag_seen;
+                if (phase == PH_SPLIT) begin
+                    ebase     <= key_base;
+                    pkey      <= slot_key_type[proc_slot];
+                    phops     <= slot_hops[proc_slot];
+                    path_next <= slot_shim[proc_slot] && (slot_hops[proc_slot] != 4'd0);
+                end
+                if (phase == PH_PATH)
+                    path_index <= path_index + 4'd1;
+                if (take_ihl)
+                    ihl <= ihl_seen;
+
+                // e + IHL, a cycle after IHL and two before it is needed
+                ports_dword <= ebase + {3'd0, ihl};
+                if (take_proto)
+                    proto <= (pkey == KEY_IPV6) ? b0 : b3;
+                pos     <= pbase + next_q[6:2];
+                byte_ok <= load_whole   ? 4'b1111 :
+                           load_partial ? ((4'b0001 << plen[1:0]) - 4'b0001) : 4'b0000;
+                beyond  <= load_beyond;
+            end
         end
     end
 
@@ -668,11 +705,11 @@ module atw_tel_capture #(
     // content ends after the key, and after the path in a digest report
     wire [5:0] offer_pc_end = (offer_key == KEY_IPV6) ? 6'd17 : 6'd11;
     wire [5:0] offer_dg_end = slot_dg_end[offer_slot];
+    wire [2:0] blocks_dg    = slot_dg_blocks[offer_slot];
     wire [5:0] offer_end    = offer_postcard ? offer_pc_end : offer_dg_end;
 
     // whole 8-word blocks up to the content end
     wire [2:0] blocks_pc    = (offer_key == KEY_IPV6) ? 3'd3 : 3'd2;
-    wire [2:0] blocks_dg    = offer_dg_end[5:3] + {2'd0, offer_dg_end[2:0] != 3'd0};
     wire [2:0] offer_blocks = offer_postcard ? blocks_pc : blocks_dg;
 
     // hop latency and ingress port of the record, read only for the event
@@ -736,22 +773,26 @@ module atw_tel_capture #(
     // 4 x hops is whole words, so the rest is divided by four alone.
     wire       md_shim     = md_fields[6];
 
-    // digest report content ends after the key and the path
+    // digest report content ends after the key and the path, at 17 + hops
+    // for IPv6 and 11 + hops otherwise, and its length in 8-word blocks
     wire [5:0] key_end     = (md_fields[1:0] == KEY_IPV6) ? 6'd17 : 6'd11;
+    wire [2:0] key_blocks  = (md_fields[1:0] == KEY_IPV6) ? (md_fields[5] ? 3'd4 : 3'd3) :
+                             (md_fields[5:2] > 4'd13) ? 3'd4 :
+                             (md_fields[5:2] > 4'd5)  ? 3'd3 : 3'd2;
 
     wire [2:0] limit_key   = (md_fields[1:0] == KEY_IPV6) ? (md_shim ? 3'd4 : 3'd3) :
                              (md_fields[1:0] == KEY_IPV4) ? 3'd5 : 3'd1;
     wire [4:0] limit_word  = {1'b0, md_shim ? md_fields[5:2] : 4'd0} + {2'd0, limit_key};
 
-    // frame lengths above 511 bytes reach beyond every dword the walk visits
-    wire [8:0] len_kept    = (eg_len[11:9] != 3'd0) ? 9'd511 : eg_len[8:0];
-    wire alloc     = eg_desc_valid && free_any;
-
     integer s;
+
+    assign busy_next = (busy & ~free_now) | ({3'd0, alloc} << free_slot);
 
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
             busy           <= 4'd0;
+            free_any       <= 1'b1;
+            free_slot      <= 2'd0;
             meta           <= 4'd0;
             last           <= 4'd0;
             rec            <= 4'd0;
@@ -780,12 +821,13 @@ module atw_tel_capture #(
             ring_full      <= 1'b0;
             drop_count     <= 3'd0;
             for (s = 0; s < 4; s = s + 1) begin
-                slot_key_type[s] <= 2'd0;
-                slot_hops[s]     <= 4'd0;
-                slot_bin[s]      <= 6'd0;
-                slot_len[s]      <= 9'd0;
-                slot_base[s]     <= 5'd0;
-                slot_dg_end[s]   <= 6'd0;
+                slot_key_type[s]  <= 2'd0;
+                slot_hops[s]      <= 4'd0;
+                slot_bin[s]       <= 6'd0;
+                slot_len[s]       <= 9'd0;
+                slot_base[s]      <= 5'd0;
+                slot_dg_end[s]    <= 6'd0;
+                slot_dg_blocks[s] <= 3'd0;
             end
         end else begin
             if (write_word)
@@ -820,17 +862,18 @@ module atw_tel_capture #(
             drop_count <= {2'd0, no_slot} + {2'd0, lost_free[0]} + {2'd0, lost_free[1]} +
                           {2'd0, lost_free[2]} + {2'd0, lost_free[3]};
 
-            for (s = 0; s < 4; s = s + 1) begin
-                if (free_now[s])
-                    busy[s] <= 1'b0;
+            busy      <= busy_next;
+            free_any  <= (busy_next != 4'b1111);
+            free_slot <= !busy_next[0] ? 2'd0 : !busy_next[1] ? 2'd1 :
+                         !busy_next[2] ? 2'd2 : 2'd3;
 
+            for (s = 0; s < 4; s = s + 1) begin
                 if (alloc && free_slot == s[1:0]) begin
                     older[4*s +: 4] <= busy;
                     older[s]        <= 1'b0;
                     older[4 + s]    <= 1'b0;
                     older[8 + s]    <= 1'b0;
                     older[12 + s]   <= 1'b0;
-                    busy[s]      <= 1'b1;
                     meta[s]      <= 1'b0;
                     last[s]      <= 1'b0;
                     rec[s]       <= 1'b0;
@@ -847,12 +890,13 @@ module atw_tel_capture #(
                 end
 
                 if (md_valid && md_slot == s[1:0]) begin
-                    meta[s]          <= 1'b1;
-                    slot_dg_end[s]   <= key_end + {2'd0, md_fields[5:2]};
-                    slot_key_type[s] <= md_fields[1:0];
-                    slot_hops[s]     <= md_fields[5:2];
-                    slot_shim[s]     <= md_fields[6];
-                    slot_bad[s]      <= md_fields[7];
+                    meta[s]           <= 1'b1;
+                    slot_dg_end[s]    <= key_end + {2'd0, md_fields[5:2]};
+                    slot_dg_blocks[s] <= key_blocks;
+                    slot_key_type[s]  <= md_fields[1:0];
+                    slot_hops[s]      <= md_fields[5:2];
+                    slot_shim[s]      <= md_fields[6];
+                    slot_bad[s]       <= md_fields[7];
                 end
 
                 if (iface_slot == s[1:0] && iface_has_slot) begin

@@ -1,5 +1,5 @@
-Capture Staging RAM in EBR, Commits f606e7f and 7687471
-=======================================================
+Capture Staging RAM in EBR and Walk Timing, Commits f606e7f to 8fec726
+=======================================================================
 
 1 Cause and Fix
 ---------------
@@ -135,3 +135,132 @@ Hold was not examined. The record queue adds 512 flip-flops to each capture
 unit. The bound of the queue and the no-bypass rule of the EBR rest on the
 argument of the telemetry chapter, section 13.3, and on the simulation
 assertion of a queue overflow, which did not fire in any of the runs above.
+
+5 Walk Timing, Commit 8fec726
+-----------------------------
+
+On 7687471 the out-of-context critical path of seeds 1, 2 and 3 ran in the
+walk of one capture unit. It started at a slot state flip-flop, went through
+the age select of the next walk (oldest and index_of), the 4:1 select of the
+slot length, the start select of the load length and the carry chain of the
+length compare, and ended at the byte mask register of the walk. The start
+of a walk was decided and loaded in the same cycle.
+
+The fixes, in the order they were made, are listed below with their cost,
+taken on atw_tel_capture synthesized alone (port 0, 967 LUT4 and 979 FF on
+7687471).
+
+#. The slot of the next walk, its length and its ring base are registered a
+   cycle ahead, leaving out the slot being walked, and the walk loads them
+   whenever it is idle. A copy whose descriptor finds no other slot waiting
+   is taken from the descriptor, so an idle walker still starts in the cycle
+   after the descriptor. The start is checked against the slot state, so a
+   slot given up in that cycle delays the next walk by one cycle. This costs
+   44 LUT4 and 17 FF, of which 22 LUT4 are the descriptor bypass. A first
+   version that also kept the first byte mask of each slot cost 62 LUT4 and
+   was dropped.
+#. After the first version of fix 1 the critical path of both seeds ran from the slot
+   state through free_now and the abort test to the enables of the walk
+   registers (94.2 and 99.6 MHz). The abort now only clears proc_busy, and
+   the step of that cycle still goes through. This costs 2 LUT4.
+#. The request offer then led on seed 1, through the offer select and the
+   rounding of the digest report end to rq_offer_words (108.8 MHz). The
+   length in 8-word blocks is now formed per slot from the metadata, which
+   saves 9 LUT4 and adds 12 FF.
+#. On seed 2 of fixes 1 and 2 (94.7 MHz) and on seeds 2 and 3 of fixes 1
+   to 3 (90.4 and 102.1 MHz), the select of the lowest free slot, which also
+   drives the metadata unit, was placed next to that unit, and the path from
+   the busy mask went there and back (nets of 3.2 and 2.1 ns on seed 2).
+   free_any and free_slot are now registers loaded from the next busy mask,
+   which costs 9 LUT4 and 3 FF.
+
+The stage was synthesized with the script of flow/ooc.py and placed and
+routed with the command below, on seeds 1 and 2 side by side and then seed
+3, with clocks.py holding ``ctx.addClock("core_clk", 133)``. The same
+command ran on 7687471 (RTL of 5ffb042) and on 8fec726.
+
+.. code-block:: text
+
+   nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json atw_tel_stage.json
+       --out-of-context --placer heap --seed N --pre-pack clocks.py
+       --report report.json --log nextpnr.log
+
+The results are listed below. The intermediate rows are the RTL after the
+fix named, before the fixes that follow it.
+
+====================================  =========  =========  =========
+RTL                                   Seed 1     Seed 2     Seed 3
+====================================  =========  =========  =========
+7687471                               105.5 MHz  104.1 MHz  100.3 MHz
+Fix 1, with per-slot byte masks       94.2 MHz   99.6 MHz   not run
+Fixes 1 and 2, without the bypass     108.8 MHz  94.7 MHz   not run
+Fixes 1, 2 and 3                      96.2 MHz   90.4 MHz   102.1 MHz
+8fec726, fixes 1 to 4                 109.3 MHz  109.0 MHz  104.1 MHz
+====================================  =========  =========  =========
+
+The worst paths of 8fec726 are the following. Seeds 1 and 3 run from the
+walk state through the next-dword decision and the length compare to the
+byte mask register, and seed 2 from the slot state through the request
+offer select to the registered content end (lines 701 and 709 of
+atw_tel_capture.v). The summary lines of seeds 1, 2 and 3 are these.
+
+.. code-block:: text
+
+   Info: 2.70 ns logic, 6.45 ns routing
+   Info: 2.02 ns logic, 7.16 ns routing
+   Info: 2.70 ns logic, 6.90 ns routing
+
+On the row of fixes 1, 2 and 3 the worst path of seed 1 was in the event
+arbiter of atw_tel_stage, from turn through the 8:1 select of ev_slot to the
+address of event_meta and take_meta, with two nets of 3.0 and 3.2 ns. That
+logic was not changed, and its slack on 8fec726 was not read.
+
+With -noflatten the largest capture unit grows from 986 to 1,042 LUT4 and
+from 979 to 1,011 FF, with 54 CCU2C and 41 DPR16X4 as before, which is 1,340
+to 1,396 LUT sites (4.2 %). The flattened stage grows from 8,925 to 9,195
+LUT4 and from 8,914 to 9,170 FF, or 12,109 to 12,379 LUT sites.
+
+6 Tests of the Walk Timing
+--------------------------
+
+``make lint`` passed on every changed row of the table above, and ``make -C
+tests/unit/tel all`` passed 22 of 22 on each. Fix 1 with per-slot byte masks
+and fixes 1 to 3 gave every count of 7687471. Without the descriptor bypass
+period0 lost 29 copies for want of a slot and burst 36, because an idle
+walker started a cycle later. With the registered free slot three stage
+cases give other counts, listed below. A simulation check that free_any and
+free_slot equal the select of the busy mask in every cycle ran in all seven
+stage cases on the same logic and never fired, and with the free slot as a
+select the counts are those of 7687471 again. The cause of the new counts
+was not found, and the two versions were not compared trace against trace.
+
+==========  ==========================  =======  =======
+Case        Count                       7687471  8fec726
+==========  ==========================  =======  =======
+period0     Copies without a slot       25       27
+burst       Copies without a slot       37       33
+refuse      Refused events              31       34
+==========  ==========================  =======  =======
+
+The telemetry cases of the short suite (``run_suite.py --suite short --only
+tel --build build/tb --jobs 1``, one job because place and route ran beside
+it) passed 16 of 16 on 8fec726 in 837 s. tel_rate_8k of the full-rate suite
+(``--suite full-rate --only tel_rate_8k --jobs 1 --wall 6000``) passed with
+DIGEST_DROP 0 on the RTL of fixes 1 to 3 (301.8 MB/s of export over the best
+millisecond, 1,022 s) and on 8fec726 (the same 301.8 MB/s and 49,208
+events for 49,208 copies, 1,065 s).
+
+.. code-block:: text
+
+   PASS   tel_rate_8k
+            export over the best 1 ms 301.8 MB/s, FLAGA high 0.0 us at most
+            model: 49208 events, 10804 digest reports, 12 suppressed, 13656 postcards
+
+7 Not Checked
+-------------
+
+The target of 133 MHz is still missed by about 2 ns on every seed. The walk
+decision to the byte mask and the request offer select are the next paths
+to split. Hold was not examined, and the whole image was not synthesized or
+placed with this RTL. Only the worst path of each run was read, because
+nextpnr reports one path per clock.

@@ -615,6 +615,18 @@ metadata decision and the jump, one per record and at most twelve for the
 key. It never waits for a record. The metadata arrives at most 19 cycles
 after the descriptor (section 13.1).
 
+The slot of the next walk is picked one cycle ahead, with its length and
+ring base, from the slots that need a walk other than the one being walked.
+A copy whose descriptor finds no other slot waiting is picked from the
+descriptor itself. An idle walker therefore starts in the cycle after the
+descriptor, and a walk that ends is followed by the next in the cycle after,
+as with a pick in the same cycle. The pick is checked against the slot state
+when the walk starts. If its slot was given up in that cycle (cut, lost or
+freed), the next walk starts one cycle later. A walk whose slot is given up
+stops after the step of that cycle, one step later than the slot state
+allows, so it can write one more key or path word of the slot. The next copy
+in the slot rewrites every such word before its request.
+
 The ring accepts a word while fewer than 15 words are held, because its full
 test is taken a cycle early. The capture keeps up with any input of at most
 one word every two cycles on a port, derived as follows.
@@ -630,7 +642,11 @@ one word every two cycles on a port, derived as follows.
    held, two below the 15 at which the ring refuses a word.
 
 The record writes take only cycles that the walker leaves free, so none of
-these counts depends on the records.
+these counts depends on the records. The walker loses a cycle only in the
+late start above, which follows a copy given up before its walk began. That
+copy holds no ring words any more and its walk of at least five cycles is not
+run, so the late start does not add to these counts. The extra step of a
+walk that is given up is one that the walk would have taken in any case.
 
 The buffer grants a port at most one word in three cycles, and the rewrite
 unit takes three words back to back and then at most one dword per cycle
@@ -735,13 +751,13 @@ Several per-slot fields are derived rather than stored. The content end and
 length of a postcard follow from the key type, the first key dword is formed
 at the metadata decision from the key type, hop count and shim flag, and the
 key limit of the ring is kept only for the copy on the interface. The content
-end of a digest report is still kept per slot, so that the request offer
-needs no adder after its slot select. The mask of slots whose record waits
-is a register, which keeps the decode of the queue off the walk and the
-request offer. The sampler counts down from the period to one, which needs
-no subtractor.
+end of a digest report and its length in 8-word blocks are kept per slot,
+formed when the metadata arrives, so that the request offer needs no adder
+after its slot select. The mask of slots whose record waits is a register,
+which keeps the decode of the queue off the walk and the request offer. The
+sampler counts down from the period to one, which needs no subtractor.
 
-The resources below were taken on commit 7687471 by synthesizing
+The resources below were taken on commit 8fec726 by synthesizing
 atw_tel_stage alone with yosys (read_verilog -DSYNTHESIS of atw_tel_meta,
 atw_tel_capture and atw_tel_stage, then synth_ecp5 -top atw_tel_stage
 -nowidelut, with -noflatten for the counts by unit). The capture units
@@ -751,8 +767,8 @@ differ by a few LUT4 with the port number, and the larger count is given.
 Unit                       LUT4    CCU2C  FF     DPR16X4   EBR
 =========================  ======  =====  =====  ========  ===
 atw_tel_meta               641     16     757    6         9
-atw_tel_capture            986     54     979    41        1
-atw_tel_stage, flattened   8,925   434    8,914  386       17
+atw_tel_capture            1,042   54     1,011  41        1
+atw_tel_stage, flattened   9,195   434    9,170  386       17
 =========================  ======  =====  =====  ========  ===
 
 In a capture unit the word ring takes 32 DPR16X4 and the hop latency RAM 9.
@@ -761,32 +777,48 @@ sites, together with their lane selects, and the record queue adds 512
 flip-flops and the select of the record word. The largest parts of the logic
 are the dword select of the ring, the dword formats, the record word select,
 the 4:1 selects of the slot fields and the next-dword arithmetic. The whole
-image of commit f606e7f, whose capture unit differs from this one by 71 LUT4,
-6 CCU2C and 28 flip-flops, packs into 207 of the 208 EBR.
+image of commit f606e7f, whose capture unit has 127 LUT4, 6 CCU2C and 60
+flip-flops fewer than this one, packs into 207 of the 208 EBR.
 
-atw_tel_stage with two slots per unit was placed and routed out of context
-with nextpnr-ecp5 (--85k, CABGA381, speed 8, heap placer), with every port
-registered outside the unit as its neighbours register it, against a
-core_clk target of 133 MHz. It does not meet the target on any seed, as
-listed below. These results have not been repeated with four slots. The
-critical path of every seed is in the walk of one capture unit, from the
-walk state through the next-dword arithmetic to the ring read, with about
-6 ns of its 8.6 to 9.7 ns in routing. With four slots and the EBR staging
-RAM, the static placer of flow/ooc.py did not converge on seed 1 or 2 (commit
-f606e7f). The overlap of the RAM cells stayed at 35.3 % from the first few
-hundred iterations, and both runs were stopped after 32 minutes. The same
-netlist flow placed with the heap placer on commit 7687471 reaches 105.5 MHz
-on seed 1 and 104.1 MHz on seed 2. The critical path of both is again in the
-walk of one capture unit, from the slot state to the ring read register, with
-about 6.8 ns of its 9.5 to 9.6 ns in routing. Hold was not examined.
+The registers that were added for timing are listed below.
 
-======  ==========
-Seed    core_clk
-======  ==========
-1       116.7 MHz
-2       103.2 MHz
-3       107.2 MHz
-======  ==========
+============  ==========================================================
+Register      Use
+============  ==========================================================
+next_valid    A slot needs a walk, picked a cycle ahead
+next_slot     That slot, the oldest of those that need a walk other than
+              the one being walked, or the slot of this cycle's descriptor
+next_len      Its frame length, loaded into the walk when it starts
+next_base     Its ring base, loaded into the walk and used for the keep
+              pointer while the walker is idle
+free_slot     Lowest free slot, registered from the next busy mask, also
+              sent to the metadata unit
+============  ==========================================================
+
+atw_tel_stage was placed and routed out of context with nextpnr-ecp5
+(--85k, CABGA381, speed 8, --out-of-context, heap placer) on the netlist of
+the synthesis script of flow/ooc.py, against a core_clk target of 133 MHz.
+The static placer of flow/ooc.py does not converge on this unit (commit
+f606e7f, the overlap of the RAM cells stayed at 35.3 %). The unit does not
+meet the target on any seed, as listed below for the RTL of commit 7687471
+and of commit 8fec726.
+
+=======  =========  =========
+Seed     7687471    8fec726
+=======  =========  =========
+1        105.5 MHz  109.3 MHz
+2        104.1 MHz  109.0 MHz
+3        100.3 MHz  104.1 MHz
+=======  =========  =========
+
+On commit 7687471 the critical path of all three seeds runs in the walk of
+one capture unit, from the slot state through the age select and the select
+of the slot length to the length compare and the byte mask register. On
+commit 8fec726 the critical path of seeds 1 and 3 runs from the walk state
+through the next-dword decision and the length compare to the byte mask
+register, and that of seed 2 from the slot state through the request offer
+select to the registered content end, with about 6.5 to 7.2 ns of the 9.2 to
+9.6 ns in routing. Hold was not examined.
 
 13.4 Digest Event and Verdict
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

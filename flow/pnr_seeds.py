@@ -27,7 +27,9 @@ def main():
     # image at 54 %, but at 83 % it could not be met and routing diverged.
     parser.add_argument("--placer", default="heap")
     parser.add_argument("--density", default="0.9")
-    parser.add_argument("--router", default="router2")
+    # router2 did not converge on any seed of the telemetry image at 80 % of
+    # the LUTs and above, while router1 routed an 83 % placement of it.
+    parser.add_argument("--router", default="router1")
     args = parser.parse_args()
     if len(set(args.seeds)) != len(args.seeds) or len(args.seeds) < 4:
         sys.exit("pnr_seeds: the committed seed and at least three other distinct seeds are needed")

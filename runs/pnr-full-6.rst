@@ -41,5 +41,5 @@ unit, a header prefetch in each RX port so that the arbiter's choice needs no
 wide mux in the same cycle, a registered release pick in the buffer, and a
 32-bit egress stream.
 
-``placement.png`` now shows seed 1 of this run, drawn by unit with
-``scripts/placement_png.py``.
+``placement.png`` showed seed 1 of this run, drawn by unit with
+``scripts/placement_png.py``, until run 9 replaced it.

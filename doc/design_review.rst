@@ -137,8 +137,10 @@ the specification or a model and does not close a finding by itself. DR-10 stays
 until the bridge I/O budget is checked with routed clock delays. DR-18 is
 covered by the report unit bench, in which rpt_closed is high through every
 bridge reset, and by tel_bridge_new_flows at the top level, which fails when
-the gate is removed from the digest events. DR-26 waits for a routed
-crossing report.
+the gate is removed from the digest events. DR-26 stays open. The crossing
+check passes on the router1 route of the ninth whole-device run, whose
+clocks were not constrained while it was routed, and the EBR count is now
+207 of 208, because the staging RAM of each capture unit moved into one EBR.
 
 ====================================  ==========================  ================================
 Run                                   Findings                    Result

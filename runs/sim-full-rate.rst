@@ -310,3 +310,30 @@ error stayed within -8.0 to +10.0 ns in every case.
              reports received 21762 (8400 digest, 13362 postcards), visible gaps 302
    elapsed 1419 s
    sim: 14 passed, 0 failed
+
+9 Runs on the Area Revision
+---------------------------
+
+After the units were cut for area, three cases were run on the joined RTL of
+4db2e79 with ``python3 scripts/sim/run_suite.py --suite full-rate --only
+'tel_rate_8k|line_rate_64|transit_rate_64' --jobs 3 --wall 6000``, and two on
+c0e23cb, which adds the egress timing changes and the capture unit's early
+walk pick. The other eleven cases were not run on either commit. Every run
+passed, and the figures are listed below.
+
+=================  =======  ===========  ======================================
+Case               Commit   Aggregate    Other figures
+=================  =======  ===========  ======================================
+line_rate_64       4db2e79  11.901 Mpps  No loss
+tel_rate_8k        4db2e79  11.904 Mpps  301.8 MB/s over the best 1 ms, 24,460
+                                         reports, no gap, DIGEST_DROP 0
+transit_rate_64    4db2e79  9.615 Mpps   Hop latency error -5.0 to +5.0 ns over
+                                         12,056 records
+tel_rate_8k        c0e23cb  11.904 Mpps  301.8 MB/s, 24,460 reports, no gap,
+                                         DIGEST_DROP 0
+transit_rate_64    c0e23cb  9.615 Mpps   Hop latency error -5.0 to +5.0 ns over
+                                         12,056 records
+=================  =======  ===========  ======================================
+
+The three cases took 878 s on 4db2e79 and the two 1,022 s on c0e23cb, with
+place and route running beside them.

@@ -396,3 +396,23 @@ change to the ingress or egress timing can make the case fail until its
 frames are retimed. The postcard of a copy whose event is refused is
 expected to be built and dropped at admission, which the case does not
 exercise, because it runs with POSTCARD_PERIOD 0.
+
+11 Runs on the Area Revision
+----------------------------
+
+The short suite was run with ``python3 scripts/sim/run_suite.py --suite
+short --jobs 3`` (``--jobs 4`` on c0e23cb) on each joined commit of the area
+revision. Every run gave ``sim: 47 passed, 0 failed``, as listed below.
+
+=======  ==========================================  ==========  =========
+Commit   Contents                                    Wall time   Result
+=======  ==========================================  ==========  =========
+260a044  Capture, receive, buffer, grant phase and   821 s       47 of 47
+         new flow case joined
+4db2e79  Statistics and digest cuts added            1,065 s     47 of 47
+78ccb15  Egress timing and trim added                876 s       47 of 47
+c0e23cb  Capture unit's early walk pick added        688 s       47 of 47
+=======  ==========================================  ==========  =========
+
+On c0e23cb the hop latency error stayed within -5.0 and +5.0 ns over the
+13,403 records of the cases that carry them.

@@ -11,7 +11,9 @@ The architecture plan was reviewed against the requirements before design
 work began, by working concrete cases through it and recomputing its budgets.
 The plan was then changed as stated in the Fix column. A second review of the
 changed plan added DR-12 to DR-17, and a review of the telemetry units'
-interfaces (telemetry chapter, section 13) added DR-18 to DR-26. A finding is closed when the test or run
+interfaces (telemetry chapter, section 13) added DR-18 to DR-26, and a review of
+the area revision (capture staging in EBR, 32 receive slots, the grant phase
+correction and the EBR budget) added DR-27 to DR-31. A finding is closed when the test or run
 in the Covered by column has passed on the design. Until then it is open,
 even where its fix is already specified or shown in a model.
 
@@ -127,6 +129,39 @@ DR-25  low       A postcard copies slot words that hold    Staging reads beyond 
 DR-26  low       The EBR budget counts 207 of 208 with     Slots and FIFOs in LUT RAM, crossings     Synthesis EBR count (200) and the         open
                  the metadata RAM, and the telemetry       listed in the clock plan                  release crossing report
                  crossings were not listed
+DR-27  medium    A count path of 2.5 ns (6.5 ns) from the  Sampling flops placed next to the MAC's   Not yet built                             open
+                 tx cycle count to its first core_clk      count register, a release check of the
+                 flop makes the age tracker start 2 ns (6  routed delay plus skew against 1.5 ns,
+                 ns) low and never restart, so every hop   and unit cases with the count delayed by
+                 record is 2 ns (6 ns) high, and at 6 ns   2.5 and 6.5 ns
+                 the device bound reaches +11.5 ns;
+                 tx_clk to core_clk insertion skew adds
+                 to the path
+DR-28  low       A phase 1 grant launched at 8 ns is       Bound of about 15 ns (20 ns less the D    Not yet built                             open
+                 caught at 10 ns and its D is registered   logic, setup and skew), checked on the
+                 at 30 ns, so a grant count routed near    routed design
+                 the stated 20 ns bound reads the
+                 previous grant's count and D is wrong by
+                 a multiple of 8 ns
+DR-29  low       The ring bound of section 13.3 assumes    Bound derived from the descriptor         Not yet built                             open
+                 keys of at most three words, but an IPv4  spacing of the egress, with an assertion
+                 key with IHL 15 spans five and an IPv6    that a descriptor never arrives before
+                 key behind a tag and a shim four; at one  the previous walk ends, and the key
+                 word in two cycles a 288-byte layer 2     spans corrected
+                 copy with 15 records after a 62-byte
+                 IPv6 copy is dropped. The egress spaces
+                 a port's descriptors 60 or more core
+                 cycles apart, so it does not occur there
+DR-30  low       The unfetched-frame inequality of         Per-port cap added; with it the bound is  Not yet built                             open
+                 Receive Path section 5.1 does not cap     29 unfetched frames
+                 each other port's frames by the takes,
+                 so at S = 0 it gives 31 unfetched
+                 frames, the refusal limit
+DR-31  low       DR-26's fix (slots in LUT RAM, 200 EBR)   DR-26 restated with a check against a     Synthesis EBR count                       open
+                 no longer holds: the staging slots moved  ceiling of 207, and the utilization
+                 into EBR and the count is 207 of 208,     change held to the record's reserved
+                 leaving one EBR for the utilization       bits
+                 change
 =====  ========  ========================================  ========================================  ========================================  ======
 
 Evidence

@@ -137,3 +137,25 @@ step passed:
 
 Synthesis set the wall time. The apt and pip install paths of ``.ci/run`` were
 not exercised, because every tool was already installed.
+
+5 Run on Commit 7442032
+-----------------------
+
+A fresh clone of commit 7442032 (the area revision, with the statistics
+block's equivalence proof in the unit step) was run with an empty HOME while
+four nextpnr processes and a Verilator netlist build shared the machine.
+Every step passed:
+
+.. code-block:: text
+
+   ci: unit        passed    615 s
+   ci: sim         passed    695 s
+   ci: synth       passed    700 s
+   ci: pack        passed     19 s
+   ci: mutate      passed     78 s
+   ci: wall time 719 s, logs in build/ci
+   ci: 9 passed, 0 failed
+
+The short suite set the wall time. As before, the apt and pip install paths
+of ``.ci/run`` were not exercised, because every tool was already installed.
+The Debian package names given there for sby and yices-smt2 were not tried.

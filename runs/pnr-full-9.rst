@@ -36,16 +36,20 @@ was tried on the same netlist and gave placement estimates of 31.3 MHz for
 pkt_clk and 79.5 MHz for tx_clk, and router2 stayed above 40,000 overused
 wires on it, so it was stopped.
 
-``make pnr SEEDS="1 2 3 4"`` on 4db2e79 (80 %) behaved the same way. The
-overused wires of seeds 3 and 4 fell to 30,580 and 19,150 and rose again from
-iterations 9 and 10, and seed 2 was still above 27,000 at iteration 9 when
-this record was written. Seed 1 was still placing. No seed of this run
-routed before the session's runs were stopped, so it has no timing figure.
+``make pnr SEEDS="1 2 3 4"`` on 4db2e79 (80 %) behaved the same way. Every
+seed's overused wires reached a minimum between iterations 7 and 10 and then
+rose, and seed 3 was stopped at iteration 14. The placement estimates gave
+core_clk 61.4 to 67.2 MHz and tx_clk 98.9 to 116.9 MHz. No seed of this run
+routed, so it has no routed timing figure.
 
-.. code-block:: text
-
-   seed 3: iter=9 overused=30580   iter=12 overused=37300
-   seed 4: iter=10 overused=19150  iter=13 overused=23038
+=====  ===================  ======================  =================
+Seed   Fewest overused      Last iteration seen     core_clk estimate
+=====  ===================  ======================  =================
+1      27,526 at iter 7     33,574 at iter 12       61.35
+2      26,452 at iter 8     40,644 at iter 14       64.55
+3      29,821 at iter 8     45,049 at iter 14       64.06
+4      19,150 at iter 10    34,201 at iter 17       67.24
+=====  ===================  ======================  =================
 
 3 Router1
 ---------

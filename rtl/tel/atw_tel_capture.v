@@ -236,6 +236,9 @@ module atw_tel_capture #(
     reg  [1:0]   record_word;
     reg  [3:0]   record_pending;
 
+    // Declared ahead of the record port, which reads it.
+    reg          p1_valid;
+
     wire record_port = place_valid[0] && !p1_valid;
     wire record_done = record_port && (record_word == 2'd3);
 
@@ -342,7 +345,6 @@ module atw_tel_capture #(
     // words that the next copy's own walk rewrites before any request.
     wire [3:0] free_now;
 
-    reg        p1_valid;
     reg [1:0]  p1_slot;
     reg [4:0]  p1_word;
     reg [31:0] p1_data;

@@ -107,3 +107,23 @@ smoke case then simulated 164.6 us in 57 s. It passed:
    netlist: 1 passed, 0 failed
 
 The smoke case sends no telemetry traffic, so no report crosses the netlist.
+
+4 Run on Commit c0e23cb
+-----------------------
+
+``make netlist`` was run on the synthesized netlist of c0e23cb, whose
+receive FIFO and statistics block now place DP16KD tiles and CCU2C cells by
+hand. The smoke case passed:
+
+.. code-block:: text
+
+   built netlist simulation in 1596 s
+   PASS   netlist_smoke
+            tb PASS, 164.6 us simulated in 38 s
+            hop latency error ns: min 1.0 mean 1.0 max 1.0 over 9 records
+            CHECK PASS 0 failures
+   netlist: 1 passed, 0 failed
+
+The build shared the machine with three nextpnr processes and the CI run.
+Commit 3718aa4 only moves one declaration of the capture unit, and its
+netlist was neither synthesized nor simulated.

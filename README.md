@@ -31,7 +31,7 @@ It runs these `make` targets in five lanes side by side and ends with a line
 | pincheck | LPF against the Trellis package database and the pin plan, and the bad-LPF cases |
 | model-test | Reference model unit tests |
 | flow-test | Flow checkers seen to fail on bad reports, and the document markup |
-| unit | Unit testbenches of every block, the telemetry units included |
+| unit | Unit testbenches of every block, the telemetry units included, and the statistics block's equivalence proof (sby) |
 | sim | Short self-checking top-level testbench (Verilator), failures held to `tests/known_failures.txt` |
 | synth | Whole-design `synth_ecp5`, flat and per unit |
 | pack | `nextpnr-ecp5 --pack-only` with the LPF, on the same synthesis |
@@ -46,43 +46,50 @@ when the content of their inputs changes (`scripts/run_stage.py`).
 
 ## Status
 
-Figures name the run and commit they come from. Commit e4f01b1 holds the RTL
-of the last synthesis, the last whole-device run and the last full
-simulation runs. The commits after it change the testbench checker and
-model, the telemetry unit benches, the documents and the run records, and no
-RTL.
+Figures name the run and commit they come from. Commit 3718aa4 holds the RTL
+of this revision. It differs from c0e23cb only in where the capture unit
+declares one register, moved ahead of its first use so that Icarus
+elaborates it, and the four-state run and lint were run on it. The lint, unit
+benches of the telemetry units, short suite, two full-rate cases and
+synthesis were run on c0e23cb. The other rows come from
+the earlier commits they name. 78ccb15 adds the egress timing changes to
+4db2e79, and c0e23cb adds the capture unit's early walk pick to 78ccb15, each
+with its own unit record. The netlists of run 9 (b016e62, 10a3a24) are
+earlier joins of the same unit changes (`runs/pnr-full-9.rst`).
 
 | Item | Target | Result | Run, commit |
 |---|---|---|---|
-| Every clock, hold too, committed seed and one more | met | **not met**: no seed of the telemetry image routed (known issue 1) | `runs/pnr-full-8.rst`, e4f01b1 |
-| LUT use | about 52,000 (plan) | **67,123 LUT4 equivalents after synthesis, 79,197 TRELLIS_COMB (94 %) after packing** (known issue 2) | `make synth`, e4f01b1 |
-| EBR | at most 208 | 199 | `make synth`, e4f01b1 |
-| Global nets | at most 16 | 15 (12 clocks, 3 resets) | `runs/pnr-full-6.rst`, 8cb10c5 |
-| Bitstream | packs | **not packed** for the telemetry image, which did not route; run 6's packed | `runs/pnr-full-6.rst`, 8cb10c5 |
-| Line rate, 8 ports, 64, 65 and 1,518 bytes | no loss | met, 11.901 Mpps aggregate at 64 bytes | `runs/sim-full-rate.rst` section 8, e4f01b1 |
+| Every clock, hold too, committed seed and one more | met | **not met**: router2 routed no seed of the telemetry image; router1 routed one placement with core_clk at 84.85 MHz and every other clock met, without clock constraints during routing (known issue 1) | `runs/pnr-full-9.rst`, 10a3a24 and 4db2e79 |
+| LUT use | about 52,000 (plan) | **55,970 LUT4 equivalents after synthesis, 65,236 TRELLIS_COMB (77 %) after packing** (known issue 2) | `make synth`, `make pack`, c0e23cb |
+| EBR | at most 208 | 207 | `make synth`, c0e23cb |
+| Global nets | at most 16 | 15 (12 clocks, 3 resets) | `make pack`, c0e23cb |
+| Bitstream | packs | **not packed** for the telemetry image, which has no timing-driven route; run 6's packed | `runs/pnr-full-6.rst`, 8cb10c5 |
+| Line rate, 8 ports, 64, 65 and 1,518 bytes | no loss | met, 11.901 Mpps aggregate at 64 bytes; 65 and 1,518 bytes met on e4f01b1 | `make full-rate` (line_rate_64), 4db2e79; `runs/sim-full-rate.rst` section 8, e4f01b1 |
 | Sink ports chained at 64 bytes | no loss | met | `runs/sim-full-rate.rst` section 8, e4f01b1 |
-| Transit ports at line rate with records, and at full ingress rate | no loss; only CONG_DROP, equal to the excess | met, 0.99944 to 1.0 of the egress line rate with records; at full ingress rate every refused copy is in CONG_DROP | `runs/sim-full-rate.rst` section 8, e4f01b1 |
-| RX clocks at +100 and -100 ppm | no loss | met, 11.905 and 11.903 Mpps | `runs/sim-full-rate.rst` section 8, e4f01b1 |
-| Telemetry at line rate, 8K flows, at least 256 MB/s offered | no frame loss, DIGEST_DROP 0, export at least 256 MB/s over 1 ms | met, 11.904 Mpps with no loss, DIGEST_DROP 0, 301.8 MB/s exported | `runs/sim-full-rate.rst` section 8, e4f01b1 |
+| Transit ports at line rate with records, and at full ingress rate | no loss; only CONG_DROP, equal to the excess | met; transit_rate_64 passes on c0e23cb, and at full ingress rate every refused copy is in CONG_DROP (e4f01b1) | `make full-rate` (transit_rate_64), c0e23cb; `runs/sim-full-rate.rst` section 8, e4f01b1 |
+| RX clocks at +100 and -100 ppm | no loss | met, 11.905 and 11.903 Mpps | `runs/sim-tx-phase.rst`, 761237d |
+| Telemetry at line rate, 8K flows, at least 256 MB/s offered | no frame loss, DIGEST_DROP 0, export at least 256 MB/s over 1 ms | met, 11.904 Mpps with no loss, DIGEST_DROP 0, 301.8 MB/s exported | `make full-rate` (tel_rate_8k), c0e23cb |
 | 125 us host stall at that rate | REPORT_DROP 0 | met, FLAGA high 126.4 us, REPORT_DROP 0 | `runs/sim-full-rate.rst` section 8, e4f01b1 |
 | 200 us host stall | drops counted, gap visible, numbering resumes | met, REPORT_DROP 302 equal to one visible gap of 302, numbering resumed | `runs/sim-full-rate.rst` section 8, e4f01b1 |
-| Report stream against the bit-exact model | field by field | every received report equal to the model's | `runs/sim-short.rst` section 9, c47c19c; `runs/sim-full-rate.rst` section 8, e4f01b1 |
+| Report stream against the bit-exact model | field by field | every received report equal to the model's | short suite, c0e23cb; `runs/sim-full-rate.rst` section 8, e4f01b1 |
 | False suppression at 8K flows | under 1 % | 0.128 % in the model at the worst bank load; 0.111 % in the RTL at full rate (12 of 10,816 changes, the model's count for the same traffic) | `runs/model-stats.rst`; `runs/sim-full-rate.rst`, e4f01b1 |
 | Idle 64-byte latency | under 2 us | met, 1,546 to 1,682 ns pin to pin | `runs/sim-full-rate.rst` section 8, e4f01b1 |
-| Hop latency against the pin-to-pin time | within one core clock (10 ns) | met, -5.0 to +5.0 ns over 13,299 records of the short suite and over the records of transit_rate_64 and transit_congested_64 | `runs/sim-tx-phase.rst`, 761237d |
-| Short top-level suite | all pass | 47 passed, 0 failed | `runs/sim-short.rst` section 10, 1b03797 |
-| Unit benches, telemetry included | all pass | pass, with the telemetry benches 22 of 22 | `make unit` in CI of a9ab9ed (`runs/ci.rst`) |
-| CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 937 s (loaded machine) | `runs/ci.rst` section 4, a9ab9ed |
-| Line coverage of the RTL | 90 % | 96.5 % (3,917 of 4,058 lines) | `runs/sim-coverage.rst` section 3, e4f01b1 |
-| Four-state run (Icarus) | no unknown control output | met | `runs/sim-icarus.rst`, e4f01b1 |
-| Netlist smoke test | passes | met, smoke case passes on the synth_ecp5 netlist in Verilator | `runs/sim-netlist.rst`, e4f01b1 |
+| Hop latency against the pin-to-pin time | within one core clock (10 ns) | met, -5.0 to +5.0 ns over the records of the short suite and over 12,056 records of transit_rate_64 | short suite and `make full-rate`, c0e23cb; `runs/sim-tx-phase.rst` |
+| Short top-level suite | all pass | 47 passed, 0 failed | `make sim`, c0e23cb |
+| Unit benches | all pass | all pass on 260a044; telemetry 22 of 22 and the statistics proof on c0e23cb; TX 7 of 7 on 78ccb15 | `make unit` |
+| CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 719 s (loaded machine) | `runs/ci.rst` section 5, 7442032 |
+| Line coverage of the RTL | 90 % | 96.5 % (3,917 of 4,058 lines); not run again on c0e23cb | `runs/sim-coverage.rst` section 3, e4f01b1 |
+| Four-state run (Icarus) | no unknown control output | met (it did not build on c0e23cb, see known issue 18) | `make four-state`, 3718aa4 |
+| Netlist smoke test | passes | met, smoke case passes on the synth_ecp5 netlist in Verilator | `runs/sim-netlist.rst` section 4, c0e23cb |
 | Protocol models (Rumur) | pass | both pass | `runs/murphi.rst`, rerun on e4f01b1 |
-| Pin and bank plan | every port on its planned pin and standard | met, 154 pins | `make pincheck` |
-| Planted faults | each caught | 7 of 8 caught, M006 shown equivalent and kept listed | `make mutate` in CI of a9ab9ed (`runs/ci.rst`) |
+| Pin and bank plan | every port on its planned pin and standard | met, 154 pins | `make pincheck`, c0e23cb |
+| Planted faults | each caught | 7 of 8 caught, M006 shown equivalent and kept listed | `make mutate`, 78ccb15 |
 
 The routed results of the whole device are given below (Fmax in MHz, the
 best and worst routed seed of each run). Runs 1 to 6 are the image without
-telemetry. No hold or min-time violation was listed in any routed seed.
+telemetry. No hold or min-time violation was listed in any routed seed of
+runs 1 to 6. The router1 route of run 9 was made without clock constraints,
+so its figures are routed delays but not a timing-driven result.
 
 | Run | Commit | Seeds routed | core_clk (100) | tx_clk (125) | worst rx_clk (125) | pkt_clk (62.5) | bridge_clk (100) |
 |---|---|---|---|---|---|---|---|
@@ -90,79 +97,76 @@ telemetry. No hold or min-time violation was listed in any routed seed.
 | 6 | 8cb10c5, analytic placer | 4 of 4 | 83.4 to 93.7 | 120.6 to 131.0 | 154.8 to 165.9 | 83.3 to 89.0 | 107.5 to 127.6 |
 | 7 | 669b4ed, telemetry, density 0.7 | 0 of 4 | not routed | not routed | not routed | not routed | not routed |
 | 8 | e4f01b1, telemetry, density 0.9 | 0 of 4 | not routed, placement estimate 54.7 to 64.1 | not routed | not routed | not routed | not routed |
+| 9 | b016e62 (84 %), router2 | 0 of 2 | not routed, placement estimate 67.5 to 71.4 | not routed | not routed | not routed | not routed |
+| 9 | 4db2e79 (80 %), router2 | 0 of 4 | not routed, placement estimate 61.4 to 67.2 | not routed | not routed | not routed | not routed |
+| 9 | 10a3a24 (83 %), router1 | 1 of 1 finished | 84.85 | 129.13 | 179.12 | 82.65 | 115.54 |
 
 ## Known issues
 
 Each entry gives the reason. Numbers refer to this list only.
 
-1. **Timing is not met.** No seed of the two whole-device runs of the
-   image with telemetry routed (runs 7 and 8), so that image has no routed
-   timing, hold or crossing figure. The best routed figures are those of
-   run 6, without telemetry: core_clk 93.7 MHz against 100, tx_clk met on two
-   seeds of four, every other clock met. Run 8's placement estimates give
-   core_clk 54.7 to 64.1 MHz. Out of context (`runs/ooc.rst`, e4f01b1, static
-   placer, seeds 1 and 2) the receive path, egress path, bridge, registers,
-   digest unit and report builder meet their targets a third above their
-   clocks; the lookup unit misses on one seed (132.8 MHz against 133), the
-   buffer reaches 120.7 and 128.6 MHz on core_clk (it meets 133 MHz on all
-   four seeds with the settings of its own chapter), and the stage unit did
-   not finish placing (103 to 117 MHz with two slots per port and the
-   analytic placer). The attempts so far, each aimed at the paths of the run
-   before: synchronizers apart, reset nets and per-port tx_clk resets (runs
-   1 and 2); registered configuration, time and stream copies (run 3); the
-   analytic placer (runs 5 and 6); port regions (`runs/pnr-floorplan-1.rst`),
-   which showed that every path from a port to the centre must be registered
-   first; then the registered receive arbiter pick with a header prefetch in
-   each port, the registered TX FIFO room flag, the registered release pick,
-   admission, prefetch and reader paths in the buffer, and the registered
-   event and request offers of the stage unit (run 8). What limits the image
-   now is its size (issue 2): at 83 % of the LUTs (run 7) and at 94 % (run 8)
-   the router diverged. The receive ports now have 32-entry tables, each read
-   through its own address register, and their FIFO data leave the EBR
-   through its output register. Out of context this takes the receive path
-   from 11,451 to 9,437 TRELLIS_COMB and from 416 to 208 DPR16X4
-   (`runs/ooc-rx-tables.rst`), and the whole image has not been run again
-   since. The next steps are a smaller capture unit (the eight take about
-   9,500 LUT4) and the EBR output register for the other users of
-   atw_ram_sdp's OUTREG (the lookup table, report builder and digest RAMs,
-   where it is still a fabric flip-flop).
-2. **The image is far larger than planned.** Synthesis gives 67,123 LUT4
-   equivalents (80.3 %) against the plan's 51,900, and 49,870 flip-flops.
-   The per-unit figures of `make synth` against the requirements' estimate
-   table are: receive path 9,051 (16,000 estimated), parser, flow key and
-   learning table 4,395 (6,000), shared buffer 13,314 (5,000), egress 15,049
-   (14,400), digest and Bloom 5,658 (4,000), sampler, report builder and
-   ordered buffer 14,661 (3,000), bridge, registers, time and statistics
-   6,309 (3,500). The stage unit's capture logic (about 1,180 LUT4 per port
-   with four staging slots) and the parser's hashes, which synthesis removed
-   while nothing used them, account for most of the growth over the plan.
-   The estimates are estimates, and the design was neither padded nor cut to
-   meet them.
+1. **Timing is not met.** The telemetry image has one routed placement (run
+   9, 10a3a24 at 83 % of the LUTs, seed 1, router1): core_clk reaches 84.85
+   MHz against 100, and tx_clk (129.1), the receive clocks (179.1 at worst),
+   pkt_clk (82.7) and bridge_clk (115.5) meet their targets, but the clocks
+   were not constrained while it was routed and hold was not examined. Its
+   worst core_clk path runs inside one capture unit from the record queue
+   through the event offer select into the digest report end and its
+   rounding, with 8.9 ns of 11.8 ns in routing; c0e23cb keeps that end per
+   slot, which removes the adder from the path, and has not been placed.
+   router2 did not converge on any seed at 80 % (4db2e79, four seeds) or 84 %
+   (b016e62, two seeds), as in runs 7 and 8, so the flow now uses router1.
+   Out of context the stage unit reaches 104.1 to 109.3 MHz on core_clk with
+   the heap placer (c0e23cb, `runs/synth-capture.rst`) and the buffer 127.8
+   and 129.1 MHz (5d60aee, Shared Buffer and Queue Manager chapter, section
+   11), against 133; the receive path, egress path, registers and digest unit
+   meet their targets (`runs/ooc-rx-tables.rst`, `runs/ooc-egress.rst`,
+   `runs/synth-stats.rst`, `runs/digest-area.rst`). The attempts so far, each
+   aimed at the paths of the run before: synchronizers apart, reset nets and
+   per-port tx_clk resets (runs 1 and 2); registered configuration, time and
+   stream copies (run 3); the analytic placer (runs 5 and 6); port regions
+   (`runs/pnr-floorplan-1.rst`); registered arbiter, FIFO, buffer and stage
+   paths (run 8); the area cuts and router1 (run 9). The next steps are a
+   timing-driven router1 run of c0e23cb on four seeds, the capture unit's
+   next-dword decision and request offer select, and the buffer's release-
+   pick clear.
+2. **The image is larger than planned.** Synthesis of c0e23cb gives
+   55,970 LUT4 equivalents and 51,491 flip-flops against the plan's 51,900
+   LUTs, and nextpnr packs it into 65,236 TRELLIS_COMB (77 %) with 207 of
+   208 EBR, from 79,197 (94 %) at e4f01b1. A DPR16X4 takes six TRELLIS_COMB,
+   so distributed RAM weighs three times more after packing than in the LUT4
+   equivalents. Against the requirements' estimate table the shared buffer
+   is about twice its estimate and the sampler, report builder and ordered
+   buffer row almost four times, because each of the eight capture units
+   keeps a 16 x 128-bit word ring and its walker (`runs/synth-units.rst`,
+   4db2e79). One EBR is left. The estimates are estimates, and the design
+   was neither padded nor cut to meet them.
 3. **The grant phase correction rests on an assumed count path.** The
-   egress path meets its out-of-context targets again (`flow/ooc.py`,
-   f2bacdf, seeds 1 and 2: core_clk 159.8 and 158.5 MHz, tx_clk 172.7 and
-   172.2 MHz against 133 and 167), and its synthesis fell from 12,163 LUT4
-   and 1,536 CCU2C to 10,951 and 1,256 (Egress Path chapter, section 11). The
-   correction (section 3.4 of that chapter) still assumes that the tx cycle
-   count reaches its first core_clk flop within 2 ns, which no routed report
-   isolates, and the whole image has not been placed since.
+   correction (Egress Path chapter, section 3.4) assumes that the tx cycle
+   count reaches its first core_clk flop within 2 ns. No routed report
+   isolates that path: the longest tx_clk to core_clk path of run 9 is a
+   reset synchronizer (2.57 ns).
 4. **Two staging slots were not enough, four are not bounded by design.**
-   With four slots per port the three full-rate telemetry runs show
-   DIGEST_DROP 0, but the wait for the report builder has no hard bound, so
-   four slots give margin rather than a guarantee (telemetry chapter,
-   section 13.3). A sampled copy that finds no slot loses its postcard,
-   counted in DIGEST_DROP without a gap in the numbering.
+   With four slots per port the full-rate telemetry runs show DIGEST_DROP 0,
+   but the wait for the report builder has no hard bound, so four slots give
+   margin rather than a guarantee (telemetry chapter, section 13.3). A
+   sampled copy that finds no slot loses its postcard, counted in
+   DIGEST_DROP without a gap in the numbering. A record can wait in the
+   capture unit's record queue up to 16 cycles a word while the walker
+   writes, which delays the slot's request and release; the slot hold table
+   does not include this wait, and the queue bound rests on the written
+   argument and a simulation check.
 5. **I/O timing rests on assumed figures.** The RGMII and bridge budgets use
    the PHY's internal delay, the FX3 setup and hold figures and a clock-tree
    delay that are assumed and marked in the specification. nextpnr does not
    time the DDR inputs. DR-10 stays open until the routed clock delays are
    read into the bridge budget.
-6. **Clock-crossing delays from a routed design.** `scripts/check_crossings.py`
+6. **Clock-crossing delays from a timing-driven route.** `scripts/check_crossings.py`
    reads the worst routed path of every clock pair and checks it against the
-   bound of its destination clock. It passes on the routed log of run 6,
-   seed 1 (no telemetry); the image with telemetry has no routed design to read, so
-   the telemetry crossings are bounded only out of context (1.1 to 2.4 ns in
-   the unit chapters), and DR-26 stays open.
+   bound of its destination clock. It passes on run 6, seed 1 (no
+   telemetry), and on the router1 route of the telemetry image in run 9
+   (10a3a24, seed 1), whose clocks were not constrained while it was routed.
+   DR-26 stays open until a timing-driven route of the landed RTL is read.
 7. **Global reset insertion delay is assumed.** nextpnr gives the DCCA
    global nets that carry por_core, rst_core and rst_pkt zero delay, so up to
    3.0 ns (assumed) must be found in the slack of those paths.
@@ -194,8 +198,43 @@ Each entry gives the reason. Numbers refer to this list only.
     events fall 194 ns or more inside each bridge reset on the present RTL,
     and it reads the event times from the design. A pipeline change that
     moves an event near an edge makes the case fail until it is retimed.
-12. **Planted faults M001 and M002 are caught only by the buffer lint's
-    width warning**, because the stuck-zero operator writes a 1-bit zero into
-    a 16-bit field; the buffer simulation cases pass with M001 in place.
+12. **Planted faults M001 and M002 are caught only by the buffer lint**
+    (`make mutate` on 78ccb15). Before the buffer store was rewritten the
+    buffer simulation cases passed with M001 in place; that was not run again
+    on the new store.
 13. **Egress link utilization** in the hop record and the digest input,
     which the requirements ask for after the first release, is not built.
+14. **The equivalence of the area cuts rests on traces, except for the
+    statistics block.** The buffer, digest and egress cuts were compared
+    cycle by cycle with the revision before them on their unit benches'
+    stimulus, not formally. The statistics block is proven equal to its
+    previous design by induction, with the counter RAMs cut out and assumed
+    to start equal (`runs/synth-stats.rst`).
+15. **The capture unit's bench counts moved with the registered free slot.**
+    In c0e23cb three stage bench cases changed their counts of copies
+    without a slot and refused events (for example 25 to 27 in period0),
+    while a check that the new register equals the old select never fired.
+    The likely cause, the testbench's $urandom calls being taken in another
+    order by the rebuilt model, was not confirmed by a trace.
+16. **The receive slot bound has a margin of one frame.** 32 stamp and
+    header slots cover at most 30 unfetched frames at line rate with the
+    refusal limit at 31 (Receive Path chapter, section 5.1); the bound rests
+    on a hand relaxation and a numeric search, and the worst pattern the
+    bench reaches is 27. The half order of the 36-bit FIFO EBR tiles follows
+    the Yosys mapper, and nextpnr's own PDPW16KD lowering orders them the
+    other way; no hardware was run.
+17. **Review findings of the area revision are open** (`doc/design_review.rst`,
+    DR-27 to DR-31). The grant phase correction turns a count path longer
+    than 2 ns, skew included, into a silent error of 2 ns per 2 ns of path,
+    which breaks the one-core-clock bound at 6 ns (DR-27), and the grant
+    count's routed bound must be about 15 ns rather than 20 (DR-28). The
+    capture unit's ring bound undercounts IPv4 keys with options and tagged
+    IPv6 keys behind a shim; it holds on the egress only because a port's
+    descriptors are at least about 60 cycles apart (DR-29). The receive slot
+    inequality needs a per-port cap (DR-30). The EBR count of 207 reverses
+    DR-26's fix and leaves one EBR (DR-31).
+18. **A declaration after use passed lint and synthesis.** The capture unit of
+    c0e23cb read p1_valid before declaring it. Verilator and Yosys accepted
+    it, and the four-state run failed to build in Icarus until 3718aa4 moved
+    the declaration. The CI does not build the RTL with Icarus, so the same
+    slip would pass CI again.

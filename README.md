@@ -236,5 +236,5 @@ Each entry gives the reason. Numbers refer to this list only.
 18. **A declaration after use passed lint and synthesis.** The capture unit of
     c0e23cb read p1_valid before declaring it. Verilator and Yosys accepted
     it, and the four-state run failed to build in Icarus until 3718aa4 moved
-    the declaration. The CI does not build the RTL with Icarus, so the same
-    slip would pass CI again.
+    the declaration. No CI step builds the telemetry units with Icarus, so
+    the same slip there would pass CI again.

@@ -65,10 +65,11 @@ was made with every clock constrained. Routed with the clocks added through
 ``--pre-route``, seed 2 of the same netlist was far slower: router1 had taken
 541 s for its first 4,000 iterations, against 27 s for 1,000 without
 constraints, with all 304,866 arcs still queued, and it was stopped. Trial 3
-on 78ccb15 (77 %, seeds 1 and 2, router1 with the LPF's clocks) had not left
-placement when the runs were stopped; seed 2 stayed in the first placer
-iteration for more than 30 minutes, as seeds 1 and 2 of ``make pnr`` did for
-15 to 22 minutes.
+ran the whole flow on 78ccb15 (77 %) with router1 and the LPF's clocks. Seed 1
+was routing when it was stopped, after 189,000 iterations in 497 s with
+191,962 arcs still queued. Seed 2 stayed in the first placer iteration for
+more than 30 minutes, as seeds 1 and 2 of ``make pnr`` did for 15 to 22
+minutes, and was stopped.
 
 ===============  ======  ================  ===========================
 Clock            Target  Seed 1 routed     Worst path, logic + routing

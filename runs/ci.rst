@@ -159,3 +159,14 @@ Every step passed:
 The short suite set the wall time. As before, the apt and pip install paths
 of ``.ci/run`` were not exercised, because every tool was already installed.
 The Debian package names given there for sby and yices-smt2 were not tried.
+
+A second fresh clone, of commit 074d777 (the RTL of 3718aa4, with the capture
+unit's declaration moved), passed the same way on a quieter machine:
+
+.. code-block:: text
+
+   ci: unit        passed    597 s
+   ci: sim         passed    649 s
+   ci: synth       passed    644 s
+   ci: wall time 667 s, logs in build/ci
+   ci: 9 passed, 0 failed

@@ -77,7 +77,7 @@ earlier joins of the same unit changes (`runs/pnr-full-9.rst`).
 | Hop latency against the pin-to-pin time | within one core clock (10 ns) | met, -5.0 to +5.0 ns over the records of the short suite and over 12,056 records of transit_rate_64 | short suite and `make full-rate`, c0e23cb; `runs/sim-tx-phase.rst` |
 | Short top-level suite | all pass | 47 passed, 0 failed | `make sim`, c0e23cb |
 | Unit benches | all pass | all pass on 260a044; telemetry 22 of 22 and the statistics proof on c0e23cb; TX 7 of 7 on 78ccb15 | `make unit` |
-| CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 719 s (loaded machine) | `runs/ci.rst` section 5, 7442032 |
+| CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 667 s | `runs/ci.rst` section 5, 074d777 |
 | Line coverage of the RTL | 90 % | 96.5 % (3,917 of 4,058 lines); not run again on c0e23cb | `runs/sim-coverage.rst` section 3, e4f01b1 |
 | Four-state run (Icarus) | no unknown control output | met (it did not build on c0e23cb, see known issue 18) | `make four-state`, 3718aa4 |
 | Netlist smoke test | passes | met, smoke case passes on the synth_ecp5 netlist in Verilator | `runs/sim-netlist.rst` section 4, c0e23cb |

@@ -237,11 +237,13 @@ module atw_regs (
     wire [31:0] stats_rdata;
     wire        stats_overflow;
 
+    `include "atw_counter_masks.vh"
+
     atw_stats #(
         .COUNT (COUNTERS),
         .IBITS (8),
-        .WIDE  (wide_mask_const(0)),
-        .BURST (burst_mask_const(0))
+        .WIDE  (counter_wide_mask(0)),
+        .BURST (counter_burst_mask(0))
     ) u_stats (
         .clk          (core_clk),
         .por          (por_core),
@@ -254,33 +256,6 @@ module atw_regs (
         .acc_rdata    (stats_rdata),
         .pending_overflow (stats_overflow)
     );
-
-    function [COUNTERS-1:0] wide_mask_const;
-        input integer unused;
-        integer k;
-        begin
-            wide_mask_const = {COUNTERS{1'b0}};
-            wide_mask_const[17] = 1'b1;
-            wide_mask_const[19] = 1'b1;
-            for (k = 0; k < 8; k = k + 1) begin
-                wide_mask_const[GLOBALS + 21*k + 1] = 1'b1;
-                wide_mask_const[GLOBALS + 21*k + 8] = 1'b1;
-            end
-        end
-    endfunction
-
-    // The telemetry events can arrive in every cycle: the digest unit's
-    // pulses leave a FIFO in bursts, and a buffer flush is counted as a train
-    // of REPORT_DROP pulses.
-    function [COUNTERS-1:0] burst_mask_const;
-        input integer unused;
-        integer k;
-        begin
-            burst_mask_const = {COUNTERS{1'b0}};
-            for (k = 8; k < GLOBALS; k = k + 1)
-                burst_mask_const[k] = 1'b1;
-        end
-    endfunction
 
     // ---------------------------------------------------------------------
     //  Address decode

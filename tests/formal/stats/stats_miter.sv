@@ -18,29 +18,7 @@ module stats_miter #(
     //  Masks of the register file
     // ---------------------------------------------------------------------
 
-    function [COUNTERS-1:0] wide_mask;
-        input integer unused;
-        integer k;
-        begin
-            wide_mask = {COUNTERS{1'b0}};
-            wide_mask[17] = 1'b1;
-            wide_mask[19] = 1'b1;
-            for (k = 0; k < 8; k = k + 1) begin
-                wide_mask[GLOBALS + 21*k + 1] = 1'b1;
-                wide_mask[GLOBALS + 21*k + 8] = 1'b1;
-            end
-        end
-    endfunction
-
-    function [COUNTERS-1:0] burst_mask;
-        input integer unused;
-        integer k;
-        begin
-            burst_mask = {COUNTERS{1'b0}};
-            for (k = 8; k < GLOBALS; k = k + 1)
-                burst_mask[k] = 1'b1;
-        end
-    endfunction
+    `include "atw_counter_masks.vh"
 
     // ---------------------------------------------------------------------
     //  Both designs on the same inputs
@@ -52,8 +30,8 @@ module stats_miter #(
     atw_stats_ref #(
         .COUNT (COUNTERS),
         .IBITS (8),
-        .WIDE  (wide_mask(0)),
-        .BURST (burst_mask(0))
+        .WIDE  (counter_wide_mask(0)),
+        .BURST (counter_burst_mask(0))
     ) u_ref (
         .clk              (clk),
         .por              (por),
@@ -70,8 +48,8 @@ module stats_miter #(
     atw_stats #(
         .COUNT (COUNTERS),
         .IBITS (8),
-        .WIDE  (wide_mask(0)),
-        .BURST (burst_mask(0))
+        .WIDE  (counter_wide_mask(0)),
+        .BURST (counter_burst_mask(0))
     ) u_new (
         .clk              (clk),
         .por              (por),

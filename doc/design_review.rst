@@ -126,9 +126,9 @@ DR-24  medium    Three REPORT_DROP sources (admission,     One backlog count giv
                  and lose a count
 DR-25  low       A postcard copies slot words that hold    Staging reads beyond a postcard's key     Stage bench case basic against the        closed
                  path elements into its zero padding       return zero                               model's postcards
-DR-26  low       The EBR budget counts 207 of 208 with     Slots and FIFOs in LUT RAM, crossings     Synthesis EBR count (200) and the         open
-                 the metadata RAM, and the telemetry       listed in the clock plan                  release crossing report
-                 crossings were not listed
+DR-26  low       The EBR budget counts 207 of 208 with     EBR ceiling of 207 checked at synthesis   Synthesis EBR check (207 of 208,          open
+                 the metadata RAM, and the telemetry       (DR-31), crossings listed in the clock    c0e23cb) and the release crossing
+                 crossings were not listed                 plan                                      report
 DR-27  medium    A count path of 2.5 ns (6.5 ns) from the  Sampling flops placed next to the MAC's   Not yet built                             open
                  tx cycle count to its first core_clk      count register, a release check of the
                  flop makes the age tracker start 2 ns (6  routed delay plus skew against 1.5 ns,
@@ -157,9 +157,9 @@ DR-30  low       The unfetched-frame inequality of         Per-port cap added; w
                  each other port's frames by the takes,
                  so at S = 0 it gives 31 unfetched
                  frames, the refusal limit
-DR-31  low       DR-26's fix (slots in LUT RAM, 200 EBR)   DR-26 restated with a check against a     Synthesis EBR count                       open
-                 no longer holds: the staging slots moved  ceiling of 207, and the utilization
-                 into EBR and the count is 207 of 208,     change held to the record's reserved
+DR-31  low       DR-26's fix (slots in LUT RAM, 200 EBR)   DR-26 restated with a check against a     ``scripts/utilization.py`` in make        closed
+                 no longer holds: the staging slots moved  ceiling of 207, and the utilization       synth fails above 207 EBR (flow test
+                 into EBR and the count is 207 of 208,     change held to the record's reserved      with 208); c0e23cb synthesizes to 207
                  leaving one EBR for the utilization       bits
                  change
 =====  ========  ========================================  ========================================  ========================================  ======

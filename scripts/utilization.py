@@ -10,7 +10,7 @@ the synthesis kept in hierarchy and the cells of its top module, and gives
 the counts of every top-level instance against the estimate table of the
 requirements. --report writes the same text to FILE. Exits non-zero when a
 report has no cell table, a count cannot be read, an instance has no module
-statistics, or the design does not fit."""
+statistics, the design does not fit, or it uses more than 207 EBR."""
 import argparse
 import json
 import re
@@ -18,6 +18,8 @@ import sys
 
 DEVICE_LUTS = 83640
 DEVICE_EBR = 208
+# One EBR stays free for the link-utilization extension (Resource Budgets).
+EBR_CEILING = 207
 PLAN_LUTS = 51900
 PLAN_EBR = 184
 
@@ -190,6 +192,8 @@ def main():
             handle.write(text)
     if total["EBR"] > DEVICE_EBR or total["LUTs"] > DEVICE_LUTS:
         sys.exit("utilization: design does not fit the device")
+    if total["EBR"] > EBR_CEILING:
+        sys.exit(f"utilization: {total['EBR']} EBR, above the ceiling of {EBR_CEILING}")
     return 0
 
 

@@ -217,6 +217,13 @@ With 198 of 208 EBR specified and the report staging of the rewrite units and
 the bridge staging still uncounted, ten EBR remain, which leaves little room
 for the link-utilization extension or a later change.
 
+The synthesized image uses 207 of the 208 EBR, since the staging RAM of each
+capture unit moved into an EBR of its own. The ceiling is 207, and
+``scripts/utilization.py`` fails a synthesis above it, so one EBR stays free.
+The link-utilization extension must fit without it. Its field takes bytes
+14 and 15 of the hop record, which are reserved today, so the record length,
+the staging slots and the report formats keep their sizes.
+
 The LUT estimate is 51,900 of 83,640, or 62 %. The first release is to be
 followed by egress link utilization in each hop record and digest input, which
 grows the rewrite and digest units by under a tenth, at most

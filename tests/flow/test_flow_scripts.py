@@ -74,6 +74,17 @@ def test_utilization_rejects_overfull(tmp_path):
     assert run("utilization.py", write(tmp_path, "stat.txt", text)).returncode == 1
 
 
+def test_utilization_rejects_ebr_over_ceiling(tmp_path):
+    text = STAT.replace("4   DP16KD", "208   DP16KD")
+    result = run("utilization.py", write(tmp_path, "stat.txt", text))
+    assert result.returncode == 1 and "ceiling of 207" in result.stderr
+
+
+def test_utilization_takes_ebr_at_ceiling(tmp_path):
+    text = STAT.replace("4   DP16KD", "207   DP16KD")
+    assert run("utilization.py", write(tmp_path, "stat.txt", text)).returncode == 0
+
+
 PACK = """Info: Device utilisation:
 Info: 	          TRELLIS_IO:   154/  365    42%
 Info: 	                DCCA:    12/   56    21%

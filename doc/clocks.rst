@@ -354,9 +354,9 @@ rst_core                        core_clk        pkt_clk         atw_reset_sync  
 Link RAM, core copy             pkt_clk         core_clk        Dual-clock EBR                    Read at least one queue crossing
                                                                                                   after it was written
 **Egress, per port**
-TX FIFO entries                 core_clk        tx_clk          atw_tx_fifo, 10-bit Gray          Pointer skew below 8 ns
+TX FIFO entries                 core_clk        tx_clk          atw_async_fifo, 10-bit Gray       Pointer skew below 8 ns
                                                                 pointers
-FIFO joint reset                both            both            Inside atw_tx_fifo                Release in each clock
+FIFO joint reset                both            both            Inside atw_async_fifo             Release in each clock
 Grant                           tx_clk          core_clk        atw_sync_pulse                    Events at least 150 ns apart
 tx cycle count, 4 bits          tx_clk          core_clk        Gray count, two flops             Path below 2 ns (assumed), bit skew
                                                                                                   below 8 ns

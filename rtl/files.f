@@ -36,7 +36,6 @@ rtl/top/atw_time.v
 rtl/tx/atw_egress_path.v
 rtl/tx/atw_egress_port.v
 rtl/tx/atw_rgmii_tx.v
-rtl/tx/atw_tx_fifo.v
 rtl/tx/atw_tx_mac.v
 rtl/tx/atw_tx_rewrite.v
 rtl/tel/atw_tel_hash_bin.v

@@ -5,7 +5,7 @@ Egress Path
 ~~~~~~~~
 
 Each of the eight egress ports has a rewrite unit in core_clk, a TX FIFO of
-one EBR (``atw_tx_fifo``) that crosses from core_clk to tx_clk, a TX MAC in
+one EBR (``atw_async_fifo`` with a room flag) that crosses from core_clk to tx_clk, a TX MAC in
 tx_clk that sends
 one byte per cycle, and six ODDRX1F cells that drive the RGMII pins. The
 top module is ``atw_egress_path`` and one port is ``atw_egress_port``
@@ -440,8 +440,8 @@ least every 80 ns, while the MAC takes 128 ns to send 16 bytes and starts
 64 ns after it sees the header. The generated words make a pushed frame run
 further ahead. The FIFO holds 2,048 bytes (512 entries).
 
-The rewrite unit writes only while a room flag is set. ``atw_tx_fifo`` forms
-the flag from registers alone: the synchronized read pointer is decoded into
+The rewrite unit writes only while a room flag is set. The FIFO, built with
+HIGH = 506, forms the flag from registers alone: the synchronized read pointer is decoded into
 a register, the fill count is registered from it and the flag from the
 count, and the rewrite unit registers the flag once more. Up to five writes
 can therefore land after the write count that the flag was formed from, the
@@ -496,9 +496,9 @@ the release timing run.
 =====================  =========  =========  =======================  ===================================
 Signal                 From       To         Structure                Bound
 =====================  =========  =========  =======================  ===================================
-TX FIFO entries        core_clk   tx_clk     atw_tx_fifo, 10-bit      Gray pointer skew below 8 ns
+TX FIFO entries        core_clk   tx_clk     atw_async_fifo, 10-bit   Gray pointer skew below 8 ns
                                              Gray pointers each way
-FIFO joint reset       both       both       Inside atw_tx_fifo       Release in each clock
+FIFO joint reset       both       both       Inside atw_async_fifo    Release in each clock
 Grant                  tx_clk     core_clk   atw_sync_pulse           Events at least 150 ns apart
 tx cycle count         tx_clk     core_clk   4-bit Gray count, two    Path below 2 ns (assumed), bit
                                              flops                    skew below 8 ns

@@ -5,9 +5,17 @@
 // asynchronously by the same assertion, so no pointer is ever seen to jump by
 // more than one code. Each side releases in its own clock. The write side
 // accepts nothing until the read side has also left reset. Reads show ahead.
+//
+// With HIGH above zero, wr_ready is a registered room flag: the synchronized
+// read pointer is decoded into a register, the fill count is registered from
+// that and the flag from the count, so no path from the pointer synchronizer
+// reaches the writer in one cycle. The writer must honour the flag, and one
+// that registers it once more can still land five writes after the count the
+// flag was formed from, so HIGH must stay at least five below the depth.
 module atw_async_fifo #(
     parameter WIDTH = 32,
-    parameter ABITS = 4
+    parameter ABITS = 4,
+    parameter HIGH  = 0
 ) (
     input  wire             wr_clk,
     input  wire             wr_rst,
@@ -59,7 +67,7 @@ module atw_async_fifo #(
     //  Write side
     // ---------------------------------------------------------------------
     wire [ABITS:0] rd_gray_w;
-    wire [ABITS:0] rd_bin_w;
+    wire           push;
 
     atw_sync_bits #(.WIDTH(ABITS+1)) u_rptr (
         .clk(wr_clk), .rst(w_rst), .d(rd_gray_r), .q(rd_gray_w)
@@ -67,18 +75,47 @@ module atw_async_fifo #(
 
     genvar i;
     generate
-        for (i = 0; i <= ABITS; i = i + 1) begin : g_rbin
-            assign rd_bin_w[i] = ^rd_gray_w[ABITS:i];
+        if (HIGH == 0) begin : g_full
+            wire [ABITS:0] rd_bin_w;
+
+            for (i = 0; i <= ABITS; i = i + 1) begin : g_rbin
+                assign rd_bin_w[i] = ^rd_gray_w[ABITS:i];
+            end
+
+            wire [ABITS:0] used_w = wr_bin - rd_bin_w;
+            wire full = used_w[ABITS];
+
+            assign wr_ready = !full && !w_rst && !r_rst_in_w;
+            assign wr_used  = used_w;
+            assign push     = wr_en && wr_ready;
+        end else begin : g_room
+            localparam [ABITS:0] HIGH_LEVEL = HIGH;
+
+            reg [ABITS:0] rd_bin_w;
+            reg [ABITS:0] level;
+            reg           room;
+            integer       k;
+
+            // decoded pointer, fill count and room flag, one register each
+            always @(posedge wr_clk or posedge w_rst) begin
+                if (w_rst) begin
+                    rd_bin_w <= {(ABITS+1){1'b0}};
+                    level    <= {(ABITS+1){1'b0}};
+                    room     <= 1'b0;
+                end else begin
+                    for (k = 0; k <= ABITS; k = k + 1)
+                        rd_bin_w[k] <= ^(rd_gray_w >> k);
+                    level <= wr_bin - rd_bin_w;
+                    room  <= !r_rst_in_w && (level < HIGH_LEVEL);
+                end
+            end
+
+            assign wr_ready = room;
+            assign wr_used  = level;
+            assign push     = wr_en && !w_rst && !r_rst_in_w;
         end
     endgenerate
 
-    wire [ABITS:0] used_w = wr_bin - rd_bin_w;
-    wire full = used_w[ABITS];
-
-    assign wr_ready = !full && !w_rst && !r_rst_in_w;
-    assign wr_used  = used_w;
-
-    wire push = wr_en && wr_ready;
     wire [ABITS:0] wr_bin_next = wr_bin + 1'b1;
 
     always @(posedge wr_clk)

@@ -288,12 +288,14 @@ module atw_egress_port #(
     wire        fifo_valid;
     wire        fifo_pop;
 
-    atw_tx_fifo #(.WIDTH(36), .ABITS(9), .HIGH(506)) u_fifo (
+    /* verilator lint_off PINCONNECTEMPTY */
+    atw_async_fifo #(.WIDTH(36), .ABITS(9), .HIGH(506)) u_fifo (
         .wr_clk(core_clk), .wr_rst(rst_core), .wr_en(fifo_write), .wr_data(fifo_wdata),
-        .wr_room(fifo_room),
+        .wr_ready(fifo_room), .wr_used(),
         .rd_clk(tx_clk), .rd_rst(rst_tx), .rd_en(fifo_pop),
         .rd_data(fifo_rdata), .rd_valid(fifo_valid)
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     // =========================================================================
     //  TX MAC

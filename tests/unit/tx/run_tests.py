@@ -163,7 +163,7 @@ def compile_sim():
                ("atw_sync_bits.v", "atw_sync_pulse.v", "atw_reset_sync.v", "atw_async_fifo.v", "atw_skid.v")]
     rtl_tx = os.environ.get("ATW_TX_RTL", os.path.join(ROOT, "rtl", "tx"))
     sources += [os.path.join(rtl_tx, name) for name in
-                ("atw_tx_rewrite.v", "atw_tx_fifo.v", "atw_tx_mac.v", "atw_rgmii_tx.v",
+                ("atw_tx_rewrite.v", "atw_tx_mac.v", "atw_rgmii_tx.v",
                  "atw_egress_port.v", "atw_egress_path.v")]
     sources += [os.path.join(HERE, name) for name in
                 ("sim_oddrx1f.v", "tb_rgmii_sink.v", "tb_egress.v")]

@@ -20,6 +20,7 @@ LATENCY_TOLERANCE_NS = 10.0
 STAMP_SPREAD_NS = 20.0  # in the switch's time base, scaled by the reference offset
 MIN_FRAME = 64
 MAX_FRAME = 2048
+BYTE_NS_RX = 8.0
 
 # Clock return (Receive Path, section 7). The clock is lost 64 to 68 core
 # cycles after its last edge, the port hold ends about 80 ns after it returns,
@@ -31,6 +32,11 @@ RXC_PRESENT_NS = 10260.0
 # The SFD is judged against rx_clk_present two rx flops later, so a frame
 # within this band of the rise may go either way.
 RXC_PRESENT_BAND_NS = (RXC_PRESENT_NS - 20.0, RXC_PRESENT_NS + 60.0)
+
+# A copy counts as queued this long after its last byte at the RX pins. The
+# idle path needs about 450 ns from there to the class queue (Egress Path,
+# Idle latency), and the margin covers a lookup that waits behind others.
+QUEUED_AFTER_RX_NS = 2000.0
 CONFIG_REGISTERS = {
     0x0008: ("switch_id", lambda value: value & 0xFFFF),
     0x0010: ("hop_limit", lambda value: value & 0xF),
@@ -157,6 +163,7 @@ class Checker:
             self.telemetry.run()
         self._stamps()
         self._rate_target()
+        self._late_starts()
         self._resets()
         return not self.failures
 
@@ -630,6 +637,62 @@ class Checker:
                               % (port, loads[port], target))
 
     # -------------------------------------------------------------------------
+    def backlog_gaps(self):
+        """Idle byte times before every frame that had a copy queued for its
+        port when the frame ahead of it started, per port."""
+        byte_ns = 8.0 / (1.0 + 1.0e-6 * self.case.get("ref_ppm", 0.0))
+        gaps = {}
+        for port in range(8):
+            sent = self.sent[port]
+            queued = [entry["rx_time"] + (len(entry["frame"]) + 4) * BYTE_NS_RX + QUEUED_AFTER_RX_NS
+                      for entry, _ in sent]
+            # earliest queue time among the copies still to leave
+            earliest = list(queued)
+            for index in range(len(earliest) - 2, -1, -1):
+                earliest[index] = min(earliest[index], earliest[index + 1])
+            gaps[port] = []
+            for index in range(len(sent) - 1):
+                ahead = sent[index][1]
+                start = ahead["time"] - 8 * byte_ns
+                if earliest[index + 1] > start:
+                    continue
+                gap = (sent[index + 1][1]["time"] - ahead["time"]) / byte_ns - ahead["length"] - 8
+                gaps[port].append((gap, sent[index + 1][0]["id"], sent[index + 1][1]["time"]))
+        return gaps
+
+    def _late_starts(self):
+        limit = self.case["options"].get("max_backlog_gap_bytes")
+        if limit is None:
+            return
+        gaps = self.backlog_gaps()
+        if not any(gaps.values()):
+            self.fail("no frame left behind a queued copy, so no start could be judged")
+        for port in range(8):
+            late = [gap for gap in gaps[port] if gap[0] > float(limit) + 0.5]
+            for gap, frame_id, time in late[:4]:
+                self.fail("port %d: frame %d started late at %.1f ns, %.2f idle byte times with a copy queued"
+                          % (port, frame_id, time, gap))
+            if len(late) > 4:
+                self.fail("port %d: %d more late starts" % (port, len(late) - 4))
+
+    def common_ends(self, window_ns):
+        """Groups of frame ends at the pins within ``window_ns`` of the first
+        end of the group, counted by the number of ports in the group."""
+        byte_ns = 8.0 / (1.0 + 1.0e-6 * self.case.get("ref_ppm", 0.0))
+        ends = sorted((frame["time"] + frame["length"] * byte_ns, port)
+                      for port in range(8) for frame in self.capture.tx[port])
+        counts = collections.Counter()
+        index = 0
+        while index < len(ends):
+            first = ends[index][0]
+            ports = set()
+            while index < len(ends) and ends[index][0] < first + window_ns:
+                ports.add(ends[index][1])
+                index += 1
+            counts[len(ports)] += 1
+        return counts
+
+    # -------------------------------------------------------------------------
     def summary(self):
         lines = []
         capture = self.capture
@@ -664,6 +727,16 @@ class Checker:
             if loads:
                 lines.append("egress load of line rate: min %.5f max %.5f" % (
                     min(loads.values()), max(loads.values())))
+        if "max_backlog_gap_bytes" in self.case["options"]:
+            gaps = self.backlog_gaps()
+            values = [gap for port in gaps for gap, _, _ in gaps[port]]
+            if values:
+                lines.append("gaps behind a queued copy: %d, idle byte times min %.2f max %.2f"
+                             % (len(values), min(values), max(values)))
+            ends = self.common_ends(10.0)
+            lines.append("frame ends within 10 ns on 8, 6 or more, 4 or more ports: %d, %d, %d"
+                         % (ends[8], sum(ends[n] for n in range(6, 9)), sum(ends[n] for n in range(4, 9))))
+            lines.append("frame ends within 30 ns on 8 ports: %d" % self.common_ends(30.0)[8])
         if capture.gray:
             lines.append("gray steps checked %d, multi-bit %d" % capture.gray)
         if capture.reports:

@@ -27,9 +27,20 @@ end
 
 TELEMETRY_CASE = CASE.replace("end\n", "telemetry full\nend\n")
 
+BACKLOG_CASE = """
+case checker_backlog
+counter TX_FRAMES[1]
+option max_backlog_gap_bytes 12
+check latency off
+frame 1 at 1 len 64 da ff:ff:ff:ff:ff:ff sa 02:00:00:00:00:02
+""" + "".join("frame 0 at %.1f len %d da 02:00:00:00:00:02 sa 02:00:00:00:00:01\n" % (2.0 + 0.2 * index, 69 + index)
+              for index in range(8)) + "frame 0 at 9 len 80 da 02:00:00:00:00:02 sa 02:00:00:00:00:01\nend\n"
 
-def make_capture(case, directory):
-    """A capture that a correct switch would produce for the case."""
+
+def make_capture(case, directory, spacing=None):
+    """A capture that a correct switch would produce for the case. With
+    ``spacing``, each port sends its copies back to back with that many idle
+    byte times between them, from the first copy's time on."""
     model = SwitchModel()
     lines = []
     counters = {}
@@ -44,6 +55,9 @@ def make_capture(case, directory):
         for egress in result.copies:
             data = bytearray(egress.data)
             tx_time = rx_time + 1500.0 + 37.0 * egress.port
+            if spacing is not None and tx.get(egress.port):
+                last_time, last_data = tx[egress.port][-1]
+                tx_time = last_time + (len(last_data) + 8 + spacing) * 8.0
             if egress.record_offset is not None:
                 start = egress.record_offset
                 data[start + 4:start + 8] = int(rx_time + 5000).to_bytes(4, "big")
@@ -181,6 +195,12 @@ def late(words):
     return " ".join(words[:2] + ["%.3f" % (float(words[2]) + 15.0)] + words[3:])
 
 
+def shift(delay):
+    def change(words):
+        return " ".join(words[:2] + ["%.3f" % (float(words[2]) + delay)] + words[3:])
+    return change
+
+
 DIRECTORY = tempfile.mkdtemp(prefix="atw_check_")
 CASE_PATH = os.path.join(DIRECTORY, "case.case")
 
@@ -296,6 +316,22 @@ def main():
         "loose digest count low": ([line.replace("CTR REPORT_DIGEST 9 0", "CTR REPORT_DIGEST 3 0")
                                     for line in stalled], False),
         "export never stalled": (good, False),
+    }
+    problems += run_faults(directory, faults)
+
+    # late starts: copies queued long before the frame ahead of them leaves
+    # at the minimum gap, then one of them a byte time late, and the last
+    # frame later still, when nothing was queued behind the one before
+    path = os.path.join(directory, "gaps.case")
+    with open(path, "w") as handle:
+        handle.write(BACKLOG_CASE)
+    gaps_case = atw_case.Case(path)
+    gaps_case.write(directory)
+    back_to_back = make_capture(gaps_case, directory, spacing=12)
+    faults = {
+        "backlog at minimum gap": (back_to_back, True),
+        "late start in backlog": (mutate_tx(back_to_back, 1, 3, shift(8.0)), False),
+        "gap with nothing queued": (mutate_tx(back_to_back, 1, 8, shift(3000.0)), True),
     }
     problems += run_faults(directory, faults)
 

@@ -123,14 +123,16 @@ module atw_tb_phy #(
     real      gap_ns;
     real      start_after;
     real      last_end;
+    integer   preamble_bytes;
     integer   sent_frames;
     real      last_activity;
     real      time_base;
 
     initial begin
-        last_end      = 0.0;
-        last_activity = 0.0;
-        sent_frames   = 0;
+        last_end       = 0.0;
+        last_activity  = 0.0;
+        preamble_bytes = 7;
+        sent_frames    = 0;
         time_base   = 0.0;
     end
 
@@ -185,9 +187,10 @@ module atw_tb_phy #(
         reg [31:0] crc;
         begin
             // preamble and SFD
-            for (index = 0; index < 7; index = index + 1)
+            for (index = 0; index < preamble_bytes; index = index + 1)
                 send_byte(8'h55, 1'b1, 1'b0);
             send_byte(8'hD5, 1'b1, 1'b0);
+            preamble_bytes = 7;
 
             // FCS
             crc = 32'hFFFFFFFF;
@@ -269,6 +272,9 @@ module atw_tb_phy #(
             $fwrite(log_fd, "RXREL %0d %0.3f\n", PORT, $realtime);
         end else if (command == "NORESET") begin
             ignore_reset = 1'b1;
+        end else if (command == "PREAMBLE") begin
+            // preamble bytes of the next frame only
+            count = $fscanf(stim_fd, "%d", preamble_bytes);
         end else if (command == "WAIT") begin
             count = $fscanf(stim_fd, "%d", event_index);
             waiting = 1'b1;

@@ -17,6 +17,7 @@ REGISTERS = {
     "SWITCH_ID": 0x0008, "CONTROL": 0x000C, "HOP_LIMIT": 0x0010,
     "SINK_MASK": 0x0014, "MAX_FRAME": 0x0018, "PORT_ENABLE": 0x001C,
     "DEFAULT_CLASS": 0x0020, "LEARN_ENABLE": 0x0024, "FDB_AGE": 0x0028,
+    "DRR_QUANTUM0": 0x002C, "DRR_QUANTUM1": 0x0030, "DRR_QUANTUM2": 0x0034,
     "RESERVE_CELLS": 0x0038, "ALPHA_SHIFT": 0x003C, "STATUS": 0x0044,
     "TOD_LO": 0x0050, "TOD_HI": 0x0054, "PPS_NEXT_LO": 0x0058,
     "PPS_NEXT_HI": 0x005C, "CYCLE": 0x0060, "FREE_CELLS": 0x0064,
@@ -126,6 +127,7 @@ class Frame:
         self.l3 = b""
         self.path = 0
         self.upstream_ns = None
+        self.preamble = 7
 
     def prefix(self):
         if self.raw is not None:
@@ -226,6 +228,8 @@ class Case:
                 frame.path = int(words[index + 1]); index += 2
             elif key == "uplat":
                 frame.upstream_ns = int(words[index + 1]); index += 2
+            elif key == "preamble":
+                frame.preamble = int(words[index + 1]); index += 2
             elif key == "raw":
                 frame.raw = bytes.fromhex(words[index + 1]); index += 2
             elif key == "fault":
@@ -254,6 +258,8 @@ class Case:
                 raise CaseError("unknown frame field %s" % key)
         if frame.length > 4200 or frame.length < 8:
             raise CaseError("frame length %d outside the model's range" % frame.length)
+        if not 1 <= frame.preamble <= 7:
+            raise CaseError("preamble of %d bytes" % frame.preamble)
         return frame
 
     def _add_frame(self, frame):
@@ -261,6 +267,8 @@ class Case:
         if frame.after is not None:
             self.phy[frame.port].append("WAIT %d" % frame.after)
         prefix = frame.prefix()[:max(frame.length - 4, 0)]
+        if frame.preamble != 7:
+            self.phy[frame.port].append("PREAMBLE %d" % frame.preamble)
         line = "F %d %.3f %.3f %d %d %d %.3f %d" % (
             frame.id, frame.at_us * 1000.0, frame.gap_ns, frame.length,
             FAULTS[frame.fault], frame.fault_byte, frame.fault_ns, len(prefix))

@@ -396,6 +396,75 @@ def reset_rxc():
     case.save()
 
 
+def backlog_lengths(rng, count):
+    """Frame lengths in blocks of equal length, most of them at 69 to 72
+    bytes, whose five words leave the least slack at a sink port."""
+    lengths = []
+    while len(lengths) < count:
+        pick = rng.random()
+        if pick < 0.5:
+            length = rng.randint(69, 72)
+        elif pick < 0.85:
+            length = rng.randint(73, 100)
+        else:
+            length = rng.choice((64, 65, 66, 67, 68, 101, 102, 103, 104))
+        lengths += [length] * rng.randint(1, 12)
+    return lengths[:count]
+
+
+def late_start_backlog():
+    case = Writer("top", "late_start_backlog", timeout_us=1500)
+    rng = random.Random(61)
+    case.add("ref ppm 0")
+    for port in range(8):
+        case.add("phy %d ppm %.1f" % (port, rng.uniform(-20.0, -5.0)))
+    case.add("boot")
+    case.add("reg write SINK_MASK 0xff")
+    case.comment("quanta under every frame length, but at least half the longest, so that")
+    case.add("# the scheduler needs up to seven visits and the lead still covers them")
+    case.add("reg write DRR_QUANTUM0 52")
+    case.add("reg write DRR_QUANTUM1 56")
+    case.add("reg write DRR_QUANTUM2 60")
+    case.add("go")
+    for port in range(8):
+        case.add("frame %d at %.1f len 68 vlan 1 da ff:ff:ff:ff:ff:ff sa %s" % (port, 10 + 2.0 * port, mac(port)))
+    case.add("wait idle 3")
+
+    # Every port sends the same length in the same slot, so each egress port
+    # is offered exactly its line rate once the floods have filled it. While
+    # the classes also follow the slot, every port queues the same lengths
+    # in the same order and sends them in step with the others.
+    floods = 8
+    slots = 360
+    in_step = floods + 240
+    lengths = backlog_lengths(rng, floods + slots)
+    classes = [rng.choice((0, 0, 0, 1, 1, 1, 2, 2, 2, 3)) for _ in range(in_step)]
+    case.comment("eight floods from every port leave about 48 copies queued at each port,")
+    case.add("# then each port sends to the next three in turn at line rate, in")
+    case.add("# classes 0 to 2 and now and then class 3, first the same class in")
+    case.add("# every port, which keeps the egress ports in step, then classes of")
+    case.add("# their own, which lets them drift apart")
+    for port in range(8):
+        for slot, length in enumerate(lengths):
+            if slot < in_step:
+                klass = classes[slot]
+            else:
+                klass = rng.choice((0, 0, 0, 1, 1, 1, 2, 2, 2, 3))
+            start = " at 60" if slot == 0 else ""
+            if slot < floods:
+                dest = "ff:ff:ff:ff:ff:ff"
+            else:
+                dest = mac((port + 1 + slot % 3) % 8)
+            case.add("frame %d%s len %d vlan 1 pcp %d da %s sa %s"
+                     % (port, start, length, 2 * klass + rng.randint(0, 1), dest, mac(port)))
+    case.add("option max_backlog_gap_bytes 12")
+    case.add("wait idle 5")
+    common_counters(case)
+    case.add("counter TX_CUT[*] TX_LOST[*] CONG_DROP0[*] CONG_DROP1[*] CONG_DROP2[*] CONG_DROP3[*]")
+    case.add("counter ING_NOCELL RX_OVERFLOW[*] QUEUE_FLUSHED")
+    case.save()
+
+
 def reset_domain(name, bit, seed, broadcast=False, counter=None, cut=False):
     case = Writer("top", "reset_%s" % name)
     clocks(case, seed)
@@ -498,6 +567,7 @@ def short_suite():
     pps()
     reset_port()
     reset_rxc()
+    late_start_backlog()
     reset_domain("core", 0, 15, counter="ING_NOCELL", cut=True)
     reset_domain("pkt", 1, 16, broadcast=True, counter="ING_NOTREADY", cut=True)
     reset_domain("tx", 2, 17, cut=True)

@@ -218,6 +218,9 @@ class Checker:
             # neither received nor counted: SFD during the port hold, or
             # refused at the SFD and then cut by the hold (Receive Path, 3 and 7)
             if window == "hold":
+                back = time - max(point for point in returns[port] if point <= time)
+                self.notes.append("frame %d on port %d: first byte %.1f ns after its RXC returned, "
+                                  "in the port hold" % (item, port, back))
                 continue
             if end is None or end[0] == "stopped":
                 if window != "refused":

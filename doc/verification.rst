@@ -312,6 +312,9 @@ option min_export_mbs R                    Lower limit on the report bytes
 option min_flaga_us T                      FLAGA must stay high this long
                                            once
 option expect_export_stalled 1             export_stalled must rise
+option max_backlog_gap_bytes N             Longest idle gap at a port while
+                                           it has a copy queued, in byte
+                                           times
 =========================================  =================================
 
 A frame takes ``da``, ``sa`` (a MAC address, or a number that is added to
@@ -320,7 +323,8 @@ stack of records, ``raw HEX`` for a literal header, ``fault fcs``,
 ``fault rxer BYTE``, ``fault stop BYTE US``, ``after N`` and ``signal N`` for
 events, ``maydrop`` for a frame sent into a reset, ``counted`` for a frame
 that may be dropped but must then be counted, and ``parity`` for the frame
-that receives an injected parity error. ``l3 HEX`` gives the bytes after the
+that receives an injected parity error. ``preamble N`` sends N preamble
+bytes (1 to 7) ahead of the SFD instead of seven. ``l3 HEX`` gives the bytes after the
 EtherType (an IPv4 or IPv6 header), ``path N`` sets the switch IDs of the
 arriving records to 0x0A00 + 16 N + hop, and ``uplat NS`` sets the hop
 latency of each of them. A burst takes ``flows K`` to cycle through K IPv4
@@ -362,6 +366,8 @@ Counters read at the end                   Exact, as the model predicts
 Aggregate egress rate, where a case sets   min_aggregate_mpps
 it
 Pin-to-pin latency, where a case sets it   max_pin_latency_ns
+Idle gap at a port with a copy queued,     max_backlog_gap_bytes
+where a case sets it
 =========================================  =================================
 
 The switch counts time in cycles of its own 25 MHz oscillator, which the
@@ -376,7 +382,7 @@ a capture that a correct switch would give and then breaks it in seven ways
 (a changed byte, a missing frame, a hop latency 15 ns off, a flow out of
 order, a wrong counter, no end line, a testbench error). The report checks
 and the rate and reset targets add 20 broken captures and six good ones,
-listed in section 4.1. The short suite runs it first and fails unless every
+listed in section 4.1, and the late-start check one broken and two good. The short suite runs it first and fails unless every
 good capture passes and every broken one fails.
 
 The checker prints the latency error range, the pin-to-pin latency per egress
@@ -384,6 +390,21 @@ length and the frame rate per port, which are the figures the run records
 quote. Where a case sets ``min_egress_load``, the load of a port is the wire
 time of its frames (length plus 20 bytes of preamble and gap, in byte times
 of tx_clk) over the span of its longest run without 2 us of idle line.
+
+Where a case sets ``max_backlog_gap_bytes``, every frame at a port is
+checked for a late start. A copy counts as queued 2 us after the last byte
+of its frame at the RX pins, which covers the 450 ns that the idle path
+needs from there to the class queue and a lookup that waits behind others.
+When some copy that the port sends later was queued before the preamble of
+the frame ahead began, the grant for the next frame found the queue
+holding a frame, and the idle time between the two frames, counted in byte
+times of tx_clk from the pin times, must not exceed the limit. A frame that
+starts 0.5 byte times or more beyond it fails the case. The checker also
+prints how often the frames of all eight ports end within 10 ns and within
+30 ns of each other, which shows how far the readers met in the buffer.
+The self-test gives it copies queued long before they leave back to back,
+which pass, the same with one frame 8 ns late, which fails, and a frame
+that arrives after the line went idle, which passes.
 
 4.1 Reports
 ~~~~~~~~~~~
@@ -580,13 +601,16 @@ checked that the netlist uses none of their cells.
 
 The short suite holds the tests below. The state is that of the last run in
 the Short Simulation Suite record (section 10, 47 cases on commit 1b03797
-with the RTL of e4f01b1). DR rows refer to the design review.
+with the RTL of e4f01b1), except for rxc_return_early and
+late_start_backlog, whose state is that of their runs on the RTL of 2af4ec4.
+DR rows refer to the design review. rxc_return_early is listed in
+``tests/known_failures.txt``.
 
 =====================  =========================================  ===========  =====
 Test                   Checks                                     Covers       State
 =====================  =========================================  ===========  =====
-checker_selftest       Checker passes seven correct captures and  Checker      pass
-                       fails 27 broken ones
+checker_selftest       Checker passes nine correct captures and   Checker      pass
+                       fails 28 broken ones
 selftest               PHY loopback through IDDRX1F and ODDRX1F,  DR-02,       pass
                        PLL frequencies, phase and lock, DELAYG,   models
                        Gray check failing on two bad inputs
@@ -617,6 +641,25 @@ reset_port_enable      PORT_ENABLE cleared and set in traffic     Resets       p
 reset_rxc_stop         RXC stopped between frames and mid-frame,  DR-03        pass
                        frames from the rx_clk reset release on,
                        hop latency checked
+rxc_return_early       RXC of port 3 stopped for 2 us three       DR-03        fail
+                       times, a frame with its SFD 56 ns and
+                       then 8 ns (one preamble byte) after the
+                       first returning edge, counted once each
+                       in RX_OVERFLOW (the count so far read
+                       after each), frames after rx_clk_present
+                       rises received, the third time with the
+                       port disabled and a second frame 3 us
+                       after the return, neither counted,
+                       records and other ports unchanged
+late_start_backlog     Eight sink ports at line rate, 64 to 104-  Rates        pass
+                       byte tagged frames (most 69 to 72 bytes),
+                       about 48 copies queued per port from
+                       floods, classes 0 to 3 with quanta of 52,
+                       56 and 60 bytes, frame ends of the eight
+                       ports within 30 ns of each other, no late
+                       start (idle gap of 12 byte times while a
+                       copy is queued), TX_CUT, TX_LOST and
+                       CONG_DROP zero
 reset_core             CONTROL core reset in traffic, access at   Resets       pass
                        once, frames into the rebuild counted on
                        ING_NOCELL, frames after it delivered
@@ -778,6 +821,18 @@ In reset_port_enable the frames that follow the re-enable in the same burst
 are allowed to drop, so that test does not prove that the first frame after
 the rx_clk reset is received. reset_rxc_stop and datapath_errors do, because
 they start their frame at the release of that reset.
+
+late_start_backlog keeps every reader busy and ends the frames of all eight
+ports within 30 ns of each other about 230 times, but the testbench cannot
+force the arbiter into its ten-cycle pattern, so a pass shows that the
+pattern did not arise in this traffic, not that it cannot. The 2 us after
+which the checker counts a copy as queued is a margin, not a bound. A copy
+that waits longer in the lookup would leave its gap unjudged, and one that
+is counted too early would make a late start out of a gap that the
+switch could not close. rxc_return_early places the SFD by the preamble
+length, because the PHY model starts a frame at the first edge of the
+returning clock, so the SFD falls 56 ns after that edge with seven preamble
+bytes and 8 ns after it with one.
 
 8 Telemetry Unit Testbenches
 ----------------------------

@@ -175,12 +175,19 @@ Each entry gives the reason. Numbers refer to this list only.
    grant and that nothing stops the gap repeating. The egress loop holds for
    64-byte frames (640 ns against 672 ns), but 65 to 96-byte frames can
    start late when every descriptor takes the full 17 cycles (74 cycles
-   against 71). The egress bench shows it by hand only; no top-level case
-   drives all eight readers at that pattern.
+   against 71). The egress bench shows it by hand only. The short case
+   late_start_backlog loads all eight sink ports at line rate with 64 to
+   104-byte frames, about 48 copies queued per port and quanta of 52 to 60
+   bytes, and finds no late start in 3,304 gaps behind a queued copy (2af4ec4);
+   it does not show that the ten-cycle pattern itself occurred, so the bound
+   stays open.
 9. **Counting gaps that remain.** Frames waiting for a lookup result or in
     the admission pipeline at a core_clk reset are not counted. A frame whose
     start arrives in the first 80 ns after an RXC returns is neither
-    received nor counted. PKTEND has the lowest priority on the bridge, so a
+    received nor counted. The short case rxc_return_early fails on it: a
+    frame whose SFD comes 56 ns after the first returning edge is counted in
+    RX_OVERFLOW, one whose SFD comes 8 ns after it (one preamble byte) is not
+    (2af4ec4). PKTEND has the lowest priority on the bridge, so a
     host that queues many bad commands back to back can delay a commit past
     its interval (no test covers it).
 10. **A register access after a reset is not taken in the first cycle.** The

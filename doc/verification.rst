@@ -883,7 +883,7 @@ Every accepted event gets its verdict 4 to 40 cycles later. The generator
 gives each copy a unique total latency whose bits 2:0 choose the verdict
 (release, new, no entry), so the checker knows the verdict without the
 digest. The builder takes one request at a time, reads words 3 onwards with
-rd_data one cycle after the address, and gives rq_done.
+rd_data three cycles after the address, and gives rq_done.
 
 The checker matches events to copies by port and latency in copy order. It
 compares every event field with the parse results and the record, and every

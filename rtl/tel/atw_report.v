@@ -374,8 +374,8 @@ module atw_report (
             if (busy) begin
                 word       <= word + 5'd1;
                 write_next <= write_next + 13'd1;
-                if (word >= 5'd2)
-                    rd_word <= rd_word + 5'd1;
+                // three ahead of word, the latency of the staging read
+                rd_word    <= rd_word + 5'd1;
                 if (cut_now)
                     cut <= 1'b1;
                 if (word == last_word - 5'd1) begin

@@ -59,7 +59,7 @@ module atw_tel_capture #(
     input  wire         rq_done,
     input  wire [1:0]   rq_done_slot,
 
-    // staging read, zero unless this port is addressed
+    // staging read, two cycles, zero unless this port is addressed
     input  wire [2:0]   rd_port,
     input  wire [1:0]   rd_slot,
     input  wire [4:0]   rd_word,
@@ -657,10 +657,11 @@ module atw_tel_capture #(
     // =========================================================================
     //  Staging RAM
     // =========================================================================
-    // One EBR, rows {slot, word}. The builder reads it with no other select,
-    // and its output register is reset while another port is addressed, so
-    // that the stage can combine the units by an OR. No word is written while
-    // an outstanding report reads it.
+    // One EBR, rows {slot, word}. Its output latch is reset while another
+    // port is addressed, so that the stage can combine the units by an OR.
+    // The latch is followed by a flip-flop next to the EBR, because the EBR
+    // takes about 4 ns from clock to data without its output register. No
+    // word is written while an outstanding report reads it.
     wire       stage_write = p1_valid || record_port;
     wire [6:0] stage_row   = p1_valid ? {p1_slot, p1_word}
                                       : {place_slot[0], 3'd0, record_word} + 7'd3;
@@ -673,11 +674,16 @@ module atw_tel_capture #(
         if (stage_write)
             staging[stage_row] <= stage_in;
 
+    reg [31:0] staging_out;
+
     always @(posedge core_clk)
         if (rd_port != PORT)
-            rd_data <= 32'd0;
+            staging_out <= 32'd0;
         else
-            rd_data <= staging[{rd_slot, rd_word}];
+            staging_out <= staging[{rd_slot, rd_word}];
+
+    always @(posedge core_clk)
+        rd_data <= staging_out;
 
     // =========================================================================
     //  Event and request offers

@@ -87,7 +87,7 @@ module atw_tel_stage (
     input  wire [2:0]    rd_port,
     input  wire          rd_slot,
     input  wire [4:0]    rd_word,
-    output wire [31:0]   rd_data,
+    output reg  [31:0]   rd_data,
 
     input  wire          rq_done,
     input  wire [2:0]    rq_done_port,
@@ -393,17 +393,20 @@ module atw_tel_stage (
     //  Staging read
     // =========================================================================
     // Each unit registers its own word and holds zero when not addressed,
-    // so the data leaves through an OR with no select. Words 0 to 2 and
-    // words past the content of the outstanding report read as zero.
+    // so the data meets in an OR with no select. Words 0 to 2 and words
+    // past the content of the outstanding report read as zero. The OR is
+    // registered here, which gives a read latency of three cycles.
     reg read_kept;
+    reg read_kept_late;
 
-    always @(posedge core_clk)
-        read_kept <= (rd_word >= 5'd3) &&
-                     ({1'b0, rd_word} < content_end[{rd_port, read_high, rd_slot}]);
-
-    assign rd_data = {32{read_kept}} &
-                     (port_rd_data[0] | port_rd_data[1] | port_rd_data[2] | port_rd_data[3] |
-                      port_rd_data[4] | port_rd_data[5] | port_rd_data[6] | port_rd_data[7]);
+    always @(posedge core_clk) begin
+        read_kept      <= (rd_word >= 5'd3) &&
+                          ({1'b0, rd_word} < content_end[{rd_port, read_high, rd_slot}]);
+        read_kept_late <= read_kept;
+        rd_data        <= {32{read_kept_late}} &
+                          (port_rd_data[0] | port_rd_data[1] | port_rd_data[2] | port_rd_data[3] |
+                           port_rd_data[4] | port_rd_data[5] | port_rd_data[6] | port_rd_data[7]);
+    end
 
 `ifndef SYNTHESIS
     always @(posedge core_clk or posedge rst_core)

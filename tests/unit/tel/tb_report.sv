@@ -157,8 +157,15 @@ module tb_report;
             slot_busy[index] = 1'b0;
     end
 
-    always @(posedge core_clk)
-        rd_data <= slot_mem[{rd_port, rd_slot, rd_word}];
+    // read at the address edge, out three edges later
+    reg [31:0] read_first;
+    reg [31:0] read_second;
+
+    always @(posedge core_clk) begin
+        read_first  <= slot_mem[{rd_port, rd_slot, rd_word}];
+        read_second <= read_first;
+        rd_data     <= read_second;
+    end
 
     // =========================================================================
     //  Bridge side, the report input port

@@ -592,6 +592,10 @@ module tb_stage;
     reg [4:0]  pipe1_word;
     reg        pipe2_valid = 1'b0;
     reg [4:0]  pipe2_word;
+    reg        pipe3_valid = 1'b0;
+    reg [4:0]  pipe3_word;
+    reg        pipe4_valid = 1'b0;
+    reg [4:0]  pipe4_word;
     integer    captured;
     integer    quiet = 0;
 
@@ -600,12 +604,16 @@ module tb_stage;
         rq_done_port <= $urandom;
         rq_done_slot <= $urandom;
 
-        // read data of the address two edges back
+        // read data of the address four edges back
+        pipe4_valid <= pipe3_valid;
+        pipe4_word  <= pipe3_word;
+        pipe3_valid <= pipe2_valid;
+        pipe3_word  <= pipe2_word;
         pipe2_valid <= pipe1_valid;
         pipe2_word  <= pipe1_word;
         pipe1_valid <= 1'b0;
-        if (pipe2_valid) begin
-            $fdisplay(log_file, "R %0h %0h %0h %0h %0h", cycle, read_port, read_slot, pipe2_word,
+        if (pipe4_valid) begin
+            $fdisplay(log_file, "R %0h %0h %0h %0h %0h", cycle, read_port, read_slot, pipe4_word,
                       rd_data);
             captured = captured + 1;
             if (captured == read_words - 3) begin

@@ -325,8 +325,6 @@ module atw_tel_capture #(
     reg [3:0]  path_index;
     reg [6:0]  q;
     reg [4:0]  pos;
-    reg [3:0]  byte_ok;
-    reg        beyond;
     reg        vlan_tagged;
     reg        path_next;
     reg [6:0]  ebase;
@@ -383,9 +381,18 @@ module atw_tel_capture #(
     // a walk. A slot given up in that cycle delays the next walk by one.
     wire start = !proc_busy && next_valid && need[next_slot];
 
-    // pos, byte_ok and beyond follow q one step ahead, so that the ring
-    // read is not part of the loop that picks the next dword
+    // pos follows q one step ahead, so that the ring read is not part of
+    // the loop that picks the next dword
     wire [4:0] ahead = wptr - pos;
+
+    // The byte mask and end test of dword q are formed from q itself, so
+    // that the length compare runs beside the ring read and not after the
+    // next-dword decision.
+    wire       whole   = (q < plen[8:2]);
+    wire       partial = (q == plen[8:2]);
+    wire [3:0] byte_ok = whole   ? 4'b1111 :
+                         partial ? ((4'b0001 << plen[1:0]) - 4'b0001) : 4'b0000;
+    wire       beyond  = !whole && !(partial && (plen[1:0] != 2'd0));
     assign keep = proc_busy ? pos : (next_valid ? next_base : wptr);
 
     wire        avail    = beyond || ((ahead != 5'd0) && (ahead <= 5'd16));
@@ -562,11 +569,6 @@ module atw_tel_capture #(
                              {4'd0, 3'd3 + {2'd0, split_shim} + {2'd0, vlan_tagged} +
                                     ((slot_key_type[proc_slot] == KEY_IPV6) ? 3'd2 : 3'd0)};
 
-    // position, byte mask and end test of the dword visited next
-    wire        load_whole   = (next_q < plen[8:2]);
-    wire        load_partial = (next_q == plen[8:2]);
-    wire        load_beyond  = !load_whole && !(load_partial && (plen[1:0] != 2'd0));
-
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
             proc_busy   <= 1'b0;
@@ -576,8 +578,6 @@ module atw_tel_capture #(
             path_index  <= 4'd0;
             q           <= 7'd0;
             pos         <= 5'd0;
-            byte_ok     <= 4'd0;
-            beyond      <= 1'b0;
             vlan_tagged <= 1'b0;
             path_next   <= 1'b0;
             ebase       <= 7'd0;
@@ -600,9 +600,6 @@ module atw_tel_capture #(
             plen       <= next_len;
             pbase      <= next_base;
             pos        <= next_base;
-            byte_ok    <= (next_len[8:2] != 7'd0) ? 4'b1111 :
-                          ((4'b0001 << next_len[1:0]) - 4'b0001);
-            beyond     <= (next_len == 9'd0);
         end else begin
             // the step of an abort cycle still goes through, which keeps the
             // slot state off the walk enables
@@ -633,9 +630,6 @@ module atw_tel_capture #(
                 if (take_proto)
                     proto <= (pkey == KEY_IPV6) ? b0 : b3;
                 pos     <= pbase + next_q[6:2];
-                byte_ok <= load_whole   ? 4'b1111 :
-                           load_partial ? ((4'b0001 << plen[1:0]) - 4'b0001) : 4'b0000;
-                beyond  <= load_beyond;
             end
         end
     end

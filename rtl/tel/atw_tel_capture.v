@@ -699,8 +699,20 @@ module atw_tel_capture #(
         for (o = 0; o < 4; o = o + 1)
             offer_open[o] = can_req[o] && ((older[4*o +: 4] & ~finished) == 4'd0);
 
-    wire       offer_now      = (offer_open != 4'd0);
-    wire [1:0] offer_slot     = index_of(offer_open);
+    // The slot that may request is registered a cycle before the offer, so
+    // that the slot state and the field selects fall in separate cycles. An
+    // offer can then stay up for three cycles after its take, which is well
+    // inside the eight cycles between two turns of the port.
+    reg  [3:0] offer_pick;
+
+    always @(posedge core_clk or posedge rst_core)
+        if (rst_core)
+            offer_pick <= 4'd0;
+        else
+            offer_pick <= offer_open;
+
+    wire       offer_now      = (offer_pick != 4'd0);
+    wire [1:0] offer_slot     = index_of(offer_pick);
     wire offer_postcard = !dg_due[offer_slot];
     wire [1:0] offer_key  = slot_key_type[offer_slot];
     wire [3:0] offer_hops = slot_hops[offer_slot];

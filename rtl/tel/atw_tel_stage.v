@@ -269,19 +269,27 @@ module atw_tel_stage (
     // =========================================================================
     // Ports take turns, one cycle each, for the event and the request. An
     // event is offered for exactly one cycle, and a refused event reaches
-    // its port two cycles later, long before any verdict.
+    // its port three cycles later, long before any verdict. The metadata is
+    // read a cycle after the take, from registered addresses, so that the
+    // turn select is not in front of the RAM.
     reg        take_valid;
     reg [2:0]  take_port;
     reg [1:0]  take_slot;
-    reg [1:0]  event_slot;
     reg [31:0] take_hop;
     reg [2:0]  take_in_port;
+    reg        meta_valid;
+    reg [2:0]  meta_port;
+    reg [1:0]  meta_slot;
+    reg [31:0] meta_hop;
+    reg [2:0]  meta_in_port;
     reg [95:0] take_meta;
+    reg [1:0]  event_slot;
 
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
             turn         <= 3'd0;
             take_valid   <= 1'b0;
+            meta_valid   <= 1'b0;
             dg_ev_valid  <= 1'b0;
             refused      <= 1'b0;
             refused_port <= 3'd0;
@@ -289,7 +297,8 @@ module atw_tel_stage (
         end else begin
             turn         <= turn + 3'd1;
             take_valid   <= ev_ready[turn];
-            dg_ev_valid  <= take_valid;
+            meta_valid   <= take_valid;
+            dg_ev_valid  <= meta_valid;
             refused      <= dg_ev_valid && !dg_ev_accept;
             refused_port <= dg_ev_port;
             refused_slot <= event_slot;
@@ -301,15 +310,20 @@ module atw_tel_stage (
         take_slot    <= ev_slot[2*turn +: 2];
         take_hop     <= ev_hop_latency[turn];
         take_in_port <= ev_in_port[turn];
-        take_meta    <= event_meta[{turn, ev_slot[2*turn +: 2]}];
+
+        meta_port    <= take_port;
+        meta_slot    <= take_slot;
+        meta_hop     <= take_hop;
+        meta_in_port <= take_in_port;
+        take_meta    <= event_meta[{take_port, take_slot}];
 
         dg_ev_flow_hash <= take_meta[31:0];
         dg_ev_path_crc  <= take_meta[63:32];
-        dg_ev_latency   <= take_meta[95:64] + take_hop;
-        dg_ev_port      <= take_port;
-        dg_ev_in_port   <= take_in_port;
-        dg_ev_tag       <= {4'd0, take_port, take_slot[0]};
-        event_slot      <= take_slot;
+        dg_ev_latency   <= take_meta[95:64] + meta_hop;
+        dg_ev_port      <= meta_port;
+        dg_ev_in_port   <= meta_in_port;
+        dg_ev_tag       <= {4'd0, meta_port, meta_slot[0]};
+        event_slot      <= meta_slot;
     end
 
     // =========================================================================

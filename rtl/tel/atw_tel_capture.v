@@ -1011,6 +1011,9 @@ module atw_tel_capture #(
         end
     endfunction
 
+    // slots whose walk has not ended, leaving out one that ends now
+    wire [3:0] walk_open = need & ~({3'd0, proc_busy && advance && finish} << proc_slot);
+
     integer j;
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
@@ -1042,6 +1045,11 @@ module atw_tel_capture #(
 
             if (eg_desc_valid && iface_busy && !(iface_last && tel_rec_valid && !iface_rec))
                 $display("ERROR atw_tel_capture %0d: descriptor before the last copy ended", PORT);
+
+            // the ring bound assumes the egress spacing of descriptors
+            if (eg_desc_valid && (walk_open != 4'd0))
+                $display("ERROR atw_tel_capture %0d: descriptor before the previous walk ended",
+                         PORT);
             if (tel_rec_valid && (!iface_busy || iface_rec))
                 $display("ERROR atw_tel_capture %0d: record without a copy", PORT);
             if (rec_write && place_valid[3] && !record_move[2])

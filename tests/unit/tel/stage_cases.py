@@ -167,6 +167,9 @@ class Case:
         self.verdict = verdict
         self.builder_stall = builder_stall
         self.over_rate = False
+        # descriptors that come before the walk of the copy before ends,
+        # None where the case spaces them closer than the egress does
+        self.walk_overlaps = 0
         self.frames = []
         self.copies = []
         self.serial = 0
@@ -303,6 +306,7 @@ def case_burst(rng):
     # 1 Gb/s line can take them
     case = Case("burst", rng, period=0, stall=50, verdict=(4, 12), builder_stall=0)
     case.over_rate = True
+    case.walk_overlaps = None
     frames = [case.frame(build_frame(rng, length=64)) for _ in range(300)]
     for frame in frames:
         case.copy(frame, rng.randrange(PORTS), gap=rng.choice([1, 2, 3]))
@@ -313,6 +317,7 @@ def case_noslot(rng):
     # verdicts and requests held while one copy more than the slots passes
     # on port 3
     case = Case("noslot", rng, period=1)
+    case.walk_overlaps = None
     frames = [case.frame(build_frame(rng, length=64)) for _ in range(SLOTS + 10)]
     # ten cycles apart keeps the words within the capture rate of section 13.3
     for number, frame in enumerate(frames[:SLOTS + 4]):
@@ -343,6 +348,22 @@ def case_longframes(rng):
     return case
 
 
+def case_walkover(rng):
+    # one descriptor on port 2 a cycle after the last word of a tagged IPv6
+    # copy with two records, while its walk still runs, which must fire the
+    # walk assertion of the capture unit exactly once
+    case = Case("walkover", rng, period=2, stall=0)
+    case.walk_overlaps = 1
+    first = case.frame(build_frame(rng, kind="ipv6", hops=2, tagged=True, length=128))
+    second = case.frame(build_frame(rng, kind="l2", hops=0, tagged=False, length=64))
+    others = [case.frame(build_frame(rng)) for _ in range(12)]
+    case.copy(first, 2, gap=300)
+    case.copy(second, 2, gap=1)
+    for frame in others:
+        case.copy(frame, rng.randrange(PORTS), gap=400)
+    return case
+
+
 CASES = {
     "basic": case_basic,
     "period1": case_period1,
@@ -351,6 +372,7 @@ CASES = {
     "noslot": case_noslot,
     "refuse": case_refuse,
     "longframes": case_longframes,
+    "walkover": case_walkover,
 }
 
 
@@ -382,6 +404,21 @@ def check(name, directory):
     described = {}
     lasts = {}
     recs = {}
+    # assertions of the RTL, which print to the simulator's own log
+    overlaps = 0
+    with open(os.path.join(directory, "sim.log"), errors="replace") as handle:
+        for text in handle:
+            if not text.startswith("ERROR"):
+                continue
+            if "before the previous walk ended" in text:
+                overlaps += 1
+            else:
+                misses.add("RTL: " + text.strip())
+    if case.walk_overlaps is not None:
+        misses.check(overlaps == case.walk_overlaps,
+                     "%d descriptors before the previous walk ended, %d expected"
+                     % (overlaps, case.walk_overlaps))
+
     for entry in log:
         kind = entry[0]
         values = [int(value, 16) if kind in "EVQR" and index > 0 else value

@@ -201,7 +201,12 @@ module atw_tel_meta (
     reg [2:0]  select_port;
     reg [1:0]  select_slot;
 
-    wire [12:0] turn_copy = copy_queue[{turn, queue_rd[turn][1:0]}];
+    // The read index of the next port is registered a turn ahead, so that
+    // the queue read address needs no select by turn. Only the port of the
+    // turn moves its read index, so the copy stays exact.
+    reg [1:0]  turn_rd;
+
+    wire [12:0] turn_copy = copy_queue[{turn, turn_rd}];
     wire        select    = (queue_wr[turn] != queue_rd[turn]);
 
     // the pick is registered ahead of the RAM, so the data reaches the
@@ -225,6 +230,7 @@ module atw_tel_meta (
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
             turn       <= 3'd0;
+            turn_rd    <= 2'd0;
             read_en    <= 1'b0;
             read_valid <= 1'b0;
             read_port  <= 3'd0;
@@ -237,7 +243,8 @@ module atw_tel_meta (
                 queue_rd[p] <= 3'd0;
             end
         end else begin
-            turn <= turn + 3'd1;
+            turn    <= turn + 3'd1;
+            turn_rd <= queue_rd[turn + 3'd1][1:0];
 
             read_en <= select;
             if (select)

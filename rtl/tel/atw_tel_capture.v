@@ -383,7 +383,23 @@ module atw_tel_capture #(
 
     // pos follows q one step ahead, so that the ring read is not part of
     // the loop that picks the next dword
-    wire [4:0] ahead = wptr - pos;
+    //
+    // The walker keeps its own copy of wptr, because wptr also drives the
+    // ring write and its long nets were in front of the walk enables. The
+    // copy counts on its own, so that synthesis does not merge the two.
+    reg  [4:0] wptr_walk;
+
+    always @(posedge core_clk or posedge rst_core)
+        if (rst_core)
+            wptr_walk <= 5'd0;
+        else if (write_word)
+            wptr_walk <= wptr_walk + 5'd1;
+
+    // the word at pos is written when wptr - pos is 1 to 16, which is when
+    // bit 4 of wptr - pos - 1 is clear
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [4:0] behind = wptr_walk + ~pos;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // The byte mask and end test of dword q are formed from q itself, so
     // that the length compare runs beside the ring read and not after the
@@ -395,7 +411,7 @@ module atw_tel_capture #(
     wire       beyond  = !whole && !(partial && (plen[1:0] != 2'd0));
     assign keep = proc_busy ? pos : (next_valid ? next_base : wptr);
 
-    wire        avail    = beyond || ((ahead != 5'd0) && (ahead <= 5'd16));
+    wire        avail    = beyond || !behind[4];
     wire        aborted  = cut[proc_slot] || lost[proc_slot] || free_now[proc_slot];
     wire        no_dword = (phase == PH_SPLIT) || (phase == PH_JUMP);
     wire        advance  = proc_busy &&
@@ -606,6 +622,9 @@ module atw_tel_capture #(
             if (aborted || (advance && finish))
                 proc_busy <= 1'b0;
 
+            // e + IHL, a cycle after IHL and two before it is needed
+            ports_dword <= ebase + {3'd0, ihl};
+
             if (advance) begin
                 q     <= next_q;
                 phase <= next_phase;
@@ -624,9 +643,6 @@ module atw_tel_capture #(
                     path_index <= path_index + 4'd1;
                 if (take_ihl)
                     ihl <= ihl_seen;
-
-                // e + IHL, a cycle after IHL and two before it is needed
-                ports_dword <= ebase + {3'd0, ihl};
                 if (take_proto)
                     proto <= (pkey == KEY_IPV6) ? b0 : b3;
                 pos     <= pbase + next_q[6:2];

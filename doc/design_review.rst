@@ -143,13 +143,13 @@ DR-28  low       A phase 1 grant launched at 8 ns is       Bound of about 15 ns 
                  the stated 20 ns bound reads the
                  previous grant's count and D is wrong by
                  a multiple of 8 ns
-DR-29  low       The ring bound of section 13.3 assumes    Bound derived from the descriptor         Not yet built                             open
-                 keys of at most three words, but an IPv4  spacing of the egress, with an assertion
-                 key with IHL 15 spans five and an IPv6    that a descriptor never arrives before
-                 key behind a tag and a shim four; at one  the previous walk ends, and the key
-                 word in two cycles a 288-byte layer 2     spans corrected
-                 copy with 15 records after a 62-byte
-                 IPv6 copy is dropped. The egress spaces
+DR-29  low       The ring bound of section 13.3 assumes    Key spans corrected (IPv4 five words,     Stage bench case walkover, where the      closed
+                 keys of at most three words, but an IPv4  IPv6 four), the bound taken from a        walk assertion must fire once; the tel
+                 key with IHL 15 spans five and an IPv6    descriptor spacing of 51 core cycles      cases of the short suite and
+                 key behind a tag and a shim four; at one  for grants that are not held, and a       tel_rate_8k with no firing
+                 word in two cycles a 288-byte layer 2     simulation assertion in the capture
+                 copy with 15 records after a 62-byte      unit that a descriptor never arrives
+                 IPv6 copy is dropped. The egress spaces   while a walk of the port is open
                  a port's descriptors 60 or more core
                  cycles apart, so it does not occur there
 DR-30  low       The unfetched-frame inequality of         Per-port cap added; with it the bound is  Not yet built                             open
@@ -172,7 +172,13 @@ the specification or a model and does not close a finding by itself. DR-10 stays
 until the bridge I/O budget is checked with routed clock delays. DR-18 is
 covered by the report unit bench, in which rpt_closed is high through every
 bridge reset, and by tel_bridge_new_flows at the top level, which fails when
-the gate is removed from the digest events. DR-26 stays open. The crossing
+the gate is removed from the digest events. DR-29 is closed on 8d4572c. Its
+walk assertion fired once in the stage case walkover, as that case requires,
+and not in the fifteen telemetry cases of the short suite or in tel_rate_8k.
+The top-level suites do not count the ERROR lines of the RTL, so their
+simulator logs were searched for it. The descriptor spacing of 51 cycles
+covers grants that are not held, and a held grant rests on the assertion
+alone. DR-26 stays open. The crossing
 check passes on the router1 route of the ninth whole-device run, whose
 clocks were not constrained while it was routed, and the EBR count is now
 207 of 208, because the staging RAM of each capture unit moved into one EBR.

@@ -894,7 +894,11 @@ A copy without an event must have found both slots busy at its descriptor,
 where a slot counts as busy until four cycles after the rq_done of its last
 report, its discarding verdict or its cut record. DIGEST_DROP must equal the
 refused events plus the copies without a slot. The lookup results must pass
-unchanged, in order, and none before its frame's parse result.
+unchanged, in order, and none before its frame's parse result. Every ERROR
+line that the RTL prints to the simulator log is a miss, except the walk
+assertion of the capture unit (a descriptor while a walk of the port is
+open), which must fire exactly as often as the case expects: never, except in
+burst and noslot, which take any count, and in walkover.
 
 The cases are listed below.
 
@@ -913,6 +917,9 @@ burst       As period0 with copies one to three cycles apart on one port,
 noslot      Verdicts and requests held while three copies pass one port
 refuse      POSTCARD_PERIOD 3, one event in eight refused at random
 longframes  Frames of up to 512 bytes, POSTCARD_PERIOD 2, lookup hold
+walkover    A descriptor on port 2 one cycle after the last word of a tagged
+            IPv6 copy with two records, which must fire the walk assertion
+            exactly once
 ==========  =================================================================
 
 8.3 Report
@@ -980,8 +987,9 @@ were broken (digest bin, stage report word 3, report sequence number).
 ~~~~~~~~~~
 
 The benches do not cover a core_clk reset of atw_digest_top or of
-atw_tel_stage. Apart from burst, the stage cases keep the descriptors of one
-port at least 67 cycles apart, the 64-byte frame time of a 1 Gb/s line. The
+atw_tel_stage. Apart from burst, noslot and walkover, the stage cases keep
+the descriptors of one port at least 67 cycles apart, the 64-byte frame time
+of a 1 Gb/s line. The
 sampler reading for a copy without a slot or a cut copy is not tested at a
 period above one, because the telemetry specification does not say whether
 such a copy advances the counter. Which copy a timer rotation or a sweep

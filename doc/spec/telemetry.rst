@@ -613,7 +613,8 @@ needs only its arrival.
 The walker needs one cycle to start, four for the header, two for the
 metadata decision and the jump, one per record and at most twelve for the
 key. It never waits for a record. The metadata arrives at most 19 cycles
-after the descriptor (section 13.1).
+after the descriptor, and at most eleven when the descriptor before on the
+port came eight or more cycles earlier (section 13.1).
 
 The slot of the next walk is picked one cycle ahead, with its length and
 ring base, from the slots that need a walk other than the one being walked.
@@ -628,18 +629,58 @@ allows, so it can write one more key or path word of the slot. The next copy
 in the slot rewrites every such word before its request.
 
 The ring accepts a word while fewer than 15 words are held, because its full
-test is taken a cycle early. The capture keeps up with any input of at most
-one word every two cycles on a port, derived as follows.
+test is taken a cycle early. The key spans the ring words listed below,
+counted from the word of its first visited dword to the word of its last.
 
-#. Until the jump, at most 19 + 2 = 21 cycles after the descriptor, the walk
-   holds word 0 of the copy, and at most 21 / 2, rounded down to 10, words of
-   the copy have arrived.
-#. After the jump the records are read at one word per cycle, faster than
-   the input. The key of every type spans at most three words and is read in
-   at most twelve cycles, and words beyond it are not written.
-#. The walk of the previous copy therefore holds at most its last three words
-   when the words of the next copy arrive, so at most 3 + 10 = 13 words are
-   held, two below the 15 at which the ring refuses a word.
+==========  ===================  ============================================
+Key         Dwords               Words, at most
+==========  ===================  ============================================
+Layer 2     e                    1
+IPv4        e to e + IHL + 1     5, with IHL 15 (17 dwords)
+IPv6        e + 2 to e + 11      4, behind a tag and a shim (dwords 7 to 16
+                                 with no records)
+==========  ===================  ============================================
+
+The bound on the ring rests on the spacing of the descriptors of one port,
+which the egress path sets. The buffer answers a request only after the last
+word of the port's previous frame has been taken (Shared Buffer and Queue
+Manager, sections 5 and 6). The MAC grants the next frame 19 + W - LEAD
+tx_clk cycles after the start of the current one, with W at least 64 bytes,
+and starts a frame no earlier than LEAD = 70 cycles after its grant (Egress
+Path, section 3.1). A grant that is not held reaches eg_desc_valid no later
+than 210 ns after it (Egress Path, section 3.2) and no earlier than 60 ns
+after it (the two-flop synchronizer, eg_req two cycles after the grant pulse
+and at least three cycles from eg_req to eg_desc_valid). Two descriptors of
+one port are therefore at least 560 - 210 + 8 x 13 + 60 = 514 ns apart, which
+is 51 core cycles.
+
+The metadata arrives within eleven cycles of the descriptor, so the jump
+comes within 13 cycles of it. After the jump the walk takes one cycle per
+record, at most 15, and at most twelve for the key, and it waits only for a
+word that has not yet arrived. A walk that does not wait after the jump
+therefore ends within 13 + 15 + 12 + 1 = 41 cycles of its descriptor, ten
+below the spacing. A walk that waits for its words after the jump ends a few
+cycles after the last word it visits, and the next descriptor comes at least
+six cycles after the last word of the copy (three cycles to the next eg_req,
+Egress Path, section 3.3, and three more to eg_desc_valid). That case is not
+bounded in cycles here.
+
+When the walk of the copy before has ended by the descriptor, the ring holds
+no word of an earlier copy when the words of a copy arrive. Until the jump
+the walk holds word 0, and at most three words arrive in the 13 cycles,
+because the first comes at least seven cycles after the descriptor and the
+buffer grants one word in three cycles. After the jump
+the walk holds the word of its current dword, at most the five words of a key
+lie between it and the newest word, and the words beyond the key limit are
+not written. At most six words are held, nine below the 15 at which the ring
+refuses a word.
+
+A grant held behind the input of the frame before (Egress Path, section 3.1)
+can bring a descriptor closer to the one before than 51 cycles, and the
+arithmetic above does not cover that case either. A simulation assertion in
+the capture unit therefore reports every descriptor that arrives while a
+slot of the port still needs a walk, other than a walk that ends in that
+cycle.
 
 The record writes take only cycles that the walker leaves free, so none of
 these counts depends on the records. The walker loses a cycle only in the
@@ -648,14 +689,11 @@ copy holds no ring words any more and its walk of at least five cycles is not
 run, so the late start does not add to these counts. The extra step of a
 walk that is given up is one that the walk would have taken in any case.
 
-The buffer grants a port at most one word in three cycles, and the rewrite
-unit takes three words back to back and then at most one dword per cycle
-(egress specification, section 4), so the egress interface never exceeds
-this rate. A word that would overwrite one still needed is not written, and
-its copy is dropped like a copy without a slot: it has no event and no
-postcard, and DIGEST_DROP counts once. This happens only when words are taken
-faster than one in two cycles. For example, a 288-byte layer 2 copy with 15
-records that follows a 62-byte IPv6 copy on one port, both at one word per
+A word that would overwrite one still needed is not written, and its copy is
+dropped like a copy without a slot: it has no event and no postcard, and
+DIGEST_DROP counts once. This happens only when descriptors or words come
+faster than the egress sends them. For example, a 288-byte layer 2 copy with
+15 records that follows a 62-byte IPv6 copy on one port, both at one word per
 cycle, needs 17 ring words. The walk starts it ten cycles after its first
 word, once the IPv6 key of the copy before has been read, and then reads one
 record word per cycle while one word arrives per cycle, so 15 words are held

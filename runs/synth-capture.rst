@@ -264,3 +264,157 @@ decision to the byte mask and the request offer select are the next paths
 to split. Hold was not examined, and the whole image was not synthesized or
 placed with this RTL. Only the worst path of each run was read, because
 nextpnr reports one path per clock.
+
+8 Stage Timing and Staging Read, Commits 36f9e0e to 8d4572c
+-----------------------------------------------------------
+
+The worst paths of atw_tel_stage out of context were listed for seeds 1 and
+2 of 2af4ec4 from the SDF that nextpnr wrote, not only the one path that its
+log gives. The ten worst endpoints of the two seeds fell into five groups:
+the request offer of a capture unit (slot state through the offer select to
+the registered offer, 8.83 ns on seed 1), the walk (next-dword decision and
+length compare to the byte mask, 9.01 ns on seed 2), the ring pointer
+through wptr - pos to the walk enables (8.59 ns), the turn select in front of
+event_meta in the stage (8.59 ns) and the turn select of the copy queue in
+the metadata unit (8.30 ns). In addition, the OR of the eight staging reads
+was fed straight from the EBR, whose clock-to-data delay without the output
+register is about 4.1 ns, and ran to an output port, so it was not timed out
+of context.
+
+The fixes are listed below with their cost in the largest capture unit
+(yosys -noflatten of the stage).
+
+#. The staging read is registered, with a flip-flop after the EBR latch in
+   each unit and the OR registered in the stage. The read latency grows from
+   one to three cycles, and the report builder presents rd_word two cycles
+   earlier, so a report still holds it for L cycles. 32 FF a unit, 20 LUT4
+   and 33 FF in the stage.
+#. The byte mask and end test of the walk are formed from q beside the ring
+   read. 8 LUT4, 5 FF fewer.
+#. The slot that may request is registered a cycle before the offer. The
+   request then waits at most ten cycles for its turn instead of nine, and
+   the hold of a released copy grows by one cycle. 7 LUT4, 4 FF.
+#. The stage reads event_meta a cycle after the take. An event leaves one
+   cycle later and a refusal reaches its port after three cycles. 41 FF in
+   the stage.
+#. The metadata unit registers the read index of the next port a turn ahead.
+   7 LUT4 fewer, 2 FF.
+#. The walker keeps its own copy of wptr, and the ring test is bit 4 of
+   wptr - pos - 1. 31 LUT4, 3 CCU2C, 5 FF.
+
+The largest capture unit grows from 1,042 to 1,069 LUT4, from 54 to 57
+CCU2C and from 1,011 to 1,047 FF, which is 1,396 to 1,429 LUT sites
+(+2.4 %). No EBR is added. The flattened stage grows from 9,191 to 9,431
+LUT4, 434 to 458 CCU2C and 9,170 to 9,534 FF.
+
+``python3 flow/ooc.py --units atw_tel_stage --seeds 1 2`` was run on
+2af4ec4, on 73f2a0c (fixes 1 to 4) and on 8d4572c, with ``--record`` in the
+build folder. Its static placer did not converge on any of them. The RAM
+overlap stayed at 35.3 % while the logic overlap fell below 5 %, as in these
+lines of seed 1 on 8d4572c, and the runs were stopped after about three
+minutes.
+
+.. code-block:: text
+
+   Info: overlap: COMB=4.5%, FF=2.6%, RAM=35.3%, MUL=0.0%
+   ooc: 0 met, 1 failed or missed
+
+The netlist of flow/ooc.py was then placed and routed with the heap placer
+by the command of section 5 with ``--sdf`` added. The results are listed
+below.
+
+======================  =========  =========  ============  ====================
+Commit                  Seed 1     Seed 2     TRELLIS_COMB  Worst path
+======================  =========  =========  ============  ====================
+2af4ec4                 113.2 MHz  111.0 MHz  12,873        Offer (1), walk (2)
+73f2a0c, fixes 1 to 4   122.4 MHz  115.4 MHz  13,025        Walk enables
+8d4572c, fixes 1 to 6   130.5 MHz  114.6 MHz  13,193        Walk enables
+======================  =========  =========  ============  ====================
+
+TRELLIS_COMB is the count after packing in the nextpnr log (of 83,640).
+
+The summary lines of the worst paths on 8d4572c are these.
+
+.. code-block:: text
+
+   Info: 1.98 ns logic, 5.69 ns routing
+   Info: 1.98 ns logic, 6.75 ns routing
+
+On seed 2 of 8d4572c the worst path runs from pos through the ring test and
+advance to the enable of the vlan_tagged register, with two nets of 1.79 and
+1.42 ns that go out to a logic cell 19 columns away and back. Fix 6 moved
+seed 1 from 122.4 to 130.5 MHz and left seed 2 where it was. Seed 3 was run
+on 8d4572c alone and reached 117.9 MHz, with the same kind of path (8.48 ns,
+6.39 ns of it in routing).
+
+The ring bound of the telemetry chapter, section 13.3, was rewritten for
+review finding DR-29. The key spans are five words for IPv4 with IHL 15 and
+four for IPv6 behind a tag and a shim, and the bound now rests on a
+descriptor spacing of 51 core cycles, derived from the grant schedule of the
+MAC and the lead budget for grants that are not held. A simulation assertion
+in the capture unit reports a descriptor that arrives while a walk of its
+port is open. The stage bench now counts the ERROR lines of the RTL, and its
+new case walkover must fire the assertion exactly once.
+
+9 Tests of the Stage Timing
+---------------------------
+
+``make lint`` passed on 8d4572c. The telemetry unit benches were run with
+``python3 run.py digest``, ``stage`` and ``report`` in tests/unit/tel, each
+with ``--jobs 2`` so as to stay within two jobs, which runs the cases of
+``make -C tests/unit/tel all`` and the new one. They passed 23 of 23 (9
+digest, 8 stage, 6 report). walkover printed the line below once, and on a
+scratch copy with the assertion disabled it failed with ``0 descriptors
+before the previous walk ended, 1 expected``. burst fired the assertion 54
+times and noslot 4 times, both over the egress rate, and no other case fired
+it. The stage counts that depend on timing moved as listed below, mostly
+because the bench builder now waits three cycles for each word, as the real
+builder always did, and because events and offers leave a cycle later.
+
+.. code-block:: text
+
+   ERROR atw_tel_capture 2: descriptor before the previous walk ended
+
+==========  ==========================  =======  =======
+Case        Count                       2af4ec4  8d4572c
+==========  ==========================  =======  =======
+period0     Copies without a slot       27       48
+burst       Copies without a slot       33       43
+refuse      Refused events              34       41
+==========  ==========================  =======  =======
+
+The telemetry cases of the short suite (``run_suite.py --suite short --only
+tel --build build/tb --jobs 2``) passed on 8d4572c, ``sim: 17 passed, 0
+failed`` in 499 s, which is the fifteen tel cases and the two self-tests.
+The suite does not count the ERROR lines of the RTL, so the simulator logs
+were searched, and none of them holds an ERROR line of a telemetry unit.
+tel_rate_8k of the full-rate suite (``run_suite.py --suite full-rate --only
+tel_rate_8k --build build/tbfull --jobs 1 --wall 6000``) passed on 8d4572c in
+990 s, with DIGEST_DROP 0, 49,208 events for 49,208 copies, 301.8 MB/s of
+export over the best millisecond and no ERROR line of the RTL in its log.
+
+.. code-block:: text
+
+   PASS   tel_rate_8k
+            export over the best 1 ms 301.8 MB/s, FLAGA high 0.0 us at most
+            model: 49208 events, 10804 digest reports, 12 suppressed, 13656 postcards
+
+10 Not Checked
+--------------
+
+The target of 133 MHz is not met on any seed. Seed 1 misses it by 0.14 ns
+and seeds 2 and 3 by 1.2 and 1.0 ns, all in the enables of the walk, where
+most of the delay is routing. The static placer of flow/ooc.py does not
+converge on this unit, so its table was not used, and the heap figures come
+from the same netlist placed outside the script. Hold was not examined. The
+whole image was not synthesized, packed or placed with this RTL, so the path
+from the registered rd_data of the stage to the builder, and the EBR count of
+the image, were not checked there. No EBR was added to the stage. The cost of
+each fix was taken by synthesis alone, and out of context only three points
+of the series were run, so the gain of each fix is not separated. The
+descriptor spacing of 51 cycles covers grants that are not held. A held
+grant, and a walk that waits for its words after the jump, rest on the
+assertion, which fired in none of the top-level runs above. The top-level
+suites still do not count the ERROR lines of the RTL. ``make -C tests/unit/tel
+all`` was not run as such, because it runs six jobs, and its cases were run
+bench by bench with two.

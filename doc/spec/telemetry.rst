@@ -697,18 +697,24 @@ faster than the egress sends them. For example, a 288-byte layer 2 copy with
 cycle, needs 17 ring words. The walk starts it ten cycles after its first
 word, once the IPv6 key of the copy before has been read, and then reads one
 record word per cycle while one word arrives per cycle, so 15 words are held
-when its 16th word arrives, and the copy is dropped.
+when its 16th word arrives, and the copy is dropped. With keys of up to five
+words, copies that follow each other closely can also fill the ring at one
+word in two cycles, so the bound is taken from the descriptor spacing and not
+from the word rate alone.
 
 The eight capture units take turns, one cycle each, for the event arbiter and
-the request register. Each unit registers its event and request offers, and
-the take of a request reaches the unit one cycle after the request register
-is loaded. The unit is taken only in its own turn, eight cycles apart, so
-neither delay can offer a report twice. An event is offered at most ten
-cycles after it becomes ready, for exactly one cycle, with the latency sum of
-the metadata and the hop latency of the record added in the stage. A refused
-event reaches its port two cycles later, long before a verdict could. A
-request waits at most nine cycles for its port's turn once the request
-register is free.
+the request register. Each unit registers its event offer, and registers the
+slot that may request a cycle before it registers the request offer, so an
+offer shows the slot state of two cycles before. The take of a request
+reaches the unit one cycle after the request register is loaded, and an offer
+can stay up for three cycles after its take. The unit is taken only in its
+own turn, eight cycles apart, so none of these delays can offer a report
+twice. The stage reads the metadata of an event a cycle after its take, from
+registered addresses. An event is offered at most eleven cycles after it
+becomes ready, for exactly one cycle, with the latency sum of the metadata
+and the hop latency of the record added in the stage. A refused event reaches
+its port three cycles later, long before a verdict could. A request waits at
+most ten cycles for its port's turn once the request register is free.
 
 DIGEST_DROP counts a copy without a slot when its record arrives without
 tel_cut, a copy dropped by the ring when its slot is freed, and a refused
@@ -731,13 +737,13 @@ Step                                                     Cycles
 =======================================================  ==========
 Last word (egress specification, section 3.2)            44
 Record, the cycle after the last word                    1
-Event offered, registered offer and turn                 11
+Event offered, registered offer and turn                 12
 Verdict                                                  R
-Verdict at the unit, offer registered, turn              11
+Verdict at the unit, offer registered, turn              12
 Builder wait                                             W
 Report of 16 words read, rq_done at the unit             19
-Total for a released report                              86 + R + W
-Total for a discarded report                             58 + R
+Total for a released report                              88 + R + W
+Total for a discarded report                             59 + R
 =======================================================  ==========
 
 R was measured in the digest testbench at 25 to 31 core cycles with the
@@ -753,33 +759,34 @@ cycles, the last column with the worst R of 73 cycles.
 =====  ==========  ==========  ============
 Slots  Hold limit  R + W       W at R = 73
 =====  ==========  ==========  ============
-2      134         48          None
-3      201         115         42
-4      268         182         109
+2      134         46          None
+3      201         113         40
+4      268         180         107
 =====  ==========  ==========  ============
 
 The export target of 256 MB/s is 0.64 report words per core cycle against
 the builder's one word per cycle. This bounds the mean load of the builder
 but not W for a single request, because a request can find the reports of
 several other ports ahead of it. Three 16-word reports ahead and the turn of
-its port already take 57 cycles, more than the 42 that three slots leave.
-Four slots leave 109 cycles, which is six 16-word reports and the turn, so
+its port already take 57 cycles, more than the 40 that three slots leave.
+Four slots leave 107 cycles, which is six 16-word reports and the turn, so
 each capture unit has four. Note that W is still not bounded by design, and
 a port can lose a copy when its request waits longer than that. A copy whose
-verdict discards it and that has no postcard frees its slot after 58 + R
-cycles, which is 131 at most, so most slots at the export target are
+verdict discards it and that has no postcard frees its slot after 59 + R
+cycles, which is 132 at most, so most slots at the export target are
 released well within the limit.
 
 The staging RAM is one EBR in 512 x 36 mode, of which the rows {slot, word}
 hold the 32-bit words of the four slots. The EBR registers the read address,
-so a word leaves the unit one cycle after rd_word, which is the latency of
-section 13.5. The output register of the EBR is not used, because it would
-add a cycle at the builder's port. The output latch is reset in
-every cycle in which rd_port names another port, which gives the zero that
-the OR of section 13.5 needs with no logic. No word is written while an
-outstanding report reads it, because the walk and the record of a slot are
-complete before its request and the slot is taken again only after its last
-rq_done, so the EBR needs no bypass.
+and its output latch is reset in every cycle in which rd_port names another
+port, which gives the zero that the OR of section 13.5 needs with no logic.
+The EBR takes about 4.1 ns from the clock to its data without its output
+register, so the latch is followed by a flip-flop in the unit, and the OR of
+the eight units is registered in the stage. A word therefore leaves the stage
+three cycles after rd_word, which is the latency of section 13.5. No word is
+written while an outstanding report reads it, because the walk and the record
+of a slot are complete before its request and the slot is taken again only
+after its last rq_done, so the EBR needs no bypass.
 
 The hop latency and ingress port of each slot are read only for the digest
 event. They are kept in a 4 x 35 bit distributed RAM written with the record
@@ -795,18 +802,20 @@ after its slot select. The mask of slots whose record waits is a register,
 which keeps the decode of the queue off the walk and the request offer. The
 sampler counts down from the period to one, which needs no subtractor.
 
-The resources below were taken on commit 8fec726 by synthesizing
+The resources below were taken on commit 8d4572c by synthesizing
 atw_tel_stage alone with yosys (read_verilog -DSYNTHESIS of atw_tel_meta,
 atw_tel_capture and atw_tel_stage, then synth_ecp5 -top atw_tel_stage
--nowidelut, with -noflatten for the counts by unit). The capture units
-differ by a few LUT4 with the port number, and the larger count is given.
+-nowidelut -noflatten for the counts by unit, and the synthesis script of
+flow/ooc.py for the flattened stage). The capture units differ by up to 28
+LUT4 with the port number, and the largest count is given.
 
 =========================  ======  =====  =====  ========  ===
 Unit                       LUT4    CCU2C  FF     DPR16X4   EBR
 =========================  ======  =====  =====  ========  ===
-atw_tel_meta               641     16     757    6         9
-atw_tel_capture            1,042   54     1,011  41        1
-atw_tel_stage, flattened   9,195   434    9,170  386       17
+atw_tel_meta               634     16     759    6         9
+atw_tel_capture            1,069   57     1,047  41        1
+atw_tel_stage, own logic   732     28     405    52        0
+atw_tel_stage, flattened   9,431   458    9,534  386       17
 =========================  ======  =====  =====  ========  ===
 
 In a capture unit the word ring takes 32 DPR16X4 and the hop latency RAM 9.
@@ -831,32 +840,43 @@ next_base     Its ring base, loaded into the walk and used for the keep
               pointer while the walker is idle
 free_slot     Lowest free slot, registered from the next busy mask, also
               sent to the metadata unit
+offer_pick    The slot that may request, a cycle before the request offer
+staging_out   The staging word, a flip-flop after the latch of the EBR
+wptr_walk     Copy of wptr for the ring test of the walker
 ============  ==========================================================
+
+In atw_tel_stage, rd_data registers the OR of the eight staging words, and
+meta_valid, meta_port, meta_slot, meta_hop and meta_in_port hold a taken
+event for the metadata read. In atw_tel_meta, turn_rd holds the read index
+of the next port a turn ahead.
+
+The byte mask and end test of the walk are not registered. They are formed
+from q and the frame length, beside the ring read, so that the length compare
+is not behind the next-dword decision.
 
 atw_tel_stage was placed and routed out of context with nextpnr-ecp5
 (--85k, CABGA381, speed 8, --out-of-context, heap placer) on the netlist of
 the synthesis script of flow/ooc.py, against a core_clk target of 133 MHz.
-The static placer of flow/ooc.py does not converge on this unit (commit
-f606e7f, the overlap of the RAM cells stayed at 35.3 %). The unit does not
-meet the target on any seed, as listed below for the RTL of commit 7687471
-and of commit 8fec726.
+The static placer of flow/ooc.py does not converge on this unit. On commits
+2af4ec4, 73f2a0c and 8d4572c the overlap of the RAM cells stayed at 35.3 %
+while that of the logic fell below 5 %, and the runs were stopped after
+about three minutes. The unit does not meet the target on any seed, as
+listed below. The first two columns are from earlier runs.
 
-=======  =========  =========
-Seed     7687471    8fec726
-=======  =========  =========
-1        105.5 MHz  109.3 MHz
-2        104.1 MHz  109.0 MHz
-3        100.3 MHz  104.1 MHz
-=======  =========  =========
+=======  =========  =========  =========  =========  =========
+Seed     7687471    8fec726    2af4ec4    73f2a0c    8d4572c
+=======  =========  =========  =========  =========  =========
+1        105.5 MHz  109.3 MHz  113.2 MHz  122.4 MHz  130.5 MHz
+2        104.1 MHz  109.0 MHz  111.0 MHz  115.4 MHz  114.6 MHz
+3        100.3 MHz  104.1 MHz  Not run    Not run    117.9 MHz
+=======  =========  =========  =========  =========  =========
 
-On commit 7687471 the critical path of all three seeds runs in the walk of
-one capture unit, from the slot state through the age select and the select
-of the slot length to the length compare and the byte mask register. On
-commit 8fec726 the critical path of seeds 1 and 3 runs from the walk state
-through the next-dword decision and the length compare to the byte mask
-register, and that of seed 2 from the slot state through the request offer
-select to the registered content end, with about 6.5 to 7.2 ns of the 9.2 to
-9.6 ns in routing. Hold was not examined.
+On commit 8d4572c the worst paths of all three seeds run in the walk of one
+capture unit, from the walk state or pos through the ring test and advance
+to the enables of the walk registers, with 5.7 to 6.8 ns of the 7.7 to
+8.7 ns in routing. The next paths end at the registered pick of the
+next walk, at the staging write register and, on seed 2, at the enable of
+wptr_walk. Hold was not examined.
 
 13.4 Digest Event and Verdict
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -919,7 +939,7 @@ rq_word2          32     Word 2 of the report
 rd_port           3      Builder. Slot read address, port
 rd_slot           1      Builder. Slot read address, bit 0 of the slot
 rd_word           5      Builder. Word index, 3 to 31
-rd_data           32     Stage. Word at that address, one cycle later, not
+rd_data           32     Stage. Word at that address, three cycles later,
                          registered in the stage
 rq_done           1      Builder. Pulse, the last word of the request has
                          been read, with rq_done_port and rq_done_slot
@@ -940,8 +960,8 @@ Signal       Admitted report                           Dropped report
 ===========  ========================================  ====================
 rd_port,     The request's slot from t + 1 until the   Unchanged
 rd_slot      next request is taken
-rd_word      3 in cycles t + 1 to t + 3, then j in     Unchanged
-             cycle t + j for j = 4 to L - 1
+rd_word      3 in cycle t + 1, then j in cycle         Unchanged
+             t + j - 2 for j = 4 to L - 1
 rd_data      Used in cycles t + 4 to t + L             Not used
 rq_done      Cycle t + L                               Cycle t + 1
 rq_ready     High again in cycle t + L                 High in cycle t + 1
@@ -957,11 +977,12 @@ one request at a time, and the rq_done of a request comes no later than the
 cycle in which the next one is taken. The stage therefore keeps bit 1 of the
 slot of the request taken last and joins it to rd_slot and rq_done_slot.
 
-Each capture unit reads the word of its own staging RAM and holds zero
-when it is not addressed. rd_data is the OR of the eight unit outputs,
-masked by a registered content test, so it leaves the stage one cycle after
-the address without a select across the units. The builder must register it
-with no more than its own word select in front.
+Each capture unit reads the word of its own staging RAM into a register and
+holds zero when it is not addressed. rd_data is the registered OR of the
+eight unit registers, masked by a content test that is delayed to match, so
+it leaves the stage three cycles after the address without a select across
+the units. The builder therefore runs rd_word three words ahead of the word
+that it forms.
 
 13.6 Report Builder and Ordered Buffer
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -116,10 +116,10 @@ Each entry gives the reason. Numbers refer to this list only.
    slot, which removes the adder from the path, and has not been placed.
    router2 did not converge on any seed at 80 % (4db2e79, four seeds) or 84 %
    (b016e62, two seeds), as in runs 7 and 8, so the flow now uses router1.
-   Out of context the stage unit reaches 104.1 to 109.3 MHz on core_clk with
-   the heap placer (c0e23cb, `runs/synth-capture.rst`) and the buffer 127.8
-   and 129.1 MHz (5d60aee, Shared Buffer and Queue Manager chapter, section
-   11), against 133; the receive path, egress path, registers and digest unit
+   Out of context the stage unit reaches 130.5 and 114.6 MHz on core_clk on
+   seeds 1 and 2 with the heap placer (8d4572c, `runs/synth-capture.rst`,
+   section 8) and the buffer 127.8 and 129.1 MHz (5d60aee, Shared Buffer and
+   Queue Manager chapter, section 11), against 133; the receive path, egress path, registers and digest unit
    meet their targets (`runs/ooc-rx-tables.rst`, `runs/ooc-egress.rst`,
    `runs/synth-stats.rst`, `runs/digest-area.rst`). The attempts so far, each
    aimed at the paths of the run before: synchronizers apart, reset nets and
@@ -224,15 +224,15 @@ Each entry gives the reason. Numbers refer to this list only.
     the Yosys mapper, and nextpnr's own PDPW16KD lowering orders them the
     other way; no hardware was run.
 17. **Review findings of the area revision are open** (`doc/design_review.rst`,
-    DR-27 to DR-31). The grant phase correction turns a count path longer
-    than 2 ns, skew included, into a silent error of 2 ns per 2 ns of path,
-    which breaks the one-core-clock bound at 6 ns (DR-27), and the grant
-    count's routed bound must be about 15 ns rather than 20 (DR-28). The
-    capture unit's ring bound undercounts IPv4 keys with options and tagged
-    IPv6 keys behind a shim; it holds on the egress only because a port's
-    descriptors are at least about 60 cycles apart (DR-29). The receive slot
-    inequality needs a per-port cap (DR-30). The EBR count of 207 reverses
-    DR-26's fix and leaves one EBR (DR-31).
+    DR-27, DR-28, DR-30 and DR-31). The grant phase correction turns a count
+    path longer than 2 ns, skew included, into a silent error of 2 ns per 2 ns
+    of path, which breaks the one-core-clock bound at 6 ns (DR-27), and the
+    grant count's routed bound must be about 15 ns rather than 20 (DR-28).
+    DR-29 is closed: the capture unit's ring bound now counts keys of up to
+    five words and rests on a descriptor spacing of 51 cycles, which covers
+    grants that are not held, with a simulation assertion for the rest. The
+    receive slot inequality needs a per-port cap (DR-30). The EBR count of 207
+    reverses DR-26's fix and leaves one EBR (DR-31).
 18. **A declaration after use passed lint and synthesis.** The capture unit of
     c0e23cb read p1_valid before declaring it. Verilator and Yosys accepted
     it, and the four-state run failed to build in Icarus until 3718aa4 moved

@@ -613,7 +613,8 @@ needs only its arrival.
 The walker needs one cycle to start, four for the header, two for the
 metadata decision and the jump, one per record and at most twelve for the
 key. It never waits for a record. The metadata arrives at most 19 cycles
-after the descriptor (section 13.1).
+after the descriptor, and at most eleven when the descriptor before on the
+port came eight or more cycles earlier (section 13.1).
 
 The slot of the next walk is picked one cycle ahead, with its length and
 ring base, from the slots that need a walk other than the one being walked.
@@ -628,18 +629,58 @@ allows, so it can write one more key or path word of the slot. The next copy
 in the slot rewrites every such word before its request.
 
 The ring accepts a word while fewer than 15 words are held, because its full
-test is taken a cycle early. The capture keeps up with any input of at most
-one word every two cycles on a port, derived as follows.
+test is taken a cycle early. The key spans the ring words listed below,
+counted from the word of its first visited dword to the word of its last.
 
-#. Until the jump, at most 19 + 2 = 21 cycles after the descriptor, the walk
-   holds word 0 of the copy, and at most 21 / 2, rounded down to 10, words of
-   the copy have arrived.
-#. After the jump the records are read at one word per cycle, faster than
-   the input. The key of every type spans at most three words and is read in
-   at most twelve cycles, and words beyond it are not written.
-#. The walk of the previous copy therefore holds at most its last three words
-   when the words of the next copy arrive, so at most 3 + 10 = 13 words are
-   held, two below the 15 at which the ring refuses a word.
+==========  ===================  ============================================
+Key         Dwords               Words, at most
+==========  ===================  ============================================
+Layer 2     e                    1
+IPv4        e to e + IHL + 1     5, with IHL 15 (17 dwords)
+IPv6        e + 2 to e + 11      4, behind a tag and a shim (dwords 7 to 16
+                                 with no records)
+==========  ===================  ============================================
+
+The bound on the ring rests on the spacing of the descriptors of one port,
+which the egress path sets. The buffer answers a request only after the last
+word of the port's previous frame has been taken (Shared Buffer and Queue
+Manager, sections 5 and 6). The MAC grants the next frame 19 + W - LEAD
+tx_clk cycles after the start of the current one, with W at least 64 bytes,
+and starts a frame no earlier than LEAD = 70 cycles after its grant (Egress
+Path, section 3.1). A grant that is not held reaches eg_desc_valid no later
+than 210 ns after it (Egress Path, section 3.2) and no earlier than 60 ns
+after it (the two-flop synchronizer, eg_req two cycles after the grant pulse
+and at least three cycles from eg_req to eg_desc_valid). Two descriptors of
+one port are therefore at least 560 - 210 + 8 x 13 + 60 = 514 ns apart, which
+is 51 core cycles.
+
+The metadata arrives within eleven cycles of the descriptor, so the jump
+comes within 13 cycles of it. After the jump the walk takes one cycle per
+record, at most 15, and at most twelve for the key, and it waits only for a
+word that has not yet arrived. A walk that does not wait after the jump
+therefore ends within 13 + 15 + 12 + 1 = 41 cycles of its descriptor, ten
+below the spacing. A walk that waits for its words after the jump ends a few
+cycles after the last word it visits, and the next descriptor comes at least
+six cycles after the last word of the copy (three cycles to the next eg_req,
+Egress Path, section 3.3, and three more to eg_desc_valid). That case is not
+bounded in cycles here.
+
+When the walk of the copy before has ended by the descriptor, the ring holds
+no word of an earlier copy when the words of a copy arrive. Until the jump
+the walk holds word 0, and at most three words arrive in the 13 cycles,
+because the first comes at least seven cycles after the descriptor and the
+buffer grants one word in three cycles. After the jump
+the walk holds the word of its current dword, at most the five words of a key
+lie between it and the newest word, and the words beyond the key limit are
+not written. At most six words are held, nine below the 15 at which the ring
+refuses a word.
+
+A grant held behind the input of the frame before (Egress Path, section 3.1)
+can bring a descriptor closer to the one before than 51 cycles, and the
+arithmetic above does not cover that case either. A simulation assertion in
+the capture unit therefore reports every descriptor that arrives while a
+slot of the port still needs a walk, other than a walk that ends in that
+cycle.
 
 The record writes take only cycles that the walker leaves free, so none of
 these counts depends on the records. The walker loses a cycle only in the
@@ -648,29 +689,32 @@ copy holds no ring words any more and its walk of at least five cycles is not
 run, so the late start does not add to these counts. The extra step of a
 walk that is given up is one that the walk would have taken in any case.
 
-The buffer grants a port at most one word in three cycles, and the rewrite
-unit takes three words back to back and then at most one dword per cycle
-(egress specification, section 4), so the egress interface never exceeds
-this rate. A word that would overwrite one still needed is not written, and
-its copy is dropped like a copy without a slot: it has no event and no
-postcard, and DIGEST_DROP counts once. This happens only when words are taken
-faster than one in two cycles. For example, a 288-byte layer 2 copy with 15
-records that follows a 62-byte IPv6 copy on one port, both at one word per
+A word that would overwrite one still needed is not written, and its copy is
+dropped like a copy without a slot: it has no event and no postcard, and
+DIGEST_DROP counts once. This happens only when descriptors or words come
+faster than the egress sends them. For example, a 288-byte layer 2 copy with
+15 records that follows a 62-byte IPv6 copy on one port, both at one word per
 cycle, needs 17 ring words. The walk starts it ten cycles after its first
 word, once the IPv6 key of the copy before has been read, and then reads one
 record word per cycle while one word arrives per cycle, so 15 words are held
-when its 16th word arrives, and the copy is dropped.
+when its 16th word arrives, and the copy is dropped. With keys of up to five
+words, copies that follow each other closely can also fill the ring at one
+word in two cycles, so the bound is taken from the descriptor spacing and not
+from the word rate alone.
 
 The eight capture units take turns, one cycle each, for the event arbiter and
-the request register. Each unit registers its event and request offers, and
-the take of a request reaches the unit one cycle after the request register
-is loaded. The unit is taken only in its own turn, eight cycles apart, so
-neither delay can offer a report twice. An event is offered at most ten
-cycles after it becomes ready, for exactly one cycle, with the latency sum of
-the metadata and the hop latency of the record added in the stage. A refused
-event reaches its port two cycles later, long before a verdict could. A
-request waits at most nine cycles for its port's turn once the request
-register is free.
+the request register. Each unit registers its event offer, and registers the
+slot that may request a cycle before it registers the request offer, so an
+offer shows the slot state of two cycles before. The take of a request
+reaches the unit one cycle after the request register is loaded, and an offer
+can stay up for three cycles after its take. The unit is taken only in its
+own turn, eight cycles apart, so none of these delays can offer a report
+twice. The stage reads the metadata of an event a cycle after its take, from
+registered addresses. An event is offered at most eleven cycles after it
+becomes ready, for exactly one cycle, with the latency sum of the metadata
+and the hop latency of the record added in the stage. A refused event reaches
+its port three cycles later, long before a verdict could. A request waits at
+most ten cycles for its port's turn once the request register is free.
 
 DIGEST_DROP counts a copy without a slot when its record arrives without
 tel_cut, a copy dropped by the ring when its slot is freed, and a refused
@@ -693,13 +737,13 @@ Step                                                     Cycles
 =======================================================  ==========
 Last word (egress specification, section 3.2)            44
 Record, the cycle after the last word                    1
-Event offered, registered offer and turn                 11
+Event offered, registered offer and turn                 12
 Verdict                                                  R
-Verdict at the unit, offer registered, turn              11
+Verdict at the unit, offer registered, turn              12
 Builder wait                                             W
 Report of 16 words read, rq_done at the unit             19
-Total for a released report                              86 + R + W
-Total for a discarded report                             58 + R
+Total for a released report                              88 + R + W
+Total for a discarded report                             59 + R
 =======================================================  ==========
 
 R was measured in the digest testbench at 25 to 31 core cycles with the
@@ -715,33 +759,34 @@ cycles, the last column with the worst R of 73 cycles.
 =====  ==========  ==========  ============
 Slots  Hold limit  R + W       W at R = 73
 =====  ==========  ==========  ============
-2      134         48          None
-3      201         115         42
-4      268         182         109
+2      134         46          None
+3      201         113         40
+4      268         180         107
 =====  ==========  ==========  ============
 
 The export target of 256 MB/s is 0.64 report words per core cycle against
 the builder's one word per cycle. This bounds the mean load of the builder
 but not W for a single request, because a request can find the reports of
 several other ports ahead of it. Three 16-word reports ahead and the turn of
-its port already take 57 cycles, more than the 42 that three slots leave.
-Four slots leave 109 cycles, which is six 16-word reports and the turn, so
+its port already take 57 cycles, more than the 40 that three slots leave.
+Four slots leave 107 cycles, which is six 16-word reports and the turn, so
 each capture unit has four. Note that W is still not bounded by design, and
 a port can lose a copy when its request waits longer than that. A copy whose
-verdict discards it and that has no postcard frees its slot after 58 + R
-cycles, which is 131 at most, so most slots at the export target are
+verdict discards it and that has no postcard frees its slot after 59 + R
+cycles, which is 132 at most, so most slots at the export target are
 released well within the limit.
 
 The staging RAM is one EBR in 512 x 36 mode, of which the rows {slot, word}
 hold the 32-bit words of the four slots. The EBR registers the read address,
-so a word leaves the unit one cycle after rd_word, which is the latency of
-section 13.5. The output register of the EBR is not used, because it would
-add a cycle at the builder's port. The output latch is reset in
-every cycle in which rd_port names another port, which gives the zero that
-the OR of section 13.5 needs with no logic. No word is written while an
-outstanding report reads it, because the walk and the record of a slot are
-complete before its request and the slot is taken again only after its last
-rq_done, so the EBR needs no bypass.
+and its output latch is reset in every cycle in which rd_port names another
+port, which gives the zero that the OR of section 13.5 needs with no logic.
+The EBR takes about 4.1 ns from the clock to its data without its output
+register, so the latch is followed by a flip-flop in the unit, and the OR of
+the eight units is registered in the stage. A word therefore leaves the stage
+three cycles after rd_word, which is the latency of section 13.5. No word is
+written while an outstanding report reads it, because the walk and the record
+of a slot are complete before its request and the slot is taken again only
+after its last rq_done, so the EBR needs no bypass.
 
 The hop latency and ingress port of each slot are read only for the digest
 event. They are kept in a 4 x 35 bit distributed RAM written with the record
@@ -757,18 +802,20 @@ after its slot select. The mask of slots whose record waits is a register,
 which keeps the decode of the queue off the walk and the request offer. The
 sampler counts down from the period to one, which needs no subtractor.
 
-The resources below were taken on commit 8fec726 by synthesizing
+The resources below were taken on commit 8d4572c by synthesizing
 atw_tel_stage alone with yosys (read_verilog -DSYNTHESIS of atw_tel_meta,
 atw_tel_capture and atw_tel_stage, then synth_ecp5 -top atw_tel_stage
--nowidelut, with -noflatten for the counts by unit). The capture units
-differ by a few LUT4 with the port number, and the larger count is given.
+-nowidelut -noflatten for the counts by unit, and the synthesis script of
+flow/ooc.py for the flattened stage). The capture units differ by up to 28
+LUT4 with the port number, and the largest count is given.
 
 =========================  ======  =====  =====  ========  ===
 Unit                       LUT4    CCU2C  FF     DPR16X4   EBR
 =========================  ======  =====  =====  ========  ===
-atw_tel_meta               641     16     757    6         9
-atw_tel_capture            1,042   54     1,011  41        1
-atw_tel_stage, flattened   9,195   434    9,170  386       17
+atw_tel_meta               634     16     759    6         9
+atw_tel_capture            1,069   57     1,047  41        1
+atw_tel_stage, own logic   732     28     405    52        0
+atw_tel_stage, flattened   9,431   458    9,534  386       17
 =========================  ======  =====  =====  ========  ===
 
 In a capture unit the word ring takes 32 DPR16X4 and the hop latency RAM 9.
@@ -793,32 +840,43 @@ next_base     Its ring base, loaded into the walk and used for the keep
               pointer while the walker is idle
 free_slot     Lowest free slot, registered from the next busy mask, also
               sent to the metadata unit
+offer_pick    The slot that may request, a cycle before the request offer
+staging_out   The staging word, a flip-flop after the latch of the EBR
+wptr_walk     Copy of wptr for the ring test of the walker
 ============  ==========================================================
+
+In atw_tel_stage, rd_data registers the OR of the eight staging words, and
+meta_valid, meta_port, meta_slot, meta_hop and meta_in_port hold a taken
+event for the metadata read. In atw_tel_meta, turn_rd holds the read index
+of the next port a turn ahead.
+
+The byte mask and end test of the walk are not registered. They are formed
+from q and the frame length, beside the ring read, so that the length compare
+is not behind the next-dword decision.
 
 atw_tel_stage was placed and routed out of context with nextpnr-ecp5
 (--85k, CABGA381, speed 8, --out-of-context, heap placer) on the netlist of
 the synthesis script of flow/ooc.py, against a core_clk target of 133 MHz.
-The static placer of flow/ooc.py does not converge on this unit (commit
-f606e7f, the overlap of the RAM cells stayed at 35.3 %). The unit does not
-meet the target on any seed, as listed below for the RTL of commit 7687471
-and of commit 8fec726.
+The static placer of flow/ooc.py does not converge on this unit. On commits
+2af4ec4, 73f2a0c and 8d4572c the overlap of the RAM cells stayed at 35.3 %
+while that of the logic fell below 5 %, and the runs were stopped after
+about three minutes. The unit does not meet the target on any seed, as
+listed below. The first two columns are from earlier runs.
 
-=======  =========  =========
-Seed     7687471    8fec726
-=======  =========  =========
-1        105.5 MHz  109.3 MHz
-2        104.1 MHz  109.0 MHz
-3        100.3 MHz  104.1 MHz
-=======  =========  =========
+=======  =========  =========  =========  =========  =========
+Seed     7687471    8fec726    2af4ec4    73f2a0c    8d4572c
+=======  =========  =========  =========  =========  =========
+1        105.5 MHz  109.3 MHz  113.2 MHz  122.4 MHz  130.5 MHz
+2        104.1 MHz  109.0 MHz  111.0 MHz  115.4 MHz  114.6 MHz
+3        100.3 MHz  104.1 MHz  Not run    Not run    117.9 MHz
+=======  =========  =========  =========  =========  =========
 
-On commit 7687471 the critical path of all three seeds runs in the walk of
-one capture unit, from the slot state through the age select and the select
-of the slot length to the length compare and the byte mask register. On
-commit 8fec726 the critical path of seeds 1 and 3 runs from the walk state
-through the next-dword decision and the length compare to the byte mask
-register, and that of seed 2 from the slot state through the request offer
-select to the registered content end, with about 6.5 to 7.2 ns of the 9.2 to
-9.6 ns in routing. Hold was not examined.
+On commit 8d4572c the worst paths of all three seeds run in the walk of one
+capture unit, from the walk state or pos through the ring test and advance
+to the enables of the walk registers, with 5.7 to 6.8 ns of the 7.7 to
+8.7 ns in routing. The next paths end at the registered pick of the
+next walk, at the staging write register and, on seed 2, at the enable of
+wptr_walk. Hold was not examined.
 
 13.4 Digest Event and Verdict
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -881,7 +939,7 @@ rq_word2          32     Word 2 of the report
 rd_port           3      Builder. Slot read address, port
 rd_slot           1      Builder. Slot read address, bit 0 of the slot
 rd_word           5      Builder. Word index, 3 to 31
-rd_data           32     Stage. Word at that address, one cycle later, not
+rd_data           32     Stage. Word at that address, three cycles later,
                          registered in the stage
 rq_done           1      Builder. Pulse, the last word of the request has
                          been read, with rq_done_port and rq_done_slot
@@ -902,8 +960,8 @@ Signal       Admitted report                           Dropped report
 ===========  ========================================  ====================
 rd_port,     The request's slot from t + 1 until the   Unchanged
 rd_slot      next request is taken
-rd_word      3 in cycles t + 1 to t + 3, then j in     Unchanged
-             cycle t + j for j = 4 to L - 1
+rd_word      3 in cycle t + 1, then j in cycle         Unchanged
+             t + j - 2 for j = 4 to L - 1
 rd_data      Used in cycles t + 4 to t + L             Not used
 rq_done      Cycle t + L                               Cycle t + 1
 rq_ready     High again in cycle t + L                 High in cycle t + 1
@@ -919,11 +977,12 @@ one request at a time, and the rq_done of a request comes no later than the
 cycle in which the next one is taken. The stage therefore keeps bit 1 of the
 slot of the request taken last and joins it to rd_slot and rq_done_slot.
 
-Each capture unit reads the word of its own staging RAM and holds zero
-when it is not addressed. rd_data is the OR of the eight unit outputs,
-masked by a registered content test, so it leaves the stage one cycle after
-the address without a select across the units. The builder must register it
-with no more than its own word select in front.
+Each capture unit reads the word of its own staging RAM into a register and
+holds zero when it is not addressed. rd_data is the registered OR of the
+eight unit registers, masked by a content test that is delayed to match, so
+it leaves the stage three cycles after the address without a select across
+the units. The builder therefore runs rd_word three words ahead of the word
+that it forms.
 
 13.6 Report Builder and Ordered Buffer
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -59,7 +59,7 @@ module atw_tel_capture #(
     input  wire         rq_done,
     input  wire [1:0]   rq_done_slot,
 
-    // staging read, zero unless this port is addressed
+    // staging read, two cycles, zero unless this port is addressed
     input  wire [2:0]   rd_port,
     input  wire [1:0]   rd_slot,
     input  wire [4:0]   rd_word,
@@ -325,8 +325,6 @@ module atw_tel_capture #(
     reg [3:0]  path_index;
     reg [6:0]  q;
     reg [4:0]  pos;
-    reg [3:0]  byte_ok;
-    reg        beyond;
     reg        vlan_tagged;
     reg        path_next;
     reg [6:0]  ebase;
@@ -383,12 +381,37 @@ module atw_tel_capture #(
     // a walk. A slot given up in that cycle delays the next walk by one.
     wire start = !proc_busy && next_valid && need[next_slot];
 
-    // pos, byte_ok and beyond follow q one step ahead, so that the ring
-    // read is not part of the loop that picks the next dword
-    wire [4:0] ahead = wptr - pos;
+    // pos follows q one step ahead, so that the ring read is not part of
+    // the loop that picks the next dword
+    //
+    // The walker keeps its own copy of wptr, because wptr also drives the
+    // ring write and its long nets were in front of the walk enables. The
+    // copy counts on its own, so that synthesis does not merge the two.
+    reg  [4:0] wptr_walk;
+
+    always @(posedge core_clk or posedge rst_core)
+        if (rst_core)
+            wptr_walk <= 5'd0;
+        else if (write_word)
+            wptr_walk <= wptr_walk + 5'd1;
+
+    // the word at pos is written when wptr - pos is 1 to 16, which is when
+    // bit 4 of wptr - pos - 1 is clear
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [4:0] behind = wptr_walk + ~pos;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // The byte mask and end test of dword q are formed from q itself, so
+    // that the length compare runs beside the ring read and not after the
+    // next-dword decision.
+    wire       whole   = (q < plen[8:2]);
+    wire       partial = (q == plen[8:2]);
+    wire [3:0] byte_ok = whole   ? 4'b1111 :
+                         partial ? ((4'b0001 << plen[1:0]) - 4'b0001) : 4'b0000;
+    wire       beyond  = !whole && !(partial && (plen[1:0] != 2'd0));
     assign keep = proc_busy ? pos : (next_valid ? next_base : wptr);
 
-    wire        avail    = beyond || ((ahead != 5'd0) && (ahead <= 5'd16));
+    wire        avail    = beyond || !behind[4];
     wire        aborted  = cut[proc_slot] || lost[proc_slot] || free_now[proc_slot];
     wire        no_dword = (phase == PH_SPLIT) || (phase == PH_JUMP);
     wire        advance  = proc_busy &&
@@ -562,11 +585,6 @@ module atw_tel_capture #(
                              {4'd0, 3'd3 + {2'd0, split_shim} + {2'd0, vlan_tagged} +
                                     ((slot_key_type[proc_slot] == KEY_IPV6) ? 3'd2 : 3'd0)};
 
-    // position, byte mask and end test of the dword visited next
-    wire        load_whole   = (next_q < plen[8:2]);
-    wire        load_partial = (next_q == plen[8:2]);
-    wire        load_beyond  = !load_whole && !(load_partial && (plen[1:0] != 2'd0));
-
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
             proc_busy   <= 1'b0;
@@ -576,8 +594,6 @@ module atw_tel_capture #(
             path_index  <= 4'd0;
             q           <= 7'd0;
             pos         <= 5'd0;
-            byte_ok     <= 4'd0;
-            beyond      <= 1'b0;
             vlan_tagged <= 1'b0;
             path_next   <= 1'b0;
             ebase       <= 7'd0;
@@ -600,14 +616,14 @@ module atw_tel_capture #(
             plen       <= next_len;
             pbase      <= next_base;
             pos        <= next_base;
-            byte_ok    <= (next_len[8:2] != 7'd0) ? 4'b1111 :
-                          ((4'b0001 << next_len[1:0]) - 4'b0001);
-            beyond     <= (next_len == 9'd0);
         end else begin
             // the step of an abort cycle still goes through, which keeps the
             // slot state off the walk enables
             if (aborted || (advance && finish))
                 proc_busy <= 1'b0;
+
+            // e + IHL, a cycle after IHL and two before it is needed
+            ports_dword <= ebase + {3'd0, ihl};
 
             if (advance) begin
                 q     <= next_q;
@@ -627,15 +643,9 @@ module atw_tel_capture #(
                     path_index <= path_index + 4'd1;
                 if (take_ihl)
                     ihl <= ihl_seen;
-
-                // e + IHL, a cycle after IHL and two before it is needed
-                ports_dword <= ebase + {3'd0, ihl};
                 if (take_proto)
                     proto <= (pkey == KEY_IPV6) ? b0 : b3;
                 pos     <= pbase + next_q[6:2];
-                byte_ok <= load_whole   ? 4'b1111 :
-                           load_partial ? ((4'b0001 << plen[1:0]) - 4'b0001) : 4'b0000;
-                beyond  <= load_beyond;
             end
         end
     end
@@ -657,10 +667,11 @@ module atw_tel_capture #(
     // =========================================================================
     //  Staging RAM
     // =========================================================================
-    // One EBR, rows {slot, word}. The builder reads it with no other select,
-    // and its output register is reset while another port is addressed, so
-    // that the stage can combine the units by an OR. No word is written while
-    // an outstanding report reads it.
+    // One EBR, rows {slot, word}. Its output latch is reset while another
+    // port is addressed, so that the stage can combine the units by an OR.
+    // The latch is followed by a flip-flop next to the EBR, because the EBR
+    // takes about 4 ns from clock to data without its output register. No
+    // word is written while an outstanding report reads it.
     wire       stage_write = p1_valid || record_port;
     wire [6:0] stage_row   = p1_valid ? {p1_slot, p1_word}
                                       : {place_slot[0], 3'd0, record_word} + 7'd3;
@@ -673,11 +684,16 @@ module atw_tel_capture #(
         if (stage_write)
             staging[stage_row] <= stage_in;
 
+    reg [31:0] staging_out;
+
     always @(posedge core_clk)
         if (rd_port != PORT)
-            rd_data <= 32'd0;
+            staging_out <= 32'd0;
         else
-            rd_data <= staging[{rd_slot, rd_word}];
+            staging_out <= staging[{rd_slot, rd_word}];
+
+    always @(posedge core_clk)
+        rd_data <= staging_out;
 
     // =========================================================================
     //  Event and request offers
@@ -699,8 +715,20 @@ module atw_tel_capture #(
         for (o = 0; o < 4; o = o + 1)
             offer_open[o] = can_req[o] && ((older[4*o +: 4] & ~finished) == 4'd0);
 
-    wire       offer_now      = (offer_open != 4'd0);
-    wire [1:0] offer_slot     = index_of(offer_open);
+    // The slot that may request is registered a cycle before the offer, so
+    // that the slot state and the field selects fall in separate cycles. An
+    // offer can then stay up for three cycles after its take, which is well
+    // inside the eight cycles between two turns of the port.
+    reg  [3:0] offer_pick;
+
+    always @(posedge core_clk or posedge rst_core)
+        if (rst_core)
+            offer_pick <= 4'd0;
+        else
+            offer_pick <= offer_open;
+
+    wire       offer_now      = (offer_pick != 4'd0);
+    wire [1:0] offer_slot     = index_of(offer_pick);
     wire offer_postcard = !dg_due[offer_slot];
     wire [1:0] offer_key  = slot_key_type[offer_slot];
     wire [3:0] offer_hops = slot_hops[offer_slot];
@@ -999,6 +1027,9 @@ module atw_tel_capture #(
         end
     endfunction
 
+    // slots whose walk has not ended, leaving out one that ends now
+    wire [3:0] walk_open = need & ~({3'd0, proc_busy && advance && finish} << proc_slot);
+
     integer j;
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
@@ -1030,6 +1061,11 @@ module atw_tel_capture #(
 
             if (eg_desc_valid && iface_busy && !(iface_last && tel_rec_valid && !iface_rec))
                 $display("ERROR atw_tel_capture %0d: descriptor before the last copy ended", PORT);
+
+            // the ring bound assumes the egress spacing of descriptors
+            if (eg_desc_valid && (walk_open != 4'd0))
+                $display("ERROR atw_tel_capture %0d: descriptor before the previous walk ended",
+                         PORT);
             if (tel_rec_valid && (!iface_busy || iface_rec))
                 $display("ERROR atw_tel_capture %0d: record without a copy", PORT);
             if (rec_write && place_valid[3] && !record_move[2])

@@ -87,7 +87,7 @@ module atw_tel_stage (
     input  wire [2:0]    rd_port,
     input  wire          rd_slot,
     input  wire [4:0]    rd_word,
-    output wire [31:0]   rd_data,
+    output reg  [31:0]   rd_data,
 
     input  wire          rq_done,
     input  wire [2:0]    rq_done_port,
@@ -269,19 +269,27 @@ module atw_tel_stage (
     // =========================================================================
     // Ports take turns, one cycle each, for the event and the request. An
     // event is offered for exactly one cycle, and a refused event reaches
-    // its port two cycles later, long before any verdict.
+    // its port three cycles later, long before any verdict. The metadata is
+    // read a cycle after the take, from registered addresses, so that the
+    // turn select is not in front of the RAM.
     reg        take_valid;
     reg [2:0]  take_port;
     reg [1:0]  take_slot;
-    reg [1:0]  event_slot;
     reg [31:0] take_hop;
     reg [2:0]  take_in_port;
+    reg        meta_valid;
+    reg [2:0]  meta_port;
+    reg [1:0]  meta_slot;
+    reg [31:0] meta_hop;
+    reg [2:0]  meta_in_port;
     reg [95:0] take_meta;
+    reg [1:0]  event_slot;
 
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
             turn         <= 3'd0;
             take_valid   <= 1'b0;
+            meta_valid   <= 1'b0;
             dg_ev_valid  <= 1'b0;
             refused      <= 1'b0;
             refused_port <= 3'd0;
@@ -289,7 +297,8 @@ module atw_tel_stage (
         end else begin
             turn         <= turn + 3'd1;
             take_valid   <= ev_ready[turn];
-            dg_ev_valid  <= take_valid;
+            meta_valid   <= take_valid;
+            dg_ev_valid  <= meta_valid;
             refused      <= dg_ev_valid && !dg_ev_accept;
             refused_port <= dg_ev_port;
             refused_slot <= event_slot;
@@ -301,15 +310,20 @@ module atw_tel_stage (
         take_slot    <= ev_slot[2*turn +: 2];
         take_hop     <= ev_hop_latency[turn];
         take_in_port <= ev_in_port[turn];
-        take_meta    <= event_meta[{turn, ev_slot[2*turn +: 2]}];
+
+        meta_port    <= take_port;
+        meta_slot    <= take_slot;
+        meta_hop     <= take_hop;
+        meta_in_port <= take_in_port;
+        take_meta    <= event_meta[{take_port, take_slot}];
 
         dg_ev_flow_hash <= take_meta[31:0];
         dg_ev_path_crc  <= take_meta[63:32];
-        dg_ev_latency   <= take_meta[95:64] + take_hop;
-        dg_ev_port      <= take_port;
-        dg_ev_in_port   <= take_in_port;
-        dg_ev_tag       <= {4'd0, take_port, take_slot[0]};
-        event_slot      <= take_slot;
+        dg_ev_latency   <= take_meta[95:64] + meta_hop;
+        dg_ev_port      <= meta_port;
+        dg_ev_in_port   <= meta_in_port;
+        dg_ev_tag       <= {4'd0, meta_port, meta_slot[0]};
+        event_slot      <= meta_slot;
     end
 
     // =========================================================================
@@ -393,17 +407,20 @@ module atw_tel_stage (
     //  Staging read
     // =========================================================================
     // Each unit registers its own word and holds zero when not addressed,
-    // so the data leaves through an OR with no select. Words 0 to 2 and
-    // words past the content of the outstanding report read as zero.
+    // so the data meets in an OR with no select. Words 0 to 2 and words
+    // past the content of the outstanding report read as zero. The OR is
+    // registered here, which gives a read latency of three cycles.
     reg read_kept;
+    reg read_kept_late;
 
-    always @(posedge core_clk)
-        read_kept <= (rd_word >= 5'd3) &&
-                     ({1'b0, rd_word} < content_end[{rd_port, read_high, rd_slot}]);
-
-    assign rd_data = {32{read_kept}} &
-                     (port_rd_data[0] | port_rd_data[1] | port_rd_data[2] | port_rd_data[3] |
-                      port_rd_data[4] | port_rd_data[5] | port_rd_data[6] | port_rd_data[7]);
+    always @(posedge core_clk) begin
+        read_kept      <= (rd_word >= 5'd3) &&
+                          ({1'b0, rd_word} < content_end[{rd_port, read_high, rd_slot}]);
+        read_kept_late <= read_kept;
+        rd_data        <= {32{read_kept_late}} &
+                          (port_rd_data[0] | port_rd_data[1] | port_rd_data[2] | port_rd_data[3] |
+                           port_rd_data[4] | port_rd_data[5] | port_rd_data[6] | port_rd_data[7]);
+    end
 
 `ifndef SYNTHESIS
     always @(posedge core_clk or posedge rst_core)

@@ -152,9 +152,9 @@ DR-29  low       The ring bound of section 13.3 assumes    Bound derived from th
                  IPv6 copy is dropped. The egress spaces
                  a port's descriptors 60 or more core
                  cycles apart, so it does not occur there
-DR-30  low       The unfetched-frame inequality of         Per-port cap added; with it the bound is  Not yet built                             open
-                 Receive Path section 5.1 does not cap     29 unfetched frames
-                 each other port's frames by the takes,
+DR-30  low       The unfetched-frame inequality of         Per-port cap of S + 1 frames added. With  ``tests/unit/rx/slot_bound.py``: 30       closed
+                 Receive Path section 5.1 does not cap     it the bound is 30 unfetched frames, one  with the cap (32 without), worst
+                 each other port's frames by the takes,    below the limit, at S = 2 and 3           pattern found 28
                  so at S = 0 it gives 31 unfetched
                  frames, the refusal limit
 DR-31  low       DR-26's fix (slots in LUT RAM, 200 EBR)   DR-26 restated with a check against a     Synthesis EBR count                       open
@@ -176,6 +176,11 @@ the gate is removed from the digest events. DR-26 stays open. The crossing
 check passes on the router1 route of the ninth whole-device run, whose
 clocks were not constrained while it was routed, and the EBR count is now
 207 of 208, because the staging RAM of each capture unit moved into one EBR.
+DR-30 is closed on a computed bound. The review gave 29 frames for the
+capped inequality, and the script gives 30 because it also counts the rest
+of p's frame in progress at t0 and the flag and fetch delays. The receive
+bench checks the limit itself (backlog64) and one pattern of the kind that
+the bound covers (burst), not the bound.
 
 ====================================  ==========================  ================================
 Run                                   Findings                    Result
@@ -189,4 +194,5 @@ Short top-level suite                 DR-02 to DR-07, DR-09,      All 47 cases p
 Full-rate runs                        DR-01, DR-08, DR-20         All fourteen pass on e4f01b1,
 (``runs/sim-full-rate.rst``)                                      DIGEST_DROP 0 at 256 MB/s or
                                                                   more offered
+``tests/unit/rx/slot_bound.py``       DR-30                       Bound 30 with the cap, exit 0
 ====================================  ==========================  ================================

@@ -259,39 +259,70 @@ Bus cycles of a frame, c(L)                 1 + ceil((L - 4) / 16), at most
 Commit spacing at line rate, T(L)           0.8 (L + 20), 67.2 for 64 bytes
 Cost against spacing                        c(L) <= T(L) / 12.8 + 0.44
 Queue entries of a port with a backlog      2
+Commit to the arbiter's flag                10 to 14 cycles
+Take to the MAC's view of the next fetch    10 cycles at most
 ==========================================  ==================================
 
-A port p holds most frames when it receives 64-byte frames. Let its backlog
-start at t0, inside a busy period of the bus that started x cycles earlier
-with no frame waiting anywhere, and let p be taken for the (S + 1)th time at
-t0 + u. Round robin serves every other port at most once between two takes
-of p, so each of them has at most S + 1 frames served in that interval and
-one more in progress at t0. Those frames and the ones it had served since
-the busy period began are consecutive frames of that port, each committed at
-least T of its own length after the one before. Their work is therefore at
-most 129 + (x + u) / 12.8 + 0.44 for each frame after the first. The bus was
-busy from t0 - x to t0 and p had nothing waiting at t0, so the other ports
-did all of that work except p's own. With W the work of p before t0 (at most
-129 + x / 12.8 plus 0.44 a frame), the interval is bounded by
+A port p holds most frames when it receives 64-byte frames. Let its first
+waiting frame reach the arbiter at t0, inside a busy period of the bus that
+started x cycles earlier with no frame waiting anywhere, and let p be taken
+for the (S + 1)th time at t0 + u. The frame in progress at t0 ends r cycles
+later (r is at most 128), and the bus is busy from then until t0 + u with p's
+S frames of 5 cycles and the frames B that the other ports start after t0.
+Round robin serves every other port at most once between t0 and the first
+take of p and at most once between two takes, so each of them starts at most
+S + 1 frames in that interval. All frames of such a port q in the busy
+period were committed after t0 - x, one after another, each at least T of
+its own length after the one before. Their work before and after t0 is
+therefore at most 129 + (x + u) / 12.8 + 0.44 for each frame after the first.
+The bus was busy from t0 - x to t0 + r, so the other ports did all of that
+work except W, the work of the frames p started before t0. This gives two
+bounds.
 
-    u <= 5 S + 7 x 129 + 7 (x + u) / 12.8 + 0.44 F - (x - W),
+    u <= 5 S + 7 x 129 + 7 (x + u) / 12.8 + 0.44 F - (x - W)
 
-where F is the number of frames of the other ports after their first. The
-bound is largest at S = 2 and x of about 156 cycles, which corresponds to
-p's own 2,048-byte frame in progress at t0. Then u is at most 2,218 cycles, in which
-p commits at most floor(2,218 / 67.2) + 1 = 34 frames, and 32 of them wait.
-The at most 14 cycles from a commit to the arbiter's flag add no frame to
-this count.
-Two waiting frames sit in the queue and have given up their slots, so at
-most 30 committed frames are unfetched, one below the limit. No frame is
-refused at line rate, and 32 slots cover the worst case. A table of 16 slots
-would not, because the burst pattern below leaves 27 frames of one port
-unfetched, against a limit of 15.
+    u <= r + 5 S + 7 x 129 (S + 1)
+
+F is the number of frames of the other ports after their first. W includes
+p's frame in progress at t0, and is at most x + r. The second bound is the
+cap of S + 1 frames on every other port, which the first one does not
+apply (DR-30). The term 7 x / 12.8 - x + W is at most 100.8 cycles over
+every x. When p's own frame opens the busy period it was committed at least
+67.2 cycles before p's first waiting frame and chosen within 14 cycles of
+its commit, so x is then at least 63.2. p commits from at most 14 cycles
+before t0, and the MAC sees the fetch that follows the (S + 1)th take at
+most 10 cycles after it, so at an SFD at most
+floor((u + 24) / 67.2) + 1 - S - 2 committed frames are unfetched, S of them
+taken and two in the queue. The script ``tests/unit/rx/slot_bound.py``
+evaluates both bounds for every S, and gives the following figures.
+
+====  ===============  ==========  ===============  ==========
+S     u, first bound   Unfetched   u, both bounds   Unfetched
+====  ===============  ==========  ===============  ==========
+0     2,215.3          32          1,031.0          14
+1     2,233.1          31          1,939.0          27
+2     2,251.0          30          2,251.0          30
+3     2,268.8          30          2,268.8          30
+4     2,286.6          29          2,286.6          29
+====  ===============  ==========  ===============  ==========
+
+Without the cap the bound is 32 unfetched frames at S = 0, above the limit.
+With it the bound is 30, at S = 2 and 3, where the cap no longer binds. That
+is one frame below the limit, so no frame is refused at line rate, and with
+the frame being received 31 of the 32 slots are in use. Fewer taken frames
+leave the other ports too few turns to fill the interval, and more taken
+frames are fetched. A table of 16 slots would not be enough, because the
+burst pattern below leaves 27 frames of one port unfetched, against a limit
+of 15.
 
 The bound is reached only in part by real traffic. Each port's frames must
 be ready at its own turn, so after the first round the other ports can only
-send frames that shrink from round to round. The burst test of section 10
-drives such a pattern and reaches 27 unfetched frames at an SFD.
+send frames that shrink from round to round. The script also searches such
+patterns, in which p's 2,048-byte frame opens the busy period, every other
+port commits its first frame at the same time and each later one just in
+time for its turn. The worst of them leaves 28 frames unfetched, at S = 3
+with first frames of 2,024 bytes. The burst test of section 10 drives a
+pattern of this kind and reaches 27 unfetched frames at an SFD.
 
 6 Timestamps
 ~~~~~~~~~~~~

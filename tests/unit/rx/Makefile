@@ -11,9 +11,9 @@ TB     := tb.v tb_rgmii_phy.v ecp5_io_models.v
 TESTS  := line64 line65 errors clockstop portdisable corereset corereset1518 \
           backlog64 backlog1518 backlogone clockreturn commitstop burst
 
-.PHONY: all lint sim graybad time timebad timing enables $(TESTS)
+.PHONY: all lint sim graybad time timebad slots timing enables $(TESTS)
 
-all: lint sim graybad time timebad
+all: lint sim graybad time timebad slots
 
 # ---------------------------------------------------------------------------
 #  Lint
@@ -58,6 +58,14 @@ timebad:
 	vvp -n $(BUILD)/tb_timebad.vvp > $(BUILD)/timebad.log
 	grep -m1 "off the time since the pin" $(BUILD)/timebad.log
 	grep -q "^FAIL time" $(BUILD)/timebad.log
+
+# ---------------------------------------------------------------------------
+#  Unfetched frames of one port at line rate
+# ---------------------------------------------------------------------------
+# Fails when the bound reaches the refusal limit of 31.
+slots:
+	mkdir -p $(BUILD)
+	python3 slot_bound.py > $(BUILD)/slots.log; status=$$?; tail -3 $(BUILD)/slots.log; exit $$status
 
 # ---------------------------------------------------------------------------
 #  Out-of-context timing

@@ -218,21 +218,23 @@ Each entry gives the reason. Numbers refer to this list only.
     order by the rebuilt model, was not confirmed by a trace.
 16. **The receive slot bound has a margin of one frame.** 32 stamp and
     header slots cover at most 30 unfetched frames at line rate with the
-    refusal limit at 31 (Receive Path chapter, section 5.1); the bound rests
-    on a hand relaxation and a numeric search, and the worst pattern the
-    bench reaches is 27. The half order of the 36-bit FIFO EBR tiles follows
+    refusal limit at 31 (Receive Path chapter, section 5.1). The bound is
+    computed from the inequality with a cap of S + 1 frames on every other
+    port (`tests/unit/rx/slot_bound.py`), and without that cap it would be
+    32. The worst concrete pattern the script finds leaves 28, and the
+    bench reaches 27. The half order of the 36-bit FIFO EBR tiles follows
     the Yosys mapper, and nextpnr's own PDPW16KD lowering orders them the
     other way; no hardware was run.
-17. **Review findings of the area revision are open** (`doc/design_review.rst`,
-    DR-27 to DR-31). The grant phase correction turns a count path longer
-    than 2 ns, skew included, into a silent error of 2 ns per 2 ns of path,
-    which breaks the one-core-clock bound at 6 ns (DR-27), and the grant
-    count's routed bound must be about 15 ns rather than 20 (DR-28). The
-    capture unit's ring bound undercounts IPv4 keys with options and tagged
-    IPv6 keys behind a shim; it holds on the egress only because a port's
-    descriptors are at least about 60 cycles apart (DR-29). The receive slot
-    inequality needs a per-port cap (DR-30). The EBR count of 207 reverses
-    DR-26's fix and leaves one EBR (DR-31).
+17. **Review findings of the area revision are open**
+    (`doc/design_review.rst`, DR-27 to DR-29 and DR-31). The grant phase
+    correction turns a count path longer than 2 ns, skew included, into a
+    silent error of 2 ns per 2 ns of path, which breaks the one-core-clock
+    bound at 6 ns (DR-27), and the grant count's routed bound must be about 15
+    ns rather than 20 (DR-28). The capture unit's ring bound undercounts IPv4
+    keys with options and tagged IPv6 keys behind a shim; it holds on the
+    egress only because a port's descriptors are at least about 60 cycles
+    apart (DR-29). The EBR count of 207 reverses DR-26's fix and leaves one
+    EBR (DR-31).
 18. **A declaration after use passed lint and synthesis.** The capture unit of
     c0e23cb read p1_valid before declaring it. Verilator and Yosys accepted
     it, and the four-state run failed to build in Icarus until 3718aa4 moved

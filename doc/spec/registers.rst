@@ -129,7 +129,8 @@ Offset  Name            Counts
 0x0C    RX_RUNT         Frames under 64 bytes
 0x10    RX_OVERSIZE     Frames over 2,048 bytes
 0x14    RX_TRUNCATED    Frames cut by a loss of RXC or a port reset
-0x18    RX_OVERFLOW     Frames dropped because the RX FIFO was full
+0x18    RX_OVERFLOW     Frames refused at their SFD or dropped because the
+                        RX FIFO was full
 0x1C    TX_FRAMES       Frames sent
 0x20    TX_BYTES        Bytes sent, FCS included
 0x24    TX_CUT          Frames cut at the pins (ended with TX_ER) by a reset

@@ -33,7 +33,7 @@ atw_rx_path             both        eight ports and the arbiter
 atw_rx_port             both        resets, FIFO RAM, header RAM, stamp
                                     table, header queue, frame stream,
                                     pointer and event crossings, truncation
-                                    check
+                                    check, held-start check
 atw_rx_rgmii            rx_clk      DELAYG and IDDRX1F per input, byte
                                     assembly
 atw_rx_mac              rx_clk      preamble, SFD, FCS, length checks, FIFO
@@ -396,9 +396,21 @@ A port is held in reset while its PORT_ENABLE bit is clear, while its clock is
 lost, and during por_core. The hold ends at the first change of the returning
 clock, so the MAC runs again about 80 ns after RXC returns. Until
 rx_clk_present is high the MAC refuses every frame at its SFD and counts it
-in RX_OVERFLOW, or in the counter of an earlier row of section 3. A frame
-whose SFD arrives in the first 80 ns is neither received nor counted. The
-resets have the effects below.
+in RX_OVERFLOW, or in the counter of an earlier row of section 3.
+
+A frame whose SFD arrives while the port is still held, in about the first
+80 ns, is not received either. A held-start check in rx_clk, outside the
+hold, follows the line from an idle cycle through the preamble and counts
+such an SFD in RX_OVERFLOW. It counts at the SFD, whatever the later bytes,
+because the held MAC checks none of them. The MAC needs its preamble flag
+from the edge before the SFD, so the check also covers the first edge after
+the hold ends, and every SFD is counted by exactly one of the two. The check
+is held in reset while PORT_ENABLE is clear (rx_off), so a disabled port
+counts no frame. The same applies in the hold that follows por_core. A held
+start drives the overflow toggle, at least a frame away from any frame end
+of the port. Two held starts fewer than four rx cycles apart, which only a
+line fault can produce, may be counted once. The resets have the effects
+below.
 
 =================  ==============================================================
 Reset              Effect
@@ -407,7 +419,9 @@ Port hold          The frame in progress is rolled back and counted as
                    ev_rx_truncated. Committed frames stay in the FIFO and are
                    still forwarded. The frame index and the event toggles are
                    kept. Other ports are not affected. Frames that start while
-                   the port is held are not received and are not counted
+                   the port is held are not received. They are counted as
+                   ev_rx_overflow after a clock return and not counted while
+                   PORT_ENABLE is clear
 rst_core           Both sides of every FIFO are cleared by the same
                    asynchronous assertion, so no pointer is seen to jump.
                    Committed frames not yet read are discarded without an
@@ -420,8 +434,9 @@ por_core           As rst_core, and in addition every port is held, the
                    clocks must be seen again before the ports start
 =================  ==============================================================
 
-Each port makes its three rx_clk resets (port hold, por_core, rst_core) in
-its own atw_reset_sync instances, so no rx_clk reset net leaves the port.
+Each port makes its four rx_clk resets (port hold, por_core, rst_core and
+PORT_ENABLE for the held-start check) in its own atw_reset_sync instances,
+so no rx_clk reset net leaves the port.
 The port hold reset drives 116 flops of the port.
 
 The write side accepts a frame only after its own reset synchronizer and two
@@ -456,6 +471,7 @@ Frame end events, 7 toggles   rx_clk      core_clk    Toggle (atw_sync_pulse)   
 RXC divided by 4              rx_clk      core_clk    Two flops                        Presence only
 Clock present                 core_clk    rx_clk      Two flops (atw_sync_bits)        Level, admission only
 Port hold                     core_clk    rx_clk      atw_reset_sync                   Asynchronous assertion
+PORT_ENABLE clear (rx_off)    core_clk    rx_clk      atw_reset_sync                   Asynchronous assertion
 por_core, rst_core            core_clk    rx_clk      atw_reset_sync                   Asynchronous assertion
 rst_core to the MAC           core_clk    rx_clk      Reset synchronizer, two flops    Level
 ============================  ==========  ==========  ===============================  =======================================
@@ -548,6 +564,12 @@ burst          Port 0 is served first with a 2,040-byte frame and then sends   p
                64-byte frames. Ports 1 to 7 commit 2,048-byte frames with it
                and then frames sized to be ready at each turn (section 5.1).
                No frame may be refused
+heldstart      RXC of port 5 stops in the gap after a frame, and the next      pass
+               frame starts with a two-byte preamble as RXC returns, so its
+               SFD reaches the MAC 40 ns later with the port held. It must
+               count once as RX_OVERFLOW
+heldoff        As heldstart, with PORT_ENABLE of port 5 clear from the stop    pass
+               until rx_clk_present rises. Nothing may be counted
 graybad        A commit count is forced two bits away, which the checker must  fails as
                report                                                          required
 time           PPS pin swept over the core cycle, load time and value          pass
@@ -583,13 +605,18 @@ waiting check was seen to fail (five idle cycles) on a copy of the port whose
 queue held one entry and fetched only outside a stream. clockreturn failed
 on the path before the clock window was counted (no overflow event, 15
 wanted), and commitstop failed on the path before events drove their toggles
-directly (one truncated event besides the good one).
+directly (one truncated event besides the good one). heldstart failed on the
+path before the held-start check (no overflow event, one wanted), and
+heldoff passed there. Both fail unless the SFD reaches the MAC with the port
+held.
 
 The following are not covered by these tests: a core reset aligned with a
-commit, a port hold in the cycle of a commit, glitches on a stopping RXC, a
-frame whose SFD falls in the first 80 ns after RXC returns, the IDDRX1F and
-DELAYG timing in silicon, and the routed delays of the crossings in the full
-design.
+commit, a port hold in the cycle of a commit, glitches on a stopping RXC, an
+SFD at the edge where the hold ends or at the edge after it (the held cases
+place it about five edges inside the hold), PORT_ENABLE set while RXC is
+stopped, a held start whose frame is cut by a second clock loss, the IDDRX1F
+and DELAYG timing in silicon, and the routed delays of the crossings in the
+full design.
 
 11 Implementation Results
 ~~~~~~~~~~~~~~~~~~~~~~~~~

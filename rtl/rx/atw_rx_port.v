@@ -49,17 +49,22 @@ module atw_rx_port #(
     /* verilator lint_off SYNCASYNCNET */
     reg  hold;
     /* verilator lint_on SYNCASYNCNET */
+    reg  disabled;
     wire clk_lost;
 
     always @(posedge core_clk or posedge por_core) begin
-        if (por_core)
-            hold <= 1'b1;
-        else
-            hold <= !port_enable || clk_lost;
+        if (por_core) begin
+            hold     <= 1'b1;
+            disabled <= 1'b1;
+        end else begin
+            hold     <= !port_enable || clk_lost;
+            disabled <= !port_enable;
+        end
     end
 
     wire rx_rst;
     wire rx_keep;
+    wire rx_off;
     /* verilator lint_off SYNCASYNCNET */
     wire rx_flush;
     /* verilator lint_on SYNCASYNCNET */
@@ -67,6 +72,7 @@ module atw_rx_port #(
     atw_reset_sync u_rst_hold  (.clk(rx_clk), .rst_in(hold),     .rst_out(rx_rst));
     atw_reset_sync u_rst_keep  (.clk(rx_clk), .rst_in(por_core), .rst_out(rx_keep));
     atw_reset_sync u_rst_flush (.clk(rx_clk), .rst_in(rst_core), .rst_out(rx_flush));
+    atw_reset_sync u_rst_off   (.clk(rx_clk), .rst_in(disabled), .rst_out(rx_off));
 
     // The flush reset is asserted asynchronously, so the MAC sees it only
     // through these two flops.
@@ -479,6 +485,36 @@ module atw_rx_port #(
     end
 
     // =====================================================================
+    //  Frames that start while the port is held
+    // =====================================================================
+    // The MAC sees an SFD only with the hold released at both that edge and
+    // the one before, so held_edge extends the hold by one edge and every
+    // SFD that the MAC misses is counted here instead. rx_off keeps the
+    // check quiet while PORT_ENABLE is clear.
+    reg held_edge;
+    reg line_idle;
+    reg leading;
+
+    always @(posedge rx_clk or posedge rx_rst) begin
+        if (rx_rst)
+            held_edge <= 1'b1;
+        else
+            held_edge <= 1'b0;
+    end
+
+    always @(posedge rx_clk or posedge rx_off) begin
+        if (rx_off) begin
+            line_idle <= 1'b0;
+            leading   <= 1'b0;
+        end else begin
+            line_idle <= !rx_dv;
+            leading   <= rx_preamble && (leading || line_idle);
+        end
+    end
+
+    wire held_start = held_edge && leading && rx_sfd;
+
+    // =====================================================================
     //  Events into core_clk
     // =====================================================================
     wire good_core;
@@ -524,7 +560,7 @@ module atw_rx_port #(
         .dst_pulse(oversize_core)
     );
     atw_sync_pulse u_ev_overflow (
-        .src_clk(rx_clk), .src_rst_keep(rx_keep), .src_pulse(mac_overflow),
+        .src_clk(rx_clk), .src_rst_keep(rx_keep), .src_pulse(mac_overflow | held_start),
         .src_toggle(toggle_unused[5]), .dst_clk(core_clk), .dst_rst(por_core),
         .dst_pulse(overflow_core)
     );

@@ -208,10 +208,14 @@ class Checker:
             window = self._window(returns[port], time)
             end = capture.rx_end.get(item)
 
-            # neither received nor counted: SFD during the port hold, or
-            # refused at the SFD and then cut by the hold (Receive Path, 3 and 7)
+            # SFD during the port hold: counted at the SFD whatever follows,
+            # unless PORT_ENABLE holds the port (Receive Path, 7)
             if window == "hold":
+                if (config.port_enable >> port) & 1:
+                    counters["RX_OVERFLOW[%d]" % port] += 1
                 continue
+            # a frame cut by the hold counts as truncated, unless it was
+            # refused at its SFD (Receive Path, 3)
             if end is None or end[0] == "stopped":
                 if window != "refused":
                     counters["RX_TRUNCATED[%d]" % port] += 1

@@ -9,7 +9,8 @@ RTL    := $(COMMON)/atw_ram_sdp.v $(COMMON)/atw_reset_sync.v \
           $(wildcard $(ROOT)/rtl/rx/*.v)
 TB     := tb.v tb_rgmii_phy.v ecp5_io_models.v
 TESTS  := line64 line65 errors clockstop portdisable corereset corereset1518 \
-          backlog64 backlog1518 backlogone clockreturn commitstop burst
+          backlog64 backlog1518 backlogone clockreturn commitstop burst \
+          heldstart heldoff
 
 .PHONY: all lint sim graybad time timebad slots timing enables $(TESTS)
 

@@ -22,6 +22,8 @@ module tb;
     integer script_kind [0:4095];
     integer script_gap  [0:4095];
     reg     script_wait_present [0:4095];
+    reg     script_stop_before [0:4095];
+    integer script_preamble [0:4095];
     real    t_pin [0:4095];
     real    t_end [0:4095];
     reg     may_lose [0:4095];
@@ -449,6 +451,24 @@ module tb;
         end
     endgenerate
 
+    // The SFD of the frame after a stop must reach the MAC while the port
+    // is held, or the held cases prove nothing.
+    reg held_sfd;
+    reg held_seen;
+
+    initial begin
+        held_sfd  = 1'b0;
+        held_seen = 1'b0;
+    end
+
+    always @(posedge rgmii_rxc[5])
+        if (dut.g_port[5].u_port.rx_sfd && t_back[5] > 0.0 && !held_seen) begin
+            $display("port 5: SFD %0.1f ns after RXC returned, port hold %0d",
+                     $realtime - t_back[5], dut.g_port[5].u_port.rx_rst);
+            held_seen = 1'b1;
+            held_sfd  = dut.g_port[5].u_port.rx_rst;
+        end
+
     // =====================================================================
     //  Gray crossings
     // =====================================================================
@@ -484,6 +504,8 @@ module tb;
                 script_kind[port * 512 + f]         = K_GOOD;
                 script_gap[port * 512 + f]          = 12;
                 script_wait_present[port * 512 + f] = 1'b0;
+                script_stop_before[port * 512 + f]  = 1'b0;
+                script_preamble[port * 512 + f]     = 7;
             end
         end
     endtask
@@ -585,6 +607,16 @@ module tb;
         // The clock of port 4 stops right after the commit edge of frame 10.
         if (test == "commitstop")
             script_wait_present[4*512 + 11] = 1'b1;
+        // The clock of port 5 stops in the gap after frame 10, and frame 11
+        // starts with a two-byte preamble as it returns, so its SFD arrives
+        // while the port is still held. Frame 12 waits for rx_clk_present.
+        if (test == "heldstart" || test == "heldoff") begin
+            script_stop_before[5*512 + 11]  = 1'b1;
+            script_preamble[5*512 + 11]     = 2;
+            may_lose[5*512 + 11]            = 1'b1;
+            script_wait_present[5*512 + 12] = 1'b1;
+            want_overflow[5] = (test == "heldstart") ? 1 : 0;
+        end
         if (test == "clockstop") begin
             script_kind[5*512 + 10] = K_STOP_CLK;
             script_wait_present[5*512 + 11] = 1'b1;
@@ -649,6 +681,15 @@ module tb;
             release dut.ready;
             blocked = 1'b0;
         end
+        // PORT_ENABLE of port 5 clear from the clock stop until the clock is
+        // present again
+        if (test == "heldoff") begin
+            wait (g_phy[5].u_phy.clock_run === 1'b0);
+            @(posedge core_clk) cfg_port_enable[5] <= 1'b0;
+            wait (rx_clk_present[5] === 1'b0);
+            wait (rx_clk_present[5] === 1'b1);
+            @(posedge core_clk) cfg_port_enable[5] <= 1'b1;
+        end
         if (test == "graybad") begin
             #20000;
             force dut.g_port[0].u_port.commit_gray = dut.g_port[0].u_port.commit_gray ^ 7'b0000110;
@@ -700,6 +741,15 @@ module tb;
                              p, most_pending[p], PENDING_LIMIT);
                     errors = errors + 1;
                 end
+            end else if ((test == "heldstart" || test == "heldoff") && p == 5) begin
+                expect_count("good", p, count_good[p], good_sent - 1);
+                expect_count("received", p, received[p], good_sent - 1);
+                expect_count("overflow", p, count_overflow[p], want_overflow[p]);
+                expect_count("truncated", p, count_truncated[p], 0);
+                if (!held_sfd) begin
+                    $display("ERROR port %0d: the SFD of frame 11 did not fall in the port hold", p);
+                    errors = errors + 1;
+                end
             end else if (test == "clockreturn" && p == 5) begin
                 expect_count("good", p, count_good[p], received[p]);
                 expect_count("overflow", p, count_overflow[p], good_sent - received[p]);
@@ -736,7 +786,8 @@ module tb;
             $display("ERROR more than one idle cycle between waiting frames");
             errors = errors + 1;
         end
-        if ((test == "clockstop" || test == "clockreturn" || test == "commitstop") && returns != 1) begin
+        if ((test == "clockstop" || test == "clockreturn" || test == "commitstop" ||
+             test == "heldstart" || test == "heldoff") && returns != 1) begin
             $display("ERROR %0d clock returns measured, want 1", returns);
             errors = errors + 1;
         end

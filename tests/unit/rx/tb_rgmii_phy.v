@@ -26,6 +26,7 @@ module tb_rgmii_phy #(
     reg [7:0] line_byte [0:4095];
     reg       line_er   [0:4095];
     integer   line_len;
+    integer   head;
 
     reg [7:0] cur_byte;
     reg       cur_dv;
@@ -76,31 +77,33 @@ module tb_rgmii_phy #(
         input integer seq;
         input integer len;
         input integer kind;
+        input integer preamble;
         integer k;
         reg [31:0] crc;
         reg [7:0]  data;
         begin
-            for (k = 0; k < 7; k = k + 1) begin
+            for (k = 0; k < preamble; k = k + 1) begin
                 line_byte[k] = 8'h55;
                 line_er[k]   = 1'b0;
             end
-            line_byte[7] = 8'hD5;
-            line_er[7]   = 1'b0;
+            line_byte[preamble] = 8'hD5;
+            line_er[preamble]   = 1'b0;
+            head = preamble + 1;
             crc = 32'hFFFFFFFF;
             for (k = 0; k < len - 4; k = k + 1) begin
                 data = tb.frame_byte(PORT, seq, k);
-                line_byte[8 + k] = data;
-                line_er[8 + k]   = (kind == K_RX_ER) && (k == 20);
+                line_byte[head + k] = data;
+                line_er[head + k]   = (kind == K_RX_ER) && (k == 20);
                 crc = tb.crc_next(crc, data);
             end
             crc = ~crc;
             if (kind == K_BAD_FCS)
                 crc = crc ^ 32'h0000_0100;
             for (k = 0; k < 4; k = k + 1) begin
-                line_byte[8 + len - 4 + k] = crc[8*k +: 8];
-                line_er[8 + len - 4 + k]   = 1'b0;
+                line_byte[head + len - 4 + k] = crc[8*k +: 8];
+                line_er[head + len - 4 + k]   = 1'b0;
             end
-            line_len = 8 + len;
+            line_len = head + len;
         end
     endtask
 
@@ -116,7 +119,8 @@ module tb_rgmii_phy #(
         wait (tb.start[PORT] === 1'b1);
         for (frame = 0; frame < tb.script_count[PORT]; frame = frame + 1) begin
             kind = tb.script_kind[BASE + frame];
-            build_frame(frame, tb.script_len[BASE + frame], kind);
+            build_frame(frame, tb.script_len[BASE + frame], kind,
+                        tb.script_preamble[BASE + frame]);
 
             // gap before the frame, on the clock
             for (idle = 0; idle < tb.script_gap[BASE + frame]; idle = idle + 1) begin
@@ -127,14 +131,23 @@ module tb_rgmii_phy #(
             if (tb.script_wait_present[BASE + frame])
                 wait (tb.rx_clk_present[PORT] === 1'b1);
 
+            // clock stopped in the gap, the frame follows as it returns
+            if (tb.script_stop_before[BASE + frame]) begin
+                @(posedge rxc);
+                #1;
+                clock_run = 1'b0;
+                #(tb.stop_ns);
+                clock_run = 1'b1;
+            end
+
             for (pos = 0; pos < line_len; pos = pos + 1) begin
                 @(negedge rxc);
                 cur_byte = line_byte[pos];
                 cur_dv   = 1'b1;
                 cur_er   = line_er[pos];
-                if (pos == 8)
+                if (pos == head)
                     tb.t_pin[BASE + frame] = $realtime + half_ns;
-                if (kind == K_STOP_CLK && pos == 8 + 30) begin
+                if (kind == K_STOP_CLK && pos == head + 30) begin
                     @(posedge rxc);
                     #1;
                     clock_run = 1'b0;

@@ -178,9 +178,8 @@ Each entry gives the reason. Numbers refer to this list only.
    against 71). The egress bench shows it by hand only; no top-level case
    drives all eight readers at that pattern.
 9. **Counting gaps that remain.** Frames waiting for a lookup result or in
-    the admission pipeline at a core_clk reset are not counted. A frame whose
-    start arrives in the first 80 ns after an RXC returns is neither
-    received nor counted. PKTEND has the lowest priority on the bridge, so a
+    the admission pipeline at a core_clk reset are not counted. PKTEND has
+    the lowest priority on the bridge, so a
     host that queues many bad commands back to back can delay a commit past
     its interval (no test covers it).
 10. **A register access after a reset is not taken in the first cycle.** The

@@ -437,7 +437,7 @@ por_core           As rst_core, and in addition every port is held, the
 Each port makes its four rx_clk resets (port hold, por_core, rst_core and
 PORT_ENABLE for the held-start check) in its own atw_reset_sync instances,
 so no rx_clk reset net leaves the port.
-The port hold reset drives 116 flops of the port.
+The port hold reset drives 120 flops of the port.
 
 The write side accepts a frame only after its own reset synchronizer and two
 further flops have seen rst_core low, which is after the read side has left
@@ -752,3 +752,22 @@ the stamps, 10 for the headers) instead of 52. With the second FIFO read
 register inside the EBR, 1,024 fabric flip-flops are gone. The last column
 is from the flow/ooc.py run above, whose synthesis gives the same counts as
 ``make timing`` for the 64-entry path.
+
+The held-start check of section 7 was timed with ``flow/ooc.py --units
+atw_rx_path --seeds 1 2`` before and after it was added. The figures are
+below (Fmax in MHz, the slowest RXC of the eight).
+
+======================  ==============  ==============
+Figure                  Before          After
+======================  ==============  ==============
+TRELLIS_COMB            9,432           9,461
+TRELLIS_FF              9,411           9,467
+core_clk, seeds 1, 2    157.2, 162.6    164.2, 162.1
+Worst RXC, seeds 1, 2   194.9, 198.1    205.3, 208.4
+======================  ==============  ==============
+
+Every clock meets its target on both seeds. The worst core_clk path is the
+arbiter's round-robin choice in both runs, which the check does not touch.
+On these netlists the port hold reset drives 120 flops (119 before), and the
+deepest rx_clk enable, that of the overflow toggle alone, has 4 LUT levels
+(3 before). The two layouts of ``make timing`` were not run again.

@@ -337,7 +337,9 @@ regenerates, so a 1,518-byte frame costs one short line.
 the reference model in the order of its first byte, applying each register
 write at the time its response arrived. A frame whose RXC stopped mid-frame
 counts RX_TRUNCATED instead, and a frame with RX_ER must raise exactly one of
-the receive error counters.
+the receive error counters. After a lost RXC returns, a frame whose SFD falls
+in the first 80 ns counts RX_OVERFLOW, and one that starts later but before
+rx_clk_present rises is judged as refused at its SFD.
 
 Each transmitted frame is matched to an expected copy at its port, the oldest
 copy of each flow first. A copy must equal the model's bytes outside the

@@ -33,7 +33,7 @@ atw_rx_path             both        eight ports and the arbiter
 atw_rx_port             both        resets, FIFO RAM, header RAM, stamp
                                     table, header queue, frame stream,
                                     pointer and event crossings, truncation
-                                    check
+                                    check, held-start check
 atw_rx_rgmii            rx_clk      DELAYG and IDDRX1F per input, byte
                                     assembly
 atw_rx_mac              rx_clk      preamble, SFD, FCS, length checks, FIFO
@@ -259,39 +259,70 @@ Bus cycles of a frame, c(L)                 1 + ceil((L - 4) / 16), at most
 Commit spacing at line rate, T(L)           0.8 (L + 20), 67.2 for 64 bytes
 Cost against spacing                        c(L) <= T(L) / 12.8 + 0.44
 Queue entries of a port with a backlog      2
+Commit to the arbiter's flag                10 to 14 cycles
+Take to the MAC's view of the next fetch    10 cycles at most
 ==========================================  ==================================
 
-A port p holds most frames when it receives 64-byte frames. Let its backlog
-start at t0, inside a busy period of the bus that started x cycles earlier
-with no frame waiting anywhere, and let p be taken for the (S + 1)th time at
-t0 + u. Round robin serves every other port at most once between two takes
-of p, so each of them has at most S + 1 frames served in that interval and
-one more in progress at t0. Those frames and the ones it had served since
-the busy period began are consecutive frames of that port, each committed at
-least T of its own length after the one before. Their work is therefore at
-most 129 + (x + u) / 12.8 + 0.44 for each frame after the first. The bus was
-busy from t0 - x to t0 and p had nothing waiting at t0, so the other ports
-did all of that work except p's own. With W the work of p before t0 (at most
-129 + x / 12.8 plus 0.44 a frame), the interval is bounded by
+A port p holds most frames when it receives 64-byte frames. Let its first
+waiting frame reach the arbiter at t0, inside a busy period of the bus that
+started x cycles earlier with no frame waiting anywhere, and let p be taken
+for the (S + 1)th time at t0 + u. The frame in progress at t0 ends r cycles
+later (r is at most 128), and the bus is busy from then until t0 + u with p's
+S frames of 5 cycles and the frames B that the other ports start after t0.
+Round robin serves every other port at most once between t0 and the first
+take of p and at most once between two takes, so each of them starts at most
+S + 1 frames in that interval. All frames of such a port q in the busy
+period were committed after t0 - x, one after another, each at least T of
+its own length after the one before. Their work before and after t0 is
+therefore at most 129 + (x + u) / 12.8 + 0.44 for each frame after the first.
+The bus was busy from t0 - x to t0 + r, so the other ports did all of that
+work except W, the work of the frames p started before t0. This gives two
+bounds.
 
-    u <= 5 S + 7 x 129 + 7 (x + u) / 12.8 + 0.44 F - (x - W),
+    u <= 5 S + 7 x 129 + 7 (x + u) / 12.8 + 0.44 F - (x - W)
 
-where F is the number of frames of the other ports after their first. The
-bound is largest at S = 2 and x of about 156 cycles, which corresponds to
-p's own 2,048-byte frame in progress at t0. Then u is at most 2,218 cycles, in which
-p commits at most floor(2,218 / 67.2) + 1 = 34 frames, and 32 of them wait.
-The at most 14 cycles from a commit to the arbiter's flag add no frame to
-this count.
-Two waiting frames sit in the queue and have given up their slots, so at
-most 30 committed frames are unfetched, one below the limit. No frame is
-refused at line rate, and 32 slots cover the worst case. A table of 16 slots
-would not, because the burst pattern below leaves 27 frames of one port
-unfetched, against a limit of 15.
+    u <= r + 5 S + 7 x 129 (S + 1)
+
+F is the number of frames of the other ports after their first. W includes
+p's frame in progress at t0, and is at most x + r. The second bound is the
+cap of S + 1 frames on every other port, which the first one does not
+apply (DR-30). The term 7 x / 12.8 - x + W is at most 100.8 cycles over
+every x. When p's own frame opens the busy period it was committed at least
+67.2 cycles before p's first waiting frame and chosen within 14 cycles of
+its commit, so x is then at least 63.2. p commits from at most 14 cycles
+before t0, and the MAC sees the fetch that follows the (S + 1)th take at
+most 10 cycles after it, so at an SFD at most
+floor((u + 24) / 67.2) + 1 - S - 2 committed frames are unfetched, S of them
+taken and two in the queue. The script ``tests/unit/rx/slot_bound.py``
+evaluates both bounds for every S, and gives the following figures.
+
+====  ===============  ==========  ===============  ==========
+S     u, first bound   Unfetched   u, both bounds   Unfetched
+====  ===============  ==========  ===============  ==========
+0     2,215.3          32          1,031.0          14
+1     2,233.1          31          1,939.0          27
+2     2,251.0          30          2,251.0          30
+3     2,268.8          30          2,268.8          30
+4     2,286.6          29          2,286.6          29
+====  ===============  ==========  ===============  ==========
+
+Without the cap the bound is 32 unfetched frames at S = 0, above the limit.
+With it the bound is 30, at S = 2 and 3, where the cap no longer binds. That
+is one frame below the limit, so no frame is refused at line rate, and with
+the frame being received 31 of the 32 slots are in use. Fewer taken frames
+leave the other ports too few turns to fill the interval, and more taken
+frames are fetched. A table of 16 slots would not be enough, because the
+burst pattern below leaves 27 frames of one port unfetched, against a limit
+of 15.
 
 The bound is reached only in part by real traffic. Each port's frames must
 be ready at its own turn, so after the first round the other ports can only
-send frames that shrink from round to round. The burst test of section 10
-drives such a pattern and reaches 27 unfetched frames at an SFD.
+send frames that shrink from round to round. The script also searches such
+patterns, in which p's 2,048-byte frame opens the busy period, every other
+port commits its first frame at the same time and each later one just in
+time for its turn. The worst of them leaves 28 frames unfetched, at S = 3
+with first frames of 2,024 bytes. The burst test of section 10 drives a
+pattern of this kind and reaches 27 unfetched frames at an SFD.
 
 6 Timestamps
 ~~~~~~~~~~~~
@@ -365,9 +396,21 @@ A port is held in reset while its PORT_ENABLE bit is clear, while its clock is
 lost, and during por_core. The hold ends at the first change of the returning
 clock, so the MAC runs again about 80 ns after RXC returns. Until
 rx_clk_present is high the MAC refuses every frame at its SFD and counts it
-in RX_OVERFLOW, or in the counter of an earlier row of section 3. A frame
-whose SFD arrives in the first 80 ns is neither received nor counted. The
-resets have the effects below.
+in RX_OVERFLOW, or in the counter of an earlier row of section 3.
+
+A frame whose SFD arrives while the port is still held, in about the first
+80 ns, is not received either. A held-start check in rx_clk, outside the
+hold, follows the line from an idle cycle through the preamble and counts
+such an SFD in RX_OVERFLOW. It counts at the SFD, whatever the later bytes,
+because the held MAC checks none of them. The MAC needs its preamble flag
+from the edge before the SFD, so the check also covers the first edge after
+the hold ends, and every SFD is counted by exactly one of the two. The check
+is held in reset while PORT_ENABLE is clear (rx_off), so a disabled port
+counts no frame. The same applies in the hold that follows por_core. A held
+start drives the overflow toggle, at least a frame away from any frame end
+of the port. Two held starts fewer than four rx cycles apart, which only a
+line fault can produce, may be counted once. The resets have the effects
+below.
 
 =================  ==============================================================
 Reset              Effect
@@ -376,7 +419,9 @@ Port hold          The frame in progress is rolled back and counted as
                    ev_rx_truncated. Committed frames stay in the FIFO and are
                    still forwarded. The frame index and the event toggles are
                    kept. Other ports are not affected. Frames that start while
-                   the port is held are not received and are not counted
+                   the port is held are not received. They are counted as
+                   ev_rx_overflow after a clock return and not counted while
+                   PORT_ENABLE is clear
 rst_core           Both sides of every FIFO are cleared by the same
                    asynchronous assertion, so no pointer is seen to jump.
                    Committed frames not yet read are discarded without an
@@ -389,9 +434,10 @@ por_core           As rst_core, and in addition every port is held, the
                    clocks must be seen again before the ports start
 =================  ==============================================================
 
-Each port makes its three rx_clk resets (port hold, por_core, rst_core) in
-its own atw_reset_sync instances, so no rx_clk reset net leaves the port.
-The port hold reset drives 116 flops of the port.
+Each port makes its four rx_clk resets (port hold, por_core, rst_core and
+PORT_ENABLE for the held-start check) in its own atw_reset_sync instances,
+so no rx_clk reset net leaves the port.
+The port hold reset drives 120 flops of the port.
 
 The write side accepts a frame only after its own reset synchronizer and two
 further flops have seen rst_core low, which is after the read side has left
@@ -425,6 +471,7 @@ Frame end events, 7 toggles   rx_clk      core_clk    Toggle (atw_sync_pulse)   
 RXC divided by 4              rx_clk      core_clk    Two flops                        Presence only
 Clock present                 core_clk    rx_clk      Two flops (atw_sync_bits)        Level, admission only
 Port hold                     core_clk    rx_clk      atw_reset_sync                   Asynchronous assertion
+PORT_ENABLE clear (rx_off)    core_clk    rx_clk      atw_reset_sync                   Asynchronous assertion
 por_core, rst_core            core_clk    rx_clk      atw_reset_sync                   Asynchronous assertion
 rst_core to the MAC           core_clk    rx_clk      Reset synchronizer, two flops    Level
 ============================  ==========  ==========  ===============================  =======================================
@@ -517,6 +564,12 @@ burst          Port 0 is served first with a 2,040-byte frame and then sends   p
                64-byte frames. Ports 1 to 7 commit 2,048-byte frames with it
                and then frames sized to be ready at each turn (section 5.1).
                No frame may be refused
+heldstart      RXC of port 5 stops in the gap after a frame, and the next      pass
+               frame starts with a two-byte preamble as RXC returns, so its
+               SFD reaches the MAC 40 ns later with the port held. It must
+               count once as RX_OVERFLOW
+heldoff        As heldstart, with PORT_ENABLE of port 5 clear from the stop    pass
+               until rx_clk_present rises. Nothing may be counted
 graybad        A commit count is forced two bits away, which the checker must  fails as
                report                                                          required
 time           PPS pin swept over the core cycle, load time and value          pass
@@ -552,13 +605,18 @@ waiting check was seen to fail (five idle cycles) on a copy of the port whose
 queue held one entry and fetched only outside a stream. clockreturn failed
 on the path before the clock window was counted (no overflow event, 15
 wanted), and commitstop failed on the path before events drove their toggles
-directly (one truncated event besides the good one).
+directly (one truncated event besides the good one). heldstart failed on the
+path before the held-start check (no overflow event, one wanted), and
+heldoff passed there. Both fail unless the SFD reaches the MAC with the port
+held.
 
 The following are not covered by these tests: a core reset aligned with a
-commit, a port hold in the cycle of a commit, glitches on a stopping RXC, a
-frame whose SFD falls in the first 80 ns after RXC returns, the IDDRX1F and
-DELAYG timing in silicon, and the routed delays of the crossings in the full
-design.
+commit, a port hold in the cycle of a commit, glitches on a stopping RXC, an
+SFD at the edge where the hold ends or at the edge after it (the held cases
+place it about five edges inside the hold), PORT_ENABLE set while RXC is
+stopped, a held start whose frame is cut by a second clock loss, the IDDRX1F
+and DELAYG timing in silicon, and the routed delays of the crossings in the
+full design.
 
 11 Implementation Results
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -694,3 +752,22 @@ the stamps, 10 for the headers) instead of 52. With the second FIFO read
 register inside the EBR, 1,024 fabric flip-flops are gone. The last column
 is from the flow/ooc.py run above, whose synthesis gives the same counts as
 ``make timing`` for the 64-entry path.
+
+The held-start check of section 7 was timed with ``flow/ooc.py --units
+atw_rx_path --seeds 1 2`` before and after it was added. The figures are
+below (Fmax in MHz, the slowest RXC of the eight).
+
+======================  ==============  ==============
+Figure                  Before          After
+======================  ==============  ==============
+TRELLIS_COMB            9,432           9,461
+TRELLIS_FF              9,411           9,467
+core_clk, seeds 1, 2    157.2, 162.6    164.2, 162.1
+Worst RXC, seeds 1, 2   194.9, 198.1    205.3, 208.4
+======================  ==============  ==============
+
+Every clock meets its target on both seeds. The worst core_clk path is the
+arbiter's round-robin choice in both runs, which the check does not touch.
+On these netlists the port hold reset drives 120 flops (119 before), and the
+deepest rx_clk enable, that of the overflow toggle alone, has 4 LUT levels
+(3 before). The two layouts of ``make timing`` were not run again.

@@ -182,12 +182,8 @@ Each entry gives the reason. Numbers refer to this list only.
    it does not show that the ten-cycle pattern itself occurred, so the bound
    stays open.
 9. **Counting gaps that remain.** Frames waiting for a lookup result or in
-    the admission pipeline at a core_clk reset are not counted. A frame whose
-    start arrives in the first 80 ns after an RXC returns is neither
-    received nor counted. The short case rxc_return_early fails on it: a
-    frame whose SFD comes 56 ns after the first returning edge is counted in
-    RX_OVERFLOW, one whose SFD comes 8 ns after it (one preamble byte) is not
-    (2af4ec4). PKTEND has the lowest priority on the bridge, so a
+    the admission pipeline at a core_clk reset are not counted. PKTEND has
+    the lowest priority on the bridge, so a
     host that queues many bad commands back to back can delay a commit past
     its interval (no test covers it).
 10. **A register access after a reset is not taken in the first cycle.** The
@@ -225,21 +221,23 @@ Each entry gives the reason. Numbers refer to this list only.
     order by the rebuilt model, was not confirmed by a trace.
 16. **The receive slot bound has a margin of one frame.** 32 stamp and
     header slots cover at most 30 unfetched frames at line rate with the
-    refusal limit at 31 (Receive Path chapter, section 5.1); the bound rests
-    on a hand relaxation and a numeric search, and the worst pattern the
-    bench reaches is 27. The half order of the 36-bit FIFO EBR tiles follows
+    refusal limit at 31 (Receive Path chapter, section 5.1). The bound is
+    computed from the inequality with a cap of S + 1 frames on every other
+    port (`tests/unit/rx/slot_bound.py`), and without that cap it would be
+    32. The worst concrete pattern the script finds leaves 28, and the
+    bench reaches 27. The half order of the 36-bit FIFO EBR tiles follows
     the Yosys mapper, and nextpnr's own PDPW16KD lowering orders them the
     other way; no hardware was run.
-17. **Review findings of the area revision are open** (`doc/design_review.rst`,
-    DR-27, DR-28, DR-30 and DR-31). The grant phase correction turns a count
-    path longer than 2 ns, skew included, into a silent error of 2 ns per 2 ns
-    of path, which breaks the one-core-clock bound at 6 ns (DR-27), and the
-    grant count's routed bound must be about 15 ns rather than 20 (DR-28).
-    DR-29 is closed: the capture unit's ring bound now counts keys of up to
-    five words and rests on a descriptor spacing of 51 cycles, which covers
-    grants that are not held, with a simulation assertion for the rest. The
-    receive slot inequality needs a per-port cap (DR-30). The EBR count of 207
-    reverses DR-26's fix and leaves one EBR (DR-31).
+17. **Review findings of the area revision** (`doc/design_review.rst`). The
+    grant phase correction turns a count path longer than 2 ns, skew
+    included, into a silent error of 2 ns per 2 ns of path, which breaks the
+    one-core-clock bound at 6 ns (DR-27), and the grant count's routed bound
+    must be about 15 ns rather than 20 (DR-28); both are open. DR-29 is
+    closed: the capture unit's ring bound now counts keys of up to five
+    words and rests on a descriptor spacing of 51 cycles, which covers
+    grants that are not held, with a simulation assertion for the rest.
+    DR-30 is closed on a computed bound of 30 (the review gave 29), and
+    DR-31 by the EBR ceiling of 207 checked at synthesis.
 18. **A declaration after use passed lint and synthesis.** The capture unit of
     c0e23cb read p1_valid before declaring it. Verilator and Yosys accepted
     it, and the four-state run failed to build in Icarus until 3718aa4 moved

@@ -603,10 +603,10 @@ checked that the netlist uses none of their cells.
 
 The short suite holds the tests below. The state is that of the last run in
 the Short Simulation Suite record (section 10, 47 cases on commit 1b03797
-with the RTL of e4f01b1), except for rxc_return_early and
-late_start_backlog, whose state is that of their runs on the RTL of 2af4ec4.
-DR rows refer to the design review. rxc_return_early is listed in
-``tests/known_failures.txt``.
+with the RTL of e4f01b1), except for late_start_backlog, whose state is that
+of its run on the RTL of 2af4ec4, and rxc_return_early, which failed on the
+RTL of 2af4ec4 (RX_OVERFLOW 1 against 2) and passes with the held-start
+count of the receive port. DR rows refer to the design review.
 
 =====================  =========================================  ===========  =====
 Test                   Checks                                     Covers       State
@@ -643,7 +643,7 @@ reset_port_enable      PORT_ENABLE cleared and set in traffic     Resets       p
 reset_rxc_stop         RXC stopped between frames and mid-frame,  DR-03        pass
                        frames from the rx_clk reset release on,
                        hop latency checked
-rxc_return_early       RXC of port 3 stopped for 2 us three       DR-03        fail
+rxc_return_early       RXC of port 3 stopped for 2 us three       DR-03        pass
                        times, a frame with its SFD 56 ns and
                        then 8 ns (one preamble byte) after the
                        first returning edge, counted once each

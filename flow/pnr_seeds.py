@@ -12,6 +12,7 @@ import argparse
 import os
 import subprocess
 import sys
+import time
 
 DEVICE = ["--85k", "--package", "CABGA381", "--speed", "8"]
 
@@ -30,6 +31,9 @@ def main():
     # router2 did not converge on any seed of the telemetry image at 80 % of
     # the LUTs and above, while router1 routed an 83 % placement of it.
     parser.add_argument("--router", default="router1")
+    # router1 can rip the same arcs up without end on some placements; such a
+    # seed is stopped and reported as not routed
+    parser.add_argument("--timeout", type=float, default=5 * 3600, help="seconds a seed may take")
     args = parser.parse_args()
     if len(set(args.seeds)) != len(args.seeds) or len(args.seeds) < 4:
         sys.exit("pnr_seeds: the committed seed and at least three other distinct seeds are needed")
@@ -44,18 +48,27 @@ def main():
                    *(["--placer-heap-beta", args.density] if args.placer == "heap" else []),
                    "--textcfg", os.path.join(folder, "atwater.config"),
                    "--report", os.path.join(folder, "report.json"),
+                   "--detailed-timing-report",
                    "--placed-svg", os.path.join(folder, "placement.svg"),
+                   "--pre-route", os.path.join(os.path.dirname(os.path.abspath(__file__)), "place_dump.py"),
                    "--log", os.path.join(folder, "nextpnr.log")]
         if seed == args.seeds[0]:
             command += ["--write", os.path.join(folder, "placed.json")]
         with open(os.path.join(folder, "command.txt"), "w") as handle:
             handle.write(" ".join(command) + "\n")
-        jobs[seed] = subprocess.Popen(command, stdout=subprocess.DEVNULL,
+        environment = dict(os.environ, ATW_PLACE_DUMP=os.path.join(folder, "placement.txt"))
+        jobs[seed] = subprocess.Popen(command, stdout=subprocess.DEVNULL, env=environment,
                                       stderr=open(os.path.join(folder, "stderr.txt"), "w"))
 
     results = {}
+    deadline = time.monotonic() + args.timeout
     for seed, job in jobs.items():
-        code = job.wait()
+        try:
+            code = job.wait(timeout=max(1.0, deadline - time.monotonic()))
+        except subprocess.TimeoutExpired:
+            job.kill()
+            job.wait()
+            code = "timed out"
         log = os.path.join(args.out, f"seed{seed}", "nextpnr.log")
         check = subprocess.run([sys.executable, "scripts/check_timing.py", log,
                                 "--expect-clocks", "12"],

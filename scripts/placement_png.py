@@ -2,11 +2,12 @@
 # =============================================================================
 #  placement_png.py   Draw a placed design by unit as a PNG
 # =============================================================================
-"""Usage: placement_png.py PLACED_JSON|PLACED_SVG OUT_PNG
+"""Usage: placement_png.py PLACED_JSON|PLACEMENT_TXT|PLACED_SVG OUT_PNG
 
 Reads the JSON that nextpnr writes with --write, takes the tile of every
 placed cell from its NEXTPNR_BEL attribute and paints one dot per cell,
-coloured by the top-level unit its name begins with. Given the SVG of
+coloured by the top-level unit its name begins with. The cell and bel list
+of flow/place_dump.py is read the same way. Given the SVG of
 --placed-svg instead, which names no cells, it paints every placed cell in
 one colour. Fails when no cell carries a placement."""
 import json
@@ -55,9 +56,25 @@ def from_svg(path):
     return [("", int(x // pitch), int(y // pitch)) for x, y in cells]
 
 
+def from_dump(path):
+    placed = []
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            match = BEL.match(fields[1]) if len(fields) == 2 else None
+            if not match:
+                sys.exit(f"placement_png: unreadable line in the dump: {line.rstrip()}")
+            placed.append((fields[0], int(match.group(1)), int(match.group(2))))
+    if not placed:
+        sys.exit("placement_png: no placed cells in the dump")
+    return placed
+
+
 def main(path, out):
     if path.endswith(".svg"):
         return draw(from_svg(path), out)
+    if path.endswith(".txt"):
+        return draw(from_dump(path), out)
     with open(path) as handle:
         design = json.load(handle)
     top = next(iter(design["modules"].values()))

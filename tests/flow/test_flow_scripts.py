@@ -175,3 +175,14 @@ def test_stale_known_failure(tmp_path):
 def test_known_failures_truncated_log(tmp_path):
     known = write(tmp_path, "known.txt", "reset_core\tx\n")
     assert run("check_known_failures.py", write(tmp_path, "log", "FAIL reset_core\n"), known).returncode == 1
+
+
+def test_placement_png_reads_dump(tmp_path):
+    dump = write(tmp_path, "placement.txt", "u_rx.g_port[0].a X10/Y20/SLICEA\nu_buffer.b X40/Y30/SLICEC\n")
+    result = run("placement_png.py", dump, str(tmp_path / "out.png"))
+    assert result.returncode == 0 and (tmp_path / "out.png").read_bytes().startswith(b"\x89PNG")
+
+
+def test_placement_png_rejects_bad_dump(tmp_path):
+    dump = write(tmp_path, "placement.txt", "u_rx.g_port[0].a X10/Y20/SLICEA\nnot a placement line\n")
+    assert run("placement_png.py", dump, str(tmp_path / "out.png")).returncode == 1

@@ -1,0 +1,18 @@
+# =============================================================================
+#  place_load.py   Fix every cell at the bel of a dumped placement
+# =============================================================================
+# Run by nextpnr-ecp5 with --pre-place on the netlist and LPF the dump came
+# from, so that a route can be repeated without placing again. The placer
+# then only checks the fixed cells.
+import os
+
+path = os.environ["ATW_PLACE_DUMP"]
+bound = 0
+with open(path) as handle:
+    for line in handle:
+        name, bel = line.split()
+        cell = ctx.cells[name]
+        if not cell.bel:
+            ctx.bindBel(bel, cell, STRENGTH_USER)
+            bound += 1
+print(f"place_load: {bound} cells fixed from {path}")

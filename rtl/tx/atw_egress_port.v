@@ -143,11 +143,17 @@ module atw_egress_port #(
     // step). The age is taken as 2 ns after a double step, which holds while
     // the count path and setup stay under 2 ns, and is then only updated.
     // The recurrence never depends on which way a sample near an edge went.
+    //
+    // count_meta and grant_count_sample take their MAC registers directly,
+    // one net per bit. The release check finds these nets by name and
+    // bounds their routed delays, so neither the names nor the direct
+    // connection may change.
     wire [3:0] tx_count_gray;
     wire [2:0] tx_grant_count;
 
-    (* async_reg = "true" *) reg [3:0] count_meta;
+    (* async_reg = "true", keep = "true" *) reg [3:0] count_meta;
     (* async_reg = "true" *) reg [3:0] count_sync;
+    (* async_reg = "true", keep = "true" *) reg [2:0] grant_count_sample;
     reg  [3:0] count_last;
     reg  [3:0] edge_age;
     reg        phase_valid;
@@ -169,16 +175,18 @@ module atw_egress_port #(
 
     always @(posedge core_clk or posedge por_core) begin
         if (por_core) begin
-            count_meta   <= 4'd0;
-            count_sync   <= 4'd0;
-            count_last   <= 4'd0;
-            edge_age     <= 4'd0;
-            phase_valid  <= 1'b0;
-            phase_settle <= 2'd0;
+            count_meta         <= 4'd0;
+            count_sync         <= 4'd0;
+            count_last         <= 4'd0;
+            grant_count_sample <= 3'd0;
+            edge_age           <= 4'd0;
+            phase_valid        <= 1'b0;
+            phase_settle       <= 2'd0;
         end else begin
-            count_meta <= tx_count_gray;
-            count_sync <= count_meta;
-            count_last <= count_seen;
+            count_meta         <= tx_count_gray;
+            count_sync         <= count_meta;
+            count_last         <= count_seen;
+            grant_count_sample <= tx_grant_count;
             if (phase_settle != 2'd3)
                 phase_settle <= phase_settle + 2'd1;
 
@@ -198,7 +206,12 @@ module atw_egress_port #(
     // can be one ahead of that sample, so one step is added to keep the sum
     // positive. grant_delay is the time from the grant edge to that core
     // edge plus 8 ns.
-    wire [2:0] grant_steps = count_seen[2:0] - tx_grant_count + 3'd1;
+    //
+    // The grant count is read from its sample, taken at the core edge after
+    // the one that caught the toggle. The count is held from one grant to
+    // the next, so the sample has settled by then while its routed path
+    // stays below one core cycle less setup and skew.
+    wire [2:0] grant_steps = count_seen[2:0] - grant_count_sample + 3'd1;
     wire [5:0] grant_delay = {2'd0, age_next} + {grant_steps, 3'b000};
 
     atw_sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) u_tx_held (

@@ -3,11 +3,13 @@
 #  pnr_seeds.py   Place and route the device on several seeds
 # =============================================================================
 """Runs nextpnr-ecp5 once per seed, side by side (nextpnr uses one core), and
-checks each routed log with scripts/check_timing.py. The first seed is the
-committed one, and at least three others must follow it. Timing is met when
-the committed seed and at least one other seed meet every clock with no hold
-violation. Every seed is reported, and no option lets timing fail or a clock
-go unconstrained."""
+checks each routed log with scripts/check_timing.py and each report with
+scripts/check_count_paths.py. The first seed is the committed one, and at
+least three others must follow it. A seed is met when it meets every clock
+with no hold violation and its grant phase count paths are within their
+bounds. The release needs the committed seed and at least one other. Every
+seed is reported, and no option lets timing fail or a clock go
+unconstrained."""
 import argparse
 import os
 import subprocess
@@ -43,7 +45,7 @@ def main():
                    "--placer", args.placer, "--router", args.router, "--seed", str(seed),
                    *(["--placer-heap-beta", args.density] if args.placer == "heap" else []),
                    "--textcfg", os.path.join(folder, "atwater.config"),
-                   "--report", os.path.join(folder, "report.json"),
+                   "--report", os.path.join(folder, "report.json"), "--detailed-timing-report",
                    "--placed-svg", os.path.join(folder, "placement.svg"),
                    "--log", os.path.join(folder, "nextpnr.log")]
         if seed == args.seeds[0]:
@@ -56,16 +58,21 @@ def main():
     results = {}
     for seed, job in jobs.items():
         code = job.wait()
-        log = os.path.join(args.out, f"seed{seed}", "nextpnr.log")
-        check = subprocess.run([sys.executable, "scripts/check_timing.py", log,
-                                "--expect-clocks", "12"],
+        folder = os.path.join(args.out, f"seed{seed}")
+        check = subprocess.run([sys.executable, "scripts/check_timing.py",
+                                os.path.join(folder, "nextpnr.log"), "--expect-clocks", "12"],
                                capture_output=True, text=True)
-        results[seed] = (code, check.returncode, check.stdout)
+        paths = subprocess.run([sys.executable, "scripts/check_count_paths.py",
+                                os.path.join(folder, "report.json")],
+                               capture_output=True, text=True)
+        verdict = 0 if check.returncode == 0 and paths.returncode == 0 else 1
+        results[seed] = (code, verdict, check.stdout + paths.stdout, check.returncode, paths.returncode)
 
     lines = []
     for seed in args.seeds:
-        code, timing, text = results[seed]
-        lines.append(f"=== seed {seed}: nextpnr exit {code}, timing {'met' if timing == 0 else 'NOT met'}")
+        code, _, text, timing, paths = results[seed]
+        lines.append(f"=== seed {seed}: nextpnr exit {code}, timing {'met' if timing == 0 else 'NOT met'}, "
+                     f"count paths {'met' if paths == 0 else 'NOT met'}")
         lines.append(text.rstrip())
     committed = args.seeds[0]
     others = [seed for seed in args.seeds[1:] if results[seed][1] == 0]

@@ -119,7 +119,8 @@ model-stats:
 	PYTHONPATH=model $(PYTHON) -m atwmodel.stats
 
 # Every seed is routed and reported. The committed seed and one other must
-# meet every clock with no hold violation.
+# meet every clock with no hold violation and keep the grant phase count
+# paths of every egress port within their bounds.
 pnr: synth
 	mkdir -p $(BUILD)/pnr
 	$(PYTHON) flow/pnr_seeds.py --json $(BUILD)/synth/atwater.json --lpf $(LPF) \

@@ -95,30 +95,28 @@ module atw_tx_mac #(
     // Gray copy changes one bit per cycle and crosses as it stands.
     // grant_count holds the count of the grant cycle until the next grant.
     //
-    // Both blocks are kept. Otherwise synthesis merges the Gray MSB with the
-    // binary MSB, and the crossing net then also feeds the MAC's adder.
+    // The crossing registers are loaded from registers, a cycle after the
+    // count, so that synthesis never merges them with a count bit of the
+    // same function and their nets have no load in the MAC. The delay is the
+    // same for both, so the grant delay does not change.
     reg [3:0] count_binary;
+    reg [3:0] count_code;
 
     wire [3:0] count_next = count_binary + 4'd1;
 
-    (* keep = "true" *)
     always @(posedge tx_clk or posedge por_tx) begin
         if (por_tx) begin
             count_binary <= 4'd0;
+            count_code   <= 4'd0;
+            count_gray   <= 4'd0;
             grant_count  <= 3'd0;
         end else begin
             count_binary <= count_next;
+            count_code   <= count_next ^ {1'b0, count_next[3:1]};
+            count_gray   <= count_code;
             if (grant)
-                grant_count <= count_next[2:0];
+                grant_count <= count_binary[2:0];
         end
-    end
-
-    (* keep = "true" *)
-    always @(posedge tx_clk or posedge por_tx) begin
-        if (por_tx)
-            count_gray <= 4'd0;
-        else
-            count_gray <= count_next ^ {1'b0, count_next[3:1]};
     end
 
     // =========================================================================

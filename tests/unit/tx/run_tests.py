@@ -18,6 +18,12 @@ TX_PERIOD_PS = 8002
 # assumed clock-to-pad delay of the ODDRX1F outputs, part of ATW_TX_STAMP_NS
 PAD_DELAY_NS = 4.0
 
+# Record error on the device from every term but the count path, with the
+# assumed RXC and tx_clk insertion figures, and the one-core-clock limit
+DEVICE_ERROR_NS = (-7.5, 5.5)
+LIMIT_NS = 10.0
+BUDGET_MISS = "hop latency budget: "
+
 
 def timing_offsets():
     text = open(os.path.join(ROOT, "rtl", "common", "atw_timing.vh")).read()
@@ -233,26 +239,39 @@ def parse_log(path):
 
 
 class Result:
-    def __init__(self, name):
+    def __init__(self, name, expect_miss=None):
         self.name = name
         self.failures = []
         self.notes = []
         self.wire_records = {}
+        # An expected failure must fail, and only on misses that start with
+        # expect_miss. It fails the run if it passes or misses anything else.
+        self.expect_miss = expect_miss
 
     def check(self, condition, message):
         if not condition:
             self.failures.append(message)
 
+    def state(self):
+        if self.expect_miss is None:
+            return "PASS" if not self.failures else "FAIL"
+        if not self.failures:
+            return "XPASS"
+        if all(text.startswith(self.expect_miss) for text in self.failures):
+            return "XFAIL"
+        return "FAIL"
+
     def report(self):
-        state = "PASS" if not self.failures else "FAIL"
-        print("%-28s %s" % (self.name, state))
+        state = self.state()
+        label = {"XFAIL": "XFAIL, expected", "XPASS": "XPASS, was expected to fail"}.get(state, state)
+        print("%-28s %s" % (self.name, label))
         for note in self.notes:
             print("    " + note)
         for failure in self.failures[:12]:
             print("    miss: " + failure)
         if len(self.failures) > 12:
             print("    ... %d more" % (len(self.failures) - 12))
-        return not self.failures
+        return state in ("PASS", "XFAIL")
 
 
 def compare_frames(result, cfg, frames, log, allow_loss=False, pin_shift_ps=0):
@@ -633,16 +652,77 @@ def case_grant_phase(binary):
     return result
 
 
+def check_budget(result, errors):
+    # A bench error of -e ns is a record e ns high. Added to the device's
+    # other terms, the record error must stay within one core clock.
+    shifts = [-error for error in errors]
+    low = DEVICE_ERROR_NS[0] + min(shifts)
+    high = DEVICE_ERROR_NS[1] + max(shifts)
+    result.notes.append("record error on the device with this shift %.1f to %.1f ns, limit %.0f"
+                        % (low, high, LIMIT_NS))
+    result.check(-LIMIT_NS <= low and high <= LIMIT_NS,
+                 BUDGET_MISS + "record error %.1f to %.1f ns, beyond %.0f ns" % (low, high, LIMIT_NS))
+
+
+def count_delay(binary, delay_ps, shift_ns, expect_miss=None):
+    # Locked clocks without skew, grants over all five phases as in the
+    # sweep, and the count alone delayed on its way to the sampling flops.
+    # The age tracker then starts low by the grid steps the delay spans,
+    # and never restarts, so every record carries the same shift.
+    result = Result("count delayed %.1f ns" % (delay_ps / 1000.0), expect_miss)
+    rng = random.Random(11 + delay_ps)
+    cfg = Config(sink_mask=0xF0, hop_limit=3, gap_min=0, gap_max=4, end_cycle=14000)
+    frames = []
+    for port in range(8):
+        release = 0
+        for _ in range(36):
+            release += rng.choice([0, 0, 0, 40, 90, 170])
+            frames.append(Frame(port, make_frame(rng, rng.randrange(60, 130), vlan=rng.random() < 0.3),
+                                stamp=rng.randrange(100), release=release))
+    frames.sort(key=lambda f: f.release)
+    log = run_case(binary, "count_delay_%d" % delay_ps, cfg, frames,
+                   ("+TX_HALF=4000", "+TX_FIRST=5000", "+COUNT_DELAY=%d" % delay_ps))
+    expected, timing, lost = compare_frames(result, cfg, frames, log)
+    check_events(result, log, expected, frames, lost)
+    check_records(result, cfg, frames, log)
+    if not timing:
+        result.check(False, "no frame to time")
+        return result
+
+    errors = [t + delay - TX_NS for t, delay, _ in timing]
+    spread = {}
+    for error in errors:
+        spread[round(error, 3)] = spread.get(round(error, 3), 0) + 1
+    result.notes.append("bench error of every record: " + ", ".join(
+        "%.3f ns on %d" % item for item in sorted(spread.items())) + " of %d records" % len(errors))
+    result.notes.append("grant delays %s" % sorted(set(delay for _, delay, _ in timing)))
+    off = [error for error in errors if abs(error + shift_ns) > 0.01]
+    result.check(not off, "%d of %d records not shifted by %.1f ns, errors %.3f to %.3f"
+                 % (len(off), len(errors), shift_ns, min(errors), max(errors)))
+    check_budget(result, errors)
+    return result
+
+
+def case_count_delay_short(binary):
+    return count_delay(binary, 2500, 2.0)
+
+
+def case_count_delay_long(binary):
+    return count_delay(binary, 6500, 6.0, expect_miss=BUDGET_MISS)
+
+
 def main():
     binary = compile_sim()
     names = sys.argv[1:]
     cases = [case_rewrite, case_line_rate, case_word_gaps, case_tx_reset, case_tx_reset_early,
-             case_core_reset, case_grant_phase]
+             case_core_reset, case_grant_phase, case_count_delay_short, case_count_delay_long]
     if names:
         cases = [case for case in cases if case.__name__[5:] in names]
     results = [case(binary) for case in cases]
     passed = [r.report() for r in results]
-    print("%d of %d cases passed" % (sum(passed), len(passed)))
+    expected = sum(1 for r in results if r.state() == "XFAIL")
+    print("%d of %d cases as expected, %d passed and %d failed as expected"
+          % (sum(passed), len(passed), sum(passed) - expected, expected))
     return 0 if all(passed) else 1
 
 

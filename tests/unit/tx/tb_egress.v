@@ -20,14 +20,17 @@ module tb_egress;
     reg tx_clk   = 1'b0;
     always #5000 core_clk = ~core_clk;
 
-    integer tx_half  = 4001;
-    integer tx_first = 4001;
+    integer tx_half     = 4001;
+    integer tx_first    = 4001;
+    integer count_delay = 0;
 
     initial begin
         if (!$value$plusargs("TX_HALF=%d", tx_half))
             tx_half = 4001;
         if (!$value$plusargs("TX_FIRST=%d", tx_first))
             tx_first = 4001;
+        if (!$value$plusargs("COUNT_DELAY=%d", count_delay))
+            count_delay = 0;
         #(tx_first);
         forever begin
             tx_clk = 1'b1;
@@ -319,6 +322,28 @@ module tb_egress;
             tb_rgmii_sink #(.PORT(g)) u_sink (
                 .txc(rgmii_txc[g]), .tx_ctl(rgmii_tx_ctl[g]), .txd(rgmii_txd[4*g +: 4])
             );
+
+            // +COUNT_DELAY (ps) holds back the tx cycle count on its way to
+            // the port's sampling flops only, as a long routed count path
+            // would. The grant toggle and the grant count are not delayed.
+            // The Gray copy is rebuilt here from the binary count, as the MAC
+            // registers it, because the simulator may join the forced wire to
+            // the MAC's own output.
+            reg  [3:0] count_copy = 4'd0;
+            reg  [3:0] count_late = 4'd0;
+            wire [3:0] count_binary = dut.g_port[g].u_port.u_mac.count_binary;
+
+            always @(posedge tx_clk)
+                count_copy <= count_binary ^ {1'b0, count_binary[3:1]};
+
+            always @(count_copy)
+                count_late <= #(count_delay) count_copy;
+
+            initial begin
+                #1;
+                if (count_delay > 0)
+                    force dut.g_port[g].u_port.tx_count_gray = count_late;
+            end
 
             // the stamp cycle is the one in which the grant pulse is high
             always @(posedge core_clk) begin

@@ -126,8 +126,13 @@ such as these in the nextpnr log.
 nextpnr gives a global net zero routing delay. The insertion delay of the
 global network on a reset path is therefore an assumed figure, taken as up to
 3.0 ns (assumed), and a reset release path must keep that much slack in the
-routed report. The tx_clk resets have no global net. They leave the reset
-block as core_clk requests (por_tx_request and rst_tx_request), and every
+routed report. For the same reason the skew between the tx_clk and core_clk
+trees is assumed. Both leave PLL A with zero static phase, and a tx_clk flop
+and a core_clk flop are taken to see their edges within 0.5 ns of each other
+either way (assumed). The egress grant phase correction and its count path
+bound use this figure (Egress Path chapter, section 3.4). The tx_clk resets
+have no global net. They leave the reset block as core_clk requests
+(por_tx_request and rst_tx_request), and every
 egress port releases its own through a local atw_reset_sync, so their
 assertion is asynchronous and only the local release paths are timed.
 
@@ -312,7 +317,9 @@ from the source register to the first synchronizer flop that each crossing
 must meet, or the rule that makes it safe, as its unit chapter states it.
 nextpnr applies no bound between clocks, but it prints a critical path report
 for every pair of clocks, from which the release run reads the routed delays.
-No bound has been checked on a routed design yet.
+The two grant phase counts of each egress port are read per net from the
+routed report instead, because their bounds are tighter than the longest
+path of the pair. No bound has been checked on a routed design yet.
 
 The crossings listed by the unit chapters are collected below, per unit.
 
@@ -358,11 +365,12 @@ TX FIFO entries                 core_clk        tx_clk          atw_tx_fifo, 10-
                                                                 pointers
 FIFO joint reset                both            both            Inside atw_tx_fifo                Release in each clock
 Grant                           tx_clk          core_clk        atw_sync_pulse                    Events at least 150 ns apart
-tx cycle count, 4 bits          tx_clk          core_clk        Gray count, two flops             Path below 2 ns (assumed), bit skew
-                                                                                                  below 8 ns
-Grant count, 3 bits             tx_clk          core_clk        Register held from one grant to   Routed delay below 20 ns
-                                                                the next, read in the grant
-                                                                pulse cycle
+tx cycle count, 4 bits          tx_clk          core_clk        Gray count, two flops             Arrival 0.5 to 1.0 ns, one net,
+                                                                                                  release check
+Grant count, 3 bits             tx_clk          core_clk        Register held from one grant to   Arrival below 9.0 ns, one net,
+                                                                the next, sampled every core      release check
+                                                                cycle, read in the grant pulse
+                                                                cycle
 Frame started                   tx_clk          core_clk        atw_sync_pulse                    Events at least 672 ns apart
 Frame sent                      tx_clk          core_clk        atw_sync_pulse                    Events at least 672 ns apart
 Frame cut                       tx_clk          core_clk        atw_sync_pulse                    Events at least 672 ns apart

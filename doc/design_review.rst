@@ -129,20 +129,21 @@ DR-25  low       A postcard copies slot words that hold    Staging reads beyond 
 DR-26  low       The EBR budget counts 207 of 208 with     Slots and FIFOs in LUT RAM, crossings     Synthesis EBR count (200) and the         open
                  the metadata RAM, and the telemetry       listed in the clock plan                  release crossing report
                  crossings were not listed
-DR-27  medium    A count path of 2.5 ns (6.5 ns) from the  Sampling flops placed next to the MAC's   Not yet built                             open
-                 tx cycle count to its first core_clk      count register, a release check of the
-                 flop makes the age tracker start 2 ns (6  routed delay plus skew against 1.5 ns,
-                 ns) low and never restart, so every hop   and unit cases with the count delayed by
-                 record is 2 ns (6 ns) high, and at 6 ns   2.5 and 6.5 ns
-                 the device bound reaches +11.5 ns;
-                 tx_clk to core_clk insertion skew adds
-                 to the path
-DR-28  low       A phase 1 grant launched at 8 ns is       Bound of about 15 ns (20 ns less the D    Not yet built                             open
-                 caught at 10 ns and its D is registered   logic, setup and skew), checked on the
-                 at 30 ns, so a grant count routed near    routed design
-                 the stated 20 ns bound reads the
-                 previous grant's count and D is wrong by
-                 a multiple of 8 ns
+DR-27  medium    A count path of 2.5 ns (6.5 ns) from the  The count reaches count_meta over one     TX bench cases with the count delayed by  open
+                 tx cycle count to its first core_clk      net, and the release check holds its      2.5 ns (every record 2.000 ns off,
+                 flop makes the age tracker start 2 ns (6  routed arrival to 0.5 to 1.0 ns, within   budget check passes) and 6.5 ns (6.000
+                 ns) low and never restart, so every hop   1.5 ns with the 0.5 ns skew. Unit cases   ns off, budget check fails as expected).
+                 record is 2 ns (6 ns) high, and at 6 ns   delay the count by 2.5 and 6.5 ns. A      The count path check fails on the kept
+                 the device bound reaches +11.5 ns;        pre-place script for the sampling flops   report and on an out-of-context route of
+                 tx_clk to core_clk insertion skew adds    is written and not enabled                the egress path. Remains a routed
+                 to the path                                                                         whole-device report that passes the
+                                                                                                     check
+DR-28  low       A phase 1 grant launched at 8 ns is       grant_count is sampled in every core      The count path check fails on a report    open
+                 caught at 10 ns and its D is registered   cycle and the D sum reads the sample, so  with a grant count at 9.11 ns. TX bench
+                 at 30 ns, so a grant count routed near    the crossing is one net and the sum a     9 of 9 and short suite 47 of 47 with the
+                 the stated 20 ns bound reads the          timed core_clk path. The routed arrival   sampled grant count. Remains a routed
+                 previous grant's count and D is wrong by  is bounded by 9.0 ns (10 ns less setup    whole-device report that passes the
+                 a multiple of 8 ns                        and skew) on every routed seed            check
 DR-29  low       The ring bound of section 13.3 assumes    Bound derived from the descriptor         Not yet built                             open
                  keys of at most three words, but an IPv4  spacing of the egress, with an assertion
                  key with IHL 15 spans five and an IPv6    that a descriptor never arrives before
@@ -176,6 +177,10 @@ the gate is removed from the digest events. DR-26 stays open. The crossing
 check passes on the router1 route of the ninth whole-device run, whose
 clocks were not constrained while it was routed, and the EBR count is now
 207 of 208, because the staging RAM of each capture unit moved into one EBR.
+DR-27 and DR-28 are covered by the TX unit bench, the count path check's flow
+tests and an out-of-context route of the egress path, on which 14 of the 32
+count bits missed their bound without a placement constraint. Both stay open
+until the check passes on a routed whole-device report.
 
 ====================================  ==========================  ================================
 Run                                   Findings                    Result
@@ -189,4 +194,10 @@ Short top-level suite                 DR-02 to DR-07, DR-09,      All 47 cases p
 Full-rate runs                        DR-01, DR-08, DR-20         All fourteen pass on e4f01b1,
 (``runs/sim-full-rate.rst``)                                      DIGEST_DROP 0 at 256 MB/s or
                                                                   more offered
+TX unit bench                         DR-27, DR-28                9 of 9 as expected, the 6.5 ns
+(``tests/unit/tx/run_tests.py``)                                  count case failing on its budget
+                                                                  check alone
+Count path check                      DR-27, DR-28                Fails on the kept report, on
+(``make flow-test``)                                              the changed reports of its tests
+                                                                  and on the out-of-context route
 ====================================  ==========================  ================================

@@ -271,9 +271,12 @@ sampled at 20 ns shows the 16 ns edge, 4 ns old and one cycle after the
 grant, so D is 4 + 2 x 8 = 20 ns, and 10 x E - D is unchanged. A count sample
 near an edge moves the count and its age together in the same way. The only
 figure that the correction assumes is the age of 2 ns given to the newest
-count after a double step, which holds while the count path, clock to out,
-route and setup, stays below 2 ns. With a count path of 2 to 4 ns every
-record is 2 ns high.
+count after a double step. It holds while the count path (clock to out,
+route, setup and the insertion skew of tx_clk against core_clk) stays above
+0 and below 2 ns. A count path of 2 to 4 ns makes every record 2 ns high,
+one of 6 to 8 ns 6 ns high, and one at or below 0 every record 2 ns low.
+The release check holds the routed arrival of the count to 0.5 to 1.0 ns
+(Egress Path, section 3.4).
 
 The table below gives the terms with the values used in the top-level
 testbench and the figures that apply to the device.
@@ -285,8 +288,9 @@ SFD toggle sampled by core_clk         x_rx uniform over (26, 36] ns   Same
 (Receive Path, section 6)
 RXC against core_clk insertion, SFD    0                               s = 0 to +2 ns (assumed),
 toggle clock-to-out and route                                          adds to x_rx
-Grant phase (Egress Path, section      Measured as D, no residue       Same while the count path
-3.4)                                                                   is below 2 ns (assumed)
+Grant phase (Egress Path, section      Measured as D, no residue       Same while the count
+3.4)                                                                   arrival is within 0.5 to
+                                                                       1.0 ns (release check)
 tx_clk against core_clk insertion      0                               q = -0.5 to +0.5 ns
                                                                        (assumed), adds to x_tx
 TX lead, preamble and ODDRX1F          Fixed in tx_clk                 Fixed, the pad delay of
@@ -297,7 +301,8 @@ With R = 31 and T = 652 the RX term lies in [-5, +5) ns and the TX term is
 zero in the testbench, so the error lies in [-5, +5) ns, with 5 ns of margin
 on each side of the 10 ns limit. In the device s and q move the error to
 [-7.5, +5.5) ns with the assumed figures, which leaves 2.5 ns. A count path of
-2 to 4 ns would raise this to [-5.5, +7.5) ns. R stays the mean of the RX
+2.5 ns, skew included, would move this to [-5.5, +7.5) ns, and one of 6.5 ns
+to [-1.5, +11.5) ns, beyond the limit. R stays the mean of the RX
 term, and T is the offset that the egress unit testbench measures exactly on
 locked clocks, so the record can be centred on the device once s, q and the
 pad delay have been read from a routed design. The short top-level suite

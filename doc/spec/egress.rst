@@ -208,12 +208,16 @@ edge. The real cell latency and the pad delay are assumed figures until they
 are read from a routed design.
 
 D is formed from a count of tx cycles. The MAC keeps a 4-bit count that
-steps in every tx cycle and is cleared by por_tx only, with a Gray copy in a
-register of its own, and at each grant it stores the 3 low bits of the count
-of the grant cycle in grant_count, which is held until the next grant. The
-port samples the Gray copy at every core edge through two flops. Five tx
-cycles are exactly four core cycles, so the age A of the newest tx edge seen
-at a core edge follows from the step k of the sampled count,
+steps in every tx cycle and is cleared by por_tx only, with a Gray copy
+(count_gray), and at each grant it stores the 3 low bits of the count of the
+grant cycle in grant_count, which is held until the next grant. Both are
+loaded from registers, one tx cycle after the count, so that synthesis never
+merges them with a count bit of the same function. At every core edge the
+port samples the Gray copy into count_meta, followed by a second flop, and
+grant_count into grant_count_sample. Each sampling flop takes its MAC
+register over one net with no logic between and no other load.
+Five tx cycles are exactly four core cycles, so the age A of the newest tx
+edge seen at a core edge follows from the step k of the sampled count,
 
    A(next) = A + 10 - 8 k ns.
 
@@ -223,15 +227,64 @@ outside 0 to 8 ns can only come from clocks that are not locked, and it
 restarts this. In the cycle of the grant pulse the sample and the age belong
 to the edge at which the toggle was first sampled, and
 
-   D = A + 8 x (count seen - grant_count + 1) ns.
+   D = A + 8 x (count seen - grant_count_sample + 1) ns.
 
 The added step keeps the count difference positive when the toggle is seen
 before the count of its own edge. D takes the values 10, 12, 14, 16 and 18
 ns for the five phases (Budgets, section 10), which gives 634 to 642 ns from
 the stamp cycle to the pins. A toggle caught at the later of two edges moves
 the stamp cycle and D by 10 ns together, and a count caught late moves the
-count and its age together, so the record depends on neither. The age of 2 ns after a double step assumes a count path
-below 2 ns. With a longer path every record is 2 ns high.
+count and its age together, so the record depends on neither.
+
+The age of 2 ns given at a double step is right only if the count path is
+within one step of the 2 ns grid on which the tx edges fall against the core
+edges. Let r be the time from a tx_clk edge to the last instant at which
+count_meta still takes the count it launched, measured against the core_clk
+edges at count_meta. One tx edge in five coincides with a core edge, so the
+newest edge seen at the double step is the first grid point above r, and A
+is right for 0 < r < 2 ns. With r from 2 to 4 ns A starts 2 ns low and every
+record is 2 ns high, and with r from 6 to 8 ns every record is 6 ns high.
+The steps stay legal, so nothing restarts the tracker. With r at or below 0
+the count of a coincident edge is taken and every record is 2 ns low.
+
+nextpnr reports the clock to out of count_gray and the route to count_meta
+together, as the arrival at count_meta. r is made up of the terms below.
+
+=================================================  ============================
+Term                                               Value
+=================================================  ============================
+Clock to out and route, count_gray to count_meta   Arrival in the routed report
+Setup and resolution of count_meta                 0.5 ns (assumed, nextpnr
+                                                   models 0 ns)
+tx_clk against core_clk insertion                  -0.5 to +0.5 ns (assumed,
+                                                   Clock and Reset Plan)
+=================================================  ============================
+
+The arrival plus the skew must therefore stay within 1.5 ns, and the arrival
+less the skew above 0, with the hold of count_meta taken as 0. The bound on
+the routed arrival is 0.5 to 1.0 ns for each of the four bits. Because
+nextpnr does not time tx_clk to core_clk nets, a pre-place script
+(``flow/count_place.py``) can hold each port's count_gray and count_meta in
+a region of two by two tiles, four tiles in from its TXC pin. It is not part
+of the place and route flow, because it has not been tried on the whole
+device.
+
+The grant count is read from grant_count_sample in the grant pulse cycle, so
+it is the value taken at the core edge after the one that caught the toggle.
+The edge that caught the toggle comes after the grant edge, so the sample is
+taken at least 10 ns after it, and grant_count changes at grant edges only.
+The sample is therefore right when grant_count reaches it within 10 ns less
+setup and resolution (0.5 ns) and skew (0.5 ns), and the bound on the routed
+arrival is 9.0 ns for each of the three bits. The sum that forms D starts
+from core_clk registers and is timed by nextpnr with the rest of core_clk.
+
+Every seed of ``make pnr`` is routed with ``--detailed-timing-report``, and
+``scripts/check_count_paths.py`` reads its report. It finds the nets by
+their names in the flat netlist (tx_count_gray or u_mac.count_gray, and
+tx_grant_count or u_mac.grant_count, under u_egress.g_port[p].u_port), and
+fails when a net is missing, when it has any load besides its sampling flop,
+or when an arrival is outside its bound. A seed counts as met only when this
+check passes as well.
 
 3.5 Idle latency
 ^^^^^^^^^^^^^^^^
@@ -500,12 +553,13 @@ TX FIFO entries        core_clk   tx_clk     atw_tx_fifo, 10-bit      Gray point
                                              Gray pointers each way
 FIFO joint reset       both       both       Inside atw_tx_fifo       Release in each clock
 Grant                  tx_clk     core_clk   atw_sync_pulse           Events at least 150 ns apart
-tx cycle count         tx_clk     core_clk   4-bit Gray count, two    Path below 2 ns (assumed), bit
-                                             flops                    skew below 8 ns
-Grant count            tx_clk     core_clk   3-bit register held      Routed delay below 20 ns
+tx cycle count         tx_clk     core_clk   4-bit Gray count, two    Arrival 0.5 to 1.0 ns (section
+                                             flops                    3.4), bit skew below 8 ns
+Grant count            tx_clk     core_clk   3-bit register held      Arrival below 9.0 ns (section 3.4)
                                              from one grant to the
-                                             next, read in the
-                                             grant pulse cycle
+                                             next, sampled every
+                                             core cycle and read in
+                                             the grant pulse cycle
 Frame started          tx_clk     core_clk   atw_sync_pulse           Events at least 672 ns apart
 Frame sent             tx_clk     core_clk   atw_sync_pulse           Events at least 672 ns apart
 Frame cut              tx_clk     core_clk   atw_sync_pulse           Events at least 672 ns apart
@@ -581,7 +635,21 @@ Grant phase sweep           288 frames of 60 to 129 bytes with idle gaps on
                             grant falls in all five phases. The phase 0
                             toggle lands on a core edge with no delay, and
                             the phase 1 toggle 0.05 ns before one at 1.95 ns
+Count delayed 2.5 ns        As the sweep with no tx_clk delay, but with the
+                            count alone held back by 2.5 ns on its way to
+                            count_meta (testbench argument COUNT_DELAY).
+                            Every record must be off the pins by exactly the
+                            2 ns shift of section 3.4, and the budget check
+                            must pass
+Count delayed 6.5 ns        As above with 6.5 ns and a 6 ns shift. It is an
+                            expected failure: the budget check must fail and
+                            no other check may, and the run fails if the case
+                            passes
 ==========================  =================================================
+
+The budget check adds the shift of the records to the device range of the
+record error (Budgets, section 10, [-7.5, +5.5) ns without the count path)
+and fails when the sum leaves the 10 ns limit.
 
 Every case also checks one telemetry record per descriptor, in order, no
 later than the cycle after the frame's last word is taken, equal to the
@@ -594,10 +662,15 @@ exactly one of a frame sent, a frame with TX_ER at the pins or an
 ev_tx_lost pulse, that ev_tx_cut equals the frames with TX_ER at the pins of
 its port, and that no TX FIFO ever holds more than 512 entries.
 
-All seven cases pass. In the sweep the corrected offset equals
-ATW_TX_STAMP_NS exactly for all 1,440 frames, with D from 10 to 18 ns, while
-the uncorrected offset spans 634 to 642 ns. With D held at 14 ns the sweep
-fails with errors of -4 to +4 ns. The drifting cases measure 0.17 to 2.16 ns.
+All nine cases give their expected result, eight passing and the 6.5 ns
+case failing on the budget check alone. In the sweep the corrected offset
+equals ATW_TX_STAMP_NS exactly for all 1,440 frames, with D from 10 to 18
+ns, while the uncorrected offset spans 634 to 642 ns. With D held at 14 ns
+the sweep fails with errors of -4 to +4 ns. The drifting cases measure 0.17
+to 2.16 ns. With the count delayed by 2.5 ns every one of 288 records is
+2.000 ns off (D from 8 to 16 ns), which puts the device range at [-5.5,
++7.5) ns, and with 6.5 ns every record is 6.000 ns off (D from 4 to 12 ns)
+and the range reaches +11.5 ns.
 
 Before the start request was moved ahead of the previous frame's last
 dwords, the ten-cycle case failed with 132 late starts at the sink ports and

@@ -46,10 +46,14 @@ when the content of their inputs changes (`scripts/run_stage.py`).
 
 ## Status
 
-Figures name the run and commit they come from. Commit 3718aa4 holds the RTL
-of this revision. It differs from c0e23cb only in where the capture unit
-declares one register, moved ahead of its first use so that Icarus
-elaborates it, and the four-state run and lint were run on it. The lint, unit
+Figures name the run and commit they come from. Commit a602789 holds the RTL
+of this revision. It differs from 3718aa4 only in the egress port's grant
+count sample and the MAC's crossing registers, and lint, the TX unit bench,
+the short suite and the egress path out of context were run on it
+(`runs/tx-count-path.rst`). 3718aa4
+differs from c0e23cb only in where the capture unit declares one register,
+moved ahead of its first use so that Icarus elaborates it, and the
+four-state run and lint were run on it. The lint, unit
 benches of the telemetry units, short suite, two full-rate cases and
 synthesis were run on c0e23cb. The other rows come from
 the earlier commits they name. 78ccb15 adds the egress timing changes to
@@ -74,9 +78,9 @@ earlier joins of the same unit changes (`runs/pnr-full-9.rst`).
 | Report stream against the bit-exact model | field by field | every received report equal to the model's | short suite, c0e23cb; `runs/sim-full-rate.rst` section 8, e4f01b1 |
 | False suppression at 8K flows | under 1 % | 0.128 % in the model at the worst bank load; 0.111 % in the RTL at full rate (12 of 10,816 changes, the model's count for the same traffic) | `runs/model-stats.rst`; `runs/sim-full-rate.rst`, e4f01b1 |
 | Idle 64-byte latency | under 2 us | met, 1,546 to 1,682 ns pin to pin | `runs/sim-full-rate.rst` section 8, e4f01b1 |
-| Hop latency against the pin-to-pin time | within one core clock (10 ns) | met, -5.0 to +5.0 ns over the records of the short suite and over 12,056 records of transit_rate_64 | short suite and `make full-rate`, c0e23cb; `runs/sim-tx-phase.rst` |
-| Short top-level suite | all pass | 47 passed, 0 failed | `make sim`, c0e23cb |
-| Unit benches | all pass | all pass on 260a044; telemetry 22 of 22 and the statistics proof on c0e23cb; TX 7 of 7 on 78ccb15 | `make unit` |
+| Hop latency against the pin-to-pin time | within one core clock (10 ns) | met in simulation, -5.0 to +5.0 ns over 13,403 records of the short suite (a602789) and over 12,056 records of transit_rate_64 (c0e23cb); on the device only while the grant phase count paths meet their bounds, which no routed image has shown (known issue 3) | short suite, a602789; `make full-rate`, c0e23cb; `runs/sim-tx-phase.rst`, `runs/tx-count-path.rst` |
+| Short top-level suite | all pass | 47 passed, 0 failed | `run_suite.py --suite short --jobs 2`, a602789; `make sim`, c0e23cb |
+| Unit benches | all pass | all pass on 260a044; telemetry 22 of 22 and the statistics proof on c0e23cb; TX 9 of 9 as expected on 2fbb854, the 6.5 ns count delay case failing its budget check as it must | `make unit`; `tests/unit/tx/run_tests.py` |
 | CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 667 s | `runs/ci.rst` section 5, 074d777 |
 | Line coverage of the RTL | 90 % | 96.5 % (3,917 of 4,058 lines); not run again on c0e23cb | `runs/sim-coverage.rst` section 3, e4f01b1 |
 | Four-state run (Icarus) | no unknown control output | met (it did not build on c0e23cb, see known issue 18) | `make four-state`, 3718aa4 |
@@ -141,11 +145,19 @@ Each entry gives the reason. Numbers refer to this list only.
    keeps a 16 x 128-bit word ring and its walker (`runs/synth-units.rst`,
    4db2e79). One EBR is left. The estimates are estimates, and the design
    was neither padded nor cut to meet them.
-3. **The grant phase correction rests on an assumed count path.** The
-   correction (Egress Path chapter, section 3.4) assumes that the tx cycle
-   count reaches its first core_clk flop within 2 ns. No routed report
-   isolates that path: the longest tx_clk to core_clk path of run 9 is a
-   reset synchronizer (2.57 ns).
+3. **The grant phase count paths are not yet checked on a routed image.**
+   The correction (Egress Path chapter, section 3.4) needs the tx cycle
+   count to arrive at its sampling flop within 0.5 to 1.0 ns and the grant
+   count within 9.0 ns. `scripts/check_count_paths.py` reads both per net
+   from the report of every seed of `make pnr`, but no whole-device route of
+   this RTL has been made. On an out-of-context route of the egress path
+   (seed 1, static placer, no placement constraint) 14 of the 32 count bits
+   arrived at 1.02 to 1.35 ns and failed the check, while every grant count
+   bit passed. `flow/count_place.py`
+   would hold each port's count register and sampling flops in one small
+   region near its TXC pin, but it has not been tried on the whole device
+   and is not enabled. A count path past its bound leaves every hop record
+   2 ns off per 2 ns step of the grid (DR-27).
 4. **Two staging slots were not enough, four are not bounded by design.**
    With four slots per port the full-rate telemetry runs show DIGEST_DROP 0,
    but the wait for the report builder has no hard bound, so four slots give
@@ -167,6 +179,10 @@ Each entry gives the reason. Numbers refer to this list only.
    telemetry), and on the router1 route of the telemetry image in run 9
    (10a3a24, seed 1), whose clocks were not constrained while it was routed.
    DR-26 stays open until a timing-driven route of the landed RTL is read.
+   The check is run by hand and is not part of `make pnr` or `make release`.
+   The grant phase counts, whose bounds are tighter than the pair's longest
+   path, are read per net by `scripts/check_count_paths.py`, which `make
+   pnr` runs on every seed.
 7. **Global reset insertion delay is assumed.** nextpnr gives the DCCA
    global nets that carry por_core, rst_core and rst_pkt zero delay, so up to
    3.0 ns (assumed) must be found in the slack of those paths.
@@ -226,8 +242,10 @@ Each entry gives the reason. Numbers refer to this list only.
 17. **Review findings of the area revision are open** (`doc/design_review.rst`,
     DR-27 to DR-31). The grant phase correction turns a count path longer
     than 2 ns, skew included, into a silent error of 2 ns per 2 ns of path,
-    which breaks the one-core-clock bound at 6 ns (DR-27), and the grant
-    count's routed bound must be about 15 ns rather than 20 (DR-28). The
+    which breaks the one-core-clock bound at 6 ns (DR-27), and a grant count
+    routed near its old 20 ns bound could read the previous grant's count
+    (DR-28). Both now have their fixes, unit cases and a release check, and
+    stay open until a routed whole-device report passes that check. The
     capture unit's ring bound undercounts IPv4 keys with options and tagged
     IPv6 keys behind a shim; it holds on the egress only because a port's
     descriptors are at least about 60 cycles apart (DR-29). The receive slot

@@ -15,11 +15,9 @@ I/O budgets cover, and are listed but not judged. The check fails when a log
 has no cross-domain report, a report cannot be read, a clock is not known, or
 a delay exceeds its bound.
 
-One crossing has a tighter figure than its clock's bound. The tx cycle count
-of each egress port must reach its first core_clk flop within 2 ns, setup
-included, or every hop record is 2 ns high (Egress Path, section 3.4). The
-pair report shows it only when it is the longest tx_clk to core_clk path, so
-the figure stays assumed and is not judged here."""
+The tx cycle counts and grant counts of the egress ports have tighter
+bounds of their own and are checked net by net in the routed report by
+check_count_paths.py."""
 import re
 import sys
 

@@ -17,6 +17,7 @@ import sys
 import time
 
 DEVICE = ["--85k", "--package", "CABGA381", "--speed", "8"]
+FLOW = os.path.dirname(os.path.abspath(__file__))
 
 
 def main():
@@ -52,7 +53,8 @@ def main():
                    "--report", os.path.join(folder, "report.json"),
                    "--detailed-timing-report",
                    "--placed-svg", os.path.join(folder, "placement.svg"),
-                   "--pre-route", os.path.join(os.path.dirname(os.path.abspath(__file__)), "place_dump.py"),
+                   "--pre-place", os.path.join(FLOW, "count_place.py"),
+                   "--pre-route", os.path.join(FLOW, "place_dump.py"),
                    "--log", os.path.join(folder, "nextpnr.log")]
         if seed == args.seeds[0]:
             command += ["--write", os.path.join(folder, "placed.json")]

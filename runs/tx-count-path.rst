@@ -85,8 +85,9 @@ a region of two by two tiles, four tiles in from the port's TXC pin. It was
 run only on a scratch design of two ports with pins, outside the project,
 where the check passed with it (0.71 to 0.97 ns) and also without it, so it
 has shown that it runs and places legally, not that it is needed or enough
-on the whole device. A region of one tile could not be placed. The script is
-not enabled in ``flow/pnr_seeds.py``.
+on the whole device. A region of one tile could not be placed. ``flow/pnr_seeds.py`` now runs the
+script before placing every seed; on the whole netlist it found the eight
+TXC pins and constrained eight flops per port.
 
 4 Out of Context
 ----------------

@@ -647,26 +647,35 @@ module atw_buffer (
     reg  [34:0] rel_main;
     reg         rel_spare_valid;
     reg  [34:0] rel_spare;
-    reg  [7:0]  port_waiting;
     reg  [30:0] port_pick;
+    reg  [7:0]  pick_all;
+    reg  [7:0]  pick_rest;
     reg  [7:0]  rel_next_d;
     reg  [30:0] port_picked [0:7];
     integer     i7, i8;
 
-    wire rel_load = live && !rel_spare_valid;
+    wire rel_load  = live && !rel_spare_valid;
+    wire port_turn = !adm_msg_valid && rel_load;
 
+    // The next pick is formed from registers twice, with and without the
+    // port taken now, and the take only selects between them. The take
+    // depends on the release queue and live, and through the priority
+    // chain it was the worst path into the clears of port_picked.
     always @(*) begin
         adm_take  = adm_msg_valid && rel_load;
-        port_take = (adm_msg_valid || !rel_load) ? 8'd0 : rel_next;
+        port_take = port_turn ? rel_next : 8'd0;
         port_pick = 31'd0;
-        for (i2 = 0; i2 < 8; i2 = i2 + 1) begin
-            port_waiting[i2] = port_msg_valid[i2] && !port_take[i2];
-            port_pick        = port_pick | port_picked[i2];
+        for (i2 = 0; i2 < 8; i2 = i2 + 1)
+            port_pick = port_pick | port_picked[i2];
+        pick_all  = 8'd0;
+        pick_rest = 8'd0;
+        for (i7 = 7; i7 >= 0; i7 = i7 - 1) begin
+            if (port_msg_valid[i7])
+                pick_all = 8'd1 << i7;
+            if (port_msg_valid[i7] && !rel_next[i7])
+                pick_rest = 8'd1 << i7;
         end
-        rel_next_d = 8'd0;
-        for (i7 = 7; i7 >= 0; i7 = i7 - 1)
-            if (port_waiting[i7])
-                rel_next_d = 8'd1 << i7;
+        rel_next_d = port_turn ? pick_rest : pick_all;
     end
 
     // The message of the port picked next is copied into a register that

@@ -193,40 +193,38 @@ the class count drop by the frame's cells one cycle after eg_desc_valid.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The reader of a port issues one read request per word. The requests are
-registered, and the arbiter grants one of them per cycle, round robin starting
-after the port served last. The grant is registered too, so a port that was
-granted in either of the two previous cycles is passed over, because its
-registered request still shows the word already granted. A port is therefore
-granted at most once in three cycles (33 M words per second, far above the
-12.5 M that 200 MB/s needs). A port that keeps requesting is granted at least
-once in every ten cycles, because after its grant it is masked for two cycles
-and the round robin may then serve all seven other ports first. A new request
-is granted within nine cycles.
+registered, and the arbiter serves the ports in fixed slots, one cycle in
+eight each. The slot register is a one-hot ring that reset sets to port 0
+and that rotates by one port in every cycle. The grant is the registered
+requests ANDed with the slot register, so a port can be granted only in its
+own slot and is granted in every slot in which its registered request is
+high. A slot whose port has no request leaves the read port idle.
 
-The ten-cycle gap follows from the logic as below, with port P granted in
-cycle t.
+The bounds follow from the logic as below, with port P granted in cycle t.
 
-* P is masked in cycles t + 1 and t + 2 and eligible from t + 3 while it
-  keeps requesting.
-* While P is eligible some port is granted in every cycle, and the round
-  robin starts after the last port served, so every other port is granted
-  at most once before P again.
-* P is therefore granted by t + 3 + 7 = t + 10 at the latest, and exactly
-  then when no port is granted in t + 1 and t + 2 and the seven others are
-  granted in t + 3 to t + 9 in ring order.
+* The grant is registered in the reader in cycle t + 1, the reader moves to
+  its next word at the end of that cycle, and the request for that word is
+  in the request register from t + 3. The next slot of P is t + 8, so the
+  registered request seen in a slot never shows a word that was already
+  granted, and no grant mask is needed.
+* A port that keeps requesting is therefore granted exactly once in every
+  eight cycles, whatever the other ports do.
+* A request that reaches the request register in cycle r is granted in the
+  first slot of its port at or after r, by r + 7. Counted from the cycle in
+  which the reader raises it, that is at most eight cycles.
 
-Nothing in the arbiter stops the pattern from repeating on every word of a
-stream. It needs the seven other readers to stop requesting in the two
-cycles after each grant of P and to request again in ring order, which
-depends only on how their consumers take words. The egress path is therefore
-sized for every word of a frame 10 cycles apart (Egress Path section,
-Back-to-back frames).
+A port is granted at most once in eight cycles, which gives 12.5 M words or
+200 MB/s per port and 1.6 GB/s for the store. A port at 1 Gb/s needs one
+16-byte word every 12.8 cycles. While the egress port takes every word as
+it arrives, the words of a frame are therefore exactly 8 cycles apart, and
+the egress path is sized for that (Egress Path section, Back-to-back frames). A simulation
+check in ``atw_buffer`` stops the run when a registered request stays high
+for eight cycles without a grant.
 
-The grant register is repeated in every reader, next to the state it enables,
-and the arbiter keeps its own copy for the mask. No grant can reach a reader
-whose request was low in both of the two previous cycles. The flagged words
-that complete a frame cut by a flush (section 9) are pushed only in that
-state, so their push does not look at the grant.
+The grant is registered in every reader, next to the state it enables. No
+grant can reach a reader whose request was low in both of the two previous
+cycles. The flagged words that complete a frame cut by a flush (section 9)
+are pushed only in that state, so their push does not look at the grant.
 
 When it reads word 0 of a cell, the reader also reads the cell's link from
 the core-side copy of the link RAM, and the link returns long before word 4
@@ -620,19 +618,17 @@ rebuild      rst_core and then rst_pkt from idle, each followed by traffic
              counted once on ev_ing_nocell or ev_ing_notready
 ===========  =================================================================
 
-The rebuild test first failed on the grant check. Just after the rebuild,
-one reader was granted while it was alone, six other readers then started
-together, and the round robin served those six first, so the first reader
-waited nine cycles. The eight-cycle bound then stated in section 6 was wrong,
-since with seven readers starting together the wait reaches ten cycles. The
-bound is now ten cycles, derived in section 6, and the egress start lead
-allows for it.
+With the earlier round-robin arbiter the rebuild test failed on the grant
+check. Just after the rebuild, one reader was granted while it was alone, six
+other readers then started together, and the round robin served those six
+first, so the first reader waited nine cycles. The fixed slots of section 6
+replaced that arbiter, and the gap is now eight cycles in every case.
 
-The rate test measured at most 9 cycles from eg_req to eg_desc_valid, 18
-cycles to the first word and 8 cycles between the words of one port in that
-test. The
-flood test left port 7 holding 528 cells, as derived in section 4, with 934
-of its 1,000 copies refused. The DRR test served 20, 41 and 79 frames of
+The rate test measured at most 9 cycles from eg_req to eg_desc_valid, 20
+cycles to the first word and 8 cycles between the words of one port (18
+cycles to the first word before the fixed slots). The flood test left port 7
+holding 528 cells, as derived in section 4, with 934 of its 1,000 copies
+refused. The DRR test served 20, 41 and 79 frames of
 classes 0, 1 and 2.
 
 The testbench also checks, in every test, the following properties:
@@ -641,10 +637,11 @@ The testbench also checks, in every test, the following properties:
   written only after allocation, read only while held by a frame and released
   only while held,
 * a single-bit change of the Gray count at every pkt_clk edge,
-* a grant within nine cycles of a new request, and within ten cycles of
+* a grant within nine cycles of a new request, and within eight cycles of
   the previous grant for a reader that keeps requesting,
-* a grant register in every reader equal to the arbiter's own, and no grant
-  at a reader whose request was low in both of the two previous cycles,
+* a grant register in every reader equal to the arbiter's grant of the
+  cycle before, and no grant at a reader whose request was low in both of
+  the two previous cycles,
 * the latency bounds of section 6 for ports that never hold eg_ready low,
 * an eg_stamp equal to the ing_stamp of the frame whose words follow,
 * no overflow of the lookup result queue and no decrement of a zero count,
@@ -662,7 +659,8 @@ reported). Both now report 171 discarded copies.
 
 ``make -C tests/unit/buf planted`` copies the RTL, plants one of eight
 faults in each copy (a unicast copy released as shared, a reference count
-one too high, no parity injection, a one-cycle grant mask, no flush epoch,
+one too high, no parity injection, port 7 passed over in its slot while port
+0 requests, no flush epoch,
 no DRR deficit charge, a wrong ingress stamp, no sequence number for a frame
 that ends while the buffer is flushed) and requires the test named for it to
 fail. All eight are caught.

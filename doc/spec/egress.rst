@@ -123,7 +123,7 @@ The lead covers the longest path from the grant to the frame header at the
 MAC's decision logic. The buffer unit's bounds are those of the Shared Buffer
 and Queue Manager section, Read Arbiter and Egress Stream, with the default
 quanta: eg_desc_valid at most 17 cycles after eg_req, the first eg_valid at
-most 14 cycles after that, and later words at most 10 cycles apart. The path
+most 14 cycles after that, and later words at most 8 cycles apart. The path
 is summed in the table below, with time 0 at the tx_clk edge that toggles
 the grant.
 
@@ -135,13 +135,13 @@ Pending grant register, then eg_req                 20 ns    40 ns
 Descriptor, up to 17 cycles                         170 ns   210 ns
 First word, up to 14 cycles                         140 ns   350 ns
 Register slice at the rewrite input                 10 ns    360 ns
-Second word of a tagged frame, up to 10 cycles      100 ns   460 ns
-Parse, check, decide, header register, FIFO write   60 ns    520 ns
-Gray pointer synchronizer, EBR read, head register  32 ns    552 ns
+Second word of a tagged frame, up to 8 cycles       80 ns    440 ns
+Parse, check, decide, header register, FIFO write   60 ns    500 ns
+Gray pointer synchronizer, EBR read, head register  32 ns    532 ns
 ==================================================  =======  =======
 
-The header is at the MAC within 552 ns, 69 cycles, so LEAD is set to 70
-cycles (560 ns). The first data word is written one core cycle after the
+The header is at the MAC within 532 ns, 67 cycles, and LEAD is 70 cycles
+(560 ns). The first data word is written one core cycle after the
 header and is needed only after the 8 preamble bytes. A quantum below the
 longest frame lengthens the buffer's descriptor bound, and the lead must then
 be raised. LEAD must stay at or below 79 cycles.
@@ -153,31 +153,48 @@ When the grant arrives before the previous frame has been read, eg_req waits
 for the previous frame's last word, because the buffer answers only after it.
 Frames then follow each other in a loop of request, descriptor, words and the
 next request, and the loop must not take longer than the frame takes on the
-wire. The read arbiter can space every word of a port 10 cycles apart (Shared
-Buffer and Queue Manager section, Read Arbiter and Egress Stream). For a
-frame of n input words the loop takes at most the core cycles below.
+wire. The read arbiter grants a port that keeps requesting exactly once in
+every 8 cycles, whatever the other ports do (Shared Buffer and Queue Manager
+section, Read Arbiter and Egress Stream). For a frame of n input words the
+loop takes at most the core cycles below.
 
 =================================================  ==========
 Step                                               Cycles
 =================================================  ==========
 eg_req to eg_desc_valid, D                         17
 eg_desc_valid to the first word                    14
-Later words, 10 cycles each                        10 (n - 1)
+Later words, 8 cycles each                         8 (n - 1)
 Last word taken by the buffer to the next eg_req   3
-Loop                                               D + 7 + 10 n
+Loop                                               26 + 8 n
 =================================================  ==========
 
 The three cycles after the last word are the register slice, the take into
-the input queue and the eg_req register. A minimum frame (n = 4) at a sink
-port takes 84 byte times (672 ns) on the wire, and the loop is 64 cycles
-(640 ns) with D at 17. A tagged minimum frame at a transit port also has four
-words and takes 104 byte times. D reaches 17 only when a head register is
-refilled after the request (Shared Buffer and Queue Manager section, Read
-Arbiter and Egress Stream). A port with a backlog has its head registers
-filled, so D is at most 10, and a frame of 65 bytes (n = 5, 712 ns on the
-wire) loops in 67 cycles. With D at 17 on every frame, frames of 65 to 96
-bytes can start late (74 cycles, 740 ns, at 65 bytes), which is listed as
-open in section 10.
+the input queue and the eg_req register. A frame of L bytes without its FCS
+has n = ceil(L / 16) input words and takes max(L, 60) + 24 byte times at a
+sink port, 0.8 core cycles each. For each n the shortest frame is the
+tightest case, which is 60 bytes for n = 4 and 16 n - 15 bytes above.
+The margins are listed below, with D at 17 on every frame.
+
+=========  ============  ==============  ===========  =============
+Words n    Length L      Wire, cycles    Loop         Margin
+=========  ============  ==============  ===========  =============
+4          60            67.2            58           9.2
+5          65            71.2            66           5.2
+6          81            84.0            74           10.0
+n >= 5     16 n - 15     12.8 n + 7.2    26 + 8 n     4.8 n - 18.8
+=========  ============  ==============  ===========  =============
+
+From five words on the margin grows by 4.8 cycles with every word, so
+back-to-back frames keep the line rate at every length from 60 bytes to the
+longest. The smallest margin is 5.2 cycles (52 ns) at 65 bytes. A transit port adds 16 or 20 bytes
+to the wire time of every frame that gets a record, so its margins are 12.8
+or 16 cycles larger. A sink port that strips a stack of k records reads
+4 + 16 k bytes that it does not send, so its loop is that of the stored
+length. It keeps up with frames arriving at the line rate of their stored
+length, as from one ingress port, and a minimum frame with one record (80
+bytes stored, 66 cycles against 67.2) still leaves at the line rate of its
+stripped length. With two or more records, short stripped frames leave below
+the line rate of their own length.
 
 3.4 Egress timestamp
 ^^^^^^^^^^^^^^^^^^^^
@@ -376,9 +393,9 @@ Item                            128-bit stream    32-bit stream
 Stream wires, buffer to ports   1,056             288
 Stream flip-flops in the ports  5,152             about 2,340
 Store read bandwidth            1.6 GB/s shared   1.6 GB/s shared
-Stream rate per port            533 MB/s          400 MB/s
-Worst start lead (tagged)       552 ns            552 ns
-Back-to-back loop, 64 bytes     64 cycles         67 cycles
+Stream rate per port            200 MB/s          200 MB/s
+Worst start lead (tagged)       532 ns            532 ns
+Back-to-back loop, 65 bytes     66 cycles         69 cycles
 ==============================  ================  ================
 
 The flip-flops are the register slice (2 x 130) and the input queue
@@ -387,14 +404,15 @@ plus two queued dwords that a 32-bit rewrite unit must still hold. Each
 buffer port would add a 4-to-1 dword select of about 45 LUT4, and the dword
 select in the rewrite unit stays about the same size (the whole rewrite unit
 is 762 LUT4 and 1,014 flip-flops after synth_ecp5). The store word and the
-arbiter are unchanged, so the read bandwidth is too, and 400 MB/s per port
-is still above the 150 MB/s of line rate with record growth. The untagged
-decision waits 3 more cycles for bytes 12 to 15 but stays below the tagged
-lead, which needs the second word in either case.
+arbiter are unchanged, so the read bandwidth is too, and the 200 MB/s that
+the arbiter gives each port is still above the 150 MB/s of line rate with
+record growth. The untagged decision waits 3 more cycles for bytes 12 to
+15 but stays below the tagged lead, which needs the second word in either
+case.
 
 The decision rests on the back-to-back loop of section 3.3. The four dwords
 of a frame's last word arrive over four cycles instead of one, which adds 3
-cycles to every loop and leaves 2 ns of the 672 ns of a minimum frame at a
+cycles to every loop and leaves 22 ns of the 712 ns of a 65-byte frame at a
 sink port. The paths that failed in the whole-device runs are not stream
 nets, which are registered at both ends. The narrower stream is therefore
 left until the buffer can answer a request before the previous frame's last
@@ -615,11 +633,15 @@ the miss is the lack of margin in that limit. With the grant delay of section
 records lie within -5.0 and +5.0 ns.
 
 Every case also checks that eg_req and eg_ready stay low in reset and that
-no control output is unknown after power-up. The case of section 3.3 that
-is still open was run by hand: 65-byte frames with every descriptor 17
-cycles after eg_req and words 10 cycles apart start late at the sink ports
-(frames spaced 89 to 94 byte times), and pass with descriptors 10 cycles
-after eg_req. Not covered by the testbench: a
+no control output is unknown after power-up. The loop of section 3.3 was
+run by hand on the unit testbench, with 30 frames per port back to back and
+the buffer model at the bounds of the slot arbiter (descriptor 17 cycles
+after eg_req, first word 14 cycles after it, later words 8 cycles apart).
+Frames of 60, 64, 65, 80, 81, 96 and 97 bytes left exactly max(L, 60) + 24
+byte times apart at the sink ports and 20 more at the transit ports, with no
+late start. With later words 10 cycles apart, as the earlier round-robin
+arbiter allowed, 65-byte frames started late 108 times at the sink ports and
+were spaced 89 to 94 byte times. Not covered by the testbench: a
 HOP_LIMIT of zero, a change of configuration in traffic, metastable sampling
 on the crossings, eg_len disagreeing with eg_eop, the shared read arbiter
 (each port of the buffer model has its own delays), and the exact phase

@@ -72,7 +72,7 @@ module atw_buffer (
     localparam [11:0] TOTAL_CELLS = 12'd1536;
 
     genvar p;
-    integer i0, i1, i2, i3, i4, i5, i6;
+    integer i0, i1, i2, i5, i6;
 
     function [6:0] cells_of;
         input [11:0] len;
@@ -724,39 +724,21 @@ module atw_buffer (
     wire [12:0] rd_addr [0:7];
     wire [7:0]  rd_link;
     wire [7:0]  rd_eop;
-    reg  [2:0]  rr_last;
-    reg  [7:0]  grant;
-    reg  [2:0]  grant_port;
-    reg  [2:0]  next_port [1:8];
 
-    // Requests are registered. A port granted in either of the last two
-    // cycles is skipped, because its registered request still shows the word
-    // already granted.
+    // Requests are registered, and every port owns one cycle in eight. A
+    // port's request is sampled only in its own slot, by which time the
+    // word granted in its previous slot has long left the request register,
+    // so no grant mask is needed.
     reg  [7:0]  req_q;
     reg  [12:0] addr_q [0:7];
     reg  [7:0]  link_q;
     reg  [7:0]  eop_q;
-    reg  [7:0]  grant_q1;
-    reg  [7:0]  grant_q2;
+    reg  [7:0]  slot;
+    reg  [2:0]  slot_port;
     reg         pick_valid;
     reg  [2:0]  pick_port;
 
-    wire [7:0]  eligible = req_q & ~grant_q1 & ~grant_q2;
-
-    always @(*)
-        for (i3 = 1; i3 <= 8; i3 = i3 + 1)
-            next_port[i3] = rr_last + i3[2:0];
-
-    // round robin, starting after the last port served
-    always @(*) begin
-        grant      = 8'd0;
-        grant_port = 3'd0;
-        for (i4 = 8; i4 >= 1; i4 = i4 - 1)
-            if (eligible[next_port[i4]])
-                grant_port = next_port[i4];
-        if (eligible != 8'd0)
-            grant[grant_port] = 1'b1;
-    end
+    wire [7:0]  grant = req_q & slot;
 
     reg         r1_valid;
     reg  [2:0]  r1_port;
@@ -775,14 +757,13 @@ module atw_buffer (
 
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
-            rr_last  <= 3'd7;
-            req_q    <= 8'd0;
-            link_q   <= 8'd0;
-            grant_q1 <= 8'd0;
-            grant_q2 <= 8'd0;
+            req_q      <= 8'd0;
+            link_q     <= 8'd0;
+            eop_q      <= 8'd0;
+            slot       <= 8'd1;
+            slot_port  <= 3'd0;
             pick_valid <= 1'b0;
             pick_port  <= 3'd0;
-            eop_q    <= 8'd0;
             for (i5 = 0; i5 < 8; i5 = i5 + 1)
                 addr_q[i5] <= 13'd0;
             r1_valid <= 1'b0;
@@ -806,12 +787,10 @@ module atw_buffer (
             for (i5 = 0; i5 < 8; i5 = i5 + 1)
                 addr_q[i5] <= rd_addr[i5];
 
-            if (eligible != 8'd0)
-                rr_last <= grant_port;
-            grant_q1   <= grant;
-            grant_q2   <= grant_q1;
-            pick_valid <= eligible != 8'd0;
-            pick_port  <= grant_port;
+            slot       <= {slot[6:0], slot[7]};
+            slot_port  <= slot_port + 3'd1;
+            pick_valid <= grant != 8'd0;
+            pick_port  <= slot_port;
 
             // the granted word is still in addr_q in the cycle after the grant
             r1_valid <= pick_valid;
@@ -830,6 +809,26 @@ module atw_buffer (
             r4_eop   <= r3_eop;
         end
     end
+
+`ifndef SYNTHESIS
+    // slot bound
+    // A registered request that stays high is granted within seven cycles
+    // of rising, and again exactly eight cycles after each grant.
+    reg [2:0] slot_wait [0:7];
+    integer   i9;
+
+    always @(posedge core_clk or posedge rst_core)
+        if (rst_core) begin
+            for (i9 = 0; i9 < 8; i9 = i9 + 1)
+                slot_wait[i9] <= 3'd0;
+        end else begin
+            for (i9 = 0; i9 < 8; i9 = i9 + 1) begin
+                if (req_q[i9] && !grant[i9] && slot_wait[i9] == 3'd7)
+                    $fatal(1, "atw_buffer: port %0d requested for eight cycles without a grant", i9);
+                slot_wait[i9] <= (req_q[i9] && !grant[i9]) ? slot_wait[i9] + 3'd1 : 3'd0;
+            end
+        end
+`endif
 
     // =====================================================================
     //  Cell store and link copy

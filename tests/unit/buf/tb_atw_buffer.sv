@@ -562,17 +562,18 @@ module tb_atw_buffer;
     end
 
     // A requesting reader is granted within nine cycles, and a reader that
-    // keeps requesting is granted at least once in every ten (two masked
-    // cycles and seven other readers).
-    integer wait_cycles [0:7];
-    integer since_grant [0:7];
-    reg     steady      [0:7];
+    // keeps requesting is granted exactly once in every eight, in its slot.
+    // grant_seen is the arbiter grant one cycle late, as the readers see it.
+    reg  [7:0] grant_seen = 8'd0;
+    integer    wait_cycles [0:7];
+    integer    since_grant [0:7];
+    reg        steady      [0:7];
     always @(posedge core_clk) begin : fairness
         integer p;
         for (p = 0; p < 8; p = p + 1) begin
-            if (dut.grant_q1[p]) begin
-                if (steady[p] && since_grant[p] > 10)
-                    fail("continuous reader not granted within ten cycles");
+            if (grant_seen[p]) begin
+                if (steady[p] && since_grant[p] > 8)
+                    fail("continuous reader not granted within eight cycles");
                 since_grant[p] = 1;
                 steady[p]      = 1'b1;
             end else begin
@@ -580,13 +581,14 @@ module tb_atw_buffer;
                 if (!dut.rd_req[p])
                     steady[p] = 1'b0;
             end
-            if (dut.rd_req[p] && !dut.grant_q1[p])
+            if (dut.rd_req[p] && !grant_seen[p])
                 wait_cycles[p] = wait_cycles[p] + 1;
             else
                 wait_cycles[p] = 0;
             if (wait_cycles[p] > 9)
                 fail("reader waited more than nine cycles for a grant");
         end
+        grant_seen <= rst_core ? 8'd0 : dut.grant;
     end
 
     // The reader's own grant register must follow the arbiter's, and no
@@ -597,7 +599,7 @@ module tb_atw_buffer;
         for (gp = 0; gp < 8; gp = gp + 1) begin : g_grant_check
             always @(posedge core_clk)
                 if (!rst_core) begin
-                    if (dut.g_port[gp].u_port.grant !== dut.grant_q1[gp])
+                    if (dut.g_port[gp].u_port.grant !== grant_seen[gp])
                         fail("reader grant differs from the arbiter grant");
                     if (dut.g_port[gp].u_port.grant &&
                         dut.g_port[gp].u_port.req_history[1] !== 1'b1)

@@ -170,13 +170,15 @@ Each entry gives the reason. Numbers refer to this list only.
 7. **Global reset insertion delay is assumed.** nextpnr gives the DCCA
    global nets that carry por_core, rst_core and rst_pkt zero delay, so up to
    3.0 ns (assumed) must be found in the slack of those paths.
-8. **Late starts remain possible for 65 to 96-byte frames.** The buffer
-   chapter, section 6, derives that a reader waits at most ten cycles per
-   grant and that nothing stops the gap repeating. The egress loop holds for
-   64-byte frames (640 ns against 672 ns), but 65 to 96-byte frames can
-   start late when every descriptor takes the full 17 cycles (74 cycles
-   against 71). The egress bench shows it by hand only; no top-level case
-   drives all eight readers at that pattern.
+8. **Back-to-back frames rest on the buffer bounds, not a top-level case.**
+   The read arbiter serves fixed slots, so a reader that keeps requesting is
+   granted exactly once in eight cycles (buffer chapter, section 6), and the
+   egress loop holds at every frame length with every descriptor at its
+   17-cycle bound, 5.2 cycles inside the wire time at its tightest (65
+   bytes; Egress Path chapter, section 3.3). The egress bench shows it with
+   its buffer model at the bounds; no top-level case drives all eight
+   readers at that pattern. A sink port that strips two or more records
+   sends short frames below the line rate of their stripped length.
 9. **Counting gaps that remain.** Frames waiting for a lookup result or in
     the admission pipeline at a core_clk reset are not counted. A frame whose
     start arrives in the first 80 ns after an RXC returns is neither

@@ -352,6 +352,10 @@ module atw_buf_port (
 
     wire [9:0] flush_loss = queued + {9'd0, enq_r};
 
+    // The report is decided without the sum, which never wraps, so that
+    // the adder stays off the enables of the report registers.
+    wire       flush_any  = enq_r || queued != 10'd0;
+
     always @(posedge clk or posedge por) begin
         if (por) begin
             reset_loss        <= 10'd0;
@@ -364,7 +368,7 @@ module atw_buf_port (
             if (rst_last && !rst) begin
                 ev_flushed        <= reset_loss != 10'd0;
                 ev_flushed_copies <= reset_loss;
-            end else if (!rst && flush_r && flush_loss != 10'd0) begin
+            end else if (!rst && flush_r && flush_any) begin
                 ev_flushed        <= 1'b1;
                 ev_flushed_copies <= flush_loss;
             end

@@ -654,13 +654,25 @@ module atw_buffer (
     reg  [30:0] port_picked [0:7];
     integer     i7, i8;
 
-    wire rel_load  = live && !rel_spare_valid;
+    // The release logic sees the flush one cycle late, from a register of
+    // its own, because live fans out to most of the unit. A message taken in
+    // the first cycle of a flush is dropped with the others.
+    (* keep *)
+    reg rel_live;
+
+    always @(posedge core_clk or posedge rst_core)
+        if (rst_core)
+            rel_live <= 1'b0;
+        else
+            rel_live <= live;
+
+    wire rel_load  = rel_live && !rel_spare_valid;
     wire port_turn = !adm_msg_valid && rel_load;
 
     // The next pick is formed from registers twice, with and without the
-    // port taken now, and the take only selects between them. The take
-    // depends on the release queue and live, and through the priority
-    // chain it was the worst path into the clears of port_picked.
+    // port taken now, and the take only selects between them. Through the
+    // priority chain the take was the worst path into the clears of
+    // port_picked.
     always @(*) begin
         adm_take  = adm_msg_valid && rel_load;
         port_take = port_turn ? rel_next : 8'd0;
@@ -685,7 +697,7 @@ module atw_buffer (
     // clear is synchronous and rel_next_d is low throughout a reset.
     always @(posedge core_clk)
         for (i8 = 0; i8 < 8; i8 = i8 + 1)
-            port_picked[i8] <= (rel_next_d[i8] && !flush) ? port_msg[i8] : 31'd0;
+            port_picked[i8] <= (rel_next_d[i8] && rel_live) ? port_msg[i8] : 31'd0;
 
     wire        rel_in_valid = adm_take || (port_take != 8'd0);
     wire [34:0] rel_in       = adm_msg_valid ? adm_msg : {port_pick, 4'd0};
@@ -697,7 +709,7 @@ module atw_buffer (
             rel_main        <= 35'd0;
             rel_spare_valid <= 1'b0;
             rel_spare       <= 35'd0;
-        end else if (flush) begin
+        end else if (!rel_live) begin
             rel_next        <= 8'd0;
             rel_main_valid  <= 1'b0;
             rel_spare_valid <= 1'b0;

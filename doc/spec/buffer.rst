@@ -583,6 +583,51 @@ request through the round robin to the grant port register, with 1.84 ns of
 logic and 5.91 ns of routing. ``make -C tests/unit/buf timing`` was not run
 on this revision.
 
+The slot arbiter of section 6 and three path changes followed, each placed
+and routed with the same ``flow/ooc.py`` command on seeds 1 and 2. The
+starting point, commit 2af4ec4, reached 138.0 and 133.1 MHz in this run,
+above the 127.8 and 129.1 MHz recorded for 5d60aee. The core_clk results
+after each step are listed below (Fmax in MHz, TRELLIS_COMB after placement).
+
+=====================================  ======  ======  ============
+Revision                               Seed 1  Seed 2  TRELLIS_COMB
+=====================================  ======  ======  ============
+Start (2af4ec4)                        138.0   133.1   13,478
+Next release pick formed twice         136.4   126.8   13,480
+Fixed read slots                       136.9   138.1   13,430
+Flush report without the sum           134.0   129.4   13,417
+Release logic with its own live        140.0   125.4   13,451
+Target                                 133     133
+=====================================  ======  ======  ============
+
+pkt_clk met its target in every run (91.8 to 107.7 MHz), and the crossing
+paths stayed at or below 1.45 ns from core_clk to pkt_clk and 2.60 ns from
+pkt_clk to core_clk. TRELLIS_FF stayed at 6,959, TRELLIS_RAMW at 482 and
+DP16KD at 69, so the unit ends 27 LUT sites below its start.
+
+The worst path of both seeds at the start ran from a synchronizer flop,
+which nextpnr names after the release queue's reset synchronizer, through
+the release take and the eight-port priority chain to the clear of one
+port's copied message (seven LUT levels, 5.1 to 5.4 ns of routing). The next pick is now formed from registers with
+and without the port being taken, and the take only selects between them.
+The first run after that showed the round robin on seed 2 (registered
+request to a reader's grant register, nine LUT levels) and, on seed 1, a
+port's enqueue register through the adder of the flush report to
+ev_flushed. The fixed slots remove the round robin, and the flush report is
+now decided from the queued count and the enqueue flag without their sum.
+The release pick was then still worst on both seeds, starting at the live
+synchronizer, whose flush net reaches most of the unit. The release logic
+now takes the flush from a register of its own, one cycle late.
+
+In the last run the release pick is no longer the worst path of either
+seed. Both now run from the read pointer of the pending queue through its
+distributed RAM and the sequence compare of the head entry into the pending
+level (eight LUT levels with the RAM, 5.3 and 6.1 ns of routing), and seed 2
+misses its target with 125.4 MHz. The middle rows show that a change
+elsewhere in the unit moves a seed by up to 8 MHz, because most of each path
+is routing. Registering the match of the pending head is the next step and
+was not tried. ``make -C tests/unit/buf timing`` was not run.
+
 12 Verification
 ~~~~~~~~~~~~~~~
 

@@ -117,9 +117,9 @@ Each entry gives the reason. Numbers refer to this list only.
    router2 did not converge on any seed at 80 % (4db2e79, four seeds) or 84 %
    (b016e62, two seeds), as in runs 7 and 8, so the flow now uses router1.
    Out of context the stage unit reaches 104.1 to 109.3 MHz on core_clk with
-   the heap placer (c0e23cb, `runs/synth-capture.rst`) and the buffer 127.8
-   and 129.1 MHz (5d60aee, Shared Buffer and Queue Manager chapter, section
-   11), against 133; the receive path, egress path, registers and digest unit
+   the heap placer (c0e23cb, `runs/synth-capture.rst`) and the buffer 140.0
+   and 125.4 MHz on seeds 1 and 2 (1aa9a3e, `runs/ooc-buffer-slots.rst`),
+   against 133; the receive path, egress path, registers and digest unit
    meet their targets (`runs/ooc-rx-tables.rst`, `runs/ooc-egress.rst`,
    `runs/synth-stats.rst`, `runs/digest-area.rst`). The attempts so far, each
    aimed at the paths of the run before: synchronizers apart, reset nets and
@@ -128,8 +128,8 @@ Each entry gives the reason. Numbers refer to this list only.
    (`runs/pnr-floorplan-1.rst`); registered arbiter, FIFO, buffer and stage
    paths (run 8); the area cuts and router1 (run 9). The next steps are a
    timing-driven router1 run of c0e23cb on four seeds, the capture unit's
-   next-dword decision and request offer select, and the buffer's release-
-   pick clear.
+   next-dword decision and request offer select, and the buffer's pending
+   head match, which limits both seeds since the release pick was fixed.
 2. **The image is larger than planned.** Synthesis of c0e23cb gives
    55,970 LUT4 equivalents and 51,491 flip-flops against the plan's 51,900
    LUTs, and nextpnr packs it into 65,236 TRELLIS_COMB (77 %) with 207 of

@@ -106,8 +106,8 @@ The MAC starts the answered frame exactly LEAD cycles after its grant, in the
 first cycle in which the lead count is zero, provided the frame header is at
 the head of the FIFO and the previous gap has ended. A frame whose header
 arrives later is started when it arrives. This happens only at a sink port
-that strips a deep stack, which records no hop latency. A marker for no frame
-is discarded and the MAC grants again in the next cycle.
+that strips a stack (section 3.2). A marker for no frame is discarded and
+the MAC grants again in the next cycle.
 
 When frame k starts at cycle t, with W = max(length, 60) + 4 bytes on the
 wire, the grant for frame k + 1 is issued at t + 19 + W - LEAD, so that frame
@@ -145,6 +145,13 @@ The header is at the MAC within 532 ns, 67 cycles, and LEAD is 70 cycles
 header and is needed only after the 8 preamble bytes. A quantum below the
 longest frame lengthens the buffer's descriptor bound, and the lead must then
 be raised. LEAD must stay at or below 79 cycles.
+
+A strip at a sink port can miss the lead, because its decision needs the
+input word after the stack. Each input word after the second adds 80 ns
+against the 28 ns left, so a strip whose decision needs input word w (word 0
+first) can start up to 80 (w - 1) - 28 ns late. The egress stamp is then
+early by the delay, and so is the hop latency of that hop in a digest
+report. The short suite's tel_sink_1518 shows 49 and 73 ns.
 
 3.3 Back-to-back frames
 ^^^^^^^^^^^^^^^^^^^^^^^

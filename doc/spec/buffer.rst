@@ -708,7 +708,9 @@ one too high, no parity injection, port 7 passed over in its slot while port
 0 requests, no flush epoch,
 no DRR deficit charge, a wrong ingress stamp, no sequence number for a frame
 that ends while the buffer is flushed) and requires the test named for it to
-fail. All eight are caught.
+fail. All eight are caught. The slot fault stops the rate test through the
+simulation check of section 6, at 26,625 ns, with the message that port 7
+requested for eight cycles without a grant.
 
 The following are not covered by a test: a frame whose words run past its
 ing_len, the free list running down to its last cell, a reset during the

@@ -241,7 +241,7 @@ Each entry gives the reason. Numbers refer to this list only.
     the declaration. No CI step builds the telemetry units with Icarus, so
     the same slip there would pass CI again.
 19. **Two short-suite cases fail after the fixed read slots** (61534f6, 45 of
-    47). A lone reader now gets one word in eight cycles instead of one in
+    47; both pass on 2af4ec4 from an export of that commit). A lone reader now gets one word in eight cycles instead of one in
     three, so a sink port that strips a stack reaching past the second
     input word misses the start lead, and the hop latency in its digest
     report is short by the late start: tel_sink_1518 reports 2,779 and

@@ -193,33 +193,66 @@ the class count drop by the frame's cells one cycle after eg_desc_valid.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The reader of a port issues one read request per word. The requests are
-registered, and the arbiter serves the ports in fixed slots, one cycle in
-eight each. The slot register is a one-hot ring that reset sets to port 0
-and that rotates by one port in every cycle. The grant is the registered
-requests ANDed with the slot register, so a port can be granted only in its
-own slot and is granted in every slot in which its registered request is
-high. A slot whose port has no request leaves the read port idle.
+registered, and the arbiter gives each port its own slot, one cycle in
+eight. The slot register is a one-hot ring that reset sets to port 0 and
+that rotates by one port in every cycle. In its slot the owner is granted
+whenever its registered request is high. A slot whose owner does not
+request is given to a spare port, so a port that reads alone is not held
+to its own slots.
+
+A port is ready when its registered request is high and it was not granted
+in either of the two previous cycles, because for two cycles after a grant
+its request register still shows the word already granted. A spare cycle
+can go only to a ready port whose own slot is three to seven cycles away,
+that is, to ports O + 3 to O + 7 for owner O. Among those the first ready
+port from O + 3 on is granted. The spare window and the order are kept in
+rings that rotate with the slot register, so the choice is a fixed AND-OR
+of the ready bits.
 
 The bounds follow from the logic as below, with port P granted in cycle t.
 
 * The grant is registered in the reader in cycle t + 1, the reader moves to
   its next word at the end of that cycle, and the request for that word is
-  in the request register from t + 3. The next slot of P is t + 8, so the
-  registered request seen in a slot never shows a word that was already
-  granted, and no grant mask is needed.
-* A port that keeps requesting is therefore granted exactly once in every
-  eight cycles, whatever the other ports do.
+  in the request register from t + 3.
+* P never receives a spare cycle in the two cycles before its own slot, and
+  its previous slot is eight cycles earlier. P is therefore ready in its own
+  slot whenever its registered request is high, and is granted there.
+* After a grant at t, the next slot of P lies between t + 3 and t + 8,
+  because a spare grant is never given in the two cycles before the slot
+  and an own grant is followed by the next slot at t + 8. The request for
+  the next word is registered from t + 3, so a port that keeps requesting
+  is granted again at most eight cycles after every grant, whatever the
+  other ports do. Spare grants only make the gap shorter.
 * A request that reaches the request register in cycle r is granted in the
-  first slot of its port at or after r, by r + 7. Counted from the cycle in
-  which the reader raises it, that is at most eight cycles.
+  first slot of its port at or after r, by r + 7, or earlier in a spare
+  cycle. Counted from the cycle in which the reader raises it, that is at
+  most eight cycles.
 
-A port is granted at most once in eight cycles, which gives 12.5 M words or
-200 MB/s per port and 1.6 GB/s for the store. A port at 1 Gb/s needs one
-16-byte word every 12.8 cycles. While the egress port takes every word as
-it arrives, the words of a frame are therefore exactly 8 cycles apart, and
-the egress path is sized for that (Egress Path section, Back-to-back frames). A simulation
-check in ``atw_buffer`` stops the run when a registered request stays high
-for eight cycles without a grant.
+The rates that follow are listed below, with a word of 16 bytes.
+
+=====================================  ====================  =============
+Case                                   Words                 Rate
+=====================================  ====================  =============
+Port among eight that keep requesting  1 in 8 cycles         200 MB/s
+Port that reads alone                  2 in 8 cycles, gaps   400 MB/s
+                                       of 3 to 5 cycles
+Store read port, all ports             1 per cycle           1.6 GB/s
+=====================================  ====================  =============
+
+A port that reads alone settles into a grant in its own slot, another three
+cycles later as a spare, and a wait of five cycles, because the two cycles
+before its slot are closed to it. The round-robin arbiter that the slots
+replaced gave such a port one word in three cycles and could leave a busy
+port 10 cycles between words. A port at 1 Gb/s needs one word every 12.8 cycles.
+The egress path is sized for the bound of 8 cycles (Egress Path section,
+Back-to-back frames), and the faster rate of a port that reads alone
+shortens the start of frames at a sink port that strips a stack (Egress
+Path section, Lead).
+
+Two simulation checks in ``atw_buffer`` stop the run when a registered
+request stays high for eight cycles without a grant, and when a slot owner
+was granted in one of the two cycles before its slot or more than one port
+is granted.
 
 The grant is registered in every reader, next to the state it enables. No
 grant can reach a reader whose request was low in both of the two previous
@@ -666,12 +699,15 @@ rebuild      rst_core and then rst_pkt from idle, each followed by traffic
 With the earlier round-robin arbiter the rebuild test failed on the grant
 check. Just after the rebuild, one reader was granted while it was alone, six
 other readers then started together, and the round robin served those six
-first, so the first reader waited nine cycles. The fixed slots of section 6
-replaced that arbiter, and the gap is now eight cycles in every case.
+first, so the first reader waited nine cycles. The slots of section 6
+replaced that arbiter, and the gap is now at most eight cycles in every
+case.
 
 The rate test measured at most 9 cycles from eg_req to eg_desc_valid, 20
 cycles to the first word and 8 cycles between the words of one port (18
-cycles to the first word before the fixed slots). The flood test left port 7
+cycles to the first word with the round robin). In the last phase of the
+flood test port 7 drains its backlog alone, and its words were at most 5
+cycles apart, as the spare cycles of section 6 allow. The flood test left port 7
 holding 528 cells, as derived in section 4, with 934 of its 1,000 copies
 refused. The DRR test served 20, 41 and 79 frames of
 classes 0, 1 and 2.
@@ -709,8 +745,9 @@ one too high, no parity injection, port 7 passed over in its slot while port
 no DRR deficit charge, a wrong ingress stamp, no sequence number for a frame
 that ends while the buffer is flushed) and requires the test named for it to
 fail. All eight are caught. The slot fault stops the rate test through the
-simulation check of section 6, at 26,625 ns, with the message that port 7
-requested for eight cycles without a grant.
+simulation check of section 6, at 26,785 ns with the spare cycles (26,625 ns
+without them), with the message that port 7 requested for eight cycles
+without a grant.
 
 The following are not covered by a test: a frame whose words run past its
 ing_len, the free list running down to its last cell, a reset during the

@@ -147,11 +147,26 @@ longest frame lengthens the buffer's descriptor bound, and the lead must then
 be raised. LEAD must stay at or below 79 cycles.
 
 A strip at a sink port can miss the lead, because its decision needs the
-input word after the stack. Each input word after the second adds 80 ns
-against the 28 ns left, so a strip whose decision needs input word w (word 0
-first) can start up to 80 (w - 1) - 28 ns late. The egress stamp is then
-early by the delay, and so is the hop latency of that hop in a digest
-report. The short suite's tel_sink_1518 shows 49 and 73 ns.
+input word after the stack. While the other ports read too, each input word
+after the second adds 80 ns against the 28 ns left, so a strip whose
+decision needs input word w (word 0 first) can start up to 80 (w - 1) - 28
+ns late. The egress stamp is then early by the delay, and so is the hop
+latency of that hop in a digest report.
+
+A port that reads alone takes spare cycles of the read arbiter. Its first
+word is granted at most 2 cycles after its registered request instead of 7,
+and words 1 to 5 at most 5, 10, 13, 18 and 21 cycles after it (enumerated
+over the eight slot phases). With the descriptor at 17 cycles, input word w
+then reaches the rewrite input at most 340, 390, 420, 470 and 500 ns after
+the grant for w = 1 to 5, against 468 ns for the header to reach the MAC in
+time. On an untagged frame the shim header and k records fill bytes 12 to
+15 + 16 k, so a strip of k records needs input word k + 1.
+At a port that reads alone, a strip of up to two records therefore starts on
+time. One of three records misses the lead by 2 ns, and starts one tx_clk
+cycle late, only when the descriptor and the first grant both take their
+full bounds. The short suite's tel_sink_1518 strips three records at a port
+that reads alone, and its digest reports give the hop latency seen at the
+pins.
 
 3.3 Back-to-back frames
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -160,17 +175,18 @@ When the grant arrives before the previous frame has been read, eg_req waits
 for the previous frame's last word, because the buffer answers only after it.
 Frames then follow each other in a loop of request, descriptor, words and the
 next request, and the loop must not take longer than the frame takes on the
-wire. The read arbiter grants a port that keeps requesting exactly once in
-every 8 cycles, whatever the other ports do (Shared Buffer and Queue Manager
-section, Read Arbiter and Egress Stream). For a frame of n input words the
-loop takes at most the core cycles below.
+wire. The read arbiter grants a port that keeps requesting at least once in
+every 8 cycles, whatever the other ports do, and more often when other ports
+leave their slots idle (Shared Buffer and Queue Manager section, Read
+Arbiter and Egress Stream). For a frame of n input words the loop takes at
+most the core cycles below.
 
 =================================================  ==========
 Step                                               Cycles
 =================================================  ==========
 eg_req to eg_desc_valid, D                         17
 eg_desc_valid to the first word                    14
-Later words, 8 cycles each                         8 (n - 1)
+Later words, up to 8 cycles each                   8 (n - 1)
 Last word taken by the buffer to the next eg_req   3
 Loop                                               26 + 8 n
 =================================================  ==========

@@ -171,11 +171,11 @@ Each entry gives the reason. Numbers refer to this list only.
    global nets that carry por_core, rst_core and rst_pkt zero delay, so up to
    3.0 ns (assumed) must be found in the slack of those paths.
 8. **Back-to-back frames rest on the buffer bounds, not a top-level case.**
-   The read arbiter serves fixed slots, so a reader that keeps requesting is
-   granted exactly once in eight cycles (buffer chapter, section 6), and the
-   egress loop holds at every frame length with every descriptor at its
-   17-cycle bound, 5.2 cycles inside the wire time at its tightest (65
-   bytes; Egress Path chapter, section 3.3). The egress bench shows it with
+   The read arbiter gives every port its own slot, so a reader that keeps
+   requesting is granted at least once in eight cycles (buffer chapter,
+   section 6), and the egress loop holds at every frame length with every
+   descriptor at its 17-cycle bound, 5.2 cycles inside the wire time at its
+   tightest (65 bytes; Egress Path chapter, section 3.3). The egress bench shows it with
    its buffer model at the bounds; no top-level case drives all eight
    readers at that pattern. A sink port that strips two or more records
    sends short frames below the line rate of their stripped length.

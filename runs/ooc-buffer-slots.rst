@@ -82,3 +82,56 @@ routing, so a single run per step does not separate the effect of a change
 from that of placement. Only the worst path of each seed was read, since
 nextpnr reports one path per clock. Registering the pending head match was
 not tried. ``make -C tests/unit/buf timing`` and hold were not run.
+
+4 Spare Read Slots
+------------------
+
+The fixed slots held a port that reads alone to one word in eight cycles,
+so a sink port that strips three records missed the start lead and
+tel_sink_1518 reported hop latencies 73 and 49 ns short. A slot whose owner
+does not request now goes to the first ready port from three ports after
+the owner, and no port takes a spare in the two cycles before its own slot.
+The 8-cycle bound is kept (buffer chapter, section 6), and a port that reads
+alone gets two words in eight cycles. The change adds the two grant history
+registers and five rings that rotate with the slot register.
+
+The run used ``python3 flow/ooc.py --units atw_buffer --seeds 1 2 --out
+build/ooc-wc --jobs 2`` on the RTL of 803a8a8, before it was committed. The
+figures are listed below (core_clk Fmax in MHz, counts after placement).
+
+====================  ==============  ==============
+Item                  1aa9a3e         803a8a8
+====================  ==============  ==============
+core_clk, seed 1      140.0           140.8
+core_clk, seed 2      125.4           132.9
+pkt_clk, seed 1, 2    107.7, 103.6    95.9, 103.2
+TRELLIS_COMB          13,451          13,482
+TRELLIS_FF            6,959           7,004
+TRELLIS_RAMW          482             482
+DP16KD                69              69
+====================  ==============  ==============
+
+.. code-block:: text
+
+   Info: Max frequency for clock 'core_clk': 140.75 MHz (PASS at 133.01 MHz)
+   ERROR: Max frequency for clock 'core_clk': 132.87 MHz (FAIL at 133.01 MHz)
+   Info:   clk-to-q  0.40  0.40 Source u_results.wr_ptr_TRELLIS_FF_Q_1.Q
+   Info: 1.48 ns logic, 5.63 ns routing
+   Info: 1.65 ns logic, 5.87 ns routing
+
+The arbiter is on neither worst path. The pending head match that limited
+both seeds of the run before is not worst in this run either. The worst
+path of seed 1 runs from the write pointer of the lookup result queue
+through the admission start into the pending level (six LUT levels). That
+of seed 2 starts at a register that feeds the pending push, passes the
+nocell bit of the pending entry (pend_in[76]) and ends through a carry
+chain (seven LUT levels). Yosys names the cells after neighbouring nets, so
+its end register is not named clearly in the report. Both paths are mostly
+routing. Registering the pending head match needs the sequence of the next
+entry read one cycle ahead from a second port of the pending queue, which
+is not a small change, and was not tried.
+
+Seed 2 misses 133 MHz by 0.1 MHz. As before, a single run per change does
+not separate the change from placement noise. The crossing paths were
+0.95 and 0.97 ns from core_clk to pkt_clk and 2.06 and 2.35 ns from pkt_clk
+to core_clk. ``make -C tests/unit/buf timing`` and hold were not run.

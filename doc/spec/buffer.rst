@@ -233,7 +233,8 @@ The rates that follow are listed below, with a word of 16 bytes.
 =====================================  ====================  =============
 Case                                   Words                 Rate
 =====================================  ====================  =============
-Port among eight that keep requesting  1 in 8 cycles         200 MB/s
+Port among eight that keep requesting  At least 1 in 8       200 MB/s
+                                       cycles
 Port that reads alone                  2 in 8 cycles, gaps   400 MB/s
                                        of 3 to 5 cycles
 Store read port, all ports             1 per cycle           1.6 GB/s
@@ -243,11 +244,11 @@ A port that reads alone settles into a grant in its own slot, another three
 cycles later as a spare, and a wait of five cycles, because the two cycles
 before its slot are closed to it. The round-robin arbiter that the slots
 replaced gave such a port one word in three cycles and could leave a busy
-port 10 cycles between words. A port at 1 Gb/s needs one word every 12.8 cycles.
-The egress path is sized for the bound of 8 cycles (Egress Path section,
-Back-to-back frames), and the faster rate of a port that reads alone
-shortens the start of frames at a sink port that strips a stack (Egress
-Path section, Lead).
+port 10 cycles between words. A port at 1 Gb/s needs one word every 12.8
+cycles. The egress path is sized for the bound of 8 cycles (Egress Path
+section, Back-to-back frames), and the faster rate of a port that reads
+alone shortens the start of frames at a sink port that strips a stack
+(Egress Path section, Lead).
 
 Two simulation checks in ``atw_buffer`` stop the run when a registered
 request stays high for eight cycles without a grant, and when a slot owner
@@ -707,8 +708,8 @@ The rate test measured at most 9 cycles from eg_req to eg_desc_valid, 20
 cycles to the first word and 8 cycles between the words of one port (18
 cycles to the first word with the round robin). In the last phase of the
 flood test port 7 drains its backlog alone, and its words were at most 5
-cycles apart, as the spare cycles of section 6 allow. The flood test left port 7
-holding 528 cells, as derived in section 4, with 934 of its 1,000 copies
+cycles apart, as the spare cycles of section 6 allow. The flood test left
+port 7 holding 528 cells, as derived in section 4, with 934 of its 1,000 copies
 refused. The DRR test served 20, 41 and 79 frames of
 classes 0, 1 and 2.
 
@@ -747,7 +748,8 @@ that ends while the buffer is flushed) and requires the test named for it to
 fail. All eight are caught. The slot fault stops the rate test through the
 simulation check of section 6, at 26,785 ns with the spare cycles (26,625 ns
 without them), with the message that port 7 requested for eight cycles
-without a grant.
+without a grant. The spare-cycle check was tried by hand on a copy whose
+spare window starts at owner + 1, and it stopped the rate test at 26,355 ns.
 
 The following are not covered by a test: a frame whose words run past its
 ing_len, the free list running down to its last cell, a reset during the

@@ -240,15 +240,3 @@ Each entry gives the reason. Numbers refer to this list only.
     it, and the four-state run failed to build in Icarus until 3718aa4 moved
     the declaration. No CI step builds the telemetry units with Icarus, so
     the same slip there would pass CI again.
-19. **Two short-suite cases fail after the fixed read slots** (61534f6, 45 of
-    47; both pass on 2af4ec4 from an export of that commit). A lone reader now gets one word in eight cycles instead of one in
-    three, so a sink port that strips a stack reaching past the second
-    input word misses the start lead, and the hop latency in its digest
-    report is short by the late start: tel_sink_1518 reports 2,779 and
-    2,723 ns where the pins show 2,852.3 and 2,772.7 ns (Egress Path
-    chapter, section 3.2). tel_bridge_new_flows fails as issue 11 foresees:
-    a digest event of port 3 now falls 5.4 ns after the end of a bridge
-    reset, and the counts move with it. A slot arbiter that gives an idle
-    slot to another port, where that port's own slot is not in the next two
-    cycles, would keep the 8-cycle bound and the old speed of a lone reader;
-    it was not built.

@@ -193,40 +193,72 @@ the class count drop by the frame's cells one cycle after eg_desc_valid.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The reader of a port issues one read request per word. The requests are
-registered, and the arbiter grants one of them per cycle, round robin starting
-after the port served last. The grant is registered too, so a port that was
-granted in either of the two previous cycles is passed over, because its
-registered request still shows the word already granted. A port is therefore
-granted at most once in three cycles (33 M words per second, far above the
-12.5 M that 200 MB/s needs). A port that keeps requesting is granted at least
-once in every ten cycles, because after its grant it is masked for two cycles
-and the round robin may then serve all seven other ports first. A new request
-is granted within nine cycles.
+registered, and the arbiter gives each port its own slot, one cycle in
+eight. The slot register is a one-hot ring that reset sets to port 0 and
+that rotates by one port in every cycle. In its slot the owner is granted
+whenever its registered request is high. A slot whose owner does not
+request is given to a spare port, so a port that reads alone is not held
+to its own slots.
 
-The ten-cycle gap follows from the logic as below, with port P granted in
-cycle t.
+A port is ready when its registered request is high and it was not granted
+in either of the two previous cycles, because for two cycles after a grant
+its request register still shows the word already granted. A spare cycle
+can go only to a ready port whose own slot is three to seven cycles away,
+that is, to ports O + 3 to O + 7 for owner O. Among those the first ready
+port from O + 3 on is granted. The spare window and the order are kept in
+rings that rotate with the slot register, so the choice is a fixed AND-OR
+of the ready bits.
 
-* P is masked in cycles t + 1 and t + 2 and eligible from t + 3 while it
-  keeps requesting.
-* While P is eligible some port is granted in every cycle, and the round
-  robin starts after the last port served, so every other port is granted
-  at most once before P again.
-* P is therefore granted by t + 3 + 7 = t + 10 at the latest, and exactly
-  then when no port is granted in t + 1 and t + 2 and the seven others are
-  granted in t + 3 to t + 9 in ring order.
+The bounds follow from the logic as below, with port P granted in cycle t.
 
-Nothing in the arbiter stops the pattern from repeating on every word of a
-stream. It needs the seven other readers to stop requesting in the two
-cycles after each grant of P and to request again in ring order, which
-depends only on how their consumers take words. The egress path is therefore
-sized for every word of a frame 10 cycles apart (Egress Path section,
-Back-to-back frames).
+* The grant is registered in the reader in cycle t + 1, the reader moves to
+  its next word at the end of that cycle, and the request for that word is
+  in the request register from t + 3.
+* P never receives a spare cycle in the two cycles before its own slot, and
+  its previous slot is eight cycles earlier. P is therefore ready in its own
+  slot whenever its registered request is high, and is granted there.
+* After a grant at t, the next slot of P lies between t + 3 and t + 8,
+  because a spare grant is never given in the two cycles before the slot
+  and an own grant is followed by the next slot at t + 8. The request for
+  the next word is registered from t + 3, so a port that keeps requesting
+  is granted again at most eight cycles after every grant, whatever the
+  other ports do. Spare grants only make the gap shorter.
+* A request that reaches the request register in cycle r is granted in the
+  first slot of its port at or after r, by r + 7, or earlier in a spare
+  cycle. Counted from the cycle in which the reader raises it, that is at
+  most eight cycles.
 
-The grant register is repeated in every reader, next to the state it enables,
-and the arbiter keeps its own copy for the mask. No grant can reach a reader
-whose request was low in both of the two previous cycles. The flagged words
-that complete a frame cut by a flush (section 9) are pushed only in that
-state, so their push does not look at the grant.
+The rates that follow are listed below, with a word of 16 bytes.
+
+=====================================  ====================  =============
+Case                                   Words                 Rate
+=====================================  ====================  =============
+Port among eight that keep requesting  At least 1 in 8       200 MB/s
+                                       cycles
+Port that reads alone                  2 in 8 cycles, gaps   400 MB/s
+                                       of 3 to 5 cycles
+Store read port, all ports             1 per cycle           1.6 GB/s
+=====================================  ====================  =============
+
+A port that reads alone settles into a grant in its own slot, another three
+cycles later as a spare, and a wait of five cycles, because the two cycles
+before its slot are closed to it. The round-robin arbiter that the slots
+replaced gave such a port one word in three cycles and could leave a busy
+port 10 cycles between words. A port at 1 Gb/s needs one word every 12.8
+cycles. The egress path is sized for the bound of 8 cycles (Egress Path
+section, Back-to-back frames), and the faster rate of a port that reads
+alone shortens the start of frames at a sink port that strips a stack
+(Egress Path section, Lead).
+
+Two simulation checks in ``atw_buffer`` stop the run when a registered
+request stays high for eight cycles without a grant, and when a slot owner
+was granted in one of the two cycles before its slot or more than one port
+is granted.
+
+The grant is registered in every reader, next to the state it enables. No
+grant can reach a reader whose request was low in both of the two previous
+cycles. The flagged words that complete a frame cut by a flush (section 9)
+are pushed only in that state, so their push does not look at the grant.
 
 When it reads word 0 of a cell, the reader also reads the cell's link from
 the core-side copy of the link RAM, and the link returns long before word 4
@@ -585,6 +617,51 @@ request through the round robin to the grant port register, with 1.84 ns of
 logic and 5.91 ns of routing. ``make -C tests/unit/buf timing`` was not run
 on this revision.
 
+The slot arbiter of section 6 and three path changes followed, each placed
+and routed with the same ``flow/ooc.py`` command on seeds 1 and 2. The
+starting point, commit 2af4ec4, reached 138.0 and 133.1 MHz in this run,
+above the 127.8 and 129.1 MHz recorded for 5d60aee. The core_clk results
+after each step are listed below (Fmax in MHz, TRELLIS_COMB after placement).
+
+=====================================  ======  ======  ============
+Revision                               Seed 1  Seed 2  TRELLIS_COMB
+=====================================  ======  ======  ============
+Start (2af4ec4)                        138.0   133.1   13,478
+Next release pick formed twice         136.4   126.8   13,480
+Fixed read slots                       136.9   138.1   13,430
+Flush report without the sum           134.0   129.4   13,417
+Release logic with its own live        140.0   125.4   13,451
+Target                                 133     133
+=====================================  ======  ======  ============
+
+pkt_clk met its target in every run (91.8 to 107.7 MHz), and the crossing
+paths stayed at or below 1.45 ns from core_clk to pkt_clk and 2.60 ns from
+pkt_clk to core_clk. TRELLIS_FF stayed at 6,959, TRELLIS_RAMW at 482 and
+DP16KD at 69, so the unit ends 27 LUT sites below its start.
+
+The worst path of both seeds at the start ran from a synchronizer flop,
+which nextpnr names after the release queue's reset synchronizer, through
+the release take and the eight-port priority chain to the clear of one
+port's copied message (seven LUT levels, 5.1 to 5.4 ns of routing). The next pick is now formed from registers with
+and without the port being taken, and the take only selects between them.
+The first run after that showed the round robin on seed 2 (registered
+request to a reader's grant register, nine LUT levels) and, on seed 1, a
+port's enqueue register through the adder of the flush report to
+ev_flushed. The fixed slots remove the round robin, and the flush report is
+now decided from the queued count and the enqueue flag without their sum.
+The release pick was then still worst on both seeds, starting at the live
+synchronizer, whose flush net reaches most of the unit. The release logic
+now takes the flush from a register of its own, one cycle late.
+
+In the last run the release pick is no longer the worst path of either
+seed. Both now run from the read pointer of the pending queue through its
+distributed RAM and the sequence compare of the head entry into the pending
+level (eight LUT levels with the RAM, 5.3 and 6.1 ns of routing), and seed 2
+misses its target with 125.4 MHz. The middle rows show that a change
+elsewhere in the unit moves a seed by up to 8 MHz, because most of each path
+is routing. Registering the match of the pending head is the next step and
+was not tried. ``make -C tests/unit/buf timing`` was not run.
+
 12 Verification
 ~~~~~~~~~~~~~~~
 
@@ -620,19 +697,20 @@ rebuild      rst_core and then rst_pkt from idle, each followed by traffic
              counted once on ev_ing_nocell or ev_ing_notready
 ===========  =================================================================
 
-The rebuild test first failed on the grant check. Just after the rebuild,
-one reader was granted while it was alone, six other readers then started
-together, and the round robin served those six first, so the first reader
-waited nine cycles. The eight-cycle bound then stated in section 6 was wrong,
-since with seven readers starting together the wait reaches ten cycles. The
-bound is now ten cycles, derived in section 6, and the egress start lead
-allows for it.
+With the earlier round-robin arbiter the rebuild test failed on the grant
+check. Just after the rebuild, one reader was granted while it was alone, six
+other readers then started together, and the round robin served those six
+first, so the first reader waited nine cycles. The slots of section 6
+replaced that arbiter, and the gap is now at most eight cycles in every
+case.
 
-The rate test measured at most 9 cycles from eg_req to eg_desc_valid, 18
-cycles to the first word and 8 cycles between the words of one port in that
-test. The
-flood test left port 7 holding 528 cells, as derived in section 4, with 934
-of its 1,000 copies refused. The DRR test served 20, 41 and 79 frames of
+The rate test measured at most 9 cycles from eg_req to eg_desc_valid, 20
+cycles to the first word and 8 cycles between the words of one port (18
+cycles to the first word with the round robin). In the last phase of the
+flood test port 7 drains its backlog alone, and its words were at most 5
+cycles apart, as the spare cycles of section 6 allow. The flood test left
+port 7 holding 528 cells, as derived in section 4, with 934 of its 1,000 copies
+refused. The DRR test served 20, 41 and 79 frames of
 classes 0, 1 and 2.
 
 The testbench also checks, in every test, the following properties:
@@ -641,10 +719,11 @@ The testbench also checks, in every test, the following properties:
   written only after allocation, read only while held by a frame and released
   only while held,
 * a single-bit change of the Gray count at every pkt_clk edge,
-* a grant within nine cycles of a new request, and within ten cycles of
+* a grant within nine cycles of a new request, and within eight cycles of
   the previous grant for a reader that keeps requesting,
-* a grant register in every reader equal to the arbiter's own, and no grant
-  at a reader whose request was low in both of the two previous cycles,
+* a grant register in every reader equal to the arbiter's grant of the
+  cycle before, and no grant at a reader whose request was low in both of
+  the two previous cycles,
 * the latency bounds of section 6 for ports that never hold eg_ready low,
 * an eg_stamp equal to the ing_stamp of the frame whose words follow,
 * no overflow of the lookup result queue and no decrement of a zero count,
@@ -662,10 +741,15 @@ reported). Both now report 171 discarded copies.
 
 ``make -C tests/unit/buf planted`` copies the RTL, plants one of eight
 faults in each copy (a unicast copy released as shared, a reference count
-one too high, no parity injection, a one-cycle grant mask, no flush epoch,
+one too high, no parity injection, port 7 passed over in its slot while port
+0 requests, no flush epoch,
 no DRR deficit charge, a wrong ingress stamp, no sequence number for a frame
 that ends while the buffer is flushed) and requires the test named for it to
-fail. All eight are caught.
+fail. All eight are caught. The slot fault stops the rate test through the
+simulation check of section 6, at 26,785 ns with the spare cycles (26,625 ns
+without them), with the message that port 7 requested for eight cycles
+without a grant. The spare-cycle check was tried by hand on a copy whose
+spare window starts at owner + 1, and it stopped the rate test at 26,355 ns.
 
 The following are not covered by a test: a frame whose words run past its
 ing_len, the free list running down to its last cell, a reset during the

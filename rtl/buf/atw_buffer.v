@@ -72,7 +72,7 @@ module atw_buffer (
     localparam [11:0] TOTAL_CELLS = 12'd1536;
 
     genvar p;
-    integer i0, i1, i2, i3, i4, i5, i6;
+    integer i0, i1, i2, i5, i6;
 
     function [6:0] cells_of;
         input [11:0] len;
@@ -647,26 +647,47 @@ module atw_buffer (
     reg  [34:0] rel_main;
     reg         rel_spare_valid;
     reg  [34:0] rel_spare;
-    reg  [7:0]  port_waiting;
     reg  [30:0] port_pick;
+    reg  [7:0]  pick_all;
+    reg  [7:0]  pick_rest;
     reg  [7:0]  rel_next_d;
     reg  [30:0] port_picked [0:7];
     integer     i7, i8;
 
-    wire rel_load = live && !rel_spare_valid;
+    // The release logic sees the flush one cycle late, from a register of
+    // its own, because live fans out to most of the unit. A message taken in
+    // the first cycle of a flush is dropped with the others.
+    (* keep *)
+    reg rel_live;
 
+    always @(posedge core_clk or posedge rst_core)
+        if (rst_core)
+            rel_live <= 1'b0;
+        else
+            rel_live <= live;
+
+    wire rel_load  = rel_live && !rel_spare_valid;
+    wire port_turn = !adm_msg_valid && rel_load;
+
+    // The next pick is formed from registers twice, with and without the
+    // port taken now, and the take only selects between them. Through the
+    // priority chain the take was the worst path into the clears of
+    // port_picked.
     always @(*) begin
         adm_take  = adm_msg_valid && rel_load;
-        port_take = (adm_msg_valid || !rel_load) ? 8'd0 : rel_next;
+        port_take = port_turn ? rel_next : 8'd0;
         port_pick = 31'd0;
-        for (i2 = 0; i2 < 8; i2 = i2 + 1) begin
-            port_waiting[i2] = port_msg_valid[i2] && !port_take[i2];
-            port_pick        = port_pick | port_picked[i2];
+        for (i2 = 0; i2 < 8; i2 = i2 + 1)
+            port_pick = port_pick | port_picked[i2];
+        pick_all  = 8'd0;
+        pick_rest = 8'd0;
+        for (i7 = 7; i7 >= 0; i7 = i7 - 1) begin
+            if (port_msg_valid[i7])
+                pick_all = 8'd1 << i7;
+            if (port_msg_valid[i7] && !rel_next[i7])
+                pick_rest = 8'd1 << i7;
         end
-        rel_next_d = 8'd0;
-        for (i7 = 7; i7 >= 0; i7 = i7 - 1)
-            if (port_waiting[i7])
-                rel_next_d = 8'd1 << i7;
+        rel_next_d = port_turn ? pick_rest : pick_all;
     end
 
     // The message of the port picked next is copied into a register that
@@ -676,7 +697,7 @@ module atw_buffer (
     // clear is synchronous and rel_next_d is low throughout a reset.
     always @(posedge core_clk)
         for (i8 = 0; i8 < 8; i8 = i8 + 1)
-            port_picked[i8] <= (rel_next_d[i8] && !flush) ? port_msg[i8] : 31'd0;
+            port_picked[i8] <= (rel_next_d[i8] && rel_live) ? port_msg[i8] : 31'd0;
 
     wire        rel_in_valid = adm_take || (port_take != 8'd0);
     wire [34:0] rel_in       = adm_msg_valid ? adm_msg : {port_pick, 4'd0};
@@ -688,7 +709,7 @@ module atw_buffer (
             rel_main        <= 35'd0;
             rel_spare_valid <= 1'b0;
             rel_spare       <= 35'd0;
-        end else if (flush) begin
+        end else if (!rel_live) begin
             rel_next        <= 8'd0;
             rel_main_valid  <= 1'b0;
             rel_spare_valid <= 1'b0;
@@ -715,14 +736,13 @@ module atw_buffer (
     wire [12:0] rd_addr [0:7];
     wire [7:0]  rd_link;
     wire [7:0]  rd_eop;
-    reg  [2:0]  rr_last;
-    reg  [7:0]  grant;
-    reg  [2:0]  grant_port;
-    reg  [2:0]  next_port [1:8];
 
-    // Requests are registered. A port granted in either of the last two
-    // cycles is skipped, because its registered request still shows the word
-    // already granted.
+    // Requests are registered, and every port owns one cycle in eight. A
+    // slot whose owner does not request goes to the first ready port from
+    // three after the owner on. A port granted in either of the last two
+    // cycles is not ready, because its registered request still shows the
+    // word already granted. Spare cycles are never given in the two cycles
+    // before a port's own slot, so that the owner is always ready there.
     reg  [7:0]  req_q;
     reg  [12:0] addr_q [0:7];
     reg  [7:0]  link_q;
@@ -732,22 +752,29 @@ module atw_buffer (
     reg         pick_valid;
     reg  [2:0]  pick_port;
 
-    wire [7:0]  eligible = req_q & ~grant_q1 & ~grant_q2;
+    // slot rings, all rotating with the owner
+    // spare_slot holds owner + 3 to owner + 7, and beforeK[q] is set where
+    // port q - K comes ahead of port q in the spare order.
+    reg  [7:0]  slot;
+    reg  [7:0]  spare_slot;
+    reg  [7:0]  before1;
+    reg  [7:0]  before2;
+    reg  [7:0]  before3;
+    reg  [7:0]  before4;
 
-    always @(*)
-        for (i3 = 1; i3 <= 8; i3 = i3 + 1)
-            next_port[i3] = rr_last + i3[2:0];
+    wire [7:0]  slot_grant = req_q & slot;
+    wire [7:0]  ready      = req_q & ~grant_q1 & ~grant_q2;
 
-    // round robin, starting after the last port served
-    always @(*) begin
-        grant      = 8'd0;
-        grant_port = 3'd0;
-        for (i4 = 8; i4 >= 1; i4 = i4 - 1)
-            if (eligible[next_port[i4]])
-                grant_port = next_port[i4];
-        if (eligible != 8'd0)
-            grant[grant_port] = 1'b1;
-    end
+    wire [7:0]  ready_r1 = {ready[6:0], ready[7]};
+    wire [7:0]  ready_r2 = {ready[5:0], ready[7:6]};
+    wire [7:0]  ready_r3 = {ready[4:0], ready[7:5]};
+    wire [7:0]  ready_r4 = {ready[3:0], ready[7:4]};
+
+    wire [7:0]  spare_grant = ready & spare_slot & {8{slot_grant == 8'd0}} &
+                              ~(before1 & ready_r1) & ~(before2 & ready_r2) &
+                              ~(before3 & ready_r3) & ~(before4 & ready_r4);
+
+    wire [7:0]  grant = slot_grant | spare_grant;
 
     reg         r1_valid;
     reg  [2:0]  r1_port;
@@ -766,14 +793,19 @@ module atw_buffer (
 
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
-            rr_last  <= 3'd7;
-            req_q    <= 8'd0;
-            link_q   <= 8'd0;
-            grant_q1 <= 8'd0;
-            grant_q2 <= 8'd0;
+            req_q      <= 8'd0;
+            link_q     <= 8'd0;
+            eop_q      <= 8'd0;
+            grant_q1   <= 8'd0;
+            grant_q2   <= 8'd0;
+            slot       <= 8'b0000_0001;
+            spare_slot <= 8'b1111_1000;
+            before1    <= 8'b1111_0000;
+            before2    <= 8'b1110_0000;
+            before3    <= 8'b1100_0000;
+            before4    <= 8'b1000_0000;
             pick_valid <= 1'b0;
             pick_port  <= 3'd0;
-            eop_q    <= 8'd0;
             for (i5 = 0; i5 < 8; i5 = i5 + 1)
                 addr_q[i5] <= 13'd0;
             r1_valid <= 1'b0;
@@ -797,12 +829,18 @@ module atw_buffer (
             for (i5 = 0; i5 < 8; i5 = i5 + 1)
                 addr_q[i5] <= rd_addr[i5];
 
-            if (eligible != 8'd0)
-                rr_last <= grant_port;
+            slot       <= {slot[6:0], slot[7]};
+            spare_slot <= {spare_slot[6:0], spare_slot[7]};
+            before1    <= {before1[6:0], before1[7]};
+            before2    <= {before2[6:0], before2[7]};
+            before3    <= {before3[6:0], before3[7]};
+            before4    <= {before4[6:0], before4[7]};
+
             grant_q1   <= grant;
             grant_q2   <= grant_q1;
-            pick_valid <= eligible != 8'd0;
-            pick_port  <= grant_port;
+            pick_valid <= grant != 8'd0;
+            pick_port  <= {|grant[7:4], |{grant[7:6], grant[3:2]},
+                           |{grant[7], grant[5], grant[3], grant[1]}};
 
             // the granted word is still in addr_q in the cycle after the grant
             r1_valid <= pick_valid;
@@ -821,6 +859,35 @@ module atw_buffer (
             r4_eop   <= r3_eop;
         end
     end
+
+`ifndef SYNTHESIS
+    // slot bound
+    // A registered request that stays high is granted within seven cycles
+    // of rising, and again at most eight cycles after each grant.
+    reg [2:0] slot_wait [0:7];
+    integer   i9;
+
+    always @(posedge core_clk or posedge rst_core)
+        if (rst_core) begin
+            for (i9 = 0; i9 < 8; i9 = i9 + 1)
+                slot_wait[i9] <= 3'd0;
+        end else begin
+            for (i9 = 0; i9 < 8; i9 = i9 + 1) begin
+                if (req_q[i9] && !grant[i9] && slot_wait[i9] == 3'd7)
+                    $fatal(1, "atw_buffer: port %0d requested for eight cycles without a grant", i9);
+                slot_wait[i9] <= (req_q[i9] && !grant[i9]) ? slot_wait[i9] + 3'd1 : 3'd0;
+            end
+        end
+
+    // spare cycles
+    always @(posedge core_clk)
+        if (!rst_core) begin
+            if ((slot & (grant_q1 | grant_q2)) != 8'd0)
+                $fatal(1, "atw_buffer: slot owner was granted in one of the two cycles before its slot");
+            if ((grant & (grant - 8'd1)) != 8'd0)
+                $fatal(1, "atw_buffer: more than one port granted");
+        end
+`endif
 
     // =====================================================================
     //  Cell store and link copy

@@ -122,8 +122,9 @@ Each entry gives the reason. Numbers refer to this list only.
    (b016e62, two seeds), as in runs 7 and 8, so the flow now uses router1.
    Out of context the stage unit reaches 130.5 and 114.6 MHz on core_clk on
    seeds 1 and 2 with the heap placer (8d4572c, `runs/synth-capture.rst`,
-   section 8) and the buffer 127.8 and 129.1 MHz (5d60aee, Shared Buffer and
-   Queue Manager chapter, section 11), against 133; the receive path, egress path, registers and digest unit
+   section 8) and the buffer 140.8 and 132.9 MHz on seeds 1 and 2 (803a8a8,
+   `runs/ooc-buffer-slots.rst`, section 4), against 133; the receive path,
+   egress path, registers and digest unit
    meet their targets (`runs/ooc-rx-tables.rst`, `runs/ooc-egress.rst`,
    `runs/synth-stats.rst`, `runs/digest-area.rst`). The attempts so far, each
    aimed at the paths of the run before: synchronizers apart, reset nets and
@@ -132,8 +133,8 @@ Each entry gives the reason. Numbers refer to this list only.
    (`runs/pnr-floorplan-1.rst`); registered arbiter, FIFO, buffer and stage
    paths (run 8); the area cuts and router1 (run 9). The next steps are a
    timing-driven router1 run of c0e23cb on four seeds, the capture unit's
-   next-dword decision and request offer select, and the buffer's release-
-   pick clear.
+   next-dword decision and request offer select, and the buffer's pending
+   head match, which limits both seeds since the release pick was fixed.
 2. **The image is larger than planned.** Synthesis of c0e23cb gives
    55,970 LUT4 equivalents and 51,491 flip-flops against the plan's 51,900
    LUTs, and nextpnr packs it into 65,236 TRELLIS_COMB (77 %) with 207 of
@@ -185,17 +186,17 @@ Each entry gives the reason. Numbers refer to this list only.
 7. **Global reset insertion delay is assumed.** nextpnr gives the DCCA
    global nets that carry por_core, rst_core and rst_pkt zero delay, so up to
    3.0 ns (assumed) must be found in the slack of those paths.
-8. **Late starts remain possible for 65 to 96-byte frames.** The buffer
-   chapter, section 6, derives that a reader waits at most ten cycles per
-   grant and that nothing stops the gap repeating. The egress loop holds for
-   64-byte frames (640 ns against 672 ns), but 65 to 96-byte frames can
-   start late when every descriptor takes the full 17 cycles (74 cycles
-   against 71). The egress bench shows it by hand only. The short case
+8. **Back-to-back frames rest on the buffer bounds, not a forced pattern.**
+   The read arbiter gives every port its own slot, so a reader that keeps
+   requesting is granted at least once in eight cycles (buffer chapter,
+   section 6), and the egress loop holds at every frame length with every
+   descriptor at its 17-cycle bound, 5.2 cycles inside the wire time at its
+   tightest (65 bytes; Egress Path chapter, section 3.3). The egress bench
+   shows it with its buffer model at the bounds. The short case
    late_start_backlog loads all eight sink ports at line rate with 64 to
-   104-byte frames, about 48 copies queued per port and quanta of 52 to 60
-   bytes, and finds no late start in 3,304 gaps behind a queued copy (2af4ec4);
-   it does not show that the ten-cycle pattern itself occurred, so the bound
-   stays open.
+   104-byte frames and finds no late start, but no top-level case can force
+   every reader to its bound at once. A sink port that strips two or more
+   records sends short frames below the line rate of their stripped length.
 9. **Counting gaps that remain.** Frames waiting for a lookup result or in
     the admission pipeline at a core_clk reset are not counted. PKTEND has
     the lowest priority on the bridge, so a

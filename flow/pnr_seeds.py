@@ -53,7 +53,6 @@ def main():
                    "--report", os.path.join(folder, "report.json"),
                    "--detailed-timing-report",
                    "--placed-svg", os.path.join(folder, "placement.svg"),
-                   "--pre-place", os.path.join(FLOW, "count_place.py"),
                    "--pre-route", os.path.join(FLOW, "place_dump.py"),
                    "--log", os.path.join(folder, "nextpnr.log")]
         if seed == args.seeds[0]:

@@ -85,9 +85,11 @@ a region of two by two tiles, four tiles in from the port's TXC pin. It was
 run only on a scratch design of two ports with pins, outside the project,
 where the check passed with it (0.71 to 0.97 ns) and also without it, so it
 has shown that it runs and places legally, not that it is needed or enough
-on the whole device. A region of one tile could not be placed. ``flow/pnr_seeds.py`` now runs the
-script before placing every seed; on the whole netlist it found the eight
-TXC pins and constrained eight flops per port.
+on the whole device. A region of one tile could not be placed. On the whole netlist the script
+found the eight TXC pins and constrained eight flops per port, but the heap
+placer then stopped on the four seeds of a493224 and on two of c78c9bc (the
+other two were stopped) with no legal place for bit 3 of port 7's count register in its region, so
+``flow/pnr_seeds.py`` does not run it.
 
 4 Out of Context
 ----------------

@@ -155,8 +155,11 @@ Each entry gives the reason. Numbers refer to this list only.
    (seed 1, static placer, no placement constraint) 14 of the 32 count bits
    arrived at 1.02 to 1.35 ns and failed the check, while every grant count
    bit passed. `flow/count_place.py`
-   holds each port's count register and sampling flops in one small region
-   near its TXC pin, and `make pnr` runs it before placing every seed. A count path past its bound leaves every hop record
+   would hold each port's count register and sampling flops in one small
+   region near its TXC pin, but on the whole device the placer could not
+   legalize port 7's count register in its region on the four seeds of
+   a493224 and two of c78c9bc (the other two were stopped), so it is not
+   enabled. A count path past its bound leaves every hop record
    2 ns off per 2 ns step of the grid (DR-27).
 4. **Two staging slots were not enough, four are not bounded by design.**
    With four slots per port the full-rate telemetry runs show DIGEST_DROP 0,

@@ -122,7 +122,13 @@ def synthesize(unit, tristate, folder):
     return json_path if code == 0 and os.path.exists(json_path) else None
 
 
-def place_and_route(json_path, nets, folder, seed, limit):
+# The static placer does not converge on the stage unit's EBR and LUT RAM
+# mix (RAM overlap stays near a third), so that unit is placed by the heap
+# placer, as in its own records.
+PLACER = {"atw_tel_stage": "heap"}
+
+
+def place_and_route(json_path, nets, folder, seed, limit, placer="static"):
     run = os.path.join(folder, f"seed{seed}")
     os.makedirs(run, exist_ok=True)
     clocks = os.path.join(run, "clocks.py")
@@ -131,7 +137,7 @@ def place_and_route(json_path, nets, folder, seed, limit):
             handle.write(f'ctx.addClock("{net}", {target_of(net)})\n')
     log = os.path.join(run, "nextpnr.log")
     command = ["nextpnr-ecp5", *DEVICE, "--json", json_path, "--out-of-context",
-               "--placer", "static", "--seed", str(seed), "--pre-pack", clocks,
+               "--placer", placer, "--seed", str(seed), "--pre-pack", clocks,
                "--report", os.path.join(run, "report.json"), "--log", log]
     with open(os.path.join(run, "command.txt"), "w") as handle:
         handle.write(" ".join(command) + "\n")
@@ -181,7 +187,8 @@ def run_unit(unit, path, tristate, args, slots):
             problems[seed] = "" if fmax is not None else "no finished route in the log"
             return
         with slots:
-            fmax, problem, elapsed = place_and_route(json_path, nets, folder, seed, args.limit)
+            fmax, problem, elapsed = place_and_route(json_path, nets, folder, seed, args.limit,
+                                                     PLACER.get(unit, "static"))
         results[seed] = fmax
         problems[seed] = problem
         print(f"ooc: {unit} seed {seed} done in {elapsed:.0f} s {problem}", flush=True)
@@ -257,7 +264,8 @@ def write_record(path, results, seeds, commit, elapsed):
 
 Each unit is synthesized alone with ``synth_ecp5 -nowidelut`` from the files
 of the design, and placed and routed by ``nextpnr-ecp5 --out-of-context
---placer static`` on the LFE5U-85F, speed grade 8, CABGA381, on seeds
+--placer static`` (the heap placer for atw_tel_stage, on which the static
+placer does not converge) on the LFE5U-85F, speed grade 8, CABGA381, on seeds
 {' and '.join(str(seed) for seed in seeds)} side by side. Every clock input is constrained a third above its
 rate: core_clk and bridge_clk at 133 MHz, tx_clk and the receive clocks at
 167 MHz, pkt_clk at 83 MHz. IDDRX1F, ODDRX1F and DELAYG can only be placed

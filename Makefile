@@ -27,6 +27,7 @@ ci: lint pincheck model-test flow-test unit sim synth pack mutate
 lint:
 	verilator --lint-only -Wall -Irtl/common -Irtl/lookup --top-module atwater_top \
 	    lint/waivers.vlt lint/ecp5_stubs.v $(RTL)
+	$(PYTHON) scripts/sim/run_suite.py --suite icarus --elaborate --build $(BUILD)/elaborate
 
 pincheck:
 	$(PYTHON) scripts/pin_check.py $(LPF)

@@ -421,6 +421,8 @@ def main():
     parser.add_argument("--wall", type=float, default=900.0, help="wall-clock limit per case, s")
     parser.add_argument("--build", help="build and run folder, default build/tb")
     parser.add_argument("--jobs", type=int, default=JOBS, help="cases run at once")
+    parser.add_argument("--elaborate", action="store_true",
+                        help="with --suite icarus: build the RTL model only and run no case")
     args = parser.parse_args()
 
     JOBS = args.jobs
@@ -428,6 +430,18 @@ def main():
         BUILD = os.path.abspath(args.build)
 
     started = time.time()
+    if args.elaborate:
+        if args.suite != "icarus":
+            sys.exit("run_suite: --elaborate goes with --suite icarus")
+        # Icarus refuses a use ahead of its declaration, which Verilator and
+        # Yosys let through
+        try:
+            build_icarus("rtl", "atw_tb_top", TB_FILES, [])
+        except (RuntimeError, OSError, subprocess.SubprocessError) as error:
+            print("FAIL   icarus elaboration: %s" % error)
+            sys.exit(1)
+        print("icarus: RTL and testbench elaborated")
+        sys.exit(0)
     try:
         results = {"short": suite_short, "full-rate": suite_full, "icarus": suite_icarus,
                    "coverage": suite_coverage}[args.suite](args)

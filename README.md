@@ -27,7 +27,7 @@ It runs these `make` targets in five lanes side by side and ends with a line
 
 | Target | Contents |
 |---|---|
-| lint | Verilator `-Wall` on the whole top |
+| lint | Verilator `-Wall` on the whole top, and an Icarus elaboration of the RTL with the top-level testbench |
 | pincheck | LPF against the Trellis package database and the pin plan, and the bad-LPF cases |
 | model-test | Reference model unit tests |
 | flow-test | Flow checkers seen to fail on bad reports, and the document markup |
@@ -259,8 +259,3 @@ Each entry gives the reason. Numbers refer to this list only.
     held, with a simulation assertion for the rest. DR-30 is closed on a
     computed bound of 30 (the review gave 29), and DR-31 by the EBR ceiling
     of 207 checked at synthesis.
-18. **A declaration after use passed lint and synthesis.** The capture unit of
-    c0e23cb read p1_valid before declaring it. Verilator and Yosys accepted
-    it, and the four-state run failed to build in Icarus until 3718aa4 moved
-    the declaration. No CI step builds the telemetry units with Icarus, so
-    the same slip there would pass CI again.

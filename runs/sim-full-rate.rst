@@ -337,3 +337,23 @@ transit_rate_64    c0e23cb  9.615 Mpps   Hop latency error -5.0 to +5.0 ns over
 
 The three cases took 878 s on 4db2e79 and the two 1,022 s on c0e23cb, with
 place and route running beside them.
+
+10 Runs on the Timing and Review Revision
+-----------------------------------------
+
+Three cases were run on c78c9bc, which adds the capture unit's timing fixes,
+the held-start count, the grant count sampling and the buffer's read slots,
+with ``python3 scripts/sim/run_suite.py --suite full-rate --only
+'tel_rate_8k|transit_rate_64|line_rate_64' --jobs 3``. The other eleven
+cases were not run on it. Every run passed, in 977 s with place and route
+running beside them.
+
+=================  ===========  ======================================
+Case               Aggregate    Other figures
+=================  ===========  ======================================
+line_rate_64       11.901 Mpps  No loss
+tel_rate_8k        11.904 Mpps  301.8 MB/s over the best 1 ms, 24,460
+                                reports, no gap, DIGEST_DROP 0
+transit_rate_64    9.615 Mpps   Hop latency error -5.0 to +5.0 ns over
+                                12,056 records
+=================  ===========  ======================================

@@ -416,3 +416,25 @@ c0e23cb  Capture unit's early walk pick added        688 s       47 of 47
 
 On c0e23cb the hop latency error stayed within -5.0 and +5.0 ns over the
 13,403 records of the cases that carry them.
+
+12 Runs on the Timing and Review Revision
+-----------------------------------------
+
+The capture unit's timing fixes, the receive port's held-start count, the
+grant count sampling, the buffer's read slots and two new cases
+(late_start_backlog and rxc_return_early) were joined on the integration
+branch, and the short suite was run with ``python3 scripts/sim/run_suite.py
+--suite short --jobs 3`` after each join that changed RTL.
+
+=======  ==========================================  ==========  =========
+Commit   Contents                                    Wall time   Result
+=======  ==========================================  ==========  =========
+e714423  Capture fixes, held-start count, new cases  935 s       49 of 49
+c78c9bc  Grant count sampling and read slots added   898 s       49 of 49
+=======  ==========================================  ==========  =========
+
+``scripts/check_known_failures.py`` reports ``known failures: as listed``
+on the c78c9bc log, with an empty list: rxc_return_early, which failed on
+2af4ec4 (RX_OVERFLOW 1 against 2), passes with the held-start count and
+left the list. On c78c9bc the hop latency error stayed within -5.0 and
++5.0 ns over the 14,182 records of the 38 cases that carry them.

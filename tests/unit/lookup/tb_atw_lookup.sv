@@ -295,7 +295,7 @@ module tb_atw_lookup;
             fail("flow hash still busy with the previous frame");
         if (dut.req_valid && dut.pending_full)
             fail("pending queue overflow");
-        if (dut.req_valid && dut.u_req_fifo.full)
+        if (dut.req_valid && dut.u_req_fifo.wr_used[4])
             fail("request FIFO full");
     end
 
@@ -318,7 +318,7 @@ module tb_atw_lookup;
         if (dut.u_table.is_sa != da_last && !dut.u_table.pipe_rst)
             fail("SA op not directly behind its DA op");
         da_last = dut.u_table.is_da && !dut.u_table.pipe_rst;
-        if (dut.pkt_res_push && dut.u_res_fifo.full)
+        if (dut.pkt_res_push && dut.u_res_fifo.wr_used[4])
             fail("result FIFO full");
         if (((dut.pkt_aged_gray ^ gray_last) & ((dut.pkt_aged_gray ^ gray_last)
                                                - 8'd1)) != 8'd0)

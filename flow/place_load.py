@@ -6,13 +6,21 @@
 # then only checks the fixed cells.
 import os
 
+FABRIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
+
 path = os.environ["ATW_PLACE_DUMP"]
 bound = 0
+taken = 0
 with open(path) as handle:
     for line in handle:
         name, bel = line.split()
         cell = ctx.cells[name]
-        if not cell.bel:
-            ctx.bindBel(bel, cell, STRENGTH_USER)
-            bound += 1
-print(f"place_load: {bound} cells fixed from {path}")
+        # pads, I/O logic, clocks and PLLs are placed by the flow itself
+        if cell.bel or cell.type not in FABRIC:
+            continue
+        if not ctx.checkBelAvail(bel):
+            taken += 1
+            continue
+        ctx.bindBel(bel, cell, STRENGTH_USER)
+        bound += 1
+print(f"place_load: {bound} cells fixed from {path}, {taken} left to the placer")

@@ -104,16 +104,20 @@ from a routed design.
 Global Clocks and Constraints
 -----------------------------
 
-The design uses fifteen of the sixteen primary clock nets that the ECP5
-distributes. Twelve carry clocks (eight receive clocks, tx_clk, core_clk,
-pkt_clk and bridge_clk). ref_clk_25 and fx3_pclk reach their PLLs on dedicated
-routes and need no primary clock. The other three carry the widest resets
-(por_core, rst_core and rst_pkt), each driven through a DCCA buffer, because
-nextpnr times every path into an LSR pin and a fabric reset net across the
-device missed a tx_clk period in the first whole-device run (the
-``runs/pnr-full-1.rst`` record). A place and route of the pin fixture in
-``tests/unit/top/`` promotes exactly these fifteen nets, as shown by lines
-such as these in the nextpnr log.
+The design uses all sixteen primary clock nets that the ECP5 distributes.
+Twelve carry clocks (eight receive clocks, tx_clk, core_clk, pkt_clk and
+bridge_clk). ref_clk_25 and fx3_pclk reach their PLLs on dedicated routes and
+need no primary clock. The other four carry resets, each driven through a
+DCCA buffer. por_core, rst_core and rst_pkt are the widest, and nextpnr times
+every path into an LSR pin, so a fabric reset net across the device missed a
+tx_clk period in the first whole-device run (the ``runs/pnr-full-1.rst``
+record). rst_tx_request, the core_clk request that resets every egress port,
+joined them after the tenth run: as a fabric net it crossed to tx_clk in
+8.17 ns against a bound of 8.0, and router1 looped on its own arcs into the
+LSR pins of one tile on both looping placements that were traced
+(``runs/pnr-full-10.rst``).
+A place and route of the pin fixture in ``tests/unit/top/`` promotes exactly
+these sixteen nets, as shown by lines such as these in the nextpnr log.
 
 .. code-block:: text
 
@@ -131,10 +135,10 @@ trees is assumed. Both leave PLL A with zero static phase, and a tx_clk flop
 and a core_clk flop are taken to see their edges within 0.5 ns of each other
 either way (assumed). The egress grant phase correction and its count path
 bound use this figure (Egress Path chapter, section 3.4). The tx_clk resets
-have no global net. They leave the reset block as core_clk requests
-(por_tx_request and rst_tx_request), and every
-egress port releases its own through a local atw_reset_sync, so their
-assertion is asynchronous and only the local release paths are timed.
+leave the reset block as core_clk requests (por_tx_request on a fabric net,
+rst_tx_request on its global net), and every egress port releases its own
+through a local atw_reset_sync, so their assertion is asynchronous and only
+the local release paths are timed. No primary clock net is left.
 
 The LPF constrains the clock inputs with FREQUENCY PORT. nextpnr derives the
 PLL output constraints from the PLL parameters, as the log shows.

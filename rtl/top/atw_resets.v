@@ -120,7 +120,6 @@ module atw_resets #(
     end
 
     assign por_tx_request = por_hold;
-    assign rst_tx_request = tx_request;
 
     // -------------------------------------------------------------------------
     //  Reset distribution
@@ -133,6 +132,11 @@ module atw_resets #(
     DCCA u_por_core_net (.CLKI(por_core_sync), .CE(1'b1), .CLKO(por_core));
     DCCA u_rst_core_net (.CLKI(rst_core_sync), .CE(1'b1), .CLKO(rst_core));
     DCCA u_rst_pkt_net  (.CLKI(rst_pkt_sync),  .CE(1'b1), .CLKO(rst_pkt));
+
+    // On a fabric net, router1 looped on the tx request's own arcs into the
+    // LSR pins of one tile that held two ports' synchronizers, so the request
+    // takes the sixteenth global net.
+    DCCA u_rst_tx_net   (.CLKI(tx_request),    .CE(1'b1), .CLKO(rst_tx_request));
 
     atw_reset_sync u_por_bridge (.clk(bridge_clk), .rst_in(por_hold),                  .rst_out(por_bridge));
     atw_reset_sync u_rst_bridge (.clk(bridge_clk), .rst_in(por_hold | bridge_hold),    .rst_out(rst_bridge));

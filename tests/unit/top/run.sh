@@ -101,7 +101,7 @@ pnr_fixture() {
     local globals
     globals=$(grep -c 'promoting clock net' "$OUT/fixture_pnr.log")
     echo "global clock nets: $globals"
-    test "$globals" -eq 15 || { echo "expected 15 global nets, 12 clocks and 3 resets"; return 1; }
+    test "$globals" -eq 16 || { echo "expected 16 global nets, 12 clocks and 4 resets"; return 1; }
     grep -q "placed PLL 'u_clocks.u_pll_a' at bel '.*EHXPLL_UL'" "$OUT/fixture_pnr.log" || return 1
     grep -q "placed PLL 'u_clocks.u_pll_b' at bel '.*EHXPLL_UR'" "$OUT/fixture_pnr.log" || return 1
     grep -q "constrained to Bel" "$OUT/fixture_pnr.log" || return 1

@@ -424,13 +424,15 @@ The capture unit's timing fixes, the receive port's held-start count, the
 grant count sampling, the buffer's read slots and two new cases
 (late_start_backlog and rxc_return_early) were joined on the integration
 branch, and the short suite was run with ``python3 scripts/sim/run_suite.py
---suite short --jobs 3`` after each join that changed RTL.
+--suite short --jobs 3`` (``--jobs 2`` on 25dc1e3) after each join that
+changed RTL.
 
 =======  ==========================================  ==========  =========
 Commit   Contents                                    Wall time   Result
 =======  ==========================================  ==========  =========
 e714423  Capture fixes, held-start count, new cases  935 s       49 of 49
 c78c9bc  Grant count sampling and read slots added   898 s       49 of 49
+25dc1e3  tx reset request on a global net            1,324 s     49 of 49
 =======  ==========================================  ==========  =========
 
 ``scripts/check_known_failures.py`` reports ``known failures: as listed``

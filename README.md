@@ -46,54 +46,52 @@ when the content of their inputs changes (`scripts/run_stage.py`).
 
 ## Status
 
-Figures name the run and commit they come from. Commit a602789 holds the RTL
-of this revision. It differs from 3718aa4 only in the egress port's grant
-count sample and the MAC's crossing registers, and lint, the TX unit bench,
-the short suite and the egress path out of context were run on it
-(`runs/tx-count-path.rst`). 3718aa4
-differs from c0e23cb only in where the capture unit declares one register,
-moved ahead of its first use so that Icarus elaborates it, and the
-four-state run and lint were run on it. The lint, unit
-benches of the telemetry units, short suite, two full-rate cases and
-synthesis were run on c0e23cb. The other rows come from
-the earlier commits they name. 78ccb15 adds the egress timing changes to
-4db2e79, and c0e23cb adds the capture unit's early walk pick to 78ccb15, each
-with its own unit record. The netlists of run 9 (b016e62, 10a3a24) are
-earlier joins of the same unit changes (`runs/pnr-full-9.rst`).
+Figures name the run and commit they come from. Commit 25dc1e3 holds the RTL
+of this revision. c78c9bc brought the capture unit's timing fixes, the
+receive port's count of frames that start in the port hold, the grant count
+sampled in every core cycle, the TX FIFO built from the common FIFO and the
+buffer's read slots, and 25dc1e3 adds only the DCCA that puts the tx reset
+request on the sixteenth global net (known issue 18). The short suite and
+the top-level unit benches were run on 25dc1e3, the other rows marked
+c78c9bc on that commit, and the rest on the earlier commits they name.
 
 | Item | Target | Result | Run, commit |
 |---|---|---|---|
-| Every clock, hold too, committed seed and one more | met | **not met**: router2 routed no seed of the telemetry image; router1 routed one placement with core_clk at 84.85 MHz and every other clock met, without clock constraints during routing (known issue 1) | `runs/pnr-full-9.rst`, 10a3a24 and 4db2e79 |
-| LUT use | about 52,000 (plan) | **55,970 LUT4 equivalents after synthesis, 65,236 TRELLIS_COMB (77 %) after packing** (known issue 2) | `make synth`, `make pack`, c0e23cb |
-| EBR | at most 208 | 207 | `make synth`, c0e23cb |
-| Global nets | at most 16 | 15 (12 clocks, 3 resets) | `make pack`, c0e23cb |
-| Bitstream | packs | **not packed** for the telemetry image, which has no timing-driven route; run 6's packed | `runs/pnr-full-6.rst`, 8cb10c5 |
-| Line rate, 8 ports, 64, 65 and 1,518 bytes | no loss | met, 11.901 Mpps aggregate at 64 bytes; 65 and 1,518 bytes met on e4f01b1 | `make full-rate` (line_rate_64), 4db2e79; `runs/sim-full-rate.rst` section 8, e4f01b1 |
+| Every clock, hold too, committed seed and one more | met | **not met** (known issue 1): one timing-driven route of the telemetry image, run 10 seed 4, with core_clk at 87.01 MHz and every other clock met, no hold violation | `runs/pnr-full-10.rst`, 3718aa4 |
+| Clock crossings within their bounds | met | **not met** on run 10 seed 4: core_clk to tx_clk 8.17 ns against 8.0, on the tx reset request (known issue 6) | `runs/pnr-full-10.rst`, 3718aa4 |
+| Units out of context, a third above their clocks | met | 14 of 16 unit clocks met on both seeds; the stage unit (130.5, 114.6 MHz) and the egress path's tx_clk on seed 2 (163.7 MHz) miss | `runs/ooc.rst`, 3a1b11d (RTL of c78c9bc) |
+| LUT use | about 52,000 (plan) | **55,950 LUT4 equivalents after synthesis, 65,248 TRELLIS_COMB (78 %) after packing** (known issue 2) | `make synth`, `make pack`, c78c9bc |
+| EBR | at most 208, ceiling 207 | 207 | `make synth`, c78c9bc |
+| Global nets | at most 16 | 16 (12 clocks, 4 resets) | pin fixture place and route (`tests/unit/top`) and run 12, 25dc1e3 |
+| Bitstream | packs | packs (1,879,940 bytes) from run 10 seed 4, whose timing is not met; not loaded into a device | `runs/pnr-full-10.rst`, 3718aa4 |
+| Line rate, 8 ports, 64, 65 and 1,518 bytes | no loss | met, 11.901 Mpps aggregate at 64 bytes; 65 and 1,518 bytes met on e4f01b1 | `make full-rate` (line_rate_64), c78c9bc; `runs/sim-full-rate.rst` section 8, e4f01b1 |
+| Back-to-back frames behind a backlog, 64 to 104 bytes, 8 ports | no late start | met, 3,304 gaps behind a queued copy all at the 12-byte minimum; the read slots bound every reader's word gap to 8 cycles by construction | short case late_start_backlog, c78c9bc; buffer chapter, section 6 |
 | Sink ports chained at 64 bytes | no loss | met | `runs/sim-full-rate.rst` section 8, e4f01b1 |
-| Transit ports at line rate with records, and at full ingress rate | no loss; only CONG_DROP, equal to the excess | met; transit_rate_64 passes on c0e23cb, and at full ingress rate every refused copy is in CONG_DROP (e4f01b1) | `make full-rate` (transit_rate_64), c0e23cb; `runs/sim-full-rate.rst` section 8, e4f01b1 |
+| Transit ports at line rate with records, and at full ingress rate | no loss; only CONG_DROP, equal to the excess | met; transit_rate_64 passes on c78c9bc, and at full ingress rate every refused copy is in CONG_DROP (e4f01b1) | `make full-rate` (transit_rate_64), c78c9bc; `runs/sim-full-rate.rst` section 8, e4f01b1 |
 | RX clocks at +100 and -100 ppm | no loss | met, 11.905 and 11.903 Mpps | `runs/sim-tx-phase.rst`, 761237d |
-| Telemetry at line rate, 8K flows, at least 256 MB/s offered | no frame loss, DIGEST_DROP 0, export at least 256 MB/s over 1 ms | met, 11.904 Mpps with no loss, DIGEST_DROP 0, 301.8 MB/s exported | `make full-rate` (tel_rate_8k), c0e23cb |
+| Telemetry at line rate, 8K flows, at least 256 MB/s offered | no frame loss, DIGEST_DROP 0, export at least 256 MB/s over 1 ms | met, 11.904 Mpps with no loss, DIGEST_DROP 0, 301.8 MB/s exported | `make full-rate` (tel_rate_8k), c78c9bc |
 | 125 us host stall at that rate | REPORT_DROP 0 | met, FLAGA high 126.4 us, REPORT_DROP 0 | `runs/sim-full-rate.rst` section 8, e4f01b1 |
 | 200 us host stall | drops counted, gap visible, numbering resumes | met, REPORT_DROP 302 equal to one visible gap of 302, numbering resumed | `runs/sim-full-rate.rst` section 8, e4f01b1 |
-| Report stream against the bit-exact model | field by field | every received report equal to the model's | short suite, c0e23cb; `runs/sim-full-rate.rst` section 8, e4f01b1 |
+| Report stream against the bit-exact model | field by field | every received report equal to the model's | short suite, c78c9bc; `runs/sim-full-rate.rst` section 8, e4f01b1 |
 | False suppression at 8K flows | under 1 % | 0.128 % in the model at the worst bank load; 0.111 % in the RTL at full rate (12 of 10,816 changes, the model's count for the same traffic) | `runs/model-stats.rst`; `runs/sim-full-rate.rst`, e4f01b1 |
 | Idle 64-byte latency | under 2 us | met, 1,546 to 1,682 ns pin to pin | `runs/sim-full-rate.rst` section 8, e4f01b1 |
-| Hop latency against the pin-to-pin time | within one core clock (10 ns) | met in simulation, -5.0 to +5.0 ns over 13,403 records of the short suite (a602789) and over 12,056 records of transit_rate_64 (c0e23cb); on the device only while the grant phase count paths meet their bounds, which no routed image has shown (known issue 3) | short suite, a602789; `make full-rate`, c0e23cb; `runs/sim-tx-phase.rst`, `runs/tx-count-path.rst` |
-| Short top-level suite | all pass | 47 passed, 0 failed | `run_suite.py --suite short --jobs 2`, a602789; `make sim`, c0e23cb |
-| Unit benches | all pass | all pass on 260a044; telemetry 22 of 22 and the statistics proof on c0e23cb; TX 9 of 9 as expected on 2fbb854, the 6.5 ns count delay case failing its budget check as it must | `make unit`; `tests/unit/tx/run_tests.py` |
+| Hop latency against the pin-to-pin time | within one core clock (10 ns) | met in simulation, -5.0 to +5.0 ns over 14,182 records of the short suite and 12,056 records of transit_rate_64; on the device only while the grant phase count paths meet their bounds, which no routed image has shown (known issue 3) | short suite and `make full-rate`, c78c9bc; `runs/sim-tx-phase.rst`, `runs/tx-count-path.rst` |
+| Short top-level suite | all pass | 49 passed, 0 failed, known failures list empty | `run_suite.py --suite short`, c78c9bc and 25dc1e3 (`runs/sim-short.rst` section 12) |
+| Unit benches | all pass | all pass, the TX bench's 6.5 ns count delay case failing its budget check as it must, the statistics proof by induction | `make unit`, c78c9bc (lookup bench after its probe fix) |
 | CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 667 s | `runs/ci.rst` section 5, 074d777 |
-| Line coverage of the RTL | 90 % | 96.5 % (3,917 of 4,058 lines); not run again on c0e23cb | `runs/sim-coverage.rst` section 3, e4f01b1 |
-| Four-state run (Icarus) | no unknown control output | met (it did not build on c0e23cb, see known issue 18) | `make four-state`, 3718aa4 |
-| Netlist smoke test | passes | met, smoke case passes on the synth_ecp5 netlist in Verilator | `runs/sim-netlist.rst` section 4, c0e23cb |
+| Line coverage of the RTL | 90 % | 96.5 % (3,917 of 4,058 lines); not run again since | `runs/sim-coverage.rst` section 3, e4f01b1 |
+| Four-state run (Icarus) | no unknown control output | met | `make four-state`, c78c9bc |
+| Netlist smoke test | passes | met, smoke case passes on the synth_ecp5 netlist in Verilator (2,849 s) | `make netlist`, c78c9bc |
 | Protocol models (Rumur) | pass | both pass | `runs/murphi.rst`, rerun on e4f01b1 |
-| Pin and bank plan | every port on its planned pin and standard | met, 154 pins | `make pincheck`, c0e23cb |
-| Planted faults | each caught | 7 of 8 caught, M006 shown equivalent and kept listed | `make mutate`, 78ccb15 |
+| Pin and bank plan | every port on its planned pin and standard | met, 154 pins | `make pincheck`, c78c9bc |
+| Planted faults | each caught | 7 of 8 caught, M006 shown equivalent and kept listed | `make mutate`, c78c9bc |
 
 The routed results of the whole device are given below (Fmax in MHz, the
 best and worst routed seed of each run). Runs 1 to 6 are the image without
-telemetry. No hold or min-time violation was listed in any routed seed of
-runs 1 to 6. The router1 route of run 9 was made without clock constraints,
-so its figures are routed delays but not a timing-driven result.
+telemetry. No hold or min-time violation was listed in any routed seed. The
+router1 route of run 9 was made without clock constraints, so its figures
+are routed delays but not a timing-driven result; run 10 is the first
+timing-driven route of the telemetry image.
 
 | Run | Commit | Seeds routed | core_clk (100) | tx_clk (125) | worst rx_clk (125) | pkt_clk (62.5) | bridge_clk (100) |
 |---|---|---|---|---|---|---|---|
@@ -103,49 +101,48 @@ so its figures are routed delays but not a timing-driven result.
 | 8 | e4f01b1, telemetry, density 0.9 | 0 of 4 | not routed, placement estimate 54.7 to 64.1 | not routed | not routed | not routed | not routed |
 | 9 | b016e62 (84 %), router2 | 0 of 2 | not routed, placement estimate 67.5 to 71.4 | not routed | not routed | not routed | not routed |
 | 9 | 4db2e79 (80 %), router2 | 0 of 4 | not routed, placement estimate 61.4 to 67.2 | not routed | not routed | not routed | not routed |
-| 9 | 10a3a24 (83 %), router1 | 1 of 1 finished | 84.85 | 129.13 | 179.12 | 82.65 | 115.54 |
+| 9 | 10a3a24 (83 %), router1, clocks unconstrained | 1 of 1 finished | 84.85 | 129.13 | 179.12 | 82.65 | 115.54 |
+| 10 | 3718aa4 (77 %), router1 | 1 of 4 (three looped) | 87.01 | 148.43 | 169.64 | 81.43 | 144.57 |
+| 11 | c78c9bc (78 %), router1 | 0 of 4 finished when this was written: two looped, one routing, one placing | not finished, placement estimate 59.8 to 71.4 | not finished | not finished | not finished | not finished |
+| 12 | 25dc1e3, tx reset request global | 0 of 4 finished when this was written (placing) | not finished | not finished | not finished | not finished | not finished |
 
 ## Known issues
 
 Each entry gives the reason. Numbers refer to this list only.
 
-1. **Timing is not met.** The telemetry image has one routed placement (run
-   9, 10a3a24 at 83 % of the LUTs, seed 1, router1): core_clk reaches 84.85
-   MHz against 100, and tx_clk (129.1), the receive clocks (179.1 at worst),
-   pkt_clk (82.7) and bridge_clk (115.5) meet their targets, but the clocks
-   were not constrained while it was routed and hold was not examined. Its
-   worst core_clk path runs inside one capture unit from the record queue
-   through the event offer select into the digest report end and its
-   rounding, with 8.9 ns of 11.8 ns in routing; c0e23cb keeps that end per
-   slot, which removes the adder from the path, and has not been placed.
-   router2 did not converge on any seed at 80 % (4db2e79, four seeds) or 84 %
-   (b016e62, two seeds), as in runs 7 and 8, so the flow now uses router1.
-   Out of context the stage unit reaches 130.5 and 114.6 MHz on core_clk on
-   seeds 1 and 2 with the heap placer (8d4572c, `runs/synth-capture.rst`,
-   section 8) and the buffer 140.8 and 132.9 MHz on seeds 1 and 2 (803a8a8,
-   `runs/ooc-buffer-slots.rst`, section 4), against 133; the receive path,
-   egress path, registers and digest unit
-   meet their targets (`runs/ooc-rx-tables.rst`, `runs/ooc-egress.rst`,
-   `runs/synth-stats.rst`, `runs/digest-area.rst`). The attempts so far, each
-   aimed at the paths of the run before: synchronizers apart, reset nets and
-   per-port tx_clk resets (runs 1 and 2); registered configuration, time and
-   stream copies (run 3); the analytic placer (runs 5 and 6); port regions
-   (`runs/pnr-floorplan-1.rst`); registered arbiter, FIFO, buffer and stage
-   paths (run 8); the area cuts and router1 (run 9). The next steps are a
-   timing-driven router1 run of c0e23cb on four seeds, the capture unit's
-   next-dword decision and request offer select, and the buffer's pending
-   head match, which limits both seeds since the release pick was fixed.
-2. **The image is larger than planned.** Synthesis of c0e23cb gives
-   55,970 LUT4 equivalents and 51,491 flip-flops against the plan's 51,900
-   LUTs, and nextpnr packs it into 65,236 TRELLIS_COMB (77 %) with 207 of
+1. **Timing is not met.** The first timing-driven route of the telemetry
+   image (run 10, RTL of 3718aa4, seed 4, router1, 11,037 s) gives core_clk
+   87.01 MHz against 100, with tx_clk (148.4), the receive clocks (169.6 at
+   worst), pkt_clk (81.4) and bridge_clk (144.6) met and no hold violation.
+   Its worst core_clk path runs inside capture unit 7 from the key parse
+   through the tag test into the ring advance, with 8.4 of 11.5 ns in
+   routing; c78c9bc changes that unit's walk and read paths and has not
+   finished a route (run 11, `runs/pnr-full-10.rst`). Out of context the stage unit reaches
+   130.5 and 114.6 MHz against 133 and every other unit meets its core_clk
+   target; the egress path misses tx_clk on seed 2 (163.7 against 167,
+   `runs/ooc.rst`). The placement estimates of core_clk stayed at 60 to 71
+   MHz on every seed of runs 10 and 11, so the routed figure rests on
+   routing that is about three quarters of the worst path. The attempts so
+   far, each aimed at the paths of the run before: synchronizers apart,
+   reset nets and per-port tx_clk resets (runs 1 and 2); registered
+   configuration, time and stream copies (run 3); the analytic placer (runs
+   5 and 6); port regions (`runs/pnr-floorplan-1.rst`); registered arbiter,
+   FIFO, buffer and stage paths (run 8); the area cuts and router1 (run 9);
+   the capture unit's walk and read paths, the buffer's release pick and
+   read slots, and timing-driven routing (runs 10 and 11). The next steps
+   are a route of c78c9bc with the tx reset request on a global net (known
+   issue 18) and the capture unit's key parse into the ring advance.
+2. **The image is larger than planned.** Synthesis of c78c9bc gives
+   55,950 LUT4 equivalents and 52,012 flip-flops against the plan's 51,900
+   LUTs, and nextpnr packs it into 65,248 TRELLIS_COMB (78 %) with 207 of
    208 EBR, from 79,197 (94 %) at e4f01b1. A DPR16X4 takes six TRELLIS_COMB,
    so distributed RAM weighs three times more after packing than in the LUT4
    equivalents. Against the requirements' estimate table the shared buffer
    is about twice its estimate and the sampler, report builder and ordered
    buffer row almost four times, because each of the eight capture units
    keeps a 16 x 128-bit word ring and its walker (`runs/synth-units.rst`,
-   4db2e79). One EBR is left. The estimates are estimates, and the design
-   was neither padded nor cut to meet them.
+   4db2e79). One EBR is left, and synthesis fails above 207. The estimates
+   are estimates, and the design was neither padded nor cut to meet them.
 3. **The grant phase count paths are not yet checked on a routed image.**
    The correction (Egress Path chapter, section 3.4) needs the tx cycle
    count to arrive at its sampling flop within 0.5 to 1.0 ns and the grant
@@ -178,17 +175,19 @@ Each entry gives the reason. Numbers refer to this list only.
    read into the bridge budget.
 6. **Clock-crossing delays from a timing-driven route.** `scripts/check_crossings.py`
    reads the worst routed path of every clock pair and checks it against the
-   bound of its destination clock. It passes on run 6, seed 1 (no
-   telemetry), and on the router1 route of the telemetry image in run 9
-   (10a3a24, seed 1), whose clocks were not constrained while it was routed.
-   DR-26 stays open until a timing-driven route of the landed RTL is read.
-   The check is run by hand and is not part of `make pnr` or `make release`.
+   bound of its destination clock, and `make pnr` now runs it on every seed.
+   It passed on run 6, seed 1 (no telemetry), and on the router1 route of
+   run 9, whose clocks were not constrained while it was routed. On run 10
+   seed 4, the first timing-driven route of the telemetry image, it fails
+   on core_clk to tx_clk (8.17 ns against 8.0), the net of the tx reset
+   request register to the synchronizers of all eight egress ports. DR-26
+   stays open.
    The grant phase counts, whose bounds are tighter than the pair's longest
-   path, are read per net by `scripts/check_count_paths.py`, which `make
-   pnr` runs on every seed.
+   path, are read per net by `scripts/check_count_paths.py` (known issue 3).
 7. **Global reset insertion delay is assumed.** nextpnr gives the DCCA
-   global nets that carry por_core, rst_core and rst_pkt zero delay, so up to
-   3.0 ns (assumed) must be found in the slack of those paths.
+   global nets that carry por_core, rst_core, rst_pkt and rst_tx_request
+   zero delay, so up to 3.0 ns (assumed) must be found in the slack of those
+   paths. Every primary clock net is now in use.
 8. **Back-to-back frames rest on the buffer bounds, not a forced pattern.**
    The read arbiter gives every port its own slot, so a reader that keeps
    requesting is granted at least once in eight cycles (buffer chapter,
@@ -202,9 +201,13 @@ Each entry gives the reason. Numbers refer to this list only.
    records sends short frames below the line rate of their stripped length.
 9. **Counting gaps that remain.** Frames waiting for a lookup result or in
     the admission pipeline at a core_clk reset are not counted. PKTEND has
-    the lowest priority on the bridge, so a
-    host that queues many bad commands back to back can delay a commit past
-    its interval (no test covers it).
+    the lowest priority on the bridge, so a host that queues many bad
+    commands back to back can delay a commit past its interval (no test
+    covers it). A frame whose SFD falls in the port hold after an RXC
+    returns is counted in RX_OVERFLOW even when it is a runt or has a bad
+    FCS, because the held MAC checks none of its bytes, and two SFDs fewer
+    than four rx cycles apart, which only a line fault makes, may count
+    once.
 10. **A register access after a reset is not taken in the first cycle.** The
     top-level reset cases issue an access in the first cycle after each
     reset ends; it reaches the register bus 122 to 340 ns later, because the
@@ -217,7 +220,7 @@ Each entry gives the reason. Numbers refer to this list only.
     feeds words faster than a port can deliver them and accepts the ring
     drops that section 13.3 of the telemetry chapter allows.
     tel_bridge_new_flows (DR-18) places its frames so that their digest
-    events fall 194 ns or more inside each bridge reset on the present RTL,
+    events fall 186 ns or more inside each bridge reset on c78c9bc,
     and it reads the event times from the design. A pipeline change that
     moves an event near an edge makes the case fail until it is retimed.
 12. **Planted faults M001 and M002 are caught only by the buffer lint**
@@ -231,13 +234,20 @@ Each entry gives the reason. Numbers refer to this list only.
     cycle by cycle with the revision before them on their unit benches'
     stimulus, not formally. The statistics block is proven equal to its
     previous design by induction, with the counter RAMs cut out and assumed
-    to start equal (`runs/synth-stats.rst`).
+    to start equal (`runs/synth-stats.rst`). The TX FIFO, now built from
+    `atw_async_fifo`, was shown equal to the module it replaced with yosys
+    `equiv_induct`, which was run by hand and is not kept as a test.
 15. **The capture unit's bench counts moved with the registered free slot.**
     In c0e23cb three stage bench cases changed their counts of copies
     without a slot and refused events (for example 25 to 27 in period0),
     while a check that the new register equals the old select never fired.
     The likely cause, the testbench's $urandom calls being taken in another
-    order by the rebuilt model, was not confirmed by a trace.
+    order by the rebuilt model, was not confirmed by a trace. The registered
+    staging read of c78c9bc moved them again (period0 27 to 48 copies
+    without a slot, burst 33 to 43, refuse 34 to 41), mostly because the
+    bench's report builder now waits three cycles for a read as the real one
+    does; the telemetry chapter's bounds were rewritten for it, and the
+    top-level telemetry cases still show DIGEST_DROP 0 at full rate.
 16. **The receive slot bound has a margin of one frame.** 32 stamp and
     header slots cover at most 30 unfetched frames at line rate with the
     refusal limit at 31 (Receive Path chapter, section 5.1). The bound is
@@ -259,3 +269,21 @@ Each entry gives the reason. Numbers refer to this list only.
     held, with a simulation assertion for the rest. DR-30 is closed on a
     computed bound of 30 (the review gave 29), and DR-31 by the EBR ceiling
     of 207 checked at synthesis.
+18. **router1 loops on some placements.** On three of the four seeds of
+    run 10 and two of c78c9bc (run 11d) router1 ripped up the same arcs
+    again and again from its first batch, with the count of arcs left
+    unchanged at about 300,000 for 2,000 to 9,000 iterations, and the seeds
+    were stopped. Both looping placements of c78c9bc were routed again from
+    their saved placements (`flow/place_dump.py`, `flow/place_load.py`)
+    with `--debug-router`: every arc routed belonged to rst_tx_request,
+    whose arcs into the LSR pins of one tile ripped each other up.
+    `--disable-router-lutperm` looped the same way, and router2 on the same
+    placement diverged as in run 9. 25dc1e3 drives rst_tx_request from a
+    DCCA onto the last global net; whether that ends the loop is not yet
+    shown by a finished route (run 12 was placing when this was written). `flow/pnr_seeds.py` stops a
+    seed after five hours and reports it as not routed.
+19. **A strip of three records can start 2 ns late.** At a sink port
+    reading alone, a strip of up to two records starts within the TX start
+    lead, but one of three records misses it by one tx_clk cycle when the
+    descriptor and the first grant both take their longest times (Egress
+    Path chapter, section 3.2). That combination was not simulated.

@@ -170,3 +170,28 @@ unit's declaration moved), passed the same way on a quieter machine:
    ci: synth       passed    644 s
    ci: wall time 667 s, logs in build/ci
    ci: 9 passed, 0 failed
+
+6 Run on Commit dd4715c
+-----------------------
+
+A fresh clone of commit dd4715c (the RTL of 25dc1e3, with the Icarus
+elaboration in the lint step) was run with an empty HOME while eight
+nextpnr processes shared the machine. Every step passed:
+
+.. code-block:: text
+
+   ci: lint        passed     35 s
+   ci: pincheck    passed      5 s
+   ci: model-test  passed     20 s
+   ci: flow-test   passed     22 s
+   ci: unit        passed    820 s
+   ci: sim         passed    921 s
+   ci: synth       passed    864 s
+   ci: pack        passed     23 s
+   ci: mutate      passed     84 s
+   ci: wall time 921 s, logs in build/ci
+   ci: 9 passed, 0 failed
+
+The short suite, now 49 cases, set the wall time. As before, the apt and
+pip install paths of ``.ci/run`` were not exercised, because every tool was
+already installed.

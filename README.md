@@ -78,7 +78,7 @@ c78c9bc on that commit, and the rest on the earlier commits they name.
 | Hop latency against the pin-to-pin time | within one core clock (10 ns) | met in simulation, -5.0 to +5.0 ns over 14,182 records of the short suite and 12,056 records of transit_rate_64; on the device only while the grant phase count paths meet their bounds, which no routed image has shown (known issue 3) | short suite and `make full-rate`, c78c9bc; `runs/sim-tx-phase.rst`, `runs/tx-count-path.rst` |
 | Short top-level suite | all pass | 49 passed, 0 failed, known failures list empty | `run_suite.py --suite short`, c78c9bc and 25dc1e3 (`runs/sim-short.rst` section 12) |
 | Unit benches | all pass | all pass, the TX bench's 6.5 ns count delay case failing its budget check as it must, the statistics proof by induction | `make unit`, c78c9bc (lookup bench after its probe fix) |
-| CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 667 s | `runs/ci.rst` section 5, 074d777 |
+| CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 921 s | `runs/ci.rst` section 6, dd4715c |
 | Line coverage of the RTL | 90 % | 96.5 % (3,917 of 4,058 lines); not run again since | `runs/sim-coverage.rst` section 3, e4f01b1 |
 | Four-state run (Icarus) | no unknown control output | met | `make four-state`, c78c9bc |
 | Netlist smoke test | passes | met, smoke case passes on the synth_ecp5 netlist in Verilator (2,849 s) | `make netlist`, c78c9bc |

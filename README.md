@@ -117,21 +117,23 @@ Each entry gives the reason. Numbers refer to this list only.
    Its worst core_clk path runs inside capture unit 7 from the key parse
    through the tag test into the ring advance, with 8.4 of 11.5 ns in
    routing; c78c9bc changes that unit's walk and read paths and has not
-   finished a route (run 11, `runs/pnr-full-10.rst`). Out of context the stage unit reaches
-   130.5 and 114.6 MHz against 133 and every other unit meets its core_clk
+   finished a route (run 11, `runs/pnr-full-10.rst`). Out of context the
+   stage unit reaches 130.5 and 114.6 MHz against 133 and every other unit meets its core_clk
    target; the egress path misses tx_clk on seed 2 (163.7 against 167,
    `runs/ooc.rst`). The placement estimates of core_clk stayed at 60 to 71
-   MHz on every seed of runs 10 and 11, so the routed figure rests on
-   routing that is about three quarters of the worst path. The attempts so
+   MHz on every seed of runs 10 to 12, and three quarters of the worst
+   routed path is routing, so placement rather than logic depth limits
+   core_clk. The attempts so
    far, each aimed at the paths of the run before: synchronizers apart,
    reset nets and per-port tx_clk resets (runs 1 and 2); registered
    configuration, time and stream copies (run 3); the analytic placer (runs
    5 and 6); port regions (`runs/pnr-floorplan-1.rst`); registered arbiter,
    FIFO, buffer and stage paths (run 8); the area cuts and router1 (run 9);
    the capture unit's walk and read paths, the buffer's release pick and
-   read slots, and timing-driven routing (runs 10 and 11). The next steps
-   are a route of c78c9bc with the tx reset request on a global net (known
-   issue 18) and the capture unit's key parse into the ring advance.
+   read slots, and timing-driven routing (runs 10 to 12). The next steps
+   are a finished route of 25dc1e3, whose tx reset request is on a global
+   net (run 12, known issue 18), and the capture unit's key parse into the
+   ring advance.
 2. **The image is larger than planned.** Synthesis of c78c9bc gives
    55,950 LUT4 equivalents and 52,012 flip-flops against the plan's 51,900
    LUTs, and nextpnr packs it into 65,248 TRELLIS_COMB (78 %) with 207 of

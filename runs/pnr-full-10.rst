@@ -137,19 +137,22 @@ state when this record was written is given in section 6.
 6 State at the Time of Writing
 ------------------------------
 
-The seeds still running at 07:28 are listed below. Their routes had not
-finished, so they give no timing figure.
+The seeds still running at 08:33, when this stop was made, are listed
+below. Their routes had not finished, so they give no timing figure. Seed 3
+of run 12 routed without the loop of section 4: its count of arcs left fell
+from about 300,000 to 98,400 in 460,000 iterations, as on the seeds that
+routed normally.
 
 ========  ========  =================================================
 Run       Seed      State
 ========  ========  =================================================
-11a       3         router1, 668,000 iterations, 72,960 arcs left
-11a       4         router1, 585,000 iterations, 80,426 arcs left
-11d       2         router1, 590,000 iterations, 59,891 arcs left
-11d       4         placer refinement, after 90 minutes in the first
-                    analytic placer iteration
-12        1 and 4   first analytic placer iteration
-12        2 and 3   analytic placer, iterations 5 and 14
+11a       3         router1, 786,000 iterations, 56,932 arcs left
+11a       4         router1, 674,000 iterations, 66,401 arcs left
+11d       2         router1, 920,000 iterations, 11,327 arcs left
+11d       4         router1, 612,000 iterations, 57,760 arcs left
+12        1 and 4   analytic placer, iterations 8 and 9
+12        2         placed, routing not yet started
+12        3         router1, 460,000 iterations, 98,400 arcs left
 ========  ========  =================================================
 
 7 Not Checked

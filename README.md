@@ -103,8 +103,8 @@ timing-driven route of the telemetry image.
 | 9 | 4db2e79 (80 %), router2 | 0 of 4 | not routed, placement estimate 61.4 to 67.2 | not routed | not routed | not routed | not routed |
 | 9 | 10a3a24 (83 %), router1, clocks unconstrained | 1 of 1 finished | 84.85 | 129.13 | 179.12 | 82.65 | 115.54 |
 | 10 | 3718aa4 (77 %), router1 | 1 of 4 (three looped) | 87.01 | 148.43 | 169.64 | 81.43 | 144.57 |
-| 11 | c78c9bc (78 %), router1 | 0 of 4 finished when this was written: two looped, one routing, one placing | not finished, placement estimate 59.8 to 71.4 | not finished | not finished | not finished | not finished |
-| 12 | 25dc1e3, tx reset request global | 0 of 4 finished when this was written (placing) | not finished | not finished | not finished | not finished | not finished |
+| 11 | c78c9bc (78 %), router1 | 0 of 4 finished at this stop: two looped, two routing (11,327 and 57,760 arcs left) | not finished, placement estimate 59.8 to 71.4 | not finished | not finished | not finished | not finished |
+| 12 | 25dc1e3, tx reset request global | 0 of 4 finished at this stop: one routing without a loop (98,400 arcs left), three placing | not finished, placement estimate 58.9 (seed 3) | not finished | not finished | not finished | not finished |
 
 ## Known issues
 
@@ -282,7 +282,8 @@ Each entry gives the reason. Numbers refer to this list only.
     `--disable-router-lutperm` looped the same way, and router2 on the same
     placement diverged as in run 9. 25dc1e3 drives rst_tx_request from a
     DCCA onto the last global net; whether that ends the loop is not yet
-    shown by a finished route (run 12 was placing when this was written). `flow/pnr_seeds.py` stops a
+    shown by a finished route; the one seed of run 12 that reached routing
+    routed on without looping (98,400 arcs left at this stop). `flow/pnr_seeds.py` stops a
     seed after five hours and reports it as not routed.
 19. **A strip of three records can start 2 ns late.** At a sink port
     reading alone, a strip of up to two records starts within the TX start

@@ -130,7 +130,7 @@ crossing of run 10.
 5 Run 12
 --------
 
-Run 12 is c78c9bc with that one change (branch rst-global, 16 globals
+Run 12 is c78c9bc with that one change (commit 25dc1e3, 16 globals
 promoted). It was started at the same time as the short suite on it. Its
 state when this record was written is given in section 6.
 

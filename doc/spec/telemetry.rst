@@ -559,16 +559,21 @@ The words of a copy are written into a ring of sixteen 128-bit words in
 distributed RAM as they are taken on the egress interface. A walker reads
 one dword per cycle from the ring, skips the dwords that hold nothing
 needed, and writes at most one report word per cycle into the staging RAM.
+A ring word reaches the walker in the second cycle after it is written,
+because the walker's ring test is a register (section 13.3, registers added
+for timing).
 It writes the destination and source to words 7 to 9 and tests bytes 12 and
 13 for the VLAN tag without the metadata. It then waits for the metadata of
 the copy in a cycle of its own, and jumps in the next cycle to the first path
 or key dword, which was computed from the key type, hop count and shim flag
 when the metadata arrived. The decision and the jump take one cycle each, so
 that neither the metadata select nor the ring read is in the loop that picks
-the next dword. Every later field is placed from the metadata. An IP key
-overwrites words 7 to 9. Once the
-metadata is known, the words of a copy beyond the last one that its key can
-reach are not written. The type field is at
+the next dword. The metadata test of the decision is a register, so the
+decision sees the metadata one cycle after it arrives. Every later field is
+placed from the metadata. An IP key
+overwrites words 7 to 9. From the second cycle after the metadata arrives,
+the words of a copy beyond the last one that its key can reach are not
+written, so one word beyond that limit can still be written. The type field is at
 T = 12 or 16 and the EtherType at E, both multiples of 4. The IPv4 and IPv6
 fields start at 2 mod 4, so each of their report words is the upper half of
 the previous dword and the lower half of the current one. A dword at or
@@ -654,11 +659,11 @@ and at least three cycles from eg_req to eg_desc_valid). Two descriptors of
 one port are therefore at least 560 - 210 + 8 x 13 + 60 = 514 ns apart, which
 is 51 core cycles.
 
-The metadata arrives within eleven cycles of the descriptor, so the jump
-comes within 13 cycles of it. After the jump the walk takes one cycle per
+The metadata arrives within eleven cycles of the descriptor, and the
+decision sees it a cycle later, so the jump comes within 14 cycles of it. After the jump the walk takes one cycle per
 record, at most 15, and at most twelve for the key, and it waits only for a
 word that has not yet arrived. A walk that does not wait after the jump
-therefore ends within 13 + 15 + 12 + 1 = 41 cycles of its descriptor, ten
+therefore ends within 14 + 15 + 12 + 1 = 42 cycles of its descriptor, nine
 below the spacing. A walk that waits for its words after the jump ends a few
 cycles after the last word it visits, and the next descriptor comes at least
 six cycles after the last word of the copy (three cycles to the next eg_req,
@@ -667,13 +672,13 @@ bounded in cycles here.
 
 When the walk of the copy before has ended by the descriptor, the ring holds
 no word of an earlier copy when the words of a copy arrive. Until the jump
-the walk holds word 0, and at most three words arrive in the 13 cycles,
+the walk holds word 0, and at most three words arrive in the 14 cycles,
 because the first comes at least seven cycles after the descriptor and the
 buffer grants one word in three cycles. After the jump
 the walk holds the word of its current dword, at most the five words of a key
-lie between it and the newest word, and the words beyond the key limit are
-not written. At most six words are held, nine below the 15 at which the ring
-refuses a word.
+lie between it and the newest word, and of the words beyond the key limit
+only the one of the cycle after the metadata can be written. At most seven
+words are held, eight below the 15 at which the ring refuses a word.
 
 A grant held behind the input of the frame before (Egress Path, section 3.1)
 can bring a descriptor closer to the one before than 51 cycles, and the
@@ -703,15 +708,18 @@ word in two cycles, so the bound is taken from the descriptor spacing and not
 from the word rate alone.
 
 The eight capture units take turns, one cycle each, for the event arbiter and
-the request register. Each unit registers its event offer, and registers the
-slot that may request a cycle before it registers the request offer, so an
-offer shows the slot state of two cycles before. The take of a request
+the request register. Each unit registers the slot of its next event and
+the slot that may request a cycle before it registers the event and request
+offers, so an offer shows the slot state of two cycles before. A slot whose
+event is due stays due until the take, and a simulation check reports a
+take of an event that is no longer due. The take of a request
 reaches the unit one cycle after the request register is loaded, and an offer
-can stay up for three cycles after its take. The unit is taken only in its
-own turn, eight cycles apart, so none of these delays can offer a report
-twice. The stage reads the metadata of an event a cycle after its take, from
-registered addresses. An event is offered at most eleven cycles after it
-becomes ready, for exactly one cycle, with the latency sum of the metadata
+can stay up for three cycles after its take; an event offer stays up for one
+cycle after its take. The unit is taken only in its
+own turn, eight cycles apart, so none of these delays can offer an event or
+a report twice. The stage reads the metadata of an event a cycle after its
+take, from registered addresses. An event is offered at most twelve cycles
+after it becomes ready, and taken in the one cycle of its port's turn, with the latency sum of the metadata
 and the hop latency of the record added in the stage. A refused event reaches
 its port three cycles later, long before a verdict could. A request waits at
 most ten cycles for its port's turn once the request register is free.
@@ -829,30 +837,55 @@ flip-flops fewer than this one, packs into 207 of the 208 EBR.
 
 The registers that were added for timing are listed below.
 
-============  ==========================================================
-Register      Use
-============  ==========================================================
-next_valid    A slot needs a walk, picked a cycle ahead
-next_slot     That slot, the oldest of those that need a walk other than
-              the one being walked, or the slot of this cycle's descriptor
-next_len      Its frame length, loaded into the walk when it starts
-next_base     Its ring base, loaded into the walk and used for the keep
-              pointer while the walker is idle
-free_slot     Lowest free slot, registered from the next busy mask, also
-              sent to the metadata unit
-offer_pick    The slot that may request, a cycle before the request offer
-staging_out   The staging word, a flip-flop after the latch of the EBR
-wptr_walk     Copy of wptr for the ring test of the walker
-============  ==========================================================
+================  ============================================================
+Register          Use
+================  ============================================================
+next_valid        A slot needs a walk, picked a cycle ahead
+next_slot         That slot, the oldest of those that need a walk other than
+                  the one being walked, or the slot of this cycle's descriptor
+next_len          Its frame length, loaded into the walk when it starts
+next_base         Its ring base, loaded into the walk and used for the keep
+                  pointer while the walker is idle
+free_slot         Lowest free slot, registered from the next busy mask, also
+                  sent to the metadata unit
+offer_pick        The slot that may request, a cycle before the request offer
+staging_out       The staging word, a flip-flop after the latch of the EBR
+wptr_walk         Copy of wptr for the ring test of the walker
+ring_dist         wptr_walk of the cycle before less pos less one, the ring
+                  test of the walker (bit 4 clear: the word at pos is written)
+ring_dist_base    The same distance from the walk's ring base, from which
+                  ring_dist is formed after a jump
+write_seen        The ring write of the cycle before, added to both distances
+whole             Dword q lies wholly inside the frame length
+partial           Dword q holds the frame end
+beyond            Dword q lies wholly beyond the frame length
+split_ready       The metadata flag of the slot being walked, a cycle late
+iface_stop        The interface copy takes no more ring words (lost, walk
+                  done or past the key limit), from their next values
+p1_format         The format of a walk write
+p1_dword          Its dword, after the byte mask
+p1_prev           The halfword before it
+p1_proto          The protocol; the report word is formed from these four in
+                  the write cycle
+st_valid          With st_row and st_data, the staging write, registered once
+                  more next to the EBR; a request waits for it as for p1
+================  ============================================================
+
+pos, ring_dist, whole, partial and beyond are loaded after a step from
+values formed in parallel for each source of the next dword (the same
+dword, one, two or four dwords on, the first path dword, the first key dword
+and the ports dword), selected by the source that the walk decode names, so
+that no adder or compare lies behind the decode. The offer fields are formed
+for every slot and combined with the one-hot offer pick by an AND-OR. A
+simulation check in the capture unit compares every one of these registers
+with its definition in every cycle of a walk, and reports an offer pick
+with more than one slot; the stage bench fails on either report.
 
 In atw_tel_stage, rd_data registers the OR of the eight staging words, and
 meta_valid, meta_port, meta_slot, meta_hop and meta_in_port hold a taken
 event for the metadata read. In atw_tel_meta, turn_rd holds the read index
 of the next port a turn ahead.
 
-The byte mask and end test of the walk are not registered. They are formed
-from q and the frame length, beside the ring read, so that the length compare
-is not behind the next-dword decision.
 
 atw_tel_stage was placed and routed out of context with nextpnr-ecp5
 (--85k, CABGA381, speed 8, --out-of-context, heap placer) on the netlist of

@@ -82,6 +82,15 @@ module atw_tel_capture #(
                      PH_SPLIT = 3'd3,
                      PH_JUMP  = 3'd4;
 
+    // where the next dword index comes from
+    localparam [2:0] Q_KEEP  = 3'd0,
+                     Q_INC1  = 3'd1,
+                     Q_INC2  = 3'd2,
+                     Q_INC4  = 3'd3,
+                     Q_VLAN  = 3'd4,
+                     Q_EBASE = 3'd5,
+                     Q_PORTS = 3'd6;
+
     localparam [2:0] F_ALIGNED = 3'd0,
                      F_PATH    = 3'd1,
                      F_TYPE    = 3'd2,
@@ -205,7 +214,8 @@ module atw_tel_capture #(
 
     // once the metadata is known, words past the last one that the key can
     // reach are not written, so that a long frame taken at a word per cycle
-    // does not fill the ring
+    // does not fill the ring (the definition; the write takes it from
+    // iface_stop, and the check below compares the two)
     wire past_key   = iface_meta && (iface_words > iface_limit);
     // The full test is taken a cycle early, which costs at most one word of
     // the ring, to keep it off the write enable of the ring. keep only moves
@@ -213,8 +223,11 @@ module atw_tel_capture #(
     // yet written.
     reg  ring_full;
     wire [4:0] ring_used = wptr - keep;
-    wire want_word  = take_word && iface_has_slot && !lost[iface_slot] && !pdone[iface_slot] &&
-                      !past_key;
+    // iface_stop is lost, pdone and past_key of the copy on the interface,
+    // registered from their next values, so that the ring write enable is
+    // formed from flip-flops and the egress handshake alone.
+    reg  iface_stop;
+    wire want_word  = take_word && iface_has_slot && !iface_stop;
     wire write_word = want_word && !ring_full;
     wire overflow   = want_word && ring_full;
 
@@ -338,14 +351,21 @@ module atw_tel_capture #(
     reg [3:0]  phops;
 
     // A slot with nothing left to report is freed at once, and a walk still
-    // running for it stops after the step of that cycle. Its last two writes
+    // running for it stops after the step of that cycle. Its last three writes
     // can still land after the slot is taken again, but only in key or path
     // words that the next copy's own walk rewrites before any request.
     wire [3:0] free_now;
 
     reg [1:0]  p1_slot;
     reg [4:0]  p1_word;
-    reg [31:0] p1_data;
+    // The dword, the halfword before it, the protocol and the format of a
+    // walk write are registered as they are, and the report word is formed
+    // from them in the write cycle, so that the ring read and the walk
+    // decode end at flip-flops.
+    reg [2:0]  p1_format;
+    reg [31:0] p1_dword;
+    reg [15:0] p1_prev;
+    reg [7:0]  p1_proto;
 
     wire [3:0] need = busy & ~pdone & ~cut & ~lost;
 
@@ -395,27 +415,39 @@ module atw_tel_capture #(
         else if (write_word)
             wptr_walk <= wptr_walk + 5'd1;
 
-    // the word at pos is written when wptr - pos is 1 to 16, which is when
-    // bit 4 of wptr - pos - 1 is clear
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [4:0] behind = wptr_walk + ~pos;
-    /* verilator lint_on UNUSEDSIGNAL */
+    // The ring test, the end test and the metadata test of the walk are
+    // registers, so that advance is formed from flip-flops by two LUT levels
+    // and no adder or compare lies in front of the walk enables. Each is
+    // loaded with its value for the walk state of the next cycle.
+    //
+    // ring_dist is wptr_walk of the cycle before, less pos, less one: the word
+    // at pos has been written when bit 4 is clear (a distance of 1 to 16
+    // from that wptr_walk). A word therefore reaches the walk one cycle
+    // later than wptr_walk counts it, a cycle that only a walk waiting for
+    // its word loses. ring_dist_base is the same distance from pbase, so that
+    // the distance after a step is ring_dist_base less the word of next_q.
+    reg        write_seen;
+    reg  [4:0] ring_dist;
+    reg  [4:0] ring_dist_base;
+    reg        whole;
+    reg        partial;
+    reg        beyond;
+    reg        split_ready;
 
-    // The byte mask and end test of dword q are formed from q itself, so
-    // that the length compare runs beside the ring read and not after the
-    // next-dword decision.
-    wire       whole   = (q < plen[8:2]);
-    wire       partial = (q == plen[8:2]);
+    wire [4:0] ring_dist_base_now = ring_dist_base + {4'd0, write_seen};
+
+    // The byte mask of dword q, and beyond, set when dword q lies wholly at
+    // or beyond the frame length. Such a dword is available at once and
+    // reads as zero.
     wire [3:0] byte_ok = whole   ? 4'b1111 :
                          partial ? ((4'b0001 << plen[1:0]) - 4'b0001) : 4'b0000;
-    wire       beyond  = !whole && !(partial && (plen[1:0] != 2'd0));
     assign keep = proc_busy ? pos : (next_valid ? next_base : wptr);
 
-    wire        avail    = beyond || !behind[4];
+    wire        avail    = beyond || !ring_dist[4];
     wire        aborted  = cut[proc_slot] || lost[proc_slot] || free_now[proc_slot];
     wire        no_dword = (phase == PH_SPLIT) || (phase == PH_JUMP);
     wire        advance  = proc_busy &&
-                           ((phase == PH_SPLIT) ? meta[proc_slot] :
+                           ((phase == PH_SPLIT) ? split_ready :
                             (phase == PH_JUMP)  ? 1'b1 : avail);
 
     // dword q, bytes at or beyond the frame length read as zero
@@ -426,18 +458,18 @@ module atw_tel_capture #(
 
     wire [7:0] b0 = dword[7:0];
     wire [7:0] b1 = dword[15:8];
-    wire [7:0] b2 = dword[23:16];
+    wire [3:0] b2 = dword[19:16];
     wire [7:0] b3 = dword[31:24];
 
     wire       tag_seen = (b0 == 8'h81) && (b1 == 8'h00);
-    wire       ports_ok = (proto == 8'd6) || (proto == 8'd17);
     wire [4:0] key_words = (pkey == KEY_IPV6) ? 5'd10 : 5'd4;
-    wire [3:0] ihl_seen  = (b2[3:0] < 4'd5) ? 4'd5 : b2[3:0];
+    wire [3:0] ihl_seen  = (b2 < 4'd5) ? 4'd5 : b2;
 
     reg        do_write;
     reg [4:0]  write_index;
     reg [2:0]  format;
     reg [6:0]  next_q;
+    reg [2:0]  q_src;
     reg [2:0]  next_phase;
     reg [3:0]  next_step;
     reg        finish;
@@ -447,6 +479,7 @@ module atw_tel_capture #(
         write_index = 5'd0;
         format      = F_ALIGNED;
         next_q      = q;
+        q_src       = Q_KEEP;
         next_phase  = phase;
         next_step   = step + 4'd1;
         finish      = 1'b0;
@@ -458,6 +491,7 @@ module atw_tel_capture #(
                     do_write    = 1'b1;
                     write_index = 5'd7 + {3'd0, q[1:0]};
                     next_q      = q + 7'd1;
+                    q_src       = Q_INC1;
                 end else begin
                     next_phase = PH_SPLIT;
                 end
@@ -473,9 +507,11 @@ module atw_tel_capture #(
                 if (path_next) begin
                     next_phase = PH_PATH;
                     next_q     = vlan_tagged ? 7'd5 : 7'd4;
+                    q_src      = Q_VLAN;
                 end else begin
                     next_phase = PH_KEY;
                     next_q     = ebase;
+                    q_src      = Q_EBASE;
                 end
             end
 
@@ -488,8 +524,10 @@ module atw_tel_capture #(
                     next_phase = PH_KEY;
                     next_step  = 4'd0;
                     next_q     = ebase;
+                    q_src      = Q_EBASE;
                 end else begin
                     next_q = q + 7'd4;
+                    q_src  = Q_INC4;
                 end
             end
 
@@ -498,22 +536,24 @@ module atw_tel_capture #(
                 case (pkey)
                     KEY_IPV4: begin
                         case (step)
-                            4'd0: next_q = q + 7'd2;
-                            4'd1: next_q = q + 7'd1;
-                            4'd2: next_q = q + 7'd1;
+                            4'd0: begin next_q = q + 7'd2; q_src = Q_INC2; end
+                            4'd1: begin next_q = q + 7'd1; q_src = Q_INC1; end
+                            4'd2: begin next_q = q + 7'd1; q_src = Q_INC1; end
                             4'd3: begin
                                 do_write    = 1'b1;
                                 write_index = 5'd7;
                                 format      = F_SHIFT;
                                 next_q      = q + 7'd1;
+                                q_src       = Q_INC1;
                             end
                             4'd4: begin
                                 do_write    = 1'b1;
                                 write_index = 5'd8;
                                 format      = F_SHIFT;
                                 next_q      = ports_dword;
+                                q_src       = Q_PORTS;
                             end
-                            4'd5: next_q = q + 7'd1;
+                            4'd5: begin next_q = q + 7'd1; q_src = Q_INC1; end
                             4'd6: begin
                                 do_write    = 1'b1;
                                 write_index = 5'd9;
@@ -531,11 +571,13 @@ module atw_tel_capture #(
                     KEY_IPV6: begin
                         if (step == 4'd0) begin
                             next_q = q + 7'd1;
+                            q_src  = Q_INC1;
                         end else if (step <= 4'd8) begin
                             do_write    = 1'b1;
                             write_index = 5'd6 + {1'b0, step};
                             format      = F_SHIFT;
                             next_q      = q + 7'd1;
+                            q_src       = Q_INC1;
                         end else if (step == 4'd9) begin
                             do_write    = 1'b1;
                             write_index = 5'd15;
@@ -560,20 +602,6 @@ module atw_tel_capture #(
         endcase
     end
 
-    reg [31:0] write_value;
-
-    always @(*) begin
-        case (format)
-            F_PATH:  write_value = {b0, b1, b2, 8'd0};
-            F_TYPE:  write_value = {b0, b1, 16'd0};
-            F_SHIFT: write_value = {prev[7:0], prev[15:8], b0, b1};
-            F_PORTS: write_value = ports_ok ? {proto, prev[7:0], prev[15:8], b0}
-                                            : {proto, 24'd0};
-            F_TAIL:  write_value = ports_ok ? {b1, 24'd0} : 32'd0;
-            default: write_value = {b0, b1, b2, b3};
-        endcase
-    end
-
     // key fields captured on the way
     wire take_ihl   = (phase == PH_KEY) && (pkey == KEY_IPV4) && (step == 4'd0);
     wire take_proto = (phase == PH_KEY) && (step == (pkey == KEY_IPV6 ? 4'd0 : 4'd1)) &&
@@ -584,6 +612,97 @@ module atw_tel_capture #(
     wire [6:0]  key_base   = {1'b0, split_shim ? slot_hops[proc_slot] : 4'd0, 2'b00} +
                              {4'd0, 3'd3 + {2'd0, split_shim} + {2'd0, vlan_tagged} +
                                     ((slot_key_type[proc_slot] == KEY_IPV6) ? 3'd2 : 3'd0)};
+
+    // pos and the walk tests after a step are selected by q_src from values
+    // formed for every source of the next dword from registers alone, so
+    // that the decode of the walk state meets only a select before the
+    // flip-flops. A step of one, two or four dwords moves to the next ring
+    // word when it leaves the word of q.
+    wire [6:0] q_inc1 = q + 7'd1;
+    wire [6:0] q_inc2 = q + 7'd2;
+    wire [6:0] q_inc4 = q + 7'd4;
+    wire [6:0] q_vlan = vlan_tagged ? 7'd5 : 7'd4;
+    wire [6:0] plen_dwords = plen[8:2];
+    wire       plen_part   = (plen[1:0] != 2'd0);
+
+    function [2:0] tests_of;            // {whole, partial, beyond}
+        input [6:0] dword_index;
+        input [6:0] length_dwords;
+        input       length_part;
+        begin
+            tests_of = {dword_index < length_dwords, dword_index == length_dwords,
+                        !(dword_index < length_dwords) &&
+                        !((dword_index == length_dwords) && length_part)};
+        end
+    endfunction
+
+    wire [2:0] tests_inc1  = tests_of(q_inc1, plen_dwords, plen_part);
+    wire [2:0] tests_inc2  = tests_of(q_inc2, plen_dwords, plen_part);
+    wire [2:0] tests_inc4  = tests_of(q_inc4, plen_dwords, plen_part);
+    wire [2:0] tests_vlan  = tests_of(q_vlan, plen_dwords, plen_part);
+    wire [2:0] tests_ebase = tests_of(ebase, plen_dwords, plen_part);
+    wire [2:0] tests_ports = tests_of(ports_dword, plen_dwords, plen_part);
+
+    wire [4:0] pos_next_word   = pos + 5'd1;
+    wire [4:0] pos_vlan        = pbase + 5'd1;
+    wire [4:0] pos_ebase       = pbase + ebase[6:2];
+    wire [4:0] pos_ports       = pbase + ports_dword[6:2];
+    wire [4:0] dist_same_word  = ring_dist + {4'd0, write_seen};
+    wire [4:0] dist_next_word  = ring_dist + {4'd0, write_seen} - 5'd1;
+    wire [4:0] dist_vlan       = ring_dist_base_now - 5'd1;
+    wire [4:0] dist_ebase      = ring_dist_base_now - ebase[6:2];
+    wire [4:0] dist_ports      = ring_dist_base_now - ports_dword[6:2];
+    wire       inc1_next_word  = (q[1:0] == 2'd3);
+    wire       inc2_next_word  = q[1];
+
+    reg [4:0] step_pos;
+    reg [4:0] step_dist;
+    reg       step_whole;
+    reg       step_partial;
+    reg       step_beyond;
+
+    always @(*) begin
+        step_pos  = pos;
+        step_dist = dist_same_word;
+        {step_whole, step_partial, step_beyond} = {whole, partial, beyond};
+        case (q_src)
+            Q_INC1: begin
+                if (inc1_next_word) begin
+                    step_pos  = pos_next_word;
+                    step_dist = dist_next_word;
+                end
+                {step_whole, step_partial, step_beyond} = tests_inc1;
+            end
+            Q_INC2: begin
+                if (inc2_next_word) begin
+                    step_pos  = pos_next_word;
+                    step_dist = dist_next_word;
+                end
+                {step_whole, step_partial, step_beyond} = tests_inc2;
+            end
+            Q_INC4: begin
+                step_pos  = pos_next_word;
+                step_dist = dist_next_word;
+                {step_whole, step_partial, step_beyond} = tests_inc4;
+            end
+            Q_VLAN: begin
+                step_pos  = pos_vlan;
+                step_dist = dist_vlan;
+                {step_whole, step_partial, step_beyond} = tests_vlan;
+            end
+            Q_EBASE: begin
+                step_pos  = pos_ebase;
+                step_dist = dist_ebase;
+                {step_whole, step_partial, step_beyond} = tests_ebase;
+            end
+            Q_PORTS: begin
+                step_pos  = pos_ports;
+                step_dist = dist_ports;
+                {step_whole, step_partial, step_beyond} = tests_ports;
+            end
+            default: ;
+        endcase
+    end
 
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
@@ -645,7 +764,41 @@ module atw_tel_capture #(
                     ihl <= ihl_seen;
                 if (take_proto)
                     proto <= (pkey == KEY_IPV6) ? b0 : b3;
-                pos     <= pbase + next_q[6:2];
+                pos     <= step_pos;
+            end
+        end
+    end
+
+    // The tests of the next cycle's walk state, loaded as the walk registers
+    // are: at the idle load, after a step, or kept with write_seen added.
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            write_seen  <= 1'b0;
+            ring_dist        <= 5'd31;
+            ring_dist_base   <= 5'd31;
+            whole       <= 1'b0;
+            partial     <= 1'b1;
+            beyond      <= 1'b1;
+            split_ready <= 1'b0;
+        end else begin
+            write_seen  <= write_word;
+            split_ready <= meta[proc_slot];
+            if (!proc_busy) begin
+                ring_dist      <= wptr_walk + ~next_base;
+                ring_dist_base <= wptr_walk + ~next_base;
+                whole     <= (next_len[8:2] != 7'd0);
+                partial   <= (next_len[8:2] == 7'd0);
+                beyond    <= (next_len[8:2] == 7'd0) && (next_len[1:0] == 2'd0);
+            end else begin
+                ring_dist_base <= ring_dist_base_now;
+                if (advance) begin
+                    ring_dist <= step_dist;
+                    whole     <= step_whole;
+                    partial   <= step_partial;
+                    beyond    <= step_beyond;
+                end else begin
+                    ring_dist    <= ring_dist + {4'd0, write_seen};
+                end
             end
         end
     end
@@ -655,13 +808,39 @@ module atw_tel_capture #(
             p1_valid <= 1'b0;
             p1_slot  <= 2'd0;
             p1_word  <= 5'd0;
-            p1_data  <= 32'd0;
+            p1_format <= F_ALIGNED;
+            p1_dword  <= 32'd0;
+            p1_prev   <= 16'd0;
+            p1_proto  <= 8'd0;
         end else begin
-            p1_valid <= advance && do_write;
-            p1_slot  <= proc_slot;
-            p1_word  <= write_index;
-            p1_data  <= write_value;
+            p1_valid  <= advance && do_write;
+            p1_slot   <= proc_slot;
+            p1_word   <= write_index;
+            p1_format <= format;
+            p1_dword  <= dword;
+            p1_prev   <= prev;
+            p1_proto  <= proto;
         end
+    end
+
+    wire [7:0] p1_b0 = p1_dword[7:0];
+    wire [7:0] p1_b1 = p1_dword[15:8];
+    wire [7:0] p1_b2 = p1_dword[23:16];
+    wire [7:0] p1_b3 = p1_dword[31:24];
+    wire       p1_ports_ok = (p1_proto == 8'd6) || (p1_proto == 8'd17);
+
+    reg [31:0] write_value;
+
+    always @(*) begin
+        case (p1_format)
+            F_PATH:  write_value = {p1_b0, p1_b1, p1_b2, 8'd0};
+            F_TYPE:  write_value = {p1_b0, p1_b1, 16'd0};
+            F_SHIFT: write_value = {p1_prev[7:0], p1_prev[15:8], p1_b0, p1_b1};
+            F_PORTS: write_value = p1_ports_ok ? {p1_proto, p1_prev[7:0], p1_prev[15:8], p1_b0}
+                                               : {p1_proto, 24'd0};
+            F_TAIL:  write_value = p1_ports_ok ? {p1_b1, 24'd0} : 32'd0;
+            default: write_value = {p1_b0, p1_b1, p1_b2, p1_b3};
+        endcase
     end
 
     // =========================================================================
@@ -675,14 +854,32 @@ module atw_tel_capture #(
     wire       stage_write = p1_valid || record_port;
     wire [6:0] stage_row   = p1_valid ? {p1_slot, p1_word}
                                       : {place_slot[0], 3'd0, record_word} + 7'd3;
-    wire [31:0] stage_in   = p1_valid ? p1_data : record_value;
+    wire [31:0] stage_in   = p1_valid ? write_value : record_value;
 
     (* ram_style = "block", no_rw_check *)
     reg [31:0] staging [0:127];
 
+    // The write is registered once more, next to the EBR, so that the
+    // report word formats and the record word select end at flip-flops. A
+    // request waits for this register as it waits for p1.
+    reg        st_valid;
+    reg [6:0]  st_row;
+    reg [31:0] st_data;
+
+    always @(posedge core_clk or posedge rst_core)
+        if (rst_core)
+            st_valid <= 1'b0;
+        else
+            st_valid <= stage_write;
+
+    always @(posedge core_clk) begin
+        st_row  <= stage_row;
+        st_data <= stage_in;
+    end
+
     always @(posedge core_clk)
-        if (stage_write)
-            staging[stage_row] <= stage_in;
+        if (st_valid)
+            staging[st_row] <= st_data;
 
     reg [31:0] staging_out;
 
@@ -700,11 +897,24 @@ module atw_tel_capture #(
     // =========================================================================
     wire [3:0] ev_ok    = busy & meta & last & rec & ~cut & ~lost & ~ev_sent;
     wire [3:0] can_req  = busy & pdone & rec & ~rq_out & ~cut & ~lost & (dg_due | pc_due) &
-                          ~record_pending & {4{!p1_valid}};
+                          ~record_pending & {4{!p1_valid && !st_valid}};
     wire [3:0] finished = ~busy | (rec & (cut | lost | (ev_sent & ~ev_open & ~dg_due & ~pc_due)));
 
-    wire       ev_now      = (ev_ok != 4'd0);
-    wire [1:0] ev_now_slot = index_of(oldest(ev_ok, older));
+    // The slot of the event is picked a cycle before the offer, so that the
+    // age select and the read of the hop RAM fall in separate cycles. A slot
+    // in ev_ok stays there until its event is taken, so a pick one cycle old
+    // names a slot whose event is still due, and the offer shows the state
+    // of two cycles before, as the request offer does.
+    reg  [3:0] ev_pick;
+
+    always @(posedge core_clk or posedge rst_core)
+        if (rst_core)
+            ev_pick <= 4'd0;
+        else
+            ev_pick <= oldest(ev_ok, older);
+
+    wire       ev_now      = (ev_pick != 4'd0);
+    wire [1:0] ev_now_slot = index_of(ev_pick);
 
     // A slot may request once every older slot is finished. A slot that can
     // request is never finished, so at most one slot passes.
@@ -727,20 +937,49 @@ module atw_tel_capture #(
         else
             offer_pick <= offer_open;
 
-    wire       offer_now      = (offer_pick != 4'd0);
-    wire [1:0] offer_slot     = index_of(offer_pick);
-    wire offer_postcard = !dg_due[offer_slot];
-    wire [1:0] offer_key  = slot_key_type[offer_slot];
-    wire [3:0] offer_hops = slot_hops[offer_slot];
-    // content ends after the key, and after the path in a digest report
-    wire [5:0] offer_pc_end = (offer_key == KEY_IPV6) ? 6'd17 : 6'd11;
-    wire [5:0] offer_dg_end = slot_dg_end[offer_slot];
-    wire [2:0] blocks_dg    = slot_dg_blocks[offer_slot];
-    wire [5:0] offer_end    = offer_postcard ? offer_pc_end : offer_dg_end;
+    // The fields of the offer are formed for every slot and combined by an
+    // AND-OR with the one-hot pick, so that no index decode and 4:1 select
+    // lie between offer_pick and the offer registers. With no pick the
+    // fields are zero, and the stage reads them only with rq_offer.
+    wire       offer_now = (offer_pick != 4'd0);
+    reg  [1:0] offer_slot;
+    reg        offer_postcard;
+    reg  [1:0] offer_key;
+    reg  [3:0] offer_hops;
+    reg  [5:0] offer_end;
+    reg  [2:0] offer_blocks;
+    reg  [3:0] offer_flags;
+    reg  [5:0] offer_bin;
+    integer    f;
 
-    // whole 8-word blocks up to the content end
-    wire [2:0] blocks_pc    = (offer_key == KEY_IPV6) ? 3'd3 : 3'd2;
-    wire [2:0] offer_blocks = offer_postcard ? blocks_pc : blocks_dg;
+    always @(*) begin
+        offer_slot     = 2'd0;
+        offer_postcard = 1'b0;
+        offer_key      = 2'd0;
+        offer_hops     = 4'd0;
+        offer_end      = 6'd0;
+        offer_blocks   = 3'd0;
+        offer_flags    = 4'd0;
+        offer_bin      = 6'd0;
+        for (f = 0; f < 4; f = f + 1)
+            if (offer_pick[f]) begin
+                offer_slot     = offer_slot     | f[1:0];
+                offer_postcard = offer_postcard | !dg_due[f];
+                offer_key      = offer_key      | slot_key_type[f];
+                offer_hops     = offer_hops     | slot_hops[f];
+                // content ends after the key, and after the path in a digest
+                // report, in whole 8-word blocks
+                offer_end      = offer_end      | (!dg_due[f] ?
+                                    ((slot_key_type[f] == KEY_IPV6) ? 6'd17 : 6'd11) :
+                                    slot_dg_end[f]);
+                offer_blocks   = offer_blocks   | (!dg_due[f] ?
+                                    ((slot_key_type[f] == KEY_IPV6) ? 3'd3 : 3'd2) :
+                                    slot_dg_blocks[f]);
+                offer_flags    = offer_flags    | (!dg_due[f] ? 4'd0 :
+                                    {1'b0, slot_bad[f], slot_noentry[f], slot_new[f]});
+                offer_bin      = offer_bin      | (!dg_due[f] ? 6'd0 : slot_bin[f]);
+            end
+    end
 
     // hop latency and ingress port of the record, read only for the event
     reg [34:0] event_hop [0:3];
@@ -774,11 +1013,7 @@ module atw_tel_capture #(
             rq_offer_postcard <= offer_postcard;
             rq_offer_words    <= {offer_blocks, 3'd0};
             rq_offer_end      <= offer_end;
-            rq_offer_word2    <= {offer_key, offer_hops,
-                                  offer_postcard ? 4'd0 : {1'b0, slot_bad[offer_slot],
-                                                           slot_noentry[offer_slot],
-                                                           slot_new[offer_slot]},
-                                  2'd0, offer_postcard ? 6'd0 : slot_bin[offer_slot]};
+            rq_offer_word2    <= {offer_key, offer_hops, offer_flags, 2'd0, offer_bin};
         end
     end
 
@@ -814,6 +1049,20 @@ module atw_tel_capture #(
                              (md_fields[1:0] == KEY_IPV4) ? 3'd5 : 3'd1;
     wire [4:0] limit_word  = {1'b0, md_shim ? md_fields[5:2] : 4'd0} + {2'd0, limit_key};
 
+    // The next value of the stop flag after a cycle without a descriptor.
+    // The key limit is taken from the registered metadata, so that the
+    // metadata bus and the limit sum stay off the flag: in the first cycle
+    // after the metadata arrives the flag leaves past_key out, and one word
+    // beyond the key limit can still be written.
+    wire [4:0] iface_words_next = (take_word && iface_words != 5'd31) ? iface_words + 5'd1
+                                                                      : iface_words;
+    wire       iface_walk_end   = proc_busy && (proc_slot == iface_slot) &&
+                                  (aborted || (advance && finish));
+    wire       iface_stop_next  = !eg_desc_valid &&
+                                  (lost[iface_slot] || overflow || pdone[iface_slot] ||
+                                   iface_walk_end ||
+                                   (iface_meta && (iface_words_next > iface_limit)));
+
     integer s;
 
     assign busy_next = (busy & ~free_now) | ({3'd0, alloc} << free_slot);
@@ -847,6 +1096,7 @@ module atw_tel_capture #(
             iface_words    <= 5'd0;
             iface_meta     <= 1'b0;
             iface_limit    <= 5'd0;
+            iface_stop     <= 1'b0;
             wptr           <= 5'd0;
             ring_full      <= 1'b0;
             drop_count     <= 3'd0;
@@ -863,6 +1113,8 @@ module atw_tel_capture #(
             if (write_word)
                 wptr <= wptr + 5'd1;
             ring_full <= (ring_used == 5'd15) || (ring_used == 5'd16);
+
+            iface_stop <= iface_stop_next;
 
             // copy on the interface
             if (eg_desc_valid) begin
@@ -1027,13 +1279,20 @@ module atw_tel_capture #(
         end
     endfunction
 
+    reg [4:0] wptr_walk_before;
+    reg       meta_before;
+    reg       iface_md_before;
+
     // slots whose walk has not ended, leaving out one that ends now
     wire [3:0] walk_open = need & ~({3'd0, proc_busy && advance && finish} << proc_slot);
 
     integer j;
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
-            checked <= 4'd0;
+            checked          <= 4'd0;
+            wptr_walk_before <= 5'd0;
+            meta_before      <= 1'b0;
+            iface_md_before  <= 1'b0;
         end else begin
             if (alloc) begin
                 seen_count[free_slot] <= 12'd0;
@@ -1059,6 +1318,20 @@ module atw_tel_capture #(
                                  {slot_bad[s], slot_shim[s], slot_hops[s], slot_key_type[s]});
                 end
 
+            // the registered walk tests against their definitions
+            if (proc_busy && ((whole != (q < plen[8:2])) || (partial != (q == plen[8:2])) ||
+                              (beyond != (!(q < plen[8:2]) &&
+                                          !((q == plen[8:2]) && (plen[1:0] != 2'd0)))) ||
+                              (ring_dist != wptr_walk_before + ~pos) ||
+                              (ring_dist_base != wptr_walk_before + ~pbase) ||
+                              (split_ready != meta_before) ||
+                              (pos != pbase + q[6:2])))
+                $display("ERROR atw_tel_capture %0d: registered walk test differs", PORT);
+            if (proc_busy && advance && (step_pos != pbase + next_q[6:2]))
+                $display("ERROR atw_tel_capture %0d: next dword source differs", PORT);
+            wptr_walk_before <= wptr_walk;
+            meta_before      <= meta[proc_slot];
+
             if (eg_desc_valid && iface_busy && !(iface_last && tel_rec_valid && !iface_rec))
                 $display("ERROR atw_tel_capture %0d: descriptor before the last copy ended", PORT);
 
@@ -1066,6 +1339,20 @@ module atw_tel_capture #(
             if (eg_desc_valid && (walk_open != 4'd0))
                 $display("ERROR atw_tel_capture %0d: descriptor before the previous walk ended",
                          PORT);
+            // the registered stop flag of the interface copy
+            if (iface_busy && iface_has_slot &&
+                (iface_stop != (lost[iface_slot] || pdone[iface_slot] || past_key)) &&
+                !(iface_md_before && !iface_stop && past_key))
+                $display("ERROR atw_tel_capture %0d: interface stop flag differs", PORT);
+            iface_md_before <= md_valid && (md_slot == iface_slot) && !eg_desc_valid;
+
+            // an event offer two cycles old is taken only while still due
+            if (ev_take && !ev_ok[ev_slot])
+                $display("ERROR atw_tel_capture %0d: event taken without a due event", PORT);
+
+            // the AND-OR of the offer fields needs at most one pick
+            if ((offer_pick & (offer_pick - 4'd1)) != 4'd0)
+                $display("ERROR atw_tel_capture %0d: more than one slot may request", PORT);
             if (tel_rec_valid && (!iface_busy || iface_rec))
                 $display("ERROR atw_tel_capture %0d: record without a copy", PORT);
             if (rec_write && place_valid[3] && !record_move[2])

@@ -896,20 +896,26 @@ while that of the logic fell below 5 %, and the runs were stopped after
 about three minutes. The unit does not meet the target on any seed, as
 listed below. The first two columns are from earlier runs.
 
-=======  =========  =========  =========  =========  =========
-Seed     7687471    8fec726    2af4ec4    73f2a0c    8d4572c
-=======  =========  =========  =========  =========  =========
-1        105.5 MHz  109.3 MHz  113.2 MHz  122.4 MHz  130.5 MHz
-2        104.1 MHz  109.0 MHz  111.0 MHz  115.4 MHz  114.6 MHz
-3        100.3 MHz  104.1 MHz  Not run    Not run    117.9 MHz
-=======  =========  =========  =========  =========  =========
+=======  =========  =========  =========  =========  =========  =========
+Seed     7687471    8fec726    2af4ec4    73f2a0c    8d4572c    75fd421
+=======  =========  =========  =========  =========  =========  =========
+1        105.5 MHz  109.3 MHz  113.2 MHz  122.4 MHz  130.5 MHz  129.7 MHz
+2        104.1 MHz  109.0 MHz  111.0 MHz  115.4 MHz  114.6 MHz  128.0 MHz
+3        100.3 MHz  104.1 MHz  Not run    Not run    117.9 MHz  128.6 MHz
+=======  =========  =========  =========  =========  =========  =========
 
-On commit 8d4572c the worst paths of all three seeds run in the walk of one
+On commit 8d4572c the worst paths of all three seeds ran in the walk of one
 capture unit, from the walk state or pos through the ring test and advance
 to the enables of the walk registers, with 5.7 to 6.8 ns of the 7.7 to
-8.7 ns in routing. The next paths end at the registered pick of the
-next walk, at the staging write register and, on seed 2, at the enable of
-wptr_walk. Hold was not examined.
+8.7 ns in routing. Commit 75fd421 registers those tests and the other paths
+that followed them out of context in turn (the ring write enable, the
+report word formats, the offer fields and the event pick). Its worst paths
+run from the walk state through the decode of the next dword to pos and
+its enable, and on seed 2 to the interface stop flag, seven to eight LUT
+levels with 5.9 to 6.2 ns of the 7.7 to 7.8 ns in routing. The unit grew
+from 9,431 to 10,680 LUT4 and from 458 to 794 CCU2C, mostly in the values
+formed in parallel for each source of the next dword. Hold was not
+examined.
 
 13.4 Digest Event and Verdict
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

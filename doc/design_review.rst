@@ -176,8 +176,10 @@ bridge reset, and by tel_bridge_new_flows at the top level, which fails when
 the gate is removed from the digest events. DR-29 is closed on 8d4572c. Its
 walk assertion fired once in the stage case walkover, as that case requires,
 and not in the fifteen telemetry cases of the short suite or in tel_rate_8k.
-The top-level suites do not count the ERROR lines of the RTL, so their
-simulator logs were searched for it. The descriptor spacing of 51 cycles
+The top-level suites did not then count the ERROR lines of the RTL, so
+their simulator logs were searched for it. A top-level case now fails on any
+such line, and the short suite passed with that rule on the capture unit's
+registered walk tests. The descriptor spacing of 51 cycles
 covers grants that are not held, and a held grant rests on the assertion
 alone. DR-26 stays open. The crossing
 check passes on the router1 route of the ninth whole-device run, whose

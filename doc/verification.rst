@@ -580,7 +580,10 @@ builds and run folders away from ``build/tb/``, so that two runs on one tree
 do not overwrite each other's simulator. Builds and run folders go to
 ``build/tb/`` by default, and each run folder keeps the stimulus, ``capture.txt``,
 ``sim.log`` and ``check.log``. Verilator is run with ``-j 3`` and ``-O1`` and
-never with ``-march=native``, and at most three cases run at once.
+never with ``-march=native``, and at most three cases run at once. A case
+fails when its ``sim.log`` holds any line of a simulation check of the RTL
+(a line that starts with ``ERROR atw_``), whatever the testbench and the
+checker say.
 
 The FX3 reset pulse and PLL B lock qualification last 1.31 ms each, so the
 short and full-rate builds cut both counters to 4,096 cycles with

@@ -348,7 +348,7 @@ module atw_tel_capture #(
     reg [8:0]  plen;
     reg [4:0]  pbase;
     reg [1:0]  pkey;
-    reg [3:0]  phops;
+    reg [3:0]  path_left;
 
     // A slot with nothing left to report is freed at once, and a walk still
     // running for it stops after the step of that cycle. Its last three writes
@@ -429,6 +429,7 @@ module atw_tel_capture #(
     reg        write_seen;
     reg  [4:0] ring_dist;
     reg  [4:0] ring_dist_base;
+    reg        dist_owed;
     reg        whole;
     reg        partial;
     reg        beyond;
@@ -497,8 +498,8 @@ module atw_tel_capture #(
                 end
             end
 
-            // wait for the metadata, which only loads ebase, pkey, phops
-            // and path_next here
+            // wait for the metadata, which only loads ebase, pkey,
+            // path_left and path_next here
             PH_SPLIT: next_phase = PH_JUMP;
 
             // the jump that the metadata decided, one cycle later
@@ -520,7 +521,7 @@ module atw_tel_capture #(
                 do_write    = 1'b1;
                 write_index = 5'd7 + key_words + {1'b0, path_index};
                 format      = F_PATH;
-                if (path_index + 4'd1 == phops) begin
+                if (path_left == 4'd0) begin
                     next_phase = PH_KEY;
                     next_step  = 4'd0;
                     next_q     = ebase;
@@ -647,11 +648,18 @@ module atw_tel_capture #(
     wire [4:0] pos_vlan        = pbase + 5'd1;
     wire [4:0] pos_ebase       = pbase + ebase[6:2];
     wire [4:0] pos_ports       = pbase + ports_dword[6:2];
-    wire [4:0] dist_same_word  = ring_dist + {4'd0, write_seen};
-    wire [4:0] dist_next_word  = ring_dist + {4'd0, write_seen} - 5'd1;
-    wire [4:0] dist_vlan       = ring_dist_base_now - 5'd1;
-    wire [4:0] dist_ebase      = ring_dist_base_now - ebase[6:2];
-    wire [4:0] dist_ports      = ring_dist_base_now - ports_dword[6:2];
+    // A jump takes its distance from ring_dist_base without this cycle's
+    // write_seen, which dist_owed adds back in the next cycle, so that each
+    // distance is one adder from registers. Until then the walk sees one
+    // word fewer, which can only make it wait.
+    wire [1:0] dist_credit     = {write_seen & dist_owed, write_seen ^ dist_owed};
+    wire [4:0] dist_step       = (dist_credit == 2'd0) ? 5'd31 : {4'd0, dist_credit[1]};
+    wire [4:0] dist_same_word  = ring_dist + {3'd0, dist_credit};
+    wire [4:0] dist_next_word  = ring_dist + dist_step;
+    wire [4:0] dist_vlan       = ring_dist_base - 5'd1;
+    wire [4:0] dist_ebase      = ring_dist_base - ebase[6:2];
+    wire [4:0] dist_ports      = ring_dist_base - ports_dword[6:2];
+    wire       jump_src        = (q_src == Q_VLAN) || (q_src == Q_EBASE) || (q_src == Q_PORTS);
     wire       inc1_next_word  = (q[1:0] == 2'd3);
     wire       inc2_next_word  = q[1];
 
@@ -723,7 +731,7 @@ module atw_tel_capture #(
             plen        <= 9'd0;
             pbase       <= 5'd0;
             pkey        <= 2'd0;
-            phops       <= 4'd0;
+            path_left   <= 4'd0;
         end else if (!proc_busy) begin
             // loaded while idle whether or not the walk starts
             proc_busy  <= start;
@@ -755,11 +763,13 @@ module atw_tel_capture #(
                 if (phase == PH_SPLIT) begin
                     ebase     <= key_base;
                     pkey      <= slot_key_type[proc_slot];
-                    phops     <= slot_hops[proc_slot];
+                    path_left <= slot_hops[proc_slot] - 4'd1;
                     path_next <= slot_shim[proc_slot] && (slot_hops[proc_slot] != 4'd0);
                 end
-                if (phase == PH_PATH)
+                if (phase == PH_PATH) begin
                     path_index <= path_index + 4'd1;
+                    path_left  <= path_left - 4'd1;
+                end
                 if (take_ihl)
                     ihl <= ihl_seen;
                 if (take_proto)
@@ -773,31 +783,35 @@ module atw_tel_capture #(
     // are: at the idle load, after a step, or kept with write_seen added.
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
-            write_seen  <= 1'b0;
-            ring_dist        <= 5'd31;
-            ring_dist_base   <= 5'd31;
-            whole       <= 1'b0;
-            partial     <= 1'b1;
-            beyond      <= 1'b1;
-            split_ready <= 1'b0;
+            write_seen     <= 1'b0;
+            ring_dist      <= 5'd31;
+            dist_owed      <= 1'b0;
+            ring_dist_base <= 5'd31;
+            whole          <= 1'b0;
+            partial        <= 1'b1;
+            beyond         <= 1'b1;
+            split_ready    <= 1'b0;
         end else begin
             write_seen  <= write_word;
             split_ready <= meta[proc_slot];
             if (!proc_busy) begin
                 ring_dist      <= wptr_walk + ~next_base;
+                dist_owed      <= 1'b0;
                 ring_dist_base <= wptr_walk + ~next_base;
-                whole     <= (next_len[8:2] != 7'd0);
-                partial   <= (next_len[8:2] == 7'd0);
-                beyond    <= (next_len[8:2] == 7'd0) && (next_len[1:0] == 2'd0);
+                whole          <= (next_len[8:2] != 7'd0);
+                partial        <= (next_len[8:2] == 7'd0);
+                beyond         <= (next_len[8:2] == 7'd0) && (next_len[1:0] == 2'd0);
             end else begin
                 ring_dist_base <= ring_dist_base_now;
                 if (advance) begin
                     ring_dist <= step_dist;
+                    dist_owed <= jump_src && write_seen;
                     whole     <= step_whole;
                     partial   <= step_partial;
                     beyond    <= step_beyond;
                 end else begin
-                    ring_dist    <= ring_dist + {4'd0, write_seen};
+                    ring_dist <= dist_same_word;
+                    dist_owed <= 1'b0;
                 end
             end
         end
@@ -1322,7 +1336,7 @@ module atw_tel_capture #(
             if (proc_busy && ((whole != (q < plen[8:2])) || (partial != (q == plen[8:2])) ||
                               (beyond != (!(q < plen[8:2]) &&
                                           !((q == plen[8:2]) && (plen[1:0] != 2'd0)))) ||
-                              (ring_dist != wptr_walk_before + ~pos) ||
+                              (ring_dist + {4'd0, dist_owed} != wptr_walk_before + ~pos) ||
                               (ring_dist_base != wptr_walk_before + ~pbase) ||
                               (split_ready != meta_before) ||
                               (pos != pbase + q[6:2])))

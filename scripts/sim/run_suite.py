@@ -163,7 +163,13 @@ def run_top_case(simulator, case_path, suite, wall_limit):
                                directory], stdout=handle, stderr=subprocess.STDOUT).returncode
     detail = "tb %s, %.1f us simulated in %.0f s\n%s" % (
         match.group(1), float(match.group(3)) / 1000.0, elapsed, tail(check_log, 60))
-    passed = match.group(1) == "PASS" and code == 0
+
+    # every report of a simulation check in the RTL is a failure
+    with open(log, errors="replace") as handle:
+        rtl_errors = [line.rstrip() for line in handle if line.startswith("ERROR atw_")]
+    if rtl_errors:
+        detail += "\nRTL checks reported %d times, first: %s" % (len(rtl_errors), rtl_errors[0])
+    passed = match.group(1) == "PASS" and code == 0 and not rtl_errors
     return Result(name, passed, detail)
 
 

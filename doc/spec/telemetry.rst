@@ -501,6 +501,15 @@ The capture unit of port p observes the egress interface of its port
 (eg_desc_valid, eg_len, eg_valid, eg_ready, eg_sop, eg_eop, eg_mod, eg_data)
 without driving any of it, so egress never waits for telemetry.
 
+atw_tel_stage registers eg_head and the observed egress signals and hop
+records of every port once on entry (2,280 flip-flops), and its units see
+them one core cycle late. The buffer and the egress ports lie on other parts
+of the device, and without the register their handshakes routed straight
+into the ring write enables of the capture units, which was the worst
+core_clk path of a whole-device route. Every observed signal takes the same
+delay, so the order of descriptors, words and records is kept, and every
+cycle count in this chapter is taken from the registered signals.
+
 13.3 Capture and Staging
 ^^^^^^^^^^^^^^^^^^^^^^^^
 

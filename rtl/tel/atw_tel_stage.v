@@ -99,6 +99,47 @@ module atw_tel_stage (
     // =========================================================================
     //  Metadata unit
     // =========================================================================
+    // =========================================================================
+    //  Egress observation register
+    // =========================================================================
+    // The stage watches the egress interface and the hop records one cycle
+    // late, through one register stage, so that the buffer's and the egress
+    // ports' handshakes do not route straight into the ring write enables and
+    // the metadata queue. The stage only observes, and every observed signal
+    // takes the same delay, so their order is kept.
+    reg  [7:0]    obs_desc_valid;
+    reg  [95:0]   obs_len;
+    reg  [87:0]   obs_head;
+    reg  [7:0]    obs_valid;
+    reg  [7:0]    obs_ready;
+    reg  [7:0]    obs_eop;
+    reg  [1023:0] obs_data;
+    reg  [7:0]    obs_rec_valid;
+    reg  [1023:0] obs_record;
+    reg  [7:0]    obs_cut;
+
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            obs_desc_valid <= 8'd0;
+            obs_valid      <= 8'd0;
+            obs_rec_valid  <= 8'd0;
+        end else begin
+            obs_desc_valid <= eg_desc_valid;
+            obs_valid      <= eg_valid;
+            obs_rec_valid  <= tel_rec_valid;
+        end
+    end
+
+    always @(posedge core_clk) begin
+        obs_len    <= eg_len;
+        obs_head   <= eg_head;
+        obs_ready  <= eg_ready;
+        obs_eop    <= eg_eop;
+        obs_data   <= eg_data;
+        obs_record <= tel_record;
+        obs_cut    <= tel_cut;
+    end
+
     wire [7:0]   md_request;
     wire [15:0]  md_request_slot;
     wire         md_valid;
@@ -130,8 +171,8 @@ module atw_tel_stage (
         .ing_head_valid  (ing_head_valid),
         .ing_head_stored (ing_head_stored),
         .ing_head_cell   (ing_head_cell),
-        .eg_desc_valid   (eg_desc_valid),
-        .eg_head         (eg_head),
+        .eg_desc_valid   (obs_desc_valid),
+        .eg_head         (obs_head),
         .md_request      (md_request),
         .md_request_slot (md_request_slot),
         .md_valid        (md_valid),
@@ -216,15 +257,15 @@ module atw_tel_stage (
             atw_tel_capture #(.PORT(PORT)) u_capture (
                 .core_clk            (core_clk),
                 .rst_core            (rst_core),
-                .eg_desc_valid       (eg_desc_valid[p]),
-                .eg_len              (eg_len[12*p +: 12]),
-                .eg_valid            (eg_valid[p]),
-                .eg_ready            (eg_ready[p]),
-                .eg_eop              (eg_eop[p]),
-                .eg_data             (eg_data[128*p +: 128]),
-                .tel_rec_valid       (tel_rec_valid[p]),
-                .tel_record          (tel_record[128*p +: 128]),
-                .tel_cut             (tel_cut[p]),
+                .eg_desc_valid       (obs_desc_valid[p]),
+                .eg_len              (obs_len[12*p +: 12]),
+                .eg_valid            (obs_valid[p]),
+                .eg_ready            (obs_ready[p]),
+                .eg_eop              (obs_eop[p]),
+                .eg_data             (obs_data[128*p +: 128]),
+                .tel_rec_valid       (obs_rec_valid[p]),
+                .tel_record          (obs_record[128*p +: 128]),
+                .tel_cut             (obs_cut[p]),
                 .cfg_postcard_period (cfg_postcard_period),
                 .md_request          (md_request[p]),
                 .md_request_slot     (md_request_slot[2*p +: 2]),

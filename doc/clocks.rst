@@ -284,7 +284,8 @@ rst_core     Lookup          Parser, pending queue and both FIFOs are emptied, t
 rst_core     Buffer          Queues, frames awaiting a result and output FIFOs are          Buffer 9
                              emptied and the free list is rebuilt. Until then frames are
                              not stored and eg_req is answered with eg_none. The copies
-                             discarded from the queues are reported after the reset
+                             discarded from the queues and the frames lost ahead of them
+                             are reported after the reset
 rst_core     Egress          The rewrite unit is cleared and the TX FIFO flushed. The MAC   Egress Path 7
                              ends its frame with TX_ER, which counts in TX_CUT, and
                              grants again 16 cycles after the reset ends. Frames taken

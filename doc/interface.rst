@@ -79,7 +79,7 @@ by the host to the command socket, and each command gets one response on the
 response socket, in command order. The socket addresses, flags, command and
 response layouts and status codes are in the bridge chapter, sections 3 to 6.
 A register access reaches the register bus at most about 1 us after its
-command is read, and a counter access waits up to 194 core cycles more for
+command is read, and a counter access waits up to 195 core cycles more for
 the statistics sweep.
 
 The report socket carries the ordered report stream. Its framing is in the

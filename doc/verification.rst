@@ -315,6 +315,13 @@ option expect_export_stalled 1             export_stalled must rise
 option max_backlog_gap_bytes N             Longest idle gap at a port while
                                            it has a copy queued, in byte
                                            times
+expect account NAME ...                    Frame account of section 4.2
+                                           with these counters
+allow rx_discard                           Committed frames may be lost in
+                                           the RX FIFOs at a core reset
+option reset_waiting N,                    At least N core resets meet a
+option reset_admission N                   frame waiting for its result, or
+                                           one in the admit or enqueue stage
 =========================================  =================================
 
 A frame takes ``da``, ``sa`` (a MAC address, or a number that is added to
@@ -384,8 +391,10 @@ a capture that a correct switch would give and then breaks it in seven ways
 (a changed byte, a missing frame, a hop latency 15 ns off, a flow out of
 order, a wrong counter, no end line, a testbench error). The report checks
 and the rate and reset targets add 20 broken captures and six good ones,
-listed in section 4.1, and the late-start check one broken and two good. The short suite runs it first and fails unless every
-good capture passes and every broken one fails.
+listed in section 4.1, the late-start check one broken and two good, and
+the frame account of section 4.2 five broken and two good. The short suite
+runs it first and fails unless every good capture passes and every broken
+one fails.
 
 The checker prints the latency error range, the pin-to-pin latency per egress
 length and the frame rate per port, which are the figures the run records
@@ -538,6 +547,37 @@ FLAGA stretch, access after a
 reset beyond their limits
 =============================  ===============================================
 
+4.2 Frame Account
+~~~~~~~~~~~~~~~~~
+
+A case with an ``expect account`` line must account for every frame that its
+PHYs sent. The testbench logs the port of every frame end that the buffer's
+input register takes from the ingress bus. At every rise of rst_core it also
+logs, from the cycle before, the frames whose end the buffer had counted and
+whose result it had not yet taken, and the frames in its admit and enqueue
+stages. The checker then demands the following, for cases that send good
+frames only and expect every frame at every port that the model gives it:
+
+* the frames sent equal RX_FRAMES, RX_TRUNCATED and RX_OVERFLOW summed over
+  the ports,
+* no port puts more frames on the ingress bus than its RX_FRAMES, and any
+  fewer are committed frames discarded in the RX FIFO, which fail the case
+  unless it allows them with ``allow rx_discard``,
+* a frame leaves intact at every port of its copies or at none,
+* the frames that reached the ingress bus and did not leave equal the sum of
+  the counters named on the ``expect account`` line,
+* with ``option reset_waiting N`` or ``reset_admission N``, at least N core
+  resets after the host's first access met a frame waiting for its result,
+  or one in the admit or enqueue stage.
+
+The counters named in the account are exempt from the comparison with the
+model, and so are RX_TRUNCATED and RX_OVERFLOW, whose frames depend on the
+reset's timing. The self-test gives a capture with every frame delivered and
+one with a frame lost and counted in ING_RESET, which pass, and five that
+fail: the frame lost without a count, lost and counted twice, lost in an RX
+FIFO, a receive counter one too high, and a reset census that shows no
+frame in admission.
+
 5 Running
 ---------
 
@@ -606,13 +646,16 @@ the Short Simulation Suite record (section 10, 47 cases on commit 1b03797
 with the RTL of e4f01b1), except for late_start_backlog, whose state is that
 of its run on the RTL of 2af4ec4, and rxc_return_early, which failed on the
 RTL of 2af4ec4 (RX_OVERFLOW 1 against 2) and passes with the held-start
-count of the receive port. DR rows refer to the design review.
+count of the receive port. reset_core_inflight failed on the RTL of 25dc1e3,
+where 3,155 frames reached the buffer and were not delivered while the
+account counters held 3,133, and passes with ING_RESET, which counts the 22
+others. DR rows refer to the design review.
 
 =====================  =========================================  ===========  =====
 Test                   Checks                                     Covers       State
 =====================  =========================================  ===========  =====
-checker_selftest       Checker passes nine correct captures and   Checker      pass
-                       fails 28 broken ones
+checker_selftest       Checker passes 11 correct captures and     Checker      pass
+                       fails 33 broken ones
 selftest               PHY loopback through IDDRX1F and ODDRX1F,  DR-02,       pass
                        PLL frequencies, phase and lock, DELAYG,   models
                        Gray check failing on two bad inputs
@@ -665,6 +708,14 @@ late_start_backlog     Eight sink ports at line rate, 64 to 104-  Rates        p
 reset_core             CONTROL core reset in traffic, access at   Resets       pass
                        once, frames into the rebuild counted on
                        ING_NOCELL, frames after it delivered
+reset_core_inflight    Ten CONTROL core resets 40 us apart with   Resets       pass
+                       every port at line rate, frame account of
+                       section 4.2 (ING_RESET, QUEUE_FLUSHED,
+                       ING_NOCELL, ING_NOTREADY, TX_LOST,
+                       TX_CUT, CONG_DROP0), resets that meet
+                       frames waiting for a result and in
+                       admission, frames after the last rebuild
+                       delivered
 reset_pkt              As reset_core for pkt_clk, ING_NOTREADY,   Resets       pass
                        relearning
 reset_tx               CONTROL tx reset in traffic, hop latency   DR-03        pass
@@ -801,10 +852,12 @@ in the reset cases, where the verdicts are not predicted. The
 PPS input is not checked against TOD_LO beyond the alignment flag, because the
 specification does not give the PPS input delay.
 
-The testbench reaches into the design by name in five places: the bridge's DQ
+The testbench reaches into the design by name in six places: the bridge's DQ
 enable register, the rx_clk reset of each port, the FX3 reset counter that the
-short suite moves ahead, the digest events of the telemetry stage, and the
-Gray bindings. A renamed signal stops the build rather than passing silently.
+short suite moves ahead, the digest events of the telemetry stage, the
+buffer's frame and result counts and stage flags for the reset census of
+section 4.2, and the Gray bindings. A renamed signal stops the build rather
+than passing silently.
 Runs are repeatable for one build, but a rebuild can order events of the same
 instant in different clock domains differently, so cycle-level details such
 as which frame a reset cuts can change between builds.
@@ -818,6 +871,13 @@ where the checker fails the case instead of judging it. The event times come
 from the design itself, so the case shows that events offered while
 rst_bridge is asserted never reach the digest unit, but not the exact cycle
 at which rpt_closed rises or falls.
+
+A frame is in the admit or enqueue stage in about one core cycle of four at
+line rate, so reset_core_inflight makes ten resets and needs one of them to
+meet such a frame. On the present RTL three do, and seven meet frames that
+wait for their results. A change that moves the phase of the resets can
+leave none in admission, and the case then fails on that check instead of
+passing without having tested the stage.
 
 In reset_port_enable the frames that follow the re-enable in the same burst
 are allowed to drop, so that test does not prove that the first frame after

@@ -226,6 +226,25 @@ module atw_tb_top;
         if (dut.dg_ev_valid && log_fd != 0)
             $fwrite(log_fd, "DGEV %0.3f %0d %08x\n", $realtime, dut.dg_ev_port, dut.dg_ev_flow_hash);
 
+    // Frame ends on the ingress bus as the buffer's input register takes
+    // them, so that the checker can tell a frame lost in an RX FIFO from one
+    // lost inside the buffer. At each rise of rst_core the frames that the
+    // buffer held at the edge before are logged: those whose result it had
+    // not yet taken, and those in the admit and enqueue stages.
+    reg [9:0] census_waiting;
+    reg [1:0] census_admission;
+
+    always @(posedge dut.core_clk) begin
+        if (dut.ing_valid && dut.ing_eop && log_fd != 0)
+            $fwrite(log_fd, "INGE %0.3f %0d\n", $realtime, dut.ing_port);
+        census_waiting   = dut.u_buffer.frame_seq - dut.u_buffer.result_seq;
+        census_admission = {1'b0, dut.u_buffer.a_valid} + {1'b0, dut.u_buffer.b_valid};
+    end
+
+    always @(posedge dut.rst_core)
+        if (log_fd != 0)
+            $fwrite(log_fd, "RSTQ %0.3f %0d %0d\n", $realtime, census_waiting, census_admission);
+
     always @(posedge dut.core_clk)
         if (dut.reg_req) begin
             if (log_fd != 0)

@@ -62,10 +62,13 @@ ev_queue_flush          8      Pulse in bit p. Copies queued for port p were
                                discarded by a flush or a core_clk reset
 ev_queue_flush_count    96     Copies discarded, in bits 12p+11:12p, valid
                                with ev_queue_flush
+ev_ing_reset            1      Pulse. Frames not yet queued were lost to a
+                               core_clk reset
+ev_ing_reset_count      10     Frames lost, valid with ev_ing_reset
 ======================  =====  ===============================================
 
-por_core clears only the registers that report discarded copies, which must
-outlive a core_clk reset. por_pkt is taken but not used.
+por_core clears only the registers that report discarded copies and lost
+frames, which must outlive a core_clk reset. por_pkt is taken but not used.
 
 3 Ingress and Cell Allocation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -414,9 +417,9 @@ Reset      Effect
 =========  ==================================================================
 rst_core   Every core_clk register returns to its reset value. Queues,
            frames awaiting a result and output FIFOs are emptied, and frames
-           in flight are lost. The free list is rebuilt. Until it is ready,
-           frames on the ingress bus are not stored and eg_req is answered
-           with eg_none
+           in flight are lost and counted. The free list is rebuilt. Until it
+           is ready, frames on the ingress bus are not stored and eg_req is
+           answered with eg_none
 rst_pkt    The free list is rebuilt. The core side sees the reset within
            four core_clk cycles and flushes the buffer. Queues are emptied.
            A reader in the middle of a frame delivers the words already read
@@ -445,6 +448,27 @@ reports it in the first cycle after the reset. A copy being read when a
 core_clk reset comes has been handed out with its descriptor and is counted
 by the egress path. free_cells reads 0 while the buffer is flushed and 1,536
 when it is ready again.
+
+A core_clk reset loses a frame from the edge at which the input register
+takes its last word until its copies reach the enqueue registers of the
+ports. Such a frame has ended in the input register or on the ingress bus,
+awaits its result, or is in the admit or enqueue stage. It is counted
+whatever its result would have been, except a frame with lk_notready set in
+the enqueue stage, which ev_ing_notready has already counted. A frame whose
+result is taken without cells is still counted for a reset right after that
+edge, because the reset clears its ev_ing_nocell or ev_ing_notready pulse
+before the statistics take it. At every edge outside reset, registers
+cleared by por_core only take the count that a reset after that edge would
+lose. It is formed from registers alone, as the frames ended less the
+results taken, plus one for each of a frame end in the input register, a
+frame end on the ingress bus and a frame leaving the admit stage without
+lk_notready. The sum is reported on ev_ing_reset and ev_ing_reset_count in
+the first cycle after the reset and counts in ING_RESET.
+
+Two losses at a core_clk reset are not counted. A refused copy whose
+ev_cong_drop pulse is formed at the edge after which the reset is asserted
+is lost with the pulse, and committed frames still in an RX FIFO are
+discarded there (Receive Path chapter, section 7).
 
 Frames that had cells before a flush are recognized by an epoch number kept
 in the pending queue, which changes at every flush, so their results never
@@ -662,6 +686,13 @@ elsewhere in the unit moves a seed by up to 8 MHz, because most of each path
 is routing. Registering the match of the pending head is the next step and
 was not tried. ``make -C tests/unit/buf timing`` was not run.
 
+The count of frames lost to a core_clk reset (section 9) added 8 LUT4, 10
+CCU2C and 24 flip-flops to the unit in the hierarchical run of ``make
+synth`` (10,576 to 10,604 LUT4 equivalents). Its registers are fed from
+registers only, through at most one 10-bit carry chain and two LUT levels,
+and it adds only fan-out to existing registers. It was not placed and
+routed.
+
 12 Verification
 ~~~~~~~~~~~~~~~
 
@@ -733,19 +764,28 @@ The testbench also checks, in every test, the following properties:
   tests, that every copy admitted to a port was handed out with a
   descriptor, reported on ev_queue_flush or is still queued, and in the
   reset_core and reset_pkt tests that the reset discarded at least one
-  queued copy.
+  queued copy,
+* at the same points, that every frame end taken by the input register was
+  settled once, by the ev_ing_nocell or ev_ing_notready pulse of its result
+  when no reset follows in the next cycle, by leaving the enqueue stage, or
+  in a count on ev_ing_reset, and in the reset_core test that the reset lost
+  at least one frame.
 
 On the RTL before ev_queue_flush was added, reset_core and reset_pkt failed
 this check at every port (171 copies admitted and neither handed out nor
-reported). Both now report 171 discarded copies.
+reported). Both now report 171 discarded copies. The reset_core test
+reports one frame lost ahead of the queues, and with the count of frames
+awaiting a result removed it fails both frame checks (1,467 frame ends, 1,466
+settled and none reported).
 
-``make -C tests/unit/buf planted`` copies the RTL, plants one of eight
+``make -C tests/unit/buf planted`` copies the RTL, plants one of nine
 faults in each copy (a unicast copy released as shared, a reference count
 one too high, no parity injection, port 7 passed over in its slot while port
 0 requests, no flush epoch,
 no DRR deficit charge, a wrong ingress stamp, no sequence number for a frame
-that ends while the buffer is flushed) and requires the test named for it to
-fail. All eight are caught. The slot fault stops the rate test through the
+that ends while the buffer is flushed, no count of the frames awaiting a
+result at a core_clk reset) and requires the test named for it to fail. All
+nine are caught. The slot fault stops the rate test through the
 simulation check of section 6, at 26,785 ns with the spare cycles (26,625 ns
 without them), with the message that port 7 requested for eight cycles
 without a grant. The spare-cycle check was tried by hand on a copy whose

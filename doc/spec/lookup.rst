@@ -331,10 +331,11 @@ A rst_core empties the parser, the queue and both FIFOs, and a synchronized
 copy of it empties the pkt_clk pipeline, so that no result of a request from
 before the reset is written after the FIFOs restart. Frames in progress at a
 core reset get no result, and their learns may or may not be made. The
-ingress arbiter is reset by the same signal. The request FIFO accepts again
-only when both of its sides have left reset, which takes a few cycles of each
-clock, and a frame in that time is answered as not ready. The table is kept
-through a core reset.
+shared buffer counts these frames in ING_RESET (Shared Buffer chapter,
+section 9). The ingress arbiter is reset by the same signal. The request
+FIFO accepts again only when both of its sides have left reset, which takes
+a few cycles of each clock, and a frame in that time is answered as not
+ready. The table is kept through a core reset.
 
 6 Clock Crossings
 ~~~~~~~~~~~~~~~~~
@@ -537,4 +538,5 @@ The following weaknesses are known.
 * The bad-shim rule adds the length condition of section 3.1, and lk_flood
   is also set for group destinations (section 4.2). Both are local readings
   of the interface specifications.
-* Frames whose lookup is in flight at a core reset get no result.
+* Frames whose lookup is in flight at a core reset get no result. The
+  buffer counts them, not this unit.

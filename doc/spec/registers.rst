@@ -83,10 +83,10 @@ Counters
 ~~~~~~~~
 
 Every counter is 32 bits and wraps. Counters are held in one EBR and updated
-by a sweep that visits each of the 188 counters once every 188 core cycles, so
+by a sweep that visits each of the 189 counters once every 189 core cycles, so
 a counter read returns the count as of its last visit, at most 1.9 us old. A
 counter access completes when the sweep reaches it, and reg_ack follows
-reg_req by at most 194 core cycles (the sweep period and six cycles of
+reg_req by at most 195 core cycles (the sweep period and six cycles of
 pipeline). A write of any value clears a counter at that visit, and the events
 of the visit's cycle and later are counted, so no event is lost. Global
 counters are listed first.
@@ -116,6 +116,9 @@ Address  Name               Counts
 0x0148   BLOOM_ROTATE       Bloom bank rotations, for either cause
 0x014C   QUEUE_FLUSHED      Copies discarded from the class queues of any port
                             by a buffer flush or a core_clk reset
+0x0150   ING_RESET          Frames lost to a core_clk reset after their last
+                            word reached the shared buffer and before their
+                            copies were queued
 =======  =================  ====================================================
 
 Each port p has a block at 0x1000 + 0x100 x p.

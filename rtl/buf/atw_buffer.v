@@ -4,7 +4,10 @@
 module atw_buffer (
     input  wire          core_clk,
     input  wire          por_core,
+    // also sampled by the por registers that report a reset's lost frames
+    /* verilator lint_off SYNCASYNCNET */
     input  wire          rst_core,
+    /* verilator lint_on SYNCASYNCNET */
     input  wire          pkt_clk,
     input  wire          por_pkt,
     input  wire          rst_pkt,
@@ -64,7 +67,9 @@ module atw_buffer (
     output reg           ev_ing_notready,
     output reg  [31:0]   ev_cong_drop,
     output wire [7:0]    ev_queue_flush,
-    output wire [95:0]   ev_queue_flush_count
+    output wire [95:0]   ev_queue_flush_count,
+    output reg           ev_ing_reset,
+    output reg  [9:0]    ev_ing_reset_count
 );
 
     localparam [1:0]  OP_SET  = 2'd0;
@@ -631,6 +636,47 @@ module atw_buffer (
                 adm_msg_valid <= 1'b1;
             else if (adm_take)
                 adm_msg_valid <= 1'b0;
+        end
+    end
+
+    // =====================================================================
+    //  Frames lost to a core reset
+    // =====================================================================
+    // A core reset loses a frame from the edge at which the input register
+    // takes its end until its copies reach a port's enqueue register, where
+    // the port counts them. A frame whose result is taken without cells
+    // stays counted here for that edge too, because its ev_ing_nocell or
+    // ev_ing_notready pulse is cleared by a reset after it. Outside reset
+    // the registers take the parts of the count for a reset after the edge
+    // from registers only, and the first cycle after the reset reports the
+    // sum. Only por_core clears them.
+    reg [9:0] lost_waiting;
+    reg [1:0] lost_moving;
+    reg       lost_rst_last;
+
+    wire bus_end      = ing_valid && ing_eop;
+    wire admit_counts = a_valid && !a_notready;
+
+    wire [9:0] lost_total = lost_waiting + {8'd0, lost_moving};
+
+    always @(posedge core_clk or posedge por_core) begin
+        if (por_core) begin
+            lost_waiting       <= 10'd0;
+            lost_moving        <= 2'd0;
+            lost_rst_last      <= 1'b1;
+            ev_ing_reset       <= 1'b0;
+            ev_ing_reset_count <= 10'd0;
+        end else begin
+            lost_rst_last <= rst_core;
+            ev_ing_reset  <= 1'b0;
+            if (lost_rst_last && !rst_core) begin
+                ev_ing_reset       <= lost_total != 10'd0;
+                ev_ing_reset_count <= lost_total;
+            end
+            if (!rst_core) begin
+                lost_waiting <= frame_seq - result_seq;
+                lost_moving  <= {1'b0, frame_end} + {1'b0, bus_end} + {1'b0, admit_counts};
+            end
         end
     end
 

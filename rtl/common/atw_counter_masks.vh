@@ -10,6 +10,7 @@ function [COUNTERS-1:0] counter_wide_mask;
         counter_wide_mask = {COUNTERS{1'b0}};
         counter_wide_mask[17] = 1'b1;
         counter_wide_mask[19] = 1'b1;
+        counter_wide_mask[20] = 1'b1;
         for (k = 0; k < 8; k = k + 1) begin
             counter_wide_mask[GLOBALS + 21*k + 1] = 1'b1;
             counter_wide_mask[GLOBALS + 21*k + 8] = 1'b1;

@@ -99,6 +99,8 @@ module atw_regs (
     input  wire [7:0]   ev_tx_lost,
     input  wire [7:0]   ev_queue_flush,
     input  wire [95:0]  ev_queue_flush_count,
+    input  wire         ev_ing_reset,
+    input  wire [9:0]   ev_ing_reset_count,
     input  wire         ev_digest_events,
     input  wire         ev_digest_drop,
     input  wire         ev_report_digest,
@@ -141,12 +143,12 @@ module atw_regs (
     // ---------------------------------------------------------------------
     //  Counter layout
     // ---------------------------------------------------------------------
-    // Global counters take indexes 0 to 19 (offset 4j from 0x0100). Port p
-    // counter j (offset 4j in its block) takes index 20 + 21p + j. Offset
+    // Global counters take indexes 0 to 20 (offset 4j from 0x0100). Port p
+    // counter j (offset 4j in its block) takes index 21 + 21p + j. Offset
     // 0x4C is the queue gauge, so RX_ER at 0x50 takes its place as j = 19
     // and TX_LOST at 0x54 is j = 20.
-    localparam GLOBALS  = 20;
-    localparam COUNTERS = 188;
+    localparam GLOBALS  = 21;
+    localparam COUNTERS = 189;
 
     reg [COUNTERS-1:0]    event_pulse;
     reg [COUNTERS*12-1:0] event_amount;
@@ -207,6 +209,8 @@ module atw_regs (
         end
         event_pulse[19] = flush_pending[flush_port];
         event_amount[19*12 +: 12] = flush_copies[flush_port*12 +: 12];
+        event_pulse[20] = ev_ing_reset;
+        event_amount[20*12 +: 12] = {2'd0, ev_ing_reset_count};
     end
 
     // Queue flushes of all eight ports arrive in one cycle. Their copy counts
@@ -263,7 +267,7 @@ module atw_regs (
     wire [15:0] addr = {reg_addr[15:2], 2'b00};
 
     wire        in_block   = (addr[15:11] == 5'b00010);
-    wire        in_global  = (addr[15:8] == 8'h01) && (addr[7:0] <= 8'h4C);
+    wire        in_global  = (addr[15:8] == 8'h01) && (addr[7:0] <= 8'h50);
     wire        is_rx_er   = in_block && (addr[7:0] == 8'h50);
     wire        is_tx_lost = in_block && (addr[7:0] == 8'h54);
     wire        in_port    = in_block && ((addr[7:0] <= 8'h48) || is_rx_er || is_tx_lost);

@@ -168,7 +168,8 @@ module atwater_top (
     wire [10:0] free_cells;
     wire [87:0] queue_cells;
     wire        ev_fdb_learn, ev_fdb_move, ev_fdb_miss, ev_fdb_full, ev_fdb_aged, ev_bad_shim;
-    wire        ev_ing_nocell, ev_ing_notready;
+    wire        ev_ing_nocell, ev_ing_notready, ev_ing_reset;
+    wire [9:0]  ev_ing_reset_count;
     wire [31:0] ev_cong_drop;
     wire [7:0]  ev_rx_good, ev_rx_fcs_err, ev_rx_runt, ev_rx_oversize, ev_rx_truncated, ev_rx_overflow;
     wire [7:0]  ev_tx_frame, ev_tx_cut, ev_rec_pushed, ev_stack_stripped;
@@ -272,6 +273,8 @@ module atwater_top (
         .ev_tx_lost           (ev_tx_lost),
         .ev_queue_flush       (ev_queue_flush),
         .ev_queue_flush_count (ev_queue_flush_count),
+        .ev_ing_reset         (ev_ing_reset),
+        .ev_ing_reset_count   (ev_ing_reset_count),
         .ev_digest_events     (ev_digest_events),
         .ev_digest_drop       (ev_digest_drop),
         .ev_report_digest     (ev_report_digest),
@@ -477,7 +480,9 @@ module atwater_top (
         .ev_ing_notready   (ev_ing_notready),
         .ev_cong_drop      (ev_cong_drop),
         .ev_queue_flush    (ev_queue_flush),
-        .ev_queue_flush_count (ev_queue_flush_count)
+        .ev_queue_flush_count (ev_queue_flush_count),
+        .ev_ing_reset      (ev_ing_reset),
+        .ev_ing_reset_count (ev_ing_reset_count)
     );
 
     atw_egress_path u_egress (

@@ -33,7 +33,7 @@ GLOBAL_COUNTERS = {
     "DIGEST_DROP": 0x0124, "REPORT_DIGEST": 0x0128, "REPORT_SUPPRESSED": 0x012C,
     "REPORT_POSTCARD": 0x0130, "REPORT_DROP": 0x0134, "FLOW_NEW": 0x0138,
     "FLOW_EVICT": 0x013C, "FLOW_NOROOM": 0x0140, "FLOW_AGED": 0x0144,
-    "BLOOM_ROTATE": 0x0148, "QUEUE_FLUSHED": 0x014C,
+    "BLOOM_ROTATE": 0x0148, "QUEUE_FLUSHED": 0x014C, "ING_RESET": 0x0150,
 }
 TELEMETRY_COUNTERS = ("DIGEST_EVENTS", "DIGEST_DROP", "REPORT_DIGEST", "REPORT_SUPPRESSED",
                       "REPORT_POSTCARD", "REPORT_DROP", "FLOW_NEW", "FLOW_EVICT",
@@ -182,6 +182,8 @@ class Case:
         self.allow_congestion = set()
         self.allow_drop = set()
         self.allow_cut = False
+        self.allow_rx_discard = False
+        self.account = []
         self.allow_telemetry = set()
         self.expect_telemetry = set()
         self.telemetry = None
@@ -413,6 +415,8 @@ class Case:
             ports = [int(word) for word in words[2:]] if words[1] in ("congestion", "drop") else []
             if words[1] == "cut":
                 self.allow_cut = True
+            elif words[1] == "rx_discard":
+                self.allow_rx_discard = True
             elif words[1] == "telemetry":
                 self.allow_telemetry.update(words[2:])
             elif words[1] == "congestion":
@@ -426,6 +430,16 @@ class Case:
                 if not set(words[2:]) <= {"closed"}:
                     raise CaseError("unknown telemetry expectation")
                 self.expect_telemetry.update(words[2:])
+                return
+            if words[1] == "account":
+                # frames that reached the buffer and did not leave equal
+                # the sum of these counters
+                for pattern in words[2:]:
+                    for name in expand_counter_names(pattern):
+                        if name not in self.account:
+                            self.account.append(name)
+                        if name not in self.counters:
+                            self.counters.append(name)
                 return
             if words[1] != "counter":
                 raise CaseError("unknown expectation")
@@ -554,6 +568,7 @@ class Case:
             "name": self.name, "frames": frames, "counters": self.counters,
             "allow_congestion": sorted(self.allow_congestion),
             "allow_drop": sorted(self.allow_drop), "allow_cut": self.allow_cut,
+            "allow_rx_discard": self.allow_rx_discard, "account": self.account,
             "telemetry": self.telemetry, "allow_telemetry": sorted(self.allow_telemetry),
             "expect_telemetry": sorted(self.expect_telemetry),
             "expect_counters": self.expect_counters, "checks": self.checks,

@@ -68,6 +68,8 @@ class Capture:
         self.export_stalled = []
         self.flaga = []
         self.digest_events = []
+        self.ingress_ends = []
+        self.reset_census = []
         self.unparsed = []
         with open(path) as handle:
             for line in handle:
@@ -117,6 +119,10 @@ class Capture:
             self.export_stalled.append((float(words[1]), int(words[2])))
         elif kind == "DGEV":
             self.digest_events.append((float(words[1]), int(words[2]), int(words[3], 16)))
+        elif kind == "INGE":
+            self.ingress_ends.append((float(words[1]), int(words[2])))
+        elif kind == "RSTQ":
+            self.reset_census.append((float(words[1]), int(words[2]), int(words[3])))
         elif kind in ("PPS", "STALL", "IFSTOP", "NOTE", "RSP", "DRAIN",
                       "OVF", "TXCE", "XVAL", "RXREL"):
             pass
@@ -158,6 +164,7 @@ class Checker:
         matched = self._match(expected)
         self._drops(expected, matched, counters)
         self._counters(counters)
+        self._account()
         if self.case.get("telemetry"):
             self.telemetry = atw_telemetry.TelemetryCheck(self)
             self.telemetry.run()
@@ -439,6 +446,8 @@ class Checker:
                 copies[entry["id"]] += 1
                 if (entry["id"], port) in matched:
                     arrived[entry["id"]] += 1
+        self.copies = copies
+        self.arrived = arrived
         self.whole_drops = sum(1 for frame_id in copies if copies[frame_id] and not arrived[frame_id])
         counted = set(entry["id"] for port in range(8) for entry in expected[port] if entry["counted"])
         self.counted_drops = sum(1 for frame_id in counted if not arrived[frame_id])
@@ -482,6 +491,10 @@ class Checker:
                 continue
             if base.startswith("CONG_DROP") and port in self.case["allow_congestion"]:
                 continue
+            # the account judges its own counters and the receive drops
+            if self.case.get("account") and (name in self.case["account"] or
+                                             base in ("RX_TRUNCATED", "RX_OVERFLOW")):
+                continue
             if port is not None and counters.get("MAYDROP[%d]" % port) and base in (
                     "TX_FRAMES", "TX_BYTES", "REC_PUSHED", "STACK_STRIPPED", "SKIP_LIMIT",
                     "SKIP_SIZE", "RX_FRAMES", "RX_BYTES"):
@@ -502,6 +515,92 @@ class Checker:
                               % (port, self.congestion[port], total))
             else:
                 self.fail("port %d: congestion allowed but CONG_DROP counters not read" % port)
+
+    # -------------------------------------------------------------------------
+    def _account(self):
+        """Every frame sent is delivered or counted. At the RX pins a frame
+        counts as received, truncated or refused. A received frame that
+        reached the ingress bus either leaves every port it was sent to, or
+        the case's account counters count it."""
+        names = self.case.get("account")
+        if not names:
+            return
+        capture = self.capture
+        frames = self.case["frames"]
+
+        def value(name):
+            if name not in capture.counters:
+                self.fail("account: counter %s was not read" % name)
+                return 0
+            count, status = capture.counters[name]
+            if status != 0:
+                self.fail("account: counter %s answered with status %d" % (name, status))
+                return 0
+            return count
+
+        # receive side, good frames only
+        sent = list(capture.rx_start)
+        for frame_id in sent:
+            if frames[str(frame_id)]["fault"] != "none":
+                self.fail("account: frame %d has a fault, the account takes good frames only" % frame_id)
+        received = [value("RX_FRAMES[%d]" % port) for port in range(8)]
+        dropped = sum(value("%s[%d]" % (base, port)) for base in ("RX_TRUNCATED", "RX_OVERFLOW")
+                      for port in range(8))
+        if len(sent) != sum(received) + dropped:
+            self.fail("account: %d frames sent, RX_FRAMES, RX_TRUNCATED and RX_OVERFLOW add up to %d"
+                      % (len(sent), sum(received) + dropped))
+
+        # RX FIFO to ingress bus
+        on_bus = collections.Counter(port for _, port in capture.ingress_ends)
+        discarded = 0
+        for port in range(8):
+            if on_bus[port] > received[port]:
+                self.fail("account: port %d put %d frames on the ingress bus, RX_FRAMES is %d"
+                          % (port, on_bus[port], received[port]))
+            discarded += max(received[port] - on_bus[port], 0)
+        if discarded and not self.case.get("allow_rx_discard"):
+            self.fail("account: %d committed frames never reached the ingress bus" % discarded)
+
+        # ingress bus to the pins
+        for frame_id in sent:
+            wanted = self.copies.get(frame_id, 0)
+            if wanted == 0:
+                self.fail("account: frame %d has no copy in the model, which the account cannot judge"
+                          % frame_id)
+            elif 0 < self.arrived[frame_id] < wanted:
+                self.fail("account: frame %d left %d of its %d ports, which the account cannot judge"
+                          % (frame_id, self.arrived[frame_id], wanted))
+        delivered = sum(1 for frame_id in sent if self.copies.get(frame_id) and
+                        self.arrived[frame_id] == self.copies[frame_id])
+        lost = sum(on_bus.values()) - delivered
+        counted = {name: value(name) for name in names}
+        if lost != sum(counted.values()):
+            self.fail("account: %d frames reached the buffer and were not delivered, the account "
+                      "counters add up to %d" % (lost, sum(counted.values())))
+        self.notes.append("account: %d frames sent, %d received, %d truncated or refused, %d left in "
+                          "RX FIFOs, %d on the ingress bus, %d delivered, %d lost and %d counted"
+                          % (len(sent), sum(received), dropped, discarded, sum(on_bus.values()),
+                             delivered, lost, sum(counted.values())))
+        self.notes.append("account counters: %s" % ", ".join(
+            "%s %d" % (name, count) for name, count in counted.items() if count))
+
+        # the resets must meet the frames that the case is about
+        requests = [time for time, _ in capture.requests]
+        booted = requests[0] if requests else float("inf")
+        census = [(time, waiting, admission) for time, waiting, admission in capture.reset_census
+                  if time >= booted]
+        for time, waiting, admission in census:
+            self.notes.append("core reset at %.1f ns: %d frames waiting for a result, %d in admission"
+                              % (time, waiting, admission))
+        for option, index, text in (("reset_waiting", 1, "a frame waiting for its lookup result"),
+                                    ("reset_admission", 2, "a frame in the admission pipeline")):
+            needed = self.case["options"].get(option)
+            if needed is None:
+                continue
+            met = sum(1 for entry in census if entry[index] > 0)
+            if met < int(needed):
+                self.fail("account: %d of %d core resets met %s, the case needs %s"
+                          % (met, len(census), text, needed))
 
     # -------------------------------------------------------------------------
     def _stamps(self):

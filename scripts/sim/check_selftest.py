@@ -37,6 +37,20 @@ frame 1 at 1 len 64 da ff:ff:ff:ff:ff:ff sa 02:00:00:00:00:02
               for index in range(8)) + "frame 0 at 9 len 80 da 02:00:00:00:00:02 sa 02:00:00:00:00:01\nend\n"
 
 
+ACCOUNT_CASE = """
+case checker_account
+counter RX_FRAMES[*] RX_TRUNCATED[*] RX_OVERFLOW[*]
+expect account ING_RESET QUEUE_FLUSHED
+option reset_waiting 1
+option reset_admission 1
+frame 1 at 1 len 64 da ff:ff:ff:ff:ff:ff sa 02:00:00:00:00:02
+frame 0 at 3 len 64 da 02:00:00:00:00:02 sa 02:00:00:00:00:01 maydrop
+frame 0 at 4 len 200 da 02:00:00:00:00:02 sa 02:00:00:00:00:01 maydrop
+frame 0 at 5 len 300 da 02:00:00:00:00:02 sa 02:00:00:00:00:01 maydrop
+end
+"""
+
+
 def make_capture(case, directory, spacing=None):
     """A capture that a correct switch would produce for the case. With
     ``spacing``, each port sends its copies back to back with that many idle
@@ -358,6 +372,34 @@ def main():
         if passing is not base:
             faults[name + " met"] = (passing + ["END 9000.000 0"], True)
         problems += run_faults(directory, faults)
+    # frame account across a core reset: the ingress bus ends, the reset
+    # census and the counters against the frames that left
+    path = os.path.join(directory, "account.case")
+    with open(path, "w") as handle:
+        handle.write(ACCOUNT_CASE)
+    account_case = atw_case.Case(path)
+    account_case.write(directory)
+    base = [line for line in make_capture(account_case, directory) if not line.startswith("END")]
+    ends = ["INGE %.3f %d" % (frame.at_us * 1000.0 + 800.0, frame.port) for frame in account_case.frames]
+    census = ["REGREQ 0.000 0000", "RSTQ 4900.000 2 1"]
+    good = base + ends + census + ["END 9000.000 0"]
+    last = [line for line in good if line.startswith("TXF 1 ")][-1]
+    lost = [line for line in good if line != last]
+    faults = {
+        "account good": (good, True),
+        "account frame lost": (lost, False),
+        "account loss counted": ([line.replace("CTR ING_RESET 0 0", "CTR ING_RESET 1 0") for line in lost],
+                                 True),
+        "account counted twice": ([line.replace("CTR ING_RESET 0 0", "CTR ING_RESET 1 0")
+                                   .replace("CTR QUEUE_FLUSHED 0 0", "CTR QUEUE_FLUSHED 1 0")
+                                   for line in lost], False),
+        "account RX FIFO loss": ([line for line in lost if line != ends[-1]], False),
+        "account RX count wrong": ([line.replace("CTR RX_TRUNCATED[2] 0 0", "CTR RX_TRUNCATED[2] 1 0")
+                                    for line in good], False),
+        "account no admission": ([line.replace("RSTQ 4900.000 2 1", "RSTQ 4900.000 2 0") for line in good],
+                                 False),
+    }
+    problems += run_faults(directory, faults)
     print("CHECKER SELFTEST %s" % ("PASS" if problems == 0 else "FAIL"))
     sys.exit(1 if problems else 0)
 

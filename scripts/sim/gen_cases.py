@@ -575,6 +575,45 @@ def reset_domain(name, bit, seed, broadcast=False, counter=None, cut=False):
     return case
 
 
+def reset_core_inflight():
+    case = Writer("top", "reset_core_inflight")
+    clocks(case, 22)
+    case.add("boot")
+    learn_all(case, 10)
+
+    # Each reset comes 40 us after the one before, once the free list has
+    # been rebuilt, so that stored frames wait for their results and pass
+    # through admission at every reset. A frame is in the match or admit
+    # stage in about one cycle of four at this rate, so ten resets are made.
+    case.comment("every port at line rate to its neighbour, ten core resets")
+    for port in range(8):
+        case.add("burst %d count 620 len 64..72 at 40 da %s sa %s maydrop"
+                 % (port, mac(port ^ 1), mac(port)))
+    for at_us in range(60, 421, 40):
+        case.add("at %d" % at_us)
+        case.add("reg write CONTROL 1 status any")
+        case.add("reg read ID expect 0x41545731")
+
+    case.comment("frames after the last rebuild are all delivered")
+    case.add("reg poll FREE_CELLS 1536 0xffffffff 100")
+    case.add("event set 2")
+    for port in range(8):
+        case.add("burst %d count 20 len 64 gap %.0f after 2 da %s sa %s"
+                 % (port, LINE_GAP_NS, mac(port ^ 1), mac(port)))
+
+    case.comment("every frame received is delivered or counted")
+    case.add("counter RX_FRAMES[*] RX_TRUNCATED[*] RX_OVERFLOW[*]")
+    case.add("expect account ING_RESET QUEUE_FLUSHED ING_NOCELL ING_NOTREADY TX_LOST[*] TX_CUT[*] "
+             "CONG_DROP0[*]")
+    case.add("option reset_waiting 1")
+    case.add("option reset_admission 1")
+    case.add("allow cut")
+    case.add("allow rx_discard")
+    case.add("wait idle 6")
+    case.add("reg read FREE_CELLS expect 1536")
+    case.save()
+
+
 def reset_bridge():
     case = Writer("top", "reset_bridge")
     clocks(case, 19)
@@ -632,6 +671,7 @@ def short_suite():
     reset_domain("core", 0, 15, counter="ING_NOCELL", cut=True)
     reset_domain("pkt", 1, 16, broadcast=True, counter="ING_NOTREADY", cut=True)
     reset_domain("tx", 2, 17, cut=True)
+    reset_core_inflight()
     reset_bridge()
     pll_b_unlock()
 

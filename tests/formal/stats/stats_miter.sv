@@ -2,8 +2,8 @@
 //  stats_miter.sv   Statistics block against its reference copy
 // =============================================================================
 module stats_miter #(
-    parameter GLOBALS  = 20,
-    parameter COUNTERS = 188
+    parameter GLOBALS  = 21,
+    parameter COUNTERS = 189
 ) (
     input wire                   clk,
     input wire                   por,

@@ -71,6 +71,8 @@ module tb_atw_buffer;
     wire [31:0]  ev_cong_drop;
     wire [7:0]   ev_queue_flush;
     wire [95:0]  ev_queue_flush_count;
+    wire         ev_ing_reset;
+    wire [9:0]   ev_ing_reset_count;
 
     atw_buffer dut (
         .core_clk (core_clk), .por_core (por_core), .rst_core (rst_core),
@@ -93,7 +95,8 @@ module tb_atw_buffer;
         .free_cells (free_cells), .queue_cells (queue_cells),
         .ev_ing_nocell (ev_ing_nocell), .ev_ing_notready (ev_ing_notready),
         .ev_cong_drop (ev_cong_drop),
-        .ev_queue_flush (ev_queue_flush), .ev_queue_flush_count (ev_queue_flush_count)
+        .ev_queue_flush (ev_queue_flush), .ev_queue_flush_count (ev_queue_flush_count),
+        .ev_ing_reset (ev_ing_reset), .ev_ing_reset_count (ev_ing_reset_count)
     );
 
     // =========================================================================
@@ -653,6 +656,32 @@ module tb_atw_buffer;
         end
     end
 
+    // =========================================================================
+    //  Frame accounting
+    // =========================================================================
+    // Every frame end that the input register takes is settled once: by the
+    // nocell or notready pulse of its result, if that pulse is not cleared
+    // by a reset in the next cycle, by leaving the enqueue stage, or by a
+    // report on ev_ing_reset.
+    integer frames_ended   = 0;
+    integer frames_settled = 0;
+    integer frames_lost    = 0;
+    reg     pulse_taken    = 1'b0;
+    reg     admit_taken    = 1'b0;
+
+    always @(posedge core_clk) begin : frame_count
+        if (ing_valid && ing_eop)
+            frames_ended = frames_ended + 1;
+        if (pulse_taken && !rst_core)
+            frames_settled = frames_settled + 1;
+        if (admit_taken && dut.b_valid)
+            frames_settled = frames_settled + 1;
+        pulse_taken = dut.adm_start && (!dut.has_cells || dut.r_notready);
+        admit_taken = dut.a_valid && !dut.a_notready;
+        if (ev_ing_reset)
+            frames_lost = frames_lost + ev_ing_reset_count;
+    end
+
     task check_copies;
         integer p;
         begin
@@ -663,6 +692,12 @@ module tb_atw_buffer;
                              p, cnt_enq[p], cnt_desc[p], cnt_flushed[p], queued_now[p]);
                 end
             $display("copies discarded by flushes and resets %0d", flushed_total);
+            if (frames_ended != frames_settled + frames_lost) begin
+                errors = errors + 1;
+                $display("ERROR %0d frame ends, %0d settled by admission, %0d reported lost to a reset",
+                         frames_ended, frames_settled, frames_lost);
+            end
+            $display("frames lost to core resets %0d", frames_lost);
         end
     endtask
 
@@ -924,6 +959,8 @@ module tb_atw_buffer;
             check_copies;
             if (flushed_total == 0)
                 fail("the reset discarded no queued copy");
+            if (test == "reset_core" && frames_lost == 0)
+                fail("the reset lost no frame ahead of the queues");
 
             // first cycle after the reset ends
             if (test == "reset_core") begin

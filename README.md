@@ -201,15 +201,17 @@ Each entry gives the reason. Numbers refer to this list only.
    104-byte frames and finds no late start, but no top-level case can force
    every reader to its bound at once. A sink port that strips two or more
    records sends short frames below the line rate of their stripped length.
-9. **Counting gaps that remain.** Frames waiting for a lookup result or in
-    the admission pipeline at a core_clk reset are not counted. PKTEND has
-    the lowest priority on the bridge, so a host that queues many bad
-    commands back to back can delay a commit past its interval (no test
-    covers it). A frame whose SFD falls in the port hold after an RXC
-    returns is counted in RX_OVERFLOW even when it is a runt or has a bad
-    FCS, because the held MAC checks none of its bytes, and two SFDs fewer
-    than four rx cycles apart, which only a line fault makes, may count
-    once.
+9. **Counting gaps that remain.** A core_clk reset discards the committed
+    frames still in the RX FIFOs without a count (Receive Path chapter,
+    section 7), 42 frames over the ten resets of reset_core_inflight, and a
+    refused copy whose CONG_DROP pulse is formed at the edge of the reset is
+    lost with the pulse. PKTEND has the lowest priority on the bridge, so a
+    host that queues many bad commands back to back can delay a commit past
+    its interval (no test covers it). A frame whose SFD falls in the port
+    hold after an RXC returns is counted in RX_OVERFLOW even when it is a
+    runt or has a bad FCS, because the held MAC checks none of its bytes,
+    and two SFDs fewer than four rx cycles apart, which only a line fault
+    makes, may count once.
 10. **A register access after a reset is not taken in the first cycle.** The
     top-level reset cases issue an access in the first cycle after each
     reset ends; it reaches the register bus 122 to 340 ns later, because the

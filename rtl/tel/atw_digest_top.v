@@ -74,7 +74,9 @@ module atw_digest_top (
     wire   take = dg_ev_valid && dg_ev_accept;
 
     /* verilator lint_off PINCONNECTEMPTY */
-    atw_async_fifo #(.WIDTH(102), .ABITS(4)) u_events (
+    // The room flag is registered (HIGH), so that the pointer synchronizer
+    // and the fill compare stay off dg_ev_accept and the take.
+    atw_async_fifo #(.WIDTH(102), .ABITS(4), .HIGH(11)) u_events (
         .wr_clk(core_clk), .wr_rst(rst_core), .wr_en(take),
         .wr_data({dg_ev_flow_hash, dg_ev_port, dg_ev_in_port, dg_ev_path_crc,
                   dg_ev_latency}),

@@ -301,7 +301,11 @@ module atw_egress_port #(
     wire        fifo_valid;
     wire        fifo_pop;
 
+    // The FIFO and the MAC are kept as modules of their own, so that synthesis
+    // maps their tx_clk logic for its own depth. Flattened into the port, it
+    // was mapped as deep as the slowest core_clk logic beside it.
     /* verilator lint_off PINCONNECTEMPTY */
+    (* keep_hierarchy *)
     atw_async_fifo #(.WIDTH(36), .ABITS(9), .HIGH(506)) u_fifo (
         .wr_clk(core_clk), .wr_rst(rst_core), .wr_en(fifo_write), .wr_data(fifo_wdata),
         .wr_ready(fifo_room), .wr_used(),
@@ -313,6 +317,7 @@ module atw_egress_port #(
     // =========================================================================
     //  TX MAC
     // =========================================================================
+    (* keep_hierarchy *)
     atw_tx_mac #(.LEAD(LEAD)) u_mac (
         .tx_clk(tx_clk), .por_tx(por_tx), .rst_tx(rst_tx), .core_held(core_held),
         .fifo_data(fifo_rdata), .fifo_valid(fifo_valid), .fifo_pop(fifo_pop),

@@ -115,3 +115,131 @@ Only seeds 1 and 2 were run, and the whole image was not placed. The
 tracker's range tests equal the old ones only for ages of 0 to 8 ns, which
 are the only ones it can hold. The count path figure of 2 ns stays assumed.
 Hold was not examined.
+
+6 tx_clk on Three Seeds
+-----------------------
+
+6.1 Cause
+~~~~~~~~~
+
+The out-of-context table of 3a1b11d gave tx_clk 168.7 and 163.7 MHz on
+seeds 1 and 2. The same run on 2aa4e97, whose egress RTL is that of
+3a1b11d, repeated both figures and gave 158.3 MHz on seed 3. Every worst
+tx_clk path had seven LUT levels, 1.65 ns of logic and 4.3 to 4.7 ns of
+routing, and they ended in different places: the head entry enables
+through the take on seeds 1 and 2, and the schedule register from the MAC
+state on seed 3. These lines are from the three logs.
+
+.. code-block:: text
+
+   seed 1  Max frequency for clock   'tx_clk': 168.69 MHz (PASS at 167.00 MHz)
+   seed 2  Max frequency for clock   'tx_clk': 163.67 MHz (FAIL at 167.00 MHz)
+   seed 3  Max frequency for clock   'tx_clk': 158.35 MHz (FAIL at 167.00 MHz)
+   seed 3  1.65 ns logic, 4.66 ns routing
+
+The routed paths were read against the same netlist written before yosys
+renames its nets, matched cell by cell. In it the schedule register was
+reached from the state and the byte count through seven LUTs. In the
+netlist of the first step below, the FIFO's empty test, a compare of two
+10-bit Gray pointers that three LUT levels can hold, was a chain of five
+LUTs in front of fetch. abc9 maps the flattened unit for one delay, that of its
+slowest path, which is a core_clk path of the rewrite unit, and recovers
+area on every shallower cone up to that depth. The tx_clk decisions
+therefore come out as deep as core_clk logic that has 7.5 ns, and the
+placement decides which of them is worst.
+
+6.2 Fix
+~~~~~~~
+
+A first step removed the path of seed 3 alone. The schedule was loaded
+from a register set in the cycle after started, so that neither the state
+nor the byte count was decoded in its select, and a start only cleared
+sched_zero. It was cycle-exact, but the run gave tx_clk 157.5, 167.2 and
+174.9 MHz. The schedule path had gone, and a take path and the FIFO fetch,
+at seven and six levels, took its place. The step was withdrawn.
+
+The FIFO and the MAC of every port are now kept as modules of their own
+(keep_hierarchy on u_fifo and u_mac in atw_egress_port), so that each is
+mapped for its own depth. No logic is changed. With the withdrawn step as
+well, seed 2 gave 177.0 MHz against 181.2 without it, so that step stays
+out. The worst tx_clk path of seeds 1 and 2 now starts at the EBR read data
+and ends in a MAC head entry, and that of seed 3 has five LUT levels.
+
+.. code-block:: text
+
+   seed 1  clk-to-q  4.26  4.26 Source g_port[2].u_port.u_fifo.mem.0.0.DOB16
+   seed 1  4.26 ns logic, 1.22 ns routing
+   seed 3  1.29 ns logic, 4.17 ns routing
+
+6.3 Out-of-Context Runs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every run used ``flow/ooc.py --units atw_egress_path --seeds 1 2 3 --jobs
+3`` with ``--record`` pointed into the build folder, so runs/ooc.rst was not
+rewritten. The runs on 2aa4e97 and e726d08 were made in the worktree, and
+the two steps before them from exports of the tree. An export with the
+attribute on the MAC module instead of its instance gave the figures of
+e726d08. The figures are given below in MHz.
+
+============================================  ===================  ===================
+Revision                                      core_clk, 1, 2, 3    tx_clk, 1, 2, 3
+============================================  ===================  ===================
+2aa4e97, before                               150.1, 150.5, 155.2  168.7, 163.7, 158.3
+schedule load register                        143.3, 165.7, 144.7  157.5, 167.2, 174.9
+schedule load register, kept FIFO and MAC     151.7, 147.9, 153.4  184.6, 177.0, 183.1
+e726d08, kept FIFO and MAC                    148.8, 157.7, 152.9  182.4, 181.2, 182.9
+============================================  ===================  ===================
+
+The counts of the last run are given below against those of 2aa4e97.
+
+.. code-block:: text
+
+   2aa4e97  TRELLIS_COMB: 14241/ 83640  TRELLIS_FF: 14313/ 83640
+   e726d08  TRELLIS_COMB: 14325/ 83640  TRELLIS_FF: 14337/ 83640
+
+Synthesis gives 11,043 LUT4, 1,256 CCU2C and 14,337 flip-flops, against
+10,959, 1,256 and 14,313. ``scripts/check_crossings.py`` passes the logs of
+all three seeds of e726d08. The longest core_clk to tx_clk paths are 1.21
+to 1.43 ns against 8 ns, and the longest tx_clk to core_clk paths 1.96 to
+2.40 ns against 7.5 ns.
+
+Seed 1 of 2aa4e97 and of the export with the kept modules was routed again
+with
+``--detailed-timing-report`` and read by ``scripts/check_count_paths.py
+--prefix ''``. Both find every count and grant count net under the names of
+section 3.4 of the Egress Path chapter, each with its one sampling flop.
+Out of context the count arrivals miss their bound of 0.5 to 1.0 ns on 19
+of 32 bits before and 15 after, because no run here holds the count
+registers near each other.
+
+6.4 Cycle-Exact Comparison and Tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tracer of section 3 was rebuilt in the build folder with the MAC's
+grant, start, done, cut, take, schedule flag, count copies and byte stream
+added to the outputs. All nine cases, thirteen simulations in all, were
+traced on 2aa4e97, on the withdrawn step and on e726d08, and every trace of
+both was identical to that of 2aa4e97. A MAC with HOLDOFF set to 17 passed
+the line rate case but changed its trace, so a shift of one cycle is seen.
+
+On the tree of e726d08, before it was committed, ``make -C tests/unit tx``
+gave 9 of 9 cases as expected, the 6.5 ns count delay failing on the budget
+check alone. ``make sim`` passed 49 cases with no failure, and its known
+failures were as listed. ``make lint`` was clean.
+
+The whole-device synthesis now keeps the FIFO and MAC modules too. ``make
+pack`` (with ``make synth``) passed on e726d08 and gave 55,923 LUT4
+equivalents, 52,037 flip-flops and 207 EBR after synthesis, and 65,221
+TRELLIS_COMB and 51,930 TRELLIS_FF after packing. ``scripts/utilization.py``
+now reads the hierarchy table at the end of the flattened run's statistics,
+so its report gains one line, ``utilization: 102268 atwater_top``, which
+counts cells and not a cell type.
+
+6.5 Not Checked
+~~~~~~~~~~~~~~~
+
+The whole device was not placed or routed, so how much of the margin it
+takes back is not known, and ``make netlist`` was not run on the kept
+hierarchy. Only seeds 1 to 3 were run, and hold was not examined. core_clk
+moved by 1.3 to 7.2 MHz on the three seeds with no change to its logic, and
+its paths were not read. ``tests/unit/tx/ooc_timing.sh`` was not run.

@@ -747,11 +747,11 @@ relation of the two PLL A clocks (tx_clk runs 250 ppm slow instead).
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The whole ``atw_egress_path`` is placed and routed out of context by
-``python3 flow/ooc.py --units atw_egress_path --seeds 1 2``, with the static
-placer, core_clk constrained to 133 MHz and tx_clk to 167 MHz, a third above
-their rates. nextpnr places an ODDRX1F only beside a pad, so the run replaces
-the 48 output cells by a register stand-in that keeps both capture registers.
-The unit passes when both clocks meet their targets on both seeds.
+``python3 flow/ooc.py --units atw_egress_path --seeds 1 2 3``, with the
+static placer, core_clk constrained to 133 MHz and tx_clk to 167 MHz, a third
+above their rates. nextpnr places an ODDRX1F only beside a pad, so the run
+replaces the 48 output cells by a register stand-in that keeps both capture
+registers. The unit passes when both clocks meet their targets on every seed.
 ``tests/unit/tx/ooc_timing.sh`` places the same unit on seeds 1 to 4 and was
 not run for the figures below.
 
@@ -819,3 +819,32 @@ The longest tx_clk to core_clk path of seed 1 is the rst_tx level into the
 reset of the TX FIFO pointer synchronizer (3.18 ns), and that of seed 2 the
 grant count through the delay sum into its register (2.84 ns), within its
 bound because the count is held. Hold was not examined.
+
+The FIFO and the MAC of every port are kept as modules of their own in
+synthesis (keep_hierarchy on u_fifo and u_mac). abc9 maps a flattened
+netlist for the delay of its slowest path, which in this unit is a core_clk
+path of the rewrite unit, and recovers area on every shallower cone up to
+that depth. Flattened, the MAC's start and take and the FIFO's empty test
+were mapped up to seven LUT levels deep, and on 2aa4e97 tx_clk missed its
+target on seeds 2 and 3. Kept apart, each module is mapped for its own
+depth. The logic is unchanged, and all thirteen runs of the unit testbench
+give the same outputs and MAC events as before, cycle for cycle.
+
+The figures of e726d08 are compared below with those of 2aa4e97 on seeds 1
+to 3 (Fmax in MHz).
+
+=======================  ===================  ===================
+Figure                   2aa4e97              e726d08
+=======================  ===================  ===================
+core_clk, seeds 1, 2, 3  150.1, 150.5, 155.2  148.8, 157.7, 152.9
+tx_clk, seeds 1, 2, 3    168.7, 163.7, 158.3  182.4, 181.2, 182.9
+TRELLIS_COMB             14,241               14,325
+TRELLIS_FF               14,313               14,337
+LUT4 after synth_ecp5    10,959               11,043
+CCU2C after synth_ecp5   1,256                1,256
+=======================  ===================  ===================
+
+The worst tx_clk path of seeds 1 and 2 now runs from the EBR read data into
+a MAC head entry, with 4.26 ns of clock to output and 1.2 ns of routing, and
+that of seed 3 has five LUT levels. The whole-device synthesis keeps the two
+modules as well, and the device has not been placed with them.

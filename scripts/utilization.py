@@ -51,7 +51,8 @@ def last_table(text):
     blocks = re.split(r"\n=== ", text)
     tail = blocks[-1]
     counts = {}
-    for match in re.finditer(r"^\s+(\d+)\s+(?:[\d.]+\s+)?([A-Za-z_$][\w$]*)\s*$", tail, re.M):
+    # cell types only; with kept hierarchy the block also names the top module
+    for match in re.finditer(r"^\s+(\d+)\s+(?:[\d.]+\s+)?([A-Z_$][A-Z0-9_$]*)\s*$", tail, re.M):
         if match.group(2) not in ("wires", "ports", "cells", "submodules", "$scopeinfo"):
             counts[match.group(2)] = int(match.group(1))
     return counts

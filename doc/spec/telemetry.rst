@@ -936,7 +936,7 @@ Signal            Width  Meaning
 ================  =====  =====================================================
 dg_ev_valid       1      An event is offered in this cycle
 dg_ev_accept      1      The event is taken. Low while the event FIFO holds
-                         11 of its 16 events or more (a registered room flag,
+                         27 of its 32 events or more (a registered room flag,
                          which can lag by five writes), while either side is
                          in reset or clears its tables,
                          and while admission at the ordered buffer is closed.
@@ -1298,8 +1298,8 @@ their verdicts and counter pulses, so that no verdict of an event from before
 the reset reaches core_clk. The tables are kept.
 
 dg_ev_accept does not depend on dg_ev_valid. It is low while the event FIFO
-holds 11 or more events by its registered fill count, while either side is
-in reset, during the clear and while 31 events
+holds 27 of its 32 events or more by its registered fill count, while
+either side is in reset, during the clear and while 31 events
 are awaiting their verdicts. The verdict FIFO has no backpressure. At most
 one entry is written per pkt_clk cycle, a verdict, an aged count or a
 rotation, and one is read in every core_clk cycle in which one is visible. An

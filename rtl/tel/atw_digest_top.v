@@ -75,8 +75,10 @@ module atw_digest_top (
 
     /* verilator lint_off PINCONNECTEMPTY */
     // The room flag is registered (HIGH), so that the pointer synchronizer
-    // and the fill compare stay off dg_ev_accept and the take.
-    atw_async_fifo #(.WIDTH(102), .ABITS(4), .HIGH(11)) u_events (
+    // and the fill compare stay off dg_ev_accept and the take. The FIFO is
+    // 32 deep, so that the five writes the flag can lag still leave more
+    // room than the 16 of a full test.
+    atw_async_fifo #(.WIDTH(102), .ABITS(5), .HIGH(27)) u_events (
         .wr_clk(core_clk), .wr_rst(rst_core), .wr_en(take),
         .wr_data({dg_ev_flow_hash, dg_ev_port, dg_ev_in_port, dg_ev_path_crc,
                   dg_ev_latency}),

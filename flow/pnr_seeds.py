@@ -49,6 +49,11 @@ def main():
                    "--json", args.json, "--lpf", args.lpf,
                    "--placer", args.placer, "--router", args.router, "--seed", str(seed),
                    *(["--placer-heap-beta", args.density] if args.placer == "heap" else []),
+                   # The analytic placer's limit of legalization attempts per
+                   # cell is the cell count squared over this value, formed in
+                   # a 32-bit int, which wraps from 46,341 cells on and falls
+                   # back to 10,000 attempts. Zero removes the limit.
+                   *(["--placer-heap-cell-placement-timeout", "0"] if args.placer == "heap" else []),
                    "--textcfg", os.path.join(folder, "atwater.config"),
                    "--report", os.path.join(folder, "report.json"),
                    "--detailed-timing-report",

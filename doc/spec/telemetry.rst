@@ -865,6 +865,8 @@ ring_dist         wptr_walk of the cycle before less pos less one, the ring
 ring_dist_base    The same distance from the walk's ring base, from which
                   ring_dist is formed after a jump
 write_seen        The ring write of the cycle before, added to both distances
+dist_owed         The write_seen of the cycle of a jump, which ring_dist
+                  takes a cycle later
 whole             Dword q lies wholly inside the frame length
 partial           Dword q holds the frame end
 beyond            Dword q lies wholly beyond the frame length

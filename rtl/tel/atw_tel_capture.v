@@ -420,11 +420,13 @@ module atw_tel_capture #(
     // and no adder or compare lies in front of the walk enables. Each is
     // loaded with its value for the walk state of the next cycle.
     //
-    // ring_dist is wptr_walk less pos less one: the word at pos has been
-    // written when bit 4 is clear (a distance of 1 to 16). ring_dist_base is
-    // the same distance from pbase, so that the distance after a jump is
-    // ring_dist_base less the word of next_q. The ring write enable comes
-    // from registers of the stage, so the write of the cycle is added in.
+    // ring_dist is wptr_walk of the cycle before, less pos, less one: the word
+    // at pos has been written when bit 4 is clear (a distance of 1 to 16
+    // from that wptr_walk). A word therefore reaches the walk one cycle
+    // later than wptr_walk counts it, a cycle that only a walk waiting for
+    // its word loses. ring_dist_base is the same distance from pbase, so that
+    // the distance after a step is ring_dist_base less the word of next_q.
+    reg        write_seen;
     reg  [4:0] ring_dist;
     reg  [4:0] ring_dist_base;
     reg        dist_owed;
@@ -433,7 +435,7 @@ module atw_tel_capture #(
     reg        beyond;
     reg        split_ready;
 
-    wire [4:0] ring_dist_base_now = ring_dist_base + {4'd0, write_word};
+    wire [4:0] ring_dist_base_now = ring_dist_base + {4'd0, write_seen};
 
     // The byte mask of dword q, and beyond, set when dword q lies wholly at
     // or beyond the frame length. Such a dword is available at once and
@@ -646,11 +648,11 @@ module atw_tel_capture #(
     wire [4:0] pos_vlan        = pbase + 5'd1;
     wire [4:0] pos_ebase       = pbase + ebase[6:2];
     wire [4:0] pos_ports       = pbase + ports_dword[6:2];
-    // A jump or a walk start takes its distance without this cycle's write,
-    // which dist_owed adds back in the next cycle, so that each distance is
-    // one adder from registers. Until then the walk sees one word fewer,
-    // which can only make it wait.
-    wire [1:0] dist_credit     = {write_word & dist_owed, write_word ^ dist_owed};
+    // A jump takes its distance from ring_dist_base without this cycle's
+    // write_seen, which dist_owed adds back in the next cycle, so that each
+    // distance is one adder from registers. Until then the walk sees one
+    // word fewer, which can only make it wait.
+    wire [1:0] dist_credit     = {write_seen & dist_owed, write_seen ^ dist_owed};
     wire [4:0] dist_step       = (dist_credit == 2'd0) ? 5'd31 : {4'd0, dist_credit[1]};
     wire [4:0] dist_same_word  = ring_dist + {3'd0, dist_credit};
     wire [4:0] dist_next_word  = ring_dist + dist_step;
@@ -778,9 +780,10 @@ module atw_tel_capture #(
     end
 
     // The tests of the next cycle's walk state, loaded as the walk registers
-    // are: at the idle load, after a step, or kept with the write added.
+    // are: at the idle load, after a step, or kept with write_seen added.
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
+            write_seen     <= 1'b0;
             ring_dist      <= 5'd31;
             dist_owed      <= 1'b0;
             ring_dist_base <= 5'd31;
@@ -789,11 +792,12 @@ module atw_tel_capture #(
             beyond         <= 1'b1;
             split_ready    <= 1'b0;
         end else begin
+            write_seen  <= write_word;
             split_ready <= meta[proc_slot];
             if (!proc_busy) begin
                 ring_dist      <= wptr_walk + ~next_base;
-                dist_owed      <= write_word;
-                ring_dist_base <= wptr_walk + ~next_base + {4'd0, write_word};
+                dist_owed      <= 1'b0;
+                ring_dist_base <= wptr_walk + ~next_base;
                 whole          <= (next_len[8:2] != 7'd0);
                 partial        <= (next_len[8:2] == 7'd0);
                 beyond         <= (next_len[8:2] == 7'd0) && (next_len[1:0] == 2'd0);
@@ -801,7 +805,7 @@ module atw_tel_capture #(
                 ring_dist_base <= ring_dist_base_now;
                 if (advance) begin
                     ring_dist <= step_dist;
-                    dist_owed <= jump_src && write_word;
+                    dist_owed <= jump_src && write_seen;
                     whole     <= step_whole;
                     partial   <= step_partial;
                     beyond    <= step_beyond;
@@ -1289,6 +1293,7 @@ module atw_tel_capture #(
         end
     endfunction
 
+    reg [4:0] wptr_walk_before;
     reg       meta_before;
     reg       iface_md_before;
 
@@ -1299,6 +1304,7 @@ module atw_tel_capture #(
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
             checked          <= 4'd0;
+            wptr_walk_before <= 5'd0;
             meta_before      <= 1'b0;
             iface_md_before  <= 1'b0;
         end else begin
@@ -1330,13 +1336,14 @@ module atw_tel_capture #(
             if (proc_busy && ((whole != (q < plen[8:2])) || (partial != (q == plen[8:2])) ||
                               (beyond != (!(q < plen[8:2]) &&
                                           !((q == plen[8:2]) && (plen[1:0] != 2'd0)))) ||
-                              (ring_dist + {4'd0, dist_owed} != wptr_walk + ~pos) ||
-                              (ring_dist_base != wptr_walk + ~pbase) ||
+                              (ring_dist + {4'd0, dist_owed} != wptr_walk_before + ~pos) ||
+                              (ring_dist_base != wptr_walk_before + ~pbase) ||
                               (split_ready != meta_before) ||
                               (pos != pbase + q[6:2])))
                 $display("ERROR atw_tel_capture %0d: registered walk test differs", PORT);
             if (proc_busy && advance && (step_pos != pbase + next_q[6:2]))
                 $display("ERROR atw_tel_capture %0d: next dword source differs", PORT);
+            wptr_walk_before <= wptr_walk;
             meta_before      <= meta[proc_slot];
 
             if (eg_desc_valid && iface_busy && !(iface_last && tel_rec_valid && !iface_rec))

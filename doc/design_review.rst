@@ -126,9 +126,9 @@ DR-24  medium    Three REPORT_DROP sources (admission,     One backlog count giv
                  and lose a count
 DR-25  low       A postcard copies slot words that hold    Staging reads beyond a postcard's key     Stage bench case basic against the        closed
                  path elements into its zero padding       return zero                               model's postcards
-DR-26  low       The EBR budget counts 207 of 208 with     EBR ceiling of 207 checked at synthesis   Synthesis EBR check (207 of 208,          open
-                 the metadata RAM, and the telemetry       (DR-31), crossings listed in the clock    c0e23cb) and the release crossing
-                 crossings were not listed                 plan                                      report
+DR-26  low       The EBR budget counts 207 of 208 with     EBR ceiling of 207 checked at synthesis   Synthesis EBR check (207 of 208,          closed
+                 the metadata RAM, and the telemetry       (DR-31), crossings listed in the clock    1bf812d) and the crossing check of
+                 crossings were not listed                 plan                                      make pnr on seven routed seeds
 DR-27  medium    A count path of 2.5 ns (6.5 ns) from the  The count reaches count_meta over one     TX bench cases with the count delayed by  open
                  tx cycle count to its first core_clk      net, and the release check holds its      2.5 ns (every record 2.000 ns off,
                  flop makes the age tracker start 2 ns (6  routed arrival to 0.5 to 1.0 ns, within   budget check passes) and 6.5 ns (6.000
@@ -138,12 +138,12 @@ DR-27  medium    A count path of 2.5 ns (6.5 ns) from the  The count reaches cou
                  tx_clk to core_clk insertion skew adds    failed to legalize on the whole device    the egress path. Remains a routed
                  to the path                                                                         whole-device report that passes the
                                                                                                      check
-DR-28  low       A phase 1 grant launched at 8 ns is       grant_count is sampled in every core      The count path check fails on a report    open
+DR-28  low       A phase 1 grant launched at 8 ns is       grant_count is sampled in every core      The count path check fails on a report    closed
                  caught at 10 ns and its D is registered   cycle and the D sum reads the sample, so  with a grant count at 9.11 ns. TX bench
                  at 30 ns, so a grant count routed near    the crossing is one net and the sum a     9 of 9 and short suite 47 of 47 with the
-                 the stated 20 ns bound reads the          timed core_clk path. The routed arrival   sampled grant count. Remains a routed
-                 previous grant's count and D is wrong by  is bounded by 9.0 ns (10 ns less setup    whole-device report that passes the
-                 a multiple of 8 ns                        and skew) on every routed seed            check
+                 the stated 20 ns bound reads the          timed core_clk path. The routed arrival   sampled grant count. Every grant count
+                 previous grant's count and D is wrong by  is bounded by 9.0 ns (10 ns less setup    bit of the seven routed seeds of runs 12
+                 a multiple of 8 ns                        and skew) on every routed seed            and 13 arrives within 2.03 ns
 DR-29  low       The ring bound of section 13.3 assumes    Key spans corrected (IPv4 five words,     Stage bench case walkover, where the      closed
                  keys of at most three words, but an IPv4  IPv6 four), the bound taken from a        walk assertion must fire once; the tel
                  key with IHL 15 spans five and an IPv6    descriptor spacing of 51 core cycles      cases of the short suite and
@@ -181,19 +181,21 @@ their simulator logs were searched for it. A top-level case now fails on any
 such line, and the short suite passed with that rule on the capture unit's
 registered walk tests. The descriptor spacing of 51 cycles
 covers grants that are not held, and a held grant rests on the assertion
-alone. DR-26 stays open. The crossing
-check passes on the router1 route of the ninth whole-device run, whose
-clocks were not constrained while it was routed, and the EBR count is now
-207 of 208, because the staging RAM of each capture unit moved into one EBR.
+alone. DR-26 is closed. The crossing check of ``make pnr`` passes on the
+four routed seeds of the twelfth whole-device run (25dc1e3) and the three of
+the thirteenth (75fd421), all timing-driven, and the EBR count is 207 of
+208, because the staging RAM of each capture unit moved into one EBR.
 DR-30 is closed on a computed bound. The review gave 29 frames for the
 capped inequality, and the script gives 30 because it also counts the rest
 of p's frame in progress at t0 and the flag and fetch delays. The receive
 bench checks the limit itself (backlog64) and one pattern of the kind that
 the bound covers (burst), not the bound.
 DR-27 and DR-28 are covered by the TX unit bench, the count path check's flow
-tests and an out-of-context route of the egress path, on which 14 of the 32
-count bits missed their bound without a placement constraint. Both stay open
-until the check passes on a routed whole-device report.
+tests and the seven routed seeds of runs 12 and 13. On every one of them
+each grant count bit arrives within 2.03 ns of its 9.0 ns bound, which
+closes DR-28, while 11 to 19 of the 32 count bits arrive at up to 1.63 ns
+against 1.0 ns, so DR-27 stays open until the count flops are placed by
+their TXC pins.
 
 ====================================  ==========================  ================================
 Run                                   Findings                    Result
@@ -212,6 +214,8 @@ TX unit bench                         DR-27, DR-28                9 of 9 as expe
 (``tests/unit/tx/run_tests.py``)                                  count case failing on its budget
                                                                   check alone
 Count path check                      DR-27, DR-28                Fails on the kept report, on
-(``make flow-test``)                                              the changed reports of its tests
-                                                                  and on the out-of-context route
+(``make flow-test``, ``make pnr``)                                the changed reports of its tests
+                                                                  and on every routed seed of runs
+                                                                  12 and 13 (count bits); grant
+                                                                  counts pass on all seven
 ====================================  ==========================  ================================

@@ -22,7 +22,10 @@ target are shown as failures.
 2 Results
 ---------
 
-The run took 25 minutes on commit 3a1b11d. The receive clocks of
+The table was read from the logs of the last runs. atw_tel_stage was run on
+commit 289fa29, whose RTL is that of 1bf812d, and every other unit on the tree
+of e090a4e, which differs from it only in the capture unit (14 minutes for
+all units, 5 for the stage alone). The receive clocks of
 atw_rx_path share one row, which gives the slowest of the eight. The figures
 are given below.
 
@@ -33,16 +36,32 @@ atw_rx_path      core_clk                  133         164.2       162.1       m
 atw_rx_path      rgmii_rxc[0..7], slowest  167         205.3       208.4       met
 atw_lookup       core_clk                  133         134.8       142.6       met
 atw_lookup       pkt_clk                   83          120.7       114.0       met
-atw_buffer       core_clk                  133         138.9       139.1       met
-atw_buffer       pkt_clk                   83          106.2       101.1       met
-atw_egress_path  core_clk                  133         150.1       150.5       met
-atw_egress_path  tx_clk                    167         168.7       163.7       seed 2 below target
-atw_bridge_top   bridge_clk                133         183.0       177.9       met
-atw_bridge_top   core_clk                  133         221.4       205.2       met
-atw_regs         core_clk                  133         136.7       141.5       met
-atw_digest_top   core_clk                  133         143.2       147.6       met
-atw_digest_top   pkt_clk                   83          113.7       108.2       met
-atw_tel_stage    core_clk                  133         130.5       114.6       seed 1 below target, seed 2 below target
+atw_buffer       core_clk                  133         140.7       135.3       met
+atw_buffer       pkt_clk                   83          107.0       102.8       met
+atw_egress_path  core_clk                  133         148.8       157.7       met
+atw_egress_path  tx_clk                    167         182.4       181.2       met
+atw_bridge_top   bridge_clk                133         183.2       184.3       met
+atw_bridge_top   core_clk                  133         206.1       226.1       met
+atw_regs         core_clk                  133         148.2       143.7       met
+atw_digest_top   core_clk                  133         147.0       128.2       seed 2 below target
+atw_digest_top   pkt_clk                   83          110.8       117.0       met
+atw_tel_stage    core_clk                  133         115.3       126.2       seed 1 below target, seed 2 below target
 atw_report       bridge_clk                133         192.5       171.5       met
 atw_report       core_clk                  133         147.6       156.0       met
 ===============  ========================  ==========  ==========  ==========  ========================================
+
+3 Worst Paths
+-------------
+
+The stage unit's worst paths run from the report request register through
+the capture unit's record queue move into the enables of its 128-bit places
+(seed 1, 1.29 + 7.38 ns) and from the registered egress observation of port
+7 into its walk (seed 2, 1.65 + 6.27 ns). With the register stage on the
+observed egress interface (52942ee) the unit holds 2,280 more flip-flops,
+and out of context, where its inputs are unplaced ports, it fell from
+125.6 and 133.0 MHz on 0f7e08f to the figures above; the register is there
+for the distance to the buffer and the egress ports on the whole device,
+which this run does not have. The digest unit's core_clk path on seed 2 runs
+from the tag queue pointers through their difference into dg_ev_accept and
+the event FIFO write (7.8 ns). Hold was not examined.
+

@@ -94,11 +94,12 @@ script.
 11d is c78c9bc without the script. Seeds 1 and 3 looped in router1 as in
 run 10 and were stopped after their placements were saved. Seed 2 routed
 normally. Seed 4 stayed in the first iteration of the analytic placer for
-about 90 minutes. ``runs/placement.png`` shows the placement of seed 2 by
+about 90 minutes. ``runs/placement.png`` showed the placement of seed 2 by
 unit, drawn from its saved placement with ``scripts/placement_png.py``: the
 receive path along the bottom edge with the lookup above it, the egress path
 along the sides and top, the buffer in the centre, the capture units
-between them and the digest unit on the right. The placement estimates of core_clk were 71.4 (seed
+between them and the digest unit on the right, until run 13 replaced it
+(``runs/pnr-full-13.rst``). The placement estimates of core_clk were 71.4 (seed
 1), 67.8 (seed 2) and 59.8 MHz (seed 3), against 62.8 to 68.0 MHz for run
 10.
 

@@ -357,3 +357,42 @@ tel_rate_8k        11.904 Mpps  301.8 MB/s over the best 1 ms, 24,460
 transit_rate_64    9.615 Mpps   Hop latency error -5.0 to +5.0 ns over
                                 12,056 records
 =================  ===========  ======================================
+
+11 Runs on the Capture Timing Revision
+--------------------------------------
+
+The same three cases were run on 289fa29, whose RTL is that of 1bf812d
+(the capture unit's timing registers, the registered egress observation, the
+ING_RESET count and the event FIFO's room flag), in 470 s with place and
+route running beside them. tel_rate_8k fails on one count.
+
+=================  ===========  ======================================
+Case               Aggregate    Other figures
+=================  ===========  ======================================
+line_rate_64       11.901 Mpps  No loss
+tel_rate_8k        11.904 Mpps  301.8 MB/s over the best 1 ms, 24,460
+                                reports equal to the model, no gap,
+                                **DIGEST_DROP 1 (FAIL)**
+transit_rate_64    9.615 Mpps   Hop latency error -5.0 to +5.0 ns over
+                                12,056 records
+=================  ===========  ======================================
+
+tel_rate_8k was run alone on the revisions below to find the change that
+brought the drop. A copy of the RTL with two display lines (not kept) showed
+that the dropped copy is a copy of port 3 that found all four slots busy at
+its descriptor: three waiting on the report builder (one report out, one
+digest report and one postcard due) and the fourth freed in that very cycle,
+which the registered free slot shows a cycle later.
+
+=========================================================  =============
+Revision                                                   DIGEST_DROP
+=========================================================  =============
+c78c9bc (section 10)                                       0
+f2385a9, ING_RESET on main                                 0
+0f7e08f, capture unit timing registers                     2
+52942ee, with the registered egress observation            1
+90bc907 (flag at 11 of 16) and 1bf812d (27 of 32)          1, 1
+1bf812d without the staging write wait in the request      1
+The same, also with the event pick of c78c9bc              1
+e090a4e, walk ring test without the one-cycle lag          1
+=========================================================  =============

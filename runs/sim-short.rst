@@ -440,3 +440,28 @@ on the c78c9bc log, with an empty list: rxc_return_early, which failed on
 2af4ec4 (RX_OVERFLOW 1 against 2), passes with the held-start count and
 left the list. On c78c9bc the hop latency error stayed within -5.0 and
 +5.0 ns over the 14,182 records of the 38 cases that carry them.
+
+13 Runs on the Capture Timing Revision
+--------------------------------------
+
+The short suite was run with ``make sim`` (four cases at a time) after each
+step of the capture unit's timing work and after each join. From 0f7e08f on
+``run_suite.py`` also fails a case whose ``sim.log`` holds a line of an RTL
+simulation check (``ERROR atw_``); a planted fault that takes an event twice
+was seen to fail tel_local_record on it with 579 such lines. f2385a9 adds
+the case reset_core_inflight, so the suite has 50 cases from dde7017 on.
+
+=======  ==================================================  =========
+Commit   Contents                                            Result
+=======  ==================================================  =========
+75fd421  Capture unit walk registers, offer and event picks  49 of 49
+0f7e08f  Path end counter, jump distances, RTL check rule    49 of 49
+52942ee  Registered egress observation                       49 of 49
+dde7017  ING_RESET joined                                    50 of 50
+90bc907  Event FIFO room flag                                50 of 50
+e090a4e  Walk ring test without its lag (taken back)         50 of 50
+289fa29  RTL of 1bf812d                                      50 of 50
+=======  ==================================================  =========
+
+Every run ended with ``known failures: as listed``, with the list empty.
+The short suite took six to seven minutes on this machine.

@@ -46,52 +46,57 @@ when the content of their inputs changes (`scripts/run_stage.py`).
 
 ## Status
 
-Figures name the run and commit they come from. Commit 25dc1e3 holds the RTL
-of this revision. c78c9bc brought the capture unit's timing fixes, the
-receive port's count of frames that start in the port hold, the grant count
-sampled in every core cycle, the TX FIFO built from the common FIFO and the
-buffer's read slots, and 25dc1e3 adds only the DCCA that puts the tx reset
-request on the sixteenth global net (known issue 18). The short suite and
-the top-level unit benches were run on 25dc1e3, the other rows marked
-c78c9bc on that commit, and the rest on the earlier commits they name.
+Figures name the run and commit they come from. The RTL of this revision is
+that of 1bf812d (289fa29 returns the capture unit to it after an experiment).
+Since 25dc1e3 it adds the capture unit's registered walk tests, parallel
+next-dword values, registered interface stop flag, one-hot offer fields,
+event pick a cycle ahead and staging write register (75fd421, 0f7e08f); a
+register stage on the egress interface observed by the telemetry stage
+(52942ee); the ING_RESET count of frames lost to a core_clk reset
+(f2385a9); the egress port's TX FIFO and MAC kept as modules for synthesis
+(e726d08); and the digest event FIFO's registered room flag (1bf812d).
+Rows marked 1bf812d, 289fa29 or e090a4e were run on that RTL; the rest name
+the earlier commit they come from.
 
 | Item | Target | Result | Run, commit |
 |---|---|---|---|
-| Every clock, hold too, committed seed and one more | met | **not met** (known issue 1): one timing-driven route of the telemetry image, run 10 seed 4, with core_clk at 87.01 MHz and every other clock met, no hold violation | `runs/pnr-full-10.rst`, 3718aa4 |
-| Clock crossings within their bounds | met | **not met** on run 10 seed 4: core_clk to tx_clk 8.17 ns against 8.0, on the tx reset request (known issue 6) | `runs/pnr-full-10.rst`, 3718aa4 |
-| Units out of context, a third above their clocks | met | 14 of 16 unit clocks met on both seeds; the stage unit (130.5, 114.6 MHz) and the egress path's tx_clk on seed 2 (163.7 MHz) miss | `runs/ooc.rst`, 3a1b11d (RTL of c78c9bc) |
-| LUT use | about 52,000 (plan) | **55,950 LUT4 equivalents after synthesis, 65,248 TRELLIS_COMB (78 %) after packing** (known issue 2) | `make synth`, `make pack`, c78c9bc |
-| EBR | at most 208, ceiling 207 | 207 | `make synth`, c78c9bc |
-| Global nets | at most 16 | 16 (12 clocks, 4 resets) | pin fixture place and route (`tests/unit/top`) and run 12, 25dc1e3 |
-| Bitstream | packs | packs (1,879,940 bytes) from run 10 seed 4, whose timing is not met; not loaded into a device | `runs/pnr-full-10.rst`, 3718aa4 |
-| Line rate, 8 ports, 64, 65 and 1,518 bytes | no loss | met, 11.901 Mpps aggregate at 64 bytes; 65 and 1,518 bytes met on e4f01b1 | `make full-rate` (line_rate_64), c78c9bc; `runs/sim-full-rate.rst` section 8, e4f01b1 |
-| Back-to-back frames behind a backlog, 64 to 104 bytes, 8 ports | no late start | met, 3,304 gaps behind a queued copy all at the 12-byte minimum; the read slots bound every reader's word gap to 8 cycles by construction | short case late_start_backlog, c78c9bc; buffer chapter, section 6 |
+| Every clock, hold too, committed seed and one more | met | **not met** (known issue 1): core_clk 77.7 to 87.7 MHz on the four routed seeds of run 12 and 81.7 to 87.5 on three of run 13; every other clock met on every routed seed, no hold violation | `runs/pnr-full-13.rst`, 25dc1e3 and 75fd421; run 14 (1bf812d) in the same record |
+| Clock crossings within their bounds | met | met on every routed seed of runs 12 and 13 (the tx reset request crossing of run 10 is gone with its global net) | `runs/pnr-full-13.rst`, 25dc1e3 and 75fd421 |
+| Grant phase count paths | count 0.5 to 1.0 ns, grant count 9.0 ns | **count not met** on every routed seed (11 to 19 of 32 bits at up to 1.6 ns, known issue 3); grant count met on every seed (2.03 ns at most) | `runs/pnr-full-13.rst` |
+| Units out of context, a third above their clocks | met | 14 of 16 unit clocks met on both seeds; the stage unit (known issue 1) and the digest unit's core_clk on seed 2 (128.2 MHz) miss; the egress path's tx_clk now meets (182.4, 181.2 MHz) | `runs/ooc.rst`, 289fa29 |
+| LUT use | about 52,000 (plan) | **58,209 LUT4 equivalents and 54,881 flip-flops after synthesis, 68,067 TRELLIS_COMB (81 %) after packing** (known issue 2) | `make synth`, nextpnr log of run 14, 1bf812d |
+| EBR | at most 208, ceiling 207 | 207 | `make synth`, 1bf812d |
+| Global nets | at most 16 | 16 (12 clocks, 4 resets) | run 12, 25dc1e3 |
+| Bitstream | packs | packs from run 10 seed 4 (1,879,940 bytes), whose timing is not met; not loaded into a device | `runs/pnr-full-10.rst`, 3718aa4 |
+| Line rate, 8 ports, 64, 65 and 1,518 bytes | no loss | met, line_rate_64 passes; 65 and 1,518 bytes met on e4f01b1 | `make full-rate` (line_rate_64), 1bf812d; `runs/sim-full-rate.rst` section 8, e4f01b1 |
+| Back-to-back frames behind a backlog, 64 to 104 bytes, 8 ports | no late start | met, short case late_start_backlog; the read slots bound every reader's word gap to 8 cycles by construction | short suite, 1bf812d; buffer chapter, section 6 |
 | Sink ports chained at 64 bytes | no loss | met | `runs/sim-full-rate.rst` section 8, e4f01b1 |
-| Transit ports at line rate with records, and at full ingress rate | no loss; only CONG_DROP, equal to the excess | met; transit_rate_64 passes on c78c9bc, and at full ingress rate every refused copy is in CONG_DROP (e4f01b1) | `make full-rate` (transit_rate_64), c78c9bc; `runs/sim-full-rate.rst` section 8, e4f01b1 |
+| Transit ports at line rate with records, and at full ingress rate | no loss; only CONG_DROP, equal to the excess | met; transit_rate_64 passes, and at full ingress rate every refused copy is in CONG_DROP (e4f01b1) | `make full-rate` (transit_rate_64), 1bf812d; `runs/sim-full-rate.rst` section 8, e4f01b1 |
 | RX clocks at +100 and -100 ppm | no loss | met, 11.905 and 11.903 Mpps | `runs/sim-tx-phase.rst`, 761237d |
-| Telemetry at line rate, 8K flows, at least 256 MB/s offered | no frame loss, DIGEST_DROP 0, export at least 256 MB/s over 1 ms | met, 11.904 Mpps with no loss, DIGEST_DROP 0, 301.8 MB/s exported | `make full-rate` (tel_rate_8k), c78c9bc |
+| Telemetry at line rate, 8K flows, at least 256 MB/s offered | no frame loss, DIGEST_DROP 0, export at least 256 MB/s over 1 ms | **not met: DIGEST_DROP 1** (one copy without a slot, known issue 4), no frame loss, every report equal to the model; met on c78c9bc (DIGEST_DROP 0, 301.8 MB/s) | `make full-rate` (tel_rate_8k), 1bf812d; c78c9bc |
 | 125 us host stall at that rate | REPORT_DROP 0 | met, FLAGA high 126.4 us, REPORT_DROP 0 | `runs/sim-full-rate.rst` section 8, e4f01b1 |
 | 200 us host stall | drops counted, gap visible, numbering resumes | met, REPORT_DROP 302 equal to one visible gap of 302, numbering resumed | `runs/sim-full-rate.rst` section 8, e4f01b1 |
-| Report stream against the bit-exact model | field by field | every received report equal to the model's | short suite, c78c9bc; `runs/sim-full-rate.rst` section 8, e4f01b1 |
+| Report stream against the bit-exact model | field by field | every received report equal to the model's | short suite, 1bf812d; `runs/sim-full-rate.rst` section 8, e4f01b1 |
 | False suppression at 8K flows | under 1 % | 0.128 % in the model at the worst bank load; 0.111 % in the RTL at full rate (12 of 10,816 changes, the model's count for the same traffic) | `runs/model-stats.rst`; `runs/sim-full-rate.rst`, e4f01b1 |
 | Idle 64-byte latency | under 2 us | met, 1,546 to 1,682 ns pin to pin | `runs/sim-full-rate.rst` section 8, e4f01b1 |
-| Hop latency against the pin-to-pin time | within one core clock (10 ns) | met in simulation, -5.0 to +5.0 ns over 14,182 records of the short suite and 12,056 records of transit_rate_64; on the device only while the grant phase count paths meet their bounds, which no routed image has shown (known issue 3) | short suite and `make full-rate`, c78c9bc; `runs/sim-tx-phase.rst`, `runs/tx-count-path.rst` |
-| Short top-level suite | all pass | 49 passed, 0 failed, known failures list empty | `run_suite.py --suite short`, c78c9bc and 25dc1e3 (`runs/sim-short.rst` section 12) |
-| Unit benches | all pass | all pass, the TX bench's 6.5 ns count delay case failing its budget check as it must, the statistics proof by induction | `make unit`, c78c9bc (lookup bench after its probe fix) |
-| CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 921 s | `runs/ci.rst` section 6, dd4715c |
+| Hop latency against the pin-to-pin time | within one core clock (10 ns) | met in simulation over every record of the short suite; on the device only while the count paths meet their bounds, which no routed seed does (known issue 3) | short suite, 1bf812d; `runs/sim-tx-phase.rst`, `runs/tx-count-path.rst` |
+| Frames lost to a core_clk reset | counted | counted in ING_RESET from the ingress bus to the class queues (reset_core_inflight); frames still in the RX FIFOs are not (known issue 9) | short suite, 1bf812d |
+| Short top-level suite | all pass | 50 passed, 0 failed, known failures list empty; a case now also fails on any RTL check report in its log | `make sim`, 1bf812d and e090a4e |
+| Unit benches | all pass | all pass, the TX bench's 6.5 ns count delay case failing its budget check as it must, the statistics proof by induction | `make unit`, e090a4e (its RTL differs from 1bf812d only in the capture unit, whose stage bench passes on both) |
+| Flow checker tests | all pass | 61 passed | `make flow-test`, 289fa29 |
+| CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 921 s; see `runs/ci.rst` for the latest run | `runs/ci.rst` section 6, dd4715c |
 | Line coverage of the RTL | 90 % | 96.5 % (3,917 of 4,058 lines); not run again since | `runs/sim-coverage.rst` section 3, e4f01b1 |
-| Four-state run (Icarus) | no unknown control output | met | `make four-state`, c78c9bc |
-| Netlist smoke test | passes | met, smoke case passes on the synth_ecp5 netlist in Verilator (2,849 s) | `make netlist`, c78c9bc |
-| Protocol models (Rumur) | pass | both pass | `runs/murphi.rst`, rerun on e4f01b1 |
+| Four-state run (Icarus) | no unknown control output | met; not run again since | `make four-state`, c78c9bc |
+| Netlist smoke test | passes | met, smoke case passes on the synth_ecp5 netlist in Verilator (2,849 s); not run again since | `make netlist`, c78c9bc |
+| Protocol models (Rumur) | pass | both pass; not run again since | `runs/murphi.rst`, rerun on e4f01b1 |
 | Pin and bank plan | every port on its planned pin and standard | met, 154 pins | `make pincheck`, c78c9bc |
-| Planted faults | each caught | 7 of 8 caught, M006 shown equivalent and kept listed | `make mutate`, c78c9bc |
+| Planted faults | each caught | 7 of 8 caught, M006 shown equivalent and kept listed | `make mutate`, e090a4e |
 
 The routed results of the whole device are given below (Fmax in MHz, the
 best and worst routed seed of each run). Runs 1 to 6 are the image without
 telemetry. No hold or min-time violation was listed in any routed seed. The
 router1 route of run 9 was made without clock constraints, so its figures
-are routed delays but not a timing-driven result; run 10 is the first
-timing-driven route of the telemetry image.
+are routed delays but not a timing-driven result.
 
 | Run | Commit | Seeds routed | core_clk (100) | tx_clk (125) | worst rx_clk (125) | pkt_clk (62.5) | bridge_clk (100) |
 |---|---|---|---|---|---|---|---|
@@ -99,93 +104,101 @@ timing-driven route of the telemetry image.
 | 6 | 8cb10c5, analytic placer | 4 of 4 | 83.4 to 93.7 | 120.6 to 131.0 | 154.8 to 165.9 | 83.3 to 89.0 | 107.5 to 127.6 |
 | 7 | 669b4ed, telemetry, density 0.7 | 0 of 4 | not routed | not routed | not routed | not routed | not routed |
 | 8 | e4f01b1, telemetry, density 0.9 | 0 of 4 | not routed, placement estimate 54.7 to 64.1 | not routed | not routed | not routed | not routed |
-| 9 | b016e62 (84 %), router2 | 0 of 2 | not routed, placement estimate 67.5 to 71.4 | not routed | not routed | not routed | not routed |
-| 9 | 4db2e79 (80 %), router2 | 0 of 4 | not routed, placement estimate 61.4 to 67.2 | not routed | not routed | not routed | not routed |
 | 9 | 10a3a24 (83 %), router1, clocks unconstrained | 1 of 1 finished | 84.85 | 129.13 | 179.12 | 82.65 | 115.54 |
 | 10 | 3718aa4 (77 %), router1 | 1 of 4 (three looped) | 87.01 | 148.43 | 169.64 | 81.43 | 144.57 |
-| 11 | c78c9bc (78 %), router1 | 0 of 4 finished at this stop: two looped, two routing (11,327 and 57,760 arcs left) | not finished, placement estimate 59.8 to 71.4 | not finished | not finished | not finished | not finished |
-| 12 | 25dc1e3, tx reset request global | 0 of 4 finished at this stop: one routing without a loop (98,400 arcs left), three placing | not finished, placement estimate 58.9 (seed 3) | not finished | not finished | not finished | not finished |
+| 11 | c78c9bc (78 %), router1 | 0 of 4 finished (two looped, two stopped by the end of a session) | not finished | not finished | not finished | not finished | not finished |
+| 12 | 25dc1e3 (78 %), tx reset request global | 4 of 4 | 77.67 to 87.67 | 137.89 to 158.35 | 162.58 to 175.41 | 82.63 to 95.05 | 117.98 to 130.58 |
+| 13 | 75fd421 (80 %), capture walk registers | 3 of 4 (seed 2 stopped) | 81.69 to 87.52 | 141.68 to 151.52 | 153.35 to 169.18 | 79.42 to 91.68 | 119.77 to 121.34 |
+| 14 | 1bf812d (81 %), observed egress registered, event FIFO room flag | 0 of 4 finished when this was written (two routing, two in the placer's first iteration) | placement estimate 76.30 (seed 2) and 64.57 (seed 4) | not finished | not finished | not finished | not finished |
 
 ## Known issues
 
 Each entry gives the reason. Numbers refer to this list only.
 
-1. **Timing is not met.** The first timing-driven route of the telemetry
-   image (run 10, RTL of 3718aa4, seed 4, router1, 11,037 s) gives core_clk
-   87.01 MHz against 100, with tx_clk (148.4), the receive clocks (169.6 at
-   worst), pkt_clk (81.4) and bridge_clk (144.6) met and no hold violation.
-   Its worst core_clk path runs inside capture unit 7 from the key parse
-   through the tag test into the ring advance, with 8.4 of 11.5 ns in
-   routing; c78c9bc changes that unit's walk and read paths and has not
-   finished a route (run 11, `runs/pnr-full-10.rst`). Out of context the
-   stage unit reaches 130.5 and 114.6 MHz against 133 and every other unit meets its core_clk
-   target; the egress path misses tx_clk on seed 2 (163.7 against 167,
-   `runs/ooc.rst`). The placement estimates of core_clk stayed at 60 to 71
-   MHz on every seed of runs 10 to 12, and three quarters of the worst
-   routed path is routing, so placement rather than logic depth limits
-   core_clk. The attempts so
-   far, each aimed at the paths of the run before: synchronizers apart,
-   reset nets and per-port tx_clk resets (runs 1 and 2); registered
-   configuration, time and stream copies (run 3); the analytic placer (runs
-   5 and 6); port regions (`runs/pnr-floorplan-1.rst`); registered arbiter,
-   FIFO, buffer and stage paths (run 8); the area cuts and router1 (run 9);
-   the capture unit's walk and read paths, the buffer's release pick and
-   read slots, and timing-driven routing (runs 10 to 12). The next steps
-   are a finished route of 25dc1e3, whose tx reset request is on a global
-   net (run 12, known issue 18), and the capture unit's key parse into the
-   ring advance.
-2. **The image is larger than planned.** Synthesis of c78c9bc gives
-   55,950 LUT4 equivalents and 52,012 flip-flops against the plan's 51,900
-   LUTs, and nextpnr packs it into 65,248 TRELLIS_COMB (78 %) with 207 of
-   208 EBR, from 79,197 (94 %) at e4f01b1. A DPR16X4 takes six TRELLIS_COMB,
-   so distributed RAM weighs three times more after packing than in the LUT4
-   equivalents. Against the requirements' estimate table the shared buffer
-   is about twice its estimate and the sampler, report builder and ordered
-   buffer row almost four times, because each of the eight capture units
-   keeps a 16 x 128-bit word ring and its walker (`runs/synth-units.rst`,
-   4db2e79). One EBR is left, and synthesis fails above 207. The estimates
-   are estimates, and the design was neither padded nor cut to meet them.
-3. **The grant phase count paths are not yet checked on a routed image.**
+1. **Timing is not met.** core_clk misses 100 MHz on every routed seed of
+   the telemetry image: 77.67 to 87.67 MHz on the four seeds of run 12
+   (25dc1e3), 81.69 to 87.52 MHz on three of run 13 (75fd421), and run 14
+   (1bf812d) is given in `runs/pnr-full-13.rst`. Every other clock is met on
+   every routed seed with no hold violation. The worst paths move with each
+   fix: on run 12 they ran through the capture unit's walk (seeds 2 and 4)
+   and from the digest event FIFO's pointer synchronizer into its accept
+   (seeds 1 and 3); on run 13, with the walk rebuilt, through the capture
+   unit's interface stop flag from the buffer's egress handshake across the
+   device (seeds 1 and 4) and again the event FIFO (seed 3). 1bf812d
+   registers the observed egress interface at the telemetry stage and gives
+   the event FIFO a registered room flag. Three quarters or more of every
+   worst path is routing, and the placement estimates of core_clk rose from
+   59 to 65 MHz (run 12) to 67 to 69 MHz (run 13). Out of context the stage
+   unit reaches 125.6 to 133.0 MHz against 133 over seeds 1 to 3 of
+   75fd421 and 0f7e08f, from 114.6 to 130.5 on c78c9bc, and 115.3 and 126.2 on 1bf812d, whose
+   observation register it sees without the distance it is there for, and the digest unit's core_clk
+   misses on seed 2 (128.2 MHz), through the tag queue count into
+   dg_ev_accept, which a registered full flag would take off the accept
+   (not done). The attempts so far, each aimed at the paths of the run
+   before: synchronizers apart, reset nets and per-port tx_clk resets (runs
+   1 and 2); registered configuration, time and stream copies (run 3); the
+   analytic placer (runs 5 and 6); port regions (`runs/pnr-floorplan-1.rst`);
+   registered arbiter, FIFO, buffer and stage paths (run 8); the area cuts
+   and router1 (run 9); the capture unit's walk and read paths, the buffer's
+   release pick and read slots, and timing-driven routing (runs 10 to 12);
+   the capture unit's registered walk tests (run 13); the registered egress
+   observation and event FIFO flag (run 14). nextpnr's analytic placer can
+   stay in its first iteration for an hour or more on some seeds at this
+   density (runs 13 to 15).
+2. **The image is larger than planned.** Synthesis of 1bf812d gives
+   58,209 LUT4 equivalents and 54,881 flip-flops against the plan's 51,900
+   LUTs, and nextpnr packs it into 68,067 TRELLIS_COMB (81 %) with 207 of
+   208 EBR (c78c9bc: 55,950, 52,012 and 65,248). The capture unit's timing
+   registers and parallel next-dword values add about 1,250 LUT4 and 340
+   CCU2C, and the register stage on the observed egress interface 2,280
+   flip-flops. A DPR16X4 takes six TRELLIS_COMB, so distributed RAM weighs
+   three times more after packing than in the LUT4 equivalents. Against the
+   requirements' estimate table the shared buffer is about twice its
+   estimate and the sampler, report builder and ordered buffer row more
+   than four times, because each of the eight capture units keeps a 16 x
+   128-bit word ring and its walker (`runs/synth-units.rst`, 4db2e79). One
+   EBR is left, and synthesis fails above 207. The estimates are estimates,
+   and the design was neither padded nor cut to meet them.
+3. **The grant phase count paths miss their bound on every routed seed.**
    The correction (Egress Path chapter, section 3.4) needs the tx cycle
    count to arrive at its sampling flop within 0.5 to 1.0 ns and the grant
    count within 9.0 ns. `scripts/check_count_paths.py` reads both per net
-   from the report of every seed of `make pnr`, but no whole-device route of
-   this RTL has been made. On an out-of-context route of the egress path
-   (seed 1, static placer, no placement constraint) 14 of the 32 count bits
-   arrived at 1.02 to 1.35 ns and failed the check, while every grant count
-   bit passed. `flow/count_place.py`
-   would hold each port's count register and sampling flops in one small
-   region near its TXC pin, but on the whole device the placer could not
-   legalize port 7's count register in its region on the four seeds of
-   a493224 and two of c78c9bc (the other two were stopped), so it is not
-   enabled. A count path past its bound leaves every hop record
-   2 ns off per 2 ns step of the grid (DR-27).
-4. **Two staging slots were not enough, four are not bounded by design.**
-   With four slots per port the full-rate telemetry runs show DIGEST_DROP 0,
-   but the wait for the report builder has no hard bound, so four slots give
-   margin rather than a guarantee (telemetry chapter, section 13.3). A
-   sampled copy that finds no slot loses its postcard, counted in
-   DIGEST_DROP without a gap in the numbering. A record can wait in the
-   capture unit's record queue up to 16 cycles a word while the walker
-   writes, which delays the slot's request and release; the slot hold table
-   does not include this wait, and the queue bound rests on the written
-   argument and a simulation check.
+   from the report of every seed of `make pnr`. On the seven routed seeds of
+   runs 12 and 13, 11 to 19 of the 32 count bits arrive at up to 1.63 ns,
+   while every grant count bit arrives within 2.03 ns. `flow/count_place.py`
+   would hold each port's count flops in a small region by its TXC pin, but
+   the placer could not legalize port 7's region on earlier runs, and the
+   script is not in the flow. A count path past its bound leaves every hop
+   record 2 ns off per 2 ns step of the grid (DR-27).
+4. **Four staging slots give margin, not a bound, and tel_rate_8k now
+   drops one copy.** The wait for the report builder has no hard bound
+   (telemetry chapter, section 13.3). On 1bf812d tel_rate_8k counts
+   DIGEST_DROP 1 with no frame lost and every report equal to the model: one
+   copy on port 3 found all four slots busy at its descriptor, three of them
+   waiting on the report builder and the fourth freed in that very cycle,
+   which the registered free slot sees a cycle later. The same case gave
+   DIGEST_DROP 0 on c78c9bc and on f2385a9, and 1 or 2 on every revision with
+   the capture unit's timing registers (0f7e08f and after); returning the
+   staging write wait alone, the staging write wait and the event pick
+   together, or the walk's ring test alone to their earlier timing left it
+   at 1. A sampled copy that finds no
+   slot loses its postcard, counted in DIGEST_DROP without a gap in the
+   numbering. A record can wait in the capture unit's record queue up to 16
+   cycles a word while the walker writes, which delays the slot's request
+   and release; the slot hold table does not include this wait.
 5. **I/O timing rests on assumed figures.** The RGMII and bridge budgets use
    the PHY's internal delay, the FX3 setup and hold figures and a clock-tree
    delay that are assumed and marked in the specification. nextpnr does not
    time the DDR inputs. DR-10 stays open until the routed clock delays are
    read into the bridge budget.
-6. **Clock-crossing delays from a timing-driven route.** `scripts/check_crossings.py`
-   reads the worst routed path of every clock pair and checks it against the
-   bound of its destination clock, and `make pnr` now runs it on every seed.
-   It passed on run 6, seed 1 (no telemetry), and on the router1 route of
-   run 9, whose clocks were not constrained while it was routed. On run 10
-   seed 4, the first timing-driven route of the telemetry image, it fails
-   on core_clk to tx_clk (8.17 ns against 8.0), the net of the tx reset
-   request register to the synchronizers of all eight egress ports. DR-26
-   stays open.
-   The grant phase counts, whose bounds are tighter than the pair's longest
-   path, are read per net by `scripts/check_count_paths.py` (known issue 3).
+6. **Clock-crossing delays from a timing-driven route.**
+   `scripts/check_crossings.py` reads the worst routed path of every clock
+   pair and checks it against the bound of its destination clock on every
+   seed of `make pnr`. It passes on the seven routed seeds of runs 12 and 13;
+   the 8.17 ns tx reset request crossing of run 10 is gone since that
+   request has its own global net. The grant phase counts, whose bounds are
+   tighter than the pair's longest path, are read per net by
+   `scripts/check_count_paths.py` (known issue 3).
 7. **Global reset insertion delay is assumed.** nextpnr gives the DCCA
    global nets that carry por_core, rst_core, rst_pkt and rst_tx_request
    zero delay, so up to 3.0 ns (assumed) must be found in the slack of those
@@ -250,8 +263,9 @@ Each entry gives the reason. Numbers refer to this list only.
     staging read of c78c9bc moved them again (period0 27 to 48 copies
     without a slot, burst 33 to 43, refuse 34 to 41), mostly because the
     bench's report builder now waits three cycles for a read as the real one
-    does; the telemetry chapter's bounds were rewritten for it, and the
-    top-level telemetry cases still show DIGEST_DROP 0 at full rate.
+    does; the telemetry chapter's bounds were rewritten for it. The walk
+    registers of 75fd421 moved burst from 43 to 45 copies without a slot, and
+    tel_rate_8k now counts DIGEST_DROP 1 (known issue 4).
 16. **The receive slot bound has a margin of one frame.** 32 stamp and
     header slots cover at most 30 unfetched frames at line rate with the
     refusal limit at 31 (Receive Path chapter, section 5.1). The bound is
@@ -265,28 +279,26 @@ Each entry gives the reason. Numbers refer to this list only.
     grant phase correction turned a count path longer than 2 ns, skew
     included, into a silent error of 2 ns per 2 ns of path (DR-27), and a
     grant count routed near its old 20 ns bound could read the previous
-    grant's count (DR-28). Both now have their fixes, unit cases and a
-    release check (`scripts/check_count_paths.py`), and stay open until a
-    routed whole-device report passes that check. DR-29 is closed: the
+    grant's count (DR-28). Both have their fixes, unit cases and a release
+    check (`scripts/check_count_paths.py`). DR-28 is closed on the seven
+    routed seeds of runs 12 and 13, where every grant count bit arrives
+    within 2.03 ns of its 9.0 ns bound, and DR-27 stays open because the
+    count bits do not (known issue 3). DR-26 is closed on the crossing check
+    of the same seeds. DR-29 is closed: the
     capture unit's ring bound now counts keys of up to five words and rests
     on a descriptor spacing of 51 cycles, which covers grants that are not
     held, with a simulation assertion for the rest. DR-30 is closed on a
     computed bound of 30 (the review gave 29), and DR-31 by the EBR ceiling
     of 207 checked at synthesis.
-18. **router1 loops on some placements.** On three of the four seeds of
-    run 10 and two of c78c9bc (run 11d) router1 ripped up the same arcs
-    again and again from its first batch, with the count of arcs left
-    unchanged at about 300,000 for 2,000 to 9,000 iterations, and the seeds
-    were stopped. Both looping placements of c78c9bc were routed again from
-    their saved placements (`flow/place_dump.py`, `flow/place_load.py`)
-    with `--debug-router`: every arc routed belonged to rst_tx_request,
-    whose arcs into the LSR pins of one tile ripped each other up.
-    `--disable-router-lutperm` looped the same way, and router2 on the same
-    placement diverged as in run 9. 25dc1e3 drives rst_tx_request from a
-    DCCA onto the last global net; whether that ends the loop is not yet
-    shown by a finished route; the one seed of run 12 that reached routing
-    routed on without looping (98,400 arcs left at this stop). `flow/pnr_seeds.py` stops a
-    seed after five hours and reports it as not routed.
+18. **The analytic placer's legalization limit wraps.** nextpnr forms the
+    limit of legalization attempts per cell as the cell count squared over
+    a divisor in a 32-bit int. For the 1bf812d netlist it wrapped to the
+    10,000-attempt floor, and every seed of the first attempt of run 14
+    stopped in legalization. `flow/pnr_seeds.py` now passes
+    `--placer-heap-cell-placement-timeout 0`, which removes the limit. The
+    router1 loop of runs 10 and 11, on the LSR arcs of the tx reset request,
+    did not recur on any seed of runs 12 to 14, whose request is on a
+    global net.
 19. **A strip of three records can start 2 ns late.** At a sink port
     reading alone, a strip of up to two records starts within the TX start
     lead, but one of three records misses it by one tx_clk cycle when the

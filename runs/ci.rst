@@ -195,3 +195,28 @@ nextpnr processes shared the machine. Every step passed:
 The short suite, now 49 cases, set the wall time. As before, the apt and
 pip install paths of ``.ci/run`` were not exercised, because every tool was
 already installed.
+
+7 Run on Commit 4d29453
+-----------------------
+
+A fresh clone of commit 4d29453 (the RTL of 1bf812d, 50 short cases) was run
+with an empty HOME on a new machine of the same kind, while six nextpnr
+processes shared it. Every step passed:
+
+.. code-block:: text
+
+   ci: lint        passed     18 s
+   ci: pincheck    passed      3 s
+   ci: model-test  passed      8 s
+   ci: flow-test   passed     15 s
+   ci: unit        passed    305 s
+   ci: sim         passed    446 s
+   ci: synth       passed    440 s
+   ci: pack        passed     15 s
+   ci: mutate      passed     44 s
+   ci: wall time 455 s, logs in build/ci
+   ci: 9 passed, 0 failed
+
+The short suite set the wall time. The apt and pip install paths of
+``.ci/run`` were not exercised: the new machine lacked pytest, which was
+installed with pip before the run, and every other tool was present.

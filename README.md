@@ -84,7 +84,7 @@ the earlier commit they come from.
 | Short top-level suite | all pass | 50 passed, 0 failed, known failures list empty; a case now also fails on any RTL check report in its log | `make sim`, 1bf812d and e090a4e |
 | Unit benches | all pass | all pass, the TX bench's 6.5 ns count delay case failing its budget check as it must, the statistics proof by induction | `make unit`, e090a4e (its RTL differs from 1bf812d only in the capture unit, whose stage bench passes on both) |
 | Flow checker tests | all pass | 61 passed | `make flow-test`, 289fa29 |
-| CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 921 s; see `runs/ci.rst` for the latest run | `runs/ci.rst` section 6, dd4715c |
+| CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 455 s, with six nextpnr runs beside it | `runs/ci.rst` section 7, 4d29453 |
 | Line coverage of the RTL | 90 % | 96.5 % (3,917 of 4,058 lines); not run again since | `runs/sim-coverage.rst` section 3, e4f01b1 |
 | Four-state run (Icarus) | no unknown control output | met; not run again since | `make four-state`, c78c9bc |
 | Netlist smoke test | passes | met, smoke case passes on the synth_ecp5 netlist in Verilator (2,849 s); not run again since | `make netlist`, c78c9bc |

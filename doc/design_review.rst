@@ -134,8 +134,8 @@ DR-27  medium    A count path of 2.5 ns (6.5 ns) from the  The count reaches cou
                  flop makes the age tracker start 2 ns (6  routed arrival to 0.5 to 1.0 ns, within   budget check passes) and 6.5 ns (6.000
                  ns) low and never restart, so every hop   1.5 ns with the 0.5 ns skew. Unit cases   ns off, budget check fails as expected).
                  record is 2 ns (6 ns) high, and at 6 ns   delay the count by 2.5 and 6.5 ns. A      The count path check fails on the kept
-                 the device bound reaches +11.5 ns;        pre-place script for the sampling flops   report and on an out-of-context route of
-                 tx_clk to core_clk insertion skew adds    failed to legalize on the whole device    the egress path. Remains a routed
+                 the device bound reaches +11.5 ns;        pre-place script fixes the count flops    report and on an out-of-context route of
+                 tx_clk to core_clk insertion skew adds    beside TXC pins, not yet in the flow      the egress path. Remains a routed
                  to the path                                                                         whole-device report that passes the
                                                                                                      check
 DR-28  low       A phase 1 grant launched at 8 ns is       grant_count is sampled in every core      The count path check fails on a report    open

@@ -1,23 +1,69 @@
 # =============================================================================
-#  count_place.py   Sampling flops of the grant phase count beside the MAC
+#  count_place.py   Count register and sampling flops beside TXC
 # =============================================================================
-# Run by nextpnr-ecp5 with --pre-place, after the LPF has fixed the pins. For
-# each egress port the MAC's Gray count register (u_mac.count_gray) and its
-# core_clk sampling flops (count_meta) are held in one region of two by two
-# tiles, a few tiles in from the port's TXC pin, where the MAC sits because
-# of its paths to the ODDRX1F cells. nextpnr does not time the tx_clk to
-# core_clk nets, so without this the placer may leave the pair apart by more
-# than the count path bound allows. The rest of the MAC and of the phase
-# tracker is left free and follows by wire length.
+# Run by nextpnr-ecp5 with --pre-place. nextpnr lets the flops of one ECP5
+# logic tile share exactly one clock net and one LSR net, so the tx_clk count
+# register and its core_clk sampling flops can never share a tile. A region
+# around them reserves no tile for either set, and the heap legaliser, which
+# frees at most one flop per try, could not place the count register once
+# other flops held every tile of the region. The flops are therefore fixed by
+# BEL attributes, which the placer binds before anything else: each port's
+# count_gray in the logic tile nearest its TXC pin and count_meta in the
+# neighbouring tile with the fastest routes to it.
+#
+# Adjacent tiles alone do not keep the count path within its bound. Only some
+# Q outputs reach a given M input of the next tile over one span-1 wire, and
+# the other pairs take two or three wires, up to 1.15 ns from the clock edge.
+# The flop of each bit is chosen from the fastest routes in the device graph.
+# A flop packed with a LUT is moved with it by the placer, so every count
+# flop must take its data on M.
 
+import heapq
 import re
+from collections import defaultdict
 
-PORTS  = 8
-PREFIX = "u_egress."
-INSET  = 4
-SIZE   = 2
-WIDTH  = 127
-HEIGHT = 93
+PORTS      = 8
+PREFIX     = "u_egress."
+FLOPS      = 4
+REACH_X    = 8
+REACH_Y    = 4
+BOX        = 2
+ROUTE_NS   = 0.45
+SLOTS      = [f"SLICE{slice_name}.FF{index}" for slice_name in "ABCD" for index in (0, 1)]
+NEIGHBOURS = ((1, 0), (-1, 0), (0, 1), (0, -1))
+
+
+def fail(text):
+    raise RuntimeError(f"count_place: {text}")
+
+
+def net_of(cell, port):
+    return cell.ports[port].net if port in cell.ports else None
+
+
+# -----------------------------------------------------------------------------
+#  Logic tiles
+# -----------------------------------------------------------------------------
+flop_bels = defaultdict(dict)
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == "TRELLIS_FF":
+        location = ctx.getBelLocation(bel)
+        flop_bels[(location.x, location.y)][str(bel).split("/")[-1]] = str(bel)
+
+columns = sorted({x for x, _ in flop_bels})
+middle = (columns[0] + columns[-1]) / 2
+
+claimed = set()
+for cell_name, cell in ctx.cells:
+    if "BEL" in cell.attrs:
+        found = re.match(r"X(\d+)/Y(\d+)/", str(cell.attrs["BEL"]))
+        if found:
+            claimed.add((int(found.group(1)), int(found.group(2))))
+
+
+def usable(tile):
+    return tile not in claimed and all(slot in flop_bels.get(tile, {}) for slot in SLOTS)
+
 
 # -----------------------------------------------------------------------------
 #  Pin tiles
@@ -26,35 +72,146 @@ HEIGHT = 93
 # that the packer took from the LPF (X0/Y20/PIOA).
 pins = {}
 for cell_name, cell in ctx.cells:
-    for port in range(PORTS):
-        if cell.type == "TRELLIS_IO" and cell_name.startswith(f"rgmii_txc[{port}]"):
-            found = re.match(r"X(\d+)/Y(\d+)/", str(cell.attrs["BEL"]))
-            if found:
-                pins[port] = (int(found.group(1)), int(found.group(2)))
+    found = re.match(r"rgmii_txc\[(\d+)\]", cell_name)
+    if cell.type == "TRELLIS_IO" and found and "BEL" in cell.attrs:
+        location = re.match(r"X(\d+)/Y(\d+)/", str(cell.attrs["BEL"]))
+        if location:
+            pins[int(found.group(1))] = (int(location.group(1)), int(location.group(2)))
 
 missing = [port for port in range(PORTS) if port not in pins]
 if missing:
-    raise RuntimeError(f"count_place: no placed TXC pin for ports {missing}")
+    fail(f"no placed TXC pin for ports {missing}")
 
 # -----------------------------------------------------------------------------
-#  Regions
+#  Count flops
+# -----------------------------------------------------------------------------
+# Each count_meta flop is found by name and its count_gray flop as the driver
+# of its data input, so a crossing that gained logic or lost its register
+# stops the run.
+flops = {}
+for cell_name, cell in ctx.cells:
+    flops[cell_name] = cell
+
+groups = {}
+for port in range(PORTS):
+    meta_prefix = f"{PREFIX}g_port[{port}].u_port.count_meta"
+    gray_prefix = f"{PREFIX}g_port[{port}].u_port.u_mac.count_gray"
+    meta = sorted(name for name, cell in flops.items()
+                  if cell.type == "TRELLIS_FF" and name.startswith(meta_prefix))
+    if len(meta) != FLOPS:
+        fail(f"port {port} has {len(meta)} flops named {meta_prefix}*, {FLOPS} expected")
+
+    gray = []
+    for name in meta:
+        data = net_of(flops[name], "M")
+        driver = data.driver.cell if data is not None and data.driver.cell else None
+        if driver is None or driver.type != "TRELLIS_FF" or not driver.name.startswith(gray_prefix):
+            fail(f"{name} is not fed on M by a flop named {gray_prefix}*")
+        if net_of(driver, "M") is None:
+            fail(f"{driver.name} is packed with a LUT, so its place cannot be fixed")
+        gray.append(driver.name)
+    if len(set(gray)) != FLOPS:
+        fail(f"port {port} count_meta flops share a count_gray flop")
+
+    for label, names, clock in (("count_gray", gray, "tx_clk"), ("count_meta", meta, "core_clk")):
+        controls = {(getattr(net_of(flops[name], "CLK"), "name", None),
+                     getattr(net_of(flops[name], "LSR"), "name", None)) for name in names}
+        if len(controls) != 1 or clock not in str(next(iter(controls))[0]):
+            fail(f"port {port} {label} flops need one {clock} clock and one LSR net, found {sorted(controls)}")
+    groups[port] = (gray, meta)
+
+
+# -----------------------------------------------------------------------------
+#  Route delays
+# -----------------------------------------------------------------------------
+def fastest(source, targets, box, blocked):
+    """Fastest route in ps from source to each target wire, with its wires."""
+    x0, y0, x1, y1 = box
+    best = {source: (0, None)}
+    queue = [(0, source)]
+    found = {}
+    while queue and len(found) < len(targets):
+        cost, wire = heapq.heappop(queue)
+        if cost > best[wire][0]:
+            continue
+        if wire in targets:
+            found[wire] = cost
+        for pip in ctx.getPipsDownhill(wire):
+            location = ctx.getPipLocation(pip)
+            if not (x0 <= location.x <= x1 and y0 <= location.y <= y1):
+                continue
+            sink = ctx.getPipDstWire(pip)
+            total = cost + ctx.getPipDelay(pip).maxDelay()
+            if sink not in blocked and (sink not in best or total < best[sink][0]):
+                best[sink] = (total, pip)
+                heapq.heappush(queue, (total, sink))
+
+    routes = {}
+    for target, cost in found.items():
+        wires, wire = [target], target
+        while best[wire][1] is not None:
+            wire = ctx.getPipSrcWire(best[wire][1])
+            wires.append(wire)
+        routes[target] = (cost, wires)
+    return routes
+
+
+# Two Q outputs can share the fastest wire into a tile, so the bits are paired
+# one at a time, each over wires that no earlier bit uses.
+def assign(gray_tile, meta_tile):
+    """Slot pairs from gray_tile to meta_tile over disjoint fastest routes."""
+    wires = {ctx.getBelPinWire(flop_bels[meta_tile][slot], "M"): slot for slot in SLOTS}
+    box = (min(gray_tile[0], meta_tile[0]) - BOX, min(gray_tile[1], meta_tile[1]) - BOX,
+           max(gray_tile[0], meta_tile[0]) + BOX, max(gray_tile[1], meta_tile[1]) + BOX)
+    sources = {ctx.getBelPinWire(flop_bels[gray_tile][slot], "Q"): slot for slot in SLOTS}
+    blocked = set(sources)
+    pairs = []
+    while len(pairs) < FLOPS:
+        options = []
+        for source, slot in sources.items():
+            if any(slot == used for used, _, _ in pairs):
+                continue
+            routes = fastest(source, set(wires) - blocked, box, blocked - {source})
+            options += [(cost, slot, target, route) for target, (cost, route) in routes.items()]
+        if not options:
+            return None
+        cost, slot, target, route = min(options, key=lambda option: option[:3])
+        pairs.append((slot, wires[target], cost))
+        blocked.update(route)
+    return max(cost for _, _, cost in pairs), meta_tile, pairs
+
+
+# -----------------------------------------------------------------------------
+#  Tiles and slots
 # -----------------------------------------------------------------------------
 for port in range(PORTS):
     pin_x, pin_y = pins[port]
-    x0 = min(max(pin_x + (INSET if pin_x < WIDTH // 2 else -INSET - SIZE + 1), 1), WIDTH - SIZE - 1)
-    y0 = min(max(pin_y, 1), HEIGHT - SIZE - 1)
-    ctx.createRectangularRegion(f"count_{port}", x0, y0, x0 + SIZE - 1, y0 + SIZE - 1)
+    inward = 1 if pin_x < middle else -1
+    edge = columns[0] if inward > 0 else columns[-1]
+    candidates = sorted((abs(y - pin_y) + step, abs(y - pin_y), step, y)
+                        for y in range(pin_y - REACH_Y, pin_y + REACH_Y + 1) for step in range(REACH_X))
 
-    members = []
-    for cell_name, cell in ctx.cells:
-        if cell.type != "TRELLIS_FF":
+    chosen = None
+    for _, _, step, y in candidates:
+        gray_tile = (edge + inward * step, y)
+        if not usable(gray_tile):
             continue
-        for flop in ("u_port.u_mac.count_gray", "u_port.count_meta"):
-            if cell_name.startswith(f"{PREFIX}g_port[{port}].{flop}"):
-                members.append(cell_name)
-    if len(members) != 8:
-        raise RuntimeError(f"count_place: port {port} has {len(members)} count flops, 8 expected")
-    for cell_name in members:
-        ctx.constrainCellToRegion(cell_name, f"count_{port}")
-    print(f"count_place: port {port} pin ({pin_x}, {pin_y}), region ({x0}, {y0}) to "
-          f"({x0 + SIZE - 1}, {y0 + SIZE - 1}), {len(members)} flops")
+        options = [assign(gray_tile, (gray_tile[0] + dx, gray_tile[1] + dy)) for dx, dy in NEIGHBOURS
+                   if usable((gray_tile[0] + dx, gray_tile[1] + dy))]
+        options = [option for option in options if option is not None and option[0] <= ROUTE_NS * 1000]
+        if options:
+            chosen = min(options, key=lambda option: option[:2])
+            break
+    if chosen is None:
+        fail(f"port {port} has no free pair of logic tiles within {REACH_X} columns and {REACH_Y} rows "
+             f"of its TXC pin ({pin_x}, {pin_y}) with routes of {ROUTE_NS} ns or less")
+
+    worst, meta_tile, pairs = chosen
+    gray, meta = groups[port]
+    claimed.update((gray_tile, meta_tile))
+    for gray_name, meta_name, (slot, meta_slot, _) in zip(gray, meta, pairs):
+        flops[gray_name].setAttr("BEL", flop_bels[gray_tile][slot])
+        flops[meta_name].setAttr("BEL", flop_bels[meta_tile][meta_slot])
+    print(f"count_place: port {port} pin ({pin_x}, {pin_y}), count_gray tile {gray_tile}, "
+          f"count_meta tile {meta_tile}, routes {min(delay for _, _, delay in pairs) / 1000:.3f} "
+          f"to {worst / 1000:.3f} ns")

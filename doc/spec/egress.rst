@@ -302,12 +302,22 @@ tx_clk against core_clk insertion                  -0.5 to +0.5 ns (assumed,
 
 The arrival plus the skew must therefore stay within 1.5 ns, and the arrival
 less the skew above 0, with the hold of count_meta taken as 0. The bound on
-the routed arrival is 0.5 to 1.0 ns for each of the four bits. Because
-nextpnr does not time tx_clk to core_clk nets, a pre-place script
-(``flow/count_place.py``) can hold each port's count_gray and count_meta in
-a region of two by two tiles, four tiles in from its TXC pin. It is not part
-of the place and route flow, because it has not been tried on the whole
-device.
+the routed arrival is 0.5 to 1.0 ns for each of the four bits.
+
+nextpnr does not time tx_clk to core_clk nets, and a pre-place script
+(``flow/count_place.py``) fixes both registers of each port. count_gray is
+placed in the logic tile nearest the TXC pin and count_meta in a
+neighbouring tile, because nextpnr gives all flops of one tile the same clock
+and LSR net. Each bit is put on the pair of flop sites with the fastest route
+between them, the routes of the four bits sharing no wire, and a tile pair is
+accepted only when these routes take 0.45 ns or less. The script stops the
+run when it does not find the four count_meta flops of a port by name, when a
+count_meta flop is not fed directly by a count_gray flop, when a count flop is
+packed with a LUT (the placer would move it with the LUT) or when no tile pair
+near the pin qualifies. The script is not yet part of the place and route
+flow. It places legally on the whole device, but the router, which sees no
+timing on these nets, still took longer ways than the fastest routes for some
+bits, and the routed seed missed the bound.
 
 The grant count is read from grant_count_sample in the grant pulse cycle, so
 it is the value taken at the core edge after the one that caught the toggle.

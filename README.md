@@ -30,7 +30,7 @@ It runs these `make` targets in five lanes side by side and ends with a line
 | lint | Verilator `-Wall` on the whole top, and an Icarus elaboration of the RTL with the top-level testbench |
 | pincheck | LPF against the Trellis package database and the pin plan, and the bad-LPF cases |
 | model-test | Reference model unit tests |
-| flow-test | Flow checkers seen to fail on bad reports, and the document markup |
+| flow-test | Flow checkers seen to fail on bad reports, the count flop placement on a small design, and the document markup |
 | unit | Unit testbenches of every block, the telemetry units included, and the statistics block's equivalence proof (sby) |
 | sim | Short self-checking top-level testbench (Verilator), failures held to `tests/known_failures.txt` |
 | synth | Whole-design `synth_ecp5`, flat and per unit |
@@ -145,21 +145,25 @@ Each entry gives the reason. Numbers refer to this list only.
    keeps a 16 x 128-bit word ring and its walker (`runs/synth-units.rst`,
    4db2e79). One EBR is left, and synthesis fails above 207. The estimates
    are estimates, and the design was neither padded nor cut to meet them.
-3. **The grant phase count paths are not yet checked on a routed image.**
+3. **The grant phase count paths miss their bound on the routed image.**
    The correction (Egress Path chapter, section 3.4) needs the tx cycle
    count to arrive at its sampling flop within 0.5 to 1.0 ns and the grant
    count within 9.0 ns. `scripts/check_count_paths.py` reads both per net
-   from the report of every seed of `make pnr`, but no whole-device route of
-   this RTL has been made. On an out-of-context route of the egress path
-   (seed 1, static placer, no placement constraint) 14 of the 32 count bits
-   arrived at 1.02 to 1.35 ns and failed the check, while every grant count
-   bit passed. `flow/count_place.py`
-   would hold each port's count register and sampling flops in one small
-   region near its TXC pin, but on the whole device the placer could not
-   legalize port 7's count register in its region on the four seeds of
-   a493224 and two of c78c9bc (the other two were stopped), so it is not
-   enabled. A count path past its bound leaves every hop record
-   2 ns off per 2 ns step of the grid (DR-27).
+   from the report of every seed of `make pnr`. On the two finished routes
+   of 25dc1e3 with no placement constraint (seeds 2 and 4), 11 of the 32
+   count bits arrived at 0.93 to 1.43 ns on each seed, mostly on ports 5
+   to 7. The first form of `flow/count_place.py` could not be legalized,
+   because nextpnr lets the flops of one logic tile share only one clock
+   and one LSR net and its regions reserved no tile for either register.
+   The script now fixes each port's count register in the logic tile
+   nearest its TXC pin and the sampling flops in the next tile, on the
+   sites with the fastest disjoint routes. With it seed 2 placed legally,
+   and 5 bits still arrived at 0.95 to 1.16 ns because the router took
+   longer ways on these untimed nets (`runs/count-place.rst`). The script
+   stays out of `make pnr` until a route that lays down the count nets
+   first, with their wires locked, meets the bound. A count path past its
+   bound leaves every hop record 2 ns off per 2 ns step of the grid
+   (DR-27).
 4. **Two staging slots were not enough, four are not bounded by design.**
    With four slots per port the full-rate telemetry runs show DIGEST_DROP 0,
    but the wait for the report builder has no hard bound, so four slots give

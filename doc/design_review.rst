@@ -134,8 +134,8 @@ DR-27  medium    A count path of 2.5 ns (6.5 ns) from the  The count reaches cou
                  flop makes the age tracker start 2 ns (6  routed arrival to 0.5 to 1.0 ns, within   budget check passes) and 6.5 ns (6.000
                  ns) low and never restart, so every hop   1.5 ns with the 0.5 ns skew. Unit cases   ns off, budget check fails as expected).
                  record is 2 ns (6 ns) high, and at 6 ns   delay the count by 2.5 and 6.5 ns. A      The count path check fails on the kept
-                 the device bound reaches +11.5 ns;        pre-place script for the sampling flops   report and on an out-of-context route of
-                 tx_clk to core_clk insertion skew adds    failed to legalize on the whole device    the egress path. Remains a routed
+                 the device bound reaches +11.5 ns;        pre-place script fixes the count flops    report and on an out-of-context route of
+                 tx_clk to core_clk insertion skew adds    beside TXC pins, not yet in the flow      the egress path. Remains a routed
                  to the path                                                                         whole-device report that passes the
                                                                                                      check
 DR-28  low       A phase 1 grant launched at 8 ns is       grant_count is sampled in every core      The count path check fails on a report    closed
@@ -194,8 +194,9 @@ DR-27 and DR-28 are covered by the TX unit bench, the count path check's flow
 tests and the seven routed seeds of runs 12 and 13. On every one of them
 each grant count bit arrives within 2.03 ns of its 9.0 ns bound, which
 closes DR-28, while 11 to 19 of the 32 count bits arrive at up to 1.63 ns
-against 1.0 ns, so DR-27 stays open until the count flops are placed by
-their TXC pins.
+against 1.0 ns. With the count flops fixed by their TXC pins
+(``flow/count_place.py``, ``runs/count-place.rst``) one route of 25dc1e3
+still left 5 bits at up to 1.16 ns, so DR-27 stays open.
 
 ====================================  ==========================  ================================
 Run                                   Findings                    Result

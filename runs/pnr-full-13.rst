@@ -150,3 +150,25 @@ ring RAMs, into the distance adders (``runs/ooc.rst``), so the change was
 taken back (289fa29) and run 15 was stopped during placement; three of its
 four seeds were still in the analytic placer's first iteration after 20
 minutes.
+
+6 State at the Time of Writing
+------------------------------
+
+At 19:13, the seeds of run 14 stood as below. None had finished, so run 14
+gives no routed figure yet.
+
+========  =================================================
+Seed      State
+========  =================================================
+1 and 3   analytic placer, first iteration, after 124 minutes
+2         router1, 963,000 iterations, 37,479 arcs left
+4         router1, 557,000 iterations, 125,006 arcs left
+========  =================================================
+
+7 Not Checked
+-------------
+
+No seed of the RTL of record (1bf812d) has finished routing, so its core_clk
+figure, hold, crossings and count paths are open. No bitstream was packed
+from runs 12 to 14, and none was loaded into a device. The reset insertion
+delay of the global nets is still the assumed 3.0 ns (known issue 7).

@@ -109,7 +109,7 @@ are routed delays but not a timing-driven result.
 | 11 | c78c9bc (78 %), router1 | 0 of 4 finished (two looped, two stopped by the end of a session) | not finished | not finished | not finished | not finished | not finished |
 | 12 | 25dc1e3 (78 %), tx reset request global | 4 of 4 | 77.67 to 87.67 | 137.89 to 158.35 | 162.58 to 175.41 | 82.63 to 95.05 | 117.98 to 130.58 |
 | 13 | 75fd421 (80 %), capture walk registers | 3 of 4 (seed 2 stopped) | 81.69 to 87.52 | 141.68 to 151.52 | 153.35 to 169.18 | 79.42 to 91.68 | 119.77 to 121.34 |
-| 14 | 1bf812d (81 %), observed egress registered, event FIFO room flag | 0 of 4 finished when this was written (two routing, two in the placer's first iteration) | placement estimate 76.30 (seed 2) and 64.57 (seed 4) | not finished | not finished | not finished | not finished |
+| 14 | 1bf812d (81 %), observed egress registered, event FIFO room flag | 0 of 4 finished at 19:13 (two routing, two in the placer's first iteration after two hours) | placement estimate 76.30 (seed 2) and 64.57 (seed 4) | not finished | not finished | not finished | not finished |
 
 ## Known issues
 

@@ -51,10 +51,11 @@ def last_table(text):
     blocks = re.split(r"\n=== ", text)
     tail = blocks[-1]
     counts = {}
-    # cell types only; with kept hierarchy the block also names the top module
+    # cell types only, which are upper case; the lower-case names of the
+    # block (wires, cells, $scopeinfo, and the top module under kept
+    # hierarchy) are left out by the pattern
     for match in re.finditer(r"^\s+(\d+)\s+(?:[\d.]+\s+)?([A-Z_$][A-Z0-9_$]*)\s*$", tail, re.M):
-        if match.group(2) not in ("wires", "ports", "cells", "submodules", "$scopeinfo"):
-            counts[match.group(2)] = int(match.group(1))
+        counts[match.group(2)] = int(match.group(1))
     return counts
 
 

@@ -514,7 +514,9 @@ cycle count in this chapter is taken from the registered signals.
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
 Each capture unit has four staging slots. A copy takes the lowest-numbered
-free slot at its descriptor. When no slot is free, the copy has no event and
+free slot at its descriptor. A slot that ends cleanly (neither cut nor lost by
+the ring) in the cycle of the descriptor counts as free, so a slot is never
+held a cycle beyond its end. When no slot is free, the copy has no event and
 no postcard, and DIGEST_DROP counts. A slot holds report words 3 to 31,
 except that words 0 to 2 are formed by the report builder and the verdict. The flow key
 and the arriving path elements are taken from the frame bytes as they pass on
@@ -855,8 +857,9 @@ next_slot         That slot, the oldest of those that need a walk other than
 next_len          Its frame length, loaded into the walk when it starts
 next_base         Its ring base, loaded into the walk and used for the keep
                   pointer while the walker is idle
-free_slot         Lowest free slot, registered from the next busy mask, also
-                  sent to the metadata unit
+free_slot         Lowest free slot, registered from the next busy mask. A
+                  slot that ends cleanly in the cycle of the descriptor is
+                  taken when no registered slot is free
 offer_pick        The slot that may request, a cycle before the request offer
 staging_out       The staging word, a flip-flop after the latch of the EBR
 wptr_walk         Copy of wptr for the ring test of the walker
@@ -1302,7 +1305,9 @@ the reset reaches core_clk. The tables are kept.
 dg_ev_accept does not depend on dg_ev_valid. It is low while the event FIFO
 holds 27 of its 32 events or more by its registered fill count, while
 either side is in reset, during the clear and while 31 events
-are awaiting their verdicts. The verdict FIFO has no backpressure. At most
+are awaiting their verdicts. The tag queue flag is registered from a count of
+30, so one more event can follow it and the count stops at 31. A simulation
+check reports a count above 31. The verdict FIFO has no backpressure. At most
 one entry is written per pkt_clk cycle, a verdict, an aged count or a
 rotation, and one is read in every core_clk cycle in which one is visible. An
 entry holds its slot for the write pointer register, two core_clk

@@ -145,10 +145,13 @@ module atw_digest_top (
     // not ready every tag still held gets a discard verdict. Every offered
     // tag is written, which keeps the accept out of the RAM write enable,
     // and the queue stops at 31 so that the slot written is never in use.
+    // The full flag is registered from a count of 30 to keep the subtract
+    // off the accept, so one more take can follow and the count stops at 31.
     reg  [7:0] tags [0:31];
     reg  [5:0] tag_write, tag_read;
+    reg        tags_high;
     wire [5:0] tag_count = tag_write - tag_read;
-    assign     tags_full = tag_count >= 6'd31;
+    assign     tags_full = tags_high;
 
     wire verdict = result_valid && result[17];
     wire lost    = !core_ready && tag_count != 6'd0 && !result_valid;
@@ -162,6 +165,7 @@ module atw_digest_top (
         if (rst_core) begin
             tag_write            <= 6'd0;
             tag_read             <= 6'd0;
+            tags_high            <= 1'b0;
             dg_vd_valid          <= 1'b0;
             dg_vd_tag            <= 8'd0;
             dg_vd_release        <= 1'b0;
@@ -177,6 +181,7 @@ module atw_digest_top (
             ev_flow_aged         <= 4'd0;
             ev_bloom_rotate      <= 1'b0;
         end else begin
+            tags_high <= tag_count >= 6'd30;
             if (take)
                 tag_write <= tag_write + 6'd1;
             if (deliver) begin
@@ -209,6 +214,10 @@ module atw_digest_top (
     always @(posedge core_clk)
         if (!rst_core && verdict && tag_count == 6'd0)
             $display("ERROR atw_digest_top: verdict without an event");
+
+    always @(posedge core_clk)
+        if (!rst_core && tag_count > 6'd31)
+            $display("ERROR atw_digest_top: tag queue holds %0d events", tag_count);
 `endif
 
 endmodule

@@ -173,19 +173,35 @@ module atw_tel_capture #(
     reg [1:0]  free_slot;
     wire [3:0] busy_next;
 
+    // A slot with nothing left to report is freed at once, and a walk still
+    // running for it stops after the step of that cycle. Its last three writes
+    // can still land after the slot is taken again, but only in key or path
+    // words that the next copy's own walk rewrites before any request.
+    wire [3:0] free_now;
+
     // A record may come in the cycle of the next descriptor. It belongs to
     // the copy before, whose slot the iface registers still name.
     wire take_word = eg_valid && eg_ready && iface_busy && !iface_last;
     wire rec_here  = tel_rec_valid && iface_has_slot;
     wire rec_write = rec_here && !tel_cut;
 
-    wire alloc = eg_desc_valid && free_any;
+    // A slot that ends cleanly in the cycle of a descriptor is taken at
+    // once, because the registered free slot sees it a cycle late and at the
+    // telemetry rate that cycle can cost a copy. Cut and lost slots are left
+    // out, since the walker may still be stopping on them.
+    wire [3:0] free_clean = free_now & ~cut & ~lost;
+    wire       slot_ready = free_any || (free_clean != 4'd0);
+    wire [1:0] alloc_slot = free_any      ? free_slot :
+                            free_clean[0] ? 2'd0 : free_clean[1] ? 2'd1 :
+                            free_clean[2] ? 2'd2 : 2'd3;
+
+    wire alloc = eg_desc_valid && slot_ready;
 
     // frame lengths above 511 bytes reach beyond every dword the walk visits
     wire [8:0] len_kept = (eg_len[11:9] != 3'd0) ? 9'd511 : eg_len[8:0];
 
-    assign md_request      = eg_desc_valid && free_any;
-    assign md_request_slot = free_slot;
+    assign md_request      = alloc;
+    assign md_request_slot = alloc_slot;
 
     // =========================================================================
     //  Postcard sampler
@@ -350,11 +366,6 @@ module atw_tel_capture #(
     reg [1:0]  pkey;
     reg [3:0]  path_left;
 
-    // A slot with nothing left to report is freed at once, and a walk still
-    // running for it stops after the step of that cycle. Its last three writes
-    // can still land after the slot is taken again, but only in key or path
-    // words that the next copy's own walk rewrites before any request.
-    wire [3:0] free_now;
 
     reg [1:0]  p1_slot;
     reg [4:0]  p1_word;
@@ -391,7 +402,7 @@ module atw_tel_capture #(
             next_base   <= 5'd0;
         end else begin
             next_valid  <= waiting_any || alloc;
-            next_slot   <= waiting_any ? waiting_slot : free_slot;
+            next_slot   <= waiting_any ? waiting_slot : alloc_slot;
             next_len    <= waiting_any ? slot_len[waiting_slot]  : len_kept;
             next_base   <= waiting_any ? slot_base[waiting_slot] : wptr;
         end
@@ -1079,7 +1090,7 @@ module atw_tel_capture #(
 
     integer s;
 
-    assign busy_next = (busy & ~free_now) | ({3'd0, alloc} << free_slot);
+    assign busy_next = (busy & ~free_now) | ({3'd0, alloc} << alloc_slot);
 
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
@@ -1135,8 +1146,8 @@ module atw_tel_capture #(
                 iface_busy     <= 1'b1;
                 iface_last     <= 1'b0;
                 iface_rec      <= 1'b0;
-                iface_has_slot <= free_any;
-                iface_slot     <= free_slot;
+                iface_has_slot <= slot_ready;
+                iface_slot     <= alloc_slot;
                 iface_words    <= 5'd0;
                 iface_meta     <= 1'b0;
             end else begin
@@ -1164,7 +1175,7 @@ module atw_tel_capture #(
                          !busy_next[2] ? 2'd2 : 2'd3;
 
             for (s = 0; s < 4; s = s + 1) begin
-                if (alloc && free_slot == s[1:0]) begin
+                if (alloc && alloc_slot == s[1:0]) begin
                     older[4*s +: 4] <= busy;
                     older[s]        <= 1'b0;
                     older[4 + s]    <= 1'b0;
@@ -1181,6 +1192,11 @@ module atw_tel_capture #(
                     ev_open[s]   <= 1'b0;
                     dg_due[s]    <= 1'b0;
                     rq_out[s]    <= 1'b0;
+                end
+
+                // every slot that is or becomes idle takes the copy's length
+                // and base, which keeps the slot select off their enables
+                if (eg_desc_valid && (!busy[s] || free_clean[s])) begin
                     slot_len[s]  <= len_kept;
                     slot_base[s] <= wptr;
                 end
@@ -1309,8 +1325,8 @@ module atw_tel_capture #(
             iface_md_before  <= 1'b0;
         end else begin
             if (alloc) begin
-                seen_count[free_slot] <= 12'd0;
-                checked[free_slot]    <= 1'b0;
+                seen_count[alloc_slot] <= 12'd0;
+                checked[alloc_slot]    <= 1'b0;
             end
             if (take_word && iface_has_slot) begin
                 for (j = 0; j < 16; j = j + 1)
@@ -1371,6 +1387,12 @@ module atw_tel_capture #(
                 $display("ERROR atw_tel_capture %0d: record without a copy", PORT);
             if (rec_write && place_valid[3] && !record_move[2])
                 $display("ERROR atw_tel_capture %0d: record queue overflow", PORT);
+            // a slot taken in the cycle it ends must be idle in every part
+            if (alloc && busy[alloc_slot] && !free_now[alloc_slot])
+                $display("ERROR atw_tel_capture %0d: slot %0d taken while busy", PORT, alloc_slot);
+            if (alloc && !free_any && ((proc_busy && proc_slot == alloc_slot) || !pdone[alloc_slot]))
+                $display("ERROR atw_tel_capture %0d: slot %0d taken before its walk ended",
+                         PORT, alloc_slot);
             if (vd_valid && (vd_match == 4'd0))
                 $display("ERROR atw_tel_capture %0d: verdict for slot bit %0d without an event",
                          PORT, vd_slot);

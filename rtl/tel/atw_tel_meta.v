@@ -221,9 +221,12 @@ module atw_tel_meta (
     integer c;
     integer p;
 
+    // Every descriptor writes the entry at the write index, and only a
+    // request moves the index on. The capture unit's slot select then stays
+    // off the write enables of the queue.
     always @(posedge core_clk)
         for (c = 0; c < 8; c = c + 1)
-            if (eg_desc_valid[c] && md_request[c])
+            if (eg_desc_valid[c])
                 copy_queue[{c[2:0], queue_wr[c][1:0]}] <= {md_request_slot[2*c +: 2],
                                                            eg_head[11*c +: 11]};
 
@@ -291,7 +294,7 @@ module atw_tel_meta (
                         (copy_queue[{q[2:0], queue_rd[q][1:0] + e[1:0]}][10:0] == write_cell))
                         $display("ERROR atw_tel_meta: cell %0d written while port %0d reads it",
                                  write_cell, q);
-                if (eg_desc_valid[q] && md_request[q] && (queue_wr[q] - queue_rd[q] == 3'd4))
+                if (eg_desc_valid[q] && (queue_wr[q] - queue_rd[q] == 3'd4))
                     $display("ERROR atw_tel_meta: port %0d read queue overflow", q);
             end
         end

@@ -241,8 +241,14 @@ module atw_tb_top;
         census_admission = {1'b0, dut.u_buffer.a_valid} + {1'b0, dut.u_buffer.b_valid};
     end
 
+    // The power-up reset comes before the buffer has run, and its flops are
+    // still unknown in a four-state simulation, so it is not logged.
+    reg core_released = 1'b0;
+    always @(negedge dut.rst_core)
+        core_released = 1'b1;
+
     always @(posedge dut.rst_core)
-        if (log_fd != 0)
+        if (log_fd != 0 && core_released)
             $fwrite(log_fd, "RSTQ %0.3f %0d %0d\n", $realtime, census_waiting, census_admission);
 
     always @(posedge dut.core_clk)

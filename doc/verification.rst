@@ -317,8 +317,6 @@ option max_backlog_gap_bytes N             Longest idle gap at a port while
                                            times
 expect account NAME ...                    Frame account of section 4.2
                                            with these counters
-allow rx_discard                           Committed frames may be lost in
-                                           the RX FIFOs at a core reset
 option reset_waiting N,                    At least N core resets meet a
 option reset_admission N                   frame waiting for its result, or
                                            one in the admit or enqueue stage
@@ -560,23 +558,23 @@ frames only and expect every frame at every port that the model gives it:
 
 * the frames sent equal RX_FRAMES, RX_TRUNCATED and RX_OVERFLOW summed over
   the ports,
-* no port puts more frames on the ingress bus than its RX_FRAMES, and any
-  fewer are committed frames discarded in the RX FIFO, which fail the case
-  unless it allows them with ``allow rx_discard``,
+* no port puts more frames on the ingress bus than its RX_FRAMES,
 * a frame leaves intact at every port of its copies or at none,
-* the frames that reached the ingress bus and did not leave equal the sum of
-  the counters named on the ``expect account`` line,
+* the committed frames (RX_FRAMES over the ports) that did not leave equal
+  the sum of the counters named on the ``expect account`` line, whether they
+  were lost in an RX FIFO or after reaching the ingress bus,
 * with ``option reset_waiting N`` or ``reset_admission N``, at least N core
   resets after the host's first access met a frame waiting for its result,
   or one in the admit or enqueue stage.
 
 The counters named in the account are exempt from the comparison with the
 model, and so are RX_TRUNCATED and RX_OVERFLOW, whose frames depend on the
-reset's timing. The self-test gives a capture with every frame delivered and
-one with a frame lost and counted in ING_RESET, which pass, and five that
-fail: the frame lost without a count, lost and counted twice, lost in an RX
-FIFO, a receive counter one too high, and a reset census that shows no
-frame in admission.
+reset's timing. The self-test gives a capture with every frame delivered,
+one with a frame lost after the ingress bus and counted in ING_RESET, and
+one with a frame lost in an RX FIFO and counted in ING_RESET, which pass,
+and five that fail: the frame lost without a count, lost and counted twice,
+lost in an RX FIFO without a count, a receive counter one too high, and a
+reset census that shows no frame in admission.
 
 5 Running
 ---------
@@ -651,13 +649,16 @@ of its run on the RTL of 2af4ec4, and rxc_return_early, which failed on the
 RTL of 2af4ec4 (RX_OVERFLOW 1 against 2) and passes with the held-start
 count of the receive port. reset_core_inflight failed on the RTL of 25dc1e3,
 where 3,155 frames reached the buffer and were not delivered while the
-account counters held 3,133, and passes with ING_RESET, which counts the 22
-others. DR rows refer to the design review.
+account counters held 3,133, and passed with ING_RESET, which counted the 22
+others. Since its account also takes the committed frames discarded in the
+RX FIFOs, it fails on the RTL of 1bf812d: 3,197 committed frames were not
+delivered (42 in the RX FIFOs) and the account counters add up to 3,155.
+DR rows refer to the design review.
 
 =====================  =========================================  ===========  =====
 Test                   Checks                                     Covers       State
 =====================  =========================================  ===========  =====
-checker_selftest       Checker passes 11 correct captures and     Checker      pass
+checker_selftest       Checker passes 12 correct captures and     Checker      pass
                        fails 33 broken ones
 selftest               PHY loopback through IDDRX1F and ODDRX1F,  DR-02,       pass
                        PLL frequencies, phase and lock, DELAYG,   models
@@ -711,14 +712,15 @@ late_start_backlog     Eight sink ports at line rate, 64 to 104-  Rates        p
 reset_core             CONTROL core reset in traffic, access at   Resets       pass
                        once, frames into the rebuild counted on
                        ING_NOCELL, frames after it delivered
-reset_core_inflight    Ten CONTROL core resets 40 us apart with   Resets       pass
+reset_core_inflight    Ten CONTROL core resets 40 us apart with   Resets       fail
                        every port at line rate, frame account of
                        section 4.2 (ING_RESET, QUEUE_FLUSHED,
                        ING_NOCELL, ING_NOTREADY, TX_LOST,
-                       TX_CUT, CONG_DROP0), resets that meet
-                       frames waiting for a result and in
-                       admission, frames after the last rebuild
-                       delivered
+                       TX_CUT, CONG_DROP0) over every committed
+                       frame, RX FIFO losses included, resets
+                       that meet frames waiting for a result and
+                       in admission, frames after the last
+                       rebuild delivered
 reset_pkt              As reset_core for pkt_clk, ING_NOTREADY,   Resets       pass
                        relearning
 reset_tx               CONTROL tx reset in traffic, hop latency   DR-03        pass

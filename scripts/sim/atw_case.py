@@ -182,7 +182,6 @@ class Case:
         self.allow_congestion = set()
         self.allow_drop = set()
         self.allow_cut = False
-        self.allow_rx_discard = False
         self.account = []
         self.allow_telemetry = set()
         self.expect_telemetry = set()
@@ -415,8 +414,6 @@ class Case:
             ports = [int(word) for word in words[2:]] if words[1] in ("congestion", "drop") else []
             if words[1] == "cut":
                 self.allow_cut = True
-            elif words[1] == "rx_discard":
-                self.allow_rx_discard = True
             elif words[1] == "telemetry":
                 self.allow_telemetry.update(words[2:])
             elif words[1] == "congestion":
@@ -568,7 +565,7 @@ class Case:
             "name": self.name, "frames": frames, "counters": self.counters,
             "allow_congestion": sorted(self.allow_congestion),
             "allow_drop": sorted(self.allow_drop), "allow_cut": self.allow_cut,
-            "allow_rx_discard": self.allow_rx_discard, "account": self.account,
+            "account": self.account,
             "telemetry": self.telemetry, "allow_telemetry": sorted(self.allow_telemetry),
             "expect_telemetry": sorted(self.expect_telemetry),
             "expect_counters": self.expect_counters, "checks": self.checks,

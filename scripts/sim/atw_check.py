@@ -519,9 +519,9 @@ class Checker:
     # -------------------------------------------------------------------------
     def _account(self):
         """Every frame sent is delivered or counted. At the RX pins a frame
-        counts as received, truncated or refused. A received frame that
-        reached the ingress bus either leaves every port it was sent to, or
-        the case's account counters count it."""
+        counts as received, truncated or refused. A received frame either
+        leaves every port it was sent to, or the case's account counters
+        count it, wherever it was lost."""
         names = self.case.get("account")
         if not names:
             return
@@ -558,8 +558,6 @@ class Checker:
                 self.fail("account: port %d put %d frames on the ingress bus, RX_FRAMES is %d"
                           % (port, on_bus[port], received[port]))
             discarded += max(received[port] - on_bus[port], 0)
-        if discarded and not self.case.get("allow_rx_discard"):
-            self.fail("account: %d committed frames never reached the ingress bus" % discarded)
 
         # ingress bus to the pins
         for frame_id in sent:
@@ -572,11 +570,12 @@ class Checker:
                           % (frame_id, self.arrived[frame_id], wanted))
         delivered = sum(1 for frame_id in sent if self.copies.get(frame_id) and
                         self.arrived[frame_id] == self.copies[frame_id])
-        lost = sum(on_bus.values()) - delivered
+        lost = sum(received) - delivered
         counted = {name: value(name) for name in names}
         if lost != sum(counted.values()):
-            self.fail("account: %d frames reached the buffer and were not delivered, the account "
-                      "counters add up to %d" % (lost, sum(counted.values())))
+            self.fail("account: %d committed frames were not delivered (%d in the RX FIFOs, %d past "
+                      "the ingress bus), the account counters add up to %d"
+                      % (lost, discarded, lost - discarded, sum(counted.values())))
         self.notes.append("account: %d frames sent, %d received, %d truncated or refused, %d left in "
                           "RX FIFOs, %d on the ingress bus, %d delivered, %d lost and %d counted"
                           % (len(sent), sum(received), dropped, discarded, sum(on_bus.values()),

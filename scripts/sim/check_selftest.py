@@ -394,6 +394,8 @@ def main():
                                    .replace("CTR QUEUE_FLUSHED 0 0", "CTR QUEUE_FLUSHED 1 0")
                                    for line in lost], False),
         "account RX FIFO loss": ([line for line in lost if line != ends[-1]], False),
+        "account RX FIFO loss counted": ([line.replace("CTR ING_RESET 0 0", "CTR ING_RESET 1 0")
+                                          for line in lost if line != ends[-1]], True),
         "account RX count wrong": ([line.replace("CTR RX_TRUNCATED[2] 0 0", "CTR RX_TRUNCATED[2] 1 0")
                                     for line in good], False),
         "account no admission": ([line.replace("RSTQ 4900.000 2 1", "RSTQ 4900.000 2 0") for line in good],

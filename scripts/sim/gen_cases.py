@@ -608,7 +608,6 @@ def reset_core_inflight():
     case.add("option reset_waiting 1")
     case.add("option reset_admission 1")
     case.add("allow cut")
-    case.add("allow rx_discard")
     case.add("wait idle 6")
     case.add("reg read FREE_CELLS expect 1536")
     case.save()

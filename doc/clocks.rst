@@ -275,9 +275,10 @@ rst_tx       Egress          The frame on the wire ends with TX_EN and TX_ER for
                              Frames taken and not started are reported lost once the
                              reset ends. Grants resume 16 cycles after release, and the
                              toggles are kept
-rst_core     Receive path    Both sides of every RX FIFO are cleared, unread frames are     Receive Path 7
-                             discarded without an event, a frame in progress counts as
-                             truncated and the ingress bus is idle
+rst_core     Receive path    Both sides of every RX FIFO are cleared, committed frames      Receive Path 7
+                             not yet on the ingress bus are discarded and counted in
+                             ING_RESET, a frame in progress counts as truncated and the
+                             ingress bus is idle
 rst_core     Lookup          Parser, pending queue and both FIFOs are emptied, the          Lookup 5
                              pkt_clk pipeline is flushed, and frames in progress get no
                              result
@@ -344,6 +345,8 @@ Frame index, 5 bits             rx_clk          core_clk        Sampled with the
 Header fields, 17 bits          rx_clk          core_clk        Distributed RAM, written at the   Read at least three core cycles after
                                                                 commit edge                       the count that covers it is seen
 Frame end events, 7 toggles     rx_clk          core_clk        Toggle                            Frame ends at least 13 rx cycles apart
+Good event into the reset       rx_clk          core_clk        Toggle, cleared by por_core only  No commit later than three rx cycles
+count                                                                                             into a core reset of 64 core cycles
 RXC divided by 4                rx_clk          core_clk        Two flops                         Presence only
 Clock present                   core_clk        rx_clk          Two flops                         Level, admission only
 Port hold                       core_clk        rx_clk          atw_reset_sync                    Asynchronous assertion

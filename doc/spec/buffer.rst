@@ -57,7 +57,8 @@ ev_ing_nocell           1      Pulse. A frame was dropped without a cell
 ev_ing_notready         1      Pulse. A frame was dropped because its result
                                had lk_notready set
 ev_cong_drop            32     Pulse in bit 4p+c. A copy for port p, class c
-                               was refused at admission
+                               was refused at admission. Cleared by por_core
+                               only
 ev_queue_flush          8      Pulse in bit p. Copies queued for port p were
                                discarded by a flush or a core_clk reset
 ev_queue_flush_count    96     Copies discarded, in bits 12p+11:12p, valid
@@ -67,8 +68,9 @@ ev_ing_reset            1      Pulse. Frames not yet queued were lost to a
 ev_ing_reset_count      10     Frames lost, valid with ev_ing_reset
 ======================  =====  ===============================================
 
-por_core clears only the registers that report discarded copies and lost
-frames, which must outlive a core_clk reset. por_pkt is taken but not used.
+por_core clears only the registers that report refused or discarded
+copies and lost frames, which must outlive a core_clk reset. por_pkt is
+taken but not used.
 
 3 Ingress and Cell Allocation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -463,12 +465,14 @@ lose. It is formed from registers alone, as the frames ended less the
 results taken, plus one for each of a frame end in the input register, a
 frame end on the ingress bus and a frame leaving the admit stage without
 lk_notready. The sum is reported on ev_ing_reset and ev_ing_reset_count in
-the first cycle after the reset and counts in ING_RESET.
+the first cycle after the reset and counts in ING_RESET, together with the
+committed frames that the reset discards in the RX FIFOs (Receive Path
+chapter, section 7.1).
 
-Two losses at a core_clk reset are not counted. A refused copy whose
-ev_cong_drop pulse is formed at the edge after which the reset is asserted
-is lost with the pulse, and committed frames still in an RX FIFO are
-discarded there (Receive Path chapter, section 7).
+The ev_cong_drop register is cleared by por_core only, so a refused copy
+whose pulse is formed at the edge after which the reset is asserted is
+still counted in CONG_DROP. b_valid, from which the pulse is formed, is
+cleared by the reset, so the pulse lasts one cycle as before.
 
 Frames that had cells before a flush are recognized by an epoch number kept
 in the pending queue, which changes at every flush, so their results never

@@ -116,9 +116,9 @@ Address  Name               Counts
 0x0148   BLOOM_ROTATE       Bloom bank rotations, for either cause
 0x014C   QUEUE_FLUSHED      Copies discarded from the class queues of any port
                             by a buffer flush or a core_clk reset
-0x0150   ING_RESET          Frames lost to a core_clk reset after their last
-                            word reached the shared buffer and before their
-                            copies were queued
+0x0150   ING_RESET          Frames lost to a core_clk reset after their
+                            commit to an RX FIFO and before their copies
+                            were queued
 =======  =================  ====================================================
 
 Each port p has a block at 0x1000 + 0x100 x p.

@@ -80,6 +80,9 @@ ev_rx_oversize      8      out
 ev_rx_truncated     8      out
 ev_rx_overflow      8      out
 rx_clk_present      8      out   The port's RXC is present (level)
+ev_rx_reset         1      out   Pulse. A core reset discarded committed
+                                 frames (section 7.1)
+ev_rx_reset_count   10     out   Frames discarded, valid with ev_rx_reset
 ==================  =====  ====  ==============================================
 
 The module has one parameter, DELAY_TAPS (default 64), the DELAYG setting
@@ -424,8 +427,9 @@ Port hold          The frame in progress is rolled back and counted as
                    PORT_ENABLE is clear
 rst_core           Both sides of every FIFO are cleared by the same
                    asynchronous assertion, so no pointer is seen to jump.
-                   Committed frames not yet read are discarded without an
-                   event. A frame in progress is counted as ev_rx_truncated,
+                   Committed frames whose end has not reached the ingress
+                   bus are discarded and counted in ING_RESET (section
+                   7.1). A frame in progress is counted as ev_rx_truncated,
                    and a frame whose SFD arrives before both sides have left
                    reset is counted as ev_rx_overflow. The bus is idle while
                    rst_core is high. Events are still delivered
@@ -444,6 +448,53 @@ further flops have seen rst_core low, which is after the read side has left
 reset. A cut frame is detected in core_clk for a port hold: the port marks a
 frame open at its SFD event and closed at its end event, and eight cycles
 after the hold starts an open frame is counted as truncated.
+
+7.1 Frames Discarded by a Core Reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A committed frame whose end has not been sampled on the ingress bus when
+rst_core rises is lost with the FIFO. Each port counts such frames in a
+7-bit register (held) that only por_core clears. held steps up on the
+port's good event in core_clk and down when the end of one of its frames is
+sampled on the ingress bus. The down step comes from a copy of the port's
+share of the bus eop register, with the same reset, so it is taken at the
+same edge as the shared buffer's own count of bus ends (Shared Buffer
+chapter, section 9). A frame whose end is in the bus register when the reset
+rises is counted here, and a frame whose end was sampled at the edge before
+is counted by the buffer. held is at most 35, for 31 unfetched frames, two in
+the header queue, one being read and one in the bus register.
+
+The count follows the good event rather than the Gray count. The good event
+is what RX_FRAMES counts, and its toggle and synchronizer are cleared by
+por_core only, so it survives the reset that it is counted for. Two kinds
+of frame are therefore included that the core never sees as committed: a
+frame committed within the last two or three core cycles before the reset,
+whose count is still in the synchronizer, and a frame committed in the two
+rx cycles in which write_ok is still high after rst_core has cleared the
+committed count. The write side commits nothing once write_ok is low, at
+most three rx cycles after rst_core rises, and its last good event reaches
+core_clk within about six core cycles of the reset, which lasts 64. A
+simulation check in every port reports a good event more than 16 cycles
+into a reset, which would be missed by the count taken at its end.
+
+In the first cycle after rst_core falls, each port copies held into its
+result register and restarts held from that cycle's good event. atw_rx_path
+adds the eight results through three register stages and reports the sum on
+ev_rx_reset and ev_rx_reset_count three cycles later. The register file
+adds this report to the buffer's ev_ing_reset report in one register and
+counts both in ING_RESET. The two reports of one reset are three cycles
+apart, and the sum keeps the count correct if they ever meet. Every new path
+starts and ends at a register, and the widest is the 10-bit sum of two
+registers.
+
+The frames are counted in ING_RESET rather than in a counter of their own.
+ING_RESET already counts the frames that a core reset loses between the
+ingress bus and the class queues, and a frame discarded in an RX FIFO is the
+same loss one stage earlier, caused by a reset that the host itself
+requested. With both in one counter, every committed frame of one copy is
+either delivered or counted once in ING_RESET, ING_NOCELL, ING_NOTREADY,
+CONG_DROP0 to CONG_DROP3, QUEUE_FLUSHED, TX_LOST or TX_CUT. A counter per port would add eight counters to the statistics
+sweep and lengthen it, and every counter access, from 189 to 197 cycles.
 
 8 Clock Crossings
 ~~~~~~~~~~~~~~~~~
@@ -468,6 +519,8 @@ Frame index, 5 bit            rx_clk      core_clk    Sampled with the SFD event
 Header fields, 17 bit         rx_clk      core_clk    Distributed RAM, written at      Read at least three core cycles after
                                                       the commit edge                  the count that covers it is seen
 Frame end events, 7 toggles   rx_clk      core_clk    Toggle (atw_sync_pulse)          Frame ends at least 13 rx cycles apart
+Good event into the reset     rx_clk      core_clk    The good event toggle, cleared   No commit later than three rx cycles
+count (section 7.1)                                   by por_core only                 into a core reset of 64 core cycles
 RXC divided by 4              rx_clk      core_clk    Two flops                        Presence only
 Clock present                 core_clk    rx_clk      Two flops (atw_sync_bits)        Level, admission only
 Port hold                     core_clk    rx_clk      atw_reset_sync                   Asynchronous assertion

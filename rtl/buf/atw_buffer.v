@@ -584,11 +584,9 @@ module atw_buffer (
             adm_msg         <= 35'd0;
             ev_ing_nocell   <= 1'b0;
             ev_ing_notready <= 1'b0;
-            ev_cong_drop    <= 32'd0;
         end else begin
             ev_ing_nocell   <= 1'b0;
             ev_ing_notready <= 1'b0;
-            ev_cong_drop    <= 32'd0;
 
             // shared threshold, one cycle behind free_cells
             threshold <= {1'b0, cfg_reserve_cells} + {1'b0, free_cells >> cfg_alpha_shift};
@@ -623,9 +621,6 @@ module atw_buffer (
 
             // Stage 3, enqueue and report. No frame reaches this stage while
             // a message is waiting, so the message is loaded whenever none is.
-            if (b_valid)
-                for (i1 = 0; i1 < 8; i1 = i1 + 1)
-                    ev_cong_drop[{i1[2:0], b_class}] <= b_refused[i1];
             if (!adm_msg_valid)
                 adm_msg <= {b_shared ? OP_SET : OP_FREE, b_cells[10:0], b_cells[21:11],
                             b_cells[28:22], b_shared ? b_copies : 4'd0};
@@ -636,6 +631,21 @@ module atw_buffer (
                 adm_msg_valid <= 1'b1;
             else if (adm_take)
                 adm_msg_valid <= 1'b0;
+        end
+    end
+
+    // Refused copies are reported from a register that only por_core
+    // clears, so a reset right after the edge that forms the pulse does not
+    // take it before the statistics do. b_valid is cleared by the reset, so
+    // no copy is reported twice.
+    always @(posedge core_clk or posedge por_core) begin
+        if (por_core) begin
+            ev_cong_drop <= 32'd0;
+        end else begin
+            ev_cong_drop <= 32'd0;
+            if (b_valid)
+                for (i1 = 0; i1 < 8; i1 = i1 + 1)
+                    ev_cong_drop[{i1[2:0], b_class}] <= b_refused[i1];
         end
     end
 

@@ -30,7 +30,9 @@ module atw_rx_path #(
     output wire [7:0]   ev_rx_oversize,
     output wire [7:0]   ev_rx_truncated,
     output wire [7:0]   ev_rx_overflow,
-    output wire [7:0]   rx_clk_present
+    output wire [7:0]   rx_clk_present,
+    output reg          ev_rx_reset,
+    output reg  [9:0]   ev_rx_reset_count
 );
 
     wire [7:0]    ready;
@@ -43,6 +45,7 @@ module atw_rx_path #(
     wire [23:0]   port_index;
     wire [95:0]   port_len;
     wire [255:0]  port_stamp;
+    wire [55:0]   reset_lost;
 
     // ---------------------------------------------------------------------
     //  Ports
@@ -76,10 +79,45 @@ module atw_rx_path #(
                 .ev_oversize  (ev_rx_oversize[i]),
                 .ev_overflow  (ev_rx_overflow[i]),
                 .ev_truncated (ev_rx_truncated[i]),
-                .clk_present  (rx_clk_present[i])
+                .clk_present  (rx_clk_present[i]),
+                .reset_lost   (reset_lost[7*i +: 7])
             );
         end
     endgenerate
+
+    // ---------------------------------------------------------------------
+    //  Frames lost in the FIFOs
+    // ---------------------------------------------------------------------
+    // Every port loads reset_lost at the edge that ends a core reset and
+    // keeps it until the next one, so the sum is taken through three
+    // register stages and reported three cycles after that edge.
+    reg [7:0] lost_pair [0:3];
+    reg [8:0] lost_half [0:1];
+    reg       lost_rst_last;
+    reg [2:0] lost_step;
+    integer   n;
+
+    always @(posedge core_clk or posedge por_core) begin
+        if (por_core) begin
+            for (n = 0; n < 4; n = n + 1)
+                lost_pair[n] <= 8'd0;
+            lost_half[0]      <= 9'd0;
+            lost_half[1]      <= 9'd0;
+            lost_rst_last     <= 1'b1;
+            lost_step         <= 3'd0;
+            ev_rx_reset       <= 1'b0;
+            ev_rx_reset_count <= 10'd0;
+        end else begin
+            lost_rst_last <= rst_core;
+            lost_step     <= {lost_step[1:0], lost_rst_last && !rst_core};
+            for (n = 0; n < 4; n = n + 1)
+                lost_pair[n] <= {1'b0, reset_lost[14*n +: 7]} + {1'b0, reset_lost[14*n+7 +: 7]};
+            lost_half[0] <= {1'b0, lost_pair[0]} + {1'b0, lost_pair[1]};
+            lost_half[1] <= {1'b0, lost_pair[2]} + {1'b0, lost_pair[3]};
+            ev_rx_reset  <= lost_step[2] && (lost_half[0] != 9'd0 || lost_half[1] != 9'd0);
+            ev_rx_reset_count <= {1'b0, lost_half[0]} + {1'b0, lost_half[1]};
+        end
+    end
 
     // ---------------------------------------------------------------------
     //  Arbiter

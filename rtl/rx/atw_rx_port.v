@@ -34,7 +34,8 @@ module atw_rx_port #(
     output wire         ev_oversize,
     output wire         ev_overflow,
     output wire         ev_truncated,
-    output wire         clk_present
+    output wire         clk_present,
+    output reg  [6:0]   reset_lost
 );
 
     wire rx_clk = rgmii_rxc;
@@ -607,6 +608,57 @@ module atw_rx_port #(
             end
         end
     end
+
+    // =====================================================================
+    //  Committed frames lost to a core reset
+    // =====================================================================
+    // held counts frames whose good event has arrived and whose end has not
+    // been sampled on the ingress bus. bus_end copies this port's share of
+    // the bus eop register, with its reset, so the buffer's count takes a
+    // frame over at the edge where this one lets it go. Only por_core clears
+    // held, because the good toggle that feeds it outlives rst_core.
+    reg       bus_end;
+    reg [6:0] held;
+    reg       held_rst_last;
+
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core)
+            bus_end <= 1'b0;
+        else
+            bus_end <= out_eop;
+    end
+
+    always @(posedge core_clk or posedge por_core) begin
+        if (por_core) begin
+            held          <= 7'd0;
+            held_rst_last <= 1'b1;
+            reset_lost    <= 7'd0;
+        end else begin
+            held_rst_last <= rst_core;
+            if (held_rst_last && !rst_core) begin
+                reset_lost <= held;
+                held       <= {6'd0, good_core};
+            end else begin
+                held <= held + {6'd0, good_core} - {6'd0, bus_end};
+            end
+        end
+    end
+
+`ifndef SYNTHESIS
+    // a good event this late in a reset would miss the count at its end
+    reg [6:0] reset_cycles;
+
+    always @(posedge core_clk or posedge por_core) begin
+        if (por_core) begin
+            reset_cycles <= 7'd0;
+        end else begin
+            reset_cycles <= !rst_core ? 7'd0 : (reset_cycles == 7'd127) ? 7'd127 : reset_cycles + 7'd1;
+            if (good_core && reset_cycles >= 7'd16)
+                $display("ERROR atw_rx_port %0d: good event %0d cycles into a core reset",
+                         PORT, reset_cycles);
+        end
+    end
+`endif
 
     assign ev_good      = good_core;
     assign ev_fcs_err   = fcs_core;

@@ -101,6 +101,8 @@ module atw_regs (
     input  wire [95:0]  ev_queue_flush_count,
     input  wire         ev_ing_reset,
     input  wire [9:0]   ev_ing_reset_count,
+    input  wire         ev_rx_reset,
+    input  wire [9:0]   ev_rx_reset_count,
     input  wire         ev_digest_events,
     input  wire         ev_digest_drop,
     input  wire         ev_report_digest,
@@ -156,6 +158,8 @@ module atw_regs (
     integer p;
     integer q;
 
+    reg        ing_reset;
+    reg [11:0] ing_reset_count;
     reg [7:0]  flush_pending;
     reg [95:0] flush_copies;
     reg [2:0]  flush_port;
@@ -209,8 +213,22 @@ module atw_regs (
         end
         event_pulse[19] = flush_pending[flush_port];
         event_amount[19*12 +: 12] = flush_copies[flush_port*12 +: 12];
-        event_pulse[20] = ev_ing_reset;
-        event_amount[20*12 +: 12] = {2'd0, ev_ing_reset_count};
+        event_pulse[20] = ing_reset;
+        event_amount[20*12 +: 12] = ing_reset_count;
+    end
+
+    // Frames lost in the RX FIFOs and in the buffer both count in ING_RESET.
+    // The two reports of one reset come three cycles apart, and a sum keeps
+    // the counter correct if they ever meet.
+    always @(posedge core_clk or posedge por_core) begin
+        if (por_core) begin
+            ing_reset       <= 1'b0;
+            ing_reset_count <= 12'd0;
+        end else begin
+            ing_reset       <= ev_ing_reset || ev_rx_reset;
+            ing_reset_count <= (ev_ing_reset ? {2'd0, ev_ing_reset_count} : 12'd0) +
+                               (ev_rx_reset  ? {2'd0, ev_rx_reset_count}  : 12'd0);
+        end
     end
 
     // Queue flushes of all eight ports arrive in one cycle. Their copy counts

@@ -170,6 +170,8 @@ module atwater_top (
     wire        ev_fdb_learn, ev_fdb_move, ev_fdb_miss, ev_fdb_full, ev_fdb_aged, ev_bad_shim;
     wire        ev_ing_nocell, ev_ing_notready, ev_ing_reset;
     wire [9:0]  ev_ing_reset_count;
+    wire        ev_rx_reset;
+    wire [9:0]  ev_rx_reset_count;
     wire [31:0] ev_cong_drop;
     wire [7:0]  ev_rx_good, ev_rx_fcs_err, ev_rx_runt, ev_rx_oversize, ev_rx_truncated, ev_rx_overflow;
     wire [7:0]  ev_tx_frame, ev_tx_cut, ev_rec_pushed, ev_stack_stripped;
@@ -275,6 +277,8 @@ module atwater_top (
         .ev_queue_flush_count (ev_queue_flush_count),
         .ev_ing_reset         (ev_ing_reset),
         .ev_ing_reset_count   (ev_ing_reset_count),
+        .ev_rx_reset          (ev_rx_reset),
+        .ev_rx_reset_count    (ev_rx_reset_count),
         .ev_digest_events     (ev_digest_events),
         .ev_digest_drop       (ev_digest_drop),
         .ev_report_digest     (ev_report_digest),
@@ -381,7 +385,9 @@ module atwater_top (
         .ev_rx_oversize  (ev_rx_oversize),
         .ev_rx_truncated (ev_rx_truncated),
         .ev_rx_overflow  (ev_rx_overflow),
-        .rx_clk_present  (rx_clk_present)
+        .rx_clk_present  (rx_clk_present),
+        .ev_rx_reset     (ev_rx_reset),
+        .ev_rx_reset_count (ev_rx_reset_count)
     );
     /* verilator lint_on PINCONNECTEMPTY */
 

@@ -8,7 +8,7 @@ RTL    := $(COMMON)/atw_ram_sdp.v $(COMMON)/atw_reset_sync.v \
           $(COMMON)/atw_sync_bits.v $(COMMON)/atw_sync_pulse.v \
           $(wildcard $(ROOT)/rtl/rx/*.v)
 TB     := tb.v tb_rgmii_phy.v ecp5_io_models.v
-TESTS  := line64 line65 errors clockstop portdisable corereset corereset1518 \
+TESTS  := line64 line65 errors clockstop portdisable corereset corereset1518 corecommit \
           backlog64 backlog1518 backlogone clockreturn commitstop burst \
           heldstart heldoff
 
@@ -32,7 +32,7 @@ $(BUILD)/tb.vvp: $(TB) $(RTL) $(COMMON)/atw_timing.vh
 sim: $(TESTS)
 
 $(TESTS): $(BUILD)/tb.vvp
-	vvp -n $(BUILD)/tb.vvp +test=$@ | tee $(BUILD)/$@.log | grep -E "ERROR|PASS|FAIL|stamp offset|gap between|^port|after RXC"
+	vvp -n $(BUILD)/tb.vvp +test=$@ | tee $(BUILD)/$@.log | grep -E "ERROR|PASS|FAIL|stamp offset|gap between|^port|after RXC|lost to core"
 	grep -q "^PASS $@" $(BUILD)/$@.log
 
 # The Gray checker must catch a forced two-bit step of a commit pointer.

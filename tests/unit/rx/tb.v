@@ -62,6 +62,8 @@ module tb;
     wire [7:0]   ev_rx_truncated;
     wire [7:0]   ev_rx_overflow;
     wire [7:0]   rx_clk_present;
+    wire         ev_rx_reset;
+    wire [9:0]   ev_rx_reset_count;
 
     initial begin
         core_clk = 1'b0;
@@ -97,7 +99,9 @@ module tb;
         .ev_rx_oversize  (ev_rx_oversize),
         .ev_rx_truncated (ev_rx_truncated),
         .ev_rx_overflow  (ev_rx_overflow),
-        .rx_clk_present  (rx_clk_present)
+        .rx_clk_present  (rx_clk_present),
+        .ev_rx_reset     (ev_rx_reset),
+        .ev_rx_reset_count (ev_rx_reset_count)
     );
 
     genvar gp;
@@ -358,6 +362,38 @@ module tb;
             if (ev_rx_overflow[e])  count_overflow[e]  = count_overflow[e] + 1;
         end
 
+    // committed frames reported lost to a core reset, and good events that
+    // the core had not yet seen as a commit when a reset began
+    integer reset_lost;
+    integer reset_reports;
+    integer unseen_at_reset;
+
+    initial begin
+        reset_lost      = 0;
+        reset_reports   = 0;
+        unseen_at_reset = 0;
+    end
+
+    integer reset_age;
+    integer latest_good;
+
+    initial begin
+        reset_age   = 0;
+        latest_good = -1;
+    end
+
+    always @(posedge core_clk) begin
+        reset_age = rst_core ? reset_age + 1 : 0;
+        if (rst_core && ev_rx_good != 8'd0 && reset_age > latest_good)
+            latest_good = reset_age;
+    end
+
+    always @(posedge core_clk)
+        if (ev_rx_reset) begin
+            reset_lost    = reset_lost + ev_rx_reset_count;
+            reset_reports = reset_reports + 1;
+        end
+
     task expect_count;
         input [8*12-1:0] name;
         input integer port;
@@ -520,6 +556,7 @@ module tb;
     integer want_oversize [0:7];
     integer want_overflow [0:7];
     integer good_sent;
+    integer good_total;
     integer good_min [0:7];
     real    t_timeout;
     real    backlog_ns;
@@ -659,6 +696,20 @@ module tb;
             window_end = $realtime + 200.0;
             want_trunc[6] = 1;
         end
+        if (test == "corecommit") begin
+            #30000;
+            window_start = $realtime - 2000.0;
+            window_end   = 1.0e12;
+            wait (dut.g_port[0].u_port.u_mac.commit === 1'b1);
+            @(posedge rgmii_rxc[0]);
+            @(posedge core_clk);
+            unseen_at_reset = (dut.g_port[0].u_port.u_mac.commit_count -
+                               dut.g_port[0].u_port.commit_bin) & 127;
+            rst_core <= 1'b1;
+            repeat (64) @(posedge core_clk);
+            rst_core <= 1'b0;
+            window_end = $realtime + 200.0;
+        end
         if (test == "corereset" || test == "corereset1518") begin
             #30000;
             // two frames back: the one cut and one committed but unread
@@ -759,7 +810,7 @@ module tb;
                     errors = errors + 1;
                 end
             end else if (test != "corereset" && test != "corereset1518" &&
-                         test != "portdisable") begin
+                         test != "corecommit" && test != "portdisable") begin
                 expect_count("good", p, count_good[p], good_sent);
                 expect_count("overflow", p, count_overflow[p], want_overflow[p]);
                 expect_count("truncated", p, count_truncated[p], want_trunc[p]);
@@ -777,6 +828,30 @@ module tb;
             expect_count("rx_er", p, count_rx_er[p], want_rx_er[p]);
             expect_count("runt", p, count_runt[p], want_runt[p]);
             expect_count("oversize", p, count_oversize[p], want_oversize[p]);
+        end
+        // Every good event is a frame on the bus or one reported lost.
+        good_total = 0;
+        for (p = 0; p < 8; p = p + 1)
+            good_total = good_total + count_good[p] - received[p];
+        $display("frames lost to core resets: %0d reported in %0d reports, %0d good events without a frame",
+                 reset_lost, reset_reports, good_total);
+        if (good_total != reset_lost) begin
+            $display("ERROR %0d good events without a frame on the bus, %0d reported lost",
+                     good_total, reset_lost);
+            errors = errors + 1;
+        end
+        if (latest_good >= 0)
+            $display("frames lost to core resets: latest good event %0d cycles into a reset", latest_good);
+        if ((test == "corereset" || test == "corecommit") && reset_lost == 0) begin
+            $display("ERROR the core reset discarded no committed frame");
+            errors = errors + 1;
+        end
+        if (test == "corecommit") begin
+            $display("port 0: %0d commits not yet seen by the core when the reset began", unseen_at_reset);
+            if (unseen_at_reset < 1) begin
+                $display("ERROR the reset did not meet a commit that the core had not seen");
+                errors = errors + 1;
+            end
         end
         if (offset_count > 0)
             $display("stamp offset over %0d frames: min %0.2f ns, mean %0.2f ns, max %0.2f ns",

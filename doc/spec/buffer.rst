@@ -730,6 +730,9 @@ rebuild      rst_core and then rst_pkt from idle, each followed by traffic
              side is ready again must leave at every destination port, and
              one near the end may go either way. Every dropped frame is
              counted once on ev_ing_nocell or ev_ing_notready
+reset_cong   600 flooded 460-byte frames with port 7 not drained, and
+             rst_core asserted right after the edge that forms the
+             ev_cong_drop pulse of a copy refused at port 7
 ===========  =================================================================
 
 With the earlier round-robin arbiter the rebuild test failed on the grant
@@ -773,7 +776,13 @@ The testbench also checks, in every test, the following properties:
   settled once, by the ev_ing_nocell or ev_ing_notready pulse of its result
   when no reset follows in the next cycle, by leaving the enqueue stage, or
   in a count on ev_ing_reset, and in the reset_core test that the reset lost
-  at least one frame.
+  at least one frame,
+* at the same points, that every copy refused in the enqueue stage had one
+  ev_cong_drop pulse.
+
+reset_cong failed on the RTL before ev_cong_drop was cleared by por_core
+only (457 copies refused, 456 pulses) and passes with the fix (457 and
+457).
 
 On the RTL before ev_queue_flush was added, reset_core and reset_pkt failed
 this check at every port (171 copies admitted and neither handed out nor

@@ -166,6 +166,7 @@ module tb_atw_buffer;
     //  Ingress driver
     // =========================================================================
     reg stop_ingress = 1'b0;
+    reg refused_edge = 1'b0;
 
     task send_frame(input integer port, input integer len, input [7:0] dest,
                     input integer cls, input integer gap, input integer inject_word);
@@ -682,9 +683,24 @@ module tb_atw_buffer;
             frames_lost = frames_lost + ev_ing_reset_count;
     end
 
+    // refused copies as the enqueue stage takes them, each owed one pulse
+    integer cnt_refused = 0;
+
+    always @(posedge core_clk) begin : refusal_count
+        integer p;
+        if (dut.b_valid)
+            for (p = 0; p < 8; p = p + 1)
+                if (dut.b_refused[p])
+                    cnt_refused = cnt_refused + 1;
+    end
+
     task check_copies;
         integer p;
         begin
+            if (cnt_refused != cnt_cong) begin
+                errors = errors + 1;
+                $display("ERROR %0d copies refused, %0d ev_cong_drop pulses", cnt_refused, cnt_cong);
+            end
             for (p = 0; p < 8; p = p + 1)
                 if (cnt_enq[p] != cnt_desc[p] + cnt_flushed[p] + queued_now[p]) begin
                     errors = errors + 1;
@@ -747,6 +763,19 @@ module tb_atw_buffer;
     task pulse_core_reset;
         begin
             @(posedge core_clk);
+            stop_ingress = 1'b1;
+            rst_core <= 1'b1;
+            ing_valid <= 1'b0;
+            wait_cycles_n(64);
+            res_rd = res_wr;
+            rst_core <= 1'b0;
+            stop_ingress = 1'b0;
+        end
+    endtask
+
+    // reset asserted right after the current edge
+    task core_reset_now;
+        begin
             stop_ingress = 1'b1;
             rst_core <= 1'b1;
             ing_valid <= 1'b0;
@@ -974,6 +1003,34 @@ module tb_atw_buffer;
             summary;
             if (rx_frames[3] == 0)
                 fail("no frame delivered after the reset");
+            check_free(1536);
+            check_copies;
+        end
+
+        else if (test == "reset_cong") begin
+            // port 7 not drained, and the core reset asserted right after
+            // the edge that forms the pulse of a copy refused there
+            drain = 8'h7F;
+            ready_random = 8'h7F;
+            fork
+                begin
+                    for (k = 0; k < 600; k = k + 1)
+                        send_frame(k % 7, 460, 8'hFF & ~(8'd1 << (k % 7)), 0, 200, -1);
+                end
+                begin
+                    wait (cnt_cong_port[7] > 20);
+                    refused_edge = 1'b0;
+                    while (!refused_edge) begin
+                        @(posedge core_clk);
+                        refused_edge = dut.b_valid && dut.b_refused != 8'd0;
+                    end
+                    core_reset_now;
+                end
+            join
+            drain = 8'hFF;
+            wait_idle(40000);
+            summary;
+            $display("copies refused %0d, ev_cong_drop pulses %0d", cnt_refused, cnt_cong);
             check_free(1536);
             check_copies;
         end

@@ -651,8 +651,13 @@ count of the receive port. reset_core_inflight failed on the RTL of 25dc1e3,
 where 3,155 frames reached the buffer and were not delivered while the
 account counters held 3,133, and passed with ING_RESET, which counted the 22
 others. Since its account also takes the committed frames discarded in the
-RX FIFOs, it fails on the RTL of 1bf812d: 3,197 committed frames were not
-delivered (42 in the RX FIFOs) and the account counters add up to 3,155.
+RX FIFOs, it failed on the RTL of 1bf812d, where 3,197 committed frames
+were not delivered (42 in the RX FIFOs) and the account counters added up
+to 3,155. It passes on the RTL of c456c7e, where ING_RESET also counts the
+frames discarded in the RX FIFOs (ING_RESET 64, 3,197 counted), and the
+short suite passed there with 50 cases in 528 s with three jobs. Planted
+fault M009 of ``tests/mutations.tsv``, which holds the receive port's count
+at zero, is caught by this case.
 DR rows refer to the design review.
 
 =====================  =========================================  ===========  =====
@@ -712,7 +717,7 @@ late_start_backlog     Eight sink ports at line rate, 64 to 104-  Rates        p
 reset_core             CONTROL core reset in traffic, access at   Resets       pass
                        once, frames into the rebuild counted on
                        ING_NOCELL, frames after it delivered
-reset_core_inflight    Ten CONTROL core resets 40 us apart with   Resets       fail
+reset_core_inflight    Ten CONTROL core resets 40 us apart with   Resets       pass
                        every port at line rate, frame account of
                        section 4.2 (ING_RESET, QUEUE_FLUSHED,
                        ING_NOCELL, ING_NOTREADY, TX_LOST,

@@ -484,8 +484,8 @@ ev_rx_reset and ev_rx_reset_count three cycles later. The register file
 adds this report to the buffer's ev_ing_reset report in one register and
 counts both in ING_RESET. The two reports of one reset are three cycles
 apart, and the sum keeps the count correct if they ever meet. Every new path
-starts and ends at a register, and the widest is the 10-bit sum of two
-registers.
+starts and ends at a register, and the widest adder is the 12-bit sum in the
+register file.
 
 The frames are counted in ING_RESET rather than in a counter of their own.
 ING_RESET already counts the frames that a core reset loses between the
@@ -582,8 +582,10 @@ fails when two frames are more than one idle cycle apart while a frame was
 waiting (section 5), when a port is taken with an empty header queue, or when
 rx_clk_present rises outside 10,260 to 10,280 ns after RXC returns. Every
 Gray crossing (committed count, frames taken, release pointer) has a checker
-that fails when an update outside reset changes more than one bit. A second
-testbench checks the PPS load of the time unit (Budgets chapter, section 11).
+that fails when an update outside reset changes more than one bit. At the
+end of every test the good events must equal the frames on the bus plus the
+frames reported on ev_rx_reset_count, and corereset and corecommit must
+report at least one. A second testbench checks the PPS load of the time unit (Budgets chapter, section 11).
 ``make`` in that folder runs lint, every test below and the two checkers'
 own failure cases. The results below are from that run.
 
@@ -606,6 +608,8 @@ portdisable    PORT_ENABLE of port 6 cleared for 2 us during a frame           p
 corereset      rst_core for 64 cycles with all ports at line rate              pass
 corereset1518  rst_core for 64 cycles during 1,518-byte frames, so every       pass
                port has a frame cut
+corecommit     rst_core for 64 cycles from the first core edge after a         pass
+               commit of port 0, which the core has not yet seen
 backlog64      Arbiter blocked for 50 us with 64-byte frames at line rate, so  pass
                the 31-frame limit refuses frames, then drained. Every port
                must reach exactly 31 unfetched frames at an SFD
@@ -663,8 +667,15 @@ path before the held-start check (no overflow event, one wanted), and
 heldoff passed there. Both fail unless the SFD reaches the MAC with the port
 held.
 
-The following are not covered by these tests: a core reset aligned with a
-commit, a port hold in the cycle of a commit, glitches on a stopping RXC, an
+In corereset and corecommit every port lost one committed frame (8 reported
+in one report), and in corereset1518 three frames were lost. In corecommit the
+reset rose with one commit of port 0 not yet seen by the core, and the
+latest good event arrived two core cycles into the reset. With the port's
+result register held at zero, corereset fails (8 good events without a frame
+on the bus, 0 reported).
+
+The following are not covered by these tests: a commit in the rx cycles
+after rst_core rises while write_ok is still high, a port hold in the cycle of a commit, glitches on a stopping RXC, an
 SFD at the edge where the hold ends or at the edge after it (the held cases
 place it about five edges inside the hold), PORT_ENABLE set while RXC is
 stopped, a held start whose frame is cut by a second clock loss, the IDDRX1F
@@ -824,3 +835,40 @@ arbiter's round-robin choice in both runs, which the check does not touch.
 On these netlists the port hold reset drives 120 flops (119 before), and the
 deepest rx_clk enable, that of the overflow toggle alone, has 4 LUT levels
 (3 before). The two layouts of ``make timing`` were not run again.
+
+The reset count of section 7.1 was synthesized with ``make synth`` before
+and after it was added (1bf812d and c456c7e). The figures are below, from
+the hierarchical run for the units and from the flattened netlist for the
+whole design.
+
+=====================================  ==============  ==============
+Figure                                 Before          After
+=====================================  ==============  ==============
+atw_rx_path LUT4                       5,752           5,890
+atw_rx_path CCU2C                      852             915
+atw_rx_path flip-flops                 9,531           9,724
+atw_regs LUT4 equivalents              2,937           2,983
+atw_regs flip-flops                    3,758           3,770
+Whole design, LUT4 equivalents         58,209          58,446
+Whole design, flip-flops               54,881          55,078
+=====================================  ==============  ==============
+
+The 193 new flip-flops of the path are 16 in each port and 65 in the sum.
+The path and the register file were then timed with ``flow/ooc.py --units
+atw_rx_path atw_regs --seeds 1 2`` on c456c7e. The figures before are those
+of the out-of-context record on e090a4e, whose receive path and register
+file are those of 1bf812d (Fmax in MHz, the slowest RXC of the eight).
+
+=======================  ==============  ==============
+Figure                   Before          After
+=======================  ==============  ==============
+atw_rx_path core_clk     164.2, 162.1    162.7, 161.3
+atw_rx_path worst RXC    205.3, 208.4    205.9, 209.8
+atw_regs core_clk        148.2, 143.7    152.7, 148.6
+=======================  ==============  ==============
+
+Every clock meets its target on both seeds. The worst core_clk paths are
+still the arbiter's round-robin choice in the path and the address decode in
+the register file, and no register of the count appears in the critical path
+reports. The two layouts of ``make timing`` were not run, and the whole
+device was not placed and routed with the change.

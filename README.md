@@ -47,16 +47,19 @@ when the content of their inputs changes (`scripts/run_stage.py`).
 ## Status
 
 Figures name the run and commit they come from. The RTL of this revision is
-that of 1bf812d (289fa29 returns the capture unit to it after an experiment).
-Since 25dc1e3 it adds the capture unit's registered walk tests, parallel
-next-dword values, registered interface stop flag, one-hot offer fields,
-event pick a cycle ahead and staging write register (75fd421, 0f7e08f); a
-register stage on the egress interface observed by the telemetry stage
-(52942ee); the ING_RESET count of frames lost to a core_clk reset
-(f2385a9); the egress port's TX FIFO and MAC kept as modules for synthesis
-(e726d08); and the digest event FIFO's registered room flag (1bf812d).
-Rows marked 1bf812d, 289fa29 or e090a4e were run on that RTL; the rest name
-the earlier commit they come from.
+that of c456c7e, which adds to the RTL of 1bf812d (289fa29 returns the
+capture unit to it after an experiment) the ING_RESET count of the committed
+frames that a core_clk reset discards in the RX FIFOs and a CONG_DROP pulse
+that outlives the reset. Since 25dc1e3 the RTL of 1bf812d adds the capture
+unit's registered walk tests, parallel next-dword values, registered
+interface stop flag, one-hot offer fields, event pick a cycle ahead and
+staging write register (75fd421, 0f7e08f); a register stage on the egress
+interface observed by the telemetry stage (52942ee); the ING_RESET count of
+frames lost to a core_clk reset (f2385a9); the egress port's TX FIFO and MAC
+kept as modules for synthesis (e726d08); and the digest event FIFO's
+registered room flag (1bf812d). Rows marked c456c7e were run on the RTL of
+this revision, rows marked 1bf812d, 289fa29 or e090a4e on the RTL before
+c456c7e, and the rest name the earlier commit they come from.
 
 | Item | Target | Result | Run, commit |
 |---|---|---|---|
@@ -64,7 +67,7 @@ the earlier commit they come from.
 | Clock crossings within their bounds | met | met on every routed seed of runs 12 and 13 (the tx reset request crossing of run 10 is gone with its global net) | `runs/pnr-full-13.rst`, 25dc1e3 and 75fd421 |
 | Grant phase count paths | count 0.5 to 1.0 ns, grant count 9.0 ns | **count not met** on every routed seed (11 to 19 of 32 bits at up to 1.6 ns, known issue 3); grant count met on every seed (2.03 ns at most) | `runs/pnr-full-13.rst` |
 | Units out of context, a third above their clocks | met | 14 of 16 unit clocks met on both seeds; the stage unit (known issue 1) and the digest unit's core_clk on seed 2 (128.2 MHz) miss; the egress path's tx_clk now meets (182.4, 181.2 MHz) | `runs/ooc.rst`, 289fa29 |
-| LUT use | about 52,000 (plan) | **58,209 LUT4 equivalents and 54,881 flip-flops after synthesis, 68,067 TRELLIS_COMB (81 %) after packing** (known issue 2) | `make synth`, nextpnr log of run 14, 1bf812d |
+| LUT use | about 52,000 (plan) | **58,446 LUT4 equivalents and 55,078 flip-flops after synthesis (58,209 and 54,881 on 1bf812d), 68,067 TRELLIS_COMB (81 %) after packing 1bf812d** (known issue 2) | `make synth`, c456c7e and 1bf812d; nextpnr log of run 14, 1bf812d |
 | EBR | at most 208, ceiling 207 | 207 | `make synth`, 1bf812d |
 | Global nets | at most 16 | 16 (12 clocks, 4 resets) | run 12, 25dc1e3 |
 | Bitstream | packs | packs from run 10 seed 4 (1,879,940 bytes), whose timing is not met; not loaded into a device | `runs/pnr-full-10.rst`, 3718aa4 |
@@ -80,9 +83,9 @@ the earlier commit they come from.
 | False suppression at 8K flows | under 1 % | 0.128 % in the model at the worst bank load; 0.111 % in the RTL at full rate (12 of 10,816 changes, the model's count for the same traffic) | `runs/model-stats.rst`; `runs/sim-full-rate.rst`, e4f01b1 |
 | Idle 64-byte latency | under 2 us | met, 1,546 to 1,682 ns pin to pin | `runs/sim-full-rate.rst` section 8, e4f01b1 |
 | Hop latency against the pin-to-pin time | within one core clock (10 ns) | met in simulation over every record of the short suite; on the device only while the count paths meet their bounds, which no routed seed does (known issue 3) | short suite, 1bf812d; `runs/sim-tx-phase.rst`, `runs/tx-count-path.rst` |
-| Frames lost to a core_clk reset | counted | counted in ING_RESET from the ingress bus to the class queues (reset_core_inflight); frames still in the RX FIFOs are not (known issue 9) | short suite, 1bf812d |
-| Short top-level suite | all pass | 50 passed, 0 failed, known failures list empty; a case now also fails on any RTL check report in its log | `make sim`, 1bf812d and e090a4e |
-| Unit benches | all pass | all pass, the TX bench's 6.5 ns count delay case failing its budget check as it must, the statistics proof by induction | `make unit`, e090a4e (its RTL differs from 1bf812d only in the capture unit, whose stage bench passes on both) |
+| Frames lost to a core_clk reset | counted | met, counted in ING_RESET from the RX FIFO commit to the class queues, 3,197 committed frames not delivered and 3,197 counted in reset_core_inflight (ING_RESET 64, 42 of them from the RX FIFOs). A copy refused at the reset edge keeps its CONG_DROP count (buffer bench reset_cong) | short suite and unit benches, c456c7e |
+| Short top-level suite | all pass | 50 passed, 0 failed in 528 s with three jobs, known failures list empty; a case also fails on any RTL check report in its log | `run_suite.py --suite short --jobs 3` and `check_known_failures.py`, c456c7e |
+| Unit benches | all pass | the receive bench (16 cases with corecommit), the buffer bench (8 cases with reset_cong, 9 of 9 planted faults caught) and the top bench pass on c456c7e. The others last passed on e090a4e, the TX bench's 6.5 ns count delay case failing its budget check as it must, the statistics proof by induction | `make -C tests/unit rx buf top`, c456c7e; `make unit`, e090a4e (its RTL differs from 1bf812d only in the capture unit, whose stage bench passes on both) |
 | Flow checker tests | all pass | 64 passed, the count flop placement script on a small design among them | `make flow-test`, merge of the count placement work |
 | CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 455 s, with six nextpnr runs beside it | `runs/ci.rst` section 7, 4d29453 |
 | Line coverage of the RTL | 90 % | 96.5 % (3,917 of 4,058 lines); not run again since | `runs/sim-coverage.rst` section 3, e4f01b1 |
@@ -90,7 +93,7 @@ the earlier commit they come from.
 | Netlist smoke test | passes | met, smoke case passes on the synth_ecp5 netlist in Verilator (2,849 s); not run again since | `make netlist`, c78c9bc |
 | Protocol models (Rumur) | pass | both pass; not run again since | `runs/murphi.rst`, rerun on e4f01b1 |
 | Pin and bank plan | every port on its planned pin and standard | met, 154 pins | `make pincheck`, c78c9bc |
-| Planted faults | each caught | 7 of 8 caught, M006 shown equivalent and kept listed | `make mutate`, e090a4e |
+| Planted faults | each caught | M009 (the receive port's reset count held at zero, added by hand) caught by reset_core_inflight; of M001 to M008, 7 caught and M006 shown equivalent and kept listed | `mutate.py run --only M009`, c456c7e; `make mutate`, e090a4e |
 
 The routed results of the whole device are given below (Fmax in MHz, the
 best and worst routed seed of each run). Runs 1 to 6 are the image without
@@ -222,17 +225,22 @@ Each entry gives the reason. Numbers refer to this list only.
    104-byte frames and finds no late start, but no top-level case can force
    every reader to its bound at once. A sink port that strips two or more
    records sends short frames below the line rate of their stripped length.
-9. **Counting gaps that remain.** A core_clk reset discards the committed
-    frames still in the RX FIFOs without a count (Receive Path chapter,
-    section 7), 42 frames over the ten resets of reset_core_inflight, and a
-    refused copy whose CONG_DROP pulse is formed at the edge of the reset is
-    lost with the pulse. PKTEND has the lowest priority on the bridge, so a
-    host that queues many bad commands back to back can delay a commit past
-    its interval (no test covers it). A frame whose SFD falls in the port
-    hold after an RXC returns is counted in RX_OVERFLOW even when it is a
-    runt or has a bad FCS, because the held MAC checks none of its bytes,
+9. **Counting gaps that remain.** PKTEND has the lowest priority on the
+    bridge, so a host that queues many bad commands back to back can delay a
+    commit past its interval (no test covers it). A frame whose SFD falls in
+    the port hold after an RXC returns is counted in RX_OVERFLOW even when it
+    is a runt or has a bad FCS, because the held MAC checks none of its bytes,
     and two SFDs fewer than four rx cycles apart, which only a line fault
-    makes, may count once.
+    makes, may count once. The committed frames that a core_clk reset discards
+    in the RX FIFOs (42 over the ten resets of reset_core_inflight) count in
+    ING_RESET since c456c7e (Receive Path chapter, section 7.1), and a refused
+    copy whose CONG_DROP pulse is formed at the edge of the reset keeps its
+    count. On c456c7e the short suite passes with reset_core_inflight
+    accounting for every committed frame, the receive bench's corecommit
+    resets one core cycle after a commit that the core had not seen, and the
+    buffer bench's reset_cong resets right after the edge that forms a
+    refusal's pulse. No test forces a commit in the rx cycles after rst_core
+    rises while write_ok is still high, which the count takes by construction.
 10. **A register access after a reset is not taken in the first cycle.** The
     top-level reset cases issue an access in the first cycle after each
     reset ends; it reaches the register bus 122 to 340 ns later, because the

@@ -80,6 +80,9 @@ ev_rx_oversize      8      out
 ev_rx_truncated     8      out
 ev_rx_overflow      8      out
 rx_clk_present      8      out   The port's RXC is present (level)
+ev_rx_reset         1      out   Pulse. A core reset discarded committed
+                                 frames (section 7.1)
+ev_rx_reset_count   10     out   Frames discarded, valid with ev_rx_reset
 ==================  =====  ====  ==============================================
 
 The module has one parameter, DELAY_TAPS (default 64), the DELAYG setting
@@ -424,8 +427,9 @@ Port hold          The frame in progress is rolled back and counted as
                    PORT_ENABLE is clear
 rst_core           Both sides of every FIFO are cleared by the same
                    asynchronous assertion, so no pointer is seen to jump.
-                   Committed frames not yet read are discarded without an
-                   event. A frame in progress is counted as ev_rx_truncated,
+                   Committed frames whose end has not reached the ingress
+                   bus are discarded and counted in ING_RESET (section
+                   7.1). A frame in progress is counted as ev_rx_truncated,
                    and a frame whose SFD arrives before both sides have left
                    reset is counted as ev_rx_overflow. The bus is idle while
                    rst_core is high. Events are still delivered
@@ -444,6 +448,53 @@ further flops have seen rst_core low, which is after the read side has left
 reset. A cut frame is detected in core_clk for a port hold: the port marks a
 frame open at its SFD event and closed at its end event, and eight cycles
 after the hold starts an open frame is counted as truncated.
+
+7.1 Frames Discarded by a Core Reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A committed frame whose end has not been sampled on the ingress bus when
+rst_core rises is lost with the FIFO. Each port counts such frames in a
+7-bit register (held) that only por_core clears. held steps up on the
+port's good event in core_clk and down when the end of one of its frames is
+sampled on the ingress bus. The down step comes from a copy of the port's
+share of the bus eop register, with the same reset, so it is taken at the
+same edge as the shared buffer's own count of bus ends (Shared Buffer
+chapter, section 9). A frame whose end is in the bus register when the reset
+rises is counted here, and a frame whose end was sampled at the edge before
+is counted by the buffer. held is at most 35, for 31 unfetched frames, two in
+the header queue, one being read and one in the bus register.
+
+The count follows the good event rather than the Gray count. The good event
+is what RX_FRAMES counts, and its toggle and synchronizer are cleared by
+por_core only, so it survives the reset that it is counted for. Two kinds
+of frame are therefore included that the core never sees as committed: a
+frame committed within the last two or three core cycles before the reset,
+whose count is still in the synchronizer, and a frame committed in the two
+rx cycles in which write_ok is still high after rst_core has cleared the
+committed count. The write side commits nothing once write_ok is low, at
+most three rx cycles after rst_core rises, and its last good event reaches
+core_clk within about six core cycles of the reset, which lasts 64. A
+simulation check in every port reports a good event more than 16 cycles
+into a reset, which would be missed by the count taken at its end.
+
+In the first cycle after rst_core falls, each port copies held into its
+result register and restarts held from that cycle's good event. atw_rx_path
+adds the eight results through three register stages and reports the sum on
+ev_rx_reset and ev_rx_reset_count three cycles later. The register file
+adds this report to the buffer's ev_ing_reset report in one register and
+counts both in ING_RESET. The two reports of one reset are three cycles
+apart, and the sum keeps the count correct if they ever meet. Every new path
+starts and ends at a register, and the widest adder is the 12-bit sum in the
+register file.
+
+The frames are counted in ING_RESET rather than in a counter of their own.
+ING_RESET already counts the frames that a core reset loses between the
+ingress bus and the class queues, and a frame discarded in an RX FIFO is the
+same loss one stage earlier, caused by a reset that the host itself
+requested. With both in one counter, every committed frame of one copy is
+either delivered or counted once in ING_RESET, ING_NOCELL, ING_NOTREADY,
+CONG_DROP0 to CONG_DROP3, QUEUE_FLUSHED, TX_LOST or TX_CUT. A counter per port would add eight counters to the statistics
+sweep and lengthen it, and every counter access, from 189 to 197 cycles.
 
 8 Clock Crossings
 ~~~~~~~~~~~~~~~~~
@@ -468,6 +519,8 @@ Frame index, 5 bit            rx_clk      core_clk    Sampled with the SFD event
 Header fields, 17 bit         rx_clk      core_clk    Distributed RAM, written at      Read at least three core cycles after
                                                       the commit edge                  the count that covers it is seen
 Frame end events, 7 toggles   rx_clk      core_clk    Toggle (atw_sync_pulse)          Frame ends at least 13 rx cycles apart
+Good event into the reset     rx_clk      core_clk    The good event toggle, cleared   No commit later than three rx cycles
+count (section 7.1)                                   by por_core only                 into a core reset of 64 core cycles
 RXC divided by 4              rx_clk      core_clk    Two flops                        Presence only
 Clock present                 core_clk    rx_clk      Two flops (atw_sync_bits)        Level, admission only
 Port hold                     core_clk    rx_clk      atw_reset_sync                   Asynchronous assertion
@@ -529,8 +582,10 @@ fails when two frames are more than one idle cycle apart while a frame was
 waiting (section 5), when a port is taken with an empty header queue, or when
 rx_clk_present rises outside 10,260 to 10,280 ns after RXC returns. Every
 Gray crossing (committed count, frames taken, release pointer) has a checker
-that fails when an update outside reset changes more than one bit. A second
-testbench checks the PPS load of the time unit (Budgets chapter, section 11).
+that fails when an update outside reset changes more than one bit. At the
+end of every test the good events must equal the frames on the bus plus the
+frames reported on ev_rx_reset_count, and corereset and corecommit must
+report at least one. A second testbench checks the PPS load of the time unit (Budgets chapter, section 11).
 ``make`` in that folder runs lint, every test below and the two checkers'
 own failure cases. The results below are from that run.
 
@@ -553,6 +608,8 @@ portdisable    PORT_ENABLE of port 6 cleared for 2 us during a frame           p
 corereset      rst_core for 64 cycles with all ports at line rate              pass
 corereset1518  rst_core for 64 cycles during 1,518-byte frames, so every       pass
                port has a frame cut
+corecommit     rst_core for 64 cycles from the first core edge after a         pass
+               commit of port 0, which the core has not yet seen
 backlog64      Arbiter blocked for 50 us with 64-byte frames at line rate, so  pass
                the 31-frame limit refuses frames, then drained. Every port
                must reach exactly 31 unfetched frames at an SFD
@@ -610,8 +667,15 @@ path before the held-start check (no overflow event, one wanted), and
 heldoff passed there. Both fail unless the SFD reaches the MAC with the port
 held.
 
-The following are not covered by these tests: a core reset aligned with a
-commit, a port hold in the cycle of a commit, glitches on a stopping RXC, an
+In corereset and corecommit every port lost one committed frame (8 reported
+in one report), and in corereset1518 three frames were lost. In corecommit the
+reset rose with one commit of port 0 not yet seen by the core, and the
+latest good event arrived two core cycles into the reset. With the port's
+result register held at zero, corereset fails (8 good events without a frame
+on the bus, 0 reported).
+
+The following are not covered by these tests: a commit in the rx cycles
+after rst_core rises while write_ok is still high, a port hold in the cycle of a commit, glitches on a stopping RXC, an
 SFD at the edge where the hold ends or at the edge after it (the held cases
 place it about five edges inside the hold), PORT_ENABLE set while RXC is
 stopped, a held start whose frame is cut by a second clock loss, the IDDRX1F
@@ -771,3 +835,40 @@ arbiter's round-robin choice in both runs, which the check does not touch.
 On these netlists the port hold reset drives 120 flops (119 before), and the
 deepest rx_clk enable, that of the overflow toggle alone, has 4 LUT levels
 (3 before). The two layouts of ``make timing`` were not run again.
+
+The reset count of section 7.1 was synthesized with ``make synth`` before
+and after it was added (1bf812d and c456c7e). The figures are below, from
+the hierarchical run for the units and from the flattened netlist for the
+whole design.
+
+=====================================  ==============  ==============
+Figure                                 Before          After
+=====================================  ==============  ==============
+atw_rx_path LUT4                       5,752           5,890
+atw_rx_path CCU2C                      852             915
+atw_rx_path flip-flops                 9,531           9,724
+atw_regs LUT4 equivalents              2,937           2,983
+atw_regs flip-flops                    3,758           3,770
+Whole design, LUT4 equivalents         58,209          58,446
+Whole design, flip-flops               54,881          55,078
+=====================================  ==============  ==============
+
+The 193 new flip-flops of the path are 16 in each port and 65 in the sum.
+The path and the register file were then timed with ``flow/ooc.py --units
+atw_rx_path atw_regs --seeds 1 2`` on c456c7e. The figures before are those
+of the out-of-context record on e090a4e, whose receive path and register
+file are those of 1bf812d (Fmax in MHz, the slowest RXC of the eight).
+
+=======================  ==============  ==============
+Figure                   Before          After
+=======================  ==============  ==============
+atw_rx_path core_clk     164.2, 162.1    162.7, 161.3
+atw_rx_path worst RXC    205.3, 208.4    205.9, 209.8
+atw_regs core_clk        148.2, 143.7    152.7, 148.6
+=======================  ==============  ==============
+
+Every clock meets its target on both seeds. The worst core_clk paths are
+still the arbiter's round-robin choice in the path and the address decode in
+the register file, and no register of the count appears in the critical path
+reports. The two layouts of ``make timing`` were not run, and the whole
+device was not placed and routed with the change.

@@ -2,6 +2,7 @@ rtl/bridge/atw_bridge.v
 rtl/bridge/atw_bridge_top.v
 rtl/bridge/atw_fx3_reset.v
 rtl/bridge/atw_reg_master.v
+rtl/buf/atw_buf_arbiter.v
 rtl/buf/atw_buf_fifo.v
 rtl/buf/atw_buf_freelist.v
 rtl/buf/atw_buf_port.v

@@ -4,9 +4,9 @@
 # Run with -j and --output-sync=target. Each folder's own targets then share
 # the job slots, so the eight receive cases and the buffer's faults run side
 # by side.
-.PHONY: all rx tx buf lookup bridge top tel stats
+.PHONY: all rx tx buf lookup bridge top tel stats arbiter
 
-all: rx tx buf lookup bridge top tel stats
+all: rx tx buf lookup bridge top tel stats arbiter
 
 rx:
 	$(MAKE) -C rx all
@@ -33,3 +33,6 @@ tel:
 
 stats:
 	$(MAKE) -C ../formal/stats all
+
+arbiter:
+	$(MAKE) -C ../formal/arbiter all

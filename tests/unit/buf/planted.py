@@ -17,7 +17,7 @@ FAULTS = [
     ("atw_buf_port.v", "frame_shared ? OP_DEC : OP_FREE", "OP_DEC", "rate"),
     ("atw_buffer.v", "b_shared ? b_copies : 4'd0};", "b_shared ? b_copies + 4'd1 : 4'd0};", "flood"),
     ("atw_buffer.v", "byte_parity ^ {15'd0, inject_pending}", "byte_parity", "parity"),
-    ("atw_buffer.v", "grant = req_q & slot;", "grant = req_q & slot & ~{req_q[0], 7'd0};", "rate"),
+    ("atw_buf_arbiter.v", "grant = req_q & slot;", "grant = req_q & slot & ~{req_q[0], 7'd0};", "rate"),
     ("atw_buffer.v", "(e_epoch == epoch) && live", "live", "reset_pkt"),
     ("atw_buf_port.v", "rr_fits ? rr_slack[12:0] :", "rr_fits ? rr_deficit :", "sched"),
     ("atw_buffer.v", "in_stamp <= ing_stamp;", "in_stamp <= ing_stamp + 32'd1;", "rate"),

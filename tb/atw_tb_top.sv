@@ -263,6 +263,101 @@ module atw_tb_top;
 `endif
 
     // =========================================================================
+    //  Egress handshake timing
+    // =========================================================================
+    // Per port, in core cycles: eg_req to eg_desc_valid, the descriptor to
+    // the first eg_valid, and the gap between two grants of one frame when the
+    // reader requested in every cycle between them. Late starts are counted
+    // at the MAC. One EGT line per port goes to the capture at the end.
+`ifndef ATW_NETLIST
+    generate
+        for (port = 0; port < 8; port = port + 1) begin : g_egress_timing
+            integer cycle, request_at, desc_at, grant_at;
+            integer descriptors, desc_min, desc_max;
+            integer firsts, first_max, first_at_max;
+            integer gaps, gap_min, gap_max;
+            integer late_starts;
+            reg     requested;
+
+            initial begin
+                cycle        = 0;
+                request_at   = -1;
+                desc_at      = -1;
+                grant_at     = -1;
+                descriptors  = 0;
+                desc_min     = 1000000;
+                desc_max     = 0;
+                firsts       = 0;
+                first_max    = 0;
+                first_at_max = 0;
+                gaps         = 0;
+                gap_min      = 1000000;
+                gap_max      = 0;
+                late_starts  = 0;
+                requested    = 1'b0;
+            end
+
+            always @(posedge dut.core_clk) begin
+                cycle = cycle + 1;
+                if (dut.rst_core) begin
+                    request_at = -1;
+                    desc_at    = -1;
+                    grant_at   = -1;
+                end else begin
+                    if (dut.u_buffer.eg_req[port])
+                        request_at = cycle;
+                    if (dut.u_buffer.eg_desc_valid[port] && request_at >= 0) begin
+                        descriptors = descriptors + 1;
+                        if (cycle - request_at < desc_min) desc_min = cycle - request_at;
+                        if (cycle - request_at > desc_max) desc_max = cycle - request_at;
+                    end
+                    if (dut.u_buffer.eg_desc_valid[port] || dut.u_buffer.eg_none[port])
+                        request_at = -1;
+                    if (dut.u_buffer.eg_desc_valid[port]) begin
+                        desc_at  = cycle;
+                        grant_at = -1;
+                    end
+                    if (dut.u_buffer.eg_valid[port] && desc_at >= 0) begin
+                        firsts = firsts + 1;
+                        if (cycle - desc_at > first_max) begin
+                            first_max    = cycle - desc_at;
+                            first_at_max = 0;
+                        end
+                        if (cycle - desc_at == first_max)
+                            first_at_max = first_at_max + 1;
+                        desc_at = -1;
+                    end
+
+                    // a grant gap counts only while the reader kept requesting
+                    if (dut.u_buffer.grant[port]) begin
+                        if (grant_at >= 0 && requested) begin
+                            gaps = gaps + 1;
+                            if (cycle - grant_at < gap_min) gap_min = cycle - grant_at;
+                            if (cycle - grant_at > gap_max) gap_max = cycle - grant_at;
+                        end
+                        grant_at  = cycle;
+                        requested = 1'b1;
+                    end else if (!dut.u_buffer.rd_req[port]) begin
+                        requested = 1'b0;
+                    end
+                end
+            end
+
+            always @(posedge dut.u_egress.g_port[port].u_port.tx_clk)
+                if (dut.u_egress.g_port[port].u_port.late_start)
+                    late_starts = late_starts + 1;
+
+            task write_timing;
+                $fwrite(log_fd, "EGT %0d desc %0d %0d %0d first %0d %0d %0d gaps %0d %0d %0d late %0d\n",
+                        port, descriptors, descriptors ? desc_min : 0, desc_max,
+                        firsts, first_max, first_at_max,
+                        gaps, gaps ? gap_min : 0, gap_max, late_starts);
+            endtask
+        end
+    endgenerate
+`endif
+
+    // =========================================================================
     //  Reference clock and PPS
     // =========================================================================
     real ref_ppm;
@@ -348,6 +443,16 @@ module atw_tb_top;
                    + g_phy[2].u_phy.errors + g_phy[3].u_phy.errors
                    + g_phy[4].u_phy.errors + g_phy[5].u_phy.errors
                    + g_phy[6].u_phy.errors + g_phy[7].u_phy.errors;
+`ifndef ATW_NETLIST
+            g_egress_timing[0].write_timing;
+            g_egress_timing[1].write_timing;
+            g_egress_timing[2].write_timing;
+            g_egress_timing[3].write_timing;
+            g_egress_timing[4].write_timing;
+            g_egress_timing[5].write_timing;
+            g_egress_timing[6].write_timing;
+            g_egress_timing[7].write_timing;
+`endif
             $fwrite(log_fd, "GRAY %0d %0d\n", gray_checks, gray_errors);
             $fwrite(log_fd, "REPORTS %0d %0d\n", u_fx3.reports, u_fx3.sequence_gaps);
             $fwrite(log_fd, "END %0.3f %0d\n", $realtime, errors);

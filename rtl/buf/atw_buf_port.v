@@ -23,8 +23,8 @@ module atw_buf_port (
 
     // egress descriptor
     input  wire         eg_req,
-    output reg          eg_desc_valid,
-    output reg          eg_none,
+    output wire         eg_desc_valid,
+    output wire         eg_none,
     output reg  [11:0]  eg_len,
     output reg  [1:0]   eg_class,
     output reg  [2:0]   eg_in_port,
@@ -164,6 +164,8 @@ module atw_buf_port (
     reg  [2:0]  state;
     reg  [1:0]  deq_class;
     reg         req_held;
+    reg         desc_pulse;
+    reg         none_pulse;
     reg  [1:0]  rr;
     reg  [12:0] deficit [0:2];
 
@@ -231,6 +233,50 @@ module atw_buf_port (
     wire [6:0] out_cells       = served[64:58];
 
     // ---------------------------------------------------------------------
+    //  Answer to the egress port
+    // ---------------------------------------------------------------------
+    wire reader_held;
+
+`ifndef SYNTHESIS
+    // worst descriptor timing
+    // The plusarg atw_worst_grant holds every answer until its bound after
+    // eg_req, 17 cycles for a descriptor and 16 for eg_none, and the reader
+    // does not request before its descriptor is out. The decision itself
+    // is made as usual. A later answer, or one in a flush, is not held.
+    reg       worst_grant;
+    reg [4:0] request_age;
+    reg       desc_waiting;
+    reg       none_waiting;
+
+    initial worst_grant = $test$plusargs("atw_worst_grant");
+
+    wire desc_due = (desc_pulse || desc_waiting) && (request_age >= 5'd17 || flush_r);
+    wire none_due = (none_pulse || none_waiting) && (request_age >= 5'd16 || flush_r);
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            request_age  <= 5'd0;
+            desc_waiting <= 1'b0;
+            none_waiting <= 1'b0;
+        end else begin
+            if (eg_req)
+                request_age <= 5'd1;
+            else if (request_age != 5'd0 && request_age != 5'd31)
+                request_age <= request_age + 5'd1;
+            desc_waiting <= (desc_pulse || desc_waiting) && !desc_due;
+            none_waiting <= (none_pulse || none_waiting) && !none_due;
+        end
+
+    assign eg_desc_valid = worst_grant ? desc_due : desc_pulse;
+    assign eg_none       = worst_grant ? none_due : none_pulse;
+    assign reader_held   = worst_grant && (desc_pulse || desc_waiting) && !desc_due;
+`else
+    assign eg_desc_valid = desc_pulse;
+    assign eg_none       = none_pulse;
+    assign reader_held   = 1'b0;
+`endif
+
+    // ---------------------------------------------------------------------
     //  Reader state
     // ---------------------------------------------------------------------
     reg  [10:0] frame_head;
@@ -270,7 +316,7 @@ module atw_buf_port (
 
     assign rd_req  = (state == S_STREAM) && more_words && !flush_r &&
                      (committed < 5'd8) && (!new_cell || next_valid) &&
-                     !(is_last && msg_valid);
+                     !(is_last && msg_valid) && !reader_held;
     assign rd_addr = {word_cell, offset};
     assign rd_link = (offset == 2'd0) && link_left;
     assign rd_eop  = is_last;
@@ -443,8 +489,8 @@ module atw_buf_port (
             sub_cells     <= 7'd0;
             req_held      <= 1'b0;
             rr            <= 2'd0;
-            eg_desc_valid <= 1'b0;
-            eg_none       <= 1'b0;
+            desc_pulse    <= 1'b0;
+            none_pulse    <= 1'b0;
             eg_len        <= 12'd0;
             eg_class      <= 2'd0;
             eg_in_port    <= 3'd0;
@@ -471,8 +517,8 @@ module atw_buf_port (
             msg_valid     <= 1'b0;
             msg           <= 31'd0;
         end else begin
-            eg_desc_valid <= 1'b0;
-            eg_none       <= 1'b0;
+            desc_pulse <= 1'b0;
+            none_pulse <= 1'b0;
 
             // queues
             if (flush_r) begin
@@ -544,9 +590,9 @@ module atw_buf_port (
 
             S_SCHED: begin
                 if (answer_none) begin
-                    eg_none  <= 1'b1;
-                    req_held <= 1'b0;
-                    state    <= S_IDLE;
+                    none_pulse <= 1'b1;
+                    req_held   <= 1'b0;
+                    state      <= S_IDLE;
                 end else if (serve) begin
                     deq_class <= serve_class;
                     state     <= S_DEQ;
@@ -555,11 +601,11 @@ module atw_buf_port (
 
             S_DEQ: begin
                 if (flush_r) begin
-                    eg_none  <= 1'b1;
-                    req_held <= 1'b0;
-                    state    <= S_IDLE;
+                    none_pulse <= 1'b1;
+                    req_held   <= 1'b0;
+                    state      <= S_IDLE;
                 end else begin
-                    eg_desc_valid <= 1'b1;
+                    desc_pulse    <= 1'b1;
                     eg_len        <= served_len;
                     eg_class      <= deq_class;
                     eg_in_port    <= served[25:23];

@@ -70,6 +70,7 @@ class Capture:
         self.digest_events = []
         self.ingress_ends = []
         self.reset_census = []
+        self.egress_timing = {}
         self.unparsed = []
         with open(path) as handle:
             for line in handle:
@@ -123,6 +124,12 @@ class Capture:
             self.ingress_ends.append((float(words[1]), int(words[2])))
         elif kind == "RSTQ":
             self.reset_census.append((float(words[1]), int(words[2]), int(words[3])))
+        elif kind == "EGT":
+            # EGT port desc N MIN MAX first N MAX AT_MAX gaps N MIN MAX late N
+            values = [int(word) for word in words[1:2] + words[3:6] + words[7:10] + words[11:14] + words[15:16]]
+            self.egress_timing[values[0]] = dict(zip(
+                ("descriptors", "desc_min", "desc_max", "firsts", "first_max", "first_at_max",
+                 "gaps", "gap_min", "gap_max", "late"), values[1:]))
         elif kind in ("PPS", "STALL", "IFSTOP", "NOTE", "RSP", "DRAIN",
                       "OVF", "TXCE", "XVAL", "RXREL"):
             pass
@@ -171,6 +178,7 @@ class Checker:
         self._stamps()
         self._rate_target()
         self._late_starts()
+        self._worst_grant()
         self._resets()
         return not self.failures
 
@@ -781,6 +789,32 @@ class Checker:
             if len(late) > 4:
                 self.fail("port %d: %d more late starts" % (port, len(late) - 4))
 
+    def _worst_grant(self):
+        """With every spare grant withheld and every descriptor held, each
+        port must see its descriptor, first word and grant gap at their
+        bounds, and no MAC may start a frame late."""
+        bounds = self.case["options"].get("worst_grant_bounds")
+        if bounds is None:
+            return
+        descriptor, first, gap = (int(value) for value in bounds.split(","))
+        timing = self.capture.egress_timing
+        for port in range(8):
+            if port not in timing:
+                self.fail("port %d: no EGT line, so the egress timing could not be judged" % port)
+                continue
+            entry = timing[port]
+            if entry["descriptors"] == 0 or entry["desc_min"] != descriptor or entry["desc_max"] != descriptor:
+                self.fail("port %d: %d descriptors %d to %d cycles after eg_req, all must take %d"
+                          % (port, entry["descriptors"], entry["desc_min"], entry["desc_max"], descriptor))
+            if entry["firsts"] == 0 or entry["first_max"] != first:
+                self.fail("port %d: first word at most %d cycles after its descriptor, the bound %d must be reached"
+                          % (port, entry["first_max"], first))
+            if entry["gaps"] == 0 or entry["gap_min"] != gap or entry["gap_max"] != gap:
+                self.fail("port %d: %d grant gaps of %d to %d cycles, all must take %d"
+                          % (port, entry["gaps"], entry["gap_min"], entry["gap_max"], gap))
+            if entry["late"]:
+                self.fail("port %d: %d frames started late at the MAC" % (port, entry["late"]))
+
     def common_ends(self, window_ns):
         """Groups of frame ends at the pins within ``window_ns`` of the first
         end of the group, counted by the number of ports in the group."""
@@ -843,6 +877,19 @@ class Checker:
             lines.append("frame ends within 10 ns on 8, 6 or more, 4 or more ports: %d, %d, %d"
                          % (ends[8], sum(ends[n] for n in range(6, 9)), sum(ends[n] for n in range(4, 9))))
             lines.append("frame ends within 30 ns on 8 ports: %d" % self.common_ends(30.0)[8])
+        timing = [entry for entry in capture.egress_timing.values() if entry["descriptors"]]
+        if timing:
+            first_max = max(entry["first_max"] for entry in timing)
+            gapped = [entry for entry in timing if entry["gaps"]] or [{"gap_min": 0, "gap_max": 0}]
+            lines.append("egress timing over %d descriptors, cycles: eg_req to descriptor %d to %d, first word at most %d "
+                         "(%d times), grant gaps %d to %d, late starts %d"
+                         % (sum(entry["descriptors"] for entry in timing),
+                            min(entry["desc_min"] for entry in timing),
+                            max(entry["desc_max"] for entry in timing), first_max,
+                            sum(entry["first_at_max"] for entry in timing if entry["first_max"] == first_max),
+                            min(entry["gap_min"] for entry in gapped),
+                            max(entry["gap_max"] for entry in gapped),
+                            sum(entry["late"] for entry in timing)))
         if capture.gray:
             lines.append("gray steps checked %d, multi-bit %d" % capture.gray)
         if capture.reports:

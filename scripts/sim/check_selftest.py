@@ -349,6 +349,28 @@ def main():
     }
     problems += run_faults(directory, faults)
 
+    # worst grant pattern: every port at its three bounds and no late start
+    path = os.path.join(directory, "worst.case")
+    with open(path, "w") as handle:
+        handle.write(CASE.replace("end\n", "option worst_grant_bounds 17,14,8\nend\n"))
+    atw_case.Case(path).write(directory)
+    base = [line for line in make_capture(case, directory) if not line.startswith("END")]
+    timing = ["EGT %d desc 40 17 17 first 40 14 3 gaps 300 8 8 late 0" % port for port in range(8)]
+
+    def worst(port, text):
+        return base + [text if line.startswith("EGT %d " % port) else line for line in timing] + \
+            ["END 9000.000 0"]
+
+    faults = {
+        "worst grant at bounds": (base + timing + ["END 9000.000 0"], True),
+        "worst grant late start": (worst(3, "EGT 3 desc 40 17 17 first 40 14 3 gaps 300 8 8 late 1"), False),
+        "worst grant descriptor early": (worst(5, "EGT 5 desc 40 9 17 first 40 14 3 gaps 300 8 8 late 0"), False),
+        "worst grant first short": (worst(0, "EGT 0 desc 40 17 17 first 40 12 5 gaps 300 8 8 late 0"), False),
+        "worst grant spare gap": (worst(7, "EGT 7 desc 40 17 17 first 40 14 3 gaps 300 3 8 late 0"), False),
+        "worst grant line missing": (base + timing[1:] + ["END 9000.000 0"], False),
+    }
+    problems += run_faults(directory, faults)
+
     # rate and reset targets, each on a capture that misses it
     base = [line for line in make_capture(case, directory) if not line.startswith("END")]
     targets = {

@@ -465,6 +465,69 @@ def late_start_backlog():
     case.save()
 
 
+def worst_grant_backlog():
+    case = Writer("top", "worst_grant_backlog", timeout_us=2500)
+    rng = random.Random(63)
+    case.add("ref ppm 0")
+    for port in range(8):
+        case.add("phy %d ppm %.1f" % (port, rng.uniform(-20.0, -5.0)))
+    case.comment("every spare grant withheld and every descriptor answered 17 cycles after")
+    case.add("# eg_req, so that every reader waits for its own slot at every word")
+    case.add("option plusarg atw_worst_grant")
+    case.add("option worst_grant_bounds 17,14,8")
+    case.add("boot")
+    case.add("reg write SINK_MASK 0xff")
+    case.add("reg write DRR_QUANTUM0 52")
+    case.add("reg write DRR_QUANTUM1 56")
+    case.add("reg write DRR_QUANTUM2 60")
+    case.add("go")
+    for port in range(8):
+        case.add("frame %d at %.1f len 68 vlan 1 da ff:ff:ff:ff:ff:ff sa %s" % (port, 10 + 2.0 * port, mac(port)))
+    case.add("wait idle 3")
+
+    # Short frames first, as in late_start_backlog: eight floods from every
+    # port queue about 48 copies at each port, then every egress port is
+    # offered exactly its line rate from three ingress ports in turn.
+    floods = 8
+    slots = 240
+    in_step = floods + 160
+    lengths = backlog_lengths(rng, floods + slots)
+    classes = [rng.choice((0, 0, 0, 1, 1, 1, 2, 2, 2, 3)) for _ in range(in_step)]
+    case.comment("64 to 104-byte frames behind a backlog of about 48 copies per port")
+    for port in range(8):
+        for slot, length in enumerate(lengths):
+            klass = classes[slot] if slot < in_step else rng.choice((0, 0, 0, 1, 1, 1, 2, 2, 2, 3))
+            start = " at 60" if slot == 0 else ""
+            dest = "ff:ff:ff:ff:ff:ff" if slot < floods else mac((port + 1 + slot % 3) % 8)
+            case.add("frame %d%s len %d vlan 1 pcp %d da %s sa %s"
+                     % (port, start, length, 2 * klass + rng.randint(0, 1), dest, mac(port)))
+
+    # Then 1,518-byte frames with the default quanta, which keep the
+    # scheduler to seven visits. Floods from ports 0 to 3 alone queue three
+    # or four copies at each port, because a backlog of 48 long frames would
+    # exceed the buffer and be refused.
+    case.add("wait idle 3")
+    case.add("reg write DRR_QUANTUM0 1536")
+    case.add("reg write DRR_QUANTUM1 1536")
+    case.add("reg write DRR_QUANTUM2 1536")
+    case.add("event set 1")
+    long_slots = 24
+    case.comment("1,518-byte frames behind a backlog of three to five copies per port")
+    for port in range(8):
+        for slot in range(long_slots):
+            klass = rng.choice((0, 0, 0, 1, 1, 1, 2, 2, 2, 3))
+            after = " after 1" if slot == 0 else ""
+            dest = "ff:ff:ff:ff:ff:ff" if slot == 0 and port < 4 else mac((port + 1 + slot % 3) % 8)
+            case.add("frame %d%s len 1518 vlan 1 pcp %d da %s sa %s"
+                     % (port, after, 2 * klass + rng.randint(0, 1), dest, mac(port)))
+    case.add("option max_backlog_gap_bytes 12")
+    case.add("wait idle 5")
+    common_counters(case)
+    case.add("counter TX_CUT[*] TX_LOST[*] CONG_DROP0[*] CONG_DROP1[*] CONG_DROP2[*] CONG_DROP3[*]")
+    case.add("counter ING_NOCELL RX_OVERFLOW[*] QUEUE_FLUSHED")
+    case.save()
+
+
 def rxc_return_early():
     case = Writer("top", "rxc_return_early", timeout_us=1000)
     clocks(case, 62)
@@ -668,6 +731,7 @@ def short_suite():
     reset_rxc()
     rxc_return_early()
     late_start_backlog()
+    worst_grant_backlog()
     reset_domain("core", 0, 15, counter="ING_NOCELL", cut=True)
     reset_domain("pkt", 1, 16, broadcast=True, counter="ING_NOTREADY", cut=True)
     reset_domain("tx", 2, 17, cut=True)

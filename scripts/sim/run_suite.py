@@ -146,6 +146,8 @@ def run_top_case(simulator, case_path, suite, wall_limit):
         return Result(name, False, "case file: %s" % error)
     log = os.path.join(directory, "sim.log")
     command = list(simulator) + ["+case_dir=" + directory, "+timeout_us=%g" % case.timeout_us]
+    if "plusarg" in case.options:
+        command.append("+" + case.options["plusarg"])
     limit = float(case.options.get("wall_s", wall_limit))
     started = time.time()
     try:

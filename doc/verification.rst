@@ -322,6 +322,10 @@ allow rx_discard                           Committed frames may be lost in
 option reset_waiting N,                    At least N core resets meet a
 option reset_admission N                   frame waiting for its result, or
                                            one in the admit or enqueue stage
+option plusarg NAME                        Simulator run with +NAME
+option worst_grant_bounds D,F,G            Every port's descriptors, first
+                                           words and grant gaps at these
+                                           bounds, no late start
 =========================================  =================================
 
 A frame takes ``da``, ``sa`` (a MAC address, or a number that is added to
@@ -377,6 +381,11 @@ it
 Pin-to-pin latency, where a case sets it   max_pin_latency_ns
 Idle gap at a port with a copy queued,     max_backlog_gap_bytes
 where a case sets it
+eg_req to eg_desc_valid, every descriptor  D of worst_grant_bounds
+eg_desc_valid to the first eg_valid        F, reached at least once
+Grant gap of a reader that kept            G, every gap
+requesting
+Late starts at the MACs                    None
 =========================================  =================================
 
 The switch counts time in cycles of its own 25 MHz oscillator, which the
@@ -391,8 +400,9 @@ a capture that a correct switch would give and then breaks it in seven ways
 (a changed byte, a missing frame, a hop latency 15 ns off, a flow out of
 order, a wrong counter, no end line, a testbench error). The report checks
 and the rate and reset targets add 20 broken captures and six good ones,
-listed in section 4.1, the late-start check one broken and two good, and
-the frame account of section 4.2 five broken and two good. The short suite
+listed in section 4.1, the late-start check one broken and two good, the
+worst-grant check five broken and one good, and the frame account of
+section 4.2 five broken and two good. The short suite
 runs it first and fails unless every good capture passes and every broken
 one fails.
 
@@ -416,6 +426,20 @@ prints how often the frames of all eight ports end within 10 ns and within
 The self-test gives it copies queued long before they leave back to back,
 which pass, the same with one frame 8 ns late, which fails, and a frame
 that arrives after the line went idle, which passes.
+
+The testbench measures the egress handshake of every port in core cycles
+and writes one EGT line per port at the end: eg_req to eg_desc_valid, the
+descriptor to the first eg_valid, the gap between two grants of one frame
+when the reader requested in every cycle between them, and the frames that
+its MAC started after the lead had run out (late_start). The checker prints
+the figures of every case. Where a case sets ``worst_grant_bounds``, every
+descriptor of every port must take exactly D cycles, the first word at most
+F cycles and at least once F, every grant gap exactly G cycles, and no MAC
+may start late. A port without an EGT line fails. The self-test passes a
+capture with every port at 17, 14 and 8 cycles and fails one with a late
+start, one with a descriptor after 9 cycles, one whose first words come
+after 12 cycles at most, one with a grant gap of 3 cycles and one with a
+port's line missing.
 
 4.1 Reports
 ~~~~~~~~~~~
@@ -652,13 +676,15 @@ RTL of 2af4ec4 (RX_OVERFLOW 1 against 2) and passes with the held-start
 count of the receive port. reset_core_inflight failed on the RTL of 25dc1e3,
 where 3,155 frames reached the buffer and were not delivered while the
 account counters held 3,133, and passes with ING_RESET, which counts the 22
-others. DR rows refer to the design review.
+others. worst_grant_backlog was added on f2349e9, where the whole short
+suite passed 51 of 51 (section 14 of that record). DR rows refer to the
+design review.
 
 =====================  =========================================  ===========  =====
 Test                   Checks                                     Covers       State
 =====================  =========================================  ===========  =====
-checker_selftest       Checker passes 11 correct captures and     Checker      pass
-                       fails 33 broken ones
+checker_selftest       Checker passes 12 correct captures and     Checker      pass
+                       fails 38 broken ones
 selftest               PHY loopback through IDDRX1F and ODDRX1F,  DR-02,       pass
                        PLL frequencies, phase and lock, DELAYG,   models
                        Gray check failing on two bad inputs
@@ -708,6 +734,17 @@ late_start_backlog     Eight sink ports at line rate, 64 to 104-  Rates        p
                        start (idle gap of 12 byte times while a
                        copy is queued), TX_CUT, TX_LOST and
                        CONG_DROP zero
+worst_grant_backlog    As late_start_backlog with 248 slots of    Rates        pass
+                       64 to 104 bytes, then 24 of 1,518 bytes
+                       with the default quanta behind three to
+                       five queued copies, run with
+                       atw_worst_grant (Shared Buffer chapter,
+                       section 6). Every descriptor 17 cycles
+                       after eg_req, first words at most 14
+                       cycles after it and every grant gap 8
+                       cycles at all eight ports, no late start
+                       at the MACs or the pins, no loss,
+                       TX_CUT, TX_LOST and CONG_DROP zero
 reset_core             CONTROL core reset in traffic, access at   Resets       pass
                        once, frames into the rebuild counted on
                        ING_NOCELL, frames after it delivered
@@ -823,6 +860,11 @@ requirement holds at zero. The full-rate failures are kept in the run record
 and this table, because ``tests/known_failures.txt`` holds the short suite
 alone. The four-state run passed again on the RTL with the telemetry units
 wired, with this testbench.
+
+The grant properties of the buffer's read arbiter are proven by induction in
+``tests/formal/arbiter``, which ``make unit`` runs, and the planted fault
+M009 must fail that proof in ``make mutate``. The properties and the depth
+of the proof are given in the Shared Buffer chapter, section 6.
 
 7 Limits of the Testbench
 -------------------------

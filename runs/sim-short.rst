@@ -465,3 +465,74 @@ e090a4e  Walk ring test without its lag (taken back)         50 of 50
 
 Every run ended with ``known failures: as listed``, with the list empty.
 The short suite took six to seven minutes on this machine.
+
+14 Worst Grant Pattern
+----------------------
+
+The case worst_grant_backlog runs the eight sink ports at line rate behind a
+backlog with the plusarg ``atw_worst_grant`` (Shared Buffer chapter, section
+6), which withholds every spare grant and holds every answer to its bound.
+It was run alone while it was being written, with ``python3
+scripts/sim/run_suite.py --suite short --only worst_grant_backlog --jobs 3``,
+and failed twice before it passed.
+
+The first form held the scheduler's decision in the port and kept the quanta
+of 52 to 60 bytes from late_start_backlog through the 1,518-byte frames. It
+failed with descriptors up to 110 cycles after eg_req and 147 late starts at
+the MACs. With quanta of 52 bytes a 1,518-byte frame needs 91 scheduler
+visits, and the descriptor bound of 17 cycles holds only for quanta of at
+least half the longest frame. The case now writes the default quanta of
+1,536 bytes before the long frames.
+
+The second run still gave descriptors of 17 to 26 cycles and 20 late starts,
+all in the short frames. The testbench printed every descriptor above 17
+cycles. At the ports that had run empty, the held decision was to answer
+eg_none, a frame was enqueued during the hold, and the scheduler then served
+it only after refilling its head entry. The same happened with class 3
+frames enqueued while a class 0 to 2 decision was held. Neither can happen
+without the hold, because the decision is made at once and the new frame
+waits for the next request. The port now makes its decision as usual and
+holds only the answer, and the reader does not request before its
+descriptor is out.
+
+The three runs are compared below. The testbench of the first run counted
+the eg_none answers with the descriptors, which gives its minimum of 16.
+
+=========================================  ===========  ===========  ========
+Figure                                     First run    Second run   f2349e9
+=========================================  ===========  ===========  ========
+eg_req to eg_desc_valid, cycles            16 to 110    17 to 26     17 to 17
+Descriptor to first eg_valid, at most      14           14           14
+Grant gaps of a reader that kept           8 to 8       8 to 8       8 to 8
+requesting, cycles
+Late starts at the MACs                    147          20           0
+Late starts behind a queued copy, pins     120          0            0
+Result                                     fail         fail         pass
+=========================================  ===========  ===========  ========
+
+On f2349e9 the whole short suite was run with ``python3
+scripts/sim/run_suite.py --suite short --jobs 3`` and gave ``sim: 51 passed,
+0 failed`` in 475 s, and ``scripts/check_known_failures.py`` reported
+``known failures: as listed`` with the list empty. The case took 62 s for
+998 us of simulated time.
+
+.. code-block:: text
+
+   PASS   worst_grant_backlog
+            frames sent 2184, transmitted 2640
+            gaps behind a queued copy: 2545, idle byte times min 12.00 max 12.00
+            egress timing over 2640 descriptors, cycles: eg_req to descriptor 17 to 17,
+              first word at most 14 (333 times), grant gaps 8 to 8, late starts 0
+          CHECK PASS 0 failures
+
+The first word took its full 14 cycles on 70, 23, 36, 28, 68, 30, 43 and 35
+frames of ports 0 to 7, so those 333 frames met all three bounds together.
+Over the other cases of the suite, which run without the plusarg,
+descriptors took at most 11 cycles (late_start_backlog) and grant gaps at
+most 8. One late start was counted at a MAC, at the sink port 7 of the shim
+case, where a strip may miss the lead (Egress Path chapter, section 3.2).
+
+Not checked: frames with records at transit ports or stacks stripped at
+sink ports under the plusarg, resets while it is on, and quanta below the
+longest frame. The wait for the first grant is not forced to 7 cycles on
+every frame, because that would take the slot from its owner.

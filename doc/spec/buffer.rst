@@ -253,10 +253,57 @@ section, Back-to-back frames), and the faster rate of a port that reads
 alone shortens the start of frames at a sink port that strips a stack
 (Egress Path section, Lead).
 
-Two simulation checks in ``atw_buffer`` stop the run when a registered
-request stays high for eight cycles without a grant, and when a slot owner
-was granted in one of the two cycles before its slot or more than one port
-is granted.
+The arbiter is the module ``atw_buf_arbiter``. Two simulation checks in it
+stop the run when a registered request stays high for eight cycles without a
+grant, and when a slot owner was granted in one of the two cycles before its
+slot or more than one port is granted.
+
+The same properties are proven on the RTL by ``tests/formal/arbiter``, which
+``make unit`` runs. Its harness leaves rd_req free after a reset in the first
+cycle, counts the slot owner itself, keeps copies of the registered request
+and of the last two grants, and counts the cycles in a row in which a
+registered request went without a grant. The design is read with the
+SYNTHESIS define, as in synthesis, so the simulation checks and the worst
+pattern below are not part of the proven logic. The assertions are listed
+below, each checked in every cycle outside reset.
+
+===============  ============================================================
+Property         Assertion
+===============  ============================================================
+Request bound    No registered request goes eight cycles in a row without a
+                 grant
+Slot lead        The slot owner was granted in neither of the two cycles
+                 before its slot
+One grant        At most one port is granted in a cycle
+Requested word   A grant goes only to a port whose registered request is
+                 high and that was granted in neither of the two cycles
+                 before
+Own slot         The slot owner is granted whenever its registered request
+                 is high
+===============  ============================================================
+
+The proof is a k-induction (smtbmc with Yices) of depth 10. The harness also
+asserts that every ring equals its reset value rotated by the owner count and
+that the request and grant registers equal its copies, which excludes ring
+states that no reset reaches. A broken request bound shows only after seven
+cycles of waiting, so the induction needs seven steps. It is undecided at a
+depth of 6 and passes at 7 to 10, so depth 10 leaves three steps to spare.
+The planted fault M009 (before2 held at zero) fails the proof on the ring
+assertion, and with the ring assertions taken out a bounded check from reset
+fails it on the one-grant property.
+
+A simulation run can put every reader at its bounds at once. The plusarg
+``atw_worst_grant``, read only outside SYNTHESIS, makes the arbiter withhold
+every spare grant, so that each port is granted in its own slot alone, and
+makes every port hold its answer to 17 cycles after eg_req for a descriptor
+and 16 for eg_none, the bounds with the default quanta. The reader does not
+request before its descriptor is out. The scheduler still decides at its
+usual time, because a decision held in the scheduler would be changed by a
+frame enqueued during the hold. An answer that comes later than its bound is
+not held, and the testbench counts it. The wait for the first grant then
+follows the slot phase and reaches 7 cycles on about one frame in eight. The
+top-level case worst_grant_backlog runs with it (Top-Level Verification,
+section 6).
 
 The grant is registered in every reader, next to the state it enables. No
 grant can reach a reader whose request was low in both of the two previous
@@ -790,6 +837,13 @@ simulation check of section 6, at 26,785 ns with the spare cycles (26,625 ns
 without them), with the message that port 7 requested for eight cycles
 without a grant. The spare-cycle check was tried by hand on a copy whose
 spare window starts at owner + 1, and it stopped the rate test at 26,355 ns.
+
+The arbiter was moved into ``atw_buf_arbiter`` and the answer hold of the
+worst pattern (section 6) was added without a change to the synthesized
+logic. This was checked with Yosys (equiv_make, equiv_simple and
+equiv_struct) on ``atw_buffer`` read with the SYNTHESIS define against the
+revision before (5303c6d), with the RAM modules kept as cells, and all
+35,432 equivalence cells were proven. The check is not kept as a test.
 
 The following are not covered by a test: a frame whose words run past its
 ing_len, the free list running down to its last cell, a reset during the

@@ -31,7 +31,7 @@ It runs these `make` targets in five lanes side by side and ends with a line
 | pincheck | LPF against the Trellis package database and the pin plan, and the bad-LPF cases |
 | model-test | Reference model unit tests |
 | flow-test | Flow checkers seen to fail on bad reports, the count flop placement on a small design, and the document markup |
-| unit | Unit testbenches of every block, the telemetry units included, and the statistics block's equivalence proof (sby) |
+| unit | Unit testbenches of every block, the telemetry units included, the statistics block's equivalence proof and the read arbiter's grant proof (sby) |
 | sim | Short self-checking top-level testbench (Verilator), failures held to `tests/known_failures.txt` |
 | synth | Whole-design `synth_ecp5`, flat and per unit |
 | pack | `nextpnr-ecp5 --pack-only` with the LPF, on the same synthesis |
@@ -56,7 +56,10 @@ register stage on the egress interface observed by the telemetry stage
 (f2385a9); the egress port's TX FIFO and MAC kept as modules for synthesis
 (e726d08); and the digest event FIFO's registered room flag (1bf812d).
 Rows marked 1bf812d, 289fa29 or e090a4e were run on that RTL; the rest name
-the earlier commit they come from.
+the earlier commit they come from. e956bb4 and f2349e9 move the buffer's
+read arbiter into a module of its own and add a simulation-only worst grant
+pattern, and leave the synthesized logic unchanged (buffer chapter, section
+12).
 
 | Item | Target | Result | Run, commit |
 |---|---|---|---|
@@ -69,7 +72,8 @@ the earlier commit they come from.
 | Global nets | at most 16 | 16 (12 clocks, 4 resets) | run 12, 25dc1e3 |
 | Bitstream | packs | packs from run 10 seed 4 (1,879,940 bytes), whose timing is not met; not loaded into a device | `runs/pnr-full-10.rst`, 3718aa4 |
 | Line rate, 8 ports, 64, 65 and 1,518 bytes | no loss | met, line_rate_64 passes; 65 and 1,518 bytes met on e4f01b1 | `make full-rate` (line_rate_64), 1bf812d; `runs/sim-full-rate.rst` section 8, e4f01b1 |
-| Back-to-back frames behind a backlog, 64 to 104 bytes, 8 ports | no late start | met, short case late_start_backlog; the read slots bound every reader's word gap to 8 cycles by construction | short suite, 1bf812d; buffer chapter, section 6 |
+| Back-to-back frames behind a backlog, 64 to 104 bytes, 8 ports | no late start | met, short case late_start_backlog | short suite, 1bf812d |
+| The same at the buffer bounds, every spare grant withheld and every descriptor at 17 cycles, 64 to 104 and 1,518 bytes | no late start, no loss, TX_CUT 0 | met, short case worst_grant_backlog: every grant gap 8 cycles, first word at most 14 cycles after its descriptor (reached on 333 of 2,640 frames), no late start at the MACs or pins; the arbiter's grant properties proven by induction (known issue 8) | short suite, f2349e9; `tests/formal/arbiter`, e956bb4 |
 | Sink ports chained at 64 bytes | no loss | met | `runs/sim-full-rate.rst` section 8, e4f01b1 |
 | Transit ports at line rate with records, and at full ingress rate | no loss; only CONG_DROP, equal to the excess | met; transit_rate_64 passes, and at full ingress rate every refused copy is in CONG_DROP (e4f01b1) | `make full-rate` (transit_rate_64), 1bf812d; `runs/sim-full-rate.rst` section 8, e4f01b1 |
 | RX clocks at +100 and -100 ppm | no loss | met, 11.905 and 11.903 Mpps | `runs/sim-tx-phase.rst`, 761237d |
@@ -211,17 +215,25 @@ Each entry gives the reason. Numbers refer to this list only.
    global nets that carry por_core, rst_core, rst_pkt and rst_tx_request
    zero delay, so up to 3.0 ns (assumed) must be found in the slack of those
    paths. Every primary clock net is now in use.
-8. **Back-to-back frames rest on the buffer bounds, not a forced pattern.**
-   The read arbiter gives every port its own slot, so a reader that keeps
-   requesting is granted at least once in eight cycles (buffer chapter,
-   section 6), and the egress loop holds at every frame length with every
-   descriptor at its 17-cycle bound, 5.2 cycles inside the wire time at its
-   tightest (65 bytes; Egress Path chapter, section 3.3). The egress bench
-   shows it with its buffer model at the bounds. The short case
-   late_start_backlog loads all eight sink ports at line rate with 64 to
-   104-byte frames and finds no late start, but no top-level case can force
-   every reader to its bound at once. A sink port that strips two or more
-   records sends short frames below the line rate of their stripped length.
+8. **Back-to-back frames at the buffer bounds meet the first-grant bound
+   only where the slot phase gives it.** The read arbiter gives every port
+   its own slot, and its grant properties (a registered request granted
+   within eight cycles, no spare grant to a slot owner in the two cycles
+   before its slot, one grant per cycle) are proven by k-induction on its
+   RTL in `make unit` (buffer chapter, section 6; e956bb4). With every
+   descriptor at its 17-cycle bound the egress loop stays 5.2 cycles inside
+   the wire time at its tightest (65 bytes; Egress Path chapter, section
+   3.3). The short case worst_grant_backlog runs with the simulation-only plusarg
+   `atw_worst_grant`, which withholds every spare grant and holds every
+   answer to its bound, and loads all eight sink ports at line rate behind
+   a backlog, first with 64 to 104-byte frames and then with 1,518-byte
+   frames. On f2349e9 every one of its 2,640 descriptors came 17 cycles
+   after eg_req and every grant gap was 8 cycles, with no late start at the
+   MACs or the pins, no loss and TX_CUT 0. The wait for the first grant
+   follows the slot phase, so a first word took its full 14 cycles after
+   the descriptor on 333 frames and not on every frame. A sink port that
+   strips two or more records sends short frames below the line rate of
+   their stripped length.
 9. **Counting gaps that remain.** A core_clk reset discards the committed
     frames still in the RX FIFOs without a count (Receive Path chapter,
     section 7), 42 frames over the ten resets of reset_core_inflight, and a

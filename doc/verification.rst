@@ -738,13 +738,14 @@ worst_grant_backlog    As late_start_backlog with 248 slots of    Rates        p
                        64 to 104 bytes, then 24 of 1,518 bytes
                        with the default quanta behind three to
                        five queued copies, run with
-                       atw_worst_grant (Shared Buffer chapter,
-                       section 6). Every descriptor 17 cycles
-                       after eg_req, first words at most 14
-                       cycles after it and every grant gap 8
-                       cycles at all eight ports, no late start
-                       at the MACs or the pins, no loss,
-                       TX_CUT, TX_LOST and CONG_DROP zero
+                       atw_worst_grant (Shared Buffer and Queue
+                       Manager chapter, section 6). Every
+                       descriptor 17 cycles after eg_req, first
+                       words at most 14 cycles after it and
+                       every grant gap 8 cycles at all eight
+                       ports, no late start at the MACs or the
+                       pins, no loss, TX_CUT, TX_LOST and
+                       CONG_DROP zero
 reset_core             CONTROL core reset in traffic, access at   Resets       pass
                        once, frames into the rebuild counted on
                        ING_NOCELL, frames after it delivered
@@ -864,7 +865,8 @@ wired, with this testbench.
 The grant properties of the buffer's read arbiter are proven by induction in
 ``tests/formal/arbiter``, which ``make unit`` runs, and the planted fault
 M009 must fail that proof in ``make mutate``. The properties and the depth
-of the proof are given in the Shared Buffer chapter, section 6.
+of the proof are given in the Shared Buffer and Queue Manager chapter,
+section 6.
 
 7 Limits of the Testbench
 -------------------------

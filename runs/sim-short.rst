@@ -470,8 +470,8 @@ The short suite took six to seven minutes on this machine.
 ----------------------
 
 The case worst_grant_backlog runs the eight sink ports at line rate behind a
-backlog with the plusarg ``atw_worst_grant`` (Shared Buffer chapter, section
-6), which withholds every spare grant and holds every answer to its bound.
+backlog with the plusarg ``atw_worst_grant`` (Shared Buffer and Queue
+Manager chapter, section 6), which withholds every spare grant and holds every answer to its bound.
 It was run alone while it was being written, with ``python3
 scripts/sim/run_suite.py --suite short --only worst_grant_backlog --jobs 3``,
 and failed twice before it passed.

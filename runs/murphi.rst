@@ -33,6 +33,12 @@ was written and with the models unchanged. The whole target took 80 s.
 State and rule counts of the failing variants vary slightly from run to run,
 because the three verifier threads reach the error in a different order.
 
+``make model`` was run again on 3e2fd3d with Rumur v2025.02.02-1 from
+Debian's packages, the models unchanged. Both models passed with the state
+and rule counts of the table (pipe 130,794 states in 15 s, msg 283,332 in
+2 s), and all seven variants were caught. The machine was shared with about
+ten nextpnr processes.
+
 2 Threshold Hang
 ~~~~~~~~~~~~~~~~
 

@@ -127,3 +127,26 @@ hand. The smoke case passed:
 The build shared the machine with three nextpnr processes and the CI run.
 Commit 3718aa4 only moves one declaration of the capture unit, and its
 netlist was neither synthesized nor simulated.
+
+5 Run on Commit c4bc37e
+-----------------------
+
+``make netlist JOBS=3`` was run on the synthesized netlist of c4bc37e, which
+adds the same-cycle capture slot, the registered tag queue flag and the RX
+FIFO reset count. The smoke case passed:
+
+.. code-block:: text
+
+   built netlist simulation in 721 s
+   PASS   netlist_smoke
+            tb PASS, 164.6 us simulated in 18 s
+            hop latency error ns: min 1.0 mean 1.0 max 1.0 over 9 records
+            CHECK PASS 0 failures
+   elapsed 748 s
+   netlist: 1 passed, 0 failed
+
+The build shared the machine with about ten nextpnr processes. The merge
+that follows (3e2fd3d) moves the buffer's read arbiter into a module of its
+own, and its netlist was not simulated; the buffer was shown equal to the
+one before by a Yosys equivalence check run once (buffer chapter, section
+12).

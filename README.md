@@ -68,9 +68,9 @@ on.
 | Every clock, hold too, committed seed and one more | met | **not met** (known issue 1): core_clk 77.7 to 87.7 MHz on the four routed seeds of run 12 and 81.7 to 87.5 on three of run 13; every other clock met on every routed seed, no hold violation | `runs/pnr-full-13.rst`, 25dc1e3 and 75fd421; run 14 (1bf812d) in the same record |
 | Clock crossings within their bounds | met | met on every routed seed of runs 12 and 13 (the tx reset request crossing of run 10 is gone with its global net) | `runs/pnr-full-13.rst`, 25dc1e3 and 75fd421 |
 | Grant phase count paths | count 0.5 to 1.0 ns, grant count 9.0 ns | **count not met** on every routed seed (11 to 19 of 32 bits at up to 1.6 ns, known issue 3); grant count met on every seed (2.03 ns at most) | `runs/pnr-full-13.rst` |
-| Units out of context, a third above their clocks | met | 14 of 16 unit clocks met on both seeds; the stage unit (known issue 1) and the digest unit's core_clk on seed 2 (128.2 MHz) miss; the egress path's tx_clk now meets (182.4, 181.2 MHz) | `runs/ooc.rst`, 289fa29 |
-| LUT use | about 52,000 (plan) | **58,446 LUT4 equivalents and 55,078 flip-flops after synthesis (58,209 and 54,881 on 1bf812d), 68,067 TRELLIS_COMB (81 %) after packing 1bf812d** (known issue 2) | `make synth`, c456c7e and 1bf812d; nextpnr log of run 14, 1bf812d |
-| EBR | at most 208, ceiling 207 | 207 | `make synth`, 1bf812d |
+| Units out of context, a third above their clocks | met | 15 of 16 unit clocks met: the digest unit's core_clk now meets (185.3, 189.6 MHz, from 128.2 on seed 2 of 289fa29) with its registered tag queue flag, and the receive path (162.7, 161.3) and register file (152.7, 148.6) meet with the RX FIFO reset count; the stage unit misses (125.7, 122.1, 120.5 MHz against 133, known issue 1); the others as on 289fa29 | `flow/ooc.py`, 66c7a20 (digest, stage) and c456c7e (receive path, registers); `runs/ooc.rst`, 289fa29 |
+| LUT use | about 52,000 (plan) | **58,568 LUT4 equivalents and 55,079 flip-flops after synthesis (58,209 and 54,881 on 1bf812d); packed figures in the run record** (known issue 2) | `make synth`, c4bc37e; `runs/pnr-full-16.rst` |
+| EBR | at most 208, ceiling 207 | 207 | `make synth`, c4bc37e |
 | Global nets | at most 16 | 16 (12 clocks, 4 resets) | run 12, 25dc1e3 |
 | Bitstream | packs | packs from run 10 seed 4 (1,879,940 bytes), whose timing is not met; not loaded into a device | `runs/pnr-full-10.rst`, 3718aa4 |
 | Line rate, 8 ports, 64, 65 and 1,518 bytes | no loss | met, line_rate_64 passes; 65 and 1,518 bytes met on e4f01b1 | `make full-rate` (line_rate_64), 1bf812d; `runs/sim-full-rate.rst` section 8, e4f01b1 |
@@ -79,7 +79,7 @@ on.
 | Sink ports chained at 64 bytes | no loss | met | `runs/sim-full-rate.rst` section 8, e4f01b1 |
 | Transit ports at line rate with records, and at full ingress rate | no loss; only CONG_DROP, equal to the excess | met; transit_rate_64 passes, and at full ingress rate every refused copy is in CONG_DROP (e4f01b1) | `make full-rate` (transit_rate_64), 1bf812d; `runs/sim-full-rate.rst` section 8, e4f01b1 |
 | RX clocks at +100 and -100 ppm | no loss | met, 11.905 and 11.903 Mpps | `runs/sim-tx-phase.rst`, 761237d |
-| Telemetry at line rate, 8K flows, at least 256 MB/s offered | no frame loss, DIGEST_DROP 0, export at least 256 MB/s over 1 ms | **not met: DIGEST_DROP 1** (one copy without a slot, known issue 4), no frame loss, every report equal to the model; met on c78c9bc (DIGEST_DROP 0, 301.8 MB/s) | `make full-rate` (tel_rate_8k), 1bf812d; c78c9bc |
+| Telemetry at line rate, 8K flows, at least 256 MB/s offered | no frame loss, DIGEST_DROP 0, export at least 256 MB/s over 1 ms | met, DIGEST_DROP 0, 301.8 MB/s over the best 1 ms, no frame loss, every report equal to the model (DIGEST_DROP 1 on 1bf812d, known issue 4) | `make full-rate` (tel_rate_8k), 66c7a20 |
 | 125 us host stall at that rate | REPORT_DROP 0 | met, FLAGA high 126.4 us, REPORT_DROP 0 | `runs/sim-full-rate.rst` section 8, e4f01b1 |
 | 200 us host stall | drops counted, gap visible, numbering resumes | met, REPORT_DROP 302 equal to one visible gap of 302, numbering resumed | `runs/sim-full-rate.rst` section 8, e4f01b1 |
 | Report stream against the bit-exact model | field by field | every received report equal to the model's | short suite, 1bf812d; `runs/sim-full-rate.rst` section 8, e4f01b1 |
@@ -87,14 +87,14 @@ on.
 | Idle 64-byte latency | under 2 us | met, 1,546 to 1,682 ns pin to pin | `runs/sim-full-rate.rst` section 8, e4f01b1 |
 | Hop latency against the pin-to-pin time | within one core clock (10 ns) | met in simulation over every record of the short suite; on the device only while the count paths meet their bounds, which no routed seed does (known issue 3) | short suite, 1bf812d; `runs/sim-tx-phase.rst`, `runs/tx-count-path.rst` |
 | Frames lost to a core_clk reset | counted | met, counted in ING_RESET from the RX FIFO commit to the class queues, 3,197 committed frames not delivered and 3,197 counted in reset_core_inflight (ING_RESET 64, 42 of them from the RX FIFOs). A copy refused at the reset edge keeps its CONG_DROP count (buffer bench reset_cong) | short suite and unit benches, c456c7e |
-| Short top-level suite | all pass | 50 passed, 0 failed in 528 s with three jobs, known failures list empty; a case also fails on any RTL check report in its log | `run_suite.py --suite short --jobs 3` and `check_known_failures.py`, c456c7e |
+| Short top-level suite | all pass | 51 passed, 0 failed in 514 s with three jobs, worst_grant_backlog among them, known failures list empty; a case also fails on any RTL check report in its log | `run_suite.py --suite short --jobs 3` and `check_known_failures.py`, 3e2fd3d |
 | Unit benches | all pass | the receive bench (16 cases with corecommit), the buffer bench (8 cases with reset_cong, 9 of 9 planted faults caught) and the top bench pass on c456c7e. The others last passed on e090a4e, the TX bench's 6.5 ns count delay case failing its budget check as it must, the statistics proof by induction | `make -C tests/unit rx buf top`, c456c7e; `make unit`, e090a4e (its RTL differs from 1bf812d only in the capture unit, whose stage bench passes on both) |
 | Flow checker tests | all pass | 64 passed, the count flop placement script on a small design among them | `make flow-test`, merge of the count placement work |
 | CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 455 s, with six nextpnr runs beside it | `runs/ci.rst` section 7, 4d29453 |
 | Line coverage of the RTL | 90 % | 96.5 % (3,917 of 4,058 lines); not run again since | `runs/sim-coverage.rst` section 3, e4f01b1 |
-| Four-state run (Icarus) | no unknown control output | met; not run again since | `make four-state`, c78c9bc |
-| Netlist smoke test | passes | met, smoke case passes on the synth_ecp5 netlist in Verilator (2,849 s); not run again since | `make netlist`, c78c9bc |
-| Protocol models (Rumur) | pass | both pass; not run again since | `runs/murphi.rst`, rerun on e4f01b1 |
+| Four-state run (Icarus) | no unknown control output | met, after the testbench stopped logging a reset census at the power-up reset, whose unknown values had crashed the checker | `make four-state`, 3e2fd3d |
+| Netlist smoke test | passes | met, smoke case passes on the synth_ecp5 netlist in Verilator (748 s, 721 s of it the build) | `make netlist`, c4bc37e; `runs/sim-netlist.rst` section 5 |
+| Protocol models (Rumur) | pass | both pass, all seven fault variants caught | `make model`, 3e2fd3d; `runs/murphi.rst` |
 | Pin and bank plan | every port on its planned pin and standard | met, 154 pins | `make pincheck`, c78c9bc |
 | Planted faults | each caught | M009 (the receive port's reset count held at zero, added by hand) caught by reset_core_inflight; of M001 to M008, 7 caught and M006 shown equivalent and kept listed | `mutate.py run --only M009`, c456c7e; `make mutate`, e090a4e |
 
@@ -184,19 +184,18 @@ Each entry gives the reason. Numbers refer to this list only.
    nets first, with their wires locked, meets the bound. A count path past
    its bound leaves every hop record 2 ns off per 2 ns step of the grid
    (DR-27).
-4. **Four staging slots give margin, not a bound, and tel_rate_8k now
-   drops one copy.** The wait for the report builder has no hard bound
-   (telemetry chapter, section 13.3). On 1bf812d tel_rate_8k counts
-   DIGEST_DROP 1 with no frame lost and every report equal to the model: one
-   copy on port 3 found all four slots busy at its descriptor, three of them
-   waiting on the report builder and the fourth freed in that very cycle,
-   which the registered free slot sees a cycle later. The same case gave
-   DIGEST_DROP 0 on c78c9bc and on f2385a9, and 1 or 2 on every revision with
-   the capture unit's timing registers (0f7e08f and after); returning the
-   staging write wait alone, the staging write wait and the event pick
-   together, or the walk's ring test alone to their earlier timing left it
-   at 1. A sampled copy that finds no
-   slot loses its postcard, counted in DIGEST_DROP without a gap in the
+4. **Four staging slots give margin, not a bound.** The wait for the report
+   builder has no hard bound (telemetry chapter, section 13.3). On 1bf812d
+   tel_rate_8k counted DIGEST_DROP 1: one copy on port 3 found all four
+   slots busy at its descriptor, three of them waiting on the report builder
+   and the fourth ending in that very cycle, which the registered free slot
+   saw a cycle later. Since 66c7a20 a slot that ends cleanly in the cycle of
+   a descriptor is taken at once, and tel_rate_8k counts DIGEST_DROP 0 again
+   (301.8 MB/s over the best 1 ms). Cut and lost slots are left out of that
+   path because the walker may still be stopping on them; a planted select
+   that took them anyway was not caught by any stage bench case, so the
+   need for the exclusion is argued, not shown. A sampled copy that finds
+   no slot loses its postcard, counted in DIGEST_DROP without a gap in the
    numbering. A record can wait in the capture unit's record queue up to 16
    cycles a word while the walker writes, which delays the slot's request
    and release; the slot hold table does not include this wait.
@@ -291,8 +290,10 @@ Each entry gives the reason. Numbers refer to this list only.
     without a slot, burst 33 to 43, refuse 34 to 41), mostly because the
     bench's report builder now waits three cycles for a read as the real one
     does; the telemetry chapter's bounds were rewritten for it. The walk
-    registers of 75fd421 moved burst from 43 to 45 copies without a slot, and
-    tel_rate_8k now counts DIGEST_DROP 1 (known issue 4).
+    registers of 75fd421 moved burst from 43 to 45 copies without a slot.
+    Taking a slot in the cycle it ends (66c7a20) moved period0 from 43 to 51
+    copies without a slot and refuse from 24 to 34 refused events, although
+    tel_rate_8k lost one copy fewer; the cause in the bench was not traced.
 16. **The receive slot bound has a margin of one frame.** 32 stamp and
     header slots cover at most 30 unfetched frames at line rate with the
     refusal limit at 31 (Receive Path chapter, section 5.1). The bound is

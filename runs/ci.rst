@@ -220,3 +220,29 @@ processes shared it. Every step passed:
 The short suite set the wall time. The apt and pip install paths of
 ``.ci/run`` were not exercised: the new machine lacked pytest, which was
 installed with pip before the run, and every other tool was present.
+
+8 Run on Commit 3c0d4a8
+-----------------------
+
+A fresh clone of commit 3c0d4a8 (the RTL of 3e2fd3d, 51 short cases, the
+arbiter proof in the unit set and ten planted faults) was run with an empty
+HOME while about a dozen nextpnr processes and two simulation runs shared the
+machine. Every step passed:
+
+.. code-block:: text
+
+   ci: lint        passed     28 s
+   ci: pincheck    passed      3 s
+   ci: model-test  passed     11 s
+   ci: flow-test   passed    124 s
+   ci: unit        passed    490 s
+   ci: sim         passed    664 s
+   ci: synth       passed    602 s
+   ci: pack        passed     16 s
+   ci: mutate      passed    601 s
+   ci: wall time 664 s, logs in build/ci
+   ci: 9 passed, 0 failed
+
+The planted faults gave 9 caught and M006 listed as equivalent. The short
+suite again set the wall time. The apt and pip install paths of
+``.ci/run`` were not exercised, because every tool was already present.

@@ -73,30 +73,30 @@ on.
 | EBR | at most 208, ceiling 207 | 207 | `make synth`, c4bc37e |
 | Global nets | at most 16 | 16 (12 clocks, 4 resets) | run 12, 25dc1e3 |
 | Bitstream | packs | packs from run 10 seed 4 (1,879,940 bytes), whose timing is not met; not loaded into a device | `runs/pnr-full-10.rst`, 3718aa4 |
-| Line rate, 8 ports, 64, 65 and 1,518 bytes | no loss | met, line_rate_64 passes; 65 and 1,518 bytes met on e4f01b1 | `make full-rate` (line_rate_64), 1bf812d; `runs/sim-full-rate.rst` section 8, e4f01b1 |
+| Line rate, 8 ports, 64, 65 and 1,518 bytes | no loss | met, line_rate_64 (11.901 Mpps), line_rate_65 and line_rate_1518 pass with no late start | `make full-rate`, all 14 cases pass, 3e2fd3d |
 | Back-to-back frames behind a backlog, 64 to 104 bytes, 8 ports | no late start | met, short case late_start_backlog | short suite, 1bf812d |
 | The same at the buffer bounds, every spare grant withheld and every descriptor at 17 cycles, 64 to 104 and 1,518 bytes | no late start, no loss, TX_CUT 0 | met, short case worst_grant_backlog: every grant gap 8 cycles, first word at most 14 cycles after its descriptor (reached on 333 of 2,640 frames), no late start at the MACs or pins; the arbiter's grant properties proven by induction (known issue 8) | short suite, f2349e9; `tests/formal/arbiter`, e956bb4 |
-| Sink ports chained at 64 bytes | no loss | met | `runs/sim-full-rate.rst` section 8, e4f01b1 |
-| Transit ports at line rate with records, and at full ingress rate | no loss; only CONG_DROP, equal to the excess | met; transit_rate_64 passes, and at full ingress rate every refused copy is in CONG_DROP (e4f01b1) | `make full-rate` (transit_rate_64), 1bf812d; `runs/sim-full-rate.rst` section 8, e4f01b1 |
-| RX clocks at +100 and -100 ppm | no loss | met, 11.905 and 11.903 Mpps | `runs/sim-tx-phase.rst`, 761237d |
+| Sink ports chained at 64 bytes | no loss | met, chain_sink_64 | `make full-rate`, all 14 cases pass, 3e2fd3d |
+| Transit ports at line rate with records, and at full ingress rate | no loss; only CONG_DROP, equal to the excess | met, transit_rate_64, transit_rate_1518, transit_rate_shim and transit_congested_64 pass | `make full-rate`, all 14 cases pass, 3e2fd3d |
+| RX clocks at +100 and -100 ppm | no loss | met, 11.905 and 11.903 Mpps | `make full-rate`, all 14 cases pass, 3e2fd3d |
 | Telemetry at line rate, 8K flows, at least 256 MB/s offered | no frame loss, DIGEST_DROP 0, export at least 256 MB/s over 1 ms | met, DIGEST_DROP 0, 301.8 MB/s over the best 1 ms, no frame loss, every report equal to the model (DIGEST_DROP 1 on 1bf812d, known issue 4) | `make full-rate` (tel_rate_8k), 66c7a20 |
-| 125 us host stall at that rate | REPORT_DROP 0 | met, FLAGA high 126.4 us, REPORT_DROP 0 | `runs/sim-full-rate.rst` section 8, e4f01b1 |
-| 200 us host stall | drops counted, gap visible, numbering resumes | met, REPORT_DROP 302 equal to one visible gap of 302, numbering resumed | `runs/sim-full-rate.rst` section 8, e4f01b1 |
-| Report stream against the bit-exact model | field by field | every received report equal to the model's | short suite, 1bf812d; `runs/sim-full-rate.rst` section 8, e4f01b1 |
+| 125 us host stall at that rate | REPORT_DROP 0 | met, FLAGA high 126.3 us, no sequence gap | `make full-rate`, all 14 cases pass, 3e2fd3d |
+| 200 us host stall | drops counted, gap visible, numbering resumes | met, one visible gap of 302 reports, numbering resumed | `make full-rate`, all 14 cases pass, 3e2fd3d |
+| Report stream against the bit-exact model | field by field | every received report equal to the model's | short suite and `make full-rate`, all 14 cases pass, 3e2fd3d |
 | False suppression at 8K flows | under 1 % | 0.128 % in the model at the worst bank load; 0.111 % in the RTL at full rate (12 of 10,816 changes, the model's count for the same traffic) | `runs/model-stats.rst`; `runs/sim-full-rate.rst`, e4f01b1 |
-| Idle 64-byte latency | under 2 us | met, 1,546 to 1,682 ns pin to pin | `runs/sim-full-rate.rst` section 8, e4f01b1 |
+| Idle 64-byte latency | under 2 us | met, 1,546 to 1,682 ns pin to pin | `make full-rate`, all 14 cases pass, 3e2fd3d |
 | Hop latency against the pin-to-pin time | within one core clock (10 ns) | met in simulation over every record of the short suite; on the device only while the count paths meet their bounds, which no routed seed does (known issue 3) | short suite, 1bf812d; `runs/sim-tx-phase.rst`, `runs/tx-count-path.rst` |
 | Frames lost to a core_clk reset | counted | met, counted in ING_RESET from the RX FIFO commit to the class queues, 3,197 committed frames not delivered and 3,197 counted in reset_core_inflight (ING_RESET 64, 42 of them from the RX FIFOs). A copy refused at the reset edge keeps its CONG_DROP count (buffer bench reset_cong) | short suite and unit benches, c456c7e |
 | Short top-level suite | all pass | 51 passed, 0 failed in 514 s with three jobs, worst_grant_backlog among them, known failures list empty; a case also fails on any RTL check report in its log | `run_suite.py --suite short --jobs 3` and `check_known_failures.py`, 3e2fd3d |
-| Unit benches | all pass | the receive bench (16 cases with corecommit), the buffer bench (8 cases with reset_cong, 9 of 9 planted faults caught) and the top bench pass on c456c7e. The others last passed on e090a4e, the TX bench's 6.5 ns count delay case failing its budget check as it must, the statistics proof by induction | `make -C tests/unit rx buf top`, c456c7e; `make unit`, e090a4e (its RTL differs from 1bf812d only in the capture unit, whose stage bench passes on both) |
-| Flow checker tests | all pass | 64 passed, the count flop placement script on a small design among them | `make flow-test`, merge of the count placement work |
-| CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 455 s, with six nextpnr runs beside it | `runs/ci.rst` section 7, 4d29453 |
+| Unit benches | all pass | all pass: every bench of every block, the TX bench's 6.5 ns count delay case failing its budget check as it must, the statistics proof by induction and the read arbiter's proof by k-induction | `make unit` in CI, 3c0d4a8 |
+| Flow checker tests | all pass | 64 passed, the count flop placement script on a small design among them | `make flow-test` in CI, 3c0d4a8 |
+| CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 664 s, with about a dozen nextpnr runs beside it | `runs/ci.rst` section 8, 3c0d4a8 |
 | Line coverage of the RTL | 90 % | 96.5 % (3,917 of 4,058 lines); not run again since | `runs/sim-coverage.rst` section 3, e4f01b1 |
 | Four-state run (Icarus) | no unknown control output | met, after the testbench stopped logging a reset census at the power-up reset, whose unknown values had crashed the checker | `make four-state`, 3e2fd3d |
 | Netlist smoke test | passes | met, smoke case passes on the synth_ecp5 netlist in Verilator (748 s, 721 s of it the build) | `make netlist`, c4bc37e; `runs/sim-netlist.rst` section 5 |
 | Protocol models (Rumur) | pass | both pass, all seven fault variants caught | `make model`, 3e2fd3d; `runs/murphi.rst` |
 | Pin and bank plan | every port on its planned pin and standard | met, 154 pins | `make pincheck`, c78c9bc |
-| Planted faults | each caught | M009 (the receive port's reset count held at zero, added by hand) caught by reset_core_inflight; of M001 to M008, 7 caught and M006 shown equivalent and kept listed | `mutate.py run --only M009`, c456c7e; `make mutate`, e090a4e |
+| Planted faults | each caught | 9 of 10 caught (M009 the receive port's reset count held at zero, added by hand; M010 the arbiter's slot ring, caught by the proof), M006 shown equivalent and kept listed | `make mutate` in CI, 3c0d4a8 |
 
 The routed results of the whole device are given below (Fmax in MHz, the
 best and worst routed seed of each run). Runs 1 to 6 are the image without

@@ -74,7 +74,7 @@ on.
 | Global nets | at most 16 | 16 (12 clocks, 4 resets) | run 12, 25dc1e3 |
 | Bitstream | packs | packs from run 10 seed 4 (1,879,940 bytes), whose timing is not met; not loaded into a device | `runs/pnr-full-10.rst`, 3718aa4 |
 | Line rate, 8 ports, 64, 65 and 1,518 bytes | no loss | met, line_rate_64 (11.901 Mpps), line_rate_65 and line_rate_1518 pass with no late start | `make full-rate`, all 14 cases pass, 3e2fd3d |
-| Back-to-back frames behind a backlog, 64 to 104 bytes, 8 ports | no late start | met, short case late_start_backlog | short suite, 1bf812d |
+| Back-to-back frames behind a backlog, 64 to 104 bytes, 8 ports | no late start | met, short case late_start_backlog | short suite, 3e2fd3d |
 | The same at the buffer bounds, every spare grant withheld and every descriptor at 17 cycles, 64 to 104 and 1,518 bytes | no late start, no loss, TX_CUT 0 | met, short case worst_grant_backlog: every grant gap 8 cycles, first word at most 14 cycles after its descriptor (reached on 333 of 2,640 frames), no late start at the MACs or pins; the arbiter's grant properties proven by induction (known issue 8) | short suite, f2349e9; `tests/formal/arbiter`, e956bb4 |
 | Sink ports chained at 64 bytes | no loss | met, chain_sink_64 | `make full-rate`, all 14 cases pass, 3e2fd3d |
 | Transit ports at line rate with records, and at full ingress rate | no loss; only CONG_DROP, equal to the excess | met, transit_rate_64, transit_rate_1518, transit_rate_shim and transit_congested_64 pass | `make full-rate`, all 14 cases pass, 3e2fd3d |
@@ -83,7 +83,7 @@ on.
 | 125 us host stall at that rate | REPORT_DROP 0 | met, FLAGA high 126.3 us, no sequence gap | `make full-rate`, all 14 cases pass, 3e2fd3d |
 | 200 us host stall | drops counted, gap visible, numbering resumes | met, one visible gap of 302 reports, numbering resumed | `make full-rate`, all 14 cases pass, 3e2fd3d |
 | Report stream against the bit-exact model | field by field | every received report equal to the model's | short suite and `make full-rate`, all 14 cases pass, 3e2fd3d |
-| False suppression at 8K flows | under 1 % | 0.128 % in the model at the worst bank load; 0.111 % in the RTL at full rate (12 of 10,816 changes, the model's count for the same traffic) | `runs/model-stats.rst`; `runs/sim-full-rate.rst`, e4f01b1 |
+| False suppression at 8K flows | under 1 % | 0.128 % in the model at the worst bank load; 0.111 % in the RTL at full rate (12 of 10,816 changes, the model's count for the same traffic) | `runs/model-stats.rst`; `make full-rate` (tel_rate_8k), 3e2fd3d |
 | Idle 64-byte latency | under 2 us | met, 1,546 to 1,682 ns pin to pin | `make full-rate`, all 14 cases pass, 3e2fd3d |
 | Hop latency against the pin-to-pin time | within one core clock (10 ns) | met in simulation over every record of the short suite; on the device only while the count paths meet their bounds, which no routed seed does (known issue 3) | short suite, 1bf812d; `runs/sim-tx-phase.rst`, `runs/tx-count-path.rst` |
 | Frames lost to a core_clk reset | counted | met, counted in ING_RESET from the RX FIFO commit to the class queues, 3,197 committed frames not delivered and 3,197 counted in reset_core_inflight (ING_RESET 64, 42 of them from the RX FIFOs). A copy refused at the reset edge keeps its CONG_DROP count (buffer bench reset_cong) | short suite and unit benches, c456c7e |

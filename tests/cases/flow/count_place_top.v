@@ -28,7 +28,44 @@ module count_place_mac (
 `endif
         end
 
+`ifdef COUNT_ROUTE_BUSY
+    // LUTs that the route test places beside the count flops
+    reg  [7:0] busy_state;
+    wire [3:0] busy_near;
+    wire [7:0] busy_far;
+
+    genvar bit;
+    generate
+        for (bit = 0; bit < 4; bit = bit + 1) begin : g_near
+            LUT4 #(.INIT(16'h6996)) u_lut (
+                .A (busy_state[bit]),
+                .B (busy_state[bit + 4]),
+                .C (busy_state[(bit + 1) % 8]),
+                .D (count_binary[bit]),
+                .Z (busy_near[bit])
+            );
+        end
+        for (bit = 0; bit < 8; bit = bit + 1) begin : g_far
+            LUT4 #(.INIT(16'h6996)) u_lut (
+                .A (busy_near[bit % 4]),
+                .B (busy_near[(bit + 1) % 4]),
+                .C (busy_near[(bit + 2) % 4]),
+                .D (busy_state[(bit + 3) % 8]),
+                .Z (busy_far[bit])
+            );
+        end
+    endgenerate
+
+    always @(posedge tx_clk or posedge por_tx)
+        if (por_tx)
+            busy_state <= 8'd1;
+        else
+            busy_state <= busy_far;
+
+    assign txc = count_binary[0] ^ busy_state[0];
+`else
     assign txc = count_binary[0];
+`endif
 endmodule
 
 module count_place_port (

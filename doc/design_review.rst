@@ -135,9 +135,9 @@ DR-27  medium    A count path of 2.5 ns (6.5 ns) from the  The count reaches cou
                  ns) low and never restart, so every hop   1.5 ns with the 0.5 ns skew. Unit cases   ns off, budget check fails as expected).
                  record is 2 ns (6 ns) high, and at 6 ns   delay the count by 2.5 and 6.5 ns. A      The count path check fails on the kept
                  the device bound reaches +11.5 ns;        pre-place script fixes the count flops    report and on an out-of-context route of
-                 tx_clk to core_clk insertion skew adds    beside TXC pins, not yet in the flow      the egress path. Remains a routed
-                 to the path                                                                         whole-device report that passes the
-                                                                                                     check
+                 tx_clk to core_clk insertion skew adds    beside TXC pins and a pre-route script    the egress path. Remains a routed
+                 to the path                               locks their routes, neither yet in the    whole-device report that passes the
+                                                           flow                                      check
 DR-28  low       A phase 1 grant launched at 8 ns is       grant_count is sampled in every core      The count path check fails on a report    closed
                  caught at 10 ns and its D is registered   cycle and the D sum reads the sample, so  with a grant count at 9.11 ns. TX bench
                  at 30 ns, so a grant count routed near    the crossing is one net and the sum a     9 of 9 and short suite 47 of 47 with the
@@ -196,7 +196,11 @@ each grant count bit arrives within 2.03 ns of its 9.0 ns bound, which
 closes DR-28, while 11 to 19 of the 32 count bits arrive at up to 1.63 ns
 against 1.0 ns. With the count flops fixed by their TXC pins
 (``flow/count_place.py``, ``runs/count-place.rst``) one route of 25dc1e3
-still left 5 bits at up to 1.16 ns, so DR-27 stays open.
+still left 5 bits at up to 1.16 ns. Locking the count routes before routing
+(``flow/count_route.py``) meets the bound on the small design of the flow
+test, where router1 alone leaves 17 of 32 bits at up to 1.332 ns, but the
+first whole-device route with it (seed 2 of 5303c6d) did not finish, so
+DR-27 stays open.
 
 ====================================  ==========================  ================================
 Run                                   Findings                    Result

@@ -143,16 +143,105 @@ in the empty device, which gives about 0.70 to 0.78 ns with clock to out. Its
 arrival of 0.95 to 1.16 ns matches the routes of two or three wires seen in
 the small design. The router sees no timing on these nets, so it is free to
 take a longer way when other nets want the short one, and the misses come from
-routing rather than from the placement. Routing the 32 count nets on these
-routes before the main route, with their wires locked, is the next step, and
-until then ``flow/pnr_seeds.py`` does not run the script.
+routing rather than from the placement, which section 5 addresses.
 
-5 Not Checked
+5 Locked Count Routes
+---------------------
+
+router1 orders its first pass by each arc's delay estimate times its
+criticality. The count nets cross from tx_clk to core_clk, which nextpnr does
+not time, so their criticality is zero and they are routed after every timed
+net near the TXC pins. A wire already taken then costs them the full rip-up
+penalty, and a free longer way is cheaper.
+
+``flow/count_route.py`` runs with ``--pre-route``. It finds the 32 count arcs
+as ``flow/count_place.py`` finds the flops, searches the device graph within
+two tiles of each port's count tiles for the fastest route of every bit by
+pip delay, and keeps the four routes of a port free of shared wires and of
+wires that end on another cell pin. Each route is bound, source wire and
+pips, with STRENGTH_LOCKED. Other loads of a count net are left to the router.
+
+How router1 treats such a net was read in ``common/route/router1.cc`` of the
+nextpnr source (the YosysHQ repository, not compared line by line with the
+0.11.1 release that is installed). Its setup walks every arc back from the
+sink through the net's bound wires and queues only arcs that do not reach the
+source, and it unbinds only wires below STRENGTH_LOCKED that no arc uses.
+Its route search skips every wire and pip that another net holds above
+STRENGTH_STRONG, so no other net can rip a locked wire up, and the optional
+timing rip-up passes over nets that hold such wires. With 0.11.1 a
+post-route script of the flow test found all 128 locked pips of the small
+design still bound to their count nets after routing.
+
+The small design of section 3 with the plain RTL routes every bit on its
+fastest route, with or without the script, so it cannot show the fault. The
+busy form (``COUNT_ROUTE_BUSY``) adds four timed LUTs per port, which
+``tests/cases/flow/count_route_busy.py`` fixes on the first LUT of each slice
+of the count_gray tile, and eight LUTs in the tile beyond count_meta that
+they feed. Those LUT outputs can drive only the span-2 wires that the count
+bits take. Every form was routed on seed 1 with ``flow/count_place.py``, and
+the check gave the results below.
+
+===========  ===================  ===============  ===============
+Design       Pre-route            Count bits over  Arrival ns
+===========  ===================  ===============  ===============
+Plain        none (section 3)     0 of 32          0.698 to 0.775
+Plain        count_route.py       0 of 32          0.698 to 0.775
+Busy         none                 17 of 32         0.698 to 1.332
+Busy         count_route.py       0 of 32          0.698 to 0.775
+===========  ===================  ===============  ===============
+
+The busy form misses on all eight ports without the script, in the range
+seen on the whole device, and meets with it. ``tests/flow/test_count_route.py``
+(157 s) routes the busy form both ways and requires the check to pass only
+with the locked routes. It also requires every locked pip to be bound after
+routing, the same pip list to fail that test on the router's own routes, and
+the script to stop on a renamed count_meta flop.
+
+6 Whole Device With Locked Routes
+---------------------------------
+
+The synthesized netlist of 5303c6d (RTL of 1bf812d) was placed and routed on
+seed 2 with the options of ``flow/pnr_seeds.py`` (analytic placer at a
+density limit of 0.9 without a per-cell legalization limit, router1),
+``flow/count_place.py`` as pre-place script and ``flow/place_dump.py`` and
+``flow/count_route.py`` as pre-route scripts. Eight whole-device runs of
+other work shared the machine. The placer took 1,566 s and put the count
+flops on the tiles of section 2. The pre-route step locked all 32 routes on
+their fastest wires of the empty device.
+
+.. code-block:: text
+
+   count_route: port 0 routes 0.380 to 0.380 ns, 16 pips locked
+   count_route: port 4 routes 0.369 to 0.369 ns, 16 pips locked
+
+router1 had not finished when the run was stopped, after 8,953 s of
+routing, at iteration 1,143,000 with 25,286 arcs left. The arcs
+left fell by about 700 a second in the first 94 s and by about 5 a second in
+the last 2,650 s, so the run left no routed report.
+
+.. code-block:: text
+
+   Info: Routing 311341 arcs.
+   Info:     100000 |    15811      84188 |  165   835 |    249707|       1.03      94.04|
+   Info:     500000 |   131141     365966 |  335   647 |    115252|       4.29    1356.39|
+   Info:    1000000 |   344984     649779 |  477   523 |     38230|       6.59    6297.66|
+   Info:    1143000 |   415484     722246 |  542   458 |     25286|      69.79    8952.86|
+
+The seed therefore gives no routed count path, core_clk or other clock
+figure. The estimates after placement were 69.38 MHz for core_clk and
+96.70 MHz for bridge_clk, below their 100 MHz, and 123.47 MHz for
+rgmii_rxc[4], below its 125 MHz. These are placement estimates only.
+
+7 Not Checked
 -------------
 
-No route with locked count routes was made. Seeds 1 and 3 were not run. Hold
-on seed 2 is covered by ``scripts/check_timing.py`` alone (no violation
-listed), and no bitstream was packed from it. Which nets held the short wires
-of the five late bits was not examined. The short suite was not run, because
-no RTL changed. The per-port lines of the routes without the script are not
-repeated here, only their count and range of late bits.
+No whole-device route with locked count routes has finished, so the bound is
+not shown on the image, and both scripts stay out of ``make pnr``. Whether
+the locked routes slow router1 was not measured, because no route of the
+same netlist without them was made here. Seeds 1 and 3 of 25dc1e3 were not
+run. Hold on seed 2 of 25dc1e3 is covered by ``scripts/check_timing.py``
+alone (no violation listed), and no bitstream was packed from it. Which nets
+held the short wires of the five late bits of 25dc1e3 was not examined. The
+short suite was not run, because no RTL changed. The per-port lines of the
+routes without the script are not repeated here, only their count and range
+of late bits.

@@ -30,7 +30,7 @@ It runs these `make` targets in five lanes side by side and ends with a line
 | lint | Verilator `-Wall` on the whole top, and an Icarus elaboration of the RTL with the top-level testbench |
 | pincheck | LPF against the Trellis package database and the pin plan, and the bad-LPF cases |
 | model-test | Reference model unit tests |
-| flow-test | Flow checkers seen to fail on bad reports, the count flop placement on a small design, and the document markup |
+| flow-test | Flow checkers seen to fail on bad reports, the count flop placement and locked count routes on a small design, and the document markup |
 | unit | Unit testbenches of every block, the telemetry units included, and the statistics block's equivalence proof (sby) |
 | sim | Short self-checking top-level testbench (Verilator), failures held to `tests/known_failures.txt` |
 | synth | Whole-design `synth_ecp5`, flat and per unit |
@@ -83,7 +83,7 @@ the earlier commit they come from.
 | Frames lost to a core_clk reset | counted | counted in ING_RESET from the ingress bus to the class queues (reset_core_inflight); frames still in the RX FIFOs are not (known issue 9) | short suite, 1bf812d |
 | Short top-level suite | all pass | 50 passed, 0 failed, known failures list empty; a case now also fails on any RTL check report in its log | `make sim`, 1bf812d and e090a4e |
 | Unit benches | all pass | all pass, the TX bench's 6.5 ns count delay case failing its budget check as it must, the statistics proof by induction | `make unit`, e090a4e (its RTL differs from 1bf812d only in the capture unit, whose stage bench passes on both) |
-| Flow checker tests | all pass | 64 passed, the count flop placement script on a small design among them | `make flow-test`, merge of the count placement work |
+| Flow checker tests | all pass | 66 passed, the count flop placement and count route scripts on a small design among them | `make flow-test`, 56a7e4e |
 | CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 455 s, with six nextpnr runs beside it | `runs/ci.rst` section 7, 4d29453 |
 | Line coverage of the RTL | 90 % | 96.5 % (3,917 of 4,058 lines); not run again since | `runs/sim-coverage.rst` section 3, e4f01b1 |
 | Four-state run (Icarus) | no unknown control output | met; not run again since | `make four-state`, c78c9bc |
@@ -173,11 +173,16 @@ Each entry gives the reason. Numbers refer to this list only.
    sampling flops in the next tile, on the sites with the fastest disjoint
    routes. With it seed 2 of 25dc1e3 placed legally and routed with core_clk
    88.61 MHz, and 5 bits still arrived at 0.95 to 1.16 ns because the router
-   took longer ways on these untimed nets (`runs/count-place.rst`). The
-   script stays out of `make pnr` until a route that lays down the count
-   nets first, with their wires locked, meets the bound. A count path past
-   its bound leaves every hop record 2 ns off per 2 ns step of the grid
-   (DR-27).
+   took longer ways on these untimed nets (`runs/count-place.rst`).
+   `flow/count_route.py` now binds the 32 count routes on their fastest
+   disjoint wires before routing, locked so that router1 keeps them. On the
+   small design with timed LUTs beside each count register, 17 of 32 bits
+   arrive at up to 1.332 ns without it and every bit within 0.698 to 0.775 ns
+   with it. On seed 2 of 5303c6d it locked all 32 routes at 0.369 to 0.380 ns,
+   but router1 was stopped after 8,953 s with 25,286 arcs left, so no
+   whole-device figure exists yet. Both scripts stay out of `make pnr` until
+   a routed seed meets the bound. A count path past its bound leaves every
+   hop record 2 ns off per 2 ns step of the grid (DR-27).
 4. **Four staging slots give margin, not a bound, and tel_rate_8k now
    drops one copy.** The wait for the report builder has no hard bound
    (telemetry chapter, section 13.3). On 1bf812d tel_rate_8k counts

@@ -30,7 +30,7 @@ It runs these `make` targets in five lanes side by side and ends with a line
 | lint | Verilator `-Wall` on the whole top, and an Icarus elaboration of the RTL with the top-level testbench |
 | pincheck | LPF against the Trellis package database and the pin plan, and the bad-LPF cases |
 | model-test | Reference model unit tests |
-| flow-test | Flow checkers seen to fail on bad reports, the count flop placement on a small design, and the document markup |
+| flow-test | Flow checkers seen to fail on bad reports, the count flop placement and locked count routes on a small design, and the document markup |
 | unit | Unit testbenches of every block, the telemetry units included, the statistics block's equivalence proof and the read arbiter's grant proof (sby) |
 | sim | Short self-checking top-level testbench (Verilator), failures held to `tests/known_failures.txt` |
 | synth | Whole-design `synth_ecp5`, flat and per unit |
@@ -89,7 +89,7 @@ on.
 | Frames lost to a core_clk reset | counted | met, counted in ING_RESET from the RX FIFO commit to the class queues, 3,197 committed frames not delivered and 3,197 counted in reset_core_inflight (ING_RESET 64, 42 of them from the RX FIFOs). A copy refused at the reset edge keeps its CONG_DROP count (buffer bench reset_cong) | short suite and unit benches, c456c7e |
 | Short top-level suite | all pass | 51 passed, 0 failed in 514 s with three jobs, worst_grant_backlog among them, known failures list empty; a case also fails on any RTL check report in its log | `run_suite.py --suite short --jobs 3` and `check_known_failures.py`, 3e2fd3d |
 | Unit benches | all pass | all pass: every bench of every block, the TX bench's 6.5 ns count delay case failing its budget check as it must, the statistics proof by induction and the read arbiter's proof by k-induction | `make unit` in CI, 3c0d4a8 |
-| Flow checker tests | all pass | 64 passed, the count flop placement script on a small design among them | `make flow-test` in CI, 3c0d4a8 |
+| Flow checker tests | all pass | 66 passed, the count flop placement and count route scripts on a small design among them (64 in CI on 3c0d4a8, before the count route test) | `make flow-test`, 56a7e4e |
 | CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 664 s, with about a dozen nextpnr runs beside it | `runs/ci.rst` section 8, 3c0d4a8 |
 | Line coverage of the RTL | 90 % | 96.5 % (3,917 of 4,058 lines); not run again since | `runs/sim-coverage.rst` section 3, e4f01b1 |
 | Four-state run (Icarus) | no unknown control output | met, after the testbench stopped logging a reset census at the power-up reset, whose unknown values had crashed the checker | `make four-state`, 3e2fd3d |
@@ -179,11 +179,16 @@ Each entry gives the reason. Numbers refer to this list only.
    sampling flops in the next tile, on the sites with the fastest disjoint
    routes. With it seed 2 of 25dc1e3 placed legally and routed with core_clk
    88.61 MHz, and 5 bits still arrived at 0.95 to 1.16 ns because the router
-   took longer ways on these untimed nets (`runs/count-place.rst`). The
-   script stays out of `make pnr` until a route that lays down the count
-   nets first, with their wires locked, meets the bound. A count path past
-   its bound leaves every hop record 2 ns off per 2 ns step of the grid
-   (DR-27).
+   took longer ways on these untimed nets (`runs/count-place.rst`).
+   `flow/count_route.py` now binds the 32 count routes on their fastest
+   disjoint wires before routing, locked so that router1 keeps them. On the
+   small design with timed LUTs beside each count register, 17 of 32 bits
+   arrive at up to 1.332 ns without it and every bit within 0.698 to 0.775 ns
+   with it. On seed 2 of 5303c6d it locked all 32 routes at 0.369 to 0.380 ns,
+   but router1 was stopped after 8,953 s with 25,286 arcs left, so no
+   whole-device figure exists yet. Both scripts stay out of `make pnr` until
+   a routed seed meets the bound. A count path past its bound leaves every
+   hop record 2 ns off per 2 ns step of the grid (DR-27).
 4. **Four staging slots give margin, not a bound.** The wait for the report
    builder has no hard bound (telemetry chapter, section 13.3). On 1bf812d
    tel_rate_8k counted DIGEST_DROP 1: one copy on port 3 found all four

@@ -160,6 +160,8 @@ module atw_regs (
 
     reg        ing_reset;
     reg [11:0] ing_reset_count;
+    reg [7:0]  rx_bytes_pulse;
+    reg [11:0] rx_bytes_amount;
     reg [7:0]  flush_pending;
     reg [95:0] flush_copies;
     reg [2:0]  flush_port;
@@ -188,8 +190,8 @@ module atw_regs (
         event_pulse[18] = ev_bloom_rotate;
         for (p = 0; p < 8; p = p + 1) begin
             event_pulse[GLOBALS + 21*p + 0]  = ev_rx_good[p];
-            event_pulse[GLOBALS + 21*p + 1]  = ing_valid && ing_sop && (ing_port == p[2:0]);
-            event_amount[(GLOBALS + 21*p + 1)*12 +: 12] = ing_len + 12'd4;
+            event_pulse[GLOBALS + 21*p + 1]  = rx_bytes_pulse[p];
+            event_amount[(GLOBALS + 21*p + 1)*12 +: 12] = rx_bytes_amount;
             event_pulse[GLOBALS + 21*p + 2]  = ev_rx_fcs_err[p];
             event_pulse[GLOBALS + 21*p + 3]  = ev_rx_runt[p];
             event_pulse[GLOBALS + 21*p + 4]  = ev_rx_oversize[p];
@@ -215,6 +217,22 @@ module atw_regs (
         event_amount[19*12 +: 12] = flush_copies[flush_port*12 +: 12];
         event_pulse[20] = ing_reset;
         event_amount[20*12 +: 12] = ing_reset_count;
+    end
+
+    // RX_BYTES is taken from the ingress bus, whose drivers sit by the
+    // receive ports far from the counters, so the bus goes through a
+    // register first. Only por_core clears it, as the bus is idle in rst_core.
+    integer b;
+
+    always @(posedge core_clk or posedge por_core) begin
+        if (por_core) begin
+            rx_bytes_pulse  <= 8'd0;
+            rx_bytes_amount <= 12'd0;
+        end else begin
+            for (b = 0; b < 8; b = b + 1)
+                rx_bytes_pulse[b] <= ing_valid && ing_sop && (ing_port == b[2:0]);
+            rx_bytes_amount <= ing_len + 12'd4;
+        end
     end
 
     // Frames lost in the RX FIFOs and in the buffer both count in ING_RESET.

@@ -47,32 +47,34 @@ when the content of their inputs changes (`scripts/run_stage.py`).
 ## Status
 
 Figures name the run and commit they come from. The RTL of this revision is
-that of c4bc37e. Since 1bf812d it takes a capture slot in the cycle it ends
-cleanly and registers the digest tag queue's full flag (66c7a20), and counts
-in ING_RESET the committed frames that a core_clk reset discards in the RX
-FIFOs, with a CONG_DROP pulse that outlives the reset (c456c7e). e956bb4 and
-f2349e9 move the buffer's read arbiter into a module of its own and add a
-simulation-only worst grant pattern, which leaves the synthesized logic
-unchanged (buffer chapter, section 12). Since 25dc1e3 the RTL of 1bf812d adds
-the capture unit's registered walk tests, parallel next-dword values,
-registered interface stop flag, one-hot offer fields, event pick a cycle
-ahead and staging write register (75fd421, 0f7e08f); a register stage on the
-egress interface observed by the telemetry stage (52942ee); the ING_RESET
-count of frames lost to a core_clk reset (f2385a9); the egress port's TX FIFO
-and MAC kept as modules for synthesis (e726d08); and the digest event FIFO's
-registered room flag (1bf812d). Rows name the commit whose RTL they were run
-on.
+that of daadc9c. Since 1bf812d it takes a capture slot in the cycle it ends
+cleanly and registers the digest tag queue's full flag (66c7a20), counts in
+ING_RESET the committed frames that a core_clk reset discards in the RX
+FIFOs, with a CONG_DROP pulse that outlives the reset (c456c7e), and
+registers the ingress bus event of RX_BYTES at the register file, the worst
+path of run 16 (daadc9c). e956bb4 and f2349e9 move the buffer's read arbiter
+into a module of its own and add a simulation-only worst grant pattern,
+which leaves the synthesized logic unchanged (buffer chapter, section 12).
+Since 25dc1e3 the RTL of 1bf812d adds the capture unit's registered walk
+tests, parallel next-dword values, registered interface stop flag, one-hot
+offer fields, event pick a cycle ahead and staging write register (75fd421,
+0f7e08f); a register stage on the egress interface observed by the
+telemetry stage (52942ee); the ING_RESET count of frames lost to a core_clk
+reset (f2385a9); the egress port's TX FIFO and MAC kept as modules for
+synthesis (e726d08); and the digest event FIFO's registered room flag
+(1bf812d). Rows name the commit whose RTL they were run on; daadc9c differs
+from 3e2fd3d only in the RX_BYTES register.
 
 | Item | Target | Result | Run, commit |
 |---|---|---|---|
-| Every clock, hold too, committed seed and one more | met | **not met** (known issue 1): core_clk 77.7 to 87.7 MHz on the four routed seeds of run 12 and 81.7 to 87.5 on three of run 13; every other clock met on every routed seed, no hold violation | `runs/pnr-full-13.rst`, 25dc1e3 and 75fd421; run 14 (1bf812d) in the same record |
-| Clock crossings within their bounds | met | met on every routed seed of runs 12 and 13 (the tx reset request crossing of run 10 is gone with its global net) | `runs/pnr-full-13.rst`, 25dc1e3 and 75fd421 |
-| Grant phase count paths | count 0.5 to 1.0 ns, grant count 9.0 ns | **count not met** on every routed seed (11 to 19 of 32 bits at up to 1.6 ns, known issue 3); grant count met on every seed (2.03 ns at most) | `runs/pnr-full-13.rst` |
+| Every clock, hold too, committed seed and one more | met | **not met** (known issue 1): the one routed seed of runs 16 to 19 (seed 2 of run 16, 1bf812d) reaches core_clk 98.60 MHz, 0.142 ns short, with every other clock met and no hold violation; no seed of daadc9c, the RTL of this revision, was routed | `runs/pnr-full-16.rst`, 1bf812d; runs 12 and 13 in `runs/pnr-full-13.rst` |
+| Clock crossings within their bounds | met | met on every routed seed of runs 12, 13 and 16 | `runs/pnr-full-16.rst`, `runs/pnr-full-13.rst` |
+| Grant phase count paths | count 0.5 to 1.0 ns, grant count 9.0 ns | **count not met** on every routed seed (11 to 23 of 32 bits at up to 1.78 ns, known issue 3); grant count met on every seed | `runs/pnr-full-16.rst`, `runs/pnr-full-13.rst` |
 | Units out of context, a third above their clocks | met | 15 of 16 unit clocks met: the digest unit's core_clk now meets (185.3, 189.6 MHz, from 128.2 on seed 2 of 289fa29) with its registered tag queue flag, and the receive path (162.7, 161.3) and register file (152.7, 148.6) meet with the RX FIFO reset count; the stage unit misses (125.7, 122.1, 120.5 MHz against 133, known issue 1); the others as on 289fa29 | `flow/ooc.py`, 66c7a20 (digest, stage) and c456c7e (receive path, registers); `runs/ooc.rst`, 289fa29 |
 | LUT use | about 52,000 (plan) | **58,568 LUT4 equivalents and 55,079 flip-flops after synthesis (58,209 and 54,881 on 1bf812d); packed figures in the run record** (known issue 2) | `make synth`, c4bc37e; `runs/pnr-full-16.rst` |
 | EBR | at most 208, ceiling 207 | 207 | `make synth`, c4bc37e |
-| Global nets | at most 16 | 16 (12 clocks, 4 resets) | run 12, 25dc1e3 |
-| Bitstream | packs | packs from run 10 seed 4 (1,879,940 bytes), whose timing is not met; not loaded into a device | `runs/pnr-full-10.rst`, 3718aa4 |
+| Global nets | at most 16 | 16 (12 clocks, 4 resets) | run 16 seed 2, 1bf812d |
+| Bitstream | packs | packs from run 16 seed 2 (1,919,398 bytes), whose timing is not met; not loaded into a device | `runs/pnr-full-16.rst`, 1bf812d |
 | Line rate, 8 ports, 64, 65 and 1,518 bytes | no loss | met, line_rate_64 (11.901 Mpps), line_rate_65 and line_rate_1518 pass with no late start | `make full-rate`, all 14 cases pass, 3e2fd3d |
 | Back-to-back frames behind a backlog, 64 to 104 bytes, 8 ports | no late start | met, short case late_start_backlog | short suite, 3e2fd3d |
 | The same at the buffer bounds, every spare grant withheld and every descriptor at 17 cycles, 64 to 104 and 1,518 bytes | no late start, no loss, TX_CUT 0 | met, short case worst_grant_backlog: every grant gap 8 cycles, first word at most 14 cycles after its descriptor (reached on 333 of 2,640 frames), no late start at the MACs or pins; the arbiter's grant properties proven by induction (known issue 8) | short suite, f2349e9; `tests/formal/arbiter`, e956bb4 |
@@ -115,42 +117,46 @@ are routed delays but not a timing-driven result.
 | 11 | c78c9bc (78 %), router1 | 0 of 4 finished (two looped, two stopped by the end of a session) | not finished | not finished | not finished | not finished | not finished |
 | 12 | 25dc1e3 (78 %), tx reset request global | 4 of 4 | 77.67 to 87.67 | 137.89 to 158.35 | 162.58 to 175.41 | 82.63 to 95.05 | 117.98 to 130.58 |
 | 13 | 75fd421 (80 %), capture walk registers | 3 of 4 (seed 2 stopped) | 81.69 to 87.52 | 141.68 to 151.52 | 153.35 to 169.18 | 79.42 to 91.68 | 119.77 to 121.34 |
-| 14 | 1bf812d (81 %), observed egress registered, event FIFO room flag | 0 of 4 finished at 19:13 (two routing, two in the placer's first iteration after two hours) | placement estimate 76.30 (seed 2) and 64.57 (seed 4) | not finished | not finished | not finished | not finished |
+| 14 | 1bf812d (81 %), observed egress registered, event FIFO room flag | 0 of 4 finished (stopped with the session) | placement estimate 76.30 (seed 2) and 64.57 (seed 4) | not finished | not finished | not finished | not finished |
+| 16 | 1bf812d again (81 %), four analytic and four static placer seeds | 1 of 8 (the others stalled in placement or were stopped) | 98.60 | 162.10 | 148.68 | 87.66 | 105.52 |
+| 17 | 66c7a20 | 0 of 8, stopped in placement for run 18 | not routed | not routed | not routed | not routed | not routed |
+| 18 | c4bc37e (81 %), density 0.9 and 0.8, static placer | 0 of 12: eight stalled in placement, one failed legalization, three stopped while routing | placement estimates 67.5 to 78.8 | not routed | not routed | not routed | not routed |
+| 19 | daadc9c, densities 0.9 and 0.8 | started at the end of this work, not finished | see the run record | not routed | not routed | not routed | not routed |
 
 ## Known issues
 
 Each entry gives the reason. Numbers refer to this list only.
 
 1. **Timing is not met.** core_clk misses 100 MHz on every routed seed of
-   the telemetry image: 77.67 to 87.67 MHz on the four seeds of run 12
-   (25dc1e3), 81.69 to 87.52 MHz on three of run 13 (75fd421), and run 14
-   (1bf812d) is given in `runs/pnr-full-13.rst`. Every other clock is met on
-   every routed seed with no hold violation. The worst paths move with each
-   fix: on run 12 they ran through the capture unit's walk (seeds 2 and 4)
-   and from the digest event FIFO's pointer synchronizer into its accept
-   (seeds 1 and 3); on run 13, with the walk rebuilt, through the capture
-   unit's interface stop flag from the buffer's egress handshake across the
-   device (seeds 1 and 4) and again the event FIFO (seed 3). 1bf812d
-   registers the observed egress interface at the telemetry stage and gives
-   the event FIFO a registered room flag. Three quarters or more of every
-   worst path is routing, and the placement estimates of core_clk rose from
-   59 to 65 MHz (run 12) to 67 to 69 MHz (run 13). Out of context the stage
-   unit reaches 125.6 to 133.0 MHz against 133 over seeds 1 to 3 of
-   75fd421 and 0f7e08f, from 114.6 to 130.5 on c78c9bc, and 115.3 and 126.2 on 1bf812d, whose
-   observation register it sees without the distance it is there for, and the digest unit's core_clk
-   misses on seed 2 (128.2 MHz), through the tag queue count into
-   dg_ev_accept, which a registered full flag would take off the accept
-   (not done). The attempts so far, each aimed at the paths of the run
-   before: synchronizers apart, reset nets and per-port tx_clk resets (runs
-   1 and 2); registered configuration, time and stream copies (run 3); the
-   analytic placer (runs 5 and 6); port regions (`runs/pnr-floorplan-1.rst`);
-   registered arbiter, FIFO, buffer and stage paths (run 8); the area cuts
-   and router1 (run 9); the capture unit's walk and read paths, the buffer's
-   release pick and read slots, and timing-driven routing (runs 10 to 12);
-   the capture unit's registered walk tests (run 13); the registered egress
-   observation and event FIFO flag (run 14). nextpnr's analytic placer can
-   stay in its first iteration for an hour or more on some seeds at this
-   density (runs 13 to 15).
+   the telemetry image. The best is seed 2 of run 16 (1bf812d) at 98.60 MHz,
+   0.142 ns short, with every other clock met, no hold violation and the
+   crossings met (`runs/pnr-full-16.rst`); before it 77.67 to 87.67 MHz on
+   the four seeds of run 12 (25dc1e3) and 81.69 to 87.52 MHz on three of run
+   13 (75fd421). Its worst path runs from the receive arbiter's ing_valid
+   across the device into the statistics block's RX_BYTES adder, 7.63 of
+   10.14 ns routing. daadc9c registers that event at the register file. No
+   seed of the RTL of this revision (daadc9c) has been routed: the seeds of
+   run 18 (c4bc37e) that were routing were stopped with the stalled ones,
+   and run 19 (daadc9c) was started too late to finish (known issue 18).
+   The worst paths moved with each fix: the capture unit's walk and the
+   digest event FIFO's accept (run 12), the capture unit's interface stop
+   flag from the buffer's egress handshake and again the event FIFO (run
+   13), and now the ingress bus into the counters (run 16). Out of context
+   the stage unit reaches 125.7, 122.1 and 120.5 MHz against 133 on
+   66c7a20, whose same-cycle slot path from the slot state through the slot
+   select into the slot registers' enables is its worst path on two of the
+   three seeds, and the digest unit's core_clk now meets (185.3, 189.6 MHz)
+   with the registered tag queue flag. The attempts so far, each aimed at
+   the paths of the run before: synchronizers apart, reset nets and
+   per-port tx_clk resets (runs 1 and 2); registered configuration, time
+   and stream copies (run 3); the analytic placer (runs 5 and 6); port
+   regions (`runs/pnr-floorplan-1.rst`); registered arbiter, FIFO, buffer
+   and stage paths (run 8); the area cuts and router1 (run 9); the capture
+   unit's walk and read paths, the buffer's release pick and read slots,
+   and timing-driven routing (runs 10 to 12); the capture unit's registered
+   walk tests (run 13); the registered egress observation and event FIFO
+   flag (runs 14 and 16); the registered tag queue flag (run 18); the
+   registered RX_BYTES event (run 19).
 2. **The image is larger than planned.** Synthesis of 1bf812d gives
    58,209 LUT4 equivalents and 54,881 flip-flops against the plan's 51,900
    LUTs, and nextpnr packs it into 68,067 TRELLIS_COMB (81 %) with 207 of
@@ -323,15 +329,21 @@ Each entry gives the reason. Numbers refer to this list only.
     held, with a simulation assertion for the rest. DR-30 is closed on a
     computed bound of 30 (the review gave 29), and DR-31 by the EBR ceiling
     of 207 checked at synthesis.
-18. **The analytic placer's legalization limit wraps.** nextpnr forms the
+18. **Placement at 81 % takes hours on some seeds.** nextpnr forms the
     limit of legalization attempts per cell as the cell count squared over
-    a divisor in a 32-bit int. For the 1bf812d netlist it wrapped to the
-    10,000-attempt floor, and every seed of the first attempt of run 14
-    stopped in legalization. `flow/pnr_seeds.py` now passes
-    `--placer-heap-cell-placement-timeout 0`, which removes the limit. The
-    router1 loop of runs 10 and 11, on the LSR arcs of the tx reset request,
-    did not recur on any seed of runs 12 to 14, whose request is on a
-    global net.
+    a divisor in a 32-bit int, which wrapped to the 10,000-attempt floor for
+    the 1bf812d netlist and stopped every seed of the first attempt of run
+    14. `flow/pnr_seeds.py` now passes
+    `--placer-heap-cell-placement-timeout 0`, which removes the limit, and
+    the first iteration's legalization then takes 400 s to more than 80
+    minutes by seed: seeds 2 and 4 of run 16 took 1,490 and 1,611 s, while
+    seeds 5 and 6 of run 16 and 1 to 4 of run 18 did not finish it in 70 to
+    150 minutes. A density limit of 0.8 did not cure it (397 and 1,640 s on
+    two seeds, one more not finished, and one stopped by nextpnr without a
+    legal placement), and the static placer stalled in its own legalization
+    on five of eight seeds (`runs/pnr-full-16.rst`). The committed seed 1
+    has not placed on the netlists of 1bf812d and c4bc37e. The router1 loop
+    of runs 10 and 11 did not recur on any seed of runs 12 to 16.
 19. **A strip of three records can start 2 ns late.** At a sink port
     reading alone, a strip of up to two records starts within the TX start
     lead, but one of three records misses it by one tx_clk cycle when the

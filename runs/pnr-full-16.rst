@@ -10,14 +10,14 @@ speed grade 8, CABGA381. Seeds ran side by side, between eight and twelve
 nextpnr processes at a time, with simulation runs beside them. The netlists
 are listed below with their packed use, as nextpnr printed it.
 
-======  ===============================================  ==============  =============
-Run     RTL                                              TRELLIS_COMB    TRELLIS_FF
-======  ===============================================  ==============  =============
-16      1bf812d (the netlist of run 14)                  68,067 (81 %)   54,774 (65 %)
-17      66c7a20, same-cycle capture slot, tag queue flag  not recorded    not recorded
-18      c4bc37e, 66c7a20 and the RX FIFO reset count     68,492 (81 %)   54,972 (65 %)
-19      daadc9c, RX_BYTES event registered               not recorded    not recorded
-======  ===============================================  ==============  =============
+======  ==================================================  ==============  =============
+Run     RTL                                                 TRELLIS_COMB    TRELLIS_FF
+======  ==================================================  ==============  =============
+16      1bf812d (the netlist of run 14)                     68,067 (81 %)   54,774 (65 %)
+17      66c7a20, same-cycle capture slot, tag queue flag    not recorded    not recorded
+18      c4bc37e, 66c7a20 and the RX FIFO reset count        68,492 (81 %)   54,972 (65 %)
+19      daadc9c, RX_BYTES event registered                  not recorded    not recorded
+======  ==================================================  ==============  =============
 
 The merge that follows c4bc37e (3e2fd3d) moves the buffer's read arbiter into
 a module of its own. The buffer was shown equal to the one before by a Yosys
@@ -33,25 +33,24 @@ almost every cell on a few spots (spread wire length about 1.8 million).
 With the legalization limit removed (known issue 18) that step took the
 times below, at the density limit of ``pnr_seeds.py`` (0.9) and at 0.8.
 
-=====  ============  ====================  =================================
-Run    Density       Seeds                 First iteration
-=====  ============  ====================  =================================
-16     0.9           2, 4                  1,490 s and 1,611 s
-16     0.9           5, 6                  not finished after 70 min
-18     0.9           1, 2, 3, 4            not finished after 80 min
-18     0.8           5, 6                  397 s and 1,640 s
-18     0.8           7                     not finished after 55 min
-18     0.8           8                  stopped by nextpnr after about
-                                           70 min: unable to find a legal
-                                           placement for all cells
-=====  ============  ====================  =================================
+=====  =======  =============  ==========================================
+Run    Density  Seeds          First iteration
+=====  =======  =============  ==========================================
+16     0.9      2, 4           1,490 s and 1,611 s
+16     0.9      5, 6           not finished after 59 min
+18     0.9      1, 2, 3, 4     not finished after 157 min
+18     0.8      5, 6           397 s and 1,640 s
+18     0.8      7              not finished after 108 min
+18     0.8      8              stopped by nextpnr after about 70 min,
+                               unable to find a legal placement
+=====  =======  =============  ==========================================
 
 The lower density limit is therefore no cure: seed 6 at 0.8 took as long as
 the seeds that placed at 0.9. The static placer was tried beside it. It
 placed seeds 1 and 3 of run 16, seed 1 of run 17 and seed 3 of run 18 in
 about 25 minutes, but its core_clk estimates (62.6 to 73.1 MHz) were below
 the best of the analytic placer's (64.6 to 78.8), and seeds 7 and 8 of run 16 and 1, 2 and 4
-of run 18 stayed in its strict legalization for 40 to 60 minutes and were
+of run 18 stayed in its strict legalization for 35 to 50 minutes and were
 stopped. Run 17 was stopped in placement when c456c7e was merged, so that
 the machine's cores went to the RTL of this revision.
 

@@ -337,8 +337,8 @@ Each entry gives the reason. Numbers refer to this list only.
     `--placer-heap-cell-placement-timeout 0`, which removes the limit, and
     the first iteration's legalization then takes 400 s to more than 80
     minutes by seed: seeds 2 and 4 of run 16 took 1,490 and 1,611 s, while
-    seeds 5 and 6 of run 16 and 1 to 4 of run 18 did not finish it in 70 to
-    150 minutes. A density limit of 0.8 did not cure it (397 and 1,640 s on
+    seeds 5 and 6 of run 16 and 1 to 4 of run 18 did not finish it in 59 to
+    157 minutes. A density limit of 0.8 did not cure it (397 and 1,640 s on
     two seeds, one more not finished, and one stopped by nextpnr without a
     legal placement), and the static placer stalled in its own legalization
     on five of eight seeds (`runs/pnr-full-16.rst`). The committed seed 1

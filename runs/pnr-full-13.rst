@@ -109,13 +109,8 @@ Commit 52942ee registers the observed egress interface at the stage, which
 takes the buffer and egress handshakes off every capture unit path, and
 90bc907 and 1bf812d give the event FIFO its registered room flag.
 
-``runs/placement.png`` shows the placement of run 13 seed 1 by unit, drawn
-from its saved placement with ``scripts/placement_png.py``: the receive path
-(blue) along the bottom with the lookup (green) above it, the egress path
-(orange) down both sides, the buffer (red) across the middle, the capture
-units (cyan) in the upper half between the buffer and the egress ports, the
-digest unit (olive) at the lower right and the bridge and report builder
-(purple, pink) at the top right.
+The placement picture of run 13 seed 1 that stood here was replaced by that
+of run 16 seed 2 (``runs/pnr-full-16.rst``).
 
 4 Run 14
 --------

@@ -92,6 +92,13 @@ is daadc9c. The worst paths of the other clocks are 1.84 ns logic and
 7.64 ns routing (bridge_clk), 6.14 and 5.27 ns (pkt_clk) and 4.26 and 1.91 ns
 (tx_clk).
 
+``runs/placement.png`` shows this placement by unit, drawn from its saved
+placement with ``scripts/placement_png.py``: the receive path (blue) along
+the bottom with the lookup (green) above it, the egress path (orange) down
+both sides, the buffer (red) across the middle, the capture units (cyan) in
+the upper half, the digest unit (olive) at the lower right, and the bridge
+and report builder (purple, pink) at the top right.
+
 The count paths fail on 23 of 32 bits, at up to 1.78 ns against the bound of
 0.5 to 1.0 ns, because ``flow/count_place.py`` and ``flow/count_route.py``
 are not in ``make pnr`` (known issue 3). The grant counts pass. The routed

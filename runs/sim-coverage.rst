@@ -61,3 +61,22 @@ of 4,058 lines) against the 90 % release target.
 The telemetry files are covered from 92.5 % (atw_tel_meta.v) to 100 %
 (atw_report.v). atw_bridge.v rose from 77.7 % to 96.2 % now that reports
 reach it. The MDIO master is still not exercised by any case.
+
+4 Run on Commit daadc9c
+-----------------------
+
+The same command was run on daadc9c with the 42 top-level cases of that
+commit, three at a time, beside ten nextpnr processes. Every case passed,
+and the merged data gives 97.3 % (4,398 of 4,521 lines).
+
+.. code-block:: text
+
+   RTL line coverage 97.3 % (4398 of 4521 lines), release target 90 %
+   atw_mdio.v                    47.5 % (19 of 40)
+   atw_lookup_table.v            85.6 % (131 of 153)
+   atw_tel_meta.v                92.6 % (100 of 108)
+   atw_digest_top.v              93.8 % (45 of 48)
+   atw_regs.v                    94.8 % (220 of 232)
+   atw_tel_capture.v             96.6 % (562 of 582)
+
+The MDIO master is still not exercised by any top-level case.

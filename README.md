@@ -93,7 +93,7 @@ from 3e2fd3d only in the RX_BYTES register.
 | Unit benches | all pass | all pass: every bench of every block, the TX bench's 6.5 ns count delay case failing its budget check as it must, the statistics proof by induction and the read arbiter's proof by k-induction | `make unit` in CI, 3c0d4a8 |
 | Flow checker tests | all pass | 66 passed, the count flop placement and count route scripts on a small design among them (64 in CI on 3c0d4a8, before the count route test) | `make flow-test`, 56a7e4e |
 | CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 664 s, with about a dozen nextpnr runs beside it | `runs/ci.rst` section 8, 3c0d4a8 |
-| Line coverage of the RTL | 90 % | 96.5 % (3,917 of 4,058 lines); not run again since | `runs/sim-coverage.rst` section 3, e4f01b1 |
+| Line coverage of the RTL | 90 % | 97.3 % (4,398 of 4,521 lines) over the 42 top-level cases, the MDIO master at 47.5 % | `runs/sim-coverage.rst` section 4, daadc9c |
 | Four-state run (Icarus) | no unknown control output | met, after the testbench stopped logging a reset census at the power-up reset, whose unknown values had crashed the checker | `make four-state`, 3e2fd3d |
 | Netlist smoke test | passes | met, smoke case passes on the synth_ecp5 netlist in Verilator (748 s, 721 s of it the build) | `make netlist`, c4bc37e; `runs/sim-netlist.rst` section 5 |
 | Protocol models (Rumur) | pass | both pass, all seven fault variants caught | `make model`, 3e2fd3d; `runs/murphi.rst` |

@@ -22,30 +22,27 @@ target are shown as failures.
 2 Results
 ---------
 
-The table was read from the logs of the last runs. atw_tel_stage was run on
-commit 289fa29, whose RTL is that of 1bf812d, and every other unit on the tree
-of e090a4e, which differs from it only in the capture unit (14 minutes for
-all units, 5 for the stage alone). The receive clocks of
+The run took 12 minutes on commit daadc9c. The receive clocks of
 atw_rx_path share one row, which gives the slowest of the eight. The figures
 are given below.
 
 ===============  ========================  ==========  ==========  ==========  ========================================
 Unit             Clock                     Target MHz  Seed 1 MHz  Seed 2 MHz  Result
 ===============  ========================  ==========  ==========  ==========  ========================================
-atw_rx_path      core_clk                  133         164.2       162.1       met
-atw_rx_path      rgmii_rxc[0..7], slowest  167         205.3       208.4       met
+atw_rx_path      core_clk                  133         162.7       161.3       met
+atw_rx_path      rgmii_rxc[0..7], slowest  167         205.9       209.8       met
 atw_lookup       core_clk                  133         134.8       142.6       met
 atw_lookup       pkt_clk                   83          120.7       114.0       met
-atw_buffer       core_clk                  133         140.7       135.3       met
-atw_buffer       pkt_clk                   83          107.0       102.8       met
+atw_buffer       core_clk                  133         140.7       138.4       met
+atw_buffer       pkt_clk                   83          99.1        115.5       met
 atw_egress_path  core_clk                  133         148.8       157.7       met
 atw_egress_path  tx_clk                    167         182.4       181.2       met
-atw_bridge_top   bridge_clk                133         183.2       184.3       met
-atw_bridge_top   core_clk                  133         206.1       226.1       met
-atw_regs         core_clk                  133         148.2       143.7       met
-atw_digest_top   core_clk                  133         147.0       128.2       seed 2 below target
-atw_digest_top   pkt_clk                   83          110.8       117.0       met
-atw_tel_stage    core_clk                  133         115.3       126.2       seed 1 below target, seed 2 below target
+atw_bridge_top   bridge_clk                133         183.0       177.9       met
+atw_bridge_top   core_clk                  133         221.4       205.2       met
+atw_regs         core_clk                  133         143.9       142.8       met
+atw_digest_top   core_clk                  133         185.3       189.6       met
+atw_digest_top   pkt_clk                   83          118.1       123.3       met
+atw_tel_stage    core_clk                  133         125.7       122.1       seed 1 below target, seed 2 below target
 atw_report       bridge_clk                133         192.5       171.5       met
 atw_report       core_clk                  133         147.6       156.0       met
 ===============  ========================  ==========  ==========  ==========  ========================================
@@ -53,15 +50,17 @@ atw_report       core_clk                  133         147.6       156.0       m
 3 Worst Paths
 -------------
 
-The stage unit's worst paths run from the report request register through
-the capture unit's record queue move into the enables of its 128-bit places
-(seed 1, 1.29 + 7.38 ns) and from the registered egress observation of port
-7 into its walk (seed 2, 1.65 + 6.27 ns). With the register stage on the
-observed egress interface (52942ee) the unit holds 2,280 more flip-flops,
-and out of context, where its inputs are unplaced ports, it fell from
-125.6 and 133.0 MHz on 0f7e08f to the figures above; the register is there
-for the distance to the buffer and the egress ports on the whole device,
-which this run does not have. The digest unit's core_clk path on seed 2 runs
-from the tag queue pointers through their difference into dg_ev_accept and
-the event FIFO write (7.8 ns). Hold was not examined.
-
+The stage unit is the one miss. Its worst paths run inside the capture
+units: on seed 1 from the interface's tag state through the ring write
+index and the offer logic into the walker's busy flag (1.48 + 6.48 ns), and
+on seed 2 from the slot state through the offer logic and the pick of the
+next slot to walk into its length register (1.65 + 6.53 ns). A third seed,
+run on 66c7a20 with the same stage RTL, gave 120.5 MHz through the slot
+select of a descriptor, which since 66c7a20 also takes a slot that ends in
+the same cycle, into the enables of the slot flags (1.84 + 6.47 ns). Three quarters of each path is
+routing between the eight capture units and the shared metadata unit, which
+the placer spreads over the device when the unit stands alone. On 289fa29,
+before the same-cycle slot, the unit gave 115.3 and 126.2 MHz. The digest
+unit's core_clk, which missed on seed 2 of 289fa29 (128.2 MHz) through the
+tag queue count into dg_ev_accept, now meets with the registered full flag.
+Hold was not examined.

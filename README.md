@@ -70,7 +70,7 @@ from 3e2fd3d only in the RX_BYTES register.
 | Every clock, hold too, committed seed and one more | met | **not met** (known issue 1): the one routed seed of runs 16 to 19 (seed 2 of run 16, 1bf812d) reaches core_clk 98.60 MHz, 0.142 ns short, with every other clock met and no hold violation; no seed of daadc9c, the RTL of this revision, was routed | `runs/pnr-full-16.rst`, 1bf812d; runs 12 and 13 in `runs/pnr-full-13.rst` |
 | Clock crossings within their bounds | met | met on every routed seed of runs 12, 13 and 16 | `runs/pnr-full-16.rst`, `runs/pnr-full-13.rst` |
 | Grant phase count paths | count 0.5 to 1.0 ns, grant count 9.0 ns | **count not met** on every routed seed (11 to 23 of 32 bits at up to 1.78 ns, known issue 3); grant count met on every seed | `runs/pnr-full-16.rst`, `runs/pnr-full-13.rst` |
-| Units out of context, a third above their clocks | met | 15 of 16 unit clocks met: the digest unit's core_clk now meets (185.3, 189.6 MHz, from 128.2 on seed 2 of 289fa29) with its registered tag queue flag, and the receive path (162.7, 161.3) and register file (152.7, 148.6) meet with the RX FIFO reset count; the stage unit misses (125.7, 122.1, 120.5 MHz against 133, known issue 1); the others as on 289fa29 | `flow/ooc.py`, 66c7a20 (digest, stage) and c456c7e (receive path, registers); `runs/ooc.rst`, 289fa29 |
+| Units out of context, a third above their clocks | met | 15 of 16 unit clocks met on both seeds; the digest unit's core_clk now meets (185.3, 189.6 MHz) with its registered tag queue flag; the stage unit misses (125.7, 122.1 MHz against 133, and 120.5 on a third seed of 66c7a20, known issue 1) | `runs/ooc.rst`, daadc9c |
 | LUT use | about 52,000 (plan) | **58,568 LUT4 equivalents and 55,079 flip-flops after synthesis (58,209 and 54,881 on 1bf812d); packed figures in the run record** (known issue 2) | `make synth`, c4bc37e; `runs/pnr-full-16.rst` |
 | EBR | at most 208, ceiling 207 | 207 | `make synth`, c4bc37e |
 | Global nets | at most 16 | 16 (12 clocks, 4 resets) | run 16 seed 2, 1bf812d |
@@ -143,9 +143,9 @@ Each entry gives the reason. Numbers refer to this list only.
    flag from the buffer's egress handshake and again the event FIFO (run
    13), and now the ingress bus into the counters (run 16). Out of context
    the stage unit reaches 125.7, 122.1 and 120.5 MHz against 133 on
-   66c7a20, whose same-cycle slot path from the slot state through the slot
-   select into the slot registers' enables is its worst path on two of the
-   three seeds, and the digest unit's core_clk now meets (185.3, 189.6 MHz)
+   66c7a20 and daadc9c, and its same-cycle slot path from the slot state
+   through the slot select into the slot flags' enables is the worst path
+   on the third of those seeds, and the digest unit's core_clk now meets (185.3, 189.6 MHz)
    with the registered tag queue flag. The attempts so far, each aimed at
    the paths of the run before: synchronizers apart, reset nets and
    per-port tx_clk resets (runs 1 and 2); registered configuration, time

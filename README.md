@@ -142,11 +142,11 @@ Each entry gives the reason. Numbers refer to this list only.
    digest event FIFO's accept (run 12), the capture unit's interface stop
    flag from the buffer's egress handshake and again the event FIFO (run
    13), and now the ingress bus into the counters (run 16). Out of context
-   the stage unit reaches 125.7, 122.1 and 120.5 MHz against 133 on
-   66c7a20 and daadc9c, and its same-cycle slot path from the slot state
-   through the slot select into the slot flags' enables is the worst path
-   on the third of those seeds, and the digest unit's core_clk now meets (185.3, 189.6 MHz)
-   with the registered tag queue flag. The attempts so far, each aimed at
+   the stage unit reaches 125.7, 122.1 and 120.5 MHz against 133 (seeds 1
+   to 3, the stage RTL of 66c7a20 and daadc9c). On the third seed its worst
+   path is the same-cycle slot path, from the slot state through the slot
+   select into the slot flags' enables. The digest unit's core_clk now meets
+   (185.3, 189.6 MHz) with the registered tag queue flag. The attempts so far, each aimed at
    the paths of the run before: synchronizers apart, reset nets and
    per-port tx_clk resets (runs 1 and 2); registered configuration, time
    and stream copies (run 3); the analytic placer (runs 5 and 6); port

@@ -128,7 +128,7 @@ DR-25  low       A postcard copies slot words that hold    Staging reads beyond 
                  path elements into its zero padding       return zero                               model's postcards
 DR-26  low       The EBR budget counts 207 of 208 with     EBR ceiling of 207 checked at synthesis   Synthesis EBR check (207 of 208,          closed
                  the metadata RAM, and the telemetry       (DR-31), crossings listed in the clock    1bf812d) and the crossing check of
-                 crossings were not listed                 plan                                      make pnr on seven routed seeds
+                 crossings were not listed                 plan                                      make pnr on eight routed seeds
 DR-27  medium    A count path of 2.5 ns (6.5 ns) from the  The count reaches count_meta over one     TX bench cases with the count delayed by  open
                  tx cycle count to its first core_clk      net, and the release check holds its      2.5 ns (every record 2.000 ns off,
                  flop makes the age tracker start 2 ns (6  routed arrival to 0.5 to 1.0 ns, within   budget check passes) and 6.5 ns (6.000
@@ -142,8 +142,8 @@ DR-28  low       A phase 1 grant launched at 8 ns is       grant_count is sample
                  caught at 10 ns and its D is registered   cycle and the D sum reads the sample, so  with a grant count at 9.11 ns. TX bench
                  at 30 ns, so a grant count routed near    the crossing is one net and the sum a     9 of 9 and short suite 47 of 47 with the
                  the stated 20 ns bound reads the          timed core_clk path. The routed arrival   sampled grant count. Every grant count
-                 previous grant's count and D is wrong by  is bounded by 9.0 ns (10 ns less setup    bit of the seven routed seeds of runs 12
-                 a multiple of 8 ns                        and skew) on every routed seed            and 13 arrives within 2.03 ns
+                 previous grant's count and D is wrong by  is bounded by 9.0 ns (10 ns less setup    bit of the eight routed seeds of runs
+                 a multiple of 8 ns                        and skew) on every routed seed            12, 13 and 16 arrives within 2.69 ns
 DR-29  low       The ring bound of section 13.3 assumes    Key spans corrected (IPv4 five words,     Stage bench case walkover, where the      closed
                  keys of at most three words, but an IPv4  IPv6 four), the bound taken from a        walk assertion must fire once; the tel
                  key with IHL 15 spans five and an IPv6    descriptor spacing of 51 core cycles      cases of the short suite and
@@ -191,9 +191,9 @@ of p's frame in progress at t0 and the flag and fetch delays. The receive
 bench checks the limit itself (backlog64) and one pattern of the kind that
 the bound covers (burst), not the bound.
 DR-27 and DR-28 are covered by the TX unit bench, the count path check's flow
-tests and the seven routed seeds of runs 12 and 13. On every one of them
-each grant count bit arrives within 2.03 ns of its 9.0 ns bound, which
-closes DR-28, while 11 to 19 of the 32 count bits arrive at up to 1.63 ns
+tests and the eight routed seeds of runs 12, 13 and 16. On every one of
+them each grant count bit arrives within 2.69 ns of its 9.0 ns bound, which
+closes DR-28, while 11 to 23 of the 32 count bits arrive at up to 2.08 ns
 against 1.0 ns. With the count flops fixed by their TXC pins
 (``flow/count_place.py``, ``runs/count-place.rst``) one route of 25dc1e3
 still left 5 bits at up to 1.16 ns. Locking the count routes before routing

@@ -99,9 +99,10 @@ both sides, the buffer (red) across the middle, the capture units (cyan) in
 the upper half, the digest unit (olive) at the lower right, and the bridge
 and report builder (purple, pink) at the top right.
 
-The count paths fail on 23 of 32 bits, at up to 1.78 ns against the bound of
+The count paths fail on 23 of 32 bits, at up to 2.08 ns against the bound of
 0.5 to 1.0 ns, because ``flow/count_place.py`` and ``flow/count_route.py``
-are not in ``make pnr`` (known issue 3). The grant counts pass. The routed
+are not in ``make pnr`` (known issue 3). The grant counts pass, at 2.69 ns
+at most against 9.0. The routed
 seed was packed with ``ecppack --compress`` into a bitstream of 1,919,398
 bytes, whose timing is not met; it was not loaded into a device.
 

@@ -69,7 +69,7 @@ from 3e2fd3d only in the RX_BYTES register.
 |---|---|---|---|
 | Every clock, hold too, committed seed and one more | met | **not met** (known issue 1): the one routed seed of runs 16 to 19 (seed 2 of run 16, 1bf812d) reaches core_clk 98.60 MHz, 0.142 ns short, with every other clock met and no hold violation; no seed of daadc9c, the RTL of this revision, was routed | `runs/pnr-full-16.rst`, 1bf812d; runs 12 and 13 in `runs/pnr-full-13.rst` |
 | Clock crossings within their bounds | met | met on every routed seed of runs 12, 13 and 16 | `runs/pnr-full-16.rst`, `runs/pnr-full-13.rst` |
-| Grant phase count paths | count 0.5 to 1.0 ns, grant count 9.0 ns | **count not met** on every routed seed (11 to 23 of 32 bits at up to 1.78 ns, known issue 3); grant count met on every seed | `runs/pnr-full-16.rst`, `runs/pnr-full-13.rst` |
+| Grant phase count paths | count 0.5 to 1.0 ns, grant count 9.0 ns | **count not met** on every routed seed (11 to 23 of 32 bits at up to 2.08 ns, known issue 3); grant count met on every seed | `runs/pnr-full-16.rst`, `runs/pnr-full-13.rst` |
 | Units out of context, a third above their clocks | met | 15 of 16 unit clocks met on both seeds; the digest unit's core_clk now meets (185.3, 189.6 MHz) with its registered tag queue flag; the stage unit misses (125.7, 122.1 MHz against 133, and 120.5 on a third seed of 66c7a20, known issue 1) | `runs/ooc.rst`, daadc9c |
 | LUT use | about 52,000 (plan) | **58,568 LUT4 equivalents and 55,079 flip-flops after synthesis (58,209 and 54,881 on 1bf812d); packed figures in the run record** (known issue 2) | `make synth`, c4bc37e; `runs/pnr-full-16.rst` |
 | EBR | at most 208, ceiling 207 | 207 | `make synth`, c4bc37e |
@@ -175,9 +175,9 @@ Each entry gives the reason. Numbers refer to this list only.
    The correction (Egress Path chapter, section 3.4) needs the tx cycle
    count to arrive at its sampling flop within 0.5 to 1.0 ns and the grant
    count within 9.0 ns. `scripts/check_count_paths.py` reads both per net
-   from the report of every seed of `make pnr`. On the seven routed seeds of
-   runs 12 and 13, 11 to 19 of the 32 count bits arrive at up to 1.63 ns,
-   while every grant count bit arrives within 2.03 ns. The first form of
+   from the report of every seed of `make pnr`. On the eight routed seeds of
+   runs 12, 13 and 16, 11 to 23 of the 32 count bits arrive at up to
+   2.08 ns, while every grant count bit arrives within 2.69 ns. The first form of
    `flow/count_place.py` could not be legalized, because nextpnr lets the
    flops of one logic tile share only one clock and one LSR net and its
    regions reserved no tile for either register. The script now fixes each
@@ -218,7 +218,8 @@ Each entry gives the reason. Numbers refer to this list only.
 6. **Clock-crossing delays from a timing-driven route.**
    `scripts/check_crossings.py` reads the worst routed path of every clock
    pair and checks it against the bound of its destination clock on every
-   seed of `make pnr`. It passes on the seven routed seeds of runs 12 and 13;
+   seed of `make pnr`. It passes on the eight routed seeds of runs 12, 13
+   and 16;
    the 8.17 ns tx reset request crossing of run 10 is gone since that
    request has its own global net. The grant phase counts, whose bounds are
    tighter than the pair's longest path, are read per net by
@@ -319,9 +320,9 @@ Each entry gives the reason. Numbers refer to this list only.
     included, into a silent error of 2 ns per 2 ns of path (DR-27), and a
     grant count routed near its old 20 ns bound could read the previous
     grant's count (DR-28). Both have their fixes, unit cases and a release
-    check (`scripts/check_count_paths.py`). DR-28 is closed on the seven
-    routed seeds of runs 12 and 13, where every grant count bit arrives
-    within 2.03 ns of its 9.0 ns bound, and DR-27 stays open because the
+    check (`scripts/check_count_paths.py`). DR-28 is closed on the eight
+    routed seeds of runs 12, 13 and 16, where every grant count bit arrives
+    within 2.69 ns of its 9.0 ns bound, and DR-27 stays open because the
     count bits do not (known issue 3). DR-26 is closed on the crossing check
     of the same seeds. DR-29 is closed: the
     capture unit's ring bound now counts keys of up to five words and rests

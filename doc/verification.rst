@@ -1071,6 +1071,15 @@ assertion of the capture unit (a descriptor while a walk of the port is
 open), which must fire exactly as often as the case expects: never, except in
 burst and noslot, which take any count, and in walkover.
 
+Since 66c7a20 the capture unit also reports a slot taken while it is busy
+and a slot taken in the cycle it ends before its walk has ended. Both fired
+when a slot select that takes busy slots was planted by hand, which failed
+period0, burst and noslot. A select that also takes cut and lost slots was
+planted the same way and fired neither, so no case shows why those slots are
+left out. The digest unit reports a tag queue of more than 31 events, and a
+full flag planted at 32 failed hazard, table16k, noroom and pktreset of the
+digest bench. Neither plant is kept in ``tests/mutations.tsv``.
+
 The cases are listed below.
 
 ==========  =================================================================

@@ -1078,7 +1078,9 @@ period0, burst and noslot. A select that also takes cut and lost slots was
 planted the same way and fired neither, so no case shows why those slots are
 left out. The digest unit reports a tag queue of more than 31 events, and a
 full flag planted at 32 failed hazard, table16k, noroom and pktreset of the
-digest bench. Neither plant is kept in ``tests/mutations.tsv``.
+digest bench. Neither plant is kept in ``tests/mutations.tsv``. The flag
+moved to 31 is kept there as M011, which no digest bench case catches and
+which is listed as a miss.
 
 The cases are listed below.
 

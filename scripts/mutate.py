@@ -348,6 +348,9 @@ def run(args):
         # a fault shown to be equivalent stays listed; it must still apply
         if row["note"].startswith("drawn; equivalent"):
             return None, f"mutate: {where} -> listed as equivalent: {row['note']}"
+        # a fault that no check catches yet stays listed as a miss, and the
+        # run fails once one catches it, so that the list is kept true
+        listed_miss = row["note"].startswith("listed miss")
         checks = [FAST[row["id"]], row["check"]] if row["id"] in FAST else [row["check"]]
         for check in checks:
             clean, output = baseline(check)
@@ -355,17 +358,26 @@ def run(args):
                 return False, f"mutate: {where}: baseline `{check}` FAILS\n{output}"
             code, _ = run_check(check, change)
             if code != 0:
+                if listed_miss:
+                    return False, (f"mutate: {where} -> caught by `{check}`, but listed as a miss; "
+                                   f"take it off the list")
                 return True, f"mutate: {where} -> caught by `{check}`"
+        if listed_miss:
+            return "miss", f"mutate: {where} -> survived as listed: {row['note']}"
         return False, f"mutate: {where} -> SURVIVED `{row['check']}`"
 
     caught = 0
     problems = 0
     equivalent = 0
+    misses = 0
     for future in [pool.submit(one, row) for row in selected]:
         ok, text = future.result()
         print(text, flush=True)
         if ok is None:
             equivalent += 1
+            continue
+        if ok == "miss":
+            misses += 1
             continue
         caught += ok
         problems += not ok
@@ -375,7 +387,7 @@ def run(args):
         if future.done() and future.result()[0] == 0:
             print(f"mutate: baseline `{check}` passes")
     print(f"mutate: {caught} caught, {problems} not caught or not applied, "
-          f"{equivalent} listed as equivalent")
+          f"{equivalent} listed as equivalent, {misses} listed as not caught")
     return 1 if problems else 0
 
 

@@ -117,6 +117,7 @@ only. Run 19 (daadc9c) was started at 23:59 and could not finish before the
 end of this work, because a route takes two to three hours after placement;
 its state at that time is given below.
 
-At 00:06, seven minutes after its start, all ten seeds of run 19 (1 to 5 at
-the density limit of 0.9, 5 to 9 at 0.8) were in the first iteration of the
-analytic placer.
+At 01:04, 65 minutes after its start, all ten seeds of run 19 (1 to 5 at
+the density limit of 0.9, 5 to 9 at 0.8) were still in the first iteration
+of the analytic placer, and no placement estimate of daadc9c exists. The
+end of this work stops them.

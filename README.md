@@ -121,7 +121,7 @@ are routed delays but not a timing-driven result.
 | 16 | 1bf812d again (81 %), four analytic and four static placer seeds | 1 of 8 (the others stalled in placement or were stopped) | 98.60 | 162.10 | 148.68 | 87.66 | 105.52 |
 | 17 | 66c7a20 | 0 of 8, stopped in placement for run 18 | not routed | not routed | not routed | not routed | not routed |
 | 18 | c4bc37e (81 %), density 0.9 and 0.8, static placer | 0 of 12: eight stalled in placement, one failed legalization, three stopped while routing | placement estimates 67.5 to 78.8 | not routed | not routed | not routed | not routed |
-| 19 | daadc9c, densities 0.9 and 0.8 | started at the end of this work, not finished | see the run record | not routed | not routed | not routed | not routed |
+| 19 | daadc9c, densities 0.9 and 0.8 | 0 of 10, all in the placer's first iteration after 65 minutes, stopped with this work | no estimate | not routed | not routed | not routed | not routed |
 
 ## Known issues
 
@@ -339,7 +339,7 @@ Each entry gives the reason. Numbers refer to this list only.
     the first iteration's legalization then takes 400 s to more than 150
     minutes by seed: seeds 2 and 4 of run 16 took 1,490 and 1,611 s, while
     seeds 5 and 6 of run 16 and 1 to 4 of run 18 did not finish it in 59 to
-    157 minutes. A density limit of 0.8 did not cure it (397 and 1,640 s on
+    157 minutes, nor did any of the ten seeds of run 19 (daadc9c) in 65. A density limit of 0.8 did not cure it (397 and 1,640 s on
     two seeds, one more not finished, and one stopped by nextpnr without a
     legal placement), and the static placer stalled in its own legalization
     on five of eight seeds (`runs/pnr-full-16.rst`). The committed seed 1

@@ -119,5 +119,5 @@ its state at that time is given below.
 
 At 01:04, 65 minutes after its start, all ten seeds of run 19 (1 to 5 at
 the density limit of 0.9, 5 to 9 at 0.8) were still in the first iteration
-of the analytic placer, and no placement estimate of daadc9c exists. The
-end of this work stops them.
+of the analytic placer, and no placement estimate of daadc9c exists. They
+were stopped then, so that the final CI run had the machine.

@@ -121,7 +121,7 @@ are routed delays but not a timing-driven result.
 | 16 | 1bf812d again (81 %), four analytic and four static placer seeds | 1 of 8 (the others stalled in placement or were stopped) | 98.60 | 162.10 | 148.68 | 87.66 | 105.52 |
 | 17 | 66c7a20 | 0 of 8, stopped in placement for run 18 | not routed | not routed | not routed | not routed | not routed |
 | 18 | c4bc37e (81 %), density 0.9 and 0.8, static placer | 0 of 12: eight stalled in placement, one failed legalization, three stopped while routing | placement estimates 67.5 to 78.8 | not routed | not routed | not routed | not routed |
-| 19 | daadc9c, densities 0.9 and 0.8 | 0 of 10, all in the placer's first iteration after 65 minutes, stopped with this work | no estimate | not routed | not routed | not routed | not routed |
+| 19 | daadc9c, densities 0.9 and 0.8 | 0 of 10, all in the placer's first iteration after 65 minutes, then stopped | no estimate | not routed | not routed | not routed | not routed |
 
 ## Known issues
 

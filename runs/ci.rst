@@ -246,3 +246,29 @@ machine. Every step passed:
 The planted faults gave 9 caught and M006 listed as equivalent. The short
 suite again set the wall time. The apt and pip install paths of
 ``.ci/run`` were not exercised, because every tool was already present.
+
+9 Run on Commit 06850dc
+-----------------------
+
+A fresh clone of commit 06850dc (the RTL of daadc9c, 51 short cases, the
+count route flow test and eleven planted faults) was run with an empty HOME,
+with no nextpnr process beside it. Every step passed:
+
+.. code-block:: text
+
+   ci: lint        passed     18 s
+   ci: pincheck    passed      1 s
+   ci: model-test  passed      5 s
+   ci: flow-test   passed    216 s
+   ci: unit        passed    266 s
+   ci: sim         passed    448 s
+   ci: synth       passed    362 s
+   ci: pack        passed     17 s
+   ci: mutate      passed    389 s
+   ci: wall time 448 s, logs in build/ci
+   ci: 9 passed, 0 failed
+
+The planted faults gave 9 caught, M006 listed as equivalent and M011 listed
+as not caught (README known issue 20). flow-test ran 66 tests and the short
+suite 51 cases. The apt and pip install paths of ``.ci/run`` were not
+exercised, because every tool was already present.

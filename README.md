@@ -90,15 +90,15 @@ from 3e2fd3d only in the RX_BYTES register.
 | Hop latency against the pin-to-pin time | within one core clock (10 ns) | met in simulation over every record of the short suite; on the device only while the count paths meet their bounds, which no routed seed does (known issue 3) | short suite, 1bf812d; `runs/sim-tx-phase.rst`, `runs/tx-count-path.rst` |
 | Frames lost to a core_clk reset | counted | met, counted in ING_RESET from the RX FIFO commit to the class queues, 3,197 committed frames not delivered and 3,197 counted in reset_core_inflight (ING_RESET 64, 42 of them from the RX FIFOs). A copy refused at the reset edge keeps its CONG_DROP count (buffer bench reset_cong) | short suite and unit benches, c456c7e |
 | Short top-level suite | all pass | 51 passed, 0 failed in 514 s with three jobs, worst_grant_backlog among them, known failures list empty; a case also fails on any RTL check report in its log | `run_suite.py --suite short --jobs 3` and `check_known_failures.py`, 3e2fd3d |
-| Unit benches | all pass | all pass: every bench of every block, the TX bench's 6.5 ns count delay case failing its budget check as it must, the statistics proof by induction and the read arbiter's proof by k-induction | `make unit` in CI, 3c0d4a8 |
-| Flow checker tests | all pass | 66 passed, the count flop placement and count route scripts on a small design among them (64 in CI on 3c0d4a8, before the count route test) | `make flow-test`, 56a7e4e |
-| CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 664 s, with about a dozen nextpnr runs beside it | `runs/ci.rst` section 8, 3c0d4a8 |
+| Unit benches | all pass | all pass: every bench of every block, the TX bench's 6.5 ns count delay case failing its budget check as it must, the statistics proof by induction and the read arbiter's proof by k-induction | `make unit` in CI, 06850dc |
+| Flow checker tests | all pass | 66 passed, the count flop placement and count route scripts on a small design among them | `make flow-test` in CI, 06850dc |
+| CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 448 s | `runs/ci.rst` section 9, 06850dc |
 | Line coverage of the RTL | 90 % | 97.3 % (4,398 of 4,521 lines) over the 42 top-level cases, the MDIO master at 47.5 % | `runs/sim-coverage.rst` section 4, daadc9c |
 | Four-state run (Icarus) | no unknown control output | met, after the testbench stopped logging a reset census at the power-up reset, whose unknown values had crashed the checker | `make four-state`, 3e2fd3d |
 | Netlist smoke test | passes | met, smoke case passes on the synth_ecp5 netlist in Verilator (748 s, 721 s of it the build) | `make netlist`, c4bc37e; `runs/sim-netlist.rst` section 5 |
 | Protocol models (Rumur) | pass | both pass, all seven fault variants caught | `make model`, 3e2fd3d; `runs/murphi.rst` |
 | Pin and bank plan | every port on its planned pin and standard | met, 154 pins | `make pincheck`, c78c9bc |
-| Planted faults | each caught | **not met**: 9 of 11 caught (M009 the receive port's reset count held at zero, added by hand; M010 the arbiter's slot ring, caught by the proof), M006 shown equivalent, M011 (the digest tag queue flag moved from 30 to 31) not caught and listed (known issue 20) | `make mutate` in CI, 3c0d4a8; `mutate.py run --only M011`, 0f90e01 |
+| Planted faults | each caught | **not met**: 9 of 11 caught (M009 the receive port's reset count held at zero, added by hand; M010 the arbiter's slot ring, caught by the proof), M006 shown equivalent, M011 (the digest tag queue flag moved from 30 to 31) not caught and listed (known issue 20) | `make mutate` in CI, 06850dc |
 
 The routed results of the whole device are given below (Fmax in MHz, the
 best and worst routed seed of each run). Runs 1 to 6 are the image without

@@ -67,7 +67,7 @@ module atw_digest_top (
     wire         event_valid;
     wire         event_pop;
     wire [101:0] event_data;
-    wire         tags_full;
+    reg          tags_full;
     wire         core_ready;
 
     assign dg_ev_accept = event_room && core_ready && !tags_full;
@@ -149,9 +149,7 @@ module atw_digest_top (
     // off the accept, so one more take can follow and the count stops at 31.
     reg  [7:0] tags [0:31];
     reg  [5:0] tag_write, tag_read;
-    reg        tags_high;
     wire [5:0] tag_count = tag_write - tag_read;
-    assign     tags_full = tags_high;
 
     wire verdict = result_valid && result[17];
     wire lost    = !core_ready && tag_count != 6'd0 && !result_valid;
@@ -165,7 +163,7 @@ module atw_digest_top (
         if (rst_core) begin
             tag_write            <= 6'd0;
             tag_read             <= 6'd0;
-            tags_high            <= 1'b0;
+            tags_full            <= 1'b0;
             dg_vd_valid          <= 1'b0;
             dg_vd_tag            <= 8'd0;
             dg_vd_release        <= 1'b0;
@@ -181,7 +179,7 @@ module atw_digest_top (
             ev_flow_aged         <= 4'd0;
             ev_bloom_rotate      <= 1'b0;
         end else begin
-            tags_high <= tag_count >= 6'd30;
+            tags_full <= tag_count >= 6'd30;
             if (take)
                 tag_write <= tag_write + 6'd1;
             if (deliver) begin

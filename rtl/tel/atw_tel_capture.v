@@ -152,6 +152,14 @@ module atw_tel_capture #(
             index_of = {one_hot[3] | one_hot[2], one_hot[3] | one_hot[1]};
         end
     endfunction
+
+    // lowest set bit, 3 when none is set
+    function [1:0] lowest;
+        input [3:0] set;
+        begin
+            lowest = set[0] ? 2'd0 : set[1] ? 2'd1 : set[2] ? 2'd2 : 2'd3;
+        end
+    endfunction
     /* verilator lint_on UNUSEDSIGNAL */
 
     // =========================================================================
@@ -191,9 +199,7 @@ module atw_tel_capture #(
     // out, since the walker may still be stopping on them.
     wire [3:0] free_clean = free_now & ~cut & ~lost;
     wire       slot_ready = free_any || (free_clean != 4'd0);
-    wire [1:0] alloc_slot = free_any      ? free_slot :
-                            free_clean[0] ? 2'd0 : free_clean[1] ? 2'd1 :
-                            free_clean[2] ? 2'd2 : 2'd3;
+    wire [1:0] alloc_slot = free_any ? free_slot : lowest(free_clean);
 
     wire alloc = eg_desc_valid && slot_ready;
 
@@ -365,7 +371,6 @@ module atw_tel_capture #(
     reg [4:0]  pbase;
     reg [1:0]  pkey;
     reg [3:0]  path_left;
-
 
     reg [1:0]  p1_slot;
     reg [4:0]  p1_word;
@@ -1171,8 +1176,7 @@ module atw_tel_capture #(
 
             busy      <= busy_next;
             free_any  <= (busy_next != 4'b1111);
-            free_slot <= !busy_next[0] ? 2'd0 : !busy_next[1] ? 2'd1 :
-                         !busy_next[2] ? 2'd2 : 2'd3;
+            free_slot <= lowest(~busy_next);
 
             for (s = 0; s < 4; s = s + 1) begin
                 if (alloc && alloc_slot == s[1:0]) begin

@@ -412,6 +412,39 @@ def backlog_lengths(rng, count):
     return lengths[:count]
 
 
+def backlog_floods(case):
+    for port in range(8):
+        case.add("frame %d at %.1f len 68 vlan 1 da ff:ff:ff:ff:ff:ff sa %s" % (port, 10 + 2.0 * port, mac(port)))
+    case.add("wait idle 3")
+
+
+def small_quanta(case):
+    case.add("reg write DRR_QUANTUM0 52")
+    case.add("reg write DRR_QUANTUM1 56")
+    case.add("reg write DRR_QUANTUM2 60")
+
+
+def backlog_frames(case, rng, lengths, classes, floods):
+    """Frames of every port, the first slots flooded and the rest sent to the
+    next three ports in turn, in the classes given and then in random ones."""
+    for port in range(8):
+        for slot, length in enumerate(lengths):
+            klass = classes[slot] if slot < len(classes) else rng.choice((0, 0, 0, 1, 1, 1, 2, 2, 2, 3))
+            start = " at 60" if slot == 0 else ""
+            dest = "ff:ff:ff:ff:ff:ff" if slot < floods else mac((port + 1 + slot % 3) % 8)
+            case.add("frame %d%s len %d vlan 1 pcp %d da %s sa %s"
+                     % (port, start, length, 2 * klass + rng.randint(0, 1), dest, mac(port)))
+
+
+def backlog_end(case):
+    case.add("option max_backlog_gap_bytes 12")
+    case.add("wait idle 5")
+    common_counters(case)
+    case.add("counter TX_CUT[*] TX_LOST[*] CONG_DROP0[*] CONG_DROP1[*] CONG_DROP2[*] CONG_DROP3[*]")
+    case.add("counter ING_NOCELL RX_OVERFLOW[*] QUEUE_FLUSHED")
+    case.save()
+
+
 def late_start_backlog():
     case = Writer("top", "late_start_backlog", timeout_us=1500)
     rng = random.Random(61)
@@ -422,13 +455,9 @@ def late_start_backlog():
     case.add("reg write SINK_MASK 0xff")
     case.comment("quanta under every frame length, but at least half the longest, so that")
     case.add("# the scheduler needs up to seven visits and the lead still covers them")
-    case.add("reg write DRR_QUANTUM0 52")
-    case.add("reg write DRR_QUANTUM1 56")
-    case.add("reg write DRR_QUANTUM2 60")
+    small_quanta(case)
     case.add("go")
-    for port in range(8):
-        case.add("frame %d at %.1f len 68 vlan 1 da ff:ff:ff:ff:ff:ff sa %s" % (port, 10 + 2.0 * port, mac(port)))
-    case.add("wait idle 3")
+    backlog_floods(case)
 
     # Every port sends the same length in the same slot, so each egress port
     # is offered exactly its line rate once the floods have filled it. While
@@ -444,25 +473,8 @@ def late_start_backlog():
     case.add("# classes 0 to 2 and now and then class 3, first the same class in")
     case.add("# every port, which keeps the egress ports in step, then classes of")
     case.add("# their own, which lets them drift apart")
-    for port in range(8):
-        for slot, length in enumerate(lengths):
-            if slot < in_step:
-                klass = classes[slot]
-            else:
-                klass = rng.choice((0, 0, 0, 1, 1, 1, 2, 2, 2, 3))
-            start = " at 60" if slot == 0 else ""
-            if slot < floods:
-                dest = "ff:ff:ff:ff:ff:ff"
-            else:
-                dest = mac((port + 1 + slot % 3) % 8)
-            case.add("frame %d%s len %d vlan 1 pcp %d da %s sa %s"
-                     % (port, start, length, 2 * klass + rng.randint(0, 1), dest, mac(port)))
-    case.add("option max_backlog_gap_bytes 12")
-    case.add("wait idle 5")
-    common_counters(case)
-    case.add("counter TX_CUT[*] TX_LOST[*] CONG_DROP0[*] CONG_DROP1[*] CONG_DROP2[*] CONG_DROP3[*]")
-    case.add("counter ING_NOCELL RX_OVERFLOW[*] QUEUE_FLUSHED")
-    case.save()
+    backlog_frames(case, rng, lengths, classes, floods)
+    backlog_end(case)
 
 
 def worst_grant_backlog():
@@ -477,13 +489,9 @@ def worst_grant_backlog():
     case.add("option worst_grant_bounds 17,14,8")
     case.add("boot")
     case.add("reg write SINK_MASK 0xff")
-    case.add("reg write DRR_QUANTUM0 52")
-    case.add("reg write DRR_QUANTUM1 56")
-    case.add("reg write DRR_QUANTUM2 60")
+    small_quanta(case)
     case.add("go")
-    for port in range(8):
-        case.add("frame %d at %.1f len 68 vlan 1 da ff:ff:ff:ff:ff:ff sa %s" % (port, 10 + 2.0 * port, mac(port)))
-    case.add("wait idle 3")
+    backlog_floods(case)
 
     # Short frames first, as in late_start_backlog: eight floods from every
     # port queue about 48 copies at each port, then every egress port is
@@ -494,13 +502,7 @@ def worst_grant_backlog():
     lengths = backlog_lengths(rng, floods + slots)
     classes = [rng.choice((0, 0, 0, 1, 1, 1, 2, 2, 2, 3)) for _ in range(in_step)]
     case.comment("64 to 104-byte frames behind a backlog of about 48 copies per port")
-    for port in range(8):
-        for slot, length in enumerate(lengths):
-            klass = classes[slot] if slot < in_step else rng.choice((0, 0, 0, 1, 1, 1, 2, 2, 2, 3))
-            start = " at 60" if slot == 0 else ""
-            dest = "ff:ff:ff:ff:ff:ff" if slot < floods else mac((port + 1 + slot % 3) % 8)
-            case.add("frame %d%s len %d vlan 1 pcp %d da %s sa %s"
-                     % (port, start, length, 2 * klass + rng.randint(0, 1), dest, mac(port)))
+    backlog_frames(case, rng, lengths, classes, floods)
 
     # Then 1,518-byte frames with the default quanta, which keep the
     # scheduler to seven visits. Floods from ports 0 to 3 alone queue three
@@ -520,12 +522,7 @@ def worst_grant_backlog():
             dest = "ff:ff:ff:ff:ff:ff" if slot == 0 and port < 4 else mac((port + 1 + slot % 3) % 8)
             case.add("frame %d%s len 1518 vlan 1 pcp %d da %s sa %s"
                      % (port, after, 2 * klass + rng.randint(0, 1), dest, mac(port)))
-    case.add("option max_backlog_gap_bytes 12")
-    case.add("wait idle 5")
-    common_counters(case)
-    case.add("counter TX_CUT[*] TX_LOST[*] CONG_DROP0[*] CONG_DROP1[*] CONG_DROP2[*] CONG_DROP3[*]")
-    case.add("counter ING_NOCELL RX_OVERFLOW[*] QUEUE_FLUSHED")
-    case.save()
+    backlog_end(case)
 
 
 def rxc_return_early():

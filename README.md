@@ -63,7 +63,10 @@ telemetry stage (52942ee); the ING_RESET count of frames lost to a core_clk
 reset (f2385a9); the egress port's TX FIFO and MAC kept as modules for
 synthesis (e726d08); and the digest event FIFO's registered room flag
 (1bf812d). Rows name the commit whose RTL they were run on; daadc9c differs
-from 3e2fd3d only in the RX_BYTES register.
+from 3e2fd3d only in the RX_BYTES register. b5334ef rewrites two slot selects
+of the capture unit and the digest tag queue flag without a change of logic,
+proven equal with yosys; the short suite and the telemetry benches pass on
+it.
 
 | Item | Target | Result | Run, commit |
 |---|---|---|---|

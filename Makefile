@@ -79,6 +79,7 @@ synth:
 	$(PYTHON) scripts/utilization.py $(BUILD)/synth/utilization.txt \
 	    --units $(BUILD)/synth/units_stat.txt $(BUILD)/synth/units_top.json \
 	    --report $(BUILD)/synth/report.txt
+	$(PYTHON) scripts/check_resets.py $(BUILD)/synth/atwater.json flow/no_reset.txt
 
 pack: synth
 	mkdir -p $(BUILD)/pack

@@ -430,6 +430,34 @@ The flow telemetry rows come from the telemetry chapter, sections 13.6 and
 13.7. The statistics, register and MDIO units have no chapter of their own,
 and their rows are taken from the RTL.
 
+Register Resets and Logic Tiles
+-------------------------------
+
+An ECP5 logic tile holds eight flip-flops, and nextpnr places flip-flops in
+one tile only when they share the clock and the set/reset signal. The clock
+enable is shared by the two flip-flops of a slice. A unit whose control
+registers take rst_core while its data registers take no reset therefore
+needs separate tiles for the two groups. At 81 % of the LUTs the analytic
+placer's legalization then moved the flip-flops of these mixed groups back and
+forth for up to several hours (``runs/pnr-full-20.rst``).
+
+Every core_clk register takes rst_core and every pkt_clk register takes
+rst_pkt as an asynchronous reset, data registers included, unless it is kept
+at its own reset (por_core, a synchronizer's reset, a sweep clear) for a
+reason given with it. The reset costs no logic, because it uses the
+flip-flop's own set/reset input, and both nets are on the global network. A
+data register cleared by the domain reset is read only after a valid flag that
+the same reset clears has been set again. The resets are written in the RTL,
+so every simulation runs with them.
+
+The registers that stay without a reset are listed in ``flow/no_reset.txt``
+with their reasons: the buffer's read pipeline next to its sync-cleared row
+registers, the FIFO and RAM read registers that would otherwise leave the RAM
+read port, the statistics block and the configuration pipeline at the top
+level. ``scripts/check_resets.py`` fails ``make synth`` when any other
+core_clk or pkt_clk flip-flop of the netlist has no reset, or when a pattern
+of the list matches nothing.
+
 Floorplan and Stream Width
 --------------------------
 

@@ -4,7 +4,9 @@
 # =============================================================================
 """Runs nextpnr-ecp5 once per seed, side by side (nextpnr uses one core), and
 checks each routed log with scripts/check_timing.py and each report with
-scripts/check_count_paths.py. The first seed is the committed one, and at
+scripts/check_count_paths.py. With --count-routes the count flops are fixed
+before placement (count_place.py) and their routes locked before routing
+(count_route.py). The first seed is the committed one, and at
 least three others must follow it. A seed is met when it meets every clock
 with no hold violation and its grant phase count paths are within their
 bounds. The release needs the committed seed and at least one other. Every
@@ -37,6 +39,10 @@ def main():
     # router1 can rip the same arcs up without end on some placements; such a
     # seed is stopped and reported as not routed
     parser.add_argument("--timeout", type=float, default=5 * 3600, help="seconds a seed may take")
+    # The router sees no timing on the tx_clk to core_clk count nets, so the
+    # count flops are fixed by their TXC pins and their routes locked first
+    parser.add_argument("--count-routes", action="store_true",
+                        help="run flow/count_place.py before placement and flow/count_route.py before routing")
     args = parser.parse_args()
     if len(set(args.seeds)) != len(args.seeds) or len(args.seeds) < 4:
         sys.exit("pnr_seeds: the committed seed and at least three other distinct seeds are needed")
@@ -60,11 +66,15 @@ def main():
                    "--placed-svg", os.path.join(folder, "placement.svg"),
                    "--pre-route", os.path.join(FLOW, "place_dump.py"),
                    "--log", os.path.join(folder, "nextpnr.log")]
+        if args.count_routes:
+            command += ["--pre-place", os.path.join(FLOW, "count_place.py"),
+                        "--pre-route", os.path.join(FLOW, "count_route.py")]
         if seed == args.seeds[0]:
             command += ["--write", os.path.join(folder, "placed.json")]
         with open(os.path.join(folder, "command.txt"), "w") as handle:
             handle.write(" ".join(command) + "\n")
-        environment = dict(os.environ, ATW_PLACE_DUMP=os.path.join(folder, "placement.txt"))
+        environment = dict(os.environ, ATW_PLACE_DUMP=os.path.join(folder, "placement.txt"),
+                           ATW_COUNT_ROUTES=os.path.join(folder, "count_routes.txt"))
         jobs[seed] = subprocess.Popen(command, stdout=subprocess.DEVNULL, env=environment,
                                       stderr=open(os.path.join(folder, "stderr.txt"), "w"))
 

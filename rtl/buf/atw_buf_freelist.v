@@ -65,6 +65,7 @@ module atw_buf_freelist (
         .wr_addr (link_wr_addr),
         .wr_data (link_wr_data),
         .rd_clk  (clk),
+        .rd_rst  (1'b0),
         .rd_en   (alloc_push),
         .rd_addr (head),
         .rd_data (link_next)

@@ -899,6 +899,7 @@ module atw_buffer (
         .wr_addr (link_wr_addr),
         .wr_data (link_wr_data),
         .rd_clk  (core_clk),
+        .rd_rst  (1'b0),
         .rd_en   (r1_valid && r1_link),
         .rd_addr (r1_addr[12:2]),
         .rd_data (link_rd_data)

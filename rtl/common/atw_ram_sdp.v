@@ -21,6 +21,10 @@ module atw_ram_sdp #(
     input  wire [ABITS-1:0] wr_addr,
     input  wire [WIDTH-1:0] wr_data,
     input  wire             rd_clk,
+    // only the output register uses it
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire             rd_rst,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  wire             rd_en,
     input  wire [ABITS-1:0] rd_addr,
     output wire [WIDTH-1:0] rd_data
@@ -44,8 +48,11 @@ module atw_ram_sdp #(
     generate
         if (OUTREG) begin : g_outreg
             reg [WIDTH-1:0] rd_q2;
-            always @(posedge rd_clk)
-                rd_q2 <= rd_q;
+            always @(posedge rd_clk or posedge rd_rst)
+                if (rd_rst)
+                    rd_q2 <= {WIDTH{1'b0}};
+                else
+                    rd_q2 <= rd_q;
             assign rd_data = rd_q2;
         end else begin : g_direct
             assign rd_data = rd_q;

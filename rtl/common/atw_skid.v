@@ -46,11 +46,16 @@ module atw_skid #(
         end
     end
 
-    always @(posedge clk) begin
-        if (!main_valid || out_ready)
-            main_data <= skid_valid ? skid_data : in_data;
-        if (!skid_valid)
-            skid_data <= in_data;
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            main_data <= {WIDTH{1'b0}};
+            skid_data <= {WIDTH{1'b0}};
+        end else begin
+            if (!main_valid || out_ready)
+                main_data <= skid_valid ? skid_data : in_data;
+            if (!skid_valid)
+                skid_data <= in_data;
+        end
     end
 
     assign in_ready  = live && !hold && !skid_valid;

@@ -166,7 +166,7 @@ module atw_lookup_table #(
             ) u_ram (
                 .wr_clk(clk), .wr_en(wr_en[way]), .wr_addr(wr_addr),
                 .wr_data(wr_entry[way*ENTRY +: ENTRY]),
-                .rd_clk(clk), .rd_en(1'b1), .rd_addr(issue_set),
+                .rd_clk(clk), .rd_rst(rst), .rd_en(1'b1), .rd_addr(issue_set),
                 .rd_data(rd_entry[way])
             );
         end
@@ -213,43 +213,75 @@ module atw_lookup_table #(
         end
     end
 
-    always @(posedge clk) begin
-        r1_kind  <= issue_kind;
-        r1_set   <= issue_set;
-        r1_key   <= issue_key;
-        r1_port  <= issue_port;
-        r1_learn <= issue_learn;
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            r1_kind        <= 2'd0;
+            r1_set         <= 10'd0;
+            r1_key         <= 60'd0;
+            r1_port        <= 3'd0;
+            r1_learn       <= 1'b0;
+            r2_kind        <= 2'd0;
+            r2_set         <= 10'd0;
+            r2_key         <= 60'd0;
+            r2_port        <= 3'd0;
+            r2_learn       <= 1'b0;
+            r3_kind        <= 2'd0;
+            r3_set         <= 10'd0;
+            r3_key         <= 60'd0;
+            r3_port        <= 3'd0;
+            r3_learn       <= 1'b0;
+            r4_set         <= 10'd0;
+            r4_key         <= 60'd0;
+            r4_port        <= 3'd0;
+            r5_set         <= 10'd0;
+            r5_key         <= 60'd0;
+            r5_port        <= 3'd0;
+            r6_port        <= 3'd0;
+            r3_match_key   <= 4'd0;
+            r3_entry_valid <= 4'd0;
+            r3_entry_hit   <= 4'd0;
+            r3_entry_port  <= 12'd0;
+            r3_entry_key   <= 240'd0;
+            r3_set_same    <= 3'd0;
+            r3_key_same    <= 3'd0;
+        end else begin
+            r1_kind  <= issue_kind;
+            r1_set   <= issue_set;
+            r1_key   <= issue_key;
+            r1_port  <= issue_port;
+            r1_learn <= issue_learn;
 
-        r2_kind  <= r1_kind;
-        r2_set   <= r1_set;
-        r2_key   <= r1_key;
-        r2_port  <= r1_port;
-        r2_learn <= r1_learn;
+            r2_kind  <= r1_kind;
+            r2_set   <= r1_set;
+            r2_key   <= r1_key;
+            r2_port  <= r1_port;
+            r2_learn <= r1_learn;
 
-        r3_kind  <= r2_kind;
-        r3_set   <= r2_set;
-        r3_key   <= r2_key;
-        r3_port  <= r2_port;
-        r3_learn <= r2_learn;
+            r3_kind  <= r2_kind;
+            r3_set   <= r2_set;
+            r3_key   <= r2_key;
+            r3_port  <= r2_port;
+            r3_learn <= r2_learn;
 
-        r4_set  <= r3_set;
-        r4_key  <= r3_key;
-        r4_port <= r3_port;
-        r5_set  <= r4_set;
-        r5_key  <= r4_key;
-        r5_port <= r4_port;
-        r6_port <= r5_port;
+            r4_set  <= r3_set;
+            r4_key  <= r3_key;
+            r4_port <= r3_port;
+            r5_set  <= r4_set;
+            r5_key  <= r4_key;
+            r5_port <= r4_port;
+            r6_port <= r5_port;
 
-        // Compare against the RAM and against the three ops ahead
-        for (i = 0; i < 4; i = i + 1) begin
-            r3_match_key[i]           <= rd_entry[i][59:0] == r2_key;
-            r3_entry_valid[i]         <= rd_entry[i][64];
-            r3_entry_hit[i]           <= rd_entry[i][63];
-            r3_entry_port[i*3 +: 3]   <= rd_entry[i][62:60];
-            r3_entry_key[i*60 +: 60]  <= rd_entry[i][59:0];
+            // Compare against the RAM and against the three ops ahead
+            for (i = 0; i < 4; i = i + 1) begin
+                r3_match_key[i]           <= rd_entry[i][59:0] == r2_key;
+                r3_entry_valid[i]         <= rd_entry[i][64];
+                r3_entry_hit[i]           <= rd_entry[i][63];
+                r3_entry_port[i*3 +: 3]   <= rd_entry[i][62:60];
+                r3_entry_key[i*60 +: 60]  <= rd_entry[i][59:0];
+            end
+            r3_set_same <= {r5_set == r2_set, r4_set == r2_set, r3_set == r2_set};
+            r3_key_same <= {r5_key == r2_key, r4_key == r2_key, r3_key == r2_key};
         end
-        r3_set_same <= {r5_set == r2_set, r4_set == r2_set, r3_set == r2_set};
-        r3_key_same <= {r5_key == r2_key, r4_key == r2_key, r3_key == r2_key};
     end
 
     // ---------------------------------------------------------------------

@@ -472,12 +472,19 @@ module atw_rx_port #(
 
     // the next take can change stream_len before this frame's last word
     // leaves, so the frame keeps its own copy
-    always @(posedge core_clk) begin
-        if (word_first[0]) begin
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            frame_len   <= 12'd0;
+            frame_stamp <= 32'd0;
+        end else if (word_first[0]) begin
             frame_len   <= stream_len;
             frame_stamp <= stream_stamp;
         end
+    end
 
+    // The output clears are synchronous resets of these registers, so they
+    // take no rst_core as well.
+    always @(posedge core_clk) begin
         for (lane = 0; lane < 4; lane = lane + 1)
             out_data[32*lane +: 32] <= clear[lane] ? 32'd0 : rd_word[32*lane +: 32];
         out_port  <= clear[0] ? 3'd0  : PORT;

@@ -145,15 +145,25 @@ module atw_digest (
         end
     end
 
-    always @(posedge clk) begin
-        s1_set  <= sweep_next;
-        s1_word <= scrub_next;
-        if (ev_pop) begin
-            s1_flow_hash <= ev_flow_hash;
-            s1_port      <= ev_port;
-            s1_in_port   <= ev_in_port;
-            s1_path      <= ev_path_crc;
-            s1_latency   <= ev_latency;
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            s1_set       <= 11'd0;
+            s1_word      <= 10'd0;
+            s1_flow_hash <= 32'd0;
+            s1_port      <= 3'd0;
+            s1_in_port   <= 3'd0;
+            s1_path      <= 32'd0;
+            s1_latency   <= 32'd0;
+        end else begin
+            s1_set  <= sweep_next;
+            s1_word <= scrub_next;
+            if (ev_pop) begin
+                s1_flow_hash <= ev_flow_hash;
+                s1_port      <= ev_port;
+                s1_in_port   <= ev_in_port;
+                s1_path      <= ev_path_crc;
+                s1_latency   <= ev_latency;
+            end
         end
     end
 
@@ -203,15 +213,26 @@ module atw_digest (
     end
 
     // a maintenance token carries its set in both set fields of the hash
-    always @(posedge clk) begin
-        s2_word        <= s1_word;
-        s2_hash        <= s1_event ? s1_table_hash : {10'd0, s1_set, s1_set};
-        s2_key_first   <= s1_key_first;
-        s2_key_step    <= s1_key_step;
-        s2_digest_base <= s1_digest_base;
-        s2_latency     <= s1_latency;
-        s2_lat_low     <= s1_lat_low;
-        s2_lat_high    <= s1_lat_high;
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            s2_word        <= 10'd0;
+            s2_hash        <= 32'd0;
+            s2_key_first   <= 14'd0;
+            s2_key_step    <= 14'd0;
+            s2_digest_base <= 16'd0;
+            s2_latency     <= 32'd0;
+            s2_lat_low     <= 32'd0;
+            s2_lat_high    <= 33'd0;
+        end else begin
+            s2_word        <= s1_word;
+            s2_hash        <= s1_event ? s1_table_hash : {10'd0, s1_set, s1_set};
+            s2_key_first   <= s1_key_first;
+            s2_key_step    <= s1_key_step;
+            s2_digest_base <= s1_digest_base;
+            s2_latency     <= s1_latency;
+            s2_lat_low     <= s1_lat_low;
+            s2_lat_high    <= s1_lat_high;
+        end
     end
 
     // Bins above 63 saturate, which is every value from 7 x 2^23 up, so the
@@ -271,15 +292,26 @@ module atw_digest (
         end
     end
 
-    always @(posedge clk) begin
-        s3_word        <= s2_word;
-        s3_hash        <= s2_hash;
-        s3_bin         <= quantize({1'b0, s2_latency});
-        s3_bin_low     <= quantize({1'b0, s2_lat_low});
-        s3_bin_high    <= quantize(s2_lat_high);
-        s3_digest_base <= s2_digest_base;
-        s3_part_first  <= s2_key_first ^ s2_base_first;
-        s3_part_step   <= s2_key_step ^ s2_base_step;
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            s3_word        <= 10'd0;
+            s3_hash        <= 32'd0;
+            s3_bin         <= 6'd0;
+            s3_bin_low     <= 6'd0;
+            s3_bin_high    <= 6'd0;
+            s3_digest_base <= 16'd0;
+            s3_part_first  <= 14'd0;
+            s3_part_step   <= 14'd0;
+        end else begin
+            s3_word        <= s2_word;
+            s3_hash        <= s2_hash;
+            s3_bin         <= quantize({1'b0, s2_latency});
+            s3_bin_low     <= quantize({1'b0, s2_lat_low});
+            s3_bin_high    <= quantize(s2_lat_high);
+            s3_digest_base <= s2_digest_base;
+            s3_part_first  <= s2_key_first ^ s2_base_first;
+            s3_part_step   <= s2_key_step ^ s2_base_step;
+        end
     end
 
     wire [15:0] s3_bin_term, s3_low_term, s3_high_term;
@@ -318,15 +350,26 @@ module atw_digest (
         end
     end
 
-    always @(posedge clk) begin
-        s4_word        <= s3_word;
-        s4_hash        <= s3_hash;
-        s4_bin         <= s3_bin;
-        s4_digest      <= s3_digest_base ^ s3_bin_term;
-        s4_digest_low  <= s3_digest_base ^ s3_low_term;
-        s4_digest_high <= s3_digest_base ^ s3_high_term;
-        s4_first       <= s3_part_first ^ s3_bin_first;
-        s4_step        <= s3_part_step ^ s3_bin_step;
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            s4_word        <= 10'd0;
+            s4_hash        <= 32'd0;
+            s4_bin         <= 6'd0;
+            s4_digest      <= 16'd0;
+            s4_digest_low  <= 16'd0;
+            s4_digest_high <= 16'd0;
+            s4_first       <= 14'd0;
+            s4_step        <= 14'd0;
+        end else begin
+            s4_word        <= s3_word;
+            s4_hash        <= s3_hash;
+            s4_bin         <= s3_bin;
+            s4_digest      <= s3_digest_base ^ s3_bin_term;
+            s4_digest_low  <= s3_digest_base ^ s3_low_term;
+            s4_digest_high <= s3_digest_base ^ s3_high_term;
+            s4_first       <= s3_part_first ^ s3_bin_first;
+            s4_step        <= s3_part_step ^ s3_bin_step;
+        end
     end
 
     reg        s5_event, s5_live, s5_sweep, s5_scrub, s5_scrub_last;
@@ -353,19 +396,34 @@ module atw_digest (
         end
     end
 
-    always @(posedge clk) begin
-        s5_word        <= s4_word;
-        s5_hash        <= s4_hash;
-        s5_bin         <= s4_bin;
-        s5_digest      <= s4_digest;
-        s5_digest_low  <= s4_digest_low;
-        s5_digest_high <= s4_digest_high;
-        s5_step        <= s4_step[12:0];
-        s5_sum0        <= s4_first;
-        s5_sum1        <= s4_first + s4_step;
-        s5_sum2        <= s4_first + {s4_step[12:0], 1'b0};
-        s5_sum4        <= s4_first + {s4_step[11:0], 2'b0};
-        s5_less1       <= s4_first - s4_step;
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            s5_word        <= 10'd0;
+            s5_hash        <= 32'd0;
+            s5_bin         <= 6'd0;
+            s5_digest      <= 16'd0;
+            s5_digest_low  <= 16'd0;
+            s5_digest_high <= 16'd0;
+            s5_step        <= 13'd0;
+            s5_sum0        <= 14'd0;
+            s5_sum1        <= 14'd0;
+            s5_sum2        <= 14'd0;
+            s5_sum4        <= 14'd0;
+            s5_less1       <= 14'd0;
+        end else begin
+            s5_word        <= s4_word;
+            s5_hash        <= s4_hash;
+            s5_bin         <= s4_bin;
+            s5_digest      <= s4_digest;
+            s5_digest_low  <= s4_digest_low;
+            s5_digest_high <= s4_digest_high;
+            s5_step        <= s4_step[12:0];
+            s5_sum0        <= s4_first;
+            s5_sum1        <= s4_first + s4_step;
+            s5_sum2        <= s4_first + {s4_step[12:0], 1'b0};
+            s5_sum4        <= s4_first + {s4_step[11:0], 2'b0};
+            s5_less1       <= s4_first - s4_step;
+        end
     end
 
     // g(i) = first + i x step, modulo 16,384
@@ -405,13 +463,22 @@ module atw_digest (
         end
     end
 
-    always @(posedge clk) begin
-        s6_hash        <= s5_hash;
-        s6_bin         <= s5_bin;
-        s6_digest      <= s5_digest;
-        s6_digest_low  <= s5_digest_low;
-        s6_digest_high <= s5_digest_high;
-        s6_index       <= s5_event ? s5_index : {PARTS{s5_word, 4'd0}};
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            s6_hash        <= 32'd0;
+            s6_bin         <= 6'd0;
+            s6_digest      <= 16'd0;
+            s6_digest_low  <= 16'd0;
+            s6_digest_high <= 16'd0;
+            s6_index       <= {PARTS*14{1'b0}};
+        end else begin
+            s6_hash        <= s5_hash;
+            s6_bin         <= s5_bin;
+            s6_digest      <= s5_digest;
+            s6_digest_low  <= s5_digest_low;
+            s6_digest_high <= s5_digest_high;
+            s6_index       <= s5_event ? s5_index : {PARTS{s5_word, 4'd0}};
+        end
     end
 
     // =========================================================================
@@ -451,7 +518,7 @@ module atw_digest (
                     .wr_clk(clk), .wr_en(enable),
                     .wr_addr(clearing ? clear_index : wr_set),
                     .wr_data(clearing ? 9'd0 : wr_entry[slice*9 +: 9]),
-                    .rd_clk(clk), .rd_en(1'b1), .rd_addr(rd_set),
+                    .rd_clk(clk), .rd_rst(rst), .rd_en(1'b1), .rd_addr(rd_set),
                     .rd_data(flow_read[way*36 + slice*9 +: 9])
                 );
             end
@@ -467,7 +534,7 @@ module atw_digest (
                     .wr_clk(clk), .wr_en(enable),
                     .wr_addr(clearing ? clear_index[9:0] : h1_index[part*14+4 +: 10]),
                     .wr_data(clearing ? 17'd0 : {h1_generation, h1_word[part*16 +: 16]}),
-                    .rd_clk(clk), .rd_en(1'b1), .rd_addr(s6_index[part*14+4 +: 10]),
+                    .rd_clk(clk), .rd_rst(rst), .rd_en(1'b1), .rd_addr(s6_index[part*14+4 +: 10]),
                     .rd_data(bloom_read[(bank*PARTS+part)*17 +: 17])
                 );
             end
@@ -506,13 +573,22 @@ module atw_digest (
         end
     end
 
-    always @(posedge clk) begin
-        s7_hash        <= s6_hash;
-        s7_bin         <= s6_bin;
-        s7_digest      <= s6_digest;
-        s7_digest_low  <= s6_digest_low;
-        s7_digest_high <= s6_digest_high;
-        s7_index       <= s6_index;
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            s7_hash        <= 32'd0;
+            s7_bin         <= 6'd0;
+            s7_digest      <= 16'd0;
+            s7_digest_low  <= 16'd0;
+            s7_digest_high <= 16'd0;
+            s7_index       <= {PARTS*14{1'b0}};
+        end else begin
+            s7_hash        <= s6_hash;
+            s7_bin         <= s6_bin;
+            s7_digest      <= s6_digest;
+            s7_digest_low  <= s6_digest_low;
+            s7_digest_high <= s6_digest_high;
+            s7_index       <= s6_index;
+        end
     end
 
     // per token ahead: set of each table, tag of each table, digest in band
@@ -588,18 +664,32 @@ module atw_digest (
         end
     end
 
-    always @(posedge clk) begin
-        s8_hash         <= s7_hash;
-        s8_bin          <= s7_bin;
-        s8_digest       <= s7_digest;
-        s8_digest_low   <= s7_digest_low;
-        s8_digest_high  <= s7_digest_high;
-        s8_index        <= s7_index;
-        s8_ahead_set    <= ahead_set;
-        s8_ahead_tag    <= ahead_tag;
-        s8_ahead_digest <= ahead_digest;
-        s8_ahead_word   <= ahead_word;
-        s8_ahead_bit    <= ahead_bit;
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            s8_hash         <= 32'd0;
+            s8_bin          <= 6'd0;
+            s8_digest       <= 16'd0;
+            s8_digest_low   <= 16'd0;
+            s8_digest_high  <= 16'd0;
+            s8_index        <= {PARTS*14{1'b0}};
+            s8_ahead_set    <= {4*2{1'b0}};
+            s8_ahead_tag    <= {4*2{1'b0}};
+            s8_ahead_digest <= 4'd0;
+            s8_ahead_word   <= {4*PARTS{1'b0}};
+            s8_ahead_bit    <= {4*PARTS{1'b0}};
+        end else begin
+            s8_hash         <= s7_hash;
+            s8_bin          <= s7_bin;
+            s8_digest       <= s7_digest;
+            s8_digest_low   <= s7_digest_low;
+            s8_digest_high  <= s7_digest_high;
+            s8_index        <= s7_index;
+            s8_ahead_set    <= ahead_set;
+            s8_ahead_tag    <= ahead_tag;
+            s8_ahead_digest <= ahead_digest;
+            s8_ahead_word   <= ahead_word;
+            s8_ahead_bit    <= ahead_bit;
+        end
     end
 
     // flow entries, RAM data then the three older writes, oldest first
@@ -737,25 +827,46 @@ module atw_digest (
         end
     end
 
-    always @(posedge clk) begin
-        s9_hash         <= s8_hash;
-        s9_bin          <= s8_bin;
-        s9_digest       <= s8_digest;
-        s9_index        <= s8_index;
-        s9_ahead_set    <= s8_ahead_set[1:0];
-        s9_ahead_tag    <= s8_ahead_tag[1:0];
-        s9_ahead_digest <= s8_ahead_digest[0];
-        s9_ahead_word   <= s8_ahead_word[PARTS-1:0];
-        s9_ahead_bit    <= s8_ahead_bit[PARTS-1:0];
-        s9_age          <= c_age;
-        s9_tag_high     <= c_tag_high;
-        s9_tag          <= c_tag;
-        s9_valid        <= c_valid;
-        s9_idle         <= c_idle;
-        s9_hit          <= c_valid & c_tag;
-        s9_digest_match <= c_digest;
-        s9_bit          <= c_bit;
-        s9_word         <= c_word;
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            s9_hash         <= 32'd0;
+            s9_bin          <= 6'd0;
+            s9_digest       <= 16'd0;
+            s9_index        <= {PARTS*14{1'b0}};
+            s9_ahead_set    <= 2'd0;
+            s9_ahead_tag    <= 2'd0;
+            s9_ahead_digest <= 1'b0;
+            s9_ahead_word   <= {PARTS{1'b0}};
+            s9_ahead_bit    <= {PARTS{1'b0}};
+            s9_age          <= {WAYS*2{1'b0}};
+            s9_tag_high     <= {WAYS*7{1'b0}};
+            s9_tag          <= {WAYS{1'b0}};
+            s9_valid        <= {WAYS{1'b0}};
+            s9_idle         <= {WAYS{1'b0}};
+            s9_hit          <= {WAYS{1'b0}};
+            s9_digest_match <= {WAYS{1'b0}};
+            s9_bit          <= {2*PARTS{1'b0}};
+            s9_word         <= {PARTS*16{1'b0}};
+        end else begin
+            s9_hash         <= s8_hash;
+            s9_bin          <= s8_bin;
+            s9_digest       <= s8_digest;
+            s9_index        <= s8_index;
+            s9_ahead_set    <= s8_ahead_set[1:0];
+            s9_ahead_tag    <= s8_ahead_tag[1:0];
+            s9_ahead_digest <= s8_ahead_digest[0];
+            s9_ahead_word   <= s8_ahead_word[PARTS-1:0];
+            s9_ahead_bit    <= s8_ahead_bit[PARTS-1:0];
+            s9_age          <= c_age;
+            s9_tag_high     <= c_tag_high;
+            s9_tag          <= c_tag;
+            s9_valid        <= c_valid;
+            s9_idle         <= c_idle;
+            s9_hit          <= c_valid & c_tag;
+            s9_digest_match <= c_digest;
+            s9_bit          <= c_bit;
+            s9_word         <= c_word;
+        end
     end
 
     // the write of the token directly ahead, now in h1
@@ -989,34 +1100,59 @@ module atw_digest (
 
     // {event, release, bin, new, no entry, suppressed, placed, evicted,
     //  aged, rotated}
-    always @(posedge clk) begin
-        h1_age        <= next_age;
-        h1_valid      <= next_valid;
-        h1_idle       <= next_idle;
-        h1_tag_high   <= next_tag_high;
-        h1_hash       <= s9_hash;
-        h1_digest     <= s9_digest;
-        h1_index      <= s9_index;
-        h1_bank       <= active;
-        h1_generation <= generation[active];
-        h1_word       <= next_word;
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            h1_age        <= {WAYS*2{1'b0}};
+            h1_valid      <= {WAYS{1'b0}};
+            h1_idle       <= {WAYS{1'b0}};
+            h1_tag_high   <= {WAYS*7{1'b0}};
+            h1_hash       <= 32'd0;
+            h1_digest     <= 16'd0;
+            h1_index      <= {PARTS*14{1'b0}};
+            h1_bank       <= 1'b0;
+            h1_generation <= 1'b0;
+            h1_word       <= {PARTS*16{1'b0}};
+            h2_age        <= {WAYS*2{1'b0}};
+            h2_tag_high   <= {WAYS*7{1'b0}};
+            h2_hash       <= 32'd0;
+            h2_digest     <= 16'd0;
+            h2_index      <= {PARTS*14{1'b0}};
+            h2_bank       <= 1'b0;
+            h3_age        <= {WAYS*2{1'b0}};
+            h3_tag_high   <= {WAYS*7{1'b0}};
+            h3_bank       <= 1'b0;
+            h2_word       <= {PARTS*16{1'b0}};
+            h3_word       <= {PARTS*16{1'b0}};
+            res_data      <= 18'd0;
+        end else begin
+            h1_age        <= next_age;
+            h1_valid      <= next_valid;
+            h1_idle       <= next_idle;
+            h1_tag_high   <= next_tag_high;
+            h1_hash       <= s9_hash;
+            h1_digest     <= s9_digest;
+            h1_index      <= s9_index;
+            h1_bank       <= active;
+            h1_generation <= generation[active];
+            h1_word       <= next_word;
 
-        h2_age        <= h1_age;
-        h2_tag_high   <= h1_tag_high;
-        h2_hash       <= h1_hash;
-        h2_digest     <= h1_digest;
-        h2_index      <= h1_index;
-        h2_bank       <= h1_bank;
+            h2_age        <= h1_age;
+            h2_tag_high   <= h1_tag_high;
+            h2_hash       <= h1_hash;
+            h2_digest     <= h1_digest;
+            h2_index      <= h1_index;
+            h2_bank       <= h1_bank;
 
-        h3_age        <= h2_age;
-        h3_tag_high   <= h2_tag_high;
-        h3_bank       <= h2_bank;
-        h2_word       <= h1_word;
-        h3_word       <= h2_word;
+            h3_age        <= h2_age;
+            h3_tag_high   <= h2_tag_high;
+            h3_bank       <= h2_bank;
+            h2_word       <= h1_word;
+            h3_word       <= h2_word;
 
-        res_data <= {s9_event && s9_live, report && s9_live, s9_bin,
-                     !hit && s9_live, no_room && s9_live, suppress && s9_live,
-                     place && s9_live, evict && s9_live, aged_count, rotate};
+            res_data <= {s9_event && s9_live, report && s9_live, s9_bin,
+                         !hit && s9_live, no_room && s9_live, suppress && s9_live,
+                         place && s9_live, evict && s9_live, aged_count, rotate};
+        end
     end
 
 `ifndef SYNTHESIS

@@ -283,15 +283,22 @@ module atw_tel_capture #(
     assign record_move[1] = place_valid[2] && (!place_valid[1] || record_move[0]);
     assign record_move[2] = place_valid[3] && (!place_valid[2] || record_move[1]);
 
-    always @(posedge core_clk) begin
-        if (rec_write)
-            record_place[3] <= tel_record;
-        if (record_move[2])
-            record_place[2] <= record_place[3];
-        if (record_move[1])
-            record_place[1] <= record_place[2];
-        if (record_move[0])
-            record_place[0] <= record_place[1];
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            record_place[3] <= 128'd0;
+            record_place[2] <= 128'd0;
+            record_place[1] <= 128'd0;
+            record_place[0] <= 128'd0;
+        end else begin
+            if (rec_write)
+                record_place[3] <= tel_record;
+            if (record_move[2])
+                record_place[2] <= record_place[3];
+            if (record_move[1])
+                record_place[1] <= record_place[2];
+            if (record_move[0])
+                record_place[0] <= record_place[1];
+        end
     end
 
     always @(posedge core_clk or posedge rst_core) begin
@@ -902,9 +909,14 @@ module atw_tel_capture #(
         else
             st_valid <= stage_write;
 
-    always @(posedge core_clk) begin
-        st_row  <= stage_row;
-        st_data <= stage_in;
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            st_row  <= 7'd0;
+            st_data <= 32'd0;
+        end else begin
+            st_row  <= stage_row;
+            st_data <= stage_in;
+        end
     end
 
     always @(posedge core_clk)
@@ -919,8 +931,13 @@ module atw_tel_capture #(
         else
             staging_out <= staging[{rd_slot, rd_word}];
 
-    always @(posedge core_clk)
-        rd_data <= staging_out;
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            rd_data <= 32'd0;
+        end else begin
+            rd_data <= staging_out;
+        end
+    end
 
     // =========================================================================
     //  Event and request offers

@@ -90,10 +90,15 @@ module atw_tel_meta (
         end
     end
 
-    always @(posedge core_clk) begin
-        write_cell <= cell_head[10:0];
-        write_data <= {4'd0, pr_bad_shim, pr_has_shim, pr_hop_count, pr_key_type,
-                       pr_latency_sum, pr_path_hash, pr_flow_hash};
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            write_cell <= 11'd0;
+            write_data <= 108'd0;
+        end else begin
+            write_cell <= cell_head[10:0];
+            write_data <= {4'd0, pr_bad_shim, pr_has_shim, pr_hop_count, pr_key_type,
+                           pr_latency_sum, pr_path_hash, pr_flow_hash};
+        end
     end
 
     // =========================================================================
@@ -211,11 +216,18 @@ module atw_tel_meta (
 
     // the pick is registered ahead of the RAM, so the data reaches the
     // capture unit three cycles after the turn
-    always @(posedge core_clk) begin
-        read_addr       <= turn_copy[8:0];
-        read_bank_index <= turn_copy[10:9];
-        select_port     <= turn;
-        select_slot     <= turn_copy[12:11];
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            read_addr       <= 9'd0;
+            read_bank_index <= 2'd0;
+            select_port     <= 3'd0;
+            select_slot     <= 2'd0;
+        end else begin
+            read_addr       <= turn_copy[8:0];
+            read_bank_index <= turn_copy[10:9];
+            select_port     <= turn;
+            select_slot     <= turn_copy[12:11];
+        end
     end
 
     integer c;
@@ -224,11 +236,17 @@ module atw_tel_meta (
     // Every descriptor writes the entry at the write index, and only a
     // request moves the index on. The capture unit's slot select then stays
     // off the write enables of the queue.
-    always @(posedge core_clk)
-        for (c = 0; c < 8; c = c + 1)
-            if (eg_desc_valid[c])
-                copy_queue[{c[2:0], queue_wr[c][1:0]}] <= {md_request_slot[2*c +: 2],
-                                                           eg_head[11*c +: 11]};
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            for (c = 0; c < 32; c = c + 1)
+                copy_queue[c] <= 13'd0;
+        end else begin
+            for (c = 0; c < 8; c = c + 1)
+                if (eg_desc_valid[c])
+                    copy_queue[{c[2:0], queue_wr[c][1:0]}] <= {md_request_slot[2*c +: 2],
+                                                               eg_head[11*c +: 11]};
+        end
+    end
 
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
@@ -266,8 +284,13 @@ module atw_tel_meta (
         end
     end
 
-    always @(posedge core_clk)
-        md_data <= bank_data[0][103:0] | bank_data[1][103:0] | bank_data[2][103:0];
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            md_data <= 104'd0;
+        end else begin
+            md_data <= bank_data[0][103:0] | bank_data[1][103:0] | bank_data[2][103:0];
+        end
+    end
 
 `ifndef SYNTHESIS
     // =========================================================================

@@ -127,14 +127,24 @@ module atw_tel_stage (
         end
     end
 
-    always @(posedge core_clk) begin
-        obs_len    <= eg_len;
-        obs_head   <= eg_head;
-        obs_ready  <= eg_ready;
-        obs_eop    <= eg_eop;
-        obs_data   <= eg_data;
-        obs_record <= tel_record;
-        obs_cut    <= tel_cut;
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            obs_len    <= 96'd0;
+            obs_head   <= 88'd0;
+            obs_ready  <= 8'd0;
+            obs_eop    <= 8'd0;
+            obs_data   <= 1024'd0;
+            obs_record <= 1024'd0;
+            obs_cut    <= 8'd0;
+        end else begin
+            obs_len    <= eg_len;
+            obs_head   <= eg_head;
+            obs_ready  <= eg_ready;
+            obs_eop    <= eg_eop;
+            obs_data   <= eg_data;
+            obs_record <= tel_record;
+            obs_cut    <= tel_cut;
+        end
     end
 
     // =========================================================================
@@ -213,15 +223,26 @@ module atw_tel_stage (
         end
     end
 
-    always @(posedge core_clk) begin
-        vd_port    <= dg_vd_tag[3:1];
-        vd_slot    <= dg_vd_tag[0];
-        vd_release <= dg_vd_release;
-        vd_bin     <= dg_vd_bin;
-        vd_new     <= dg_vd_new;
-        vd_noentry <= dg_vd_noentry;
-        done_port  <= rq_done_port;
-        done_slot  <= {read_high, rq_done_slot};
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            vd_port    <= 3'd0;
+            vd_slot    <= 1'b0;
+            vd_release <= 1'b0;
+            vd_bin     <= 6'd0;
+            vd_new     <= 1'b0;
+            vd_noentry <= 1'b0;
+            done_port  <= 3'd0;
+            done_slot  <= 2'd0;
+        end else begin
+            vd_port    <= dg_vd_tag[3:1];
+            vd_slot    <= dg_vd_tag[0];
+            vd_release <= dg_vd_release;
+            vd_bin     <= dg_vd_bin;
+            vd_new     <= dg_vd_new;
+            vd_noentry <= dg_vd_noentry;
+            done_port  <= rq_done_port;
+            done_slot  <= {read_high, rq_done_slot};
+        end
     end
 
     // =========================================================================
@@ -346,25 +367,44 @@ module atw_tel_stage (
         end
     end
 
-    always @(posedge core_clk) begin
-        take_port    <= turn;
-        take_slot    <= ev_slot[2*turn +: 2];
-        take_hop     <= ev_hop_latency[turn];
-        take_in_port <= ev_in_port[turn];
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            take_port       <= 3'd0;
+            take_slot       <= 2'd0;
+            take_hop        <= 32'd0;
+            take_in_port    <= 3'd0;
+            meta_port       <= 3'd0;
+            meta_slot       <= 2'd0;
+            meta_hop        <= 32'd0;
+            meta_in_port    <= 3'd0;
+            take_meta       <= 96'd0;
+            dg_ev_flow_hash <= 32'd0;
+            dg_ev_path_crc  <= 32'd0;
+            dg_ev_latency   <= 32'd0;
+            dg_ev_port      <= 3'd0;
+            dg_ev_in_port   <= 3'd0;
+            dg_ev_tag       <= 8'd0;
+            event_slot      <= 2'd0;
+        end else begin
+            take_port    <= turn;
+            take_slot    <= ev_slot[2*turn +: 2];
+            take_hop     <= ev_hop_latency[turn];
+            take_in_port <= ev_in_port[turn];
 
-        meta_port    <= take_port;
-        meta_slot    <= take_slot;
-        meta_hop     <= take_hop;
-        meta_in_port <= take_in_port;
-        take_meta    <= event_meta[{take_port, take_slot}];
+            meta_port    <= take_port;
+            meta_slot    <= take_slot;
+            meta_hop     <= take_hop;
+            meta_in_port <= take_in_port;
+            take_meta    <= event_meta[{take_port, take_slot}];
 
-        dg_ev_flow_hash <= take_meta[31:0];
-        dg_ev_path_crc  <= take_meta[63:32];
-        dg_ev_latency   <= take_meta[95:64] + meta_hop;
-        dg_ev_port      <= meta_port;
-        dg_ev_in_port   <= meta_in_port;
-        dg_ev_tag       <= {4'd0, meta_port, meta_slot[0]};
-        event_slot      <= meta_slot;
+            dg_ev_flow_hash <= take_meta[31:0];
+            dg_ev_path_crc  <= take_meta[63:32];
+            dg_ev_latency   <= take_meta[95:64] + meta_hop;
+            dg_ev_port      <= meta_port;
+            dg_ev_in_port   <= meta_in_port;
+            dg_ev_tag       <= {4'd0, meta_port, meta_slot[0]};
+            event_slot      <= meta_slot;
+        end
     end
 
     // =========================================================================
@@ -454,13 +494,19 @@ module atw_tel_stage (
     reg read_kept;
     reg read_kept_late;
 
-    always @(posedge core_clk) begin
-        read_kept      <= (rd_word >= 5'd3) &&
-                          ({1'b0, rd_word} < content_end[{rd_port, read_high, rd_slot}]);
-        read_kept_late <= read_kept;
-        rd_data        <= {32{read_kept_late}} &
-                          (port_rd_data[0] | port_rd_data[1] | port_rd_data[2] | port_rd_data[3] |
-                           port_rd_data[4] | port_rd_data[5] | port_rd_data[6] | port_rd_data[7]);
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            read_kept      <= 1'b0;
+            read_kept_late <= 1'b0;
+            rd_data        <= 32'd0;
+        end else begin
+            read_kept      <= (rd_word >= 5'd3) &&
+                              ({1'b0, rd_word} < content_end[{rd_port, read_high, rd_slot}]);
+            read_kept_late <= read_kept;
+            rd_data        <= {32{read_kept_late}} &
+                              (port_rd_data[0] | port_rd_data[1] | port_rd_data[2] | port_rd_data[3] |
+                               port_rd_data[4] | port_rd_data[5] | port_rd_data[6] | port_rd_data[7]);
+        end
     end
 
 `ifndef SYNTHESIS

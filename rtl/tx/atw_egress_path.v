@@ -86,14 +86,24 @@ module atw_egress_path (
             reg        port_aligned;
 
             (* keep *)
-            always @(posedge core_clk) begin
-                port_switch_id <= cfg_switch_id;
-                port_hop_limit <= cfg_hop_limit;
-                port_sink      <= cfg_sink_mask[p];
-                port_max_frame <= cfg_max_frame;
-                port_cycle     <= cycle_count;
-                port_tod       <= tod_ns[31:0];
-                port_aligned   <= tod_aligned;
+            always @(posedge core_clk or posedge rst_core) begin
+                if (rst_core) begin
+                    port_switch_id <= 16'd0;
+                    port_hop_limit <= 4'd0;
+                    port_sink      <= 1'b0;
+                    port_max_frame <= 12'd0;
+                    port_cycle     <= 32'd0;
+                    port_tod       <= 32'd0;
+                    port_aligned   <= 1'b0;
+                end else begin
+                    port_switch_id <= cfg_switch_id;
+                    port_hop_limit <= cfg_hop_limit;
+                    port_sink      <= cfg_sink_mask[p];
+                    port_max_frame <= cfg_max_frame;
+                    port_cycle     <= cycle_count;
+                    port_tod       <= tod_ns[31:0];
+                    port_aligned   <= tod_aligned;
+                end
             end
 
             atw_egress_port #(.PORT(p)) u_port (

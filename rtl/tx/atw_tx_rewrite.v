@@ -156,16 +156,24 @@ module atw_tx_rewrite #(
     wire [127:0] head_word  = queue_read ? queue1 : queue0;
     wire         queue_take = eg_valid && accept_queue && !tx_held;
 
-    always @(posedge core_clk) begin
-        if (take_first) begin
-            first_word   <= eg_data;
-            first_tagged <= (eg_data[103:96] == 8'h81) && (eg_data[111:104] == 8'h00);
-            first_shim   <= (eg_data[103:96] == 8'h88) && (eg_data[111:104] == 8'hB5);
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            first_word   <= 128'd0;
+            first_tagged <= 1'b0;
+            first_shim   <= 1'b0;
+            queue0       <= 128'd0;
+            queue1       <= 128'd0;
+        end else begin
+            if (take_first) begin
+                first_word   <= eg_data;
+                first_tagged <= (eg_data[103:96] == 8'h81) && (eg_data[111:104] == 8'h00);
+                first_shim   <= (eg_data[103:96] == 8'h88) && (eg_data[111:104] == 8'hB5);
+            end
+            if (queue_take && !queue_write)
+                queue0 <= eg_data;
+            if (queue_take && queue_write)
+                queue1 <= eg_data;
         end
-        if (queue_take && !queue_write)
-            queue0 <= eg_data;
-        if (queue_take && queue_write)
-            queue1 <= eg_data;
     end
 
     wire queue_clear = (state == S_IDLE) || (state == S_DRAIN);
@@ -254,13 +262,21 @@ module atw_tx_rewrite #(
         end
     end
 
-    always @(posedge core_clk) begin
-        if (eg_desc_valid) begin
-            answer_len     <= eg_len;
-            answer_class   <= eg_class;
-            answer_in_port <= eg_in_port;
-            answer_stamp   <= eg_stamp;
-            answer_qdepth  <= eg_qdepth;
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            answer_len     <= 12'd0;
+            answer_class   <= 2'd0;
+            answer_in_port <= 3'd0;
+            answer_stamp   <= 32'd0;
+            answer_qdepth  <= 16'd0;
+        end else begin
+            if (eg_desc_valid) begin
+                answer_len     <= eg_len;
+                answer_class   <= eg_class;
+                answer_in_port <= eg_in_port;
+                answer_stamp   <= eg_stamp;
+                answer_qdepth  <= eg_qdepth;
+            end
         end
     end
 
@@ -268,17 +284,28 @@ module atw_tx_rewrite #(
     wire start_desc = take_desc;
 
     // latency pipeline, three cycles after the descriptor
-    always @(posedge core_clk) begin
-        if (take_desc) begin
-            frame_len     <= answer_len;
-            frame_class   <= answer_class;
-            frame_in_port <= answer_in_port;
-            ingress_stamp <= answer_stamp;
-            frame_qdepth  <= answer_qdepth;
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            frame_len     <= 12'd0;
+            frame_class   <= 2'd0;
+            frame_in_port <= 3'd0;
+            ingress_stamp <= 32'd0;
+            frame_qdepth  <= 16'd0;
+            stamp_diff    <= 32'd0;
+            hop_latency   <= 32'd0;
+            ingress_time  <= 32'd0;
+        end else begin
+            if (take_desc) begin
+                frame_len     <= answer_len;
+                frame_class   <= answer_class;
+                frame_in_port <= answer_in_port;
+                ingress_stamp <= answer_stamp;
+                frame_qdepth  <= answer_qdepth;
+            end
+            stamp_diff   <= egress_stamp - ingress_stamp;
+            hop_latency  <= (stamp_diff << 3) + (stamp_diff << 1) + {22'd0, egress_sum};
+            ingress_time <= egress_pin_tod - hop_latency;
         end
-        stamp_diff   <= egress_stamp - ingress_stamp;
-        hop_latency  <= (stamp_diff << 3) + (stamp_diff << 1) + {22'd0, egress_sum};
-        ingress_time <= egress_pin_tod - hop_latency;
     end
 
     // =========================================================================
@@ -326,19 +353,30 @@ module atw_tx_rewrite #(
     // room below 24 and below 20 bytes, decoded to keep them off the carry chains
     wire        size_small = (size_room[11:5] == 7'd0);
 
-    always @(posedge core_clk) begin
-        if (state == S_PARSE) begin
-            is_tagged  <= vlan_tagged;
-            has_shim   <= shim_seen;
-            shim_byte2 <= shim_b2;
-            shim_byte3 <= shim_b3;
-        end
-        if (state == S_CHECK) begin
-            shim_good <= (shim_byte2[7:4] == 4'd1) && !hop_room[4] &&
-                         (stack_end <= {1'b0, frame_len});
-            at_limit  <= hop_room[4] || (hop_room[3:0] == 4'd0);
-            over_new  <= size_room[12] || (size_small && !(size_room[4] && size_room[3]));
-            over_push <= size_room[12] || (size_small && !(size_room[4] && (size_room[3] || size_room[2])));
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            is_tagged  <= 1'b0;
+            has_shim   <= 1'b0;
+            shim_byte2 <= 8'd0;
+            shim_byte3 <= 8'd0;
+            shim_good  <= 1'b0;
+            at_limit   <= 1'b0;
+            over_new   <= 1'b0;
+            over_push  <= 1'b0;
+        end else begin
+            if (state == S_PARSE) begin
+                is_tagged  <= vlan_tagged;
+                has_shim   <= shim_seen;
+                shim_byte2 <= shim_b2;
+                shim_byte3 <= shim_b3;
+            end
+            if (state == S_CHECK) begin
+                shim_good <= (shim_byte2[7:4] == 4'd1) && !hop_room[4] &&
+                             (stack_end <= {1'b0, frame_len});
+                at_limit  <= hop_room[4] || (hop_room[3:0] == 4'd0);
+                over_new  <= size_room[12] || (size_small && !(size_room[4] && size_room[3]));
+                over_push <= size_room[12] || (size_small && !(size_room[4] && (size_room[3] || size_room[2])));
+            end
         end
     end
 
@@ -403,14 +441,26 @@ module atw_tx_rewrite #(
         endcase
     end
 
-    always @(posedge core_clk) begin
-        if (state == S_DECIDE) begin
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            frame_mode  <= 3'd0;
+            prefix_last <= 3'd0;
+            last_dword  <= 10'd0;
+            middle_last <= 3'd0;
+            out_len     <= 12'd0;
+        end else if (state == S_DECIDE) begin
             frame_mode  <= mode;
             prefix_last <= is_tagged ? 3'd3 : 3'd2;
             last_dword  <= frame_len[11:2] - (frame_len[1:0] == 2'd0);
             middle_last <= (mode == M_FLAG) ? 3'd0 : 3'd4;
             out_len     <= frame_len + len_step;
+        end
+    end
 
+    // The pass and strip modes clear the header as a synchronous reset, so
+    // it takes no rst_core as well.
+    always @(posedge core_clk) begin
+        if (state == S_DECIDE) begin
             case (mode)
                 M_NEW: begin
                     header_dword <= {4'd1, cfg_hop_limit, 8'h10, 8'hB5, 8'h88};

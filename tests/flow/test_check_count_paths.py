@@ -136,3 +136,21 @@ def test_seeds_ask_for_net_timing(tmp_path):
     for seed in (1, 2, 3, 4):
         command = (tmp_path / "pnr" / f"seed{seed}" / "command.txt").read_text()
         assert "--report" in command and "--detailed-timing-report" in command
+        assert "count_place.py" not in command and "count_route.py" not in command
+
+
+def test_seeds_with_count_routes(tmp_path):
+    tools = tmp_path / "bin"
+    tools.mkdir()
+    fake = tools / "nextpnr-ecp5"
+    fake.write_text("#!/bin/sh\nexit 1\n")
+    fake.chmod(0o755)
+    environment = dict(os.environ, PATH=f"{tools}{os.pathsep}{os.environ['PATH']}")
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "flow", "pnr_seeds.py"),
+                             "--json", "none.json", "--lpf", "none.lpf", "--out", str(tmp_path / "pnr"),
+                             "--seeds", "1", "2", "3", "4", "--count-routes"],
+                            capture_output=True, text=True, cwd=ROOT, env=environment)
+    assert result.returncode == 1
+    command = (tmp_path / "pnr" / "seed1" / "command.txt").read_text()
+    assert "--pre-place" in command and "count_place.py" in command
+    assert "--pre-route" in command and "count_route.py" in command

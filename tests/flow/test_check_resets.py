@@ -1,0 +1,58 @@
+# =============================================================================
+#  test_check_resets.py   Reset checker fails on unreset flip-flops
+# =============================================================================
+import json
+import os
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+
+ALLOW = "^u_keep\\.  kept for the test\n"
+
+
+def flop(clock, reset):
+    connections = {"CLK": [clock], "LSR": [reset], "CE": ["1"], "DI": [9], "Q": [10]}
+    return {"type": "TRELLIS_FF", "parameters": {}, "connections": connections}
+
+
+def netlist(cells):
+    nets = {"core_clk": {"bits": [2]}, "pkt_clk": {"bits": [3]}, "rst_core": {"bits": [4]},
+            "tx_clk": {"bits": [5]}}
+    return {"modules": {"atwater_top": {"cells": cells, "netnames": nets}}}
+
+
+def run(tmp_path, cells, allow=ALLOW):
+    design = tmp_path / "atwater.json"
+    design.write_text(json.dumps(netlist(cells)))
+    allow_path = tmp_path / "no_reset.txt"
+    allow_path.write_text(allow)
+    return subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "check_resets.py"),
+                           str(design), str(allow_path)], capture_output=True, text=True)
+
+
+def test_every_flop_reset(tmp_path):
+    cells = {"u_a.q_TRELLIS_FF_Q": flop(2, 4), "u_keep.q_TRELLIS_FF_Q": flop(2, "0"),
+             "u_tx.q_TRELLIS_FF_Q": flop(5, "0")}
+    result = run(tmp_path, cells)
+    assert result.returncode == 0 and "resets: passed" in result.stdout
+
+
+def test_unreset_core_flop(tmp_path):
+    cells = {"u_a.q_TRELLIS_FF_Q": flop(2, "0"), "u_keep.q_TRELLIS_FF_Q": flop(2, "0")}
+    result = run(tmp_path, cells)
+    assert result.returncode == 1 and "1 without a reset: u_a.q" in result.stdout
+
+
+def test_unreset_pkt_flop(tmp_path):
+    cells = {"u_b.q_TRELLIS_FF_Q": flop(3, "0"), "u_keep.q_TRELLIS_FF_Q": flop(2, "0")}
+    assert run(tmp_path, cells).returncode == 1
+
+
+def test_unused_allow_pattern(tmp_path):
+    result = run(tmp_path, {"u_a.q_TRELLIS_FF_Q": flop(2, 4)})
+    assert result.returncode == 1 and "matches nothing" in result.stdout
+
+
+def test_no_flops(tmp_path):
+    assert run(tmp_path, {}).returncode == 1

@@ -989,6 +989,14 @@ verdict, and the new and no-entry flags on released ones, since they are
 report flags. The counter pulses are summed and compared at every idle point
 and at the end.
 
+The checker also counts, at the end of every cycle, the events that await
+their verdicts, from the offers accepted and the verdicts seen at the ports.
+The count must never exceed 31. Outside a pkt_clk reset and its clear, an
+offer may be refused only if 27 or more events awaited their verdicts in one
+of the five cycles before it, because the room flag of the event FIFO can lag
+by five writes. Every ERROR line that the RTL prints to the simulator log is
+a miss.
+
 Keys are built by solving the CRC of the table hash or the Bloom key for
 chosen output bits, because the CRC is affine in its input. This places keys
 in one candidate set pair, in one Bloom word, or on the same eight Bloom bits
@@ -1034,7 +1042,25 @@ pktreset    pkt_clk reset in a stream offered in every cycle, no acceptance
             within four cycles of the assertion or during the 2,048-cycle
             clear, one verdict per accepted event, event in the first cycle
             that dg_ev_accept rises
+tagfull     Path changes of 512 flows offered in every cycle up to the insert
+            rotation and through the scrub after it, then a pkt_clk reset
+            with 30 events awaiting verdicts, at least 50 offers refused with
+            31 events awaiting and no verdict leaving
 ==========  =================================================================
+
+The verdict output has no stall, so no case can hold the verdicts back.
+They are slowed only by maintenance tokens, which take every other pkt_clk
+slot while a sweep or a scrub is due. tagfull uses the scrub after the insert
+rotation, in which the verdicts come three or four core cycles apart while
+every offer waits, and the queue meets its limit 102 times with an offer
+refused and no verdict leaving. A tag queue flag moved from 30 to 31 (M011
+in ``tests/mutations.tsv``) lets 32 events await their verdicts. The count
+at the ports shows this in hazard, table16k, noroom, pktreset and tagfull,
+and the unit's own check reports it in table16k, noroom and tagfull. With
+that flag, the oldest tag is overwritten only if two verdicts come five or
+more cycles apart while 29 or more events wait and an offer is pending. At
+the clock rates of the specification this does not happen, and with that
+flag no verdict of any case carries a wrong tag.
 
 8.2 Stage
 ~~~~~~~~~
@@ -1079,8 +1105,7 @@ planted the same way and fired neither, so no case shows why those slots are
 left out. The digest unit reports a tag queue of more than 31 events, and a
 full flag planted at 32 failed hazard, table16k, noroom and pktreset of the
 digest bench. Neither plant is kept in ``tests/mutations.tsv``. The flag
-moved to 31 is kept there as M011, which no digest bench case catches and
-which is listed as a miss.
+moved to 31 is kept there as M011 (section 8.1).
 
 The cases are listed below.
 
@@ -1148,22 +1173,17 @@ corereset   Request in the first cycle after a core reset, numbering from
 ~~~~~~~~~~~
 
 All three benches together take under one minute. The last run of ``make
--C tests/unit/tel all`` ended with ``tel: 19 passed, 2 failed``. The two
-failures are these.
-
-* report/powerup. The first five requests, taken one to five cycles after
-  the power-up reset, were dropped although the buffer was empty, and only
-  three of them gave a REPORT_DROP pulse, so the numbering gap of five
-  exceeds the counter. The specification drops requests for ten cycles after
-  a release of rst_bridge, but says nothing of the kind for por_core and
-  por_bridge, and the gap must equal the counter in either reading.
-* stage/burst. On port 6, copy 122 (last word at cycle 2037) got neither an
-  event nor a DIGEST_DROP pulse, and copy 123, whose descriptor followed two
-  cycles later, got a releasing verdict but no report request. Both slots of
-  the port then stay busy and every later copy on it is dropped.
+-C tests/unit/tel all`` ended with ``tel: 24 passed, 0 failed`` in 25 s with
+two jobs, the Verilator builds included.
 
 Each bench was shown to fail once on a scratch copy whose expected values
-were broken (digest bin, stage report word 3, report sequence number).
+were broken (digest bin, stage report word 3, report sequence number). The
+queue checks of section 8.1 were seen to fail on scratch copies of
+atw_digest_top with the tag queue flag moved. At 31 the count reached 32 in
+hazard, table16k, noroom, pktreset and tagfull, and the ERROR lines of the
+unit's own check were misses in three of them. At 25 the same five cases
+refused offers with fewer than 27 events awaiting verdicts. At 29 only
+tagfull failed, because its queue no longer reached 31.
 
 8.5 Limits
 ~~~~~~~~~~

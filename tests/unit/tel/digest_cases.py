@@ -2,6 +2,7 @@
 # =============================================================================
 #  digest_cases.py   Digest unit stimulus and check against the model
 # =============================================================================
+import bisect
 import copy
 import json
 import os
@@ -30,6 +31,14 @@ CLEAR_CORE = int(2048 * tb.PKT_NS / tb.CORE_NS)
 RESET_SEEN = 4
 # verdict and rotate pulse alignment, core cycles
 SLACK = 3
+# events that may await their verdicts, and the event FIFO mark with the
+# writes its registered room flag can lag
+TAG_QUEUE = 31
+EVENT_HIGH = 27
+ROOM_LAG = 5
+# cases that must meet a full queue with an offer and no verdict at least
+# this often
+HELD_FULL = {"tagfull": 50}
 
 
 # =============================================================================
@@ -428,6 +437,38 @@ def case_pktreset(rng):
     return stim
 
 
+def case_tagfull(rng):
+    """Events offered in every cycle through the scrub that follows the
+    insert rotation, when the events get every other pkt_clk slot and the
+    verdicts come three or four cycles apart, then a pkt_clk reset with the
+    queue full."""
+    stim = Stimulus("tagfull")
+    unit = tm.TelemetryUnit()
+    flows = [Flow(rng.getrandbits(32), rng.randrange(8), rng.randrange(8), [], 0)
+             for _ in range(512)]
+
+    # every event a path change, so that each report inserts into the Bloom filter
+    def change(flow):
+        path = random_path(rng, rng.choice([1, 2, 3]))
+        latency = rng.choice([800, 3000, 20000, 700000])
+        stim.event(flow.flow_hash, flow.port, flow.in_port, path, latency)
+        unit.event(make_event(flow.flow_hash, flow.port, flow.in_port, path, latency))
+
+    # up to the rotation, then about twice what the scrub lets through
+    while unit.bloom.rotations == 0:
+        change(rng.choice(flows))
+    for _ in range(2000):
+        change(rng.choice(flows))
+    stim.op(OP_IDLE)
+
+    # reset 300 cycles into a stream, then events from the end of the clear
+    stim.op(OP_PKT_RST, 300, 40)
+    for _ in range(400):
+        change(rng.choice(flows))
+    stim.op(OP_IDLE)
+    return stim
+
+
 CASES = {
     "random": case_random,
     "hazard": case_hazard,
@@ -438,6 +479,7 @@ CASES = {
     "table16k": case_table16k,
     "noroom": case_noroom,
     "pktreset": case_pktreset,
+    "tagfull": case_tagfull,
 }
 
 
@@ -482,6 +524,44 @@ def load_stimulus(directory):
             elif code == OP_MODEL:
                 markers.setdefault(position, []).append(int(words[1], 16))
     return events, interval, markers
+
+
+class QueueTrace:
+    """Events accepted and not yet answered by a verdict, counted at the
+    ports at the end of every cycle, and the refused offers against it."""
+
+    def __init__(self, accepts, refused, verdicts):
+        steps = {}
+        for cycle in accepts.values():
+            steps[cycle] = steps.get(cycle, 0) + 1
+        for verdict in verdicts:
+            steps[verdict[0]] = steps.get(verdict[0], 0) - 1
+        self.cycles = sorted(steps)
+        self.levels = []
+        level = 0
+        for cycle in self.cycles:
+            level += steps[cycle]
+            self.levels.append(level)
+        self.answered = {verdict[0] for verdict in verdicts}
+        self.refused = sorted({cycle for cycle, _ in refused})
+
+    def at(self, cycle):
+        """Count at the end of ``cycle``."""
+        index = bisect.bisect_right(self.cycles, cycle) - 1
+        return self.levels[index] if index >= 0 else 0
+
+    def peak(self):
+        return max(self.levels, default=0)
+
+    def over(self, limit):
+        return [(cycle, level) for cycle, level in zip(self.cycles, self.levels)
+                if level > limit]
+
+    def held(self):
+        """Cycles in which an offer was refused with the queue full and no
+        verdict leaving, so that only the full flag held it off."""
+        return sum(1 for cycle in self.refused
+                   if self.at(cycle - 1) == TAG_QUEUE and cycle not in self.answered)
 
 
 def expected_verdict(verdict):
@@ -536,6 +616,42 @@ def check(name, directory):
     accepted = sorted(accepts)
     misses.check(len(verdicts) == len(accepted),
                  "%d events accepted, %d verdicts" % (len(accepted), len(verdicts)))
+
+    # tag queue bound at the ports
+    queue = QueueTrace(accepts, refused, verdicts)
+    over = queue.over(TAG_QUEUE)
+    if over:
+        misses.add("more than %d events awaiting their verdicts in %d cycles, %d at cycle %d"
+                   % (TAG_QUEUE, len(over), over[0][1], over[0][0]))
+
+    # refusals outside a reset and its clear need a full event FIFO or queue
+    excused = [(0, min(accepts.values(), default=end))]
+    for window in windows:
+        excused.append((window[0], min((cycle for cycle in accepts.values()
+                                        if cycle > window[1]), default=end)))
+    early = [cycle for cycle in queue.refused
+             if not any(low <= cycle <= high for low, high in excused)
+             and max(queue.at(cycle - back) for back in range(1, ROOM_LAG + 1)) < EVENT_HIGH]
+    if early:
+        misses.add("%d offers refused with fewer than %d events awaiting verdicts, first at "
+                   "cycle %d" % (len(early), EVENT_HIGH, early[0]))
+
+    # a case built to fill the queue must meet it full with an offer waiting
+    held = queue.held()
+    if name in HELD_FULL:
+        misses.check(held >= HELD_FULL[name],
+                     "offer refused at a full queue with no verdict in %d cycles, want %d"
+                     % (held, HELD_FULL[name]))
+
+    # checks of the RTL itself
+    simulator_log = os.path.join(directory, "sim.log")
+    if not os.path.exists(simulator_log):
+        misses.add("no simulator log")
+    else:
+        with open(simulator_log) as handle:
+            for text in handle:
+                if text.startswith("ERROR"):
+                    misses.add("RTL: " + text.strip())
 
     # epoch of each accepted event relative to the resets
     def epoch_of(accept_cycle, verdict_cycle):
@@ -693,8 +809,9 @@ def check(name, directory):
     misses.check(checked > 0 and len(accepted) >= floor * len(events),
                  "only %d of %d events accepted" % (len(accepted), len(events)))
 
-    summary = "%d offered, %d accepted, %d verdicts checked, %d in flight at a reset" % (
-        len(events), len(accepted), checked, uncertain)
+    summary = ("%d offered, %d accepted, %d verdicts checked, %d in flight at a reset, "
+               "queue peak %d, held full %d" % (
+                   len(events), len(accepted), checked, uncertain, queue.peak(), held))
     return misses, summary
 
 

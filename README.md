@@ -101,7 +101,7 @@ it.
 | Netlist smoke test | passes | met, smoke case passes on the synth_ecp5 netlist in Verilator (748 s, 721 s of it the build) | `make netlist`, c4bc37e; `runs/sim-netlist.rst` section 5 |
 | Protocol models (Rumur) | pass | both pass, all seven fault variants caught | `make model`, 3e2fd3d; `runs/murphi.rst` |
 | Pin and bank plan | every port on its planned pin and standard | met, 154 pins | `make pincheck`, c78c9bc |
-| Planted faults | each caught | **not met**: 9 of 11 caught (M009 the receive port's reset count held at zero, added by hand; M010 the arbiter's slot ring, caught by the proof), M006 shown equivalent, M011 (the digest tag queue flag moved from 30 to 31) not caught and listed (known issue 20) | `make mutate` in CI, 06850dc |
+| Planted faults | each caught | 10 of 11 caught (M009 the receive port's reset count held at zero, added by hand; M010 the arbiter's slot ring, caught by the proof; M011 the digest tag queue flag moved from 30 to 31, added by hand, caught by the digest bench's count of events awaiting verdicts), M006 shown equivalent and kept listed | `make mutate` in CI, 06850dc; M005 to M008 and M011 by `mutate.py run --only`, 91f04e2 |
 
 The routed results of the whole device are given below (Fmax in MHz, the
 best and worst routed seed of each run). Runs 1 to 6 are the image without
@@ -353,11 +353,3 @@ Each entry gives the reason. Numbers refer to this list only.
     lead, but one of three records misses it by one tx_clk cycle when the
     descriptor and the first grant both take their longest times (Egress
     Path chapter, section 3.2). That combination was not simulated.
-20. **The digest bench does not drive the tag queue past its full flag.**
-    The tag queue's full flag is registered from a count of 30 so that the
-    count stops at 31 (66c7a20). With the flag moved to 31 (planted fault
-    M011) the queue can reach 32 and overwrite its oldest tag, but no digest
-    bench case catches it: at full rate the verdicts never leave the two
-    cycles without a drain that this needs. A flag moved to 32 is caught by
-    four cases. `scripts/mutate.py` reports M011 as listed and fails once a
-    check catches it.

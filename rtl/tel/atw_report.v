@@ -301,15 +301,11 @@ module atw_report (
     // idle with no commit pending, which also undoes a cut report, a flush
     // and rst_core. It is not reset, so that a request in the first cycle
     // after rst_core sees the real value.
-    always @(posedge core_clk or posedge rst_core) begin
-        if (rst_core) begin
-            reserve_end <= 14'd0;
-        end else begin
-            if (admit)
-                reserve_end <= reserve_end + {8'd0, rq_words};
-            else if (!busy && !write_commit)
-                reserve_end <= commit_ptr;
-        end
+    always @(posedge core_clk) begin
+        if (admit)
+            reserve_end <= reserve_end + {8'd0, rq_words};
+        else if (!busy && !write_commit)
+            reserve_end <= commit_ptr;
     end
 
     // Free space is one cycle old, which can only understate it, because an
@@ -317,14 +313,9 @@ module atw_report (
     // 8,192 to a 14-bit value is an inversion of its top bit.
     reg [13:0] read_bin;
 
-    always @(posedge core_clk or posedge rst_core) begin
-        if (rst_core) begin
-            read_bin   <= 14'd0;
-            free_words <= 14'd0;
-        end else begin
-            read_bin   <= read_bin_core;
-            free_words <= (read_bin - reserve_end) ^ BUFFER_WORDS;
-        end
+    always @(posedge core_clk) begin
+        read_bin   <= read_bin_core;
+        free_words <= (read_bin - reserve_end) ^ BUFFER_WORDS;
     end
 
     wire [31:0] header = {8'hA5, 6'd0, kind, 7'd0, restart_flag, 2'd0, length};

@@ -571,11 +571,15 @@ module atw_tx_rewrite #(
     // has been taken and its record built, while its last dwords are still
     // being written. A request always waits until its answer has been used.
     reg  request_open;
+    reg  grant_window;
     wire frame_tail = input_done && !rec_wait && (state >= S_STRIP) && (state <= S_REST);
 
+    // grant_window holds (state == S_IDLE) || frame_tail, registered from
+    // the next values, so that take_grant is one LUT from four flops. Its
+    // request flop sits near the buffer, and the decode in front of it had
+    // made the worst core_clk path of the whole device.
     assign pop_word   = step && word_ends;
-    assign take_grant = grant_pending && fifo_room && !request_open &&
-                        ((state == S_IDLE) || frame_tail);
+    assign take_grant = grant_pending && fifo_room && !request_open && grant_window;
 
     // a grant met while draining an abandoned frame is answered at once
     assign answer_none_in_drain = (state == S_DRAIN) && !input_done && grant_pending &&
@@ -631,13 +635,19 @@ module atw_tx_rewrite #(
             input_done_next = 1'b0;
     end
 
+    wire rec_wait_next = start_desc || (rec_wait && !rec_build && !rec_cut);
+
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
             state        <= S_IDLE;
+            grant_window <= 1'b1;
             accept_first <= 1'b0;
             accept_queue <= 1'b0;
         end else begin
             state        <= state_next;
+            grant_window <= (state_next == S_IDLE) ||
+                            (input_done_next && !rec_wait_next &&
+                             (state_next >= S_STRIP) && (state_next <= S_REST));
             accept_first <= !input_done_next && (state_next == S_FIRST);
             accept_queue <= !input_done_next && (state_next > S_FIRST) &&
                             !(queue0_next && queue1_next);
@@ -785,5 +795,22 @@ module atw_tx_rewrite #(
             ev_parity_err     <= rest_step && at_last && perr_seen;
         end
     end
+
+    // ---------------------------------------------------------------------
+    //  Simulation checks
+    // ---------------------------------------------------------------------
+`ifndef SYNTHESIS
+    reg reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always @(posedge rst_core)
+        reset_seen <= 1'b1;
+
+    always @(posedge core_clk)
+        if (reset_seen && !rst_core && grant_window != ((state == S_IDLE) || frame_tail))
+            $display("ERROR atw_tx_rewrite %0d: grant window %b, state %0d and frame tail %b disagree at %0t",
+                     PORT, grant_window, state, frame_tail, $time);
+`endif
 
 endmodule

@@ -99,6 +99,26 @@ module atw_tel_capture #(
                      F_TAIL    = 3'd5;
 
     // =========================================================================
+    //  Metadata input
+    // =========================================================================
+    // The metadata read crosses the device from the shared unit, and is
+    // registered here on arrival rather than there.
+    reg        md_in_valid;
+    reg  [1:0] md_in_slot;
+    reg  [7:0] md_in_fields;
+
+    always @(posedge core_clk or posedge rst_core)
+        if (rst_core)
+            md_in_valid <= 1'b0;
+        else
+            md_in_valid <= md_valid;
+
+    always @(posedge core_clk) begin
+        md_in_slot   <= md_slot;
+        md_in_fields <= md_fields;
+    end
+
+    // =========================================================================
     //  Slot state
     // =========================================================================
     reg [3:0]  busy;
@@ -108,6 +128,7 @@ module atw_tel_capture #(
     reg [3:0]  cut;
     reg [3:0]  lost;
     reg [3:0]  pdone;
+    reg [3:0]  claimed;
     reg [3:0]  pc_due;
     reg [3:0]  ev_sent;
     reg [3:0]  ev_open;
@@ -174,18 +195,28 @@ module atw_tel_capture #(
     reg       iface_meta;
     reg [4:0] iface_limit;
 
-    // The free slot is registered from the next busy mask. It also drives
-    // the metadata unit, and a select shared with that unit would be placed
-    // between the two and pull the slot state across the device.
+    // A copy takes its slot in the cycle after its descriptor. The slot is
+    // registered at the descriptor from the next busy mask, which already
+    // frees a slot that ends in that cycle, so the copy finds the same slots
+    // free as if it were taken at once, and the slot state meets no select
+    // before the slot flags. free_any and free_slot carry the same pick to
+    // the metadata unit on nets of their own.
     reg        free_any;
     reg [1:0]  free_slot;
     wire [3:0] busy_next;
 
-    // A slot with nothing left to report is freed at once, and a walk still
-    // running for it stops after the step of that cycle. Its last three writes
-    // can still land after the slot is taken again, but only in key or path
-    // words that the next copy's own walk rewrites before any request.
+    reg        desc_late;
+    reg  [8:0] desc_len;
+
+    // A slot with nothing left to report is freed at once, a clean one once
+    // its walk has ended. A walk still running for a cut or lost slot stops
+    // after the step of that cycle. Its last three writes can still land
+    // after the slot is taken again, but only in key or path words that the
+    // next copy's own walk rewrites before any request.
     wire [3:0] free_now;
+
+    wire       alloc      = desc_late && iface_has_slot;
+    wire [1:0] alloc_slot = iface_slot;
 
     // A record may come in the cycle of the next descriptor. It belongs to
     // the copy before, whose slot the iface registers still name.
@@ -193,21 +224,12 @@ module atw_tel_capture #(
     wire rec_here  = tel_rec_valid && iface_has_slot;
     wire rec_write = rec_here && !tel_cut;
 
-    // A slot that ends cleanly in the cycle of a descriptor is taken at
-    // once, because the registered free slot sees it a cycle late and at the
-    // telemetry rate that cycle can cost a copy. Cut and lost slots are left
-    // out, since the walker may still be stopping on them.
-    wire [3:0] free_clean = free_now & ~cut & ~lost;
-    wire       slot_ready = free_any || (free_clean != 4'd0);
-    wire [1:0] alloc_slot = free_any ? free_slot : lowest(free_clean);
-
-    wire alloc = eg_desc_valid && slot_ready;
-
     // frame lengths above 511 bytes reach beyond every dword the walk visits
     wire [8:0] len_kept = (eg_len[11:9] != 3'd0) ? 9'd511 : eg_len[8:0];
 
-    assign md_request      = alloc;
-    assign md_request_slot = alloc_slot;
+    // the metadata unit pairs these with its own copy of the descriptor
+    assign md_request      = free_any;
+    assign md_request_slot = free_slot;
 
     // =========================================================================
     //  Postcard sampler
@@ -258,94 +280,61 @@ module atw_tel_capture #(
             ring[wptr[3:0]] <= eg_data;
 
     // =========================================================================
-    //  Record queue
+    //  Record store
     // =========================================================================
     // The staging RAM has one write port, which the walker always gets
-    // first. A record enters place 3 and moves down to place 0, from which
-    // its words 3 to 6 are written in cycles that the walker leaves free. A
-    // slot is not freed while its record waits, so no more than four records
-    // ever wait and the queue cannot overflow.
-    reg  [127:0] record_place [0:3];
-    reg  [3:0]   place_valid;
-    reg  [1:0]   place_slot [0:3];
-    reg  [1:0]   record_word;
+    // first. A record is kept in a distributed RAM by slot, and its words 3
+    // to 6 are written, one record at a time, in cycles that the walker
+    // leaves free. A slot is not freed while its record waits, so no entry
+    // is written again before it has been copied.
+    //
+    // Every record is written, so that the write enable is a flip-flop. A
+    // record of a copy without a slot goes to the upper half, which is never
+    // read, and one with tel_cut to its own slot, which reports nothing.
+    reg  [127:0] record_store [0:7];
     reg  [3:0]   record_pending;
+    reg          record_busy;
+    reg  [1:0]   record_slot;
+    reg  [1:0]   record_word;
 
     // Declared ahead of the record port, which reads it.
     reg          p1_valid;
 
-    wire record_port = place_valid[0] && !p1_valid;
+    wire record_port = record_busy && !p1_valid;
     wire record_done = record_port && (record_word == 2'd3);
 
-    // place i takes the record above it when it is empty or empties now
-    wire [2:0] record_move;
-    assign record_move[0] = place_valid[1] && (!place_valid[0] || record_done);
-    assign record_move[1] = place_valid[2] && (!place_valid[1] || record_move[0]);
-    assign record_move[2] = place_valid[3] && (!place_valid[2] || record_move[1]);
-
-    always @(posedge core_clk) begin
-        if (rec_write)
-            record_place[3] <= tel_record;
-        if (record_move[2])
-            record_place[2] <= record_place[3];
-        if (record_move[1])
-            record_place[1] <= record_place[2];
-        if (record_move[0])
-            record_place[0] <= record_place[1];
-    end
+    always @(posedge core_clk)
+        if (tel_rec_valid)
+            record_store[{!iface_has_slot, iface_slot}] <= tel_record;
 
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
-            place_valid   <= 4'd0;
-            place_slot[0] <= 2'd0;
-            place_slot[1] <= 2'd0;
-            place_slot[2] <= 2'd0;
-            place_slot[3] <= 2'd0;
-            record_word   <= 2'd0;
             record_pending <= 4'd0;
+            record_busy    <= 1'b0;
+            record_slot    <= 2'd0;
+            record_word    <= 2'd0;
         end else begin
             // slots whose record is not yet in the staging RAM, a register
-            // so that the decode of the places stays off the walk and the
-            // request offer
+            // so that the record writer stays off the walk and the request
+            // offer
             if (record_done)
-                record_pending[place_slot[0]] <= 1'b0;
+                record_pending[record_slot] <= 1'b0;
             if (rec_write)
                 record_pending[iface_slot] <= 1'b1;
 
-            if (rec_write) begin
-                place_valid[3] <= 1'b1;
-                place_slot[3]  <= iface_slot;
-            end else if (record_move[2]) begin
-                place_valid[3] <= 1'b0;
-            end
-
-            if (record_move[2]) begin
-                place_valid[2] <= 1'b1;
-                place_slot[2]  <= place_slot[3];
-            end else if (record_move[1]) begin
-                place_valid[2] <= 1'b0;
-            end
-
-            if (record_move[1]) begin
-                place_valid[1] <= 1'b1;
-                place_slot[1]  <= place_slot[2];
-            end else if (record_move[0]) begin
-                place_valid[1] <= 1'b0;
-            end
-
-            if (record_move[0]) begin
-                place_valid[0] <= 1'b1;
-                place_slot[0]  <= place_slot[1];
-                record_word    <= 2'd0;
+            if (!record_busy) begin
+                record_busy <= (record_pending != 4'd0);
+                record_slot <= lowest(record_pending);
+                record_word <= 2'd0;
             end else if (record_port) begin
-                place_valid[0] <= !record_done;
-                record_word    <= record_word + 2'd1;
+                record_busy <= !record_done;
+                record_word <= record_word + 2'd1;
             end
         end
     end
 
     // record bytes in report order
-    wire [127:0] record_out   = record_place[0];
+    wire [127:0] record_out   = record_store[{1'b0, record_slot}];
     wire [31:0]  record_dword = record_out[32*record_word +: 32];
     wire [31:0]  record_value = {record_dword[7:0], record_dword[15:8],
                                  record_dword[23:16], record_dword[31:24]};
@@ -371,17 +360,20 @@ module atw_tel_capture #(
     reg [4:0]  pbase;
     reg [1:0]  pkey;
     reg [3:0]  path_left;
+    reg        path_end;
+    reg [6:0]  src;
 
     reg [1:0]  p1_slot;
     reg [4:0]  p1_word;
-    // The dword, the halfword before it, the protocol and the format of a
-    // walk write are registered as they are, and the report word is formed
-    // from them in the write cycle, so that the ring read and the walk
-    // decode end at flip-flops.
+    // The dword, the halfword before it, the protocol, its port test and
+    // the format of a walk write are registered as they are, and the report
+    // word is formed from them in the write cycle, so that the ring read and
+    // the walk decode end at flip-flops.
     reg [2:0]  p1_format;
     reg [31:0] p1_dword;
     reg [15:0] p1_prev;
     reg [7:0]  p1_proto;
+    reg        p1_ports_ok;
 
     wire [3:0] need = busy & ~pdone & ~cut & ~lost;
 
@@ -395,9 +387,30 @@ module atw_tel_capture #(
     reg [8:0]  next_len;
     reg [4:0]  next_base;
 
-    wire [3:0] waiting      = need & ~({3'd0, proc_busy} << proc_slot);
+    // The fields of the pick are combined by an AND-OR with the one-hot
+    // oldest slot, as the offer fields are, so that no index decode and 4:1
+    // select follow the age compare. claimed is set when a walk starts and
+    // stands for pdone and the slot being walked in one flip-flop.
+    wire [3:0] waiting      = busy & ~claimed & ~cut & ~lost;
+    wire [3:0] waiting_pick = oldest(waiting, older);
     wire       waiting_any  = (waiting != 4'd0);
-    wire [1:0] waiting_slot = index_of(oldest(waiting, older));
+
+    reg  [1:0] pick_slot;
+    reg  [8:0] pick_len;
+    reg  [4:0] pick_base;
+    integer    w;
+
+    always @(*) begin
+        pick_slot = waiting_any ? 2'd0 : alloc_slot;
+        pick_len  = waiting_any ? 9'd0 : desc_len;
+        pick_base = waiting_any ? 5'd0 : wptr;
+        for (w = 0; w < 4; w = w + 1)
+            if (waiting_pick[w]) begin
+                pick_slot = pick_slot | w[1:0];
+                pick_len  = pick_len  | slot_len[w];
+                pick_base = pick_base | slot_base[w];
+            end
+    end
 
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
@@ -407,15 +420,21 @@ module atw_tel_capture #(
             next_base   <= 5'd0;
         end else begin
             next_valid  <= waiting_any || alloc;
-            next_slot   <= waiting_any ? waiting_slot : alloc_slot;
-            next_len    <= waiting_any ? slot_len[waiting_slot]  : len_kept;
-            next_base   <= waiting_any ? slot_base[waiting_slot] : wptr;
+            next_slot   <= pick_slot;
+            next_len    <= pick_len;
+            next_base   <= pick_base;
         end
     end
 
     // The pick is a cycle old, so it starts only while its slot still needs
     // a walk. A slot given up in that cycle delays the next walk by one.
     wire start = !proc_busy && next_valid && need[next_slot];
+
+    // The end of a walk reaches pdone a cycle later through walk_done, so
+    // that the walk decode stays off the slot flags. The slot is claimed
+    // from its start, so the pick of the next walk never takes it again.
+    reg        walk_done;
+    reg  [1:0] walk_done_slot;
 
     // pos follows q one step ahead, so that the ring read is not part of
     // the loop that picks the next dword
@@ -461,7 +480,7 @@ module atw_tel_capture #(
     assign keep = proc_busy ? pos : (next_valid ? next_base : wptr);
 
     wire        avail    = beyond || !ring_dist[4];
-    wire        aborted  = cut[proc_slot] || lost[proc_slot] || free_now[proc_slot];
+    wire        aborted  = cut[proc_slot] || lost[proc_slot];
     wire        no_dword = (phase == PH_SPLIT) || (phase == PH_JUMP);
     wire        advance  = proc_busy &&
                            ((phase == PH_SPLIT) ? split_ready :
@@ -537,7 +556,7 @@ module atw_tel_capture #(
                 do_write    = 1'b1;
                 write_index = 5'd7 + key_words + {1'b0, path_index};
                 format      = F_PATH;
-                if (path_left == 4'd0) begin
+                if (path_end) begin
                     next_phase = PH_KEY;
                     next_step  = 4'd0;
                     next_q     = ebase;
@@ -624,20 +643,17 @@ module atw_tel_capture #(
     wire take_proto = (phase == PH_KEY) && (step == (pkey == KEY_IPV6 ? 4'd0 : 4'd1)) &&
                       (pkey == KEY_IPV4 || pkey == KEY_IPV6);
 
-    // first key dword, e + 2 for IPv6: 3, the tag, the shim and its records
+    // first key dword less the tag, e + 2 for IPv6: 3, the shim and its
+    // records
     wire        split_shim = slot_shim[proc_slot];
     wire [6:0]  key_base   = {1'b0, split_shim ? slot_hops[proc_slot] : 4'd0, 2'b00} +
-                             {4'd0, 3'd3 + {2'd0, split_shim} + {2'd0, vlan_tagged} +
+                             {4'd0, 3'd3 + {2'd0, split_shim} +
                                     ((slot_key_type[proc_slot] == KEY_IPV6) ? 3'd2 : 3'd0)};
 
-    // pos and the walk tests after a step are selected by q_src from values
-    // formed for every source of the next dword from registers alone, so
-    // that the decode of the walk state meets only a select before the
-    // flip-flops. A step of one, two or four dwords moves to the next ring
-    // word when it leaves the word of q.
-    wire [6:0] q_inc1 = q + 7'd1;
-    wire [6:0] q_inc2 = q + 7'd2;
-    wire [6:0] q_inc4 = q + 7'd4;
+    // q, pos, left, the ring distance and the walk tests after a step are
+    // selected by src from values formed for every source of the next dword
+    // from registers alone. A step of one, two or four dwords moves to the
+    // next ring word when it leaves the word of q.
     wire [6:0] q_vlan = vlan_tagged ? 7'd5 : 7'd4;
     wire [6:0] plen_dwords = plen[8:2];
     wire       plen_part   = (plen[1:0] != 2'd0);
@@ -653,12 +669,53 @@ module atw_tel_capture #(
         end
     endfunction
 
-    wire [2:0] tests_inc1  = tests_of(q_inc1, plen_dwords, plen_part);
-    wire [2:0] tests_inc2  = tests_of(q_inc2, plen_dwords, plen_part);
-    wire [2:0] tests_inc4  = tests_of(q_inc4, plen_dwords, plen_part);
-    wire [2:0] tests_vlan  = tests_of(q_vlan, plen_dwords, plen_part);
-    wire [2:0] tests_ebase = tests_of(ebase, plen_dwords, plen_part);
-    wire [2:0] tests_ports = tests_of(ports_dword, plen_dwords, plen_part);
+    // The tests after a step are taken from left, the frame length in
+    // dwords less q, against the step size, and those of the three jump
+    // targets are registered before their jump, so that no adder or compare
+    // chain lies behind the walk decode. The tag and the ports dword are
+    // known a cycle before their jump. The first key dword is known only
+    // from the metadata decision, so its tests are registered from key_base
+    // with and without the tag, and the tag picks one at the jump.
+    reg  [7:0] left;
+    reg  [6:0] key_base_late;
+    reg  [2:0] tests_vlan;
+    reg  [2:0] tests_ports;
+    reg  [2:0] tests_untagged;
+    reg  [2:0] tests_tagged;
+    reg  [7:0] left_vlan;
+    reg  [7:0] left_ports;
+    reg  [7:0] left_untagged;
+    reg  [7:0] left_tagged;
+
+    wire [7:0] plen_left = {1'b0, plen_dwords};
+
+    always @(posedge core_clk) begin
+        key_base_late  <= key_base;
+        tests_vlan     <= tests_of(q_vlan, plen_dwords, plen_part);
+        tests_ports    <= tests_of(ports_dword, plen_dwords, plen_part);
+        tests_untagged <= tests_of(key_base_late, plen_dwords, plen_part);
+        tests_tagged   <= tests_of(key_base_late + 7'd1, plen_dwords, plen_part);
+        left_vlan      <= plen_left - {1'b0, q_vlan};
+        left_ports     <= plen_left - {1'b0, ports_dword};
+        left_untagged  <= plen_left - {1'b0, key_base_late};
+        left_tagged    <= plen_left - {1'b0, key_base_late} - 8'd1;
+    end
+
+    // left against a step of one, two or four, written out bit by bit so
+    // that synthesis forms no compare chain. left is negative beyond the
+    // frame.
+    wire       more1 = !left[7] && (left[6:1] != 6'd0);
+    wire       more2 = !left[7] && ((left[6:2] != 5'd0) || (left[1:0] == 2'd3));
+    wire       more4 = !left[7] && ((left[6:3] != 4'd0) || (left[2] && left[1:0] != 2'd0));
+    wire       at1   = (left == 8'd1);
+    wire       at2   = (left == 8'd2);
+    wire       at4   = (left == 8'd4);
+
+    wire [2:0] tests_inc1  = {more1, at1, !more1 && !(at1 && plen_part)};
+    wire [2:0] tests_inc2  = {more2, at2, !more2 && !(at2 && plen_part)};
+    wire [2:0] tests_inc4  = {more4, at4, !more4 && !(at4 && plen_part)};
+    wire [2:0] tests_ebase = vlan_tagged ? tests_tagged : tests_untagged;
+    wire [7:0] left_ebase  = vlan_tagged ? left_tagged : left_untagged;
 
     wire [4:0] pos_next_word   = pos + 5'd1;
     wire [4:0] pos_vlan        = pbase + 5'd1;
@@ -675,57 +732,77 @@ module atw_tel_capture #(
     wire [4:0] dist_vlan       = ring_dist_base - 5'd1;
     wire [4:0] dist_ebase      = ring_dist_base - ebase[6:2];
     wire [4:0] dist_ports      = ring_dist_base - ports_dword[6:2];
-    wire       jump_src        = (q_src == Q_VLAN) || (q_src == Q_EBASE) || (q_src == Q_PORTS);
+    wire       jump_src        = src[Q_VLAN] || src[Q_EBASE] || src[Q_PORTS];
     wire       inc1_next_word  = (q[1:0] == 2'd3);
     wire       inc2_next_word  = q[1];
 
-    reg [4:0] step_pos;
-    reg [4:0] step_dist;
-    reg       step_whole;
-    reg       step_partial;
-    reg       step_beyond;
+    // The source of the next dword is registered one-hot a step ahead, from
+    // the walk state that the step leads to, so that the selects below meet
+    // a flip-flop rather than the walk decode. q_src remains its definition.
+    reg  [2:0] src_after;
+
+    function [2:0] key_source;
+        input [1:0] key_type;
+        input [3:0] key_step;
+        begin
+            key_source = Q_KEEP;
+            if (key_type == KEY_IPV4)
+                case (key_step)
+                    4'd0:                   key_source = Q_INC2;
+                    4'd1, 4'd2, 4'd3, 4'd5: key_source = Q_INC1;
+                    4'd4:                   key_source = Q_PORTS;
+                    default:                key_source = Q_KEEP;
+                endcase
+            else if (key_type == KEY_IPV6)
+                key_source = (key_step <= 4'd8) ? Q_INC1 : Q_KEEP;
+        end
+    endfunction
 
     always @(*) begin
-        step_pos  = pos;
-        step_dist = dist_same_word;
-        {step_whole, step_partial, step_beyond} = {whole, partial, beyond};
-        case (q_src)
-            Q_INC1: begin
-                if (inc1_next_word) begin
-                    step_pos  = pos_next_word;
-                    step_dist = dist_next_word;
-                end
-                {step_whole, step_partial, step_beyond} = tests_inc1;
-            end
-            Q_INC2: begin
-                if (inc2_next_word) begin
-                    step_pos  = pos_next_word;
-                    step_dist = dist_next_word;
-                end
-                {step_whole, step_partial, step_beyond} = tests_inc2;
-            end
-            Q_INC4: begin
-                step_pos  = pos_next_word;
-                step_dist = dist_next_word;
-                {step_whole, step_partial, step_beyond} = tests_inc4;
-            end
-            Q_VLAN: begin
-                step_pos  = pos_vlan;
-                step_dist = dist_vlan;
-                {step_whole, step_partial, step_beyond} = tests_vlan;
-            end
-            Q_EBASE: begin
-                step_pos  = pos_ebase;
-                step_dist = dist_ebase;
-                {step_whole, step_partial, step_beyond} = tests_ebase;
-            end
-            Q_PORTS: begin
-                step_pos  = pos_ports;
-                step_dist = dist_ports;
-                {step_whole, step_partial, step_beyond} = tests_ports;
-            end
-            default: ;
+        case (phase)
+            PH_HEAD:  src_after = (q[1] == 1'b0) ? Q_INC1 : Q_KEEP;
+            PH_SPLIT: src_after = (slot_shim[proc_slot] && (slot_hops[proc_slot] != 4'd0)) ?
+                                  Q_VLAN : Q_EBASE;
+            PH_JUMP:  src_after = !path_next ? key_source(pkey, 4'd0) :
+                                  path_end   ? Q_EBASE : Q_INC4;
+            PH_PATH:  src_after = path_end ? key_source(pkey, 4'd0) :
+                                  (path_left == 4'd1) ? Q_EBASE : Q_INC4;
+            default:  src_after = key_source(pkey, step + 4'd1);
         endcase
+    end
+
+    reg [6:0] step_q;
+    reg [4:0] step_pos;
+    reg [7:0] step_left;
+    reg [4:0] step_dist;
+    reg [2:0] step_tests;
+
+    wire [4:0] pos_inc1  = inc1_next_word ? pos_next_word  : pos;
+    wire [4:0] pos_inc2  = inc2_next_word ? pos_next_word  : pos;
+    wire [4:0] dist_inc1 = inc1_next_word ? dist_next_word : dist_same_word;
+    wire [4:0] dist_inc2 = inc2_next_word ? dist_next_word : dist_same_word;
+
+    always @(*) begin
+        step_q     = ({7{src[Q_KEEP]}}  & q)                 | ({7{src[Q_INC1]}}  & (q + 7'd1)) |
+                     ({7{src[Q_INC2]}}  & (q + 7'd2))        | ({7{src[Q_INC4]}}  & (q + 7'd4)) |
+                     ({7{src[Q_VLAN]}}  & q_vlan)            | ({7{src[Q_EBASE]}} & ebase)      |
+                     ({7{src[Q_PORTS]}} & ports_dword);
+        step_pos   = ({5{src[Q_KEEP]}}  & pos)               | ({5{src[Q_INC1]}}  & pos_inc1)   |
+                     ({5{src[Q_INC2]}}  & pos_inc2)          | ({5{src[Q_INC4]}}  & pos_next_word) |
+                     ({5{src[Q_VLAN]}}  & pos_vlan)          | ({5{src[Q_EBASE]}} & pos_ebase)  |
+                     ({5{src[Q_PORTS]}} & pos_ports);
+        step_left  = ({8{src[Q_KEEP]}}  & left)              | ({8{src[Q_INC1]}}  & (left - 8'd1)) |
+                     ({8{src[Q_INC2]}}  & (left - 8'd2))     | ({8{src[Q_INC4]}}  & (left - 8'd4)) |
+                     ({8{src[Q_VLAN]}}  & left_vlan)         | ({8{src[Q_EBASE]}} & left_ebase) |
+                     ({8{src[Q_PORTS]}} & left_ports);
+        step_dist  = ({5{src[Q_KEEP]}}  & dist_same_word)    | ({5{src[Q_INC1]}}  & dist_inc1)  |
+                     ({5{src[Q_INC2]}}  & dist_inc2)         | ({5{src[Q_INC4]}}  & dist_next_word) |
+                     ({5{src[Q_VLAN]}}  & dist_vlan)         | ({5{src[Q_EBASE]}} & dist_ebase) |
+                     ({5{src[Q_PORTS]}} & dist_ports);
+        step_tests = ({3{src[Q_KEEP]}}  & {whole, partial, beyond}) |
+                     ({3{src[Q_INC1]}}  & tests_inc1)        | ({3{src[Q_INC2]}}  & tests_inc2) |
+                     ({3{src[Q_INC4]}}  & tests_inc4)        | ({3{src[Q_VLAN]}}  & tests_vlan) |
+                     ({3{src[Q_EBASE]}} & tests_ebase)       | ({3{src[Q_PORTS]}} & tests_ports);
     end
 
     always @(posedge core_clk or posedge rst_core) begin
@@ -748,7 +825,13 @@ module atw_tel_capture #(
             pbase       <= 5'd0;
             pkey        <= 2'd0;
             path_left   <= 4'd0;
+            path_end    <= 1'b0;
+            walk_done   <= 1'b0;
+            walk_done_slot <= 2'd0;
+            src         <= 7'd1 << Q_INC1;
         end else if (!proc_busy) begin
+            walk_done  <= 1'b0;
+            src        <= 7'd1 << Q_INC1;
             // loaded while idle whether or not the walk starts
             proc_busy  <= start;
             proc_slot  <= next_slot;
@@ -764,12 +847,15 @@ module atw_tel_capture #(
             // slot state off the walk enables
             if (aborted || (advance && finish))
                 proc_busy <= 1'b0;
+            walk_done      <= aborted || (advance && finish);
+            walk_done_slot <= proc_slot;
 
             // e + IHL, a cycle after IHL and two before it is needed
             ports_dword <= ebase + {3'd0, ihl};
 
             if (advance) begin
-                q     <= next_q;
+                q     <= step_q;
+                src   <= 7'd1 << src_after;
                 phase <= next_phase;
                 step  <= next_step;
                 if (!no_dword)
@@ -777,14 +863,16 @@ module atw_tel_capture #(
                 if (phase == PH_HEAD && q[1:0] == 2'd3)
                     vlan_tagged <= tag_seen;
                 if (phase == PH_SPLIT) begin
-                    ebase     <= key_base;
+                    ebase     <= key_base_late + {6'd0, vlan_tagged};
                     pkey      <= slot_key_type[proc_slot];
                     path_left <= slot_hops[proc_slot] - 4'd1;
+                    path_end  <= (slot_hops[proc_slot] == 4'd1);
                     path_next <= slot_shim[proc_slot] && (slot_hops[proc_slot] != 4'd0);
                 end
                 if (phase == PH_PATH) begin
                     path_index <= path_index + 4'd1;
                     path_left  <= path_left - 4'd1;
+                    path_end   <= (path_left == 4'd1);
                 end
                 if (take_ihl)
                     ihl <= ihl_seen;
@@ -806,6 +894,7 @@ module atw_tel_capture #(
             whole          <= 1'b0;
             partial        <= 1'b1;
             beyond         <= 1'b1;
+            left           <= 8'd0;
             split_ready    <= 1'b0;
         end else begin
             write_seen  <= write_word;
@@ -817,14 +906,14 @@ module atw_tel_capture #(
                 whole          <= (next_len[8:2] != 7'd0);
                 partial        <= (next_len[8:2] == 7'd0);
                 beyond         <= (next_len[8:2] == 7'd0) && (next_len[1:0] == 2'd0);
+                left           <= {1'b0, next_len[8:2]};
             end else begin
                 ring_dist_base <= ring_dist_base_now;
                 if (advance) begin
                     ring_dist <= step_dist;
                     dist_owed <= jump_src && write_seen;
-                    whole     <= step_whole;
-                    partial   <= step_partial;
-                    beyond    <= step_beyond;
+                    {whole, partial, beyond} <= step_tests;
+                    left      <= step_left;
                 end else begin
                     ring_dist <= dist_same_word;
                     dist_owed <= 1'b0;
@@ -842,6 +931,7 @@ module atw_tel_capture #(
             p1_dword  <= 32'd0;
             p1_prev   <= 16'd0;
             p1_proto  <= 8'd0;
+            p1_ports_ok <= 1'b0;
         end else begin
             p1_valid  <= advance && do_write;
             p1_slot   <= proc_slot;
@@ -850,6 +940,7 @@ module atw_tel_capture #(
             p1_dword  <= dword;
             p1_prev   <= prev;
             p1_proto  <= proto;
+            p1_ports_ok <= (proto == 8'd6) || (proto == 8'd17);
         end
     end
 
@@ -857,7 +948,6 @@ module atw_tel_capture #(
     wire [7:0] p1_b1 = p1_dword[15:8];
     wire [7:0] p1_b2 = p1_dword[23:16];
     wire [7:0] p1_b3 = p1_dword[31:24];
-    wire       p1_ports_ok = (p1_proto == 8'd6) || (p1_proto == 8'd17);
 
     reg [31:0] write_value;
 
@@ -883,7 +973,7 @@ module atw_tel_capture #(
     // word is written while an outstanding report reads it.
     wire       stage_write = p1_valid || record_port;
     wire [6:0] stage_row   = p1_valid ? {p1_slot, p1_word}
-                                      : {place_slot[0], 3'd0, record_word} + 7'd3;
+                                      : {record_slot, 3'd0, record_word} + 7'd3;
     wire [31:0] stage_in   = p1_valid ? write_value : record_value;
 
     (* ram_style = "block", no_rw_check *)
@@ -1011,13 +1101,15 @@ module atw_tel_capture #(
             end
     end
 
-    // hop latency and ingress port of the record, read only for the event
-    reg [34:0] event_hop [0:3];
+    // hop latency and ingress port of the record, read only for the event,
+    // written like the record store
+    reg [34:0] event_hop [0:7];
 
     always @(posedge core_clk)
-        if (rec_here)
-            event_hop[iface_slot] <= {tel_record[71:64], tel_record[79:72],
-                                      tel_record[87:80], tel_record[95:88], tel_record[22:20]};
+        if (tel_rec_valid)
+            event_hop[{!iface_has_slot, iface_slot}] <=
+                {tel_record[71:64], tel_record[79:72], tel_record[87:80], tel_record[95:88],
+                 tel_record[22:20]};
 
     // The stage takes a port only in its own turn, eight cycles apart, so
     // an offer one cycle old and a take one cycle late are both safe.
@@ -1036,8 +1128,8 @@ module atw_tel_capture #(
         end else begin
             ev_ready          <= ev_now;
             ev_slot           <= ev_now_slot;
-            ev_hop_latency    <= event_hop[ev_now_slot][34:3];
-            ev_in_port        <= event_hop[ev_now_slot][2:0];
+            ev_hop_latency    <= event_hop[{1'b0, ev_now_slot}][34:3];
+            ev_in_port        <= event_hop[{1'b0, ev_now_slot}][2:0];
             rq_offer          <= offer_now;
             rq_offer_slot     <= offer_slot;
             rq_offer_postcard <= offer_postcard;
@@ -1050,8 +1142,10 @@ module atw_tel_capture #(
     // =========================================================================
     //  Slot control
     // =========================================================================
+    // A clean slot also waits for the end of its walk, so that only a cut
+    // or lost slot stops a walk.
     assign free_now = busy & meta & last & rec & ~rq_out & ~record_pending &
-                      (cut | lost | (ev_sent & ~ev_open & ~dg_due & ~pc_due));
+                      (cut | lost | (pdone & ev_sent & ~ev_open & ~dg_due & ~pc_due));
 
     // verdicts of a port come in event order, and its events leave oldest
     // first, so a verdict belongs to the oldest slot still waiting for one
@@ -1066,32 +1160,36 @@ module atw_tel_capture #(
     // last word the walk can visit, with the tag assumed: e is at most
     // 4 + 1 + 4 x hops, and the key reaches e + 11 (IPv6) or e + 16 (IPv4).
     // 4 x hops is whole words, so the rest is divided by four alone.
-    wire       md_shim     = md_fields[6];
+    wire       md_shim     = md_in_fields[6];
 
     // digest report content ends after the key and the path, at 17 + hops
     // for IPv6 and 11 + hops otherwise, and its length in 8-word blocks
-    wire [5:0] key_end     = (md_fields[1:0] == KEY_IPV6) ? 6'd17 : 6'd11;
-    wire [2:0] key_blocks  = (md_fields[1:0] == KEY_IPV6) ? (md_fields[5] ? 3'd4 : 3'd3) :
-                             (md_fields[5:2] > 4'd13) ? 3'd4 :
-                             (md_fields[5:2] > 4'd5)  ? 3'd3 : 3'd2;
+    wire [5:0] key_end     = (md_in_fields[1:0] == KEY_IPV6) ? 6'd17 : 6'd11;
+    wire [2:0] key_blocks  = (md_in_fields[1:0] == KEY_IPV6) ? (md_in_fields[5] ? 3'd4 : 3'd3) :
+                             (md_in_fields[5:2] > 4'd13) ? 3'd4 :
+                             (md_in_fields[5:2] > 4'd5)  ? 3'd3 : 3'd2;
 
-    wire [2:0] limit_key   = (md_fields[1:0] == KEY_IPV6) ? (md_shim ? 3'd4 : 3'd3) :
-                             (md_fields[1:0] == KEY_IPV4) ? 3'd5 : 3'd1;
-    wire [4:0] limit_word  = {1'b0, md_shim ? md_fields[5:2] : 4'd0} + {2'd0, limit_key};
+    wire [2:0] limit_key   = (md_in_fields[1:0] == KEY_IPV6) ? (md_shim ? 3'd4 : 3'd3) :
+                             (md_in_fields[1:0] == KEY_IPV4) ? 3'd5 : 3'd1;
+    wire [4:0] limit_word  = {1'b0, md_shim ? md_in_fields[5:2] : 4'd0} + {2'd0, limit_key};
 
     // The next value of the stop flag after a cycle without a descriptor.
     // The key limit is taken from the registered metadata, so that the
     // metadata bus and the limit sum stay off the flag: in the first cycle
     // after the metadata arrives the flag leaves past_key out, and one word
-    // beyond the key limit can still be written.
-    wire [4:0] iface_words_next = (take_word && iface_words != 5'd31) ? iface_words + 5'd1
-                                                                      : iface_words;
-    wire       iface_walk_end   = proc_busy && (proc_slot == iface_slot) &&
-                                  (aborted || (advance && finish));
+    // beyond the key limit can still be written. The count after this
+    // cycle's word is compared as the count before it, against the limit
+    // and the limit less one, so that no adder lies in front of the compare.
+    wire       iface_count_up   = take_word && (iface_words != 5'd31);
+    wire       iface_past_next  = iface_count_up ? (iface_words >= iface_limit)
+                                                 : (iface_words > iface_limit);
+    // In the cycle of the take the slot flags still belong to the copy
+    // before, so only the ring and the key limit count.
     wire       iface_stop_next  = !eg_desc_valid &&
-                                  (lost[iface_slot] || overflow || pdone[iface_slot] ||
-                                   iface_walk_end ||
-                                   (iface_meta && (iface_words_next > iface_limit)));
+                                  (overflow ||
+                                   (!desc_late && (lost[iface_slot] || pdone[iface_slot] ||
+                                                   (walk_done && walk_done_slot == iface_slot))) ||
+                                   (iface_meta && iface_past_next));
 
     integer s;
 
@@ -1108,6 +1206,7 @@ module atw_tel_capture #(
             cut            <= 4'd0;
             lost           <= 4'd0;
             pdone          <= 4'd0;
+            claimed        <= 4'd0;
             pc_due         <= 4'd0;
             ev_sent        <= 4'd0;
             ev_open        <= 4'd0;
@@ -1123,6 +1222,8 @@ module atw_tel_capture #(
             iface_rec      <= 1'b0;
             iface_has_slot <= 1'b0;
             iface_slot     <= 2'd0;
+            desc_late      <= 1'b0;
+            desc_len       <= 9'd0;
             iface_words    <= 5'd0;
             iface_meta     <= 1'b0;
             iface_limit    <= 5'd0;
@@ -1147,18 +1248,22 @@ module atw_tel_capture #(
             iface_stop <= iface_stop_next;
 
             // copy on the interface
+            desc_late <= eg_desc_valid;
+            if (eg_desc_valid)
+                desc_len <= len_kept;
+
             if (eg_desc_valid) begin
+                iface_has_slot <= (busy_next != 4'b1111);
+                iface_slot     <= lowest(~busy_next);
                 iface_busy     <= 1'b1;
                 iface_last     <= 1'b0;
                 iface_rec      <= 1'b0;
-                iface_has_slot <= slot_ready;
-                iface_slot     <= alloc_slot;
                 iface_words    <= 5'd0;
                 iface_meta     <= 1'b0;
             end else begin
                 if (take_word && iface_words != 5'd31)
                     iface_words <= iface_words + 5'd1;
-                if (md_valid && md_slot == iface_slot) begin
+                if (md_in_valid && md_in_slot == iface_slot) begin
                     iface_meta  <= 1'b1;
                     iface_limit <= limit_word;
                 end
@@ -1191,6 +1296,7 @@ module atw_tel_capture #(
                     cut[s]       <= 1'b0;
                     lost[s]      <= 1'b0;
                     pdone[s]     <= 1'b0;
+                    claimed[s]   <= 1'b0;
                     pc_due[s]    <= 1'b0;
                     ev_sent[s]   <= 1'b0;
                     ev_open[s]   <= 1'b0;
@@ -1198,21 +1304,21 @@ module atw_tel_capture #(
                     rq_out[s]    <= 1'b0;
                 end
 
-                // every slot that is or becomes idle takes the copy's length
-                // and base, which keeps the slot select off their enables
-                if (eg_desc_valid && (!busy[s] || free_clean[s])) begin
-                    slot_len[s]  <= len_kept;
+                // every idle slot takes the copy's length and base, which
+                // keeps the slot select off their enables
+                if (desc_late && !busy[s]) begin
+                    slot_len[s]  <= desc_len;
                     slot_base[s] <= wptr;
                 end
 
-                if (md_valid && md_slot == s[1:0]) begin
+                if (md_in_valid && md_in_slot == s[1:0]) begin
                     meta[s]           <= 1'b1;
-                    slot_dg_end[s]    <= key_end + {2'd0, md_fields[5:2]};
+                    slot_dg_end[s]    <= key_end + {2'd0, md_in_fields[5:2]};
                     slot_dg_blocks[s] <= key_blocks;
-                    slot_key_type[s]  <= md_fields[1:0];
-                    slot_hops[s]      <= md_fields[5:2];
-                    slot_shim[s]      <= md_fields[6];
-                    slot_bad[s]       <= md_fields[7];
+                    slot_key_type[s]  <= md_in_fields[1:0];
+                    slot_hops[s]      <= md_in_fields[5:2];
+                    slot_shim[s]      <= md_in_fields[6];
+                    slot_bad[s]       <= md_in_fields[7];
                 end
 
                 if (iface_slot == s[1:0] && iface_has_slot) begin
@@ -1227,8 +1333,10 @@ module atw_tel_capture #(
                     end
                 end
 
-                if (proc_busy && proc_slot == s[1:0] && (aborted || (advance && finish)))
+                if (walk_done && walk_done_slot == s[1:0] && !(alloc && alloc_slot == s[1:0]))
                     pdone[s] <= 1'b1;
+                if (start && next_slot == s[1:0])
+                    claimed[s] <= 1'b1;
 
                 if (ev_take && ev_slot == s[1:0]) begin
                     ev_sent[s] <= 1'b1;
@@ -1318,7 +1426,11 @@ module atw_tel_capture #(
     reg       iface_md_before;
 
     // slots whose walk has not ended, leaving out one that ends now
-    wire [3:0] walk_open = need & ~({3'd0, proc_busy && advance && finish} << proc_slot);
+    wire [3:0] walk_open = need & ~({3'd0, proc_busy && advance && finish} << proc_slot) &
+                           ~({3'd0, walk_done} << walk_done_slot);
+
+    // a word can come in the cycle of the take, before the count is cleared
+    wire [11:0] seen_base = alloc ? 12'd0 : seen_count[iface_slot];
 
     integer j;
     always @(posedge core_clk or posedge rst_core) begin
@@ -1334,9 +1446,9 @@ module atw_tel_capture #(
             end
             if (take_word && iface_has_slot) begin
                 for (j = 0; j < 16; j = j + 1)
-                    if ({20'd0, seen_count[iface_slot]} + j < 2048)
-                        seen_bytes[iface_slot][{20'd0, seen_count[iface_slot]} + j] <= eg_data[8*j +: 8];
-                seen_count[iface_slot] <= seen_count[iface_slot] + 12'd16;
+                    if ({20'd0, seen_base} + j < 2048)
+                        seen_bytes[iface_slot][{20'd0, seen_base} + j] <= eg_data[8*j +: 8];
+                seen_count[iface_slot] <= seen_base + 12'd16;
             end
             if (rec_here)
                 parity_bad[iface_slot] <= tel_record[25];
@@ -1359,9 +1471,15 @@ module atw_tel_capture #(
                               (ring_dist + {4'd0, dist_owed} != wptr_walk_before + ~pos) ||
                               (ring_dist_base != wptr_walk_before + ~pbase) ||
                               (split_ready != meta_before) ||
+                              (left != {1'b0, plen[8:2]} - {1'b0, q}) ||
                               (pos != pbase + q[6:2])))
                 $display("ERROR atw_tel_capture %0d: registered walk test differs", PORT);
-            if (proc_busy && advance && (step_pos != pbase + next_q[6:2]))
+            if (claimed != (pdone | ({3'd0, proc_busy} << proc_slot) |
+                            ({3'd0, walk_done} << walk_done_slot)))
+                $display("ERROR atw_tel_capture %0d: claimed slots differ", PORT);
+            if (proc_busy && (src != (7'd1 << q_src)))
+                $display("ERROR atw_tel_capture %0d: registered dword source differs", PORT);
+            if (proc_busy && advance && ((step_pos != pbase + next_q[6:2]) || (step_q != next_q)))
                 $display("ERROR atw_tel_capture %0d: next dword source differs", PORT);
             wptr_walk_before <= wptr_walk;
             meta_before      <= meta[proc_slot];
@@ -1374,11 +1492,11 @@ module atw_tel_capture #(
                 $display("ERROR atw_tel_capture %0d: descriptor before the previous walk ended",
                          PORT);
             // the registered stop flag of the interface copy
-            if (iface_busy && iface_has_slot &&
+            if (iface_busy && iface_has_slot && !desc_late &&
                 (iface_stop != (lost[iface_slot] || pdone[iface_slot] || past_key)) &&
                 !(iface_md_before && !iface_stop && past_key))
                 $display("ERROR atw_tel_capture %0d: interface stop flag differs", PORT);
-            iface_md_before <= md_valid && (md_slot == iface_slot) && !eg_desc_valid;
+            iface_md_before <= md_in_valid && (md_in_slot == iface_slot) && !eg_desc_valid;
 
             // an event offer two cycles old is taken only while still due
             if (ev_take && !ev_ok[ev_slot])
@@ -1389,12 +1507,12 @@ module atw_tel_capture #(
                 $display("ERROR atw_tel_capture %0d: more than one slot may request", PORT);
             if (tel_rec_valid && (!iface_busy || iface_rec))
                 $display("ERROR atw_tel_capture %0d: record without a copy", PORT);
-            if (rec_write && place_valid[3] && !record_move[2])
-                $display("ERROR atw_tel_capture %0d: record queue overflow", PORT);
-            // a slot taken in the cycle it ends must be idle in every part
-            if (alloc && busy[alloc_slot] && !free_now[alloc_slot])
+            if (rec_write && record_pending[iface_slot])
+                $display("ERROR atw_tel_capture %0d: record over a waiting record", PORT);
+            // the registered free slot must be idle in every part
+            if (alloc && busy[alloc_slot])
                 $display("ERROR atw_tel_capture %0d: slot %0d taken while busy", PORT, alloc_slot);
-            if (alloc && !free_any && ((proc_busy && proc_slot == alloc_slot) || !pdone[alloc_slot]))
+            if (alloc && proc_busy && proc_slot == alloc_slot)
                 $display("ERROR atw_tel_capture %0d: slot %0d taken before its walk ended",
                          PORT, alloc_slot);
             if (vd_valid && (vd_match == 4'd0))

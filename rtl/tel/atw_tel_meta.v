@@ -37,10 +37,10 @@ module atw_tel_meta (
     // per-copy reads
     input  wire [7:0]   md_request,
     input  wire [15:0]  md_request_slot,
-    output reg          md_valid,
-    output reg  [2:0]   md_port,
-    output reg  [1:0]   md_slot,
-    output reg  [103:0] md_data
+    output wire         md_valid,
+    output wire [2:0]   md_port,
+    output wire [1:0]   md_slot,
+    output wire [103:0] md_data
 );
 
     // =========================================================================
@@ -192,7 +192,8 @@ module atw_tel_meta (
     // Each port reads in its own turn, in copy order from a queue of four
     // {slot, cell} entries, one for each staging slot.
     reg [2:0]  turn;
-    reg [12:0] copy_queue [0:31];
+    reg [10:0] copy_cell  [0:31];
+    reg [1:0]  copy_slot  [0:31];
     reg [2:0]  queue_wr [0:7];
     reg [2:0]  queue_rd [0:7];
     reg        read_valid;
@@ -206,7 +207,7 @@ module atw_tel_meta (
     // turn moves its read index, so the copy stays exact.
     reg [1:0]  turn_rd;
 
-    wire [12:0] turn_copy = copy_queue[{turn, turn_rd}];
+    wire [12:0] turn_copy = {copy_slot[{turn, turn_rd}], copy_cell[{turn, turn_rd}]};
     wire        select    = (queue_wr[turn] != queue_rd[turn]);
 
     // the pick is registered ahead of the RAM, so the data reaches the
@@ -221,26 +222,29 @@ module atw_tel_meta (
     integer c;
     integer p;
 
-    // Every descriptor writes the entry at the write index, and only a
-    // request moves the index on. The capture unit's slot select then stays
-    // off the write enables of the queue.
+    // Every descriptor writes the head cell at the write index. The capture
+    // unit takes its slot in the next cycle, and its registered free slot
+    // and flag are then written there and move the index on, so that only
+    // flip-flops of the capture unit reach the queue.
+    reg [7:0] desc_late;
+
     always @(posedge core_clk)
-        for (c = 0; c < 8; c = c + 1)
+        for (c = 0; c < 8; c = c + 1) begin
             if (eg_desc_valid[c])
-                copy_queue[{c[2:0], queue_wr[c][1:0]}] <= {md_request_slot[2*c +: 2],
-                                                           eg_head[11*c +: 11]};
+                copy_cell[{c[2:0], queue_wr[c][1:0]}] <= eg_head[11*c +: 11];
+            if (desc_late[c])
+                copy_slot[{c[2:0], queue_wr[c][1:0]}] <= md_request_slot[2*c +: 2];
+        end
 
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
             turn       <= 3'd0;
             turn_rd    <= 2'd0;
+            desc_late  <= 8'd0;
             read_en    <= 1'b0;
             read_valid <= 1'b0;
             read_port  <= 3'd0;
             read_slot  <= 2'd0;
-            md_valid   <= 1'b0;
-            md_port    <= 3'd0;
-            md_slot    <= 2'd0;
             for (p = 0; p < 8; p = p + 1) begin
                 queue_wr[p] <= 3'd0;
                 queue_rd[p] <= 3'd0;
@@ -252,22 +256,24 @@ module atw_tel_meta (
             read_en <= select;
             if (select)
                 queue_rd[turn] <= queue_rd[turn] + 3'd1;
+            desc_late <= eg_desc_valid;
             for (p = 0; p < 8; p = p + 1)
-                if (eg_desc_valid[p] && md_request[p])
+                if (desc_late[p] && md_request[p])
                     queue_wr[p] <= queue_wr[p] + 3'd1;
 
             read_valid <= read_en;
             read_port  <= select_port;
             read_slot  <= select_slot;
-
-            md_valid <= read_valid;
-            md_port  <= read_port;
-            md_slot  <= read_slot;
         end
     end
 
-    always @(posedge core_clk)
-        md_data <= bank_data[0][103:0] | bank_data[1][103:0] | bank_data[2][103:0];
+    // The read leaves unregistered and is registered where it is used, in
+    // the stage and in each capture unit, so that the long nets from here
+    // end at flip-flops.
+    assign md_valid = read_valid;
+    assign md_port  = read_port;
+    assign md_slot  = read_slot;
+    assign md_data  = bank_data[0][103:0] | bank_data[1][103:0] | bank_data[2][103:0];
 
 `ifndef SYNTHESIS
     // =========================================================================
@@ -291,7 +297,7 @@ module atw_tel_meta (
             for (q = 0; q < 8; q = q + 1) begin
                 for (e = 0; e < 4; e = e + 1)
                     if (write_en && (e[2:0] < queue_wr[q] - queue_rd[q]) &&
-                        (copy_queue[{q[2:0], queue_rd[q][1:0] + e[1:0]}][10:0] == write_cell))
+                        (copy_cell[{q[2:0], queue_rd[q][1:0] + e[1:0]}] == write_cell))
                         $display("ERROR atw_tel_meta: cell %0d written while port %0d reads it",
                                  write_cell, q);
                 if (eg_desc_valid[q] && (queue_wr[q] - queue_rd[q] == 3'd4))

@@ -182,11 +182,25 @@ module atw_tel_stage (
     );
 
     // hashes and latency sum of every staged copy, by {port, slot}
+    reg         meta_write;
+    reg  [4:0]  meta_row;
+    reg  [95:0] meta_data;
     reg  [95:0] event_meta [0:31];
 
+    always @(posedge core_clk or posedge rst_core)
+        if (rst_core)
+            meta_write <= 1'b0;
+        else
+            meta_write <= md_valid;
+
+    always @(posedge core_clk) begin
+        meta_row  <= {md_port, md_slot};
+        meta_data <= md_data[95:0];
+    end
+
     always @(posedge core_clk)
-        if (md_valid)
-            event_meta[{md_port, md_slot}] <= md_data[95:0];
+        if (meta_write)
+            event_meta[meta_row] <= meta_data;
 
     // =========================================================================
     //  Dispatch registers

@@ -126,7 +126,7 @@ model-stats:
 pnr: synth
 	mkdir -p $(BUILD)/pnr
 	$(PYTHON) flow/pnr_seeds.py --json $(BUILD)/synth/atwater.json --lpf $(LPF) \
-	    --out $(BUILD)/pnr --seeds $(SEEDS)
+	    --out $(BUILD)/pnr --seeds $(SEEDS) --count-routes
 
 # Packs the routed committed seed of the last `make pnr`, whose timing
 # verdict is its own.

@@ -17,6 +17,11 @@
 # The flop of each bit is chosen from the fastest routes in the device graph.
 # A flop packed with a LUT is moved with it by the placer, so every count
 # flop must take its data on M.
+#
+# The TX FIFO's EBR is fixed at the free EBR site nearest the count register.
+# Its read data leaves the EBR without an output register, 4.1 ns after the
+# tx_clk edge, and the placer had put the EBR of some ports near the middle of
+# the device, where the route to the MAC took the rest of the 8 ns period.
 
 import heapq
 import re
@@ -184,6 +189,7 @@ def assign(gray_tile, meta_tile):
 # -----------------------------------------------------------------------------
 #  Tiles and slots
 # -----------------------------------------------------------------------------
+ports_anchor = {}
 for port in range(PORTS):
     pin_x, pin_y = pins[port]
     inward = 1 if pin_x < middle else -1
@@ -207,6 +213,7 @@ for port in range(PORTS):
              f"of its TXC pin ({pin_x}, {pin_y}) with routes of {ROUTE_NS} ns or less")
 
     worst, meta_tile, pairs = chosen
+    ports_anchor[port] = gray_tile
     gray, meta = groups[port]
     claimed.update((gray_tile, meta_tile))
     for gray_name, meta_name, (slot, meta_slot, _) in zip(gray, meta, pairs):
@@ -215,3 +222,31 @@ for port in range(PORTS):
     print(f"count_place: port {port} pin ({pin_x}, {pin_y}), count_gray tile {gray_tile}, "
           f"count_meta tile {meta_tile}, routes {min(delay for _, _, delay in pairs) / 1000:.3f} "
           f"to {worst / 1000:.3f} ns")
+
+# -----------------------------------------------------------------------------
+#  TX FIFO EBRs
+# -----------------------------------------------------------------------------
+ebr_sites = []
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == "DP16KD":
+        location = ctx.getBelLocation(bel)
+        ebr_sites.append((location.x, location.y, str(bel)))
+
+taken = set()
+for cell_name, cell in ctx.cells:
+    if "BEL" in cell.attrs:
+        taken.add(str(cell.attrs["BEL"]))
+for port in range(PORTS):
+    fifo_prefix = f"{PREFIX}g_port[{port}].u_port.u_fifo."
+    rams = sorted(name for name, cell in flops.items() if cell.type == "DP16KD" and name.startswith(fifo_prefix))
+    anchor = ports_anchor[port]
+    for name in rams:
+        free = [site for site in ebr_sites if site[2] not in taken]
+        if not free:
+            fail(f"no free EBR site for {name}")
+        x, y, bel = min(free, key=lambda site: (abs(site[0] - anchor[0]) + abs(site[1] - anchor[1]), site[2]))
+        flops[name].setAttr("BEL", bel)
+        taken.add(bel)
+        print(f"count_place: port {port} TX FIFO EBR {name} at {bel}, "
+              f"{abs(x - anchor[0]) + abs(y - anchor[1])} tiles from the count register")
+

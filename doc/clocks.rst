@@ -461,10 +461,12 @@ of the list matches nothing.
 Floorplan and Stream Width
 --------------------------
 
-The image is placed without a floorplan. A pre-place script that fixes only
-the tx cycle count register of each egress port and its sampling flops next
-to the port's TXC pin (Egress Path chapter, section 3.4) is not yet in the
-flow. A trial that held each pair of
+The image is placed without a floorplan. ``make pnr`` runs a pre-place
+script that fixes the tx cycle count register of each egress port and its
+sampling flops next to the port's TXC pin (Egress Path chapter, section
+3.4), and the port's TX FIFO EBR at the nearest free EBR site, because the
+EBR's read data reaches the MAC without an output register. A pre-route
+script then locks the 32 count routes. A trial that held each pair of
 receive ports and each pair of egress ports in a region between its pins and
 the centre (``flow/floorplan.py``, ``runs/pnr-floorplan-1.rst``) lowered
 core_clk from 89.05 and 83.42 MHz to 77.62 and 70.67 MHz on the same seeds,

@@ -129,7 +129,7 @@ DR-25  low       A postcard copies slot words that hold    Staging reads beyond 
 DR-26  low       The EBR budget counts 207 of 208 with     EBR ceiling of 207 checked at synthesis   Synthesis EBR check (207 of 208,          closed
                  the metadata RAM, and the telemetry       (DR-31), crossings listed in the clock    1bf812d) and the crossing check of
                  crossings were not listed                 plan                                      make pnr on eight routed seeds
-DR-27  medium    A count path of 2.5 ns (6.5 ns) from the  The count reaches count_meta over one     TX bench cases with the count delayed by  open
+DR-27  medium    A count path of 2.5 ns (6.5 ns) from the  The count reaches count_meta over one     TX bench cases with the count delayed by  closed
                  tx cycle count to its first core_clk      net, and the release check holds its      2.5 ns (every record 2.000 ns off,
                  flop makes the age tracker start 2 ns (6  routed arrival to 0.5 to 1.0 ns, within   budget check passes) and 6.5 ns (6.000
                  ns) low and never restart, so every hop   1.5 ns with the 0.5 ns skew. Unit cases   ns off, budget check fails as expected).
@@ -191,16 +191,15 @@ of p's frame in progress at t0 and the flag and fetch delays. The receive
 bench checks the limit itself (backlog64) and one pattern of the kind that
 the bound covers (burst), not the bound.
 DR-27 and DR-28 are covered by the TX unit bench, the count path check's flow
-tests and the eight routed seeds of runs 12, 13 and 16. On every one of
-them each grant count bit arrives within 2.69 ns of its 9.0 ns bound, which
-closes DR-28, while 11 to 23 of the 32 count bits arrive at up to 2.08 ns
+tests and the routed seeds. On the eight routed seeds of runs 12, 13 and 16
+every grant count bit arrives within 2.69 ns of its 9.0 ns bound, which
+closes DR-28, while 11 to 23 of the 32 count bits arrived at up to 2.08 ns
 against 1.0 ns. With the count flops fixed by their TXC pins
-(``flow/count_place.py``, ``runs/count-place.rst``) one route of 25dc1e3
-still left 5 bits at up to 1.16 ns. Locking the count routes before routing
-(``flow/count_route.py``) meets the bound on the small design of the flow
-test, where router1 alone leaves 17 of 32 bits at up to 1.332 ns, but the
-first whole-device route with it (seed 2 of 5303c6d) did not finish, so
-DR-27 stays open.
+(``flow/count_place.py``) and their routes locked before routing
+(``flow/count_route.py``), every count bit of the five seeds of runs 21 and
+22 that routed with both scripts arrives within 0.698 to 0.764 ns
+(``runs/pnr-full-20.rst``), and both scripts are now part of ``make pnr``.
+DR-27 is closed on those seeds.
 
 ====================================  ==========================  ================================
 Run                                   Findings                    Result

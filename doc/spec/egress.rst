@@ -100,7 +100,11 @@ held, with its stamp, until every input word of that frame has been taken
 and its hop record built. eg_req is then raised at once, while the last
 dwords of the previous frame are still being written, and its answer waits
 in the register. Only one request is open at a time, and the next frame's
-words are not taken before the previous frame is complete.
+words are not taken before the previous frame is complete. Whether a held
+grant may be taken (the rewrite unit idle, or every input word taken and the
+record built) is registered from the next state, so that the take is one
+LUT from four flops. A simulation check compares the registered flag with
+its decode from the current state in every cycle after the first reset.
 
 The MAC starts the answered frame exactly LEAD cycles after its grant, in the
 first cycle in which the lead count is zero, provided the frame header is at

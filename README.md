@@ -30,10 +30,10 @@ It runs these `make` targets in five lanes side by side and ends with a line
 | lint | Verilator `-Wall` on the whole top, and an Icarus elaboration of the RTL with the top-level testbench |
 | pincheck | LPF against the Trellis package database and the pin plan, and the bad-LPF cases |
 | model-test | Reference model unit tests |
-| flow-test | Flow checkers seen to fail on bad reports, the count flop placement and locked count routes on a small design, and the document markup |
+| flow-test | Flow checkers seen to fail on bad reports and netlists (the reset check among them), the count flop placement and locked count routes on a small design, and the document markup |
 | unit | Unit testbenches of every block, the telemetry units included, the statistics block's equivalence proof and the read arbiter's grant proof (sby) |
 | sim | Short self-checking top-level testbench (Verilator), failures held to `tests/known_failures.txt` |
-| synth | Whole-design `synth_ecp5`, flat and per unit |
+| synth | Whole-design `synth_ecp5`, flat and per unit, and the check that every core_clk and pkt_clk register has its domain reset unless listed in `flow/no_reset.txt` |
 | pack | `nextpnr-ecp5 --pack-only` with the LPF, on the same synthesis |
 | mutate | Planted faults from `tests/mutations.tsv`, each on the check that catches it |
 
@@ -125,6 +125,10 @@ are routed delays but not a timing-driven result.
 | 17 | 66c7a20 | 0 of 8, stopped in placement for run 18 | not routed | not routed | not routed | not routed | not routed |
 | 18 | c4bc37e (81 %), density 0.9 and 0.8, static placer | 0 of 12: eight stalled in placement, one failed legalization, three stopped while routing | placement estimates 67.5 to 78.8 | not routed | not routed | not routed | not routed |
 | 19 | daadc9c, densities 0.9 and 0.8 | 0 of 10, all in the placer's first iteration after 65 minutes, then stopped | no estimate | not routed | not routed | not routed | not routed |
+| 20 | daadc9c, six seeds, one more with the placer's debug log | 0 of 6, one through the first iteration in 1,374 s, then stopped | not routed | not routed | not routed | not routed | not routed |
+| 21 | fdfea26 (81 %), every data register on its domain reset, count scripts on four seeds | 4 of 4 with the count scripts (the other four stopped for run 22) | 97.03 to 100.86 | 115.41 to 166.17 | 163.32 to 186.53 | 79.74 to 95.33 | 123.52 to 129.67 |
+| 22 | 7f311fb (82 %), registered grant window | 4 of 8 (four stopped for run 23) | 91.97 to 102.07 | 115.59 to 166.67 | 171.38 to 182.52 | 76.30 to 95.90 | 109.23 to 133.64 |
+RUNROWS
 
 ## Known issues
 
@@ -174,30 +178,21 @@ Each entry gives the reason. Numbers refer to this list only.
    128-bit word ring and its walker (`runs/synth-units.rst`, 4db2e79). One
    EBR is left, and synthesis fails above 207. The estimates are estimates,
    and the design was neither padded nor cut to meet them.
-3. **The grant phase count paths miss their bound on every routed seed.**
-   The correction (Egress Path chapter, section 3.4) needs the tx cycle
-   count to arrive at its sampling flop within 0.5 to 1.0 ns and the grant
-   count within 9.0 ns. `scripts/check_count_paths.py` reads both per net
-   from the report of every seed of `make pnr`. On the eight routed seeds of
-   runs 12, 13 and 16, 11 to 23 of the 32 count bits arrive at up to
-   2.08 ns, while every grant count bit arrives within 2.69 ns. The first form of
-   `flow/count_place.py` could not be legalized, because nextpnr lets the
-   flops of one logic tile share only one clock and one LSR net and its
-   regions reserved no tile for either register. The script now fixes each
-   port's count register in the logic tile nearest its TXC pin and the
-   sampling flops in the next tile, on the sites with the fastest disjoint
-   routes. With it seed 2 of 25dc1e3 placed legally and routed with core_clk
-   88.61 MHz, and 5 bits still arrived at 0.95 to 1.16 ns because the router
-   took longer ways on these untimed nets (`runs/count-place.rst`).
-   `flow/count_route.py` now binds the 32 count routes on their fastest
-   disjoint wires before routing, locked so that router1 keeps them. On the
-   small design with timed LUTs beside each count register, 17 of 32 bits
-   arrive at up to 1.332 ns without it and every bit within 0.698 to 0.775 ns
-   with it. On seed 2 of 5303c6d it locked all 32 routes at 0.369 to 0.380 ns,
-   but router1 was stopped after 8,953 s with 25,286 arcs left, so no
-   whole-device figure exists yet. Both scripts stay out of `make pnr` until
-   a routed seed meets the bound. A count path past its bound leaves every
-   hop record 2 ns off per 2 ns step of the grid (DR-27).
+3. **The grant phase count paths meet their bound only through the count
+   scripts.** The correction (Egress Path chapter, section 3.4) needs the tx
+   cycle count to arrive at its sampling flop within 0.5 to 1.0 ns and the
+   grant count within 9.0 ns, and `scripts/check_count_paths.py` reads both
+   per net from the report of every seed of `make pnr`. The router sees no
+   timing on these tx_clk to core_clk nets, and without help 11 to 23 of
+   the 32 count bits arrived at up to 2.08 ns on the routed seeds of runs
+   12, 13 and 16. `flow/count_place.py` fixes each port's count register in
+   the logic tile nearest its TXC pin and the sampling flops in the next
+   tile, and `flow/count_route.py` locks the 32 count routes on their
+   fastest disjoint wires before routing. With both, every count bit of the
+   seeds of runs 21 and 22 that routed with them arrives within 0.698 to
+   0.764 ns, and both now run in `make pnr` (DR-27). The seeds of run 22
+   routed without them missed the bound again. A count path past its bound
+   leaves every hop record 2 ns off per 2 ns step of the grid.
 4. **Four staging slots give margin, not a bound.** The wait for the report
    builder has no hard bound (telemetry chapter, section 13.3). On 1bf812d
    tel_rate_8k counted DIGEST_DROP 1: one copy on port 3 found all four
@@ -333,21 +328,22 @@ Each entry gives the reason. Numbers refer to this list only.
     held, with a simulation assertion for the rest. DR-30 is closed on a
     computed bound of 30 (the review gave 29), and DR-31 by the EBR ceiling
     of 207 checked at synthesis.
-18. **Placement at 81 % takes hours on some seeds.** nextpnr forms the
-    limit of legalization attempts per cell as the cell count squared over
-    a divisor in a 32-bit int, which wrapped to the 10,000-attempt floor for
-    the 1bf812d netlist and stopped every seed of the first attempt of run
-    14. `flow/pnr_seeds.py` now passes
-    `--placer-heap-cell-placement-timeout 0`, which removes the limit, and
-    the first iteration's legalization then takes 400 s to more than 150
-    minutes by seed: seeds 2 and 4 of run 16 took 1,490 and 1,611 s, while
-    seeds 5 and 6 of run 16 and 1 to 4 of run 18 did not finish it in 59 to
-    157 minutes, nor did any of the ten seeds of run 19 (daadc9c) in 65. A density limit of 0.8 did not cure it (397 and 1,640 s on
-    two seeds, one more not finished, and one stopped by nextpnr without a
-    legal placement), and the static placer stalled in its own legalization
-    on five of eight seeds (`runs/pnr-full-16.rst`). The committed seed 1
-    has not placed on the netlists of 1bf812d and c4bc37e. The router1 loop
-    of runs 10 and 11 did not recur on any seed of runs 12 to 16.
+18. **Placement depends on one set/reset net per domain.** nextpnr places
+    the flip-flops of one ECP5 logic tile only on one clock and one LSR
+    net. With 15,747 core_clk flip-flops without a reset beside 17,861 on
+    rst_core, the analytic placer's first legalization moved the flip-flops
+    of the small groups from tile to tile and took from 23 minutes to more
+    than 2.5 hours on the seeds of runs 16 to 20, and many seeds never
+    placed. Since fdfea26 every core_clk and pkt_clk register takes its
+    domain reset unless `flow/no_reset.txt` names it with a reason, and
+    `scripts/check_resets.py` fails `make synth` on any other. The first
+    iteration now takes 45 to 160 s and the whole placement 7 to 24 minutes
+    on every seed of runs 21 to 23 (`runs/pnr-full-20.rst`). A new register
+    without a reset in either domain fails synthesis until it gets one or a
+    reason. `flow/pnr_seeds.py` still passes
+    `--placer-heap-cell-placement-timeout 0`, because nextpnr forms the
+    limit of legalization attempts per cell in a 32-bit int that wraps at
+    this cell count.
 19. **A strip of three records can start 2 ns late.** At a sink port
     reading alone, a strip of up to two records starts within the TX start
     lead, but one of three records misses it by one tx_clk cycle when the

@@ -1127,6 +1127,9 @@ longframes  Frames of up to 512 bytes, POSTCARD_PERIOD 2, lookup hold
 walkover    A descriptor on port 2 one cycle after the last word of a tagged
             IPv6 copy with two records, which must fire the walk assertion
             exactly once
+keyedge     Frames cut around their first key dword, tagged and untagged,
+            with two and three records, where the jump's registered tests
+            for the two key bases differ
 ==========  =================================================================
 
 8.3 Report

@@ -272,3 +272,28 @@ The planted faults gave 9 caught, M006 listed as equivalent and M011 listed
 as not caught (README known issue 20). flow-test ran 66 tests and the short
 suite 51 cases. The apt and pip install paths of ``.ci/run`` were not
 exercised, because every tool was already present.
+
+10 Fresh Clone of 31dcbe8
+-------------------------
+
+A fresh clone of commit 31dcbe8 (the RTL of 347bb26, with the reset check
+in the synth step and its flow tests) was run with an empty HOME while ten
+nextpnr processes and a full-rate run shared the machine. Every step passed:
+
+.. code-block:: text
+
+   ci: lint        passed     30 s
+   ci: pincheck    passed      3 s
+   ci: model-test  passed     11 s
+   ci: flow-test   passed    431 s
+   ci: unit        passed    539 s
+   ci: sim         passed    711 s
+   ci: synth       passed    709 s
+   ci: pack        passed     19 s
+   ci: mutate      passed    688 s
+   ci: wall time 728 s, logs in build/ci
+   ci: 9 passed, 0 failed
+
+The planted faults gave 10 caught and M006 listed as equivalent. flow-test
+ran 72 tests and the short suite 51 cases. The apt and pip install paths of
+``.ci/run`` were not exercised, because every tool was already present.

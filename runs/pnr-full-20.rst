@@ -47,14 +47,14 @@ time, against 78,494 cells to place, so most cells were placed again after
 another cell had taken their site. 410,344 of the placements were
 flip-flops, and single flip-flops were placed up to 16,378 times each.
 
-=================================================  =====  ===========  ==========
-Flip-flops placed again and again                  Cells  Group size   Placements
-=================================================  =====  ===========  ==========
-Receive clocks, no reset                           237    2,304        192,251
-core_clk, statistics snapshot sweep clear          21     1,344        94,450
-Receive port 7 reset synchronizer (u_rst_off)     1      3            16,378
-core_clk, por_core                                 14     4,195        5,238
-=================================================  =====  ===========  ==========
+==================================================  =====  ===========  ==========
+Flip-flops placed again and again                   Cells  Group size   Placements
+==================================================  =====  ===========  ==========
+Receive clocks, no reset                            237    2,304        192,251
+core_clk, statistics snapshot sweep clear           21     1,344        94,450
+Receive port 7 reset synchronizer (u_rst_off)       1      3            16,378
+core_clk, por_core                                  14     4,195        5,238
+==================================================  =====  ===========  ==========
 
 nextpnr places the flip-flops of one logic tile only on one clock and one
 set/reset net. The legalizer may take a site from a placed flip-flop only
@@ -131,7 +131,7 @@ Target   100       125     125        62.5      100
 Seed 1 meets core_clk, the first seed of the telemetry image to do so, and
 misses tx_clk by 0.039 ns. With ``flow/count_place.py`` and
 ``flow/count_route.py`` every count bit of every routed seed arrives within
-0.698 to 0.764 ns of its 0.5 to 1.0 ns bound, and every grant count within
+0.698 to 0.775 ns of its 0.5 to 1.0 ns bound, and every grant count within
 1.588 ns of 9.0, so DR-27 is met on routed seeds for the first time. The
 worst core_clk paths of seeds 2 to 4 all run inside a capture unit, from
 the interface's tag state through the ring write index and the offer logic,
@@ -178,4 +178,77 @@ into the rewrite's grant flags, three nets of 1.7 to 2.2 ns. The rewrite's
 own decode into take_grant, the worst path of the trial's seed 11, is the
 worst path of none of the four seeds.
 
-RUN23
+5 Run 23
+--------
+
+Run 23 (347bb26) ran six seeds with ``--count-routes``, as ``make pnr`` now
+does. Every seed placed in 443 to 825 s, and the three seeds that finished took 4,079 to 5,617 s of router1
+with up to sixteen nextpnr runs and the CI run on the machine.
+
+=======  ========  ======  =========  ========  ==========  ====  =========  ===========
+Seed     core_clk  tx_clk  rx, worst  pkt_clk   bridge_clk  Hold  Crossings  Count paths
+=======  ========  ======  =========  ========  ==========  ====  =========  ===========
+Target   100       125     125        62.5      100
+1        99.40     172.74  172.59     93.35     124.12      met   met        met
+3        94.49     173.61  179.08     96.54     138.58      met   met        met
+6        102.66    168.80  177.75     93.21     133.46      met   met        met
+=======  ========  ======  =========  ========  ==========  ====  =========  ===========
+
+Seed 6 meets every clock with no hold or min-time violation, every count
+and grant count path within its bound and every crossing within its bound,
+the first seed of the telemetry image to do so:
+
+.. code-block:: text
+
+   clock                        Fmax MHz   target  slack ns
+   bridge_clk                     133.46   100.00     2.507
+   core_clk                       102.66   100.00     0.259
+   pkt_clk                         93.21    62.50     5.272
+   rgmii_rxc[0] (slowest rx)      177.75   125.00     2.374
+   tx_clk                         168.80   125.00     2.076
+   hold/min-time violations listed: 0
+   timing: met
+
+Its configuration packs with ``ecppack --compress`` into a bitstream of
+1,918,363 bytes, which was not loaded into a device. ``runs/placement.png``
+shows this placement by unit. The worst core_clk path of seed 3 runs from the
+bridge's register request through the register file's read select into
+reg_status, 2.19 ns logic and 8.39 ns routing, three nets of 1.3 to 1.5 ns
+each across the upper right of the device.
+
+The committed seed 1 misses core_clk by 0.060 ns with every other clock met.
+Its worst path leaves a shared buffer EBR at (13,82) and ends at the row
+register of the buffer store at (89,33):
+
+.. code-block:: text
+
+   clk-to-q  4.26   4.26 Source u_buffer.u_store.g_row[0].u_ram.mem.0.11.DOB8
+   routing   5.80  10.06 Net u_buffer.u_store.row_ram[0][107] (13,82) -> (89,33)
+   setup     0.00  10.06 ... u_buffer.u_store.row_data[0] ... .M
+
+The buffer store's 48 EBRs fill EBR rows across the whole device, and their read
+data has no output register, so a register beside each EBR group, or the
+EBR output register with a cycle more of read latency, is the next fix. It
+was not made in this work. Seeds 2, 4 and 5 had 20,652 to 32,306 arcs left
+after 5,117 to 5,483 s of router1 when this work ended, and were stopped
+unrouted.
+
+7 Not Done
+----------
+
+No seed meets every clock on both the committed seed and one more, which
+the release needs. The out-of-context table was not run again on the RTL
+of 347bb26. The tel_rate_8k case of the full-rate suite counts DIGEST_DROP 1
+on 347bb26 (README known issue 4), and it passed on 7f311fb, whose placement
+with the TX FIFO EBRs fixed (run 24) was not routed.
+
+6 Run 24
+--------
+
+Run 24 placed the netlist of run 22 again with the TX FIFO EBRs fixed
+beside their ports, on four seeds, to separate the EBR fix from the capture
+unit change of a44754a. Its seeds placed in 601 to 785 s but routed slowly
+beside run 23 and the CI run. Seed 3 stayed at 313,275 arcs with router1
+batches of 414 s, and seeds 1, 2 and 4 had 114,000 to 271,000 arcs left
+after 1,100 to 2,600 s. All four were stopped unrouted so that run 23 could
+finish within this work.

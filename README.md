@@ -47,61 +47,52 @@ when the content of their inputs changes (`scripts/run_stage.py`).
 ## Status
 
 Figures name the run and commit they come from. The RTL of this revision is
-that of daadc9c. Since 1bf812d it takes a capture slot in the cycle it ends
-cleanly and registers the digest tag queue's full flag (66c7a20), counts in
-ING_RESET the committed frames that a core_clk reset discards in the RX
-FIFOs, with a CONG_DROP pulse that outlives the reset (c456c7e), and
-registers the ingress bus event of RX_BYTES at the register file, the worst
-path of run 16 (daadc9c). e956bb4 and f2349e9 move the buffer's read arbiter
-into a module of its own and add a simulation-only worst grant pattern,
-which leaves the synthesized logic unchanged (buffer chapter, section 12).
-Since 25dc1e3 the RTL of 1bf812d adds the capture unit's registered walk
-tests, parallel next-dword values, registered interface stop flag, one-hot
-offer fields, event pick a cycle ahead and staging write register (75fd421,
-0f7e08f); a register stage on the egress interface observed by the
-telemetry stage (52942ee); the ING_RESET count of frames lost to a core_clk
-reset (f2385a9); the egress port's TX FIFO and MAC kept as modules for
-synthesis (e726d08); and the digest event FIFO's registered room flag
-(1bf812d). Rows name the commit whose RTL they were run on; daadc9c differs
-from 3e2fd3d only in the RX_BYTES register. b5334ef rewrites two slot selects
-of the capture unit and the digest tag queue flag without a change of logic,
-proven equal with yosys; the short suite and the telemetry benches pass on
-it.
+that of 347bb26. Since daadc9c every core_clk and pkt_clk register takes
+its domain's reset unless `flow/no_reset.txt` gives a reason (fdfea26),
+which let the analytic placer legalize every seed in minutes instead of
+hours (known issue 18); the report space registers keep no reset
+(7f311fb); the rewrite registers its grant window, so that take_grant is one
+LUT from four flops (7f311fb); and the capture unit takes its slot a cycle
+after the descriptor from a registered pick, keeps its records in a store
+by slot and registers its walk source (a44754a, merged in 54115d7). `make
+pnr` now runs the count place and route scripts, and the place script also
+fixes each TX FIFO EBR beside its port (90467cb). Rows name the commit
+whose RTL they were run on.
 
 | Item | Target | Result | Run, commit |
 |---|---|---|---|
-| Every clock, hold too, committed seed and one more | met | **not met** (known issue 1): the one routed seed of runs 16 to 19 (seed 2 of run 16, 1bf812d) reaches core_clk 98.60 MHz, 0.142 ns short, with every other clock met and no hold violation; no seed of daadc9c, the RTL of this revision, was routed | `runs/pnr-full-16.rst`, 1bf812d; runs 12 and 13 in `runs/pnr-full-13.rst` |
-| Clock crossings within their bounds | met | met on every routed seed of runs 12, 13 and 16 | `runs/pnr-full-16.rst`, `runs/pnr-full-13.rst` |
-| Grant phase count paths | count 0.5 to 1.0 ns, grant count 9.0 ns | **count not met** on every routed seed (11 to 23 of 32 bits at up to 2.08 ns, known issue 3); grant count met on every seed | `runs/pnr-full-16.rst`, `runs/pnr-full-13.rst` |
-| Units out of context, a third above their clocks | met | 15 of 16 unit clocks met on both seeds; the digest unit's core_clk now meets (185.3, 189.6 MHz) with its registered tag queue flag; the stage unit misses (125.7, 122.1 MHz against 133, and 120.5 on a third seed of 66c7a20, known issue 1) | `runs/ooc.rst`, daadc9c |
-| LUT use | about 52,000 (plan) | **58,568 LUT4 equivalents and 55,079 flip-flops after synthesis (58,209 and 54,881 on 1bf812d); packed figures in the run record** (known issue 2) | `make synth`, c4bc37e; `runs/pnr-full-16.rst` |
-| EBR | at most 208, ceiling 207 | 207 | `make synth`, c4bc37e |
-| Global nets | at most 16 | 16 (12 clocks, 4 resets) | run 16 seed 2, 1bf812d |
-| Bitstream | packs | packs from run 16 seed 2 (1,919,398 bytes), whose timing is not met; not loaded into a device | `runs/pnr-full-16.rst`, 1bf812d |
-| Line rate, 8 ports, 64, 65 and 1,518 bytes | no loss | met, line_rate_64 (11.901 Mpps), line_rate_65 and line_rate_1518 pass with no late start | `make full-rate`, all 14 cases pass, 3e2fd3d |
+| Every clock, hold too, committed seed and one more | met | **not met** (known issue 1): seed 6 of run 23 (347bb26) meets every clock with no hold violation (core_clk 102.66, tx_clk 168.80, worst rx 177.75, pkt_clk 93.21, bridge_clk 133.46 MHz), the count paths and the crossings; the committed seed 1 misses core_clk by 0.060 ns (99.40 MHz) with every other clock met, seed 3 reaches 94.49 MHz, and seeds 2, 4 and 5 were stopped while routing | `runs/pnr-full-20.rst`, 347bb26 |
+| Clock crossings within their bounds | met | met on every routed seed of runs 12, 13, 16 and 21 to 23 | `runs/pnr-full-20.rst`, `runs/pnr-full-16.rst`, `runs/pnr-full-13.rst` |
+| Grant phase count paths | count 0.5 to 1.0 ns, grant count 9.0 ns | met on every seed routed with the count scripts (runs 21 to 23, nine seeds: every count bit 0.698 to 0.775 ns, every grant count within 1.831 ns), now part of `make pnr`; not met on the seeds routed without them (known issue 3) | `runs/pnr-full-20.rst`, fdfea26, 7f311fb, 347bb26 |
+| Units out of context, a third above their clocks | met | 15 of 16 unit clocks met on both seeds of daadc9c, before the register resets; the stage unit, which missed there (125.7, 122.1 MHz against 133), meets on the stage RTL of a44754a at 138.7, 137.7 and 135.1 MHz on seeds 1 to 3, figures from that commit, not yet in the table; the units were not run out of context on 347bb26 | `runs/ooc.rst`, daadc9c; a44754a |
+| LUT use | about 52,000 (plan) | **59,617 LUT4 equivalents and 52,526 flip-flops after synthesis (58,560 and 55,099 on daadc9c); packed into 70,629 TRELLIS_COMB (84 %)** (known issue 2) | `make synth`, 347bb26; run 23 |
+| EBR | at most 208, ceiling 207 | 207 | `make synth`, 347bb26 |
+| Global nets | at most 16 | 16 (12 clocks, 4 resets) | run 23 seed 6, 347bb26 |
+| Bitstream | packs | packs from run 23 seed 6 (1,918,363 bytes), whose timing is met; not loaded into a device | `runs/pnr-full-20.rst`, 347bb26 |
+| Line rate, 8 ports, 64, 65 and 1,518 bytes | no loss | met, line_rate_64 (11.901 Mpps), line_rate_65 and line_rate_1518 pass with no late start | `make full-rate`, 7f311fb (14 of 14) and 347bb26 (13 of 14) |
 | Back-to-back frames behind a backlog, 64 to 104 bytes, 8 ports | no late start | met, short case late_start_backlog | short suite, 3e2fd3d |
 | The same at the buffer bounds, every spare grant withheld and every descriptor at 17 cycles, 64 to 104 and 1,518 bytes | no late start, no loss, TX_CUT 0 | met, short case worst_grant_backlog: every grant gap 8 cycles, first word at most 14 cycles after its descriptor (reached on 333 of 2,640 frames), no late start at the MACs or pins; the arbiter's grant properties proven by induction (known issue 8) | short suite, f2349e9; `tests/formal/arbiter`, e956bb4 |
-| Sink ports chained at 64 bytes | no loss | met, chain_sink_64 | `make full-rate`, all 14 cases pass, 3e2fd3d |
-| Transit ports at line rate with records, and at full ingress rate | no loss; only CONG_DROP, equal to the excess | met, transit_rate_64, transit_rate_1518, transit_rate_shim and transit_congested_64 pass | `make full-rate`, all 14 cases pass, 3e2fd3d |
-| RX clocks at +100 and -100 ppm | no loss | met, 11.905 and 11.903 Mpps | `make full-rate`, all 14 cases pass, 3e2fd3d |
-| Telemetry at line rate, 8K flows, at least 256 MB/s offered | no frame loss, DIGEST_DROP 0, export at least 256 MB/s over 1 ms | met, DIGEST_DROP 0, 301.8 MB/s over the best 1 ms, no frame loss, every report equal to the model (DIGEST_DROP 1 on 1bf812d, known issue 4) | `make full-rate` (tel_rate_8k), 66c7a20 |
-| 125 us host stall at that rate | REPORT_DROP 0 | met, FLAGA high 126.3 us, no sequence gap | `make full-rate`, all 14 cases pass, 3e2fd3d |
-| 200 us host stall | drops counted, gap visible, numbering resumes | met, one visible gap of 302 reports, numbering resumed | `make full-rate`, all 14 cases pass, 3e2fd3d |
-| Report stream against the bit-exact model | field by field | every received report equal to the model's | short suite and `make full-rate`, all 14 cases pass, 3e2fd3d |
+| Sink ports chained at 64 bytes | no loss | met, chain_sink_64 | `make full-rate`, 7f311fb (14 of 14) and 347bb26 (13 of 14) |
+| Transit ports at line rate with records, and at full ingress rate | no loss; only CONG_DROP, equal to the excess | met, transit_rate_64, transit_rate_1518, transit_rate_shim and transit_congested_64 pass | `make full-rate`, 7f311fb (14 of 14) and 347bb26 (13 of 14) |
+| RX clocks at +100 and -100 ppm | no loss | met, 11.905 and 11.903 Mpps | `make full-rate`, 7f311fb (14 of 14) and 347bb26 (13 of 14) |
+| Telemetry at line rate, 8K flows, at least 256 MB/s offered | no frame loss, DIGEST_DROP 0, export at least 256 MB/s over 1 ms | **not met on 347bb26**: DIGEST_DROP 1, 301.8 MB/s over the best 1 ms, no frame loss, every report equal to the model; met on 7f311fb with DIGEST_DROP 0 (known issue 4) | `make full-rate` (tel_rate_8k), 347bb26 and 7f311fb |
+| 125 us host stall at that rate | REPORT_DROP 0 | met, FLAGA high 126.3 us, no sequence gap | `make full-rate`, 7f311fb (14 of 14) and 347bb26 (13 of 14) |
+| 200 us host stall | drops counted, gap visible, numbering resumes | met, one visible gap of 302 reports, numbering resumed | `make full-rate`, 7f311fb (14 of 14) and 347bb26 (13 of 14) |
+| Report stream against the bit-exact model | field by field | every received report equal to the model's | short suite and `make full-rate`, 7f311fb (14 of 14) and 347bb26 (13 of 14) |
 | False suppression at 8K flows | under 1 % | 0.128 % in the model at the worst bank load; 0.111 % in the RTL at full rate (12 of 10,816 changes, the model's count for the same traffic) | `runs/model-stats.rst`; `make full-rate` (tel_rate_8k), 3e2fd3d |
-| Idle 64-byte latency | under 2 us | met, 1,546 to 1,682 ns pin to pin | `make full-rate`, all 14 cases pass, 3e2fd3d |
+| Idle 64-byte latency | under 2 us | met, 1,546 to 1,682 ns pin to pin | `make full-rate`, 7f311fb (14 of 14) and 347bb26 (13 of 14) |
 | Hop latency against the pin-to-pin time | within one core clock (10 ns) | met in simulation over every record of the short suite; on the device only while the count paths meet their bounds, which no routed seed does (known issue 3) | short suite, 1bf812d; `runs/sim-tx-phase.rst`, `runs/tx-count-path.rst` |
 | Frames lost to a core_clk reset | counted | met, counted in ING_RESET from the RX FIFO commit to the class queues, 3,197 committed frames not delivered and 3,197 counted in reset_core_inflight (ING_RESET 64, 42 of them from the RX FIFOs). A copy refused at the reset edge keeps its CONG_DROP count (buffer bench reset_cong) | short suite and unit benches, c456c7e |
-| Short top-level suite | all pass | 51 passed, 0 failed in 514 s with three jobs, worst_grant_backlog among them, known failures list empty; a case also fails on any RTL check report in its log | `run_suite.py --suite short --jobs 3` and `check_known_failures.py`, 3e2fd3d |
-| Unit benches | all pass | all pass: every bench of every block, the TX bench's 6.5 ns count delay case failing its budget check as it must, the statistics proof by induction and the read arbiter's proof by k-induction | `make unit` in CI, 06850dc |
-| Flow checker tests | all pass | 66 passed, the count flop placement and count route scripts on a small design among them | `make flow-test` in CI, 06850dc |
-| CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 448 s | `runs/ci.rst` section 9, 06850dc |
-| Line coverage of the RTL | 90 % | 97.3 % (4,398 of 4,521 lines) over the 42 top-level cases, the MDIO master at 47.5 % | `runs/sim-coverage.rst` section 4, daadc9c |
-| Four-state run (Icarus) | no unknown control output | met, after the testbench stopped logging a reset census at the power-up reset, whose unknown values had crashed the checker | `make four-state`, 3e2fd3d |
-| Netlist smoke test | passes | met, smoke case passes on the synth_ecp5 netlist in Verilator (748 s, 721 s of it the build) | `make netlist`, c4bc37e; `runs/sim-netlist.rst` section 5 |
+| Short top-level suite | all pass | 51 passed, 0 failed, known failures list empty; a case also fails on any RTL check report in its log | `run_suite.py --suite short`, 347bb26 (517 s with three jobs) and CI at 31dcbe8 |
+| Unit benches | all pass | all pass: every bench of every block, the telemetry benches 24 of 24, the TX bench's 6.5 ns count delay case failing its budget check as it must, the statistics proof by induction and the read arbiter's proof by k-induction | `make unit`, 347bb26; CI at 31dcbe8 |
+| Flow checker tests | all pass | 72 passed, the reset check, the count flop placement and the count route scripts among them | `make flow-test` in CI, 31dcbe8 |
+| CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 728 s, with ten nextpnr runs on the machine | `runs/ci.rst` section 10, 31dcbe8 |
+| Line coverage of the RTL | 90 % | 97.3 % (4,398 of 4,521 lines) over the 42 top-level cases, the MDIO master at 47.5 %; not run again on 347bb26 | `runs/sim-coverage.rst` section 4, daadc9c |
+| Four-state run (Icarus) | no unknown control output | met | `make four-state`, 7f311fb and 347bb26 |
+| Netlist smoke test | passes | met, smoke case passes on the synth_ecp5 netlist in Verilator (977 s) | `make netlist`, 7f311fb; `runs/sim-netlist.rst` section 5 |
 | Protocol models (Rumur) | pass | both pass, all seven fault variants caught | `make model`, 3e2fd3d; `runs/murphi.rst` |
 | Pin and bank plan | every port on its planned pin and standard | met, 154 pins | `make pincheck`, c78c9bc |
-| Planted faults | each caught | 10 of 11 caught (M009 the receive port's reset count held at zero, added by hand; M010 the arbiter's slot ring, caught by the proof; M011 the digest tag queue flag moved from 30 to 31, added by hand, caught by the digest bench's count of events awaiting verdicts), M006 shown equivalent and kept listed | `make mutate` in CI, 06850dc; M005 to M008 and M011 by `mutate.py run --only`, 91f04e2 |
+| Planted faults | each caught | 10 of 11 caught (M009 the receive port's reset count held at zero, added by hand; M010 the arbiter's slot ring, caught by the proof; M011 the digest tag queue flag moved from 30 to 31, added by hand, caught by the digest bench's count of events awaiting verdicts), M006 shown equivalent and kept listed | `make mutate` in CI, 31dcbe8 |
 
 The routed results of the whole device are given below (Fmax in MHz, the
 best and worst routed seed of each run). Runs 1 to 6 are the image without
@@ -128,46 +119,54 @@ are routed delays but not a timing-driven result.
 | 20 | daadc9c, six seeds, one more with the placer's debug log | 0 of 6, one through the first iteration in 1,374 s, then stopped | not routed | not routed | not routed | not routed | not routed |
 | 21 | fdfea26 (81 %), every data register on its domain reset, count scripts on four seeds | 4 of 4 with the count scripts (the other four stopped for run 22) | 97.03 to 100.86 | 115.41 to 166.17 | 163.32 to 186.53 | 79.74 to 95.33 | 123.52 to 129.67 |
 | 22 | 7f311fb (82 %), registered grant window | 4 of 8 (four stopped for run 23) | 91.97 to 102.07 | 115.59 to 166.67 | 171.38 to 182.52 | 76.30 to 95.90 | 109.23 to 133.64 |
-RUNROWS
+| 23 | 347bb26 (84 %), registered capture slot take, TX FIFO EBRs by their ports, count scripts | 3 of 6 (three stopped while routing at the end of this work) | 94.49 to 102.66 | 168.80 to 173.61 | 172.59 to 179.08 | 93.21 to 96.54 | 124.12 to 138.58 |
+| 24 | 7f311fb again, TX FIFO EBRs by their ports | 0 of 4, stopped while routing so that run 23 could finish | not routed | not routed | not routed | not routed | not routed |
 
 ## Known issues
 
 Each entry gives the reason. Numbers refer to this list only.
 
-1. **Timing is not met.** core_clk misses 100 MHz on every routed seed of
-   the telemetry image. The best is seed 2 of run 16 (1bf812d) at 98.60 MHz,
-   0.142 ns short, with every other clock met, no hold violation and the
-   crossings met (`runs/pnr-full-16.rst`); before it 77.67 to 87.67 MHz on
-   the four seeds of run 12 (25dc1e3) and 81.69 to 87.52 MHz on three of run
-   13 (75fd421). Its worst path runs from the receive arbiter's ing_valid
-   across the device into the statistics block's RX_BYTES adder, 7.63 of
-   10.14 ns routing. daadc9c registers that event at the register file. No
-   seed of the RTL of this revision (daadc9c) has been routed: the seeds of
-   run 18 (c4bc37e) that were routing were stopped with the stalled ones,
-   and run 19 (daadc9c) was started too late to finish (known issue 18).
-   The worst paths moved with each fix: the capture unit's walk and the
-   digest event FIFO's accept (run 12), the capture unit's interface stop
-   flag from the buffer's egress handshake and again the event FIFO (run
-   13), and now the ingress bus into the counters (run 16). Out of context
-   the stage unit reaches 125.7, 122.1 and 120.5 MHz against 133 (seeds 1
-   to 3, the stage RTL of 66c7a20 and daadc9c). On the third seed its worst
-   path is the same-cycle slot path, from the slot state through the slot
-   select into the slot flags' enables. The digest unit's core_clk now meets
-   (185.3, 189.6 MHz) with the registered tag queue flag. The attempts so far, each aimed at
-   the paths of the run before: synchronizers apart, reset nets and
-   per-port tx_clk resets (runs 1 and 2); registered configuration, time
-   and stream copies (run 3); the analytic placer (runs 5 and 6); port
-   regions (`runs/pnr-floorplan-1.rst`); registered arbiter, FIFO, buffer
-   and stage paths (run 8); the area cuts and router1 (run 9); the capture
-   unit's walk and read paths, the buffer's release pick and read slots,
-   and timing-driven routing (runs 10 to 12); the capture unit's registered
-   walk tests (run 13); the registered egress observation and event FIFO
-   flag (runs 14 and 16); the registered tag queue flag (run 18); the
-   registered RX_BYTES event (run 19).
-2. **The image is larger than planned.** Synthesis of 1bf812d gives
-   58,209 LUT4 equivalents and 54,881 flip-flops against the plan's 51,900
-   LUTs, and nextpnr packs it into 68,067 TRELLIS_COMB (81 %) with 207 of
-   208 EBR (c78c9bc: 55,950, 52,012 and 65,248). The capture unit's timing
+1. **Timing is met on one seed, not on the committed seed and one more.**
+   Seed 6 of run 23 (347bb26) meets every clock with no hold violation,
+   with the count paths and the crossings within their bounds
+   (`runs/pnr-full-20.rst`). The committed seed 1 misses core_clk by
+   0.060 ns (99.40 MHz) through a shared buffer EBR read at (13,82) whose
+   row register sits at (89,33), 4.26 ns clock to output and 5.80 ns of
+   route, seed 3 reaches 94.49 MHz, and seeds 2, 4 and 5 were stopped
+   unrouted at the end of this work. The release needs the committed
+   seed 1 and one other. Before run 21 no seed of the telemetry image met
+   core_clk (best 98.60 MHz, seed 2 of run 16), and most seeds of runs 16
+   to 20 never placed (known issue 18). The worst paths that remain are a
+   shared buffer EBR read into the store's row register (seed 1 of run 23),
+   the capture unit's path from the interface's tag state through the ring
+   write index into its offers (seeds of runs 21 and 22, the path that
+   a44754a shortens), the register file's read select from the bridge's
+   register request (seed 3 of run 23), the synchronized tx reset of an
+   egress port through the buffer port's none answer into the rewrite's
+   grant flags (seed 3 of run 22) and the TX FIFO EBR to its MAC on tx_clk
+   (runs 21 and 22, fixed by placing the EBR beside its port in 90467cb).
+   Out of context the stage unit reaches 138.7, 137.7 and 135.1 MHz against
+   133 on the stage RTL of a44754a; the other units were last run out of
+   context on daadc9c, before the register resets (`runs/ooc.rst`). The
+   attempts so far, each aimed at the paths of the run before:
+   synchronizers apart, reset nets and per-port tx_clk resets (runs 1 and
+   2); registered configuration, time and stream copies (run 3); the
+   analytic placer (runs 5 and 6); port regions (`runs/pnr-floorplan-1.rst`);
+   registered arbiter, FIFO, buffer and stage paths (run 8); the area cuts
+   and router1 (run 9); the capture unit's walk and read paths, the buffer's
+   release pick and read slots, and timing-driven routing (runs 10 to 12);
+   the capture unit's registered walk tests (run 13); the registered egress
+   observation and event FIFO flag (runs 14 and 16); the registered tag
+   queue flag (run 18); the registered RX_BYTES event (run 19); one reset
+   net per domain (run 21); the registered grant window (run 22); the
+   registered capture slot take and the TX FIFO EBRs beside their ports
+   (run 23).
+2. **The image is larger than planned.** Synthesis of 347bb26 gives
+   59,617 LUT4 equivalents and 52,526 flip-flops against the plan's 51,900
+   LUTs, and nextpnr packs it into 70,629 TRELLIS_COMB (84 %) with 207 of
+   208 EBR (1bf812d: 58,209, 54,881 and 68,067; c78c9bc: 55,950, 52,012 and
+   65,248). The capture unit's record store of a44754a moved about 2,600
+   flip-flops into distributed RAM and added about 900 LUT4. The capture unit's timing
    registers and parallel next-dword values add about 1,250 LUT4 and 340
    CCU2C, and the register stage on the observed egress interface 2,280
    flip-flops. A DPR16X4 takes six TRELLIS_COMB, so distributed RAM weighs
@@ -189,8 +188,8 @@ Each entry gives the reason. Numbers refer to this list only.
    the logic tile nearest its TXC pin and the sampling flops in the next
    tile, and `flow/count_route.py` locks the 32 count routes on their
    fastest disjoint wires before routing. With both, every count bit of the
-   seeds of runs 21 and 22 that routed with them arrives within 0.698 to
-   0.764 ns, and both now run in `make pnr` (DR-27). The seeds of run 22
+   nine seeds of runs 21 to 23 that routed with them arrives within 0.698 to
+   0.775 ns, and both now run in `make pnr` (DR-27). The seeds of run 22
    routed without them missed the bound again. A count path past its bound
    leaves every hop record 2 ns off per 2 ns step of the grid.
 4. **Four staging slots give margin, not a bound.** The wait for the report
@@ -200,7 +199,12 @@ Each entry gives the reason. Numbers refer to this list only.
    and the fourth ending in that very cycle, which the registered free slot
    saw a cycle later. Since 66c7a20 a slot that ends cleanly in the cycle of
    a descriptor is taken at once, and tel_rate_8k counts DIGEST_DROP 0 again
-   (301.8 MB/s over the best 1 ms). Cut and lost slots are left out of that
+   (301.8 MB/s over the best 1 ms, also on 7f311fb). a44754a, which closes
+   the stage unit out of context, takes the slot in the cycle after the
+   descriptor and frees a clean slot only once its walk has ended, so each
+   slot is held a little longer, and on 347bb26 tel_rate_8k counts
+   DIGEST_DROP 1 again (one copy of 49,208). The case stays in the
+   full-rate suite as a miss. Cut and lost slots are left out of that
    path because the walker may still be stopping on them; a planted select
    that took them anyway was not caught by any stage bench case, so the
    need for the exclusion is argued, not shown. A sampled copy that finds
@@ -349,3 +353,12 @@ Each entry gives the reason. Numbers refer to this list only.
     lead, but one of three records misses it by one tx_clk cycle when the
     descriptor and the first grant both take their longest times (Egress
     Path chapter, section 3.2). That combination was not simulated.
+20. **The telemetry chapter still describes the capture unit before
+    a44754a.** Sections 13.1 and 13.3 give the metadata read within eleven
+    cycles of the descriptor, the slot taken at the descriptor and a record
+    queue of four places. Since a44754a the slot is taken in the cycle
+    after the descriptor from a registered pick, the metadata read is
+    requested a cycle later and registered in each capture unit, the
+    records wait in a store by slot in distributed RAM, and a clean slot is
+    freed only once its walk has ended. The stage bench and the short suite
+    check the new timing, and the chapter's bounds were not derived again.

@@ -136,7 +136,7 @@ DR-27  medium    A count path of 2.5 ns (6.5 ns) from the  The count reaches cou
                  record is 2 ns (6 ns) high, and at 6 ns   delay the count by 2.5 and 6.5 ns. A      The count path check fails on the kept
                  the device bound reaches +11.5 ns;        pre-place script fixes the count flops    report and on an out-of-context route of
                  tx_clk to core_clk insertion skew adds    beside TXC pins and a pre-route script    the egress path. Every count bit within
-                 to the path                               locks their routes, both in make pnr      its bound on the nine seeds routed
+                 to the path                               locks their routes, both in make pnr      its bound on the eleven seeds routed
                                                                                                      with both scripts in runs 21 to 23
 DR-28  low       A phase 1 grant launched at 8 ns is       grant_count is sampled in every core      The count path check fails on a report    closed
                  caught at 10 ns and its D is registered   cycle and the D sum reads the sample, so  with a grant count at 9.11 ns. TX bench
@@ -196,7 +196,7 @@ every grant count bit arrives within 2.69 ns of its 9.0 ns bound, which
 closes DR-28, while 11 to 23 of the 32 count bits arrived at up to 2.08 ns
 against 1.0 ns. With the count flops fixed by their TXC pins
 (``flow/count_place.py``) and their routes locked before routing
-(``flow/count_route.py``), every count bit of the nine seeds of runs 21 to
+(``flow/count_route.py``), every count bit of the eleven seeds of runs 21 to
 23 that routed with both scripts arrives within 0.698 to 0.775 ns
 (``runs/pnr-full-20.rst``), and both scripts are now part of ``make pnr``.
 DR-27 is closed on those seeds.

@@ -269,7 +269,7 @@ with no nextpnr process beside it. Every step passed:
    ci: 9 passed, 0 failed
 
 The planted faults gave 9 caught, M006 listed as equivalent and M011 listed
-as not caught (README known issue 20). flow-test ran 66 tests and the short
+as not caught, which the digest bench has caught since. flow-test ran 66 tests and the short
 suite 51 cases. The apt and pip install paths of ``.ci/run`` were not
 exercised, because every tool was already present.
 

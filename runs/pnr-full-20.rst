@@ -182,7 +182,7 @@ worst path of none of the four seeds.
 --------
 
 Run 23 (347bb26) ran six seeds with ``--count-routes``, as ``make pnr`` now
-does. Every seed placed in 443 to 825 s, and the three seeds that finished took 4,079 to 5,617 s of router1
+does. Every seed placed in 443 to 825 s, and the five seeds that finished took 4,079 to 6,856 s of router1
 with up to sixteen nextpnr runs and the CI run on the machine.
 
 =======  ========  ======  =========  ========  ==========  ====  =========  ===========
@@ -191,12 +191,14 @@ Seed     core_clk  tx_clk  rx, worst  pkt_clk   bridge_clk  Hold  Crossings  Cou
 Target   100       125     125        62.5      100
 1        99.40     172.74  172.59     93.35     124.12      met   met        met
 3        94.49     173.61  179.08     96.54     138.58      met   met        met
+4        102.38    168.83  183.12     84.41     129.47      met   met        met
+5        96.59     167.08  155.21     92.95     125.11      met   met        met
 6        102.66    168.80  177.75     93.21     133.46      met   met        met
 =======  ========  ======  =========  ========  ==========  ====  =========  ===========
 
-Seed 6 meets every clock with no hold or min-time violation, every count
-and grant count path within its bound and every crossing within its bound,
-the first seed of the telemetry image to do so:
+Seeds 4 and 6 meet every clock with no hold or min-time violation, every
+count and grant count path within its bound and every crossing within its
+bound, the first seeds of the telemetry image to do so. Seed 6 gave:
 
 .. code-block:: text
 
@@ -214,7 +216,9 @@ Its configuration packs with ``ecppack --compress`` into a bitstream of
 shows this placement by unit. The worst core_clk path of seed 3 runs from the
 bridge's register request through the register file's read select into
 reg_status, 2.19 ns logic and 8.39 ns routing, three nets of 1.3 to 1.5 ns
-each across the upper right of the device.
+each across the upper right of the device. That of seed 5 runs from the
+synchronized tx reset of egress port 2 into the rewrite's queue flags, the
+path class of seed 3 of run 22, 2.19 ns logic and 8.16 ns routing.
 
 The committed seed 1 misses core_clk by 0.060 ns with every other clock met.
 Its worst path leaves a shared buffer EBR at (13,82) and ends at the row
@@ -229,15 +233,16 @@ register of the buffer store at (89,33):
 The buffer store's 48 EBRs fill EBR rows across the whole device, and their read
 data has no output register, so a register beside each EBR group, or the
 EBR output register with a cycle more of read latency, is the next fix. It
-was not made in this work. Seeds 2, 4 and 5 had 20,652 to 32,306 arcs left
-after 5,117 to 5,483 s of router1 when this work ended, and were stopped
-unrouted.
+was not made in this work. Seed 2 had 10,105 arcs left after 6,979 s of
+router1 when this work ended and was stopped unrouted. The worst core_clk
+path of seed 4 (102.38 MHz) is the register read select of seed 3.
 
 7 Not Done
 ----------
 
-No seed meets every clock on both the committed seed and one more, which
-the release needs. The out-of-context table was not run again on the RTL
+Seeds 4 and 6 meet every clock, but the committed seed 1 misses core_clk by
+0.060 ns, so the release condition (the committed seed and one more) is not
+met. The out-of-context table was not run again on the RTL
 of 347bb26. The tel_rate_8k case of the full-rate suite counts DIGEST_DROP 1
 on 347bb26 (README known issue 4), and it passed on 7f311fb, whose placement
 with the TX FIFO EBRs fixed (run 24) was not routed.

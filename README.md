@@ -61,9 +61,9 @@ whose RTL they were run on.
 
 | Item | Target | Result | Run, commit |
 |---|---|---|---|
-| Every clock, hold too, committed seed and one more | met | **not met** (known issue 1): seed 6 of run 23 (347bb26) meets every clock with no hold violation (core_clk 102.66, tx_clk 168.80, worst rx 177.75, pkt_clk 93.21, bridge_clk 133.46 MHz), the count paths and the crossings; the committed seed 1 misses core_clk by 0.060 ns (99.40 MHz) with every other clock met, seed 3 reaches 94.49 MHz, and seeds 2, 4 and 5 were stopped while routing | `runs/pnr-full-20.rst`, 347bb26 |
+| Every clock, hold too, committed seed and one more | met | **not met** (known issue 1): seeds 4 and 6 of run 23 (347bb26) meet every clock with no hold violation (seed 6: core_clk 102.66, tx_clk 168.80, worst rx 177.75, pkt_clk 93.21, bridge_clk 133.46 MHz; seed 4: core_clk 102.38), the count paths and the crossings; the committed seed 1 misses core_clk by 0.060 ns (99.40 MHz) with every other clock met, seeds 3 and 5 reach 94.49 and 96.59 MHz, and seed 2 was stopped while routing | `runs/pnr-full-20.rst`, 347bb26 |
 | Clock crossings within their bounds | met | met on every routed seed of runs 12, 13, 16 and 21 to 23 | `runs/pnr-full-20.rst`, `runs/pnr-full-16.rst`, `runs/pnr-full-13.rst` |
-| Grant phase count paths | count 0.5 to 1.0 ns, grant count 9.0 ns | met on every seed routed with the count scripts (runs 21 to 23, nine seeds: every count bit 0.698 to 0.775 ns, every grant count within 1.831 ns), now part of `make pnr`; not met on the seeds routed without them (known issue 3) | `runs/pnr-full-20.rst`, fdfea26, 7f311fb, 347bb26 |
+| Grant phase count paths | count 0.5 to 1.0 ns, grant count 9.0 ns | met on every seed routed with the count scripts (runs 21 to 23, eleven seeds: every count bit 0.698 to 0.775 ns, every grant count within 1.831 ns), now part of `make pnr`; not met on the seeds routed without them (known issue 3) | `runs/pnr-full-20.rst`, fdfea26, 7f311fb, 347bb26 |
 | Units out of context, a third above their clocks | met | 15 of 16 unit clocks met on both seeds of daadc9c, before the register resets; the stage unit, which missed there (125.7, 122.1 MHz against 133), meets on the stage RTL of a44754a at 138.7, 137.7 and 135.1 MHz on seeds 1 to 3, figures from that commit, not yet in the table; the units were not run out of context on 347bb26 | `runs/ooc.rst`, daadc9c; a44754a |
 | LUT use | about 52,000 (plan) | **59,617 LUT4 equivalents and 52,526 flip-flops after synthesis (58,560 and 55,099 on daadc9c); packed into 70,629 TRELLIS_COMB (84 %)** (known issue 2) | `make synth`, 347bb26; run 23 |
 | EBR | at most 208, ceiling 207 | 207 | `make synth`, 347bb26 |
@@ -119,20 +119,20 @@ are routed delays but not a timing-driven result.
 | 20 | daadc9c, six seeds, one more with the placer's debug log | 0 of 6, one through the first iteration in 1,374 s, then stopped | not routed | not routed | not routed | not routed | not routed |
 | 21 | fdfea26 (81 %), every data register on its domain reset, count scripts on four seeds | 4 of 4 with the count scripts (the other four stopped for run 22) | 97.03 to 100.86 | 115.41 to 166.17 | 163.32 to 186.53 | 79.74 to 95.33 | 123.52 to 129.67 |
 | 22 | 7f311fb (82 %), registered grant window | 4 of 8 (four stopped for run 23) | 91.97 to 102.07 | 115.59 to 166.67 | 171.38 to 182.52 | 76.30 to 95.90 | 109.23 to 133.64 |
-| 23 | 347bb26 (84 %), registered capture slot take, TX FIFO EBRs by their ports, count scripts | 3 of 6 (three stopped while routing at the end of this work) | 94.49 to 102.66 | 168.80 to 173.61 | 172.59 to 179.08 | 93.21 to 96.54 | 124.12 to 138.58 |
+| 23 | 347bb26 (84 %), registered capture slot take, TX FIFO EBRs by their ports, count scripts | 5 of 6, seeds 4 and 6 meet every clock (seed 2 stopped while routing at the end of this work) | 94.49 to 102.66 | 167.08 to 173.61 | 155.21 to 179.08 | 92.95 to 96.54 | 124.12 to 138.58 |
 | 24 | 7f311fb again, TX FIFO EBRs by their ports | 0 of 4, stopped while routing so that run 23 could finish | not routed | not routed | not routed | not routed | not routed |
 
 ## Known issues
 
 Each entry gives the reason. Numbers refer to this list only.
 
-1. **Timing is met on one seed, not on the committed seed and one more.**
-   Seed 6 of run 23 (347bb26) meets every clock with no hold violation,
+1. **Timing is met on two seeds, not on the committed seed.**
+   Seeds 4 and 6 of run 23 (347bb26) meet every clock with no hold violation,
    with the count paths and the crossings within their bounds
    (`runs/pnr-full-20.rst`). The committed seed 1 misses core_clk by
    0.060 ns (99.40 MHz) through a shared buffer EBR read at (13,82) whose
    row register sits at (89,33), 4.26 ns clock to output and 5.80 ns of
-   route, seed 3 reaches 94.49 MHz, and seeds 2, 4 and 5 were stopped
+   route, seeds 3 and 5 reach 94.49 and 96.59 MHz, and seed 2 was stopped
    unrouted at the end of this work. The release needs the committed
    seed 1 and one other. Before run 21 no seed of the telemetry image met
    core_clk (best 98.60 MHz, seed 2 of run 16), and most seeds of runs 16
@@ -188,7 +188,7 @@ Each entry gives the reason. Numbers refer to this list only.
    the logic tile nearest its TXC pin and the sampling flops in the next
    tile, and `flow/count_route.py` locks the 32 count routes on their
    fastest disjoint wires before routing. With both, every count bit of the
-   nine seeds of runs 21 to 23 that routed with them arrives within 0.698 to
+   eleven seeds of runs 21 to 23 that routed with them arrives within 0.698 to
    0.775 ns, and both now run in `make pnr` (DR-27). The seeds of run 22
    routed without them missed the bound again. A count path past its bound
    leaves every hop record 2 ns off per 2 ns step of the grid.

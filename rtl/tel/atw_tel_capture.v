@@ -107,17 +107,13 @@ module atw_tel_capture #(
     reg  [1:0] md_in_slot;
     reg  [7:0] md_in_fields;
 
-    always @(posedge core_clk or posedge rst_core)
-        if (rst_core)
-            md_in_valid <= 1'b0;
-        else
-            md_in_valid <= md_valid;
-
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
+            md_in_valid  <= 1'b0;
             md_in_slot   <= 2'd0;
             md_in_fields <= 8'd0;
         end else begin
+            md_in_valid  <= md_valid;
             md_in_slot   <= md_slot;
             md_in_fields <= md_fields;
         end
@@ -1003,19 +999,15 @@ module atw_tel_capture #(
     reg [6:0]  st_row;
     reg [31:0] st_data;
 
-    always @(posedge core_clk or posedge rst_core)
-        if (rst_core)
-            st_valid <= 1'b0;
-        else
-            st_valid <= stage_write;
-
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
-            st_row  <= 7'd0;
-            st_data <= 32'd0;
+            st_valid <= 1'b0;
+            st_row   <= 7'd0;
+            st_data  <= 32'd0;
         end else begin
-            st_row  <= stage_row;
-            st_data <= stage_in;
+            st_valid <= stage_write;
+            st_row   <= stage_row;
+            st_data  <= stage_in;
         end
     end
 

@@ -197,19 +197,15 @@ module atw_tel_stage (
     reg  [95:0] meta_data;
     reg  [95:0] event_meta [0:31];
 
-    always @(posedge core_clk or posedge rst_core)
-        if (rst_core)
-            meta_write <= 1'b0;
-        else
-            meta_write <= md_valid;
-
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
-            meta_row  <= 5'd0;
-            meta_data <= 96'd0;
+            meta_write <= 1'b0;
+            meta_row   <= 5'd0;
+            meta_data  <= 96'd0;
         end else begin
-            meta_row  <= {md_port, md_slot};
-            meta_data <= md_data[95:0];
+            meta_write <= md_valid;
+            meta_row   <= {md_port, md_slot};
+            meta_data  <= md_data[95:0];
         end
     end
 

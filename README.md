@@ -56,8 +56,10 @@ LUT from four flops (7f311fb); and the capture unit takes its slot a cycle
 after the descriptor from a registered pick, keeps its records in a store
 by slot and registers its walk source (a44754a, merged in 54115d7). `make
 pnr` now runs the count place and route scripts, and the place script also
-fixes each TX FIFO EBR beside its port (90467cb). Rows name the commit
-whose RTL they were run on.
+fixes each TX FIFO EBR beside its port (90467cb). 5a30aff joins three
+pairs of always blocks of the capture and stage units without a change of
+logic; lint and the telemetry benches pass on it, and it was not
+synthesized or routed. Rows name the commit whose RTL they were run on.
 
 | Item | Target | Result | Run, commit |
 |---|---|---|---|

@@ -58,8 +58,8 @@ by slot and registers its walk source (a44754a, merged in 54115d7). `make
 pnr` now runs the count place and route scripts, and the place script also
 fixes each TX FIFO EBR beside its port (90467cb). 5a30aff joins three
 pairs of always blocks of the capture and stage units without a change of
-logic; lint and the telemetry benches pass on it, and it was not
-synthesized or routed. Rows name the commit whose RTL they were run on.
+logic; lint, the telemetry benches and the short suite (51 of 51) pass
+on it, and it was not synthesized or routed. Rows name the commit whose RTL they were run on.
 
 | Item | Target | Result | Run, commit |
 |---|---|---|---|

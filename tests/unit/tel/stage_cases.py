@@ -364,6 +364,22 @@ def case_walkover(rng):
     return case
 
 
+def case_keyedge(rng):
+    # frames cut around their first key dword, tagged and untagged, so that
+    # the tests of the jump to the key meet the frame end
+    case = Case("keyedge", rng, period=2)
+    frames = []
+    for tagged in (False, True):
+        for hops in (2, 3):
+            for kind in ("ipv4", "ipv6", "l2"):
+                full = build_frame(rng, kind=kind, hops=hops, tagged=tagged, length=128)
+                edge = 12 + 4 * tagged + 4 + 16 * hops + (8 if kind == "ipv6" else 0)
+                for cut in range(max(60, edge - 4), edge + 8):
+                    frames.append(case.frame(full[:cut]))
+    spread_copies(case, frames, gap=(300, 500))
+    return case
+
+
 CASES = {
     "basic": case_basic,
     "period1": case_period1,
@@ -373,6 +389,7 @@ CASES = {
     "refuse": case_refuse,
     "longframes": case_longframes,
     "walkover": case_walkover,
+    "keyedge": case_keyedge,
 }
 
 
@@ -644,7 +661,7 @@ def check(name, directory):
     if name == "period1":
         misses.check(refused >= 1, "no event refused")
         misses.check(20 not in event_of, "cut copy 20 has an event")
-    if name in ("basic", "longframes", "period1"):
+    if name in ("basic", "longframes", "period1", "keyedge"):
         misses.check(no_slot == 0, "%d copies without a slot, none expected" % no_slot)
     misses.check(with_events >= len(case.copies) // 2,
                  "only %d of %d copies gave an event" % (with_events, len(case.copies)))

@@ -195,17 +195,18 @@ module atw_tel_capture #(
     reg       iface_meta;
     reg [4:0] iface_limit;
 
-    // A copy takes its slot in the cycle after its descriptor. The slot is
-    // registered at the descriptor from the next busy mask, which already
-    // frees a slot that ends in that cycle, so the copy finds the same slots
-    // free as if it were taken at once, and the slot state meets no select
-    // before the slot flags. free_any and free_slot carry the same pick to
-    // the metadata unit on nets of their own.
-    reg        free_any;
-    reg [1:0]  free_slot;
-    wire [3:0] busy_next;
+    // A copy takes its slot a cycle after the slot is registered from the
+    // next busy mask, first at the descriptor, so that the slot state meets
+    // no select before the slot flags and the metadata request. That mask
+    // already frees a slot that ends in the cycle of the descriptor. While
+    // every slot is busy the pick is retried until a slot frees, the copy's
+    // first word or record arrives or TAKE_CYCLES have passed. A later take
+    // would let the walk run past the next descriptor of the port.
+    localparam [2:0] TAKE_CYCLES = 3'd7;
 
-    reg        desc_late;
+    wire [3:0] busy_next;
+    reg        take_wait;
+    reg  [2:0] take_age;
     reg  [8:0] desc_len;
 
     // A slot with nothing left to report is freed at once, a clean one once
@@ -215,7 +216,7 @@ module atw_tel_capture #(
     // next copy's own walk rewrites before any request.
     wire [3:0] free_now;
 
-    wire       alloc      = desc_late && iface_has_slot;
+    wire       alloc      = take_wait && iface_has_slot;
     wire [1:0] alloc_slot = iface_slot;
 
     // A record may come in the cycle of the next descriptor. It belongs to
@@ -224,12 +225,15 @@ module atw_tel_capture #(
     wire rec_here  = tel_rec_valid && iface_has_slot;
     wire rec_write = rec_here && !tel_cut;
 
+    // a copy still without a slot gives up at its first word or record
+    wire take_retry = take_wait && !iface_has_slot && !take_word && !tel_rec_valid &&
+                      (take_age != TAKE_CYCLES);
+
     // frame lengths above 511 bytes reach beyond every dword the walk visits
     wire [8:0] len_kept = (eg_len[11:9] != 3'd0) ? 9'd511 : eg_len[8:0];
 
-    // the metadata unit pairs these with its own copy of the descriptor
-    assign md_request      = free_any;
-    assign md_request_slot = free_slot;
+    assign md_request      = alloc;
+    assign md_request_slot = iface_slot;
 
     // =========================================================================
     //  Postcard sampler
@@ -375,7 +379,11 @@ module atw_tel_capture #(
     reg [7:0]  p1_proto;
     reg        p1_ports_ok;
 
-    wire [3:0] need = busy & ~pdone & ~cut & ~lost;
+    // pdone with the end of the walk registered in the cycle before, which
+    // is the value that pdone takes a cycle later
+    wire [3:0] walk_ended;
+    wire [3:0] pdone_now = pdone | walk_ended;
+    wire [3:0] need      = busy & ~pdone_now & ~cut & ~lost;
 
     // The slot of the next walk and its length and base are picked a cycle
     // ahead, leaving out the slot being walked, so that the age select and
@@ -430,11 +438,14 @@ module atw_tel_capture #(
     // a walk. A slot given up in that cycle delays the next walk by one.
     wire start = !proc_busy && next_valid && need[next_slot];
 
-    // The end of a walk reaches pdone a cycle later through walk_done, so
-    // that the walk decode stays off the slot flags. The slot is claimed
-    // from its start, so the pick of the next walk never takes it again.
+    // The end of a walk reaches the slot logic through walk_done, and pdone
+    // a cycle later, so that the walk decode stays off the slot flags. The
+    // slot is claimed from its start, so the pick of the next walk never
+    // takes it again.
     reg        walk_done;
     reg  [1:0] walk_done_slot;
+
+    assign walk_ended = {3'd0, walk_done} << walk_done_slot;
 
     // pos follows q one step ahead, so that the ring read is not part of
     // the loop that picks the next dword
@@ -1015,9 +1026,12 @@ module atw_tel_capture #(
     // =========================================================================
     //  Event and request offers
     // =========================================================================
+    // A request waits only for staging writes to its own slot in p1 and st,
+    // so that the walk of a younger copy does not hold it past its turn.
+    wire [3:0] writing  = ({3'd0, p1_valid} << p1_slot) | ({3'd0, st_valid} << st_row[6:5]);
     wire [3:0] ev_ok    = busy & meta & last & rec & ~cut & ~lost & ~ev_sent;
-    wire [3:0] can_req  = busy & pdone & rec & ~rq_out & ~cut & ~lost & (dg_due | pc_due) &
-                          ~record_pending & {4{!p1_valid && !st_valid}};
+    wire [3:0] can_req  = busy & pdone_now & rec & ~rq_out & ~cut & ~lost & (dg_due | pc_due) &
+                          ~record_pending & ~writing;
     wire [3:0] finished = ~busy | (rec & (cut | lost | (ev_sent & ~ev_open & ~dg_due & ~pc_due)));
 
     // The slot of the event is picked a cycle before the offer, so that the
@@ -1145,7 +1159,7 @@ module atw_tel_capture #(
     // A clean slot also waits for the end of its walk, so that only a cut
     // or lost slot stops a walk.
     assign free_now = busy & meta & last & rec & ~rq_out & ~record_pending &
-                      (cut | lost | (pdone & ev_sent & ~ev_open & ~dg_due & ~pc_due));
+                      (cut | lost | (pdone_now & ev_sent & ~ev_open & ~dg_due & ~pc_due));
 
     // verdicts of a port come in event order, and its events leave oldest
     // first, so a verdict belongs to the oldest slot still waiting for one
@@ -1183,12 +1197,11 @@ module atw_tel_capture #(
     wire       iface_count_up   = take_word && (iface_words != 5'd31);
     wire       iface_past_next  = iface_count_up ? (iface_words >= iface_limit)
                                                  : (iface_words > iface_limit);
-    // In the cycle of the take the slot flags still belong to the copy
-    // before, so only the ring and the key limit count.
+    // Until the take the slot flags belong to the copy before, so only the
+    // ring and the key limit count.
     wire       iface_stop_next  = !eg_desc_valid &&
                                   (overflow ||
-                                   (!desc_late && (lost[iface_slot] || pdone[iface_slot] ||
-                                                   (walk_done && walk_done_slot == iface_slot))) ||
+                                   (!take_wait && (lost[iface_slot] || pdone_now[iface_slot])) ||
                                    (iface_meta && iface_past_next));
 
     integer s;
@@ -1198,8 +1211,6 @@ module atw_tel_capture #(
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
             busy           <= 4'd0;
-            free_any       <= 1'b1;
-            free_slot      <= 2'd0;
             meta           <= 4'd0;
             last           <= 4'd0;
             rec            <= 4'd0;
@@ -1222,7 +1233,8 @@ module atw_tel_capture #(
             iface_rec      <= 1'b0;
             iface_has_slot <= 1'b0;
             iface_slot     <= 2'd0;
-            desc_late      <= 1'b0;
+            take_wait      <= 1'b0;
+            take_age       <= 3'd0;
             desc_len       <= 9'd0;
             iface_words    <= 5'd0;
             iface_meta     <= 1'b0;
@@ -1248,13 +1260,20 @@ module atw_tel_capture #(
             iface_stop <= iface_stop_next;
 
             // copy on the interface
-            desc_late <= eg_desc_valid;
-            if (eg_desc_valid)
-                desc_len <= len_kept;
-
             if (eg_desc_valid) begin
+                take_wait <= 1'b1;
+                take_age  <= 3'd1;
+                desc_len  <= len_kept;
+            end else begin
+                take_wait <= take_retry;
+                take_age  <= take_age + 3'd1;
+            end
+            if (eg_desc_valid || take_retry) begin
                 iface_has_slot <= (busy_next != 4'b1111);
                 iface_slot     <= lowest(~busy_next);
+            end
+
+            if (eg_desc_valid) begin
                 iface_busy     <= 1'b1;
                 iface_last     <= 1'b0;
                 iface_rec      <= 1'b0;
@@ -1280,8 +1299,6 @@ module atw_tel_capture #(
                           {2'd0, lost_free[2]} + {2'd0, lost_free[3]};
 
             busy      <= busy_next;
-            free_any  <= (busy_next != 4'b1111);
-            free_slot <= lowest(~busy_next);
 
             for (s = 0; s < 4; s = s + 1) begin
                 if (alloc && alloc_slot == s[1:0]) begin
@@ -1304,9 +1321,9 @@ module atw_tel_capture #(
                     rq_out[s]    <= 1'b0;
                 end
 
-                // every idle slot takes the copy's length and base, which
-                // keeps the slot select off their enables
-                if (desc_late && !busy[s]) begin
+                // every idle slot takes the copy's length and base until the
+                // take, which keeps the slot select off their enables
+                if (take_wait && !busy[s]) begin
                     slot_len[s]  <= desc_len;
                     slot_base[s] <= wptr;
                 end
@@ -1426,8 +1443,7 @@ module atw_tel_capture #(
     reg       iface_md_before;
 
     // slots whose walk has not ended, leaving out one that ends now
-    wire [3:0] walk_open = need & ~({3'd0, proc_busy && advance && finish} << proc_slot) &
-                           ~({3'd0, walk_done} << walk_done_slot);
+    wire [3:0] walk_open = need & ~({3'd0, proc_busy && advance && finish} << proc_slot);
 
     // a word can come in the cycle of the take, before the count is cleared
     wire [11:0] seen_base = alloc ? 12'd0 : seen_count[iface_slot];
@@ -1492,7 +1508,7 @@ module atw_tel_capture #(
                 $display("ERROR atw_tel_capture %0d: descriptor before the previous walk ended",
                          PORT);
             // the registered stop flag of the interface copy
-            if (iface_busy && iface_has_slot && !desc_late &&
+            if (iface_busy && iface_has_slot && !take_wait &&
                 (iface_stop != (lost[iface_slot] || pdone[iface_slot] || past_key)) &&
                 !(iface_md_before && !iface_stop && past_key))
                 $display("ERROR atw_tel_capture %0d: interface stop flag differs", PORT);

@@ -223,16 +223,14 @@ module atw_tel_meta (
     integer p;
 
     // Every descriptor writes the head cell at the write index. The capture
-    // unit takes its slot in the next cycle, and its registered free slot
-    // and flag are then written there and move the index on, so that only
-    // flip-flops of the capture unit reach the queue.
-    reg [7:0] desc_late;
-
+    // unit takes its slot one to seven cycles later, and the take writes the
+    // slot there and moves the index on. A copy that gets no slot leaves the
+    // index, and the next descriptor writes over its cell.
     always @(posedge core_clk)
         for (c = 0; c < 8; c = c + 1) begin
             if (eg_desc_valid[c])
                 copy_cell[{c[2:0], queue_wr[c][1:0]}] <= eg_head[11*c +: 11];
-            if (desc_late[c])
+            if (md_request[c])
                 copy_slot[{c[2:0], queue_wr[c][1:0]}] <= md_request_slot[2*c +: 2];
         end
 
@@ -240,7 +238,6 @@ module atw_tel_meta (
         if (rst_core) begin
             turn       <= 3'd0;
             turn_rd    <= 2'd0;
-            desc_late  <= 8'd0;
             read_en    <= 1'b0;
             read_valid <= 1'b0;
             read_port  <= 3'd0;
@@ -256,9 +253,8 @@ module atw_tel_meta (
             read_en <= select;
             if (select)
                 queue_rd[turn] <= queue_rd[turn] + 3'd1;
-            desc_late <= eg_desc_valid;
             for (p = 0; p < 8; p = p + 1)
-                if (desc_late[p] && md_request[p])
+                if (md_request[p])
                     queue_wr[p] <= queue_wr[p] + 3'd1;
 
             read_valid <= read_en;

@@ -385,38 +385,36 @@ module atw_tel_capture #(
     wire [3:0] pdone_now = pdone | walk_ended;
     wire [3:0] need      = busy & ~pdone_now & ~cut & ~lost;
 
-    // The slot of the next walk and its length and base are picked a cycle
-    // ahead, leaving out the slot being walked, so that the age select and
-    // the slot fields are off the walk start. A copy taken while no other
-    // waits goes straight in, so that an idle walker still starts in the
-    // cycle after the descriptor.
+    // The slot of the next walk is picked a cycle ahead, one-hot in
+    // next_pick, leaving out the slot being walked, so that the age select is
+    // off the walk start. A copy taken while no other waits goes straight in,
+    // so that an idle walker starts in the cycle after the take. claimed is
+    // set when a walk starts and stands for pdone and the slot being walked
+    // in one flip-flop.
+    //
+    // The length and base of the pick are combined at the walk start by an
+    // AND-OR with next_pick, as the offer fields are, because the slot fields
+    // lie across the unit from the slot state. A slot just taken holds its
+    // copy's fields from the cycle after the take.
     reg        next_valid;
     reg [1:0]  next_slot;
-    reg [8:0]  next_len;
-    reg [4:0]  next_base;
+    reg [3:0]  next_pick;
 
-    // The fields of the pick are combined by an AND-OR with the one-hot
-    // oldest slot, as the offer fields are, so that no index decode and 4:1
-    // select follow the age compare. claimed is set when a walk starts and
-    // stands for pdone and the slot being walked in one flip-flop.
     wire [3:0] waiting      = busy & ~claimed & ~cut & ~lost;
     wire [3:0] waiting_pick = oldest(waiting, older);
     wire       waiting_any  = (waiting != 4'd0);
 
-    reg  [1:0] pick_slot;
-    reg  [8:0] pick_len;
-    reg  [4:0] pick_base;
+    reg  [8:0] walk_len;
+    reg  [4:0] walk_base;
     integer    w;
 
     always @(*) begin
-        pick_slot = waiting_any ? 2'd0 : alloc_slot;
-        pick_len  = waiting_any ? 9'd0 : desc_len;
-        pick_base = waiting_any ? 5'd0 : wptr;
+        walk_len  = 9'd0;
+        walk_base = 5'd0;
         for (w = 0; w < 4; w = w + 1)
-            if (waiting_pick[w]) begin
-                pick_slot = pick_slot | w[1:0];
-                pick_len  = pick_len  | slot_len[w];
-                pick_base = pick_base | slot_base[w];
+            if (next_pick[w]) begin
+                walk_len  = walk_len  | slot_len[w];
+                walk_base = walk_base | slot_base[w];
             end
     end
 
@@ -424,13 +422,11 @@ module atw_tel_capture #(
         if (rst_core) begin
             next_valid  <= 1'b0;
             next_slot   <= 2'd0;
-            next_len    <= 9'd0;
-            next_base   <= 5'd0;
+            next_pick   <= 4'd0;
         end else begin
             next_valid  <= waiting_any || alloc;
-            next_slot   <= pick_slot;
-            next_len    <= pick_len;
-            next_base   <= pick_base;
+            next_slot   <= waiting_any ? index_of(waiting_pick) : alloc_slot;
+            next_pick   <= waiting_any ? waiting_pick : ({3'd0, alloc} << alloc_slot);
         end
     end
 
@@ -488,7 +484,24 @@ module atw_tel_capture #(
     // reads as zero.
     wire [3:0] byte_ok = whole   ? 4'b1111 :
                          partial ? ((4'b0001 << plen[1:0]) - 4'b0001) : 4'b0000;
-    assign keep = proc_busy ? pos : (next_valid ? next_base : wptr);
+    assign keep = proc_busy ? pos : (next_valid ? walk_base : wptr);
+
+    // The full test is formed for every value that keep can take and then
+    // selected, so that the AND-OR of the walk base and the keep select are
+    // not in front of the subtraction.
+    wire [4:0] used_pos = wptr - pos;
+    wire       full_pos = (used_pos == 5'd15) || (used_pos == 5'd16);
+    reg  [3:0] full_slot;
+    reg  [4:0] used_slot;
+    integer    u;
+
+    always @(*)
+        for (u = 0; u < 4; u = u + 1) begin
+            used_slot    = wptr - slot_base[u];
+            full_slot[u] = (used_slot == 5'd15) || (used_slot == 5'd16);
+        end
+
+    wire ring_full_next = proc_busy ? full_pos : (next_valid && ((next_pick & full_slot) != 4'd0));
 
     wire        avail    = beyond || !ring_dist[4];
     wire        aborted  = cut[proc_slot] || lost[proc_slot];
@@ -850,9 +863,9 @@ module atw_tel_capture #(
             step       <= 4'd0;
             path_index <= 4'd0;
             q          <= 7'd0;
-            plen       <= next_len;
-            pbase      <= next_base;
-            pos        <= next_base;
+            plen       <= walk_len;
+            pbase      <= walk_base;
+            pos        <= walk_base;
         end else begin
             // the step of an abort cycle still goes through, which keeps the
             // slot state off the walk enables
@@ -911,13 +924,13 @@ module atw_tel_capture #(
             write_seen  <= write_word;
             split_ready <= meta[proc_slot];
             if (!proc_busy) begin
-                ring_dist      <= wptr_walk + ~next_base;
+                ring_dist      <= wptr_walk + ~walk_base;
                 dist_owed      <= 1'b0;
-                ring_dist_base <= wptr_walk + ~next_base;
-                whole          <= (next_len[8:2] != 7'd0);
-                partial        <= (next_len[8:2] == 7'd0);
-                beyond         <= (next_len[8:2] == 7'd0) && (next_len[1:0] == 2'd0);
-                left           <= {1'b0, next_len[8:2]};
+                ring_dist_base <= wptr_walk + ~walk_base;
+                whole          <= (walk_len[8:2] != 7'd0);
+                partial        <= (walk_len[8:2] == 7'd0);
+                beyond         <= (walk_len[8:2] == 7'd0) && (walk_len[1:0] == 2'd0);
+                left           <= {1'b0, walk_len[8:2]};
             end else begin
                 ring_dist_base <= ring_dist_base_now;
                 if (advance) begin
@@ -1255,7 +1268,7 @@ module atw_tel_capture #(
         end else begin
             if (write_word)
                 wptr <= wptr + 5'd1;
-            ring_full <= (ring_used == 5'd15) || (ring_used == 5'd16);
+            ring_full <= ring_full_next;
 
             iface_stop <= iface_stop_next;
 
@@ -1490,6 +1503,8 @@ module atw_tel_capture #(
                               (left != {1'b0, plen[8:2]} - {1'b0, q}) ||
                               (pos != pbase + q[6:2])))
                 $display("ERROR atw_tel_capture %0d: registered walk test differs", PORT);
+            if (ring_full_next != ((ring_used == 5'd15) || (ring_used == 5'd16)))
+                $display("ERROR atw_tel_capture %0d: ring full test differs", PORT);
             if (claimed != (pdone | ({3'd0, proc_busy} << proc_slot) |
                             ({3'd0, walk_done} << walk_done_slot)))
                 $display("ERROR atw_tel_capture %0d: claimed slots differ", PORT);

@@ -25,9 +25,15 @@ SLOTS = 4
 
 COPY_HOLD_START = 0x2
 COPY_HOLD_END = 0x4
+# first word eight cycles after the descriptor
+COPY_LATE_WORDS = 0x8
 
 # cycles by which the stage may free a slot after the event that frees it
 FREE_SLACK = 4
+
+# cycles after its descriptor within which a copy can still take a slot that
+# frees, telemetry chapter section 13.3
+TAKE_WINDOW = 7
 
 
 # =============================================================================
@@ -364,6 +370,19 @@ def case_walkover(rng):
     return case
 
 
+def case_latewords(rng):
+    # as period0 with every first word eight cycles after its descriptor, as
+    # the egress path gives it, and every record after the first word, so
+    # that a copy that finds every slot busy can take one that frees later
+    case = Case("latewords", rng, period=0, stall=50, verdict=(4, 12), builder_stall=0)
+    frames = [case.frame(build_frame(rng, length=64)) for _ in range(400)]
+    for frame in frames:
+        copy = case.copy(frame, rng.randrange(PORTS), gap=rng.randrange(62, 70),
+                         flags=COPY_LATE_WORDS)
+        copy.rec_position = max(1, copy.rec_position)
+    return case
+
+
 def case_keyedge(rng):
     # frames cut around their first key dword, tagged and untagged, so that
     # the tests of the jump to the key meet the frame end
@@ -390,6 +409,7 @@ CASES = {
     "longframes": case_longframes,
     "walkover": case_walkover,
     "keyedge": case_keyedge,
+    "latewords": case_latewords,
 }
 
 
@@ -633,7 +653,7 @@ def check(name, directory):
                     if freed.get(other.index) is None
                     or freed[other.index] + FREE_SLACK >= start]
             certain = [other for other in holders
-                       if freed.get(other.index) is None or freed[other.index] > start + FREE_SLACK]
+                       if freed.get(other.index) is None or freed[other.index] > start + TAKE_WINDOW]
             if copy.index in event_of or copy.cut:
                 misses.check(len(certain) < SLOTS, "copy %d got a slot while copies %s held every slot"
                              % (copy.index, [other.index for other in certain]))

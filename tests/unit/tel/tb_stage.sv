@@ -176,6 +176,7 @@ module tb_stage;
     integer    eg_copy    [0:7];
     integer    eg_taken   [0:7];
     integer    eg_gap     [0:7];
+    integer    eg_lead    [0:7];
     reg        rec_due    [0:7];
     integer    sent = 0;
     reg        hold = 1'b0;
@@ -270,6 +271,7 @@ module tb_stage;
             eg_copy[index]  = 0;
             eg_taken[index] = 0;
             eg_gap[index]   = port_total[index] ? copy_gap[port_copy[index * MAX_COPIES]] : 0;
+            eg_lead[index]  = 0;
             rec_due[index]  = 1'b0;
         end
 
@@ -502,6 +504,9 @@ module tb_stage;
                     eg_desc_valid[port] <= 1'b1;
                     eg_len[12*port +: 12] <= frame_len[frame_index];
                     eg_head[11*port +: 11] <= frame_head[frame_index];
+                    // the first word eight cycles after the descriptor, as
+                    // the egress path gives it at the earliest
+                    eg_lead[port] = copy_flags[copy_index][3] ? 8 : 0;
                     if (copy_flags[copy_index][0])
                         refuse_port[port] <= 1'b1;
                     if (copy_flags[copy_index][1])
@@ -517,6 +522,12 @@ module tb_stage;
             words = (frame_len[frame_index] + 15) / 16;
             if (eg_valid[port] && !eg_ready[port]) begin
                 // an offered word stays until it is taken
+            end else if (eg_state[port] == EG_WORDS && eg_lead[port] > 0) begin
+                eg_lead[port] = eg_lead[port] - 1;
+                eg_valid[port] <= 1'b0;
+                eg_sop[port]   <= 1'b0;
+                eg_eop[port]   <= 1'b0;
+                eg_data[128*port +: 128] <= {$urandom, $urandom, $urandom, $urandom};
             end else if (eg_state[port] == EG_WORDS && !start && eg_taken[port] < words &&
                          !chance(stall_rate)) begin
                 eg_valid[port] <= 1'b1;

@@ -1063,7 +1063,9 @@ digest_report and postcard. The two reports of one copy may come in either
 order. The postcard sampler of the model counts every copy sent on the port.
 A copy without an event must have found both slots busy at its descriptor,
 where a slot counts as busy until four cycles after the rq_done of its last
-report, its discarding verdict or its cut record. DIGEST_DROP must equal the
+report, its discarding verdict or its cut record. A copy with an event must
+have found a slot whose freeing event came no later than seven cycles after
+its descriptor, the window in which the capture unit retries its take. DIGEST_DROP must equal the
 refused events plus the copies without a slot. The lookup results must pass
 unchanged, in order, and none before its frame's parse result. Every ERROR
 line that the RTL prints to the simulator log is a miss, except the walk
@@ -1071,14 +1073,31 @@ assertion of the capture unit (a descriptor while a walk of the port is
 open), which must fire exactly as often as the case expects: never, except in
 burst and noslot, which take any count, and in walkover.
 
-Since 66c7a20 the capture unit also reports a slot taken while it is busy
-and a slot taken in the cycle it ends before its walk has ended. Both fired
-when a slot select that takes busy slots was planted by hand, which failed
-period0, burst and noslot. A select that also takes cut and lost slots was
-planted the same way and fired neither, so no case shows why those slots are
-left out. The digest unit reports a tag queue of more than 31 events, and a
-full flag planted at 32 failed hazard, table16k, noroom and pktreset of the
-digest bench. Neither plant is kept in ``tests/mutations.tsv``. The flag
+The capture unit also reports a slot taken while it is busy or while its
+walk runs, a record that arrives for a slot whose record still waits, a
+claimed mask or a registered dword source that differs from its definition,
+and left, the dwords left before the frame end, that differs from its
+definition (with the other walk tests), and a ring full test that differs
+from the one of the keep pointer. Each of the following was planted
+by hand in a copy of a44754a and failed all eight stage cases of the time:
+claimed never set (the claimed and walk checks), the header always one dword
+on in the registered source (the source checks), a step of two taken as one
+in left (the walk test check) and a record marked waiting on the wrong slot
+(the record check). Two plants passed every case. A record of a copy without
+a slot written into the lower half of the record store corrupts a record
+only when it arrives while the record of slot 3 still waits, and pdone set
+for a slot taken in the cycle in which its cut or lost walk ends needs that
+meeting. Both rest on the design, not on a case. The tests of the first key
+dword with and without the tag, swapped, passed every case until keyedge was
+added, which fails with the swap. On faa5058 a full test moved to another
+count fired the ring full check, in ten cases for the busy walker and in
+nine for the picked slot of an idle walker, while a full test held at zero
+for an idle walker passed every case, because no case fills the ring while
+the walker is idle. A keep pointer that named the picked slot a cycle late
+dropped copies with a slot free in five cases. The digest unit reports a tag queue of
+more than 31 events, and a full flag planted at 32 failed hazard, table16k,
+noroom and pktreset of the digest bench. None of these plants is kept in
+``tests/mutations.tsv``. The flag
 moved to 31 is kept there as M011, which no digest bench case catches and
 which is listed as a miss.
 
@@ -1102,6 +1121,13 @@ longframes  Frames of up to 512 bytes, POSTCARD_PERIOD 2, lookup hold
 walkover    A descriptor on port 2 one cycle after the last word of a tagged
             IPv6 copy with two records, which must fire the walk assertion
             exactly once
+keyedge     Frames cut at every length from four bytes before to seven
+            bytes after their first key dword, but not below 60 bytes,
+            tagged and untagged, IPv4, IPv6 and layer 2, with two and three
+            records, POSTCARD_PERIOD 2
+latewords   As period0 with every first word eight cycles after its
+            descriptor and every record after the first word, so that a
+            copy can take a slot that frees after its descriptor
 ==========  =================================================================
 
 8.3 Report
@@ -1148,7 +1174,8 @@ corereset   Request in the first cycle after a core reset, numbering from
 ~~~~~~~~~~~
 
 All three benches together take under one minute. The last run of ``make
--C tests/unit/tel all`` ended with ``tel: 19 passed, 2 failed``. The two
+-C tests/unit/tel all``, on 7ca99c1, ended with ``tel: 25 passed, 0
+failed``. An earlier run ended with ``tel: 19 passed, 2 failed``, and its two
 failures are these.
 
 * report/powerup. The first five requests, taken one to five cycles after

@@ -22,45 +22,109 @@ target are shown as failures.
 2 Results
 ---------
 
-The run took 12 minutes on commit daadc9c. The receive clocks of
+The run took 10 minutes on commit faa5058. The receive clocks of
 atw_rx_path share one row, which gives the slowest of the eight. The figures
 are given below.
 
-===============  ========================  ==========  ==========  ==========  ========================================
+===============  ========================  ==========  ==========  ==========  ======
 Unit             Clock                     Target MHz  Seed 1 MHz  Seed 2 MHz  Result
-===============  ========================  ==========  ==========  ==========  ========================================
+===============  ========================  ==========  ==========  ==========  ======
 atw_rx_path      core_clk                  133         162.7       161.3       met
 atw_rx_path      rgmii_rxc[0..7], slowest  167         205.9       209.8       met
 atw_lookup       core_clk                  133         134.8       142.6       met
 atw_lookup       pkt_clk                   83          120.7       114.0       met
 atw_buffer       core_clk                  133         140.7       138.4       met
 atw_buffer       pkt_clk                   83          99.1        115.5       met
-atw_egress_path  core_clk                  133         148.8       157.7       met
-atw_egress_path  tx_clk                    167         182.4       181.2       met
-atw_bridge_top   bridge_clk                133         183.0       177.9       met
-atw_bridge_top   core_clk                  133         221.4       205.2       met
+atw_egress_path  core_clk                  133         150.6       159.2       met
+atw_egress_path  tx_clk                    167         182.2       186.9       met
+atw_bridge_top   bridge_clk                133         170.7       174.6       met
+atw_bridge_top   core_clk                  133         212.2       231.6       met
 atw_regs         core_clk                  133         143.9       142.8       met
-atw_digest_top   core_clk                  133         185.3       189.6       met
-atw_digest_top   pkt_clk                   83          118.1       123.3       met
-atw_tel_stage    core_clk                  133         125.7       122.1       seed 1 below target, seed 2 below target
+atw_digest_top   core_clk                  133         192.4       198.8       met
+atw_digest_top   pkt_clk                   83          96.1        101.0       met
+atw_tel_stage    core_clk                  133         141.7       138.4       met
 atw_report       bridge_clk                133         192.5       171.5       met
 atw_report       core_clk                  133         147.6       156.0       met
-===============  ========================  ==========  ==========  ==========  ========================================
+===============  ========================  ==========  ==========  ==========  ======
 
-3 Worst Paths
--------------
+3 Stage Unit
+------------
 
-The stage unit is the one miss. Its worst paths run inside the capture
-units: on seed 1 from the interface's tag state through the ring write
-index and the offer logic into the walker's busy flag (1.48 + 6.48 ns), and
-on seed 2 from the slot state through the offer logic and the pick of the
-next slot to walk into its length register (1.65 + 6.53 ns). A third seed,
-run on 66c7a20 with the same stage RTL, gave 120.5 MHz through the slot
-select of a descriptor, which since 66c7a20 also takes a slot that ends in
-the same cycle, into the enables of the slot flags (1.84 + 6.47 ns). Three quarters of each path is
-routing between the eight capture units and the shared metadata unit, which
-the placer spreads over the device when the unit stands alone. On 289fa29,
-before the same-cycle slot, the unit gave 115.3 and 126.2 MHz. The digest
-unit's core_clk, which missed on seed 2 of 289fa29 (128.2 MHz) through the
-tag queue count into dg_ev_accept, now meets with the registered full flag.
-Hold was not examined.
+Every unit meets its clocks on both seeds. The stage unit, the one miss on
+daadc9c, meets core_clk since faa5058. It was also run alone on seeds 1 to 3
+with ``flow/ooc.py --units atw_tel_stage --seeds 1 2 3``. Its figures before
+and after the change, and on the two commits in between, are given below.
+
+=====  ==========  ==========  ==========  ==========
+Seed   2b497ad     a44754a     a869954     faa5058
+=====  ==========  ==========  ==========  ==========
+1      115.8 MHz   138.7 MHz   127.6 MHz   141.7 MHz
+2      119.4 MHz   137.7 MHz   134.3 MHz   138.4 MHz
+3      116.4 MHz   135.1 MHz   142.1 MHz   137.2 MHz
+=====  ==========  ==========  ==========  ==========
+
+On 2b497ad the worst paths ran inside the capture units, with about three
+quarters of each in routing::
+
+   seed 1  ERROR: Max frequency for clock 'core_clk': 115.75 MHz (FAIL at 133.01 MHz)
+           Info: 1.65 ns logic, 6.98 ns routing
+   seed 3  ERROR: Max frequency for clock 'core_clk': 116.36 MHz (FAIL at 133.01 MHz)
+           Info: 1.65 ns logic, 6.94 ns routing
+
+On seed 1 the path ran from a slot flag through the free test of the slot,
+the same-cycle slot select and the descriptor's take into the enable of the
+same flag, seven LUT levels. On seed 3 it ran from the slot state through
+the pick of the next walk into next_len, and on seed 2 from q through the
+adder and compare chains of the walk tests into a test register. The
+same-cycle select of 66c7a20 put the slot state in front of every slot flag
+and of the metadata request, which crosses to atw_tel_meta.
+
+a44754a picks the slot at the descriptor from the next busy mask and takes
+it in the next cycle, which frees the same slots and moves the metadata
+request and the start of an idle walk by one cycle (telemetry chapter,
+sections 13.1 and 13.3). With that path gone the next ones were taken in
+turn, each from a run of the three seeds: the record queue of four shifting
+128-bit places, whose enables reached from the slot state and the walk
+across the unit (now a record store by slot in distributed RAM written on
+every record), the pick of the next walk (an AND-OR over the one-hot oldest
+slot and a claimed flag per slot), the compare chains of the walk tests
+(tests from left, the dwords left before the frame end, and the jump
+targets' tests registered before the jump), the metadata bus from
+atw_tel_meta (registered where it is used), the end of a walk into pdone (a
+cycle later through walk_done) and the walk decode in front of pos, q and
+the tests (the next dword source registered one-hot a step ahead). The runs
+in between gave, on seeds 1 to 3, 105.2, 120.8 and 125.1 MHz with the slot
+take alone, 125.1, 126.0 and 121.1 with the record store and the pick,
+129.1, 133.0 and 132.4 with the claimed flags and the tests from left,
+126.5, 130.3 and 131.4 with those tests written without a compare chain, and
+132.0, 127.0 and 123.6 with the metadata registered at its users and
+walk_done. The registered source gave the figures of a44754a.
+
+a44754a lost one copy in tel_rate_8k (DIGEST_DROP 1), and a869954 retries
+the take for up to seven cycles after the descriptor while every slot is
+busy. Its seed 1 fell to 127.6 MHz through the pick of the next walk into
+next_len, with a 2.63 ns net from the slot state to the slot fields.
+faa5058 registers the pick one-hot and selects the slot's length and base
+at the walk start, and forms the ring full test for every value of the keep
+pointer before the select.
+
+The worst paths of faa5058 are 7.05 to 7.29 ns::
+
+   seed 1  Info: Max frequency for clock 'core_clk': 141.70 MHz (PASS at 133.01 MHz)
+           Info: 1.65 ns logic, 5.40 ns routing
+   seed 3  Info: Max frequency for clock 'core_clk': 137.23 MHz (PASS at 133.01 MHz)
+           Info: 1.94 ns logic, 5.34 ns routing
+
+On seed 1 the path runs from pos through the ring read and the tag test into
+vlan_tagged, on seed 2 from key_base_late through the adder and compare
+chains of tests_tagged, and on seed 3 from the walk registers through the
+jump adders into pos. The stage unit packs into 17,650 TRELLIS_COMB (15,790
+on 2b497ad) and 8,934 flip-flops (12,534), because the record store takes
+256 DPR16X4 in place of 4,096 flip-flops.
+
+The atw_egress_path, atw_bridge_top and atw_digest_top figures differ from
+those of daadc9c and moved again between runs on 704ce03 and faa5058, which
+differ only in rtl/tel. yosys numbers its internal names over every file it
+reads, and the differences are taken to come from those names; this was not
+traced further. Hold was not examined. No seed of faa5058 was routed on the
+whole device.

@@ -455,19 +455,25 @@ The RAM is three banks of 512 x 108 bits selected by cell[10:9], so it takes
 cycle has its output register reset, and the three outputs are combined by
 an OR in place of a select.
 
-A copy's metadata is read within eleven cycles of its descriptor, long before the
-frame's cells can be freed and reused. The egress side needs at least four
+A copy's metadata is read within eleven cycles of the cycle in which it takes
+its staging slot, which is one to seven cycles after its descriptor (section
+13.3), so within 18 cycles of the descriptor, long before the frame's cells
+can be freed and reused. The egress side needs at least four
 reader grants, at least three cycles apart, to finish a copy, and a freed cell
 then passes the free list in pkt_clk and a new frame's parse before its entry
 is written again. Each port queues its reads in copy order, with one entry
 for each of its four staging slots, and reads the oldest in its own cycle of
-an eight-cycle rotation. The data reaches the capture unit three cycles after
-the pick, which gives the eleven cycles. Copies that follow each other within
-eight cycles on one port can leave several reads waiting, and each rotation
-then serves one more of them. With two waiting, the younger is read within
-nineteen cycles of its descriptor, which is still far below the reuse time
-of a cell. A testbench assertion in atw_tel_meta checks that no entry is
-written while a read of it is waiting.
+an eight-cycle rotation. The head cell of a copy enters the queue at its
+descriptor, and the slot and the request follow when the capture unit takes
+the slot. The data reaches the capture unit three cycles after the pick,
+which gives the eleven cycles. The metadata read leaves the
+unit without an output register and is registered where it is used, in each
+capture unit and in the stage, so that its long nets end at flip-flops.
+Copies that follow each other within eight cycles on one port can leave
+several reads waiting, and each rotation then serves one more of them. With
+two waiting, the younger is read within nineteen cycles of its take, which
+is still far below the reuse time of a cell. A testbench assertion in
+atw_tel_meta checks that no entry is written while a read of it is waiting.
 
 13.2 Buffer and Egress Taps
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -513,17 +519,23 @@ cycle count in this chapter is taken from the registered signals.
 13.3 Capture and Staging
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-Each capture unit has four staging slots. A copy takes the lowest-numbered
-free slot at its descriptor. A slot that ends cleanly (neither cut nor lost by
-the ring) in the cycle of the descriptor counts as free, so a slot is never
-held a cycle beyond its end. When no slot is free, the copy has no event and
-no postcard, and DIGEST_DROP counts. A slot holds report words 3 to 31,
-except that words 0 to 2 are formed by the report builder and the verdict. The flow key
-and the arriving path elements are taken from the frame bytes as they pass on
-the egress interface, following the header walk of the lookup specification,
-section 3.1. A byte at or beyond eg_len reads as zero. The key type, hop count
-and bad-shim flag come from the metadata, and a testbench assertion checks
-that the header walk of the capture unit agrees with them.
+Each capture unit has four staging slots. A copy takes the lowest-numbered free
+slot, picked from the busy mask of the next cycle and taken a cycle after the
+pick. The first pick is made at the descriptor, in whose next busy mask a slot
+that ends in the cycle of the descriptor is already free, so a slot is never
+held a cycle beyond its end. While every slot is busy the pick is made again in
+every cycle, until a slot frees, the copy's first word or record arrives, or
+seven cycles after the descriptor have passed. A copy can therefore take a slot
+that frees up to six cycles after its descriptor, and its first word comes at
+least seven cycles after the descriptor (below). A copy left without a slot has
+no event and no postcard, and DIGEST_DROP counts. A slot holds report words 3
+to 31, except that words 0 to 2 are formed by the report builder and the
+verdict. The flow key and the arriving path elements are taken from the frame
+bytes as they pass on the egress interface, following the header walk of the
+lookup specification, section 3.1. A byte at or beyond eg_len reads as zero.
+The key type, hop count and bad-shim flag come from the metadata, and a
+testbench assertion checks that the header walk of the capture unit agrees with
+them.
 
 A copy's digest event is offered when its last word has passed, its metadata
 has been read and its record has arrived. A copy with tel_cut set frees its
@@ -537,9 +549,10 @@ The life of a slot is summarized below.
 ==================================  ==========================================
 Event                               Effect on the slot
 ==================================  ==========================================
-Descriptor, a slot free             Slot taken, metadata read requested
+Descriptor, a slot free or freed    Slot taken and metadata read
+within six cycles                   requested one to seven cycles later
 Metadata                            Key type, hop count and shim flags kept
-Record                              Queued for words 3 to 6, hop latency and
+Record                              Kept for words 3 to 6, hop latency and
                                     ingress port kept, postcard due when the
                                     sampler picks the copy
 Record with tel_cut                 No event and no postcard. The slot is
@@ -548,9 +561,9 @@ Last word, metadata and record      Digest event ready
 Event refused                       No digest report
 Verdict                             Digest report due on release
 Request taken                       Report outstanding until its rq_done
-Capture done, record written,       Slot freed
-nothing due or outstanding, event
-resolved
+Capture and walk done, record       Slot freed
+written, nothing due or
+outstanding, event resolved
 ==================================  ==========================================
 
 The slots of a port are served in copy order. Each unit keeps a 4 x 4 age
@@ -613,36 +626,38 @@ IPv6        e+11            Next header and ports to words 15 and 16, in two
 The ports are written as zero unless the protocol or next header is 6 or 17.
 
 The staging RAM has one write port, and the walker always has it first. The
-record of a copy enters a queue of four 128-bit places at tel_rec_valid and
-moves down one place in every cycle in which the place below is empty or
-empties. From the lowest place its words 3 to 6 are written, one per cycle,
-in the cycles in which the walker writes nothing. A slot is not freed while
-its record waits, and a busy slot has at most one record in the queue, so at
-most four records wait and the queue cannot overflow. While the walker
-writes nothing, the last word of a record is written in the seventh cycle
-after tel_rec_valid (three moves and four writes). The walker writes in at
+record of a copy is written at tel_rec_valid into a record store of eight
+128-bit entries in distributed RAM, at its slot. A record of a copy without a
+slot goes to entries 4 to 7, which are never read, so that the write enable
+is tel_rec_valid alone. A record writer takes the lowest-numbered slot whose
+record waits, one record at a time, and writes its words 3 to 6, one per
+cycle, in the cycles in which the walker writes nothing. A slot is not freed
+while its record waits, so its entry is not written again before it has been
+copied. While the walker writes nothing, the words of a record are written
+in the second to the fifth cycle after tel_rec_valid. The walker writes in at
 most 16 consecutive cycles (15 path elements and the EtherType of a layer 2
-key), so each word of a record waits at most 16 cycles for a free cycle. Only
-the request and the release of the slot wait for the record. The event
-needs only its arrival.
+key), so each word of a record waits at most 16 cycles for a free cycle, and
+a record waits for at most three others. Only the request and the release of
+the slot wait for the record. The event needs only its arrival.
 
 The walker needs one cycle to start, four for the header, two for the
 metadata decision and the jump, one per record and at most twelve for the
 key. It never waits for a record. The metadata arrives at most 19 cycles
-after the descriptor, and at most eleven when the descriptor before on the
-port came eight or more cycles earlier (section 13.1).
+after the take, and at most eleven when the descriptor before on the port
+came eight or more cycles earlier (section 13.1).
 
-The slot of the next walk is picked one cycle ahead, with its length and
-ring base, from the slots that need a walk other than the one being walked.
-A copy whose descriptor finds no other slot waiting is picked from the
-descriptor itself. An idle walker therefore starts in the cycle after the
-descriptor, and a walk that ends is followed by the next in the cycle after,
-as with a pick in the same cycle. The pick is checked against the slot state
-when the walk starts. If its slot was given up in that cycle (cut, lost or
-freed), the next walk starts one cycle later. A walk whose slot is given up
-stops after the step of that cycle, one step later than the slot state
-allows, so it can write one more key or path word of the slot. The next copy
-in the slot rewrites every such word before its request.
+The slot of the next walk is picked one cycle ahead from the slots whose walk
+has not started, and the walk takes the slot's length and ring base when it
+starts. A copy that finds no other slot waiting is picked as its slot is taken.
+An idle walker therefore starts in the cycle after the take, and a walk that
+ends is followed by the next in the cycle after, as with a pick in the same
+cycle. The pick is checked against the slot state when the walk starts. If its
+slot was given up in that cycle (cut or lost), the next walk starts one cycle
+later. A walk whose slot is given up stops after the step of that cycle, one
+step later than the slot state allows, so it can write one more key or path
+word of the slot. The next copy in the slot rewrites every such word before its
+request. A slot that ends cleanly is freed only once its walk has ended, so
+only a cut or lost slot stops a walk.
 
 The ring accepts a word while fewer than 15 words are held, because its full
 test is taken a cycle early. The key spans the ring words listed below,
@@ -670,20 +685,22 @@ and at least three cycles from eg_req to eg_desc_valid). Two descriptors of
 one port are therefore at least 560 - 210 + 8 x 13 + 60 = 514 ns apart, which
 is 51 core cycles.
 
-The metadata arrives within eleven cycles of the descriptor, and the
-decision sees it a cycle later, so the jump comes within 14 cycles of it. After the jump the walk takes one cycle per
-record, at most 15, and at most twelve for the key, and it waits only for a
-word that has not yet arrived. A walk that does not wait after the jump
-therefore ends within 14 + 15 + 12 + 1 = 42 cycles of its descriptor, nine
-below the spacing. A walk that waits for its words after the jump ends a few
-cycles after the last word it visits, and the next descriptor comes at least
-six cycles after the last word of the copy (three cycles to the next eg_req,
-Egress Path, section 3.3, and three more to eg_desc_valid). That case is not
-bounded in cycles here.
+The metadata arrives within eleven cycles of the take, which comes at most
+seven cycles after the descriptor, and the decision sees it a cycle later, so
+the jump comes within 7 + 14 = 21 cycles of the descriptor. After the jump the
+walk takes one cycle per record, at most 15, and at most twelve for the key,
+and it waits only for a word that has not yet arrived. A walk that does not
+wait after the jump therefore ends within 21 + 15 + 12 + 1 = 49 cycles of its
+descriptor, two below the spacing. The seven cycles of the take are chosen for
+this bound. A walk that waits for its words after the jump ends a few cycles
+after the last word it visits, and the next descriptor comes at least six
+cycles after the last word of the copy (three cycles to the next eg_req, Egress
+Path, section 3.3, and three more to eg_desc_valid). That case is not bounded
+in cycles here.
 
 When the walk of the copy before has ended by the descriptor, the ring holds
 no word of an earlier copy when the words of a copy arrive. Until the jump
-the walk holds word 0, and at most three words arrive in the 14 cycles,
+the walk holds word 0, and at most five words arrive in the 21 cycles,
 because the first comes at least seven cycles after the descriptor and the
 buffer grants one word in three cycles. After the jump
 the walk holds the word of its current dword, at most the five words of a key
@@ -837,13 +854,18 @@ atw_tel_stage, own logic   732     28     405    52        0
 atw_tel_stage, flattened   9,431   458    9,534  386       17
 =========================  ======  =====  =====  ========  ===
 
-In a capture unit the word ring takes 32 DPR16X4 and the hop latency RAM 9.
-The EBR replaces 64 DPR16X4 of distributed staging RAM, which are 384 LUT
-sites, together with their lane selects, and the record queue adds 512
-flip-flops and the select of the record word. The largest parts of the logic
-are the dword select of the ring, the dword formats, the record word select,
-the 4:1 selects of the slot fields and the next-dword arithmetic. The whole
-image of commit f606e7f, whose capture unit has 127 LUT4, 6 CCU2C and 60
+In a capture unit the word ring takes 32 DPR16X4 and the hop latency RAM 9. The
+EBR replaces 64 DPR16X4 of distributed staging RAM, which are 384 LUT sites,
+together with their lane selects, and the record queue of this table adds 512
+flip-flops and the select of the record word. Since a44754a the record store
+takes 32 DPR16X4 in place of those flip-flops. On faa5058 the flattened stage
+has 10,672 LUT4, 978 CCU2C, 8,934 flip-flops and 642 DPR16X4, which nextpnr
+packs into 17,650 TRELLIS_COMB (15,790 on 2b497ad, with 10,908 LUT4, 794 CCU2C,
+12,534 flip-flops and 386 DPR16X4). A DPR16X4 takes six TRELLIS_COMB, so the
+record stores account for about 1,500 of the 1,860 more. The largest parts of
+the logic are the dword select of the ring, the dword formats, the record word
+select, the 4:1 selects of the slot fields and the next-dword arithmetic. The
+whole image of commit f606e7f, whose capture unit has 127 LUT4, 6 CCU2C and 60
 flip-flops fewer than this one, packs into 207 of the 208 EBR.
 
 The registers that were added for timing are listed below.
@@ -852,17 +874,27 @@ The registers that were added for timing are listed below.
 Register          Use
 ================  ============================================================
 next_valid        A slot needs a walk, picked a cycle ahead
-next_slot         That slot, the oldest of those that need a walk other than
-                  the one being walked, or the slot of this cycle's descriptor
-next_len          Its frame length, loaded into the walk when it starts
-next_base         Its ring base, loaded into the walk and used for the keep
-                  pointer while the walker is idle
-free_slot         Lowest free slot, registered from the next busy mask. A
-                  slot that ends cleanly in the cycle of the descriptor is
-                  taken when no registered slot is free
+next_slot         That slot, the oldest of those whose walk has not started,
+                  or the slot taken in this cycle
+next_pick         The same slot one-hot, with which the walk start takes the
+                  slot's length and ring base by an AND-OR
+claimed           Set when the walk of a slot starts, in place of pdone and
+                  the slot being walked for the pick
+walk_done         The end of a walk, with walk_done_slot, which the slot
+                  logic reads with pdone and which sets pdone a cycle later
+iface_slot        Lowest free slot, with iface_has_slot, registered from the
+                  next busy mask at the descriptor and while the take waits,
+                  and taken in the next cycle
+take_wait         The copy on the interface waits for its take, with
+                  take_age the cycles since its descriptor
+md_in_valid       With md_in_slot and md_in_fields, the metadata read,
+                  registered in the capture unit rather than in atw_tel_meta
 offer_pick        The slot that may request, a cycle before the request offer
 staging_out       The staging word, a flip-flop after the latch of the EBR
 wptr_walk         Copy of wptr for the ring test of the walker
+ring_full         The ring holds 15 or 16 words, formed for each value of the
+                  keep pointer (pos, or the base of the picked slot while the
+                  walker is idle) and then selected
 ring_dist         wptr_walk of the cycle before less pos less one, the ring
                   test of the walker (bit 4 clear: the word at pos is written)
 ring_dist_base    The same distance from the walk's ring base, from which
@@ -873,32 +905,46 @@ dist_owed         The write_seen of the cycle of a jump, which ring_dist
 whole             Dword q lies wholly inside the frame length
 partial           Dword q holds the frame end
 beyond            Dword q lies wholly beyond the frame length
+left              The frame length in dwords less q, against which the tests
+                  after a step of one, two or four dwords are read
+tests_vlan        The tests of the first path dword, and left_vlan its left,
+                  a cycle before the jump
+tests_ports       The same for the ports dword, with left_ports
+tests_tagged      The same for the first key dword with and without the tag,
+                  with tests_untagged, left_tagged and left_untagged, formed
+                  from key_base_late, the first key dword less the tag
+src               The source of the next dword, one-hot, registered from the
+                  walk state that a step leads to
+path_end          path_left is zero
 split_ready       The metadata flag of the slot being walked, a cycle late
 iface_stop        The interface copy takes no more ring words (lost, walk
                   done or past the key limit), from their next values
 p1_format         The format of a walk write
 p1_dword          Its dword, after the byte mask
 p1_prev           The halfword before it
-p1_proto          The protocol; the report word is formed from these four in
-                  the write cycle
+p1_proto          The protocol, with p1_ports_ok its port test. The report
+                  word is formed from these in the write cycle
 st_valid          With st_row and st_data, the staging write, registered once
-                  more next to the EBR; a request waits for it as for p1
+                  more next to the EBR. A request waits for a write to its
+                  own slot here as in p1
 ================  ============================================================
 
-pos, ring_dist, whole, partial and beyond are loaded after a step from
-values formed in parallel for each source of the next dword (the same
-dword, one, two or four dwords on, the first path dword, the first key dword
-and the ports dword), selected by the source that the walk decode names, so
-that no adder or compare lies behind the decode. The offer fields are formed
-for every slot and combined with the one-hot offer pick by an AND-OR. A
-simulation check in the capture unit compares every one of these registers
-with its definition in every cycle of a walk, and reports an offer pick
-with more than one slot; the stage bench fails on either report.
+q, pos, left, ring_dist, whole, partial and beyond are loaded after a step from
+values formed in parallel for each source of the next dword (the same dword,
+one, two or four dwords on, the first path dword, the first key dword and the
+ports dword), selected by src with an AND-OR, so that neither the walk decode
+nor an adder or compare chain lies in front of them. The offer fields are
+formed for every slot and combined with the one-hot offer pick by an AND-OR. A
+simulation check in the capture unit compares every one of these registers,
+src, claimed and the ring full test with its definition in every cycle of a
+walk, and reports an offer pick with more than one slot. The stage bench fails
+on any of these reports.
 
-In atw_tel_stage, rd_data registers the OR of the eight staging words, and
-meta_valid, meta_port, meta_slot, meta_hop and meta_in_port hold a taken
-event for the metadata read. In atw_tel_meta, turn_rd holds the read index
-of the next port a turn ahead.
+In atw_tel_stage, rd_data registers the OR of the eight staging words,
+meta_write, meta_row and meta_data register the metadata read for the event
+RAM, and meta_valid, meta_port, meta_slot, meta_hop and meta_in_port hold a
+taken event for the metadata read. In atw_tel_meta, turn_rd holds the read
+index of the next port a turn ahead.
 
 
 atw_tel_stage was placed and routed out of context with nextpnr-ecp5
@@ -907,16 +953,17 @@ the synthesis script of flow/ooc.py, against a core_clk target of 133 MHz.
 The static placer of flow/ooc.py does not converge on this unit. On commits
 2af4ec4, 73f2a0c and 8d4572c the overlap of the RAM cells stayed at 35.3 %
 while that of the logic fell below 5 %, and the runs were stopped after
-about three minutes. The unit does not meet the target on any seed, as
-listed below. The first two columns are from earlier runs.
+about three minutes. Up to 2b497ad the unit met the target on no seed, and
+faa5058 meets it on all three, as listed below. The first two columns are
+from earlier runs.
 
-=======  =========  =========  =========  =========  =========  =========
-Seed     7687471    8fec726    2af4ec4    73f2a0c    8d4572c    75fd421
-=======  =========  =========  =========  =========  =========  =========
-1        105.5 MHz  109.3 MHz  113.2 MHz  122.4 MHz  130.5 MHz  129.7 MHz
-2        104.1 MHz  109.0 MHz  111.0 MHz  115.4 MHz  114.6 MHz  128.0 MHz
-3        100.3 MHz  104.1 MHz  Not run    Not run    117.9 MHz  128.6 MHz
-=======  =========  =========  =========  =========  =========  =========
+=======  =========  =========  =========  =========  =========  =========  =========  =========
+Seed     7687471    8fec726    2af4ec4    73f2a0c    8d4572c    75fd421    2b497ad    faa5058
+=======  =========  =========  =========  =========  =========  =========  =========  =========
+1        105.5 MHz  109.3 MHz  113.2 MHz  122.4 MHz  130.5 MHz  129.7 MHz  115.8 MHz  141.7 MHz
+2        104.1 MHz  109.0 MHz  111.0 MHz  115.4 MHz  114.6 MHz  128.0 MHz  119.4 MHz  138.4 MHz
+3        100.3 MHz  104.1 MHz  Not run    Not run    117.9 MHz  128.6 MHz  116.4 MHz  137.2 MHz
+=======  =========  =========  =========  =========  =========  =========  =========  =========
 
 On commit 8d4572c the worst paths of all three seeds ran in the walk of one
 capture unit, from the walk state or pos through the ring test and advance
@@ -928,8 +975,27 @@ run from the walk state through the decode of the next dword to pos and
 its enable, and on seed 2 to the interface stop flag, seven to eight LUT
 levels with 5.9 to 6.2 ns of the 7.7 to 7.8 ns in routing. The unit grew
 from 9,431 to 10,680 LUT4 and from 458 to 794 CCU2C, mostly in the values
-formed in parallel for each source of the next dword. Hold was not
-examined.
+formed in parallel for each source of the next dword.
+
+On 2b497ad, which takes a slot that ends in the cycle of the descriptor at
+once, the worst paths ran from the slot flags through the same-cycle slot
+select into the enables of the slot flags and into next_len, and from q
+through the compare chains of the walk tests, seven LUT levels with about
+three quarters of each path in routing. a44754a takes the slot a cycle after
+the descriptor from a registered pick, which removes that select, and then
+in turn removed the paths that followed it out of context: the shifting
+record queue, whose 128-bit places took enables from the walk and the slot
+state across the unit, the pick of the next walk, the walk decode in front
+of pos, q and the walk tests, the compare chains of those tests, the end of
+a walk into pdone and the metadata bus from atw_tel_meta into the slot
+fields. It reached 138.7, 137.7 and 135.1 MHz. a869954 retries the take for
+seven cycles and fell to 127.6 MHz on seed 1 through the pick of the next
+walk into next_len, which faa5058 registers one-hot, with the length and
+base of the slot selected at the walk start. The worst paths of faa5058,
+7.05 to 7.29 ns, run from pos through the ring read and the tag test into
+vlan_tagged (seed 1), from key_base_late through the adder and compare
+chains of tests_tagged (seed 2) and from the walk registers through the
+jump adders into pos (seed 3). Hold was not examined.
 
 13.4 Digest Event and Verdict
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -47,8 +47,14 @@ when the content of their inputs changes (`scripts/run_stage.py`).
 ## Status
 
 Figures name the run and commit they come from. The RTL of this revision is
-that of daadc9c. Since 1bf812d it takes a capture slot in the cycle it ends
-cleanly and registers the digest tag queue's full flag (66c7a20), counts in
+that of faa5058, which changes only the telemetry stage of daadc9c (the
+capture, metadata and stage units, a44754a to faa5058) so that it closes out
+of context: a capture slot is taken a cycle after a registered pick, retried
+for up to seven cycles while every slot is busy, records wait in a record
+store by slot, and the walker's next-dword source and next slot are
+registered a step ahead (telemetry chapter, sections 13.1 and 13.3).
+Against 1bf812d, daadc9c takes a capture slot in the cycle it ends cleanly
+and registers the digest tag queue's full flag (66c7a20), counts in
 ING_RESET the committed frames that a core_clk reset discards in the RX
 FIFOs, with a CONG_DROP pulse that outlives the reset (c456c7e), and
 registers the ingress bus event of RX_BYTES at the register file, the worst
@@ -70,10 +76,10 @@ it.
 
 | Item | Target | Result | Run, commit |
 |---|---|---|---|
-| Every clock, hold too, committed seed and one more | met | **not met** (known issue 1): the one routed seed of runs 16 to 19 (seed 2 of run 16, 1bf812d) reaches core_clk 98.60 MHz, 0.142 ns short, with every other clock met and no hold violation; no seed of daadc9c, the RTL of this revision, was routed | `runs/pnr-full-16.rst`, 1bf812d; runs 12 and 13 in `runs/pnr-full-13.rst` |
+| Every clock, hold too, committed seed and one more | met | **not met** (known issue 1): the one routed seed of runs 16 to 19 (seed 2 of run 16, 1bf812d) reaches core_clk 98.60 MHz, 0.142 ns short, with every other clock met and no hold violation; no seed of daadc9c or faa5058, the RTL of this revision, was routed | `runs/pnr-full-16.rst`, 1bf812d; runs 12 and 13 in `runs/pnr-full-13.rst` |
 | Clock crossings within their bounds | met | met on every routed seed of runs 12, 13 and 16 | `runs/pnr-full-16.rst`, `runs/pnr-full-13.rst` |
 | Grant phase count paths | count 0.5 to 1.0 ns, grant count 9.0 ns | **count not met** on every routed seed (11 to 23 of 32 bits at up to 2.08 ns, known issue 3); grant count met on every seed | `runs/pnr-full-16.rst`, `runs/pnr-full-13.rst` |
-| Units out of context, a third above their clocks | met | 15 of 16 unit clocks met on both seeds; the digest unit's core_clk now meets (185.3, 189.6 MHz) with its registered tag queue flag; the stage unit misses (125.7, 122.1 MHz against 133, and 120.5 on a third seed of 66c7a20, known issue 1) | `runs/ooc.rst`, daadc9c |
+| Units out of context, a third above their clocks | met | met, 16 of 16 unit clocks on both seeds; the stage unit's core_clk at 141.7 and 138.4 MHz, and 137.2 on a third seed, against 133 (115.8, 119.4 and 116.4 on 2b497ad) | `runs/ooc.rst`, faa5058 |
 | LUT use | about 52,000 (plan) | **58,568 LUT4 equivalents and 55,079 flip-flops after synthesis (58,209 and 54,881 on 1bf812d); packed figures in the run record** (known issue 2) | `make synth`, c4bc37e; `runs/pnr-full-16.rst` |
 | EBR | at most 208, ceiling 207 | 207 | `make synth`, c4bc37e |
 | Global nets | at most 16 | 16 (12 clocks, 4 resets) | run 16 seed 2, 1bf812d |
@@ -84,7 +90,7 @@ it.
 | Sink ports chained at 64 bytes | no loss | met, chain_sink_64 | `make full-rate`, all 14 cases pass, 3e2fd3d |
 | Transit ports at line rate with records, and at full ingress rate | no loss; only CONG_DROP, equal to the excess | met, transit_rate_64, transit_rate_1518, transit_rate_shim and transit_congested_64 pass | `make full-rate`, all 14 cases pass, 3e2fd3d |
 | RX clocks at +100 and -100 ppm | no loss | met, 11.905 and 11.903 Mpps | `make full-rate`, all 14 cases pass, 3e2fd3d |
-| Telemetry at line rate, 8K flows, at least 256 MB/s offered | no frame loss, DIGEST_DROP 0, export at least 256 MB/s over 1 ms | met, DIGEST_DROP 0, 301.8 MB/s over the best 1 ms, no frame loss, every report equal to the model (DIGEST_DROP 1 on 1bf812d, known issue 4) | `make full-rate` (tel_rate_8k), 66c7a20 |
+| Telemetry at line rate, 8K flows, at least 256 MB/s offered | no frame loss, DIGEST_DROP 0, export at least 256 MB/s over 1 ms | met, DIGEST_DROP 0, 301.8 MB/s over the best 1 ms, 11.904 Mpps, no frame loss, every report equal to the model (DIGEST_DROP 1 on 1bf812d and on a44754a, known issue 4) | `make full-rate` (tel_rate_8k), faa5058 |
 | 125 us host stall at that rate | REPORT_DROP 0 | met, FLAGA high 126.3 us, no sequence gap | `make full-rate`, all 14 cases pass, 3e2fd3d |
 | 200 us host stall | drops counted, gap visible, numbering resumes | met, one visible gap of 302 reports, numbering resumed | `make full-rate`, all 14 cases pass, 3e2fd3d |
 | Report stream against the bit-exact model | field by field | every received report equal to the model's | short suite and `make full-rate`, all 14 cases pass, 3e2fd3d |
@@ -92,7 +98,7 @@ it.
 | Idle 64-byte latency | under 2 us | met, 1,546 to 1,682 ns pin to pin | `make full-rate`, all 14 cases pass, 3e2fd3d |
 | Hop latency against the pin-to-pin time | within one core clock (10 ns) | met in simulation over every record of the short suite; on the device only while the count paths meet their bounds, which no routed seed does (known issue 3) | short suite, 1bf812d; `runs/sim-tx-phase.rst`, `runs/tx-count-path.rst` |
 | Frames lost to a core_clk reset | counted | met, counted in ING_RESET from the RX FIFO commit to the class queues, 3,197 committed frames not delivered and 3,197 counted in reset_core_inflight (ING_RESET 64, 42 of them from the RX FIFOs). A copy refused at the reset edge keeps its CONG_DROP count (buffer bench reset_cong) | short suite and unit benches, c456c7e |
-| Short top-level suite | all pass | 51 passed, 0 failed in 514 s with three jobs, worst_grant_backlog among them, known failures list empty; a case also fails on any RTL check report in its log | `run_suite.py --suite short --jobs 3` and `check_known_failures.py`, 3e2fd3d |
+| Short top-level suite | all pass | 51 passed, 0 failed in 543 s with three jobs, worst_grant_backlog among them, known failures list empty; a case also fails on any RTL check report in its log (514 s on 3e2fd3d) | `run_suite.py --suite short --jobs 3` and `check_known_failures.py`, faa5058 |
 | Unit benches | all pass | all pass: every bench of every block, the TX bench's 6.5 ns count delay case failing its budget check as it must, the statistics proof by induction and the read arbiter's proof by k-induction | `make unit` in CI, 06850dc |
 | Flow checker tests | all pass | 66 passed, the count flop placement and count route scripts on a small design among them | `make flow-test` in CI, 06850dc |
 | CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 448 s | `runs/ci.rst` section 9, 06850dc |
@@ -140,16 +146,16 @@ Each entry gives the reason. Numbers refer to this list only.
    10.14 ns routing. daadc9c registers that event at the register file. No
    seed of the RTL of this revision (daadc9c) has been routed: the seeds of
    run 18 (c4bc37e) that were routing were stopped with the stalled ones,
-   and run 19 (daadc9c) was started too late to finish (known issue 18).
+   and run 19 (daadc9c) was started too late to finish (known issue 18). No
+   seed of faa5058 has been routed either.
    The worst paths moved with each fix: the capture unit's walk and the
    digest event FIFO's accept (run 12), the capture unit's interface stop
    flag from the buffer's egress handshake and again the event FIFO (run
    13), and now the ingress bus into the counters (run 16). Out of context
-   the stage unit reaches 125.7, 122.1 and 120.5 MHz against 133 (seeds 1
-   to 3, the stage RTL of 66c7a20 and daadc9c). On the third seed its worst
-   path is the same-cycle slot path, from the slot state through the slot
-   select into the slot flags' enables. The digest unit's core_clk now meets
-   (185.3, 189.6 MHz) with the registered tag queue flag. The attempts so far, each aimed at
+   every unit now meets its clocks a third above their rates: the stage
+   unit, which missed at 115.8, 119.4 and 116.4 MHz on seeds 1 to 3 of
+   2b497ad, reaches 141.7, 138.4 and 137.2 MHz on faa5058 against 133
+   (`runs/ooc.rst`). The attempts so far, each aimed at
    the paths of the run before: synchronizers apart, reset nets and
    per-port tx_clk resets (runs 1 and 2); registered configuration, time
    and stream copies (run 3); the analytic placer (runs 5 and 6); port
@@ -159,7 +165,9 @@ Each entry gives the reason. Numbers refer to this list only.
    and timing-driven routing (runs 10 to 12); the capture unit's registered
    walk tests (run 13); the registered egress observation and event FIFO
    flag (runs 14 and 16); the registered tag queue flag (run 18); the
-   registered RX_BYTES event (run 19).
+   registered RX_BYTES event (run 19); the stage unit's registered slot
+   take, record store, walk source and next slot (a44754a to faa5058, out
+   of context only).
 2. **The image is larger than planned.** Synthesis of 1bf812d gives
    58,209 LUT4 equivalents and 54,881 flip-flops against the plan's 51,900
    LUTs, and nextpnr packs it into 68,067 TRELLIS_COMB (81 %) with 207 of
@@ -167,7 +175,12 @@ Each entry gives the reason. Numbers refer to this list only.
    registers and parallel next-dword values add about 1,250 LUT4 and 340
    CCU2C, and the register stage on the observed egress interface 2,280
    flip-flops. A DPR16X4 takes six TRELLIS_COMB, so distributed RAM weighs
-   three times more after packing than in the LUT4 equivalents. Against the
+   three times more after packing than in the LUT4 equivalents. Since
+   a44754a each capture unit keeps its waiting records in 32 DPR16X4 in
+   place of 512 flip-flops, and out of context faa5058 packs the stage unit
+   into 17,650 TRELLIS_COMB and 8,934 flip-flops against 15,790 and 12,534 on
+   2b497ad, about 1,860 TRELLIS_COMB more in the whole image. The whole image
+   has not been synthesized or packed on faa5058. Against the
    requirements' estimate table the shared buffer is about twice its
    estimate and the sampler, report builder and ordered buffer row more
    than four times, because each of the eight capture units keeps a 16 x
@@ -200,19 +213,30 @@ Each entry gives the reason. Numbers refer to this list only.
    hop record 2 ns off per 2 ns step of the grid (DR-27).
 4. **Four staging slots give margin, not a bound.** The wait for the report
    builder has no hard bound (telemetry chapter, section 13.3). On 1bf812d
-   tel_rate_8k counted DIGEST_DROP 1: one copy on port 3 found all four
-   slots busy at its descriptor, three of them waiting on the report builder
-   and the fourth ending in that very cycle, which the registered free slot
-   saw a cycle later. Since 66c7a20 a slot that ends cleanly in the cycle of
-   a descriptor is taken at once, and tel_rate_8k counts DIGEST_DROP 0 again
-   (301.8 MB/s over the best 1 ms). Cut and lost slots are left out of that
-   path because the walker may still be stopping on them; a planted select
-   that took them anyway was not caught by any stage bench case, so the
-   need for the exclusion is argued, not shown. A sampled copy that finds
-   no slot loses its postcard, counted in DIGEST_DROP without a gap in the
-   numbering. A record can wait in the capture unit's record queue up to 16
-   cycles a word while the walker writes, which delays the slot's request
-   and release; the slot hold table does not include this wait.
+   tel_rate_8k counted DIGEST_DROP 1: one copy on port 3 found all four slots
+   busy at its descriptor, three of them waiting on the report builder and the
+   fourth ending in that very cycle, which the registered free slot saw a
+   cycle later. Since 66c7a20 a slot that ends cleanly in the cycle of a
+   descriptor is taken at once, and tel_rate_8k counted DIGEST_DROP 0 again.
+   a44754a takes the slot a cycle after a pick registered from the next busy
+   mask, which frees the same slots, and tel_rate_8k counted DIGEST_DROP 1 on
+   it: on port 3 all four slots were busy at a descriptor, because a postcard
+   request of an older copy had missed its turn while the walker wrote the
+   staging RAM for another slot. With requests held only by writes to their
+   own slot (a869954) a copy was lost the same way elsewhere, one slot freeing
+   six cycles after the descriptor. The slot holds of that build and of
+   2b497ad were equal for 46,670 of 49,207 copies and differed by whole turns
+   of the builder on the rest, so the loss came from the interleaving of the
+   builder and not from longer holds. Since a869954 the pick is therefore
+   retried in every cycle, for up to seven cycles after the descriptor, while
+   every slot is busy, and tel_rate_8k counts DIGEST_DROP 0 again on faa5058
+   (301.8 MB/s over the best 1 ms, 24,460 reports, no gap; a trace of a869954
+   showed one late take). The retried take also takes cut and lost slots, as
+   the registered free slot always did. A sampled copy that finds no slot
+   loses its postcard, counted in DIGEST_DROP without a gap in the numbering.
+   A record can wait in the capture unit's record store up to 16 cycles a word
+   while the walker writes, which delays the slot's request and release; the
+   slot hold table does not include this wait.
 5. **I/O timing rests on assumed figures.** The RGMII and bridge budgets use
    the PHY's internal delay, the FX3 setup and hold figures and a clock-tree
    delay that are assumed and marked in the specification. nextpnr does not
@@ -309,6 +333,10 @@ Each entry gives the reason. Numbers refer to this list only.
     Taking a slot in the cycle it ends (66c7a20) moved period0 from 43 to 51
     copies without a slot and refuse from 24 to 34 refused events, although
     tel_rate_8k lost one copy fewer; the cause in the bench was not traced.
+    The registered and retried take, the record store and the request that
+    waits only for writes to its own slot (a44754a to faa5058) moved period0
+    from 51 to 41 copies without a slot and refuse from 34 to 26 refused
+    events, with burst at 49, again not traced.
 16. **The receive slot bound has a margin of one frame.** 32 stamp and
     header slots cover at most 30 unfetched frames at line rate with the
     refusal limit at 31 (Receive Path chapter, section 5.1). The bound is

@@ -196,17 +196,18 @@ module atw_tel_capture #(
     reg       iface_meta;
     reg [4:0] iface_limit;
 
-    // A copy takes its slot in the cycle after its descriptor. The slot is
-    // registered at the descriptor from the next busy mask, which already
-    // frees a slot that ends in that cycle, so the copy finds the same slots
-    // free as if it were taken at once, and the slot state meets no select
-    // before the slot flags. free_any and free_slot carry the same pick to
-    // the metadata unit on nets of their own.
-    reg        free_any;
-    reg [1:0]  free_slot;
-    wire [3:0] busy_next;
+    // A copy takes its slot a cycle after the slot is registered from the
+    // next busy mask, first at the descriptor, so that the slot state meets
+    // no select before the slot flags and the metadata request. That mask
+    // already frees a slot that ends in the cycle of the descriptor. While
+    // every slot is busy the pick is retried until a slot frees, the copy's
+    // first word or record arrives or TAKE_CYCLES have passed. A later take
+    // would let the walk run past the next descriptor of the port.
+    localparam [2:0] TAKE_CYCLES = 3'd7;
 
-    reg        desc_late;
+    wire [3:0] busy_next;
+    reg        take_wait;
+    reg  [2:0] take_age;
     reg  [8:0] desc_len;
 
     // A slot with nothing left to report is freed at once, a clean one once
@@ -216,7 +217,7 @@ module atw_tel_capture #(
     // next copy's own walk rewrites before any request.
     wire [3:0] free_now;
 
-    wire       alloc      = desc_late && iface_has_slot;
+    wire       alloc      = take_wait && iface_has_slot;
     wire [1:0] alloc_slot = iface_slot;
 
     // A record may come in the cycle of the next descriptor. It belongs to
@@ -225,12 +226,15 @@ module atw_tel_capture #(
     wire rec_here  = tel_rec_valid && iface_has_slot;
     wire rec_write = rec_here && !tel_cut;
 
+    // a copy still without a slot gives up at its first word or record
+    wire take_retry = take_wait && !iface_has_slot && !take_word && !tel_rec_valid &&
+                      (take_age != TAKE_CYCLES);
+
     // frame lengths above 511 bytes reach beyond every dword the walk visits
     wire [8:0] len_kept = (eg_len[11:9] != 3'd0) ? 9'd511 : eg_len[8:0];
 
-    // the metadata unit pairs these with its own copy of the descriptor
-    assign md_request      = free_any;
-    assign md_request_slot = free_slot;
+    assign md_request      = alloc;
+    assign md_request_slot = iface_slot;
 
     // =========================================================================
     //  Postcard sampler
@@ -376,40 +380,42 @@ module atw_tel_capture #(
     reg [7:0]  p1_proto;
     reg        p1_ports_ok;
 
-    wire [3:0] need = busy & ~pdone & ~cut & ~lost;
+    // pdone with the end of the walk registered in the cycle before, which
+    // is the value that pdone takes a cycle later
+    wire [3:0] walk_ended;
+    wire [3:0] pdone_now = pdone | walk_ended;
+    wire [3:0] need      = busy & ~pdone_now & ~cut & ~lost;
 
-    // The slot of the next walk and its length and base are picked a cycle
-    // ahead, leaving out the slot being walked, so that the age select and
-    // the slot fields are off the walk start. A copy taken while no other
-    // waits goes straight in, so that an idle walker still starts in the
-    // cycle after the descriptor.
+    // The slot of the next walk is picked a cycle ahead, one-hot in
+    // next_pick, leaving out the slot being walked, so that the age select is
+    // off the walk start. A copy taken while no other waits goes straight in,
+    // so that an idle walker starts in the cycle after the take. claimed is
+    // set when a walk starts and stands for pdone and the slot being walked
+    // in one flip-flop.
+    //
+    // The length and base of the pick are combined at the walk start by an
+    // AND-OR with next_pick, as the offer fields are, because the slot fields
+    // lie across the unit from the slot state. A slot just taken holds its
+    // copy's fields from the cycle after the take.
     reg        next_valid;
     reg [1:0]  next_slot;
-    reg [8:0]  next_len;
-    reg [4:0]  next_base;
+    reg [3:0]  next_pick;
 
-    // The fields of the pick are combined by an AND-OR with the one-hot
-    // oldest slot, as the offer fields are, so that no index decode and 4:1
-    // select follow the age compare. claimed is set when a walk starts and
-    // stands for pdone and the slot being walked in one flip-flop.
     wire [3:0] waiting      = busy & ~claimed & ~cut & ~lost;
     wire [3:0] waiting_pick = oldest(waiting, older);
     wire       waiting_any  = (waiting != 4'd0);
 
-    reg  [1:0] pick_slot;
-    reg  [8:0] pick_len;
-    reg  [4:0] pick_base;
+    reg  [8:0] walk_len;
+    reg  [4:0] walk_base;
     integer    w;
 
     always @(*) begin
-        pick_slot = waiting_any ? 2'd0 : alloc_slot;
-        pick_len  = waiting_any ? 9'd0 : desc_len;
-        pick_base = waiting_any ? 5'd0 : wptr;
+        walk_len  = 9'd0;
+        walk_base = 5'd0;
         for (w = 0; w < 4; w = w + 1)
-            if (waiting_pick[w]) begin
-                pick_slot = pick_slot | w[1:0];
-                pick_len  = pick_len  | slot_len[w];
-                pick_base = pick_base | slot_base[w];
+            if (next_pick[w]) begin
+                walk_len  = walk_len  | slot_len[w];
+                walk_base = walk_base | slot_base[w];
             end
     end
 
@@ -417,13 +423,11 @@ module atw_tel_capture #(
         if (rst_core) begin
             next_valid  <= 1'b0;
             next_slot   <= 2'd0;
-            next_len    <= 9'd0;
-            next_base   <= 5'd0;
+            next_pick   <= 4'd0;
         end else begin
             next_valid  <= waiting_any || alloc;
-            next_slot   <= pick_slot;
-            next_len    <= pick_len;
-            next_base   <= pick_base;
+            next_slot   <= waiting_any ? index_of(waiting_pick) : alloc_slot;
+            next_pick   <= waiting_any ? waiting_pick : ({3'd0, alloc} << alloc_slot);
         end
     end
 
@@ -431,11 +435,14 @@ module atw_tel_capture #(
     // a walk. A slot given up in that cycle delays the next walk by one.
     wire start = !proc_busy && next_valid && need[next_slot];
 
-    // The end of a walk reaches pdone a cycle later through walk_done, so
-    // that the walk decode stays off the slot flags. The slot is claimed
-    // from its start, so the pick of the next walk never takes it again.
+    // The end of a walk reaches the slot logic through walk_done, and pdone
+    // a cycle later, so that the walk decode stays off the slot flags. The
+    // slot is claimed from its start, so the pick of the next walk never
+    // takes it again.
     reg        walk_done;
     reg  [1:0] walk_done_slot;
+
+    assign walk_ended = {3'd0, walk_done} << walk_done_slot;
 
     // pos follows q one step ahead, so that the ring read is not part of
     // the loop that picks the next dword
@@ -478,7 +485,24 @@ module atw_tel_capture #(
     // reads as zero.
     wire [3:0] byte_ok = whole   ? 4'b1111 :
                          partial ? ((4'b0001 << plen[1:0]) - 4'b0001) : 4'b0000;
-    assign keep = proc_busy ? pos : (next_valid ? next_base : wptr);
+    assign keep = proc_busy ? pos : (next_valid ? walk_base : wptr);
+
+    // The full test is formed for every value that keep can take and then
+    // selected, so that the AND-OR of the walk base and the keep select are
+    // not in front of the subtraction.
+    wire [4:0] used_pos = wptr - pos;
+    wire       full_pos = (used_pos == 5'd15) || (used_pos == 5'd16);
+    reg  [3:0] full_slot;
+    reg  [4:0] used_slot;
+    integer    u;
+
+    always @(*)
+        for (u = 0; u < 4; u = u + 1) begin
+            used_slot    = wptr - slot_base[u];
+            full_slot[u] = (used_slot == 5'd15) || (used_slot == 5'd16);
+        end
+
+    wire ring_full_next = proc_busy ? full_pos : (next_valid && ((next_pick & full_slot) != 4'd0));
 
     wire        avail    = beyond || !ring_dist[4];
     wire        aborted  = cut[proc_slot] || lost[proc_slot];
@@ -852,9 +876,9 @@ module atw_tel_capture #(
             step       <= 4'd0;
             path_index <= 4'd0;
             q          <= 7'd0;
-            plen       <= next_len;
-            pbase      <= next_base;
-            pos        <= next_base;
+            plen       <= walk_len;
+            pbase      <= walk_base;
+            pos        <= walk_base;
         end else begin
             // the step of an abort cycle still goes through, which keeps the
             // slot state off the walk enables
@@ -913,13 +937,13 @@ module atw_tel_capture #(
             write_seen  <= write_word;
             split_ready <= meta[proc_slot];
             if (!proc_busy) begin
-                ring_dist      <= wptr_walk + ~next_base;
+                ring_dist      <= wptr_walk + ~walk_base;
                 dist_owed      <= 1'b0;
-                ring_dist_base <= wptr_walk + ~next_base;
-                whole          <= (next_len[8:2] != 7'd0);
-                partial        <= (next_len[8:2] == 7'd0);
-                beyond         <= (next_len[8:2] == 7'd0) && (next_len[1:0] == 2'd0);
-                left           <= {1'b0, next_len[8:2]};
+                ring_dist_base <= wptr_walk + ~walk_base;
+                whole          <= (walk_len[8:2] != 7'd0);
+                partial        <= (walk_len[8:2] == 7'd0);
+                beyond         <= (walk_len[8:2] == 7'd0) && (walk_len[1:0] == 2'd0);
+                left           <= {1'b0, walk_len[8:2]};
             end else begin
                 ring_dist_base <= ring_dist_base_now;
                 if (advance) begin
@@ -1034,9 +1058,12 @@ module atw_tel_capture #(
     // =========================================================================
     //  Event and request offers
     // =========================================================================
+    // A request waits only for staging writes to its own slot in p1 and st,
+    // so that the walk of a younger copy does not hold it past its turn.
+    wire [3:0] writing  = ({3'd0, p1_valid} << p1_slot) | ({3'd0, st_valid} << st_row[6:5]);
     wire [3:0] ev_ok    = busy & meta & last & rec & ~cut & ~lost & ~ev_sent;
-    wire [3:0] can_req  = busy & pdone & rec & ~rq_out & ~cut & ~lost & (dg_due | pc_due) &
-                          ~record_pending & {4{!p1_valid && !st_valid}};
+    wire [3:0] can_req  = busy & pdone_now & rec & ~rq_out & ~cut & ~lost & (dg_due | pc_due) &
+                          ~record_pending & ~writing;
     wire [3:0] finished = ~busy | (rec & (cut | lost | (ev_sent & ~ev_open & ~dg_due & ~pc_due)));
 
     // The slot of the event is picked a cycle before the offer, so that the
@@ -1164,7 +1191,7 @@ module atw_tel_capture #(
     // A clean slot also waits for the end of its walk, so that only a cut
     // or lost slot stops a walk.
     assign free_now = busy & meta & last & rec & ~rq_out & ~record_pending &
-                      (cut | lost | (pdone & ev_sent & ~ev_open & ~dg_due & ~pc_due));
+                      (cut | lost | (pdone_now & ev_sent & ~ev_open & ~dg_due & ~pc_due));
 
     // verdicts of a port come in event order, and its events leave oldest
     // first, so a verdict belongs to the oldest slot still waiting for one
@@ -1202,12 +1229,11 @@ module atw_tel_capture #(
     wire       iface_count_up   = take_word && (iface_words != 5'd31);
     wire       iface_past_next  = iface_count_up ? (iface_words >= iface_limit)
                                                  : (iface_words > iface_limit);
-    // In the cycle of the take the slot flags still belong to the copy
-    // before, so only the ring and the key limit count.
+    // Until the take the slot flags belong to the copy before, so only the
+    // ring and the key limit count.
     wire       iface_stop_next  = !eg_desc_valid &&
                                   (overflow ||
-                                   (!desc_late && (lost[iface_slot] || pdone[iface_slot] ||
-                                                   (walk_done && walk_done_slot == iface_slot))) ||
+                                   (!take_wait && (lost[iface_slot] || pdone_now[iface_slot])) ||
                                    (iface_meta && iface_past_next));
 
     integer s;
@@ -1217,8 +1243,6 @@ module atw_tel_capture #(
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
             busy           <= 4'd0;
-            free_any       <= 1'b1;
-            free_slot      <= 2'd0;
             meta           <= 4'd0;
             last           <= 4'd0;
             rec            <= 4'd0;
@@ -1241,7 +1265,8 @@ module atw_tel_capture #(
             iface_rec      <= 1'b0;
             iface_has_slot <= 1'b0;
             iface_slot     <= 2'd0;
-            desc_late      <= 1'b0;
+            take_wait      <= 1'b0;
+            take_age       <= 3'd0;
             desc_len       <= 9'd0;
             iface_words    <= 5'd0;
             iface_meta     <= 1'b0;
@@ -1262,18 +1287,25 @@ module atw_tel_capture #(
         end else begin
             if (write_word)
                 wptr <= wptr + 5'd1;
-            ring_full <= (ring_used == 5'd15) || (ring_used == 5'd16);
+            ring_full <= ring_full_next;
 
             iface_stop <= iface_stop_next;
 
             // copy on the interface
-            desc_late <= eg_desc_valid;
-            if (eg_desc_valid)
-                desc_len <= len_kept;
-
             if (eg_desc_valid) begin
+                take_wait <= 1'b1;
+                take_age  <= 3'd1;
+                desc_len  <= len_kept;
+            end else begin
+                take_wait <= take_retry;
+                take_age  <= take_age + 3'd1;
+            end
+            if (eg_desc_valid || take_retry) begin
                 iface_has_slot <= (busy_next != 4'b1111);
                 iface_slot     <= lowest(~busy_next);
+            end
+
+            if (eg_desc_valid) begin
                 iface_busy     <= 1'b1;
                 iface_last     <= 1'b0;
                 iface_rec      <= 1'b0;
@@ -1299,8 +1331,6 @@ module atw_tel_capture #(
                           {2'd0, lost_free[2]} + {2'd0, lost_free[3]};
 
             busy      <= busy_next;
-            free_any  <= (busy_next != 4'b1111);
-            free_slot <= lowest(~busy_next);
 
             for (s = 0; s < 4; s = s + 1) begin
                 if (alloc && alloc_slot == s[1:0]) begin
@@ -1323,9 +1353,9 @@ module atw_tel_capture #(
                     rq_out[s]    <= 1'b0;
                 end
 
-                // every idle slot takes the copy's length and base, which
-                // keeps the slot select off their enables
-                if (desc_late && !busy[s]) begin
+                // every idle slot takes the copy's length and base until the
+                // take, which keeps the slot select off their enables
+                if (take_wait && !busy[s]) begin
                     slot_len[s]  <= desc_len;
                     slot_base[s] <= wptr;
                 end
@@ -1445,8 +1475,7 @@ module atw_tel_capture #(
     reg       iface_md_before;
 
     // slots whose walk has not ended, leaving out one that ends now
-    wire [3:0] walk_open = need & ~({3'd0, proc_busy && advance && finish} << proc_slot) &
-                           ~({3'd0, walk_done} << walk_done_slot);
+    wire [3:0] walk_open = need & ~({3'd0, proc_busy && advance && finish} << proc_slot);
 
     // a word can come in the cycle of the take, before the count is cleared
     wire [11:0] seen_base = alloc ? 12'd0 : seen_count[iface_slot];
@@ -1493,6 +1522,8 @@ module atw_tel_capture #(
                               (left != {1'b0, plen[8:2]} - {1'b0, q}) ||
                               (pos != pbase + q[6:2])))
                 $display("ERROR atw_tel_capture %0d: registered walk test differs", PORT);
+            if (ring_full_next != ((ring_used == 5'd15) || (ring_used == 5'd16)))
+                $display("ERROR atw_tel_capture %0d: ring full test differs", PORT);
             if (claimed != (pdone | ({3'd0, proc_busy} << proc_slot) |
                             ({3'd0, walk_done} << walk_done_slot)))
                 $display("ERROR atw_tel_capture %0d: claimed slots differ", PORT);
@@ -1511,7 +1542,7 @@ module atw_tel_capture #(
                 $display("ERROR atw_tel_capture %0d: descriptor before the previous walk ended",
                          PORT);
             // the registered stop flag of the interface copy
-            if (iface_busy && iface_has_slot && !desc_late &&
+            if (iface_busy && iface_has_slot && !take_wait &&
                 (iface_stop != (lost[iface_slot] || pdone[iface_slot] || past_key)) &&
                 !(iface_md_before && !iface_stop && past_key))
                 $display("ERROR atw_tel_capture %0d: interface stop flag differs", PORT);

@@ -172,7 +172,12 @@ Each entry gives the reason. Numbers refer to this list only.
    registers and parallel next-dword values add about 1,250 LUT4 and 340
    CCU2C, and the register stage on the observed egress interface 2,280
    flip-flops. A DPR16X4 takes six TRELLIS_COMB, so distributed RAM weighs
-   three times more after packing than in the LUT4 equivalents. Against the
+   three times more after packing than in the LUT4 equivalents. Since
+   a44754a each capture unit keeps its waiting records in 32 DPR16X4 in
+   place of 512 flip-flops, and out of context faa5058 packs the stage unit
+   into 17,650 TRELLIS_COMB and 8,934 flip-flops against 15,790 and 12,534 on
+   2b497ad, about 1,860 TRELLIS_COMB more in the whole image. The whole image
+   has not been synthesized or packed on faa5058. Against the
    requirements' estimate table the shared buffer is about twice its
    estimate and the sampler, report builder and ordered buffer row more
    than four times, because each of the eight capture units keeps a 16 x
@@ -310,6 +315,10 @@ Each entry gives the reason. Numbers refer to this list only.
     Taking a slot in the cycle it ends (66c7a20) moved period0 from 43 to 51
     copies without a slot and refuse from 24 to 34 refused events, although
     tel_rate_8k lost one copy fewer; the cause in the bench was not traced.
+    The registered and retried take, the record store and the request that
+    waits only for writes to its own slot (a44754a to faa5058) moved period0
+    from 51 to 41 copies without a slot and refuse from 34 to 26 refused
+    events, with burst at 49, again not traced.
 16. **The receive slot bound has a margin of one frame.** 32 stamp and
     header slots cover at most 30 unfetched frames at line rate with the
     refusal limit at 31 (Receive Path chapter, section 5.1). The bound is

@@ -43,10 +43,13 @@ def main(netlist, allow_path):
     module = max(design["modules"].values(), key=lambda m: len(m.get("cells", {})))
 
     names = {}
+    all_names = collections.defaultdict(list)
     for name, net in module["netnames"].items():
         for bit in net["bits"]:
-            if isinstance(bit, int) and (bit not in names or len(name) < len(names[bit])):
-                names[bit] = name
+            if isinstance(bit, int):
+                all_names[bit].append(name)
+                if bit not in names or len(name) < len(names[bit]):
+                    names[bit] = name
     clocks = {}
     for name in CHECKED:
         net = module["netnames"].get(name)
@@ -68,7 +71,13 @@ def main(netlist, allow_path):
         reset_name = "none" if reset in ("0", "1", "x") else names.get(reset, str(reset))
         pairs[(clock_name, reset_name)] += 1
         if clock in clocks and reset_name == "none":
-            unreset.append(cell_name)
+            # Yosys names a flip-flop after one of the nets at its pins, not
+            # always after its register. The cell name is tried first, then
+            # the names of the output net and then of the input net.
+            output = cell["connections"].get("Q", ["0"])[0]
+            data = cell["connections"].get("DI", ["0"])[0]
+            unreset.append((cell_name, [[cell_name], all_names.get(output, []),
+                                        all_names.get(data, [])]))
     if flops == 0:
         print("resets: no TRELLIS_FF cells in the netlist")
         return 1
@@ -80,11 +89,17 @@ def main(netlist, allow_path):
     patterns = load_allow(allow_path)
     used = collections.Counter()
     stray = collections.Counter()
-    for cell_name in unreset:
-        for pattern, _ in patterns:
-            if pattern.search(cell_name):
-                used[pattern.pattern] += 1
+    for cell_name, tiers in unreset:
+        found = None
+        for candidates in tiers:
+            for pattern, _ in patterns:
+                if any(pattern.search(name) for name in candidates):
+                    found = pattern
+                    break
+            if found is not None:
                 break
+        if found is not None:
+            used[found.pattern] += 1
         else:
             group = re.sub(r"(_TRELLIS_FF|_LUT4|_CCU2C|_D[IO][AB]?\d|\.\d+\.\d+_).*", "", cell_name)
             stray[re.sub(r"\[\d+\]", "[*]", group)] += 1

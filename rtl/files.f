@@ -7,6 +7,7 @@ rtl/buf/atw_buf_fifo.v
 rtl/buf/atw_buf_freelist.v
 rtl/buf/atw_buf_port.v
 rtl/buf/atw_buf_ram.v
+rtl/buf/atw_buf_row.v
 rtl/buf/atw_buf_store.v
 rtl/buf/atw_buffer.v
 rtl/common/atw_async_fifo.v

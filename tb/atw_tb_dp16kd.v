@@ -111,8 +111,10 @@ module atw_tb_dp16kd (
     reg  [17:0] out_b;
 
     // In 36-bit mode with OUTREG the read word passes one more register on
-    // CLKB, enabled by OCEB.
-    wire outreg = (DATA_WIDTH_B == 36) && (REGMODE_B == "OUTREG");
+    // CLKB, enabled by OCEB. In the narrower modes only port B's output
+    // register is modelled, the one that the cell store uses.
+    wire outreg   = (DATA_WIDTH_B == 36) && (REGMODE_B == "OUTREG");
+    wire outreg_b = outreg || (REGMODE_B == "OUTREG");
 
     always @(posedge CLKB)
         if (OCEB) begin
@@ -121,7 +123,7 @@ module atw_tb_dp16kd (
         end
 
     assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = outreg ? out_a : do_a;
-    assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = outreg ? out_b : do_b;
+    assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = outreg_b ? out_b : do_b;
 
     // Every cell of this netlist uses chip select 0b000, which is all that
     // is modelled.
@@ -143,9 +145,8 @@ module atw_tb_dp16kd (
         out_b = 18'd0;
         if (DATA_WIDTH_A != DATA_WIDTH_B)
             $display("ERROR: %m ports of %0d and %0d bits are not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
-        if (DATA_WIDTH_B == 36 ? (REGMODE_A != REGMODE_B)
-                               : (REGMODE_A != "NOREG" || REGMODE_B != "NOREG"))
-            $display("ERROR: %m output registers are modelled only in 36-bit mode, on both halves");
+        if (DATA_WIDTH_B == 36 ? (REGMODE_A != REGMODE_B) : (REGMODE_A != "NOREG"))
+            $display("ERROR: %m output registers are modelled only in 36-bit mode, on both halves, and on port B");
     end
 
     // Word address and the lowest address bit that carries it, by width

@@ -371,6 +371,38 @@ module atw_regs (
         endcase
     end
 
+    // The decode and the read value are registered a cycle after the
+    // request, so that the acknowledge, the status and the statistics
+    // request start from flip-flops. The address, data and direction stay
+    // in the input registers until the acknowledge, because the register
+    // master holds them and takes no command while one is open.
+    reg        dec_req;
+    reg        dec_stats;
+    reg [7:0]  dec_index;
+    reg        dec_hit;
+    reg [31:0] dec_value;
+    reg [31:0] dec_tod_hi;
+
+    always @(posedge core_clk or posedge por_core) begin
+        if (por_core) begin
+            dec_req    <= 1'b0;
+            dec_stats  <= 1'b0;
+            dec_index  <= 8'd0;
+            dec_hit    <= 1'b0;
+            dec_value  <= 32'd0;
+            dec_tod_hi <= 32'd0;
+        end else begin
+            dec_req    <= reg_req;
+            dec_stats  <= in_global || in_port;
+            dec_index  <= in_global ? global_index : port_index;
+            dec_hit    <= read_hit;
+            dec_value  <= (reg_write || !read_hit) ? 32'd0 : read_value;
+            // the high word of the time of day read at 0x0054 is the one
+            // of the cycle whose low word the read at 0x0050 returns
+            dec_tod_hi <= tod_ns[63:32];
+        end
+    end
+
     always @(posedge core_clk or posedge por_core) begin
         if (por_core) begin
             cfg_switch_id     <= 16'h0001;
@@ -430,18 +462,18 @@ module atw_regs (
                     reg_rdata  <= stats_write ? 32'd0 : stats_rdata;
                     reg_status <= 4'd0;
                 end
-            end else if (reg_req && (in_global || in_port)) begin
+            end else if (dec_req && dec_stats) begin
                 waiting     <= 1'b1;
                 stats_req   <= 1'b1;
                 stats_write <= reg_write;
-                stats_index <= in_global ? global_index : port_index;
-            end else if (reg_req) begin
+                stats_index <= dec_index;
+            end else if (dec_req) begin
                 reg_ack    <= 1'b1;
-                reg_rdata  <= (reg_write || !read_hit) ? 32'd0 : read_value;
-                reg_status <= read_hit ? 4'd0 : 4'd1;
+                reg_rdata  <= dec_value;
+                reg_status <= dec_hit ? 4'd0 : 4'd1;
 
                 if (!reg_write && addr == 16'h0050)
-                    tod_hi_latch <= tod_ns[63:32];
+                    tod_hi_latch <= dec_tod_hi;
 
                 if (reg_write) begin
                     case (addr)

@@ -75,7 +75,7 @@ module atw_egress_port #(
     // =========================================================================
     // The buffer's reader sits near the store and the rewrite near its pins,
     // so the word stream is registered both ways on entry.
-    wire         tx_held;
+    reg          tx_held;
     wire         word_valid;
     wire         word_ready;
     wire         word_eop;
@@ -214,9 +214,32 @@ module atw_egress_port #(
     wire [2:0] grant_steps = count_seen[2:0] - grant_count_sample + 3'd1;
     wire [5:0] grant_delay = {2'd0, age_next} + {grant_steps, 3'b000};
 
+    wire tx_held_sync;
+
     atw_sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) u_tx_held (
-        .clk(core_clk), .rst(por_core), .d(rst_tx), .q(tx_held)
+        .clk(core_clk), .rst(por_core), .d(rst_tx), .q(tx_held_sync)
     );
+
+    // The synchronized reset reaches the input slice, the frame accounting
+    // and the rewrite through registers of their own, one cycle after the
+    // synchronizer, so that no one flop drives logic on both sides of the
+    // port. Every copy takes the same value in the same cycle. The keep
+    // stops yosys from merging them.
+    reg tx_held_rw;
+
+    (* keep *)
+    always @(posedge core_clk or posedge por_core)
+        if (por_core)
+            tx_held <= 1'b1;
+        else
+            tx_held <= tx_held_sync;
+
+    (* keep *)
+    always @(posedge core_clk or posedge por_core)
+        if (por_core)
+            tx_held_rw <= 1'b1;
+        else
+            tx_held_rw <= tx_held_sync;
 
     atw_sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) u_core_held (
         .clk(tx_clk), .rst(por_tx), .d(rst_core), .q(core_held)
@@ -278,7 +301,7 @@ module atw_egress_port #(
 
     atw_tx_rewrite #(.PORT(PORT)) u_rewrite (
         .core_clk(core_clk), .rst_core(rst_core),
-        .grant(core_grant), .grant_delay(grant_delay), .tx_held(tx_held),
+        .grant(core_grant), .grant_delay(grant_delay), .tx_held(tx_held_rw),
         .eg_req(eg_req), .eg_desc_valid(eg_desc_valid), .eg_none(eg_none),
         .eg_len(eg_len), .eg_class(eg_class), .eg_in_port(eg_in_port),
         .eg_stamp(eg_stamp), .eg_qdepth(eg_qdepth),

@@ -22,36 +22,72 @@ target are shown as failures.
 2 Results
 ---------
 
-The run took 10 minutes on commit faa5058. The receive clocks of
+The run took 10 minutes on commit 297b8b0. The receive clocks of
 atw_rx_path share one row, which gives the slowest of the eight. The figures
 are given below.
 
-===============  ========================  ==========  ==========  ==========  ======
+===============  ========================  ==========  ==========  ==========  ===================
 Unit             Clock                     Target MHz  Seed 1 MHz  Seed 2 MHz  Result
-===============  ========================  ==========  ==========  ==========  ======
-atw_rx_path      core_clk                  133         162.7       161.3       met
-atw_rx_path      rgmii_rxc[0..7], slowest  167         205.9       209.8       met
-atw_lookup       core_clk                  133         134.8       142.6       met
-atw_lookup       pkt_clk                   83          120.7       114.0       met
-atw_buffer       core_clk                  133         140.7       138.4       met
-atw_buffer       pkt_clk                   83          99.1        115.5       met
-atw_egress_path  core_clk                  133         150.6       159.2       met
-atw_egress_path  tx_clk                    167         182.2       186.9       met
-atw_bridge_top   bridge_clk                133         170.7       174.6       met
-atw_bridge_top   core_clk                  133         212.2       231.6       met
-atw_regs         core_clk                  133         143.9       142.8       met
-atw_digest_top   core_clk                  133         192.4       198.8       met
-atw_digest_top   pkt_clk                   83          96.1        101.0       met
-atw_tel_stage    core_clk                  133         141.7       138.4       met
-atw_report       bridge_clk                133         192.5       171.5       met
-atw_report       core_clk                  133         147.6       156.0       met
-===============  ========================  ==========  ==========  ==========  ======
+===============  ========================  ==========  ==========  ==========  ===================
+atw_rx_path      core_clk                  133         157.9       159.8       met
+atw_rx_path      rgmii_rxc[0..7], slowest  167         208.3       199.9       met
+atw_lookup       core_clk                  133         127.7       133.6       seed 1 below target
+atw_lookup       pkt_clk                   83          119.2       118.6       met
+atw_buffer       core_clk                  133         138.3       143.7       met
+atw_buffer       pkt_clk                   83          95.7        114.0       met
+atw_egress_path  core_clk                  133         157.7       164.5       met
+atw_egress_path  tx_clk                    167         185.3       183.4       met
+atw_bridge_top   bridge_clk                133         183.0       177.9       met
+atw_bridge_top   core_clk                  133         221.4       205.2       met
+atw_regs         core_clk                  133         150.0       151.9       met
+atw_digest_top   core_clk                  133         209.8       192.6       met
+atw_digest_top   pkt_clk                   83          119.6       111.9       met
+atw_tel_stage    core_clk                  133         130.6       137.0       seed 1 below target
+atw_report       bridge_clk                133         186.5       178.2       met
+atw_report       core_clk                  133         185.8       173.1       met
+===============  ========================  ==========  ==========  ==========  ===================
 
-3 Stage Unit
-------------
+3 Misses on 297b8b0
+-------------------
 
-Every unit meets its clocks on both seeds. The stage unit, the one miss on
-daadc9c, meets core_clk since faa5058. It was also run alone on seeds 1 to 3
+Two clocks miss on seed 1 and meet on seed 2. Both were met on faa5058,
+before the register resets of fdfea26 and the timing changes of 297b8b0
+(section 4 and its table of faa5058).
+
+atw_lookup core_clk, seed 1, 127.7 MHz. The path runs from the parser's
+input word register through the shim field tests of the second word
+(version, count against the limit, fit) and the record decision into the
+clock enable of latency_r, eight LUT levels, 1.84 ns logic and 6.00 ns
+routing::
+
+   Info:   clk-to-q  0.40  0.40 Source u_parser.word_TRELLIS_FF_Q_16.Q
+   Info:      setup  0.00  7.83 Source u_parser.latency_r_TRELLIS_FF_Q_22.CE
+   Info: 1.84 ns logic, 6.00 ns routing
+
+atw_tel_stage core_clk, seed 1, 130.6 MHz. The path starts at a register of
+the capture unit of port 3 placed at (12,29), 3.01 ns of route from the rest
+of its logic at (64,20), and runs through a carry chain into tag_seen, 1.93
+ns logic and 5.73 ns routing. The source is one flip-flop placed far from
+its loads, which the heap placer left; seed 2 gives 137.0 MHz.
+
+One change to the parser was tried on a branch and not kept. It summed the
+record of a tagged frame's second word in every case and dropped it at the
+frame end when the word held none, which takes the shim tests off the
+enable of latency_r. The lookup bench passed on it, and failed when the drop
+was removed. Out of context atw_lookup then gave 120.6, 135.4 and 130.7 MHz
+on seeds 1 to 3, and the worst path of seed 1 moved to the shim tests of
+the first word into shim_ok_r, twelve LUT levels (2.38 ns logic, 5.91 ns
+routing). The parser's decisions on the first two words are deep, and a
+fix needs them registered a word earlier, which was not done.
+
+Neither path was among the worst core_clk paths of the routed seeds of run
+25 (``runs/pnr-full-25.rst``). No fix for them is in 297b8b0.
+
+4 Stage Unit History
+-------------------
+
+On faa5058 every unit met its clocks on both seeds, and the stage unit, the
+one miss on daadc9c, met core_clk. It was also run alone on seeds 1 to 3
 with ``flow/ooc.py --units atw_tel_stage --seeds 1 2 3``. Its figures before
 and after the change, and on the two commits in between, are given below.
 

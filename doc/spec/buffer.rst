@@ -315,14 +315,20 @@ are pushed only in that state, so their push does not look at the grant.
 When it reads word 0 of a cell, the reader also reads the cell's link from
 the core-side copy of the link RAM, and the link returns long before word 4
 can be requested. After the grant, a read takes six cycles: address select,
-address register, EBR, EBR output register, row select, and the write into
-the port's eight-word output FIFO, which drives eg_valid. The EBR output
-register clears the rows that were not addressed, so the row select is an
-OR of three rows. The row select register is built twice, one copy for ports
-0 to 3 and one for ports 4 to 7, so that no data bit drives more than four
-FIFOs. Parity is checked per byte lane before the row select, and the
-sixteen lane flags are registered with the data and combined in the FIFO
-write cycle. The output FIFO stores the data, the last-word flag and the
+address register, EBR read register, EBR output register, row select, and
+the write into the port's eight-word output FIFO, which drives eg_valid. The
+EBR output register is the DP16KD's own (REGMODE_B OUTREG), placed by hand in
+``atw_buf_row``, because yosys maps none. With a fabric register in its
+place, the EBR's 4.25 ns clock to output and the route to that register made
+the worst core_clk path of seed 1 of run 23 (347bb26, 0.060 ns short,
+``runs/pnr-full-20.rst``). The row select register takes the addressed row
+in an AND-OR with one-hot row flags, registered beside the output registers
+and repeated for each copy and byte lane so that each flag drives nine bits.
+The row select register is built twice, one copy for ports 0 to 3 and one
+for ports 4 to 7, so that no data bit drives more than four FIFOs. Parity is
+checked per byte lane on each row's output register, and the sixteen lane
+flags of the addressed row are registered with the data and combined in the
+FIFO write cycle. The output FIFO stores the data, the last-word flag and the
 parity flag of each word. It never holds words of two frames, because a
 descriptor waits for the last word of the previous frame, so eg_sop and
 eg_mod are driven from registers of the reader. A reader requests only while

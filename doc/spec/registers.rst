@@ -86,10 +86,13 @@ Every counter is 32 bits and wraps. Counters are held in one EBR and updated
 by a sweep that visits each of the 189 counters once every 189 core cycles, so
 a counter read returns the count as of its last visit, at most 1.9 us old. A
 counter access completes when the sweep reaches it, and reg_ack follows
-reg_req by at most 195 core cycles (the sweep period and six cycles of
-pipeline). A write of any value clears a counter at that visit, and the events
-of the visit's cycle and later are counted, so no event is lost. Global
-counters are listed first.
+reg_req by at most 196 core cycles (the sweep period and seven cycles of
+pipeline). The register file registers the request on entry and its address
+decode and read value a cycle later, so that the acknowledge, the status and
+the counter request start from flip-flops; every other access is
+acknowledged three cycles after reg_req. A write of any value clears a
+counter at that visit, and the events of the visit's cycle and later are
+counted, so no event is lost. Global counters are listed first.
 
 =======  =================  ====================================================
 Address  Name               Counts

@@ -1199,8 +1199,8 @@ corereset   Request in the first cycle after a core reset, numbering from
 ~~~~~~~~~~~
 
 All three benches together take under one minute. The last run of ``make
--C tests/unit/tel all`` ended with ``tel: 24 passed, 0 failed`` in 25 s with
-two jobs, the Verilator builds included.
+-C tests/unit/tel all``, on 3e9a114 whose telemetry RTL is that of 297b8b0,
+ended with ``tel: 26 passed, 0 failed`` with two jobs.
 
 Each bench was shown to fail once on a scratch copy whose expected values
 were broken (digest bin, stage report word 3, report sequence number). The

@@ -297,3 +297,31 @@ nextpnr processes and a full-rate run shared the machine. Every step passed:
 The planted faults gave 10 caught and M006 listed as equivalent. flow-test
 ran 72 tests and the short suite 51 cases. The apt and pip install paths of
 ``.ci/run`` were not exercised, because every tool was already present.
+
+11 Fresh Clone of fcb9c4a
+-------------------------
+
+A fresh clone of commit fcb9c4a (the RTL of 297b8b0 with its documents) was
+run with an empty HOME while five nextpnr processes of run 25 shared the
+machine. Every step passed:
+
+.. code-block:: text
+
+   ci: lint        passed     22 s
+   ci: pincheck    passed      4 s
+   ci: model-test  passed     10 s
+   ci: flow-test   passed    371 s
+   ci: unit        passed    437 s
+   ci: sim         passed    578 s
+   ci: synth       passed    608 s
+   ci: pack        passed     15 s
+   ci: mutate      passed    562 s
+   ci: wall time 623 s, logs in build/ci
+   ci: 9 passed, 0 failed
+
+The planted faults gave 10 caught and M006 listed as equivalent. M001 and
+M002 were placed on the most similar lines (ratio 0.95), because their
+anchors still named the row registers that 297b8b0 replaced; the anchors
+were then moved to the new parity lines. flow-test ran 74 tests and the
+short suite 51 cases. The apt and pip install paths of ``.ci/run`` were not
+exercised, because every tool was already present.

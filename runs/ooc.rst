@@ -80,11 +80,14 @@ the first word into shim_ok_r, twelve LUT levels (2.38 ns logic, 5.91 ns
 routing). The parser's decisions on the first two words are deep, and a
 fix needs them registered a word earlier, which was not done.
 
-Neither path was among the worst core_clk paths of the routed seeds of run
-25 (``runs/pnr-full-25.rst``). No fix for them is in 297b8b0.
+The stage path is close to the worst core_clk path of the committed seed 1
+of run 25, which ends at tag_seen of the capture unit of port 4 with 0.537
+ns of slack (``runs/pnr-full-25.rst``). The parser path was not among the
+worst core_clk paths of the routed seeds of run 25. No fix for either is in
+297b8b0.
 
 4 Stage Unit History
--------------------
+--------------------
 
 On faa5058 every unit met its clocks on both seeds, and the stage unit, the
 one miss on daadc9c, met core_clk. It was also run alone on seeds 1 to 3

@@ -1,0 +1,103 @@
+Twenty-Fifth Whole-Device Place and Route
+=========================================
+
+1 Image
+-------
+
+Run 25 placed and routed the netlist of 297b8b0 with ``flow/pnr_seeds.py
+--count-routes``, as ``make pnr`` does: the analytic placer at a density
+limit of 0.9, router1, the committed LPF and its clock constraints and
+``--detailed-timing-report``, on the LFE5U-85F, speed grade 8, CABGA381.
+Six seeds ran side by side, with the full-rate suite, the netlist smoke
+test, the out-of-context table and a CI run on the machine for part of the
+time.
+
+Against 347bb26, the RTL of run 23, 297b8b0 adds the stage unit changes of
+a869954 and faa5058 (a capture slot take retried for up to seven cycles and
+the next walk picked one-hot) and three fixes aimed at the worst core_clk
+paths of run 23:
+
+==========================================  ==================================================
+Run 23 path                                 Change in 297b8b0
+==========================================  ==================================================
+Seed 1, store EBR at (13,82) into the row   The cell store is read through the DP16KD output
+register at (89,33), 4.26 ns clock to       register (``atw_buf_row``), and the select
+output and 5.80 ns of route                 register takes the addressed row with one-hot
+                                            flags, repeated per copy and byte lane. The read
+                                            latency is unchanged.
+Seed 3, register request through ten LUT    The register file registers its decode, status
+levels into reg_status                      and read value a cycle after the request.
+Seed 5, tx_held synchronizer of port 2      Each egress port gives the input slice with the
+through the buffer port's none answer into  frame accounting, and the rewrite, registered
+the rewrite's queue flags                   copies of the synchronized tx reset of their own.
+==========================================  ==================================================
+
+Synthesis gives 60,354 LUT4 equivalents, 52,200 flip-flops and 207 EBR.
+nextpnr packs 71,494 TRELLIS_COMB (85 %), 52,093 TRELLIS_FF and 1,515
+TRELLIS_RAMW. Every one of the 48 store EBR has REGMODE_B OUTREG.
+
+2 Results
+---------
+
+Seeds 1, 2 and 6 routed. Each placed in 760 to 915 s and routed in 1,986 to
+4,133 s of router1.
+
+=======  ========  ======  =========  ========  ==========  ====  =========  ===========
+Seed     core_clk  tx_clk  rx, worst  pkt_clk   bridge_clk  Hold  Crossings  Count paths
+=======  ========  ======  =========  ========  ==========  ====  =========  ===========
+Target   100       125     125        62.5      100
+1        105.67    172.15  171.85     85.68     132.61      met   met        met
+2        104.92    172.80  176.24     95.34     150.65      met   met        met
+6        103.80    153.21  155.91     96.37     131.63      met   met        met
+=======  ========  ======  =========  ========  ==========  ====  =========  ===========
+
+The committed seed 1 and seeds 2 and 6 meet every clock with no hold or
+min-time violation, every count and grant count path within its bound and
+every crossing within its bound. Every count bit of the three seeds arrives
+within 0.698 to 0.775 ns and every grant count within 1.572 ns. Seed 1 gave:
+
+.. code-block:: text
+
+   clock                        Fmax MHz   target  slack ns
+   bridge_clk                     132.61   100.00     2.459
+   core_clk                       105.67   100.00     0.537
+   pkt_clk                         85.68    62.50     4.329
+   rgmii_rxc[5] (slowest rx)      171.85   125.00     2.181
+   tx_clk                         172.15   125.00     2.191
+   hold/min-time violations listed: 0
+   timing: met
+
+Its configuration packs with ``ecppack --compress`` into a bitstream of
+1,921,503 bytes, which was not loaded into a device. ``runs/placement.png``
+shows this placement by unit.
+
+The worst core_clk path of seed 1 runs in the capture unit of port 4, from
+proc_slot through the key base and the offer fields into tag_seen, 1.84 ns
+logic and 7.63 ns routing in three nets of 1.3 to 1.9 ns:
+
+.. code-block:: text
+
+   clk-to-q  0.40   0.40 Source u_tel_stage.g_port[4].u_capture.proc_slot
+   routing   1.87   2.26 Net ...key_base[3] (94,12) -> (73,17)
+   routing   1.68   4.46 Net ...offer_hops[2] (73,17) -> (102,18)
+   routing   1.31   7.76 Net ...tag_seen[2] (97,17) -> (97,36)
+   setup     0.00   9.46 Source u_tel_stage.g_port[4].u_capture.tag_seen.DI
+
+That of seeds 2 and 6 runs in the statistics block, from a pending counter's
+adder through the snapshot select into read_clear, 9.53 and 9.63 ns. None of
+the three run 23 paths of section 1 is the worst path of a routed seed.
+
+3 Seeds 3, 4 and 5
+------------------
+
+At the time of this record seeds 3, 4 and 5 were still routing. After
+5,200 to 5,430 s of router1, seeds 4 and 5 had 47,290 and 37,096 arcs left
+to route, and seed 3 160,183; seed 3 stayed near 302,500 arcs for its
+first 4,000 s. No figure of theirs is given here.
+
+4 Next
+------
+
+The timing of the image rests on small margins: 0.366 to 0.537 ns on
+core_clk. The capture unit's tag_seen path of seed 1 is also the miss of
+the stage unit out of context on seed 1 (``runs/ooc.rst``, section 3).

@@ -47,54 +47,53 @@ when the content of their inputs changes (`scripts/run_stage.py`).
 ## Status
 
 Figures name the run and commit they come from. The RTL of this revision is
-that of 347bb26. Since daadc9c every core_clk and pkt_clk register takes
+that of 297b8b0. Since daadc9c every core_clk and pkt_clk register takes
 its domain's reset unless `flow/no_reset.txt` gives a reason (fdfea26),
-which let the analytic placer legalize every seed in minutes instead of
-hours (known issue 18); the report space registers keep no reset
-(7f311fb); the rewrite registers its grant window, so that take_grant is one
-LUT from four flops (7f311fb); and the capture unit takes its slot a cycle
-after the descriptor from a registered pick, keeps its records in a store
-by slot and registers its walk source (a44754a, merged in 54115d7). `make
-pnr` now runs the count place and route scripts, and the place script also
-fixes each TX FIFO EBR beside its port (90467cb). 5a30aff joins three
-pairs of always blocks of the capture and stage units without a change of
-logic; lint, the telemetry benches and the short suite (51 of 51) pass
-on it, and it was not synthesized or routed. Rows name the commit whose RTL they were run on.
+which let the analytic placer legalize every seed in minutes (known issue
+18). 3e9a114 merges the stage unit's slot take retried for up to seven
+cycles and its next walk picked one-hot (a869954, faa5058), which ends the
+DIGEST_DROP of tel_rate_8k. 297b8b0 reads the cell store through the EBR
+output registers, registers the register file's decode a cycle after the
+request and gives each egress port's slice, accounting and rewrite
+registered copies of the synchronized tx reset, the three worst core_clk
+paths of run 23. On it the committed seed 1 of run 25 and seeds 2 and 6
+meet every clock (`runs/pnr-full-25.rst`). Rows name the commit whose RTL
+they were run on.
 
 | Item | Target | Result | Run, commit |
 |---|---|---|---|
-| Every clock, hold too, committed seed and one more | met | **not met** (known issue 1): seeds 4 and 6 of run 23 (347bb26) meet every clock with no hold violation (seed 6: core_clk 102.66, tx_clk 168.80, worst rx 177.75, pkt_clk 93.21, bridge_clk 133.46 MHz; seed 4: core_clk 102.38), the count paths and the crossings; the committed seed 1 misses core_clk by 0.060 ns (99.40 MHz) with every other clock met, seeds 3 and 5 reach 94.49 and 96.59 MHz, and seed 2 was stopped while routing | `runs/pnr-full-20.rst`, 347bb26 |
-| Clock crossings within their bounds | met | met on every routed seed of runs 12, 13, 16 and 21 to 23 | `runs/pnr-full-20.rst`, `runs/pnr-full-16.rst`, `runs/pnr-full-13.rst` |
-| Grant phase count paths | count 0.5 to 1.0 ns, grant count 9.0 ns | met on every seed routed with the count scripts (runs 21 to 23, eleven seeds: every count bit 0.698 to 0.775 ns, every grant count within 1.831 ns), now part of `make pnr`; not met on the seeds routed without them (known issue 3) | `runs/pnr-full-20.rst`, fdfea26, 7f311fb, 347bb26 |
-| Units out of context, a third above their clocks | met | 15 of 16 unit clocks met on both seeds of daadc9c, before the register resets; the stage unit, which missed there (125.7, 122.1 MHz against 133), meets on the stage RTL of a44754a at 138.7, 137.7 and 135.1 MHz on seeds 1 to 3, figures from that commit, not yet in the table; the units were not run out of context on 347bb26 | `runs/ooc.rst`, daadc9c; a44754a |
-| LUT use | about 52,000 (plan) | **59,617 LUT4 equivalents and 52,526 flip-flops after synthesis (58,560 and 55,099 on daadc9c); packed into 70,629 TRELLIS_COMB (84 %)** (known issue 2) | `make synth`, 347bb26; run 23 |
-| EBR | at most 208, ceiling 207 | 207 | `make synth`, 347bb26 |
-| Global nets | at most 16 | 16 (12 clocks, 4 resets) | run 23 seed 6, 347bb26 |
-| Bitstream | packs | packs from run 23 seed 6 (1,918,363 bytes), whose timing is met; not loaded into a device | `runs/pnr-full-20.rst`, 347bb26 |
-| Line rate, 8 ports, 64, 65 and 1,518 bytes | no loss | met, line_rate_64 (11.901 Mpps), line_rate_65 and line_rate_1518 pass with no late start | `make full-rate`, 7f311fb (14 of 14) and 347bb26 (13 of 14) |
+| Every clock, hold too, committed seed and one more | met | met: the committed seed 1 of run 25 meets every clock with no hold violation (core_clk 105.67, tx_clk 172.15, worst rx 171.85, pkt_clk 85.68, bridge_clk 132.61 MHz), and so do seeds 2 (core_clk 104.92) and 6 (103.80); seeds 3, 4 and 5 were still routing when this revision was written (known issue 1) | `runs/pnr-full-25.rst`, 297b8b0 |
+| Clock crossings within their bounds | met | met on every routed seed of runs 12, 13, 16 and 21 to 25 | `runs/pnr-full-25.rst`, `runs/pnr-full-20.rst`, `runs/pnr-full-16.rst`, `runs/pnr-full-13.rst` |
+| Grant phase count paths | count 0.5 to 1.0 ns, grant count 9.0 ns | met on every seed routed with the count scripts (runs 21 to 25, fourteen seeds: every count bit 0.698 to 0.775 ns, every grant count within 1.831 ns), now part of `make pnr`; not met on the seeds routed without them (known issue 3) | `runs/pnr-full-25.rst`, `runs/pnr-full-20.rst`, fdfea26 to 297b8b0 |
+| Units out of context, a third above their clocks | met | **not met** (known issue 20): 14 of 16 unit clocks on both seeds; atw_lookup core_clk 127.7 MHz on seed 1 (133.6 on seed 2) and atw_tel_stage core_clk 130.6 on seed 1 (137.0 on seed 2) against 133 | `runs/ooc.rst`, 297b8b0 |
+| LUT use | about 52,000 (plan) | **60,354 LUT4 equivalents and 52,200 flip-flops after synthesis (59,617 and 52,526 on 347bb26); packed into 71,494 TRELLIS_COMB (85 %)** (known issue 2) | `make synth`, 297b8b0; run 25 |
+| EBR | at most 208, ceiling 207 | 207 | `make synth`, 297b8b0 |
+| Global nets | at most 16 | 16 (12 clocks, 4 resets) | run 25 seeds 1, 2 and 6, 297b8b0 |
+| Bitstream | packs | packs from the committed seed 1 of run 25 (1,921,503 bytes), whose timing is met; not loaded into a device | `runs/pnr-full-25.rst`, 297b8b0 |
+| Line rate, 8 ports, 64, 65 and 1,518 bytes | no loss | met, line_rate_64 (11.901 Mpps), line_rate_65 and line_rate_1518 pass with no late start | `make full-rate`, 297b8b0 (14 of 14) |
 | Back-to-back frames behind a backlog, 64 to 104 bytes, 8 ports | no late start | met, short case late_start_backlog | short suite, 3e2fd3d |
 | The same at the buffer bounds, every spare grant withheld and every descriptor at 17 cycles, 64 to 104 and 1,518 bytes | no late start, no loss, TX_CUT 0 | met, short case worst_grant_backlog: every grant gap 8 cycles, first word at most 14 cycles after its descriptor (reached on 333 of 2,640 frames), no late start at the MACs or pins; the arbiter's grant properties proven by induction (known issue 8) | short suite, f2349e9; `tests/formal/arbiter`, e956bb4 |
-| Sink ports chained at 64 bytes | no loss | met, chain_sink_64 | `make full-rate`, 7f311fb (14 of 14) and 347bb26 (13 of 14) |
-| Transit ports at line rate with records, and at full ingress rate | no loss; only CONG_DROP, equal to the excess | met, transit_rate_64, transit_rate_1518, transit_rate_shim and transit_congested_64 pass | `make full-rate`, 7f311fb (14 of 14) and 347bb26 (13 of 14) |
-| RX clocks at +100 and -100 ppm | no loss | met, 11.905 and 11.903 Mpps | `make full-rate`, 7f311fb (14 of 14) and 347bb26 (13 of 14) |
-| Telemetry at line rate, 8K flows, at least 256 MB/s offered | no frame loss, DIGEST_DROP 0, export at least 256 MB/s over 1 ms | **not met on 347bb26**: DIGEST_DROP 1, 301.8 MB/s over the best 1 ms, no frame loss, every report equal to the model; met on 7f311fb with DIGEST_DROP 0 (known issue 4) | `make full-rate` (tel_rate_8k), 347bb26 and 7f311fb |
-| 125 us host stall at that rate | REPORT_DROP 0 | met, FLAGA high 126.3 us, no sequence gap | `make full-rate`, 7f311fb (14 of 14) and 347bb26 (13 of 14) |
-| 200 us host stall | drops counted, gap visible, numbering resumes | met, one visible gap of 302 reports, numbering resumed | `make full-rate`, 7f311fb (14 of 14) and 347bb26 (13 of 14) |
-| Report stream against the bit-exact model | field by field | every received report equal to the model's | short suite and `make full-rate`, 7f311fb (14 of 14) and 347bb26 (13 of 14) |
+| Sink ports chained at 64 bytes | no loss | met, chain_sink_64 | `make full-rate`, 297b8b0 (14 of 14) |
+| Transit ports at line rate with records, and at full ingress rate | no loss; only CONG_DROP, equal to the excess | met, transit_rate_64, transit_rate_1518, transit_rate_shim and transit_congested_64 pass | `make full-rate`, 297b8b0 (14 of 14) |
+| RX clocks at +100 and -100 ppm | no loss | met, 11.905 and 11.903 Mpps | `make full-rate`, 297b8b0 (14 of 14) |
+| Telemetry at line rate, 8K flows, at least 256 MB/s offered | no frame loss, DIGEST_DROP 0, export at least 256 MB/s over 1 ms | met, DIGEST_DROP 0, 301.8 MB/s over the best 1 ms, 24,460 reports with no gap, no frame loss, every report equal to the model (DIGEST_DROP 1 on 347bb26, known issue 4) | `make full-rate` (tel_rate_8k), 297b8b0 |
+| 125 us host stall at that rate | REPORT_DROP 0 | met, FLAGA high 126.3 us, no sequence gap | `make full-rate`, 297b8b0 (14 of 14) |
+| 200 us host stall | drops counted, gap visible, numbering resumes | met, one visible gap of 302 reports, numbering resumed | `make full-rate`, 297b8b0 (14 of 14) |
+| Report stream against the bit-exact model | field by field | every received report equal to the model's | short suite and `make full-rate`, 297b8b0 (14 of 14) |
 | False suppression at 8K flows | under 1 % | 0.128 % in the model at the worst bank load; 0.111 % in the RTL at full rate (12 of 10,816 changes, the model's count for the same traffic) | `runs/model-stats.rst`; `make full-rate` (tel_rate_8k), 3e2fd3d |
-| Idle 64-byte latency | under 2 us | met, 1,546 to 1,682 ns pin to pin | `make full-rate`, 7f311fb (14 of 14) and 347bb26 (13 of 14) |
+| Idle 64-byte latency | under 2 us | met, 1,546 to 1,682 ns pin to pin | `make full-rate`, 297b8b0 (14 of 14) |
 | Hop latency against the pin-to-pin time | within one core clock (10 ns) | met in simulation over every record of the short suite; on the device only while the count paths meet their bounds, which no routed seed does (known issue 3) | short suite, 1bf812d; `runs/sim-tx-phase.rst`, `runs/tx-count-path.rst` |
 | Frames lost to a core_clk reset | counted | met, counted in ING_RESET from the RX FIFO commit to the class queues, 3,197 committed frames not delivered and 3,197 counted in reset_core_inflight (ING_RESET 64, 42 of them from the RX FIFOs). A copy refused at the reset edge keeps its CONG_DROP count (buffer bench reset_cong) | short suite and unit benches, c456c7e |
-| Short top-level suite | all pass | 51 passed, 0 failed, known failures list empty; a case also fails on any RTL check report in its log | `run_suite.py --suite short`, 347bb26 (517 s with three jobs) and CI at 31dcbe8 |
-| Unit benches | all pass | all pass: every bench of every block, the telemetry benches 24 of 24, the TX bench's 6.5 ns count delay case failing its budget check as it must, the statistics proof by induction and the read arbiter's proof by k-induction | `make unit`, 347bb26; CI at 31dcbe8 |
-| Flow checker tests | all pass | 72 passed, the reset check, the count flop placement and the count route scripts among them | `make flow-test` in CI, 31dcbe8 |
-| CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 728 s, with ten nextpnr runs on the machine | `runs/ci.rst` section 10, 31dcbe8 |
-| Line coverage of the RTL | 90 % | 97.3 % (4,398 of 4,521 lines) over the 42 top-level cases, the MDIO master at 47.5 %; not run again on 347bb26 | `runs/sim-coverage.rst` section 4, daadc9c |
-| Four-state run (Icarus) | no unknown control output | met | `make four-state`, 7f311fb and 347bb26 |
-| Netlist smoke test | passes | met, smoke case passes on the synth_ecp5 netlist in Verilator (977 s) | `make netlist`, 7f311fb; `runs/sim-netlist.rst` section 5 |
+| Short top-level suite | all pass | 51 passed, 0 failed, known failures list empty; a case also fails on any RTL check report in its log | `run_suite.py --suite short`, 297b8b0 (405 s with five jobs) and CI at fcb9c4a |
+| Unit benches | all pass | all pass: every bench of every block, the telemetry benches 26 of 26, the TX bench's 6.5 ns count delay case failing its budget check as it must, the statistics proof by induction and the read arbiter's proof by k-induction | `make unit`, 297b8b0; CI at fcb9c4a |
+| Flow checker tests | all pass | 74 passed, the reset check, the count flop placement and the count route scripts among them | `make flow-test` in CI, fcb9c4a |
+| CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 623 s of wall time, with five nextpnr runs on the machine | `runs/ci.rst` section 11, fcb9c4a |
+| Line coverage of the RTL | 90 % | 97.3 % (4,398 of 4,521 lines) over the 42 top-level cases, the MDIO master at 47.5 %; not run again since | `runs/sim-coverage.rst` section 4, daadc9c |
+| Four-state run (Icarus) | no unknown control output | met | `make four-state`, 297b8b0 |
+| Netlist smoke test | passes | met, smoke case passes on the synth_ecp5 netlist in Verilator (880 s), the store's DP16KD output registers modelled | `make netlist`, 297b8b0; `runs/sim-netlist.rst` section 5 |
 | Protocol models (Rumur) | pass | both pass, all seven fault variants caught | `make model`, 3e2fd3d; `runs/murphi.rst` |
 | Pin and bank plan | every port on its planned pin and standard | met, 154 pins | `make pincheck`, c78c9bc |
-| Planted faults | each caught | 10 of 11 caught (M009 the receive port's reset count held at zero, added by hand; M010 the arbiter's slot ring, caught by the proof; M011 the digest tag queue flag moved from 30 to 31, added by hand, caught by the digest bench's count of events awaiting verdicts), M006 shown equivalent and kept listed | `make mutate` in CI, 31dcbe8 |
+| Planted faults | each caught | 10 of 11 caught (M009 the receive port's reset count held at zero, added by hand; M010 the arbiter's slot ring, caught by the proof; M011 the digest tag queue flag moved from 30 to 31, added by hand, caught by the digest bench's count of events awaiting verdicts), M006 shown equivalent and kept listed | `make mutate` in CI, fcb9c4a |
 
 The routed results of the whole device are given below (Fmax in MHz, the
 best and worst routed seed of each run). Runs 1 to 6 are the image without
@@ -121,64 +120,52 @@ are routed delays but not a timing-driven result.
 | 20 | daadc9c, six seeds, one more with the placer's debug log | 0 of 6, one through the first iteration in 1,374 s, then stopped | not routed | not routed | not routed | not routed | not routed |
 | 21 | fdfea26 (81 %), every data register on its domain reset, count scripts on four seeds | 4 of 4 with the count scripts (the other four stopped for run 22) | 97.03 to 100.86 | 115.41 to 166.17 | 163.32 to 186.53 | 79.74 to 95.33 | 123.52 to 129.67 |
 | 22 | 7f311fb (82 %), registered grant window | 4 of 8 (four stopped for run 23) | 91.97 to 102.07 | 115.59 to 166.67 | 171.38 to 182.52 | 76.30 to 95.90 | 109.23 to 133.64 |
-| 23 | 347bb26 (84 %), registered capture slot take, TX FIFO EBRs by their ports, count scripts | 5 of 6, seeds 4 and 6 meet every clock (seed 2 stopped while routing at the end of this work) | 94.49 to 102.66 | 167.08 to 173.61 | 155.21 to 179.08 | 92.95 to 96.54 | 124.12 to 138.58 |
+| 23 | 347bb26 (84 %), registered capture slot take, TX FIFO EBRs by their ports, count scripts | 5 of 6, seeds 4 and 6 meet every clock (seed 2 stopped while routing) | 94.49 to 102.66 | 167.08 to 173.61 | 155.21 to 179.08 | 92.95 to 96.54 | 124.12 to 138.58 |
 | 24 | 7f311fb again, TX FIFO EBRs by their ports | 0 of 4, stopped while routing so that run 23 could finish | not routed | not routed | not routed | not routed | not routed |
+| 25 | 297b8b0 (85 %), store EBR output registers, registered register decode, tx reset copies | 3 of 6 when written (1, 2 and 6), every one meeting every clock; seeds 3, 4 and 5 still routing | 103.80 to 105.67 | 153.21 to 172.80 | 155.91 to 176.24 | 85.68 to 96.37 | 131.63 to 150.65 |
 
 ## Known issues
 
 Each entry gives the reason. Numbers refer to this list only.
 
-1. **Timing is met on two seeds, not on the committed seed.**
-   Seeds 4 and 6 of run 23 (347bb26) meet every clock with no hold violation,
-   with the count paths and the crossings within their bounds
-   (`runs/pnr-full-20.rst`). The committed seed 1 misses core_clk by
-   0.060 ns (99.40 MHz) through a shared buffer EBR read at (13,82) whose
-   row register sits at (89,33), 4.26 ns clock to output and 5.80 ns of
-   route, seeds 3 and 5 reach 94.49 and 96.59 MHz, and seed 2 was stopped
-   unrouted at the end of this work. The release needs the committed
-   seed 1 and one other. Before run 21 no seed of the telemetry image met
-   core_clk (best 98.60 MHz, seed 2 of run 16), and most seeds of runs 16
-   to 20 never placed (known issue 18). The worst paths that remain are a
-   shared buffer EBR read into the store's row register (seed 1 of run 23),
-   the capture unit's path from the interface's tag state through the ring
-   write index into its offers (seeds of runs 21 and 22, the path that
-   a44754a shortens), the register file's read select from the bridge's
-   register request (seed 3 of run 23), the synchronized tx reset of an
-   egress port through the buffer port's none answer into the rewrite's
-   grant flags (seed 3 of run 22) and the TX FIFO EBR to its MAC on tx_clk
-   (runs 21 and 22, fixed by placing the EBR beside its port in 90467cb).
-   Out of context the stage unit reaches 138.7, 137.7 and 135.1 MHz against
-   133 on the stage RTL of a44754a; the other units were last run out of
-   context on daadc9c, before the register resets (`runs/ooc.rst`). The
-   attempts so far, each aimed at the paths of the run before:
-   synchronizers apart, reset nets and per-port tx_clk resets (runs 1 and
-   2); registered configuration, time and stream copies (run 3); the
-   analytic placer (runs 5 and 6); port regions (`runs/pnr-floorplan-1.rst`);
-   registered arbiter, FIFO, buffer and stage paths (run 8); the area cuts
-   and router1 (run 9); the capture unit's walk and read paths, the buffer's
-   release pick and read slots, and timing-driven routing (runs 10 to 12);
-   the capture unit's registered walk tests (run 13); the registered egress
-   observation and event FIFO flag (runs 14 and 16); the registered tag
-   queue flag (run 18); the registered RX_BYTES event (run 19); one reset
-   net per domain (run 21); the registered grant window (run 22); the
-   registered capture slot take and the TX FIFO EBRs beside their ports
-   (run 23).
-2. **The image is larger than planned.** Synthesis of 347bb26 gives
-   59,617 LUT4 equivalents and 52,526 flip-flops against the plan's 51,900
-   LUTs, and nextpnr packs it into 70,629 TRELLIS_COMB (84 %) with 207 of
-   208 EBR (1bf812d: 58,209, 54,881 and 68,067; c78c9bc: 55,950, 52,012 and
-   65,248). The capture unit's record store of a44754a moved about 2,600
-   flip-flops into distributed RAM and added about 900 LUT4. The capture unit's timing
-   registers and parallel next-dword values add about 1,250 LUT4 and 340
-   CCU2C, and the register stage on the observed egress interface 2,280
-   flip-flops. A DPR16X4 takes six TRELLIS_COMB, so distributed RAM weighs
-   three times more after packing than in the LUT4 equivalents. Since
-   a44754a each capture unit keeps its waiting records in 32 DPR16X4 in
-   place of 512 flip-flops, and out of context faa5058 packs the stage unit
-   into 17,650 TRELLIS_COMB and 8,934 flip-flops against 15,790 and 12,534 on
-   2b497ad, about 1,860 TRELLIS_COMB more in the whole image. The whole image
-   has not been synthesized or packed on faa5058. Against the
-   requirements' estimate table the shared buffer is about twice its
+1. **Timing rests on small core_clk margins.** The committed seed 1 of
+   run 25 (297b8b0) meets every clock with no hold violation, with the
+   count paths and the crossings within their bounds, and so do seeds 2
+   and 6 (`runs/pnr-full-25.rst`). core_clk has 0.366 to 0.537 ns of slack
+   on these seeds. Its worst paths are the capture unit's path from
+   proc_slot into tag_seen (seed 1) and the statistics block's pending
+   counters into the snapshot (seeds 2 and 6). Seeds 3, 4 and 5 were still
+   routing when this revision was written, seed 3 after about 4,000 s near
+   302,500 unrouted arcs, so the run has no figure for them. On 347bb26
+   (run 23) two of five routed seeds met and the committed seed 1 missed
+   core_clk by 0.060 ns through the store EBR's read. The attempts, each
+   aimed at the paths of the run before: synchronizers apart, reset nets
+   and per-port tx_clk resets (runs 1 and 2); registered configuration,
+   time and stream copies (run 3); the analytic placer (runs 5 and 6); port
+   regions (`runs/pnr-floorplan-1.rst`); registered arbiter, FIFO, buffer
+   and stage paths (run 8); the area cuts and router1 (run 9); the capture
+   unit's walk and read paths, the buffer's release pick and read slots,
+   and timing-driven routing (runs 10 to 12); the capture unit's registered
+   walk tests (run 13); the registered egress observation and event FIFO
+   flag (runs 14 and 16); the registered tag queue flag (run 18); the
+   registered RX_BYTES event (run 19); one reset net per domain (run 21);
+   the registered grant window (run 22); the registered capture slot take
+   and the TX FIFO EBRs beside their ports (run 23); the store EBR output
+   registers, the registered register decode and the tx reset copies (run
+   25).
+2. **The image is larger than planned.** Synthesis of 297b8b0 gives
+   60,354 LUT4 equivalents and 52,200 flip-flops against the plan's 51,900
+   LUTs, and nextpnr packs it into 71,494 TRELLIS_COMB (85 %) with 207 of
+   208 EBR (347bb26: 59,617, 52,526 and 70,629; 1bf812d: 58,209, 54,881 and
+   68,067; c78c9bc: 55,950, 52,012 and 65,248). The capture unit's record
+   store of a44754a moved about 2,600 flip-flops into distributed RAM and
+   added about 900 LUT4, and its timing registers and parallel next-dword
+   values add about 1,250 LUT4 and 340 CCU2C. The register stage on the
+   observed egress interface adds 2,280 flip-flops. A DPR16X4 takes six
+   TRELLIS_COMB, so distributed RAM weighs three times more after packing
+   than in the LUT4 equivalents. The store's one-hot row select of 297b8b0
+   replaced the row registers' synchronous clears with AND-OR terms. Against
+   the requirements' estimate table the shared buffer is about twice its
    estimate and the sampler, report builder and ordered buffer row more
    than four times, because each of the eight capture units keeps a 16 x
    128-bit word ring and its walker (`runs/synth-units.rst`, 4db2e79). One
@@ -200,25 +187,19 @@ Each entry gives the reason. Numbers refer to this list only.
    routed without them missed the bound again. A count path past its bound
    leaves every hop record 2 ns off per 2 ns step of the grid.
 4. **Four staging slots give margin, not a bound.** The wait for the report
-   builder has no hard bound (telemetry chapter, section 13.3). On 1bf812d
-   tel_rate_8k counted DIGEST_DROP 1: one copy on port 3 found all four
-   slots busy at its descriptor, three of them waiting on the report builder
-   and the fourth ending in that very cycle, which the registered free slot
-   saw a cycle later. Since 66c7a20 a slot that ends cleanly in the cycle of
-   a descriptor is taken at once, and tel_rate_8k counts DIGEST_DROP 0 again
-   (301.8 MB/s over the best 1 ms, also on 7f311fb). a44754a, which closes
-   the stage unit out of context, takes the slot in the cycle after the
-   descriptor and frees a clean slot only once its walk has ended, so each
-   slot is held a little longer, and on 347bb26 tel_rate_8k counts
-   DIGEST_DROP 1 again (one copy of 49,208). The case stays in the
-   full-rate suite as a miss. Cut and lost slots are left out of that
-   path because the walker may still be stopping on them; a planted select
-   that took them anyway was not caught by any stage bench case, so the
-   need for the exclusion is argued, not shown. A sampled copy that finds
-   no slot loses its postcard, counted in DIGEST_DROP without a gap in the
-   numbering. A record can wait in the capture unit's record queue up to 16
-   cycles a word while the walker writes, which delays the slot's request
-   and release; the slot hold table does not include this wait.
+   builder has no hard bound (telemetry chapter, section 13.3). tel_rate_8k
+   counted DIGEST_DROP 1 on 1bf812d, 0 on 66c7a20 and 7f311fb, and 1 again
+   on 347bb26, whose slot take a cycle after a registered pick (a44754a)
+   let a postcard request of an older copy miss its turn while the walker
+   wrote for another slot. Since a869954 the pick is retried in every cycle
+   for up to seven cycles after the descriptor while every slot is busy,
+   and requests wait only for writes to their own slot. tel_rate_8k counts
+   DIGEST_DROP 0 on 297b8b0 (301.8 MB/s over the best 1 ms, 24,460 reports,
+   no gap). A sampled copy that finds no slot loses its postcard, counted in
+   DIGEST_DROP without a gap in the numbering. A record can wait in the
+   capture unit's record store up to 16 cycles a word while the walker
+   writes, which delays the slot's request and release; the slot hold table
+   does not include this wait.
 5. **I/O timing rests on assumed figures.** The RGMII and bridge budgets use
    the PHY's internal delay, the FX3 setup and hold figures and a clock-tree
    delay that are assumed and marked in the specification. nextpnr does not
@@ -288,9 +269,10 @@ Each entry gives the reason. Numbers refer to this list only.
     and it reads the event times from the design. A pipeline change that
     moves an event near an edge makes the case fail until it is retimed.
 12. **Planted faults M001 and M002 are caught only by the buffer lint**
-    (`make mutate` on 78ccb15). Before the buffer store was rewritten the
-    buffer simulation cases passed with M001 in place; that was not run again
-    on the new store.
+    (`make mutate` in CI, fcb9c4a, where their anchors follow the parity
+    lines of the store read through the EBR output registers). Before an
+    earlier rewrite of the store the buffer simulation cases passed with
+    M001 in place; that was not run again on the current store.
 13. **Egress link utilization** in the hop record and the digest input,
     which the requirements ask for after the first release, is not built.
 14. **The equivalence of the area cuts rests on traces, except for the
@@ -364,12 +346,15 @@ Each entry gives the reason. Numbers refer to this list only.
     lead, but one of three records misses it by one tx_clk cycle when the
     descriptor and the first grant both take their longest times (Egress
     Path chapter, section 3.2). That combination was not simulated.
-20. **The telemetry chapter still describes the capture unit before
-    a44754a.** Sections 13.1 and 13.3 give the metadata read within eleven
-    cycles of the descriptor, the slot taken at the descriptor and a record
-    queue of four places. Since a44754a the slot is taken in the cycle
-    after the descriptor from a registered pick, the metadata read is
-    requested a cycle later and registered in each capture unit, the
-    records wait in a store by slot in distributed RAM, and a clean slot is
-    freed only once its walk has ended. The stage bench and the short suite
-    check the new timing, and the chapter's bounds were not derived again.
+20. **Two unit clocks miss out of context on one seed.** On 297b8b0
+    atw_lookup reaches 127.7 MHz on seed 1 (133.6 on seed 2) and
+    atw_tel_stage 130.6 MHz on seed 1 (137.0 on seed 2), against 133 for
+    core_clk (`runs/ooc.rst`, section 3). The parser's path runs through the
+    shim tests of a tagged frame's second word into the enable of the
+    latency sum, eight LUT levels. A change that took those tests off the
+    enable moved the worst path to the first word's shim tests, twelve LUT
+    levels, and gave 120.6 MHz on seed 1, so it was not kept; the decisions
+    need registering a word earlier. The stage path starts at one flip-flop
+    placed 3.0 ns of route from its loads and runs into tag_seen, the end
+    of the worst core_clk path of the committed seed of run 25. Both units
+    met on faa5058, before the register resets.

@@ -325,3 +325,28 @@ anchors still named the row registers that 297b8b0 replaced; the anchors
 were then moved to the new parity lines. flow-test ran 74 tests and the
 short suite 51 cases. The apt and pip install paths of ``.ci/run`` were not
 exercised, because every tool was already present.
+
+12 Fresh Clone of 9df8942
+-------------------------
+
+A fresh clone of 9df8942, whose markup check also covers ``runs/``, was run
+with an empty HOME while three nextpnr processes and the coverage run shared
+the machine. Every step passed:
+
+.. code-block:: text
+
+   ci: lint        passed     17 s
+   ci: pincheck    passed      3 s
+   ci: model-test  passed      7 s
+   ci: flow-test   passed    322 s
+   ci: unit        passed    402 s
+   ci: sim         passed    539 s
+   ci: synth       passed    509 s
+   ci: pack        passed     13 s
+   ci: mutate      passed    486 s
+   ci: wall time 539 s, logs in build/ci
+   ci: 9 passed, 0 failed
+
+The planted faults gave 10 caught and M006 listed as equivalent, with M001
+and M002 now on their exact anchors. flow-test ran 74 tests and the short
+suite 51 cases.

@@ -39,8 +39,8 @@ TRELLIS_RAMW. Every one of the 48 store EBR has REGMODE_B OUTREG.
 2 Results
 ---------
 
-Seeds 1, 2 and 6 routed. Each placed in 760 to 915 s and routed in 1,986 to
-4,133 s of router1.
+Seeds 1, 2, 5 and 6 routed. Each placed in 411 to 915 s and routed in
+1,986 to 7,039 s of router1.
 
 =======  ========  ======  =========  ========  ==========  ====  =========  ===========
 Seed     core_clk  tx_clk  rx, worst  pkt_clk   bridge_clk  Hold  Crossings  Count paths
@@ -48,6 +48,7 @@ Seed     core_clk  tx_clk  rx, worst  pkt_clk   bridge_clk  Hold  Crossings  Cou
 Target   100       125     125        62.5      100
 1        105.67    172.15  171.85     85.68     132.61      met   met        met
 2        104.92    172.80  176.24     95.34     150.65      met   met        met
+5        106.88    173.43  174.92     90.52     131.93      met   8.53 ns    met
 6        103.80    153.21  155.91     96.37     131.63      met   met        met
 =======  ========  ======  =========  ========  ==========  ====  =========  ===========
 
@@ -83,17 +84,38 @@ logic and 7.63 ns routing in three nets of 1.3 to 1.9 ns:
    routing   1.31   7.76 Net ...tag_seen[2] (97,17) -> (97,36)
    setup     0.00   9.46 Source u_tel_stage.g_port[4].u_capture.tag_seen.DI
 
-That of seeds 2 and 6 runs in the statistics block, from a pending counter's
-adder through the snapshot select into read_clear, 9.53 and 9.63 ns. None of
-the three run 23 paths of section 1 is the worst path of a routed seed.
+That of seeds 2, 5 and 6 runs in the statistics block, from a pending
+counter's adder or an event synchronizer through the snapshot select into
+read_clear, 9.36 to 9.63 ns. None of the three run 23 paths of section 1 is
+the worst path of a routed seed.
 
-3 Seeds 3, 4 and 5
-------------------
+Seed 5 meets every clock, hold and the count paths but fails the crossing
+check. Its longest core_clk to tx_clk path runs from por_hold in the reset
+unit at (18,3) to the asynchronous reset of port 7's por_tx synchronizer at
+(121,75), 7.85 ns of route and 0.29 ns of LSR setup, 8.53 ns against the
+8.0 ns bound of ``scripts/check_crossings.py``:
 
-At the time of this record seeds 3, 4 and 5 were still routing. After
-5,200 to 5,430 s of router1, seeds 4 and 5 had 47,290 and 37,096 arcs left
-to route, and seed 3 160,183; seed 3 stayed near 302,500 arcs for its
-first 4,000 s. No figure of theirs is given here.
+.. code-block:: text
+
+   clk-to-q  0.40   0.40 Source u_resets.por_hold_TRELLIS_FF_Q.Q
+   routing   7.85   8.24 Net ... (18,3) -> (121,75)
+   setup     0.29   8.53 Source u_egress.g_port[7].u_port.por_tx_TRELLIS_FF_Q.LSR
+
+The same path gives 7.00 to 7.70 ns on seeds 1, 2 and 6. It asserts a reset
+synchronizer, whose release is taken through its own two flops, but the
+check holds every core_clk to tx_clk path to one tx_clk period and the
+bound was not eased. por_tx_request is the only reset request that still
+crosses the device on a fabric net; the tx request takes the sixteenth and
+last global net. A copy of the request registered in core_clk
+near each group of egress ports would shorten it; it was not made. Seed 5 is therefore not counted as meeting timing.
+
+3 Seeds 3 and 4
+---------------
+
+At the time of this record seeds 3 and 4 were still routing. After about
+6,900 s of router1 they had 43,754 and 39,038 arcs left to route; seed 3
+stayed near 302,500 arcs for its first 4,000 s. No figure of theirs is given
+here.
 
 4 Next
 ------

@@ -80,3 +80,23 @@ and the merged data gives 97.3 % (4,398 of 4,521 lines).
    atw_tel_capture.v             96.6 % (562 of 582)
 
 The MDIO master is still not exercised by any top-level case.
+
+5 Run on Commit 297b8b0
+-----------------------
+
+The same command was run on 297b8b0 with its 42 top-level cases, four at a
+time, beside three nextpnr processes and a CI run. Every case passed in
+457 s, and the merged data gives 97.4 % (4,765 of 4,894 lines).
+
+.. code-block:: text
+
+   RTL line coverage 97.4 % (4765 of 4894 lines), release target 90 %
+   atw_mdio.v                    47.5 % (19 of 40)
+   atw_lookup_table.v            88.0 % (162 of 184)
+   atw_tel_meta.v                93.1 % (108 of 116)
+   atw_digest_top.v              93.8 % (45 of 48)
+   atw_regs.v                    95.1 % (235 of 247)
+   atw_bridge.v                  96.2 % (176 of 183)
+   atw_rx_port.v                 96.4 % (187 of 194)
+
+The MDIO master is still not exercised by any top-level case.

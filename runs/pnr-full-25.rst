@@ -39,8 +39,8 @@ TRELLIS_RAMW. Every one of the 48 store EBR has REGMODE_B OUTREG.
 2 Results
 ---------
 
-Seeds 1, 2, 5 and 6 routed. Each placed in 411 to 915 s and routed in
-1,986 to 7,039 s of router1.
+Seeds 1, 2, 3, 5 and 6 routed. Each placed in 411 to 915 s and routed in
+1,986 to 8,448 s of router1.
 
 =======  ========  ======  =========  ========  ==========  ====  =========  ===========
 Seed     core_clk  tx_clk  rx, worst  pkt_clk   bridge_clk  Hold  Crossings  Count paths
@@ -48,14 +48,15 @@ Seed     core_clk  tx_clk  rx, worst  pkt_clk   bridge_clk  Hold  Crossings  Cou
 Target   100       125     125        62.5      100
 1        105.67    172.15  171.85     85.68     132.61      met   met        met
 2        104.92    172.80  176.24     95.34     150.65      met   met        met
+3        106.11    168.66  175.65     82.26     129.40      met   met        met
 5        106.88    173.43  174.92     90.52     131.93      met   8.53 ns    met
 6        103.80    153.21  155.91     96.37     131.63      met   met        met
 =======  ========  ======  =========  ========  ==========  ====  =========  ===========
 
-The committed seed 1 and seeds 2 and 6 meet every clock with no hold or
+The committed seed 1 and seeds 2, 3 and 6 meet every clock with no hold or
 min-time violation, every count and grant count path within its bound and
-every crossing within its bound. Every count bit of the three seeds arrives
-within 0.698 to 0.775 ns and every grant count within 1.572 ns. Seed 1 gave:
+every crossing within its bound. Every count bit of the five routed seeds
+arrives within 0.698 to 0.775 ns and every grant count within 1.617 ns. Seed 1 gave:
 
 .. code-block:: text
 
@@ -84,7 +85,7 @@ logic and 7.63 ns routing in three nets of 1.3 to 1.9 ns:
    routing   1.31   7.76 Net ...tag_seen[2] (97,17) -> (97,36)
    setup     0.00   9.46 Source u_tel_stage.g_port[4].u_capture.tag_seen.DI
 
-That of seeds 2, 5 and 6 runs in the statistics block, from a pending
+That of seeds 2, 3, 5 and 6 runs in the statistics block, from a pending
 counter's adder or an event synchronizer through the snapshot select into
 read_clear, 9.36 to 9.63 ns. None of the three run 23 paths of section 1 is
 the worst path of a routed seed.
@@ -109,13 +110,13 @@ crosses the device on a fabric net; the tx request takes the sixteenth and
 last global net. A copy of the request registered in core_clk
 near each group of egress ports would shorten it; it was not made. Seed 5 is therefore not counted as meeting timing.
 
-3 Seeds 3 and 4
----------------
+3 Seed 4
+--------
 
-At the time of this record seeds 3 and 4 were still routing. After about
-6,900 s of router1 they had 43,754 and 39,038 arcs left to route; seed 3
-stayed near 302,500 arcs for its first 4,000 s. No figure of theirs is given
-here.
+At the time of this record seed 4 was still routing, with 12,210 arcs left
+after about 9,800 s of router1. No figure of it is given here. Seed 3 stayed
+near 302,500 unrouted arcs for its first 4,000 s of router1 and then
+converged.
 
 4 Next
 ------

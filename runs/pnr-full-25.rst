@@ -39,8 +39,8 @@ TRELLIS_RAMW. Every one of the 48 store EBR has REGMODE_B OUTREG.
 2 Results
 ---------
 
-Seeds 1, 2, 3, 5 and 6 routed. Each placed in 411 to 915 s and routed in
-1,986 to 8,448 s of router1.
+Every seed routed. Each placed in 411 to 915 s and routed in 1,986 to
+10,608 s of router1.
 
 =======  ========  ======  =========  ========  ==========  ====  =========  ===========
 Seed     core_clk  tx_clk  rx, worst  pkt_clk   bridge_clk  Hold  Crossings  Count paths
@@ -49,14 +49,14 @@ Target   100       125     125        62.5      100
 1        105.67    172.15  171.85     85.68     132.61      met   met        met
 2        104.92    172.80  176.24     95.34     150.65      met   met        met
 3        106.11    168.66  175.65     82.26     129.40      met   met        met
+4        103.71    172.38  174.98     86.64     122.26      met   met        met
 5        106.88    173.43  174.92     90.52     131.93      met   8.53 ns    met
 6        103.80    153.21  155.91     96.37     131.63      met   met        met
 =======  ========  ======  =========  ========  ==========  ====  =========  ===========
 
-The committed seed 1 and seeds 2, 3 and 6 meet every clock with no hold or
+The committed seed 1 and seeds 2, 3, 4 and 6 meet every clock with no hold or
 min-time violation, every count and grant count path within its bound and
-every crossing within its bound. Every count bit of the five routed seeds
-arrives within 0.698 to 0.775 ns and every grant count within 1.617 ns. Seed 1 gave:
+every crossing within its bound. Every count bit of the six seeds arrives within 0.698 to 0.775 ns and every grant count within 1.617 ns. Seed 1 gave:
 
 .. code-block:: text
 
@@ -85,9 +85,9 @@ logic and 7.63 ns routing in three nets of 1.3 to 1.9 ns:
    routing   1.31   7.76 Net ...tag_seen[2] (97,17) -> (97,36)
    setup     0.00   9.46 Source u_tel_stage.g_port[4].u_capture.tag_seen.DI
 
-That of seeds 2, 3, 5 and 6 runs in the statistics block, from a pending
+That of seeds 2 to 6 runs in the statistics block, from a pending
 counter's adder or an event synchronizer through the snapshot select into
-read_clear, 9.36 to 9.63 ns. None of the three run 23 paths of section 1 is
+read_clear, 9.36 to 9.64 ns. None of the three run 23 paths of section 1 is
 the worst path of a routed seed.
 
 Seed 5 meets every clock, hold and the count paths but fails the crossing
@@ -110,13 +110,12 @@ crosses the device on a fabric net; the tx request takes the sixteenth and
 last global net. A copy of the request registered in core_clk
 near each group of egress ports would shorten it; it was not made. Seed 5 is therefore not counted as meeting timing.
 
-3 Seed 4
---------
+3 Router Time
+-------------
 
-At the time of this record seed 4 was still routing, with 12,210 arcs left
-after about 9,800 s of router1. No figure of it is given here. Seed 3 stayed
-near 302,500 unrouted arcs for its first 4,000 s of router1 and then
-converged.
+Seed 3 stayed near 302,500 unrouted arcs for its first 4,000 s of router1
+and then converged, and seed 4 took 10,608 s, with up to fourteen nextpnr
+runs on the machine.
 
 4 Next
 ------

@@ -62,9 +62,9 @@ they were run on.
 
 | Item | Target | Result | Run, commit |
 |---|---|---|---|
-| Every clock, hold too, committed seed and one more | met | met: the committed seed 1 of run 25 meets every clock with no hold violation (core_clk 105.67, tx_clk 172.15, worst rx 171.85, pkt_clk 85.68, bridge_clk 132.61 MHz), and so do seeds 2 (core_clk 104.92), 3 (106.11) and 6 (103.80); seed 5 meets every clock and hold but its por_hold path into port 7's tx reset synchronizer takes 8.53 ns against the 8.0 ns crossing bound; seed 4 was still routing when this revision was written (known issue 1) | `runs/pnr-full-25.rst`, 297b8b0 |
+| Every clock, hold too, committed seed and one more | met | met: the committed seed 1 of run 25 meets every clock with no hold violation (core_clk 105.67, tx_clk 172.15, worst rx 171.85, pkt_clk 85.68, bridge_clk 132.61 MHz), and so do seeds 2 (core_clk 104.92), 3 (106.11), 4 (103.71) and 6 (103.80); seed 5 meets every clock and hold but its por_hold path into port 7's tx reset synchronizer takes 8.53 ns against the 8.0 ns crossing bound (known issue 1) | `runs/pnr-full-25.rst`, 297b8b0 |
 | Clock crossings within their bounds | met | met on every routed seed of runs 12, 13, 16 and 21 to 25 except seed 5 of run 25 (core_clk to tx_clk 8.53 ns against 8.0, known issue 1) | `runs/pnr-full-25.rst`, `runs/pnr-full-20.rst`, `runs/pnr-full-16.rst`, `runs/pnr-full-13.rst` |
-| Grant phase count paths | count 0.5 to 1.0 ns, grant count 9.0 ns | met on every seed routed with the count scripts (runs 21 to 25, sixteen seeds: every count bit 0.698 to 0.775 ns, every grant count within 1.831 ns), now part of `make pnr`; not met on the seeds routed without them (known issue 3) | `runs/pnr-full-25.rst`, `runs/pnr-full-20.rst`, fdfea26 to 297b8b0 |
+| Grant phase count paths | count 0.5 to 1.0 ns, grant count 9.0 ns | met on every seed routed with the count scripts (runs 21 to 25, seventeen seeds: every count bit 0.698 to 0.775 ns, every grant count within 1.831 ns), now part of `make pnr`; not met on the seeds routed without them (known issue 3) | `runs/pnr-full-25.rst`, `runs/pnr-full-20.rst`, fdfea26 to 297b8b0 |
 | Units out of context, a third above their clocks | met | **not met** (known issue 20): 14 of 16 unit clocks on both seeds; atw_lookup core_clk 127.7 MHz on seed 1 (133.6 on seed 2) and atw_tel_stage core_clk 130.6 on seed 1 (137.0 on seed 2) against 133 | `runs/ooc.rst`, 297b8b0 |
 | LUT use | about 52,000 (plan) | **60,354 LUT4 equivalents and 52,200 flip-flops after synthesis (59,617 and 52,526 on 347bb26); packed into 71,494 TRELLIS_COMB (85 %)** (known issue 2) | `make synth`, 297b8b0; run 25 |
 | EBR | at most 208, ceiling 207 | 207 | `make synth`, 297b8b0 |
@@ -122,7 +122,7 @@ are routed delays but not a timing-driven result.
 | 22 | 7f311fb (82 %), registered grant window | 4 of 8 (four stopped for run 23) | 91.97 to 102.07 | 115.59 to 166.67 | 171.38 to 182.52 | 76.30 to 95.90 | 109.23 to 133.64 |
 | 23 | 347bb26 (84 %), registered capture slot take, TX FIFO EBRs by their ports, count scripts | 5 of 6, seeds 4 and 6 meet every clock (seed 2 stopped while routing) | 94.49 to 102.66 | 167.08 to 173.61 | 155.21 to 179.08 | 92.95 to 96.54 | 124.12 to 138.58 |
 | 24 | 7f311fb again, TX FIFO EBRs by their ports | 0 of 4, stopped while routing so that run 23 could finish | not routed | not routed | not routed | not routed | not routed |
-| 25 | 297b8b0 (85 %), store EBR output registers, registered register decode, tx reset copies | 5 of 6 when written (1, 2, 3, 5 and 6), every clock met on each, seed 5 over one crossing bound; seed 4 still routing | 103.80 to 106.88 | 153.21 to 173.43 | 155.91 to 176.24 | 82.26 to 96.37 | 129.40 to 150.65 |
+| 25 | 297b8b0 (85 %), store EBR output registers, registered register decode, tx reset copies | 6 of 6, every clock met on each, seed 5 over one crossing bound | 103.71 to 106.88 | 153.21 to 173.43 | 155.91 to 176.24 | 82.26 to 96.37 | 122.26 to 150.65 |
 
 ## Known issues
 
@@ -130,17 +130,16 @@ Each entry gives the reason. Numbers refer to this list only.
 
 1. **Timing rests on small core_clk margins.** The committed seed 1 of
    run 25 (297b8b0) meets every clock with no hold violation, with the
-   count paths and the crossings within their bounds, and so do seeds 2, 3
-   and 6 (`runs/pnr-full-25.rst`). core_clk has 0.366 to 0.644 ns of slack
-   on the routed seeds. Its worst paths are the capture unit's path from
+   count paths and the crossings within their bounds, and so do seeds 2, 3,
+   4 and 6 (`runs/pnr-full-25.rst`). core_clk has 0.358 to 0.644 ns of
+   slack on the six seeds. Its worst paths are the capture unit's path from
    proc_slot into tag_seen (seed 1) and the statistics block's pending
-   counters into the snapshot (seeds 2, 3, 5 and 6). Seed 5 meets every clock
+   counters into the snapshot (seeds 2 to 6). Seed 5 meets every clock
    but fails the crossing check: por_hold reaches the asynchronous reset of
    port 7's por_tx synchronizer across the device in 8.53 ns against the
-   8.0 ns core_clk to tx_clk bound (7.00 to 7.70 ns on the other seeds).
+   8.0 ns core_clk to tx_clk bound (7.00 to 7.70 ns on seeds 1, 2 and 6).
    por_tx_request is the last reset request on a fabric net, and no global
-   net is left for it. Seed 4 was still routing when this revision was
-   written, so the run has no figure for it. On 347bb26
+   net is left for it. On 347bb26
    (run 23) two of five routed seeds met and the committed seed 1 missed
    core_clk by 0.060 ns through the store EBR's read. The attempts, each
    aimed at the paths of the run before: synchronizers apart, reset nets

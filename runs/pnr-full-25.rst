@@ -56,7 +56,8 @@ Target   100       125     125        62.5      100
 
 The committed seed 1 and seeds 2, 3, 4 and 6 meet every clock with no hold or
 min-time violation, every count and grant count path within its bound and
-every crossing within its bound. Every count bit of the six seeds arrives within 0.698 to 0.775 ns and every grant count within 1.617 ns. Seed 1 gave:
+every crossing within its bound. Every count bit of the six seeds arrives
+within 0.698 to 0.775 ns and every grant count within 1.617 ns. Seed 1 gave:
 
 .. code-block:: text
 
@@ -107,19 +108,41 @@ synchronizer, whose release is taken through its own two flops, but the
 check holds every core_clk to tx_clk path to one tx_clk period and the
 bound was not eased. por_tx_request is the only reset request that still
 crosses the device on a fabric net; the tx request takes the sixteenth and
-last global net. A copy of the request registered in core_clk
-near each group of egress ports would shorten it; it was not made. Seed 5 is therefore not counted as meeting timing.
+last global net. Seed 5 is therefore not counted as meeting timing.
+Section 4 gives a trial of a fix that is not part of this revision.
 
 3 Router Time
 -------------
 
 Seed 3 stayed near 302,500 unrouted arcs for its first 4,000 s of router1
 and then converged, and seed 4 took 10,608 s, with up to fourteen nextpnr
-runs on the machine.
+runs and out-of-context runs on the machine.
 
-4 Next
+4 Trials Not Kept
+-----------------
+
+Before 297b8b0 the store was first given the EBR output register as an
+extra read stage, which adds a core cycle to every store read. The short
+suite passed on it (51 of 51), but the TX bench's ten-cycle word gap case,
+with the first word at its new bound of 15 cycles, started frames late and
+spaced them 105 instead of 104 byte times. The start lead had 28 ns of
+margin (Egress Path chapter, section 3.2), less than the added cycle and the
+two extra cycles of a ten-cycle word gap. The stage was taken out again in favour of the one-hot row select.
+
+Run 26 tried a fix of seed 5's crossing on a branch: each egress port
+registers por_tx_request again in core_clk, set asynchronously, beside its
+synchronizer. The short suite, the full-rate suite, ``make unit``, the
+netlist smoke test and the four-state run passed on it, and the
+out-of-context table was unchanged. Of six seeds, 1, 2, 4 and 5 met every
+clock and the crossings (core_clk 100.76, 102.07, 102.81 and 106.97 MHz),
+seed 3 reached 97.18 and seed 6 99.52 MHz, the latter through the register
+file's write decode. Hold and the count paths of run 26 were not checked,
+and it finished after this revision was due, so the change is not in
+297b8b0.
+
+5 Next
 ------
 
-The timing of the image rests on small margins: 0.366 to 0.537 ns on
-core_clk. The capture unit's tag_seen path of seed 1 is also the miss of
+The timing of the image rests on small margins: 0.358 to 0.644 ns on
+core_clk over the six seeds. The capture unit's tag_seen path of seed 1 is also the miss of
 the stage unit out of context on seed 1 (``runs/ooc.rst``, section 3).

@@ -63,7 +63,7 @@ they were run on.
 | Item | Target | Result | Run, commit |
 |---|---|---|---|
 | Every clock, hold too, committed seed and one more | met | met: the committed seed 1 of run 25 meets every clock with no hold violation (core_clk 105.67, tx_clk 172.15, worst rx 171.85, pkt_clk 85.68, bridge_clk 132.61 MHz), and so do seeds 2 (core_clk 104.92), 3 (106.11), 4 (103.71) and 6 (103.80); seed 5 meets every clock and hold but its por_hold path into port 7's tx reset synchronizer takes 8.53 ns against the 8.0 ns crossing bound (known issue 1) | `runs/pnr-full-25.rst`, 297b8b0 |
-| Clock crossings within their bounds | met | met on every routed seed of runs 12, 13, 16 and 21 to 25 except seed 5 of run 25 (core_clk to tx_clk 8.53 ns against 8.0, known issue 1) | `runs/pnr-full-25.rst`, `runs/pnr-full-20.rst`, `runs/pnr-full-16.rst`, `runs/pnr-full-13.rst` |
+| Clock crossings within their bounds | met | met on the committed seed and four other seeds of run 25 and on every routed seed of runs 12, 13, 16 and 21 to 23; **not met** on seed 5 of run 25 (core_clk to tx_clk 8.53 ns against 8.0, known issue 1) | `runs/pnr-full-25.rst`, `runs/pnr-full-20.rst`, `runs/pnr-full-16.rst`, `runs/pnr-full-13.rst` |
 | Grant phase count paths | count 0.5 to 1.0 ns, grant count 9.0 ns | met on every seed routed with the count scripts (runs 21 to 25, seventeen seeds: every count bit 0.698 to 0.775 ns, every grant count within 1.831 ns), now part of `make pnr`; not met on the seeds routed without them (known issue 3) | `runs/pnr-full-25.rst`, `runs/pnr-full-20.rst`, fdfea26 to 297b8b0 |
 | Units out of context, a third above their clocks | met | **not met** (known issue 20): 14 of 16 unit clocks on both seeds; atw_lookup core_clk 127.7 MHz on seed 1 (133.6 on seed 2) and atw_tel_stage core_clk 130.6 on seed 1 (137.0 on seed 2) against 133 | `runs/ooc.rst`, 297b8b0 |
 | LUT use | about 52,000 (plan) | **60,354 LUT4 equivalents and 52,200 flip-flops after synthesis (59,617 and 52,526 on 347bb26); packed into 71,494 TRELLIS_COMB (85 %)** (known issue 2) | `make synth`, 297b8b0; run 25 |
@@ -139,8 +139,9 @@ Each entry gives the reason. Numbers refer to this list only.
    port 7's por_tx synchronizer across the device in 8.53 ns against the
    8.0 ns core_clk to tx_clk bound (7.00 to 7.70 ns on seeds 1, 2 and 6).
    por_tx_request is the last reset request on a fabric net, and no global
-   net is left for it. On 347bb26
-   (run 23) two of five routed seeds met and the committed seed 1 missed
+   net is left for it. A per-port copy of the request was tried as run 26
+   and is not in this revision (`runs/pnr-full-25.rst`, section 4). On
+   347bb26 (run 23) two of five routed seeds met and the committed seed 1 missed
    core_clk by 0.060 ns through the store EBR's read. The attempts, each
    aimed at the paths of the run before: synchronizers apart, reset nets
    and per-port tx_clk resets (runs 1 and 2); registered configuration,

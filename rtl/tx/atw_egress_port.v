@@ -67,7 +67,21 @@ module atw_egress_port #(
     wire por_tx;
     wire rst_tx;
 
-    atw_reset_sync u_por_tx (.clk(tx_clk), .rst_in(por_tx_request), .rst_out(por_tx));
+    // The power-up request crosses the device on a fabric net, so it is
+    // registered again beside the port and only a short path reaches the
+    // tx_clk synchronizer. The register is set asynchronously, because
+    // core_clk stops with PLL A. The keep stops yosys from merging the
+    // eight ports' copies.
+    reg por_tx_near;
+
+    (* keep *)
+    always @(posedge core_clk or posedge por_tx_request)
+        if (por_tx_request)
+            por_tx_near <= 1'b1;
+        else
+            por_tx_near <= 1'b0;
+
+    atw_reset_sync u_por_tx (.clk(tx_clk), .rst_in(por_tx_near), .rst_out(por_tx));
     atw_reset_sync u_rst_tx (.clk(tx_clk), .rst_in(rst_tx_request), .rst_out(rst_tx));
 
     // =========================================================================

@@ -354,6 +354,10 @@ module atw_tel_capture #(
     reg [3:0]  path_index;
     reg [6:0]  q;
     reg [4:0]  pos;
+    // The ring read has its own copy of pos, which the placer can keep
+    // beside the ring, because pos also feeds the walk adders and the keep
+    // select. The keep stops synthesis from merging the two.
+    (* keep *) reg [3:0] ring_pos;
     reg        vlan_tagged;
     reg        path_next;
     reg [6:0]  ebase;
@@ -512,17 +516,22 @@ module atw_tel_capture #(
                             (phase == PH_JUMP)  ? 1'b1 : avail);
 
     // dword q, bytes at or beyond the frame length read as zero
-    wire [127:0] ring_word = ring[pos[3:0]];
+    wire [127:0] ring_word = ring[ring_pos];
     wire [31:0]  raw       = ring_word[32*q[1:0] +: 32];
-    wire [31:0]  dword     = raw & {{8{byte_ok[3]}}, {8{byte_ok[2]}},
-                                    {8{byte_ok[1]}}, {8{byte_ok[0]}}};
+    wire [31:0]  byte_mask = {{8{byte_ok[3]}}, {8{byte_ok[2]}},
+                              {8{byte_ok[1]}}, {8{byte_ok[0]}}};
+    wire [31:0]  dword     = raw & byte_mask;
+
+    // The tag is only taken at dword 3, so its test reads that dword of the
+    // ring word directly and the select on q stays off the path.
+    wire [15:0]  tag_dword = ring_word[111:96] & byte_mask[15:0];
 
     wire [7:0] b0 = dword[7:0];
     wire [7:0] b1 = dword[15:8];
     wire [3:0] b2 = dword[19:16];
     wire [7:0] b3 = dword[31:24];
 
-    wire       tag_seen = (b0 == 8'h81) && (b1 == 8'h00);
+    wire       tag_seen = (tag_dword[7:0] == 8'h81) && (tag_dword[15:8] == 8'h00);
     wire [4:0] key_words = (pkey == KEY_IPV6) ? 5'd10 : 5'd4;
     wire [3:0] ihl_seen  = (b2 < 4'd5) ? 4'd5 : b2;
 
@@ -663,6 +672,28 @@ module atw_tel_capture #(
         endcase
     end
 
+    // Metadata fields of the slot being walked, registered from the slot
+    // arrays every cycle. They are loaded in the same cycle as meta, which
+    // split_ready follows a cycle later, so they are current whenever a
+    // split can advance, and the slot select stays off the split enables.
+    reg  [1:0]  proc_key_type;
+    reg  [3:0]  proc_left;
+    reg         proc_path;
+    reg         proc_end;
+
+    always @(posedge core_clk or posedge rst_core)
+        if (rst_core) begin
+            proc_key_type <= 2'd0;
+            proc_left     <= 4'd0;
+            proc_path     <= 1'b0;
+            proc_end      <= 1'b0;
+        end else begin
+            proc_key_type <= slot_key_type[proc_slot];
+            proc_left     <= slot_hops[proc_slot] - 4'd1;
+            proc_path     <= slot_shim[proc_slot] && (slot_hops[proc_slot] != 4'd0);
+            proc_end      <= (slot_hops[proc_slot] == 4'd1);
+        end
+
     // key fields captured on the way
     wire take_ihl   = (phase == PH_KEY) && (pkey == KEY_IPV4) && (step == 4'd0);
     wire take_proto = (phase == PH_KEY) && (step == (pkey == KEY_IPV6 ? 4'd0 : 4'd1)) &&
@@ -798,8 +829,7 @@ module atw_tel_capture #(
     always @(*) begin
         case (phase)
             PH_HEAD:  src_after = (q[1] == 1'b0) ? Q_INC1 : Q_KEEP;
-            PH_SPLIT: src_after = (slot_shim[proc_slot] && (slot_hops[proc_slot] != 4'd0)) ?
-                                  Q_VLAN : Q_EBASE;
+            PH_SPLIT: src_after = proc_path ? Q_VLAN : Q_EBASE;
             PH_JUMP:  src_after = !path_next ? key_source(pkey, 4'd0) :
                                   path_end   ? Q_EBASE : Q_INC4;
             PH_PATH:  src_after = path_end ? key_source(pkey, 4'd0) :
@@ -851,6 +881,7 @@ module atw_tel_capture #(
             path_index  <= 4'd0;
             q           <= 7'd0;
             pos         <= 5'd0;
+            ring_pos    <= 4'd0;
             vlan_tagged <= 1'b0;
             path_next   <= 1'b0;
             ebase       <= 7'd0;
@@ -879,6 +910,7 @@ module atw_tel_capture #(
             plen       <= walk_len;
             pbase      <= walk_base;
             pos        <= walk_base;
+            ring_pos   <= walk_base[3:0];
         end else begin
             // the step of an abort cycle still goes through, which keeps the
             // slot state off the walk enables
@@ -901,10 +933,10 @@ module atw_tel_capture #(
                     vlan_tagged <= tag_seen;
                 if (phase == PH_SPLIT) begin
                     ebase     <= key_base_late + {6'd0, vlan_tagged};
-                    pkey      <= slot_key_type[proc_slot];
-                    path_left <= slot_hops[proc_slot] - 4'd1;
-                    path_end  <= (slot_hops[proc_slot] == 4'd1);
-                    path_next <= slot_shim[proc_slot] && (slot_hops[proc_slot] != 4'd0);
+                    pkey      <= proc_key_type;
+                    path_left <= proc_left;
+                    path_end  <= proc_end;
+                    path_next <= proc_path;
                 end
                 if (phase == PH_PATH) begin
                     path_index <= path_index + 4'd1;
@@ -915,7 +947,8 @@ module atw_tel_capture #(
                     ihl <= ihl_seen;
                 if (take_proto)
                     proto <= (pkey == KEY_IPV6) ? b0 : b3;
-                pos     <= step_pos;
+                pos      <= step_pos;
+                ring_pos <= step_pos[3:0];
             end
         end
     end
@@ -1522,6 +1555,17 @@ module atw_tel_capture #(
                               (left != {1'b0, plen[8:2]} - {1'b0, q}) ||
                               (pos != pbase + q[6:2])))
                 $display("ERROR atw_tel_capture %0d: registered walk test differs", PORT);
+            if (proc_busy && advance && (phase == PH_SPLIT) &&
+                ((proc_key_type != slot_key_type[proc_slot]) ||
+                 (proc_left != slot_hops[proc_slot] - 4'd1) ||
+                 (proc_path != (slot_shim[proc_slot] && (slot_hops[proc_slot] != 4'd0))) ||
+                 (proc_end != (slot_hops[proc_slot] == 4'd1))))
+                $display("ERROR atw_tel_capture %0d: registered split fields differ", PORT);
+            if (ring_pos != pos[3:0])
+                $display("ERROR atw_tel_capture %0d: ring read address differs from pos", PORT);
+            if (proc_busy && (phase == PH_HEAD) && (q[1:0] == 2'd3) &&
+                (tag_seen != ((b0 == 8'h81) && (b1 == 8'h00))))
+                $display("ERROR atw_tel_capture %0d: tag test differs", PORT);
             if (ring_full_next != ((ring_used == 5'd15) || (ring_used == 5'd16)))
                 $display("ERROR atw_tel_capture %0d: ring full test differs", PORT);
             if (claimed != (pdone | ({3'd0, proc_busy} << proc_slot) |

@@ -917,6 +917,11 @@ src               The source of the next dword, one-hot, registered from the
                   walk state that a step leads to
 path_end          path_left is zero
 split_ready       The metadata flag of the slot being walked, a cycle late
+proc_key_type     With proc_left, proc_path and proc_end, the metadata fields
+                  of the slot being walked, registered every cycle from the
+                  slot arrays and read at the split. They load with meta,
+                  which split_ready follows a cycle later
+ring_pos          Copy of pos for the ring read, kept beside the ring
 iface_stop        The interface copy takes no more ring words (lost, walk
                   done or past the key limit), from their next values
 p1_format         The format of a walk write
@@ -936,8 +941,9 @@ ports dword), selected by src with an AND-OR, so that neither the walk decode
 nor an adder or compare chain lies in front of them. The offer fields are
 formed for every slot and combined with the one-hot offer pick by an AND-OR. A
 simulation check in the capture unit compares every one of these registers,
-src, claimed and the ring full test with its definition in every cycle of a
-walk, and reports an offer pick with more than one slot. The stage bench fails
+src, claimed, the split fields, ring_pos and the ring full test with its
+definition in every cycle of a walk, and the tag test on dword 3 of the ring
+word with the test on the selected dword, and reports an offer pick with more than one slot. The stage bench fails
 on any of these reports.
 
 In atw_tel_stage, rd_data registers the OR of the eight staging words,
@@ -996,6 +1002,14 @@ base of the slot selected at the walk start. The worst paths of faa5058,
 vlan_tagged (seed 1), from key_base_late through the adder and compare
 chains of tests_tagged (seed 2) and from the walk registers through the
 jump adders into pos (seed 3). Hold was not examined.
+
+On 297b8b0 seed 1 gave 130.6 MHz through pos, the ring read and the select on
+q into vlan_tagged, and on the whole device the worst core_clk path of seed 1
+of run 25 ran from proc_slot through the slot-field selects and the hop
+decrement into path_left. b062ecf registers the split fields, reads the ring
+through ring_pos and tests the tag on dword 3 of the ring word. It gives
+136.9, 140.2 and 142.3 MHz on seeds 1 to 3, and the worst paths of seeds 1
+and 2 run through the jump adders into pos.
 
 13.4 Digest Event and Verdict
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

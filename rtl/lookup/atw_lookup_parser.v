@@ -60,51 +60,77 @@ module atw_lookup_parser (
         end
     endgenerate
 
+    wire [127:0] ing_word = wire_order & keep;
+
+    // The shim tests of the first and second word are made on the input
+    // word and registered beside it, which keeps them off the word roles.
+    wire [15:0] ing_type0  = ing_word[31:16];
+    wire [3:0]  ing_ver0   = ing_word[15:12];
+    wire [3:0]  ing_count0 = ing_word[7:4];
+    wire [3:0]  ing_limit0 = ing_word[3:0];
+    wire [15:0] ing_type1  = ing_word[127:112];
+    wire [3:0]  ing_ver1   = ing_word[111:108];
+    wire [3:0]  ing_count1 = ing_word[103:100];
+    wire [3:0]  ing_limit1 = ing_word[99:96];
+
+    // Bytes behind an untagged (0) or tagged (1) shim header, negative when
+    // the frame is too short. The stack and the original EtherType must lie
+    // inside the frame.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [12:0] spare0 = {1'b0, ing_len} - 13'd18;
+    wire [12:0] spare1 = {1'b0, ing_len} - 13'd22;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    wire ing_fit0 = !spare0[12] &&
+                    (|spare0[11:8] || ing_count0 <= spare0[7:4]);
+    wire ing_fit1 = !spare1[12] &&
+                    (|spare1[11:8] || ing_count1 <= spare1[7:4]);
+
+    wire ing_shim0    = ing_type0 == TYPE_SHIM;
+    wire ing_shim0_ok = ing_shim0 && ing_ver0 == 4'd1 &&
+                        ing_count0 <= ing_limit0 && ing_fit0;
+    wire ing_shim1    = ing_type1 == TYPE_SHIM;
+    wire ing_shim1_ok = ing_shim1 && ing_ver1 == 4'd1 &&
+                        ing_count1 <= ing_limit1 && ing_fit1;
+
     reg         in_valid;
     reg         in_sop;
     reg         in_eop;
     reg [127:0] word;
     reg [2:0]   in_port;
-    reg [3:0]   room0;
-    reg [3:0]   room1;
-
-    // Records that fit behind an untagged (room0) or tagged (room1) shim
-    // header, worked out from the length ahead of the header decode
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [11:0] spare0 = ing_len - 12'd18;
-    wire [11:0] spare1 = ing_len - 12'd22;
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire [3:0]  fit_records0 = ing_len < 12'd18 ? 4'd0 :
-                               |spare0[11:8] ? 4'd15 : spare0[7:4];
-    wire [3:0]  fit_records1 = ing_len < 12'd22 ? 4'd0 :
-                               |spare1[11:8] ? 4'd15 : spare1[7:4];
-    wire        fit_none0 = ing_len < 12'd18;
-    wire        fit_none1 = ing_len < 12'd22;
-    reg         short0;
-    reg         short1;
+    reg         tag0;
+    reg         shim0_ok;
+    reg         shim0_bad;
+    reg         shim1_ok;
+    reg         shim1_bad;
+    reg         shim1_records;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            in_valid <= 1'b0;
-            in_sop   <= 1'b0;
-            in_eop   <= 1'b0;
-            word     <= 128'd0;
-            in_port  <= 3'd0;
-            room0    <= 4'd0;
-            room1    <= 4'd0;
-            short0   <= 1'b1;
-            short1   <= 1'b1;
+            in_valid      <= 1'b0;
+            in_sop        <= 1'b0;
+            in_eop        <= 1'b0;
+            word          <= 128'd0;
+            in_port       <= 3'd0;
+            tag0          <= 1'b0;
+            shim0_ok      <= 1'b0;
+            shim0_bad     <= 1'b0;
+            shim1_ok      <= 1'b0;
+            shim1_bad     <= 1'b0;
+            shim1_records <= 1'b0;
         end else begin
             in_valid <= ing_valid;
             in_sop   <= ing_valid && ing_sop;
             in_eop   <= ing_valid && ing_eop;
             if (ing_valid) begin
-                word    <= wire_order & keep;
-                in_port <= ing_port;
-                room0   <= fit_records0;
-                room1   <= fit_records1;
-                short0  <= fit_none0;
-                short1  <= fit_none1;
+                word          <= ing_word;
+                in_port       <= ing_port;
+                tag0          <= ing_type0 == TPID_VLAN;
+                shim0_ok      <= ing_shim0_ok;
+                shim0_bad     <= ing_shim0 && !ing_shim0_ok;
+                shim1_ok      <= ing_shim1_ok;
+                shim1_bad     <= ing_shim1 && !ing_shim1_ok;
+                shim1_records <= ing_shim1_ok && ing_count1 != 4'd0;
             end
         end
     end
@@ -112,24 +138,10 @@ module atw_lookup_parser (
     // ---------------------------------------------------------------------
     //  Layer 2 header and shim placement
     // ---------------------------------------------------------------------
-    wire [15:0] type0   = word[31:16];
-    wire [3:0]  ver0    = word[15:12];
-    wire [3:0]  count0  = word[7:4];
-    wire [3:0]  limit0  = word[3:0];
-    wire [15:0] type1   = word[127:112];
-    wire [3:0]  ver1    = word[111:108];
-    wire [3:0]  count1  = word[103:100];
-    wire [3:0]  limit1  = word[99:96];
-
-    // The stack and the original EtherType must lie inside the frame
-    wire fit0 = !short0 && count0 <= room0;
-    wire fit1 = !short1 && count1 <= room1;
-
-    wire tag0     = type0 == TPID_VLAN;
-    wire shim0    = type0 == TYPE_SHIM;
-    wire shim0_ok = shim0 && ver0 == 4'd1 && count0 <= limit0 && fit0;
-    wire shim1    = type1 == TYPE_SHIM;
-    wire shim1_ok = shim1 && ver1 == 4'd1 && count1 <= limit1 && fit1;
+    wire [15:0] type0  = word[31:16];
+    wire [3:0]  count0 = word[7:4];
+    wire [15:0] type1  = word[127:112];
+    wire [3:0]  count1 = word[103:100];
 
     reg        tag_pending;
     reg        tagged_r;
@@ -147,12 +159,12 @@ module atw_lookup_parser (
     wire second_tag  = in_valid && !in_sop && tag_pending;
     wire later_word  = in_valid && !in_sop && !tag_pending;
     wire type_first  = first_word && !tag0 && !shim0_ok;
-    wire type_second = second_tag && (!shim1_ok || count1 == 4'd0);
+    wire type_second = second_tag && !shim1_records;
     wire type_later  = later_word && type_wait == 5'd1;
     wire bus_aligned = later_word && type_wait == 5'd0 && l3_active;
     wire l3_reached  = type_first || type_second || type_later || bus_aligned;
 
-    wire record_here = (second_tag && shim1_ok && count1 != 4'd0) ||
+    wire record_here = (second_tag && shim1_records) ||
                        (later_word && records_left != 4'd0);
     wire [23:0] record_path = tagged_r ? word[95:72] : word[127:104];
     wire [31:0] record_time = tagged_r ? word[31:0]  : word[63:32];
@@ -229,7 +241,7 @@ module atw_lookup_parser (
                 tag_pending  <= tag0;
                 tagged_r     <= tag0;
                 shim_ok_r    <= !tag0 && shim0_ok;
-                bad_shim_r   <= !tag0 && shim0 && !shim0_ok;
+                bad_shim_r   <= !tag0 && shim0_bad;
                 hop_count_r  <= (!tag0 && shim0_ok) ? count0 : 4'd0;
                 records_left <= (!tag0 && shim0_ok) ? count0 : 4'd0;
                 type_wait    <= (!tag0 && shim0_ok) ? {1'b0, count0} + 5'd1 :
@@ -245,10 +257,9 @@ module atw_lookup_parser (
             if (second_tag) begin
                 tag_pending  <= 1'b0;
                 shim_ok_r    <= shim1_ok;
-                bad_shim_r   <= shim1 && !shim1_ok;
+                bad_shim_r   <= shim1_bad;
                 hop_count_r  <= shim1_ok ? count1 : 4'd0;
-                records_left <= (shim1_ok && count1 != 4'd0) ?
-                                count1 - 4'd1 : 4'd0;
+                records_left <= shim1_records ? count1 - 4'd1 : 4'd0;
                 type_wait    <= shim1_ok ? {1'b0, count1} : 5'd0;
                 l3_active    <= type_second;
                 l3_lane_r    <= lane_now;

@@ -296,18 +296,18 @@ module atw_lookup_parser (
     // Layer 3 starts at byte 14, 2 or 6 of a word, so words are realigned
     // from the previous and current bus words. The last partial word is
     // flushed in the cycle after eop, when the next frame cannot yet
-    // produce an aligned word of its own.
+    // produce an aligned word of its own. l3_lane_r follows lane_now a
+    // cycle behind, so in the flush cycle it still holds the lane of the
+    // frame that ended.
     reg  [111:0] prev_word;
     reg          flush_pending;
     reg  [2:0]   flush_index;
-    reg  [1:0]   flush_lane;
 
     wire [127:16] next_part = flush_pending ? 112'd0 : word[127:16];
-    wire [1:0]    align_lane = flush_pending ? flush_lane : l3_lane_r;
     reg  [127:0]  aligned;
 
     always @* begin
-        case (align_lane)
+        case (l3_lane_r)
             LANE_2:  aligned = {prev_word[111:0], next_part[127:112]};
             LANE_6:  aligned = {prev_word[79:0],  next_part[127:80]};
             default: aligned = {prev_word[15:0],  next_part[127:16]};
@@ -322,14 +322,12 @@ module atw_lookup_parser (
             prev_word     <= 112'd0;
             flush_pending <= 1'b0;
             flush_index   <= 3'd0;
-            flush_lane    <= LANE_14;
         end else begin
             if (in_valid)
                 prev_word <= word[111:0];
             flush_pending <= in_valid && in_eop && l3_reached;
             flush_index   <= !bus_aligned       ? 3'd0 :
                              l3_index == 3'd7 ? 3'd7 : l3_index + 3'd1;
-            flush_lane    <= lane_now;
         end
     end
 
@@ -340,9 +338,9 @@ module atw_lookup_parser (
     reg [127:0] window1;
     reg [127:0] window2;
     reg [31:0]  ipv4_ports;
-    reg [3:0]   ipv4_ihl;
+    reg [3:0]   ihl_used;
 
-    wire [3:0] ihl_used = (ipv4_ihl < 4'd5) ? 4'd5 : ipv4_ihl;
+    wire [3:0] ihl = aligned[123:120];
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -350,14 +348,14 @@ module atw_lookup_parser (
             window1    <= 128'd0;
             window2    <= 128'd0;
             ipv4_ports <= 32'd0;
-            ipv4_ihl   <= 4'd5;
+            ihl_used   <= 4'd5;
         end else if (aligned_valid) begin
             if (aligned_index == 3'd0) begin
                 window0    <= aligned;
                 window1    <= 128'd0;
                 window2    <= 128'd0;
                 ipv4_ports <= 32'd0;
-                ipv4_ihl   <= aligned[123:120];
+                ihl_used   <= (ihl < 4'd5) ? 4'd5 : ihl;
             end
             if (aligned_index == 3'd1)
                 window1 <= aligned;

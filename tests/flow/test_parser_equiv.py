@@ -1,5 +1,5 @@
 # =============================================================================
-#  test_parser_equiv.py   Parser cycle-identical to its e854afc version
+#  test_parser_equiv.py   Parser cycle-identical to its reference
 # =============================================================================
 import os
 import re
@@ -7,29 +7,23 @@ import subprocess
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 LOOKUP = os.path.join(ROOT, "rtl", "lookup")
-REFERENCE = "e854afc"
+REFERENCE = os.path.join(ROOT, "tests", "cases", "flow", "atw_lookup_parser_ref.v")
 HASHES = ["atw_lookup_path_hash.v", "atw_lookup_flow_hash.v", "atw_lookup_fdb_set.v"]
 
 
 def prove(tmp_path, parser_text):
-    shown = subprocess.run(["git", "-C", ROOT, "show", f"{REFERENCE}:rtl/lookup/atw_lookup_parser.v"],
-                           capture_output=True, text=True)
-    assert shown.returncode == 0, f"reference parser of {REFERENCE} not readable: {shown.stderr}"
-    gold = shown.stdout.replace("module atw_lookup_parser (", "module atw_lookup_parser_gold (", 1)
-    assert gold != shown.stdout, "reference module header not found"
-    (tmp_path / "gold.v").write_text(gold)
     (tmp_path / "gate.v").write_text(parser_text)
 
     # the reference is read under another name, so both sit in one design
     hashes = " ".join(os.path.join(LOOKUP, name) for name in HASHES)
     script = [
-        f"read_verilog {tmp_path}/gold.v {tmp_path}/gate.v {hashes}",
+        f"read_verilog {REFERENCE} {tmp_path}/gate.v {hashes}",
         "hierarchy -check",
         "proc",
         "flatten",
         "async2sync",
         "opt_clean",
-        "equiv_make atw_lookup_parser_gold atw_lookup_parser equiv",
+        "equiv_make atw_lookup_parser_ref atw_lookup_parser equiv",
         "hierarchy -top equiv",
         "equiv_simple -seq 5",
         "equiv_induct -seq 5",

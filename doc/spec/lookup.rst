@@ -474,28 +474,32 @@ were loaded from the empty pending queue after reset.
 
 The figures below are from yosys synth_ecp5 and nextpnr-ecp5 out of context
 (LFE5U-85F, speed 8, CABGA381, static placer), with core_clk constrained to
-133 MHz and pkt_clk to 83 MHz.
+133 MHz and pkt_clk to 83 MHz, run by ``flow/ooc.py --units atw_lookup`` on
+commit b30fc6b, which fails when a clock misses its target.
 
-The run is repeated with the command below, which fails when a clock misses
-its target.
-
-.. code-block:: sh
-
-   SEED=1 make -C tests/unit/lookup timing
+The parser forms its shim tests (type, version, count against the limit and
+the fit of the stack in the frame length) on the input word and registers
+them beside it, so that the word roles and the record decision after the
+input register see flip-flops only. On 297b8b0, where those tests lay
+behind the input register, seed 1 gave 127.7 MHz through the second word's
+tests into the enable of the latency sum (eight LUT levels). The change is
+cycle-identical, which ``tests/flow/test_parser_equiv.py`` proves with
+yosys ``equiv_induct`` against the earlier parser.
 
 The achieved frequencies on three seeds are listed below. Every seed meets
-both targets. The largest routed delay of a path between the two clocks was
-1.37 ns, inside every bound of section 6. Hold is not reported by this flow.
+both targets. Hold is not reported by this flow.
 
-====  ==============  =============  ===================================
+====  ==============  =============  ==========================================
 Seed  core_clk (MHz)  pkt_clk (MHz)  Critical core_clk path
-====  ==============  =============  ===================================
-1     144.20          115.06         Request FIFO fill to the push
-2     136.13          114.30         Request FIFO fill to the push
-3     143.76          111.51         Layer 3 decode in the parser
-====  ==============  =============  ===================================
+====  ==============  =============  ==========================================
+1     156.2           119.8          Request FIFO read pointer to its fill test
+2     151.4           115.5          Layer 3 realignment into the IPv4 ports
+3     152.8           123.3          Pending queue read to the table-full event
+====  ==============  =============  ==========================================
 
-Routing makes up about two thirds of each critical path.
+Routing makes up two thirds to three quarters of each critical path. Seeds 4
+to 6 gave 143.0, 143.7 and 147.1 MHz, each through the request FIFO's fill
+test.
 
 The resources are listed below. The parser and table figures come from
 separate synthesis runs of those modules, and the whole unit is a single

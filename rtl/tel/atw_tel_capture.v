@@ -726,9 +726,9 @@ module atw_tel_capture #(
     endfunction
 
     // The tests after a step are taken from left, the frame length in
-    // dwords less q, against the step size, and those of the three jump
-    // targets are registered before their jump, so that no adder or compare
-    // chain lies behind the walk decode. The tag and the ports dword are
+    // dwords less q, against the step size, and the tests and ring words of
+    // the three jump targets are registered before their jump, so that no
+    // adder or compare chain lies behind the walk decode. The tag and the ports dword are
     // known a cycle before their jump. The first key dword is known only
     // from the metadata decision, so its tests are registered from key_base
     // with and without the tag, and the tag picks one at the jump.
@@ -742,8 +742,13 @@ module atw_tel_capture #(
     reg  [7:0] left_ports;
     reg  [7:0] left_untagged;
     reg  [7:0] left_tagged;
+    reg  [4:0] pos_vlan;
+    reg  [4:0] pos_ports;
+    reg  [4:0] pos_untagged;
+    reg  [4:0] pos_tagged;
 
     wire [7:0] plen_left = {1'b0, plen_dwords};
+    wire [6:0] key_base_late_tagged = key_base_late + 7'd1;
 
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
@@ -756,16 +761,24 @@ module atw_tel_capture #(
             left_ports     <= 8'd0;
             left_untagged  <= 8'd0;
             left_tagged    <= 8'd0;
+            pos_vlan       <= 5'd0;
+            pos_ports      <= 5'd0;
+            pos_untagged   <= 5'd0;
+            pos_tagged     <= 5'd0;
         end else begin
             key_base_late  <= key_base;
             tests_vlan     <= tests_of(q_vlan, plen_dwords, plen_part);
             tests_ports    <= tests_of(ports_dword, plen_dwords, plen_part);
             tests_untagged <= tests_of(key_base_late, plen_dwords, plen_part);
-            tests_tagged   <= tests_of(key_base_late + 7'd1, plen_dwords, plen_part);
+            tests_tagged   <= tests_of(key_base_late_tagged, plen_dwords, plen_part);
             left_vlan      <= plen_left - {1'b0, q_vlan};
             left_ports     <= plen_left - {1'b0, ports_dword};
             left_untagged  <= plen_left - {1'b0, key_base_late};
             left_tagged    <= plen_left - {1'b0, key_base_late} - 8'd1;
+            pos_vlan       <= pbase + 5'd1;
+            pos_ports      <= pbase + ports_dword[6:2];
+            pos_untagged   <= pbase + key_base_late[6:2];
+            pos_tagged     <= pbase + key_base_late_tagged[6:2];
         end
     end
 
@@ -786,9 +799,7 @@ module atw_tel_capture #(
     wire [7:0] left_ebase  = vlan_tagged ? left_tagged : left_untagged;
 
     wire [4:0] pos_next_word   = pos + 5'd1;
-    wire [4:0] pos_vlan        = pbase + 5'd1;
-    wire [4:0] pos_ebase       = pbase + ebase[6:2];
-    wire [4:0] pos_ports       = pbase + ports_dword[6:2];
+    wire [4:0] pos_ebase       = vlan_tagged ? pos_tagged : pos_untagged;
     // A jump takes its distance from ring_dist_base without this cycle's
     // write_seen, which dist_owed adds back in the next cycle, so that each
     // distance is one adder from registers. Until then the walk sees one

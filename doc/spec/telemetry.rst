@@ -922,6 +922,10 @@ proc_key_type     With proc_left, proc_path and proc_end, the metadata fields
                   slot arrays and read at the split. They load with meta,
                   which split_ready follows a cycle later
 ring_pos          Copy of pos for the ring read, kept beside the ring
+pos_vlan          The ring word of the first path dword, with pos_ports that
+                  of the ports dword and pos_tagged and pos_untagged that of
+                  the first key dword with and without the tag, registered
+                  before their jump as their tests are
 iface_stop        The interface copy takes no more ring words (lost, walk
                   done or past the key limit), from their next values
 p1_format         The format of a walk write
@@ -942,8 +946,9 @@ nor an adder or compare chain lies in front of them. The offer fields are
 formed for every slot and combined with the one-hot offer pick by an AND-OR. A
 simulation check in the capture unit compares every one of these registers,
 src, claimed, the split fields, ring_pos and the ring full test with its
-definition in every cycle of a walk, and the tag test on dword 3 of the ring
-word with the test on the selected dword, and reports an offer pick with more than one slot. The stage bench fails
+definition in every cycle of a walk, the jump targets' ring words through the
+position of the next dword at every step, and the tag test on dword 3 of the
+ring word with the test on the selected dword, and reports an offer pick with more than one slot. The stage bench fails
 on any of these reports.
 
 In atw_tel_stage, rd_data registers the OR of the eight staging words,
@@ -1009,7 +1014,11 @@ of run 25 ran from proc_slot through the slot-field selects and the hop
 decrement into path_left. b062ecf registers the split fields, reads the ring
 through ring_pos and tests the tag on dword 3 of the ring word. It gives
 136.9, 140.2 and 142.3 MHz on seeds 1 to 3, and the worst paths of seeds 1
-and 2 run through the jump adders into pos.
+and 2 run through the jump adders into pos. In the table of every unit on
+c95a056, seed 2 gave 131.9 MHz through the same adders into ring_pos. 533ab25
+registers the ring words of the jump targets and gives 141.5, 140.0 and
+142.3 MHz, with the worst path of each seed from wptr into the ring full
+test.
 
 13.4 Digest Event and Verdict
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

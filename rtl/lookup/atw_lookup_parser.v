@@ -62,36 +62,37 @@ module atw_lookup_parser (
 
     wire [127:0] ing_word = wire_order & keep;
 
-    // The shim tests of the first and second word are made on the input
-    // word and registered beside it, which keeps them off the word roles.
-    wire [15:0] ing_type0  = ing_word[31:16];
-    wire [3:0]  ing_ver0   = ing_word[15:12];
-    wire [3:0]  ing_count0 = ing_word[7:4];
-    wire [3:0]  ing_limit0 = ing_word[3:0];
-    wire [15:0] ing_type1  = ing_word[127:112];
-    wire [3:0]  ing_ver1   = ing_word[111:108];
-    wire [3:0]  ing_count1 = ing_word[103:100];
-    wire [3:0]  ing_limit1 = ing_word[99:96];
+    // The field tests of the first and second word are made on the unmasked
+    // input bytes and registered beside the word, with the presence of each
+    // byte taken from the end and its modulus alone. The 128-bit mask then
+    // stays off the tests. The fit against the length is made after the
+    // register, from room0 and room1.
+    wire [7:0] ing_byte0  = wire_order[127:120];
+    wire [7:0] ing_byte1  = wire_order[119:112];
+    wire [3:0] ing_ver1   = wire_order[111:108];
+    wire [7:0] ing_byte3  = wire_order[103:96];
+    wire [7:0] ing_byte12 = wire_order[31:24];
+    wire [7:0] ing_byte13 = wire_order[23:16];
+    wire [3:0] ing_ver0   = wire_order[15:12];
+    wire [7:0] ing_byte15 = wire_order[7:0];
 
-    // Bytes behind an untagged (0) or tagged (1) shim header, negative when
-    // the frame is too short. The stack and the original EtherType must lie
-    // inside the frame.
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [12:0] spare0 = {1'b0, ing_len} - 13'd18;
-    wire [12:0] spare1 = {1'b0, ing_len} - 13'd22;
-    /* verilator lint_on UNUSEDSIGNAL */
+    wire ing_cut = ing_eop && ing_mod != 4'd0;
 
-    wire ing_fit0 = !spare0[12] &&
-                    (|spare0[11:8] || ing_count0 <= spare0[7:4]);
-    wire ing_fit1 = !spare1[12] &&
-                    (|spare1[11:8] || ing_count1 <= spare1[7:4]);
+    function present;
+        input [3:0] index;
+        begin
+            present = !ing_cut || (index < ing_mod);
+        end
+    endfunction
 
-    wire ing_shim0    = ing_type0 == TYPE_SHIM;
-    wire ing_shim0_ok = ing_shim0 && ing_ver0 == 4'd1 &&
-                        ing_count0 <= ing_limit0 && ing_fit0;
-    wire ing_shim1    = ing_type1 == TYPE_SHIM;
-    wire ing_shim1_ok = ing_shim1 && ing_ver1 == 4'd1 &&
-                        ing_count1 <= ing_limit1 && ing_fit1;
+    wire ing_tag0   = present(4'd12) && ing_byte12 == TPID_VLAN[15:8] &&
+                      (!present(4'd13) || ing_byte13 == TPID_VLAN[7:0]);
+    wire ing_shim0  = present(4'd13) && {ing_byte12, ing_byte13} == TYPE_SHIM;
+    wire ing_head0  = ing_shim0 && present(4'd14) && ing_ver0 == 4'd1 &&
+                      (!present(4'd15) || ing_byte15[7:4] <= ing_byte15[3:0]);
+    wire ing_shim1  = present(4'd1) && {ing_byte0, ing_byte1} == TYPE_SHIM;
+    wire ing_head1  = ing_shim1 && present(4'd2) && ing_ver1 == 4'd1 &&
+                      (!present(4'd3) || ing_byte3[7:4] <= ing_byte3[3:0]);
 
     reg         in_valid;
     reg         in_sop;
@@ -99,38 +100,60 @@ module atw_lookup_parser (
     reg [127:0] word;
     reg [2:0]   in_port;
     reg         tag0;
-    reg         shim0_ok;
-    reg         shim0_bad;
-    reg         shim1_ok;
-    reg         shim1_bad;
-    reg         shim1_records;
+    reg         shim0;
+    reg         head0;
+    reg         shim1;
+    reg         head1;
+    reg [3:0]   room0;
+    reg [3:0]   room1;
+
+    // Records that fit behind an untagged (room0) or tagged (room1) shim
+    // header, worked out from the length ahead of the header decode
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [11:0] spare0 = ing_len - 12'd18;
+    wire [11:0] spare1 = ing_len - 12'd22;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [3:0]  fit_records0 = ing_len < 12'd18 ? 4'd0 :
+                               |spare0[11:8] ? 4'd15 : spare0[7:4];
+    wire [3:0]  fit_records1 = ing_len < 12'd22 ? 4'd0 :
+                               |spare1[11:8] ? 4'd15 : spare1[7:4];
+    wire        fit_none0 = ing_len < 12'd18;
+    wire        fit_none1 = ing_len < 12'd22;
+    reg         short0;
+    reg         short1;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            in_valid      <= 1'b0;
-            in_sop        <= 1'b0;
-            in_eop        <= 1'b0;
-            word          <= 128'd0;
-            in_port       <= 3'd0;
-            tag0          <= 1'b0;
-            shim0_ok      <= 1'b0;
-            shim0_bad     <= 1'b0;
-            shim1_ok      <= 1'b0;
-            shim1_bad     <= 1'b0;
-            shim1_records <= 1'b0;
+            in_valid <= 1'b0;
+            in_sop   <= 1'b0;
+            in_eop   <= 1'b0;
+            word     <= 128'd0;
+            in_port  <= 3'd0;
+            tag0     <= 1'b0;
+            shim0    <= 1'b0;
+            head0    <= 1'b0;
+            shim1    <= 1'b0;
+            head1    <= 1'b0;
+            room0    <= 4'd0;
+            room1    <= 4'd0;
+            short0   <= 1'b1;
+            short1   <= 1'b1;
         end else begin
             in_valid <= ing_valid;
             in_sop   <= ing_valid && ing_sop;
             in_eop   <= ing_valid && ing_eop;
             if (ing_valid) begin
-                word          <= ing_word;
-                in_port       <= ing_port;
-                tag0          <= ing_type0 == TPID_VLAN;
-                shim0_ok      <= ing_shim0_ok;
-                shim0_bad     <= ing_shim0 && !ing_shim0_ok;
-                shim1_ok      <= ing_shim1_ok;
-                shim1_bad     <= ing_shim1 && !ing_shim1_ok;
-                shim1_records <= ing_shim1_ok && ing_count1 != 4'd0;
+                word    <= ing_word;
+                in_port <= ing_port;
+                tag0    <= ing_tag0;
+                shim0   <= ing_shim0;
+                head0   <= ing_head0;
+                shim1   <= ing_shim1;
+                head1   <= ing_head1;
+                room0   <= fit_records0;
+                room1   <= fit_records1;
+                short0  <= fit_none0;
+                short1  <= fit_none1;
             end
         end
     end
@@ -142,6 +165,16 @@ module atw_lookup_parser (
     wire [3:0]  count0 = word[7:4];
     wire [15:0] type1  = word[127:112];
     wire [3:0]  count1 = word[103:100];
+
+    // The stack and the original EtherType must lie inside the frame
+    wire fit0 = !short0 && count0 <= room0;
+    wire fit1 = !short1 && count1 <= room1;
+
+    wire shim0_ok      = head0 && fit0;
+    wire shim0_bad     = shim0 && !shim0_ok;
+    wire shim1_ok      = head1 && fit1;
+    wire shim1_bad     = shim1 && !shim1_ok;
+    wire shim1_records = shim1_ok && count1 != 4'd0;
 
     reg        tag_pending;
     reg        tagged_r;

@@ -49,8 +49,7 @@ def test_parser_matches_reference(tmp_path):
 
 def test_inverted_flag_found(tmp_path):
     text = parser_source()
-    planted = text.replace("tag0          <= ing_type0 == TPID_VLAN;",
-                           "tag0          <= ing_type0 != TPID_VLAN;")
+    planted = text.replace("tag0    <= ing_tag0;", "tag0    <= !ing_tag0;")
     assert planted != text, "the tag0 flag line was not found"
     code, log = prove(tmp_path, planted)
     assert code != 0 and re.search(r"Found \d+ unproven \$equiv cells", log)

@@ -474,20 +474,26 @@ were loaded from the empty pending queue after reset.
 
 The figures below are from yosys synth_ecp5 and nextpnr-ecp5 out of context
 (LFE5U-85F, speed 8, CABGA381, static placer), with core_clk constrained to
-133 MHz and pkt_clk to 83 MHz, run by ``flow/ooc.py --units atw_lookup`` on
-commit b30fc6b, which fails when a clock misses its target.
+133 MHz and pkt_clk to 83 MHz, run by ``flow/ooc.py --units atw_lookup``,
+which fails when a clock misses its target.
 
-The parser forms its shim tests (type, version, count against the limit and
-the fit of the stack in the frame length) on the input word and registers
-them beside it, so that the word roles and the record decision after the
-input register see flip-flops only. On 297b8b0, where those tests lay
-behind the input register, seed 1 gave 127.7 MHz through the second word's
-tests into the enable of the latency sum (eight LUT levels). The change is
-cycle-identical, which ``tests/flow/test_parser_equiv.py`` proves with
-yosys ``equiv_induct`` against the earlier parser.
+The parser makes its shim field tests (type, version and count against the
+limit) on the unmasked input bytes, with the presence of each byte taken
+from eop and the modulus alone, and registers them beside the input word.
+The fit of the stack in the frame length is tested after the register from
+the registered room. On 297b8b0, where every test lay behind the input
+register, seed 1 gave 127.7 MHz through the second word's tests into the
+enable of the latency sum (eight LUT levels). b30fc6b made every test,
+the fit included, on the masked input word. Out of context it gave the
+figures below, but on the whole device (run 28, seed 5) the input stage
+took twelve LUT levels from the receive arbiter's length register through
+the byte mask into the flags and missed core_clk by 0.259 ns. 82f43cf keeps
+the mask off the tests. Every version is cycle-identical to the parser of
+e854afc, which ``tests/flow/test_parser_equiv.py`` proves with yosys
+``equiv_induct``.
 
-The achieved frequencies on three seeds are listed below. Every seed meets
-both targets. Hold is not reported by this flow.
+The achieved frequencies of b30fc6b on three seeds are listed below. Every
+seed meets both targets. Hold is not reported by this flow.
 
 ====  ==============  =============  ==========================================
 Seed  core_clk (MHz)  pkt_clk (MHz)  Critical core_clk path

@@ -22,69 +22,73 @@ target are shown as failures.
 2 Results
 ---------
 
-The run took 10 minutes on commit 297b8b0. The receive clocks of
+The run took 12 minutes on commit 57fdfb3. The receive clocks of
 atw_rx_path share one row, which gives the slowest of the eight. The figures
 are given below.
 
-===============  ========================  ==========  ==========  ==========  ===================
+===============  ========================  ==========  ==========  ==========  ======
 Unit             Clock                     Target MHz  Seed 1 MHz  Seed 2 MHz  Result
-===============  ========================  ==========  ==========  ==========  ===================
+===============  ========================  ==========  ==========  ==========  ======
 atw_rx_path      core_clk                  133         157.9       159.8       met
 atw_rx_path      rgmii_rxc[0..7], slowest  167         208.3       199.9       met
-atw_lookup       core_clk                  133         127.7       133.6       seed 1 below target
-atw_lookup       pkt_clk                   83          119.2       118.6       met
+atw_lookup       core_clk                  133         146.3       143.8       met
+atw_lookup       pkt_clk                   83          110.7       123.9       met
 atw_buffer       core_clk                  133         138.3       143.7       met
 atw_buffer       pkt_clk                   83          95.7        114.0       met
-atw_egress_path  core_clk                  133         157.7       164.5       met
-atw_egress_path  tx_clk                    167         185.3       183.4       met
+atw_egress_path  core_clk                  133         162.0       155.9       met
+atw_egress_path  tx_clk                    167         185.0       184.1       met
 atw_bridge_top   bridge_clk                133         183.0       177.9       met
 atw_bridge_top   core_clk                  133         221.4       205.2       met
 atw_regs         core_clk                  133         150.0       151.9       met
 atw_digest_top   core_clk                  133         209.8       192.6       met
 atw_digest_top   pkt_clk                   83          119.6       111.9       met
-atw_tel_stage    core_clk                  133         130.6       137.0       seed 1 below target
+atw_tel_stage    core_clk                  133         137.8       152.2       met
 atw_report       bridge_clk                133         186.5       178.2       met
 atw_report       core_clk                  133         185.8       173.1       met
-===============  ========================  ==========  ==========  ==========  ===================
+===============  ========================  ==========  ==========  ==========  ======
 
-3 Misses on 297b8b0
--------------------
+3 Misses of 297b8b0 and Their Fixes
+-----------------------------------
 
-Two clocks miss on seed 1 and meet on seed 2. Both were met on faa5058,
-before the register resets of fdfea26 and the timing changes of 297b8b0
-(section 4 and its table of faa5058).
+On 297b8b0 two clocks missed on seed 1 and met on seed 2: atw_lookup core_clk
+at 127.7 MHz and atw_tel_stage core_clk at 130.6 MHz. Both meet on both seeds
+of the table above.
 
-atw_lookup core_clk, seed 1, 127.7 MHz. The path runs from the parser's
-input word register through the shim field tests of the second word
-(version, count against the limit, fit) and the record decision into the
-clock enable of latency_r, eight LUT levels, 1.84 ns logic and 6.00 ns
-routing::
+The lookup path ran from the parser's input word register through the shim
+field tests of a tagged frame's second word (type, version, count against the
+limit, fit against the frame length) and the record decision into the clock
+enable of latency_r, eight LUT levels, 1.84 ns logic and 6.00 ns routing. A
+first fix on a branch summed the record of every second word and dropped it
+at the frame end; it moved the worst path to the first word's tests (twelve
+LUT levels, 120.6 MHz on seed 1) and was not kept. b30fc6b formed every test
+on the masked input word and registered the results beside it, which gave
+156.2, 151.4 and 152.8 MHz on seeds 1 to 3. On the whole device, though, that
+input stage took twelve LUT levels from the receive arbiter's length register
+through the byte mask (``runs/pnr-full-30.rst``). 82f43cf makes the tests on
+the unmasked bytes with a presence term per byte and tests the fit after the
+register, which gives the figures of the table. Every version is proven
+cycle-identical to the parser of e854afc by ``tests/flow/test_parser_equiv.py``.
+The worst lookup paths are now the pending queue read into ev_fdb_miss (seed
+1, 6.83 ns) and the request FIFO's reset synchronizer into the write enable
+of its distributed RAM (seed 2, 6.96 ns).
 
-   Info:   clk-to-q  0.40  0.40 Source u_parser.word_TRELLIS_FF_Q_16.Q
-   Info:      setup  0.00  7.83 Source u_parser.latency_r_TRELLIS_FF_Q_22.CE
-   Info: 1.84 ns logic, 6.00 ns routing
+The stage path of seed 1 ran from pos through the ring read and the select
+on q into vlan_tagged, and the worst core_clk path of the committed seed of
+run 25 ran from proc_slot through the slot-field selects and the hop
+decrement into path_left. b062ecf registers the walked slot's metadata fields
+every cycle, reads the ring through its own copy of pos and tests the tag on
+dword 3 of the ring word (136.9, 140.2 and 142.3 MHz on seeds 1 to 3 when run
+alone). In the table of c95a056 seed 2 gave 131.9 MHz through the jump adders
+into ring_pos, and 533ab25 registers the ring words of the jump targets
+before their jump (141.5, 140.0 and 142.3 MHz alone). The worst stage paths
+of the table run from wptr into the ring full test (seed 1, 7.25 ns) and
+inside the walk registers (seed 2, 6.57 ns).
 
-atw_tel_stage core_clk, seed 1, 130.6 MHz. The path starts at a register of
-the capture unit of port 3 placed at (12,29), 3.01 ns of route from the rest
-of its logic at (64,20), and runs through a carry chain into tag_seen, 1.93
-ns logic and 5.73 ns routing. The source is one flip-flop placed far from
-its loads, which the heap placer left; seed 2 gives 137.0 MHz.
-
-One change to the parser was tried on a branch and not kept. It summed the
-record of a tagged frame's second word in every case and dropped it at the
-frame end when the word held none, which takes the shim tests off the
-enable of latency_r. The lookup bench passed on it, and failed when the drop
-was removed. Out of context atw_lookup then gave 120.6, 135.4 and 130.7 MHz
-on seeds 1 to 3, and the worst path of seed 1 moved to the shim tests of
-the first word into shim_ok_r, twelve LUT levels (2.38 ns logic, 5.91 ns
-routing). The parser's decisions on the first two words are deep, and a
-fix needs them registered a word earlier, which was not done.
-
-The stage path is close to the worst core_clk path of the committed seed 1
-of run 25, which ends at tag_seen of the capture unit of port 4 with 0.537
-ns of slack (``runs/pnr-full-25.rst``). The parser path was not among the
-worst core_clk paths of the routed seeds of run 25. No fix for either is in
-297b8b0.
+A unit run alone can differ from the table on the same seed and RTL (the
+stage unit's seed 2 gave 140.2 MHz alone on b062ecf and 131.9 MHz in the
+table of c95a056). yosys numbers its internal names over every file it
+reads, which is taken to be the cause; this was not traced further. The
+table is the figure of record. Hold was not examined.
 
 4 Stage Unit History
 --------------------

@@ -82,7 +82,7 @@ they were run on.
 | Report stream against the bit-exact model | field by field | every received report equal to the model's | short suite and `make full-rate`, 297b8b0 (14 of 14) |
 | False suppression at 8K flows | under 1 % | 0.128 % in the model at the worst bank load; 0.111 % in the RTL at full rate (12 of 10,816 changes, the model's count for the same traffic) | `runs/model-stats.rst`; `make full-rate` (tel_rate_8k), 3e2fd3d |
 | Idle 64-byte latency | under 2 us | met, 1,546 to 1,682 ns pin to pin | `make full-rate`, 297b8b0 (14 of 14) |
-| Hop latency against the pin-to-pin time | within one core clock (10 ns) | met in simulation over every record of the short suite; on the device only while the count paths meet their bounds, which no routed seed does (known issue 3) | short suite, 1bf812d; `runs/sim-tx-phase.rst`, `runs/tx-count-path.rst` |
+| Hop latency against the pin-to-pin time | within one core clock (10 ns) | met in simulation over every record of the short suite; on the device it rests on the count paths meeting their bounds, which they do on every seed routed with the count scripts (known issue 3) | short suite, 1bf812d; `runs/sim-tx-phase.rst`, `runs/tx-count-path.rst` |
 | Frames lost to a core_clk reset | counted | met, counted in ING_RESET from the RX FIFO commit to the class queues, 3,197 committed frames not delivered and 3,197 counted in reset_core_inflight (ING_RESET 64, 42 of them from the RX FIFOs). A copy refused at the reset edge keeps its CONG_DROP count (buffer bench reset_cong) | short suite and unit benches, c456c7e |
 | Short top-level suite | all pass | 51 passed, 0 failed, known failures list empty; a case also fails on any RTL check report in its log | `run_suite.py --suite short`, 297b8b0 (405 s with five jobs) and CI at fcb9c4a |
 | Unit benches | all pass | all pass: every bench of every block, the telemetry benches 26 of 26, the TX bench's 6.5 ns count delay case failing its budget check as it must, the statistics proof by induction and the read arbiter's proof by k-induction | `make unit`, 297b8b0; CI at fcb9c4a |
@@ -185,9 +185,9 @@ Each entry gives the reason. Numbers refer to this list only.
    12, 13 and 16. `flow/count_place.py` fixes each port's count register in
    the logic tile nearest its TXC pin and the sampling flops in the next
    tile, and `flow/count_route.py` locks the 32 count routes on their
-   fastest disjoint wires before routing. With both, every count bit of the
-   eleven seeds of runs 21 to 23 that routed with them arrives within 0.698 to
-   0.775 ns, and both now run in `make pnr` (DR-27). The seeds of run 22
+   fastest disjoint wires before routing. With both, every count bit of
+   every seed of runs 21 to 30 that finished routing with them arrives
+   within 0.698 to 0.775 ns, and both run in `make pnr` (DR-27). The seeds of run 22
    routed without them missed the bound again. A count path past its bound
    leaves every hop record 2 ns off per 2 ns step of the grid.
 4. **Four staging slots give margin, not a bound.** The wait for the report
@@ -212,9 +212,9 @@ Each entry gives the reason. Numbers refer to this list only.
 6. **Clock-crossing delays from a timing-driven route.**
    `scripts/check_crossings.py` reads the worst routed path of every clock
    pair and checks it against the bound of its destination clock on every
-   seed of `make pnr`. It passes on the eight routed seeds of runs 12, 13
-   and 16;
-   the 8.17 ns tx reset request crossing of run 10 is gone since that
+   seed of `make pnr`. It passes on every seed of runs 27 to 30 that
+   finished routing, and failed last on seed 5 of run 25 (known issue 1).
+   The 8.17 ns tx reset request crossing of run 10 is gone since that
    request has its own global net. The grant phase counts, whose bounds are
    tighter than the pair's longest path, are read per net by
    `scripts/check_count_paths.py` (known issue 3).
@@ -321,8 +321,9 @@ Each entry gives the reason. Numbers refer to this list only.
     grant's count (DR-28). Both have their fixes, unit cases and a release
     check (`scripts/check_count_paths.py`). DR-28 is closed on the eight
     routed seeds of runs 12, 13 and 16, where every grant count bit arrives
-    within 2.69 ns of its 9.0 ns bound, and DR-27 stays open because the
-    count bits do not (known issue 3). DR-26 is closed on the crossing check
+    within 2.69 ns of its 9.0 ns bound. DR-27 is closed on the seeds routed
+    with the count scripts, on which every count bit arrives within 1.0 ns
+    (known issue 3). DR-26 is closed on the crossing check
     of the same seeds. DR-29 is closed: the
     capture unit's ring bound now counts keys of up to five words and rests
     on a descriptor spacing of 51 cycles, which covers grants that are not

@@ -100,3 +100,21 @@ time, beside three nextpnr processes and a CI run. Every case passed in
    atw_rx_port.v                 96.4 % (187 of 194)
 
 The MDIO master is still not exercised by any top-level case.
+
+6 Run on Commit 82f43cf
+-----------------------
+
+The same command was run on 82f43cf beside six nextpnr processes. Every case
+passed in 471 s, and the merged data gives 97.3 % (4,799 of 4,931 lines).
+The RTL has 37 counted lines more than 297b8b0, and the least covered files
+are the same.
+
+.. code-block:: text
+
+   RTL line coverage 97.3 % (4799 of 4931 lines), release target 90 %
+   atw_mdio.v                    47.5 % (19 of 40)
+   atw_lookup_table.v            88.0 % (162 of 184)
+   atw_tel_meta.v                93.1 % (108 of 116)
+   atw_digest_top.v              93.8 % (45 of 48)
+   atw_regs.v                    95.1 % (235 of 247)
+   atw_tel_capture.v             96.1 % (638 of 664)

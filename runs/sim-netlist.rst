@@ -150,3 +150,22 @@ that follows (3e2fd3d) moves the buffer's read arbiter into a module of its
 own, and its netlist was not simulated; the buffer was shown equal to the
 one before by a Yosys equivalence check run once (buffer chapter, section
 12).
+
+6 Run on Commit 82f43cf
+-----------------------
+
+``make netlist JOBS=4`` was run on the synth_ecp5 netlist of 82f43cf, with
+the store's DP16KD output registers modelled, beside six nextpnr processes.
+The smoke case passed.
+
+.. code-block:: text
+
+   built netlist simulation in 679 s
+   PASS   netlist_smoke
+            tb PASS, 164.6 us simulated in 25 s
+              hop latency error ns: min 1.0 mean 1.0 max 1.0 over 9 records
+            CHECK PASS 0 failures
+   elapsed 715 s
+   netlist: 1 passed, 0 failed
+
+The netlist of 297b8b0 passed in 880 s, in a run not recorded in this file.

@@ -138,7 +138,11 @@ bound use this figure (Egress Path chapter, section 3.4). The tx_clk resets
 leave the reset block as core_clk requests (por_tx_request on a fabric net,
 rst_tx_request on its global net), and every egress port releases its own
 through a local atw_reset_sync, so their assertion is asynchronous and only
-the local release paths are timed. No primary clock net is left.
+the local release paths are timed. Each port registers por_tx_request again
+in core_clk beside its synchronizer, set asynchronously, because the fabric
+net across the device reached port 7's synchronizer in 8.53 ns against the
+8.0 ns crossing bound on one seed of the twenty-fifth whole-device run. No
+primary clock net is left.
 
 The LPF constrains the clock inputs with FREQUENCY PORT. nextpnr derives the
 PLL output constraints from the PLL parameters, as the log shows.

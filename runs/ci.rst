@@ -350,3 +350,28 @@ the machine. Every step passed:
 The planted faults gave 10 caught and M006 listed as equivalent, with M001
 and M002 now on their exact anchors. flow-test ran 74 tests and the short
 suite 51 cases.
+
+13 Fresh Clone of f029ee1
+-------------------------
+
+A fresh clone of f029ee1, the RTL of 82f43cf with its records, was run with
+an empty HOME while six nextpnr processes shared the machine. Every step
+passed:
+
+.. code-block:: text
+
+   ci: lint        passed     23 s
+   ci: pincheck    passed      4 s
+   ci: model-test  passed      9 s
+   ci: flow-test   passed    315 s
+   ci: unit        passed    383 s
+   ci: sim         passed    531 s
+   ci: synth       passed    495 s
+   ci: pack        passed     16 s
+   ci: mutate      passed    478 s
+   ci: wall time 531 s, logs in build/ci
+   ci: 9 passed, 0 failed
+
+The planted faults gave 10 caught and M006 listed as equivalent. flow-test
+ran 76 tests, two more than before for the parser's equivalence proof and
+its planted inverted flag, and the short suite 51 cases.

@@ -47,53 +47,56 @@ when the content of their inputs changes (`scripts/run_stage.py`).
 ## Status
 
 Figures name the run and commit they come from. The RTL of this revision is
-that of 297b8b0. Since daadc9c every core_clk and pkt_clk register takes
+that of 82f43cf. Since daadc9c every core_clk and pkt_clk register takes
 its domain's reset unless `flow/no_reset.txt` gives a reason (fdfea26),
 which let the analytic placer legalize every seed in minutes (known issue
-18). 3e9a114 merges the stage unit's slot take retried for up to seven
-cycles and its next walk picked one-hot (a869954, faa5058), which ends the
-DIGEST_DROP of tel_rate_8k. 297b8b0 reads the cell store through the EBR
-output registers, registers the register file's decode a cycle after the
-request and gives each egress port's slice, accounting and rewrite
-registered copies of the synchronized tx reset, the three worst core_clk
-paths of run 23. On it the committed seed 1 of run 25 and seeds 2 and 6
-meet every clock (`runs/pnr-full-25.rst`). Rows name the commit whose RTL
-they were run on.
+18). 297b8b0 reads the cell store through the EBR output registers,
+registers the register file's decode a cycle after the request and gives
+each egress port registered copies of the synchronized tx reset. Each
+egress port now also registers the power-up tx request in core_clk beside
+itself (e16aca3), which ends the crossing miss of run 25 seed 5. The capture
+unit registers the walked slot's metadata fields, its ring read address and
+the ring words of its jump targets (b062ecf, 533ab25), and the parser makes
+its shim tests on the input bytes and registers them beside the input word
+(82f43cf). With these every unit meets its out-of-context target on both
+seeds (`runs/ooc.rst`), and the committed seed 1 of run 30 and seeds 5 and 6
+meet every clock, hold, the count paths and the crossings
+(`runs/pnr-full-30.rst`). Rows name the commit whose RTL they were run on.
 
 | Item | Target | Result | Run, commit |
 |---|---|---|---|
-| Every clock, hold too, committed seed and one more | met | met: the committed seed 1 of run 25 meets every clock with no hold violation (core_clk 105.67, tx_clk 172.15, worst rx 171.85, pkt_clk 85.68, bridge_clk 132.61 MHz), and so do seeds 2 (core_clk 104.92), 3 (106.11), 4 (103.71) and 6 (103.80); seed 5 meets every clock and hold but its por_hold path into port 7's tx reset synchronizer takes 8.53 ns against the 8.0 ns crossing bound (known issue 1) | `runs/pnr-full-25.rst`, 297b8b0 |
-| Clock crossings within their bounds | met | met on the committed seed and four other seeds of run 25 and on every routed seed of runs 12, 13, 16 and 21 to 23; **not met** on seed 5 of run 25 (core_clk to tx_clk 8.53 ns against 8.0, known issue 1) | `runs/pnr-full-25.rst`, `runs/pnr-full-20.rst`, `runs/pnr-full-16.rst`, `runs/pnr-full-13.rst` |
-| Grant phase count paths | count 0.5 to 1.0 ns, grant count 9.0 ns | met on every seed routed with the count scripts (runs 21 to 25, seventeen seeds: every count bit 0.698 to 0.775 ns, every grant count within 1.831 ns), now part of `make pnr`; not met on the seeds routed without them (known issue 3) | `runs/pnr-full-25.rst`, `runs/pnr-full-20.rst`, fdfea26 to 297b8b0 |
-| Units out of context, a third above their clocks | met | **not met** (known issue 20): 14 of 16 unit clocks on both seeds; atw_lookup core_clk 127.7 MHz on seed 1 (133.6 on seed 2) and atw_tel_stage core_clk 130.6 on seed 1 (137.0 on seed 2) against 133 | `runs/ooc.rst`, 297b8b0 |
-| LUT use | about 52,000 (plan) | **60,354 LUT4 equivalents and 52,200 flip-flops after synthesis (59,617 and 52,526 on 347bb26); packed into 71,494 TRELLIS_COMB (85 %)** (known issue 2) | `make synth`, 297b8b0; run 25 |
-| EBR | at most 208, ceiling 207 | 207 | `make synth`, 297b8b0 |
-| Global nets | at most 16 | 16 (12 clocks, 4 resets) | run 25 seeds 1, 2 and 6, 297b8b0 |
-| Bitstream | packs | packs from the committed seed 1 of run 25 (1,921,503 bytes), whose timing is met; not loaded into a device | `runs/pnr-full-25.rst`, 297b8b0 |
-| Line rate, 8 ports, 64, 65 and 1,518 bytes | no loss | met, line_rate_64 (11.901 Mpps), line_rate_65 and line_rate_1518 pass with no late start | `make full-rate`, 297b8b0 (14 of 14) |
+| Every clock, hold too, committed seed and one more | met | met: the committed seed 1 of run 30 meets every clock with no hold violation (core_clk 101.09, tx_clk 170.10, worst rx 161.19, pkt_clk 90.54, bridge_clk 130.04 MHz), and so do seeds 5 (core_clk 100.95) and 6 (102.34); seeds 2, 3 and 4 were still routing at this revision. core_clk has 0.094 to 0.229 ns of slack (known issue 1) | `runs/pnr-full-30.rst`, 82f43cf |
+| Clock crossings within their bounds | met | met on every finished seed of runs 27, 28 and 30 (the committed seed 1 of run 30 and seeds 5 and 6); seed 5 of run 25 missed (8.53 ns against 8.0) before the per-port power-up tx request | `runs/pnr-full-30.rst`, `runs/pnr-full-25.rst` |
+| Grant phase count paths | count 0.5 to 1.0 ns, grant count 9.0 ns | met on every seed routed with the count scripts (runs 21 to 30; every count bit 0.698 to 0.775 ns, every grant count within 1.9 ns), part of `make pnr`; not met on the seeds routed without them (known issue 3) | `runs/pnr-full-30.rst`, `runs/pnr-full-20.rst`, fdfea26 to 82f43cf |
+| Units out of context, a third above their clocks | met | met: 16 of 16 unit clocks on both seeds, atw_lookup core_clk 146.3 and 143.8 MHz and atw_tel_stage 137.8 and 152.2 MHz against 133 | `runs/ooc.rst`, 57fdfb3 (RTL of 82f43cf) |
+| LUT use | about 52,000 (plan) | **60,412 LUT4 equivalents and 52,436 flip-flops after synthesis (60,354 and 52,200 on 297b8b0); packed into 71,582 TRELLIS_COMB (85 %)** (known issue 2) | `make synth`, 82f43cf; run 30 |
+| EBR | at most 208, ceiling 207 | 207 | `make synth`, 82f43cf |
+| Global nets | at most 16 | 16 (12 clocks, 4 resets) | run 30 seeds 1, 5 and 6, 82f43cf |
+| Bitstream | packs | packs from the committed seed 1 of run 30 (1,928,865 bytes), whose timing is met; not loaded into a device | `runs/pnr-full-30.rst`, 82f43cf |
+| Line rate, 8 ports, 64, 65 and 1,518 bytes | no loss | met, line_rate_64 (11.901 Mpps), line_rate_65 and line_rate_1518 pass with no late start | `make full-rate`, 82f43cf (14 of 14) |
 | Back-to-back frames behind a backlog, 64 to 104 bytes, 8 ports | no late start | met, short case late_start_backlog | short suite, 3e2fd3d |
 | The same at the buffer bounds, every spare grant withheld and every descriptor at 17 cycles, 64 to 104 and 1,518 bytes | no late start, no loss, TX_CUT 0 | met, short case worst_grant_backlog: every grant gap 8 cycles, first word at most 14 cycles after its descriptor (reached on 333 of 2,640 frames), no late start at the MACs or pins; the arbiter's grant properties proven by induction (known issue 8) | short suite, f2349e9; `tests/formal/arbiter`, e956bb4 |
-| Sink ports chained at 64 bytes | no loss | met, chain_sink_64 | `make full-rate`, 297b8b0 (14 of 14) |
-| Transit ports at line rate with records, and at full ingress rate | no loss; only CONG_DROP, equal to the excess | met, transit_rate_64, transit_rate_1518, transit_rate_shim and transit_congested_64 pass | `make full-rate`, 297b8b0 (14 of 14) |
-| RX clocks at +100 and -100 ppm | no loss | met, 11.905 and 11.903 Mpps | `make full-rate`, 297b8b0 (14 of 14) |
-| Telemetry at line rate, 8K flows, at least 256 MB/s offered | no frame loss, DIGEST_DROP 0, export at least 256 MB/s over 1 ms | met, DIGEST_DROP 0, 301.8 MB/s over the best 1 ms, 24,460 reports with no gap, no frame loss, every report equal to the model (DIGEST_DROP 1 on 347bb26, known issue 4) | `make full-rate` (tel_rate_8k), 297b8b0 |
-| 125 us host stall at that rate | REPORT_DROP 0 | met, FLAGA high 126.3 us, no sequence gap | `make full-rate`, 297b8b0 (14 of 14) |
-| 200 us host stall | drops counted, gap visible, numbering resumes | met, one visible gap of 302 reports, numbering resumed | `make full-rate`, 297b8b0 (14 of 14) |
-| Report stream against the bit-exact model | field by field | every received report equal to the model's | short suite and `make full-rate`, 297b8b0 (14 of 14) |
+| Sink ports chained at 64 bytes | no loss | met, chain_sink_64 | `make full-rate`, 82f43cf (14 of 14) |
+| Transit ports at line rate with records, and at full ingress rate | no loss; only CONG_DROP, equal to the excess | met, transit_rate_64, transit_rate_1518, transit_rate_shim and transit_congested_64 pass | `make full-rate`, 82f43cf (14 of 14) |
+| RX clocks at +100 and -100 ppm | no loss | met, 11.905 and 11.903 Mpps | `make full-rate`, 82f43cf (14 of 14) |
+| Telemetry at line rate, 8K flows, at least 256 MB/s offered | no frame loss, DIGEST_DROP 0, export at least 256 MB/s over 1 ms | met, DIGEST_DROP 0, 301.8 MB/s over the best 1 ms, 24,460 reports with no gap, no frame loss, every report equal to the model (DIGEST_DROP 1 on 347bb26, known issue 4) | `make full-rate` (tel_rate_8k), 82f43cf |
+| 125 us host stall at that rate | REPORT_DROP 0 | met, FLAGA high 126.5 us, no sequence gap | `make full-rate`, 82f43cf (14 of 14) |
+| 200 us host stall | drops counted, gap visible, numbering resumes | met, one visible gap of 301 reports, numbering resumed | `make full-rate`, 82f43cf (14 of 14) |
+| Report stream against the bit-exact model | field by field | every received report equal to the model's | short suite and `make full-rate`, 82f43cf (14 of 14) |
 | False suppression at 8K flows | under 1 % | 0.128 % in the model at the worst bank load; 0.111 % in the RTL at full rate (12 of 10,816 changes, the model's count for the same traffic) | `runs/model-stats.rst`; `make full-rate` (tel_rate_8k), 3e2fd3d |
-| Idle 64-byte latency | under 2 us | met, 1,546 to 1,682 ns pin to pin | `make full-rate`, 297b8b0 (14 of 14) |
+| Idle 64-byte latency | under 2 us | met, 1,546 to 1,682 ns pin to pin | `make full-rate`, 82f43cf (14 of 14) |
 | Hop latency against the pin-to-pin time | within one core clock (10 ns) | met in simulation over every record of the short suite; on the device it rests on the count paths meeting their bounds, which they do on every seed routed with the count scripts (known issue 3) | short suite, 1bf812d; `runs/sim-tx-phase.rst`, `runs/tx-count-path.rst` |
 | Frames lost to a core_clk reset | counted | met, counted in ING_RESET from the RX FIFO commit to the class queues, 3,197 committed frames not delivered and 3,197 counted in reset_core_inflight (ING_RESET 64, 42 of them from the RX FIFOs). A copy refused at the reset edge keeps its CONG_DROP count (buffer bench reset_cong) | short suite and unit benches, c456c7e |
-| Short top-level suite | all pass | 51 passed, 0 failed, known failures list empty; a case also fails on any RTL check report in its log | `run_suite.py --suite short`, 297b8b0 (405 s with five jobs) and CI at fcb9c4a |
-| Unit benches | all pass | all pass: every bench of every block, the telemetry benches 26 of 26, the TX bench's 6.5 ns count delay case failing its budget check as it must, the statistics proof by induction and the read arbiter's proof by k-induction | `make unit`, 297b8b0; CI at fcb9c4a |
-| Flow checker tests | all pass | 74 passed, the reset check, the count flop placement and the count route scripts among them | `make flow-test` in CI, fcb9c4a |
-| CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 539 s of wall time, with three nextpnr runs and the coverage run on the machine | `runs/ci.rst` section 12, 9df8942 |
-| Line coverage of the RTL | 90 % | 97.4 % (4,765 of 4,894 lines) over the top-level cases, the MDIO master at 47.5 % | `runs/sim-coverage.rst` section 5, 297b8b0 |
-| Four-state run (Icarus) | no unknown control output | met | `make four-state`, 297b8b0 |
-| Netlist smoke test | passes | met, smoke case passes on the synth_ecp5 netlist in Verilator (880 s), the store's DP16KD output registers modelled | `make netlist`, 297b8b0; `runs/sim-netlist.rst` section 5 |
+| Short top-level suite | all pass | 51 passed, 0 failed, known failures list empty; a case also fails on any RTL check report in its log | `run_suite.py --suite short`, 82f43cf (668 s with three jobs) and CI at f029ee1 |
+| Unit benches | all pass | all pass: every bench of every block, the telemetry benches 26 of 26, the TX bench's 6.5 ns count delay case failing its budget check as it must, the statistics proof by induction and the read arbiter's proof by k-induction | `make unit`, 82f43cf; CI at f029ee1 |
+| Flow checker tests | all pass | 76 passed, the reset check, the count flop placement, the count route scripts and the parser's equivalence proof with its planted fault among them | `make flow-test` in CI, f029ee1 |
+| CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 531 s of wall time, with six nextpnr runs on the machine | `runs/ci.rst` section 13, f029ee1 |
+| Line coverage of the RTL | 90 % | 97.3 % (4,799 of 4,931 lines) over the top-level cases, the MDIO master at 47.5 % | `runs/sim-coverage.rst` section 6, 82f43cf |
+| Four-state run (Icarus) | no unknown control output | met | `make four-state`, 82f43cf |
+| Netlist smoke test | passes | met, smoke case passes on the synth_ecp5 netlist in Verilator (715 s), the store's DP16KD output registers modelled | `make netlist`, 82f43cf; `runs/sim-netlist.rst` section 6 |
 | Protocol models (Rumur) | pass | both pass, all seven fault variants caught | `make model`, 3e2fd3d; `runs/murphi.rst` |
 | Pin and bank plan | every port on its planned pin and standard | met, 154 pins | `make pincheck`, c78c9bc |
-| Planted faults | each caught | 10 of 11 caught (M009 the receive port's reset count held at zero, added by hand; M010 the arbiter's slot ring, caught by the proof; M011 the digest tag queue flag moved from 30 to 31, added by hand, caught by the digest bench's count of events awaiting verdicts), M006 shown equivalent and kept listed | `make mutate` in CI, fcb9c4a |
+| Planted faults | each caught | 10 of 11 caught (M009 the receive port's reset count held at zero, added by hand; M010 the arbiter's slot ring, caught by the proof; M011 the digest tag queue flag moved from 30 to 31, added by hand, caught by the digest bench's count of events awaiting verdicts), M006 shown equivalent and kept listed | `make mutate` in CI, f029ee1 |
 
 The routed results of the whole device are given below (Fmax in MHz, the
 best and worst routed seed of each run). Runs 1 to 6 are the image without
@@ -123,44 +126,50 @@ are routed delays but not a timing-driven result.
 | 23 | 347bb26 (84 %), registered capture slot take, TX FIFO EBRs by their ports, count scripts | 5 of 6, seeds 4 and 6 meet every clock (seed 2 stopped while routing) | 94.49 to 102.66 | 167.08 to 173.61 | 155.21 to 179.08 | 92.95 to 96.54 | 124.12 to 138.58 |
 | 24 | 7f311fb again, TX FIFO EBRs by their ports | 0 of 4, stopped while routing so that run 23 could finish | not routed | not routed | not routed | not routed | not routed |
 | 25 | 297b8b0 (85 %), store EBR output registers, registered register decode, tx reset copies | 6 of 6, every clock met on each, seed 5 over one crossing bound | 103.71 to 106.88 | 153.21 to 173.43 | 155.91 to 176.24 | 82.26 to 96.37 | 122.26 to 150.65 |
+| 26 | e16aca3 (branch), per-port power-up tx request | 6 of 6, seeds 1, 2, 4 and 5 meet every clock | 97.18 to 106.97 | 166.61 to 173.88 | 164.15 to 187.83 | 87.87 to 101.28 | 117.76 to 133.69 |
+| 27 | 015dd66 (85 %), per-port power-up tx request, registered capture split fields | 5 of 6 (seed 3 stopped), every clock met on each | 101.35 to 103.97 | 160.33 to 170.65 | 169.78 to 190.11 | 85.43 to 95.94 | 123.62 to 128.90 |
+| 28 | c95a056, parser tests on the masked input word | 6 of 6, seeds 1, 3 and 6 meet every clock | 94.35 to 107.02 | 165.54 to 177.21 | 162.13 to 184.81 | 91.65 to 97.60 | 122.85 to 134.30 |
+| 29 | fe8e58f, capture jump targets registered | 0 of 6, stopped while routing for run 30 | not routed | not routed | not routed | not routed | not routed |
+| 30 | 82f43cf (85 %), parser tests on the unmasked bytes | 3 of 6 when this revision was made (seeds 1, 5 and 6), every clock met on each | 100.95 to 102.34 | 169.15 to 171.47 | 161.19 to 172.03 | 90.54 to 95.34 | 129.40 to 130.29 |
 
 ## Known issues
 
 Each entry gives the reason. Numbers refer to this list only.
 
 1. **Timing rests on small core_clk margins.** The committed seed 1 of
-   run 25 (297b8b0) meets every clock with no hold violation, with the
-   count paths and the crossings within their bounds, and so do seeds 2, 3,
-   4 and 6 (`runs/pnr-full-25.rst`). core_clk has 0.358 to 0.644 ns of
-   slack on the six seeds. Its worst paths are the capture unit's path from
-   proc_slot into tag_seen (seed 1) and the statistics block's pending
-   counters into the snapshot (seeds 2 to 6). Seed 5 meets every clock
-   but fails the crossing check: por_hold reaches the asynchronous reset of
-   port 7's por_tx synchronizer across the device in 8.53 ns against the
-   8.0 ns core_clk to tx_clk bound (7.00 to 7.70 ns on seeds 1, 2 and 6).
-   por_tx_request is the last reset request on a fabric net, and no global
-   net is left for it. A per-port copy of the request was tried as run 26
-   and is not in this revision (`runs/pnr-full-25.rst`, section 4). On
-   347bb26 (run 23) two of five routed seeds met and the committed seed 1 missed
-   core_clk by 0.060 ns through the store EBR's read. The attempts, each
-   aimed at the paths of the run before: synchronizers apart, reset nets
-   and per-port tx_clk resets (runs 1 and 2); registered configuration,
-   time and stream copies (run 3); the analytic placer (runs 5 and 6); port
-   regions (`runs/pnr-floorplan-1.rst`); registered arbiter, FIFO, buffer
-   and stage paths (run 8); the area cuts and router1 (run 9); the capture
-   unit's walk and read paths, the buffer's release pick and read slots,
-   and timing-driven routing (runs 10 to 12); the capture unit's registered
-   walk tests (run 13); the registered egress observation and event FIFO
-   flag (runs 14 and 16); the registered tag queue flag (run 18); the
-   registered RX_BYTES event (run 19); one reset net per domain (run 21);
-   the registered grant window (run 22); the registered capture slot take
-   and the TX FIFO EBRs beside their ports (run 23); the store EBR output
-   registers, the registered register decode and the tx reset copies (run
-   25).
-2. **The image is larger than planned.** Synthesis of 297b8b0 gives
-   60,354 LUT4 equivalents and 52,200 flip-flops against the plan's 51,900
-   LUTs, and nextpnr packs it into 71,494 TRELLIS_COMB (85 %) with 207 of
-   208 EBR (347bb26: 59,617, 52,526 and 70,629; 1bf812d: 58,209, 54,881 and
+   run 30 (82f43cf) meets every clock with no hold violation, with the
+   count paths and the crossings within their bounds, and so do seeds 5 and
+   6 (`runs/pnr-full-30.rst`); seeds 2, 3 and 4 were still routing at this
+   revision. core_clk has only 0.094 to 0.229 ns of slack on those seeds
+   (0.358 to 0.644 ns on run 25). Their worst paths all run in the
+   statistics block, through the carry chain of a pending counter's adder,
+   whose top cell doubles as the group OR of the snapshot select, and
+   across the register file into read_clear (9.77 to 9.91 ns, about three
+   quarters of it route). The same block gave the worst path of four seeds
+   of run 27 and of five of run 25. Run 28 (c95a056) missed core_clk on
+   three seeds through its parser input stage, which 82f43cf replaced, and
+   on one through the register file's read decode into stats_write. The
+   attempts, each aimed at the paths of the run before: synchronizers apart,
+   reset nets and per-port tx_clk resets (runs 1 and 2); registered
+   configuration, time and stream copies (run 3); the analytic placer (runs
+   5 and 6); port regions (`runs/pnr-floorplan-1.rst`); registered arbiter,
+   FIFO, buffer and stage paths (run 8); the area cuts and router1 (run 9);
+   the capture unit's walk and read paths, the buffer's release pick and
+   read slots, and timing-driven routing (runs 10 to 12); the capture unit's
+   registered walk tests (run 13); the registered egress observation and
+   event FIFO flag (runs 14 and 16); the registered tag queue flag (run 18);
+   the registered RX_BYTES event (run 19); one reset net per domain (run
+   21); the registered grant window (run 22); the registered capture slot
+   take and the TX FIFO EBRs beside their ports (run 23); the store EBR
+   output registers, the registered register decode and the tx reset copies
+   (run 25); the per-port power-up tx request and the capture unit's split
+   fields (run 27); the parser's registered shim tests (runs 28 and 30). A
+   fabric OR for the statistics group select, or registered event pulses at
+   the block, would take the carry chain off its path; neither was tried.
+2. **The image is larger than planned.** Synthesis of 82f43cf gives
+   60,412 LUT4 equivalents and 52,436 flip-flops against the plan's 51,900
+   LUTs, and nextpnr packs it into 71,582 TRELLIS_COMB (85 %) with 207 of
+   208 EBR (297b8b0: 60,354, 52,200 and 71,494; 347bb26: 59,617, 52,526 and 70,629; 1bf812d: 58,209, 54,881 and
    68,067; c78c9bc: 55,950, 52,012 and 65,248). The capture unit's record
    store of a44754a moved about 2,600 flip-flops into distributed RAM and
    added about 900 LUT4, and its timing registers and parallel next-dword
@@ -198,7 +207,7 @@ Each entry gives the reason. Numbers refer to this list only.
    wrote for another slot. Since a869954 the pick is retried in every cycle
    for up to seven cycles after the descriptor while every slot is busy,
    and requests wait only for writes to their own slot. tel_rate_8k counts
-   DIGEST_DROP 0 on 297b8b0 (301.8 MB/s over the best 1 ms, 24,460 reports,
+   DIGEST_DROP 0 on 82f43cf (301.8 MB/s over the best 1 ms, 24,460 reports,
    no gap). A sampled copy that finds no slot loses its postcard, counted in
    DIGEST_DROP without a gap in the numbering. A record can wait in the
    capture unit's record store up to 16 cycles a word while the walker
@@ -351,15 +360,3 @@ Each entry gives the reason. Numbers refer to this list only.
     lead, but one of three records misses it by one tx_clk cycle when the
     descriptor and the first grant both take their longest times (Egress
     Path chapter, section 3.2). That combination was not simulated.
-20. **Two unit clocks miss out of context on one seed.** On 297b8b0
-    atw_lookup reaches 127.7 MHz on seed 1 (133.6 on seed 2) and
-    atw_tel_stage 130.6 MHz on seed 1 (137.0 on seed 2), against 133 for
-    core_clk (`runs/ooc.rst`, section 3). The parser's path runs through the
-    shim tests of a tagged frame's second word into the enable of the
-    latency sum, eight LUT levels. A change that took those tests off the
-    enable moved the worst path to the first word's shim tests, twelve LUT
-    levels, and gave 120.6 MHz on seed 1, so it was not kept; the decisions
-    need registering a word earlier. The stage path starts at one flip-flop
-    placed 3.0 ns of route from its loads and runs into tag_seen, the end
-    of the worst core_clk path of the committed seed of run 25. Both units
-    met on faa5058, before the register resets.

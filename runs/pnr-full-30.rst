@@ -59,7 +59,7 @@ Target              100       125     125        62.5     100
 28, c95a056   5     97.48     166.67  180.18     97.60    126.18      met   met        met
 28, c95a056   6     102.04    168.89  166.67     96.14    133.07      met   met        met
 30, 82f43cf   1     101.09    170.10  161.19     90.54    130.04      met   met        met
-30, 82f43cf   2     routing
+30, 82f43cf   2     98.93     168.18  176.80     91.58    131.15      met   met        met
 30, 82f43cf   3     routing
 30, 82f43cf   4     routing
 30, 82f43cf   5     100.95    169.15  171.26     93.25    129.40      met   met        met
@@ -72,8 +72,9 @@ reset synchronizer, 8.53 ns on run 25, is now within its bound on every
 seed. Run 28 met them on seeds 1, 3 and 6 and missed core_clk on seeds 2, 4
 and 5 (98.52, 94.35 and 97.48 MHz). On run 30 the committed seed 1 and seeds
 5 and 6 meet every clock with no hold or min-time violation, every count and
-grant count path within its bound and every crossing within its bound.
-Seeds 2, 3 and 4 were still routing when this record was written.
+grant count path within its bound and every crossing within its bound. Seed
+2 meets everything but core_clk, which it misses by 0.108 ns (98.93 MHz).
+Seeds 3 and 4 were still routing when this record was written.
 
 Seed 1 of run 30 gave:
 
@@ -137,8 +138,12 @@ group OR and the snapshot select into read_clear:
 
 Seeds 5 and 6 of run 30 end at read_clear too, seed 5 from the good-frame
 event synchronizer of receive port 2 (9.91 ns) and seed 6 from the same
-spare half of counter 19 (9.77 ns). No run 30 seed has its worst core_clk
-path in the parser.
+spare half of counter 19 (9.77 ns). Seed 2 runs from a register of the
+register file through the address decode, read_hit and nine LUT levels in
+all into stats_write (10.11 ns, 2.38 ns logic and 7.73 ns routing), the
+path of run 28 seed 2. Synthesis shares that decode with the write enables
+of the configuration registers, which are still decoded in the cycle of the
+request. No run 30 seed has its worst core_clk path in the parser.
 
 4 Router Time and Stopped Seeds
 -------------------------------
@@ -153,10 +158,12 @@ and needed the machine; it is not reported.
 5 Next
 ------
 
-The core_clk margins stay small (0.094 to 0.229 ns on the seeds of run 30).
-The statistics block's paths run through the carry chain of a pending
-counter's adder, whose top cell doubles as the group OR of the snapshot
-select, and then across the register file to read_clear; a fabric OR for
-the group select, or registered event pulses at the block, would take the
-chain off that path, and neither was tried. The register file's read decode
-into stats_write (run 28 seed 2, run 26 seed 6) is the other recurring path.
+The core_clk margins stay small: 0.094 to 0.229 ns on the three seeds of run
+30 that meet, and seed 2 is 0.108 ns short. The statistics block's paths run
+through the carry chain of a pending counter's adder, whose top cell doubles
+as the group OR of the snapshot select, and then across the register file to
+read_clear; a fabric OR for the group select, or registered event pulses at
+the block, would take the chain off that path, and neither was tried. The
+register file's read decode into stats_write (run 30 seed 2, run 28 seed 2 and
+run 26 seed 6), whose write decode was not registered with the read decode in
+297b8b0, is the other recurring path.

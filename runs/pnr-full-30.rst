@@ -60,7 +60,7 @@ Target              100       125     125        62.5     100
 28, c95a056   6     102.04    168.89  166.67     96.14    133.07      met   met        met
 30, 82f43cf   1     101.09    170.10  161.19     90.54    130.04      met   met        met
 30, 82f43cf   2     98.93     168.18  176.80     91.58    131.15      met   met        met
-30, 82f43cf   3     routing
+30, 82f43cf   3     106.28    169.15  184.16     83.56    132.14      met   met        met
 30, 82f43cf   4     routing
 30, 82f43cf   5     100.95    169.15  171.26     93.25    129.40      met   met        met
 30, 82f43cf   6     102.34    171.47  172.03     95.34    130.29      met   met        met
@@ -71,10 +71,10 @@ seeds that finished, and seed 5's crossing from por_hold into port 7's tx
 reset synchronizer, 8.53 ns on run 25, is now within its bound on every
 seed. Run 28 met them on seeds 1, 3 and 6 and missed core_clk on seeds 2, 4
 and 5 (98.52, 94.35 and 97.48 MHz). On run 30 the committed seed 1 and seeds
-5 and 6 meet every clock with no hold or min-time violation, every count and
+3, 5 and 6 meet every clock with no hold or min-time violation, every count and
 grant count path within its bound and every crossing within its bound. Seed
 2 meets everything but core_clk, which it misses by 0.108 ns (98.93 MHz).
-Seeds 3 and 4 were still routing when this record was written.
+Seed 4 was still routing when this record was written.
 
 Seed 1 of run 30 gave:
 
@@ -137,18 +137,19 @@ group OR and the snapshot select into read_clear:
    2.53 ns logic, 7.36 ns routing
 
 Seeds 5 and 6 of run 30 end at read_clear too, seed 5 from the good-frame
-event synchronizer of receive port 2 (9.91 ns) and seed 6 from the same
-spare half of counter 19 (9.77 ns). Seed 2 runs from a register of the
-register file through the address decode, read_hit and nine LUT levels in
-all into stats_write (10.11 ns, 2.38 ns logic and 7.73 ns routing), the
-path of run 28 seed 2. Synthesis shares that decode with the write enables
-of the configuration registers, which are still decoded in the cycle of the
-request. No run 30 seed has its worst core_clk path in the parser.
+event synchronizer of receive port 2 (9.91 ns) and seed 6 from the same spare
+half of counter 19 (9.77 ns). Seed 2 runs from a register of the register file
+through the address decode, read_hit and nine LUT levels in all into
+stats_write (10.11 ns, 2.38 ns logic and 7.73 ns routing), the path of run 28
+seed 2, and seed 3, which meets at 106.28 MHz, ends on the same path (9.41
+ns). Synthesis shares that decode with the write enables of the configuration
+registers, which are still decoded in the cycle of the request. No run 30 seed
+has its worst core_clk path in the parser.
 
 4 Router Time and Stopped Seeds
 -------------------------------
 
-Each seed placed in 6 to 20 minutes and routed in 47 to 82 minutes of router1,
+Each seed placed in 6 to 20 minutes and routed in 47 to 100 minutes of router1,
 with up to eighteen nextpnr runs and the simulations on the machine. Seed 3
 of run 27 was stopped while routing with about 70,000 arcs left, once run 28
 had replaced its RTL. Run 29 (fe8e58f) was stopped while routing on all six
@@ -158,12 +159,12 @@ and needed the machine; it is not reported.
 5 Next
 ------
 
-The core_clk margins stay small: 0.094 to 0.229 ns on the three seeds of run
-30 that meet, and seed 2 is 0.108 ns short. The statistics block's paths run
+The core_clk margins stay small: 0.094 to 0.591 ns on the four seeds of run 30
+that meet, and seed 2 is 0.108 ns short. The statistics block's paths run
 through the carry chain of a pending counter's adder, whose top cell doubles
 as the group OR of the snapshot select, and then across the register file to
 read_clear; a fabric OR for the group select, or registered event pulses at
 the block, would take the chain off that path, and neither was tried. The
-register file's read decode into stats_write (run 30 seed 2, run 28 seed 2 and
-run 26 seed 6), whose write decode was not registered with the read decode in
-297b8b0, is the other recurring path.
+register file's read decode into stats_write (run 30 seeds 2 and 3, run 28
+seed 2 and run 26 seed 6), whose write decode was not registered with the read
+decode in 297b8b0, is the other recurring path.

@@ -59,19 +59,19 @@ unit registers the walked slot's metadata fields, its ring read address and
 the ring words of its jump targets (b062ecf, 533ab25), and the parser makes
 its shim tests on the input bytes and registers them beside the input word
 (82f43cf). With these every unit meets its out-of-context target on both
-seeds (`runs/ooc.rst`), and the committed seed 1 of run 30 and seeds 5 and 6
-meet every clock, hold, the count paths and the crossings
+seeds (`runs/ooc.rst`), and the committed seed 1 of run 30 and seeds 3, 5
+and 6 meet every clock, hold, the count paths and the crossings
 (`runs/pnr-full-30.rst`). Rows name the commit whose RTL they were run on.
 
 | Item | Target | Result | Run, commit |
 |---|---|---|---|
-| Every clock, hold too, committed seed and one more | met | met: the committed seed 1 of run 30 meets every clock with no hold violation (core_clk 101.09, tx_clk 170.10, worst rx 161.19, pkt_clk 90.54, bridge_clk 130.04 MHz), and so do seeds 5 (core_clk 100.95) and 6 (102.34); seed 2 misses core_clk by 0.108 ns (98.93 MHz) and seeds 3 and 4 were still routing at this revision. core_clk has 0.094 to 0.229 ns of slack on the seeds that meet (known issue 1) | `runs/pnr-full-30.rst`, 82f43cf |
-| Clock crossings within their bounds | met | met on every finished seed of runs 27, 28 and 30 (seeds 1, 2, 5 and 6 of run 30); seed 5 of run 25 missed (8.53 ns against 8.0) before the per-port power-up tx request | `runs/pnr-full-30.rst`, `runs/pnr-full-25.rst` |
+| Every clock, hold too, committed seed and one more | met | met: the committed seed 1 of run 30 meets every clock with no hold violation (core_clk 101.09, tx_clk 170.10, worst rx 161.19, pkt_clk 90.54, bridge_clk 130.04 MHz), and so do seeds 3 (core_clk 106.28), 5 (100.95) and 6 (102.34); seed 2 misses core_clk by 0.108 ns (98.93 MHz) and seed 4 was still routing at this revision. core_clk has 0.094 to 0.591 ns of slack on the seeds that meet (known issue 1) | `runs/pnr-full-30.rst`, 82f43cf |
+| Clock crossings within their bounds | met | met on every finished seed of runs 27, 28 and 30 (seeds 1, 2, 3, 5 and 6 of run 30); seed 5 of run 25 missed (8.53 ns against 8.0) before the per-port power-up tx request | `runs/pnr-full-30.rst`, `runs/pnr-full-25.rst` |
 | Grant phase count paths | count 0.5 to 1.0 ns, grant count 9.0 ns | met on every seed routed with the count scripts (runs 21 to 30; every count bit 0.698 to 0.775 ns, every grant count within 1.9 ns), part of `make pnr`; not met on the seeds routed without them (known issue 3) | `runs/pnr-full-30.rst`, `runs/pnr-full-20.rst`, fdfea26 to 82f43cf |
 | Units out of context, a third above their clocks | met | met: 16 of 16 unit clocks on both seeds, atw_lookup core_clk 146.3 and 143.8 MHz and atw_tel_stage 137.8 and 152.2 MHz against 133 | `runs/ooc.rst`, 57fdfb3 (RTL of 82f43cf) |
 | LUT use | about 52,000 (plan) | **60,412 LUT4 equivalents and 52,436 flip-flops after synthesis (60,354 and 52,200 on 297b8b0); packed into 71,582 TRELLIS_COMB (85 %)** (known issue 2) | `make synth`, 82f43cf; run 30 |
 | EBR | at most 208, ceiling 207 | 207 | `make synth`, 82f43cf |
-| Global nets | at most 16 | 16 (12 clocks, 4 resets) | run 30 seeds 1, 5 and 6, 82f43cf |
+| Global nets | at most 16 | 16 (12 clocks, 4 resets) | run 30 seeds 1, 3, 5 and 6, 82f43cf |
 | Bitstream | packs | packs from the committed seed 1 of run 30 (1,928,865 bytes), whose timing is met; not loaded into a device | `runs/pnr-full-30.rst`, 82f43cf |
 | Line rate, 8 ports, 64, 65 and 1,518 bytes | no loss | met, line_rate_64 (11.901 Mpps), line_rate_65 and line_rate_1518 pass with no late start | `make full-rate`, 82f43cf (14 of 14) |
 | Back-to-back frames behind a backlog, 64 to 104 bytes, 8 ports | no late start | met, short case late_start_backlog | short suite, 3e2fd3d |
@@ -130,7 +130,7 @@ are routed delays but not a timing-driven result.
 | 27 | 015dd66 (85 %), per-port power-up tx request, registered capture split fields | 5 of 6 (seed 3 stopped), every clock met on each | 101.35 to 103.97 | 160.33 to 170.65 | 169.78 to 190.11 | 85.43 to 95.94 | 123.62 to 128.90 |
 | 28 | c95a056, parser tests on the masked input word | 6 of 6, seeds 1, 3 and 6 meet every clock | 94.35 to 107.02 | 165.54 to 177.21 | 162.13 to 184.81 | 91.65 to 97.60 | 122.85 to 134.30 |
 | 29 | fe8e58f, capture jump targets registered | 0 of 6, stopped while routing for run 30 | not routed | not routed | not routed | not routed | not routed |
-| 30 | 82f43cf (85 %), parser tests on the unmasked bytes | 4 of 6 when this revision was made, seeds 1, 5 and 6 meet every clock | 98.93 to 102.34 | 168.18 to 171.47 | 161.19 to 176.80 | 90.54 to 95.34 | 129.40 to 131.15 |
+| 30 | 82f43cf (85 %), parser tests on the unmasked bytes | 5 of 6 when this revision was made, seeds 1, 3, 5 and 6 meet every clock | 98.93 to 106.28 | 168.18 to 171.47 | 161.19 to 184.16 | 83.56 to 95.34 | 129.40 to 132.14 |
 
 ## Known issues
 
@@ -138,14 +138,14 @@ Each entry gives the reason. Numbers refer to this list only.
 
 1. **Timing rests on small core_clk margins.** The committed seed 1 of
    run 30 (82f43cf) meets every clock with no hold violation, with the
-   count paths and the crossings within their bounds, and so do seeds 5 and
-   6 (`runs/pnr-full-30.rst`). Seed 2 misses core_clk by 0.108 ns (98.93
-   MHz) through the register file's address decode into stats_write, a
-   decode that synthesis shares with the configuration write enables, which
-   297b8b0 left unregistered; seeds 3 and 4 were still routing at this
-   revision. core_clk has only 0.094 to 0.229 ns of slack on the seeds that
-   meet (0.358 to 0.644 ns on run 25). Their worst paths all run in the
-   statistics block, through the carry chain of a pending counter's adder,
+   count paths and the crossings within their bounds, and so do seeds 3, 5
+   and 6 (`runs/pnr-full-30.rst`). Seed 2 misses core_clk by 0.108 ns
+   (98.93 MHz) through the register file's address decode into stats_write,
+   a decode that synthesis shares with the configuration write enables,
+   which 297b8b0 left unregistered; seed 3 ends on the same path with 0.591
+   ns to spare, and seed 4 was still routing at this revision. core_clk has
+   only 0.094 to 0.229 ns of slack on seeds 1, 5 and 6 (0.358 to 0.644 ns
+   on run 25). Their worst paths all run in the statistics block, through the carry chain of a pending counter's adder,
    whose top cell doubles as the group OR of the snapshot select, and
    across the register file into read_clear (9.77 to 9.91 ns, about three
    quarters of it route). The same block gave the worst path of four seeds

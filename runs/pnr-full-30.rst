@@ -149,12 +149,12 @@ has its worst core_clk path in the parser.
 4 Router Time and Stopped Seeds
 -------------------------------
 
-Each seed placed in 6 to 20 minutes and routed in 47 to 100 minutes of router1,
-with up to eighteen nextpnr runs and the simulations on the machine. Seed 3
-of run 27 was stopped while routing with about 70,000 arcs left, once run 28
-had replaced its RTL. Run 29 (fe8e58f) was stopped while routing on all six
-seeds after about 65 minutes of router1, because run 30 replaced its parser
-and needed the machine; it is not reported.
+Each seed placed in 6 to 20 minutes and routed in 47 to 100 minutes of
+router1, with up to eighteen nextpnr runs and the simulations on the machine.
+Seed 3 of run 27 was stopped while routing with about 70,000 arcs left, once
+run 28 had replaced its RTL. Run 29 (fe8e58f) was stopped while routing on all
+six seeds after 22 to 32 minutes of router1, because run 30 replaced its
+parser and needed the machine; it is not reported.
 
 5 Next
 ------

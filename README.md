@@ -150,7 +150,7 @@ Each entry gives the reason. Numbers refer to this list only.
    across the register file into read_clear (9.77 to 9.91 ns, about three
    quarters of it route). The same block gave the worst path of four seeds
    of run 27 and of five of run 25. Run 28 (c95a056) missed core_clk on
-   three seeds through its parser input stage, which 82f43cf replaced, and
+   two seeds through its parser input stage, which 82f43cf replaced, and
    on one through the register file's read decode into stats_write. The
    attempts, each aimed at the paths of the run before: synchronizers apart,
    reset nets and per-port tx_clk resets (runs 1 and 2); registered

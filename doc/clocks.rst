@@ -157,8 +157,26 @@ pin from globals 0 to 8, 14 and 15 (within six pips, read with nextpnr's
 Python interface on the pin fixture), so sixteen nets with these loads are
 not beyond the device, but nextpnr does not assign them. The release check
 fails on every global net with an unrouted load (Specification, Budgets
-chapter, section 12.5), and no bitstream of this image can work until all
-sixteen are routed.
+chapter, section 12.5).
+
+Two changes give every net a global. First, the RX FIFO RAM is written in
+core_clk (Receive Path chapter, section 4.1), so a receive clock loads
+flip-flop, distributed RAM and IDDRX1F clock pins only, and eight nets are
+left that reach fabric pins: core_clk, pkt_clk, tx_clk and bridge_clk
+(EBR clock pins) and the four resets (LSR pins). Second, nextpnr routes
+the DCCAs in the order of its cell table, and the DCCAs that packing
+inserts come first, the net with the fewest clock loads first, so the
+receive clocks would still take globals 0 to 7. ``flow/order_globals.py``
+runs before placement and lets the DCCAs exchange what they carry (input,
+output, enable and site together), so that the eight fabric nets are carried
+by the first eight DCCAs of the order. It then repeats nextpnr's choice for
+every net and fails the run if any would be left without a global, and
+writes the assignment to ``global_order.tsv`` beside each seed's log. The
+flow test ``tests/flow/test_order_globals.py`` routes a design of eight
+clocks and eight DCCA-driven resets: nextpnr alone routes the eight clocks
+and none of the resets, with the script all sixteen are routed and every
+reset is on globals 0 to 7, and with nine fabric nets the script stops the
+run.
 
 No figure exists for the insertion delay of the global network. nextpnr gives
 the DCCA and every global net zero delay, and the Trellis timing database has
@@ -402,12 +420,14 @@ Signal                                      From            To              Stru
 ==========================================  ==============  ==============  ================================  ======================================
 **Receive path, per port**
 RX_CTL, RXD[3:0]                            PHY             rx_clk          DELAYG and IDDRX1F                I/O budget of the Receive Path
-Committed-frame count, 7 bits               rx_clk          core_clk        Gray count, two flops             One step per good frame, at least 76
-                                                                                                              rx cycles apart
+RX FIFO transfer count, 2 bits              rx_clk          core_clk        Gray count, two flops             One step per RX FIFO write or commit,
+                                                                                                              at least 2 rx cycles apart
 Read word pointer, 10 bits                  core_clk        rx_clk          Gray pointer, two flops           One step per word read
 Frames fetched, 7 bits                      core_clk        rx_clk          Gray count, two flops             One step per fetch
-FIFO RAM data                               rx_clk          core_clk        Dual-clock EBR                    Written before the count that covers
-                                                                                                              it changes
+RX FIFO transfer slot, 11 bits              rx_clk          core_clk        Held, read two flops after the    Each slot rewritten at least 16 rx
+                                                                            count                             cycles later, checked in simulation
+RX FIFO write words, 128 bits               rx_clk          core_clk        Held, written into the core_clk   Reloaded at least 14 rx cycles later,
+                                                                            EBR two flops after the count     checked in simulation
 SFD event                                   rx_clk          core_clk        Toggle                            SFDs at least 13 rx cycles apart
 Frame index, 5 bits                         rx_clk          core_clk        Sampled with the SFD event        Stable for 60 rx cycles after the SFD
 Header fields, 17 bits                      rx_clk          core_clk        Distributed RAM, written at the   Read at least three core cycles after

@@ -7,7 +7,8 @@ checks each routed log with scripts/check_timing.py and each report with
 scripts/check_count_paths.py, and reloads each routed design for
 scripts/check_io_budget.py. With --count-routes the count flops are fixed
 before placement (count_place.py) and their routes locked before routing
-(count_route.py). The first seed is the committed one, and at
+(count_route.py). order_globals.py lets the global nets that reach fabric
+pins take globals 0 to 7 before placement. The first seed is the committed one, and at
 least three others must follow it. A seed is met when it meets every clock
 with no hold violation and its grant phase count paths are within their
 bounds, and its I/O budgets and reset release pass. The release needs the
@@ -67,6 +68,8 @@ def main():
                    "--detailed-timing-report",
                    "--placed-svg", os.path.join(folder, "placement.svg"),
                    "--pre-route", os.path.join(FLOW, "place_dump.py"),
+                   # the global nets that reach fabric pins take globals 0 to 7
+                   "--pre-place", os.path.join(FLOW, "order_globals.py"),
                    "--log", os.path.join(folder, "nextpnr.log")]
         if args.count_routes:
             command += ["--pre-place", os.path.join(FLOW, "count_place.py"),
@@ -76,6 +79,7 @@ def main():
         with open(os.path.join(folder, "command.txt"), "w") as handle:
             handle.write(" ".join(command) + "\n")
         environment = dict(os.environ, ATW_PLACE_DUMP=os.path.join(folder, "placement.txt"),
+                           ATW_GLOBAL_ORDER=os.path.join(folder, "global_order.tsv"),
                            ATW_COUNT_ROUTES=os.path.join(folder, "count_routes.txt"))
         jobs[seed] = subprocess.Popen(command, stdout=subprocess.DEVNULL, env=environment,
                                       stderr=open(os.path.join(folder, "stderr.txt"), "w"))

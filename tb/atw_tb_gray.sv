@@ -61,8 +61,8 @@ bind atw_async_fifo atw_tb_gray_check #(.WIDTH(ABITS+1)) u_gray_wr (
     .clk(wr_clk), .rst(w_rst), .value(wr_gray));
 bind atw_async_fifo atw_tb_gray_check #(.WIDTH(ABITS+1)) u_gray_rd (
     .clk(rd_clk), .rst(r_rst), .value(rd_gray_r));
-bind atw_rx_mac atw_tb_gray_check #(.WIDTH(7)) u_gray_commit (
-    .clk(clk), .rst(rst_flush), .value(commit_gray));
+bind atw_rx_mac atw_tb_gray_check #(.WIDTH(2)) u_gray_xfer (
+    .clk(clk), .rst(rst_flush), .value(xfer_gray));
 bind atw_rx_port atw_tb_gray_check #(.WIDTH(10)) u_gray_read (
     .clk(core_clk), .rst(rst_core), .value(read_gray));
 bind atw_rx_port atw_tb_gray_check #(.WIDTH(7)) u_gray_consumed (

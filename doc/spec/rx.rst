@@ -8,14 +8,17 @@ The receive path (atw_rx_path) contains eight receive ports and the ingress
 arbiter. Each port captures its RGMII inputs in IDDRX1F cells clocked by its
 own RXC, which enters on a PCLKT pin and drives a primary clock net. The RX
 MAC runs in that rx_clk at one byte per cycle. It finds the SFD, checks the
-FCS, length and RX_ER, removes the FCS and writes the frame into an 8 KB
-packet FIFO, 16 bytes per write. A good frame is committed with a header word
-that holds its length and frame index, and the same two fields are written
-into a small header RAM of the port. A bad or cut frame is rolled back and is
-never seen by the core.
+FCS, length and RX_ER, removes the FCS and packs the frame into 16-byte words
+for an 8 KB packet FIFO. The FIFO RAM is written in core_clk: each full word,
+and the commit of a good frame with its last partial word, reaches core_clk
+as a transfer, a slot of two held in rx_clk and a 2-bit Gray count of
+transfers. The length and frame index of a good frame are written into a
+small header RAM of the port at its commit. A bad or cut frame is rolled back
+and is never seen by the core.
 
-Only a count of committed frames crosses to core_clk, in Gray code, so the
-crossing value changes by one step per good frame. The count of frames taken
+The receive clock therefore loads flip-flop, distributed RAM and IDDRX1F
+clock pins only, which lets nextpnr-ecp5 route it on globals 8 to 15 (Clock
+and Reset Plan, global clocks). The count of frames taken
 and the read position cross back to give the write side its free space. The
 SFD of every frame is sent to core_clk by a toggle synchronizer and stamped
 there with cycle_count into the port's own stamp table. Each port fetches the
@@ -141,8 +144,8 @@ which they were received.
 ~~~~~~~~~~~~~
 
 Each port has a FIFO of 512 words of 128 bits (8 KB), held in four EBR
-(DR-01). The write side is in rx_clk and the read side in core_clk with the
-EBR output register, so a read takes two cycles. Yosys maps no output register
+(DR-01). Both sides are in core_clk. The read side uses the EBR output
+register, so a read takes two cycles. Yosys maps no output register
 into a DP16KD, so atw_rx_fifo_ram places the four tiles itself in 512 x 36
 mode. In that mode DOA carries half of the read word under REGMODE_A, so
 REGMODE_A and REGMODE_B are both OUTREG, as nextpnr sets them for a PDPW16KD.
@@ -159,44 +162,62 @@ the module is a behavioural RAM with the same two registers. A frame takes one
 header word and then its data words, so a 64-byte frame takes 5 words and the
 FIFO holds at most 102 such frames.
 
-The header word is written last, into a slot reserved at the SFD, and has the
-following layout.
-
-======  ===================================================================
-Bits    Field
-======  ===================================================================
-11:0    Frame length without FCS (L - 4)
-15:12   Zero
-20:16   Frame index, the slot of the frame's stamp
-127:21  Zero
-======  ===================================================================
+The header word has a slot, reserved at the SFD ahead of the frame's data
+words, which the write side's room rules count. It is not written, because
+the read side takes the length and frame index from the header RAM and steps
+over the slot.
 
 The write pointer restarts from the committed pointer at every SFD, so a
 rolled-back frame leaves nothing behind. At the end of a good frame the last
-partial word and then the header are written. The committed pointer, the
-committed-frame count and the frame index advance at the clock edge that
-writes the header. The count is 7 bits and Gray coded. Because it steps once per good
-frame and commits are at least 76 rx cycles apart, the core sees at most one
-step per update (DR-02).
+partial word keeps its slot after the full words, and the frame commits
+three end steps after its last byte. The committed pointer, the committed
+count of the write side and the frame index advance at the commit edge.
+
+4.1 Transfers to core_clk
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A transfer is either a full word or the commit of a frame. A full word is
+copied into the register full_word at the cycle the packing register holds
+it, and its slot takes {0, 1, address}. The commit's slot takes {1, has a
+partial word, address of the partial word}; the partial word stays in the
+packing register, which is not loaded again until the next frame's first
+byte. The two slots are written alternately and a 2-bit Gray count of
+transfers steps with each. core_clk synchronizes the count in two flops,
+takes one transfer a cycle in order, registers the slot, and in the next
+cycle writes the RAM from full_word or the packing register. A commit is
+counted at that same edge, so the core never sees a frame before its last
+word is in the RAM, whatever the two synchronizers do.
+
+Transfers are at least two rx cycles apart: a full word every 16 cycles and
+the commit at least two cycles after the frame's last full word. A slot is
+written again two transfers later, at least 16 rx cycles (127.9 ns) on;
+full_word is reloaded at least 16 rx cycles on, and the packing register at
+the next frame's first packed byte, at least 14 rx cycles after the commit.
+core_clk writes the RAM at most six core cycles (60 ns) after the count
+steps: up to two edges to capture it in the first flop, one to the second
+flop, one to register the slot, one more if a second transfer is waiting,
+and one to write. ``atw_rx_port`` checks in
+simulation that no slot is written and no word reloaded before core_clk has
+used it, and the receive unit case xferbad, which stops core_clk taking
+transfers for 400 ns, shows both checks firing. The slot and word registers
+are listed as held crossings in the clock plan.
 
 Bytes reach the 128-bit packing word through two register stages. The first
 holds the packed byte and its lane next to the byte logic. The second decodes
 them into one write enable per byte of the word and keeps one copy of the
 byte for each 32-bit lane, next to the word. No logic therefore sits between
-a flop and the enable of any word byte. A full data word is written two rx
-cycles after its last byte is packed. The header enters the pipeline at the
-first end step, two cycles before its write, and the last partial word has
-left it by then. The header is therefore still written on the commit edge.
+a flop and the enable of any word byte. A full data word is handed over two
+rx cycles after its last byte is packed.
 
 The length and frame index of a good frame are also written into the port's
 header RAM (32 entries of 17 bits in distributed RAM), at the commit edge and
 under the low five bits of the committed count. The read side fetches headers
-from that RAM, so the FIFO header word is never read. It stays in the layout
-because the write side reserves it at the SFD and its room rules count it.
+from that RAM, at least three core cycles after the commit edge.
 
 The read side keeps a count of headers fetched, a fetch pointer to the next
 header word and a release pointer. A frame can be fetched when the
-synchronized committed count differs from the fetched count. A fetch takes
+committed count of the read side, which steps with each commit transfer,
+differs from the fetched count. A fetch takes
 four cycles (decision, header RAM read, stamp address, stamp read into the
 queue) and places the frame's word count, length, stamp and first data address
 in the queue. Each of the two tables is read through its own address register,

@@ -18,11 +18,14 @@ module atw_rx_mac (
     input  wire [9:0]   read_gray,
     input  wire [6:0]   consumed_gray,
 
-    output reg          ram_wr_en,
-    output reg  [8:0]   ram_wr_addr,
-    output wire [127:0] ram_wr_data,
+    // RX FIFO writes, handed to core_clk (see Transfers below). keep holds
+    // the crossing registers apart from the count and from each other.
+    (* keep *) output reg [1:0]  xfer_gray,
+    (* keep *) output reg [10:0] xfer_slot0,
+    (* keep *) output reg [10:0] xfer_slot1,
+    output reg  [127:0] full_word,
+    output wire [127:0] last_word,
 
-    output reg  [6:0]   commit_gray,
     output reg  [4:0]   frame_index,
     output wire         header_write,
     output wire [4:0]   header_entry,
@@ -167,8 +170,11 @@ module atw_rx_mac (
     reg        write_next;
     reg  [8:0] addr_next;
     reg        pack_valid;
-    reg        pack_header;
     reg        pack_write;
+    reg        ram_wr_en;
+    reg  [8:0] ram_wr_addr;
+    reg  [8:0] last_addr;
+    reg        last_has;
 
     // ---------------------------------------------------------------------
     //  Receive sequence
@@ -193,24 +199,18 @@ module atw_rx_mac (
             write_ptr   <= 10'd0;
             advance     <= 1'b0;
             pack_valid  <= 1'b0;
-            pack_header <= 1'b0;
             pack_write  <= 1'b0;
             ram_wr_en   <= 1'b0;
             ram_wr_addr <= 9'd0;
+            last_addr   <= 9'd0;
+            last_has    <= 1'b0;
         end else begin
             advance     <= 1'b0;
             pack_valid  <= emit;
-            pack_header <= in_end && end_step == 2'd0;
             pack_write  <= 1'b0;
             ram_wr_en   <= write_next;
+            ram_wr_addr <= addr_next;
             commit_due  <= 1'b0;
-
-            if (in_end && end_step == 2'd1)
-                ram_wr_addr <= write_ptr[8:0];
-            else if (in_end && end_step == 2'd2)
-                ram_wr_addr <= commit_ptr[8:0];
-            else
-                ram_wr_addr <= addr_next;
 
             if (in_data || in_end)
                 gap <= 4'd0;
@@ -307,17 +307,21 @@ module atw_rx_mac (
                             else
                                 result <= R_GOOD;
                         end
+                        // The last partial word keeps its slot after
+                        // the full words and the header keeps its slot
+                        // ahead of them, as the room rules count them. The
+                        // partial word is written with the commit, and the
+                        // header word is not written at all, because the
+                        // read side takes the header from its own RAM.
                         2'd1: begin
-                            if (result == R_GOOD && lane != 4'd0) begin
-                                ram_wr_en <= 1'b1;
-                                advance   <= 1'b1;
-                            end
+                            last_addr <= write_ptr[8:0];
+                            last_has  <= result == R_GOOD && lane != 4'd0;
+                            if (result == R_GOOD && lane != 4'd0)
+                                advance <= 1'b1;
                         end
                         2'd2: begin
-                            if (result == R_GOOD) begin
-                                ram_wr_en  <= 1'b1;
+                            if (result == R_GOOD)
                                 commit_due <= 1'b1;
-                            end
                         end
                         default: state <= S_IDLE;
                     endcase
@@ -339,8 +343,8 @@ module atw_rx_mac (
     // ---------------------------------------------------------------------
     // A packed byte reaches the word register two cycles after the byte
     // side takes it, and a full word is written two cycles late to match.
-    // The last partial word and the header keep their original write
-    // cycles, so the commit and everything the core sees are unchanged.
+    // The commit keeps its end step, so the events and the room rules are
+    // unchanged.
     // Every byte of the word has its own registered enable and every
     // 32-bit lane its own copy of the byte and clear, so no LUT sits ahead
     // of a word enable. keep stops yosys merging the copies.
@@ -350,7 +354,6 @@ module atw_rx_mac (
     reg [16:0]  pack_info;
     reg [16:0]  header_info;
     reg [15:0]  byte_load;
-    reg         header_load;
 
     always @(posedge clk) begin
         delay_line  <= {delay_line[23:0], rx_byte};
@@ -368,19 +371,14 @@ module atw_rx_mac (
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             byte_load   <= 16'd0;
-            header_load <= 1'b0;
             write_next  <= 1'b0;
         end else begin
-            byte_load   <= ({16{pack_valid}} & lane_select) |
-                           {16{pack_header}};
-            header_load <= pack_header;
+            byte_load   <= {16{pack_valid}} & lane_select;
             write_next  <= pack_write;
         end
     end
 
     reg  [127:0] word;
-    wire [23:0]  header_word = {3'd0, header_info[16:12],
-                                4'd0, header_info[11:0]};
 
     genvar g;
     genvar k;
@@ -392,20 +390,14 @@ module atw_rx_mac (
             (* keep *)
             always @(posedge clk) begin
                 lane_byte  <= pack_byte;
-                lane_clear <= (pack_valid && pack_lane == 4'd0) || pack_header;
+                lane_clear <= pack_valid && pack_lane == 4'd0;
             end
 
             for (k = 0; k < 4; k = k + 1) begin : g_byte
                 if (g == 0 && k == 0) begin : g_first
                     always @(posedge clk)
                         if (byte_load[0])
-                            word[7:0] <= header_load ? header_word[7:0]
-                                                     : lane_byte;
-                end else if (g == 0 && k < 3) begin : g_header
-                    always @(posedge clk)
-                        if (byte_load[k])
-                            word[8*k +: 8] <= header_load ? header_word[8*k +: 8] :
-                                              lane_clear  ? 8'd0 : lane_byte;
+                            word[7:0] <= lane_byte;
                 end else begin : g_data
                     always @(posedge clk)
                         if (byte_load[4*g+k])
@@ -415,10 +407,53 @@ module atw_rx_mac (
         end
     endgenerate
 
-    // The RAM writes one cycle after ram_wr_en is set, from the packing
-    // register itself. The packer holds each word for that cycle, and the
-    // header is loaded into it only after the last data word has gone.
-    assign ram_wr_data = word;
+    // ---------------------------------------------------------------------
+    //  Transfers
+    // ---------------------------------------------------------------------
+    // The RX FIFO RAM is written in core_clk, so that the receive clock's
+    // global net loads flip-flop, LUT RAM and I/O register clocks only
+    // (Clock and Reset Plan, global clocks). Each write reaches core_clk as a
+    // transfer: a slot of two, {commit, write, address}, and a Gray count of
+    // transfers that core_clk synchronizes. A full word is copied into
+    // full_word at the cycle the packer holds it, and its slot is written
+    // with it. The commit is the last transfer of a frame and carries the
+    // last partial word, if the frame has one, which stays in the packing
+    // register until the next frame's first byte. core_clk writes the RAM
+    // and counts the commit in the same cycle, so a frame is never visible
+    // before its words.
+    //
+    // Transfers are at least two cycles apart: a full word every 16 cycles,
+    // and the commit three end steps after the last byte. A slot is written
+    // again two transfers later, at least 16 cycles on, and full_word and
+    // the packing register are reloaded 16 and 14 cycles on at the least,
+    // which is more than the six core_clk cycles that core_clk needs to
+    // synchronize the count and write the RAM (Receive Path chapter, 4.1).
+    // atw_rx_port checks these bounds in simulation.
+    reg  [1:0]  xfer_count;
+    wire [1:0]  xfer_count_next = xfer_count + 2'd1;
+    wire        xfer = ram_wr_en || commit;
+
+    always @(posedge clk or posedge rst_flush) begin
+        if (rst_flush) begin
+            xfer_count <= 2'd0;
+            xfer_gray  <= 2'd0;
+            xfer_slot0 <= 11'd0;
+            xfer_slot1 <= 11'd0;
+        end else if (xfer) begin
+            xfer_count <= xfer_count_next;
+            xfer_gray  <= xfer_count_next ^ (xfer_count_next >> 1);
+            if (xfer_count[0])
+                xfer_slot1 <= commit ? {1'b1, last_has, last_addr} : {2'b01, ram_wr_addr};
+            else
+                xfer_slot0 <= commit ? {1'b1, last_has, last_addr} : {2'b01, ram_wr_addr};
+        end
+    end
+
+    always @(posedge clk)
+        if (ram_wr_en)
+            full_word <= word;
+
+    assign last_word = word;
 
     // ---------------------------------------------------------------------
     //  Committed pointers
@@ -447,11 +482,9 @@ module atw_rx_mac (
         if (rst_flush) begin
             commit_ptr   <= 10'd0;
             commit_count <= 7'd0;
-            commit_gray  <= 7'd0;
         end else if (commit) begin
             commit_ptr   <= write_ptr;
             commit_count <= commit_count_next;
-            commit_gray  <= commit_count_next ^ (commit_count_next >> 1);
         end
     end
 

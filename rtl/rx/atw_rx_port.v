@@ -135,10 +135,11 @@ module atw_rx_port #(
 
     wire [9:0]   read_gray_rx;
     wire [6:0]   consumed_gray_rx;
-    wire         ram_wr_en;
-    wire [8:0]   ram_wr_addr;
-    wire [127:0] ram_wr_data;
-    wire [6:0]   commit_gray;
+    wire [1:0]   xfer_gray;
+    wire [10:0]  xfer_slot0;
+    wire [10:0]  xfer_slot1;
+    wire [127:0] full_word;
+    wire [127:0] last_word;
     wire [4:0]   frame_index;
     wire         header_write;
     wire [4:0]   header_entry;
@@ -166,10 +167,11 @@ module atw_rx_port #(
         .clock_ok      (clock_ok),
         .read_gray     (read_gray_rx),
         .consumed_gray (consumed_gray_rx),
-        .ram_wr_en     (ram_wr_en),
-        .ram_wr_addr   (ram_wr_addr),
-        .ram_wr_data   (ram_wr_data),
-        .commit_gray   (commit_gray),
+        .xfer_gray     (xfer_gray),
+        .xfer_slot0    (xfer_slot0),
+        .xfer_slot1    (xfer_slot1),
+        .full_word     (full_word),
+        .last_word     (last_word),
         .frame_index   (frame_index),
         .header_write  (header_write),
         .header_entry  (header_entry),
@@ -191,8 +193,93 @@ module atw_rx_port #(
     reg  [9:0]   ram_rd_addr;
     wire [127:0] rd_word;
 
+    // Writes arrive as transfers from the MAC (atw_rx_mac.v, Transfers).
+    // The slot and the word are held in rx_clk for at least 14 rx_clk
+    // cycles after the count steps, and core_clk reads them two flops after
+    // the count, so they are sampled stable. The RAM is written and a commit
+    // counted at the same edge.
+    wire [1:0]  xfer_gray_core;
+    wire [1:0]  xfer_seen = {xfer_gray_core[1], ^xfer_gray_core};
+    wire [10:0] xfer_info;
+    reg  [1:0]  xfer_done;
+    // keep holds the sampling registers of the slot under their own names
+    (* keep *) reg       ram_wr_en;
+    (* keep *) reg       ram_wr_last;
+    (* keep *) reg [8:0] ram_wr_addr;
+    (* keep *) reg       commit_step;
+
+    atw_sync_bits #(.WIDTH(2)) u_sync_xfer (
+        .clk(core_clk), .rst(rst_core), .d(xfer_gray), .q(xfer_gray_core)
+    );
+
+    assign xfer_info = xfer_done[0] ? xfer_slot1 : xfer_slot0;
+
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            xfer_done   <= 2'd0;
+            ram_wr_en   <= 1'b0;
+            ram_wr_last <= 1'b0;
+            ram_wr_addr <= 9'd0;
+            commit_step <= 1'b0;
+        end else begin
+            ram_wr_en   <= 1'b0;
+            commit_step <= 1'b0;
+            if (xfer_seen != xfer_done) begin
+                xfer_done   <= xfer_done + 2'd1;
+                ram_wr_en   <= xfer_info[9];
+                ram_wr_last <= xfer_info[10];
+                ram_wr_addr <= xfer_info[8:0];
+                commit_step <= xfer_info[10];
+            end
+        end
+    end
+
+    wire [127:0] ram_wr_data = ram_wr_last ? last_word : full_word;
+
+`ifndef SYNTHESIS
+    // The hold bounds of the transfers (atw_rx_mac.v, Transfers): a slot is
+    // not written again before core_clk has taken it, and full_word and the
+    // packing register are not reloaded before core_clk has written the RAM
+    // from them. An edge of both clocks at one instant counts as a miss.
+    integer full_sent;
+    integer full_written;
+    integer last_sent;
+    integer last_written;
+
+    always @(posedge core_clk) begin
+        if (rst_core) begin
+            full_written <= 0;
+            last_written <= 0;
+        end else if (ram_wr_en) begin
+            if (ram_wr_last)
+                last_written <= last_written + 1;
+            else
+                full_written <= full_written + 1;
+        end
+    end
+
+    always @(posedge rx_clk) begin
+        if (rx_flush) begin
+            full_sent <= 0;
+            last_sent <= 0;
+        end else begin
+            if (u_mac.xfer && ((u_mac.xfer_count - xfer_done) & 2'd3) > 2'd1)
+                $display("ERROR atw_rx_port %0d: transfer slot written again before core_clk took it", PORT);
+            if (u_mac.ram_wr_en) begin
+                if (full_sent != full_written)
+                    $display("ERROR atw_rx_port %0d: full word reloaded before core_clk wrote it", PORT);
+                full_sent <= full_sent + 1;
+            end
+            if (u_mac.byte_load != 16'd0 && last_sent != last_written)
+                $display("ERROR atw_rx_port %0d: last word changed before core_clk wrote it", PORT);
+            if (u_mac.commit && u_mac.last_has)
+                last_sent <= last_sent + 1;
+        end
+    end
+`endif
+
     atw_rx_fifo_ram u_ram (
-        .wr_clk  (rx_clk),
+        .wr_clk  (core_clk),
         .wr_en   (ram_wr_en),
         .wr_addr (ram_wr_addr),
         .wr_data (ram_wr_data),
@@ -206,7 +293,6 @@ module atw_rx_port #(
     // =====================================================================
     reg  [9:0] read_gray;
     reg  [6:0] consumed_gray;
-    wire [6:0] commit_gray_core;
 
     atw_sync_bits #(.WIDTH(10)) u_sync_read (
         .clk(rx_clk), .rst(rx_flush), .d(read_gray), .q(read_gray_rx)
@@ -216,9 +302,6 @@ module atw_rx_port #(
         .clk(rx_clk), .rst(rx_flush), .d(consumed_gray), .q(consumed_gray_rx)
     );
 
-    atw_sync_bits #(.WIDTH(7)) u_sync_commit (
-        .clk(core_clk), .rst(rst_core), .d(commit_gray), .q(commit_gray_core)
-    );
 
     // =====================================================================
     //  Stamps
@@ -275,7 +358,6 @@ module atw_rx_port #(
     // choice needs only registered flags and word counts from the port. The
     // take is registered again here before it fans out.
     reg  [6:0]  committed;
-    reg  [6:0]  commit_bin;
     reg  [6:0]  fetched;
     reg  [9:0]  fetch_ptr;
     reg         header_ready;
@@ -287,12 +369,6 @@ module atw_rx_port #(
     reg  [4:0]  header_slot;
     reg  [6:0]  consumed_count;
     reg         taken;
-    integer     b;
-
-    always @(*) begin
-        for (b = 0; b < 7; b = b + 1)
-            commit_bin[b] = ^(commit_gray_core >> b);
-    end
 
     // Each table is read through its own copy of the address, which has no
     // other load and is placed by the table's cells. keep stops yosys merging
@@ -358,7 +434,7 @@ module atw_rx_port #(
             release_ptr    <= 10'd0;
             read_gray      <= 10'd0;
         end else begin
-            committed <= commit_bin;
+            committed <= committed + {6'd0, commit_step};
             taken     <= take;
 
             // decide, read the header RAM, load the stamp address, then read

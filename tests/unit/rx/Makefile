@@ -12,9 +12,9 @@ TESTS  := line64 line65 errors clockstop portdisable corereset corereset1518 cor
           backlog64 backlog1518 backlogone clockreturn commitstop burst \
           heldstart heldoff
 
-.PHONY: all lint sim graybad time timebad slots cdc timing enables $(TESTS)
+.PHONY: all lint sim graybad xferbad time timebad slots cdc timing enables $(TESTS)
 
-all: lint sim graybad time timebad slots cdc
+all: lint sim graybad xferbad time timebad slots cdc
 
 # ---------------------------------------------------------------------------
 #  Lint
@@ -34,12 +34,21 @@ sim: $(TESTS)
 $(TESTS): $(BUILD)/tb.vvp
 	vvp -n $(BUILD)/tb.vvp +test=$@ | tee $(BUILD)/$@.log | grep -E "ERROR|PASS|FAIL|stamp offset|gap between|^port|after RXC|lost to core"
 	grep -q "^PASS $@" $(BUILD)/$@.log
+	! grep "ERROR atw_" $(BUILD)/$@.log
 
 # The Gray checker must catch a forced two-bit step of a commit pointer.
 graybad: $(BUILD)/tb.vvp
 	vvp -n $(BUILD)/tb.vvp +test=graybad > $(BUILD)/graybad.log
-	grep -m1 "commit pointer" $(BUILD)/graybad.log
+	grep -m1 "transfer pointer" $(BUILD)/graybad.log
 	grep -q "^FAIL graybad" $(BUILD)/graybad.log
+
+# The transfer bounds of the RX FIFO writes must catch a core side that
+# stops taking transfers.
+xferbad: $(BUILD)/tb.vvp
+	vvp -n $(BUILD)/tb.vvp +test=xferbad > $(BUILD)/xferbad.log
+	grep -m1 "ERROR atw_rx_port 0: full word reloaded" $(BUILD)/xferbad.log
+	grep -m1 "ERROR atw_rx_port 0: transfer slot written again" $(BUILD)/xferbad.log
+	grep -q "^FAIL xferbad" $(BUILD)/xferbad.log
 
 # ---------------------------------------------------------------------------
 #  Clock crossings

@@ -367,6 +367,7 @@ module tb;
     integer reset_lost;
     integer reset_reports;
     integer unseen_at_reset;
+    reg [1:0] xfer_hold;
 
     initial begin
         reset_lost      = 0;
@@ -510,8 +511,8 @@ module tb;
     // =====================================================================
     generate
         for (gp = 0; gp < 8; gp = gp + 1) begin : g_gray
-            tb_gray_check #(.WIDTH(7), .NAME("commit")) u_commit (
-                .value (dut.g_port[gp].u_port.commit_gray),
+            tb_gray_check #(.WIDTH(2), .NAME("transfer")) u_transfer (
+                .value (dut.g_port[gp].u_port.xfer_gray),
                 .reset (dut.g_port[gp].u_port.rx_flush)
             );
             tb_gray_check #(.WIDTH(7), .NAME("consumed")) u_consumed (
@@ -704,7 +705,7 @@ module tb;
             @(posedge rgmii_rxc[0]);
             @(posedge core_clk);
             unseen_at_reset = (dut.g_port[0].u_port.u_mac.commit_count -
-                               dut.g_port[0].u_port.commit_bin) & 127;
+                               dut.g_port[0].u_port.committed) & 127;
             rst_core <= 1'b1;
             repeat (64) @(posedge core_clk);
             rst_core <= 1'b0;
@@ -741,11 +742,20 @@ module tb;
             wait (rx_clk_present[5] === 1'b1);
             @(posedge core_clk) cfg_port_enable[5] <= 1'b1;
         end
+        // core_clk stops taking port 0's RX FIFO transfers for 400 ns, so
+        // the MAC reuses a slot and reloads its words before they are taken
+        if (test == "xferbad") begin
+            #20000;
+            xfer_hold = dut.g_port[0].u_port.xfer_done;
+            force dut.g_port[0].u_port.xfer_done = xfer_hold;
+            #400;
+            release dut.g_port[0].u_port.xfer_done;
+        end
         if (test == "graybad") begin
             #20000;
-            force dut.g_port[0].u_port.commit_gray = dut.g_port[0].u_port.commit_gray ^ 7'b0000110;
+            force dut.g_port[0].u_port.xfer_gray = dut.g_port[0].u_port.xfer_gray ^ 2'b11;
             #100;
-            release dut.g_port[0].u_port.commit_gray;
+            release dut.g_port[0].u_port.xfer_gray;
         end
 
         // run out

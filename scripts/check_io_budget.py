@@ -460,6 +460,14 @@ def global_nets(figures, database, results):
                                PERIODS[destination] - timed, "asynchronous to that clock, its destination period")
             else:
                 results.fact(interface, f"{count} loads without a clock", True, "LUT inputs, timed on to a register")
+        # A release whose every load is in another clock domain is taken there
+        # by reset synchronizers, whose structure make synth checks (reset rows
+        # of flow/crossings.tsv), so it has no recovery slack to meet.
+        if clock not in loads and loads and all(destination in PERIODS for destination in loads):
+            results.fact(interface, "recovery slack", net["unrouted_users"] == 0,
+                         "not applicable: every load is in another clock domain, released through its "
+                         "reset synchronizers" + ("" if net["unrouted_users"] == 0 else "; the net is not routed"))
+            continue
         # The DCCA and the global tree have no figure in nextpnr or the Trellis
         # database, so the recovery slack itself is never shown as met.
         results.missing(interface, "recovery slack", "no device figure for the DCCA and global tree insertion"

@@ -271,17 +271,31 @@ def read_globals(log_path):
     return nets
 
 
-# A DCCA of the RTL is named by its instance, not by its net, so the net is
-# matched on the instance name without its u_ and _net ends.
-def global_driver(net, dccs):
-    inserted = f"$gbuf${net}"
-    if inserted in dccs:
-        return inserted, "inserted by nextpnr"
-    stems = [name for name in dccs if not name.startswith("$gbuf$")
-             and net.startswith(re.sub(r"_net$", "", name.rsplit(".", 1)[-1])[2:])]
-    if len(stems) != 1:
-        fail(f"global net {net} has {len(stems)} matching DCCA cells: {stems}")
-    return stems[0], "RTL instance"
+# flow/order_globals.py lets the DCCAs exchange what they carry, so a DCCA's
+# name no longer tells its net. Its assignment, written beside the log, gives
+# the cell, site and global of every net, and the log's routing lines must
+# agree with it.
+def read_global_order(log_path):
+    path = os.path.join(os.path.dirname(os.path.abspath(log_path)), "global_order.tsv")
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    if not lines or not lines[0].startswith("order\tglobal\tloads\tnet\tDCCA cell\tsite"):
+        fail(f"{path}: no header line")
+    order = {}
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != 6:
+            fail(f"{path}: unparsed line {line!r}")
+        order[fields[3]] = {"global": int(fields[1]), "loads": fields[2], "cell": fields[4], "site": fields[5]}
+    routed = dict(re.findall(r"routing clock net (\S+) using global (\d+)", open(log_path).read()))
+    for net, entry in order.items():
+        if routed.get(net) != str(entry["global"]):
+            fail(f"{net}: global {entry['global']} in {path}, {routed.get(net, 'none')} in the log")
+    if set(routed) != set(order):
+        fail(f"routed global nets {sorted(set(routed) - set(order))} are not in {path}")
+    return order
 
 
 # -----------------------------------------------------------------------------
@@ -395,19 +409,29 @@ def check_pins(cells, locates, sites):
     return len(locates)
 
 
-def global_table(cells, nets):
+def global_table(cells, nets, order):
     dccs = {c["name"]: c for c in cells if c["kind"] == "dcc"}
     rows = []
     used = set()
     for net in nets:
-        name, origin = global_driver(net, dccs)
-        used.add(name)
-        cell = dccs[name]
-        rows.append([f"``{net}``", f"``{name}``", origin, f"X{cell['x']}/Y{cell['y']}/{cell['site']}"])
+        name = f"$glbnet${net}" if f"$glbnet${net}" in order else net
+        if name not in order:
+            fail(f"promoted net {net} has no global in the assignment")
+        entry = order[name]
+        if entry["cell"] not in dccs:
+            fail(f"DCCA {entry['cell']} of {net} is not in the placement")
+        cell = dccs[entry["cell"]]
+        site = f"X{cell['x']}/Y{cell['y']}/{cell['site']}"
+        if site != entry["site"]:
+            fail(f"DCCA {entry['cell']} of {net} is at {site} in the placement, {entry['site']} in the assignment")
+        used.add(entry["cell"])
+        loads = "clock pins only" if entry["loads"] == "clock" else "fabric pins too"
+        rows.append([f"``{net}``", str(entry["global"]), loads, f"``{entry['cell']}``", site])
     spare = sorted(set(dccs) - used)
     if spare:
         fail(f"DCC cells that drive no promoted net: {spare}")
-    return rst_table(["Net", "DCCA cell", "Origin", "Site"], rows)
+    rows.sort(key=lambda row: int(row[1]))
+    return rst_table(["Net", "Global", "Loads", "DCCA cell", "Site"], rows)
 
 
 SEED_UNITS = ("u_rx", "u_lookup", "u_buffer", "u_egress", "u_tel_stage", "u_digest", "u_bridge")
@@ -578,7 +602,7 @@ def main():
         blocks = {
             "units": [note, ""] + units,
             "ports": [note, ""] + port_table(cells, locates, sites, width, height),
-            "globals": [note, ""] + global_table(cells, read_globals(args.log)),
+            "globals": [note, ""] + global_table(cells, read_globals(args.log), read_global_order(args.log)),
         }
         if args.seed:
             seeds = [item.split("=", 1) for item in args.seed]

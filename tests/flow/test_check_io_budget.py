@@ -120,6 +120,14 @@ def reset_on_global(figures):
                     "destinations": {"TRELLIS_FF.LSR@$glbnet$core_clk": 500}}})
 
 
+def tx_request_on_global(figures):
+    figures["globals"].append({
+        "dcca": "u_resets.u_rst_tx_net", "bel": "", "net": "rst_tx_request", "wires": 90, "users": 24,
+        "unrouted_users": 0, "user_ports": {"TRELLIS_FF.LSR": 24},
+        "release": {"cell": "u_resets.tx_request", "clock": "$glbnet$core_clk", "route_to_dcca": route(1500),
+                    "destinations": {"TRELLIS_FF.LSR@$glbnet$tx_clk": 24}}})
+
+
 def late_pps(figures):
     find(figures, "pps_in")["in_paths"] = register_path(2500)
 
@@ -156,6 +164,24 @@ def test_bad_figures_fail(tmp_path, change, message):
     done = run(tmp_path, figures)
     assert done.returncode == 1, done.stdout
     assert message in done.stdout, done.stdout
+
+
+def test_release_into_other_domain_passes(tmp_path):
+    # a reset taken only by another domain's synchronizers has no recovery slack
+    figures = copy.deepcopy(good())
+    tx_request_on_global(figures)
+    done = run(tmp_path, figures)
+    assert done.returncode == 0, done.stdout
+    assert "recovery slack" in done.stdout and "not applicable" in done.stdout
+
+
+def test_release_into_own_domain_too_fails(tmp_path):
+    figures = copy.deepcopy(good())
+    tx_request_on_global(figures)
+    figures["globals"][-1]["release"]["destinations"]["TRELLIS_FF.LSR@$glbnet$core_clk"] = 1
+    done = run(tmp_path, figures)
+    assert done.returncode == 1
+    assert "Release rst_tx_request: recovery slack: no device figure" in done.stdout
 
 
 def test_unreadable_input_fails(tmp_path):

@@ -250,6 +250,14 @@ FLOORPLAN_LPF = "".join(f'LOCATE COMP "{port}" SITE "{pin}";\n' for port, (pin, 
 
 FLOORPLAN_LOG = """Info:     promoting clock net rst_core to global network
 Info:     promoting clock net core_clk to global network
+Info:     routing clock net $glbnet$core_clk using global 0
+Info:     routing clock net rst_core using global 1
+"""
+
+# flow/order_globals.py has let the two DCCAs exchange their nets
+FLOORPLAN_ORDER = """order\tglobal\tloads\tnet\tDCCA cell\tsite
+0\t0\tfabric\t$glbnet$core_clk\tu_resets.u_rst_core_net\tX67/Y0/TDCC3
+1\t1\tfabric\trst_core\t$gbuf$core_clk\tX67/Y0/TDCC7
 """
 
 FLOORPLAN_DOC = """Floorplan
@@ -267,6 +275,8 @@ FLOORPLAN_DOC = """Floorplan
 
 
 def floorplan(tmp_path, dump, *extra):
+    if not (tmp_path / "global_order.tsv").exists():
+        write(tmp_path, "global_order.tsv", FLOORPLAN_ORDER)
     return run("floorplan_report.py", write(tmp_path, "placement.txt", dump),
                "--lpf", write(tmp_path, "pins.lpf", FLOORPLAN_LPF), *extra)
 
@@ -281,7 +291,8 @@ def test_floorplan_report_tables(tmp_path):
     # the far cell is outside the 90 % box, the feed-out cell counts with its chain
     assert "X10-100 Y20-90" in text and "X10-10 Y20-20" in text
     assert [line.split()[3] for line in text.splitlines() if line.startswith("u_lookup")] == ["3"]
-    assert "``rst_core``  ``u_resets.u_rst_core_net``  RTL instance" in text
+    assert "``rst_core``  1       fabric pins too  ``$gbuf$core_clk``" in text
+    assert "``core_clk``  0       fabric pins too  ``u_resets.u_rst_core_net``" in text
     assert "X2/Y20, X3/Y20" in text and "from the placement of a test dump" in text
 
 
@@ -306,6 +317,14 @@ def test_floorplan_report_rejects_unknown_unit(tmp_path):
 def test_floorplan_report_rejects_unknown_bel(tmp_path):
     result = floorplan(tmp_path, floorplan_dump() + "u_rx.a X9/Y9/DQSBUFM\n")
     assert result.returncode == 1 and "bels of unknown kind" in result.stderr
+
+
+def test_floorplan_report_global_order_must_match_log(tmp_path):
+    doc = write(tmp_path, "floorplan.rst", FLOORPLAN_DOC)
+    write(tmp_path, "global_order.tsv", FLOORPLAN_ORDER.replace("1\t1\tfabric\trst_core", "1\t2\tfabric\trst_core"))
+    result = floorplan(tmp_path, floorplan_dump(), "--rst", doc,
+                       "--log", write(tmp_path, "nextpnr.log", FLOORPLAN_LOG), "--source", "a test dump")
+    assert result.returncode == 1 and "rst_core: global 2 in" in result.stderr and ", 1 in the log" in result.stderr
 
 
 def test_floorplan_report_needs_every_block(tmp_path):

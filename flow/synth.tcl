@@ -10,6 +10,8 @@ close $handle
 
 read_verilog -DSYNTHESIS -I rtl/common -I rtl/lookup {*}$files
 
-synth_ecp5 -top atwater_top -nowidelut -json $build/atwater.json
+# flow/reset_tree.py copies the last flop of the wide reset synchronizers into
+# atwater.json, the netlist of record
+synth_ecp5 -top atwater_top -nowidelut -json $build/atwater_yosys.json
 
 tee -o $build/utilization.txt stat

@@ -950,7 +950,7 @@ datapath_errors        Receive faults at reset defaults, frame    Errors,      p
                        at the rx_clk reset release                DR-03
 datapath_burst         Short frames as fast as record growth      Rates        pass
                        allows, port pairs, no host
-tel_path_return        Paths A, B, A, the return suppressed       DR-06        pass
+tel_path_return        Paths A, B, A, the return suppressed       DR-13        pass
                        until both banks have aged out
                        (BLOOM_INTERVAL 1,250), a real change
                        made a false

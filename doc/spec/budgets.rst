@@ -442,7 +442,12 @@ section, of section 11 and of the three interface chapters with the database
 figures, and prints one row each. It fails on a negative margin, on a pin
 whose registers are not in its IOLOGIC or are clocked by another net, on a
 DELAYG other than 64 taps, on a global net with a load that is not routed,
-on a reset released onto a global net, whose recovery slack it cannot show
-(clock and reset plan, section 5), and on a figure, database entry or routed
-design that it cannot read. A seed whose check fails is not met.
+on a reset released onto a global net into loads of its own clock, whose
+recovery slack it cannot show (Clock and Reset Plan, Reset Release), and on a
+figure, database entry or routed design that it cannot read. A reset on a
+global net whose every load is in another clock domain (rst_tx_request,
+taken by the egress ports' tx_clk reset synchronizers) passes with the row
+"not applicable". por_core, rst_core and rst_pkt are on fabric routing, and
+their release into every LSR pin is part of nextpnr's timing of their
+clocks. A seed whose check fails is not met.
 

@@ -178,7 +178,7 @@ module atwater_top (
     wire [7:0]  ev_skip_limit, ev_skip_size, ev_parity_err;
     wire [95:0] ev_tx_len;
 
-    // telemetry taps, for the telemetry stage, which is not built yet
+    // telemetry taps, into the telemetry stage (u_tel_stage)
     wire          ing_head_valid, ing_head_stored;
     wire [10:0]   ing_head_cell;
     wire [87:0]   eg_head;

@@ -71,11 +71,9 @@ synth:
 	    --out $(BUILD)/synth/units_stat.txt $(BUILD)/synth/units_top.json -- \
 	    env SYNTH_OUT=$(BUILD)/synth yosys -q -l $(BUILD)/synth/units.log -c flow/synth_units.tcl \
 	    > $(BUILD)/synth/units.out 2>&1 & units=$$!; \
-	$(STAGE) synth --in rtl flow/synth.tcl flow/reset_tree.py --tool yosys \
-	    --out $(BUILD)/synth/atwater.json $(BUILD)/synth/utilization.txt $(BUILD)/synth/reset_tree.txt -- \
-	    sh -c 'env SYNTH_OUT=$(BUILD)/synth yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl && \
-	        $(PYTHON) flow/reset_tree.py $(BUILD)/synth/atwater_yosys.json $(BUILD)/synth/atwater.json \
-	        --report $(BUILD)/synth/reset_tree.txt'; \
+	$(STAGE) synth --in rtl flow/synth.tcl --tool yosys \
+	    --out $(BUILD)/synth/atwater.json $(BUILD)/synth/utilization.txt -- \
+	    env SYNTH_OUT=$(BUILD)/synth yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl; \
 	flat=$$?; wait $$units; hier=$$?; cat $(BUILD)/synth/units.out; \
 	test $$flat -eq 0 -a $$hier -eq 0
 	$(PYTHON) scripts/utilization.py $(BUILD)/synth/utilization.txt \

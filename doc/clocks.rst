@@ -104,21 +104,20 @@ from a routed design.
 Global Clocks and Constraints
 -----------------------------
 
-The design uses thirteen of the sixteen primary clock nets that the ECP5
-distributes. Twelve carry clocks (eight receive clocks, tx_clk, core_clk,
-pkt_clk and bridge_clk). ref_clk_25 and fx3_pclk reach their PLLs on
-dedicated routes and need no primary clock. The thirteenth carries
-rst_tx_request, the core_clk request that resets every egress port, through a
-DCCA buffer: as a fabric net it crossed to tx_clk in 8.17 ns against a bound
-of 8.0, and router1 looped on its own arcs into the LSR pins of one tile on
-both looping placements that were traced (``runs/pnr-full-10.rst``).
-por_core, rst_core and rst_pkt were also carried on primary clock nets from
-the tenth run to the thirty-third, and are now routed in the fabric from
-copies of their release flops (section Reset Release below).
-
-Up to the thirty-third run these sixteen nets were promoted, as shown by lines
-such as these in the nextpnr log of a place and route of the pin fixture in
-``tests/unit/top/``.
+The design uses all sixteen primary clock nets that the ECP5 distributes.
+Twelve carry clocks (eight receive clocks, tx_clk, core_clk, pkt_clk and
+bridge_clk). ref_clk_25 and fx3_pclk reach their PLLs on dedicated routes and
+need no primary clock. The other four carry resets, each driven through a
+DCCA buffer. por_core, rst_core and rst_pkt are the widest, and nextpnr times
+every path into an LSR pin, so a fabric reset net across the device missed a
+tx_clk period in the first whole-device run (the ``runs/pnr-full-1.rst``
+record). rst_tx_request, the core_clk request that resets every egress port,
+joined them after the tenth run: as a fabric net it crossed to tx_clk in
+8.17 ns against a bound of 8.0, and router1 looped on its own arcs into the
+LSR pins of one tile on both looping placements that were traced
+(``runs/pnr-full-10.rst``).
+A place and route of the pin fixture in ``tests/unit/top/`` promotes exactly
+these sixteen nets, as shown by lines such as these in the nextpnr log.
 
 .. code-block:: text
 
@@ -162,16 +161,15 @@ chapter, section 12.5).
 
 Two changes give every net a global. First, the RX FIFO RAM is written in
 core_clk (Receive Path chapter, section 4.1), so a receive clock loads
-flip-flop, distributed RAM and IDDRX1F clock pins only, and the nets left
-that reach fabric pins are core_clk, pkt_clk, tx_clk and bridge_clk (EBR
-clock pins) and the resets on a global (LSR pins), at most eight. Second,
-nextpnr routes
+flip-flop, distributed RAM and IDDRX1F clock pins only, and eight nets are
+left that reach fabric pins: core_clk, pkt_clk, tx_clk and bridge_clk
+(EBR clock pins) and the four resets (LSR pins). Second, nextpnr routes
 the DCCAs in the order of its cell table, and the DCCAs that packing
 inserts come first, the net with the fewest clock loads first, so the
 receive clocks would still take globals 0 to 7. ``flow/order_globals.py``
 runs before placement and lets the DCCAs exchange what they carry (input,
 output, enable and site together), so that the eight fabric nets are carried
-by the first DCCAs of the order. It then repeats nextpnr's choice for
+by the first eight DCCAs of the order. It then repeats nextpnr's choice for
 every net and fails the run if any would be left without a global, and
 writes the assignment to ``global_order.tsv`` beside each seed's log. The
 flow test ``tests/flow/test_order_globals.py`` routes a design of eight
@@ -187,36 +185,26 @@ No figure exists for the insertion delay of the global network. nextpnr gives
 the DCCA and every global net zero delay, and the Trellis timing database has
 no arc for either (Specification, Budgets chapter, section 12.1). The
 recovery slack of a reset released onto a global net therefore cannot be
-shown from a routed design. The release check of runs 31 to 33 printed, for
-every such reset and seed, only the allowance that the DCCA and the tree may
-take before the release misses its destination clock (``runs/io-budget-31.rst``).
+shown from a routed design, and the 3.0 ns assumed here before is not used.
+The release check prints instead, for por_core, rst_core and rst_pkt on
+every seed, the allowance that the DCCA and the tree may take before the
+release misses its destination clock: the period less the release flop's
+clock to out (0.395 ns), its routed path to the DCCA and the LSR setup (0.287
+ns). It then fails, because the allowance is not a slack. rst_tx_request is
+taken only by the egress ports' tx_clk reset synchronizers, so its release
+needs no recovery slack, and the check passes it as not applicable.
 
-por_core, rst_core and rst_pkt are therefore released over fabric routing,
-which nextpnr times: every path from a release flop into an LSR pin is a
-register path of its clock in the timing report, as a place and route of a
-64-flop design with its reset on a fabric net showed (the critical path of
-its clock ended at an LSR pin). One flop cannot reach 30,000 LSR pins within
-a core_clk period (the first whole-device run missed a tx_clk period with
-rst_core on a fabric net, ``runs/pnr-full-1.rst``), so ``flow/reset_tree.py``
-copies the last flop of each of the three synchronizers after synthesis, one
-copy for each group of at most 800 loads, grouped by module instance, and
-writes the copies and their groups to ``reset_tree.txt`` beside the netlist.
-
-A copy has the clock, data input and asynchronous set of the flop it copies,
-so it holds the same value in every cycle and the netlist behaves as the RTL
-does. Its data input is the second flop of the three-flop chain, which has
-had a full period to settle from the first, so two copies cannot take
-different values from one metastable sample. The asynchronous set is
-released while that data input is still 1 (the chain releases its second
-flop one edge after the first at the earliest), so a copy releases on a clock
-edge whatever the recovery of its set, as the last flop of every
-atw_reset_sync does. The release of each copy into its LSR pins, and the
-route from the second flop to the copies, are timed by nextpnr in the
-domain's clock.
-
-rst_tx_request stays on a primary clock net. Its 24 loads are the set pins of
-the egress ports' tx_clk reset synchronizers, which release it in tx_clk, so
-its release needs no recovery slack, and the release check says so for it.
+A release that nextpnr times needs the three resets on fabric routing, and
+one flop cannot reach 30,000 LSR pins within a core_clk period (the first
+whole-device run missed a tx_clk period with rst_core on a fabric net,
+``runs/pnr-full-1.rst``). Copies of the last synchronizer flop, one per group
+of loads, were tried in runs 34 and 34b (ed90910, ``runs/pnr-full-33.rst``
+section 5): every flip-flop of an ECP5 logic tile shares one LSR net, and
+with 115 copies (groups of at most 800 loads) and then 81 (one group per
+unit or unit port) no seed left the analytic placer's first iteration in 31
+and 29 minutes, against 73 to 111 seconds with the resets on global nets.
+The copies were taken out again, so the recovery of por_core, rst_core and
+rst_pkt stays unshown (README, known issues).
 
 For the same reason the skew between the tx_clk and core_clk
 trees is assumed. Both leave PLL A with zero static phase, and a tx_clk flop

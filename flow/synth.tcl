@@ -10,8 +10,6 @@ close $handle
 
 read_verilog -DSYNTHESIS -I rtl/common -I rtl/lookup {*}$files
 
-# flow/reset_tree.py copies the last flop of the wide reset synchronizers into
-# atwater.json, the netlist of record
-synth_ecp5 -top atwater_top -nowidelut -json $build/atwater_yosys.json
+synth_ecp5 -top atwater_top -nowidelut -json $build/atwater.json
 
 tee -o $build/utilization.txt stat

@@ -177,7 +177,6 @@ class Netlist:
                            for port, values in cell["connections"].items()}
             self.cells[full] = {"type": cell["type"], "parameters": cell.get("parameters", {}),
                                 "directions": cell.get("port_directions", {}),
-                                "attributes": cell.get("attributes", {}),
                                 "connections": connections}
 
 
@@ -535,12 +534,6 @@ def register_names(netlist, name):
         names += output
         if all(GENERATED.search(text) for text in output):
             names += netlist.names.get(cell["connections"]["DI"][0], [])
-        # a copy of a reset release flop (flow/reset_tree.py) is also known
-        # by the names of the net of the flop it copies
-        copy = cell.get("attributes", {}).get("atw_reset_copy")
-        if copy:
-            reset = copy.split()[0]
-            names += [text for bit, texts in netlist.names.items() if reset in texts for text in texts]
     return names
 
 

@@ -447,7 +447,5 @@ recovery slack it cannot show (Clock and Reset Plan, Reset Release), and on a
 figure, database entry or routed design that it cannot read. A reset on a
 global net whose every load is in another clock domain (rst_tx_request,
 taken by the egress ports' tx_clk reset synchronizers) passes with the row
-"not applicable". por_core, rst_core and rst_pkt are on fabric routing, and
-their release into every LSR pin is part of nextpnr's timing of their
-clocks. A seed whose check fails is not met.
+"not applicable". A seed whose check fails is not met.
 

@@ -124,21 +124,18 @@ module atw_resets #(
     // -------------------------------------------------------------------------
     //  Reset distribution
     // -------------------------------------------------------------------------
-    // por_core, rst_core and rst_pkt reach their loads over fabric routing,
-    // so that nextpnr times the release into every LSR pin. The last flop of
-    // each synchronizer is copied per group of loads after synthesis
-    // (flow/reset_tree.py), which keeps each routed net within a period.
-    // The global network has no delay figure in nextpnr or the Trellis
-    // database, so a release over it could not be shown to meet recovery
-    // (Clock and Reset Plan, reset release).
-    assign por_core = por_core_sync;
-    assign rst_core = rst_core_sync;
-    assign rst_pkt  = rst_pkt_sync;
+    // The three widest resets drive the spare primary clock nets through DCCA
+    // buffers, because nextpnr times every path into an LSR pin and a fabric
+    // net across the device misses a core_clk period. nextpnr gives the global
+    // network zero delay, so its insertion delay is an assumed figure in the
+    // clock and reset plan.
+    DCCA u_por_core_net (.CLKI(por_core_sync), .CE(1'b1), .CLKO(por_core));
+    DCCA u_rst_core_net (.CLKI(rst_core_sync), .CE(1'b1), .CLKO(rst_core));
+    DCCA u_rst_pkt_net  (.CLKI(rst_pkt_sync),  .CE(1'b1), .CLKO(rst_pkt));
 
-    // The tx request is taken only by the egress ports' tx_clk reset
-    // synchronizers, so its release needs no recovery slack. On a fabric
-    // net, router1 looped on its own arcs into the LSR pins of one tile that
-    // held two ports' synchronizers, so it keeps a primary clock net.
+    // On a fabric net, router1 looped on the tx request's own arcs into the
+    // LSR pins of one tile that held two ports' synchronizers, so the request
+    // takes the sixteenth global net.
     DCCA u_rst_tx_net   (.CLKI(tx_request),    .CE(1'b1), .CLKO(rst_tx_request));
 
     atw_reset_sync u_por_bridge (.clk(bridge_clk), .rst_in(por_hold),                  .rst_out(por_bridge));

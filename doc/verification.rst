@@ -251,7 +251,7 @@ Module             Register         Clock        Crossing
 =================  ===============  ===========  ============================
 atw_async_fifo     wr_gray          wr_clk       write pointer to read side
 atw_async_fifo     rd_gray_r        rd_clk       read pointer to write side
-atw_rx_mac         commit_gray      rx_clk       committed frames to core
+atw_rx_mac         xfer_gray        rx_clk       RX FIFO transfers to core
 atw_rx_port        read_gray        core_clk     RX FIFO read pointer to rx
 atw_rx_port        consumed_gray    core_clk     consumed frames to rx
 atw_buf_freelist   freed_gray       pkt_clk      freed cells to core

@@ -536,12 +536,14 @@ design of the full device.
 Signal                        From        To          Structure                        What bounds it
 ============================  ==========  ==========  ===============================  =======================================
 RX_CTL, RXD[3:0]              PHY         rx_clk      DELAYG and IDDRX1F               I/O budget, section 9
-Committed-frame count, 7 bit  rx_clk      core_clk    Gray count, two flops            One step per good frame, at least 76
-                                                                                       rx cycles apart
+Transfer count, 2 bit         rx_clk      core_clk    Gray count, two flops            One step per transfer, at least 2 rx
+                                                                                       cycles apart (section 4.1)
 Release pointer, 10 bit       core_clk    rx_clk      Gray pointer, two flops          One step per cycle at most
 Frames fetched, 7 bit         core_clk    rx_clk      Gray count, two flops            One step per fetch
-FIFO RAM data                 rx_clk      core_clk    Dual-clock EBR                   Written by the edge that changes its
-                                                                                       count, read two core cycles later
+Transfer slot, 11 bit         rx_clk      core_clk    Held, read two flops after the   Rewritten at least 16 rx cycles later
+                                                      count                            (section 4.1)
+Write words, 128 bit          rx_clk      core_clk    Held, written into the EBR two   Reloaded at least 14 rx cycles later
+                                                      flops after the count            (section 4.1)
 SFD event                     rx_clk      core_clk    Toggle (atw_sync_pulse)          SFDs at least 13 rx cycles apart
 Frame index, 5 bit            rx_clk      core_clk    Sampled with the SFD event       Stable for 60 rx cycles after the SFD
 Header fields, 17 bit         rx_clk      core_clk    Distributed RAM, written at      Read at least three core cycles after
@@ -619,8 +621,10 @@ order and stamp offset (26 to 36 ns, section 6), counts every event, and
 fails when two frames are more than one idle cycle apart while a frame was
 waiting (section 5), when a port is taken with an empty header queue, or when
 rx_clk_present rises outside 10,260 to 10,280 ns after RXC returns. Every
-Gray crossing (committed count, frames taken, release pointer) has a checker
-that fails when an update outside reset changes more than one bit. At the
+Gray crossing (transfer count, frames taken, release pointer) has a checker
+that fails when an update outside reset changes more than one bit, and the
+port's own checks stop the run when a transfer slot or word is reloaded
+before core_clk has used it (section 4.1). At the
 end of every test the good events must equal the frames on the bus plus the
 frames reported on ev_rx_reset_count, and corereset and corecommit must
 report at least one. A second testbench checks the PPS load of the time unit (Budgets chapter, section 11).
@@ -665,8 +669,10 @@ heldstart      RXC of port 5 stops in the gap after a frame, and the next      p
                count once as RX_OVERFLOW
 heldoff        As heldstart, with PORT_ENABLE of port 5 clear from the stop    pass
                until rx_clk_present rises. Nothing may be counted
-graybad        A commit count is forced two bits away, which the checker must  fails as
-               report                                                          required
+graybad        A transfer count is forced two bits away, which the checker     fails as
+               must report                                                     required
+xferbad        core_clk stops taking port 0's transfers for 400 ns, which the  fails as
+               port's transfer checks must report                              required
 time           PPS pin swept over the core cycle, load time and value          pass
 timebad        Time of day loaded with a 30 ns advance                         fails as
                                                                                required

@@ -21,7 +21,9 @@ import sys
 FMAX = re.compile(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
 HOLD = re.compile(r"Hold/min time violation")
 PROMOTED = re.compile(r"promoting clock net (\S+) to global network")
-GLOBAL = re.compile(r"routing clock net \$glbnet\$(\S+) using global (\d+)")
+# a net that packing promotes is routed as $glbnet$<net>, the output of a DCCA
+# of the RTL under its own name
+GLOBAL = re.compile(r"routing clock net (?:\$glbnet\$)?(\S+) using global (\d+)")
 
 
 def parse(text):

@@ -20,10 +20,12 @@ def write(tmp_path, name, text):
     return str(path)
 
 
-GLOBALS = """Info:     promoting clock net core_clk to global network
+GLOBALS = """Info:     promoting clock net rst_core to global network
+Info:     promoting clock net core_clk to global network
 Info:     promoting clock net pkt_clk to global network
 Info:     routing clock net $glbnet$core_clk using global 0
 Info:     routing clock net $glbnet$pkt_clk using global 1
+Info:     routing clock net rst_core using global 2
 """
 
 ROUTED_PASS = GLOBALS + """Info: Routing complete.
@@ -42,6 +44,13 @@ def test_timing_unrouted_global_fails(tmp_path):
     text = ROUTED_PASS.replace("Info:     routing clock net $glbnet$pkt_clk using global 1\n", "")
     result = run("check_timing.py", write(tmp_path, "skipped.log", text))
     assert result.returncode == 1 and "pkt_clk was not routed onto the global network" in result.stdout
+
+
+def test_timing_unrouted_dcca_net_fails(tmp_path):
+    # a DCCA of the RTL drives its net under the net's own name
+    text = ROUTED_PASS.replace("Info:     routing clock net rst_core using global 2\n", "")
+    result = run("check_timing.py", write(tmp_path, "skipped.log", text))
+    assert result.returncode == 1 and "rst_core was not routed onto the global network" in result.stdout
 
 
 def test_timing_without_promotion_fails(tmp_path):

@@ -145,10 +145,14 @@ for name, cell in sorted(cells.items()):
         if clock_net is not None:
             record["logic"]["clock_route"] = route(clock_net, logic, "CLK")
         used = []
+        constants = {}
         for port, value in sorted(pairs(logic.ports).items()):
             if value.net is not None and not value.net.name.startswith("$PACKER"):
                 used.append(port)
+            elif value.net is not None:
+                constants[port] = "1" if "VCC" in value.net.name else "0"
         record["logic"]["used_ports"] = used
+        record["logic"]["constant_ports"] = constants
 
     # pad to fabric or IOLOGIC, IOLOGIC or fabric to pad
     pad_out = port_net(cell, "O")

@@ -235,8 +235,17 @@ def rgmii_transmit(figures, database, results):
                 good = False
                 continue
             used = record["logic"].get("used_ports", [])
-            if "TXDATA0" not in used or "TXDATA1" not in used or "IOLDO" not in used:
+            if "ODDRX1" not in record["logic"].get("mode", "") or "IOLDO" not in used:
                 results.fact(interface, name, False, "IOLOGIC is not an ODDRX1F")
+                good = False
+            elif name.startswith("rgmii_txc"):
+                # the forwarded clock is the ODDRX1F with D0 tied high and D1 low
+                constants = record["logic"].get("constant_ports", {})
+                if constants.get("TXDATA0") != "1" or constants.get("TXDATA1") != "0":
+                    results.fact(interface, name, False, f"TXC ODDRX1F data not tied 1 and 0 ({constants})")
+                    good = False
+            elif "TXDATA0" not in used or "TXDATA1" not in used:
+                results.fact(interface, name, False, "ODDRX1F data inputs not driven")
                 good = False
         if not good:
             continue

@@ -17,9 +17,10 @@ def route(ps=100, routed=True):
     return {"routed": routed, "ps": ps, "global_pips": 1, "fabric_pips": 1, "global_ps": 50}
 
 
-def logic(clock, used, taps=0):
-    return {"cell": "", "type": "IOLOGIC", "bel": "", "mode": "", "inreg": "", "del_value": format(taps, "07b"),
-            "clock": f"$glbnet${clock}", "clock_route": route(), "ports": used, "used_ports": used}
+def logic(clock, used, taps=0, mode="", constants=None):
+    return {"cell": "", "type": "IOLOGIC", "bel": "", "mode": mode, "inreg": "", "del_value": format(taps, "07b"),
+            "clock": f"$glbnet${clock}", "clock_route": route(), "ports": used, "used_ports": used,
+            "constant_ports": constants or {}}
 
 
 def pin(port, **fields):
@@ -49,9 +50,12 @@ def good():
         names = [f"rgmii_rx_ctl[{port}]"] + [f"rgmii_rxd[{4 * port + bit}]" for bit in range(4)]
         for name in names:
             io.append(pin(name, logic=logic(rxc, ["CLK", "DI", "PADDI", "RXDATA0", "RXDATA1"], 64)))
-        names = [f"rgmii_txc[{port}]", f"rgmii_tx_ctl[{port}]"] + [f"rgmii_txd[{4 * port + bit}]" for bit in range(4)]
+        # the forwarded TXC has its ODDRX1F data tied, as nextpnr packs it
+        io.append(pin(f"rgmii_txc[{port}]", logic=logic("tx_clk", ["CLK", "IOLDO"], mode="IDDRX1_ODDRX1",
+                                                         constants={"TXDATA0": "1", "TXDATA1": "0"})))
+        names = [f"rgmii_tx_ctl[{port}]"] + [f"rgmii_txd[{4 * port + bit}]" for bit in range(4)]
         for name in names:
-            io.append(pin(name, logic=logic("tx_clk", ["CLK", "IOLDO", "TXDATA0", "TXDATA1"])))
+            io.append(pin(name, logic=logic("tx_clk", ["CLK", "IOLDO", "TXDATA0", "TXDATA1"], mode="IDDRX1_ODDRX1")))
         io.append(pin(f"rgmii_rxc[{port}]", in_paths=[]))
     for name in ["fx3_flaga", "fx3_flagb", "fx3_flagc"]:
         io.append(pin(name, logic=logic("bridge_clk", ["CLK", "INFF", "PADDI"])))
@@ -128,6 +132,14 @@ def tx_request_on_global(figures):
                     "destinations": {"TRELLIS_FF.LSR@$glbnet$tx_clk": 24}}})
 
 
+def txc_inverted(figures):
+    find(figures, "rgmii_txc[5]")["logic"]["constant_ports"] = {"TXDATA0": "0", "TXDATA1": "1"}
+
+
+def txd_output_register(figures):
+    find(figures, "rgmii_txd[2]")["logic"]["mode"] = "OREG"
+
+
 def late_pps(figures):
     find(figures, "pps_in")["in_paths"] = register_path(2500)
 
@@ -153,6 +165,8 @@ def no_bridge_pll(figures):
     (unrouted_clock, "40 of 100 loads unrouted"),
     (reset_on_global, "Release rst_core: recovery slack: no device figure"),
     (late_pps, "PPS: pad to first flop margin"),
+    (txc_inverted, "rgmii_txc[5]: TXC ODDRX1F data not tied 1 and 0"),
+    (txd_output_register, "rgmii_txd[2]: IOLOGIC is not an ODDRX1F"),
     (dq_in_fabric, "fx3_dq[7]: no IOLOGIC register in the pin"),
     (clock_not_routed_to_pin, "rgmii_txd[9]: tx_clk is not routed to the IOLOGIC clock"),
     (missing_pin, "MDIO 1: pins"),

@@ -126,11 +126,11 @@ DR-24  medium    Three REPORT_DROP sources (admission,     One backlog count giv
                  and lose a count
 DR-25  low       A postcard copies slot words that hold    Staging reads beyond a postcard's key     Stage bench case basic against the        closed
                  path elements into its zero padding       return zero                               model's postcards
-DR-26  low       The EBR budget counts 207 of 208 with     EBR ceiling of 207 checked at synthesis   Synthesis EBR check (207 of 208 on        open
+DR-26  low       The EBR budget counts 207 of 208 with     EBR ceiling of 207 checked at synthesis   Synthesis EBR check (207 of 208 on        closed
                  the metadata RAM, and the telemetry       (DR-31), crossings listed in the clock    82f43cf, 207 DP16KD packed on 568540e)
                  crossings were not listed                 plan                                      and the crossing check of make pnr on
                                                                                                      every finished seed of runs 27 to 30
-DR-27  medium    A count path of 2.5 ns (6.5 ns) from the  The count reaches count_meta over one     TX bench cases with the count delayed by  open
+DR-27  medium    A count path of 2.5 ns (6.5 ns) from the  The count reaches count_meta over one     TX bench cases with the count delayed by  closed
                  tx cycle count to its first core_clk      net, and the release check holds its      2.5 ns (every record 2.000 ns off,
                  flop makes the age tracker start 2 ns (6  routed arrival to 0.5 to 1.0 ns, within   budget check passes) and 6.5 ns (6.000
                  ns) low and never restart, so every hop   1.5 ns with the 0.5 ns skew. Unit cases   ns off, budget check fails as expected).
@@ -140,7 +140,7 @@ DR-27  medium    A count path of 2.5 ns (6.5 ns) from the  The count reaches cou
                  to the path                               locks their routes, both in make pnr      its bound (0.698 to 0.775 ns) on every
                                                                                                      seed of runs 21 to 30 routed with both
                                                                                                      scripts
-DR-28  low       A phase 1 grant launched at 8 ns is       grant_count is sampled in every core      The count path check fails on a report    open
+DR-28  low       A phase 1 grant launched at 8 ns is       grant_count is sampled in every core      The count path check fails on a report    closed
                  caught at 10 ns and its D is registered   cycle and the D sum reads the sample, so  with a grant count at 9.11 ns. TX bench
                  at 30 ns, so a grant count routed near    the crossing is one net and the sum a     and short suite with the sampled grant
                  the stated 20 ns bound reads the          timed core_clk path. The routed arrival   count. Every grant count bit of the
@@ -201,10 +201,11 @@ DR-08  chain_sink_64                                   Full-rate suite, f4ddc51 
 DR-09  Bridge cases reset_mid_report and               Short suite, df4d01d; ``make model``,  closed
        reset_mid_command, reset_bridge,                3e2fd3d, models unchanged since
        tel_bridge_reset, Murphi message model
-DR-10  Bridge I/O budget with the routed clock         ``scripts/check_io_budget.py`` in      open
-       delays of the release run                       ``make pnr`` on run 31 seeds 3 to 6,
-                                                       failing on the unrouted bridge_clk
-                                                       and tx_clk nets
+DR-10  Bridge I/O budget with the routed clock         ``scripts/check_io_budget.py`` on run  open
+       delays of the release run                       33 seeds 1 and 4: bridge margins 4.013
+                                                       to 2.137 ns with bridge_clk routed and
+                                                       an assumed IFCLK insertion; no release
+                                                       run
 DR-11  congestion                                      Short suite, df4d01d                   closed
 DR-12  Murphi pipeline and message models, bridge      ``make model``, 3e2fd3d; short suite,  closed
        case plan_threshold_hang                        df4d01d
@@ -228,13 +229,13 @@ DR-22  Digest bench cases against the model            Unit benches, f4ddc51    
 DR-23  Report bench breset                             Unit benches, f4ddc51                  closed
 DR-24  Report bench breset and admission               Unit benches, f4ddc51                  closed
 DR-25  Stage bench basic                               Unit benches, f4ddc51                  closed
-DR-26  EBR ceiling in ``make synth``, crossing check   207 EBR on 82f43cf and 207 DP16KD      open
-       of ``make pnr``                                 packed on 568540e; crossings on runs
-                                                       27 to 31 with unrouted clock nets
-DR-27  TX bench, count path flow tests, count path     Unit benches, f4ddc51; ``make          open
-       check on routed seeds                           flow-test``, df4d01d; runs 21 to 31
-                                                       with tx_clk and core_clk unrouted
-DR-28  The same as DR-27                               As DR-27                               open
+DR-26  EBR ceiling in ``make synth``, crossing check   207 EBR and 207 DP16KD on df2fa91;     closed
+       of ``make pnr``                                 crossings on run 33 seeds 1 and 4,
+                                                       every clock routed
+DR-27  TX bench, count path flow tests, count path     Unit benches, f4ddc51; ``make          closed
+       check on routed seeds                           flow-test``, df4d01d; run 33 seeds 1
+                                                       and 4, tx_clk and core_clk routed
+DR-28  The same as DR-27                               As DR-27                               closed
 DR-29  Stage bench walkover, telemetry cases of the    Unit benches, short suite and          closed
        short suite, tel_rate_8k                        full-rate suite, df4d01d and f4ddc51
 DR-30  ``tests/unit/rx/slot_bound.py``                 Unit benches, f4ddc51                  closed
@@ -264,8 +265,9 @@ Unit benches                               f4ddc51   Every bench passes, the tel
 ``make flow-test``                         df4d01d   85 passed, every document parses
 =========================================  ========  ==========================================
 
-DR-10 stays open until the bridge I/O budget is checked with routed clock
-delays. DR-18 is covered by the report unit bench, in which rpt_closed is
+DR-10 stays open until a release run checks the bridge I/O budget with its
+routed clock. nextpnr gives the routed bridge_clk net no delay, so the IFCLK
+insertion stays an assumed figure even then. DR-18 is covered by the report unit bench, in which rpt_closed is
 high through every bridge reset, and by tel_bridge_new_flows at the top
 level, which fails when the gate is removed from the digest events. DR-29
 was closed on 8d4572c. Its walk assertion fired once in the stage case
@@ -278,25 +280,18 @@ because it also counts the rest of p's frame in progress at t0 and the flag
 and fetch delays. The receive bench checks the limit itself (backlog64) and
 one pattern of the kind that the bound covers (burst), not the bound.
 
-DR-26, DR-27 and DR-28 are open again. They rest on routed seeds, and on
-every seed of runs 31 and 32 nextpnr left core_clk, pkt_clk, tx_clk,
-bridge_clk and the four reset nets without a route while timing them with no
-delay (``runs/pnr-full-31.rst``, section 2). The runs before them promoted
-the same sixteen nets and are taken to share the fault, so the routed
-figures below cover the data paths alone. They close again on a seed whose sixteen global
-nets are routed. The paragraph below gives the data-path figures. The crossing check of ``make
-pnr`` passes on every seed of runs 27 to 30 that finished routing, and failed
-last on seed 5 of run 25 before the per-port power-up tx request. On the
-eight routed seeds of runs 12, 13 and 16 every grant count bit arrived within
-2.69 ns of its 9.0 ns bound, which closed DR-28, while 11 to 23 of the 32
-count bits arrived at up to 2.08 ns against 1.0 ns. With the count flops
-fixed by their TXC pins (``flow/count_place.py``) and their routes locked
-before routing (``flow/count_route.py``), every count bit of every seed of
-runs 21 to 30 that routed with both scripts arrives within 0.698 to 0.775 ns
-(``runs/pnr-full-20.rst``, ``runs/pnr-full-30.rst``), and both scripts are
-part of ``make pnr``. Run 31 locked the 32 count routes of every seed at
-0.369 to 0.380 ns of route before routing, and its routed checks were not
-yet read.
+DR-26, DR-27 and DR-28 were opened again when runs 31 and 32 were found to
+leave core_clk, pkt_clk, tx_clk, bridge_clk and the four reset nets without
+a route while timing them with no delay (``runs/pnr-full-31.rst``, section
+2). They are closed again on run 33 (df2fa91), the first run whose sixteen
+global nets are all routed: on seeds 1 and 4 the crossing check passes,
+every count bit arrives within 0.698 to 0.775 ns of its 0.5 to 1.0 ns
+window and every grant count bit within 1.887 ns of its 9.0 ns bound
+(``runs/pnr-full-33.rst``). The count flops are fixed by their TXC pins
+(``flow/count_place.py``) and their routes locked before routing
+(``flow/count_route.py``), both part of ``make pnr``. nextpnr gives a
+routed clock net no delay, so the tx_clk to core_clk tree skew of these
+paths is the assumed 0.5 ns of the clock plan.
 
 The model measurement of DR-06 and DR-07 was made on the model alone, and
 the Murphi models of DR-09 and DR-12 were last run on 3e2fd3d. Neither

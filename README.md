@@ -50,37 +50,34 @@ when the content of their inputs changes (`scripts/run_stage.py`).
 ## Status
 
 Figures name the run and commit they come from. The RTL of this revision is
-that of ad8ce8f. **The image is not closed.** nextpnr-ecp5 routes a global
-net whose loads include an EBR clock or a set/reset pin only onto globals 0
-to 7, and skips it without a message once those are taken. The eight receive
-clocks took them on every seed, so core_clk, pkt_clk, tx_clk, bridge_clk and
-the four reset nets were never routed, although the timing report, which
-gives a global net no delay, passed them (known issue 1,
-`runs/io-budget-31.rst`). Runs 25 to 30 promoted the same sixteen nets, and
-their logs, which were not on this machine to read again, are taken to share
-the fault, so their "met" is a data-path result and their bitstreams would
-not clock most of the design. `make pnr` now fails such a seed, in `scripts/check_timing.py`
-and in the I/O budget check. The data paths themselves meet on most seeds:
-568540e takes the statistics block's snapshot select off the adders' carry
-chains and decodes the register file's write enables a cycle ahead, and
-ad8ce8f adds a registered address-select stage to its read path, which ended
-run 31's seeds. ad8ce8f also gives the MDIO master clause 22 timing. Rows
-name the commit whose RTL they were run on.
+that of df2fa91 (the netlist of 35008f6 is byte for byte the same). **The
+image is not closed.** Every global net is now routed: the RX FIFO RAM is
+written in core_clk from transfers held in rx_clk, so the receive clocks load
+clock pins only, and `flow/order_globals.py` puts the eight nets that reach
+fabric pins on globals 0 to 7 (run 33, `runs/pnr-full-33.rst`). Runs 25 to
+32 routed only the receive clocks and are data-path results. On run 33 the
+committed seed 1 meets every clock with no hold violation and passes the
+crossing, count path and I/O checks but for the reset release, seed 4 misses
+core_clk by 0.88 ns in egress port 2's rewrite, and seeds 2, 3, 5 and 6 were
+still routing at this revision, so the release rule of a second seed is not
+met. The recovery of por_core, rst_core and rst_pkt, released onto global
+nets that nextpnr gives no delay, is not shown (known issue 7). Rows name
+the commit whose RTL they were run on.
 
 | Item | Target | Result | Run, commit |
 |---|---|---|---|
-| Every clock, hold too, committed seed and one more | met | **not met: on every seed core_clk, pkt_clk, tx_clk, bridge_clk and the four reset nets have no route (8 of 16 global nets routed), so no seed passes `make pnr`** (known issue 1). Data paths alone: run 31 seeds 3, 4 and 6 meet every clock with no hold violation (core_clk 101.78, 108.93 and 104.88 MHz), seed 5 misses core_clk by 0.056 ns through the register file's read decode, which ad8ce8f registers, and the committed seed 1 by 0.28 ns (97.30 MHz); run 32 seed 6 (ad8ce8f) meets at core_clk 109.55 MHz; seed 4 of the release run (70a3223, the same netlist) meets at core_clk 107.37 MHz, and its seeds 1 to 3 were still routing at this revision | `runs/pnr-full-31.rst`, 568540e and ad8ce8f |
-| Every clock crossing listed and synchronized | met | met: all 2,153 crossing pairs of the netlist match the 105 rows of `flow/crossings.tsv`, which cover the 64 rows of the clock plan's crossing table; one synchronizer, that of the ordered buffer resets, has an OR of two bridge_clk resets ahead of it (named in the list); part of `make synth` | `scripts/check_cdc.py` on the `make synth` netlists of 568540e and ad8ce8f (CI, 309c78d) |
-| Clock crossings within their bounds | met | **data paths only**: within their bounds on every finished seed of runs 27 to 32, but the clock nets of every domain other than the receive clocks were unrouted (known issue 1) | `runs/pnr-full-31.rst`, `runs/pnr-full-30.rst` |
-| Grant phase count paths | count 0.5 to 1.0 ns, grant count 9.0 ns | **data paths only**: within their bounds on every seed routed with the count scripts (runs 21 to 32), part of `make pnr`, but the tx_clk and core_clk nets they run between were unrouted (known issue 1); not met on the seeds routed without the scripts (known issue 3) | `runs/pnr-full-31.rst`, `runs/pnr-full-20.rst` |
-| I/O budgets (RGMII, bridge, MDIO, PPS, resets) | every margin positive | **not shown**: the check reads every seed's routed design in `make pnr` and fails on the unrouted clock and reset nets; the RGMII receive margins (0.645 ns setup, 0.753 ns hold) rest on an assumed clock tree, and the bridge and RGMII transmit margins were computed on hand-made figures only (known issue 5) | `runs/io-budget-31.rst`, 568540e |
-| Reset release onto the global nets | recovery slack shown | **not shown**: the four reset nets are unrouted; the assumed 3.0 ns insertion is replaced by each seed's allowance (5.6 to 14.4 ns on run 31 seeds 1 and 3 to 6) (known issue 7) | `runs/io-budget-31.rst`, 568540e |
+| Every clock, hold too, committed seed and one more | met | **not met**: the committed seed 1 meets every clock with all sixteen global nets routed and no hold violation (core_clk 103.43, tx_clk 141.32, worst rx_clk 180.51, pkt_clk 97.73, bridge_clk 148.79 MHz); seed 4 misses core_clk at 91.92 MHz through egress port 2's rewrite state logic; seeds 2, 3, 5 and 6 were still routing about 170 minutes after the start and are not reported (known issue 1) | run 33, df2fa91 (`runs/pnr-full-33.rst`) |
+| Every clock crossing listed and synchronized | met | met: all 4,321 crossing inputs of the netlist match the 106 rows of `flow/crossings.tsv`, which cover the 65 rows of the clock plan's crossing table; the RX FIFO transfers add a Gray count and two held rows, whose hold bounds are checked in simulation (receive unit case xferbad fails as it must); one synchronizer, that of the ordered buffer resets, has an OR of two bridge_clk resets ahead of it (named in the list); part of `make synth` | `scripts/check_cdc.py` in `make synth`, df2fa91 and 35008f6 |
+| Clock crossings within their bounds | met | met on seeds 1 and 4 of run 33, every clock routed (worst receive crossing 4.60 ns from the packing register against 7.5 ns) | run 33, df2fa91 |
+| Grant phase count paths | count 0.5 to 1.0 ns, grant count 9.0 ns | met on seeds 1 and 4 of run 33 with tx_clk and core_clk routed: every count bit 0.698 to 0.775 ns, every grant count bit within 1.887 ns; not met on the seeds routed without the count scripts (known issue 3) | run 33, df2fa91; `runs/pnr-full-20.rst` |
+| I/O budgets (RGMII, bridge, MDIO, PPS, resets) | every margin positive | every margin positive on the routed seeds 1 and 4 of run 33 (RGMII receive 0.645 and 0.753 ns, RGMII transmit 0.166 ns, FX3 input 4.013 and 2.463 ns, output 4.495 and 2.137 ns, PPS 1.089 and 1.222 ns, MDIO above 84 ns), on assumed clock tree figures; the check fails both seeds on the reset recovery alone (known issues 5 and 7) | run 33, df2fa91 |
+| Reset release onto the global nets | recovery slack shown | **not shown**: the nets are routed, but the global tree has no delay figure, so only the allowances are printed (rst_core 7.958 and 7.901 ns, por_core 8.258 ns, rst_pkt 14.254 ns on seed 1); rst_tx_request needs none, its loads being tx_clk synchronizers; releasing the resets over fabric routing from copies of their release flops stalled the placer (runs 34 and 34b) (known issue 7) | run 33, df2fa91; runs 34 and 34b, ed90910 |
 | Units out of context, a third above their clocks | met | met: 16 of 16 unit clocks on both seeds, atw_lookup core_clk 146.3 and 143.8 MHz, atw_tel_stage 137.8 and 152.2 MHz and atw_regs 166.4 and 171.1 MHz against 133 | release run, 70a3223 (RTL of ad8ce8f); `runs/ooc.rst` |
-| LUT use | about 52,000 (plan) | **60,617 LUT4 equivalents and 52,526 flip-flops after synthesis; 71,914 TRELLIS_COMB after packing (86 %)** (known issue 2) | `make synth`, ad8ce8f; run 31 seed 1 (568540e) |
-| EBR | at most 208, ceiling 207 | 207 | `make synth`, ad8ce8f |
-| Global nets | at most 16 | 16 promoted, **8 routed** (the receive clocks) (known issue 1) | run 31, 568540e |
-| Bitstream | packs from a seed that meets timing | **not met**: no seed meets (known issue 1); a configuration of runs 31 and 32 leaves core_clk, pkt_clk, tx_clk, bridge_clk and the reset nets without a route, and the bitstream of run 30 is taken to do the same | `runs/io-budget-31.rst` |
-| Line rate, 8 ports, 64, 65 and 1,518 bytes | no loss | met, line_rate_64 (11.901 Mpps), line_rate_65 and line_rate_1518 pass with no late start | release run, 70a3223 (14 of 14) |
+| LUT use | about 52,000 (plan) | **61,525 LUT4 equivalents and 53,798 flip-flops after synthesis; 72,733 TRELLIS_COMB after packing (86 %)** (known issue 2) | `make synth` and run 33 seed 1, df2fa91 |
+| EBR | at most 208, ceiling 207 | 207 | `make synth`, df2fa91 |
+| Global nets | at most 16, every one routed | 16 promoted and 16 routed on every seed; the eight that reach EBR clock or set/reset pins on globals 0 to 7, the receive clocks on 8 to 15; `flow/order_globals.py` fails a run that would leave a net without a global | run 33, df2fa91 |
+| Bitstream | packs from a seed that meets timing | **not run**: the release rule is not met (one seed met, four unfinished) | run 33, df2fa91 |
+| Line rate, 8 ports, 64, 65 and 1,518 bytes | no loss | met, line_rate_64 (11.901 Mpps), line_rate_65 and line_rate_1518 pass with no late start | full-rate suite, 35008f6 (RTL of df2fa91, 14 of 14) |
 | Back-to-back frames behind a backlog, 64 to 104 bytes, 8 ports | no late start | met, short case late_start_backlog | short suite, c8646b9 |
 | The same at the buffer bounds, every spare grant withheld and every descriptor at 17 cycles, 64 to 104 and 1,518 bytes | no late start, no loss, TX_CUT 0 | met, short case worst_grant_backlog: every grant gap 8 cycles, first word at most 14 cycles after its descriptor, no late start at the MACs or pins; the arbiter's grant properties proven by induction (known issue 8) | short suite, c8646b9; `tests/formal/arbiter`, e956bb4 |
 | Three-record strips at a sink port that reads alone, every descriptor at 17 cycles and the first grant at its longest, 116 to 148 and 1,400 to 1,570 bytes | no late start, no cut frame, TX_CUT 0 | met, short case strip_three_records: 388 strips, 39 of them at descriptor 17 and first word 9 cycles, smallest lead margin 3 tx cycles (24 ns), every frame 644.0 ns from grant edge to pins; fails with the header held 30 ns longer. While other ports read, strips start up to 200 ns late (known issue 19) | short suite, c2d8956 and c8646b9 |
@@ -90,31 +87,32 @@ name the commit whose RTL they were run on.
 | Sink ports chained at 64 bytes | no loss | met, chain_sink_64 | release run, 70a3223 (14 of 14) |
 | Transit ports at line rate with records, and at full ingress rate | no loss; only CONG_DROP, equal to the excess | met, transit_rate_64, transit_rate_1518, transit_rate_shim and transit_congested_64 pass | release run, 70a3223 (14 of 14) |
 | RX clocks at +100 and -100 ppm | no loss | met, 11.905 and 11.903 Mpps | release run, 70a3223 (14 of 14) |
-| Telemetry at line rate, 8K flows, at least 256 MB/s offered | no frame loss, DIGEST_DROP 0, export at least 256 MB/s over 1 ms | met, DIGEST_DROP 0, 301.8 MB/s over the best 1 ms, no gap, no frame loss, every report equal to the model (known issue 4) | release run (tel_rate_8k), 70a3223 |
-| 125 us host stall at that rate | REPORT_DROP 0 | met, FLAGA high 126.4 us, no sequence gap | release run, 70a3223 (14 of 14) |
-| 200 us host stall | drops counted, gap visible, numbering resumes | met, one visible gap of 301 reports, numbering resumed | release run, 70a3223 (14 of 14) |
+| Telemetry at line rate, 8K flows, at least 256 MB/s offered | no frame loss, DIGEST_DROP 0, export at least 256 MB/s over 1 ms | met, DIGEST_DROP 0, 301.8 MB/s over the best 1 ms, 24,460 reports, no gap, no frame loss, every report equal to the model (known issue 4) | full-rate suite (tel_rate_8k), 35008f6 |
+| 125 us host stall at that rate | REPORT_DROP 0 | met, FLAGA high 126.4 us, no sequence gap | full-rate suite, 35008f6 |
+| 200 us host stall | drops counted, gap visible, numbering resumes | met, one visible gap of 301 reports, numbering resumed | full-rate suite, 35008f6 |
 | Report stream against the bit-exact model | field by field | every received report equal to the model's | short suite, c8646b9; release run, 70a3223 |
 | False suppression at 8K flows | under 1 % | 0.128 % in the model at the worst bank load; 0.111 % in the RTL at full rate (12 of 10,816 changes, the model's count for the same traffic) | `runs/model-stats.rst`; release run (tel_rate_8k), 70a3223 |
-| Idle 64-byte latency | under 2 us | met, 1,546 to 1,682 ns pin to pin | release run, 70a3223 (14 of 14) |
+| Idle 64-byte latency | under 2 us | met, 1,571 to 1,691 ns pin to pin (1,546 to 1,682 ns before the RX FIFO transfers, 70a3223) | full-rate suite, 35008f6 |
 | Hop latency against the pin-to-pin time | within one core clock (10 ns) | met in simulation over every record of the short suite (-5.0 to +5.0 ns); **not met for a strip at a sink port that starts late while other ports read (up to 200 ns early, known issue 19)**; on the device it rests on the count paths (known issue 3) | short suite, c8646b9; `runs/sim-tx-phase.rst`, `runs/tx-count-path.rst` |
 | Frames lost to a core_clk reset | counted | met, counted in ING_RESET from the RX FIFO commit to the class queues, 3,197 committed frames not delivered and 3,197 counted in reset_core_inflight (ING_RESET 64, 42 of them from the RX FIFOs). A copy refused at the reset edge keeps its CONG_DROP count (buffer bench reset_cong) | short suite and unit benches, c456c7e |
-| Short top-level suite | all pass | 55 passed, 0 failed, known failures list empty; a case also fails on any RTL check report in its log | `run_suite.py --suite short`, c8646b9 (430 s with four jobs) |
-| Unit benches | all pass | all pass: every bench of every block, the telemetry benches 26 of 26, the TX bench's 6.5 ns count delay case failing its budget check as it must, the receive path's netlist crossing check, the statistics proof by induction and the read arbiter's proof by k-induction | `make unit`, 99fe1d6 (RTL of ad8ce8f) |
-| Flow checker tests | all pass | 121 passed (the timing check with its unrouted-global cases, the crossing check, the I/O budget check, the floorplan report, the EBR half-order check and the release runner among them), and the document markup | release run, 70a3223 (`runs/release-1.rst`) |
+| Short top-level suite | all pass | 55 passed, 0 failed, known failures list empty; a case also fails on any RTL check report in its log | `run_suite.py --suite short`, df2fa91 (444 s with five jobs) and ed90910 |
+| Unit benches | all pass | all pass: every bench of every block, the receive bench 16 of 16 with the transfer checks and xferbad failing as it must, the telemetry benches 26 of 26, the TX bench's 6.5 ns count delay case failing its budget check as it must, the receive path's netlist crossing check, the statistics proof by induction and the read arbiter's proof by k-induction | `make unit`, df2fa91 |
+| Flow checker tests | all pass | 130 passed (the global order on a design of sixteen global nets, the timing check with its unrouted-global cases, the crossing check, the I/O budget check, the floorplan report, the EBR half-order check and the release runner among them), and the document markup | `make flow-test`, e59a09c |
 | CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 1,035 s of wall time, beside the release run and two nextpnr runs | `.ci/run` from a fresh clone of 309c78d with an empty HOME |
 | Line coverage of the RTL | 90 % | met, 98.0 % (4,865 of 4,963 lines) over the top-level cases, the MDIO master at 100 % | release run, 70a3223 |
 | Four-state run (Icarus) | no unknown control output | met | release run, 70a3223 |
-| Netlist smoke test | passes, and fails with the 36-bit EBR halves swapped | met, the smoke case passes on the synth_ecp5 netlist in Verilator and fails with the 36-bit EBR halves swapped (9 failures); `scripts/check_ebr_halves.py` finds every pin of its six test EBRs in the order it expects in the placed design and configuration | release run, 70a3223; `runs/sim-netlist.rst` section 7 |
+| Netlist smoke test | passes, and fails with the 36-bit EBR halves swapped | met, the smoke case passes on the synth_ecp5 netlist in Verilator and fails with the 36-bit EBR halves swapped (9 failures on 70a3223); on ed90910, with the reset release copies, it passed and failed as it must (996 s); `scripts/check_ebr_halves.py` finds every pin of its six test EBRs in the order it expects in the placed design and configuration | release run, 70a3223; `runs/sim-netlist.rst` section 7 |
 | Protocol models (Rumur) | pass | both pass, all seven fault variants caught | release run, 70a3223; `runs/murphi.rst` |
 | Pin and bank plan | every port on its planned pin and standard | met, 154 pins | `make pincheck`, c8646b9 |
 | Planted faults | each caught | 15 caught, M006 shown equivalent and kept listed; the rows added in this revision: M012 (each receive port samples the next PHY's RXD pins, caught by the receive path's netlist crossing check), M013 (LEAD 70 to 71, strip_three_records), M014 (one more cycle in every bridge command read, bridge_bad_commands), M015 (the floorplan report's 90 % box, its tests) and M016 (the I/O budget check's receive delay setting, its tests); M001 and M002 are now caught by the buffer bench's parity_rows | `make mutate` in CI, 309c78d (`runs/ci.rst` section 14) |
-| Release run from a clean clone | passes in about four hours | **not met**: 15 of 17 parts passed (every simulation, synthesis, out-of-context, coverage, netlist, model and flow part), the longest the full-rate suite in 1,520 s and all of them within 29 minutes of the start; place and route cannot pass (known issue 1): its seed 4 failed on the global nets and the I/O budgets after 84 minutes of routing, and seeds 1 to 3 were still routing 137 minutes after the start, so the bitstream part does not run | release run, 70a3223 (`runs/release-1.rst`) |
+| Release run from a clean clone | passes in about four hours | **not met, and not run on this revision**. On 70a3223: 15 of 17 parts passed (every simulation, synthesis, out-of-context, coverage, netlist, model and flow part), the longest the full-rate suite in 1,520 s and all of them within 29 minutes of the start; place and route cannot pass (known issue 1): its seed 4 failed on the global nets and the I/O budgets after 84 minutes of routing, and seeds 1 to 3 were still routing 137 minutes after the start, so the bitstream part does not run | release run, 70a3223 (`runs/release-1.rst`) |
 
 The routed results of the whole device are given below (Fmax in MHz, the
-best and worst routed seed of each run). They are data-path figures: on
-runs 31 and 32 the clock nets other than the receive clocks had no route
-and were timed with no delay, and the runs before them that promoted the
-same sixteen nets are taken to share the fault (known issue 1). Runs 1 to 6 are the image without
+best and worst routed seed of each run). Up to run 32 they are data-path
+figures: on runs 31 and 32 the clock nets other than the receive clocks had
+no route and were timed with no delay, and the runs before them that
+promoted the same sixteen nets are taken to share the fault. Run 33 is the
+first with every global net routed. Runs 1 to 6 are the image without
 telemetry. No hold or min-time violation was listed in any routed seed. The
 router1 route of run 9 was made without clock constraints, so its figures
 are routed delays but not a timing-driven result.
@@ -149,69 +147,43 @@ are routed delays but not a timing-driven result.
 | 31 | 568540e (86 %), statistics select in fabric, write decode registered | 5 of 6 (seed 2 stopped); data paths of seeds 3, 4 and 6 meet every clock; 8 of 16 global nets routed on each | 97.30 to 108.93 | 167.39 to 172.56 | 162.95 to 182.98 | 93.62 to 98.81 | 126.14 to 139.18 |
 | 32 | ad8ce8f, registered register read selects, seeds 5 to 8 | 1 of 4 (three stopped for the release run); data paths of seed 6 meet every clock; 8 of 16 global nets routed | 109.55 | 169.46 | 181.98 | 94.43 | 138.70 |
 | Release | 70a3223 (RTL of ad8ce8f, the netlist of run 32) | 1 of 4 when this revision was made (seeds 1 to 3 routing); data paths of seed 4 meet every clock; 8 of 16 global nets routed | 107.37 | 160.00 | 184.40 | 92.43 | 133.53 |
+| 33 | df2fa91 (86 %), RX FIFO written in core_clk, global order script | 2 of 6 (seeds 2, 3, 5 and 6 still routing at this revision); all 16 global nets routed; seed 1 meets every clock | 91.92 to 103.43 | 141.32 to 169.35 | 170.10 to 180.51 | 97.73 to 103.75 | 137.12 to 148.79 |
+| 34, 34b | ed90910, resets on fabric routing from 115 and 81 copies of their release flops | 0 of 8, no seed past the analytic placer's first iteration in 31 and 29 minutes, stopped | not placed | not placed | not placed | not placed | not placed |
 
 ## Known issues
 
 Each entry gives the reason. Numbers refer to this list only.
 
-1. **The image is not closed: eight global nets have no route.**
+1. **The image is not closed: one seed meets, the second is missing.**
    nextpnr-ecp5 (0.11.1) routes a global net onto globals 0 to 7 only when
-   any of its loads is not a flip-flop, LUTRAM or IOLOGIC clock pin, and
-   skips such a net without a message once those eight are taken
-   (route_globals in its ECP5 global router). Every clock of this design
-   drives EBR clock pins and the four reset nets drive set/reset pins, so
-   all sixteen promoted nets need globals 0 to 7. On every seed the eight
-   receive clocks took them, and core_clk, pkt_clk, tx_clk, bridge_clk,
-   por_core, rst_core, rst_pkt and rst_tx_request kept no route at all
-   (`runs/io-budget-31.rst`, the routing attributes of run 31's routed
-   designs and the global router's log of every seed of runs 31 and 32).
-   nextpnr times a global net as if it had no delay, routed or not, so
-   these clocks were reported met. Runs 25 to 30 promoted the same sixteen
-   nets; their logs were not on this machine to read again, and their
-   results are taken to share the fault, so their bitstreams would not
-   clock most of the design either. Since 221ff99 `scripts/check_timing.py` fails a seed whose
-   promoted nets are not all on a global, and the I/O budget check fails it
-   too, so no seed of this design passes `make pnr`. The receive clocks'
-   only loads of that kind are the write ports of their RX FIFO EBRs (four
-   DP16KD per port). With that write side moved off rx_clk (a small LUTRAM
-   FIFO from rx_clk into core_clk ahead of the EBRs, for example) the
-   receive clocks would load clock pins only and could take globals 8 to
-   15, but only if every net with EBR or set/reset loads comes among the
-   first eight the global router takes: a net with clock loads alone also
-   takes the lowest free global, and a probe of twelve explicit DCCAs with
-   `--no-promote-globals` showed the order to be nextpnr's internal cell
-   order, which starved one of its four EBR-clocked nets
-   (`runs/pnr-full-31.rst`, section 6). Taking the reset nets off the
-   global network (a registered release per region) and pkt_clk into
-   core_clk would leave fewer such nets to place. The device itself is not
-   the limit: in its routing graph every flip-flop and EBR clock pin is
-   reached from all sixteen globals and an LSR pin from globals 0 to 8, 14
-   and 15 (the clock plan, global clocks), so a pre-route script that
-   assigns and routes the sixteen nets itself, resets on LSR-capable
-   globals, is the other way open; in the probe, a pre-route script saw
-   the DCCAs in the router's order, and with the EBR clock pins
-   disconnected every net was given a global. None of these was built. A fabric-routed clock was tried on a 64-flop shift
-   register: nextpnr timed its skew and listed two hold violations, so the
-   receive clocks were not moved to fabric routing. Neither change was made
-   in this revision. The data paths alone are timed as before: run 31
-   (568540e) met every clock on seeds 3, 4 and 6 (core_clk 101.78 to 108.93
-   MHz) and seed 5 missed core_clk by 0.056 ns through the register file's
-   read decode (eleven LUT levels from the address register), which ad8ce8f
-   splits with a registered select stage, and the committed seed 1 by
-   0.28 ns from egress port 2's TX FIFO room flag into the buffer; no seed
-   of run 31 ended in the
-   statistics block, whose carry-chain path 568540e removed. On the
-   netlist of ad8ce8f, seed 6 of run 32 and seed 4 of the release run meet
-   every clock on their data paths (core_clk 109.55 and 107.37 MHz), and
-   the committed seed 1 of the release run was still routing at this
-   revision.
-   Earlier attempts at the data paths are listed in `runs/pnr-full-30.rst`
-   and the run records before it.
-2. **The image is larger than planned.** Synthesis of ad8ce8f gives
-   60,617 LUT4 equivalents and 52,526 flip-flops against the plan's 51,900
-   LUTs, and nextpnr packed 568540e into 71,914 TRELLIS_COMB (86 %) with 207
-   of 208 EBR (82f43cf: 60,412, 52,436 and 71,582; 297b8b0: 60,354, 52,200 and 71,494; 347bb26: 59,617, 52,526 and 70,629; 1bf812d: 58,209, 54,881 and
-   68,067; c78c9bc: 55,950, 52,012 and 65,248). The capture unit's record
+   any of its loads is not a flip-flop, LUTRAM or IOLOGIC clock pin, skips
+   such a net without a message once those eight are taken, and gives a
+   global net no delay, routed or not. Runs 25 to 32 lost eight of their
+   sixteen global nets that way (`runs/pnr-full-31.rst`). Since df2fa91 the
+   RX FIFO RAM is written in core_clk from transfers held in rx_clk (Receive
+   Path chapter, section 4.1), so the receive clocks load clock pins only,
+   and `flow/order_globals.py` lets the DCCAs exchange what they carry before
+   placement so that the eight nets with EBR clock or set/reset loads come
+   first in the router's order. On every seed of run 33 all sixteen nets
+   are routed, and the script fails any run that would leave a net out. On
+   run 33 the committed seed 1 meets every clock (core_clk 103.43 MHz) with
+   its crossings, count paths and I/O margins, and seed 4 misses core_clk
+   at 91.92 MHz. Both seeds' worst core_clk path runs from shared buffer
+   port 2's descriptor flag through ten LUT levels of egress port 2's
+   rewrite state logic (10.88 ns, 8.68 ns of it routing), which also gave
+   the worst path of run 32 seed 6; it was not changed in this revision.
+   Seeds 2, 3, 5 and 6 were still routing after about 170 minutes, with
+   39,000 to 138,000 arcs left, so the release rule of the committed seed
+   and one more is not met, and the reset recovery (known issue 7) fails
+   every seed's I/O check in any case.
+2. **The image is larger than planned.** Synthesis of df2fa91 gives
+   61,525 LUT4 equivalents and 53,798 flip-flops against the plan's 51,900
+   LUTs, and nextpnr packed it into 72,733 TRELLIS_COMB (86 %) with 207 of
+   208 EBR on run 33 seed 1 (ad8ce8f: 60,617, 52,526 and 71,914 for 568540e;
+   82f43cf: 60,412, 52,436 and 71,582; 297b8b0: 60,354, 52,200 and 71,494; 347bb26: 59,617, 52,526 and 70,629; 1bf812d: 58,209, 54,881 and
+   68,067; c78c9bc: 55,950, 52,012 and 65,248). The RX FIFO transfers of
+   df2fa91 add a 128-bit full-word copy per port and the core_clk write
+   select, about 900 LUT4 and 1,270 flip-flops. The capture unit's record
    store of a44754a moved about 2,600 flip-flops into distributed RAM and
    added about 900 LUT4, and its timing registers and parallel next-dword
    values add about 1,250 LUT4 and 340 CCU2C. The register stage on the
@@ -254,38 +226,47 @@ Each entry gives the reason. Numbers refer to this list only.
    capture unit's record store up to 16 cycles a word while the walker
    writes, which delays the slot's request and release; the slot hold table
    does not include this wait.
-5. **I/O timing is not shown.** The Budgets chapter (section 12) gives
-   every external interface its budget with the Trellis speed-8 pad and
-   IOLOGIC figures and marks the assumed ones (the PHY's internal delay, the
-   FX3 setup, hold and clock-to-out figures from the slave-FIFO reference
-   and the clock-tree insertion delay, which nextpnr does not give a global
-   net). `scripts/check_io_budget.py` reads each seed's reloaded routed
-   design in `make pnr` and fails on a negative margin or a figure it cannot
-   obtain. On run 31 it failed on every seed read, because the bridge and
-   RGMII transmit pins are clocked by unrouted nets (known issue 1); their
-   margins were computed on hand-made figures only (bridge input setup
-   4.013 and hold 2.463 ns, output setup 4.495 and hold 2.137 ns at
-   BRIDGE_PHASE 24, RGMII transmit 0.166 ns). The RGMII receive margins
-   (0.645 ns setup, 0.753 ns hold) rest on the assumed tree. DR-10 stays
-   open.
+5. **I/O margins rest on assumed clock trees.** The Budgets chapter
+   (section 12) gives every external interface its budget with the Trellis
+   speed-8 pad and IOLOGIC figures and marks the assumed ones (the PHY's
+   internal delay, the FX3 setup, hold and clock-to-out figures from the
+   slave-FIFO reference, the tx_clk tree skew and the IFCLK insertion delay,
+   which nextpnr does not give a global net). `scripts/check_io_budget.py`
+   reads each seed's reloaded routed design in `make pnr`. On seeds 1 and 4
+   of run 33, with every clock routed, every margin is positive (RGMII
+   receive 0.645 and 0.753 ns, transmit 0.166 ns, FX3 input 4.013 and
+   2.463 ns, output 4.495 and 2.137 ns), and only the reset recovery fails
+   (known issue 7). Because the tree delays are assumed, the transmit and
+   bridge margins equal the hand-made figures of run 31. DR-10 stays open
+   until a release run gives these figures.
 6. **Clock-crossing delays from a timing-driven route.**
    `scripts/check_crossings.py` reads the worst routed path of every clock
    pair and checks it against the bound of its destination clock on every
-   seed of `make pnr`. It passes on every seed of runs 27 to 31 that
-   finished routing, and failed last on seed 5 of run 25. The routed
-   delays of those runs leave out the clock nets of every domain but the
-   receive clocks, which had no route (known issue 1).
-   The 8.17 ns tx reset request crossing of run 10 is gone since that
-   request has its own global net. The grant phase counts, whose bounds are
-   tighter than the pair's longest path, are read per net by
-   `scripts/check_count_paths.py` (known issue 3).
-7. **Reset release onto the global nets is not shown.** The assumed 3.0 ns
-   insertion delay is replaced by each seed's allowance, the period of the
-   destination clock less the release flop's clock to out, its route to
-   the DCCA and the set/reset setup (5.6 to 14.4 ns on run 31 seeds 1 and 3 to 6,
-   `runs/io-budget-31.rst`). The recovery slack cannot be shown, because
-   the four reset nets have no route (known issue 1). A registered release
-   per region on fabric routing, which nextpnr would time, was not built.
+   seed of `make pnr`. It passes on seeds 1 and 4 of run 33, the first with
+   every clock routed, and on every finished seed of runs 27 to 32, whose
+   clock nets other than the receive clocks had no route. The 8.17 ns tx
+   reset request crossing of run 10 is gone since that request has its own
+   global net. The grant phase counts, whose bounds are tighter than the
+   pair's longest path, are read per net by `scripts/check_count_paths.py`
+   (known issue 3). nextpnr gives every clock net no delay, so the skew
+   between two clock trees is not in these figures.
+7. **Reset release onto the global nets is not shown.** por_core,
+   rst_core and rst_pkt reach their 4,400, 30,700 and 4,700 LSR pins over
+   global nets, which are routed since run 33 but have no delay figure in
+   nextpnr or the Trellis database. The check prints each seed's allowance
+   for the DCCA and the tree instead (rst_core 7.958 and 7.901 ns, por_core
+   8.258 ns, rst_pkt 14.254 ns on run 33) and fails, because an allowance is
+   not a slack. rst_tx_request needs none, as its loads are the egress
+   ports' tx_clk reset synchronizers. A release over fabric routing, which
+   nextpnr times, was tried in ed90910: `flow/reset_tree.py` copied each
+   reset's last synchronizer flop once per group of loads. With 115 copies
+   (run 34) and then 81, one per unit or unit port (run 34b), no seed left
+   the analytic placer's first iteration in 31 and 29 minutes, against 73 to
+   111 s on run 33, because the flip-flops of a logic tile share one LSR net
+   (known issue 18), and the copies were taken out again (1b5076f,
+   `runs/pnr-full-33.rst`). A single fabric net per reset missed a tx_clk
+   period in the first whole-device run. No Lattice figure for the primary
+   clock tree was found on this machine or with the document search.
 8. **Back-to-back frames at the buffer bounds meet the first-grant bound
    only where the slot phase gives it.** The read arbiter gives every port
    its own slot, and its grant properties (a registered request granted
@@ -474,10 +455,13 @@ Each entry gives the reason. Numbers refer to this list only.
     cycle of its increment, a timer Bloom rotation on an insert, a PPS_NEXT
     write against a PPS edge, an MDIO_CMD write while busy and configuration
     writes during traffic.
-21. **Floorplan observations.** The receive logic of every port sits 33 to
-    41 rows below its RXC pins, so its rx_clk paths cross most of the
-    device (`doc/floorplan.rst`). The floorplan report assigns cells to units
-    by name, and 1,177 cells named after top-level nets (1,081 after
-    phy_reset_n) count in the top-level row. The reset testbench leaves out
-    each egress port's por_tx_near register, so the extra core cycle of the
-    por_tx release is not simulated.
+21. **Floorplan observations.** On run 33 seed 1 the receive MACs sit 22
+    to 44 rows from their RXC pins, so their rx_clk paths cross much of the
+    device, and all 32 RX FIFO EBRs are in the left half (X4 to X53), 26 to
+    55 columns from the MACs of ports 4 to 7; the core_clk write paths into
+    them met timing on seeds 1 and 4 but were not examined further
+    (`doc/floorplan.rst`). The floorplan report assigns cells to units by
+    name, and 703 cells named after top-level nets (621 after phy_reset_n)
+    count in the top-level row. The reset testbench leaves out each egress
+    port's por_tx_near register, so the extra core cycle of the por_tx
+    release is not simulated.

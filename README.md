@@ -72,7 +72,7 @@ the commit whose RTL they were run on.
 | Grant phase count paths | count 0.5 to 1.0 ns, grant count 9.0 ns | met on seeds 1 and 4 of run 33 with tx_clk and core_clk routed: every count bit 0.698 to 0.775 ns, every grant count bit within 1.887 ns; not met on the seeds routed without the count scripts (known issue 3) | run 33, df2fa91; `runs/pnr-full-20.rst` |
 | I/O budgets (RGMII, bridge, MDIO, PPS, resets) | every margin positive | every margin positive on the routed seeds 1 and 4 of run 33 (RGMII receive 0.645 and 0.753 ns, RGMII transmit 0.166 ns, FX3 input 4.013 and 2.463 ns, output 4.495 and 2.137 ns, PPS 1.089 and 1.222 ns, MDIO above 84 ns), on assumed clock tree figures; the check fails both seeds on the reset recovery alone (known issues 5 and 7) | run 33, df2fa91 |
 | Reset release onto the global nets | recovery slack shown | **not shown**: the nets are routed, but the global tree has no delay figure, so only the allowances are printed (rst_core 7.958 and 7.901 ns, por_core 8.258 ns, rst_pkt 14.254 ns on seed 1); rst_tx_request needs none, its loads being tx_clk synchronizers; releasing the resets over fabric routing from copies of their release flops stalled the placer (runs 34 and 34b) (known issue 7) | run 33, df2fa91; runs 34 and 34b, ed90910 |
-| Units out of context, a third above their clocks | met | met: 16 of 16 unit clocks on both seeds, atw_lookup core_clk 146.3 and 143.8 MHz, atw_tel_stage 137.8 and 152.2 MHz and atw_regs 166.4 and 171.1 MHz against 133 | release run, 70a3223 (RTL of ad8ce8f); `runs/ooc.rst` |
+| Units out of context, a third above their clocks | met | met: 16 of 16 unit clocks on both seeds, atw_lookup core_clk 146.3 and 143.8 MHz, atw_tel_stage 137.8 and 152.2 MHz and atw_regs 166.4 and 171.1 MHz against 133; atw_rx_path again with the RX FIFO transfers: core_clk 156.4 and 156.2 MHz against 133, slowest rx_clk 171.8 and 199.5 MHz against 167 | release run, 70a3223 (RTL of ad8ce8f), `runs/ooc.rst`; `flow/ooc.py --units atw_rx_path`, 04ede9a (RTL of df2fa91) |
 | LUT use | about 52,000 (plan) | **61,525 LUT4 equivalents and 53,798 flip-flops after synthesis; 72,733 TRELLIS_COMB after packing (86 %)** (known issue 2) | `make synth` and run 33 seed 1, df2fa91 |
 | EBR | at most 208, ceiling 207 | 207 | `make synth`, df2fa91 |
 | Global nets | at most 16, every one routed | 16 promoted and 16 routed on every seed; the eight that reach EBR clock or set/reset pins on globals 0 to 7, the receive clocks on 8 to 15; `flow/order_globals.py` fails a run that would leave a net without a global | run 33, df2fa91 |

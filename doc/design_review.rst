@@ -201,11 +201,11 @@ DR-08  chain_sink_64                                   Full-rate suite, f4ddc51 
 DR-09  Bridge cases reset_mid_report and               Short suite, df4d01d; ``make model``,  closed
        reset_mid_command, reset_bridge,                3e2fd3d, models unchanged since
        tel_bridge_reset, Murphi message model
-DR-10  Bridge I/O budget with the routed clock         ``scripts/check_io_budget.py`` on run  open
-       delays of the release run                       33 seeds 1 and 4: bridge margins 4.013
-                                                       to 2.137 ns with bridge_clk routed and
-                                                       an assumed IFCLK insertion; no release
-                                                       run
+DR-10  Bridge I/O budget with the routed clock         ``scripts/check_io_budget.py`` on      open
+       delays of the release run                       run 33 seeds 1 and 4, bridge margins
+                                                       2.137 to 4.495 ns with bridge_clk
+                                                       routed and an assumed IFCLK
+                                                       insertion, no release run
 DR-11  congestion                                      Short suite, df4d01d                   closed
 DR-12  Murphi pipeline and message models, bridge      ``make model``, 3e2fd3d; short suite,  closed
        case plan_threshold_hang                        df4d01d

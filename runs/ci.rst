@@ -401,3 +401,29 @@ The planted faults gave 15 caught, M012 to M016 among them, and M006 listed
 as equivalent. flow-test ran 121 tests and the short suite 55 cases. The
 release run shared the machine, so the step times are not comparable with
 those of section 13.
+
+15 Fresh Clone of 0d27e59
+-------------------------
+
+A fresh clone of 0d27e59, the RTL of df2fa91 with the RX FIFO transfers, the
+global order script and the run 33 records, was run with an empty HOME
+(``env -i`` with PATH only) beside four nextpnr processes of run 33. Every
+step passed:
+
+.. code-block:: text
+
+   ci: lint        passed     28 s
+   ci: pincheck    passed      4 s
+   ci: model-test  passed     15 s
+   ci: flow-test   passed    435 s
+   ci: unit        passed    481 s
+   ci: sim         passed    652 s
+   ci: synth       passed    676 s
+   ci: pack        passed     28 s
+   ci: mutate      passed    565 s
+   ci: wall time 704 s, logs in build/ci
+
+The planted faults gave 15 caught and M006 listed as equivalent. flow-test
+ran 130 tests and the short suite 55 cases. The clone before it, of
+adba80e, failed flow-test on a malformed table of the design review, which
+0d27e59 mends.

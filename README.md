@@ -98,13 +98,13 @@ the commit whose RTL they were run on.
 | Short top-level suite | all pass | 55 passed, 0 failed, known failures list empty; a case also fails on any RTL check report in its log | `run_suite.py --suite short`, df2fa91 (444 s with five jobs) and ed90910 |
 | Unit benches | all pass | all pass: every bench of every block, the receive bench 16 of 16 with the transfer checks and xferbad failing as it must, the telemetry benches 26 of 26, the TX bench's 6.5 ns count delay case failing its budget check as it must, the receive path's netlist crossing check, the statistics proof by induction and the read arbiter's proof by k-induction | `make unit`, df2fa91 |
 | Flow checker tests | all pass | 130 passed (the global order on a design of sixteen global nets, the timing check with its unrouted-global cases, the crossing check, the I/O budget check, the floorplan report, the EBR half-order check and the release runner among them), and the document markup | `make flow-test`, e59a09c |
-| CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 1,035 s of wall time, beside the release run and two nextpnr runs | `.ci/run` from a fresh clone of 309c78d with an empty HOME |
+| CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 704 s of wall time, beside four nextpnr runs; planted faults 15 caught, M006 equivalent | `.ci/run` from a fresh clone of 0d27e59 with an empty HOME (`runs/ci.rst` section 15) |
 | Line coverage of the RTL | 90 % | met, 98.0 % (4,865 of 4,963 lines) over the top-level cases, the MDIO master at 100 % | release run, 70a3223 |
 | Four-state run (Icarus) | no unknown control output | met | release run, 70a3223 |
 | Netlist smoke test | passes, and fails with the 36-bit EBR halves swapped | met, the smoke case passes on the synth_ecp5 netlist in Verilator and fails with the 36-bit EBR halves swapped (9 failures on 70a3223); on ed90910, with the reset release copies, it passed and failed as it must (996 s); `scripts/check_ebr_halves.py` finds every pin of its six test EBRs in the order it expects in the placed design and configuration | release run, 70a3223; `runs/sim-netlist.rst` section 7 |
 | Protocol models (Rumur) | pass | both pass, all seven fault variants caught | release run, 70a3223; `runs/murphi.rst` |
 | Pin and bank plan | every port on its planned pin and standard | met, 154 pins | `make pincheck`, c8646b9 |
-| Planted faults | each caught | 15 caught, M006 shown equivalent and kept listed; the rows added in this revision: M012 (each receive port samples the next PHY's RXD pins, caught by the receive path's netlist crossing check), M013 (LEAD 70 to 71, strip_three_records), M014 (one more cycle in every bridge command read, bridge_bad_commands), M015 (the floorplan report's 90 % box, its tests) and M016 (the I/O budget check's receive delay setting, its tests); M001 and M002 are now caught by the buffer bench's parity_rows | `make mutate` in CI, 309c78d (`runs/ci.rst` section 14) |
+| Planted faults | each caught | 15 caught, M006 shown equivalent and kept listed (CI, 0d27e59); the rows added in 309c78d: M012 (each receive port samples the next PHY's RXD pins, caught by the receive path's netlist crossing check), M013 (LEAD 70 to 71, strip_three_records), M014 (one more cycle in every bridge command read, bridge_bad_commands), M015 (the floorplan report's 90 % box, its tests) and M016 (the I/O budget check's receive delay setting, its tests); M001 and M002 are now caught by the buffer bench's parity_rows | `make mutate` in CI, 309c78d (`runs/ci.rst` section 14) |
 | Release run from a clean clone | passes in about four hours | **not met, and not run on this revision**. On 70a3223: 15 of 17 parts passed (every simulation, synthesis, out-of-context, coverage, netlist, model and flow part), the longest the full-rate suite in 1,520 s and all of them within 29 minutes of the start; place and route cannot pass (known issue 1): its seed 4 failed on the global nets and the I/O budgets after 84 minutes of routing, and seeds 1 to 3 were still routing 137 minutes after the start, so the bitstream part does not run | release run, 70a3223 (`runs/release-1.rst`) |
 
 The routed results of the whole device are given below (Fmax in MHz, the

@@ -51,6 +51,12 @@ and the global router of every seed followed it:
    ...
    Info:     routing clock net $glbnet$rgmii_rxc[0]$TRELLIS_IO_IN using global 15
 
+The configuration of seed 1 uses every one of the sixteen globals, where
+those of runs 31 and 32 used HPBX00 to HPBX07 only. Counted over its
+``atwater.config``, the tile connections range from 15 on global 4
+(rst_tx_request, 24 loads) to 9,217 on global 3 (core_clk), and 177 to 217
+on each receive clock's global.
+
 Without the script, nextpnr would have given the receive clocks, whose DCCAs
 packing inserts last, globals 0 to 7 as in runs 31 and 32, because they now
 load flip-flop, LUT RAM and IDDRX1F clock pins only and such a net takes the

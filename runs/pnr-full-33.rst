@@ -68,11 +68,12 @@ a small design.
 
 Seeds 1 and 4 finished routing (router1 in 114 and 123 minutes, after 26
 and 20 minutes of placement, beside the other four seeds and runs 34 and
-34b). Seeds 2, 3, 5 and 6 were still routing when this record was written,
-about 170 minutes after the start, with 39,000 to 138,000 arcs left, and are
-not reported. ``flow/pnr_seeds.py`` was stopped at that point so that its
-timeout would not end them, and the checks of ``make pnr`` were run by hand
-on the two finished seeds with the scripts of fc7f0c2 and e59a09c.
+34b), and seed 5 after 222 minutes of router1 and 11 of placement.
+``flow/pnr_seeds.py`` was stopped about 170 minutes after the start so that
+its timeout would not end the seeds still routing, and the checks of ``make
+pnr`` were run by hand on the finished seeds with the scripts of fc7f0c2 and
+e59a09c. Seeds 2, 3 and 6 were still routing 250 minutes after the start,
+with 80,000 to 126,000 arcs left, and are not reported.
 
 The results are given below (Fmax in MHz). Hold lists hold or min-time
 violations, and the crossing and count path columns are the checks of
@@ -86,13 +87,15 @@ Run           Seed  core_clk  tx_clk  rx, worst  pkt_clk  bridge_clk  Hold  Cros
 Target              100       125     125        62.5     100
 33, df2fa91   1     103.43    141.32  180.51     97.73    148.79      met   met        met
 33, df2fa91   4     91.92     169.35  170.10     103.75   137.12      met   met        met
+33, df2fa91   5     104.92    153.30  172.83     94.26    142.21      met   met        met
 ============  ====  ========  ======  =========  =======  ==========  ====  =========  ===========
 
-``scripts/check_timing.py`` passes seed 1 and fails seed 4 on core_clk. Every
-count bit arrives within 0.698 to 0.775 ns on both seeds and every grant
-count bit within 1.887 ns. The worst receive crossing now starts at the
-packing register or the full-word copy of a port (4.60 ns on seed 1, bound
-7.5 ns).
+``scripts/check_timing.py`` passes seeds 1 and 5 and fails seed 4 on
+core_clk, so the timing rule of the release, the committed seed and one
+other, is met by seeds 1 and 5. Every count bit arrives within 0.698 to
+0.775 ns on the three seeds and every grant count bit within 1.887 ns. The
+worst receive crossing now starts at the packing register or the full-word
+copy of a port (4.60 ns on seed 1 and 4.76 ns on seed 5, bound 7.5 ns).
 
 The worst core_clk path of both seeds runs from the descriptor flag of
 shared buffer port 2 into egress port 2's rewrite, through its descriptor
@@ -109,12 +112,15 @@ start and record cut logic, ten LUT levels to a state register:
 
 Seed 1 takes the same path in 9.67 ns (7.47 ns routing). The rewrite's
 state logic also gave the worst path of run 32 seed 6 (port 3, 9.13 ns).
+Seed 5's worst core_clk path is in the shared buffer's pending FIFO, from
+one read pointer bit to another through seven LUT levels (9.53 ns, 7.88 ns
+routing).
 
 4 I/O Budgets and Reset Release
 -------------------------------
 
-``scripts/check_io_budget.py`` reloaded the routed design of seeds 1 and 4
-and failed each on 3 of 107 rows, the recovery slack of por_core, rst_core
+``scripts/check_io_budget.py`` reloaded the routed design of seeds 1, 4 and
+5 and failed each on 3 of 107 rows, the recovery slack of por_core, rst_core
 and rst_pkt, which has no figure (section 5). Every other row passes. The
 check first failed the eight forwarded TXC pins, because the packer ties
 their ODDRX1F data inputs to constants and the check had asked for driven
@@ -132,8 +138,8 @@ FX3 input setup and hold                4.013,    4.013,    IFCLK insertion assu
                                         2.463     2.463     BRIDGE_PHASE 24
 FX3 output setup and hold               4.495,    4.495,
                                         2.137     2.137
-PPS, pad to first flop                  1.089     1.222     against 3.0 ns
-rst_core recovery allowance             7.958     7.901     not a slack
+PPS, pad to first flop                  1.089     1.222     against 3.0 ns, 0.900 on seed 5
+rst_core recovery allowance             7.958     7.901     not a slack, 7.724 on seed 5
 rst_tx_request recovery                 n/a       n/a       taken by tx_clk synchronizers
 ======================================  ========  ========  ==================================
 
@@ -175,8 +181,9 @@ The copies were taken out again (1b5076f). The placer had already spent
 6 Not Done
 ----------
 
-Seeds 2, 3, 5 and 6 were not finished, so the release rule, the committed
-seed and one other, is not met by this run: seed 1 meets every check but the
-reset recovery, and seed 4 misses core_clk by 0.88 ns. The rewrite path of
+Seeds 2, 3 and 6 were not finished. Seeds 1 and 5 meet every clock, hold,
+crossing and count path bound, and seed 4 misses core_clk by 0.88 ns, but
+``make pnr`` fails every seed on the reset recovery of section 5, so the
+release rule is not met. The rewrite path of
 section 3 was not changed. No bitstream was packed, and none of these runs
 was loaded into a device.

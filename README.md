@@ -56,27 +56,28 @@ written in core_clk from transfers held in rx_clk, so the receive clocks load
 clock pins only, and `flow/order_globals.py` puts the eight nets that reach
 fabric pins on globals 0 to 7 (run 33, `runs/pnr-full-33.rst`). Runs 25 to
 32 routed only the receive clocks and are data-path results. On run 33 the
-committed seed 1 meets every clock with no hold violation and passes the
-crossing, count path and I/O checks but for the reset release, seed 4 misses
-core_clk by 0.88 ns in egress port 2's rewrite, and seeds 2, 3, 5 and 6 were
-still routing at this revision, so the release rule of a second seed is not
-met. The recovery of por_core, rst_core and rst_pkt, released onto global
-nets that nextpnr gives no delay, is not shown (known issue 7). Rows name
+committed seed 1 and seed 5 meet every clock with no hold violation and pass
+the crossing, count path and I/O checks but for the reset release, seed 4
+misses core_clk by 0.88 ns in egress port 2's rewrite, and seeds 2, 3 and 6
+were still routing at this revision. `make pnr` fails every seed on the
+recovery of por_core, rst_core and rst_pkt, which are released onto global
+nets that nextpnr gives no delay (known issue 7), so the release rule is not
+met. Rows name
 the commit whose RTL they were run on.
 
 | Item | Target | Result | Run, commit |
 |---|---|---|---|
-| Every clock, hold too, committed seed and one more | met | **not met**: the committed seed 1 meets every clock with all sixteen global nets routed and no hold violation (core_clk 103.43, tx_clk 141.32, worst rx_clk 180.51, pkt_clk 97.73, bridge_clk 148.79 MHz); seed 4 misses core_clk at 91.92 MHz through egress port 2's rewrite state logic; seeds 2, 3, 5 and 6 were still routing about 170 minutes after the start and are not reported (known issue 1) | run 33, df2fa91 (`runs/pnr-full-33.rst`) |
+| Every clock, hold too, committed seed and one more | met | met on the clocks: the committed seed 1 (core_clk 103.43, tx_clk 141.32, worst rx_clk 180.51, pkt_clk 97.73, bridge_clk 148.79 MHz) and seed 5 (core_clk 104.92 MHz) meet every clock with all sixteen global nets routed and no hold violation; seed 4 misses core_clk at 91.92 MHz through egress port 2's rewrite state logic; seeds 2, 3 and 6 were still routing 250 minutes after the start; **`make pnr` still fails every seed on the reset recovery** (known issues 1 and 7) | run 33, df2fa91 (`runs/pnr-full-33.rst`) |
 | Every clock crossing listed and synchronized | met | met: all 4,321 crossing inputs of the netlist match the 106 rows of `flow/crossings.tsv`, which cover the 65 rows of the clock plan's crossing table; the RX FIFO transfers add a Gray count and two held rows, whose hold bounds are checked in simulation (receive unit case xferbad fails as it must); one synchronizer, that of the ordered buffer resets, has an OR of two bridge_clk resets ahead of it (named in the list); part of `make synth` | `scripts/check_cdc.py` in `make synth`, df2fa91 and 35008f6 |
-| Clock crossings within their bounds | met | met on seeds 1 and 4 of run 33, every clock routed (worst receive crossing 4.60 ns from the packing register against 7.5 ns) | run 33, df2fa91 |
-| Grant phase count paths | count 0.5 to 1.0 ns, grant count 9.0 ns | met on seeds 1 and 4 of run 33 with tx_clk and core_clk routed: every count bit 0.698 to 0.775 ns, every grant count bit within 1.887 ns; not met on the seeds routed without the count scripts (known issue 3) | run 33, df2fa91; `runs/pnr-full-20.rst` |
-| I/O budgets (RGMII, bridge, MDIO, PPS, resets) | every margin positive | every margin positive on the routed seeds 1 and 4 of run 33 (RGMII receive 0.645 and 0.753 ns, RGMII transmit 0.166 ns, FX3 input 4.013 and 2.463 ns, output 4.495 and 2.137 ns, PPS 1.089 and 1.222 ns, MDIO above 84 ns), on assumed clock tree figures; the check fails both seeds on the reset recovery alone (known issues 5 and 7) | run 33, df2fa91 |
+| Clock crossings within their bounds | met | met on seeds 1, 4 and 5 of run 33, every clock routed (worst receive crossing 4.76 ns from the packing register against 7.5 ns) | run 33, df2fa91 |
+| Grant phase count paths | count 0.5 to 1.0 ns, grant count 9.0 ns | met on seeds 1, 4 and 5 of run 33 with tx_clk and core_clk routed: every count bit 0.698 to 0.775 ns, every grant count bit within 1.887 ns; not met on the seeds routed without the count scripts (known issue 3) | run 33, df2fa91; `runs/pnr-full-20.rst` |
+| I/O budgets (RGMII, bridge, MDIO, PPS, resets) | every margin positive | every margin positive on the routed seeds 1, 4 and 5 of run 33 (RGMII receive 0.645 and 0.753 ns, RGMII transmit 0.166 ns, FX3 input 4.013 and 2.463 ns, output 4.495 and 2.137 ns, PPS 0.900 to 1.222 ns, MDIO above 84 ns), on assumed clock tree figures; the check fails every seed on the reset recovery alone (known issues 5 and 7) | run 33, df2fa91 |
 | Reset release onto the global nets | recovery slack shown | **not shown**: the nets are routed, but the global tree has no delay figure, so only the allowances are printed (rst_core 7.958 and 7.901 ns, por_core 8.258 ns, rst_pkt 14.254 ns on seed 1); rst_tx_request needs none, its loads being tx_clk synchronizers; releasing the resets over fabric routing from copies of their release flops stalled the placer (runs 34 and 34b) (known issue 7) | run 33, df2fa91; runs 34 and 34b, ed90910 |
 | Units out of context, a third above their clocks | met | met: 16 of 16 unit clocks on both seeds, atw_lookup core_clk 146.3 and 143.8 MHz, atw_tel_stage 137.8 and 152.2 MHz and atw_regs 166.4 and 171.1 MHz against 133; atw_rx_path again with the RX FIFO transfers: core_clk 156.4 and 156.2 MHz against 133, slowest rx_clk 171.8 and 199.5 MHz against 167 | release run, 70a3223 (RTL of ad8ce8f), `runs/ooc.rst`; `flow/ooc.py --units atw_rx_path`, 04ede9a (RTL of df2fa91) |
 | LUT use | about 52,000 (plan) | **61,525 LUT4 equivalents and 53,798 flip-flops after synthesis; 72,733 TRELLIS_COMB after packing (86 %)** (known issue 2) | `make synth` and run 33 seed 1, df2fa91 |
 | EBR | at most 208, ceiling 207 | 207 | `make synth`, df2fa91 |
 | Global nets | at most 16, every one routed | 16 promoted and 16 routed on every seed; the eight that reach EBR clock or set/reset pins on globals 0 to 7, the receive clocks on 8 to 15; `flow/order_globals.py` fails a run that would leave a net without a global | run 33, df2fa91 |
-| Bitstream | packs from a seed that meets timing | **not run**: the release rule is not met (one seed met, four unfinished) | run 33, df2fa91 |
+| Bitstream | packs from a seed that meets timing | **not run**: no seed passes `make pnr` (reset recovery) | run 33, df2fa91 |
 | Line rate, 8 ports, 64, 65 and 1,518 bytes | no loss | met, line_rate_64 (11.901 Mpps), line_rate_65 and line_rate_1518 pass with no late start | full-rate suite, 35008f6 (RTL of df2fa91, 14 of 14) |
 | Back-to-back frames behind a backlog, 64 to 104 bytes, 8 ports | no late start | met, short case late_start_backlog | short suite, c8646b9 |
 | The same at the buffer bounds, every spare grant withheld and every descriptor at 17 cycles, 64 to 104 and 1,518 bytes | no late start, no loss, TX_CUT 0 | met, short case worst_grant_backlog: every grant gap 8 cycles, first word at most 14 cycles after its descriptor, no late start at the MACs or pins; the arbiter's grant properties proven by induction (known issue 8) | short suite, c8646b9; `tests/formal/arbiter`, e956bb4 |
@@ -147,35 +148,36 @@ are routed delays but not a timing-driven result.
 | 31 | 568540e (86 %), statistics select in fabric, write decode registered | 5 of 6 (seed 2 stopped); data paths of seeds 3, 4 and 6 meet every clock; 8 of 16 global nets routed on each | 97.30 to 108.93 | 167.39 to 172.56 | 162.95 to 182.98 | 93.62 to 98.81 | 126.14 to 139.18 |
 | 32 | ad8ce8f, registered register read selects, seeds 5 to 8 | 1 of 4 (three stopped for the release run); data paths of seed 6 meet every clock; 8 of 16 global nets routed | 109.55 | 169.46 | 181.98 | 94.43 | 138.70 |
 | Release | 70a3223 (RTL of ad8ce8f, the netlist of run 32) | 1 of 4 when this revision was made (seeds 1 to 3 routing); data paths of seed 4 meet every clock; 8 of 16 global nets routed | 107.37 | 160.00 | 184.40 | 92.43 | 133.53 |
-| 33 | df2fa91 (86 %), RX FIFO written in core_clk, global order script | 2 of 6 (seeds 2, 3, 5 and 6 still routing at this revision); all 16 global nets routed; seed 1 meets every clock | 91.92 to 103.43 | 141.32 to 169.35 | 170.10 to 180.51 | 97.73 to 103.75 | 137.12 to 148.79 |
+| 33 | df2fa91 (86 %), RX FIFO written in core_clk, global order script | 3 of 6 (seeds 2, 3 and 6 still routing at this revision); all 16 global nets routed; seeds 1 and 5 meet every clock | 91.92 to 104.92 | 141.32 to 169.35 | 170.10 to 180.51 | 94.26 to 103.75 | 137.12 to 148.79 |
 | 34, 34b | ed90910, resets on fabric routing from 115 and 81 copies of their release flops | 0 of 8, no seed past the analytic placer's first iteration in 31 and 29 minutes, stopped | not placed | not placed | not placed | not placed | not placed |
 
 ## Known issues
 
 Each entry gives the reason. Numbers refer to this list only.
 
-1. **The image is not closed: one seed meets, the second is missing.**
-   nextpnr-ecp5 (0.11.1) routes a global net onto globals 0 to 7 only when
-   any of its loads is not a flip-flop, LUTRAM or IOLOGIC clock pin, skips
-   such a net without a message once those eight are taken, and gives a
-   global net no delay, routed or not. Runs 25 to 32 lost eight of their
-   sixteen global nets that way (`runs/pnr-full-31.rst`). Since df2fa91 the
-   RX FIFO RAM is written in core_clk from transfers held in rx_clk (Receive
-   Path chapter, section 4.1), so the receive clocks load clock pins only,
-   and `flow/order_globals.py` lets the DCCAs exchange what they carry before
+1. **The image is not closed: two seeds meet every clock, but the reset
+   release is not shown.** nextpnr-ecp5 (0.11.1) routes a global net onto
+   globals 0 to 7 only when any of its loads is not a flip-flop, LUTRAM or
+   IOLOGIC clock pin, skips such a net without a message once those eight
+   are taken, and gives a global net no delay, routed or not. Runs 25 to 32
+   lost eight of their sixteen global nets that way
+   (`runs/pnr-full-31.rst`). Since df2fa91 the RX FIFO RAM is written in
+   core_clk from transfers held in rx_clk (Receive Path chapter, section
+   4.1), so the receive clocks load clock pins only, and
+   `flow/order_globals.py` lets the DCCAs exchange what they carry before
    placement so that the eight nets with EBR clock or set/reset loads come
-   first in the router's order. On every seed of run 33 all sixteen nets
-   are routed, and the script fails any run that would leave a net out. On
-   run 33 the committed seed 1 meets every clock (core_clk 103.43 MHz) with
-   its crossings, count paths and I/O margins, and seed 4 misses core_clk
-   at 91.92 MHz. Both seeds' worst core_clk path runs from shared buffer
-   port 2's descriptor flag through ten LUT levels of egress port 2's
-   rewrite state logic (10.88 ns, 8.68 ns of it routing), which also gave
-   the worst path of run 32 seed 6; it was not changed in this revision.
-   Seeds 2, 3, 5 and 6 were still routing after about 170 minutes, with
-   39,000 to 138,000 arcs left, so the release rule of the committed seed
-   and one more is not met, and the reset recovery (known issue 7) fails
-   every seed's I/O check in any case.
+   first in the router's order. On every seed of run 33 all sixteen nets are
+   routed, and the script fails any run that would leave a net out. The
+   committed seed 1 and seed 5 meet every clock (core_clk 103.43 and
+   104.92 MHz) with their crossings, count paths and I/O margins, and seed 4
+   misses core_clk at 91.92 MHz. Seeds 1 and 4 end their worst core_clk path
+   from shared buffer port 2's descriptor flag through ten LUT levels of
+   egress port 2's rewrite state logic (10.88 ns on seed 4, 8.68 ns of it
+   routing), which also gave the worst path of run 32 seed 6; seed 5 ends in
+   the buffer's pending FIFO pointers (9.53 ns). Neither was changed in this
+   revision. Seeds 2, 3 and 6 were still routing after 250 minutes. `make
+   pnr` fails every seed on the reset recovery (known issue 7), so the image
+   is not released.
 2. **The image is larger than planned.** Synthesis of df2fa91 gives
    61,525 LUT4 equivalents and 53,798 flip-flops against the plan's 51,900
    LUTs, and nextpnr packed it into 72,733 TRELLIS_COMB (86 %) with 207 of

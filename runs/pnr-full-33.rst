@@ -72,8 +72,8 @@ and 20 minutes of placement, beside the other four seeds and runs 34 and
 ``flow/pnr_seeds.py`` was stopped about 170 minutes after the start so that
 its timeout would not end the seeds still routing, and the checks of ``make
 pnr`` were run by hand on the finished seeds with the scripts of fc7f0c2 and
-e59a09c. Seeds 2, 3 and 6 were still routing 250 minutes after the start,
-with 80,000 to 126,000 arcs left, and are not reported.
+e59a09c. Seeds 2, 3 and 6 were stopped while routing, 251 minutes after the
+start, with 75,000 to 117,000 arcs left, and are not reported.
 
 The results are given below (Fmax in MHz). Hold lists hold or min-time
 violations, and the crossing and count path columns are the checks of

@@ -59,7 +59,7 @@ fabric pins on globals 0 to 7 (run 33, `runs/pnr-full-33.rst`). Runs 25 to
 committed seed 1 and seed 5 meet every clock with no hold violation and pass
 the crossing, count path and I/O checks but for the reset release, seed 4
 misses core_clk by 0.88 ns in egress port 2's rewrite, and seeds 2, 3 and 6
-were still routing at this revision. `make pnr` fails every seed on the
+were stopped while routing after 251 minutes. `make pnr` fails every seed on the
 recovery of por_core, rst_core and rst_pkt, which are released onto global
 nets that nextpnr gives no delay (known issue 7), so the release rule is not
 met. Rows name
@@ -67,7 +67,7 @@ the commit whose RTL they were run on.
 
 | Item | Target | Result | Run, commit |
 |---|---|---|---|
-| Every clock, hold too, committed seed and one more | met | met on the clocks: the committed seed 1 (core_clk 103.43, tx_clk 141.32, worst rx_clk 180.51, pkt_clk 97.73, bridge_clk 148.79 MHz) and seed 5 (core_clk 104.92 MHz) meet every clock with all sixteen global nets routed and no hold violation; seed 4 misses core_clk at 91.92 MHz through egress port 2's rewrite state logic; seeds 2, 3 and 6 were still routing 250 minutes after the start; **`make pnr` still fails every seed on the reset recovery** (known issues 1 and 7) | run 33, df2fa91 (`runs/pnr-full-33.rst`) |
+| Every clock, hold too, committed seed and one more | met | met on the clocks: the committed seed 1 (core_clk 103.43, tx_clk 141.32, worst rx_clk 180.51, pkt_clk 97.73, bridge_clk 148.79 MHz) and seed 5 (core_clk 104.92 MHz) meet every clock with all sixteen global nets routed and no hold violation; seed 4 misses core_clk at 91.92 MHz through egress port 2's rewrite state logic; seeds 2, 3 and 6 were stopped while routing after 251 minutes; **`make pnr` still fails every seed on the reset recovery** (known issues 1 and 7) | run 33, df2fa91 (`runs/pnr-full-33.rst`) |
 | Every clock crossing listed and synchronized | met | met: all 4,321 crossing inputs of the netlist match the 106 rows of `flow/crossings.tsv`, which cover the 65 rows of the clock plan's crossing table; the RX FIFO transfers add a Gray count and two held rows, whose hold bounds are checked in simulation (receive unit case xferbad fails as it must); one synchronizer, that of the ordered buffer resets, has an OR of two bridge_clk resets ahead of it (named in the list); part of `make synth` | `scripts/check_cdc.py` in `make synth`, df2fa91 and 35008f6 |
 | Clock crossings within their bounds | met | met on seeds 1, 4 and 5 of run 33, every clock routed (worst receive crossing 4.76 ns from the packing register against 7.5 ns) | run 33, df2fa91 |
 | Grant phase count paths | count 0.5 to 1.0 ns, grant count 9.0 ns | met on seeds 1, 4 and 5 of run 33 with tx_clk and core_clk routed: every count bit 0.698 to 0.775 ns, every grant count bit within 1.887 ns; not met on the seeds routed without the count scripts (known issue 3) | run 33, df2fa91; `runs/pnr-full-20.rst` |
@@ -148,7 +148,7 @@ are routed delays but not a timing-driven result.
 | 31 | 568540e (86 %), statistics select in fabric, write decode registered | 5 of 6 (seed 2 stopped); data paths of seeds 3, 4 and 6 meet every clock; 8 of 16 global nets routed on each | 97.30 to 108.93 | 167.39 to 172.56 | 162.95 to 182.98 | 93.62 to 98.81 | 126.14 to 139.18 |
 | 32 | ad8ce8f, registered register read selects, seeds 5 to 8 | 1 of 4 (three stopped for the release run); data paths of seed 6 meet every clock; 8 of 16 global nets routed | 109.55 | 169.46 | 181.98 | 94.43 | 138.70 |
 | Release | 70a3223 (RTL of ad8ce8f, the netlist of run 32) | 1 of 4 when this revision was made (seeds 1 to 3 routing); data paths of seed 4 meet every clock; 8 of 16 global nets routed | 107.37 | 160.00 | 184.40 | 92.43 | 133.53 |
-| 33 | df2fa91 (86 %), RX FIFO written in core_clk, global order script | 3 of 6 (seeds 2, 3 and 6 still routing at this revision); all 16 global nets routed; seeds 1 and 5 meet every clock | 91.92 to 104.92 | 141.32 to 169.35 | 170.10 to 180.51 | 94.26 to 103.75 | 137.12 to 148.79 |
+| 33 | df2fa91 (86 %), RX FIFO written in core_clk, global order script | 3 of 6 (seeds 2, 3 and 6 stopped while routing after 251 minutes); all 16 global nets routed; seeds 1 and 5 meet every clock | 91.92 to 104.92 | 141.32 to 169.35 | 170.10 to 180.51 | 94.26 to 103.75 | 137.12 to 148.79 |
 | 34, 34b | ed90910, resets on fabric routing from 115 and 81 copies of their release flops | 0 of 8, no seed past the analytic placer's first iteration in 31 and 29 minutes, stopped | not placed | not placed | not placed | not placed | not placed |
 
 ## Known issues
@@ -175,7 +175,7 @@ Each entry gives the reason. Numbers refer to this list only.
    egress port 2's rewrite state logic (10.88 ns on seed 4, 8.68 ns of it
    routing), which also gave the worst path of run 32 seed 6; seed 5 ends in
    the buffer's pending FIFO pointers (9.53 ns). Neither was changed in this
-   revision. Seeds 2, 3 and 6 were still routing after 250 minutes. `make
+   revision. Seeds 2, 3 and 6 were stopped while routing after 251 minutes. `make
    pnr` fails every seed on the reset recovery (known issue 7), so the image
    is not released.
 2. **The image is larger than planned.** Synthesis of df2fa91 gives

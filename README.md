@@ -102,7 +102,7 @@ the commit whose RTL they were run on.
 | CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 704 s of wall time, beside four nextpnr runs; planted faults 15 caught, M006 equivalent | `.ci/run` from a fresh clone of 0d27e59 with an empty HOME (`runs/ci.rst` section 15) |
 | Line coverage of the RTL | 90 % | met, 98.0 % (4,865 of 4,963 lines) over the top-level cases, the MDIO master at 100 % | release run, 70a3223 |
 | Four-state run (Icarus) | no unknown control output | met | release run, 70a3223 |
-| Netlist smoke test | passes, and fails with the 36-bit EBR halves swapped | met, the smoke case passes on the synth_ecp5 netlist in Verilator and fails with the 36-bit EBR halves swapped (9 failures on 70a3223); on ed90910, with the reset release copies, it passed and failed as it must (996 s); `scripts/check_ebr_halves.py` finds every pin of its six test EBRs in the order it expects in the placed design and configuration | release run, 70a3223; `runs/sim-netlist.rst` section 7 |
+| Netlist smoke test | passes, and fails with the 36-bit EBR halves swapped | met, the smoke case passes on the synth_ecp5 netlist in Verilator and fails with the 36-bit EBR halves swapped (9 failures on 70a3223); on the netlist of df2fa91 (run 33's) it passes and fails with the halves swapped (9 failures, 731 s), and on ed90910, with the reset release copies, it did the same (996 s); `scripts/check_ebr_halves.py` finds every pin of its six test EBRs in the order it expects in the placed design and configuration | `scripts/netlist_smoke.py`, 53cd021 (netlist of df2fa91); release run, 70a3223; `runs/sim-netlist.rst` section 7 |
 | Protocol models (Rumur) | pass | both pass, all seven fault variants caught | release run, 70a3223; `runs/murphi.rst` |
 | Pin and bank plan | every port on its planned pin and standard | met, 154 pins | `make pincheck`, c8646b9 |
 | Planted faults | each caught | 15 caught, M006 shown equivalent and kept listed (CI, 0d27e59); the rows added in 309c78d: M012 (each receive port samples the next PHY's RXD pins, caught by the receive path's netlist crossing check), M013 (LEAD 70 to 71, strip_three_records), M014 (one more cycle in every bridge command read, bridge_bad_commands), M015 (the floorplan report's 90 % box, its tests) and M016 (the I/O budget check's receive delay setting, its tests); M001 and M002 are now caught by the buffer bench's parity_rows | `make mutate` in CI, 309c78d (`runs/ci.rst` section 14) |

@@ -125,10 +125,10 @@ module atw_resets #(
     //  Reset distribution
     // -------------------------------------------------------------------------
     // The three widest resets drive the spare primary clock nets through DCCA
-    // buffers, because nextpnr times every path into an LSR pin and a fabric
-    // net across the device misses a core_clk period. nextpnr gives the global
-    // network zero delay, so its insertion delay is an assumed figure in the
-    // clock and reset plan.
+    // buffers, because a fabric net across the device misses a core_clk
+    // period. nextpnr gives the global network zero delay and no figure for
+    // it exists, so the recovery of their release is not shown (Clock and
+    // Reset Plan, Reset Release).
     DCCA u_por_core_net (.CLKI(por_core_sync), .CE(1'b1), .CLKO(por_core));
     DCCA u_rst_core_net (.CLKI(rst_core_sync), .CE(1'b1), .CLKO(rst_core));
     DCCA u_rst_pkt_net  (.CLKI(rst_pkt_sync),  .CE(1'b1), .CLKO(rst_pkt));

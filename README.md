@@ -50,7 +50,8 @@ when the content of their inputs changes (`scripts/run_stage.py`).
 ## Status
 
 Figures name the run and commit they come from. The RTL of this revision is
-that of df2fa91 (the netlist of 35008f6 is byte for byte the same). **The
+that of df2fa91 (the `make synth` netlists of 35008f6 and of this
+revision are byte for byte the same, SHA-256 eb174757...b5b30). **The
 image is not closed.** Every global net is now routed: the RX FIFO RAM is
 written in core_clk from transfers held in rx_clk, so the receive clocks load
 clock pins only, and `flow/order_globals.py` puts the eight nets that reach

@@ -8,7 +8,11 @@ scripts/check_count_paths.py, and reloads each routed design for
 scripts/check_io_budget.py. With --count-routes the count flops are fixed
 before placement (count_place.py) and their routes locked before routing
 (count_route.py). order_globals.py lets the global nets that reach fabric
-pins take globals 0 to 7 before placement. The first seed is the committed one, and at
+pins take globals 0 to 7 before placement. por_core, rst_core and rst_pkt
+are placed on their global nets and released over fabric routing:
+reset_copies.py gives each release flop its copies before nextpnr, and
+reset_split.py moves the loads of each region onto one copy after placement,
+so that nextpnr routes and times every release. The first seed is the committed one, and at
 least three others must follow it. A seed is met when it meets every clock
 with no hold violation and its grant phase count paths are within their
 bounds, and its I/O budgets and reset release pass. The release needs the
@@ -50,12 +54,22 @@ def main():
     if len(set(args.seeds)) != len(args.seeds) or len(args.seeds) < 4:
         sys.exit("pnr_seeds: the committed seed and at least three other distinct seeds are needed")
 
+    # the release flops' copies, shared by every seed
+    os.makedirs(args.out, exist_ok=True)
+    netlist = os.path.join(args.out, "atwater_pnr.json")
+    copies = subprocess.run([sys.executable, os.path.join(FLOW, "reset_copies.py"), args.json, netlist,
+                             "--report", os.path.join(args.out, "reset_copies.tsv")],
+                            capture_output=True, text=True)
+    print(copies.stdout + copies.stderr, end="")
+    if copies.returncode != 0:
+        sys.exit("pnr_seeds: reset_copies.py failed")
+
     jobs = {}
     for seed in args.seeds:
         folder = os.path.join(args.out, f"seed{seed}")
         os.makedirs(folder, exist_ok=True)
         command = ["nextpnr-ecp5", *DEVICE,
-                   "--json", args.json, "--lpf", args.lpf,
+                   "--json", netlist, "--lpf", args.lpf,
                    "--placer", args.placer, "--router", args.router, "--seed", str(seed),
                    *(["--placer-heap-beta", args.density] if args.placer == "heap" else []),
                    # The analytic placer's limit of legalization attempts per
@@ -67,6 +81,9 @@ def main():
                    "--report", os.path.join(folder, "report.json"),
                    "--detailed-timing-report",
                    "--placed-svg", os.path.join(folder, "placement.svg"),
+                   # each reset's loads onto the copy of their region, then
+                   # the placement as routed
+                   "--pre-route", os.path.join(FLOW, "reset_split.py"),
                    "--pre-route", os.path.join(FLOW, "place_dump.py"),
                    # the global nets that reach fabric pins take globals 0 to 7
                    "--pre-place", os.path.join(FLOW, "order_globals.py"),
@@ -80,7 +97,8 @@ def main():
             handle.write(" ".join(command) + "\n")
         environment = dict(os.environ, ATW_PLACE_DUMP=os.path.join(folder, "placement.txt"),
                            ATW_GLOBAL_ORDER=os.path.join(folder, "global_order.tsv"),
-                           ATW_COUNT_ROUTES=os.path.join(folder, "count_routes.txt"))
+                           ATW_COUNT_ROUTES=os.path.join(folder, "count_routes.txt"),
+                           ATW_RESET_SPLIT=os.path.join(folder, "reset_split.tsv"))
         jobs[seed] = subprocess.Popen(command, stdout=subprocess.DEVNULL, env=environment,
                                       stderr=open(os.path.join(folder, "stderr.txt"), "w"))
 

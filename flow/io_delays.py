@@ -168,7 +168,7 @@ for name, cell in sorted(cells.items()):
 
 
 # -----------------------------------------------------------------------------
-#  Global nets and the resets released onto them
+#  Global nets, the resets released onto them and their fabric copies
 # -----------------------------------------------------------------------------
 global_records = []
 for name, cell in sorted(cells.items()):
@@ -180,14 +180,15 @@ for name, cell in sorted(cells.items()):
     uphill = set()
     for wire, _ in net.wires:
         uphill.add(str(wire))
-    unrouted, kinds = 0, {}
+    unrouted, kinds, users = 0, {}, 0
     for user in net.users:
+        users += 1
         if str(ctx.getBelPinWire(user.cell.bel, user.port)) not in uphill:
             unrouted += 1
         key = f"{user.cell.type}.{user.port}"
         kinds[key] = kinds.get(key, 0) + 1
     record = {"dcca": name, "bel": str(cell.bel), "net": net.name, "wires": len(uphill),
-              "users": len(net.users), "unrouted_users": unrouted, "user_ports": kinds}
+              "users": users, "unrouted_users": unrouted, "user_ports": kinds}
 
     # a release register feeding the DCCA makes this a reset net
     source = port_net(cell, "CLKI")
@@ -200,6 +201,30 @@ for name, cell in sorted(cells.items()):
         record["release"] = {"cell": driver.name, "clock": clock_of(driver),
                              "route_to_dcca": route(source, cell, "CLKI"),
                              "destinations": destinations}
+
+        # copies that flow/reset_split.py gave the loads of a region
+        copies = []
+        while f"{driver.name}$region{len(copies)}" in cells:
+            copy = cells[f"{driver.name}$region{len(copies)}"]
+            output = port_net(copy, "Q")
+            entry = {"cell": copy.name, "bel": str(copy.bel), "clock": clock_of(copy),
+                     "net": output.name if output is not None else None, "users": 0, "unrouted_users": 0,
+                     "lsr_worst_ps": 0, "lsr_worst_sink": None, "destinations": {}}
+            data = port_net(copy, "DI") or port_net(copy, "M")
+            entry["data_route"] = route(data, copy, "DI" if port_net(copy, "DI") is not None else "M") \
+                if data is not None else None
+            for user in (output.users if output is not None else ()):
+                entry["users"] += 1
+                arc = route(output, user.cell, user.port)
+                if not arc["routed"]:
+                    entry["unrouted_users"] += 1
+                key = f"{user.cell.type}.{user.port}@{clock_of(user.cell)}"
+                entry["destinations"][key] = entry["destinations"].get(key, 0) + 1
+                if str(user.port) == "LSR" and arc["ps"] >= entry["lsr_worst_ps"]:
+                    entry["lsr_worst_ps"] = arc["ps"]
+                    entry["lsr_worst_sink"] = f"{user.cell.name} at {user.cell.bel}"
+            copies.append(entry)
+        record["release"]["copies"] = copies
     global_records.append(record)
 
 

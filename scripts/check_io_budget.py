@@ -435,7 +435,11 @@ def reset_outputs(figures, results):
 def global_nets(figures, database, results):
     clock_to_q = database.path_delay("SLOGICB", "CLK", "Q0")[1]
     lsr_setup = database.setup_hold("SLOGICB", "LSR")[0]
-    routed = [net for net in figures["globals"] if net["unrouted_users"] == 0 and net["wires"] > 0]
+    # a reset global whose loads all moved onto fabric copies carries none
+    moved = {net["net"] for net in figures["globals"]
+             if net["users"] == 0 and (net.get("release") or {}).get("copies")}
+    routed = [net for net in figures["globals"]
+              if net["unrouted_users"] == 0 and (net["wires"] > 0 or net["net"] in moved)]
     results.fact("Global nets", "routed", len(routed) == len(figures["globals"]),
                  f"{len(routed)} of {len(figures['globals'])} global nets reach every load")
     for net in figures["globals"]:
@@ -448,6 +452,9 @@ def global_nets(figures, database, results):
         if not release:
             continue
         interface = f"Release {net['net']}"
+        if release.get("copies"):
+            fabric_release(net, release, interface, clock_to_q, lsr_setup, results)
+            continue
         clock = clock_name(release["clock"])
         route = release["route_to_dcca"]
         if clock not in PERIODS or not route["routed"]:
@@ -481,6 +488,63 @@ def global_nets(figures, database, results):
         # database, so the recovery slack itself is never shown as met.
         results.missing(interface, "recovery slack", "no device figure for the DCCA and global tree insertion"
                         + ("" if net["unrouted_users"] == 0 else ", and the net is not routed"))
+
+
+def fabric_release(net, release, interface, clock_to_q, lsr_setup, results):
+    """Recovery slack of a reset released over fabric routing by region copies."""
+    copies = release["copies"]
+    loaded = [copy for copy in copies if copy["users"]]
+    results.fact(interface, "loads on the global net", net["users"] == 0,
+                 f"{net['users']} loads left on {net['net']}, {len(loaded)} of {len(copies)} copies loaded")
+    if not loaded:
+        results.missing(interface, "recovery slack", "no copy carries a load")
+        return
+    for copy in copies:
+        if copy["unrouted_users"] or copy["clock"] != release["clock"] or copy["net"] is None:
+            results.fact(interface, f"copy {copy['cell']}", False,
+                         f"{copy['unrouted_users']} of {copy['users']} loads unrouted, clock {copy['clock']}")
+        data = copy.get("data_route")
+        if copy["users"] and (data is None or not data["routed"]):
+            results.fact(interface, f"copy {copy['cell']} data", False, "the copy's data input is not routed")
+
+    clock = clock_name(release["clock"])
+    if clock not in PERIODS:
+        results.missing(interface, "recovery slack", f"release register on {clock or 'no clock'}")
+        return
+    destinations = {}
+    for copy in loaded:
+        for key, count in copy["destinations"].items():
+            destination = clock_name(key.split("@")[1]) if "@" in key else ""
+            pin = key.split("@")[0].split(".")[-1]
+            kind = "LSR" if pin == "LSR" else "other"
+            destinations[(destination, kind)] = destinations.get((destination, kind), 0) + count
+    worst = max(loaded, key=lambda copy: copy["lsr_worst_ps"])
+    lsr_loads = sum(count for (destination, kind), count in destinations.items()
+                    if destination == clock and kind == "LSR")
+    if lsr_loads:
+        timed = clock_to_q + worst["lsr_worst_ps"] / 1000.0 + lsr_setup
+        results.margin(interface, f"recovery slack, {lsr_loads} set-reset pins on {clock}, {len(loaded)} copies",
+                       PERIODS[clock] - timed,
+                       f"clock to out {clock_to_q:.3f}, route {worst['lsr_worst_ps'] / 1000.0:.3f} from "
+                       f"{worst['cell']} at {worst['bel']} to {worst['lsr_worst_sink']}, LSR setup {lsr_setup:.3f}")
+    else:
+        results.missing(interface, "recovery slack", f"no set-reset pin on {clock}")
+    data_worst = max((copy["data_route"]["ps"] for copy in loaded if copy.get("data_route")), default=0)
+    results.fact(interface, "copy data paths", True,
+                 f"worst route {data_worst / 1000.0:.3f} ns from the second synchronizer flop, "
+                 f"timed by nextpnr as {clock} paths")
+    for (destination, kind), count in sorted(destinations.items()):
+        if destination == clock and kind == "LSR":
+            continue
+        if destination == clock or not destination:
+            results.fact(interface, f"{count} {kind} loads on {destination or 'no clock'}", True,
+                         "data loads, timed by nextpnr on to their registers")
+        elif destination in PERIODS:
+            results.margin(interface, f"crossing allowance, {count} {kind} loads on {destination}",
+                           PERIODS[destination] - (clock_to_q + worst["lsr_worst_ps"] / 1000.0 + lsr_setup),
+                           "asynchronous to that clock, its destination period")
+        else:
+            results.missing(interface, f"{count} loads on {destination}", "unknown destination clock")
 
 
 # =============================================================================

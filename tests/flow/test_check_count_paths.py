@@ -6,6 +6,8 @@ import os
 import subprocess
 import sys
 
+import pytest
+
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 LONG = os.path.join(ROOT, "tests", "cases", "flow", "count_paths_long.json")
 BAD_NET = "u_egress.g_port[5].u_port.tx_count_gray[2]"
@@ -120,16 +122,32 @@ def test_unreadable_report(tmp_path):
 # -----------------------------------------------------------------------------
 #  Place and route flow
 # -----------------------------------------------------------------------------
-def test_seeds_ask_for_net_timing(tmp_path):
-    # a stand-in nextpnr that fails at once, so only the commands are written
+# reset_copies.py runs on the netlist before any seed, so the stand-in nextpnr
+# gets the small design of the reset flow tests
+@pytest.fixture(scope="module")
+def small(tmp_path_factory):
+    netlist = str(tmp_path_factory.mktemp("small") / "small.json")
+    subprocess.run(["yosys", "-q", "-p",
+                    f"read_verilog {os.path.join(ROOT, 'tests', 'cases', 'flow', 'reset_split_top.v')}; "
+                    f"chparam -set WIDTH 8 reset_split_top; synth_ecp5 -nowidelut -top reset_split_top; "
+                    f"write_json {netlist}"], check=True, env=dict(os.environ, TMPDIR="/tmp"))
+    return netlist
+
+
+def stand_in(tmp_path, script="exit 1"):
     tools = tmp_path / "bin"
     tools.mkdir()
     fake = tools / "nextpnr-ecp5"
-    fake.write_text("#!/bin/sh\nexit 1\n")
+    fake.write_text(f"#!/bin/sh\n{script}\n")
     fake.chmod(0o755)
-    environment = dict(os.environ, PATH=f"{tools}{os.pathsep}{os.environ['PATH']}")
+    return dict(os.environ, PATH=f"{tools}{os.pathsep}{os.environ['PATH']}")
+
+
+def test_seeds_ask_for_net_timing(tmp_path, small):
+    # a stand-in nextpnr that fails at once, so only the commands are written
+    environment = stand_in(tmp_path)
     result = subprocess.run([sys.executable, os.path.join(ROOT, "flow", "pnr_seeds.py"),
-                             "--json", "none.json", "--lpf", "none.lpf", "--out", str(tmp_path / "pnr"),
+                             "--json", small, "--lpf", "none.lpf", "--out", str(tmp_path / "pnr"),
                              "--seeds", "1", "2", "3", "4"],
                             capture_output=True, text=True, cwd=ROOT, env=environment)
     assert result.returncode == 1 and "count paths NOT met" in result.stdout
@@ -139,18 +157,35 @@ def test_seeds_ask_for_net_timing(tmp_path):
         assert "count_place.py" not in command and "count_route.py" not in command
 
 
-def test_seeds_with_count_routes(tmp_path):
-    tools = tmp_path / "bin"
-    tools.mkdir()
-    fake = tools / "nextpnr-ecp5"
-    fake.write_text("#!/bin/sh\nexit 1\n")
-    fake.chmod(0o755)
-    environment = dict(os.environ, PATH=f"{tools}{os.pathsep}{os.environ['PATH']}")
+def test_seeds_with_count_routes(tmp_path, small):
+    environment = stand_in(tmp_path)
     result = subprocess.run([sys.executable, os.path.join(ROOT, "flow", "pnr_seeds.py"),
-                             "--json", "none.json", "--lpf", "none.lpf", "--out", str(tmp_path / "pnr"),
+                             "--json", small, "--lpf", "none.lpf", "--out", str(tmp_path / "pnr"),
                              "--seeds", "1", "2", "3", "4", "--count-routes"],
                             capture_output=True, text=True, cwd=ROOT, env=environment)
     assert result.returncode == 1
     command = (tmp_path / "pnr" / "seed1" / "command.txt").read_text()
     assert "--pre-place" in command and "count_place.py" in command
     assert "--pre-route" in command and "count_route.py" in command
+    assert "reset_split.py" in command and "pnr/atwater_pnr.json" in command
+
+
+def test_seed_past_its_time_is_reported_unrouted(tmp_path, small):
+    # the seeds sleep, the reload of the I/O check fails at once
+    environment = stand_in(tmp_path, 'case "$*" in *--seed*) exec sleep 30;; esac; exit 1')
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "flow", "pnr_seeds.py"),
+                             "--json", small, "--lpf", "none.lpf", "--out", str(tmp_path / "pnr"),
+                             "--seeds", "1", "2", "3", "4", "--timeout", "2"],
+                            capture_output=True, text=True, cwd=ROOT, env=environment)
+    assert result.returncode == 1
+    assert "=== seed 3: nextpnr exit not routed, stopped after 0.00 h" in result.stdout
+
+
+def test_netlist_the_copies_refuse_stops_every_seed(tmp_path):
+    environment = stand_in(tmp_path)
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "flow", "pnr_seeds.py"),
+                             "--json", "none.json", "--lpf", "none.lpf", "--out", str(tmp_path / "pnr"),
+                             "--seeds", "1", "2", "3", "4"],
+                            capture_output=True, text=True, cwd=ROOT, env=environment)
+    assert result.returncode != 0 and "reset_copies.py failed" in result.stderr
+    assert not (tmp_path / "pnr" / "seed1").exists()

@@ -214,3 +214,51 @@ def test_missing_routed_design_fails(tmp_path):
     done = run(tmp_path, good(), "--routed", str(tmp_path / "routed.json"))
     assert done.returncode == 1
     assert "cannot check" in done.stdout
+
+
+# -----------------------------------------------------------------------------
+#  Reset released over fabric copies
+# -----------------------------------------------------------------------------
+def reset_on_copies(figures, worst_ps=2500, left=0):
+    copies = []
+    for number in range(4):
+        copies.append({"cell": f"u_resets.rst_core_sync$region{number}", "bel": f"X{10 * number}/Y40/SLICEA.FF0",
+                       "clock": "$glbnet$core_clk", "net": f"rst_core$region{number}", "users": 120,
+                       "unrouted_users": 0, "lsr_worst_ps": worst_ps - 300 * number,
+                       "lsr_worst_sink": f"load{number}", "data_route": route(3000),
+                       "destinations": {"TRELLIS_FF.LSR@$glbnet$core_clk": 118, "TRELLIS_FF.CE@$glbnet$core_clk": 2}})
+    figures["globals"].append({
+        "dcca": "u_resets.u_rst_core_net", "bel": "", "net": "rst_core", "wires": 1 if left else 0,
+        "users": left, "unrouted_users": 0, "user_ports": {"TRELLIS_FF.LSR": left} if left else {},
+        "release": {"cell": "u_resets.rst_core_sync", "clock": "$glbnet$core_clk", "route_to_dcca": route(1500),
+                    "destinations": {"TRELLIS_FF.LSR@$glbnet$core_clk": left} if left else {},
+                    "copies": copies}})
+
+
+def test_release_over_copies_passes(tmp_path):
+    figures = copy.deepcopy(good())
+    reset_on_copies(figures)
+    done = run(tmp_path, figures)
+    assert done.returncode == 0, done.stdout
+    assert "recovery slack, 472 set-reset pins on core_clk, 4 copies" in done.stdout
+
+
+@pytest.mark.parametrize("change, message", [
+    (lambda figures: reset_on_copies(figures, worst_ps=9800), "Release rst_core: recovery slack, 472"),
+    (lambda figures: reset_on_copies(figures, left=30), "30 loads left on rst_core"),
+])
+def test_release_over_copies_fails(tmp_path, change, message):
+    figures = copy.deepcopy(good())
+    change(figures)
+    done = run(tmp_path, figures)
+    assert done.returncode == 1, done.stdout
+    assert message in done.stdout, done.stdout
+
+
+def test_release_copy_unrouted_fails(tmp_path):
+    figures = copy.deepcopy(good())
+    reset_on_copies(figures)
+    figures["globals"][-1]["release"]["copies"][2]["unrouted_users"] = 3
+    done = run(tmp_path, figures)
+    assert done.returncode == 1
+    assert "copy u_resets.rst_core_sync$region2" in done.stdout

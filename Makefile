@@ -124,11 +124,16 @@ model-stats:
 
 # Every seed is routed and reported. The committed seed and one other must
 # meet every clock with no hold violation and keep the grant phase count
-# paths of every egress port within their bounds.
+# paths of every egress port within their bounds. A seed still routing after
+# PNR_TIMEOUT seconds is stopped and reported as not routed, so that a
+# release ends in about four hours. In run 33 seeds 1 and 4 were routed in
+# 2.6 hours and seed 5 in 4.1, and three seeds were still routing at 4.2.
+PNR_TIMEOUT ?= 13500
+
 pnr: synth
 	mkdir -p $(BUILD)/pnr
 	$(PYTHON) flow/pnr_seeds.py --json $(BUILD)/synth/atwater.json --lpf $(LPF) \
-	    --out $(BUILD)/pnr --seeds $(SEEDS) --count-routes
+	    --out $(BUILD)/pnr --seeds $(SEEDS) --count-routes --timeout $(PNR_TIMEOUT)
 
 # Packs the routed committed seed of the last `make pnr`, whose timing
 # verdict is its own.

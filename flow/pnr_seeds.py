@@ -102,15 +102,22 @@ def main():
         jobs[seed] = subprocess.Popen(command, stdout=subprocess.DEVNULL, env=environment,
                                       stderr=open(os.path.join(folder, "stderr.txt"), "w"))
 
-    results = {}
-    deadline = time.monotonic() + args.timeout
+    started = time.monotonic()
+    ended = {}
+    while len(ended) < len(jobs) and time.monotonic() - started < args.timeout:
+        for seed, job in jobs.items():
+            if seed not in ended and job.poll() is not None:
+                ended[seed] = f"{job.returncode} after {(time.monotonic() - started) / 3600:.2f} h"
+        time.sleep(5)
     for seed, job in jobs.items():
-        try:
-            code = job.wait(timeout=max(1.0, deadline - time.monotonic()))
-        except subprocess.TimeoutExpired:
+        if seed not in ended:
             job.kill()
             job.wait()
-            code = "timed out"
+            ended[seed] = f"not routed, stopped after {args.timeout / 3600:.2f} h"
+
+    results = {}
+    for seed in jobs:
+        code = ended[seed]
         folder = os.path.join(args.out, f"seed{seed}")
         check = subprocess.run([sys.executable, "scripts/check_timing.py",
                                 os.path.join(folder, "nextpnr.log"), "--expect-clocks", "12"],

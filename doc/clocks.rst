@@ -108,14 +108,13 @@ The design uses all sixteen primary clock nets that the ECP5 distributes.
 Twelve carry clocks (eight receive clocks, tx_clk, core_clk, pkt_clk and
 bridge_clk). ref_clk_25 and fx3_pclk reach their PLLs on dedicated routes and
 need no primary clock. The other four carry resets, each driven through a
-DCCA buffer. por_core, rst_core and rst_pkt are the widest, and nextpnr times
-every path into an LSR pin, so a fabric reset net across the device missed a
-tx_clk period in the first whole-device run (the ``runs/pnr-full-1.rst``
-record). rst_tx_request, the core_clk request that resets every egress port,
-joined them after the tenth run: as a fabric net it crossed to tx_clk in
+DCCA buffer. rst_tx_request, the core_clk request that resets every egress
+port, joined them after the tenth run: as a fabric net it crossed to tx_clk in
 8.17 ns against a bound of 8.0, and router1 looped on its own arcs into the
 LSR pins of one tile on both looping placements that were traced
-(``runs/pnr-full-10.rst``).
+(``runs/pnr-full-10.rst``). por_core, rst_core and rst_pkt hold their global
+nets through placement only, and their loads are released over fabric
+routing (section Reset Release).
 A place and route of the pin fixture in ``tests/unit/top/`` promotes exactly
 these sixteen nets, as shown by lines such as these in the nextpnr log.
 
@@ -181,30 +180,49 @@ run.
 Reset Release
 -------------
 
-No figure exists for the insertion delay of the global network. nextpnr gives
-the DCCA and every global net zero delay, and the Trellis timing database has
-no arc for either (Specification, Budgets chapter, section 12.1). The
-recovery slack of a reset released onto a global net therefore cannot be
-shown from a routed design, and the 3.0 ns assumed here before is not used.
-The release check prints instead, for por_core, rst_core and rst_pkt on
-every seed, the allowance that the DCCA and the tree may take before the
-release misses its destination clock: the period less the release flop's
-clock to out (0.395 ns), its routed path to the DCCA and the LSR setup (0.287
-ns). It then fails, because the allowance is not a slack. rst_tx_request is
-taken only by the egress ports' tx_clk reset synchronizers, so its release
-needs no recovery slack, and the check passes it as not applicable.
+por_core, rst_core and rst_pkt are released over fabric routing, which
+nextpnr times, by copies of their release flops. Each reset is placed on its
+DCCA global net, so the placer sees one set-reset net per domain, and each
+copy takes the loads of one region after placement.
 
-A release that nextpnr times needs the three resets on fabric routing, and
-one flop cannot reach 30,000 LSR pins within a core_clk period (the first
-whole-device run missed a tx_clk period with rst_core on a fabric net,
-``runs/pnr-full-1.rst``). Copies of the last synchronizer flop, one per group
-of loads, were tried in runs 34 and 34b (ed90910, ``runs/pnr-full-33.rst``
-section 5): every flip-flop of an ECP5 logic tile shares one LSR net, and
-with 115 copies (groups of at most 800 loads) and then 81 (one group per
-unit or unit port) no seed left the analytic placer's first iteration in 31
-and 29 minutes, against 73 to 111 seconds with the resets on global nets.
-The copies were taken out again, so the recovery of por_core, rst_core and
-rst_pkt stays unshown (README, known issues).
+``flow/reset_copies.py`` runs on the synthesized netlist before nextpnr and
+gives the last flop of each synchronizer its copies (12 for por_core, 40 for
+rst_core and 8 for rst_pkt, about 800 loads each). A copy has the clock, data
+and asynchronous set of the flop it copies and drives a net of its own
+(``rst_core$region7`` for example) that has no load during placement. The
+copies hold the same value in every cycle. Their data is the second flop of
+the chain, which has had a full cycle to settle, so no copy takes a different
+metastable sample, and the asynchronous set is released while that data is
+still 1.
+
+``flow/reset_split.py`` runs after placement. It splits the logic tiles that
+hold a reset's loads into as many regions as there are copies, by recursive
+bisection along the longer side at the load-weighted cut, places each copy on
+the free flip-flop site nearest the centre of its region that the tile's
+control set allows, and moves every load of the region onto the copy's net.
+A tile is never split, because the flip-flops of an ECP5 logic tile share one
+LSR net. The script stops the run if a load is left on the global net, a tile
+would hold flip-flops on two set-reset nets, or a copy cannot be placed, and
+writes the regions to ``reset_split.tsv`` beside each seed's log. The global
+nets of the three resets are then left with no load. nextpnr routes each
+release and times it as a path into the LSR pins of its domain, and the
+release check reads the worst routed arc of every copy (Specification,
+Budgets chapter, section 12.5).
+
+The copies are placed only after placement because loads moved before it
+give each group its own LSR net. With 115 copies (groups of at most 800
+loads) and then 81 (one group per unit or unit port) in the netlist, no seed
+left the analytic placer's first iteration in 31 and 29 minutes, against 73
+to 111 seconds with the resets on global nets (runs 34 and 34b, ed90910,
+``runs/pnr-full-33.rst`` section 5). A single flop cannot reach 30,000 LSR
+pins within a core_clk period (the first whole-device run missed a tx_clk
+period with rst_core on one fabric net, ``runs/pnr-full-1.rst``). No figure
+exists for the insertion delay of the global network, since nextpnr gives the
+DCCA and every global net zero delay and the Trellis timing database has no
+arc for either, so a release over the global net could not be shown.
+rst_tx_request stays on its global net. It is taken only by the egress
+ports' tx_clk reset synchronizers, so its release needs no recovery slack,
+and the check passes it as not applicable.
 
 For the same reason the skew between the tx_clk and core_clk
 trees is assumed. Both leave PLL A with zero static phase, and a tx_clk flop

@@ -443,9 +443,19 @@ figures, and prints one row each. It fails on a negative margin, on a pin
 whose registers are not in its IOLOGIC or are clocked by another net, on a
 DELAYG other than 64 taps, on a global net with a load that is not routed,
 on a reset released onto a global net into loads of its own clock, whose
-recovery slack it cannot show (Clock and Reset Plan, Reset Release), and on a
-figure, database entry or routed design that it cannot read. A reset on a
-global net whose every load is in another clock domain (rst_tx_request,
-taken by the egress ports' tx_clk reset synchronizers) passes with the row
-"not applicable". A seed whose check fails is not met.
+recovery slack it cannot show, and on a figure, database entry or routed
+design that it cannot read. A reset on a global net whose every load is in
+another clock domain (rst_tx_request, taken by the egress ports' tx_clk
+reset synchronizers) passes with the row "not applicable". A seed whose check
+fails is not met.
+
+por_core, rst_core and rst_pkt are released by region copies of their
+release flops over fabric routing (Clock and Reset Plan, Reset Release). For
+each of them the check requires that no load is left on the global net and
+that every copy is loaded, routed and clocked like the flop it copies. Its
+recovery slack is the period of its clock less the worst release path of all
+its copies, which is the flip-flop clock to out, the routed delay of the
+copy's longest arc into an LSR pin and the LSR setup time of the SLOGICB cell.
+Like every fabric path that nextpnr times, it takes both flip-flops to see
+the clock edge at the same time.
 

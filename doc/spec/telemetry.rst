@@ -240,7 +240,10 @@ An IPv4 or layer 2 postcard is 44 bytes in two blocks, and an IPv6 postcard is
 A report is admitted to the ordered buffer only if all of its blocks fit.
 Its sequence number is the next value of a 32-bit counter, assigned at
 admission whether the report is admitted or dropped, so a dropped report
-leaves a gap in the numbering and counts in REPORT_DROP. The counter and the
+leaves a gap in the numbering and counts in REPORT_DROP. A report flushed
+from the buffer at a bridge reset, or cut at its last word, counts there too
+(section 13.6), so the gaps in the numbering equal the increase of REPORT_DROP.
+The counter and the
 restart flag are set to zero and to one by a core_clk reset. Within one egress
 port, reports keep the order of the copies that caused them. Between ports,
 and between a postcard and the digest report of the same copy, the order is
@@ -289,7 +292,8 @@ Address  Name               Counts
 0x0128   REPORT_DIGEST      Digest reports issued
 0x012C   REPORT_SUPPRESSED  Changes suppressed by the Bloom filter
 0x0130   REPORT_POSTCARD    Postcards built
-0x0134   REPORT_DROP        Reports refused at the ordered buffer
+0x0134   REPORT_DROP        Reports refused at the ordered buffer, flushed
+                            from it or cut at their last word
 0x0138   FLOW_NEW           Entries placed
 0x013C   FLOW_EVICT         Entries placed over an idle entry
 0x0140   FLOW_NOROOM        Reported misses that got no entry

@@ -9,14 +9,15 @@ PLACEMENT is the cell and bel list of flow/place_dump.py (.txt) or the
 design that nextpnr writes with --write (.json). Every cell is given the
 top-level unit that its name begins with, as synthesis left it. --png draws
 the device with one colour per unit, and --rst rewrites the generated blocks
-of DOC (units, ports, globals) from the placement, the LPF and the nextpnr
-log. Fails on a line it cannot read, a bel or unit it does not know, or a
-missing block."""
+of DOC (units, ports, globals, resets) from the placement, the LPF, the
+nextpnr log and the files written beside it. Fails on a line it cannot read,
+a bel or unit it does not know, or a missing block."""
 import argparse
 import json
 import math
 import os
 import re
+import statistics
 import struct
 import sys
 import zlib
@@ -57,6 +58,8 @@ UNITS = [
 ]
 COLOURS = {unit: rgb for unit, _, _, rgb in UNITS}
 UNATTRIBUTED = "unattributed"
+COPY = re.compile(r"\$region\d+$")
+LOADS = {"clock": "clock pins only", "fabric": "fabric pins too"}
 
 BEL = re.compile(r"X(\d+)/Y(\d+)/(\S+)$")
 KINDS = [
@@ -298,6 +301,53 @@ def read_global_order(log_path):
     return order
 
 
+# flow/reset_split.py moves every load of por_core, rst_core and rst_pkt from
+# the global net onto the copies of its release flop (<flop>$region<k>) and
+# writes the regions beside the log. A placement with copies but without the
+# file, or with a copy off the site that the file gives, is refused, so that
+# the global table never calls an emptied net loaded.
+SPLIT_HEADER = "reset\tregion\tcopy\tsite\tloads\ttiles\tspan\treach (tiles)"
+
+
+def read_reset_split(log_path, cells):
+    path = os.path.join(os.path.dirname(os.path.abspath(log_path)), "reset_split.tsv")
+    copies = {c["name"]: c for c in cells if COPY.search(c["name"])}
+    if not os.path.exists(path):
+        if copies:
+            fail(f"{len(copies)} reset copies in the placement, but no {path}")
+        return {}
+    lines = open(path).read().splitlines()
+    if not lines or lines[0] != SPLIT_HEADER:
+        fail(f"{path}: no header line")
+    split = defaultdict(list)
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != 8 or not all(fields[i].isdigit() for i in (1, 4, 5, 7)):
+            fail(f"{path}: unparsed line {line!r}")
+        reset, _, copy, site = fields[:4]
+        cell = copies.pop(copy, None)
+        if cell is None or cell["kind"] != "ff":
+            fail(f"{path}: copy {copy} of {reset} is not a placed flip-flop")
+        placed = f"X{cell['x']}/Y{cell['y']}/{cell['site']}"
+        if placed != site:
+            fail(f"{path}: copy {copy} of {reset} is at {placed} in the placement, {site} in the file")
+        split[reset].append({"copy": copy, "x": cell["x"], "y": cell["y"], "loads": int(fields[4]),
+                             "tiles": int(fields[5]), "span": fields[6], "reach": int(fields[7])})
+    if copies:
+        fail(f"{path} has no region for the copies {sorted(copies)[:4]}")
+    if not split:
+        fail(f"{path}: no region")
+    return dict(split)
+
+
+def inside(region):
+    match = re.match(r"X(\d+)-(\d+) Y(\d+)-(\d+)$", region["span"])
+    if not match:
+        return False
+    x0, x1, y0, y1 = map(int, match.groups())
+    return x0 <= region["x"] <= x1 and y0 <= region["y"] <= y1
+
+
 # -----------------------------------------------------------------------------
 #  Tables
 # -----------------------------------------------------------------------------
@@ -409,7 +459,7 @@ def check_pins(cells, locates, sites):
     return len(locates)
 
 
-def global_table(cells, nets, order):
+def global_table(cells, nets, order, split):
     dccs = {c["name"]: c for c in cells if c["kind"] == "dcc"}
     rows = []
     used = set()
@@ -425,13 +475,41 @@ def global_table(cells, nets, order):
         if site != entry["site"]:
             fail(f"DCCA {entry['cell']} of {net} is at {site} in the placement, {entry['site']} in the assignment")
         used.add(entry["cell"])
-        loads = "clock pins only" if entry["loads"] == "clock" else "fabric pins too"
+        if entry["loads"] not in LOADS:
+            fail(f"{net}: loads '{entry['loads']}' in the assignment, not one of {sorted(LOADS)}")
+        loads = "none after the split" if net in split else LOADS[entry["loads"]]
         rows.append([f"``{net}``", str(entry["global"]), loads, f"``{entry['cell']}``", site])
     spare = sorted(set(dccs) - used)
     if spare:
         fail(f"DCC cells that drive no promoted net: {spare}")
+    unpromoted = sorted(set(split) - set(nets))
+    if unpromoted:
+        fail(f"split resets that are not promoted global nets: {unpromoted}")
     rows.sort(key=lambda row: int(row[1]))
     return rst_table(["Net", "Global", "Loads", "DCCA cell", "Site"], rows)
+
+
+def reset_table(split, order):
+    """Copies, loads and reach of each split reset, min / median / max."""
+    def spread(values):
+        return " / ".join(f"{value:,g}" for value in (min(values), statistics.median(values), max(values)))
+
+    rows = []
+    for reset, regions in split.items():
+        loaded = [region for region in regions if region["loads"]]
+        if not loaded:
+            fail(f"{reset}: no region with a load")
+        global_net = order.get(reset, order.get(f"$glbnet${reset}"))
+        rows.append([reset, str(global_net["global"]) if global_net else "-", str(len(regions)),
+                     f"{sum(region['loads'] for region in regions):,}",
+                     spread([region["loads"] for region in loaded]),
+                     spread([region["tiles"] for region in loaded]),
+                     spread([region["reach"] for region in loaded]),
+                     str(sum(1 for region in loaded if not inside(region))),
+                     str(len({(region["x"], region["y"]) for region in regions}))])
+    header = ["Reset", "Global", "Copies", "Loads", "Loads per copy", "Tiles per region", "Reach (tiles)",
+              "Outside span", "Copy tiles"]
+    return rst_table(header, rows)
 
 
 SEED_UNITS = ("u_rx", "u_lookup", "u_buffer", "u_egress", "u_tel_stage", "u_digest", "u_bridge")
@@ -504,6 +582,8 @@ def draw(cells, width, height, path):
             fill(x, y, (0, 0, 0), 2)
         elif kind == "ff" and (".count_meta" in cell["name"] or ".count_gray" in cell["name"]):
             frame(x, y)
+        elif kind == "ff" and COPY.search(cell["name"]):
+            frame(x, y, COLOURS["u_resets"])
 
     image = numpy.vstack([image, legend(image.shape[1])])
     raw = b"".join(b"\x00" + image[row].tobytes() for row in range(image.shape[0]))
@@ -599,11 +679,18 @@ def main():
         note = (f".. Generated by scripts/floorplan_report.py from the placement of {args.source}, "
                 f"do not edit by hand.")
         print(f"floorplan_report: {check_pins(cells, locates, sites)} pins on their LPF sites")
+        nets = read_globals(args.log)
+        order = read_global_order(args.log)
+        split = read_reset_split(args.log, cells)
         blocks = {
             "units": [note, ""] + units,
             "ports": [note, ""] + port_table(cells, locates, sites, width, height),
-            "globals": [note, ""] + global_table(cells, read_globals(args.log), read_global_order(args.log)),
+            "globals": [note, ""] + global_table(cells, nets, order, split),
         }
+        if split:
+            blocks["resets"] = [note, ""] + reset_table(split, order)
+            print(f"floorplan_report: {sum(len(regions) for regions in split.values())} reset copies "
+                  f"of {len(split)} resets on their sites")
         if args.seed:
             seeds = [item.split("=", 1) for item in args.seed]
             if any(len(item) != 2 for item in seeds):

@@ -376,3 +376,56 @@ def test_floorplan_report_fills_seed_block(tmp_path):
                        "--seed", f"1={dump}", "--seed", f"2={dump}")
     assert result.returncode == 0, result.stderr
     assert "X10 Y20" in (tmp_path / "floorplan.rst").read_text().split("generated seeds")[1]
+
+
+# rst_core released by two copies of its flop, the second placed outside its
+# region because no tile there had room for its control set
+FLOORPLAN_COPIES = """u_resets.rst_core_sync_TRELLIS_FF_Q X67/Y2/SLICEA.FF0
+u_resets.rst_core_sync_TRELLIS_FF_Q$region0 X20/Y30/SLICEA.FF0
+u_resets.rst_core_sync_TRELLIS_FF_Q$region1 X90/Y60/SLICEB.FF1
+"""
+
+FLOORPLAN_SPLIT = """reset\tregion\tcopy\tsite\tloads\ttiles\tspan\treach (tiles)
+rst_core\t0\tu_resets.rst_core_sync_TRELLIS_FF_Q$region0\tX20/Y30/SLICEA.FF0\t700\t100\tX2-60 Y2-93\t40
+rst_core\t1\tu_resets.rst_core_sync_TRELLIS_FF_Q$region1\tX90/Y60/SLICEB.FF1\t690\t120\tX61-124 Y2-50\t55
+"""
+
+
+def floorplan_split(tmp_path, dump, split):
+    if split is not None:
+        write(tmp_path, "reset_split.tsv", split)
+    doc = write(tmp_path, "floorplan.rst", FLOORPLAN_DOC + "\n.. begin generated resets\n.. end generated resets\n")
+    return floorplan(tmp_path, dump, "--rst", doc, "--png", str(tmp_path / "out.png"),
+                     "--log", write(tmp_path, "nextpnr.log", FLOORPLAN_LOG), "--source", "x")
+
+
+def test_floorplan_report_split_reset_has_no_load(tmp_path):
+    result = floorplan_split(tmp_path, floorplan_dump() + FLOORPLAN_COPIES, FLOORPLAN_SPLIT)
+    assert result.returncode == 0, result.stdout + result.stderr
+    text = (tmp_path / "floorplan.rst").read_text()
+    assert "``rst_core``  1       none after the split  ``$gbuf$core_clk``" in text
+    assert "``core_clk``  0       fabric pins too       ``u_resets.u_rst_core_net``" in text
+    # the copies count with the reset unit
+    assert [line.split()[4] for line in text.splitlines() if line.startswith("u_resets")] == ["3"]
+    row = [line for line in text.splitlines() if line.startswith("rst_core ")]
+    assert " ".join(row[0].split()) == "rst_core 1 2 1,390 690 / 695 / 700 100 / 110 / 120 40 / 47.5 / 55 1 2"
+
+
+def test_floorplan_report_copies_need_the_split(tmp_path):
+    result = floorplan_split(tmp_path, floorplan_dump() + FLOORPLAN_COPIES, None)
+    assert result.returncode == 1 and "2 reset copies in the placement, but no" in result.stderr
+
+
+def test_floorplan_report_split_must_match_placement(tmp_path):
+    moved = FLOORPLAN_SPLIT.replace("X90/Y60/SLICEB.FF1", "X90/Y61/SLICEB.FF1")
+    result = floorplan_split(tmp_path, floorplan_dump() + FLOORPLAN_COPIES, moved)
+    assert result.returncode == 1 and "is at X90/Y60/SLICEB.FF1 in the placement, X90/Y61" in result.stderr
+    dropped = "".join(line + "\n" for line in FLOORPLAN_SPLIT.splitlines() if "$region1" not in line)
+    result = floorplan_split(tmp_path, floorplan_dump() + FLOORPLAN_COPIES, dropped)
+    assert result.returncode == 1 and "has no region for the copies" in result.stderr
+
+
+def test_floorplan_report_unknown_loads_kind(tmp_path):
+    write(tmp_path, "global_order.tsv", FLOORPLAN_ORDER.replace("1\t1\tfabric", "1\t1\tnone"))
+    result = floorplan_split(tmp_path, floorplan_dump(), None)
+    assert result.returncode == 1 and "loads 'none' in the assignment" in result.stderr

@@ -220,6 +220,11 @@ period with rst_core on one fabric net, ``runs/pnr-full-1.rst``). No figure
 exists for the insertion delay of the global network, since nextpnr gives the
 DCCA and every global net zero delay and the Trellis timing database has no
 arc for either, so a release over the global net could not be shown.
+With the copies loaded only after placement, the release run of 99739d9
+placed every seed as run 33 did, but no seed finished routing within the
+3.75-hour limit of make pnr, with 43,126 to 162,618 of 352,245 arcs left
+(``runs/release-2.rst``), so the recovery slack of the fabric release has not
+been read either.
 rst_tx_request stays on its global net. It is taken only by the egress
 ports' tx_clk reset synchronizers, so its release needs no recovery slack,
 and the check passes it as not applicable.

@@ -50,9 +50,14 @@ when the content of their inputs changes (`scripts/run_stage.py`).
 ## Status
 
 Figures name the run and commit they come from. The RTL of this revision is
-that of df2fa91 (the `make synth` netlists of 35008f6 and of this
-revision are byte for byte the same, SHA-256 eb174757...b5b30). **The
-image is not closed.** Every global net is now routed: the RX FIFO RAM is
+that of df2fa91 (the `make synth` netlists of 35008f6, of 99739d9 and of
+this revision are byte for byte the same, SHA-256 eb174757...b5b30). **The
+image is not closed and release 1.0 is not made.** The release run of
+99739d9 (`runs/release-2.rst`) passed 15 of its 17 parts, and place and route
+failed: with por_core, rst_core and rst_pkt released over fabric routing from
+region copies of their release flops, no seed finished routing within the
+3.75-hour limit, so no seed was timed and no bitstream was made (known
+issues 1 and 7). The figures of run 33 below are the last routed ones. Every global net is now routed: the RX FIFO RAM is
 written in core_clk from transfers held in rx_clk, so the receive clocks load
 clock pins only, and `flow/order_globals.py` puts the eight nets that reach
 fabric pins on globals 0 to 7 (run 33, `runs/pnr-full-33.rst`). Runs 25 to
@@ -68,17 +73,17 @@ the commit whose RTL they were run on.
 
 | Item | Target | Result | Run, commit |
 |---|---|---|---|
-| Every clock, hold too, committed seed and one more | met | met on the clocks: the committed seed 1 (core_clk 103.43, tx_clk 141.32, worst rx_clk 180.51, pkt_clk 97.73, bridge_clk 148.79 MHz) and seed 5 (core_clk 104.92 MHz) meet every clock with all sixteen global nets routed and no hold violation; seed 4 misses core_clk at 91.92 MHz through egress port 2's rewrite state logic; seeds 2, 3 and 6 were stopped while routing after 251 minutes; **`make pnr` still fails every seed on the reset recovery** (known issues 1 and 7) | run 33, df2fa91 (`runs/pnr-full-33.rst`) |
+| Every clock, hold too, committed seed and one more | met | met on the clocks: the committed seed 1 (core_clk 103.43, tx_clk 141.32, worst rx_clk 180.51, pkt_clk 97.73, bridge_clk 148.79 MHz) and seed 5 (core_clk 104.92 MHz) meet every clock with all sixteen global nets routed and no hold violation; seed 4 misses core_clk at 91.92 MHz through egress port 2's rewrite state logic; seeds 2, 3 and 6 were stopped while routing after 251 minutes; **`make pnr` still fails every seed on the reset recovery** (known issues 1 and 7). **Not met in the release run**: with the fabric reset release no seed of four finished routing in 3.75 h (43,126 to 162,618 arcs left) | run 33, df2fa91 (`runs/pnr-full-33.rst`); release run, 99739d9 (`runs/release-2.rst`) |
 | Every clock crossing listed and synchronized | met | met: all 4,321 crossing inputs of the netlist match the 106 rows of `flow/crossings.tsv`, which cover the 65 rows of the clock plan's crossing table; the RX FIFO transfers add a Gray count and two held rows, whose hold bounds are checked in simulation (receive unit case xferbad fails as it must); one synchronizer, that of the ordered buffer resets, has an OR of two bridge_clk resets ahead of it (named in the list); part of `make synth` | `scripts/check_cdc.py` in `make synth`, df2fa91 and 35008f6 |
 | Clock crossings within their bounds | met | met on seeds 1, 4 and 5 of run 33, every clock routed (worst receive crossing 4.76 ns from the packing register against 7.5 ns) | run 33, df2fa91 |
 | Grant phase count paths | count 0.5 to 1.0 ns, grant count 9.0 ns | met on seeds 1, 4 and 5 of run 33 with tx_clk and core_clk routed: every count bit 0.698 to 0.775 ns, every grant count bit within 1.887 ns; not met on the seeds routed without the count scripts (known issue 3) | run 33, df2fa91; `runs/pnr-full-20.rst` |
 | I/O budgets (RGMII, bridge, MDIO, PPS, resets) | every margin positive | every margin positive on the routed seeds 1, 4 and 5 of run 33 (RGMII receive 0.645 and 0.753 ns, RGMII transmit 0.166 ns, FX3 input 4.013 and 2.463 ns, output 4.495 and 2.137 ns, PPS 0.900 to 1.222 ns, MDIO above 84 ns), on assumed clock tree figures; the check fails every seed on the reset recovery alone (known issues 5 and 7) | run 33, df2fa91 |
-| Reset release onto the global nets | recovery slack shown | **not shown**: the nets are routed, but the global tree has no delay figure, so only the allowances are printed (rst_core 7.958 and 7.901 ns, por_core 8.258 ns, rst_pkt 14.254 ns on seed 1); rst_tx_request needs none, its loads being tx_clk synchronizers; releasing the resets over fabric routing from copies of their release flops stalled the placer (runs 34 and 34b) (known issue 7) | run 33, df2fa91; runs 34 and 34b, ed90910 |
-| Units out of context, a third above their clocks | met | met: 16 of 16 unit clocks on both seeds, atw_lookup core_clk 146.3 and 143.8 MHz, atw_tel_stage 137.8 and 152.2 MHz and atw_regs 166.4 and 171.1 MHz against 133; atw_rx_path again with the RX FIFO transfers: core_clk 156.4 and 156.2 MHz against 133, slowest rx_clk 171.8 and 199.5 MHz against 167 | release run, 70a3223 (RTL of ad8ce8f), `runs/ooc.rst`; `flow/ooc.py --units atw_rx_path`, 04ede9a (RTL of df2fa91) |
+| Reset release onto the global nets | recovery slack shown | **not shown**: the nets are routed, but the global tree has no delay figure, so only the allowances are printed (rst_core 7.958 and 7.901 ns, por_core 8.258 ns, rst_pkt 14.254 ns on seed 1); rst_tx_request needs none, its loads being tx_clk synchronizers; releasing the resets over fabric routing from copies of their release flops stalled the placer (runs 34 and 34b); with the copies loaded only after placement (12, 40 and 8 copies, 360 to 780 loads each) every seed placed, but none finished routing in 3.75 h, so the recovery slack that `scripts/check_io_budget.py` reads from the copies was not read (known issue 7) | run 33, df2fa91; runs 34 and 34b, ed90910; release run, 99739d9 |
+| Units out of context, a third above their clocks | met | met: 16 of 16 unit clocks on both seeds, atw_lookup core_clk 146.3 and 143.8 MHz, atw_tel_stage 137.8 and 152.2 MHz and atw_regs 166.4 and 171.1 MHz against 133; atw_rx_path again with the RX FIFO transfers: core_clk 156.4 and 156.2 MHz against 133, slowest rx_clk 171.8 and 199.5 MHz against 167 | release run, 70a3223 (RTL of ad8ce8f), `runs/ooc.rst`; `flow/ooc.py --units atw_rx_path`, 04ede9a (RTL of df2fa91); 16 of 16 met again in the release run of 99739d9 (atw_report core_clk 174.3 and 171.0 MHz) |
 | LUT use | about 52,000 (plan) | **61,525 LUT4 equivalents and 53,798 flip-flops after synthesis; 72,733 TRELLIS_COMB after packing (86 %)** (known issue 2) | `make synth` and run 33 seed 1, df2fa91 |
 | EBR | at most 208, ceiling 207 | 207 | `make synth`, df2fa91 |
 | Global nets | at most 16, every one routed | 16 promoted and 16 routed on every seed; the eight that reach EBR clock or set/reset pins on globals 0 to 7, the receive clocks on 8 to 15; `flow/order_globals.py` fails a run that would leave a net without a global | run 33, df2fa91 |
-| Bitstream | packs from a seed that meets timing | **not run**: no seed passes `make pnr` (reset recovery) | run 33, df2fa91 |
+| Bitstream | packs from a seed that meets timing | **not run**: no seed passes `make pnr` (reset recovery on run 33, no seed routed in the release run) | run 33, df2fa91; release run, 99739d9 |
 | Line rate, 8 ports, 64, 65 and 1,518 bytes | no loss | met, line_rate_64 (11.901 Mpps), line_rate_65 and line_rate_1518 pass with no late start | full-rate suite, 35008f6 (RTL of df2fa91, 14 of 14) |
 | Back-to-back frames behind a backlog, 64 to 104 bytes, 8 ports | no late start | met, short case late_start_backlog | short suite, c8646b9 |
 | The same at the buffer bounds, every spare grant withheld and every descriptor at 17 cycles, 64 to 104 and 1,518 bytes | no late start, no loss, TX_CUT 0 | met, short case worst_grant_backlog: every grant gap 8 cycles, first word at most 14 cycles after its descriptor, no late start at the MACs or pins; the arbiter's grant properties proven by induction (known issue 8) | short suite, c8646b9; `tests/formal/arbiter`, e956bb4 |
@@ -97,17 +102,17 @@ the commit whose RTL they were run on.
 | Idle 64-byte latency | under 2 us | met, 1,571 to 1,691 ns pin to pin (1,546 to 1,682 ns before the RX FIFO transfers, 70a3223) | full-rate suite, 35008f6 |
 | Hop latency against the pin-to-pin time | within one core clock (10 ns) | met in simulation over every record of the short suite (-5.0 to +5.0 ns); **not met for a strip at a sink port that starts late while other ports read (up to 200 ns early, known issue 19)**; on the device it rests on the count paths (known issue 3) | short suite, c8646b9; `runs/sim-tx-phase.rst`, `runs/tx-count-path.rst` |
 | Frames lost to a core_clk reset | counted | met, counted in ING_RESET from the RX FIFO commit to the class queues, 3,197 committed frames not delivered and 3,197 counted in reset_core_inflight (ING_RESET 64, 42 of them from the RX FIFOs). A copy refused at the reset edge keeps its CONG_DROP count (buffer bench reset_cong) | short suite and unit benches, c456c7e |
-| Short top-level suite | all pass | 55 passed, 0 failed, known failures list empty; a case also fails on any RTL check report in its log | `run_suite.py --suite short`, df2fa91 (444 s with five jobs) and ed90910 |
+| Short top-level suite | all pass | 55 passed, 0 failed, known failures list empty; a case also fails on any RTL check report in its log | `run_suite.py --suite short`, df2fa91 (444 s with five jobs) and ed90910; release run (sim-strict), 99739d9 |
 | Unit benches | all pass | all pass: every bench of every block, the receive bench 16 of 16 with the transfer checks and xferbad failing as it must, the telemetry benches 26 of 26, the TX bench's 6.5 ns count delay case failing its budget check as it must, the receive path's netlist crossing check, the statistics proof by induction and the read arbiter's proof by k-induction | `make unit`, df2fa91 |
-| Flow checker tests | all pass | 130 passed (the global order on a design of sixteen global nets, the timing check with its unrouted-global cases, the crossing check, the I/O budget check, the floorplan report, the EBR half-order check and the release runner among them), and the document markup | `make flow-test`, e59a09c |
+| Flow checker tests | all pass | 141 passed in the release run of 99739d9 (the reset copies and region split on a small design among them), 130 on e59a09c (the global order on a design of sixteen global nets, the timing check with its unrouted-global cases, the crossing check, the I/O budget check, the floorplan report, the EBR half-order check and the release runner among them), and the document markup | `make flow-test`, e59a09c; release run, 99739d9 |
 | CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 704 s of wall time, beside four nextpnr runs; planted faults 15 caught, M006 equivalent | `.ci/run` from a fresh clone of 0d27e59 with an empty HOME (`runs/ci.rst` section 15) |
-| Line coverage of the RTL | 90 % | met, 98.0 % (4,865 of 4,963 lines) over the top-level cases, the MDIO master at 100 % | release run, 70a3223 |
+| Line coverage of the RTL | 90 % | met, 98.0 % (4,865 of 4,963 lines) over the top-level cases, the MDIO master at 100 % | release run, 70a3223; 98.0 % again in the release run of 99739d9 |
 | Four-state run (Icarus) | no unknown control output | met | release run, 70a3223 |
 | Netlist smoke test | passes, and fails with the 36-bit EBR halves swapped | met, the smoke case passes on the synth_ecp5 netlist in Verilator and fails with the 36-bit EBR halves swapped (9 failures on 70a3223); on the netlist of df2fa91 (run 33's) it passes and fails with the halves swapped (9 failures, 731 s), and on ed90910, with the reset release copies, it did the same (996 s); `scripts/check_ebr_halves.py` finds every pin of its six test EBRs in the order it expects in the placed design and configuration | `scripts/netlist_smoke.py`, 53cd021 (netlist of df2fa91); release run, 70a3223; `runs/sim-netlist.rst` section 7 |
 | Protocol models (Rumur) | pass | both pass, all seven fault variants caught | release run, 70a3223; `runs/murphi.rst` |
 | Pin and bank plan | every port on its planned pin and standard | met, 154 pins | `make pincheck`, c8646b9 |
 | Planted faults | each caught | 15 caught, M006 shown equivalent and kept listed (CI, 0d27e59); the rows added in 309c78d: M012 (each receive port samples the next PHY's RXD pins, caught by the receive path's netlist crossing check), M013 (LEAD 70 to 71, strip_three_records), M014 (one more cycle in every bridge command read, bridge_bad_commands), M015 (the floorplan report's 90 % box, its tests) and M016 (the I/O budget check's receive delay setting, its tests); M001 and M002 are now caught by the buffer bench's parity_rows | `make mutate` in CI, 309c78d (`runs/ci.rst` section 14) |
-| Release run from a clean clone | passes in about four hours | **not met, and not run on this revision**. On 70a3223: 15 of 17 parts passed (every simulation, synthesis, out-of-context, coverage, netlist, model and flow part), the longest the full-rate suite in 1,520 s and all of them within 29 minutes of the start; place and route cannot pass (known issue 1): its seed 4 failed on the global nets and the I/O budgets after 84 minutes of routing, and seeds 1 to 3 were still routing 137 minutes after the start, so the bitstream part does not run | release run, 70a3223 (`runs/release-1.rst`) |
+| Release run from a clean clone | passes in about four hours | **not met**: on 99739d9 15 of 17 parts passed (every simulation, synthesis, out-of-context, coverage, netlist, model and flow part, all within 2,101 s), place and route failed with no seed routed at the 3.75-hour limit and the bitstream did not run; wall time 14,876 s (4.13 h) (`runs/release-2.rst`). On 70a3223: 15 of 17 parts passed (every simulation, synthesis, out-of-context, coverage, netlist, model and flow part), the longest the full-rate suite in 1,520 s and all of them within 29 minutes of the start; place and route cannot pass (known issue 1): its seed 4 failed on the global nets and the I/O budgets after 84 minutes of routing, and seeds 1 to 3 were still routing 137 minutes after the start, so the bitstream part does not run | release run, 99739d9; release run, 70a3223 (`runs/release-1.rst`) |
 
 The routed results of the whole device are given below (Fmax in MHz, the
 best and worst routed seed of each run). Up to run 32 they are data-path
@@ -151,6 +156,7 @@ are routed delays but not a timing-driven result.
 | Release | 70a3223 (RTL of ad8ce8f, the netlist of run 32) | 1 of 4 when this revision was made (seeds 1 to 3 routing); data paths of seed 4 meet every clock; 8 of 16 global nets routed | 107.37 | 160.00 | 184.40 | 92.43 | 133.53 |
 | 33 | df2fa91 (86 %), RX FIFO written in core_clk, global order script | 3 of 6 (seeds 2, 3 and 6 stopped while routing after 251 minutes); all 16 global nets routed; seeds 1 and 5 meet every clock | 91.92 to 104.92 | 141.32 to 169.35 | 170.10 to 180.51 | 94.26 to 103.75 | 137.12 to 148.79 |
 | 34, 34b | ed90910, resets on fabric routing from 115 and 81 copies of their release flops | 0 of 8, no seed past the analytic placer's first iteration in 31 and 29 minutes, stopped | not placed | not placed | not placed | not placed | not placed |
+| Release | 99739d9 (RTL of df2fa91), resets split onto 60 region copies after placement | 0 of 4, every seed placed and stopped while routing at the 3.75-hour limit (43,126 to 162,618 of 352,245 arcs left) | not routed | not routed | not routed | not routed | not routed |
 
 ## Known issues
 
@@ -178,7 +184,9 @@ Each entry gives the reason. Numbers refer to this list only.
    the buffer's pending FIFO pointers (9.53 ns). Neither was changed in this
    revision. Seeds 2, 3 and 6 were stopped while routing after 251 minutes. `make
    pnr` fails every seed on the reset recovery (known issue 7), so the image
-   is not released.
+   is not released. In the release run of 99739d9, which releases the resets
+   over fabric routing, no seed finished routing within the 3.75-hour limit,
+   and the run gave no timing at all (`runs/release-2.rst`).
 2. **The image is larger than planned.** Synthesis of df2fa91 gives
    61,525 LUT4 equivalents and 53,798 flip-flops against the plan's 51,900
    LUTs, and nextpnr packed it into 72,733 TRELLIS_COMB (86 %) with 207 of
@@ -269,7 +277,22 @@ Each entry gives the reason. Numbers refer to this list only.
    (known issue 18), and the copies were taken out again (1b5076f,
    `runs/pnr-full-33.rst`). A single fabric net per reset missed a tx_clk
    period in the first whole-device run. No Lattice figure for the primary
-   clock tree was found on this machine or with the document search.
+   clock tree was found on this machine or with the document search. The
+   third attempt, in 99739d9, keeps the copies unloaded through placement
+   (`flow/reset_copies.py`: 12, 40 and 8) and moves each region's loads onto
+   its copy in a pre-route step (`flow/reset_split.py`), and
+   `scripts/check_io_budget.py` gives each reset its recovery slack from the
+   copies' routed set/reset wires. Every seed of the release run placed, but
+   the copies' nets raised the router's arcs from 327,637 to 352,245, and
+   no seed finished routing in 3.75 h; seed 1 still had 126,942 arcs left
+   after the 114 minutes in which run 33's seed 1 had finished. The farthest
+   load of a region is up to 50 tiles from its copy on seed 1, and 22 of the
+   60 copies sit outside their region's box. The recovery slack therefore
+   remains unshown on both ways of distributing the resets. What limits it
+   is the router's time with about 40,000 set/reset pins on fabric wires;
+   fewer, larger regions with the copies fixed near their centres, or a
+   reset tree of two levels whose second level is placed with the loads,
+   are the next attempts, and neither was run.
 8. **Back-to-back frames at the buffer bounds meet the first-grant bound
    only where the slot phase gives it.** The read arbiter gives every port
    its own slot, and its grant properties (a registered request granted
@@ -441,11 +464,7 @@ Each entry gives the reason. Numbers refer to this list only.
     chapter, section 3.2).
     Strips of four or more records at a port that reads alone were not
     simulated.
-20. **Interface findings left open** (`doc/interface.rst`). The Flow
-    Telemetry chapter (section 9) counts in REPORT_DROP only the reports
-    refused at the ordered buffer, while the Register Map and `atw_report.v`
-    also count flushed reports and reports cut at their last word.
-    export_stalled is left unconnected at the top, so the host cannot see the
+20. **Interface findings left open** (`doc/interface.rst`). export_stalled is left unconnected at the top, so the host cannot see the
     export timeout. A write of MDIO_CMD while the MDIO master is busy is
     ignored and answered 0x0. In pll_b_unlock, commands posted during the
     FX3 restart were executed after the host had stopped waiting for them. A
@@ -458,13 +477,19 @@ Each entry gives the reason. Numbers refer to this list only.
     cycle of its increment, a timer Bloom rotation on an insert, a PPS_NEXT
     write against a PPS edge, an MDIO_CMD write while busy and configuration
     writes during traffic.
-21. **Floorplan observations.** On run 33 seed 1 the receive MACs sit 22
-    to 44 rows from their RXC pins, so their rx_clk paths cross much of the
-    device, and all 32 RX FIFO EBRs are in the left half (X4 to X53), 26 to
-    55 columns from the MACs of ports 4 to 7; the core_clk write paths into
-    them met timing on seeds 1 and 4 but were not examined further
-    (`doc/floorplan.rst`). The floorplan report assigns cells to units by
-    name, and 703 cells named after top-level nets (621 after phy_reset_n)
-    count in the top-level row. The reset testbench leaves out each egress
-    port's por_tx_near register, so the extra core cycle of the por_tx
-    release is not simulated.
+21. **Floorplan observations.** On seed 1 of the release run of 99739d9
+    the receive MACs sit 29 to 43 rows from their RXC pins, so their rx_clk
+    paths cross much of the device, and 31 of the 32 RX FIFO EBRs are in the
+    left half (X17 to X60, one of port 4 at X69), 9 to 44 columns from the
+    MACs of ports 4 to 7. The core_clk write paths into them met timing on
+    seeds 1 and 4 of run 33 but were not examined further
+    (`doc/floorplan.rst`). The 60 reset release copies take 48 logic tiles,
+    and 22 of them are placed outside the bounding box of their region, by
+    up to 23 tiles, because a copy needs a tile with no flip-flop of another
+    control set. The farthest load of a region is up to 50 tiles from its
+    copy on seed 1 and 65 on seed 2, and no routed delay of these nets was
+    read. The floorplan report assigns cells to units by name, and 703 cells
+    named after top-level nets (621 after phy_reset_n) count in the
+    top-level row. The reset testbench leaves out each egress port's
+    por_tx_near register, so the extra core cycle of the por_tx release is
+    not simulated.

@@ -411,6 +411,18 @@ because the sweep visits the 189 counters in turn) and is acknowledged four
 cycles after that visit, so it takes 9 to 197 cycles. The run reached 9 and
 196.
 
+These bounds are checked. ``scripts/sim/reg_latency.py --bounds`` fails when
+any bus figure of a kind lies outside its bounds in
+``tests/cases/latency/register_map.bounds`` (other registers 4 to 4, counters
+9 to 197 core cycles) or when a kind has no figures, and the short suite
+ends with that check as its register_latency result. With the counter bound
+tightened to 150 cycles (``tight.bounds``) it fails, as the flow tests show
+on made-up captures and as it did on the captures of the short suite. The
+register bench measures every access of its own run in the same way and
+reads one counter at each of its 189 sweep phases, which gives exactly 9 to
+197 cycles. The pin figures have no bound in the Register Map and are only
+reported.
+
 A command also waits in the FX3 before its first SLRD#. On ae7428a, of 1,876 commands,
 1,775 were read 6 or 7 cycles after the host wrote them (the FLAGC latency
 and the start of the read sequence), and 25 waited 8 to 19 cycles while the
@@ -473,10 +485,15 @@ Requests That Meet
 ==================
 
 The table below gives the outcome wherever two requests can meet on one
-address or resource, as a rule taken from the RTL, with the case that
-exercises it. Stage, digest and report bench cases are those of the
-telemetry unit benches, and lookup and buffer bench cases those of their
-units.
+address or resource, with the case that exercises it. Where the
+specification gives no outcome, the rule below is the one that the RTL
+follows and a host can rely on. Stage, digest and report bench cases are
+those of the telemetry unit benches, and lookup and buffer bench cases those
+of their units. The register bench is ``tests/unit/top/tb_atw_regs_meet.v``,
+which runs the register file, the statistics block, the time counter and the
+MDIO master and places each event at a chosen cycle from the request. A
+top-level case that is built to meet fails when its capture shows no
+meeting in the intended cycle.
 
 .. list-table::
    :header-rows: 1
@@ -513,18 +530,29 @@ units.
      - A read is served at its counter's sweep visit and returns every
        increment up to the cycle before that visit. An increment in the
        visit cycle or later is returned by the next read. None is lost
-     - Not exercised by a case
+     - Register bench: RX_FRAMES, RX_BYTES and TX_BYTES with one event 2 and
+       1 cycles before the visit, in it and 1 and 2 cycles after it, pass.
+       meet_counters: 180 reads of eight port counters in line-rate traffic,
+       2 of them in the cycle of an increment, pass. Every counter access of
+       every top-level case is compared with the testbench's own count of
+       the events before its visit
    * - Counter clear and its increment in one cycle
      - A write clears the counter at its sweep visit and is answered with
        data zero. Increments since the previous visit and before the clearing
        visit are cleared, those of the visit cycle and later are kept
-     - registers (clear with the port idle). Not exercised with an increment
-       in the visit cycle
+     - Register bench, the same offsets and counters, pass. meet_counters:
+       180 clears, 2 in the cycle of an increment, and the cleared amounts
+       plus the final counts equal the model's totals, pass. registers
    * - REPORT_DROP or DIGEST_DROP cleared while drops are pending
      - Both reach the counter through a backlog of one pulse per core cycle,
        so a drop made before the clear can count after it. A full flush gives
        about 1,024 pulses. None is lost
-     - Not exercised by a case
+     - Register bench: trains of 7 pulses from 3 cycles before the visit and
+       from the visit, and of 400 (REPORT_DROP) and 255 (DIGEST_DROP) pulses
+       across it, read and cleared, pass. meet_drops: reads and clears of
+       REPORT_DROP and DIGEST_DROP during the flush after a bridge reset, a
+       read and a clear in the flush train, the cleared amounts plus the
+       final count equal to the 393 missing numbers, pass
    * - REPORT_DROP sources in one cycle
      - An admission drop, the flush count and a report cut at its last word
        add into one backlog, so every drop is counted once
@@ -550,9 +578,12 @@ units.
        which sees the new active bank empty. The 8,192nd insert rotates in
        its own cycle. An insert rotation and a timer rotation on one event
        make one rotation, counted once
-     - Digest bench tagfull (insert rotation, against the model) and aba
-       (timer rotations, either placement accepted). A timer rotation on the
-       cycle of an insert is not forced by a case
+     - Digest bench tagfull (insert rotation, against the model), aba
+       (timer rotations, either placement accepted) and rotmeet (new flows
+       back to back across the timer rotation, the insert of event 27 in its
+       cycle, checked with the rotation after that event, pass; with the
+       rotation placed before it the check fails). An insert rotation and a
+       timer rotation on one event are not forced by a case
    * - Bloom insert and the clear of a bank
      - A rotated bank reads as zero from the next event by its generation
        bit, and inserts made during the scrub are kept
@@ -597,19 +628,48 @@ units.
      - The top-level reset cases of section 5.3
    * - PPS_NEXT write and a PPS edge
      - The write takes effect. The edge loads the value held before the
-       write and does not advance it
-     - Not exercised by a case
+       write, plus 25 ns, into the time of day and does not advance
+       PPS_NEXT, so the value written is loaded unchanged at the next edge.
+       A write in an earlier cycle is loaded by the edge, and one in a later
+       cycle replaces its half of the advanced value. An edge between the
+       writes of the two halves advances the half written first, so a host
+       writes both halves in the same second, well clear of an edge
+     - Register bench: PPS_NEXT_LO written 2 cycles before to 2 cycles after
+       the edge, PPS_NEXT and the loaded time of day compared, and an edge
+       between the two halves, pass. meet_registers: 16 tries with the edge
+       a step later each time, 3 in the cycle of the write, every PPS_NEXT
+       and TOD_LO read against this rule, pass
    * - TOD_LO read and the time of day
      - TOD_HI returns the upper half of the same cycle as the TOD_LO read
        that latched it, until the next TOD_LO read
      - pps
    * - MDIO_CMD write while the MDIO master is busy
-     - Ignored, and answered 0x0
-     - Not exercised by a case
-   * - Configuration write and traffic
-     - The order is free. Configuration is quasi-static and is changed only
-       while the traffic it affects is idle
-     - Not exercised by a case
+     - Ignored, and answered 0x0 with data zero. MDIO_CMD keeps the command
+       of the frame on the bus and no second frame starts. A write takes
+       effect from the first cycle in which bit 31 reads 0
+     - Register bench: a write while busy, and writes decided 2 and 1 cycles
+       before and 0 and 1 cycles after the end of busy, pass. meet_registers
+       (the checker takes a start written while a frame runs as ignored),
+       pass
+   * - Egress configuration write and traffic
+     - A write of SWITCH_ID, HOP_LIMIT, SINK_MASK or MAX_FRAME applies to
+       every copy whose egress rewrite decides after the write's
+       acknowledge. The rewrite decides once per copy as its frame leaves
+       the class queue, so each copy is built and counted wholly under the
+       old or the new value. With no queue built up, a copy whose first byte
+       arrived from 4 us before the acknowledge to 100 ns after it may take
+       either value, and every later copy takes the new one
+     - meet_config: 30 writes while four ports send, 185 copies near a
+       change, 113 built under the old value and 72 under the new, none mixed,
+       lost or miscounted, pass
+   * - Other configuration writes and traffic
+     - The order is free. DEFAULT_CLASS, LEARN_ENABLE, FDB_AGE, the DRR
+       quanta, RESERVE_CELLS, ALPHA_SHIFT and the telemetry timers are
+       quasi-static and are changed only while the traffic they affect is
+       idle. A frame whose SFD falls from 100 ns before to 150 ns after a
+       change of its port's PORT_ENABLE bit may be taken or refused
+     - PORT_ENABLE: reset_port_enable, tel_reset_rx. The others are not
+       exercised in traffic
    * - Learn and lookup of one MAC
      - A destination lookup sees the learn of every earlier frame and never
        the learn of its own frame (Lookup Unit chapter, section 4.3)

@@ -824,8 +824,8 @@ design review.
 =====================  =========================================  ===========  =====
 Test                   Checks                                     Covers       State
 =====================  =========================================  ===========  =====
-checker_selftest       Checker passes 18 correct captures and     Checker      pass
-                       fails 63 broken ones
+checker_selftest       Checker passes 19 correct captures and     Checker      pass
+                       fails 68 broken ones
 selftest               PHY loopback through IDDRX1F and ODDRX1F,  DR-02,       pass
                        PLL frequencies, phase and lock, DELAYG,   models
                        Gray check failing on two bad inputs,
@@ -993,6 +993,26 @@ rx                     traffic, reads back to back across the
                        release, first access within 400 ns,
                        reports checked loosely
 tel_reset_core, pkt    The same for core_clk and pkt_clk          Resets       pass
+meet_registers         MDIO_CMD written while busy (ignored),     Meetings     pass
+                       16 PPS_NEXT_LO writes against a PPS edge
+                       a step later each time, PPS_NEXT and
+                       TOD_LO against the rule, at least one
+                       write in the cycle of its edge
+meet_counters          180 reads and 180 clears of eight port     Meetings     pass
+                       counters in line-rate traffic, at least
+                       one of each in the cycle of an increment,
+                       cleared amounts plus final counts equal
+                       to the model's totals
+meet_drops             Reads and clears of REPORT_DROP and        Meetings     pass
+                       DIGEST_DROP during the flush after a
+                       bridge reset, one read and one clear in
+                       the flush train, drops equal to the gaps
+meet_config            30 writes of SWITCH_ID, HOP_LIMIT,         Meetings     pass
+                       SINK_MASK and MAX_FRAME in traffic, each
+                       copy near a change under one value, at
+                       least one under each
+register_latency       Bus latencies of every case within the     Register     pass
+                       Register Map's bounds                      map
 bridge cases (8)       tests/cases/bridge in the bridge harness   Bridge,      pass
                                                                   DR-09
 =====================  =========================================  ===========  =====
@@ -1223,7 +1243,19 @@ tagfull     Path changes of 512 flows offered in every cycle up to the insert
             rotation and through the scrub after it, then a pkt_clk reset
             with 30 events awaiting verdicts, at least 50 offers refused with
             31 events awaiting and no verdict leaving
+rotmeet     120 new flows offered back to back from 40 cycles before the
+            timer falls due, at least one insert in the rotation cycle, then
+            after the next rotation each flow to another path and back
 ==========  =================================================================
+
+In rotmeet the testbench logs every pkt_clk cycle in which an insert meets
+a timer rotation, with the number of the inserting event. The checker holds
+that rotation back from the readings of the first rule above and applies it
+right after the event, as the Bloom rule of the Ports and Registers document
+states. A key inserted before the rotation is cleared by the next one, and
+one inserted after it is kept, so the return to the first path tells the two
+apart. With the rotation applied before the inserting event instead, the
+check fails on that flow's return (event 175).
 
 The verdict output has no stall, so no case can hold the verdicts back.
 They are slowed only by maintenance tokens, which take every other pkt_clk
@@ -1400,3 +1432,49 @@ period above one, because the telemetry specification does not say whether
 such a copy advances the counter. Which copy a timer rotation or a sweep
 falls next to is taken from the unit's own pulses, so an error in that
 timing alone would not be seen.
+
+9 Register Bench
+----------------
+
+``tests/unit/top/tb_atw_regs_meet.v`` runs atw_regs with its statistics
+block, atw_time and atw_mdio in Icarus Verilog, driven by a register bus
+master that behaves as the bridge's. It places an event at a chosen cycle
+from the sweep pointer or from the request and reads the outcome back
+through registers. The steps are listed below, each against the rule of the
+Requests That Meet table of the Ports and Registers document.
+
+======================  ==================================================  ======
+Step                    Contents                                            Result
+======================  ==================================================  ======
+Counter meetings        RX_FRAMES[3], RX_BYTES[3] (a cycle behind the       pass
+                        ingress bus) and TX_BYTES[5], one event from 2
+                        cycles before to 2 after the sweep visit, each
+                        read and cleared. REPORT_DROP and DIGEST_DROP
+                        with trains of 7, 255 and 400 pulses. The read
+                        returns the events before the visit and nothing
+                        is lost or counted twice
+PPS_NEXT and PPS edge   PPS_NEXT_LO written 2 cycles before to 2 after the  pass
+                        edge from an old value that carries into the
+                        upper half, PPS_NEXT and the loaded time of day
+                        compared, an edge between the two halves
+MDIO_CMD while busy     A start while busy is answered with zero data and   pass
+                        ignored, a start decided in the last busy cycles
+                        is ignored and one in the first free cycle taken
+Latency                 Every access against the Register Map's bounds,     pass
+                        a counter read at each of the 189 sweep phases,
+                        9 to 197 cycles
+Missed meetings         The same bench with ``+event_shift=1``, every       fails as
+                        counter event and PPS edge a cycle late, must       it must
+                        fail its meeting checks
+======================  ==================================================  ======
+
+The bench runs in ``tests/unit/top/run.sh`` (sim_regs_meet and
+sim_regs_meet_missed) and takes about a minute. In the ``make unit`` run of
+this revision it passed 303 checks, the missed-meeting run failed as it
+must, ``tel: 27 passed, 0 failed`` with rotmeet, and the whole target
+passed in 1,005 s with four jobs. The short suite with the four meeting
+cases and the latency check gave ``sim: 60 passed, 0 failed`` in 812 s with
+four jobs, and the counter scoreboard of the top-level testbench agreed
+with all 1,709 counter accesses of its cases. The four-state and netlist
+runs were not repeated with the scoreboard, which the netlist run leaves
+out.

@@ -288,6 +288,68 @@ module atw_tb_top;
         if (log_fd != 0)
             $fwrite(log_fd, "FLAGA %0.3f %0d\n", $realtime, fx3_flaga);
 
+    // PPS edges and PPS_NEXT writes at the cycle in which the time counter
+    // takes them, so that the checker can tell which came first
+    always @(posedge dut.core_clk) begin
+        if (dut.u_time.pps_edge && log_fd != 0)
+            $fwrite(log_fd, "PPSE %0.3f\n", $realtime);
+        if ((dut.pps_next_wr_lo || dut.pps_next_wr_hi) && log_fd != 0)
+            $fwrite(log_fd, "PPSW %0.3f %0d %08x\n", $realtime, dut.pps_next_wr_hi, dut.reg_wdata);
+    end
+
+    // =========================================================================
+    //  Counter scoreboard
+    // =========================================================================
+    // Every counter is rebuilt from the event pulses and amounts at the
+    // statistics block's input. A host access takes the events before its
+    // sweep visit, and a clear keeps those of the visit cycle and later. Each
+    // access is logged with the value the events give, whether an event of
+    // its own counter came in the visit cycle, and for a clear the amount it
+    // discarded, which the checker adds back to compare totals.
+    localparam STAT_COUNTERS = 189;
+
+    reg [31:0] stat_shadow [0:STAT_COUNTERS-1];
+    reg [31:0] stat_expect;
+    reg        stat_met;
+    reg        stat_write;
+    integer    stat_index;
+
+    initial
+        for (stat_index = 0; stat_index < STAT_COUNTERS; stat_index = stat_index + 1)
+            stat_shadow[stat_index] = 32'd0;
+
+    always @(posedge dut.core_clk) begin : stat_score
+        integer counter;
+        if (dut.u_regs.u_stats.por) begin
+            for (counter = 0; counter < STAT_COUNTERS; counter = counter + 1)
+                stat_shadow[counter] = 32'd0;
+        end else begin
+            // the first sweep after power-up clears each counter at its visit
+            if (dut.u_regs.u_stats.clearing)
+                stat_shadow[dut.u_regs.u_stats.sweep_index] = 32'd0;
+            if (dut.u_regs.u_stats.host_hit) begin
+                counter     = dut.u_regs.u_stats.host_index;
+                stat_expect = stat_shadow[counter];
+                stat_write  = dut.u_regs.u_stats.host_write;
+                stat_met    = dut.u_regs.u_stats.event_pulse[counter];
+                if (stat_write)
+                    stat_shadow[counter] = 32'd0;
+            end
+            for (counter = 0; counter < STAT_COUNTERS; counter = counter + 1)
+                if (dut.u_regs.u_stats.event_pulse[counter])
+                    stat_shadow[counter] = stat_shadow[counter] +
+                        (dut.u_regs.u_stats.WIDE[counter] ?
+                         {20'd0, dut.u_regs.u_stats.event_amount[counter*12 +: 12]} : 32'd1);
+        end
+        if (dut.u_regs.u_stats.acc_ack) begin
+            if (log_fd != 0)
+                $fwrite(log_fd, "STV %0.3f %04x %0d %0d %0d %0d\n", $realtime, dut.reg_addr, stat_write,
+                        stat_met, dut.u_regs.u_stats.acc_rdata, stat_expect);
+            if (!stat_write && dut.u_regs.u_stats.acc_rdata != stat_expect)
+                report_error("counter read differs from the events before its sweep visit");
+        end
+    end
+
     always @(dut.u_bridge.export_stalled)
         if (log_fd != 0)
             $fwrite(log_fd, "EXPST %0.3f %0d\n", $realtime, dut.u_bridge.export_stalled);
@@ -570,6 +632,17 @@ module atw_tb_top;
         end
     endtask
 
+    task pps_pulse(input real at_ns);
+        begin
+            if (at_ns > $realtime)
+                #(at_ns - $realtime);
+            pps_in = 1'b1;
+            $fwrite(log_fd, "PPS %0.3f\n", $realtime);
+            #(1000.0);
+            pps_in = 1'b0;
+        end
+    endtask
+
     task finish_run;
         begin
             for (index = 0; index < 8; index = index + 1) begin
@@ -767,6 +840,13 @@ module atw_tb_top;
                 $fwrite(log_fd, "PPS %0.3f\n", $realtime);
                 #(real_value);
                 pps_in = 1'b0;
+            end else if (command == "PPSAT") begin
+                // a PPS pulse at a time from the start of traffic, while the
+                // host goes on
+                count = $fscanf(host_fd, "%f", real_value);
+                fork
+                    pps_pulse(time_base + real_value);
+                join_none
             end else if (command == "STALL") begin
                 count = $fscanf(host_fd, "%f", real_value);
                 u_fx3.drain_on = 1'b0;

@@ -401,7 +401,12 @@ class Case:
             else:
                 self.host.append("WAITNS %.3f" % (float(words[1]) * 1000.0))
         elif key == "pps":
-            self.host.append("PPS 1000")
+            if len(words) > 2 and words[1] == "at":
+                # a pulse at this time from the start of traffic, in us,
+                # while the host program goes on
+                self.host.append("PPSAT %.3f" % (float(words[2]) * 1000.0))
+            else:
+                self.host.append("PPS 1000")
         elif key == "stall":
             self.host.append("STALL %.3f" % (float(words[1]) * 1000.0))
         elif key == "ifclk":

@@ -2,6 +2,7 @@
 #  atw_check.py   Compare a testbench capture with the reference model
 # =============================================================================
 import collections
+import copy as copying
 import json
 import os
 import sys
@@ -60,6 +61,18 @@ MDIO_BUSY_TAIL_NS = 210.0
 # the bit crosses a two-flop synchronizer into rx_clk ahead of the SFD test
 ENABLE_BAND_NS = (-100.0, 150.0)
 MDIO_CMD, MDIO_DATA = 0x0070, 0x0074
+# A configuration write that changes a frame's egress rewrite (SWITCH_ID,
+# HOP_LIMIT, SINK_MASK, MAX_FRAME) reaches a frame whose first byte came this
+# long before its acknowledge or later, and a frame may take either value
+# inside the band. The rewrite decides once per frame.
+CONFIG_BAND_NS = (-4000.0, 100.0)
+EGRESS_CONFIG = (0x0008, 0x0010, 0x0014, 0x0018)
+# PPS, PPS_NEXT and the time of day (registers chapter, Control and
+# Configuration). The edge loads the next value advanced by 25 ns, and a
+# TOD_LO read samples the time counter one cycle after its reg_req.
+PPS_NEXT_LO, PPS_NEXT_HI, TOD_LO = 0x0058, 0x005C, 0x0050
+PPS_SYNC_NS = 25
+CORE_NS = 10.0
 
 # Report commit interval, cycles per command sequence served ahead of a
 # commit, and the pipeline allowance (bridge chapter, section 10)
@@ -109,10 +122,26 @@ class Capture:
         self.mdc = {}
         self.commits = []
         self.command_read_edges = []
+        self.pps_edges = []
+        self.pps_writes = []
+        self.counter_visits = []
         self.unparsed = []
         with open(path) as handle:
             for line in handle:
                 self._line(line.split())
+
+        # Counters compare as totals since power-up, so the amount that each
+        # clear discarded is added back to the counter's final read.
+        self.raw_counters = dict(self.counters)
+        self.cleared = collections.Counter()
+        names = counter_names()
+        for visit in self.counter_visits:
+            if visit["write"] and visit["address"] in names:
+                self.cleared[names[visit["address"]]] += visit["expected"]
+        for name, amount in self.cleared.items():
+            if name in self.counters:
+                value, status = self.counters[name]
+                self.counters[name] = ((value + amount) & 0xFFFFFFFF, status)
 
     def _line(self, words):
         if not words:
@@ -202,11 +231,34 @@ class Capture:
             self.commits.append((int(words[1]), int(words[2]), int(words[3]), kind == "PKTO"))
         elif kind == "CMDR":
             self.command_read_edges.append(int(words[1]))
+        elif kind == "PPSE":
+            self.pps_edges.append(float(words[1]))
+        elif kind == "PPSW":
+            self.pps_writes.append((float(words[1]), int(words[2]), int(words[3], 16)))
+        elif kind == "STV":
+            # STV time address write met value expected
+            self.counter_visits.append({
+                "time": float(words[1]), "address": int(words[2], 16), "write": words[3] == "1",
+                "met": words[4] == "1", "value": int(words[5]), "expected": int(words[6])})
         elif kind in ("PPS", "STALL", "IFSTOP", "NOTE", "DRAIN",
                       "OVF", "TXCE", "XVAL", "RXREL", "BADCMD"):
             pass
         else:
             self.unparsed.append(" ".join(words))
+
+
+def expected_tail(expected, result):
+    """The entries that _expect has just added for ``result``."""
+    return [expected[copy.port][-1] for copy in result.copies]
+
+
+def counter_names():
+    """Counter names by address."""
+    names = {address: name for name, address in atw_case.GLOBAL_COUNTERS.items()}
+    for port in range(8):
+        for name, offset in atw_case.PORT_COUNTERS.items():
+            names[0x1000 + 0x100 * port + offset] = "%s[%d]" % (name, port)
+    return names
 
 
 def is_counter(address):
@@ -276,6 +328,10 @@ class Checker:
         self.window_frames = {}
         self.enable_frames = {}
         self.parity_sent = []
+        self.ignored_starts = []
+        self.config_frames = {}
+        self.config_slack = {}
+        self.config_taken = collections.Counter()
         self.telemetry = None
 
     def fail(self, text):
@@ -309,6 +365,8 @@ class Checker:
         self._resets()
         self._mdio()
         self._commits()
+        self._counter_meetings()
+        self._pps()
         return not self.failures
 
     @staticmethod
@@ -351,6 +409,16 @@ class Checker:
                 events.append((earlier[-1] if earlier else time, 2, None))
         events.sort(key=lambda event: (event[0], event[1] == 1))
         returns = self._clock_returns()
+
+        # egress configuration changes, each with the value before and after
+        egress_changes = []
+        values = {}
+        for time, kind, item in events:
+            if kind == 0 and item[0] in EGRESS_CONFIG:
+                name, convert = CONFIG_REGISTERS[item[0]]
+                before = values.get(name, getattr(SwitchConfig(), name))
+                values[name] = convert(item[1])
+                egress_changes.append((time, name, before, values[name]))
 
         expected = collections.defaultdict(list)
         for time, kind, item in events:
@@ -403,12 +471,34 @@ class Checker:
                 counters.update(model.refuse(port, wire, rx_er))
                 continue
             config.parity_dont_care = info["parity"]
+            near = [change for change in egress_changes
+                    if CONFIG_BAND_NS[0] <= time - change[0] <= CONFIG_BAND_NS[1]]
+            other = None
+            if near:
+                # the same frame under the other value of each change near it
+                alternative = copying.deepcopy(model)
+                for effect, name, before, after in near:
+                    setattr(alternative.config, name, after if time < effect else before)
+                other = alternative.receive(port, wire)
             result = model.receive(port, wire)
             config.parity_dont_care = False
             counters.update(result.counters)
             if window == "either" and result.copies:
                 self.window_frames[item] = (port, result.counters)
             self._expect(expected, item, info, time, result)
+            if other is not None and [copy.port for copy in other.copies] == \
+                    [copy.port for copy in result.copies]:
+                if any(a.data != b.data for a, b in zip(other.copies, result.copies)):
+                    for entry, copy in zip(expected_tail(expected, result), other.copies):
+                        entry["other"] = copy
+                    self.config_frames[item] = (result.counters, other.counters)
+                else:
+                    # the pins cannot show which value was taken, so each
+                    # counter may hold either count
+                    for name in set(result.counters) | set(other.counters):
+                        change = other.counters.get(name, 0) - result.counters.get(name, 0)
+                        low, high = self.config_slack.get(name, (0, 0))
+                        self.config_slack[name] = (low + min(change, 0), high + max(change, 0))
         return expected, counters
 
     @staticmethod
@@ -485,6 +575,16 @@ class Checker:
                 found = self._find(pending, order, actual["data"])
                 if found is None:
                     found = self._find(pending, range(len(pending)), actual["data"])
+                if found is None:
+                    # a frame near a configuration change may take either value
+                    for index, entry in enumerate(pending):
+                        other = entry.get("other")
+                        if other is not None and len(other.data) == len(actual["data"]) and \
+                                other.mismatch(actual["data"]) is None:
+                            entry["copy"] = other
+                            entry["took_other"] = True
+                            found = index
+                            break
                 if found is None:
                     closest = self._closest(pending, actual["data"])
                     self.fail("port %d: unexpected frame at %.1f ns, %d bytes%s"
@@ -568,6 +668,25 @@ class Checker:
 
     # -------------------------------------------------------------------------
     def _drops(self, expected, matched, counters):
+        # frames near a configuration change count under the value they took
+        for frame_id, (primary, other) in self.config_frames.items():
+            entries = [entry for port in range(8) for entry in expected[port] if entry["id"] == frame_id]
+            if any(entry.get("took_other") for entry in entries):
+                counters.subtract(primary)
+                counters.update(other)
+                self.config_taken["other"] += 1
+            else:
+                self.config_taken["own"] += 1
+        if self.config_frames:
+            self.notes.append("frames near a configuration change: %d took the value at their "
+                              "first byte, %d the other" % (self.config_taken["own"],
+                                                            self.config_taken["other"]))
+        needed = self.case["options"].get("meet_config")
+        if needed is not None and min(self.config_taken["own"], self.config_taken["other"]) < int(needed):
+            self.fail("frames near a configuration change took the value at their first byte %d times and "
+                      "the other %d times, the case needs %s of each"
+                      % (self.config_taken["own"], self.config_taken["other"], needed))
+
         allow_congestion = set(self.case["allow_congestion"])
         allow_drop = set(self.case["allow_drop"])
         self.congestion = collections.Counter()
@@ -679,6 +798,9 @@ class Checker:
                     "SKIP_SIZE", "RX_FRAMES", "RX_BYTES"):
                 continue
             want = counters.get(name, 0) & 0xFFFFFFFF
+            low, high = self.config_slack.get(name, (0, 0))
+            if low != high and want + low <= value <= want + high:
+                continue
             if value != want:
                 self.fail("counter %s is %d, model expects %d" % (name, value, want))
 
@@ -1151,6 +1273,19 @@ class Checker:
             self.fail("mdio: MDIO_CMD accesses do not pair with register requests")
             return
         frames = sorted(capture.mdio_frames, key=lambda frame: frame["start"])
+
+        # a start written while a frame runs is ignored and answered 0x0
+        taken = []
+        for start in starts:
+            running = [frame for frame in frames[:len(taken)]
+                       if start[0] < frame["end"] + MDIO_BUSY_TAIL_NS - MDIO_BUSY_BAND_NS]
+            if running:
+                self.ignored_starts.append(start)
+                self.notes.append("mdio: start 0x%08x at %.1f ns written while busy, ignored"
+                                  % (start[3], start[0]))
+            else:
+                taken.append(start)
+        starts = taken
         if len(frames) != len(starts):
             self.fail("mdio: %d starts written, %d frames on the buses" % (len(starts), len(frames)))
         for start, frame in zip(starts, frames):
@@ -1245,6 +1380,99 @@ class Checker:
             if most < int(needed):
                 self.fail("at most %d commands were read while a commit was due, the case needs %s"
                           % (most, needed))
+
+    # -------------------------------------------------------------------------
+    def _counter_meetings(self):
+        """Every counter access returns the events before its sweep visit
+        (the testbench fails a case on any other value). A case that names
+        accesses in meet_counters needs at least one of each whose visit cycle
+        took an event of its own counter, and one in meet_ignored_mdio needs
+        that many MDIO_CMD starts written while busy."""
+        visits = self.capture.counter_visits
+        wrong = [visit for visit in visits if not visit["write"] and visit["value"] != visit["expected"]]
+        for visit in wrong[:4]:
+            self.fail("counter 0x%04x read at %.1f ns returned %d, its events give %d"
+                      % (visit["address"], visit["time"], visit["value"], visit["expected"]))
+        self.meetings = collections.Counter()
+        for visit in visits:
+            if visit["met"]:
+                self.meetings[("clear" if visit["write"] else "read", visit["address"])] += 1
+        wanted = self.case["options"].get("meet_counters")
+        for item in (wanted.split(",") if wanted else []):
+            kind, name = item.split(":")
+            count = sum(self.meetings[(kind, atw_case.counter_address(choice))]
+                        for choice in name.split("|"))
+            self.notes.append("%s of %s in the cycle of its increment: %d times" % (kind, name, count))
+            if count == 0:
+                self.fail("no %s of %s met an increment in its visit cycle, the case needs one"
+                          % (kind, name))
+        needed = self.case["options"].get("meet_ignored_mdio")
+        if needed is not None and len(self.ignored_starts) < int(needed):
+            self.fail("%d MDIO_CMD starts written while busy, the case needs %s"
+                      % (len(self.ignored_starts), needed))
+
+    def _pps(self):
+        """PPS_NEXT and the time of day against the PPS edges. A write and an
+        edge in one cycle: the write takes effect, and the edge loads the value
+        held before the write and does not advance it."""
+        capture = self.capture
+        if not capture.pps_edges and not capture.pps_writes:
+            return
+        steps = sorted([(time, 0, (high, data)) for time, high, data in capture.pps_writes] +
+                       [(time, 1, None) for time in capture.pps_edges])
+        reads = sorted((time, address, data) for time, address, data, status in capture.reads
+                       if address in (PPS_NEXT_LO, PPS_NEXT_HI, TOD_LO) and status == 0)
+        requests = collections.defaultdict(list)
+        for time, address in capture.requests:
+            requests[address].append(time)
+        next_value = 0
+        loads = []
+        history = []
+        meetings = 0
+        index = 0
+        while index < len(steps):
+            time = steps[index][0]
+            cycle = [step for step in steps[index:] if abs(step[0] - time) < 1.0]
+            index += len(cycle)
+            writes = [item for _, kind, item in cycle if kind == 0]
+            edge = any(kind == 1 for _, kind, _ in cycle)
+            if edge:
+                loads.append((time, next_value + PPS_SYNC_NS))
+                if writes:
+                    meetings += 1
+            for high, data in writes:
+                next_value = (next_value & 0xFFFFFFFF) | (data << 32) if high else \
+                             (next_value & ~0xFFFFFFFF) | data
+            if edge and not writes:
+                next_value = (next_value + 1000000000) & (1 << 64) - 1
+            history.append((time, next_value))
+
+        # each read against the value of the cycle it samples
+        period = CORE_NS / (1.0 + 1.0e-6 * self.case.get("ref_ppm", 0.0))
+        for time, address, data in reads:
+            earlier = [request for request in requests[address] if request <= time]
+            if not earlier:
+                continue
+            sample = earlier[-1] + period
+            if address == TOD_LO:
+                done = [(load_time, value) for load_time, value in loads if load_time < sample + 1.0]
+                if not done:
+                    continue
+                load_time, value = done[-1]
+                want = (value + int(round((sample - load_time) / period)) * 10) & 0xFFFFFFFF
+            else:
+                held = [value for step_time, value in history if step_time < sample + 1.0]
+                value = held[-1] if held else 0
+                want = value >> 32 if address == PPS_NEXT_HI else value & 0xFFFFFFFF
+            if data != want:
+                self.fail("register 0x%04x read at %.1f ns returned 0x%08x, the PPS edges and "
+                          "writes give 0x%08x" % (address, time, data, want))
+        self.notes.append("PPS edges %d, PPS_NEXT writes %d, %d of them in the cycle of an edge"
+                          % (len(capture.pps_edges), len(capture.pps_writes), meetings))
+        needed = self.case["options"].get("meet_pps")
+        if needed is not None and meetings < int(needed):
+            self.fail("%d PPS_NEXT writes met a PPS edge in its cycle, the case needs %s"
+                      % (meetings, needed))
 
     # -------------------------------------------------------------------------
     def summary(self):

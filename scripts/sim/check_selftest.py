@@ -578,6 +578,32 @@ def main():
         handle.write(PARITY_CASE.replace("end\n", "option parity_cover 1\nend\n"))
     atw_case.Case(path).write(directory)
     problems += run_faults(directory, {"parity rows and lanes missed": (good, False)})
+
+    # counter accesses and a PPS_NEXT write that meet their events
+    path = os.path.join(directory, "meet.case")
+    with open(path, "w") as handle:
+        handle.write(CASE.replace("end\n", "option meet_counters read:TX_FRAMES[1],clear:TX_FRAMES[1]\n"
+                                            "option meet_pps 1\nend\n"))
+    atw_case.Case(path).write(directory)
+    base = [line for line in make_capture(case, directory) if not line.startswith("END")]
+    base = [line.replace("CTR TX_FRAMES[1] 3", "CTR TX_FRAMES[1] 2") for line in base]
+    read = "STV 7000.000 111c 0 1 1 1"
+    clear = "STV 7500.000 111c 1 1 0 1"
+    write = "PPSW 8000.000 0 10000000"
+    answer = "REG 8400.000 R 0058 10000000 0"
+    extra = [read, clear, write, "PPSE 8000.000", "REGREQ 8100.000 0058", answer]
+    good = base + extra + ["END 9000.000 0"]
+    faults = {
+        "meetings good": (good, True),
+        "counter read unmet": ([line.replace(read, "STV 7000.000 111c 0 0 1 1") for line in good], False),
+        "counter read value": ([line.replace(read, "STV 7000.000 111c 0 1 2 1") for line in good], False),
+        "cleared not counted": ([line.replace("CTR TX_FRAMES[1] 2", "CTR TX_FRAMES[1] 3") for line in good],
+                                False),
+        "PPS write a cycle late": ([line.replace(write, "PPSW 8010.000 0 10000000") for line in good], False),
+        "PPS_NEXT read wrong": ([line.replace(answer, "REG 8400.000 R 0058 4b9aca00 0") for line in good],
+                                False),
+    }
+    problems += run_faults(directory, faults)
     print("CHECKER SELFTEST %s" % ("PASS" if problems == 0 else "FAIL"))
     sys.exit(1 if problems else 0)
 

@@ -921,6 +921,141 @@ def short_suite():
 
 
 # =============================================================================
+#  Requests that meet, short suite
+# =============================================================================
+# The PPS pulse of each try comes this long after the try starts, one step
+# later at each try, so that the edges fall from two cycles before the write
+# to five after it. The edge reaches the time counter about 30 ns after the
+# pin, and the write takes effect about 210 ns after the try starts.
+PPS_TRIES = 16
+PPS_LEAD_NS = 160.0
+PPS_STEP_NS = 5.0
+
+
+def meet_registers():
+    case = Writer("top", "meet_registers")
+    clocks(case, 51)
+    case.add("boot")
+    case.comment("MDIO_CMD written while the master is busy is answered 0x0 and ignored")
+    first = mdio_command(0, "read", 1, 2)
+    case.add("reg write MDIO_CMD 0x%08x" % first)
+    case.add("reg write MDIO_CMD 0x%08x" % mdio_command(1, "write", 7, 31, 0x1234))
+    case.add("reg read MDIO_CMD expect 0x%08x" % first)
+    case.add("reg poll MDIO_CMD 0 0x80000000 60")
+    case.add("reg read MDIO_CMD expect 0x%08x" % (first & 0x7FFFFFFF))
+    case.add("reg read MDIO_DATA expect 0x%04x" % mdio_default(1, 2))
+    case.add("option meet_ignored_mdio 1")
+    case.comment("PPS_NEXT_LO written against a PPS edge, the edge a step later at each try")
+    for index in range(PPS_TRIES):
+        start = 60.0 + 6.0 * index
+        case.add("reg write PPS_NEXT_HI 1")
+        case.add("reg write PPS_NEXT_LO 0xf0000000")
+        case.add("at %.3f" % start)
+        case.add("pps at %.4f" % (start + (PPS_LEAD_NS + PPS_STEP_NS * index) / 1000.0))
+        case.add("reg write PPS_NEXT_LO 0x10000000")
+        case.add("reg read PPS_NEXT_LO mask 0")
+        case.add("reg read PPS_NEXT_HI mask 0")
+        case.add("reg read TOD_LO mask 0")
+    case.add("option meet_pps 1")
+    case.save()
+
+
+def port_counter(name, port):
+    offsets = {"RX_FRAMES": 0x00, "RX_BYTES": 0x04, "TX_FRAMES": 0x1C, "TX_BYTES": 0x20}
+    return 0x1000 + 0x100 * port + offsets[name]
+
+
+def meet_counters():
+    case = Writer("top", "meet_counters")
+    clocks(case, 52)
+    case.add("boot")
+    case.comment("the receiving ports are sinks, so that frames leave at the rate they arrive")
+    case.add("reg write SINK_MASK 0xaa")
+    case.add("go")
+    learn_all(case, 10)
+    for port in (0, 2, 4, 6):
+        case.add("burst %d count 1200 len 64 gap %d at 30 da %s sa %s"
+                 % (port, LINE_GAP_NS, mac(port + 1), mac(port)))
+    # One port counter takes an event about every 67 cycles at this rate,
+    # so each access meets one with a chance of about 1 in 67.
+    case.comment("reads and clears of port counters while they count")
+    watched = [("RX_FRAMES", 0), ("TX_FRAMES", 1), ("RX_BYTES", 2), ("TX_BYTES", 3),
+               ("RX_FRAMES", 4), ("TX_FRAMES", 5), ("RX_BYTES", 6), ("TX_BYTES", 7)]
+    case.add("at 32")
+    for index in range(180):
+        name, port = watched[index % len(watched)]
+        case.add("reg read 0x%04x mask 0" % port_counter(name, port))
+        case.add("reg write 0x%04x 0" % port_counter(name, port))
+    case.add("wait idle 4")
+    common_counters(case)
+    names = "|".join("%s[%d]" % item for item in watched)
+    case.add("option meet_counters read:%s,clear:%s" % (names, names))
+    case.save()
+
+
+def meet_drops():
+    case = Writer("top", "meet_drops")
+    clocks(case, 53)
+    case.add("fx3 depth 256")
+    case.add("fx3 packet 128")
+    telemetry_boot(case, period=2)
+    learn_all(case, 10)
+    # at this load the report builder keeps up, so no copy loses its reports
+    for port in range(8):
+        case.add("burst %d count 200 len 64..100 gap 300 at 30 da %s sa %s"
+                 % (port, mac(port ^ 1), mac(port)))
+    case.comment("the host holds off until the ordered buffer holds some hundred reports")
+    case.add("at 32")
+    case.add("drain off")
+    case.add("at 130")
+    case.comment("bridge reset: the flush counts one REPORT_DROP per core cycle while these run")
+    case.add("reg write CONTROL 8 nowait")
+    for _ in range(3):
+        case.add("reg read 0x0134 mask 0")
+        case.add("reg write 0x0134 0")
+        case.add("reg read 0x0124 mask 0")
+        case.add("reg write 0x0124 0")
+    case.add("drain on")
+    case.add("wait idle 4")
+    case.add("allow telemetry digest_drop")
+    case.add("expect counter REPORT_DROP 1 100000")
+    case.add("option meet_counters read:REPORT_DROP,clear:REPORT_DROP")
+    case.save()
+
+
+def meet_config():
+    case = Writer("top", "meet_config")
+    clocks(case, 54)
+    case.add("boot")
+    case.add("go")
+    learn_all(case, 10)
+    # the gap leaves room for a pushed record, so that no queue builds up
+    for port in (0, 2, 4, 6):
+        case.add("burst %d count 300 len 64..100 gap %d at 30 da %s sa %s"
+                 % (port, LINE_GAP_NS + 20 * BYTE_NS, mac(port + 1), mac(port)))
+    case.comment("egress configuration changed while frames are sent")
+    writes = [("SINK_MASK", 0xAA), ("HOP_LIMIT", 0), ("SWITCH_ID", 0x1234), ("MAX_FRAME", 100),
+              ("SINK_MASK", 0x22), ("HOP_LIMIT", 3), ("MAX_FRAME", 1654), ("SWITCH_ID", 0x0BEE),
+              ("SINK_MASK", 0x00), ("HOP_LIMIT", 8)]
+    for index in range(30):
+        name, value = writes[index % len(writes)]
+        case.add("at %.1f" % (35.0 + 7.0 * index))
+        case.add("reg write %s 0x%x" % (name, value))
+    case.add("wait idle 4")
+    common_counters(case)
+    case.add("counter SKIP_SIZE[*]")
+    case.add("option meet_config 1")
+    case.save()
+
+
+def meetings_suite():
+    meet_registers()
+    meet_counters()
+    meet_drops()
+    meet_config()
+
+
+# =============================================================================
 #  Telemetry, short suite
 # =============================================================================
 L2_TYPE = 0x88B6
@@ -1622,6 +1757,7 @@ def icarus_suite():
 
 def main():
     short_suite()
+    meetings_suite()
     telemetry_suite()
     host_free_suite()
     full_suite()

@@ -252,6 +252,15 @@ def run_checker_selftest():
                   process.stdout + process.stderr[-2000:])
 
 
+def run_latency_bounds(folder):
+    bounds = os.path.join(REPO, "tests", "cases", "latency", "register_map.bounds")
+    process = subprocess.run([sys.executable, os.path.join(REPO, "scripts", "sim", "reg_latency.py"),
+                              folder, "--bounds", bounds], capture_output=True, text=True, timeout=600)
+    lines = [line for line in process.stdout.splitlines() if line.startswith(("ok ", "FAIL", "reg_latency"))]
+    return Result("register_latency", process.returncode == 0 and "latency bounds met" in process.stdout,
+                  "\n".join(lines) + process.stderr[-2000:])
+
+
 def suite_short(args):
     results = [run_checker_selftest()]
     report(results[-1])
@@ -274,6 +283,11 @@ def suite_short(args):
         simulator = [build_verilator("top", "atw_tb_top", FAST_FILES, ["ATW_TB_GRAY_BIND"])]
         jobs += [(run_top_case, simulator, path, "short", args.wall) for path in fast_cases]
     results += parallel(jobs)
+
+    # the measured register latencies against the Register Map's bounds
+    if not args.only:
+        results.append(run_latency_bounds(os.path.join(BUILD, "runs", "short")))
+        report(results[-1])
 
     bridge_cases = cases("bridge")
     if bridge_cases and not args.only:

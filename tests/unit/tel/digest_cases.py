@@ -19,7 +19,7 @@ GENERATOR = "digest_cases.py"
 SWITCH_ID = 0x0A0B
 
 OP_EVENT, OP_WAIT, OP_IDLE, OP_AGED, OP_AT_REF, OP_PKT_RST, OP_MODEL = 1, 2, 3, 4, 5, 6, 7
-OP_CONFIG, OP_PERSIST = 8, 9
+OP_CONFIG, OP_PERSIST, OP_DUE = 8, 9, 10
 MODEL_SWEEP = 1
 
 COUNTERS = ("DIGEST_EVENTS", "REPORT_DIGEST", "REPORT_SUPPRESSED", "FLOW_NEW",
@@ -39,6 +39,10 @@ ROOM_LAG = 5
 # cases that must meet a full queue with an offer and no verdict at least
 # this often
 HELD_FULL = {"tagfull": 50}
+# cases that must meet a timer rotation with an insert in one pkt_clk cycle
+ROTATION_MEETS = {"rotmeet": 1}
+# core cycles from an insert in the rotation cycle to its rotate pulse
+MEET_PULSE = 64
 
 
 # =============================================================================
@@ -469,6 +473,27 @@ def case_tagfull(rng):
     return stim
 
 
+def case_rotmeet(rng):
+    """New flows back to back across the timer rotation, so that one of them
+    inserts in the rotation cycle. After the next rotation every flow moves
+    to another path and back: a key inserted before the rotation has been
+    cleared by then and is reported, one inserted after it is suppressed."""
+    stim = Stimulus("rotmeet", interval=3000)
+    flows = [Flow(rng.getrandbits(32), rng.randrange(8), rng.randrange(8),
+                  [random_path(rng, 2), random_path(rng, 3)], 5000) for _ in range(120)]
+    stim.op(OP_DUE, 40)
+    for flow in flows:
+        stim.flow_event(flow, 0)
+    stim.op(OP_IDLE)
+    stim.op(OP_DUE, 0)
+    stim.op(OP_WAIT, 200)
+    for flow in flows:
+        stim.flow_event(flow, 1, gap=2)
+        stim.flow_event(flow, 0, gap=2)
+    stim.op(OP_IDLE)
+    return stim
+
+
 CASES = {
     "random": case_random,
     "hazard": case_hazard,
@@ -480,6 +505,7 @@ CASES = {
     "noroom": case_noroom,
     "pktreset": case_pktreset,
     "tagfull": case_tagfull,
+    "rotmeet": case_rotmeet,
 }
 
 
@@ -579,6 +605,7 @@ def check(name, directory):
     pulses = []
     resets = []
     idles = []
+    meetings = []
     for words in log:
         kind = words[0]
         if kind == "ERR":
@@ -595,6 +622,8 @@ def check(name, directory):
             resets.append((int(words[1]), int(words[2])))
         elif kind == "I":
             idles.append(int(words[1]))
+        elif kind == "M":
+            meetings.append((int(words[1]), int(words[2]), int(words[3])))
         elif kind == "END":
             end = int(words[1])
 
@@ -664,6 +693,30 @@ def check(name, directory):
         return epoch, True
 
     rotations = [pulse[0] for pulse in pulses if pulse[8]]
+
+    # A timer rotation in the cycle of an insert takes effect after that
+    # event and before the next, so its pulse is held back from the readings
+    # and applied right after the event.
+    reserved = {}
+    for meet_cycle, ordinal, _ in meetings:
+        later = [pulse for pulse, pulse_cycle in enumerate(rotations)
+                 if meet_cycle - SLACK <= pulse_cycle <= meet_cycle + MEET_PULSE]
+        if later:
+            reserved[later[0]] = ordinal
+        else:
+            misses.add("timer rotation on the insert of event %d at cycle %d has no rotate pulse"
+                       % (ordinal, meet_cycle))
+    if name in ROTATION_MEETS:
+        misses.check(len(meetings) >= ROTATION_MEETS[name],
+                     "%d timer rotations met an insert, the case needs %d"
+                     % (len(meetings), ROTATION_MEETS[name]))
+
+    def apply_reserved(number):
+        for pulse, ordinal in reserved.items():
+            if ordinal == number:
+                for candidate in candidates:
+                    candidate.used.add(pulse)
+                    candidate.unit.interval_end()
     candidates = [Candidate(tm.TelemetryUnit())]
     current_epoch = 0
     epoch_start = [0] + [window[1] for window in windows]
@@ -714,7 +767,7 @@ def check(name, directory):
             for candidate in candidates:
                 options = [candidate]
                 for pulse, pulse_cycle in enumerate(rotations):
-                    if pulse in candidate.used or pulse_cycle < epoch_start[epoch]:
+                    if pulse in candidate.used or pulse in reserved or pulse_cycle < epoch_start[epoch]:
                         continue
                     if pulse_cycle < cycle - SLACK:
                         for option in options:
@@ -762,6 +815,7 @@ def check(name, directory):
                              "event %d in flight at the pkt reset released with %s"
                              % (index, first_miss))
             candidates = candidates[:1]
+            apply_reserved(number)
             continue
         checked += 1
         if survivors:
@@ -772,6 +826,7 @@ def check(name, directory):
                        "bin, new, noentry %s, got %s" % (index, cycle, flow_hash, port,
                                                          latency, want, got))
             candidates = candidates[:1]
+        apply_reserved(number)
     take_snapshots(len(accepted))
 
     # rotate pulses that no reading explains
@@ -812,6 +867,9 @@ def check(name, directory):
     summary = ("%d offered, %d accepted, %d verdicts checked, %d in flight at a reset, "
                "queue peak %d, held full %d" % (
                    len(events), len(accepted), checked, uncertain, queue.peak(), held))
+    if meetings:
+        summary += ", timer rotation on the insert of event %s" % " ".join(
+            str(ordinal) for _, ordinal, _ in meetings)
     return misses, summary
 
 

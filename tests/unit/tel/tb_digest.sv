@@ -86,6 +86,7 @@ module tb_digest;
     localparam [3:0] OP_MODEL   = 4'd7;
     localparam [3:0] OP_CONFIG  = 4'd8;
     localparam [3:0] OP_PERSIST = 4'd9;
+    localparam [3:0] OP_DUE     = 4'd10;
 
     reg [3:0]  op      [0:MAX_LINES-1];
     reg [31:0] arg_a   [0:MAX_LINES-1];
@@ -207,6 +208,28 @@ module tb_digest;
     end
 
     // =========================================================================
+    //  Timer rotation against an insert
+    // =========================================================================
+    // The k-th event result of the digest stage belongs to the k-th event
+    // accepted since the last pkt_clk reset. An insert in the cycle of a
+    // timer rotation is logged with the number of its event, which counts
+    // the result of the event ahead of it, still in the output register.
+    integer event_results = 0;
+
+    always @(posedge pkt_clk) begin
+        if (rst_pkt)
+            event_results <= 0;
+        else begin
+            if (dut.u_digest.insert && dut.u_digest.rotate_timer)
+                $fdisplay(log_file, "M %0d %0d %0d", cycle,
+                          event_results + (dut.u_digest.res_push && dut.u_digest.res_data[17]),
+                          dut.u_digest.rotate_count);
+            if (dut.u_digest.res_push && dut.u_digest.res_data[17])
+                event_results <= event_results + 1;
+        end
+    end
+
+    // =========================================================================
     //  Command sequencer
     // =========================================================================
     integer pc = 0;
@@ -316,6 +339,12 @@ module tb_digest;
                 end
                 OP_AT_REF: begin
                     if (cycle >= reference + arg_a[pc])
+                        pc <= pc + 1;
+                end
+                OP_DUE: begin
+                    // until the Bloom timer is this many pkt_clk cycles from due
+                    if (dut.u_digest.interval_due ||
+                        dut.u_digest.interval_count + arg_a[pc] >= cfg_bloom_interval)
                         pc <= pc + 1;
                 end
                 OP_PKT_RST: begin

@@ -60,6 +60,38 @@ sim_resets() {
 step sim_resets sim_resets
 
 # =============================================================================
+#  Register accesses that meet counter, PPS and MDIO events
+# =============================================================================
+build_regs_meet() {
+    iverilog -g2012 -Wall -Wno-timescale -I"$ROOT/rtl/common" -o "$OUT/tb_atw_regs_meet.vvp" \
+        "$ROOT/tests/unit/top/tb_atw_regs_meet.v" \
+        "$ROOT/rtl/top/atw_regs.v" \
+        "$ROOT/rtl/top/atw_stats.v" \
+        "$ROOT/rtl/top/atw_time.v" \
+        "$ROOT/rtl/top/atw_mdio.v" \
+        "$ROOT/rtl/common/atw_sync_bits.v" \
+        "$ROOT/tb/prims/CCU2C.v"
+}
+
+sim_regs_meet() {
+    build_regs_meet || return 1
+    (cd "$OUT" && vvp -n tb_atw_regs_meet.vvp) | tee "$OUT/tb_atw_regs_meet.out"
+    grep -q '^[0-9]* passed, 0 failed$' "$OUT/tb_atw_regs_meet.out" && ! grep -q FAIL "$OUT/tb_atw_regs_meet.out"
+}
+
+# Every event one cycle late: the meetings are missed, and the bench must
+# say so.
+sim_regs_meet_missed() {
+    (cd "$OUT" && vvp -n tb_atw_regs_meet.vvp +event_shift=1) > "$OUT/tb_atw_regs_meet_missed.out"
+    grep -q 'FAIL.*event in the visit cycle' "$OUT/tb_atw_regs_meet_missed.out" &&
+        grep -q 'FAIL.*PPS edge at the intended cycle' "$OUT/tb_atw_regs_meet_missed.out" ||
+        { echo "the bench passed meetings that did not take place"; return 1; }
+}
+
+step sim_regs_meet sim_regs_meet
+step sim_regs_meet_missed sim_regs_meet_missed
+
+# =============================================================================
 #  Clock testbench on the PLL model
 # =============================================================================
 sim_clocks() {

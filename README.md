@@ -102,9 +102,9 @@ the commit whose RTL they were run on.
 | Idle 64-byte latency | under 2 us | met, 1,571 to 1,691 ns pin to pin (1,546 to 1,682 ns before the RX FIFO transfers, 70a3223) | full-rate suite, 35008f6 |
 | Hop latency against the pin-to-pin time | within one core clock (10 ns) | met in simulation over every record of the short suite (-5.0 to +5.0 ns); **not met for a strip at a sink port that starts late while other ports read (up to 200 ns early, known issue 19)**; on the device it rests on the count paths (known issue 3) | short suite, c8646b9; `runs/sim-tx-phase.rst`, `runs/tx-count-path.rst` |
 | Frames lost to a core_clk reset | counted | met, counted in ING_RESET from the RX FIFO commit to the class queues, 3,197 committed frames not delivered and 3,197 counted in reset_core_inflight (ING_RESET 64, 42 of them from the RX FIFOs). A copy refused at the reset edge keeps its CONG_DROP count (buffer bench reset_cong) | short suite and unit benches, c456c7e |
-| Short top-level suite | all pass | 55 passed, 0 failed, known failures list empty; a case also fails on any RTL check report in its log | `run_suite.py --suite short`, df2fa91 (444 s with five jobs) and ed90910; release run (sim-strict), 99739d9 |
-| Unit benches | all pass | all pass: every bench of every block, the receive bench 16 of 16 with the transfer checks and xferbad failing as it must, the telemetry benches 26 of 26, the TX bench's 6.5 ns count delay case failing its budget check as it must, the receive path's netlist crossing check, the statistics proof by induction and the read arbiter's proof by k-induction | `make unit`, df2fa91 |
-| Flow checker tests | all pass | 141 passed in the release run of 99739d9 (the reset copies and region split on a small design among them), 130 on e59a09c (the global order on a design of sixteen global nets, the timing check with its unrouted-global cases, the crossing check, the I/O budget check, the floorplan report, the EBR half-order check and the release runner among them), and the document markup | `make flow-test`, e59a09c; release run, 99739d9 |
+| Short top-level suite | all pass | 60 passed, 0 failed on 7f165e9 (the 55, the four meet cases and the register latency check; 812 s with four jobs, every one of 1,709 counter accesses equal to the testbench's count); 55 passed, 0 failed, known failures list empty; a case also fails on any RTL check report in its log | `run_suite.py --suite short`, 7f165e9; df2fa91 (444 s with five jobs) and ed90910; release run (sim-strict), 99739d9 |
+| Unit benches | all pass | all pass on 7f165e9 with the register meeting bench (303 checks, fails with every event a cycle late) and the telemetry benches 27 of 27 (`make unit`, 1,005 s); before it: every bench of every block, the receive bench 16 of 16 with the transfer checks and xferbad failing as it must, the telemetry benches 26 of 26, the TX bench's 6.5 ns count delay case failing its budget check as it must, the receive path's netlist crossing check, the statistics proof by induction and the read arbiter's proof by k-induction | `make unit`, df2fa91 |
+| Flow checker tests | all pass | 150 passed on 37cad4e (the floorplan report's reset blocks and the register latency check added), 141 passed in the release run of 99739d9 (the reset copies and region split on a small design among them), 130 on e59a09c (the global order on a design of sixteen global nets, the timing check with its unrouted-global cases, the crossing check, the I/O budget check, the floorplan report, the EBR half-order check and the release runner among them), and the document markup | `make flow-test`, e59a09c; release run, 99739d9 |
 | CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 704 s of wall time, beside four nextpnr runs; planted faults 15 caught, M006 equivalent | `.ci/run` from a fresh clone of 0d27e59 with an empty HOME (`runs/ci.rst` section 15) |
 | Line coverage of the RTL | 90 % | met, 98.0 % (4,865 of 4,963 lines) over the top-level cases, the MDIO master at 100 % | release run, 70a3223; 98.0 % again in the release run of 99739d9 |
 | Four-state run (Icarus) | no unknown control output | met | release run, 70a3223 |
@@ -464,19 +464,31 @@ Each entry gives the reason. Numbers refer to this list only.
     chapter, section 3.2).
     Strips of four or more records at a port that reads alone were not
     simulated.
-20. **Interface findings left open** (`doc/interface.rst`). export_stalled is left unconnected at the top, so the host cannot see the
-    export timeout. A write of MDIO_CMD while the MDIO master is busy is
-    ignored and answered 0x0. In pll_b_unlock, commands posted during the
-    FX3 restart were executed after the host had stopped waiting for them. A
-    core_clk reset loses the report being written and the copies in the
-    capture units without a count or a visible gap, since numbering restarts
-    with the restart flag. A host that sends bad commands back to back holds
-    off reports as well as the commit (known issue 9). No check compares the
-    measured register latencies with the Register Map's bounds, and these
-    meetings are not exercised by a case: a counter read or clear in the
-    cycle of its increment, a timer Bloom rotation on an insert, a PPS_NEXT
-    write against a PPS edge, an MDIO_CMD write while busy and configuration
-    writes during traffic.
+20. **Interface findings left open** (`doc/interface.rst`). export_stalled
+    is left unconnected at the top, so the host cannot see the export
+    timeout. In pll_b_unlock, commands posted during the FX3 restart were
+    executed after the host had stopped waiting for them. A core_clk reset
+    loses the report being written and the copies in the capture units
+    without a count or a visible gap, since numbering restarts with the
+    restart flag. A host that sends bad commands back to back holds off
+    reports as well as the commit (known issue 9). The meetings of counter
+    reads and clears with an increment, a timer Bloom rotation with an
+    insert, a PPS_NEXT write with a PPS edge, an MDIO_CMD write while busy
+    (ignored and answered 0x0) and egress configuration writes during
+    traffic have cases since 7f165e9 (register bench
+    `tests/unit/top/tb_atw_regs_meet.v`, digest bench case rotmeet,
+    meet_registers, meet_counters, meet_drops and meet_config), and
+    `scripts/sim/reg_latency.py --bounds` holds the bus latencies to the
+    Register Map's bounds at the end of the short suite (fails with
+    `tests/cases/latency/tight.bounds`). An insert rotation and a timer
+    rotation on one event are not forced, no top-level access meets a
+    DIGEST_DROP increment, and configuration other than SWITCH_ID,
+    HOP_LIMIT, SINK_MASK and MAX_FRAME is not changed during traffic by any
+    case. meet_counters and the PPS tries of meet_registers rely on the case
+    timing, so a pipeline change can make them fail until they are retimed.
+    An edge between the writes of PPS_NEXT_LO and PPS_NEXT_HI advances the
+    half written first, which the Interface document gives as a rule for the
+    host and the Register Map does not mention.
 21. **Floorplan observations.** On seed 1 of the release run of 99739d9
     the receive MACs sit 29 to 43 rows from their RXC pins, so their rx_clk
     paths cross much of the device, and 31 of the 32 RX FIFO EBRs are in the

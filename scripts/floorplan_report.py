@@ -306,6 +306,7 @@ def read_global_order(log_path):
 # writes the regions beside the log. A placement with copies but without the
 # file, or with a copy off the site that the file gives, is refused, so that
 # the global table never calls an emptied net loaded.
+SPAN = re.compile(r"X(\d+)-(\d+) Y(\d+)-(\d+)$")
 SPLIT_HEADER = "reset\tregion\tcopy\tsite\tloads\ttiles\tspan\treach (tiles)"
 
 
@@ -331,8 +332,12 @@ def read_reset_split(log_path, cells):
         placed = f"X{cell['x']}/Y{cell['y']}/{cell['site']}"
         if placed != site:
             fail(f"{path}: copy {copy} of {reset} is at {placed} in the placement, {site} in the file")
+        span = SPAN.match(fields[6])
+        if not span:
+            fail(f"{path}: unparsed span {fields[6]!r} of copy {copy}")
         split[reset].append({"copy": copy, "x": cell["x"], "y": cell["y"], "loads": int(fields[4]),
-                             "tiles": int(fields[5]), "span": fields[6], "reach": int(fields[7])})
+                             "tiles": int(fields[5]), "span": tuple(map(int, span.groups())),
+                             "reach": int(fields[7])})
     if copies:
         fail(f"{path} has no region for the copies {sorted(copies)[:4]}")
     if not split:
@@ -341,10 +346,7 @@ def read_reset_split(log_path, cells):
 
 
 def inside(region):
-    match = re.match(r"X(\d+)-(\d+) Y(\d+)-(\d+)$", region["span"])
-    if not match:
-        return False
-    x0, x1, y0, y1 = map(int, match.groups())
+    x0, x1, y0, y1 = region["span"]
     return x0 <= region["x"] <= x1 and y0 <= region["y"] <= y1
 
 

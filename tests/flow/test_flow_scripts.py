@@ -429,3 +429,9 @@ def test_floorplan_report_unknown_loads_kind(tmp_path):
     write(tmp_path, "global_order.tsv", FLOORPLAN_ORDER.replace("1\t1\tfabric", "1\t1\tnone"))
     result = floorplan_split(tmp_path, floorplan_dump(), None)
     assert result.returncode == 1 and "loads 'none' in the assignment" in result.stderr
+
+
+def test_floorplan_report_unparsed_span(tmp_path):
+    bad = FLOORPLAN_SPLIT.replace("X61-124 Y2-50", "X61-124")
+    result = floorplan_split(tmp_path, floorplan_dump() + FLOORPLAN_COPIES, bad)
+    assert result.returncode == 1 and "unparsed span 'X61-124'" in result.stderr

@@ -357,7 +357,11 @@ Each entry gives the reason. Numbers refer to this list only.
     before to 150 ns after a change of its port's PORT_ENABLE bit may be
     taken or refused; with the acknowledge of tel_reset_rx's disabling
     write moved 5.8 us earlier in its capture the checker failed as it
-    must. reset_pkt and reset_core poll FREE_CELLS for the end of the
+    must. Since 7f165e9 a frame whose first byte comes from 4,000 ns before
+    to 100 ns after the acknowledge of a write to SWITCH_ID, HOP_LIMIT,
+    SINK_MASK or MAX_FRAME may take the old or the new value
+    (`scripts/sim/atw_check.py`, CONFIG_BAND_NS), a band taken from the
+    rewrite's pipeline and not derived in the specification. reset_pkt and reset_core poll FREE_CELLS for the end of the
     free-list rebuild (at least 1,024 free cells) rather than an empty
     buffer, which the frames of their first bursts can keep from happening.
     Both cases, and tel_reset_rx, failed on ad8ce8f before these changes,

@@ -360,8 +360,8 @@ Each entry gives the reason. Numbers refer to this list only.
     must. Since 7f165e9 a frame whose first byte comes from 4,000 ns before
     to 100 ns after the acknowledge of a write to SWITCH_ID, HOP_LIMIT,
     SINK_MASK or MAX_FRAME may take the old or the new value
-    (`scripts/sim/atw_check.py`, CONFIG_BAND_NS), a band taken from the
-    rewrite's pipeline and not derived in the specification. reset_pkt and reset_core poll FREE_CELLS for the end of the
+    (`scripts/sim/atw_check.py`, CONFIG_BAND_NS), a band set in the checker
+    and not derived in the specification. reset_pkt and reset_core poll FREE_CELLS for the end of the
     free-list rebuild (at least 1,024 free cells) rather than an empty
     buffer, which the frames of their first bursts can keep from happening.
     Both cases, and tel_reset_rx, failed on ad8ce8f before these changes,

@@ -141,8 +141,9 @@ Commit        00     PKTEND# alone on one edge
 ============  =====  =========================================================
 
 fx3_a is stable for at least one edge before the first strobe that uses it,
-so a change of socket costs one cycle. SLCS# is asserted whenever the port is
-out of reset. The FX3 model of the top-level and bridge testbenches checks at
+so a change of socket costs one cycle. SLCS# is deasserted while por_bridge or
+bridge_resync holds the whole port in reset, and asserted otherwise, in a
+rst_bridge hold too. The FX3 model of the top-level and bridge testbenches checks at
 every edge that fx3_a is stable before its strobe, that no write meets an
 enabled FX3 output, that DQ turns around through an idle edge, that no socket
 is written full or read empty, and the setup and hold figures.
@@ -346,7 +347,7 @@ C1     31:0   Write data, ignored for a read
 R0     31:28  Response marker, 0xD
 R0     27:24  Status
 R0     23:16  Tag of the command
-R0     15:0   Address of the command
+R0     15:0   Address of the command as sent, bits 1:0 included
 R1     31:0   Read data, zero for a write and for any nonzero status
 =====  =====  ===============================================================
 

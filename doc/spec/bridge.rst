@@ -44,8 +44,9 @@ Pin             Width  Dir  Use
 fx3_pclk        1      in   IFCLK, 100 MHz from the FX3, reference of PLL B
 fx3_dq          32     io   Data, driven by the FPGA except while SLOE# is
                             asserted
-fx3_slcs_n      1      out  Chip select, asserted whenever the port is out of
-                            reset
+fx3_slcs_n      1      out  Chip select, deasserted while por_bridge or
+                            bridge_resync holds the whole port in reset,
+                            asserted otherwise, in a rst_bridge hold too
 fx3_slwr_n      1      out  Write strobe
 fx3_slrd_n      1      out  Read strobe
 fx3_sloe_n      1      out  FX3 output enable for DQ
@@ -181,7 +182,7 @@ Word     Bits     Field
 0        31:28    Marker, 0xD
 0        27:24    Status
 0        23:16    Tag of the command
-0        15:0     Address of the command
+0        15:0     Address of the command as sent, bits 1:0 included
 1        31:0     Read data. Zero for a write and for any nonzero status
 =======  =======  =============================================================
 

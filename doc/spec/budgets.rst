@@ -384,7 +384,8 @@ clock or reset tree but never its insertion delay.
 12.2 MDIO
 ^^^^^^^^^
 
-atw_mdio drives MDC with a half period of 20 core cycles (200 ns, 2.5 MHz).
+atw_mdio drives MDC with a half period of 21 core cycles (210 ns, a 420 ns
+period).
 It changes MDIO at the core edge that lowers MDC, and the PHY samples it at
 the rising edge. Read data is taken at the core edge that raises MDC, one MDC
 period after the rising edge that made the PHY drive it. The PHY figures are
@@ -396,9 +397,9 @@ delays of mdc, mdio and its output enable come from the routed design.
 ===============  ===========================================================
 Check            Margin
 ===============  ===========================================================
-Output setup     200 - (latest MDIO at the pin - earliest MDC at the pin) - 10
-Output hold      200 - (latest MDC at the pin - earliest MDIO at the pin) - 10
-Read setup       400 - (MDC out + 2 x 0.5 + 300 + pad + route to the register)
+Output setup     210 - (latest MDIO at the pin - earliest MDC at the pin) - 10
+Output hold      210 - (latest MDC at the pin - earliest MDIO at the pin) - 10
+Read setup       420 - (MDC out + 2 x 0.5 + 300 + pad + route to the register)
 ===============  ===========================================================
 
 Each margin is above 85 ns, so the check guards only against a broken route.

@@ -108,7 +108,8 @@ never walks past the last cell.
 Parity is generated per byte on the way in (even parity, so the parity bit is
 the XOR of the byte). A cfg_parity_inject pulse inverts the parity bit of
 byte 0 in the first stored word that is on the ingress bus in the cycle of the
-pulse or later. The reader flags that word on eg_perr and passes its data
+pulse or later. Pulses before the same stored word mark that word once. The
+reader flags that word on eg_perr and passes its data
 unchanged.
 
 The store address of a word is {cell, word in cell}, 13 bits, and address
@@ -502,6 +503,10 @@ full length and an inverted FCS, as a frame with a buffer parity error does.
 It ends without TX_ER, so it is counted in PARITY_ERR and not in TX_CUT. Its
 poisoned words carry whatever the read port last returned to that group of
 four readers, which is often an earlier word of the same frame.
+
+Such a copy is reported from the words as read, so its reports can carry a
+wrong key, and its record has flag bit 1 only when a poisoned word came
+before the record was built.
 
 Frames dropped by a flush are counted on ev_ing_notready when their result
 has lk_notready set and on ev_ing_nocell otherwise. Copies removed from the

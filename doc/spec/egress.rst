@@ -490,7 +490,8 @@ Port       Frame                                Action                       Eve
 =========  ===================================  ===========================  ===================
 Transit    No shim, HOP_LIMIT not 0, length     Insert header and record at  ev_rec_pushed
            + 20 within MAX_FRAME                O (20 bytes)
-Transit    No shim, length + 20 over MAX_FRAME  Unchanged                    ev_skip_size
+Transit    No shim, HOP_LIMIT not 0, length     Unchanged                    ev_skip_size
+           + 20 over MAX_FRAME
 Transit    No shim, HOP_LIMIT 0                 Unchanged                    none
 Transit    Good shim, hop count below its       Hop count + 1, record at     ev_rec_pushed
            limit, length + 16 within MAX_FRAME  O + 4 (16 bytes)

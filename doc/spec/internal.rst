@@ -110,6 +110,9 @@ tod_aligned      1      The time of day has been loaded at a PPS edge since
                         the last core reset
 ===============  =====  =====================================================
 
+cycle_count, the time of day and PPS_NEXT run on through a reset of core_clk
+alone, and only por_core clears them.
+
 Timestamps
 ~~~~~~~~~~
 

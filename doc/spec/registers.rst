@@ -6,7 +6,8 @@ over the bridge with the register command of the Bridge section. Bits not
 listed read as zero and ignore writes. Configuration registers keep their
 values through a reset of any single domain and return to their defaults only
 at power-up or after a loss of PLL A lock. A read of an address not listed
-returns status 1 and data zero, and a write to it changes nothing.
+returns status 1 and data zero, and a write to it changes nothing. A read
+of a WO register returns status 0 and data zero.
 
 Control and Configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -51,7 +52,12 @@ Address  Name               Mode  Default     Contents
                                               overflowed (never expected),
                                               [15:8] RX clock present per port
 0x0050   TOD_LO             RO    -           Time of day [31:0]. A read
-                                              latches TOD_HI
+                                              latches TOD_HI. CYCLE, the time
+                                              of day and PPS_NEXT run on
+                                              through a reset of core_clk
+                                              alone and are cleared only at
+                                              power-up and after a loss of
+                                              PLL A lock
 0x0054   TOD_HI             RO    -           Time of day [63:32], as latched
 0x0058   PPS_NEXT_LO        RW    0           [31:0] of the time of day loaded
                                               at the next PPS edge
@@ -61,7 +67,9 @@ Address  Name               Mode  Default     Contents
 0x0064   FREE_CELLS         RO    1536        Free buffer cells
 0x0068   ERR_INJECT         WO    0           [0] invert the parity bit of byte
                                               0 of the next word written to
-                                              the shared buffer
+                                              the shared buffer. Pulses before
+                                              the same stored word mark that
+                                              word once
 0x0070   MDIO_CMD           RW    0           [31] start, reads 1 while busy,
                                               [30] bus (0 left, 1 right),
                                               [29:28] op (01 write, 10 read),
@@ -96,7 +104,7 @@ at core_clk / 42 (a 420 ns period, 21 cycles high and 21 low), which stays
 above the 400 ns minimum with the reference 50 ppm fast. After the last
 rising edge MDC stays high, and a write keeps driving MDIO, for a half
 period before MDC falls and the frame ends. Bit 31 reads 1 from the write
-until that fall, and bits 30:0 read back as written. MDIO_DATA is valid while bit 31 reads 0 and holds
+until that fall, and bits 30:28 and 25:0 read back as written. MDIO_DATA is valid while bit 31 reads 0 and holds
 the data of the last read. The host must wait for bit 31 to clear before it
 writes MDIO_CMD again. MDC of the other bus stays low, and its MDIO is not
 driven.
@@ -123,7 +131,8 @@ by the PHY
 Counters
 ~~~~~~~~
 
-Every counter is 32 bits and wraps. Counters are held in one EBR and updated
+Every counter is 32 bits and wraps. Every counter reads zero after power-up
+and after a loss of PLL A lock. Counters are held in one EBR and updated
 by a sweep that visits each of the 189 counters once every 189 core cycles. A
 counter access waits for the counter's next visit after the request and
 returns every event up to the cycle before that visit, and reg_ack follows

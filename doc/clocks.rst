@@ -459,11 +459,13 @@ must meet, or the rule that makes it safe, as its unit chapter states it.
 nextpnr applies no bound between clocks, but it prints a critical path report
 for every pair of clocks, from which the release run reads the routed delays.
 The two grant phase counts of each egress port are read per net from the
-routed report instead, because their bounds are tighter than the longest
-path of the pair. ``scripts/check_crossings.py`` compares the delays of
-every pair with their bounds on every seed of ``make pnr``, and every seed
-that finished routing in runs 27 to 30 keeps its crossings within their
-bounds (``runs/pnr-full-30.rst``).
+routed report instead, and so are the Gray pointers from core_clk into
+pkt_clk, because their bounds are tighter than the longest path of the pair.
+``scripts/check_crossings.py`` compares the delays of every pair and of
+those pointers with their bounds on every seed of ``make pnr``. Every seed
+that finished routing in runs 27 to 30 keeps the longest path of every pair
+within its bound, 12 ns into pkt_clk (``runs/pnr-full-30.rst``). The
+pointers have not yet been read per net from a routed run.
 
 ``scripts/check_cdc.py`` shows that the table below lists every crossing of
 the synthesized netlist. It traces the clock pin of every flip-flop, IOLOGIC
@@ -510,7 +512,7 @@ Port disable                                core_clk        rx_clk          atw_
 por_core, rst_core                          core_clk        rx_clk          atw_reset_sync                    Asynchronous assertion
 rst_core to the MAC                         core_clk        rx_clk          Reset synchronizer, two flops     Level
 **Lookup**
-Lookup request, 132 bits                    core_clk        pkt_clk         atw_async_fifo, 16 x 132          12 ns
+Lookup request, 132 bits                    core_clk        pkt_clk         atw_async_fifo, 16 x 132          Gray pointers 7.5 ns, RAM data 12 ns
 Lookup result, 8 bits                       pkt_clk         core_clk        atw_async_fifo, 16 x 8            7.5 ns
 cfg_fdb_age                                 core_clk        pkt_clk         atw_sync_bits, quasi-static       12 ns
 Aged count, 8 bits                          pkt_clk         core_clk        atw_sync_bits, Gray code          7.5 ns
@@ -518,7 +520,8 @@ rst_core                                    core_clk        pkt_clk         atw_
 rst_pkt                                     pkt_clk         core_clk        atw_reset_sync, epoch step        7.5 ns
 **Buffer**
 Allocated cells, 11 bits                    pkt_clk         core_clk        atw_async_fifo, 16 entries        Gray pointers, below 7.5 ns
-Release messages, 35 bits                   core_clk        pkt_clk         atw_async_fifo, 16 entries        Gray pointers, below 12 ns
+Release messages, 35 bits                   core_clk        pkt_clk         atw_async_fifo, 16 entries        Gray pointers, below 7.5 ns, RAM data
+                                                                                                              below 12 ns
 Released cell count, 12 bits                pkt_clk         core_clk        atw_sync_bits, Gray count         One step per pkt_clk cycle, below
                                                                                                               7.5 ns
 pkt_ready                                   pkt_clk         core_clk        atw_sync_bits                     Level, held for the rebuild
@@ -548,7 +551,7 @@ rst_tx level                                tx_clk          core_clk        atw_
 rst_core level                              core_clk        tx_clk          atw_sync_bits                     Level
 rst_tx assertion                            async           tx_clk          atw_sync_bits                     Level
 **Flow telemetry**
-Digest events, 102 bits                     core_clk        pkt_clk         atw_async_fifo, 16 entries        12 ns
+Digest events, 102 bits                     core_clk        pkt_clk         atw_async_fifo, 32 entries        Gray pointers 7.5 ns, RAM data 12 ns
 Verdicts and counts, 18 bits                pkt_clk         core_clk        atw_async_fifo, 16 entries        7.5 ns
 cfg_switch_id, BLOOM_INTERVAL, FLOW_SWEEP   core_clk        pkt_clk         atw_sync_bits, quasi-static       12 ns
 Digest tables ready                         pkt_clk         core_clk        atw_sync_bits                     Level, low for the 2,048-cycle

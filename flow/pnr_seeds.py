@@ -3,12 +3,13 @@
 #  pnr_seeds.py   Place and route the device on several seeds
 # =============================================================================
 """Runs nextpnr-ecp5 once per seed, side by side (nextpnr uses one core), and
-checks each routed log with scripts/check_timing.py and each report with
-scripts/check_count_paths.py, and reloads each routed design for
-scripts/check_io_budget.py. With --count-routes the count flops are fixed
-before placement (count_place.py) and their routes locked before routing
-(count_route.py). order_globals.py lets the global nets that reach fabric
-pins take globals 0 to 7 before placement. por_core, rst_core and rst_pkt
+checks each routed log with scripts/check_timing.py, each report with
+scripts/check_count_paths.py and both with scripts/check_crossings.py, and
+reloads each routed design for scripts/check_io_budget.py. With
+--count-routes the count flops are fixed before placement (count_place.py)
+and their routes locked before routing (count_route.py). order_globals.py
+lets the global nets that reach fabric pins take globals 0 to 7 before
+placement. por_core, rst_core and rst_pkt
 are placed on their global nets and released over fabric routing:
 reset_copies.py gives each release flop its copies before nextpnr, and
 reset_split.py moves the loads of each region onto one copy after placement,
@@ -130,7 +131,8 @@ def main():
                                 os.path.join(folder, "report.json")],
                                capture_output=True, text=True)
         crossings = subprocess.run([sys.executable, "scripts/check_crossings.py",
-                                    os.path.join(folder, "nextpnr.log")],
+                                    os.path.join(folder, "nextpnr.log"),
+                                    "--report", os.path.join(folder, "report.json")],
                                    capture_output=True, text=True)
         # The reload takes several GB, so the seeds are read one at a time.
         io = subprocess.run([sys.executable, "scripts/check_io_budget.py", os.path.join(folder, "io_delays.json"),

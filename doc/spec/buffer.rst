@@ -580,9 +580,11 @@ Link RAM, core copy    pkt_clk   core_clk  dual-clock EBR        A link is read 
 =====================  ========  ========  ====================  ============================
 
 The routed delay of each crossing path must stay below one period of the
-destination clock (7.5 ns at core_clk, 12 ns at pkt_clk). The out-of-context
-runs of section 11 report at most 1.13 ns from core_clk to pkt_clk and 1.99 ns
-from pkt_clk to core_clk.
+destination clock (7.5 ns at core_clk, 12 ns at pkt_clk). The Gray pointers
+from core_clk into pkt_clk (the write pointer of the release queue and the
+read pointer of the allocation queue) take the 7.5 ns of the faster side. The
+out-of-context runs of section 11 report at most 1.13 ns from core_clk to
+pkt_clk and 1.99 ns from pkt_clk to core_clk.
 
 11 Resources and Timing
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -346,11 +346,11 @@ path must meet. nextpnr does not constrain paths between clocks, but it
 reports their largest routed delay, which section 9 compares with these
 bounds.
 
-=================  ========  ========  ===========================  ===========
+=================  ========  ========  ===========================  ================
 Signal             From      To        Structure                    Bound
-=================  ========  ========  ===========================  ===========
-Lookup request,    core_clk  pkt_clk   atw_async_fifo, 16 x 132,    12 ns
-132 bits                               Gray pointers
+=================  ========  ========  ===========================  ================
+Lookup request,    core_clk  pkt_clk   atw_async_fifo, 16 x 132,    7.5 ns pointers,
+132 bits                               Gray pointers                12 ns data
 Lookup result,     pkt_clk   core_clk  atw_async_fifo, 16 x 8,      7.5 ns
 8 bits                                 Gray pointers
 cfg_fdb_age        core_clk  pkt_clk   atw_sync_bits, quasi-static  12 ns
@@ -359,7 +359,7 @@ Aged count,        pkt_clk   core_clk  atw_sync_bits, Gray code     7.5 ns
 rst_core           core_clk  pkt_clk   atw_reset_sync, pipeline     12 ns
                                        flush only
 rst_pkt            pkt_clk   core_clk  atw_reset_sync, epoch step   7.5 ns
-=================  ========  ========  ===========================  ===========
+=================  ========  ========  ===========================  ================
 
 The bound of a Gray path is one period of the faster side, so that a sample
 never sees two codes in flight. The aged count steps at most once per

@@ -1450,13 +1450,14 @@ FIFO.
 
 The crossings of the unit are listed below. Each bound is on the routed delay
 from the source register to the first synchronizer flop, below one period of
-the destination clock at its closure target.
+the destination clock at its closure target, or of the faster clock for a
+Gray pointer.
 
 ==========================  ========  ========  ========================  ====================
 Signal                      From      To        Structure                 Bound
 ==========================  ========  ========  ========================  ====================
-Digest events, 102 bits     core_clk  pkt_clk   atw_async_fifo, 16        12 ns
-                                                entries, Gray pointers
+Digest events, 102 bits     core_clk  pkt_clk   atw_async_fifo, 32        7.5 ns pointers,
+                                                entries, Gray pointers    12 ns data
 Verdicts and counts,        pkt_clk   core_clk  atw_async_fifo, 16        7.5 ns
 18 bits                                         entries, Gray pointers
 cfg_switch_id,              core_clk  pkt_clk   atw_sync_bits, 80 bits,   12 ns

@@ -52,7 +52,7 @@ FX3_MISMATCH         = 0.2
 IFCLK_INSERTION      = 4.0    # IFCLK pin to IOLOGIC clock before the phase shift
 VCO_B_MHZ            = 600.0
 
-MDC_HALF_CYCLES      = 20     # atw_mdio HALF_PERIOD, core cycles
+MDC_HALF_CYCLES      = 21     # atw_mdio HALF_PERIOD, core cycles
 MDIO_PHY_SETUP       = 10.0   # IEEE 802.3 clause 22.3.4
 MDIO_PHY_HOLD        = 10.0
 MDIO_PHY_CO_MAX      = 300.0

@@ -503,8 +503,8 @@ Any        Bad shim                             Unchanged                    non
 Sink       No shim                              Unchanged                    none
 =========  ===================================  ===========================  ===================
 
-A frame without a shim that is too long for a new header has nowhere to carry
-a flag, so it is only counted. At the hop limit the limit flag is set even if
+A frame without a shim that is too long for a new header at a HOP_LIMIT other
+than 0 has nowhere to carry a flag, so it is only counted. At the hop limit the limit flag is set even if
 the size would also be exceeded. The MAC pads a frame shorter than 60 bytes
 with zeros before the FCS. The egress path raises no event for a bad shim, so
 BAD_SHIM must be counted by the unit that parses the ingress frame.

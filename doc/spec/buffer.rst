@@ -108,7 +108,8 @@ never walks past the last cell.
 Parity is generated per byte on the way in (even parity, so the parity bit is
 the XOR of the byte). A cfg_parity_inject pulse inverts the parity bit of
 byte 0 in the first stored word that is on the ingress bus in the cycle of the
-pulse or later. The reader flags that word on eg_perr and passes its data
+pulse or later. Pulses before the same stored word mark that word once. The
+reader flags that word on eg_perr and passes its data
 unchanged.
 
 The store address of a word is {cell, word in cell}, 13 bits, and address
@@ -503,6 +504,10 @@ It ends without TX_ER, so it is counted in PARITY_ERR and not in TX_CUT. Its
 poisoned words carry whatever the read port last returned to that group of
 four readers, which is often an earlier word of the same frame.
 
+Such a copy is reported from the words as read, so its reports can carry a
+wrong key, and its record has flag bit 1 only when a poisoned word came
+before the record was built.
+
 Frames dropped by a flush are counted on ev_ing_notready when their result
 has lk_notready set and on ev_ing_nocell otherwise. Copies removed from the
 class queues are counted per port on ev_queue_flush, with their number on
@@ -575,9 +580,11 @@ Link RAM, core copy    pkt_clk   core_clk  dual-clock EBR        A link is read 
 =====================  ========  ========  ====================  ============================
 
 The routed delay of each crossing path must stay below one period of the
-destination clock (7.5 ns at core_clk, 12 ns at pkt_clk). The out-of-context
-runs of section 11 report at most 1.13 ns from core_clk to pkt_clk and 1.99 ns
-from pkt_clk to core_clk.
+destination clock (7.5 ns at core_clk, 12 ns at pkt_clk). The Gray pointers
+from core_clk into pkt_clk (the write pointer of the release queue and the
+read pointer of the allocation queue) take the 7.5 ns of the faster side. The
+out-of-context runs of section 11 report at most 1.13 ns from core_clk to
+pkt_clk and 1.99 ns from pkt_clk to core_clk.
 
 11 Resources and Timing
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -490,7 +490,8 @@ Port       Frame                                Action                       Eve
 =========  ===================================  ===========================  ===================
 Transit    No shim, HOP_LIMIT not 0, length     Insert header and record at  ev_rec_pushed
            + 20 within MAX_FRAME                O (20 bytes)
-Transit    No shim, length + 20 over MAX_FRAME  Unchanged                    ev_skip_size
+Transit    No shim, HOP_LIMIT not 0, length     Unchanged                    ev_skip_size
+           + 20 over MAX_FRAME
 Transit    No shim, HOP_LIMIT 0                 Unchanged                    none
 Transit    Good shim, hop count below its       Hop count + 1, record at     ev_rec_pushed
            limit, length + 16 within MAX_FRAME  O + 4 (16 bytes)
@@ -502,8 +503,8 @@ Any        Bad shim                             Unchanged                    non
 Sink       No shim                              Unchanged                    none
 =========  ===================================  ===========================  ===================
 
-A frame without a shim that is too long for a new header has nowhere to carry
-a flag, so it is only counted. At the hop limit the limit flag is set even if
+A frame without a shim that is too long for a new header at a HOP_LIMIT other
+than 0 has nowhere to carry a flag, so it is only counted. At the hop limit the limit flag is set even if
 the size would also be exceeded. The MAC pads a frame shorter than 60 bytes
 with zeros before the FCS. The egress path raises no event for a bad shim, so
 BAD_SHIM must be counted by the unit that parses the ingress frame.

@@ -12,9 +12,9 @@ TESTS  := line64 line65 errors clockstop portdisable corereset corereset1518 cor
           backlog64 backlog1518 backlogone clockreturn commitstop burst \
           heldstart heldoff
 
-.PHONY: all lint sim graybad xferbad time timebad slots cdc timing enables $(TESTS)
+.PHONY: all lint sim graybad xferbad time timebad releasebad slots cdc timing enables $(TESTS)
 
-all: lint sim graybad xferbad time timebad slots cdc
+all: lint sim graybad xferbad time timebad releasebad slots cdc
 
 # ---------------------------------------------------------------------------
 #  Lint
@@ -82,6 +82,17 @@ timebad:
 	vvp -n $(BUILD)/tb_timebad.vvp > $(BUILD)/timebad.log
 	grep -m1 "off the time since the pin" $(BUILD)/timebad.log
 	grep -q "^FAIL time" $(BUILD)/timebad.log
+
+# The reset cases must catch a synchronizer and edge register cleared to 0 by
+# rst_core, which take a pin held high across a reset for an edge.
+releasebad:
+	mkdir -p $(BUILD)
+	iverilog -g2012 -s tb_time -o $(BUILD)/tb_releasebad.vvp tb_time.v $(COMMON)/atw_sync_bits.v \
+	    $(ROOT)/tests/cases/rx/atw_time_release_edge.v
+	vvp -n $(BUILD)/tb_releasebad.vvp > $(BUILD)/releasebad.log
+	grep -m1 "^ERROR core reset: time of day loaded with no edge at the pin" $(BUILD)/releasebad.log
+	grep -m1 "^ERROR power-up: time of day loaded with no edge at the pin" $(BUILD)/releasebad.log
+	grep -q "^FAIL time" $(BUILD)/releasebad.log
 
 # ---------------------------------------------------------------------------
 #  Unfetched frames of one port at line rate

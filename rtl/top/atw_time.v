@@ -35,16 +35,19 @@ module atw_time #(
     // ---------------------------------------------------------------------
     //  PPS edge
     // ---------------------------------------------------------------------
+    // The synchronizer and pps_last start high after por_core and run through
+    // a core reset, so that a pin held high across either release is not
+    // taken as an edge. A 1 PPS pulse can be hundreds of milliseconds wide.
     wire pps_sync;
     reg  pps_last;
 
-    atw_sync_bits #(.WIDTH(1)) u_pps (
-        .clk(core_clk), .rst(rst_core), .d(pps_in), .q(pps_sync)
+    atw_sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) u_pps (
+        .clk(core_clk), .rst(por_core), .d(pps_in), .q(pps_sync)
     );
 
-    always @(posedge core_clk or posedge rst_core) begin
-        if (rst_core)
-            pps_last <= 1'b0;
+    always @(posedge core_clk or posedge por_core) begin
+        if (por_core)
+            pps_last <= 1'b1;
         else
             pps_last <= pps_sync;
     end

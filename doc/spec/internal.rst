@@ -110,6 +110,19 @@ tod_aligned      1      The time of day has been loaded at a PPS edge since
                         the last core reset
 ===============  =====  =====================================================
 
+A PPS edge is a rise at pps_in after the pin has been read low. The pin's
+synchronizer and edge register are cleared only by por_core, and they are
+cleared to the high level, so a pin held high while a power-up or core reset
+ends is never an edge, however long the pulse. After either release the
+first edge is the first rise that follows a low reading of the pin.
+
+cycle_count, tod_ns and PPS_NEXT are cleared only by por_core and run on
+through a core reset, and an edge during a core reset loads the time of day
+and advances PPS_NEXT as any other edge does. A core reset clears
+tod_aligned. It is set again by the first edge whose time of day is loaded
+after the reset has ended, 20 to 30 ns after the pin (Budgets chapter,
+section 11).
+
 Timestamps
 ~~~~~~~~~~
 

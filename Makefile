@@ -81,6 +81,7 @@ synth:
 	    --report $(BUILD)/synth/report.txt
 	$(PYTHON) scripts/check_resets.py $(BUILD)/synth/atwater.json flow/no_reset.txt
 	$(PYTHON) scripts/check_cdc.py $(BUILD)/synth/atwater.json flow/crossings.tsv --plan doc/clocks.rst
+	$(PYTHON) scripts/check_reset_keep.py $(BUILD)/synth/atwater.json flow/crossings.tsv flow/reset_keep.tsv
 
 pack: synth
 	mkdir -p $(BUILD)/pack

@@ -447,6 +447,56 @@ PLL A loss   All             por of every domain, as at power-up. After a PLL B 
 PLL B loss                   the FX3 is reset once by the sequencer in core_clk
 ===========  ==============  =============================================================  ================
 
+Assertion in a Running Clock
+----------------------------
+
+An asynchronous reset clears its flip-flops at any phase of their clock, so a
+register of that clock which the reset keeps must not take its data, clock
+enable or synchronous set/reset, and a RAM must not take its write inputs,
+from a flip-flop that the reset clears. ``scripts/check_reset_keep.py``
+checks this on the netlist in ``make synth``. Every flip-flop, input pin or
+PLL output that reaches an asynchronous LSR pin through logic is a reset
+source, except a reset synchronizer stage, which asserts only with its own
+input. The flip-flops that a source clears are found by evaluating the LSR
+nets in three-valued logic, through the resets that it sets in turn, so an
+LSR net that ORs two resets belongs to both. A flip-flop, distributed RAM or
+EBR write port of the same clock that the source does not clear is kept, and
+a cleared flip-flop that reaches one of its inputs through logic alone is a
+finding. A register cleared synchronously from a synchronizer of the reset
+is kept, and the first flop of a two-flop synchronizer is not. Every finding
+must match a row of ``flow/reset_keep.tsv``, either a fault that stands in
+the README known issues or a waiver with its reason, and a row that matches
+nothing or a finding that matches both kinds fails the check.
+
+On the netlist of 705397e the check finds 675 findings, 260 of them listed
+faults and 415 waived for the reasons in the table below.
+
+=================================================  ==========================================================
+Kept elements                                      Reason
+=================================================  ==========================================================
+Anything kept through por_core and the count       Asserted only at power-up and on a PLL A unlock, with
+resets                                             every other reset, and written again before it is read
+Staging RAM and both bridge FIFOs at rst_hard      rst_hard clears the staging pointers, and rst_bridge,
+                                                   which follows it, clears both FIFOs
+FIFO and queue storage, per-request and per-cell   The same reset clears the pointers, and each table
+tables                                             entry is written for its request or cell before it
+                                                   is read
+Data, read and pipeline registers                  Loaded again before the valid flag that the same reset
+                                                   clears is set
+RX MAC packing word and pipeline flags at the      The frame in progress is rolled back, and the next
+port hold                                          frame loads them before its commit
+RX MAC pointers and header RAM at rst_core         No frame is admitted until write_ok, two flops after
+                                                   the flush, is high again
+Forwarding table, digest tables and free list      Cleared or rebuilt by their sweep after the reset
+Buffer prefetch queue and release stage at         Cleared by live and rel_live, two core cycles after
+rst_pkt                                            the same reset
+TX MAC head entries at rst_core                    Cleared by head_clear, through core_held, before the
+                                                   next frame
+Digest stage live flags at rst_core                One bit per event, and the core side discards the
+                                                   verdicts either way
+rst_core release detectors                         They act on the release only
+=================================================  ==========================================================
+
 Clock Crossings
 ---------------
 

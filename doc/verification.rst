@@ -1153,6 +1153,17 @@ in the reset cases, where the verdicts are not predicted. The
 PPS input is not checked against TOD_LO beyond the alignment flag, because the
 specification does not give the PPS input delay.
 
+A simulator clears a register at the instant of an asynchronous reset, so
+a reset that meets a clock edge of a register that it keeps cannot split that
+register's bits in any simulation here. That hazard is checked on the
+synthesized netlist instead by ``scripts/check_reset_keep.py`` in ``make
+synth``, beside the reset and crossing checks, with the criterion given in
+the Clock and Reset Plan, section Assertion in a Running Clock. Its listed
+faults are reported as misses until they are mended, and its own tests in
+``tests/flow`` run it on a kept counter enabled by an asynchronously cleared
+flag, on the same design mended, on a reset that clears both, on an OR of two
+resets and on list rows that match nothing.
+
 The testbench reaches into the design by name in seven places: the bridge's
 DQ enable register, the MDIO output enables, the rx_clk reset of each port, the FX3 reset counter that the
 short suite moves ahead, the digest events of the telemetry stage, the

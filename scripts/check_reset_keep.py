@@ -19,7 +19,9 @@ event, and the flip-flops that it clears are found by evaluating each LSR
 net in three-valued logic with the event's source asserted, every flip-flop
 it clears at its reset value and everything else unknown, until nothing
 changes. An element is kept through an event when the event does not clear
-it. TRELLIS_DPR16X4 write ports and EBR write ports are always kept.
+it. TRELLIS_DPR16X4 write ports and EBR write ports are always kept. The
+first flop of a synchronizer (async_reg, feeding only its next stage) is
+built to take such an input and is not checked.
 
 Each finding is printed with the reset R at the source flip-flop's LSR pin,
 the clock K, the kept register and the source register, grouped by register

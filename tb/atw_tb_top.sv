@@ -233,6 +233,7 @@ module atw_tb_top;
             $fwrite(log_fd, "RSTX %0.3f %0s %0d\n", $realtime, name, level);
     endtask
 
+    always @(dut.por_core)       log_reset("por", dut.por_core);
     always @(dut.rst_core)       log_reset("core", dut.rst_core);
     always @(dut.rst_pkt)        log_reset("pkt", dut.rst_pkt);
     always @(dut.rst_bridge)     log_reset("bridge", dut.rst_bridge);
@@ -639,18 +640,27 @@ module atw_tb_top;
     // =========================================================================
     real ref_ppm;
     real ref_next;
+    real ref_stop_until;
 
     initial begin
-        ref_clk_25 = 1'b0;
-        pps_in     = 1'b0;
-        ref_ppm    = 0.0;
-        ref_next   = 0.0;
+        ref_clk_25     = 1'b0;
+        pps_in         = 1'b0;
+        ref_ppm        = 0.0;
+        ref_next       = 0.0;
+        ref_stop_until = -1.0;
     end
 
+    // A stopped reference stays low, so that PLL A loses lock and relocks
+    // once it runs again
     always begin
         ref_next = ref_next + 20.0 / (1.0 + 1.0e-6 * ref_ppm);
         #(ref_next - $realtime);
-        ref_clk_25 = ~ref_clk_25;
+        if ($realtime < ref_stop_until) begin
+            ref_clk_25 = 1'b0;
+            #(ref_stop_until - $realtime);
+            ref_next = $realtime;
+        end else
+            ref_clk_25 = ~ref_clk_25;
     end
 
     // =========================================================================
@@ -709,13 +719,23 @@ module atw_tb_top;
         end
     endtask
 
-    // one 1 us PPS pulse from now, logged at its rising edge
+    // PPS pin level, logged at every rise and fall
+    task pps_level(input level);
+        begin
+            if (level && !pps_in)
+                $fwrite(log_fd, "PPS %0.3f\n", $realtime);
+            else if (!level && pps_in)
+                $fwrite(log_fd, "PPSL %0.3f\n", $realtime);
+            pps_in = level;
+        end
+    endtask
+
+    // one 1 us PPS pulse from now
     task pps_edge;
         begin
-            pps_in = 1'b1;
-            $fwrite(log_fd, "PPS %0.3f\n", $realtime);
+            pps_level(1'b1);
             #(1000.0);
-            pps_in = 1'b0;
+            pps_level(1'b0);
         end
     endtask
 
@@ -915,10 +935,17 @@ module atw_tb_top;
             // board events
             end else if (command == "PPS") begin
                 count = $fscanf(host_fd, "%f", real_value);
-                pps_in = 1'b1;
-                $fwrite(log_fd, "PPS %0.3f\n", $realtime);
+                pps_level(1'b1);
                 #(real_value);
-                pps_in = 1'b0;
+                pps_level(1'b0);
+            end else if (command == "PPSPIN") begin
+                // the pin held at a level while the host goes on
+                count = $fscanf(host_fd, "%d", value);
+                pps_level(value[0]);
+            end else if (command == "REFSTOP") begin
+                count = $fscanf(host_fd, "%f", real_value);
+                ref_stop_until = $realtime + real_value;
+                $fwrite(log_fd, "REFSTOP %0.3f %0.3f\n", $realtime, real_value);
             end else if (command == "PPSAT") begin
                 // a PPS pulse at a time from the start of traffic, while the
                 // host goes on

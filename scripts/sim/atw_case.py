@@ -302,8 +302,12 @@ class Case:
         elif key == "option":
             self.options[words[1]] = words[2] if len(words) > 2 else "1"
         elif key == "ref":
-            self.ref_ppm = float(words[2])
-            self.host.insert(0, "REFPPM %s" % self.ref_ppm)
+            if words[1] == "stop":
+                # the reference held low for this many us, while the host goes on
+                self.host.append("REFSTOP %.3f" % (float(words[2]) * 1000.0))
+            else:
+                self.ref_ppm = float(words[2])
+                self.host.insert(0, "REFPPM %s" % self.ref_ppm)
         elif key == "fx3":
             if words[1] == "ppm":
                 self.host.insert(0, "FX3PPM %s" % float(words[2]))
@@ -405,6 +409,9 @@ class Case:
                 # a pulse this many core cycles after the register master
                 # takes the next PPS_NEXT_LO write
                 self.host.append("PPSWR %d" % int(words[2]))
+            elif len(words) > 1 and words[1] in ("high", "low"):
+                # the pin held at a level until the next change
+                self.host.append("PPSPIN %d" % (words[1] == "high"))
             elif len(words) > 2 and words[1] == "at":
                 # a pulse at this time from the start of traffic, in us,
                 # while the host program goes on

@@ -45,6 +45,15 @@ QUEUED_AFTER_RX_NS = 2000.0
 LEAD_CYCLES = 70
 START_CYCLES = LEAD_CYCLES + 1
 START_OFFSET_TOLERANCE_NS = 0.5
+# Class shares of deficit round robin (Shared Buffer and Queue Manager,
+# section 5). Over a time in which two classes are both backlogged, their
+# bytes sent, each divided by its quantum, differ by less than two rounds
+# plus the longest frame over each quantum. The bound below allows the
+# quanta to be scaled up by a common factor of up to eight, which a
+# scheduler may do to bound its decision, and a share is judged only over
+# a window that holds this many rounds of every class.
+DRR_SCALE = 8
+DRR_MIN_ROUNDS = 16
 # PHY management timing (registers chapter, PHY management). A busy read
 # whose request falls this close to an edge of the operation may go either way.
 MDC_MIN_PERIOD_NS = 400.0
@@ -74,12 +83,19 @@ BAND_CONFIG = EGRESS_CONFIG + (0x0020,)
 # PPS, PPS_NEXT and the time of day (registers chapter, Control and
 # Configuration). The edge loads the next value advanced by 25 ns, and a
 # TOD_LO read samples the time counter one cycle after its reg_req.
-PPS_NEXT_LO, PPS_NEXT_HI, TOD_LO = 0x0058, 0x005C, 0x0050
+PPS_NEXT_LO, PPS_NEXT_HI, TOD_LO, TOD_HI = 0x0058, 0x005C, 0x0050, 0x0054
 PPS_SYNC_NS = 25
 CORE_NS = 10.0
 # A try armed with a lead of L core cycles puts its edge L - 2 cycles after
 # its PPS_NEXT_LO write (testbench, PPS against a PPS_NEXT_LO write).
 PPS_LEAD_OFFSET = -2
+# The time counter takes a rise of pps_in 20 to 30 ns after the pin (Budgets
+# chapter, section 11). A level held at the pin across a core reset is no
+# edge, and a rise this close to a reset edge may go either way.
+PPS_TAKE_NS = (10.0, 45.0)
+PPS_RESET_BAND_NS = 50.0
+STATUS = 0x0044
+TOD_ALIGNED = 0x4
 
 # Report commit interval, cycles per command sequence served ahead of a
 # commit, and the pipeline allowance (bridge chapter, section 10)
@@ -134,6 +150,7 @@ class Capture:
         self.counter_visits = []
         self.meet_loops = []
         self.pps_arms = []
+        self.pps_pin = []
         self.digest_drop_sources = None
         self.unparsed = []
         with open(path) as handle:
@@ -243,6 +260,8 @@ class Capture:
             self.command_read_edges.append(int(words[1]))
         elif kind == "PPSE":
             self.pps_edges.append(float(words[1]))
+        elif kind in ("PPS", "PPSL"):
+            self.pps_pin.append((float(words[1]), int(kind == "PPS")))
         elif kind == "PPSW":
             self.pps_writes.append((float(words[1]), int(words[2]), int(words[3], 16)))
         elif kind == "STV":
@@ -258,7 +277,7 @@ class Capture:
             self.pps_arms.append((float(words[1]), int(words[2])))
         elif kind == "DDROP":
             self.digest_drop_sources = (int(words[1]), int(words[2]))
-        elif kind in ("PPS", "STALL", "IFSTOP", "NOTE", "DRAIN",
+        elif kind in ("STALL", "IFSTOP", "NOTE", "DRAIN", "REFSTOP",
                       "OVF", "TXCE", "XVAL", "RXREL", "BADCMD"):
             pass
         else:
@@ -382,6 +401,8 @@ class Checker:
         self._start_offsets()
         self._strip_worst()
         self._late_strips()
+        self._pushed_on_lead()
+        self._drr_shares()
         self._resets()
         self._mdio()
         self._commits()
@@ -1318,6 +1339,118 @@ class Checker:
                     min(d for _, d in errors), max(d for _, d in errors))
             self.notes.append(text)
 
+    def _pushed_on_lead(self):
+        """Every frame that leaves with a pushed record must start on its
+        lead, because its record is on the wire before the start (Egress
+        Path chapter, section 3.5)."""
+        if not self.case["options"].get("pushed_on_lead"):
+            return
+        starts = {}
+        for port, pairs in self.paired_starts().items():
+            if pairs is None:
+                self.fail("port %d: %d frame starts logged against %d frames at the pins"
+                          % (port, len(self.capture.starts.get(port, [])), len(self.capture.tx.get(port, []))))
+                continue
+            for start, frame in pairs:
+                starts[id(frame)] = start
+        judged = 0
+        late = []
+        for port in range(8):
+            for entry, actual in self.sent[port]:
+                start = starts.get(id(actual))
+                if entry["copy"].action != "pushed" or start is None:
+                    continue
+                judged += 1
+                if start["start"] != START_CYCLES:
+                    late.append((port, entry["id"], actual, start))
+        for port, frame_id, actual, start in late[:4]:
+            self.fail("port %d: frame %d with a pushed record started %d tx cycles after its grant at "
+                      "%.1f ns, lead %d, descriptor %d core cycles after eg_req"
+                      % (port, frame_id, start["start"], actual["time"], START_CYCLES, start["desc"]))
+        if len(late) > 4:
+            self.fail("%d more frames with a pushed record off their lead" % (len(late) - 4))
+        if not judged:
+            self.fail("no frame with a pushed record has a logged start, so no lead could be judged")
+            return
+        self.notes.append("frames with a pushed record: %d, %d on their lead" % (judged, judged - len(late)))
+
+    def _drr_shares(self):
+        """Bytes sent per class at one port while classes 0 to 2 were all
+        backlogged, against the ratio of the quanta in force. A copy counts
+        as backlogged from the time it is surely queued until its start."""
+        option = self.case["options"].get("drr_shares")
+        if option is None:
+            return
+        port = int(option)
+        quanta = {0: 1536, 1: 1536, 2: 1536}
+        writes = {0x002C: 0, 0x0030: 1, 0x0034: 2}
+        byte_ns = 8.0 / (1.0 + 1.0e-6 * self.case.get("ref_ppm", 0.0))
+        sent = self.sent[port]
+        changes = []
+        for time, address, data, status in sorted(self.capture.writes):
+            if address in writes and status == 0:
+                changes.append(time)
+                quanta[writes[address]] = data & 0xFFF
+        last_change = changes[-1] if changes else 0.0
+
+        # copies taken after the last quantum write, each backlogged from
+        # its queue time to its start
+        spans = {klass: [] for klass in range(3)}
+        for entry, actual in sent:
+            klass = entry["class"]
+            if klass not in spans or entry["rx_time"] < last_change:
+                continue
+            queued = entry["rx_time"] + (len(entry["frame"]) + 4) * BYTE_NS_RX + QUEUED_AFTER_RX_NS
+            start = actual["time"] - 8 * byte_ns
+            if queued < start:
+                spans[klass].append((queued, start))
+
+        def covered(intervals):
+            merged = []
+            for low, high in sorted(intervals):
+                if merged and low <= merged[-1][1]:
+                    merged[-1] = (merged[-1][0], max(merged[-1][1], high))
+                else:
+                    merged.append((low, high))
+            return merged
+
+        window = None
+        common = covered(spans[0])
+        for klass in (1, 2):
+            other = covered(spans[klass])
+            common = [(max(a, c), min(b, d)) for a, b in common for c, d in other if max(a, c) < min(b, d)]
+        if common:
+            window = max(common, key=lambda span: span[1] - span[0])
+        if window is None:
+            self.fail("port %d: classes 0 to 2 were never all backlogged, so no share could be judged" % port)
+            return
+        low, high = window
+        served = collections.Counter()
+        longest = 0
+        for entry, actual in sent:
+            start = actual["time"] - 8 * byte_ns
+            if entry["class"] in quanta and low <= start < high:
+                served[entry["class"]] += len(entry["frame"]) + 4
+                longest = max(longest, len(entry["frame"]) + 4)
+        rounds = {klass: served[klass] / float(max(quanta[klass], 1)) for klass in range(3)}
+        self.notes.append("port %d shares from %.1f to %.1f ns with quanta %s: bytes %s, %s rounds"
+                          % (port, low, high, "/".join(str(quanta[k]) for k in range(3)),
+                             "/".join(str(served[k]) for k in range(3)),
+                             "/".join("%.1f" % rounds[k] for k in range(3))))
+        if min(rounds.values()) < DRR_MIN_ROUNDS:
+            self.fail("port %d: the window with classes 0 to 2 backlogged holds %.1f rounds of its least "
+                      "served class, the share check needs %d" % (port, min(rounds.values()), DRR_MIN_ROUNDS))
+            return
+        for first in range(3):
+            for second in range(first + 1, 3):
+                bound = 2 * DRR_SCALE + longest / float(max(quanta[first], 1)) + \
+                    longest / float(max(quanta[second], 1))
+                if abs(rounds[first] - rounds[second]) > bound:
+                    self.fail("port %d: classes %d and %d sent %d and %d bytes while both were backlogged, "
+                              "%.1f and %.1f of their quanta %d and %d, more than %.1f apart"
+                              % (port, first, second, served[first], served[second], rounds[first],
+                                 rounds[second], quanta[first], quanta[second], bound))
+
     def common_ends(self, window_ns):
         """Groups of frame ends at the pins within ``window_ns`` of the first
         end of the group, counted by the number of ports in the group."""
@@ -1531,17 +1664,79 @@ class Checker:
                     self.fail("DIGEST_DROP total: %d losses, %d counter pulses, %d cleared plus read"
                               % (losses, pulses, value))
 
-    def _pps(self):
-        """PPS_NEXT and the time of day against the PPS edges. A write and an
-        edge in one cycle: the write takes effect, and the edge loads the value
-        held before the write and does not advance it."""
+    def _core_resets(self):
+        """rst_core as intervals (asserted, released), and por_core assertions.
+        rst_core is asserted from power-up until its first release, unless
+        the capture logs no core reset at all."""
+        intervals = []
+        logged = any(name == "core" for _, name, _ in self.capture.resets)
+        asserted = 0.0 if logged else None
+        por = []
+        for time, name, level in sorted(self.capture.resets):
+            if name == "por" and level == 1:
+                por.append(time)
+            if name != "core":
+                continue
+            if level == 1 and asserted is None:
+                asserted = time
+            elif level == 0 and asserted is not None:
+                intervals.append((asserted, time))
+                asserted = None
+        if asserted is not None:
+            intervals.append((asserted, float("inf")))
+        return intervals, por
+
+    def _pps_edges(self, intervals):
+        """The PPS edges that the time counter took, each held to a rise of
+        pps_in that came while core_clk was out of reset. Returns the edges
+        that a rise explains."""
         capture = self.capture
-        if not capture.pps_edges and not capture.pps_writes:
+        rises = [time for time, level in capture.pps_pin if level]
+        levels = sorted(capture.pps_pin)
+        marks = [point for interval in intervals for point in interval if point != float("inf")]
+
+        def state(time):
+            if any(abs(time - mark) < PPS_RESET_BAND_NS for mark in marks):
+                return "either"
+            return "reset" if any(low <= time < high for low, high in intervals) else "counted"
+
+        used = set()
+        taken = []
+        for edge in capture.pps_edges:
+            source = [rise for rise in rises
+                      if PPS_TAKE_NS[0] <= edge - rise <= PPS_TAKE_NS[1] and state(rise) != "reset"]
+            if source:
+                used.add(source[0])
+                taken.append(edge)
+                continue
+            before = [(time, level) for time, level in levels if time <= edge]
+            pin = "pin high since %.1f ns" % before[-1][0] if before and before[-1][1] else "pin low"
+            released = [high for _, high in intervals if high <= edge]
+            if released:
+                pin += ", core_clk out of reset since %.1f ns" % released[-1]
+            self.fail("PPS edge taken at %.1f ns with no rising edge at pps_in before it (%s)" % (edge, pin))
+        for rise in rises:
+            if state(rise) == "counted" and rise not in used:
+                self.fail("rising edge at pps_in at %.1f ns loaded no time of day" % rise)
+        return taken
+
+    def _pps(self):
+        """PPS_NEXT, tod_aligned and the time of day against the rises of the
+        PPS pin. Only a rise that comes while core_clk is out of reset is an
+        edge, so a level held across a reset never is. A write and an edge in
+        one cycle: the write takes effect, and the edge loads the value held
+        before the write and does not advance it. A core_clk reset clears
+        tod_aligned and a power-up reset returns PPS_NEXT to zero."""
+        capture = self.capture
+        status_reads = [read for read in capture.reads if read[1] == STATUS and read[3] == 0]
+        if not capture.pps_edges and not capture.pps_writes and not capture.pps_pin and not status_reads:
             return
+        intervals, por = self._core_resets()
+        edges = self._pps_edges(intervals)
         steps = sorted([(time, 0, (high, data)) for time, high, data in capture.pps_writes] +
-                       [(time, 1, None) for time in capture.pps_edges])
+                       [(time, 1, None) for time in edges] + [(time, 2, None) for time in por])
         reads = sorted((time, address, data) for time, address, data, status in capture.reads
-                       if address in (PPS_NEXT_LO, PPS_NEXT_HI, TOD_LO) and status == 0)
+                       if address in (PPS_NEXT_LO, PPS_NEXT_HI, TOD_LO, TOD_HI, STATUS) and status == 0)
         requests = collections.defaultdict(list)
         for time, address in capture.requests:
             requests[address].append(time)
@@ -1554,6 +1749,11 @@ class Checker:
             time = steps[index][0]
             cycle = [step for step in steps[index:] if abs(step[0] - time) < 1.0]
             index += len(cycle)
+            if any(kind == 2 for _, kind, _ in cycle):
+                next_value = 0
+                loads.append((time, None))
+                history.append((time, next_value))
+                continue
             writes = [item for _, kind, item in cycle if kind == 0]
             edge = any(kind == 1 for _, kind, _ in cycle)
             if edge:
@@ -1567,19 +1767,40 @@ class Checker:
                 next_value = (next_value + 1000000000) & (1 << 64) - 1
             history.append((time, next_value))
 
+        # tod_aligned is set by an edge and cleared when rst_core asserts
+        aligned = sorted([(time, 1) for time in edges] + [(low, 0) for low, _ in intervals])
+
         # each read against the value of the cycle it samples
         period = CORE_NS / (1.0 + 1.0e-6 * self.case.get("ref_ppm", 0.0))
+        latched = None
         for time, address, data in reads:
             earlier = [request for request in requests[address] if request <= time]
             if not earlier:
                 continue
             sample = earlier[-1] + period
+            if address == TOD_HI:
+                # the upper half of the time that the last TOD_LO read sampled
+                if latched is not None and data != latched >> 32:
+                    self.fail("TOD_HI read at %.1f ns returned 0x%08x, the PPS edges give 0x%08x"
+                              % (time, data, latched >> 32))
+                continue
+            if address == STATUS:
+                if any(abs(sample - point) < PPS_RESET_BAND_NS for point, _ in aligned):
+                    continue
+                before = [level for point, level in aligned if point < sample]
+                want = before[-1] if before else 0
+                if bool(data & TOD_ALIGNED) != bool(want):
+                    self.fail("STATUS read at %.1f ns shows tod_aligned %d, the PPS pin and the core "
+                              "resets give %d" % (time, bool(data & TOD_ALIGNED), want))
+                continue
             if address == TOD_LO:
                 done = [(load_time, value) for load_time, value in loads if load_time < sample + 1.0]
-                if not done:
+                latched = None
+                if not done or done[-1][1] is None:
                     continue
                 load_time, value = done[-1]
-                want = (value + int(round((sample - load_time) / period)) * 10) & 0xFFFFFFFF
+                latched = (value + int(round((sample - load_time) / period)) * 10) & (1 << 64) - 1
+                want = latched & 0xFFFFFFFF
             else:
                 held = [value for step_time, value in history if step_time < sample + 1.0]
                 value = held[-1] if held else 0
@@ -1587,18 +1808,19 @@ class Checker:
             if data != want:
                 self.fail("register 0x%04x read at %.1f ns returned 0x%08x, the PPS edges and "
                           "writes give 0x%08x" % (address, time, data, want))
-        self.notes.append("PPS edges %d, PPS_NEXT writes %d, %d of them in the cycle of an edge"
-                          % (len(capture.pps_edges), len(capture.pps_writes), meetings))
+        self.notes.append("PPS edges %d of %d pin rises, PPS_NEXT writes %d, %d of them in the cycle of "
+                          "an edge" % (len(edges), len([1 for _, level in capture.pps_pin if level]),
+                                       len(capture.pps_writes), meetings))
 
         # tries placed against the take of their PPS_NEXT_LO write
         placed = collections.Counter()
         for arm_time, lead in capture.pps_arms:
-            edges = [edge for edge in capture.pps_edges if edge > arm_time]
+            later = [edge for edge in capture.pps_edges if edge > arm_time]
             writes = [time for time, high, _ in capture.pps_writes if time > arm_time and not high]
-            if not edges or not writes:
-                self.fail("PPS try at %.1f ns: no %s after it" % (arm_time, "edge" if not edges else "write"))
+            if not later or not writes:
+                self.fail("PPS try at %.1f ns: no %s after it" % (arm_time, "edge" if not later else "write"))
                 continue
-            offset = int(round((edges[0] - writes[0]) / period))
+            offset = int(round((later[0] - writes[0]) / period))
             placed[offset] += 1
             if offset != lead + PPS_LEAD_OFFSET:
                 self.fail("PPS try at %.1f ns: edge %d cycles after its PPS_NEXT_LO write, the case "

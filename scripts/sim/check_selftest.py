@@ -61,6 +61,22 @@ end
 """
 
 
+# Three classes from ports 0, 2 and 4 to sink port 1, 200-byte frames that
+# all arrive before the first leaves, under quanta of 256, 512 and 768 bytes
+SHARE_QUANTA = (256, 512, 768)
+
+
+def share_case_text(count):
+    return """
+case checker_shares
+counter TX_FRAMES[1]
+option drr_shares 1
+frame 1 at 1 len 64 da ff:ff:ff:ff:ff:ff sa 02:00:00:00:00:02
+""" + "".join("frame %d at %.2f len 200 vlan 5 pcp %d da 02:00:00:00:00:02 sa 02:00:00:00:00:%02x\n"
+              % (port, 2.0 + 0.01 * index, 2 * klass, port + 1)
+              for index in range(count) for klass, port in ((0, 0), (1, 2), (2, 4))) + "end\n"
+
+
 PARITY_CASE = CASE.replace("counter RX_FRAMES[0]", "counter PARITY_ERR[1] RX_FRAMES[0]") \
     .replace("len 200 shim 2 8 da 02:00:00:00:00:02 sa 02:00:00:00:00:01",
              "len 200 shim 2 8 da 02:00:00:00:00:02 sa 02:00:00:00:00:01 parity") \
@@ -242,6 +258,48 @@ def shift(delay):
     def change(words):
         return " ".join(words[:2] + ["%.3f" % (float(words[2]) + delay)] + words[3:])
     return change
+
+
+def share_order(classes, quanta):
+    """Indexes of the frames of ``classes`` (the class of each frame, all
+    200 bytes) in the order that deficit round robin sends them, or in
+    plain round robin when ``quanta`` is None."""
+    queues = {klass: [index for index, item in enumerate(classes) if item == klass] for klass in range(3)}
+    deficit = {klass: 0 for klass in range(3)}
+    order = []
+    while any(queues.values()):
+        for klass in range(3):
+            if not queues[klass]:
+                deficit[klass] = 0
+                continue
+            if quanta is None:
+                order.append(queues[klass].pop(0))
+                continue
+            deficit[klass] += quanta[klass]
+            while queues[klass] and deficit[klass] >= 200:
+                deficit[klass] -= 200
+                order.append(queues[klass].pop(0))
+    return order
+
+
+def share_capture(case, directory, quanta):
+    """Port 1 sends the class frames back to back from 20 us on, in the
+    order that ``quanta`` give, after the writes of the quanta."""
+    lines = [line for line in make_capture(case, directory, sink_mask=0x02) if not line.startswith("END")]
+    frames = [line for line in lines if line.startswith("TXF 1 ")]
+    classes = [klass for _ in range(len(frames) // 3) for klass in range(3)]
+    timed = []
+    for slot, index in enumerate(share_order(classes, quanta)):
+        words = frames[index].split()
+        words[2] = "%.3f" % (20000.0 + slot * 220 * 8.0)
+        words[7] = str(slot)
+        timed.append(" ".join(words))
+    writes = ["REG 500.000 W %04x %08x 0" % (0x002C + 4 * klass, value) for klass, value in enumerate(SHARE_QUANTA)]
+    rest = [line for line in lines if not line.startswith("TXF 1 ")]
+    counters = [line for line in rest if line.startswith("CTR TX_FRAMES[1]")]
+    rest = [line for line in rest if not line.startswith("CTR TX_FRAMES[1]")]
+    return writes + rest + timed + ["CTR TX_FRAMES[1] %d 0" % len(timed)] * bool(counters) + \
+        ["END 900000.000 0"]
 
 
 DIRECTORY = tempfile.mkdtemp(prefix="atw_check_")
@@ -591,7 +649,8 @@ def main():
     clear = "STV 7500.000 111c 1 1 0 1"
     write = "PPSW 8000.000 0 10000000"
     answer = "REG 8400.000 R 0058 10000000 0"
-    extra = [read, clear, write, "PPSE 8000.000", "REGREQ 8100.000 0058", answer]
+    extra = [read, clear, write, "PPS 7975.000", "PPSE 8000.000", "PPSL 8975.000", "REGREQ 8100.000 0058",
+             answer]
     good = base + extra + ["END 9000.000 0"]
     faults = {
         "meetings good": (good, True),
@@ -624,6 +683,79 @@ def main():
                                    for line in good], False),
     }
     problems += run_faults(directory, faults)
+
+    # the PPS pin across a core reset: only a rise out of reset is an edge,
+    # tod_aligned clears with the reset and PPS_NEXT returns to zero at a
+    # power-up reset
+    path = os.path.join(directory, "pps.case")
+    with open(path, "w") as handle:
+        handle.write(CASE)
+    atw_case.Case(path).write(directory)
+    base = [line for line in make_capture(case, directory) if not line.startswith("END")]
+    pin = ["RSTX 0.000 core 1", "RSTX 100.000 core 0", "PPSW 200.000 0 3b9aca00",
+           "PPS 1000.000", "PPSE 1025.000", "RSTX 2000.000 core 1", "RSTX 2640.000 core 0",
+           "REGREQ 3000.000 0044", "REG 3300.000 R 0044 00000000 0",
+           "REGREQ 3400.000 0058", "REG 3700.000 R 0058 77359400 0",
+           "REGREQ 3805.000 0050", "REG 4100.000 R 0050 3b9ad4ff 0",
+           "REGREQ 4200.000 0054", "REG 4500.000 R 0054 00000000 0", "PPSL 5000.000"]
+
+    def pins(old, new):
+        return base + [new if line == old else line for line in pin] + ["END 9000.000 0"]
+
+    after_por = ["RSTX 6000.000 por 1", "RSTX 6000.000 core 1", "RSTX 7000.000 por 0", "RSTX 7000.000 core 0",
+                 "REGREQ 7500.000 0058", "REG 7800.000 R 0058 00000000 0"]
+    faults = {
+        "pps level good": (base + pin + ["END 9000.000 0"], True),
+        "pps edge at reset release": (pins("PPSL 5000.000", "PPSE 2670.000"), False),
+        "pps rise without edge": (pins("PPSE 1025.000", "NOTE 1025.000 none"), False),
+        "pps aligned after reset": (pins("REG 3300.000 R 0044 00000000 0", "REG 3300.000 R 0044 00000004 0"),
+                                    False),
+        "pps TOD_HI wrong": (pins("REG 4500.000 R 0054 00000000 0", "REG 4500.000 R 0054 00000001 0"), False),
+        "pps next after power-up": (base + pin + after_por + ["END 9000.000 0"], True),
+        "pps next kept at power-up": (base + pin + after_por[:-1] + ["REG 7800.000 R 0058 77359400 0",
+                                                                    "END 9000.000 0"], False),
+    }
+    problems += run_faults(directory, faults)
+
+    # frames with a pushed record on their lead
+    path = os.path.join(directory, "lead.case")
+    with open(path, "w") as handle:
+        handle.write(CASE.replace("end\n", "option pushed_on_lead 1\nend\n"))
+    atw_case.Case(path).write(directory)
+    base = [line for line in make_capture(case, directory) if not line.startswith("END")]
+
+    def led(start):
+        lines = []
+        for line in base:
+            lines.append(line)
+            words = line.split()
+            if words[0] == "TXF":
+                lines.append("EGS %s %.3f 60 %d 7 9" % (words[1], float(words[2]) - 600.0, start))
+        return lines + ["END 9000.000 0"]
+
+    faults = {
+        "pushed on lead": (led(71), True),
+        "pushed started late": (led(72), False),
+        "pushed starts not logged": (base + ["END 9000.000 0"], False),
+    }
+    problems += run_faults(directory, faults)
+
+    # class shares at one port against the quanta
+    path = os.path.join(directory, "shares.case")
+    for count, expected in ((80, True), (30, False)):
+        with open(path, "w") as handle:
+            handle.write(share_case_text(count))
+        share_case = atw_case.Case(path)
+        share_case.write(directory)
+        if not expected:
+            faults = {"shares window short": (share_capture(share_case, directory, SHARE_QUANTA), False)}
+        else:
+            faults = {
+                "shares follow quanta": (share_capture(share_case, directory, SHARE_QUANTA), True),
+                "shares equal": (share_capture(share_case, directory, None), False),
+                "shares of one quantum": (share_capture(share_case, directory, (2048, 2048, 2048)), False),
+            }
+        problems += run_faults(directory, faults)
     print("CHECKER SELFTEST %s" % ("PASS" if problems == 0 else "FAIL"))
     sys.exit(1 if problems else 0)
 

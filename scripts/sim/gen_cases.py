@@ -410,6 +410,84 @@ def pps():
     case.save()
 
 
+# PPS_NEXT of the reset cases, beyond 32 bits so that both halves count
+PPS_NEXT_VALUE = 5000000000
+SECOND_NS = 1000000000
+
+
+def pps_next_reads(case, value):
+    case.add("reg read PPS_NEXT_LO expect 0x%08x" % (value & 0xFFFFFFFF))
+    case.add("reg read PPS_NEXT_HI expect 0x%08x" % (value >> 32))
+
+
+def pps_reset_high():
+    case = Writer("top", "pps_reset_high")
+    clocks(case, 66)
+    case.add("boot")
+    case.add("reg write PPS_NEXT_LO 0x%08x" % (PPS_NEXT_VALUE & 0xFFFFFFFF))
+    case.add("reg write PPS_NEXT_HI 0x%08x" % (PPS_NEXT_VALUE >> 32))
+    case.add("go")
+    case.comment("a rising edge at pps_in, then a core reset while the pin stays high")
+    case.add("at 10")
+    case.add("pps high")
+    case.add("wait 1.5")
+    case.add("reg write CONTROL 1 status any")
+    case.add("at 20")
+    pps_next_reads(case, PPS_NEXT_VALUE + SECOND_NS)
+    case.add("reg read STATUS expect 0 mask 4")
+    case.add("reg read TOD_LO mask 0")
+    case.add("reg read TOD_HI mask 0")
+    case.comment("the pin falls after 40 us, and the next rise is an edge")
+    case.add("at 50")
+    case.add("pps low")
+    case.add("at 60")
+    case.add("pps high")
+    case.add("wait 2")
+    pps_next_reads(case, PPS_NEXT_VALUE + 2 * SECOND_NS)
+    case.add("reg read STATUS expect 4 mask 4")
+    case.add("reg read TOD_LO mask 0")
+    case.add("reg read TOD_HI mask 0")
+    case.add("pps low")
+    case.save()
+
+
+def pll_a_unlock_pps_high():
+    case = Writer("top", "pll_a_unlock_pps_high")
+    clocks(case, 67)
+    case.add("boot")
+    case.add("reg write PPS_NEXT_LO 0x%08x" % (PPS_NEXT_VALUE & 0xFFFFFFFF))
+    case.add("reg write PPS_NEXT_HI 0x%08x" % (PPS_NEXT_VALUE >> 32))
+    case.add("go")
+    case.comment("an edge aligns the time of day")
+    case.add("at 10")
+    case.add("pps")
+    case.add("wait 2")
+    pps_next_reads(case, PPS_NEXT_VALUE + SECOND_NS)
+    case.add("reg read STATUS expect 4 mask 4")
+    case.comment("the pin rises and stays high while the reference stops, so that PLL A")
+    case.add("# loses lock and the power-up reset is held until it has locked again")
+    case.add("at 20")
+    case.add("pps high")
+    case.add("wait 2")
+    case.add("ref stop 1")
+    case.add("wait 10")
+    case.add("reg poll ID 0x41545731 0xffffffff 1000")
+    case.comment("PPS_NEXT at its default, the time of day not aligned")
+    pps_next_reads(case, 0)
+    case.add("reg read STATUS expect 1 mask 5")
+    case.comment("the pin falls, and the next rise loads the time of day")
+    case.add("pps low")
+    case.add("wait 5")
+    case.add("pps high")
+    case.add("wait 2")
+    pps_next_reads(case, SECOND_NS)
+    case.add("reg read STATUS expect 5 mask 5")
+    case.add("reg read TOD_LO mask 0")
+    case.add("reg read TOD_HI mask 0")
+    case.add("pps low")
+    case.save()
+
+
 def reset_port():
     case = Writer("top", "reset_port_enable")
     clocks(case, 13)
@@ -670,6 +748,74 @@ def strip_late_reports():
     case.add("wait idle 5")
     common_counters(case)
     case.add("counter TX_CUT[*] TX_LOST[*] STACK_STRIPPED[1]")
+    case.save()
+
+
+def drr_small_quantum():
+    case = Writer("top", "drr_small_quantum", timeout_us=1000)
+    clocks(case, 68)
+    case.add("boot")
+    case.comment("untagged frames of port 0 in class 2, whose quantum is one byte")
+    case.add("reg write DEFAULT_CLASS 0x0002")
+    case.add("reg write DRR_QUANTUM2 1")
+    case.add("go")
+    case.add("frame 3 at 10 len 64 da ff:ff:ff:ff:ff:ff sa %s" % mac(3))
+    case.add("wait idle 3")
+    case.comment("1,518-byte frames from port 0 to transit port 3, each into an idle port")
+    for index in range(4):
+        case.add("frame 0 at %d len 1518 da %s sa %s" % (40 + 100 * index, mac(3), mac(0)))
+    case.add("option pushed_on_lead 1")
+    case.add("at 460")
+    case.add("wait idle 5")
+    common_counters(case)
+    case.save()
+
+
+def drr_small_quantum_sink():
+    case = Writer("top", "drr_small_quantum_sink", timeout_us=2500)
+    rng = random.Random(69)
+    clocks(case, 69)
+    case.add("boot")
+    case.add("telemetry full")
+    case.add("reg write POSTCARD_PERIOD 0")
+    case.add("reg write SINK_MASK 0x02")
+    case.add("go")
+    learn_all(case, 10)
+    case.add("wait idle 3")
+
+    # Every copy is sampled, so that the record of each frame at the sink
+    # port reaches the host and is held to its pin time. Untagged frames of
+    # ports 0, 2 and 4 take classes 0, 1 and 2.
+    case.comment("ports 0, 2 and 4 load sink port 1 at three times its rate, classes 0, 1 and 2")
+    case.add("reg write DEFAULT_CLASS 0x0210")
+    case.add("reg write DRR_QUANTUM0 64")
+    case.add("reg write DRR_QUANTUM1 100")
+    case.add("reg write DRR_QUANTUM2 1")
+    case.add("reg write POSTCARD_PERIOD 1")
+    case.add("event set 1")
+    for slot in range(40):
+        for port in (0, 2, 4):
+            after = " after 1" if slot == 0 else ""
+            case.add("frame %d%s len %d da %s sa %s"
+                     % (port, after, rng.randint(64, 600), mac(1), mac(port)))
+    case.add("wait idle 3")
+
+    # The quanta in the ratio 1 to 2 to 3, all below 1,024 bytes. Each class
+    # is offered the line rate, which keeps all three backlogged for some 24
+    # rounds of each quantum.
+    case.comment("class shares at quanta of 256, 512 and 768 bytes, 200-byte frames")
+    case.add("reg write DRR_QUANTUM0 256")
+    case.add("reg write DRR_QUANTUM1 512")
+    case.add("reg write DRR_QUANTUM2 768")
+    case.add("event set 2")
+    for port in (0, 2, 4):
+        case.add("burst %d count 230 len 200 gap %.0f after 2 da %s sa %s"
+                 % (port, LINE_GAP_NS, mac(1), mac(port)))
+    case.add("allow congestion 1")
+    case.add("option drr_shares 1")
+    case.add("wait idle 5")
+    common_counters(case)
+    case.add("counter CONG_DROP0[1] CONG_DROP1[1] CONG_DROP2[1] CONG_DROP3[1] TX_CUT[*] TX_LOST[*]")
     case.save()
 
 
@@ -944,6 +1090,8 @@ def short_suite():
     congestion()
     drift()
     pps()
+    pps_reset_high()
+    pll_a_unlock_pps_high()
     reset_port()
     reset_rxc()
     rxc_return_early()
@@ -951,6 +1099,8 @@ def short_suite():
     worst_grant_backlog()
     strip_three_records()
     strip_late_reports()
+    drr_small_quantum()
+    drr_small_quantum_sink()
     reset_domain("core", 0, 15, counter="ING_NOCELL", cut=True)
     reset_domain("pkt", 1, 16, broadcast=True, counter="ING_NOTREADY", cut=True)
     reset_domain("tx", 2, 17, cut=True)
@@ -1624,6 +1774,12 @@ def new_flow(kind, port, number):
     return 176, "shim 9 8 da %s sa %s" % (mac(dest), mac(port, 0x80 + number))
 
 
+# Frames per port of the overload case. Its reports offer some 360 MB/s more
+# than the bridge takes, which would fill the 32 KB ordered buffer in about
+# 90 us, so about 300 us of the 400 us burst must drop reports there.
+OVERLOAD_FRAMES = 600
+
+
 def tel_bridge_new_flows():
     case = Writer("top", "tel_bridge_new_flows")
     clocks(case, 46)
@@ -1664,6 +1820,58 @@ def tel_bridge_new_flows():
     case.save()
 
 
+def tel_flood_all_ports():
+    case = Writer("top", "tel_flood_all_ports")
+    clocks(case, 70)
+    telemetry_boot(case)
+    case.comment("from empty tables, one IPv4 broadcast of its own flow on every port, 64 + 8p")
+    case.add("# bytes on port p and 320p ns after port 0, so that every egress port sends")
+    case.add("# seven new flows back to back and samples its first copy for a postcard")
+    for port in range(8):
+        header = ipv4(0x0A000001 + (port << 8), 0x0AFFFFFF, 17, 3000 + port, 4000)
+        case.add("frame %d at %.2f len %d type 0x0800 l3 %s da ff:ff:ff:ff:ff:ff sa %s"
+                 % (port, 10 + 0.32 * port, 64 + 8 * port, header, mac(port)))
+    case.comment("31 unicast frames of new flows to the stations the flood taught, while")
+    case.add("# the reports of the flood are still being built")
+    number = 0
+    for port in range(8):
+        for index in range(4 if port < 7 else 3):
+            dest = (port + 1 + index) % 8
+            header = ipv4(0x0A100001 + (port << 8), 0x0A200001 + (dest << 8), 17, 5000 + number, 6000)
+            start = " at 15" if index == 0 else ""
+            case.add("frame %d%s len 64 type 0x0800 l3 %s da %s sa %s"
+                     % (port, start, header, mac(dest), mac(port)))
+            number += 1
+    case.add("wait idle 4")
+    case.add("expect counter REPORT_DIGEST %d" % (56 + number))
+    case.add("expect counter REPORT_POSTCARD 8")
+    case.add("expect counter DIGEST_DROP 0")
+    case.add("expect counter REPORT_DROP 0")
+    case.add("counter FDB_LEARN FDB_MISS")
+    case.save()
+
+
+def tel_overload_new_flows():
+    case = Writer("top", "tel_overload_new_flows")
+    clocks(case, 71)
+    telemetry_boot(case)
+    case.add("reg write SINK_MASK 0xff")
+    learn_all(case, 10)
+    case.add("wait idle 3")
+
+    # Each copy is a new flow and asks for a 16-word digest report, which at
+    # line rate on eight ports offers about 760 MB/s to the ordered buffer.
+    case.comment("every port at line rate, every 64-byte frame a new flow")
+    for port in range(8):
+        case.add("burst %d count %d len 64 gap %.0f at 30 flows %d da %s sa %s"
+                 % (port, OVERLOAD_FRAMES, LINE_GAP_NS, OVERLOAD_FRAMES, mac(port ^ 1), mac(port)))
+    case.add("wait idle 5")
+    case.add("expect counter DIGEST_DROP 0")
+    case.add("expect counter REPORT_DROP 1 100000")
+    common_counters(case)
+    case.save()
+
+
 def telemetry_suite():
     tel_path_return()
     tel_sweep()
@@ -1680,6 +1888,8 @@ def telemetry_suite():
     tel_reset("bridge", 3, 44)
     tel_reset("rx", 0, 45)
     tel_bridge_new_flows()
+    tel_flood_all_ports()
+    tel_overload_new_flows()
 
 
 # =============================================================================

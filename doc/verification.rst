@@ -235,7 +235,12 @@ wr_ready is forced high through a reset.
 
 The 25 MHz reference takes an offset of up to +-50 ppm from the case. A PPS
 pulse is 1 us wide and is sent when the host program asks for it, so that a
-run of a few hundred microseconds can still align the time of day.
+run of a few hundred microseconds can still align the time of day. A case
+can also hold the pin at either level for as long as it needs, and every
+rise and fall of the pin goes to the capture. The reference can be stopped
+for a set time, which makes PLL A lose lock, so that por_core is asserted
+until the PLL has locked again and 4,096 core cycles have passed. The
+testbench logs por_core beside the domain resets.
 
 2.7 Gray Crossings
 ~~~~~~~~~~~~~~~~~~
@@ -310,6 +315,9 @@ rxc stop P at US for US                    RXC stopped between frames
 wait US, wait idle US, at US               Host waits
 event set N, event wait N                  Host events
 pps, stall US, ifclk stop CYCLES           Board events
+pps high, pps low                          PPS pin held at a level while
+                                           the host goes on
+ref stop US                                Reference held low for US
 xcheck                                     From now on every top output
                                            must be 0 or 1
 counter NAME ...                           Counters read at the end,
@@ -385,6 +393,10 @@ option meet_drop_total 1                   DIGEST_DROP total against the
                                            losses (section 10)
 option min_commit_commands K               At least one commit met K
                                            commands while it was due
+option pushed_on_lead 1                    Every frame with a pushed record
+                                           started on its lead
+option drr_shares P                        Class shares at port P against
+                                           the quanta (section 4.3)
 =========================================  =================================
 
 A frame takes ``da``, ``sa`` (a MAC address, or a number that is added to
@@ -472,6 +484,23 @@ of the last read frame. A request within 20 ns of either edge may go either
 way. A bus with a frame but no timing line fails, as does MDC toggling on a
 bus without a frame.
 
+PPS edges are judged at the pin. A rise of pps_in is an edge only when
+core_clk is out of reset, so a level held at the pin across a core_clk or
+power-up reset never is, and a rise within 50 ns of a reset edge may go
+either way. Every edge that the time counter takes (the testbench logs it
+in the cycle of the load) must come 10 to 45 ns after such a rise, and every
+such rise must give one. From the edges that pass, the PPS_NEXT writes and
+the power-up resets, which return PPS_NEXT to zero, the checker builds
+PPS_NEXT, the time of day and tod_aligned, which an edge sets and an
+assertion of rst_core clears. Every read of PPS_NEXT_LO, PPS_NEXT_HI,
+TOD_LO, TOD_HI and STATUS bit 2 in every case is held to them. The time of
+day is taken to run on through a core_clk reset and is not judged after a
+power-up reset until the next edge. The self-test passes a capture with an
+edge, a core reset and reads after it, and the same with a power-up reset
+and PPS_NEXT read as zero after it. It fails an edge at the reset release
+with the pin high, a rise without an edge, tod_aligned read as set after
+the reset, a wrong TOD_HI and PPS_NEXT kept through the power-up reset.
+
 The switch counts time in cycles of its own 25 MHz oscillator, which the
 testbench runs up to 50 ppm off. The pin-to-pin time is therefore scaled by
 the oscillator's offset before it is compared with the record, because a
@@ -490,9 +519,11 @@ section 4.3 five broken and one good, the frame account of
 section 4.2 five broken and two good, the MDIO checks ten broken (a short
 MDC high time, period and hold, wrong MDIO_DATA, busy cleared early and held
 late, a frame on the wrong bus, an absent PHY not high, no timing line, a
-missing frame) and one good, and the commit check four broken (late, late
+missing frame) and one good, the commit check four broken (late, late
 behind eight commands, words left open, too few commands met) and two
-good. The short suite
+good, the PPS check five broken and two good, the lead of pushed records two
+broken and one good, and the class shares three broken and one good, each
+described where its check is. The short suite
 runs it first and fails unless every good capture passes and every broken
 one fails.
 
@@ -740,6 +771,33 @@ tx cycle late, a frame 8 ns late at the pins with its start logged on time,
 a port with one EGS line missing, strips whose first words never reach 9
 cycles and a descriptor after 12 cycles.
 
+Where a case sets ``pushed_on_lead``, every frame that leaves with a pushed
+record must start 71 tx cycles after the edge that took its grant, whatever
+the port, because its record is on the wire before the start and cannot be
+corrected (Egress Path chapter, section 3.5). A port whose EGS lines and
+frames do not pair fails, and so does a case in which no such frame has a
+logged start. The self-test passes a capture with every frame on its lead
+and fails the same capture with every start a tx cycle late and with its
+EGS lines left out.
+
+Where a case sets ``drr_shares P``, the bytes that port P sends in classes
+0 to 2 are held to the quanta written last. A copy counts as backlogged
+from 2 us after its last byte at the RX pins, as for the late-start check,
+until its preamble starts, and only copies received after the last quantum
+write count. Over the longest time in which all three classes are
+backlogged, the bytes of the frames started in each class are divided by
+its quantum, which gives the rounds of that class. Deficit round robin keeps
+the rounds of two backlogged classes less than two apart, plus the longest
+frame over each quantum. The check allows the quanta to be scaled by a
+common factor of up to eight, so two classes fail when their rounds differ
+by more than 16 plus those two terms. A window of fewer than 16 rounds of
+any class fails, because the check could not tell a share off by the
+factor between two quanta. The self-test builds 80 frames of 200 bytes in
+each class at one port under quanta of 256, 512 and 768 bytes and passes
+them in the order of deficit round robin. It fails the same frames in plain
+round robin, in the order of quanta of 2,048 bytes each, and 30 frames per
+class, whose window holds 7.6 rounds.
+
 5 Running
 ---------
 
@@ -832,232 +890,271 @@ worst_grant_backlog was added on f2349e9, where the whole short
 suite passed 51 of 51 (section 14 of that record), strip_three_records
 on c2d8956, where it passed 52 of 52 (section 15), and mdio_phy and
 bridge_bad_commands on 6e9a3b5, where the short suite gave 52 passed and 1
-failed (mdio_phy, as listed) in 498 s with three jobs. DR rows refer to the
-design review.
+failed (mdio_phy, as listed) in 498 s with three jobs. pps_reset_high,
+pll_a_unlock_pps_high, drr_small_quantum, drr_small_quantum_sink,
+tel_flood_all_ports and tel_overload_new_flows were added on 84a6ecb, where
+the short suite gave 65 passed and these 6 failed, as listed, in 1,103 s
+with three jobs. DR rows refer to the design review.
 
-=====================  =========================================  ===========  =====
-Test                   Checks                                     Covers       State
-=====================  =========================================  ===========  =====
-checker_selftest       Checker passes 20 correct captures and     Checker      pass
-                       fails 73 broken ones
-selftest               PHY loopback through IDDRX1F and ODDRX1F,  DR-02,       pass
-                       PLL frequencies, phase and lock, DELAYG,   models
-                       Gray check failing on two bad inputs,
-                       MDIO model on hand-driven frames failing
-                       on a short preamble, a bad turnaround
-                       and contention
-smoke                  Boot, ID, defaults, learn and unicast at   Host path    pass
-                       64, 128 and 1,518 bytes, FREE_CELLS
-registers              Defaults, read-back, unused bits,          Register     pass
-                       status 1, counter clear, STATUS            map
-learn_flood            Unknown unicast, broadcast and group       Forwarding   pass
-                       floods, learning, station move, discard
-                       on the ingress port, 24 stations
-learning_off           LEARN_ENABLE 0 keeps flooding              Forwarding   pass
-vlan                   One station in two VLANs, PCP class,       Forwarding   pass
-                       DEFAULT_CLASS
-shim                   Push at hop one and onto stacks, hop       Formats      pass
-                       limit, bad version and count, sink strip
-                       and padding, MAX_FRAME skip, HOP_LIMIT 0
-short_stalls           Short frames at line rate on four ports    Rates,       pass
-                       while the host stalls                      bridge
-rx_errors              Bad FCS, runt, oversize, 2,048 bytes,      Errors       pass
-                       RX_ER, RXC stopped mid-frame, counters
-parity                 ERR_INJECT gives a bad FCS and PARITY_ERR  Buffer       pass
-parity_store           One parity error in every byte lane of     Buffer       pass
-                       every store row (48 frames, run with
-                       atw_parity_lanes), each frame sent with
-                       the complement of its FCS and counted in
-                       PARITY_ERR at its port, TX_CUT zero,
-                       FREE_CELLS back to 1,536
-congestion             Five ports into one, floods refused only   DR-11        pass
-                       there, CONG_DROP equal to the missing
-                       copies, FREE_CELLS back to 1,536
-drift                  All ports at +-100 ppm with drift          Clocks       pass
-pps                    PPS alignment, STATUS, TOD                 Time         pass
-reset_port_enable      PORT_ENABLE cleared and set in traffic     Resets       pass
-reset_rxc_stop         RXC stopped between frames and mid-frame,  DR-03        pass
-                       frames from the rx_clk reset release on,
-                       hop latency checked
-rxc_return_early       RXC of port 3 stopped for 2 us three       DR-03        pass
-                       times, a frame with its SFD 56 ns and
-                       then 8 ns (one preamble byte) after the
-                       first returning edge, counted once each
-                       in RX_OVERFLOW (the count so far read
-                       after each), frames after rx_clk_present
-                       rises received, the third time with the
-                       port disabled and a second frame 3 us
-                       after the return, neither counted,
-                       records and other ports unchanged
-late_start_backlog     Eight sink ports at line rate, 64 to 104-  Rates        pass
-                       byte tagged frames (most 69 to 72 bytes),
-                       about 48 copies queued per port from
-                       floods, classes 0 to 3 with quanta of 52,
-                       56 and 60 bytes, frame ends of the eight
-                       ports within 30 ns of each other, no late
-                       start (idle gap of 12 byte times while a
-                       copy is queued), TX_CUT, TX_LOST and
-                       CONG_DROP zero
-worst_grant_backlog    As late_start_backlog with 248 slots of    Rates        pass
-                       64 to 104 bytes, then 24 of 1,518 bytes
-                       with the default quanta behind three to
-                       five queued copies, run with
-                       atw_worst_grant (Shared Buffer and Queue
-                       Manager chapter, section 6). Every
-                       descriptor 17 cycles after eg_req, first
-                       words at most 14 cycles after it and
-                       every grant gap 8 cycles at all eight
-                       ports, no late start at the MACs or the
-                       pins, no loss, TX_CUT, TX_LOST and
-                       CONG_DROP zero
-strip_three_records    Frames of 116 to 148 and 1,400 to 1,570    Rates        pass
-                       bytes with three records from ports 0
-                       and 2 to sink port 1, which reads alone,
-                       back to back behind a queue and then from
-                       an idle MAC, run with atw_answer_bound
-                       (Shared Buffer and Queue Manager chapter,
-                       section 6). Every strip with its
-                       descriptor at 17 cycles and its first
-                       word at most 9, 9 reached, every frame
-                       started at its lead and 644 ns from grant
-                       edge to pins, no gap longer than 12 byte
-                       times behind a queued copy, no loss,
-                       TX_CUT and TX_LOST zero
-strip_late_reports     Frames of 116 to 148 bytes with three      Hop          pass
-                       records to sink port 1, 120 back to back   latency
-                       from ports 0 and 2 and 30 from port 0
-                       alone, run with atw_worst_grant and every
-                       copy sampled for a postcard. At least 100
-                       strips start late, and each reaches the
-                       host with its hop latency and egress
-                       time within 10 ns of its pins (Egress
-                       Path chapter, section 3.5). Fails on
-                       931a8cd
-reset_core             CONTROL core reset in traffic, access at   Resets       pass
-                       once, frames into the rebuild counted on
-                       ING_NOCELL, frames after it delivered
-reset_core_inflight    Ten CONTROL core resets 40 us apart with   Resets       pass
-                       every port at line rate, frame account of
-                       section 4.2 (ING_RESET, QUEUE_FLUSHED,
-                       ING_NOCELL, ING_NOTREADY, TX_LOST,
-                       TX_CUT, CONG_DROP0) over every committed
-                       frame, RX FIFO losses included, resets
-                       that meet frames waiting for a result and
-                       in admission, frames after the last
-                       rebuild delivered
-reset_pkt              As reset_core for pkt_clk, ING_NOTREADY,   Resets       pass
-                       relearning
-reset_tx               CONTROL tx reset in traffic, hop latency   DR-03        pass
-                       of the frames after
-reset_bridge           CONTROL bridge reset between accesses,     DR-09        pass
-                       access at once
-pll_b_unlock           IFCLK stopped, FX3 reset sequence with     Resets       pass
-                       full timers, access after
-mdio_phy               Reference at +50 ppm. Reads and writes of  PHY          fail
-                       PHY registers on both buses with busy      management
-                       seen and cleared, fields read back, data
-                       through MDIO_DATA, write read back,
-                       absent PHYs (0xFFFF, bus high), a write
-                       on bus 1 that leaves bus 0 alone, clause
-                       22 MDC and MDIO timing (README known
-                       issue 20)
-bridge_bad_commands    120 bad commands back to back in report    Bridge       pass
-                       traffic, then 150 from 2 us after the
-                       last report word past the PKTEND
-                       interval, each answered 0xE, the commit
-                       within 1,024 + 16 + 14 k cycles with at
-                       least 50 commands met while it was due,
-                       reports checked in full
-datapath_default       Forwarding and the hop-one push with       Forwarding   pass
-                       stacks at reset defaults, no host
-datapath_errors        Receive faults at reset defaults, frame    Errors,      pass
-                       at the rx_clk reset release                DR-03
-datapath_burst         Short frames as fast as record growth      Rates        pass
-                       allows, port pairs, no host
-tel_path_return        Paths A, B, A, the return suppressed       DR-13        pass
-                       until both banks have aged out
-                       (BLOOM_INTERVAL 1,250), a real change
-                       made a false
-                       positive by a key with the same C[31:18]
-                       and C[13:0], retried and reported
-tel_sweep              FLOW_SWEEP 8,000, live flows keep their    Telemetry    pass
-                       entries, dead flows freed (FLOW_AGED) and
-                       reported as new on a new path
-tel_flood_edge         Flooded flow with a key per port, then     DR-06        pass
-                       one port, total latency alternating
-                       across the 65,536 ns bin edge without a
-                       report, then beyond the band
-tel_eviction           Ten keys of one set pair, the ninth with   DR-07        pass
-                       no room (FLOW_NOROOM, no-entry flag), the
-                       tenth placed over an idle way after about
-                       two sweep periods (FLOW_SWEEP 16,000),
-                       about 700 us
-tel_sink_1518          Sink strip, and 1,518-byte frames with     DR-04        pass
-                       and without a record, each reported on a
-                       path change
-tel_formats            IPv4, IPv6 and layer 2 keys behind eight   DR-05        pass
-                       records, 15 records at limit 15 (128-byte
-                       report), 15 at limit 8 (bad shim), TCP
-                       and a protocol without ports, postcards
-tel_local_record       Local record of digest reports and         Telemetry    pass
-                       postcards against the pushed record, a
-                       sink copy's record against the pins,
-                       tod_aligned after PPS, parity flag
-tel_bridge_reset       Two bridge resets in report traffic with   DR-09        pass
-                       commands queued across them, reports
-                       aligned, flushed ones counted as gaps
-tel_bridge_new_flows   18 new flows, three per bridge reset with  DR-18        pass
-                       their events inside the closed window, no
-                       report and DIGEST_DROP 18, then each flow
-                       reported as new by its next copy
-tel_export_timeout     Host stops for good, export_stalled        Bridge       pass
-                       rises, registers answered, REPORT_DROP
-tel_reset_tx, bridge,  Each domain reset alone in report          Resets       pass
-rx                     traffic, reads back to back across the
-                       release, first access within 400 ns,
-                       reports checked loosely
-tel_reset_core, pkt    The same for core_clk and pkt_clk          Resets       pass
-meet_registers         MDIO_CMD written while busy (ignored),     Meetings     pass
-                       12 PPS_NEXT_LO writes, each with its PPS
-                       pin raised a set number of cycles after
-                       the take of the write, every edge in its
-                       intended cycle (2 before the write to 3
-                       after it), PPS_NEXT and TOD_LO against
-                       the rule
-meet_counters          A read and a clear of RX_FRAMES[0] and of  Meetings     pass
-                       RX_BYTES[2] repeated until each met an
-                       increment in its visit cycle, then 180
-                       reads and 180 clears of eight port
-                       counters in line-rate traffic, cleared
-                       amounts plus final counts equal to the
-                       model's totals
-meet_digest_drop       A read and a clear of DIGEST_DROP          Meetings     pass
-                       repeated until each met a loss pulse,
-                       cleared amounts plus the final read
-                       equal to the losses at the backlog input
-meet_config_queue      DEFAULT_CLASS, LEARN_ENABLE, FDB_AGE, the  Meetings     pass
-                       DRR quanta, RESERVE_CELLS and
-                       ALPHA_SHIFT written in traffic with port
-                       5 congested, frames near a class change
-                       under either value, drops counted
-meet_config_telemetry  POSTCARD_PERIOD, BLOOM_INTERVAL and        Meetings     pass
-                       FLOW_SWEEP written while flows report
-meet_postcard_period   POSTCARD_PERIOD lowered from 200 to 2      Meetings     pass
-                       after the first postcard, postcards
-                       within the new period
-meet_drops             Reads and clears of REPORT_DROP and        Meetings     pass
-                       DIGEST_DROP during the flush after a
-                       bridge reset, one read and one clear in
-                       the flush train, drops equal to the gaps
-meet_config            30 writes of SWITCH_ID, HOP_LIMIT,         Meetings     pass
-                       SINK_MASK and MAX_FRAME in traffic, each
-                       copy near a change under one value, at
-                       least one under each
-register_latency       Bus latencies of every case within the     Register     pass
-                       Register Map's bounds                      map
-bridge cases (8)       tests/cases/bridge in the bridge harness   Bridge,      pass
-                                                                  DR-09
-=====================  =========================================  ===========  =====
+======================  =========================================  ===========  =====
+Test                    Checks                                     Covers       State
+======================  =========================================  ===========  =====
+checker_selftest        Checker passes 24 correct captures and     Checker      pass
+                        fails 83 broken ones
+selftest                PHY loopback through IDDRX1F and ODDRX1F,  DR-02,       pass
+                        PLL frequencies, phase and lock, DELAYG,   models
+                        Gray check failing on two bad inputs,
+                        MDIO model on hand-driven frames failing
+                        on a short preamble, a bad turnaround
+                        and contention
+smoke                   Boot, ID, defaults, learn and unicast at   Host path    pass
+                        64, 128 and 1,518 bytes, FREE_CELLS
+registers               Defaults, read-back, unused bits,          Register     pass
+                        status 1, counter clear, STATUS            map
+learn_flood             Unknown unicast, broadcast and group       Forwarding   pass
+                        floods, learning, station move, discard
+                        on the ingress port, 24 stations
+learning_off            LEARN_ENABLE 0 keeps flooding              Forwarding   pass
+vlan                    One station in two VLANs, PCP class,       Forwarding   pass
+                        DEFAULT_CLASS
+shim                    Push at hop one and onto stacks, hop       Formats      pass
+                        limit, bad version and count, sink strip
+                        and padding, MAX_FRAME skip, HOP_LIMIT 0
+short_stalls            Short frames at line rate on four ports    Rates,       pass
+                        while the host stalls                      bridge
+rx_errors               Bad FCS, runt, oversize, 2,048 bytes,      Errors       pass
+                        RX_ER, RXC stopped mid-frame, counters
+parity                  ERR_INJECT gives a bad FCS and PARITY_ERR  Buffer       pass
+parity_store            One parity error in every byte lane of     Buffer       pass
+                        every store row (48 frames, run with
+                        atw_parity_lanes), each frame sent with
+                        the complement of its FCS and counted in
+                        PARITY_ERR at its port, TX_CUT zero,
+                        FREE_CELLS back to 1,536
+congestion              Five ports into one, floods refused only   DR-11        pass
+                        there, CONG_DROP equal to the missing
+                        copies, FREE_CELLS back to 1,536
+drift                   All ports at +-100 ppm with drift          Clocks       pass
+pps                     PPS alignment, STATUS, TOD                 Time         pass
+pps_reset_high          PPS pin raised, a CONTROL core reset 1.5   Time         fail
+                        us later with the pin held high for 40
+                        us, PPS_NEXT, STATUS and the time of day
+                        read 10 us after the rise, then a rise
+                        after the pin fell that must load the
+                        time (README known issue 25)
+pll_a_unlock_pps_high   The same across a loss of PLL A lock with  Time         fail
+                        the pin high, the reference stopped for 1
+                        us, PPS_NEXT back at 0 and tod_aligned
+                        clear after the power-up reset, then a
+                        rise that loads the time (README known
+                        issue 25)
+reset_port_enable       PORT_ENABLE cleared and set in traffic     Resets       pass
+reset_rxc_stop          RXC stopped between frames and mid-frame,  DR-03        pass
+                        frames from the rx_clk reset release on,
+                        hop latency checked
+rxc_return_early        RXC of port 3 stopped for 2 us three       DR-03        pass
+                        times, a frame with its SFD 56 ns and
+                        then 8 ns (one preamble byte) after the
+                        first returning edge, counted once each
+                        in RX_OVERFLOW (the count so far read
+                        after each), frames after rx_clk_present
+                        rises received, the third time with the
+                        port disabled and a second frame 3 us
+                        after the return, neither counted,
+                        records and other ports unchanged
+late_start_backlog      Eight sink ports at line rate, 64 to 104-  Rates        pass
+                        byte tagged frames (most 69 to 72 bytes),
+                        about 48 copies queued per port from
+                        floods, classes 0 to 3 with quanta of 52,
+                        56 and 60 bytes, frame ends of the eight
+                        ports within 30 ns of each other, no late
+                        start (idle gap of 12 byte times while a
+                        copy is queued), TX_CUT, TX_LOST and
+                        CONG_DROP zero
+worst_grant_backlog     As late_start_backlog with 248 slots of    Rates        pass
+                        64 to 104 bytes, then 24 of 1,518 bytes
+                        with the default quanta behind three to
+                        five queued copies, run with
+                        atw_worst_grant (Shared Buffer and Queue
+                        Manager chapter, section 6). Every
+                        descriptor 17 cycles after eg_req, first
+                        words at most 14 cycles after it and
+                        every grant gap 8 cycles at all eight
+                        ports, no late start at the MACs or the
+                        pins, no loss, TX_CUT, TX_LOST and
+                        CONG_DROP zero
+strip_three_records     Frames of 116 to 148 and 1,400 to 1,570    Rates        pass
+                        bytes with three records from ports 0
+                        and 2 to sink port 1, which reads alone,
+                        back to back behind a queue and then from
+                        an idle MAC, run with atw_answer_bound
+                        (Shared Buffer and Queue Manager chapter,
+                        section 6). Every strip with its
+                        descriptor at 17 cycles and its first
+                        word at most 9, 9 reached, every frame
+                        started at its lead and 644 ns from grant
+                        edge to pins, no gap longer than 12 byte
+                        times behind a queued copy, no loss,
+                        TX_CUT and TX_LOST zero
+strip_late_reports      Frames of 116 to 148 bytes with three      Hop          pass
+                        records to sink port 1, 120 back to back   latency
+                        from ports 0 and 2 and 30 from port 0
+                        alone, run with atw_worst_grant and every
+                        copy sampled for a postcard. At least 100
+                        strips start late, and each reaches the
+                        host with its hop latency and egress
+                        time within 10 ns of its pins (Egress
+                        Path chapter, section 3.5). Fails on
+                        931a8cd
+drr_small_quantum       Untagged frames of port 0 in class 2 with  Hop          fail
+                        DRR_QUANTUM2 at 1 byte, 1,518-byte frames  latency
+                        one at a time into transit port 3, every
+                        frame with a pushed record on its lead
+                        and its record within 10 ns of its pins
+                        (README known issue 23)
+drr_small_quantum_sink  Ports 0, 2 and 4 load sink port 1 in       Hop          fail
+                        classes 0 to 2 under quanta of 64, 100     latency,
+                        and 1 bytes, every copy a postcard held    DRR
+                        to its pins, then 200-byte frames under
+                        quanta of 256, 512 and 768 bytes with the
+                        class shares held to the quanta (README
+                        known issue 23)
+reset_core              CONTROL core reset in traffic, access at   Resets       pass
+                        once, frames into the rebuild counted on
+                        ING_NOCELL, frames after it delivered
+reset_core_inflight     Ten CONTROL core resets 40 us apart with   Resets       pass
+                        every port at line rate, frame account of
+                        section 4.2 (ING_RESET, QUEUE_FLUSHED,
+                        ING_NOCELL, ING_NOTREADY, TX_LOST,
+                        TX_CUT, CONG_DROP0) over every committed
+                        frame, RX FIFO losses included, resets
+                        that meet frames waiting for a result and
+                        in admission, frames after the last
+                        rebuild delivered
+reset_pkt               As reset_core for pkt_clk, ING_NOTREADY,   Resets       pass
+                        relearning
+reset_tx                CONTROL tx reset in traffic, hop latency   DR-03        pass
+                        of the frames after
+reset_bridge            CONTROL bridge reset between accesses,     DR-09        pass
+                        access at once
+pll_b_unlock            IFCLK stopped, FX3 reset sequence with     Resets       pass
+                        full timers, access after
+mdio_phy                Reference at +50 ppm. Reads and writes of  PHY          fail
+                        PHY registers on both buses with busy      management
+                        seen and cleared, fields read back, data
+                        through MDIO_DATA, write read back,
+                        absent PHYs (0xFFFF, bus high), a write
+                        on bus 1 that leaves bus 0 alone, clause
+                        22 MDC and MDIO timing (README known
+                        issue 20)
+bridge_bad_commands     120 bad commands back to back in report    Bridge       pass
+                        traffic, then 150 from 2 us after the
+                        last report word past the PKTEND
+                        interval, each answered 0xE, the commit
+                        within 1,024 + 16 + 14 k cycles with at
+                        least 50 commands met while it was due,
+                        reports checked in full
+datapath_default        Forwarding and the hop-one push with       Forwarding   pass
+                        stacks at reset defaults, no host
+datapath_errors         Receive faults at reset defaults, frame    Errors,      pass
+                        at the rx_clk reset release                DR-03
+datapath_burst          Short frames as fast as record growth      Rates        pass
+                        allows, port pairs, no host
+tel_path_return         Paths A, B, A, the return suppressed       DR-13        pass
+                        until both banks have aged out
+                        (BLOOM_INTERVAL 1,250), a real change
+                        made a false
+                        positive by a key with the same C[31:18]
+                        and C[13:0], retried and reported
+tel_sweep               FLOW_SWEEP 8,000, live flows keep their    Telemetry    pass
+                        entries, dead flows freed (FLOW_AGED) and
+                        reported as new on a new path
+tel_flood_edge          Flooded flow with a key per port, then     DR-06        pass
+                        one port, total latency alternating
+                        across the 65,536 ns bin edge without a
+                        report, then beyond the band
+tel_eviction            Ten keys of one set pair, the ninth with   DR-07        pass
+                        no room (FLOW_NOROOM, no-entry flag), the
+                        tenth placed over an idle way after about
+                        two sweep periods (FLOW_SWEEP 16,000),
+                        about 700 us
+tel_sink_1518           Sink strip, and 1,518-byte frames with     DR-04        pass
+                        and without a record, each reported on a
+                        path change
+tel_formats             IPv4, IPv6 and layer 2 keys behind eight   DR-05        pass
+                        records, 15 records at limit 15 (128-byte
+                        report), 15 at limit 8 (bad shim), TCP
+                        and a protocol without ports, postcards
+tel_local_record        Local record of digest reports and         Telemetry    pass
+                        postcards against the pushed record, a
+                        sink copy's record against the pins,
+                        tod_aligned after PPS, parity flag
+tel_bridge_reset        Two bridge resets in report traffic with   DR-09        pass
+                        commands queued across them, reports
+                        aligned, flushed ones counted as gaps
+tel_bridge_new_flows    18 new flows, three per bridge reset with  DR-18        pass
+                        their events inside the closed window, no
+                        report and DIGEST_DROP 18, then each flow
+                        reported as new by its next copy
+tel_flood_all_ports     From empty tables one IPv4 broadcast of    Telemetry    fail
+                        its own flow per port, 64 + 8p bytes 320p
+                        ns apart, then 31 unicast new flows, all
+                        87 digest reports and 8 postcards, no
+                        gap, DIGEST_DROP and REPORT_DROP 0
+                        (README known issue 24)
+tel_overload_new_flows  Every port at line rate, every 64-byte     Telemetry    fail
+                        frame a new flow (4,856 copies, about 760
+                        MB/s of reports), DIGEST_DROP 0,
+                        REPORT_DROP at least 1 and equal to the
+                        gaps (README known issue 24)
+tel_export_timeout      Host stops for good, export_stalled        Bridge       pass
+                        rises, registers answered, REPORT_DROP
+tel_reset_tx, bridge,   Each domain reset alone in report          Resets       pass
+rx                      traffic, reads back to back across the
+                        release, first access within 400 ns,
+                        reports checked loosely
+tel_reset_core, pkt     The same for core_clk and pkt_clk          Resets       pass
+meet_registers          MDIO_CMD written while busy (ignored),     Meetings     pass
+                        12 PPS_NEXT_LO writes, each with its PPS
+                        pin raised a set number of cycles after
+                        the take of the write, every edge in its
+                        intended cycle (2 before the write to 3
+                        after it), PPS_NEXT and TOD_LO against
+                        the rule
+meet_counters           A read and a clear of RX_FRAMES[0] and of  Meetings     pass
+                        RX_BYTES[2] repeated until each met an
+                        increment in its visit cycle, then 180
+                        reads and 180 clears of eight port
+                        counters in line-rate traffic, cleared
+                        amounts plus final counts equal to the
+                        model's totals
+meet_digest_drop        A read and a clear of DIGEST_DROP          Meetings     pass
+                        repeated until each met a loss pulse,
+                        cleared amounts plus the final read
+                        equal to the losses at the backlog input
+meet_config_queue       DEFAULT_CLASS, LEARN_ENABLE, FDB_AGE, the  Meetings     pass
+                        DRR quanta, RESERVE_CELLS and
+                        ALPHA_SHIFT written in traffic with port
+                        5 congested, frames near a class change
+                        under either value, drops counted
+meet_config_telemetry   POSTCARD_PERIOD, BLOOM_INTERVAL and        Meetings     pass
+                        FLOW_SWEEP written while flows report
+meet_postcard_period    POSTCARD_PERIOD lowered from 200 to 2      Meetings     pass
+                        after the first postcard, postcards
+                        within the new period
+meet_drops              Reads and clears of REPORT_DROP and        Meetings     pass
+                        DIGEST_DROP during the flush after a
+                        bridge reset, one read and one clear in
+                        the flush train, drops equal to the gaps
+meet_config             30 writes of SWITCH_ID, HOP_LIMIT,         Meetings     pass
+                        SINK_MASK and MAX_FRAME in traffic, each
+                        copy near a change under one value, at
+                        least one under each
+register_latency        Bus latencies of every case within the     Register     pass
+                        Register Map's bounds                      map
+bridge cases (8)        tests/cases/bridge in the bridge harness   Bridge,      pass
+                                                                   DR-09
+======================  =========================================  ===========  =====
 
 The full-rate, coverage and Icarus runs are listed below, with their records.
 

@@ -104,9 +104,9 @@ the commit whose RTL they were run on.
 | Report stream against the bit-exact model | field by field | every received report equal to the model's | short suite, c8646b9; release run, 70a3223 |
 | False suppression at 8K flows | under 1 % | 0.128 % in the model at the worst bank load; 0.111 % in the RTL at full rate (12 of 10,816 changes, the model's count for the same traffic) | `runs/model-stats.rst`; release run (tel_rate_8k), 70a3223 |
 | Idle 64-byte latency | under 2 us | met, 1,571 to 1,691 ns pin to pin (1,546 to 1,682 ns before the RX FIFO transfers, 70a3223) | full-rate suite, 35008f6 |
-| Hop latency against the pin-to-pin time | within one core clock (10 ns) | met in simulation over every record of the short suite (-5.0 to +5.0 ns) and, since b5ca8c4, for strips that start late at a sink port while other ports read (strip_late_reports, 150 late strips within -4.6 to +4.7 ns; before it up to 204 ns early, known issue 19); on the device it rests on the count paths (known issue 3), and the device was not routed with the late-start correction | short suite, c8646b9 and b5ca8c4; `runs/sim-tx-phase.rst`, `runs/tx-count-path.rst`, `runs/strip-late-start.rst` |
+| Hop latency against the pin-to-pin time | within one core clock (10 ns) | **not met with a quantum below the frame length** (drr_small_quantum and drr_small_quantum_sink, known issue 23); met in simulation over every record of the other short cases (-5.0 to +5.0 ns) and, since b5ca8c4, for strips that start late at a sink port while other ports read (strip_late_reports, 150 late strips within -4.6 to +4.7 ns; before it up to 204 ns early, known issue 19); on the device it rests on the count paths (known issue 3), and the device was not routed with the late-start correction | short suite, 84a6ecb, c8646b9 and b5ca8c4; `runs/sim-tx-phase.rst`, `runs/tx-count-path.rst`, `runs/strip-late-start.rst` |
 | Frames lost to a core_clk reset | counted | met, counted in ING_RESET from the RX FIFO commit to the class queues, 3,197 committed frames not delivered and 3,197 counted in reset_core_inflight (ING_RESET 64, 42 of them from the RX FIFOs). A copy refused at the reset edge keeps its CONG_DROP count (buffer bench reset_cong) | short suite and unit benches, c456c7e |
-| Short top-level suite | all pass | 65 passed, 0 failed on the merge of the postcard period fix (run on a merge whose files other than README.md and runs/release-3.rst equal those of e4d125e, 1,043 s with six jobs; 65 of 65 again in CI on 9baa5a7; the 60 of 7f165e9, meet_digest_drop, meet_config_queue, meet_config_telemetry, meet_postcard_period and strip_late_reports), known failures list empty; on b5ca8c4 64 passed and meet_postcard_period failed as listed; 60 of 60 in the release run of b476090 | `run_suite.py --suite short`, e4d125e (as above) and b5ca8c4; release run (sim-strict), b476090 |
+| Short top-level suite | all pass | **not met**: on 84a6ecb 65 passed and 6 failed, the six cases of known issues 23 to 25 as listed in `tests/known_failures.txt` (1,103 s with three jobs); before them 65 passed, 0 failed on the merge of the postcard period fix (run on a merge whose files other than README.md and runs/release-3.rst equal those of e4d125e, 1,043 s with six jobs; 65 of 65 again in CI on 9baa5a7; the 60 of 7f165e9, meet_digest_drop, meet_config_queue, meet_config_telemetry, meet_postcard_period and strip_late_reports), known failures list empty; on b5ca8c4 64 passed and meet_postcard_period failed as listed; 60 of 60 in the release run of b476090 | `run_suite.py --suite short`, 84a6ecb, e4d125e (as above) and b5ca8c4; release run (sim-strict), b476090 |
 | Unit benches | all pass | all pass on 7f165e9 with the register meeting bench (303 checks, fails with every event a cycle late) and the telemetry benches 27 of 27 (`make unit`, 1,005 s); before it: every bench of every block, the receive bench 16 of 16 with the transfer checks and xferbad failing as it must, the telemetry benches 26 of 26, the TX bench's 6.5 ns count delay case failing its budget check as it must, the receive path's netlist crossing check, the statistics proof by induction and the read arbiter's proof by k-induction | `make unit`, df2fa91 |
 | Flow checker tests | all pass | 168 passed on the reset tree test branch before its merge (11d9b93: the reset tree properties, refusals and pnr_seeds order, 947 s); 150 passed on 37cad4e (the floorplan report's reset blocks and the register latency check added), 141 passed in the release run of 99739d9 (the reset copies and region split on a small design among them), 130 on e59a09c (the global order on a design of sixteen global nets, the timing check with its unrouted-global cases, the crossing check, the I/O budget check, the floorplan report, the EBR half-order check and the release runner among them), and the document markup | `make flow-test`, e59a09c; release run, 99739d9 |
 | CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 1,087 s of wall time (18.1 minutes), short suite 65 of 65, flow tests 168, planted faults 15 caught, M006 equivalent | `.ci/run` from a fresh clone of 9baa5a7 with an empty HOME (`runs/ci.rst` section 17); 1,310 s on 2993cb2 beside the release run |
@@ -583,3 +583,53 @@ Each entry gives the reason. Numbers refer to this list only.
     1,623 LUT4 since the release run, on a device already at 86 % of its
     TRELLIS_COMB. The full-rate suite and the netlist smoke test were not run
     on either change.
+23. **A quantum below the frame length delays the scheduler's decision past
+    the lead.** The scheduler adds one quantum per class visit, so a head
+    frame of L bytes behind a quantum Q needs about 3 L / Q visits before its
+    descriptor, and LEAD is fixed at 70 tx cycles for the default quanta
+    (Egress Path chapter, section 3.2). DRR_QUANTUM0 to 2 have no lower
+    limit in the Register Map. The short case drr_small_quantum puts the
+    untagged frames of port 0 in class 2 with DRR_QUANTUM2 at 1 byte and
+    sends 1,518-byte frames one at a time into idle transit port 3. On the
+    RTL of 705397e every such descriptor comes 4,545 core cycles after
+    eg_req, the frame starts 5,708 tx cycles after its grant, 59.2 us after
+    its first byte arrived, and its pushed record reads 14,147 ns, about
+    45 us short. drr_small_quantum_sink loads sink port 1 in classes 0 to 2
+    under quanta of 64, 100 and 1 bytes, where a late start is corrected
+    only up to the 255 tx cycles that start_late counts, and three postcards
+    read 9.5 to 12.6 us short of their pins. Its second part checks the
+    class shares at quanta of 256, 512 and 768 bytes against the ratio of
+    the quanta, which the RTL meets (bytes 6,200, 12,400 and 19,501, 24.2 to
+    25.4 rounds each, over 336 us with all three classes backlogged). Both
+    cases are listed in `tests/known_failures.txt`.
+24. **Copies lose their reports at the capture unit's staging slots.** A
+    copy holds one of its unit's four staging slots until the report builder
+    has read its reports, and the builder takes one word per core cycle for
+    all eight ports, so a copy that finds no slot loses its digest event and
+    its postcard, counted in DIGEST_DROP and with no gap in the numbering
+    (known issue 4). The requirements allow whole reports to be lost only at
+    the ordered buffer, counted and with a gap. The short case
+    tel_flood_all_ports starts from empty tables with one IPv4 broadcast of
+    its own flow on every port, so every egress port sends seven new flows
+    back to back, and adds 31 unicast frames of new flows. On the RTL of
+    705397e 15 of its 87 digest reports are missing, DIGEST_DROP reads 15
+    and the numbering has no gap, where all 87 digest reports and the 8
+    postcards (about 6 KB) fit the ordered buffer many times over.
+    tel_overload_new_flows sends every port at line rate with every 64-byte
+    frame a new flow, about 760 MB/s of digest reports against the bridge's
+    400 MB/s, and 2,263 of its 4,856 copies lose their events at the slots
+    while REPORT_DROP stays 0. Both cases are listed in
+    `tests/known_failures.txt`.
+25. **A level held at pps_in across a reset is taken as a PPS edge.** The
+    time unit's PPS synchronizer and its previous-level flop restart at 0
+    with rst_core, so a pin that is high when the reset ends reads as a
+    rising edge. The short case pps_reset_high raises the pin, writes
+    CONTROL bit 0 about 1.5 us later while the pin stays high for 40 us, and
+    reads PPS_NEXT, STATUS and the time of day 10 us after the rise. On the
+    RTL of 705397e PPS_NEXT reads V + 2 x 10^9 against V + 10^9, tod_aligned
+    is set and the time of day is a second ahead, and the next real rise
+    moves both a second on again. pll_a_unlock_pps_high stops the
+    reference for 1 us with the pin high, so that PLL A loses lock, and
+    after the release of por_core PPS_NEXT reads 10^9 against its default of
+    0 with tod_aligned set. Both cases are listed in
+    `tests/known_failures.txt`.

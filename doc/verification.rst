@@ -1007,11 +1007,11 @@ strip_late_reports      Frames of 116 to 148 bytes with three      Hop          
                         Path chapter, section 3.5). Fails on
                         931a8cd
 drr_small_quantum       Untagged frames of port 0 in class 2 with  Hop          fail
-                        DRR_QUANTUM2 at 1 byte, 1,518-byte frames  latency
-                        one at a time into transit port 3, every
-                        frame with a pushed record on its lead
-                        and its record within 10 ns of its pins
-                        (README known issue 23)
+                        DRR_QUANTUM2 at 1 byte and then at 0,      latency
+                        1,518-byte frames one at a time into
+                        transit port 3, every frame with a pushed
+                        record on its lead and its record within
+                        10 ns of its pins (README known issue 23)
 drr_small_quantum_sink  Ports 0, 2 and 4 load sink port 1 in       Hop          fail
                         classes 0 to 2 under quanta of 64, 100     latency,
                         and 1 bytes, every copy a postcard held    DRR

@@ -764,8 +764,13 @@ def drr_small_quantum():
     case.comment("1,518-byte frames from port 0 to transit port 3, each into an idle port")
     for index in range(4):
         case.add("frame 0 at %d len 1518 da %s sa %s" % (40 + 100 * index, mac(3), mac(0)))
-    case.add("option pushed_on_lead 1")
+    case.comment("the same with a quantum of zero")
     case.add("at 460")
+    case.add("reg write DRR_QUANTUM2 0")
+    for index in range(2):
+        case.add("frame 0 at %d len 1518 da %s sa %s" % (480 + 100 * index, mac(3), mac(0)))
+    case.add("option pushed_on_lead 1")
+    case.add("at 700")
     case.add("wait idle 5")
     common_counters(case)
     case.save()

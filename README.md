@@ -594,7 +594,9 @@ Each entry gives the reason. Numbers refer to this list only.
     RTL of 705397e every such descriptor comes 4,545 core cycles after
     eg_req, the frame starts 5,708 tx cycles after its grant, 59.2 us after
     its first byte arrived, and its pushed record reads 14,147 ns, about
-    45 us short. drr_small_quantum_sink loads sink port 1 in classes 0 to 2
+    45 us short. With DRR_QUANTUM2 then written to 0, one more frame leaves
+    59.3 us after it arrived and the next never does.
+    drr_small_quantum_sink loads sink port 1 in classes 0 to 2
     under quanta of 64, 100 and 1 bytes, where a late start is corrected
     only up to the 255 tx cycles that start_late counts, and three postcards
     read 9.5 to 12.6 us short of their pins. Its second part checks the

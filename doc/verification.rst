@@ -894,7 +894,8 @@ failed (mdio_phy, as listed) in 498 s with three jobs. pps_reset_high,
 pll_a_unlock_pps_high, drr_small_quantum, drr_small_quantum_sink,
 tel_flood_all_ports and tel_overload_new_flows were added on 84a6ecb, where
 the short suite gave 65 passed and these 6 failed, as listed, in 1,103 s
-with three jobs. DR rows refer to the design review.
+with three jobs, and the same on fe95cb1, with the zero quantum of
+drr_small_quantum, in 970 s. DR rows refer to the design review.
 
 ======================  =========================================  ===========  =====
 Test                    Checks                                     Covers       State

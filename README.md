@@ -106,7 +106,7 @@ the commit whose RTL they were run on.
 | Idle 64-byte latency | under 2 us | met, 1,571 to 1,691 ns pin to pin (1,546 to 1,682 ns before the RX FIFO transfers, 70a3223) | full-rate suite, 35008f6 |
 | Hop latency against the pin-to-pin time | within one core clock (10 ns) | **not met with a quantum below the frame length** (drr_small_quantum and drr_small_quantum_sink, known issue 23); met in simulation over every record of the other short cases (-5.0 to +5.0 ns) and, since b5ca8c4, for strips that start late at a sink port while other ports read (strip_late_reports, 150 late strips within -4.6 to +4.7 ns; before it up to 204 ns early, known issue 19); on the device it rests on the count paths (known issue 3), and the device was not routed with the late-start correction | short suite, 84a6ecb, c8646b9 and b5ca8c4; `runs/sim-tx-phase.rst`, `runs/tx-count-path.rst`, `runs/strip-late-start.rst` |
 | Frames lost to a core_clk reset | counted | met, counted in ING_RESET from the RX FIFO commit to the class queues, 3,197 committed frames not delivered and 3,197 counted in reset_core_inflight (ING_RESET 64, 42 of them from the RX FIFOs). A copy refused at the reset edge keeps its CONG_DROP count (buffer bench reset_cong) | short suite and unit benches, c456c7e |
-| Short top-level suite | all pass | **not met**: on 84a6ecb 65 passed and 6 failed, the six cases of known issues 23 to 25 as listed in `tests/known_failures.txt` (1,103 s with three jobs); before them 65 passed, 0 failed on the merge of the postcard period fix (run on a merge whose files other than README.md and runs/release-3.rst equal those of e4d125e, 1,043 s with six jobs; 65 of 65 again in CI on 9baa5a7; the 60 of 7f165e9, meet_digest_drop, meet_config_queue, meet_config_telemetry, meet_postcard_period and strip_late_reports), known failures list empty; on b5ca8c4 64 passed and meet_postcard_period failed as listed; 60 of 60 in the release run of b476090 | `run_suite.py --suite short`, 84a6ecb, e4d125e (as above) and b5ca8c4; release run (sim-strict), b476090 |
+| Short top-level suite | all pass | **not met**: on fe95cb1 65 passed and 6 failed, the six cases of known issues 23 to 25 as listed in `tests/known_failures.txt` (970 s with three jobs, and the same on 84a6ecb); before them 65 passed, 0 failed on the merge of the postcard period fix (run on a merge whose files other than README.md and runs/release-3.rst equal those of e4d125e, 1,043 s with six jobs; 65 of 65 again in CI on 9baa5a7; the 60 of 7f165e9, meet_digest_drop, meet_config_queue, meet_config_telemetry, meet_postcard_period and strip_late_reports), known failures list empty; on b5ca8c4 64 passed and meet_postcard_period failed as listed; 60 of 60 in the release run of b476090 | `run_suite.py --suite short`, fe95cb1, 84a6ecb, e4d125e (as above) and b5ca8c4; release run (sim-strict), b476090 |
 | Unit benches | all pass | all pass on 7f165e9 with the register meeting bench (303 checks, fails with every event a cycle late) and the telemetry benches 27 of 27 (`make unit`, 1,005 s); before it: every bench of every block, the receive bench 16 of 16 with the transfer checks and xferbad failing as it must, the telemetry benches 26 of 26, the TX bench's 6.5 ns count delay case failing its budget check as it must, the receive path's netlist crossing check, the statistics proof by induction and the read arbiter's proof by k-induction | `make unit`, df2fa91 |
 | Flow checker tests | all pass | 168 passed on the reset tree test branch before its merge (11d9b93: the reset tree properties, refusals and pnr_seeds order, 947 s); 150 passed on 37cad4e (the floorplan report's reset blocks and the register latency check added), 141 passed in the release run of 99739d9 (the reset copies and region split on a small design among them), 130 on e59a09c (the global order on a design of sixteen global nets, the timing check with its unrouted-global cases, the crossing check, the I/O budget check, the floorplan report, the EBR half-order check and the release runner among them), and the document markup | `make flow-test`, e59a09c; release run, 99739d9 |
 | CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 1,087 s of wall time (18.1 minutes), short suite 65 of 65, flow tests 168, planted faults 15 caught, M006 equivalent | `.ci/run` from a fresh clone of 9baa5a7 with an empty HOME (`runs/ci.rst` section 17); 1,310 s on 2993cb2 beside the release run |

@@ -487,8 +487,8 @@ RX MAC packing word and pipeline flags at the      The frame in progress is roll
 port hold                                          frame loads them before its commit
 RX MAC pointers and header RAM at rst_core         No frame is admitted until write_ok, two flops after
                                                    the flush, is high again
-Forwarding table at rst_pkt, digest tables and    Cleared or rebuilt by their sweep after the reset.
-free list                                          A core reset keeps the forwarding table with no
+Forwarding table at rst_pkt, digest tables         Cleared or rebuilt by their sweep after the reset.
+and free list                                      A core reset keeps the forwarding table with no
                                                    sweep, so its writes then are a listed fault
 Buffer prefetch queue and release stage at         Cleared by live and rel_live, two core cycles after
 rst_pkt                                            the same reset

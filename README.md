@@ -622,16 +622,3 @@ Each entry gives the reason. Numbers refer to this list only.
     400 MB/s, and 2,263 of its 4,856 copies lose their events at the slots
     while REPORT_DROP stays 0. Both cases are listed in
     `tests/known_failures.txt`.
-25. **A level held at pps_in across a reset is taken as a PPS edge.** The
-    time unit's PPS synchronizer and its previous-level flop restart at 0
-    with rst_core, so a pin that is high when the reset ends reads as a
-    rising edge. The short case pps_reset_high raises the pin, writes
-    CONTROL bit 0 about 1.5 us later while the pin stays high for 40 us, and
-    reads PPS_NEXT, STATUS and the time of day 10 us after the rise. On the
-    RTL of 705397e PPS_NEXT reads V + 2 x 10^9 against V + 10^9, tod_aligned
-    is set and the time of day is a second ahead, and the next real rise
-    moves both a second on again. pll_a_unlock_pps_high stops the
-    reference for 1 us with the pin high, so that PLL A loses lock, and
-    after the release of por_core PPS_NEXT reads 10^9 against its default of
-    0 with tod_aligned set. Both cases are listed in
-    `tests/known_failures.txt`.

@@ -895,7 +895,8 @@ pll_a_unlock_pps_high, drr_small_quantum, drr_small_quantum_sink,
 tel_flood_all_ports and tel_overload_new_flows were added on 84a6ecb, where
 the short suite gave 65 passed and these 6 failed, as listed, in 1,103 s
 with three jobs, and the same on fe95cb1, with the zero quantum of
-drr_small_quantum, in 970 s. DR rows refer to the design review.
+drr_small_quantum, in 970 s. The two PPS cases pass since the PPS
+synchronizer change (f021c44, with pps and meet_registers). DR rows refer to the design review.
 
 ======================  =========================================  ===========  =====
 Test                    Checks                                     Covers       State
@@ -937,18 +938,17 @@ congestion              Five ports into one, floods refused only   DR-11        
                         copies, FREE_CELLS back to 1,536
 drift                   All ports at +-100 ppm with drift          Clocks       pass
 pps                     PPS alignment, STATUS, TOD                 Time         pass
-pps_reset_high          PPS pin raised, a CONTROL core reset 1.5   Time         fail
+pps_reset_high          PPS pin raised, a CONTROL core reset 1.5   Time         pass
                         us later with the pin held high for 40
                         us, PPS_NEXT, STATUS and the time of day
                         read 10 us after the rise, then a rise
                         after the pin fell that must load the
-                        time (README known issue 25)
-pll_a_unlock_pps_high   The same across a loss of PLL A lock with  Time         fail
+                        time
+pll_a_unlock_pps_high   The same across a loss of PLL A lock with  Time         pass
                         the pin high, the reference stopped for 1
                         us, PPS_NEXT back at 0 and tod_aligned
                         clear after the power-up reset, then a
-                        rise that loads the time (README known
-                        issue 25)
+                        rise that loads the time
 reset_port_enable       PORT_ENABLE cleared and set in traffic     Resets       pass
 reset_rxc_stop          RXC stopped between frames and mid-frame,  DR-03        pass
                         frames from the rx_clk reset release on,

@@ -3,7 +3,8 @@
 // =============================================================================
 module atw_rx_mac (
     input  wire         clk,
-    input  wire         rst,
+    input  wire         hold,
+    input  wire         clock_lost,
     input  wire         rst_keep,
     input  wire         rst_flush,
 
@@ -153,13 +154,23 @@ module atw_rx_mac (
 
     wire sfd = in_idle && rx_sfd && preamble && (gap >= MIN_GAP);
 
+    // The MAC is cleared at every edge that sees hold, which comes through
+    // a synchronizer, or clock_lost, which comes from core_clk without one.
+    // clock_lost rises only after 64 core cycles without an RXC edge, and it
+    // falls no later than the core's copy of hold, so the MAC still sees
+    // hold high. No running edge therefore sees it change. After RXC
+    // returns it keeps the state in which RXC stopped from reaching any
+    // register that a hold keeps, until hold has passed its synchronizer.
+    wire halt = hold || clock_lost;
+    wire run  = !clock_lost;
+
     // A good frame is always accepted, so its commit needs only write_ok
     // on top of the flag set in the header step.
     reg commit_due;
 
     wire abort  = (in_data || in_end) && accepted && !write_ok;
-    wire finish = in_end && (end_step == 2'd3) && !abort;
-    wire commit = commit_due && write_ok;
+    wire finish = in_end && (end_step == 2'd3) && !abort && run;
+    wire commit = commit_due && write_ok && run;
 
     // The last four bytes are the FCS, so a byte is packed only once four
     // newer ones have arrived.
@@ -179,8 +190,8 @@ module atw_rx_mac (
     // ---------------------------------------------------------------------
     //  Receive sequence
     // ---------------------------------------------------------------------
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk) begin
+        if (halt) begin
             state       <= S_IDLE;
             end_step    <= 2'd0;
             gap         <= 4'd15;
@@ -368,8 +379,8 @@ module atw_rx_mac (
     wire [15:0] lane_select = (pack_lane == 4'd0) ? 16'hFFFF
                                                   : (16'd1 << pack_lane);
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk) begin
+        if (halt) begin
             byte_load   <= 16'd0;
             write_next  <= 1'b0;
         end else begin
@@ -431,7 +442,8 @@ module atw_rx_mac (
     // atw_rx_port checks these bounds in simulation.
     reg  [1:0]  xfer_count;
     wire [1:0]  xfer_count_next = xfer_count + 2'd1;
-    wire        xfer = ram_wr_en || commit;
+    wire        word_xfer = ram_wr_en && run;
+    wire        xfer = word_xfer || commit;
 
     always @(posedge clk or posedge rst_flush) begin
         if (rst_flush) begin
@@ -450,7 +462,7 @@ module atw_rx_mac (
     end
 
     always @(posedge clk)
-        if (ram_wr_en)
+        if (word_xfer)
             full_word <= word;
 
     assign last_word = word;
@@ -494,16 +506,16 @@ module atw_rx_mac (
     // Events drive the toggles directly, so a toggle flips at the same edge
     // as the commit or the state change it reports. An RXC that stops after
     // that edge therefore leaves no event behind to be sent again when it
-    // returns. The frame index survives a reset of the port alone, so that a
-    // clock loss cannot misnumber the next frame.
-    assign ev_sfd       = sfd && admit;
+    // returns. The frame index survives a port hold, so that a clock loss
+    // cannot misnumber the next frame.
+    assign ev_sfd       = sfd && admit && run;
     assign ev_good      = commit;
     assign ev_fcs_err   = finish && (result == R_FCS);
     assign ev_rx_er     = finish && (result == R_RX_ER);
     assign ev_runt      = finish && (result == R_RUNT);
     assign ev_oversize  = finish && (result == R_OVERSIZE);
     assign ev_overflow  = finish && (result == R_OVERFLOW);
-    assign ev_truncated = abort;
+    assign ev_truncated = abort && run;
 
     always @(posedge clk or posedge rst_keep) begin
         if (rst_keep)

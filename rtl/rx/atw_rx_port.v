@@ -44,36 +44,75 @@ module atw_rx_port #(
     // =====================================================================
     //  Port hold and resets
     // =====================================================================
-    // The port is held only while its clock is lost. Until the clock has
-    // qualified as present the MAC runs but admits no frame, so frames in
-    // that window are counted.
-    /* verilator lint_off SYNCASYNCNET */
-    reg  hold;
-    /* verilator lint_on SYNCASYNCNET */
+    // The port is held while its PORT_ENABLE bit is clear and while its
+    // clock is lost. Until the clock has qualified as present the MAC runs
+    // but admits no frame, so frames in that window are counted. hold
+    // follows disabled two cycles later in both directions, so rx_off has
+    // quietened the held-start check before the MAC stops and wakes it
+    // before the MAC runs again.
     reg  disabled;
+    reg  disable_delay;
+    reg  hold;
     wire clk_lost;
+    // keep holds the crossing register under its own name
+    (* keep *) reg loss_gate;
 
     always @(posedge core_clk or posedge por_core) begin
         if (por_core) begin
-            hold     <= 1'b1;
-            disabled <= 1'b1;
+            disabled      <= 1'b1;
+            disable_delay <= 1'b1;
+            hold          <= 1'b1;
+            loss_gate     <= 1'b1;
         end else begin
-            hold     <= !port_enable || clk_lost;
-            disabled <= !port_enable;
+            disabled      <= !port_enable;
+            disable_delay <= disabled;
+            hold          <= disable_delay || clk_lost;
+            loss_gate     <= clk_lost;
         end
     end
 
-    wire rx_rst;
-    wire rx_keep;
+    // The hold and the disable reach rx_clk through plain synchronizers
+    // and clear their registers synchronously, so a hold asserted in traffic
+    // never meets a running edge. loss_gate goes to the MAC directly (see
+    // atw_rx_mac.v) to cover the edges after RXC returns.
+    wire rx_hold;
     wire rx_off;
+    wire rx_keep;
     /* verilator lint_off SYNCASYNCNET */
     wire rx_flush;
     /* verilator lint_on SYNCASYNCNET */
 
-    atw_reset_sync u_rst_hold  (.clk(rx_clk), .rst_in(hold),     .rst_out(rx_rst));
+    atw_sync_bits #(.WIDTH(1)) u_sync_hold (
+        .clk(rx_clk), .rst(1'b0), .d(hold), .q(rx_hold)
+    );
+    atw_sync_bits #(.WIDTH(1)) u_sync_off (
+        .clk(rx_clk), .rst(1'b0), .d(disabled), .q(rx_off)
+    );
+
     atw_reset_sync u_rst_keep  (.clk(rx_clk), .rst_in(por_core), .rst_out(rx_keep));
     atw_reset_sync u_rst_flush (.clk(rx_clk), .rst_in(rst_core), .rst_out(rx_flush));
-    atw_reset_sync u_rst_off   (.clk(rx_clk), .rst_in(disabled), .rst_out(rx_off));
+
+    wire rx_rst = rx_hold || loss_gate;
+
+`ifndef SYNTHESIS
+    // loss_gate has no synchronizer, so it must change only across a stop
+    // of RXC or while rx_hold is high
+    reg  lost_last;
+    real edge_time;
+
+    initial begin
+        lost_last = 1'b1;
+        edge_time = 0.0;
+    end
+
+    always @(posedge rx_clk) begin
+        if (loss_gate !== lost_last && rx_hold !== 1'b1 && $realtime - edge_time < 100.0)
+            $display("ERROR atw_rx_port %0d: loss_gate changed between two running RXC edges with rx_hold low",
+                     PORT);
+        lost_last <= loss_gate;
+        edge_time <= $realtime;
+    end
+`endif
 
     // The flush reset is asserted asynchronously, so the MAC sees it only
     // through these two flops.
@@ -110,7 +149,7 @@ module atw_rx_port #(
     wire clock_ok;
 
     atw_sync_bits #(.WIDTH(1)) u_sync_present (
-        .clk(rx_clk), .rst(rx_rst), .d(clk_present), .q(clock_ok)
+        .clk(rx_clk), .rst(1'b0), .d(clk_present), .q(clock_ok)
     );
 
     // =====================================================================
@@ -155,7 +194,8 @@ module atw_rx_port #(
 
     atw_rx_mac u_mac (
         .clk           (rx_clk),
-        .rst           (rx_rst),
+        .hold          (rx_hold),
+        .clock_lost    (loss_gate),
         .rst_keep      (rx_keep),
         .rst_flush     (rx_flush),
         .rx_dv         (rx_dv),
@@ -265,7 +305,7 @@ module atw_rx_port #(
         end else begin
             if (u_mac.xfer && ((u_mac.xfer_count - xfer_done) & 2'd3) > 2'd1)
                 $display("ERROR atw_rx_port %0d: transfer slot written again before core_clk took it", PORT);
-            if (u_mac.ram_wr_en) begin
+            if (u_mac.word_xfer) begin
                 if (full_sent != full_written)
                     $display("ERROR atw_rx_port %0d: full word reloaded before core_clk wrote it", PORT);
                 full_sent <= full_sent + 1;
@@ -571,22 +611,18 @@ module atw_rx_port #(
     // =====================================================================
     //  Frames that start while the port is held
     // =====================================================================
-    // The MAC sees an SFD only with the hold released at both that edge and
-    // the one before, so held_edge extends the hold by one edge and every
-    // SFD that the MAC misses is counted here instead. rx_off keeps the
-    // check quiet while PORT_ENABLE is clear.
+    // The MAC sees an SFD only when it was not cleared at the edge before
+    // and loss_gate is low, so held_edge extends the hold by one edge and
+    // every SFD that the MAC misses is counted here instead. rx_off keeps
+    // the check quiet while PORT_ENABLE is clear.
     reg held_edge;
     reg line_idle;
     reg leading;
 
-    always @(posedge rx_clk or posedge rx_rst) begin
-        if (rx_rst)
-            held_edge <= 1'b1;
-        else
-            held_edge <= 1'b0;
-    end
+    always @(posedge rx_clk)
+        held_edge <= rx_rst;
 
-    always @(posedge rx_clk or posedge rx_off) begin
+    always @(posedge rx_clk) begin
         if (rx_off) begin
             line_idle <= 1'b0;
             leading   <= 1'b0;
@@ -596,7 +632,7 @@ module atw_rx_port #(
         end
     end
 
-    wire held_start = held_edge && leading && rx_sfd;
+    wire held_start = (held_edge || loss_gate) && leading && rx_sfd;
 
     // =====================================================================
     //  Events into core_clk

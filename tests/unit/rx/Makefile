@@ -10,11 +10,11 @@ RTL    := $(COMMON)/atw_ram_sdp.v $(COMMON)/atw_reset_sync.v \
 TB     := tb.v tb_rgmii_phy.v ecp5_io_models.v
 TESTS  := line64 line65 errors clockstop portdisable corereset corereset1518 corecommit \
           backlog64 backlog1518 backlogone clockreturn commitstop burst \
-          heldstart heldoff
+          heldstart heldoff disablesweep
 
-.PHONY: all lint sim graybad xferbad time timebad slots cdc timing enables $(TESTS)
+.PHONY: all lint sim graybad xferbad disablebad time timebad slots cdc timing enables $(TESTS)
 
-all: lint sim graybad xferbad time timebad slots cdc
+all: lint sim graybad xferbad disablebad time timebad slots cdc
 
 # ---------------------------------------------------------------------------
 #  Lint
@@ -32,7 +32,7 @@ $(BUILD)/tb.vvp: $(TB) $(RTL) $(COMMON)/atw_timing.vh
 sim: $(TESTS)
 
 $(TESTS): $(BUILD)/tb.vvp
-	vvp -n $(BUILD)/tb.vvp +test=$@ | tee $(BUILD)/$@.log | grep -E "ERROR|PASS|FAIL|stamp offset|gap between|^port|after RXC|lost to core"
+	vvp -n $(BUILD)/tb.vvp +test=$@ | tee $(BUILD)/$@.log | grep -E "ERROR|PASS|FAIL|stamp offset|gap between|^port|^sweep|after RXC|lost to core"
 	grep -q "^PASS $@" $(BUILD)/$@.log
 	! grep "ERROR atw_" $(BUILD)/$@.log
 
@@ -49,6 +49,13 @@ xferbad: $(BUILD)/tb.vvp
 	grep -m1 "ERROR atw_rx_port 0: full word reloaded" $(BUILD)/xferbad.log
 	grep -m1 "ERROR atw_rx_port 0: transfer slot written again" $(BUILD)/xferbad.log
 	grep -q "^FAIL xferbad" $(BUILD)/xferbad.log
+
+# The end-of-run pointer check must catch entry and commit counts that a
+# hold left one step ahead.
+disablebad: $(BUILD)/tb.vvp
+	vvp -n $(BUILD)/tb.vvp +test=disablebad > $(BUILD)/disablebad.log
+	grep -m1 "ERROR port 0: commit count" $(BUILD)/disablebad.log
+	grep -q "^FAIL disablebad" $(BUILD)/disablebad.log
 
 # ---------------------------------------------------------------------------
 #  Clock crossings

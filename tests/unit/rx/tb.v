@@ -148,15 +148,29 @@ module tb;
         end
     endfunction
 
-    // frames whose SFD falls inside a disturbance may be lost
-    real window_start;
-    real window_end;
+    // Frames whose SFD falls inside a disturbance may be lost. A sweep
+    // window runs from a frame before the PORT_ENABLE clear to 300 ns after
+    // the bit is set again.
+    localparam SWEEP_COUNT = 64;
+
+    real    window_start;
+    real    window_end;
+    real    sweep_from [0:8*SWEEP_COUNT-1];
+    real    sweep_to   [0:8*SWEEP_COUNT-1];
+    integer sweep_windows [0:7];
 
     function lossy;
         input integer index;
+        integer w;
+        integer base;
         begin
             lossy = may_lose[index] ||
                     (t_pin[index] >= window_start && t_pin[index] <= window_end);
+            base = (index / 512) * SWEEP_COUNT;
+            for (w = 0; w < sweep_windows[index / 512]; w = w + 1)
+                if (t_pin[index] >= sweep_from[base + w] - 700.0 &&
+                    t_pin[index] <= sweep_to[base + w] + 300.0)
+                    lossy = 1'b1;
         end
     endfunction
 
@@ -409,6 +423,56 @@ module tb;
     endtask
 
     // =====================================================================
+    //  Counts and pointers at the end
+    // =====================================================================
+    // With every frame read, each count of the write side equals its copy
+    // on the read side and the frame index equals the good events since
+    // power-up, whatever resets and holds came between.
+    reg pointers_due;
+
+    initial pointers_due = 1'b0;
+
+    task check_pointers;
+        begin
+            pointers_due = 1'b1;
+            #1;
+        end
+    endtask
+
+    generate
+        for (gp = 0; gp < 8; gp = gp + 1) begin : g_pointers
+            always @(posedge pointers_due) begin
+                if (dut.g_port[gp].u_port.u_mac.commit_count !== dut.g_port[gp].u_port.committed ||
+                    dut.g_port[gp].u_port.u_mac.entry_count !== dut.g_port[gp].u_port.u_mac.commit_count[4:0] ||
+                    dut.g_port[gp].u_port.u_mac.frame_index !== count_good[gp] % 32) begin
+                    $display("ERROR port %0d: commit count %0d, read side %0d, entry count %0d, frame index %0d after %0d good events",
+                             gp, dut.g_port[gp].u_port.u_mac.commit_count, dut.g_port[gp].u_port.committed,
+                             dut.g_port[gp].u_port.u_mac.entry_count, dut.g_port[gp].u_port.u_mac.frame_index,
+                             count_good[gp]);
+                    errors = errors + 1;
+                end
+                if (dut.g_port[gp].u_port.u_mac.xfer_count !== dut.g_port[gp].u_port.xfer_done ||
+                    dut.g_port[gp].u_port.u_mac.xfer_gray !== (dut.g_port[gp].u_port.xfer_done ^
+                                                             (dut.g_port[gp].u_port.xfer_done >> 1))) begin
+                    $display("ERROR port %0d: transfer count %0d, Gray %b, taken %0d", gp,
+                             dut.g_port[gp].u_port.u_mac.xfer_count, dut.g_port[gp].u_port.u_mac.xfer_gray,
+                             dut.g_port[gp].u_port.xfer_done);
+                    errors = errors + 1;
+                end
+                if (dut.g_port[gp].u_port.u_mac.commit_ptr !== dut.g_port[gp].u_port.release_ptr ||
+                    dut.g_port[gp].u_port.fetched !== dut.g_port[gp].u_port.committed ||
+                    dut.g_port[gp].u_port.queued !== 2'd0) begin
+                    $display("ERROR port %0d: committed pointer %0d, released %0d, fetched %0d of %0d, %0d queued",
+                             gp, dut.g_port[gp].u_port.u_mac.commit_ptr, dut.g_port[gp].u_port.release_ptr,
+                             dut.g_port[gp].u_port.fetched, dut.g_port[gp].u_port.committed,
+                             dut.g_port[gp].u_port.queued);
+                    errors = errors + 1;
+                end
+            end
+        end
+    endgenerate
+
+    // =====================================================================
     //  Header queue
     // =====================================================================
     // The arbiter must never take a port whose queue is empty.
@@ -505,6 +569,107 @@ module tb;
             held_seen = 1'b1;
             held_sfd  = dut.g_port[5].u_port.rx_rst;
         end
+
+    // =====================================================================
+    //  PORT_ENABLE sweep
+    // =====================================================================
+    // Every port has its bit cleared for 40 core cycles every 163 cycles,
+    // 64 times, in 64-byte traffic at line rate. The 1,630 ns spacing moves
+    // each clear 286 ns further into the frame, and the clock offsets of
+    // the PHYs move it across the RXC period. At the first edge that sees
+    // the hold the MAC is sampled: a frame it has open there and does not
+    // commit must count as truncated, and so must one whose SFD it takes
+    // there.
+    reg     sweep_go;
+    integer sweep_index [0:7];
+    integer sweep_cut [0:7];
+    integer count_sfd [0:7];
+    integer phase_bins [0:7];
+    integer halt_edges;
+    integer halt_commit;
+    integer halt_word;
+    integer halt_sfd;
+    integer halt_open;
+    integer b;
+
+    initial begin
+        sweep_go    = 1'b0;
+        halt_edges  = 0;
+        halt_commit = 0;
+        halt_word   = 0;
+        halt_sfd    = 0;
+        halt_open   = 0;
+        for (b = 0; b < 8; b = b + 1) begin
+            sweep_index[b]   = 0;
+            sweep_windows[b] = 0;
+            sweep_cut[b]     = 0;
+            count_sfd[b]     = 0;
+            phase_bins[b]    = 0;
+        end
+    end
+
+    generate
+        for (gp = 0; gp < 8; gp = gp + 1) begin : g_sweep
+            integer n;
+            real    rise_time;
+            real    phase;
+            reg     halt_last;
+
+            initial begin
+                rise_time = 0.0;
+                halt_last = 1'b1;
+                wait (sweep_go === 1'b1);
+                #(290.0 * gp);
+                for (n = 0; n < SWEEP_COUNT; n = n + 1) begin
+                    sweep_index[gp] = n;
+                    @(posedge core_clk);
+                    cfg_port_enable[gp] <= 1'b0;
+                    sweep_from[gp*SWEEP_COUNT + n] = $realtime;
+                    repeat (40) @(posedge core_clk);
+                    cfg_port_enable[gp] <= 1'b1;
+                    sweep_to[gp*SWEEP_COUNT + n] = $realtime;
+                    sweep_windows[gp] = n + 1;
+                    repeat (122) @(posedge core_clk);
+                end
+            end
+
+            always @(posedge core_clk)
+                if (dut.g_port[gp].u_port.sfd_core)
+                    count_sfd[gp] = count_sfd[gp] + 1;
+
+            always @(posedge rgmii_rxc[gp])
+                rise_time = $realtime;
+
+            // phase of the hold against the last rising RXC edge
+            always @(posedge dut.g_port[gp].u_port.hold)
+                if (sweep_go) begin
+                    phase = $realtime - rise_time;
+                    b = $rtoi(phase);
+                    phase_bins[b > 7 ? 7 : b] = phase_bins[b > 7 ? 7 : b] + 1;
+                end
+
+            always @(posedge rgmii_rxc[gp]) begin
+                if (sweep_go && dut.g_port[gp].u_port.rx_rst === 1'b1 && halt_last !== 1'b1) begin
+                    halt_edges = halt_edges + 1;
+                    if (dut.g_port[gp].u_port.u_mac.commit)
+                        halt_commit = halt_commit + 1;
+                    if (dut.g_port[gp].u_port.u_mac.word_xfer)
+                        halt_word = halt_word + 1;
+                    if (dut.g_port[gp].u_port.u_mac.ev_sfd)
+                        halt_sfd = halt_sfd + 1;
+                    if (dut.g_port[gp].u_port.u_mac.accepted &&
+                        (dut.g_port[gp].u_port.u_mac.in_data || dut.g_port[gp].u_port.u_mac.in_end) &&
+                        !dut.g_port[gp].u_port.u_mac.commit)
+                        halt_open = halt_open + 1;
+                    if ((dut.g_port[gp].u_port.u_mac.accepted &&
+                         (dut.g_port[gp].u_port.u_mac.in_data || dut.g_port[gp].u_port.u_mac.in_end) &&
+                         !dut.g_port[gp].u_port.u_mac.commit) || dut.g_port[gp].u_port.u_mac.ev_sfd)
+                        sweep_cut[gp] = sweep_cut[gp] + 1;
+                end
+                halt_last = dut.g_port[gp].u_port.rx_rst;
+            end
+        end
+    endgenerate
 
     // =====================================================================
     //  Gray crossings
@@ -655,6 +820,9 @@ module tb;
             script_wait_present[5*512 + 12] = 1'b1;
             want_overflow[5] = (test == "heldstart") ? 1 : 0;
         end
+        if (test == "disablesweep" || test == "disablebad")
+            for (p = 0; p < 8; p = p + 1)
+                fill_port(p, 200, 64);
         if (test == "clockstop") begin
             script_kind[5*512 + 10] = K_STOP_CLK;
             script_wait_present[5*512 + 11] = 1'b1;
@@ -677,7 +845,9 @@ module tb;
 
         // disturbances
         if (test == "commitstop") begin
+            // the falling edge lets commit settle after frame 9's commit
             wait (dut.g_port[4].u_port.u_mac.frame_index == 6'd10);
+            @(negedge rgmii_rxc[4]);
             wait (dut.g_port[4].u_port.u_mac.commit === 1'b1);
             @(posedge rgmii_rxc[4]);
             #1;
@@ -744,6 +914,23 @@ module tb;
         end
         // core_clk stops taking port 0's RX FIFO transfers for 400 ns, so
         // the MAC reuses a slot and reloads its words before they are taken
+        if (test == "disablesweep" || test == "disablebad") begin
+            #5000;
+            sweep_go = 1'b1;
+        end
+        // At the tenth clear of port 0 the entry and commit counts step by
+        // one more, as a hold asserted into a commit edge could leave them.
+        if (test == "disablebad") begin
+            wait (sweep_index[0] == 9);
+            @(posedge dut.g_port[0].u_port.rx_rst);
+            @(posedge rgmii_rxc[0]);
+            #1;
+            force dut.g_port[0].u_port.u_mac.entry_count = dut.g_port[0].u_port.u_mac.entry_count + 5'd1;
+            force dut.g_port[0].u_port.u_mac.commit_count = dut.g_port[0].u_port.u_mac.commit_count + 7'd1;
+            #1;
+            release dut.g_port[0].u_port.u_mac.entry_count;
+            release dut.g_port[0].u_port.u_mac.commit_count;
+        end
         if (test == "xferbad") begin
             #20000;
             xfer_hold = dut.g_port[0].u_port.xfer_done;
@@ -802,6 +989,15 @@ module tb;
                              p, most_pending[p], PENDING_LIMIT);
                     errors = errors + 1;
                 end
+            end else if (test == "disablesweep" || test == "disablebad") begin
+                expect_count("good", p, count_good[p], received[p]);
+                expect_count("truncated", p, count_truncated[p], sweep_cut[p]);
+                expect_count("sfd", p, count_sfd[p], count_good[p] + count_truncated[p]);
+                if (received[p] < 100) begin
+                    $display("ERROR port %0d: %0d frames received in the sweep, want 100 or more",
+                             p, received[p]);
+                    errors = errors + 1;
+                end
             end else if ((test == "heldstart" || test == "heldoff") && p == 5) begin
                 expect_count("good", p, count_good[p], good_sent - 1);
                 expect_count("received", p, received[p], good_sent - 1);
@@ -839,6 +1035,27 @@ module tb;
             expect_count("runt", p, count_runt[p], want_runt[p]);
             expect_count("oversize", p, count_oversize[p], want_oversize[p]);
         end
+        // Counts and pointers of both sides agree once every frame is read.
+        check_pointers;
+
+        if (test == "disablesweep" || test == "disablebad") begin
+            $display("sweep: %0d holds, first held edge at a commit %0d, a word transfer %0d, an SFD %0d, an open frame %0d",
+                     halt_edges, halt_commit, halt_word, halt_sfd, halt_open);
+            $display("sweep: hold against RXC by 1 ns bins: %0d %0d %0d %0d %0d %0d %0d %0d",
+                     phase_bins[0], phase_bins[1], phase_bins[2], phase_bins[3],
+                     phase_bins[4], phase_bins[5], phase_bins[6], phase_bins[7]);
+            if (halt_edges != 8 * SWEEP_COUNT || halt_commit == 0 || halt_word == 0 ||
+                halt_sfd == 0 || halt_open == 0) begin
+                $display("ERROR the sweep missed a hold or a kind of edge");
+                errors = errors + 1;
+            end
+            for (b = 0; b < 8; b = b + 1)
+                if (phase_bins[b] == 0) begin
+                    $display("ERROR no hold fell %0d to %0d ns after an RXC edge", b, b + 1);
+                    errors = errors + 1;
+                end
+        end
+
         // Every good event is a frame on the bus or one reported lost.
         good_total = 0;
         for (p = 0; p < 8; p = p + 1)

@@ -14,7 +14,22 @@ module tb;
     localparam K_RX_ER    = 2;
     localparam K_STOP_CLK = 3;
 
-    real    ppm [0:7];
+    // Clock offset of each PHY. A function, because the PHY models read it
+    // at time 0, before any initial block of this module has run.
+    function real ppm;
+        input integer port;
+        case (port)
+            0:       ppm = -100.0;
+            1:       ppm = 100.0;
+            2:       ppm = -50.0;
+            3:       ppm = 50.0;
+            4:       ppm = 0.0;
+            5:       ppm = 80.0;
+            6:       ppm = -80.0;
+            default: ppm = 30.0;
+        endcase
+    endfunction
+
     reg     start [0:7];
     reg     done [0:7];
     integer script_count [0:7];
@@ -584,7 +599,7 @@ module tb;
     integer sweep_index [0:7];
     integer sweep_cut [0:7];
     integer count_sfd [0:7];
-    integer phase_bins [0:7];
+    integer phase_bins [0:15];
     integer halt_edges;
     integer halt_commit;
     integer halt_word;
@@ -599,12 +614,13 @@ module tb;
         halt_word   = 0;
         halt_sfd    = 0;
         halt_open   = 0;
+        for (b = 0; b < 16; b = b + 1)
+            phase_bins[b] = 0;
         for (b = 0; b < 8; b = b + 1) begin
             sweep_index[b]   = 0;
             sweep_windows[b] = 0;
             sweep_cut[b]     = 0;
             count_sfd[b]     = 0;
-            phase_bins[b]    = 0;
         end
     end
 
@@ -644,8 +660,8 @@ module tb;
             always @(posedge dut.g_port[gp].u_port.hold)
                 if (sweep_go) begin
                     phase = $realtime - rise_time;
-                    b = $rtoi(phase);
-                    phase_bins[b > 7 ? 7 : b] = phase_bins[b > 7 ? 7 : b] + 1;
+                    b = $rtoi(2.0 * phase);
+                    phase_bins[b > 15 ? 15 : b] = phase_bins[b > 15 ? 15 : b] + 1;
                 end
 
             always @(posedge rgmii_rxc[gp]) begin
@@ -732,8 +748,6 @@ module tb;
         errors = 0;
         if (!$value$plusargs("test=%s", test))
             test = "line64";
-        ppm[0] = -100.0; ppm[1] = 100.0; ppm[2] = -50.0; ppm[3] = 50.0;
-        ppm[4] = 0.0;    ppm[5] = 80.0;  ppm[6] = -80.0; ppm[7] = 30.0;
         stop_ns = 3000.0;
         for (p = 0; p < 8; p = p + 1) begin
             start[p] = 1'b0;
@@ -1041,17 +1055,19 @@ module tb;
         if (test == "disablesweep" || test == "disablebad") begin
             $display("sweep: %0d holds, first held edge at a commit %0d, a word transfer %0d, an SFD %0d, an open frame %0d",
                      halt_edges, halt_commit, halt_word, halt_sfd, halt_open);
-            $display("sweep: hold against RXC by 1 ns bins: %0d %0d %0d %0d %0d %0d %0d %0d",
+            $display("sweep: hold after the last RXC edge, by 0.5 ns from 0 ns: %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d",
                      phase_bins[0], phase_bins[1], phase_bins[2], phase_bins[3],
-                     phase_bins[4], phase_bins[5], phase_bins[6], phase_bins[7]);
+                     phase_bins[4], phase_bins[5], phase_bins[6], phase_bins[7],
+                     phase_bins[8], phase_bins[9], phase_bins[10], phase_bins[11],
+                     phase_bins[12], phase_bins[13], phase_bins[14], phase_bins[15]);
             if (halt_edges != 8 * SWEEP_COUNT || halt_commit == 0 || halt_word == 0 ||
                 halt_sfd == 0 || halt_open == 0) begin
                 $display("ERROR the sweep missed a hold or a kind of edge");
                 errors = errors + 1;
             end
-            for (b = 0; b < 8; b = b + 1)
+            for (b = 0; b < 16; b = b + 1)
                 if (phase_bins[b] == 0) begin
-                    $display("ERROR no hold fell %0d to %0d ns after an RXC edge", b, b + 1);
+                    $display("ERROR no hold fell %0.1f to %0.1f ns after an RXC edge", 0.5 * b, 0.5 * b + 0.5);
                     errors = errors + 1;
                 end
         end

@@ -21,6 +21,7 @@ module tb_rgmii_phy #(
     localparam K_STOP_CLK = 3;
 
     real    half_ns;
+    real    edge_ns;
     reg     clock_run;
 
     reg [7:0] line_byte [0:4095];
@@ -35,13 +36,18 @@ module tb_rgmii_phy #(
     // ---------------------------------------------------------------------
     //  Clock
     // ---------------------------------------------------------------------
+    // Each edge is placed at its exact time from the start, because a delay
+    // of half_ns alone is rounded to the 1 ps precision and would lose the
+    // offset in ppm.
     initial begin
-        half_ns   = 4.0 * (1.0 + tb.ppm[PORT] * 1.0e-6);
+        half_ns   = 4.0 * (1.0 + tb.ppm(PORT) * 1.0e-6);
         clock_run = 1'b1;
         rxc       = 1'b0;
-        #(1.3 * PORT);
+        edge_ns   = 1.3 * PORT;
+        #(edge_ns);
         forever begin
-            #(half_ns);
+            edge_ns = edge_ns + half_ns;
+            #(edge_ns - $realtime);
             if (clock_run)
                 rxc = ~rxc;
         end

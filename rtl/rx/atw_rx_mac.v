@@ -461,8 +461,11 @@ module atw_rx_mac (
         end
     end
 
+    // full_word may load at the first edges after RXC returns, with no
+    // transfer. core_clk has taken every transfer during the stop, so no
+    // write is disturbed, and the enable keeps its flop without a LUT.
     always @(posedge clk)
-        if (word_xfer)
+        if (ram_wr_en)
             full_word <= word;
 
     assign last_word = word;

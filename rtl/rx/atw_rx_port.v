@@ -305,11 +305,10 @@ module atw_rx_port #(
         end else begin
             if (u_mac.xfer && ((u_mac.xfer_count - xfer_done) & 2'd3) > 2'd1)
                 $display("ERROR atw_rx_port %0d: transfer slot written again before core_clk took it", PORT);
-            if (u_mac.word_xfer) begin
-                if (full_sent != full_written)
-                    $display("ERROR atw_rx_port %0d: full word reloaded before core_clk wrote it", PORT);
+            if (u_mac.ram_wr_en && full_sent != full_written)
+                $display("ERROR atw_rx_port %0d: full word reloaded before core_clk wrote it", PORT);
+            if (u_mac.word_xfer)
                 full_sent <= full_sent + 1;
-            end
             if (u_mac.byte_load != 16'd0 && last_sent != last_written)
                 $display("ERROR atw_rx_port %0d: last word changed before core_clk wrote it", PORT);
             if (u_mac.commit && u_mac.last_has)

@@ -96,7 +96,8 @@ module atw_rx_port #(
 
 `ifndef SYNTHESIS
     // loss_gate has no synchronizer, so it must change only across a stop
-    // of RXC or while rx_hold is high
+    // of RXC, while rx_hold is high, or with por_core, which clears what
+    // the hold keeps through rx_keep and rx_flush
     reg  lost_last;
     real edge_time;
 
@@ -106,9 +107,10 @@ module atw_rx_port #(
     end
 
     always @(posedge rx_clk) begin
-        if (loss_gate !== lost_last && rx_hold !== 1'b1 && $realtime - edge_time < 100.0)
-            $display("ERROR atw_rx_port %0d: loss_gate changed between two running RXC edges with rx_hold low",
-                     PORT);
+        if (loss_gate !== lost_last && rx_hold !== 1'b1 && rx_keep !== 1'b1 &&
+            edge_time > 0.0 && $realtime - edge_time < 100.0)
+            $display("ERROR atw_rx_port %0d: loss_gate changed between two running RXC edges with rx_hold low, %0.1f ns",
+                     PORT, $realtime);
         lost_last <= loss_gate;
         edge_time <= $realtime;
     end

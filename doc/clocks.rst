@@ -311,7 +311,8 @@ internal interfaces chapter of the specification. por_<domain> is asserted at
 power-up and on a loss of PLL A lock only. rst_<domain> is asserted by
 por_<domain>, by the domain's CONTROL bit and, for the bridge domain, by a
 loss of PLL B lock and by the bridge's request. Each RX port builds its own
-rx_clk reset from por_core, its PORT_ENABLE bit and its clock-loss monitor.
+rx_clk hold from its PORT_ENABLE bit and its clock-loss monitor, and its own
+rx_clk copies of por_core and rst_core.
 
 Power-up is taken from PLL A lock. While LOCK is low, every por and rst is
 asserted asynchronously, so the resets reach their registers even when the
@@ -335,10 +336,17 @@ takes to qualify again, so the lock chatter of a restarted IFCLK is absorbed
 there.
 
 Every reset is released through a three-stage atw_reset_sync in its own
-clock. The tx_clk resets are released in each egress port, from two core_clk
-requests of the reset unit (por_tx_request and rst_tx_request), and each port
-registers por_tx_request once more in core_clk before its synchronizer. The
-table below gives the release of each reset after its last source ends.
+clock, except the RX port hold. That hold reaches rx_clk through a two-flop
+atw_sync_bits and clears the MAC synchronously, because the registers that
+it keeps (transfer and commit counts, committed pointer, frame index, event
+toggles) take their enables from the MAC while RXC runs. Only a registered
+copy of the clock loss reaches the MAC without a synchronizer, and it
+changes only while RXC is stopped or the synchronized hold is high
+(Receive Path chapter, section 7). The tx_clk resets are released in each
+egress port, from two core_clk requests of the reset unit (por_tx_request
+and rst_tx_request), and each port registers por_tx_request once more in
+core_clk before its synchronizer. The table below gives the release of each
+reset after its last source ends.
 
 ===============  ====================================  ================================
 Reset            Sources                               Release after the last source
@@ -505,9 +513,12 @@ Good event into the reset count             rx_clk          core_clk        Togg
                                                                                                               into a core reset of 64 core cycles
 RXC divided by 4                            rx_clk          core_clk        Two flops                         Presence only
 Clock present                               core_clk        rx_clk          Two flops                         Level, admission only
-Port hold                                   core_clk        rx_clk          atw_reset_sync                    Asynchronous assertion
-Port disable                                core_clk        rx_clk          atw_reset_sync                    Asynchronous assertion
+Port hold                                   core_clk        rx_clk          atw_sync_bits, two flops          Level, clears the MAC synchronously
+Port disable                                core_clk        rx_clk          atw_sync_bits, two flops          Level, two core cycles ahead of the
+                                                                                                              port hold
 por_core, rst_core                          core_clk        rx_clk          atw_reset_sync                    Asynchronous assertion
+Clock loss to the MAC                       core_clk        rx_clk          Held, changes only while RXC is   rx_clk period
+                                                                            stopped or the port hold is high
 rst_core to the MAC                         core_clk        rx_clk          Reset synchronizer, two flops     Level
 **Lookup**
 Lookup request, 132 bits                    core_clk        pkt_clk         atw_async_fifo, 16 x 132          12 ns
@@ -589,9 +600,9 @@ pll_a_locked, pll_b_locked to STATUS        PLL A, PLL B    core_clk        atw_
 
 The flow telemetry rows come from the telemetry chapter, sections 13.6 and
 13.7. The statistics, register and MDIO units have no chapter of their own,
-and their rows are taken from the RTL. Port disable, the telemetry rst_core
-and the ordered buffer and count resets were found by the netlist check and
-are released by atw_reset_sync.
+and their rows are taken from the RTL. The telemetry rst_core and the
+ordered buffer and count resets were found by the netlist check and are
+released by atw_reset_sync.
 
 On the netlist that ``make synth`` builds from 568540e, whose RTL is
 unchanged here (``python3 scripts/check_cdc.py build/synth/atwater.json

@@ -423,25 +423,74 @@ changes at the first synchronizer flop, 20 ns through the synchronizer and
 the monitor, and 1,024 cycles of qualification. The same delay applies after
 por_core, counted from the first RXC edge after its release.
 
-A port is held in reset while its PORT_ENABLE bit is clear, while its clock is
-lost, and during por_core. The hold ends at the first change of the returning
-clock, so the MAC runs again about 80 ns after RXC returns. Until
+A port is held while its PORT_ENABLE bit is clear, while its clock is lost,
+and during por_core. The hold ends at the first change of the returning
+clock, so the MAC runs again about 50 ns after RXC returns. Until
 rx_clk_present is high the MAC refuses every frame at its SFD and counts it
 in RX_OVERFLOW, or in the counter of an earlier row of section 3.
 
+The hold is formed in core_clk and clears the MAC synchronously, so it never
+changes at an arbitrary phase of a running RXC. The registers that a hold
+keeps (the transfer count, its Gray copy and slots, the entry count, the
+committed pointer and count, the frame index, the event toggles and the
+header RAM) take their enables from the MAC and therefore change only with
+it. The signals of the hold are listed below.
+
+=============  ========  ==============================================================
+Signal         Clock     Function
+=============  ========  ==============================================================
+disabled       core_clk  The PORT_ENABLE bit is clear
+hold           core_clk  disabled two cycles later, or the clock is lost
+loss_gate      core_clk  The clock is lost, registered in the same cycle as hold
+rx_hold        rx_clk    hold through two flops (atw_sync_bits)
+rx_off         rx_clk    disabled through two flops, clears the held-start check
+rx_rst         rx_clk    rx_hold or loss_gate. The MAC is cleared at every edge that
+                         sees it
+=============  ========  ==============================================================
+
+When PORT_ENABLE is cleared in traffic, the MAC runs on until rx_hold
+reaches it, two or three RXC edges after hold rises, and is cleared at that
+edge. A commit, transfer or event due at that edge still takes place, and the
+frame in progress is dropped.
+
+When RXC stops, the MAC keeps the state of its last edge, and hold rises with
+the loss. At the first edges after RXC returns, rx_hold still shows the level
+from before the stop. loss_gate reaches the MAC without a synchronizer. It
+clears the MAC at those edges and blocks its commit, its word transfers and
+every event, so the state in which RXC stopped changes no register that the
+hold keeps. full_word and the packing register may still load at those
+edges, which disturbs no write, because core_clk has taken every transfer
+while RXC was stopped.
+
+loss_gate rises only after 64 core cycles without a change of the divided
+clock, when no RXC edge is running, or with por_core. por_core clears the
+counts, pointers, frame index and toggles that the hold keeps at the same
+time, through rx_keep and rx_flush, and no header entry is read before a
+commit writes it again. loss_gate falls in the same core cycle as hold, and
+the MAC then sees rx_hold high for at least one more edge. Its routed delay
+to the MAC must stay below the rx_clk period (section 8). A simulation check
+in each port reports a change of loss_gate between two RXC edges less than
+100 ns apart while rx_hold and rx_keep are low. An RXC that returns within a
+few nanoseconds of the loss being declared could meet the rise of loss_gate,
+as a glitching clock could.
+
+Because hold follows disabled by two core cycles in both directions, rx_off
+reaches the held-start check at least one RXC edge before the MAC stops, and
+releases it at least one edge before the MAC runs again.
+
 A frame whose SFD arrives while the port is still held, in about the first
-80 ns, is not received either. A held-start check in rx_clk, outside the
+50 ns, is not received either. A held-start check in rx_clk, outside the
 hold, follows the line from an idle cycle through the preamble and counts
 such an SFD in RX_OVERFLOW. It counts at the SFD, whatever the later bytes,
 because the held MAC checks none of them. The MAC needs its preamble flag
-from the edge before the SFD, so the check also covers the first edge after
-the hold ends, and every SFD is counted by exactly one of the two. The check
-is held in reset while PORT_ENABLE is clear (rx_off), so a disabled port
-counts no frame. The same applies in the hold that follows por_core. A held
-start drives the overflow toggle, at least a frame away from any frame end
-of the port. Two held starts fewer than four rx cycles apart, which only a
-line fault can produce, may be counted once. The resets have the effects
-below.
+from the edge before the SFD, so the check counts an SFD at every edge at
+which loss_gate is high or the MAC was cleared at the edge before, and every
+SFD is counted by exactly one of the two. The check is cleared while
+PORT_ENABLE is clear (rx_off), so a disabled port counts no frame. The same
+applies in the hold that follows por_core. A held start drives the overflow
+toggle, at least a frame away from any frame end of the port. Two held
+starts fewer than four rx cycles apart, which only a line fault can produce,
+may be counted once. The resets have the effects below.
 
 =================  ==============================================================
 Reset              Effect
@@ -466,16 +515,19 @@ por_core           As rst_core, and in addition every port is held, the
                    clocks must be seen again before the ports start
 =================  ==============================================================
 
-Each port makes its four rx_clk resets (port hold, por_core, rst_core and
-PORT_ENABLE for the held-start check) in its own atw_reset_sync instances,
-so no rx_clk reset net leaves the port.
-The port hold reset drives 120 flops of the port.
+Each port makes its rx_clk resets in its own synchronizers, atw_reset_sync
+for por_core and rst_core and atw_sync_bits for the hold and PORT_ENABLE, so
+no rx_clk reset net leaves the port. rx_rst reaches the set-reset input of
+115 flops of the port, all in synchronous mode (LSR_OVER_CE).
 
 The write side accepts a frame only after its own reset synchronizer and two
 further flops have seen rst_core low, which is after the read side has left
 reset. A cut frame is detected in core_clk for a port hold: the port marks a
 frame open at its SFD event and closed at its end event, and eight cycles
-after the hold starts an open frame is counted as truncated.
+after the hold starts an open frame is counted as truncated. The last event
+of the MAC before a hold comes from the edge at which rx_hold first reaches
+it, at most 32 ns after hold rises, and is seen in core_clk at most 70 ns
+after hold rises, before the check.
 
 7.1 Frames Discarded by a Core Reset
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -528,9 +580,9 @@ sweep and lengthen it, and every counter access, from 189 to 197 cycles.
 ~~~~~~~~~~~~~~~~~
 
 Each port makes the crossings below. The bound is the largest routed delay
-allowed from the source register to the first synchronizer flop, the rx_clk
-period. nextpnr does not apply it and it has not been checked on a routed
-design of the full device.
+allowed from the source register to the first synchronizer flop, or from
+loss_gate to the MAC, the rx_clk period. nextpnr does not apply it and it
+has not been checked on a routed design of the full device.
 
 ============================  ==========  ==========  ===============================  =======================================
 Signal                        From        To          Structure                        What bounds it
@@ -553,8 +605,11 @@ Good event into the reset     rx_clk      core_clk    The good event toggle, cle
 count (section 7.1)                                   by por_core only                 into a core reset of 64 core cycles
 RXC divided by 4              rx_clk      core_clk    Two flops                        Presence only
 Clock present                 core_clk    rx_clk      Two flops (atw_sync_bits)        Level, admission only
-Port hold                     core_clk    rx_clk      atw_reset_sync                   Asynchronous assertion
-PORT_ENABLE clear (rx_off)    core_clk    rx_clk      atw_reset_sync                   Asynchronous assertion
+Port hold                     core_clk    rx_clk      Two flops (atw_sync_bits)        Level, clears the MAC synchronously
+PORT_ENABLE clear (rx_off)    core_clk    rx_clk      Two flops (atw_sync_bits)        Level, ahead of the port hold by two
+                                                                                       core cycles
+Clock loss (loss_gate)        core_clk    rx_clk      Register, no synchronizer        Changes only with RXC stopped or
+                                                                                       rx_hold high (section 7)
 por_core, rst_core            core_clk    rx_clk      atw_reset_sync                   Asynchronous assertion
 rst_core to the MAC           core_clk    rx_clk      Reset synchronizer, two flops    Level
 ============================  ==========  ==========  ===============================  =======================================
@@ -627,8 +682,13 @@ port's own checks stop the run when a transfer slot or word is reloaded
 before core_clk has used it (section 4.1). At the
 end of every test the good events must equal the frames on the bus plus the
 frames reported on ev_rx_reset_count, and corereset and corecommit must
-report at least one. A second testbench checks the PPS load of the time unit (Budgets chapter, section 11).
-``make`` in that folder runs lint, every test below and the two checkers'
+report at least one. Each count and pointer of the write side must then
+also equal its copy on the read side (commit count and committed count,
+transfer count and transfers taken, committed pointer and release pointer),
+the entry count must equal the low bits of the commit count, and the frame
+index must equal the good events modulo 32. A second testbench checks the
+PPS load of the time unit (Budgets chapter, section 11).
+``make`` in that folder runs lint, every test below and the checkers'
 own failure cases. The results below are from that run.
 
 =============  ==============================================================  ==========
@@ -669,6 +729,15 @@ heldstart      RXC of port 5 stops in the gap after a frame, and the next      p
                count once as RX_OVERFLOW
 heldoff        As heldstart, with PORT_ENABLE of port 5 clear from the stop    pass
                until rx_clk_present rises. Nothing may be counted
+disablesweep   PORT_ENABLE of every port cleared for 40 core cycles every      pass
+               163 cycles, 64 times, in 64-byte traffic at line rate. A frame
+               that the MAC has open at the first edge of the hold, or whose
+               SFD it takes there, must count as truncated, the SFD events
+               must equal the good and truncated events, and every hold
+               phase against RXC must occur in 0.5 ns steps
+disablebad     As disablesweep, with the entry and commit counts of port 0     fails as
+               one step ahead after its tenth hold, which the end check must   required
+               report
 graybad        A transfer count is forced two bits away, which the checker     fails as
                must report                                                     required
 xferbad        core_clk stops taking port 0's transfers for 400 ns, which the  fails as
@@ -678,10 +747,18 @@ timebad        Time of day loaded with a 30 ns advance                         f
                                                                                required
 =============  ==============================================================  ==========
 
-Over the 64-byte test the stamp offset ran from 29.0 ns to 35.9 ns with a
-mean of 32.45 ns, and over the 65-byte test from 26.4 ns to 35.9 ns with a
-mean of 31.20 ns. The eight ports give eight fixed clock phases, so the
-spread is sampled, not swept.
+Over the 64-byte test the stamp offset ran from 26.00 ns to 36.00 ns with a
+mean of 31.68 ns, and over the 65-byte test from 26.01 ns to 35.98 ns with a
+mean of 31.11 ns. Every PHY clock but that of port 4 drifts against core_clk
+at its offset, so the spread is swept over the core cycle.
+
+In disablesweep the 512 holds fell 0.03 ns to 8.0 ns after an RXC edge, and
+port 4, at 0 ppm, kept four phases. At the first edge that saw the hold the
+MAC was committing a frame in 7 of them, making a word transfer in 18,
+taking an SFD in 5 and holding an open frame in 411. Each port received 110
+or 111 frames and counted 51 to 53 as truncated. In disablebad the end check
+reports a commit count of 50 for port 0 against 49 on the read side, and the
+headers fetched after the planted step stall the ingress bus.
 
 In the backlog tests every committed frame must reach the bus with its own
 stamp, and every frame that does not must be counted as ev_rx_overflow. The
@@ -714,17 +791,19 @@ held.
 In corereset and corecommit every port lost one committed frame (8 reported
 in one report), and in corereset1518 three frames were lost. In corecommit the
 reset rose with one commit of port 0 not yet seen by the core, and the
-latest good event arrived two core cycles into the reset. With the port's
+latest good event arrived three core cycles into the reset. With the port's
 result register held at zero, corereset fails (8 good events without a frame
 on the bus, 0 reported).
 
 The following are not covered by these tests: a commit in the rx cycles
-after rst_core rises while write_ok is still high, a port hold in the cycle of a commit, glitches on a stopping RXC, an
-SFD at the edge where the hold ends or at the edge after it (the held cases
-place it about five edges inside the hold), PORT_ENABLE set while RXC is
-stopped, a held start whose frame is cut by a second clock loss, the IDDRX1F
-and DELAYG timing in silicon, and the routed delays of the crossings in the
-full design.
+after rst_core rises while write_ok is still high, glitches on a stopping
+RXC, an RXC that returns at the instant its loss is declared, an SFD at the
+edge where the hold ends or at the edge after it (the held cases place it
+one edge inside the hold), PORT_ENABLE set while RXC is stopped, a held
+start whose frame is cut by a second clock loss, the IDDRX1F and DELAYG
+timing in silicon, and the routed delays of the crossings in the full
+design. Simulation never makes a synchronizer flop metastable, so it shows
+the hold's crossings only at the edges that the clocks happen to give.
 
 11 Implementation Results
 ~~~~~~~~~~~~~~~~~~~~~~~~~

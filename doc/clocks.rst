@@ -491,8 +491,6 @@ tables                                             entry is written for its requ
                                                    is read
 Data, read and pipeline registers                  Loaded again before the valid flag that the same reset
                                                    clears is set
-RX MAC packing word and pipeline flags at the      The frame in progress is rolled back, and the next
-port hold                                          frame loads them before its commit
 RX MAC pointers and header RAM at rst_core         No frame is admitted until write_ok, two flops after
                                                    the flush, is high again
 Forwarding table at rst_pkt, digest tables         Cleared or rebuilt by their sweep after the reset.

@@ -6,6 +6,15 @@
 // more than one code. Each side releases in its own clock. The write side
 // accepts nothing until the read side has also left reset. Reads show ahead.
 //
+// With SYNC_FLUSH set, each side takes the joint reset through its reset
+// synchronizer and two more flops and is flushed synchronously, so its flags
+// never change at an arbitrary phase of its clock. Bit 0 (write side) or bit 1
+// (read side) of OWN_ASYNC lets that side's own reset input also clear it
+// asynchronously, for a side whose user takes the same reset. The write side
+// returns its pointer to zero at its third edge after the request at the
+// earliest, and the read side stops offering data by its own third edge, so
+// the read clock must not be more than twice as slow as the write clock.
+//
 // With HIGH above zero, wr_ready is a registered room flag: the synchronized
 // read pointer is decoded into a register, the fill count is registered from
 // that and the flag from the count, so no path from the pointer synchronizer
@@ -13,9 +22,11 @@
 // that registers it once more can still land five writes after the count the
 // flag was formed from, so HIGH must stay at least five below the depth.
 module atw_async_fifo #(
-    parameter WIDTH = 32,
-    parameter ABITS = 4,
-    parameter HIGH  = 0
+    parameter       WIDTH      = 32,
+    parameter       ABITS      = 4,
+    parameter       HIGH       = 0,
+    parameter       SYNC_FLUSH = 0,
+    parameter [1:0] OWN_ASYNC  = 2'b00
 ) (
     input  wire             wr_clk,
     input  wire             wr_rst,
@@ -46,9 +57,38 @@ module atw_async_fifo #(
     atw_reset_sync u_wrst (.clk(wr_clk), .rst_in(fifo_rst), .rst_out(w_rst));
     atw_reset_sync u_rrst (.clk(rd_clk), .rst_in(fifo_rst), .rst_out(r_rst));
 
+    // asynchronous clear, synchronous flush and write stop of each side
+    wire w_clear;
+    wire r_clear;
+    wire w_flush;
+    wire r_flush;
+    wire w_stop;
+
+    generate
+        if (SYNC_FLUSH == 0) begin : g_async_flush
+            assign w_clear = w_rst;
+            assign r_clear = r_rst;
+            assign w_flush = 1'b0;
+            assign r_flush = 1'b0;
+            assign w_stop  = w_rst;
+        end else begin : g_sync_flush
+            assign w_clear = OWN_ASYNC[0] ? wr_rst : 1'b0;
+            assign r_clear = OWN_ASYNC[1] ? rd_rst : 1'b0;
+            assign w_stop  = w_flush;
+
+            atw_sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) u_wflush (
+                .clk(wr_clk), .rst(w_clear), .d(w_rst), .q(w_flush)
+            );
+            atw_sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) u_rflush (
+                .clk(rd_clk), .rst(r_clear), .d(r_rst), .q(r_flush)
+            );
+        end
+    endgenerate
+
     /* verilator lint_off SYNCASYNCNET */
     atw_sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) u_rrst_w (
-        .clk(wr_clk), .rst(fifo_rst), .d(r_rst), .q(r_rst_in_w)
+        .clk(wr_clk), .rst(SYNC_FLUSH ? w_clear : fifo_rst),
+        .d(SYNC_FLUSH ? r_flush : r_rst), .q(r_rst_in_w)
     );
     /* verilator lint_on SYNCASYNCNET */
 
@@ -70,7 +110,7 @@ module atw_async_fifo #(
     wire           push;
 
     atw_sync_bits #(.WIDTH(ABITS+1)) u_rptr (
-        .clk(wr_clk), .rst(w_rst), .d(rd_gray_r), .q(rd_gray_w)
+        .clk(wr_clk), .rst(w_clear), .d(rd_gray_r), .q(rd_gray_w)
     );
 
     genvar i;
@@ -85,7 +125,7 @@ module atw_async_fifo #(
             wire [ABITS:0] used_w = wr_bin - rd_bin_w;
             wire full = used_w[ABITS];
 
-            assign wr_ready = !full && !w_rst && !r_rst_in_w;
+            assign wr_ready = !full && !w_stop && !r_rst_in_w;
             assign wr_used  = used_w;
             assign push     = wr_en && wr_ready;
         end else begin : g_room
@@ -97,8 +137,12 @@ module atw_async_fifo #(
             integer       k;
 
             // decoded pointer, fill count and room flag, one register each
-            always @(posedge wr_clk or posedge w_rst) begin
-                if (w_rst) begin
+            always @(posedge wr_clk or posedge w_clear) begin
+                if (w_clear) begin
+                    rd_bin_w <= {(ABITS+1){1'b0}};
+                    level    <= {(ABITS+1){1'b0}};
+                    room     <= 1'b0;
+                end else if (w_flush) begin
                     rd_bin_w <= {(ABITS+1){1'b0}};
                     level    <= {(ABITS+1){1'b0}};
                     room     <= 1'b0;
@@ -112,7 +156,7 @@ module atw_async_fifo #(
 
             assign wr_ready = room;
             assign wr_used  = level;
-            assign push     = wr_en && !w_rst && !r_rst_in_w;
+            assign push     = wr_en && !w_stop && !r_rst_in_w;
         end
     endgenerate
 
@@ -122,8 +166,11 @@ module atw_async_fifo #(
         if (push)
             mem[wr_bin[ABITS-1:0]] <= wr_data;
 
-    always @(posedge wr_clk or posedge w_rst) begin
-        if (w_rst) begin
+    always @(posedge wr_clk or posedge w_clear) begin
+        if (w_clear) begin
+            wr_bin  <= {(ABITS+1){1'b0}};
+            wr_gray <= {(ABITS+1){1'b0}};
+        end else if (w_flush) begin
             wr_bin  <= {(ABITS+1){1'b0}};
             wr_gray <= {(ABITS+1){1'b0}};
         end else if (push) begin
@@ -139,7 +186,7 @@ module atw_async_fifo #(
     reg            out_valid;
 
     atw_sync_bits #(.WIDTH(ABITS+1)) u_wptr (
-        .clk(rd_clk), .rst(r_rst), .d(wr_gray), .q(wr_gray_r)
+        .clk(rd_clk), .rst(r_clear), .d(wr_gray), .q(wr_gray_r)
     );
 
     wire empty = (rd_gray_r == wr_gray_r);
@@ -150,8 +197,12 @@ module atw_async_fifo #(
         if (fetch)
             rd_q <= mem[rd_bin[ABITS-1:0]];
 
-    always @(posedge rd_clk or posedge r_rst) begin
-        if (r_rst) begin
+    always @(posedge rd_clk or posedge r_clear) begin
+        if (r_clear) begin
+            rd_bin    <= {(ABITS+1){1'b0}};
+            rd_gray_r <= {(ABITS+1){1'b0}};
+            out_valid <= 1'b0;
+        end else if (r_flush) begin
             rd_bin    <= {(ABITS+1){1'b0}};
             rd_gray_r <= {(ABITS+1){1'b0}};
             out_valid <= 1'b0;
@@ -168,6 +219,6 @@ module atw_async_fifo #(
     end
 
     assign rd_data  = rd_q;
-    assign rd_valid = out_valid;
+    assign rd_valid = out_valid && !r_flush;
 
 endmodule

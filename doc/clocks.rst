@@ -568,8 +568,10 @@ Command words                               bridge_clk      core_clk        atw_
                                                                             4 entries
 Response words                              core_clk        bridge_clk      atw_async_fifo, 60 bits,          7.5 ns
                                                                             4 entries
-FIFO joint resets                           either          both            Inside atw_async_fifo             7.5 ns
-rst_bridge request                          async           bridge_clk      atw_sync_bits, two flops          7.5 ns
+FIFO joint resets                           either          both            Inside atw_async_fifo, each       7.5 ns
+                                                                            side flushed synchronously
+rst_bridge request                          async           bridge_clk      atw_sync_bits, two flops, with    7.5 ns
+                                                                            rst_hard
 bridge_resync                               core_clk        bridge_clk      atw_reset_sync, three flops       7.5 ns
 pllb_locked                                 PLL B           core_clk        atw_sync_bits, qualified for      7.5 ns
                                                                             1.31 ms

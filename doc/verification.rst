@@ -223,8 +223,11 @@ Every atw_async_fifo instance carries a bound check that fails the run when
 a write is accepted, or a read taken, while the wr_rst or rd_rst input of the
 FIFO is asserted. These are the domain resets before the FIFO's own
 synchronizers, so a transfer in the cycles that a release needs to cross is
-also an error. The top-level testbench fails a register bus request made
-while rst_core is asserted. It logs every edge of rst_core, rst_pkt,
+also an error. The two bridge FIFOs flush each side synchronously (Bridge
+Port chapter, section 11), so for them a transfer at the first three edges of
+a side's clock after a reset input asserts is allowed, and one at any later
+edge of the reset is an error. The top-level testbench fails a register bus
+request made while rst_core is asserted. It logs every edge of rst_core, rst_pkt,
 rst_bridge, rst_tx_request and each port's rx_clk reset, and every register
 request, and the checker gives the time from each reset release to the next
 register request. The self-test shows the FIFO check failing on a FIFO whose

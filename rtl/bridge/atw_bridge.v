@@ -61,19 +61,25 @@ module atw_bridge #(
     localparam [3:0] STATUS_BAD       = 4'hE;
 
     // =========================================================================
-    //  Soft reset request
+    //  Reset requests
     // =========================================================================
+    // Both resets reach the fabric through this synchronizer only and clear
+    // it synchronously, so that no register kept through a reset, here or in
+    // the ordered buffer's reader, sees another register change at an
+    // arbitrary phase. Only the pin registers take rst_hard asynchronously.
+    wire hard_request;
     wire rst_request;
 
-    atw_sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) u_rst_request (
-        .clk(clk), .rst(rst_hard), .d(rst_bridge), .q(rst_request)
+    atw_sync_bits #(.WIDTH(2)) u_rst_request (
+        .clk(clk), .rst(1'b0), .d({rst_hard, rst_bridge}), .q({hard_request, rst_request})
     );
 
     // =========================================================================
     //  IOLOGIC registers
     // =========================================================================
-    // Every register on a pin shares the IOLOGIC's one LSR, so all of them use
-    // rst_hard.
+    // The output registers take rst_hard, so the bus is quiet while the
+    // clock is stopped. The flag registers have no reset, so the fabric never
+    // reads a register that rst_hard clears asynchronously.
     (* syn_useioff *) reg        flaga_q;
     (* syn_useioff *) reg        flagb_q;
     (* syn_useioff *) reg        flagc_q;
@@ -94,11 +100,14 @@ module atw_bridge #(
 
     wire [31:0] dq_in_q;
 
+    always @(posedge clk) begin
+        flaga_q <= fx3_flaga;
+        flagb_q <= fx3_flagb;
+        flagc_q <= fx3_flagc;
+    end
+
     always @(posedge clk or posedge rst_hard) begin
         if (rst_hard) begin
-            flaga_q    <= 1'b1;
-            flagb_q    <= 1'b1;
-            flagc_q    <= 1'b1;
             slcs_n_q   <= 1'b1;
             slwr_n_q   <= 1'b1;
             slrd_n_q   <= 1'b1;
@@ -106,9 +115,6 @@ module atw_bridge #(
             pktend_n_q <= 1'b1;
             a_q        <= A_REPORT;
         end else begin
-            flaga_q    <= fx3_flaga;
-            flagb_q    <= fx3_flagb;
-            flagc_q    <= fx3_flagc;
             slcs_n_q   <= 1'b0;
             slwr_n_q   <= ~out_wr;
             slrd_n_q   <= ~out_rd;
@@ -137,6 +143,9 @@ module atw_bridge #(
             (* syn_useioff *) reg t_q;
             wire pad_in;
 
+            // in_q shares the IOLOGIC's LSR with out_q and t_q, so it takes
+            // rst_hard too. The port reads it only in a command read, whose
+            // command the FIFO flush of the same reset discards.
             (* keep *)
             always @(posedge clk or posedge rst_hard) begin
                 if (rst_hard) begin
@@ -166,6 +175,9 @@ module atw_bridge #(
     // =========================================================================
     // Whole reports only leave the staging buffer, so a reset of the source
     // can never cut a report that has started on the bus.
+    // LUT RAM, because with stage_rd reset synchronously yosys would fold
+    // the address register into an EBR and add its read delay to the port
+    (* ram_style = "distributed" *)
     reg [32:0] stage_mem [0:63];
     reg [6:0]  stage_wr;
     reg [6:0]  stage_commit;
@@ -185,8 +197,8 @@ module atw_bridge #(
         if (stage_accept)
             stage_mem[stage_addr[5:0]] <= {rpt_last, rpt_data};
 
-    always @(posedge clk or posedge rst_hard) begin
-        if (rst_hard) begin
+    always @(posedge clk) begin
+        if (hard_request) begin
             stage_wr     <= 7'd0;
             stage_commit <= 7'd0;
             stage_open   <= 1'b0;
@@ -229,8 +241,8 @@ module atw_bridge #(
     wire        cmd_write  = (cmd_word0[27:24] == 4'h2);
     wire        cmd_good   = cmd_marker && (cmd_read || cmd_write);
 
-    always @(posedge clk or posedge rst_hard) begin
-        if (rst_hard) begin
+    always @(posedge clk) begin
+        if (hard_request) begin
             state          <= ST_IDLE;
             cmd_wait       <= 3'd0;
             cmd_word0      <= 32'd0;

@@ -79,8 +79,11 @@ module atw_bridge_top #(
     wire [59:0] rsp_rd_data;
     wire        rsp_take;
 
+    // Both FIFOs flush synchronously, because the port takes rst_bridge at a
+    // boundary and rst_core must not reach it at an arbitrary phase. The
+    // core_clk sides also take rst_core at once, as the register master does.
     /* verilator lint_off PINCONNECTEMPTY */
-    atw_async_fifo #(.WIDTH(57), .ABITS(2)) u_cmd_fifo (
+    atw_async_fifo #(.WIDTH(57), .ABITS(2), .SYNC_FLUSH(1), .OWN_ASYNC(2'b10)) u_cmd_fifo (
         .wr_clk(bridge_clk), .wr_rst(rst_bridge),
         .wr_en(cmd_push), .wr_data(cmd_wr_data), .wr_ready(cmd_wr_ready),
         .wr_used(),
@@ -88,7 +91,7 @@ module atw_bridge_top #(
         .rd_en(cmd_take), .rd_data(cmd_rd_data), .rd_valid(cmd_rd_valid)
     );
 
-    atw_async_fifo #(.WIDTH(60), .ABITS(2)) u_rsp_fifo (
+    atw_async_fifo #(.WIDTH(60), .ABITS(2), .SYNC_FLUSH(1), .OWN_ASYNC(2'b01)) u_rsp_fifo (
         .wr_clk(core_clk), .wr_rst(rst_core),
         .wr_en(rsp_push), .wr_data(rsp_wr_data), .wr_ready(rsp_wr_ready),
         .wr_used(),

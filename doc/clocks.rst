@@ -559,9 +559,9 @@ Committed reports, 12 bits                  core_clk        bridge_clk      Gray
 Ordered buffer read pointer, 14 bits        bridge_clk      core_clk        Gray pointer, atw_sync_bits       7.5 ns
 Delivered reports, 12 bits                  bridge_clk      core_clk        Gray count, atw_sync_bits         7.5 ns
 Ordered buffer RAM data                     core_clk        bridge_clk      Dual-clock EBR                    Written before its count steps
-Ordered buffer resets                       either          core_clk        atw_sync_bits, 2 bits, one of     7.5 ns
-                                                                            them an OR of two bridge_clk
-                                                                            resets
+Ordered buffer resets                       either          core_clk        atw_sync_bits, 2 bits, the        7.5 ns
+                                                                            reader's stop flag and the core
+                                                                            side's buffer reset
 Ordered buffer and count resets             either          both            atw_reset_sync per side           Asynchronous assertion
 **Bridge**
 Command words                               bridge_clk      core_clk        atw_async_fifo, 57 bits,          7.5 ns
@@ -613,11 +613,8 @@ Held value                 3          160
 Input pin                  2          41
 =========================  =========  ======
 
-The ordered buffer resets are the one two-flop chain with logic ahead of it,
-an OR of rst_bridge and por_core_bridge, both bridge_clk resets, in front of
-atw_sync_bits. Good event into the reset count, rst_core to the MAC, rst_tx
-assertion and rst_bridge request have no crossing of their own in the
-netlist and are carried by the rows named in the list, and export_stalled has none while its
+Good event into the reset count, rst_core to the MAC, rst_tx assertion and
+rst_bridge request have no crossing of their own in the netlist and are carried by the rows named in the list, and export_stalled has none while its
 output is left open. ``make -C tests/unit/rx cdc`` runs the same check on the
 receive path synthesized alone, in about 30 s, against the rows of the
 receive path.

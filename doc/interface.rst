@@ -272,7 +272,7 @@ FX3 restart after a PLL B unlock      Continues              REPORT_DROP for
 
 Between two core_clk resets and two FX3 restarts, the sum of the gaps equals
 the increase of REPORT_DROP. The drop counts reach the counter as one pulse
-per core cycle, and a flush of a full buffer starts about ten core cycles
+per core cycle, and a flush of a full buffer starts about 13 core cycles
 after the bridge reset and takes about 1,024 more, so the comparison holds
 once about 11 us have passed since the bridge reset or the last admission
 drop. The top-level checker requires the missing numbers to equal REPORT_DROP
@@ -323,6 +323,17 @@ the register path. CONTROL resets last 64 core cycles.
    * - tx_clk (CONTROL bit 2)
      - A copy cut before its record gives no report and no DIGEST_DROP count
      - Not affected
+
+A bridge_clk reset reaches the bridge port, its two FIFOs and the reader of
+the ordered buffer through synchronizers and clears them synchronously, at the
+third or fourth bridge_clk edge after it asserts (Bridge Port chapter,
+section 11). Until then words move to the port as usual. A report whose last
+word the port has taken by then is staged whole and written after the hold,
+and a report that it has begun is discarded and counted in REPORT_DROP, so
+the gaps in the numbering still equal the increase of REPORT_DROP. The flush
+count is taken once the reader has stopped. A command that reaches the
+core_clk side in those cycles can still run on the register bus, and it gets
+no response.
 
 Register Access
 ===============

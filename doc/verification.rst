@@ -1447,7 +1447,9 @@ bridge_clk runs 250 ppm fast. The testbench holds the staging slots, loads a
 slot when it requests a report and fills it with a marker pattern at rq_done,
 so that a read of a free slot shows in the report. The port model takes
 words with rpt_ready high, low or random, drops rpt_ready when rst_bridge
-asserts and raises it in the first cycle after the release. Report contents
+asserts and raises it in the first cycle after the release. A word offered
+later than the fourth bridge_clk edge after rst_bridge asserts is an error.
+Report contents
 come from the model's digest_report and postcard, with the request number in
 the timestamp field.
 

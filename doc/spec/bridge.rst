@@ -247,12 +247,13 @@ rpt_ready   1      out  The word is taken
 The port stages a whole report (up to 64 words, two of the longest reports)
 before it writes any of it to the FX3, so a report in the FX3 socket is never
 cut by a reset of its source. A report counts as delivered to the port when its
-last word is taken. rpt_ready falls within three cycles of rst_bridge
-asserting (the request passes a two-flop synchronizer), while the source is
-held in reset by the same rst_bridge. A report cut by rst_bridge before its
-last word is discarded by the port and must be counted as dropped by the
-source. A word with rpt_first set always starts a new report, discarding any
-incomplete one, and a word without rpt_first outside a report is dropped.
+last word is taken. After rst_bridge asserts, rpt_ready falls at the third or
+fourth bridge_clk edge, and the source must stop offering words by its fourth
+edge (section 11). Until then words move as usual, and both sides count the
+same ones. A report cut by rst_bridge before its last word is discarded by the
+port and must be counted as dropped by the source. A word with rpt_first set
+always starts a new report, discarding any incomplete one, and a word without
+rpt_first outside a report is dropped.
 
 9 Export Rate and Ordered Buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -349,10 +350,42 @@ command is outstanding, which a reset of its own domain cannot cause because
 its own request arrives within three cycles. A command read while the FIFO
 refuses writes is also answered with 0xD.
 
-por_bridge, and the FX3 restart of section 12, reset the whole port at once,
-staging included. The FX3 restarts with empty sockets, so anything it held
-is lost. The host must restart its sequence check after an FX3 reset, because
-that gap is not counted by the drop counter.
+por_bridge, and the FX3 restart of section 12, reset the whole port, staging
+included. The FX3 restarts with empty sockets, so anything it held is lost.
+The host must restart its sequence check after an FX3 reset, because that gap
+is not counted by the drop counter.
+
+Every reset reaches the bridge_clk logic of the port, of the two FIFOs and of
+the ordered buffer's reader as a synchronous clear, so that no register kept
+by a reset (the staging pointers, the port state, the reader's delivered
+count) sees another register change at an arbitrary phase of bridge_clk. The
+mechanism is as follows.
+
+* rst_bridge and the port's hard reset (rst_hard, from por_bridge or
+  bridge_resync) pass one two-flop synchronizer, which has no reset. The
+  port's fabric registers are cleared from its hard reset output and take
+  rst_bridge at the next boundary from its other output.
+* Only the output and tristate registers of the pins take rst_hard
+  asynchronously, so that the bus is quiet while bridge_clk is stopped. The
+  input registers of the pins have no reset.
+* The command and response FIFOs flush each side synchronously. Their joint
+  reset passes the side's reset synchronizer and two more flops, and a write
+  side accepts nothing until the read side has left its flush. The core_clk
+  sides also take rst_core at once, as the register master does.
+* The reader of the ordered buffer is cleared from its own synchronizer of
+  rst_bridge, and its committed-count synchronizer has no reset. It raises a
+  stop flag at its first cleared edge, and the core_clk side settles the
+  flush count only once it has seen that flag, because the port can take a
+  word up to that edge.
+
+Each side therefore acts on a reset at the third or fourth edge of its own
+clock after the reset asserts. In bridge_clk the asynchronous assertion
+reaches only reset synchronizers, the pin registers and, at power-up, the
+delivered count. A FIFO side clears its pointer no earlier than its third
+edge and the other side stops reading by its own third edge, which is safe
+because core_clk and bridge_clk are within a factor of two of each other. A
+side whose clock is stopped is cleared when the clock returns, within the
+hold of rst_bridge, which cannot be released without bridge_clk edges.
 
 The effect of each reset is summarized below.
 
@@ -363,8 +396,10 @@ rst_bridge         Next boundary        Bus idle while asserted, incomplete
                                         staged report discarded, command in
                                         flight abandoned without response
 rst_core           At once              Access in flight answered with 0xD
-por_bridge         At once              Whole port, staging included
-bridge_resync      At once              Whole port, staging included, and
+por_bridge         Pins at once,        Whole port, staging included
+                   fabric at the third
+                   or fourth edge
+bridge_resync      As por_bridge        Whole port, staging included, and
                                         FX3 reset
 =================  ===================  ======================================
 
@@ -456,10 +491,12 @@ Command words       bridge_clk  core_clk    atw_async_fifo, 57 bits,   7.5 ns
                                             4 entries, Gray pointers
 Response words      core_clk    bridge_clk  atw_async_fifo, 60 bits,   7.5 ns
                                             4 entries, Gray pointers
-FIFO joint resets   either      both        atw_reset_sync and         7.5 ns
-                                            atw_sync_bits in the FIFO
-rst_bridge request  bridge_clk  bridge_clk  atw_sync_bits, 2 flops     7.5 ns
-                    (async)
+FIFO joint resets   either      both        atw_reset_sync, then       7.5 ns
+                                            atw_sync_bits per side,
+                                            and the read side's flush
+                                            to the write side
+rst_bridge request  bridge_clk  bridge_clk  atw_sync_bits, 2 flops,    7.5 ns
+                    (async)                 with rst_hard
 bridge_resync       core_clk    bridge_clk  atw_reset_sync, 3 flops    7.5 ns
 pllb_locked         PLL B       core_clk    atw_sync_bits, 2 flops,    7.5 ns
                                             qualified 1.31 ms
@@ -541,8 +578,9 @@ nextpnr-ecp5 places in the pin's IOLOGIC (IREG, OREG and TSREG modes). Three
 rules follow from what nextpnr accepts:
 
 * The input, output and tristate registers of one pin share the IOLOGIC's
-  single LSR, so every IOLOGIC register in bridge_clk uses the port's hard
-  reset (por_bridge or bridge_resync).
+  single LSR, so the output and tristate registers all use the port's hard
+  reset (por_bridge or bridge_resync). The input registers have none, which
+  nextpnr packs with the input LSR multiplexer off.
 * DQ is driven through a BB instance whose T input comes straight from the
   tristate register, which holds high for released. An inferred tristate
   puts an inverter between the two and the register then cannot be packed.

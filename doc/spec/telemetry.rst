@@ -1242,15 +1242,22 @@ Buffer RAM data             core_clk    bridge_clk  Dual-clock EBR       Written
                                                                          that steps its count,
                                                                          read two bridge edges
                                                                          later at the earliest
-Buffer resets of both       either      core_clk    atw_sync_bits,       7.5 ns
-sides, as levels                                    2 bits
+Reader stop flag and core   either      core_clk    atw_sync_bits,       7.5 ns
+buffer reset, as levels                             2 bits
 Buffer and count resets     either      both        atw_reset_sync       Asynchronous assertion
 ==========================  ==========  ==========  ===================  ======================
 
-The buffer pointers of both sides are cleared by one asynchronous
-assertion of rst_bridge or por_core, as in atw_async_fifo, so a flush never
-shows a pointer jump across the crossing. The counts used for the drop
-accounting are cleared only by por_core and por_bridge.
+The core side clears its pointers at once on rst_bridge or por_core. The
+reader takes the same reset through its own two-flop synchronizer and is
+cleared synchronously at the third or fourth bridge_clk edge, so that
+rpt_valid, rpt_last and the delivered count never change at an arbitrary
+phase of bridge_clk (bridge specification, section 11). It raises a stop
+flag at its first cleared edge, the last edge at which the port can take a
+word. The committed-count synchronizer has no reset, because the reader
+stays cleared until the core side's cleared count has crossed, and the core
+side holds its read pointer synchronizer in reset through the reader's
+clear, so neither side acts on a pointer that steps back to zero. The counts
+used for the drop accounting are cleared only by por_core and por_bridge.
 
 Out of context, atw_report takes 468 LUT4, 118 CCU2C, 676 flip-flops, 9
 DPR16X4 and 16 EBR (synth_ecp5 -nowidelut). nextpnr reaches 178.6 MHz on
@@ -1279,14 +1286,16 @@ por_bridge   is empty. rq_ready is low while rst_core is asserted. Requests
 
 A reset of bridge_clk alone has the following effects.
 
-#. rpt_valid falls when rst_bridge asserts, and no word is offered while it
-   is asserted. A report counts as delivered when its last word is taken.
+#. rpt_valid falls at the third or fourth bridge_clk edge after rst_bridge
+   asserts, and no word is offered after that while it is asserted. A
+   report counts as delivered when its last word is taken.
 #. Both buffer pointers return to zero, which empties the buffer. The
    reports that were committed and not delivered, including a report cut at
-   the bridge port, are counted in REPORT_DROP. The count is taken about
-   ten core cycles after rst_bridge asserts, once the delivered count has
-   settled, and is then given as one REPORT_DROP pulse per core cycle. A full
-   buffer takes about 1,024 such cycles.
+   the bridge port, are counted in REPORT_DROP. The count is taken seven
+   core cycles after both the core side's reset and the reader's stop flag
+   are seen in core_clk, about 13 core cycles after rst_bridge asserts, and
+   is then given as one REPORT_DROP pulse per core cycle. A full buffer
+   takes about 1,024 such cycles.
 #. A report being written is read to its end, and rq_done is given as
    usual, but it is not committed. It counts in REPORT_DROP at its last word.
 #. The builder keeps taking requests. Those taken while rst_bridge is

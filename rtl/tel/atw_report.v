@@ -48,10 +48,11 @@ module atw_report (
     // =========================================================================
     //  Resets
     // =========================================================================
-    // The buffer pointers of both sides are cleared together by one
-    // asynchronous assertion, as in atw_async_fifo, so a flush never shows a
-    // pointer jump across the crossing. The drop accounting survives a flush
-    // and is cleared only at power-up.
+    // The core side clears its pointers at once on rst_bridge or por_core.
+    // The reader is cleared synchronously from reader_flush, at the third or
+    // fourth bridge_clk edge, so that rpt_valid, rpt_last and the delivered
+    // count never change at an arbitrary phase of bridge_clk. The drop
+    // accounting survives a flush and is cleared only at power-up.
     wire buffer_rst_core;
     wire buffer_rst_bridge;
     wire count_rst_core;
@@ -70,6 +71,12 @@ module atw_report (
     );
 
     assign buffer_rst_bridge = rst_bridge | por_core_bridge;
+
+    wire reader_flush;
+
+    atw_sync_bits #(.WIDTH(1)) u_reader_flush (
+        .clk(bridge_clk), .rst(1'b0), .d(buffer_rst_bridge), .q(reader_flush)
+    );
 
     // drop accounting
     atw_reset_sync u_count_rst_core (
@@ -132,8 +139,10 @@ module atw_report (
     reg  [11:0] commit_gray;
     wire [11:0] commit_gray_bridge;
 
+    // Not reset, because the reader waits in reader_flush until it shows
+    // the cleared count.
     atw_sync_bits #(.WIDTH(12)) u_commit_sync (
-        .clk(bridge_clk), .rst(buffer_rst_bridge), .d(commit_gray), .q(commit_gray_bridge)
+        .clk(bridge_clk), .rst(1'b0), .d(commit_gray), .q(commit_gray_bridge)
     );
 
     reg  [13:0] read_gray;
@@ -151,12 +160,13 @@ module atw_report (
     );
 
     // buffer reset levels seen from core_clk
+    reg  reader_stopped;
     wire flush_seen;
     wire reader_down;
 
     atw_sync_bits #(.WIDTH(2), .RESET_VALUE(2'b11)) u_flush_sync (
         .clk(core_clk), .rst(count_rst_core),
-        .d({buffer_rst_bridge, buffer_rst_core}), .q({reader_down, flush_seen})
+        .d({reader_stopped, buffer_rst_core}), .q({reader_down, flush_seen})
     );
 
     wire [13:0] read_bin_core;
@@ -175,10 +185,10 @@ module atw_report (
     // =========================================================================
     //  Flush accounting, core_clk
     // =========================================================================
-    // A flush is settled seven cycles after it is seen, when the delivered
-    // count has stopped moving and passed its synchronizer and the two
-    // registers below. Every report committed before the flush and not
-    // delivered is then owed as a drop.
+    // A flush is settled seven cycles after both sides are seen in it. The
+    // reader has then stopped, and its delivered count has passed its
+    // synchronizer and the two registers below. Every report committed before
+    // the flush and not delivered is then owed as a drop.
     reg         flush_prev;
     reg  [2:0]  settle_wait;
     reg  [11:0] committed_total;
@@ -189,6 +199,7 @@ module atw_report (
     reg  [11:0] delivered_bin;
     reg  [11:0] outstanding;
     wire        settle = (settle_wait == 3'd1);
+    wire        flushing = flush_seen && reader_down;
 
     assign rpt_closed = closed;
 
@@ -210,12 +221,12 @@ module atw_report (
             flushed_total   <= 12'd0;
             drops_owed      <= 12'd0;
         end else begin
-            flush_prev    <= flush_seen;
+            flush_prev    <= flushing;
             closed        <= flush_seen || reader_down || (settle_wait != 3'd0);
             delivered_bin <= delivered_bin_core;
             outstanding   <= committed_total - delivered_bin - flushed_total;
 
-            if (flush_seen && !flush_prev)
+            if (flushing && !flush_prev)
                 settle_wait <= 3'd7;
             else if (settle_wait != 3'd0)
                 settle_wait <= settle_wait - 3'd1;
@@ -446,22 +457,27 @@ module atw_report (
     wire [13:0] read_next        = read_ptr + 14'd1;
     wire [11:0] start_count_next = start_count + 12'd1;
 
-    always @(posedge bridge_clk or posedge buffer_rst_bridge) begin
-        if (buffer_rst_bridge) begin
-            read_ptr      <= 14'd0;
-            read_gray     <= 14'd0;
-            fetch_1       <= 1'b0;
-            fetch_2       <= 1'b0;
-            reading       <= 1'b0;
-            length_known  <= 1'b0;
-            fetched       <= 6'd0;
-            report_length <= 6'd0;
-            start_count   <= 12'd0;
-            start_gray    <= 12'd0;
-            hold_wr       <= 2'd0;
-            hold_rd       <= 2'd0;
-            hold_count    <= 3'd0;
+    // reader_stopped rises at the first cleared edge, the last one at which
+    // the port can take a word, and tells core_clk that the count has stopped
+    always @(posedge bridge_clk) begin
+        if (reader_flush) begin
+            read_ptr       <= 14'd0;
+            read_gray      <= 14'd0;
+            fetch_1        <= 1'b0;
+            fetch_2        <= 1'b0;
+            reading        <= 1'b0;
+            length_known   <= 1'b0;
+            fetched        <= 6'd0;
+            report_length  <= 6'd0;
+            start_count    <= 12'd0;
+            start_gray     <= 12'd0;
+            hold_wr        <= 2'd0;
+            hold_rd        <= 2'd0;
+            hold_count     <= 3'd0;
+            reader_stopped <= 1'b1;
         end else begin
+            reader_stopped <= 1'b0;
+
             fetch_1 <= fetch;
             fetch_2 <= fetch_1;
 

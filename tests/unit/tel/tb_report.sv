@@ -182,7 +182,8 @@ module tb_report;
         if (rpt_valid && rpt_ready)
             $fdisplay(log_file, "W %0d %08x %0d %0d", bridge_cycle, rpt_data, rpt_first,
                       rpt_last);
-        if (rpt_valid && rst_bridge && bridge_count < bridge_length)
+        // the reader stops by the fourth edge after rst_bridge asserts
+        if (rpt_valid && rst_bridge && bridge_count < bridge_length - 3)
             $fdisplay(log_file, "ERR rpt_valid at bridge cycle %0d inside rst_bridge",
                       bridge_cycle);
         if (rpt_valid)

@@ -12,7 +12,10 @@ RTL_BRIDGE := $(TOP)/rtl/bridge/atw_bridge_top.v \
               $(TOP)/rtl/bridge/atw_bridge.v \
               $(TOP)/rtl/bridge/atw_reg_master.v \
               $(TOP)/rtl/bridge/atw_fx3_reset.v
+RTL_REPORT := $(TOP)/rtl/tel/atw_report.v \
+              $(TOP)/rtl/common/atw_ram_sdp.v
 TB         := tb_bridge.v fx3_model.v
+TB_EXPORT  := tb_export_reset.v fx3_model.v
 
 .PHONY: all lint test faults timing iocheck
 
@@ -29,19 +32,29 @@ lint:
 # -----------------------------------------------------------------------------
 #  Testbench
 # -----------------------------------------------------------------------------
+# tb_export_reset runs the ordered buffer's reader into the port and asserts
+# rst_bridge at every phase of a report's last word
 test:
 	@mkdir -p $(OUT)
 	iverilog -g2012 -o $(OUT)/tb.vvp -s tb_bridge $(TB) $(RTL_BRIDGE) $(RTL_COMMON)
 	cd $(OUT) && vvp -n tb.vvp > tb.log
 	@grep -E '^(FAIL|[0-9]+ passed)' $(OUT)/tb.log
 	@grep -q '^[0-9]* passed, 0 failed$$' $(OUT)/tb.log
+	iverilog -g2012 -o $(OUT)/tb_export.vvp -s tb_export_reset $(TB_EXPORT) $(RTL_BRIDGE) \
+	    $(RTL_REPORT) $(RTL_COMMON)
+	cd $(OUT) && vvp -n tb_export.vvp > tb_export.log
+	@grep -E '^(FAIL|[0-9]+ passed)' $(OUT)/tb_export.log
+	@grep -q '^[0-9]* passed, 0 failed$$' $(OUT)/tb_export.log
+	cd $(OUT) && vvp -n tb_export.vvp +slow > tb_export_slow.log
+	@grep -E '^(FAIL|[0-9]+ passed)' $(OUT)/tb_export_slow.log
+	@grep -q '^[0-9]* passed, 0 failed$$' $(OUT)/tb_export_slow.log
 
 # -----------------------------------------------------------------------------
 #  Planted faults, each of which the testbench must catch
 # -----------------------------------------------------------------------------
-# reset_cmd_oe and reset_cmd_rd0 are equivalent and not run: rst_bridge drops
-# the command FIFO's wr_ready at once, which blocks a command start, so the
-# synchronized request first appears in ST_CMD_RD1 at the earliest.
+# reset_cmd_oe and reset_cmd_rd0 are equivalent and not run: a reset taken in
+# ST_CMD_OE or ST_CMD_RD0 comes before the first read strobe, so the command
+# stays whole in the socket and is read again at the next boundary.
 faults:
 	@mkdir -p $(OUT)/faults
 	@./fault.sh $(OUT)/faults plan_threshold $(TOP)/rtl/bridge/atw_bridge.v \
@@ -62,6 +75,14 @@ faults:
 	    's/if (!lost \&\& rsp_ready) begin/if (rsp_ready) begin/'
 	@./fault.sh $(OUT)/faults lock_not_qualified $(TOP)/rtl/bridge/atw_fx3_reset.v \
 	    's/end else if (count == STABLE_LAST) begin/end else if (1'"'"'b1) begin/'
+	@./fault.sh $(OUT)/faults ready_in_hold $(TOP)/rtl/bridge/atw_bridge.v \
+	    's/assign rpt_ready = stage_space \&\& !rst_request;/assign rpt_ready = stage_space;/' \
+	    tb_export_reset
+	@./fault.sh $(OUT)/faults reader_never_stops $(TOP)/rtl/tel/atw_report.v \
+	    "s/reader_stopped <= 1'b1;/reader_stopped <= 1'b0;/" tb_export_reset
+	@./fault.sh $(OUT)/faults settle_before_reader $(TOP)/rtl/tel/atw_report.v \
+	    's/wire        flushing = flush_seen \&\& reader_down;/wire        flushing = flush_seen;/' \
+	    tb_export_reset +slow
 
 # -----------------------------------------------------------------------------
 #  Out-of-context timing, 133 MHz on both clocks

@@ -1,13 +1,15 @@
 #!/bin/sh
 # =============================================================================
-#  fault.sh   Run the bridge testbench on one planted fault
+#  fault.sh   Run a bridge testbench on one planted fault
 # =============================================================================
-# Usage: fault.sh OUTDIR NAME RTL_FILE SED_EXPR
+# Usage: fault.sh OUTDIR NAME RTL_FILE SED_EXPR [BENCH [PLUSARG]]
 set -u
 out=$1
 name=$2
 source=$3
 expr=$4
+bench=${5:-tb_bridge}
+plusarg=${6:-}
 top=$(cd ../../.. && pwd)
 
 mkdir -p "$out/$name"
@@ -22,14 +24,16 @@ fi
 # the faulty copy replaces its original in the file list
 files=""
 for f in "$top"/rtl/bridge/atw_bridge_top.v "$top"/rtl/bridge/atw_bridge.v \
-         "$top"/rtl/bridge/atw_reg_master.v "$top"/rtl/bridge/atw_fx3_reset.v; do
+         "$top"/rtl/bridge/atw_reg_master.v "$top"/rtl/bridge/atw_fx3_reset.v \
+         "$top"/rtl/tel/atw_report.v "$top"/rtl/common/atw_ram_sdp.v \
+         "$top"/rtl/common/atw_async_fifo.v "$top"/rtl/common/atw_sync_bits.v \
+         "$top"/rtl/common/atw_reset_sync.v; do
     if [ "$f" = "$source" ]; then files="$files $file"; else files="$files $f"; fi
 done
 
-iverilog -g2012 -o "$out/$name/tb.vvp" -s tb_bridge tb_bridge.v fx3_model.v $files \
-    "$top"/rtl/common/atw_async_fifo.v "$top"/rtl/common/atw_sync_bits.v \
-    "$top"/rtl/common/atw_reset_sync.v || { echo "FAIL $name: does not compile"; exit 1; }
-(cd "$out/$name" && timeout 600 vvp -n tb.vvp > tb.log 2>&1)
+iverilog -g2012 -o "$out/$name/tb.vvp" -s "$bench" "$bench.v" fx3_model.v $files \
+    || { echo "FAIL $name: does not compile"; exit 1; }
+(cd "$out/$name" && timeout 600 vvp -n tb.vvp $plusarg > tb.log 2>&1)
 
 result=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/$name/tb.log" | tail -1)
 if [ -z "$result" ]; then

@@ -459,7 +459,10 @@ queued in the FX3 when each reset ends, and the delay from the release of the
 reset to the reg_req of that read is listed below (short suite, ae7428a,
 RTL of 568540e). On c8646b9, with the longer register access of ad8ce8f, the
 core_clk figures were again 200.0 ns and the bridge_clk figures 190.6 to
-198.9 ns.
+198.9 ns. On a9ca88d, whose command and response FIFOs take each reset
+through two more flops on each side, the short suite gave 220.0 ns after
+every core_clk reset, 210.6 to 218.9 ns after the bridge_clk resets and
+217.5 ns after the PLL B unlock.
 
 ====================  ===================  ==================================
 Reset                 Release to reg_req   Cases
@@ -480,7 +483,7 @@ Cases that queue no read at the release (reset_bridge, reset_tx,
 reset_port_enable, reset_rxc_stop and rx_errors) are not listed.
 
 After a core_clk or bridge_clk reset the queued read therefore reaches the
-register bus about 20 core cycles after the release, not in its first cycle,
+register bus about 22 core cycles after the release, not in its first cycle,
 because the FIFOs must leave their joint reset and the port must read the
 command (listed among the known issues). For the other domains the figure is
 only the phase of the host's back-to-back reads, whose round trip is about
@@ -634,7 +637,7 @@ meeting in the intended cycle.
        counted in REPORT_DROP, and requests are numbered and dropped until
        the buffer reopens. Digest events are refused meanwhile
      - tel_bridge_reset, tel_reset_bridge, tel_bridge_new_flows, report
-       bench breset
+       bench breset, bridge bench tb_export_reset
    * - Report admission and a core_clk reset
      - Numbering restarts at zero with the restart flag, and committed
        reports are delivered with their old numbers
@@ -648,7 +651,7 @@ meeting in the intended cycle.
      - reset_bridge, tel_bridge_reset, tel_reset_bridge,
        tel_bridge_new_flows
    * - Register access in the first cycle after a domain reset
-     - Served once the register path is out of reset, about 20 core cycles
+     - Served once the register path is out of reset, about 22 core cycles
        after a core_clk or bridge_clk reset, and at once after the others
        (section 5.3)
      - The top-level reset cases of section 5.3

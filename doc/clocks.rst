@@ -614,10 +614,11 @@ Input pin                  2          41
 =========================  =========  ======
 
 Good event into the reset count, rst_core to the MAC, rst_tx assertion and
-rst_bridge request have no crossing of their own in the netlist and are carried by the rows named in the list, and export_stalled has none while its
+rst_bridge request have no crossing of their own in the netlist and are
+carried by the rows named in the list, and export_stalled has none while its
 output is left open. ``make -C tests/unit/rx cdc`` runs the same check on the
-receive path synthesized alone, in about 30 s, against the rows of the
-receive path.
+receive path synthesized alone, in about 30 s, against the rows of the receive
+path.
 
 Register Resets and Logic Tiles
 -------------------------------

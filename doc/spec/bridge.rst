@@ -365,9 +365,11 @@ mechanism is as follows.
   bridge_resync) pass one two-flop synchronizer, which has no reset. The
   port's fabric registers are cleared from its hard reset output and take
   rst_bridge at the next boundary from its other output.
-* Only the output and tristate registers of the pins take rst_hard
-  asynchronously, so that the bus is quiet while bridge_clk is stopped. The
-  input registers of the pins have no reset.
+* Only the registers of the pins take rst_hard asynchronously, so that the
+  bus is quiet while bridge_clk is stopped, and the flag registers have no
+  reset. The DQ input registers share the LSR of the DQ outputs. The port
+  reads them only in a command read, whose command the FIFO flush of the
+  same reset discards.
 * The command and response FIFOs flush each side synchronously. Their joint
   reset passes the side's reset synchronizer and two more flops, and a write
   side accepts nothing until the read side has left its flush. The core_clk
@@ -578,9 +580,9 @@ nextpnr-ecp5 places in the pin's IOLOGIC (IREG, OREG and TSREG modes). Three
 rules follow from what nextpnr accepts:
 
 * The input, output and tristate registers of one pin share the IOLOGIC's
-  single LSR, so the output and tristate registers all use the port's hard
-  reset (por_bridge or bridge_resync). The input registers have none, which
-  nextpnr packs with the input LSR multiplexer off.
+  single LSR, and nextpnr refuses two LSR nets in one IOLOGIC, so every DQ
+  and output register uses the port's hard reset (por_bridge or
+  bridge_resync). The flag registers, alone in their IOLOGIC, have no reset.
 * DQ is driven through a BB instance whose T input comes straight from the
   tristate register, which holds high for released. An inferred tristate
   puts an inverter between the two and the register then cannot be packed.

@@ -273,7 +273,7 @@ FX3 restart after a PLL B unlock      Continues              REPORT_DROP for
 
 Between two core_clk resets and two FX3 restarts, the sum of the gaps equals
 the increase of REPORT_DROP. The drop counts reach the counter as one pulse
-per core cycle, and a flush of a full buffer starts about ten core cycles
+per core cycle, and a flush of a full buffer starts about 13 core cycles
 after the bridge reset and takes about 1,024 more, so the comparison holds
 once about 11 us have passed since the bridge reset or the last admission
 drop. The top-level checker requires the missing numbers to equal REPORT_DROP
@@ -324,6 +324,17 @@ the register path. CONTROL resets last 64 core cycles.
    * - tx_clk (CONTROL bit 2)
      - A copy cut before its record gives no report and no DIGEST_DROP count
      - Not affected
+
+A bridge_clk reset reaches the bridge port, its two FIFOs and the reader of
+the ordered buffer through synchronizers and clears them synchronously, at the
+third or fourth bridge_clk edge after it asserts (Bridge Port chapter,
+section 11). Until then words move to the port as usual. A report whose last
+word the port has taken by then is staged whole and written after the hold,
+and a report that it has begun is discarded and counted in REPORT_DROP, so
+the gaps in the numbering still equal the increase of REPORT_DROP. The flush
+count is taken once the reader has stopped. A command that reaches the
+core_clk side in those cycles can still run on the register bus, and it gets
+no response.
 
 Register Access
 ===============
@@ -449,7 +460,10 @@ queued in the FX3 when each reset ends, and the delay from the release of the
 reset to the reg_req of that read is listed below (short suite, ae7428a,
 RTL of 568540e). On c8646b9, with the longer register access of ad8ce8f, the
 core_clk figures were again 200.0 ns and the bridge_clk figures 190.6 to
-198.9 ns.
+198.9 ns. On a9ca88d, whose command and response FIFOs take each reset
+through two more flops on each side, the short suite gave 220.0 ns after
+every core_clk reset, 210.6 to 218.9 ns after the bridge_clk resets and
+217.5 ns after the PLL B unlock.
 
 ====================  ===================  ==================================
 Reset                 Release to reg_req   Cases
@@ -470,7 +484,7 @@ Cases that queue no read at the release (reset_bridge, reset_tx,
 reset_port_enable, reset_rxc_stop and rx_errors) are not listed.
 
 After a core_clk or bridge_clk reset the queued read therefore reaches the
-register bus about 20 core cycles after the release, not in its first cycle,
+register bus about 22 core cycles after the release, not in its first cycle,
 because the FIFOs must leave their joint reset and the port must read the
 command (listed among the known issues). For the other domains the figure is
 only the phase of the host's back-to-back reads, whose round trip is about
@@ -624,7 +638,7 @@ meeting in the intended cycle.
        counted in REPORT_DROP, and requests are numbered and dropped until
        the buffer reopens. Digest events are refused meanwhile
      - tel_bridge_reset, tel_reset_bridge, tel_bridge_new_flows, report
-       bench breset
+       bench breset, bridge bench tb_export_reset
    * - Report admission and a core_clk reset
      - Numbering restarts at zero with the restart flag, and committed
        reports are delivered with their old numbers
@@ -638,7 +652,7 @@ meeting in the intended cycle.
      - reset_bridge, tel_bridge_reset, tel_reset_bridge,
        tel_bridge_new_flows
    * - Register access in the first cycle after a domain reset
-     - Served once the register path is out of reset, about 20 core cycles
+     - Served once the register path is out of reset, about 22 core cycles
        after a core_clk or bridge_clk reset, and at once after the others
        (section 5.3)
      - The top-level reset cases of section 5.3

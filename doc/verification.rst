@@ -223,8 +223,11 @@ Every atw_async_fifo instance carries a bound check that fails the run when
 a write is accepted, or a read taken, while the wr_rst or rd_rst input of the
 FIFO is asserted. These are the domain resets before the FIFO's own
 synchronizers, so a transfer in the cycles that a release needs to cross is
-also an error. The top-level testbench fails a register bus request made
-while rst_core is asserted. It logs every edge of rst_core, rst_pkt,
+also an error. The two bridge FIFOs flush each side synchronously (Bridge
+Port chapter, section 11), so for them a transfer at the first three edges of
+a side's clock after a reset input asserts is allowed, and one at any later
+edge of the reset is an error. The top-level testbench fails a register bus
+request made while rst_core is asserted. It logs every edge of rst_core, rst_pkt,
 rst_bridge, rst_tx_request and each port's rx_clk reset, and every register
 request, and the checker gives the time from each reset release to the next
 register request. The self-test shows the FIFO check failing on a FIFO whose
@@ -1553,7 +1556,9 @@ bridge_clk runs 250 ppm fast. The testbench holds the staging slots, loads a
 slot when it requests a report and fills it with a marker pattern at rq_done,
 so that a read of a free slot shows in the report. The port model takes
 words with rpt_ready high, low or random, drops rpt_ready when rst_bridge
-asserts and raises it in the first cycle after the release. Report contents
+asserts and raises it in the first cycle after the release. A word offered
+later than the fourth bridge_clk edge after rst_bridge asserts is an error.
+Report contents
 come from the model's digest_report and postcard, with the request number in
 the timestamp field.
 

@@ -484,8 +484,10 @@ Kept elements                                      Reason
 =================================================  ==========================================================
 Anything kept through por_core and the count       Asserted only at power-up and on a PLL A unlock, with
 resets                                             every other reset, and written again before it is read
-Staging RAM and both bridge FIFOs at rst_hard      rst_hard clears the staging pointers, and rst_bridge,
-                                                   which follows it, clears both FIFOs
+Command registers at rst_hard                      Loaded from the DQ input registers, which keep
+                                                   rst_hard asynchronously, only while a command is
+                                                   read, and the same reset ends the read and
+                                                   flushes the command FIFO
 FIFO and queue storage, per-request and per-cell   The same reset clears the pointers, and each table
 tables                                             entry is written for its request or cell before it
                                                    is read

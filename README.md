@@ -262,7 +262,11 @@ Each entry gives the reason. Numbers refer to this list only.
 6. **Clock-crossing delays from a timing-driven route.**
    `scripts/check_crossings.py` reads the worst routed path of every clock
    pair and checks it against the bound of its destination clock on every
-   seed of `make pnr`. It passes on seeds 1 and 4 of run 33, the first with
+   seed of `make pnr`. Since 249f8ab it also reads every Gray pointer from
+   core_clk into pkt_clk net by net from the routed report and holds it to
+   7.5 ns, one core_clk period at its closure aim, where the pair's bound is
+   12 ns. The runs named here were judged before that change, with those
+   pointers at 12 ns, and no routed design has been read with it. It passes on seeds 1 and 4 of run 33, the first with
    every clock routed, and on every finished seed of runs 27 to 32, whose
    clock nets other than the receive clocks had no route. The 8.17 ns tx
    reset request crossing of run 10 is gone since that request has its own
@@ -377,10 +381,11 @@ Each entry gives the reason. Numbers refer to this list only.
     rises while write_ok is still high, which the count takes by construction.
 10. **A register access after a reset is not taken in the first cycle.** The
     top-level reset cases keep a read queued when each reset ends. After a
-    core_clk or bridge_clk reset it reaches the register bus 190.6 to
-    200.0 ns later on c8646b9, because the command FIFOs must leave their
-    joint reset and the port must read the command (Interface chapter,
-    access after a domain reset).
+    core_clk or bridge_clk reset it reaches the register bus 210.6 to
+    220.0 ns later on a9ca88d (190.6 to 200.0 ns on c8646b9, before the
+    bridge port took its resets through a synchronizer), because the command
+    FIFOs must leave their joint reset and the port must read the command
+    (Interface chapter, access after a domain reset).
 11. **Checker allowances rest on estimates.** The top-level checker lets a
     frame go either way 10,240 to 10,320 ns after an RXC returns and places
     lost digest events within 500 ns before and 1,000 ns after a bridge

@@ -159,6 +159,51 @@ module atw_buf_port (
     end
 
     // ---------------------------------------------------------------------
+    //  Quantum scaling
+    // ---------------------------------------------------------------------
+    // The three quanta are scaled by one power of two, the smallest that
+    // lifts each of them to 1,024 bytes or more, so that a decision needs at
+    // most seven visits for any register value. One factor for all three
+    // keeps their ratio. A quantum of zero is taken as one byte.
+    integer     c1;
+    reg  [3:0]  scale_next;
+    reg  [3:0]  scale;
+    reg  [11:0] quantum_nonzero  [0:2];
+    reg  [21:0] quantum_scaled [0:2];
+
+    always @(*) begin
+        scale_next = 4'd0;
+        for (c1 = 1; c1 <= 10; c1 = c1 + 1)
+            if (quantum0 < (12'd1 << (11 - c1)) || quantum1 < (12'd1 << (11 - c1)) ||
+                quantum2 < (12'd1 << (11 - c1)))
+                scale_next = c1[3:0];
+    end
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            scale <= 4'd0;
+            for (c1 = 0; c1 < 3; c1 = c1 + 1)
+                quantum_nonzero[c1] <= 12'd1536;
+        end else begin
+            scale            <= scale_next;
+            quantum_nonzero[0] <= (quantum0 == 12'd0) ? 12'd1 : quantum0;
+            quantum_nonzero[1] <= (quantum1 == 12'd0) ? 12'd1 : quantum1;
+            quantum_nonzero[2] <= (quantum2 == 12'd0) ? 12'd1 : quantum2;
+        end
+
+    // The scaled quanta are kept in every port, next to the deficit adder.
+    // The keep stops yosys from merging the eight copies into one.
+    (* keep *)
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            for (c1 = 0; c1 < 3; c1 = c1 + 1)
+                quantum_scaled[c1] <= 22'd1536;
+        end else begin
+            for (c1 = 0; c1 < 3; c1 = c1 + 1)
+                quantum_scaled[c1] <= {10'd0, quantum_nonzero[c1]} << scale;
+        end
+
+    // ---------------------------------------------------------------------
     //  Scheduler
     // ---------------------------------------------------------------------
     reg  [2:0]  state;
@@ -167,28 +212,28 @@ module atw_buf_port (
     reg         desc_pulse;
     reg         none_pulse;
     reg  [1:0]  rr;
-    reg  [12:0] deficit [0:2];
+    reg  [22:0] deficit [0:2];
 
     wire [3:0]  nonempty = frames_nz;
 
     wire [1:0]  rr_next    = (rr == 2'd2) ? 2'd0 : rr + 2'd1;
 
     // one compare and step, shared by the classes in turn
-    reg  [12:0] rr_deficit;
+    reg  [22:0] rr_deficit;
     reg  [11:0] rr_len;
-    reg  [11:0] rr_quantum;
+    reg  [21:0] rr_quantum;
 
     always @(*)
         case (rr)
-            2'd0:    begin rr_deficit = deficit[0]; rr_len = head_len[0]; rr_quantum = quantum0; end
-            2'd1:    begin rr_deficit = deficit[1]; rr_len = head_len[1]; rr_quantum = quantum1; end
-            default: begin rr_deficit = deficit[2]; rr_len = head_len[2]; rr_quantum = quantum2; end
+            2'd0:    begin rr_deficit = deficit[0]; rr_len = head_len[0]; rr_quantum = quantum_scaled[0]; end
+            2'd1:    begin rr_deficit = deficit[1]; rr_len = head_len[1]; rr_quantum = quantum_scaled[1]; end
+            default: begin rr_deficit = deficit[2]; rr_len = head_len[2]; rr_quantum = quantum_scaled[2]; end
         endcase
 
-    wire [13:0] rr_slack  = {1'b0, rr_deficit} - {2'b0, rr_len};
-    wire        rr_fits   = !rr_slack[13];
-    wire [12:0] drr_value = !nonempty[rr] ? 13'd0 :
-                            rr_fits ? rr_slack[12:0] : rr_deficit + {1'b0, rr_quantum};
+    wire [23:0] rr_slack  = {1'b0, rr_deficit} - {12'd0, rr_len};
+    wire        rr_fits   = !rr_slack[23];
+    wire [22:0] drr_value = !nonempty[rr] ? 23'd0 :
+                            rr_fits ? rr_slack[22:0] : rr_deficit + {1'b0, rr_quantum};
 
     reg         serve;
     reg  [1:0]  serve_class;
@@ -472,7 +517,7 @@ module atw_buf_port (
                 class_cells[c3] <= 11'd0;
             end
             for (c3 = 0; c3 < 3; c3 = c3 + 1) begin
-                deficit[c3]  <= 13'd0;
+                deficit[c3]  <= 23'd0;
                 head_len[c3] <= 12'd0;
             end
             cache_valid   <= 4'd0;
@@ -535,7 +580,7 @@ module atw_buf_port (
                 frames_nz <= 4'd0;
                 full      <= 4'd0;
                 for (c3 = 0; c3 < 3; c3 = c3 + 1)
-                    deficit[c3] <= 13'd0;
+                    deficit[c3] <= 23'd0;
                 cache_valid <= 4'd0;
                 fill_busy   <= 1'b0;
                 fill_go     <= 1'b0;

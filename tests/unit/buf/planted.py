@@ -19,7 +19,7 @@ FAULTS = [
     ("atw_buffer.v", "byte_parity ^ {15'd0, inject_pending}", "byte_parity", "parity"),
     ("atw_buf_arbiter.v", "grant = req_q & slot;", "grant = req_q & slot & ~{req_q[0], 7'd0};", "rate"),
     ("atw_buffer.v", "(e_epoch == epoch) && live", "live", "reset_pkt"),
-    ("atw_buf_port.v", "rr_fits ? rr_slack[12:0] :", "rr_fits ? rr_deficit :", "sched"),
+    ("atw_buf_port.v", "rr_fits ? rr_slack[22:0] :", "rr_fits ? rr_deficit :", "sched"),
     ("atw_buffer.v", "in_stamp <= ing_stamp;", "in_stamp <= ing_stamp + 32'd1;", "rate"),
     ("atw_buffer.v", "frame_seq <= frame_seq + 10'd1;", "frame_seq <= frame_seq + {9'd0, live};", "reset_core"),
     ("atw_buffer.v", "lost_waiting <= frame_seq - result_seq;", "lost_waiting <= 10'd0;", "reset_core"),

@@ -105,8 +105,9 @@ module tb_atw_buffer;
     localparam MAXF = 16384;
 
     // eg_req to eg_desc_valid, and eg_desc_valid to the first eg_valid, for
-    // 2,044-byte frames and quanta of at least 1,536 bytes
-    localparam DESC_BOUND = 1 + (3 * 2 + 1) + 7 + 2;
+    // 2,044-byte frames and any quanta, which are scaled to 1,024 bytes or more
+    localparam VISIT_BOUND = 3 * 2 + 1;
+    localparam DESC_BOUND  = 1 + VISIT_BOUND + 7 + 2;
     localparam WORD_BOUND = 14;
 
     integer errors = 0;
@@ -981,13 +982,14 @@ module tb_atw_buffer;
                     fail("class 3 not served first");
             for (j = 0; j < 4; j = j + 1)
                 rx_bytes_cls[j] = 0;
-            for (k = 10; k < 150; k = k + 1)
+            // three rounds of the quanta as scaled, 1,024, 2,048 and 4,096 bytes
+            for (k = 10; k < 182; k = k + 1)
                 rx_bytes_cls[log_class[k]] = rx_bytes_cls[log_class[k]] + 1;
-            $display("first 140 DRR frames by class: %0d %0d %0d (quanta 256 512 1024)",
+            $display("first 172 DRR frames by class: %0d %0d %0d (quanta 256 512 1024)",
                      rx_bytes_cls[0], rx_bytes_cls[1], rx_bytes_cls[2]);
-            if (rx_bytes_cls[0] < 18 || rx_bytes_cls[0] > 22 ||
-                rx_bytes_cls[1] < 38 || rx_bytes_cls[1] > 42 ||
-                rx_bytes_cls[2] < 78 || rx_bytes_cls[2] > 82)
+            if (rx_bytes_cls[0] * 7 < 172 - 14 || rx_bytes_cls[0] * 7 > 172 + 14 ||
+                rx_bytes_cls[1] * 7 < 344 - 14 || rx_bytes_cls[1] * 7 > 344 + 14 ||
+                rx_bytes_cls[2] * 7 < 688 - 14 || rx_bytes_cls[2] * 7 > 688 + 14)
                 fail("DRR shares off by more than two frames");
             if (rx_class[0][0] != 100 || rx_class[0][1] != 100 ||
                 rx_class[0][2] != 100 || rx_class[0][3] != 10)

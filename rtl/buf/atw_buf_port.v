@@ -165,27 +165,23 @@ module atw_buf_port (
     // lifts each of them to 1,024 bytes or more, so that a decision needs at
     // most seven visits for any register value. One factor for all three
     // keeps their ratio. A quantum of zero is taken as one byte.
-    integer     c1;
-    reg  [3:0]  scale_next;
+    integer     c1, c4;
     reg  [3:0]  scale;
-    reg  [11:0] quantum_nonzero  [0:2];
-    reg  [21:0] quantum_scaled [0:2];
+    reg  [11:0] quantum_nonzero [0:2];
+    reg  [21:0] quantum_scaled  [0:2];
 
-    always @(*) begin
-        scale_next = 4'd0;
-        for (c1 = 1; c1 <= 10; c1 = c1 + 1)
-            if (quantum0 < (12'd1 << (11 - c1)) || quantum1 < (12'd1 << (11 - c1)) ||
-                quantum2 < (12'd1 << (11 - c1)))
-                scale_next = c1[3:0];
-    end
-
+    // s is the largest j for which a quantum is below 2^(11 - j)
     always @(posedge clk or posedge rst)
         if (rst) begin
             scale <= 4'd0;
             for (c1 = 0; c1 < 3; c1 = c1 + 1)
                 quantum_nonzero[c1] <= 12'd1536;
         end else begin
-            scale            <= scale_next;
+            scale <= 4'd0;
+            for (c1 = 1; c1 <= 10; c1 = c1 + 1)
+                if (quantum0 < (12'd1 << (11 - c1)) || quantum1 < (12'd1 << (11 - c1)) ||
+                    quantum2 < (12'd1 << (11 - c1)))
+                    scale <= c1[3:0];
             quantum_nonzero[0] <= (quantum0 == 12'd0) ? 12'd1 : quantum0;
             quantum_nonzero[1] <= (quantum1 == 12'd0) ? 12'd1 : quantum1;
             quantum_nonzero[2] <= (quantum2 == 12'd0) ? 12'd1 : quantum2;
@@ -196,11 +192,11 @@ module atw_buf_port (
     (* keep *)
     always @(posedge clk or posedge rst)
         if (rst) begin
-            for (c1 = 0; c1 < 3; c1 = c1 + 1)
-                quantum_scaled[c1] <= 22'd1536;
+            for (c4 = 0; c4 < 3; c4 = c4 + 1)
+                quantum_scaled[c4] <= 22'd1536;
         end else begin
-            for (c1 = 0; c1 < 3; c1 = c1 + 1)
-                quantum_scaled[c1] <= {10'd0, quantum_nonzero[c1]} << scale;
+            for (c4 = 0; c4 < 3; c4 = c4 + 1)
+                quantum_scaled[c4] <= {10'd0, quantum_nonzero[c4]} << scale;
         end
 
     // ---------------------------------------------------------------------
@@ -212,13 +208,14 @@ module atw_buf_port (
     reg         desc_pulse;
     reg         none_pulse;
     reg  [1:0]  rr;
+    reg  [2:0]  rr_hot;
     reg  [22:0] deficit [0:2];
 
     wire [3:0]  nonempty = frames_nz;
 
     wire [1:0]  rr_next    = (rr == 2'd2) ? 2'd0 : rr + 2'd1;
 
-    // one compare and step, shared by the classes in turn
+    // one step, shared by the classes in turn
     reg  [22:0] rr_deficit;
     reg  [11:0] rr_len;
     reg  [21:0] rr_quantum;
@@ -231,29 +228,49 @@ module atw_buf_port (
         endcase
 
     wire [23:0] rr_slack  = {1'b0, rr_deficit} - {12'd0, rr_len};
-    wire        rr_fits   = !rr_slack[23];
     wire [22:0] drr_value = !nonempty[rr] ? 23'd0 :
-                            rr_fits ? rr_slack[22:0] : rr_deficit + {1'b0, rr_quantum};
+                            !rr_slack[23] ? rr_slack[22:0] : rr_deficit + {1'b0, rr_quantum};
 
-    reg         serve;
-    reg  [1:0]  serve_class;
-    reg         answer_none;
+    // The decision compares every class at once, straight from the
+    // registers, and picks the result with the one-hot pointer, so that no
+    // multiplexer sits in front of a carry chain. A deficit with any of
+    // bits 22:12 set covers every frame, so each compare is 12 bits wide.
+    //
+    // deficit_high flags bits 22:12 one cycle after the deficit is written.
+    // That is in time, because a class whose deficit was stepped is next
+    // visited two visits later at the earliest, or after a dequeue.
+    integer     c5, c6;
+    reg  [2:0]  deficit_high;
+    reg  [2:0]  covers_low;
 
-    always @(*) begin
-        serve       = 1'b0;
-        serve_class = rr;
-        answer_none = 1'b0;
-        if (state == S_SCHED) begin
-            if (flush_r || nonempty == 4'd0) begin
-                answer_none = 1'b1;
-            end else if (nonempty[3]) begin
-                serve       = cache_valid[3];
-                serve_class = 2'd3;
-            end else if (nonempty[rr] && cache_valid[rr] && rr_fits) begin
-                serve = 1'b1;
-            end
-        end
-    end
+    always @(posedge clk or posedge rst)
+        if (rst)
+            deficit_high <= 3'd0;
+        else
+            for (c6 = 0; c6 < 3; c6 = c6 + 1)
+                deficit_high[c6] <= deficit[c6][22:12] != 11'd0;
+
+    always @(*)
+        for (c5 = 0; c5 < 3; c5 = c5 + 1)
+            covers_low[c5] = deficit[c5][11:0] >= head_len[c5];
+
+    wire        sched_on    = (state == S_SCHED) && !flush_r;
+    wire        drr_turn    = sched_on && !nonempty[3];
+    wire [2:0]  at_head     = rr_hot & nonempty[2:0] & cache_valid[2:0];
+    wire [2:0]  at_empty    = rr_hot & ~nonempty[2:0];
+    wire [2:0]  head_fits   = at_head & (deficit_high | covers_low);
+    wire [2:0]  head_short  = at_head & ~deficit_high & ~covers_low;
+
+    // eg_none when every queue is empty, else class 3 first
+    wire        answer_none = (state == S_SCHED) && (flush_r || nonempty == 4'd0);
+    wire [3:0]  serve_hit   = {sched_on && nonempty[3] && cache_valid[3], {3{drr_turn}} & head_fits};
+    wire        serve       = serve_hit != 4'd0;
+    wire [1:0]  serve_class = nonempty[3] ? 2'd3 : rr;
+
+    // A class visit steps its deficit, and the pointer moves on unless the
+    // class is served. A class with frames but no head waits for its refill.
+    wire        drr_step    = drr_turn && (at_head | at_empty) != 3'd0;
+    wire        drr_move    = drr_turn && (head_short | at_empty) != 3'd0;
 
     // The head entries are kept in distributed RAM, which gives the dequeue
     // its class select for free. The lengths that the scheduler compares are
@@ -268,10 +285,27 @@ module atw_buf_port (
     wire [65:0] served     = head_ram[deq_class];
     wire        deq        = (state == S_DEQ) && !flush_r;
 
-    wire        drr_visit = (state == S_SCHED) && !flush_r && !nonempty[3];
-    // A DRR serve implies a valid head, so the step leaves out serve and with
-    // it the deficit comparison.
-    wire        drr_step  = drr_visit && (!nonempty[rr] || cache_valid[rr]);
+`ifndef SYNTHESIS
+    // scheduler registers
+    // After the first reset the one-hot pointer must match rr, and a visit
+    // that compares a head must see deficit_high as bits 22:12 of the
+    // deficit under the pointer.
+    reg reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always @(posedge rst)
+        reset_seen <= 1'b1;
+
+    always @(posedge clk)
+        if (reset_seen && !rst) begin
+            if (rr_hot != 3'd1 << rr)
+                $fatal(1, "atw_buffer: one-hot DRR pointer %b against pointer %0d", rr_hot, rr);
+            if (drr_step && nonempty[rr] && deficit_high[rr] != (rr_deficit[22:12] != 11'd0))
+                $fatal(1, "atw_buffer: class %0d visited with a stale high deficit flag", rr);
+        end
+`endif
+
     wire [11:0] served_len = served[22:11];
 
     wire [6:0] enq_cells       = enq_entry_r[64:58];
@@ -536,6 +570,7 @@ module atw_buf_port (
             sub_cells     <= 7'd0;
             req_held      <= 1'b0;
             rr            <= 2'd0;
+            rr_hot        <= 3'b001;
             desc_pulse    <= 1'b0;
             none_pulse    <= 1'b0;
             eg_len        <= 12'd0;
@@ -600,8 +635,9 @@ module atw_buf_port (
                         head_len[fill_class] <= ram_q[22:11];
                     cache_valid[fill_class] <= 1'b1;
                 end
-                if (serve)
-                    cache_valid[serve_class] <= 1'b0;
+                for (c3 = 0; c3 < 4; c3 = c3 + 1)
+                    if (serve_hit[c3])
+                        cache_valid[c3] <= 1'b0;
                 for (c3 = 0; c3 < 4; c3 = c3 + 1) begin
                     class_cells[c3] <= class_cells[c3] + {{3{cells_step[c3][7]}}, cells_step[c3]};
                     in_ram[c3]      <= in_ram_next[c3];
@@ -623,10 +659,11 @@ module atw_buf_port (
                 req_held <= 1'b1;
 
             // deficit round robin
-            if (drr_step) begin
+            if (drr_step)
                 deficit[rr] <= drr_value;
-                if (!serve)
-                    rr <= rr_next;
+            if (drr_move) begin
+                rr     <= rr_next;
+                rr_hot <= {rr_hot[1:0], rr_hot[2]};
             end
 
             // reader

@@ -7,7 +7,7 @@ COMMON := $(ROOT)/rtl/common
 RTL    := $(COMMON)/atw_ram_sdp.v $(COMMON)/atw_reset_sync.v \
           $(COMMON)/atw_sync_bits.v $(COMMON)/atw_async_fifo.v \
           $(wildcard $(ROOT)/rtl/buf/*.v)
-TESTS  := rate flood sched parity parity_rows reset_core reset_pkt rebuild reset_cong
+TESTS  := rate flood sched quanta parity parity_rows reset_core reset_pkt rebuild reset_cong
 
 .PHONY: test lint sim timing planted clean
 

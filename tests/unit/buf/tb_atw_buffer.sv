@@ -672,6 +672,168 @@ module tb_atw_buffer;
     endgenerate
 
     // =========================================================================
+    //  Scheduler visits
+    // =========================================================================
+    // A visit is a cycle in which the scheduler looks at one class. Cycles in
+    // which it waits for a head refill are not visits. A decision is a serve
+    // or an eg_none answer, and it may take at most VISIT_BOUND visits.
+    integer visits      [0:7];
+    integer last_visits [0:7];
+    integer max_visits  [0:7];
+
+    initial
+        for (i = 0; i < 8; i = i + 1) begin
+            visits[i]      = 0;
+            last_visits[i] = 0;
+            max_visits[i]  = 0;
+        end
+
+    genvar gv;
+    generate
+        for (gv = 0; gv < 8; gv = gv + 1) begin : g_visits
+            always @(posedge core_clk)
+                if (rst_core)
+                    visits[gv] = 0;
+                else if (dut.g_port[gv].u_port.serve || dut.g_port[gv].u_port.answer_none ||
+                         dut.g_port[gv].u_port.drr_step) begin
+                    visits[gv] = visits[gv] + 1;
+                    if (visits[gv] == VISIT_BOUND + 1)
+                        fail("scheduler decision took more than seven visits");
+                    if (dut.g_port[gv].u_port.serve || dut.g_port[gv].u_port.answer_none) begin
+                        last_visits[gv] = visits[gv];
+                        if (visits[gv] > max_visits[gv])
+                            max_visits[gv] = visits[gv];
+                        visits[gv] = 0;
+                    end
+                end
+        end
+    endgenerate
+
+    // =========================================================================
+    //  Scheduler model
+    // =========================================================================
+    // Deficit round robin over classes 0 to 2 of port 0, with the quanta
+    // scaled as the Shared Buffer chapter states. While every class stays
+    // backlogged, the order of service depends only on the quanta and the
+    // frame lengths of each class, so each descriptor and its visit count
+    // are compared with the model.
+    localparam MAXQ = 4096;
+    integer    model_quantum [0:2];
+    integer    model_deficit [0:2];
+    integer    model_rr;
+    integer    model_head    [0:2];
+    integer    fed_len       [0:2][0:MAXQ-1];
+    integer    fed           [0:2];
+    integer    served        [0:2];
+    integer    served_bytes  [0:2];
+    integer    modelled      = 0;
+    reg        model_on      = 1'b0;
+    reg        model_synced  = 1'b1;
+
+    task model_start(input [11:0] q0, input [11:0] q1, input [11:0] q2);
+        integer c, shift, smallest;
+        begin
+            model_quantum[0] = (q0 == 0) ? 1 : q0;
+            model_quantum[1] = (q1 == 0) ? 1 : q1;
+            model_quantum[2] = (q2 == 0) ? 1 : q2;
+            smallest = model_quantum[0];
+            for (c = 1; c < 3; c = c + 1)
+                if (model_quantum[c] < smallest)
+                    smallest = model_quantum[c];
+            shift = 0;
+            while (smallest * (1 << shift) < 1024)
+                shift = shift + 1;
+            for (c = 0; c < 3; c = c + 1) begin
+                model_quantum[c] = model_quantum[c] * (1 << shift);
+                model_deficit[c] = 0;
+                model_head[c]    = 0;
+                fed[c]           = 0;
+                served[c]        = 0;
+                served_bytes[c]  = 0;
+            end
+            model_rr     = 0;
+            modelled     = 0;
+            model_synced = 1'b1;
+        end
+    endtask
+
+    // every class of port 0 must hold a frame at every visit the model follows
+    always @(posedge core_clk)
+        if (model_on && model_synced && !rst_core &&
+            (dut.g_port[0].u_port.serve || dut.g_port[0].u_port.drr_step) &&
+            dut.g_port[0].u_port.frames_nz[2:0] != 3'b111) begin
+            model_synced = 1'b0;
+            fail("a class of port 0 ran empty while the model ran");
+        end
+
+    always @(posedge core_clk) begin : model_step
+        integer c, steps;
+        reg     done;
+        if (!rst_core && eg_desc_valid[0] && eg_class[1:0] != 2'd3) begin
+            c = eg_class[1:0];
+            if (model_on && model_synced) begin
+                steps = 0;
+                done  = 1'b0;
+                while (!done) begin
+                    steps = steps + 1;
+                    if (model_head[model_rr] >= fed[model_rr]) begin
+                        done = 1'b1;
+                        model_synced = 1'b0;
+                        fail("the model ran out of frames");
+                    end else if (model_deficit[model_rr] >= fed_len[model_rr][model_head[model_rr]]) begin
+                        done = 1'b1;
+                        if (c != model_rr || eg_len[11:0] != fed_len[c][model_head[c]] ||
+                            last_visits[0] != steps) begin
+                            model_synced = 1'b0;
+                            $display("model: class %0d length %0d after %0d visits, RTL: class %0d length %0d after %0d visits",
+                                     model_rr, fed_len[model_rr][model_head[model_rr]], steps,
+                                     c, eg_len[11:0], last_visits[0]);
+                            fail("descriptor differs from the scheduler model");
+                        end
+                        model_deficit[model_rr] = model_deficit[model_rr] - fed_len[model_rr][model_head[model_rr]];
+                        model_head[model_rr]    = model_head[model_rr] + 1;
+                    end else begin
+                        model_deficit[model_rr] = model_deficit[model_rr] + model_quantum[model_rr];
+                        model_rr = (model_rr + 1) % 3;
+                    end
+                end
+                if (model_synced) begin
+                    modelled        = modelled + 1;
+                    served_bytes[c] = served_bytes[c] + eg_len[11:0];
+                end
+            end
+            served[c] = served[c] + 1;
+        end
+    end
+
+    // Frames of port 0 for the model, kept at least four deep in every class.
+    // Most are long, because long frames need the most visits, and the first
+    // of each class is 2,044 bytes, which gives the worst first decision.
+    integer feed_n    = 0;
+    integer feed_seed = 7;
+
+    task feed_one;
+        integer c, pick, len, r;
+        begin
+            pick = 0;
+            for (c = 1; c < 3; c = c + 1)
+                if (fed[c] - served[c] < fed[pick] - served[pick])
+                    pick = c;
+            if (fed[pick] - served[pick] >= 4)
+                @(posedge core_clk);
+            else begin
+                r = {$random(feed_seed)} % 8;
+                len = (r < 3 || fed[pick] == 0) ? 2044 :
+                      (r < 6) ? 1500 + {$random(feed_seed)} % 544 : 60 + {$random(feed_seed)} % 1440;
+                fed_len[pick][fed[pick]] = len;
+                fed[pick] = fed[pick] + 1;
+                send_frame(1 + feed_n % 7, len, 8'h01, pick, 0, -1);
+                feed_n = feed_n + 1;
+            end
+        end
+    endtask
+
+    // =========================================================================
     //  Copy accounting
     // =========================================================================
     // Every copy admitted to a port's queues is either handed out with a
@@ -854,6 +1016,11 @@ module tb_atw_buffer;
 
     integer total_copies;
     integer rx_total;
+    integer set, t, share_total, quantum_total;
+    reg [35:0] qset   [0:9];
+    integer    qbytes [0:9];
+    real       rounds [0:2];
+    real       spread_low, spread_high;
     integer first_drop, first_late, first_kept, live_at, sent;
     integer drops_before, cong_before, rebuild_lost;
     reg [8*16-1:0] test;
@@ -995,6 +1162,83 @@ module tb_atw_buffer;
                 rx_class[0][2] != 100 || rx_class[0][3] != 10)
                 fail("frames missing");
             check_free(1536);
+        end
+
+        else if (test == "quanta") begin
+            // Each set starts from a core reset, so the model starts with the
+            // pointer on class 0 and every deficit cleared. The first seven
+            // sets give every class one of the quanta that the scaling treats
+            // differently, the last three are ratios.
+            qset[0] = {12'd0,    12'd0,    12'd0};    qbytes[0] = 36000;
+            qset[1] = {12'd1,    12'd1,    12'd1};    qbytes[1] = 36000;
+            qset[2] = {12'd64,   12'd64,   12'd64};   qbytes[2] = 36000;
+            qset[3] = {12'd100,  12'd100,  12'd100};  qbytes[3] = 36000;
+            qset[4] = {12'd1023, 12'd1023, 12'd1023}; qbytes[4] = 36000;
+            qset[5] = {12'd1024, 12'd1024, 12'd1024}; qbytes[5] = 36000;
+            qset[6] = {12'd4095, 12'd4095, 12'd4095}; qbytes[6] = 48000;
+            qset[7] = {12'd0,    12'd2,    12'd3};    qbytes[7] = 150000;
+            qset[8] = {12'd64,   12'd100,  12'd128};  qbytes[8] = 150000;
+            qset[9] = {12'd1023, 12'd1024, 12'd4095}; qbytes[9] = 150000;
+            drain = 8'h00;
+            for (set = 0; set < 10 && errors == 0; set = set + 1) begin
+                cfg_drr_quantum0 = qset[set][35:24];
+                cfg_drr_quantum1 = qset[set][23:12];
+                cfg_drr_quantum2 = qset[set][11:0];
+                pulse_core_reset;
+                wait_live;
+                // the prefetch queue must hold cells for a 2,044-byte frame
+                wait_cycles_n(400);
+                model_start(cfg_drr_quantum0, cfg_drr_quantum1, cfg_drr_quantum2);
+                max_visits[0] = 0;
+
+                // backlog of four frames per class before the drain starts
+                for (k = 0; k < 12; k = k + 1)
+                    feed_one;
+                t = 0;
+                while ((dut.g_port[0].u_port.frames[0] < 4 || dut.g_port[0].u_port.frames[1] < 4 ||
+                        dut.g_port[0].u_port.frames[2] < 4) && t < 1000) begin
+                    @(posedge core_clk);
+                    t = t + 1;
+                end
+
+                model_on = 1'b1;
+                drain    = 8'h01;
+                t = cycle;
+                while (served_bytes[0] + served_bytes[1] + served_bytes[2] < qbytes[set] &&
+                       errors == 0 && cycle - t < 400000)
+                    feed_one;
+                model_on = 1'b0;
+                wait_idle(40000);
+                drain = 8'h00;
+
+                spread_low  = 1.0e9;
+                spread_high = 0.0;
+                for (j = 0; j < 3; j = j + 1) begin
+                    rounds[j] = 1.0 * served_bytes[j] / model_quantum[j];
+                    if (rounds[j] < spread_low)  spread_low  = rounds[j];
+                    if (rounds[j] > spread_high) spread_high = rounds[j];
+                end
+                share_total = served_bytes[0] + served_bytes[1] + served_bytes[2];
+                quantum_total = model_quantum[0] + model_quantum[1] + model_quantum[2];
+                $display("quanta %0d %0d %0d: scaled %0d %0d %0d, %0d decisions modelled, at most %0d visits, byte shares %.4f %.4f %.4f against %.4f %.4f %.4f, %.2f to %.2f quanta served",
+                         qset[set][35:24], qset[set][23:12], qset[set][11:0],
+                         model_quantum[0], model_quantum[1], model_quantum[2],
+                         modelled, max_visits[0],
+                         1.0 * served_bytes[0] / share_total, 1.0 * served_bytes[1] / share_total,
+                         1.0 * served_bytes[2] / share_total,
+                         1.0 * model_quantum[0] / quantum_total, 1.0 * model_quantum[1] / quantum_total,
+                         1.0 * model_quantum[2] / quantum_total, spread_low, spread_high);
+                if (share_total < qbytes[set])
+                    fail("too few bytes served while the model ran");
+                if (spread_high - spread_low >= 4.0)
+                    fail("class byte shares off the quanta ratio by four quanta or more");
+                if (served[0] != fed[0] || served[1] != fed[1] || served[2] != fed[2])
+                    fail("frames of port 0 missing");
+                if (cnt_cong != 0)
+                    fail("copies refused in the scheduler test");
+                check_free(1536);
+            end
+            summary;
         end
 
         else if (test == "parity") begin

@@ -120,6 +120,7 @@ module atw_buf_port (
     reg  [7:0]  in_ram_next [0:3];
     reg  [7:0]  frames_next [0:3];
     reg  [3:0]  frames_left;
+    reg  [3:0]  in_ram_left;
     reg  [11:0] head_len [0:2];
     reg  [3:0]  cache_valid;
     reg  [10:0] class_cells [0:3];
@@ -287,10 +288,11 @@ module atw_buf_port (
 
 `ifndef SYNTHESIS
     // scheduler registers
-    // After the first reset the one-hot pointer must match rr, and a visit
-    // that compares a head must see deficit_high as bits 22:12 of the
-    // deficit under the pointer.
-    reg reset_seen;
+    // After the first reset the one-hot pointer must match rr, a visit that
+    // compares a head must see deficit_high as bits 22:12 of the deficit
+    // under the pointer, and each RAM entry flag must match its count.
+    reg     reset_seen;
+    integer c7;
 
     initial reset_seen = 1'b0;
 
@@ -303,6 +305,9 @@ module atw_buf_port (
                 $fatal(1, "atw_buffer: one-hot DRR pointer %b against pointer %0d", rr_hot, rr);
             if (drr_step && nonempty[rr] && deficit_high[rr] != (rr_deficit[22:12] != 11'd0))
                 $fatal(1, "atw_buffer: class %0d visited with a stale high deficit flag", rr);
+            for (c7 = 0; c7 < 4; c7 = c7 + 1)
+                if (in_ram_nz[c7] != (in_ram[c7] != 8'd0))
+                    $fatal(1, "atw_buffer: class %0d RAM entry flag %b with %0d entries", c7, in_ram_nz[c7], in_ram[c7]);
         end
 `endif
 
@@ -526,12 +531,15 @@ module atw_buf_port (
     // Every count is stepped by one adder, its second operand formed as +1,
     // -1 or a signed difference. A sum of three operands is built by yosys
     // from full adders in LUTs, which cost about twice the carry chain.
-    // The frame flag is decoded from the registered count, not the sum.
+    // The frame and RAM entry flags are decoded from the registered counts,
+    // not the sums.
     always @(*)
         for (c2 = 0; c2 < 4; c2 = c2 + 1) begin
             enq_hit[c2]     = enq_r && enq_class_r == c2[1:0];
             fill_hit[c2]    = fill_go && fill_class == c2[1:0];
             in_ram_next[c2] = in_ram[c2] + {{7{fill_hit[c2] && !enq_hit[c2]}}, enq_hit[c2] ^ fill_hit[c2]};
+            in_ram_left[c2] = !((in_ram[c2] == 8'd0 && enq_hit[c2] == fill_hit[c2]) ||
+                                (in_ram[c2] == 8'd1 && fill_hit[c2] && !enq_hit[c2]));
             deq_hit[c2]     = deq && deq_class == c2[1:0];
             frames_next[c2] = frames[c2] + {{7{deq_hit[c2] && !enq_hit[c2]}}, enq_hit[c2] ^ deq_hit[c2]};
             frames_left[c2] = !((frames[c2] == 8'd0 && enq_hit[c2] == deq_hit[c2]) ||
@@ -642,7 +650,7 @@ module atw_buf_port (
                     class_cells[c3] <= class_cells[c3] + {{3{cells_step[c3][7]}}, cells_step[c3]};
                     in_ram[c3]      <= in_ram_next[c3];
                     frames[c3]      <= frames_next[c3];
-                    in_ram_nz[c3]   <= in_ram_next[c3] != 8'd0;
+                    in_ram_nz[c3]   <= in_ram_left[c3];
                     frames_nz[c3]   <= frames_left[c3];
                     full[c3]        <= frames_next[c3] >= 8'd128;
                 end

@@ -709,14 +709,18 @@ meeting in the intended cycle.
      - meet_config_queue: 0, 1,000,000 and 286,102 written in traffic, no
        entry aged within the case, pass
    * - DRR_QUANTUM0 to 2, RESERVE_CELLS or ALPHA_SHIFT write and traffic
-     - A new quantum is added at the next refill of its class, and deficits
-       already earned are kept. Every admission decision after the
-       acknowledge uses the new reserve and shift, and copies already admitted
-       stay, so a queue can exceed a lowered limit until it drains. Every
-       refused copy counts in its CONG_DROP counter
+     - A new quantum is in force from the third core cycle after the
+       acknowledge and is added at the next refill of its class, and
+       deficits already earned are kept. A write that changes the smallest
+       quantum can change the common scale of the quanta (Shared Buffer and
+       Queue Manager chapter, section 5), and with it the amount added to
+       every class. Every admission decision after the acknowledge uses the
+       new reserve and shift, and copies already admitted stay, so a queue
+       can exceed a lowered limit until it drains. Every refused copy counts
+       in its CONG_DROP counter
      - meet_config_queue: port 5 loaded at three times its rate in classes 0
        to 2 while the quanta, RESERVE_CELLS (8, 64, 24) and ALPHA_SHIFT (3,
-       0, 1) were written, 413 copies refused and 413 counted, no other
+       0, 1) were written, 409 copies refused and 409 counted, no other
        frame lost or reordered within its flow, FREE_CELLS back to 1,536,
        pass
    * - BLOOM_INTERVAL or FLOW_SWEEP write and traffic

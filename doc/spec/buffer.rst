@@ -197,7 +197,29 @@ follows:
 * an empty class has its deficit cleared and is passed over,
 * a class whose deficit covers its head frame's length is served and the
   length is subtracted, and the pointer stays on it,
-* any other class has its quantum added and is passed over.
+* any other class has its scaled quantum added and is passed over.
+
+The quantum added is the register value times 2^s, with one s for all three
+classes. s (0 to 10) is the smallest value for which the smallest of the
+three quanta times 2^s is at least 1,024 bytes, and a quantum of zero is
+taken as 1 byte. One factor keeps the ratio of the quanta, so the class
+shares are those of the registers, and with the register defaults s is 0.
+Each turn of a class adds at least 1,024 bytes to its deficit, so small
+quanta interleave the classes in bursts of a kilobyte or more rather than
+frame by frame. The scaled quanta and s are registered from the
+configuration in two stages, and the scaled quanta are kept in every port,
+so that no shifter lies in the scheduler's path. A deficit stays below the
+longest frame plus the largest scaled quantum, 2,044 + 4,095 x 1,024 bytes,
+and is held in 23 bits.
+
+The decision compares the deficit of every class with its head length at
+once and picks the result with a one-hot copy of the pointer. A deficit of
+4,096 bytes or more covers every frame, so each compare takes the low 12
+bits and a registered flag for bits 22:12. The flag is written one cycle
+after its deficit. It is in time because a class whose deficit was stepped
+is visited again two visits later at the earliest, or after a dequeue, and
+a simulation check stops the run if a visit finds the flag stale or the two
+pointers apart.
 
 eg_none is given when all four class queues are empty. On eg_desc_valid,
 eg_qdepth is the cell count of the class queue including the frame being
@@ -308,10 +330,10 @@ A simulation run can put every reader at its bounds at once. The plusarg
 ``atw_worst_grant``, read only outside SYNTHESIS, makes the arbiter withhold
 every spare grant, so that each port is granted in its own slot alone, and
 makes every port hold its answer to 17 cycles after eg_req for a descriptor
-and 16 for eg_none, the bounds with the default quanta. The reader does not
-request before its descriptor is out. The scheduler still decides at its
-usual time, because a decision held in the scheduler would be changed by a
-frame enqueued during the hold. An answer that comes later than its bound is
+and 16 for eg_none, the bounds below for every value of the quanta. The
+reader does not request before its descriptor is out. The scheduler still
+decides at its usual time, because a decision held in the scheduler would
+be changed by a frame enqueued during the hold. An answer that comes later than its bound is
 not held, and the testbench counts it. The wait for the first grant then
 follows the slot phase and reaches 7 cycles on about one frame in eight. The
 top-level case worst_grant_backlog runs with it (Top-Level Verification,
@@ -370,7 +392,7 @@ previous frame of the port must have been taken.
 Step                                           Cycles, at most
 =============================================  ==============================
 eg_req to the first scheduler visit            1
-Scheduler visits                               V = 3 ceil(Lmax / Qmin) + 1
+Scheduler visits                               V = 7
 Head register refill after an enqueue          7
 Decision to eg_desc_valid                      2
 eg_desc_valid to the registered request        1
@@ -378,12 +400,29 @@ Wait for the grant                             7
 Grant to the first eg_valid                    6
 =============================================  ==============================
 
-Lmax is the longest queued frame and Qmin the smallest of the three quanta.
-Class 3 needs one visit. With the register defaults (quanta of 1,536 bytes)
-and frames up to 2,044 bytes, V is 7, so eg_desc_valid follows eg_req by at
-most 17 cycles and the first eg_valid follows eg_desc_valid by at most 14. A
-quantum below the longest frame lengthens V, and the TX start lead must allow
-for it.
+A class that is passed over has its scaled quantum added, and the pointer
+visits the three classes in turn. A head frame of L bytes therefore waits at
+most ceil(L / Q) additions of its class quantum Q, each followed by two
+visits to the other classes, and a decision takes at most V = 3 ceil(Lmax /
+Qmin) + 1 visits, with Lmax the longest queued frame and Qmin the smallest
+scaled quantum. Class 3 needs one visit. Frames are at most 2,044 bytes, and
+Qmin is at least 1,024 bytes for every register value (section 5), so V is
+at most 3 x 2 + 1 = 7. eg_desc_valid then follows eg_req by at most 17
+cycles and the first eg_valid follows eg_desc_valid by at most 14, whatever
+the quanta. V is listed below for some values of the smallest quantum
+register, in bytes, with Lmax of 2,044 bytes.
+
+==================  ===  =====================  ==
+Smallest quantum    s    Qmin                   V
+==================  ===  =====================  ==
+0 or 1              10   1,024                  7
+64                  4    1,024                  7
+100                 4    1,600                  7
+1,023               1    2,046                  4
+1,024               0    1,024                  7
+1,536 (default)     0    1,536                  7
+2,044 to 4,095      0    2,044 to 4,095         4
+==================  ===  =====================  ==
 
 7 Free List and Reference Counts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -679,7 +718,7 @@ registers took about 200 LUT4 per port, and the head entries are now read
 from a four-word distributed RAM. A count stepped by an increment and a
 decrement in one expression was built from full adders in LUTs and now uses
 one adder. The deficit round robin computed all three classes at once and
-now computes the class under its pointer. In the shared logic the row select
+now steps only the class under its pointer. In the shared logic the row select
 of the store became an OR of rows that their output register clears, and the
 release pick became an OR of registers cleared for the ports not picked. The
 output FIFO drops the start flag and mod, and the head entry carries a shared
@@ -763,6 +802,15 @@ registers only, through at most one 10-bit carry chain and two LUT levels,
 and it adds only fan-out to existing registers. It was not placed and
 routed.
 
+The scaled quanta of section 5 added 1,083 LUT4, 311 CCU2C and 856
+flip-flops to the unit in the synthesis of ``flow/ooc.py`` (8,332 LUT4,
+1,641 CCU2C and 7,547 flip-flops), and the decision now compares every class
+from its registers. Out of context core_clk reached 138.5, 138.7, 135.5,
+135.7, 134.9 and 135.9 MHz on seeds 1 to 6 (commit 3d184ae), against 138.3,
+143.7, 132.7, 145.5, 129.1 and 132.4 MHz for the revision before, and the
+scheduler lies on the worst path of no seed. The steps that led there are
+recorded in ``runs/ooc-drr-scale.rst``.
+
 12 Verification
 ~~~~~~~~~~~~~~~
 
@@ -781,9 +829,19 @@ flood        1,000 flooded 460-byte frames with port 7 not drained. Port 7
              alone refuses copies and settles at its shared threshold, every
              other copy arrives, and free_cells returns to 1,536 once port 7
              is drained
-sched        A backlog of 10 class 3 and 300 class 0 to 2 frames on port 0
-             with quanta 256, 512 and 1,024 bytes. Class 3 leaves first and
-             the first 140 other frames split 20, 40 and 80 within two
+sched        A backlog of 10 class 3 and 300 class 0 to 2 frames of 124
+             bytes on port 0 with quanta 256, 512 and 1,024 bytes, scaled to
+             1,024, 2,048 and 4,096. Class 3 leaves first, and the first 172
+             other frames (three rounds) split 1 to 2 to 4 within two
+quanta       Port 0 drained from a core reset under ten sets of quanta:
+             0, 1, 64, 100, 1,023, 1,024 and 4,095 bytes in all three
+             classes, then 0, 2 and 3, then 64, 100 and 128, then 1,023,
+             1,024 and 4,095. Every class is kept four frames deep with
+             frames of 60 to 2,044 bytes, the first of each class 2,044
+             bytes. Each descriptor and its visit count equal those of a
+             model of section 5, no decision at any port takes more than 7
+             visits, and the bytes of each class over its scaled quantum
+             agree within 4 across the classes
 parity       One word with injected parity is flagged on exactly that word
 parity_rows  64 frames of 1,536 bytes fill the store once, each with one
              injected word, whose error the bench moves to lane k mod 16 in
@@ -819,8 +877,39 @@ cycles to the first word with the round robin). In the last phase of the
 flood test port 7 drains its backlog alone, and its words were at most 5
 cycles apart, as the spare cycles of section 6 allow. The flood test left
 port 7 holding 528 cells, as derived in section 4, with 934 of its 1,000 copies
-refused. The DRR test served 20, 41 and 79 frames of
-classes 0, 1 and 2.
+refused. The DRR test served 24, 49 and 99 frames of classes 0, 1 and 2 in
+its window, against 24.6, 49.1 and 98.3 for the ratio of the quanta.
+
+In the quanta test a class that is backlogged from cleared deficits has
+received a or a + 1 scaled quanta Q, where a is the same for every class,
+and holds a deficit below Lmax + Q. Because Lmax is below 2 Q, its bytes
+served over Q lie between a - 3 and a + 1, so the three classes agree within
+4. They differed by at most 2.0 in every set. The results are listed below.
+
+=========================  ===============  =========  =======================
+Quanta                     Decisions        Most       Byte shares, served
+                           modelled         visits     and quanta ratio
+=========================  ===============  =========  =======================
+0, 1, 64, 100 or 1,024     20 to 24 per     7          within 0.05 of 1/3
+in all classes             set
+1,023 or 4,095 in all      22 and 26        4          within 0.05 of 1/3
+classes
+0, 2, 3                    96               6          0.166, 0.331, 0.503
+                                                       against 0.167, 0.333,
+                                                       0.500
+64, 100, 128               100              6          0.229, 0.336, 0.435
+                                                       against 0.219, 0.342,
+                                                       0.438
+1,023, 1,024, 4,095        95               4          0.167, 0.172, 0.661
+                                                       against 0.167, 0.167,
+                                                       0.667
+=========================  ===============  =========  =======================
+
+On the port RTL before the scaling (commit 705397e) the quanta test fails in
+its first set, because a zero quantum never lets a class be served and the
+first decision passes 7 visits. Started from the 1-byte set on a copy of the
+testbench, its first decision took 6,133 visits (3 x 2,044 + 1) and the
+descriptor came 6,135 cycles after eg_req.
 
 The testbench also checks, in every test, the following properties:
 
@@ -834,6 +923,9 @@ The testbench also checks, in every test, the following properties:
   cycle before, and no grant at a reader whose request was low in both of
   the two previous cycles,
 * the latency bounds of section 6 for ports that never hold eg_ready low,
+* at most 7 scheduler visits for every decision at every port, a visit
+  being a cycle in which the scheduler looks at a class and not one in
+  which it waits for a head refill,
 * an eg_stamp equal to the ing_stamp of the frame whose words follow,
 * no overflow of the lookup result queue and no decrement of a zero count,
 * agreement of the registered prefetch and pending levels with the queue
@@ -862,14 +954,16 @@ reports one frame lost ahead of the queues, and with the count of frames
 awaiting a result removed it fails both frame checks (1,467 frame ends, 1,466
 settled and none reported).
 
-``make -C tests/unit/buf planted`` copies the RTL, plants one of nine
+``make -C tests/unit/buf planted`` copies the RTL, plants one of twelve
 faults in each copy (a unicast copy released as shared, a reference count
 one too high, no parity injection, port 7 passed over in its slot while port
-0 requests, no flush epoch,
-no DRR deficit charge, a wrong ingress stamp, no sequence number for a frame
-that ends while the buffer is flushed, no count of the frames awaiting a
-result at a core_clk reset) and requires the test named for it to fail. All
-nine are caught. The slot fault stops the rate test through the
+0 requests, no flush epoch, no DRR deficit charge, unscaled quanta, a zero
+quantum of class 0 kept at zero, a high-deficit flag held at zero, a wrong
+ingress stamp, no sequence number for a frame that ends while the buffer is
+flushed, no count of the frames awaiting a result at a core_clk reset) and
+requires the test named for it to fail. All twelve are caught. The
+high-deficit flag fault stops the quanta test in its 4,095-byte set through
+the simulation check of section 5. The slot fault stops the rate test through the
 simulation check of section 6, at 26,785 ns with the spare cycles (26,625 ns
 without them), with the message that port 7 requested for eight cycles
 without a grant. The spare-cycle check was tried by hand on a copy whose
@@ -892,5 +986,5 @@ The top-level case parity_store does the same through the whole switch
 (Top-Level Verification, section 6).
 
 The following are not covered by a test: a frame whose words run past its
-ing_len, the free list running down to its last cell, a reset during the
-two-cycle decrement in pkt_clk, and quanta smaller than the frames.
+ing_len, the free list running down to its last cell, and a reset during
+the two-cycle decrement in pkt_clk.

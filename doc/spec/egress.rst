@@ -143,11 +143,11 @@ at line rate.
 
 The lead covers the longest path from the grant to the frame header at the
 MAC's decision logic. The buffer unit's bounds are those of the Shared Buffer
-and Queue Manager section, Read Arbiter and Egress Stream, with the default
-quanta: eg_desc_valid at most 17 cycles after eg_req, the first eg_valid at
-most 14 cycles after that, and later words at most 8 cycles apart. The path
-is summed in the table below, with time 0 at the tx_clk edge that toggles
-the grant.
+and Queue Manager section, Read Arbiter and Egress Stream, which hold for
+every value of the quanta: eg_desc_valid at most 17 cycles after eg_req, the
+first eg_valid at most 14 cycles after that, and later words at most 8 cycles
+apart. The path is summed in the table below, with time 0 at the tx_clk edge
+that toggles the grant.
 
 ==================================================  =======  =======
 Step                                                Time     Total
@@ -164,9 +164,9 @@ Gray pointer synchronizer, EBR read, head register  32 ns    532 ns
 
 The header is at the MAC within 532 ns, 67 cycles, and LEAD is 70 cycles
 (560 ns). The first data word is written one core cycle after the
-header and is needed only after the 8 preamble bytes. A quantum below the
-longest frame lengthens the buffer's descriptor bound, and the lead must then
-be raised. LEAD must stay at or below 79 cycles.
+header and is needed only after the 8 preamble bytes. The descriptor bound
+does not depend on the quanta, because the scheduler scales them so that a
+decision takes at most 7 visits. LEAD must stay at or below 79 cycles.
 
 A strip at a sink port can miss the lead, because its decision needs the
 input word after the stack. While the other ports read too, each input word

@@ -37,9 +37,16 @@ Address  Name               Mode  Default     Contents
 0x0028   FDB_AGE            RW    286102      [19:0] aging time in units of
                                               65,536 pkt_clk cycles (300 s).
                                               Zero disables aging
-0x002C   DRR_QUANTUM0       RW    1536        [11:0] class 0 quantum in bytes
-0x0030   DRR_QUANTUM1       RW    1536        [11:0] class 1 quantum in bytes
-0x0034   DRR_QUANTUM2       RW    1536        [11:0] class 2 quantum in bytes
+0x002C   DRR_QUANTUM0       RW    1536        [11:0] class 0 quantum in bytes.
+                                              Zero is taken as 1. The three
+                                              quanta are scaled by one power
+                                              of two to 1,024 bytes or more
+                                              (Shared Buffer and Queue
+                                              Manager, section 5)
+0x0030   DRR_QUANTUM1       RW    1536        [11:0] class 1 quantum, as
+                                              DRR_QUANTUM0
+0x0034   DRR_QUANTUM2       RW    1536        [11:0] class 2 quantum, as
+                                              DRR_QUANTUM0
 0x0038   RESERVE_CELLS      RW    24          [10:0] cells reserved per egress
                                               port
 0x003C   ALPHA_SHIFT        RW    1           [2:0] a port may hold up to

@@ -120,6 +120,7 @@ module atw_buf_port (
     reg  [7:0]  in_ram_next [0:3];
     reg  [7:0]  frames_next [0:3];
     reg  [3:0]  frames_left;
+    reg  [3:0]  in_ram_left;
     reg  [11:0] head_len [0:2];
     reg  [3:0]  cache_valid;
     reg  [10:0] class_cells [0:3];
@@ -159,6 +160,47 @@ module atw_buf_port (
     end
 
     // ---------------------------------------------------------------------
+    //  Quantum scaling
+    // ---------------------------------------------------------------------
+    // The three quanta are scaled by one power of two, the smallest that
+    // lifts each of them to 1,024 bytes or more, so that a decision needs at
+    // most seven visits for any register value. One factor for all three
+    // keeps their ratio. A quantum of zero is taken as one byte.
+    integer     c1, c4;
+    reg  [3:0]  scale;
+    reg  [11:0] quantum_nonzero [0:2];
+    reg  [21:0] quantum_scaled  [0:2];
+
+    // s is the largest j for which a quantum is below 2^(11 - j)
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            scale <= 4'd0;
+            for (c1 = 0; c1 < 3; c1 = c1 + 1)
+                quantum_nonzero[c1] <= 12'd1536;
+        end else begin
+            scale <= 4'd0;
+            for (c1 = 1; c1 <= 10; c1 = c1 + 1)
+                if (quantum0 < (12'd1 << (11 - c1)) || quantum1 < (12'd1 << (11 - c1)) ||
+                    quantum2 < (12'd1 << (11 - c1)))
+                    scale <= c1[3:0];
+            quantum_nonzero[0] <= (quantum0 == 12'd0) ? 12'd1 : quantum0;
+            quantum_nonzero[1] <= (quantum1 == 12'd0) ? 12'd1 : quantum1;
+            quantum_nonzero[2] <= (quantum2 == 12'd0) ? 12'd1 : quantum2;
+        end
+
+    // The scaled quanta are kept in every port, next to the deficit adder.
+    // The keep stops yosys from merging the eight copies into one.
+    (* keep *)
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            for (c4 = 0; c4 < 3; c4 = c4 + 1)
+                quantum_scaled[c4] <= 22'd1536;
+        end else begin
+            for (c4 = 0; c4 < 3; c4 = c4 + 1)
+                quantum_scaled[c4] <= {10'd0, quantum_nonzero[c4]} << scale;
+        end
+
+    // ---------------------------------------------------------------------
     //  Scheduler
     // ---------------------------------------------------------------------
     reg  [2:0]  state;
@@ -167,48 +209,69 @@ module atw_buf_port (
     reg         desc_pulse;
     reg         none_pulse;
     reg  [1:0]  rr;
-    reg  [12:0] deficit [0:2];
+    reg  [2:0]  rr_hot;
+    reg  [22:0] deficit [0:2];
 
     wire [3:0]  nonempty = frames_nz;
 
     wire [1:0]  rr_next    = (rr == 2'd2) ? 2'd0 : rr + 2'd1;
 
-    // one compare and step, shared by the classes in turn
-    reg  [12:0] rr_deficit;
+    // one step, shared by the classes in turn
+    reg  [22:0] rr_deficit;
     reg  [11:0] rr_len;
-    reg  [11:0] rr_quantum;
+    reg  [21:0] rr_quantum;
 
     always @(*)
         case (rr)
-            2'd0:    begin rr_deficit = deficit[0]; rr_len = head_len[0]; rr_quantum = quantum0; end
-            2'd1:    begin rr_deficit = deficit[1]; rr_len = head_len[1]; rr_quantum = quantum1; end
-            default: begin rr_deficit = deficit[2]; rr_len = head_len[2]; rr_quantum = quantum2; end
+            2'd0:    begin rr_deficit = deficit[0]; rr_len = head_len[0]; rr_quantum = quantum_scaled[0]; end
+            2'd1:    begin rr_deficit = deficit[1]; rr_len = head_len[1]; rr_quantum = quantum_scaled[1]; end
+            default: begin rr_deficit = deficit[2]; rr_len = head_len[2]; rr_quantum = quantum_scaled[2]; end
         endcase
 
-    wire [13:0] rr_slack  = {1'b0, rr_deficit} - {2'b0, rr_len};
-    wire        rr_fits   = !rr_slack[13];
-    wire [12:0] drr_value = !nonempty[rr] ? 13'd0 :
-                            rr_fits ? rr_slack[12:0] : rr_deficit + {1'b0, rr_quantum};
+    wire [23:0] rr_slack  = {1'b0, rr_deficit} - {12'd0, rr_len};
+    wire [22:0] drr_value = !nonempty[rr] ? 23'd0 :
+                            !rr_slack[23] ? rr_slack[22:0] : rr_deficit + {1'b0, rr_quantum};
 
-    reg         serve;
-    reg  [1:0]  serve_class;
-    reg         answer_none;
+    // The decision compares every class at once, straight from the
+    // registers, and picks the result with the one-hot pointer, so that no
+    // multiplexer sits in front of a carry chain. A deficit with any of
+    // bits 22:12 set covers every frame, so each compare is 12 bits wide.
+    //
+    // deficit_high flags bits 22:12 one cycle after the deficit is written.
+    // That is in time, because a class whose deficit was stepped is next
+    // visited two visits later at the earliest, or after a dequeue.
+    integer     c5, c6;
+    reg  [2:0]  deficit_high;
+    reg  [2:0]  covers_low;
 
-    always @(*) begin
-        serve       = 1'b0;
-        serve_class = rr;
-        answer_none = 1'b0;
-        if (state == S_SCHED) begin
-            if (flush_r || nonempty == 4'd0) begin
-                answer_none = 1'b1;
-            end else if (nonempty[3]) begin
-                serve       = cache_valid[3];
-                serve_class = 2'd3;
-            end else if (nonempty[rr] && cache_valid[rr] && rr_fits) begin
-                serve = 1'b1;
-            end
-        end
-    end
+    always @(posedge clk or posedge rst)
+        if (rst)
+            deficit_high <= 3'd0;
+        else
+            for (c6 = 0; c6 < 3; c6 = c6 + 1)
+                deficit_high[c6] <= deficit[c6][22:12] != 11'd0;
+
+    always @(*)
+        for (c5 = 0; c5 < 3; c5 = c5 + 1)
+            covers_low[c5] = deficit[c5][11:0] >= head_len[c5];
+
+    wire        sched_on    = (state == S_SCHED) && !flush_r;
+    wire        drr_turn    = sched_on && !nonempty[3];
+    wire [2:0]  at_head     = rr_hot & nonempty[2:0] & cache_valid[2:0];
+    wire [2:0]  at_empty    = rr_hot & ~nonempty[2:0];
+    wire [2:0]  head_fits   = at_head & (deficit_high | covers_low);
+    wire [2:0]  head_short  = at_head & ~deficit_high & ~covers_low;
+
+    // eg_none when every queue is empty, else class 3 first
+    wire        answer_none = (state == S_SCHED) && (flush_r || nonempty == 4'd0);
+    wire [3:0]  serve_hit   = {sched_on && nonempty[3] && cache_valid[3], {3{drr_turn}} & head_fits};
+    wire        serve       = serve_hit != 4'd0;
+    wire [1:0]  serve_class = nonempty[3] ? 2'd3 : rr;
+
+    // A class visit steps its deficit, and the pointer moves on unless the
+    // class is served. A class with frames but no head waits for its refill.
+    wire        drr_step    = drr_turn && (at_head | at_empty) != 3'd0;
+    wire        drr_move    = drr_turn && (head_short | at_empty) != 3'd0;
 
     // The head entries are kept in distributed RAM, which gives the dequeue
     // its class select for free. The lengths that the scheduler compares are
@@ -223,10 +286,31 @@ module atw_buf_port (
     wire [65:0] served     = head_ram[deq_class];
     wire        deq        = (state == S_DEQ) && !flush_r;
 
-    wire        drr_visit = (state == S_SCHED) && !flush_r && !nonempty[3];
-    // A DRR serve implies a valid head, so the step leaves out serve and with
-    // it the deficit comparison.
-    wire        drr_step  = drr_visit && (!nonempty[rr] || cache_valid[rr]);
+`ifndef SYNTHESIS
+    // scheduler registers
+    // After the first reset the one-hot pointer must match rr, a visit that
+    // compares a head must see deficit_high as bits 22:12 of the deficit
+    // under the pointer, and each RAM entry flag must match its count.
+    reg     reset_seen;
+    integer c7;
+
+    initial reset_seen = 1'b0;
+
+    always @(posedge rst)
+        reset_seen <= 1'b1;
+
+    always @(posedge clk)
+        if (reset_seen && !rst) begin
+            if (rr_hot != 3'd1 << rr)
+                $fatal(1, "atw_buffer: one-hot DRR pointer %b against pointer %0d", rr_hot, rr);
+            if (drr_step && nonempty[rr] && deficit_high[rr] != (rr_deficit[22:12] != 11'd0))
+                $fatal(1, "atw_buffer: class %0d visited with a stale high deficit flag", rr);
+            for (c7 = 0; c7 < 4; c7 = c7 + 1)
+                if (in_ram_nz[c7] != (in_ram[c7] != 8'd0))
+                    $fatal(1, "atw_buffer: class %0d RAM entry flag %b with %0d entries", c7, in_ram_nz[c7], in_ram[c7]);
+        end
+`endif
+
     wire [11:0] served_len = served[22:11];
 
     wire [6:0] enq_cells       = enq_entry_r[64:58];
@@ -447,12 +531,15 @@ module atw_buf_port (
     // Every count is stepped by one adder, its second operand formed as +1,
     // -1 or a signed difference. A sum of three operands is built by yosys
     // from full adders in LUTs, which cost about twice the carry chain.
-    // The frame flag is decoded from the registered count, not the sum.
+    // The frame and RAM entry flags are decoded from the registered counts,
+    // not the sums.
     always @(*)
         for (c2 = 0; c2 < 4; c2 = c2 + 1) begin
             enq_hit[c2]     = enq_r && enq_class_r == c2[1:0];
             fill_hit[c2]    = fill_go && fill_class == c2[1:0];
             in_ram_next[c2] = in_ram[c2] + {{7{fill_hit[c2] && !enq_hit[c2]}}, enq_hit[c2] ^ fill_hit[c2]};
+            in_ram_left[c2] = !((in_ram[c2] == 8'd0 && enq_hit[c2] == fill_hit[c2]) ||
+                                (in_ram[c2] == 8'd1 && fill_hit[c2] && !enq_hit[c2]));
             deq_hit[c2]     = deq && deq_class == c2[1:0];
             frames_next[c2] = frames[c2] + {{7{deq_hit[c2] && !enq_hit[c2]}}, enq_hit[c2] ^ deq_hit[c2]};
             frames_left[c2] = !((frames[c2] == 8'd0 && enq_hit[c2] == deq_hit[c2]) ||
@@ -472,7 +559,7 @@ module atw_buf_port (
                 class_cells[c3] <= 11'd0;
             end
             for (c3 = 0; c3 < 3; c3 = c3 + 1) begin
-                deficit[c3]  <= 13'd0;
+                deficit[c3]  <= 23'd0;
                 head_len[c3] <= 12'd0;
             end
             cache_valid   <= 4'd0;
@@ -491,6 +578,7 @@ module atw_buf_port (
             sub_cells     <= 7'd0;
             req_held      <= 1'b0;
             rr            <= 2'd0;
+            rr_hot        <= 3'b001;
             desc_pulse    <= 1'b0;
             none_pulse    <= 1'b0;
             eg_len        <= 12'd0;
@@ -535,7 +623,7 @@ module atw_buf_port (
                 frames_nz <= 4'd0;
                 full      <= 4'd0;
                 for (c3 = 0; c3 < 3; c3 = c3 + 1)
-                    deficit[c3] <= 13'd0;
+                    deficit[c3] <= 23'd0;
                 cache_valid <= 4'd0;
                 fill_busy   <= 1'b0;
                 fill_go     <= 1'b0;
@@ -555,13 +643,14 @@ module atw_buf_port (
                         head_len[fill_class] <= ram_q[22:11];
                     cache_valid[fill_class] <= 1'b1;
                 end
-                if (serve)
-                    cache_valid[serve_class] <= 1'b0;
+                for (c3 = 0; c3 < 4; c3 = c3 + 1)
+                    if (serve_hit[c3])
+                        cache_valid[c3] <= 1'b0;
                 for (c3 = 0; c3 < 4; c3 = c3 + 1) begin
                     class_cells[c3] <= class_cells[c3] + {{3{cells_step[c3][7]}}, cells_step[c3]};
                     in_ram[c3]      <= in_ram_next[c3];
                     frames[c3]      <= frames_next[c3];
-                    in_ram_nz[c3]   <= in_ram_next[c3] != 8'd0;
+                    in_ram_nz[c3]   <= in_ram_left[c3];
                     frames_nz[c3]   <= frames_left[c3];
                     full[c3]        <= frames_next[c3] >= 8'd128;
                 end
@@ -578,10 +667,11 @@ module atw_buf_port (
                 req_held <= 1'b1;
 
             // deficit round robin
-            if (drr_step) begin
+            if (drr_step)
                 deficit[rr] <= drr_value;
-                if (!serve)
-                    rr <= rr_next;
+            if (drr_move) begin
+                rr     <= rr_next;
+                rr_hot <= {rr_hot[1:0], rr_hot[2]};
             end
 
             // reader

@@ -18,11 +18,11 @@ module atw_report (
     input  wire [5:0]  rq_words,
     input  wire [31:0] rq_word2,
 
-    // staging read
-    output reg  [2:0]  rd_port,
-    output reg         rd_slot,
-    output reg  [4:0]  rd_word,
-    input  wire [31:0] rd_data,
+    // staging read, a row of four words
+    output reg  [2:0]   rd_port,
+    output reg          rd_slot,
+    output reg  [2:0]   rd_row,
+    input  wire [127:0] rd_data,
 
     output reg         rq_done,
     output reg  [2:0]  rq_done_port,
@@ -86,9 +86,11 @@ module atw_report (
     // bank's data is registered straight out of its EBR and the bank select
     // comes after that register. One 8,192-word array puts a four-way mux
     // between the EBR and its register, which missed 133 MHz on bridge_clk.
-    reg         write_en;
-    reg  [12:0] write_addr;
-    reg  [33:0] write_data;
+    // Address bits 1:0 select the bank, so that the builder writes four
+    // consecutive words in one cycle.
+    reg  [3:0]   write_en;
+    reg  [10:0]  write_row;
+    reg  [135:0] write_data;
     reg  [13:0] read_ptr;
     reg  [1:0]  read_bank_1;
     reg  [1:0]  read_bank_2;
@@ -104,20 +106,20 @@ module atw_report (
                 .OUTREG (1)
             ) u_bank (
                 .wr_clk  (core_clk),
-                .wr_en   (write_en && (write_addr[12:11] == b)),
-                .wr_addr (write_addr[10:0]),
-                .wr_data (write_data),
+                .wr_en   (write_en[b]),
+                .wr_addr (write_row),
+                .wr_data (write_data[34*b +: 34]),
                 .rd_clk  (bridge_clk),
                 .rd_rst  (1'b0),
                 .rd_en   (1'b1),
-                .rd_addr (read_ptr[10:0]),
+                .rd_addr (read_ptr[12:2]),
                 .rd_data (bank_q[b])
             );
         end
     endgenerate
 
     always @(posedge bridge_clk) begin
-        read_bank_1 <= read_ptr[12:11];
+        read_bank_1 <= read_ptr[1:0];
         read_bank_2 <= read_bank_1;
     end
 
@@ -264,52 +266,73 @@ module atw_report (
     // =========================================================================
     //  Builder, core_clk
     // =========================================================================
+    // The builder reads a row of four words per cycle, so a report of L words
+    // holds it for L/4 cycles. Each row meets its staging data three cycles
+    // later in the write stage, and words 0 to 2 of the first row come from
+    // the request there.
     reg         busy;
-    reg  [4:0]  word;
-    reg  [4:0]  last_word;
-    reg  [5:0]  length;
-    reg  [1:0]  kind;
-    reg         restart_flag;
-    reg  [31:0] number;
-    reg  [31:0] word2;
-    reg         cut;
-    reg  [12:0] write_next;
-
+    reg         at_end;
+    reg  [2:0]  end_row;
+    reg  [10:0] read_row;
     reg  [31:0] next_number;
     reg         restart;
     reg  [13:0] reserve_end;
     reg  [13:0] free_words;
-    reg         cut_gap;
+    reg         resync;
 
-    // at_end is set one word ahead to keep the compare off the request path
-    reg  at_end;
-    wire cut_now = cut || closed;
+    // request fields, kept from the take to the first row's write
+    reg  [1:0]  kind;
+    reg         restart_flag;
+    reg  [5:0]  length;
+    reg  [31:0] number;
+    reg  [31:0] word2;
+    reg  [1:0]  kind_mid,         kind_late;
+    reg         restart_flag_mid, restart_flag_late;
+    reg  [5:0]  length_mid,       length_late;
+    reg  [31:0] number_mid,       number_late;
+    reg  [31:0] word2_mid,        word2_late;
 
-    // A cut report is never committed, so the next request waits two cycles
-    // until the reservation has returned to the commit pointer.
-    assign rq_ready = !rst_core && !cut_gap && (!busy || (at_end && !cut_now));
+    // rows on their way to the write stage, one per cycle
+    reg         row_valid_1, row_valid_2, row_valid_3;
+    reg         row_first_1, row_first_2, row_first_3;
+    reg         row_last_1,  row_last_2,  row_last_3;
+    reg  [10:0] row_addr_1,  row_addr_2,  row_addr_3;
+    reg         write_cut;
+
+    wire in_flight = busy || row_valid_1 || row_valid_2 || row_valid_3 || write_commit;
+
+    // A report that was in flight when admission closed is not committed,
+    // and the reservation returns to the commit pointer only once the
+    // builder is empty, so a request waits until then.
+    assign rq_ready = !rst_core && !resync && (!busy || at_end);
 
     wire take  = rq_valid && rq_ready;
     wire fits  = !closed && ({8'd0, rq_words} <= free_words);
     wire admit = take && fits;
 
+    wire row_cut = closed || (write_cut && !row_first_3);
+
+    // the row before the last, 0 to 6 for 2 to 8 rows, where 32 words wrap
+    // bits 4:2 to 6
+    wire [2:0] row_before_end = rq_words[4:2] - 3'd2;
+
     assign drop_now = take && !fits;
-    assign cut_end  = at_end && cut_now;
+    assign cut_end  = row_valid_3 && row_last_3 && row_cut;
 
     // The reservation ends where the next report will start. It steps at
     // admission and returns to the commit pointer whenever the builder is
-    // idle with no commit pending, which also undoes a cut report, a flush
+    // empty with no commit pending, which also undoes a cut report, a flush
     // and rst_core. It is not reset, so that a request in the first cycle
     // after rst_core sees the real value.
     always @(posedge core_clk) begin
         if (admit)
             reserve_end <= reserve_end + {8'd0, rq_words};
-        else if (!busy && !write_commit)
+        else if (!in_flight)
             reserve_end <= commit_ptr;
     end
 
     // Free space is one cycle old, which can only understate it, because an
-    // admitted report holds the builder for at least eight cycles. Adding
+    // admitted report holds the builder for at least two cycles. Adding
     // 8,192 to a 14-bit value is an inversion of its top bit.
     reg [13:0] read_bin;
 
@@ -318,68 +341,38 @@ module atw_report (
         free_words <= (read_bin - reserve_end) ^ BUFFER_WORDS;
     end
 
-    wire [31:0] header = {8'hA5, 6'd0, kind, 7'd0, restart_flag, 2'd0, length};
-
-    reg [31:0] word_value;
-    always @(*) begin
-        case (word)
-            5'd0:    word_value = header;
-            5'd1:    word_value = number;
-            5'd2:    word_value = word2;
-            default: word_value = rd_data;
-        endcase
-    end
-
+    // read stage
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
             busy               <= 1'b0;
             at_end             <= 1'b0;
-            word               <= 5'd0;
-            last_word          <= 5'd0;
-            length             <= 6'd0;
+            end_row            <= 3'd0;
+            read_row           <= 11'd0;
             kind               <= 2'd0;
             restart_flag       <= 1'b0;
+            length             <= 6'd0;
             number             <= 32'd0;
             word2              <= 32'd0;
-            cut                <= 1'b0;
-            write_next         <= 13'd0;
             next_number        <= 32'd0;
             restart            <= 1'b1;
-            cut_gap            <= 1'b0;
+            resync             <= 1'b0;
             rd_port            <= 3'd0;
             rd_slot            <= 1'b0;
-            rd_word            <= 5'd3;
+            rd_row             <= 3'd0;
             rq_done            <= 1'b0;
             rq_done_port       <= 3'd0;
             rq_done_slot       <= 1'b0;
-            write_en           <= 1'b0;
-            write_addr         <= 13'd0;
-            write_data         <= 34'd0;
-            write_commit       <= 1'b0;
-            write_length       <= 6'd0;
             ev_report_postcard <= 1'b0;
         end else begin
             rq_done            <= 1'b0;
             at_end             <= 1'b0;
+            resync             <= in_flight && (resync || closed);
             ev_report_postcard <= take && (rq_type == 2'd2);
 
-            cut_gap            <= cut_end;
-
-            // write stage
-            write_en          <= busy && !cut_now;
-            write_addr        <= write_next;
-            write_data        <= {word == 5'd0, at_end, word_value};
-            write_commit      <= at_end && !cut_now;
-            write_length      <= length;
-
             if (busy) begin
-                word       <= word + 5'd1;
-                write_next <= write_next + 13'd1;
-                // three ahead of word, the latency of the staging read
-                rd_word    <= rd_word + 5'd1;
-                if (cut_now)
-                    cut <= 1'b1;
-                if (word == last_word - 5'd1) begin
+                rd_row   <= rd_row + 3'd1;
+                read_row <= read_row + 11'd1;
+                if (rd_row == end_row) begin
                     at_end       <= 1'b1;
                     rq_done      <= 1'b1;
                     rq_done_port <= rd_port;
@@ -393,25 +386,108 @@ module atw_report (
                 next_number <= next_number + 32'd1;
                 if (fits) begin
                     busy         <= 1'b1;
-                    word         <= 5'd0;
-                    last_word    <= rq_words[4:0] - 5'd1;
-                    length       <= rq_words;
+                    end_row      <= row_before_end;
+                    read_row     <= reserve_end[12:2];
                     kind         <= rq_type;
                     restart_flag <= restart;
                     restart      <= 1'b0;
+                    length       <= rq_words;
                     number       <= next_number;
                     word2        <= rq_word2;
-                    cut          <= 1'b0;
-                    write_next   <= reserve_end[12:0];
                     rd_port      <= rq_port;
                     rd_slot      <= rq_slot;
-                    rd_word      <= 5'd3;
+                    rd_row       <= 3'd0;
                 end else begin
                     rq_done      <= 1'b1;
                     rq_done_port <= rq_port;
                     rq_done_slot <= rq_slot;
                 end
             end
+        end
+    end
+
+    // The request fields stay put for at least two cycles after the take,
+    // so two copies a cycle apart bring them to the first row's write.
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            kind_mid          <= 2'd0;
+            restart_flag_mid  <= 1'b0;
+            length_mid        <= 6'd0;
+            number_mid        <= 32'd0;
+            word2_mid         <= 32'd0;
+            kind_late         <= 2'd0;
+            restart_flag_late <= 1'b0;
+            length_late       <= 6'd0;
+            number_late       <= 32'd0;
+            word2_late        <= 32'd0;
+        end else begin
+            kind_mid          <= kind;
+            restart_flag_mid  <= restart_flag;
+            length_mid        <= length;
+            number_mid        <= number;
+            word2_mid         <= word2;
+            kind_late         <= kind_mid;
+            restart_flag_late <= restart_flag_mid;
+            length_late       <= length_mid;
+            number_late       <= number_mid;
+            word2_late        <= word2_mid;
+        end
+    end
+
+    // rows, matched to the three-cycle staging read
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            row_valid_1 <= 1'b0;
+            row_valid_2 <= 1'b0;
+            row_valid_3 <= 1'b0;
+            row_first_1 <= 1'b0;
+            row_first_2 <= 1'b0;
+            row_first_3 <= 1'b0;
+            row_last_1  <= 1'b0;
+            row_last_2  <= 1'b0;
+            row_last_3  <= 1'b0;
+            row_addr_1  <= 11'd0;
+            row_addr_2  <= 11'd0;
+            row_addr_3  <= 11'd0;
+        end else begin
+            row_valid_1 <= busy;
+            row_first_1 <= (rd_row == 3'd0);
+            row_last_1  <= at_end;
+            row_addr_1  <= read_row;
+            row_valid_2 <= row_valid_1;
+            row_first_2 <= row_first_1;
+            row_last_2  <= row_last_1;
+            row_addr_2  <= row_addr_1;
+            row_valid_3 <= row_valid_2;
+            row_first_3 <= row_first_2;
+            row_last_3  <= row_last_2;
+            row_addr_3  <= row_addr_2;
+        end
+    end
+
+    // write stage
+    wire [31:0] header = {8'hA5, 6'd0, kind_late, 7'd0, restart_flag_late, 2'd0, length_late};
+
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            write_cut    <= 1'b0;
+            write_en     <= 4'd0;
+            write_row    <= 11'd0;
+            write_data   <= 136'd0;
+            write_commit <= 1'b0;
+            write_length <= 6'd0;
+        end else begin
+            if (row_valid_3)
+                write_cut <= row_cut;
+            write_en     <= {4{row_valid_3 && !row_cut}};
+            write_row    <= row_addr_3;
+            write_data   <= {1'b0, row_last_3, rd_data[127:96],
+                             2'b00, row_first_3 ? word2_late  : rd_data[95:64],
+                             2'b00, row_first_3 ? number_late : rd_data[63:32],
+                             row_first_3, 1'b0, row_first_3 ? header : rd_data[31:0]};
+            write_commit <= row_valid_3 && row_last_3 && !row_cut;
+            if (row_valid_3 && row_first_3)
+                write_length <= length_late;
         end
     end
 

@@ -59,11 +59,12 @@ module atw_tel_capture #(
     input  wire         rq_done,
     input  wire [1:0]   rq_done_slot,
 
-    // staging read, two cycles, zero unless this port is addressed
+    // staging read of a four-word row, two cycles, zero unless this port
+    // is addressed
     input  wire [2:0]   rd_port,
     input  wire [1:0]   rd_slot,
-    input  wire [4:0]   rd_word,
-    output reg  [31:0]  rd_data,
+    input  wire [2:0]   rd_row,
+    output reg  [127:0] rd_data,
 
     // DIGEST_DROP, copies lost in the cycle before
     output reg  [2:0]   drop_count
@@ -1081,55 +1082,62 @@ module atw_tel_capture #(
     // =========================================================================
     //  Staging RAM
     // =========================================================================
-    // One EBR, rows {slot, word}. Its output latch is reset while another
-    // port is addressed, so that the stage can combine the units by an OR.
-    // The latch is followed by a flip-flop next to the EBR, because the EBR
-    // takes about 4 ns from clock to data without its output register. No
-    // word is written while an outstanding report reads it.
+    // Four lanes of 32 words in distributed RAM, lane = word[1:0] and row
+    // {slot, word[4:2]}, written a word at a time and read a row at a time,
+    // so that the builder takes four words per cycle. The read is zero while
+    // another port is addressed, so that the stage combines the units by an
+    // OR. No word is written while an outstanding report reads it.
     wire       stage_write = p1_valid || record_port;
     wire [6:0] stage_row   = p1_valid ? {p1_slot, p1_word}
                                       : {record_slot, 3'd0, record_word} + 7'd3;
     wire [31:0] stage_in   = p1_valid ? write_value : record_value;
 
-    (* ram_style = "block", no_rw_check *)
-    reg [31:0] staging [0:127];
-
-    // The write is registered once more, next to the EBR, so that the
-    // report word formats and the record word select end at flip-flops. A
-    // request waits for this register as it waits for p1.
+    // The write is registered once more, with its lane enables decoded, so
+    // that the report word formats and the record word select end at
+    // flip-flops. A request waits for this register as it waits for p1.
     reg        st_valid;
-    reg [6:0]  st_row;
+    reg [3:0]  st_lane;
+    reg [4:0]  st_row;
     reg [31:0] st_data;
 
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
             st_valid <= 1'b0;
-            st_row   <= 7'd0;
+            st_lane  <= 4'd0;
+            st_row   <= 5'd0;
             st_data  <= 32'd0;
         end else begin
             st_valid <= stage_write;
-            st_row   <= stage_row;
+            st_lane  <= {3'd0, stage_write} << stage_row[1:0];
+            st_row   <= stage_row[6:2];
             st_data  <= stage_in;
         end
     end
 
-    always @(posedge core_clk)
-        if (st_valid)
-            staging[st_row] <= st_data;
+    reg  [127:0] staging_out;
+    wire [127:0] staging_row;
+    wire         addressed = (rd_port == PORT);
 
-    reg [31:0] staging_out;
+    genvar lane;
+    generate
+        for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
+            reg [31:0] staging [0:31];
 
-    always @(posedge core_clk)
-        if (rd_port != PORT)
-            staging_out <= 32'd0;
-        else
-            staging_out <= staging[{rd_slot, rd_word}];
+            always @(posedge core_clk)
+                if (st_lane[lane])
+                    staging[st_row] <= st_data;
+
+            assign staging_row[32*lane +: 32] = staging[{rd_slot, rd_row}];
+        end
+    endgenerate
 
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
-            rd_data <= 32'd0;
+            staging_out <= 128'd0;
+            rd_data     <= 128'd0;
         end else begin
-            rd_data <= staging_out;
+            staging_out <= {128{addressed}} & staging_row;
+            rd_data     <= staging_out;
         end
     end
 
@@ -1138,7 +1146,7 @@ module atw_tel_capture #(
     // =========================================================================
     // A request waits only for staging writes to its own slot in p1 and st,
     // so that the walk of a younger copy does not hold it past its turn.
-    wire [3:0] writing  = ({3'd0, p1_valid} << p1_slot) | ({3'd0, st_valid} << st_row[6:5]);
+    wire [3:0] writing  = ({3'd0, p1_valid} << p1_slot) | ({3'd0, st_valid} << st_row[4:3]);
     wire [3:0] ev_ok    = busy & meta & last & rec & ~cut & ~lost & ~ev_sent;
     wire [3:0] can_req  = busy & pdone_now & rec & ~rq_out & ~cut & ~lost & (dg_due | pc_due) &
                           ~record_pending & ~writing;

@@ -83,11 +83,11 @@ module atw_tel_stage (
     output reg  [5:0]    rq_words,
     output reg  [31:0]   rq_word2,
 
-    // staging read
+    // staging read, a row of four words
     input  wire [2:0]    rd_port,
     input  wire          rd_slot,
-    input  wire [4:0]    rd_word,
-    output reg  [31:0]   rd_data,
+    input  wire [2:0]    rd_row,
+    output reg  [127:0]  rd_data,
 
     input  wire          rq_done,
     input  wire [2:0]    rq_done_port,
@@ -264,6 +264,7 @@ module atw_tel_stage (
     //  Capture units
     // =========================================================================
     reg  [2:0]  turn;
+    reg  [2:0]  rq_turn;
     reg         refused;
     reg  [2:0]  refused_port;
     reg  [1:0]  refused_slot;
@@ -282,7 +283,7 @@ module atw_tel_stage (
     wire [5:0]  rq_offer_words [0:7];
     wire [5:0]  rq_offer_end   [0:7];
     wire [17:0] rq_offer_word2 [0:7];
-    wire [31:0] port_rd_data   [0:7];
+    wire [127:0] port_rd_data  [0:7];
     wire [2:0]  port_drops     [0:7];
 
     genvar p;
@@ -334,7 +335,7 @@ module atw_tel_stage (
                 .rq_done_slot        (done_slot),
                 .rd_port             (rd_port),
                 .rd_slot             ({read_high, rd_slot}),
-                .rd_word             (rd_word),
+                .rd_row              (rd_row),
                 .rd_data             (port_rd_data[p]),
                 .drop_count          (port_drops[p])
             );
@@ -344,11 +345,11 @@ module atw_tel_stage (
     // =========================================================================
     //  Event arbiter
     // =========================================================================
-    // Ports take turns, one cycle each, for the event and the request. An
-    // event is offered for exactly one cycle, and a refused event reaches
-    // its port three cycles later, long before any verdict. The metadata is
-    // read a cycle after the take, from registered addresses, so that the
-    // turn select is not in front of the RAM.
+    // Ports take turns, one cycle each, for the event. An event is offered
+    // for exactly one cycle, and a refused event reaches its port three
+    // cycles later, long before any verdict. The metadata is read a cycle
+    // after the take, from registered addresses, so that the turn select is
+    // not in front of the RAM.
     reg        take_valid;
     reg [2:0]  take_port;
     reg [1:0]  take_slot;
@@ -453,6 +454,11 @@ module atw_tel_stage (
     // =========================================================================
     //  Report requests
     // =========================================================================
+    // The request register visits the ports in turn, one port in every cycle
+    // in which it is free, so that between two takes of a port every other
+    // port is offered the register once. A port is visited again at least
+    // eight cycles after its take, which is longer than its offer stays up.
+    //
     // The take reaches the unit one cycle after the request register is
     // loaded. The content end of the request is kept here for the read.
     // rq_slot and rd_slot carry bit 0 of the slot. The builder holds one
@@ -461,11 +467,12 @@ module atw_tel_stage (
     reg [5:0] content_end [0:31];
     reg       rq_slot_high;
 
-    wire offer_take = rq_free && rq_offer[turn];
+    wire offer_take = rq_free && rq_offer[rq_turn];
 
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
             rq_valid          <= 1'b0;
+            rq_turn           <= 3'd0;
             rq_port           <= 3'd0;
             rq_slot           <= 1'b0;
             rq_slot_high      <= 1'b0;
@@ -477,19 +484,20 @@ module atw_tel_stage (
             take_slot_request <= 2'd0;
             take_postcard     <= 1'b0;
         end else begin
-            take_request      <= offer_take ? (8'd1 << turn) : 8'd0;
-            take_slot_request <= rq_offer_slot[2*turn +: 2];
+            take_request      <= offer_take ? (8'd1 << rq_turn) : 8'd0;
+            take_slot_request <= rq_offer_slot[2*rq_turn +: 2];
             if (rq_valid && rq_ready)
                 read_high <= rq_slot_high;
-            take_postcard     <= rq_offer_postcard[turn];
+            take_postcard     <= rq_offer_postcard[rq_turn];
             if (rq_free) begin
-                rq_valid <= rq_offer[turn];
-                if (rq_offer[turn]) begin
-                    rq_port  <= turn;
-                    {rq_slot_high, rq_slot} <= rq_offer_slot[2*turn +: 2];
-                    rq_type  <= rq_offer_postcard[turn] ? 2'd2 : 2'd1;
-                    rq_words <= rq_offer_words[turn];
-                    rq_word2 <= {6'd0, rq_offer_word2[turn], 8'd0};
+                rq_turn  <= rq_turn + 3'd1;
+                rq_valid <= rq_offer[rq_turn];
+                if (rq_offer[rq_turn]) begin
+                    rq_port  <= rq_turn;
+                    {rq_slot_high, rq_slot} <= rq_offer_slot[2*rq_turn +: 2];
+                    rq_type  <= rq_offer_postcard[rq_turn] ? 2'd2 : 2'd1;
+                    rq_words <= rq_offer_words[rq_turn];
+                    rq_word2 <= {6'd0, rq_offer_word2[rq_turn], 8'd0};
                 end
             end
         end
@@ -497,28 +505,36 @@ module atw_tel_stage (
 
     always @(posedge core_clk)
         if (offer_take)
-            content_end[{turn, rq_offer_slot[2*turn +: 2]}] <= rq_offer_end[turn];
+            content_end[{rq_turn, rq_offer_slot[2*rq_turn +: 2]}] <= rq_offer_end[rq_turn];
 
     // =========================================================================
     //  Staging read
     // =========================================================================
-    // Each unit registers its own word and holds zero when not addressed,
+    // Each unit registers its own row and holds zero when not addressed,
     // so the data meets in an OR with no select. Words 0 to 2 and words
-    // past the content of the outstanding report read as zero. The OR is
-    // registered here, which gives a read latency of three cycles.
-    reg read_kept;
-    reg read_kept_late;
+    // past the content of the outstanding report read as zero, tested for
+    // each lane. The OR is registered here, which gives a read latency of
+    // three cycles.
+    wire [5:0] read_end = content_end[{rd_port, read_high, rd_slot}];
+    reg  [3:0] read_kept;
+    reg  [3:0] read_kept_late;
+    reg  [3:0] lane_kept;
+    integer    k;
+
+    always @(*)
+        for (k = 0; k < 4; k = k + 1)
+            lane_kept[k] = ({rd_row, k[1:0]} >= 5'd3) && ({1'b0, rd_row, k[1:0]} < read_end);
 
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
-            read_kept      <= 1'b0;
-            read_kept_late <= 1'b0;
-            rd_data        <= 32'd0;
+            read_kept      <= 4'd0;
+            read_kept_late <= 4'd0;
+            rd_data        <= 128'd0;
         end else begin
-            read_kept      <= (rd_word >= 5'd3) &&
-                              ({1'b0, rd_word} < content_end[{rd_port, read_high, rd_slot}]);
+            read_kept      <= lane_kept;
             read_kept_late <= read_kept;
-            rd_data        <= {32{read_kept_late}} &
+            rd_data        <= {{32{read_kept_late[3]}}, {32{read_kept_late[2]}},
+                               {32{read_kept_late[1]}}, {32{read_kept_late[0]}}} &
                               (port_rd_data[0] | port_rd_data[1] | port_rd_data[2] | port_rd_data[3] |
                                port_rd_data[4] | port_rd_data[5] | port_rd_data[6] | port_rd_data[7]);
         end

@@ -552,8 +552,9 @@ module atwater_top (
     wire [2:0]  rq_port, rq_done_port, rd_port;
     wire [1:0]  rq_type;
     wire [5:0]  rq_words;
-    wire [31:0] rq_word2, rd_data;
-    wire [4:0]  rd_word;
+    wire [31:0] rq_word2;
+    wire [127:0] rd_data;
+    wire [2:0]  rd_row;
 
     wire        rpt_valid, rpt_first, rpt_last, rpt_ready;
     wire [31:0] rpt_data;
@@ -625,7 +626,7 @@ module atwater_top (
         .rq_word2            (rq_word2),
         .rd_port             (rd_port),
         .rd_slot             (rd_slot),
-        .rd_word             (rd_word),
+        .rd_row              (rd_row),
         .rd_data             (rd_data),
         .rq_done             (rq_done),
         .rq_done_port        (rq_done_port),
@@ -683,7 +684,7 @@ module atwater_top (
         .rq_word2           (rq_word2),
         .rd_port            (rd_port),
         .rd_slot            (rd_slot),
-        .rd_word            (rd_word),
+        .rd_row             (rd_row),
         .rd_data            (rd_data),
         .rq_done            (rq_done),
         .rq_done_port       (rq_done_port),

@@ -3,10 +3,14 @@
 # =============================================================================
 RUN := python3 run.py
 
-.PHONY: all digest stage report
+.PHONY: all digest stage report planted
 
 all:
 	$(RUN) digest stage report
+	python3 planted.py
+
+planted:
+	python3 planted.py
 
 digest:
 	$(RUN) digest

@@ -197,6 +197,23 @@ def case_corereset(stim):
     stim.op(OP_IDLE, 100000)
 
 
+def case_rate(stim):
+    # requests of every length from the eight ports in turn, each offered in
+    # the cycle the one before is taken, into a stalled buffer that holds them
+    rng = stim.rng
+    stim.op(OP_READY, READY_LOW)
+    for number in range(RATE_REQUESTS):
+        stim.request(port=number % 8, longest=rng.random() < 0.2)
+    stim.op(OP_WAIT, 200)
+    stim.op(OP_READY, READY_HIGH)
+    stim.op(OP_IDLE, 200000)
+
+
+RATE_REQUESTS = 320
+# words the builder takes per core cycle
+BUILDER_WORDS = 4
+
+
 # tb_report releases the power-up resets 200 ns in, at core cycle 20, and the
 # bridge side has settled 16 core cycles later
 POWERUP_RELEASE = 20
@@ -218,6 +235,7 @@ CASES = {
     "stall": case_stall,
     "breset": case_breset,
     "corereset": case_corereset,
+    "rate": case_rate,
 }
 
 
@@ -481,7 +499,35 @@ def check(name, directory):
         misses.check(lost_total > 0, "no report dropped with the bridge stalled")
     if name == "breset":
         misses.check(lost_total > 0, "no report flushed by the bridge resets")
+    if name == "rate":
+        summary += ", " + check_rate(misses, reports, taken, finished, seen)
     return misses, summary
+
+
+def check_rate(misses, reports, taken, finished, seen):
+    """A report of L words holds the builder L/4 cycles, rq_done comes in
+    the last of them, and back-to-back requests of all eight ports drain at
+    four words per cycle."""
+    misses.check(len(seen) == len(taken) == RATE_REQUESTS,
+                 "%d of %d requests taken, %d delivered" % (len(taken), RATE_REQUESTS, len(seen)))
+    ports = set(port for cycle, serial, port, slot in taken)
+    misses.check(ports == set(range(8)), "requests came from ports %s" % sorted(ports))
+    for index, (cycle, serial, port, slot) in enumerate(taken):
+        hold = len(reports[serial]) // 4 // BUILDER_WORDS
+        if index + 1 < len(taken):
+            gap = taken[index + 1][0] - cycle
+            misses.check(gap == hold, "request %d of %d words held the builder %d cycles, "
+                         "expected %d" % (serial, len(reports[serial]) // 4, gap, hold))
+        if index < len(finished):
+            misses.check(finished[index][0] == cycle + hold,
+                         "request %d taken at cycle %d has its rq_done at %d, expected %d"
+                         % (serial, cycle, finished[index][0], cycle + hold))
+    words = sum(len(reports[serial]) // 4 for cycle, serial, port, slot in taken)
+    span = taken[-1][0] + len(reports[taken[-1][1]]) // 4 // BUILDER_WORDS - taken[0][0]
+    rate = words / span if span else 0.0
+    misses.check(abs(rate - BUILDER_WORDS) < 1e-9, "%d words taken in %d cycles, %.3f words per "
+                 "cycle" % (words, span, rate))
+    return "%d words in %d cycles, %.2f words per cycle" % (words, span, rate)
 
 
 if __name__ == "__main__":

@@ -102,7 +102,11 @@ def main():
     parser.add_argument("--jobs", type=int, default=6)
     parser.add_argument("--plusarg", action="append", default=[],
                         help="simulator plusarg for every case, such as a shifted meeting")
+    parser.add_argument("--build", default=None, help="build folder, build/tel by default")
     args = parser.parse_args()
+    global BUILD
+    if args.build:
+        BUILD = os.path.abspath(args.build)
     rtl_dirs = args.rtl or [os.path.join(ROOT, "rtl", "tel"), os.path.join(ROOT, "rtl", "common")]
     rtl_dirs = [os.path.abspath(path) for path in rtl_dirs]
 

@@ -497,8 +497,8 @@ def check(name, directory):
             requests.append(dict(cycle=cycle, port=port, slot=slot, type=report_type,
                                  words=words, word2=word2, data={}))
         elif kind == "R":
-            cycle, port, slot, word, data = values[1:6]
-            requests[-1]["data"][word] = data
+            cycle, request, word, data = values[1:5]
+            requests[request]["data"][word] = data
         elif kind == "D":
             dones.append((int(entry[1]), int(entry[2]), int(entry[3])))
         elif kind == "L":
@@ -639,6 +639,10 @@ def check(name, directory):
                 misses.check(request["words"] == len(words),
                              "copy %d type %d: %d words, expected %d"
                              % (copy.index, report[1], request["words"], len(words)))
+                misses.check(all(request["data"].get(index) == 0 for index in range(3)),
+                             "copy %d type %d: words 0 to 2 read %s, not zero" % (
+                                 copy.index, report[1],
+                                 [request["data"].get(index) for index in range(3)]))
                 for index in range(2, min(len(words), len(got))):
                     if got[index] != words[index]:
                         misses.add("copy %d type %d word %d is %s, expected %08x" % (

@@ -32,10 +32,10 @@ module tb_report;
     reg  [1:0]  rq_type  = 2'd0;
     reg  [5:0]  rq_words = 6'd0;
     reg  [31:0] rq_word2 = 32'd0;
-    wire [2:0]  rd_port;
-    wire        rd_slot;
-    wire [4:0]  rd_word;
-    reg  [31:0] rd_data  = 32'd0;
+    wire [2:0]   rd_port;
+    wire         rd_slot;
+    wire [2:0]   rd_row;
+    reg  [127:0] rd_data  = 128'd0;
     wire        rq_done;
     wire [2:0]  rq_done_port;
     wire        rq_done_slot;
@@ -55,7 +55,7 @@ module tb_report;
         .bridge_clk(bridge_clk), .por_bridge(por_bridge), .rst_bridge(rst_bridge),
         .rq_valid(rq_valid), .rq_ready(rq_ready), .rq_port(rq_port), .rq_slot(rq_slot),
         .rq_type(rq_type), .rq_words(rq_words), .rq_word2(rq_word2),
-        .rd_port(rd_port), .rd_slot(rd_slot), .rd_word(rd_word), .rd_data(rd_data),
+        .rd_port(rd_port), .rd_slot(rd_slot), .rd_row(rd_row), .rd_data(rd_data),
         .rq_done(rq_done), .rq_done_port(rq_done_port), .rq_done_slot(rq_done_slot),
         .rpt_valid(rpt_valid), .rpt_data(rpt_data), .rpt_first(rpt_first),
         .rpt_last(rpt_last), .rpt_ready(rpt_ready), .rpt_closed(rpt_closed),
@@ -157,12 +157,13 @@ module tb_report;
             slot_busy[index] = 1'b0;
     end
 
-    // read at the address edge, out three edges later
-    reg [31:0] read_first;
-    reg [31:0] read_second;
+    // a row of four words, read at the address edge and out three edges later
+    reg [127:0] read_first;
+    reg [127:0] read_second;
 
     always @(posedge core_clk) begin
-        read_first  <= slot_mem[{rd_port, rd_slot, rd_word}];
+        read_first  <= {slot_mem[{rd_port, rd_slot, rd_row, 2'd3}], slot_mem[{rd_port, rd_slot, rd_row, 2'd2}],
+                        slot_mem[{rd_port, rd_slot, rd_row, 2'd1}], slot_mem[{rd_port, rd_slot, rd_row, 2'd0}]};
         read_second <= read_first;
         rd_data     <= read_second;
     end
@@ -229,6 +230,9 @@ module tb_report;
     integer core_count = 0;
     reg     finished = 1'b0;
     reg [3:0] slot_index;
+    reg       done_late = 1'b0;
+    reg [2:0] done_late_port;
+    reg       done_late_slot;
 
     always @(posedge core_clk) begin
         if (cycle >= limit_cycles && !finished) begin
@@ -251,17 +255,22 @@ module tb_report;
             $fdisplay(log_file, "D %0d", cycle);
         if (ev_report_postcard)
             $fdisplay(log_file, "C %0d", cycle);
-        if (rq_done && !rst_core) begin
+        if (rq_done && !rst_core)
             $fdisplay(log_file, "F %0d %0d %0d", cycle, rq_done_port, rq_done_slot);
-            if (!slot_busy[{rq_done_port, rq_done_slot}])
-                $fdisplay(log_file, "ERR rq_done for free slot %0d.%0d at %0d", rq_done_port,
-                          rq_done_slot, cycle);
-            slot_busy[{rq_done_port, rq_done_slot}] = 1'b0;
+        // the slot is free for writes from the cycle after rq_done
+        if (done_late && !rst_core) begin
+            if (!slot_busy[{done_late_port, done_late_slot}])
+                $fdisplay(log_file, "ERR rq_done for free slot %0d.%0d at %0d", done_late_port,
+                          done_late_slot, cycle - 1);
+            slot_busy[{done_late_port, done_late_slot}] = 1'b0;
             for (index = 0; index < 32; index = index + 1)
-                slot_mem[{rq_done_port, rq_done_slot, index[4:0]}] = 32'hDEAD0000 |
-                    {rq_done_port, rq_done_slot, index[4:0]};
+                slot_mem[{done_late_port, done_late_slot, index[4:0]}] = 32'hDEAD0000 |
+                    {done_late_port, done_late_slot, index[4:0]};
             done = done + 1;
         end
+        done_late      <= rq_done && !rst_core;
+        done_late_port <= rq_done_port;
+        done_late_slot <= rq_done_slot;
         if (rq_valid && rq_ready && !rst_core) begin
             rq_valid <= 1'b0;
             taken = taken + 1;

@@ -82,8 +82,8 @@ module tb_stage;
     wire [31:0]  rq_word2;
     reg  [2:0]   rd_port = 3'd0;
     reg          rd_slot = 1'b0;
-    reg  [4:0]   rd_word = 5'd0;
-    wire [31:0]  rd_data;
+    reg  [2:0]   rd_row  = 3'd0;
+    wire [127:0] rd_data;
     reg          rq_done      = 1'b0;
     reg  [2:0]   rq_done_port = 3'd0;
     reg          rq_done_slot = 1'b0;
@@ -114,7 +114,7 @@ module tb_stage;
         .dg_vd_bin(dg_vd_bin), .dg_vd_new(dg_vd_new), .dg_vd_noentry(dg_vd_noentry),
         .rq_valid(rq_valid), .rq_ready(rq_ready), .rq_port(rq_port), .rq_slot(rq_slot),
         .rq_type(rq_type), .rq_words(rq_words), .rq_word2(rq_word2),
-        .rd_port(rd_port), .rd_slot(rd_slot), .rd_word(rd_word), .rd_data(rd_data),
+        .rd_port(rd_port), .rd_slot(rd_slot), .rd_row(rd_row), .rd_data(rd_data),
         .rq_done(rq_done), .rq_done_port(rq_done_port), .rq_done_slot(rq_done_slot),
         .ev_digest_drop(ev_digest_drop)
     );
@@ -623,22 +623,29 @@ module tb_stage;
     end
 
     // =========================================================================
-    //  Report builder: one request at a time, words 3 onwards
+    //  Report builder: one request at a time, a row of four words per read
     // =========================================================================
+    // rq_done comes with the address of the last row, as from the builder,
+    // so a slot that is written again too early shows in the words read.
     reg        reading = 1'b0;
     reg [2:0]  read_port;
     reg        read_slot;
     reg [5:0]  read_words;
     integer    read_next;
+    integer    requested = 0;
     reg        pipe1_valid = 1'b0;
-    reg [4:0]  pipe1_word;
+    reg [2:0]  pipe1_row;
+    integer    pipe1_request;
     reg        pipe2_valid = 1'b0;
-    reg [4:0]  pipe2_word;
+    reg [2:0]  pipe2_row;
+    integer    pipe2_request;
     reg        pipe3_valid = 1'b0;
-    reg [4:0]  pipe3_word;
+    reg [2:0]  pipe3_row;
+    integer    pipe3_request;
     reg        pipe4_valid = 1'b0;
-    reg [4:0]  pipe4_word;
-    integer    captured;
+    reg [2:0]  pipe4_row;
+    integer    pipe4_request;
+    integer    lane;
     integer    quiet = 0;
 
     always @(posedge core_clk) begin
@@ -647,24 +654,20 @@ module tb_stage;
         rq_done_slot <= $urandom;
 
         // read data of the address four edges back
-        pipe4_valid <= pipe3_valid;
-        pipe4_word  <= pipe3_word;
-        pipe3_valid <= pipe2_valid;
-        pipe3_word  <= pipe2_word;
-        pipe2_valid <= pipe1_valid;
-        pipe2_word  <= pipe1_word;
-        pipe1_valid <= 1'b0;
-        if (pipe4_valid) begin
-            $fdisplay(log_file, "R %0h %0h %0h %0h %0h", cycle, read_port, read_slot, pipe4_word,
-                      rd_data);
-            captured = captured + 1;
-            if (captured == read_words - 3) begin
-                rq_done <= 1'b1;
-                rq_done_port <= read_port;
-                rq_done_slot <= read_slot;
-                reading <= 1'b0;
-            end
-        end
+        pipe4_valid   <= pipe3_valid;
+        pipe4_row     <= pipe3_row;
+        pipe4_request <= pipe3_request;
+        pipe3_valid   <= pipe2_valid;
+        pipe3_row     <= pipe2_row;
+        pipe3_request <= pipe2_request;
+        pipe2_valid   <= pipe1_valid;
+        pipe2_row     <= pipe1_row;
+        pipe2_request <= pipe1_request;
+        pipe1_valid   <= 1'b0;
+        if (pipe4_valid)
+            for (lane = 0; lane < 4; lane = lane + 1)
+                $fdisplay(log_file, "R %0h %0h %0h %0h", cycle, pipe4_request,
+                          {pipe4_row, lane[1:0]}, rd_data[32*lane +: 32]);
 
         if (rq_valid && rq_ready) begin
             $fdisplay(log_file, "Q %0h %0h %0h %0h %0h %0h", cycle, rq_port, rq_slot, rq_type,
@@ -673,23 +676,30 @@ module tb_stage;
             read_port = rq_port;
             read_slot = rq_slot;
             read_words = rq_words;
-            read_next = 3;
-            captured = 0;
-            if (rq_words <= 6'd3 || rq_words > 6'd32) begin
+            read_next = 0;
+            requested = requested + 1;
+            if (rq_words < 6'd8 || rq_words > 6'd32 || rq_words[2:0] != 3'd0) begin
                 $fdisplay(log_file, "ERR request of %0d words at %0d", rq_words, cycle);
-                read_words = 6'd4;
+                read_words = 6'd8;
             end
-        end else if (reading && read_next < read_words && !chance(builder_rate)) begin
+        end else if (reading && !chance(builder_rate)) begin
             rd_port <= read_port;
             rd_slot <= read_slot;
-            rd_word <= read_next[4:0];
-            pipe1_valid <= 1'b1;
-            pipe1_word  <= read_next[4:0];
+            rd_row  <= read_next[2:0];
+            pipe1_valid   <= 1'b1;
+            pipe1_row     <= read_next[2:0];
+            pipe1_request <= requested - 1;
             read_next = read_next + 1;
+            if (read_next == read_words / 4) begin
+                rq_done <= 1'b1;
+                rq_done_port <= read_port;
+                rq_done_slot <= read_slot;
+                reading <= 1'b0;
+            end
         end else begin
             rd_port <= $urandom;
             rd_slot <= $urandom;
-            rd_word <= $urandom;
+            rd_row  <= $urandom;
         end
         rq_ready <= !reading && !(rq_valid && rq_ready) && !hold && !chance(builder_rate);
 

@@ -66,7 +66,7 @@ module atw_tel_capture #(
     input  wire [2:0]   rd_row,
     output reg  [127:0] rd_data,
 
-    // DIGEST_DROP, copies lost in the cycle before
+    // DIGEST_DROP, copies lost two cycles before
     output reg  [2:0]   drop_count
 );
 
@@ -1286,6 +1286,8 @@ module atw_tel_capture #(
 
     wire [3:0] lost_free = free_now & lost & ~cut;
     wire       no_slot   = tel_rec_valid && !tel_cut && !iface_has_slot;
+    reg  [3:0] lost_seen;
+    reg        no_slot_seen;
 
     wire last_word = take_word && eg_eop;
 
@@ -1360,6 +1362,8 @@ module atw_tel_capture #(
             iface_stop     <= 1'b0;
             wptr           <= 5'd0;
             ring_full      <= 1'b0;
+            lost_seen      <= 4'd0;
+            no_slot_seen   <= 1'b0;
             drop_count     <= 3'd0;
             for (s = 0; s < 4; s = s + 1) begin
                 slot_key_type[s]  <= 2'd0;
@@ -1412,9 +1416,13 @@ module atw_tel_capture #(
                     iface_busy <= 1'b0;
             end
 
-            // DIGEST_DROP, one per lost copy
-            drop_count <= {2'd0, no_slot} + {2'd0, lost_free[0]} + {2'd0, lost_free[1]} +
-                          {2'd0, lost_free[2]} + {2'd0, lost_free[3]};
+            // DIGEST_DROP, one per lost copy. The losses are registered
+            // before they are summed, because the record and the slot state
+            // that they combine come from opposite sides of the unit.
+            lost_seen    <= lost_free;
+            no_slot_seen <= no_slot;
+            drop_count   <= {2'd0, no_slot_seen} + {2'd0, lost_seen[0]} + {2'd0, lost_seen[1]} +
+                            {2'd0, lost_seen[2]} + {2'd0, lost_seen[3]};
 
             busy      <= busy_next;
 

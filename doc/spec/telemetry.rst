@@ -750,52 +750,54 @@ words, copies that follow each other closely can also fill the ring at one
 word in two cycles, so the bound is taken from the descriptor spacing and not
 from the word rate alone.
 
-The eight capture units take turns, one cycle each, for the event arbiter and
-the request register. Each unit registers the slot of its next event and
-the slot that may request a cycle before it registers the event and request
+The eight capture units take turns, one cycle each, for the event arbiter,
+and the request register visits them in turn in the cycles in which it is
+free (section 13.5). Each unit registers the slot of its next event and the
+slot that may request a cycle before it registers the event and request
 offers, so an offer shows the slot state of two cycles before. A slot whose
-event is due stays due until the take, and a simulation check reports a
-take of an event that is no longer due. The take of a request
-reaches the unit one cycle after the request register is loaded, and an offer
-can stay up for three cycles after its take; an event offer stays up for one
-cycle after its take. The unit is taken only in its
-own turn, eight cycles apart, so none of these delays can offer an event or
-a report twice. The stage reads the metadata of an event a cycle after its
-take, from registered addresses. An event is offered at most twelve cycles
-after it becomes ready, and taken in the one cycle of its port's turn, with the latency sum of the metadata
-and the hop latency of the record added in the stage. A refused event reaches
-its port three cycles later, long before a verdict could. A request waits at
-most ten cycles for its port's turn once the request register is free.
+event is due stays due until the take, and a simulation check reports a take
+of an event that is no longer due. The take of a request reaches the unit
+one cycle after the request register is loaded, and an offer can stay up for
+three cycles after its take; an event offer stays up for one cycle after its
+take. A unit is taken for an event only in its own turn, eight cycles apart,
+and for a request no sooner than eight cycles after its last take, so none
+of these delays can offer an event or a report twice. The stage reads the
+metadata of an event a cycle after its take, from registered addresses. An
+event is offered at most twelve cycles after it becomes ready, and taken in
+the one cycle of its port's turn, with the latency sum of the metadata and
+the hop latency of the record added in the stage. A refused event reaches
+its port three cycles later, long before a verdict could.
 
 DIGEST_DROP counts a copy without a slot when its record arrives without
 tel_cut, a copy dropped by the ring when its slot is freed, and a refused
 event. Each copy is counted at most once. A port can lose up to five copies
-in one cycle (one without a slot and four slots freed after ring drops),
-and every port reports its count of the cycle to the stage. The stage adds
-the counts of all ports and the refused event into an 8-bit backlog and emits
-one pulse per cycle while the backlog is not zero, so losses on several ports
-in one cycle are all counted. At the buffer rate a port sends at most one
-copy in ten cycles, so the backlog does not grow, and a simulation assertion
-reports an overflow.
+in one cycle (one without a slot and four slots freed after ring drops).
+Every port registers the losses of a cycle and reports their count to the
+stage a cycle later. The stage adds the counts of all ports and the refused
+event into an 8-bit backlog and emits one pulse per cycle while the backlog
+is not zero, so losses on several ports in one cycle are all counted. At the
+buffer rate a port sends at most one copy in ten cycles, so the backlog does
+not grow, and a simulation assertion reports an overflow.
 
 A slot is held from the descriptor until it is freed. The hold of a 64-byte
-copy is summed in the table below, with R the round trip of an event
-through atw_digest_top from dg_ev_valid to dg_vd_valid and W the wait for the
-builder.
+copy with one report is summed in the table below, with R the round trip of
+an event through atw_digest_top from dg_ev_valid to dg_vd_valid, W the wait
+from the request offer to the builder's take, and C the report's length in
+rows of four words (section 13.5).
 
-=======================================================  ==========
+=======================================================  ==============
 Step                                                     Cycles
-=======================================================  ==========
+=======================================================  ==============
 Last word (egress specification, section 3.2)            44
 Record, the cycle after the last word                    1
 Event offered, registered offer and turn                 12
 Verdict                                                  R
-Verdict at the unit, offer registered, turn              12
+Verdict at the unit, offer registered                    4
 Builder wait                                             W
-Report of 16 words read, rq_done at the unit             19
-Total for a released report                              88 + R + W
+Report read, rq_done at the unit                         C + 3
+Total for a released report                              64 + C + R + W
 Total for a discarded report                             59 + R
-=======================================================  ==========
+=======================================================  ==============
 
 R was measured in the digest testbench at 25 to 31 core cycles with the
 pipeline idle (``make -C tests/unit/tel digest``, random case, pkt_clk at
@@ -803,53 +805,103 @@ pipeline idle (``make -C tests/unit/tel digest``, random case, pkt_clk at
 noroom case, whose events arrive back to back. At line rate, 64-byte copies
 on one port are 67.2 core cycles apart at 100 MHz. A copy finds no slot only
 when the copy S places before it on the same port still holds its slot, so
-with S slots no copy is lost while the hold of a released copy stays at or
-below S x 67.2 cycles. The limits that follow are given below in core
-cycles, the last column with the worst R of 73 cycles.
+with S slots no copy is lost while every hold stays at or below S x 67.2
+cycles, which is 268.8 for four.
 
-=====  ==========  ==========  ============
-Slots  Hold limit  R + W       W at R = 73
-=====  ==========  ==========  ============
-2      134         46          None
-3      201         113         40
-4      268         180         107
-=====  ==========  ==========  ============
+Every port has at most one request outstanding, and the request register
+visits the ports in turn. The worst wait comes to a request offered while the
+builder holds a report and the register has just passed its port. The
+register then takes one report of each of the seven other ports before it
+comes back, and each take waits for the report before it, so with C_max the
+longest of these reports in rows
 
-The export target of 256 MB/s is 0.64 report words per core cycle against
-the builder's one word per cycle. This bounds the mean load of the builder
-but not W for a single request, because a request can find the reports of
-several other ports ahead of it. Three 16-word reports ahead and the turn of
-its port already take 57 cycles, more than the 40 that three slots leave.
-Four slots leave 107 cycles, which is six 16-word reports and the turn, so
-each capture unit has four. Note that W is still not bounded by design, and
-a port can lose a copy when its request waits longer than that. A copy whose
-verdict discards it and that has no postcard frees its slot after 59 + R
-cycles, which is 132 at most, so most slots at the export target are
-released well within the limit.
+   W <= 8 C_max - 1
+
+which is 31 cycles when every report is 16 words long, 47 at 24 words and 63
+at 32 words. This holds whatever the load, because a port cannot queue a
+second request behind its first. A port that keeps a request waiting is
+therefore also taken at least once in every 8 C_max cycles.
+
+The reports of one port are taken in copy order, so a copy can also wait for
+the reports of the copies before it. With k reports per copy (two when the
+copy is sampled for a postcard), the port keeps up with its copies only when
+8 k C_max <= 67.2. When it does, the reports of a copy are taken within
+W + 8 (k - 1) C_max of its own offer, and the copies before it add at most
+J - (67.2 - 8 k C_max), where J is how much closer the offers of two copies
+can come than the copies themselves. An offer comes 51 to 134 cycles after
+its descriptor (the last word of a 64-byte copy at least 16 cycles after the
+descriptor, the event at least 6 cycles after that and R at least 25), and
+two descriptors can be 15 cycles closer than 67.2, the spread of the 60 to
+210 ns from a grant to its descriptor, so J is 98 cycles. The hold is then
+at most
+
+   134 + 8 (k - 1) C_max + W + C + 3 + max(0, J - 67.2 + 8 k C_max)
 
 At a sink port the record waits for the frame's start, so that a strip that
 starts late takes its delay into the hop latency (Egress Path, section 3.5).
 A frame that starts on time starts at most 500 ns after its descriptor,
 because the start comes LEAD = 560 ns after the grant edge and the descriptor
 at least 60 ns after it. The record follows the start by at most 48 ns, so it
-arrives within 55 cycles of the descriptor instead of the 45 of the table.
-The hold of a released report at a sink port is therefore 98 + R + W, and
-four slots leave W at most 97 cycles at R = 73, which is five 16-word
-reports and the turn. A strip that starts late has its record the same time
-after its start, and the next copy at that port is timed from that start, so
-the delay does not add up over copies.
+arrives within 55 cycles of the descriptor instead of the 45 of the table,
+which adds 10 cycles to the latest offer and to J. A strip that starts late
+has its record the same time after its start, and the next copy at that port
+is timed from that start, so the delay does not add up over copies.
 
-The staging RAM is one EBR in 512 x 36 mode, of which the rows {slot, word}
-hold the 32-bit words of the four slots. The EBR registers the read address,
-and its output latch is reset in every cycle in which rd_port names another
-port, which gives the zero that the OR of section 13.5 needs with no logic.
-The EBR takes about 4.1 ns from the clock to its data without its output
-register, so the latch is followed by a flip-flop in the unit, and the OR of
-the eight units is registered in the stage. A word therefore leaves the stage
-three cycles after rd_word, which is the latency of section 13.5. No word is
-written while an outstanding report reads it, because the walk and the record
-of a slot are complete before its request and the slot is taken again only
-after its last rq_done, so the EBR needs no bypass.
+The bound is given below for 64-byte copies at line rate with R = 73, every
+port carrying the same reports, and the slots that it needs at 67.2 cycles
+per copy.
+
+====================================  ==  ==  ================  ================
+Reports of each copy                  C   W   Hold, transit     Hold, sink
+====================================  ==  ==  ================  ================
+One of 16 words                       4   31  234.8, 4 slots    254.8, 4 slots
+One of 16 words, a sampled copy       4   31  266.8, 4 slots    286.8, 5 slots
+among unsampled ones
+One of 24 words                       6   47  268.8, 4 slots    288.8, 5 slots
+One of 32 words                       8   63  302.8, 5 slots    322.8, 5 slots
+A digest report and a postcard,       4   31  298.8, 5 slots    318.8, 5 slots
+16 words each
+A digest report and a postcard,       6   47  No bound          No bound
+24 words each
+====================================  ==  ==  ================  ================
+
+Four slots therefore hold every copy at a transit port whose report is one
+of 16 words, sampled or not, and one of 24 words with no margin. Five are
+needed by this bound for 32-word reports, for a postcard on every copy, and
+at sink ports for all but 16-word reports of unsampled copies. A 64-byte copy
+carries a 32-word report only at a sink port that strips at least 14 records
+for an IPv4 or layer 2 key or 8 for IPv6. The bound is reached only when R,
+the wait of every other port and the spacing of the descriptors are all at
+their worst together. Within the cases the table gives enough slots for, the
+bound excludes a copy that finds no slot. DIGEST_DROP still counts such a
+copy, as it counts ring drops and refused events, which the bound does not
+cover.
+
+Beyond 8 k C_max = 67.2 the builder falls behind until the ordered buffer is
+full, after which a refused report takes one cycle and the wait shrinks
+again. With 24-word reports and a postcard on every copy of all eight ports,
+each port is taken once in every 48 cycles and needs two takes per 67.2
+cycles. With the host draining 400 MB/s the buffer fills at three words per
+cycle in about 2,730 cycles, in which each port falls about 12 copies behind,
+so about 16 slots per port would be needed for the loss to fall only at the
+ordered buffer. With four, those copies lose their events and postcards,
+counted in DIGEST_DROP without a gap in the numbering. A copy whose verdict
+discards it and that has no postcard frees its slot after 59 + R cycles,
+which is 132 at most.
+
+The staging RAM holds the 32-bit words of the four slots in four lanes of 32
+words in distributed RAM. Lane k holds the words whose bits 1:0 are k, at row
+{slot, word[4:2]}. A word is written into its own lane, one per cycle, and a
+read gives the four lanes of one row. The read is registered with zero in
+place of the row while rd_port names another port, which gives the zero that
+the OR of section 13.5 needs, and registered once more before it leaves the
+unit, so a row leaves the stage three cycles after rd_row. No word is
+written while an outstanding report reads it, because the walk and the
+record of a slot are complete before its request and the slot is taken again
+only after its last rq_done, so the RAM needs no bypass. An EBR reads at most
+36 bits per cycle, so four lanes in EBR would take four EBR per unit, 24
+more than the image has free. The lanes take 64 DPR16X4 per unit in place of
+the one EBR of a single 512 x 36 staging RAM.
 
 The hop latency and ingress port of each slot are read only for the digest
 event. They are kept in a 4 x 35 bit distributed RAM written with the record
@@ -891,19 +943,33 @@ atw_tel_stage, own logic   732     28     405    52        0
 atw_tel_stage, flattened   9,431   458    9,534  386       17
 =========================  ======  =====  =====  ========  ===
 
-In a capture unit the word ring takes 32 DPR16X4 and the hop latency RAM 9. The
-EBR replaces 64 DPR16X4 of distributed staging RAM, which are 384 LUT sites,
-together with their lane selects, and the record queue of this table adds 512
-flip-flops and the select of the record word. Since a44754a the record store
-takes 32 DPR16X4 in place of those flip-flops. On faa5058 the flattened stage
-has 10,672 LUT4, 978 CCU2C, 8,934 flip-flops and 642 DPR16X4, which nextpnr
-packs into 17,650 TRELLIS_COMB (15,790 on 2b497ad, with 10,908 LUT4, 794 CCU2C,
-12,534 flip-flops and 386 DPR16X4). A DPR16X4 takes six TRELLIS_COMB, so the
-record stores account for about 1,500 of the 1,860 more. The largest parts of
-the logic are the dword select of the ring, the dword formats, the record word
-select, the 4:1 selects of the slot fields and the next-dword arithmetic. The
-whole image of commit f606e7f, whose capture unit has 127 LUT4, 6 CCU2C and 60
-flip-flops fewer than this one, packs into 207 of the 208 EBR.
+In a capture unit the word ring takes 32 DPR16X4, the record store 32, the
+hop latency RAM 9 and the staging lanes 64. The record store, which since
+a44754a takes 32 DPR16X4 in place of a record queue of 512 flip-flops, and
+the staging lanes account for most of the growth of the unit since this
+table was taken. The largest parts of the logic are the dword select of the
+ring, the dword formats, the record word select, the 4:1 selects of the slot
+fields and the next-dword arithmetic.
+
+The figures below compare the staging RAM in four lanes of distributed RAM
+with a staging RAM in one EBR (commit 705397e). The units were synthesized as
+above, and the flattened stage by the script of flow/ooc.py, whose nextpnr
+runs gave the TRELLIS_COMB count.
+
+==============================  ======  =====  ======  ========  ===  ============
+Unit                            LUT4    CCU2C  FF      DPR16X4   EBR  TRELLIS_COMB
+==============================  ======  =====  ======  ========  ===  ============
+atw_tel_capture, one EBR        1,258   144    761     73        1
+atw_tel_capture, four lanes     1,417   144    993     137       0
+atw_tel_stage own, one EBR      723     28     2,787   52        0
+atw_tel_stage own, four lanes   1,018   31     2,892   52        0
+Flattened stage, one EBR        11,211  1,146  9,446   642       17   18,621
+Flattened stage, four lanes     12,725  1,149  11,407  1,154     9    23,217
+==============================  ======  =====  ======  ========  ===  ============
+
+A DPR16X4 takes six TRELLIS_COMB, so the lanes cost the image about 3,070
+TRELLIS_COMB in distributed RAM and about 1,500 LUT4 in their row selects,
+the wider OR of the stage and the content masks, and they free 8 EBR.
 
 The registers that were added for timing are listed below.
 
@@ -927,7 +993,8 @@ take_wait         The copy on the interface waits for its take, with
 md_in_valid       With md_in_slot and md_in_fields, the metadata read,
                   registered in the capture unit rather than in atw_tel_meta
 offer_pick        The slot that may request, a cycle before the request offer
-staging_out       The staging word, a flip-flop after the latch of the EBR
+staging_out       The staging row of the addressed port, registered from the
+                  read of the four lanes, zero for any other port
 wptr_walk         Copy of wptr for the ring test of the walker
 ring_full         The ring holds 15 or 16 words, formed for each value of the
                   keep pointer (pos, or the base of the picked slot while the
@@ -970,9 +1037,12 @@ p1_dword          Its dword, after the byte mask
 p1_prev           The halfword before it
 p1_proto          The protocol, with p1_ports_ok its port test. The report
                   word is formed from these in the write cycle
-st_valid          With st_row and st_data, the staging write, registered once
-                  more next to the EBR. A request waits for a write to its
-                  own slot here as in p1
+st_valid          With st_lane, st_row and st_data, the staging write and its
+                  lane enables, registered once more next to the RAM. A
+                  request waits for a write to its own slot here as in p1
+lost_seen         With no_slot_seen, the copies lost in a cycle, registered
+                  before drop_count sums them
+sample_nonzero    The postcard count is not zero, loaded with the count
 ================  ============================================================
 
 q, pos, left, ring_dist, whole, partial and beyond are loaded after a step from
@@ -985,10 +1055,11 @@ simulation check in the capture unit compares every one of these registers,
 src, claimed, the split fields, ring_pos and the ring full test with its
 definition in every cycle of a walk, the jump targets' ring words through the
 position of the next dword at every step, and the tag test on dword 3 of the
-ring word with the test on the selected dword, and reports an offer pick with more than one slot. The stage bench fails
-on any of these reports.
+ring word with the test on the selected dword, and reports an offer pick with more than one slot. It also
+compares sample_nonzero with the postcard count in every cycle. The stage bench
+fails on any of these reports.
 
-In atw_tel_stage, rd_data registers the OR of the eight staging words,
+In atw_tel_stage, rd_data registers the OR of the eight staging rows,
 meta_write, meta_row and meta_data register the metadata read for the event
 RAM, and meta_valid, meta_port, meta_slot, meta_hop and meta_in_port hold a
 taken event for the metadata read. In atw_tel_meta, turn_rd holds the read
@@ -1061,7 +1132,20 @@ The modulo sampler of 65d21cc adds 44 LUT4, 18 CCU2C and 36 flip-flops to
 each unit. The stage gave 132.3 and 137.7 MHz on seeds 1 and 2, against
 137.8 and 152.2 MHz before it, with the worst path of both seeds from
 iface_slot through write_word into the enable of wptr and most of its delay
-in nets that cross the die. Seed 1 misses 133 MHz by 0.7 MHz.
+in nets that cross the die. Seed 1 misses 133 MHz by 0.7 MHz, and seed 3
+gave 128.4 MHz.
+
+With the staging RAM in four lanes of distributed RAM the stage gave 120.3
+and 117.7 MHz on seeds 1 and 2, with the worst paths from the registered
+tel_rec_valid and tel_cut through six LUT levels into drop_count and the slot
+flags, and about 6.8 ns of each path in routing between two ends of the unit.
+Registering the losses of a cycle before drop_count sums them (a030e66) gave
+129.2, 135.8 and 132.1 MHz on seeds 1 to 3, with the worst paths still from
+tel_rec_valid through six levels into the slot flags. The registered zero test
+of the postcard count, sample_nonzero, takes the 16-bit compare off the
+postcard decision of a record and gives 142.1, 140.3 and 146.5 MHz, with the
+worst paths within the slot and walk logic of one unit and 4.6 to 5.3 ns of
+their 6.8 to 7.1 ns in routing.
 
 13.4 Digest Event and Verdict
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1125,62 +1209,75 @@ rq_words          6      Report length in words, 8, 16, 24 or 32
 rq_word2          32     Word 2 of the report
 rd_port           3      Builder. Slot read address, port
 rd_slot           1      Builder. Slot read address, bit 0 of the slot
-rd_word           5      Builder. Word index, 3 to 31
-rd_data           32     Stage. Word at that address, three cycles later,
-                         registered in the stage
-rq_done           1      Builder. Pulse, the last word of the request has
-                         been read, with rq_done_port and rq_done_slot
+rd_row            3      Builder. Row index r, words 4r to 4r + 3
+rd_data           128    Stage. Row at that address, word 4r + k in bits
+                         32k + 31:32k, three cycles later, registered in the
+                         stage
+rq_done           1      Builder. Pulse in the cycle in which the last row of
+                         the request is addressed, with rq_done_port and
+                         rq_done_slot
 ================  =====  =====================================================
 
 The builder serves requests in the order it takes them, so reports of one
 port are admitted in copy order. A digest report of a copy and its postcard
 may be requested in either order.
 
+The stage loads its request register from the ports in turn. In every cycle
+in which the register is free (rq_valid low, or rq_valid and rq_ready both
+high), it takes the offer of the port whose turn it is, if there is one, and
+the turn passes to the next port. Between two takes of one port every other
+port is therefore offered the register once, and a port is offered it again
+no sooner than eight cycles after its take, which is longer than its offer
+stays up (section 13.3).
+
 rq_ready does not depend on rq_valid. It is low while rst_core is asserted,
-while an admitted report is being read, and in the last cycle of a report cut
-by a flush and the cycle after it (section 13.6). The request timing is given
-below for a report of L words, in cycles counted from the cycle t in which
-rq_valid and rq_ready are both high.
+while an admitted report is being read, and after a closure of admission
+that found a report in flight, until the builder has emptied (section 13.6).
+The request timing is given below for a report of L words, in cycles counted
+from the cycle t in which rq_valid and rq_ready are both high.
 
 ===========  ========================================  ====================
 Signal       Admitted report                           Dropped report
 ===========  ========================================  ====================
 rd_port,     The request's slot from t + 1 until the   Unchanged
 rd_slot      next request is taken
-rd_word      3 in cycle t + 1, then j in cycle         Unchanged
-             t + j - 2 for j = 4 to L - 1
-rd_data      Used in cycles t + 4 to t + L             Not used
-rq_done      Cycle t + L                               Cycle t + 1
-rq_ready     High again in cycle t + L                 High in cycle t + 1
+rd_row       r in cycle t + 1 + r for r = 0 to         Unchanged
+             L/4 - 1
+rd_data      Used in cycles t + 4 to t + 3 + L/4       Not used
+rq_done      Cycle t + L/4                             Cycle t + 1
+rq_ready     High again in cycle t + L/4               High in cycle t + 1
 ===========  ========================================  ====================
 
-A report of L words therefore holds the builder for exactly L cycles, and
-reports follow each other without a gap. The stage may write a slot again
-from the cycle of its rq_done. Read addresses outside the cycles above may
-be presented and their data is ignored.
+A report of L words therefore holds the builder for exactly L/4 cycles, and
+reports follow each other without a gap. The last row is read in the cycle
+of rq_done, so the stage may write a slot again from the cycle after its
+rq_done. Read addresses outside the cycles above may be presented and their
+data is ignored.
 
 rq_slot, rd_slot and rq_done_slot carry bit 0 of the slot. The builder holds
 one request at a time, and the rq_done of a request comes no later than the
 cycle in which the next one is taken. The stage therefore keeps bit 1 of the
 slot of the request taken last and joins it to rd_slot and rq_done_slot.
 
-Each capture unit reads the word of its own staging RAM into a register and
+Each capture unit reads the row of its own staging RAM into a register and
 holds zero when it is not addressed. rd_data is the registered OR of the
-eight unit registers, masked by a content test that is delayed to match, so
-it leaves the stage three cycles after the address without a select across
-the units. The builder therefore runs rd_word three words ahead of the word
-that it forms.
+eight unit registers, masked for each lane by a content test that is delayed
+to match, so it leaves the stage three cycles after the address without a
+select across the units. The write stage of the builder therefore meets each
+row three cycles after its address.
 
 13.6 Report Builder and Ordered Buffer
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 atw_report numbers every request in the cycle it takes it and decides its
 admission at the same point. A report is admitted when its length does not
-exceed the free words of the ordered buffer, and it is then written one word
-per core cycle. Otherwise it is dropped without being read, REPORT_DROP
-counts once, and its number is used up. The builder writes at 400 MB/s,
-which is above the 256 MB/s export target. Every postcard request taken
-counts once in REPORT_POSTCARD, whether it is admitted or dropped. The
+exceed the free words of the ordered buffer, and it is then written four
+words per core cycle. Otherwise it is dropped without being read, REPORT_DROP
+counts once, and its number is used up. The builder writes at 1,600 MB/s,
+four times the 400 MB/s peak of the bridge bus, so reports beyond what the
+bridge drains wait in the ordered buffer, and once it is full they are
+dropped there whole, with a gap in the numbering. Every postcard request
+taken counts once in REPORT_POSTCARD, whether it is admitted or dropped. The
 words of a report are formed as follows.
 
 =============  ==============================================================
@@ -1197,9 +1294,19 @@ The sequence number and the restart flag are held in core_clk. The number
 steps at every request taken, admitted or dropped. The restart flag is set
 by rst_core and cleared by the first admission after it.
 
+The builder reads an admitted report as rows of four words, one row per
+cycle (section 13.5). Each row reaches the write stage with its staging data
+three cycles after its address, and there words 0 to 2 take lanes 0 to 2 of
+the first row. The request's fields are carried along for those cycles,
+because the next request can be taken two cycles after an admission. The
+four words of a row are written in one cycle, one into each bank.
+
 The ordered buffer holds 8,192 words in four banks of 2,048 x 36 bits, each
-bank four EBR, so it takes 16 EBR. Address bits 12:11 select the bank. Each
-entry holds the word, a first flag and a last flag, and two bits are unused.
+bank four EBR, so it takes 16 EBR. Address bits 1:0 select the bank and bits
+12:2 the row within it. Every report is 8 to 32 words long and starts at a
+multiple of eight words, so a row of the builder fills one address of all
+four banks. Each entry holds the word, a first flag and a last flag, and two
+bits are unused.
 The write side in core_clk keeps a commit pointer and a reservation that ends
 where the next report will start. The read side in bridge_clk fetches from the
 RAM in two cycles into a four-word hold FIFO that drives the report input port
@@ -1215,8 +1322,10 @@ bridge side therefore sees whole reports only.
 
 The free space is 8,192 words less the words from the read pointer, as seen in
 core_clk, to the end of the last admitted report. The value used at admission
-is one cycle old, which can only understate it, because an admitted report
-holds the builder for at least eight cycles. No word is kept in reserve, so
+is one cycle old, which can only understate it. An admitted report holds the
+builder for at least two cycles (an 8-word report), so the next take after an
+admission sees the reservation that it made, and a dropped request, which is
+taken in one cycle, makes none. No word is kept in reserve, so
 all 8,192 words are usable and a report is refused only when fewer words than
 its length are free, which leaves at most 31 words unused. During a host stall
 the read pointer stands still. A stall of 125 us at 256 MB/s needs 8,000 words
@@ -1233,7 +1342,7 @@ target.
 Signal                      From        To          Structure            Bound
 ==========================  ==========  ==========  ===================  ======================
 Committed reports, 12 bits  core_clk    bridge_clk  Gray count in        7.5 ns, steps at least
-                                                    atw_sync_bits        8 core cycles apart
+                                                    atw_sync_bits        2 core cycles apart
 Read pointer, 14 bits       bridge_clk  core_clk    Gray pointer in      7.5 ns
                                                     atw_sync_bits
 Delivered reports, 12 bits  bridge_clk  core_clk    Gray count in        7.5 ns, steps at least
@@ -1252,11 +1361,11 @@ assertion of rst_bridge or por_core, as in atw_async_fifo, so a flush never
 shows a pointer jump across the crossing. The counts used for the drop
 accounting are cleared only by por_core and por_bridge.
 
-Out of context, atw_report takes 468 LUT4, 118 CCU2C, 676 flip-flops, 9
-DPR16X4 and 16 EBR (synth_ecp5 -nowidelut). nextpnr reaches 178.6 MHz on
-core_clk and 191.9 MHz on bridge_clk with seed 1, and 176.7 and 172.7 MHz
+Out of context, atw_report takes 466 LUT4, 105 CCU2C, 946 flip-flops, 9
+DPR16X4 and 16 EBR (synth_ecp5 -nowidelut). nextpnr reaches 175.8 MHz on
+core_clk and 189.1 MHz on bridge_clk with seed 1, and 176.4 and 190.8 MHz
 with seed 2, against 133 MHz on both. The crossing paths are routed at
-1.23 ns (bridge_clk to core_clk) and 1.13 ns (core_clk to bridge_clk) at
+1.43 ns (bridge_clk to core_clk) and 1.14 ns (core_clk to bridge_clk) at
 most, and the release run must confirm the bounds in the whole design.
 
 The effect of each reset is summarized below.
@@ -1265,7 +1374,7 @@ The effect of each reset is summarized below.
 Reset        Effect
 ===========  ================================================================
 rst_core     rq_ready is low while it is asserted and high again from the
-             first cycle after it. The report being written is abandoned
+             first cycle after it. The reports in flight are abandoned
              without a count, numbering restarts at zero and the restart
              flag is set. Reports already committed stay in the buffer and
              are delivered
@@ -1287,8 +1396,14 @@ A reset of bridge_clk alone has the following effects.
    ten core cycles after rst_bridge asserts, once the delivered count has
    settled, and is then given as one REPORT_DROP pulse per core cycle. A full
    buffer takes about 1,024 such cycles.
-#. A report being written is read to its end, and rq_done is given as
-   usual, but it is not committed. It counts in REPORT_DROP at its last word.
+#. A report in flight is read to its end, and rq_done is given as usual,
+   but it is not committed. It counts in REPORT_DROP when its last row
+   reaches the write stage. Admission stays closed for at least eight
+   cycles, and the first row of a report taken before the closure reaches
+   the write stage within three cycles of it, so every report in flight at a
+   closure is cut. rq_ready then stays low until the builder is empty and the
+   reservation has returned to the commit pointer, at most twelve cycles
+   after the closure.
 #. The builder keeps taking requests. Those taken while rst_bridge is
    asserted, and up to ten core cycles after its release, are numbered and
    dropped. When bridge_clk is stopped, the buffer stays closed until the

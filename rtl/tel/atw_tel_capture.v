@@ -246,14 +246,14 @@ module atw_tel_capture #(
     // its own period, at most sixteen cycles, which ends before the port's
     // next record can come.
     reg  [15:0] sample_count;
-    reg         sample_zero;
+    reg         sample_nonzero;
     reg  [30:0] reduce_divisor;
     reg  [3:0]  reduce_left;
     reg         reducing;
 
-    // sample_zero is the zero test of the count, loaded with the count, so
-    // that the record's postcard decision meets no 16-bit compare
-    wire        sampled      = (cfg_postcard_period != 16'd0) && sample_zero;
+    // sample_nonzero is the zero test of the count, loaded with the count,
+    // so that the record's postcard decision meets no 16-bit compare
+    wire        sampled      = (cfg_postcard_period != 16'd0) && !sample_nonzero;
     wire [15:0] count_next   = sample_count + 16'd1;
     wire [16:0] period_left  = {1'b0, cfg_postcard_period} + {1'b1, ~sample_count};
     wire [16:0] reduce_diff  = {1'b0, sample_count} - {1'b0, reduce_divisor[15:0]};
@@ -262,19 +262,19 @@ module atw_tel_capture #(
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
             sample_count   <= 16'd0;
-            sample_zero    <= 1'b1;
+            sample_nonzero <= 1'b0;
             reduce_divisor <= 31'd0;
             reduce_left    <= 4'd0;
             reducing       <= 1'b0;
         end else begin
             if (tel_rec_valid && !tel_cut && (cfg_postcard_period != 16'd0)) begin
-                sample_count <= (period_left == 17'd0) ? 16'd0 : count_next;
-                sample_zero  <= (period_left == 17'd0) || (count_next == 16'd0);
-                reducing     <= period_left[16];
+                sample_count   <= (period_left == 17'd0) ? 16'd0 : count_next;
+                sample_nonzero <= (period_left != 17'd0) && (count_next != 16'd0);
+                reducing       <= period_left[16];
             end else if (reducing) begin
                 if (reduce_fits) begin
-                    sample_count <= reduce_diff[15:0];
-                    sample_zero  <= (reduce_diff[15:0] == 16'd0);
+                    sample_count   <= reduce_diff[15:0];
+                    sample_nonzero <= (reduce_diff[15:0] != 16'd0);
                 end
                 reducing <= (reduce_left != 4'd0);
             end
@@ -1672,8 +1672,8 @@ module atw_tel_capture #(
             if (tel_rec_valid && reducing)
                 $display("ERROR atw_tel_capture %0d: record before the postcard count was reduced",
                          PORT);
-            if (sample_zero != (sample_count == 16'd0))
-                $display("ERROR atw_tel_capture %0d: registered zero test of the postcard count differs",
+            if (sample_nonzero != (sample_count != 16'd0))
+                $display("ERROR atw_tel_capture %0d: zero test of the postcard count differs",
                          PORT);
             if (rec_write && record_pending[iface_slot])
                 $display("ERROR atw_tel_capture %0d: record over a waiting record", PORT);

@@ -11,9 +11,10 @@ stalls the ordered buffer never filled and every excess report waited in the
 slots instead. When the slots ran out, a copy lost its event and its
 postcard at the slot pick, counted in DIGEST_DROP with no gap in the
 numbering, where the requirements drop whole reports at the ordered buffer
-with a gap. The request register also took a port only in a global turn, so
-with reports of 16 words the free cycles fell on the same two ports' turns
-and the wait for the builder had no bound.
+with a gap. The request register also took a port only in a global turn of
+eight cycles, so the wait for the builder had no bound by design, and with
+16-word reports read in four cycles its free cycles would fall on the turns
+of the same two ports.
 
 2 Fix
 -----
@@ -37,19 +38,27 @@ MHz with the lanes, its worst paths running from the registered
 tel_rec_valid and tel_cut through six LUT levels into drop_count and the
 slot flags, with about 6.8 ns routed between the two ends of a larger unit.
 a030e66 registers the losses before drop_count sums them, and bf18e68 keeps
-the zero test of the postcard count in a register (sample_nonzero), checked
-against the count in simulation. The worst paths of bf18e68 lie within the
-slot and walk logic of one unit.
+the zero test of the postcard count in a register, checked against the count
+in simulation. The check reported the all-zero state before the first reset
+in every top-level case, so 4565fa1 holds the register inverted
+(sample_nonzero). A second copy of the registered tel_rec_valid for the write
+enables of the record RAMs was tried between a030e66 and bf18e68 and not
+kept: synthesis merged the two copies, and the runs gave 122.6 and 112.9 MHz
+on seeds 1 and 2, within the spread that placement alone gives. The worst
+paths of 4565fa1 run from read_high through the
+content end RAM into the stage's lane mask (seed 1), through the walk of one
+unit into the tag test (seed 2) and from wptr into the ring full test
+(seed 3).
 
 .. code-block:: text
 
    705397e  seed 1  Max frequency for clock 'core_clk': 132.26 MHz (FAIL at 133.01 MHz)
    89a96b1  seed 1  Max frequency for clock 'core_clk': 120.29 MHz (FAIL at 133.01 MHz)
    89a96b1  seed 2  1.29 ns logic, 7.20 ns routing
-   bf18e68  seed 1  2.06 ns logic, 4.98 ns routing
-   bf18e68  seed 3  Max frequency for clock 'core_clk': 146.5 MHz, 2.23 ns logic, 4.59 ns routing
+   4565fa1  seed 1  Max frequency for clock 'core_clk': 139.90 MHz (PASS at 133.01 MHz)
+   4565fa1  seed 1  1.62 ns logic, 5.53 ns routing
    705397e  TRELLIS_COMB:   18621/  83640    DP16KD:      17/    208
-   bf18e68  TRELLIS_COMB:   23217/  83640    DP16KD:       9/    208
+   4565fa1  TRELLIS_COMB:   23331/  83640    DP16KD:       9/    208
 
 3 Figures
 ---------
@@ -64,13 +73,14 @@ stage are given below.
 atw_tel_stage      LUT4    CCU2C  FF      DPR16X4   EBR  TRELLIS_COMB  Seeds 1, 2, 3, MHz
 =================  ======  =====  ======  ========  ===  ============  =====================
 705397e, before    11,211  1,146  9,446   642       17   18,621        132.3, 137.7, 128.4
-89a96b1, lanes     12,705  1,149  11,359  1,154     9    23,214        120.3, 117.7, not run
+89a96b1, lanes     12,705  1,149  11,359  1,154     9    23,197        120.3, 117.7, not run
 a030e66            12,722  1,149  11,399  1,154     9    23,214        129.2, 135.8, 132.1
-bf18e68, after     12,725  1,149  11,407  1,154     9    23,217        142.1, 140.3, 146.5
+bf18e68            12,725  1,149  11,407  1,154     9    23,217        142.1, 140.3, 146.5
+4565fa1, after     12,839  1,149  11,407  1,154     9    23,331        139.9, 144.1, 144.6
 =================  ======  =====  ======  ========  ===  ============  =====================
 
 A capture unit alone (synth_ecp5 -nowidelut -noflatten) went from 1,258
-LUT4, 761 flip-flops, 73 DPR16X4 and one EBR to 1,417 LUT4, 993 flip-flops,
+LUT4, 761 flip-flops, 73 DPR16X4 and one EBR to 1,416 LUT4, 993 flip-flops,
 137 DPR16X4 and no EBR. The figures of the report unit are given below, its
 RTL unchanged since 89a96b1.
 
@@ -82,21 +92,48 @@ atw_report         LUT4  CCU2C  FF   DPR16X4   EBR  TRELLIS_COMB  core_clk, 1, 2
 =================  ====  =====  ===  ========  ===  ============  ===============  ===============
 
 The telemetry benches passed 29 of 29 cases on 705397e and pass 30 of 30 on
-bf18e68, with the report case rate (320 back-to-back requests of eight ports,
+4565fa1, with the report case rate (320 back-to-back requests of eight ports,
 7,144 words in 1,786 cycles, 4.00 words per cycle, every report held L/4
 cycles). The planted fault of tests/cases/tel/report_faults.txt, a builder
 that holds each report one cycle longer, fails that case at 3.39 words per
 cycle. In the stage case burst, 3 copies found no slot against 47 on
 705397e.
 
-4 Not Checked
+4 Top-Level Cases and Synthesis
+-------------------------------
+
+``scripts/sim/run_suite.py --suite short --only
+'tel_|meet_digest_drop|meet_postcard_period|smoke' --jobs 3`` passed 19 of 20
+(the 18 cases and two self-tests) on 4565fa1. meet_digest_drop fails with
+DIGEST_DROP 0 against at least 1. Its 64-byte layer 2 copies at sink ports
+carry two 16-word reports each, for which the bound of section 13.3 asks five
+slots, but in the run no copy found its four slots busy. The excess reports
+were dropped at the ordered buffer (4,092 received, 3,172 gaps in the
+numbering), so the case's meetings of DIGEST_DROP had no increment to meet.
+
+``make synth`` (TMPDIR=/tmp) passed on 4565fa1, with its reset and crossing
+checks. The whole image is compared below with the synthesis of 9baa5a7,
+whose RTL differs from 705397e only in comments. The LUT4 equivalents count a
+DPR16X4 as two LUT4, though it packs into six TRELLIS_COMB.
+
+.. code-block:: text
+
+   utilization: 65589 LUT4 equivalents (78.4 % of 83640, plan 51900)
+   utilization: 56791 flip-flops
+   utilization: 199 EBR (95.7 % of 208, plan 184)
+
+==================  ===================  ===========  ===
+Synthesis           LUT4 equivalents     Flip-flops   EBR
+==================  ===================  ===========  ===
+9baa5a7, before     63,136               54,598       207
+4565fa1, after      65,589               56,791       199
+==================  ===================  ===========  ===
+
+5 Not Checked
 -------------
 
-The whole device was not placed or routed, so the cost of about 4,600 more
-TRELLIS_COMB at about 86 % fill and the core_clk paths of the whole design
-are not known. Hold was not examined. The top-level case meet_digest_drop
-fails on bf18e68's parent a030e66 (DIGEST_DROP 0, expected at least 1): its
-traffic of layer 2 copies with a postcard each now drops at the ordered
-buffer (3,172 gaps in 4,092 reports) instead of at the slots. The other 19
-cases of the short telemetry set passed on a030e66. The bound of section
-13.3 was derived, not measured.
+The whole device was not placed or routed, so the cost of about 4,700 more
+TRELLIS_COMB at the image's fill and the core_clk paths of the whole design
+are not known. Hold was not examined. The bound of section 13.3 was derived,
+not measured, and no top-level case yet drives the flood or the sustained
+overload of new flows.

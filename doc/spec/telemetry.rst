@@ -960,11 +960,11 @@ runs gave the TRELLIS_COMB count.
 Unit                            LUT4    CCU2C  FF      DPR16X4   EBR  TRELLIS_COMB
 ==============================  ======  =====  ======  ========  ===  ============
 atw_tel_capture, one EBR        1,258   144    761     73        1
-atw_tel_capture, four lanes     1,417   144    993     137       0
+atw_tel_capture, four lanes     1,416   144    993     137       0
 atw_tel_stage own, one EBR      723     28     2,787   52        0
 atw_tel_stage own, four lanes   1,018   31     2,892   52        0
 Flattened stage, one EBR        11,211  1,146  9,446   642       17   18,621
-Flattened stage, four lanes     12,725  1,149  11,407  1,154     9    23,217
+Flattened stage, four lanes     12,839  1,149  11,407  1,154     9    23,331
 ==============================  ======  =====  ======  ========  ===  ============
 
 A DPR16X4 takes six TRELLIS_COMB, so the lanes cost the image about 3,070
@@ -1143,9 +1143,11 @@ Registering the losses of a cycle before drop_count sums them (a030e66) gave
 129.2, 135.8 and 132.1 MHz on seeds 1 to 3, with the worst paths still from
 tel_rec_valid through six levels into the slot flags. The registered zero test
 of the postcard count, sample_nonzero, takes the 16-bit compare off the
-postcard decision of a record and gives 142.1, 140.3 and 146.5 MHz, with the
-worst paths within the slot and walk logic of one unit and 4.6 to 5.3 ns of
-their 6.8 to 7.1 ns in routing.
+postcard decision of a record and gives 139.9, 144.1 and 144.6 MHz, with 5.0
+to 5.5 ns of the 6.9 to 7.2 ns of each worst path in routing. Seed 1's runs
+from read_high through the content end RAM and the lane tests into
+read_kept, seed 2's through the walk of one unit into the tag test and seed
+3's from wptr into the ring full test.
 
 13.4 Digest Event and Verdict
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -47,8 +47,8 @@ module tb_export_reset;
     reg  [31:0] rq_word2 = 0;
     wire [2:0]  rd_port;
     wire        rd_slot;
-    wire [4:0]  rd_word;
-    reg  [31:0] rd_data  = 0;
+    wire [2:0]  rd_row;
+    reg  [127:0] rd_data = 0;
     wire        rq_done;
     wire [2:0]  rq_done_port;
     wire        rq_done_slot;
@@ -67,7 +67,7 @@ module tb_export_reset;
         .bridge_clk(bridge_clk), .por_bridge(por_bridge), .rst_bridge(rst_bridge),
         .rq_valid(rq_valid), .rq_ready(rq_ready), .rq_port(rq_port), .rq_slot(rq_slot),
         .rq_type(2'd1), .rq_words(rq_words), .rq_word2(rq_word2),
-        .rd_port(rd_port), .rd_slot(rd_slot), .rd_word(rd_word), .rd_data(rd_data),
+        .rd_port(rd_port), .rd_slot(rd_slot), .rd_row(rd_row), .rd_data(rd_data),
         .rq_done(rq_done), .rq_done_port(rq_done_port), .rq_done_slot(rq_done_slot),
         .rpt_valid(rpt_valid), .rpt_data(rpt_data), .rpt_first(rpt_first),
         .rpt_last(rpt_last), .rpt_ready(rpt_ready), .rpt_closed(rpt_closed),
@@ -132,7 +132,7 @@ module tb_export_reset;
     //  Requests and staging slots, core_clk
     // =========================================================================
     // Request n is numbered n by the builder, so its slot words carry n.
-    // Words 3 on are read three edges after rd_word, as from a capture unit.
+    // A row of four words is read three edges after rd_row, as from a capture unit.
     localparam SLOTS = 16;
 
     reg        requests_on = 0;
@@ -149,11 +149,14 @@ module tb_export_reset;
         body_word = (index == 2) ? {16'hB0D7, number[15:0]} : {number[15:0], index[15:0]};
     endfunction
 
-    reg [31:0] read_first;
-    reg [31:0] read_second;
+    reg [127:0] read_first;
+    reg [127:0] read_second;
 
     always @(posedge core_clk) begin
-        read_first  <= body_word(slot_number[{rd_port, rd_slot}], rd_word);
+        read_first  <= {body_word(slot_number[{rd_port, rd_slot}], {rd_row, 2'd3}),
+                        body_word(slot_number[{rd_port, rd_slot}], {rd_row, 2'd2}),
+                        body_word(slot_number[{rd_port, rd_slot}], {rd_row, 2'd1}),
+                        body_word(slot_number[{rd_port, rd_slot}], {rd_row, 2'd0})};
         read_second <= read_first;
         rd_data     <= read_second;
     end

@@ -232,20 +232,29 @@ Each entry gives the reason. Numbers refer to this list only.
    within 0.698 to 0.775 ns, and both run in `make pnr` (DR-27). The seeds of run 22
    routed without them missed the bound again. A count path past its bound
    leaves every hop record 2 ns off per 2 ns step of the grid.
-4. **Four staging slots give margin, not a bound.** The wait for the report
-   builder has no hard bound (telemetry chapter, section 13.3). tel_rate_8k
-   counted DIGEST_DROP 1 on 1bf812d, 0 on 66c7a20 and 7f311fb, and 1 again
-   on 347bb26, whose slot take a cycle after a registered pick (a44754a)
-   let a postcard request of an older copy miss its turn while the walker
-   wrote for another slot. Since a869954 the pick is retried in every cycle
-   for up to seven cycles after the descriptor while every slot is busy,
-   and requests wait only for writes to their own slot. tel_rate_8k counts
-   DIGEST_DROP 0 on 82f43cf (301.8 MB/s over the best 1 ms, 24,460 reports,
-   no gap). A sampled copy that finds no slot loses its postcard, counted in
-   DIGEST_DROP without a gap in the numbering. A record can wait in the
-   capture unit's record store up to 16 cycles a word while the walker
-   writes, which delays the slot's request and release; the slot hold table
-   does not include this wait.
+4. **The wait for the report builder is bounded, but four staging slots
+   do not cover every traffic.** Since 422365a the builder takes four words
+   per core cycle from 128-bit staging rows and the request register visits
+   the ports in turn, so a request waits at most 8 C_max - 1 cycles, with
+   C_max the longest report in rows (telemetry chapter, section 13.3). By
+   that bound four slots hold 64-byte copies at a transit port with one
+   16-word report, or one 24-word report with no margin. Five are needed
+   for 32-word reports, a postcard on every copy and most copies at sink
+   ports, and with 24-word reports and a postcard on every copy the builder
+   falls behind until the ordered buffer fills (about 16 slots would be
+   needed). The bound is derived, not measured. A copy that finds no slot
+   still loses its event and postcard, counted in DIGEST_DROP without a gap
+   in the numbering, which the requirements do not allow. On 422365a the
+   eight-port flood (tel_flood_all_ports, all 87 digest reports and 8
+   postcards) and the line-rate overload of new 64-byte IPv4 flows
+   (tel_overload_new_flows, reports lost only at the ordered buffer, gaps
+   equal to REPORT_DROP, DIGEST_DROP 0) pass. meet_digest_drop, whose
+   counter meeting needs DIGEST_DROP increments, fails because its traffic
+   now loses reports only at the ordered buffer, and it is listed in
+   `tests/known_failures.txt`. A record can still wait in the capture
+   unit's record store up to 16 cycles a word while the walker writes,
+   which the bound does not include. The staging RAM moved from one EBR per
+   capture unit into distributed RAM, about 4,700 more TRELLIS_COMB.
 5. **I/O margins rest on assumed clock trees.** The Budgets chapter
    (section 12) gives every external interface its budget with the Trellis
    speed-8 pad and IOLOGIC figures and marks the assumed ones (the PHY's
@@ -588,42 +597,3 @@ Each entry gives the reason. Numbers refer to this list only.
     1,623 LUT4 since the release run, on a device already at 86 % of its
     TRELLIS_COMB. The full-rate suite and the netlist smoke test were not run
     on either change.
-23. **A quantum below the frame length delays the scheduler's decision past
-    the lead.** The scheduler adds one quantum per class visit, so a head
-    frame of L bytes behind a quantum Q needs about 3 L / Q visits before its
-    descriptor, and LEAD is fixed at 70 tx cycles for the default quanta
-    (Egress Path chapter, section 3.2). DRR_QUANTUM0 to 2 have no lower
-    limit in the Register Map. The short case drr_small_quantum puts the
-    untagged frames of port 0 in class 2 with DRR_QUANTUM2 at 1 byte and
-    sends 1,518-byte frames one at a time into idle transit port 3. On the
-    RTL of 705397e every such descriptor comes 4,545 core cycles after
-    eg_req, the frame starts 5,708 tx cycles after its grant, 59.2 us after
-    its first byte arrived, and its pushed record reads 14,147 ns, about
-    45 us short. With DRR_QUANTUM2 then written to 0, one more frame leaves
-    59.3 us after it arrived and the next never does.
-    drr_small_quantum_sink loads sink port 1 in classes 0 to 2
-    under quanta of 64, 100 and 1 bytes, where a late start is corrected
-    only up to the 255 tx cycles that start_late counts, and three postcards
-    read 9.5 to 12.6 us short of their pins. Its second part checks the
-    class shares at quanta of 256, 512 and 768 bytes against the ratio of
-    the quanta, which the RTL meets (bytes 6,200, 12,400 and 19,501, 24.2 to
-    25.4 rounds each, over 336 us with all three classes backlogged). Both
-    cases are listed in `tests/known_failures.txt`.
-24. **Copies lose their reports at the capture unit's staging slots.** A
-    copy holds one of its unit's four staging slots until the report builder
-    has read its reports, and the builder takes one word per core cycle for
-    all eight ports, so a copy that finds no slot loses its digest event and
-    its postcard, counted in DIGEST_DROP and with no gap in the numbering
-    (known issue 4). The requirements allow whole reports to be lost only at
-    the ordered buffer, counted and with a gap. The short case
-    tel_flood_all_ports starts from empty tables with one IPv4 broadcast of
-    its own flow on every port, so every egress port sends seven new flows
-    back to back, and adds 31 unicast frames of new flows. On the RTL of
-    705397e 15 of its 87 digest reports are missing, DIGEST_DROP reads 15
-    and the numbering has no gap, where all 87 digest reports and the 8
-    postcards (about 6 KB) fit the ordered buffer many times over.
-    tel_overload_new_flows sends every port at line rate with every 64-byte
-    frame a new flow, about 760 MB/s of digest reports against the bridge's
-    400 MB/s, and 2,263 of its 4,856 copies lose their events at the slots
-    while REPORT_DROP stays 0. Both cases are listed in
-    `tests/known_failures.txt`.

@@ -45,7 +45,7 @@ core_clk            1      in    Parser, result queue, outputs
 por_core            1      in    Clears the aged-event follower only
 rst_core            1      in    Core domain reset
 pkt_clk             1      in    Forwarding table
-por_pkt             1      in    Clears the aged-event count only
+por_pkt             1      in    Asynchronous reset of every pkt_clk register
 rst_pkt             1      in    pkt domain reset, starts a table clear
 ing_valid ...       \-     in    Ingress bus tap. ing_stamp is not used
 lk_valid            1      out   Result for the oldest frame without one
@@ -307,10 +307,19 @@ After rst_pkt is released the table writes every way of every set invalid,
 one set per cycle, for 1,024 pkt_clk cycles (16.4 us at 62.5 MHz). Requests
 that arrive during the clear are answered as not ready, in order. Frames
 seen while pkt_clk is in reset get no request, and frames whose requests or
-results were in a FIFO when the reset started lose them. All of these get a
+results were in a FIFO when the flush reached it lose them. All of these get a
 result with lk_notready set and lk_dest zero (section 5). The aged-event
 count is cleared only by por_pkt, so a table clear never produces
 ev_fdb_aged.
+
+Every pkt_clk register of the unit takes por_pkt as its asynchronous reset.
+rst_pkt and rst_core reach the table through two-flop copies in pkt_clk and
+clear it synchronously, two or three pkt_clk cycles after their assertion,
+because the aging sweep and the aged-event count run through both resets and
+take the pipeline's flags, which must not clear at an arbitrary phase of
+pkt_clk. The copy of rst_pkt flushes the pkt_clk sides of both FIFOs, the
+pipeline and the sweep timer and starts the clear. An operation in the
+pipeline at that point is dropped, and a sweep dropped with it is not counted.
 
 5 Result Ordering
 ~~~~~~~~~~~~~~~~~
@@ -318,9 +327,12 @@ ev_fdb_aged.
 Two cycles after the first word of a frame, the parser pushes a request and
 the core side pushes one entry into a 64-entry pending queue. The entry holds
 the ingress port, the class, the group bit of the destination, whether the
-request FIFO accepted the request, and a 2-bit epoch. The epoch steps on
-every assertion of rst_pkt seen in core_clk, which is also when both FIFOs are
-flushed.
+request FIFO accepted the request, and a 2-bit epoch. The epoch steps once in
+every flush of the pkt_clk side, in the first core cycle in which both FIFOs
+show it on their core_clk sides (Clock and Reset Plan, Clock Crossings). By
+then the result FIFO has delivered its last result from before the flush and
+shows no other until the pkt_clk side restarts, and the request FIFO refuses
+every request until then.
 
 The oldest entry is released as soon as it can be decided:
 
@@ -328,14 +340,15 @@ The oldest entry is released as soon as it can be decided:
 * otherwise, when its result leaves the result FIFO.
 
 A rst_core empties the parser, the queue and both FIFOs, and a synchronized
-copy of it empties the pkt_clk pipeline, so that no result of a request from
-before the reset is written after the FIFOs restart. Frames in progress at a
+copy of it empties the pkt_clk pipeline of requests, so that no result of a
+request from before the reset is written after the FIFOs restart. A sweep
+already issued goes on to its write, so that no set is skipped. Frames in progress at a
 core reset get no result, and their learns may or may not be made. The
 shared buffer counts these frames in ING_RESET (Shared Buffer chapter,
 section 9). The ingress arbiter is reset by the same signal. The request
-FIFO accepts again only when both of its sides have left reset, which takes
-a few cycles of each clock, and a frame in that time is answered as not
-ready. The table is kept through a core reset.
+FIFO accepts again 16 core cycles after rst_core is released, once its
+core_clk side has held its flush for 15 cycles, and a frame in that time is
+answered as not ready. The table is kept through a core reset.
 
 6 Clock Crossings
 ~~~~~~~~~~~~~~~~~
@@ -349,16 +362,16 @@ bounds.
 =================  ========  ========  ===========================  ================
 Signal             From      To        Structure                    Bound
 =================  ========  ========  ===========================  ================
-Lookup request,    core_clk  pkt_clk   atw_async_fifo, 16 x 132,    7.5 ns pointers,
-132 bits                               Gray pointers                12 ns data
-Lookup result,     pkt_clk   core_clk  atw_async_fifo, 16 x 8,      7.5 ns
-8 bits                                 Gray pointers
+Lookup request,    core_clk  pkt_clk   atw_flush_fifo, 16 x 132,    7.5 ns pointers
+132 bits                               Gray pointers, flush levels  and levels, 12 ns
+                                                                    data
+Lookup result,     pkt_clk   core_clk  atw_flush_fifo, 16 x 8,      7.5 ns
+8 bits                                 Gray pointers, flush levels
 cfg_fdb_age        core_clk  pkt_clk   atw_sync_bits, quasi-static  12 ns
 Aged count,        pkt_clk   core_clk  atw_sync_bits, Gray code     7.5 ns
 8 bits                                 stepping once per pkt_clk
-rst_core           core_clk  pkt_clk   atw_reset_sync, pipeline     12 ns
+rst_core           core_clk  pkt_clk   atw_sync_bits, pipeline      12 ns
                                        flush only
-rst_pkt            pkt_clk   core_clk  atw_reset_sync, epoch step   7.5 ns
 =================  ========  ========  ===========================  ================
 
 The bound of a Gray path is one period of the faster side, so that a sample
@@ -439,18 +452,22 @@ pktreset    765     rst_pkt for 40 and for 3 pkt_clk cycles in traffic,
                     not-ready window, empty table afterwards
 corereset   161     rst_core for 64 and for 4 core cycles in traffic, frames
                     from the first cycle after release, table kept
+resetphase  3,034   Eight rst_pkt and eight rst_core pulses in traffic with
+                    cfg_fdb_age = 1, each asserted 0 to 8.4 ns after a core
+                    edge, in steps of 1.2 ns
 ==========  ======  ==========================================================
 
-Frames whose request may meet a reset have an unknown destination and a
-group source, and either outcome is accepted for them. Frames between the
-reset and the end of the clear must be not ready. The testbench also asserts
-the timing assumptions of the design in every case: a sweep never shares
-stages 1 to 3 with another operation and never follows an unwritten learn,
-the source operation is directly behind its destination operation, the aged
-count steps one Gray bit at a time, a key never reaches the flow hash while
-the previous one is still being folded, neither FIFO nor the pending queue
-refuses an entry, and no output is unknown once rst_core is released. Each check listed below was seen to fail once on a
-modified copy of the RTL. The pending-queue check was not tried this way.
+Frames whose request may meet a reset have an unknown destination and a group
+source, and either outcome is accepted for them. Frames between the reset and
+the end of the clear must be not ready. The testbench also asserts the timing
+assumptions of the design in every case: a sweep never shares stages 1 to 3
+with another operation and never follows an unwritten learn, the source
+operation is directly behind its destination operation, the aged count steps
+one Gray bit at a time, a key never reaches the flow hash while the previous
+one is still being folded, neither FIFO outside a flush nor the pending queue
+refuses an entry, and no output is unknown once rst_core is released. Each
+check listed below was seen to fail once on a modified copy of the RTL. The
+pending-queue check was not tried this way.
 
 ================================  ===========================  ==========
 Modification                      Check that failed            Case

@@ -105,20 +105,27 @@ module atw_lookup (
     wire [REQ_WIDTH-1:0] pkt_req_data;
     wire                 pkt_req_pop;
 
+    wire req_far;
+    wire pkt_reset;
+
     /* verilator lint_off PINCONNECTEMPTY */
-    atw_async_fifo #(.WIDTH(REQ_WIDTH), .ABITS(4)) u_req_fifo (
+    atw_flush_fifo #(.WIDTH(REQ_WIDTH), .ABITS(4)) u_req_fifo (
         .wr_clk   (core_clk),
         .wr_rst   (rst_core),
+        .wr_flush (1'b0),
         .wr_en    (req_valid),
         .wr_data  ({req_port, req_learn, req_vid, req_da, req_sa,
                     req_da_set, req_sa_set}),
         .wr_ready (req_ready),
         .wr_used  (),
+        .wr_far   (req_far),
         .rd_clk   (pkt_clk),
-        .rd_rst   (rst_pkt),
+        .rd_rst   (por_pkt),
+        .rd_flush (pkt_reset),
         .rd_en    (pkt_req_pop),
         .rd_data  (pkt_req_data),
-        .rd_valid (pkt_req_valid)
+        .rd_valid (pkt_req_valid),
+        .rd_far   ()
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
@@ -134,29 +141,37 @@ module atw_lookup (
     wire [7:0]  pkt_aged_gray;
 
     atw_sync_bits #(.WIDTH(20)) u_age_sync (
-        .clk(pkt_clk), .rst(rst_pkt), .d(cfg_fdb_age), .q(pkt_fdb_age)
+        .clk(pkt_clk), .rst(por_pkt), .d(cfg_fdb_age), .q(pkt_fdb_age)
     );
 
-    // A core reset empties the pipeline too, so that no result of a request
-    // from before the reset is written after the FIFOs restart.
-    atw_reset_sync u_core_rst_pkt (
-        .clk(pkt_clk), .rst_in(rst_core), .rst_out(core_rst_pkt)
+    // Both resets act on the table through two flops, so that they assert
+    // in step with pkt_clk. The aging sweep and the aged count run through
+    // them and take the pipeline flags, which must never clear at an
+    // arbitrary phase. A core reset empties the pipeline too, so that no
+    // result of a request from before the reset is written after the FIFOs
+    // restart.
+    atw_sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) u_pkt_reset (
+        .clk(pkt_clk), .rst(por_pkt), .d(rst_pkt), .q(pkt_reset)
+    );
+
+    atw_sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) u_core_rst_pkt (
+        .clk(pkt_clk), .rst(por_pkt), .d(rst_core), .q(core_rst_pkt)
     );
 
     atw_lookup_table #(.REQ_WIDTH(REQ_WIDTH)) u_table (
-        .clk       (pkt_clk),
-        .rst       (rst_pkt),
-        .pipe_rst  (rst_pkt | core_rst_pkt),
-        .por       (por_pkt),
-        .fdb_age   (pkt_fdb_age),
-        .req_valid (pkt_req_valid),
-        .req_data  (pkt_req_data),
-        .req_pop   (pkt_req_pop),
-        .res_ready (pkt_res_ready),
-        .res_used  (pkt_res_used),
-        .res_push  (pkt_res_push),
-        .res_data  (pkt_res_data),
-        .aged_gray (pkt_aged_gray)
+        .clk        (pkt_clk),
+        .por        (por_pkt),
+        .rst        (pkt_reset),
+        .pipe_flush (pkt_reset | core_rst_pkt),
+        .fdb_age    (pkt_fdb_age),
+        .req_valid  (pkt_req_valid),
+        .req_data   (pkt_req_data),
+        .req_pop    (pkt_req_pop),
+        .res_ready  (pkt_res_ready),
+        .res_used   (pkt_res_used),
+        .res_push   (pkt_res_push),
+        .res_data   (pkt_res_data),
+        .aged_gray  (pkt_aged_gray)
     );
 
     // ---------------------------------------------------------------------
@@ -165,42 +180,49 @@ module atw_lookup (
     wire       res_valid;
     wire [7:0] res_data;
     wire       res_pop;
+    wire       res_far;
 
-    atw_async_fifo #(.WIDTH(8), .ABITS(4)) u_res_fifo (
+    /* verilator lint_off PINCONNECTEMPTY */
+    atw_flush_fifo #(.WIDTH(8), .ABITS(4)) u_res_fifo (
         .wr_clk   (pkt_clk),
-        .wr_rst   (rst_pkt),
+        .wr_rst   (por_pkt),
+        .wr_flush (pkt_reset),
         .wr_en    (pkt_res_push),
         .wr_data  (pkt_res_data),
         .wr_ready (pkt_res_ready),
         .wr_used  (pkt_res_used),
+        .wr_far   (),
         .rd_clk   (core_clk),
         .rd_rst   (rst_core),
+        .rd_flush (1'b0),
         .rd_en    (res_pop),
         .rd_data  (res_data),
-        .rd_valid (res_valid)
+        .rd_valid (res_valid),
+        .rd_far   (res_far)
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     // ---------------------------------------------------------------------
     //  Lost-request epoch
     // ---------------------------------------------------------------------
-    // Every pkt_clk reset flushes both FIFOs. The epoch steps at each one, so
-    // a frame whose request was sent in an older epoch is answered as not
-    // ready instead of waiting for a result that will never come.
-    wire      pkt_rst_core;
-    reg       pkt_rst_seen;
+    // Every pkt_clk reset flushes both FIFOs, which hold their core_clk
+    // sides empty until the pkt_clk side is out of it. The epoch steps once
+    // both far levels are high, so that a frame whose request was sent in
+    // an older epoch is answered as not ready instead of waiting for a
+    // result that will never come. By then the result FIFO has shown its
+    // last result from before the reset, and the request FIFO refuses
+    // requests until the pkt_clk side restarts.
+    wire      pkt_flushed = req_far && res_far;
+    reg       flush_seen;
     reg [1:0] epoch;
-
-    atw_reset_sync u_pkt_rst_core (
-        .clk(core_clk), .rst_in(rst_pkt), .rst_out(pkt_rst_core)
-    );
 
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
-            pkt_rst_seen <= 1'b0;
-            epoch        <= 2'd0;
+            flush_seen <= 1'b0;
+            epoch      <= 2'd0;
         end else begin
-            pkt_rst_seen <= pkt_rst_core;
-            if (pkt_rst_core && !pkt_rst_seen)
+            flush_seen <= pkt_flushed;
+            if (pkt_flushed && !flush_seen)
                 epoch <= epoch + 2'd1;
         end
     end

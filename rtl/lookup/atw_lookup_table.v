@@ -5,9 +5,9 @@ module atw_lookup_table #(
     parameter REQ_WIDTH = 132
 ) (
     input  wire                 clk,
-    input  wire                 rst,
-    input  wire                 pipe_rst,
     input  wire                 por,
+    input  wire                 rst,
+    input  wire                 pipe_flush,
 
     input  wire [19:0]          fdb_age,
 
@@ -46,8 +46,11 @@ module atw_lookup_table #(
     reg       clearing;
     reg [9:0] clear_set;
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge por) begin
+        if (por) begin
+            clearing  <= 1'b1;
+            clear_set <= 10'd0;
+        end else if (rst) begin
             clearing  <= 1'b1;
             clear_set <= 10'd0;
         end else if (clearing) begin
@@ -70,8 +73,12 @@ module atw_lookup_table #(
     wire [25:0] age_next = age_count + 26'd1;
     wire        age_due  = age_next >= {fdb_age, 6'd0};
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge por) begin
+        if (por) begin
+            age_count     <= 26'd0;
+            sweep_pending <= 1'b0;
+            sweep_set     <= 10'd0;
+        end else if (rst) begin
             age_count     <= 26'd0;
             sweep_pending <= 1'b0;
             sweep_set     <= 10'd0;
@@ -115,8 +122,8 @@ module atw_lookup_table #(
     wire res_room   = res_ready && res_used <= 5'd11;
 
     wire issue_da = ready && req_valid && !sweep_pending && !sa_turn &&
-                    !sweep_busy && res_room;
-    assign issue_sweep = ready && sweep_pending && !sa_turn && !pipe_busy;
+                    !sweep_busy && res_room && !pipe_flush;
+    assign issue_sweep = ready && sweep_pending && !sa_turn && !pipe_busy && !pipe_flush;
 
     wire refuse = !ready && req_valid && res_ready;
     assign req_pop = issue_da || refuse;
@@ -129,16 +136,21 @@ module atw_lookup_table #(
     wire [2:0]  issue_port  = sa_turn ? held_port : req_port;
     wire        issue_learn = held_learn;
 
-    always @(posedge clk or posedge pipe_rst) begin
-        if (pipe_rst) begin
-            sa_turn     <= 1'b0;
+    always @(posedge clk or posedge por) begin
+        if (por)
+            sa_turn <= 1'b0;
+        else
+            sa_turn <= issue_da;
+    end
+
+    always @(posedge clk or posedge por) begin
+        if (por) begin
             held_port   <= 3'd0;
             held_learn  <= 1'b0;
             held_vid    <= 12'd0;
             held_sa     <= 48'd0;
             held_sa_set <= 10'd0;
         end else begin
-            sa_turn <= issue_da;
             if (issue_da) begin
                 held_port   <= req_port;
                 held_learn  <= req_learn;
@@ -166,7 +178,7 @@ module atw_lookup_table #(
             ) u_ram (
                 .wr_clk(clk), .wr_en(wr_en[way]), .wr_addr(wr_addr),
                 .wr_data(wr_entry[way*ENTRY +: ENTRY]),
-                .rd_clk(clk), .rd_rst(rst), .rd_en(1'b1), .rd_addr(issue_set),
+                .rd_clk(clk), .rd_rst(por), .rd_en(1'b1), .rd_addr(issue_set),
                 .rd_data(rd_entry[way])
             );
         end
@@ -195,11 +207,20 @@ module atw_lookup_table #(
 
     integer i, j, k, n;
 
-    always @(posedge clk or posedge pipe_rst) begin
-        if (pipe_rst) begin
+    // A core reset flushes the requests alone. A sweep already issued goes
+    // on to its write, so that no set is skipped.
+    always @(posedge clk or posedge por) begin
+        if (por) begin
             r1_valid <= 1'b0;
             r2_valid <= 1'b0;
             r3_valid <= 1'b0;
+            r4_way   <= 4'd0;
+            r5_way   <= 4'd0;
+            r6_way   <= 4'd0;
+        end else if (pipe_flush) begin
+            r1_valid <= 1'b0;
+            r2_valid <= r1_valid && r1_kind == OP_SWEEP && !rst;
+            r3_valid <= r2_valid && r2_kind == OP_SWEEP && !rst;
             r4_way   <= 4'd0;
             r5_way   <= 4'd0;
             r6_way   <= 4'd0;
@@ -213,8 +234,8 @@ module atw_lookup_table #(
         end
     end
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk or posedge por) begin
+        if (por) begin
             r1_kind        <= 2'd0;
             r1_set         <= 10'd0;
             r1_key         <= 60'd0;
@@ -392,8 +413,8 @@ module atw_lookup_table #(
     reg       da_found;
     reg [2:0] da_port;
 
-    always @(posedge clk or posedge pipe_rst) begin
-        if (pipe_rst) begin
+    always @(posedge clk or posedge por) begin
+        if (por) begin
             da_found <= 1'b0;
             da_port  <= 3'd0;
         end else if (is_da) begin

@@ -463,12 +463,66 @@ def case_core_reset():
     return case
 
 
+def case_reset_phase():
+    # Each reset is asserted at another fraction of a core cycle, with a
+    # sweep falling due every 64 pkt_clk cycles, so that resets meet the
+    # pipeline, the sweep and both FIFOs at many phases of both clocks.
+    case = Case("resetphase", 11)
+    rng = case.rng
+    case.configure(age=1)
+    stations = [unicast(rng) for _ in range(8)]
+    payload = ipv4(rng, 17)
+
+    def traffic(port, da, sa, mode=0):
+        return case.frame(port, build(rng, da, sa, None, None, TYPE_IPV4,
+                                      payload, length=rng.choice([60, 64, 100])),
+                          gap=rng.choice([0, 1, 3]), mode=mode)
+
+    def learn_all():
+        for index, mac in enumerate(stations):
+            traffic(index, (1 << 48) - 1, mac)
+
+    learn_all()
+    for phase in range(8):
+        offset = phase * 12
+        for kind in ("pkt", "core"):
+            case.cycle = 0
+            while case.cycle < 80:
+                if case.cycle < 30:
+                    traffic(rng.randrange(8), rng.choice(stations),
+                            rng.choice(stations))
+                else:
+                    traffic(rng.randrange(8), unicast(rng), group(rng), mode=1)
+            if kind == "pkt":
+                length = rng.choice([3, 40])
+                case.commands.append("P %d %d" % (length, offset))
+                case.table.clear()
+                case.cycle = 0
+                ready_at = (length + CLEAR_PKT) * PKT_NS / CORE_NS
+                while case.cycle < ready_at + 80:
+                    mode = 2 if 4 <= case.cycle <= ready_at - 30 else 1
+                    traffic(rng.randrange(8), unicast(rng), group(rng), mode=mode)
+                learn_all()
+            else:
+                case.commands.append("J %d %d" % (rng.choice([4, 64]), offset))
+                case.cycle = 0
+                while case.cycle < 60:
+                    traffic(rng.randrange(8), unicast(rng), group(rng), mode=1)
+            for _ in range(30):
+                traffic(rng.randrange(8), rng.choice(stations),
+                        rng.choice(stations))
+    case.idle(200)
+    case.drain()
+    return case
+
+
 def main():
     directory = sys.argv[1] if len(sys.argv) > 1 else "."
     os.makedirs(directory, exist_ok=True)
     cases = [case_parse(), case_learn(), case_full_set("fullset", 3, 40),
              case_full_set("sameset", 7, 0), case_hazard(), case_aging(),
-             case_aging_load(), case_pkt_reset(), case_core_reset()]
+             case_aging_load(), case_pkt_reset(), case_core_reset(),
+             case_reset_phase()]
     for case in cases:
         case.write(directory)
         print("%-10s %4d frames" % (case.name, len(case.lookups)))

@@ -6,13 +6,13 @@ set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 build=${BUILD:-$root/build/lookup/sim}
-cases=${CASES:-"parse learn fullset sameset hazard aging agingload pktreset corereset"}
+cases=${CASES:-"parse learn fullset sameset hazard aging agingload pktreset corereset resetphase"}
 mkdir -p "$build"
 
 python3 "$here/gen_cases.py" "$root/tests/cases/lookup" > /dev/null
 
 iverilog -g2012 -o "$build/tb.vvp" -I "$root/rtl/lookup" -I "$root/rtl/common" \
-    "$root"/rtl/common/atw_async_fifo.v "$root"/rtl/common/atw_ram_sdp.v \
+    "$root"/rtl/common/atw_flush_fifo.v "$root"/rtl/common/atw_ram_sdp.v \
     "$root"/rtl/common/atw_reset_sync.v "$root"/rtl/common/atw_sync_bits.v \
     "$root"/rtl/lookup/atw_lookup_flow_hash.v \
     "$root"/rtl/lookup/atw_lookup_path_hash.v "$root"/rtl/lookup/atw_lookup_fdb_set.v \

@@ -295,7 +295,7 @@ module tb_atw_lookup;
             fail("flow hash still busy with the previous frame");
         if (dut.req_valid && dut.pending_full)
             fail("pending queue overflow");
-        if (dut.req_valid && dut.u_req_fifo.wr_used[4])
+        if (dut.req_valid && dut.u_req_fifo.wr_used[4] && !dut.u_req_fifo.w_clear)
             fail("request FIFO full");
     end
 
@@ -315,10 +315,10 @@ module tb_atw_lookup;
         if (dut.u_table.is_sweep &&
             |(dut.u_table.r4_way | dut.u_table.r5_way | dut.u_table.r6_way))
             fail("sweep behind a pending learn");
-        if (dut.u_table.is_sa != da_last && !dut.u_table.pipe_rst)
+        if (dut.u_table.is_sa != da_last && !dut.u_table.pipe_flush)
             fail("SA op not directly behind its DA op");
-        da_last = dut.u_table.is_da && !dut.u_table.pipe_rst;
-        if (dut.pkt_res_push && dut.u_res_fifo.wr_used[4])
+        da_last = dut.u_table.is_da && !dut.u_table.pipe_flush;
+        if (dut.pkt_res_push && dut.u_res_fifo.wr_used[4] && !dut.u_res_fifo.w_clear)
             fail("result FIFO full");
         if (((dut.pkt_aged_gray ^ gray_last) & ((dut.pkt_aged_gray ^ gray_last)
                                                - 8'd1)) != 8'd0)
@@ -336,9 +336,11 @@ module tb_atw_lookup;
     // ---------------------------------------------------------------------
     event   reset_go;
     integer reset_cycles;
+    integer reset_delay = 0;
 
     initial forever begin
         @(reset_go);
+        #(reset_delay * 0.1);
         rst_pkt = 1'b1;
         repeat (reset_cycles) @(posedge pkt_clk);
         #0.1 rst_pkt = 1'b0;
@@ -424,7 +426,26 @@ module tb_atw_lookup;
                 "R": begin
                     count = $fscanf(fd, "%d", arg0);
                     reset_cycles = arg0;
+                    reset_delay  = 0;
                     -> reset_go;
+                end
+                "P": begin
+                    // rst_pkt after arg1 tenths of a ns
+                    count = $fscanf(fd, "%d %d", arg0, arg1);
+                    reset_cycles = arg0;
+                    reset_delay  = arg1;
+                    -> reset_go;
+                end
+                "J": begin
+                    // rst_core after arg1 tenths of a ns, as K
+                    count = $fscanf(fd, "%d %d", arg0, arg1);
+                    idle_cycle;
+                    #(arg1 * 0.1);
+                    rst_core = 1'b1;
+                    lk_seen  = frames_sent;
+                    pr_seen  = frames_sent;
+                    repeat (arg0) @(posedge core_clk);
+                    #0.1 rst_core = 1'b0;
                 end
                 "K": begin
                     // Results of frames before a core reset may be lost

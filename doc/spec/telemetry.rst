@@ -1423,21 +1423,28 @@ set and a zero word of generation zero to every Bloom word, for 2,048 pkt_clk
 cycles (32.8 us at 62.5 MHz). Bank 0 is then active with no inserts counted.
 Until the clear has ended dg_ev_accept is low. Events that were in the event
 FIFO or the pipeline when rst_pkt was asserted are lost. Their tags are kept
-in core_clk, in a 32-entry queue that pairs tags with verdicts by order, and
-while the pkt_clk side is not ready, every tag still held gets a verdict with
-release, bin and flags zero. Every accepted event therefore still gets
+in core_clk, in a 32-entry queue that pairs tags with verdicts by order. From
+the first core cycle in which the verdict FIFO shows the flush of its pkt_clk
+side until the tables are ready again, every tag still held gets a verdict
+with release, bin and flags zero. The ready flag of the tables alone does not
+start the discards, because it can fall a cycle before a verdict from before
+the reset has crossed. Every accepted event therefore still gets
 exactly one verdict. A lost event counts in neither DIGEST_EVENTS nor
 DIGEST_DROP.
 
 A rst_core empties both FIFOs and the tag queue. Tokens already in the
 pipeline still update the tables, but a synchronized copy of rst_core clears
 their verdicts and counter pulses, so that no verdict of an event from before
-the reset reaches core_clk. The tables are kept.
+the reset reaches core_clk. An event taken from the event FIFO before its
+flush reaches the pkt_clk side, two or three pkt_clk cycles after the
+assertion, is such a token. The tables are kept.
 
 dg_ev_accept does not depend on dg_ev_valid. It is low while the event FIFO
 holds 27 of its 32 events or more by its registered fill count, while
-either side is in reset, during the clear and while 31 events
-are awaiting their verdicts. The tag queue flag is registered from a count of
+either side is in reset, from at most four core cycles after the assertion
+of rst_pkt, which the core_clk side sees through two flops, during the clear
+and while 31 events are awaiting their verdicts. An event accepted in those
+four cycles is lost with the flush and gets a discard verdict. The tag queue flag is registered from a count of
 30, so one more event can follow it and the count stops at 31. A simulation
 check reports a count above 31. The verdict FIFO has no backpressure. At most
 one entry is written per pkt_clk cycle, a verdict, an aged count or a
@@ -1456,9 +1463,9 @@ Gray pointer.
 ==========================  ========  ========  ========================  ====================
 Signal                      From      To        Structure                 Bound
 ==========================  ========  ========  ========================  ====================
-Digest events, 102 bits     core_clk  pkt_clk   atw_async_fifo, 32        7.5 ns pointers,
+Digest events, 102 bits     core_clk  pkt_clk   atw_flush_fifo, 32        7.5 ns pointers,
                                                 entries, Gray pointers    12 ns data
-Verdicts and counts,        pkt_clk   core_clk  atw_async_fifo, 16        7.5 ns
+Verdicts and counts,        pkt_clk   core_clk  atw_flush_fifo, 16        7.5 ns
 18 bits                                         entries, Gray pointers
 cfg_switch_id,              core_clk  pkt_clk   atw_sync_bits, 80 bits,   12 ns
 cfg_bloom_interval,                             quasi-static
@@ -1466,9 +1473,9 @@ cfg_flow_sweep
 rst_core                    core_clk  pkt_clk   atw_reset_sync, verdict   Asynchronous
                                                 clear                     assertion
 Tables ready                pkt_clk   core_clk  atw_sync_bits, cleared    Level, low for the
-                                                by rst_core or rst_pkt    2,048-cycle clear
-FIFO joint resets           either    both      Inside atw_async_fifo     Asynchronous
-                                                                          assertion
+                                                by rst_core               2,048-cycle clear
+FIFO flush levels           either    both      atw_sync_bits inside      7.5 ns, held 15
+                                                atw_flush_fifo            cycles
 ==========================  ========  ========  ========================  ====================
 
 atw_digest_top was synthesized alone by yosys (synth_ecp5 -nowidelut) from

@@ -78,13 +78,13 @@ module atw_digest_top (
     // and the fill compare stay off dg_ev_accept and the take. The FIFO is
     // 32 deep, so that the five writes the flag can lag still leave more
     // room than the 16 of a full test.
-    atw_async_fifo #(.WIDTH(102), .ABITS(5), .HIGH(27)) u_events (
-        .wr_clk(core_clk), .wr_rst(rst_core), .wr_en(take),
+    atw_flush_fifo #(.WIDTH(102), .ABITS(5), .HIGH(27)) u_events (
+        .wr_clk(core_clk), .wr_rst(rst_core), .wr_flush(1'b0), .wr_en(take),
         .wr_data({dg_ev_flow_hash, dg_ev_port, dg_ev_in_port, dg_ev_path_crc,
                   dg_ev_latency}),
-        .wr_ready(event_room), .wr_used(),
-        .rd_clk(pkt_clk), .rd_rst(rst_pkt), .rd_en(event_pop),
-        .rd_data(event_data), .rd_valid(event_valid)
+        .wr_ready(event_room), .wr_used(), .wr_far(),
+        .rd_clk(pkt_clk), .rd_rst(rst_pkt), .rd_flush(1'b0), .rd_en(event_pop),
+        .rd_data(event_data), .rd_valid(event_valid), .rd_far()
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
@@ -121,21 +121,41 @@ module atw_digest_top (
     wire [4:0]  result_used;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    wire        results_far;
+
     /* verilator lint_off PINCONNECTEMPTY */
-    atw_async_fifo #(.WIDTH(18), .ABITS(4)) u_results (
-        .wr_clk(pkt_clk), .wr_rst(rst_pkt), .wr_en(result_push),
-        .wr_data(result_in), .wr_ready(), .wr_used(result_used),
-        .rd_clk(core_clk), .rd_rst(rst_core), .rd_en(1'b1),
-        .rd_data(result), .rd_valid(result_valid)
+    atw_flush_fifo #(.WIDTH(18), .ABITS(4)) u_results (
+        .wr_clk(pkt_clk), .wr_rst(rst_pkt), .wr_flush(1'b0), .wr_en(result_push),
+        .wr_data(result_in), .wr_ready(), .wr_used(result_used), .wr_far(),
+        .rd_clk(core_clk), .rd_rst(rst_core), .rd_flush(1'b0), .rd_en(1'b1),
+        .rd_data(result), .rd_valid(result_valid), .rd_far(results_far)
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
     // tables cleared, seen in core_clk
-    /* verilator lint_off SYNCASYNCNET */
+    wire ready_sync;
+
     atw_sync_bits #(.WIDTH(1)) u_ready (
-        .clk(core_clk), .rst(rst_core || rst_pkt), .d(pkt_ready), .q(core_ready)
+        .clk(core_clk), .rst(rst_core), .d(pkt_ready), .q(ready_sync)
     );
-    /* verilator lint_on SYNCASYNCNET */
+
+    // The pkt_clk side counts as down from the moment the verdict FIFO shows
+    // its flush until the tables are ready again. The ready flag alone can
+    // fall a cycle before that, while a verdict from before the reset is
+    // still on its way, and a tag discarded then would pair the verdict
+    // with the next event.
+    reg pkt_down;
+
+    always @(posedge core_clk or posedge rst_core) begin
+        if (rst_core)
+            pkt_down <= 1'b1;
+        else if (results_far)
+            pkt_down <= 1'b1;
+        else if (ready_sync)
+            pkt_down <= 1'b0;
+    end
+
+    assign core_ready = ready_sync && !pkt_down;
 
     // =========================================================================
     //  Tags of the events in flight
@@ -152,7 +172,7 @@ module atw_digest_top (
     wire [5:0] tag_count = tag_write - tag_read;
 
     wire verdict = result_valid && result[17];
-    wire lost    = !core_ready && tag_count != 6'd0 && !result_valid;
+    wire lost    = pkt_down && tag_count != 6'd0 && !result_valid;
     wire deliver = verdict || lost;
 
     always @(posedge core_clk)

@@ -443,6 +443,26 @@ def case_pktreset(rng):
     return stim
 
 
+def case_resetphase(rng):
+    """pkt_clk resets in streams offered in every cycle, each asserted at
+    another fraction of a core cycle, so that the flush meets the event and
+    verdict FIFOs and the tag queue at many phases."""
+    stim = Stimulus("resetphase")
+    flows = random_flows(rng, 60)
+    for _ in range(100):
+        stim.flow_event(rng.choice(flows), rng.randrange(3), gap=3)
+    stim.op(OP_IDLE)
+    for phase in range(8):
+        stim.op(OP_PKT_RST, 40 + 7 * phase, rng.choice([3, 40]), phase * 12)
+        for _ in range(150):
+            stim.flow_event(rng.choice(flows), rng.randrange(3), gap=0, persist=False)
+        stim.flow_event(flows[0], 0, gap=0, persist=True)
+        for _ in range(100):
+            stim.flow_event(rng.choice(flows), rng.randrange(3), gap=rng.choice([0, 3]))
+        stim.op(OP_IDLE)
+    return stim
+
+
 def case_tagfull(rng):
     """Events offered in every cycle through the scrub that follows the
     insert rotation, when the events get every other pkt_clk slot and the
@@ -545,6 +565,7 @@ CASES = {
     "table16k": case_table16k,
     "noroom": case_noroom,
     "pktreset": case_pktreset,
+    "resetphase": case_resetphase,
     "tagfull": case_tagfull,
     "rotmeet": case_rotmeet,
     "rotboth": case_rotboth,

@@ -164,12 +164,14 @@ module tb_digest;
     reg        pkt_reset_go = 1'b0;
     integer    pkt_reset_length = 0;
     integer    pkt_reset_delay = 0;
+    integer    pkt_reset_phase = 0;
 
-    // Asserted at a core_clk edge, so asynchronous to pkt_clk, and released
-    // at a pkt_clk edge
+    // Asserted after a core_clk edge, by pkt_reset_phase tenths of a ns, so
+    // asynchronous to pkt_clk, and released at a pkt_clk edge
     initial begin
         forever begin
             @(posedge pkt_reset_go);
+            #(pkt_reset_phase * 0.1);
             rst_pkt = 1'b1;
             $fdisplay(log_file, "RP %0d 1", cycle);
             repeat (pkt_reset_length) @(posedge pkt_clk);
@@ -397,6 +399,7 @@ module tb_digest;
                 OP_PKT_RST: begin
                     pkt_reset_length <= arg_b[pc];
                     pkt_reset_delay <= arg_a[pc] + 1;
+                    pkt_reset_phase <= arg_c[pc];
                     pc <= pc + 1;
                 end
                 default: pc <= pc + 1;

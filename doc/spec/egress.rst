@@ -5,7 +5,7 @@ Egress Path
 ~~~~~~~~
 
 Each of the eight egress ports has a rewrite unit in core_clk, a TX FIFO of
-one EBR (``atw_async_fifo`` with a room flag) that crosses from core_clk to tx_clk, a TX MAC in
+one EBR (``atw_flush_fifo`` with a room flag) that crosses from core_clk to tx_clk, a TX MAC in
 tx_clk that sends
 one byte per cycle, and six ODDRX1F cells that drive the RGMII pins. The
 top module is ``atw_egress_path`` and one port is ``atw_egress_port``
@@ -710,6 +710,15 @@ core_clk reset are still seen. A descriptor on eg_desc_valid in the cycle in
 which rst_core is asserted is not taken, and the buffer counts it as
 discarded instead.
 
+Each side of the TX FIFO is cleared asynchronously by its own reset only, and
+the other side empties itself when it sees that side's flush level through
+two flops (Clock and Reset Plan, Clock Crossings). The tx_clk side takes
+por_tx as its asynchronous reset and is flushed by a two-flop copy of rst_tx,
+because the MAC's head registers run through rst_tx and take its read flags.
+The room flag that the rewrite unit registers therefore never falls at an
+arbitrary phase of core_clk. Words written in the two or three core cycles
+before a tx_clk reset is seen are flushed with the rest.
+
 8 Clock Crossings
 ~~~~~~~~~~~~~~~~~
 
@@ -719,9 +728,10 @@ the release timing run.
 =====================  =========  =========  =======================  ===================================
 Signal                 From       To         Structure                Bound
 =====================  =========  =========  =======================  ===================================
-TX FIFO entries        core_clk   tx_clk     atw_async_fifo, 10-bit   Gray pointer skew below 8 ns
+TX FIFO entries        core_clk   tx_clk     atw_flush_fifo, 10-bit   Gray pointer skew below 8 ns
                                              Gray pointers each way
-FIFO joint reset       both       both       Inside atw_async_fifo    Release in each clock
+FIFO flush levels      both       both       atw_sync_bits inside     Level held 15 cycles, below 8 ns
+                                             atw_flush_fifo
 Grant                  tx_clk     core_clk   atw_sync_pulse           Events at least 150 ns apart
 tx cycle count         tx_clk     core_clk   4-bit Gray count, two    Arrival 0.5 to 1.0 ns (section
                                              flops                    3.4), bit skew below 8 ns
@@ -812,6 +822,15 @@ tx_clk reset                A 640 ns reset in traffic
 tx_clk reset before         A 640 ns reset while the ports wait 40 cycles
 records                     for their first words, so that records are cut
 core_clk reset              A 640 ns reset in traffic
+tx_clk reset at four        The tx_clk reset case with 48 frames, the reset
+phases                      raised at each of four successive core cycles,
+                            so that it meets the TX FIFO's flush levels and
+                            the room flag at four phases of tx_clk
+core_clk reset at two       The same for rst_core at two core cycles. It is
+phases                      an expected failure: at the first of them one
+                            frame of port 0 is both sent and counted lost,
+                            and the run fails if the case passes or misses
+                            anything else
 Grant phase sweep           288 frames of 60 to 129 bytes with idle gaps on
                             locked clocks, for each tx_clk delay of 0, 0.5,
                             1.0, 1.5 and 1.95 ns, which stands for the

@@ -317,6 +317,12 @@ module atw_egress_port #(
     wire [127:0] rewrite_record;
     wire        rewrite_cut;
 
+    // The FIFO sees a tx_clk reset only through its flush level, several
+    // cycles after the rewrite unit, so the room flag is also taken away by
+    // the synchronized reset. No grant is then taken from the third core
+    // cycle of the reset on.
+    wire        fifo_room_in = fifo_room && !tx_held_sync;
+
     atw_tx_rewrite #(.PORT(PORT)) u_rewrite (
         .core_clk(core_clk), .rst_core(rst_core),
         .grant(core_grant), .grant_delay(grant_delay), .tx_held(tx_held_rw),
@@ -328,7 +334,7 @@ module atw_egress_port #(
         .cfg_switch_id(cfg_switch_id), .cfg_hop_limit(cfg_hop_limit),
         .cfg_sink(cfg_sink), .cfg_max_frame(cfg_max_frame),
         .cycle_count(cycle_count), .tod_low(tod_low), .tod_aligned(tod_aligned),
-        .fifo_write(fifo_write), .fifo_data(fifo_wdata), .fifo_room_in(fifo_room),
+        .fifo_write(fifo_write), .fifo_data(fifo_wdata), .fifo_room_in(fifo_room_in),
         .ev_rec_pushed(ev_rec_pushed), .ev_stack_stripped(ev_stack_stripped),
         .ev_skip_limit(ev_skip_limit), .ev_skip_size(ev_skip_size),
         .ev_parity_err(ev_parity_err),
@@ -422,16 +428,25 @@ module atw_egress_port #(
     wire        fifo_valid;
     wire        fifo_pop;
 
+    // The MAC's head registers run through rst_tx and take the FIFO's read
+    // flags, so the tx_clk side of the FIFO is flushed by a two-flop copy of
+    // rst_tx and cleared asynchronously by por_tx alone.
+    wire fifo_tx_flush;
+
+    atw_sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) u_fifo_tx_flush (
+        .clk(tx_clk), .rst(por_tx), .d(rst_tx), .q(fifo_tx_flush)
+    );
+
     // The FIFO and the MAC are kept as modules of their own, so that synthesis
     // maps their tx_clk logic for its own depth. Flattened into the port, it
     // was mapped as deep as the slowest core_clk logic beside it.
     /* verilator lint_off PINCONNECTEMPTY */
     (* keep_hierarchy *)
-    atw_async_fifo #(.WIDTH(36), .ABITS(9), .HIGH(506)) u_fifo (
-        .wr_clk(core_clk), .wr_rst(rst_core), .wr_en(fifo_write), .wr_data(fifo_wdata),
-        .wr_ready(fifo_room), .wr_used(),
-        .rd_clk(tx_clk), .rd_rst(rst_tx), .rd_en(fifo_pop),
-        .rd_data(fifo_rdata), .rd_valid(fifo_valid)
+    atw_flush_fifo #(.WIDTH(36), .ABITS(9), .HIGH(506)) u_fifo (
+        .wr_clk(core_clk), .wr_rst(rst_core), .wr_flush(1'b0), .wr_en(fifo_write),
+        .wr_data(fifo_wdata), .wr_ready(fifo_room), .wr_used(), .wr_far(),
+        .rd_clk(tx_clk), .rd_rst(por_tx), .rd_flush(fifo_tx_flush), .rd_en(fifo_pop),
+        .rd_data(fifo_rdata), .rd_valid(fifo_valid), .rd_far()
     );
     /* verilator lint_on PINCONNECTEMPTY */
 

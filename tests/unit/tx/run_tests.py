@@ -166,7 +166,7 @@ def compile_sim():
     os.makedirs(BUILD, exist_ok=True)
     binary = os.path.join(BUILD, "tb_egress.vvp")
     sources = [os.path.join(ROOT, "rtl", "common", name) for name in
-               ("atw_sync_bits.v", "atw_sync_pulse.v", "atw_reset_sync.v", "atw_async_fifo.v", "atw_skid.v")]
+               ("atw_sync_bits.v", "atw_sync_pulse.v", "atw_reset_sync.v", "atw_flush_fifo.v", "atw_skid.v")]
     rtl_tx = os.environ.get("ATW_TX_RTL", os.path.join(ROOT, "rtl", "tx"))
     sources += [os.path.join(rtl_tx, name) for name in
                 ("atw_tx_rewrite.v", "atw_tx_mac.v", "atw_rgmii_tx.v",
@@ -743,11 +743,60 @@ def case_count_delay_long(binary):
     return count_delay(binary, 6500, 6.0, expect_miss=BUDGET_MISS)
 
 
+def reset_phase_runs(binary, result, name, runs, seed):
+    # Each reset starts at another core cycle, so that it meets the TX FIFO's
+    # flush levels, the room flag and the MAC's head registers at other
+    # phases of tx_clk against core_clk. Every miss names its run.
+    counts = []
+    for index, (tx_at, core_at) in enumerate(runs):
+        rng = random.Random(seed + index)
+        cfg = Config(sink_mask=0xF0, hop_limit=3, tx_reset_at=tx_at, core_reset_at=core_at,
+                     gap_min=0, gap_max=3, end_cycle=9000)
+        frames = []
+        for port in range(8):
+            for number in range(6):
+                length = rng.choice([60, 300, 1000])
+                frames.append(Frame(port, make_frame(rng, length, shim=(1, 0, 1, 3) if number % 2 else None,
+                                                     records=1 if number % 2 else 0),
+                                    stamp=rng.randrange(100), release=0))
+        log = run_case(binary, "%s_%d" % (name, index), cfg, frames)
+        run = Result(name)
+        expected, timing, lost = compare_frames(run, cfg, frames, log, allow_loss=True)
+        if tx_at:
+            check_events(run, log, expected, frames, lost)
+        else:
+            check_accounting(run, log)
+        run.check(not log["A"], "assertion in the testbench: %s" % log["A"][:3])
+        check_timing(run, timing)
+        sent = sum(1 for r in log["R"] if not r["error"])
+        run.check(sent + sum(lost.values()) == len(frames), "sent %d + lost %d != %d"
+                  % (sent, sum(lost.values()), len(frames)))
+        label = "%s at %d" % ("rst_tx" if tx_at else "rst_core", tx_at or core_at)
+        result.failures += ["%s: %s" % (label, text) for text in run.failures]
+        counts.append("%s: lost %d" % (label, sum(lost.values())))
+    result.notes.append(", ".join(counts))
+    return result
+
+
+def case_tx_reset_phases(binary):
+    return reset_phase_runs(binary, Result("tx_clk reset at four phases"), "tx_phase",
+                            [(2000, 0), (2001, 0), (2002, 0), (2003, 0)], 20)
+
+
+def case_core_reset_phases(binary):
+    # At cycle 2000 one frame of port 0 is both sent and counted lost, on the
+    # RTL before the flush FIFO too, and the case stays a listed miss.
+    return reset_phase_runs(binary, Result("core_clk reset at two phases",
+                                           expect_miss="rst_core at 2000: "),
+                            "core_phase", [(0, 2000), (0, 2003)], 24)
+
+
 def main():
     binary = compile_sim()
     names = sys.argv[1:]
     cases = [case_rewrite, case_line_rate, case_word_gaps, case_tx_reset, case_tx_reset_early,
-             case_core_reset, case_grant_phase, case_count_delay_short, case_count_delay_long]
+             case_core_reset, case_tx_reset_phases, case_core_reset_phases, case_grant_phase, case_count_delay_short,
+             case_count_delay_long]
     if names:
         cases = [case for case in cases if case.__name__[5:] in names]
     results = [case(binary) for case in cases]

@@ -413,9 +413,11 @@ module tb_egress;
                 end
             end
 
-            // the FIFO must never hold more entries than its depth
+            // the FIFO must never hold more entries than its depth, which
+            // is counted while neither side is being flushed
             always @(posedge core_clk) begin
-                if (dut.g_port[g].u_port.u_fifo.wr_bin - dut.g_port[g].u_port.u_fifo.rd_bin > 10'd512)
+                if (!dut.g_port[g].u_port.u_fifo.w_clear && !dut.g_port[g].u_port.u_fifo.r_clear &&
+                    dut.g_port[g].u_port.u_fifo.wr_bin - dut.g_port[g].u_port.u_fifo.rd_bin > 10'd512)
                     $fwrite(log_fd, "A fifo_over %0d %0d\n", cycle_count, g);
             end
 

@@ -468,14 +468,14 @@ must match a row of ``flow/reset_keep.tsv``, either a fault that stands in
 the README known issues or a waiver with its reason, and a row that matches
 nothing or a finding that matches both kinds fails the check.
 
-On the netlist of 705397e the check finds 675 findings, 260 of them listed
-faults and 415 waived for the reasons in the table below.
+On the netlist of the present RTL the check finds 592 findings, 212 of them
+listed faults and 380 waived for the reasons in the table below.
 
 =================================================  ==========================================================
 Kept elements                                      Reason
 =================================================  ==========================================================
-Anything kept through por_core and the count       Asserted only at power-up and on a PLL A unlock, with
-resets                                             every other reset, and written again before it is read
+Anything kept through por_core, por_pkt and the    Asserted only at power-up and on a PLL A unlock, with
+count resets                                       every other reset, and written again before it is read
 Staging RAM and both bridge FIFOs at rst_hard      rst_hard clears the staging pointers, and rst_bridge,
                                                    which follows it, clears both FIFOs
 FIFO and queue storage, per-request and per-cell   The same reset clears the pointers, and each table
@@ -490,8 +490,6 @@ RX MAC pointers and header RAM at rst_core         No frame is admitted until wr
 Forwarding table, digest tables and free list      Cleared or rebuilt by their sweep after the reset
 Buffer prefetch queue and release stage at         Cleared by live and rel_live, two core cycles after
 rst_pkt                                            the same reset
-TX MAC head entries at rst_core                    Cleared by head_clear, through core_held, before the
-                                                   next frame
 Digest stage live flags at rst_core                One bit per event, and the core side discards the
                                                    verdicts either way
 rst_core release detectors                         They act on the release only
@@ -503,7 +501,20 @@ Clock Crossings
 Every crossing uses one of four structures: a dual-clock FIFO or RAM with
 Gray pointers, a toggle synchronizer for events (atw_sync_pulse), a two-flop
 synchronizer for levels and quasi-static values (atw_sync_bits), or an
-asynchronous reset released by atw_reset_sync. The bound is the routed delay
+asynchronous reset released by atw_reset_sync. The lookup request and result
+FIFOs, the digest event and verdict FIFOs and the TX FIFOs are atw_flush_fifo
+instances, in which no reset crosses. Each side is cleared asynchronously by
+its own reset only and flushed synchronously by an input of its own clock. A
+side in reset or flush raises a hold level that stays up for 15 of its cycles
+after the cause ends, and the other side sees it through atw_sync_bits,
+clears its pointer, refuses writes and masks its read flag while it is high.
+The two synchronizers of the far side can resolve a cycle apart, so a read
+taken from a pointer caught in its jump can be registered before the level is
+seen, and the mask hides it until the flush clears it. The level must
+therefore reach its first flop no later than one read cycle after the
+pointer that it covers, which the bound of its row gives. The other FIFOs are
+atw_async_fifo instances, whose two sides are cleared together by an
+asynchronous joint reset. The bound is the routed delay
 from the source register to the first synchronizer flop that each crossing
 must meet, or the rule that makes it safe, as its unit chapter states it.
 nextpnr applies no bound between clocks, but it prints a critical path report
@@ -562,12 +573,11 @@ Port disable                                core_clk        rx_clk          atw_
 por_core, rst_core                          core_clk        rx_clk          atw_reset_sync                    Asynchronous assertion
 rst_core to the MAC                         core_clk        rx_clk          Reset synchronizer, two flops     Level
 **Lookup**
-Lookup request, 132 bits                    core_clk        pkt_clk         atw_async_fifo, 16 x 132          Gray pointers 7.5 ns, RAM data 12 ns
-Lookup result, 8 bits                       pkt_clk         core_clk        atw_async_fifo, 16 x 8            7.5 ns
+Lookup request, 132 bits                    core_clk        pkt_clk         atw_flush_fifo, 16 x 132          Gray pointers 7.5 ns, RAM data 12 ns
+Lookup result, 8 bits                       pkt_clk         core_clk        atw_flush_fifo, 16 x 8            7.5 ns
 cfg_fdb_age                                 core_clk        pkt_clk         atw_sync_bits, quasi-static       12 ns
 Aged count, 8 bits                          pkt_clk         core_clk        atw_sync_bits, Gray code          7.5 ns
-rst_core                                    core_clk        pkt_clk         atw_reset_sync, pipeline flush    12 ns
-rst_pkt                                     pkt_clk         core_clk        atw_reset_sync, epoch step        7.5 ns
+rst_core                                    core_clk        pkt_clk         atw_sync_bits, pipeline flush     12 ns
 **Buffer**
 Allocated cells, 11 bits                    pkt_clk         core_clk        atw_async_fifo, 16 entries        Gray pointers, below 7.5 ns
 Release messages, 35 bits                   core_clk        pkt_clk         atw_async_fifo, 16 entries        Gray pointers, below 7.5 ns, RAM data
@@ -579,9 +589,9 @@ rst_core                                    core_clk        pkt_clk         atw_
 Link RAM, core copy                         pkt_clk         core_clk        Dual-clock EBR                    Read at least one queue crossing
                                                                                                               after it was written
 **Egress, per port**
-TX FIFO entries                             core_clk        tx_clk          atw_async_fifo, 10-bit Gray       Pointer skew below 8 ns
+TX FIFO entries                             core_clk        tx_clk          atw_flush_fifo, 10-bit Gray       Pointer skew below 8 ns
                                                                             pointers
-FIFO joint reset                            both            both            Inside atw_async_fifo             Release in each clock
+FIFO flush levels                           both            both            atw_sync_bits in atw_flush_fifo   Level, held 15 cycles, below 8 ns
 Grant                                       tx_clk          core_clk        atw_sync_pulse                    Events at least 150 ns apart
 tx cycle count, 4 bits                      tx_clk          core_clk        Gray count, two flops             Arrival 0.5 to 1.0 ns, one net,
                                                                                                               release check
@@ -601,8 +611,8 @@ rst_tx level                                tx_clk          core_clk        atw_
 rst_core level                              core_clk        tx_clk          atw_sync_bits                     Level
 rst_tx assertion                            async           tx_clk          atw_sync_bits                     Level
 **Flow telemetry**
-Digest events, 102 bits                     core_clk        pkt_clk         atw_async_fifo, 32 entries        Gray pointers 7.5 ns, RAM data 12 ns
-Verdicts and counts, 18 bits                pkt_clk         core_clk        atw_async_fifo, 16 entries        7.5 ns
+Digest events, 102 bits                     core_clk        pkt_clk         atw_flush_fifo, 32 entries        Gray pointers 7.5 ns, RAM data 12 ns
+Verdicts and counts, 18 bits                pkt_clk         core_clk        atw_flush_fifo, 16 entries        7.5 ns
 cfg_switch_id, BLOOM_INTERVAL, FLOW_SWEEP   core_clk        pkt_clk         atw_sync_bits, quasi-static       12 ns
 Digest tables ready                         pkt_clk         core_clk        atw_sync_bits                     Level, low for the 2,048-cycle
                                                                                                               clear
@@ -687,7 +697,10 @@ forth for up to several hours (``runs/pnr-full-20.rst``).
 Every core_clk register takes rst_core and every pkt_clk register takes
 rst_pkt as an asynchronous reset, data registers included, unless it is kept
 at its own reset (por_core, a synchronizer's reset, a sweep clear) for a
-reason given with it. The reset costs no logic, because it uses the
+reason given with it. The pkt_clk registers of the lookup unit take por_pkt and
+act on rst_pkt and rst_core through two-flop copies, and the tx_clk side of
+each TX FIFO takes por_tx and a copy of rst_tx, because registers that run
+through those resets take their flags (Assertion in a Running Clock). The reset costs no logic, because it uses the
 flip-flop's own set/reset input, and both nets are on the global network. A
 data register cleared by the domain reset is read only after a valid flag that
 the same reset clears has been set again. The resets are written in the RTL,

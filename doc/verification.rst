@@ -228,7 +228,10 @@ while rst_core is asserted. It logs every edge of rst_core, rst_pkt,
 rst_bridge, rst_tx_request and each port's rx_clk reset, and every register
 request, and the checker gives the time from each reset release to the next
 register request. The self-test shows the FIFO check failing on a FIFO whose
-wr_ready is forced high through a reset.
+wr_ready is forced high through a reset. The atw_flush_fifo instances (lookup, digest and TX FIFOs) carry
+no such check. Their write sides accept for up to three cycles after the
+other side's reset is asserted, until its flush level has crossed, and the
+entries so written are flushed.
 
 2.6 Reference Clock and PPS
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -263,7 +266,8 @@ atw_report         delivered_gray   bridge_clk   delivered reports to core
 
 The self-test shows the assertion failing on two bad inputs. One is a
 hand-driven sequence with a two-bit step, the other a running atw_async_fifo
-whose write pointer is forced through a two-bit step.
+whose write pointer is forced through a two-bit step. The pointers of atw_flush_fifo are not bound, and a check
+bound to them would have to pass over the synchronous clear of a flush.
 
 3 Test Cases
 ------------
@@ -1300,6 +1304,9 @@ pktreset    pkt_clk reset in a stream offered in every cycle, no acceptance
             within four cycles of the assertion or during the 2,048-cycle
             clear, one verdict per accepted event, event in the first cycle
             that dg_ev_accept rises
+resetphase  Eight pkt_clk resets of 3 or 40 cycles in streams offered in
+            every cycle, each asserted 0 to 8.4 ns after a core edge in steps
+            of 1.2 ns, with the checks of pktreset
 tagfull     Path changes of 512 flows offered in every cycle up to the insert
             rotation and through the scrub after it, then a pkt_clk reset
             with 30 events awaiting verdicts, at least 50 offers refused with

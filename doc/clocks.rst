@@ -468,8 +468,10 @@ must match a row of ``flow/reset_keep.tsv``, either a fault that stands in
 the README known issues or a waiver with its reason, and a row that matches
 nothing or a finding that matches both kinds fails the check.
 
-On the netlist of the present RTL the check finds 592 findings, 212 of them
-listed faults and 380 waived for the reasons in the table below.
+On the netlist that ``make synth`` builds from b06b4dc the check finds 585
+findings, 206 of them listed faults and 379 waived for the reasons in the
+table below. The counts of a row can change from one synthesis to the next
+with the names that yosys gives unnamed flip-flops.
 
 =================================================  ==========================================================
 Kept elements                                      Reason

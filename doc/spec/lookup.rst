@@ -329,7 +329,8 @@ the core side pushes one entry into a 64-entry pending queue. The entry holds
 the ingress port, the class, the group bit of the destination, whether the
 request FIFO accepted the request, and a 2-bit epoch. The epoch steps once in
 every flush of the pkt_clk side, in the first core cycle in which both FIFOs
-show it on their core_clk sides (Clock and Reset Plan, Clock Crossings). By
+show it on their core_clk sides (Clock and Reset Plan, Clock Crossings), and
+once as a core reset ends, while the queue is empty. By
 then the result FIFO has delivered its last result from before the flush and
 shows no other until the pkt_clk side restarts, and the request FIFO refuses
 every request until then.

@@ -497,9 +497,7 @@ Data, read and pipeline registers                  Loaded again before the valid
                                                    clears is set
 RX MAC pointers and header RAM at rst_core         No frame is admitted until write_ok, two flops after
                                                    the flush, is high again
-Forwarding table at rst_pkt, digest tables         Cleared or rebuilt by their sweep after the reset.
-and free list                                      A core reset keeps the forwarding table with no
-                                                   sweep, so its writes then are a listed fault
+Forwarding table, digest tables and free list      Cleared or rebuilt by their sweep after the reset
 Buffer prefetch queue and release stage at         Cleared by live and rel_live, two core cycles after
 rst_pkt                                            the same reset
 Digest stage live flags at rst_core                One bit per event, and the core side discards the

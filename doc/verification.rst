@@ -413,11 +413,11 @@ bytes (1 to 7) ahead of the SFD instead of seven. ``l3 HEX`` gives the bytes aft
 EtherType (an IPv4 or IPv6 header), ``path N`` sets the switch IDs of the
 arriving records to 0x0A00 + 16 N + hop, and ``uplat NS`` sets the hop
 latency of each of them. A burst takes ``flows K`` to cycle through K IPv4
-flows of the port, ``pathevery V`` to move each flow to a new path once in
-every V of its frames, staggered over the flows, and ``from N`` to continue
-an earlier burst's numbering. Bytes past the header follow
-the pattern (13 x id + 7 x index + index / 256) mod 256, which the checker
-regenerates, so a 1,518-byte frame costs one short line.
+flows of the port (IPv6 flows with ``ipv6``), ``pathevery V`` to move each
+flow to a new path once in every V of its frames, staggered over the flows,
+and ``from N`` to continue an earlier burst's numbering. Bytes past the
+header follow the pattern (13 x id + 7 x index + index / 256) mod 256, which
+the checker regenerates, so a 1,518-byte frame costs one short line.
 
 4 Checker
 ---------

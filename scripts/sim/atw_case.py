@@ -99,6 +99,12 @@ def ipv4_header(source, destination, protocol, source_port, destination_port):
     return header + source_port.to_bytes(2, "big") + destination_port.to_bytes(2, "big")
 
 
+def ipv6_header(source, destination, protocol, source_port, destination_port):
+    header = bytes([0x60, 0, 0, 0, 0, 40, protocol, 64])
+    header += source.to_bytes(16, "big") + destination.to_bytes(16, "big")
+    return header + source_port.to_bytes(2, "big") + destination_port.to_bytes(2, "big")
+
+
 # =============================================================================
 #  Frames
 # =============================================================================
@@ -356,6 +362,8 @@ class Case:
                 lengths = (int(low), int(high))
                 rest = list(rest)
                 rest[rest.index("len") + 1] = low
+            family6 = "ipv6" in rest
+            rest = [word for word in rest if word != "ipv6"]
             flows, every, start = 0, 0, 0
             for word, value in zip(rest, rest[1:]):
                 if word == "flows":
@@ -371,13 +379,19 @@ class Case:
             for index in range(count):
                 frame = self._new_frame(port, rest, 0)
                 if flows:
-                    # IPv4 flows taken in turn, each moving to a new path once
-                    # in every so many visits, the flows staggered
+                    # flows taken in turn, each moving to a new path once in
+                    # every so many visits, the flows staggered
                     number = start + index
                     flow = number % flows
-                    frame.ethertype = 0x0800
-                    frame.l3 = ipv4_header(0x0A000001 | (port << 16), 0x0A800001 | (port << 16),
-                                           17, 1024 + flow, 80)
+                    if family6:
+                        frame.ethertype = 0x86DD
+                        frame.l3 = ipv6_header(0x20010DB8 << 96 | port << 16 | 1,
+                                               0x20010DB8 << 96 | 0x80 << 16 | port << 16 | 1,
+                                               17, 1024 + flow, 80)
+                    else:
+                        frame.ethertype = 0x0800
+                        frame.l3 = ipv4_header(0x0A000001 | (port << 16), 0x0A800001 | (port << 16),
+                                               17, 1024 + flow, 80)
                     if every:
                         frame.path = ((number // flows + flow % every) // every) % 200
                 if not first:

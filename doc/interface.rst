@@ -576,10 +576,11 @@ meeting in the intended cycle.
        visit and a clear keeps those of the visit cycle and later. Losses
        leave the backlog as one pulse per cycle, so the cleared amounts plus
        the final read equal the copies lost
-     - meet_digest_drop: every copy a new flow with a postcard on eight ports
-       at line rate, 5,286 copies lost, a read and a clear repeated until
-       each met a pulse in its visit cycle (24 tries), 318 cleared plus 4,968
-       read at the end against 5,286 losses at the backlog input and 5,286
+     - meet_digest_drop: bursts of 64-byte IPv6 copies on eight sink ports
+       at line rate, every copy a new flow with a postcard, 590 copies lost
+       while the ordered buffer filled, a read and a clear repeated until
+       each met a pulse in its visit cycle (36 tries), 77 cleared plus 513
+       read at the end against 590 losses at the backlog input and 590
        pulses, pass
    * - REPORT_DROP sources in one cycle
      - An admission drop, the flush count and a report cut at its last word

@@ -1132,7 +1132,12 @@ meet_counters           A read and a clear of RX_FRAMES[0] and of  Meetings     
                         counters in line-rate traffic, cleared
                         amounts plus final counts equal to the
                         model's totals
-meet_digest_drop        A read and a clear of DIGEST_DROP          Meetings     pass
+meet_digest_drop        Eight bursts of 40 64-byte IPv6 copies     Meetings     pass
+                        per port at line rate, 115 us apart,
+                        every copy a new flow with a postcard at
+                        a sink port, so that copies lose their
+                        staging slots while the ordered buffer
+                        fills. A read and a clear of DIGEST_DROP
                         repeated until each met a loss pulse,
                         cleared amounts plus the final read
                         equal to the losses at the backlog input

@@ -1228,18 +1228,32 @@ def meet_drops():
     case.save()
 
 
+# Bursts of the DIGEST_DROP meeting. A 64-byte IPv6 copy that is a new flow
+# and sampled asks for two 24-word reports, so eight ports at line rate offer
+# the report builder 5.7 words per core cycle against its 4. Copies lose their
+# staging slots only while the ordered buffer fills, because a refused report
+# takes the builder one cycle. A burst of 40 copies per port ends as the
+# buffer fills, and the next starts once the host has drained it.
+MEET_BURST_FRAMES = 40
+MEET_BURST_PERIOD_US = 115
+MEET_BURSTS = 8
+
+
 def meet_digest_drop():
     case = Writer("top", "meet_digest_drop")
     clocks(case, 55)
     case.add("boot")
-    case.comment("every copy a new flow with a postcard, more reports than the builder takes")
+    case.comment("every copy a new IPv6 flow with a postcard, in bursts that outrun the builder")
     case.add("reg write SINK_MASK 0xff")
     case.add("reg write POSTCARD_PERIOD 1")
     case.add("go")
     learn_all(case, 10)
-    for port in range(8):
-        case.add("burst %d count 900 len 64 gap %d at 30 flows 900 da %s sa %s"
-                 % (port, LINE_GAP_NS, mac(port ^ 1), mac(port)))
+    total = MEET_BURST_FRAMES * MEET_BURSTS
+    for index in range(MEET_BURSTS):
+        for port in range(8):
+            case.add("burst %d count %d len 64 gap %d at %d flows %d from %d ipv6 da %s sa %s"
+                     % (port, MEET_BURST_FRAMES, LINE_GAP_NS, 30 + MEET_BURST_PERIOD_US * index,
+                        total, MEET_BURST_FRAMES * index, mac(port ^ 1), mac(port)))
     case.comment("DIGEST_DROP read and cleared while copies lose their events")
     case.add("at 40")
     case.add("reg meet DIGEST_DROP %d" % MEET_TRIES)

@@ -1111,6 +1111,13 @@ tel_overload_new_flows  Every port at line rate, every 64-byte     Telemetry    
                         MB/s of reports), DIGEST_DROP 0,
                         REPORT_DROP at least 1 and equal to the
                         gaps (README known issue 24)
+tel_slot_overrun        Every port at line rate, every 64-byte     Telemetry    fail
+                        copy a new IPv6 flow with a postcard at
+                        a sink port (a 24-word digest report and
+                        a 24-word postcard each, 2,456 copies),
+                        DIGEST_DROP 0, REPORT_DROP at least 1
+                        and equal to the gaps, every report
+                        against the model (README known issue 4)
 tel_export_timeout      Host stops for good, export_stalled        Bridge       pass
                         rises, registers answered, REPORT_DROP
 tel_reset_tx, bridge,   Each domain reset alone in report          Resets       pass

@@ -1891,6 +1891,35 @@ def tel_overload_new_flows():
     case.save()
 
 
+# Frames per port of the slot overrun case. Its reports offer the builder
+# 5.7 words per core cycle, which fills the ordered buffer in about 27 us, and
+# the rest of the 200 us burst drops reports there.
+SLOT_OVERRUN_FRAMES = 300
+
+
+def tel_slot_overrun():
+    case = Writer("top", "tel_slot_overrun")
+    clocks(case, 72)
+    telemetry_boot(case, period=1)
+    case.add("reg write SINK_MASK 0xff")
+    learn_all(case, 10)
+    case.add("wait idle 3")
+
+    # A sampled 64-byte IPv6 copy of a new flow at a sink port asks for a
+    # 24-word digest report and a 24-word postcard, the traffic for which
+    # four staging slots have no bound.
+    case.comment("every port at line rate, every 64-byte copy a new IPv6 flow with a postcard")
+    for port in range(8):
+        case.add("burst %d count %d len 64 gap %.0f at 30 flows %d ipv6 da %s sa %s"
+                 % (port, SLOT_OVERRUN_FRAMES, LINE_GAP_NS, SLOT_OVERRUN_FRAMES, mac(port ^ 1),
+                    mac(port)))
+    case.add("wait idle 5")
+    case.add("expect counter DIGEST_DROP 0")
+    case.add("expect counter REPORT_DROP 1 100000")
+    common_counters(case)
+    case.save()
+
+
 def telemetry_suite():
     tel_path_return()
     tel_sweep()
@@ -1909,6 +1938,7 @@ def telemetry_suite():
     tel_bridge_new_flows()
     tel_flood_all_ports()
     tel_overload_new_flows()
+    tel_slot_overrun()
 
 
 # =============================================================================

@@ -417,11 +417,11 @@ bytes (1 to 7) ahead of the SFD instead of seven. ``l3 HEX`` gives the bytes aft
 EtherType (an IPv4 or IPv6 header), ``path N`` sets the switch IDs of the
 arriving records to 0x0A00 + 16 N + hop, and ``uplat NS`` sets the hop
 latency of each of them. A burst takes ``flows K`` to cycle through K IPv4
-flows of the port, ``pathevery V`` to move each flow to a new path once in
-every V of its frames, staggered over the flows, and ``from N`` to continue
-an earlier burst's numbering. Bytes past the header follow
-the pattern (13 x id + 7 x index + index / 256) mod 256, which the checker
-regenerates, so a 1,518-byte frame costs one short line.
+flows of the port (IPv6 flows with ``ipv6``), ``pathevery V`` to move each
+flow to a new path once in every V of its frames, staggered over the flows,
+and ``from N`` to continue an earlier burst's numbering. Bytes past the
+header follow the pattern (13 x id + 7 x index + index / 256) mod 256, which
+the checker regenerates, so a 1,518-byte frame costs one short line.
 
 4 Checker
 ---------
@@ -1115,6 +1115,13 @@ tel_overload_new_flows  Every port at line rate, every 64-byte     Telemetry    
                         MB/s of reports), DIGEST_DROP 0,
                         REPORT_DROP at least 1 and equal to the
                         gaps (README known issue 24)
+tel_slot_overrun        Every port at line rate, every 64-byte     Telemetry    fail
+                        copy a new IPv6 flow with a postcard at
+                        a sink port (a 24-word digest report and
+                        a 24-word postcard each, 2,456 copies),
+                        DIGEST_DROP 0, REPORT_DROP at least 1
+                        and equal to the gaps, every report
+                        against the model (README known issue 4)
 tel_export_timeout      Host stops for good, export_stalled        Bridge       pass
                         rises, registers answered, REPORT_DROP
 tel_reset_tx, bridge,   Each domain reset alone in report          Resets       pass
@@ -1136,7 +1143,12 @@ meet_counters           A read and a clear of RX_FRAMES[0] and of  Meetings     
                         counters in line-rate traffic, cleared
                         amounts plus final counts equal to the
                         model's totals
-meet_digest_drop        A read and a clear of DIGEST_DROP          Meetings     pass
+meet_digest_drop        Eight bursts of 40 64-byte IPv6 copies     Meetings     pass
+                        per port at line rate, 115 us apart,
+                        every copy a new flow with a postcard at
+                        a sink port, so that copies lose their
+                        staging slots while the ordered buffer
+                        fills. A read and a clear of DIGEST_DROP
                         repeated until each met a loss pulse,
                         cleared amounts plus the final read
                         equal to the losses at the backlog input

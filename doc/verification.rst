@@ -1014,19 +1014,18 @@ strip_late_reports      Frames of 116 to 148 bytes with three      Hop          
                         time within 10 ns of its pins (Egress
                         Path chapter, section 3.5). Fails on
                         931a8cd
-drr_small_quantum       Untagged frames of port 0 in class 2 with  Hop          fail
+drr_small_quantum       Untagged frames of port 0 in class 2 with  Hop          pass
                         DRR_QUANTUM2 at 1 byte and then at 0,      latency
                         1,518-byte frames one at a time into
                         transit port 3, every frame with a pushed
                         record on its lead and its record within
-                        10 ns of its pins (README known issue 23)
-drr_small_quantum_sink  Ports 0, 2 and 4 load sink port 1 in       Hop          fail
+                        10 ns of its pins
+drr_small_quantum_sink  Ports 0, 2 and 4 load sink port 1 in       Hop          pass
                         classes 0 to 2 under quanta of 64, 100     latency,
                         and 1 bytes, every copy a postcard held    DRR
                         to its pins, then 200-byte frames under
                         quanta of 256, 512 and 768 bytes with the
-                        class shares held to the quanta (README
-                        known issue 23)
+                        class shares held to the quanta
 reset_core              CONTROL core reset in traffic, access at   Resets       pass
                         once, frames into the rebuild counted on
                         ING_NOCELL, frames after it delivered
@@ -1104,17 +1103,16 @@ tel_bridge_new_flows    18 new flows, three per bridge reset with  DR-18        
                         their events inside the closed window, no
                         report and DIGEST_DROP 18, then each flow
                         reported as new by its next copy
-tel_flood_all_ports     From empty tables one IPv4 broadcast of    Telemetry    fail
+tel_flood_all_ports     From empty tables one IPv4 broadcast of    Telemetry    pass
                         its own flow per port, 64 + 8p bytes 320p
                         ns apart, then 31 unicast new flows, all
                         87 digest reports and 8 postcards, no
                         gap, DIGEST_DROP and REPORT_DROP 0
-                        (README known issue 24)
-tel_overload_new_flows  Every port at line rate, every 64-byte     Telemetry    fail
+tel_overload_new_flows  Every port at line rate, every 64-byte     Telemetry    pass
                         frame a new flow (4,856 copies, about 760
                         MB/s of reports), DIGEST_DROP 0,
                         REPORT_DROP at least 1 and equal to the
-                        gaps (README known issue 24)
+                        gaps
 tel_slot_overrun        Every port at line rate, every 64-byte     Telemetry    fail
                         copy a new IPv6 flow with a postcard at
                         a sink port (a 24-word digest report and

@@ -248,13 +248,20 @@ Each entry gives the reason. Numbers refer to this list only.
    eight-port flood (tel_flood_all_ports, all 87 digest reports and 8
    postcards) and the line-rate overload of new 64-byte IPv4 flows
    (tel_overload_new_flows, reports lost only at the ordered buffer, gaps
-   equal to REPORT_DROP, DIGEST_DROP 0) pass. meet_digest_drop, whose
-   counter meeting needs DIGEST_DROP increments, fails because its traffic
-   now loses reports only at the ordered buffer, and it is listed in
-   `tests/known_failures.txt`. A record can still wait in the capture
-   unit's record store up to 16 cycles a word while the walker writes,
-   which the bound does not include. The staging RAM moved from one EBR per
-   capture unit into distributed RAM, about 4,700 more TRELLIS_COMB.
+   equal to REPORT_DROP, DIGEST_DROP 0) pass. tel_slot_overrun sends every
+   port at line rate with every 64-byte copy a new IPv6 flow sampled for a
+   postcard at a sink port, two 24-word reports a copy: while the ordered
+   buffer fills, 77 copies find no slot, DIGEST_DROP reads 77 and their 154
+   reports leave no gap, while REPORT_DROP (3,464) equals the gaps. It is
+   listed in `tests/known_failures.txt`. Once the buffer is full a refused
+   report costs the builder one cycle and the slots keep up again, so
+   meet_digest_drop, the counter meeting that needs DIGEST_DROP
+   increments, sends such copies in bursts that each end as the buffer
+   fills; it needs another source of increments once this issue is
+   mended. A record can still wait in the capture unit's record store up
+   to 16 cycles a word while the walker writes, which the bound does not
+   include. The staging RAM moved from one EBR per capture unit into
+   distributed RAM, about 4,700 more TRELLIS_COMB.
 5. **I/O margins rest on assumed clock trees.** The Budgets chapter
    (section 12) gives every external interface its budget with the Trellis
    speed-8 pad and IOLOGIC figures and marks the assumed ones (the PHY's

@@ -51,10 +51,19 @@ when the content of their inputs changes (`scripts/run_stage.py`).
 
 Figures name the run and commit they come from. The RTL of this revision
 differs from that of run 33 (df2fa91) by the registered rewrite take
-(4628473), which the release run of b476090 contains, and by the late-strip
-correction (b5ca8c4) and the postcard period fix, which came after it and
-have been simulated but not placed or routed on the whole device. **The
-image is not closed and release 1.0 is not made.** The release run of
+(4628473), which the release run of b476090 contains, and by changes made
+after that run, which have been simulated but not placed or routed on the
+whole device (known issue 22): the late-strip correction (b5ca8c4), the
+postcard period fix (e4d125e), a PPS edge that a level held across a reset
+never makes (b7db9e5), the port hold and disable taken into rx_clk
+through synchronizers (417de42), the bridge_clk reset taken through a
+synchronizer (13921a9), DRR quanta scaled so that every decision takes at
+most seven visits (0712d7b), the four-word report builder (422365a) and
+FIFOs whose sides take the far side's reset as a synchronized level
+(477aa5b). Together they raise synthesis to 67,587 LUT4 equivalents and
+packing to 81,129 TRELLIS_COMB, 96 % of the device (known issue 2), where
+the release runs could not route the image at 89 %. **The image is not
+closed and release 1.0 is not made.** The release run of
 b476090 (`runs/release-3.rst`) passed 15 of its 17 parts, and place and
 route failed: with por_core, rst_core and rst_pkt released over fabric
 routing from region copies of their release flops, whose nets are now
@@ -589,18 +598,25 @@ Each entry gives the reason. Numbers refer to this list only.
     top-level row. The reset testbench leaves out each egress port's
     por_tx_near register, so the extra core cycle of the por_tx release is
     not simulated.
-22. **Changes after the release run are not placed or routed.** The
-    late-strip correction (b5ca8c4) and the postcard period fix (e4d125e)
-    came after the release run of b476090. Both pass the short suite (65 of
-    65 on e4d125e, as its merge was run, and in CI on 9baa5a7) and the
-    telemetry benches, but out of context
-    atw_tel_stage's core_clk misses its 133 MHz aim on seed 1 by 0.7 MHz
-    (132.3 MHz; 137.7 MHz on seed 2) through a path from iface_slot into the
-    enable of wptr that the fix did not touch, 6.8 of its 7.56 ns in
-    routing, and atw_egress_path's tx_clk meets its aim on seed 1 by 0.6 MHz
-    (167.6 MHz). Whole-design synthesis gives 62,253 LUT4 equivalents and
-    54,310 flip-flops with the late-strip correction (8406cb1) and 63,136 and
-    54,598 with both changes (CI synthesis of 9baa5a7), so the design grew by
-    1,623 LUT4 since the release run, on a device already at 86 % of its
-    TRELLIS_COMB. The full-rate suite and the netlist smoke test were not run
-    on either change.
+22. **Changes after the release run are not placed or routed.** Every
+    RTL and flow change since the release run of b476090 waits for one
+    place and route of the whole device with the release checks: the
+    late-strip correction (b5ca8c4), the postcard period fix (e4d125e), the
+    PPS edge (b7db9e5), the synchronous port hold (417de42) and bridge
+    reset (13921a9), the DRR quantum scaling (0712d7b), the four-word report
+    builder (422365a), the flush FIFOs (477aa5b), and the per-net 7.5 ns
+    bound on Gray pointers from core_clk into pkt_clk (249f8ab). Each was
+    timed out of context on its own branch, where every unit clock met its
+    aim a third above its rate (`runs/rx-hold-sync.rst`,
+    `runs/bridge-reset-sync.rst`, `runs/ooc-drr-scale.rst`,
+    `runs/report-builder-width.rst`, `runs/reset-keep-mends.rst`), and the
+    short suite, the unit benches and CI pass on the merged RTL, but no
+    whole-device run has placed them, so no routed clock, crossing, count
+    path or I/O figure covers them, and the full-rate suite, coverage,
+    the four-state run and the netlist smoke test were not run on them.
+    Packing the synthesis of 622bfb0 gives 81,129 TRELLIS_COMB (96 %),
+    against 72,733 on run 33, the last image that routed, and 74,470 on
+    705397e, which the release runs could not route in 3.75 hours; the
+    four-word builder alone adds about 4,700. A place and route of
+    705397e with the resets on their global nets, as on run 33, is given in
+    `runs/pnr-trial-705397e.rst`.

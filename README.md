@@ -205,7 +205,16 @@ Each entry gives the reason. Numbers refer to this list only.
    is not released. In the release run of 99739d9, which releases the resets
    over fabric routing, no seed finished routing within the 3.75-hour limit,
    and the run gave no timing at all (`runs/release-2.rst`).
-2. **The image is larger than planned.** Synthesis of df2fa91 gives
+2. **The image is larger than planned.** Synthesis of 622bfb0 gives
+   67,587 LUT4 equivalents, 57,755 flip-flops and 199 EBR, which nextpnr
+   packs into 81,129 TRELLIS_COMB (96 %), 57,648 TRELLIS_FF and 2,027
+   TRELLIS_RAMW (CI synthesis and `nextpnr-ecp5 --pack-only`). Since
+   705397e (63,136 LUT4 equivalents, 74,470 TRELLIS_COMB) the four-word
+   report builder moved each capture unit's staging RAM from one EBR into
+   four lanes of distributed RAM, because an EBR reads at most 36 bits a
+   cycle (about 4,700 TRELLIS_COMB, 8 EBR freed), and the DRR quantum
+   scaling added about 1,080 LUT4 to the shared buffer
+   (`runs/report-builder-width.rst`, `runs/ooc-drr-scale.rst`). Synthesis of df2fa91 gives
    61,525 LUT4 equivalents and 53,798 flip-flops against the plan's 51,900
    LUTs, and nextpnr packed it into 72,733 TRELLIS_COMB (86 %) with 207 of
    208 EBR on run 33 seed 1 (ad8ce8f: 60,617, 52,526 and 71,914 for 568540e;
@@ -223,8 +232,8 @@ Each entry gives the reason. Numbers refer to this list only.
    the requirements' estimate table the shared buffer is about twice its
    estimate and the sampler, report builder and ordered buffer row more
    than four times, because each of the eight capture units keeps a 16 x
-   128-bit word ring and its walker (`runs/synth-units.rst`, 4db2e79). One
-   EBR is left, and synthesis fails above 207. The estimates are estimates,
+   128-bit word ring and its walker (`runs/synth-units.rst`, 4db2e79).
+   Synthesis fails above 207 EBR. The estimates are estimates,
    and the design was neither padded nor cut to meet them.
 3. **The grant phase count paths meet their bound only through the count
    scripts.** The correction (Egress Path chapter, section 3.4) needs the tx

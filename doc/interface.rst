@@ -374,9 +374,9 @@ Status  Meaning
 ======  ======================================================================
 
 A write to a read-only register is answered 0x0 and changes nothing. A write
-that sets CONTROL bit 0 is always answered 0xD, because its own reset flushes
-the response before the port can take it, and one that sets bit 3 gets no
-response at all. The host must not wait for either. On ae7428a this held for
+that sets CONTROL bit 0 is always answered 0xD, because its acknowledge is
+not passed to the register master and its own reset abandons it, and one that
+sets bit 3 gets no response at all. The host must not wait for either. On ae7428a this held for
 every such write of the short suite (12 with bit 0, 11 with bit 3).
 
 Measured Latency

@@ -345,9 +345,11 @@ afterwards. The command and response FIFOs are flushed on both sides, so a
 command in progress in core_clk is abandoned and gets no response.
 
 A reset of core_clk alone (rst_core) abandons the access in progress, and
-the port answers the command with status 0xD. The port recognises the core
-reset by the command FIFO refusing writes for four consecutive cycles while a
-command is outstanding, which a reset of its own domain cannot cause because
+the port answers the command with status 0xD. Apart from power-up and a PLL A
+loss, a core reset is started only by a CONTROL write that sets bit 0, and
+that write is the access abandoned. The port recognises the core reset by the
+command FIFO refusing writes for four consecutive cycles while a command is
+outstanding, which a reset of its own domain cannot cause because
 its own request arrives within three cycles. A command read while the FIFO
 refuses writes is also answered with 0xD.
 
@@ -360,7 +362,10 @@ Every reset reaches the bridge_clk logic of the port, of the two FIFOs and of
 the ordered buffer's reader as a synchronous clear, so that no register kept
 by a reset (the staging pointers, the port state, the reader's delivered
 count) sees another register change at an arbitrary phase of bridge_clk. The
-mechanism is as follows.
+register master and the core_clk sides of the FIFOs take rst_core in the same
+way, because the register file and the time counter, which a core reset
+keeps, take the master's request, address and data. The mechanism is as
+follows.
 
 * rst_bridge and the port's hard reset (rst_hard, from por_bridge or
   bridge_resync) pass one two-flop synchronizer, which has no reset. The
@@ -374,7 +379,15 @@ mechanism is as follows.
 * The command and response FIFOs flush each side synchronously. Their joint
   reset passes the side's reset synchronizer and two more flops, and a write
   side accepts nothing until the read side has left its flush. The core_clk
-  sides also take rst_core at once, as the register master does.
+  sides are cleared at once only by por_core, and rst_core joins the joint
+  reset.
+* The register master is cleared at once only by por_core. rst_core passes a
+  reset synchronizer and two more flops, as on the FIFO sides, and clears the
+  master at the third core_clk edge after it asserts. The top level withholds
+  from the master the acknowledge of a write that sets CONTROL bit 0, so the
+  master stays busy with that write and starts no access until that clear.
+  No request therefore reaches the register bus while rst_core is asserted,
+  and the request, address and data stay steady when it asserts.
 * The reader of the ordered buffer is cleared from its own synchronizer of
   rst_bridge, and its committed-count synchronizer has no reset. It raises a
   stop flag at its first cleared edge, and the core_clk side settles the
@@ -384,8 +397,9 @@ mechanism is as follows.
 Each side therefore acts on a reset at the third or fourth edge of its own
 clock after the reset asserts. In bridge_clk the asynchronous assertion
 reaches only reset synchronizers, the pin registers and, at power-up, the
-delivered count. A FIFO side clears its pointer no earlier than its third
-edge and the other side stops reading by its own third edge, which is safe
+delivered count, and in the register path of core_clk only por_core acts at
+once. A FIFO side clears its pointer no earlier than its third edge and the
+other side stops reading by its own third edge, which is safe
 because core_clk and bridge_clk are within a factor of two of each other. A
 side whose clock is stopped is cleared when the clock returns, within the
 hold of rst_bridge, which cannot be released without bridge_clk edges.
@@ -398,7 +412,8 @@ Reset              Where it acts        Effect
 rst_bridge         Next boundary        Bus idle while asserted, incomplete
                                         staged report discarded, command in
                                         flight abandoned without response
-rst_core           At once              Access in flight answered with 0xD
+rst_core           Third or fourth      Access in flight answered with 0xD
+                   core_clk edge
 por_bridge         Pins at once,        Whole port, staging included
                    fabric at the third
                    or fourth edge

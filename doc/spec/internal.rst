@@ -82,7 +82,9 @@ Register Bus
 The bridge's register master drives one access at a time into the register
 file. The file answers every request with exactly one acknowledge, at least
 one cycle and at most 200 cycles later (counter accesses wait for the
-statistics sweep).
+statistics sweep). The acknowledge of a write that sets CONTROL bit 0 is not
+passed to the master, which then waits until rst_core clears it (Bridge Port
+chapter, section 11).
 
 ===============  =====  =====================================================
 Signal           Width  Meaning

@@ -79,23 +79,24 @@ module atw_bridge_top #(
     wire [59:0] rsp_rd_data;
     wire        rsp_take;
 
-    // Both FIFOs flush synchronously, because the port takes rst_bridge at a
-    // boundary and rst_core must not reach it at an arbitrary phase. The
-    // core_clk sides also take rst_core at once, as the register master does.
+    // Both FIFOs flush synchronously on rst_bridge and rst_core, so that no
+    // reset reaches the port or the register master at an arbitrary phase.
+    // rst_core joins the flush through the bridge side's reset input, and the
+    // core_clk sides take only por_core at once.
     /* verilator lint_off PINCONNECTEMPTY */
     atw_async_fifo #(.WIDTH(57), .ABITS(2), .SYNC_FLUSH(1), .OWN_ASYNC(2'b10)) u_cmd_fifo (
-        .wr_clk(bridge_clk), .wr_rst(rst_bridge),
+        .wr_clk(bridge_clk), .wr_rst(rst_bridge | rst_core),
         .wr_en(cmd_push), .wr_data(cmd_wr_data), .wr_ready(cmd_wr_ready),
         .wr_used(),
-        .rd_clk(core_clk), .rd_rst(rst_core),
+        .rd_clk(core_clk), .rd_rst(por_core),
         .rd_en(cmd_take), .rd_data(cmd_rd_data), .rd_valid(cmd_rd_valid)
     );
 
     atw_async_fifo #(.WIDTH(60), .ABITS(2), .SYNC_FLUSH(1), .OWN_ASYNC(2'b01)) u_rsp_fifo (
-        .wr_clk(core_clk), .wr_rst(rst_core),
+        .wr_clk(core_clk), .wr_rst(por_core),
         .wr_en(rsp_push), .wr_data(rsp_wr_data), .wr_ready(rsp_wr_ready),
         .wr_used(),
-        .rd_clk(bridge_clk), .rd_rst(rst_bridge),
+        .rd_clk(bridge_clk), .rd_rst(rst_bridge | rst_core),
         .rd_en(rsp_take), .rd_data(rsp_rd_data), .rd_valid(rsp_rd_valid)
     );
     /* verilator lint_on PINCONNECTEMPTY */
@@ -134,9 +135,27 @@ module atw_bridge_top #(
         .export_stalled(export_stalled)
     );
 
+    // The master is cleared synchronously, as the FIFO sides are, because the
+    // register file and the time counter keep what it drives through a core
+    // reset. The write that starts a core reset gets no acknowledge, so the
+    // master is busy with it until the clear arrives. rst_core passes a
+    // reset synchronizer first, since yosys merges a flop that samples
+    // rst_core itself with the other units' release detectors.
+    wire master_reset;
+    wire master_flush;
+
+    atw_reset_sync u_master_reset (
+        .clk(core_clk), .rst_in(rst_core), .rst_out(master_reset)
+    );
+
+    atw_sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) u_master_flush (
+        .clk(core_clk), .rst(por_core), .d(master_reset), .q(master_flush)
+    );
+
     atw_reg_master u_reg_master (
         .clk(core_clk),
-        .rst(rst_core),
+        .rst(por_core),
+        .flush(master_flush),
         .cmd_valid(cmd_rd_valid),
         .cmd_data(cmd_rd_data),
         .cmd_take(cmd_take),

@@ -4,6 +4,7 @@
 module atw_reg_master (
     input  wire        clk,
     input  wire        rst,
+    input  wire        flush,
 
     // command FIFO read side
     input  wire        cmd_valid,
@@ -31,7 +32,7 @@ module atw_reg_master (
 
     // A command is taken only while its response can be written, so a later
     // drop of rsp_ready can only mean that a bridge reset flushed the FIFO.
-    assign cmd_take = cmd_valid && rsp_ready && !busy;
+    assign cmd_take = cmd_valid && rsp_ready && !busy && !flush;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -44,6 +45,11 @@ module atw_reg_master (
             reg_wdata <= 32'd0;
             rsp_push  <= 1'b0;
             rsp_data  <= 60'd0;
+        end else if (flush) begin
+            busy      <= 1'b0;
+            lost      <= 1'b0;
+            reg_req   <= 1'b0;
+            rsp_push  <= 1'b0;
         end else begin
             reg_req  <= 1'b0;
             rsp_push <= 1'b0;

@@ -91,6 +91,11 @@ module atwater_top (
     wire [31:0] reg_wdata, reg_rdata;
     wire [3:0]  reg_status;
 
+    // A write that sets CONTROL bit 0 is not acknowledged to the register
+    // master, so that the master starts no access between that write and its
+    // own synchronous clear by rst_core.
+    wire        master_ack = reg_ack && !ctl_reset_core;
+
     wire [15:0] cfg_switch_id;
     wire [3:0]  cfg_hop_limit;
     wire [7:0]  cfg_sink_mask;
@@ -726,7 +731,7 @@ module atwater_top (
         .reg_write      (reg_write),
         .reg_addr       (reg_addr),
         .reg_wdata      (reg_wdata),
-        .reg_ack        (reg_ack),
+        .reg_ack        (master_ack),
         .reg_rdata      (reg_rdata),
         .reg_status     (reg_status),
         .rpt_valid      (rpt_valid),

@@ -476,8 +476,8 @@ must match a row of ``flow/reset_keep.tsv``, either a fault that stands in
 the README known issues or a waiver with its reason, and a row that matches
 nothing or a finding that matches both kinds fails the check.
 
-On the netlist that ``make synth`` builds from b06b4dc the check finds 585
-findings, 206 of them listed faults and 379 waived for the reasons in the
+On the netlist that ``make synth`` builds from 35aab25 the check finds 410
+findings, 68 of them listed faults and 342 waived for the reasons in the
 table below. The counts of a row can change from one synthesis to the next
 with the names that yosys gives unnamed flip-flops.
 

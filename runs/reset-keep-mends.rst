@@ -119,3 +119,96 @@ step of each pointer) are bound to atw_async_fifo and do not cover the flush
 FIFOs. The wall-clock order between a side's hold level and its pointer,
 which the read mask relies on, is not shown by any routed run. Seeds 3 and 4,
 the whole device and the full-rate and coverage suites were not run.
+
+4 Register Path at rst_core
+---------------------------
+
+Two fault rows had one cause. The register master was cleared by rst_core
+asynchronously, while the request registers and decode of atw_regs and the
+next_value register of atw_time, which only por_core clears, took its
+request, address and data. A CONTROL write that sets bit 0 starts the reset,
+so a PPS_NEXT or configuration write queued right behind it could meet the
+assertion and load a word of mixed bits, or a write that no command made.
+
+The master is now cleared at once only by por_core. rst_core reaches it
+through a reset synchronizer and two flops, and the core_clk sides of the
+command and response FIFOs through their joint flush (por_core is their own
+reset, rst_core joins the far side's). The master would run for two or three
+cycles of the reset before that clear, so the top level withholds from it
+the acknowledge of the write that sets CONTROL bit 0. The master stays busy
+with that write until the clear, no request reaches the register bus while
+rst_core is asserted, and the write is still answered 0xD. The first version
+fed rst_core straight into an atw_sync_bits. yosys merged the release
+detectors of the buffer, which sample rst_core too, into its first flop, and
+the check then found that flop, no longer a synchronizer stage, as a kept
+register:
+
+.. code-block:: text
+
+   reset_keep: FAIL   u_resets.u_rst_core.rst_in  core_clk  u_bridge.u_master_flush.meta <- u_resets.u_rst_core.chain
+
+The reset synchronizer ahead of it gives the flop an input that nothing else
+samples. The clear reaches the master at the third core_clk edge after the
+assertion, as it reaches the FIFO sides, and a read queued across a core reset
+reached the bus 220.0 ns after the release in every case, as before. The
+por_core path into the FIFOs' bridge_clk reset synchronizers is a new source
+of the joint reset crossing, whose row now names it.
+
+``make synth`` (TMPDIR=/tmp) passed on the RTL of 35aab25, run before a
+comment-only edit of atwater_top.v. The check's last lines on the netlist of
+622bfb0 and of this change are below.
+
+.. code-block:: text
+
+   reset_keep: 421 findings, 74 listed misses, 347 waived, 0 not listed, 15 list rows
+   reset_keep: 410 findings, 68 listed misses, 342 waived, 0 not listed, 13 list rows
+   cdc: 66 rows in the plan's crossing table, 66 listed
+
+The two rows had six findings, five in atw_regs and one in atw_time. The
+command FIFO's read register and the response RAM, waived under rst_core
+before, are waived under por_core now, and the other rows' counts change
+with the names that yosys gives unnamed flip-flops. The whole design has
+67,546 LUT4 equivalents, 57,760 flip-flops and 199 EBR after synthesis
+(67,587, 57,755 and 199 on 622bfb0).
+
+``python3 flow/ooc.py --units atw_bridge_top --seeds 1 2 --jobs 2`` was run
+with ``--out`` and ``--record`` in the build folder, on 622bfb0 and on the
+RTL of 35aab25 (Fmax in MHz, seeds 1 and 2).
+
+============================  ==============  ==============
+Figure                        622bfb0         35aab25
+============================  ==============  ==============
+atw_bridge_top LUT4           633             561
+atw_bridge_top TRELLIS_FF     705             710
+atw_bridge_top bridge_clk     177.0, 187.6    179.7, 180.6
+atw_bridge_top core_clk       199.5, 211.9    219.3, 202.7
+============================  ==============  ==============
+
+Both clocks meet 133 MHz on both seeds before and after.
+
+.. code-block:: text
+
+   make -C tests/unit/bridge lint test      45, 7 and 7 passed, 0 failed
+   make -C tests/unit/bridge faults         12 of 12 planted faults caught
+   bash tests/unit/top/run.sh               12 passed, 0 failed
+   python3 -m pytest -q tests/flow          185 passed
+   python3 scripts/sim/run_suite.py --suite short \
+       --only 'reset_core|reset_core_inflight|meet_counters|meet_registers|registers|tel_reset_core|pps' \
+       --jobs 1                             sim: 11 passed, 0 failed
+
+The eleven cases include pps_reset_high, pll_a_unlock_pps_high and the two
+self tests, which the expression also matches. The twelve CONTROL writes
+that set bit 0 in reset_core, reset_core_inflight and tel_reset_core were all
+answered 0xD. No simulation can show the split that the check finds, and no
+case queues a PPS_NEXT write right behind such a CONTROL write. The rest of
+the short suite, the full-rate and coverage suites, the netlist smoke test
+and the bridge I/O target were not run, and nothing was routed on the whole
+device.
+
+The other four fault rows were not mended. The statistics pending counters,
+the reset-loss counts and the report builder's commit pointer, flush
+accounting and ordered buffer take their inputs from the state of units that
+rst_core clears (the buffer, the lookup, the digest, the telemetry stage, the
+egress rewrite units, the receive arbiter and the builder), so each mend would
+move those units' registers to a synchronous clear and was left for a change
+of its own.

@@ -629,3 +629,54 @@ Each entry gives the reason. Numbers refer to this list only.
     four-word builder alone adds about 4,700. A place and route of
     705397e with the resets on their global nets, as on run 33, is given in
     `runs/pnr-trial-705397e.rst`.
+23. **Registers kept through a core reset take inputs that it clears at an
+    arbitrary phase.** `scripts/check_reset_keep.py` in `make synth` flags
+    every register, distributed RAM or EBR write kept through an
+    asynchronous reset whose inputs see, through logic alone, a flip-flop
+    that the reset clears (Clock and Reset Plan, Assertion in a Running
+    Clock). rst_core reaches its loads over a global net that nextpnr gives
+    no delay (known issue 7), so the check takes it as asserting at any
+    phase of core_clk. On 35aab25 it finds 410 findings: 68 are listed
+    faults under the four rows of `flow/reset_keep.tsv` below, each
+    reported as a miss until its row matches nothing, and 342 are waived
+    under 9 reasons that the netlist cannot show.
+    * The report builder: the commit pointer, the flush accounting and the
+      ordered buffer writes, kept through rst_core, take the builder's
+      commit, cut and write signals, so the reader can export words that
+      are no report, a committed report can be overwritten, and REPORT_DROP
+      can differ from the gaps.
+    * The reset loss counts: ING_RESET, QUEUE_FLUSHED and TX_LOST take
+      their counts from units that rst_core clears, and ING_RESET and
+      QUEUE_FLUSHED are also enabled by the level of rst_core itself, so
+      they can be off by an arbitrary amount after a core reset in traffic
+      (two rows).
+    * The statistics pending counters and event registers add amounts from
+      units that rst_core clears, so a counter can gain an arbitrary amount
+      at a core reset in traffic.
+    The same fault was mended in the receive port hold (417de42), the
+    bridge_clk reset (13921a9), the lookup, digest and TX FIFOs (477aa5b)
+    and the register path (35aab25), by clearing the registers that feed a
+    kept one synchronously from a synchronized copy of the reset. The four
+    rows left need the same in every unit that feeds them. A simulation
+    cannot show the fault, so these rest on the check alone. The waivers
+    were read against the RTL once, apart from their writing: two of them
+    then covered the forwarding table's writes at a core reset, which were
+    a fault (since mended by 477aa5b), and the reason of the data and
+    pipeline register row does not fit four of its findings at atw_regs,
+    which are safe because a read answered during the reset is dropped.
+    The check follows logic paths only, so a free-running register that
+    passes a mixed value on a cycle later is not found, and the rows
+    match yosys's names, which can change between runs of the same RTL.
+24. **A core_clk reset at two phases in the TX bench sends a frame that is
+    also counted lost.** The TX unit bench's case of a core_clk reset at
+    two phases fails at cycle 2,000: one frame of port 0 leaves and is also
+    counted in TX_LOST. It fails the same way on the RTL before the flush
+    FIFOs (9f880f4) and is kept as an expected failure of
+    `tests/unit/tx/run_tests.py` (11 of 11 as expected, 2 of them
+    failures). The cause was not found.
+25. **The top-level FIFO bound checks do not cover atw_flush_fifo.** The
+    testbench's reset transfer and Gray step checks are bound to
+    atw_async_fifo only, so the lookup, digest and TX FIFOs, now
+    atw_flush_fifo, are checked by their unit benches alone, and no routed
+    run shows that each side's hold level arrives within one read cycle of
+    the pointer step it covers, on which its read-valid mask relies.

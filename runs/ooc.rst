@@ -22,30 +22,30 @@ target are shown as failures.
 2 Results
 ---------
 
-The run took 12 minutes on commit 57fdfb3. The receive clocks of
+The run took 12 minutes on commit 0271efd. The receive clocks of
 atw_rx_path share one row, which gives the slowest of the eight. The figures
 are given below.
 
-===============  ========================  ==========  ==========  ==========  ======
+===============  ========================  ==========  ==========  ==========  ===================
 Unit             Clock                     Target MHz  Seed 1 MHz  Seed 2 MHz  Result
-===============  ========================  ==========  ==========  ==========  ======
-atw_rx_path      core_clk                  133         157.9       159.8       met
-atw_rx_path      rgmii_rxc[0..7], slowest  167         208.3       199.9       met
-atw_lookup       core_clk                  133         146.3       143.8       met
-atw_lookup       pkt_clk                   83          110.7       123.9       met
-atw_buffer       core_clk                  133         138.3       143.7       met
-atw_buffer       pkt_clk                   83          95.7        114.0       met
-atw_egress_path  core_clk                  133         162.0       155.9       met
-atw_egress_path  tx_clk                    167         185.0       184.1       met
-atw_bridge_top   bridge_clk                133         183.0       177.9       met
-atw_bridge_top   core_clk                  133         221.4       205.2       met
-atw_regs         core_clk                  133         150.0       151.9       met
-atw_digest_top   core_clk                  133         209.8       192.6       met
-atw_digest_top   pkt_clk                   83          119.6       111.9       met
-atw_tel_stage    core_clk                  133         137.8       152.2       met
-atw_report       bridge_clk                133         186.5       178.2       met
-atw_report       core_clk                  133         185.8       173.1       met
-===============  ========================  ==========  ==========  ==========  ======
+===============  ========================  ==========  ==========  ==========  ===================
+atw_rx_path      core_clk                  133         138.5       150.0       met
+atw_rx_path      rgmii_rxc[0..7], slowest  167         198.3       204.2       met
+atw_lookup       core_clk                  133         135.7       140.2       met
+atw_lookup       pkt_clk                   83          118.8       111.5       met
+atw_buffer       core_clk                  133         130.1       136.7       seed 1 below target
+atw_buffer       pkt_clk                   83          105.0       99.4        met
+atw_egress_path  core_clk                  133         177.8       178.3       met
+atw_egress_path  tx_clk                    167         185.5       186.1       met
+atw_bridge_top   bridge_clk                133         179.7       180.6       met
+atw_bridge_top   core_clk                  133         219.3       202.7       met
+atw_regs         core_clk                  133         166.4       171.1       met
+atw_digest_top   core_clk                  133         216.4       217.9       met
+atw_digest_top   pkt_clk                   83          125.7       123.8       met
+atw_tel_stage    core_clk                  133         150.2       144.0       met
+atw_report       bridge_clk                133         188.8       180.3       met
+atw_report       core_clk                  133         183.0       167.0       met
+===============  ========================  ==========  ==========  ==========  ===================
 
 3 Misses of 297b8b0 and Their Fixes
 -----------------------------------
@@ -211,3 +211,18 @@ net on seed 1). The sampler adds 44 LUT4, 18 CCU2C and 36 flip-flops to
 each unit, and the stage packs into 18,621 TRELLIS_COMB against 17,917 on
 d03bfce, which moved the placement. Seed 1 remains 0.7 MHz short of 133 MHz
 and is an open miss. Seeds 3 and 4 and the whole device were not run.
+
+6 Buffer Miss on 0271efd
+------------------------
+
+atw_buffer misses core_clk on seed 1 by 2.9 MHz (130.1 MHz, 7.68 ns). The
+worst path is the admission loop: from the read pointer of the lookup
+result FIFO (u_results.rd_ptr) through lk_valid, the pending queue's head
+and adm_start back into the same pointer's enable, 1.48 ns of logic and
+6.21 ns of routing. Seed 2 gives 136.7 MHz. The DRR change that came
+before it reached 138.5 and 138.7 MHz on these seeds on its own branch,
+and on 705397e seeds 3, 5 and 6 already gave 132.7, 129.1 and 132.4 MHz
+(``runs/ooc-drr-scale.rst``), so this loop is marginal against the aim on
+some placements. It was not changed.
+atw_tel_stage, whose seed 1 missed on the postcard branch (section 5), gives
+150.2 and 144.0 MHz since the four-word report builder.

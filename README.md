@@ -662,8 +662,11 @@ Each entry gives the reason. Numbers refer to this list only.
     were read against the RTL once, apart from their writing: two of them
     then covered the forwarding table's writes at a core reset, which were
     a fault (since mended by 477aa5b), and the reason of the data and
-    pipeline register row does not fit four of its findings at atw_regs,
-    which are safe because a read answered during the reset is dropped.
+    pipeline register row does not name its findings at atw_regs' read
+    decode, which are safe for another reason: rst_core asserts alone only
+    on a CONTROL write, which the register master holds until its clear,
+    so no read is in flight, or with por_core, which clears the master at
+    once.
     The check follows logic paths only, so a free-running register that
     passes a mixed value on a cycle later is not found, and the rows
     match yosys's names, which can change between runs of the same RTL.

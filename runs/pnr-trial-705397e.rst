@@ -81,4 +81,4 @@ global nets that nextpnr gives no delay (README known issue 7). No
 bitstream was made. The RTL changes after 705397e (the synchronous port
 hold and bridge reset, the DRR quantum scaling, the four-word report
 builder and the flush FIFOs) were not placed. They raise packing to
-81,129 TRELLIS_COMB (96 %) on 622bfb0.
+81,129 TRELLIS_COMB (97 %) on 622bfb0.

@@ -60,8 +60,9 @@ through synchronizers (417de42), the bridge_clk reset taken through a
 synchronizer (13921a9), DRR quanta scaled so that every decision takes at
 most seven visits (0712d7b), the four-word report builder (422365a) and
 FIFOs whose sides take the far side's reset as a synchronized level
-(477aa5b). Together they raise synthesis to 67,587 LUT4 equivalents and
-packing to 81,129 TRELLIS_COMB, 96 % of the device (known issue 2), where
+(477aa5b), with the register path's synchronous core reset (35aab25).
+Together they raise synthesis to 67,546 LUT4 equivalents and packing to
+81,092 TRELLIS_COMB, 97 % of the device, on 0271efd (known issue 2), where
 the release runs could not route the image at 89 %. **The image is not
 closed and release 1.0 is not made.** The release run of
 b476090 (`runs/release-3.rst`) passed 15 of its 17 parts, and place and
@@ -86,15 +87,16 @@ the commit whose RTL they were run on.
 
 | Item | Target | Result | Run, commit |
 |---|---|---|---|
-| Every clock, hold too, committed seed and one more | met | met on the clocks: the committed seed 1 (core_clk 103.43, tx_clk 141.32, worst rx_clk 180.51, pkt_clk 97.73, bridge_clk 148.79 MHz) and seed 5 (core_clk 104.92 MHz) meet every clock with all sixteen global nets routed and no hold violation; seed 4 misses core_clk at 91.92 MHz through egress port 2's rewrite state logic; seeds 2, 3 and 6 were stopped while routing after 251 minutes; **`make pnr` still fails every seed on the reset recovery** (known issues 1 and 7). **Not met in the release runs**: with the fabric reset release no seed of four finished routing in 3.75 h, without the trees (99739d9, 43,126 to 162,618 arcs left) or with them (b476090, 109,910 to 187,964 left) | run 33, df2fa91 (`runs/pnr-full-33.rst`); release run, 99739d9 (`runs/release-2.rst`) |
-| Every clock crossing listed and synchronized | met | met: all 4,321 crossing inputs of the netlist match the 106 rows of `flow/crossings.tsv`, which cover the 65 rows of the clock plan's crossing table; the RX FIFO transfers add a Gray count and two held rows, whose hold bounds are checked in simulation (receive unit case xferbad fails as it must); one synchronizer, that of the ordered buffer resets, has an OR of two bridge_clk resets ahead of it (named in the list); part of `make synth` | `scripts/check_cdc.py` in `make synth`, df2fa91 and 35008f6 |
-| Clock crossings within their bounds | met | met on seeds 1, 4 and 5 of run 33, every clock routed (worst receive crossing 4.76 ns from the packing register against 7.5 ns) | run 33, df2fa91 |
+| Every clock, hold too, committed seed and one more | met | **not shown for this revision**, whose RTL after 705397e is not placed (known issue 22); on 705397e, placed and routed with the resets on their global nets, seed 1 meets every clock (core_clk 106.54, tx_clk 164.61, worst rx_clk 162.05, pkt_clk 95.62, bridge_clk 142.29 MHz) with no hold violation, and seed 2 and a static placement were stopped behind it (`runs/pnr-trial-705397e.rst`); run 33: met on the clocks: the committed seed 1 (core_clk 103.43, tx_clk 141.32, worst rx_clk 180.51, pkt_clk 97.73, bridge_clk 148.79 MHz) and seed 5 (core_clk 104.92 MHz) meet every clock with all sixteen global nets routed and no hold violation; seed 4 misses core_clk at 91.92 MHz through egress port 2's rewrite state logic; seeds 2, 3 and 6 were stopped while routing after 251 minutes; **`make pnr` still fails every seed on the reset recovery** (known issues 1 and 7). **Not met in the release runs**: with the fabric reset release no seed of four finished routing in 3.75 h, without the trees (99739d9, 43,126 to 162,618 arcs left) or with them (b476090, 109,910 to 187,964 left) | run 33, df2fa91 (`runs/pnr-full-33.rst`); release run, 99739d9 (`runs/release-2.rst`); trial, 705397e (`runs/pnr-trial-705397e.rst`) |
+| Every clock crossing listed and synchronized | met | met: all 6,001 crossing inputs of the netlist match the 101 rows of `flow/crossings.tsv`, which cover the 66 rows of the clock plan's crossing table (CI synthesis of 0271efd); the RX FIFO transfers add a Gray count and two held rows, whose hold bounds are checked in simulation (receive unit case xferbad fails as it must); one synchronizer, that of the ordered buffer resets, has an OR of two bridge_clk resets ahead of it (named in the list); part of `make synth` | `scripts/check_cdc.py` in `make synth`, 0271efd |
+| Clock crossings within their bounds | met | met on seed 1 of the trial of 705397e, with every Gray pointer from core_clk into pkt_clk read net by net against 7.5 ns (worst 1.44 ns, since 249f8ab) and every other pair against its destination bound, and on seeds 1, 4 and 5 of run 33 with those pointers held to 12 ns (worst receive crossing 4.76 ns from the packing register against 7.5 ns); **not shown** for the synchronizers and flush FIFOs added after 705397e, which are not placed (known issue 22) | trial, 705397e (`runs/pnr-trial-705397e.rst`); run 33, df2fa91 |
+| Registers kept through an asynchronous reset | no finding but the listed faults and reasoned waivers, every listed fault mended | **not met**: 410 findings, 68 of them listed faults under four rows (the report builder, two rows of reset loss counts and the statistics counters, known issue 23) and 342 waived under nine reasons; the port hold, the bridge_clk reset, the lookup, digest and TX FIFOs and the register path were mended (256 listed faults under 16 rows on 705397e) | `scripts/check_reset_keep.py` in `make synth`, CI synthesis of 0271efd |
 | Grant phase count paths | count 0.5 to 1.0 ns, grant count 9.0 ns | met on seeds 1, 4 and 5 of run 33 with tx_clk and core_clk routed: every count bit 0.698 to 0.775 ns, every grant count bit within 1.887 ns; not met on the seeds routed without the count scripts (known issue 3) | run 33, df2fa91; `runs/pnr-full-20.rst` |
 | I/O budgets (RGMII, bridge, MDIO, PPS, resets) | every margin positive | every margin positive on the routed seeds 1, 4 and 5 of run 33 (RGMII receive 0.645 and 0.753 ns, RGMII transmit 0.166 ns, FX3 input 4.013 and 2.463 ns, output 4.495 and 2.137 ns, PPS 0.900 to 1.222 ns, MDIO above 84 ns), on assumed clock tree figures; the check fails every seed on the reset recovery alone (known issues 5 and 7) | run 33, df2fa91 |
 | Reset release onto the global nets | recovery slack shown | **not shown**: the nets are routed, but the global tree has no delay figure, so only the allowances are printed (rst_core 7.958 and 7.901 ns, por_core 8.258 ns, rst_pkt 14.254 ns on seed 1); rst_tx_request needs none, its loads being tx_clk synchronizers; releasing the resets over fabric routing from copies of their release flops stalled the placer (runs 34 and 34b); with the copies loaded only after placement (12, 40 and 8 copies, 360 to 780 loads each) every seed placed, but none finished routing in 3.75 h, so the recovery slack that `scripts/check_io_budget.py` reads from the copies was not read (known issue 7) | run 33, df2fa91; runs 34 and 34b, ed90910; release run, 99739d9 |
-| Units out of context, a third above their clocks | met on b476090, **not met since the postcard period fix** | 16 of 16 unit clocks on both seeds in the release run of b476090; since the postcard period fix atw_tel_stage core_clk is 132.3 and 137.7 MHz against 133 (seed 1 misses by 0.7 MHz, its worst path from iface_slot through write_word into the enable of wptr, 6.8 of 7.56 ns routing, `runs/ooc.rst` section 5), and since b5ca8c4 atw_egress_path tx_clk is 167.6 and 184.2 MHz against 167 | release run, b476090; `flow/ooc.py --units atw_tel_stage` on the postcard branch (65d21cc) and `--units atw_egress_path` on 8406cb1 |
-| LUT use | about 52,000 (plan) | **63,136 LUT4 equivalents and 54,598 flip-flops after synthesis on 9baa5a7** (CI; 62,253 and 54,310 with the late-strip correction alone, 8406cb1); 61,513 and 53,821 in the release run of b476090; **61,525 LUT4 equivalents and 53,798 flip-flops after synthesis; 72,733 TRELLIS_COMB after packing (86 %)** (known issue 2) | `make synth` and run 33 seed 1, df2fa91 |
-| EBR | at most 208, ceiling 207 | 207 | `make synth`, df2fa91 |
+| Units out of context, a third above their clocks | met | **15 of 16 unit clocks on both seeds**: atw_buffer core_clk 130.1 MHz on seed 1 against 133 (136.7 on seed 2), through the admission loop from the lookup result FIFO's read pointer back into its enable, 6.21 of 7.68 ns in routing (`runs/ooc.rst` section 6); atw_tel_stage, which missed on seed 1 after the postcard period fix, gives 150.2 and 144.0 MHz | `make ooc` (`flow/ooc.py`), 0271efd |
+| LUT use | about 52,000 (plan) | **67,546 LUT4 equivalents and 57,760 flip-flops after synthesis, 81,092 TRELLIS_COMB after packing (97 %)** (known issue 2); 63,136 LUT4 equivalents and 74,470 TRELLIS_COMB (89 %) on 705397e; 61,525 and 72,733 (86 %) on df2fa91, run 33 | CI synthesis and pack of 0271efd; trial of 705397e; run 33, df2fa91 |
+| EBR | at most 208, ceiling 207 | 199 (207 before the staging RAM moved into distributed RAM) | CI synthesis of 0271efd |
 | Global nets | at most 16, every one routed | 16 promoted and 16 routed on every seed; the eight that reach EBR clock or set/reset pins on globals 0 to 7, the receive clocks on 8 to 15; `flow/order_globals.py` fails a run that would leave a net without a global | run 33, df2fa91 |
 | Bitstream | packs from a seed that meets timing | **not run**: no seed passes `make pnr` (reset recovery on run 33, no seed routed in the release runs of 99739d9 and b476090) | run 33, df2fa91; release runs, 99739d9 and b476090 |
 | Line rate, 8 ports, 64, 65 and 1,518 bytes | no loss | met, line_rate_64 (11.901 Mpps), line_rate_65 and line_rate_1518 pass with no late start | full-rate suite, 35008f6 (RTL of df2fa91, 14 of 14) |
@@ -113,18 +115,18 @@ the commit whose RTL they were run on.
 | Report stream against the bit-exact model | field by field | every received report equal to the model's | short suite, c8646b9; release run, 70a3223 |
 | False suppression at 8K flows | under 1 % | 0.128 % in the model at the worst bank load; 0.111 % in the RTL at full rate (12 of 10,816 changes, the model's count for the same traffic) | `runs/model-stats.rst`; release run (tel_rate_8k), 70a3223 |
 | Idle 64-byte latency | under 2 us | met, 1,571 to 1,691 ns pin to pin (1,546 to 1,682 ns before the RX FIFO transfers, 70a3223) | full-rate suite, 35008f6 |
-| Hop latency against the pin-to-pin time | within one core clock (10 ns) | **not met with a quantum below the frame length** (drr_small_quantum and drr_small_quantum_sink, known issue 23); met in simulation over every record of the other short cases (-5.0 to +5.0 ns) and, since b5ca8c4, for strips that start late at a sink port while other ports read (strip_late_reports, 150 late strips within -4.6 to +4.7 ns; before it up to 204 ns early, known issue 19); on the device it rests on the count paths (known issue 3), and the device was not routed with the late-start correction | short suite, 84a6ecb, c8646b9 and b5ca8c4; `runs/sim-tx-phase.rst`, `runs/tx-count-path.rst`, `runs/strip-late-start.rst` |
+| Hop latency against the pin-to-pin time | within one core clock (10 ns) | met in simulation over every record of the short suite (-5.0 to +5.0 ns), drr_small_quantum and drr_small_quantum_sink included since the quanta are scaled (0712d7b; before it a 1-byte quantum delayed a record 45 us) and, since b5ca8c4, for strips that start late at a sink port while other ports read (strip_late_reports, 150 late strips within -4.6 to +4.7 ns; before it up to 204 ns early, known issue 19); on the device it rests on the count paths (known issue 3), and the device was not routed with the late-start correction | short suite, 0271efd (CI), 84a6ecb, c8646b9 and b5ca8c4; `runs/sim-tx-phase.rst`, `runs/tx-count-path.rst`, `runs/strip-late-start.rst` |
 | Frames lost to a core_clk reset | counted | met, counted in ING_RESET from the RX FIFO commit to the class queues, 3,197 committed frames not delivered and 3,197 counted in reset_core_inflight (ING_RESET 64, 42 of them from the RX FIFOs). A copy refused at the reset edge keeps its CONG_DROP count (buffer bench reset_cong) | short suite and unit benches, c456c7e |
-| Short top-level suite | all pass | **not met**: on fe95cb1 65 passed and 6 failed, the six cases of known issues 23 to 25 as listed in `tests/known_failures.txt` (970 s with three jobs, and the same on 84a6ecb); before them 65 passed, 0 failed on the merge of the postcard period fix (run on a merge whose files other than README.md and runs/release-3.rst equal those of e4d125e, 1,043 s with six jobs; 65 of 65 again in CI on 9baa5a7; the 60 of 7f165e9, meet_digest_drop, meet_config_queue, meet_config_telemetry, meet_postcard_period and strip_late_reports), known failures list empty; on b5ca8c4 64 passed and meet_postcard_period failed as listed; 60 of 60 in the release run of b476090 | `run_suite.py --suite short`, fe95cb1, 84a6ecb, e4d125e (as above) and b5ca8c4; release run (sim-strict), b476090 |
-| Unit benches | all pass | all pass on 7f165e9 with the register meeting bench (303 checks, fails with every event a cycle late) and the telemetry benches 27 of 27 (`make unit`, 1,005 s); before it: every bench of every block, the receive bench 16 of 16 with the transfer checks and xferbad failing as it must, the telemetry benches 26 of 26, the TX bench's 6.5 ns count delay case failing its budget check as it must, the receive path's netlist crossing check, the statistics proof by induction and the read arbiter's proof by k-induction | `make unit`, df2fa91 |
-| Flow checker tests | all pass | 168 passed on the reset tree test branch before its merge (11d9b93: the reset tree properties, refusals and pnr_seeds order, 947 s); 150 passed on 37cad4e (the floorplan report's reset blocks and the register latency check added), 141 passed in the release run of 99739d9 (the reset copies and region split on a small design among them), 130 on e59a09c (the global order on a design of sixteen global nets, the timing check with its unrouted-global cases, the crossing check, the I/O budget check, the floorplan report, the EBR half-order check and the release runner among them), and the document markup | `make flow-test`, e59a09c; release run, 99739d9 |
-| CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 1,087 s of wall time (18.1 minutes), short suite 65 of 65, flow tests 168, planted faults 15 caught, M006 equivalent | `.ci/run` from a fresh clone of 9baa5a7 with an empty HOME (`runs/ci.rst` section 17); 1,310 s on 2993cb2 beside the release run |
+| Short top-level suite | all pass | **not met**: 71 passed and 1 failed, tel_slot_overrun as listed in `tests/known_failures.txt` (known issue 4), in CI on 0271efd; 65 of 65 on 9baa5a7 before the cases of the DRR, report loss and PPS faults were added | `.ci/run`, 0271efd (`runs/ci.rst` section 18) |
+| Unit benches | all pass | all pass in CI on 0271efd, with the receive bench's disablesweep (disablebad fails as it must), the buffer bench's quanta case against a DRR model (12 planted faults), the export reset bench at 100 and 25 MHz (12 planted faults), the time bench's reset releases (releasebad fails as it must), the lookup and digest reset phase cases and the report bench's four-word rate case; the TX bench runs 11 of 11 as expected, its core_clk reset at two phases an expected failure (known issue 24) | `make unit` in `.ci/run`, 0271efd |
+| Flow checker tests | all pass | 185 passed in CI on 0271efd, with the reset keep check on its small designs and the per-net Gray pointer bound failing on a route between 7.5 and 12 ns, and the document markup | `make flow-test` in `.ci/run`, 0271efd |
+| CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 825 s of wall time (13.8 minutes), short suite 71 passed and 1 failed as listed, flow tests 185, planted faults 15 caught, M006 equivalent; 943 s on 622bfb0 | `.ci/run` from a fresh clone of 0271efd with an empty HOME (`runs/ci.rst` section 18) |
 | Line coverage of the RTL | 90 % | met, 98.0 % (4,865 of 4,963 lines) over the top-level cases, the MDIO master at 100 % | release run, 70a3223; 98.0 % again in the release run of 99739d9 |
 | Four-state run (Icarus) | no unknown control output | met | release run, 70a3223 |
 | Netlist smoke test | passes, and fails with the 36-bit EBR halves swapped | met, the smoke case passes on the synth_ecp5 netlist in Verilator and fails with the 36-bit EBR halves swapped (9 failures on 70a3223); on the netlist of df2fa91 (run 33's) it passes and fails with the halves swapped (9 failures, 731 s), and on ed90910, with the reset release copies, it did the same (996 s); `scripts/check_ebr_halves.py` finds every pin of its six test EBRs in the order it expects in the placed design and configuration | `scripts/netlist_smoke.py`, 53cd021 (netlist of df2fa91); release run, 70a3223; `runs/sim-netlist.rst` section 7 |
 | Protocol models (Rumur) | pass | both pass, all seven fault variants caught | release run, 70a3223; `runs/murphi.rst` |
 | Pin and bank plan | every port on its planned pin and standard | met, 154 pins | `make pincheck`, c8646b9 |
-| Planted faults | each caught | 15 caught, M006 shown equivalent and kept listed (CI, 0d27e59); the rows added in 309c78d: M012 (each receive port samples the next PHY's RXD pins, caught by the receive path's netlist crossing check), M013 (LEAD 70 to 71, strip_three_records), M014 (one more cycle in every bridge command read, bridge_bad_commands), M015 (the floorplan report's 90 % box, its tests) and M016 (the I/O budget check's receive delay setting, its tests); M001 and M002 are now caught by the buffer bench's parity_rows | `make mutate` in CI, 309c78d (`runs/ci.rst` section 14) |
+| Planted faults | each caught | 15 caught in CI on 0271efd; M006 shown equivalent and kept listed (CI, 0d27e59); the rows added in 309c78d: M012 (each receive port samples the next PHY's RXD pins, caught by the receive path's netlist crossing check), M013 (LEAD 70 to 71, strip_three_records), M014 (one more cycle in every bridge command read, bridge_bad_commands), M015 (the floorplan report's 90 % box, its tests) and M016 (the I/O budget check's receive delay setting, its tests); M001 and M002 are now caught by the buffer bench's parity_rows | `make mutate` in CI, 309c78d (`runs/ci.rst` section 14) |
 | Release run from a clean clone | passes in about four hours | **not met**: on b476090 (the reset trees and the registered rewrite take) 15 of 17 parts passed again (every simulation, synthesis, out-of-context, coverage, netlist, model and flow part), place and route failed with no seed routed at the 3.75-hour limit (109,910 to 187,964 of about 327,500 arcs left) and the bitstream did not run; wall time 15,093 s (4.19 h) (`runs/release-3.rst`). On 99739d9 the same parts passed and failed (14,876 s, `runs/release-2.rst`); on 70a3223 likewise (`runs/release-1.rst`) | release runs, b476090, 99739d9 and 70a3223 |
 
 The routed results of the whole device are given below (Fmax in MHz, the
@@ -205,10 +207,10 @@ Each entry gives the reason. Numbers refer to this list only.
    is not released. In the release run of 99739d9, which releases the resets
    over fabric routing, no seed finished routing within the 3.75-hour limit,
    and the run gave no timing at all (`runs/release-2.rst`).
-2. **The image is larger than planned.** Synthesis of 622bfb0 gives
-   67,587 LUT4 equivalents, 57,755 flip-flops and 199 EBR, which nextpnr
-   packs into 81,129 TRELLIS_COMB (96 %), 57,648 TRELLIS_FF and 2,027
-   TRELLIS_RAMW (CI synthesis and `nextpnr-ecp5 --pack-only`). Since
+2. **The image is larger than planned.** Synthesis of 0271efd gives
+   67,546 LUT4 equivalents, 57,760 flip-flops and 199 EBR, which nextpnr
+   packs into 81,092 TRELLIS_COMB (97 %), 57,653 TRELLIS_FF and 2,027
+   TRELLIS_RAMW (CI synthesis and pack). Since
    705397e (63,136 LUT4 equivalents, 74,470 TRELLIS_COMB) the four-word
    report builder moved each capture unit's staging RAM from one EBR into
    four lanes of distributed RAM, because an EBR reads at most 36 bits a
@@ -613,7 +615,8 @@ Each entry gives the reason. Numbers refer to this list only.
     late-strip correction (b5ca8c4), the postcard period fix (e4d125e), the
     PPS edge (b7db9e5), the synchronous port hold (417de42) and bridge
     reset (13921a9), the DRR quantum scaling (0712d7b), the four-word report
-    builder (422365a), the flush FIFOs (477aa5b), and the per-net 7.5 ns
+    builder (422365a), the flush FIFOs (477aa5b), the register path's
+    synchronous core reset (35aab25), and the per-net 7.5 ns
     bound on Gray pointers from core_clk into pkt_clk (249f8ab). Each was
     timed out of context on its own branch, where every unit clock met its
     aim a third above its rate (`runs/rx-hold-sync.rst`,
@@ -623,7 +626,7 @@ Each entry gives the reason. Numbers refer to this list only.
     whole-device run has placed them, so no routed clock, crossing, count
     path or I/O figure covers them, and the full-rate suite, coverage,
     the four-state run and the netlist smoke test were not run on them.
-    Packing the synthesis of 622bfb0 gives 81,129 TRELLIS_COMB (96 %),
+    Packing the synthesis of 0271efd gives 81,092 TRELLIS_COMB (97 %),
     against 72,733 on run 33, the last image that routed, and 74,470 on
     705397e, which the release runs could not route in 3.75 hours; the
     four-word builder alone adds about 4,700. A place and route of

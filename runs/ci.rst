@@ -478,3 +478,34 @@ machine. Every step passed:
 
 flow-test ran 168 tests and the short suite 65 cases, none failed. The
 planted faults gave 15 caught and M006 listed as equivalent.
+
+18 Fresh Clones of 622bfb0 and 0271efd
+--------------------------------------
+
+Two fresh clones were run with HOME set to an empty folder, on a machine
+that also ran one or two place and route jobs. 622bfb0 has the PPS edge,
+the synchronous port hold and bridge reset, the DRR quantum scaling, the
+four-word report builder and the flush FIFOs. 0271efd adds the register
+path's synchronous core reset and the slot overrun case. Every step passed
+on both:
+
+.. code-block:: text
+
+   ci: lint        passed     25 s
+   ci: pincheck    passed      4 s
+   ci: model-test  passed      9 s
+   ci: flow-test   passed    569 s
+   ci: unit        passed    825 s
+   ci: sim         passed    742 s
+   ci: synth       passed    653 s
+   ci: pack        passed     43 s
+   ci: mutate      passed    539 s
+   ci: wall time 825 s, logs in build/ci
+
+These are the figures of 0271efd; 622bfb0 took 943 s of wall time. On
+0271efd flow-test ran 185 tests and the short suite gave 71 passed and 1
+failed, tel_slot_overrun as listed, and on 622bfb0 70 passed and 1 failed,
+meet_digest_drop as then listed. The planted faults gave 15 caught and
+M006 listed as equivalent on both. Synthesis of 0271efd gives 67,546 LUT4
+equivalents, 57,760 flip-flops and 199 EBR, the reset keep check 410
+findings with 68 listed and 342 waived, and packing 81,092 TRELLIS_COMB.

@@ -71,7 +71,9 @@ routing from region copies of their release flops, whose nets are now
 routed as trees before router1, no seed finished routing within the
 3.75-hour limit, so no seed was timed and no bitstream was made (known
 issues 1 and 7), as in the release run of 99739d9 (`runs/release-2.rst`).
-The figures of run 33 below are the last routed ones. Every global net is now routed: the RX FIFO RAM is
+The trial of 705397e (`runs/pnr-trial-705397e.rst`), routed with the resets
+on their global nets as run 33 was, is the last routed run, and run 33 the
+last run of `make pnr` that routed. Every global net is now routed: the RX FIFO RAM is
 written in core_clk from transfers held in rx_clk, so the receive clocks load
 clock pins only, and `flow/order_globals.py` puts the eight nets that reach
 fabric pins on globals 0 to 7 (run 33, `runs/pnr-full-33.rst`). Runs 25 to
@@ -172,6 +174,8 @@ are routed delays but not a timing-driven result.
 | 33 | df2fa91 (86 %), RX FIFO written in core_clk, global order script | 3 of 6 (seeds 2, 3 and 6 stopped while routing after 251 minutes); all 16 global nets routed; seeds 1 and 5 meet every clock | 91.92 to 104.92 | 141.32 to 169.35 | 170.10 to 180.51 | 94.26 to 103.75 | 137.12 to 148.79 |
 | 34, 34b | ed90910, resets on fabric routing from 115 and 81 copies of their release flops | 0 of 8, no seed past the analytic placer's first iteration in 31 and 29 minutes, stopped | not placed | not placed | not placed | not placed | not placed |
 | Release | 99739d9 (RTL of df2fa91), resets split onto 60 region copies after placement | 0 of 4, every seed placed and stopped while routing at the 3.75-hour limit (43,126 to 162,618 of 352,245 arcs left) | not routed | not routed | not routed | not routed | not routed |
+| Release | b476090, the region copies' nets routed as trees before router1 | 0 of 4, every seed placed and stopped while routing at the 3.75-hour limit (109,910 to 187,964 of about 327,500 arcs left) | not routed | not routed | not routed | not routed | not routed |
+| Trial | 705397e (89 %), resets on their global nets as on run 33 | 1 of 2 (seed 2 stopped with 104,138 arcs left) and a static placement stopped; seed 1 meets every clock | 106.54 | 164.61 | 162.05 | 95.62 | 142.29 |
 
 ## Known issues
 

@@ -205,12 +205,19 @@ Each entry gives the reason. Numbers refer to this list only.
    answer and takes its next-state flags from decoded groups, which raised
    atw_egress_path's core_clk out of context from 154.3 and 153.3 MHz to
    176.4 and 170.6 MHz (`runs/ooc-rewrite-take.rst`); it is equal to the
-   previous module by k-induction (`tests/formal/rewrite`), and the whole
-   device was not yet placed and routed with it. Seeds 2, 3 and 6 were stopped while routing after 251 minutes. `make
-   pnr` fails every seed on the reset recovery (known issue 7), so the image
-   is not released. In the release run of 99739d9, which releases the resets
-   over fabric routing, no seed finished routing within the 3.75-hour limit,
-   and the run gave no timing at all (`runs/release-2.rst`).
+   previous module by k-induction (`tests/formal/rewrite`). Seeds 2, 3
+   and 6 were stopped while routing after 251 minutes. `make pnr` fails
+   every seed on the reset recovery (known issue 7), so the image is not
+   released. In the release runs of 99739d9 and b476090, which release the
+   resets over fabric routing, no seed finished routing within the
+   3.75-hour limit, and the runs gave no timing at all
+   (`runs/release-2.rst`, `runs/release-3.rst`). A trial of 705397e, which
+   holds the rewrite take, with the resets on their global nets as on run
+   33 routed seed 1 in 8,429 s of router1 and met every clock with no hold
+   violation, the crossings (the Gray pointers read net by net) and the
+   count paths, while seed 2 had 104,138 arcs left after 7,249 s
+   (`runs/pnr-trial-705397e.rst`). The RTL after 705397e is not placed
+   (known issue 22).
 2. **The image is larger than planned.** Synthesis of 0271efd gives
    67,546 LUT4 equivalents, 57,760 flip-flops and 199 EBR, which nextpnr
    packs into 81,092 TRELLIS_COMB (97 %), 57,653 TRELLIS_FF and 2,027

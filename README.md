@@ -34,7 +34,7 @@ It runs these `make` targets in five lanes side by side and ends with a line
 | flow-test | Flow checkers seen to fail on bad reports and netlists (the reset check among them), the floorplan report on bad placements, the count flop placement and locked count routes on a small design, and the document markup |
 | unit | Unit testbenches of every block, the telemetry units included, the statistics block's equivalence proof and the read arbiter's grant proof (sby) |
 | sim | Short self-checking top-level testbench (Verilator), failures held to `tests/known_failures.txt` |
-| synth | Whole-design `synth_ecp5`, flat and per unit, the check that every core_clk and pkt_clk register has its domain reset unless listed in `flow/no_reset.txt`, and the check that every clock crossing of the netlist matches a row of `flow/crossings.tsv` and its structure |
+| synth | Whole-design `synth_ecp5`, flat and per unit, the check that every core_clk and pkt_clk register has its domain reset unless listed in `flow/no_reset.txt`, and the check that every clock crossing of the netlist matches a row of `flow/crossings.tsv` and its structure, and the check that no register kept through an asynchronous reset takes inputs that the reset clears unless `flow/reset_keep.tsv` lists it |
 | pack | `nextpnr-ecp5 --pack-only` with the LPF, on the same synthesis |
 | mutate | Planted faults from `tests/mutations.tsv`, each on the check that catches it |
 
@@ -51,11 +51,11 @@ when the content of their inputs changes (`scripts/run_stage.py`).
 
 Figures name the run and commit they come from. The RTL of this revision
 differs from that of run 33 (df2fa91) by the registered rewrite take
-(4628473), which the release run of b476090 contains, and by changes made
-after that run, which have been simulated but not placed or routed on the
-whole device (known issue 22): the late-strip correction (b5ca8c4), the
-postcard period fix (e4d125e), a PPS edge that a level held across a reset
-never makes (b7db9e5), the port hold and disable taken into rx_clk
+(4628473), which the release run of b476090 contains, by the late-strip
+correction (b5ca8c4) and the postcard period fix (e4d125e), which the trial
+of 705397e routed, and by changes made after 705397e, which have been
+simulated but not placed or routed on the whole device (known issue 22): a
+PPS edge that a level held across a reset never makes (b7db9e5), the port hold and disable taken into rx_clk
 through synchronizers (417de42), the bridge_clk reset taken through a
 synchronizer (13921a9), DRR quanta scaled so that every decision takes at
 most seven visits (0712d7b), the four-word report builder (422365a) and
@@ -81,10 +81,10 @@ fabric pins on globals 0 to 7 (run 33, `runs/pnr-full-33.rst`). Runs 25 to
 committed seed 1 and seed 5 meet every clock with no hold violation and pass
 the crossing, count path and I/O checks but for the reset release, seed 4
 misses core_clk by 0.88 ns in egress port 2's rewrite, and seeds 2, 3 and 6
-were stopped while routing after 251 minutes. `make pnr` fails every seed on the
-recovery of por_core, rst_core and rst_pkt, which are released onto global
-nets that nextpnr gives no delay (known issue 7), so the release rule is not
-met. Rows name
+were stopped while routing after 251 minutes. On run 33 `make pnr` failed
+every seed on the recovery of por_core, rst_core and rst_pkt, which were
+then released from their global nets, which nextpnr gives no delay (known
+issue 7), so the release rule is not met. Rows name
 the commit whose RTL they were run on.
 
 | Item | Target | Result | Run, commit |
@@ -118,7 +118,7 @@ the commit whose RTL they were run on.
 | False suppression at 8K flows | under 1 % | 0.128 % in the model at the worst bank load; 0.111 % in the RTL at full rate (12 of 10,816 changes, the model's count for the same traffic) | `runs/model-stats.rst`; release run (tel_rate_8k), 70a3223 |
 | Idle 64-byte latency | under 2 us | met, 1,571 to 1,691 ns pin to pin (1,546 to 1,682 ns before the RX FIFO transfers, 70a3223) | full-rate suite, 35008f6 |
 | Hop latency against the pin-to-pin time | within one core clock (10 ns) | met in simulation over every record of the short suite (-5.0 to +5.0 ns), drr_small_quantum and drr_small_quantum_sink included since the quanta are scaled (0712d7b; before it a 1-byte quantum delayed a record 45 us) and, since b5ca8c4, for strips that start late at a sink port while other ports read (strip_late_reports, 150 late strips within -4.6 to +4.7 ns; before it up to 204 ns early, known issue 19); on the device it rests on the count paths (known issue 3), and the device was not routed with the late-start correction | short suite, 0271efd (CI), 84a6ecb, c8646b9 and b5ca8c4; `runs/sim-tx-phase.rst`, `runs/tx-count-path.rst`, `runs/strip-late-start.rst` |
-| Frames lost to a core_clk reset | counted | met, counted in ING_RESET from the RX FIFO commit to the class queues, 3,197 committed frames not delivered and 3,197 counted in reset_core_inflight (ING_RESET 64, 42 of them from the RX FIFOs). A copy refused at the reset edge keeps its CONG_DROP count (buffer bench reset_cong) | short suite and unit benches, c456c7e |
+| Frames lost to a core_clk reset | counted | met in simulation, counted in ING_RESET from the RX FIFO commit to the class queues, 3,197 committed frames not delivered and 3,197 counted in reset_core_inflight (ING_RESET 64, 42 of them from the RX FIFOs). A copy refused at the reset edge keeps its CONG_DROP count (buffer bench reset_cong). On the device the counts can be off after a core reset in traffic (known issue 23) | short suite and unit benches, c456c7e |
 | Short top-level suite | all pass | **not met**: 71 passed and 1 failed, tel_slot_overrun as listed in `tests/known_failures.txt` (known issue 4), in CI on 0271efd; 65 of 65 on 9baa5a7 before the cases of the DRR, report loss and PPS faults were added | `.ci/run`, 0271efd (`runs/ci.rst` section 18) |
 | Unit benches | all pass | all pass in CI on 0271efd, with the receive bench's disablesweep (disablebad fails as it must), the buffer bench's quanta case against a DRR model (12 planted faults), the export reset bench at 100 and 25 MHz (12 planted faults), the time bench's reset releases (releasebad fails as it must), the lookup and digest reset phase cases and the report bench's four-word rate case; the TX bench runs 11 of 11 as expected, its core_clk reset at two phases an expected failure (known issue 24) | `make unit` in `.ci/run`, 0271efd |
 | Flow checker tests | all pass | 185 passed in CI on 0271efd, with the reset keep check on its small designs and the per-net Gray pointer bound failing on a route between 7.5 and 12 ns, and the document markup | `make flow-test` in `.ci/run`, 0271efd |
@@ -313,7 +313,8 @@ Each entry gives the reason. Numbers refer to this list only.
    core_clk into pkt_clk net by net from the routed report and holds it to
    7.5 ns, one core_clk period at its closure aim, where the pair's bound is
    12 ns. The runs named here were judged before that change, with those
-   pointers at 12 ns, and no routed design has been read with it. It passes on seeds 1 and 4 of run 33, the first with
+   pointers at 12 ns. The trial of 705397e was read with it on seed 1,
+   where every such pointer arrives within 1.44 ns. It passes on seeds 1, 4 and 5 of run 33, the first with
    every clock routed, and on every finished seed of runs 27 to 32, whose
    clock nets other than the receive clocks had no route. The 8.17 ns tx
    reset request crossing of run 10 is gone since that request has its own
@@ -478,9 +479,11 @@ Each entry gives the reason. Numbers refer to this list only.
     cycle by cycle with the revision before them on their unit benches'
     stimulus, not formally. The statistics block is proven equal to its
     previous design by induction, with the counter RAMs cut out and assumed
-    to start equal (`runs/synth-stats.rst`). The TX FIFO, now built from
-    `atw_async_fifo`, was shown equal to the module it replaced with yosys
-    `equiv_induct`, which was run by hand and is not kept as a test.
+    to start equal (`runs/synth-stats.rst`). The TX FIFO, when it was first
+    built from `atw_async_fifo`, was shown equal to the module it replaced
+    with yosys `equiv_induct`, which was run by hand and is not kept as a
+    test. It is now `atw_flush_fifo` (477aa5b), which no proof compares with
+    either.
 15. **The capture unit's bench counts moved with the registered free slot.**
     In c0e23cb three stage bench cases changed their counts of copies
     without a slot and refused events (for example 25 to 27 in period0),
@@ -556,13 +559,14 @@ Each entry gives the reason. Numbers refer to this list only.
     204 ns early (182 failures, `runs/strip-late-start.rst`). A pushed record
     is already on the wire, so a transit frame must start on its lead, which
     the lead guarantees, and the port reports any exception in simulation.
-    Sink records now arrive with the start, so a released report's slot
-    hold at a sink port grows to 98 + R + W cycles (W at most 97 with four
-    slots, derived, not measured). The change adds about 740 LUT4 and 490
+    Sink records now arrive with the start, which adds 10 cycles to a
+    released report's slot hold at a sink port (the Flow Telemetry chapter,
+    section 13.3, derives 254.8 cycles for a 16-word report against 234.8
+    at a transit port, not measured). The change adds about 740 LUT4 and 490
     flip-flops (62,253 and 54,310 after synthesis on the branch). Out of
     context, atw_egress_path's tx_clk on seed 1 meets its 167 MHz aim by
-    0.6 MHz (167.6 MHz). The whole device was not placed or routed with it,
-    and the release run of b476090 does not contain it. Strips of four or
+    0.6 MHz (167.6 MHz). Seed 1 of the trial of 705397e routed it and met
+    every clock, and the release run of b476090 does not contain it. Strips of four or
     more records at a port that reads alone were not simulated.
 20. **Interface findings left open** (`doc/interface.rst`). export_stalled
     is left unconnected at the top, so the host cannot see the export
@@ -622,17 +626,19 @@ Each entry gives the reason. Numbers refer to this list only.
     not simulated.
 22. **Changes after the release run are not placed or routed.** Every
     RTL and flow change since the release run of b476090 waits for one
-    place and route of the whole device with the release checks: the
-    late-strip correction (b5ca8c4), the postcard period fix (e4d125e), the
-    PPS edge (b7db9e5), the synchronous port hold (417de42) and bridge
+    place and route of the whole device with the release checks: the PPS
+    edge (b7db9e5), the synchronous port hold (417de42) and bridge
     reset (13921a9), the DRR quantum scaling (0712d7b), the four-word report
     builder (422365a), the flush FIFOs (477aa5b), the register path's
-    synchronous core reset (35aab25), and the per-net 7.5 ns
-    bound on Gray pointers from core_clk into pkt_clk (249f8ab). Each was
-    timed out of context on its own branch, where every unit clock met its
-    aim a third above its rate (`runs/rx-hold-sync.rst`,
+    synchronous core reset (35aab25), and the per-net 7.5 ns bound on Gray
+    pointers from core_clk into pkt_clk (249f8ab), which the trial of
+    705397e has read (worst 1.44 ns) but no run of `make pnr` has. The RTL
+    changes but the PPS edge were timed out of context on their own
+    branches, where every unit clock met its aim (`runs/rx-hold-sync.rst`,
     `runs/bridge-reset-sync.rst`, `runs/ooc-drr-scale.rst`,
-    `runs/report-builder-width.rst`, `runs/reset-keep-mends.rst`), and the
+    `runs/report-builder-width.rst`, `runs/reset-keep-mends.rst`), and on
+    0271efd atw_buffer misses core_clk on seed 1 (130.1 MHz,
+    `runs/ooc.rst`). The
     short suite, the unit benches and CI pass on the merged RTL, but no
     whole-device run has placed them, so no routed clock, crossing, count
     path or I/O figure covers them, and the full-rate suite, coverage,

@@ -400,8 +400,9 @@ Reset of One Domain
 -------------------
 
 No port accepts a transfer while the logic behind it is in reset, and every
-dual-clock FIFO is flushed on both sides and accepts nothing until both sides
-have left reset. A reset of one domain alone has the effects below, collected
+dual-clock FIFO is flushed on both sides. A side may still accept for up to
+three of its cycles after the far side's reset asserts, and entries so
+written are flushed. A reset of one domain alone has the effects below, collected
 from the unit chapters of the specification, which remain the reference.
 
 ===========  ==============  =============================================================  ================
@@ -522,9 +523,11 @@ The two synchronizers of the far side can resolve a cycle apart, so a read
 taken from a pointer caught in its jump can be registered before the level is
 seen, and the mask hides it until the flush clears it. The level must
 therefore reach its first flop no later than one read cycle after the
-pointer that it covers, which the bound of its row gives. The other FIFOs are
-atw_async_fifo instances, whose two sides are cleared together by an
-asynchronous joint reset. The bound is the routed delay
+pointer that it covers, which the bound of its row gives. The buffer's
+allocation and release FIFOs are atw_async_fifo instances whose two sides
+are cleared together by an asynchronous joint reset. The bridge FIFOs are
+atw_async_fifo instances built with SYNC_FLUSH, which flush each side
+synchronously (Bridge Port chapter, section 11). The bound is the routed delay
 from the source register to the first synchronizer flop that each crossing
 must meet, or the rule that makes it safe, as its unit chapter states it.
 nextpnr applies no bound between clocks, but it prints a critical path report
@@ -630,7 +633,7 @@ cfg_switch_id, BLOOM_INTERVAL, FLOW_SWEEP   core_clk        pkt_clk         atw_
 Digest tables ready                         pkt_clk         core_clk        atw_sync_bits                     Level, low for the 2,048-cycle
                                                                                                               clear
 rst_core                                    core_clk        pkt_clk         atw_reset_sync                    Asynchronous assertion
-Committed reports, 12 bits                  core_clk        bridge_clk      Gray count, atw_sync_bits         7.5 ns, steps at least 8 core
+Committed reports, 12 bits                  core_clk        bridge_clk      Gray count, atw_sync_bits         7.5 ns, steps at least 2 core
                                                                                                               cycles apart
 Ordered buffer read pointer, 14 bits        bridge_clk      core_clk        Gray pointer, atw_sync_bits       7.5 ns
 Delivered reports, 12 bits                  bridge_clk      core_clk        Gray count, atw_sync_bits         7.5 ns
@@ -671,23 +674,21 @@ and their rows are taken from the RTL. The telemetry rst_core and the
 ordered buffer and count resets were found by the netlist check and are
 released by atw_reset_sync.
 
-On the netlist that ``make synth`` builds from 568540e, whose RTL is
-unchanged here (``python3 scripts/check_cdc.py build/synth/atwater.json
-flow/crossings.tsv --plan doc/clocks.rst``), the check and list of 2844646
-find 2,153 pairs of a source and a register or RAM input in another domain,
-and every pair matches a list row. The rows
-and the inputs they match are given below by structure.
+On the netlist that ``make synth`` builds from 0271efd
+(``python3 scripts/check_cdc.py build/synth/atwater.json flow/crossings.tsv
+--plan doc/clocks.rst``), the check finds 6,007 crossing inputs, and every
+one matches one of the 101 list rows. The rows are given below by structure.
 
-=========================  =========  ======
-Structure                  List rows  Inputs
-=========================  =========  ======
-Two-flop chain             28         251
-Gray count or pointer      27         516
-Asynchronous set or reset  32         319
-Dual-clock RAM             13         617
-Held value                 3          160
-Input pin                  2          41
-=========================  =========  ======
+=========================  =========
+Structure                  List rows
+=========================  =========
+Two-flop chain             36
+Gray count or pointer      27
+Asynchronous set or reset  17
+Dual-clock RAM             12
+Held value                 7
+Input pin                  2
+=========================  =========
 
 Good event into the reset count, rst_core to the MAC, rst_tx assertion and
 rst_bridge request have no crossing of their own in the netlist and are
@@ -740,8 +741,8 @@ receive ports and each pair of egress ports in a region between its pins and
 the centre (``flow/floorplan.py``, ``runs/pnr-floorplan-1.rst``) lowered
 core_clk from 89.05 and 83.42 MHz to 77.62 and 70.67 MHz on the same seeds,
 because the receive arbiter's one-cycle loop then crossed the device twice.
-The arbiter's pick has since been registered, but the image now fills 85 % of
-the LUTs after packing (71,914 TRELLIS_COMB on 568540e), and a region would
+The arbiter's pick has since been registered, but the image now fills 97 % of
+the LUTs after packing (81,092 TRELLIS_COMB on 0271efd), and a region would
 have to hold its ports at that density as well, so no second trial was
 made.
 

@@ -217,10 +217,10 @@ With 198 of 208 EBR specified and the report staging of the rewrite units and
 the bridge staging still uncounted, ten EBR remain, which leaves little room
 for the link-utilization extension or a later change.
 
-The synthesized image uses 207 of the 208 EBR, since the staging RAM of each
-capture unit moved into an EBR of its own. The ceiling is 207, and
-``scripts/utilization.py`` fails a synthesis above it, so one EBR stays free.
-The link-utilization extension must fit without it. Its field takes bytes
+The synthesized image uses 199 of the 208 EBR (0271efd), because the
+capture units' staging RAM is in distributed RAM, read as four 32-bit lanes
+per cycle. The ceiling is 207, and ``scripts/utilization.py`` fails a
+synthesis above it. Its field takes bytes
 14 and 15 of the hop record, which are reserved today, so the record length,
 the staging slots and the report formats keep their sizes.
 

@@ -742,9 +742,14 @@ graybad        A transfer count is forced two bits away, which the checker     f
                must report                                                     required
 xferbad        core_clk stops taking port 0's transfers for 400 ns, which the  fails as
                port's transfer checks must report                              required
-time           PPS pin swept over the core cycle, load time and value          pass
+time           PPS pin swept over the core cycle, load time and value, then     pass
+               rst_core released with the pin high, an edge inside a core
+               reset and por_core released with the pin high, cycle_count
+               running through the core reset
 timebad        Time of day loaded with a 30 ns advance                         fails as
                                                                                required
+releasebad     The time unit that takes a held pin level as an edge at a       fails as
+               reset release (tests/cases/rx/atw_time_release_edge.v)          required
 =============  ==============================================================  ==========
 
 Over the 64-byte test the stamp offset ran from 26.00 ns to 36.00 ns with a

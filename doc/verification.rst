@@ -1495,7 +1495,7 @@ compares every event field with the parse results and the record, and every
 request (type, length, word 2 and words 3 onwards) with the model's
 digest_report and postcard. The two reports of one copy may come in either
 order. The postcard sampler of the model counts every copy sent on the port.
-A copy without an event must have found both slots busy at its descriptor,
+A copy without an event must have found every slot busy at its descriptor,
 where a slot counts as busy until four cycles after the rq_done of its last
 report, its discarding verdict or its cut record. A copy with an event must
 have found a slot whose freeing event came no later than seven cycles after

@@ -703,3 +703,9 @@ Each entry gives the reason. Numbers refer to this list only.
     atw_flush_fifo, are checked by their unit benches alone, and no routed
     run shows that each side's hold level arrives within one read cycle of
     the pointer step it covers, on which its read-valid mask relies.
+26. **The class share check allows a smaller quanta scale than the
+    scheduler uses.** The top-level checker's drr_shares option allows the
+    DRR bound with the quanta scaled by a common factor of up to 8, where
+    the scheduler scales them by up to 1,024 (0712d7b), so it would reject
+    correct shares under a quantum below 128 bytes. The cases that use it
+    set quanta of 256 bytes and more.

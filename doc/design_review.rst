@@ -13,7 +13,9 @@ The plan was then changed as stated in the Fix column. A second review of the
 changed plan added DR-12 to DR-17, and a review of the telemetry units'
 interfaces (telemetry chapter, section 13) added DR-18 to DR-26, and a review of
 the area revision (capture staging in EBR, 32 receive slots, the grant phase
-correction and the EBR budget) added DR-27 to DR-31. A finding is closed when the test or run
+correction and the EBR budget) added DR-27 to DR-31. A review of the DRR quantum
+scaling, the four-word report builder and the synchronous reset takes added
+DR-32 to DR-35. A finding is closed when the test or run
 in the Covered by column has passed on the design. Until then it is open,
 even where its fix is already specified or shown in a model.
 
@@ -166,6 +168,47 @@ DR-31  low       DR-26's fix (slots in LUT RAM, 200 EBR)   DR-26 restated with a
                  into EBR and the count is 207 of 208,     change held to the record's reserved      with 208); 82f43cf synthesizes to 207
                  leaving one EBR for the utilization       bits
                  change
+DR-32  medium    The scheduler's pointer can start on an   None yet. Either the bound of the Shared  A buffer bench case with one backlogged   open
+                 empty class: after reset it is on class   Buffer chapter, section 6, takes V = 9,   class and the pointer on an empty class,
+                 0, and after a serve it stays on the      or the pointer passes over empty classes  not written
+                 served class. One 1,600-byte frame in
+                 class 2 alone under the default quanta
+                 takes visits on two empty classes before
+                 each addition and is served at visit 9,
+                 with eg_desc_valid at cycle 11, so V is
+                 3 ceil(L / Q) + 3, not 3 ceil(L / Q) + 1
+DR-33  medium    The scheduler waits on a nonempty class   None yet. Pass over a class without a     A buffer bench search over enqueue        open
+                 whose head is being filled, and class 3   valid head with no deficit change and     timings against the descriptor bound,
+                 takes priority as soon as it is           give class 3 priority once its head is    and a top-level case with
+                 nonempty. With a 2,044-byte frame in      valid, then derive the descriptor bound,  atw_worst_grant, not written
+                 class 2, frames of classes 0 and 1        the lead and the slot hold figures again
+                 enqueued 3 and 7 cycles after eg_req and
+                 a class 3 frame at 14, eg_desc_valid
+                 comes at cycle 20 against the bound of
+                 17, which raises the lead sum of the
+                 Egress Path chapter from 532 to 562 ns
+                 against the 560 ns of LEAD, so a tagged
+                 transit frame can start one tx cycle
+                 late with its record 8 ns off
+DR-34  high      REPORT_DROP loses counts when a core      None yet. Hold the drain while rst_core   A report bench case with rst_core inside  open
+                 reset falls in the flush drain of a       is asserted, in a form that the reset     a flush drain, not written
+                 bridge reset: with the ordered buffer     keep check accepts
+                 full and the host stalled, a 67-cycle
+                 rst_core 200 cycles after rst_bridge
+                 leaves 68 of 1,976 used numbers
+                 uncounted (54 when both resets come from
+                 one CONTROL write), because the drop
+                 pulse is cleared by rst_core while the
+                 owed count keeps draining
+DR-35  low       The flush FIFOs are said to accept for    Give the figure per FIFO, counted from    Document change, not made                 open
+                 up to three cycles after the far side's   the far side's flush
+                 reset, but the lookup request FIFO's
+                 pkt_clk side is flushed from rst_pkt
+                 through two flops and a hold register,
+                 so its core side accepts for up to about
+                 nine core cycles. Every such entry is
+                 answered as not ready by the epoch, and
+                 no frame is lost
 =====  ========  ========================================  ========================================  ========================================  ======
 
 Evidence
@@ -241,6 +284,13 @@ DR-29  Stage bench walkover, telemetry cases of the    Unit benches, short suite
 DR-30  ``tests/unit/rx/slot_bound.py``                 Unit benches, f4ddc51                  closed
 DR-31  ``scripts/utilization.py`` in ``make synth``    ``make flow-test``, df4d01d;           closed
        and its flow test with 208 EBR                  ``make synth``, 82f43cf
+DR-32  Buffer bench case with the pointer on an empty   None                                   open
+       class, not written
+DR-33  Buffer bench search over enqueue timings, not   None                                   open
+       written
+DR-34  Report bench case with rst_core in a flush      None                                   open
+       drain, not written
+DR-35  Document change, not made                       None                                   open
 =====  ==============================================  =====================================  ======
 
 The runs on the RTL of 568540e gave the results below. The suites were run

@@ -726,7 +726,8 @@ meeting in the intended cycle.
        entry aged within the case, pass
    * - DRR_QUANTUM0 to 2, RESERVE_CELLS or ALPHA_SHIFT write and traffic
      - A new quantum is in force from the third core cycle after the
-       acknowledge and is added at the next refill of its class, and
+       acknowledge and is added at the next visit of its class that does
+       not serve it, and
        deficits already earned are kept. A write that changes the smallest
        quantum can change the common scale of the quanta (Shared Buffer and
        Queue Manager chapter, section 5), and with it the amount added to

@@ -136,7 +136,7 @@ module atw_report (
     //  Crossings
     // =========================================================================
     // Committed reports go to bridge_clk as a Gray count that steps once per
-    // report end, at least eight core cycles apart. The bridge side learns
+    // report end, at least two core cycles apart. The bridge side learns
     // each report's length from its word 0.
     reg  [11:0] commit_gray;
     wire [11:0] commit_gray_bridge;

@@ -709,3 +709,24 @@ Each entry gives the reason. Numbers refer to this list only.
     the scheduler scales them by up to 1,024 (0712d7b), so it would reject
     correct shares under a quantum below 128 bytes. The cases that use it
     set quanta of 256 bytes and more.
+27. **The scheduler's visit and descriptor bounds do not hold in every
+    case.** A review of the DRR scaling worked two cases through the RTL of
+    the buffer port on small benches of its own, not kept in the project
+    (DR-32, DR-33). The pointer can start on an empty class, so a single
+    backlogged class that needs two quanta is served at visit 9, not 7. And
+    the scheduler waits on a class whose head is being filled, and class 3
+    takes priority as soon as it is nonempty, so with enqueues of classes
+    0, 1 and 3 at 3, 7 and 14 cycles after eg_req the descriptor comes 20
+    cycles after eg_req against the bound of 17. That raises the lead sum
+    of the Egress Path chapter from 532 to 562 ns against the 560 ns of
+    LEAD, so a tagged transit frame can start one tx cycle late with its
+    pushed record 8 ns off. Both predate the scaling. No project test shows
+    either, and neither is mended.
+28. **REPORT_DROP is short when a core reset falls in a flush drain.** The
+    same review found that with the ordered buffer full and the host
+    stalled, a core reset of 67 cycles 200 cycles after a bridge reset
+    leaves 68 of 1,976 used numbers uncounted, and 54 when one CONTROL
+    write sets both resets, because rst_core clears the drop pulse while
+    the owed count keeps draining (DR-34). The drain must wait for the
+    core reset in a form that the reset keep check accepts. No project
+    test shows it, and it is not mended.

@@ -509,3 +509,9 @@ meet_digest_drop as then listed. The planted faults gave 15 caught and
 M006 listed as equivalent on both. Synthesis of 0271efd gives 67,546 LUT4
 equivalents, 57,760 flip-flops and 199 EBR, the reset keep check 410
 findings with 68 listed and 342 waived, and packing 81,092 TRELLIS_COMB.
+
+A third fresh clone, of 4f4abf6, whose RTL differs from 0271efd by one
+comment and whose other changes are documents, passed every step in 620 s
+of wall time on an idle machine, with the same counts (flow-test 185, short
+suite 71 passed and tel_slot_overrun failed as listed, 15 planted faults
+caught).

@@ -122,7 +122,7 @@ the commit whose RTL they were run on.
 | Short top-level suite | all pass | **not met**: 71 passed and 1 failed, tel_slot_overrun as listed in `tests/known_failures.txt` (known issue 4), in CI on 0271efd; 65 of 65 on 9baa5a7 before the cases of the DRR, report loss and PPS faults were added | `.ci/run`, 0271efd (`runs/ci.rst` section 18) |
 | Unit benches | all pass | all pass in CI on 0271efd, with the receive bench's disablesweep (disablebad fails as it must), the buffer bench's quanta case against a DRR model (12 planted faults), the export reset bench at 100 and 25 MHz (12 planted faults), the time bench's reset releases (releasebad fails as it must), the lookup and digest reset phase cases and the report bench's four-word rate case; the TX bench runs 11 of 11 as expected, its core_clk reset at two phases an expected failure (known issue 24) | `make unit` in `.ci/run`, 0271efd |
 | Flow checker tests | all pass | 185 passed in CI on 0271efd, with the reset keep check on its small designs and the per-net Gray pointer bound failing on a route between 7.5 and 12 ns, and the document markup | `make flow-test` in `.ci/run`, 0271efd |
-| CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 825 s of wall time (13.8 minutes), short suite 71 passed and 1 failed as listed, flow tests 185, planted faults 15 caught, M006 equivalent; 943 s on 622bfb0 | `.ci/run` from a fresh clone of 0271efd with an empty HOME (`runs/ci.rst` section 18) |
+| CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 620 s of wall time (10.3 minutes) on 4f4abf6, whose RTL differs from 0271efd by one comment, short suite 71 passed and 1 failed as listed, flow tests 185, planted faults 15 caught, M006 equivalent; 825 s on 0271efd and 943 s on 622bfb0 | `.ci/run` from fresh clones with an empty HOME (`runs/ci.rst` section 18) |
 | Line coverage of the RTL | 90 % | met, 98.0 % (4,865 of 4,963 lines) over the top-level cases, the MDIO master at 100 % | release run, 70a3223; 98.0 % again in the release run of 99739d9 |
 | Four-state run (Icarus) | no unknown control output | met | release run, 70a3223 |
 | Netlist smoke test | passes, and fails with the 36-bit EBR halves swapped | met, the smoke case passes on the synth_ecp5 netlist in Verilator and fails with the 36-bit EBR halves swapped (9 failures on 70a3223); on the netlist of df2fa91 (run 33's) it passes and fails with the halves swapped (9 failures, 731 s), and on ed90910, with the reset release copies, it did the same (996 s); `scripts/check_ebr_halves.py` finds every pin of its six test EBRs in the order it expects in the placed design and configuration | `scripts/netlist_smoke.py`, 53cd021 (netlist of df2fa91); release run, 70a3223; `runs/sim-netlist.rst` section 7 |

@@ -28,6 +28,9 @@ module atw_report (
     output reg  [2:0]  rq_done_port,
     output reg         rq_done_slot,
 
+    // synchronized core reset, for the stage's request register
+    output wire        rq_clear,
+
     // report output, bridge_clk
     output wire        rpt_valid,
     output wire [31:0] rpt_data,
@@ -77,6 +80,25 @@ module atw_report (
     atw_sync_bits #(.WIDTH(1)) u_reader_flush (
         .clk(bridge_clk), .rst(1'b0), .d(buffer_rst_bridge), .q(reader_flush)
     );
+
+    // The builder is cleared synchronously, at the third or fourth edge after
+    // rst_core asserts, so that the commit pointer, the flush accounting and
+    // the buffer writes never take a builder signal that changes at an
+    // arbitrary phase of core_clk. rst_core releases on a core_clk edge, so a
+    // two-stage reset synchronizer in front only keeps the synchronizer's
+    // first flop apart from other flops that sample rst_core.
+    wire builder_reset;
+    wire builder_clear;
+
+    atw_reset_sync #(.STAGES(2)) u_builder_reset (
+        .clk(core_clk), .rst_in(rst_core), .rst_out(builder_reset)
+    );
+
+    atw_sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) u_builder_clear (
+        .clk(core_clk), .rst(por_core), .d(builder_reset), .q(builder_clear)
+    );
+
+    assign rq_clear = builder_clear;
 
     // drop accounting
     atw_reset_sync u_count_rst_core (
@@ -206,11 +228,15 @@ module atw_report (
     assign rpt_closed = closed;
 
     // builder signals used here
-    reg         write_commit;
+    reg         commit_due;
+    wire        commit_step;
     wire        drop_now;
     wire        cut_end;
 
-    wire        drain = (drops_owed != 12'd0) && !drop_now;
+    // Owed drops pause while the builder is cleared and resume after it. The
+    // drop pulse is cleared only by por_core, so none of them is lost at a
+    // core reset.
+    wire        drain = (drops_owed != 12'd0) && !drop_now && !builder_clear;
 
     always @(posedge core_clk or posedge count_rst_core) begin
         if (count_rst_core) begin
@@ -233,7 +259,7 @@ module atw_report (
             else if (settle_wait != 3'd0)
                 settle_wait <= settle_wait - 3'd1;
 
-            if (write_commit)
+            if (commit_step)
                 committed_total <= committed_total + 12'd1;
 
             if (settle)
@@ -245,30 +271,37 @@ module atw_report (
     end
 
     // A request refused while the flush accounting is still held by a
-    // power-up reset must be counted too, so the drop pulse is on rst_core.
-    always @(posedge core_clk or posedge rst_core) begin
-        if (rst_core)
+    // power-up reset must be counted too, so the drop pulse is on por_core.
+    always @(posedge core_clk or posedge por_core) begin
+        if (por_core)
             ev_report_drop <= 1'b0;
         else
-            ev_report_drop <= drop_now || (drops_owed != 12'd0);
+            ev_report_drop <= drop_now || drain;
     end
 
     // =========================================================================
     //  Commit pointer, core_clk
     // =========================================================================
+    // A report commits one cycle after its last row is written. A core reset
+    // clears the staging rows at any phase, and a row taken from them after
+    // the assertion reaches the step at the fourth edge at the earliest, when
+    // builder_clear already holds it.
     reg  [13:0] commit_ptr;
     reg  [11:0] commit_count;
     reg  [5:0]  write_length;
+    reg  [5:0]  commit_length;
 
     wire [11:0] commit_count_next = commit_count + 12'd1;
+
+    assign commit_step = commit_due && !builder_clear;
 
     always @(posedge core_clk or posedge buffer_rst_core) begin
         if (buffer_rst_core) begin
             commit_ptr   <= 14'd0;
             commit_count <= 12'd0;
             commit_gray  <= 12'd0;
-        end else if (write_commit) begin
-            commit_ptr   <= commit_ptr + {8'd0, write_length};
+        end else if (commit_step) begin
+            commit_ptr   <= commit_ptr + {8'd0, commit_length};
             commit_count <= commit_count_next;
             commit_gray  <= commit_count_next ^ (commit_count_next >> 1);
         end
@@ -280,7 +313,9 @@ module atw_report (
     // The builder reads a row of four words per cycle, so a report of L words
     // holds it for L/4 cycles. Each row meets its staging data three cycles
     // later in the write stage, and words 0 to 2 of the first row come from
-    // the request there.
+    // the request there. Only por_core clears it at once. The flags are
+    // cleared by builder_clear, and the fields are loaded before a flag that
+    // uses them is set.
     reg         busy;
     reg         at_end;
     reg  [2:0]  end_row;
@@ -309,13 +344,15 @@ module atw_report (
     reg         row_last_1,  row_last_2,  row_last_3;
     reg  [10:0] row_addr_1,  row_addr_2,  row_addr_3;
     reg         write_cut;
+    reg         write_commit;
 
-    wire in_flight = busy || row_valid_1 || row_valid_2 || row_valid_3 || write_commit;
+    wire in_flight = busy || row_valid_1 || row_valid_2 || row_valid_3 || write_commit ||
+                     commit_due;
 
     // A report that was in flight when admission closed is not committed,
     // and the reservation returns to the commit pointer only once the
     // builder is empty, so a request waits until then.
-    assign rq_ready = !rst_core && !resync && (!busy || at_end);
+    assign rq_ready = !builder_clear && !resync && (!busy || at_end);
 
     wire take  = rq_valid && rq_ready;
     wire fits  = !closed && ({8'd0, rq_words} <= free_words);
@@ -352,27 +389,23 @@ module atw_report (
         free_words <= (read_bin - reserve_end) ^ BUFFER_WORDS;
     end
 
-    // read stage
-    always @(posedge core_clk or posedge rst_core) begin
-        if (rst_core) begin
+    // read stage flags
+    always @(posedge core_clk or posedge por_core) begin
+        if (por_core) begin
             busy               <= 1'b0;
             at_end             <= 1'b0;
-            end_row            <= 3'd0;
-            read_row           <= 11'd0;
-            kind               <= 2'd0;
-            restart_flag       <= 1'b0;
-            length             <= 6'd0;
-            number             <= 32'd0;
-            word2              <= 32'd0;
             next_number        <= 32'd0;
             restart            <= 1'b1;
             resync             <= 1'b0;
-            rd_port            <= 3'd0;
-            rd_slot            <= 1'b0;
-            rd_row             <= 3'd0;
             rq_done            <= 1'b0;
-            rq_done_port       <= 3'd0;
-            rq_done_slot       <= 1'b0;
+            ev_report_postcard <= 1'b0;
+        end else if (builder_clear) begin
+            busy               <= 1'b0;
+            at_end             <= 1'b0;
+            next_number        <= 32'd0;
+            restart            <= 1'b1;
+            resync             <= 1'b0;
+            rq_done            <= 1'b0;
             ev_report_postcard <= 1'b0;
         end else begin
             rq_done            <= 1'b0;
@@ -381,13 +414,9 @@ module atw_report (
             ev_report_postcard <= take && (rq_type == 2'd2);
 
             if (busy) begin
-                rd_row   <= rd_row + 3'd1;
-                read_row <= read_row + 11'd1;
                 if (rd_row == end_row) begin
-                    at_end       <= 1'b1;
-                    rq_done      <= 1'b1;
-                    rq_done_port <= rd_port;
-                    rq_done_slot <= rd_slot;
+                    at_end  <= 1'b1;
+                    rq_done <= 1'b1;
                 end
                 if (at_end)
                     busy <= 1'b0;
@@ -396,12 +425,46 @@ module atw_report (
             if (take) begin
                 next_number <= next_number + 32'd1;
                 if (fits) begin
-                    busy         <= 1'b1;
+                    busy    <= 1'b1;
+                    restart <= 1'b0;
+                end else begin
+                    rq_done <= 1'b1;
+                end
+            end
+        end
+    end
+
+    // read stage fields
+    always @(posedge core_clk or posedge por_core) begin
+        if (por_core) begin
+            end_row      <= 3'd0;
+            read_row     <= 11'd0;
+            kind         <= 2'd0;
+            restart_flag <= 1'b0;
+            length       <= 6'd0;
+            number       <= 32'd0;
+            word2        <= 32'd0;
+            rd_port      <= 3'd0;
+            rd_slot      <= 1'b0;
+            rd_row       <= 3'd0;
+            rq_done_port <= 3'd0;
+            rq_done_slot <= 1'b0;
+        end else begin
+            if (busy) begin
+                rd_row   <= rd_row + 3'd1;
+                read_row <= read_row + 11'd1;
+                if (rd_row == end_row) begin
+                    rq_done_port <= rd_port;
+                    rq_done_slot <= rd_slot;
+                end
+            end
+
+            if (take) begin
+                if (fits) begin
                     end_row      <= row_before_end;
                     read_row     <= reserve_end[12:2];
                     kind         <= rq_type;
                     restart_flag <= restart;
-                    restart      <= 1'b0;
                     length       <= rq_words;
                     number       <= next_number;
                     word2        <= rq_word2;
@@ -409,7 +472,6 @@ module atw_report (
                     rd_slot      <= rq_slot;
                     rd_row       <= 3'd0;
                 end else begin
-                    rq_done      <= 1'b1;
                     rq_done_port <= rq_port;
                     rq_done_slot <= rq_slot;
                 end
@@ -419,8 +481,8 @@ module atw_report (
 
     // The request fields stay put for at least two cycles after the take,
     // so two copies a cycle apart bring them to the first row's write.
-    always @(posedge core_clk or posedge rst_core) begin
-        if (rst_core) begin
+    always @(posedge core_clk or posedge por_core) begin
+        if (por_core) begin
             kind_mid          <= 2'd0;
             restart_flag_mid  <= 1'b0;
             length_mid        <= 6'd0;
@@ -445,12 +507,25 @@ module atw_report (
         end
     end
 
-    // rows, matched to the three-cycle staging read
-    always @(posedge core_clk or posedge rst_core) begin
-        if (rst_core) begin
+    // row flags, matched to the three-cycle staging read
+    always @(posedge core_clk or posedge por_core) begin
+        if (por_core) begin
             row_valid_1 <= 1'b0;
             row_valid_2 <= 1'b0;
             row_valid_3 <= 1'b0;
+        end else if (builder_clear) begin
+            row_valid_1 <= 1'b0;
+            row_valid_2 <= 1'b0;
+            row_valid_3 <= 1'b0;
+        end else begin
+            row_valid_1 <= busy;
+            row_valid_2 <= row_valid_1;
+            row_valid_3 <= row_valid_2;
+        end
+    end
+
+    always @(posedge core_clk or posedge por_core) begin
+        if (por_core) begin
             row_first_1 <= 1'b0;
             row_first_2 <= 1'b0;
             row_first_3 <= 1'b0;
@@ -461,44 +536,57 @@ module atw_report (
             row_addr_2  <= 11'd0;
             row_addr_3  <= 11'd0;
         end else begin
-            row_valid_1 <= busy;
             row_first_1 <= (rd_row == 3'd0);
             row_last_1  <= at_end;
             row_addr_1  <= read_row;
-            row_valid_2 <= row_valid_1;
             row_first_2 <= row_first_1;
             row_last_2  <= row_last_1;
             row_addr_2  <= row_addr_1;
-            row_valid_3 <= row_valid_2;
             row_first_3 <= row_first_2;
             row_last_3  <= row_last_2;
             row_addr_3  <= row_addr_2;
         end
     end
 
-    // write stage
-    wire [31:0] header = {8'hA5, 6'd0, kind_late, 7'd0, restart_flag_late, 2'd0, length_late};
-
-    always @(posedge core_clk or posedge rst_core) begin
-        if (rst_core) begin
+    // write stage flags
+    always @(posedge core_clk or posedge por_core) begin
+        if (por_core) begin
             write_cut    <= 1'b0;
             write_en     <= 4'd0;
-            write_row    <= 11'd0;
-            write_data   <= 136'd0;
             write_commit <= 1'b0;
-            write_length <= 6'd0;
+            commit_due   <= 1'b0;
+        end else if (builder_clear) begin
+            write_cut    <= 1'b0;
+            write_en     <= 4'd0;
+            write_commit <= 1'b0;
+            commit_due   <= 1'b0;
         end else begin
             if (row_valid_3)
                 write_cut <= row_cut;
             write_en     <= {4{row_valid_3 && !row_cut}};
-            write_row    <= row_addr_3;
-            write_data   <= {1'b0, row_last_3, rd_data[127:96],
-                             2'b00, row_first_3 ? word2_late  : rd_data[95:64],
-                             2'b00, row_first_3 ? number_late : rd_data[63:32],
-                             row_first_3, 1'b0, row_first_3 ? header : rd_data[31:0]};
             write_commit <= row_valid_3 && row_last_3 && !row_cut;
+            commit_due   <= write_commit;
+        end
+    end
+
+    // write stage fields
+    wire [31:0] header = {8'hA5, 6'd0, kind_late, 7'd0, restart_flag_late, 2'd0, length_late};
+
+    always @(posedge core_clk or posedge por_core) begin
+        if (por_core) begin
+            write_row     <= 11'd0;
+            write_data    <= 136'd0;
+            write_length  <= 6'd0;
+            commit_length <= 6'd0;
+        end else begin
+            write_row     <= row_addr_3;
+            write_data    <= {1'b0, row_last_3, rd_data[127:96],
+                              2'b00, row_first_3 ? word2_late  : rd_data[95:64],
+                              2'b00, row_first_3 ? number_late : rd_data[63:32],
+                              row_first_3, 1'b0, row_first_3 ? header : rd_data[31:0]};
             if (row_valid_3 && row_first_3)
-                write_length <= length_late;
+                write_length  <= length_late;
+            commit_length <= write_length;
         end
     end
 

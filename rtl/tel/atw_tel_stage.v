@@ -3,10 +3,7 @@
 // =============================================================================
 module atw_tel_stage (
     input  wire          core_clk,
-    // nothing here outlives a core reset
-    /* verilator lint_off UNUSEDSIGNAL */
     input  wire          por_core,
-    /* verilator lint_on UNUSEDSIGNAL */
     input  wire          rst_core,
 
     // parse results
@@ -92,6 +89,7 @@ module atw_tel_stage (
     input  wire          rq_done,
     input  wire [2:0]    rq_done_port,
     input  wire          rq_done_slot,
+    input  wire          rq_clear,
 
     output reg           ev_digest_drop
 );
@@ -464,13 +462,31 @@ module atw_tel_stage (
     // rq_slot and rd_slot carry bit 0 of the slot. The builder holds one
     // request at a time, so bit 1 of the request it took last is kept here
     // and joins rd_slot and rq_done_slot.
+    //
+    // The register is cleared by the builder's rq_clear, not by rst_core,
+    // because the builder counts a drop from rq_valid and rq_words. It can
+    // load an offer that rst_core is clearing, and the builder then either
+    // drops that request, counted, or abandons it before its first write.
     reg [5:0] content_end [0:31];
     reg       rq_slot_high;
 
     wire offer_take = rq_free && rq_offer[rq_turn];
 
-    always @(posedge core_clk or posedge rst_core) begin
-        if (rst_core) begin
+    always @(posedge core_clk or posedge por_core) begin
+        if (por_core) begin
+            rq_valid          <= 1'b0;
+            rq_turn           <= 3'd0;
+            rq_port           <= 3'd0;
+            rq_slot           <= 1'b0;
+            rq_slot_high      <= 1'b0;
+            read_high         <= 1'b0;
+            rq_type           <= 2'd0;
+            rq_words          <= 6'd0;
+            rq_word2          <= 32'd0;
+            take_request      <= 8'd0;
+            take_slot_request <= 2'd0;
+            take_postcard     <= 1'b0;
+        end else if (rq_clear) begin
             rq_valid          <= 1'b0;
             rq_turn           <= 3'd0;
             rq_port           <= 3'd0;
@@ -514,7 +530,9 @@ module atw_tel_stage (
     // so the data meets in an OR with no select. Words 0 to 2 and words
     // past the content of the outstanding report read as zero, tested for
     // each lane. The OR is registered here, which gives a read latency of
-    // three cycles.
+    // three cycles. These registers are cleared only by por_core, because the
+    // builder writes their rows into the ordered buffer, and a row that a
+    // core reset has cleared belongs to a report whose commit is stopped.
     wire [5:0] read_end = content_end[{rd_port, read_high, rd_slot}];
     reg  [3:0] read_kept;
     reg  [3:0] read_kept_late;
@@ -525,8 +543,8 @@ module atw_tel_stage (
         for (k = 0; k < 4; k = k + 1)
             lane_kept[k] = ({rd_row, k[1:0]} >= 5'd3) && ({1'b0, rd_row, k[1:0]} < read_end);
 
-    always @(posedge core_clk or posedge rst_core) begin
-        if (rst_core) begin
+    always @(posedge core_clk or posedge por_core) begin
+        if (por_core) begin
             read_kept      <= 4'd0;
             read_kept_late <= 4'd0;
             rd_data        <= 128'd0;

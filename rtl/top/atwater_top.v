@@ -553,7 +553,7 @@ module atwater_top (
     wire [7:0]  dg_vd_tag;
     wire [5:0]  dg_vd_bin;
 
-    wire        rq_valid, rq_ready, rq_slot, rq_done, rq_done_slot, rd_slot;
+    wire        rq_valid, rq_ready, rq_slot, rq_done, rq_done_slot, rd_slot, rq_clear;
     wire [2:0]  rq_port, rq_done_port, rd_port;
     wire [1:0]  rq_type;
     wire [5:0]  rq_words;
@@ -636,6 +636,7 @@ module atwater_top (
         .rq_done             (rq_done),
         .rq_done_port        (rq_done_port),
         .rq_done_slot        (rq_done_slot),
+        .rq_clear            (rq_clear),
         .ev_digest_drop      (ev_digest_drop)
     );
 
@@ -694,6 +695,7 @@ module atwater_top (
         .rq_done            (rq_done),
         .rq_done_port       (rq_done_port),
         .rq_done_slot       (rq_done_slot),
+        .rq_clear           (rq_clear),
         .rpt_valid          (rpt_valid),
         .rpt_data           (rpt_data),
         .rpt_first          (rpt_first),

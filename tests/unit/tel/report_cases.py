@@ -197,6 +197,25 @@ def case_corereset(stim):
     stim.op(OP_IDLE, 100000)
 
 
+def case_coredrain(stim):
+    # a core reset of 67 cycles 200 cycles after a bridge reset, inside the
+    # flush drain of a full buffer with the host stalled
+    rng = stim.rng
+    stim.op(OP_READY, READY_LOW)
+    for _ in range(600):
+        stim.request()
+    stim.op(OP_WAIT, 300)
+    stim.op(OP_BRIDGE_RST, 25)
+    stim.op(OP_WAIT, 200)
+    stim.op(OP_CORE_RST, 67)
+    stim.op(OP_WAIT, 100)
+    stim.op(OP_READY, READY_HIGH)
+    for _ in range(40):
+        stim.op(OP_WAIT, rng.choice([0, 10]))
+        stim.request()
+    stim.op(OP_IDLE, 100000)
+
+
 def case_rate(stim):
     # requests of every length from the eight ports in turn, each offered in
     # the cycle the one before is taken, into a stalled buffer that holds them
@@ -235,6 +254,7 @@ CASES = {
     "stall": case_stall,
     "breset": case_breset,
     "corereset": case_corereset,
+    "coredrain": case_coredrain,
     "rate": case_rate,
 }
 
@@ -420,7 +440,10 @@ def check(name, directory):
                      % (sequence, previous, epoch))
         last_sequence[epoch] = sequence
 
-    # losses equal the drop count, in every epoch that ended idle
+    # Losses equal the drop count, in every epoch that ended idle. The pulses
+    # of an epoch run until the next one starts, and the owed drops of a
+    # flush that a core reset interrupts are given after it, so an epoch with
+    # a bridge reset may leave drops to the next.
     ends_busy = set()
     for number in range(1, len(starts)):
         before = [entry for entry in epochs[number - 1]]
@@ -429,10 +452,12 @@ def check(name, directory):
         if len(done_before) != len(before):
             ends_busy.add(number - 1)
     lost_total = 0
+    carry = 0
+    carried = 0
     for number, epoch in enumerate(epochs):
         lost = len(epoch) - len(delivered_by_epoch[number])
         lost_total += lost
-        window = (starts[number], asserts[number] if number < len(asserts) else end + 1)
+        window = (starts[number], starts[number + 1] if number + 1 < len(starts) else end + 1)
         pulses = sum(1 for cycle in drops if window[0] <= cycle < window[1])
         cards = [serial for cycle, serial, port, slot in epoch
                  if reports[serial][1] == tm.TYPE_POSTCARD]
@@ -444,12 +469,17 @@ def check(name, directory):
                                               len(cards_delivered)))
 
         # a core reset abandons only the report being written, uncounted
-        if number in ends_busy:
-            misses.check(lost - pulses <= 1, "epoch %d: %d reports lost at a core reset, %d "
-                         "counted" % (number, lost, pulses))
-            continue
-        misses.check(lost == pulses, "epoch %d: %d reports lost, %d ev_report_drop pulses"
-                     % (number, lost, pulses))
+        owed = lost + carry - pulses
+        if number in ends_busy and owed >= 1:
+            owed -= 1
+        flushed = any(window[0] * CORE_TO_BRIDGE <= cycle < window[1] * CORE_TO_BRIDGE
+                      for cycle in reset_cycles)
+        may_carry = flushed and number + 1 < len(starts)
+        misses.check(owed >= 0 and (owed == 0 or may_carry),
+                     "epoch %d: %d reports lost with %d owed from before, %d ev_report_drop "
+                     "pulses" % (number, lost, carry, pulses))
+        carry = max(owed, 0) if may_carry else 0
+        carried += carry
 
     # rq_done for every request, in order
     for number, epoch in enumerate(epochs):
@@ -499,6 +529,9 @@ def check(name, directory):
         misses.check(lost_total > 0, "no report dropped with the bridge stalled")
     if name == "breset":
         misses.check(lost_total > 0, "no report flushed by the bridge resets")
+    if name == "coredrain":
+        summary += ", %d drops counted after the core reset" % carried
+        misses.check(carried > 0, "the core reset fell outside the flush drain")
     if name == "rate":
         summary += ", " + check_rate(misses, reports, taken, finished, seen)
     return misses, summary

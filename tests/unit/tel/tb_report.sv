@@ -39,6 +39,7 @@ module tb_report;
     wire        rq_done;
     wire [2:0]  rq_done_port;
     wire        rq_done_slot;
+    wire        rq_clear;
 
     wire        rpt_valid;
     wire [31:0] rpt_data;
@@ -57,6 +58,7 @@ module tb_report;
         .rq_type(rq_type), .rq_words(rq_words), .rq_word2(rq_word2),
         .rd_port(rd_port), .rd_slot(rd_slot), .rd_row(rd_row), .rd_data(rd_data),
         .rq_done(rq_done), .rq_done_port(rq_done_port), .rq_done_slot(rq_done_slot),
+        .rq_clear(rq_clear),
         .rpt_valid(rpt_valid), .rpt_data(rpt_data), .rpt_first(rpt_first),
         .rpt_last(rpt_last), .rpt_ready(rpt_ready), .rpt_closed(rpt_closed),
         .ev_report_drop(ev_report_drop), .ev_report_postcard(ev_report_postcard)

@@ -116,7 +116,7 @@ module tb_stage;
         .rq_type(rq_type), .rq_words(rq_words), .rq_word2(rq_word2),
         .rd_port(rd_port), .rd_slot(rd_slot), .rd_row(rd_row), .rd_data(rd_data),
         .rq_done(rq_done), .rq_done_port(rq_done_port), .rq_done_slot(rq_done_slot),
-        .ev_digest_drop(ev_digest_drop)
+        .rq_clear(rst_core), .ev_digest_drop(ev_digest_drop)
     );
 
     // =========================================================================

@@ -477,8 +477,8 @@ must match a row of ``flow/reset_keep.tsv``, either a fault that stands in
 the README known issues or a waiver with its reason, and a row that matches
 nothing or a finding that matches both kinds fails the check.
 
-On the netlist that ``make synth`` builds from 35aab25 the check finds 410
-findings, 68 of them listed faults and 342 waived for the reasons in the
+On the netlist that ``make synth`` builds from 8b7c3d8 the check finds 401
+findings, 47 of them listed faults and 354 waived for the reasons in the
 table below. The counts of a row can change from one synthesis to the next
 with the names that yosys gives unnamed flip-flops.
 
@@ -504,6 +504,10 @@ rst_pkt                                            the same reset
 Digest stage live flags at rst_core                One bit per event, and the core side discards the
                                                    verdicts either way
 rst_core release detectors                         They act on the release only
+Telemetry stage staging read and request register  Rows read after the assertion reach only reports whose
+at rst_core                                        commit rq_clear stops, and a request loaded from an offer
+                                                   being cleared is a real one with fields cut short, dropped
+                                                   and counted or abandoned
 =================================================  ==========================================================
 
 Clock Crossings

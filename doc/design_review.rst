@@ -190,13 +190,13 @@ DR-33  medium    The scheduler waits on a nonempty class   None yet. Pass over a
                  against the 560 ns of LEAD, so a tagged
                  transit frame can start one tx cycle
                  late with its record 8 ns off
-DR-34  high      REPORT_DROP loses counts when a core      None yet. Hold the drain while rst_core   A report bench case with rst_core inside  open
-                 reset falls in the flush drain of a       is asserted, in a form that the reset     a flush drain, not written
-                 bridge reset: with the ordered buffer     keep check accepts
-                 full and the host stalled, a 67-cycle
-                 rst_core 200 cycles after rst_bridge
-                 leaves 68 of 1,976 used numbers
-                 uncounted (54 when both resets come from
+DR-34  high      REPORT_DROP loses counts when a core      The drop pulse is cleared only by         Report bench case coredrain: the 220      open
+                 reset falls in the flush drain of a       por_core, and the owed drops pause while  drops owed at the core reset are all
+                 bridge reset: with the ordered buffer     rq_clear, a two-flop copy of rst_core,    counted, where the RTL before the fix
+                 full and the host stalled, a 67-cycle     is high and resume after it. The builder  counted 152. The independent case from
+                 rst_core 200 cycles after rst_bridge      is cleared from the same copy, so the     the specification is not written
+                 leaves 68 of 1,976 used numbers           report builder row of the reset keep
+                 uncounted (54 when both resets come from  check is gone
                  one CONTROL write), because the drop
                  pulse is cleared by rst_core while the
                  owed count keeps draining
@@ -288,8 +288,9 @@ DR-32  Buffer bench case with the pointer on an empty   None                    
        class, not written
 DR-33  Buffer bench search over enqueue timings, not   None                                   open
        written
-DR-34  Report bench case with rst_core in a flush      None                                   open
-       drain, not written
+DR-34  Report bench case coredrain, and an             Report bench, 8 of 8 with coredrain    open
+       independent case from the specification, not    on the fix, which fails before it
+       written
 DR-35  Document change, not made                       None                                   open
 =====  ==============================================  =====================================  ======
 

@@ -276,7 +276,9 @@ the increase of REPORT_DROP. The drop counts reach the counter as one pulse
 per core cycle, and a flush of a full buffer starts about 13 core cycles
 after the bridge reset and takes about 1,024 more, so the comparison holds
 once about 11 us have passed since the bridge reset or the last admission
-drop. The top-level checker requires the missing numbers to equal REPORT_DROP
+drop. A core reset inside such a flush holds the remaining pulses until it
+has ended, so they count after the reset and the gaps before it are matched
+by the increase over both sequences together. The top-level checker requires the missing numbers to equal REPORT_DROP
 in the telemetry cases checked in full and bounds REPORT_DROP by them in the
 others. On ae7428a tel_bridge_reset missed 18 numbers with REPORT_DROP at 18,
 and tel_reset_bridge 2 with REPORT_DROP at 2. After an FX3 restart the reports
@@ -335,6 +337,13 @@ the gaps in the numbering still equal the increase of REPORT_DROP. The flush
 count is taken once the reader has stopped. A command that reaches the
 core_clk side in those cycles can still run on the register bus, and it gets
 no response.
+
+A core_clk reset reaches the report builder and the request register of the
+telemetry stage in the same way, through a synchronizer, at the third or
+fourth core_clk edge after it asserts. A report commits one cycle after its
+last word is written and only before that clear, so a report holding a word
+read after the assertion never reaches the host (Telemetry chapter, section
+13.6).
 
 Register Access
 ===============

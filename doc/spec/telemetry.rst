@@ -1218,6 +1218,9 @@ rd_data           128    Stage. Row at that address, word 4r + k in bits
 rq_done           1      Builder. Pulse in the cycle in which the last row of
                          the request is addressed, with rq_done_port and
                          rq_done_slot
+rq_clear          1      Builder. rst_core through a reset synchronizer and
+                         two flops, which clears the builder and the request
+                         register synchronously
 ================  =====  =====================================================
 
 The builder serves requests in the order it takes them, so reports of one
@@ -1232,9 +1235,13 @@ port is therefore offered the register once, and a port is offered it again
 no sooner than eight cycles after its take, which is longer than its offer
 stays up (section 13.3).
 
-rq_ready does not depend on rq_valid. It is low while rst_core is asserted,
+rq_ready does not depend on rq_valid. It is low while rq_clear is high,
 while an admitted report is being read, and after a closure of admission
 that found a report in flight, until the builder has emptied (section 13.6).
+The request register is cleared by rq_clear and by por_core, never by
+rst_core directly, because the builder counts a drop from rq_valid and
+rq_words, and the registers of the staging read are cleared by por_core
+alone.
 The request timing is given below for a report of L words, in cycles counted
 from the cycle t in which rq_valid and rq_ready are both high.
 
@@ -1294,7 +1301,7 @@ Word           Contents
 
 The sequence number and the restart flag are held in core_clk. The number
 steps at every request taken, admitted or dropped. The restart flag is set
-by rst_core and cleared by the first admission after it.
+by a core reset (rq_clear) and cleared by the first admission after it.
 
 The builder reads an admitted report as rows of four words, one row per
 cycle (section 13.5). Each row reaches the write stage with its staging data
@@ -1316,7 +1323,8 @@ of the bridge (bridge specification, section 8). rpt_first and rpt_last are
 the stored flags, and words leave back to back while rpt_ready is high.
 
 A committed report is passed to bridge_clk only as a step of a Gray-coded
-count of committed reports, taken after its last word has been written. The
+count of committed reports, taken one cycle after its last word has been
+written. The
 read side starts a report only when that count is ahead of the reports it has
 started, and it learns the report's length from bits 5:0 of word 0, which
 returns two cycles after its fetch, long before the last word is fetched. The
@@ -1382,11 +1390,13 @@ The effect of each reset is summarized below.
 ===========  ================================================================
 Reset        Effect
 ===========  ================================================================
-rst_core     rq_ready is low while it is asserted and high again from the
-             first cycle after it. The reports in flight are abandoned
-             without a count, numbering restarts at zero and the restart
-             flag is set. Reports already committed stay in the buffer and
-             are delivered
+rst_core     The builder runs on until rq_clear rises at the second or third
+             core_clk edge after the assertion, and the builder and the
+             request register are cleared at the next edge. rq_clear falls
+             at the fourth edge after the release, and rq_ready is low while
+             it is high. The reports in flight are abandoned without a
+             count, numbering restarts at zero and the restart flag is set.
+             Reports already committed stay in the buffer and are delivered
 rst_bridge   Flush, numbering continues, described below
 por_core,    Both sides and the drop accounting are cleared, and the buffer
 por_bridge   is empty. rq_ready is low while rst_core is asserted. Requests
@@ -1394,6 +1404,15 @@ por_bridge   is empty. rq_ready is low while rst_core is asserted. Requests
              core cycles after, are numbered and dropped as after a
              rst_bridge release, and each counts in REPORT_DROP
 ===========  ================================================================
+
+A core reset clears the staging rows and the offers of the capture units at
+any phase of core_clk, so nothing read after the assertion may be committed.
+A report commits one cycle after its last row is written, and only while
+rq_clear is low. A row read after the assertion reaches that step at the
+fourth edge at the earliest, when rq_clear is already high, so its report is
+not committed and its words stay beyond the commit pointer. A request taken
+before rq_clear rises is numbered in the old sequence and is either dropped
+and counted in REPORT_DROP, or abandoned with the reports in flight.
 
 A reset of bridge_clk alone has the following effects.
 
@@ -1435,7 +1454,10 @@ would not be reported again until it changed.
 REPORT_DROP has three sources that can meet in one cycle: a request dropped
 at admission, the flush count and a report cut at its last word. All three
 are added into one backlog count, which gives at most one REPORT_DROP pulse
-per core cycle, so no drop is lost when they meet.
+per core cycle, so no drop is lost when they meet. The backlog and the pulse
+register are cleared only at power-up and on a PLL A loss. The backlog does
+not drain while rq_clear is high, so drops owed by a flush that a core reset
+interrupts are counted after the reset.
 
 Every number given out before and during the flush is therefore either
 delivered or counted once in REPORT_DROP, so the gap in the numbering equals

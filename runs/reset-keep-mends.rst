@@ -205,10 +205,125 @@ the short suite, the full-rate and coverage suites, the netlist smoke test
 and the bridge I/O target were not run, and nothing was routed on the whole
 device.
 
-The other four fault rows were not mended. The statistics pending counters,
+The other four fault rows were not mended in that change, and section 5
+mends the report builder's. The statistics pending counters,
 the reset-loss counts and the report builder's commit pointer, flush
 accounting and ordered buffer take their inputs from the state of units that
 rst_core clears (the buffer, the lookup, the digest, the telemetry stage, the
 egress rewrite units, the receive arbiter and the builder), so each mend would
 move those units' registers to a synchronous clear and was left for a change
 of its own.
+
+5 Report Builder at rst_core
+----------------------------
+
+The report builder of atw_report and the request register of atw_tel_stage
+were cleared asynchronously by rst_core. The commit pointer, the flush
+accounting and the ordered buffer's write ports, which rst_core does not
+clear, took the builder's commit, cut, row and data signals and the drop
+decision from rq_valid and rq_words. At an edge that took one of them, the
+commit pointer could step by a mixed length, a row could be written at a
+mixed address, and the owed count could gain an arbitrary amount. The drop
+pulse was cleared by rst_core as well, while the owed count, which only
+por_core clears, kept draining, so a core reset inside the drain of a flush
+lost one count per cycle of the reset (DR-34).
+
+The builder now takes rst_core through a two-stage reset synchronizer and
+two flops (builder_clear, brought out as rq_clear) and is cleared
+synchronously from it at the third or fourth edge after the assertion.
+por_core alone clears it at once. The stage's request register is cleared
+by rq_clear and its staging read only by por_core, so nothing that feeds the
+commit pointer, the flush accounting or a buffer write is cleared by rst_core
+directly. The capture units still clear their offers and rows at any phase,
+so the first offer and row taken after the assertion can hold mixed bits. A
+report therefore commits one cycle after its last row is written
+(commit_due), and only while builder_clear is low. A row read after the
+assertion reaches that step at the fourth edge at the earliest, when
+builder_clear is high at either synchronizer outcome, so its report is not
+committed and its words stay beyond the commit pointer. An offer that is
+being cleared can only lose bits, so a request loaded from it is a real one
+with shorter fields, and the builder either drops it, counted once, or
+abandons it before its first write. Two waivers give these reasons. The drop
+pulse is now cleared only by por_core, and the owed drops pause while
+builder_clear is high and resume after it. rq_ready comes back at the fourth
+edge after the release of rst_core instead of the first, which the
+specification now gives (Telemetry chapter, section 13.6).
+
+The first version committed with write_length, which the first row of the
+next report had already replaced by the time of the delayed step. Five of the
+eight report bench cases then failed with words that had no rpt_first, and
+the commit now takes its own copy of the length (commit_length).
+
+The new report bench case coredrain fills the buffer with the host stalled,
+resets the bridge, and asserts rst_core for 67 cycles 200 cycles later. On
+the RTL of c61192c it fails as the review found, and it passes on the
+change:
+
+.. code-block:: text
+
+   c61192c   coredrain: epoch 1: 0 reports lost with 220 owed from before, 152 ev_report_drop pulses
+   8b7c3d8   coredrain: 640 requests, 40 delivered, 600 lost, 0 cut at a bridge reset, 217 drops counted after the core reset
+
+The bench's drop check now takes the pulses of each epoch up to the start of
+the next and lets an epoch that had a bridge reset leave owed drops to the
+next one. Every other epoch must still match exactly, and the last one must
+owe nothing. A planted fault that holds the drop pulse low while rst_core is
+asserted is caught by coredrain, and the planted fault on rq_ready was moved
+to the new line.
+
+``make synth`` (TMPDIR=/tmp) passed on 8b7c3d8. Main was not synthesized
+again, and its figures are those of 35aab25 in section 4, whose RTL differs
+from c61192c in comments only. The check's last lines on 8b7c3d8 are:
+
+.. code-block:: text
+
+   reset_keep: 401 findings, 47 listed misses, 354 waived, 0 not listed, 14 list rows
+   reset_keep: passed
+   cdc: 66 rows in the plan's crossing table, 66 listed
+
+The report builder row matches nothing now and was removed. The eight
+findings that replace it are the stage's request register and staging read
+taking the capture units' offer and row registers, and both new waivers
+match them. The findings of the statistics row that came from u_report
+(busy, ev_report_drop and the read stage) left with the builder's
+asynchronous clear. The whole design has 67,679 LUT4 equivalents, 57,768
+flip-flops and 199 EBR after synthesis.
+
+``python3 flow/ooc.py --units atw_report atw_tel_stage --seeds 1 --jobs 2``
+was run with ``--out`` and ``--record`` in the build folder on 8b7c3d8, and
+for atw_report also on c61192c. The atw_tel_stage figure before the change
+is seed 1 of 0271efd in ``runs/ooc.rst``, whose RTL of the unit is the same
+apart from comments (Fmax in MHz, seed 1).
+
+============================  ==============  ==============
+Figure                        Before          8b7c3d8
+============================  ==============  ==============
+reset_keep findings           410             401
+reset_keep listed misses      68              47
+reset_keep waived             342             354
+atw_report LUT4               473             507
+atw_report TRELLIS_FF         951             962
+atw_report core_clk           183.0           173.6
+atw_report bridge_clk         188.8           186.4
+atw_tel_stage core_clk        150.2           147.0
+============================  ==============  ==============
+
+Every clock meets 133 MHz.
+
+.. code-block:: text
+
+   python3 tests/unit/tel/run.py digest stage report --jobs 2   tel: 32 passed, 0 failed
+   python3 tests/unit/tel/planted.py                            2 of 2 planted faults caught
+   make lint                                                    pass
+   python3 scripts/sim/run_suite.py --suite short \
+       --only 'tel_reset_core|tel_bridge_reset|tel_export_timeout|reset_core|meet_drops' \
+       --jobs 1                                                 sim: 8 passed, 0 failed
+
+The eight are meet_drops, reset_core, reset_core_inflight, tel_bridge_reset,
+tel_export_timeout, tel_reset_core and the two self tests. No simulation can
+show the mixed bits that the check finds, and no case clears a capture unit
+while its offer or row is being taken, so the two new waivers rest on the
+reasoning above. The capture units' own asynchronous
+clear is unchanged. The rest of the short suite, the full-rate and coverage
+suites, the four-state run, the netlist smoke test, seeds 2 to 4 and a
+whole-device place and route were not run.

@@ -1378,12 +1378,11 @@ side holds its read pointer synchronizer in reset through the reader's
 clear, so neither side acts on a pointer that steps back to zero. The counts
 used for the drop accounting are cleared only by por_core and por_bridge.
 
-Out of context, atw_report takes 466 LUT4, 105 CCU2C, 946 flip-flops, 9
-DPR16X4 and 16 EBR (synth_ecp5 -nowidelut). nextpnr reaches 175.8 MHz on
-core_clk and 189.1 MHz on bridge_clk with seed 1, and 176.4 and 190.8 MHz
-with seed 2, against 133 MHz on both. The crossing paths are routed at
-1.43 ns (bridge_clk to core_clk) and 1.14 ns (core_clk to bridge_clk) at
-most, and the release run must confirm the bounds in the whole design.
+Out of context, atw_report takes 507 LUT4, 105 CCU2C, 962 flip-flops, 9
+DPR16X4 and 16 EBR (synth_ecp5 -nowidelut). nextpnr reaches 173.6 MHz on
+core_clk and 186.4 MHz on bridge_clk with seed 1, against 133 MHz on both.
+The routed delays of the crossing paths were not read from that run, and
+the release run must confirm the bounds in the whole design.
 
 The effect of each reset is summarized below.
 
@@ -1399,7 +1398,7 @@ rst_core     The builder runs on until rq_clear rises at the second or third
              Reports already committed stay in the buffer and are delivered
 rst_bridge   Flush, numbering continues, described below
 por_core,    Both sides and the drop accounting are cleared, and the buffer
-por_bridge   is empty. rq_ready is low while rst_core is asserted. Requests
+por_bridge   is empty. rq_ready is low while rq_clear is high. Requests
              taken before the bridge side has left reset, and up to ten
              core cycles after, are numbered and dropped as after a
              rst_bridge release, and each counts in REPORT_DROP

@@ -315,6 +315,8 @@ Every clock meets 133 MHz.
    python3 tests/unit/tel/run.py digest stage report --jobs 2   tel: 32 passed, 0 failed
    python3 tests/unit/tel/planted.py                            2 of 2 planted faults caught
    make lint                                                    pass
+   make -C tests/unit/bridge test                               45, 7 and 7 passed, 0 failed
+   python3 -m pytest -q tests/flow                              185 passed
    python3 scripts/sim/run_suite.py --suite short \
        --only 'tel_reset_core|tel_bridge_reset|tel_export_timeout|reset_core|meet_drops' \
        --jobs 1                                                 sim: 8 passed, 0 failed

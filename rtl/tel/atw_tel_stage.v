@@ -530,9 +530,9 @@ module atw_tel_stage (
     // so the data meets in an OR with no select. Words 0 to 2 and words
     // past the content of the outstanding report read as zero, tested for
     // each lane. The OR is registered here, which gives a read latency of
-    // three cycles. These registers are cleared only by por_core, because the
-    // builder writes their rows into the ordered buffer, and a row that a
-    // core reset has cleared belongs to a report whose commit is stopped.
+    // three cycles. These registers are cleared only by por_core, because a
+    // clear by rst_core would reach the builder's write data one cycle before
+    // its commit stop can.
     wire [5:0] read_end = content_end[{rd_port, read_high, rd_slot}];
     reg  [3:0] read_kept;
     reg  [3:0] read_kept_late;

@@ -7,7 +7,14 @@ COMMON := $(ROOT)/rtl/common
 RTL    := $(COMMON)/atw_ram_sdp.v $(COMMON)/atw_reset_sync.v \
           $(COMMON)/atw_sync_bits.v $(COMMON)/atw_async_fifo.v \
           $(wildcard $(ROOT)/rtl/buf/*.v)
-TESTS  := rate flood sched quanta parity parity_rows reset_core reset_pkt rebuild reset_cong
+TESTS  := rate flood sched quanta parity parity_rows reset_core reset_pkt rebuild reset_cong \
+          drr_alone drr_timing
+
+# Expected failures, README known issue 27: the scheduler misses its visit
+# bound with the pointer on an empty class, and its descriptor bound when a
+# class is enqueued during the decision. Each must end XFAIL, with bound
+# misses and no other error, and fails the target if it passes.
+XFAIL  := drr_alone drr_timing
 
 .PHONY: test lint sim timing planted clean
 
@@ -23,9 +30,13 @@ $(BUILD)/tb.vvp: tb_atw_buffer.sv $(RTL)
 # every test runs even when one fails, and the target fails if any did
 sim: $(BUILD)/tb.vvp
 	@fail=0; for t in $(TESTS); do \
-	    vvp -n $(BUILD)/tb.vvp +test=$$t > $(BUILD)/sim_$$t.log 2>&1; \
+	    case " $(XFAIL) " in \
+	        *" $$t "*) want=XFAIL; plus=+expect=bound ;; \
+	        *)         want=PASS;  plus= ;; \
+	    esac; \
+	    vvp -n $(BUILD)/tb.vvp +test=$$t $$plus > $(BUILD)/sim_$$t.log 2>&1; \
 	    tail -4 $(BUILD)/sim_$$t.log; \
-	    grep -q "^PASS $$t" $(BUILD)/sim_$$t.log || fail=1; \
+	    grep -q "^$$want $$t" $(BUILD)/sim_$$t.log || fail=1; \
 	done; exit $$fail
 
 # Every seed is placed at once. nextpnr exits non-zero on a missed clock,

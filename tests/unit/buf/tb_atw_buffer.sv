@@ -110,6 +110,9 @@ module tb_atw_buffer;
     localparam DESC_BOUND  = 1 + VISIT_BOUND + 7 + 2;
     localparam WORD_BOUND = 14;
 
+    // enqueue timing trials of the drr_timing test
+    localparam TIMING_TRIALS = 60;
+
     integer errors = 0;
     integer cycle  = 0;
 
@@ -146,6 +149,18 @@ module tb_atw_buffer;
             errors = errors + 1;
             if (errors < 20)
                 $display("ERROR t=%0t cycle %0d: %0s", $time, cycle, msg);
+        end
+    endtask
+
+    // A miss of the descriptor or visit bound is also counted on its own, so
+    // that a test run with +expect=bound can tell it from every other error.
+    integer bound_misses = 0;
+    reg     expect_bound = 1'b0;
+
+    task bound_miss(input [8*96-1:0] msg);
+        begin
+            bound_misses = bound_misses + 1;
+            fail(msg);
         end
     endtask
 
@@ -344,8 +359,12 @@ module tb_atw_buffer;
                     want_first[p] = 1'b1;
                     if (!req_busy[p] && cycle - req_at[p] > max_desc_lat)
                         max_desc_lat = cycle - req_at[p];
-                    if (!req_busy[p] && cycle - req_at[p] > DESC_BOUND)
-                        fail("descriptor later than its bound");
+                    if (!req_busy[p] && cycle - req_at[p] > DESC_BOUND) begin
+                        if (bound_misses < 20)
+                            $display("port %0d: class %0d descriptor %0d cycles after eg_req",
+                                     p, eg_class[2*p +: 2], cycle - req_at[p]);
+                        bound_miss("descriptor later than its bound");
+                    end
                     if (p == 0) begin
                         log_class[log_n] = eg_class[1:0];
                         log_n = log_n + 1;
@@ -676,7 +695,9 @@ module tb_atw_buffer;
     // =========================================================================
     // A visit is a cycle in which the scheduler looks at one class. Cycles in
     // which it waits for a head refill are not visits. A decision is a serve
-    // or an eg_none answer, and it may take at most VISIT_BOUND visits.
+    // or an eg_none answer, and it may take at most visit_limit visits, which
+    // is VISIT_BOUND unless a test derives V for its own frames and quanta.
+    integer visit_limit = VISIT_BOUND;
     integer visits      [0:7];
     integer last_visits [0:7];
     integer max_visits  [0:7];
@@ -697,8 +718,11 @@ module tb_atw_buffer;
                 else if (dut.g_port[gv].u_port.serve || dut.g_port[gv].u_port.answer_none ||
                          dut.g_port[gv].u_port.drr_step) begin
                     visits[gv] = visits[gv] + 1;
-                    if (visits[gv] == VISIT_BOUND + 1)
-                        fail("scheduler decision took more than seven visits");
+                    if (visits[gv] == visit_limit + 1) begin
+                        if (bound_misses < 20)
+                            $display("port %0d: a decision passed V = %0d visits", gv, visit_limit);
+                        bound_miss("scheduler decision took more visits than V");
+                    end
                     if (dut.g_port[gv].u_port.serve || dut.g_port[gv].u_port.answer_none) begin
                         last_visits[gv] = visits[gv];
                         if (visits[gv] > max_visits[gv])
@@ -1044,6 +1068,244 @@ module tb_atw_buffer;
         end
     endtask
 
+
+    // =========================================================================
+    //  Scheduler bound cases
+    // =========================================================================
+    // Port 0 alone. A frame is sent from ingress port 1 and waited for until
+    // its class at port 0 holds it.
+    task queue_frame(input integer cls, input integer len);
+        integer queued, t;
+        begin
+            queued = dut.g_port[0].u_port.frames[cls];
+            send_frame(1, len, 8'h01, cls, 0, -1);
+            t = 0;
+            while (dut.g_port[0].u_port.frames[cls] == queued && t < 2000) begin
+                @(posedge core_clk);
+                t = t + 1;
+            end
+            if (t == 2000)
+                fail("frame never reached its class queue");
+        end
+    endtask
+
+    // drain port 0 until n more frames have arrived, then stop requesting
+    task drain_port0(input integer n);
+        integer want, t;
+        begin
+            want = rx_frames[0] + n;
+            drain[0] = 1'b1;
+            t = 0;
+            while (rx_frames[0] < want && t < 20000) begin
+                @(posedge core_clk);
+                t = t + 1;
+            end
+            if (rx_frames[0] < want)
+                fail("port 0 frames missing");
+            drain[0] = 1'b0;
+            t = 0;
+            while ((req_out[0] || busy[0]) && t < 200) begin
+                @(posedge core_clk);
+                t = t + 1;
+            end
+        end
+    endtask
+
+    integer quantum_min;
+    integer alone_len [0:2];
+
+    // Three frames of 1,500 to 2,044 bytes in one class with every other
+    // class empty. V is derived for the longest of them.
+    task backlog_alone(input integer cls, input [8*24-1:0] how);
+        integer k, longest;
+        begin
+            alone_len[0] = 2044;
+            alone_len[1] = 1500 + {$random(feed_seed)} % 545;
+            alone_len[2] = 1600;
+            longest = 0;
+            for (k = 0; k < 3; k = k + 1) begin
+                queue_frame(cls, alone_len[k]);
+                if (alone_len[k] > longest)
+                    longest = alone_len[k];
+            end
+            wait_cycles_n(20);
+            visit_limit   = 3 * ((longest + quantum_min - 1) / quantum_min) + 1;
+            max_visits[0] = 0;
+            max_desc_lat  = 0;
+            drain_port0(3);
+            $display("class %0d alone, %0s: frames %0d %0d %0d, Qmin %0d, V %0d, most visits %0d, descriptor at most %0d cycles after eg_req",
+                     cls, how, alone_len[0], alone_len[1], alone_len[2], quantum_min,
+                     visit_limit, max_visits[0], max_desc_lat);
+            visit_limit = VISIT_BOUND;
+        end
+    endtask
+
+    // Enqueue times of one trial at port 0, by class, and its first
+    // descriptor.
+    reg     trial_armed = 1'b0;
+    integer trial_desc_at;
+    integer trial_class;
+    integer enq_at [0:3];
+
+    always @(posedge core_clk) begin : trial_watch
+        if (trial_armed && dut.b_valid && dut.b_admit[0])
+            enq_at[dut.b_class] = cycle;
+        if (trial_armed && eg_desc_valid[0] && trial_desc_at < 0) begin
+            trial_desc_at = cycle;
+            trial_class   = eg_class[1:0];
+        end
+    end
+
+    // Classes that DRR and the strict priority of class 3 may serve first,
+    // from the pointer and deficits at eg_req (cycle 0), with visits from
+    // cycle 1. The head of a class enqueued at e is taken as filled at one
+    // cycle of e + 1 to e + 8, and every such timing is tried. Before that
+    // the class is passed over as empty (mode 0), or, as the bound table of
+    // the Shared Buffer chapter allows, the scheduler waits for the refill
+    // of a class that is not empty from e + 1 (mode 1) or e + 2 (mode 2).
+    integer drr_rr;
+    integer drr_deficit [0:2];
+    integer drr_len     [0:3];
+    integer drr_enq     [0:3];
+    reg     drr_has     [0:3];
+    reg     drr_late    [0:3];
+
+    task drr_choices(output [3:0] allowed);
+        integer mode, combo, combos, rest, c, k, p, served, filled;
+        integer at      [0:3];
+        integer deficit [0:2];
+        reg     nonempty;
+        begin
+            allowed = 4'd0;
+            combos = 1;
+            for (c = 0; c < 4; c = c + 1)
+                if (drr_late[c])
+                    combos = combos * 8;
+            for (mode = 0; mode < 3; mode = mode + 1)
+                for (combo = 0; combo < combos; combo = combo + 1) begin
+                    rest = combo;
+                    for (c = 0; c < 4; c = c + 1)
+                        if (drr_late[c]) begin
+                            at[c] = drr_enq[c] + 1 + rest % 8;
+                            rest  = rest / 8;
+                        end else
+                            at[c] = -1000;
+                    for (c = 0; c < 3; c = c + 1)
+                        deficit[c] = drr_deficit[c];
+                    p = drr_rr;
+                    served = -1;
+                    for (k = 1; k < 80 && served < 0; k = k + 1) begin
+                        filled = drr_has[3] && k >= at[3];
+                        nonempty = drr_has[3] && mode != 0 && k >= drr_enq[3] + mode;
+                        if (filled)
+                            served = 3;
+                        else if (nonempty)
+                            ;
+                        else if (drr_has[p] && k >= at[p]) begin
+                            if (deficit[p] >= drr_len[p])
+                                served = p;
+                            else begin
+                                deficit[p] = deficit[p] + model_quantum[p];
+                                p = (p + 1) % 3;
+                            end
+                        end else if (drr_has[p] && mode != 0 && k >= drr_enq[p] + mode)
+                            ;
+                        else begin
+                            deficit[p] = 0;
+                            p = (p + 1) % 3;
+                        end
+                    end
+                    if (served >= 0)
+                        allowed[served] = 1'b1;
+                end
+        end
+    endtask
+
+    // One trial: a long frame in one class queued ahead, then frames of the
+    // other classes whose lookup results are given offset[c] cycles after
+    // eg_req, or none where offset[c] is negative.
+    integer trial_offset [0:3];
+    integer trial_long_class, trial_long_len, trial_pointer;
+    integer trial_late_misses = 0;
+    integer trial_worst = 0;
+
+    task timing_trial(input integer number);
+        integer c, k, n, order_n, start, t, want, wait_for;
+        integer order [0:3];
+        integer short_len [0:3];
+        reg [3:0] allowed;
+        begin
+            // Short frames of the two classes after trial_pointer are served
+            // in turn. The eg_none answer that follows leaves the pointer on
+            // trial_pointer, which is read back below with the deficits.
+            queue_frame((trial_pointer + 1) % 3, 60);
+            drain_port0(1);
+            queue_frame((trial_pointer + 2) % 3, 60);
+            drain_port0(1);
+
+            queue_frame(trial_long_class, trial_long_len);
+            wait_cycles_n(20);
+
+            // late frames in the order of their results
+            lk_hold = 1'b1;
+            order_n = 0;
+            for (t = 0; t <= 20; t = t + 1)
+                for (c = 0; c < 4; c = c + 1)
+                    if (c != trial_long_class && trial_offset[c] == t) begin
+                        order[order_n] = c;
+                        order_n = order_n + 1;
+                    end
+            for (k = 0; k < order_n; k = k + 1) begin
+                short_len[order[k]] = 60 + {$random(feed_seed)} % 340;
+                send_frame(1 + order[k], short_len[order[k]], 8'h01, order[k], 0, -1);
+            end
+
+            // eg_req is high in cycle start + 1, and a result due at start
+            // + offset is on lk_valid offset cycles after it
+            @(posedge core_clk);
+            #1;
+            start = cycle;
+            drr_rr = dut.g_port[0].u_port.rr;
+            for (c = 0; c < 3; c = c + 1)
+                drr_deficit[c] = dut.g_port[0].u_port.deficit[c];
+            for (c = 0; c < 4; c = c + 1)
+                enq_at[c] = -1;
+            for (k = 0; k < order_n; k = k + 1)
+                res_due[res_rd + k] = start + trial_offset[order[k]];
+            trial_desc_at = -1;
+            trial_armed   = 1'b1;
+            lk_hold       = 1'b0;
+            drain_port0(order_n + 1);
+            trial_armed = 1'b0;
+
+            // first decision against DRR and strict priority
+            for (c = 0; c < 4; c = c + 1) begin
+                drr_has[c]  = (c == trial_long_class) || trial_offset[c] >= 0;
+                drr_late[c] = c != trial_long_class && trial_offset[c] >= 0;
+                drr_len[c]  = (c == trial_long_class) ? trial_long_len : short_len[c];
+                drr_enq[c]  = enq_at[c] - (start + 1);
+                if (drr_late[c] && enq_at[c] < 0)
+                    fail("a frame of the trial was never enqueued");
+            end
+            drr_choices(allowed);
+            n = trial_desc_at - (start + 1);
+            if (n > trial_worst)
+                trial_worst = n;
+            if (n > DESC_BOUND)
+                trial_late_misses = trial_late_misses + 1;
+            if (n > DESC_BOUND || !allowed[trial_class] || number < 4)
+                $display("trial %0d: long class %0d of %0d bytes, results at %0d %0d %0d %0d, enqueued at %0d %0d %0d %0d, pointer %0d, deficits %0d %0d %0d: class %0d served, descriptor at %0d, allowed classes %b",
+                         number, trial_long_class, trial_long_len,
+                         trial_offset[0], trial_offset[1], trial_offset[2], trial_offset[3],
+                         drr_late[0] ? drr_enq[0] : -1, drr_late[1] ? drr_enq[1] : -1,
+                         drr_late[2] ? drr_enq[2] : -1, drr_late[3] ? drr_enq[3] : -1,
+                         drr_rr, drr_deficit[0], drr_deficit[1], drr_deficit[2],
+                         trial_class, n, allowed);
+            if (!allowed[trial_class])
+                fail("first descriptor of a class that DRR and class 3 priority do not give");
+        end
+    endtask
+
     // =========================================================================
     //  Tests
     // =========================================================================
@@ -1067,6 +1329,7 @@ module tb_atw_buffer;
         end
         if (!$value$plusargs("test=%s", test))
             test = "rate";
+        expect_bound = $test$plusargs("expect=bound");
 
         wait_cycles_n(10);
         por_core <= 1'b0; rst_core <= 1'b0;
@@ -1413,6 +1676,94 @@ module tb_atw_buffer;
             end
         end
 
+        else if (test == "drr_alone") begin
+            // One class backlogged alone with the pointer on an empty class,
+            // after a core reset and after a serve of another class, under
+            // the default quanta and four scaled settings.
+            qset[0] = {12'd1536, 12'd1536, 12'd1536};
+            qset[1] = {12'd0,    12'd0,    12'd0};
+            qset[2] = {12'd64,   12'd64,   12'd64};
+            qset[3] = {12'd100,  12'd100,  12'd100};
+            qset[4] = {12'd1023, 12'd1023, 12'd1023};
+            drain = 8'h00;
+            for (set = 0; set < 5; set = set + 1) begin
+                cfg_drr_quantum0 = qset[set][35:24];
+                cfg_drr_quantum1 = qset[set][23:12];
+                cfg_drr_quantum2 = qset[set][11:0];
+                if (set < 2) begin
+                    pulse_core_reset;
+                    wait_live;
+                    wait_cycles_n(400);
+                end else
+                    wait_cycles_n(20);
+                model_start(cfg_drr_quantum0, cfg_drr_quantum1, cfg_drr_quantum2);
+                quantum_min = model_quantum[0];
+                for (j = 1; j < 3; j = j + 1)
+                    if (model_quantum[j] < quantum_min)
+                        quantum_min = model_quantum[j];
+                $display("quanta %0d %0d %0d, scaled %0d %0d %0d",
+                         qset[set][35:24], qset[set][23:12], qset[set][11:0],
+                         model_quantum[0], model_quantum[1], model_quantum[2]);
+
+                // pointer on class 0, after the reset or after a class 0 serve
+                if (set >= 2) begin
+                    queue_frame(0, 200);
+                    drain_port0(1);
+                    backlog_alone(2, "after a class 0 serve");
+                end else
+                    backlog_alone(2, "after a core reset");
+
+                // pointer on class 2, left there by the last serve
+                backlog_alone(1, "after a class 2 serve");
+            end
+            wait_idle(40000);
+            summary;
+            check_free(1536);
+        end
+
+        else if (test == "drr_timing") begin
+            // Enqueue timings of the four classes around eg_req at port 0,
+            // with a long frame queued ahead in one class. Every other trial
+            // has 2,044 bytes in class 2, the pointer on class 0 and the
+            // results of classes 0, 1 and 3 close behind eg_req. The first
+            // trial gives those results 1, 5 and 6 cycles after eg_req, so
+            // that the classes are enqueued 4, 8 and 11 cycles after it.
+            drain = 8'h00;
+            // the prefetch queue must hold cells for a 2,044-byte frame
+            wait_cycles_n(400);
+            model_start(cfg_drr_quantum0, cfg_drr_quantum1, cfg_drr_quantum2);
+            for (t = 0; t < TIMING_TRIALS; t = t + 1) begin
+                if (t == 0 || t % 2 == 1) begin
+                    trial_pointer    = 0;
+                    trial_long_class = 2;
+                    trial_long_len   = 2044;
+                end else begin
+                    trial_pointer    = {$random(feed_seed)} % 3;
+                    trial_long_class = {$random(feed_seed)} % 3;
+                    trial_long_len   = ({$random(feed_seed)} % 2) ? 2044
+                                     : 1537 + {$random(feed_seed)} % 507;
+                end
+                for (j = 0; j < 4; j = j + 1) begin
+                    k = {$random(feed_seed)} % 28;
+                    trial_offset[j] = (k > 20) ? -1 : k;
+                    if (t % 2 == 1)
+                        trial_offset[j] = (j == 3) ? 5 + k % 16 : k % 13;
+                end
+                if (t == 0) begin
+                    trial_offset[0] = 1;
+                    trial_offset[1] = 5;
+                    trial_offset[3] = 6;
+                end
+                trial_offset[trial_long_class] = -1;
+                timing_trial(t);
+            end
+            $display("%0d trials, descriptor at most %0d cycles after eg_req, %0d trials past %0d cycles",
+                     TIMING_TRIALS, trial_worst, trial_late_misses, DESC_BOUND);
+            wait_idle(40000);
+            summary;
+            check_free(1536);
+        end
+
         else begin
             fail("unknown test");
         end
@@ -1421,8 +1772,10 @@ module tb_atw_buffer;
         tap_summary;
         if (errors == 0)
             $display("PASS %0s", test);
+        else if (expect_bound && errors == bound_misses)
+            $display("XFAIL %0s with %0d bound misses and no other error", test, bound_misses);
         else
-            $display("FAIL %0s with %0d errors", test, errors);
+            $display("FAIL %0s with %0d errors, %0d of them bound misses", test, errors, bound_misses);
         $finish;
     end
 

@@ -209,6 +209,49 @@ def case_rate(stim):
     stim.op(OP_IDLE, 200000)
 
 
+def flush_then_core(stim, together):
+    """A full ordered buffer with the host stalled, then a bridge reset and a
+    core reset while the flush drain is owed, as one CONTROL write gives
+    them (together) or 200 core cycles apart. The host drains afterwards."""
+    stim.op(OP_READY, READY_LOW)
+    for _ in range(FLUSH_REQUESTS):
+        stim.request()
+    stim.op(OP_WAIT, 2000)
+    stim.op(OP_BRIDGE_RST, CONTROL_BRIDGE_CYCLES)
+    if not together:
+        stim.op(OP_WAIT, FLUSH_CORE_DELAY)
+    stim.op(OP_CORE_RST, CONTROL_CORE_CYCLES)
+    stim.op(OP_WAIT, 3000)
+    stim.op(OP_READY, READY_HIGH)
+    for _ in range(20):
+        stim.request()
+    stim.op(OP_IDLE, 100000)
+
+
+def case_flushcore(stim):
+    flush_then_core(stim, together=False)
+
+
+def case_flushboth(stim):
+    flush_then_core(stim, together=True)
+
+
+# A CONTROL reset lasts 64 core cycles and is released through three flops
+# of its own clock. The bench asserts rst_core one core cycle after
+# rst_bridge when both come from one write.
+CONTROL_CORE_CYCLES = 67
+CONTROL_BRIDGE_CYCLES = 67
+FLUSH_CORE_DELAY = 198
+FLUSH_REQUESTS = 900
+
+# Expected failures, README known issue 28: rst_core clears the drop pulse
+# while the owed flush count keeps draining, so REPORT_DROP falls short of
+# the gaps. Each case must fail on that miss alone.
+EXPECTED_MISSES = {
+    "flushcore": "REPORT_DROP ",
+    "flushboth": "REPORT_DROP ",
+}
+
 RATE_REQUESTS = 320
 # words the builder takes per core cycle
 BUILDER_WORDS = 4
@@ -236,6 +279,8 @@ CASES = {
     "breset": case_breset,
     "corereset": case_corereset,
     "rate": case_rate,
+    "flushcore": case_flushcore,
+    "flushboth": case_flushboth,
 }
 
 
@@ -443,6 +488,11 @@ def check(name, directory):
                      "taken, %d delivered" % (number, card_pulses, len(cards),
                                               len(cards_delivered)))
 
+        # A flush drain owed across a core reset spans two epochs, so those
+        # cases compare the totals below.
+        if name in EXPECTED_MISSES:
+            continue
+
         # a core reset abandons only the report being written, uncounted
         if number in ends_busy:
             misses.check(lost - pulses <= 1, "epoch %d: %d reports lost at a core reset, %d "
@@ -501,6 +551,17 @@ def check(name, directory):
         misses.check(lost_total > 0, "no report flushed by the bridge resets")
     if name == "rate":
         summary += ", " + check_rate(misses, reports, taken, finished, seen)
+    if name in EXPECTED_MISSES:
+        # REPORT_DROP counts every pulse from power-up, in reset or not
+        flushed = len(epochs[0]) - len(delivered_by_epoch[0])
+        summary += ", %d numbers used before the core reset, %d not delivered, %d " \
+                   "ev_report_drop pulses in all" % (len(epochs[0]), flushed, len(drops))
+        misses.check(len(core_resets) == 2 and not ends_busy,
+                     "testbench: the builder was busy at the core reset")
+        misses.check(flushed > 0 and len(delivered_by_epoch[0]) == 0,
+                     "testbench: the buffer was not flushed whole")
+        misses.check(len(drops) == lost_total, "REPORT_DROP %d against %d numbers not "
+                     "delivered" % (len(drops), lost_total))
     return misses, summary
 
 

@@ -82,6 +82,15 @@ def run_case(bench, binary, name, plusargs=()):
         if len(misses.items) > misses.limit:
             lines.append("  %s: %d more" % (name, len(misses.items) - misses.limit))
         passed = code == 0 and not misses.items
+        expected = getattr(module, "EXPECTED_MISSES", {}).get(name)
+        if expected is not None:
+            # an expected failure must miss, and on its own miss alone
+            if passed:
+                lines.append("  %s: passes, but is listed as an expected failure" % name)
+            state = "XFAIL" if code == 0 and misses.items and all(
+                text.startswith(expected) for text in misses.items) else "FAIL"
+            lines.append("%s %s/%s %.0f s" % (state, bench, name, time.time() - started))
+            return state == "XFAIL", state == "XFAIL", lines
     except subprocess.TimeoutExpired:
         lines.append("  %s: simulation timed out after %d s" % (name, SIM_TIMEOUT))
         passed = False
@@ -90,7 +99,7 @@ def run_case(bench, binary, name, plusargs=()):
         passed = False
     state = "PASS" if passed else "FAIL"
     lines.append("%s %s/%s %.0f s" % (state, bench, name, time.time() - started))
-    return passed, lines
+    return passed, False, lines
 
 
 def main():
@@ -110,7 +119,7 @@ def main():
     rtl_dirs = args.rtl or [os.path.join(ROOT, "rtl", "tel"), os.path.join(ROOT, "rtl", "common")]
     rtl_dirs = [os.path.abspath(path) for path in rtl_dirs]
 
-    passed = failed = 0
+    passed = failed = expected = 0
     binaries = {}
     with concurrent.futures.ThreadPoolExecutor(len(args.benches)) as pool:
         builds = {bench: pool.submit(build, bench, rtl_dirs) for bench in args.benches}
@@ -127,14 +136,16 @@ def main():
             if args.only is None or args.only == name:
                 jobs.append((bench, binary, name, args.plusarg))
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
-        for ok, lines in pool.map(lambda job: run_case(*job), jobs):
+        for ok, listed, lines in pool.map(lambda job: run_case(*job), jobs):
             print("\n".join(lines), flush=True)
-            if ok:
+            if listed:
+                expected += 1
+            elif ok:
                 passed += 1
             else:
                 failed += 1
-    print("tel: %d passed, %d failed" % (passed, failed))
-    return 0 if failed == 0 and passed > 0 else 1
+    print("tel: %d passed, %d failed, %d failed as expected" % (passed, failed, expected))
+    return 0 if failed == 0 and passed + expected > 0 else 1
 
 
 if __name__ == "__main__":

@@ -168,21 +168,21 @@ DR-31  low       DR-26's fix (slots in LUT RAM, 200 EBR)   DR-26 restated with a
                  into EBR and the count is 207 of 208,     change held to the record's reserved      with 208); 82f43cf synthesizes to 207
                  leaving one EBR for the utilization       bits
                  change
-DR-32  medium    The scheduler's pointer can start on an   None yet. Either the bound of the Shared  A buffer bench case with one backlogged   open
-                 empty class: after reset it is on class   Buffer chapter, section 6, takes V = 9,   class and the pointer on an empty class,
-                 0, and after a serve it stays on the      or the pointer passes over empty classes  not written
-                 served class. One 1,600-byte frame in
-                 class 2 alone under the default quanta
-                 takes visits on two empty classes before
+DR-32  medium    The scheduler's pointer can start on an   None yet. Either the bound of the Shared  Buffer bench drr_alone, an expected       open
+                 empty class: after reset it is on class   Buffer chapter, section 6, takes V = 9,   failure: a class alone needing two
+                 0, and after a serve it stays on the      or the pointer passes over empty classes  quanta takes 8 or 9 visits against V =
+                 served class. One 1,600-byte frame in                                               7, and 5 against V = 4 at quanta of
+                 class 2 alone under the default quanta                                              1,023 bytes, descriptors within 11
+                 takes visits on two empty classes before                                            cycles
                  each addition and is served at visit 9,
                  with eg_desc_valid at cycle 11, so V is
                  3 ceil(L / Q) + 3, not 3 ceil(L / Q) + 1
-DR-33  medium    The scheduler waits on a nonempty class   None yet. Pass over a class without a     A buffer bench search over enqueue        open
-                 whose head is being filled, and class 3   valid head with no deficit change and     timings against the descriptor bound,
-                 takes priority as soon as it is           give class 3 priority once its head is    and a top-level case with
-                 nonempty. With a 2,044-byte frame in      valid, then derive the descriptor bound,  atw_worst_grant, not written
-                 class 2, frames of classes 0 and 1        the lead and the slot hold figures again
-                 enqueued 3 and 7 cycles after eg_req and
+DR-33  medium    The scheduler waits on a nonempty class   None yet. Pass over a class without a     Buffer bench drr_timing, an expected      open
+                 whose head is being filled, and class 3   valid head with no deficit change and     failure: classes 0, 1 and 3 enqueued 4,
+                 takes priority as soon as it is           give class 3 priority once its head is    8 and 11 cycles after eg_req behind
+                 nonempty. With a 2,044-byte frame in      valid, then derive the descriptor bound,  2,044 bytes in class 2 give a descriptor
+                 class 2, frames of classes 0 and 1        the lead and the slot hold figures again  at 18 cycles. Top-level case with
+                 enqueued 3 and 7 cycles after eg_req and                                            atw_worst_grant not written
                  a class 3 frame at 14, eg_desc_valid
                  comes at cycle 20 against the bound of
                  17, which raises the lead sum of the
@@ -190,9 +190,9 @@ DR-33  medium    The scheduler waits on a nonempty class   None yet. Pass over a
                  against the 560 ns of LEAD, so a tagged
                  transit frame can start one tx cycle
                  late with its record 8 ns off
-DR-34  high      REPORT_DROP loses counts when a core      None yet. Hold the drain while rst_core   A report bench case with rst_core inside  open
-                 reset falls in the flush drain of a       is asserted, in a form that the reset     a flush drain, not written
-                 bridge reset: with the ordered buffer     keep check accepts
+DR-34  high      REPORT_DROP loses counts when a core      None yet. Hold the drain while rst_core   Report bench flushcore and flushboth,     open
+                 reset falls in the flush drain of a       is asserted, in a form that the reset     expected failures: REPORT_DROP 832 and
+                 bridge reset: with the ordered buffer     keep check accepts                        845 against 900 numbers not delivered
                  full and the host stalled, a 67-cycle
                  rst_core 200 cycles after rst_bridge
                  leaves 68 of 1,976 used numbers
@@ -284,12 +284,14 @@ DR-29  Stage bench walkover, telemetry cases of the    Unit benches, short suite
 DR-30  ``tests/unit/rx/slot_bound.py``                 Unit benches, f4ddc51                  closed
 DR-31  ``scripts/utilization.py`` in ``make synth``    ``make flow-test``, df4d01d;           closed
        and its flow test with 208 EBR                  ``make synth``, 82f43cf
-DR-32  Buffer bench case with the pointer on an empty   None                                   open
-       class, not written
-DR-33  Buffer bench search over enqueue timings, not   None                                   open
-       written
-DR-34  Report bench case with rst_core in a flush      None                                   open
-       drain, not written
+DR-32  Buffer bench drr_alone                          Buffer bench on the RTL of c61192c,    open
+                                                       fails as listed (README known issue
+                                                       27)
+DR-33  Buffer bench drr_timing. The top-level case     As DR-32                               open
+       with atw_worst_grant is not written
+DR-34  Report bench flushcore and flushboth            Report bench on the RTL of c61192c,    open
+                                                       fails as listed (README known issue
+                                                       28)
 DR-35  Document change, not made                       None                                   open
 =====  ==============================================  =====================================  ======
 

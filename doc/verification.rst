@@ -1608,7 +1608,22 @@ breset      rst_bridge in the middle of a report and with a full buffer,
             flushed reports counted, numbering continued
 corereset   Request in the first cycle after a core reset, numbering from
             zero with the restart flag, core reset while the builder is busy
+flushcore   900 requests with the bridge stalled, then rst_bridge and, 198
+            core cycles later, a 67-cycle rst_core inside the flush drain.
+            REPORT_DROP must equal the numbers not delivered
+flushboth   The same with rst_core one core cycle after rst_bridge, as one
+            CONTROL write sets both
 ==========  =================================================================
+
+In flushcore and flushboth the flush drain of the first epoch runs on into
+the second, so the ev_report_drop pulses of the whole run are compared with
+the numbers not delivered in all epochs. The bench also requires that no
+report of the first epoch was delivered and that the builder was idle at
+the core reset. Both cases fail on the current RTL, with REPORT_DROP at 832
+and 845 against 900 (README known issue 28). They are listed in
+``EXPECTED_MISSES`` of ``report_cases.py``, and ``run.py`` reports such a
+case as XFAIL when every miss starts with its listed text (``REPORT_DROP``)
+and fails the run when the case passes or misses anything else.
 
 8.4 Results
 ~~~~~~~~~~~
@@ -1618,7 +1633,10 @@ All three benches together take under one minute. The last run of ``make
 ended with ``tel: 26 passed, 0 failed`` with two jobs. With the modulo
 sampler of 65d21cc and the periodwrite case, ``run.py digest stage report
 --jobs 2`` ended with ``tel: 29 passed, 0 failed``. periodwrite starts 38
-reductions and fails on the count-down sampler of d03bfce.
+reductions and fails on the count-down sampler of d03bfce. On the RTL of
+c61192c, ``run.py report --jobs 1`` passed 7 of 7 before flushcore and
+flushboth were added, and afterwards ended with ``tel: 7 passed, 0 failed,
+2 failed as expected``. The digest and stage benches were not run then.
 
 Each bench was shown to fail once on a scratch copy whose expected values
 were broken (digest bin, stage report word 3, report sequence number). The

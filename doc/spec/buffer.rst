@@ -869,7 +869,33 @@ rebuild      rst_core and then rst_pkt from idle, each followed by traffic
 reset_cong   600 flooded 460-byte frames with port 7 not drained, and
              rst_core asserted right after the edge that forms the
              ev_cong_drop pulse of a copy refused at port 7
+drr_alone    Three frames of 1,500 to 2,044 bytes in one class of port 0
+             with the other classes empty and the pointer on an empty class,
+             after a core reset and after a serve of another class, under
+             quanta of 1,536 (default), 0, 64, 100 and 1,023 bytes. No
+             decision may take more than V of section 6 for the longest
+             frame queued
+drr_timing   60 trials at port 0, each with a long frame (1,537 to 2,044
+             bytes) queued in one class and the lookup results of the other
+             classes given 0 to 20 cycles after eg_req or not at all. Every
+             descriptor must come within 17 cycles of eg_req, and the first
+             must be of a class that class 3 priority and DRR give from the
+             pointer and deficits at eg_req for some head fill time of each
+             late class, up to 8 cycles after its enqueue
 ===========  =================================================================
+
+drr_alone and drr_timing fail on the current RTL (README known issue 27).
+``make -C tests/unit/buf sim`` runs them with ``+expect=bound`` and requires
+them to end XFAIL, which the testbench reports when every error is a miss of
+the visit or descriptor bound, so the target fails if either passes or
+shows any other error. In drr_alone a single class needing two quanta takes
+8 or 9 visits against V = 7, and 5 against V = 4 at quanta of 1,023 bytes.
+In drr_timing, 2,044 bytes in class 2 with the pointer on class 0 and
+classes 0, 1 and 3 enqueued 4, 8 and 11 cycles after eg_req (the first
+trial) give a class 3 descriptor 18 cycles after eg_req. A run of the test
+on a scratch copy with 300 trials of that kind, classes 0 and 1 given their
+results 0 to 12 cycles after eg_req and class 3 5 to 20 cycles, found 4 at
+18 cycles and none later.
 
 With the earlier round-robin arbiter the rebuild test failed on the grant
 check. Just after the rebuild, one reader was granted while it was alone, six

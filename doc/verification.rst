@@ -1608,7 +1608,28 @@ breset      rst_bridge in the middle of a report and with a full buffer,
             flushed reports counted, numbering continued
 corereset   Request in the first cycle after a core reset, numbering from
             zero with the restart flag, core reset while the builder is busy
+flushcore   900 requests with the bridge stalled, then rst_bridge and, 198
+            core cycles later, a 67-cycle rst_core inside the flush drain.
+            REPORT_DROP must equal the numbers not delivered
+flushboth   The same with rst_core one core cycle after rst_bridge, as one
+            CONTROL write sets both
+coredrain   600 requests with the bridge stalled, then rst_bridge and, 200
+            core cycles later, a 67-cycle rst_core inside the flush drain.
+            Some owed drops must be counted after the core reset
 ==========  =================================================================
+
+The pulses of an epoch are counted until the next epoch starts, and an
+epoch that had a bridge reset may leave owed drops to the next one, because
+the drain of a flush pauses through a core reset and goes on after it. Every
+other epoch must match exactly, and the last must owe nothing. In flushcore
+and flushboth the pulses of the whole run are also compared with the numbers
+not delivered in all epochs, and the bench requires that no report of the
+first epoch was delivered and that the builder was idle at the core reset.
+On the RTL of c61192c, where rst_core cleared the drop pulse, REPORT_DROP
+reached 832 and 845 against 900 in those two cases, and coredrain counted
+152 of 220 owed drops. ``run.py`` still reports a case that a module lists
+in ``EXPECTED_MISSES`` as XFAIL when every miss starts with its listed text,
+and no report case is listed now.
 
 8.4 Results
 ~~~~~~~~~~~
@@ -1618,7 +1639,13 @@ All three benches together take under one minute. The last run of ``make
 ended with ``tel: 26 passed, 0 failed`` with two jobs. With the modulo
 sampler of 65d21cc and the periodwrite case, ``run.py digest stage report
 --jobs 2`` ended with ``tel: 29 passed, 0 failed``. periodwrite starts 38
-reductions and fails on the count-down sampler of d03bfce.
+reductions and fails on the count-down sampler of d03bfce. On the RTL of
+c61192c, ``run.py report --jobs 1`` passed 7 of 7 before flushcore and
+flushboth were added, and afterwards ended with ``tel: 7 passed, 0 failed,
+2 failed as expected``. The digest and stage benches were not run then. With
+the synchronized core reset of the builder (8b7c3d8) merged with those
+cases, ``run.py report --jobs 2`` ended with ``tel: 10 passed, 0 failed, 0
+failed as expected``.
 
 Each bench was shown to fail once on a scratch copy whose expected values
 were broken (digest bin, stage report word 3, report sequence number). The

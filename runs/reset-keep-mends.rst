@@ -264,6 +264,12 @@ change:
    c61192c   coredrain: epoch 1: 0 reports lost with 220 owed from before, 152 ev_report_drop pulses
    8b7c3d8   coredrain: 640 requests, 40 delivered, 600 lost, 0 cut at a bridge reset, 217 drops counted after the core reset
 
+The report bench cases flushcore and flushboth, written from the
+specification as expected failures of the same fault, were merged from main
+afterwards. On the change both pass with REPORT_DROP at 900 against 900
+numbers not delivered, where c61192c gave 832 and 845, so they are no longer
+listed as expected failures.
+
 The bench's drop check now takes the pulses of each epoch up to the start of
 the next and lets an epoch that had a bridge reset leave owed drops to the
 next one. Every other epoch must still match exactly, and the last one must
@@ -313,6 +319,8 @@ Every clock meets 133 MHz.
 .. code-block:: text
 
    python3 tests/unit/tel/run.py digest stage report --jobs 2   tel: 32 passed, 0 failed
+   the same, merged with main                                   tel: 34 passed, 0 failed,
+                                                                0 failed as expected
    python3 tests/unit/tel/planted.py                            2 of 2 planted faults caught
    make lint                                                    pass
    make -C tests/unit/bridge test                               45, 7 and 7 passed, 0 failed

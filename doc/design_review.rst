@@ -190,13 +190,13 @@ DR-33  medium    The scheduler waits on a nonempty class   None yet. Pass over a
                  against the 560 ns of LEAD, so a tagged
                  transit frame can start one tx cycle
                  late with its record 8 ns off
-DR-34  high      REPORT_DROP loses counts when a core      None yet. Hold the drain while rst_core   Report bench flushcore and flushboth,     open
-                 reset falls in the flush drain of a       is asserted, in a form that the reset     expected failures: REPORT_DROP 832 and
-                 bridge reset: with the ordered buffer     keep check accepts                        845 against 900 numbers not delivered
-                 full and the host stalled, a 67-cycle
-                 rst_core 200 cycles after rst_bridge
-                 leaves 68 of 1,976 used numbers
-                 uncounted (54 when both resets come from
+DR-34  high      REPORT_DROP loses counts when a core      The drop pulse is cleared only by         Report bench flushcore and flushboth:     closed
+                 reset falls in the flush drain of a       por_core, and the owed drops pause while  REPORT_DROP 900 against 900 numbers not
+                 bridge reset: with the ordered buffer     rq_clear, a two-flop copy of rst_core,    delivered, 832 and 845 before the fix.
+                 full and the host stalled, a 67-cycle     is high and resume after it. The builder  coredrain: the 220 drops owed at the
+                 rst_core 200 cycles after rst_bridge      is cleared from the same copy, so the     core reset all counted, 152 before the
+                 leaves 68 of 1,976 used numbers           report builder row of the reset keep      fix
+                 uncounted (54 when both resets come from  check is gone
                  one CONTROL write), because the drop
                  pulse is cleared by rst_core while the
                  owed count keeps draining
@@ -289,9 +289,8 @@ DR-32  Buffer bench drr_alone                          Buffer bench on the RTL o
                                                        27)
 DR-33  Buffer bench drr_timing. The top-level case     As DR-32                               open
        with atw_worst_grant is not written
-DR-34  Report bench flushcore and flushboth            Report bench on the RTL of c61192c,    open
-                                                       fails as listed (README known issue
-                                                       28)
+DR-34  Report bench flushcore, flushboth and           Report bench on 8b7c3d8 merged with    closed
+       coredrain                                       main, 10 of 10
 DR-35  Document change, not made                       None                                   open
 =====  ==============================================  =====================================  ======
 

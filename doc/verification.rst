@@ -1613,17 +1613,23 @@ flushcore   900 requests with the bridge stalled, then rst_bridge and, 198
             REPORT_DROP must equal the numbers not delivered
 flushboth   The same with rst_core one core cycle after rst_bridge, as one
             CONTROL write sets both
+coredrain   600 requests with the bridge stalled, then rst_bridge and, 200
+            core cycles later, a 67-cycle rst_core inside the flush drain.
+            Some owed drops must be counted after the core reset
 ==========  =================================================================
 
-In flushcore and flushboth the flush drain of the first epoch runs on into
-the second, so the ev_report_drop pulses of the whole run are compared with
-the numbers not delivered in all epochs. The bench also requires that no
-report of the first epoch was delivered and that the builder was idle at
-the core reset. Both cases fail on the current RTL, with REPORT_DROP at 832
-and 845 against 900 (README known issue 28). They are listed in
-``EXPECTED_MISSES`` of ``report_cases.py``, and ``run.py`` reports such a
-case as XFAIL when every miss starts with its listed text (``REPORT_DROP``)
-and fails the run when the case passes or misses anything else.
+The pulses of an epoch are counted until the next epoch starts, and an
+epoch that had a bridge reset may leave owed drops to the next one, because
+the drain of a flush pauses through a core reset and goes on after it. Every
+other epoch must match exactly, and the last must owe nothing. In flushcore
+and flushboth the pulses of the whole run are also compared with the numbers
+not delivered in all epochs, and the bench requires that no report of the
+first epoch was delivered and that the builder was idle at the core reset.
+On the RTL of c61192c, where rst_core cleared the drop pulse, REPORT_DROP
+reached 832 and 845 against 900 in those two cases, and coredrain counted
+152 of 220 owed drops. ``run.py`` still reports a case that a module lists
+in ``EXPECTED_MISSES`` as XFAIL when every miss starts with its listed text,
+and no report case is listed now.
 
 8.4 Results
 ~~~~~~~~~~~
@@ -1636,7 +1642,10 @@ sampler of 65d21cc and the periodwrite case, ``run.py digest stage report
 reductions and fails on the count-down sampler of d03bfce. On the RTL of
 c61192c, ``run.py report --jobs 1`` passed 7 of 7 before flushcore and
 flushboth were added, and afterwards ended with ``tel: 7 passed, 0 failed,
-2 failed as expected``. The digest and stage benches were not run then.
+2 failed as expected``. The digest and stage benches were not run then. With
+the synchronized core reset of the builder (8b7c3d8) merged with those
+cases, ``run.py report --jobs 2`` ended with ``tel: 10 passed, 0 failed, 0
+failed as expected``.
 
 Each bench was shown to fail once on a scratch copy whose expected values
 were broken (digest bin, stage report word 3, report sequence number). The

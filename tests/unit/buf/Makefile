@@ -7,8 +7,8 @@ COMMON := $(ROOT)/rtl/common
 RTL    := $(COMMON)/atw_ram_sdp.v $(COMMON)/atw_reset_sync.v \
           $(COMMON)/atw_sync_bits.v $(COMMON)/atw_async_fifo.v \
           $(wildcard $(ROOT)/rtl/buf/*.v)
-TESTS  := rate flood sched quanta parity parity_rows reset_core reset_pkt rebuild reset_cong \
-          drr_alone drr_timing
+TESTS  := rate flood sched sched_bounds quanta parity parity_rows reset_core reset_pkt rebuild \
+          reset_cong drr_alone drr_timing
 
 # Expected failures, README known issue 27: the scheduler misses its visit
 # bound with the pointer on an empty class, and its descriptor bound when a

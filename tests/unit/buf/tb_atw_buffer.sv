@@ -108,6 +108,8 @@ module tb_atw_buffer;
     // 2,044-byte frames and any quanta, which are scaled to 1,024 bytes or more
     localparam VISIT_BOUND = 3 * 2 + 1;
     localparam DESC_BOUND  = 1 + VISIT_BOUND + 7 + 2;
+    // the scheduler alone: first visit by cycle 4, last by cycle 10
+    localparam SCHED_BOUND = 1 + 3 + (VISIT_BOUND - 1) + 2;
     localparam WORD_BOUND = 14;
 
     // enqueue timing trials of the drr_timing test
@@ -960,6 +962,205 @@ module tb_atw_buffer;
     endtask
 
     // =========================================================================
+    //  Single requests at port 0
+    // =========================================================================
+    // The scheduler bound cases raise one eg_req at a known cycle and place
+    // the enqueues of port 0 around it. An enqueue is placed by the release
+    // cycle of its lookup result, which leads the enqueue by enq_lead cycles.
+    integer port_enq_at [0:3];
+    integer enq_lead = 0;
+    integer one_latency, one_visits;
+    reg     one_none;
+    integer bound_requests = 0, bound_worst = 0, bound_worst_visits = 0;
+    integer worst_t [0:3];
+    integer worst_at [0:3];
+
+    // One frame per class, of flen[c] bytes. A class at EARLY is queued
+    // with its head entry in place before eg_req, which is raised in cycle
+    // R. Any other class is enqueued in cycle R + at[c], or not at all
+    // where at[c] is ABSENT.
+    localparam ABSENT = 99;
+    localparam EARLY  = -99;
+    integer at    [0:3];
+    integer flen  [0:3];
+    integer trial, offset0, offset1, offset3;
+    integer order [0:3];
+
+    always @(posedge core_clk)
+        if (dut.g_port[0].u_port.enq)
+            port_enq_at[dut.g_port[0].u_port.enq_class] = cycle;
+
+    // eg_req is high in cycle at, answered by a descriptor or eg_none
+    task one_request(input integer at);
+        begin
+            while (cycle < at - 1)
+                @(negedge core_clk);
+            if (cycle != at - 1)
+                fail("request cycle already passed");
+            drain[0] = 1'b1;
+            @(negedge core_clk);
+            while (!eg_desc_valid[0] && !eg_none[0] && cycle < at + 100)
+                @(negedge core_clk);
+            drain[0]    = 1'b0;
+            one_none    = eg_none[0];
+            one_latency = cycle - req_at[0];
+            one_visits  = last_visits[0];
+            if (req_at[0] != at)
+                fail("eg_req not in its planned cycle");
+            if (!eg_desc_valid[0] && !eg_none[0])
+                fail("no answer to eg_req");
+            bound_requests = bound_requests + 1;
+        end
+    endtask
+
+    // every queue of port 0 drained and no request left open
+    task empty_port0;
+        integer t;
+        begin
+            @(negedge core_clk);
+            drain[0] = 1'b1;
+            t = 0;
+            while ((queue_cells[10:0] != 11'd0 || dut.g_port[0].u_port.frames_nz != 4'd0 ||
+                    busy[0] || res_rd != res_wr) && t < 20000) begin
+                @(negedge core_clk);
+                t = t + 1;
+            end
+            drain[0] = 1'b0;
+            while (req_out[0] && t < 20000) begin
+                @(negedge core_clk);
+                t = t + 1;
+            end
+            // every later trial needs an empty port
+            if (t >= 20000) begin
+                fail("port 0 did not drain");
+                $display("FAIL with %0d errors, port 0 stuck", errors);
+                $finish;
+            end
+            wait_cycles_n(4);
+        end
+    endtask
+
+    task wait_head(input integer cls);
+        integer t;
+        begin
+            t = 0;
+            while (!(dut.g_port[0].u_port.frames_nz[cls] && dut.g_port[0].u_port.cache_valid[cls]) &&
+                   t < 2000) begin
+                @(negedge core_clk);
+                t = t + 1;
+            end
+            if (t >= 2000)
+                fail("head entry of port 0 never filled");
+        end
+    endtask
+
+    task check_bound(input integer bound);
+        integer tmp_c;
+        begin
+            if (!one_none && one_latency > bound_worst) begin
+                bound_worst = one_latency;
+                for (tmp_c = 0; tmp_c < 4; tmp_c = tmp_c + 1)
+                    worst_at[tmp_c] = worst_t[tmp_c];
+            end
+            if (one_visits > bound_worst_visits)
+                bound_worst_visits = one_visits;
+            if (!one_none && one_latency > bound) begin
+                $display("descriptor %0d cycles after eg_req after %0d visits, enqueues of classes 0 to 3 at %0d %0d %0d %0d",
+                         one_latency, one_visits, worst_t[0], worst_t[1], worst_t[2], worst_t[3]);
+                fail("descriptor later than the scheduler bound");
+            end
+            if (!one_none && one_visits > VISIT_BOUND) begin
+                $display("%0d visits, descriptor %0d cycles after eg_req, enqueues of classes 0 to 3 at %0d %0d %0d %0d",
+                         one_visits, one_latency, worst_t[0], worst_t[1], worst_t[2], worst_t[3]);
+                fail("scheduler decision over the visit bound");
+            end
+        end
+    endtask
+
+    // one frame alone in a class, requested once its head entry is in place
+    task lone_frame(input integer cls, input integer len);
+        begin
+            send_frame(1, len, 8'h01, cls, 0, -1);
+            wait_head(cls);
+            worst_t[0] = ABSENT; worst_t[1] = ABSENT; worst_t[2] = ABSENT; worst_t[3] = ABSENT;
+            worst_t[cls] = EARLY;
+            one_request(cycle + 4);
+            check_bound(SCHED_BOUND);
+            empty_port0;
+        end
+    endtask
+
+    task timed_trial;
+        integer c, n, m, tmp, request, first;
+        begin
+            for (c = 0; c < 4; c = c + 1)
+                if (at[c] == EARLY) begin
+                    send_frame(1, flen[c], 8'h01, c, 0, -1);
+                    wait_head(c);
+                end
+
+            n = 0;
+            for (c = 0; c < 4; c = c + 1)
+                if (at[c] != EARLY && at[c] != ABSENT) begin
+                    order[n] = c;
+                    n = n + 1;
+                end
+            for (c = 0; c < n; c = c + 1)
+                for (m = c + 1; m < n; m = m + 1)
+                    if (at[order[m]] < at[order[c]]) begin
+                        tmp = order[c]; order[c] = order[m]; order[m] = tmp;
+                    end
+
+            lk_hold = 1'b1;
+            first = res_wr;
+            for (c = 0; c < n; c = c + 1)
+                send_frame(2 + c, flen[order[c]], 8'h01, order[c], 0, -1);
+            wait_cycles_n(8);
+            @(negedge core_clk);
+            request = cycle + 40;
+            for (c = 0; c < n; c = c + 1)
+                res_due[first + c] = request + at[order[c]] - enq_lead;
+            for (c = 0; c < 4; c = c + 1) begin
+                port_enq_at[c] = -1;
+                worst_t[c]     = at[c];
+            end
+            lk_hold = 1'b0;
+
+            one_request(request);
+            check_bound(SCHED_BOUND);
+            wait_cycles_n(30);
+            for (c = 0; c < n; c = c + 1)
+                if (port_enq_at[order[c]] != request + at[order[c]]) begin
+                    $display("class %0d enqueued %0d cycles after eg_req, planned %0d",
+                             order[c], port_enq_at[order[c]] - request, at[order[c]]);
+                    fail("enqueue not in its planned cycle");
+                end
+            empty_port0;
+        end
+    endtask
+
+    // enq_lead from one frame released at a known cycle
+    task measure_enq_lead;
+        integer release_at;
+        begin
+            lk_hold = 1'b1;
+            send_frame(1, 64, 8'h01, 0, 0, -1);
+            wait_cycles_n(8);
+            @(negedge core_clk);
+            release_at = cycle + 20;
+            res_due[res_wr - 1] = release_at;
+            port_enq_at[0] = -1;
+            lk_hold = 1'b0;
+            wait_cycles_n(60);
+            enq_lead = port_enq_at[0] - release_at;
+            $display("enqueue %0d cycles after the lookup release", enq_lead);
+            if (port_enq_at[0] < 0)
+                fail("calibration frame not enqueued");
+            empty_port0;
+        end
+    endtask
+
+    // =========================================================================
     //  Helpers
     // =========================================================================
     task wait_cycles_n(input integer n);
@@ -1762,6 +1963,83 @@ module tb_atw_buffer;
             wait_idle(40000);
             summary;
             check_free(1536);
+        end
+
+        else if (test == "sched_bounds") begin
+            // Port 0 alone. First one long frame at a time, each in a class
+            // other than the one served before, so that the pointer starts on
+            // an empty class, under quanta that need one or two additions.
+            drain = 8'h00;
+            qset[0] = {12'd1536, 12'd1536, 12'd1536};
+            qset[1] = {12'd1024, 12'd1024, 12'd1024};
+            qset[2] = {12'd0,    12'd0,    12'd0};
+            qset[3] = {12'd64,   12'd100,  12'd128};
+            qset[4] = {12'd1023, 12'd1024, 12'd4095};
+            qset[5] = {12'd4095, 12'd4095, 12'd4095};
+            for (set = 0; set < 6; set = set + 1) begin
+                cfg_drr_quantum0 = qset[set][35:24];
+                cfg_drr_quantum1 = qset[set][23:12];
+                cfg_drr_quantum2 = qset[set][11:0];
+                pulse_core_reset;
+                wait_live;
+                wait_cycles_n(400);
+                for (trial = 0; trial < 9; trial = trial + 1)
+                    lone_frame((2 + 2 * trial) % 3, (trial % 3 == 2) ? 2044 : 1600);
+            end
+            $display("lone frames: %0d requests, descriptor at most %0d cycles after eg_req, at most %0d visits",
+                     bound_requests, bound_worst, bound_worst_visits);
+
+            // Then enqueue timings around eg_req under the default quanta.
+            // With a 2,044-byte frame queued in class 2, a 64-byte frame of
+            // class 0, 1 or 3 alone at every offset from -4 to 16 cycles,
+            // then the three on a grid. Admission enqueues at most one frame
+            // in three cycles, so the offsets of a trial are 3 or more
+            // apart. Then the same near 3, 7 and 14 cycles with 2,044-byte
+            // frames in classes 0 and 1. Last, 2,044-byte frames in classes 0
+            // to 2 in every order around eg_req, with the class 3 frame after
+            // them, so that the first head is still filling and every class
+            // needs two additions.
+            cfg_drr_quantum0 = 12'd1536;
+            cfg_drr_quantum1 = 12'd1536;
+            cfg_drr_quantum2 = 12'd1536;
+            wait_cycles_n(10);
+            measure_enq_lead;
+            flen[0] = 64; flen[1] = 64; flen[2] = 2044; flen[3] = 64;
+            for (offset0 = -4; offset0 <= 16; offset0 = offset0 + 1)
+                for (trial = 0; trial < 4; trial = trial + 1)
+                    if (trial != 2) begin
+                        at[0] = ABSENT; at[1] = ABSENT; at[2] = EARLY; at[3] = ABSENT;
+                        at[trial] = offset0;
+                        timed_trial;
+                    end
+            for (offset0 = -3; offset0 <= 6; offset0 = offset0 + 3)
+                for (offset1 = -2; offset1 <= 10; offset1 = offset1 + 3)
+                    for (offset3 = -3; offset3 <= 16; offset3 = offset3 + 1)
+                        if ((offset0 - offset1) * (offset0 - offset1) >= 9 &&
+                            (offset0 - offset3) * (offset0 - offset3) >= 9 &&
+                            (offset1 - offset3) * (offset1 - offset3) >= 9) begin
+                            at[0] = offset0; at[1] = offset1; at[2] = EARLY; at[3] = offset3;
+                            timed_trial;
+                        end
+            flen[0] = 2044; flen[1] = 2044;
+            for (offset0 = 2; offset0 <= 3; offset0 = offset0 + 1)
+                for (offset1 = 6; offset1 <= 7; offset1 = offset1 + 1)
+                    for (offset3 = 10; offset3 <= 16; offset3 = offset3 + 1) begin
+                        at[0] = offset0; at[1] = offset1; at[2] = EARLY; at[3] = offset3;
+                        timed_trial;
+                    end
+            for (trial = 0; trial < 6; trial = trial + 1)
+                for (offset0 = -8; offset0 <= -2; offset0 = offset0 + 2) begin
+                    // permutation trial of three offsets 3 cycles apart
+                    at[0] = offset0 + 3 * (trial / 2);
+                    at[1] = offset0 + 3 * ((trial / 2 + 1 + trial % 2) % 3);
+                    at[2] = offset0 + 3 * ((trial / 2 + 2 - trial % 2) % 3);
+                    at[3] = offset0 + 9;
+                    timed_trial;
+                end
+            $display("all requests: %0d, descriptor at most %0d cycles after eg_req (enqueues of classes 0 to 3 at %0d %0d %0d %0d), at most %0d visits, bound %0d cycles and %0d visits",
+                     bound_requests, bound_worst, worst_at[0], worst_at[1], worst_at[2], worst_at[3],
+                     bound_worst_visits, SCHED_BOUND, VISIT_BOUND);
         end
 
         else begin

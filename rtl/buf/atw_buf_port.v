@@ -208,70 +208,63 @@ module atw_buf_port (
     reg         req_held;
     reg         desc_pulse;
     reg         none_pulse;
-    reg  [1:0]  rr;
     reg  [2:0]  rr_hot;
     reg  [22:0] deficit [0:2];
 
     wire [3:0]  nonempty = frames_nz;
 
-    wire [1:0]  rr_next    = (rr == 2'd2) ? 2'd0 : rr + 2'd1;
-
-    // one step, shared by the classes in turn
-    reg  [22:0] rr_deficit;
-    reg  [11:0] rr_len;
-    reg  [21:0] rr_quantum;
-
-    always @(*)
-        case (rr)
-            2'd0:    begin rr_deficit = deficit[0]; rr_len = head_len[0]; rr_quantum = quantum_scaled[0]; end
-            2'd1:    begin rr_deficit = deficit[1]; rr_len = head_len[1]; rr_quantum = quantum_scaled[1]; end
-            default: begin rr_deficit = deficit[2]; rr_len = head_len[2]; rr_quantum = quantum_scaled[2]; end
-        endcase
-
-    wire [23:0] rr_slack  = {1'b0, rr_deficit} - {12'd0, rr_len};
-    wire [22:0] drr_value = !nonempty[rr] ? 23'd0 :
-                            !rr_slack[23] ? rr_slack[22:0] : rr_deficit + {1'b0, rr_quantum};
-
-    // The decision compares every class at once, straight from the
-    // registers, and picks the result with the one-hot pointer, so that no
-    // multiplexer sits in front of a carry chain. A deficit with any of
-    // bits 22:12 set covers every frame, so each compare is 12 bits wide.
-    //
-    // deficit_high flags bits 22:12 one cycle after the deficit is written.
-    // That is in time, because a class whose deficit was stepped is next
-    // visited two visits later at the earliest, or after a dequeue.
-    integer     c5, c6;
-    reg  [2:0]  deficit_high;
-    reg  [2:0]  covers_low;
-
-    always @(posedge clk or posedge rst)
-        if (rst)
-            deficit_high <= 3'd0;
-        else
-            for (c6 = 0; c6 < 3; c6 = c6 + 1)
-                deficit_high[c6] <= deficit[c6][22:12] != 11'd0;
+    // A class takes part once its head entry is in place. The pointer passes
+    // over the others in the same cycle, so a visit never lands on an empty
+    // class or waits on a refill, which keeps the visit bound whatever the
+    // enqueue timing.
+    integer     c5;
+    wire [3:0]  head_ready = nonempty & cache_valid;
+    reg  [2:0]  visit;
 
     always @(*)
         for (c5 = 0; c5 < 3; c5 = c5 + 1)
-            covers_low[c5] = deficit[c5][11:0] >= head_len[c5];
+            visit[c5] = head_ready[c5] &&
+                        (rr_hot[c5] ||
+                         rr_hot[(c5 + 2) % 3] && !head_ready[(c5 + 2) % 3] ||
+                         rr_hot[(c5 + 1) % 3] && !head_ready[(c5 + 1) % 3] && !head_ready[(c5 + 2) % 3]);
+
+    wire [1:0]  visit_class = {visit[2], visit[1]};
+
+    // Every class forms both of its deficit steps from its own registers,
+    // and the visit only picks one, so that no multiplexer lies in front of
+    // an adder. The decision compares every class at once in the same way.
+    // A deficit with any of bits 22:12 set covers every frame, so each
+    // compare is 12 bits wide.
+    integer     c6;
+    reg  [22:0] deficit_served [0:2];
+    reg  [22:0] deficit_added  [0:2];
+    reg  [2:0]  deficit_high;
+    reg  [2:0]  covers_low;
+
+    always @(*)
+        for (c6 = 0; c6 < 3; c6 = c6 + 1) begin
+            deficit_served[c6] = deficit[c6] - {11'd0, head_len[c6]};
+            deficit_added[c6]  = deficit[c6] + {1'b0, quantum_scaled[c6]};
+            deficit_high[c6]   = deficit[c6][22:12] != 11'd0;
+            covers_low[c6]     = deficit[c6][11:0] >= head_len[c6];
+        end
 
     wire        sched_on    = (state == S_SCHED) && !flush_r;
-    wire        drr_turn    = sched_on && !nonempty[3];
-    wire [2:0]  at_head     = rr_hot & nonempty[2:0] & cache_valid[2:0];
-    wire [2:0]  at_empty    = rr_hot & ~nonempty[2:0];
-    wire [2:0]  head_fits   = at_head & (deficit_high | covers_low);
-    wire [2:0]  head_short  = at_head & ~deficit_high & ~covers_low;
+    wire        drr_turn    = sched_on && !head_ready[3];
+    wire [2:0]  fits        = deficit_high | covers_low;
+    wire [2:0]  head_fits   = visit & fits;
+    wire [2:0]  head_short  = visit & ~fits;
 
-    // eg_none when every queue is empty, else class 3 first
+    // eg_none when every queue is empty, else class 3 first once its head is in
     wire        answer_none = (state == S_SCHED) && (flush_r || nonempty == 4'd0);
-    wire [3:0]  serve_hit   = {sched_on && nonempty[3] && cache_valid[3], {3{drr_turn}} & head_fits};
+    wire [3:0]  serve_hit   = {sched_on && head_ready[3], {3{drr_turn}} & head_fits};
     wire        serve       = serve_hit != 4'd0;
-    wire [1:0]  serve_class = nonempty[3] ? 2'd3 : rr;
+    wire [1:0]  serve_class = head_ready[3] ? 2'd3 : visit_class;
 
-    // A class visit steps its deficit, and the pointer moves on unless the
-    // class is served. A class with frames but no head waits for its refill.
-    wire        drr_step    = drr_turn && (at_head | at_empty) != 3'd0;
-    wire        drr_move    = drr_turn && (head_short | at_empty) != 3'd0;
+    // A visit steps the deficit of its class. The pointer stays on a served
+    // class and moves past any other.
+    wire [2:0]  drr_visits  = {3{drr_turn}} & visit;
+    wire        drr_step    = drr_turn && head_short != 3'd0;
 
     // The head entries are kept in distributed RAM, which gives the dequeue
     // its class select for free. The lengths that the scheduler compares are
@@ -288,9 +281,8 @@ module atw_buf_port (
 
 `ifndef SYNTHESIS
     // scheduler registers
-    // After the first reset the one-hot pointer must match rr, a visit that
-    // compares a head must see deficit_high as bits 22:12 of the deficit
-    // under the pointer, and each RAM entry flag must match its count.
+    // After the first reset the pointer must stay one-hot, and each RAM
+    // entry flag must match its count.
     reg     reset_seen;
     integer c7;
 
@@ -301,10 +293,8 @@ module atw_buf_port (
 
     always @(posedge clk)
         if (reset_seen && !rst) begin
-            if (rr_hot != 3'd1 << rr)
-                $fatal(1, "atw_buffer: one-hot DRR pointer %b against pointer %0d", rr_hot, rr);
-            if (drr_step && nonempty[rr] && deficit_high[rr] != (rr_deficit[22:12] != 11'd0))
-                $fatal(1, "atw_buffer: class %0d visited with a stale high deficit flag", rr);
+            if (rr_hot != 3'b001 && rr_hot != 3'b010 && rr_hot != 3'b100)
+                $fatal(1, "atw_buffer: DRR pointer %b not one-hot", rr_hot);
             for (c7 = 0; c7 < 4; c7 = c7 + 1)
                 if (in_ram_nz[c7] != (in_ram[c7] != 8'd0))
                     $fatal(1, "atw_buffer: class %0d RAM entry flag %b with %0d entries", c7, in_ram_nz[c7], in_ram[c7]);
@@ -577,7 +567,6 @@ module atw_buf_port (
             sub_class     <= 2'd0;
             sub_cells     <= 7'd0;
             req_held      <= 1'b0;
-            rr            <= 2'd0;
             rr_hot        <= 3'b001;
             desc_pulse    <= 1'b0;
             none_pulse    <= 1'b0;
@@ -667,12 +656,13 @@ module atw_buf_port (
                 req_held <= 1'b1;
 
             // deficit round robin
-            if (drr_step)
-                deficit[rr] <= drr_value;
-            if (drr_move) begin
-                rr     <= rr_next;
-                rr_hot <= {rr_hot[1:0], rr_hot[2]};
-            end
+            for (c3 = 0; c3 < 3; c3 = c3 + 1)
+                if (!nonempty[c3])
+                    deficit[c3] <= 23'd0;
+                else if (drr_visits[c3])
+                    deficit[c3] <= fits[c3] ? deficit_served[c3] : deficit_added[c3];
+            if (drr_visits != 3'd0)
+                rr_hot <= drr_step ? {visit[1:0], visit[2]} : visit;
 
             // reader
             case (state)

@@ -10,11 +10,10 @@ RTL    := $(COMMON)/atw_ram_sdp.v $(COMMON)/atw_reset_sync.v \
 TESTS  := rate flood sched sched_bounds quanta parity parity_rows reset_core reset_pkt rebuild \
           reset_cong drr_alone drr_timing
 
-# Expected failures, README known issue 27: the scheduler misses its visit
-# bound with the pointer on an empty class, and its descriptor bound when a
-# class is enqueued during the decision. Each must end XFAIL, with bound
-# misses and no other error, and fails the target if it passes.
-XFAIL  := drr_alone drr_timing
+# Expected failures, each a README known issue. A case listed here runs
+# with +expect=bound and must end XFAIL, with misses of the visit or
+# descriptor bound and no other error, and fails the target if it passes.
+XFAIL  :=
 
 .PHONY: test lint sim timing planted clean
 

@@ -1466,7 +1466,7 @@ module tb_atw_buffer;
             @(posedge core_clk);
             #1;
             start = cycle;
-            drr_rr = dut.g_port[0].u_port.rr;
+            drr_rr = dut.g_port[0].u_port.rr_hot[2] ? 2 : dut.g_port[0].u_port.rr_hot[1] ? 1 : 0;
             for (c = 0; c < 3; c = c + 1)
                 drr_deficit[c] = dut.g_port[0].u_port.deficit[c];
             for (c = 0; c < 4; c = c + 1)

@@ -191,14 +191,20 @@ cycles, one class at a time.
 A request on eg_req is held until it is answered. It is answered only after
 the last word of the port's previous frame has been taken on eg_valid and
 eg_ready, so a descriptor never overlaps the words of the frame before it.
-The scheduler then serves class 3 whenever it is not empty. Otherwise it runs
-deficit round robin over classes 0 to 2, one class visit per cycle, as
-follows:
+The scheduler then serves class 3 whenever its head entry is in place.
+Otherwise it runs deficit round robin over classes 0 to 2, one class visit
+per cycle, as follows:
 
-* an empty class has its deficit cleared and is passed over,
+* a class that is empty or whose head entry is not yet in place is passed
+  over in the same cycle, with no visit and no deficit change,
 * a class whose deficit covers its head frame's length is served and the
   length is subtracted, and the pointer stays on it,
-* any other class has its scaled quantum added and is passed over.
+* any other class has its scaled quantum added, and the pointer moves to the
+  next class.
+
+The deficit of an empty class is cleared. A class whose head entry is being
+filled keeps its deficit and takes its turn once the entry is in place, so
+the scheduler never waits on a refill while another class can be visited.
 
 The quantum added is the register value times 2^s, with one s for all three
 classes. s (0 to 10) is the smallest value for which the smallest of the
@@ -213,14 +219,13 @@ so that no shifter lies in the scheduler's path. A deficit stays below the
 longest frame plus the largest scaled quantum, 2,044 + 4,095 x 1,024 bytes,
 and is held in 23 bits.
 
-The decision compares the deficit of every class with its head length at
-once and picks the result with a one-hot copy of the pointer. A deficit of
+The visited class is the first class with its head entry in place at or
+after the pointer, which is held one-hot, and it is found from registers in
+the same cycle. The decision compares the deficit of every class with its
+head length at once and picks the result with the visit flags. A deficit of
 4,096 bytes or more covers every frame, so each compare takes the low 12
-bits and a registered flag for bits 22:12. The flag is written one cycle
-after its deficit. It is in time because a class whose deficit was stepped
-is visited again two visits later at the earliest, or after a dequeue, and
-a simulation check stops the run if a visit finds the flag stale or the two
-pointers apart.
+bits and an OR of bits 22:12. A simulation check stops the run if the
+pointer is not one-hot.
 
 eg_none is given when all four class queues are empty. On eg_desc_valid,
 eg_qdepth is the cell count of the class queue including the frame being
@@ -392,26 +397,70 @@ previous frame of the port must have been taken.
 =============================================  ==============================
 Step                                           Cycles, at most
 =============================================  ==============================
-eg_req to the first scheduler visit            1
-Scheduler visits                               V = 7
-Head register refill after an enqueue          7
+eg_req to the first scheduler cycle            1
+Wait for the first head entry                  3
+Visits after the first, V - 1                  6
 Decision to eg_desc_valid                      2
 eg_desc_valid to the registered request        1
 Wait for the grant                             7
 Grant to the first eg_valid                    6
 =============================================  ==============================
 
-A class that is passed over has its scaled quantum added, and the pointer
-visits the three classes in turn. A head frame of L bytes therefore waits at
-most ceil(L / Q) additions of its class quantum Q, each followed by two
-visits to the other classes, and a decision takes at most V = 3 ceil(Lmax /
-Qmin) + 1 visits, with Lmax the longest queued frame and Qmin the smallest
-scaled quantum. Class 3 needs one visit. Frames are at most 2,044 bytes, and
+The scheduler runs from cycle 1. The frame and RAM entry counts of a class
+turn nonzero in the same cycle, two cycles after its enqueue, so a class
+with frames and no head entry in place has its head in a fill or waiting for
+one. If no head entry is in place in cycle 1, a fill is therefore running in
+cycle 1 or starts in it, and as a fill takes three cycles the first head
+entry is in place by cycle 4. A head entry stays in place until its class is
+served, so from the first visit on the scheduler visits a class in every
+cycle until it decides. When all four queues are empty in cycle 1, eg_none
+follows in cycle 2.
+
+Let x be the class of the first visit. Its deficit is zero or more and its
+head frame is at most Lmax bytes, and each visit that does not serve it adds
+at least Qmin, so x is served at its visit ceil(Lmax / Qmin) + 1 at the
+latest, with Lmax the longest queued frame and Qmin the smallest scaled
+quantum. After an addition the pointer moves forward and passes over
+classes without a head entry, and it stays only on a class that it serves,
+so between two visits to x each other class is visited at most once. That
+holds also for a class whose head entry comes in place during the decision.
+A decision therefore takes at most V = 3 ceil(Lmax / Qmin) + 1 visits.
+Class 3 is served in the first cycle in which its head entry is in place,
+which can only end a decision sooner. Frames are at most 2,044 bytes, and
 Qmin is at least 1,024 bytes for every register value (section 5), so V is
-at most 3 x 2 + 1 = 7. eg_desc_valid then follows eg_req by at most 17
-cycles and the first eg_valid follows eg_desc_valid by at most 14, whatever
-the quanta. V is listed below for some values of the smallest quantum
-register, in bytes, with Lmax of 2,044 bytes.
+at most 3 x 2 + 1 = 7. The last visit is then in cycle 10 at the latest and
+eg_desc_valid in cycle 12, the sum of the first four rows of the table.
+
+The bound given to the egress path is 17 cycles for eg_desc_valid and 16 for
+eg_none, and the first eg_valid follows eg_desc_valid by at most 14 cycles,
+whatever the quanta. The scheduler's own 12 cycles leave 5 of the 17 spare.
+The buffer bench case sched_bounds checks 12 cycles and 7 visits on every
+request. It serves 2,044 and 1,600-byte frames one at a time from a class
+other than the one served before, under six quanta settings. Under the
+default quanta it then raises eg_req with a 2,044-byte frame queued in class
+2 and enqueues 64-byte frames of classes 0, 1 and 3 on a grid of offsets
+from 4 cycles before to 16 cycles after eg_req, each alone and all three
+together at least 3 cycles apart, because admission enqueues at most one
+frame in three cycles. It repeats the offsets near 3, 7 and 10 to 16 cycles
+with 2,044-byte frames in classes 0 and 1. Last, it enqueues 2,044-byte
+frames in classes 0 to 2 in every order from 8 cycles before to 4 cycles
+after eg_req, and a class 3 frame after them. Every enqueue is checked to
+fall in its planned cycle. The results are listed below.
+
+=========================================  ========  ==========  ======
+Requests                                   Count     Descriptor  Visits
+=========================================  ========  ==========  ======
+Lone frames, six quanta settings           54        5           3
+Enqueue timings, default quanta            259       8           6
+=========================================  ========  ==========  ======
+
+The descriptor column gives the most cycles after eg_req and the visits
+column the most visits of one decision. The latest descriptor came with
+2,044-byte frames of classes 0 to 2 enqueued 8, 5 and 2 cycles before eg_req
+and the class 3 frame 1 cycle after it.
+
+V is listed below for some values of the smallest quantum register, in
+bytes, with Lmax of 2,044 bytes.
 
 ==================  ===  =====================  ==
 Smallest quantum    s    Qmin                   V
@@ -825,77 +874,81 @@ The unit testbench is ``tests/unit/buf/tb_atw_buffer.sv``. ``make -C
 tests/unit/buf test`` lints the RTL and runs every test in Icarus Verilog.
 The tests are listed below.
 
-===========  =================================================================
-Test         Checks
-===========  =================================================================
-rate         6,000 frames of 60 bytes over eight ingress ports, 3,000 back to
-             back and 3,000 with one idle cycle, with eight readers. No drop,
-             every word compared, no port waits more than eight cycles for a
-             word
-flood        1,000 flooded 460-byte frames with port 7 not drained. Port 7
-             alone refuses copies and settles at its shared threshold, every
-             other copy arrives, and free_cells returns to 1,536 once port 7
-             is drained
-sched        A backlog of 10 class 3 and 300 class 0 to 2 frames of 124
-             bytes on port 0 with quanta 256, 512 and 1,024 bytes, scaled to
-             1,024, 2,048 and 4,096. Class 3 leaves first, and the first 172
-             other frames (three rounds) split 1 to 2 to 4 within two
-quanta       Port 0 drained from a core reset under ten sets of quanta:
-             0, 1, 64, 100, 1,023, 1,024 and 4,095 bytes in all three
-             classes, then 0, 2 and 3, then 64, 100 and 128, then 1,023,
-             1,024 and 4,095. Every class is kept four frames deep with
-             frames of 60 to 2,044 bytes, the first of each class 2,044
-             bytes. Each descriptor and its visit count equal those of a
-             model of section 5, no decision at any port takes more than 7
-             visits, and the bytes of each class over its scaled quantum
-             agree within 4 across the classes
-parity       One word with injected parity is flagged on exactly that word
-parity_rows  64 frames of 1,536 bytes fill the store once, each with one
-             injected word, whose error the bench moves to lane k mod 16 in
-             the row's RAM half a cycle after the write. Every lane of
-             every row must be hit (read back from the RAM), and exactly the
-             64 injected words flagged
-reset_core   rst_core in traffic, then again with a frame in the first cycle
-             after the release. Cells return to 1,536 and traffic resumes
-reset_pkt    The same with rst_pkt, with lookup results held back until the
-             rebuild has ended, so the pending queue fills and stale results
-             arrive after the flush
-rebuild      rst_core and then rst_pkt from idle, each followed by traffic
-             through the rebuild. A frame that starts before sweep cell 1,400
-             must be dropped, a frame that starts 100 cycles after the core
-             side is ready again must leave at every destination port, and
-             one near the end may go either way. Every dropped frame is
-             counted once on ev_ing_nocell or ev_ing_notready
-reset_cong   600 flooded 460-byte frames with port 7 not drained, and
-             rst_core asserted right after the edge that forms the
-             ev_cong_drop pulse of a copy refused at port 7
-drr_alone    Three frames of 1,500 to 2,044 bytes in one class of port 0
-             with the other classes empty and the pointer on an empty class,
-             after a core reset and after a serve of another class, under
-             quanta of 1,536 (default), 0, 64, 100 and 1,023 bytes. No
-             decision may take more than V of section 6 for the longest
-             frame queued
-drr_timing   60 trials at port 0, each with a long frame (1,537 to 2,044
-             bytes) queued in one class and the lookup results of the other
-             classes given 0 to 20 cycles after eg_req or not at all. Every
-             descriptor must come within 17 cycles of eg_req, and the first
-             must be of a class that class 3 priority and DRR give from the
-             pointer and deficits at eg_req for some head fill time of each
-             late class, up to 8 cycles after its enqueue
-===========  =================================================================
+============  =================================================================
+Test          Checks
+============  =================================================================
+rate          6,000 frames of 60 bytes over eight ingress ports, 3,000 back to
+              back and 3,000 with one idle cycle, with eight readers. No drop,
+              every word compared, no port waits more than eight cycles for a
+              word
+flood         1,000 flooded 460-byte frames with port 7 not drained. Port 7
+              alone refuses copies and settles at its shared threshold, every
+              other copy arrives, and free_cells returns to 1,536 once port 7
+              is drained
+sched         A backlog of 10 class 3 and 300 class 0 to 2 frames of 124
+              bytes on port 0 with quanta 256, 512 and 1,024 bytes, scaled to
+              1,024, 2,048 and 4,096. Class 3 leaves first, and the first 172
+              other frames (three rounds) split 1 to 2 to 4 within two
+quanta        Port 0 drained from a core reset under ten sets of quanta:
+              0, 1, 64, 100, 1,023, 1,024 and 4,095 bytes in all three
+              classes, then 0, 2 and 3, then 64, 100 and 128, then 1,023,
+              1,024 and 4,095. Every class is kept four frames deep with
+              frames of 60 to 2,044 bytes, the first of each class 2,044
+              bytes. Each descriptor and its visit count equal those of a
+              model of section 5, no decision at any port takes more than 7
+              visits, and the bytes of each class over its scaled quantum
+              agree within 4 across the classes
+parity        One word with injected parity is flagged on exactly that word
+parity_rows   64 frames of 1,536 bytes fill the store once, each with one
+              injected word, whose error the bench moves to lane k mod 16 in
+              the row's RAM half a cycle after the write. Every lane of
+              every row must be hit (read back from the RAM), and exactly the
+              64 injected words flagged
+reset_core    rst_core in traffic, then again with a frame in the first cycle
+              after the release. Cells return to 1,536 and traffic resumes
+reset_pkt     The same with rst_pkt, with lookup results held back until the
+              rebuild has ended, so the pending queue fills and stale results
+              arrive after the flush
+rebuild       rst_core and then rst_pkt from idle, each followed by traffic
+              through the rebuild. A frame that starts before sweep cell 1,400
+              must be dropped, a frame that starts 100 cycles after the core
+              side is ready again must leave at every destination port, and
+              one near the end may go either way. Every dropped frame is
+              counted once on ev_ing_nocell or ev_ing_notready
+reset_cong    600 flooded 460-byte frames with port 7 not drained, and
+              rst_core asserted right after the edge that forms the
+              ev_cong_drop pulse of a copy refused at port 7
+drr_alone     Three frames of 1,500 to 2,044 bytes in one class of port 0
+              with the other classes empty and the pointer on an empty class,
+              after a core reset and after a serve of another class, under
+              quanta of 1,536 (default), 0, 64, 100 and 1,023 bytes. No
+              decision may take more than V of section 6 for the longest
+              frame queued
+sched_bounds  313 requests at port 0: lone 1,600 and 2,044-byte frames in a
+              class other than the one served before under six quanta
+              settings, then 64 and 2,044-byte frames of classes 0, 1 and 3
+              enqueued on a grid of cycles around eg_req behind 2,044 bytes in
+              class 2, and 2,044-byte frames in classes 0 to 2 in every order.
+              Every decision takes at most 7 visits and every descriptor comes
+              within 12 cycles of eg_req, and every enqueue falls in its
+              planned cycle
+drr_timing    60 trials at port 0, each with a long frame (1,537 to 2,044
+              bytes) queued in one class and the lookup results of the other
+              classes given 0 to 20 cycles after eg_req or not at all. Every
+              descriptor must come within 17 cycles of eg_req, and the first
+              must be of a class that class 3 priority and DRR give from the
+              pointer and deficits at eg_req for some head fill time of each
+              late class, up to 8 cycles after its enqueue
+============  =================================================================
 
-drr_alone and drr_timing fail on the current RTL (README known issue 27).
-``make -C tests/unit/buf sim`` runs them with ``+expect=bound`` and requires
-them to end XFAIL, which the testbench reports when every error is a miss of
-the visit or descriptor bound, so the target fails if either passes or
-shows any other error. In drr_alone a single class needing two quanta takes
-8 or 9 visits against V = 7, and 5 against V = 4 at quanta of 1,023 bytes.
-In drr_timing, 2,044 bytes in class 2 with the pointer on class 0 and
-classes 0, 1 and 3 enqueued 4, 8 and 11 cycles after eg_req (the first
-trial) give a class 3 descriptor 18 cycles after eg_req. A run of the test
-on a scratch copy with 300 trials of that kind, classes 0 and 1 given their
-results 0 to 12 cycles after eg_req and class 3 5 to 20 cycles, found 4 at
-18 cycles and none later.
+drr_alone and drr_timing were written from this specification apart from
+the RTL, and sched_bounds from the derivation of section 6, where its grid
+and results are given. drr_alone takes at most 3 visits (2 at quanta of
+1,023 bytes) and its descriptors come within 5 cycles of eg_req, and the 60
+trials of drr_timing within 5 cycles. ``make -C tests/unit/buf sim`` runs a
+case listed as an expected failure with ``+expect=bound`` and requires it to
+end XFAIL, which the testbench reports when every error is a miss of the
+visit or descriptor bound. No case is listed at present.
 
 With the earlier round-robin arbiter the rebuild test failed on the grant
 check. Just after the rebuild, one reader was granted while it was alone, six

@@ -165,8 +165,11 @@ Gray pointer synchronizer, EBR read, head register  32 ns    532 ns
 The header is at the MAC within 532 ns, 67 cycles, and LEAD is 70 cycles
 (560 ns). The first data word is written one core cycle after the
 header and is needed only after the 8 preamble bytes. The descriptor bound
-does not depend on the quanta, because the scheduler scales them so that a
-decision takes at most 7 visits. LEAD must stay at or below 79 cycles.
+depends neither on the quanta nor on when frames are enqueued around
+eg_req. The scheduler passes over classes whose head entry is not in place,
+decides within 7 visits and answers within 12 cycles, so 50 ns of the
+descriptor step is margin, and with 12 cycles the header is at the MAC
+within 482 ns. LEAD must stay at or below 79 cycles.
 
 A strip at a sink port can miss the lead, because its decision needs the
 input word after the stack. While the other ports read too, each input word

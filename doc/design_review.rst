@@ -168,21 +168,21 @@ DR-31  low       DR-26's fix (slots in LUT RAM, 200 EBR)   DR-26 restated with a
                  into EBR and the count is 207 of 208,     change held to the record's reserved      with 208); 82f43cf synthesizes to 207
                  leaving one EBR for the utilization       bits
                  change
-DR-32  medium    The scheduler's pointer can start on an   The pointer passes over an empty class    Buffer bench case sched_bounds, lone      open
-                 empty class: after reset it is on class   and a class without a head entry in the   frames under six quanta settings: at
-                 0, and after a serve it stays on the      same cycle, with no visit, so V = 3       most 3 visits and 5 cycles (9 visits and
-                 served class. One 1,600-byte frame in     ceil(L / Q) + 1 holds (Shared Buffer      11 cycles on the RTL before the fix). An
-                 class 2 alone under the default quanta    chapter, sections 5 and 6)                independent search from the
-                 takes visits on two empty classes before                                            specification is not written
+DR-32  medium    The scheduler's pointer can start on an   The pointer passes over an empty class    Buffer bench cases drr_alone and          open
+                 empty class: after reset it is on class   and a class without a head entry in the   sched_bounds: at most 3 visits and 5
+                 0, and after a serve it stays on the      same cycle, with no visit, so V = 3       cycles (8 or 9 visits and 11 cycles on
+                 served class. One 1,600-byte frame in     ceil(L / Q) + 1 holds (Shared Buffer      the RTL before the fix)
+                 class 2 alone under the default quanta    chapter, sections 5 and 6)
+                 takes visits on two empty classes before
                  each addition and is served at visit 9,
                  with eg_desc_valid at cycle 11, so V is
                  3 ceil(L / Q) + 3, not 3 ceil(L / Q) + 1
-DR-33  medium    The scheduler waits on a nonempty class   A class without a head entry is passed    Buffer bench case sched_bounds, 259       open
-                 whose head is being filled, and class 3   over with no deficit change, and class 3  enqueue timings around eg_req: at most 8
-                 takes priority as soon as it is           is served once its head entry is in       cycles (18 on the RTL before the fix,
-                 nonempty. With a 2,044-byte frame in      place. eg_desc_valid then comes within    with enqueues at 3, 7 and 11 cycles). A
-                 class 2, frames of classes 0 and 1        12 cycles of eg_req against the bound of  top-level case with atw_worst_grant is
-                 enqueued 3 and 7 cycles after eg_req and  17, so the lead sum stays 532 ns (482 ns  not written
+DR-33  medium    The scheduler waits on a nonempty class   A class without a head entry is passed    Buffer bench cases drr_timing and         open
+                 whose head is being filled, and class 3   over with no deficit change, and class 3  sched_bounds: at most 5 and 8 cycles
+                 takes priority as soon as it is           is served once its head entry is in       (18 on the RTL before the fix). A
+                 nonempty. With a 2,044-byte frame in      place. eg_desc_valid then comes within    top-level case with atw_worst_grant is
+                 class 2, frames of classes 0 and 1        12 cycles of eg_req against the bound of  not written
+                 enqueued 3 and 7 cycles after eg_req and  17, so the lead sum stays 532 ns (482 ns
                  a class 3 frame at 14, eg_desc_valid      at 12 cycles) and LEAD stays 70
                  comes at cycle 20 against the bound of
                  17, which raises the lead sum of the
@@ -284,10 +284,11 @@ DR-29  Stage bench walkover, telemetry cases of the    Unit benches, short suite
 DR-30  ``tests/unit/rx/slot_bound.py``                 Unit benches, f4ddc51                  closed
 DR-31  ``scripts/utilization.py`` in ``make synth``    ``make flow-test``, df4d01d;           closed
        and its flow test with 208 EBR                  ``make synth``, 82f43cf
-DR-32  Buffer bench case sched_bounds; independent     Unit benches, sched_bounds alone       open
-       search from the specification, not written
-DR-33  Buffer bench case sched_bounds; top-level case  Unit benches, sched_bounds alone       open
-       with atw_worst_grant, not written
+DR-32  Buffer bench drr_alone and sched_bounds         Buffer bench cases alone on the RTL    open
+                                                       of cb09d98, pass
+DR-33  Buffer bench drr_timing and sched_bounds. The   As DR-32                               open
+       top-level case with atw_worst_grant is not
+       written
 DR-34  Report bench flushcore and flushboth            Report bench on the RTL of c61192c,    open
                                                        fails as listed (README known issue
                                                        28)

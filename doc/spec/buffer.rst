@@ -867,6 +867,13 @@ from its registers. Out of context core_clk reached 138.5, 138.7, 135.5,
 scheduler lies on the worst path of no seed. The steps that led there are
 recorded in ``runs/ooc-drr-scale.rst``.
 
+The pass over classes without a head entry (section 5) puts the visit pick
+in front of the deficit step, so every class forms its served and added
+deficit from its own registers and the visit picks one at the register
+input. The unit then takes 7,281 LUT4, 2,016 CCU2C and 7,507 flip-flops in
+the same synthesis, and core_clk reached 138.2 and 133.3 MHz on seeds 1 and
+2 with the scheduler on neither worst path (``runs/scheduler-bounds.rst``).
+
 12 Verification
 ~~~~~~~~~~~~~~~
 

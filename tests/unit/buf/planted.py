@@ -22,7 +22,7 @@ FAULTS = [
     ("atw_buf_port.v", "fits[c3] ? deficit_served[c3] :", "fits[c3] ? deficit[c3] :", "sched"),
     ("atw_buf_port.v", "{10'd0, quantum_nonzero[c4]} << scale;", "{10'd0, quantum_nonzero[c4]};", "quanta"),
     ("atw_buf_port.v", "(quantum0 == 12'd0) ? 12'd1 : quantum0;", "quantum0;", "quanta"),
-    ("atw_buf_port.v", "deficit_high[c6] = deficit[c6][22:12] != 11'd0;", "deficit_high[c6] = 1'b0;", "quanta"),
+    ("atw_buf_port.v", "deficit_high[c6]   = deficit[c6][22:12] != 11'd0;", "deficit_high[c6]   = 1'b0;", "quanta"),
     ("atw_buf_port.v", "rr_hot[(c5 + 1) % 3] && !head_ready[(c5 + 1) % 3] && !head_ready[(c5 + 2) % 3]);",
      "1'b0);", "sched_bounds"),
     ("atw_buffer.v", "in_stamp <= ing_stamp;", "in_stamp <= ing_stamp + 32'd1;", "rate"),

@@ -100,6 +100,13 @@ strip_three_records every descriptor is still held to 17 cycles, and the
 listed in the Egress Path chapter, section 3.2. line_rate_64 is a case of
 the full-rate suite and was not run.
 
+``make -C tests/unit buf`` (lint, the 13 bench cases and the planted
+faults) took 22 minutes. Lint and all 13 cases passed, and 12 of the 13
+planted faults were caught. The high-deficit flag fault failed because its
+text no longer matched the realigned line. With its text mended, that fault
+alone was run on a copy with the quanta case, which failed with 4 misses of
+V, so it is caught. The whole planted list was not run again.
+
 The first form missed 133 MHz on both seeds and was replaced before it was
 committed. No top-level case with ``atw_worst_grant`` searches the enqueue
 timing, seeds 3 to 6 were not placed, and neither ``make synth`` nor a place

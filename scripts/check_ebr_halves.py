@@ -51,9 +51,9 @@ TOP = """module ebr_halves_top (
         .rd_clk(clk_r), .rd_addr(control[18:10]), .rd_data(rx_rd));
 
     atw_async_fifo #(.WIDTH(36), .ABITS(9), .HIGH(506)) u_tx (
-        .wr_clk(clk_w), .wr_rst(rst), .wr_en(control[19]), .wr_data(tx_wd), .wr_ready(tx_ready),
-        .wr_used(), .rd_clk(clk_r), .rd_rst(rst), .rd_en(control[20]), .rd_data(tx_rd),
-        .rd_valid(tx_valid));
+        .wr_clk(clk_w), .wr_rst(rst), .wr_flush(1'b0), .wr_en(control[19]), .wr_data(tx_wd),
+        .wr_ready(tx_ready), .wr_used(), .wr_far(), .rd_clk(clk_r), .rd_rst(rst), .rd_flush(1'b0),
+        .rd_en(control[20]), .rd_data(tx_rd), .rd_valid(tx_valid), .rd_far());
 
     PDPW16KD u_pd (
         .CLKW(clk_w), .CEW(1'b1), .BE3(1'b1), .BE2(1'b1), .BE1(1'b1), .BE0(1'b1),

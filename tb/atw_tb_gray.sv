@@ -58,9 +58,9 @@ endmodule
 // Crossings found by hierarchy. Each binding names the register that is
 // sampled in the other domain and the reset of the side that owns it.
 bind atw_async_fifo atw_tb_gray_check #(.WIDTH(ABITS+1)) u_gray_wr (
-    .clk(wr_clk), .rst(w_rst), .value(wr_gray));
+    .clk(wr_clk), .rst(w_arst || w_clear), .value(wr_gray));
 bind atw_async_fifo atw_tb_gray_check #(.WIDTH(ABITS+1)) u_gray_rd (
-    .clk(rd_clk), .rst(r_rst), .value(rd_gray_r));
+    .clk(rd_clk), .rst(r_arst || r_clear), .value(rd_gray_r));
 bind atw_rx_mac atw_tb_gray_check #(.WIDTH(2)) u_gray_xfer (
     .clk(clk), .rst(rst_flush), .value(xfer_gray));
 bind atw_rx_port atw_tb_gray_check #(.WIDTH(10)) u_gray_read (

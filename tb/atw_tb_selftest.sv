@@ -262,10 +262,10 @@ module atw_tb_selftest;
     always #5.1 fifo_rd_clk = ~fifo_rd_clk;
 
     atw_async_fifo #(.WIDTH(8), .ABITS(4)) u_fifo (
-        .wr_clk(fifo_wr_clk), .wr_rst(fifo_rst), .wr_en(fifo_wr_en), .wr_data(fifo_wr_data),
-        .wr_ready(fifo_wr_ready), .wr_used(fifo_used),
-        .rd_clk(fifo_rd_clk), .rd_rst(1'b0), .rd_en(fifo_rd_en), .rd_data(fifo_rd_data),
-        .rd_valid(fifo_rd_valid)
+        .wr_clk(fifo_wr_clk), .wr_rst(fifo_rst), .wr_flush(1'b0), .wr_en(fifo_wr_en),
+        .wr_data(fifo_wr_data), .wr_ready(fifo_wr_ready), .wr_used(fifo_used), .wr_far(),
+        .rd_clk(fifo_rd_clk), .rd_rst(1'b0), .rd_flush(1'b0), .rd_en(fifo_rd_en),
+        .rd_data(fifo_rd_data), .rd_valid(fifo_rd_valid), .rd_far()
     );
 
     // =========================================================================

@@ -84,20 +84,20 @@ module atw_bridge_top #(
     // rst_core joins the flush through the bridge side's reset input, and the
     // core_clk sides take only por_core at once.
     /* verilator lint_off PINCONNECTEMPTY */
-    atw_async_fifo #(.WIDTH(57), .ABITS(2), .SYNC_FLUSH(1), .OWN_ASYNC(2'b10)) u_cmd_fifo (
-        .wr_clk(bridge_clk), .wr_rst(rst_bridge | rst_core),
+    atw_async_fifo #(.WIDTH(57), .ABITS(2), .FLUSH("SYNC"), .OWN_ASYNC(2'b10)) u_cmd_fifo (
+        .wr_clk(bridge_clk), .wr_rst(rst_bridge | rst_core), .wr_flush(1'b0),
         .wr_en(cmd_push), .wr_data(cmd_wr_data), .wr_ready(cmd_wr_ready),
-        .wr_used(),
-        .rd_clk(core_clk), .rd_rst(por_core),
-        .rd_en(cmd_take), .rd_data(cmd_rd_data), .rd_valid(cmd_rd_valid)
+        .wr_used(), .wr_far(),
+        .rd_clk(core_clk), .rd_rst(por_core), .rd_flush(1'b0),
+        .rd_en(cmd_take), .rd_data(cmd_rd_data), .rd_valid(cmd_rd_valid), .rd_far()
     );
 
-    atw_async_fifo #(.WIDTH(60), .ABITS(2), .SYNC_FLUSH(1), .OWN_ASYNC(2'b01)) u_rsp_fifo (
-        .wr_clk(core_clk), .wr_rst(por_core),
+    atw_async_fifo #(.WIDTH(60), .ABITS(2), .FLUSH("SYNC"), .OWN_ASYNC(2'b01)) u_rsp_fifo (
+        .wr_clk(core_clk), .wr_rst(por_core), .wr_flush(1'b0),
         .wr_en(rsp_push), .wr_data(rsp_wr_data), .wr_ready(rsp_wr_ready),
-        .wr_used(),
-        .rd_clk(bridge_clk), .rd_rst(rst_bridge | rst_core),
-        .rd_en(rsp_take), .rd_data(rsp_rd_data), .rd_valid(rsp_rd_valid)
+        .wr_used(), .wr_far(),
+        .rd_clk(bridge_clk), .rd_rst(rst_bridge | rst_core), .rd_flush(1'b0),
+        .rd_en(rsp_take), .rd_data(rsp_rd_data), .rd_valid(rsp_rd_valid), .rd_far()
     );
     /* verilator lint_on PINCONNECTEMPTY */
 

@@ -137,29 +137,37 @@ module atw_buffer (
     atw_async_fifo #(.WIDTH(11), .ABITS(4)) u_alloc_q (
         .wr_clk   (pkt_clk),
         .wr_rst   (pkt_rst),
+        .wr_flush (1'b0),
         .wr_en    (alloc_push),
         .wr_data  (alloc_cell),
         .wr_ready (alloc_wr_ready),
         .wr_used  (),
+        .wr_far   (),
         .rd_clk   (core_clk),
         .rd_rst   (rst_core),
+        .rd_flush (1'b0),
         .rd_en    (alloc_rd_en),
         .rd_data  (alloc_rd_cell),
-        .rd_valid (alloc_rd_valid)
+        .rd_valid (alloc_rd_valid),
+        .rd_far   ()
     );
 
     atw_async_fifo #(.WIDTH(35), .ABITS(4)) u_release_q (
         .wr_clk   (core_clk),
         .wr_rst   (rst_core),
+        .wr_flush (1'b0),
         .wr_en    (rel_wr_en),
         .wr_data  (rel_wr_data),
         .wr_ready (rel_wr_ready),
         .wr_used  (),
+        .wr_far   (),
         .rd_clk   (pkt_clk),
         .rd_rst   (pkt_rst),
+        .rd_flush (1'b0),
         .rd_en    (rel_take),
         .rd_data  (rel_rd_data),
-        .rd_valid (rel_rd_valid)
+        .rd_valid (rel_rd_valid),
+        .rd_far   ()
     );
     /* verilator lint_on PINCONNECTEMPTY */
 

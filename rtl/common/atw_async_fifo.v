@@ -1,19 +1,20 @@
 // =============================================================================
-//  atw_async_fifo.v   Dual-clock FIFO with Gray pointers and joint flush
+//  atw_async_fifo.v   Dual-clock FIFO with Gray pointers and flush options
 // =============================================================================
-// A reset of either side empties the FIFO. Both pointer sets are cleared
-// asynchronously by the same assertion, so no pointer is ever seen to jump by
-// more than one code. Each side releases in its own clock. The write side
-// accepts nothing until the read side has also left reset. Reads show ahead.
+// Reads show ahead. FLUSH selects how a reset of one side empties the FIFO:
 //
-// With SYNC_FLUSH set, each side takes the joint reset through its reset
-// synchronizer and two more flops and is flushed synchronously, so its flags
-// never change at an arbitrary phase of its clock. Bit 0 (write side) or bit 1
-// (read side) of OWN_ASYNC lets that side's own reset input also clear it
-// asynchronously, for a side whose user takes the same reset. The write side
-// returns its pointer to zero at its third edge after the request at the
-// earliest, and the read side stops offering data by its own third edge, so
-// the read clock must not be more than twice as slow as the write clock.
+//   JOINT  Either reset clears both sides asynchronously. Each side releases
+//          in its own clock, and the write side accepts nothing until the
+//          read side has also left reset.
+//   SYNC   Each side takes the joint reset through its reset synchronizer
+//          and two more flops and is flushed synchronously. OWN_ASYNC bit 0
+//          (write) or bit 1 (read) also lets that side's own reset clear it
+//          asynchronously. The read clock must not be more than twice as
+//          slow as the write clock.
+//   HOLD   Each side is cleared asynchronously by its own reset only, which
+//          must be released in its own clock, and flushed synchronously by
+//          its own flush input. No reset crosses. The far side learns of it
+//          through a hold level and two flops.
 //
 // With HIGH above zero, wr_ready is a registered room flag: the synchronized
 // read pointer is decoded into a register, the fill count is registered from
@@ -22,75 +23,174 @@
 // that registers it once more can still land five writes after the count the
 // flag was formed from, so HIGH must stay at least five below the depth.
 module atw_async_fifo #(
-    parameter       WIDTH      = 32,
-    parameter       ABITS      = 4,
-    parameter       HIGH       = 0,
-    parameter       SYNC_FLUSH = 0,
-    parameter [1:0] OWN_ASYNC  = 2'b00
+    parameter        WIDTH     = 32,
+    parameter        ABITS     = 4,
+    parameter        HIGH      = 0,
+    parameter [39:0] FLUSH     = "JOINT",
+    parameter [1:0]  OWN_ASYNC = 2'b00
 ) (
     input  wire             wr_clk,
     input  wire             wr_rst,
+    input  wire             wr_flush,
     input  wire             wr_en,
     input  wire [WIDTH-1:0] wr_data,
     output wire             wr_ready,
     output wire [ABITS:0]   wr_used,
+    output wire             wr_far,
 
     input  wire             rd_clk,
     input  wire             rd_rst,
+    input  wire             rd_flush,
     input  wire             rd_en,
     output wire [WIDTH-1:0] rd_data,
-    output wire             rd_valid
+    output wire             rd_valid,
+    output wire             rd_far
 );
 
-    localparam DEPTH = 1 << ABITS;
+    localparam        DEPTH      = 1 << ABITS;
+    localparam [39:0] JOINT_NAME = "JOINT";
+    localparam [39:0] SYNC_NAME  = "SYNC";
+    localparam [39:0] HOLD_NAME  = "HOLD";
+    localparam        SYNC       = (FLUSH == SYNC_NAME);
+    localparam        HOLD       = (FLUSH == HOLD_NAME);
 
-    // ---------------------------------------------------------------------
-    //  Joint reset
-    // ---------------------------------------------------------------------
-    wire fifo_rst = wr_rst | rd_rst;
-    wire w_rst;
+    // asynchronous clear, synchronous flush, write stop and read mask
     /* verilator lint_off SYNCASYNCNET */
-    wire r_rst;
+    wire w_arst;
+    wire r_arst;
     /* verilator lint_on SYNCASYNCNET */
-    wire r_rst_in_w;
-
-    atw_reset_sync u_wrst (.clk(wr_clk), .rst_in(fifo_rst), .rst_out(w_rst));
-    atw_reset_sync u_rrst (.clk(rd_clk), .rst_in(fifo_rst), .rst_out(r_rst));
-
-    // asynchronous clear, synchronous flush and write stop of each side
     wire w_clear;
     wire r_clear;
-    wire w_flush;
-    wire r_flush;
     wire w_stop;
+    wire r_mask;
 
     generate
-        if (SYNC_FLUSH == 0) begin : g_async_flush
-            assign w_clear = w_rst;
-            assign r_clear = r_rst;
-            assign w_flush = 1'b0;
-            assign r_flush = 1'b0;
-            assign w_stop  = w_rst;
-        end else begin : g_sync_flush
-            assign w_clear = OWN_ASYNC[0] ? wr_rst : 1'b0;
-            assign r_clear = OWN_ASYNC[1] ? rd_rst : 1'b0;
-            assign w_stop  = w_flush;
+        // -----------------------------------------------------------------
+        //  Hold levels, one per side
+        // -----------------------------------------------------------------
+        // A side that clears its pointer raises its hold at the same edge,
+        // but the two synchronizers on the far side can resolve a cycle
+        // apart, so a read fetched from a pointer caught in its jump can be
+        // registered before the far level is seen. rd_valid is therefore
+        // masked by the far level, and the flush clears the read that it
+        // hides. The far level must reach its first flop no later than one
+        // read cycle after the pointer that it covers.
+        if (HOLD) begin : g_hold
+            localparam [3:0] LINGER = 4'd15;
 
-            atw_sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) u_wflush (
-                .clk(wr_clk), .rst(w_clear), .d(w_rst), .q(w_flush)
+            reg  [3:0] w_linger;
+            reg        w_hold;
+            reg  [3:0] r_linger;
+            reg        r_hold;
+            wire       w_far;
+            wire       r_far;
+
+            always @(posedge wr_clk or posedge wr_rst) begin
+                if (wr_rst) begin
+                    w_linger <= LINGER;
+                    w_hold   <= 1'b1;
+                end else begin
+                    if (wr_flush)
+                        w_linger <= LINGER;
+                    else if (w_linger != 4'd0)
+                        w_linger <= w_linger - 4'd1;
+                    w_hold <= wr_flush || w_linger != 4'd0;
+                end
+            end
+
+            always @(posedge rd_clk or posedge rd_rst) begin
+                if (rd_rst) begin
+                    r_linger <= LINGER;
+                    r_hold   <= 1'b1;
+                end else begin
+                    if (rd_flush)
+                        r_linger <= LINGER;
+                    else if (r_linger != 4'd0)
+                        r_linger <= r_linger - 4'd1;
+                    r_hold <= rd_flush || r_linger != 4'd0;
+                end
+            end
+
+            atw_sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) u_rhold_w (
+                .clk(wr_clk), .rst(wr_rst), .d(r_hold), .q(w_far)
             );
-            atw_sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) u_rflush (
-                .clk(rd_clk), .rst(r_clear), .d(r_rst), .q(r_flush)
+
+            atw_sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) u_whold_r (
+                .clk(rd_clk), .rst(rd_rst), .d(w_hold), .q(r_far)
             );
+
+            assign w_arst  = wr_rst;
+            assign r_arst  = rd_rst;
+            assign w_clear = wr_flush || w_hold || w_far;
+            assign r_clear = rd_flush || r_hold || r_far;
+            assign w_stop  = w_clear;
+            assign r_mask  = r_far;
+            assign wr_far  = w_far;
+            assign rd_far  = r_far;
+
+        // -----------------------------------------------------------------
+        //  Joint reset
+        // -----------------------------------------------------------------
+        end else begin : g_joint
+            wire fifo_rst = wr_rst | rd_rst;
+            wire w_rst;
+            /* verilator lint_off SYNCASYNCNET */
+            wire r_rst;
+            /* verilator lint_on SYNCASYNCNET */
+            wire r_rst_in_w;
+            wire w_flush;
+            wire r_flush;
+
+            atw_reset_sync u_wrst (.clk(wr_clk), .rst_in(fifo_rst), .rst_out(w_rst));
+            atw_reset_sync u_rrst (.clk(rd_clk), .rst_in(fifo_rst), .rst_out(r_rst));
+
+            if (SYNC) begin : g_sync_flush
+                assign w_arst = OWN_ASYNC[0] ? wr_rst : 1'b0;
+                assign r_arst = OWN_ASYNC[1] ? rd_rst : 1'b0;
+                assign w_stop = w_flush || r_rst_in_w;
+
+                atw_sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) u_wflush (
+                    .clk(wr_clk), .rst(w_arst), .d(w_rst), .q(w_flush)
+                );
+                atw_sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) u_rflush (
+                    .clk(rd_clk), .rst(r_arst), .d(r_rst), .q(r_flush)
+                );
+            end else begin : g_async_flush
+                assign w_arst  = w_rst;
+                assign r_arst  = r_rst;
+                assign w_stop  = w_rst || r_rst_in_w;
+                assign w_flush = 1'b0;
+                assign r_flush = 1'b0;
+            end
+
+            /* verilator lint_off SYNCASYNCNET */
+            atw_sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) u_rrst_w (
+                .clk(wr_clk), .rst(SYNC ? w_arst : fifo_rst),
+                .d(SYNC ? r_flush : r_rst), .q(r_rst_in_w)
+            );
+            /* verilator lint_on SYNCASYNCNET */
+
+            assign w_clear = w_flush;
+            assign r_clear = r_flush;
+            assign r_mask  = r_flush;
+            assign wr_far  = 1'b0;
+            assign rd_far  = 1'b0;
         end
     endgenerate
 
-    /* verilator lint_off SYNCASYNCNET */
-    atw_sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) u_rrst_w (
-        .clk(wr_clk), .rst(SYNC_FLUSH ? w_clear : fifo_rst),
-        .d(SYNC_FLUSH ? r_flush : r_rst), .q(r_rst_in_w)
-    );
-    /* verilator lint_on SYNCASYNCNET */
+`ifndef SYNTHESIS
+    initial
+        if (FLUSH != JOINT_NAME && !SYNC && !HOLD)
+            $display("ERROR atw_async_fifo %m: FLUSH must be JOINT, SYNC or HOLD");
+
+    always @(posedge wr_clk)
+        if (!HOLD && wr_flush)
+            $display("ERROR atw_async_fifo %m: wr_flush is taken in HOLD only, at %0t", $time);
+
+    always @(posedge rd_clk)
+        if (!HOLD && rd_flush)
+            $display("ERROR atw_async_fifo %m: rd_flush is taken in HOLD only, at %0t", $time);
+`endif
 
     // ---------------------------------------------------------------------
     //  Storage
@@ -110,7 +210,7 @@ module atw_async_fifo #(
     wire           push;
 
     atw_sync_bits #(.WIDTH(ABITS+1)) u_rptr (
-        .clk(wr_clk), .rst(w_clear), .d(rd_gray_r), .q(rd_gray_w)
+        .clk(wr_clk), .rst(w_arst), .d(rd_gray_r), .q(rd_gray_w)
     );
 
     genvar i;
@@ -125,11 +225,15 @@ module atw_async_fifo #(
             wire [ABITS:0] used_w = wr_bin - rd_bin_w;
             wire full = used_w[ABITS];
 
-            assign wr_ready = !full && !w_stop && !r_rst_in_w;
+            assign wr_ready = !full && !w_stop;
             assign wr_used  = used_w;
             assign push     = wr_en && wr_ready;
         end else begin : g_room
             localparam [ABITS:0] HIGH_LEVEL = HIGH;
+
+            // A held side keeps decoding the far pointer through its flush,
+            // and only its write stop takes the room flag away.
+            wire level_clear = HOLD ? 1'b0 : w_clear;
 
             reg [ABITS:0] rd_bin_w;
             reg [ABITS:0] level;
@@ -137,12 +241,12 @@ module atw_async_fifo #(
             integer       k;
 
             // decoded pointer, fill count and room flag, one register each
-            always @(posedge wr_clk or posedge w_clear) begin
-                if (w_clear) begin
+            always @(posedge wr_clk or posedge w_arst) begin
+                if (w_arst) begin
                     rd_bin_w <= {(ABITS+1){1'b0}};
                     level    <= {(ABITS+1){1'b0}};
                     room     <= 1'b0;
-                end else if (w_flush) begin
+                end else if (level_clear) begin
                     rd_bin_w <= {(ABITS+1){1'b0}};
                     level    <= {(ABITS+1){1'b0}};
                     room     <= 1'b0;
@@ -150,13 +254,13 @@ module atw_async_fifo #(
                     for (k = 0; k <= ABITS; k = k + 1)
                         rd_bin_w[k] <= ^(rd_gray_w >> k);
                     level <= wr_bin - rd_bin_w;
-                    room  <= !r_rst_in_w && (level < HIGH_LEVEL);
+                    room  <= !w_stop && (level < HIGH_LEVEL);
                 end
             end
 
             assign wr_ready = room;
             assign wr_used  = level;
-            assign push     = wr_en && !w_stop && !r_rst_in_w;
+            assign push     = wr_en && !w_stop;
         end
     endgenerate
 
@@ -166,11 +270,11 @@ module atw_async_fifo #(
         if (push)
             mem[wr_bin[ABITS-1:0]] <= wr_data;
 
-    always @(posedge wr_clk or posedge w_clear) begin
-        if (w_clear) begin
+    always @(posedge wr_clk or posedge w_arst) begin
+        if (w_arst) begin
             wr_bin  <= {(ABITS+1){1'b0}};
             wr_gray <= {(ABITS+1){1'b0}};
-        end else if (w_flush) begin
+        end else if (w_clear) begin
             wr_bin  <= {(ABITS+1){1'b0}};
             wr_gray <= {(ABITS+1){1'b0}};
         end else if (push) begin
@@ -186,23 +290,25 @@ module atw_async_fifo #(
     reg            out_valid;
 
     atw_sync_bits #(.WIDTH(ABITS+1)) u_wptr (
-        .clk(rd_clk), .rst(r_clear), .d(wr_gray), .q(wr_gray_r)
+        .clk(rd_clk), .rst(r_arst), .d(wr_gray), .q(wr_gray_r)
     );
 
+    // A held side fetches nothing while it is flushed. A joint flush lets
+    // the fetch load rd_q, which its clear of out_valid hides.
     wire empty = (rd_gray_r == wr_gray_r);
-    wire fetch = !empty && (!out_valid || rd_en);
+    wire fetch = !empty && (!out_valid || rd_en) && !(HOLD && r_clear);
     wire [ABITS:0] rd_bin_next = rd_bin + 1'b1;
 
     always @(posedge rd_clk)
         if (fetch)
             rd_q <= mem[rd_bin[ABITS-1:0]];
 
-    always @(posedge rd_clk or posedge r_clear) begin
-        if (r_clear) begin
+    always @(posedge rd_clk or posedge r_arst) begin
+        if (r_arst) begin
             rd_bin    <= {(ABITS+1){1'b0}};
             rd_gray_r <= {(ABITS+1){1'b0}};
             out_valid <= 1'b0;
-        end else if (r_flush) begin
+        end else if (r_clear) begin
             rd_bin    <= {(ABITS+1){1'b0}};
             rd_gray_r <= {(ABITS+1){1'b0}};
             out_valid <= 1'b0;
@@ -219,6 +325,6 @@ module atw_async_fifo #(
     end
 
     assign rd_data  = rd_q;
-    assign rd_valid = out_valid && !r_flush;
+    assign rd_valid = out_valid && !r_mask;
 
 endmodule

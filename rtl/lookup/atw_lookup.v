@@ -109,7 +109,7 @@ module atw_lookup (
     wire pkt_reset;
 
     /* verilator lint_off PINCONNECTEMPTY */
-    atw_flush_fifo #(.WIDTH(REQ_WIDTH), .ABITS(4)) u_req_fifo (
+    atw_async_fifo #(.WIDTH(REQ_WIDTH), .ABITS(4), .FLUSH("HOLD")) u_req_fifo (
         .wr_clk   (core_clk),
         .wr_rst   (rst_core),
         .wr_flush (1'b0),
@@ -183,7 +183,7 @@ module atw_lookup (
     wire       res_far;
 
     /* verilator lint_off PINCONNECTEMPTY */
-    atw_flush_fifo #(.WIDTH(8), .ABITS(4)) u_res_fifo (
+    atw_async_fifo #(.WIDTH(8), .ABITS(4), .FLUSH("HOLD")) u_res_fifo (
         .wr_clk   (pkt_clk),
         .wr_rst   (por_pkt),
         .wr_flush (pkt_reset),

@@ -78,7 +78,7 @@ module atw_digest_top (
     // and the fill compare stay off dg_ev_accept and the take. The FIFO is
     // 32 deep, so that the five writes the flag can lag still leave more
     // room than the 16 of a full test.
-    atw_flush_fifo #(.WIDTH(102), .ABITS(5), .HIGH(27)) u_events (
+    atw_async_fifo #(.WIDTH(102), .ABITS(5), .HIGH(27), .FLUSH("HOLD")) u_events (
         .wr_clk(core_clk), .wr_rst(rst_core), .wr_flush(1'b0), .wr_en(take),
         .wr_data({dg_ev_flow_hash, dg_ev_port, dg_ev_in_port, dg_ev_path_crc,
                   dg_ev_latency}),
@@ -124,7 +124,7 @@ module atw_digest_top (
     wire        results_far;
 
     /* verilator lint_off PINCONNECTEMPTY */
-    atw_flush_fifo #(.WIDTH(18), .ABITS(4)) u_results (
+    atw_async_fifo #(.WIDTH(18), .ABITS(4), .FLUSH("HOLD")) u_results (
         .wr_clk(pkt_clk), .wr_rst(rst_pkt), .wr_flush(1'b0), .wr_en(result_push),
         .wr_data(result_in), .wr_ready(), .wr_used(result_used), .wr_far(),
         .rd_clk(core_clk), .rd_rst(rst_core), .rd_flush(1'b0), .rd_en(1'b1),

@@ -442,7 +442,7 @@ module atw_egress_port #(
     // was mapped as deep as the slowest core_clk logic beside it.
     /* verilator lint_off PINCONNECTEMPTY */
     (* keep_hierarchy *)
-    atw_flush_fifo #(.WIDTH(36), .ABITS(9), .HIGH(506)) u_fifo (
+    atw_async_fifo #(.WIDTH(36), .ABITS(9), .HIGH(506), .FLUSH("HOLD")) u_fifo (
         .wr_clk(core_clk), .wr_rst(rst_core), .wr_flush(1'b0), .wr_en(fifo_write),
         .wr_data(fifo_wdata), .wr_ready(fifo_room), .wr_used(), .wr_far(),
         .rd_clk(tx_clk), .rd_rst(por_tx), .rd_flush(fifo_tx_flush), .rd_en(fifo_pop),

@@ -269,6 +269,109 @@ module atw_tb_selftest;
     );
 
     // =========================================================================
+    //  Reset check of a held FIFO, on a trace and on a running FIFO
+    // =========================================================================
+    reg trace_wr_clk, trace_rd_clk, trace_wr_rst, trace_wr_flush;
+    reg trace_rd_rst, trace_rd_flush, trace_push, trace_pop;
+
+    initial
+        {trace_wr_clk, trace_rd_clk, trace_wr_rst, trace_wr_flush,
+         trace_rd_rst, trace_rd_flush, trace_push, trace_pop} = 8'd0;
+
+    atw_tb_reset_check #(.HOLD(1)) u_trace_check (
+        .wr_clk(trace_wr_clk), .rd_clk(trace_rd_clk), .wr_rst(trace_wr_rst), .rd_rst(trace_rd_rst),
+        .wr_flush(trace_wr_flush), .rd_flush(trace_rd_flush), .push(trace_push), .pop(trace_pop));
+
+    reg        held_wr_clk, held_rd_clk, held_wr_en, held_rd_flush;
+    reg [7:0]  held_wr_data;
+    wire [7:0] held_rd_data;
+    wire       held_wr_ready, held_rd_valid;
+
+    initial begin
+        held_wr_clk   = 1'b0;
+        held_rd_clk   = 1'b0;
+        held_wr_en    = 1'b0;
+        held_rd_flush = 1'b0;
+        held_wr_data  = 8'd0;
+    end
+    always #5.0 held_wr_clk = ~held_wr_clk;
+    always #8.0 held_rd_clk = ~held_rd_clk;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    atw_async_fifo #(.WIDTH(8), .ABITS(4), .FLUSH("HOLD")) u_held_fifo (
+        .wr_clk(held_wr_clk), .wr_rst(1'b0), .wr_flush(1'b0), .wr_en(held_wr_en),
+        .wr_data(held_wr_data), .wr_ready(held_wr_ready), .wr_used(), .wr_far(),
+        .rd_clk(held_rd_clk), .rd_rst(1'b0), .rd_flush(held_rd_flush), .rd_en(1'b1),
+        .rd_data(held_rd_data), .rd_valid(held_rd_valid), .rd_far()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    task trace_edge(input is_write);
+        begin
+            #1;
+            if (is_write)
+                trace_wr_clk = 1'b1;
+            else
+                trace_rd_clk = 1'b1;
+            #1;
+            trace_wr_clk = 1'b0;
+            trace_rd_clk = 1'b0;
+            #1;
+        end
+    endtask
+
+    // Every line must parse, and the file must give its expected count.
+    task run_reset_trace;
+        integer         fd;
+        integer         fields;
+        integer         wanted;
+        integer         base;
+        integer         bad_lines;
+        integer         wr_rst_bit, wr_flush_bit, rd_rst_bit, rd_flush_bit, push_bit, pop_bit;
+        reg [8*512-1:0] trace_path;
+        string          line;
+        reg [8*16-1:0]  word;
+        begin
+            wanted    = -1;
+            bad_lines = 0;
+            base      = reset_errors;
+            if (!$value$plusargs("reset_trace=%s", trace_path))
+                trace_path = "tests/cases/selftest/reset_check_hold.txt";
+            fd = $fopen(trace_path, "r");
+            if (fd == 0) begin
+                expect_true(1'b0, "reset check trace of a held FIFO opened");
+            end else begin
+                while ($fgets(line, fd) != 0) begin
+                    word   = "";
+                    fields = $sscanf(line, "%s", word);
+                    if (fields <= 0 || word[7:0] == "#" || word[15:0] == "#") begin
+                    end else if (word == "expect") begin
+                        if ($sscanf(line, "%s %d", word, wanted) != 2)
+                            bad_lines = bad_lines + 1;
+                    end else if ((word == "W" || word == "R") &&
+                                 $sscanf(line, "%s %d %d %d %d %d %d", word, wr_rst_bit, wr_flush_bit,
+                                         rd_rst_bit, rd_flush_bit, push_bit, pop_bit) == 7) begin
+                        trace_wr_rst   = wr_rst_bit[0];
+                        trace_wr_flush = wr_flush_bit[0];
+                        trace_rd_rst   = rd_rst_bit[0];
+                        trace_rd_flush = rd_flush_bit[0];
+                        trace_push     = push_bit[0];
+                        trace_pop      = pop_bit[0];
+                        trace_edge(word == "W");
+                    end else begin
+                        bad_lines = bad_lines + 1;
+                        $display("SELFTEST unparsed trace line: %0s", line);
+                    end
+                end
+                $fclose(fd);
+                expect_true(bad_lines == 0 && wanted >= 0, "reset check trace of a held FIFO parsed");
+                expect_true(reset_errors - base == wanted,
+                            "reset check of a held FIFO flags the late write of its trace");
+            end
+        end
+    endtask
+
+    // =========================================================================
     //  Sequence
     // =========================================================================
     integer index;
@@ -350,7 +453,34 @@ module atw_tb_selftest;
         release u_fifo.wr_ready;
         fifo_rst = 1'b0;
         expect_true(reset_errors > 0, "reset check flags a write accepted in reset");
+
+        // a held FIFO through a read-side flush in traffic, then forced to
+        // keep accepting through the next one
+        base_errors = reset_errors;
+        held_wr_en = 1'b1;
+        repeat (3) begin
+            repeat (20) begin
+                @(posedge held_wr_clk);
+                held_wr_data <= held_wr_data + 8'd1;
+            end
+            @(negedge held_rd_clk);
+            held_rd_flush = 1'b1;
+            repeat (4) @(negedge held_rd_clk);
+            held_rd_flush = 1'b0;
+        end
+        expect_true(reset_errors == base_errors, "reset check passes a held FIFO through read flushes");
+        @(negedge held_wr_clk);
+        force u_held_fifo.wr_ready = 1'b1;
+        @(negedge held_rd_clk);
+        held_rd_flush = 1'b1;
+        repeat (4) @(negedge held_rd_clk);
+        held_rd_flush = 1'b0;
+        @(negedge held_wr_clk);
+        release u_held_fifo.wr_ready;
+        held_wr_en = 1'b0;
+        expect_true(reset_errors > base_errors, "reset check flags a held FIFO writing through a far flush");
 `endif
+        run_reset_trace;
 
         // PLL frequencies, phase and lock
         wait (pll_lock == 1'b1);

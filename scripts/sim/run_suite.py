@@ -183,7 +183,10 @@ def run_selftest(simulator, suite):
     os.makedirs(directory)
     log = os.path.join(directory, "sim.log")
     try:
-        run(list(simulator) + ["+case_dir=" + directory], directory, log, 300)
+        run(list(simulator) + ["+case_dir=" + directory,
+                               "+reset_trace=" + os.path.join(REPO, "tests", "cases", "selftest",
+                                                              "reset_check_hold.txt")],
+            directory, log, 300)
     except subprocess.TimeoutExpired:
         return Result("selftest", False, "time-out")
     text = tail(log, 100)

@@ -9,9 +9,9 @@ RTL    := $(COMMON)/atw_async_fifo.v $(COMMON)/atw_ram_sdp.v \
           $(wildcard $(ROOT)/rtl/lookup/*.v)
 HASHES := atw_lookup_flow_hash atw_lookup_path_hash atw_lookup_fdb_set
 
-.PHONY: all lint generated crosscheck sim timing
+.PHONY: all lint generated crosscheck sim faults timing
 
-all: lint generated sim crosscheck
+all: lint generated sim crosscheck faults
 
 lint:
 	verilator --lint-only -Wall $(RTL) --top-module atw_lookup
@@ -25,6 +25,11 @@ generated:
 
 sim:
 	./run.sh
+
+# A frame whose request was taken in a pkt_clk reset must be answered not
+# ready, and the bench must catch a copy that answers it from a result
+faults:
+	./late_fault.sh
 
 # The generated cases must agree with the project reference model
 crosscheck:

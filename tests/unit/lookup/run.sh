@@ -25,7 +25,7 @@ for name in $cases; do
     log="$build/$name.log"
     vvp -n "$build/tb.vvp" +case="$root/tests/cases/lookup/$name" > "$log" 2>&1 || true
     if grep -q "^RESULT PASS" "$log"; then
-        grep "^case " "$log"
+        grep -A1 "^case " "$log"
         echo "PASS $name"
     else
         grep -E "ERROR|^case |RESULT" "$log" | head -20

@@ -195,6 +195,49 @@ module tb_atw_lookup;
     endtask
 
     // ---------------------------------------------------------------------
+    //  Requests taken while the pkt_clk side is in reset
+    // ---------------------------------------------------------------------
+    // The request FIFO takes requests until the pkt_clk flush has crossed.
+    // Each pending entry carries a flag for a request taken while rst_pkt
+    // or its two-flop copy was high, and every such frame must be answered
+    // not ready. The span is counted in core cycles from the first core
+    // edge that sees rst_pkt.
+    reg     late_flag [0:63];
+    integer late_wr      = 0;
+    integer late_rd      = 0;
+    integer late_taken   = 0;
+    integer late_span    = 0;
+    integer late_cycles  = 0;
+    wire    pkt_down     = rst_pkt || dut.pkt_reset;
+
+    always @(posedge core_clk) begin
+        late_cycles = pkt_down ? late_cycles + 1 : 0;
+        if (rst_core) begin
+            late_wr = 0;
+            late_rd = 0;
+        end else begin
+            if (lk_valid) begin
+                if (late_rd == late_wr)
+                    fail("result without a pending flag");
+                else begin
+                    if (late_flag[late_rd % 64] && !lk_notready)
+                        fail("request taken in a pkt_clk reset answered");
+                    late_rd = late_rd + 1;
+                end
+            end
+            if (dut.pending_push) begin
+                late_flag[late_wr % 64] = dut.req_ready && pkt_down;
+                late_wr = late_wr + 1;
+                if (dut.req_ready && pkt_down) begin
+                    late_taken = late_taken + 1;
+                    if (late_cycles > late_span)
+                        late_span = late_cycles;
+                end
+            end
+        end
+    end
+
+    // ---------------------------------------------------------------------
     //  Lookup result check
     // ---------------------------------------------------------------------
     wire [3:0] lk_events = {ev_fdb_learn, ev_fdb_move, ev_fdb_miss, ev_fdb_full};
@@ -489,6 +532,8 @@ module tb_atw_lookup;
                              case_name, frames_sent, lk_seen, pr_seen,
                              notready_seen, aged_seen, bypass_hits, latency_max,
                              latency_all, parse_latency);
+                    $display("  %0d requests taken in a pkt_clk reset, all not ready, the last at core edge %0d of the reset",
+                             late_taken, late_span);
                     if (errors == 0)
                         $display("RESULT PASS %0s", case_name);
                     else

@@ -400,10 +400,11 @@ Reset of One Domain
 -------------------
 
 No port accepts a transfer while the logic behind it is in reset, and every
-dual-clock FIFO is flushed on both sides. A side may still accept for up to
-three of its cycles after the far side's reset asserts, and entries so
-written are flushed. A reset of one domain alone has the effects below, collected
-from the unit chapters of the specification, which remain the reference.
+dual-clock FIFO is flushed on both sides. The write side of a FIFO may still
+take entries for a few of its cycles after the far side's reset asserts, as
+given per FIFO at the end of this section, and entries so written are
+flushed. A reset of one domain alone has the effects below, collected from
+the unit chapters of the specification, which remain the reference.
 
 ===========  ==============  =============================================================  ================
 Reset        Unit            Effect                                                         Chapter
@@ -455,6 +456,54 @@ rst_bridge   Bridge          Taken at the next report, command or response bound
 PLL A loss   All             por of every domain, as at power-up. After a PLL B unlock      Bridge Port 12
 PLL B loss                   the FX3 is reset once by the sequencer in core_clk
 ===========  ==============  =============================================================  ================
+
+Every dual-clock FIFO is an atw_async_fifo instance, and its FLUSH parameter
+sets how a reset of one side reaches the other. In a JOINT FIFO either reset
+clears both sides at once. In a SYNC FIFO each side takes the joint reset
+through its reset synchronizer and two more flops. In a HOLD FIFO each side
+raises a hold level with its own reset, or at the first edge of its clock
+that takes its flush input. The write side sees the far level through two
+flops and stops after the second of its edges that follow the rise. A far
+side whose flush
+input is a two-flop copy of its domain reset raises the level at its third
+edge after the reset asserts. A registered room flag (HIGH above zero) falls
+one write edge after the stop, and an entry offered at that edge is refused
+inside the FIFO although the writer sees the flag high.
+
+With write period Tw and far period Tf, a HOLD FIFO therefore takes entries
+at up to ceil(3 Tf / Tw) + 2 write edges after the far domain reset asserts
+when the far side takes a two-flop copy as its flush, at up to 2 when it
+takes the reset itself, and at one more edge with a room flag. A first
+synchronizer flop that resolves a cycle late adds a cycle of its own clock,
+and the last column allows this for every synchronizer on the path. The
+figures for every FIFO are given in
+the table below, at 100 MHz core_clk, 62.5 MHz pkt_clk and 125 MHz tx_clk,
+as write edges after the far domain reset asserts.
+
+==========================  ==========  =================================  =====  ===============
+FIFO                        Write side  Far side flushed by                Edges  With late flops
+==========================  ==========  =================================  =====  ===============
+Lookup request (HOLD)       core_clk    rst_pkt through two pkt_clk flops  7      10
+Lookup result (HOLD)        pkt_clk     rst_core                           2      3
+Digest events (HOLD, room)  core_clk    rst_pkt                            3      4
+Verdicts and counts (HOLD)  pkt_clk     rst_core                           2      3
+TX FIFO (HOLD, room)        core_clk    rst_tx through two tx_clk flops    6      8
+Allocated cells (JOINT)     pkt_clk     rst_core                           0      0
+Release messages (JOINT)    core_clk    rst_pkt, rst_core                  0      0
+Command words (SYNC)        bridge_clk  por_core, rst_core, rst_bridge     2      3
+Response words (SYNC)       core_clk    rst_core, rst_bridge               2      3
+==========================  ==========  =================================  =====  ===============
+
+The lookup request figure is ceil(48 / 10) + 2 = 7, or ceil(64 / 10) + 3 =
+10, and the TX FIFO figure is ceil(24 / 10) + 2 + 1 = 6, or
+ceil(32 / 10) + 3 + 1 = 8. The rewrite unit also takes its room flag away
+through a two-flop core_clk copy of rst_tx, so it stops writing the TX FIFO
+earlier than the FIFO alone would. Every lookup request taken in a pkt_clk
+reset is flushed unread, and its frame is answered not ready when the epoch
+steps. The lookup bench checks this for every such request in pktreset and
+resetphase (2 and 8 requests, the last at core edge 4 of the reset), and
+every frame of both cases is answered exactly once. An event taken in the
+digest FIFO's window gets a discard verdict (Flow Telemetry chapter).
 
 Assertion in a Running Clock
 ----------------------------
@@ -513,9 +562,10 @@ Every crossing uses one of four structures: a dual-clock FIFO or RAM with
 Gray pointers, a toggle synchronizer for events (atw_sync_pulse), a two-flop
 synchronizer for levels and quasi-static values (atw_sync_bits), or an
 asynchronous reset released by atw_reset_sync. The lookup request and result
-FIFOs, the digest event and verdict FIFOs and the TX FIFOs are atw_flush_fifo
-instances, in which no reset crosses. Each side is cleared asynchronously by
-its own reset only and flushed synchronously by an input of its own clock. A
+FIFOs, the digest event and verdict FIFOs and the TX FIFOs are atw_async_fifo
+instances built with FLUSH set to HOLD, in which no reset crosses. Each side
+is cleared asynchronously by its own reset only and flushed synchronously by
+an input of its own clock. A
 side in reset or flush raises a hold level that stays up for 15 of its cycles
 after the cause ends, and the other side sees it through atw_sync_bits,
 clears its pointer, refuses writes and masks its read flag while it is high.
@@ -524,10 +574,10 @@ taken from a pointer caught in its jump can be registered before the level is
 seen, and the mask hides it until the flush clears it. The level must
 therefore reach its first flop no later than one read cycle after the
 pointer that it covers, which the bound of its row gives. The buffer's
-allocation and release FIFOs are atw_async_fifo instances whose two sides
-are cleared together by an asynchronous joint reset. The bridge FIFOs are
-atw_async_fifo instances built with SYNC_FLUSH, which flush each side
-synchronously (Bridge Port chapter, section 11). The bound is the routed delay
+allocation and release FIFOs are built with FLUSH set to JOINT, so their two
+sides are cleared together by an asynchronous joint reset. The bridge FIFOs
+are built with FLUSH set to SYNC, which flushes each side synchronously
+(Bridge Port chapter, section 11). The bound is the routed delay
 from the source register to the first synchronizer flop that each crossing
 must meet, or the rule that makes it safe, as its unit chapter states it.
 nextpnr applies no bound between clocks, but it prints a critical path report
@@ -589,8 +639,8 @@ Clock loss to the MAC                       core_clk        rx_clk          Held
                                                                             stopped or the port hold is high
 rst_core to the MAC                         core_clk        rx_clk          Reset synchronizer, two flops     Level
 **Lookup**
-Lookup request, 132 bits                    core_clk        pkt_clk         atw_flush_fifo, 16 x 132          Gray pointers 7.5 ns, RAM data 12 ns
-Lookup result, 8 bits                       pkt_clk         core_clk        atw_flush_fifo, 16 x 8            7.5 ns
+Lookup request, 132 bits                    core_clk        pkt_clk         atw_async_fifo, 16 x 132          Gray pointers 7.5 ns, RAM data 12 ns
+Lookup result, 8 bits                       pkt_clk         core_clk        atw_async_fifo, 16 x 8            7.5 ns
 cfg_fdb_age                                 core_clk        pkt_clk         atw_sync_bits, quasi-static       12 ns
 Aged count, 8 bits                          pkt_clk         core_clk        atw_sync_bits, Gray code          7.5 ns
 rst_core                                    core_clk        pkt_clk         atw_sync_bits, pipeline flush     12 ns
@@ -605,9 +655,9 @@ rst_core                                    core_clk        pkt_clk         atw_
 Link RAM, core copy                         pkt_clk         core_clk        Dual-clock EBR                    Read at least one queue crossing
                                                                                                               after it was written
 **Egress, per port**
-TX FIFO entries                             core_clk        tx_clk          atw_flush_fifo, 10-bit Gray       Pointer skew below 8 ns
+TX FIFO entries                             core_clk        tx_clk          atw_async_fifo, 10-bit Gray       Pointer skew below 8 ns
                                                                             pointers
-FIFO flush levels                           both            both            atw_sync_bits in atw_flush_fifo   Level, held 15 cycles, below 8 ns
+FIFO flush levels                           both            both            atw_sync_bits in atw_async_fifo   Level, held 15 cycles, below 8 ns
 Grant                                       tx_clk          core_clk        atw_sync_pulse                    Events at least 150 ns apart
 tx cycle count, 4 bits                      tx_clk          core_clk        Gray count, two flops             Arrival 0.5 to 1.0 ns, one net,
                                                                                                               release check
@@ -627,8 +677,8 @@ rst_tx level                                tx_clk          core_clk        atw_
 rst_core level                              core_clk        tx_clk          atw_sync_bits                     Level
 rst_tx assertion                            async           tx_clk          atw_sync_bits                     Level
 **Flow telemetry**
-Digest events, 102 bits                     core_clk        pkt_clk         atw_flush_fifo, 32 entries        Gray pointers 7.5 ns, RAM data 12 ns
-Verdicts and counts, 18 bits                pkt_clk         core_clk        atw_flush_fifo, 16 entries        7.5 ns
+Digest events, 102 bits                     core_clk        pkt_clk         atw_async_fifo, 32 entries        Gray pointers 7.5 ns, RAM data 12 ns
+Verdicts and counts, 18 bits                pkt_clk         core_clk        atw_async_fifo, 16 entries        7.5 ns
 cfg_switch_id, BLOOM_INTERVAL, FLOW_SWEEP   core_clk        pkt_clk         atw_sync_bits, quasi-static       12 ns
 Digest tables ready                         pkt_clk         core_clk        atw_sync_bits                     Level, low for the 2,048-cycle
                                                                                                               clear

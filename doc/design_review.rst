@@ -200,12 +200,12 @@ DR-34  high      REPORT_DROP loses counts when a core      None yet. Hold the dr
                  one CONTROL write), because the drop
                  pulse is cleared by rst_core while the
                  owed count keeps draining
-DR-35  low       The flush FIFOs are said to accept for    Give the figure per FIFO, counted from    Document change, not made                 open
-                 up to three cycles after the far side's   the far side's flush
-                 reset, but the lookup request FIFO's
-                 pkt_clk side is flushed from rst_pkt
-                 through two flops and a hold register,
-                 so its core side accepts for up to about
+DR-35  low       The flush FIFOs are said to accept for    The Clock and Reset Plan (Reset of One    Lookup bench pktreset and resetphase,     closed
+                 up to three cycles after the far side's   Domain) gives the write edges per FIFO    which answer every request taken in a
+                 reset, but the lookup request FIFO's      after the far domain reset, derived from  pkt_clk reset not ready (2 and 8) and
+                 pkt_clk side is flushed from rst_pkt      the RTL, 7 for the lookup request FIFO    every frame once, and fail on the
+                 through two flops and a hold register,    (10 if its synchronizers resolve late)    planted late_answered copy
+                 so its core side accepts for up to about  and 0 to 6 for the others
                  nine core cycles. Every such entry is
                  answered as not ready by the epoch, and
                  no frame is lost
@@ -290,7 +290,8 @@ DR-33  Buffer bench search over enqueue timings, not   None                     
        written
 DR-34  Report bench case with rst_core in a flush      None                                   open
        drain, not written
-DR-35  Document change, not made                       None                                   open
+DR-35  Lookup bench late request check and             Unit benches, ea731fa                  closed
+       late_answered, clock plan table
 =====  ==============================================  =====================================  ======
 
 The runs on the RTL of 568540e gave the results below. The suites were run

@@ -220,21 +220,33 @@ setup and hold around the rising edge on the bits that the switch drives.
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Every atw_async_fifo instance carries a bound check that fails the run when
-a write is accepted, or a read taken, while the wr_rst or rd_rst input of the
-FIFO is asserted. These are the domain resets before the FIFO's own
-synchronizers, so a transfer in the cycles that a release needs to cross is
-also an error. The two bridge FIFOs flush each side synchronously (Bridge
-Port chapter, section 11), so for them a transfer at the first three edges of
-a side's clock after a reset input asserts is allowed, and one at any later
-edge of the reset is an error. The top-level testbench fails a register bus
+a write is accepted, or a read taken, while the FIFO's reset inputs say that
+it must not be. In a JOINT FIFO (the buffer's allocation and release FIFOs)
+that is any edge at which wr_rst or rd_rst is asserted. These are the domain
+resets before the FIFO's own synchronizers, so a transfer in the cycles that
+a release needs to cross is also an error. The two bridge FIFOs are SYNC
+FIFOs, which flush each side synchronously (Bridge Port chapter, section 11),
+so for them a transfer at the first three edges of a side's clock after a
+reset input asserts is allowed, and one at any later edge of the reset is an
+error. In a HOLD FIFO (the lookup, digest and TX FIFOs) a write is an error
+while wr_rst or wr_flush is asserted, and a read while rd_rst is asserted or
+after an edge that took rd_flush. A transfer is allowed at the first three
+edges of a side's clock after the far side's reset asserts or the far side
+takes its flush, which is when its hold level rises, and is an error at any
+later edge while the far reset or flush lasts. The entries so taken are
+flushed, and the Clock and Reset Plan gives the number of edges per FIFO.
+
+The top-level testbench fails a register bus
 request made while rst_core is asserted. It logs every edge of rst_core, rst_pkt,
 rst_bridge, rst_tx_request and each port's rx_clk reset, and every register
 request, and the checker gives the time from each reset release to the next
-register request. The self-test shows the FIFO check failing on a FIFO whose
-wr_ready is forced high through a reset. The atw_flush_fifo instances (lookup, digest and TX FIFOs) carry
-no such check. Their write sides accept for up to three cycles after the
-other side's reset is asserted, until its flush level has crossed, and the
-entries so written are flushed.
+register request. The self-test shows the FIFO check failing on a JOINT FIFO whose
+wr_ready is forced high through a reset and on a HOLD FIFO forced ready
+through a read-side flush, and passing the same HOLD FIFO through three read
+flushes in traffic. It also drives the check alone from the hand-written
+trace ``tests/cases/selftest/reset_check_hold.txt``, which writes at the
+first four write edges after a read-side flush and must give exactly one
+error.
 
 2.6 Reference Clock and PPS
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -274,8 +286,9 @@ atw_report         delivered_gray   bridge_clk   delivered reports to core
 
 The self-test shows the assertion failing on two bad inputs. One is a
 hand-driven sequence with a two-bit step, the other a running atw_async_fifo
-whose write pointer is forced through a two-bit step. The pointers of atw_flush_fifo are not bound, and a check
-bound to them would have to pass over the synchronous clear of a flush.
+whose write pointer is forced through a two-bit step. The check takes a
+side's asynchronous clear or synchronous flush as its reset, so it covers the
+pointers of every FLUSH mode and passes over the clear of a flush.
 
 3 Test Cases
 ------------

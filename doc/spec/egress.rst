@@ -5,7 +5,7 @@ Egress Path
 ~~~~~~~~
 
 Each of the eight egress ports has a rewrite unit in core_clk, a TX FIFO of
-one EBR (``atw_flush_fifo`` with a room flag) that crosses from core_clk to tx_clk, a TX MAC in
+one EBR (``atw_async_fifo`` with a room flag) that crosses from core_clk to tx_clk, a TX MAC in
 tx_clk that sends
 one byte per cycle, and six ODDRX1F cells that drive the RGMII pins. The
 top module is ``atw_egress_path`` and one port is ``atw_egress_port``
@@ -728,10 +728,10 @@ the release timing run.
 =====================  =========  =========  =======================  ===================================
 Signal                 From       To         Structure                Bound
 =====================  =========  =========  =======================  ===================================
-TX FIFO entries        core_clk   tx_clk     atw_flush_fifo, 10-bit   Gray pointer skew below 8 ns
+TX FIFO entries        core_clk   tx_clk     atw_async_fifo, 10-bit   Gray pointer skew below 8 ns
                                              Gray pointers each way
 FIFO flush levels      both       both       atw_sync_bits inside     Level held 15 cycles, below 8 ns
-                                             atw_flush_fifo
+                                             atw_async_fifo
 Grant                  tx_clk     core_clk   atw_sync_pulse           Events at least 150 ns apart
 tx cycle count         tx_clk     core_clk   4-bit Gray count, two    Arrival 0.5 to 1.0 ns (section
                                              flops                    3.4), bit skew below 8 ns

@@ -363,10 +363,10 @@ bounds.
 =================  ========  ========  ===========================  ================
 Signal             From      To        Structure                    Bound
 =================  ========  ========  ===========================  ================
-Lookup request,    core_clk  pkt_clk   atw_flush_fifo, 16 x 132,    7.5 ns pointers
+Lookup request,    core_clk  pkt_clk   atw_async_fifo, 16 x 132,    7.5 ns pointers
 132 bits                               Gray pointers, flush levels  and levels, 12 ns
                                                                     data
-Lookup result,     pkt_clk   core_clk  atw_flush_fifo, 16 x 8,      7.5 ns
+Lookup result,     pkt_clk   core_clk  atw_async_fifo, 16 x 8,      7.5 ns
 8 bits                                 Gray pointers, flush levels
 cfg_fdb_age        core_clk  pkt_clk   atw_sync_bits, quasi-static  12 ns
 Aged count,        pkt_clk   core_clk  atw_sync_bits, Gray code     7.5 ns
@@ -466,7 +466,9 @@ with another operation and never follows an unwritten learn, the source
 operation is directly behind its destination operation, the aged count steps
 one Gray bit at a time, a key never reaches the flow hash while the previous
 one is still being folded, neither FIFO outside a flush nor the pending queue
-refuses an entry, and no output is unknown once rst_core is released. Each
+refuses an entry, every frame whose request the request FIFO took while
+rst_pkt or its two-flop copy was high is answered not ready, and no output is
+unknown once rst_core is released. Each
 check listed below was seen to fail once on a modified copy of the RTL. The
 pending-queue check was not tried this way.
 
@@ -482,10 +484,14 @@ Table never takes a request       Request FIFO full            sameset
 Sweep issued into a busy stage    Sweep isolation              agingload
 Frames of 20 bytes                Flow hash busy               not kept
 Result fields loaded every cycle  Unknown output               every case
+Lost frame answered from result   Late request answered        pktreset
 ================================  ===========================  ==========
 
-The last row is an earlier state of the RTL, in which lk_dest and lk_class
-were loaded from the empty pending queue after reset.
+The second to last row is an earlier state of the RTL, in which lk_dest and
+lk_class were loaded from the empty pending queue after reset. The last row
+is kept as ``tests/cases/lookup/late_answered.sed``, which the faults target
+of the lookup Makefile applies to a copy of atw_lookup.v, and pktreset must
+fail on that copy with the late request check.
 
 9 Resources and Timing
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -1589,9 +1589,9 @@ Gray pointer.
 ==========================  ========  ========  ========================  ====================
 Signal                      From      To        Structure                 Bound
 ==========================  ========  ========  ========================  ====================
-Digest events, 102 bits     core_clk  pkt_clk   atw_flush_fifo, 32        7.5 ns pointers,
+Digest events, 102 bits     core_clk  pkt_clk   atw_async_fifo, 32        7.5 ns pointers,
                                                 entries, Gray pointers    12 ns data
-Verdicts and counts,        pkt_clk   core_clk  atw_flush_fifo, 16        7.5 ns
+Verdicts and counts,        pkt_clk   core_clk  atw_async_fifo, 16        7.5 ns
 18 bits                                         entries, Gray pointers
 cfg_switch_id,              core_clk  pkt_clk   atw_sync_bits, 80 bits,   12 ns
 cfg_bloom_interval,                             quasi-static
@@ -1601,7 +1601,7 @@ rst_core                    core_clk  pkt_clk   atw_reset_sync, verdict   Asynch
 Tables ready                pkt_clk   core_clk  atw_sync_bits, cleared    Level, low for the
                                                 by rst_core               2,048-cycle clear
 FIFO flush levels           either    both      atw_sync_bits inside      7.5 ns, held 15
-                                                atw_flush_fifo            cycles
+                                                atw_async_fifo            cycles
 ==========================  ========  ========  ========================  ====================
 
 atw_digest_top was synthesized alone by yosys (synth_ecp5 -nowidelut) from

@@ -1,27 +1,6 @@
 // =============================================================================
 //  atw_async_fifo.v   Dual-clock FIFO with Gray pointers and flush options
 // =============================================================================
-// Reads show ahead. FLUSH selects how a reset of one side empties the FIFO:
-//
-//   JOINT  Either reset clears both sides asynchronously. Each side releases
-//          in its own clock, and the write side accepts nothing until the
-//          read side has also left reset.
-//   SYNC   Each side takes the joint reset through its reset synchronizer
-//          and two more flops and is flushed synchronously. OWN_ASYNC bit 0
-//          (write) or bit 1 (read) also lets that side's own reset clear it
-//          asynchronously. The read clock must not be more than twice as
-//          slow as the write clock.
-//   HOLD   Each side is cleared asynchronously by its own reset only, which
-//          must be released in its own clock, and flushed synchronously by
-//          its own flush input. No reset crosses. The far side learns of it
-//          through a hold level and two flops.
-//
-// With HIGH above zero, wr_ready is a registered room flag: the synchronized
-// read pointer is decoded into a register, the fill count is registered from
-// that and the flag from the count, so no path from the pointer synchronizer
-// reaches the writer in one cycle. The writer must honour the flag, and one
-// that registers it once more can still land five writes after the count the
-// flag was formed from, so HIGH must stay at least five below the depth.
 module atw_async_fifo #(
     parameter        WIDTH     = 32,
     parameter        ABITS     = 4,
@@ -68,6 +47,10 @@ module atw_async_fifo #(
         // -----------------------------------------------------------------
         //  Hold levels, one per side
         // -----------------------------------------------------------------
+        // Each side is cleared asynchronously by its own reset only, which
+        // must be released in its own clock, and flushed synchronously by
+        // its own flush input, so no reset crosses.
+        //
         // A side that clears its pointer raises its hold at the same edge,
         // but the two synchronizers on the far side can resolve a cycle
         // apart, so a read fetched from a pointer caught in its jump can be
@@ -131,6 +114,13 @@ module atw_async_fifo #(
         // -----------------------------------------------------------------
         //  Joint reset
         // -----------------------------------------------------------------
+        // Either reset empties both sides, and the write side accepts
+        // nothing until the read side has also left reset. JOINT clears both
+        // sides at once. SYNC takes the joint reset through each side's
+        // reset synchronizer and two more flops and flushes synchronously,
+        // and OWN_ASYNC bit 0 (write) or bit 1 (read) lets that side's own
+        // reset also clear it at once. The read clock must then not be more
+        // than twice as slow as the write clock.
         end else begin : g_joint
             wire fifo_rst = wr_rst | rd_rst;
             wire w_rst;
@@ -231,6 +221,12 @@ module atw_async_fifo #(
         end else begin : g_room
             localparam [ABITS:0] HIGH_LEVEL = HIGH;
 
+            // The pointer, fill count and flag are registered in turn, so
+            // no path from the pointer synchronizer reaches the writer in one
+            // cycle. A writer that registers the flag once more can still
+            // land five writes after the count it was formed from, so HIGH
+            // must stay at least five below the depth.
+
             // A held side keeps decoding the far pointer through its flush,
             // and only its write stop takes the room flag away.
             wire level_clear = HOLD ? 1'b0 : w_clear;
@@ -284,7 +280,7 @@ module atw_async_fifo #(
     end
 
     // ---------------------------------------------------------------------
-    //  Read side
+    //  Read side, show-ahead
     // ---------------------------------------------------------------------
     wire [ABITS:0] wr_gray_r;
     reg            out_valid;

@@ -33,7 +33,8 @@ Each configuration in use was compared with the module it replaces by yosys
 ``equiv_make`` and ``equiv_induct -seq 5`` after ``memory_map`` and
 ``async2sync``, with the g_hold and g_joint prefixes removed from the new
 netlist so that registers pair by name. Both clocks step together in this
-model. The widths were cut to 1 or 3 bits. Every one was proved equal.
+model. The widths were cut to 1 or 3 bits. Every one was proved equal on
+5167707 and again on eb25d48.
 
 =========================  =======================  ========
 Old configuration          Used by                  Result
@@ -51,7 +52,8 @@ With the read mask of HOLD taken from r_hold instead of r_far and the JOINT
 write stop without the read side's reset, the same runs failed on both HOLD
 and JOINT configurations.
 
-``make synth JOBS=2`` (TMPDIR=/tmp) passed on 5167707. The figures against
+``make synth JOBS=2`` (TMPDIR=/tmp) passed on 5167707, whose RTL differs
+from the final one in comments only. The figures against
 main (c61192c) are below.
 
 =========================  ==========  ==========
@@ -79,6 +81,7 @@ The unit benches and top-level cases below were run.
    python3 tests/unit/tel/run.py digest        tel: 13 passed, 0 failed
    python3 tests/unit/tx/run_tests.py          11 of 11 as expected, 2 expected failures
    make -C tests/unit/bridge lint test         45, 7 and 7 passed, 0 failed
+   make -C tests/unit/bridge faults            12 of 12 planted faults caught
    make -C tests/unit/buf test                 10 of 10 pass
    python3 scripts/sim/run_suite.py --suite short \
        --only 'bridge_|tel_reset_|reset_core|reset_pkt|reset_tx|lookup' --jobs 1
@@ -107,7 +110,7 @@ so it does not reach the bound.
 The proof is not kept as a test, because the modules it compares against
 are gone from the tree, and it does not model two clocks. The bridge folder
 cases of the short suite, the rest of the short suite, the full-rate and
-coverage suites, ``make unit`` as a whole, the bridge planted faults and the
+coverage suites, ``make unit`` as a whole and the
 out-of-context timing of the changed units were not run, and nothing was
 placed or routed. The TRELLIS_DPR16X4 count of main was not read. No routed
 run shows that a side's hold level reaches the far side within one read

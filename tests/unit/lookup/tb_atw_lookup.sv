@@ -532,7 +532,7 @@ module tb_atw_lookup;
                              case_name, frames_sent, lk_seen, pr_seen,
                              notready_seen, aged_seen, bypass_hits, latency_max,
                              latency_all, parse_latency);
-                    $display("  %0d requests taken in a pkt_clk reset, all not ready, the last at core edge %0d of the reset",
+                    $display("  %0d requests taken in a pkt_clk reset, the last at core edge %0d of the reset",
                              late_taken, late_span);
                     if (errors == 0)
                         $display("RESULT PASS %0s", case_name);

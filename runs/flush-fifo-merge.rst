@@ -88,15 +88,24 @@ The unit benches and top-level cases below were run.
                                                13 passed, 1 failed (selftest)
    python3 scripts/sim/run_suite.py --suite short --only no_such_case --jobs 1
                                                2 passed, 0 failed
+   python3 scripts/sim/run_suite.py --suite short --jobs 2
+                                               71 passed, 1 failed in 1,082 s
+   python3 scripts/check_known_failures.py     known failures: as listed
+   python3 -m pytest -q -p no:cacheprovider tests/flow
+                                               185 passed
+   python3 scripts/check_docs.py (the flow-test file list)
+                                               every document ok
 
 The self-test failed in the first short run for two reasons of its own. Its
 trace reader parsed nothing, because $sscanf in Verilator reads a string
 held in a fixed-width register from its leading zero bytes, and it drove the
 held FIFO's flush with a nonblocking assignment at the clock edge, which the
-check sampled in the same edge. The reader now uses a string and the flush
+check could sample in that same edge. The reader now uses a string and the flush
 is driven at the falling edge. The second run is the self-test alone, on the
-committed bench. The top-level cases of the first run were built with the
-committed checks.
+committed bench. The whole short suite was then run on ce22670, and its one
+failure is tel_slot_overrun, which the known failures list holds (README
+known issue 4). Its eight bridge folder cases and every reset case passed
+with the reset check bound to every FIFO.
 
 The lookup bench counts 2 requests taken in a pkt_clk reset in pktreset and
 8 in resetphase, every one answered not ready, the last at core edge 4 of
@@ -108,10 +117,10 @@ so it does not reach the bound.
 -------------
 
 The proof is not kept as a test, because the modules it compares against
-are gone from the tree, and it does not model two clocks. The bridge folder
-cases of the short suite, the rest of the short suite, the full-rate and
-coverage suites, ``make unit`` as a whole and the
-out-of-context timing of the changed units were not run, and nothing was
+are gone from the tree, and it does not model two clocks. The full-rate and
+coverage suites, the four-state and netlist runs, ``make unit`` as a whole
+(the rx, top, stats, arbiter and rewrite benches) and the out-of-context
+timing of the changed units were not run, and nothing was
 placed or routed. The TRELLIS_DPR16X4 count of main was not read. No routed
 run shows that a side's hold level reaches the far side within one read
 cycle of the pointer step that it covers.

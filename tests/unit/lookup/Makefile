@@ -4,14 +4,14 @@
 ROOT   := ../../..
 BUILD  := $(ROOT)/build/lookup
 COMMON := $(ROOT)/rtl/common
-RTL    := $(COMMON)/atw_flush_fifo.v $(COMMON)/atw_ram_sdp.v \
+RTL    := $(COMMON)/atw_async_fifo.v $(COMMON)/atw_ram_sdp.v \
           $(COMMON)/atw_reset_sync.v $(COMMON)/atw_sync_bits.v \
           $(wildcard $(ROOT)/rtl/lookup/*.v)
 HASHES := atw_lookup_flow_hash atw_lookup_path_hash atw_lookup_fdb_set
 
-.PHONY: all lint generated crosscheck sim timing
+.PHONY: all lint generated crosscheck sim faults timing
 
-all: lint generated sim crosscheck
+all: lint generated sim crosscheck faults
 
 lint:
 	verilator --lint-only -Wall $(RTL) --top-module atw_lookup
@@ -25,6 +25,11 @@ generated:
 
 sim:
 	./run.sh
+
+# A frame whose request was taken in a pkt_clk reset must be answered not
+# ready, and the bench must catch a copy that answers it from a result
+faults:
+	./late_fault.sh
 
 # The generated cases must agree with the project reference model
 crosscheck:

@@ -634,19 +634,15 @@ module atw_buffer (
         end
     end
 
-    // Refused copies are reported from a register that only por_core
-    // clears, so a reset right after the edge that forms the pulse does not
-    // take it before the statistics do. b_valid is cleared by the reset, so
-    // no copy is reported twice.
-    always @(posedge core_clk or posedge por_core) begin
-        if (por_core) begin
-            ev_cong_drop <= 32'd0;
-        end else begin
-            ev_cong_drop <= 32'd0;
-            if (b_valid)
-                for (i1 = 0; i1 < 8; i1 = i1 + 1)
-                    ev_cong_drop[{i1[2:0], b_class}] <= b_refused[i1];
-        end
+    // Refused copies leave as a decode of the stage 2 registers, which the
+    // statistics take through two flops of their own. A copy refused in the
+    // cycle before a core reset is counted, and b_valid is cleared by the
+    // reset, so no copy is reported twice.
+    always @(*) begin
+        ev_cong_drop = 32'd0;
+        if (b_valid)
+            for (i1 = 0; i1 < 8; i1 = i1 + 1)
+                ev_cong_drop[{i1[2:0], b_class}] = b_refused[i1];
     end
 
     // =====================================================================

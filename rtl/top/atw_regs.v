@@ -4,6 +4,7 @@
 module atw_regs (
     input  wire         core_clk,
     input  wire         por_core,
+    input  wire         core_stop,
 
     // register bus
     input  wire         reg_req_in,
@@ -143,6 +144,78 @@ module atw_regs (
     end
 
     // ---------------------------------------------------------------------
+    //  Events of units that rst_core clears
+    // ---------------------------------------------------------------------
+    // A core reset clears these units at any phase of core_clk after the
+    // edge that raises the CONTROL hold, so an event register can be caught
+    // half cleared. Their events therefore pass two flops and are dropped
+    // while core_stop is high, which covers every sample taken after that
+    // edge. RX_BYTES is taken from the ingress bus in the same way.
+    localparam SAMPLED = 113;
+
+    reg [7:0] rx_bytes_start;
+    integer   b;
+
+    always @(*) begin
+        for (b = 0; b < 8; b = b + 1)
+            rx_bytes_start[b] = ing_valid && ing_sop && (ing_port == b[2:0]);
+    end
+
+    wire [SAMPLED-1:0] sample_in = {
+        ev_fdb_learn, ev_fdb_move, ev_fdb_miss, ev_fdb_full,
+        ev_ing_nocell, ev_ing_notready, ev_bad_shim,
+        ev_digest_events, ev_digest_drop, ev_report_digest, ev_report_suppressed,
+        ev_report_postcard, ev_report_drop, ev_flow_new, ev_flow_evict,
+        ev_flow_noroom, ev_bloom_rotate, ev_flow_aged,
+        ev_rec_pushed, ev_stack_stripped, ev_skip_limit, ev_skip_size, ev_parity_err,
+        ev_cong_drop, rx_bytes_start, ing_len + 12'd4
+    };
+
+    (* async_reg = "true" *) reg [SAMPLED-1:0] sample_meta;
+    (* async_reg = "true" *) reg [SAMPLED-1:0] sample_sync;
+
+    (* keep *)
+    always @(posedge core_clk or posedge por_core) begin
+        if (por_core) begin
+            sample_meta <= {SAMPLED{1'b0}};
+            sample_sync <= {SAMPLED{1'b0}};
+        end else begin
+            sample_meta <= sample_in;
+            sample_sync <= sample_meta;
+        end
+    end
+
+    // pulses gated, amounts passed
+    wire [100:0] sample_pulse = sample_sync[SAMPLED-1:12] & {101{!core_stop}};
+
+    wire        fdb_learn         = sample_pulse[100];
+    wire        fdb_move          = sample_pulse[99];
+    wire        fdb_miss          = sample_pulse[98];
+    wire        fdb_full          = sample_pulse[97];
+    wire        ing_nocell        = sample_pulse[96];
+    wire        ing_notready      = sample_pulse[95];
+    wire        bad_shim          = sample_pulse[94];
+    wire        digest_events     = sample_pulse[93];
+    wire        digest_drop       = sample_pulse[92];
+    wire        report_digest     = sample_pulse[91];
+    wire        report_suppressed = sample_pulse[90];
+    wire        report_postcard   = sample_pulse[89];
+    wire        report_drop       = sample_pulse[88];
+    wire        flow_new          = sample_pulse[87];
+    wire        flow_evict        = sample_pulse[86];
+    wire        flow_noroom       = sample_pulse[85];
+    wire        bloom_rotate      = sample_pulse[84];
+    wire [3:0]  flow_aged         = sample_pulse[83:80];
+    wire [7:0]  rec_pushed        = sample_pulse[79:72];
+    wire [7:0]  stack_stripped    = sample_pulse[71:64];
+    wire [7:0]  skip_limit        = sample_pulse[63:56];
+    wire [7:0]  skip_size         = sample_pulse[55:48];
+    wire [7:0]  parity_err        = sample_pulse[47:40];
+    wire [31:0] cong_drop         = sample_pulse[39:8];
+    wire [7:0]  rx_bytes_pulse    = sample_pulse[7:0];
+    wire [11:0] rx_bytes_amount   = sample_sync[11:0];
+
+    // ---------------------------------------------------------------------
     //  Counter layout
     // ---------------------------------------------------------------------
     // Global counters take indexes 0 to 20 (offset 4j from 0x0100). Port p
@@ -160,34 +233,32 @@ module atw_regs (
 
     reg        ing_reset;
     reg [11:0] ing_reset_count;
-    reg [7:0]  rx_bytes_pulse;
-    reg [11:0] rx_bytes_amount;
     reg [7:0]  flush_pending;
     reg [95:0] flush_copies;
     reg [2:0]  flush_port;
     always @(*) begin
         event_pulse  = {COUNTERS{1'b0}};
         event_amount = {(COUNTERS*12){1'b0}};
-        event_pulse[0] = ev_fdb_learn;
-        event_pulse[1] = ev_fdb_move;
-        event_pulse[2] = ev_fdb_miss;
-        event_pulse[3] = ev_fdb_full;
+        event_pulse[0] = fdb_learn;
+        event_pulse[1] = fdb_move;
+        event_pulse[2] = fdb_miss;
+        event_pulse[3] = fdb_full;
         event_pulse[4] = ev_fdb_aged;
-        event_pulse[5] = ev_ing_nocell;
-        event_pulse[6] = ev_ing_notready;
-        event_pulse[7] = ev_bad_shim;
-        event_pulse[8]  = ev_digest_events;
-        event_pulse[9]  = ev_digest_drop;
-        event_pulse[10] = ev_report_digest;
-        event_pulse[11] = ev_report_suppressed;
-        event_pulse[12] = ev_report_postcard;
-        event_pulse[13] = ev_report_drop;
-        event_pulse[14] = ev_flow_new;
-        event_pulse[15] = ev_flow_evict;
-        event_pulse[16] = ev_flow_noroom;
-        event_pulse[17] = (ev_flow_aged != 4'd0);
-        event_amount[17*12 +: 12] = {8'd0, ev_flow_aged};
-        event_pulse[18] = ev_bloom_rotate;
+        event_pulse[5] = ing_nocell;
+        event_pulse[6] = ing_notready;
+        event_pulse[7] = bad_shim;
+        event_pulse[8]  = digest_events;
+        event_pulse[9]  = digest_drop;
+        event_pulse[10] = report_digest;
+        event_pulse[11] = report_suppressed;
+        event_pulse[12] = report_postcard;
+        event_pulse[13] = report_drop;
+        event_pulse[14] = flow_new;
+        event_pulse[15] = flow_evict;
+        event_pulse[16] = flow_noroom;
+        event_pulse[17] = (flow_aged != 4'd0);
+        event_amount[17*12 +: 12] = {8'd0, flow_aged};
+        event_pulse[18] = bloom_rotate;
         for (p = 0; p < 8; p = p + 1) begin
             event_pulse[GLOBALS + 21*p + 0]  = ev_rx_good[p];
             event_pulse[GLOBALS + 21*p + 1]  = rx_bytes_pulse[p];
@@ -201,15 +272,15 @@ module atw_regs (
             event_pulse[GLOBALS + 21*p + 8]  = ev_tx_frame[p];
             event_amount[(GLOBALS + 21*p + 8)*12 +: 12] = ev_tx_len[p*12 +: 12];
             event_pulse[GLOBALS + 21*p + 9]  = ev_tx_cut[p];
-            event_pulse[GLOBALS + 21*p + 10] = ev_rec_pushed[p];
-            event_pulse[GLOBALS + 21*p + 11] = ev_stack_stripped[p];
-            event_pulse[GLOBALS + 21*p + 12] = ev_skip_limit[p];
-            event_pulse[GLOBALS + 21*p + 13] = ev_skip_size[p];
-            event_pulse[GLOBALS + 21*p + 14] = ev_parity_err[p];
-            event_pulse[GLOBALS + 21*p + 15] = ev_cong_drop[4*p + 0];
-            event_pulse[GLOBALS + 21*p + 16] = ev_cong_drop[4*p + 1];
-            event_pulse[GLOBALS + 21*p + 17] = ev_cong_drop[4*p + 2];
-            event_pulse[GLOBALS + 21*p + 18] = ev_cong_drop[4*p + 3];
+            event_pulse[GLOBALS + 21*p + 10] = rec_pushed[p];
+            event_pulse[GLOBALS + 21*p + 11] = stack_stripped[p];
+            event_pulse[GLOBALS + 21*p + 12] = skip_limit[p];
+            event_pulse[GLOBALS + 21*p + 13] = skip_size[p];
+            event_pulse[GLOBALS + 21*p + 14] = parity_err[p];
+            event_pulse[GLOBALS + 21*p + 15] = cong_drop[4*p + 0];
+            event_pulse[GLOBALS + 21*p + 16] = cong_drop[4*p + 1];
+            event_pulse[GLOBALS + 21*p + 17] = cong_drop[4*p + 2];
+            event_pulse[GLOBALS + 21*p + 18] = cong_drop[4*p + 3];
             event_pulse[GLOBALS + 21*p + 19] = ev_rx_er[p];
             event_pulse[GLOBALS + 21*p + 20] = ev_tx_lost[p];
         end
@@ -217,22 +288,6 @@ module atw_regs (
         event_amount[19*12 +: 12] = flush_copies[flush_port*12 +: 12];
         event_pulse[20] = ing_reset;
         event_amount[20*12 +: 12] = ing_reset_count;
-    end
-
-    // RX_BYTES is taken from the ingress bus, whose drivers sit by the
-    // receive ports far from the counters, so the bus goes through a
-    // register first. Only por_core clears it, as the bus is idle in rst_core.
-    integer b;
-
-    always @(posedge core_clk or posedge por_core) begin
-        if (por_core) begin
-            rx_bytes_pulse  <= 8'd0;
-            rx_bytes_amount <= 12'd0;
-        end else begin
-            for (b = 0; b < 8; b = b + 1)
-                rx_bytes_pulse[b] <= ing_valid && ing_sop && (ing_port == b[2:0]);
-            rx_bytes_amount <= ing_len + 12'd4;
-        end
     end
 
     // Frames lost in the RX FIFOs and in the buffer both count in ING_RESET.

@@ -60,6 +60,7 @@ module atwater_top (
     wire por_tx_request, rst_tx_request;
     wire por_bridge, rst_bridge;
     wire ctl_reset_core, ctl_reset_pkt, ctl_reset_tx, ctl_reset_bridge;
+    wire core_stop;
     wire bridge_resync;
 
     atw_resets u_resets (
@@ -75,6 +76,7 @@ module atwater_top (
         .bridge_request   (bridge_resync),
         .por_core         (por_core),
         .rst_core         (rst_core),
+        .core_stop        (core_stop),
         .por_pkt          (por_pkt),
         .rst_pkt          (rst_pkt),
         .por_tx_request   (por_tx_request),
@@ -201,6 +203,7 @@ module atwater_top (
     atw_regs u_regs (
         .core_clk          (core_clk),
         .por_core          (por_core),
+        .core_stop         (core_stop),
         .reg_req_in        (reg_req),
         .reg_write_in      (reg_write),
         .reg_addr_in       (reg_addr),

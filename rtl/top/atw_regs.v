@@ -153,13 +153,7 @@ module atw_regs (
     // edge. RX_BYTES is taken from the ingress bus in the same way.
     localparam SAMPLED = 113;
 
-    reg [7:0] rx_bytes_start;
-    integer   b;
-
-    always @(*) begin
-        for (b = 0; b < 8; b = b + 1)
-            rx_bytes_start[b] = ing_valid && ing_sop && (ing_port == b[2:0]);
-    end
+    wire [7:0] rx_bytes_start = {8{ing_valid && ing_sop}} & (8'd1 << ing_port);
 
     wire [SAMPLED-1:0] sample_in = {
         ev_fdb_learn, ev_fdb_move, ev_fdb_miss, ev_fdb_full,

@@ -261,10 +261,13 @@ module tb_atw_regs_meet;
         wrap = ((index % COUNTERS) + COUNTERS) % COUNTERS;
     endfunction
 
+    // RX_BYTES, REPORT_DROP and DIGEST_DROP pass the two event stages of
+    // the register file, so they are fired two cycles earlier
     task fire(input integer kind, input integer at_index, input integer count);
         begin
             fire_kind  = kind;
-            fire_at    = wrap((kind == K_RX_BYTES ? at_index - 1 : at_index) + event_shift);
+            fire_at    = wrap((kind == K_RX_BYTES || kind == K_REPORT_DROP || kind == K_DIGEST_DROP ?
+                               at_index - 2 : at_index) + event_shift);
             fire_left  = count;
             fire_armed = 1'b1;
         end

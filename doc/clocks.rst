@@ -329,6 +329,17 @@ cycles (640 ns) so that every domain sees at least 40 of its own cycles, and a
 second pulse restarts the stretch. The stretch counters run on por_core, so
 that the core request is not cut short by the reset it starts.
 
+rst_core is asserted at some phase of core_clk after the edge at which the
+core request rises, so a register that outlives it cannot take the state of
+the units that it clears at the next edge. The reset unit therefore also
+gives core_stopping, the core request one cycle later. The register file
+and every unit that counts what a core reset discards register their own
+copy (stop), which rises two cycles after the reset starts and falls at the
+edge before rst_core is released. They sample the cleared units through two
+flops, take nothing from a sample once stop is high, and report their
+counts at the edge at which stop has fallen, which is the edge that releases
+rst_core (Assertion in a Running Clock).
+
 rst_bridge is also held while pll_b_locked is low and while bridge_request is
 high. bridge_request is the bridge's FX3 reset sequencer output
 (bridge_resync), which covers the FX3 reset pulse and the time that PLL B lock
@@ -388,6 +399,7 @@ pkt_clk           in   Clock of the pkt domain
 bridge_clk        in   Clock of the bridge domain
 por_core          out  Power-up reset, core_clk
 rst_core          out  Domain reset, core_clk
+core_stopping     out  Core request one core cycle later, core_clk
 por_pkt           out  Power-up reset, pkt_clk
 rst_pkt           out  Domain reset, pkt_clk
 por_tx_request    out  Power-up request for the tx domain, core_clk, fabric net
@@ -472,14 +484,18 @@ LSR net that ORs two resets belongs to both. A flip-flop, distributed RAM or
 EBR write port of the same clock that the source does not clear is kept, and
 a cleared flip-flop that reaches one of its inputs through logic alone is a
 finding. A register cleared synchronously from a synchronizer of the reset
-is kept, and the first flop of a two-flop synchronizer is not. Every finding
-must match a row of ``flow/reset_keep.tsv``, either a fault that stands in
-the README known issues or a waiver with its reason, and a row that matches
-nothing or a finding that matches both kinds fails the check.
+is kept, and the first flop of a two-flop synchronizer is not. The counts of
+what a core reset discards and the statistics events take the state of the
+cleared units through such a pair of flops, which only por_core clears, and
+use no sample taken after the edge at which the reset starts (Resets), so a
+half-cleared sample is never counted. Every finding must match a row of
+``flow/reset_keep.tsv``, either a fault that stands in the README known
+issues or a waiver with its reason, and a row that matches nothing or a
+finding that matches both kinds fails the check.
 
-On the netlist that ``make synth`` builds from 35aab25 the check finds 410
-findings, 68 of them listed faults and 342 waived for the reasons in the
-table below. The counts of a row can change from one synthesis to the next
+On the netlist that ``make synth`` builds from the RTL of this revision the
+check finds 361 findings, 17 of them listed faults of the report builder and
+344 waived for the reasons in the table below. The counts of a row can change from one synthesis to the next
 with the names that yosys gives unnamed flip-flops.
 
 =================================================  ==========================================================
@@ -503,7 +519,6 @@ Buffer prefetch queue and release stage at         Cleared by live and rel_live,
 rst_pkt                                            the same reset
 Digest stage live flags at rst_core                One bit per event, and the core side discards the
                                                    verdicts either way
-rst_core release detectors                         They act on the release only
 =================================================  ==========================================================
 
 Clock Crossings

@@ -57,8 +57,10 @@ ev_ing_nocell           1      Pulse. A frame was dropped without a cell
 ev_ing_notready         1      Pulse. A frame was dropped because its result
                                had lk_notready set
 ev_cong_drop            32     Pulse in bit 4p+c. A copy for port p, class c
-                               was refused at admission. Cleared by por_core
-                               only
+                               was refused at admission. Decoded from the
+                               enqueue stage registers
+core_stopping           1      Core reset notice, one cycle after the CONTROL
+                               hold rises
 ev_queue_flush          8      Pulse in bit p. Copies queued for port p were
                                discarded by a flush or a core_clk reset
 ev_queue_flush_count    96     Copies discarded, in bits 12p+11:12p, valid
@@ -68,8 +70,9 @@ ev_ing_reset            1      Pulse. Frames not yet queued were lost to a
 ev_ing_reset_count      10     Frames lost, valid with ev_ing_reset
 ======================  =====  ===============================================
 
-por_core clears only the registers that report refused or discarded
-copies and lost frames, which must outlive a core_clk reset. por_pkt is
+por_core clears only the registers that report discarded copies and lost
+frames and the flops that sample their counts, which must outlive a core_clk
+reset. por_pkt is
 taken but not used.
 
 3 Ingress and Cell Allocation
@@ -550,13 +553,17 @@ before the record was built.
 Frames dropped by a flush are counted on ev_ing_notready when their result
 has lk_notready set and on ev_ing_nocell otherwise. Copies removed from the
 class queues are counted per port on ev_queue_flush, with their number on
-ev_queue_flush_count. A flush reports them in the cycle in which the port
-clears its queues, together with an enqueue that meets the flush. A core_clk
-reset clears the queues asynchronously, so each port keeps, in registers
-cleared by por_core only, the number of copies that a reset after the
-current edge would discard (the queued copies, the enqueue register and a
-descriptor on eg_desc_valid that the egress port has not yet taken), and
-reports it in the first cycle after the reset. A copy being read when a
+ev_queue_flush_count. A flush reports them two cycles after the cycle in
+which the port clears its queues, together with an enqueue that meets the
+flush. A core_clk reset clears the queues asynchronously, at any phase of
+core_clk, so each port samples through two flops, at every edge, the number
+of copies that a reset after that edge would discard (the queued copies,
+the enqueue register and a descriptor on eg_desc_valid that the egress port
+has not yet taken). A register cleared by por_core only takes the sample
+until the port's own copy of core_stopping (Clock and Reset Plan,
+Resets) rises, two cycles after the edge at which the core reset starts,
+so it keeps the number for that edge. It is reported at the edge that
+releases rst_core. A copy being read when a
 core_clk reset comes has been handed out with its descriptor and is counted
 by the egress path. free_cells reads 0 while the buffer is flushed and 1,536
 when it is ready again.
@@ -569,20 +576,22 @@ whatever its result would have been, except a frame with lk_notready set in
 the enqueue stage, which ev_ing_notready has already counted. A frame whose
 result is taken without cells is still counted for a reset right after that
 edge, because the reset clears its ev_ing_nocell or ev_ing_notready pulse
-before the statistics take it. At every edge outside reset, registers
-cleared by por_core only take the count that a reset after that edge would
-lose. It is formed from registers alone, as the frames ended less the
-results taken, plus one for each of a frame end in the input register, a
-frame end on the ingress bus and a frame leaving the admit stage without
-lk_notready. The sum is reported on ev_ing_reset and ev_ing_reset_count in
-the first cycle after the reset and counts in ING_RESET, together with the
+before the statistics take it. At every edge, two flops cleared by por_core
+only sample the count that a reset after that edge would lose, and
+registers cleared by por_core only take the sample until the buffer's copy
+of core_stopping rises, as in the ports. The count is formed from registers
+alone, as the frames ended less the results taken, plus one for each of a
+frame end in the input register, a frame end on the ingress bus and a frame
+leaving the admit stage without lk_notready. The sum is reported on
+ev_ing_reset and ev_ing_reset_count at the edge that releases rst_core and
+counts in ING_RESET, together with the
 committed frames that the reset discards in the RX FIFOs (Receive Path
 chapter, section 7.1).
 
-The ev_cong_drop register is cleared by por_core only, so a refused copy
-whose pulse is formed at the edge after which the reset is asserted is
-still counted in CONG_DROP. b_valid, from which the pulse is formed, is
-cleared by the reset, so the pulse lasts one cycle as before.
+ev_cong_drop is a decode of the enqueue stage registers, which the register
+file samples through two flops of its own, so a copy refused in the enqueue
+stage before the edge at which a core reset starts is still counted in
+CONG_DROP. b_valid is cleared by the reset, so no pulse is repeated.
 
 Frames that had cells before a flush are recognized by an epoch number kept
 in the pending queue, which changes at every flush, so their results never

@@ -35,6 +35,8 @@ Signal             Width  Clock     Use
 core_clk           1      .         Core clock, 100 MHz
 por_core           1      core_clk  Power-up reset of the core domain
 rst_core           1      core_clk  Reset of the core domain
+core_stopping      1      core_clk  Core reset notice, one cycle after the
+                                    CONTROL hold rises
 tx_clk             1      .         Transmit clock, 125 MHz
 por_tx_request     1      core_clk  Power-up reset request of the tx domain,
                                     released by each port's own synchronizer
@@ -697,8 +699,9 @@ rst_core   The rewrite unit is cleared and the TX FIFO is flushed. The MAC
            and ev_tx_cut pulses for it. A frame already in its padding or FCS
            is sent and counted on ev_tx_frame. The MAC drops its outstanding
            grant and its head registers and grants again 16 cycles after the
-           reset is seen to end. When the reset ends, ev_tx_lost pulses once
-           for every descriptor taken whose frame was not started.
+           reset is seen to end. From the edge that releases rst_core,
+           ev_tx_lost pulses once for every descriptor taken whose frame was
+           not started.
 por_tx     As rst_tx, and the toggles and the reported length are cleared.
 =========  ====================================================================
 
@@ -706,9 +709,12 @@ Every descriptor taken from the buffer therefore ends in exactly one of
 ev_tx_frame, ev_tx_cut and ev_tx_lost. The counts of descriptors taken and
 frames started, the three event registers and the receiving side of the
 MAC's event toggles are cleared by por_core only, so that the events of a
-core_clk reset are still seen. A descriptor on eg_desc_valid in the cycle in
-which rst_core is asserted is not taken, and the buffer counts it as
-discarded instead.
+core_clk reset are still seen. eg_desc_valid comes from a register that
+rst_core clears at any phase of core_clk, so the count of descriptors taken
+samples it through two flops and takes none from the cycle in which the
+port's copy of core_stopping rises, two cycles after the edge at which the
+reset starts. A descriptor on eg_desc_valid after that edge is therefore not
+counted here, and the buffer counts it as discarded instead.
 
 Each side of the TX FIFO is cleared asynchronously by its own reset only, and
 the other side empties itself when it sees that side's flush level through

@@ -151,6 +151,15 @@ Every other access is acknowledged four cycles after reg_req. A write of
 any value clears a counter at that visit, and the events of the visit's
 cycle and later are counted, so no event is lost. Global counters are listed first.
 
+The events of the units that a core reset clears (the lookup, the buffer's
+admission stages, the egress rewrite units, the digest, telemetry stage and
+report builder, and the ingress bus for RX_BYTES) reach the counters through
+two flops in the register file, two cycles later than the others. The reset
+clears those units at any phase of core_clk, so an event register can be
+sampled half cleared. The samples taken from the edge at which a CONTROL
+core reset starts, which the register file's copy of core_stopping covers,
+are not counted, so an event formed at that edge is never counted.
+
 =======  =================  ====================================================
 Address  Name               Counts
 =======  =================  ====================================================

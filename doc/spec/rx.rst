@@ -63,6 +63,8 @@ rgmii_rxd           32     in    RXD[3:0] of each port, double data rate
 core_clk            1      in    Core clock, 100 MHz
 por_core            1      in    Power-up reset of core_clk
 rst_core            1      in    Core reset, includes por_core
+core_stopping       1      in    Core reset notice, one cycle after the
+                                 CONTROL hold rises
 cfg_port_enable     8      in    A cleared bit holds the port's rx_clk domain
                                  in reset
 cycle_count         32     in    Free-running core cycle counter
@@ -537,11 +539,14 @@ rst_core rises is lost with the FIFO. Each port counts such frames in a
 7-bit register (held) that only por_core clears. held steps up on the
 port's good event in core_clk and down when the end of one of its frames is
 sampled on the ingress bus. The down step comes from a copy of the port's
-share of the bus eop register, with the same reset, so it is taken at the
-same edge as the shared buffer's own count of bus ends (Shared Buffer
-chapter, section 9). A frame whose end is in the bus register when the reset
-rises is counted here, and a frame whose end was sampled at the edge before
-is counted by the buffer. held is at most 35, for 31 unfetched frames, two in
+share of the bus eop register, with the same reset, so it matches the
+shared buffer's own count of bus ends (Shared Buffer chapter, section 9).
+The copy is cleared by rst_core at any phase of core_clk, so held takes it
+through two flops and takes none from the cycle in which the port's copy of
+core_stopping rises, two cycles after the edge at which the reset starts.
+A frame whose end is in the bus register when the reset rises is counted
+here, and a frame whose end was sampled at the edge before is counted by
+the buffer. held is at most 35, for 31 unfetched frames, two in
 the header queue, one being read and one in the bus register.
 
 The count follows the good event rather than the Gray count. The good event
@@ -557,8 +562,9 @@ core_clk within about six core cycles of the reset, which lasts 64. A
 simulation check in every port reports a good event more than 16 cycles
 into a reset, which would be missed by the count taken at its end.
 
-In the first cycle after rst_core falls, each port copies held into its
-result register and restarts held from that cycle's good event. atw_rx_path
+At the edge that releases rst_core, when the port's copy of core_stopping
+has fallen, each port copies held into its result register and restarts
+held from that cycle's good event. atw_rx_path
 adds the eight results through three register stages and reports the sum on
 ev_rx_reset and ev_rx_reset_count three cycles later. The register file
 adds this report to the buffer's ev_ing_reset report in one register and

@@ -4,10 +4,11 @@
 module atw_buf_port (
     input  wire         clk,
     input  wire         por,
-    // also sampled by the por registers that report a reset's discards
+    // also read by the scheduler's simulation check
     /* verilator lint_off SYNCASYNCNET */
     input  wire         rst,
     /* verilator lint_on SYNCASYNCNET */
+    input  wire         stopping,
     input  wire         flush,
 
     input  wire [11:0]  quantum0,
@@ -473,14 +474,17 @@ module atw_buf_port (
     //  Discarded copies
     // ---------------------------------------------------------------------
     // queued mirrors the sum of the four class counts. A flush reports the
-    // copies it clears, and an enqueue that it meets, in the cycle it clears
-    // them. A reset clears them asynchronously, so reset_loss holds what a
-    // reset after this edge would discard (the queues, the enqueue register
-    // and a descriptor on its way to the egress port), and it is reported in
-    // the first cycle after the reset. Only por clears these registers.
+    // copies it clears, and an enqueue that it meets. reset_loss holds what a
+    // reset after an edge would discard (the queues, the enqueue register
+    // and a descriptor on its way to the egress port). Both are sampled
+    // through two flops, and from the cycle in which stop rises nothing more
+    // is taken, so a sample from after the start of a core reset is never
+    // used. reset_loss is reported when stop falls. Only por clears these
+    // registers.
     reg  [9:0] queued;
     reg  [9:0] reset_loss;
-    reg        rst_last;
+    reg        stop;
+    reg        stop_last;
 
     wire [9:0] flush_loss = queued + {9'd0, enq_r};
 
@@ -488,24 +492,41 @@ module atw_buf_port (
     // the adder stays off the enables of the report registers.
     wire       flush_any  = enq_r || queued != 10'd0;
 
+    (* async_reg = "true" *) reg [20:0] loss_meta;
+    (* async_reg = "true" *) reg [20:0] loss_sync;
+
+    (* keep *)
+    always @(posedge clk or posedge por) begin
+        if (por) begin
+            loss_meta <= 21'd0;
+            loss_sync <= 21'd0;
+        end else begin
+            loss_meta <= {flush_r && flush_any, flush_loss,
+                          flush_r ? {9'd0, enq} : flush_loss + {9'd0, enq}};
+            loss_sync <= loss_meta;
+        end
+    end
+
     always @(posedge clk or posedge por) begin
         if (por) begin
             reset_loss        <= 10'd0;
-            rst_last          <= 1'b1;
+            stop              <= 1'b0;
+            stop_last         <= 1'b0;
             ev_flushed        <= 1'b0;
             ev_flushed_copies <= 10'd0;
         end else begin
-            rst_last   <= rst;
+            stop       <= stopping;
+            stop_last  <= stop;
             ev_flushed <= 1'b0;
-            if (rst_last && !rst) begin
+            if (stop_last && !stop) begin
                 ev_flushed        <= reset_loss != 10'd0;
                 ev_flushed_copies <= reset_loss;
-            end else if (!rst && flush_r && flush_any) begin
+            end else if (!stop && loss_sync[20]) begin
                 ev_flushed        <= 1'b1;
-                ev_flushed_copies <= flush_loss;
+                ev_flushed_copies <= loss_sync[19:10];
             end
-            if (!rst)
-                reset_loss <= flush_r ? {9'd0, enq} : flush_loss + {9'd0, enq};
+            if (!stop)
+                reset_loss <= loss_sync[9:0];
         end
     end
 

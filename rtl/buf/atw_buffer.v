@@ -4,10 +4,8 @@
 module atw_buffer (
     input  wire          core_clk,
     input  wire          por_core,
-    // also sampled by the por registers that report a reset's lost frames
-    /* verilator lint_off SYNCASYNCNET */
     input  wire          rst_core,
-    /* verilator lint_on SYNCASYNCNET */
+    input  wire          core_stopping,
     input  wire          pkt_clk,
     input  wire          por_pkt,
     input  wire          rst_pkt,
@@ -640,9 +638,8 @@ module atw_buffer (
     // reset, so no copy is reported twice.
     always @(*) begin
         ev_cong_drop = 32'd0;
-        if (b_valid)
-            for (i1 = 0; i1 < 8; i1 = i1 + 1)
-                ev_cong_drop[{i1[2:0], b_class}] = b_refused[i1];
+        for (i1 = 0; i1 < 8; i1 = i1 + 1)
+            ev_cong_drop[{i1[2:0], b_class}] = b_valid && b_refused[i1];
     end
 
     // =====================================================================
@@ -652,36 +649,55 @@ module atw_buffer (
     // takes its end until its copies reach a port's enqueue register, where
     // the port counts them. A frame whose result is taken without cells
     // stays counted here for that edge too, because its ev_ing_nocell or
-    // ev_ing_notready pulse is cleared by a reset after it. Outside reset
-    // the registers take the parts of the count for a reset after the edge
-    // from registers only, and the first cycle after the reset reports the
-    // sum. Only por_core clears them.
+    // ev_ing_notready pulse is cleared by a reset after it. The parts of the
+    // count for a reset after each edge are sampled through two flops and
+    // held from the cycle in which stop rises, so no sample taken after the
+    // reset starts is kept. The sum is reported when stop falls. Only
+    // por_core clears these registers.
     reg [9:0] lost_waiting;
     reg [1:0] lost_moving;
-    reg       lost_rst_last;
+    reg       lost_stop;
+    reg       lost_stop_last;
 
     wire bus_end      = ing_valid && ing_eop;
     wire admit_counts = a_valid && !a_notready;
 
     wire [9:0] lost_total = lost_waiting + {8'd0, lost_moving};
 
+    (* async_reg = "true" *) reg [11:0] lost_meta;
+    (* async_reg = "true" *) reg [11:0] lost_sync;
+
+    (* keep *)
+    always @(posedge core_clk or posedge por_core) begin
+        if (por_core) begin
+            lost_meta <= 12'd0;
+            lost_sync <= 12'd0;
+        end else begin
+            lost_meta <= {frame_seq - result_seq,
+                          {1'b0, frame_end} + {1'b0, bus_end} + {1'b0, admit_counts}};
+            lost_sync <= lost_meta;
+        end
+    end
+
     always @(posedge core_clk or posedge por_core) begin
         if (por_core) begin
             lost_waiting       <= 10'd0;
             lost_moving        <= 2'd0;
-            lost_rst_last      <= 1'b1;
+            lost_stop          <= 1'b0;
+            lost_stop_last     <= 1'b0;
             ev_ing_reset       <= 1'b0;
             ev_ing_reset_count <= 10'd0;
         end else begin
-            lost_rst_last <= rst_core;
-            ev_ing_reset  <= 1'b0;
-            if (lost_rst_last && !rst_core) begin
+            lost_stop      <= core_stopping;
+            lost_stop_last <= lost_stop;
+            ev_ing_reset   <= 1'b0;
+            if (lost_stop_last && !lost_stop) begin
                 ev_ing_reset       <= lost_total != 10'd0;
                 ev_ing_reset_count <= lost_total;
             end
-            if (!rst_core) begin
-                lost_waiting <= frame_seq - result_seq;
-                lost_moving  <= {1'b0, frame_end} + {1'b0, bus_end} + {1'b0, admit_counts};
+            if (!lost_stop) begin
+                lost_waiting <= lost_sync[11:2];
+                lost_moving  <= lost_sync[1:0];
             end
         end
     end
@@ -911,6 +927,7 @@ module atw_buffer (
                 .clk           (core_clk),
                 .por           (por_core),
                 .rst           (rst_core),
+                .stopping      (core_stopping),
                 .flush         (flush),
                 .quantum0      (cfg_drr_quantum0),
                 .quantum1      (cfg_drr_quantum1),

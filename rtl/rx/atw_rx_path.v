@@ -11,6 +11,7 @@ module atw_rx_path #(
     input  wire         core_clk,
     input  wire         por_core,
     input  wire         rst_core,
+    input  wire         core_stopping,
     input  wire [7:0]   cfg_port_enable,
     input  wire [31:0]  cycle_count,
 
@@ -60,6 +61,7 @@ module atw_rx_path #(
                 .core_clk     (core_clk),
                 .por_core     (por_core),
                 .rst_core     (rst_core),
+                .core_stopping (core_stopping),
                 .port_enable  (cfg_port_enable[i]),
                 .cycle_count  (cycle_count),
                 .take         (take[i]),
@@ -88,12 +90,13 @@ module atw_rx_path #(
     // ---------------------------------------------------------------------
     //  Frames lost in the FIFOs
     // ---------------------------------------------------------------------
-    // Every port loads reset_lost at the edge that ends a core reset and
-    // keeps it until the next one, so the sum is taken through three
+    // Every port loads reset_lost at the edge at which its stop falls and
+    // keeps it until the next core reset, so the sum is taken through three
     // register stages and reported three cycles after that edge.
     reg [7:0] lost_pair [0:3];
     reg [8:0] lost_half [0:1];
-    reg       lost_rst_last;
+    reg       lost_stop;
+    reg       lost_stop_last;
     reg [2:0] lost_step;
     integer   n;
 
@@ -103,13 +106,15 @@ module atw_rx_path #(
                 lost_pair[n] <= 8'd0;
             lost_half[0]      <= 9'd0;
             lost_half[1]      <= 9'd0;
-            lost_rst_last     <= 1'b1;
+            lost_stop         <= 1'b0;
+            lost_stop_last    <= 1'b0;
             lost_step         <= 3'd0;
             ev_rx_reset       <= 1'b0;
             ev_rx_reset_count <= 10'd0;
         end else begin
-            lost_rst_last <= rst_core;
-            lost_step     <= {lost_step[1:0], lost_rst_last && !rst_core};
+            lost_stop      <= core_stopping;
+            lost_stop_last <= lost_stop;
+            lost_step      <= {lost_step[1:0], lost_stop_last && !lost_stop};
             for (n = 0; n < 4; n = n + 1)
                 lost_pair[n] <= {1'b0, reset_lost[14*n +: 7]} + {1'b0, reset_lost[14*n+7 +: 7]};
             lost_half[0] <= {1'b0, lost_pair[0]} + {1'b0, lost_pair[1]};

@@ -12,6 +12,7 @@ module atw_rx_port #(
     input  wire         core_clk,
     input  wire         por_core,
     input  wire         rst_core,
+    input  wire         core_stopping,
     input  wire         port_enable,
     input  wire [31:0]  cycle_count,
 
@@ -735,11 +736,15 @@ module atw_rx_port #(
     // held counts frames whose good event has arrived and whose end has not
     // been sampled on the ingress bus. bus_end copies this port's share of
     // the bus eop register, with its reset, so the buffer's count takes a
-    // frame over at the edge where this one lets it go. Only por_core clears
-    // held, because the good toggle that feeds it outlives rst_core.
+    // frame over at the edge where this one lets it go. Both counts sample
+    // their parts through two flops and take none from the cycle in which
+    // stop rises, so an end caught by the reset stays counted here. Only
+    // por_core clears held, because the good toggle that feeds it outlives
+    // rst_core.
     reg       bus_end;
     reg [6:0] held;
-    reg       held_rst_last;
+    reg       stop;
+    reg       stop_last;
 
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core)
@@ -748,18 +753,36 @@ module atw_rx_port #(
             bus_end <= out_eop;
     end
 
+    (* async_reg = "true" *) reg end_meta;
+    (* async_reg = "true" *) reg end_sync;
+
+    (* keep *)
     always @(posedge core_clk or posedge por_core) begin
         if (por_core) begin
-            held          <= 7'd0;
-            held_rst_last <= 1'b1;
-            reset_lost    <= 7'd0;
+            end_meta <= 1'b0;
+            end_sync <= 1'b0;
         end else begin
-            held_rst_last <= rst_core;
-            if (held_rst_last && !rst_core) begin
+            end_meta <= bus_end;
+            end_sync <= end_meta;
+        end
+    end
+
+    wire end_taken = end_sync && !stop;
+
+    always @(posedge core_clk or posedge por_core) begin
+        if (por_core) begin
+            held       <= 7'd0;
+            stop       <= 1'b0;
+            stop_last  <= 1'b0;
+            reset_lost <= 7'd0;
+        end else begin
+            stop      <= core_stopping;
+            stop_last <= stop;
+            if (stop_last && !stop) begin
                 reset_lost <= held;
                 held       <= {6'd0, good_core};
             end else begin
-                held <= held + {6'd0, good_core} - {6'd0, bus_end};
+                held <= held + {6'd0, good_core} - {6'd0, end_taken};
             end
         end
     end

@@ -4,7 +4,7 @@
 module atw_regs (
     input  wire         core_clk,
     input  wire         por_core,
-    input  wire         core_stop,
+    input  wire         core_stopping,
 
     // register bus
     input  wire         reg_req_in,
@@ -149,9 +149,17 @@ module atw_regs (
     // A core reset clears these units at any phase of core_clk after the
     // edge that raises the CONTROL hold, so an event register can be caught
     // half cleared. Their events therefore pass two flops and are dropped
-    // while core_stop is high, which covers every sample taken after that
-    // edge. RX_BYTES is taken from the ingress bus in the same way.
+    // while stop is high, which covers every sample taken after that edge.
+    // RX_BYTES is taken from the ingress bus in the same way.
     localparam SAMPLED = 113;
+
+    reg stop;
+
+    always @(posedge core_clk or posedge por_core)
+        if (por_core)
+            stop <= 1'b0;
+        else
+            stop <= core_stopping;
 
     wire [7:0] rx_bytes_start = {8{ing_valid && ing_sop}} & (8'd1 << ing_port);
 
@@ -180,7 +188,7 @@ module atw_regs (
     end
 
     // pulses gated, amounts passed
-    wire [100:0] sample_pulse = sample_sync[SAMPLED-1:12] & {101{!core_stop}};
+    wire [100:0] sample_pulse = sample_sync[SAMPLED-1:12] & {101{!stop}};
 
     wire        fdb_learn         = sample_pulse[100];
     wire        fdb_move          = sample_pulse[99];

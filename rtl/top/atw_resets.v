@@ -17,7 +17,7 @@ module atw_resets #(
     input  wire ctl_reset_bridge,
     output wire por_core,
     output wire rst_core,
-    output wire core_stop,
+    output reg  core_stopping,
 
     input  wire pkt_clk,
     output wire por_pkt,
@@ -98,19 +98,17 @@ module atw_resets #(
     //  Core reset notice
     // -------------------------------------------------------------------------
     // A CONTROL core reset reaches the core_clk logic at some phase after
-    // the edge that raises ctl_hold[0]. core_stop follows that edge by two
-    // cycles, the latency of the statistics' event stages, so the samples
-    // that those stages take after it are all dropped.
-    reg [1:0] stop_delay;
-
+    // the edge that raises ctl_hold[0]. core_stopping follows that edge by
+    // one cycle, and every unit that counts what the reset discards registers
+    // its own copy of it, so its stop rises two cycles after that edge, the
+    // latency of the two-flop stages through which it samples the cleared
+    // units.
     always @(posedge core_clk or posedge por_core) begin
         if (por_core)
-            stop_delay <= 2'b00;
+            core_stopping <= 1'b0;
         else
-            stop_delay <= {stop_delay[0], ctl_hold[0]};
+            core_stopping <= ctl_hold[0];
     end
-
-    assign core_stop = stop_delay[1];
 
     // -------------------------------------------------------------------------
     //  Domain reset synchronizers

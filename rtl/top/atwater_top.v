@@ -60,7 +60,7 @@ module atwater_top (
     wire por_tx_request, rst_tx_request;
     wire por_bridge, rst_bridge;
     wire ctl_reset_core, ctl_reset_pkt, ctl_reset_tx, ctl_reset_bridge;
-    wire core_stop;
+    wire core_stopping;
     wire bridge_resync;
 
     atw_resets u_resets (
@@ -76,7 +76,7 @@ module atwater_top (
         .bridge_request   (bridge_resync),
         .por_core         (por_core),
         .rst_core         (rst_core),
-        .core_stop        (core_stop),
+        .core_stopping    (core_stopping),
         .por_pkt          (por_pkt),
         .rst_pkt          (rst_pkt),
         .por_tx_request   (por_tx_request),
@@ -203,7 +203,7 @@ module atwater_top (
     atw_regs u_regs (
         .core_clk          (core_clk),
         .por_core          (por_core),
-        .core_stop         (core_stop),
+        .core_stopping     (core_stopping),
         .reg_req_in        (reg_req),
         .reg_write_in      (reg_write),
         .reg_addr_in       (reg_addr),
@@ -376,6 +376,7 @@ module atwater_top (
         .core_clk        (core_clk),
         .por_core        (por_core),
         .rst_core        (rst_core),
+        .core_stopping   (core_stopping),
         .cfg_port_enable (cfg_rx_q),
         .cycle_count     (cycle_count),
         .ing_valid       (ing_valid),
@@ -447,6 +448,7 @@ module atwater_top (
         .core_clk          (core_clk),
         .por_core          (por_core),
         .rst_core          (rst_core),
+        .core_stopping     (core_stopping),
         .pkt_clk           (pkt_clk),
         .por_pkt           (por_pkt),
         .rst_pkt           (rst_pkt),
@@ -503,6 +505,7 @@ module atwater_top (
         .core_clk          (core_clk),
         .por_core          (por_core),
         .rst_core          (rst_core),
+        .core_stopping     (core_stopping),
         .tx_clk            (tx_clk),
         .por_tx_request    (por_tx_request),
         .rst_tx_request    (rst_tx_request),

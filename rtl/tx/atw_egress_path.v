@@ -5,6 +5,7 @@ module atw_egress_path (
     input  wire          core_clk,
     input  wire          por_core,
     input  wire          rst_core,
+    input  wire          core_stopping,
     input  wire          tx_clk,
     input  wire          por_tx_request,
     input  wire          rst_tx_request,
@@ -108,6 +109,7 @@ module atw_egress_path (
 
             atw_egress_port #(.PORT(p)) u_port (
                 .core_clk(core_clk), .por_core(por_core), .rst_core(rst_core),
+                .core_stopping(core_stopping),
                 .tx_clk(tx_clk), .por_tx_request(por_tx_request), .rst_tx_request(rst_tx_request),
                 .eg_req(eg_req[p]), .eg_desc_valid(eg_desc_valid[p]), .eg_none(eg_none[p]),
                 .eg_len(eg_len[12*p +: 12]), .eg_class(eg_class[2*p +: 2]),

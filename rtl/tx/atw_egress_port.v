@@ -8,6 +8,7 @@ module atw_egress_port #(
     input  wire         core_clk,
     input  wire         por_core,
     input  wire         rst_core,
+    input  wire         core_stopping,
     input  wire         tx_clk,
     input  wire         por_tx_request,
     input  wire         rst_tx_request,
@@ -267,14 +268,33 @@ module atw_egress_port #(
     // ev_tx_cut (started and ended with TX_ER) and ev_tx_lost (never started).
     // A reset of either domain flushes the frames not yet started, so they
     // are counted once the reset has ended and every start event from before
-    // it has crossed.
+    // it has crossed. The descriptor pulse comes from a register that
+    // rst_core clears, so it is sampled through two flops and dropped from
+    // the cycle in which core_stop rises, when the buffer port counts the
+    // descriptor as discarded.
     reg [1:0] unstarted;
     reg [1:0] lost_left;
-    reg       core_reset_last;
+    reg       core_stop;
+    reg       core_stop_last;
     reg       tx_held_last;
 
-    wire       reset_end      = (core_reset_last && !rst_core) || (tx_held_last && !tx_held);
-    wire [1:0] unstarted_next = unstarted + {1'b0, eg_desc_valid} - {1'b0, core_started};
+    (* async_reg = "true" *) reg desc_meta;
+    (* async_reg = "true" *) reg desc_sync;
+
+    (* keep *)
+    always @(posedge core_clk or posedge por_core) begin
+        if (por_core) begin
+            desc_meta <= 1'b0;
+            desc_sync <= 1'b0;
+        end else begin
+            desc_meta <= eg_desc_valid;
+            desc_sync <= desc_meta;
+        end
+    end
+
+    wire       desc_taken     = desc_sync && !core_stop;
+    wire       reset_end      = (core_stop_last && !core_stop) || (tx_held_last && !tx_held);
+    wire [1:0] unstarted_next = unstarted + {1'b0, desc_taken} - {1'b0, core_started};
 
     // done_len is held for at least twelve tx_clk cycles after done toggles
     always @(posedge core_clk or posedge por_core) begin
@@ -285,10 +305,12 @@ module atw_egress_port #(
             ev_tx_lost      <= 1'b0;
             unstarted       <= 2'd0;
             lost_left       <= 2'd0;
-            core_reset_last <= 1'b1;
+            core_stop       <= 1'b0;
+            core_stop_last  <= 1'b0;
             tx_held_last    <= 1'b1;
         end else begin
-            core_reset_last <= rst_core;
+            core_stop       <= core_stopping;
+            core_stop_last  <= core_stop;
             tx_held_last    <= tx_held;
             ev_tx_frame     <= core_done;
             ev_tx_cut       <= core_cut;

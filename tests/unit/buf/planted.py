@@ -25,7 +25,7 @@ FAULTS = [
     ("atw_buf_port.v", "deficit_high[c6] <= deficit[c6][22:12] != 11'd0;", "deficit_high[c6] <= 1'b0;", "quanta"),
     ("atw_buffer.v", "in_stamp <= ing_stamp;", "in_stamp <= ing_stamp + 32'd1;", "rate"),
     ("atw_buffer.v", "frame_seq <= frame_seq + 10'd1;", "frame_seq <= frame_seq + {9'd0, live};", "reset_core"),
-    ("atw_buffer.v", "lost_waiting <= frame_seq - result_seq;", "lost_waiting <= 10'd0;", "reset_core"),
+    ("atw_buffer.v", "lost_waiting <= lost_sync[11:2];", "lost_waiting <= 10'd0;", "reset_core"),
 ]
 
 

@@ -19,6 +19,14 @@ module tb_atw_buffer;
     reg por_pkt  = 1'b1;
     reg rst_pkt  = 1'b1;
 
+    // The CONTROL hold that starts a core reset in the device also raises
+    // core_stopping one cycle later, so the bench raises it one cycle after
+    // rst_core.
+    reg core_stopping = 1'b0;
+
+    always @(posedge core_clk)
+        core_stopping <= rst_core && !por_core;
+
     // =========================================================================
     //  DUT
     // =========================================================================
@@ -76,6 +84,7 @@ module tb_atw_buffer;
 
     atw_buffer dut (
         .core_clk (core_clk), .por_core (por_core), .rst_core (rst_core),
+        .core_stopping (core_stopping),
         .pkt_clk (pkt_clk), .por_pkt (por_pkt), .rst_pkt (rst_pkt),
         .ing_valid (ing_valid), .ing_sop (ing_sop), .ing_eop (ing_eop),
         .ing_mod (ing_mod), .ing_data (ing_data), .ing_port (ing_port),

@@ -53,6 +53,7 @@ module tb;
     reg         core_clk;
     reg         por_core;
     reg         rst_core;
+    reg         core_stopping = 1'b0;
     reg  [7:0]  cfg_port_enable;
     reg  [31:0] cycle_count;
     real        cycle_time [0:65535];
@@ -90,6 +91,12 @@ module tb;
         cycle_time[(cycle_count + 32'd1) & 32'hFFFF] <= $realtime;
     end
 
+    // The CONTROL hold that starts a core reset in the device also raises
+    // core_stopping one cycle later, so the bench raises it one cycle after
+    // rst_core.
+    always @(posedge core_clk)
+        core_stopping <= rst_core && !por_core;
+
     atw_rx_path dut (
         .rgmii_rxc       (rgmii_rxc),
         .rgmii_rx_ctl    (rgmii_rx_ctl),
@@ -97,6 +104,7 @@ module tb;
         .core_clk        (core_clk),
         .por_core        (por_core),
         .rst_core        (rst_core),
+        .core_stopping   (core_stopping),
         .cfg_port_enable (cfg_port_enable),
         .cycle_count     (cycle_count),
         .ing_valid       (ing_valid),

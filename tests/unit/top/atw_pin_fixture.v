@@ -66,7 +66,7 @@ module atw_pin_fixture (
         .ctl_reset_bridge (control[3]),
         .por_core         (por_core),
         .rst_core         (rst_core),
-        .core_stop        (),
+        .core_stopping    (),
         .pkt_clk          (pkt_clk),
         .por_pkt          (por_pkt),
         .rst_pkt          (rst_pkt),

@@ -51,7 +51,7 @@ module tb_atw_regs_meet;
     wire        mdio_out;
 
     atw_regs dut (
-        .core_clk (core_clk), .por_core (por_core), .core_stop (1'b0),
+        .core_clk (core_clk), .por_core (por_core), .core_stopping (1'b0),
         .reg_req_in (req), .reg_write_in (write), .reg_addr_in (addr), .reg_wdata_in (wdata),
         .reg_ack (ack), .reg_rdata (rdata), .reg_status (status),
         .cfg_switch_id (), .cfg_hop_limit (), .cfg_sink_mask (), .cfg_max_frame (),

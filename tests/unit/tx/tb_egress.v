@@ -45,6 +45,14 @@ module tb_egress;
     reg por_tx   = 1'b1;
     reg rst_tx   = 1'b1;
 
+    // The CONTROL hold that starts a core reset in the device also raises
+    // core_stopping one cycle later, so the bench raises it one cycle after
+    // rst_core.
+    reg core_stopping = 1'b0;
+
+    always @(posedge core_clk)
+        core_stopping <= rst_core && !por_core;
+
     reg [31:0] cycle_count = 32'd0;
     reg [63:0] tod_ns      = 64'd1_000_000_000;
     reg        tod_aligned = 1'b0;
@@ -276,6 +284,7 @@ module tb_egress;
 
     atw_egress_path dut (
         .core_clk(core_clk), .por_core(por_core), .rst_core(rst_core),
+        .core_stopping(core_stopping),
         .tx_clk(tx_clk), .por_tx_request(por_tx), .rst_tx_request(rst_tx),
         .eg_req(eg_req), .eg_desc_valid(eg_desc_valid), .eg_none(eg_none),
         .eg_len(eg_len), .eg_class(eg_class), .eg_in_port(eg_in_port),

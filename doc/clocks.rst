@@ -493,10 +493,10 @@ half-cleared sample is never counted. Every finding must match a row of
 issues or a waiver with its reason, and a row that matches nothing or a
 finding that matches both kinds fails the check.
 
-On the netlist that ``make synth`` builds from the RTL of this revision the
-check finds 361 findings, 17 of them listed faults of the report builder and
-344 waived for the reasons in the table below. The counts of a row can change from one synthesis to the next
-with the names that yosys gives unnamed flip-flops.
+On the netlist that ``make synth`` builds from e8b541e the check finds 361
+findings, 17 of them listed faults of the report builder and 344 waived for
+the reasons in the table below. The counts of a row can change from one
+synthesis to the next with the names that yosys gives unnamed flip-flops.
 
 =================================================  ==========================================================
 Kept elements                                      Reason

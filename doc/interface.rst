@@ -577,11 +577,11 @@ meeting in the intended cycle.
        leave the backlog as one pulse per cycle, so the cleared amounts plus
        the final read equal the copies lost
      - meet_digest_drop: bursts of 64-byte IPv6 copies on eight sink ports
-       at line rate, every copy a new flow with a postcard, 590 copies lost
-       while the ordered buffer filled, a read and a clear repeated until
-       each met a pulse in its visit cycle (36 tries), 77 cleared plus 513
-       read at the end against 590 losses at the backlog input and 590
-       pulses, pass
+       at line rate, every copy a new flow with a postcard, 589 copies lost
+       while the ordered buffer filled, 160 cleared plus 429 read at the end
+       against 589 losses at the backlog input and 589 pulses. A clear met
+       a pulse in its visit cycle, but no read did in 600 tries, so the
+       case fails (README known issues)
    * - REPORT_DROP sources in one cycle
      - An admission drop, the flush count and a report cut at its last word
        add into one backlog, so every drop is counted once

@@ -1142,7 +1142,7 @@ meet_counters           A read and a clear of RX_FRAMES[0] and of  Meetings     
                         counters in line-rate traffic, cleared
                         amounts plus final counts equal to the
                         model's totals
-meet_digest_drop        Eight bursts of 40 64-byte IPv6 copies     Meetings     pass
+meet_digest_drop        Eight bursts of 40 64-byte IPv6 copies     Meetings     fail
                         per port at line rate, 115 us apart,
                         every copy a new flow with a postcard at
                         a sink port, so that copies lose their

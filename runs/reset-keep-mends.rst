@@ -212,3 +212,125 @@ rst_core clears (the buffer, the lookup, the digest, the telemetry stage, the
 egress rewrite units, the receive arbiter and the builder), so each mend would
 move those units' registers to a synchronous clear and was left for a change
 of its own.
+
+5 Reset-Loss Counts and Statistics at rst_core
+----------------------------------------------
+
+Three fault rows had one cause. ING_RESET, QUEUE_FLUSHED and TX_LOST are
+counted by registers that only por_core clears, and they took their counts
+from the buffer, the buffer ports, the receive ports' bus end copies and the
+descriptor pulses, which rst_core clears at any phase of core_clk. The
+buffer and the ports also took the level of rst_core itself as an enable and
+to find the end of the reset. The statistics pending counters, RX_BYTES'
+bus register and the buffer's refused-copy register added event pulses and
+amounts from the lookup, the admission stages, the rewrite units, the
+digest, the telemetry stage, the report builder and the ingress bus. At an
+edge inside the assertion each bit of such a count could settle on its own.
+
+A CONTROL core reset starts at a core_clk edge, where the stretch raises
+ctl_hold[0], and rst_core reaches the units at some phase after it. The
+reset unit now gives core_stopping, that hold one cycle later, and every
+counting unit registers its own copy (stop). The counts and events are
+sampled through two flops that only por_core clears, and nothing is taken
+from the sync flop once stop is high, so the last sample used is the one
+taken at the edge at which the reset starts, which is the count that the
+old RTL took at that edge. The counts are reported when stop falls, at the
+edge that releases rst_core, one cycle earlier than before. The statistics
+events of the cleared units reach the counters two cycles later, and the
+refused-copy pulses leave the buffer as a decode of the enqueue stage so
+that the register file's own two flops sample them.
+
+``make synth`` (TMPDIR=/tmp) was run twice. The first run, with the
+statistics change alone, failed its reset keep check only because yosys
+now names the rst_core source net after ctl_hold[0], which also feeds the
+new notice register. The rows that named the reset as u_rst_core take
+ctl_hold too. The second run, on the RTL of e8b541e before a comment edit
+in atw_resets.v, failed only because three rows matched nothing, and passes
+the check with them removed:
+
+.. code-block:: text
+
+   reset_keep: 410 findings, 68 listed misses, 342 waived, 0 not listed, 13 list rows
+   reset_keep: 381 findings, 40 listed misses, 341 waived, 0 not listed, 12 list rows
+   reset_keep: 361 findings, 17 listed misses, 344 waived, 0 not listed, 9 list rows
+   cdc: 66 rows in the plan's crossing table, 66 listed
+
+The lines are from the check of section 4 on 35aab25, the statistics change
+and this change. The
+two loss-count miss rows, the statistics miss row and the release detector
+waiver are removed. The 17 misses left are the report builder's row. The
+waived findings change with the names of the rst_core event and of unnamed
+flip-flops. The design has 67,608 LUT4 equivalents, 58,328 flip-flops and
+199 EBR after synthesis (67,546, 57,760 and 199 on 35aab25).
+
+``python3 flow/ooc.py --units atw_regs atw_buffer atw_rx_path
+atw_egress_path --seeds 1 --jobs 2`` was run on e8b541e with ``--out`` and
+``--record`` in the build folder. The figures before are those of 0271efd
+in ``runs/ooc.rst`` (Fmax in MHz on seed 1, LUT4 and flip-flops after
+synthesis on e8b541e).
+
+=========================  =========  ==============  ======
+Figure                     0271efd    e8b541e         Target
+=========================  =========  ==============  ======
+atw_regs core_clk          166.4      176.9           133
+atw_buffer core_clk        130.1      137.1           133
+atw_buffer pkt_clk         105.0      102.7           83
+atw_rx_path core_clk       138.5      147.8           133
+atw_rx_path slowest RXC    198.3      201.8           167
+atw_egress_path core_clk   177.8      179.0           133
+atw_egress_path tx_clk     185.5      183.2           167
+atw_regs LUT4, FF          -          1,416, 4,162    -
+atw_buffer LUT4, FF        -          8,341, 7,876    -
+atw_rx_path LUT4, FF       -          6,568, 10,941   -
+atw_egress_path LUT4, FF   -          11,856, 14,970  -
+=========================  =========  ==============  ======
+
+Every clock of the four units meets its target on seed 1. atw_buffer
+core_clk, which missed on seed 1 of 0271efd through the admission loop,
+meets on this change, but a single seed says little about a margin of a
+few MHz.
+
+The commands below were run on e8b541e or on the RTL just before it with
+the same logic.
+
+.. code-block:: text
+
+   bash tests/unit/top/run.sh               12 passed, 0 failed
+   make -C tests/unit/buf lint sim          10 of 10 pass (reset_core 171
+                                            copies and 1 frame, reset_cong
+                                            457 refused and 457 pulses)
+   make -C tests/unit/rx                    lint, 18 cases, the failure cases
+                                            and the slot and cdc checks pass
+   python3 tests/unit/tx/run_tests.py       11 of 11 cases as expected,
+                                            9 passed and 2 failed as expected
+   python3 scripts/sim/run_suite.py --suite short --only \
+       'reset_core|reset_core_inflight|meet_counters|counters|tel_reset_core|reset_tx|reset_pkt|tel_reset_tx|reset_port_enable|tel_reset_rx|registers|meet_drops|meet_digest_drop' \
+       --jobs 2                             sim: 15 passed, 1 failed
+   python3 -m pytest -q tests/flow          185 passed
+
+The register bench first failed its RX_BYTES, REPORT_DROP and DIGEST_DROP
+meetings, because it fired those events at the register file's inputs for
+the old latency. It now fires them two cycles earlier, and its shifted run
+still fails as it must. The statistics change alone passed reset_core,
+reset_core_inflight, meet_counters and tel_reset_core with the self tests
+(6 of 6).
+
+meet_digest_drop fails on this change. Its 589 losses gave 589 pulses, and
+160 cleared plus 429 read at the end agree, but no read met a pulse in its
+visit cycle in 600 tries, where 36 tries were enough before. The pulses
+reach the counter two cycles later, and the loop of reads and clears then
+stays off their phase until the losses end. The case is listed in
+``tests/known_failures.txt``.
+
+6 Not Checked
+-------------
+
+No simulation makes a flop metastable or clears a unit at a chosen phase
+inside a cycle, so the benches show the counts and the report edges, and
+the check shows the structure. The argument that no sample taken after the
+assertion is used rests on rst_core reaching the units after the edge at
+which ctl_hold[0] rises and within the two cycles before stop rises, which
+no routed run shows, since nextpnr gives the global net no delay. The rest
+of the short suite, the full-rate and coverage suites, the netlist smoke
+test, seed 2 of the out-of-context runs, the planted faults of the buffer
+bench and the whole-device layout were not run.

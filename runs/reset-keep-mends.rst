@@ -315,12 +315,18 @@ still fails as it must. The statistics change alone passed reset_core,
 reset_core_inflight, meet_counters and tel_reset_core with the self tests
 (6 of 6).
 
+The other 47 top-level cases of the short suite were then run with the same
+command and an expression that names each of them (sim: 48 passed, 1
+failed). tel_slot_overrun failed as listed, with DIGEST_DROP 77 and
+REPORT_DROP 3,464 equal to the gaps. The bridge cases of the suite, which
+run only without ``--only``, were not run.
+
 meet_digest_drop fails on this change. Its 589 losses gave 589 pulses, and
 160 cleared plus 429 read at the end agree, but no read met a pulse in its
 visit cycle in 600 tries, where 36 tries were enough before. The pulses
-reach the counter two cycles later, and the loop of reads and clears then
-stays off their phase until the losses end. The case is listed in
-``tests/known_failures.txt``.
+reach the counter two cycles later, which moves them against the sweep
+visits of the loop. Why no read met one in 600 tries was not examined
+further. The case is listed in ``tests/known_failures.txt``.
 
 6 Not Checked
 -------------
@@ -330,7 +336,7 @@ inside a cycle, so the benches show the counts and the report edges, and
 the check shows the structure. The argument that no sample taken after the
 assertion is used rests on rst_core reaching the units after the edge at
 which ctl_hold[0] rises and within the two cycles before stop rises, which
-no routed run shows, since nextpnr gives the global net no delay. The rest
-of the short suite, the full-rate and coverage suites, the netlist smoke
-test, seed 2 of the out-of-context runs, the planted faults of the buffer
-bench and the whole-device layout were not run.
+no routed run shows, since nextpnr gives the global net no delay. The
+bridge cases of the short suite, the full-rate and coverage suites, the
+netlist smoke test, seed 2 of the out-of-context runs, the planted faults
+of the buffer bench and the whole-device layout were not run.

@@ -17,6 +17,7 @@ module atw_resets #(
     input  wire ctl_reset_bridge,
     output wire por_core,
     output wire rst_core,
+    output reg  core_stopping,
 
     input  wire pkt_clk,
     output wire por_pkt,
@@ -92,6 +93,22 @@ module atw_resets #(
             assign ctl_hold[d] = hold;
         end
     endgenerate
+
+    // -------------------------------------------------------------------------
+    //  Core reset notice
+    // -------------------------------------------------------------------------
+    // A CONTROL core reset reaches the core_clk logic at some phase after
+    // the edge that raises ctl_hold[0]. core_stopping follows that edge by
+    // one cycle, and every unit that counts what the reset discards registers
+    // its own copy of it, so its stop rises two cycles after that edge, the
+    // latency of the two-flop stages through which it samples the cleared
+    // units.
+    always @(posedge core_clk or posedge por_core) begin
+        if (por_core)
+            core_stopping <= 1'b0;
+        else
+            core_stopping <= ctl_hold[0];
+    end
 
     // -------------------------------------------------------------------------
     //  Domain reset synchronizers

@@ -27,7 +27,7 @@ FAULTS = [
      "1'b0);", "sched_bounds"),
     ("atw_buffer.v", "in_stamp <= ing_stamp;", "in_stamp <= ing_stamp + 32'd1;", "rate"),
     ("atw_buffer.v", "frame_seq <= frame_seq + 10'd1;", "frame_seq <= frame_seq + {9'd0, live};", "reset_core"),
-    ("atw_buffer.v", "lost_waiting <= frame_seq - result_seq;", "lost_waiting <= 10'd0;", "reset_core"),
+    ("atw_buffer.v", "lost_waiting <= lost_sync[11:2];", "lost_waiting <= 10'd0;", "reset_core"),
 ]
 
 

@@ -205,8 +205,8 @@ the short suite, the full-rate and coverage suites, the netlist smoke test
 and the bridge I/O target were not run, and nothing was routed on the whole
 device.
 
-The other four fault rows were not mended in that change, and section 5
-mends the report builder's. The statistics pending counters,
+The other four fault rows were not mended in that change. Section 5 mends
+the report builder's and section 6 the other three. The statistics pending counters,
 the reset-loss counts and the report builder's commit pointer, flush
 accounting and ordered buffer take their inputs from the state of units that
 rst_core clears (the buffer, the lookup, the digest, the telemetry stage, the
@@ -301,7 +301,7 @@ for atw_report also on c61192c. The atw_tel_stage figure before the change
 is seed 1 of 0271efd in ``runs/ooc.rst``, whose RTL of the unit is the same
 apart from comments (Fmax in MHz, seed 1).
 
-============================  ==============  =======
+============================  ==============  ==============
 Figure                        Before          8b7c3d8
 ============================  ==============  ==============
 reset_keep findings           410             401
@@ -337,7 +337,7 @@ reasoning above. The capture units' own asynchronous
 clear is unchanged. The rest of the short suite, the full-rate and coverage
 suites, the four-state run, the netlist smoke test, seeds 2 to 4 and a
 whole-device place and route were not run.
-=======
+
 6 Reset-Loss Counts and Statistics at rst_core
 ----------------------------------------------
 
@@ -453,7 +453,7 @@ reach the counter two cycles later, which moves them against the sweep
 visits of the loop. Why no read met one in 600 tries was not examined
 further. The case is listed in ``tests/known_failures.txt``.
 
-6 Not Checked
+7 Not Checked
 -------------
 
 No simulation makes a flop metastable or clears a unit at a chosen phase

@@ -1114,7 +1114,7 @@ tel_overload_new_flows  Every port at line rate, every 64-byte     Telemetry    
                         MB/s of reports), DIGEST_DROP 0,
                         REPORT_DROP at least 1 and equal to the
                         gaps
-tel_slot_overrun        Every port at line rate, every 64-byte     Telemetry    fail
+tel_slot_overrun        Every port at line rate, every 64-byte     Telemetry    pass
                         copy a new IPv6 flow with a postcard at
                         a sink port (a 24-word digest report and
                         a 24-word postcard each, 2,456 copies),
@@ -1142,15 +1142,15 @@ meet_counters           A read and a clear of RX_FRAMES[0] and of  Meetings     
                         counters in line-rate traffic, cleared
                         amounts plus final counts equal to the
                         model's totals
-meet_digest_drop        Eight bursts of 40 64-byte IPv6 copies     Meetings     pass
+meet_digest_drop        Eight bursts of 40 64-byte IPv6 copies     Meetings     fail
                         per port at line rate, 115 us apart,
                         every copy a new flow with a postcard at
-                        a sink port, so that copies lose their
-                        staging slots while the ordered buffer
-                        fills. A read and a clear of DIGEST_DROP
-                        repeated until each met a loss pulse,
-                        cleared amounts plus the final read
-                        equal to the losses at the backlog input
+                        a sink port. A read and a clear of
+                        DIGEST_DROP repeated until each met a
+                        loss pulse, cleared amounts plus the
+                        final read equal to the losses at the
+                        backlog input. Fails, because its copies
+                        give up staging slots and lose no event
 meet_config_queue       DEFAULT_CLASS, LEARN_ENABLE, FDB_AGE, the  Meetings     pass
                         DRR quanta, RESERVE_CELLS and
                         ALPHA_SHIFT written in traffic with port
@@ -1500,7 +1500,14 @@ where a slot counts as busy until four cycles after the rq_done of its last
 report, its discarding verdict or its cut record. A copy with an event must
 have found a slot whose freeing event came no later than seven cycles after
 its descriptor, the window in which the capture unit retries its take. DIGEST_DROP must equal the
-refused events plus the copies without a slot. The lookup results must pass
+refused events plus the copies without a slot.
+
+The testbench logs every slot that a capture unit gives up, with its port,
+and every cycle in which rq_skip is not zero. A copy whose reports are all
+missing from the requests of its port takes the next logged give-up of the
+port, which must come after its verdict, and is then free from that cycle. A
+give-up left over fails the case. The reports of the given-up copies must
+equal the sum of rq_skip, and their postcards the sum of rq_skip_postcard. The lookup results must pass
 unchanged, in order, and none before its frame's parse result. Every ERROR
 line that the RTL prints to the simulator log is a miss, except the walk
 assertion of the capture unit (a descriptor while a walk of the port is
@@ -1549,6 +1556,12 @@ period0      No postcards, 64-byte frames at line rate on every port, slots
 burst        As period0 with copies one to three cycles apart on one port,
              beyond what a 1 Gb/s line can take
 noslot       Verdicts and requests held while three copies pass one port
+evict        The builder held from the first of six copies on port 3, 120
+             cycles apart, while their verdicts flow, every copy sampled and
+             released. The fifth and sixth copies must give up the slots of
+             the second and third (four reports skipped, two of them
+             postcards), no copy may lose its event. It fails with the
+             give-up held off, as before the slots could be given up
 refuse       POSTCARD_PERIOD 3, one event in eight refused at random
 longframes   Frames of up to 512 bytes, POSTCARD_PERIOD 2, lookup hold
 walkover     A descriptor on port 2 one cycle after the last word of a tagged
@@ -1585,9 +1598,11 @@ A delivered report runs from rpt_first to rpt_last and must equal the
 model's report numbered by its order of request since the last core reset,
 with the restart flag on the first one admitted. A report left incomplete is
 allowed only where a bridge reset asserted during it. In every core reset
-epoch, the lost reports must equal the REPORT_DROP pulses, where a core reset
-may abandon one more, the report being written. REPORT_POSTCARD must equal
-the postcards taken and rq_done must follow the requests in order. With the
+epoch, the lost reports plus the reports given up on rq_skip must equal the
+REPORT_DROP pulses, where a core reset may abandon one more, the report being
+written. A given-up report uses up the number after any request taken in its
+cycle. REPORT_POSTCARD must equal the postcards taken plus those given up on
+rq_skip_postcard, and rq_done must follow the requests in order. With the
 bridge stalled from the start, the admitted reports must be those that a
 greedy fill of 8,192 to 8,196 words admits, the upper values allowing for
 words held outside the buffer by the read side.
@@ -1608,6 +1623,12 @@ breset      rst_bridge in the middle of a report and with a full buffer,
             flushed reports counted, numbering continued
 corereset   Request in the first cycle after a core reset, numbering from
             zero with the restart flag, core reset while the builder is busy
+skip        500 requests while rq_skip gives up 1 to 16 reports (up to 8
+            postcards) in about one cycle in twelve, with random rpt_ready,
+            the bridge then stalled and a bridge reset. Some give-ups must
+            fall in the cycle of a take and of an admission drop. It fails
+            with rq_skip left out of the numbering, of REPORT_DROP or of
+            REPORT_POSTCARD
 ==========  =================================================================
 
 8.4 Results

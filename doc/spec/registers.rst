@@ -163,12 +163,16 @@ Address  Name               Counts
 0x0118   ING_NOTREADY       Frames dropped while pkt_clk was in reset
 0x011C   BAD_SHIM           Frames with a shim that was not understood
 0x0120   DIGEST_EVENTS      Events processed by the digest unit
-0x0124   DIGEST_DROP        Events lost before the digest unit
+0x0124   DIGEST_DROP        Events lost before the digest unit: copies that
+                            found no slot to take or give up, ring drops
+                            and refused events
 0x0128   REPORT_DIGEST      Digest reports issued
 0x012C   REPORT_SUPPRESSED  Changes suppressed by the Bloom filter
-0x0130   REPORT_POSTCARD    Postcards built
-0x0134   REPORT_DROP        Reports refused at the ordered buffer or flushed
-                            from it
+0x0130   REPORT_POSTCARD    Postcards built, including those given up with
+                            their staging slot
+0x0134   REPORT_DROP        Reports refused at the ordered buffer, flushed
+                            from it, cut at their last word or given up
+                            with their staging slot
 0x0138   FLOW_NEW           Flow table entries placed
 0x013C   FLOW_EVICT         Entries placed over an idle entry
 0x0140   FLOW_NOROOM        Reported misses that got no entry

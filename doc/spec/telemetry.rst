@@ -241,8 +241,9 @@ A report is admitted to the ordered buffer only if all of its blocks fit.
 Its sequence number is the next value of a 32-bit counter, assigned at
 admission whether the report is admitted or dropped, so a dropped report
 leaves a gap in the numbering and counts in REPORT_DROP. A report flushed
-from the buffer at a bridge reset, or cut at its last word, counts there too
-(section 13.6), so the gaps in the numbering equal the increase of REPORT_DROP.
+from the buffer at a bridge reset, cut at its last word, or given up with its
+staging slot counts there too and uses up a number (sections 13.3 and 13.6),
+so the gaps in the numbering equal the increase of REPORT_DROP.
 The counter and the
 restart flag are set to zero and to one by a core_clk reset. Within one egress
 port, reports keep the order of the copies that caused them. Between ports,
@@ -297,12 +298,16 @@ The counters below are global and behave like those of the register map.
 Address  Name               Counts
 =======  =================  =================================================
 0x0120   DIGEST_EVENTS      Events processed by the digest unit
-0x0124   DIGEST_DROP        Events lost before the digest unit
+0x0124   DIGEST_DROP        Events lost before the digest unit: copies that
+                            found no slot to take or give up, ring drops
+                            and refused events
 0x0128   REPORT_DIGEST      Digest reports issued
 0x012C   REPORT_SUPPRESSED  Changes suppressed by the Bloom filter
-0x0130   REPORT_POSTCARD    Postcards built
+0x0130   REPORT_POSTCARD    Postcards built, including those given up with
+                            their staging slot
 0x0134   REPORT_DROP        Reports refused at the ordered buffer, flushed
-                            from it or cut at their last word
+                            from it, cut at their last word or given up
+                            with their staging slot
 0x0138   FLOW_NEW           Entries placed
 0x013C   FLOW_EVICT         Entries placed over an idle entry
 0x0140   FLOW_NOROOM        Reported misses that got no entry
@@ -542,8 +547,10 @@ held a cycle beyond its end. While every slot is busy the pick is made again in
 every cycle, until a slot frees, the copy's first word or record arrives, or
 seven cycles after the descriptor have passed. A copy can therefore take a slot
 that frees up to six cycles after its descriptor, and its first word comes at
-least seven cycles after the descriptor (below). A copy left without a slot has
-no event and no postcard, and DIGEST_DROP counts. A slot holds report words 3
+least seven cycles after the descriptor (below). A retry in which no slot
+frees gives up a slot whose reports wait, if there is one, and the copy takes
+it (below). A copy left without a slot has no event and no postcard, and
+DIGEST_DROP counts. A slot holds report words 3
 to 31, except that words 0 to 2 are formed by the report builder and the
 verdict. The flow key and the arriving path elements are taken from the frame
 bytes as they pass on the egress interface, following the header walk of the
@@ -579,7 +586,33 @@ Request taken                       Report outstanding until its rq_done
 Capture and walk done, record       Slot freed
 written, nothing due or
 outstanding, event resolved
+Retry of another copy, no slot      Slot given up to that copy if it is the
+frees, slot can be given up         oldest that can be, its due reports
+                                    dropped and counted in REPORT_DROP
 ==================================  ==========================================
+
+A slot can be given up when its walk is done and its record written, its
+event has been taken and its verdict has returned or the event was refused,
+a report is still due and none is outstanding, and an older slot of the port
+is not finished. A finished slot stays finished until it is freed, so a slot
+behind an unfinished one has been behind it since it was taken and has never
+passed the request offer. None of its reports can therefore be in the offer
+registers, the request register or the builder, and the walk and record
+writes of the next copy find no read of the slot in flight. The slot that the
+port offers to the request register is never given up, so a port keeps
+delivering its reports in copy order while its later copies lose theirs.
+
+In a retry in which no slot frees, the capture unit frees the oldest slot
+that can be given up, and the copy takes it in the next cycle. The first
+retry is one cycle after the descriptor, so the take comes two cycles after
+it. The unit registers the digest report and the postcard that were due, and
+the stage adds those of all ports on rq_skip and rq_skip_postcard (section
+13.5). The builder steps the sequence number once for each given-up report
+and counts each in REPORT_DROP, and each given-up postcard in
+REPORT_POSTCARD, so the reports leave a gap in the numbering like those
+refused at the ordered buffer. Their events reached the digest unit, so
+DIGEST_DROP does not count them. A simulation check in the capture unit
+reports a slot given up while its request is offered, taken or read.
 
 The slots of a port are served in copy order. Each unit keeps a 4 x 4 age
 matrix in which a slot, when it is taken, marks every busy slot as older
@@ -770,7 +803,9 @@ its port three cycles later, long before a verdict could.
 
 DIGEST_DROP counts a copy without a slot when its record arrives without
 tel_cut, a copy dropped by the ring when its slot is freed, and a refused
-event. Each copy is counted at most once. A port can lose up to five copies
+event. A copy is left without a slot only when no slot frees and none can be
+given up within the seven cycles of its take, or when its first word or
+record comes first. Each copy is counted at most once. A port can lose up to five copies
 in one cycle (one without a slot and four slots freed after ring drops).
 Every port registers the losses of a cycle and reports their count to the
 stage a cycle later. The stage adds the counts of all ports and the refused
@@ -873,9 +908,11 @@ carries a 32-word report only at a sink port that strips at least 14 records
 for an IPv4 or layer 2 key or 8 for IPv6. The bound is reached only when R,
 the wait of every other port and the spacing of the descriptors are all at
 their worst together. Within the cases the table gives enough slots for, the
-bound excludes a copy that finds no slot. DIGEST_DROP still counts such a
-copy, as it counts ring drops and refused events, which the bound does not
-cover.
+bound excludes a copy that finds every slot busy. Beyond them such a copy
+gives up the slot of an older copy whose reports wait, which loses those
+reports whole with gaps in the numbering, as the requirements allow. The
+bound does not cover ring drops and refused events, which DIGEST_DROP
+counts.
 
 Beyond 8 k C_max = 67.2 the builder falls behind until the ordered buffer is
 full, after which a refused report takes one cycle and the wait shrinks
@@ -883,11 +920,13 @@ again. With 24-word reports and a postcard on every copy of all eight ports,
 each port is taken once in every 48 cycles and needs two takes per 67.2
 cycles. With the host draining 400 MB/s the buffer fills at three words per
 cycle in about 2,730 cycles, in which each port falls about 12 copies behind,
-so about 16 slots per port would be needed for the loss to fall only at the
-ordered buffer. With four, those copies lose their events and postcards,
-counted in DIGEST_DROP without a gap in the numbering. A copy whose verdict
-discards it and that has no postcard frees its slot after 59 + R cycles,
-which is 132 at most.
+so about 16 slots per port would be needed for every report to reach the
+ordered buffer. With four, each copy that finds its slots busy gives up the
+slot of an older copy whose two reports are decided and wait behind the
+port's offered slot, so about 12 copies per port lose both reports in the
+stage, counted in REPORT_DROP, before the loss moves to the ordered buffer.
+Every copy keeps its event. A copy whose verdict discards it and that has no
+postcard frees its slot after 59 + R cycles, which is 132 at most.
 
 The staging RAM holds the 32-bit words of the four slots in four lanes of 32
 words in distributed RAM. Lane k holds the words whose bits 1:0 are k, at row
@@ -1218,6 +1257,9 @@ rd_data           128    Stage. Row at that address, word 4r + k in bits
 rq_done           1      Builder. Pulse in the cycle in which the last row of
                          the request is addressed, with rq_done_port and
                          rq_done_slot
+rq_skip           5      Stage. Reports given up with their slots in the
+                         cycle, 0 to 16, each of which uses up a number
+rq_skip_postcard  4      Stage. The postcards among them, 0 to 8
 ================  =====  =====================================================
 
 The builder serves requests in the order it takes them, so reports of one
@@ -1293,7 +1335,11 @@ Word           Contents
 =============  ==============================================================
 
 The sequence number and the restart flag are held in core_clk. The number
-steps at every request taken, admitted or dropped. The restart flag is set
+steps at every request taken, admitted or dropped, and once more for every
+report that rq_skip gives up. A given-up report counts once in REPORT_DROP,
+and a given-up postcard once in REPORT_POSTCARD. The postcards reach the
+counter through their own backlog of one pulse per core cycle, beside the
+postcards taken. The restart flag is set
 by rst_core and cleared by the first admission after it.
 
 The builder reads an admitted report as rows of four words, one row per
@@ -1432,9 +1478,9 @@ this rule a flow first seen while the FX3 restarts (about 2.6 ms after
 power-up) would get an entry and a Bloom key with its report dropped, and
 would not be reported again until it changed.
 
-REPORT_DROP has three sources that can meet in one cycle: a request dropped
-at admission, the flush count and a report cut at its last word. All three
-are added into one backlog count, which gives at most one REPORT_DROP pulse
+REPORT_DROP has four sources that can meet in one cycle: a request dropped
+at admission, the flush count, a report cut at its last word and the reports
+given up in the stage. All four are added into one backlog count, which gives at most one REPORT_DROP pulse
 per core cycle, so no drop is lost when they meet.
 
 Every number given out before and during the flush is therefore either

@@ -28,6 +28,10 @@ module atw_report (
     output reg  [2:0]  rq_done_port,
     output reg         rq_done_slot,
 
+    // reports given up in the stage, each a drop with its own number
+    input  wire [4:0]  rq_skip,
+    input  wire [3:0]  rq_skip_postcard,
+
     // report output, bridge_clk
     output wire        rpt_valid,
     output wire [31:0] rpt_data,
@@ -240,7 +244,7 @@ module atw_report (
                 flushed_total <= flushed_total + outstanding;
 
             drops_owed <= drops_owed + (settle ? outstanding : 12'd0)
-                        + {11'd0, cut_end} - {11'd0, drain};
+                        + {11'd0, cut_end} + {7'd0, rq_skip} - {11'd0, drain};
         end
     end
 
@@ -321,6 +325,10 @@ module atw_report (
     wire fits  = !closed && ({8'd0, rq_words} <= free_words);
     wire admit = take && fits;
 
+    // postcards given up in the stage count in REPORT_POSTCARD one a cycle
+    reg  [7:0] postcards_owed;
+    wire       postcard_take = take && (rq_type == 2'd2);
+
     wire row_cut = closed || (write_cut && !row_first_3);
 
     // the row before the last, 0 to 6 for 2 to 8 rows, where 32 words wrap
@@ -374,11 +382,14 @@ module atw_report (
             rq_done_port       <= 3'd0;
             rq_done_slot       <= 1'b0;
             ev_report_postcard <= 1'b0;
+            postcards_owed     <= 8'd0;
         end else begin
             rq_done            <= 1'b0;
             at_end             <= 1'b0;
             resync             <= in_flight && (resync || closed);
-            ev_report_postcard <= take && (rq_type == 2'd2);
+            ev_report_postcard <= postcard_take || (postcards_owed != 8'd0);
+            postcards_owed     <= postcards_owed + {4'd0, rq_skip_postcard} -
+                                  {7'd0, (postcards_owed != 8'd0) && !postcard_take};
 
             if (busy) begin
                 rd_row   <= rd_row + 3'd1;
@@ -393,8 +404,9 @@ module atw_report (
                     busy <= 1'b0;
             end
 
+            next_number <= next_number + {26'd0, {5'd0, take} + {1'b0, rq_skip}};
+
             if (take) begin
-                next_number <= next_number + 32'd1;
                 if (fits) begin
                     busy         <= 1'b1;
                     end_row      <= row_before_end;

@@ -67,7 +67,11 @@ module atw_tel_capture #(
     output reg  [127:0] rd_data,
 
     // DIGEST_DROP, copies lost two cycles before
-    output reg  [2:0]   drop_count
+    output reg  [2:0]   drop_count,
+
+    // reports of a slot given up to a new copy, a cycle before
+    output reg          skip_digest,
+    output reg          skip_postcard
 );
 
     // =========================================================================
@@ -1177,12 +1181,23 @@ module atw_tel_capture #(
 
     // A slot may request once every older slot is finished. A slot that can
     // request is never finished, so at most one slot passes.
+    reg  [3:0] blocked;
     reg  [3:0] offer_open;
     integer    o;
 
     always @(*)
-        for (o = 0; o < 4; o = o + 1)
-            offer_open[o] = can_req[o] && ((older[4*o +: 4] & ~finished) == 4'd0);
+        for (o = 0; o < 4; o = o + 1) begin
+            blocked[o]    = ((older[4*o +: 4] & ~finished) != 4'd0);
+            offer_open[o] = can_req[o] && !blocked[o];
+        end
+
+    // A copy that finds every slot busy takes the slot of the oldest copy
+    // whose event is resolved and whose reports wait behind an older slot,
+    // and those reports are dropped. An older slot that is not finished
+    // now never was, so a slot that is blocked now has never been offered,
+    // and no request or read of it can be in flight.
+    wire [3:0] spare     = can_req & blocked & ev_sent & ~ev_open;
+    wire [3:0] victim    = oldest(spare, older);
 
     // The slot that may request is registered a cycle before the offer, so
     // that the slot state and the field selects fall in separate cycles. An
@@ -1291,6 +1306,10 @@ module atw_tel_capture #(
     wire [3:0] vd_match  = ev_open & (vd_slot ? 4'b1010 : 4'b0101);
     wire [3:0] vd_target = oldest(vd_match, older);
 
+    // only at a retry, so that the pick of this cycle takes the slot
+    wire       evict      = take_retry && (free_now == 4'd0) && (spare != 4'd0);
+    wire [3:0] evict_slot = evict ? victim : 4'd0;
+
     wire [3:0] lost_free = free_now & lost & ~cut;
     wire       no_slot   = tel_rec_valid && !tel_cut && !iface_has_slot;
     reg  [3:0] lost_seen;
@@ -1333,7 +1352,7 @@ module atw_tel_capture #(
 
     integer s;
 
-    assign busy_next = (busy & ~free_now) | ({3'd0, alloc} << alloc_slot);
+    assign busy_next = (busy & ~free_now & ~evict_slot) | ({3'd0, alloc} << alloc_slot);
 
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
@@ -1372,6 +1391,8 @@ module atw_tel_capture #(
             lost_seen      <= 4'd0;
             no_slot_seen   <= 1'b0;
             drop_count     <= 3'd0;
+            skip_digest    <= 1'b0;
+            skip_postcard  <= 1'b0;
             for (s = 0; s < 4; s = s + 1) begin
                 slot_key_type[s]  <= 2'd0;
                 slot_hops[s]      <= 4'd0;
@@ -1430,6 +1451,8 @@ module atw_tel_capture #(
             no_slot_seen <= no_slot;
             drop_count   <= {2'd0, no_slot_seen} + {2'd0, lost_seen[0]} + {2'd0, lost_seen[1]} +
                             {2'd0, lost_seen[2]} + {2'd0, lost_seen[3]};
+            skip_digest   <= ((evict_slot & dg_due) != 4'd0);
+            skip_postcard <= ((evict_slot & pc_due) != 4'd0);
 
             busy      <= busy_next;
 
@@ -1677,6 +1700,12 @@ module atw_tel_capture #(
                          PORT);
             if (rec_write && record_pending[iface_slot])
                 $display("ERROR atw_tel_capture %0d: record over a waiting record", PORT);
+            // a slot given up has no request offered, taken or read
+            if (evict && (((evict_slot & (offer_pick | rq_out)) != 4'd0) ||
+                          (rq_offer && evict_slot[rq_offer_slot]) ||
+                          (rq_take && evict_slot[rq_take_slot])))
+                $display("ERROR atw_tel_capture %0d: slot %0d given up with a request in flight",
+                         PORT, index_of(evict_slot));
             // the registered free slot must be idle in every part
             if (alloc && busy[alloc_slot])
                 $display("ERROR atw_tel_capture %0d: slot %0d taken while busy", PORT, alloc_slot);

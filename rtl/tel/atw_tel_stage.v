@@ -93,6 +93,10 @@ module atw_tel_stage (
     input  wire [2:0]    rq_done_port,
     input  wire          rq_done_slot,
 
+    // reports given up with their slots, all and postcards
+    output reg  [4:0]    rq_skip,
+    output reg  [3:0]    rq_skip_postcard,
+
     output reg           ev_digest_drop
 );
 
@@ -285,6 +289,8 @@ module atw_tel_stage (
     wire [17:0] rq_offer_word2 [0:7];
     wire [127:0] port_rd_data  [0:7];
     wire [2:0]  port_drops     [0:7];
+    wire [7:0]  skip_digest;
+    wire [7:0]  skip_postcard;
 
     genvar p;
     generate
@@ -337,7 +343,9 @@ module atw_tel_stage (
                 .rd_slot             ({read_high, rd_slot}),
                 .rd_row              (rd_row),
                 .rd_data             (port_rd_data[p]),
-                .drop_count          (port_drops[p])
+                .drop_count          (port_drops[p]),
+                .skip_digest         (skip_digest[p]),
+                .skip_postcard       (skip_postcard[p])
             );
         end
     endgenerate
@@ -450,6 +458,28 @@ module atw_tel_stage (
             ev_digest_drop <= drop_out;
         end
     end
+
+    // =========================================================================
+    //  Reports given up
+    // =========================================================================
+    function [3:0] count_bits;
+        input [7:0] bits;
+        integer     k;
+        begin
+            count_bits = 4'd0;
+            for (k = 0; k < 8; k = k + 1)
+                count_bits = count_bits + {3'd0, bits[k]};
+        end
+    endfunction
+
+    always @(posedge core_clk or posedge rst_core)
+        if (rst_core) begin
+            rq_skip          <= 5'd0;
+            rq_skip_postcard <= 4'd0;
+        end else begin
+            rq_skip          <= {1'b0, count_bits(skip_digest)} + {1'b0, count_bits(skip_postcard)};
+            rq_skip_postcard <= count_bits(skip_postcard);
+        end
 
     // =========================================================================
     //  Report requests

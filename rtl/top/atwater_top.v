@@ -558,6 +558,8 @@ module atwater_top (
     wire [1:0]  rq_type;
     wire [5:0]  rq_words;
     wire [31:0] rq_word2;
+    wire [4:0]  rq_skip;
+    wire [3:0]  rq_skip_postcard;
     wire [127:0] rd_data;
     wire [2:0]  rd_row;
 
@@ -636,6 +638,8 @@ module atwater_top (
         .rq_done             (rq_done),
         .rq_done_port        (rq_done_port),
         .rq_done_slot        (rq_done_slot),
+        .rq_skip             (rq_skip),
+        .rq_skip_postcard    (rq_skip_postcard),
         .ev_digest_drop      (ev_digest_drop)
     );
 
@@ -694,6 +698,8 @@ module atwater_top (
         .rq_done            (rq_done),
         .rq_done_port       (rq_done_port),
         .rq_done_slot       (rq_done_slot),
+        .rq_skip            (rq_skip),
+        .rq_skip_postcard   (rq_skip_postcard),
         .rpt_valid          (rpt_valid),
         .rpt_data           (rpt_data),
         .rpt_first          (rpt_first),

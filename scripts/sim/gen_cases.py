@@ -1230,10 +1230,12 @@ def meet_drops():
 
 # Bursts of the DIGEST_DROP meeting. A 64-byte IPv6 copy that is a new flow
 # and sampled asks for two 24-word reports, so eight ports at line rate offer
-# the report builder 5.7 words per core cycle against its 4. Copies lose their
-# staging slots only while the ordered buffer fills, because a refused report
-# takes the builder one cycle. A burst of 40 copies per port ends as the
-# buffer fills, and the next starts once the host has drained it.
+# the report builder 5.7 words per core cycle against its 4. While the ordered
+# buffer fills, a copy that finds its staging slots busy gives up the slot of
+# an older copy, whose reports count in REPORT_DROP, so these bursts no longer
+# give DIGEST_DROP increments and the case is a listed failure. A burst of 40
+# copies per port ends as the buffer fills, and the next starts once the host
+# has drained it.
 MEET_BURST_FRAMES = 40
 MEET_BURST_PERIOD_US = 115
 MEET_BURSTS = 8

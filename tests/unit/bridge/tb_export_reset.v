@@ -69,6 +69,7 @@ module tb_export_reset;
         .rq_type(2'd1), .rq_words(rq_words), .rq_word2(rq_word2),
         .rd_port(rd_port), .rd_slot(rd_slot), .rd_row(rd_row), .rd_data(rd_data),
         .rq_done(rq_done), .rq_done_port(rq_done_port), .rq_done_slot(rq_done_slot),
+        .rq_skip(5'd0), .rq_skip_postcard(4'd0),
         .rpt_valid(rpt_valid), .rpt_data(rpt_data), .rpt_first(rpt_first),
         .rpt_last(rpt_last), .rpt_ready(rpt_ready), .rpt_closed(rpt_closed),
         .ev_report_drop(ev_report_drop), .ev_report_postcard(ev_report_postcard)

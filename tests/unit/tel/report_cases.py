@@ -17,6 +17,7 @@ GENERATOR = "report_cases.py"
 
 OP_REQUEST, OP_WAIT, OP_READY, OP_CORE_RST, OP_BRIDGE_MID, OP_IDLE, OP_MARK = 1, 2, 3, 4, 5, 6, 7
 OP_BRIDGE_RST = 8
+OP_SKIP_RATE = 9
 READY_LOW, READY_HIGH, READY_RANDOM = 0, 1, 2
 
 BUFFER_WORDS = 8192
@@ -209,6 +210,25 @@ def case_rate(stim):
     stim.op(OP_IDLE, 200000)
 
 
+def case_skip(stim):
+    # reports given up in the stage in about one cycle in twelve, meeting
+    # takes, admission drops with the bridge stalled and a flush
+    rng = stim.rng
+    stim.op(OP_SKIP_RATE, 80)
+    stim.op(OP_READY, READY_RANDOM)
+    for number in range(500):
+        stim.op(OP_WAIT, rng.choice([0, 0, 3, 10]))
+        stim.request()
+        if number == 150:
+            stim.op(OP_READY, READY_LOW)
+        if number == 400:
+            stim.op(OP_BRIDGE_RST, 25)
+            stim.op(OP_WAIT, 200)
+            stim.op(OP_READY, READY_HIGH)
+    stim.op(OP_SKIP_RATE, 0)
+    stim.op(OP_IDLE, 100000)
+
+
 RATE_REQUESTS = 320
 # words the builder takes per core cycle
 BUILDER_WORDS = 4
@@ -236,6 +256,7 @@ CASES = {
     "breset": case_breset,
     "corereset": case_corereset,
     "rate": case_rate,
+    "skip": case_skip,
 }
 
 
@@ -286,6 +307,7 @@ def check(name, directory):
     core_resets = []
     ready_changes = []
     closed_changes = []
+    skips = []
     for entry in log:
         kind = entry[0]
         if kind == "ERR":
@@ -308,6 +330,8 @@ def check(name, directory):
             ready_changes.append((int(entry[1]), int(entry[3])))
         elif kind == "X":
             closed_changes.append((int(entry[1]), entry[2]))
+        elif kind == "K":
+            skips.append(tuple(int(value) for value in entry[1:4]))
         elif kind == "END":
             end = int(entry[1])
 
@@ -346,9 +370,16 @@ def check(name, directory):
     epochs = [[] for _ in starts]
     for cycle, serial, port, slot in taken:
         epochs[epoch_of(cycle)].append((cycle, serial, port, slot))
+    # A report given up in the stage uses up a number after any request
+    # taken in the same cycle.
+    skips_by_epoch = [[] for _ in starts]
+    for cycle, count, cards in skips:
+        skips_by_epoch[epoch_of(cycle)].append((cycle, count, cards))
     request_of = {}
     for number, epoch in enumerate(epochs):
-        for sequence, (cycle, serial, port, slot) in enumerate(epoch):
+        for position, (cycle, serial, port, slot) in enumerate(epoch):
+            sequence = position + sum(count for when, count, cards in skips_by_epoch[number]
+                                      if when < cycle)
             request_of[serial] = (number, sequence, port, slot, cycle)
 
     # whole reports on the bridge side
@@ -439,17 +470,20 @@ def check(name, directory):
         cards_delivered = [serial for serial in delivered_by_epoch[number]
                            if reports[serial][1] == tm.TYPE_POSTCARD]
         card_pulses = sum(1 for cycle in postcards if window[0] <= cycle < window[1])
-        misses.check(card_pulses == len(cards), "epoch %d: %d postcard pulses, %d postcards "
-                     "taken, %d delivered" % (number, card_pulses, len(cards),
-                                              len(cards_delivered)))
+        skipped = sum(count for cycle, count, cards_given in skips_by_epoch[number])
+        cards_skipped = sum(cards_given for cycle, count, cards_given in skips_by_epoch[number])
+        misses.check(card_pulses == len(cards) + cards_skipped,
+                     "epoch %d: %d postcard pulses, %d postcards taken, %d given up, %d "
+                     "delivered" % (number, card_pulses, len(cards), cards_skipped,
+                                    len(cards_delivered)))
 
         # a core reset abandons only the report being written, uncounted
         if number in ends_busy:
             misses.check(lost - pulses <= 1, "epoch %d: %d reports lost at a core reset, %d "
                          "counted" % (number, lost, pulses))
             continue
-        misses.check(lost == pulses, "epoch %d: %d reports lost, %d ev_report_drop pulses"
-                     % (number, lost, pulses))
+        misses.check(lost + skipped == pulses, "epoch %d: %d reports lost, %d given up, %d "
+                     "ev_report_drop pulses" % (number, lost, skipped, pulses))
 
     # rq_done for every request, in order
     for number, epoch in enumerate(epochs):
@@ -499,6 +533,15 @@ def check(name, directory):
         misses.check(lost_total > 0, "no report dropped with the bridge stalled")
     if name == "breset":
         misses.check(lost_total > 0, "no report flushed by the bridge resets")
+    if name == "skip":
+        take_cycles = set(cycle for cycle, serial, port, slot in taken)
+        drop_cycles = set(cycle for cycle, serial, port, slot in taken if serial not in seen)
+        met_take = sum(1 for cycle, count, cards in skips if cycle in take_cycles)
+        met_drop = sum(1 for cycle, count, cards in skips if cycle in drop_cycles)
+        summary += ", %d give-ups of %d reports, %d in the cycle of a take, %d of a drop" % (
+            len(skips), sum(count for cycle, count, cards in skips), met_take, met_drop)
+        misses.check(met_take > 0 and met_drop > 0,
+                     "no give-up met a take (%d) or a drop (%d)" % (met_take, met_drop))
     if name == "rate":
         summary += ", " + check_rate(misses, reports, taken, finished, seen)
     return misses, summary

@@ -27,6 +27,8 @@ COPY_HOLD_START = 0x2
 COPY_HOLD_END = 0x4
 # first word eight cycles after the descriptor
 COPY_LATE_WORDS = 0x8
+# builder held from the descriptor until COPY_HOLD_END releases it
+COPY_HOLD_BUILDER = 0x10
 
 # cycles by which the stage may free a slot after the event that frees it
 FREE_SLACK = 4
@@ -176,6 +178,8 @@ class Case:
         # descriptors that come before the walk of the copy before ends,
         # None where the case spaces them closer than the egress does
         self.walk_overlaps = 0
+        # copies whose slots must be given up, None where any may be
+        self.evicted = None
         self.frames = []
         self.copies = []
         self.serial = 0
@@ -340,6 +344,26 @@ def case_noslot(rng):
     return case
 
 
+def case_evict(rng):
+    # The builder is held from the first copy on port 3 while its verdicts
+    # flow, so the copies behind it keep their decided reports. Their first
+    # words come eight cycles after the descriptor, as from the egress path. The fifth and
+    # sixth copies find every slot busy and must take the slots of the second
+    # and third, whose four reports are given up.
+    case = Case("evict", rng, period=1, stall=0)
+    frames = [case.frame(build_frame(rng, length=64)) for _ in range(SLOTS + 10)]
+    for number, frame in enumerate(frames[:SLOTS + 2]):
+        copy = case.copy(frame, 3, gap=200 if number == 0 else 120, flags=COPY_LATE_WORDS,
+                         verdict=(True, False, False))
+        copy.rec_position = max(1, copy.rec_position)
+    case.copies[0].flags |= COPY_HOLD_BUILDER
+    case.copies[SLOTS + 1].flags |= COPY_HOLD_END
+    case.evicted = [1, 2]
+    for frame in frames[SLOTS + 2:]:
+        case.copy(frame, rng.randrange(PORTS), gap=400)
+    return case
+
+
 def case_refuse(rng):
     # period 3 with about one event in eight refused at random
     case = Case("refuse", rng, period=3, refuse=125)
@@ -426,6 +450,7 @@ CASES = {
     "period0": case_period0,
     "burst": case_burst,
     "noslot": case_noslot,
+    "evict": case_evict,
     "refuse": case_refuse,
     "longframes": case_longframes,
     "walkover": case_walkover,
@@ -447,6 +472,15 @@ def report_words(data):
     return [int.from_bytes(data[4 * k:4 * k + 4], "big") for k in range(len(data) // 4)]
 
 
+def same_report(request, report):
+    """The request carries exactly this report."""
+    words = report_words(report)
+    if request["type"] != report[1] or request["words"] != len(words):
+        return False
+    got = [request["word2"]] + [request["data"].get(index) for index in range(3, len(words))]
+    return got == words[2:]
+
+
 def check(name, directory):
     misses = Misses()
     case = CASES[name](random.Random("stage-" + name))
@@ -460,6 +494,8 @@ def check(name, directory):
     lookups = []
     parses = {}
     drops = []
+    skips = []
+    evictions = {}
     period_writes = []
     described = {}
     lasts = {}
@@ -507,6 +543,10 @@ def check(name, directory):
             parses[int(entry[2])] = int(entry[1])
         elif kind == "X":
             drops.append(int(entry[1]))
+        elif kind == "K":
+            skips.append((int(entry[1]), int(entry[2]), int(entry[3])))
+        elif kind == "G":
+            evictions.setdefault(int(entry[2]), []).append(int(entry[1]))
         elif kind == "C":
             described[int(entry[2])] = int(entry[1])
         elif kind == "T":
@@ -614,11 +654,25 @@ def check(name, directory):
                for port in range(PORTS)}
     request_of = {}
     unrequested = set()
+    # A copy whose slot was given up has none of its reports requested. The
+    # slots of a port are given up in copy order, so each eviction logged on
+    # the port goes to the next copy whose reports are missing.
+    evicted_at = {}
     for port in range(PORTS):
         queue = list(by_port[port])
+        port_evictions = list(evictions.get(port, []))
         for copy in [copy for copy in case.copies if copy.port == port]:
             wanted = list(expected[copy.index])
             request_of[copy.index] = []
+            if wanted and port_evictions and \
+                    not (queue and any(same_report(queue[0], report) for report in wanted)):
+                cycle = port_evictions.pop(0)
+                evicted_at[copy.index] = cycle
+                decided = verdict_of.get(copy.index, (None,))[0]
+                misses.check(decided is not None and decided < cycle,
+                             "copy %d given up at cycle %d, verdict at %s"
+                             % (copy.index, cycle, decided))
+                continue
             while wanted:
                 if not queue:
                     misses.add("copy %d: %d reports never requested" % (copy.index, len(wanted)))
@@ -658,6 +712,20 @@ def check(name, directory):
         for request in queue:
             misses.add("port %d request of type %d at cycle %d matches no copy"
                        % (port, request["type"], request["cycle"]))
+        for cycle in port_evictions:
+            misses.add("port %d slot given up at cycle %d, no copy lost its reports"
+                       % (port, cycle))
+
+    # every report given up is one number skipped
+    given_up = sum(len(expected[index]) for index in evicted_at)
+    postcards_given_up = sum(1 for index in evicted_at for report in expected[index]
+                             if report[1] == 2)
+    skipped = sum(count for cycle, count, postcards in skips)
+    postcards_skipped = sum(postcards for cycle, count, postcards in skips)
+    misses.check(skipped == given_up, "%d report numbers skipped, %d reports given up"
+                 % (skipped, given_up))
+    misses.check(postcards_skipped == postcards_given_up,
+                 "%d postcards skipped, %d given up" % (postcards_skipped, postcards_given_up))
 
     # a copy without an event lost its slot, and only when both were busy
     freed = {}
@@ -666,7 +734,9 @@ def check(name, directory):
         done_cycles.setdefault((port, slot), []).append(cycle)
     for copy in case.copies:
         taken = request_of.get(copy.index, [])
-        if copy.index in unrequested:
+        if copy.index in evicted_at:
+            freed[copy.index] = evicted_at[copy.index]
+        elif copy.index in unrequested:
             # a report never requested keeps its slot
             freed[copy.index] = None
         elif taken:
@@ -721,12 +791,16 @@ def check(name, directory):
     if name == "period1":
         misses.check(refused >= 1, "no event refused")
         misses.check(20 not in event_of, "cut copy 20 has an event")
-    if name in ("basic", "longframes", "period1", "keyedge"):
+    if name in ("basic", "longframes", "period1", "keyedge", "evict"):
         misses.check(no_slot == 0, "%d copies without a slot, none expected" % no_slot)
+    if case.evicted is not None:
+        misses.check(sorted(evicted_at) == case.evicted, "copies %s given up, expected %s"
+                     % (sorted(evicted_at), case.evicted))
     misses.check(with_events >= len(case.copies) // 2,
                  "only %d of %d copies gave an event" % (with_events, len(case.copies)))
-    summary = "%d frames, %d copies, %d events, %d refused, %d without a slot, %d requests" % (
-        len(case.frames), len(case.copies), len(events), refused, no_slot, len(requests))
+    summary = ("%d frames, %d copies, %d events, %d refused, %d without a slot, %d given up, "
+               "%d requests" % (len(case.frames), len(case.copies), len(events), refused, no_slot,
+                                len(evicted_at), len(requests)))
     return misses, summary
 
 

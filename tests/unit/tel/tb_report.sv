@@ -32,6 +32,8 @@ module tb_report;
     reg  [1:0]  rq_type  = 2'd0;
     reg  [5:0]  rq_words = 6'd0;
     reg  [31:0] rq_word2 = 32'd0;
+    reg  [4:0]  rq_skip          = 5'd0;
+    reg  [3:0]  rq_skip_postcard = 4'd0;
     wire [2:0]   rd_port;
     wire         rd_slot;
     wire [2:0]   rd_row;
@@ -57,6 +59,7 @@ module tb_report;
         .rq_type(rq_type), .rq_words(rq_words), .rq_word2(rq_word2),
         .rd_port(rd_port), .rd_slot(rd_slot), .rd_row(rd_row), .rd_data(rd_data),
         .rq_done(rq_done), .rq_done_port(rq_done_port), .rq_done_slot(rq_done_slot),
+        .rq_skip(rq_skip), .rq_skip_postcard(rq_skip_postcard),
         .rpt_valid(rpt_valid), .rpt_data(rpt_data), .rpt_first(rpt_first),
         .rpt_last(rpt_last), .rpt_ready(rpt_ready), .rpt_closed(rpt_closed),
         .ev_report_drop(ev_report_drop), .ev_report_postcard(ev_report_postcard)
@@ -76,6 +79,11 @@ module tb_report;
     localparam [3:0] OP_IDLE       = 4'd6;
     localparam [3:0] OP_MARK       = 4'd7;
     localparam [3:0] OP_BRIDGE_RST = 4'd8;
+    localparam [3:0] OP_SKIP_RATE  = 4'd9;
+
+    // reports given up in the stage, per mille of cycles
+    integer    skip_rate = 0;
+    integer    skip_count;
 
     reg [3:0]  op    [0:MAX_LINES-1];
     reg [31:0] arg_a [0:MAX_LINES-1];
@@ -272,6 +280,16 @@ module tb_report;
         done_late      <= rq_done && !rst_core;
         done_late_port <= rq_done_port;
         done_late_slot <= rq_done_slot;
+        // reports given up in the stage, at most 16 with 8 postcards
+        if (rq_skip != 5'd0 && !rst_core)
+            $fdisplay(log_file, "K %0d %0d %0d", cycle, rq_skip, rq_skip_postcard);
+        rq_skip          <= 5'd0;
+        rq_skip_postcard <= 4'd0;
+        if (!rst_core && cycle > 20 && ($urandom % 1000) < skip_rate) begin
+            skip_count = 1 + ($urandom % 16);
+            rq_skip          <= skip_count[4:0];
+            rq_skip_postcard <= ($urandom % ((skip_count > 8 ? 8 : skip_count) + 1));
+        end
         if (rq_valid && rq_ready && !rst_core) begin
             rq_valid <= 1'b0;
             taken = taken + 1;
@@ -374,6 +392,10 @@ module tb_report;
                 end
                 OP_MARK: begin
                     base <= cycle;
+                    pc <= pc + 1;
+                end
+                OP_SKIP_RATE: begin
+                    skip_rate = arg_a[pc];
                     pc <= pc + 1;
                 end
                 default: pc <= pc + 1;

@@ -87,6 +87,8 @@ module tb_stage;
     reg          rq_done      = 1'b0;
     reg  [2:0]   rq_done_port = 3'd0;
     reg          rq_done_slot = 1'b0;
+    wire [4:0]   rq_skip;
+    wire [3:0]   rq_skip_postcard;
 
     wire         ev_digest_drop;
 
@@ -116,6 +118,7 @@ module tb_stage;
         .rq_type(rq_type), .rq_words(rq_words), .rq_word2(rq_word2),
         .rd_port(rd_port), .rd_slot(rd_slot), .rd_row(rd_row), .rd_data(rd_data),
         .rq_done(rq_done), .rq_done_port(rq_done_port), .rq_done_slot(rq_done_slot),
+        .rq_skip(rq_skip), .rq_skip_postcard(rq_skip_postcard),
         .ev_digest_drop(ev_digest_drop)
     );
 
@@ -158,7 +161,7 @@ module tb_stage;
     reg [127:0] copy_record   [0:MAX_COPIES-1];
     reg [15:0]  copy_gap      [0:MAX_COPIES-1];
     reg [7:0]   copy_rec_at   [0:MAX_COPIES-1];
-    reg [3:0]   copy_flags    [0:MAX_COPIES-1];
+    reg [4:0]   copy_flags    [0:MAX_COPIES-1];
     integer     copies = 0;
 
     integer     port_copy  [0:8*MAX_COPIES-1];
@@ -187,6 +190,7 @@ module tb_stage;
     reg        rec_due    [0:7];
     integer    sent = 0;
     reg        hold = 1'b0;
+    reg        hold_builder = 1'b0;
     integer    hold_end = -1;
     integer    copy_index;
     integer    frame_index;
@@ -264,7 +268,7 @@ module tb_stage;
                 copy_record[copies] = f[3];
                 copy_gap[copies]    = f[4][15:0];
                 copy_rec_at[copies] = f[5][7:0];
-                copy_flags[copies]  = f[6][3:0];
+                copy_flags[copies]  = f[6][4:0];
                 port_copy[f[1][2:0] * MAX_COPIES + port_total[f[1][2:0]]] = copies;
                 port_total[f[1][2:0]] = port_total[f[1][2:0]] + 1;
                 copies = copies + 1;
@@ -381,6 +385,8 @@ module tb_stage;
             end
             if (ev_digest_drop)
                 $fdisplay(log_file, "X %0d", cycle);
+            if (rq_skip != 5'd0)
+                $fdisplay(log_file, "K %0d %0d %0d", cycle, rq_skip, rq_skip_postcard);
             if (dg_ev_valid)
                 $fdisplay(log_file, "E %0h %0h %0h %0h %0h %0h %0h %0h", cycle, dg_ev_accept,
                           dg_ev_tag, dg_ev_port, dg_ev_in_port, dg_ev_flow_hash, dg_ev_path_crc,
@@ -392,6 +398,16 @@ module tb_stage;
                 $fdisplay(log_file, "D %0d %0d %0d", cycle, rq_done_port, rq_done_slot);
         end
     end
+
+    // slots given up to a new copy, read inside each capture unit
+    genvar probe;
+    generate
+        for (probe = 0; probe < 8; probe = probe + 1) begin : g_evict_log
+            always @(posedge core_clk)
+                if (!por_core && dut.g_port[probe].u_capture.evict)
+                    $fdisplay(log_file, "G %0d %0d", cycle, probe);
+        end
+    endgenerate
 
     // =========================================================================
     //  Ingress: head cells, parse results and lookup results
@@ -472,6 +488,7 @@ module tb_stage;
     always @(posedge core_clk) begin
         if (hold_end >= 0 && cycle >= hold_end) begin
             hold <= 1'b0;
+            hold_builder <= 1'b0;
             hold_end <= -1;
         end
         for (port = 0; port < 8; port = port + 1) begin
@@ -544,6 +561,8 @@ module tb_stage;
                         hold <= 1'b1;
                     if (copy_flags[copy_index][2])
                         hold_end <= cycle + 30;
+                    if (copy_flags[copy_index][4])
+                        hold_builder <= 1'b1;
                 end
             end
 
@@ -701,7 +720,8 @@ module tb_stage;
             rd_slot <= $urandom;
             rd_row  <= $urandom;
         end
-        rq_ready <= !reading && !(rq_valid && rq_ready) && !hold && !chance(builder_rate);
+        rq_ready <= !reading && !(rq_valid && rq_ready) && !hold && !hold_builder &&
+                    !chance(builder_rate);
 
         // end once every copy has gone and every report is taken
         if (!rq_valid && !reading && vd_head == vd_tail && sent == copies && lk_seen >= frames)

@@ -602,10 +602,16 @@ writes of the next copy find no read of the slot in flight. The slot that the
 port offers to the request register is never given up, so a port keeps
 delivering its reports in copy order while its later copies lose theirs.
 
-In a retry in which no slot frees, the capture unit frees the oldest slot
-that can be given up, and the copy takes it in the next cycle. The first
-retry is one cycle after the descriptor, so the take comes two cycles after
-it. The unit registers the digest report and the postcard that were due, and
+In a retry in which no slot frees, other than the last of the seven cycles,
+the capture unit registers the oldest slot that can be given up and frees it
+in the next cycle, whose retry picks it, so the copy takes it two cycles
+after the retry. The first retry is one cycle after the descriptor, so the
+take comes three to seven cycles after it. An older slot can finish in the
+cycle in which the slot is freed, so the slot is kept out of the request
+offer in that cycle. A copy whose first word or record comes in that cycle
+still loses its slot, and a slot that frees on its own in that cycle can
+leave the given-up slot unused. In both cases the given-up reports are still
+dropped and counted. The unit registers the digest report and the postcard that were due, and
 the stage adds those of all ports on rq_skip and rq_skip_postcard (section
 13.5). The builder steps the sequence number once for each given-up report
 and counts each in REPORT_DROP, and each given-up postcard in
@@ -956,7 +962,11 @@ after its slot select. The mask of slots whose record waits is a register,
 which keeps the decode of the queue off the walk and the request offer.
 
 The sampler counts up and wraps to zero when the count plus one equals the
-period. A record that finds the count plus one above its period (after a
+period. The count plus one is kept in a register of its own, a cycle behind
+the count, so that the wrap test of a record is an equality with no carry
+chain in the loop of the count. The count changes only at a record and in a
+reduction, so the register is exact at every record, and a simulation check
+compares the two there. A record that finds the count plus one above its period (after a
 lower period was written) stores the count plus one and starts a
 shift-and-subtract with that period, which takes the remainder in 16
 cycles, one quotient bit per cycle from bit 15 down. A record comes 5 to 30
@@ -1082,6 +1092,9 @@ st_valid          With st_lane, st_row and st_data, the staging write and its
 lost_seen         With no_slot_seen, the copies lost in a cycle, registered
                   before drop_count sums them
 sample_nonzero    The postcard count is not zero, loaded with the count
+count_plus        The postcard count plus one, a cycle behind the count
+evict_slot        The slot to give up, one-hot, registered a cycle before it
+                  is freed
 ================  ============================================================
 
 q, pos, left, ring_dist, whole, partial and beyond are loaded after a step from
@@ -1187,6 +1200,15 @@ to 5.5 ns of the 6.9 to 7.2 ns of each worst path in routing. Seed 1's runs
 from read_high through the content end RAM and the lane tests into
 read_kept, seed 2's through the walk of one unit into the tag test and seed
 3's from wptr into the ring full test.
+
+The first version of the give-up of a staging slot gave 120.5 and 118.8 MHz
+on seeds 1 and 2, both through the sampler's wrap test, a carry chain and
+seven LUT levels in the loop of the count, against 150.2 MHz on seed 1
+before it. With the count plus one kept in count_plus it gave 131.2 and
+128.9 MHz, seed 2 through the age pick of the slot to give up into the busy
+mask and the free slot pick, nine LUT levels. With that slot registered a
+cycle ahead (evict_slot) the stage gives 142.2 and 143.4 MHz, with the worst
+path of both seeds from wptr into the ring full test.
 
 13.4 Digest Event and Verdict
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

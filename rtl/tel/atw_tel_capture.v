@@ -250,6 +250,7 @@ module atw_tel_capture #(
     // its own period, at most sixteen cycles, which ends before the port's
     // next record can come.
     reg  [15:0] sample_count;
+    reg  [15:0] count_plus;
     reg         sample_nonzero;
     reg  [30:0] reduce_divisor;
     reg  [3:0]  reduce_left;
@@ -258,22 +259,28 @@ module atw_tel_capture #(
     // sample_nonzero is the zero test of the count, loaded with the count,
     // so that the record's postcard decision meets no 16-bit compare
     wire        sampled      = (cfg_postcard_period != 16'd0) && !sample_nonzero;
-    wire [15:0] count_next   = sample_count + 16'd1;
     wire [16:0] period_left  = {1'b0, cfg_postcard_period} + {1'b1, ~sample_count};
+
+    // count_plus follows the count one cycle late, which is the count plus
+    // one at every record, because the count changes only at a record and
+    // in a reduction that ends long before the next. The wrap test is then
+    // an equality, with no carry chain in the loop of the count.
+    wire        period_hit   = (cfg_postcard_period == count_plus);
     wire [16:0] reduce_diff  = {1'b0, sample_count} - {1'b0, reduce_divisor[15:0]};
     wire        reduce_fits  = (reduce_divisor[30:16] == 15'd0) && !reduce_diff[16];
 
     always @(posedge core_clk or posedge rst_core) begin
         if (rst_core) begin
             sample_count   <= 16'd0;
+            count_plus     <= 16'd1;
             sample_nonzero <= 1'b0;
             reduce_divisor <= 31'd0;
             reduce_left    <= 4'd0;
             reducing       <= 1'b0;
         end else begin
             if (tel_rec_valid && !tel_cut && (cfg_postcard_period != 16'd0)) begin
-                sample_count   <= (period_left == 17'd0) ? 16'd0 : count_next;
-                sample_nonzero <= (period_left != 17'd0) && (count_next != 16'd0);
+                sample_count   <= period_hit ? 16'd0 : count_plus;
+                sample_nonzero <= !period_hit && (count_plus != 16'd0);
                 reducing       <= period_left[16];
             end else if (reducing) begin
                 if (reduce_fits) begin
@@ -282,6 +289,8 @@ module atw_tel_capture #(
                 end
                 reducing <= (reduce_left != 4'd0);
             end
+
+            count_plus <= sample_count + 16'd1;
 
             // The divisor follows the period while idle, so it holds the
             // period of the record that starts a reduction. Loading it with the
@@ -1183,12 +1192,14 @@ module atw_tel_capture #(
     // request is never finished, so at most one slot passes.
     reg  [3:0] blocked;
     reg  [3:0] offer_open;
+    reg  [3:0] evict_slot;
     integer    o;
 
+    // a slot given up in this cycle is kept out of the offer
     always @(*)
         for (o = 0; o < 4; o = o + 1) begin
             blocked[o]    = ((older[4*o +: 4] & ~finished) != 4'd0);
-            offer_open[o] = can_req[o] && !blocked[o];
+            offer_open[o] = can_req[o] && !blocked[o] && !evict_slot[o];
         end
 
     // A copy that finds every slot busy takes the slot of the oldest copy
@@ -1306,9 +1317,14 @@ module atw_tel_capture #(
     wire [3:0] vd_match  = ev_open & (vd_slot ? 4'b1010 : 4'b0101);
     wire [3:0] vd_target = oldest(vd_match, older);
 
-    // only at a retry, so that the pick of this cycle takes the slot
-    wire       evict      = take_retry && (free_now == 4'd0) && (spare != 4'd0);
-    wire [3:0] evict_slot = evict ? victim : 4'd0;
+    // The slot to give up is registered at a retry and freed in the next
+    // cycle, whose retry picks it, so that the age pick stays off the busy
+    // mask and the free slot pick. The slot stays blocked in that cycle or
+    // leaves the offer above. A retry in the last cycle of the window would
+    // free the slot for no copy, so none is registered there.
+    wire       evict     = (evict_slot != 4'd0);
+    wire       evict_due = take_retry && (take_age != TAKE_CYCLES - 3'd1) && !evict &&
+                           (free_now == 4'd0) && (spare != 4'd0);
 
     wire [3:0] lost_free = free_now & lost & ~cut;
     wire       no_slot   = tel_rec_valid && !tel_cut && !iface_has_slot;
@@ -1393,6 +1409,7 @@ module atw_tel_capture #(
             drop_count     <= 3'd0;
             skip_digest    <= 1'b0;
             skip_postcard  <= 1'b0;
+            evict_slot     <= 4'd0;
             for (s = 0; s < 4; s = s + 1) begin
                 slot_key_type[s]  <= 2'd0;
                 slot_hops[s]      <= 4'd0;
@@ -1451,6 +1468,7 @@ module atw_tel_capture #(
             no_slot_seen <= no_slot;
             drop_count   <= {2'd0, no_slot_seen} + {2'd0, lost_seen[0]} + {2'd0, lost_seen[1]} +
                             {2'd0, lost_seen[2]} + {2'd0, lost_seen[3]};
+            evict_slot    <= evict_due ? victim : 4'd0;
             skip_digest   <= ((evict_slot & dg_due) != 4'd0);
             skip_postcard <= ((evict_slot & pc_due) != 4'd0);
 
@@ -1697,6 +1715,9 @@ module atw_tel_capture #(
                          PORT);
             if (sample_nonzero != (sample_count != 16'd0))
                 $display("ERROR atw_tel_capture %0d: zero test of the postcard count differs",
+                         PORT);
+            if (tel_rec_valid && (count_plus != sample_count + 16'd1))
+                $display("ERROR atw_tel_capture %0d: postcard count plus one differs at a record",
                          PORT);
             if (rec_write && record_pending[iface_slot])
                 $display("ERROR atw_tel_capture %0d: record over a waiting record", PORT);

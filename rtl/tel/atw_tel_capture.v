@@ -259,7 +259,7 @@ module atw_tel_capture #(
     // sample_nonzero is the zero test of the count, loaded with the count,
     // so that the record's postcard decision meets no 16-bit compare
     wire        sampled      = (cfg_postcard_period != 16'd0) && !sample_nonzero;
-    wire [16:0] period_left  = {1'b0, cfg_postcard_period} + {1'b1, ~sample_count};
+    wire        period_short = (cfg_postcard_period <= sample_count);
 
     // count_plus follows the count one cycle late, which is the count plus
     // one at every record, because the count changes only at a record and
@@ -281,7 +281,7 @@ module atw_tel_capture #(
             if (tel_rec_valid && !tel_cut && (cfg_postcard_period != 16'd0)) begin
                 sample_count   <= period_hit ? 16'd0 : count_plus;
                 sample_nonzero <= !period_hit && (count_plus != 16'd0);
-                reducing       <= period_left[16];
+                reducing       <= period_short;
             end else if (reducing) begin
                 if (reduce_fits) begin
                     sample_count   <= reduce_diff[15:0];

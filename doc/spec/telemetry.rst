@@ -241,8 +241,9 @@ A report is admitted to the ordered buffer only if all of its blocks fit.
 Its sequence number is the next value of a 32-bit counter, assigned at
 admission whether the report is admitted or dropped, so a dropped report
 leaves a gap in the numbering and counts in REPORT_DROP. A report flushed
-from the buffer at a bridge reset, or cut at its last word, counts there too
-(section 13.6), so the gaps in the numbering equal the increase of REPORT_DROP.
+from the buffer at a bridge reset, cut at its last word, or given up with its
+staging slot counts there too and uses up a number (sections 13.3 and 13.6),
+so the gaps in the numbering equal the increase of REPORT_DROP.
 The counter and the
 restart flag are set to zero and to one by a core_clk reset. Within one egress
 port, reports keep the order of the copies that caused them. Between ports,
@@ -297,12 +298,16 @@ The counters below are global and behave like those of the register map.
 Address  Name               Counts
 =======  =================  =================================================
 0x0120   DIGEST_EVENTS      Events processed by the digest unit
-0x0124   DIGEST_DROP        Events lost before the digest unit
+0x0124   DIGEST_DROP        Events lost before the digest unit: copies that
+                            found no slot to take or give up, ring drops
+                            and refused events
 0x0128   REPORT_DIGEST      Digest reports issued
 0x012C   REPORT_SUPPRESSED  Changes suppressed by the Bloom filter
-0x0130   REPORT_POSTCARD    Postcards built
+0x0130   REPORT_POSTCARD    Postcards built, including those given up with
+                            their staging slot
 0x0134   REPORT_DROP        Reports refused at the ordered buffer, flushed
-                            from it or cut at their last word
+                            from it, cut at their last word or given up
+                            with their staging slot
 0x0138   FLOW_NEW           Entries placed
 0x013C   FLOW_EVICT         Entries placed over an idle entry
 0x0140   FLOW_NOROOM        Reported misses that got no entry
@@ -542,8 +547,10 @@ held a cycle beyond its end. While every slot is busy the pick is made again in
 every cycle, until a slot frees, the copy's first word or record arrives, or
 seven cycles after the descriptor have passed. A copy can therefore take a slot
 that frees up to six cycles after its descriptor, and its first word comes at
-least seven cycles after the descriptor (below). A copy left without a slot has
-no event and no postcard, and DIGEST_DROP counts. A slot holds report words 3
+least seven cycles after the descriptor (below). A retry in which no slot
+frees gives up a slot whose reports wait, if there is one, and the copy takes
+it (below). A copy left without a slot has no event and no postcard, and
+DIGEST_DROP counts. A slot holds report words 3
 to 31, except that words 0 to 2 are formed by the report builder and the
 verdict. The flow key and the arriving path elements are taken from the frame
 bytes as they pass on the egress interface, following the header walk of the
@@ -579,7 +586,39 @@ Request taken                       Report outstanding until its rq_done
 Capture and walk done, record       Slot freed
 written, nothing due or
 outstanding, event resolved
+Retry of another copy, no slot      Slot given up to that copy if it is the
+frees, slot can be given up         oldest that can be, its due reports
+                                    dropped and counted in REPORT_DROP
 ==================================  ==========================================
+
+A slot can be given up when its walk is done and its record written, its
+event has been taken and its verdict has returned or the event was refused,
+a report is still due and none is outstanding, and an older slot of the port
+is not finished. A finished slot stays finished until it is freed, so a slot
+behind an unfinished one has been behind it since it was taken and has never
+passed the request offer. None of its reports can therefore be in the offer
+registers, the request register or the builder, and the walk and record
+writes of the next copy find no read of the slot in flight. The slot that the
+port offers to the request register is never given up, so a port keeps
+delivering its reports in copy order while its later copies lose theirs.
+
+In a retry in which no slot frees, other than the last of the seven cycles,
+the capture unit registers the oldest slot that can be given up and frees it
+in the next cycle, whose retry picks it, so the copy takes it two cycles
+after the retry. The first retry is one cycle after the descriptor, so the
+take comes three to seven cycles after it. An older slot can finish in the
+cycle in which the slot is freed, so the slot is kept out of the request
+offer in that cycle. A copy whose first word or record comes in that cycle
+still loses its slot, and a slot that frees on its own in that cycle can
+leave the given-up slot unused. In both cases the given-up reports are still
+dropped and counted. The unit registers the digest report and the postcard that were due, and
+the stage adds those of all ports on rq_skip and rq_skip_postcard (section
+13.5). The builder steps the sequence number once for each given-up report
+and counts each in REPORT_DROP, and each given-up postcard in
+REPORT_POSTCARD, so the reports leave a gap in the numbering like those
+refused at the ordered buffer. Their events reached the digest unit, so
+DIGEST_DROP does not count them. A simulation check in the capture unit
+reports a slot given up while its request is offered, taken or read.
 
 The slots of a port are served in copy order. Each unit keeps a 4 x 4 age
 matrix in which a slot, when it is taken, marks every busy slot as older
@@ -770,7 +809,9 @@ its port three cycles later, long before a verdict could.
 
 DIGEST_DROP counts a copy without a slot when its record arrives without
 tel_cut, a copy dropped by the ring when its slot is freed, and a refused
-event. Each copy is counted at most once. A port can lose up to five copies
+event. A copy is left without a slot only when no slot frees and none can be
+given up within the seven cycles of its take, or when its first word or
+record comes first. Each copy is counted at most once. A port can lose up to five copies
 in one cycle (one without a slot and four slots freed after ring drops).
 Every port registers the losses of a cycle and reports their count to the
 stage a cycle later. The stage adds the counts of all ports and the refused
@@ -873,9 +914,11 @@ carries a 32-word report only at a sink port that strips at least 14 records
 for an IPv4 or layer 2 key or 8 for IPv6. The bound is reached only when R,
 the wait of every other port and the spacing of the descriptors are all at
 their worst together. Within the cases the table gives enough slots for, the
-bound excludes a copy that finds no slot. DIGEST_DROP still counts such a
-copy, as it counts ring drops and refused events, which the bound does not
-cover.
+bound excludes a copy that finds every slot busy. Beyond them such a copy
+gives up the slot of an older copy whose reports wait, which loses those
+reports whole with gaps in the numbering, as the requirements allow. The
+bound does not cover ring drops and refused events, which DIGEST_DROP
+counts.
 
 Beyond 8 k C_max = 67.2 the builder falls behind until the ordered buffer is
 full, after which a refused report takes one cycle and the wait shrinks
@@ -883,11 +926,13 @@ again. With 24-word reports and a postcard on every copy of all eight ports,
 each port is taken once in every 48 cycles and needs two takes per 67.2
 cycles. With the host draining 400 MB/s the buffer fills at three words per
 cycle in about 2,730 cycles, in which each port falls about 12 copies behind,
-so about 16 slots per port would be needed for the loss to fall only at the
-ordered buffer. With four, those copies lose their events and postcards,
-counted in DIGEST_DROP without a gap in the numbering. A copy whose verdict
-discards it and that has no postcard frees its slot after 59 + R cycles,
-which is 132 at most.
+so about 16 slots per port would be needed for every report to reach the
+ordered buffer. With four, each copy that finds its slots busy gives up the
+slot of an older copy whose two reports are decided and wait behind the
+port's offered slot, so about 12 copies per port lose both reports in the
+stage, counted in REPORT_DROP, before the loss moves to the ordered buffer.
+Every copy keeps its event. A copy whose verdict discards it and that has no
+postcard frees its slot after 59 + R cycles, which is 132 at most.
 
 The staging RAM holds the 32-bit words of the four slots in four lanes of 32
 words in distributed RAM. Lane k holds the words whose bits 1:0 are k, at row
@@ -917,7 +962,11 @@ after its slot select. The mask of slots whose record waits is a register,
 which keeps the decode of the queue off the walk and the request offer.
 
 The sampler counts up and wraps to zero when the count plus one equals the
-period. A record that finds the count plus one above its period (after a
+period. The count plus one is kept in a register of its own, a cycle behind
+the count, so that the wrap test of a record is an equality with no carry
+chain in the loop of the count. The count changes only at a record and in a
+reduction, so the register is exact at every record, and a simulation check
+compares the two there. A record that finds the count plus one above its period (after a
 lower period was written) stores the count plus one and starts a
 shift-and-subtract with that period, which takes the remainder in 16
 cycles, one quotient bit per cycle from bit 15 down. A record comes 5 to 30
@@ -1043,6 +1092,9 @@ st_valid          With st_lane, st_row and st_data, the staging write and its
 lost_seen         With no_slot_seen, the copies lost in a cycle, registered
                   before drop_count sums them
 sample_nonzero    The postcard count is not zero, loaded with the count
+count_plus        The postcard count plus one, a cycle behind the count
+evict_slot        The slot to give up, one-hot, registered a cycle before it
+                  is freed
 ================  ============================================================
 
 q, pos, left, ring_dist, whole, partial and beyond are loaded after a step from
@@ -1149,6 +1201,15 @@ from read_high through the content end RAM and the lane tests into
 read_kept, seed 2's through the walk of one unit into the tag test and seed
 3's from wptr into the ring full test.
 
+The first version of the give-up of a staging slot gave 120.5 and 118.8 MHz
+on seeds 1 and 2, both through the sampler's wrap test, a carry chain and
+seven LUT levels in the loop of the count, against 150.2 MHz on seed 1
+before it. With the count plus one kept in count_plus it gave 131.2 and
+128.9 MHz, seed 2 through the age pick of the slot to give up into the busy
+mask and the free slot pick, nine LUT levels. With that slot registered a
+cycle ahead (evict_slot) the stage gives 142.2 and 143.4 MHz, with the worst
+path of both seeds from wptr into the ring full test.
+
 13.4 Digest Event and Verdict
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -1221,6 +1282,9 @@ rq_done           1      Builder. Pulse in the cycle in which the last row of
 rq_clear          1      Builder. rst_core through a reset synchronizer and
                          two flops, which clears the builder and the request
                          register synchronously
+rq_skip           5      Stage. Reports given up with their slots, 0 to 16,
+                         each of which uses up a number, cleared by rq_clear
+rq_skip_postcard  4      Stage. The postcards among them, 0 to 8
 ================  =====  =====================================================
 
 The builder serves requests in the order it takes them, so reports of one
@@ -1300,8 +1364,12 @@ Word           Contents
 =============  ==============================================================
 
 The sequence number and the restart flag are held in core_clk. The number
-steps at every request taken, admitted or dropped. The restart flag is set
-by a core reset (rq_clear) and cleared by the first admission after it.
+steps at every request taken, admitted or dropped, and once more for every
+report that rq_skip gives up while rq_clear is low. A given-up report counts
+once in REPORT_DROP, and a given-up postcard once in REPORT_POSTCARD. The
+postcards reach the counter through their own backlog of one pulse per core
+cycle, beside the postcards taken. The restart flag is set by a core reset
+(rq_clear) and cleared by the first admission after it.
 
 The builder reads an admitted report as rows of four words, one row per
 cycle (section 13.5). Each row reaches the write stage with its staging data
@@ -1450,13 +1518,13 @@ this rule a flow first seen while the FX3 restarts (about 2.6 ms after
 power-up) would get an entry and a Bloom key with its report dropped, and
 would not be reported again until it changed.
 
-REPORT_DROP has three sources that can meet in one cycle: a request dropped
-at admission, the flush count and a report cut at its last word. All three
-are added into one backlog count, which gives at most one REPORT_DROP pulse
-per core cycle, so no drop is lost when they meet. The backlog and the pulse
-register are cleared only at power-up and on a PLL A loss. The backlog does
-not drain while rq_clear is high, so drops owed by a flush that a core reset
-interrupts are counted after the reset.
+REPORT_DROP has four sources that can meet in one cycle: a request dropped
+at admission, the flush count, a report cut at its last word and the reports
+given up in the stage. All four are added into one backlog count, which gives
+at most one REPORT_DROP pulse per core cycle, so no drop is lost when they
+meet. The backlog and the pulse register are cleared only at power-up and on
+a PLL A loss. The backlog does not drain while rq_clear is high, so drops owed
+by a flush that a core reset interrupts are counted after the reset.
 
 Every number given out before and during the flush is therefore either
 delivered or counted once in REPORT_DROP, so the gap in the numbering equals

@@ -31,6 +31,10 @@ module atw_report (
     // synchronized core reset, for the stage's request register
     output wire        rq_clear,
 
+    // reports given up in the stage, each a drop with its own number
+    input  wire [4:0]  rq_skip,
+    input  wire [3:0]  rq_skip_postcard,
+
     // report output, bridge_clk
     output wire        rpt_valid,
     output wire [31:0] rpt_data,
@@ -99,6 +103,10 @@ module atw_report (
     );
 
     assign rq_clear = builder_clear;
+
+    // Reports given up count only while the builder runs, as its numbers do.
+    wire [4:0] skip          = builder_clear ? 5'd0 : rq_skip;
+    wire [3:0] skip_postcard = builder_clear ? 4'd0 : rq_skip_postcard;
 
     // drop accounting
     atw_reset_sync u_count_rst_core (
@@ -266,7 +274,7 @@ module atw_report (
                 flushed_total <= flushed_total + outstanding;
 
             drops_owed <= drops_owed + (settle ? outstanding : 12'd0)
-                        + {11'd0, cut_end} - {11'd0, drain};
+                        + {11'd0, cut_end} + {7'd0, skip} - {11'd0, drain};
         end
     end
 
@@ -358,6 +366,10 @@ module atw_report (
     wire fits  = !closed && ({8'd0, rq_words} <= free_words);
     wire admit = take && fits;
 
+    // postcards given up in the stage count in REPORT_POSTCARD one a cycle
+    reg  [7:0] postcards_owed;
+    wire       postcard_take = take && (rq_type == 2'd2);
+
     wire row_cut = closed || (write_cut && !row_first_3);
 
     // the row before the last, 0 to 6 for 2 to 8 rows, where 32 words wrap
@@ -399,6 +411,7 @@ module atw_report (
             resync             <= 1'b0;
             rq_done            <= 1'b0;
             ev_report_postcard <= 1'b0;
+            postcards_owed     <= 8'd0;
         end else if (builder_clear) begin
             busy               <= 1'b0;
             at_end             <= 1'b0;
@@ -407,11 +420,14 @@ module atw_report (
             resync             <= 1'b0;
             rq_done            <= 1'b0;
             ev_report_postcard <= 1'b0;
+            postcards_owed     <= 8'd0;
         end else begin
             rq_done            <= 1'b0;
             at_end             <= 1'b0;
             resync             <= in_flight && (resync || closed);
-            ev_report_postcard <= take && (rq_type == 2'd2);
+            ev_report_postcard <= postcard_take || (postcards_owed != 8'd0);
+            postcards_owed     <= postcards_owed + {4'd0, skip_postcard} -
+                                  {7'd0, (postcards_owed != 8'd0) && !postcard_take};
 
             if (busy) begin
                 if (rd_row == end_row) begin
@@ -422,8 +438,9 @@ module atw_report (
                     busy <= 1'b0;
             end
 
+            next_number <= next_number + {26'd0, {5'd0, take} + {1'b0, skip}};
+
             if (take) begin
-                next_number <= next_number + 32'd1;
                 if (fits) begin
                     busy    <= 1'b1;
                     restart <= 1'b0;

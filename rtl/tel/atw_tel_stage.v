@@ -91,6 +91,10 @@ module atw_tel_stage (
     input  wire          rq_done_slot,
     input  wire          rq_clear,
 
+    // reports given up with their slots, all and postcards
+    output reg  [4:0]    rq_skip,
+    output reg  [3:0]    rq_skip_postcard,
+
     output reg           ev_digest_drop
 );
 
@@ -283,6 +287,8 @@ module atw_tel_stage (
     wire [17:0] rq_offer_word2 [0:7];
     wire [127:0] port_rd_data  [0:7];
     wire [2:0]  port_drops     [0:7];
+    wire [7:0]  skip_digest;
+    wire [7:0]  skip_postcard;
 
     genvar p;
     generate
@@ -335,7 +341,9 @@ module atw_tel_stage (
                 .rd_slot             ({read_high, rd_slot}),
                 .rd_row              (rd_row),
                 .rd_data             (port_rd_data[p]),
-                .drop_count          (port_drops[p])
+                .drop_count          (port_drops[p]),
+                .skip_digest         (skip_digest[p]),
+                .skip_postcard       (skip_postcard[p])
             );
         end
     endgenerate
@@ -448,6 +456,47 @@ module atw_tel_stage (
             ev_digest_drop <= drop_out;
         end
     end
+
+    // =========================================================================
+    //  Reports given up
+    // =========================================================================
+    function [3:0] count_bits;
+        input [7:0] bits;
+        integer     k;
+        begin
+            count_bits = 4'd0;
+            for (k = 0; k < 8; k = k + 1)
+                count_bits = count_bits + {3'd0, bits[k]};
+        end
+    endfunction
+
+    // Each unit's flags are taken bit for bit and counted a cycle later. Both
+    // registers are cleared by rq_clear, not by rst_core, because the
+    // builder's owed drops, which a core reset keeps, take the counts. A
+    // flag that rst_core is clearing can only fall, so a take at the
+    // assertion loses at most the reports given up in that cycle, whose
+    // numbers the restart after the reset drops anyway.
+    reg [7:0] skip_digest_taken;
+    reg [7:0] skip_postcard_taken;
+
+    always @(posedge core_clk or posedge por_core)
+        if (por_core) begin
+            skip_digest_taken   <= 8'd0;
+            skip_postcard_taken <= 8'd0;
+            rq_skip             <= 5'd0;
+            rq_skip_postcard    <= 4'd0;
+        end else if (rq_clear) begin
+            skip_digest_taken   <= 8'd0;
+            skip_postcard_taken <= 8'd0;
+            rq_skip             <= 5'd0;
+            rq_skip_postcard    <= 4'd0;
+        end else begin
+            skip_digest_taken   <= skip_digest;
+            skip_postcard_taken <= skip_postcard;
+            rq_skip             <= {1'b0, count_bits(skip_digest_taken)} +
+                                   {1'b0, count_bits(skip_postcard_taken)};
+            rq_skip_postcard    <= count_bits(skip_postcard_taken);
+        end
 
     // =========================================================================
     //  Report requests

@@ -542,10 +542,11 @@ half-cleared sample is never counted. Every finding must match a row of
 issues or a waiver with its reason, and a row that matches nothing or a
 finding that matches both kinds fails the check.
 
-On the netlist that ``make synth`` builds from e8b541e the check finds 361
-findings, 17 of them listed faults of the report builder, since mended and 344 waived for
-the reasons in the table below. The counts of a row can change from one
-synthesis to the next with the names that yosys gives unnamed flip-flops.
+On the netlist that ``make synth`` builds from the merge of the slot give-up
+(6e16cc2, with the give-up row below) the check finds 361 findings, none of
+them a listed fault, all waived for the reasons in the table below. The
+counts of a row can change from one synthesis to the next with the names
+that yosys gives unnamed flip-flops.
 
 =================================================  ==========================================================
 Kept elements                                      Reason
@@ -572,6 +573,10 @@ Telemetry stage staging read and request register  Rows read after the assertion
 at rst_core                                        commit rq_clear stops, and a request loaded from an offer
                                                    being cleared is a real one with fields cut short, dropped
                                                    and counted or abandoned
+Telemetry stage give-up registers at rst_core      Each capture unit's give-up flops are taken bit for bit,
+                                                   and a flop being cleared can only fall, so only the
+                                                   give-ups of that cycle are lost, whose numbers the
+                                                   restart drops
 =================================================  ==========================================================
 
 Clock Crossings

@@ -53,6 +53,10 @@ START_OFFSET_TOLERANCE_NS = 0.5
 # scheduler may do to bound its decision, and a share is judged only over
 # a window that holds this many rounds of every class.
 DRR_SCALE = 8
+INGRESS_WORD_NS = 10.0
+INGRESS_FRAME_WORDS = 129
+INGRESS_ROUND_NS = 8 * INGRESS_FRAME_WORDS * INGRESS_WORD_NS
+INGRESS_LOOKBACK_NS = 20000.0
 DRR_MIN_ROUNDS = 16
 # PHY management timing (registers chapter, PHY management). A busy read
 # whose request falls this close to an edge of the operation may go either way.
@@ -403,6 +407,7 @@ class Checker:
         self._late_strips()
         self._pushed_on_lead()
         self._drr_shares()
+        self._class3_first()
         self._resets()
         self._mdio()
         self._commits()
@@ -1450,6 +1455,67 @@ class Checker:
                               "%.1f and %.1f of their quanta %d and %d, more than %.1f apart"
                               % (port, first, second, served[first], served[second], rounds[first],
                                  rounds[second], quanta[first], quanta[second], bound))
+
+    def _class3_first(self):
+        """A frame started at a port whose grant edge found a class 3 copy
+        surely queued there and not yet started must itself be of class 3,
+        because its descriptor is decided after that edge. At least
+        ``least`` such frames must be found over the case."""
+        ends = collections.defaultdict(list)
+        for frame_id, (kind, time) in self.capture.rx_end.items():
+            info = self.case["frames"].get(str(frame_id))
+            if info is not None:
+                ends[info["port"]].append((time, len(bytes.fromhex(info["wire"]))))
+
+        def surely_queued(entry):
+            # The ingress bus takes whole frames round robin, so a frame
+            # waits for the frame in progress and for one frame of every
+            # other port in each round, and for one round more per frame of
+            # its own port still waiting ahead of it.
+            port = entry["in_port"]
+            end = entry["rx_time"] + (len(entry["frame"]) + 4) * BYTE_NS_RX
+            window = QUEUED_AFTER_RX_NS + INGRESS_ROUND_NS
+            ahead = sum(1 for time, _ in ends[port] if end - window <= time < end - 1.0)
+            others = 0
+            for other in range(8):
+                if other != port:
+                    lengths = [length for time, length in ends[other]
+                               if end - INGRESS_LOOKBACK_NS <= time <= end + window * (1 + ahead)]
+                    others += max(lengths, default=0) // 16 + 2
+            words = INGRESS_FRAME_WORDS + (1 + ahead) * others + len(entry["frame"]) // 16 + 1
+            return end + QUEUED_AFTER_RX_NS + INGRESS_WORD_NS * words
+        option = self.case["options"].get("class3_first")
+        if option is None:
+            return
+        least = int(option)
+        judged = 0
+        misses = []
+        for port, pairs in self.paired_starts().items():
+            if pairs is None:
+                self.fail("port %d: %d frame starts logged against %d frames at the pins"
+                          % (port, len(self.capture.starts.get(port, [])), len(self.capture.tx.get(port, []))))
+                continue
+            starts = {id(frame): start for start, frame in pairs}
+            waiting = sorted((surely_queued(entry), actual["time"], entry["id"])
+                             for entry, actual in self.sent[port] if entry["class"] == 3)
+            for entry, actual in self.sent[port]:
+                grant = starts[id(actual)]["grant_time"]
+                ahead = [item for item in waiting if item[0] < grant and item[1] > grant]
+                if not ahead:
+                    continue
+                judged += 1
+                if entry["class"] != 3:
+                    misses.append((port, entry["id"], entry["class"], actual["time"], ahead[0]))
+        for port, frame_id, klass, time, (queued, _, waiting_id) in misses[:4]:
+            self.fail("port %d: frame %d of class %d started at %.1f ns although class 3 frame %d was "
+                      "queued from %.1f ns" % (port, frame_id, klass, time, waiting_id, queued))
+        if len(misses) > 4:
+            self.fail("%d more frames started ahead of a queued class 3 frame" % (len(misses) - 4))
+        if judged < least:
+            self.fail("%d grants found a class 3 frame queued, the class 3 check needs %d" % (judged, least))
+            return
+        self.notes.append("grants that found a class 3 frame queued: %d, %d of them served class 3"
+                          % (judged, judged - len(misses)))
 
     def common_ends(self, window_ns):
         """Groups of frame ends at the pins within ``window_ns`` of the first

@@ -77,6 +77,18 @@ frame 1 at 1 len 64 da ff:ff:ff:ff:ff:ff sa 02:00:00:00:00:02
               for index in range(count) for klass, port in ((0, 0), (1, 2), (2, 4))) + "end\n"
 
 
+# Three 1,000-byte class 0 frames and then a 64-byte class 3 frame from port 0
+# to sink port 1
+CLASS3_CASE = """
+case checker_class3
+counter TX_FRAMES[1]
+option class3_first 1
+frame 1 at 1 len 64 da ff:ff:ff:ff:ff:ff sa 02:00:00:00:00:02
+""" + "".join("frame 0 at %.1f len 1000 vlan 5 pcp 0 da 02:00:00:00:00:02 sa 02:00:00:00:00:01\n" % (3.0 + 0.1 * index)
+              for index in range(3)) + \
+    "frame 0 at 4 len 64 vlan 5 pcp 6 da 02:00:00:00:00:02 sa 02:00:00:00:00:01\nend\n"
+
+
 PARITY_CASE = CASE.replace("counter RX_FRAMES[0]", "counter PARITY_ERR[1] RX_FRAMES[0]") \
     .replace("len 200 shim 2 8 da 02:00:00:00:00:02 sa 02:00:00:00:00:01",
              "len 200 shim 2 8 da 02:00:00:00:00:02 sa 02:00:00:00:00:01 parity") \
@@ -300,6 +312,26 @@ def share_capture(case, directory, quanta):
     rest = [line for line in rest if not line.startswith("CTR TX_FRAMES[1]")]
     return writes + rest + timed + ["CTR TX_FRAMES[1] %d 0" % len(timed)] * bool(counters) + \
         ["END 900000.000 0"]
+
+
+def class3_capture(case, directory, order):
+    """Port 1 sends its four frames back to back from 4,637 ns on, in
+    ``order`` (indexes in arrival order), each with the start line of a
+    frame that began on its lead."""
+    lines = [line for line in make_capture(case, directory, sink_mask=0x02) if not line.startswith("END")]
+    frames = [line for line in lines if line.startswith("TXF 1 ")]
+    rest = [line for line in lines if not line.startswith("TXF 1 ")]
+    timed = []
+    time = 4637.0
+    for slot, index in enumerate(order):
+        words = frames[index].split()
+        words[2] = "%.3f" % time
+        words[7] = str(slot)
+        timed.append(" ".join(words))
+        time += (int(words[3]) + 8 + 12) * 8.0
+    starts = ["EGS %s %.3f 60 71 17 9" % (line.split()[1], float(line.split()[2]) - 644.0)
+              for line in rest + timed if line.startswith("TXF ")]
+    return rest + timed + starts + ["END 90000.000 0"]
 
 
 DIRECTORY = tempfile.mkdtemp(prefix="atw_check_")
@@ -756,6 +788,19 @@ def main():
                 "shares of one quantum": (share_capture(share_case, directory, (2048, 2048, 2048)), False),
             }
         problems += run_faults(directory, faults)
+
+    # class 3 ahead of the frames granted after it was queued
+    path = os.path.join(directory, "class3.case")
+    with open(path, "w") as handle:
+        handle.write(CLASS3_CASE)
+    class3_case = atw_case.Case(path)
+    class3_case.write(directory)
+    faults = {
+        "class 3 served next": (class3_capture(class3_case, directory, (0, 3, 1, 2)), True),
+        "class 3 behind others": (class3_capture(class3_case, directory, (0, 1, 2, 3)), False),
+        "class 3 never waited": (class3_capture(class3_case, directory, (3, 0, 1, 2)), False),
+    }
+    problems += run_faults(directory, faults)
     print("CHECKER SELFTEST %s" % ("PASS" if problems == 0 else "FAIL"))
     sys.exit(1 if problems else 0)
 

@@ -660,6 +660,143 @@ def worst_grant_backlog():
     backlog_end(case)
 
 
+# Untagged frames of ingress port p take class p mod 4
+MIXED_DEFAULT_CLASS = 0xE4E4
+
+
+def mixed_fields(rng, port, klass, length, dest):
+    """A frame of ``klass`` from ``port``: untagged on half the frames of a
+    port whose DEFAULT_CLASS is that class, else tagged with PCP 2c or 2c + 1."""
+    if (MIXED_DEFAULT_CLASS >> 2 * port) & 3 == klass and rng.random() < 0.5:
+        tag = ""
+    else:
+        tag = " vlan 1 pcp %d" % (2 * klass + rng.randint(0, 1))
+    return "len %d%s da %s sa %s" % (length, tag, mac(dest), mac(port))
+
+
+def mixed_stream(rng, frames, port, dest, klass, start_us, end_us, rate, lengths, extra=""):
+    """Frames from ``port`` to ``dest`` in ``klass`` at ``rate`` bytes per
+    us on average, each spaced from the one before by 0.2 to 1.8 times the
+    mean for its length."""
+    time = start_us
+    while True:
+        length = rng.randint(*lengths)
+        time += rng.uniform(0.2, 1.8) * length / rate
+        if time >= end_us:
+            return
+        frames.append((time, port, mixed_fields(rng, port, klass, length, dest) + extra))
+
+
+def least_loaded(frames, ports, count):
+    """The ``count`` ports of ``ports`` with the fewest bytes planned."""
+    load = {port: 0 for port in ports}
+    for _, port, text in frames:
+        if port in load:
+            load[port] += int(text.split()[1]) + 20
+    return sorted(ports, key=lambda port: (load[port], port))[:count]
+
+
+def mixed_emit(case, frames, start_us, end_us, after=None):
+    """Frames of every port in time order, each at its planned time or
+    behind the frame ahead. A port may not be planned above 95 % of its
+    line, so that the frames leave close to their planned times."""
+    for port in range(8):
+        own = sorted(item for item in frames if item[1] == port)
+        busy = sum((int(text.split()[1]) + 20) * BYTE_NS for _, _, text in own) / 1000.0
+        assert busy <= 0.95 * (end_us - start_us), "port %d planned at %.0f us of %.0f" % (
+            port, busy, end_us - start_us)
+        for index, (time, _, text) in enumerate(own):
+            sync = " after %d" % after if after is not None and index == 0 else ""
+            case.add("frame %d at %.2f%s %s" % (port, time, sync, text))
+
+
+def worst_grant_classes():
+    case = Writer("top", "worst_grant_classes", timeout_us=1300)
+    rng = random.Random(70)
+    case.add("ref ppm 0")
+    for port in range(8):
+        case.add("phy %d ppm %.1f" % (port, rng.uniform(-20.0, -5.0)))
+    case.comment("every spare grant withheld and every descriptor answered 17 cycles after")
+    case.add("# eg_req, so that a later scheduler answer shows as a late descriptor")
+    case.add("option plusarg atw_worst_grant")
+    case.add("option worst_grant_bounds 17,14,8")
+    case.add("boot")
+    case.add("reg write SINK_MASK 0xf0")
+    case.add("reg write MAX_FRAME 2048")
+    case.add("reg write DEFAULT_CLASS 0x%04x" % MIXED_DEFAULT_CLASS)
+    case.add("go")
+    learn_all(case, 10)
+    for port in range(8):
+        case.add("frame %d at %.1f len 64 vlan 1 da ff:ff:ff:ff:ff:ff sa %s" % (port, 30 + 2.0 * port, mac(port)))
+
+    # Each egress port q keeps a queue of 1,504 to 2,048-byte frames in class
+    # q mod 3 from port q + 4, two of them sent ahead, while 64 to 600-byte
+    # frames of the other two classes and short class 3 frames come from
+    # the other ports at random spacings. Frames up to 2,028 bytes
+    # take a record at the transit ports 0 to 3 and longer ones are counted
+    # in SKIP_SIZE. The offered load is about 90 % of each egress line, so
+    # the queues rise and fall and enqueues land at many cycles around eg_req.
+    start, end = 50.0, 330.0
+    frames = []
+    for dest in range(8):
+        source = (dest + 5) % 8
+        for index in range(2):
+            frames.append((start + 0.01 * index, source,
+                           mixed_fields(rng, source, dest % 3, rng.randint(1504, 2048), dest)))
+        mixed_stream(rng, frames, (dest + 4) % 8, dest, dest % 3, start, end, 75.0, (1504, 2048))
+    for dest in range(8):
+        others = [port for port in range(8) if port not in (dest, (dest + 4) % 8)]
+        for klass in range(4):
+            if klass == dest % 3:
+                continue
+            rate = 8.0 if klass == 3 else 12.0
+            lengths = (64, 160) if klass == 3 else (64, 600)
+            for port in least_loaded(frames, others, 2):
+                mixed_stream(rng, frames, port, dest, klass, start, end, rate / 2.0, lengths)
+        if dest < 4:
+            mixed_stream(rng, frames, least_loaded(frames, others, 1)[0], dest, rng.choice((0, 1, 2)),
+                         start, end, 3.0, (100, 400), " shim 1 8")
+    case.comment("long frames in one class per port, short frames of the others, classes 0 to 3")
+    mixed_emit(case, frames, start, end)
+
+    # Port 0 is offered each class at 1.15 to 1.35 times its share under
+    # quanta of 128, 256 and 384 bytes (scaled by 8 to 1,024 and more), after
+    # a queue of two long frames and nine short ones, so classes 0 to 2 stay
+    # backlogged for the share check. The other ports carry short frames
+    # only, to shorten the ingress bus wait that the class 3 check allows.
+    # Frame times count from the event.
+    case.add("at 350")
+    case.add("reg write DRR_QUANTUM0 128")
+    case.add("reg write DRR_QUANTUM1 256")
+    case.add("reg write DRR_QUANTUM2 384")
+    case.add("event set 1")
+    start, end = 20.0, 290.0
+    frames = []
+    for klass, source, rate, lengths, ahead in ((2, 4, 64.0, (1504, 2048), 2), (1, 5, 50.0, (64, 600), 6),
+                                                (0, 6, 25.0, (64, 600), 3)):
+        for index in range(ahead):
+            frames.append((start + 0.01 * index, source,
+                           mixed_fields(rng, source, klass, rng.randint(*lengths), 0)))
+        mixed_stream(rng, frames, source, 0, klass, start, end, rate, lengths)
+    mixed_stream(rng, frames, 7, 0, 3, start, end, 12.0, (64, 160))
+    for dest in range(1, 8):
+        others = [port for port in range(8) if port not in (0, dest)]
+        for klass in range(4):
+            mixed_stream(rng, frames, least_loaded(frames, others, 1)[0], dest, klass, start, end,
+                         6.0 if klass == 3 else 18.0, (64, 160) if klass == 3 else (64, 600))
+    case.comment("class shares at port 0 under quanta of 128, 256 and 384 bytes")
+    mixed_emit(case, frames, start, end, after=1)
+
+    case.add("option pushed_on_lead 1")
+    case.add("option class3_first 5")
+    case.add("option drr_shares 0")
+    case.add("wait idle 5")
+    common_counters(case)
+    case.add("counter TX_CUT[*] TX_LOST[*] SKIP_SIZE[*] CONG_DROP0[*] CONG_DROP1[*] CONG_DROP2[*] CONG_DROP3[*]")
+    case.add("counter ING_NOCELL RX_OVERFLOW[*] QUEUE_FLUSHED")
+    case.save()
+
+
 def strip_three_records():
     case = Writer("top", "strip_three_records", timeout_us=1500)
     rng = random.Random(64)
@@ -1102,6 +1239,7 @@ def short_suite():
     rxc_return_early()
     late_start_backlog()
     worst_grant_backlog()
+    worst_grant_classes()
     strip_three_records()
     strip_late_reports()
     drr_small_quantum()

@@ -404,6 +404,10 @@ option pushed_on_lead 1                    Every frame with a pushed record
                                            started on its lead
 option drr_shares P                        Class shares at port P against
                                            the quanta (section 4.3)
+option class3_first N                      Every frame whose grant found a
+                                           class 3 copy queued is of class
+                                           3, judged at least N times
+                                           (section 4.3)
 =========================================  =================================
 
 A frame takes ``da``, ``sa`` (a MAC address, or a number that is added to
@@ -529,7 +533,8 @@ late, a frame on the wrong bus, an absent PHY not high, no timing line, a
 missing frame) and one good, the commit check four broken (late, late
 behind eight commands, words left open, too few commands met) and two
 good, the PPS check five broken and two good, the lead of pushed records two
-broken and one good, and the class shares three broken and one good, each
+broken and one good, the class shares three broken and one good, and the
+class 3 check two broken and one good, each
 described where its check is. The short suite
 runs it first and fails unless every good capture passes and every broken
 one fails.
@@ -805,6 +810,24 @@ them in the order of deficit round robin. It fails the same frames in plain
 round robin, in the order of quanta of 2,048 bytes each, and 30 frames per
 class, whose window holds 7.6 rounds.
 
+Where a case sets ``class3_first N``, every frame that a port starts must
+be of class 3 if a class 3 copy for that port was surely queued at its grant
+edge and had not yet left, because the descriptor is decided after that
+edge and class 3 is served whenever its head entry is in place. The copy
+counts as surely queued from a bound on its enqueue, because the capture
+does not show the enqueue. The bound is 2 us after the last byte at the RX
+pins plus the ingress bus wait. That wait covers the frame in progress (129
+words), the longest frame of every other port that ended from 20 us before
+to the end of the window (one per round, as the ingress arbiter serves
+round robin), the copy's own words, and one round more for every frame of
+its own port that ended in the 12.3 us before it, at 10 ns a word. A head
+entry emptied by the previous descriptor is refilled in at most 12 cycles,
+while that frame's words take longer, so it is in place at the next
+request. Fewer than N judged grants fail the case. The self-test passes a
+class 3 frame sent right after the frame in progress, and fails it sent
+behind two frames granted after it was queued and a capture in which no
+grant finds one waiting.
+
 5 Running
 ---------
 
@@ -905,13 +928,21 @@ tel_flood_all_ports and tel_overload_new_flows were added on 84a6ecb, where
 the short suite gave 65 passed and these 6 failed, as listed, in 1,103 s
 with three jobs, and the same on fe95cb1, with the zero quantum of
 drr_small_quantum, in 970 s. The two PPS cases pass since the PPS
-synchronizer change (f021c44, with pps and meet_registers). DR rows refer to the design review.
+synchronizer change (f021c44, with pps and meet_registers).
+worst_grant_classes was added on the RTL of f34ec44, where it failed on the
+class 3 check alone, with no grant to judge. Every other check passed: 910
+frames sent and 1,006 copies delivered with every counter as the model
+predicts, all 1,006 descriptors 17 cycles after eg_req, no late start at
+the MACs, 544 of 544 frames with a pushed record on their lead, hop latency
+-5.0 to +5.0 ns against the pins, and classes 0 to 2 at port 0 at 39.4,
+45.0 and 43.6 rounds of their quanta over 314 us. It simulated 1,114 us in
+68 s. DR rows refer to the design review.
 
 ======================  =========================================  ===========  =====
 Test                    Checks                                     Covers       State
 ======================  =========================================  ===========  =====
-checker_selftest        Checker passes 24 correct captures and     Checker      pass
-                        fails 83 broken ones
+checker_selftest        Checker passes 25 correct captures and     Checker      pass
+                        fails 85 broken ones
 selftest                PHY loopback through IDDRX1F and ODDRX1F,  DR-02,       pass
                         PLL frequencies, phase and lock, DELAYG,   models
                         Gray check failing on two bad inputs,
@@ -993,6 +1024,24 @@ worst_grant_backlog     As late_start_backlog with 248 slots of    Rates        
                         ports, no late start at the MACs or the
                         pins, no loss, TX_CUT, TX_LOST and
                         CONG_DROP zero
+worst_grant_classes     Transit ports 0 to 3 and sink ports 4 to   DR-33        fail
+                        7, run with atw_worst_grant, MAX_FRAME                  (listed)
+                        2,048 and DEFAULT_CLASS 0xE4E4. Each port
+                        is first kept queued with 1,504 to 2,048-
+                        byte frames of one class while 64 to
+                        600-byte frames of the other classes and
+                        64 to 160-byte class 3 frames arrive at
+                        random spacings, then port 0 is offered
+                        classes 0 to 2 above their shares under
+                        quanta of 128, 256 and 384 bytes. Every
+                        descriptor 17 cycles after eg_req, no
+                        late start at the MACs, every frame with
+                        a pushed record on its lead, hop latency
+                        within 10 ns of the pins, no loss, class
+                        shares at port 0 and class 3 ahead of
+                        the others (section 4.3). Fails on the
+                        class 3 check alone, which finds no
+                        grant to judge
 strip_three_records     Frames of 116 to 148 and 1,400 to 1,570    Rates        pass
                         bytes with three records from ports 0
                         and 2 to sink port 1, which reads alone,

@@ -67,11 +67,11 @@ sim-strict:
 # unit. They run side by side.
 synth:
 	mkdir -p $(BUILD)/synth
-	$(STAGE) synth-units --in rtl flow/synth_units.tcl --tool yosys \
+	$(STAGE) synth-units --in rtl flow/synth_units.tcl flow/ccu2c_map.v --tool yosys \
 	    --out $(BUILD)/synth/units_stat.txt $(BUILD)/synth/units_top.json -- \
 	    env SYNTH_OUT=$(BUILD)/synth yosys -q -l $(BUILD)/synth/units.log -c flow/synth_units.tcl \
 	    > $(BUILD)/synth/units.out 2>&1 & units=$$!; \
-	$(STAGE) synth --in rtl flow/synth.tcl --tool yosys \
+	$(STAGE) synth --in rtl flow/synth.tcl flow/ccu2c_map.v flow/carry_ends.py --tool yosys \
 	    --out $(BUILD)/synth/atwater.json $(BUILD)/synth/utilization.txt -- \
 	    env SYNTH_OUT=$(BUILD)/synth yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl; \
 	flat=$$?; wait $$units; hier=$$?; cat $(BUILD)/synth/units.out; \

@@ -110,7 +110,9 @@ def synthesize(unit, tristate, folder):
     ]
     if tristate:
         script += ["proc", "flatten", "tribuf -formal"]
-    script += [f"synth_ecp5 -top {unit} -nowidelut"]
+    script += [f"synth_ecp5 -top {unit} -nowidelut -run :map_gates",
+               f"techmap -map {ROOT}/flow/ccu2c_map.v",
+               f"synth_ecp5 -top {unit} -nowidelut -run map_gates:"]
     if tristate:
         script += ["setattr -unset syn_useioff c:* w:*"]
     script += [f"write_json {json_path}", f"tee -q -o {folder}/stat.txt stat"]
@@ -119,7 +121,11 @@ def synthesize(unit, tristate, folder):
     code = subprocess.run(["yosys", "-q", "-l", os.path.join(folder, "synth.log"),
                            "-s", os.path.join(folder, "synth.ys")],
                           stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT).returncode
-    return json_path if code == 0 and os.path.exists(json_path) else None
+    if code != 0 or not os.path.exists(json_path):
+        return None
+    code = subprocess.run([sys.executable, os.path.join(ROOT, "flow", "carry_ends.py"), json_path],
+                          stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT).returncode
+    return json_path if code == 0 else None
 
 
 # The static placer does not converge on the stage unit's EBR and LUT RAM

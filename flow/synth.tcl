@@ -10,6 +10,11 @@ close $handle
 
 read_verilog -DSYNTHESIS -I rtl/common -I rtl/lookup {*}$files
 
-synth_ecp5 -top atwater_top -nowidelut -json $build/atwater.json
+# Carry chains take the project's map, and the packer's feed cells are then
+# left out by opening the chain ends.
+synth_ecp5 -top atwater_top -nowidelut -run :map_gates
+techmap -map flow/ccu2c_map.v
+synth_ecp5 -top atwater_top -nowidelut -run map_gates: -json $build/atwater.json
+exec python3 flow/carry_ends.py $build/atwater.json >@ stdout
 
 tee -o $build/utilization.txt stat

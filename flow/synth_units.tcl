@@ -13,7 +13,9 @@ close $handle
 
 read_verilog -DSYNTHESIS -I rtl/common -I rtl/lookup {*}$files
 
-synth_ecp5 -top atwater_top -nowidelut -noflatten
+synth_ecp5 -top atwater_top -nowidelut -noflatten -run :map_gates
+techmap -map flow/ccu2c_map.v
+synth_ecp5 -top atwater_top -nowidelut -noflatten -run map_gates:
 
 tee -q -o $build/units_stat.txt stat
 select atwater_top atw_regs atw_lookup

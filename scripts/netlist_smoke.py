@@ -14,6 +14,7 @@ Ends with 'netlist: N passed, M failed' and exits non-zero on any failure,
 crash, time-out or missing tool."""
 import argparse
 import glob
+import json
 import os
 import re
 import shutil
@@ -60,9 +61,35 @@ def modules_in(path):
 # -----------------------------------------------------------------------------
 #  Netlist
 # -----------------------------------------------------------------------------
+def reconnect_open_outputs(json_path, folder):
+    """Copy of the netlist with each open carry output on a net of its own.
+
+    flow/carry_ends.py leaves a CCU2C carry output without a load at x for
+    nextpnr, and Verilator rejects an output port tied to a constant."""
+    with open(json_path) as handle:
+        design = json.load(handle)
+    for module in design["modules"].values():
+        bits = [bit for net in module.get("netnames", {}).values() for bit in net["bits"]
+                if isinstance(bit, int)]
+        fresh = max(bits, default=1) + 1
+        for cell in module.get("cells", {}).values():
+            directions = cell.get("port_directions", {})
+            for port, connected in cell.get("connections", {}).items():
+                if directions.get(port) != "output":
+                    continue
+                for index, bit in enumerate(connected):
+                    if bit == "x":
+                        connected[index] = fresh
+                        fresh += 1
+    copy = os.path.join(folder, "netlist_in.json")
+    with open(copy, "w") as handle:
+        json.dump(design, handle)
+    return copy
+
+
 def write_netlist(json_path, folder, edit):
     netlist = os.path.join(folder, "atwater_net.v")
-    commands = [f"read_json {json_path}"]
+    commands = [f"read_json {reconnect_open_outputs(json_path, folder)}"]
 
     # Verilator takes the T input of the Yosys TRELLIS_IO model for a
     # tristate, because the model compares it with z, so the bidirectional

@@ -338,7 +338,9 @@ def suite_icarus(args):
         handle.write("read_verilog -I%s -I%s %s\n" % (os.path.join(REPO, "rtl", "common"),
                                                      os.path.join(REPO, "rtl", "lookup"), " ".join(files)))
         handle.write("hierarchy -top atwater_top %s\n" % " ".join("-libdir " + lib for lib in libraries))
-        handle.write("synth_ecp5 -top atwater_top -nowidelut\n")
+        handle.write("synth_ecp5 -top atwater_top -nowidelut -run :map_gates\n")
+        handle.write("techmap -map %s\n" % os.path.join(REPO, "flow", "ccu2c_map.v"))
+        handle.write("synth_ecp5 -top atwater_top -nowidelut -run map_gates:\n")
         # the cell library has DP16KD only as a blackbox, so the RAMs take the
         # testbench's own model under another name
         handle.write("chtype -map DP16KD atw_tb_dp16kd\n")

@@ -5,7 +5,8 @@ Out-of-Context Unit Timing
 --------
 
 Each unit is synthesized alone with ``synth_ecp5 -nowidelut`` from the files
-of the design, and placed and routed by ``nextpnr-ecp5 --out-of-context
+of the design, with the carry map of ``flow/ccu2c_map.v`` and the chain ends
+opened by ``flow/carry_ends.py``, and placed and routed by ``nextpnr-ecp5 --out-of-context
 --placer static`` (the heap placer for atw_tel_stage, on which the static
 placer does not converge) on the LFE5U-85F, speed grade 8, CABGA381, on seeds
 1 and 2 side by side. Every clock input is constrained a third above its
@@ -22,7 +23,8 @@ target are shown as failures.
 2 Results
 ---------
 
-The run took 12 minutes on commit 0271efd. The receive clocks of
+The run took 12 minutes on commit 0271efd, before the carry map, whose seed 1
+figures are given in ``runs/area-cut.rst``. The receive clocks of
 atw_rx_path share one row, which gives the slowest of the eight. The figures
 are given below.
 

@@ -269,7 +269,8 @@ def write_record(path, results, seeds, commit, elapsed):
 --------
 
 Each unit is synthesized alone with ``synth_ecp5 -nowidelut`` from the files
-of the design, and placed and routed by ``nextpnr-ecp5 --out-of-context
+of the design, with the carry map of ``flow/ccu2c_map.v`` and the chain ends
+opened by ``flow/carry_ends.py``, and placed and routed by ``nextpnr-ecp5 --out-of-context
 --placer static`` (the heap placer for atw_tel_stage, on which the static
 placer does not converge) on the LFE5U-85F, speed grade 8, CABGA381, on seeds
 {' and '.join(str(seed) for seed in seeds)} side by side. Every clock input is constrained a third above its

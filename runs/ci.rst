@@ -515,3 +515,34 @@ comment and whose other changes are documents, passed every step in 620 s
 of wall time on an idle machine, with the same counts (flow-test 185, short
 suite 71 passed and tel_slot_overrun failed as listed, 15 planted faults
 caught).
+
+19 Fresh Clone of 4ef9d64
+-------------------------
+
+A fresh clone of 4ef9d64 was run with HOME set to an empty folder, on a
+machine that also ran three place and route jobs. It has the synchronous
+report builder, the reset-loss and statistics samples, the scheduler that
+passes over empty classes, the staging slot give-up, the one FIFO module
+with its HOLD mode and the carry map. Every step passed:
+
+.. code-block:: text
+
+   ci: lint        passed     22 s
+   ci: pincheck    passed      3 s
+   ci: model-test  passed     11 s
+   ci: flow-test   passed    501 s
+   ci: unit        passed    974 s
+   ci: sim         passed    702 s
+   ci: synth       passed    583 s
+   ci: pack        passed     34 s
+   ci: mutate      passed    491 s
+   ci: wall time 974 s, logs in build/ci
+
+flow-test ran 189 tests. The short suite gave 71 passed and 2 failed,
+meet_digest_drop and worst_grant_classes, both as listed. The unit benches
+passed, the telemetry benches 36 of 36 and the TX bench 11 of 11 as
+expected with its two listed failures. The planted faults gave 15 caught
+and M006 listed as equivalent. Synthesis gives 69,430 LUT4 equivalents
+(with the carry map a CCU2C counts as two), 58,512 flip-flops and 199 EBR,
+the reset keep check 354 findings, none listed as a fault and all waived,
+and packing 78,002 TRELLIS_COMB.

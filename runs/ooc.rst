@@ -23,31 +23,38 @@ target are shown as failures.
 2 Results
 ---------
 
-The run took 12 minutes on commit 0271efd, before the carry map, whose seed 1
-figures are given in ``runs/area-cut.rst``. The receive clocks of
+The run took 6 minutes on commit 4ef9d64. The receive clocks of
 atw_rx_path share one row, which gives the slowest of the eight. The figures
 are given below.
 
 ===============  ========================  ==========  ==========  ==========  ===================
 Unit             Clock                     Target MHz  Seed 1 MHz  Seed 2 MHz  Result
 ===============  ========================  ==========  ==========  ==========  ===================
-atw_rx_path      core_clk                  133         138.5       150.0       met
-atw_rx_path      rgmii_rxc[0..7], slowest  167         198.3       204.2       met
-atw_lookup       core_clk                  133         135.7       140.2       met
-atw_lookup       pkt_clk                   83          118.8       111.5       met
-atw_buffer       core_clk                  133         130.1       136.7       seed 1 below target
-atw_buffer       pkt_clk                   83          105.0       99.4        met
-atw_egress_path  core_clk                  133         177.8       178.3       met
-atw_egress_path  tx_clk                    167         185.5       186.1       met
-atw_bridge_top   bridge_clk                133         179.7       180.6       met
-atw_bridge_top   core_clk                  133         219.3       202.7       met
-atw_regs         core_clk                  133         166.4       171.1       met
-atw_digest_top   core_clk                  133         216.4       217.9       met
-atw_digest_top   pkt_clk                   83          125.7       123.8       met
-atw_tel_stage    core_clk                  133         150.2       144.0       met
-atw_report       bridge_clk                133         188.8       180.3       met
-atw_report       core_clk                  133         183.0       167.0       met
+atw_rx_path      core_clk                  133         144.5       138.2       met
+atw_rx_path      rgmii_rxc[0..7], slowest  167         189.7       200.8       met
+atw_lookup       core_clk                  133         151.5       139.2       met
+atw_lookup       pkt_clk                   83          108.2       107.5       met
+atw_buffer       core_clk                  133         127.1       137.0       seed 1 below target
+atw_buffer       pkt_clk                   83          107.7       102.7       met
+atw_egress_path  core_clk                  133         175.1       174.9       met
+atw_egress_path  tx_clk                    167         174.2       178.6       met
+atw_bridge_top   bridge_clk                133         181.0       177.8       met
+atw_bridge_top   core_clk                  133         207.4       194.7       met
+atw_regs         core_clk                  133         179.0       176.4       met
+atw_digest_top   core_clk                  133         206.5       215.0       met
+atw_digest_top   pkt_clk                   83          113.1       124.6       met
+atw_tel_stage    core_clk                  133         126.3       135.9       seed 1 below target
+atw_report       bridge_clk                133         180.5       167.4       met
+atw_report       core_clk                  133         155.3       156.6       met
 ===============  ========================  ==========  ==========  ==========  ===================
+
+Two unit clocks miss on seed 1 and meet on seed 2. atw_buffer core_clk ends
+in port 0's class queue write address, from enq_r at (58,30) to a load at
+(46,67), and atw_tel_stage core_clk runs from capture unit 7's ring write
+pointer at (70,44) across 60 columns into the ring-full test, which gave
+142.2 and 143.4 MHz on the branch of the slot give-up alone. Both seed 1
+paths are dominated by one long route. Neither was changed in this
+revision (README known issue 22).
 
 3 Misses of 297b8b0 and Their Fixes
 -----------------------------------

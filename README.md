@@ -55,15 +55,20 @@ differs from that of run 33 (df2fa91) by the registered rewrite take
 correction (b5ca8c4) and the postcard period fix (e4d125e), which the trial
 of 705397e routed, and by changes made after 705397e, which have been
 simulated but not placed or routed on the whole device (known issue 22): a
-PPS edge that a level held across a reset never makes (b7db9e5), the port hold and disable taken into rx_clk
-through synchronizers (417de42), the bridge_clk reset taken through a
-synchronizer (13921a9), DRR quanta scaled so that every decision takes at
-most seven visits (0712d7b), the four-word report builder (422365a) and
-FIFOs whose sides take the far side's reset as a synchronized level
-(477aa5b), with the register path's synchronous core reset (35aab25).
-Together they raise synthesis to 67,546 LUT4 equivalents and packing to
-81,092 TRELLIS_COMB, 97 % of the device, on 0271efd (known issue 2), where
-the release runs could not route the image at 89 %. **The image is not
+PPS edge that a level held across a reset never makes (b7db9e5), the port
+hold and disable taken into rx_clk through synchronizers (417de42), the
+bridge_clk reset taken through a synchronizer (13921a9), DRR quanta scaled
+so that every decision takes at most seven visits (0712d7b) and a scheduler
+that passes over empty classes so that a descriptor comes within 12 cycles
+(cb09d98), the four-word report builder (422365a) with its synchronous
+clear (8b7c3d8) and the staging slot give-up (6d128c8), FIFOs whose sides
+take the far side's reset as a synchronized level (477aa5b, now one module,
+5167707), the register path's synchronous core reset (35aab25) and the
+reset-loss and statistics samples (0bf9b1b, e8b541e). With them the reset
+keep check finds no listed fault (known issue 23). The carry map of
+e10c5db brings packing of 4ef9d64 to 78,002 TRELLIS_COMB, 93 % of the
+device (known issue 2), against 74,470 (89 %) on 705397e, whose trial
+routed one of two seeds. **The image is not
 closed and release 1.0 is not made.** The release run of
 b476090 (`runs/release-3.rst`) passed 15 of its 17 parts, and place and
 route failed: with por_core, rst_core and rst_pkt released over fabric
@@ -92,13 +97,13 @@ the commit whose RTL they were run on.
 | Every clock, hold too, committed seed and one more | met | **not shown for this revision**, whose RTL after 705397e is not placed (known issue 22); on 705397e, placed and routed with the resets on their global nets, seed 1 meets every clock (core_clk 106.54, tx_clk 164.61, worst rx_clk 162.05, pkt_clk 95.62, bridge_clk 142.29 MHz) with no hold violation, and seed 2 and a static placement were stopped behind it (`runs/pnr-trial-705397e.rst`); run 33: met on the clocks: the committed seed 1 (core_clk 103.43, tx_clk 141.32, worst rx_clk 180.51, pkt_clk 97.73, bridge_clk 148.79 MHz) and seed 5 (core_clk 104.92 MHz) meet every clock with all sixteen global nets routed and no hold violation; seed 4 misses core_clk at 91.92 MHz through egress port 2's rewrite state logic; seeds 2, 3 and 6 were stopped while routing after 251 minutes; **`make pnr` still fails every seed on the reset recovery** (known issues 1 and 7). **Not met in the release runs**: with the fabric reset release no seed of four finished routing in 3.75 h, without the trees (99739d9, 43,126 to 162,618 arcs left) or with them (b476090, 109,910 to 187,964 left) | run 33, df2fa91 (`runs/pnr-full-33.rst`); release run, 99739d9 (`runs/release-2.rst`); trial, 705397e (`runs/pnr-trial-705397e.rst`) |
 | Every clock crossing listed and synchronized | met | met: all 6,007 crossing inputs of the netlist match the 101 rows of `flow/crossings.tsv`, which cover the 66 rows of the clock plan's crossing table (CI synthesis of 0271efd); the RX FIFO transfers add a Gray count and two held rows, whose hold bounds are checked in simulation (receive unit case xferbad fails as it must); one synchronizer, that of the ordered buffer resets, has an OR of two bridge_clk resets ahead of it (named in the list); part of `make synth` | `scripts/check_cdc.py` in `make synth`, 0271efd |
 | Clock crossings within their bounds | met | met on seed 1 of the trial of 705397e, with every Gray pointer from core_clk into pkt_clk read net by net against 7.5 ns (worst 1.44 ns, since 249f8ab) and every other pair against its destination bound, and on seeds 1, 4 and 5 of run 33 with those pointers held to 12 ns (worst receive crossing 4.76 ns from the packing register against 7.5 ns); **not shown** for the synchronizers and flush FIFOs added after 705397e, which are not placed (known issue 22) | trial, 705397e (`runs/pnr-trial-705397e.rst`); run 33, df2fa91 |
-| Registers kept through an asynchronous reset | no finding but the listed faults and reasoned waivers, every listed fault mended | **not met**: 410 findings, 68 of them listed faults under four rows (the report builder, two rows of reset loss counts and the statistics counters, known issue 23) and 342 waived under nine reasons; the port hold, the bridge_clk reset, the lookup, digest and TX FIFOs and the register path were mended (256 listed faults under 16 rows on 705397e) | `scripts/check_reset_keep.py` in `make synth`, CI synthesis of 0271efd |
+| Registers kept through an asynchronous reset | no finding but the listed faults and reasoned waivers, every listed fault mended | met on the netlist: 354 findings, none a listed fault, all waived under 11 reasons; the report builder (8b7c3d8), the reset-loss counts and the statistics events (e8b541e, 0bf9b1b) were mended this revision (68 listed faults under four rows on 0271efd); three waivers at the telemetry stage and the counts' mend rest on reasoning and on rst_core's arrival time, which no routed run shows (known issues 7 and 23) | `scripts/check_reset_keep.py` in `make synth`, CI synthesis of 4ef9d64 |
 | Grant phase count paths | count 0.5 to 1.0 ns, grant count 9.0 ns | met on seeds 1, 4 and 5 of run 33 with tx_clk and core_clk routed: every count bit 0.698 to 0.775 ns, every grant count bit within 1.887 ns; not met on the seeds routed without the count scripts (known issue 3) | run 33, df2fa91; `runs/pnr-full-20.rst` |
 | I/O budgets (RGMII, bridge, MDIO, PPS, resets) | every margin positive | every margin positive on the routed seeds 1, 4 and 5 of run 33 (RGMII receive 0.645 and 0.753 ns, RGMII transmit 0.166 ns, FX3 input 4.013 and 2.463 ns, output 4.495 and 2.137 ns, PPS 0.900 to 1.222 ns, MDIO above 84 ns), on assumed clock tree figures; the check fails every seed on the reset recovery alone (known issues 5 and 7) | run 33, df2fa91 |
 | Reset release onto the global nets | recovery slack shown | **not shown**: the nets are routed, but the global tree has no delay figure, so only the allowances are printed (rst_core 7.958 and 7.901 ns, por_core 8.258 ns, rst_pkt 14.254 ns on seed 1); rst_tx_request needs none, its loads being tx_clk synchronizers; releasing the resets over fabric routing from copies of their release flops stalled the placer (runs 34 and 34b); with the copies loaded only after placement (12, 40 and 8 copies, 360 to 780 loads each) every seed placed, but none finished routing in 3.75 h, so the recovery slack that `scripts/check_io_budget.py` reads from the copies was not read (known issue 7) | run 33, df2fa91; runs 34 and 34b, ed90910; release run, 99739d9 |
-| Units out of context, a third above their clocks | met | **15 of 16 unit clocks on both seeds**: atw_buffer core_clk 130.1 MHz on seed 1 against 133 (136.7 on seed 2), through the admission loop from the lookup result FIFO's read pointer back into its enable, 6.21 of 7.68 ns in routing (`runs/ooc.rst` section 6); atw_tel_stage, which missed on seed 1 after the postcard period fix, gives 150.2 and 144.0 MHz | `make ooc` (`flow/ooc.py`), 0271efd |
-| LUT use | about 52,000 (plan) | **67,546 LUT4 equivalents and 57,760 flip-flops after synthesis, 81,092 TRELLIS_COMB after packing (97 %)** (known issue 2); 63,136 LUT4 equivalents and 74,470 TRELLIS_COMB (89 %) on 705397e; 61,525 and 72,733 (86 %) on df2fa91, run 33 | CI synthesis and pack of 0271efd; trial of 705397e; run 33, df2fa91 |
-| EBR | at most 208, ceiling 207 | 199 (207 before the staging RAM moved into distributed RAM) | CI synthesis of 0271efd |
+| Units out of context, a third above their clocks | met | **14 of 16 unit clocks on both seeds**: atw_buffer core_clk 127.1 MHz on seed 1 against 133 (137.0 on seed 2) and atw_tel_stage core_clk 126.3 MHz on seed 1 (135.9 on seed 2), each through one long route (`runs/ooc.rst`, known issue 22); atw_lookup, which missed on seed 1 with the carry map on 3e73c5c (129.1 MHz), gives 151.5 and 139.2 MHz | `make ooc` (`flow/ooc.py`), 4ef9d64 |
+| LUT use | about 52,000 (plan) | **69,430 LUT4 equivalents and 58,512 flip-flops after synthesis, 78,002 TRELLIS_COMB after packing (93 %)** (known issue 2); 67,546 and 81,092 (97 %) on 0271efd before the carry map; 63,136 LUT4 equivalents and 74,470 TRELLIS_COMB (89 %) on 705397e; 61,525 and 72,733 (86 %) on df2fa91, run 33 | CI synthesis and pack of 4ef9d64; CI of 0271efd; trial of 705397e; run 33, df2fa91 |
+| EBR | at most 208, ceiling 207 | 199 (207 before the staging RAM moved into distributed RAM) | CI synthesis of 4ef9d64 |
 | Global nets | at most 16, every one routed | 16 promoted and 16 routed on every seed; the eight that reach EBR clock or set/reset pins on globals 0 to 7, the receive clocks on 8 to 15; `flow/order_globals.py` fails a run that would leave a net without a global | run 33, df2fa91 |
 | Bitstream | packs from a seed that meets timing | **not run**: no seed passes `make pnr` (reset recovery on run 33, no seed routed in the release runs of 99739d9 and b476090) | run 33, df2fa91; release runs, 99739d9 and b476090 |
 | Line rate, 8 ports, 64, 65 and 1,518 bytes | no loss | met, line_rate_64 (11.901 Mpps), line_rate_65 and line_rate_1518 pass with no late start | full-rate suite, 35008f6 (RTL of df2fa91, 14 of 14) |
@@ -118,17 +123,17 @@ the commit whose RTL they were run on.
 | False suppression at 8K flows | under 1 % | 0.128 % in the model at the worst bank load; 0.111 % in the RTL at full rate (12 of 10,816 changes, the model's count for the same traffic) | `runs/model-stats.rst`; release run (tel_rate_8k), 70a3223 |
 | Idle 64-byte latency | under 2 us | met, 1,571 to 1,691 ns pin to pin (1,546 to 1,682 ns before the RX FIFO transfers, 70a3223) | full-rate suite, 35008f6 |
 | Hop latency against the pin-to-pin time | within one core clock (10 ns) | met in simulation over every record of the short suite (-5.0 to +5.0 ns), drr_small_quantum and drr_small_quantum_sink included since the quanta are scaled (0712d7b; before it a 1-byte quantum delayed a record 45 us) and, since b5ca8c4, for strips that start late at a sink port while other ports read (strip_late_reports, 150 late strips within -4.6 to +4.7 ns; before it up to 204 ns early, known issue 19); on the device it rests on the count paths (known issue 3), and the device was not routed with the late-start correction | short suite, 0271efd (CI), 84a6ecb, c8646b9 and b5ca8c4; `runs/sim-tx-phase.rst`, `runs/tx-count-path.rst`, `runs/strip-late-start.rst` |
-| Frames lost to a core_clk reset | counted | met in simulation, counted in ING_RESET from the RX FIFO commit to the class queues, 3,197 committed frames not delivered and 3,197 counted in reset_core_inflight (ING_RESET 64, 42 of them from the RX FIFOs). A copy refused at the reset edge keeps its CONG_DROP count (buffer bench reset_cong). On the device the counts can be off after a core reset in traffic (known issue 23) | short suite and unit benches, c456c7e |
-| Short top-level suite | all pass | **not met**: 71 passed and 1 failed, tel_slot_overrun as listed in `tests/known_failures.txt` (known issue 4), in CI on 0271efd; 65 of 65 on 9baa5a7 before the cases of the DRR, report loss and PPS faults were added | `.ci/run`, 0271efd (`runs/ci.rst` section 18) |
-| Unit benches | all pass | all pass in CI on 0271efd, with the receive bench's disablesweep (disablebad fails as it must), the buffer bench's quanta case against a DRR model (12 planted faults), the export reset bench at 100 and 25 MHz (12 planted faults), the time bench's reset releases (releasebad fails as it must), the lookup and digest reset phase cases and the report bench's four-word rate case; the TX bench runs 11 of 11 as expected, its core_clk reset at two phases an expected failure (known issue 24) | `make unit` in `.ci/run`, 0271efd |
-| Flow checker tests | all pass | 185 passed in CI on 0271efd, with the reset keep check on its small designs and the per-net Gray pointer bound failing on a route between 7.5 and 12 ns, and the document markup | `make flow-test` in `.ci/run`, 0271efd |
-| CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 620 s of wall time (10.3 minutes) on 4f4abf6, whose RTL differs from 0271efd by one comment, short suite 71 passed and 1 failed as listed, flow tests 185, planted faults 15 caught, M006 equivalent; 825 s on 0271efd and 943 s on 622bfb0 | `.ci/run` from fresh clones with an empty HOME (`runs/ci.rst` section 18) |
+| Frames lost to a core_clk reset | counted | met in simulation, counted in ING_RESET from the RX FIFO commit to the class queues, 3,197 committed frames not delivered and 3,197 counted in reset_core_inflight (ING_RESET 64, 42 of them from the RX FIFOs). A copy refused at the reset edge keeps its CONG_DROP count (buffer bench reset_cong). Since e8b541e the counts sample the cleared units through two flops that only por_core clears, so no half-cleared sample is counted, which rests on the reset keep check and on rst_core's arrival time (known issues 7 and 23) | short suite and unit benches, c456c7e |
+| Short top-level suite | all pass | **not met**: 71 passed and 2 failed as listed in `tests/known_failures.txt`, meet_digest_drop (known issue 29) and worst_grant_classes (known issue 30); tel_slot_overrun, listed before, passes since the slot give-up | `.ci/run`, 4ef9d64 (`runs/ci.rst` section 19) |
+| Unit benches | all pass | all pass in CI on 4ef9d64, with the buffer bench's drr_alone, drr_timing and sched_bounds (the first two written from the specification, failing on c61192c), the report bench's flushcore, flushboth, coredrain and skip, the stage bench's evict, the lookup bench's late request check with its planted fault, the export reset bench at 100 and 25 MHz (12 planted faults), the receive bench's disablesweep and the time bench's reset releases; the TX bench runs 11 of 11 as expected, its core_clk reset at two phases an expected failure (known issue 24) | `make unit` in `.ci/run`, 4ef9d64 |
+| Flow checker tests | all pass | 189 passed in CI on 4ef9d64, with the carry map's SAT proofs and swapped map, the reset keep check on its small designs, the per-net Gray pointer bound failing on a route between 7.5 and 12 ns, and the document markup | `make flow-test` in `.ci/run`, 4ef9d64 |
+| CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 974 s of wall time (16.2 minutes) on 4ef9d64 with three place and route jobs beside it, short suite 71 passed and 2 failed as listed, flow tests 189, planted faults 15 caught, M006 equivalent; 620 s on 4f4abf6 | `.ci/run` from fresh clones with an empty HOME (`runs/ci.rst` section 19) |
 | Line coverage of the RTL | 90 % | met, 98.0 % (4,865 of 4,963 lines) over the top-level cases, the MDIO master at 100 % | release run, 70a3223; 98.0 % again in the release run of 99739d9 |
 | Four-state run (Icarus) | no unknown control output | met | release run, 70a3223 |
 | Netlist smoke test | passes, and fails with the 36-bit EBR halves swapped | met, the smoke case passes on the synth_ecp5 netlist in Verilator and fails with the 36-bit EBR halves swapped (9 failures on 70a3223); on the netlist of df2fa91 (run 33's) it passes and fails with the halves swapped (9 failures, 731 s), and on ed90910, with the reset release copies, it did the same (996 s); `scripts/check_ebr_halves.py` finds every pin of its six test EBRs in the order it expects in the placed design and configuration | `scripts/netlist_smoke.py`, 53cd021 (netlist of df2fa91); release run, 70a3223; `runs/sim-netlist.rst` section 7 |
 | Protocol models (Rumur) | pass | both pass, all seven fault variants caught | release run, 70a3223; `runs/murphi.rst` |
 | Pin and bank plan | every port on its planned pin and standard | met, 154 pins | `make pincheck`, c8646b9 |
-| Planted faults | each caught | 15 caught in CI on 0271efd; M006 shown equivalent and kept listed (CI, 0d27e59); the rows added in 309c78d: M012 (each receive port samples the next PHY's RXD pins, caught by the receive path's netlist crossing check), M013 (LEAD 70 to 71, strip_three_records), M014 (one more cycle in every bridge command read, bridge_bad_commands), M015 (the floorplan report's 90 % box, its tests) and M016 (the I/O budget check's receive delay setting, its tests); M001 and M002 are now caught by the buffer bench's parity_rows | `make mutate` in CI, 309c78d (`runs/ci.rst` section 14) |
+| Planted faults | each caught | 15 caught in CI on 4ef9d64; M006 shown equivalent and kept listed (CI, 0d27e59); the rows added in 309c78d: M012 (each receive port samples the next PHY's RXD pins, caught by the receive path's netlist crossing check), M013 (LEAD 70 to 71, strip_three_records), M014 (one more cycle in every bridge command read, bridge_bad_commands), M015 (the floorplan report's 90 % box, its tests) and M016 (the I/O budget check's receive delay setting, its tests); M001 and M002 are now caught by the buffer bench's parity_rows | `make mutate` in CI, 309c78d (`runs/ci.rst` section 14) |
 | Release run from a clean clone | passes in about four hours | **not met**: on b476090 (the reset trees and the registered rewrite take) 15 of 17 parts passed again (every simulation, synthesis, out-of-context, coverage, netlist, model and flow part), place and route failed with no seed routed at the 3.75-hour limit (109,910 to 187,964 of about 327,500 arcs left) and the bitstream did not run; wall time 15,093 s (4.19 h) (`runs/release-3.rst`). On 99739d9 the same parts passed and failed (14,876 s, `runs/release-2.rst`); on 70a3223 likewise (`runs/release-1.rst`) | release runs, b476090, 99739d9 and 70a3223 |
 
 The routed results of the whole device are given below (Fmax in MHz, the
@@ -218,10 +223,17 @@ Each entry gives the reason. Numbers refer to this list only.
    count paths, while seed 2 had 104,138 arcs left after 7,249 s
    (`runs/pnr-trial-705397e.rst`). The RTL after 705397e is not placed
    (known issue 22).
-2. **The image is larger than planned.** Synthesis of 0271efd gives
-   67,546 LUT4 equivalents, 57,760 flip-flops and 199 EBR, which nextpnr
-   packs into 81,092 TRELLIS_COMB (97 %), 57,653 TRELLIS_FF and 2,027
-   TRELLIS_RAMW (CI synthesis and pack). Since
+2. **The image is larger than planned.** Synthesis of 4ef9d64 gives
+   69,430 LUT4 equivalents (a CCU2C counted as two), 58,512 flip-flops and
+   199 EBR, which nextpnr packs into 78,002 TRELLIS_COMB (93 %), 58,405
+   TRELLIS_FF and 2,027 TRELLIS_RAMW (CI synthesis and pack). Since 0271efd
+   (67,546 LUT4 equivalents, 81,092 TRELLIS_COMB) the carry map
+   (`flow/ccu2c_map.v`, known issue 31) stops the packer adding a feed-in
+   and a feed-out CCU2C to nearly every carry chain, 3,349 fewer
+   TRELLIS_COMB on 3e73c5c, which raises the LUT4 equivalents because
+   more chains use CCU2C halves, and the slot give-up added about 400 LUT4
+   to the telemetry stage; the 189 hand-placed adders of atw_stats still
+   take a feed-in each (`runs/area-cut.rst`). Since
    705397e (63,136 LUT4 equivalents, 74,470 TRELLIS_COMB) the four-word
    report builder moved each capture unit's staging RAM from one EBR into
    four lanes of distributed RAM, because an EBR reads at most 36 bits a
@@ -263,34 +275,30 @@ Each entry gives the reason. Numbers refer to this list only.
    within 0.698 to 0.775 ns, and both run in `make pnr` (DR-27). The seeds of run 22
    routed without them missed the bound again. A count path past its bound
    leaves every hop record 2 ns off per 2 ns step of the grid.
-4. **The wait for the report builder is bounded, but four staging slots
-   do not cover every traffic.** Since 422365a the builder takes four words
-   per core cycle from 128-bit staging rows and the request register visits
-   the ports in turn, so a request waits at most 8 C_max - 1 cycles, with
-   C_max the longest report in rows (telemetry chapter, section 13.3). By
-   that bound four slots hold 64-byte copies at a transit port with one
-   16-word report, or one 24-word report with no margin. Five are needed
-   for 32-word reports, a postcard on every copy and most copies at sink
-   ports, and with 24-word reports and a postcard on every copy the builder
-   falls behind until the ordered buffer fills (about 16 slots would be
-   needed). The bound is derived, not measured. A copy that finds no slot
-   still loses its event and postcard, counted in DIGEST_DROP without a gap
-   in the numbering, which the requirements do not allow. On 422365a the
-   eight-port flood (tel_flood_all_ports, all 87 digest reports and 8
-   postcards) and the line-rate overload of new 64-byte IPv4 flows
-   (tel_overload_new_flows, reports lost only at the ordered buffer, gaps
-   equal to REPORT_DROP, DIGEST_DROP 0) pass. tel_slot_overrun sends every
-   port at line rate with every 64-byte copy a new IPv6 flow sampled for a
-   postcard at a sink port, two 24-word reports a copy: while the ordered
-   buffer fills, 77 copies find no slot, DIGEST_DROP reads 77 and their 154
-   reports leave no gap, while REPORT_DROP (3,464) equals the gaps. It is
-   listed in `tests/known_failures.txt`. Once the buffer is full a refused
-   report costs the builder one cycle and the slots keep up again, so
-   meet_digest_drop, the counter meeting that needs DIGEST_DROP
-   increments, sends such copies in bursts that each end as the buffer
-   fills; it needs another source of increments once this issue is
-   mended. A record can still wait in the capture unit's record store up
-   to 16 cycles a word while the walker writes, which the bound does not
+4. **The wait for the report builder is bounded, and beyond it reports
+   are given up whole, but the bound and the give-up rest on derivation
+   and simulation.** Since 422365a the builder takes four words per core
+   cycle from 128-bit staging rows and the request register visits the
+   ports in turn, so a request waits at most 8 C_max - 1 cycles, with C_max
+   the longest report in rows (telemetry chapter, section 13.3). By that
+   bound four slots hold 64-byte copies at a transit port with one 16-word
+   report, or one 24-word report with no margin. Beyond it (32-word
+   reports, a postcard on every copy, most copies at sink ports) a copy
+   that finds every slot busy gives up the oldest slot whose reports are
+   decided and wait behind the port's offered slot, and those reports drop
+   whole, each counted in REPORT_DROP (a postcard also in REPORT_POSTCARD)
+   and each leaving a gap in the numbering (6d128c8, `runs/slot-overrun.rst`).
+   tel_slot_overrun, every port at line rate with every 64-byte copy a new
+   IPv6 flow sampled for a postcard at a sink port, now passes with
+   DIGEST_DROP 0 and REPORT_DROP 3,618 equal to the gaps, where it gave
+   DIGEST_DROP 77 before. A copy still loses its event and postcard, in
+   DIGEST_DROP, when no slot frees and none can be given up within its
+   seven-cycle take window, which the bound does not exclude for every
+   traffic. The given-up reports are dropped while the ordered buffer may
+   still have room, so under such overload reports are lost ahead of the
+   buffer, counted and with gaps, rather than only at a full buffer. A
+   record can still wait in the capture unit's record store up to 16
+   cycles a word while the walker writes, which the bound does not
    include. The staging RAM moved from one EBR per capture unit into
    distributed RAM, about 4,700 more TRELLIS_COMB.
 5. **I/O margins rest on assumed clock trees.** The Budgets chapter
@@ -481,9 +489,10 @@ Each entry gives the reason. Numbers refer to this list only.
     previous design by induction, with the counter RAMs cut out and assumed
     to start equal (`runs/synth-stats.rst`). The TX FIFO, when it was first
     built from `atw_async_fifo`, was shown equal to the module it replaced
-    with yosys `equiv_induct`, which was run by hand and is not kept as a
-    test. It is now `atw_flush_fifo` (477aa5b), which no proof compares with
-    either.
+    with yosys `equiv_induct`, and the FIFO with FLUSH set to HOLD, which
+    replaced atw_flush_fifo in every instance, was proven equal to it per
+    configuration the same way (`runs/flush-fifo-merge.rst`). Both proofs
+    were run by hand and are not kept as tests.
 15. **The capture unit's bench counts moved with the registered free slot.**
     In c0e23cb three stage bench cases changed their counts of copies
     without a slot and refused events (for example 25 to 27 in period0),
@@ -629,67 +638,53 @@ Each entry gives the reason. Numbers refer to this list only.
     place and route of the whole device with the release checks: the PPS
     edge (b7db9e5), the synchronous port hold (417de42) and bridge
     reset (13921a9), the DRR quantum scaling (0712d7b), the four-word report
-    builder (422365a), the flush FIFOs (477aa5b), the register path's
-    synchronous core reset (35aab25), and the per-net 7.5 ns bound on Gray
-    pointers from core_clk into pkt_clk (249f8ab), which the trial of
-    705397e has read (worst 1.44 ns) but no run of `make pnr` has. The RTL
-    changes but the PPS edge were timed out of context on their own
-    branches, where every unit clock met its aim (`runs/rx-hold-sync.rst`,
-    `runs/bridge-reset-sync.rst`, `runs/ooc-drr-scale.rst`,
-    `runs/report-builder-width.rst`, `runs/reset-keep-mends.rst`), and on
-    0271efd atw_buffer misses core_clk on seed 1 (130.1 MHz,
-    `runs/ooc.rst`). The
-    short suite, the unit benches and CI pass on the merged RTL, but no
-    whole-device run has placed them, so no routed clock, crossing, count
-    path or I/O figure covers them, and the full-rate suite, coverage,
-    the four-state run and the netlist smoke test were not run on them.
-    Packing the synthesis of 0271efd gives 81,092 TRELLIS_COMB (97 %),
-    against 72,733 on run 33, the last image that routed, and 74,470 on
-    705397e, which the release runs could not route in 3.75 hours; the
-    four-word builder alone adds about 4,700. A place and route of
-    705397e with the resets on their global nets, as on run 33, is given in
-    `runs/pnr-trial-705397e.rst`.
-23. **Registers kept through a core reset take inputs that it clears at an
-    arbitrary phase.** `scripts/check_reset_keep.py` in `make synth` flags
-    every register, distributed RAM or EBR write kept through an
-    asynchronous reset whose inputs see, through logic alone, a flip-flop
-    that the reset clears (Clock and Reset Plan, Assertion in a Running
-    Clock). rst_core reaches its loads over a global net that nextpnr gives
-    no delay (known issue 7), so the check takes it as asserting at any
-    phase of core_clk. On 35aab25 it finds 410 findings: 68 are listed
-    faults under the four rows of `flow/reset_keep.tsv` below, each
-    reported as a miss until its row matches nothing, and 342 are waived
-    under 9 reasons that the netlist cannot show.
-    * The report builder: the commit pointer, the flush accounting and the
-      ordered buffer writes, kept through rst_core, take the builder's
-      commit, cut and write signals, so the reader can export words that
-      are no report, a committed report can be overwritten, and REPORT_DROP
-      can differ from the gaps.
-    * The reset loss counts: ING_RESET, QUEUE_FLUSHED and TX_LOST take
-      their counts from units that rst_core clears, and ING_RESET and
-      QUEUE_FLUSHED are also enabled by the level of rst_core itself, so
-      they can be off by an arbitrary amount after a core reset in traffic
-      (two rows).
-    * The statistics pending counters and event registers add amounts from
-      units that rst_core clears, so a counter can gain an arbitrary amount
-      at a core reset in traffic.
-    The same fault was mended in the receive port hold (417de42), the
-    bridge_clk reset (13921a9), the lookup, digest and TX FIFOs (477aa5b)
-    and the register path (35aab25), by clearing the registers that feed a
-    kept one synchronously from a synchronized copy of the reset. The four
-    rows left need the same in every unit that feeds them. A simulation
-    cannot show the fault, so these rest on the check alone. The waivers
-    were read against the RTL once, apart from their writing: two of them
-    then covered the forwarding table's writes at a core reset, which were
-    a fault (since mended by 477aa5b), and the reason of the data and
-    pipeline register row does not name its findings at atw_regs' read
-    decode, which are safe for another reason: rst_core asserts alone only
-    on a CONTROL write, which the register master holds until its clear,
-    so no read is in flight, or with por_core, which clears the master at
-    once.
-    The check follows logic paths only, so a free-running register that
-    passes a mixed value on a cycle later is not found, and the rows
-    match yosys's names, which can change between runs of the same RTL.
+    builder (422365a), the flush FIFOs (477aa5b) and their HOLD mode of
+    atw_async_fifo (5167707), the register path's synchronous core reset
+    (35aab25), the synchronous report builder (8b7c3d8), the reset-loss and
+    statistics samples (0bf9b1b, e8b541e), the scheduler that passes over
+    empty classes (cb09d98), the staging slot give-up (6d128c8, 384b400),
+    the carry map (e10c5db), and the per-net 7.5 ns bound on Gray pointers
+    from core_clk into pkt_clk (249f8ab), which the trial of 705397e has
+    read (worst 1.44 ns) but no run of `make pnr` has. Out of context on
+    4ef9d64, 14 of 16 unit clocks meet their aim on both seeds; atw_buffer
+    core_clk gives 127.1 MHz on seed 1 (137.0 on seed 2) through port 0's
+    class queue write address, and atw_tel_stage core_clk 126.3 MHz on seed
+    1 (135.9 on seed 2) from a capture unit's ring write pointer across 60
+    columns into its ring-full test (`runs/ooc.rst`). The short suite, the
+    unit benches and CI pass on the merged RTL, but no whole-device run has
+    placed it, so no routed clock, crossing, count path or I/O figure
+    covers it, and the full-rate suite, coverage, the four-state run and
+    the netlist smoke test beyond CI's synthesis were not run on it.
+    Packing the synthesis of 4ef9d64 gives 78,002 TRELLIS_COMB (93 %),
+    against 72,733 on run 33, the last image that routed in `make pnr`, and
+    74,470 on 705397e, whose trial with the resets on their global nets
+    routed one seed (`runs/pnr-trial-705397e.rst`).
+23. **Registers kept through a core reset rest on reasoned waivers where
+    the check cannot decide.** `scripts/check_reset_keep.py` in `make
+    synth` flags every register, distributed RAM or EBR write kept through
+    an asynchronous reset whose inputs see, through logic alone, a
+    flip-flop that the reset clears (Clock and Reset Plan, Assertion in a
+    Running Clock). rst_core reaches its loads over a global net that
+    nextpnr gives no delay (known issue 7), so the check takes it as
+    asserting at any phase of core_clk. On 4ef9d64 it finds 354 findings,
+    none of them a listed fault, and all 354 are waived under 11 reasons
+    (CI synthesis). The last four fault rows were mended: the report
+    builder is cleared synchronously from a synchronized rst_core and
+    commits one cycle after its last row (8b7c3d8), and the reset-loss
+    counts and statistics events sample the cleared units through two
+    flops that only por_core clears, stopped by each unit's copy of
+    core_stopping (e8b541e, 0bf9b1b). The same fault was mended earlier in
+    the receive port hold, the bridge_clk reset, the lookup, digest and TX
+    FIFOs and the register path. A simulation cannot show the fault, so
+    these rest on the check. Three waivers at the telemetry stage (its
+    request register, staging read and give-up registers) rest on the
+    reasoning that a capture-unit flop being cleared can only fall; the
+    counts' mend rests on rst_core reaching the units within two cycles of
+    the reset's start, which no routed run shows (known issue 7). The
+    check follows logic paths only, so a free-running register that passes
+    a mixed value on a cycle later is not found, and the rows match yosys's
+    names, which change between runs of the same RTL (the give-up row names
+    its source flops after nets of the capture unit and the egress port).
 24. **A core_clk reset at two phases in the TX bench sends a frame that is
     also counted lost.** The TX unit bench's case of a core_clk reset at
     two phases fails at cycle 2,000: one frame of port 0 leaves and is also
@@ -697,36 +692,71 @@ Each entry gives the reason. Numbers refer to this list only.
     FIFOs (9f880f4) and is kept as an expected failure of
     `tests/unit/tx/run_tests.py` (11 of 11 as expected, 2 of them
     failures). The cause was not found.
-25. **The top-level FIFO bound checks do not cover atw_flush_fifo.** The
-    testbench's reset transfer and Gray step checks are bound to
-    atw_async_fifo only, so the lookup, digest and TX FIFOs, now
-    atw_flush_fifo, are checked by their unit benches alone, and no routed
-    run shows that each side's hold level arrives within one read cycle of
-    the pointer step it covers, on which its read-valid mask relies.
+25. **No routed run bounds the HOLD FIFOs' hold levels against their
+    pointers.** The top-level reset and Gray step checks are bound to
+    `atw_async_fifo`, which now covers the lookup, digest and TX FIFOs
+    with FLUSH set to HOLD (e30e278, ea731fa), and the self-test shows the
+    reset check failing on `tests/cases/selftest/reset_check_hold.txt`. No
+    routed run yet shows that each side's hold level reaches the far side
+    within one read cycle of the pointer step it covers, on which the
+    read-valid mask relies.
 26. **The class share check allows a smaller quanta scale than the
     scheduler uses.** The top-level checker's drr_shares option allows the
     DRR bound with the quanta scaled by a common factor of up to 8, where
     the scheduler scales them by up to 1,024 (0712d7b), so it would reject
     correct shares under a quantum below 128 bytes. The cases that use it
     set quanta of 256 bytes and more.
-27. **The scheduler's visit and descriptor bounds do not hold in every
-    case.** A review of the DRR scaling worked two cases through the RTL of
-    the buffer port on small benches of its own, not kept in the project
-    (DR-32, DR-33). The pointer can start on an empty class, so a single
-    backlogged class that needs two quanta is served at visit 9, not 7. And
-    the scheduler waits on a class whose head is being filled, and class 3
-    takes priority as soon as it is nonempty, so with enqueues of classes
-    0, 1 and 3 at 3, 7 and 14 cycles after eg_req the descriptor comes 20
-    cycles after eg_req against the bound of 17. That raises the lead sum
-    of the Egress Path chapter from 532 to 562 ns against the 560 ns of
-    LEAD, so a tagged transit frame can start one tx cycle late with its
-    pushed record 8 ns off. Both predate the scaling. No project test shows
-    either, and neither is mended.
-28. **REPORT_DROP is short when a core reset falls in a flush drain.** The
-    same review found that with the ordered buffer full and the host
-    stalled, a core reset of 67 cycles 200 cycles after a bridge reset
-    leaves 68 of 1,976 used numbers uncounted, and 54 when one CONTROL
-    write sets both resets, because rst_core clears the drop pulse while
-    the owed count keeps draining (DR-34). The drain must wait for the
-    core reset in a form that the reset keep check accepts. No project
-    test shows it, and it is not mended.
+27. **The scheduler's bounds rest on benches, and the top-level class 3
+    check cannot judge.** The DRR pointer now passes over empty classes and
+    classes whose head entry is not in place in the same cycle, and class 3
+    is served once its head entry is in place (cb09d98). A decision then
+    takes at most 7 visits and eg_desc_valid comes at most 12 cycles after
+    eg_req, against the bound of 17 (Shared Buffer chapter, section 6). The
+    buffer bench cases drr_alone and drr_timing, written from the
+    specification, failed on c61192c (9 visits, a descriptor at 18 cycles)
+    and pass, as does sched_bounds (at most 6 visits and 8 cycles); DR-32
+    is closed. The short case worst_grant_classes loads all four classes
+    behind long frames under atw_worst_grant and passes every check (every
+    descriptor at its 17-cycle hold, 544 pushed records on their lead, hop
+    latency within 5 ns, no loss, class shares at port 0) but its class 3
+    order check, which is known issue 30, so DR-33 stays open. The
+    review's 20-cycle case was not reproduced on the bench (18 was the worst
+    found).
+28. **Given-up and owed drops at a core reset.** The drop pulse is now
+    cleared only at power-up, and owed drops pause while the builder is
+    cleared and are counted after a core reset (8b7c3d8, DR-34 closed;
+    flushcore, flushboth and coredrain pass with REPORT_DROP equal to the
+    numbers not delivered). Reports given up in the stage in the two or
+    three cycles between the assertion of rst_core and the synchronized
+    clear are lost uncounted, and the numbering restarts after the reset,
+    so no gap shows them; this rests on reasoning alone (known issue 23).
+29. **The DIGEST_DROP counter meeting gets no increments.** The short case
+    meet_digest_drop reads and clears DIGEST_DROP while increments arrive.
+    Since the slot give-up its bursts no longer lose events, so DIGEST_DROP
+    stays at zero and the case fails for want of increments. Before that,
+    after the statistics events moved through two flops (0bf9b1b), no read
+    met a pulse in its visit cycle in 600 tries. A pkt_clk reset refuses
+    events for only about eight tries of the loop, and the host cannot
+    reset while it runs, so the case needs another source of increments or
+    a testbench way to reset pkt_clk during the loop. It is listed in
+    `tests/known_failures.txt`.
+30. **The top-level class 3 priority check cannot judge.** The checker's
+    class3_first option requires that a grant at a port while a class 3
+    copy is surely queued there starts a class 3 frame. The capture does
+    not show when a copy is enqueued, and the ingress bus bound that stands
+    in for it (up to eight 129-word frames) exceeds the wait that strict
+    priority leaves a class 3 frame, so worst_grant_classes finds no grant
+    it can judge and fails. A testbench log of enqueues would let it judge.
+    It is listed in `tests/known_failures.txt`.
+31. **The carry map is proven per shape, not for the whole netlist.**
+    `flow/ccu2c_map.v` maps every adder and compare wider than four bits so
+    that nextpnr adds no feed-in or feed-out CCU2C, and `flow/carry_ends.py`
+    opens the unused chain ends, which cut packing by 3,349 TRELLIS_COMB on
+    3e73c5c (`runs/area-cut.rst`). `tests/flow/test_carry_map.py` proves
+    the map equal to the RTL by SAT for every compare and adder shape of 2
+    to 12 bits after abc9 and fails on a swapped map. A first layout of the
+    map lost the equal term of odd-width compares after abc9, found by
+    those proofs. Wider chains follow the same construction but are not
+    proven, and the netlist smoke test, which passes, sends only three
+    frames. atw_lookup core_clk reached 129.1 MHz out of context on seed 1
+    with the map, against 133 (known issue 22).

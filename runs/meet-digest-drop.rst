@@ -92,4 +92,6 @@ checks. The case is therefore left as it is and stays listed.
 
 The verdict round trip was not measured in a top-level run, so the no-slot
 bound above rests on the hold table of section 13.3. The probe was run once,
-with one seed. The other meet_* cases were run on 258de21 without change.
+on one seed. ``python3 scripts/sim/run_suite.py --suite short --only 'meet_'
+--jobs 2`` on 258de21 passed both self-tests and seven of the eight meet_*
+cases, with meet_digest_drop failing as listed, in 206 s.

@@ -732,13 +732,14 @@ Each entry gives the reason. Numbers refer to this list only.
     so no gap shows them; this rests on reasoning alone (known issue 23).
 29. **The DIGEST_DROP counter meeting gets no increments.** The short case
     meet_digest_drop reads and clears DIGEST_DROP while increments arrive.
-    Since the slot give-up its bursts no longer lose events, so DIGEST_DROP
-    stays at zero and the case fails for want of increments. Before that,
-    after the statistics events moved through two flops (0bf9b1b), no read
-    met a pulse in its visit cycle in 600 tries. A pkt_clk reset refuses
-    events for only about eight tries of the loop, and the host cannot
-    reset while it runs, so the case needs another source of increments or
-    a testbench way to reset pkt_clk during the loop. It is listed in
+    Since the staging slot give-up no traffic loses an event: the event
+    FIFO drains faster than eight ports can offer events, and at line rate
+    a copy finds a slot to give up. The loop is served at every visit of
+    the counter, and a probe with a pkt_clk reset between rounds of ten
+    tries met 4 times in 80 tries (`runs/meet-digest-drop.rst`). Only a
+    CONTROL write starts such a reset, and the frames it loses and the
+    cleared forwarding table would remove the case's exact frame and
+    learning counter checks, so the case stays listed in
     `tests/known_failures.txt`.
 30. **The top-level class 3 priority check cannot judge.** The checker's
     class3_first option requires that a grant at a port while a class 3

@@ -636,6 +636,63 @@ module atw_tb_top;
 `endif
 
     // =========================================================================
+    //  Class queue log
+    // =========================================================================
+    // Under the plusarg atw_queue_log every port logs the copies written into
+    // its class queues (QENQ), the classes that its scheduler serves (QDEQ),
+    // its answers of no frame (QNONE) and the changes of its flush register
+    // (QFLUSH). The lines carry the port's own core cycle count, because the
+    // class 3 check counts head entry fills in cycles.
+`ifndef ATW_NETLIST
+    reg queue_log_on;
+
+    initial queue_log_on = $test$plusargs("atw_queue_log");
+
+    generate
+        for (port = 0; port < 8; port = port + 1) begin : g_queue_log
+            integer queue_cycle;
+            reg     flush_seen;
+            reg     deciding;
+            reg [1:0]  decided_class;
+            reg [65:0] decided_entry;
+
+            initial begin
+                queue_cycle = 0;
+                flush_seen  = 1'b1;
+            end
+
+            always @(posedge dut.core_clk) begin
+                queue_cycle   = queue_cycle + 1;
+                deciding      = dut.u_buffer.g_port[port].u_port.state == 3'd1 &&
+                                dut.u_buffer.g_port[port].u_port.serve;
+                decided_class = dut.u_buffer.g_port[port].u_port.serve_class;
+                decided_entry = dut.u_buffer.g_port[port].u_port.head_ram[decided_class];
+                if (log_fd != 0 && queue_log_on) begin
+                    if (dut.u_buffer.g_port[port].u_port.flush_r !== flush_seen &&
+                        dut.u_buffer.g_port[port].u_port.flush_r !== 1'bx) begin
+                        flush_seen = dut.u_buffer.g_port[port].u_port.flush_r;
+                        $fwrite(log_fd, "QFLUSH %0.3f %0d %0d %0d\n", $realtime, queue_cycle, port,
+                                flush_seen);
+                    end
+                    if (!dut.rst_core && dut.u_buffer.g_port[port].u_port.enq_r === 1'b1 &&
+                        dut.u_buffer.g_port[port].u_port.flush_r === 1'b0)
+                        $fwrite(log_fd, "QENQ %0.3f %0d %0d %0d %0d %0d\n", $realtime, queue_cycle, port,
+                                dut.u_buffer.g_port[port].u_port.enq_class_r,
+                                dut.u_buffer.g_port[port].u_port.enq_entry_r[25:23],
+                                dut.u_buffer.g_port[port].u_port.enq_entry_r[22:11]);
+                    if (!dut.rst_core && deciding === 1'b1)
+                        $fwrite(log_fd, "QDEQ %0.3f %0d %0d %0d %0d %0d\n", $realtime, queue_cycle, port,
+                                decided_class, decided_entry[25:23], decided_entry[22:11]);
+                    if (!dut.rst_core && dut.u_buffer.g_port[port].u_port.answer_none === 1'b1 &&
+                        dut.u_buffer.g_port[port].u_port.flush_r === 1'b0)
+                        $fwrite(log_fd, "QNONE %0.3f %0d %0d\n", $realtime, queue_cycle, port);
+                end
+            end
+        end
+    endgenerate
+`endif
+
+    // =========================================================================
     //  Reference clock and PPS
     // =========================================================================
     real ref_ppm;

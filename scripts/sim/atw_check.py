@@ -53,11 +53,15 @@ START_OFFSET_TOLERANCE_NS = 0.5
 # scheduler may do to bound its decision, and a share is judged only over
 # a window that holds this many rounds of every class.
 DRR_SCALE = 8
-INGRESS_WORD_NS = 10.0
-INGRESS_FRAME_WORDS = 129
-INGRESS_ROUND_NS = 8 * INGRESS_FRAME_WORDS * INGRESS_WORD_NS
-INGRESS_LOOKBACK_NS = 20000.0
 DRR_MIN_ROUNDS = 16
+# Class 3 head entry (Shared Buffer and Queue Manager, sections 5 and 6). A
+# class wants a head fill from the cycle after a copy is written into its
+# empty queue, or after its head is served. Fills run one at a time for three
+# cycles each, so the entry is in place at most 2 cycles (the end of a running
+# fill) after that, plus one fill of each other class, one more for every
+# serve of another class meanwhile, and its own fill.
+HEAD_FILL_CYCLES = 3
+HEAD_WAIT_CYCLES = 2 + 3 * HEAD_FILL_CYCLES + HEAD_FILL_CYCLES
 # PHY management timing (registers chapter, PHY management). A busy read
 # whose request falls this close to an edge of the operation may go either way.
 MDC_MIN_PERIOD_NS = 400.0
@@ -156,6 +160,7 @@ class Capture:
         self.pps_arms = []
         self.pps_pin = []
         self.digest_drop_sources = None
+        self.queue_log = collections.defaultdict(list)
         self.unparsed = []
         with open(path) as handle:
             for line in handle:
@@ -281,6 +286,17 @@ class Capture:
             self.pps_arms.append((float(words[1]), int(words[2])))
         elif kind == "DDROP":
             self.digest_drop_sources = (int(words[1]), int(words[2]))
+        elif kind in ("QENQ", "QDEQ"):
+            # time cycle port class in_port length
+            self.queue_log[int(words[3])].append({
+                "kind": kind, "time": float(words[1]), "cycle": int(words[2]), "class": int(words[4]),
+                "in_port": int(words[5]), "length": int(words[6])})
+        elif kind == "QNONE":
+            self.queue_log[int(words[3])].append({"kind": kind, "time": float(words[1]),
+                                                  "cycle": int(words[2])})
+        elif kind == "QFLUSH":
+            self.queue_log[int(words[3])].append({"kind": kind, "time": float(words[1]),
+                                                  "cycle": int(words[2]), "level": int(words[4])})
         elif kind in ("STALL", "IFSTOP", "NOTE", "DRAIN", "REFSTOP",
                       "OVF", "TXCE", "XVAL", "RXREL", "BADCMD"):
             pass
@@ -1457,64 +1473,97 @@ class Checker:
                                  rounds[second], quanta[first], quanta[second], bound))
 
     def _class3_first(self):
-        """A frame started at a port whose grant edge found a class 3 copy
-        surely queued there and not yet started must itself be of class 3,
-        because its descriptor is decided after that edge. At least
-        ``least`` such frames must be found over the case."""
-        ends = collections.defaultdict(list)
-        for frame_id, (kind, time) in self.capture.rx_end.items():
-            info = self.case["frames"].get(str(frame_id))
-            if info is not None:
-                ends[info["port"]].append((time, len(bytes.fromhex(info["wire"]))))
-
-        def surely_queued(entry):
-            # The ingress bus takes whole frames round robin, so a frame
-            # waits for the frame in progress and for one frame of every
-            # other port in each round, and for one round more per frame of
-            # its own port still waiting ahead of it.
-            port = entry["in_port"]
-            end = entry["rx_time"] + (len(entry["frame"]) + 4) * BYTE_NS_RX
-            window = QUEUED_AFTER_RX_NS + INGRESS_ROUND_NS
-            ahead = sum(1 for time, _ in ends[port] if end - window <= time < end - 1.0)
-            others = 0
-            for other in range(8):
-                if other != port:
-                    lengths = [length for time, length in ends[other]
-                               if end - INGRESS_LOOKBACK_NS <= time <= end + window * (1 + ahead)]
-                    others += max(lengths, default=0) // 16 + 2
-            words = INGRESS_FRAME_WORDS + (1 + ahead) * others + len(entry["frame"]) // 16 + 1
-            return end + QUEUED_AFTER_RX_NS + INGRESS_WORD_NS * words
+        """Every scheduler decision at a port while a class 3 copy is queued
+        there with its head entry surely in place must serve class 3, and the
+        frames at the pins follow the decisions in order and class. At least
+        ``least`` decisions must find such a copy."""
         option = self.case["options"].get("class3_first")
         if option is None:
             return
         least = int(option)
+        log = self.capture.queue_log
+        if not log:
+            self.fail("the capture has no class queue log, so no class 3 decision could be judged")
+            return
+
+        # a decision cannot see a copy written in its own cycle
+        rank = {"QFLUSH": 0, "QDEQ": 1, "QNONE": 1, "QENQ": 2}
         judged = 0
         misses = []
-        for port, pairs in self.paired_starts().items():
-            if pairs is None:
-                self.fail("port %d: %d frame starts logged against %d frames at the pins"
-                          % (port, len(self.capture.starts.get(port, [])), len(self.capture.tx.get(port, []))))
-                continue
-            starts = {id(frame): start for start, frame in pairs}
-            waiting = sorted((surely_queued(entry), actual["time"], entry["id"])
-                             for entry, actual in self.sent[port] if entry["class"] == 3)
-            for entry, actual in self.sent[port]:
-                grant = starts[id(actual)]["grant_time"]
-                ahead = [item for item in waiting if item[0] < grant and item[1] > grant]
-                if not ahead:
+        for port in range(8):
+            queues = {klass: collections.deque() for klass in range(4)}
+            wanted = None
+            other_serves = []
+            served = []
+            for event in sorted(log.get(port, []), key=lambda item: (item["cycle"], rank[item["kind"]])):
+                kind, cycle = event["kind"], event["cycle"]
+                if kind == "QFLUSH":
+                    if event["level"]:
+                        for queue in queues.values():
+                            queue.clear()
+                        wanted = None
                     continue
-                judged += 1
-                if entry["class"] != 3:
-                    misses.append((port, entry["id"], entry["class"], actual["time"], ahead[0]))
-        for port, frame_id, klass, time, (queued, _, waiting_id) in misses[:4]:
-            self.fail("port %d: frame %d of class %d started at %.1f ns although class 3 frame %d was "
-                      "queued from %.1f ns" % (port, frame_id, klass, time, waiting_id, queued))
+                if kind == "QENQ":
+                    queues[event["class"]].append(event)
+                    if event["class"] == 3 and len(queues[3]) == 1:
+                        wanted = cycle + 1
+                    continue
+
+                sure = False
+                if queues[3]:
+                    fills = sum(1 for serve in other_serves if wanted <= serve < cycle)
+                    sure = cycle >= wanted + HEAD_WAIT_CYCLES + HEAD_FILL_CYCLES * fills
+                judged += sure
+                if kind == "QNONE":
+                    queued = sum(len(queue) for queue in queues.values())
+                    if queued:
+                        self.fail("port %d: no frame answered at %.1f ns with %d copies queued"
+                                  % (port, event["time"], queued))
+                    continue
+                klass = event["class"]
+                if sure and klass != 3:
+                    misses.append((port, event, queues[3][0]))
+                if not queues[klass]:
+                    self.fail("port %d: class %d served at %.1f ns with none of its copies queued"
+                              % (port, klass, event["time"]))
+                    continue
+                oldest = queues[klass].popleft()
+                if (oldest["in_port"], oldest["length"]) != (event["in_port"], event["length"]):
+                    self.fail("port %d: class %d served a copy from port %d of %d bytes at %.1f ns, its "
+                              "oldest copy is from port %d of %d bytes"
+                              % (port, klass, event["in_port"], event["length"], event["time"],
+                                 oldest["in_port"], oldest["length"]))
+                if klass == 3:
+                    wanted = cycle + 1 if queues[3] else None
+                else:
+                    other_serves.append(cycle)
+                served.append(event)
+
+            # the frames at the pins in the order of the decisions
+            sent = self.sent[port]
+            if len(served) != len(sent):
+                self.fail("port %d: %d class queue decisions against %d frames at the pins"
+                          % (port, len(served), len(sent)))
+                continue
+            for event, (entry, actual) in zip(served, sent):
+                if (entry["class"], entry["in_port"]) != (event["class"], event["in_port"]):
+                    self.fail("port %d: frame at %.1f ns is of class %d from port %d, its decision at %.1f "
+                              "ns served class %d from port %d"
+                              % (port, actual["time"], entry["class"], entry["in_port"], event["time"],
+                                 event["class"], event["in_port"]))
+                    break
+
+        for port, event, waiting in misses[:4]:
+            self.fail("port %d: class %d served at %.1f ns although a class 3 copy from port %d was "
+                      "written at %.1f ns with its head entry in place"
+                      % (port, event["class"], event["time"], waiting["in_port"], waiting["time"]))
         if len(misses) > 4:
-            self.fail("%d more frames started ahead of a queued class 3 frame" % (len(misses) - 4))
+            self.fail("%d more decisions served another class ahead of class 3" % (len(misses) - 4))
         if judged < least:
-            self.fail("%d grants found a class 3 frame queued, the class 3 check needs %d" % (judged, least))
+            self.fail("%d decisions found a class 3 head entry in place, the class 3 check needs %d"
+                      % (judged, least))
             return
-        self.notes.append("grants that found a class 3 frame queued: %d, %d of them served class 3"
+        self.notes.append("decisions that found a class 3 head entry in place: %d, %d of them served class 3"
                           % (judged, judged - len(misses)))
 
     def common_ends(self, window_ns):

@@ -314,10 +314,15 @@ def share_capture(case, directory, quanta):
         ["END 900000.000 0"]
 
 
-def class3_capture(case, directory, order):
+def class3_capture(case, directory, order, written=(100, 200, 300, 400), decided=(150, 1000, 2000, 3000),
+                   decisions=None, logged=True):
     """Port 1 sends its four frames back to back from 4,637 ns on, in
     ``order`` (indexes in arrival order), each with the start line of a
-    frame that began on its lead."""
+    frame that began on its lead. The class queue log writes the four copies
+    at port 1 in the core cycles ``written`` (in arrival order) and serves
+    them in the cycles ``decided``, in the order ``decisions`` (the order
+    sent unless given). Every other port writes each of its copies 10 cycles
+    before serving it."""
     lines = [line for line in make_capture(case, directory, sink_mask=0x02) if not line.startswith("END")]
     frames = [line for line in lines if line.startswith("TXF 1 ")]
     rest = [line for line in lines if not line.startswith("TXF 1 ")]
@@ -331,7 +336,24 @@ def class3_capture(case, directory, order):
         time += (int(words[3]) + 8 + 12) * 8.0
     starts = ["EGS %s %.3f 60 71 17 9" % (line.split()[1], float(line.split()[2]) - 644.0)
               for line in rest + timed if line.startswith("TXF ")]
-    return rest + timed + starts + ["END 90000.000 0"]
+    if not logged:
+        return rest + timed + starts + ["END 90000.000 0"]
+
+    # class, ingress port and stored length of each copy at port 1
+    copies = [(3 if index == 3 else 0, 0, int(frames[index].split()[3]) - 4) for index in range(4)]
+    queue = []
+    for index, cycle in enumerate(written):
+        queue.append("QENQ %.3f %d 1 %d %d %d" % ((10.0 * cycle, cycle) + copies[index]))
+    for index, cycle in zip(decisions or order, decided):
+        queue.append("QDEQ %.3f %d 1 %d %d %d" % ((10.0 * cycle, cycle) + copies[index]))
+    for line in rest:
+        words = line.split()
+        if words[0] == "TXF":
+            index = int(words[7])
+            fields = (0, 1, 60) if index == 0 else copies[index - 1]
+            queue.append("QENQ %.3f %d %s %d %d %d" % ((1000.0 * index + 100.0, 100 * index + 10, words[1]) + fields))
+            queue.append("QDEQ %.3f %d %s %d %d %d" % ((1000.0 * index + 200.0, 100 * index + 20, words[1]) + fields))
+    return rest + timed + starts + queue + ["END 90000.000 0"]
 
 
 DIRECTORY = tempfile.mkdtemp(prefix="atw_check_")
@@ -797,8 +819,17 @@ def main():
     class3_case.write(directory)
     faults = {
         "class 3 served next": (class3_capture(class3_case, directory, (0, 3, 1, 2)), True),
+        "class 3 head filling": (class3_capture(class3_case, directory, (0, 1, 3, 2),
+                                                written=(100, 200, 300, 986)), True),
+        "class 3 head in place": (class3_capture(class3_case, directory, (0, 1, 3, 2),
+                                                 written=(100, 200, 300, 985)), False),
         "class 3 behind others": (class3_capture(class3_case, directory, (0, 1, 2, 3)), False),
-        "class 3 never waited": (class3_capture(class3_case, directory, (3, 0, 1, 2)), False),
+        "class 3 never waited": (class3_capture(class3_case, directory, (3, 0, 1, 2),
+                                                written=(100, 200, 300, 50), decided=(60, 1000, 2000, 3000)),
+                                 False),
+        "class 3 pins reordered": (class3_capture(class3_case, directory, (0, 1, 3, 2),
+                                                  decisions=(0, 3, 1, 2)), False),
+        "class queue log missing": (class3_capture(class3_case, directory, (0, 3, 1, 2), logged=False), False),
     }
     problems += run_faults(directory, faults)
     print("CHECKER SELFTEST %s" % ("PASS" if problems == 0 else "FAIL"))

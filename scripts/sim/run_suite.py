@@ -149,6 +149,8 @@ def run_top_case(simulator, case_path, suite, wall_limit):
     command = list(simulator) + ["+case_dir=" + directory, "+timeout_us=%g" % case.timeout_us]
     if "plusarg" in case.options:
         command.append("+" + case.options["plusarg"])
+    if "class3_first" in case.options:
+        command.append("+atw_queue_log")
     command += ["+" + plusarg for plusarg in PLUSARGS]
     limit = float(case.options.get("wall_s", wall_limit))
     started = time.time()

@@ -417,10 +417,11 @@ option pushed_on_lead 1                    Every frame with a pushed record
                                            started on its lead
 option drr_shares P                        Class shares at port P against
                                            the quanta (section 4.3)
-option class3_first N                      Every frame whose grant found a
-                                           class 3 copy queued is of class
-                                           3, judged at least N times
-                                           (section 4.3)
+option class3_first N                      Every decision that found a
+                                           class 3 head entry in place
+                                           serves class 3, judged at least
+                                           N times, from the class queue
+                                           log (section 4.3)
 =========================================  =================================
 
 A frame takes ``da``, ``sa`` (a MAC address, or a number that is added to
@@ -547,7 +548,7 @@ missing frame) and one good, the commit check four broken (late, late
 behind eight commands, words left open, too few commands met) and two
 good, the PPS check five broken and two good, the lead of pushed records two
 broken and one good, the class shares three broken and one good, and the
-class 3 check two broken and one good, each
+class 3 check five broken and two good, each
 described where its check is. The short suite
 runs it first and fails unless every good capture passes and every broken
 one fails.
@@ -823,23 +824,49 @@ them in the order of deficit round robin. It fails the same frames in plain
 round robin, in the order of quanta of 2,048 bytes each, and 30 frames per
 class, whose window holds 7.6 rounds.
 
-Where a case sets ``class3_first N``, every frame that a port starts must
-be of class 3 if a class 3 copy for that port was surely queued at its grant
-edge and had not yet left, because the descriptor is decided after that
-edge and class 3 is served whenever its head entry is in place. The copy
-counts as surely queued from a bound on its enqueue, because the capture
-does not show the enqueue. The bound is 2 us after the last byte at the RX
-pins plus the ingress bus wait. That wait covers the frame in progress (129
-words), the longest frame of every other port that ended from 20 us before
-to the end of the window (one per round, as the ingress arbiter serves
-round robin), the copy's own words, and one round more for every frame of
-its own port that ended in the 12.3 us before it, at 10 ns a word. A head
-entry emptied by the previous descriptor is refilled in at most 12 cycles,
-while that frame's words take longer, so it is in place at the next
-request. Fewer than N judged grants fail the case. The self-test passes a
-class 3 frame sent right after the frame in progress, and fails it sent
-behind two frames granted after it was queued and a capture in which no
-grant finds one waiting.
+Where a case sets ``class3_first N``, the runner adds the plusarg
+``atw_queue_log``, and the testbench logs the class queues of every port
+through references into the buffer. Each line carries the simulation time and
+the core cycle count of its port, and the lines are listed below.
+
+==========  ===================================  ===============================
+Line        Further fields                       Written in
+==========  ===================================  ===============================
+QENQ        Port, class, ingress port, stored    The cycle in which the port's
+            length                               enqueue register writes the
+                                                 copy into its class queue
+QDEQ        Port, class, ingress port, stored    The scheduler cycle that serves
+            length of the head entry served      the class
+QNONE       Port                                 The scheduler cycle that
+                                                 answers no frame
+QFLUSH      Port, level                          The first cycle at each new
+                                                 level of the port's flush
+                                                 register, which a core reset
+                                                 sets
+==========  ===================================  ===============================
+
+The checker replays the log of each port. Every QDEQ must take the oldest
+copy of its class, with the same ingress port and length, a QNONE must find
+every class queue empty, and a rise of QFLUSH empties them. A class 3 head
+entry is wanted from the cycle after a copy is written into an empty class 3
+queue, or after class 3 is served while copies remain. Head entries are
+filled one at a time in three cycles each, and only an empty one is filled
+(Shared Buffer and Queue Manager chapter, sections 5 and 6). The class 3
+entry is therefore in place at most 14 + 3k cycles after it is wanted, where
+k is the number of serves of other classes since then: 2 cycles for a
+running fill to end, one fill of each other class, one more per serve, and
+its own fill. A decision in that cycle or later must serve class 3, because
+class 3 is served whenever its head entry is in place, and it counts as
+judged. The decisions of each port are then paired in order with its frames
+at the pins, whose class and ingress port must match. Fewer than N judged
+decisions fail the case, and so does a capture without the log.
+
+The self-test passes a class 3 frame served at the first decision after it
+was written, and one written 14 cycles before a decision that serves class 0
+and served at the next one. It fails the same frame written 15 cycles before
+that decision, served behind two frames decided after its head entry was in
+place, a capture in which no decision finds it waiting, frames at the pins
+in an order other than that of the decisions, and a capture without the log.
 
 5 Running
 ---------
@@ -943,19 +970,25 @@ with three jobs, and the same on fe95cb1, with the zero quantum of
 drr_small_quantum, in 970 s. The two PPS cases pass since the PPS
 synchronizer change (f021c44, with pps and meet_registers).
 worst_grant_classes was added on the RTL of f34ec44, where it failed on the
-class 3 check alone, with no grant to judge. Every other check passed: 910
+class 3 check alone, because the ingress bus bound that the check then used
+left no grant to judge. With the class queue log it passes on the RTL of
+258de21. 246 decisions found a class 3 head entry in place and each served
+class 3, and no decision served another class while a class 3 copy was
+queued. Of the 293 class 3 serves that found a copy queued, 47 came less
+than 14 cycles after its head entry was wanted (3 at the least) and were
+not judged. The other checks gave the same figures as on f34ec44: 910
 frames sent and 1,006 copies delivered with every counter as the model
 predicts, all 1,006 descriptors 17 cycles after eg_req, no late start at
 the MACs, 544 of 544 frames with a pushed record on their lead, hop latency
 -5.0 to +5.0 ns against the pins, and classes 0 to 2 at port 0 at 39.4,
 45.0 and 43.6 rounds of their quanta over 314 us. It simulated 1,114 us in
-68 s. DR rows refer to the design review.
+57 s. DR rows refer to the design review.
 
 ======================  =========================================  ===========  =====
 Test                    Checks                                     Covers       State
 ======================  =========================================  ===========  =====
-checker_selftest        Checker passes 25 correct captures and     Checker      pass
-                        fails 85 broken ones
+checker_selftest        Checker passes 26 correct captures and     Checker      pass
+                        fails 88 broken ones
 selftest                PHY loopback through IDDRX1F and ODDRX1F,  DR-02,       pass
                         PLL frequencies, phase and lock, DELAYG,   models
                         Gray check failing on two bad inputs,
@@ -1037,8 +1070,8 @@ worst_grant_backlog     As late_start_backlog with 248 slots of    Rates        
                         ports, no late start at the MACs or the
                         pins, no loss, TX_CUT, TX_LOST and
                         CONG_DROP zero
-worst_grant_classes     Transit ports 0 to 3 and sink ports 4 to   DR-33        fail
-                        7, run with atw_worst_grant, MAX_FRAME                  (listed)
+worst_grant_classes     Transit ports 0 to 3 and sink ports 4 to   DR-33        pass
+                        7, run with atw_worst_grant, MAX_FRAME
                         2,048 and DEFAULT_CLASS 0xE4E4. Each port
                         is first kept queued with 1,504 to 2,048-
                         byte frames of one class while 64 to
@@ -1051,10 +1084,9 @@ worst_grant_classes     Transit ports 0 to 3 and sink ports 4 to   DR-33        
                         late start at the MACs, every frame with
                         a pushed record on its lead, hop latency
                         within 10 ns of the pins, no loss, class
-                        shares at port 0 and class 3 ahead of
-                        the others (section 4.3). Fails on the
-                        class 3 check alone, which finds no
-                        grant to judge
+                        shares at port 0 and class 3 served at
+                        every decision that found its head entry
+                        in place, at least 5 (section 4.3)
 strip_three_records     Frames of 116 to 148 and 1,400 to 1,570    Rates        pass
                         bytes with three records from ports 0
                         and 2 to sink port 1, which reads alone,

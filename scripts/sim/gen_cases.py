@@ -763,7 +763,7 @@ def worst_grant_classes():
     # quanta of 128, 256 and 384 bytes (scaled by 8 to 1,024 and more), after
     # a queue of two long frames and nine short ones, so classes 0 to 2 stay
     # backlogged for the share check. The other ports carry short frames
-    # only, to shorten the ingress bus wait that the class 3 check allows.
+    # only.
     # Frame times count from the event.
     case.add("at 350")
     case.add("reg write DRR_QUANTUM0 128")

@@ -177,14 +177,14 @@ DR-32  medium    The scheduler's pointer can start on an   The pointer passes ov
                  each addition and is served at visit 9,
                  with eg_desc_valid at cycle 11, so V is
                  3 ceil(L / Q) + 3, not 3 ceil(L / Q) + 1
-DR-33  medium    The scheduler waits on a nonempty class   A class without a head entry is passed    Buffer bench cases drr_timing and         open
+DR-33  medium    The scheduler waits on a nonempty class   A class without a head entry is passed    Buffer bench cases drr_timing and         closed
                  whose head is being filled, and class 3   over with no deficit change, and class 3  sched_bounds: at most 5 and 8 cycles
                  takes priority as soon as it is           is served once its head entry is in       (18 on the RTL before the fix). Short
                  nonempty. With a 2,044-byte frame in      place. eg_desc_valid then comes within    case worst_grant_classes: no descriptor
                  class 2, frames of classes 0 and 1        12 cycles of eg_req against the bound of  past 17 cycles, every pushed record on
-                 enqueued 3 and 7 cycles after eg_req and  17, so the lead sum stays 532 ns (482 ns  its lead, fails on its class 3 check
-                 a class 3 frame at 14, eg_desc_valid      at 12 cycles) and LEAD stays 70
-                 comes at cycle 20 against the bound of
+                 enqueued 3 and 7 cycles after eg_req and  17, so the lead sum stays 532 ns (482 ns  its lead, class 3 served at all 246
+                 a class 3 frame at 14, eg_desc_valid      at 12 cycles) and LEAD stays 70           decisions that found its head entry in
+                 comes at cycle 20 against the bound of                                              place
                  17, which raises the lead sum of the
                  Egress Path chapter from 532 to 562 ns
                  against the 560 ns of LEAD, so a tagged
@@ -286,10 +286,10 @@ DR-31  ``scripts/utilization.py`` in ``make synth``    ``make flow-test``, df4d0
        and its flow test with 208 EBR                  ``make synth``, 82f43cf
 DR-32  Buffer bench drr_alone and sched_bounds         Buffer bench cases alone on the RTL    closed
                                                        of cb09d98, pass
-DR-33  Buffer bench drr_timing and sched_bounds,       Buffer bench as DR-32; short case      open
-       short case worst_grant_classes                  worst_grant_classes alone on
-                                                       f34ec44, fails on its class 3 check
-                                                       (no grant judged), listed
+DR-33  Buffer bench drr_timing and sched_bounds,       Buffer bench on 258de21, 13 of 13;     closed
+       short case worst_grant_classes                  short case worst_grant_classes on
+                                                       258de21 with the class queue log,
+                                                       passes
 DR-34  Report bench flushcore, flushboth and           Report bench on 8b7c3d8 merged with    closed
        coredrain                                       main, 10 of 10
 DR-35  Lookup bench late request check and             Unit benches, ea731fa                  closed

@@ -706,22 +706,26 @@ Each entry gives the reason. Numbers refer to this list only.
     the scheduler scales them by up to 1,024 (0712d7b), so it would reject
     correct shares under a quantum below 128 bytes. The cases that use it
     set quanta of 256 bytes and more.
-27. **The scheduler's bounds rest on benches, and the top-level class 3
-    check cannot judge.** The DRR pointer now passes over empty classes and
-    classes whose head entry is not in place in the same cycle, and class 3
-    is served once its head entry is in place (cb09d98). A decision then
-    takes at most 7 visits and eg_desc_valid comes at most 12 cycles after
-    eg_req, against the bound of 17 (Shared Buffer chapter, section 6). The
-    buffer bench cases drr_alone and drr_timing, written from the
-    specification, failed on c61192c (9 visits, a descriptor at 18 cycles)
-    and pass, as does sched_bounds (at most 6 visits and 8 cycles); DR-32
-    is closed. The short case worst_grant_classes loads all four classes
-    behind long frames under atw_worst_grant and passes every check (every
-    descriptor at its 17-cycle hold, 544 pushed records on their lead, hop
-    latency within 5 ns, no loss, class shares at port 0) but its class 3
-    order check, which is known issue 30, so DR-33 stays open. The
-    review's 20-cycle case was not reproduced on the bench (18 was the worst
-    found).
+27. **The scheduler's bounds rest on benches and one top-level case.** The
+    DRR pointer now passes over empty classes and classes whose head entry
+    is not in place in the same cycle, and class 3 is served once its head
+    entry is in place (cb09d98). A decision then takes at most 7 visits and
+    eg_desc_valid comes at most 12 cycles after eg_req, against the bound
+    of 17 (Shared Buffer chapter, section 6). The buffer bench cases
+    drr_alone and drr_timing, written from the specification, failed on
+    c61192c (9 visits, a descriptor at 18 cycles) and pass, as does
+    sched_bounds (at most 6 visits and 8 cycles). The short case
+    worst_grant_classes loads all four classes behind long frames under
+    atw_worst_grant and passes every check: every descriptor at its
+    17-cycle hold, 544 pushed records on their lead, hop latency within
+    5 ns, no loss, the class shares at port 0, and class 3 first at all 246
+    decisions that a testbench log of the class queues lets the checker
+    judge (the other 47 came too early after the head was needed). DR-32
+    and DR-33 are closed. The review's 20-cycle case was not reproduced on
+    the bench (18 was the worst found), and no planted scheduler fault is
+    run at the top level; the class 3 check is shown failing only by its
+    self-test. The log reads internal names and the scheduler's state value
+    of atw_buf_port, which a change of that RTL must follow.
 28. **Given-up and owed drops at a core reset.** The drop pulse is now
     cleared only at power-up, and owed drops pause while the builder is
     cleared and are counted after a core reset (8b7c3d8, DR-34 closed;
@@ -741,14 +745,18 @@ Each entry gives the reason. Numbers refer to this list only.
     cleared forwarding table would remove the case's exact frame and
     learning counter checks, so the case stays listed in
     `tests/known_failures.txt`.
-30. **The top-level class 3 priority check cannot judge.** The checker's
-    class3_first option requires that a grant at a port while a class 3
-    copy is surely queued there starts a class 3 frame. The capture does
-    not show when a copy is enqueued, and the ingress bus bound that stands
-    in for it (up to eight 129-word frames) exceeds the wait that strict
-    priority leaves a class 3 frame, so worst_grant_classes finds no grant
-    it can judge and fails. A testbench log of enqueues would let it judge.
-    It is listed in `tests/known_failures.txt`.
+30. **The gate netlist disagrees with the RTL on a telemetry case.** The
+    short case tel_formats passes on the RTL (240.8 us, 63 frames sent on,
+    70 reports), but run on the synth_ecp5 netlist by
+    `scripts/netlist_smoke.py --case tests/cases/top/tel_formats.case` it
+    sends on 49 frames, receives 1,768 to 1,776 reports with no gap, times
+    out a register poll at 1,457 us and ends at its 4,000 us limit. It does
+    so on the netlist of 4ef9d64 with the carry map and on that of 0271efd
+    without it, so the map is not its cause. Whether the difference is in
+    the design, in a primitive's simulation model or in the testbench's
+    netlist mode was not found. The netlist smoke case, three frames with
+    no register access, passes. No other short case was run on the
+    netlist.
 31. **The carry map is proven per shape, not for the whole netlist.**
     `flow/ccu2c_map.v` maps every adder and compare wider than four bits so
     that nextpnr adds no feed-in or feed-out CCU2C, and `flow/carry_ends.py`

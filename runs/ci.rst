@@ -546,3 +546,9 @@ and M006 listed as equivalent. Synthesis gives 69,430 LUT4 equivalents
 (with the carry map a CCU2C counts as two), 58,512 flip-flops and 199 EBR,
 the reset keep check 354 findings, none listed as a fault and all waived,
 and packing 78,002 TRELLIS_COMB.
+
+A second fresh clone, of ba52395, which adds the class queue log of the
+testbench and documents, passed every step in 947 s of wall time with a
+netlist simulation and three place and route jobs beside it. The short
+suite gave 72 passed and 1 failed, meet_digest_drop as listed, with
+worst_grant_classes passing, and the other counts were those above.

@@ -941,7 +941,7 @@ checked that the netlist uses none of their cells.
 -------
 
 The short suite holds the tests below. The state of every test is that of
-CI on 0271efd (71 passed, tel_slot_overrun failed as listed). The history
+CI on ba52395 (72 passed, meet_digest_drop failed as listed). The history
 of the states was that of the last run in
 the Short Simulation Suite record (section 10, 47 cases on commit 1b03797
 with the RTL of e4f01b1), except for late_start_backlog, whose state is that

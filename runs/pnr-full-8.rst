@@ -46,7 +46,7 @@ higher:
 When this record was written, seed 3 was at routing iteration 13 with 57,980
 overused wires, seed 2 at iteration 11 with 47,933 and seed 1 at iteration 9
 with 42,006, each rising again, and seed 4 was in its annealing refinement. The runs
-were ended with the session, which stops every run.
+were stopped unfinished.
 
 No seed routed, so no timing, hold or crossing figure of the whole device
 exists for this image, and the bitstream was not packed. The cause is the

@@ -154,10 +154,10 @@ are routed delays but not a timing-driven result.
 | 8 | e4f01b1, telemetry, density 0.9 | 0 of 4 | not routed, placement estimate 54.7 to 64.1 | not routed | not routed | not routed | not routed |
 | 9 | 10a3a24 (83 %), router1, clocks unconstrained | 1 of 1 finished | 84.85 | 129.13 | 179.12 | 82.65 | 115.54 |
 | 10 | 3718aa4 (77 %), router1 | 1 of 4 (three looped) | 87.01 | 148.43 | 169.64 | 81.43 | 144.57 |
-| 11 | c78c9bc (78 %), router1 | 0 of 4 finished (two looped, two stopped by the end of a session) | not finished | not finished | not finished | not finished | not finished |
+| 11 | c78c9bc (78 %), router1 | 0 of 4 finished (two looped, two stopped unfinished) | not finished | not finished | not finished | not finished | not finished |
 | 12 | 25dc1e3 (78 %), tx reset request global | 4 of 4 | 77.67 to 87.67 | 137.89 to 158.35 | 162.58 to 175.41 | 82.63 to 95.05 | 117.98 to 130.58 |
 | 13 | 75fd421 (80 %), capture walk registers | 3 of 4 (seed 2 stopped) | 81.69 to 87.52 | 141.68 to 151.52 | 153.35 to 169.18 | 79.42 to 91.68 | 119.77 to 121.34 |
-| 14 | 1bf812d (81 %), observed egress registered, event FIFO room flag | 0 of 4 finished (stopped with the session) | placement estimate 76.30 (seed 2) and 64.57 (seed 4) | not finished | not finished | not finished | not finished |
+| 14 | 1bf812d (81 %), observed egress registered, event FIFO room flag | 0 of 4 finished (stopped unfinished) | placement estimate 76.30 (seed 2) and 64.57 (seed 4) | not finished | not finished | not finished | not finished |
 | 16 | 1bf812d again (81 %), four analytic and four static placer seeds | 1 of 8 (the others stalled in placement or were stopped) | 98.60 | 162.10 | 148.68 | 87.66 | 105.52 |
 | 17 | 66c7a20 | 0 of 8, stopped in placement for run 18 | not routed | not routed | not routed | not routed | not routed |
 | 18 | c4bc37e (81 %), density 0.9 and 0.8, static placer | 0 of 12: eight stalled in placement, one failed legalization, three stopped while routing | placement estimates 67.5 to 78.8 | not routed | not routed | not routed | not routed |

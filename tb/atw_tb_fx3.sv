@@ -600,7 +600,7 @@ module atw_tb_fx3 (
     endtask
 
     // Turnaround: an IFCLK edge with neither side driving must separate the
-    // two sides. fpga_drive is X where the testbench cannot see the enable.
+    // two sides. fpga_drive can be X at the start of a four-state run.
     reg idle_edge_seen;
     initial idle_edge_seen = 1'b1;
 

@@ -61,9 +61,10 @@ module atw_tb_fx3_link (
     assign #(FX3_TO_FPGA) pin_flagb = fx3_flagb;
     assign #(FX3_TO_FPGA) pin_flagc = fx3_flagc;
 
-    // DQ both ways. pin_drive is X where the FPGA enable cannot be seen,
-    // and then any value on the FPGA pin that the FX3 does not drive is
-    // taken as the FPGA's.
+    // DQ both ways. pin_drive is X in a four-state run until the FPGA's
+    // enable register is first reset, and then any value on the FPGA pin
+    // that the FX3 does not drive is taken as the FPGA's. A two-state
+    // simulator never sees that X.
     wire        far_drive;
     wire [31:0] far_value;
     wire        near_drive;

@@ -111,7 +111,7 @@ module atw_tb_top;
     // with the slowest clause 22 output delay, those of ports 4 to 7 on bus 1
     // at addresses 4 to 7 with the fastest
 `ifdef ATW_NETLIST
-    wire [1:0] switch_mdio_drive = 2'bxx;
+    wire [1:0] switch_mdio_drive = {!dut.\g_mdio[1].u_pad .T, !dut.\g_mdio[0].u_pad .T};
 `else
     wire [1:0] switch_mdio_drive = dut.mdio_oe;
 `endif
@@ -129,9 +129,10 @@ module atw_tb_top;
     );
 
     // All 32 DQ enable registers of the bridge hold the same value, so bit 0
-    // stands for the bus. The netlist has no such name.
+    // stands for the bus. A netlist keeps the pad cell's instance name but
+    // not always the register's, so its T input is taken there.
 `ifdef ATW_NETLIST
-    wire fpga_dq_drive = 1'bx;
+    wire fpga_dq_drive = !dut.\u_bridge.u_bridge.g_dq[0].u_pad .T;
 `else
     wire fpga_dq_drive = ~dut.u_bridge.u_bridge.g_dq[0].t_q;
 `endif

@@ -160,8 +160,11 @@ def build(netlist, used, folder, jobs):
 def run_case(binary, case_path, folder, wall, name="netlist_smoke", plusargs=()):
     directory = os.path.join(folder, "run" if not plusargs else "run_" + name)
     shutil.rmtree(directory, ignore_errors=True)
+    # The fastboot bind cannot reach into a flat netlist, so the FX3 reset
+    # and the PLL B qualification run their full 2.7 ms and a boot must
+    # wait for them.
     try:
-        case = atw_case.Case(case_path)
+        case = atw_case.Case(case_path, options={"full_timers": "1"})
         case.write(directory)
     except (atw_case.CaseError, OSError) as error:
         fail(f"case file: {error}")

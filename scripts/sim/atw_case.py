@@ -177,7 +177,7 @@ class Frame:
 #  Case
 # =============================================================================
 class Case:
-    def __init__(self, path):
+    def __init__(self, path, options=None):
         self.path = path
         self.name = os.path.splitext(os.path.basename(path))[0]
         self.timeout_us = 3000.0
@@ -195,7 +195,7 @@ class Case:
         self.expect_counters = {}
         self.rx_error_frames = []
         self.checks = {"latency": True, "order": True}
-        self.options = {}
+        self.options = dict(options or {})
         self._next_id = 1
         self.boot_end = None
         self.ref_ppm = 0.0

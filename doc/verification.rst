@@ -170,6 +170,8 @@ the bridge chapter, section 10 (1,024 + 16 cycles after the last word, and
 14 cycles more for every command read from 14 cycles before the commit fell
 due). The DQ enable of the bridge is read from the bridge's bit 0 T
 register, so that contention is seen even where both sides drive equal data.
+In a netlist it is read from the T input of the bit 0 pad cell, because
+Verilator keeps two states and cannot tell an undriven pin from a low one.
 
 The host sends each register command as two words into the command socket and
 waits up to 100 us for the response with its tag. Commands use the layout of
@@ -924,7 +926,9 @@ checker say.
 The FX3 reset pulse and PLL B lock qualification last 1.31 ms each, so the
 short and full-rate builds cut both counters to 4,096 cycles with
 ``tb/atw_tb_fastboot.sv``. The ``pll_b_unlock`` case runs a separate build
-with the full timers.
+with the full timers. A netlist is flat, so the fastboot module cannot bind
+to it, and ``scripts/netlist_smoke.py`` runs every case with the full-timer
+boot wait of 4 ms.
 
 The netlist run synthesizes the RTL with ``synth_ecp5 -nowidelut`` and the
 SYNTHESIS define, as the flow does, writes it with ``write_verilog`` and
@@ -1376,7 +1380,8 @@ flag, on the same design mended, on a reset that clears both, on an OR of two
 resets and on list rows that match nothing.
 
 The testbench reaches into the design by name in seven places: the bridge's
-DQ enable register, the MDIO output enables, the rx_clk reset of each port, the FX3 reset counter that the
+DQ enable register, the MDIO output enables (in a netlist, the T inputs of
+their pad cells), the rx_clk reset of each port, the FX3 reset counter that the
 short suite moves ahead, the digest events of the telemetry stage, the
 buffer's frame and result counts and stage flags for the reset census of
 section 4.2, and the Gray bindings. A renamed signal stops the build rather

@@ -31,9 +31,12 @@ TRELLIS_IO      BB               Verilator rejects the Yosys model (it
 
 Verilator keeps two states, so the ``xcheck`` directive of the case cannot
 see an unknown value here. The four-state check stays with the Icarus run of
-the RTL. The testbench has no name for the DQ enable in a netlist, so
-contention on DQ is not checked either, and the bridge is held in reset for
-the whole case in any event (the FX3 reset lasts 1.31 ms).
+the RTL. The testbench takes the DQ and MDIO enables from the T inputs of
+the pad cells, which keep their instance names in the netlist. The smoke
+case ends while the bridge is still held in reset (the FX3 reset lasts
+1.31 ms), so it reads no register. A case with a boot is run with the
+full-timer wait, because the fastboot module cannot bind to a flat netlist
+(``runs/netlist-tel-formats.rst``).
 
 2 Runs
 ------

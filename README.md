@@ -746,17 +746,23 @@ Each entry gives the reason. Numbers refer to this list only.
     learning counter checks, so the case stays listed in
     `tests/known_failures.txt`.
 30. **The gate netlist disagrees with the RTL on a telemetry case.** The
-    short case tel_formats passes on the RTL (240.8 us, 63 frames sent on,
-    70 reports), but run on the synth_ecp5 netlist by
-    `scripts/netlist_smoke.py --case tests/cases/top/tel_formats.case` it
-    sends on 49 frames, receives 1,768 to 1,776 reports with no gap, times
-    out a register poll at 1,457 us and ends at its 4,000 us limit. It does
-    so on the netlist of 4ef9d64 with the carry map and on that of 0271efd
-    without it, so the map is not its cause. Whether the difference is in
-    the design, in a primitive's simulation model or in the testbench's
-    netlist mode was not found. The netlist smoke case, three frames with
-    no register access, passes. No other short case was run on the
-    netlist.
+    short case tel_formats passes on the RTL, and run on the synth_ecp5
+    netlist by `scripts/netlist_smoke.py --case
+    tests/cases/top/tel_formats.case` it first failed from two faults of the
+    testbench's netlist mode: the DQ enable was an X, which Verilator reads
+    as 0, and the boot waited 600 us for a bridge that the missing fastboot
+    holds in reset for 2.7 ms. Both are mended (b5e41db, 3fe5f6a,
+    `runs/netlist-tel-formats.rst`). The netlist run now matches the RTL in
+    its 63 frames, 26 register responses and 13 counters, and reports 0 to
+    55 word for word, but reports 56 to 69 (the IPv4, IPv6 and shim keys)
+    carry a layer 2 key and no hop records, one of them EtherType 0x0800
+    with key type 0, a pair the parser's RTL cannot make. The netlist of
+    0271efd without the carry map fails the same way (20 failures), so the
+    map is not its cause. Whether yosys made different logic or the
+    Verilator run of the netlist races was not found. The report with the
+    restart flag is a checker artifact of the netlist mode, which writes no
+    reset lines. The netlist smoke case, three frames with no register
+    access, passes, and no other short case was run on the netlist.
 31. **The carry map is proven per shape, not for the whole netlist.**
     `flow/ccu2c_map.v` maps every adder and compare wider than four bits so
     that nextpnr adds no feed-in or feed-out CCU2C, and `flow/carry_ends.py`

@@ -118,8 +118,13 @@ The cause of the key difference was not found. Two explanations fit the
 evidence and neither was tested: a fault in the netlist's logic for the
 parser's equality tests, or an ordering race in the Verilator run of the
 netlist between flops that the RTL updates on one edge. The netlist of
-0271efd (without the carry map) was not rebuilt with the fixed testbench,
-so whether the carry map is involved is not known. No unit was
+0271efd, synthesized without the carry map, was then run with the fixed
+testbench (``scripts/netlist_smoke.py --case
+tests/cases/top/tel_formats.case``, 651 s to build, 2,781.0 us simulated).
+Its testbench passes and the checker finds the same 20 failures: 70 reports
+with reports 56 to 69 matching no copy of the model, 14 predicted reports
+not received and the restart flag of report 0, so the carry map is not the
+cause of the difference. No unit was
 synthesized alone, and the Icarus netlist run was not repeated. With the
 36-bit EBR halves swapped the same netlist sent on no frame and received no
 report (65 failures), as the script requires.

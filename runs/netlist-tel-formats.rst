@@ -123,8 +123,9 @@ testbench (``scripts/netlist_smoke.py --case
 tests/cases/top/tel_formats.case``, 651 s to build, 2,781.0 us simulated).
 Its testbench passes and the checker finds the same 20 failures: 70 reports
 with reports 56 to 69 matching no copy of the model, 14 predicted reports
-not received and the restart flag of report 0, so the carry map is not the
-cause of the difference. No unit was
+not received and the restart flag of report 0, The netlist of 4ef9d64 synthesized without the carry map
+(plain ``synth_ecp5 -nowidelut``) fails the same way, with reports 56 to 69
+matching no copy, so the carry map is not the cause of the difference. No unit was
 synthesized alone, and the Icarus netlist run was not repeated. With the
 36-bit EBR halves swapped the same netlist sent on no frame and received no
 report (65 failures), as the script requires.

@@ -756,9 +756,9 @@ Each entry gives the reason. Numbers refer to this list only.
     its 63 frames, 26 register responses and 13 counters, and reports 0 to
     55 word for word, but reports 56 to 69 (the IPv4, IPv6 and shim keys)
     carry a layer 2 key and no hop records, one of them EtherType 0x0800
-    with key type 0, a pair the parser's RTL cannot make. The netlist of
-    0271efd without the carry map fails the same way (20 failures), so the
-    map is not its cause. Whether yosys made different logic or the
+    with key type 0, a pair the parser's RTL cannot make. The netlists of
+    4ef9d64 and of 0271efd synthesized without the carry map fail the same
+    way, so the map is not its cause. Whether yosys made different logic or the
     Verilator run of the netlist races was not found. The report with the
     restart flag is a checker artifact of the netlist mode, which writes no
     reset lines. The netlist smoke case, three frames with no register

@@ -552,3 +552,8 @@ testbench and documents, passed every step in 947 s of wall time with a
 netlist simulation and three place and route jobs beside it. The short
 suite gave 72 passed and 1 failed, meet_digest_drop as listed, with
 worst_grant_classes passing, and the other counts were those above.
+
+A third fresh clone, of e969837, which adds the netlist mode's pad-cell
+enables and full boot wait and documents, passed every step in 906 s with
+the same counts (short suite 72 passed and meet_digest_drop failed as
+listed, flow-test 189, 15 planted faults caught).

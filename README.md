@@ -124,10 +124,10 @@ the commit whose RTL they were run on.
 | Idle 64-byte latency | under 2 us | met, 1,571 to 1,691 ns pin to pin (1,546 to 1,682 ns before the RX FIFO transfers, 70a3223) | full-rate suite, 35008f6 |
 | Hop latency against the pin-to-pin time | within one core clock (10 ns) | met in simulation over every record of the short suite (-5.0 to +5.0 ns), drr_small_quantum and drr_small_quantum_sink included since the quanta are scaled (0712d7b; before it a 1-byte quantum delayed a record 45 us) and, since b5ca8c4, for strips that start late at a sink port while other ports read (strip_late_reports, 150 late strips within -4.6 to +4.7 ns; before it up to 204 ns early, known issue 19); on the device it rests on the count paths (known issue 3), and the device was not routed with the late-start correction | short suite, 0271efd (CI), 84a6ecb, c8646b9 and b5ca8c4; `runs/sim-tx-phase.rst`, `runs/tx-count-path.rst`, `runs/strip-late-start.rst` |
 | Frames lost to a core_clk reset | counted | met in simulation, counted in ING_RESET from the RX FIFO commit to the class queues, 3,197 committed frames not delivered and 3,197 counted in reset_core_inflight (ING_RESET 64, 42 of them from the RX FIFOs). A copy refused at the reset edge keeps its CONG_DROP count (buffer bench reset_cong). Since e8b541e the counts sample the cleared units through two flops that only por_core clears, so no half-cleared sample is counted, which rests on the reset keep check and on rst_core's arrival time (known issues 7 and 23) | short suite and unit benches, c456c7e |
-| Short top-level suite | all pass | **not met**: 72 passed and 1 failed as listed in `tests/known_failures.txt`, meet_digest_drop (known issue 29); tel_slot_overrun and worst_grant_classes pass since the slot give-up and the queue log | `.ci/run`, ba52395 (`runs/ci.rst` section 19) |
+| Short top-level suite | all pass | **not met**: 72 passed and 1 failed as listed in `tests/known_failures.txt`, meet_digest_drop (known issue 29); tel_slot_overrun and worst_grant_classes pass since the slot give-up and the queue log | `.ci/run`, ba52395 and e969837 (`runs/ci.rst` section 19) |
 | Unit benches | all pass | all pass in CI on 4ef9d64, with the buffer bench's drr_alone, drr_timing and sched_bounds (the first two written from the specification, failing on c61192c), the report bench's flushcore, flushboth, coredrain and skip, the stage bench's evict, the lookup bench's late request check with its planted fault, the export reset bench at 100 and 25 MHz (12 planted faults), the receive bench's disablesweep and the time bench's reset releases; the TX bench runs 11 of 11 as expected, its core_clk reset at two phases an expected failure (known issue 24) | `make unit` in `.ci/run`, 4ef9d64 |
 | Flow checker tests | all pass | 189 passed in CI on 4ef9d64, with the carry map's SAT proofs and swapped map, the reset keep check on its small designs, the per-net Gray pointer bound failing on a route between 7.5 and 12 ns, and the document markup | `make flow-test` in `.ci/run`, 4ef9d64 |
-| CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 947 s of wall time (15.8 minutes) on ba52395 with three place and route jobs and a netlist simulation beside it, short suite 72 passed and 1 failed as listed, flow tests 189, planted faults 15 caught, M006 equivalent; 974 s on 4ef9d64 | `.ci/run` from fresh clones with an empty HOME (`runs/ci.rst` section 19) |
+| CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 906 s of wall time (15.1 minutes) on e969837 with three place and route jobs and a netlist simulation beside it, short suite 72 passed and 1 failed as listed, flow tests 189, planted faults 15 caught, M006 equivalent; 947 s on ba52395 and 974 s on 4ef9d64 | `.ci/run` from fresh clones with an empty HOME (`runs/ci.rst` section 19) |
 | Line coverage of the RTL | 90 % | met, 98.0 % (4,865 of 4,963 lines) over the top-level cases, the MDIO master at 100 % | release run, 70a3223; 98.0 % again in the release run of 99739d9 |
 | Four-state run (Icarus) | no unknown control output | met | release run, 70a3223 |
 | Netlist smoke test | passes, and fails with the 36-bit EBR halves swapped | met, on the netlist of 4ef9d64 (with the carry map) the smoke case passes and fails with the 36-bit EBR halves swapped (9 failures, 869 s); tel_formats run the same way differs from the RTL on that netlist and on 0271efd's (known issue 30); the smoke case passes on the synth_ecp5 netlist in Verilator and fails with the 36-bit EBR halves swapped (9 failures on 70a3223); on the netlist of df2fa91 (run 33's) it passes and fails with the halves swapped (9 failures, 731 s), and on ed90910, with the reset release copies, it did the same (996 s); `scripts/check_ebr_halves.py` finds every pin of its six test EBRs in the order it expects in the placed design and configuration | `scripts/netlist_smoke.py`, 4ef9d64 and 53cd021 (netlist of df2fa91); release run, 70a3223; `runs/sim-netlist.rst` section 7 |

@@ -68,7 +68,8 @@ reset-loss and statistics samples (0bf9b1b, e8b541e). With them the reset
 keep check finds no listed fault (known issue 23). The carry map of
 e10c5db brings packing of 4ef9d64 to 78,002 TRELLIS_COMB, 93 % of the
 device (known issue 2), against 74,470 (89 %) on 705397e, whose trial
-routed one of two seeds. **The image is not
+routed one of two seeds; trials of 0271efd and 4ef9d64 routed no seed
+(`runs/pnr-trial-4ef9d64.rst`). **The image is not
 closed and release 1.0 is not made.** The release run of
 b476090 (`runs/release-3.rst`) passed 15 of its 17 parts, and place and
 route failed: with por_core, rst_core and rst_pkt released over fabric
@@ -658,7 +659,14 @@ Each entry gives the reason. Numbers refer to this list only.
     Packing the synthesis of 4ef9d64 gives 78,002 TRELLIS_COMB (93 %),
     against 72,733 on run 33, the last image that routed in `make pnr`, and
     74,470 on 705397e, whose trial with the resets on their global nets
-    routed one seed (`runs/pnr-trial-705397e.rst`).
+    routed one seed (`runs/pnr-trial-705397e.rst`). Trials the same way of
+    0271efd (97 %) and 4ef9d64 (93 %) finished no seed: seed 3 of 0271efd
+    had 16,678 arcs left after 15,441 s of router1, where it was ended by
+    its script's five-hour limit, and seeds 1 and 3 of 4ef9d64 had about
+    150,000 left after 7,400 to 7,700 s and fell far more slowly
+    (`runs/pnr-trial-4ef9d64.rst`). A layout of this revision needs a run
+    started with the whole of a working period ahead of it, and less
+    congestion.
 23. **Registers kept through a core reset rest on reasoned waivers where
     the check cannot decide.** `scripts/check_reset_keep.py` in `make
     synth` flags every register, distributed RAM or EBR write kept through

@@ -664,9 +664,8 @@ Each entry gives the reason. Numbers refer to this list only.
     had 16,678 arcs left after 15,441 s of router1, where it was ended by
     its script's five-hour limit, and seeds 1 and 3 of 4ef9d64 had about
     150,000 left after 7,400 to 7,700 s and fell far more slowly
-    (`runs/pnr-trial-4ef9d64.rst`). A layout of this revision needs a run
-    started with the whole of a working period ahead of it, and less
-    congestion.
+    (`runs/pnr-trial-4ef9d64.rst`). A layout of this revision needs longer
+    runs than these and less congestion.
 23. **Registers kept through a core reset rest on reasoned waivers where
     the check cannot decide.** `scripts/check_reset_keep.py` in `make
     synth` flags every register, distributed RAM or EBR write kept through

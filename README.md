@@ -781,4 +781,5 @@ Each entry gives the reason. Numbers refer to this list only.
     those proofs. Wider chains follow the same construction but are not
     proven, and the netlist smoke test, which passes, sends only three
     frames. atw_lookup core_clk reached 129.1 MHz out of context on seed 1
-    with the map, against 133 (known issue 22).
+    with the map on 3e73c5c, against 133, and 151.5 and 139.2 MHz on
+    4ef9d64 (`runs/ooc.rst`).

@@ -15,8 +15,9 @@ with open(path) as handle:
     for line in handle:
         name, bel = line.split()
         cell = ctx.cells[name]
-        # pads, I/O logic, clocks and PLLs are placed by the flow itself
-        if cell.bel or cell.type not in FABRIC:
+        # pads, I/O logic, clocks and PLLs are placed by the flow itself, and
+        # a cell with a BEL attribute (flow/count_place.py) by the placer
+        if cell.bel or "BEL" in cell.attrs or cell.type not in FABRIC:
             continue
         if not ctx.checkBelAvail(bel):
             taken += 1

@@ -23,13 +23,13 @@ def synthesize(folder, *defines):
     return netlist
 
 
-def place(netlist, folder, *extra):
+def place(netlist, folder, *extra, env=None):
     return subprocess.run(["nextpnr-ecp5", *DEVICE, "--json", netlist,
                            "--lpf", os.path.join(ROOT, "constr", "atwater.lpf"),
                            "--lpf", os.path.join(CASES, "count_place.lpf"),
                            "--placer", "heap", "--placer-heap-beta", "0.9", "--router", "router1", "--seed", "1",
                            "--pre-place", os.path.join(ROOT, "flow", "count_place.py"), *extra],
-                          capture_output=True, text=True, cwd=folder)
+                          capture_output=True, text=True, cwd=folder, env=env)
 
 
 @pytest.fixture(scope="module")
@@ -48,6 +48,19 @@ def test_count_paths_met(netlist, tmp_path):
     check = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "check_count_paths.py"), str(report)],
                            capture_output=True, text=True)
     assert check.returncode == 0 and "count paths: met" in check.stdout, check.stdout
+
+
+def test_placement_reloaded(netlist, tmp_path):
+    dump = tmp_path / "placement.txt"
+    first = place(netlist, str(tmp_path),
+                  "--pre-route", os.path.join(ROOT, "flow", "place_dump.py"),
+                  env=dict(os.environ, ATW_PLACE_DUMP=str(dump)))
+    assert first.returncode == 0, first.stderr[-2000:]
+    again = place(netlist, str(tmp_path), "--no-route",
+                  "--pre-place", os.path.join(ROOT, "flow", "place_load.py"),
+                  env=dict(os.environ, ATW_PLACE_DUMP=str(dump)))
+    assert again.returncode == 0, again.stderr[-2000:]
+    assert ", 0 left to the placer" in again.stdout
 
 
 # -----------------------------------------------------------------------------

@@ -1866,13 +1866,13 @@ DIGEST_DROP total      The testbench sums the port losses and refused   Checker 
 Class band             A frame within 4 us before to 100 ns after a     meet_config_queue
                        DEFAULT_CLASS acknowledge may carry either       without the
                        class in its record                              band, 4 frames
-Postcard period        A POSTCARD_PERIOD write takes effect at its      meet_config_
-                       acknowledge, and a copy that starts at the       telemetry with
-                       pins up to 2 us later counts under either        the write at
-                       period. Each port takes the write at the         its response,
-                       earliest copy of the band, or the first after    meet_postcard
-                       it, that the postcards of its next 32 copies     _period with
-                       agree with                                       the write moved
+Postcard period        A POSTCARD_PERIOD write takes effect at its      meet_config_telemetry
+                       acknowledge, and a copy that starts at the       with the write at
+                       pins up to 2 us later counts under either        its response,
+                       period. Each port takes the write at the         meet_postcard_period
+                       earliest copy of the band, or the first after    with the write moved
+                       it, that the postcards of its next 32 copies
+                       agree with
 =====================  ===============================================  ==============
 
 Two things were found while the cases were built. First, the visit of a

@@ -10,8 +10,34 @@ import sys
 
 try:
     import docutils.core
+    from docutils.readers import standalone
 except ImportError:
     sys.exit("check_docs: docutils is not installed")
+
+WARNING = 2
+
+
+class Reader(standalone.Reader):
+    # The transforms' messages (an unknown target name) reach the doctree only
+    # at or above report_level, so every message is taken from the reporter.
+    def __init__(self, messages):
+        super().__init__()
+        self.messages = messages
+
+    def new_document(self):
+        document = super().new_document()
+        document.reporter.attach_observer(self.messages.append)
+        return document
+
+
+def problems(path):
+    with open(path) as handle:
+        source = handle.read()
+    messages = []
+    settings = {"report_level": 5, "halt_level": 5, "file_insertion_enabled": True}
+    docutils.core.publish_doctree(source, source_path=path, reader=Reader(messages),
+                                  settings_overrides=settings)
+    return [node.astext()[:200] for node in messages if int(node["level"]) >= WARNING]
 
 
 def main(paths):
@@ -19,17 +45,14 @@ def main(paths):
         sys.exit(__doc__)
     failed = 0
     for path in paths:
-        with open(path) as handle:
-            source = handle.read()
-        settings = {"report_level": 5, "halt_level": 5, "file_insertion_enabled": True}
-        tree = docutils.core.publish_doctree(source, source_path=path, settings_overrides=settings)
-        problems = [f"{node.get('source', path)}:{node.get('line', '?')}: {node.astext()[:200]}"
-                    for node in tree.traverse()
-                    if node.tagname == "system_message" and int(node["level"]) >= 2]
-        for text in problems:
+        try:
+            found = problems(path)
+        except Exception as error:
+            found = [f"{path}: not parsed, {type(error).__name__}: {error}"]
+        for text in found:
             print(f"check_docs: {text}")
-        print(f"check_docs: {path}: {'ok' if not problems else f'{len(problems)} problems'}")
-        failed += bool(problems)
+        print(f"check_docs: {path}: {'ok' if not found else f'{len(found)} problems'}")
+        failed += bool(found)
     return 1 if failed else 0
 
 

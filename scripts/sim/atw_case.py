@@ -48,6 +48,23 @@ PORT_COUNTERS = {
 }
 
 FAULTS = {"none": 0, "fcs": 1, "rxer": 2, "stop": 3}
+
+# Options that run_suite.py, this reader or atw_check.py act on
+OPTIONS = {
+    # run and stimulus
+    "full_timers", "plusarg", "wall_s",
+
+    # checker targets
+    "class3_first", "drr_shares", "expect_export_stalled", "late_strips",
+    "max_access_after_reset_ns", "max_backlog_gap_bytes", "max_pin_latency_ns",
+    "min_aggregate_mpps", "min_commit_commands", "min_egress_load", "min_export_mbs",
+    "min_flaga_us", "parity_cover", "pktend_bound", "pushed_on_lead", "reset_admission",
+    "reset_waiting", "start_offset_ns", "strip_worst", "worst_grant_bounds",
+
+    # meetings
+    "meet_config", "meet_counters", "meet_drop_total", "meet_ignored_mdio", "meet_pps",
+    "meet_pps_offsets",
+}
 BYTE_NS = 8.0
 
 
@@ -196,6 +213,9 @@ class Case:
         self.rx_error_frames = []
         self.checks = {"latency": True, "order": True}
         self.options = dict(options or {})
+        unknown = sorted(set(self.options) - OPTIONS)
+        if unknown:
+            raise CaseError("unknown options %s" % ", ".join(unknown))
         self._next_id = 1
         self.boot_end = None
         self.ref_ppm = 0.0
@@ -306,6 +326,9 @@ class Case:
         elif key == "timeout":
             self.timeout_us = float(words[1])
         elif key == "option":
+            # a misspelt option would otherwise drop its check unseen
+            if words[1] not in OPTIONS:
+                raise CaseError("unknown option %s" % words[1])
             self.options[words[1]] = words[2] if len(words) > 2 else "1"
         elif key == "ref":
             if words[1] == "stop":

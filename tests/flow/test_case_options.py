@@ -1,0 +1,70 @@
+# =============================================================================
+#  test_case_options.py   Case file options against their readers
+# =============================================================================
+import glob
+import os
+import re
+import sys
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+SIM = os.path.join(ROOT, "scripts", "sim")
+MISSPELT = os.path.join(ROOT, "tests", "cases", "flow", "option_misspelt.case")
+sys.path.insert(0, SIM)
+
+import atw_case  # noqa: E402
+import run_suite  # noqa: E402
+
+COMMITTED = sorted(path for folder in ("top", "full", "icarus")
+                   for path in glob.glob(os.path.join(ROOT, "tests", "cases", folder, "*.case")))
+
+
+def unread(names):
+    """Names that no reader quotes outside the OPTIONS set itself."""
+    text = ""
+    for name in ("atw_case.py", "atw_check.py", "run_suite.py"):
+        with open(os.path.join(SIM, name)) as handle:
+            text += handle.read()
+    text = re.sub(r"\nOPTIONS = \{.*?\n\}\n", "\n", text, flags=re.S)
+    return sorted(name for name in names if '"%s"' % name not in text)
+
+
+def test_misspelt_option_refused():
+    with pytest.raises(atw_case.CaseError, match=r"option_misspelt\.case:7: unknown option meet_confg"):
+        atw_case.Case(MISSPELT)
+
+
+def test_misspelt_option_fails_the_case(tmp_path, monkeypatch):
+    monkeypatch.setattr(run_suite, "BUILD", str(tmp_path))
+    result = run_suite.run_top_case(["false"], MISSPELT, "short", 10)
+    assert not result.passed
+    assert "unknown option meet_confg" in result.detail
+
+
+def test_spelt_option_taken(tmp_path):
+    path = tmp_path / "option_spelt.case"
+    path.write_text(open(MISSPELT).read().replace("meet_confg", "meet_config"))
+    case = atw_case.Case(str(path))
+    assert case.options == {"meet_config": "1"}
+
+
+def test_unknown_option_argument_refused(tmp_path):
+    path = tmp_path / "plain.case"
+    path.write_text("case plain\nend\n")
+    with pytest.raises(atw_case.CaseError, match="unknown options wal_s"):
+        atw_case.Case(str(path), options={"wal_s": "10"})
+
+
+@pytest.mark.parametrize("path", COMMITTED, ids=lambda path: os.path.relpath(path, ROOT))
+def test_committed_case_parses(path):
+    atw_case.Case(path)
+
+
+def test_committed_cases_found():
+    assert len(COMMITTED) > 60
+
+
+def test_every_option_read():
+    assert unread(atw_case.OPTIONS) == []
+    assert unread({"meet_confg"}) == ["meet_confg"]

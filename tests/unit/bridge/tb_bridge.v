@@ -21,30 +21,13 @@ module tb_bridge;
     reg soft_core = 0;
     reg pllb_locked = 0;
 
-    wire bridge_resync;
     wire rst_core;
-    wire rst_bridge;
-    wire por_bridge;
 
-    // the reset unit's part, as the bridge expects it
-    atw_reset_sync u_por_bridge (.clk(bridge_clk), .rst_in(por), .rst_out(por_bridge));
-    atw_reset_sync u_rst_bridge (.clk(bridge_clk),
-                                 .rst_in(por | soft_bridge | bridge_resync | !pllb_locked),
-                                 .rst_out(rst_bridge));
     atw_reset_sync u_rst_core (.clk(core_clk), .rst_in(por | soft_core), .rst_out(rst_core));
 
     // =========================================================================
-    //  Device under test
+    //  Report port and register answer
     // =========================================================================
-    wire [31:0] fx3_dq;
-    wire        fx3_slcs_n, fx3_slwr_n, fx3_slrd_n, fx3_sloe_n, fx3_pktend_n;
-    wire [1:0]  fx3_a;
-    wire        fx3_flaga, fx3_flagb, fx3_flagc;
-    wire        fx3_reset_n;
-
-    wire        reg_req, reg_write;
-    wire [15:0] reg_addr;
-    wire [31:0] reg_wdata;
     reg         reg_ack = 0;
     reg  [31:0] reg_rdata = 0;
     reg  [3:0]  reg_status = 0;
@@ -54,52 +37,20 @@ module tb_bridge;
     reg         rpt_first = 0;
     reg         rpt_last = 0;
     wire        rpt_ready;
-    wire        export_stalled;
 
-    atw_bridge_top #(
-        .PULSE_CYCLES(200),
-        .STABLE_CYCLES(300)
-    ) dut (
-        .fx3_dq(fx3_dq), .fx3_slcs_n(fx3_slcs_n), .fx3_slwr_n(fx3_slwr_n),
-        .fx3_slrd_n(fx3_slrd_n), .fx3_sloe_n(fx3_sloe_n),
-        .fx3_pktend_n(fx3_pktend_n), .fx3_a(fx3_a),
-        .fx3_flaga(fx3_flaga), .fx3_flagb(fx3_flagb), .fx3_flagc(fx3_flagc),
-        .fx3_reset_n(fx3_reset_n),
-        .bridge_clk(bridge_clk), .por_bridge(por_bridge), .rst_bridge(rst_bridge),
-        .pllb_locked(pllb_locked),
-        .core_clk(core_clk), .por_core(por), .rst_core(rst_core),
-        .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr),
-        .reg_wdata(reg_wdata), .reg_ack(reg_ack), .reg_rdata(reg_rdata),
-        .reg_status(reg_status),
-        .rpt_valid(rpt_valid), .rpt_data(rpt_data), .rpt_first(rpt_first),
-        .rpt_last(rpt_last), .rpt_ready(rpt_ready),
-        .export_stalled(export_stalled), .bridge_resync(bridge_resync)
-    );
+`include "bridge_harness.vh"
 
+    // =========================================================================
+    //  FX3 model
+    // =========================================================================
+    // The model is clocked by ifclk itself, a delta cycle ahead of bridge_clk,
+    // so it stays out of bridge_harness.vh.
     fx3_model fx3 (
         .ifclk(ifclk), .dq(fx3_dq), .slcs_n(fx3_slcs_n), .slwr_n(fx3_slwr_n),
         .slrd_n(fx3_slrd_n), .sloe_n(fx3_sloe_n), .pktend_n(fx3_pktend_n),
         .a(fx3_a), .flaga(fx3_flaga), .flagb(fx3_flagb), .flagc(fx3_flagc),
         .fpga_drives(!dut.u_bridge.g_dq[0].t_q)
     );
-
-    // =========================================================================
-    //  Scoreboard
-    // =========================================================================
-    integer passed = 0;
-    integer failed = 0;
-
-    task automatic check(input integer ok, input [8*64-1:0] name);
-        begin
-            if (ok) begin
-                passed = passed + 1;
-                $display("PASS %0s", name);
-            end else begin
-                failed = failed + 1;
-                $display("FAIL %0s at %0t", name, $time);
-            end
-        end
-    endtask
 
     // =========================================================================
     //  FX3 power and IFCLK

@@ -23,21 +23,39 @@ module tb_export_reset;
     reg soft_bridge = 0;
     reg pllb_locked = 1;
 
-    wire bridge_resync;
     wire por_core;
     wire rst_core;
-    wire por_bridge;
-    wire rst_bridge;
 
     atw_reset_sync u_por_core (.clk(core_clk), .rst_in(por), .rst_out(por_core));
     atw_reset_sync u_rst_core (.clk(core_clk), .rst_in(por), .rst_out(rst_core));
-    atw_reset_sync u_por_bridge (.clk(bridge_clk), .rst_in(por), .rst_out(por_bridge));
-    atw_reset_sync u_rst_bridge (.clk(bridge_clk),
-                                 .rst_in(por | soft_bridge | bridge_resync | !pllb_locked),
-                                 .rst_out(rst_bridge));
 
     // =========================================================================
-    //  Ordered buffer and bridge port
+    //  Report port and register answer
+    // =========================================================================
+    wire        rpt_valid;
+    wire [31:0] rpt_data;
+    wire        rpt_first;
+    wire        rpt_last;
+    wire        rpt_ready;
+
+    wire        reg_ack = 1'b0;
+    wire [31:0] reg_rdata = 32'd0;
+    wire [3:0]  reg_status = 4'd0;
+
+`include "bridge_harness.vh"
+
+    // =========================================================================
+    //  FX3 model
+    // =========================================================================
+    fx3_model fx3 (
+        .ifclk(bridge_clk), .dq(fx3_dq), .slcs_n(fx3_slcs_n), .slwr_n(fx3_slwr_n),
+        .slrd_n(fx3_slrd_n), .sloe_n(fx3_sloe_n), .pktend_n(fx3_pktend_n),
+        .a(fx3_a), .flaga(fx3_flaga), .flagb(fx3_flagb), .flagc(fx3_flagc),
+        .fpga_drives(!dut.u_bridge.g_dq[0].t_q)
+    );
+
+    // =========================================================================
+    //  Ordered buffer
     // =========================================================================
     reg         rq_valid = 0;
     wire        rq_ready;
@@ -56,12 +74,6 @@ module tb_export_reset;
     wire        ev_report_drop;
     wire        ev_report_postcard;
 
-    wire        rpt_valid;
-    wire [31:0] rpt_data;
-    wire        rpt_first;
-    wire        rpt_last;
-    wire        rpt_ready;
-
     atw_report u_report (
         .core_clk(core_clk), .por_core(por_core), .rst_core(rst_core),
         .bridge_clk(bridge_clk), .por_bridge(por_bridge), .rst_bridge(rst_bridge),
@@ -75,60 +87,6 @@ module tb_export_reset;
         .rpt_last(rpt_last), .rpt_ready(rpt_ready), .rpt_closed(rpt_closed),
         .ev_report_drop(ev_report_drop), .ev_report_postcard(ev_report_postcard)
     );
-
-    wire [31:0] fx3_dq;
-    wire        fx3_slcs_n, fx3_slwr_n, fx3_slrd_n, fx3_sloe_n, fx3_pktend_n;
-    wire [1:0]  fx3_a;
-    wire        fx3_flaga, fx3_flagb, fx3_flagc;
-    wire        fx3_reset_n;
-    wire        reg_req, reg_write;
-    wire [15:0] reg_addr;
-    wire [31:0] reg_wdata;
-    wire        export_stalled;
-
-    atw_bridge_top #(
-        .PULSE_CYCLES(200),
-        .STABLE_CYCLES(300)
-    ) u_bridge (
-        .fx3_dq(fx3_dq), .fx3_slcs_n(fx3_slcs_n), .fx3_slwr_n(fx3_slwr_n),
-        .fx3_slrd_n(fx3_slrd_n), .fx3_sloe_n(fx3_sloe_n),
-        .fx3_pktend_n(fx3_pktend_n), .fx3_a(fx3_a),
-        .fx3_flaga(fx3_flaga), .fx3_flagb(fx3_flagb), .fx3_flagc(fx3_flagc),
-        .fx3_reset_n(fx3_reset_n),
-        .bridge_clk(bridge_clk), .por_bridge(por_bridge), .rst_bridge(rst_bridge),
-        .pllb_locked(pllb_locked),
-        .core_clk(core_clk), .por_core(por), .rst_core(rst_core),
-        .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr),
-        .reg_wdata(reg_wdata), .reg_ack(1'b0), .reg_rdata(32'd0), .reg_status(4'd0),
-        .rpt_valid(rpt_valid), .rpt_data(rpt_data), .rpt_first(rpt_first),
-        .rpt_last(rpt_last), .rpt_ready(rpt_ready),
-        .export_stalled(export_stalled), .bridge_resync(bridge_resync)
-    );
-
-    fx3_model fx3 (
-        .ifclk(bridge_clk), .dq(fx3_dq), .slcs_n(fx3_slcs_n), .slwr_n(fx3_slwr_n),
-        .slrd_n(fx3_slrd_n), .sloe_n(fx3_sloe_n), .pktend_n(fx3_pktend_n),
-        .a(fx3_a), .flaga(fx3_flaga), .flagb(fx3_flagb), .flagc(fx3_flagc),
-        .fpga_drives(!u_bridge.u_bridge.g_dq[0].t_q)
-    );
-
-    // =========================================================================
-    //  Scoreboard
-    // =========================================================================
-    integer passed = 0;
-    integer failed = 0;
-
-    task automatic check(input integer ok, input [8*64-1:0] name);
-        begin
-            if (ok) begin
-                passed = passed + 1;
-                $display("PASS %0s", name);
-            end else begin
-                failed = failed + 1;
-                $display("FAIL %0s at %0t", name, $time);
-            end
-        end
-    endtask
 
     // =========================================================================
     //  Requests and staging slots, core_clk
@@ -304,7 +262,7 @@ module tb_export_reset;
             wait_cycles = 0;
             while (quiet < 100 && wait_cycles < 100000) begin
                 @(posedge bridge_clk);
-                if (rq_valid || rpt_valid || rpt_closed || u_bridge.u_bridge.report_ready ||
+                if (rq_valid || rpt_valid || rpt_closed || dut.u_bridge.report_ready ||
                     fx3.report_count > 0)
                     quiet = 0;
                 else

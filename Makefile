@@ -53,7 +53,7 @@ stats-equiv:
 # fails on a crash, a truncated log or any failure it does not list.
 sim:
 	mkdir -p $(BUILD)
-	set -o pipefail; $(PYTHON) scripts/sim/run_suite.py --suite short --jobs $(JOBS) | tee $(BUILD)/sim-short.log \
+	set -o pipefail; $(PYTHON) scripts/sim/run_suite.py --suite short --jobs $(JOBS) --build $(BUILD)/tb | tee $(BUILD)/sim-short.log \
 	    || echo "sim: the suite exited with $$?, its failures are checked against the known list"
 	$(PYTHON) scripts/check_known_failures.py $(BUILD)/sim-short.log tests/known_failures.txt
 

@@ -303,7 +303,10 @@ PHY, a host program and a JSON description of every frame for the checker.
 
 One directive is given per line, and ``#`` starts a comment. Times are in
 microseconds and count from the moment the host has configured the switch
-(the ``go`` point), except where a line gives nanoseconds.
+(the ``go`` point), except where a line gives nanoseconds. An unknown
+directive, or an option that none of the scripts acts on, fails the case
+with its file and line, because a misspelt option would otherwise drop its
+check unnoticed.
 
 =========================================  =================================
 Directive                                  Meaning

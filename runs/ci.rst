@@ -19,7 +19,7 @@ Lane  Steps                                Notes
 2     unit                                 ``make -k -j8 --output-sync=target``, so
                                            the receive cases, the buffer simulation
                                            and its faults run side by side
-3     sim                                  Short suite, three cases at a time
+3     sim                                  Short suite, four cases at a time
 4     synth, then pack                     Flattened and hierarchical synthesis side
                                            by side. pack finds the synthesis stamp
                                            and does not synthesize again, and is

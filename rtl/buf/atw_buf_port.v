@@ -172,7 +172,9 @@ module atw_buf_port (
     reg  [11:0] quantum_nonzero [0:2];
     reg  [21:0] quantum_scaled  [0:2];
 
-    // s is the largest j for which a quantum is below 2^(11 - j)
+    // s is the largest j for which a quantum is below 2^(11 - j). A quantum
+    // is below 2^m exactly when its bits 11:m are zero, which is tested so
+    // because yosys builds a compare against a constant as a subtractor.
     always @(posedge clk or posedge rst)
         if (rst) begin
             scale <= 4'd0;
@@ -181,8 +183,8 @@ module atw_buf_port (
         end else begin
             scale <= 4'd0;
             for (c1 = 1; c1 <= 10; c1 = c1 + 1)
-                if (quantum0 < (12'd1 << (11 - c1)) || quantum1 < (12'd1 << (11 - c1)) ||
-                    quantum2 < (12'd1 << (11 - c1)))
+                if ((quantum0 >> (11 - c1)) == 12'd0 || (quantum1 >> (11 - c1)) == 12'd0 ||
+                    (quantum2 >> (11 - c1)) == 12'd0)
                     scale <= c1[3:0];
             quantum_nonzero[0] <= (quantum0 == 12'd0) ? 12'd1 : quantum0;
             quantum_nonzero[1] <= (quantum1 == 12'd0) ? 12'd1 : quantum1;

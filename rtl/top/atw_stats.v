@@ -71,7 +71,7 @@ module atw_stats #(
         for (g = 0; g < COUNT; g = g + 1) begin : g_pending
             localparam PBITS = WIDE[g] ? 16 : BURST[g] ? BBITS : NBITS;
 
-            localparam CELLS = (PBITS + 2) / 2;
+            localparam CELLS = (PBITS + 3) / 2;
 
             reg  [PBITS-1:0]   pending;
             wire [2*CELLS-1:0] hold_bit;
@@ -83,19 +83,20 @@ module atw_stats #(
             wire [2*CELLS-1:0] sum;
             /* verilator lint_on UNUSEDSIGNAL */
 
-            // The bits above the accumulator are zero, so the first of them
-            // passes the carry out. The adder's cells carry nothing else: a
-            // path through the chain ends at the accumulator or its overflow
-            // flag.
-            assign hold_bit  = {{(2*CELLS-PBITS){1'b0}}, pending};
-            assign hold_gate = {{(2*CELLS-PBITS){1'b0}}, {PBITS{idle[g]}}};
+            // Half 0 generates the zero carry into bit 0 with its inputs
+            // tied high, so flow/carry_ends.py opens the chain input and the
+            // packer adds no feed-in cell. The half above the accumulator
+            // passes the carry out to the overflow flag, so a path through
+            // the chain ends at the accumulator or that flag.
+            assign hold_bit  = {{(2*CELLS-PBITS-1){1'b0}}, pending, 1'b1};
+            assign hold_gate = {{(2*CELLS-PBITS-1){1'b0}}, {PBITS{idle[g]}}, 1'b1};
 
             if (WIDE[g]) begin : g_wide
-                assign add_bit  = {{(2*CELLS-12){1'b0}}, event_amount[g*12 +: 12]};
-                assign add_gate = {{(2*CELLS-12){1'b0}}, {12{event_pulse[g]}}};
+                assign add_bit  = {{(2*CELLS-13){1'b0}}, event_amount[g*12 +: 12], 1'b1};
+                assign add_gate = {{(2*CELLS-13){1'b0}}, {12{event_pulse[g]}}, 1'b1};
             end else begin : g_narrow
-                assign add_bit  = {{(2*CELLS-1){1'b0}}, 1'b1};
-                assign add_gate = {{(2*CELLS-1){1'b0}}, event_pulse[g]};
+                assign add_bit  = {{(2*CELLS-2){1'b0}}, 2'b11};
+                assign add_gate = {{(2*CELLS-2){1'b0}}, event_pulse[g], 1'b1};
             end
 
             // Each half computes (A & B) ^ (C & D), and its LUT2 part, A & B,
@@ -106,7 +107,7 @@ module atw_stats #(
             genvar k;
             for (k = 0; k < CELLS; k = k + 1) begin : g_cell
                 CCU2C #(
-                    .INIT0     (16'h7888),
+                    .INIT0     (k == 0 ? 16'h0000 : 16'h7888),
                     .INIT1     (16'h7888),
                     .INJECT1_0 ("NO"),
                     .INJECT1_1 ("NO")
@@ -133,8 +134,8 @@ module atw_stats #(
                     pending  <= {PBITS{1'b0}};
                     overflow <= 1'b0;
                 end else begin
-                    pending  <= sum[PBITS-1:0];
-                    overflow <= sum[PBITS];
+                    pending  <= sum[PBITS:1];
+                    overflow <= sum[PBITS+1];
                 end
             end
 
@@ -156,9 +157,6 @@ module atw_stats #(
 
     // Only the swept counter's snapshot is nonzero, so the select is an OR
     // over all snapshots, built in fabric LUTs from the snapshot registers.
-    // (The spare top halves of the adders once took its first level; a
-    // path through the carry chain into that half then reached the select,
-    // though the carry into it is always zero.)
     reg [15:0] snap_next;
     integer c;
     always @(*) begin

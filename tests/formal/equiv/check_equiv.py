@@ -3,10 +3,10 @@
 #  check_equiv.py   Module against its own earlier revision
 # =============================================================================
 """Usage: check_equiv.py --rev REV --module NAME --file PATH [--lib PATH...]
-                       [--work DIR] [--seq N]
+                       [--param NAME=VALUE...] [--work DIR] [--seq N]
 
 Reads the module from PATH as committed at REV and from the working tree,
-with the --lib files as black boxes, and proves the two equal at their ports
+with the --lib files as black boxes and the --param values set on both, and proves the two equal at their ports
 and registers by induction (yosys equiv_make, equiv_simple, equiv_induct).
 Registers are matched by name, so a cut that renames a register fails here.
 Any unproven cell, a missing tool or a file that will not read fails."""
@@ -25,6 +25,7 @@ def main():
     parser.add_argument("--module", required=True)
     parser.add_argument("--file", required=True)
     parser.add_argument("--lib", nargs="*", default=[])
+    parser.add_argument("--param", nargs="*", default=[])
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "formal", "equiv"))
     parser.add_argument("--seq", type=int, default=4)
     args = parser.parse_args()
@@ -42,11 +43,19 @@ def main():
         handle.write(re.sub(pattern, f"module {args.module}_gold", shown.stdout, count=1))
 
     includes = "-I rtl/common -I rtl/lookup"
+    settings = ""
+    for item in args.param:
+        name, _, value = item.partition("=")
+        if not name or not value:
+            sys.exit(f"check_equiv: --param {item} is not NAME=VALUE")
+        settings += f" -set {name} {value}"
+    chparam = f"chparam{settings} {args.module}_gold {args.module}" if settings else ""
     libs = " ".join(args.lib)
     script = f"""
 read_verilog -DSYNTHESIS {includes} -lib {libs}
 read_verilog -DSYNTHESIS {includes} {old}
 read_verilog -DSYNTHESIS {includes} {args.file}
+{chparam}
 hierarchy -check
 proc
 memory_map
@@ -61,7 +70,8 @@ equiv_status -assert
 """
     if not args.lib:
         script = script.replace(f"read_verilog -DSYNTHESIS {includes} -lib \n", "")
-    log = os.path.join(args.work, f"{args.module}.log")
+    tag = "_".join([args.module] + [re.sub(r"\W", "", item) for item in args.param])
+    log = os.path.join(args.work, f"{tag}.log")
     try:
         result = subprocess.run(["yosys", "-q", "-l", log, "-p", script], cwd=ROOT,
                                 capture_output=True, text=True, timeout=1800)

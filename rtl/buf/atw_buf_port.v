@@ -76,6 +76,19 @@ module atw_buf_port (
     localparam [2:0] S_STREAM = 3'd3;
     localparam [2:0] S_POISON = 3'd4;
 
+    // A compare against a constant is built bit by bit, from bit 0 up, so
+    // that it takes a few LUTs instead of a carry chain.
+    function below;
+        input [11:0] value;
+        input [11:0] limit;
+        integer b;
+        begin
+            below = 1'b0;
+            for (b = 0; b <= 11; b = b + 1)
+                below = limit[b] ? (!value[b] || below) : (!value[b] && below);
+        end
+    endfunction
+
     integer c0, c2, c3;
 
     // The flush is registered here because it reaches every port from one
@@ -724,8 +737,8 @@ module atw_buf_port (
                     frame_mod     <= served_len[3:0];
                     words_to_go   <= served_len[11:4] + {8'd0, served_len[3:0] != 4'd0};
                     words_left    <= served_len != 12'd0;
-                    last_word     <= (served_len != 12'd0) && (served_len <= 12'd16);
-                    link_left     <= served_len > 12'd64;
+                    last_word     <= (served_len != 12'd0) && below(served_len, 12'd17);
+                    link_left     <= !below(served_len, 12'd65);
                     offset        <= 2'd0;
                     first_word    <= 1'b1;
                     cur_cell      <= served[10:0];

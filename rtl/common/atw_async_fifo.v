@@ -33,6 +33,19 @@ module atw_async_fifo #(
     localparam        SYNC       = (FLUSH == SYNC_NAME);
     localparam        HOLD       = (FLUSH == HOLD_NAME);
 
+    // A compare against a constant is built bit by bit, from bit 0 up, so
+    // that it takes a few LUTs instead of a carry chain.
+    function below;
+        input [ABITS:0] value;
+        input [ABITS:0] limit;
+        integer b;
+        begin
+            below = 1'b0;
+            for (b = 0; b <= ABITS; b = b + 1)
+                below = limit[b] ? (!value[b] || below) : (!value[b] && below);
+        end
+    endfunction
+
     // asynchronous clear, synchronous flush, write stop and read mask
     /* verilator lint_off SYNCASYNCNET */
     wire w_arst;
@@ -250,7 +263,7 @@ module atw_async_fifo #(
                     for (k = 0; k <= ABITS; k = k + 1)
                         rd_bin_w[k] <= ^(rd_gray_w >> k);
                     level <= wr_bin - rd_bin_w;
-                    room  <= !w_stop && (level < HIGH_LEVEL);
+                    room  <= !w_stop && below(level, HIGH_LEVEL);
                 end
             end
 

@@ -63,6 +63,19 @@ module atw_rx_mac (
     localparam [6:0]  MAX_PENDING = 7'd31;
     localparam [3:0]  MIN_GAP     = 4'd6;
 
+    // A compare against a constant is built bit by bit, from bit 0 up, so
+    // that it takes a few LUTs instead of a carry chain.
+    function below;
+        input [11:0] value;
+        input [11:0] limit;
+        integer b;
+        begin
+            below = 1'b0;
+            for (b = 0; b <= 11; b = b + 1)
+                below = limit[b] ? (!value[b] || below) : (!value[b] && below);
+        end
+    endfunction
+
     function [31:0] crc_next;
         input [31:0] crc;
         input [7:0]  data;
@@ -142,7 +155,7 @@ module atw_rx_mac (
     reg write_full;
 
     always @(posedge clk) begin
-        pending_ok <= pending < MAX_PENDING;
+        pending_ok <= below({5'd0, pending}, {5'd0, MAX_PENDING});
         header_ok  <= (commit_ptr - read_ptr) < 10'd512;
         admit      <= write_ok && clock_ok && header_ok && pending_ok;
         write_full <= used_room[9] || (advance && used_room[8:0] == 9'h1FF);
@@ -246,7 +259,7 @@ module atw_rx_mac (
                 fill       <= {fill[2:0], 1'b1};
                 if (rx_er)
                     rx_error <= 1'b1;
-                if (byte_count >= MAX_FRAME) begin
+                if (!below(byte_count, MAX_FRAME)) begin
                     oversize <= 1'b1;
                     store_ok <= 1'b0;
                 end
@@ -306,7 +319,7 @@ module atw_rx_mac (
                         2'd0: begin
                             if (oversize)
                                 result <= R_OVERSIZE;
-                            else if (byte_count < MIN_FRAME)
+                            else if (below(byte_count, MIN_FRAME))
                                 result <= R_RUNT;
                             else if (rx_error)
                                 result <= R_RX_ER;

@@ -185,9 +185,9 @@ module atw_buf_port (
     reg  [11:0] quantum_nonzero [0:2];
     reg  [21:0] quantum_scaled  [0:2];
 
-    // s is the largest j for which a quantum is below 2^(11 - j). A quantum
-    // is below 2^m exactly when its bits 11:m are zero, which is tested so
-    // because yosys builds a compare against a constant as a subtractor.
+    // s is the largest j for which a quantum is below 2^(11 - j). The test
+    // is written on the upper bits, because yosys built the compare with a
+    // shifted one as a subtractor.
     always @(posedge clk or posedge rst)
         if (rst) begin
             scale <= 4'd0;

@@ -159,12 +159,12 @@ Lookup and bridge               every case passed, every planted fault caught
 Telemetry                       36 passed
 Top level                       12 passed
 Buffer planted faults           13 of 13 caught
-Whole-design Verilator lint     no warning
+Whole-design lint               no Verilator warning, Icarus elaborated
+Flow tests and documents        189 passed, every document parsed
 ==============================  =============================================
 
 6 Not Run
 ---------
 
-No layout was run. The short suite, the netlist smoke test, the Icarus
-elaboration of ``make lint`` and the planted fault table of ``make mutate``
-were not run on this branch.
+No layout was run. The short suite, the netlist smoke test and the planted
+fault table of ``make mutate`` were not run on this branch.

@@ -92,6 +92,8 @@ def main():
         if args.count_routes:
             command += ["--pre-place", os.path.join(FLOW, "count_place.py"),
                         "--pre-route", os.path.join(FLOW, "count_route.py")]
+        # the RX FIFO EBRs beside their pins, on the sites the count script left
+        command += ["--pre-place", os.path.join(FLOW, "ebr_place.py")]
         # each region copy's reset net as one locked tree, after the count
         # routes so that it takes none of their wires
         command += ["--pre-route", os.path.join(FLOW, "reset_route.py")]

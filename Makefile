@@ -130,11 +130,12 @@ model-stats:
 # release ends in about four hours. In run 33 seeds 1 and 4 were routed in
 # 2.6 hours and seed 5 in 4.1, and three seeds were still routing at 4.2.
 PNR_TIMEOUT ?= 13500
+PNR_RESETS  ?= fabric
 
 pnr: synth
 	mkdir -p $(BUILD)/pnr
 	$(PYTHON) flow/pnr_seeds.py --json $(BUILD)/synth/atwater.json --lpf $(LPF) \
-	    --out $(BUILD)/pnr --seeds $(SEEDS) --count-routes --timeout $(PNR_TIMEOUT)
+	    --out $(BUILD)/pnr --seeds $(SEEDS) --count-routes --timeout $(PNR_TIMEOUT) --resets $(PNR_RESETS)
 
 # Packs the routed committed seed of the last `make pnr`, whose timing
 # verdict is its own.

@@ -13,7 +13,9 @@ placement. por_core, rst_core and rst_pkt
 are placed on their global nets and released over fabric routing:
 reset_copies.py gives each release flop its copies before nextpnr, and
 reset_split.py moves the loads of each region onto one copy after placement,
-so that nextpnr routes and times every release. The first seed is the committed one, and at
+so that nextpnr routes and times every release; with --resets global they
+stay on their global nets, untimed, as in the trials. ebr_place.py fixes the
+RX FIFO EBRs beside their pins. The first seed is the committed one, and at
 least three others must follow it. A seed is met when it meets every clock
 with no hold violation and its grant phase count paths are within their
 bounds, and its I/O budgets and reset release pass. The release needs the
@@ -51,19 +53,26 @@ def main():
     # count flops are fixed by their TXC pins and their routes locked first
     parser.add_argument("--count-routes", action="store_true",
                         help="run flow/count_place.py before placement and flow/count_route.py before routing")
+    # The trials of 705397e, 0271efd and 4ef9d64 kept the resets on their
+    # global nets, which routes where the fabric release did not, but leaves
+    # the release untimed (the I/O budget check then fails on it).
+    parser.add_argument("--resets", choices=("fabric", "global"), default="fabric",
+                        help="release por_core, rst_core and rst_pkt over fabric copies or keep them on their globals")
     args = parser.parse_args()
     if len(set(args.seeds)) != len(args.seeds) or len(args.seeds) < 4:
         sys.exit("pnr_seeds: the committed seed and at least three other distinct seeds are needed")
 
     # the release flops' copies, shared by every seed
     os.makedirs(args.out, exist_ok=True)
-    netlist = os.path.join(args.out, "atwater_pnr.json")
-    copies = subprocess.run([sys.executable, os.path.join(FLOW, "reset_copies.py"), args.json, netlist,
-                             "--report", os.path.join(args.out, "reset_copies.tsv")],
-                            capture_output=True, text=True)
-    print(copies.stdout + copies.stderr, end="")
-    if copies.returncode != 0:
-        sys.exit("pnr_seeds: reset_copies.py failed")
+    netlist = os.path.abspath(args.json)
+    if args.resets == "fabric":
+        netlist = os.path.join(args.out, "atwater_pnr.json")
+        copies = subprocess.run([sys.executable, os.path.join(FLOW, "reset_copies.py"), args.json, netlist,
+                                 "--report", os.path.join(args.out, "reset_copies.tsv")],
+                                capture_output=True, text=True)
+        print(copies.stdout + copies.stderr, end="")
+        if copies.returncode != 0:
+            sys.exit("pnr_seeds: reset_copies.py failed")
 
     jobs = {}
     for seed in args.seeds:
@@ -84,7 +93,7 @@ def main():
                    "--placed-svg", os.path.join(folder, "placement.svg"),
                    # each reset's loads onto the copy of their region, then
                    # the placement as routed
-                   "--pre-route", os.path.join(FLOW, "reset_split.py"),
+                   *(["--pre-route", os.path.join(FLOW, "reset_split.py")] if args.resets == "fabric" else []),
                    "--pre-route", os.path.join(FLOW, "place_dump.py"),
                    # the global nets that reach fabric pins take globals 0 to 7
                    "--pre-place", os.path.join(FLOW, "order_globals.py"),
@@ -96,7 +105,8 @@ def main():
         command += ["--pre-place", os.path.join(FLOW, "ebr_place.py")]
         # each region copy's reset net as one locked tree, after the count
         # routes so that it takes none of their wires
-        command += ["--pre-route", os.path.join(FLOW, "reset_route.py")]
+        if args.resets == "fabric":
+            command += ["--pre-route", os.path.join(FLOW, "reset_route.py")]
         # the routed design, reloaded by the I/O and reset release checks
         command += ["--write", os.path.join(folder, "routed.json")]
         with open(os.path.join(folder, "command.txt"), "w") as handle:

@@ -193,6 +193,7 @@ module atw_tb_dp16kd (
     // is seen to fail when the two sides of an EBR disagree on the order.
     reg [35:0] word;
     reg        swap_halves;
+    reg        reset_reported = 1'b0;
 
     initial swap_halves = $test$plusargs("atw_dp16kd_swap_halves");
 
@@ -211,6 +212,12 @@ module atw_tb_dp16kd (
                 if (!WEA || WRITEMODE_A != "NORMAL")
                     do_a <= word[17:0];
             end
+        end
+        if (RSTA && DATA_WIDTH_A != 36)
+            do_a <= 18'd0;
+        if (RSTA && (DATA_WIDTH_A == 36 || REGMODE_A == "OUTREG") && !reset_reported) begin
+            $display("ERROR: %m RSTA in 36-bit mode or on an output register is not modelled");
+            reset_reported = 1'b1;
         end
     end
 
@@ -231,9 +238,29 @@ module atw_tb_dp16kd (
                     do_b <= word[17:0];
             end
         end
+        if (RSTB) begin
+            do_b <= 18'd0;
+            if (DATA_WIDTH_B == 36)
+                do_a <= 18'd0;
+        end
+        if (RSTB && outreg_b && !reset_reported) begin
+            $display("ERROR: %m RSTB on an output register is not modelled");
+            reset_reported = 1'b1;
+        end
     end
 
-    always @(posedge RSTA) do_a <= 18'd0;
-    always @(posedge RSTB) do_b <= 18'd0;
+    // A read reset clears the read latch at the clock edge whatever the
+    // clock enable, and in 36-bit mode RSTB clears both halves, because
+    // Yosys maps the synchronous read reset of a PDPW16KD there.
+    always @(posedge RSTA)
+        if (RESETMODE == "ASYNC" && DATA_WIDTH_A != 36)
+            do_a <= 18'd0;
+
+    always @(posedge RSTB)
+        if (RESETMODE == "ASYNC") begin
+            do_b <= 18'd0;
+            if (DATA_WIDTH_B == 36)
+                do_a <= 18'd0;
+        end
 
 endmodule

@@ -181,11 +181,17 @@ def run_case(binary, case_path, folder, wall, name="netlist_smoke", plusargs=())
         fail("no TB_RESULT line, crash or time-out in %s:\n" % name + tail(log, 8))
     check_log = os.path.join(directory, "check.log")
     code = run([sys.executable, os.path.join(ROOT, "scripts", "sim", "atw_check.py"), directory], check_log)
-    passed = match.group(1) == "PASS" and code == 0
+
+    # the cell models report what they do not model on lines of their own
+    with open(log, errors="replace") as handle:
+        model_errors = [line.rstrip() for line in handle if line.startswith("ERROR")]
+    passed = match.group(1) == "PASS" and code == 0 and not model_errors
     print("%-6s %s" % ("PASS" if passed else "FAIL", name))
     print("         tb %s, %.1f us simulated in %.0f s" % (match.group(1), float(match.group(3)) / 1000.0, elapsed))
     for line in tail(check_log, 60).splitlines():
         print("         " + line)
+    if model_errors:
+        print("         %d ERROR lines in sim.log, first: %s" % (len(model_errors), model_errors[0]))
     return passed
 
 

@@ -936,7 +936,13 @@ simulates it in Icarus with ``cells_sim.v`` read from the Yosys data
 directory in place. That file declares DP16KD only as a blackbox, so the
 script renames the DP16KD cells to ``atw_tb_dp16kd`` with ``chtype`` before
 writing the netlist. The model holds zeros at start, and the runner stops if
-the netlist gives any RAM initial contents. ``cells_sim.v`` also includes
+the netlist gives any RAM initial contents. A read reset clears the read
+latch at the clock edge whatever the clock enable, and in 512 x 36 mode RSTB
+clears both halves, because Yosys maps the synchronous read reset of a
+PDPW16KD there (the telemetry metadata banks use it). A reset of an output
+register, and RSTA in 512 x 36 mode, are not modelled. The model prints an
+ERROR line for them, and the netlist run fails on any line of ``sim.log``
+that starts with ERROR. ``cells_sim.v`` also includes
 ``cells_ff.vh`` and ``cells_io.vh`` twice, which Icarus rejects, so two empty
 files ahead on the include path stand in for them after the runner has
 checked that the netlist uses none of their cells.

@@ -228,18 +228,20 @@ module atw_tb_top;
     // =========================================================================
     // Reset edges and register requests go to the capture, so that the
     // checker can measure how soon after each release an access is served.
-`ifndef ATW_NETLIST
     task log_reset(input [8*16-1:0] name, input level);
         if (log_fd != 0)
             $fwrite(log_fd, "RSTX %0.3f %0s %0d\n", $realtime, name, level);
     endtask
 
+    // A flat netlist keeps the names of the top-level reset nets, so that
+    // the checker sees the core_clk reset that starts the report numbering.
     always @(dut.por_core)       log_reset("por", dut.por_core);
     always @(dut.rst_core)       log_reset("core", dut.rst_core);
     always @(dut.rst_pkt)        log_reset("pkt", dut.rst_pkt);
     always @(dut.rst_bridge)     log_reset("bridge", dut.rst_bridge);
     always @(dut.rst_tx_request) log_reset("tx", dut.rst_tx_request);
 
+`ifndef ATW_NETLIST
     generate
         for (port = 0; port < 8; port = port + 1) begin : g_rx_reset
             always @(dut.u_rx.g_port[port].u_port.rx_rst) begin

@@ -129,3 +129,101 @@ matching no copy, so the carry map is not the cause of the difference. No unit w
 synthesized alone, and the Icarus netlist run was not repeated. With the
 36-bit EBR halves swapped the same netlist sent on no frame and received no
 report (65 failures), as the script requires.
+
+5 Cause in the EBR Model
+------------------------
+
+The key fields were lost in the testbench's DP16KD model, not in the
+netlist. The unit was found by mixed simulation. The RTL testbench (with
+fastboot) was built with ``atw_tel_meta`` alone replaced by its
+``synth_ecp5 -nowidelut`` netlist on the same model, and it failed as the
+whole netlist does, with reports 56 to 69 matching no copy of the model.
+The capture units' own check of the metadata against their header walk
+fired there, and it never fires on the RTL:
+
+.. code-block:: text
+
+   ERROR atw_tel_capture 5: header walk 01, metadata 00
+   ERROR atw_tel_capture 1: header walk 61, metadata 00
+   ERROR atw_tel_capture 3: header walk 7e, metadata 00
+
+A probe on the metadata read of the telemetry stage gives the first signal
+that differs, the read of the first keyed frame. The parse result written
+before it is the same in both runs (key type 1, no shim):
+
+.. code-block:: text
+
+   RTL     185153.2 meta read port 5 slot 0 fields 01 hash 62eec574
+   mixed   185153.2 meta read port 5 slot 0 fields 00 hash 0002c574
+
+Each metadata bank clears its read register in every cycle in which it is
+not read, and Yosys maps each bank to three 512 x 36 EBRs with that clear
+on RSTB as a synchronous read reset. The model cleared DOB alone, and only
+on the rising edge of RSTB. A read followed by an idle cycle raises RSTB
+just after the read edge, so bits 18 to 35 of every EBR were cleared
+before the capture unit registered them, while bits 0 to 17 kept the word.
+The fields at bits 96 to 103 (key type, hop count, shim and bad shim flags)
+lie in the upper half of the third EBR and always read 0, so every keyed
+frame was walked as a layer 2 frame without a shim. The flooded frames of
+reports 0 to 55 have zero fields, which is why they matched. Of the 192
+DP16KD cells of the netlist only the nine of the metadata banks drive a
+read reset.
+
+The model now clears the read latch at every clock edge with the reset
+high, whatever the clock enable, and in 512 x 36 mode RSTB clears both
+halves, as the Yosys memory map of a PDPW16KD assumes. The hardware
+behaviour was taken from that map and was not checked otherwise. A reset of
+an output register, or RSTA in 512 x 36 mode, prints an ERROR line, and
+``scripts/netlist_smoke.py`` now fails on any ERROR line in ``sim.log``.
+The flow test ``tests/flow/test_dp16kd_model.py`` runs a 72-bit RAM with
+the same read reset against its netlist on the model. It passes on the
+fixed model and fails with the reset ignored, and on the old model 1,758
+of its 2,479 compared cycles differ.
+
+6 Results After the Fix
+-----------------------
+
+The runs below are compared by their checker results. The netlist of
+7a9e2c8 is the same file, byte for byte, as that of 4ef9d64.
+
+======================================  ========  ===========  ==========
+Run                                     Reports   Failures     Result
+======================================  ========  ===========  ==========
+Mixed, atw_tel_meta netlist, old model  70        19           fail
+Mixed, atw_tel_meta netlist, new model  70        0            pass
+Netlist, old model                      70        20           fail
+Netlist, new model                      70        1            fail
+Netlist, new model, reset log           70        0            pass
+======================================  ========  ===========  ==========
+
+The one failure left by the new model was the restart flag of report 0,
+because the netlist mode logged no reset edges. The names of the five
+top-level reset nets (por_core, rst_core, rst_pkt, rst_bridge and
+rst_tx_request) survive in the flat netlist, so the testbench now logs
+their edges there too, and the checker finds the core_clk release at
+43,550.7 ns ahead of that report. The last row is the run of
+``scripts/netlist_smoke.py --case tests/cases/top/tel_formats.case --jobs
+2`` on the netlist of 7a9e2c8 (886 s to build, 2,782.9 us simulated in
+327 s):
+
+.. code-block:: text
+
+   reports received 70 (63 digest, 7 postcards), visible gaps 0
+   CHECK PASS 0 failures
+   ok     the smoke case fails with the 36-bit EBR halves swapped, as it must
+   netlist: 1 passed, 0 failed
+
+Against the RTL run with full timers and the 4 ms boot, all 70 reports are
+equal word for word, as are the 26 register responses, the 13 counter
+values and every frame line, each at the same time to the picosecond. The
+swapped-halves run still sends on no frame and receives no report (65
+failures). A run whose log was given one model ERROR line, with an
+otherwise passing capture, was failed by the runner.
+
+The mixed runs were built with Verilator from the RTL file list, with
+``rtl/tel/atw_tel_meta.v`` left out and its netlist, ``cells_sim.v`` and
+the model added. The script that built them is not in the project. The
+default netlist smoke case, the Icarus netlist run and ``make netlist``
+(with ``scripts/check_ebr_halves.py``) were not run on the new model. The
+Icarus suite's netlist run counts only ``ERROR atw_`` lines, so it does not
+see the model's ERROR lines.

@@ -223,7 +223,9 @@ otherwise passing capture, was failed by the runner.
 The mixed runs were built with Verilator from the RTL file list, with
 ``rtl/tel/atw_tel_meta.v`` left out and its netlist, ``cells_sim.v`` and
 the model added. The script that built them is not in the project. The
-default netlist smoke case, the Icarus netlist run and ``make netlist``
-(with ``scripts/check_ebr_halves.py``) were not run on the new model. The
+default netlist smoke case passes on the same build (9 frames, 0
+failures). The short suite gives 72 passed and meet_digest_drop failed, as
+listed, in 757 s with three jobs. The Icarus netlist run and ``make
+netlist`` (with ``scripts/check_ebr_halves.py``) were not run. The
 Icarus suite's netlist run counts only ``ERROR atw_`` lines, so it does not
 see the model's ERROR lines.

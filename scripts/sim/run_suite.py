@@ -170,9 +170,11 @@ def run_top_case(simulator, case_path, suite, wall_limit):
     detail = "tb %s, %.1f us simulated in %.0f s\n%s" % (
         match.group(1), float(match.group(3)) / 1000.0, elapsed, tail(check_log, 60))
 
-    # every report of a simulation check in the RTL is a failure
+    # every report of a simulation check in the RTL is a failure, and in a
+    # netlist run every ERROR line, which takes in the RAM model's
     with open(log, errors="replace") as handle:
-        rtl_errors = [line.rstrip() for line in handle if line.startswith("ERROR atw_")]
+        rtl_errors = [line.rstrip() for line in handle
+                      if line.startswith("ERROR atw_") or suite == "netlist" and line.startswith("ERROR: ")]
     if rtl_errors:
         detail += "\nRTL checks reported %d times, first: %s" % (len(rtl_errors), rtl_errors[0])
     passed = match.group(1) == "PASS" and code == 0 and not rtl_errors

@@ -31,7 +31,7 @@ It runs these `make` targets in five lanes side by side and ends with a line
 | lint | Verilator `-Wall` on the whole top, and an Icarus elaboration of the RTL with the top-level testbench |
 | pincheck | LPF against the Trellis package database and the pin plan, and the bad-LPF cases |
 | model-test | Reference model unit tests |
-| flow-test | Flow checkers seen to fail on bad reports and netlists (the reset check among them), the floorplan report on bad placements, the count flop placement and locked count routes on a small design, and the document markup |
+| flow-test | Flow checkers seen to fail on bad reports and netlists (the reset check among them), the floorplan report on bad placements, the count flop placement, locked count routes and RX FIFO EBR placement on small designs, the netlist RAM model's read reset, case files with an unknown option, and the document markup, which fails on any docutils warning or error |
 | unit | Unit testbenches of every block, the telemetry units included, the statistics block's equivalence proof and the read arbiter's grant proof (sby) |
 | sim | Short self-checking top-level testbench (Verilator), failures held to `tests/known_failures.txt` |
 | synth | Whole-design `synth_ecp5`, flat and per unit, the check that every core_clk and pkt_clk register has its domain reset unless listed in `flow/no_reset.txt`, and the check that every clock crossing of the netlist matches a row of `flow/crossings.tsv` and its structure, and the check that no register kept through an asynchronous reset takes inputs that the reset clears unless `flow/reset_keep.tsv` lists it |
@@ -103,7 +103,7 @@ the commit whose RTL they were run on.
 | I/O budgets (RGMII, bridge, MDIO, PPS, resets) | every margin positive | every margin positive on the routed seeds 1, 4 and 5 of run 33 (RGMII receive 0.645 and 0.753 ns, RGMII transmit 0.166 ns, FX3 input 4.013 and 2.463 ns, output 4.495 and 2.137 ns, PPS 0.900 to 1.222 ns, MDIO above 84 ns), on assumed clock tree figures; the check fails every seed on the reset recovery alone (known issues 5 and 7) | run 33, df2fa91 |
 | Reset release onto the global nets | recovery slack shown | **not shown**: the nets are routed, but the global tree has no delay figure, so only the allowances are printed (rst_core 7.958 and 7.901 ns, por_core 8.258 ns, rst_pkt 14.254 ns on seed 1); rst_tx_request needs none, its loads being tx_clk synchronizers; releasing the resets over fabric routing from copies of their release flops stalled the placer (runs 34 and 34b); with the copies loaded only after placement (12, 40 and 8 copies, 360 to 780 loads each) every seed placed, but none finished routing in 3.75 h, so the recovery slack that `scripts/check_io_budget.py` reads from the copies was not read (known issue 7) | run 33, df2fa91; runs 34 and 34b, ed90910; release run, 99739d9 |
 | Units out of context, a third above their clocks | met | **14 of 16 unit clocks on both seeds**: atw_buffer core_clk 127.1 MHz on seed 1 against 133 (137.0 on seed 2) and atw_tel_stage core_clk 126.3 MHz on seed 1 (135.9 on seed 2), each through one long route (`runs/ooc.rst`, known issue 22); atw_lookup, which missed on seed 1 with the carry map on 3e73c5c (129.1 MHz), gives 151.5 and 139.2 MHz | `make ooc` (`flow/ooc.py`), 4ef9d64 |
-| LUT use | about 52,000 (plan) | **69,430 LUT4 equivalents and 58,512 flip-flops after synthesis, 78,002 TRELLIS_COMB after packing (93 %)** (known issue 2); 67,546 and 81,092 (97 %) on 0271efd before the carry map; 63,136 LUT4 equivalents and 74,470 TRELLIS_COMB (89 %) on 705397e; 61,525 and 72,733 (86 %) on df2fa91, run 33 | CI synthesis and pack of 4ef9d64; CI of 0271efd; trial of 705397e; run 33, df2fa91 |
+| LUT use | about 52,000 (plan) | **68,956 LUT4 equivalents and 58,511 flip-flops after synthesis, 77,150 TRELLIS_COMB after packing (92 %)** (known issue 2); 69,430 and 78,002 (93 %) on 4ef9d64 before the second area cut; 67,546 and 81,092 (97 %) on 0271efd before the carry map; 63,136 LUT4 equivalents and 74,470 TRELLIS_COMB (89 %) on 705397e; 61,525 and 72,733 (86 %) on df2fa91, run 33 | CI synthesis and pack of 7775c6d (RTL of 17ffec3); CI of 4ef9d64 and 0271efd; trial of 705397e; run 33, df2fa91 |
 | EBR | at most 208, ceiling 207 | 199 (207 before the staging RAM moved into distributed RAM) | CI synthesis of 4ef9d64 |
 | Global nets | at most 16, every one routed | 16 promoted and 16 routed on every seed; the eight that reach EBR clock or set/reset pins on globals 0 to 7, the receive clocks on 8 to 15; `flow/order_globals.py` fails a run that would leave a net without a global | run 33, df2fa91 |
 | Bitstream | packs from a seed that meets timing | **not run**: no seed passes `make pnr` (reset recovery on run 33, no seed routed in the release runs of 99739d9 and b476090) | run 33, df2fa91; release runs, 99739d9 and b476090 |
@@ -125,13 +125,13 @@ the commit whose RTL they were run on.
 | Idle 64-byte latency | under 2 us | met, 1,571 to 1,691 ns pin to pin (1,546 to 1,682 ns before the RX FIFO transfers, 70a3223) | full-rate suite, 35008f6 |
 | Hop latency against the pin-to-pin time | within one core clock (10 ns) | met in simulation over every record of the short suite (-5.0 to +5.0 ns), drr_small_quantum and drr_small_quantum_sink included since the quanta are scaled (0712d7b; before it a 1-byte quantum delayed a record 45 us) and, since b5ca8c4, for strips that start late at a sink port while other ports read (strip_late_reports, 150 late strips within -4.6 to +4.7 ns; before it up to 204 ns early, known issue 19); on the device it rests on the count paths (known issue 3), and the device was not routed with the late-start correction | short suite, 0271efd (CI), 84a6ecb, c8646b9 and b5ca8c4; `runs/sim-tx-phase.rst`, `runs/tx-count-path.rst`, `runs/strip-late-start.rst` |
 | Frames lost to a core_clk reset | counted | met in simulation, counted in ING_RESET from the RX FIFO commit to the class queues, 3,197 committed frames not delivered and 3,197 counted in reset_core_inflight (ING_RESET 64, 42 of them from the RX FIFOs). A copy refused at the reset edge keeps its CONG_DROP count (buffer bench reset_cong). Since e8b541e the counts sample the cleared units through two flops that only por_core clears, so no half-cleared sample is counted, which rests on the reset keep check and on rst_core's arrival time (known issues 7 and 23) | short suite and unit benches, c456c7e |
-| Short top-level suite | all pass | **not met**: 72 passed and 1 failed as listed in `tests/known_failures.txt`, meet_digest_drop (known issue 29); tel_slot_overrun and worst_grant_classes pass since the slot give-up and the queue log | `.ci/run`, ba52395 and e969837 (`runs/ci.rst` section 19) |
+| Short top-level suite | all pass | **not met**: 72 passed and 1 failed as listed in `tests/known_failures.txt`, meet_digest_drop (known issue 29); tel_slot_overrun and worst_grant_classes pass since the slot give-up and the queue log | `.ci/run`, 7775c6d; ba52395 and e969837 (`runs/ci.rst` section 19) |
 | Unit benches | all pass | all pass in CI on 4ef9d64, with the buffer bench's drr_alone, drr_timing and sched_bounds (the first two written from the specification, failing on c61192c), the report bench's flushcore, flushboth, coredrain and skip, the stage bench's evict, the lookup bench's late request check with its planted fault, the export reset bench at 100 and 25 MHz (12 planted faults), the receive bench's disablesweep and the time bench's reset releases; the TX bench runs 11 of 11 as expected, its core_clk reset at two phases an expected failure (known issue 24) | `make unit` in `.ci/run`, 4ef9d64 |
-| Flow checker tests | all pass | 189 passed in CI on 4ef9d64, with the carry map's SAT proofs and swapped map, the reset keep check on its small designs, the per-net Gray pointer bound failing on a route between 7.5 and 12 ns, and the document markup | `make flow-test` in `.ci/run`, 4ef9d64 |
-| CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 906 s of wall time (15.1 minutes) on e969837 with three place and route jobs and a netlist simulation beside it, short suite 72 passed and 1 failed as listed, flow tests 189, planted faults 15 caught, M006 equivalent; 947 s on ba52395 and 974 s on 4ef9d64 | `.ci/run` from fresh clones with an empty HOME (`runs/ci.rst` section 19) |
+| Flow checker tests | all pass | 280 passed in CI on 7775c6d, with the case option and document checks seen to fail on bad files and the RX FIFO EBR placement on a small design; 189 on 4ef9d64, with the carry map's SAT proofs and swapped map, the reset keep check on its small designs, the per-net Gray pointer bound failing on a route between 7.5 and 12 ns, and the document markup | `make flow-test` in `.ci/run`, 7775c6d and 4ef9d64 |
+| CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 1,192 s on 7775c6d (19.9 minutes, beside eight place and route jobs at a load of about 25), short suite 72 passed and 1 failed as listed, flow tests 280, planted faults 15 caught, M006 equivalent; 906 s of wall time (15.1 minutes) on e969837 with three place and route jobs and a netlist simulation beside it, short suite 72 passed and 1 failed as listed, flow tests 189, planted faults 15 caught, M006 equivalent; 947 s on ba52395 and 974 s on 4ef9d64 | `.ci/run` from fresh clones with an empty HOME (`runs/ci.rst` section 19) |
 | Line coverage of the RTL | 90 % | met, 98.0 % (4,865 of 4,963 lines) over the top-level cases, the MDIO master at 100 % | release run, 70a3223; 98.0 % again in the release run of 99739d9 |
 | Four-state run (Icarus) | no unknown control output | met | release run, 70a3223 |
-| Netlist smoke test | passes, and fails with the 36-bit EBR halves swapped | met, on the netlist of 4ef9d64 (with the carry map) the smoke case passes and fails with the 36-bit EBR halves swapped (9 failures, 869 s); tel_formats run the same way differs from the RTL on that netlist and on 0271efd's (known issue 30); the smoke case passes on the synth_ecp5 netlist in Verilator and fails with the 36-bit EBR halves swapped (9 failures on 70a3223); on the netlist of df2fa91 (run 33's) it passes and fails with the halves swapped (9 failures, 731 s), and on ed90910, with the reset release copies, it did the same (996 s); `scripts/check_ebr_halves.py` finds every pin of its six test EBRs in the order it expects in the placed design and configuration | `scripts/netlist_smoke.py`, 4ef9d64 and 53cd021 (netlist of df2fa91); release run, 70a3223; `runs/sim-netlist.rst` section 7 |
+| Netlist smoke test | passes, and fails with the 36-bit EBR halves swapped | met, on the netlist of 4ef9d64 (with the carry map) the smoke case passes and fails with the 36-bit EBR halves swapped (9 failures, 869 s); tel_formats run the same way passes on the netlist of 7a9e2c8 with all 70 reports equal to the RTL's, since the testbench's RAM model takes the read reset of the telemetry metadata banks (known issue 30, `runs/netlist-tel-formats.rst` sections 5 and 6); the smoke case passes on the synth_ecp5 netlist in Verilator and fails with the 36-bit EBR halves swapped (9 failures on 70a3223); on the netlist of df2fa91 (run 33's) it passes and fails with the halves swapped (9 failures, 731 s), and on ed90910, with the reset release copies, it did the same (996 s); `scripts/check_ebr_halves.py` finds every pin of its six test EBRs in the order it expects in the placed design and configuration | `scripts/netlist_smoke.py`, 7a9e2c8, 4ef9d64 and 53cd021 (netlist of df2fa91); release run, 70a3223; `runs/sim-netlist.rst` section 7 |
 | Protocol models (Rumur) | pass | both pass, all seven fault variants caught | release run, 70a3223; `runs/murphi.rst` |
 | Pin and bank plan | every port on its planned pin and standard | met, 154 pins | `make pincheck`, c8646b9 |
 | Planted faults | each caught | 15 caught in CI on 4ef9d64; M006 shown equivalent and kept listed (CI, 0d27e59); the rows added in 309c78d: M012 (each receive port samples the next PHY's RXD pins, caught by the receive path's netlist crossing check), M013 (LEAD 70 to 71, strip_three_records), M014 (one more cycle in every bridge command read, bridge_bad_commands), M015 (the floorplan report's 90 % box, its tests) and M016 (the I/O budget check's receive delay setting, its tests); M001 and M002 are now caught by the buffer bench's parity_rows | `make mutate` in CI, 309c78d (`runs/ci.rst` section 14) |
@@ -224,17 +224,24 @@ Each entry gives the reason. Numbers refer to this list only.
    count paths, while seed 2 had 104,138 arcs left after 7,249 s
    (`runs/pnr-trial-705397e.rst`). The RTL after 705397e is not placed
    (known issue 22).
-2. **The image is larger than planned.** Synthesis of 4ef9d64 gives
-   69,430 LUT4 equivalents (a CCU2C counted as two), 58,512 flip-flops and
-   199 EBR, which nextpnr packs into 78,002 TRELLIS_COMB (93 %), 58,405
-   TRELLIS_FF and 2,027 TRELLIS_RAMW (CI synthesis and pack). Since 0271efd
+2. **The image is larger than planned.** Synthesis of 17ffec3 gives
+   68,956 LUT4 equivalents (a CCU2C counted as two), 58,511 flip-flops and
+   199 EBR, which nextpnr packs into 77,150 TRELLIS_COMB (92 %), 58,404
+   TRELLIS_FF and 2,027 TRELLIS_RAMW (CI synthesis and pack of 7775c6d).
+   Since 4ef9d64 (69,430 LUT4 equivalents, 78,002 TRELLIS_COMB) the
+   pending adders of atw_stats make their own zero carry, so the packer no
+   longer adds a feed-in to each of the 189, and compares against
+   constants in the buffer port, the asynchronous FIFO and the receive MAC
+   are built in LUTs instead of carry chains, 852 fewer TRELLIS_COMB, each
+   module proven equal to its earlier version (`runs/area-cut-2.rst`).
+   The 2,027 DPR16X4 take 12,162 of the TRELLIS_COMB, six each, because
+   the two LUTs of each write slice are blocked. Since 0271efd
    (67,546 LUT4 equivalents, 81,092 TRELLIS_COMB) the carry map
    (`flow/ccu2c_map.v`, known issue 31) stops the packer adding a feed-in
    and a feed-out CCU2C to nearly every carry chain, 3,349 fewer
    TRELLIS_COMB on 3e73c5c, which raises the LUT4 equivalents because
    more chains use CCU2C halves, and the slot give-up added about 400 LUT4
-   to the telemetry stage; the 189 hand-placed adders of atw_stats still
-   take a feed-in each (`runs/area-cut.rst`). Since
+   to the telemetry stage (`runs/area-cut.rst`). Since
    705397e (63,136 LUT4 equivalents, 74,470 TRELLIS_COMB) the four-word
    report builder moved each capture unit's staging RAM from one EBR into
    four lanes of distributed RAM, because an EBR reads at most 36 bits a
@@ -752,24 +759,20 @@ Each entry gives the reason. Numbers refer to this list only.
     cleared forwarding table would remove the case's exact frame and
     learning counter checks, so the case stays listed in
     `tests/known_failures.txt`.
-30. **The gate netlist disagrees with the RTL on a telemetry case.** The
-    short case tel_formats passes on the RTL, and run on the synth_ecp5
-    netlist by `scripts/netlist_smoke.py --case
-    tests/cases/top/tel_formats.case` it first failed from two faults of the
-    testbench's netlist mode: the DQ enable was an X, which Verilator reads
-    as 0, and the boot waited 600 us for a bridge that the missing fastboot
-    holds in reset for 2.7 ms. Both are mended (b5e41db, 3fe5f6a,
-    `runs/netlist-tel-formats.rst`). The netlist run now matches the RTL in
-    its 63 frames, 26 register responses and 13 counters, and reports 0 to
-    55 word for word, but reports 56 to 69 (the IPv4, IPv6 and shim keys)
-    carry a layer 2 key and no hop records, one of them EtherType 0x0800
-    with key type 0, a pair the parser's RTL cannot make. The netlists of
-    4ef9d64 and of 0271efd synthesized without the carry map fail the same
-    way, so the map is not its cause. Whether yosys made different logic or the
-    Verilator run of the netlist races was not found. The report with the
-    restart flag is a checker artifact of the netlist mode, which writes no
-    reset lines. The netlist smoke case, three frames with no register
-    access, passes, and no other short case was run on the netlist.
+30. **The netlist RAM model's behaviour rests on Yosys's map alone.**
+    tel_formats failed on the gate netlist because the testbench's DP16KD
+    model (`tb/atw_tb_dp16kd.v`) mishandled the synchronous read reset that
+    Yosys gives the 512 x 36 telemetry metadata banks: it cleared only the
+    upper half of the output, on the reset's rising edge, so the key
+    fields of every keyed report read as zero. The model now clears the
+    whole read output at the clock edge while the reset is high, as the
+    Yosys map of that RAM mode assumes, and the netlist mode logs the
+    top-level reset edges. tel_formats then passes on the netlist of
+    7a9e2c8 with all 70 reports, 26 register responses and 13 counter
+    values equal to the RTL's (`runs/netlist-tel-formats.rst` sections 5
+    and 6). The read reset was taken from that Yosys file and not checked
+    against the device's own documents, and the Icarus netlist run and
+    `make netlist` were not repeated with the new model.
 31. **The carry map is proven per shape, not for the whole netlist.**
     `flow/ccu2c_map.v` maps every adder and compare wider than four bits so
     that nextpnr adds no feed-in or feed-out CCU2C, and `flow/carry_ends.py`

@@ -214,7 +214,7 @@ def parse_log(path):
         elif kind == "S":
             log["S"].append((int(field[1]), int(field[2]), float(field[3])))
         elif kind == "G":
-            log["G"].append((int(field[1]), int(field[2]), int(field[3]), int(field[4]), int(field[5])))
+            log["G"].append(tuple(int(v) for v in field[1:7]))
         elif kind == "T":
             log["T"].append((int(field[1]), int(field[2]), int(field[3]),
                              int(field[4], 16).to_bytes(16, "little")))
@@ -225,7 +225,7 @@ def parse_log(path):
         elif kind in ("X", "A"):
             log[kind].append((field[1], int(field[2])))
         elif kind == "D":
-            log["D"].append((int(field[1]), int(field[2])))
+            log["D"].append((int(field[1]), int(field[2]), int(field[3])))
         elif kind == "K":
             log["K"].append((int(field[1]), int(field[2]), int(field[3])))
         elif kind == "END":
@@ -248,6 +248,7 @@ class Result:
         self.failures = []
         self.notes = []
         self.wire_records = {}
+        self.descriptors = {}
         # An expected failure must fail, and only on misses that start with
         # expect_miss. It fails the run if it passes or misses anything else.
         self.expect_miss = expect_miss
@@ -278,6 +279,29 @@ class Result:
         return state in ("PASS", "XFAIL")
 
 
+def descriptor_pairs(result, frames, log, port):
+    # Pair each take of a descriptor with the frame that the buffer model
+    # sent it for. Returns the takes as (frame number in the port's queue,
+    # frame, grant) and the numbers of the frames whose descriptor was sent
+    # but never taken.
+    queue = [n for n, frame in enumerate(frames) if frame.port == port]
+    number_of = {n: i for i, n in enumerate(queue)}
+    sent = [d[2] for d in log["D"] if d[0] == port]
+    result.check(sent == queue[:len(sent)], "port %d: descriptors for frames %s, queue %s"
+                 % (port, sent[:8], queue[:8]))
+    pairs = []
+    for grant in (g for g in log["G"] if g[0] == port):
+        number = number_of.get(grant[5], -1)
+        if number < 0 or grant[5] not in sent or (pairs and number <= pairs[-1][0]):
+            result.check(False, "port %d: take of frame %d out of order or without a descriptor"
+                         % (port, grant[5]))
+            continue
+        pairs.append((number, frames[grant[5]], grant))
+    taken = set(number for number, _, _ in pairs)
+    untaken = [number_of[n] for n in sent if n in number_of and number_of[n] not in taken]
+    return pairs, untaken
+
+
 def compare_frames(result, cfg, frames, log, allow_loss=False, pin_shift_ps=0, late_transit=False):
     # Every report of a simulation check in the RTL is a miss. A case that
     # holds first words beyond the buffer's bound makes transit frames start
@@ -302,9 +326,19 @@ def compare_frames(result, cfg, frames, log, allow_loss=False, pin_shift_ps=0, l
         received = [r for r in log["R"] if r["port"] == port]
         result.check(len(grants) <= len(queue), "port %d: %d descriptors for %d frames"
                      % (port, len(grants), len(queue)))
+        pairs, untaken = descriptor_pairs(result, frames, log, port)
+        result.descriptors[port] = pairs
+
+        # a core_clk reset can clear a descriptor before the rewrite takes it
+        for frame_number in untaken:
+            if allow_loss:
+                lost[port] += 1
+            else:
+                result.check(False, "port %d frame %d: descriptor never taken" % (port, frame_number))
+
         index = 0
-        for frame_number, (frame, grant) in enumerate(zip(queue, grants)):
-            want, event = rewrite(cfg, frame, grant[1:])
+        for frame_number, frame, grant in pairs:
+            want, event = rewrite(cfg, frame, grant[1:5])
             if event:
                 expected_events[(event, port)] = expected_events.get((event, port), 0) + 1
             if frame.perr_word >= 0:
@@ -349,7 +383,7 @@ def compare_frames(result, cfg, frames, log, allow_loss=False, pin_shift_ps=0, l
             if late is not None and (port, grant[1]) in stamp_edge:
                 pins = got["time"] - pin_shift_ps - 8000 * late
                 timing.append(((pins - stamp_edge[(port, grant[1])]) / 1000.0 + PAD_DELAY_NS,
-                               grant_delay(grant[1:]), pins))
+                               grant_delay(grant[1:5]), pins))
         extra = [r for r in received[index:] if not r["error"]]
         result.check(not extra, "port %d: %d unexpected frames" % (port, len(extra)))
     return expected_events, timing, lost
@@ -362,7 +396,7 @@ def check_accounting(result, log):
         seen[(kind, port)] = seen.get((kind, port), 0) + 1
     totals = {"cut": 0, "lost": 0}
     for port in range(8):
-        taken = sum(1 for p, _ in log["D"] if p == port)
+        taken = sum(1 for d in log["D"] if d[0] == port)
         good = sum(1 for r in log["R"] if r["port"] == port and not r["error"])
         cut = sum(1 for r in log["R"] if r["port"] == port and r["error"])
         cuts = seen.get(("cut", port), 0)
@@ -399,12 +433,11 @@ def check_records(result, cfg, frames, log, want_cut=False, need_cut=False):
     # tx_clk reset, and then lost; 2 marks a descriptor lost to a core reset
     kinds = {}
     for port in range(8):
-        queue = [f for f in frames if f.port == port]
         grants = [g for g in log["G"] if g[0] == port]
         records = [t for t in log["T"] if t[0] == port]
         result.check(len(records) == len(grants), "port %d: %d telemetry records for %d descriptors"
                      % (port, len(records), len(grants)))
-        for number, (frame, grant, record) in enumerate(zip(queue, grants, records)):
+        for (number, frame, grant), record in zip(result.descriptors[port], records):
             _, cut, cycle, got = record
             if cut == 2:
                 kinds["core reset"] = kinds.get("core reset", 0) + 1
@@ -413,10 +446,10 @@ def check_records(result, cfg, frames, log, want_cut=False, need_cut=False):
                 kinds["cut"] = kinds.get("cut", 0) + 1
                 result.check(want_cut, "port %d frame %d: tel_cut without a tx_clk reset" % (port, number))
                 continue
-            _, event = rewrite(cfg, frame, grant[1:])
+            _, event = rewrite(cfg, frame, grant[1:5])
             kind = event or "passed"
             kinds[kind] = kinds.get(kind, 0) + 1
-            want = hop_record(cfg, frame, port, grant[1:])
+            want = hop_record(cfg, frame, port, grant[1:5])
             # at a sink port the record leaves two cycles after its start
             # pulse, with the tx cycles past the lead in its hop latency
             if (cfg.sink_mask >> port) & 1:
@@ -784,10 +817,9 @@ def case_tx_reset_phases(binary):
 
 
 def case_core_reset_phases(binary):
-    # At cycle 2000 one frame of port 0 is both sent and counted lost, on the
-    # RTL before the flush FIFO too, and the case stays a listed miss.
-    return reset_phase_runs(binary, Result("core_clk reset at two phases",
-                                           expect_miss="rst_core at 2000: "),
+    # At cycle 2000 the reset clears a descriptor of port 0 in the cycle
+    # after it was sent, before the rewrite takes it
+    return reset_phase_runs(binary, Result("core_clk reset at two phases"),
                             "core_phase", [(0, 2000), (0, 2003)], 24)
 
 

@@ -316,7 +316,7 @@ module tb_egress;
             if (ev_tx_frame[p])       $fwrite(log_fd, "E frame %0d %0d\n", p, ev_tx_len[12*p +: 12]);
             if (ev_tx_cut[p])         $fwrite(log_fd, "E cut %0d 0\n", p);
             if (ev_tx_lost[p])        $fwrite(log_fd, "E lost %0d 0\n", p);
-            if (eg_desc_valid[p])     $fwrite(log_fd, "D %0d %0d\n", p, cycle_count);
+            if (eg_desc_valid[p])     $fwrite(log_fd, "D %0d %0d %0d\n", p, cycle_count, model_frame[p]);
             if (ev_rec_pushed[p])     $fwrite(log_fd, "E pushed %0d 0\n", p);
             if (ev_stack_stripped[p]) $fwrite(log_fd, "E stripped %0d 0\n", p);
             if (ev_skip_limit[p])     $fwrite(log_fd, "E limit %0d 0\n", p);
@@ -354,6 +354,12 @@ module tb_egress;
                     force dut.g_port[g].u_port.tx_count_gray = count_late;
             end
 
+            // Each take names the frame of the descriptor before it. A
+            // descriptor that a core_clk reset clears before the take has
+            // no take at all, so the checker must not pair takes with frames
+            // by their order alone.
+            integer desc_frame = -1;
+
             // the stamp cycle is the one in which the grant pulse is high
             always @(posedge core_clk) begin
                 if (dut.g_port[g].u_port.core_grant && !dut.g_port[g].u_port.tx_held)
@@ -361,12 +367,20 @@ module tb_egress;
                     // names the cycle before the grant edge
                     $fwrite(log_fd, "S %0d %0d %0.0f\n", g, dut.g_port[g].port_cycle,
                             last_core_edge - 10000.0);
-                if (dut.g_port[g].u_port.u_rewrite.take_desc)
-                    $fwrite(log_fd, "G %0d %0d %0d %0d %0d\n", g,
+                if (dut.g_port[g].u_port.u_rewrite.take_desc) begin
+                    if (desc_frame < 0)
+                        $fwrite(log_fd, "A take_without_desc %0d %0d\n", cycle_count, g);
+                    $fwrite(log_fd, "G %0d %0d %0d %0d %0d %0d\n", g,
                             dut.g_port[g].u_port.u_rewrite.egress_stamp,
                             dut.g_port[g].u_port.u_rewrite.egress_pin_tod,
                             dut.g_port[g].u_port.u_rewrite.egress_aligned,
-                            dut.g_port[g].u_port.u_rewrite.egress_sum);
+                            dut.g_port[g].u_port.u_rewrite.egress_sum, desc_frame);
+                    desc_frame = -1;
+                end
+                if (rst_core)
+                    desc_frame = -1;
+                if (eg_desc_valid[g])
+                    desc_frame = model_frame[g];
             end
 
             // One telemetry record per descriptor taken, after it and no

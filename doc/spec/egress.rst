@@ -835,11 +835,11 @@ tx_clk reset at four        The tx_clk reset case with 48 frames, the reset
 phases                      raised at each of four successive core cycles,
                             so that it meets the TX FIFO's flush levels and
                             the room flag at four phases of tx_clk
-core_clk reset at two       The same for rst_core at two core cycles. It is
-phases                      an expected failure: at the first of them one
-                            frame of port 0 is both sent and counted lost,
-                            and the run fails if the case passes or misses
-                            anything else
+core_clk reset at two       The same for rst_core at two core cycles. At
+phases                      the first of them the reset clears a descriptor
+                            of port 0 in the cycle after it was sent, before
+                            the rewrite unit takes it, and the frame must be
+                            counted on ev_tx_lost alone
 Grant phase sweep           288 frames of 60 to 129 bytes with idle gaps on
                             locked clocks, for each tx_clk delay of 0, 0.5,
                             1.0, 1.5 and 1.95 ns, which stands for the
@@ -882,10 +882,15 @@ corrected error of 0.177 to 2.161 ns. tx_clk reset before records had 40
 records of late sink frames and 35 late starts at transit ports reported.
 Every case gave its expected result.
 
-Every case also checks that every descriptor on eg_desc_valid ends in
-exactly one of a frame sent, a frame with TX_ER at the pins or an
-ev_tx_lost pulse, that ev_tx_cut equals the frames with TX_ER at the pins of
-its port, and that no TX FIFO ever holds more than 512 entries.
+Every case also checks that every descriptor on eg_desc_valid ends in exactly
+one of a frame sent, a frame with TX_ER at the pins or an ev_tx_lost pulse,
+that ev_tx_cut equals the frames with TX_ER at the pins of its port, and that
+no TX FIFO ever holds more than 512 entries. The testbench logs with each
+take of a descriptor the frame that the buffer model sent it for, and the
+checker pairs frames with takes by that number. A descriptor that a core_clk
+reset clears before the take has no take, so pairing by order would give each
+later frame of the port the take of the frame after it. A take with no
+descriptor since the last take or reset is a miss.
 
 All nine cases give their expected result, eight passing and the 6.5 ns
 case failing on the budget check alone. In the sweep the corrected offset

@@ -126,7 +126,7 @@ the commit whose RTL they were run on.
 | Hop latency against the pin-to-pin time | within one core clock (10 ns) | met in simulation over every record of the short suite (-5.0 to +5.0 ns), drr_small_quantum and drr_small_quantum_sink included since the quanta are scaled (0712d7b; before it a 1-byte quantum delayed a record 45 us) and, since b5ca8c4, for strips that start late at a sink port while other ports read (strip_late_reports, 150 late strips within -4.6 to +4.7 ns; before it up to 204 ns early, known issue 19); on the device it rests on the count paths (known issue 3), and the device was not routed with the late-start correction | short suite, 0271efd (CI), 84a6ecb, c8646b9 and b5ca8c4; `runs/sim-tx-phase.rst`, `runs/tx-count-path.rst`, `runs/strip-late-start.rst` |
 | Frames lost to a core_clk reset | counted | met in simulation, counted in ING_RESET from the RX FIFO commit to the class queues, 3,197 committed frames not delivered and 3,197 counted in reset_core_inflight (ING_RESET 64, 42 of them from the RX FIFOs). A copy refused at the reset edge keeps its CONG_DROP count (buffer bench reset_cong). Since e8b541e the counts sample the cleared units through two flops that only por_core clears, so no half-cleared sample is counted, which rests on the reset keep check and on rst_core's arrival time (known issues 7 and 23) | short suite and unit benches, c456c7e |
 | Short top-level suite | all pass | **not met**: 72 passed and 1 failed as listed in `tests/known_failures.txt`, meet_digest_drop (known issue 29); tel_slot_overrun and worst_grant_classes pass since the slot give-up and the queue log | `.ci/run`, 7775c6d; ba52395 and e969837 (`runs/ci.rst` section 19) |
-| Unit benches | all pass | all pass in CI on 4ef9d64, with the buffer bench's drr_alone, drr_timing and sched_bounds (the first two written from the specification, failing on c61192c), the report bench's flushcore, flushboth, coredrain and skip, the stage bench's evict, the lookup bench's late request check with its planted fault, the export reset bench at 100 and 25 MHz (12 planted faults), the receive bench's disablesweep and the time bench's reset releases; the TX bench runs 11 of 11 as expected, its core_clk reset at two phases an expected failure (known issue 24) | `make unit` in `.ci/run`, 4ef9d64 |
+| Unit benches | all pass | all pass in CI on 4ef9d64, with the buffer bench's drr_alone, drr_timing and sched_bounds (the first two written from the specification, failing on c61192c), the report bench's flushcore, flushboth, coredrain and skip, the stage bench's evict, the lookup bench's late request check with its planted fault, the export reset bench at 100 and 25 MHz (12 planted faults), the receive bench's disablesweep and the time bench's reset releases; the TX bench runs 11 of 11 as expected, 10 passed and its delayed count case an expected failure, its core_clk reset at two phases passing since the checker matches takes by frame number (known issue 24) | `make unit` in `.ci/run`, 4ef9d64 |
 | Flow checker tests | all pass | 280 passed in CI on 7775c6d, with the case option and document checks seen to fail on bad files and the RX FIFO EBR placement on a small design; 189 on 4ef9d64, with the carry map's SAT proofs and swapped map, the reset keep check on its small designs, the per-net Gray pointer bound failing on a route between 7.5 and 12 ns, and the document markup | `make flow-test` in `.ci/run`, 7775c6d and 4ef9d64 |
 | CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 1,192 s on 7775c6d (19.9 minutes, beside eight place and route jobs at a load of about 25), short suite 72 passed and 1 failed as listed, flow tests 280, planted faults 15 caught, M006 equivalent; 906 s of wall time (15.1 minutes) on e969837 with three place and route jobs and a netlist simulation beside it, short suite 72 passed and 1 failed as listed, flow tests 189, planted faults 15 caught, M006 equivalent; 947 s on ba52395 and 974 s on 4ef9d64 | `.ci/run` from fresh clones with an empty HOME (`runs/ci.rst` section 19) |
 | Line coverage of the RTL | 90 % | met, 98.0 % (4,865 of 4,963 lines) over the top-level cases, the MDIO master at 100 % | release run, 70a3223; 98.0 % again in the release run of 99739d9 |
@@ -699,13 +699,16 @@ Each entry gives the reason. Numbers refer to this list only.
     a mixed value on a cycle later is not found, and the rows match yosys's
     names, which change between runs of the same RTL (the give-up row names
     its source flops after nets of the capture unit and the egress port).
-24. **A core_clk reset at two phases in the TX bench sends a frame that is
-    also counted lost.** The TX unit bench's case of a core_clk reset at
-    two phases fails at cycle 2,000: one frame of port 0 leaves and is also
-    counted in TX_LOST. It fails the same way on the RTL before the flush
-    FIFOs (9f880f4) and is kept as an expected failure of
-    `tests/unit/tx/run_tests.py` (11 of 11 as expected, 2 of them
-    failures). The cause was not found.
+24. **The TX bench matches takes to frames by number, and one path of it
+    is exercised once.** A core_clk reset at two phases failed the TX bench
+    because a reset cleared a descriptor of port 0 before the rewrite unit
+    took it, and the checker, which paired frames with takes by order, then
+    compared each later frame of the port with the next frame's take. No
+    frame was sent and counted lost. The testbench now logs the frame
+    number with each descriptor and take, and the case passes
+    (`runs/tx-core-reset.rst`, 11 of 11 as expected, 10 passed). Only the
+    cycle-2000 run has a descriptor that is never taken, and the queue and
+    take order checks were seen to fail only on edited copies of the log.
 25. **No routed run bounds the HOLD FIFOs' hold levels against their
     pointers.** The top-level reset and Gray step checks are bound to
     `atw_async_fifo`, which now covers the lookup, digest and TX FIFOs

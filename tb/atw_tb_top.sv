@@ -207,11 +207,13 @@ module atw_tb_top;
     endgenerate
 `endif
 
-    // counter a MEET loop watches, and whether a read and a clear of it met
-    // an increment in the visit cycle
+    // counter a MEET loop watches, whether a read and a clear of it met an
+    // increment in the visit cycle, and the tries of a loop left open
     reg [15:0] meet_address   = 16'hFFFF;
     reg        meet_read_met  = 1'b0;
     reg        meet_clear_met = 1'b0;
+    integer    meet_tries     = 0;
+    integer    meet_open      = 0;
 
     // core cycles from the take of the next PPS_NEXT_LO write to the PPS pin
     integer    pps_lead       = -1;
@@ -1024,21 +1026,34 @@ module atw_tb_top;
                 u_fx3.drain_on = value[0];
                 $fwrite(log_fd, "DRAIN %0.3f %0d\n", $realtime, value);
             end else if (command == "MEET") begin
-                // a read and a clear of one counter, again and again until
-                // each has met an increment in its visit cycle
-                count = $fscanf(host_fd, "%h %d", address, value);
-                meet_address   = address[15:0];
-                meet_read_met  = 1'b0;
-                meet_clear_met = 1'b0;
+                // A read and a clear of one counter, again and again until
+                // each has met an increment in its visit cycle. A loop left
+                // open goes on at the next MEET of the same counter, so that
+                // other commands can run between its parts, and only its
+                // last part logs the loop.
+                count = $fscanf(host_fd, "%h %d %d", address, value, meet_open);
+                if (count != 3)
+                    report_error("MEET without its counter, tries and open flag");
+                if (meet_address != 16'hFFFF && address[15:0] != meet_address)
+                    report_error("MEET of another counter while a loop is open");
+                if (address[15:0] != meet_address) begin
+                    meet_address   = address[15:0];
+                    meet_read_met  = 1'b0;
+                    meet_clear_met = 1'b0;
+                    meet_tries     = 0;
+                end
                 for (index = 0; index < value && !(meet_read_met && meet_clear_met); index = index + 1) begin
                     if (!meet_read_met)
                         access(1'b0, address[15:0], 32'h0, status, rdata);
                     if (!meet_clear_met)
                         access(1'b1, address[15:0], 32'h0, status, rdata);
                 end
-                $fwrite(log_fd, "MEET %0.3f %04x %0d %0d %0d\n", $realtime, address[15:0], index,
-                        meet_read_met, meet_clear_met);
-                meet_address = 16'hFFFF;
+                meet_tries = meet_tries + index;
+                if (meet_open == 0) begin
+                    $fwrite(log_fd, "MEET %0.3f %04x %0d %0d %0d\n", $realtime, address[15:0], meet_tries,
+                            meet_read_met, meet_clear_met);
+                    meet_address = 16'hFFFF;
+                end
             end else if (command == "PPSWR") begin
                 count = $fscanf(host_fd, "%d", value);
                 pps_lead = value;
@@ -1074,6 +1089,8 @@ module atw_tb_top;
                 count = $fscanf(host_fd, "%s", label);
                 $fwrite(log_fd, "NOTE %0.3f %0s\n", $realtime, label);
             end else if (command == "END") begin
+                if (meet_address != 16'hFFFF)
+                    report_error("MEET loop left open at the end");
                 finish_run;
             end else begin
                 report_error("unknown host command");

@@ -220,6 +220,7 @@ class Case:
         self.boot_end = None
         self.ref_ppm = 0.0
         self.go_seen = False
+        self.meet_open = None
         self._read(path)
 
     # -------------------------------------------------------------------------
@@ -551,8 +552,16 @@ class Case:
     def _reg(self, words):
         op = words[0]
         if op == "meet":
-            # read and clear one counter until each meets an increment
-            self.host.append("MEET %04x %d" % (counter_address(words[1]), int(words[2])))
+            # Read and clear one counter until each meets an increment. A
+            # loop left open goes on at the next meet of the same counter.
+            address = counter_address(words[1])
+            left_open = len(words) > 3 and words[3] == "open"
+            if len(words) > 3 and not left_open:
+                raise CaseError("unknown meet field %s" % words[3])
+            if self.meet_open not in (None, address):
+                raise CaseError("meet of %s while a loop of another counter is open" % words[1])
+            self.meet_open = address if left_open else None
+            self.host.append("MEET %04x %d %d" % (address, int(words[2]), left_open))
             return
         if op == "bad":
             name, address = None, None
@@ -605,6 +614,8 @@ class Case:
             raise CaseError("unknown register operation %s" % op)
 
     def _end(self):
+        if self.meet_open is not None:
+            raise CaseError("meet loop left open at the end")
         if self.boot_end is not None and not self.go_seen:
             self._go(self.boot_end)
         for name in self.counters:

@@ -68,3 +68,30 @@ def test_committed_cases_found():
 def test_every_option_read():
     assert unread(atw_case.OPTIONS) == []
     assert unread({"meet_confg"}) == ["meet_confg"]
+
+
+def meet_case(tmp_path, lines):
+    path = tmp_path / "meet.case"
+    path.write_text("case meet\n" + "\n".join(lines) + "\nend\n")
+    return str(path)
+
+
+def test_open_meet_loop_goes_on(tmp_path):
+    case = atw_case.Case(meet_case(tmp_path, ["reg meet DIGEST_DROP 3 open", "reg read ID expect 0x41545731",
+                                              "reg meet DIGEST_DROP 3"]))
+    assert [line for line in case.host if line.startswith("MEET")] == ["MEET 0124 3 1", "MEET 0124 3 0"]
+
+
+def test_meet_loop_left_open_refused(tmp_path):
+    with pytest.raises(atw_case.CaseError, match="meet loop left open at the end"):
+        atw_case.Case(meet_case(tmp_path, ["reg meet DIGEST_DROP 3 open"]))
+
+
+def test_meet_of_another_counter_refused(tmp_path):
+    with pytest.raises(atw_case.CaseError, match="while a loop of another counter is open"):
+        atw_case.Case(meet_case(tmp_path, ["reg meet DIGEST_DROP 3 open", "reg meet REPORT_DROP 3"]))
+
+
+def test_meet_field_misspelt_refused(tmp_path):
+    with pytest.raises(atw_case.CaseError, match="unknown meet field opne"):
+        atw_case.Case(meet_case(tmp_path, ["reg meet DIGEST_DROP 3 opne"]))

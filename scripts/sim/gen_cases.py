@@ -1366,39 +1366,46 @@ def meet_drops():
     case.save()
 
 
-# Bursts of the DIGEST_DROP meeting. A 64-byte IPv6 copy that is a new flow
-# and sampled asks for two 24-word reports, so eight ports at line rate offer
-# the report builder 5.7 words per core cycle against its 4. While the ordered
-# buffer fills, a copy that finds its staging slots busy gives up the slot of
-# an older copy, whose reports count in REPORT_DROP, so these bursts no longer
-# give DIGEST_DROP increments and the case is a listed failure. A burst of 40
-# copies per port ends as the buffer fills, and the next starts once the host
-# has drained it.
-MEET_BURST_FRAMES = 40
-MEET_BURST_PERIOD_US = 115
-MEET_BURSTS = 8
+# Rounds of the DIGEST_DROP meeting. Since the slot give-up no traffic loses
+# a digest event, so each round resets pkt_clk from idle. The lookup table
+# clears in 16.4 us and the buffer rebuilds its free list in 24.6 us, while
+# the digest tables take 32.8 us, and until then every event is refused and
+# counted. The round waits for the rebuild, teaches the table the stations
+# again with a broadcast from every port, and sends line-rate bursts into the
+# rest of the digest clear. Every frame is then stored and delivered, so the
+# frame and counter checks stay exact. The tries of one round cover the
+# refusals, about 70 in some 9 us, and the loop stays open from round to
+# round. Roughly one access in twenty meets a pulse, so the loop is given
+# several times the rounds that it has needed.
+MEET_ROUNDS = 32
+MEET_ROUND_FRAMES = 16
+MEET_ROUND_TRIES = 4
+MEET_LEARN_LEAD_US = 1.5
 
 
 def meet_digest_drop():
     case = Writer("top", "meet_digest_drop")
     clocks(case, 55)
     case.add("boot")
-    case.comment("every copy a new IPv6 flow with a postcard, in bursts that outrun the builder")
+    case.comment("sink ports, so that copies leave at the rate they arrive")
     case.add("reg write SINK_MASK 0xff")
-    case.add("reg write POSTCARD_PERIOD 1")
     case.add("go")
     learn_all(case, 10)
-    total = MEET_BURST_FRAMES * MEET_BURSTS
-    for index in range(MEET_BURSTS):
-        for port in range(8):
-            case.add("burst %d count %d len 64 gap %d at %d flows %d from %d ipv6 da %s sa %s"
-                     % (port, MEET_BURST_FRAMES, LINE_GAP_NS, 30 + MEET_BURST_PERIOD_US * index,
-                        total, MEET_BURST_FRAMES * index, mac(port ^ 1), mac(port)))
-    case.comment("DIGEST_DROP read and cleared while copies lose their events")
     case.add("at 40")
-    case.add("reg meet DIGEST_DROP %d" % MEET_TRIES)
-    case.add("wait idle 4")
+    for index in range(MEET_ROUNDS):
+        event = index + 1
+        case.comment("round %d: pkt_clk reset from idle, traffic once the buffer is back" % event)
+        case.add("reg write CONTROL 2 status any")
+        case.add("reg poll FREE_CELLS 0x400 0x400 100")
+        case.add("event set %d" % event)
+        for port in range(8):
+            case.add("frame %d at 0.0 len 64 da ff:ff:ff:ff:ff:ff sa %s after %d" % (port, mac(port), event))
+            case.add("burst %d count %d len 64 gap %d at %.1f da %s sa %s"
+                     % (port, MEET_ROUND_FRAMES, LINE_GAP_NS, MEET_LEARN_LEAD_US, mac(port ^ 1), mac(port)))
+        case.add("reg meet DIGEST_DROP %d%s" % (MEET_ROUND_TRIES, "" if event == MEET_ROUNDS else " open"))
+        case.add("wait idle 2")
     common_counters(case)
+    case.add("counter ING_NOCELL ING_NOTREADY QUEUE_FLUSHED")
     case.add("expect counter DIGEST_DROP 1 100000")
     case.add("option meet_counters read:DIGEST_DROP,clear:DIGEST_DROP")
     case.add("option meet_drop_total 1")

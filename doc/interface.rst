@@ -589,11 +589,11 @@ meeting in the intended cycle.
        visit and a clear keeps those of the visit cycle and later. Losses
        leave the backlog as one pulse per cycle, so the cleared amounts plus
        the final read equal the copies lost
-     - meet_digest_drop: bursts of 64-byte IPv6 copies on eight sink ports
-       at line rate, every copy a new flow with a postcard. Its copies now
-       give up staging slots instead of losing their events, so DIGEST_DROP
-       stays at zero and the case fails for want of increments (listed in
-       tests/known_failures.txt)
+     - meet_digest_drop: 64-byte frames on eight sink ports at line rate
+       while the digest tables clear after a pkt_clk reset and refuse every
+       event, in 32 rounds. A read and a clear each met a loss pulse in its
+       visit cycle (36 tries), and the cleared amounts plus the final read
+       equal the 2,325 losses, pass
    * - REPORT_DROP sources in one cycle
      - An admission drop, the flush count, a report cut at its last word and
        the reports given up with their staging slots add into one backlog,

@@ -406,9 +406,11 @@ wait quiet US                              Wait until report words written
                                            and none has come for US
 option pktend_bound I,P,S                  Commit bound of section 4,
                                            default 1024,14,16
-reg meet NAME TRIES                        Read and clear a counter until
+reg meet NAME TRIES [open]                 Read and clear a counter until
                                            each meets an increment, at
-                                           most TRIES times (section 10)
+                                           most TRIES times (section 10).
+                                           With open the loop goes on at
+                                           the next meet of the counter
 pps write LEAD                             PPS pin LEAD cycles after the
                                            take of the next PPS_NEXT_LO
                                            write (section 10)
@@ -954,7 +956,10 @@ checked that the netlist uses none of their cells.
 -------
 
 The short suite holds the tests below. The state of every test is that of
-CI on ba52395 (72 passed, meet_digest_drop failed as listed). The history
+CI on ba52395 (72 passed, meet_digest_drop failed as listed), except
+meet_digest_drop, whose state is that of the short suite run with its new
+rounds in the DIGEST_DROP Meeting Without Increments record (section 5, 73
+passed, none failed). The history
 of the states was that of the last run in
 the Short Simulation Suite record (section 10, 47 cases on commit 1b03797
 with the RTL of e4f01b1), except for late_start_backlog, whose state is that
@@ -1249,15 +1254,17 @@ meet_counters           A read and a clear of RX_FRAMES[0] and of  Meetings     
                         counters in line-rate traffic, cleared
                         amounts plus final counts equal to the
                         model's totals
-meet_digest_drop        Eight bursts of 40 64-byte IPv6 copies     Meetings     fail
-                        per port at line rate, 115 us apart,
-                        every copy a new flow with a postcard at
-                        a sink port. A read and a clear of
-                        DIGEST_DROP repeated until each met a
-                        loss pulse, cleared amounts plus the
-                        final read equal to the losses at the
-                        backlog input. Fails, because its copies
-                        give up staging slots and lose no event
+meet_digest_drop        32 rounds of a pkt_clk reset from idle,    Meetings     pass
+                        a broadcast from every port once the
+                        buffer has rebuilt, then 16 64-byte
+                        frames per port at line rate to sink
+                        ports while the digest tables still
+                        clear and refuse every event. A read and
+                        a clear of DIGEST_DROP repeated, four
+                        tries a round, until each met a loss
+                        pulse, cleared amounts plus the final
+                        read equal to the losses at the backlog
+                        input, every frame and counter exact
 meet_config_queue       DEFAULT_CLASS, LEARN_ENABLE, FDB_AGE, the  Meetings     pass
                         DRR quanta, RESERVE_CELLS and
                         ALPHA_SHIFT written in traffic with port
@@ -1861,7 +1868,10 @@ Counter loops          ``reg meet NAME TRIES`` reads and clears one     A loop o
                        counter until the scoreboard has seen a read     TX_BYTES[3] in
                        and a clear whose visit cycle took an event of   traffic of one
                        that counter, and logs the tries. A loop that    frame length,
-                       ends without both fails the case                 600 tries
+                       ends without both fails the case. A loop left    600 tries.
+                       open goes on at the next meet of its counter,    meet_digest_drop
+                       and one still open at the end fails the case     with its old
+                                                                        bursts
 PPS placement          ``pps write LEAD`` raises the PPS pin 1 ns       ``+pps_shift=1``,
                        after the core_clk edge LEAD cycles after the    all 12 tries a
                        edge that samples the register master's take     cycle late
@@ -1907,6 +1917,18 @@ The checker now keeps the period of each port apart and places the switch
 by the postcards of the port's next 32 copies, as the table gives it. With
 the write acknowledge of meet_postcard_period moved 3 us earlier or 3 us
 later in the capture, the check fails as it must.
+
+Since the staging slots can be given up, no traffic loses a digest event,
+so meet_digest_drop takes its DIGEST_DROP pulses from the digest clear
+after a pkt_clk reset. The lookup table and the buffer are ready after
+16.4 us and 24.6 us, the digest tables only after 32.8 us, and frames sent
+in between are delivered while their events are refused. Each round resets
+pkt_clk with no frame in flight, so the frame and counter checks stay
+exact. About one access in twenty meets a pulse, and the case met both
+after 36 tries in 9 of its 32 rounds. With its old bursts the case fails
+with no loss at all, and with a clear that also discards the increment of
+its visit cycle, planted in a copy of the statistics block, it fails its
+counter read and its DIGEST_DROP total.
 
 On this revision the short suite gave ``sim: 63 passed, 1 failed`` in 933 s
 with four jobs, the failure being meet_postcard_period as listed in

@@ -95,3 +95,80 @@ bound above rests on the hold table of section 13.3. The probe was run once,
 on one seed. ``python3 scripts/sim/run_suite.py --suite short --only 'meet_'
 --jobs 2`` on 258de21 passed both self-tests and seven of the eight meet_*
 cases, with meet_digest_drop failing as listed, in 206 s.
+
+5 Rounds of pkt_clk Resets From Idle
+------------------------------------
+
+The probe above reset pkt_clk in traffic, which loses frames. The clears of
+one pkt_clk reset end at different times, however. The lookup table is
+clear after 1,024 pkt_clk cycles (16.4 us) and the buffer has rebuilt its
+free list after 1,536 (24.6 us), while the digest tables take 2,048
+(32.8 us) and every event offered until then is refused and counted in
+DIGEST_DROP. Frames sent between the rebuild and the end of the digest clear
+are stored, forwarded and delivered as usual and lose only their events.
+
+meet_digest_drop now runs 32 rounds. Each round writes CONTROL with 2 while
+no frame is in flight, polls FREE_CELLS until the rebuild has ended, sends
+one broadcast from every port so that the table learns the stations again,
+and 1.5 us later sends 16 64-byte frames per port at line rate to the
+neighbouring port. The read and clear loop runs four tries in each round.
+``reg meet NAME TRIES open`` leaves the loop open between rounds, so that
+the CONTROL write, the poll and the idle wait can run between its parts, and
+the testbench logs one loop with the tries of all rounds. A loop left open
+at the end, or one of another counter started over it, fails the case.
+Because no frame meets a reset, no frame is marked as one that may drop,
+and the exact RX_FRAMES, RX_BYTES, TX_FRAMES, TX_BYTES, REC_PUSHED,
+FDB_LEARN and FDB_MISS checks stay. ING_NOCELL, ING_NOTREADY and
+QUEUE_FLUSHED are read as well and must be zero. The checker already clears
+the model's forwarding table at each rst_pkt assertion, so it was not
+changed.
+
+Each round gives about 73 refusals, one for each copy that leaves from
+about 26 us to 35 us after the reset ends, when eight ports at line rate
+send 11.9 copies per microsecond.
+The round is restarted from a host event, so the phase of the copies to the
+189-cycle statistics sweep is drawn afresh in every round. A run of the case
+shows the following.
+
+.. code-block:: text
+
+   PASS   meet_digest_drop
+            tb PASS, 1846.9 us simulated in 95 s
+              DIGEST_DROP: 36 tries until a read and a clear met an increment, read met, clear met
+              DIGEST_DROP: 2325 losses, 2325 counter pulses, 644 cleared and 1681 read at the end
+            CHECK PASS 0 failures
+
+The read met a pulse in round 4 and the clear in round 9. The same case
+with the clock offsets of seeds 101, 102 and 103 met both by rounds 4, 5 and
+5. With frames of 64 to 100 bytes, as meet_counters uses, seeds 55, 101 and
+102 needed 12, 12 and 9 rounds, so the case keeps 64-byte frames, which
+give the most copies per cycle. The table below compares the runs.
+
+=================================  ===========  ==========  ============  ==========
+Run                                Losses       Tries       Meetings      Result
+=================================  ===========  ==========  ============  ==========
+Old bursts, new testbench          0            600         none          6 failures
+32 rounds, seed 55                 2,325        36          read, clear   pass
+32 rounds, planted clear fault     2,325        36          read, clear   3 failures
+=================================  ===========  ==========  ============  ==========
+
+The planted fault was made in a copy of atw_stats.v that was not kept. A
+clear there also discarded the increment of its own visit cycle, against
+the rule of the Requests That Meet table. The case failed as shown below.
+
+.. code-block:: text
+
+   FAIL testbench: 1846815.720 tb counter read differs from the events before its sweep visit
+   FAIL counter 0x0124 read at 1846815.7 ns returned 1680, its events give 1681
+   FAIL DIGEST_DROP total: 2325 losses, 2325 counter pulses, 2324 cleared plus read
+
+The whole short suite on ccb6f96, ``make sim JOBS=3``, gave ``sim: 73
+passed, 0 failed`` in 674 s with three cases at a time, and the known
+failures check passed with an empty list. ``register_latency`` passed on 5,438 bus figures
+of other registers and 2,776 of counters. ``make flow-test`` passed its
+286 tests, among them four new ones of the case reader that refuse a loop
+left open, a loop of another counter started over it and a misspelt field.
+
+The three seed variants and the frame length variants were probes and are
+not kept. The case was run on Verilator only, not on Icarus or a netlist,
+and only the short suite was run, not the full-rate or coverage runs.

@@ -573,7 +573,8 @@ meeting in the intended cycle.
      - Register bench, the same offsets and counters, pass. meet_counters:
        the clears of the two loops above in the cycle of an increment and
        180 more clears, the cleared amounts plus the final counts equal to
-       the model's totals, pass. meet_digest_drop for DIGEST_DROP. registers
+       the model's totals, pass. meet_digest_drop: the same for DIGEST_DROP,
+       pass
    * - REPORT_DROP or DIGEST_DROP cleared while drops are pending
      - Both reach the counter through a backlog of one pulse per core cycle,
        so a drop made before the clear can count after it. A full flush gives

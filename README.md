@@ -125,7 +125,7 @@ the commit whose RTL they were run on.
 | Idle 64-byte latency | under 2 us | met, 1,571 to 1,691 ns pin to pin (1,546 to 1,682 ns before the RX FIFO transfers, 70a3223) | full-rate suite, 35008f6 |
 | Hop latency against the pin-to-pin time | within one core clock (10 ns) | met in simulation over every record of the short suite (-5.0 to +5.0 ns), drr_small_quantum and drr_small_quantum_sink included since the quanta are scaled (0712d7b; before it a 1-byte quantum delayed a record 45 us) and, since b5ca8c4, for strips that start late at a sink port while other ports read (strip_late_reports, 150 late strips within -4.6 to +4.7 ns; before it up to 204 ns early, known issue 19); on the device it rests on the count paths (known issue 3), and the device was not routed with the late-start correction | short suite, 0271efd (CI), 84a6ecb, c8646b9 and b5ca8c4; `runs/sim-tx-phase.rst`, `runs/tx-count-path.rst`, `runs/strip-late-start.rst` |
 | Frames lost to a core_clk reset | counted | met in simulation, counted in ING_RESET from the RX FIFO commit to the class queues, 3,197 committed frames not delivered and 3,197 counted in reset_core_inflight (ING_RESET 64, 42 of them from the RX FIFOs). A copy refused at the reset edge keeps its CONG_DROP count (buffer bench reset_cong). Since e8b541e the counts sample the cleared units through two flops that only por_core clears, so no half-cleared sample is counted, which rests on the reset keep check and on rst_core's arrival time (known issues 7 and 23) | short suite and unit benches, c456c7e |
-| Short top-level suite | all pass | **not met**: 72 passed and 1 failed as listed in `tests/known_failures.txt`, meet_digest_drop (known issue 29); tel_slot_overrun and worst_grant_classes pass since the slot give-up and the queue log | `.ci/run`, 7775c6d; ba52395 and e969837 (`runs/ci.rst` section 19) |
+| Short top-level suite | all pass | met, 73 passed on df37930 with meet_digest_drop making its DIGEST_DROP losses from pkt_clk resets (known issue 29), `tests/known_failures.txt` empty; 72 passed and 1 failed as listed on 7775c6d | `make sim` on the merged branch, ccb6f96; `.ci/run`, 7775c6d (`runs/ci.rst` section 19) |
 | Unit benches | all pass | all pass in CI on 4ef9d64, with the buffer bench's drr_alone, drr_timing and sched_bounds (the first two written from the specification, failing on c61192c), the report bench's flushcore, flushboth, coredrain and skip, the stage bench's evict, the lookup bench's late request check with its planted fault, the export reset bench at 100 and 25 MHz (12 planted faults), the receive bench's disablesweep and the time bench's reset releases; the TX bench runs 11 of 11 as expected, 10 passed and its delayed count case an expected failure, its core_clk reset at two phases passing since the checker matches takes by frame number (known issue 24) | `make unit` in `.ci/run`, 4ef9d64 |
 | Flow checker tests | all pass | 280 passed in CI on 7775c6d, with the case option and document checks seen to fail on bad files and the RX FIFO EBR placement on a small design; 189 on 4ef9d64, with the carry map's SAT proofs and swapped map, the reset keep check on its small designs, the per-net Gray pointer bound failing on a route between 7.5 and 12 ns, and the document markup | `make flow-test` in `.ci/run`, 7775c6d and 4ef9d64 |
 | CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 1,192 s on 7775c6d (19.9 minutes, beside eight place and route jobs at a load of about 25), short suite 72 passed and 1 failed as listed, flow tests 280, planted faults 15 caught, M006 equivalent; 906 s of wall time (15.1 minutes) on e969837 with three place and route jobs and a netlist simulation beside it, short suite 72 passed and 1 failed as listed, flow tests 189, planted faults 15 caught, M006 equivalent; 947 s on ba52395 and 974 s on 4ef9d64 | `.ci/run` from fresh clones with an empty HOME (`runs/ci.rst` section 19) |
@@ -751,17 +751,19 @@ Each entry gives the reason. Numbers refer to this list only.
     three cycles between the assertion of rst_core and the synchronized
     clear are lost uncounted, and the numbering restarts after the reset,
     so no gap shows them; this rests on reasoning alone (known issue 23).
-29. **The DIGEST_DROP counter meeting gets no increments.** The short case
-    meet_digest_drop reads and clears DIGEST_DROP while increments arrive.
-    Since the staging slot give-up no traffic loses an event: the event
-    FIFO drains faster than eight ports can offer events, and at line rate
-    a copy finds a slot to give up. The loop is served at every visit of
-    the counter, and a probe with a pkt_clk reset between rounds of ten
-    tries met 4 times in 80 tries (`runs/meet-digest-drop.rst`). Only a
-    CONTROL write starts such a reset, and the frames it loses and the
-    cleared forwarding table would remove the case's exact frame and
-    learning counter checks, so the case stays listed in
-    `tests/known_failures.txt`.
+29. **The DIGEST_DROP meeting rests on pkt_clk resets for its increments.**
+    Since the staging slot give-up no traffic loses a digest event, so
+    meet_digest_drop now makes its losses with 32 rounds of a pkt_clk reset
+    (CONTROL write of 2) with no frame in flight. Frames sent after the
+    buffer's free list is rebuilt (24.6 us) and before the digest tables
+    are clear (32.8 us) are delivered while their events are refused, so
+    every frame and counter check of the case stays exact. On its clock
+    seed a read and a clear each met a loss pulse in their visit cycle
+    after 36 tries, and the case passes; it failed on the old stimulus and
+    on a planted clear that discards the increment of its visit cycle
+    (`runs/meet-digest-drop.rst` section 5). The case ran in Verilator
+    only, and the testbench's own checks of a loop left open are shown
+    failing only through the case reader, which refuses such input first.
 30. **The netlist RAM model's behaviour rests on Yosys's map alone.**
     tel_formats failed on the gate netlist because the testbench's DP16KD
     model (`tb/atw_tb_dp16kd.v`) mishandled the synchronous read reset that

@@ -125,16 +125,16 @@ the commit whose RTL they were run on.
 | Idle 64-byte latency | under 2 us | met, 1,571 to 1,691 ns pin to pin (1,546 to 1,682 ns before the RX FIFO transfers, 70a3223) | full-rate suite, 35008f6 |
 | Hop latency against the pin-to-pin time | within one core clock (10 ns) | met in simulation over every record of the short suite (-5.0 to +5.0 ns), drr_small_quantum and drr_small_quantum_sink included since the quanta are scaled (0712d7b; before it a 1-byte quantum delayed a record 45 us) and, since b5ca8c4, for strips that start late at a sink port while other ports read (strip_late_reports, 150 late strips within -4.6 to +4.7 ns; before it up to 204 ns early, known issue 19); on the device it rests on the count paths (known issue 3), and the device was not routed with the late-start correction | short suite, 0271efd (CI), 84a6ecb, c8646b9 and b5ca8c4; `runs/sim-tx-phase.rst`, `runs/tx-count-path.rst`, `runs/strip-late-start.rst` |
 | Frames lost to a core_clk reset | counted | met in simulation, counted in ING_RESET from the RX FIFO commit to the class queues, 3,197 committed frames not delivered and 3,197 counted in reset_core_inflight (ING_RESET 64, 42 of them from the RX FIFOs). A copy refused at the reset edge keeps its CONG_DROP count (buffer bench reset_cong). Since e8b541e the counts sample the cleared units through two flops that only por_core clears, so no half-cleared sample is counted, which rests on the reset keep check and on rst_core's arrival time (known issues 7 and 23) | short suite and unit benches, c456c7e |
-| Short top-level suite | all pass | met, 73 passed on df37930 with meet_digest_drop making its DIGEST_DROP losses from pkt_clk resets (known issue 29), `tests/known_failures.txt` empty; 72 passed and 1 failed as listed on 7775c6d | `make sim` on the merged branch, ccb6f96; `.ci/run`, 7775c6d (`runs/ci.rst` section 19) |
-| Unit benches | all pass | all pass in CI on 4ef9d64, with the buffer bench's drr_alone, drr_timing and sched_bounds (the first two written from the specification, failing on c61192c), the report bench's flushcore, flushboth, coredrain and skip, the stage bench's evict, the lookup bench's late request check with its planted fault, the export reset bench at 100 and 25 MHz (12 planted faults), the receive bench's disablesweep and the time bench's reset releases; the TX bench runs 11 of 11 as expected, 10 passed and its delayed count case an expected failure, its core_clk reset at two phases passing since the checker matches takes by frame number (known issue 24) | `make unit` in `.ci/run`, 4ef9d64 |
-| Flow checker tests | all pass | 280 passed in CI on 7775c6d, with the case option and document checks seen to fail on bad files and the RX FIFO EBR placement on a small design; 189 on 4ef9d64, with the carry map's SAT proofs and swapped map, the reset keep check on its small designs, the per-net Gray pointer bound failing on a route between 7.5 and 12 ns, and the document markup | `make flow-test` in `.ci/run`, 7775c6d and 4ef9d64 |
-| CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 1,192 s on 7775c6d (19.9 minutes, beside eight place and route jobs at a load of about 25), short suite 72 passed and 1 failed as listed, flow tests 280, planted faults 15 caught, M006 equivalent; 906 s of wall time (15.1 minutes) on e969837 with three place and route jobs and a netlist simulation beside it, short suite 72 passed and 1 failed as listed, flow tests 189, planted faults 15 caught, M006 equivalent; 947 s on ba52395 and 974 s on 4ef9d64 | `.ci/run` from fresh clones with an empty HOME (`runs/ci.rst` section 19) |
+| Short top-level suite | all pass | met, 73 passed, 0 failed on 5c543bc with meet_digest_drop making its DIGEST_DROP losses from pkt_clk resets (known issue 29), `tests/known_failures.txt` empty; 72 passed and 1 failed as listed on 7775c6d | `.ci/run`, 5c543bc and 7775c6d (`runs/ci.rst` section 19) |
+| Unit benches | all pass | all pass in CI on 5c543bc, with the buffer bench's drr_alone, drr_timing and sched_bounds (the first two written from the specification, failing on c61192c), the report bench's flushcore, flushboth, coredrain and skip, the stage bench's evict, the lookup bench's late request check with its planted fault, the export reset bench at 100 and 25 MHz (12 planted faults), the receive bench's disablesweep and the time bench's reset releases; the TX bench runs 11 of 11 as expected, 10 passed and its delayed count case an expected failure, its core_clk reset at two phases passing since the checker matches takes by frame number (known issue 24) | `make unit` in `.ci/run`, 5c543bc and 4ef9d64 |
+| Flow checker tests | all pass | 288 passed in CI on 5c543bc (280 on 7775c6d), with the netlist RAM model's read reset, the meeting loop left open, the case option and document checks seen to fail on bad files and the RX FIFO EBR placement on a small design; 189 on 4ef9d64, with the carry map's SAT proofs and swapped map, the reset keep check on its small designs, the per-net Gray pointer bound failing on a route between 7.5 and 12 ns, and the document markup | `make flow-test` in `.ci/run`, 5c543bc, 7775c6d and 4ef9d64 |
+| CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 1,126 s on 5c543bc (18.8 minutes, run at low priority beside six place and route jobs), short suite 73 passed, flow tests 288, planted faults 15 caught, M006 equivalent; 1,192 s on 7775c6d (19.9 minutes, beside eight place and route jobs at a load of about 25), short suite 72 passed and 1 failed as listed, flow tests 280, planted faults 15 caught, M006 equivalent; 906 s of wall time (15.1 minutes) on e969837 with three place and route jobs and a netlist simulation beside it, short suite 72 passed and 1 failed as listed, flow tests 189, planted faults 15 caught, M006 equivalent; 947 s on ba52395 and 974 s on 4ef9d64 | `.ci/run` from fresh clones with an empty HOME, 5c543bc and 7775c6d (`runs/ci.rst` section 19 for the earlier ones) |
 | Line coverage of the RTL | 90 % | met, 98.0 % (4,865 of 4,963 lines) over the top-level cases, the MDIO master at 100 % | release run, 70a3223; 98.0 % again in the release run of 99739d9 |
 | Four-state run (Icarus) | no unknown control output | met | release run, 70a3223 |
 | Netlist smoke test | passes, and fails with the 36-bit EBR halves swapped | met, on the netlist of 4ef9d64 (with the carry map) the smoke case passes and fails with the 36-bit EBR halves swapped (9 failures, 869 s); tel_formats run the same way passes on the netlist of 7a9e2c8 with all 70 reports equal to the RTL's, since the testbench's RAM model takes the read reset of the telemetry metadata banks (known issue 30, `runs/netlist-tel-formats.rst` sections 5 and 6); the smoke case passes on the synth_ecp5 netlist in Verilator and fails with the 36-bit EBR halves swapped (9 failures on 70a3223); on the netlist of df2fa91 (run 33's) it passes and fails with the halves swapped (9 failures, 731 s), and on ed90910, with the reset release copies, it did the same (996 s); `scripts/check_ebr_halves.py` finds every pin of its six test EBRs in the order it expects in the placed design and configuration | `scripts/netlist_smoke.py`, 7a9e2c8, 4ef9d64 and 53cd021 (netlist of df2fa91); release run, 70a3223; `runs/sim-netlist.rst` section 7 |
 | Protocol models (Rumur) | pass | both pass, all seven fault variants caught | release run, 70a3223; `runs/murphi.rst` |
 | Pin and bank plan | every port on its planned pin and standard | met, 154 pins | `make pincheck`, c8646b9 |
-| Planted faults | each caught | 15 caught in CI on 4ef9d64; M006 shown equivalent and kept listed (CI, 0d27e59); the rows added in 309c78d: M012 (each receive port samples the next PHY's RXD pins, caught by the receive path's netlist crossing check), M013 (LEAD 70 to 71, strip_three_records), M014 (one more cycle in every bridge command read, bridge_bad_commands), M015 (the floorplan report's 90 % box, its tests) and M016 (the I/O budget check's receive delay setting, its tests); M001 and M002 are now caught by the buffer bench's parity_rows | `make mutate` in CI, 309c78d (`runs/ci.rst` section 14) |
+| Planted faults | each caught | 15 caught in CI on 5c543bc and 4ef9d64; M006 shown equivalent and kept listed (CI, 0d27e59); the rows added in 309c78d: M012 (each receive port samples the next PHY's RXD pins, caught by the receive path's netlist crossing check), M013 (LEAD 70 to 71, strip_three_records), M014 (one more cycle in every bridge command read, bridge_bad_commands), M015 (the floorplan report's 90 % box, its tests) and M016 (the I/O budget check's receive delay setting, its tests); M001 and M002 are now caught by the buffer bench's parity_rows | `make mutate` in CI, 309c78d (`runs/ci.rst` section 14) |
 | Release run from a clean clone | passes in about four hours | **not met**: on b476090 (the reset trees and the registered rewrite take) 15 of 17 parts passed again (every simulation, synthesis, out-of-context, coverage, netlist, model and flow part), place and route failed with no seed routed at the 3.75-hour limit (109,910 to 187,964 of about 327,500 arcs left) and the bitstream did not run; wall time 15,093 s (4.19 h) (`runs/release-3.rst`). On 99739d9 the same parts passed and failed (14,876 s, `runs/release-2.rst`); on 70a3223 likewise (`runs/release-1.rst`) | release runs, b476090, 99739d9 and 70a3223 |
 
 The routed results of the whole device are given below (Fmax in MHz, the

@@ -482,20 +482,14 @@ module atw_buf_port (
     // the adder stays off the enables of the report registers.
     wire       flush_any  = enq_r || queued != 10'd0;
 
-    (* async_reg = "true" *) reg [20:0] loss_meta;
-    (* async_reg = "true" *) reg [20:0] loss_sync;
+    wire [20:0] loss_sync;
 
-    (* keep *)
-    always @(posedge clk or posedge por) begin
-        if (por) begin
-            loss_meta <= 21'd0;
-            loss_sync <= 21'd0;
-        end else begin
-            loss_meta <= {flush_r && flush_any, flush_loss,
-                          flush_r ? {9'd0, enq} : flush_loss + {9'd0, enq}};
-            loss_sync <= loss_meta;
-        end
-    end
+    atw_sync_bits #(.WIDTH(21)) u_loss (
+        .clk(clk), .rst(por),
+        .d({flush_r && flush_any, flush_loss,
+            flush_r ? {9'd0, enq} : flush_loss + {9'd0, enq}}),
+        .q(loss_sync)
+    );
 
     always @(posedge clk or posedge por) begin
         if (por) begin

@@ -672,20 +672,14 @@ module atw_buffer (
 
     wire [9:0] lost_total = lost_waiting + {8'd0, lost_moving};
 
-    (* async_reg = "true" *) reg [11:0] lost_meta;
-    (* async_reg = "true" *) reg [11:0] lost_sync;
+    wire [11:0] lost_sync;
 
-    (* keep *)
-    always @(posedge core_clk or posedge por_core) begin
-        if (por_core) begin
-            lost_meta <= 12'd0;
-            lost_sync <= 12'd0;
-        end else begin
-            lost_meta <= {frame_seq - result_seq,
-                          {1'b0, frame_end} + {1'b0, bus_end} + {1'b0, admit_counts}};
-            lost_sync <= lost_meta;
-        end
-    end
+    atw_sync_bits #(.WIDTH(12)) u_lost (
+        .clk(core_clk), .rst(por_core),
+        .d({frame_seq - result_seq,
+            {1'b0, frame_end} + {1'b0, bus_end} + {1'b0, admit_counts}}),
+        .q(lost_sync)
+    );
 
     always @(posedge core_clk or posedge por_core) begin
         if (por_core) begin

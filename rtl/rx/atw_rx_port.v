@@ -753,19 +753,11 @@ module atw_rx_port #(
             bus_end <= out_eop;
     end
 
-    (* async_reg = "true" *) reg end_meta;
-    (* async_reg = "true" *) reg end_sync;
+    wire end_sync;
 
-    (* keep *)
-    always @(posedge core_clk or posedge por_core) begin
-        if (por_core) begin
-            end_meta <= 1'b0;
-            end_sync <= 1'b0;
-        end else begin
-            end_meta <= bus_end;
-            end_sync <= end_meta;
-        end
-    end
+    atw_sync_bits #(.WIDTH(1)) u_end (
+        .clk(core_clk), .rst(por_core), .d(bus_end), .q(end_sync)
+    );
 
     wire end_taken = end_sync && !stop;
 

@@ -173,19 +173,11 @@ module atw_regs (
         ev_cong_drop, rx_bytes_start, ing_len + 12'd4
     };
 
-    (* async_reg = "true" *) reg [SAMPLED-1:0] sample_meta;
-    (* async_reg = "true" *) reg [SAMPLED-1:0] sample_sync;
+    wire [SAMPLED-1:0] sample_sync;
 
-    (* keep *)
-    always @(posedge core_clk or posedge por_core) begin
-        if (por_core) begin
-            sample_meta <= {SAMPLED{1'b0}};
-            sample_sync <= {SAMPLED{1'b0}};
-        end else begin
-            sample_meta <= sample_in;
-            sample_sync <= sample_meta;
-        end
-    end
+    atw_sync_bits #(.WIDTH(SAMPLED)) u_sample (
+        .clk(core_clk), .rst(por_core), .d(sample_in), .q(sample_sync)
+    );
 
     // pulses gated, amounts passed
     wire [100:0] sample_pulse = sample_sync[SAMPLED-1:12] & {101{!stop}};

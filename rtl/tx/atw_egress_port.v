@@ -278,19 +278,11 @@ module atw_egress_port #(
     reg       core_stop_last;
     reg       tx_held_last;
 
-    (* async_reg = "true" *) reg desc_meta;
-    (* async_reg = "true" *) reg desc_sync;
+    wire desc_sync;
 
-    (* keep *)
-    always @(posedge core_clk or posedge por_core) begin
-        if (por_core) begin
-            desc_meta <= 1'b0;
-            desc_sync <= 1'b0;
-        end else begin
-            desc_meta <= eg_desc_valid;
-            desc_sync <= desc_meta;
-        end
-    end
+    atw_sync_bits #(.WIDTH(1)) u_desc (
+        .clk(core_clk), .rst(por_core), .d(eg_desc_valid), .q(desc_sync)
+    );
 
     wire       desc_taken     = desc_sync && !core_stop;
     wire       reset_end      = (core_stop_last && !core_stop) || (tx_held_last && !tx_held);

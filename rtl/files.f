@@ -11,6 +11,7 @@ rtl/buf/atw_buf_row.v
 rtl/buf/atw_buf_store.v
 rtl/buf/atw_buffer.v
 rtl/common/atw_async_fifo.v
+rtl/common/atw_fifo_hold.v
 rtl/common/atw_ram_sdp.v
 rtl/common/atw_reset_sync.v
 rtl/common/atw_sync_bits.v

@@ -116,8 +116,9 @@ def implement(folder, rx_ram, fifo):
     common = os.path.join(ROOT, "rtl", "common")
     with open(os.path.join(folder, "top.v"), "w") as handle:
         handle.write(top_text())
-    sources = [rx_ram, fifo, os.path.join(common, "atw_reset_sync.v"),
-               os.path.join(common, "atw_sync_bits.v"), os.path.join(folder, "top.v")]
+    sources = [rx_ram, fifo, os.path.join(common, "atw_fifo_hold.v"),
+               os.path.join(common, "atw_reset_sync.v"), os.path.join(common, "atw_sync_bits.v"),
+               os.path.join(folder, "top.v")]
     script = "read_verilog -DSYNTHESIS -I%s %s\nsynth_ecp5 -top ebr_halves_top -json synth.json\n" % (
         common, " ".join(sources))
     with open(os.path.join(folder, "synth.ys"), "w") as handle:

@@ -59,47 +59,19 @@ module atw_async_fifo #(
         // hides. The far level must reach its first flop no later than one
         // read cycle after the pointer that it covers.
         if (HOLD) begin : g_hold
-            localparam [3:0] LINGER = 4'd15;
+            wire w_hold;
+            wire r_hold;
+            wire w_far;
+            wire r_far;
 
-            reg  [3:0] w_linger;
-            reg        w_hold;
-            reg  [3:0] r_linger;
-            reg        r_hold;
-            wire       w_far;
-            wire       r_far;
-
-            always @(posedge wr_clk or posedge wr_rst) begin
-                if (wr_rst) begin
-                    w_linger <= LINGER;
-                    w_hold   <= 1'b1;
-                end else begin
-                    if (wr_flush)
-                        w_linger <= LINGER;
-                    else if (w_linger != 4'd0)
-                        w_linger <= w_linger - 4'd1;
-                    w_hold <= wr_flush || w_linger != 4'd0;
-                end
-            end
-
-            always @(posedge rd_clk or posedge rd_rst) begin
-                if (rd_rst) begin
-                    r_linger <= LINGER;
-                    r_hold   <= 1'b1;
-                end else begin
-                    if (rd_flush)
-                        r_linger <= LINGER;
-                    else if (r_linger != 4'd0)
-                        r_linger <= r_linger - 4'd1;
-                    r_hold <= rd_flush || r_linger != 4'd0;
-                end
-            end
-
-            atw_sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) u_rhold_w (
-                .clk(wr_clk), .rst(wr_rst), .d(r_hold), .q(w_far)
+            atw_fifo_hold u_write (
+                .clk(wr_clk), .rst(wr_rst), .flush(wr_flush),
+                .far_hold(r_hold), .hold(w_hold), .far(w_far)
             );
 
-            atw_sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) u_whold_r (
-                .clk(rd_clk), .rst(rd_rst), .d(w_hold), .q(r_far)
+            atw_fifo_hold u_read (
+                .clk(rd_clk), .rst(rd_rst), .flush(rd_flush),
+                .far_hold(w_hold), .hold(r_hold), .far(r_far)
             );
 
             assign w_arst  = wr_rst;

@@ -6,6 +6,7 @@ TOP   := $(abspath ../../..)
 OUT   ?= $(TOP)/build/bridge/unit
 
 RTL_COMMON := $(TOP)/rtl/common/atw_async_fifo.v \
+              $(TOP)/rtl/common/atw_fifo_hold.v \
               $(TOP)/rtl/common/atw_sync_bits.v \
               $(TOP)/rtl/common/atw_reset_sync.v
 RTL_BRIDGE := $(TOP)/rtl/bridge/atw_bridge_top.v \

@@ -26,7 +26,8 @@ files=""
 for f in "$top"/rtl/bridge/atw_bridge_top.v "$top"/rtl/bridge/atw_bridge.v \
          "$top"/rtl/bridge/atw_reg_master.v "$top"/rtl/bridge/atw_fx3_reset.v \
          "$top"/rtl/tel/atw_report.v "$top"/rtl/common/atw_ram_sdp.v \
-         "$top"/rtl/common/atw_async_fifo.v "$top"/rtl/common/atw_sync_bits.v \
+         "$top"/rtl/common/atw_async_fifo.v "$top"/rtl/common/atw_fifo_hold.v \
+         "$top"/rtl/common/atw_sync_bits.v \
          "$top"/rtl/common/atw_reset_sync.v; do
     if [ "$f" = "$source" ]; then files="$files $file"; else files="$files $f"; fi
 done

@@ -5,7 +5,7 @@ ROOT   := ../../..
 BUILD  := $(ROOT)/build/buf
 COMMON := $(ROOT)/rtl/common
 RTL    := $(COMMON)/atw_ram_sdp.v $(COMMON)/atw_reset_sync.v \
-          $(COMMON)/atw_sync_bits.v $(COMMON)/atw_async_fifo.v \
+          $(COMMON)/atw_sync_bits.v $(COMMON)/atw_async_fifo.v $(COMMON)/atw_fifo_hold.v \
           $(wildcard $(ROOT)/rtl/buf/*.v)
 TESTS  := rate flood sched sched_bounds quanta parity parity_rows reset_core reset_pkt rebuild \
           reset_cong drr_alone drr_timing

@@ -48,7 +48,8 @@ def main():
             handle.write(text.replace(old, new))
 
         sources = [os.path.join(COMMON, f) for f in
-                   ("atw_ram_sdp.v", "atw_reset_sync.v", "atw_sync_bits.v", "atw_async_fifo.v")]
+                   ("atw_ram_sdp.v", "atw_reset_sync.v", "atw_sync_bits.v", "atw_async_fifo.v",
+                    "atw_fifo_hold.v")]
         sources += [os.path.join(work, f) for f in sorted(os.listdir(work)) if f.endswith(".v")]
         image = os.path.join(work, "tb.vvp")
         subprocess.run(["iverilog", "-g2012", "-I" + COMMON, "-o", image, "-s", "tb_atw_buffer",

@@ -4,7 +4,7 @@
 ROOT   := ../../..
 BUILD  := $(ROOT)/build/lookup
 COMMON := $(ROOT)/rtl/common
-RTL    := $(COMMON)/atw_async_fifo.v $(COMMON)/atw_ram_sdp.v \
+RTL    := $(COMMON)/atw_async_fifo.v $(COMMON)/atw_fifo_hold.v $(COMMON)/atw_ram_sdp.v \
           $(COMMON)/atw_reset_sync.v $(COMMON)/atw_sync_bits.v \
           $(wildcard $(ROOT)/rtl/lookup/*.v)
 HASHES := atw_lookup_flow_hash atw_lookup_path_hash atw_lookup_fdb_set

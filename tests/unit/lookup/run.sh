@@ -12,7 +12,8 @@ mkdir -p "$build"
 python3 "$here/gen_cases.py" "$root/tests/cases/lookup" > /dev/null
 
 iverilog -g2012 -o "$build/tb.vvp" -I "$root/rtl/lookup" -I "$root/rtl/common" \
-    "$root"/rtl/common/atw_async_fifo.v "$root"/rtl/common/atw_ram_sdp.v \
+    "$root"/rtl/common/atw_async_fifo.v "$root"/rtl/common/atw_fifo_hold.v \
+    "$root"/rtl/common/atw_ram_sdp.v \
     "$root"/rtl/common/atw_reset_sync.v "$root"/rtl/common/atw_sync_bits.v \
     "$root"/rtl/lookup/atw_lookup_flow_hash.v \
     "$root"/rtl/lookup/atw_lookup_path_hash.v "$root"/rtl/lookup/atw_lookup_fdb_set.v \

@@ -10,7 +10,7 @@ seed=${SEED:-1}
 mkdir -p "$out"
 
 # Synthesis
-rtl="$root/rtl/common/atw_async_fifo.v $root/rtl/common/atw_ram_sdp.v"
+rtl="$root/rtl/common/atw_async_fifo.v $root/rtl/common/atw_fifo_hold.v $root/rtl/common/atw_ram_sdp.v"
 rtl="$rtl $root/rtl/common/atw_reset_sync.v $root/rtl/common/atw_sync_bits.v"
 rtl="$rtl $root/rtl/lookup/atw_lookup_flow_hash.v"
 rtl="$rtl $root/rtl/lookup/atw_lookup_path_hash.v"

@@ -17,7 +17,8 @@ sed 's/\bODDRX1F\b/ooc_ODDRX1F/' "$root/rtl/tx/atw_rgmii_tx.v" > "$out/ooc_rgmii
 yosys -q -l "$out/synth.log" -p "
     read_verilog -I$common $common/atw_sync_bits.v $common/atw_sync_pulse.v \
         $common/atw_reset_sync.v $common/atw_skid.v $here/ooc_oddrx1f.v $out/ooc_rgmii_tx.v \
-        $common/atw_async_fifo.v $root/rtl/tx/atw_tx_rewrite.v $root/rtl/tx/atw_tx_mac.v \
+        $common/atw_async_fifo.v $common/atw_fifo_hold.v \
+        $root/rtl/tx/atw_tx_rewrite.v $root/rtl/tx/atw_tx_mac.v \
         $root/rtl/tx/atw_egress_port.v $root/rtl/tx/atw_egress_path.v
     synth_ecp5 -top atw_egress_path -json $out/path.json
     tee -o $out/stat.txt stat"

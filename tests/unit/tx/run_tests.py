@@ -166,7 +166,8 @@ def compile_sim():
     os.makedirs(BUILD, exist_ok=True)
     binary = os.path.join(BUILD, "tb_egress.vvp")
     sources = [os.path.join(ROOT, "rtl", "common", name) for name in
-               ("atw_sync_bits.v", "atw_sync_pulse.v", "atw_reset_sync.v", "atw_async_fifo.v", "atw_skid.v")]
+               ("atw_sync_bits.v", "atw_sync_pulse.v", "atw_reset_sync.v", "atw_async_fifo.v",
+                "atw_fifo_hold.v", "atw_skid.v")]
     rtl_tx = os.environ.get("ATW_TX_RTL", os.path.join(ROOT, "rtl", "tx"))
     sources += [os.path.join(rtl_tx, name) for name in
                 ("atw_tx_rewrite.v", "atw_tx_mac.v", "atw_rgmii_tx.v",

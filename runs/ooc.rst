@@ -23,38 +23,40 @@ target are shown as failures.
 2 Results
 ---------
 
-The run took 6 minutes on commit 4ef9d64. The receive clocks of
+The run took 5 minutes on commit 000b74e, whose RTL is that of c72fd21. The receive clocks of
 atw_rx_path share one row, which gives the slowest of the eight. The figures
 are given below.
 
 ===============  ========================  ==========  ==========  ==========  ===================
 Unit             Clock                     Target MHz  Seed 1 MHz  Seed 2 MHz  Result
 ===============  ========================  ==========  ==========  ==========  ===================
-atw_rx_path      core_clk                  133         144.5       138.2       met
-atw_rx_path      rgmii_rxc[0..7], slowest  167         189.7       200.8       met
-atw_lookup       core_clk                  133         151.5       139.2       met
-atw_lookup       pkt_clk                   83          108.2       107.5       met
-atw_buffer       core_clk                  133         127.1       137.0       seed 1 below target
-atw_buffer       pkt_clk                   83          107.7       102.7       met
-atw_egress_path  core_clk                  133         175.1       174.9       met
-atw_egress_path  tx_clk                    167         174.2       178.6       met
+atw_rx_path      core_clk                  133         156.4       150.5       met
+atw_rx_path      rgmii_rxc[0..7], slowest  167         204.5       195.2       met
+atw_lookup       core_clk                  133         144.8       133.2       met
+atw_lookup       pkt_clk                   83          105.4       111.9       met
+atw_buffer       core_clk                  133         133.3       142.3       met
+atw_buffer       pkt_clk                   83          100.5       98.6        met
+atw_egress_path  core_clk                  133         178.0       180.9       met
+atw_egress_path  tx_clk                    167         182.5       187.0       met
 atw_bridge_top   bridge_clk                133         181.0       177.8       met
 atw_bridge_top   core_clk                  133         207.4       194.7       met
-atw_regs         core_clk                  133         179.0       176.4       met
-atw_digest_top   core_clk                  133         206.5       215.0       met
-atw_digest_top   pkt_clk                   83          113.1       124.6       met
+atw_regs         core_clk                  133         174.0       167.5       met
+atw_digest_top   core_clk                  133         218.6       211.6       met
+atw_digest_top   pkt_clk                   83          124.2       122.6       met
 atw_tel_stage    core_clk                  133         126.3       135.9       seed 1 below target
-atw_report       bridge_clk                133         180.5       167.4       met
-atw_report       core_clk                  133         155.3       156.6       met
+atw_report       bridge_clk                133         169.0       195.0       met
+atw_report       core_clk                  133         165.7       161.1       met
 ===============  ========================  ==========  ==========  ==========  ===================
 
-Two unit clocks miss on seed 1 and meet on seed 2. atw_buffer core_clk ends
-in port 0's class queue write address, from enq_r at (58,30) to a load at
-(46,67), and atw_tel_stage core_clk runs from capture unit 7's ring write
-pointer at (70,44) across 60 columns into the ring-full test, which gave
-142.2 and 143.4 MHz on the branch of the slot give-up alone. Both seed 1
-paths are dominated by one long route. Neither was changed in this
-revision (README known issue 22).
+One unit clock misses on seed 1 and meets on seed 2: atw_tel_stage
+core_clk, whose RTL did not change since 4ef9d64, gives the same 126.3 MHz
+from capture unit 7's ring write pointer across 60 columns into the
+ring-full test. atw_buffer core_clk, which missed on seed 1 of 4ef9d64 at
+127.1 MHz through port 0's class queue write address, now meets on both
+seeds (133.3 and 142.3 MHz) with the quantum scale and the length flags of
+the second area cut (``runs/area-cut-2.rst``). The same table on 4ef9d64
+gave atw_buffer core_clk 127.1 and 137.0 MHz, atw_rx_path core_clk 144.5 and
+138.2 MHz and atw_regs core_clk 179.0 and 176.4 MHz.
 
 3 Misses of 297b8b0 and Their Fixes
 -----------------------------------

@@ -43,67 +43,61 @@ checkout (the CI set but the planted faults, the netlist smoke test, the
 full-rate simulations, coverage, the four-state run, the Murphi models, the
 model measurements, the out-of-context table, place and route on four seeds
 with the timing, crossing, count path and I/O budget checks, and the
-bitstream) and fails if any part fails. `scripts/release.py` runs up to six
+bitstream) and fails if any part fails. `make pnr PNR_RESETS=global` keeps por_core, rst_core and rst_pkt on their global nets, as the trials did, and then fails the reset release check. `scripts/release.py` runs up to six
 parts side by side, place and route as soon as synthesis has passed. `build/` is a scratch folder, and stages are rerun
 when the content of their inputs changes (`scripts/run_stage.py`).
 
 ## Status
 
-Figures name the run and commit they come from. The RTL of this revision
-differs from that of run 33 (df2fa91) by the registered rewrite take
-(4628473), which the release run of b476090 contains, by the late-strip
-correction (b5ca8c4) and the postcard period fix (e4d125e), which the trial
-of 705397e routed, and by changes made after 705397e, which have been
-simulated but not placed or routed on the whole device (known issue 22): a
-PPS edge that a level held across a reset never makes (b7db9e5), the port
-hold and disable taken into rx_clk through synchronizers (417de42), the
-bridge_clk reset taken through a synchronizer (13921a9), DRR quanta scaled
-so that every decision takes at most seven visits (0712d7b) and a scheduler
-that passes over empty classes so that a descriptor comes within 12 cycles
-(cb09d98), the four-word report builder (422365a) with its synchronous
-clear (8b7c3d8) and the staging slot give-up (6d128c8), FIFOs whose sides
-take the far side's reset as a synchronized level (477aa5b, now one module,
-5167707), the register path's synchronous core reset (35aab25) and the
-reset-loss and statistics samples (0bf9b1b, e8b541e). With them the reset
-keep check finds no listed fault (known issue 23). The carry map of
-e10c5db brings packing of 4ef9d64 to 78,002 TRELLIS_COMB, 93 % of the
-device (known issue 2), against 74,470 (89 %) on 705397e, whose trial
-routed one of two seeds; trials of 0271efd and 4ef9d64 routed no seed
-(`runs/pnr-trial-4ef9d64.rst`). **The image is not
-closed and release 1.0 is not made.** The release run of
-b476090 (`runs/release-3.rst`) passed 15 of its 17 parts, and place and
-route failed: with por_core, rst_core and rst_pkt released over fabric
-routing from region copies of their release flops, whose nets are now
-routed as trees before router1, no seed finished routing within the
-3.75-hour limit, so no seed was timed and no bitstream was made (known
-issues 1 and 7), as in the release run of 99739d9 (`runs/release-2.rst`).
-The trial of 705397e (`runs/pnr-trial-705397e.rst`), routed with the resets
-on their global nets as run 33 was, is the last routed run, and run 33 the
-last run of `make pnr` that routed. Every global net is now routed: the RX FIFO RAM is
-written in core_clk from transfers held in rx_clk, so the receive clocks load
-clock pins only, and `flow/order_globals.py` puts the eight nets that reach
-fabric pins on globals 0 to 7 (run 33, `runs/pnr-full-33.rst`). Runs 25 to
-32 routed only the receive clocks and are data-path results. On run 33 the
-committed seed 1 and seed 5 meet every clock with no hold violation and pass
-the crossing, count path and I/O checks but for the reset release, seed 4
-misses core_clk by 0.88 ns in egress port 2's rewrite, and seeds 2, 3 and 6
-were stopped while routing after 251 minutes. On run 33 `make pnr` failed
-every seed on the recovery of por_core, rst_core and rst_pkt, which were
-then released from their global nets, which nextpnr gives no delay (known
-issue 7), so the release rule is not met. Rows name
-the commit whose RTL they were run on.
+Figures name the run and commit they come from, and rows name the commit
+whose RTL they were run on. **The image is not closed and release 1.0 is
+not made.** Every RTL change since the trial of 705397e, the last routed
+run, is in the netlist of 17ffec3 (77,150 TRELLIS_COMB, 92 %, known issue
+2), which run 35 placed (`runs/pnr-full-35.rst`); after it the RTL changed
+only by the sampler and FIFO hold refactor of c72fd21, proven equal module
+by module but for atw_buffer (known issue 22). `flow/ebr_place.py` now
+fixes each port's RX FIFO EBRs beside its receive pins, where the analytic
+placer had put them 40 to 50 columns from the pins of ports 4 to 7, with
+the receive MACs following them. On the netlist of 4ef9d64 this cut the
+half-perimeter wire by 2.8 and 9.1 % on seeds 1 and 3 and the arcs left
+after 600 s of routing by 8 and 24 %. On run 35 every seed with the
+resets on their global nets routed faster than the trials of 4ef9d64, and
+seed 4 faster than the routed seed of 705397e, but no seed had finished routing when this revision was made: after about
+6,599 s of routing, seed 4 had 22,122 arcs left and the others 34,473 to 70,069
+(known issues 1, 7 and 22).
+The release run of b476090 (`runs/release-3.rst`) passed 15 of its 17
+parts, and place and route failed: with por_core, rst_core and rst_pkt
+released over fabric routing from region copies of their release flops,
+whose nets are routed as trees before router1, no seed finished routing
+within the 3.75-hour limit, so no seed was timed and no bitstream was made
+(known issues 1 and 7), as in the release run of 99739d9
+(`runs/release-2.rst`). The trial of 705397e (`runs/pnr-trial-705397e.rst`),
+routed with the resets on their global nets as run 33 was, is the last
+routed run, and run 33 the last run of `make pnr` that routed. Every global
+net is routed: the RX FIFO RAM is written in core_clk from transfers held
+in rx_clk, so the receive clocks load clock pins only, and
+`flow/order_globals.py` puts the eight nets that reach fabric pins on
+globals 0 to 7 (run 33, `runs/pnr-full-33.rst`). Runs 25 to 32 routed only
+the receive clocks and are data-path results. On run 33 the committed seed
+1 and seed 5 meet every clock with no hold violation and pass the
+crossing, count path and I/O checks but for the reset release, seed 4
+misses core_clk by 0.88 ns in egress port 2's rewrite, and seeds 2, 3 and
+6 were stopped while routing after 251 minutes. On run 33 `make pnr`
+failed every seed on the recovery of por_core, rst_core and rst_pkt, which
+were then released from their global nets, which nextpnr gives no delay
+(known issue 7), so the release rule is not met.
 
 | Item | Target | Result | Run, commit |
 |---|---|---|---|
-| Every clock, hold too, committed seed and one more | met | **not shown for this revision**, whose RTL after 705397e is not placed (known issue 22); on 705397e, placed and routed with the resets on their global nets, seed 1 meets every clock (core_clk 106.54, tx_clk 164.61, worst rx_clk 162.05, pkt_clk 95.62, bridge_clk 142.29 MHz) with no hold violation, and seed 2 and a static placement were stopped behind it (`runs/pnr-trial-705397e.rst`); run 33: met on the clocks: the committed seed 1 (core_clk 103.43, tx_clk 141.32, worst rx_clk 180.51, pkt_clk 97.73, bridge_clk 148.79 MHz) and seed 5 (core_clk 104.92 MHz) meet every clock with all sixteen global nets routed and no hold violation; seed 4 misses core_clk at 91.92 MHz through egress port 2's rewrite state logic; seeds 2, 3 and 6 were stopped while routing after 251 minutes; **`make pnr` still fails every seed on the reset recovery** (known issues 1 and 7). **Not met in the release runs**: with the fabric reset release no seed of four finished routing in 3.75 h, without the trees (99739d9, 43,126 to 162,618 arcs left) or with them (b476090, 109,910 to 187,964 left) | run 33, df2fa91 (`runs/pnr-full-33.rst`); release run, 99739d9 (`runs/release-2.rst`); trial, 705397e (`runs/pnr-trial-705397e.rst`) |
-| Every clock crossing listed and synchronized | met | met: all 6,007 crossing inputs of the netlist match the 101 rows of `flow/crossings.tsv`, which cover the 66 rows of the clock plan's crossing table (CI synthesis of 0271efd); the RX FIFO transfers add a Gray count and two held rows, whose hold bounds are checked in simulation (receive unit case xferbad fails as it must); one synchronizer, that of the ordered buffer resets, has an OR of two bridge_clk resets ahead of it (named in the list); part of `make synth` | `scripts/check_cdc.py` in `make synth`, 0271efd |
+| Every clock, hold too, committed seed and one more | met | **not shown for this revision**: run 35 placed its RTL (17ffec3) and no seed had finished routing when this revision was made (seed 4 22,122 arcs left after 6,599 s) (known issue 22); on 705397e, placed and routed with the resets on their global nets, seed 1 meets every clock (core_clk 106.54, tx_clk 164.61, worst rx_clk 162.05, pkt_clk 95.62, bridge_clk 142.29 MHz) with no hold violation, and seed 2 and a static placement were stopped behind it (`runs/pnr-trial-705397e.rst`); run 33: met on the clocks: the committed seed 1 (core_clk 103.43, tx_clk 141.32, worst rx_clk 180.51, pkt_clk 97.73, bridge_clk 148.79 MHz) and seed 5 (core_clk 104.92 MHz) meet every clock with all sixteen global nets routed and no hold violation; seed 4 misses core_clk at 91.92 MHz through egress port 2's rewrite state logic; seeds 2, 3 and 6 were stopped while routing after 251 minutes; **`make pnr` still fails every seed on the reset recovery** (known issues 1 and 7). **Not met in the release runs**: with the fabric reset release no seed of four finished routing in 3.75 h, without the trees (99739d9, 43,126 to 162,618 arcs left) or with them (b476090, 109,910 to 187,964 left) | run 35, 17ffec3 (`runs/pnr-full-35.rst`); run 33, df2fa91 (`runs/pnr-full-33.rst`); release run, 99739d9 (`runs/release-2.rst`); trial, 705397e (`runs/pnr-trial-705397e.rst`) |
+| Every clock crossing listed and synchronized | met | met: all 6,007 crossing inputs of the netlist match the 101 rows of `flow/crossings.tsv`, which cover the 66 rows of the clock plan's crossing table (CI synthesis of c72fd21 and 0271efd); the RX FIFO transfers add a Gray count and two held rows, whose hold bounds are checked in simulation (receive unit case xferbad fails as it must); one synchronizer, that of the ordered buffer resets, has an OR of two bridge_clk resets ahead of it (named in the list); part of `make synth` | `scripts/check_cdc.py` in `make synth`, c72fd21 and 0271efd |
 | Clock crossings within their bounds | met | met on seed 1 of the trial of 705397e, with every Gray pointer from core_clk into pkt_clk read net by net against 7.5 ns (worst 1.44 ns, since 249f8ab) and every other pair against its destination bound, and on seeds 1, 4 and 5 of run 33 with those pointers held to 12 ns (worst receive crossing 4.76 ns from the packing register against 7.5 ns); **not shown** for the synchronizers and flush FIFOs added after 705397e, which are not placed (known issue 22) | trial, 705397e (`runs/pnr-trial-705397e.rst`); run 33, df2fa91 |
-| Registers kept through an asynchronous reset | no finding but the listed faults and reasoned waivers, every listed fault mended | met on the netlist: 354 findings, none a listed fault, all waived under 11 reasons; the report builder (8b7c3d8), the reset-loss counts and the statistics events (e8b541e, 0bf9b1b) were mended this revision (68 listed faults under four rows on 0271efd); three waivers at the telemetry stage and the counts' mend rest on reasoning and on rst_core's arrival time, which no routed run shows (known issues 7 and 23) | `scripts/check_reset_keep.py` in `make synth`, CI synthesis of 4ef9d64 |
+| Registers kept through an asynchronous reset | no finding but the listed faults and reasoned waivers, every listed fault mended | met on the netlist: 355 findings on c72fd21 (354 on 4ef9d64), none a listed fault, all waived under 11 reasons; the report builder (8b7c3d8), the reset-loss counts and the statistics events (e8b541e, 0bf9b1b) were mended this revision (68 listed faults under four rows on 0271efd); three waivers at the telemetry stage and the counts' mend rest on reasoning and on rst_core's arrival time, which no routed run shows (known issues 7 and 23) | `scripts/check_reset_keep.py` in `make synth`, CI synthesis of c72fd21 and 4ef9d64 |
 | Grant phase count paths | count 0.5 to 1.0 ns, grant count 9.0 ns | met on seeds 1, 4 and 5 of run 33 with tx_clk and core_clk routed: every count bit 0.698 to 0.775 ns, every grant count bit within 1.887 ns; not met on the seeds routed without the count scripts (known issue 3) | run 33, df2fa91; `runs/pnr-full-20.rst` |
 | I/O budgets (RGMII, bridge, MDIO, PPS, resets) | every margin positive | every margin positive on the routed seeds 1, 4 and 5 of run 33 (RGMII receive 0.645 and 0.753 ns, RGMII transmit 0.166 ns, FX3 input 4.013 and 2.463 ns, output 4.495 and 2.137 ns, PPS 0.900 to 1.222 ns, MDIO above 84 ns), on assumed clock tree figures; the check fails every seed on the reset recovery alone (known issues 5 and 7) | run 33, df2fa91 |
 | Reset release onto the global nets | recovery slack shown | **not shown**: the nets are routed, but the global tree has no delay figure, so only the allowances are printed (rst_core 7.958 and 7.901 ns, por_core 8.258 ns, rst_pkt 14.254 ns on seed 1); rst_tx_request needs none, its loads being tx_clk synchronizers; releasing the resets over fabric routing from copies of their release flops stalled the placer (runs 34 and 34b); with the copies loaded only after placement (12, 40 and 8 copies, 360 to 780 loads each) every seed placed, but none finished routing in 3.75 h, so the recovery slack that `scripts/check_io_budget.py` reads from the copies was not read (known issue 7) | run 33, df2fa91; runs 34 and 34b, ed90910; release run, 99739d9 |
-| Units out of context, a third above their clocks | met | **14 of 16 unit clocks on both seeds**: atw_buffer core_clk 127.1 MHz on seed 1 against 133 (137.0 on seed 2) and atw_tel_stage core_clk 126.3 MHz on seed 1 (135.9 on seed 2), each through one long route (`runs/ooc.rst`, known issue 22); atw_lookup, which missed on seed 1 with the carry map on 3e73c5c (129.1 MHz), gives 151.5 and 139.2 MHz | `make ooc` (`flow/ooc.py`), 4ef9d64 |
-| LUT use | about 52,000 (plan) | **68,956 LUT4 equivalents and 58,511 flip-flops after synthesis, 77,150 TRELLIS_COMB after packing (92 %)** (known issue 2); 69,430 and 78,002 (93 %) on 4ef9d64 before the second area cut; 67,546 and 81,092 (97 %) on 0271efd before the carry map; 63,136 LUT4 equivalents and 74,470 TRELLIS_COMB (89 %) on 705397e; 61,525 and 72,733 (86 %) on df2fa91, run 33 | CI synthesis and pack of 7775c6d (RTL of 17ffec3); CI of 4ef9d64 and 0271efd; trial of 705397e; run 33, df2fa91 |
+| Units out of context, a third above their clocks | met | **15 of 16 unit clocks on both seeds**: atw_tel_stage core_clk gives 126.3 MHz on seed 1 against 133 (135.9 on seed 2), through one long route from a capture unit's ring write pointer (`runs/ooc.rst`, known issue 22); atw_buffer core_clk, which missed on seed 1 of 4ef9d64 (127.1 MHz), gives 133.3 and 142.3 MHz with the second area cut | `make ooc` (`flow/ooc.py`) on 000b74e, RTL of c72fd21; 4ef9d64 |
+| LUT use | about 52,000 (plan) | **68,942 LUT4 equivalents and 58,512 flip-flops after synthesis, 77,136 TRELLIS_COMB after packing (92 %) on c72fd21**, 68,956, 58,511 and 77,150 on 17ffec3, the netlist of run 35 (known issue 2); 69,430 and 78,002 (93 %) on 4ef9d64 before the second area cut; 67,546 and 81,092 (97 %) on 0271efd before the carry map; 63,136 LUT4 equivalents and 74,470 TRELLIS_COMB (89 %) on 705397e; 61,525 and 72,733 (86 %) on df2fa91, run 33 | CI synthesis and pack of c72fd21 and 7775c6d (RTL of 17ffec3); CI of 4ef9d64 and 0271efd; trial of 705397e; run 33, df2fa91 |
 | EBR | at most 208, ceiling 207 | 199 (207 before the staging RAM moved into distributed RAM) | CI synthesis of 4ef9d64 |
 | Global nets | at most 16, every one routed | 16 promoted and 16 routed on every seed; the eight that reach EBR clock or set/reset pins on globals 0 to 7, the receive clocks on 8 to 15; `flow/order_globals.py` fails a run that would leave a net without a global | run 33, df2fa91 |
 | Bitstream | packs from a seed that meets timing | **not run**: no seed passes `make pnr` (reset recovery on run 33, no seed routed in the release runs of 99739d9 and b476090) | run 33, df2fa91; release runs, 99739d9 and b476090 |
@@ -125,10 +119,10 @@ the commit whose RTL they were run on.
 | Idle 64-byte latency | under 2 us | met, 1,571 to 1,691 ns pin to pin (1,546 to 1,682 ns before the RX FIFO transfers, 70a3223) | full-rate suite, 35008f6 |
 | Hop latency against the pin-to-pin time | within one core clock (10 ns) | met in simulation over every record of the short suite (-5.0 to +5.0 ns), drr_small_quantum and drr_small_quantum_sink included since the quanta are scaled (0712d7b; before it a 1-byte quantum delayed a record 45 us) and, since b5ca8c4, for strips that start late at a sink port while other ports read (strip_late_reports, 150 late strips within -4.6 to +4.7 ns; before it up to 204 ns early, known issue 19); on the device it rests on the count paths (known issue 3), and the device was not routed with the late-start correction | short suite, 0271efd (CI), 84a6ecb, c8646b9 and b5ca8c4; `runs/sim-tx-phase.rst`, `runs/tx-count-path.rst`, `runs/strip-late-start.rst` |
 | Frames lost to a core_clk reset | counted | met in simulation, counted in ING_RESET from the RX FIFO commit to the class queues, 3,197 committed frames not delivered and 3,197 counted in reset_core_inflight (ING_RESET 64, 42 of them from the RX FIFOs). A copy refused at the reset edge keeps its CONG_DROP count (buffer bench reset_cong). Since e8b541e the counts sample the cleared units through two flops that only por_core clears, so no half-cleared sample is counted, which rests on the reset keep check and on rst_core's arrival time (known issues 7 and 23) | short suite and unit benches, c456c7e |
-| Short top-level suite | all pass | met, 73 passed, 0 failed on 5c543bc with meet_digest_drop making its DIGEST_DROP losses from pkt_clk resets (known issue 29), `tests/known_failures.txt` empty; 72 passed and 1 failed as listed on 7775c6d | `.ci/run`, 5c543bc and 7775c6d (`runs/ci.rst` section 19) |
+| Short top-level suite | all pass | met, 73 passed, 0 failed on c72fd21 and 5c543bc with meet_digest_drop making its DIGEST_DROP losses from pkt_clk resets (known issue 29), `tests/known_failures.txt` empty; 72 passed and 1 failed as listed on 7775c6d | `.ci/run`, c72fd21, 5c543bc and 7775c6d (`runs/ci.rst` section 19) |
 | Unit benches | all pass | all pass in CI on 5c543bc, with the buffer bench's drr_alone, drr_timing and sched_bounds (the first two written from the specification, failing on c61192c), the report bench's flushcore, flushboth, coredrain and skip, the stage bench's evict, the lookup bench's late request check with its planted fault, the export reset bench at 100 and 25 MHz (12 planted faults), the receive bench's disablesweep and the time bench's reset releases; the TX bench runs 11 of 11 as expected, 10 passed and its delayed count case an expected failure, its core_clk reset at two phases passing since the checker matches takes by frame number (known issue 24) | `make unit` in `.ci/run`, 5c543bc and 4ef9d64 |
-| Flow checker tests | all pass | 288 passed in CI on 5c543bc (280 on 7775c6d), with the netlist RAM model's read reset, the meeting loop left open, the case option and document checks seen to fail on bad files and the RX FIFO EBR placement on a small design; 189 on 4ef9d64, with the carry map's SAT proofs and swapped map, the reset keep check on its small designs, the per-net Gray pointer bound failing on a route between 7.5 and 12 ns, and the document markup | `make flow-test` in `.ci/run`, 5c543bc, 7775c6d and 4ef9d64 |
-| CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 1,126 s on 5c543bc (18.8 minutes, run at low priority beside six place and route jobs), short suite 73 passed, flow tests 288, planted faults 15 caught, M006 equivalent; 1,192 s on 7775c6d (19.9 minutes, beside eight place and route jobs at a load of about 25), short suite 72 passed and 1 failed as listed, flow tests 280, planted faults 15 caught, M006 equivalent; 906 s of wall time (15.1 minutes) on e969837 with three place and route jobs and a netlist simulation beside it, short suite 72 passed and 1 failed as listed, flow tests 189, planted faults 15 caught, M006 equivalent; 947 s on ba52395 and 974 s on 4ef9d64 | `.ci/run` from fresh clones with an empty HOME, 5c543bc and 7775c6d (`runs/ci.rst` section 19 for the earlier ones) |
+| Flow checker tests | all pass | 288 passed in CI on c72fd21 and 5c543bc (280 on 7775c6d), with the netlist RAM model's read reset, the meeting loop left open, the case option and document checks seen to fail on bad files and the RX FIFO EBR placement on a small design; 189 on 4ef9d64, with the carry map's SAT proofs and swapped map, the reset keep check on its small designs, the per-net Gray pointer bound failing on a route between 7.5 and 12 ns, and the document markup | `make flow-test` in `.ci/run`, 5c543bc, 7775c6d and 4ef9d64 |
+| CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 962 s on c72fd21 (16.0 minutes, run at low priority beside five place and route jobs), short suite 73 passed, flow tests 288, planted faults 15 caught, M006 equivalent; 1,126 s on 5c543bc; 1,192 s on 7775c6d (19.9 minutes, beside eight place and route jobs at a load of about 25), short suite 72 passed and 1 failed as listed, flow tests 280, planted faults 15 caught, M006 equivalent; 906 s of wall time (15.1 minutes) on e969837 with three place and route jobs and a netlist simulation beside it, short suite 72 passed and 1 failed as listed, flow tests 189, planted faults 15 caught, M006 equivalent; 947 s on ba52395 and 974 s on 4ef9d64 | `.ci/run` from fresh clones with an empty HOME, c72fd21, 5c543bc and 7775c6d (`runs/ci.rst` section 19 for the earlier ones) |
 | Line coverage of the RTL | 90 % | met, 98.0 % (4,865 of 4,963 lines) over the top-level cases, the MDIO master at 100 % | release run, 70a3223; 98.0 % again in the release run of 99739d9 |
 | Four-state run (Icarus) | no unknown control output | met | release run, 70a3223 |
 | Netlist smoke test | passes, and fails with the 36-bit EBR halves swapped | met, on the netlist of 4ef9d64 (with the carry map) the smoke case passes and fails with the 36-bit EBR halves swapped (9 failures, 869 s); tel_formats run the same way passes on the netlist of 7a9e2c8 with all 70 reports equal to the RTL's, since the testbench's RAM model takes the read reset of the telemetry metadata banks (known issue 30, `runs/netlist-tel-formats.rst` sections 5 and 6); the smoke case passes on the synth_ecp5 netlist in Verilator and fails with the 36-bit EBR halves swapped (9 failures on 70a3223); on the netlist of df2fa91 (run 33's) it passes and fails with the halves swapped (9 failures, 731 s), and on ed90910, with the reset release copies, it did the same (996 s); `scripts/check_ebr_halves.py` finds every pin of its six test EBRs in the order it expects in the placed design and configuration | `scripts/netlist_smoke.py`, 7a9e2c8, 4ef9d64 and 53cd021 (netlist of df2fa91); release run, 70a3223; `runs/sim-netlist.rst` section 7 |
@@ -222,12 +216,14 @@ Each entry gives the reason. Numbers refer to this list only.
    33 routed seed 1 in 8,429 s of router1 and met every clock with no hold
    violation, the crossings (the Gray pointers read net by net) and the
    count paths, while seed 2 had 104,138 arcs left after 7,249 s
-   (`runs/pnr-trial-705397e.rst`). The RTL after 705397e is not placed
-   (known issue 22).
-2. **The image is larger than planned.** Synthesis of 17ffec3 gives
-   68,956 LUT4 equivalents (a CCU2C counted as two), 58,511 flip-flops and
-   199 EBR, which nextpnr packs into 77,150 TRELLIS_COMB (92 %), 58,404
-   TRELLIS_FF and 2,027 TRELLIS_RAMW (CI synthesis and pack of 7775c6d).
+   (`runs/pnr-trial-705397e.rst`). The RTL after 705397e is placed but
+   not routed (known issue 22).
+2. **The image is larger than planned.** Synthesis of 17ffec3, the
+   netlist of run 35, gives 68,956 LUT4 equivalents (a CCU2C counted as
+   two), 58,511 flip-flops and 199 EBR, which nextpnr packs into 77,150
+   TRELLIS_COMB (92 %), 58,404 TRELLIS_FF and 2,027 TRELLIS_RAMW (CI
+   synthesis and pack of 7775c6d), and c72fd21 gives 68,942, 58,512 and
+   77,136 TRELLIS_COMB (CI).
    Since 4ef9d64 (69,430 LUT4 equivalents, 78,002 TRELLIS_COMB) the
    pending adders of atw_stats make their own zero carry, so the packer no
    longer adds a feed-in to each of the 189, and compares against
@@ -641,38 +637,35 @@ Each entry gives the reason. Numbers refer to this list only.
     top-level row. The reset testbench leaves out each egress port's
     por_tx_near register, so the extra core cycle of the por_tx release is
     not simulated.
-22. **Changes after the release run are not placed or routed.** Every
-    RTL and flow change since the release run of b476090 waits for one
-    place and route of the whole device with the release checks: the PPS
-    edge (b7db9e5), the synchronous port hold (417de42) and bridge
-    reset (13921a9), the DRR quantum scaling (0712d7b), the four-word report
-    builder (422365a), the flush FIFOs (477aa5b) and their HOLD mode of
-    atw_async_fifo (5167707), the register path's synchronous core reset
-    (35aab25), the synchronous report builder (8b7c3d8), the reset-loss and
-    statistics samples (0bf9b1b, e8b541e), the scheduler that passes over
-    empty classes (cb09d98), the staging slot give-up (6d128c8, 384b400),
-    the carry map (e10c5db), and the per-net 7.5 ns bound on Gray pointers
-    from core_clk into pkt_clk (249f8ab), which the trial of 705397e has
-    read (worst 1.44 ns) but no run of `make pnr` has. Out of context on
-    4ef9d64, 14 of 16 unit clocks meet their aim on both seeds; atw_buffer
-    core_clk gives 127.1 MHz on seed 1 (137.0 on seed 2) through port 0's
-    class queue write address, and atw_tel_stage core_clk 126.3 MHz on seed
-    1 (135.9 on seed 2) from a capture unit's ring write pointer across 60
-    columns into its ring-full test (`runs/ooc.rst`). The short suite, the
-    unit benches and CI pass on the merged RTL, but no whole-device run has
-    placed it, so no routed clock, crossing, count path or I/O figure
-    covers it, and the full-rate suite, coverage, the four-state run and
-    the netlist smoke test beyond CI's synthesis were not run on it.
-    Packing the synthesis of 4ef9d64 gives 78,002 TRELLIS_COMB (93 %),
-    against 72,733 on run 33, the last image that routed in `make pnr`, and
-    74,470 on 705397e, whose trial with the resets on their global nets
-    routed one seed (`runs/pnr-trial-705397e.rst`). Trials the same way of
-    0271efd (97 %) and 4ef9d64 (93 %) finished no seed: seed 3 of 0271efd
-    had 16,678 arcs left after 15,441 s of router1, where it was ended by
-    its script's five-hour limit, and seeds 1 and 3 of 4ef9d64 had about
-    150,000 left after 7,400 to 7,700 s and fell far more slowly
-    (`runs/pnr-trial-4ef9d64.rst`). A layout of this revision needs longer
-    runs than these and less congestion.
+22. **The RTL since 705397e is placed but not routed.** Run 35
+    (`runs/pnr-full-35.rst`) placed the netlist of 17ffec3, which holds
+    every RTL change since the trial of 705397e: the PPS edge (b7db9e5),
+    the synchronous port hold (417de42) and bridge reset (13921a9), the DRR
+    quantum scaling (0712d7b), the four-word report builder (422365a), the
+    flush FIFOs (477aa5b) and their HOLD mode of atw_async_fifo (5167707),
+    the register path's synchronous core reset (35aab25), the synchronous
+    report builder (8b7c3d8), the reset-loss and statistics samples
+    (0bf9b1b, e8b541e), the scheduler that passes over empty classes
+    (cb09d98), the staging slot give-up (6d128c8, 384b400), the carry map
+    (e10c5db) and the second area cut (17ffec3), with the per-net 7.5 ns
+    bound on Gray pointers from core_clk into pkt_clk (249f8ab) in its
+    checks. With `flow/ebr_place.py` its seeds routed faster than any run since
+    705397e, but when this revision was made no seed had finished: after
+    about 6,599 s of routing seed 4 had 22,122 arcs left and seeds 1, 2, 3 and
+    6 34,473 to 70,069, and the four seeds with the fabric reset release had
+    ended at 134,068 to 173,173 when the machine ran out of memory
+    (`runs/pnr-full-35.rst`). The sampler and FIFO hold refactor of c72fd21
+    came after run 35; yosys equivalence proofs run by hand and not kept
+    showed atw_async_fifo, atw_rx_port, atw_egress_port, atw_buf_port and
+    atw_regs equal to their earlier versions, and atw_buffer's proof timed
+    out at 240 s. So no routed clock, crossing, count path or I/O figure
+    covers this RTL, and the full-rate suite, coverage, the four-state run
+    and the netlist smoke test beyond CI's synthesis were not run on it.
+    Out of context on c72fd21, 15 of 16 unit clocks meet their aim on
+    both seeds; atw_tel_stage core_clk gives 126.3 MHz on seed 1 (135.9 on
+    seed 2) from a capture unit's ring write pointer across 60 columns
+    into its ring-full test, as on 4ef9d64, where atw_buffer core_clk also
+    missed on seed 1 (`runs/ooc.rst`).
 23. **Registers kept through a core reset rest on reasoned waivers where
     the check cannot decide.** `scripts/check_reset_keep.py` in `make
     synth` flags every register, distributed RAM or EBR write kept through
@@ -680,9 +673,9 @@ Each entry gives the reason. Numbers refer to this list only.
     flip-flop that the reset clears (Clock and Reset Plan, Assertion in a
     Running Clock). rst_core reaches its loads over a global net that
     nextpnr gives no delay (known issue 7), so the check takes it as
-    asserting at any phase of core_clk. On 4ef9d64 it finds 354 findings,
-    none of them a listed fault, and all 354 are waived under 11 reasons
-    (CI synthesis). The last four fault rows were mended: the report
+    asserting at any phase of core_clk. On c72fd21 it finds 355
+    findings (354 on 4ef9d64), none of them a listed fault, and all are
+    waived under 11 reasons (CI synthesis). The last four fault rows were mended: the report
     builder is cleared synchronously from a synchronized rst_core and
     commits one cycle after its last row (8b7c3d8), and the reset-loss
     counts and statistics events sample the cleared units through two

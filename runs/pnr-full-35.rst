@@ -131,17 +131,18 @@ tenth, when it was stopped.
 ==============  ========  ========  ========  ========  ========  =========================
 Rerun           1,200 s   1,800 s   2,400 s   3,600 s   5,400 s   Last
 ==============  ========  ========  ========  ========  ========  =========================
-Seed 1          159,121   135,306   123,256   100,269   86,033    70,069 at 6,602 s
-Seed 2          159,052   126,797   109,644   85,234    52,999    40,151 at 6,599 s
-Seed 3          150,082   127,646   110,674   83,393    51,331    36,664 at 6,599 s
-Seed 4          139,960   110,672   95,750    62,282    34,364    22,122 at 6,599 s
-Seed 6          159,328   131,043   109,426   77,332    47,086    34,473 at 6,603 s
+Seed 1          159,121   135,306   123,256   100,269   86,033    52,156 at 8,052 s
+Seed 2          159,052   126,797   109,644   85,234    52,999    22,353 at 8,060 s
+Seed 3          150,082   127,646   110,674   83,393    51,331    29,769 at 8,054 s
+Seed 4          139,960   110,672   95,750    62,282    34,364    10,472 at 8,063 s
+Seed 6          159,328   131,043   109,426   77,332    47,086    23,606 at 8,060 s
 ==============  ========  ========  ========  ========  ========  =========================
 
 No seed had finished routing when this revision was made, after about
-6,599 s of the rerun. Seed 4 had 22,122 arcs left, against 25,862 at 7,200 s
-on the routed seed of 705397e, and its rate had fallen to about 800 arcs a
-minute. The other seeds had 34,473 to 70,069 left. No timing, crossing, count
+8,063 s of the rerun. Seed 4 had 10,472 arcs left. It was ahead of the
+routed seed of 705397e at 7,200 s (16,596 arcs against 25,862), but its
+rate had fallen to about 300 arcs a minute, where 705397e finished at
+8,429 s. The other seeds had 22,353 to 52,156 left. No timing, crossing, count
 path or I/O budget figure exists for run 35, and no bitstream was made.
 
 4 What Was Not Run

@@ -62,8 +62,9 @@ the receive MACs following them. On the netlist of 4ef9d64 this cut the
 half-perimeter wire by 2.8 and 9.1 % on seeds 1 and 3 and the arcs left
 after 600 s of routing by 8 and 24 %. On run 35 every seed with the
 resets on their global nets routed faster than the trials of 4ef9d64, and
-seed 4 faster than the routed seed of 705397e, but no seed had finished routing when this revision was made: after about
-6,599 s of routing, seed 4 had 22,122 arcs left and the others 34,473 to 70,069
+seed 4 was ahead of the routed seed of 705397e at 7,200 s (16,596 arcs
+against 25,862), but no seed had finished routing when this revision was made: after about
+8,063 s of routing, seed 4 had 10,472 arcs left and the others 22,353 to 52,156
 (known issues 1, 7 and 22).
 The release run of b476090 (`runs/release-3.rst`) passed 15 of its 17
 parts, and place and route failed: with por_core, rst_core and rst_pkt
@@ -89,7 +90,7 @@ were then released from their global nets, which nextpnr gives no delay
 
 | Item | Target | Result | Run, commit |
 |---|---|---|---|
-| Every clock, hold too, committed seed and one more | met | **not shown for this revision**: run 35 placed its RTL (17ffec3) and no seed had finished routing when this revision was made (seed 4 22,122 arcs left after 6,599 s) (known issue 22); on 705397e, placed and routed with the resets on their global nets, seed 1 meets every clock (core_clk 106.54, tx_clk 164.61, worst rx_clk 162.05, pkt_clk 95.62, bridge_clk 142.29 MHz) with no hold violation, and seed 2 and a static placement were stopped behind it (`runs/pnr-trial-705397e.rst`); run 33: met on the clocks: the committed seed 1 (core_clk 103.43, tx_clk 141.32, worst rx_clk 180.51, pkt_clk 97.73, bridge_clk 148.79 MHz) and seed 5 (core_clk 104.92 MHz) meet every clock with all sixteen global nets routed and no hold violation; seed 4 misses core_clk at 91.92 MHz through egress port 2's rewrite state logic; seeds 2, 3 and 6 were stopped while routing after 251 minutes; **`make pnr` still fails every seed on the reset recovery** (known issues 1 and 7). **Not met in the release runs**: with the fabric reset release no seed of four finished routing in 3.75 h, without the trees (99739d9, 43,126 to 162,618 arcs left) or with them (b476090, 109,910 to 187,964 left) | run 35, 17ffec3 (`runs/pnr-full-35.rst`); run 33, df2fa91 (`runs/pnr-full-33.rst`); release run, 99739d9 (`runs/release-2.rst`); trial, 705397e (`runs/pnr-trial-705397e.rst`) |
+| Every clock, hold too, committed seed and one more | met | **not shown for this revision**: run 35 placed its RTL (17ffec3) and no seed had finished routing when this revision was made (seed 4 10,472 arcs left after 8,063 s) (known issue 22); on 705397e, placed and routed with the resets on their global nets, seed 1 meets every clock (core_clk 106.54, tx_clk 164.61, worst rx_clk 162.05, pkt_clk 95.62, bridge_clk 142.29 MHz) with no hold violation, and seed 2 and a static placement were stopped behind it (`runs/pnr-trial-705397e.rst`); run 33: met on the clocks: the committed seed 1 (core_clk 103.43, tx_clk 141.32, worst rx_clk 180.51, pkt_clk 97.73, bridge_clk 148.79 MHz) and seed 5 (core_clk 104.92 MHz) meet every clock with all sixteen global nets routed and no hold violation; seed 4 misses core_clk at 91.92 MHz through egress port 2's rewrite state logic; seeds 2, 3 and 6 were stopped while routing after 251 minutes; **`make pnr` still fails every seed on the reset recovery** (known issues 1 and 7). **Not met in the release runs**: with the fabric reset release no seed of four finished routing in 3.75 h, without the trees (99739d9, 43,126 to 162,618 arcs left) or with them (b476090, 109,910 to 187,964 left) | run 35, 17ffec3 (`runs/pnr-full-35.rst`); run 33, df2fa91 (`runs/pnr-full-33.rst`); release run, 99739d9 (`runs/release-2.rst`); trial, 705397e (`runs/pnr-trial-705397e.rst`) |
 | Every clock crossing listed and synchronized | met | met: all 6,007 crossing inputs of the netlist match the 101 rows of `flow/crossings.tsv`, which cover the 66 rows of the clock plan's crossing table (CI synthesis of c72fd21 and 0271efd); the RX FIFO transfers add a Gray count and two held rows, whose hold bounds are checked in simulation (receive unit case xferbad fails as it must); one synchronizer, that of the ordered buffer resets, has an OR of two bridge_clk resets ahead of it (named in the list); part of `make synth` | `scripts/check_cdc.py` in `make synth`, c72fd21 and 0271efd |
 | Clock crossings within their bounds | met | met on seed 1 of the trial of 705397e, with every Gray pointer from core_clk into pkt_clk read net by net against 7.5 ns (worst 1.44 ns, since 249f8ab) and every other pair against its destination bound, and on seeds 1, 4 and 5 of run 33 with those pointers held to 12 ns (worst receive crossing 4.76 ns from the packing register against 7.5 ns); **not shown** for the synchronizers and flush FIFOs added after 705397e, which are not placed (known issue 22) | trial, 705397e (`runs/pnr-trial-705397e.rst`); run 33, df2fa91 |
 | Registers kept through an asynchronous reset | no finding but the listed faults and reasoned waivers, every listed fault mended | met on the netlist: 355 findings on c72fd21 (354 on 4ef9d64), none a listed fault, all waived under 11 reasons; the report builder (8b7c3d8), the reset-loss counts and the statistics events (e8b541e, 0bf9b1b) were mended this revision (68 listed faults under four rows on 0271efd); three waivers at the telemetry stage and the counts' mend rest on reasoning and on rst_core's arrival time, which no routed run shows (known issues 7 and 23) | `scripts/check_reset_keep.py` in `make synth`, CI synthesis of c72fd21 and 4ef9d64 |
@@ -651,8 +652,8 @@ Each entry gives the reason. Numbers refer to this list only.
     bound on Gray pointers from core_clk into pkt_clk (249f8ab) in its
     checks. With `flow/ebr_place.py` its seeds routed faster than any run since
     705397e, but when this revision was made no seed had finished: after
-    about 6,599 s of routing seed 4 had 22,122 arcs left and seeds 1, 2, 3 and
-    6 34,473 to 70,069, and the four seeds with the fabric reset release had
+    about 8,063 s of routing seed 4 had 10,472 arcs left and seeds 1, 2, 3 and
+    6 22,353 to 52,156, and the four seeds with the fabric reset release had
     ended at 134,068 to 173,173 when the machine ran out of memory
     (`runs/pnr-full-35.rst`). The sampler and FIFO hold refactor of c72fd21
     came after run 35; yosys equivalence proofs run by hand and not kept

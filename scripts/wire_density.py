@@ -5,7 +5,7 @@
 """Usage: wire_density.py NETLIST.json PLACEMENT.txt [--top N] [--map]
 
 Reads the yosys netlist that nextpnr placed and the placement that
-flow/place_dump.py wrote, and gives the half-perimeter wire length (HPWL)
+flow/place_dump.py wrote (read as scripts/floorplan_report.py reads it), and gives the half-perimeter wire length (HPWL)
 of every net of two or more placed cells, summed by the unit of its driver
 (the first three levels of the instance name, port indices folded). The
 wire density estimate spreads each net's HPWL evenly over its bounding box
@@ -16,8 +16,12 @@ placement names fewer than half of the netlist's cells."""
 import argparse
 import collections
 import json
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from floorplan_report import read_placement  # noqa: E402
 
 FANOUT_LIMIT = 2000
 
@@ -41,15 +45,7 @@ def main():
     except (OSError, ValueError, KeyError, StopIteration) as error:
         sys.exit(f"wire_density: no top module in {args.netlist}: {error}")
 
-    where = {}
-    with open(args.placement) as handle:
-        for number, line in enumerate(handle, 1):
-            fields = line.split()
-            if len(fields) != 2:
-                sys.exit(f"wire_density: {args.placement} line {number} is not 'cell bel'")
-            found = re.match(r"X(\d+)/Y(\d+)/", fields[1])
-            if found:
-                where[fields[0]] = (int(found.group(1)), int(found.group(2)))
+    where = {name: (x, y) for name, x, y, _ in read_placement(args.placement)}
 
     cells = top["cells"]
     placed = sum(1 for name in cells if name in where)

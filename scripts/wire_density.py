@@ -5,8 +5,9 @@
 """Usage: wire_density.py NETLIST.json PLACEMENT.txt [--top N] [--map]
 
 Reads the yosys netlist that nextpnr placed and the placement that
-flow/place_dump.py wrote (read as scripts/floorplan_report.py reads it), and gives the half-perimeter wire length (HPWL)
-of every net of two or more placed cells, summed by the unit of its driver
+flow/place_dump.py wrote (read as scripts/floorplan_report.py reads it),
+and gives the half-perimeter wire length (HPWL) of every net of two or more
+placed cells, summed by the unit of its driver
 (the first three levels of the instance name, port indices folded). The
 wire density estimate spreads each net's HPWL evenly over its bounding box
 (RUDY); its peak tiles are printed with the units that load them most, and

@@ -58,7 +58,7 @@ sim:
 	$(PYTHON) scripts/check_known_failures.py $(BUILD)/sim-short.log tests/known_failures.txt
 
 sim-strict:
-	$(PYTHON) scripts/sim/run_suite.py --suite short
+	$(PYTHON) scripts/sim/run_suite.py --suite short --build $(BUILD)/tb
 
 # -----------------------------------------------------------------------------
 #  Implementation
@@ -107,15 +107,15 @@ ooc:
 	$(PYTHON) flow/ooc.py --out $(BUILD)/flow/ooc
 
 full-rate:
-	$(PYTHON) scripts/sim/run_suite.py --suite full-rate
+	$(PYTHON) scripts/sim/run_suite.py --suite full-rate --build $(BUILD)/tb
 
 coverage:
 	mkdir -p $(BUILD)/flow
-	set -o pipefail; $(PYTHON) scripts/sim/run_suite.py --suite coverage | tee $(BUILD)/flow/coverage.log
+	set -o pipefail; $(PYTHON) scripts/sim/run_suite.py --suite coverage --build $(BUILD)/tb | tee $(BUILD)/flow/coverage.log
 	$(PYTHON) scripts/check_coverage.py $(BUILD)/flow/coverage.log 90
 
 four-state:
-	$(PYTHON) scripts/sim/run_suite.py --suite icarus --only four_state
+	$(PYTHON) scripts/sim/run_suite.py --suite icarus --only four_state --build $(BUILD)/tb
 
 model:
 	$(MAKE) -C verif/murphi all

@@ -211,7 +211,7 @@ class Case:
         self.telemetry = None
         self.expect_counters = {}
         self.rx_error_frames = []
-        self.checks = {"latency": True, "order": True}
+        self.checks = {"latency": True, "order": True, "stamps": True}
         self.options = dict(options or {})
         unknown = sorted(set(self.options) - OPTIONS)
         if unknown:
@@ -518,6 +518,10 @@ class Case:
         elif key == "drain":
             self.host.append("DRAIN %d" % (1 if words[1] == "on" else 0))
         elif key == "check":
+            if words[1] not in self.checks:
+                raise CaseError("unknown check %s" % words[1])
+            if len(words) != 3 or words[2] not in ("on", "off"):
+                raise CaseError("check %s takes on or off" % words[1])
             self.checks[words[1]] = words[2] == "on"
         elif key == "end":
             self._end()

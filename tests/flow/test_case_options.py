@@ -11,6 +11,7 @@ import pytest
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 SIM = os.path.join(ROOT, "scripts", "sim")
 MISSPELT = os.path.join(ROOT, "tests", "cases", "flow", "option_misspelt.case")
+CHECK_MISSPELT = os.path.join(ROOT, "tests", "cases", "flow", "check_misspelt.case")
 sys.path.insert(0, SIM)
 
 import atw_case  # noqa: E402
@@ -95,3 +96,47 @@ def test_meet_of_another_counter_refused(tmp_path):
 def test_meet_field_misspelt_refused(tmp_path):
     with pytest.raises(atw_case.CaseError, match="unknown meet field opne"):
         atw_case.Case(meet_case(tmp_path, ["reg meet DIGEST_DROP 3 opne"]))
+
+
+CHECKS = ("latency", "order", "stamps")
+
+CHECK_REFUSED = {
+    "misspelt_name": ("check latncy off",    r"check\.case:2: .*latncy"),
+    "bad_value":     ("check order of",      r"check\.case:2: .*order"),
+    "missing_value": ("check stamps",        r"check\.case:2: .*stamps"),
+    "extra_field":   ("check order off now", r"check\.case:2: .*order"),
+}
+
+
+def check_case(tmp_path, lines):
+    path = tmp_path / "check.case"
+    path.write_text("case check\n" + "\n".join(lines) + "\nend\n")
+    return str(path)
+
+
+@pytest.mark.parametrize("name", CHECKS)
+def test_check_off_taken(tmp_path, name):
+    case = atw_case.Case(check_case(tmp_path, ["check %s off" % name]))
+    assert case.checks == {other: other != name for other in CHECKS}
+
+
+# The line follows an off because the checks start on and an ignored line
+# would pass.
+@pytest.mark.parametrize("name", CHECKS)
+def test_check_on_taken(tmp_path, name):
+    case = atw_case.Case(check_case(tmp_path, ["check %s off" % name, "check %s on" % name]))
+    assert case.checks == dict.fromkeys(CHECKS, True)
+
+
+@pytest.mark.parametrize("kind", CHECK_REFUSED)
+def test_check_line_refused(tmp_path, kind):
+    line, message = CHECK_REFUSED[kind]
+    with pytest.raises(atw_case.CaseError, match=message):
+        atw_case.Case(check_case(tmp_path, [line]))
+
+
+def test_misspelt_check_fails_the_case(tmp_path, monkeypatch):
+    monkeypatch.setattr(run_suite, "BUILD", str(tmp_path))
+    result = run_suite.run_top_case(["false"], CHECK_MISSPELT, "short", 10)
+    assert not result.passed
+    assert re.match(r"case file: .*check_misspelt\.case:7: .*latncy", result.detail)

@@ -79,9 +79,6 @@ row. Both fixed runs were then stopped to give their cores to run 35.
 3 Run 35
 --------
 
-3 Run 35
---------
-
 Run 35 placed and routed the netlist of 17ffec3 (77,150 TRELLIS_COMB,
 92 %, with the second area cut of ``runs/area-cut-2.rst``) with
 ``flow/pnr_seeds.py`` at 9dec39b, with ``ebr_place.py``, the count scripts

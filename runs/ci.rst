@@ -557,3 +557,46 @@ A third fresh clone, of e969837, which adds the netlist mode's pad-cell
 enables and full boot wait and documents, passed every step in 906 s with
 the same counts (short suite 72 passed and meet_digest_drop failed as
 listed, flow-test 189, 15 planted faults caught).
+
+20 Fresh Clone of 8d40cb0 with Debian's python3
+-----------------------------------------------
+
+A fresh clone of fd7b224 was run with an empty HOME and a PATH of
+``/usr/local/bin:/usr/bin:/bin`` only, so that Debian's own python3 (3.13)
+ran every script. It failed in one second, before its first step:
+
+.. code-block:: text
+
+   error: externally-managed-environment
+   ci: pytest could not be installed
+   ci: 0 passed, 1 failed
+
+Debian's python3 refuses pip installs into the system (PEP 668), and the
+runs before it had found pytest and docutils in the python3 of the login
+PATH. Since 8d40cb0 ``.ci/run`` installs ``python3-pytest``,
+``python3-docutils`` and ``python3-numpy`` with apt-get when its python3
+lacks the module, and tries pip only after that. A fresh clone of 8d40cb0
+run the same way installed the first two and passed every step, at low
+priority beside five place and route jobs:
+
+.. code-block:: text
+
+   ci: lint        passed     29 s
+   ci: pincheck    passed      2 s
+   ci: model-test  passed     13 s
+   ci: flow-test   passed    730 s
+   ci: unit        passed   1030 s
+   ci: sim         passed    784 s
+   ci: synth       passed    712 s
+   ci: pack        passed     29 s
+   ci: mutate      passed    592 s
+   ci: wall time 1030 s, logs in build/ci
+
+flow-test ran 303 tests, 15 more than on c72fd21 (the check directive of
+the case files and the floorplan report's kept blocks). The short suite gave
+73 passed and 0 failed. The telemetry benches passed 36 of 36 and the TX
+bench 11 of 11 as expected, with its one listed failure. The planted faults
+gave 15 caught and M006 listed as equivalent. Synthesis gives 68,942 LUT4
+equivalents, 58,512 flip-flops and 199 EBR, the crossing check 6,007
+inputs under 101 rows, the reset keep check 355 findings, all waived, and
+packing 77,136 TRELLIS_COMB.

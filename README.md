@@ -51,57 +51,37 @@ when the content of their inputs changes (`scripts/run_stage.py`).
 
 Figures name the run and commit they come from, and rows name the commit
 whose RTL they were run on. **The image is not closed and release 1.0 is
-not made.** Every RTL change since the trial of 705397e, the last routed
-run, is in the netlist of 17ffec3 (77,150 TRELLIS_COMB, 92 %, known issue
-2), which run 35 placed (`runs/pnr-full-35.rst`); after it the RTL changed
-only by the sampler and FIFO hold refactor of c72fd21, proven equal module
-by module but for atw_buffer (known issue 22). `flow/ebr_place.py` now
-fixes each port's RX FIFO EBRs beside its receive pins, where the analytic
-placer had put them 40 to 50 columns from the pins of ports 4 to 7, with
-the receive MACs following them. On the netlist of 4ef9d64 this cut the
-half-perimeter wire by 2.8 and 9.1 % on seeds 1 and 3 and the arcs left
-after 600 s of routing by 8 and 24 %. On run 35 every seed with the
-resets on their global nets routed faster than the trials of 4ef9d64, and
-seed 4 was ahead of the routed seed of 705397e at 7,200 s (16,596 arcs
-against 25,862), but no seed had finished routing when this revision was made: after about
-8,063 s of routing, seed 4 had 10,472 arcs left and the others 22,353 to 52,156
-(known issues 1, 7 and 22).
-The release run of b476090 (`runs/release-3.rst`) passed 15 of its 17
-parts, and place and route failed: with por_core, rst_core and rst_pkt
-released over fabric routing from region copies of their release flops,
-whose nets are routed as trees before router1, no seed finished routing
-within the 3.75-hour limit, so no seed was timed and no bitstream was made
-(known issues 1 and 7), as in the release run of 99739d9
-(`runs/release-2.rst`). The trial of 705397e (`runs/pnr-trial-705397e.rst`),
-routed with the resets on their global nets as run 33 was, is the last
-routed run, and run 33 the last run of `make pnr` that routed. Every global
-net is routed: the RX FIFO RAM is written in core_clk from transfers held
-in rx_clk, so the receive clocks load clock pins only, and
-`flow/order_globals.py` puts the eight nets that reach fabric pins on
-globals 0 to 7 (run 33, `runs/pnr-full-33.rst`). Runs 25 to 32 routed only
-the receive clocks and are data-path results. On run 33 the committed seed
-1 and seed 5 meet every clock with no hold violation and pass the
-crossing, count path and I/O checks but for the reset release, seed 4
-misses core_clk by 0.88 ns in egress port 2's rewrite, and seeds 2, 3 and
-6 were stopped while routing after 251 minutes. On run 33 `make pnr`
-failed every seed on the recovery of por_core, rst_core and rst_pkt, which
-were then released from their global nets, which nextpnr gives no delay
-(known issue 7), so the release rule is not met.
+not made.** Run 36 (`runs/pnr-full-36.rst`) is the layout of the final RTL:
+the netlist of cd32d54 (RTL of c72fd21, 77,136 TRELLIS_COMB, 92 %, known
+issue 2), placed and routed with por_core, rst_core and rst_pkt on their
+global nets. Its committed seed 1 routed in 11,018 s of router1 and meets
+every clock with no hold violation (core_clk 103.06, tx_clk 168.32, worst
+rx_clk 141.28, pkt_clk 95.79, bridge_clk 131.61 MHz), the grant phase
+count paths, the clock crossings and every I/O budget but the reset
+recovery, and its configuration packs into a bitstream. Two parts of the
+release rule are not met. Seed 7, the other seed that finished routing,
+misses core_clk at 87.57 MHz on the report builder's Gray decode of the
+delivered count, seeds 2 and 3 were still routing when this revision was
+made, and the other six were stopped behind them (known issue 1). The
+release of the three resets onto their global nets has no delay figure, so
+the I/O check fails every seed on their recovery (known issue 7). The
+fabric release that `make pnr` runs by default has not finished routing
+within 3.75 h in any release run (b476090, `runs/release-3.rst`).
 
 | Item | Target | Result | Run, commit |
 |---|---|---|---|
-| Every clock, hold too, committed seed and one more | met | **not shown for this revision**: run 35 placed its RTL (17ffec3) and no seed had finished routing when this revision was made (seed 4 10,472 arcs left after 8,063 s) (known issue 22); on 705397e, placed and routed with the resets on their global nets, seed 1 meets every clock (core_clk 106.54, tx_clk 164.61, worst rx_clk 162.05, pkt_clk 95.62, bridge_clk 142.29 MHz) with no hold violation, and seed 2 and a static placement were stopped behind it (`runs/pnr-trial-705397e.rst`); run 33: met on the clocks: the committed seed 1 (core_clk 103.43, tx_clk 141.32, worst rx_clk 180.51, pkt_clk 97.73, bridge_clk 148.79 MHz) and seed 5 (core_clk 104.92 MHz) meet every clock with all sixteen global nets routed and no hold violation; seed 4 misses core_clk at 91.92 MHz through egress port 2's rewrite state logic; seeds 2, 3 and 6 were stopped while routing after 251 minutes; **`make pnr` still fails every seed on the reset recovery** (known issues 1 and 7). **Not met in the release runs**: with the fabric reset release no seed of four finished routing in 3.75 h, without the trees (99739d9, 43,126 to 162,618 arcs left) or with them (b476090, 109,910 to 187,964 left) | run 35, 17ffec3 (`runs/pnr-full-35.rst`); run 33, df2fa91 (`runs/pnr-full-33.rst`); release run, 99739d9 (`runs/release-2.rst`); trial, 705397e (`runs/pnr-trial-705397e.rst`) |
+| Every clock, hold too, committed seed and one more | met | **not met**: on run 36 (RTL of c72fd21, resets on their global nets) the committed seed 1 meets every clock (core_clk 103.06, tx_clk 168.32, worst rx_clk 141.28, pkt_clk 95.79, bridge_clk 131.61 MHz) with no hold violation, and seed 7, the other routed seed, misses core_clk at 87.57 MHz (slack -1.419 ns) on a ten-LUT Gray decode in the report builder; seeds 2 and 3 were still routing when this revision was made and six seeds were stopped (known issue 1). Earlier: on 705397e seed 1 met every clock (core_clk 106.54 MHz); on run 33 seeds 1 and 5 met every clock. **`make pnr` fails every seed on the reset recovery** (known issue 7), and with the fabric reset release no seed of four finished routing in 3.75 h (b476090, 109,910 to 187,964 arcs left) | run 36, netlist of cd32d54 (`runs/pnr-full-36.rst`); trial, 705397e (`runs/pnr-trial-705397e.rst`); run 33, df2fa91; release run, b476090 (`runs/release-3.rst`) |
 | Every clock crossing listed and synchronized | met | met: all 6,007 crossing inputs of the netlist match the 101 rows of `flow/crossings.tsv`, which cover the 66 rows of the clock plan's crossing table (CI synthesis of c72fd21 and 0271efd); the RX FIFO transfers add a Gray count and two held rows, whose hold bounds are checked in simulation (receive unit case xferbad fails as it must); one synchronizer, that of the ordered buffer resets, has an OR of two bridge_clk resets ahead of it (named in the list); part of `make synth` | `scripts/check_cdc.py` in `make synth`, c72fd21 and 0271efd |
-| Clock crossings within their bounds | met | met on seed 1 of the trial of 705397e, with every Gray pointer from core_clk into pkt_clk read net by net against 7.5 ns (worst 1.44 ns, since 249f8ab) and every other pair against its destination bound, and on seeds 1, 4 and 5 of run 33 with those pointers held to 12 ns (worst receive crossing 4.76 ns from the packing register against 7.5 ns); **not shown** for the synchronizers and flush FIFOs added after 705397e, which are not placed (known issue 22) | trial, 705397e (`runs/pnr-trial-705397e.rst`); run 33, df2fa91 |
+| Clock crossings within their bounds | met | met on seeds 1 and 7 of run 36, with every Gray pointer from core_clk into pkt_clk read net by net against 7.5 ns (worst 1.85 and 2.40 ns) and every other pair against its destination bound (worst 5.67 ns against 7.5 ns on seed 1); earlier on 705397e (worst Gray 1.44 ns) and run 33 | run 36, netlist of cd32d54; trial, 705397e |
 | Registers kept through an asynchronous reset | no finding but the listed faults and reasoned waivers, every listed fault mended | met on the netlist: 355 findings on c72fd21 (354 on 4ef9d64), none a listed fault, all waived under 11 reasons; the report builder (8b7c3d8), the reset-loss counts and the statistics events (e8b541e, 0bf9b1b) were mended this revision (68 listed faults under four rows on 0271efd); three waivers at the telemetry stage and the counts' mend rest on reasoning and on rst_core's arrival time, which no routed run shows (known issues 7 and 23) | `scripts/check_reset_keep.py` in `make synth`, CI synthesis of c72fd21 and 4ef9d64 |
-| Grant phase count paths | count 0.5 to 1.0 ns, grant count 9.0 ns | met on seeds 1, 4 and 5 of run 33 with tx_clk and core_clk routed: every count bit 0.698 to 0.775 ns, every grant count bit within 1.887 ns; not met on the seeds routed without the count scripts (known issue 3) | run 33, df2fa91; `runs/pnr-full-20.rst` |
-| I/O budgets (RGMII, bridge, MDIO, PPS, resets) | every margin positive | every margin positive on the routed seeds 1, 4 and 5 of run 33 (RGMII receive 0.645 and 0.753 ns, RGMII transmit 0.166 ns, FX3 input 4.013 and 2.463 ns, output 4.495 and 2.137 ns, PPS 0.900 to 1.222 ns, MDIO above 84 ns), on assumed clock tree figures; the check fails every seed on the reset recovery alone (known issues 5 and 7) | run 33, df2fa91 |
-| Reset release onto the global nets | recovery slack shown | **not shown**: the nets are routed, but the global tree has no delay figure, so only the allowances are printed (rst_core 7.958 and 7.901 ns, por_core 8.258 ns, rst_pkt 14.254 ns on seed 1); rst_tx_request needs none, its loads being tx_clk synchronizers; releasing the resets over fabric routing from copies of their release flops stalled the placer (runs 34 and 34b); with the copies loaded only after placement (12, 40 and 8 copies, 360 to 780 loads each) every seed placed, but none finished routing in 3.75 h, so the recovery slack that `scripts/check_io_budget.py` reads from the copies was not read (known issue 7) | run 33, df2fa91; runs 34 and 34b, ed90910; release run, 99739d9 |
+| Grant phase count paths | count 0.5 to 1.0 ns, grant count 9.0 ns | met on seeds 1 and 7 of run 36: every count bit 0.698 to 0.775 ns, every grant count bit within 1.270 and 1.932 ns; earlier on seeds 1, 4 and 5 of run 33; not met on seeds routed without the count scripts (known issue 3) | run 36, netlist of cd32d54; run 33, df2fa91; `runs/pnr-full-20.rst` |
+| I/O budgets (RGMII, bridge, MDIO, PPS, resets) | every margin positive | every margin positive on seeds 1 and 7 of run 36 (RGMII receive setup 0.645 and hold 0.753 ns, RGMII transmit 0.166 ns, FX3 input 4.013 and 2.463 ns, output 4.495 and 2.137 ns, PPS 0.623 and 0.832 ns, MDIO above 101 ns), on assumed clock tree figures; 103 of 106 rows, the check failing every seed on the three reset recovery rows alone (known issues 5 and 7) | run 36, netlist of cd32d54 |
+| Reset release onto the global nets | recovery slack shown | **not shown**: the nets are routed, but the global tree has no delay figure, so only the allowances are printed (on run 36 seed 1: rst_core 8.239 ns, por_core 8.130 ns, rst_pkt 13.488 ns); rst_tx_request needs none, its loads being tx_clk synchronizers; releasing the resets over fabric routing from copies of their release flops stalled the placer (runs 34 and 34b); with the copies loaded only after placement every seed placed, but none finished routing in 3.75 h (99739d9, b476090), so the recovery slack that `scripts/check_io_budget.py` reads from the copies was not read (known issue 7) | run 36, netlist of cd32d54; runs 34 and 34b, ed90910; release runs, 99739d9 and b476090 |
 | Units out of context, a third above their clocks | met | **15 of 16 unit clocks on both seeds**: atw_tel_stage core_clk gives 126.3 MHz on seed 1 against 133 (135.9 on seed 2), through one long route from a capture unit's ring write pointer (`runs/ooc.rst`, known issue 22); atw_buffer core_clk, which missed on seed 1 of 4ef9d64 (127.1 MHz), gives 133.3 and 142.3 MHz with the second area cut | `make ooc` (`flow/ooc.py`) on 000b74e, RTL of c72fd21; 4ef9d64 |
-| LUT use | about 52,000 (plan) | **68,942 LUT4 equivalents and 58,512 flip-flops after synthesis, 77,136 TRELLIS_COMB after packing (92 %) on c72fd21**, 68,956, 58,511 and 77,150 on 17ffec3, the netlist of run 35 (known issue 2); 69,430 and 78,002 (93 %) on 4ef9d64 before the second area cut; 67,546 and 81,092 (97 %) on 0271efd before the carry map; 63,136 LUT4 equivalents and 74,470 TRELLIS_COMB (89 %) on 705397e; 61,525 and 72,733 (86 %) on df2fa91, run 33 | CI synthesis and pack of c72fd21 and 7775c6d (RTL of 17ffec3); CI of 4ef9d64 and 0271efd; trial of 705397e; run 33, df2fa91 |
+| LUT use | about 52,000 (plan) | **68,942 LUT4 equivalents and 58,512 flip-flops after synthesis, 77,136 TRELLIS_COMB after packing (92 %) on c72fd21 and 8d40cb0**, the netlist of run 36 (known issue 2); 68,956, 58,511 and 77,150 on 17ffec3 (run 35); 69,430 and 78,002 (93 %) on 4ef9d64 before the second area cut; 67,546 and 81,092 (97 %) on 0271efd before the carry map; 63,136 LUT4 equivalents and 74,470 TRELLIS_COMB (89 %) on 705397e; 61,525 and 72,733 (86 %) on df2fa91, run 33 | CI synthesis and pack of 8d40cb0 and c72fd21; run 36, netlist of cd32d54; CI of 4ef9d64 and 0271efd; trial of 705397e; run 33, df2fa91 |
 | EBR | at most 208, ceiling 207 | 199 (207 before the staging RAM moved into distributed RAM) | CI synthesis of 4ef9d64 |
-| Global nets | at most 16, every one routed | 16 promoted and 16 routed on every seed; the eight that reach EBR clock or set/reset pins on globals 0 to 7, the receive clocks on 8 to 15; `flow/order_globals.py` fails a run that would leave a net without a global | run 33, df2fa91 |
-| Bitstream | packs from a seed that meets timing | **not run**: no seed passes `make pnr` (reset recovery on run 33, no seed routed in the release runs of 99739d9 and b476090) | run 33, df2fa91; release runs, 99739d9 and b476090 |
+| Global nets | at most 16, every one routed | 16 promoted and 16 routed to every load on seeds 1 and 7 of run 36; the eight that reach EBR clock or set/reset pins on globals 0 to 7, the receive clocks on 8 to 15; `flow/order_globals.py` fails a run that would leave a net without a global | run 36, netlist of cd32d54; run 33, df2fa91 |
+| Bitstream | packs from a seed that meets timing | packs from seed 1 of run 36, which meets every clock (`ecppack --compress`, 2,028,086 bytes, not committed, no device programmed); that seed fails the reset recovery rows of the I/O check (known issue 7), so the image is not released | run 36, netlist of cd32d54 |
 | Line rate, 8 ports, 64, 65 and 1,518 bytes | no loss | met, line_rate_64 (11.901 Mpps), line_rate_65 and line_rate_1518 pass with no late start | full-rate suite, 35008f6 (RTL of df2fa91, 14 of 14) |
 | Back-to-back frames behind a backlog, 64 to 104 bytes, 8 ports | no late start | met, short case late_start_backlog | short suite, c8646b9 |
 | The same at the buffer bounds, every spare grant withheld and every descriptor at 17 cycles, 64 to 104 and 1,518 bytes | no late start, no loss, TX_CUT 0 | met, short case worst_grant_backlog: every grant gap 8 cycles, first word at most 14 cycles after its descriptor, no late start at the MACs or pins; the arbiter's grant properties proven by induction (known issue 8) | short suite, c8646b9; `tests/formal/arbiter`, e956bb4 |
@@ -120,13 +100,13 @@ were then released from their global nets, which nextpnr gives no delay
 | Idle 64-byte latency | under 2 us | met, 1,571 to 1,691 ns pin to pin (1,546 to 1,682 ns before the RX FIFO transfers, 70a3223) | full-rate suite, 35008f6 |
 | Hop latency against the pin-to-pin time | within one core clock (10 ns) | met in simulation over every record of the short suite (-5.0 to +5.0 ns), drr_small_quantum and drr_small_quantum_sink included since the quanta are scaled (0712d7b; before it a 1-byte quantum delayed a record 45 us) and, since b5ca8c4, for strips that start late at a sink port while other ports read (strip_late_reports, 150 late strips within -4.6 to +4.7 ns; before it up to 204 ns early, known issue 19); on the device it rests on the count paths (known issue 3), and the device was not routed with the late-start correction | short suite, 0271efd (CI), 84a6ecb, c8646b9 and b5ca8c4; `runs/sim-tx-phase.rst`, `runs/tx-count-path.rst`, `runs/strip-late-start.rst` |
 | Frames lost to a core_clk reset | counted | met in simulation, counted in ING_RESET from the RX FIFO commit to the class queues, 3,197 committed frames not delivered and 3,197 counted in reset_core_inflight (ING_RESET 64, 42 of them from the RX FIFOs). A copy refused at the reset edge keeps its CONG_DROP count (buffer bench reset_cong). Since e8b541e the counts sample the cleared units through two flops that only por_core clears, so no half-cleared sample is counted, which rests on the reset keep check and on rst_core's arrival time (known issues 7 and 23) | short suite and unit benches, c456c7e |
-| Short top-level suite | all pass | met, 73 passed, 0 failed on c72fd21 and 5c543bc with meet_digest_drop making its DIGEST_DROP losses from pkt_clk resets (known issue 29), `tests/known_failures.txt` empty; 72 passed and 1 failed as listed on 7775c6d | `.ci/run`, c72fd21, 5c543bc and 7775c6d (`runs/ci.rst` section 19) |
+| Short top-level suite | all pass | met, 73 passed, 0 failed on 8d40cb0, c72fd21 and 5c543bc with meet_digest_drop making its DIGEST_DROP losses from pkt_clk resets (known issue 29), `tests/known_failures.txt` empty; 72 passed and 1 failed as listed on 7775c6d | `.ci/run`, 8d40cb0, c72fd21, 5c543bc and 7775c6d (`runs/ci.rst` sections 19 and 20) |
 | Unit benches | all pass | all pass in CI on 5c543bc, with the buffer bench's drr_alone, drr_timing and sched_bounds (the first two written from the specification, failing on c61192c), the report bench's flushcore, flushboth, coredrain and skip, the stage bench's evict, the lookup bench's late request check with its planted fault, the export reset bench at 100 and 25 MHz (12 planted faults), the receive bench's disablesweep and the time bench's reset releases; the TX bench runs 11 of 11 as expected, 10 passed and its delayed count case an expected failure, its core_clk reset at two phases passing since the checker matches takes by frame number (known issue 24) | `make unit` in `.ci/run`, 5c543bc and 4ef9d64 |
-| Flow checker tests | all pass | 288 passed in CI on c72fd21 and 5c543bc (280 on 7775c6d), with the netlist RAM model's read reset, the meeting loop left open, the case option and document checks seen to fail on bad files and the RX FIFO EBR placement on a small design; 189 on 4ef9d64, with the carry map's SAT proofs and swapped map, the reset keep check on its small designs, the per-net Gray pointer bound failing on a route between 7.5 and 12 ns, and the document markup | `make flow-test` in `.ci/run`, 5c543bc, 7775c6d and 4ef9d64 |
-| CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 962 s on c72fd21 (16.0 minutes, run at low priority beside five place and route jobs), short suite 73 passed, flow tests 288, planted faults 15 caught, M006 equivalent; 1,126 s on 5c543bc; 1,192 s on 7775c6d (19.9 minutes, beside eight place and route jobs at a load of about 25), short suite 72 passed and 1 failed as listed, flow tests 280, planted faults 15 caught, M006 equivalent; 906 s of wall time (15.1 minutes) on e969837 with three place and route jobs and a netlist simulation beside it, short suite 72 passed and 1 failed as listed, flow tests 189, planted faults 15 caught, M006 equivalent; 947 s on ba52395 and 974 s on 4ef9d64 | `.ci/run` from fresh clones with an empty HOME, c72fd21, 5c543bc and 7775c6d (`runs/ci.rst` section 19 for the earlier ones) |
+| Flow checker tests | all pass | 303 passed in CI on 8d40cb0, with the case files' check directive and the floorplan report's kept blocks seen to fail on bad inputs; 288 on c72fd21 and 5c543bc, with the netlist RAM model's read reset, the meeting loop left open, the case option and document checks seen to fail on bad files and the RX FIFO EBR placement on a small design; 189 on 4ef9d64, with the carry map's SAT proofs and swapped map, the reset keep check on its small designs, the per-net Gray pointer bound failing on a route between 7.5 and 12 ns, and the document markup | `make flow-test` in `.ci/run`, 8d40cb0, 5c543bc and 4ef9d64 |
+| CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 1,030 s on 8d40cb0 (17.2 minutes, at low priority beside five place and route jobs) with Debian's own python3 first on the PATH, whose pytest and docutils CI installed from Debian's packages (the clone before 8d40cb0 failed there, pip being refused, `runs/ci.rst` section 20); short suite 73 passed, flow tests 303, planted faults 15 caught, M006 equivalent; 962 s on c72fd21, 1,126 s on 5c543bc and 1,192 s on 7775c6d with the login python3 | `.ci/run` from fresh clones with an empty HOME, 8d40cb0, c72fd21, 5c543bc and 7775c6d |
 | Line coverage of the RTL | 90 % | met, 98.0 % (4,865 of 4,963 lines) over the top-level cases, the MDIO master at 100 % | release run, 70a3223; 98.0 % again in the release run of 99739d9 |
 | Four-state run (Icarus) | no unknown control output | met | release run, 70a3223 |
-| Netlist smoke test | passes, and fails with the 36-bit EBR halves swapped | met, on the netlist of 4ef9d64 (with the carry map) the smoke case passes and fails with the 36-bit EBR halves swapped (9 failures, 869 s); tel_formats run the same way passes on the netlist of 7a9e2c8 with all 70 reports equal to the RTL's, since the testbench's RAM model takes the read reset of the telemetry metadata banks (known issue 30, `runs/netlist-tel-formats.rst` sections 5 and 6); the smoke case passes on the synth_ecp5 netlist in Verilator and fails with the 36-bit EBR halves swapped (9 failures on 70a3223); on the netlist of df2fa91 (run 33's) it passes and fails with the halves swapped (9 failures, 731 s), and on ed90910, with the reset release copies, it did the same (996 s); `scripts/check_ebr_halves.py` finds every pin of its six test EBRs in the order it expects in the placed design and configuration | `scripts/netlist_smoke.py`, 7a9e2c8, 4ef9d64 and 53cd021 (netlist of df2fa91); release run, 70a3223; `runs/sim-netlist.rst` section 7 |
+| Netlist smoke test | passes, and fails with the 36-bit EBR halves swapped | met on the netlist of cd32d54 (RTL of c72fd21, run 36's): the smoke case passes and fails with the 36-bit EBR halves swapped (9 failures, 984 s), and `scripts/check_ebr_halves.py` passes; on the netlist of 4ef9d64 (with the carry map) the smoke case passes and fails with the 36-bit EBR halves swapped (9 failures, 869 s); tel_formats run the same way passes on the netlist of 7a9e2c8 with all 70 reports equal to the RTL's, since the testbench's RAM model takes the read reset of the telemetry metadata banks (known issue 30, `runs/netlist-tel-formats.rst` sections 5 and 6); the smoke case passes on the synth_ecp5 netlist in Verilator and fails with the 36-bit EBR halves swapped (9 failures on 70a3223); on the netlist of df2fa91 (run 33's) it passes and fails with the halves swapped (9 failures, 731 s), and on ed90910, with the reset release copies, it did the same (996 s); `scripts/check_ebr_halves.py` finds every pin of its six test EBRs in the order it expects in the placed design and configuration | `scripts/netlist_smoke.py`, cd32d54, 7a9e2c8, 4ef9d64 and 53cd021 (netlist of df2fa91); release run, 70a3223; `runs/sim-netlist.rst` section 7 |
 | Protocol models (Rumur) | pass | both pass, all seven fault variants caught | release run, 70a3223; `runs/murphi.rst` |
 | Pin and bank plan | every port on its planned pin and standard | met, 154 pins | `make pincheck`, c8646b9 |
 | Planted faults | each caught | 15 caught in CI on 5c543bc and 4ef9d64; M006 shown equivalent and kept listed (CI, 0d27e59); the rows added in 309c78d: M012 (each receive port samples the next PHY's RXD pins, caught by the receive path's netlist crossing check), M013 (LEAD 70 to 71, strip_three_records), M014 (one more cycle in every bridge command read, bridge_bad_commands), M015 (the floorplan report's 90 % box, its tests) and M016 (the I/O budget check's receive delay setting, its tests); M001 and M002 are now caught by the buffer bench's parity_rows | `make mutate` in CI, 309c78d (`runs/ci.rst` section 14) |
@@ -177,54 +157,51 @@ are routed delays but not a timing-driven result.
 | Release | 99739d9 (RTL of df2fa91), resets split onto 60 region copies after placement | 0 of 4, every seed placed and stopped while routing at the 3.75-hour limit (43,126 to 162,618 of 352,245 arcs left) | not routed | not routed | not routed | not routed | not routed |
 | Release | b476090, the region copies' nets routed as trees before router1 | 0 of 4, every seed placed and stopped while routing at the 3.75-hour limit (109,910 to 187,964 of about 327,500 arcs left) | not routed | not routed | not routed | not routed | not routed |
 | Trial | 705397e (89 %), resets on their global nets as on run 33 | 1 of 2 (seed 2 stopped with 104,138 arcs left) and a static placement stopped; seed 1 meets every clock | 106.54 | 164.61 | 162.05 | 95.62 | 142.29 |
+| 35 | 17ffec3 (92 %), RX FIFO EBRs fixed beside their pins, resets on their global nets | 0 of 10, the best seed 10,472 arcs short after 8,063 s when the record was made | not routed | not routed | not routed | not routed | not routed |
+| 36 | netlist of cd32d54 (RTL of c72fd21, 92 %), as run 35 | 2 of 10 when this revision was made (seeds 2 and 3 routing, six stopped); seed 1 meets every clock, seed 7 misses core_clk | 87.57 to 103.06 | 168.32 to 171.79 | 126.21 to 141.28 | 94.90 to 95.79 | 131.22 to 131.61 |
 
 ## Known issues
 
 Each entry gives the reason. Numbers refer to this list only.
 
-1. **The image is not closed: two seeds meet every clock, but the reset
-   release is not shown.** nextpnr-ecp5 (0.11.1) routes a global net onto
-   globals 0 to 7 only when any of its loads is not a flip-flop, LUTRAM or
-   IOLOGIC clock pin, skips such a net without a message once those eight
-   are taken, and gives a global net no delay, routed or not. Runs 25 to 32
-   lost eight of their sixteen global nets that way
-   (`runs/pnr-full-31.rst`). Since df2fa91 the RX FIFO RAM is written in
-   core_clk from transfers held in rx_clk (Receive Path chapter, section
-   4.1), so the receive clocks load clock pins only, and
-   `flow/order_globals.py` lets the DCCAs exchange what they carry before
-   placement so that the eight nets with EBR clock or set/reset loads come
-   first in the router's order. On every seed of run 33 all sixteen nets are
-   routed, and the script fails any run that would leave a net out. The
-   committed seed 1 and seed 5 meet every clock (core_clk 103.43 and
-   104.92 MHz) with their crossings, count paths and I/O margins, and seed 4
-   misses core_clk at 91.92 MHz. Seeds 1 and 4 end their worst core_clk path
-   from shared buffer port 2's descriptor flag through ten LUT levels of
-   egress port 2's rewrite state logic (10.88 ns on seed 4, 8.68 ns of it
-   routing), which also gave the worst path of run 32 seed 6; seed 5 ends in
-   the buffer's pending FIFO pointers (9.53 ns). Neither was changed in this
-   revision. Since 4628473 the rewrite registers the take of a buffer
-   answer and takes its next-state flags from decoded groups, which raised
-   atw_egress_path's core_clk out of context from 154.3 and 153.3 MHz to
-   176.4 and 170.6 MHz (`runs/ooc-rewrite-take.rst`); it is equal to the
-   previous module by k-induction (`tests/formal/rewrite`). Seeds 2, 3
-   and 6 were stopped while routing after 251 minutes. `make pnr` fails
-   every seed on the reset recovery (known issue 7), so the image is not
-   released. In the release runs of 99739d9 and b476090, which release the
-   resets over fabric routing, no seed finished routing within the
-   3.75-hour limit, and the runs gave no timing at all
-   (`runs/release-2.rst`, `runs/release-3.rst`). A trial of 705397e, which
-   holds the rewrite take, with the resets on their global nets as on run
-   33 routed seed 1 in 8,429 s of router1 and met every clock with no hold
-   violation, the crossings (the Gray pointers read net by net) and the
-   count paths, while seed 2 had 104,138 arcs left after 7,249 s
-   (`runs/pnr-trial-705397e.rst`). The RTL after 705397e is placed but
-   not routed (known issue 22).
-2. **The image is larger than planned.** Synthesis of 17ffec3, the
-   netlist of run 35, gives 68,956 LUT4 equivalents (a CCU2C counted as
-   two), 58,511 flip-flops and 199 EBR, which nextpnr packs into 77,150
-   TRELLIS_COMB (92 %), 58,404 TRELLIS_FF and 2,027 TRELLIS_RAMW (CI
-   synthesis and pack of 7775c6d), and c72fd21 gives 68,942, 58,512 and
-   77,136 TRELLIS_COMB (CI).
+1. **The image is not closed: one seed of the final RTL meets every
+   clock, the other routed seed misses core_clk, and the reset release is
+   not shown.** Run 36 (`runs/pnr-full-36.rst`) placed the netlist of
+   cd32d54 (RTL of c72fd21) on ten seeds with the resets on their global
+   nets. Seed 1 routed in 11,018 s of router1 and meets every clock with
+   no hold violation, the count paths, the crossings and the I/O budgets
+   but the reset recovery (known issue 7). Seed 7 routed in 10,148 s and
+   misses core_clk at 87.57 MHz: its worst path (11.42 ns, 9.23 ns of it
+   routing) is the report builder's Gray to binary decode of the ordered
+   buffer's delivered count (`delivered_bin_core` in
+   `rtl/tel/atw_report.v`), which synthesis maps as a chain of ten LUT4
+   from the synchronizer's last flop to its register. Built bit by bit,
+   each bit is an XOR of at most 12 inputs, two LUT4 levels, and the read
+   pointer's 14-bit decode beside it has the same form. Changing the RTL
+   needs a new layout, which this revision does not make. Seeds 2 and 3
+   were still routing when this revision was made (about 1,300 and 1,800
+   arcs left after about 11,600 s), and seeds 4, 5, 6, 8, 9 and 10 were
+   stopped behind the others to keep memory and cores for them. The release
+   rule needs the committed seed and one other, so it is not met. Router1's
+   time limits the number of routed seeds: the fastest seeds of run 36 took
+   2.8 to 3.1 hours to route, and which seed finishes is not foretold by
+   the placer's wire or by the arcs left at 8,400 s (seed 2 led there with
+   7,123 arcs and then crawled). Earlier layouts met the rule on the
+   clocks: run 33 (df2fa91) with seeds 1 and 5 and the trial of 705397e
+   with seed 1. nextpnr-ecp5 (0.11.1) routes a global net onto globals 0
+   to 7 only when any of its loads is not a flip-flop, LUTRAM or IOLOGIC
+   clock pin, skips such a net without a message once those eight are
+   taken, and gives a global net no delay; `flow/order_globals.py` puts the
+   eight nets that reach fabric pins first, and all sixteen are routed on
+   every seed since run 33. In the release runs of 99739d9 and b476090,
+   which release the resets over fabric routing, no seed finished routing
+   within the 3.75-hour limit (`runs/release-2.rst`, `runs/release-3.rst`).
+2. **The image is larger than planned.** Synthesis of cd32d54 (RTL of
+   c72fd21), the netlist of run 36, gives 68,942 LUT4 equivalents (a CCU2C
+   counted as two), 58,512 flip-flops and 199 EBR, which nextpnr packs
+   into 77,136 TRELLIS_COMB (92 %), 58,405 TRELLIS_FF and 2,027
+   TRELLIS_RAMW (run 36; the same in CI of 8d40cb0). 17ffec3, the netlist
+   of run 35, gave 68,956, 58,511 and 77,150 TRELLIS_COMB.
    Since 4ef9d64 (69,430 LUT4 equivalents, 78,002 TRELLIS_COMB) the
    pending adders of atw_stats make their own zero carry, so the packer no
    longer adds a feed-in to each of the 189, and compares against
@@ -339,8 +316,8 @@ Each entry gives the reason. Numbers refer to this list only.
    rst_core and rst_pkt reach their 4,400, 30,700 and 4,700 LSR pins over
    global nets, which are routed since run 33 but have no delay figure in
    nextpnr or the Trellis database. The check prints each seed's allowance
-   for the DCCA and the tree instead (rst_core 7.958 and 7.901 ns, por_core
-   8.258 ns, rst_pkt 14.254 ns on run 33) and fails, because an allowance is
+   for the DCCA and the tree instead (rst_core 8.239 ns, por_core 8.130 ns
+   and rst_pkt 13.488 ns on run 36 seed 1) and fails, because an allowance is
    not a slack. rst_tx_request needs none, as its loads are the egress
    ports' tx_clk reset synchronizers. A release over fabric routing, which
    nextpnr times, was tried in ed90910: `flow/reset_tree.py` copied each
@@ -638,35 +615,27 @@ Each entry gives the reason. Numbers refer to this list only.
     top-level row. The reset testbench leaves out each egress port's
     por_tx_near register, so the extra core cycle of the por_tx release is
     not simulated.
-22. **The RTL since 705397e is placed but not routed.** Run 35
-    (`runs/pnr-full-35.rst`) placed the netlist of 17ffec3, which holds
-    every RTL change since the trial of 705397e: the PPS edge (b7db9e5),
-    the synchronous port hold (417de42) and bridge reset (13921a9), the DRR
-    quantum scaling (0712d7b), the four-word report builder (422365a), the
-    flush FIFOs (477aa5b) and their HOLD mode of atw_async_fifo (5167707),
-    the register path's synchronous core reset (35aab25), the synchronous
-    report builder (8b7c3d8), the reset-loss and statistics samples
-    (0bf9b1b, e8b541e), the scheduler that passes over empty classes
-    (cb09d98), the staging slot give-up (6d128c8, 384b400), the carry map
-    (e10c5db) and the second area cut (17ffec3), with the per-net 7.5 ns
-    bound on Gray pointers from core_clk into pkt_clk (249f8ab) in its
-    checks. With `flow/ebr_place.py` its seeds routed faster than any run since
-    705397e, but when this revision was made no seed had finished: after
-    about 8,063 s of routing seed 4 had 10,472 arcs left and seeds 1, 2, 3 and
-    6 22,353 to 52,156, and the four seeds with the fabric reset release had
-    ended at 134,068 to 173,173 when the machine ran out of memory
-    (`runs/pnr-full-35.rst`). The sampler and FIFO hold refactor of c72fd21
-    came after run 35; yosys equivalence proofs run by hand and not kept
-    showed atw_async_fifo, atw_rx_port, atw_egress_port, atw_buf_port and
-    atw_regs equal to their earlier versions, and atw_buffer's proof timed
-    out at 240 s. So no routed clock, crossing, count path or I/O figure
-    covers this RTL, and the full-rate suite, coverage, the four-state run
-    and the netlist smoke test beyond CI's synthesis were not run on it.
-    Out of context on c72fd21, 15 of 16 unit clocks meet their aim on
-    both seeds; atw_tel_stage core_clk gives 126.3 MHz on seed 1 (135.9 on
-    seed 2) from a capture unit's ring write pointer across 60 columns
-    into its ring-full test, as on 4ef9d64, where atw_buffer core_clk also
-    missed on seed 1 (`runs/ooc.rst`).
+22. **The RTL since 705397e has one routed seed that meets timing and no
+    full release run.** Run 36 (`runs/pnr-full-36.rst`) routed the RTL
+    of c72fd21, which holds every change since the trial of 705397e: the
+    PPS edge (b7db9e5), the synchronous port hold (417de42) and bridge
+    reset (13921a9), the DRR quantum scaling (0712d7b), the four-word
+    report builder (422365a), the flush FIFOs (477aa5b) and their HOLD mode
+    (5167707), the register path's synchronous core reset (35aab25), the
+    synchronous report builder (8b7c3d8), the reset-loss and statistics
+    samples (0bf9b1b, e8b541e), the scheduler that passes over empty
+    classes (cb09d98), the staging slot give-up (6d128c8, 384b400), the
+    carry map (e10c5db), the second area cut (17ffec3) and the sampler and
+    FIFO hold refactor (c72fd21). Its seed 1 meets every clock and the
+    count path, crossing and I/O checks but the reset recovery (known
+    issues 1 and 7). The netlist smoke test passes on its netlist and fails
+    with the EBR halves swapped. The full-rate suite, coverage and the
+    four-state run were not run on this RTL; they last ran on 35008f6 and
+    70a3223. Out of context on c72fd21, 15 of 16 unit clocks meet their aim
+    on both seeds; atw_tel_stage core_clk gives 126.3 MHz on seed 1 (135.9
+    on seed 2) from a capture unit's ring write pointer across 60 columns
+    into its ring-full test (`runs/ooc.rst`). In the full device the worst
+    core_clk paths of run 36 lie in the report builder instead.
 23. **Registers kept through a core reset rest on reasoned waivers where
     the check cannot decide.** `scripts/check_reset_keep.py` in `make
     synth` flags every register, distributed RAM or EBR write kept through

@@ -1328,8 +1328,10 @@ The records are runs/sim-short.rst, runs/sim-full-rate.rst,
 runs/sim-coverage.rst and runs/sim-icarus.rst. The four-state check was shown
 firing once by running four_state with ``+xcheck_demo``, which forces X onto
 one output. The states are those of the release run of b476090, where
-every full-rate case passed with DIGEST_DROP zero. None of these runs was
-repeated on the RTL after 705397e. A full-rate failure is kept in the run
+every full-rate case passed with DIGEST_DROP zero. Of these runs only the
+netlist smoke test was repeated on the RTL after 705397e: on the netlist of
+cd32d54 (RTL of c72fd21) it passed, and it failed with the 36-bit EBR halves
+swapped, as it must. A full-rate failure is kept in the run
 record and this table, because ``tests/known_failures.txt`` holds the short
 suite alone. The four-state run passed again on the RTL with the telemetry units
 wired, with this testbench.

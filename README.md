@@ -599,22 +599,22 @@ Each entry gives the reason. Numbers refer to this list only.
     An edge between the writes of PPS_NEXT_LO and PPS_NEXT_HI advances the
     half written first, which the Interface document gives as a rule for the
     host and the Register Map does not mention.
-21. **Floorplan observations.** On seed 1 of the release run of 99739d9
-    the receive MACs sit 29 to 43 rows from their RXC pins, so their rx_clk
-    paths cross much of the device, and 31 of the 32 RX FIFO EBRs are in the
-    left half (X17 to X60, one of port 4 at X69), 9 to 44 columns from the
-    MACs of ports 4 to 7. The core_clk write paths into them met timing on
-    seeds 1 and 4 of run 33 but were not examined further
-    (`doc/floorplan.rst`). The 60 reset release copies take 48 logic tiles,
-    and 22 of them are placed outside the bounding box of their region, by
-    up to 23 tiles, because a copy needs a tile with no flip-flop of another
-    control set. The farthest load of a region is up to 50 tiles from its
-    copy on seed 1 and 65 on seed 2, and no routed delay of these nets was
-    read. The floorplan report assigns cells to units by name, and 703 cells
-    named after top-level nets (621 after phy_reset_n) count in the
-    top-level row. The reset testbench leaves out each egress port's
-    por_tx_near register, so the extra core cycle of the por_tx release is
-    not simulated.
+21. **Floorplan observations.** On seed 1 of run 36 `flow/ebr_place.py`
+    holds each port's RX FIFO EBRs 9 to 37 tiles from its RX_CTL pin, and
+    the receive MACs' medians lie 7 to 21 columns from the edge, but those
+    of ports 2, 3 and 6 lie 18 to 28 rows below their RX_CTL pins, and the
+    receive ports still carry about 23 % of the half-perimeter wire
+    (`scripts/wire_density.py` on seeds 2 and 7, `runs/pnr-full-36.rst`).
+    The reset region figures of `doc/floorplan.rst` section 7 are those of
+    the 99739d9 release run, since run 36 kept the resets on their globals:
+    there the 60 copies took 48 logic tiles, 22 of them outside the box of
+    their region, and the farthest load of a region was up to 50 tiles from
+    its copy on seed 1 and 65 on seed 2, with no routed delay read. The
+    floorplan report assigns cells to units by name, and 965 cells named
+    after top-level nets (627 after phy_reset_n) count in the top-level
+    row. The reset testbench leaves out each egress port's por_tx_near
+    register, so the extra core cycle of the por_tx release is not
+    simulated.
 22. **The RTL since 705397e has one routed seed that meets timing and no
     full release run.** Run 36 (`runs/pnr-full-36.rst`) routed the RTL
     of c72fd21, which holds every change since the trial of 705397e: the

@@ -35,8 +35,8 @@ Seed    HeAP (s)    Placer      1,200 s   2,400 s   3,600 s   6,000 s   8,400 s 
                     wire
 ======  ==========  ==========  ========  ========  ========  ========  ========  =========================
 1       790         727,688     168,518   128,268   98,456    53,944    34,687    routed at 11,018 s
-2       752         715,066     144,905   96,946    60,249    21,300    7,123     see section 4
-3       886         725,080     177,378   125,230   98,151    57,063    30,578    see section 4
+2       752         715,066     144,905   96,946    60,249    21,300    7,123     routed at 11,835 s
+3       886         725,080     177,378   125,230   98,151    57,063    30,578    routed at 11,842 s
 4       553         721,984     198,042   165,560                                 stopped, 159,360 at 2,788 s
 5       739         730,555     185,236   146,165                                 stopped, 145,547 at 2,527 s
 6       771         735,518     184,939   141,545   122,268                       stopped, 116,668 at 4,170 s
@@ -50,7 +50,8 @@ The rate of router1 near the end differs from seed to seed. Seed 2 led from
 the start (7,123 arcs at 8,400 s, against 16,596 for run 35's seed 4 at
 7,200 s) but then took about 33 minutes of router time to go from 2,902 to
 1,805 arcs,
-while seed 1 went from 34,687 arcs at 8,400 s to none at 11,018 s. The
+and finished at 11,835 s, while seed 1 went from 34,687 arcs at 8,400 s
+to none at 11,018 s. The
 placer wire does not predict the order either (seeds 2 and 9 lowest).
 ``scripts/wire_density.py`` gives an HPWL of 558,810 tiles on seed 2 and
 559,429 on seed 7 (605,918 on the 4ef9d64 trial), with the receive ports
@@ -60,7 +61,7 @@ still carrying 23.7 and 23.3 % of it.
 ----------------------------
 
 ``flow/pnr_seeds.py`` runs its checks only once every seed has ended, so
-the checks were run on seeds 1 and 7 as each finished, with the commands
+the checks were run on seeds 1, 7, 2 and 3 as each finished, with the commands
 of that script (``scripts/check_timing.py --expect-clocks 12``,
 ``check_count_paths.py``, ``check_crossings.py`` and ``check_io_budget.py``
 on the reloaded design). The table gives the Fmax in MHz.
@@ -70,6 +71,8 @@ Seed            core     tx      pkt      bridge      worst rx    best rx     Ho
 ==============  =======  ======  =======  ==========  ==========  ==========  ====
 Target          100.00   125.00  62.50    100.00      125.00      125.00
 1               103.06   168.32  95.79    131.61      141.28      208.33      0
+2               99.93    167.79  92.28    139.63      145.88      214.73      0
+3               98.71    169.20  89.24    127.96      173.37      217.20      0
 7               87.57    171.79  94.90    131.22      126.21      212.18      0
 ==============  =======  ======  =======  ==========  ==========  ==========  ====
 
@@ -92,22 +95,30 @@ binary decode of the ordered buffer's delivered count in the report builder
 as a chain of ten LUT4 from the synchronizer's last flop to the
 ``delivered_bin`` register. Each bit of the 12-bit decode is an XOR of at
 most 12 bits, two LUT4 levels when built bit by bit, and the read pointer's 14-bit decode beside it has the
-same form. The RTL was not changed, because the layout is of the final RTL.
+same form. Seed 2 misses core_clk by 0.007 ns. Its worst path, 10.01 ns
+(2.19 ns logic, 7.81 ns routing), runs from the lookup's pending read
+pointer through its distributed RAM to the clock enable of the result
+FIFO's read side. Seed 3 misses core_clk by 0.131 ns, on a path of 10.13 ns
+(2.72 ns logic, 7.41 ns routing) from the receive arbiter's frame length
+through the shared buffer's cell count adder to its pending push register.
+The three missing paths lie in three different units, so no one change
+of the RTL explains them. The RTL was not changed, because the layout is of the
+final RTL.
 
 3 Sign-off Checks of Seed 1
 ---------------------------
 
 ===========================  ===============================  =====================================
-Check                        Bound                            Seed 1 (seed 7)
+Check                        Bound                            Seed 1 (seeds 2, 3 and 7)
 ===========================  ===============================  =====================================
 Count paths, count           0.5 to 1.0 ns                    0.698 to 0.775 ns (the same)
-Count paths, grant count     9.0 ns                           at most 1.270 ns (1.932 ns)
-Gray pointers core to pkt    7.5 ns, net by net               worst 1.85 ns (2.40 ns)
+Count paths, grant count     9.0 ns                           at most 1.270 ns (1.587, 1.616, 1.932 ns)
+Gray pointers core to pkt    7.5 ns, net by net               worst 1.85 ns (2.04, 1.57, 2.40 ns)
 Other crossings              destination bound                met, worst 5.67 ns against 7.5 ns
 RGMII receive                margin positive                  setup 0.645, hold 0.753 ns
 RGMII transmit               margin positive                  0.166 ns
 FX3 input, output            margin positive                  4.013 and 2.463, 4.495 and 2.137 ns
-PPS                          margin positive                  0.623 ns (0.832 ns)
+PPS                          margin positive                  0.623 ns (0.888, 1.264, 0.832 ns)
 MDIO                         margin positive                  above 102 ns
 Global nets                  16, every one routed             16 of 16 routed to every load
 Reset recovery               slack shown                      **not shown**, 3 rows failed
@@ -129,22 +140,34 @@ issue 7). Only their allowances are printed: por_core 8.130 ns, rst_core
 The bitstream was packed from seed 1's configuration with the command of
 ``make bitstream``. It is not committed, and no device was programmed.
 
-4 Seeds 2 and 3
----------------
+4 Release Rule
+--------------
 
-When this revision was made, seeds 2 and 3 were still routing, with about
-1,300 and 1,800 arcs left after about 11,600 s. The release rule needs the
-committed seed and one other to meet every clock, and seed 7, the only
-other routed seed, misses core_clk, so the rule is not met by this run
-(and the reset recovery fails every seed with the resets on their globals).
+Four seeds finished routing. Only seed 1 meets every clock; seeds 2, 3 and
+7 miss core_clk by 0.007, 0.131 and 1.419 ns. The release rule needs the
+committed seed and one other, so it is not met on the clocks, and every
+seed fails the reset recovery rows with the resets on their globals.
+``flow/pnr_seeds.py`` ran its own checks after the last seed ended and
+gives the same verdicts (its summary names seed 4, listed first, as the
+committed seed):
+
+.. code-block:: text
+
+   === seed 1: nextpnr exit 0 after 3.50 h, timing met, count paths met, crossings met, I/O budgets NOT met
+   === seed 2: nextpnr exit 1 after 3.72 h, timing NOT met, count paths met, crossings met, I/O budgets NOT met
+   === seed 3: nextpnr exit 1 after 3.75 h, timing NOT met, count paths met, crossings met, I/O budgets NOT met
+   === seed 7: nextpnr exit 1 after 3.22 h, timing NOT met, count paths met, crossings met, I/O budgets NOT met
+   committed seed 4: NOT met; other seeds met: none
+   release timing: NOT met
+
+The six stopped seeds show as not met there, from logs that end while
+routing.
 
 5 What Was Not Run
 ------------------
 
 The fabric reset release of ``make pnr`` was not run on this netlist, so
-the recovery slack of the three resets is still not read. The summary of
-``flow/pnr_seeds.py`` was not written when this revision was made, because
-it waits for every seed. The full release run (``make release``) was not
+the recovery slack of the three resets is still not read. The full release run (``make release``) was not
 run on this commit. The netlist smoke test was run on this netlist in
 Verilator and passed in 984 s, and it failed with the 36-bit EBR halves
 swapped (9 failures), as it must. ``scripts/check_ebr_halves.py`` passed.

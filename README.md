@@ -59,10 +59,10 @@ every clock with no hold violation (core_clk 103.06, tx_clk 168.32, worst
 rx_clk 141.28, pkt_clk 95.79, bridge_clk 131.61 MHz), the grant phase
 count paths, the clock crossings and every I/O budget but the reset
 recovery, and its configuration packs into a bitstream. Two parts of the
-release rule are not met. Seed 7, the other seed that finished routing,
-misses core_clk at 87.57 MHz on the report builder's Gray decode of the
-delivered count, seeds 2 and 3 were still routing when this revision was
-made, and the other six were stopped behind them (known issue 1). The
+release rule are not met. Seeds 2, 3 and 7, the other seeds that finished
+routing, miss core_clk by 0.007, 0.131 and 1.419 ns on paths in three
+different units, and the other six were stopped behind them (known
+issue 1). The
 release of the three resets onto their global nets has no delay figure, so
 the I/O check fails every seed on their recovery (known issue 7). The
 fabric release that `make pnr` runs by default has not finished routing
@@ -70,17 +70,17 @@ within 3.75 h in any release run (b476090, `runs/release-3.rst`).
 
 | Item | Target | Result | Run, commit |
 |---|---|---|---|
-| Every clock, hold too, committed seed and one more | met | **not met**: on run 36 (RTL of c72fd21, resets on their global nets) the committed seed 1 meets every clock (core_clk 103.06, tx_clk 168.32, worst rx_clk 141.28, pkt_clk 95.79, bridge_clk 131.61 MHz) with no hold violation, and seed 7, the other routed seed, misses core_clk at 87.57 MHz (slack -1.419 ns) on a ten-LUT Gray decode in the report builder; seeds 2 and 3 were still routing when this revision was made and six seeds were stopped (known issue 1). Earlier: on 705397e seed 1 met every clock (core_clk 106.54 MHz); on run 33 seeds 1 and 5 met every clock. **`make pnr` fails every seed on the reset recovery** (known issue 7), and with the fabric reset release no seed of four finished routing in 3.75 h (b476090, 109,910 to 187,964 arcs left) | run 36, netlist of cd32d54 (`runs/pnr-full-36.rst`); trial, 705397e (`runs/pnr-trial-705397e.rst`); run 33, df2fa91; release run, b476090 (`runs/release-3.rst`) |
+| Every clock, hold too, committed seed and one more | met | **not met**: on run 36 (RTL of c72fd21, resets on their global nets) the committed seed 1 meets every clock (core_clk 103.06, tx_clk 168.32, worst rx_clk 141.28, pkt_clk 95.79, bridge_clk 131.61 MHz) with no hold violation, and the other routed seeds miss core_clk: seed 2 at 99.93 MHz (-0.007 ns, lookup), seed 3 at 98.71 MHz (-0.131 ns, shared buffer) and seed 7 at 87.57 MHz (-1.419 ns, a ten-LUT Gray decode in the report builder); six seeds were stopped (known issue 1). Earlier: on 705397e seed 1 met every clock (core_clk 106.54 MHz); on run 33 seeds 1 and 5 met every clock. **`make pnr` fails every seed on the reset recovery** (known issue 7), and with the fabric reset release no seed of four finished routing in 3.75 h (b476090, 109,910 to 187,964 arcs left) | run 36, netlist of cd32d54 (`runs/pnr-full-36.rst`); trial, 705397e (`runs/pnr-trial-705397e.rst`); run 33, df2fa91; release run, b476090 (`runs/release-3.rst`) |
 | Every clock crossing listed and synchronized | met | met: all 6,007 crossing inputs of the netlist match the 101 rows of `flow/crossings.tsv`, which cover the 66 rows of the clock plan's crossing table (CI synthesis of c72fd21 and 0271efd); the RX FIFO transfers add a Gray count and two held rows, whose hold bounds are checked in simulation (receive unit case xferbad fails as it must); one synchronizer, that of the ordered buffer resets, has an OR of two bridge_clk resets ahead of it (named in the list); part of `make synth` | `scripts/check_cdc.py` in `make synth`, c72fd21 and 0271efd |
-| Clock crossings within their bounds | met | met on seeds 1 and 7 of run 36, with every Gray pointer from core_clk into pkt_clk read net by net against 7.5 ns (worst 1.85 and 2.40 ns) and every other pair against its destination bound (worst 5.67 ns against 7.5 ns on seed 1); earlier on 705397e (worst Gray 1.44 ns) and run 33 | run 36, netlist of cd32d54; trial, 705397e |
+| Clock crossings within their bounds | met | met on seeds 1, 2, 3 and 7 of run 36, with every Gray pointer from core_clk into pkt_clk read net by net against 7.5 ns (worst 1.57 to 2.40 ns) and every other pair against its destination bound (worst 5.67 ns against 7.5 ns on seed 1); earlier on 705397e (worst Gray 1.44 ns) and run 33 | run 36, netlist of cd32d54; trial, 705397e |
 | Registers kept through an asynchronous reset | no finding but the listed faults and reasoned waivers, every listed fault mended | met on the netlist: 355 findings on c72fd21 (354 on 4ef9d64), none a listed fault, all waived under 11 reasons; the report builder (8b7c3d8), the reset-loss counts and the statistics events (e8b541e, 0bf9b1b) were mended this revision (68 listed faults under four rows on 0271efd); three waivers at the telemetry stage and the counts' mend rest on reasoning and on rst_core's arrival time, which no routed run shows (known issues 7 and 23) | `scripts/check_reset_keep.py` in `make synth`, CI synthesis of c72fd21 and 4ef9d64 |
-| Grant phase count paths | count 0.5 to 1.0 ns, grant count 9.0 ns | met on seeds 1 and 7 of run 36: every count bit 0.698 to 0.775 ns, every grant count bit within 1.270 and 1.932 ns; earlier on seeds 1, 4 and 5 of run 33; not met on seeds routed without the count scripts (known issue 3) | run 36, netlist of cd32d54; run 33, df2fa91; `runs/pnr-full-20.rst` |
-| I/O budgets (RGMII, bridge, MDIO, PPS, resets) | every margin positive | every margin positive on seeds 1 and 7 of run 36 (RGMII receive setup 0.645 and hold 0.753 ns, RGMII transmit 0.166 ns, FX3 input 4.013 and 2.463 ns, output 4.495 and 2.137 ns, PPS 0.623 and 0.832 ns, MDIO above 101 ns), on assumed clock tree figures; 103 of 106 rows, the check failing every seed on the three reset recovery rows alone (known issues 5 and 7) | run 36, netlist of cd32d54 |
+| Grant phase count paths | count 0.5 to 1.0 ns, grant count 9.0 ns | met on seeds 1, 2, 3 and 7 of run 36: every count bit 0.698 to 0.775 ns, every grant count bit within 1.270 to 1.932 ns; earlier on seeds 1, 4 and 5 of run 33; not met on seeds routed without the count scripts (known issue 3) | run 36, netlist of cd32d54; run 33, df2fa91; `runs/pnr-full-20.rst` |
+| I/O budgets (RGMII, bridge, MDIO, PPS, resets) | every margin positive | every margin positive on seeds 1, 2, 3 and 7 of run 36 (RGMII receive setup 0.645 and hold 0.753 ns, RGMII transmit 0.166 ns, FX3 input 4.013 and 2.463 ns, output 4.495 and 2.137 ns, PPS 0.623 to 1.264 ns, MDIO above 101 ns), on assumed clock tree figures; 103 of 106 rows, the check failing every seed on the three reset recovery rows alone (known issues 5 and 7) | run 36, netlist of cd32d54 |
 | Reset release onto the global nets | recovery slack shown | **not shown**: the nets are routed, but the global tree has no delay figure, so only the allowances are printed (on run 36 seed 1: rst_core 8.239 ns, por_core 8.130 ns, rst_pkt 13.488 ns); rst_tx_request needs none, its loads being tx_clk synchronizers; releasing the resets over fabric routing from copies of their release flops stalled the placer (runs 34 and 34b); with the copies loaded only after placement every seed placed, but none finished routing in 3.75 h (99739d9, b476090), so the recovery slack that `scripts/check_io_budget.py` reads from the copies was not read (known issue 7) | run 36, netlist of cd32d54; runs 34 and 34b, ed90910; release runs, 99739d9 and b476090 |
 | Units out of context, a third above their clocks | met | **15 of 16 unit clocks on both seeds**: atw_tel_stage core_clk gives 126.3 MHz on seed 1 against 133 (135.9 on seed 2), through one long route from a capture unit's ring write pointer (`runs/ooc.rst`, known issue 22); atw_buffer core_clk, which missed on seed 1 of 4ef9d64 (127.1 MHz), gives 133.3 and 142.3 MHz with the second area cut | `make ooc` (`flow/ooc.py`) on 000b74e, RTL of c72fd21; 4ef9d64 |
 | LUT use | about 52,000 (plan) | **68,942 LUT4 equivalents and 58,512 flip-flops after synthesis, 77,136 TRELLIS_COMB after packing (92 %) on c72fd21 and 8d40cb0**, the netlist of run 36 (known issue 2); 68,956, 58,511 and 77,150 on 17ffec3 (run 35); 69,430 and 78,002 (93 %) on 4ef9d64 before the second area cut; 67,546 and 81,092 (97 %) on 0271efd before the carry map; 63,136 LUT4 equivalents and 74,470 TRELLIS_COMB (89 %) on 705397e; 61,525 and 72,733 (86 %) on df2fa91, run 33 | CI synthesis and pack of 8d40cb0 and c72fd21; run 36, netlist of cd32d54; CI of 4ef9d64 and 0271efd; trial of 705397e; run 33, df2fa91 |
 | EBR | at most 208, ceiling 207 | 199 (207 before the staging RAM moved into distributed RAM) | CI synthesis of 4ef9d64 |
-| Global nets | at most 16, every one routed | 16 promoted and 16 routed to every load on seeds 1 and 7 of run 36; the eight that reach EBR clock or set/reset pins on globals 0 to 7, the receive clocks on 8 to 15; `flow/order_globals.py` fails a run that would leave a net without a global | run 36, netlist of cd32d54; run 33, df2fa91 |
+| Global nets | at most 16, every one routed | 16 promoted and 16 routed to every load on seeds 1, 2, 3 and 7 of run 36; the eight that reach EBR clock or set/reset pins on globals 0 to 7, the receive clocks on 8 to 15; `flow/order_globals.py` fails a run that would leave a net without a global | run 36, netlist of cd32d54; run 33, df2fa91 |
 | Bitstream | packs from a seed that meets timing | packs from seed 1 of run 36, which meets every clock (`ecppack --compress`, 2,028,086 bytes, not committed, no device programmed); that seed fails the reset recovery rows of the I/O check (known issue 7), so the image is not released | run 36, netlist of cd32d54 |
 | Line rate, 8 ports, 64, 65 and 1,518 bytes | no loss | met, line_rate_64 (11.901 Mpps), line_rate_65 and line_rate_1518 pass with no late start | full-rate suite, 35008f6 (RTL of df2fa91, 14 of 14) |
 | Back-to-back frames behind a backlog, 64 to 104 bytes, 8 ports | no late start | met, short case late_start_backlog | short suite, c8646b9 |
@@ -158,35 +158,36 @@ are routed delays but not a timing-driven result.
 | Release | b476090, the region copies' nets routed as trees before router1 | 0 of 4, every seed placed and stopped while routing at the 3.75-hour limit (109,910 to 187,964 of about 327,500 arcs left) | not routed | not routed | not routed | not routed | not routed |
 | Trial | 705397e (89 %), resets on their global nets as on run 33 | 1 of 2 (seed 2 stopped with 104,138 arcs left) and a static placement stopped; seed 1 meets every clock | 106.54 | 164.61 | 162.05 | 95.62 | 142.29 |
 | 35 | 17ffec3 (92 %), RX FIFO EBRs fixed beside their pins, resets on their global nets | 0 of 10, the best seed 10,472 arcs short after 8,063 s when the record was made | not routed | not routed | not routed | not routed | not routed |
-| 36 | netlist of cd32d54 (RTL of c72fd21, 92 %), as run 35 | 2 of 10 when this revision was made (seeds 2 and 3 routing, six stopped); seed 1 meets every clock, seed 7 misses core_clk | 87.57 to 103.06 | 168.32 to 171.79 | 126.21 to 141.28 | 94.90 to 95.79 | 131.22 to 131.61 |
+| 36 | netlist of cd32d54 (RTL of c72fd21, 92 %), as run 35 | 4 of 10 (six stopped while routing); seed 1 meets every clock, seeds 2, 3 and 7 miss core_clk | 87.57 to 103.06 | 167.79 to 171.79 | 126.21 to 173.37 | 89.24 to 95.79 | 127.96 to 139.63 |
 
 ## Known issues
 
 Each entry gives the reason. Numbers refer to this list only.
 
 1. **The image is not closed: one seed of the final RTL meets every
-   clock, the other routed seed misses core_clk, and the reset release is
-   not shown.** Run 36 (`runs/pnr-full-36.rst`) placed the netlist of
-   cd32d54 (RTL of c72fd21) on ten seeds with the resets on their global
-   nets. Seed 1 routed in 11,018 s of router1 and meets every clock with
-   no hold violation, the count paths, the crossings and the I/O budgets
-   but the reset recovery (known issue 7). Seed 7 routed in 10,148 s and
-   misses core_clk at 87.57 MHz: its worst path (11.42 ns, 9.23 ns of it
-   routing) is the report builder's Gray to binary decode of the ordered
-   buffer's delivered count (`delivered_bin_core` in
-   `rtl/tel/atw_report.v`), which synthesis maps as a chain of ten LUT4
-   from the synchronizer's last flop to its register. Built bit by bit,
-   each bit is an XOR of at most 12 inputs, two LUT4 levels, and the read
-   pointer's 14-bit decode beside it has the same form. Changing the RTL
-   needs a new layout, which this revision does not make. Seeds 2 and 3
-   were still routing when this revision was made (about 1,300 and 1,800
-   arcs left after about 11,600 s), and seeds 4, 5, 6, 8, 9 and 10 were
-   stopped behind the others to keep memory and cores for them. The release
-   rule needs the committed seed and one other, so it is not met. Router1's
-   time limits the number of routed seeds: the fastest seeds of run 36 took
-   2.8 to 3.1 hours to route, and which seed finishes is not foretold by
-   the placer's wire or by the arcs left at 8,400 s (seed 2 led there with
-   7,123 arcs and then crawled). Earlier layouts met the rule on the
+   clock, the other three routed seeds miss core_clk, and the reset
+   release is not shown.** Run 36 (`runs/pnr-full-36.rst`) placed the
+   netlist of cd32d54 (RTL of c72fd21) on ten seeds with the resets on
+   their global nets, and seeds 1, 2, 3 and 7 finished routing in 10,148
+   to 11,842 s of router1. Seed 1 meets every clock with no hold
+   violation, the count paths, the crossings and the I/O budgets but the
+   reset recovery (known issue 7). Seed 2 misses core_clk by 0.007 ns from
+   the lookup's pending read pointer through its distributed RAM to the
+   result FIFO (10.01 ns, 7.81 ns of it routing), seed 3 by 0.131 ns from
+   the receive arbiter's frame length through the shared buffer's cell
+   count adder (10.13 ns, 7.41 ns routing), and seed 7 by 1.419 ns on the
+   report builder's Gray to binary decode of the ordered buffer's delivered
+   count (`delivered_bin_core` in `rtl/tel/atw_report.v`), which synthesis
+   maps as a chain of ten LUT4 (11.42 ns, 9.23 ns routing). Built bit by
+   bit, each bit is an XOR of at most 12 inputs, two LUT4 levels, and the
+   readter's 14-bit decode beside it has the same form. Changing the RTL
+   needs a new layout, which this revision does not make. Seeds 4, 5, 6,
+   8, 9 and 10 were stopped behind the others to keep memory and cores for
+   them. The release rule needs the committed seed and one other, so it is
+   not met. What limits it is routing delay on core_clk paths of 10 to 11
+   ns with 7.4 to 9.2 ns of routing at 92 % of the LUTs, and router1's
+   time, 2.8 to 3.3 hours a seed, which bounds the seeds a session can
+   route. Earlier layouts met the rule on the
    clocks: run 33 (df2fa91) with seeds 1 and 5 and the trial of 705397e
    with seed 1. nextpnr-ecp5 (0.11.1) routes a global net onto globals 0
    to 7 only when any of its loads is not a flip-flop, LUTRAM or IOLOGIC

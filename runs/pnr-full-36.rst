@@ -138,7 +138,9 @@ issue 7). Only their allowances are printed: por_core 8.130 ns, rst_core
      FAILED Release rst_pkt: recovery slack: no device figure for the DCCA and global tree insertion
 
 The bitstream was packed from seed 1's configuration with the command of
-``make bitstream``. It is not committed, and no device was programmed.
+``make bitstream``, which after the ``make pnr`` form of section 1 is
+``make bitstream SEEDS=1``. It is not committed, and no device was
+programmed.
 
 4 Release Rule
 --------------

@@ -66,7 +66,9 @@ issue 1). The
 release of the three resets onto their global nets has no delay figure, so
 the I/O check fails every seed on their recovery (known issue 7). The
 fabric release that `make pnr` runs by default has not finished routing
-within 3.75 h in any release run (b476090, `runs/release-3.rst`).
+within 3.75 h in any release run (b476090, `runs/release-3.rst`). Run 36
+is repeated by `make pnr PNR_RESETS=global SEEDS="4 1 2 3 5 6 7 8 9 10"
+PNR_TIMEOUT=17000` and its bitstream by `make bitstream SEEDS=1`.
 
 | Item | Target | Result | Run, commit |
 |---|---|---|---|

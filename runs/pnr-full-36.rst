@@ -165,6 +165,19 @@ committed seed):
 The six stopped seeds show as not met there, from logs that end while
 routing.
 
+An ECO of seed 2, whose miss is 0.007 ns, was tried and did not run. A
+script given to ``nextpnr-ecp5 --run`` reloaded the routed design of seed 2,
+ripped up the 11 nets of its worst core_clk path and called the router
+again. The reload restores the placement and routing, but ``Arch::route``
+first routes the global network again, in the order of the reloaded cell
+table, which differs from the run's: the first attempt stopped with
+``cannot route global from X0/Y0/G_CLKO_RDCC0 to X0/Y0/G_ULPCLK0`` (a
+receive clock given global 0, which bridge_clk holds). With the nets into
+and out of every DCCA ripped up as well, the DCCA exchange of
+``flow/order_globals.py`` stopped with ``IndexError: dict::at()`` in
+``connectPort`` on the reloaded cells, whose cause was not found. The
+script is not part of the tree.
+
 5 What Was Not Run
 ------------------
 

@@ -62,9 +62,9 @@ recovery, and its configuration packs into a bitstream. Two parts of the
 release rule are not met. Seeds 2, 3 and 7, the other seeds that finished
 routing, miss core_clk by 0.007, 0.131 and 1.419 ns on paths in three
 different units, and the other six were stopped behind them (known
-issue 1). The
-release of the three resets onto their global nets has no delay figure, so
-the I/O check fails every seed on their recovery (known issue 7). The
+issue 1). The release of the three resets onto their global nets has no
+delay figure, so the I/O check fails every seed on their recovery (known
+issue 7). The
 fabric release that `make pnr` runs by default has not finished routing
 within 3.75 h in any release run (b476090, `runs/release-3.rst`). Run 36
 is repeated by `make pnr PNR_RESETS=global SEEDS="4 1 2 3 5 6 7 8 9 10"

@@ -600,3 +600,9 @@ gave 15 caught and M006 listed as equivalent. Synthesis gives 68,942 LUT4
 equivalents, 58,512 flip-flops and 199 EBR, the crossing check 6,007
 inputs under 101 rows, the reset keep check 355 findings, all waived, and
 packing 77,136 TRELLIS_COMB.
+
+A fresh clone of 00fb8f5, with the run 36 documents, was run the same way
+with the machine otherwise idle and Debian's packages already installed.
+It passed every step in 929 s of wall time, with flow-test 303 passed, the
+short suite 73 passed and 0 failed, 15 planted faults caught and the same
+synthesis and packing counts.

@@ -165,7 +165,8 @@ committed seed):
 The six stopped seeds show as not met there, from logs that end while
 routing.
 
-An ECO of seed 2, whose miss is 0.007 ns, was tried and did not run. A
+An ECO of seed 2, whose miss is 0.007 ns, was tried three ways and did
+not run. A
 script given to ``nextpnr-ecp5 --run`` reloaded the routed design of seed 2,
 ripped up the 11 nets of its worst core_clk path and called the router
 again. The reload restores the placement and routing, but ``Arch::route``
@@ -175,8 +176,16 @@ table, which differs from the run's: the first attempt stopped with
 receive clock given global 0, which bridge_clk holds). With the nets into
 and out of every DCCA ripped up as well, the DCCA exchange of
 ``flow/order_globals.py`` stopped with ``IndexError: dict::at()`` in
-``connectPort`` on the reloaded cells, whose cause was not found. The
-script is not part of the tree.
+``connectPort``: the DCCAs that the packer inserts have no CE port in the
+written design, and the four reset DCCAs carry their CE to the constant.
+A third attempt made the exchange itself and left CE unconnected where the
+port is missing. The global router then gave the fabric nets globals 0 to 7
+again, but stopped with ``failed to route HPBX0500 to X49/Y50/SLICED.K0.C``,
+a LUT input that it could no longer reach through the fabric wires that
+the kept routing of the other nets holds. An ECO that leaves the global
+network as routed needs a router entry that skips it, which the Python
+interface of nextpnr-ecp5 0.11.1 does not offer. The script is not part of
+the tree.
 
 5 What Was Not Run
 ------------------

@@ -183,8 +183,9 @@ port is missing. The global router then gave the fabric nets globals 0 to 7
 again, but stopped with ``failed to route HPBX0500 to X49/Y50/SLICED.K0.C``,
 a LUT input that it could no longer reach through the fabric wires that
 the kept routing of the other nets holds. An ECO that leaves the global
-network as routed needs a router entry that skips it, which the Python
-interface of nextpnr-ecp5 0.11.1 does not offer. The script is not part of
+network as routed needs a router entry that skips it, and none was found
+in the Python interface of nextpnr-ecp5 0.11.1, whose ``ctx.route()`` runs
+``Arch::route`` whole. The script is not part of
 the tree.
 
 5 What Was Not Run

@@ -183,7 +183,11 @@ Each entry gives the reason. Numbers refer to this list only.
    maps as a chain of ten LUT4 (11.42 ns, 9.23 ns routing). Built bit by
    bit, each bit is an XOR of at most 12 inputs, two LUT4 levels, and the
    readter's 14-bit decode beside it has the same form. Changing the RTL
-   needs a new layout, which this revision does not make. Seeds 4, 5, 6,
+   needs a new layout, which this revision does not make. An ECO of seed
+   2 (its worst path's nets ripped up and routed again in the reloaded
+   design) was tried three ways and did not run, because nextpnr's router
+   routes the global network again and could not reach a LUT input past
+   the kept routing (`runs/pnr-full-36.rst`, section 4). Seeds 4, 5, 6,
    8, 9 and 10 were stopped behind the others to keep memory and cores for
    them. The release rule needs the committed seed and one other, so it is
    not met. What limits it is routing delay on core_clk paths of 10 to 11

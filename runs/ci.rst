@@ -606,3 +606,10 @@ with the machine otherwise idle and Debian's packages already installed.
 It passed every step in 929 s of wall time, with flow-test 303 passed, the
 short suite 73 passed and 0 failed, 15 planted faults caught and the same
 synthesis and packing counts.
+
+Since 785efed the missing Python modules are installed in one apt-get run,
+as the missing tools are. The install block run alone with a module that
+no package provides printed ``ci: installing python3-...``, fell back to
+pip, was refused and ended with ``ci: 0 passed, 1 failed``. A fresh clone
+of e7b5db7, whose modules were already installed, passed every step in
+915 s with the same counts.

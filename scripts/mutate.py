@@ -9,12 +9,15 @@
 
 Faults are kept in tests/mutations.tsv, one row each: identifier, file, the
 original line (the anchor), the operator, the check that must catch it, and
-a note. `draw` only appends rows, and only from files of rtl/files.f or the
-LPF. `run` copies the tree for every row, finds the anchor again (exactly, or
-else the most similar line of the same file, so that a fault follows a line
-that was moved or rewritten), applies the operator to that line, runs the
-row's check in the copy, and expects it to fail. A row whose line cannot be
-found or whose operator no longer applies fails the run. Rows run side by
+a note. Where the line alone occurs more than once in its file, the anchor
+also names the lines just before it, joined by the two characters \\n, and
+the fault goes on its last line. `draw` only appends rows, and only from
+files of rtl/files.f or the LPF. `run` copies the tree for every row, finds
+the anchor again (exactly, or else the most similar lines of the same file,
+so that a fault follows a line that was moved or rewritten), applies the
+operator to that line, runs the row's check in the copy, and expects it to
+fail. A row whose anchor cannot be found or names more than one place, or
+whose operator no longer applies, fails the run. Rows run side by
 side, each against the fastest part of its check that catches it.
 """
 import argparse
@@ -119,6 +122,14 @@ def op_drop_line(line):
     return ""
 
 
+def op_invert_constant(line):
+    # the first one-bit constant, 1'b0 or 1'b1, takes the other value
+    match = re.search(r"1'b([01])", line)
+    if not match:
+        return None
+    return line[:match.start()] + "1'b" + ("1" if match.group(1) == "0" else "0") + line[match.end():]
+
+
 OPERATORS = {
     "compare-flip": op_compare_flip,
     "swap-logic": op_swap_logic,
@@ -128,8 +139,11 @@ OPERATORS = {
     "iotype-swap": op_iotype_swap,
     "site-shift": op_site_shift,
     "drop-line": op_drop_line,
+    "invert-constant": op_invert_constant,
 }
 
+# `draw` chooses among these lists only, so that a seed draws the same rows as
+# before invert-constant was added; invert-constant is for rows added by hand
 RTL_OPERATORS = ["compare-flip", "swap-logic", "negate-condition", "constant-off-by-one", "stuck-zero"]
 LPF_OPERATORS = ["iotype-swap", "site-shift", "drop-line"]
 
@@ -261,14 +275,22 @@ FAST = {
 
 
 def locate(lines, anchor):
+    """Index of the anchor's last line and how it was found, or None and why."""
+    parts = anchor.split("\\n")
+    count = len(parts)
     stripped = [line.strip() for line in lines]
-    if anchor in stripped:
-        return stripped.index(anchor), "exact"
+    places = [index + count - 1 for index in range(len(stripped) - count + 1)
+              if stripped[index:index + count] == parts]
+    if len(places) == 1:
+        return places[0], "exact"
+    if places:
+        return None, f"names {len(places)} places"
     best, best_ratio = None, 0.0
-    for index, text in enumerate(stripped):
-        ratio = difflib.SequenceMatcher(None, anchor, text).ratio()
+    for index in range(len(stripped) - count + 1):
+        text = "\n".join(stripped[index:index + count])
+        ratio = difflib.SequenceMatcher(None, "\n".join(parts), text).ratio()
         if ratio > best_ratio:
-            best, best_ratio = index, ratio
+            best, best_ratio = index + count - 1, ratio
     if best is not None and best_ratio >= 0.75:
         return best, f"similar ({best_ratio:.2f})"
     return None, "not found"
@@ -334,7 +356,9 @@ def run(args):
             lines = handle.read().split("\n")
         index, how = locate(lines, row["anchor"])
         if index is None:
-            return False, f"mutate: {row['id']} anchor not found in {row['file']}: {row['anchor']}"
+            if how == "not found":
+                return False, f"mutate: {row['id']} anchor not found in {row['file']}: {row['anchor']}"
+            return False, f"mutate: {row['id']} anchor {how} in {row['file']}: {row['anchor']}"
         mutated = OPERATORS[row["operator"]](lines[index])
         if mutated is None:
             return False, (f"mutate: {row['id']} operator {row['operator']} no longer applies to: "

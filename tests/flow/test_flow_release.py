@@ -4,8 +4,11 @@
 import importlib.util
 import json
 import os
+import shlex
 import subprocess
 import sys
+
+import pytest
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
@@ -190,6 +193,99 @@ def test_run_fails_on_lost_anchor(tmp_path):
     row = "M001\trtl/common/atw_skid.v\tno such line in the file at all\tdrop-line\tfalse\tlost\n"
     result = script("scripts/mutate.py", "--table", write(tmp_path, "faults.tsv", HEADER + row), "run")
     assert result.returncode == 1 and "anchor not found" in result.stdout
+
+
+# The check fails only when the faulted copy differs from the tree at exactly
+# the given line, and that line then reads as given.
+PROBE = """import os, sys
+root, path, number, expected = sys.argv[1], sys.argv[2], int(sys.argv[3]), sys.argv[4]
+original = open(os.path.join(root, path)).read().splitlines()
+faulted = open(path).read().splitlines()
+changed = [index + 1 for index, (old, new) in enumerate(zip(original, faulted)) if old != new]
+sys.exit(len(faulted) == len(original) and changed == [number] and faulted[number - 1].strip() == expected)
+"""
+MDIO = "rtl/top/atw_mdio.v"
+
+
+def mdio_line(text, offset=0):
+    lines = [line.strip() for line in open(os.path.join(ROOT, MDIO))]
+    assert lines.count(text) == 1
+    return lines.index(text) + 1 + offset
+
+
+def run_one(tmp_path, anchor, operator, number, expected):
+    probe = write(tmp_path, "probe.py", PROBE)
+    check = " ".join(shlex.quote(part) for part in (sys.executable, probe, ROOT, MDIO, str(number), expected))
+    row = "\t".join(("M001", MDIO, anchor, operator, check, "hand")) + "\n"
+    return script("scripts/mutate.py", "--table", write(tmp_path, "faults.tsv", HEADER + row), "run")
+
+
+@pytest.mark.parametrize("before", ["selected  <= bus;", "selected  <= 1'b0;"])
+def test_run_two_line_anchor_takes_its_last_line(tmp_path, before):
+    number = mdio_line(before, 1)
+    result = run_one(tmp_path, before + "\\nphase     <= 1'b0;", "drop-line", number, "")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert f"{MDIO}:{number} drop-line (exact) -> caught" in result.stdout
+
+
+def test_run_fails_on_repeated_anchor(tmp_path):
+    row = f"M001\t{MDIO}\tphase     <= 1'b0;\tdrop-line\ttrue\ttwice\n"
+    result = script("scripts/mutate.py", "--table", write(tmp_path, "faults.tsv", HEADER + row), "run")
+    assert result.returncode == 1 and "anchor names 2 places" in result.stdout, result.stdout
+
+
+def test_locate_several_lines():
+    mutate = load("scripts/mutate.py", "mutate")
+    lines = ["begin", "  a <= 1'b0;", "  b <= 1'b0;", "end", "begin", "  a <= 1'b0;", "  b <= 1'b0;", "  c <= 1'b1;"]
+    assert mutate.locate(lines, "a <= 1'b0;\\nb <= 1'b0;") == (None, "names 2 places")
+    assert mutate.locate(lines, "b <= 1'b0;\\nc <= 1'b1;") == (7, "exact")
+    assert mutate.locate(lines, "b <= 1'b0;\\nc <= 1'b1 ;")[0] == 7
+
+
+@pytest.mark.parametrize("line, faulted", [
+    ("reading   <= 1'b0;", "reading   <= 1'b1;"),
+    ("mdio_out  <= 1'b1;", "mdio_out  <= 1'b0;"),
+])
+def test_run_invert_constant(tmp_path, line, faulted):
+    number = mdio_line(line)
+    result = run_one(tmp_path, line, "invert-constant", number, faulted)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert f"{MDIO}:{number} invert-constant (exact) -> caught" in result.stdout
+
+
+def test_run_invert_constant_without_constant(tmp_path):
+    number = mdio_line("shift     <= frame;")
+    result = run_one(tmp_path, "shift     <= frame;", "invert-constant", number, "shift     <= frame;")
+    assert result.returncode == 1
+    assert "operator invert-constant no longer applies to: shift     <= frame;" in result.stdout
+
+
+@pytest.mark.parametrize("line, faulted", [
+    ("shift <= {shift[62:0], 1'b0};", "shift <= {shift[62:0], 1'b1};"),
+    ("hit <= valid ? 1'b1 : 1'b0;", "hit <= valid ? 1'b0 : 1'b0;"),
+    ("count <= 4'b0001;", None),
+])
+def test_invert_constant_one_bit_only(line, faulted):
+    mutate = load("scripts/mutate.py", "mutate")
+    assert mutate.OPERATORS["invert-constant"](line) == faulted
+
+
+def test_invert_constant_leaves_wide_constant():
+    mutate = load("scripts/mutate.py", "mutate")
+    assert mutate.OPERATORS["invert-constant"]("status <= {31'b0, done};") is None
+
+
+def test_draw_leaves_out_invert_constant(tmp_path):
+    mutate = load("scripts/mutate.py", "mutate")
+    assert "invert-constant" in mutate.OPERATORS
+    assert "invert-constant" not in mutate.RTL_OPERATORS + mutate.LPF_OPERATORS
+
+    table = write(tmp_path, "faults.tsv", HEADER)
+    result = script("scripts/mutate.py", "--table", table, "draw", "--files", "rtl/top/*.v",
+                    "--count", "60", "--seed", "11", "--check", "true")
+    assert result.returncode == 0, result.stdout + result.stderr
+    rows = [line.split("\t") for line in open(table).read().splitlines()[1:]]
+    assert len(rows) == 60 and all(row[3] != "invert-constant" for row in rows)
 
 
 # -----------------------------------------------------------------------------

@@ -124,7 +124,7 @@ def op_drop_line(line):
 
 def op_invert_constant(line):
     # the first one-bit constant, 1'b0 or 1'b1, takes the other value
-    match = re.search(r"1'b([01])", line)
+    match = re.search(r"(?<![\w'])1'b([01])(?!\w)", line)
     if not match:
         return None
     return line[:match.start()] + "1'b" + ("1" if match.group(1) == "0" else "0") + line[match.end():]
@@ -285,15 +285,17 @@ def locate(lines, anchor):
         return places[0], "exact"
     if places:
         return None, f"names {len(places)} places"
-    best, best_ratio = None, 0.0
-    for index in range(len(stripped) - count + 1):
-        text = "\n".join(stripped[index:index + count])
-        ratio = difflib.SequenceMatcher(None, "\n".join(parts), text).ratio()
-        if ratio > best_ratio:
-            best, best_ratio = index + count - 1, ratio
-    if best is not None and best_ratio >= 0.75:
-        return best, f"similar ({best_ratio:.2f})"
-    return None, "not found"
+    ratios = [(difflib.SequenceMatcher(None, "\n".join(parts),
+                                       "\n".join(stripped[index:index + count])).ratio(), index + count - 1)
+              for index in range(len(stripped) - count + 1)]
+    best_ratio = max([ratio for ratio, _ in ratios] or [0.0])
+    if best_ratio < 0.75:
+        return None, "not found"
+    # twins are as similar as each other, so a tie fails as a repeat does
+    best = [index for ratio, index in ratios if ratio == best_ratio]
+    if len(best) > 1:
+        return None, f"names {len(best)} places (similar {best_ratio:.2f})"
+    return best[0], f"similar ({best_ratio:.2f})"
 
 
 def copy_tree(target):

@@ -242,6 +242,14 @@ def test_locate_several_lines():
     assert mutate.locate(lines, "b <= 1'b0;\\nc <= 1'b1 ;")[0] == 7
 
 
+def test_locate_similar_tie_fails():
+    mutate = load("scripts/mutate.py", "mutate")
+    lines = ["begin", "  a <= 1'b0;", "  b <= 1'b1;", "end", "  a <= 1'b0;", "  c <= 1'b1;"]
+    assert mutate.locate(lines, "a <= 1'b0 ;")[0] is None
+    assert mutate.locate(lines, "a <= 1'b0 ;")[1].startswith("names 2 places")
+    assert mutate.locate(lines, "a <= 1'b0;\\nc <= 1'b1 ;") == (5, "similar (0.98)")
+
+
 @pytest.mark.parametrize("line, faulted", [
     ("reading   <= 1'b0;", "reading   <= 1'b1;"),
     ("mdio_out  <= 1'b1;", "mdio_out  <= 1'b0;"),

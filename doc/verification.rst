@@ -202,18 +202,25 @@ One model of ``tb/atw_tb_mdio.sv`` sits on each MDIO bus and answers for four
 PHY addresses, 0 to 3 on bus 0 and 4 to 7 on bus 1, as the ports' PHYs
 (assumed board strapping). Register r of the PHY at address p holds
 0x8001 + 0x100 p + 4 r until it is written, and every register is
-writable. The model takes a frame after at least 32 preamble bits, samples
-MDIO at each MDC rising edge, and for a read of a present PHY drives 0 in the
+writable. The model takes a frame after at least 32 preamble ones that the
+switch drives, samples MDIO at each MDC rising edge, and for a read of a
+present PHY drives 0 in the
 second turnaround bit and then the data, each bit a clock-to-output delay
 after the rising edge. That delay is the clause 22 maximum of 300 ns on bus
 0 and zero on bus 1. The model ignores phy_reset_n.
 
-It reports an error for a frame after fewer than 32 preamble bits, an ST
-other than 01, an op code other than read or write, a write turnaround other
-than 10, MDIO low in the first turnaround bit of a read, MDIO driven by the
-switch while the model drives it (taken from the switch's mdio_oe, because a
-two-state simulator resolves two drivers without an X) and a frame that is
-unfinished at the end. It writes every frame to the capture (bus, op code,
+A rising edge with MDIO released reads high through the pull-up, but the
+switch has not sent that bit, so it starts the preamble count again. The
+switch's drive is taken from its MDIO output enable (mdio_oe, or the pad's T
+input in a netlist), because a two-state simulator cannot tell a driven one
+from the pull-up.
+
+It reports an error for a frame after fewer than 32 driven preamble ones, an
+ST other than 01, an op code other than read or write, a write turnaround
+other than 10, MDIO low in the first turnaround bit of a read, MDIO released
+by the switch in a bit that it sends (ST, op code, addresses and, in a write,
+turnaround and data), MDIO driven by the switch while the model drives it and
+a frame that is unfinished at the end. It writes every frame to the capture (bus, op code,
 addresses, the 16 data bits seen on the bus, whether the PHY is present) and,
 at the end, the least MDC period, high and low times and the least MDIO
 setup and hold around the rising edge on the bits that the switch drives.
@@ -1006,13 +1013,14 @@ the MACs, 544 of 544 frames with a pushed record on their lead, hop latency
 Test                    Checks                                     Covers       State
 ======================  =========================================  ===========  =====
 checker_selftest        Checker passes 26 correct captures and     Checker      pass
-                        fails 88 broken ones
+                        fails 89 broken ones
 selftest                PHY loopback through IDDRX1F and ODDRX1F,  DR-02,       pass
                         PLL frequencies, phase and lock, DELAYG,   models
                         Gray check failing on two bad inputs,
                         MDIO model on hand-driven frames failing
-                        on a short preamble, a bad turnaround
-                        and contention
+                        on a short preamble, a preamble bit, an
+                        address bit or a data bit left released,
+                        a bad turnaround and contention
 smoke                   Boot, ID, defaults, learn and unicast at   Host path    pass
                         64, 128 and 1,518 bytes, FREE_CELLS
 registers               Defaults, read-back, unused bits,          Register     pass
@@ -1166,7 +1174,8 @@ mdio_phy                Reference at +50 ppm. Reads and writes of  PHY          
                         through MDIO_DATA, write read back,
                         absent PHYs (0xFFFF, bus high), a write
                         on bus 1 that leaves bus 0 alone, clause
-                        22 MDC and MDIO timing
+                        22 MDC and MDIO timing, 32 preamble ones
+                        and every bit of the switch driven
 bridge_bad_commands     120 bad commands back to back in report    Bridge       pass
                         traffic, then 150 from 2 us after the
                         last report word past the PKTEND

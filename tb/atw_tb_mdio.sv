@@ -111,8 +111,10 @@ module atw_tb_mdio #(
     // =========================================================================
     //  Frame receiver
     // =========================================================================
-    // ones counts the preamble. position counts the bits from the first bit
-    // of ST, or is -1 outside a frame.
+    // ones counts the preamble bits that the switch drives: a rising edge
+    // with MDIO released reads high through the pull-up, but the switch has
+    // not sent that bit, and the count starts again. position counts the
+    // bits from the first bit of ST, or is -1 outside a frame.
     integer    ones;
     integer    position;
     reg [1:0]  op;
@@ -156,10 +158,14 @@ module atw_tb_mdio #(
             master_bit = (position < 14) || (position < 32 && op == 2'b01);
             if (master_bit && last_change >= 0.0 && $realtime - last_change < min_setup)
                 min_setup = $realtime - last_change;
+            if (position >= 0 && master_bit && switch_drive !== 1'b1)
+                report_error("MDIO released by the switch in a bit it sends");
 
             if (position < 0) begin
-                if (value) begin
+                if (value && switch_drive === 1'b1) begin
                     ones = ones + 1;
+                end else if (value) begin
+                    ones = 0;
                 end else begin
                     if (ones < 32)
                         report_error("frame after fewer than 32 preamble bits");

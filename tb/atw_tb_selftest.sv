@@ -78,6 +78,7 @@ module atw_tb_selftest;
     reg        test_value;
     tri1       test_mdio;
     reg [15:0] test_read;
+    reg        test_sampled;
     reg        mdio_done;
     integer    mdio_base;
     integer    bit_index_mdio;
@@ -102,9 +103,11 @@ module atw_tb_selftest;
     endtask
 
     // preamble, ST, op, PHY, register, turnaround and data; a read releases
-    // MDIO from the turnaround on unless contend is set
+    // MDIO from the turnaround on unless contend is set. Bit released of the
+    // 32 after the preamble (31 for the first of ST) is left to the pull-up,
+    // none for -1.
     task mdio_frame(input integer preamble, input [1:0] op, input [4:0] phy, input [4:0] register,
-                    input [1:0] turnaround, input [15:0] data, input contend);
+                    input [1:0] turnaround, input [15:0] data, input contend, input integer released);
         reg [31:0] frame;
         reg        sampled;
         begin
@@ -115,7 +118,7 @@ module atw_tb_selftest;
                 if (op == 2'b10 && bit_index_mdio <= 17)
                     mdio_bit(contend && bit_index_mdio < 16, ~frame[bit_index_mdio], sampled);
                 else
-                    mdio_bit(1'b1, frame[bit_index_mdio], sampled);
+                    mdio_bit(bit_index_mdio != released, frame[bit_index_mdio], sampled);
                 if (bit_index_mdio < 16)
                     test_read[bit_index_mdio] = sampled;
             end
@@ -130,21 +133,40 @@ module atw_tb_selftest;
         test_value = 1'b1;
         mdio_done  = 1'b0;
         #1000;
-        mdio_frame(32, 2'b01, 5'd1, 5'd5, 2'b10, 16'h1234, 1'b0);
-        mdio_frame(32, 2'b10, 5'd1, 5'd5, 2'b00, 16'h0000, 1'b0);
+        mdio_frame(32, 2'b01, 5'd1, 5'd5, 2'b10, 16'h1234, 1'b0, -1);
+        mdio_frame(32, 2'b10, 5'd1, 5'd5, 2'b00, 16'h0000, 1'b0, -1);
         expect_true(u_mdio.errors == 0 && test_read == 16'h1234, "MDIO model writes and reads back a register");
-        mdio_frame(32, 2'b10, 5'd9, 5'd5, 2'b00, 16'h0000, 1'b0);
+        mdio_frame(32, 2'b10, 5'd9, 5'd5, 2'b00, 16'h0000, 1'b0, -1);
         expect_true(u_mdio.errors == 0 && test_read == 16'hFFFF, "MDIO model leaves an absent PHY high");
+        // two edges on the released bus, then a whole frame
+        mdio_bit(1'b0, 1'b1, test_sampled);
+        mdio_bit(1'b0, 1'b1, test_sampled);
+        mdio_frame(32, 2'b10, 5'd1, 5'd5, 2'b00, 16'h0000, 1'b0, -1);
+        expect_true(u_mdio.errors == 0 && u_mdio.preamble_bits == 32 && test_read == 16'h1234,
+                    "MDIO model takes a frame after edges on the released bus");
         mdio_base = u_mdio.errors;
-        mdio_frame(20, 2'b01, 5'd1, 5'd5, 2'b10, 16'h1234, 1'b0);
+        mdio_frame(20, 2'b01, 5'd1, 5'd5, 2'b10, 16'h1234, 1'b0, -1);
         expect_true(u_mdio.errors > mdio_base, "MDIO model flags a short preamble");
+        // the first preamble bit on the released bus, the other 31 driven
         mdio_base = u_mdio.errors;
-        mdio_frame(32, 2'b01, 5'd1, 5'd5, 2'b11, 16'h1234, 1'b0);
+        mdio_bit(1'b0, 1'b1, test_sampled);
+        mdio_frame(31, 2'b01, 5'd1, 5'd5, 2'b10, 16'h1234, 1'b0, -1);
+        expect_true(u_mdio.errors > mdio_base && u_mdio.preamble_bits == 31,
+                    "MDIO model flags a preamble bit the switch does not drive");
+        // a one of the PHY address and a one of the write data released
+        mdio_base = u_mdio.errors;
+        mdio_frame(32, 2'b10, 5'd1, 5'd5, 2'b00, 16'h0000, 1'b0, 23);
+        expect_true(u_mdio.errors > mdio_base, "MDIO model flags a released address bit");
+        mdio_base = u_mdio.errors;
+        mdio_frame(32, 2'b01, 5'd1, 5'd5, 2'b10, 16'h1234, 1'b0, 2);
+        expect_true(u_mdio.errors > mdio_base, "MDIO model flags a released write data bit");
+        mdio_base = u_mdio.errors;
+        mdio_frame(32, 2'b01, 5'd1, 5'd5, 2'b11, 16'h1234, 1'b0, -1);
         expect_true(u_mdio.errors > mdio_base, "MDIO model flags a bad write turnaround");
         mdio_base = u_mdio.errors;
-        mdio_frame(32, 2'b10, 5'd2, 5'd5, 2'b00, 16'h0000, 1'b1);
+        mdio_frame(32, 2'b10, 5'd2, 5'd5, 2'b00, 16'h0000, 1'b1, -1);
         expect_true(u_mdio.errors > mdio_base, "MDIO model flags the switch driving read data");
-        expect_true(u_mdio.rises == 6 * 64 - 12 && u_mdio.min_high > 49.9 && u_mdio.min_period > 99.9,
+        expect_true(u_mdio.rises == 10 * 64 - 10 && u_mdio.min_high > 49.9 && u_mdio.min_period > 99.9,
                     "MDIO model counts and times MDC");
         mdio_done = 1'b1;
     end

@@ -609,6 +609,7 @@ def main():
         "mdio busy late": (managed(management[6], "REG 27800.000 R 0070 a0220000 0"), False),
         "mdio wrong bus": (managed(management[4], "MDIO 14000.000 27000.000 1 R 1 2 8109 1 32"), False),
         "mdio absent not high": (managed(management[4], "MDIO 14000.000 27000.000 0 R 1 2 7fff 0 32"), False),
+        "mdio preamble short": (managed(management[4], "MDIO 14000.000 27000.000 0 R 1 2 8109 1 31"), False),
         "mdio no timing": (managed(management[9], "MDC 0 0 0.000 0.000 0.000 0.000 0.000"), False),
         "mdio frame missing": (managed(management[4], "NOTE 14000.000 none"), False),
     }

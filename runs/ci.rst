@@ -613,3 +613,63 @@ no package provides printed ``ci: installing python3-...``, fell back to
 pip, was refused and ended with ``ci: 0 passed, 1 failed``. A fresh clone
 of e7b5db7, whose modules were already installed, passed every step in
 915 s with the same counts.
+
+21 Fresh Clone of 720a749, MDIO Preamble
+----------------------------------------
+
+An MDIO master whose phase starts at 1 (``phase <= 1'b1`` in the start
+branch of ``rtl/top/atw_mdio.v``) raises MDC half a period after the start
+with MDIO still released, and then drives only 31 preamble ones. The bus
+reads high through the pull-up at that first edge, so the MDIO model saw
+32 ones and every test passed. This fault is planted as M017. The context
+anchor and the invert-constant operator that it needs were added to
+``scripts/mutate.py`` in 83ae79e and a1c1c31.
+
+Since 720a749 the model counts a preamble one only where the switch's
+output enable is on, and reports a bit of ST, op code, addresses or write
+turnaround and data that the switch leaves released. The results before and
+after, each with ``mutate.py run --only M017`` or the cases named:
+
+=============================  ===================  ======================
+Run                            Model of b9bbf69     Model of 720a749
+=============================  ===================  ======================
+mdio_phy with M017             pass (survived)      fails, 31 preamble
+                                                    bits on every frame
+meet_registers with M017       not run              fails, 31 preamble
+                                                    bits on every frame
+mdio_phy, unchanged RTL        pass                 pass
+selftest                       fails 4 new checks   pass
+=============================  ===================  ======================
+
+.. code-block:: text
+
+   FAIL testbench: 145182.741 mdio0 frame after fewer than 32 preamble bits
+   FAIL mdio: frame at 145182.7 ns has 31 preamble bits
+
+The old model fails the selftest's new frames because it neither flags a
+released bit nor counts 32 after two released edges (it counts 34). The
+checker selftest adds a capture with 31 preamble bits and fails 89 broken
+captures.
+
+A fresh clone of 720a749 was run with an empty HOME and a PATH of
+``/usr/local/bin:/usr/bin:/bin``, with the machine otherwise idle. Every
+step passed:
+
+.. code-block:: text
+
+   ci: lint        passed     19 s
+   ci: pincheck    passed      2 s
+   ci: model-test  passed      8 s
+   ci: flow-test   passed    673 s
+   ci: unit        passed   1026 s
+   ci: sim         passed    683 s
+   ci: synth       passed    622 s
+   ci: pack        passed     31 s
+   ci: mutate      passed    502 s
+   ci: wall time 1026 s, logs in build/ci
+
+flow-test ran 316 tests, 13 more than on 8d40cb0 (the context anchors and
+the invert-constant operator). The short suite gave 73 passed and 0 failed.
+The planted faults gave 16 caught, M017 among them, and M006 listed as
+equivalent. Synthesis gives 68,942 LUT4 equivalents, as on 8d40cb0, since
+the RTL is unchanged.

@@ -89,7 +89,7 @@ PNR_TIMEOUT=17000` and its bitstream by `make bitstream SEEDS=1`.
 | The same at the buffer bounds, every spare grant withheld and every descriptor at 17 cycles, 64 to 104 and 1,518 bytes | no late start, no loss, TX_CUT 0 | met, short case worst_grant_backlog: every grant gap 8 cycles, first word at most 14 cycles after its descriptor, no late start at the MACs or pins; the arbiter's grant properties proven by induction (known issue 8) | short suite, c8646b9; `tests/formal/arbiter`, e956bb4 |
 | Three-record strips at a sink port that reads alone, every descriptor at 17 cycles and the first grant at its longest, 116 to 148 and 1,400 to 1,570 bytes | no late start, no cut frame, TX_CUT 0 | met, short case strip_three_records: 388 strips, 39 of them at descriptor 17 and first word 9 cycles, smallest lead margin 3 tx cycles (24 ns), every frame 644.0 ns from grant edge to pins; fails with the header held 30 ns longer. While other ports read, strips start up to 200 ns late (known issue 19) | short suite, c2d8956 and c8646b9 |
 | Byte parity in every lane and row of the store | every frame with an error leaves with an inverted FCS, counted | met, short case parity_store (48 words, 48 lane and row pairs, 48 inverted FCS, PARITY_ERR 6 per port) and buffer bench parity_rows; M001 and M002 caught by both | short suite, c8646b9; `mutate.py run --only M001 M002`, 8777da7 |
-| PHY management on both buses | clause 22 frames and timing at +50 ppm | met, short case mdio_phy: frames, read data, write read-back, busy flag and absent PHYs on both buses, MDC period 420 ns, high time and hold met (failed on 568540e, fixed in ad8ce8f); `atw_mdio.v` at 100 % line coverage | short suite, c8646b9; `runs/sim-short.rst` section 17 |
+| PHY management on both buses | clause 22 frames and timing at +50 ppm | met, short case mdio_phy: frames, read data, write read-back, busy flag and absent PHYs on both buses, 32 preamble ones and every bit of ST, op code, addresses and write data driven by the switch (the model counts only driven ones since 720a749, and planted fault M017, which leaves the first preamble bit released, fails mdio_phy and meet_registers with 31), MDC period 420 ns, high time and hold met (failed on 568540e, fixed in ad8ce8f); `atw_mdio.v` at 100 % line coverage | short suite, c8646b9; mdio_phy and meet_registers with and without M017, 720a749 (`runs/ci.rst` section 21); `runs/sim-short.rst` section 17 |
 | Report commit behind bad commands | commit within 1,024 + 14 k + 16 cycles (k commands read while due) | met, short case bridge_bad_commands: 150 bad commands, commit 2,306 cycles after the last word against 2,328; no bound without one on the host's commands (known issue 9) | short suite, c8646b9 |
 | Sink ports chained at 64 bytes | no loss | met, chain_sink_64 | release run, 70a3223 (14 of 14) |
 | Transit ports at line rate with records, and at full ingress rate | no loss; only CONG_DROP, equal to the excess | met, transit_rate_64, transit_rate_1518, transit_rate_shim and transit_congested_64 pass | release run, 70a3223 (14 of 14) |
@@ -104,14 +104,14 @@ PNR_TIMEOUT=17000` and its bitstream by `make bitstream SEEDS=1`.
 | Frames lost to a core_clk reset | counted | met in simulation, counted in ING_RESET from the RX FIFO commit to the class queues, 3,197 committed frames not delivered and 3,197 counted in reset_core_inflight (ING_RESET 64, 42 of them from the RX FIFOs). A copy refused at the reset edge keeps its CONG_DROP count (buffer bench reset_cong). Since e8b541e the counts sample the cleared units through two flops that only por_core clears, so no half-cleared sample is counted, which rests on the reset keep check and on rst_core's arrival time (known issues 7 and 23) | short suite and unit benches, c456c7e |
 | Short top-level suite | all pass | met, 73 passed, 0 failed on 8d40cb0, c72fd21 and 5c543bc with meet_digest_drop making its DIGEST_DROP losses from pkt_clk resets (known issue 29), `tests/known_failures.txt` empty; 72 passed and 1 failed as listed on 7775c6d | `.ci/run`, 8d40cb0, c72fd21, 5c543bc and 7775c6d (`runs/ci.rst` sections 19 and 20) |
 | Unit benches | all pass | all pass in CI on 5c543bc, with the buffer bench's drr_alone, drr_timing and sched_bounds (the first two written from the specification, failing on c61192c), the report bench's flushcore, flushboth, coredrain and skip, the stage bench's evict, the lookup bench's late request check with its planted fault, the export reset bench at 100 and 25 MHz (12 planted faults), the receive bench's disablesweep and the time bench's reset releases; the TX bench runs 11 of 11 as expected, 10 passed and its delayed count case an expected failure, its core_clk reset at two phases passing since the checker matches takes by frame number (known issue 24) | `make unit` in `.ci/run`, 5c543bc and 4ef9d64 |
-| Flow checker tests | all pass | 303 passed in CI on 8d40cb0, with the case files' check directive and the floorplan report's kept blocks seen to fail on bad inputs; 288 on c72fd21 and 5c543bc, with the netlist RAM model's read reset, the meeting loop left open, the case option and document checks seen to fail on bad files and the RX FIFO EBR placement on a small design; 189 on 4ef9d64, with the carry map's SAT proofs and swapped map, the reset keep check on its small designs, the per-net Gray pointer bound failing on a route between 7.5 and 12 ns, and the document markup | `make flow-test` in `.ci/run`, 8d40cb0, 5c543bc and 4ef9d64 |
-| CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 915 s on e7b5db7 (one apt-get run for missing Python modules; the modules were already installed, and the install block was run alone with a missing module, where it failed as it must) and in 929 s on 00fb8f5 (15.5 minutes, alone on the machine, Debian's python3, flow tests 303, short suite 73 passed, 15 planted faults caught) and in 1,030 s on 8d40cb0 (17.2 minutes, at low priority beside five place and route jobs) with Debian's own python3 first on the PATH, whose pytest and docutils CI installed from Debian's packages (the clone before 8d40cb0 failed there, pip being refused, `runs/ci.rst` section 20); short suite 73 passed, flow tests 303, planted faults 15 caught, M006 equivalent; 962 s on c72fd21, 1,126 s on 5c543bc and 1,192 s on 7775c6d with the login python3 | `.ci/run` from fresh clones with an empty HOME, e7b5db7, 00fb8f5, 8d40cb0, c72fd21, 5c543bc and 7775c6d |
+| Flow checker tests | all pass | 316 passed in CI on 720a749, with the planted-fault runner's context anchors, its ties and its invert-constant operator seen to fail on the older script; 303 passed in CI on 8d40cb0, with the case files' check directive and the floorplan report's kept blocks seen to fail on bad inputs; 288 on c72fd21 and 5c543bc, with the netlist RAM model's read reset, the meeting loop left open, the case option and document checks seen to fail on bad files and the RX FIFO EBR placement on a small design; 189 on 4ef9d64, with the carry map's SAT proofs and swapped map, the reset keep check on its small designs, the per-net Gray pointer bound failing on a route between 7.5 and 12 ns, and the document markup | `make flow-test` in `.ci/run`, 720a749, 8d40cb0, 5c543bc and 4ef9d64 |
+| CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 1,026 s on 720a749 (17.1 minutes, alone on the machine, Debian's python3, flow tests 316, short suite 73 passed, 16 planted faults caught, `runs/ci.rst` section 21); in 915 s on e7b5db7 (one apt-get run for missing Python modules; the modules were already installed, and the install block was run alone with a missing module, where it failed as it must) and in 929 s on 00fb8f5 (15.5 minutes, alone on the machine, Debian's python3, flow tests 303, short suite 73 passed, 15 planted faults caught) and in 1,030 s on 8d40cb0 (17.2 minutes, at low priority beside five place and route jobs) with Debian's own python3 first on the PATH, whose pytest and docutils CI installed from Debian's packages (the clone before 8d40cb0 failed there, pip being refused, `runs/ci.rst` section 20); short suite 73 passed, flow tests 303, planted faults 15 caught, M006 equivalent; 962 s on c72fd21, 1,126 s on 5c543bc and 1,192 s on 7775c6d with the login python3 | `.ci/run` from fresh clones with an empty HOME, 720a749, e7b5db7, 00fb8f5, 8d40cb0, c72fd21, 5c543bc and 7775c6d |
 | Line coverage of the RTL | 90 % | met, 98.0 % (4,865 of 4,963 lines) over the top-level cases, the MDIO master at 100 % | release run, 70a3223; 98.0 % again in the release run of 99739d9 |
 | Four-state run (Icarus) | no unknown control output | met | release run, 70a3223 |
 | Netlist smoke test | passes, and fails with the 36-bit EBR halves swapped | met on the netlist of cd32d54 (RTL of c72fd21, run 36's): the smoke case passes and fails with the 36-bit EBR halves swapped (9 failures, 984 s), and `scripts/check_ebr_halves.py` passes; on the netlist of 4ef9d64 (with the carry map) the smoke case passes and fails with the 36-bit EBR halves swapped (9 failures, 869 s); tel_formats run the same way passes on the netlist of 7a9e2c8 with all 70 reports equal to the RTL's, since the testbench's RAM model takes the read reset of the telemetry metadata banks (known issue 30, `runs/netlist-tel-formats.rst` sections 5 and 6); the smoke case passes on the synth_ecp5 netlist in Verilator and fails with the 36-bit EBR halves swapped (9 failures on 70a3223); on the netlist of df2fa91 (run 33's) it passes and fails with the halves swapped (9 failures, 731 s), and on ed90910, with the reset release copies, it did the same (996 s); `scripts/check_ebr_halves.py` finds every pin of its six test EBRs in the order it expects in the placed design and configuration | `scripts/netlist_smoke.py`, cd32d54, 7a9e2c8, 4ef9d64 and 53cd021 (netlist of df2fa91); release run, 70a3223; `runs/sim-netlist.rst` section 7 |
 | Protocol models (Rumur) | pass | both pass, all seven fault variants caught | release run, 70a3223; `runs/murphi.rst` |
 | Pin and bank plan | every port on its planned pin and standard | met, 154 pins | `make pincheck`, c8646b9 |
-| Planted faults | each caught | 15 caught in CI on 5c543bc and 4ef9d64; M006 shown equivalent and kept listed (CI, 0d27e59); the rows added in 309c78d: M012 (each receive port samples the next PHY's RXD pins, caught by the receive path's netlist crossing check), M013 (LEAD 70 to 71, strip_three_records), M014 (one more cycle in every bridge command read, bridge_bad_commands), M015 (the floorplan report's 90 % box, its tests) and M016 (the I/O budget check's receive delay setting, its tests); M001 and M002 are now caught by the buffer bench's parity_rows | `make mutate` in CI, 309c78d (`runs/ci.rst` section 14) |
+| Planted faults | each caught | 16 caught in CI on 720a749, with M017 (the MDIO master's first MDC rise with MDIO still released, 31 driven preamble ones, caught by mdio_phy since the model counts only driven ones); 15 caught in CI on 5c543bc and 4ef9d64; M006 shown equivalent and kept listed (CI, 0d27e59); the rows added in 309c78d: M012 (each receive port samples the next PHY's RXD pins, caught by the receive path's netlist crossing check), M013 (LEAD 70 to 71, strip_three_records), M014 (one more cycle in every bridge command read, bridge_bad_commands), M015 (the floorplan report's 90 % box, its tests) and M016 (the I/O budget check's receive delay setting, its tests); M001 and M002 are now caught by the buffer bench's parity_rows | `make mutate` in CI, 720a749 (`runs/ci.rst` section 21) and 309c78d (section 14) |
 | Release run from a clean clone | passes in about four hours | **not met**: on b476090 (the reset trees and the registered rewrite take) 15 of 17 parts passed again (every simulation, synthesis, out-of-context, coverage, netlist, model and flow part), place and route failed with no seed routed at the 3.75-hour limit (109,910 to 187,964 of about 327,500 arcs left) and the bitstream did not run; wall time 15,093 s (4.19 h) (`runs/release-3.rst`). On 99739d9 the same parts passed and failed (14,876 s, `runs/release-2.rst`); on 70a3223 likewise (`runs/release-1.rst`) | release runs, b476090, 99739d9 and 70a3223 |
 
 The routed results of the whole device are given below (Fmax in MHz, the
@@ -761,3 +761,13 @@ Each entry gives the reason. Numbers refer to this list only.
     frames. atw_lookup core_clk reached 129.1 MHz out of context on seed 1
     with the map on 3e73c5c, against 133, and 151.5 and 139.2 MHz on
     4ef9d64 (`runs/ooc.rst`).
+32. **The MDIO model takes the switch's drive from its output enable.**
+    In the two-state simulation a released MDIO reads high through the
+    pull-up, exactly as a driven one does, so `tb/atw_tb_mdio.sv` counts
+    the preamble and judges the bits that the switch sends by mdio_oe in
+    RTL and by the MDIO pad's T input in a netlist, not by the pin. The
+    pin's own value is judged only through the frames and read data that
+    the model decodes. On the board the pull-up would also give the PHY a
+    one at an edge where the switch leaves MDIO released, so a master that
+    drives only 31 of the 32 preamble ones (planted fault M017) breaks
+    clause 22 without a wrong bit on the wire. The model fails it.

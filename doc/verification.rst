@@ -204,10 +204,10 @@ PHY addresses, 0 to 3 on bus 0 and 4 to 7 on bus 1, as the ports' PHYs
 0x8001 + 0x100 p + 4 r until it is written, and every register is
 writable. The model takes a frame after at least 32 preamble ones that the
 switch drives, samples MDIO at each MDC rising edge, and for a read of a
-present PHY drives 0 in the
-second turnaround bit and then the data, each bit a clock-to-output delay
-after the rising edge. That delay is the clause 22 maximum of 300 ns on bus
-0 and zero on bus 1. The model ignores phy_reset_n.
+present PHY drives 0 in the second turnaround bit and then the data, each
+bit a clock-to-output delay after the rising edge. That delay is the clause
+22 maximum of 300 ns on bus 0 and zero on bus 1. The model ignores
+phy_reset_n.
 
 A rising edge with MDIO released reads high through the pull-up, but the
 switch has not sent that bit, so it starts the preamble count again. The
@@ -220,10 +220,11 @@ ST other than 01, an op code other than read or write, a write turnaround
 other than 10, MDIO low in the first turnaround bit of a read, MDIO released
 by the switch in a bit that it sends (ST, op code, addresses and, in a write,
 turnaround and data), MDIO driven by the switch while the model drives it and
-a frame that is unfinished at the end. It writes every frame to the capture (bus, op code,
-addresses, the 16 data bits seen on the bus, whether the PHY is present) and,
-at the end, the least MDC period, high and low times and the least MDIO
-setup and hold around the rising edge on the bits that the switch drives.
+a frame that is unfinished at the end. It writes every frame to the capture
+(bus, op code, addresses, the 16 data bits seen on the bus, whether the PHY
+is present, the driven preamble ones) and, at the end, the least MDC period,
+high and low times and the least MDIO setup and hold around the rising edge
+on the bits that the switch drives.
 
 2.5 Transfers in Reset
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -103,9 +103,8 @@ module atw_tb_selftest;
     endtask
 
     // preamble, ST, op, PHY, register, turnaround and data; a read releases
-    // MDIO from the turnaround on unless contend is set. Bit released of the
-    // 32 after the preamble (31 for the first of ST) is left to the pull-up,
-    // none for -1.
+    // MDIO from the turnaround on unless contend is set. released names the
+    // frame bit left to the pull-up (31 for the first bit of ST), or -1.
     task mdio_frame(input integer preamble, input [1:0] op, input [4:0] phy, input [4:0] register,
                     input [1:0] turnaround, input [15:0] data, input contend, input integer released);
         reg [31:0] frame;

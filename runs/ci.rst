@@ -673,3 +673,10 @@ the invert-constant operator). The short suite gave 73 passed and 0 failed.
 The planted faults gave 16 caught, M017 among them, and M006 listed as
 equivalent. Synthesis gives 68,942 LUT4 equivalents, as on 8d40cb0, since
 the RTL is unchanged.
+
+Fresh clones of c2401f0, which adds the README rows and this section, and
+of 3f13833, which rewords section 2.4 of the verification plan and a
+selftest comment, were run the same way, each alone on the machine. Both
+passed every step, in 1,165 s and 1,031 s of wall time, with the same
+counts (flow-test 316, short suite 73 passed and 0 failed, 16 planted
+faults caught, M006 equivalent).

@@ -105,7 +105,7 @@ PNR_TIMEOUT=17000` and its bitstream by `make bitstream SEEDS=1`.
 | Short top-level suite | all pass | met, 73 passed, 0 failed on 8d40cb0, c72fd21 and 5c543bc with meet_digest_drop making its DIGEST_DROP losses from pkt_clk resets (known issue 29), `tests/known_failures.txt` empty; 72 passed and 1 failed as listed on 7775c6d | `.ci/run`, 8d40cb0, c72fd21, 5c543bc and 7775c6d (`runs/ci.rst` sections 19 and 20) |
 | Unit benches | all pass | all pass in CI on 5c543bc, with the buffer bench's drr_alone, drr_timing and sched_bounds (the first two written from the specification, failing on c61192c), the report bench's flushcore, flushboth, coredrain and skip, the stage bench's evict, the lookup bench's late request check with its planted fault, the export reset bench at 100 and 25 MHz (12 planted faults), the receive bench's disablesweep and the time bench's reset releases; the TX bench runs 11 of 11 as expected, 10 passed and its delayed count case an expected failure, its core_clk reset at two phases passing since the checker matches takes by frame number (known issue 24) | `make unit` in `.ci/run`, 5c543bc and 4ef9d64 |
 | Flow checker tests | all pass | 316 passed in CI on 720a749, with the planted-fault runner's context anchors, its ties and its invert-constant operator seen to fail on the older script; 303 passed in CI on 8d40cb0, with the case files' check directive and the floorplan report's kept blocks seen to fail on bad inputs; 288 on c72fd21 and 5c543bc, with the netlist RAM model's read reset, the meeting loop left open, the case option and document checks seen to fail on bad files and the RX FIFO EBR placement on a small design; 189 on 4ef9d64, with the carry map's SAT proofs and swapped map, the reset keep check on its small designs, the per-net Gray pointer bound failing on a route between 7.5 and 12 ns, and the document markup | `make flow-test` in `.ci/run`, 720a749, 8d40cb0, 5c543bc and 4ef9d64 |
-| CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 1,026 s on 720a749 (17.1 minutes, alone on the machine, Debian's python3, flow tests 316, short suite 73 passed, 16 planted faults caught, `runs/ci.rst` section 21); in 915 s on e7b5db7 (one apt-get run for missing Python modules; the modules were already installed, and the install block was run alone with a missing module, where it failed as it must) and in 929 s on 00fb8f5 (15.5 minutes, alone on the machine, Debian's python3, flow tests 303, short suite 73 passed, 15 planted faults caught) and in 1,030 s on 8d40cb0 (17.2 minutes, at low priority beside five place and route jobs) with Debian's own python3 first on the PATH, whose pytest and docutils CI installed from Debian's packages (the clone before 8d40cb0 failed there, pip being refused, `runs/ci.rst` section 20); short suite 73 passed, flow tests 303, planted faults 15 caught, M006 equivalent; 962 s on c72fd21, 1,126 s on 5c543bc and 1,192 s on 7775c6d with the login python3 | `.ci/run` from fresh clones with an empty HOME, 720a749, e7b5db7, 00fb8f5, 8d40cb0, c72fd21, 5c543bc and 7775c6d |
+| CI from a fresh clone, empty HOME | passes in about 20 minutes | 9 passed, 0 failed in 1,031 s on 3f13833, 1,165 s on c2401f0 and 1,026 s on 720a749 (17 to 19 minutes, alone on the machine, Debian's python3, flow tests 316, short suite 73 passed, 16 planted faults caught, `runs/ci.rst` section 21); in 915 s on e7b5db7 (one apt-get run for missing Python modules; the modules were already installed, and the install block was run alone with a missing module, where it failed as it must) and in 929 s on 00fb8f5 (15.5 minutes, alone on the machine, Debian's python3, flow tests 303, short suite 73 passed, 15 planted faults caught) and in 1,030 s on 8d40cb0 (17.2 minutes, at low priority beside five place and route jobs) with Debian's own python3 first on the PATH, whose pytest and docutils CI installed from Debian's packages (the clone before 8d40cb0 failed there, pip being refused, `runs/ci.rst` section 20); short suite 73 passed, flow tests 303, planted faults 15 caught, M006 equivalent; 962 s on c72fd21, 1,126 s on 5c543bc and 1,192 s on 7775c6d with the login python3 | `.ci/run` from fresh clones with an empty HOME, 3f13833, c2401f0, 720a749, e7b5db7, 00fb8f5, 8d40cb0, c72fd21, 5c543bc and 7775c6d |
 | Line coverage of the RTL | 90 % | met, 98.0 % (4,865 of 4,963 lines) over the top-level cases, the MDIO master at 100 % | release run, 70a3223; 98.0 % again in the release run of 99739d9 |
 | Four-state run (Icarus) | no unknown control output | met | release run, 70a3223 |
 | Netlist smoke test | passes, and fails with the 36-bit EBR halves swapped | met on the netlist of cd32d54 (RTL of c72fd21, run 36's): the smoke case passes and fails with the 36-bit EBR halves swapped (9 failures, 984 s), and `scripts/check_ebr_halves.py` passes; on the netlist of 4ef9d64 (with the carry map) the smoke case passes and fails with the 36-bit EBR halves swapped (9 failures, 869 s); tel_formats run the same way passes on the netlist of 7a9e2c8 with all 70 reports equal to the RTL's, since the testbench's RAM model takes the read reset of the telemetry metadata banks (known issue 30, `runs/netlist-tel-formats.rst` sections 5 and 6); the smoke case passes on the synth_ecp5 netlist in Verilator and fails with the 36-bit EBR halves swapped (9 failures on 70a3223); on the netlist of df2fa91 (run 33's) it passes and fails with the halves swapped (9 failures, 731 s), and on ed90910, with the reset release copies, it did the same (996 s); `scripts/check_ebr_halves.py` finds every pin of its six test EBRs in the order it expects in the placed design and configuration | `scripts/netlist_smoke.py`, cd32d54, 7a9e2c8, 4ef9d64 and 53cd021 (netlist of df2fa91); release run, 70a3223; `runs/sim-netlist.rst` section 7 |

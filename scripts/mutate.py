@@ -277,17 +277,16 @@ FAST = {
 def locate(lines, anchor):
     """Index of the anchor's last line and how it was found, or None and why."""
     parts = anchor.split("\\n")
-    count = len(parts)
+    target = "\n".join(parts)
     stripped = [line.strip() for line in lines]
-    places = [index + count - 1 for index in range(len(stripped) - count + 1)
-              if stripped[index:index + count] == parts]
+    windows = [(index + len(parts) - 1, "\n".join(stripped[index:index + len(parts)]))
+               for index in range(len(stripped) - len(parts) + 1)]
+    places = [index for index, text in windows if text == target]
     if len(places) == 1:
         return places[0], "exact"
     if places:
         return None, f"names {len(places)} places"
-    ratios = [(difflib.SequenceMatcher(None, "\n".join(parts),
-                                       "\n".join(stripped[index:index + count])).ratio(), index + count - 1)
-              for index in range(len(stripped) - count + 1)]
+    ratios = [(difflib.SequenceMatcher(None, target, text).ratio(), index) for index, text in windows]
     best_ratio = max([ratio for ratio, _ in ratios] or [0.0])
     if best_ratio < 0.75:
         return None, "not found"
@@ -358,8 +357,6 @@ def run(args):
             lines = handle.read().split("\n")
         index, how = locate(lines, row["anchor"])
         if index is None:
-            if how == "not found":
-                return False, f"mutate: {row['id']} anchor not found in {row['file']}: {row['anchor']}"
             return False, f"mutate: {row['id']} anchor {how} in {row['file']}: {row['anchor']}"
         mutated = OPERATORS[row["operator"]](lines[index])
         if mutated is None:

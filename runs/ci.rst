@@ -623,7 +623,7 @@ with MDIO still released, and then drives only 31 preamble ones. The bus
 reads high through the pull-up at that first edge, so the MDIO model saw
 32 ones and every test passed. This fault is planted as M017. The context
 anchor and the invert-constant operator that it needs were added to
-``scripts/mutate.py`` in 83ae79e and a1c1c31.
+``scripts/mutate.py`` in 83ae79e and mended in a1c1c31.
 
 Since 720a749 the model counts a preamble one only where the switch's
 output enable is on, and reports a bit of ST, op code, addresses or write
